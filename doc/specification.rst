@@ -232,7 +232,7 @@ next field (capture) or frame (core, output).
 Cross-domain messages
 ---------------------
 
-The ownership messages (field ring, triple buffer) cross in a two-entry
+The ownership messages (field ring, triple buffer) cross in a four-entry
 dual-clock FIFO of the kind above, so a message crossing gets the same
 two-sided reset. Its data word is 32 bits. A message in flight when either
 side is reset is lost, and the protocols below recover from the reopen.
@@ -455,14 +455,21 @@ cleared at the first active sample and fed each 10-bit word, least significant
 bit first, from the first active sample through LN1.
 ``CR0 = {~C[8], C[8:0]}`` and ``CR1 = {~C[17], C[17:9]}``.
 
+The EAV of line L carries the V bit of line L. The SAV at the end of line L
+leads the active samples of line L + 1, so it carries the V bit of line L + 1.
+The input follows the same rule.
+
 Sample ``2n`` of a line goes out in the first half of clock ``n``. Pixel 0
 of a pair carries Y0 and Cb, pixel 1 carries Y1 and Cr.
 
 The frame reader fetches the shown buffer line by line into the port's
 1024-word read FIFO. If the FIFO is empty when an active word is due, the
 formatter sends black, counts ``UNDERFLOW`` and owes the FIFO one word. It
-pays the debt by discarding words during the next horizontal blanking, so the
-following line starts aligned.
+pays the debt by discarding words on every clock that shows no FIFO word, so
+the following line starts aligned. At each frame start the debt is set to the
+words of the previous frame still outstanding, so a fetch that fell behind
+never shifts the next frame. Every frame start counts exactly one of
+``FRAMES_SHOWN``, ``FRAMES_REPEATED`` and ``MATTE_FRAMES``.
 
 SDRAM controller
 ----------------
@@ -490,8 +497,10 @@ The mode register is written with burst length 1, sequential, CAS latency 3
 burst, so a 256-word burst runs on the data bus without a gap. Each burst
 opens its row with ACTIVE, runs its column commands, and closes the row with
 PRECHARGE once tRAS, tWR and the last read have allowed it. The controller
-issues AUTO REFRESH every ``REFRESH_CYCLES`` clocks (1000 at full size),
-after the burst in progress.
+issues AUTO REFRESH every ``REFRESH_CYCLES`` clocks (768 at full size),
+after the burst in progress. A refresh that falls due just as a maximum burst
+starts waits 265 clocks behind it, so the interval stays within 1033 clocks,
+under the 1054 of tREFI.
 
 After reset the controller waits ``INIT_CYCLES`` clocks (13,500, 100 us),
 then issues PRECHARGE ALL, eight AUTO REFRESH and LOAD MODE before its first

@@ -1,0 +1,167 @@
+Design review
+=============
+
+Each row is a fault shown in the plan by a concrete case, with its severity,
+the fix now in the specification, and the test or run that covers it. Rows R1
+to R14 come from the first review of the plan, and rows S1 to S5 from a second
+one. A covering test marked "open" is not yet written or has not yet passed,
+and the README lists it among the known issues.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The capture clock stops, the loss hold resets the presence divider, and
+       no toggle ever reaches the core again, so capture never relocks.
+     - high
+     - The presence divider and toggle take the power-on reset only. The hold
+       is released 256 core clocks (4.7 us) after the toggle runs again.
+     - TB_R1
+   * - R2
+     - A reset of one side of the capture FIFO leaves the other side's pointer
+       at 290, so the reader drains 734 stale words.
+     - high
+     - Every dual-clock FIFO clears both sides through a four-phase clear
+       handshake and stays closed until both sides are out of reset.
+     - TB_R2
+   * - R3
+     - A memory reset in mid-burst leaves a client 156 words short of its
+       read for ever.
+     - high
+     - Each bridge gives its client a far-reset pulse. The client drops its
+       outstanding requests and restarts at its next field or frame.
+     - TB_R3
+   * - R4
+     - The core takes fields n, n+3, n+6 of alternating parity with no way to
+       know their parity, and one history plane mixes both parities.
+     - high
+     - START carries the parity and sequence, DONE carries them to the ring
+       manager, and history has one plane for each parity.
+     - TB_R4
+   * - R5
+     - A phase enable on the 148.5 MHz clock times the two-pixel output logic
+       at 6.73 ns instead of its silicon 13.47 ns.
+     - high
+     - The output logic runs on the 74.25 MHz PLL output through the divider
+       wrapper, and only I/O cells run at 148.5 MHz.
+     - RUN_PNR
+   * - R6
+     - A 1080p30 frame of 4,147,200 B overruns a field slot of 2,073,600 B.
+     - medium
+     - Slots are one frame each, and a bypass job holds F0 only.
+     - TB_R6
+   * - R7
+     - A capture that waits for the next F-bit change completes its first
+       field 2 lines before the two-field limit.
+     - medium
+     - Capture starts at the first active line of the next field. The
+       specification records the 1080i60 and 1080p30 arithmetic.
+     - TB_R7
+   * - R8
+     - Super-white 0x3FB rounds to 0xFF and leaves as 0x3FC, and a matte of
+       0xFF or 0x00 does the same, forming a false TRS.
+     - medium
+     - Capture saturates to 1 to 254, and the formatter clamps active samples
+       to 0x004 to 0x3FB.
+     - TB_R8
+   * - R9
+     - An output reset in mid-frame makes the owner show a half-written
+       buffer.
+     - medium
+     - Every message carries its index, and the owner shows the matte until
+       the first DONE after its reset.
+     - MODEL, TB_R9
+   * - R10
+     - A Gray pointer stepping every 7.41 ns was allowed 18.52 ns of routed
+       delay, so two of its bits could be sampled from different steps.
+     - medium
+     - Gray pointers and handshake payloads are bounded by the smaller of the
+       two periods, for delay and for skew.
+     - RUN_CDC, FAULT_CDC
+   * - R11
+     - A 256-word write burst granted before its data arrives holds channel B
+       for 4.74 us while the output FIFO drains.
+     - medium
+     - A write burst is granted only when its whole length is in the port's
+       write FIFO.
+     - ASSERT_R11
+   * - R12
+     - The USB and BT.1120 inputs miss hold on a primary clock with no
+       input delay.
+     - medium
+     - Every data and flag input of both ports uses the fixed input delay.
+     - BUDGET_IO
+   * - R13
+     - The loss hold wipes the capture trace that recorded the loss.
+     - medium
+     - Trace control and status take the power-on reset only, and a unit is
+       forced to stopped when its domain is reset.
+     - open (trace units not built)
+   * - R14
+     - The loss hold, soft resets and PLL locks cross domains but are not in
+       the crossing table.
+     - low
+     - The table lists each reset path and its synchronizer.
+     - RUN_CDC
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A reset of one domain clears the FIFO pointers of a running
+       neighbour asynchronously, so the arbiter samples a flag in the middle
+       of its change.
+     - high
+     - No pointer of a running side changes asynchronously. A reset only
+       raises the clear request, and each side clears its own pointers
+       synchronously inside the handshake.
+     - TB_S1
+   * - S2
+     - A core reset in mid-burst reopens the F0 port while the controller is
+       still returning 139 words of the old burst.
+     - high
+     - The controller finishes the burst with reads dropped and writes masked
+       by DQM, and the bridge stays closed until the burst is over.
+     - TB_S2
+   * - S3
+     - A silicon pin serializer makes its own divide-by-two on the opposite
+       edge and sends pixel 1 before pixel 0.
+     - medium
+     - The divided clock leaves the subsystem with the video pair
+       (``vout_clk``), and the serializer takes its phase from it.
+     - TB_S3
+   * - S4
+     - A register write that timed out during a capture reset is performed
+       when the clock returns, or its late acknowledge completes the next
+       access.
+     - medium
+     - A slave leaving reset waits for the request to fall before it accepts
+       one. The master reports a timeout until it has seen the acknowledge
+       low and discards an acknowledge it is not waiting for.
+     - TB_S4
+   * - S5
+     - History planes hold power-up garbage, or history of a picture from
+       before an input loss, and the first frames differ between power-ups.
+     - medium
+     - A valid flag for each plane, cleared by reset, loss, a bypass job, an
+       epoch change or an abandoned job, and set when a whole plane has been
+       written. An invalid plane reads as 0.
+     - TB_S5

@@ -1,0 +1,77 @@
+// One side of the four-phase clear handshake of a dual-clock FIFO.
+module vpu_fifo_clear (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic hold,       // delay our clear and acknowledge
+  input  logic far_req,    // far side, asynchronous
+  input  logic far_ack,    // far side, asynchronous
+  output logic clear_req,
+  output logic clear_ack,
+  output logic clear,      // clear our pointers at this edge
+  output logic open,
+  output logic far_reset
+);
+
+  logic far_req_seen;
+  logic far_ack_seen;
+
+  vpu_sync #(.WIDTH(2)) u_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({far_req, far_ack}),
+    .q     ({far_req_seen, far_ack_seen})
+  );
+
+  // STATE
+  logic req_cleared;   // pointers cleared, clear_req falls next
+  logic wait_ack_low;
+  logic ack_cleared;   // pointers cleared, clear_ack rises next
+  logic far_pending;   // the clear in progress was requested by the far side
+
+  logic req_clear;
+  logic ack_clear;
+
+  assign req_clear = clear_req && !req_cleared && far_ack_seen && !hold;
+  assign ack_clear = far_req_seen && !clear_ack && !ack_cleared && !hold;
+  assign clear     = req_clear || ack_clear;
+
+  // Reset raises our request at once and leaves the pointers alone, so the
+  // far side never sees them move before it has closed.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      clear_req    <= 1'b1;
+      req_cleared  <= 1'b0;
+      wait_ack_low <= 1'b0;
+      clear_ack    <= 1'b0;
+      ack_cleared  <= 1'b0;
+      far_pending  <= 1'b0;
+    end else begin
+      // OWN REQUEST
+      if (req_clear)
+        req_cleared <= 1'b1;
+      if (req_cleared) begin
+        clear_req    <= 1'b0;
+        req_cleared  <= 1'b0;
+        wait_ack_low <= 1'b1;
+      end
+      if (wait_ack_low && !far_ack_seen)
+        wait_ack_low <= 1'b0;
+
+      // FAR REQUEST
+      if (ack_clear)
+        ack_cleared <= 1'b1;
+      if (ack_cleared) begin
+        clear_ack   <= 1'b1;
+        ack_cleared <= 1'b0;
+        far_pending <= 1'b1;
+      end
+      if (clear_ack && !far_req_seen)
+        clear_ack <= 1'b0;
+      if (open)
+        far_pending <= 1'b0;
+    end
+
+  assign open      = !clear_req && !wait_ack_low && !far_req_seen && !ack_cleared && !clear_ack;
+  assign far_reset = open && far_pending;
+
+endmodule

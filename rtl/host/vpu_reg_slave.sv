@@ -1,0 +1,82 @@
+// Register bus slave of one domain, behind the host request and acknowledge crossing.
+module vpu_reg_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        req,           // host domain, asynchronous
+  input  logic [44:0] req_payload,   // {write, addr[11:0], wdata[31:0]}
+  output logic        ack,
+  output logic [32:0] ack_payload,   // {error, rdata[31:0]}
+  output logic        reg_wr,
+  output logic        reg_rd,
+  output logic [11:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_err
+);
+
+  logic req_seen;
+
+  vpu_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_seen)
+  );
+
+  typedef enum logic [2:0] {
+    WAIT_LOW,   // out of reset, a request raised before it is ignored
+    IDLE,
+    STROBE,
+    SAMPLE,
+    ACKED
+  } state_t;
+
+  state_t state;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state  <= WAIT_LOW;
+      ack    <= 1'b0;
+      reg_wr <= 1'b0;
+      reg_rd <= 1'b0;
+    end else begin
+      reg_wr <= 1'b0;
+      reg_rd <= 1'b0;
+      case (state)
+        WAIT_LOW:
+          if (!req_seen) state <= IDLE;
+        IDLE:
+          if (req_seen) begin
+            reg_wr <= req_payload[44];
+            reg_rd <= !req_payload[44];
+            state  <= STROBE;
+          end
+        STROBE:
+          state <= SAMPLE;
+        SAMPLE: begin
+          ack   <= 1'b1;
+          state <= ACKED;
+        end
+        ACKED:
+          if (!req_seen) begin
+            ack   <= 1'b0;
+            state <= IDLE;
+          end
+        default:
+          state <= WAIT_LOW;
+      endcase
+    end
+
+  // The payload has been stable since the request rose, two clocks before
+  // it is seen here.
+  always_ff @(posedge clk)
+    if (state == IDLE && req_seen) begin
+      reg_addr  <= req_payload[43:32];
+      reg_wdata <= req_payload[31:0];
+    end
+
+  always_ff @(posedge clk)
+    if (state == SAMPLE)
+      ack_payload <= {reg_err, reg_rdata};
+
+endmodule

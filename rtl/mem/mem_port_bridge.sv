@@ -1,0 +1,272 @@
+// Port bridge between a memory client and the channel arbiter.
+module mem_port_bridge #(
+  parameter int CMD_DEPTH = 16,
+  parameter int WR_DEPTH  = 512,
+  parameter int RD_DEPTH  = 512,
+  parameter bit HAS_WR    = 1,
+  parameter bit HAS_RD    = 1
+) (
+  // client side
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  logic        cmd_write,
+  input  logic [23:0] cmd_addr,
+  input  logic [8:0]  cmd_len,
+  input  logic        wr_valid,
+  output logic        wr_ready,
+  input  logic [31:0] wr_data,
+  output logic        rd_valid,
+  input  logic        rd_ready,
+  output logic [31:0] rd_data,
+  output logic        port_open,
+  output logic        far_reset,
+  output logic        wr_ack,
+
+  // memory side
+  input  logic        m_clk,
+  input  logic        m_rst_n,
+  output logic        m_cmd_valid,
+  output logic        m_cmd_write,
+  output logic [23:0] m_cmd_addr,
+  output logic [8:0]  m_cmd_len,
+  input  logic        m_cmd_pop,
+  output logic [10:0] m_wr_count,
+  input  logic        m_wr_pop,
+  output logic [31:0] m_wr_data,
+  output logic [10:0] m_rd_space,
+  input  logic        m_rd_push,
+  input  logic [31:0] m_rd_data,
+  output logic        m_port_open,
+  input  logic        m_burst_busy,
+  input  logic        m_wr_done
+);
+
+  localparam int CMD_AW = $clog2(CMD_DEPTH);
+  localparam int WR_AW  = $clog2(WR_DEPTH);
+  localparam int RD_AW  = $clog2(RD_DEPTH);
+
+  if (WR_DEPTH > 1024 || RD_DEPTH > 1024) begin : g_depth_check
+    $error("mem_port_bridge: the arbiter counts carry at most 1024 words");
+  end
+
+  // Opens and far resets of every FIFO, as {command, write, read, ack}
+  logic [3:0] c_open, c_far, m_open;
+
+  // COMMAND FIFO
+  logic              cmd_full, cmd_empty;
+  logic [33:0]       cmd_head;
+  logic [CMD_AW:0]   cmd_wcount, cmd_rcount;
+  logic              cmd_r_far;
+
+  vpu_dcfifo #(.WIDTH(34), .DEPTH(CMD_DEPTH), .USE_RAM(CMD_DEPTH > 16)) cmd_fifo (
+    .wclk        (clk),
+    .wrst_n      (rst_n),
+    .w_hold      (1'b0),
+    .wr_en       (cmd_valid && cmd_ready),
+    .wr_data     ({cmd_write, cmd_addr, cmd_len}),
+    .wr_full     (cmd_full),
+    .wr_count    (cmd_wcount),
+    .w_open      (c_open[0]),
+    .w_far_reset (c_far[0]),
+    .rclk        (m_clk),
+    .rrst_n      (m_rst_n),
+    .r_hold      (m_burst_busy),
+    .rd_en       (m_cmd_pop),
+    .rd_data     (cmd_head),
+    .rd_empty    (cmd_empty),
+    .rd_count    (cmd_rcount),
+    .r_open      (m_open[0]),
+    .r_far_reset (cmd_r_far)
+  );
+
+  assign cmd_ready   = port_open && !cmd_full;
+  assign m_cmd_valid = !cmd_empty;
+  assign {m_cmd_write, m_cmd_addr, m_cmd_len} = cmd_head;
+
+  // WRITE DATA AND ACKNOWLEDGE
+  if (HAS_WR) begin : g_write
+    logic             wr_full, wr_empty;
+    logic [WR_AW:0]   wr_wcount, wr_rcount;
+    logic             wr_r_far;
+    logic             ack_full, ack_empty;
+    logic             ack_word;
+    logic [2:0]       ack_wcount, ack_rcount;
+    logic             ack_w_far;
+
+    vpu_dcfifo #(.WIDTH(32), .DEPTH(WR_DEPTH), .USE_RAM(1)) write_fifo (
+      .wclk        (clk),
+      .wrst_n      (rst_n),
+      .w_hold      (1'b0),
+      .wr_en       (wr_valid && wr_ready),
+      .wr_data     (wr_data),
+      .wr_full     (wr_full),
+      .wr_count    (wr_wcount),
+      .w_open      (c_open[1]),
+      .w_far_reset (c_far[1]),
+      .rclk        (m_clk),
+      .rrst_n      (m_rst_n),
+      .r_hold      (m_burst_busy),
+      .rd_en       (m_wr_pop),
+      .rd_data     (m_wr_data),
+      .rd_empty    (wr_empty),
+      .rd_count    (wr_rcount),
+      .r_open      (m_open[1]),
+      .r_far_reset (wr_r_far)
+    );
+
+    assign wr_ready   = port_open && !wr_full;
+    assign m_wr_count = 11'(wr_rcount);
+
+    // One entry per write burst finished on the SDRAM bus. The client pops
+    // every clock, so four entries cannot fill at the burst rate.
+    vpu_dcfifo #(.WIDTH(1), .DEPTH(4), .USE_RAM(0)) ack_fifo (
+      .wclk        (m_clk),
+      .wrst_n      (m_rst_n),
+      .w_hold      (m_burst_busy),
+      .wr_en       (m_wr_done),
+      .wr_data     (1'b1),
+      .wr_full     (ack_full),
+      .wr_count    (ack_wcount),
+      .w_open      (m_open[3]),
+      .w_far_reset (ack_w_far),
+      .rclk        (clk),
+      .rrst_n      (rst_n),
+      .r_hold      (1'b0),
+      .rd_en       (!ack_empty),
+      .rd_data     (ack_word),
+      .rd_empty    (ack_empty),
+      .rd_count    (ack_rcount),
+      .r_open      (c_open[3]),
+      .r_far_reset (c_far[3])
+    );
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) wr_ack <= 1'b0;
+      else        wr_ack <= !ack_empty && ack_word;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_write;   // status the bridge does not need
+    assign unused_write = ^{wr_empty, wr_wcount, wr_r_far, ack_full, ack_wcount, ack_rcount, ack_w_far};
+    /* verilator lint_on UNUSEDSIGNAL */
+  end else begin : g_no_write
+    assign wr_ready   = 1'b0;
+    assign wr_ack     = 1'b0;
+    assign m_wr_count = '0;
+    assign m_wr_data  = '0;
+    assign c_open[1]  = 1'b1;
+    assign c_open[3]  = 1'b1;
+    assign c_far[1]   = 1'b0;
+    assign c_far[3]   = 1'b0;
+    assign m_open[1]  = 1'b1;
+    assign m_open[3]  = 1'b1;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_write;   // write inputs of a read-only port
+    assign unused_write = ^{wr_valid, wr_data, m_wr_pop, m_wr_done};
+    /* verilator lint_on UNUSEDSIGNAL */
+  end
+
+  // READ DATA
+  if (HAS_RD) begin : g_read
+    logic             rd_full, rd_empty;
+    logic [RD_AW:0]   rd_wcount, rd_rcount;
+    logic             rd_w_far;
+    logic [11:0]      pending;     // words granted but not yet pushed
+    logic [11:0]      space;
+    logic             cmd_take;
+
+    assign cmd_take = m_cmd_pop && !cmd_empty;
+
+    vpu_dcfifo #(.WIDTH(32), .DEPTH(RD_DEPTH), .USE_RAM(1)) read_fifo (
+      .wclk        (m_clk),
+      .wrst_n      (m_rst_n),
+      .w_hold      (m_burst_busy),
+      .wr_en       (m_rd_push),
+      .wr_data     (m_rd_data),
+      .wr_full     (rd_full),
+      .wr_count    (rd_wcount),
+      .w_open      (m_open[2]),
+      .w_far_reset (rd_w_far),
+      .rclk        (clk),
+      .rrst_n      (rst_n),
+      .r_hold      (1'b0),
+      .rd_en       (rd_ready && rd_valid),
+      .rd_data     (rd_data),
+      .rd_empty    (rd_empty),
+      .rd_count    (rd_rcount),
+      .r_open      (c_open[2]),
+      .r_far_reset (c_far[2])
+    );
+
+    assign rd_valid = port_open && !rd_empty;
+
+    // The arbiter never pushes to a closed port, so the reservation is
+    // dropped whenever the port closes.
+    always_ff @(posedge m_clk or negedge m_rst_n)
+      if (!m_rst_n)
+        pending <= '0;
+      else if (!m_port_open)
+        pending <= '0;
+      else
+        pending <= pending + ((cmd_take && !m_cmd_write) ? 12'(m_cmd_len) : 12'd0)
+                           - (m_rd_push ? 12'd1 : 12'd0);
+
+    assign space      = 12'(RD_DEPTH) - 12'(rd_wcount) - pending;
+    assign m_rd_space = space[10:0];
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_read;   // status the bridge does not need
+    assign unused_read = ^{rd_full, rd_rcount, rd_w_far, space[11]};
+    /* verilator lint_on UNUSEDSIGNAL */
+  end else begin : g_no_read
+    assign rd_valid   = 1'b0;
+    assign rd_data    = '0;
+    assign m_rd_space = '0;
+    assign c_open[2]  = 1'b1;
+    assign c_far[2]   = 1'b0;
+    assign m_open[2]  = 1'b1;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_read;   // read inputs of a write-only port
+    assign unused_read = ^{rd_ready, m_rd_push, m_rd_data};
+    /* verilator lint_on UNUSEDSIGNAL */
+  end
+
+  // PORT STATE
+  // The memory side open is left combinational, so the arbiter masks a
+  // burst in the same clock as the first FIFO closes.
+  assign m_port_open = &m_open;
+
+  // A far reset is signalled one clock before the port opens, so a client
+  // drops its old requests before any of them can be taken.
+  logic far_seen;   // a FIFO reopened after a far reset while the port was closed
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      port_open <= 1'b0;
+      far_reset <= 1'b0;
+      far_seen  <= 1'b0;
+    end else begin
+      far_reset <= 1'b0;
+      if (!(&c_open)) begin
+        port_open <= 1'b0;
+        if (|c_far)
+          far_seen <= 1'b1;
+      end else if (!port_open) begin
+        if (far_seen || |c_far) begin
+          far_reset <= 1'b1;
+          far_seen  <= 1'b0;
+        end else begin
+          port_open <= 1'b1;
+        end
+      end
+    end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_command;   // status the bridge does not need
+  assign unused_command = ^{cmd_wcount, cmd_rcount, cmd_r_far};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

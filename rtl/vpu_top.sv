@@ -1,0 +1,886 @@
+// Video subsystem top: capture, field store, deinterlacer, frame store and output.
+module vpu_top #(
+  parameter int H_ACTIVE       = 1920,
+  parameter int V_ACTIVE       = 1080,
+  parameter int H_TOTAL        = 2200,
+  parameter int V_TOTAL        = 1125,
+  parameter int V_START        = 42,
+  parameter int INIT_CYCLES    = 13500,
+  parameter int REFRESH_CYCLES = 768,
+  parameter int LOSS_CYCLES    = 128,
+  parameter int RETURN_CYCLES  = 256,
+  parameter int REG_TIMEOUT    = 1024
+) (
+  input  logic        cap_clk,
+  input  logic        core_clk,
+  input  logic        mem_clk,
+  input  logic        out_clk_fast,
+  input  logic        out_clk_aligned,
+  input  logic        host_clk,
+  input  logic        arst_n,
+
+  input  logic [19:0] vin_data,
+  output logic        vout_clk,
+  output logic [19:0] vout_pix0,
+  output logic [19:0] vout_pix1,
+
+  output logic        sda_cs_n,
+  output logic        sda_ras_n,
+  output logic        sda_cas_n,
+  output logic        sda_we_n,
+  output logic        sda_cke,
+  output logic [1:0]  sda_ba,
+  output logic [12:0] sda_addr,
+  output logic [3:0]  sda_dqm,
+  output logic [31:0] sda_dq_out,
+  output logic        sda_dq_oe,
+  input  logic [31:0] sda_dq_in,
+
+  output logic        sdb_cs_n,
+  output logic        sdb_ras_n,
+  output logic        sdb_cas_n,
+  output logic        sdb_we_n,
+  output logic        sdb_cke,
+  output logic [1:0]  sdb_ba,
+  output logic [12:0] sdb_addr,
+  output logic [3:0]  sdb_dqm,
+  output logic [31:0] sdb_dq_out,
+  output logic        sdb_dq_oe,
+  input  logic [31:0] sdb_dq_in,
+
+  input  logic [7:0]  usb_d_in,
+  output logic [7:0]  usb_d_out,
+  output logic        usb_d_oe,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        i2c_scl_in,                 // I2C master not yet built
+  input  logic        i2c_sda_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        i2c_scl_oe,
+  output logic        i2c_sda_oe
+);
+
+  // Unused FIFO levels, scratch registers and the sides of the port arrays
+  // that a client does not use are left open here on purpose.
+  /* verilator lint_off PINCONNECTEMPTY */
+  /* verilator lint_off UNUSEDSIGNAL */
+
+  // OUTPUT CLOCK
+
+  logic out_clk;
+
+  vpu_clk_div2 output_divider (
+    .clk_fast   (out_clk_fast),
+    .clk_aligned(out_clk_aligned),
+    .clk_out    (out_clk)
+  );
+
+  assign vout_clk = out_clk;
+
+  // RESETS
+
+  logic [3:0] soft_reset;                 // capture, memory, core, output
+  logic       cap_hold;
+  logic       cap_por_n, cap_rst_n, mem_rst_n, core_rst_n, out_rst_n, host_rst_n;
+
+  vpu_reset_sync cap_por_sync  (.clk(cap_clk),  .arst_n(arst_n),                                 .rst_n(cap_por_n));
+  vpu_reset_sync cap_rst_sync  (.clk(cap_clk),  .arst_n(arst_n & ~soft_reset[0] & ~cap_hold),    .rst_n(cap_rst_n));
+  vpu_reset_sync mem_rst_sync  (.clk(mem_clk),  .arst_n(arst_n & ~soft_reset[1]),                .rst_n(mem_rst_n));
+  vpu_reset_sync core_rst_sync (.clk(core_clk), .arst_n(arst_n & ~soft_reset[2]),                .rst_n(core_rst_n));
+  vpu_reset_sync out_rst_sync  (.clk(out_clk),  .arst_n(arst_n & ~soft_reset[3]),                .rst_n(out_rst_n));
+  vpu_reset_sync host_rst_sync (.clk(host_clk), .arst_n(arst_n),                                 .rst_n(host_rst_n));
+
+  // CHANNEL PORT ARRAYS
+
+  localparam int NA = 6;
+  localparam int NB = 3;
+
+  logic [NA-1:0]    a_cmd_valid, a_cmd_write, a_cmd_pop, a_wr_pop, a_rd_push, a_port_open, a_burst_busy, a_wr_done;
+  logic [NA*24-1:0] a_cmd_addr;
+  logic [NA*9-1:0]  a_cmd_len;
+  logic [NA*11-1:0] a_wr_count, a_rd_space;
+  logic [NA*32-1:0] a_wr_data;
+  logic [31:0]      a_rd_data;
+
+  logic [NB-1:0]    b_cmd_valid, b_cmd_write, b_cmd_pop, b_wr_pop, b_rd_push, b_port_open, b_burst_busy, b_wr_done;
+  logic [NB*24-1:0] b_cmd_addr;
+  logic [NB*9-1:0]  b_cmd_len;
+  logic [NB*11-1:0] b_wr_count, b_rd_space;
+  logic [NB*32-1:0] b_wr_data;
+  logic [31:0]      b_rd_data;
+
+  // CLIENT SIDES
+
+  // Channel A: 0 field writer, 1 F0, 2 F-1 and F-2, 3 history, 4 graphics, 5 host
+  // Channel B: 0 frame reader, 1 frame writer, 2 host
+  logic [NA-1:0]    ac_cmd_valid, ac_cmd_ready, ac_cmd_write, ac_wr_valid, ac_wr_ready;
+  logic [NA-1:0]    ac_rd_valid, ac_rd_ready, ac_port_open, ac_far_reset, ac_wr_ack;
+  logic [NA*24-1:0] ac_cmd_addr;
+  logic [NA*9-1:0]  ac_cmd_len;
+  logic [NA*32-1:0] ac_wr_data, ac_rd_data;
+
+  logic [NB-1:0]    bc_cmd_valid, bc_cmd_ready, bc_cmd_write, bc_wr_valid, bc_wr_ready;
+  logic [NB-1:0]    bc_rd_valid, bc_rd_ready, bc_port_open, bc_far_reset, bc_wr_ack;
+  logic [NB*24-1:0] bc_cmd_addr;
+  logic [NB*9-1:0]  bc_cmd_len;
+  logic [NB*32-1:0] bc_wr_data, bc_rd_data;
+
+  // PORT BRIDGES
+
+  logic [NA-1:0] a_client_clk, a_client_rst_n;
+  logic [NB-1:0] b_client_clk, b_client_rst_n;
+
+  assign a_client_clk   = {host_clk,   core_clk,   core_clk,   core_clk,   core_clk,   mem_clk};
+  assign a_client_rst_n = {host_rst_n, core_rst_n, core_rst_n, core_rst_n, core_rst_n, mem_rst_n};
+  assign b_client_clk   = {host_clk,   core_clk,   out_clk};
+  assign b_client_rst_n = {host_rst_n, core_rst_n, out_rst_n};
+
+  localparam bit [NA-1:0] A_HAS_WR = 6'b101001;
+  localparam bit [NA-1:0] A_HAS_RD = 6'b111110;
+  localparam bit [NB-1:0] B_HAS_WR = 3'b110;
+  localparam bit [NB-1:0] B_HAS_RD = 3'b101;
+
+  for (genvar port = 0; port < NA; port++) begin : g_bridge_a
+    if (port == 4) begin : g_unused
+      // Graphics plane port, closed until its client is built
+      assign a_cmd_valid[port]         = 1'b0;
+      assign a_cmd_write[port]         = 1'b0;
+      assign a_cmd_addr[port*24 +: 24] = '0;
+      assign a_cmd_len[port*9 +: 9]    = '0;
+      assign a_wr_count[port*11 +: 11] = '0;
+      assign a_wr_data[port*32 +: 32]  = '0;
+      assign a_rd_space[port*11 +: 11] = '0;
+      assign a_port_open[port]         = 1'b0;
+      assign ac_cmd_ready[port]        = 1'b0;
+      assign ac_wr_ready[port]         = 1'b0;
+      assign ac_rd_valid[port]         = 1'b0;
+      assign ac_rd_data[port*32 +: 32] = '0;
+      assign ac_port_open[port]        = 1'b0;
+      assign ac_far_reset[port]        = 1'b0;
+      assign ac_wr_ack[port]           = 1'b0;
+    end else begin : g_bridge
+      mem_port_bridge #(
+        .HAS_WR(A_HAS_WR[port]),
+        .HAS_RD(A_HAS_RD[port])
+      ) bridge (
+        .clk          (a_client_clk[port]),
+        .rst_n        (a_client_rst_n[port]),
+        .cmd_valid    (ac_cmd_valid[port]),
+        .cmd_ready    (ac_cmd_ready[port]),
+        .cmd_write    (ac_cmd_write[port]),
+        .cmd_addr     (ac_cmd_addr[port*24 +: 24]),
+        .cmd_len      (ac_cmd_len[port*9 +: 9]),
+        .wr_valid     (ac_wr_valid[port]),
+        .wr_ready     (ac_wr_ready[port]),
+        .wr_data      (ac_wr_data[port*32 +: 32]),
+        .rd_valid     (ac_rd_valid[port]),
+        .rd_ready     (ac_rd_ready[port]),
+        .rd_data      (ac_rd_data[port*32 +: 32]),
+        .port_open    (ac_port_open[port]),
+        .far_reset    (ac_far_reset[port]),
+        .wr_ack       (ac_wr_ack[port]),
+        .m_clk        (mem_clk),
+        .m_rst_n      (mem_rst_n),
+        .m_cmd_valid  (a_cmd_valid[port]),
+        .m_cmd_write  (a_cmd_write[port]),
+        .m_cmd_addr   (a_cmd_addr[port*24 +: 24]),
+        .m_cmd_len    (a_cmd_len[port*9 +: 9]),
+        .m_cmd_pop    (a_cmd_pop[port]),
+        .m_wr_count   (a_wr_count[port*11 +: 11]),
+        .m_wr_pop     (a_wr_pop[port]),
+        .m_wr_data    (a_wr_data[port*32 +: 32]),
+        .m_rd_space   (a_rd_space[port*11 +: 11]),
+        .m_rd_push    (a_rd_push[port]),
+        .m_rd_data    (a_rd_data),
+        .m_port_open  (a_port_open[port]),
+        .m_burst_busy (a_burst_busy[port]),
+        .m_wr_done    (a_wr_done[port])
+      );
+    end
+  end
+
+  for (genvar port = 0; port < NB; port++) begin : g_bridge_b
+    mem_port_bridge #(
+      .RD_DEPTH(port == 0 ? 1024 : 512),
+      .HAS_WR  (B_HAS_WR[port]),
+      .HAS_RD  (B_HAS_RD[port])
+    ) bridge (
+      .clk          (b_client_clk[port]),
+      .rst_n        (b_client_rst_n[port]),
+      .cmd_valid    (bc_cmd_valid[port]),
+      .cmd_ready    (bc_cmd_ready[port]),
+      .cmd_write    (bc_cmd_write[port]),
+      .cmd_addr     (bc_cmd_addr[port*24 +: 24]),
+      .cmd_len      (bc_cmd_len[port*9 +: 9]),
+      .wr_valid     (bc_wr_valid[port]),
+      .wr_ready     (bc_wr_ready[port]),
+      .wr_data      (bc_wr_data[port*32 +: 32]),
+      .rd_valid     (bc_rd_valid[port]),
+      .rd_ready     (bc_rd_ready[port]),
+      .rd_data      (bc_rd_data[port*32 +: 32]),
+      .port_open    (bc_port_open[port]),
+      .far_reset    (bc_far_reset[port]),
+      .wr_ack       (bc_wr_ack[port]),
+      .m_clk        (mem_clk),
+      .m_rst_n      (mem_rst_n),
+      .m_cmd_valid  (b_cmd_valid[port]),
+      .m_cmd_write  (b_cmd_write[port]),
+      .m_cmd_addr   (b_cmd_addr[port*24 +: 24]),
+      .m_cmd_len    (b_cmd_len[port*9 +: 9]),
+      .m_cmd_pop    (b_cmd_pop[port]),
+      .m_wr_count   (b_wr_count[port*11 +: 11]),
+      .m_wr_pop     (b_wr_pop[port]),
+      .m_wr_data    (b_wr_data[port*32 +: 32]),
+      .m_rd_space   (b_rd_space[port*11 +: 11]),
+      .m_rd_push    (b_rd_push[port]),
+      .m_rd_data    (b_rd_data),
+      .m_port_open  (b_port_open[port]),
+      .m_burst_busy (b_burst_busy[port]),
+      .m_wr_done    (b_wr_done[port])
+    );
+  end
+
+  // SDRAM CHANNELS
+
+  logic init_done_a, init_done_b, ev_refresh_a, ev_refresh_b;
+
+  mem_channel #(
+    .NPORTS        (NA),
+    .INIT_CYCLES   (INIT_CYCLES),
+    .REFRESH_CYCLES(REFRESH_CYCLES)
+  ) channel_a (
+    .clk          (mem_clk),
+    .rst_n        (mem_rst_n),
+    .p_cmd_valid  (a_cmd_valid),
+    .p_cmd_write  (a_cmd_write),
+    .p_cmd_addr   (a_cmd_addr),
+    .p_cmd_len    (a_cmd_len),
+    .p_cmd_pop    (a_cmd_pop),
+    .p_wr_count   (a_wr_count),
+    .p_wr_pop     (a_wr_pop),
+    .p_wr_data    (a_wr_data),
+    .p_rd_space   (a_rd_space),
+    .p_rd_push    (a_rd_push),
+    .p_rd_data    (a_rd_data),
+    .p_port_open  (a_port_open),
+    .p_burst_busy (a_burst_busy),
+    .p_wr_done    (a_wr_done),
+    .cs_n         (sda_cs_n),
+    .ras_n        (sda_ras_n),
+    .cas_n        (sda_cas_n),
+    .we_n         (sda_we_n),
+    .cke          (sda_cke),
+    .ba           (sda_ba),
+    .addr         (sda_addr),
+    .dqm          (sda_dqm),
+    .dq_out       (sda_dq_out),
+    .dq_oe        (sda_dq_oe),
+    .dq_in        (sda_dq_in),
+    .init_done    (init_done_a),
+    .ev_refresh   (ev_refresh_a)
+  );
+
+  mem_channel #(
+    .NPORTS        (NB),
+    .INIT_CYCLES   (INIT_CYCLES),
+    .REFRESH_CYCLES(REFRESH_CYCLES)
+  ) channel_b (
+    .clk          (mem_clk),
+    .rst_n        (mem_rst_n),
+    .p_cmd_valid  (b_cmd_valid),
+    .p_cmd_write  (b_cmd_write),
+    .p_cmd_addr   (b_cmd_addr),
+    .p_cmd_len    (b_cmd_len),
+    .p_cmd_pop    (b_cmd_pop),
+    .p_wr_count   (b_wr_count),
+    .p_wr_pop     (b_wr_pop),
+    .p_wr_data    (b_wr_data),
+    .p_rd_space   (b_rd_space),
+    .p_rd_push    (b_rd_push),
+    .p_rd_data    (b_rd_data),
+    .p_port_open  (b_port_open),
+    .p_burst_busy (b_burst_busy),
+    .p_wr_done    (b_wr_done),
+    .cs_n         (sdb_cs_n),
+    .ras_n        (sdb_ras_n),
+    .cas_n        (sdb_cas_n),
+    .we_n         (sdb_we_n),
+    .cke          (sdb_cke),
+    .ba           (sdb_ba),
+    .addr         (sdb_addr),
+    .dqm          (sdb_dqm),
+    .dq_out       (sdb_dq_out),
+    .dq_oe        (sdb_dq_oe),
+    .dq_in        (sdb_dq_in),
+    .init_done    (init_done_b),
+    .ev_refresh   (ev_refresh_b)
+  );
+
+  // CAPTURE
+
+  logic        cap_wr_en, cap_full, cap_w_open, cap_w_far_reset;
+  logic [33:0] cap_wr_data;
+  logic [9:0]  cap_wr_count;
+  logic        presence_toggle;
+  logic        cap_locked, cap_last_parity, cap_last_progressive;
+  logic        ev_fields, ev_trs_errors, ev_line_errors, ev_field_errors, ev_overflows;
+
+  capture_rx #(
+    .H_ACTIVE(H_ACTIVE),
+    .V_ACTIVE(V_ACTIVE)
+  ) capture (
+    .clk             (cap_clk),
+    .rst_n           (cap_rst_n),
+    .por_n           (cap_por_n),
+    .vin_data        (vin_data),
+    .fifo_wr_en      (cap_wr_en),
+    .fifo_wr_data    (cap_wr_data),
+    .fifo_full       (cap_full),
+    .fifo_open       (cap_w_open),
+    .presence_toggle (presence_toggle),
+    .locked          (cap_locked),
+    .last_parity     (cap_last_parity),
+    .last_progressive(cap_last_progressive),
+    .ev_fields       (ev_fields),
+    .ev_trs_errors   (ev_trs_errors),
+    .ev_line_errors  (ev_line_errors),
+    .ev_field_errors (ev_field_errors),
+    .ev_overflows    (ev_overflows)
+  );
+
+  logic        capq_rd_en, capq_empty, capq_r_open, capq_r_far_reset;
+  logic [33:0] capq_rd_data;
+  logic [9:0]  capq_rd_count;
+
+  vpu_dcfifo #(
+    .WIDTH(34),
+    .DEPTH(512)
+  ) capture_fifo (
+    .wclk        (cap_clk),
+    .wrst_n      (cap_rst_n),
+    .w_hold      (1'b0),
+    .wr_en       (cap_wr_en),
+    .wr_data     (cap_wr_data),
+    .wr_full     (cap_full),
+    .wr_count    (cap_wr_count),
+    .w_open      (cap_w_open),
+    .w_far_reset (cap_w_far_reset),
+    .rclk        (mem_clk),
+    .rrst_n      (mem_rst_n),
+    .r_hold      (1'b0),
+    .rd_en       (capq_rd_en),
+    .rd_data     (capq_rd_data),
+    .rd_empty    (capq_empty),
+    .rd_count    (capq_rd_count),
+    .r_open      (capq_r_open),
+    .r_far_reset (capq_r_far_reset)
+  );
+
+  // FIELD RING MESSAGES
+
+  logic        ring_up_wr_en, ring_up_full, ring_up_w_open, ring_up_w_far_reset;
+  logic [31:0] ring_up_wr_data;
+  logic        ring_up_rd_en, ring_up_empty, ring_up_r_open, ring_up_r_far_reset;
+  logic [31:0] ring_up_rd_data;
+  logic        ring_dn_wr_en, ring_dn_full, ring_dn_w_open, ring_dn_w_far_reset;
+  logic [31:0] ring_dn_wr_data;
+  logic        ring_dn_rd_en, ring_dn_empty, ring_dn_r_open, ring_dn_r_far_reset;
+  logic [31:0] ring_dn_rd_data;
+
+  vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(1'b0)) ring_up_fifo (
+    .wclk(mem_clk),  .wrst_n(mem_rst_n),  .w_hold(1'b0),
+    .wr_en(ring_up_wr_en), .wr_data(ring_up_wr_data), .wr_full(ring_up_full), .wr_count(),
+    .w_open(ring_up_w_open), .w_far_reset(ring_up_w_far_reset),
+    .rclk(core_clk), .rrst_n(core_rst_n), .r_hold(1'b0),
+    .rd_en(ring_up_rd_en), .rd_data(ring_up_rd_data), .rd_empty(ring_up_empty), .rd_count(),
+    .r_open(ring_up_r_open), .r_far_reset(ring_up_r_far_reset)
+  );
+
+  vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(1'b0)) ring_dn_fifo (
+    .wclk(core_clk), .wrst_n(core_rst_n), .w_hold(1'b0),
+    .wr_en(ring_dn_wr_en), .wr_data(ring_dn_wr_data), .wr_full(ring_dn_full), .wr_count(),
+    .w_open(ring_dn_w_open), .w_far_reset(ring_dn_w_far_reset),
+    .rclk(mem_clk),  .rrst_n(mem_rst_n),  .r_hold(1'b0),
+    .rd_en(ring_dn_rd_en), .rd_data(ring_dn_rd_data), .rd_empty(ring_dn_empty), .rd_count(),
+    .r_open(ring_dn_r_open), .r_far_reset(ring_dn_r_far_reset)
+  );
+
+  // FIELD WRITER
+
+  logic ev_fw_fields, ev_fw_dropped;
+
+  field_writer #(
+    .H_ACTIVE(H_ACTIVE),
+    .V_ACTIVE(V_ACTIVE)
+  ) writer (
+    .clk                (mem_clk),
+    .rst_n              (mem_rst_n),
+    .rd_en              (capq_rd_en),
+    .rd_data            (capq_rd_data),
+    .rd_empty           (capq_empty),
+    .r_open             (capq_r_open),
+    .r_far_reset        (capq_r_far_reset),
+    .cmd_valid          (ac_cmd_valid[0]),
+    .cmd_ready          (ac_cmd_ready[0]),
+    .cmd_write          (ac_cmd_write[0]),
+    .cmd_addr           (ac_cmd_addr[0 +: 24]),
+    .cmd_len            (ac_cmd_len[0 +: 9]),
+    .wr_valid           (ac_wr_valid[0]),
+    .wr_ready           (ac_wr_ready[0]),
+    .wr_data            (ac_wr_data[0 +: 32]),
+    .port_open          (ac_port_open[0]),
+    .far_reset          (ac_far_reset[0]),
+    .wr_ack             (ac_wr_ack[0]),
+    .msg_out_wr_en      (ring_up_wr_en),
+    .msg_out_wr_data    (ring_up_wr_data),
+    .msg_out_wr_full    (ring_up_full),
+    .msg_out_w_open     (ring_up_w_open),
+    .msg_out_w_far_reset(ring_up_w_far_reset),
+    .msg_in_rd_en       (ring_dn_rd_en),
+    .msg_in_rd_data     (ring_dn_rd_data),
+    .msg_in_rd_empty    (ring_dn_empty),
+    .msg_in_r_open      (ring_dn_r_open),
+    .msg_in_r_far_reset (ring_dn_r_far_reset),
+    .ev_fw_fields       (ev_fw_fields),
+    .ev_fw_dropped      (ev_fw_dropped)
+  );
+
+  assign ac_rd_ready[0] = 1'b0;
+
+  // TRIPLE BUFFER MESSAGES
+
+  logic        tb_up_wr_en, tb_up_full, tb_up_w_open, tb_up_w_far_reset;
+  logic [31:0] tb_up_wr_data;
+  logic        tb_up_rd_en, tb_up_empty, tb_up_r_open, tb_up_r_far_reset;
+  logic [31:0] tb_up_rd_data;
+  logic        tb_dn_wr_en, tb_dn_full, tb_dn_w_open, tb_dn_w_far_reset;
+  logic [31:0] tb_dn_wr_data;
+  logic        tb_dn_rd_en, tb_dn_empty, tb_dn_r_open, tb_dn_r_far_reset;
+  logic [31:0] tb_dn_rd_data;
+
+  vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(1'b0)) tb_up_fifo (
+    .wclk(core_clk), .wrst_n(core_rst_n), .w_hold(1'b0),
+    .wr_en(tb_up_wr_en), .wr_data(tb_up_wr_data), .wr_full(tb_up_full), .wr_count(),
+    .w_open(tb_up_w_open), .w_far_reset(tb_up_w_far_reset),
+    .rclk(out_clk),  .rrst_n(out_rst_n),  .r_hold(1'b0),
+    .rd_en(tb_up_rd_en), .rd_data(tb_up_rd_data), .rd_empty(tb_up_empty), .rd_count(),
+    .r_open(tb_up_r_open), .r_far_reset(tb_up_r_far_reset)
+  );
+
+  vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(1'b0)) tb_dn_fifo (
+    .wclk(out_clk),  .wrst_n(out_rst_n),  .w_hold(1'b0),
+    .wr_en(tb_dn_wr_en), .wr_data(tb_dn_wr_data), .wr_full(tb_dn_full), .wr_count(),
+    .w_open(tb_dn_w_open), .w_far_reset(tb_dn_w_far_reset),
+    .rclk(core_clk), .rrst_n(core_rst_n), .r_hold(1'b0),
+    .rd_en(tb_dn_rd_en), .rd_data(tb_dn_rd_data), .rd_empty(tb_dn_empty), .rd_count(),
+    .r_open(tb_dn_r_open), .r_far_reset(tb_dn_r_far_reset)
+  );
+
+  // CORE CONTROL
+
+  logic        job_start, job_parity, job_hist_valid, job_abort, job_done, job_hist_written;
+  logic [1:0]  job_mode;
+  logic [23:0] job_f0_base, job_f1_base, job_f2_base, job_hist_base, job_buf_base;
+  logic [7:0]  job_thresh;
+  logic        input_lost;
+  logic        cfg_core_control;
+  logic [7:0]  cfg_di_thresh;
+  logic        core_input_lost, core_job_running;
+  logic [1:0]  core_hist_valid;
+  logic        ev_jobs, ev_jobs_abandoned, ev_loss_events;
+  logic [31:0] core_last_job;
+
+  core_ctrl #(
+    .H_ACTIVE     (H_ACTIVE),
+    .V_ACTIVE     (V_ACTIVE),
+    .LOSS_CYCLES  (LOSS_CYCLES),
+    .RETURN_CYCLES(RETURN_CYCLES)
+  ) control (
+    .clk                 (core_clk),
+    .rst_n               (core_rst_n),
+    .presence_toggle     (presence_toggle),
+    .cap_hold            (cap_hold),
+    .input_lost          (input_lost),
+    .ring_in_rd_en       (ring_up_rd_en),
+    .ring_in_rd_data     (ring_up_rd_data),
+    .ring_in_rd_empty    (ring_up_empty),
+    .ring_in_r_open      (ring_up_r_open),
+    .ring_in_r_far_reset (ring_up_r_far_reset),
+    .ring_out_wr_en      (ring_dn_wr_en),
+    .ring_out_wr_data    (ring_dn_wr_data),
+    .ring_out_wr_full    (ring_dn_full),
+    .ring_out_w_open     (ring_dn_w_open),
+    .ring_out_w_far_reset(ring_dn_w_far_reset),
+    .tb_out_wr_en        (tb_up_wr_en),
+    .tb_out_wr_data      (tb_up_wr_data),
+    .tb_out_wr_full      (tb_up_full),
+    .tb_out_w_open       (tb_up_w_open),
+    .tb_out_w_far_reset  (tb_up_w_far_reset),
+    .tb_in_rd_en         (tb_dn_rd_en),
+    .tb_in_rd_data       (tb_dn_rd_data),
+    .tb_in_rd_empty      (tb_dn_empty),
+    .tb_in_r_open        (tb_dn_r_open),
+    .tb_in_r_far_reset   (tb_dn_r_far_reset),
+    .job_start           (job_start),
+    .job_mode            (job_mode),
+    .job_parity          (job_parity),
+    .job_hist_valid      (job_hist_valid),
+    .job_f0_base         (job_f0_base),
+    .job_f1_base         (job_f1_base),
+    .job_f2_base         (job_f2_base),
+    .job_hist_base       (job_hist_base),
+    .job_buf_base        (job_buf_base),
+    .job_thresh          (job_thresh),
+    .job_abort           (job_abort),
+    .job_done            (job_done),
+    .job_hist_written    (job_hist_written),
+    .port_far_reset      ({bc_far_reset[1], ac_far_reset[3], ac_far_reset[2], ac_far_reset[1]}),
+    .port_open           ({bc_port_open[1], ac_port_open[3], ac_port_open[2], ac_port_open[1]}),
+    .cfg_control         (cfg_core_control),
+    .cfg_di_thresh       (cfg_di_thresh),
+    .status              ({core_job_running, core_hist_valid, core_input_lost}),
+    .ev_jobs             (ev_jobs),
+    .ev_jobs_abandoned   (ev_jobs_abandoned),
+    .ev_loss_events      (ev_loss_events),
+    .last_job            (core_last_job)
+  );
+
+  // DEINTERLACER
+
+  logic        di_valid, di_ready;
+  logic [31:0] di_data;
+
+  deint #(
+    .H_ACTIVE(H_ACTIVE),
+    .V_ACTIVE(V_ACTIVE)
+  ) deinterlacer (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .job_start       (job_start),
+    .job_mode        (job_mode),
+    .job_parity      (job_parity),
+    .job_hist_valid  (job_hist_valid),
+    .job_f0_base     (job_f0_base),
+    .job_f1_base     (job_f1_base),
+    .job_f2_base     (job_f2_base),
+    .job_hist_base   (job_hist_base),
+    .job_thresh      (job_thresh),
+    .job_abort       (job_abort),
+    .job_hist_written(job_hist_written),
+    .f0_cmd_valid    (ac_cmd_valid[1]),
+    .f0_cmd_ready    (ac_cmd_ready[1]),
+    .f0_cmd_write    (ac_cmd_write[1]),
+    .f0_cmd_addr     (ac_cmd_addr[1*24 +: 24]),
+    .f0_cmd_len      (ac_cmd_len[1*9 +: 9]),
+    .f0_wr_valid     (ac_wr_valid[1]),
+    .f0_wr_ready     (ac_wr_ready[1]),
+    .f0_wr_data      (ac_wr_data[1*32 +: 32]),
+    .f0_rd_valid     (ac_rd_valid[1]),
+    .f0_rd_ready     (ac_rd_ready[1]),
+    .f0_rd_data      (ac_rd_data[1*32 +: 32]),
+    .f0_port_open    (ac_port_open[1]),
+    .f0_far_reset    (ac_far_reset[1]),
+    .f0_wr_ack       (ac_wr_ack[1]),
+    .fp_cmd_valid    (ac_cmd_valid[2]),
+    .fp_cmd_ready    (ac_cmd_ready[2]),
+    .fp_cmd_write    (ac_cmd_write[2]),
+    .fp_cmd_addr     (ac_cmd_addr[2*24 +: 24]),
+    .fp_cmd_len      (ac_cmd_len[2*9 +: 9]),
+    .fp_wr_valid     (ac_wr_valid[2]),
+    .fp_wr_ready     (ac_wr_ready[2]),
+    .fp_wr_data      (ac_wr_data[2*32 +: 32]),
+    .fp_rd_valid     (ac_rd_valid[2]),
+    .fp_rd_ready     (ac_rd_ready[2]),
+    .fp_rd_data      (ac_rd_data[2*32 +: 32]),
+    .fp_port_open    (ac_port_open[2]),
+    .fp_far_reset    (ac_far_reset[2]),
+    .fp_wr_ack       (ac_wr_ack[2]),
+    .hi_cmd_valid    (ac_cmd_valid[3]),
+    .hi_cmd_ready    (ac_cmd_ready[3]),
+    .hi_cmd_write    (ac_cmd_write[3]),
+    .hi_cmd_addr     (ac_cmd_addr[3*24 +: 24]),
+    .hi_cmd_len      (ac_cmd_len[3*9 +: 9]),
+    .hi_wr_valid     (ac_wr_valid[3]),
+    .hi_wr_ready     (ac_wr_ready[3]),
+    .hi_wr_data      (ac_wr_data[3*32 +: 32]),
+    .hi_rd_valid     (ac_rd_valid[3]),
+    .hi_rd_ready     (ac_rd_ready[3]),
+    .hi_rd_data      (ac_rd_data[3*32 +: 32]),
+    .hi_port_open    (ac_port_open[3]),
+    .hi_far_reset    (ac_far_reset[3]),
+    .hi_wr_ack       (ac_wr_ack[3]),
+    .out_valid       (di_valid),
+    .out_ready       (di_ready),
+    .out_data        (di_data)
+  );
+
+  assign ac_cmd_valid[4]         = 1'b0;
+  assign ac_cmd_write[4]         = 1'b0;
+  assign ac_cmd_addr[4*24 +: 24] = '0;
+  assign ac_cmd_len[4*9 +: 9]    = '0;
+  assign ac_wr_valid[4]          = 1'b0;
+  assign ac_wr_data[4*32 +: 32]  = '0;
+  assign ac_rd_ready[4]          = 1'b0;
+
+  // FRAME WRITER
+
+  frame_writer #(
+    .H_ACTIVE(H_ACTIVE),
+    .V_ACTIVE(V_ACTIVE)
+  ) frame_out (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .job_start    (job_start),
+    .job_buf_base (job_buf_base),
+    .job_abort    (job_abort),
+    .in_valid     (di_valid),
+    .in_ready     (di_ready),
+    .in_data      (di_data),
+    .fb_cmd_valid (bc_cmd_valid[1]),
+    .fb_cmd_ready (bc_cmd_ready[1]),
+    .fb_cmd_write (bc_cmd_write[1]),
+    .fb_cmd_addr  (bc_cmd_addr[1*24 +: 24]),
+    .fb_cmd_len   (bc_cmd_len[1*9 +: 9]),
+    .fb_wr_valid  (bc_wr_valid[1]),
+    .fb_wr_ready  (bc_wr_ready[1]),
+    .fb_wr_data   (bc_wr_data[1*32 +: 32]),
+    .fb_rd_valid  (bc_rd_valid[1]),
+    .fb_rd_ready  (bc_rd_ready[1]),
+    .fb_rd_data   (bc_rd_data[1*32 +: 32]),
+    .fb_port_open (bc_port_open[1]),
+    .fb_far_reset (bc_far_reset[1]),
+    .fb_wr_ack    (bc_wr_ack[1]),
+    .job_done     (job_done)
+  );
+
+  // OUTPUT
+
+  logic        cfg_out_control;
+  logic [23:0] cfg_matte;
+  logic        ev_frames_shown, ev_frames_repeated, ev_frames_dropped, ev_underflows, ev_matte_frames;
+  logic        out_shown_valid, out_input_lost;
+  logic [1:0]  out_shown_index;
+
+  output_path #(
+    .H_ACTIVE(H_ACTIVE),
+    .V_ACTIVE(V_ACTIVE),
+    .H_TOTAL (H_TOTAL),
+    .V_TOTAL (V_TOTAL),
+    .V_START (V_START)
+  ) output_unit (
+    .clk                (out_clk),
+    .rst_n              (out_rst_n),
+    .tb_in_rd_en        (tb_up_rd_en),
+    .tb_in_rd_data      (tb_up_rd_data),
+    .tb_in_rd_empty     (tb_up_empty),
+    .tb_in_r_open       (tb_up_r_open),
+    .tb_in_r_far_reset  (tb_up_r_far_reset),
+    .tb_out_wr_en       (tb_dn_wr_en),
+    .tb_out_wr_data     (tb_dn_wr_data),
+    .tb_out_wr_full     (tb_dn_full),
+    .tb_out_w_open      (tb_dn_w_open),
+    .tb_out_w_far_reset (tb_dn_w_far_reset),
+    .fr_cmd_valid       (bc_cmd_valid[0]),
+    .fr_cmd_ready       (bc_cmd_ready[0]),
+    .fr_cmd_write       (bc_cmd_write[0]),
+    .fr_cmd_addr        (bc_cmd_addr[0 +: 24]),
+    .fr_cmd_len         (bc_cmd_len[0 +: 9]),
+    .fr_rd_valid        (bc_rd_valid[0]),
+    .fr_rd_ready        (bc_rd_ready[0]),
+    .fr_rd_data         (bc_rd_data[0 +: 32]),
+    .fr_port_open       (bc_port_open[0]),
+    .fr_far_reset       (bc_far_reset[0]),
+    .input_lost_async   (input_lost),
+    .cfg_loss_matte     (cfg_out_control),
+    .cfg_matte          (cfg_matte),
+    .vout_pix0          (vout_pix0),
+    .vout_pix1          (vout_pix1),
+    .ev_frames_shown    (ev_frames_shown),
+    .ev_frames_repeated (ev_frames_repeated),
+    .ev_frames_dropped  (ev_frames_dropped),
+    .ev_underflows      (ev_underflows),
+    .ev_matte_frames    (ev_matte_frames),
+    .status_shown_valid (out_shown_valid),
+    .status_shown_index (out_shown_index),
+    .status_input_lost  (out_input_lost)
+  );
+
+  assign bc_wr_valid[0]         = 1'b0;
+  assign bc_wr_data[0 +: 32]    = '0;
+
+  // HOST
+
+  logic [3:0]    reg_req, reg_ack;
+  logic [4*45-1:0] reg_req_payload;
+  logic [4*33-1:0] reg_ack_payload;
+
+  host_top #(
+    .REG_TIMEOUT(REG_TIMEOUT)
+  ) host (
+    .clk             (host_clk),
+    .rst_n           (host_rst_n),
+    .usb_d_in        (usb_d_in),
+    .usb_d_out       (usb_d_out),
+    .usb_d_oe        (usb_d_oe),
+    .usb_rxf_n       (usb_rxf_n),
+    .usb_txe_n       (usb_txe_n),
+    .usb_rd_n        (usb_rd_n),
+    .usb_wr_n        (usb_wr_n),
+    .usb_oe_n        (usb_oe_n),
+    .soft_reset      (soft_reset),
+    .reg_req         (reg_req),
+    .reg_req_payload (reg_req_payload),
+    .reg_ack         (reg_ack),
+    .reg_ack_payload (reg_ack_payload),
+    .mema_cmd_valid  (ac_cmd_valid[5]),
+    .mema_cmd_ready  (ac_cmd_ready[5]),
+    .mema_cmd_write  (ac_cmd_write[5]),
+    .mema_cmd_addr   (ac_cmd_addr[5*24 +: 24]),
+    .mema_cmd_len    (ac_cmd_len[5*9 +: 9]),
+    .mema_wr_valid   (ac_wr_valid[5]),
+    .mema_wr_ready   (ac_wr_ready[5]),
+    .mema_wr_data    (ac_wr_data[5*32 +: 32]),
+    .mema_rd_valid   (ac_rd_valid[5]),
+    .mema_rd_ready   (ac_rd_ready[5]),
+    .mema_rd_data    (ac_rd_data[5*32 +: 32]),
+    .mema_port_open  (ac_port_open[5]),
+    .mema_far_reset  (ac_far_reset[5]),
+    .mema_wr_ack     (ac_wr_ack[5]),
+    .memb_cmd_valid  (bc_cmd_valid[2]),
+    .memb_cmd_ready  (bc_cmd_ready[2]),
+    .memb_cmd_write  (bc_cmd_write[2]),
+    .memb_cmd_addr   (bc_cmd_addr[2*24 +: 24]),
+    .memb_cmd_len    (bc_cmd_len[2*9 +: 9]),
+    .memb_wr_valid   (bc_wr_valid[2]),
+    .memb_wr_ready   (bc_wr_ready[2]),
+    .memb_wr_data    (bc_wr_data[2*32 +: 32]),
+    .memb_rd_valid   (bc_rd_valid[2]),
+    .memb_rd_ready   (bc_rd_ready[2]),
+    .memb_rd_data    (bc_rd_data[2*32 +: 32]),
+    .memb_port_open  (bc_port_open[2]),
+    .memb_far_reset  (bc_far_reset[2]),
+    .memb_wr_ack     (bc_wr_ack[2])
+  );
+
+  // REGISTER SLAVES
+
+  logic [3:0]  local_wr, local_rd, local_err;
+  logic [11:0] local_addr [4];
+  logic [31:0] local_wdata [4];
+  logic [31:0] local_rdata [4];
+  logic [3:0]  slave_clk, slave_rst_n;
+
+  assign slave_clk   = {out_clk,   core_clk,   mem_clk,   cap_clk};
+  assign slave_rst_n = {out_rst_n, core_rst_n, mem_rst_n, cap_rst_n};
+
+  for (genvar domain = 0; domain < 4; domain++) begin : g_slave
+    vpu_reg_slave slave (
+      .clk         (slave_clk[domain]),
+      .rst_n       (slave_rst_n[domain]),
+      .req         (reg_req[domain]),
+      .req_payload (reg_req_payload[domain*45 +: 45]),
+      .ack         (reg_ack[domain]),
+      .ack_payload (reg_ack_payload[domain*33 +: 33]),
+      .reg_wr      (local_wr[domain]),
+      .reg_rd      (local_rd[domain]),
+      .reg_addr    (local_addr[domain]),
+      .reg_wdata   (local_wdata[domain]),
+      .reg_rdata   (local_rdata[domain]),
+      .reg_err     (local_err[domain])
+    );
+  end
+
+  regs_capture capture_regs (
+    .clk               (cap_clk),
+    .rst_n             (cap_rst_n),
+    .reg_wr            (local_wr[0]),
+    .reg_rd            (local_rd[0]),
+    .reg_addr          (local_addr[0]),
+    .reg_wdata         (local_wdata[0]),
+    .reg_rdata         (local_rdata[0]),
+    .reg_err           (local_err[0]),
+    .status_locked     (cap_locked),
+    .status_parity     (cap_last_parity),
+    .status_progressive(cap_last_progressive),
+    .cfg_scratch       (),
+    .ev_fields         (ev_fields),
+    .ev_trs_errors     (ev_trs_errors),
+    .ev_line_errors    (ev_line_errors),
+    .ev_field_errors   (ev_field_errors),
+    .ev_overflows      (ev_overflows)
+  );
+
+  regs_memory memory_regs (
+    .clk          (mem_clk),
+    .rst_n        (mem_rst_n),
+    .reg_wr       (local_wr[1]),
+    .reg_rd       (local_rd[1]),
+    .reg_addr     (local_addr[1]),
+    .reg_wdata    (local_wdata[1]),
+    .reg_rdata    (local_rdata[1]),
+    .reg_err      (local_err[1]),
+    .status_init_a(init_done_a),
+    .status_init_b(init_done_b),
+    .cfg_scratch  (),
+    .ev_fw_fields (ev_fw_fields),
+    .ev_fw_dropped(ev_fw_dropped),
+    .ev_refresh_a (ev_refresh_a),
+    .ev_refresh_b (ev_refresh_b)
+  );
+
+  regs_core core_regs (
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .reg_wr            (local_wr[2]),
+    .reg_rd            (local_rd[2]),
+    .reg_addr          (local_addr[2]),
+    .reg_wdata         (local_wdata[2]),
+    .reg_rdata         (local_rdata[2]),
+    .reg_err           (local_err[2]),
+    .cfg_control       (cfg_core_control),
+    .cfg_di_thresh     (cfg_di_thresh),
+    .status_input_lost   (core_input_lost),
+    .status_history_valid(core_hist_valid),
+    .status_job_running  (core_job_running),
+    .cfg_scratch       (),
+    .ev_jobs           (ev_jobs),
+    .ev_jobs_abandoned (ev_jobs_abandoned),
+    .ev_loss_events    (ev_loss_events),
+    .last_job          (core_last_job)
+  );
+
+  regs_output output_regs (
+    .clk                (out_clk),
+    .rst_n              (out_rst_n),
+    .reg_wr             (local_wr[3]),
+    .reg_rd             (local_rd[3]),
+    .reg_addr           (local_addr[3]),
+    .reg_wdata          (local_wdata[3]),
+    .reg_rdata          (local_rdata[3]),
+    .reg_err            (local_err[3]),
+    .cfg_control        (cfg_out_control),
+    .cfg_matte          (cfg_matte),
+    .status_shown       (out_shown_valid),
+    .status_buffer      (out_shown_index),
+    .status_input_lost  (out_input_lost),
+    .cfg_scratch        (),
+    .ev_frames_shown    (ev_frames_shown),
+    .ev_frames_repeated (ev_frames_repeated),
+    .ev_frames_dropped  (ev_frames_dropped),
+    .ev_underflows      (ev_underflows),
+    .ev_matte_frames    (ev_matte_frames)
+  );
+
+  // I2C, not yet built: pins released
+  assign i2c_scl_oe = 1'b0;
+  assign i2c_sda_oe = 1'b0;
+
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule

@@ -1,0 +1,24 @@
+// Dual-clock block RAM for the ECP5 build.
+module vpu_ram_dp #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 512
+) (
+  input  logic                     wclk,
+  input  logic                     we,
+  input  logic [$clog2(DEPTH)-1:0] waddr,
+  input  logic [WIDTH-1:0]         wdata,
+  input  logic                     rclk,
+  input  logic                     re,
+  input  logic [$clog2(DEPTH)-1:0] raddr,
+  output logic [WIDTH-1:0]         rdata
+);
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  always_ff @(posedge wclk)
+    if (we) mem[waddr] <= wdata;
+
+  always_ff @(posedge rclk)
+    if (re) rdata <= mem[raddr];
+
+endmodule

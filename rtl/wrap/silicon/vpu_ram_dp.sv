@@ -1,0 +1,27 @@
+// Dual-port SRAM model for the silicon build.
+module vpu_ram_dp #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 512
+) (
+  input  logic                     wclk,
+  input  logic                     we,
+  input  logic [$clog2(DEPTH)-1:0] waddr,
+  input  logic [WIDTH-1:0]         wdata,
+  input  logic                     rclk,
+  input  logic                     re,
+  input  logic [$clog2(DEPTH)-1:0] raddr,
+  output logic [WIDTH-1:0]         rdata
+);
+
+  // Contents start unknown, as in a compiled SRAM
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  always_ff @(posedge wclk)
+    if (we) mem[waddr] <= wdata;
+
+  // The collision test samples we and waddr at the rclk edge, so it is exact
+  // for a common clock and only approximate for unrelated clocks.
+  always_ff @(posedge rclk)
+    if (re) rdata <= (we && waddr == raddr) ? 'x : mem[raddr];
+
+endmodule

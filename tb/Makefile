@@ -1,0 +1,50 @@
+ROOT  := $(abspath ..)
+BUILD := $(ROOT)/build/tb
+JOBS  ?= $(shell nproc)
+
+# H_ACTIVE V_ACTIVE H_TOTAL V_TOTAL V_START INIT_CYCLES REFRESH_CYCLES LOSS_CYCLES RETURN_CYCLES REG_TIMEOUT
+NAMES       := H_ACTIVE V_ACTIVE H_TOTAL V_TOTAL V_START INIT_CYCLES REFRESH_CYCLES LOSS_CYCLES RETURN_CYCLES REG_TIMEOUT
+CI_VALUES   := 64 16 96 24 5 200 768 128 256 1024
+FULL_VALUES := 1920 1080 2200 1125 42 13500 768 128 256 1024
+
+params = $(foreach i,1 2 3 4 5 6 7 8 9 10,-G$(word $(i),$(NAMES))=$(word $(i),$(1)))
+defines = $(foreach i,1 2 3 4 5 6 7 8 9 10,-DTB_$(word $(i),$(NAMES))=$(word $(i),$(1)))
+
+VERILATOR_FLAGS := --cc --exe -O2 --x-initial unique --x-assign unique --assert -DVPU_SIM \
+                   -Wno-fatal --top-module vpu_top
+TB_SOURCES := $(ROOT)/tb/vpu_tb.cpp $(ROOT)/ref/vpu_ref.cpp
+TB_HEADERS := $(wildcard $(ROOT)/tb/*.h) $(ROOT)/ref/vpu_ref.h $(ROOT)/tb/probes.py
+
+.PHONY: all build test full clean
+
+all: test
+
+build: $(BUILD)/fpga/Vvpu_top $(BUILD)/silicon/Vvpu_top
+
+# Each variant compiles the tree from its own file list
+define variant
+$(BUILD)/$(1)/Vvpu_top: $(2) $(TB_SOURCES) $(TB_HEADERS) $$(shell sed 's|^|$(ROOT)/|' $(2) 2>/dev/null)
+	rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) $(call params,$(3)) -Mdir $(BUILD)/$(1)/obj \
+	    -CFLAGS "-O2 -std=c++17 -I$(ROOT)/ref -I$(ROOT)/tb $(call defines,$(3))" \
+	    -f $(2) $(TB_SOURCES) > $(BUILD)/$(1)/verilator.log 2>&1 || (tail -30 $(BUILD)/$(1)/verilator.log; exit 1)
+	python3 $(ROOT)/tb/probes.py $(BUILD)/$(1)/obj/Vvpu_top___024root.h $(BUILD)/$(1)/obj/probes.h
+	$(MAKE) -s -C $(BUILD)/$(1)/obj -f Vvpu_top.mk -j$(JOBS) OPT_FAST=-O2 > $(BUILD)/$(1)/compile.log 2>&1 || (tail -30 $(BUILD)/$(1)/compile.log; exit 1)
+	cp $(BUILD)/$(1)/obj/Vvpu_top $$@
+endef
+
+$(eval $(call variant,fpga,$(ROOT)/rtl/files_fpga.f,$(CI_VALUES)))
+$(eval $(call variant,silicon,$(ROOT)/rtl/files_silicon.f,$(CI_VALUES)))
+$(eval $(call variant,full,$(ROOT)/rtl/files_fpga.f,$(FULL_VALUES)))
+
+# A failed build leaves no binary, and the runner counts its cases as failed
+test:
+	-$(MAKE) -k build
+	python3 $(ROOT)/tb/run_cases.py --build $(BUILD) --jobs $(JOBS)
+
+full: $(BUILD)/full/Vvpu_top
+	cd $(BUILD)/full && timeout 14400 ./Vvpu_top +scenario=full > full.log 2>&1; \
+	    status=$$?; grep -v 'refresh interval' full.log | tail -20; exit $$status
+
+clean:
+	rm -rf $(BUILD)/fpga $(BUILD)/silicon $(BUILD)/full $(BUILD)/runs

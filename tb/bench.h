@@ -1,0 +1,775 @@
+// Clocks, models and checkers around one vpu_top instance.
+#pragma once
+
+#include <cmath>
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <functional>
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "Vvpu_top.h"
+#include "probes.h"
+#include "sdram_model.h"
+#include "usb_fifo.h"
+#include "verilated.h"
+#include "video_decoder.h"
+#include "video_source.h"
+#include "vpu_ref.h"
+
+// RASTER AND TIMING PARAMETERS
+
+struct Params {
+    int h_active = TB_H_ACTIVE, v_active = TB_V_ACTIVE;
+    int h_total = TB_H_TOTAL, v_total = TB_V_TOTAL, v_start = TB_V_START;
+    int init_cycles = TB_INIT_CYCLES, refresh_cycles = TB_REFRESH_CYCLES;
+    int loss_cycles = TB_LOSS_CYCLES, return_cycles = TB_RETURN_CYCLES, reg_timeout = TB_REG_TIMEOUT;
+    int words() const { return h_active / 2; }
+    int line_stride() const { return vpu_ref::next_pow2(words()); }
+    int slot_words() const { return v_active * line_stride(); }
+};
+
+enum ClockId { CAP, CORE, MEM, FAST, HOST, CLOCKS };
+
+struct ClockGen {
+    double period_ps;
+    double ppm = 0;
+    double next_ps;
+    bool level = false;
+    bool stopped = false;     // edges still counted, pin held low
+    bool evaluated_low = true;
+    double half() const { return 0.5 * period_ps * (1.0 + ppm * 1e-6); }
+};
+
+// Register addresses
+namespace reg {
+constexpr int ID = 0x0000, SOFT_RESET = 0x0001, BUS_STATUS = 0x0002, TIMEOUTS = 0x0003, HOST_SCRATCH = 0x0004;
+constexpr int CAP_STATUS = 0x1000, CAP_FIELDS = 0x1001, CAP_TRS_ERRORS = 0x1002, CAP_LINE_ERRORS = 0x1003;
+constexpr int CAP_FIELD_ERRORS = 0x1004, CAP_OVERFLOWS = 0x1005, CAP_SCRATCH = 0x1006;
+constexpr int MEM_STATUS = 0x2000, MEM_FW_FIELDS = 0x2001, MEM_FW_DROPPED = 0x2002, MEM_REFRESH_A = 0x2003;
+constexpr int MEM_REFRESH_B = 0x2004, MEM_SCRATCH = 0x2005;
+constexpr int CORE_CONTROL = 0x3000, CORE_DI_THRESH = 0x3001, CORE_STATUS = 0x3002, CORE_JOBS = 0x3003;
+constexpr int CORE_JOBS_ABANDONED = 0x3004, CORE_LOSS_EVENTS = 0x3005, CORE_LAST_JOB = 0x3006, CORE_SCRATCH = 0x3007;
+constexpr int OUT_CONTROL = 0x4000, OUT_MATTE = 0x4001, OUT_FRAMES_SHOWN = 0x4002, OUT_FRAMES_REPEATED = 0x4003;
+constexpr int OUT_FRAMES_DROPPED = 0x4004, OUT_UNDERFLOWS = 0x4005, OUT_MATTE_FRAMES = 0x4006, OUT_STATUS = 0x4007;
+constexpr int OUT_SCRATCH = 0x4008;
+}  // namespace reg
+
+enum Status { OK = 0, TIMEOUT = 1, BAD_ADDRESS = 2, BAD_OPCODE = 3, PORT_CLOSED = 4, NO_REPLY = -1 };
+
+struct FieldRecord {
+    int epoch;                // capture reset count
+    vpu_ref::Field field;
+    double end_ps;
+};
+
+struct Job {
+    double time_ps;
+    int mode, parity, hist_valid;
+    int f0_seq, f1_seq, f2_seq;
+    uint32_t buf_base;
+    bool known = false;       // expected frame computed
+    std::vector<uint64_t> expected;
+    uint64_t hash = 0;
+    int shown = 0;
+};
+
+class Bench {
+public:
+    Params p;
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<Vvpu_top> top;
+    ClockGen clocks[CLOCKS];
+    bool aligned_level = false;
+    double now_ps = 0;
+
+    std::unique_ptr<VideoSource> source;
+    std::unique_ptr<vpu_ref::Capture> capture;
+    vpu_ref::History history;
+    SdramModel sda{"A", 0x1234}, sdb{"B", 0x5678};
+    UsbFifo usb;
+    std::unique_ptr<VideoDecoder> decoder;
+
+    // Reference capture state
+    int capture_epoch = 0;
+    bool capture_in_reset = true;
+    std::vector<FieldRecord> fields;
+    int trs_errors = 0, line_errors = 0, field_errors = 0;
+
+    // Jobs and output frames
+    std::vector<Job> jobs;
+    int di_thresh = 8;
+    uint32_t matte = 0x108080;
+    bool loss_matte = false;
+    bool tb_hist_valid[2] = {false, false};
+    std::vector<double> hist_clear_at;            // pending flag clears, in time order
+    double hist_ambiguous_until = -1, hist_ambiguous_from = -1;
+    long last_job_index = -1;                     // last job shown since the output reset
+    bool shown_since_reset = false;
+    long shown = 0, repeated = 0, dropped = 0, matte_frames = 0, black_frames = 0, underflow_words = 0;
+    long frames_checked = 0, frames_failed = 0;
+    double allow_black_until = -1, allow_matte_until = -1;
+    int previous_frame_kind = 0;                  // 0 none, 1 job, 2 matte
+    bool loss_active = false;
+
+    std::vector<std::string> failures;
+    int assertion_errors = 0;
+    bool verbose = false;
+    double frame_period_out_ps = 0;
+
+    std::function<void()> on_core_edge;
+
+    explicit Bench(int argc, char** argv, uint64_t seed) {
+        context.reset(new VerilatedContext);
+        context->commandArgs(argc, argv);
+        context->randReset(2);
+        context->randSeed(int(seed));
+        context->errorLimit(1000000);
+        context->fatalOnError(false);
+        top.reset(new Vvpu_top{context.get(), "vpu_top"});
+
+        const double mhz[CLOCKS] = {74.25, 54.0, 135.0, 148.5, 60.0};
+        const double offset[CLOCKS] = {1234.0, 2345.0, 777.0, 500.0, 3100.0};
+        // The seed moves the clock phases, so crossings see other alignments
+        for (int i = 0; i < CLOCKS; ++i) {
+            clocks[i].period_ps = 1e6 / mhz[i];
+            clocks[i].next_ps = offset[i] + double((seed - 1) * 7919u * (i + 3) % 6000u);
+        }
+        history = vpu_ref::History(p.h_active, p.v_active);
+        capture.reset(new vpu_ref::Capture(p.h_active, p.v_active));
+        vpu_ref::Raster raster{p.h_active, p.v_active, p.h_total, p.v_total, p.v_start};
+        decoder.reset(new VideoDecoder(raster));
+        frame_period_out_ps = double(p.h_total) / 2 * p.v_total * clocks[FAST].period_ps * 2;
+
+        sda.init_cycles = sdb.init_cycles = p.init_cycles;
+        sda.on_error = sdb.on_error = [this](const std::string& s) { fail(s); };
+        usb.on_error = [this](const std::string& s) { fail(s); };
+        decoder->on_error = [this](const std::string& s) {
+            if (!output_in_reset) fail(s);
+        };
+        decoder->on_frame = [this](const OutputFrame& f) { output_frame(f); };
+
+        top->arst_n = 0;
+        top->usb_rxf_n = 1;
+        top->usb_txe_n = 1;
+        top->i2c_scl_in = 1;
+        top->i2c_sda_in = 1;
+        sda.controller_reset(true);
+        sdb.controller_reset(true);
+    }
+
+    ~Bench() { top->final(); }
+
+    // LOGGING
+
+    size_t failure_total = 0;
+    bool plant_fault = false, planted = false;
+    size_t failure_count() const { return failure_total; }
+    std::string failure_text(size_t index) const { return index < failures.size() ? failures[index] : "(not kept)"; }
+
+    void fail(const std::string& what) {
+        ++failure_total;
+        char text[64];
+        std::snprintf(text, sizeof text, "%.3f us: ", now_ps * 1e-6);
+        if (failures.size() < 100000) failures.push_back(text + what);
+        if (verbose || failures.size() <= 20) std::fprintf(stderr, "FAIL %s%s\n", text, what.c_str());
+    }
+
+    void note(const char* format, ...) {
+        char text[512];
+        va_list args;
+        va_start(args, format);
+        std::vsnprintf(text, sizeof text, format, args);
+        va_end(args);
+        std::printf("[%10.3f us] %s\n", now_ps * 1e-6, text);
+        std::fflush(stdout);
+    }
+
+    // SOURCE
+
+    void set_source(const vpu_ref::SourceFormat& format, vpu_ref::Pattern pattern) {
+        source.reset(new VideoSource(format, std::move(pattern)));
+    }
+
+    double field_period_ps() const {
+        const auto& f = source->format();
+        double frame = double(f.h_total) * f.v_total * clocks[CAP].period_ps;
+        return f.interlaced ? frame / 2 : frame / 2;
+    }
+
+    void capture_reset_begin() {
+        capture_in_reset = true;
+        capture.reset(new vpu_ref::Capture(p.h_active, p.v_active));
+        ++capture_epoch;
+    }
+    void capture_reset_end() { capture_in_reset = false; }
+
+    void drive_capture() {
+        auto sample = source->next();
+        if (clocks[CAP].stopped) return;
+        top->vin_data = (uint32_t(sample.first) << 10) | sample.second;
+        if (capture_in_reset) return;
+        capture->push(sample.first, sample.second);
+        while (capture->has_field()) {
+            FieldRecord record{capture_epoch, capture->pop_field(), now_ps};
+            if (verbose)
+                note("ref field seq %d parity %d lines %d progressive %d error %d", record.field.seq,
+                     record.field.parity, record.field.lines, record.field.progressive, record.field.error);
+            fields.push_back(std::move(record));
+        }
+        trs_errors = capture->trs_errors;
+        line_errors = capture->line_errors;
+        field_errors = capture->field_errors;
+    }
+
+    // Counters since the last capture reset
+    int ref_fields_started() const { return capture->fields_started; }
+
+    // CLOCK LOOP
+
+    void set_pin(int id, bool level) {
+        switch (id) {
+        case CAP: top->cap_clk = level; break;
+        case CORE: top->core_clk = level; break;
+        case MEM: top->mem_clk = level; break;
+        case FAST: top->out_clk_fast = level; break;
+        case HOST: top->host_clk = level; break;
+        }
+    }
+
+    void step() {
+        double t = 1e300;
+        for (auto& c : clocks) t = std::min(t, c.next_ps);
+        now_ps = t;
+
+        bool rise[CLOCKS] = {};
+        bool aligned_rise = false, need_pre_eval = false, any_rise = false;
+        for (int i = 0; i < CLOCKS; ++i) {
+            ClockGen& c = clocks[i];
+            if (c.next_ps > t + 0.01) continue;
+            c.level = !c.level;
+            c.next_ps += c.half();
+            if (c.stopped) {
+                if (c.level && i == CAP) drive_capture();
+                continue;
+            }
+            if (c.level) {
+                rise[i] = any_rise = true;
+                if (!c.evaluated_low) need_pre_eval = true;
+            } else {
+                set_pin(i, false);
+                c.evaluated_low = false;
+            }
+        }
+        if (!any_rise) return;
+
+        if (need_pre_eval) eval_all();
+
+        // Values the models see at this edge
+        if (rise[MEM] && top->arst_n) {
+            sda.edge(pins_a(), now_ps);
+            sdb.edge(pins_b(), now_ps);
+        }
+        if (rise[HOST]) usb.edge(UsbPins{bool(top->usb_rd_n), bool(top->usb_wr_n), bool(top->usb_oe_n),
+                                         bool(top->usb_d_oe), uint8_t(top->usb_d_out)});
+        uint32_t pix0 = top->vout_pix0, pix1 = top->vout_pix1;
+        bool vout_before = top->vout_clk;
+
+        for (int i = 0; i < CLOCKS; ++i)
+            if (rise[i]) set_pin(i, true);
+        if (rise[FAST]) {
+            aligned_level = !aligned_level;
+            top->out_clk_aligned = aligned_level;
+            aligned_rise = aligned_level;
+        }
+        (void)aligned_rise;
+        eval_all();
+
+        // Inputs for the next edge
+        if (rise[CAP]) drive_capture();
+        if (rise[MEM]) {
+            top->sda_dq_in = sda.dq_in();
+            top->sdb_dq_in = sdb.dq_in();
+        }
+        if (rise[HOST]) {
+            bool rxf_n, txe_n;
+            uint8_t d_in;
+            usb.drive(top->usb_oe_n, rxf_n, txe_n, d_in);
+            top->usb_rxf_n = rxf_n;
+            top->usb_txe_n = txe_n;
+            top->usb_d_in = d_in;
+        }
+        if (rise[FAST] && !vout_before && top->vout_clk) {
+            // Planted fault: one luma bit of one active sample, to show the checks fire
+            if (plant_fault && !planted && decoder->frames() == 8 && decoder->line() == p.v_start + 2) {
+                pix0 ^= 0x1000;
+                planted = true;
+            }
+            decoder->push(pix0, pix1, now_ps);
+        }
+        if (rise[CORE]) {
+            if (probe_job_start(top.get())) job_started();
+            if (on_core_edge) on_core_edge();
+        }
+        top->i2c_scl_in = !top->i2c_scl_oe;
+        top->i2c_sda_in = !top->i2c_sda_oe;
+    }
+
+    void eval_all() {
+        top->eval();
+        for (auto& c : clocks) c.evaluated_low = true;
+        int errors = context->errorCount();
+        if (errors > assertion_errors) {
+            fail("simulation $error (" + std::to_string(errors - assertion_errors) + " new)");
+            assertion_errors = errors;
+        }
+        if (context->gotFinish()) {
+            fail("design called $finish");
+            context->gotFinish(false);
+        }
+    }
+
+    SdramPins pins_a() const {
+        return SdramPins{bool(top->sda_cs_n), bool(top->sda_ras_n), bool(top->sda_cas_n), bool(top->sda_we_n),
+                         bool(top->sda_cke), int(top->sda_ba), int(top->sda_addr), int(top->sda_dqm),
+                         uint32_t(top->sda_dq_out), bool(top->sda_dq_oe)};
+    }
+    SdramPins pins_b() const {
+        return SdramPins{bool(top->sdb_cs_n), bool(top->sdb_ras_n), bool(top->sdb_cas_n), bool(top->sdb_we_n),
+                         bool(top->sdb_cke), int(top->sdb_ba), int(top->sdb_addr), int(top->sdb_dqm),
+                         uint32_t(top->sdb_dq_out), bool(top->sdb_dq_oe)};
+    }
+
+    void run_for(double us) { run_until_ps(now_ps + us * 1e6); }
+    void run_until_ps(double t) {
+        while (now_ps < t) step();
+    }
+    // Returns false on timeout
+    bool run_until(const std::function<bool()>& done, double timeout_us) {
+        double limit = now_ps + timeout_us * 1e6;
+        while (!done()) {
+            if (now_ps > limit) return false;
+            step();
+        }
+        return true;
+    }
+
+    void stop_clock(int id) {
+        clocks[id].stopped = true;
+        set_pin(id, false);
+    }
+    void start_clock(int id) { clocks[id].stopped = false; }
+
+    void power_on(double hold_us = 0.4) {
+        top->arst_n = 0;
+        run_for(hold_us);
+        top->arst_n = 1;
+        capture_reset_end();
+        output_in_reset = false;
+    }
+
+    // HOST PACKETS
+
+    bool wait_bytes(size_t count, double timeout_us = 200) {
+        return run_until([&] { return usb.received() >= count; }, timeout_us);
+    }
+
+    int reg_write(int address, uint32_t data) {
+        usb.clear_received();
+        usb.send({0x01, uint8_t(address >> 8), uint8_t(address), uint8_t(data >> 24), uint8_t(data >> 16),
+                  uint8_t(data >> 8), uint8_t(data)});
+        return reply_write(0x81);
+    }
+    int reply_write(int opcode) {
+        if (!wait_bytes(2)) {
+            fail("no reply to a host request");
+            return NO_REPLY;
+        }
+        int code = usb.take(), status = usb.take();
+        if (code != opcode) fail("reply opcode " + std::to_string(code) + ", expected " + std::to_string(opcode));
+        return status;
+    }
+
+    int reg_read(int address, uint32_t& data) {
+        usb.clear_received();
+        usb.send({0x02, uint8_t(address >> 8), uint8_t(address)});
+        return reply_read(data);
+    }
+    int reply_read(uint32_t& data) {
+        data = 0;
+        if (!wait_bytes(6)) {
+            fail("no reply to a register read");
+            return NO_REPLY;
+        }
+        int code = usb.take(), status = usb.take();
+        for (int i = 0; i < 4; ++i) data = (data << 8) | usb.take();
+        if (code != 0x82) fail("register read reply opcode " + std::to_string(code));
+        return status;
+    }
+    uint32_t read_ok(int address) {
+        uint32_t data = 0;
+        int status = reg_read(address, data);
+        if (status != OK) {
+            char text[80];
+            std::snprintf(text, sizeof text, "register 0x%04x read status %d", address, status);
+            fail(text);
+        }
+        return data;
+    }
+    void write_ok(int address, uint32_t data) {
+        int status = reg_write(address, data);
+        if (status != OK) {
+            char text[80];
+            std::snprintf(text, sizeof text, "register 0x%04x write status %d", address, status);
+            fail(text);
+        }
+    }
+
+    static std::vector<uint8_t> target_bytes(int channel, uint32_t address) {
+        uint32_t target = (uint32_t(channel) << 24) | (address & 0xFFFFFF);
+        return {uint8_t(target >> 24), uint8_t(target >> 16), uint8_t(target >> 8), uint8_t(target)};
+    }
+
+    int mem_write(int channel, uint32_t address, const std::vector<uint32_t>& words) {
+        usb.clear_received();
+        std::vector<uint8_t> bytes{0x03};
+        auto t = target_bytes(channel, address);
+        bytes.insert(bytes.end(), t.begin(), t.end());
+        int count = int(words.size()) - 1;
+        bytes.push_back(uint8_t(count >> 8));
+        bytes.push_back(uint8_t(count));
+        for (uint32_t w : words) {
+            bytes.push_back(uint8_t(w >> 24));
+            bytes.push_back(uint8_t(w >> 16));
+            bytes.push_back(uint8_t(w >> 8));
+            bytes.push_back(uint8_t(w));
+        }
+        usb.send(bytes);
+        return reply_write(0x83);
+    }
+
+    int mem_read(int channel, uint32_t address, int count, std::vector<uint32_t>& words) {
+        usb.clear_received();
+        std::vector<uint8_t> bytes{0x04};
+        auto t = target_bytes(channel, address);
+        bytes.insert(bytes.end(), t.begin(), t.end());
+        bytes.push_back(uint8_t((count - 1) >> 8));
+        bytes.push_back(uint8_t(count - 1));
+        usb.send(bytes);
+        words.clear();
+        if (!wait_bytes(2)) {
+            fail("no reply to a memory read");
+            return NO_REPLY;
+        }
+        int code = usb.take(), status = usb.take();
+        if (code != 0x84) fail("memory read reply opcode " + std::to_string(code));
+        if (status != OK) return status;
+        if (!wait_bytes(size_t(4 * count))) {
+            fail("memory read reply short");
+            return NO_REPLY;
+        }
+        for (int n = 0; n < count; ++n) {
+            uint32_t w = 0;
+            for (int i = 0; i < 4; ++i) w = (w << 8) | usb.take();
+            words.push_back(w);
+        }
+        return status;
+    }
+
+    // Soft reset of domains by SOFT_RESET bits, with the tb models told
+    uint32_t soft_reset_bits = 0;
+    bool output_in_reset = false;
+    double memory_reset_at = -1;
+
+    int set_soft_reset(uint32_t bits) {
+        uint32_t rising = bits & ~soft_reset_bits, falling = soft_reset_bits & ~bits;
+        if (rising & 1) capture_reset_begin();
+        if (rising & 8) {
+            output_in_reset = true;
+            decoder->relock();
+        }
+        int status = reg_write(reg::SOFT_RESET, bits);
+        if (rising & 2) {
+            sda.controller_reset(false);
+            sdb.controller_reset(false);
+            memory_reset_at = now_ps;
+            clear_history_at(now_ps);
+            allow_black_until = 1e300;
+        }
+        if (rising & 4) clear_history_at(now_ps);
+        if (falling & 1) capture_reset_end();
+        if (falling & 2) memory_released();
+        if (falling & 8) {
+            output_in_reset = false;
+            output_reset_done();
+        }
+        soft_reset_bits = bits;
+        return status;
+    }
+
+    // Frames that start while the memory domain is in reset may be black
+    void memory_released() { allow_black_until = now_ps + 0.05 * frame_period_out_ps; }
+
+    // HISTORY FLAGS
+
+    void clear_history_at(double t) { hist_clear_at.push_back(t); }
+
+    // OUTPUT FRAMES
+
+    static uint64_t word10(uint32_t w) {
+        using namespace vpu_ref;
+        uint32_t pix0 = (uint32_t(extend8(pair_y0(w))) << 10) | extend8(pair_cb(w));
+        uint32_t pix1 = (uint32_t(extend8(pair_y1(w))) << 10) | extend8(pair_cr(w));
+        return (uint64_t(pix0) << 20) | pix1;
+    }
+    static uint64_t hash_words(const std::vector<uint64_t>& words) {
+        uint64_t h = 0xCBF29CE484222325ull;
+        for (uint64_t w : words) {
+            h ^= w;
+            h *= 0x100000001B3ull;
+            h ^= h >> 29;
+        }
+        return h;
+    }
+    std::vector<uint64_t> frame_words(const vpu_ref::Frame& f) const {
+        std::vector<uint64_t> words(f.words.size());
+        for (size_t n = 0; n < f.words.size(); ++n) words[n] = word10(f.words[n]);
+        return words;
+    }
+    std::vector<uint64_t> matte_words(uint32_t value) const {
+        uint32_t pair = vpu_ref::pack_pair(uint8_t(value >> 16), uint8_t(value >> 8), uint8_t(value >> 16), uint8_t(value));
+        return std::vector<uint64_t>(size_t(p.v_active) * p.words(), word10(pair));
+    }
+
+    void output_reset_done() {
+        last_job_index_at_reset = last_job_index;
+        shown_since_reset = false;
+        previous_frame_kind = 0;
+        shown = repeated = dropped = matte_frames = black_frames = underflow_words = 0;
+        counting_since_reset = true;
+    }
+    long last_job_index_at_reset = -1;
+    bool counting_since_reset = true;
+
+    const FieldRecord* find_field(int seq, int epoch_hint, double before_ps) const {
+        for (auto it = fields.rbegin(); it != fields.rend(); ++it) {
+            if (it->end_ps > before_ps) continue;
+            if (it->field.seq != (seq & 0xFFFF)) continue;
+            if (epoch_hint >= 0 && it->epoch != epoch_hint) continue;
+            return &*it;
+        }
+        return nullptr;
+    }
+
+    void job_started() {
+        Job job;
+        job.time_ps = now_ps;
+        job.mode = probe_job_mode(top.get());
+        job.parity = probe_job_parity(top.get());
+        job.hist_valid = probe_job_hist_valid(top.get());
+        job.f0_seq = probe_job_f0_seq(top.get());
+        job.f1_seq = probe_job_f1_seq(top.get());
+        job.f2_seq = probe_job_f2_seq(top.get());
+        job.buf_base = probe_job_buf_base(top.get());
+
+        // Flag clears due before this job
+        bool ambiguous = false;
+        for (double t : hist_clear_at) {
+            if (t <= now_ps) tb_hist_valid[0] = tb_hist_valid[1] = false;
+            if (std::fabs(t - now_ps) < 3e6) ambiguous = true;
+        }
+        std::vector<double> later;
+        for (double t : hist_clear_at)
+            if (t > now_ps) later.push_back(t);
+        hist_clear_at = later;
+
+        char text[200];
+        std::snprintf(text, sizeof text, "job %zu mode %d parity %d hist %d seq %d %d %d buffer 0x%06x",
+                      jobs.size(), job.mode, job.parity, job.hist_valid, job.f0_seq, job.f1_seq, job.f2_seq,
+                      job.buf_base);
+        if (verbose) note("%s", text);
+
+        const FieldRecord* f0 = find_field(job.f0_seq, -1, now_ps);
+        const FieldRecord *f1 = nullptr, *f2 = nullptr;
+        if (f0) {
+            if (job.mode == vpu_ref::MODE_FULL) {
+                f1 = find_field(job.f1_seq, f0->epoch, now_ps);
+                f2 = find_field(job.f2_seq, f0->epoch, now_ps);
+            }
+            // A new capture epoch in F0 means the ring epoch moved on
+            if (f0->epoch != last_f0_epoch && last_f0_epoch >= 0) {
+                tb_hist_valid[0] = tb_hist_valid[1] = false;
+                if (f0->end_ps > now_ps - 3e6) ambiguous = true;
+            }
+            last_f0_epoch = f0->epoch;
+        }
+
+        if (!f0) {
+            fail(std::string(text) + ": F0 is no field the testbench sent");
+        } else if (f0->field.error) {
+            fail(std::string(text) + ": F0 is a field captured with an error");
+        } else if (job.mode == vpu_ref::MODE_BYPASS && !f0->field.progressive) {
+            fail(std::string(text) + ": bypass job on an interlaced field");
+        } else if (job.mode != vpu_ref::MODE_BYPASS && f0->field.progressive) {
+            fail(std::string(text) + ": deinterlace job on a progressive frame");
+        } else if (job.parity != f0->field.parity && job.mode != vpu_ref::MODE_BYPASS) {
+            fail(std::string(text) + ": job parity differs from F0's");
+        } else if (job.mode == vpu_ref::MODE_FULL && (!f1 || !f2)) {
+            fail(std::string(text) + ": full job on fields the testbench did not capture");
+        } else if (job.mode == vpu_ref::MODE_FULL &&
+                   (((job.f0_seq - job.f1_seq) & 0xFFFF) != 1 || ((job.f0_seq - job.f2_seq) & 0xFFFF) != 2 ||
+                    f1->field.parity == f0->field.parity || f2->field.parity != f0->field.parity)) {
+            fail(std::string(text) + ": full job fields out of sequence");
+        } else {
+            // History flag by the specification's rules against the design's
+            if (job.mode == vpu_ref::MODE_FULL && bool(job.hist_valid) != tb_hist_valid[job.parity] && !ambiguous)
+                fail(std::string(text) + ": history valid flag differs from the testbench's (" +
+                     std::to_string(tb_hist_valid[job.parity]) + ")");
+            history.valid[job.parity] = job.mode == vpu_ref::MODE_FULL && job.hist_valid;
+            vpu_ref::Frame frame = vpu_ref::deinterlace(job.mode, f0->field, f1 ? &f1->field : nullptr,
+                                                        f2 ? &f2->field : nullptr, history, di_thresh);
+            if (job.mode == vpu_ref::MODE_BYPASS) tb_hist_valid[0] = tb_hist_valid[1] = false;
+            if (job.mode == vpu_ref::MODE_FULL) tb_hist_valid[job.parity] = true;
+            job.expected = frame_words(frame);
+            job.hash = hash_words(job.expected);
+            job.known = true;
+            if (on_job_frame) on_job_frame(job, frame);
+        }
+        jobs.push_back(std::move(job));
+    }
+    int last_f0_epoch = -1;
+    std::function<void(const Job&, const vpu_ref::Frame&)> on_job_frame;
+    std::function<void(const OutputFrame&, int kind, long job)> on_output;
+
+    // Underflow alignment: black words inserted and the rest of the line shifted
+    bool matches_with_underflow(const std::vector<uint64_t>& got, const std::vector<uint64_t>& want, long& inserted) {
+        uint64_t black = word10(vpu_ref::BLACK_PAIR);
+        int words = p.words();
+        inserted = 0;
+        for (int row = 0; row < p.v_active; ++row) {
+            int shift = 0;
+            for (int k = 0; k < words; ++k) {
+                uint64_t g = got[size_t(row) * words + k];
+                if (k - shift >= 0 && g == want[size_t(row) * words + k - shift]) continue;
+                if (g == black) {
+                    ++shift;
+                    ++inserted;
+                    continue;
+                }
+                return false;
+            }
+        }
+        return true;
+    }
+
+    void output_frame(const OutputFrame& f) {
+        if (output_in_reset) return;
+        if (verbose) {
+            long j = -1;
+            uint64_t hash = hash_words(f.words);
+            for (long n = 0; n < long(jobs.size()); ++n)
+                if (jobs[n].known && jobs[n].hash == hash) j = n;
+            note("output frame %ld from %.3f us: %s %ld, hash %016llx, stream %016llx", f.index, f.start_ps * 1e-6,
+                 f.words == matte_words(matte) ? "matte" : j >= 0 ? "job" : "other", j, (unsigned long long)hash,
+                 (unsigned long long)decoder->stream_hash());
+        }
+        ++frames_checked;
+        uint64_t h = hash_words(f.words);
+
+        // Shown jobs, in order from the last one shown
+        long first = std::max<long>(0, last_job_index);
+        for (long j = first; j < long(jobs.size()); ++j) {
+            if (!jobs[j].known || jobs[j].hash != h || jobs[j].expected != f.words) continue;
+            if (j == last_job_index && previous_frame_kind == 1) {
+                ++repeated;
+            } else {
+                ++shown;
+                if (last_job_index >= 0 && j > last_job_index + 1 && shown_since_reset) dropped += j - last_job_index - 1;
+            }
+            last_job_index = j;
+            shown_since_reset = true;
+            previous_frame_kind = 1;
+            ++jobs[j].shown;
+            if (on_output) on_output(f, 1, j);
+            return;
+        }
+
+        bool black = true;
+        for (uint64_t w : f.words) black &= w == word10(vpu_ref::BLACK_PAIR);
+        if (black && f.start_ps < allow_black_until) {
+            ++black_frames;
+            previous_frame_kind = 3;
+            if (on_output) on_output(f, 3, -1);
+            return;
+        }
+
+        if (f.words == matte_words(matte)) {
+            ++matte_frames;
+            bool allowed = !shown_since_reset || (loss_active && loss_matte) || now_ps < allow_matte_until;
+            if (!allowed) fail("output frame " + std::to_string(f.index) + " shows the matte");
+            previous_frame_kind = 2;
+            if (on_output) on_output(f, 2, -1);
+            return;
+        }
+
+        // Underflow, or black for the rest of a frame after a memory reset
+        for (long j = std::max<long>(0, last_job_index); j < long(jobs.size()); ++j) {
+            if (!jobs[j].known) continue;
+            long inserted = 0;
+            if (matches_with_underflow(f.words, jobs[j].expected, inserted)) {
+                if (f.start_ps < allow_black_until) {
+                    ++black_frames;
+                } else {
+                    underflow_words += inserted;
+                    fail("output frame " + std::to_string(f.index) + " is job " + std::to_string(j) + " with " +
+                         std::to_string(inserted) + " black words inserted");
+                }
+                if (j != last_job_index) ++shown;
+                else ++repeated;
+                last_job_index = j;
+                shown_since_reset = true;
+                previous_frame_kind = 1;
+                if (on_output) on_output(f, 3, j);
+                return;
+            }
+        }
+
+        ++frames_failed;
+        describe_mismatch(f);
+        previous_frame_kind = 0;
+        if (on_output) on_output(f, 0, -1);
+    }
+
+    void describe_mismatch(const OutputFrame& f) {
+        // Closest job frame by differing words
+        long best = -1;
+        size_t best_diff = SIZE_MAX;
+        for (long j = 0; j < long(jobs.size()); ++j) {
+            if (!jobs[j].known) continue;
+            size_t diff = 0;
+            for (size_t n = 0; n < f.words.size(); ++n) diff += f.words[n] != jobs[j].expected[n];
+            if (diff < best_diff) {
+                best_diff = diff;
+                best = j;
+            }
+        }
+        char text[300];
+        if (best < 0) {
+            std::snprintf(text, sizeof text, "output frame %ld (line 1 at %.3f us) matches no job, none known",
+                          f.index, f.start_ps * 1e-6);
+        } else {
+            size_t first = 0;
+            while (first < f.words.size() && f.words[first] == jobs[best].expected[first]) ++first;
+            int words = p.words();
+            std::snprintf(text, sizeof text,
+                          "output frame %ld (line 1 at %.3f us) matches no job in order; closest job %ld "
+                          "(last shown %ld) differs in %zu words, first row %zu word %zu: got %010llx want %010llx",
+                          f.index, f.start_ps * 1e-6, best, last_job_index, best_diff, first / words, first % words,
+                          (unsigned long long)f.words[first], (unsigned long long)jobs[best].expected[first]);
+        }
+        fail(text);
+    }
+};

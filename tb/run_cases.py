@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Run the testbench scenarios on both wrapper sets and print one line per case."""
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+
+CASE = re.compile(r"^CASE (\S+) (PASS|FAIL)(?: (.*))?$")
+
+
+def scenarios(binary):
+    out = subprocess.run([binary, "+scenario=list"], capture_output=True, text=True, timeout=60)
+    names = out.stdout.split()
+    if out.returncode or not names:
+        raise RuntimeError(f"{binary} gave no scenario list")
+    return names
+
+
+def run_one(binary, scenario, plusargs, log, timeout):
+    cmd = [binary, f"+scenario={scenario}"] + plusargs
+    try:
+        with open(log, "w") as out:
+            proc = subprocess.run(cmd, stdout=out, stderr=subprocess.STDOUT, timeout=timeout,
+                                  cwd=os.path.dirname(log))
+        code = proc.returncode
+    except subprocess.TimeoutExpired:
+        return [(scenario, False, f"timed out after {timeout} s")]
+    cases = []
+    with open(log) as text:
+        for line in text:
+            match = CASE.match(line.rstrip("\n"))
+            if match:
+                cases.append((match.group(1), match.group(2) == "PASS", match.group(3) or ""))
+    if not cases:
+        cases.append((scenario, False, f"no case result, exit code {code}"))
+    elif code not in (0, 1) or (code == 1 and all(c[1] for c in cases)):
+        cases.append((scenario, False, f"exit code {code}"))
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--jobs", type=int, default=os.cpu_count())
+    parser.add_argument("--timeout", type=int, default=1500)
+    parser.add_argument("--variants", default="silicon,fpga")
+    parser.add_argument("--only", default="")
+    parser.add_argument("--extra", default="", help="plusargs added to every run")
+    parser.add_argument("--seeds", default="1,2,3", help="clock phase seeds for the silicon set")
+    args = parser.parse_args()
+
+    runs_dir = os.path.join(args.build, "runs")
+    os.makedirs(runs_dir, exist_ok=True)
+    for old in os.listdir(runs_dir):
+        if old.endswith((".hash", ".log")):
+            os.remove(os.path.join(runs_dir, old))
+    results = []
+    work = []
+    for variant in args.variants.split(","):
+        binary = os.path.join(args.build, variant, "Vvpu_top")
+        try:
+            names = scenarios(binary)
+        except Exception as error:  # missing or broken build
+            results.append((f"{variant}/build", False, str(error)))
+            continue
+        if args.only:
+            names = [n for n in names if n in args.only.split(",")]
+        for name in names:
+            phases = ["0", "1"] if variant == "silicon" and name == "i60" else ["0"]
+            for phase in phases:
+                tag = f"{variant}_{name}" + (f"_phase{phase}" if len(phases) > 1 else "")
+                plus = [f"+div_phase={phase}", f"+hash={os.path.join(runs_dir, tag + '.hash')}"]
+                plus += args.extra.split() if args.extra else []
+                work.append((variant, tag, binary, name, plus, os.path.join(runs_dir, tag + ".log")))
+            if variant != "silicon":
+                continue
+            for seed in args.seeds.split(",")[1:]:
+                tag = f"{variant}_{name}_seed{seed}"
+                plus = [f"+seed={seed}"] + (args.extra.split() if args.extra else [])
+                work.append((f"{variant}/seed{seed}", tag, binary, name, plus, os.path.join(runs_dir, tag + ".log")))
+
+    # The checks must catch a planted fault in the decoder's view of the output
+    binary = os.path.join(args.build, "silicon", "Vvpu_top")
+    if "silicon" in args.variants and not args.only and os.path.exists(binary):
+        work.append(("silicon", "planted", binary, "p30", ["+plant_decoder_fault"],
+                     os.path.join(runs_dir, "planted_fault.log")))
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(run_one, binary, name, plus, log, args.timeout): (variant, tag)
+                   for variant, tag, binary, name, plus, log in work}
+        for future in concurrent.futures.as_completed(futures):
+            variant, tag = futures[future]
+            if tag == "planted":
+                log = os.path.join(runs_dir, "planted_fault.log")
+                text = open(log).read() if os.path.exists(log) else ""
+                caught = any(not ok for _, ok, _ in future.result()) and "CRC on Y" in text \
+                    and "matches no job" in text
+                results.append(("planted_decoder_fault_caught", caught,
+                                "a flipped luma bit gave a CRC error and a frame mismatch" if caught
+                                else "the flipped luma bit went unnoticed"))
+                continue
+            for name, ok, detail in future.result():
+                prefix = tag.replace(f"{variant}_i60_phase", f"{variant}/phase") if "_phase" in tag else variant
+                results.append((f"{prefix}/{name}", ok, detail))
+
+    # Output streams of both wrapper sets, bit for bit
+    hashes = {}
+    for tag in ("fpga_i60", "silicon_i60_phase0", "silicon_i60_phase1"):
+        path = os.path.join(runs_dir, tag + ".hash")
+        if os.path.exists(path):
+            hashes[tag] = open(path).read().split()
+    for phase in ("0", "1"):
+        other = f"silicon_i60_phase{phase}"
+        name = f"wrapper_equivalence_phase{phase}"
+        if "fpga_i60" not in hashes or other not in hashes:
+            results.append((name, False, "hash of a run is missing"))
+            continue
+        a, b = hashes["fpga_i60"], hashes[other]
+        same = a == b and int(a[1]) > 0
+        results.append((name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames"))
+
+    results.sort(key=lambda r: r[0])
+    for name, ok, detail in results:
+        print(f"{'PASS' if ok else 'FAIL'} {name}" + (f"  {detail}" if detail else ""))
+    passed = sum(1 for r in results if r[1])
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

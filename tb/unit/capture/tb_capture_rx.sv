@@ -1,0 +1,416 @@
+// Unit testbench of capture_rx with a short-raster BT.1120 source.
+`timescale 1ns / 1ps
+
+module tb_capture_rx;
+
+  localparam int H_ACTIVE = 64;
+  localparam int V_ACTIVE = 16;
+  localparam int H_TOTAL  = 96;
+  localparam int WORDS    = H_ACTIVE / 2;
+  localparam int H_BLANK  = H_TOTAL - H_ACTIVE - 8;
+  localparam int V_BLANK  = 4;
+
+  // DUT
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        por_n = 1'b0;
+  logic [19:0] vin_data = '0;
+  logic        fifo_wr_en;
+  logic [33:0] fifo_wr_data;
+  logic        fifo_full = 1'b0;
+  logic        fifo_open = 1'b1;
+  logic        presence_toggle;
+  logic        locked, last_parity, last_progressive;
+  logic        ev_fields, ev_trs_errors, ev_line_errors, ev_field_errors, ev_overflows;
+
+  always #6.734 clk = ~clk;
+
+  capture_rx #(.H_ACTIVE(H_ACTIVE), .V_ACTIVE(V_ACTIVE)) dut (.*);
+
+  // RESULTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string name, input bit condition);
+    if (condition) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // OUTPUT CHECKER
+  logic [33:0] expected [$];
+  int mismatches  = 0;
+  int extra_words = 0;
+  int seen_fields = 0, seen_trs = 0, seen_line = 0, seen_field_err = 0, seen_over = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (fifo_wr_en) begin
+        if (expected.size() == 0) begin
+          extra_words++;
+          if (extra_words < 5) $display("  unexpected word %h at %0t", fifo_wr_data, $time);
+        end else begin
+          if (fifo_wr_data !== expected[0]) begin
+            mismatches++;
+            if (mismatches < 5) $display("  word %h, expected %h at %0t", fifo_wr_data, expected[0], $time);
+          end
+          void'(expected.pop_front());
+        end
+      end
+      seen_fields    += int'(ev_fields);
+      seen_trs       += int'(ev_trs_errors);
+      seen_line      += int'(ev_line_errors);
+      seen_field_err += int'(ev_field_errors);
+      seen_over      += int'(ev_overflows);
+    end
+  end
+
+  // REFERENCE MODEL
+  int  exp_fields = 0, exp_trs = 0, exp_line = 0, exp_field_err = 0, exp_over = 0;
+  int  model_seq = 0;
+  bit  model_armed = 0;
+  bit  model_in_field = 0;
+  bit  model_line_active = 0;
+  bit  model_line_long = 0;
+  bit  model_field_error = 0;
+  bit  model_keep = 1;          // words of this field reach the FIFO
+  bit  model_overflow = 0;      // words of this field are lost to a full FIFO
+  bit  model_parity = 0;
+  int  model_lines = 0;
+
+  function automatic logic [7:0] round8(input int sample);
+    int value;
+    value = (sample + 2) >> 2;
+    if (value > 254) value = 254;
+    if (value < 1) value = 1;
+    return 8'(value);
+  endfunction
+
+  function automatic logic [9:0] xyz(input bit f, input bit v, input bit h);
+    return {1'b1, f, v, h, v ^ h, f ^ h, f ^ v, f ^ v ^ h, 2'b00};
+  endfunction
+
+  function automatic void model_word(input logic [33:0] word);
+    if (model_keep && !model_overflow) expected.push_back(word);
+    if (model_overflow) exp_over++;
+  endfunction
+
+  function automatic void model_close_line();
+    if (model_line_active) begin
+      model_line_active = 0;
+      model_lines++;
+      if (model_line_long) exp_line++;
+    end
+  endfunction
+
+  function automatic void model_end_field();
+    bit error;
+    error = model_field_error || model_overflow || (model_lines != V_ACTIVE / 2 && model_lines != V_ACTIVE);
+    model_word({2'b10, 12'(model_lines), 18'b0, model_lines == V_ACTIVE, error});
+    if (error) exp_field_err++;
+    model_in_field = 0;
+  endfunction
+
+  // SOURCE
+  task automatic send(input logic [9:0] y, input logic [9:0] c);
+    @(posedge clk);
+    vin_data <= {y, c};
+  endtask
+
+  task automatic send_trs(input bit f, input bit v, input bit h, input bit bad);
+    logic [9:0] code;
+    code = xyz(f, v, h) ^ (bad ? 10'h004 : 10'h000);
+    send(10'h3FF, 10'h3FF);
+    send(10'h000, 10'h000);
+    send(10'h000, 10'h000);
+    send(code, code);
+  endtask
+
+  function automatic logic [9:0] pixel_y(input int x, input int line);
+    case (x)
+      0:       return 10'h3FB;
+      1:       return 10'h004;
+      2:       return 10'h3FA;
+      3:       return 10'h005;
+      default: return 10'(4 + (x * 37 + line * 11 + model_seq * 5) % 1016);
+    endcase
+  endfunction
+
+  function automatic logic [9:0] pixel_c(input int x, input int line);
+    return 10'(4 + (x * 53 + line * 29 + model_seq * 3 + 500) % 1016);
+  endfunction
+
+  // One BT.1120 line in SMPTE 274M order: EAV, blanking, SAV, active samples
+  task automatic gen_line(input bit f, input bit v, input int pixels, input bit bad_eav, input int reset_at);
+    bit active;
+    logic [7:0] y0, c0;
+
+    // EAV
+    send_trs(f, v, 1'b1, bad_eav);
+    if (bad_eav) begin
+      exp_trs++;
+      if (model_in_field) model_field_error = 1;
+      if (model_line_active) model_line_long = 1;
+    end else begin
+      model_close_line();
+      if (v) begin
+        model_armed = 1;
+        if (model_in_field) model_end_field();
+      end
+    end
+
+    // Reset in mid-traffic after the EAV has been taken
+    if (reset_at >= 0) begin
+      fork
+        begin
+          repeat (reset_at) @(posedge clk);
+          rst_n <= 1'b0;
+          repeat (3) @(posedge clk);
+          rst_n <= 1'b1;
+        end
+      join_none
+      model_in_field    = 0;
+      model_armed       = 0;
+      model_line_active = 0;
+      model_seq         = 0;
+    end
+
+    for (int i = 0; i < H_BLANK; i++) send(10'h040, 10'h200);
+
+    // SAV
+    send_trs(f, v, 1'b0, 1'b0);
+    if (v) begin
+      model_armed = 1;
+    end else begin
+      if (model_line_active) model_close_line();
+      if (model_armed && !model_in_field) begin
+        model_in_field    = 1;
+        model_field_error = 0;
+        model_lines       = 0;
+        model_parity      = f;
+        model_overflow    = fifo_open && fifo_full;
+        model_keep        = fifo_open;
+        exp_fields++;
+        model_word({2'b01, 16'(model_seq), 15'b0, f});
+        model_seq++;
+        model_line_active = 1;
+        model_line_long   = 0;
+      end else if (model_in_field && model_lines < V_ACTIVE) begin
+        model_line_active = 1;
+        model_line_long   = 0;
+      end
+      model_armed = 0;
+    end
+    active = model_line_active;
+
+    // Active samples
+    for (int x = 0; x < pixels; x++) begin
+      logic [9:0] y, c;
+      y = v ? 10'h040 : pixel_y(x, model_lines);
+      c = v ? 10'h200 : pixel_c(x, model_lines);
+      send(y, c);
+      if (active && x < H_ACTIVE) begin
+        if (x % 2 == 0) begin
+          y0 = round8(int'(y));
+          c0 = round8(int'(c));
+        end else begin
+          model_word({2'b00, y0, c0, round8(int'(y)), round8(int'(c))});
+        end
+      end
+    end
+
+    if (active) begin
+      if (pixels > H_ACTIVE) model_line_long = 1;
+      if (pixels < H_ACTIVE) begin
+        exp_line++;
+        if (pixels % 2 == 1) model_word({2'b00, y0, c0, 8'h10, 8'h80});
+        for (int w = (pixels + 1) / 2; w < WORDS; w++) model_word({2'b00, 32'h1080_1080});
+      end
+    end
+  endtask
+
+  // Frame options
+  typedef struct {
+    bit progressive;
+    int full_field;     // field whose words meet a full FIFO
+    int closed_field;   // field whose words meet a closed FIFO
+    int bad_eav_field, bad_eav_line;
+    int short_field, short_line;
+    int long_field, long_line;
+    int reset_field, reset_line;
+  } frame_t;
+
+  function automatic frame_t clean_frame(input bit progressive);
+    frame_t frame;
+    frame.progressive   = progressive;
+    frame.full_field    = -1;
+    frame.closed_field  = -1;
+    frame.bad_eav_field = -1;
+    frame.bad_eav_line  = -1;
+    frame.short_field   = -1;
+    frame.short_line    = -1;
+    frame.long_field    = -1;
+    frame.long_line     = -1;
+    frame.reset_field   = -1;
+    frame.reset_line    = -1;
+    return frame;
+  endfunction
+
+  task automatic gen_frame(input frame_t frame);
+    int fields, active_lines, trailing;
+    fields       = frame.progressive ? 1 : 2;
+    active_lines = frame.progressive ? V_ACTIVE : V_ACTIVE / 2;
+    trailing     = frame.progressive ? V_BLANK : 0;
+    for (int fld = 0; fld < fields; fld++) begin
+      for (int l = 0; l < V_BLANK + active_lines; l++) begin
+        int pixels;
+        bit v;
+        if (l == 1) begin
+          fifo_full <= (fld == frame.full_field);
+          fifo_open <= (fld != frame.closed_field);
+        end
+        v = (l < V_BLANK);
+        pixels = H_ACTIVE;
+        if (fld == frame.short_field && l == frame.short_line) pixels = H_ACTIVE - 9;
+        if (fld == frame.long_field && l == frame.long_line) pixels = H_ACTIVE + 6;
+        gen_line(bit'(fld), v, pixels, fld == frame.bad_eav_field && l == frame.bad_eav_line,
+                 (fld == frame.reset_field && l == frame.reset_line) ? 8 : -1);
+      end
+    end
+    for (int l = 0; l < trailing; l++) begin
+      if (l == 1) begin
+        fifo_full <= 1'b0;
+        fifo_open <= 1'b1;
+      end
+      gen_line(1'b0, 1'b1, H_ACTIVE, 1'b0, -1);
+    end
+  endtask
+
+  // A blank line closes the last field, then the source pauses in blanking
+  task automatic settle();
+    gen_line(1'b0, 1'b1, H_ACTIVE, 1'b0, -1);
+    repeat (40) @(posedge clk);
+  endtask
+
+  function automatic bit counters_match();
+    if (seen_fields != exp_fields || seen_trs != exp_trs || seen_line != exp_line
+        || seen_field_err != exp_field_err || seen_over != exp_over) begin
+      $display("  events fields %0d/%0d trs %0d/%0d line %0d/%0d field_err %0d/%0d over %0d/%0d",
+               seen_fields, exp_fields, seen_trs, exp_trs, seen_line, exp_line,
+               seen_field_err, exp_field_err, seen_over, exp_over);
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit stream_match();
+    bit ok;
+    ok = (mismatches == 0) && (extra_words == 0) && (expected.size() == 0);
+    if (!ok) $display("  mismatches %0d, extra %0d, missing %0d", mismatches, extra_words, expected.size());
+    return ok;
+  endfunction
+
+  // PRESENCE TOGGLE
+  int  toggle_edges = 0;
+  int  toggle_bad_spacing = 0;
+  int  clocks_since_toggle = 0;
+  logic toggle_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (por_n) begin
+      if (presence_toggle !== toggle_last) begin
+        if (toggle_edges > 0 && clocks_since_toggle != 16) toggle_bad_spacing++;
+        toggle_edges++;
+        clocks_since_toggle = 1;
+      end else begin
+        clocks_since_toggle++;
+      end
+    end
+    toggle_last = presence_toggle;
+  end
+
+  // SCENARIOS
+  initial begin
+    frame_t frame;
+
+    repeat (5) @(posedge clk);
+    por_n <= 1'b1;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (10) @(posedge clk);
+
+    // Two clean 1080i frames
+    gen_frame(clean_frame(0));
+    gen_frame(clean_frame(0));
+    settle();
+    check("interlaced fields, words and framing", stream_match());
+    check("interlaced event counts", counters_match() && exp_fields == 4);
+    check("status after field 2", locked && last_parity && !last_progressive);
+
+    // Two clean 1080p frames
+    gen_frame(clean_frame(1));
+    gen_frame(clean_frame(1));
+    settle();
+    check("progressive frames, words and framing", stream_match());
+    check("progressive event counts", counters_match());
+    check("status after progressive frame", locked && !last_parity && last_progressive);
+
+    // TRS error, short line and long line
+    frame = clean_frame(0);
+    frame.bad_eav_field = 0;
+    frame.bad_eav_line  = V_BLANK + 3;
+    frame.short_field   = 1;
+    frame.short_line    = V_BLANK + 2;
+    frame.long_field    = 1;
+    frame.long_line     = V_BLANK + 5;
+    gen_frame(frame);
+    gen_frame(clean_frame(0));
+    settle();
+    check("TRS error, short and long lines, words", stream_match());
+    check("TRS error, short and long lines, events", counters_match() && exp_trs == 1 && exp_line == 3);
+
+    // Full FIFO through field 1, closed FIFO through the next field 1
+    frame = clean_frame(0);
+    frame.full_field = 0;
+    gen_frame(frame);
+    frame = clean_frame(0);
+    frame.closed_field = 0;
+    gen_frame(frame);
+    gen_frame(clean_frame(0));
+    settle();
+    check("full and closed FIFO, words", stream_match());
+    check("full and closed FIFO, overflow count", counters_match() && exp_over == 2 + (V_ACTIVE / 2) * WORDS);
+
+    // Reset in the middle of field 2, then sequence restarts from 0
+    frame = clean_frame(0);
+    frame.reset_field = 1;
+    frame.reset_line  = V_BLANK + 4;
+    gen_frame(frame);
+    gen_frame(clean_frame(0));
+    settle();
+    check("reset mid-field, words and sequence restart", stream_match());
+    check("reset mid-field, events", counters_match());
+
+    // Presence toggle runs through a capture reset
+    rst_n <= 1'b0;
+    repeat (100) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (20) @(posedge clk);
+    check("presence toggle every 16 clocks", toggle_edges > 100 && toggle_bad_spacing == 0);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,82 @@
+#!/bin/bash
+# Unit tests of the infrastructure RTL. Prints "N passed, M failed" and
+# exits non-zero on any failure, or when a tool, file or result is missing.
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/infra/unit}
+rtl=$root/rtl
+tb=$root/tb/unit/infra
+mkdir -p "$build"
+
+passed=0
+failed=0
+
+for tool in verilator timeout; do
+  if ! command -v $tool >/dev/null; then
+    echo "missing tool: $tool"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# run NAME TOP WRAPPERS "SOURCES" "VERILATOR OPTIONS" "PLUSARGS"
+run() {
+  local name=$1 top=$2 wrap=$3 sources=$4 options=$5 plusargs=$6
+  local dir=$build/$name
+  local files=""
+  for f in $sources; do
+    case $f in
+      wrap/*) f=$rtl/wrap/$wrap/${f#wrap/} ;;
+      tb/*)   f=$tb/${f#tb/} ;;
+      *)      f=$rtl/$f ;;
+    esac
+    if [ ! -f "$f" ]; then
+      echo "FAIL $name: missing $f"
+      failed=$((failed + 1))
+      return
+    fi
+    files="$files $f"
+  done
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
+      --x-assign unique --x-initial unique -DVPU_SIM $options \
+      --top-module "$top" -Mdir "$dir" $files > "$dir.build.log" 2>&1; then
+    echo "FAIL $name: build, see $dir.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 600 "$dir/V$top" $plusargs > "$dir.log" 2>&1
+  local rc=$?
+  local summary
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir.log" | tail -1)
+  if [ $rc -ne 0 ] || [ -z "$summary" ]; then
+    echo "FAIL $name: simulation exit $rc, no summary, see $dir.log"
+    failed=$((failed + 1))
+    return
+  fi
+  local p=${summary%% passed*}
+  local m=${summary#*passed, }
+  m=${m%% failed}
+  grep -E '^(PASS|FAIL|.*ERROR)' "$dir.log" | sed "s/^/$name: /" | grep -v ': PASS' | head -20
+  echo "$name: $summary"
+  passed=$((passed + p))
+  failed=$((failed + m))
+}
+
+fifo="tb/tb_vpu_dcfifo.sv cdc/vpu_dcfifo.sv cdc/vpu_fifo_clear.sv wrap/vpu_sync.sv wrap/vpu_ram_dp.sv wrap/vpu_reset_sync.sv"
+
+for wrap in silicon fpga; do
+  run fifo_ram8_$wrap      tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=1 -GWORDS=20000" "+verilator+seed+11"
+  run fifo_ram512_$wrap    tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=512 -GUSE_RAM=1 -GWORDS=20000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+12"
+  run fifo_flop4_$wrap     tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=4 -GUSE_RAM=0 -GWORDS=20000" "+verilator+seed+13"
+  run fifo_flop2_$wrap     tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=2 -GUSE_RAM=0 -GWORDS=10000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+14"
+done
+
+host="tb/tb_host_top.sv host/host_top.sv host/host_fifo.sv host/vpu_reg_slave.sv host/regs_capture.sv host/regs_memory.sv host/regs_core.sv host/regs_output.sv wrap/vpu_sync.sv wrap/vpu_ram_dp.sv wrap/vpu_reset_sync.sv"
+
+for wrap in silicon fpga; do
+  run host_$wrap tb_host_top $wrap "$host" "" "+verilator+seed+21"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,357 @@
+// Self-checking testbench of vpu_dcfifo with unrelated clocks and one-sided resets.
+`timescale 1ns/1ps
+
+module tb_vpu_dcfifo;
+
+  parameter int  DEPTH   = 8;
+  parameter bit  USE_RAM = 1;
+  parameter int  WHALF_PS = 3705;   // half periods in ps
+  parameter int  RHALF_PS = 9260;
+  parameter int  WORDS   = 4000;
+
+  localparam int CW = $clog2(DEPTH) + 1;
+
+  // CLOCKS AND RESETS
+  logic wclk = 1'b0;
+  logic rclk = 1'b0;
+  logic rclk_run = 1'b1;
+  logic w_arst_n = 1'b1;
+  logic r_arst_n = 1'b1;
+  logic wrst_n, rrst_n;
+
+  always #(WHALF_PS * 1ps) wclk = ~wclk;
+  always #(RHALF_PS * 1ps) if (rclk_run) rclk = ~rclk;
+
+  vpu_reset_sync u_wreset (.clk(wclk), .arst_n(w_arst_n), .rst_n(wrst_n));
+  vpu_reset_sync u_rreset (.clk(rclk), .arst_n(r_arst_n), .rst_n(rrst_n));
+
+  // DUT
+  logic          w_hold = 1'b0, r_hold = 1'b0;
+  logic          wr_en = 1'b0, rd_en = 1'b0;
+  logic [31:0]   wr_data = '0, rd_data;
+  logic          wr_full, rd_empty, w_open, r_open, w_far_reset, r_far_reset;
+  logic [CW-1:0] wr_count, rd_count;
+
+  vpu_dcfifo #(.WIDTH(32), .DEPTH(DEPTH), .USE_RAM(USE_RAM)) dut (.*);
+
+  // BOOKKEEPING
+  int errors;
+  int test_errors;
+  int passed, failed;
+
+  task automatic fail(input string msg);
+    $display("%t ERROR %s", $realtime, msg);
+    errors++;
+    test_errors++;
+  endtask
+
+  // Two-state power-up values can hide the first reset edge, so the
+  // monitors start only once the power-up reset has reached every flop.
+  bit checking = 1'b0;
+  bit full_seen = 1'b0;
+  bit empty_seen = 1'b0;
+
+  // WRITER
+  // Every reopen starts a new epoch at sequence 0, and the first open cycle
+  // always pushes, to check that such a push arrives.
+  int  w_rate = 60;
+  bit  writer_on = 1'b1;
+  int  w_epoch = 0;
+  int  w_seq = 0;
+  int  w_closed_epoch = 0;
+  bit  w_was_open = 1'b0;
+  bit  w_first = 1'b0;
+
+  always @(negedge wclk) begin
+    if (w_open && !w_was_open) begin
+      w_epoch++;
+      w_seq   = 0;
+      w_first = 1'b1;
+    end
+    if (!w_open && w_was_open)
+      w_closed_epoch = w_epoch;
+    w_was_open = w_open;
+    wr_en   <= w_open && (w_first || (writer_on && $urandom_range(99) < w_rate));
+    wr_data <= {w_epoch[15:0], w_seq[15:0]};
+  end
+
+  bit w_open_q = 1'b0;
+  always @(posedge wclk) begin
+    if (w_open && wr_full && wr_count == CW'(DEPTH)) full_seen = 1'b1;
+    if (checking && !w_open && (!wr_full || wr_count != '0))
+      fail("write side closed but not full or count not 0");
+    if (checking && w_open && !w_open_q && (wr_full || !wr_en))
+      fail("no push in the first open write cycle");
+    if (wr_en && !wr_full) begin
+      w_seq++;
+      w_first = 1'b0;
+    end
+    w_open_q <= w_open;
+  end
+
+  // READER
+  int r_rate = 60;
+  int r_epoch = 0;
+  int r_seq = 0;
+  int r_min_epoch = 1;
+  int popped = 0;
+  bit r_was_open = 1'b0;
+
+  always @(negedge rclk) begin
+    if (r_open && !r_was_open)
+      r_min_epoch = w_closed_epoch + 1;
+    r_was_open = r_open;
+    rd_en <= r_open && (!r_was_open || $urandom_range(99) < r_rate);
+  end
+
+  always @(posedge rclk) begin
+    if (checking && !r_open && (!rd_empty || rd_count != '0))
+      fail("read side closed but not empty or count not 0");
+    if (r_open && rd_empty) empty_seen = 1'b1;
+    if (!rd_empty && rd_count == '0)
+      fail("rd_count 0 with data available");
+    if (rd_en && !rd_empty) begin
+      automatic int e = int'(rd_data[31:16]);
+      automatic int s = int'(rd_data[15:0]);
+      if (e < r_min_epoch)
+        fail($sformatf("stale word epoch %0d seq %0d after reopen (minimum epoch %0d)", e, s, r_min_epoch));
+      else if (e == r_epoch && s != r_seq)
+        fail($sformatf("order: got epoch %0d seq %0d, expected seq %0d", e, s, r_seq));
+      else if (e != r_epoch && (e < r_epoch || s != 0))
+        fail($sformatf("new epoch %0d starts at seq %0d", e, s));
+      r_epoch = e;
+      r_seq   = s + 1;
+      popped++;
+    end
+  end
+
+  // EVENT MONITORS
+  int  w_far_count, r_far_count;
+  bit  w_closed_seen, r_closed_seen;
+
+  always @(posedge wclk) begin
+    if (w_far_reset) w_far_count++;
+    if (!w_open) w_closed_seen = 1'b1;
+  end
+
+  always @(posedge rclk) begin
+    if (r_far_reset) r_far_count++;
+    if (!r_open) r_closed_seen = 1'b1;
+  end
+
+  task automatic clear_monitors();
+    w_far_count   = 0;
+    r_far_count   = 0;
+    w_closed_seen = 1'b0;
+    r_closed_seen = 1'b0;
+  endtask
+
+  // HELPERS
+  task automatic wait_open(input int limit_ns);
+    int waited = 0;
+    while (!(w_open && r_open)) begin
+      #1ns;
+      waited++;
+      if (waited > limit_ns) begin
+        fail("FIFO did not reopen");
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain();
+    int waited = 0;
+    writer_on = 1'b0;
+    repeat (4) @(posedge wclk);
+    while (!(r_epoch == w_epoch && r_seq == w_seq)) begin
+      @(posedge rclk);
+      waited++;
+      if (waited > 20 * DEPTH + 200) begin
+        fail($sformatf("lost words: reader at epoch %0d seq %0d, writer at epoch %0d seq %0d",
+                       r_epoch, r_seq, w_epoch, w_seq));
+        break;
+      end
+    end
+    writer_on = 1'b1;
+  endtask
+
+  task automatic traffic(input int words);
+    int start = popped;
+    int waited = 0;
+    while (popped - start < words) begin
+      @(posedge rclk);
+      waited++;
+      if (waited > words * 20) begin
+        fail("traffic stalled");
+        return;
+      end
+    end
+  endtask
+
+  task automatic begin_test();
+    test_errors = 0;
+    clear_monitors();
+  endtask
+
+  task automatic end_test(input string name);
+    if (test_errors == 0) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors)", name, test_errors);
+    end
+  endtask
+
+  // side: 1 write, 2 read, 3 both
+  task automatic reset_side(input int side);
+    int hold_cycles = $urandom_range(1, 12);
+    if (side[0]) w_arst_n = 1'b0;
+    if (side[1]) r_arst_n = 1'b0;
+    if (side[0]) repeat (hold_cycles) @(posedge wclk);
+    else         repeat (hold_cycles) @(posedge rclk);
+    #($urandom_range(0, 9000) * 1ps);
+    w_arst_n = 1'b1;
+    r_arst_n = 1'b1;
+  endtask
+
+  task automatic check_clear(input int side);
+    if (!w_closed_seen) fail("write side never closed");
+    if (!r_closed_seen) fail("read side never closed");
+    if (side == 1 && (r_far_count != 1 || w_far_count != 0))
+      fail($sformatf("write reset: far_reset pulses w=%0d r=%0d, expected 0 and 1", w_far_count, r_far_count));
+    if (side == 2 && (w_far_count != 1 || r_far_count != 0))
+      fail($sformatf("read reset: far_reset pulses w=%0d r=%0d, expected 1 and 0", w_far_count, r_far_count));
+    if (side == 3 && (w_far_count > 1 || r_far_count > 1))
+      fail($sformatf("both reset: far_reset pulses w=%0d r=%0d", w_far_count, r_far_count));
+  endtask
+
+  task automatic one_reset(input int side);
+    clear_monitors();
+    #($urandom_range(0, 200000) * 1ps);
+    reset_side(side);
+    wait_open(20000);
+    repeat (4) @(posedge wclk);
+    repeat (4) @(posedge rclk);
+    check_clear(side);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    errors = 0;
+    passed = 0;
+    failed = 0;
+
+    begin_test();
+    #1ns;
+    w_arst_n = 1'b0;
+    r_arst_n = 1'b0;
+    #50ns;
+    checking = 1'b1;
+    w_arst_n = 1'b1;
+    #37ns;
+    r_arst_n = 1'b1;
+    wait_open(20000);
+    end_test("power-up opens both sides");
+
+    begin_test();
+    traffic(WORDS);
+    drain();
+    end_test("random traffic, order and no loss");
+
+    begin_test();
+    full_seen = 1'b0;
+    empty_seen = 1'b0;
+    w_rate = 95; r_rate = 20;
+    traffic(WORDS / 4);
+    w_rate = 20; r_rate = 95;
+    traffic(WORDS / 4);
+    w_rate = 60; r_rate = 60;
+    drain();
+    if (!full_seen) fail("FIFO never reported full with DEPTH words");
+    if (!empty_seen) fail("FIFO never ran empty");
+    end_test("full and empty limits");
+
+    begin_test();
+    repeat (5) begin
+      one_reset(1);
+      traffic(50);
+    end
+    drain();
+    end_test("write side reset in traffic");
+
+    begin_test();
+    repeat (5) begin
+      one_reset(2);
+      traffic(50);
+    end
+    drain();
+    end_test("read side reset in traffic");
+
+    begin_test();
+    repeat (5) begin
+      one_reset(3);
+      traffic(50);
+    end
+    drain();
+    end_test("both sides reset in traffic");
+
+    // Hold on the read side delays the clear after a write reset
+    begin_test();
+    r_hold = 1'b1;
+    reset_side(1);
+    repeat (40) @(posedge rclk);
+    if (w_open || r_open) fail("a side opened while r_hold was high");
+    r_hold = 1'b0;
+    wait_open(20000);
+    traffic(50);
+    w_hold = 1'b1;
+    reset_side(2);
+    repeat (40) @(posedge wclk);
+    if (w_open || r_open) fail("a side opened while w_hold was high");
+    w_hold = 1'b0;
+    wait_open(20000);
+    traffic(50);
+    w_hold = 1'b1;
+    reset_side(1);
+    repeat (40) @(posedge wclk);
+    if (w_open || r_open) fail("a side opened while the reset side held its clear");
+    w_hold = 1'b0;
+    wait_open(20000);
+    traffic(50);
+    drain();
+    end_test("hold delays the clear");
+
+    // A stopped read clock keeps the write side closed
+    begin_test();
+    @(negedge rclk);
+    rclk_run = 1'b0;
+    reset_side(1);
+    repeat (60) @(posedge wclk);
+    if (w_open) fail("write side opened while the read clock was stopped");
+    rclk_run = 1'b1;
+    wait_open(20000);
+    traffic(50);
+    drain();
+    end_test("stopped far clock keeps the FIFO closed");
+
+    begin_test();
+    repeat (30) begin
+      one_reset($urandom_range(1, 3));
+      traffic($urandom_range(0, 40));
+    end
+    drain();
+    end_test("random resets");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(WORDS * 2000ns + 5ms);
+    $display("FAIL watchdog timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

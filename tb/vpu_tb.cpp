@@ -1,0 +1,739 @@
+// Top-level testbench of vpu_top: scenarios and their named cases.
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "bench.h"
+
+// CASE RESULTS
+
+struct CaseResult {
+    std::string name;
+    bool pass;
+    std::string detail;
+};
+
+class Cases {
+public:
+    explicit Cases(Bench& bench) : b_(bench) {}
+
+    void begin(const std::string& name) {
+        name_ = name;
+        mark_ = b_.failure_count();
+        checks_.clear();
+    }
+    void check(bool ok, const std::string& what) {
+        if (!ok) {
+            b_.fail(name_ + ": " + what);
+            checks_ += (checks_.empty() ? "" : "; ") + what;
+        }
+    }
+    void end(const std::string& detail = "") {
+        size_t new_failures = b_.failure_count() - mark_;
+        std::string text = detail;
+        if (new_failures) {
+            text += (text.empty() ? "" : ", ") + std::to_string(new_failures) + " failures, first: " +
+                    b_.failure_text(mark_);
+        }
+        results.push_back({name_, new_failures == 0, text});
+        name_.clear();
+    }
+    bool open() const { return !name_.empty(); }
+
+    std::vector<CaseResult> results;
+
+private:
+    Bench& b_;
+    std::string name_, checks_;
+    size_t mark_ = 0;
+};
+
+// COMMON STEPS
+
+static const double CORE_MHZ_DEFAULT = 54.0;
+
+struct Run {
+    Bench& b;
+    Cases& cases;
+
+    bool wait(const std::function<bool()>& done, double timeout_us, const std::string& what) {
+        if (b.run_until(done, timeout_us)) return true;
+        b.fail("timeout waiting for " + what);
+        return false;
+    }
+    bool wait_jobs(size_t count, double timeout_us) {
+        return wait([&] { return b.jobs.size() >= count; }, timeout_us, std::to_string(count) + " jobs");
+    }
+    bool wait_frames(long count, double timeout_us) {
+        long target = b.decoder->frames() + count;
+        return wait([&] { return b.decoder->frames() >= target; }, timeout_us,
+                    std::to_string(count) + " output frames");
+    }
+    bool wait_shown_after(long job_index, double timeout_us) {
+        return wait([&] { return b.last_job_index > job_index; }, timeout_us,
+                    "a frame of a job after job " + std::to_string(job_index) + " on the output");
+    }
+    // Middle of an active line in the middle of a field
+    bool wait_source_midfield() {
+        return wait([&] {
+            return b.source->field_line() == b.source->field_lines() / 2 &&
+                   b.source->position() == size_t(b.source->format().h_total - b.p.h_active / 2);
+        }, 4 * b.field_period_ps() * 1e-6 + 10, "the middle of a source field");
+    }
+    bool wait_output_line(int line) {
+        return wait([&] { return b.decoder->locked() && b.decoder->line() == line; },
+                    2 * b.frame_period_out_ps * 1e-6 + 10, "output line " + std::to_string(line));
+    }
+
+    void startup() {
+        b.power_on();
+        wait([&] { return b.sda.initialised() && b.sdb.initialised(); }, 300 + b.p.init_cycles / 135.0 * 2,
+             "SDRAM initialisation");
+        uint32_t id = b.read_ok(reg::ID);
+        if (id != 0x56505531) b.fail("ID register reads " + hex(id));
+    }
+
+    static std::string hex(uint32_t value) {
+        char text[16];
+        std::snprintf(text, sizeof text, "0x%08x", value);
+        return text;
+    }
+
+    // Counters of the design against the testbench's own
+    void compare_counters(bool output_counts, bool capture_counts) {
+        wait_source_midfield();
+        if (capture_counts) {
+            uint32_t trs = b.read_ok(reg::CAP_TRS_ERRORS), line = b.read_ok(reg::CAP_LINE_ERRORS);
+            uint32_t field = b.read_ok(reg::CAP_FIELD_ERRORS), overflow = b.read_ok(reg::CAP_OVERFLOWS);
+            uint32_t started = b.read_ok(reg::CAP_FIELDS);
+            cases.check(int(trs) == b.trs_errors, "TRS_ERRORS " + std::to_string(trs) + ", counted " + std::to_string(b.trs_errors));
+            cases.check(int(line) == b.line_errors, "LINE_ERRORS " + std::to_string(line) + ", counted " + std::to_string(b.line_errors));
+            cases.check(int(field) == b.field_errors, "FIELD_ERRORS " + std::to_string(field) + ", counted " + std::to_string(b.field_errors));
+            cases.check(overflow == 0, "OVERFLOWS " + std::to_string(overflow));
+            cases.check(int(started) == b.ref_fields_started(),
+                        "FIELDS " + std::to_string(started) + ", counted " + std::to_string(b.ref_fields_started()));
+        }
+        if (output_counts) {
+            wait_output_line(b.p.v_start + b.p.v_active / 2);
+            uint32_t shown = b.read_ok(reg::OUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUT_FRAMES_REPEATED);
+            uint32_t dropped = b.read_ok(reg::OUT_FRAMES_DROPPED), under = b.read_ok(reg::OUT_UNDERFLOWS);
+            uint32_t matte = b.read_ok(reg::OUT_MATTE_FRAMES);
+            // The design counts a frame at its line 1, the testbench when the frame is complete
+            wait_frames(1, 100);
+            long pending = long(b.jobs.size()) - 1 - b.last_job_index;
+            cases.check(long(shown) == b.shown, "FRAMES_SHOWN " + std::to_string(shown) + ", counted " + std::to_string(b.shown));
+            cases.check(long(repeated) == b.repeated,
+                        "FRAMES_REPEATED " + std::to_string(repeated) + ", counted " + std::to_string(b.repeated));
+            cases.check(long(dropped) >= b.dropped && long(dropped) <= b.dropped + std::max(0L, pending),
+                        "FRAMES_DROPPED " + std::to_string(dropped) + ", counted " + std::to_string(b.dropped) +
+                            " with " + std::to_string(pending) + " not yet shown");
+            cases.check(long(matte) >= b.matte_frames && long(matte) <= b.matte_frames + 1,
+                        "MATTE_FRAMES " + std::to_string(matte) + ", counted " + std::to_string(b.matte_frames) +
+                            " after lock");
+            cases.check(long(under) == b.underflow_words,
+                        "UNDERFLOWS " + std::to_string(under) + ", counted " + std::to_string(b.underflow_words));
+            b.note("output counters: shown %u repeated %u dropped %u underflows %u matte %u", shown, repeated, dropped,
+                   under, matte);
+        }
+    }
+
+    void report_rates() {
+        double us = b.now_ps * 1e-6;
+        b.note("jobs %zu, output frames %ld (shown %ld repeated %ld dropped %ld matte %ld) in %.1f us", b.jobs.size(),
+               b.decoder->frames(), b.shown, b.repeated, b.dropped, b.matte_frames, us);
+    }
+};
+
+// Output counters counted since the last output reset only when that reset
+// was seen by the decoder; at power-up the first frame start is before lock.
+
+// SCENARIOS
+
+using Scenario = std::function<void(Run&)>;
+
+static vpu_ref::SourceFormat format_i() {
+    return vpu_ref::source_short(true, TB_H_ACTIVE, TB_V_ACTIVE);
+}
+static vpu_ref::SourceFormat format_p() {
+    return vpu_ref::source_short(false, TB_H_ACTIVE, TB_V_ACTIVE);
+}
+
+static void scenario_i60(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    b.usb.stalls(37, 5, 53, 4);
+    r.startup();
+    b.decoder->hash_frames(60);
+
+    r.cases.begin("i60_normal");
+    // Slow drift of the capture clock between +100 and -100 ppm
+    b.on_core_edge = [&b] { b.clocks[CAP].ppm = 100.0 * std::sin(b.now_ps * 1e-6 / 150.0); };
+    r.wait_jobs(40, 8000);
+    r.wait_frames(4, 400);
+    bool full_seen = false, intra_seen = false;
+    for (auto& j : b.jobs) {
+        full_seen |= j.mode == vpu_ref::MODE_FULL && j.hist_valid;
+        intra_seen |= j.mode == vpu_ref::MODE_INTRA;
+    }
+    r.cases.check(full_seen, "no full job with valid history ran");
+    r.cases.check(b.shown >= 5, "only " + std::to_string(b.shown) + " job frames shown");
+    r.compare_counters(true, true);
+    r.report_rates();
+    r.cases.end("jobs " + std::to_string(b.jobs.size()) + ", shown " + std::to_string(b.shown));
+
+    r.cases.begin("host_packets");
+    uint32_t value = 0;
+    b.write_ok(reg::HOST_SCRATCH, 0xA5C3F00D);
+    r.cases.check(b.read_ok(reg::HOST_SCRATCH) == 0xA5C3F00D, "host SCRATCH read back");
+    b.write_ok(reg::OUT_SCRATCH, 0x12345678);
+    r.cases.check(b.read_ok(reg::OUT_SCRATCH) == 0x12345678, "output SCRATCH read back");
+    r.cases.check(b.reg_read(0x0FFF, value) == BAD_ADDRESS, "missing host register answers BAD_ADDRESS");
+    r.cases.check(b.reg_read(0x7000, value) == BAD_ADDRESS, "missing domain answers BAD_ADDRESS");
+    b.usb.clear_received();
+    b.usb.send({0x5A});
+    r.cases.check(b.wait_bytes(2) && b.usb.take() == 0xFF && b.usb.take() == 0x03, "bad opcode reply FF 03");
+    b.write_ok(reg::ID, 0);
+    r.cases.check(b.read_ok(reg::ID) == 0x56505531, "ID is read-only");
+
+    // Host memory ports, above the regions the design uses
+    for (int channel = 0; channel < 2; ++channel) {
+        uint32_t base = channel ? 3u * b.p.slot_words() + 0x100 : 0xF00000;
+        std::vector<uint32_t> words, back;
+        for (int n = 0; n < 40; ++n) words.push_back(0x01020304u * uint32_t(n + 1) ^ uint32_t(channel << 31));
+        r.cases.check(b.mem_write(channel, base, words) == OK, "memory write status");
+        SdramModel& m = channel ? b.sdb : b.sda;
+        bool landed = true;
+        for (int n = 0; n < 40; ++n) landed &= m.load(base + n) == words[n];
+        r.cases.check(landed, std::string("host write landed in SDRAM ") + (channel ? "B" : "A"));
+        r.cases.check(b.mem_read(channel, base, 40, back) == OK && back == words,
+                      std::string("host read back from SDRAM ") + (channel ? "B" : "A"));
+    }
+    std::vector<uint32_t> back;
+    r.cases.check(b.mem_read(0, 0xF000F0, 32, back) == BAD_ADDRESS, "burst across a 256-word block refused");
+    r.cases.end();
+
+    r.cases.begin("refresh_and_timing");
+    uint32_t ref_a = b.read_ok(reg::MEM_REFRESH_A);
+    long model_a = b.sda.all_refreshes;
+    r.cases.check(std::labs(long(ref_a) - model_a) <= 1,
+                  "REFRESH_A " + std::to_string(ref_a) + ", SDRAM model saw " + std::to_string(model_a));
+    r.cases.check(b.sda.max_refresh_gap <= 1054 && b.sdb.max_refresh_gap <= 1054, "refresh interval");
+    b.note("largest refresh gap A %ld B %ld clocks", b.sda.max_refresh_gap, b.sdb.max_refresh_gap);
+    r.cases.end("largest refresh gap " + std::to_string(std::max(b.sda.max_refresh_gap, b.sdb.max_refresh_gap)) +
+                " clocks");
+
+    r.wait([&] { return b.decoder->hash_done(); }, 600, "60 hashed output frames");
+
+    r.cases.begin("r11_write_grant");
+    r.cases.check(b.assertion_errors == 0, std::to_string(b.assertion_errors) + " $error messages");
+    r.cases.end();
+}
+
+static void scenario_p30(Run& r) {
+    Bench& b = r.b;
+    auto pattern = vpu_ref::pattern_ramp();
+    b.set_source(format_p(), pattern);
+    r.startup();
+
+    r.cases.begin("p30_normal");
+    r.wait_jobs(8, 4000);
+    r.wait_frames(3, 400);
+    for (auto& j : b.jobs) r.cases.check(j.mode == vpu_ref::MODE_BYPASS, "job mode " + std::to_string(j.mode));
+    r.cases.check(b.shown >= 4, "only " + std::to_string(b.shown) + " job frames shown");
+    r.compare_counters(true, true);
+    r.cases.end("jobs " + std::to_string(b.jobs.size()) + ", shown " + std::to_string(b.shown));
+
+    // Every shown bypass frame is a whole source picture after rounding
+    r.cases.begin("p30_frame_whole");
+    long checked = 0;
+    b.on_output = [&](const OutputFrame& f, int kind, long j) {
+        if (kind != 1) return;
+        bool found = false;
+        for (long n = std::max(0L, b.source->picture_count() - 12); n <= b.source->picture_count() && !found; ++n)
+            found = b.frame_words(vpu_ref::pattern_frame(pattern, int(n), b.p.h_active, b.p.v_active)) == f.words;
+        ++checked;
+        if (!found) b.fail("output frame " + std::to_string(f.index) + " of job " + std::to_string(j) +
+                           " is no whole source picture");
+    };
+    r.wait_frames(6, 400);
+    b.on_output = nullptr;
+    r.cases.check(checked >= 3, "only " + std::to_string(checked) + " frames checked");
+    r.cases.end(std::to_string(checked) + " frames equal to source pictures");
+}
+
+static void scenario_detail(Run& r, double core_mhz) {
+    Bench& b = r.b;
+    b.clocks[CORE].period_ps = 1e6 / core_mhz;
+    auto pattern = vpu_ref::pattern_detail();
+    b.set_source(format_i(), pattern);
+    r.startup();
+
+    char name[64];
+    std::snprintf(name, sizeof name, "static_detail_core%.0f", core_mhz);
+    r.cases.begin(name);
+    auto weave = b.frame_words(vpu_ref::pattern_frame(pattern, 0, b.p.h_active, b.p.v_active));
+    long woven = 0;
+    b.on_output = [&](const OutputFrame& f, int kind, long j) {
+        if (kind != 1 || b.jobs[j].mode != vpu_ref::MODE_FULL) return;
+        ++woven;
+        if (f.words != weave) b.fail("combing in output frame " + std::to_string(f.index) + " of full job " + std::to_string(j));
+    };
+    r.wait_jobs(12, 4000);
+    r.wait_frames(4, 400);
+    b.on_output = nullptr;
+    r.cases.check(woven >= 3, "only " + std::to_string(woven) + " frames of full jobs seen");
+    r.report_rates();
+    r.cases.end(std::to_string(woven) + " full-job frames without combing, core " + std::to_string(int(core_mhz)) + " MHz");
+}
+
+static void scenario_superwhite(Run& r) {
+    Bench& b = r.b;
+    // Super-white and zero samples in active video
+    auto pattern = [](int n, int row, int x) -> std::pair<uint16_t, uint16_t> {
+        int phase = (x / 4 + row + n) % 3;
+        uint16_t y = phase == 0 ? 0x3FB : phase == 1 ? 0x000 : 0x200;
+        uint16_t c = (x & 1) ? 0x3FB : 0x000;
+        return {y, c};
+    };
+    b.set_source(format_i(), pattern);
+    r.startup();
+
+    r.cases.begin("superwhite_input");
+    r.wait_jobs(8, 4000);
+    r.wait_frames(3, 400);
+    r.cases.check(b.decoder->reserved_codes == 0, "reserved codes in active video");
+    r.cases.check(b.shown >= 3, "only " + std::to_string(b.shown) + " job frames shown");
+    r.cases.end();
+
+    r.cases.begin("extreme_matte");
+    const uint32_t mattes[2] = {0xFF00FF, 0x00FF00};
+    long matte_seen = 0;
+    for (uint32_t m : mattes) {
+        b.write_ok(reg::OUT_MATTE, m);
+        b.write_ok(reg::OUT_CONTROL, 1);
+        b.matte = m;
+        b.loss_matte = true;
+        b.stop_clock(CAP);
+        b.run_for(3);
+        b.loss_active = true;
+        long before = b.matte_frames;
+        r.wait_frames(4, 200);
+        matte_seen += b.matte_frames - before;
+        r.cases.check(b.matte_frames - before >= 2, "matte " + Run::hex(m) + " not shown during loss");
+        b.start_clock(CAP);
+        b.capture_reset_begin();
+        b.run_for(6);
+        b.capture_reset_end();
+        b.loss_active = false;
+        b.allow_matte_until = b.now_ps + 3 * b.frame_period_out_ps;
+        r.wait_shown_after(long(b.jobs.size()) - 1, 400);
+    }
+    r.cases.check(b.decoder->reserved_codes == 0, "reserved codes in active video");
+    r.cases.end(std::to_string(matte_seen) + " matte frames checked");
+}
+
+// Reset of one domain in mid-traffic, then an access in the first cycle after
+static void scenario_reset(Run& r, int domain) {
+    Bench& b = r.b;
+    static const char* names[5] = {"", "capture", "memory", "core", "output"};
+    static const int scratch[5] = {reg::HOST_SCRATCH, reg::CAP_SCRATCH, reg::MEM_SCRATCH, reg::CORE_SCRATCH, reg::OUT_SCRATCH};
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(5));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 400);
+
+    std::string name = std::string("reset_") + names[domain] + "_midtraffic";
+    r.cases.begin(name);
+    uint32_t bit = 1u << (domain - 1);
+    if (domain == 4) r.wait_output_line(b.p.v_start + b.p.v_active / 2);
+    else r.wait_source_midfield();
+    size_t jobs_before = b.jobs.size();
+    long shown_before = b.last_job_index;
+    uint32_t loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+    double reset_at = b.now_ps;
+    b.set_soft_reset(bit);
+    b.run_for(3);
+    r.wait_source_midfield();
+
+    // Release and access queued back to back, so the access reaches the
+    // domain as it leaves reset
+    b.usb.clear_received();
+    if (bit & 1) b.capture_reset_end();
+    b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+    b.usb.send({0x01, uint8_t(scratch[domain] >> 8), uint8_t(scratch[domain]), 0x5E, 0xED, 0x00, uint8_t(domain)});
+    b.usb.send({0x02, uint8_t(scratch[domain] >> 8), uint8_t(scratch[domain])});
+    int release = b.reply_write(0x81);
+    if (bit & 2) b.memory_released();
+    if (bit & 8) {
+        b.output_in_reset = false;
+        b.output_reset_done();
+    }
+    b.soft_reset_bits = 0;
+    int write = b.reply_write(0x81);
+    uint32_t data = 0;
+    int read = b.reply_read(data);
+    uint32_t expected = 0x5EED0000u | uint32_t(domain);
+    r.cases.check(release == OK, "release write status " + std::to_string(release));
+    r.cases.check(write == OK || write == TIMEOUT, "first access status " + std::to_string(write));
+    if (write == OK) r.cases.check(read == OK && data == expected, "first access took effect but reads " + Run::hex(data));
+    if (write == TIMEOUT) {
+        uint32_t later = 0;
+        b.run_for(5);
+        int status = b.reg_read(scratch[domain], later);
+        r.cases.check(status == OK && later == 0, "timed-out write took effect later: " + Run::hex(later));
+    }
+    b.note("%s reset: first access status %d, read status %d data %s", names[domain], write, read, Run::hex(data).c_str());
+
+    // Traffic resumes: new jobs shown in order, whole frames only
+    r.wait_jobs(jobs_before + 4, 3000);
+    r.wait_shown_after(long(jobs_before), 1000);
+    if (domain == 4) {
+        // The owner never shows a buffer it has not seen DONE for since the reset
+        long first_after = -1;
+        for (long j = 0; j < long(b.jobs.size()); ++j)
+            if (b.jobs[j].shown && j > shown_before) {
+                first_after = j;
+                break;
+            }
+        r.cases.check(first_after >= long(jobs_before) - 1,
+                      "first frame after the output reset is job " + std::to_string(first_after) + ", started before the reset");
+    }
+    if (domain == 1) {
+        uint32_t loss_after = b.read_ok(reg::CORE_LOSS_EVENTS);
+        r.cases.check(loss_after == loss_before, "capture reset counted as input loss");
+    }
+    r.wait_frames(3, 300);
+    r.report_rates();
+    r.cases.end("reset at " + std::to_string(int(reset_at * 1e-6)) + " us, first access status " + std::to_string(write));
+
+    if (domain == 1) {
+        // Relock after a host reset of capture alone, with fields landing in SDRAM
+        r.cases.begin("soft_reset_capture_relock");
+        size_t fields_before = b.fields.size();
+        r.wait_source_midfield();
+        double release_at = 0;
+        b.set_soft_reset(1);
+        b.run_for(2);
+        r.wait_source_midfield();
+        b.set_soft_reset(0);
+        release_at = b.now_ps;
+        size_t job_mark = b.jobs.size();
+        r.wait([&] {
+            for (size_t j = job_mark; j < b.jobs.size(); ++j)
+                if (b.jobs[j].time_ps > release_at) return true;
+            return false;
+        }, 200, "a job after the capture reset");
+        const FieldRecord* first = nullptr;
+        for (size_t n = fields_before; n < b.fields.size(); ++n)
+            if (b.fields[n].epoch == b.capture_epoch && !b.fields[n].field.error) {
+                first = &b.fields[n];
+                break;
+            }
+        r.cases.check(first != nullptr, "no field captured after the release");
+        double periods = first ? (first->end_ps - release_at) / b.field_period_ps() : 99;
+        r.cases.check(periods <= 2.0, "first complete field after release at " + std::to_string(periods) + " field periods");
+        r.cases.end("first complete field " + std::to_string(periods).substr(0, 4) + " field periods after release");
+    }
+}
+
+static void scenario_reg_timeout(Run& r) {
+    Bench& b = r.b;
+    static const char* names[5] = {"", "capture", "memory", "core", "output"};
+    static const int scratch[5] = {0, reg::CAP_SCRATCH, reg::MEM_SCRATCH, reg::CORE_SCRATCH, reg::OUT_SCRATCH};
+    b.set_source(format_i(), vpu_ref::pattern_ramp());
+    r.startup();
+    r.wait_jobs(3, 3000);
+    for (int domain = 1; domain <= 4; ++domain) {
+        r.cases.begin(std::string("reg_timeout_") + names[domain]);
+        uint32_t bit = 1u << (domain - 1);
+        uint32_t timeouts_before = b.read_ok(reg::TIMEOUTS);
+        b.set_soft_reset(bit);
+        b.run_for(1);
+        uint32_t data = 0;
+        double t0 = b.now_ps;
+        int write = b.reg_write(scratch[domain], 0xBADC0DE0u | uint32_t(domain));
+        double waited = (b.now_ps - t0) * 1e-6;
+        int read = b.reg_read(scratch[domain], data);
+        r.cases.check(write == TIMEOUT, "write to a domain in reset status " + std::to_string(write));
+        r.cases.check(read == TIMEOUT, "read of a domain in reset status " + std::to_string(read));
+        b.run_for(30);
+        b.set_soft_reset(0);
+        b.run_for(3);
+        int after = b.reg_read(scratch[domain], data);
+        r.cases.check(after == OK, "read after release status " + std::to_string(after));
+        r.cases.check(data == 0, "write made in reset took effect later: " + Run::hex(data));
+        uint32_t timeouts = b.read_ok(reg::TIMEOUTS);
+        r.cases.check(timeouts >= timeouts_before + 1 && timeouts <= timeouts_before + 2,
+                      "TIMEOUTS went from " + std::to_string(timeouts_before) + " to " + std::to_string(timeouts));
+        b.run_for(20);
+        r.cases.end("timeout after " + std::to_string(waited).substr(0, 5) + " us");
+    }
+    r.cases.begin("reg_after_timeouts_traffic");
+    r.wait_jobs(b.jobs.size() + 3, 3000);
+    r.wait_frames(3, 300);
+    r.cases.end();
+}
+
+// Capture clock stop and return, measured in field periods
+static void scenario_loss(Run& r, bool interlaced, bool midline) {
+    Bench& b = r.b;
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(4));
+    r.startup();
+    r.wait_jobs(interlaced ? 6 : 4, 3000);
+    r.wait_shown_after(1, 500);
+
+    std::string name = std::string("loss_") + (midline ? "midline_" : "midfield_") + (interlaced ? "i60" : "p30");
+    r.cases.begin(name);
+    uint32_t loss_before = b.read_ok(reg::CORE_LOSS_EVENTS), jobs_reg_before = b.read_ok(reg::CORE_JOBS);
+    const auto& fm = b.source->format();
+    int stop_line = midline ? fm.field1_first : fm.field1_first + b.source->field_lines() / 2;
+    size_t stop_position = midline ? size_t(fm.h_total - fm.h_active / 2) : size_t(fm.h_total - fm.h_active - 10);
+    r.wait([&] { return b.source->line() == stop_line && b.source->position() == stop_position; },
+           3 * b.field_period_ps() * 1e-6, "the stop position");
+    double stop_at = b.now_ps;
+    b.stop_clock(CAP);
+    b.capture_reset_begin();
+    b.run_for(4);
+    b.clear_history_at(stop_at + 3e6);
+    b.loss_active = true;
+    size_t fields_before = b.fields.size();
+
+    // Clock returns just after the first active line of a field
+    b.run_for(2 * b.field_period_ps() * 1e-6);
+    int return_line = fm.field1_first + 1;
+    r.wait([&] { return b.source->line() == return_line && b.source->position() == 20; },
+           3 * b.field_period_ps() * 1e-6, "the return position");
+    b.start_clock(CAP);
+    double return_at = b.now_ps;
+    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
+    b.run_for(release_delay * 1e-6);
+    b.capture_reset_end();
+    b.loss_active = false;
+
+    // First complete field written to channel A after the return
+    const FieldRecord* first = nullptr;
+    r.wait([&] {
+        for (size_t n = fields_before; n < b.fields.size(); ++n)
+            if (!b.fields[n].field.error) {
+                first = &b.fields[n];
+                return true;
+            }
+        return false;
+    }, 6 * b.field_period_ps() * 1e-6, "a field after the return");
+    double landed_at = -1;
+    if (first) {
+        const vpu_ref::Field field = first->field;
+        int last = field.lines - 1;
+        r.wait([&] {
+            for (int slot = 0; slot < 8; ++slot) {
+                uint32_t base = uint32_t(slot) * b.p.slot_words() + uint32_t(last) * b.p.line_stride();
+                bool all = true;
+                for (int k = 0; k < b.p.words() && all; ++k)
+                    all = b.sda.written(base + k) && b.sda.load(base + k) == field.at(last, k);
+                if (all) return true;
+            }
+            return false;
+        }, 50, "the first field after the return in SDRAM");
+        landed_at = b.now_ps;
+    }
+    double periods = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
+    double limit = interlaced ? 2.0 : 3.96;
+    r.cases.check(periods <= limit, "first complete field " + std::to_string(periods) + " field periods after return");
+
+    r.wait_jobs(b.jobs.size() + 3, 3000);
+    r.wait_shown_after(long(b.jobs.size()) - 2, 500);
+    uint32_t loss_after = b.read_ok(reg::CORE_LOSS_EVENTS), jobs_reg_after = b.read_ok(reg::CORE_JOBS);
+    r.cases.check(loss_after == loss_before + 1, "LOSS_EVENTS " + std::to_string(loss_before) + " to " + std::to_string(loss_after));
+    r.cases.check(jobs_reg_after > jobs_reg_before, "core JOBS did not advance, core reset?");
+    b.note("stop %.3f us, return %.3f us, first field landed %.3f us", stop_at * 1e-6, return_at * 1e-6, landed_at * 1e-6);
+    r.cases.end("first complete " + std::string(interlaced ? "field " : "frame ") + std::to_string(periods).substr(0, 4) +
+                " field periods after return");
+}
+
+// Memory reset while a burst runs on one channel
+static void scenario_mem_burst(Run& r, int channel) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(2));
+    r.startup();
+    r.wait_jobs(5, 3000);
+    r.wait_shown_after(1, 500);
+
+    r.cases.begin(std::string("mem_reset_burst_") + (channel ? "b" : "a"));
+    SdramModel& m = channel ? b.sdb : b.sda;
+    bool hit = false, hit_write = false;
+    int attempts = 0;
+    size_t jobs_before = 0;
+    for (int delay = 0; delay < 6 && !hit; ++delay) {
+        ++attempts;
+        jobs_before = b.jobs.size();
+        // Last byte held back until a burst starts
+        b.usb.clear_received();
+        b.usb.gate_after(6);
+        b.usb.send({0x01, 0x00, 0x01, 0x00, 0x00, 0x00, 0x02});
+        r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
+        long column = m.last_column_cycle();
+        r.wait([&] { return m.last_column_cycle() > column + 1 && m.last_column_cycle() == m.cycle(); }, 100,
+               "a burst on the channel");
+        for (int n = 0; n < delay * 3; ++n) b.step();
+        b.usb.open_gate();
+        b.clear_history_at(b.now_ps);
+        b.allow_black_until = 1e300;
+        b.soft_reset_bits = 2;
+        int status = b.reply_write(0x81);
+        b.sda.controller_reset(false);
+        b.sdb.controller_reset(false);
+        hit = m.take_interrupted(&hit_write);
+        b.sda.take_interrupted(nullptr);
+        b.sdb.take_interrupted(nullptr);
+        r.cases.check(status == OK, "SOFT_RESET write status " + std::to_string(status));
+        b.run_for(2);
+
+        // Release, then a host memory access at once
+        b.usb.clear_received();
+        b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+        b.usb.send({0x04, uint8_t(channel), 0xF0, 0x00, 0x00, 0x00, 0x03});
+        b.reply_write(0x81);
+        b.memory_released();
+        b.soft_reset_bits = 0;
+        if (!b.wait_bytes(2)) b.fail("no reply to the memory read after release");
+        else {
+            b.usb.take();
+            int read = b.usb.take();
+            r.cases.check(read == OK || read == PORT_CLOSED, "memory read after release status " + std::to_string(read));
+            if (read == OK) b.wait_bytes(16);
+            b.note("memory read right after release: status %d", read);
+        }
+        b.usb.clear_received();
+        r.wait_jobs(b.jobs.size() + 2, 3000);
+    }
+    r.cases.check(hit, "reset never landed inside a burst in " + std::to_string(attempts) + " attempts");
+    r.wait_jobs(jobs_before + 4, 3000);
+    r.wait_shown_after(long(jobs_before) + 1, 1000);
+    r.wait_frames(3, 300);
+    r.report_rates();
+    r.cases.end(std::string("reset inside a ") + (hit_write ? "write" : "read") + " burst after " +
+                std::to_string(attempts) + " attempts");
+}
+
+static void scenario_trs(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    const auto& fm = b.source->format();
+    // Faults from source frame 3 on, in blanking and in active lines
+    b.source->inject({3, 1, Fault::trs_protection});
+    b.source->inject({4, fm.field1_first + 2, Fault::trs_protection});
+    b.source->inject({5, fm.field2_first + 1, Fault::short_line});
+    b.source->inject({6, fm.field1_first + 3, Fault::long_line});
+    b.source->inject({7, fm.v_total, Fault::trs_protection});
+    r.startup();
+
+    r.cases.begin("trs_and_line_errors");
+    r.wait([&] { return b.source->frame() >= 9; }, 2000, "source frame 9");
+    r.wait_jobs(b.jobs.size() + 3, 3000);
+    r.compare_counters(false, true);
+    r.cases.check(b.trs_errors == 3 && b.line_errors >= 2,
+                  "reference capture counted " + std::to_string(b.trs_errors) + " TRS and " +
+                      std::to_string(b.line_errors) + " line errors");
+    r.wait_frames(3, 300);
+    r.cases.end("TRS " + std::to_string(b.trs_errors) + ", line " + std::to_string(b.line_errors) + ", field " +
+                std::to_string(b.field_errors) + " errors");
+}
+
+static void scenario_full(Run& r) {
+    Bench& b = r.b;
+    b.verbose = true;
+    b.set_source(vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
+    r.startup();
+    r.cases.begin("full_1080i60");
+
+    // Rate from the job starts after the first, over five field periods
+    b.run_for(5 * b.field_period_ps() * 1e-6);
+    double rate = 0;
+    if (b.jobs.size() >= 3) {
+        double span = (b.jobs.back().time_ps - b.jobs[1].time_ps) * 1e-12;
+        rate = double(b.jobs.size() - 2) / span;
+    }
+    uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS), overflow = b.read_ok(reg::CAP_OVERFLOWS);
+    b.note("processed frames per second %.2f, output underflows %u, capture overflows %u", rate, under, overflow);
+    r.cases.check(rate >= 20.0, "core rate " + std::to_string(rate) + " frames a second");
+    r.cases.check(under == 0, "output underflows " + std::to_string(under));
+    r.cases.check(overflow == 0, "capture overflows " + std::to_string(overflow));
+    r.cases.end("core " + std::to_string(rate).substr(0, 5) + " frames/s, underflows " + std::to_string(under) +
+                ", overflows " + std::to_string(overflow));
+}
+
+// MAIN
+
+int main(int argc, char** argv) {
+    std::string scenario, hash_file;
+    uint64_t seed = 1;
+    bool verbose = false, plant = false;
+    for (int i = 1; i < argc; ++i) {
+        std::string arg = argv[i];
+        if (arg.rfind("+scenario=", 0) == 0) scenario = arg.substr(10);
+        else if (arg.rfind("+seed=", 0) == 0) seed = std::strtoull(arg.c_str() + 6, nullptr, 0);
+        else if (arg.rfind("+hash=", 0) == 0) hash_file = arg.substr(6);
+        else if (arg == "+verbose") verbose = true;
+        else if (arg == "+plant_decoder_fault") plant = true;
+    }
+
+    std::map<std::string, Scenario> scenarios{
+        {"i60", scenario_i60},
+        {"p30", scenario_p30},
+        {"detail40", [](Run& r) { scenario_detail(r, 40.0); }},
+        {"detail54", [](Run& r) { scenario_detail(r, 54.0); }},
+        {"detail74", [](Run& r) { scenario_detail(r, 74.25); }},
+        {"superwhite", scenario_superwhite},
+        {"reset_capture", [](Run& r) { scenario_reset(r, 1); }},
+        {"reset_memory", [](Run& r) { scenario_reset(r, 2); }},
+        {"reset_core", [](Run& r) { scenario_reset(r, 3); }},
+        {"reset_output", [](Run& r) { scenario_reset(r, 4); }},
+        {"reg_timeout", scenario_reg_timeout},
+        {"loss_midline_i60", [](Run& r) { scenario_loss(r, true, true); }},
+        {"loss_midfield_i60", [](Run& r) { scenario_loss(r, true, false); }},
+        {"loss_midline_p30", [](Run& r) { scenario_loss(r, false, true); }},
+        {"loss_midfield_p30", [](Run& r) { scenario_loss(r, false, false); }},
+        {"mem_burst_a", [](Run& r) { scenario_mem_burst(r, 0); }},
+        {"mem_burst_b", [](Run& r) { scenario_mem_burst(r, 1); }},
+        {"trs", scenario_trs},
+        {"full", scenario_full},
+    };
+    if (scenario == "list") {
+        for (auto& s : scenarios)
+            if (s.first != "full") std::printf("%s\n", s.first.c_str());
+        return 0;
+    }
+    auto it = scenarios.find(scenario);
+    if (it == scenarios.end()) {
+        std::fprintf(stderr, "unknown scenario '%s'\n", scenario.c_str());
+        return 2;
+    }
+
+    Bench bench(argc, argv, seed);
+    bench.verbose = verbose;
+    bench.decoder->dump = verbose;
+    bench.plant_fault = plant;
+    Cases cases(bench);
+    Run run{bench, cases};
+    it->second(run);
+    if (cases.open()) cases.end();
+
+    bool all = true;
+    for (auto& c : cases.results) {
+        std::printf("CASE %s %s%s%s\n", c.name.c_str(), c.pass ? "PASS" : "FAIL", c.detail.empty() ? "" : " ",
+                    c.detail.c_str());
+        all &= c.pass;
+    }
+    if (!hash_file.empty()) {
+        std::ofstream out(hash_file);
+        out << std::hex << bench.decoder->stream_hash() << " " << std::dec << bench.decoder->hashed_frames() << "\n";
+    }
+    std::printf("simulated %.1f us, %zu jobs, %ld output frames\n", bench.now_ps * 1e-6, bench.jobs.size(),
+                bench.decoder->frames());
+    return all ? 0 : 1;
+}
