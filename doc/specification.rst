@@ -150,10 +150,10 @@ cmd_write       in  1
 cmd_addr        in  24
 cmd_len         in  9
 cmd_pop         out 1     command accepted by the arbiter
-wr_count        in  10    write words held, as seen on the memory side
+wr_count        in  11    write words held, as seen on the memory side
 wr_pop          out 1     take one write word
 wr_data         in  32    word at the head of the write FIFO
-rd_space        in  10    read words that can still be pushed
+rd_space        in  11    read words that can still be pushed
 rd_push         out 1     push one read word
 rd_data         out 32
 port_open       in  1     the bridge is open
@@ -164,6 +164,12 @@ The arbiter grants a command only when its port is open and its whole burst
 fits: a write when ``wr_count >= cmd_len``, and a read when
 ``rd_space >= cmd_len``. A granted burst therefore never waits for its client,
 and the controller never stalls in mid-burst.
+
+``far_reset`` pulses one clock before ``port_open`` rises, so a client has
+dropped its old requests before a new one can be taken. ``wr_ack`` pulses
+when the PRECHARGE of a write burst is issued, and crosses to the client in a
+four-entry FIFO with the same two-sided reset. Every arbiter input is
+registered before arbitration.
 
 If a port closes while its burst is in flight, the controller finishes the
 burst on the memory bus. Remaining read words are dropped, and remaining write
@@ -261,15 +267,18 @@ Field writer:
   reset while it holds no slot, it sends NEED.
 - It discards capture words until a START word. A START that arrives while
   it holds a slot begins a field in that slot, otherwise the field is dropped
-  (counted in ``FW_DROPPED``).
+  (counted in ``FW_DROPPED``). A START before END abandons the open field
+  and keeps the slot. GRANTs are taken only between fields.
 - It writes each line of the field at ``slot base + line * LINE_STRIDE``.
 - At END it waits until every write burst of the field has been written to
   the SDRAM (its port has no command waiting and no burst busy), then sends
-  DONE for the slot and no longer holds it. ``ok`` is the inverse of END's
-  ``error``.
+  DONE for the slot and no longer holds it. ``ok`` is clear when END has
+  ``error`` or when the writer's own word count disagrees with END.
 - If the capture FIFO closes during a field, the field is abandoned and the
-  writer keeps its slot for the next field. ``restart`` in the next DONE is
-  set when the capture FIFO has closed since the previous DONE.
+  writer keeps its slot for the next field. A partial burst is padded with
+  black so that its command still matches its data. ``restart`` is set in the
+  first DONE after the writer's reset and in every DONE after the capture
+  FIFO has closed since the previous one.
 
 Ring manager:
 
@@ -288,6 +297,9 @@ Ring manager:
   message port reopens after a far reset. On the last event every READY slot
   also becomes FREE, since the memory domain may have been reset in the middle
   of writing them.
+- Messages whose reserved bits are not zero are dropped unanswered.
+- An abandoned job frees every READY and HELD slot and clears both history
+  flags, because the core ports close under a job only on a memory reset.
 - A core reset clears the whole table. The manager then learns the writer's
   slot from the writer's next DONE.
 
@@ -409,9 +421,11 @@ synchronizer, advances the ring epoch and clears both history flags. The hold
 is released when the toggle has run without a gap for ``RETURN_CYCLES`` core
 clocks (256, 4.7 us), well inside the 50 us allowed.
 
-After reset, capture waits for an EAV with V = 1 followed by the SAV of a
-line with V = 0. That is the first active line of a field, and capture starts
-the field there.
+After reset, capture waits for a SAV with V = 0 that follows a line whose
+EAV or SAV had V = 1. That SAV leads the first active line of a field, and
+capture starts the field there. ``locked`` is set at each field start and
+cleared by reset or by a field that ends with an error. While lost, a quiet
+gap of ``LOSS_CYCLES / 4`` core clocks restarts the count towards release.
 
 - 1080i60: a clock that returns just after a field's first active line
   costs the rest of that field. The next field starts at most 1125 / 2 lines
