@@ -558,7 +558,10 @@ module host_top #(
             byte_index <= byte_index + 1'b1;
             if (byte_index == 2'd3) begin
               word_index <= word_index + 1'b1;
-              state      <= word_index + 9'd1 == word_total ? P_OPCODE : P_MR_FETCH;
+              if (word_index + 9'd1 == word_total)
+                state <= P_OPCODE;
+              else
+                state <= P_MR_FETCH;
             end
           end
 
@@ -566,8 +569,10 @@ module host_top #(
           if (!tx_full) begin
             reply      <= reply << 8;
             reply_left <= reply_left - 1'b1;
-            if (reply_left == 3'd1)
-              state <= reply_words ? P_MR_FETCH : P_OPCODE;
+            if (reply_left == 3'd1 && reply_words)
+              state <= P_MR_FETCH;
+            else if (reply_left == 3'd1)
+              state <= P_OPCODE;
           end
 
         default:

@@ -31,20 +31,25 @@ module vpu_reg_slave (
     ACKED
   } state_t;
 
-  state_t state;
+  state_t     state;
+  logic [1:0] settled;   // the synchronizer holds real samples once both bits are set
 
+  // The synchronizer leaves reset reading low, so a request that is already
+  // raised only shows two clocks later. WAIT_LOW ignores it until then.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state  <= WAIT_LOW;
-      ack    <= 1'b0;
-      reg_wr <= 1'b0;
-      reg_rd <= 1'b0;
+      state   <= WAIT_LOW;
+      settled <= '0;
+      ack     <= 1'b0;
+      reg_wr  <= 1'b0;
+      reg_rd  <= 1'b0;
     end else begin
-      reg_wr <= 1'b0;
-      reg_rd <= 1'b0;
+      settled <= {settled[0], 1'b1};
+      reg_wr  <= 1'b0;
+      reg_rd  <= 1'b0;
       case (state)
         WAIT_LOW:
-          if (!req_seen) state <= IDLE;
+          if (settled[1] && !req_seen) state <= IDLE;
         IDLE:
           if (req_seen) begin
             reg_wr <= req_payload[44];

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Unit tests of the infrastructure RTL. Prints "N passed, M failed" and
-# exits non-zero on any failure, or when a tool, file or result is missing.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -12,7 +10,7 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-for tool in verilator timeout; do
+for tool in verilator iverilog vvp timeout; do
   if ! command -v $tool >/dev/null; then
     echo "missing tool: $tool"
     echo "0 passed, 1 failed"
@@ -46,18 +44,23 @@ run() {
     return
   fi
   timeout 600 "$dir/V$top" $plusargs > "$dir.log" 2>&1
-  local rc=$?
+  summarize $name $? "$dir.log"
+}
+
+# summarize NAME EXIT LOG
+summarize() {
+  local name=$1 rc=$2 log=$3
   local summary
-  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir.log" | tail -1)
-  if [ $rc -ne 0 ] || [ -z "$summary" ]; then
-    echo "FAIL $name: simulation exit $rc, no summary, see $dir.log"
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  if [ "$rc" -ne 0 ] || [ -z "$summary" ]; then
+    echo "FAIL $name: simulation exit $rc, no summary, see $log"
     failed=$((failed + 1))
     return
   fi
   local p=${summary%% passed*}
   local m=${summary#*passed, }
   m=${m%% failed}
-  grep -E '^(PASS|FAIL|.*ERROR)' "$dir.log" | sed "s/^/$name: /" | grep -v ': PASS' | head -20
+  grep -E '^(FAIL|.*ERROR)' "$log" | sed "s/^/$name: /" | head -20
   echo "$name: $summary"
   passed=$((passed + p))
   failed=$((failed + m))
@@ -72,7 +75,25 @@ for wrap in silicon fpga; do
   run fifo_flop2_$wrap     tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=2 -GUSE_RAM=0 -GWORDS=10000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+14"
 done
 
+# Four-state runs of the FIFO with the silicon models
+run_icarus() {
+  local name=$1 parameters=$2
+  local dir=$build/$name
+  local files="$tb/tb_vpu_dcfifo.sv $rtl/cdc/vpu_dcfifo.sv $rtl/cdc/vpu_fifo_clear.sv"
+  files="$files $rtl/wrap/silicon/vpu_sync.sv $rtl/wrap/silicon/vpu_ram_dp.sv $rtl/wrap/silicon/vpu_reset_sync.sv"
+  if ! iverilog -g2012 -DVPU_SIM $parameters -s tb_vpu_dcfifo -o "$dir.vvp" $files > "$dir.build.log" 2>&1; then
+    echo "FAIL $name: build, see $dir.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 600 vvp -n "$dir.vvp" > "$dir.log" 2>&1
+  summarize $name $? "$dir.log"
+}
+
 host="tb/tb_host_top.sv host/host_top.sv host/host_fifo.sv host/vpu_reg_slave.sv host/regs_capture.sv host/regs_memory.sv host/regs_core.sv host/regs_output.sv wrap/vpu_sync.sv wrap/vpu_ram_dp.sv wrap/vpu_reset_sync.sv"
+
+run_icarus fifo_ram8_4state  "-P tb_vpu_dcfifo.DEPTH=8 -P tb_vpu_dcfifo.USE_RAM=1 -P tb_vpu_dcfifo.WORDS=5000"
+run_icarus fifo_flop4_4state "-P tb_vpu_dcfifo.DEPTH=4 -P tb_vpu_dcfifo.USE_RAM=0 -P tb_vpu_dcfifo.WORDS=5000"
 
 for wrap in silicon fpga; do
   run host_$wrap tb_host_top $wrap "$host" "" "+verilator+seed+21"

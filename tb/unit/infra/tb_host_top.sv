@@ -1,4 +1,3 @@
-// Self-checking testbench of host_top with a USB FIFO model, four register domains and two fake port bridges.
 `timescale 1ns/1ps
 
 module tb_host_top;
@@ -6,41 +5,60 @@ module tb_host_top;
   parameter int REG_TIMEOUT = 1024;
 
   // CLOCKS
-  logic host_clk = 1'b0;
-  logic cap_clk = 1'b0;
-  logic mem_clk = 1'b0;
-  logic core_clk = 1'b0;
-  logic out_clk = 1'b0;
-  logic out_clk_run = 1'b1;
+  logic host_clk;
+  logic cap_clk;
+  logic mem_clk;
+  logic core_clk;
+  logic out_clk;
+  logic out_clk_run;
 
-  always #8.333ns host_clk = ~host_clk;
-  always #6.734ns cap_clk  = ~cap_clk;
-  always #3.704ns mem_clk  = ~mem_clk;
-  always #9.259ns core_clk = ~core_clk;
   initial begin
+    host_clk = 1'b0;
+    forever #8.333ns host_clk = ~host_clk;
+  end
+
+  initial begin
+    cap_clk = 1'b0;
+    forever #6.734ns cap_clk = ~cap_clk;
+  end
+
+  initial begin
+    mem_clk = 1'b0;
+    forever #3.704ns mem_clk = ~mem_clk;
+  end
+
+  initial begin
+    core_clk = 1'b0;
+    forever #9.259ns core_clk = ~core_clk;
+  end
+
+  initial begin
+    out_clk = 1'b0;
     #2.1ns;
     forever #6.734ns if (out_clk_run) out_clk = ~out_clk;
   end
 
   // RESETS
-  logic       arst_n = 1'b1;
+  logic       arst_n;
   logic       host_rst_n;
   logic [3:0] soft_reset;
   logic [3:0] domain_rst_n;
   logic [3:0] domain_clk;
+  logic [3:0] domain_hold_n;
 
   assign domain_clk = {out_clk, core_clk, mem_clk, cap_clk};
 
   vpu_reset_sync u_host_reset (.clk(host_clk), .arst_n(arst_n), .rst_n(host_rst_n));
 
   for (genvar d = 0; d < 4; d++) begin : g_reset
-    vpu_reset_sync u_reset (.clk(domain_clk[d]), .arst_n(arst_n && !soft_reset[d]), .rst_n(domain_rst_n[d]));
+    vpu_reset_sync u_reset (.clk(domain_clk[d]), .arst_n(arst_n && !soft_reset[d] && domain_hold_n[d]),
+                            .rst_n(domain_rst_n[d]));
   end
 
   // DUT
-  logic [7:0]      usb_d_in = '0, usb_d_out;
+  logic [7:0]      usb_d_in, usb_d_out;
   logic            usb_d_oe, usb_rd_n, usb_wr_n, usb_oe_n;
-  logic            usb_rxf_n = 1'b1, usb_txe_n = 1'b1;
+  logic            usb_rxf_n, usb_txe_n;
   logic [3:0]      reg_req, reg_ack;
   logic [4*45-1:0] reg_req_payload;
   logic [4*33-1:0] reg_ack_payload;
@@ -104,8 +122,8 @@ module tb_host_top;
   logic        reg_wr [4], reg_rd [4], reg_err [4];
   logic [11:0] reg_addr [4];
   logic [31:0] reg_wdata [4], reg_rdata [4];
-  logic        ev_trs_errors = 1'b0;
-  logic        ev_jobs = 1'b0;
+  logic        ev_trs_errors;
+  logic        ev_jobs;
 
   for (genvar d = 0; d < 4; d++) begin : g_slave
     vpu_reg_slave u_slave (
@@ -189,9 +207,9 @@ module tb_host_top;
   // USB FIFO CHIP MODEL
   byte unsigned to_fpga [$];
   byte unsigned from_fpga [$];
-  int  rx_stall = 20;   // percent of clocks the chip has no byte to offer
-  int  tx_stall = 20;   // percent of clocks the chip cannot take a byte
-  bit  prev_oe_low = 1'b0, prev_d_oe = 1'b0, prev_oe_n = 1'b1;
+  int  rx_stall;   // percent of clocks the chip has no byte to offer
+  int  tx_stall;   // percent of clocks the chip cannot take a byte
+  bit  prev_oe_low, prev_d_oe, prev_oe_n;
 
   always @(posedge host_clk) begin
     if (!usb_rxf_n && !usb_rd_n)
@@ -225,9 +243,9 @@ module tb_host_top;
   // Host clock, command order, write acknowledged some clocks after its
   // data is complete, reads answered word by word.
   logic [31:0] memory [2][int];
-  bit          port_up [2] = '{1'b1, 1'b1};
-  int          read_delay [2] = '{0, 0};
-  int          cmd_stall = 30;
+  bit          port_up [2];
+  int          read_delay [2];
+  int          cmd_stall;
 
   typedef struct {
     bit          write;
@@ -241,10 +259,16 @@ module tb_host_top;
   int          bad_rd_ready;
 
   for (genvar c = 0; c < 2; c++) begin : g_bridge
-    int busy = 0;
-    int delay_left = 0;
-    bit was_up = 1'b1;
+    int busy;
+    int delay_left;
+    bit was_up;
     command_t head;
+
+    initial begin
+      busy       = 0;
+      delay_left = 0;
+      was_up     = 1'b1;
+    end
 
     always @(posedge host_clk) begin
       mem_far_reset[c] <= port_up[c] && !was_up;
@@ -367,6 +391,22 @@ module tb_host_top;
     passed = 0;
     failed = 0;
     bad_rd_ready = 0;
+    domain_hold_n = '1;
+    out_clk_run = 1'b1;
+    arst_n = 1'b1;
+    usb_d_in = '0;
+    usb_rxf_n = 1'b1;
+    usb_txe_n = 1'b1;
+    ev_trs_errors = 1'b0;
+    ev_jobs = 1'b0;
+    rx_stall = 20;
+    tx_stall = 20;
+    prev_oe_low = 1'b0;
+    prev_d_oe = 1'b0;
+    prev_oe_n = 1'b1;
+    port_up = '{1'b1, 1'b1};
+    read_delay = '{0, 0};
+    cmd_stall = 30;
 
     #1ns;
     arst_n = 1'b0;
@@ -448,6 +488,19 @@ module tb_host_top;
     reg_read(16'h3001, 32'h8, 8'h00);
     end_test("timeout against a domain held in reset");
 
+    // The memory domain leaves reset while a request is raised, and must
+    // neither execute nor answer it
+    begin_test();
+    reg_write(16'h2005, 32'h0000_0055, 8'h00);
+    domain_hold_n[1] = 1'b0;
+    #100ns;
+    send({8'h01, be16(16'h2005), be32(32'h0000_0066)});
+    #5us;
+    domain_hold_n[1] = 1'b1;
+    expect_reply('{8'h81, 8'h01}, "write raised before the reset ended");
+    reg_read(16'h2005, 32'h0, 8'h00);
+    end_test("request raised before the slave left reset");
+
     // Output clock stopped in the middle of the test
     begin_test();
     out_clk_run = 1'b0;
@@ -455,7 +508,7 @@ module tb_host_top;
     out_clk_run = 1'b1;
     #1us;
     reg_read(16'h4001, 32'h0010_8080, 8'h00);
-    reg_read(16'h0003, 32'd3, 8'h00);
+    reg_read(16'h0003, 32'd4, 8'h00);
     end_test("timeout against a stopped clock");
 
     // Access in the first host clocks after a domain reset ends

@@ -1,4 +1,3 @@
-// Self-checking testbench of vpu_dcfifo with unrelated clocks and one-sided resets.
 `timescale 1ns/1ps
 
 module tb_vpu_dcfifo;
@@ -12,23 +11,30 @@ module tb_vpu_dcfifo;
   localparam int CW = $clog2(DEPTH) + 1;
 
   // CLOCKS AND RESETS
-  logic wclk = 1'b0;
-  logic rclk = 1'b0;
-  logic rclk_run = 1'b1;
-  logic w_arst_n = 1'b1;
-  logic r_arst_n = 1'b1;
+  logic wclk;
+  logic rclk;
+  logic rclk_run;
+  logic w_arst_n;
+  logic r_arst_n;
   logic wrst_n, rrst_n;
 
-  always #(WHALF_PS * 1ps) wclk = ~wclk;
-  always #(RHALF_PS * 1ps) if (rclk_run) rclk = ~rclk;
+  initial begin
+    wclk = 1'b0;
+    forever #(WHALF_PS * 1ps) wclk = ~wclk;
+  end
+
+  initial begin
+    rclk = 1'b0;
+    forever #(RHALF_PS * 1ps) if (rclk_run) rclk = ~rclk;
+  end
 
   vpu_reset_sync u_wreset (.clk(wclk), .arst_n(w_arst_n), .rst_n(wrst_n));
   vpu_reset_sync u_rreset (.clk(rclk), .arst_n(r_arst_n), .rst_n(rrst_n));
 
   // DUT
-  logic          w_hold = 1'b0, r_hold = 1'b0;
-  logic          wr_en = 1'b0, rd_en = 1'b0;
-  logic [31:0]   wr_data = '0, rd_data;
+  logic          w_hold, r_hold;
+  logic          wr_en, rd_en;
+  logic [31:0]   wr_data, rd_data;
   logic          wr_full, rd_empty, w_open, r_open, w_far_reset, r_far_reset;
   logic [CW-1:0] wr_count, rd_count;
 
@@ -47,20 +53,20 @@ module tb_vpu_dcfifo;
 
   // Two-state power-up values can hide the first reset edge, so the
   // monitors start only once the power-up reset has reached every flop.
-  bit checking = 1'b0;
-  bit full_seen = 1'b0;
-  bit empty_seen = 1'b0;
+  bit checking;
+  int full_seen;
+  int empty_seen;
 
   // WRITER
   // Every reopen starts a new epoch at sequence 0, and the first open cycle
   // always pushes, to check that such a push arrives.
-  int  w_rate = 60;
-  bit  writer_on = 1'b1;
-  int  w_epoch = 0;
-  int  w_seq = 0;
-  int  w_closed_epoch = 0;
-  bit  w_was_open = 1'b0;
-  bit  w_first = 1'b0;
+  int  w_rate;
+  bit  writer_on;
+  int  w_epoch;
+  int  w_seq;
+  int  w_closed_epoch;
+  bit  w_was_open;
+  bit  w_first;
 
   always @(negedge wclk) begin
     if (w_open && !w_was_open) begin
@@ -75,9 +81,9 @@ module tb_vpu_dcfifo;
     wr_data <= {w_epoch[15:0], w_seq[15:0]};
   end
 
-  bit w_open_q = 1'b0;
+  bit w_open_q;
   always @(posedge wclk) begin
-    if (w_open && wr_full && wr_count == CW'(DEPTH)) full_seen = 1'b1;
+    if (w_open && wr_full && wr_count == CW'(DEPTH)) full_seen++;
     if (checking && !w_open && (!wr_full || wr_count != '0))
       fail("write side closed but not full or count not 0");
     if (checking && w_open && !w_open_q && (wr_full || !wr_en))
@@ -90,12 +96,12 @@ module tb_vpu_dcfifo;
   end
 
   // READER
-  int r_rate = 60;
-  int r_epoch = 0;
-  int r_seq = 0;
-  int r_min_epoch = 1;
-  int popped = 0;
-  bit r_was_open = 1'b0;
+  int r_rate;
+  int r_epoch;
+  int r_seq;
+  int r_min_epoch;
+  int popped;
+  bit r_was_open;
 
   always @(negedge rclk) begin
     if (r_open && !r_was_open)
@@ -104,15 +110,19 @@ module tb_vpu_dcfifo;
     rd_en <= r_open && (!r_was_open || $urandom_range(99) < r_rate);
   end
 
+  int e, s;
+
   always @(posedge rclk) begin
     if (checking && !r_open && (!rd_empty || rd_count != '0))
       fail("read side closed but not empty or count not 0");
-    if (r_open && rd_empty) empty_seen = 1'b1;
+    if (r_open && rd_empty) empty_seen++;
     if (!rd_empty && rd_count == '0)
       fail("rd_count 0 with data available");
-    if (rd_en && !rd_empty) begin
-      automatic int e = int'(rd_data[31:16]);
-      automatic int s = int'(rd_data[15:0]);
+    if (rd_en && !rd_empty && $isunknown(rd_data))
+      fail("unknown read data");
+    else if (rd_en && !rd_empty) begin
+      e = int'(rd_data[31:16]);
+      s = int'(rd_data[15:0]);
       if (e < r_min_epoch)
         fail($sformatf("stale word epoch %0d seq %0d after reopen (minimum epoch %0d)", e, s, r_min_epoch));
       else if (e == r_epoch && s != r_seq)
@@ -127,23 +137,23 @@ module tb_vpu_dcfifo;
 
   // EVENT MONITORS
   int  w_far_count, r_far_count;
-  bit  w_closed_seen, r_closed_seen;
+  int  w_closed_seen, r_closed_seen;
 
   always @(posedge wclk) begin
     if (w_far_reset) w_far_count++;
-    if (!w_open) w_closed_seen = 1'b1;
+    if (!w_open) w_closed_seen++;
   end
 
   always @(posedge rclk) begin
     if (r_far_reset) r_far_count++;
-    if (!r_open) r_closed_seen = 1'b1;
+    if (!r_open) r_closed_seen++;
   end
 
   task automatic clear_monitors();
     w_far_count   = 0;
     r_far_count   = 0;
-    w_closed_seen = 1'b0;
-    r_closed_seen = 1'b0;
+    w_closed_seen = 0;
+    r_closed_seen = 0;
   endtask
 
   // HELPERS
@@ -216,8 +226,8 @@ module tb_vpu_dcfifo;
   endtask
 
   task automatic check_clear(input int side);
-    if (!w_closed_seen) fail("write side never closed");
-    if (!r_closed_seen) fail("read side never closed");
+    if (w_closed_seen == 0) fail("write side never closed");
+    if (r_closed_seen == 0) fail("read side never closed");
     if (side == 1 && (r_far_count != 1 || w_far_count != 0))
       fail($sformatf("write reset: far_reset pulses w=%0d r=%0d, expected 0 and 1", w_far_count, r_far_count));
     if (side == 2 && (w_far_count != 1 || r_far_count != 0))
@@ -241,6 +251,31 @@ module tb_vpu_dcfifo;
     errors = 0;
     passed = 0;
     failed = 0;
+    rclk_run = 1'b1;
+    w_arst_n = 1'b1;
+    r_arst_n = 1'b1;
+    w_hold = 1'b0;
+    r_hold = 1'b0;
+    wr_en = 1'b0;
+    rd_en = 1'b0;
+    wr_data = '0;
+    checking = 1'b0;
+    full_seen = 0;
+    empty_seen = 0;
+    w_rate = 60;
+    writer_on = 1'b1;
+    w_epoch = 0;
+    w_seq = 0;
+    w_closed_epoch = 0;
+    w_was_open = 1'b0;
+    w_first = 1'b0;
+    w_open_q = 1'b0;
+    r_rate = 60;
+    r_epoch = 0;
+    r_seq = 0;
+    r_min_epoch = 1;
+    popped = 0;
+    r_was_open = 1'b0;
 
     begin_test();
     #1ns;
@@ -260,16 +295,16 @@ module tb_vpu_dcfifo;
     end_test("random traffic, order and no loss");
 
     begin_test();
-    full_seen = 1'b0;
-    empty_seen = 1'b0;
+    full_seen = 0;
+    empty_seen = 0;
     w_rate = 95; r_rate = 20;
     traffic(WORDS / 4);
     w_rate = 20; r_rate = 95;
     traffic(WORDS / 4);
     w_rate = 60; r_rate = 60;
     drain();
-    if (!full_seen) fail("FIFO never reported full with DEPTH words");
-    if (!empty_seen) fail("FIFO never ran empty");
+    if (full_seen == 0) fail("FIFO never reported full with DEPTH words");
+    if (empty_seen == 0) fail("FIFO never ran empty");
     end_test("full and empty limits");
 
     begin_test();
