@@ -1,0 +1,35 @@
+BUILD    ?= ../build/ref
+CXX      ?= g++
+CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra -Werror
+
+MODEL_SRC = vpu_ref.cpp
+TEST_SRC  = tests/test_main.cpp tests/test_capture.cpp tests/test_deinterlace.cpp tests/test_format.cpp \
+            tests/test_misc.cpp
+
+.PHONY: all test tool clean
+
+all: $(BUILD)/libvpu_ref.a $(BUILD)/vpu_ref_tool $(BUILD)/vpu_ref_test
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/vpu_ref.o: vpu_ref.cpp vpu_ref.h | $(BUILD)
+	$(CXX) $(CXXFLAGS) -c $< -o $@
+
+$(BUILD)/libvpu_ref.a: $(BUILD)/vpu_ref.o
+	ar rcs $@ $^
+
+$(BUILD)/vpu_ref_tool: vpu_ref_tool.cpp $(BUILD)/libvpu_ref.a
+	$(CXX) $(CXXFLAGS) $< $(BUILD)/libvpu_ref.a -o $@
+
+$(BUILD)/vpu_ref_test: $(TEST_SRC) tests/check.h vpu_ref.h $(BUILD)/libvpu_ref.a
+	$(CXX) $(CXXFLAGS) -I. $(TEST_SRC) $(BUILD)/libvpu_ref.a -o $@
+
+tool: $(BUILD)/vpu_ref_tool
+
+# Run inside the build folder, where the file tests leave their scratch files
+test: $(BUILD)/vpu_ref_test
+	cd $(BUILD) && ./vpu_ref_test
+
+clean:
+	rm -rf $(BUILD)

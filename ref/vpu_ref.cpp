@@ -1,0 +1,672 @@
+#include "vpu_ref.h"
+
+#include <algorithm>
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <stdexcept>
+
+namespace vpu_ref {
+
+// SIZES
+
+int next_pow2(int value) {
+    int result = 1;
+    while (result < value) result <<= 1;
+    return result;
+}
+
+Sizes::Sizes(int h, int v)
+    : h_active(h), v_active(v), words(h / 2), line_stride(next_pow2(h / 2)),
+      slot_words(v * next_pow2(h / 2)), hist_stride(next_pow2(h / 8)),
+      hist_plane_words((v / 2) * next_pow2(h / 8)), gfx_stride(next_pow2(h / 4)) {}
+
+Raster raster_full() { return Raster{1920, 1080, 2200, 1125, 42}; }
+Raster raster_ci() { return Raster{64, 16, 96, 24, 5}; }
+
+// CAPTURE
+
+uint8_t round10(uint16_t s10) {
+    int s = (int(s10 & 0x3FF) + 2) >> 2;
+    return uint8_t(std::min(254, std::max(1, s)));
+}
+
+Capture::Capture(int h_active, int v_active) : h_active_(h_active), v_active_(v_active) { reset(); }
+
+void Capture::reset() {
+    pending_count_ = 0;
+    seen_blank_ = in_field_ = in_line_ = locked_ = false;
+    field_error_ = progressive_ = false;
+    count_ = lines_ = seq_ = parity_ = 0;
+    line_.clear();
+    open_ = Field();
+    fields_.clear();
+    words_.clear();
+    field_head_ = word_head_ = 0;
+    trs_errors = line_errors = field_errors = fields_started = 0;
+}
+
+bool Capture::has_field() const { return field_head_ < fields_.size(); }
+
+Field Capture::pop_field() {
+    Field f = std::move(fields_.at(field_head_++));
+    if (field_head_ == fields_.size()) {
+        fields_.clear();
+        field_head_ = 0;
+    }
+    return f;
+}
+
+bool Capture::has_word() const { return word_head_ < words_.size(); }
+
+uint64_t Capture::pop_word() {
+    uint64_t w = words_.at(word_head_++);
+    if (word_head_ == words_.size()) {
+        words_.clear();
+        word_head_ = 0;
+    }
+    return w;
+}
+
+bool Capture::locked() const { return locked_; }
+int Capture::last_parity() const { return parity_; }
+bool Capture::last_progressive() const { return progressive_; }
+
+void Capture::push(uint16_t y10, uint16_t c10) {
+    Sample now{uint16_t(y10 & 0x3FF), uint16_t(c10 & 0x3FF)};
+
+    // The preamble is known only at its fourth word, so samples are held
+    // three clocks before they count as active video.
+    if (pending_count_ == 3 && pending_[0].y == 0x3FF && pending_[1].y == 0 && pending_[2].y == 0) {
+        pending_count_ = 0;
+        trs(now.y);
+        return;
+    }
+    if (pending_count_ == 3) {
+        commit(pending_[0]);
+        pending_[0] = pending_[1];
+        pending_[1] = pending_[2];
+        pending_count_ = 2;
+    }
+    pending_[pending_count_++] = now;
+}
+
+void Capture::commit(const Sample& sample) {
+    if (!in_line_) return;
+    if (count_ < h_active_) line_.push_back(sample);
+    ++count_;
+}
+
+void Capture::trs(uint16_t xyz) {
+    int f = (xyz >> 8) & 1, v = (xyz >> 7) & 1, h = (xyz >> 6) & 1;
+    int protection = ((v ^ h) << 3) | ((f ^ h) << 2) | ((f ^ v) << 1) | (f ^ v ^ h);
+    if (!(xyz & 0x200) || ((xyz >> 2) & 0xF) != protection) {
+        ++trs_errors;
+        if (in_field_) field_error_ = true;
+        return;
+    }
+
+    if (in_line_) close_line();
+
+    if (v) {
+        if (in_field_) end_field();
+        seen_blank_ = true;
+        return;
+    }
+    if (h) return;
+
+    if (!in_field_) {
+        if (!seen_blank_) return;
+        start_field(f);
+    }
+    open_line();
+}
+
+void Capture::open_line() {
+    in_line_ = true;
+    count_ = 0;
+    line_.clear();
+}
+
+void Capture::close_line() {
+    in_line_ = false;
+    if (count_ != h_active_) ++line_errors;
+    if (lines_ >= v_active_) {
+        field_error_ = true;
+        return;
+    }
+
+    // Pad a short line with black
+    while (int(line_.size()) < h_active_) line_.push_back(Sample{0x040, 0x200});
+
+    for (int k = 0; k < h_active_ / 2; ++k) {
+        const Sample& even = line_[2 * k];
+        const Sample& odd = line_[2 * k + 1];
+        uint32_t pair = pack_pair(round10(even.y), round10(even.c), round10(odd.y), round10(odd.c));
+        open_.words.push_back(pair);
+        if (keep_words) words_.push_back(fifo_word(TAG_PIXEL, pair));
+    }
+    ++lines_;
+}
+
+void Capture::start_field(int f) {
+    in_field_ = true;
+    locked_ = true;
+    field_error_ = false;
+    lines_ = 0;
+    parity_ = f;
+    open_ = Field();
+    open_.seq = seq_;
+    open_.parity = f;
+    open_.words_per_line = h_active_ / 2;
+    if (keep_words) words_.push_back(fifo_word(TAG_START, (uint32_t(seq_ & 0xFFFF) << 16) | uint32_t(f)));
+    seq_ = (seq_ + 1) & 0xFFFF;
+    ++fields_started;
+}
+
+void Capture::end_field() {
+    in_field_ = false;
+    bool progressive = lines_ == v_active_;
+    bool error = field_error_ || (lines_ != v_active_ / 2 && lines_ != v_active_);
+    progressive_ = progressive;
+    open_.lines = lines_;
+    open_.progressive = progressive;
+    open_.error = error;
+    if (error) ++field_errors;
+    if (keep_words) {
+        uint32_t data = (uint32_t(lines_ & 0xFFF) << 20) | (uint32_t(progressive) << 1) | uint32_t(error);
+        words_.push_back(fifo_word(TAG_END, data));
+    }
+    fields_.push_back(std::move(open_));
+    open_ = Field();
+}
+
+// DEINTERLACER
+
+History::History(int h_active, int v_active) {
+    for (auto& p : plane) p.assign(size_t(v_active / 2) * h_active, 0);
+}
+
+namespace {
+
+struct Pixel {
+    int y0, cb, y1, cr;
+};
+
+Pixel unpack(uint32_t w) { return Pixel{pair_y0(w), pair_cb(w), pair_y1(w), pair_cr(w)}; }
+
+int blend(int w, int intra, int k) { return (w * (16 - k) + intra * k + 8) >> 4; }
+
+int clamp_line(int i, int lines) { return std::min(std::max(i, 0), lines - 1); }
+
+}  // namespace
+
+Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, History& hist, int thresh) {
+    int words = f0.words_per_line;
+    int h_active = 2 * words;
+
+    if (mode == MODE_BYPASS) {
+        Frame out(f0.lines, words);
+        out.words = f0.words;
+        hist.clear_valid();
+        return out;
+    }
+
+    int half = f0.lines;
+    int p = f0.parity & 1;
+    Frame out(2 * half, words);
+    bool full = mode == MODE_FULL;
+    if (size_t(half) * words != f0.words.size()) throw std::invalid_argument("deinterlace: F0 size");
+    if (full) {
+        if (!f1 || !f2) throw std::invalid_argument("deinterlace: full job without F-1 and F-2");
+        for (const Field* f : {f1, f2})
+            if (f->lines != half || f->words_per_line != words || f->words.size() != f0.words.size())
+                throw std::invalid_argument("deinterlace: F-1 or F-2 differs in size from F0");
+    }
+    bool use_history = full && hist.valid[p];
+    if (full && hist.plane[p].size() < size_t(half) * h_active) hist.plane[p].assign(size_t(half) * h_active, 0);
+
+    for (int i = 0; i < half; ++i) {
+        // Field row
+        for (int k = 0; k < words; ++k) out.at(2 * i + p, k) = f0.at(i, k);
+
+        int above = p == 0 ? i : i - 1;
+        int below = p == 0 ? i + 1 : i;
+        above = clamp_line(above, half);
+        below = clamp_line(below, half);
+        int row = 2 * i + 1 - p;
+
+        for (int k = 0; k < words; ++k) {
+            Pixel a = unpack(f0.at(above, k));
+            Pixel b = unpack(f0.at(below, k));
+            int intra_y0 = (a.y0 + b.y0 + 1) >> 1;
+            int intra_y1 = (a.y1 + b.y1 + 1) >> 1;
+            int intra_cb = (a.cb + b.cb + 1) >> 1;
+            int intra_cr = (a.cr + b.cr + 1) >> 1;
+
+            if (!full) {
+                out.at(row, k) = pack_pair(uint8_t(intra_y0), uint8_t(intra_cb), uint8_t(intra_y1), uint8_t(intra_cr));
+                continue;
+            }
+
+            Pixel a2 = unpack(f2->at(above, k));
+            Pixel b2 = unpack(f2->at(below, k));
+            Pixel w = unpack(f1->at(i, k));
+
+            // Motion and history, one lane per luma sample
+            int k_lane[2];
+            int luma_a[2] = {a.y0, a.y1}, luma_b[2] = {b.y0, b.y1};
+            int luma_a2[2] = {a2.y0, a2.y1}, luma_b2[2] = {b2.y0, b2.y1};
+            for (int lane = 0; lane < 2; ++lane) {
+                size_t index = size_t(i) * h_active + 2 * k + lane;
+                int m = std::max(std::abs(luma_a[lane] - luma_a2[lane]), std::abs(luma_b[lane] - luma_b2[lane]));
+                int m4 = std::min(15, std::max(0, m - thresh) >> 1);
+                int h = use_history ? hist.plane[p][index] : 0;
+                int hn = std::max(m4, std::max(h - 1, 0));
+                hist.plane[p][index] = uint8_t(hn);
+                k_lane[lane] = hn == 15 ? 16 : hn;
+            }
+            int k_chroma = std::max(k_lane[0], k_lane[1]);
+
+            out.at(row, k) = pack_pair(uint8_t(blend(w.y0, intra_y0, k_lane[0])),
+                                       uint8_t(blend(w.cb, intra_cb, k_chroma)),
+                                       uint8_t(blend(w.y1, intra_y1, k_lane[1])),
+                                       uint8_t(blend(w.cr, intra_cr, k_chroma)));
+        }
+    }
+
+    if (full) hist.valid[p] = true;
+    return out;
+}
+
+std::vector<uint32_t> pack_history(const History& hist, int parity, int h_active, int v_active) {
+    Sizes sizes(h_active, v_active);
+    std::vector<uint32_t> packed(size_t(sizes.hist_plane_words), 0);
+    const auto& plane = hist.plane[parity & 1];
+    for (int i = 0; i < v_active / 2; ++i)
+        for (int x = 0; x < h_active; ++x) {
+            uint32_t value = plane.empty() ? 0 : plane[size_t(i) * h_active + x] & 0xF;
+            packed[size_t(i) * sizes.hist_stride + x / 8] |= value << (4 * (x % 8));
+        }
+    return packed;
+}
+
+namespace {
+
+bool newer(int ord, int than) { return int16_t(uint16_t(ord - than)) > 0; }
+
+}  // namespace
+
+JobPlan plan_job(const std::vector<ReadyField>& ready, int last_ord) {
+    JobPlan plan;
+    const ReadyField* f0 = nullptr;
+    for (const auto& f : ready)
+        if (!f0 || newer(f.ord, f0->ord)) f0 = &f;
+    if (!f0 || (last_ord >= 0 && !newer(f0->ord, last_ord))) return plan;
+
+    plan.start = true;
+    plan.f0 = f0->slot;
+    if (f0->progressive) {
+        plan.mode = MODE_BYPASS;
+        return plan;
+    }
+
+    const ReadyField *f1 = nullptr, *f2 = nullptr;
+    for (const auto& f : ready) {
+        if (f.epoch != f0->epoch || f.progressive) continue;
+        if (f.seq == ((f0->seq - 1) & 0xFFFF) && f.parity != f0->parity) f1 = &f;
+        if (f.seq == ((f0->seq - 2) & 0xFFFF) && f.parity == f0->parity) f2 = &f;
+    }
+    if (f1 && f2) {
+        plan.mode = MODE_FULL;
+        plan.f1 = f1->slot;
+        plan.f2 = f2->slot;
+    } else {
+        plan.mode = MODE_INTRA;
+    }
+    return plan;
+}
+
+// OUTPUT FORMATTER
+
+uint16_t extend8(uint8_t s8) {
+    int s = int(s8) << 2;
+    return uint16_t(std::min(0x3FB, std::max(0x004, s)));
+}
+
+uint16_t xyz_word(int f, int v, int h) {
+    f &= 1;
+    v &= 1;
+    h &= 1;
+    return uint16_t((1 << 9) | (f << 8) | (v << 7) | (h << 6) | ((v ^ h) << 5) | ((f ^ h) << 4) | ((f ^ v) << 3) |
+                    ((f ^ v ^ h) << 2));
+}
+
+uint16_t ln0_word(int line) { return uint16_t(((~line >> 6 & 1) << 9) | ((line & 0x7F) << 2)); }
+uint16_t ln1_word(int line) { return uint16_t((1 << 9) | (((line >> 7) & 0xF) << 2)); }
+
+uint32_t crc18_update(uint32_t crc, uint16_t word10) {
+    for (int bit = 0; bit < 10; ++bit) {
+        uint32_t feedback = (crc ^ (word10 >> bit)) & 1;
+        crc >>= 1;
+        if (feedback) crc ^= 0x23000;
+    }
+    return crc & 0x3FFFF;
+}
+
+uint16_t cr0_word(uint32_t crc) { return uint16_t(((~crc >> 8 & 1) << 9) | (crc & 0x1FF)); }
+uint16_t cr1_word(uint32_t crc) { return uint16_t(((~crc >> 17 & 1) << 9) | ((crc >> 9) & 0x1FF)); }
+
+namespace {
+
+// One output frame on one channel. chroma selects the C channel.
+std::vector<uint16_t> format_channel(const Frame* f, const Raster& r, uint32_t matte, bool chroma) {
+    std::vector<uint16_t> out;
+    out.reserve(size_t(r.h_total_out) * r.v_total_out);
+    uint16_t blank = chroma ? 0x200 : 0x040;
+    uint32_t matte_pair = pack_pair(uint8_t(matte >> 16), uint8_t(matte >> 8), uint8_t(matte >> 16), uint8_t(matte));
+    auto active_line = [&](int line) { return line >= r.v_start_out && line < r.v_start_out + r.v_active; };
+
+    for (int line = 1; line <= r.v_total_out; ++line) {
+        size_t start = out.size();
+        bool active = active_line(line);
+        int row = line - r.v_start_out;
+
+        for (int x = 0; x < r.h_active; ++x) {
+            if (!active) {
+                out.push_back(blank);
+                continue;
+            }
+            uint32_t pair = f ? f->at(row, x / 2) : matte_pair;
+            uint8_t sample = chroma ? (x % 2 ? pair_cr(pair) : pair_cb(pair)) : (x % 2 ? pair_y1(pair) : pair_y0(pair));
+            out.push_back(extend8(sample));
+        }
+
+        int v = active ? 0 : 1;
+        out.push_back(0x3FF);
+        out.push_back(0x000);
+        out.push_back(0x000);
+        out.push_back(xyz_word(0, v, 1));
+        out.push_back(ln0_word(line));
+        out.push_back(ln1_word(line));
+
+        uint32_t crc = 0;
+        for (size_t i = start; i < out.size(); ++i) crc = crc18_update(crc, out[i]);
+        out.push_back(cr0_word(crc));
+        out.push_back(cr1_word(crc));
+
+        while (int(out.size() - start) < r.h_total_out - 4) out.push_back(blank);
+
+        int next = line == r.v_total_out ? 1 : line + 1;
+        out.push_back(0x3FF);
+        out.push_back(0x000);
+        out.push_back(0x000);
+        out.push_back(xyz_word(0, active_line(next) ? 0 : 1, 0));
+    }
+    return out;
+}
+
+}  // namespace
+
+std::vector<uint16_t> format_frame_y(const Frame* f, const Raster& r, uint32_t matte) {
+    return format_channel(f, r, matte, false);
+}
+
+std::vector<uint16_t> format_frame_c(const Frame* f, const Raster& r, uint32_t matte) {
+    return format_channel(f, r, matte, true);
+}
+
+std::vector<std::pair<uint32_t, uint32_t>> format_frame(const Frame* f, const Raster& r, uint32_t matte) {
+    auto y = format_frame_y(f, r, matte);
+    auto c = format_frame_c(f, r, matte);
+    std::vector<std::pair<uint32_t, uint32_t>> out(y.size() / 2);
+    for (size_t n = 0; n < out.size(); ++n)
+        out[n] = {(uint32_t(y[2 * n]) << 10) | c[2 * n], (uint32_t(y[2 * n + 1]) << 10) | c[2 * n + 1]};
+    return out;
+}
+
+// SOURCE
+
+SourceFormat source_1080i() { return SourceFormat{1920, 2200, 1080, 1125, true, 21, 584, 563}; }
+SourceFormat source_1080p() { return SourceFormat{1920, 2200, 1080, 1125, false, 42, 0, 0}; }
+
+SourceFormat source_short(bool interlaced, int h_active, int v_active) {
+    // Short blanking, same order of TRS events as the full rasters
+    if (!interlaced) return SourceFormat{h_active, h_active + 32, v_active, v_active + 8, false, 5, 0, 0};
+    int half = v_active / 2;
+    int field2_f_line = 3 + half + 2;
+    return SourceFormat{h_active, h_active + 32, v_active, 2 * half + 10, true, 3, field2_f_line + 2, field2_f_line};
+}
+
+namespace {
+
+uint16_t clamp_sample(int value) { return uint16_t(std::min(0x3FB, std::max(0x004, value))); }
+
+uint32_t hash32(uint32_t x) {
+    x ^= x >> 16;
+    x *= 0x7feb352dU;
+    x ^= x >> 15;
+    x *= 0x846ca68bU;
+    x ^= x >> 16;
+    return x;
+}
+
+}  // namespace
+
+Pattern pattern_bars() {
+    return [](int, int, int x) -> std::pair<uint16_t, uint16_t> {
+        static const uint16_t luma[8] = {940, 840, 702, 626, 450, 373, 235, 64};
+        static const uint16_t blue[8] = {512, 64, 664, 200, 824, 360, 960, 512};
+        static const uint16_t red[8] = {512, 576, 64, 128, 896, 960, 448, 512};
+        int bar = (x / 8) % 8;
+        return {luma[bar], x & 1 ? red[bar] : blue[bar]};
+    };
+}
+
+Pattern pattern_ramp() {
+    return [](int n, int row, int x) -> std::pair<uint16_t, uint16_t> {
+        uint16_t y = clamp_sample(64 + (x * 3 + row * 5 + n * 7) % 877);
+        uint16_t c = clamp_sample(64 + (x * 5 + row * 3 + n * 11 + (x & 1) * 300) % 897);
+        return {y, c};
+    };
+}
+
+Pattern pattern_moving_box(int speed) {
+    return [speed](int n, int row, int x) -> std::pair<uint16_t, uint16_t> {
+        int left = (n * speed) % 64;
+        bool inside = x >= left && x < left + 16 && (row % 16) >= 4 && (row % 16) < 12;
+        if (inside) return {uint16_t(900), uint16_t(x & 1 ? 700 : 300)};
+        return {uint16_t(200 + (x % 8) * 8), uint16_t(512)};
+    };
+}
+
+Pattern pattern_detail() {
+    return [](int, int row, int x) -> std::pair<uint16_t, uint16_t> {
+        return {uint16_t(row & 1 ? 64 : 940), uint16_t(x & 1 ? 400 : 600)};
+    };
+}
+
+Pattern pattern_noise(uint32_t seed) {
+    return [seed](int n, int row, int x) -> std::pair<uint16_t, uint16_t> {
+        uint32_t h = hash32(seed ^ hash32(uint32_t(n) * 0x9E3779B1u ^ hash32(uint32_t(row) * 4099u + uint32_t(x))));
+        return {uint16_t(4 + (h & 0xFFFF) % 1016), uint16_t(4 + (h >> 16) % 1016)};
+    };
+}
+
+Pattern pattern_flat(uint16_t y10, uint16_t c10) {
+    return [y10, c10](int, int, int) -> std::pair<uint16_t, uint16_t> { return {y10, c10}; };
+}
+
+std::vector<std::pair<uint16_t, uint16_t>> bt1120_source(const SourceFormat& fmt, const Pattern& pattern, int frames,
+                                                         int first) {
+    std::vector<std::pair<uint16_t, uint16_t>> out;
+    out.reserve(size_t(fmt.h_total) * fmt.v_total * frames);
+    int half = fmt.v_active / 2;
+    uint32_t crc_y = 0, crc_c = 0;
+
+    for (int m = 0; m < frames; ++m)
+        for (int line = 1; line <= fmt.v_total; ++line) {
+            int f = 0, v = 1, row = -1, picture = first + m;
+            if (!fmt.interlaced) {
+                if (line >= fmt.field1_first && line < fmt.field1_first + fmt.v_active) {
+                    v = 0;
+                    row = line - fmt.field1_first;
+                }
+            } else {
+                f = line >= fmt.field2_f_line ? 1 : 0;
+                if (line >= fmt.field1_first && line < fmt.field1_first + half) {
+                    v = 0;
+                    row = 2 * (line - fmt.field1_first);
+                    picture = first + 2 * m;
+                } else if (line >= fmt.field2_first && line < fmt.field2_first + half) {
+                    v = 0;
+                    row = 2 * (line - fmt.field2_first) + 1;
+                    picture = first + 2 * m + 1;
+                }
+            }
+
+            auto put = [&](uint16_t y, uint16_t c, bool crc) {
+                out.emplace_back(y, c);
+                if (crc) {
+                    crc_y = crc18_update(crc_y, y);
+                    crc_c = crc18_update(crc_c, c);
+                }
+            };
+
+            // EAV, line number and CRC of the active samples before it
+            uint16_t eav = xyz_word(f, v, 1);
+            put(0x3FF, 0x3FF, true);
+            put(0, 0, true);
+            put(0, 0, true);
+            put(eav, eav, true);
+            put(ln0_word(line), ln0_word(line), true);
+            put(ln1_word(line), ln1_word(line), true);
+            out.emplace_back(cr0_word(crc_y), cr0_word(crc_c));
+            out.emplace_back(cr1_word(crc_y), cr1_word(crc_c));
+
+            for (int n = 0; n < fmt.h_total - fmt.h_active - 12; ++n) out.emplace_back(0x040, 0x200);
+
+            uint16_t sav = xyz_word(f, v, 0);
+            out.emplace_back(0x3FF, 0x3FF);
+            out.emplace_back(0, 0);
+            out.emplace_back(0, 0);
+            out.emplace_back(sav, sav);
+
+            crc_y = crc_c = 0;
+            for (int x = 0; x < fmt.h_active; ++x) {
+                if (row < 0)
+                    put(0x040, 0x200, true);
+                else {
+                    auto sample = pattern(picture, row, x);
+                    put(sample.first, sample.second, true);
+                }
+            }
+        }
+    return out;
+}
+
+Frame pattern_frame(const Pattern& pattern, int n, int h_active, int v_active) {
+    Frame out(v_active, h_active / 2);
+    for (int row = 0; row < v_active; ++row)
+        for (int k = 0; k < h_active / 2; ++k) {
+            auto even = pattern(n, row, 2 * k);
+            auto odd = pattern(n, row, 2 * k + 1);
+            out.at(row, k) = pack_pair(round10(even.first), round10(even.second), round10(odd.first), round10(odd.second));
+        }
+    return out;
+}
+
+Field pattern_field(const Pattern& pattern, int n, int parity, int seq, int h_active, int v_active) {
+    Field out;
+    out.seq = seq;
+    out.parity = parity;
+    out.lines = v_active / 2;
+    out.words_per_line = h_active / 2;
+    for (int i = 0; i < out.lines; ++i)
+        for (int k = 0; k < h_active / 2; ++k) {
+            auto even = pattern(n, 2 * i + parity, 2 * k);
+            auto odd = pattern(n, 2 * i + parity, 2 * k + 1);
+            out.words.push_back(pack_pair(round10(even.first), round10(even.second), round10(odd.first), round10(odd.second)));
+        }
+    return out;
+}
+
+// FILES
+
+namespace {
+
+bool write_words(std::ofstream& file, const std::vector<uint32_t>& words, int rows, int per_row) {
+    char text[12];
+    for (int r = 0; r < rows; ++r) {
+        for (int k = 0; k < per_row; ++k) {
+            std::snprintf(text, sizeof text, k ? " %08x" : "%08x", words[size_t(r) * per_row + k]);
+            file << text;
+        }
+        file << '\n';
+    }
+    return bool(file);
+}
+
+bool read_words(std::istream& file, std::vector<uint32_t>& words, int rows, int per_row) {
+    if (rows < 0 || per_row < 0) return false;
+    words.assign(size_t(rows) * per_row, 0);
+    for (auto& w : words) {
+        std::string token;
+        if (!(file >> token) || token.size() != 8) return false;
+        char* end = nullptr;
+        unsigned long value = std::strtoul(token.c_str(), &end, 16);
+        if (*end) return false;
+        w = uint32_t(value);
+    }
+    std::string extra;
+    return !(file >> extra);
+}
+
+}  // namespace
+
+bool write_frame(const std::string& path, const Frame& f) {
+    std::ofstream file(path);
+    if (!file) return false;
+    file << "vpuframe " << f.rows << ' ' << f.words_per_line << '\n';
+    return write_words(file, f.words, f.rows, f.words_per_line);
+}
+
+bool read_frame(const std::string& path, Frame& f) {
+    std::ifstream file(path);
+    std::string magic;
+    if (!(file >> magic >> f.rows >> f.words_per_line) || magic != "vpuframe") return false;
+    return read_words(file, f.words, f.rows, f.words_per_line);
+}
+
+bool write_field(const std::string& path, const Field& f) {
+    std::ofstream file(path);
+    if (!file) return false;
+    file << "vpufield " << f.lines << ' ' << f.words_per_line << ' ' << f.seq << ' ' << f.parity << ' '
+         << int(f.progressive) << ' ' << int(f.error) << '\n';
+    return write_words(file, f.words, f.lines, f.words_per_line);
+}
+
+bool read_field(const std::string& path, Field& f) {
+    std::ifstream file(path);
+    std::string magic;
+    int progressive = 0, error = 0;
+    if (!(file >> magic >> f.lines >> f.words_per_line >> f.seq >> f.parity >> progressive >> error) ||
+        magic != "vpufield")
+        return false;
+    f.progressive = progressive != 0;
+    f.error = error != 0;
+    return read_words(file, f.words, f.lines, f.words_per_line);
+}
+
+bool write_pgm(const std::string& path, const Frame& f) {
+    std::ofstream file(path, std::ios::binary);
+    if (!file) return false;
+    file << "P5\n" << 2 * f.words_per_line << ' ' << f.rows << "\n255\n";
+    for (uint32_t w : f.words) {
+        file.put(char(pair_y0(w)));
+        file.put(char(pair_y1(w)));
+    }
+    return bool(file);
+}
+
+}  // namespace vpu_ref

@@ -1,0 +1,103 @@
+# Ownership models
+
+We model both ownership protocols of the specification in Murphi and check them with Rumur (v2025.02.02). `make -C model model` runs every configuration below, compiles each verifier with `gcc -O2 -mcx16`, and writes `results.txt` beside this note. A run fails the make when it takes longer than 300 s, when its log has no state count, or when its outcome differs from the expected one.
+
+## Models
+
+`model/ring.m` holds the field writer, the ring manager with its job sequencer, the capture input and the two message FIFOs between the memory and core domains. `model/tribuf.m` holds the core frame writer, the output owner with its frame starts, and the two message FIFOs between the core and output domains.
+
+Every message FIFO has two entries. A reset of either of its domains closes it and drops what it holds. It reopens as one step, and each side then gets a far reset if the other side asked for the clear. The memory, core, output and capture resets can each happen at any step, including while a FIFO is still closed from an earlier reset. Every message that a state does not expect stops the run with an error: a GRANT to a writer or core that holds a slot or buffer or has nothing outstanding, a DONE for a READY or HELD slot, and a DONE for a NEWEST or SHOWING buffer.
+
+| Property | Model | Check |
+| --- | --- | --- |
+| The writer's slot is never READY or HELD | ring | invariant |
+| HELD slots exist only while a job runs | ring | invariant |
+| F-1 and F-2 of a full job are the fields captured just before F0, in the same capture run | ring | assertion at job start, against a ghost run label |
+| F0 is newer than the last job's F0 | ring | assertion at job start |
+| Jobs keep starting | ring | liveness, from every state |
+| A buffer the core holds is never NEWEST or SHOWING | tribuf | invariant |
+| A SHOWING buffer holds a complete frame | tribuf | invariant, against a ghost written by the core |
+| SHOWING only after a DONE since the owner's reset | tribuf | invariant |
+| New frames keep being shown | tribuf | liveness, from every state |
+
+Rumur's liveness means that from every reachable state a state with the property can be reached. That holds trivially while a domain reset is one step away, because a reset restarts the protocol. Both models therefore have a step that stops the domain resets for good, and every state is also checked in the copy where only the input and the protocol move. Capture resets stay enabled there, since they belong to the input.
+
+## What is left out
+
+- The ring has 4 slots instead of 8. With 4 slots a full job and the writer take every slot, so the oldest-READY rule and the WRITER-to-FREE rule both come into play. A safety run with 5 slots did not finish within 15 minutes (more than 51 million states after 900 s) and is not part of the make.
+- A capture run starts at most three fields (seq 0 to 2) before the capture must restart. That is the smallest run that gives full jobs, and it keeps seq exact within a run, so the 16-bit wrap of seq and ord is not covered. A safety run with four fields a run (seq 0 to 3) passed once with 17,600,226 states in 224 s. It is not part of the make because it is too close to the time limit.
+- Field parity and the progressive flag are not modelled. Within one capture run of interlaced input, consecutive seq already alternate in parity.
+- The arrival order `ord` is kept as an exact rank among the stored fields, so the check that F0 is newer than the last job's F0 holds by construction. The epoch is one bit per slot that is cleared on every epoch advance (see the decisions below).
+- A job can end at any step. The ring cannot tell a normal end from an abandoned job, so one rule covers both, and a job start does not wait for a write buffer.
+- Input loss is not a separate event. Its effect on the ring is a capture reset, which is modelled, plus one more epoch advance, which only removes pairings.
+- The run labels are dropped in the liveness run of the ring, because they only serve the pairing check.
+- SDRAM bursts, port bridges and the frame reader are not modelled. A buffer or slot stops being written when the core or writer lets go of it, which the specification's DQM rule for a closed port gives.
+
+## Results
+
+| Run | Expected | States | Rules fired | Time (s) | Outcome |
+| --- | --- | ---: | ---: | ---: | --- |
+| tribuf | pass | 4,250 | 16,589 | 0 | pass |
+| ring_safety | pass | 4,563,192 | 27,009,538 | 61 | pass |
+| ring_liveness | pass | 4,006,004 | 21,894,916 | 57 | pass |
+| tribuf_request_both | error | 133 | 419 | 0 | GRANT the core did not expect |
+| ring_need_both | error | 373 | 1,553 | 0 | GRANT the writer did not expect |
+| ring_restart_at_done | error | 10,717 | 46,908 | 0 | full job pairs fields of different capture runs |
+| ring_no_answer_stall | error | 4,016,256 | 21,954,640 | 58 | liveness property "jobs keep starting" violated |
+| tribuf_no_request | error | 68 | 237 | 0 | deadlock |
+| ring_no_need | error | 4,005,920 | 21,894,374 | 64 | liveness property "jobs keep starting" violated |
+
+Times are wall-clock on the 15-core build machine, and the whole make took 4 min 34 s. The verifiers run on every core, so a run that stops on an error explores a slightly different number of states each time. The last two runs plant a fault (no REQUEST or NEED after a far reset) to show that the liveness checks fail when progress is lost. The ring runs take about a minute each.
+
+## Decisions the models forced
+
+The four runs between the base runs and the planted faults each keep a rule that the models replace. Their counterexamples are given here as testbench cases.
+
+### Restart is latched at the field's START
+
+The specification sets `restart` in a DONE when the capture FIFO has closed since the previous DONE. That also marks a field that was complete before the closure, so the field is stored in the new epoch and can pair with fields of the new capture run (ring_restart_at_done):
+
+1. The writer holds slot 0. Field seq 0 of the running capture ends with END, and the writer waits for its last bursts.
+2. Capture is reset (host reset or loss hold) before the writer sends DONE, so the capture FIFO closes.
+3. DONE for slot 0 carries `restart`. The manager advances the epoch and stores the old field as READY in the new epoch.
+4. The new capture run sends seq 0 with an error (or the writer drops it), then seq 1 and seq 2 complete.
+5. The job for seq 2 finds seq 1 and the old seq 0 in its epoch and runs as a full job with a field from before the restart.
+
+We take `restart` from the field itself. The writer sets a pending flag when the capture FIFO closes, copies it into the field at a START that begins a field in its slot, and then clears it. A START that is dropped for want of a slot leaves the flag pending. The manager advances the epoch before it stores the field of a DONE with `restart`.
+
+Testbench case: 1080i short frames, reset capture through `SOFT_RESET` between a field's END and its DONE, send the first field after the restart with a TRS error, and check that the job for the new seq 2 has mode 2 (intra) in `LAST_JOB`.
+
+### A client reacts to the far reset of the FIFO it sends on
+
+Both message FIFOs of a pair close on every reset of either domain, but they reopen at different times. A writer that sends NEED on the far reset of each FIFO sends two NEEDs after one reset, and the second GRANT reaches it while it holds a slot (ring_need_both). The triple buffer fails the same way with two REQUESTs (tribuf_request_both). The shortest case is the power-up reset itself:
+
+1. Both FIFOs are closed, both sides asked for the clear.
+2. The writer-to-manager FIFO reopens, the writer gets a far reset and sends NEED.
+3. The manager-to-writer FIFO reopens, the writer gets a far reset again and sends a second NEED.
+4. The manager answers both. The second GRANT arrives while the writer holds the first slot.
+
+The writer therefore reacts only to the far reset of the writer-to-manager FIFO, the core only to that of the core-to-owner FIFO, and the ring manager only to the far reset of the FIFO it receives on. Its reaction (epoch advance, READY slots to FREE) then always comes before the first message sent after the reopen.
+
+Testbench case: soft reset of the core while the writer waits for a GRANT after a DONE, and the same for the output while the core waits for a GRANT. An assertion in the writer and in the core fires on a GRANT while a slot or buffer is held.
+
+### The owner takes a message only when its answer can be sent
+
+The ring manager and the triple-buffer owner take a NEED, DONE or REQUEST only while their GRANT FIFO is open and has room (ring_no_answer_stall). Otherwise a NEED sent in the window after the writer-to-manager FIFO has reopened, but before the manager-to-writer FIFO has, is answered into a closed FIFO. The GRANT is lost, nothing resends the NEED, and the writer drops every field from then on. A DONE in the triple buffer needs no answer and is taken at once.
+
+Testbench case: soft reset of the memory domain with the writer idle, then check that `FW_FIELDS` counts again within three fields. The window between the two reopenings is only a few clocks, so an assertion in the manager that it never answers into a closed GRANT FIFO covers this case better than the run.
+
+### Smaller decisions
+
+- The core counts its write buffer as held until its DONE has been sent. A far reset while the DONE waits in the core sends no REQUEST, because the REQUEST must follow the DONE.
+- The NEED owed after the writer's own reset and the NEED owed after a far reset are one pending flag, so a reset of both domains sends one NEED. The core's REQUEST works the same way.
+- The last job's F0 is recorded when a job starts, so the F0 of an abandoned job is never taken again.
+- A full job needs F0, F-1 and F-2 all in the current epoch. We implement the epoch as one bit per slot, cleared on every epoch advance, which is the same as a counter that never wraps. A counter of a few bits would let a field survive enough epoch advances to pair again.
+
+## Why the owners need no cycle model
+
+The specification gives each owner's answer as a function of its table and the message, in arrival order, and it states no pipeline, stall or bypass for either owner. A cycle model would have to invent those. The models therefore make every table update one step: a message with its answer, a job start, a job end, and a frame start. The RTL is correct against these models when it keeps that order, so each update must see the table as the previous update left it (by a bypass from the write stage or a one-clock stall), and a job start or frame start in the same clock as a message must be ordered before or after it, never merged. The job sequencer and the ring manager share the ring table, and the frame start and the message port share the triple-buffer table, so these are the places where the RTL needs an assertion.
+
+## Unchecked
+
+- Rings of more than 4 slots, runs of more than four fields, and the 16-bit wrap of `seq` and `ord`. The wrap matters because a READY field can stay in the ring for good while every later field ends with an error, since each failed DONE frees the same slot for the next field. After 32,768 more DONEs its `ord` compares as newer than the fields that follow, and after 65,536 field starts its `seq` matches again. Counting `ord` only for DONEs with `ok` removes both cases, if a full job also requires the `ord` of F-1 and F-2 to be exactly one and two below that of F0, which holds for the true predecessors because DONEs arrive in capture order.
+- Parity and format changes inside one capture run. The reference model's job choice also requires F-1 and F-2 to be interlaced, which the specification does not say.
