@@ -60,7 +60,13 @@ so START carries no progressive flag.
 
 Every line between START and END has exactly ``H_ACTIVE / 2`` PIXEL words.
 Capture pads a short line with black (Y 0x10, C 0x80 at 8 bits) and cuts a
-long one, and counts both as line errors.
+long one, and counts both as line errors. Lines past ``V_ACTIVE`` are dropped
+and mark the field as an error.
+
+Capture decodes the TRS from the Y channel. A TRS word is valid when bit 9
+is 1 and bits 5 to 2 equal ``V^H, F^H, F^V, F^V^H``. An invalid one is
+counted in ``TRS_ERRORS``, marks the open field as an error, and is otherwise
+ignored. A field ends at the first valid TRS with V = 1.
 
 External memory map
 ~~~~~~~~~~~~~~~~~~~
@@ -276,16 +282,26 @@ Field writer:
   ``error`` or when the writer's own word count disagrees with END.
 - If the capture FIFO closes during a field, the field is abandoned and the
   writer keeps its slot for the next field. A partial burst is padded with
-  black so that its command still matches its data. ``restart`` is set in the
-  first DONE after the writer's reset and in every DONE after the capture
-  FIFO has closed since the previous one.
+  black so that its command still matches its data.
+- ``restart`` is latched into a field at its START. It is set for the first
+  field after the writer's reset and for the first field that starts after
+  the capture FIFO has closed. A dropped START leaves it pending for the next
+  one. A field that had ended before the closure keeps its own flag, so it is
+  never stored in the new epoch.
+- The writer answers only the far reset of the FIFO it sends on. The NEED
+  owed after its own reset and after a far reset is one pending flag, so a
+  single NEED is sent.
 
 Ring manager:
 
 - Each slot is FREE, WRITER (held by the writer), READY or HELD (read by the
   current deinterlacer job). A READY or HELD slot stores the field's
   ``seq``, ``parity``, ``progressive``, an arrival order ``ord`` (a 16-bit
-  count of DONE messages since core reset) and an ``epoch``.
+  count of DONE messages with ``ok`` since core reset) and a flag that it
+  belongs to the current epoch.
+- It takes NEED and DONE only while its GRANT FIFO is open and has room.
+  Otherwise a NEED sent between the reopenings of the two FIFOs would lose
+  its GRANT and stall the writer.
 - On NEED or DONE it answers with GRANT of a FREE slot, the lowest index
   first. If no slot is FREE it takes the READY slot with the oldest ``ord``,
   which drops that field. A slot that was WRITER when NEED arrives returns
@@ -293,10 +309,11 @@ Ring manager:
 - On DONE with ``ok`` the slot becomes READY. A DONE for a slot the manager
   did not know as WRITER is accepted, because after a core reset the writer's
   slot is unknown. On DONE without ``ok`` the slot becomes FREE.
-- ``epoch`` advances on input loss, on a DONE with ``restart``, and when the
-  message port reopens after a far reset. On the last event every READY slot
-  also becomes FREE, since the memory domain may have been reset in the middle
-  of writing them.
+- The epoch advances on input loss, on a DONE with ``restart`` (before that
+  field is stored), and when the FIFO it receives on reopens after a far
+  reset. An advance clears the current-epoch flag of every slot. On the last
+  event every READY slot also becomes FREE, since the memory domain may have
+  been reset in the middle of writing them.
 - Messages whose reserved bits are not zero are dropped unanswered.
 - An abandoned job frees every READY and HELD slot and clears both history
   flags, because the core ports close under a job only on a memory reset.
@@ -309,12 +326,15 @@ Deinterlacer jobs
 The job sequencer in the core domain starts a job when the previous job has
 finished, it holds a write buffer granted by the triple-buffer owner, and a
 READY field exists whose ``ord`` is newer than the last job's F0. F0 is the
-READY field with the newest ``ord``.
+READY field with the newest ``ord``. The last job's F0 is recorded at the
+job's start, so the F0 of an abandoned job is never taken again.
 
 - If F0 is progressive, the job is a bypass and holds F0 only.
-- If F0 is interlaced and READY fields F-1 and F-2 exist in F0's epoch with
-  ``seq`` one and two below F0's, of alternating parity, the job is a full
-  job and holds all three.
+- If F0 is interlaced and READY interlaced fields F-1 and F-2 exist, all
+  three in the current epoch, with ``seq`` and ``ord`` one and two below F0's
+  and of alternating parity, the job is a full job and holds all three. The
+  ``ord`` rule keeps a field that stayed READY through 65,536 later field
+  starts from pairing again when ``seq`` wraps.
 - Otherwise the job is an intra job: it holds F0 only and interpolates every
   missing line.
 
@@ -394,8 +414,12 @@ GRANT        O to C    ``{4'h6, 26'b0, buffer[1:0]}``
 ============ ========= ==================================================
 
 - The core sends REQUEST when it needs a write buffer: after its reset,
-  after each DONE, after an abandoned job, and when its message port reopens
-  after a far reset while it holds no buffer.
+  after each DONE, after an abandoned job, and when the FIFO it sends on
+  reopens after a far reset while it holds no buffer. It counts its buffer as
+  held until the DONE has been sent. The REQUEST owed after a reset and after
+  a far reset is one pending flag, so a single REQUEST is sent.
+- The owner takes REQUEST and DONE only while its GRANT FIFO is open and has
+  room, and takes no message on the clock of a frame start.
 - The owner answers REQUEST with GRANT of the lowest buffer that is neither
   NEWEST nor SHOWING. A buffer that was WRITING when REQUEST arrives is
   abandoned first. One buffer is always available, because only two can be
@@ -466,7 +490,10 @@ The Y and C channels each carry their own TRS, line number and CRC.
 ``LN0 = {~L[6], L[6:0], 2'b00}`` and ``LN1 = {1'b1, 3'b000, L[10:7], 2'b00}``.
 The CRC is the 18-bit SMPTE 292 CRC, polynomial ``x^18 + x^5 + x^4 + 1``,
 cleared at the first active sample and fed each 10-bit word, least significant
-bit first, from the first active sample through LN1.
+bit first, from the first active sample through LN1. The register shifts
+right, and when the feedback bit (``C[0]`` XOR the data bit) is 1 it is
+XORed with 0x23000, so ``C[0]`` is the first bit sent (a single word 0x001
+from zero gives 0x00118).
 ``CR0 = {~C[8], C[8:0]}`` and ``CR1 = {~C[17], C[17:9]}``.
 
 The EAV of line L carries the V bit of line L. The SAV at the end of line L
