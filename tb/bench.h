@@ -188,6 +188,60 @@ public:
         std::fflush(stdout);
     }
 
+    // PIN SERIALIZER
+    // The silicon pin serializer sends one sample per out_clk_fast period.
+    // It takes its phase from vout_clk, so pixel 0 leaves in the first half
+    // of the pair clock. With serial_own_divider it runs its own toggle
+    // instead, which is the fault the serial check must catch.
+
+    bool serial_on = false, serial_own_divider = false;
+    bool serial_toggle = false, serial_have_first = false;
+    int serial_align = -1;
+    uint32_t serial_first = 0, serial_window[3] = {};
+    long serial_samples = 0;
+    std::unique_ptr<VideoDecoder> serial_decoder;
+    std::vector<uint64_t> main_frame_hashes, serial_frame_hashes;
+
+    void serial_start() {
+        vpu_ref::Raster raster{p.h_active, p.v_active, p.h_total, p.v_total, p.v_start};
+        serial_decoder.reset(new VideoDecoder(raster));
+        serial_decoder->on_error = [this](const std::string& s) {
+            if (!output_in_reset) fail("serial stream: " + s);
+        };
+        serial_decoder->on_frame = [this](const OutputFrame& f) { serial_frame_hashes.push_back(hash_words(f.words)); };
+        serial_on = true;
+    }
+
+    void serial_edge(bool vout_rose) {
+        serial_toggle = !serial_toggle;
+        bool first_half = serial_own_divider ? serial_toggle : vout_rose;
+        serial_receive(first_half ? top->vout_pix0 : top->vout_pix1);
+    }
+
+    // The receiver pairs samples from the first 3FF 000 000 on Y
+    void serial_receive(uint32_t sample) {
+        ++serial_samples;
+        if (serial_align < 0) {
+            serial_window[0] = serial_window[1];
+            serial_window[1] = serial_window[2];
+            serial_window[2] = sample;
+            if ((serial_window[0] >> 10) == 0x3FF && (serial_window[1] >> 10) == 0 && (sample >> 10) == 0) {
+                serial_align = int(serial_samples % 2);
+                serial_decoder->push(serial_window[0], serial_window[1], now_ps);
+                serial_first = sample;
+                serial_have_first = true;
+            }
+            return;
+        }
+        if (!serial_have_first) {
+            serial_first = sample;
+            serial_have_first = true;
+        } else {
+            serial_decoder->push(serial_first, sample, now_ps);
+            serial_have_first = false;
+        }
+    }
+
     // SOURCE
 
     void set_source(const vpu_ref::SourceFormat& format, vpu_ref::Pattern pattern) {
@@ -310,6 +364,7 @@ public:
             }
             decoder->push(pix0, pix1, now_ps);
         }
+        if (rise[FAST] && serial_on) serial_edge(!vout_before && top->vout_clk);
         if (rise[CORE]) {
             if (probe_job_start(top.get())) job_started();
             if (on_core_edge) on_core_edge();
@@ -666,6 +721,7 @@ public:
     }
 
     void output_frame(const OutputFrame& f) {
+        if (serial_on) main_frame_hashes.push_back(hash_words(f.words));
         if (output_in_reset) return;
         if (verbose) {
             long j = -1;

@@ -5,6 +5,7 @@ import sys
 
 NAMES = ["job_start", "job_mode", "job_parity", "job_hist_valid",
          "job_f0_seq", "job_f1_seq", "job_f2_seq", "job_buf_base"]
+RESETS = ["core_rst_n", "out_rst_n"]
 
 
 def main():
@@ -26,6 +27,12 @@ def main():
         for name in NAMES:
             out.write(f"static inline uint32_t probe_{name}(Vvpu_top* top) "
                       f"{{ return uint32_t(top->rootp->{prefix}__DOT__{name}); }}\n")
+        # Domain resets, to time a case against the SDRAM command stream
+        for name in RESETS:
+            if not re.search(rf"\bvpu_top__DOT__{name};", text):
+                sys.exit(f"probes.py: no signal vpu_top.{name} in the root header")
+            out.write(f"static inline uint32_t probe_{name}(Vvpu_top* top) "
+                      f"{{ return uint32_t(top->rootp->vpu_top__DOT__{name}); }}\n")
     print(f"probes: {prefix.replace('__DOT__', '.')}")
 
 

@@ -81,6 +81,15 @@ def main():
                 plus = [f"+seed={seed}"] + (args.extra.split() if args.extra else [])
                 work.append((f"{variant}/seed{seed}", tag, binary, name, plus, os.path.join(runs_dir, tag + ".log")))
 
+    # Same input, other SDRAM power-up contents
+    binary = os.path.join(args.build, "silicon", "Vvpu_top")
+    if "silicon" in args.variants and (not args.only or "s5_powerup" in args.only.split(",")) \
+            and os.path.exists(binary):
+        tag = "silicon_s5_powerup_sdram2"
+        work.append(("silicon/sdram2", tag, binary, "s5_powerup",
+                     ["+sdram_seed=2", f"+hash={os.path.join(runs_dir, tag + '.hash')}"],
+                     os.path.join(runs_dir, tag + ".log")))
+
     # The checks must catch a planted fault in the decoder's view of the output
     binary = os.path.join(args.build, "silicon", "Vvpu_top")
     if "silicon" in args.variants and not args.only and os.path.exists(binary):
@@ -120,6 +129,16 @@ def main():
         a, b = hashes["fpga_i60"], hashes[other]
         same = a == b and int(a[1]) > 0
         results.append((name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames"))
+
+    first, second = (os.path.join(runs_dir, t + ".hash") for t in ("silicon_s5_powerup", "silicon_s5_powerup_sdram2"))
+    if "silicon" in args.variants and (not args.only or "s5_powerup" in args.only.split(",")):
+        if os.path.exists(first) and os.path.exists(second):
+            a, b = open(first).read().split(), open(second).read().split()
+            same = a == b and int(a[1]) > 0
+            results.append(("s5_powerup_equivalence", same,
+                            f"sdram seed 1 {a[0]} over {a[1]} frames, seed 2 {b[0]} over {b[1]} frames"))
+        else:
+            results.append(("s5_powerup_equivalence", False, "hash of a run is missing"))
 
     results.sort(key=lambda r: r[0])
     for name, ok, detail in results:

@@ -74,6 +74,8 @@ public:
             if (cycle_ - bank.activated < t_rcd) error("tRCD");
             uint32_t address = (uint32_t(bank.row) << 11) | (uint32_t(pins.ba & 3) << 9) | (pins.addr & 0x1FF);
             last_column_ = cycle_;
+            last_column_write = write;
+            last_column_address = address;
             bank.column_last = true;
             bank.last_write = write;
             if (write) {
@@ -182,6 +184,11 @@ public:
     std::function<void(uint32_t, uint32_t)> on_write;
     std::vector<SdramWrite>* write_log = nullptr;
 
+    void reseed(uint32_t seed) { seed_ = seed; }
+    bool last_column_write = false;
+    uint32_t last_column_address = 0;
+    long masked_writes = 0;                       // column writes with all four DQM bits high
+
     long refreshes = 0, all_refreshes = 0, writes = 0, read_count = 0, inits = 0, max_refresh_gap = 0;
     int errors = 0;
 
@@ -222,7 +229,10 @@ private:
         uint32_t mask = 0;
         for (int b = 0; b < 4; ++b)
             if (!(dqm >> b & 1)) mask |= 0xFFu << (8 * b);
-        if (!mask) return;
+        if (!mask) {
+            ++masked_writes;
+            return;
+        }
         uint32_t value = (old & ~mask) | (data & mask);
         memory_[address] = value;
         if (write_log) write_log->push_back({now_ps_, address, value});

@@ -170,6 +170,8 @@ static void scenario_i60(Run& r) {
     r.startup();
     b.decoder->hash_frames(60);
 
+    b.serial_start();
+
     r.cases.begin("i60_normal");
     // Slow drift of the capture clock between +100 and -100 ppm
     b.on_core_edge = [&b] { b.clocks[CAP].ppm = 100.0 * std::sin(b.now_ps * 1e-6 / 150.0); };
@@ -232,6 +234,22 @@ static void scenario_i60(Run& r) {
     r.cases.begin("r11_write_grant");
     r.cases.check(b.assertion_errors == 0, std::to_string(b.assertion_errors) + " $error messages");
     r.cases.end();
+
+    // Every frame of the serial stream is one the pair decoder saw, in order
+    r.cases.begin("serializer_from_vout_clk");
+    r.cases.check(b.serial_align >= 0, "no 3FF 000 000 on Y in " + std::to_string(b.serial_samples) + " serial samples");
+    size_t from = 0, matched = 0;
+    for (uint64_t h : b.serial_frame_hashes) {
+        while (from < b.main_frame_hashes.size() && b.main_frame_hashes[from] != h) ++from;
+        if (from == b.main_frame_hashes.size()) break;
+        ++matched;
+    }
+    r.cases.check(b.serial_frame_hashes.size() + 2 >= b.main_frame_hashes.size() && b.serial_frame_hashes.size() >= 40,
+                  std::to_string(b.serial_frame_hashes.size()) + " serial frames against " +
+                      std::to_string(b.main_frame_hashes.size()) + " pair frames");
+    r.cases.check(matched == b.serial_frame_hashes.size(),
+                  "serial frame " + std::to_string(matched) + " differs from the pair decoder's frames");
+    r.cases.end(std::to_string(b.serial_frame_hashes.size()) + " serial frames decoded");
 }
 
 static void scenario_p30(Run& r) {
@@ -667,12 +685,356 @@ static void scenario_full(Run& r) {
                 ", overflows " + std::to_string(overflow));
 }
 
+// FIELDS AND FRAMES IN SDRAM
+
+// Every complete field the reference capture returns must lie whole in one
+// slot of channel A shortly after its end.
+struct FieldLanding {
+    Bench& b;
+    size_t next = 0;
+    long checked = 0, missing = 0;
+    double delay_ps = 6e6;
+
+    void start() { next = b.fields.size(); }
+    bool landed(const vpu_ref::Field& field) const {
+        for (int slot = 0; slot < 8; ++slot) {
+            bool all = true;
+            for (int line = 0; line < field.lines && all; ++line) {
+                uint32_t base = uint32_t(slot) * b.p.slot_words() + uint32_t(line) * b.p.line_stride();
+                for (int k = 0; k < b.p.words() && all; ++k) all = b.sda.load(base + k) == field.at(line, k);
+            }
+            if (all) return true;
+        }
+        return false;
+    }
+    void poll() {
+        while (next < b.fields.size() && b.now_ps > b.fields[next].end_ps + delay_ps) {
+            const FieldRecord& f = b.fields[next++];
+            if (f.field.error) continue;
+            if (landed(f.field)) {
+                ++checked;
+            } else {
+                ++missing;
+                b.fail("field seq " + std::to_string(f.field.seq) + " that ended at " +
+                       std::to_string(f.end_ps * 1e-6).substr(0, 8) + " us is in no slot of channel A");
+            }
+        }
+    }
+};
+
+// A job's frame must lie whole in its buffer of channel B when the next job
+// starts. Jobs that a core or memory reset may have cut are skipped.
+struct FrameLanding {
+    Bench& b;
+    std::map<size_t, std::vector<uint32_t>> frames;
+    std::vector<double> cuts;
+    size_t seen = 0;
+    long checked = 0, broken = 0;
+
+    void start() {
+        seen = b.jobs.size();
+        b.on_job_frame = [this](const Job&, const vpu_ref::Frame& frame) { frames[b.jobs.size()] = frame.words; };
+    }
+    void poll() {
+        while (seen + 1 < b.jobs.size()) {
+            size_t j = seen++;
+            auto it = frames.find(j);
+            if (it == frames.end()) continue;
+            double from = b.jobs[j].time_ps, to = b.jobs[j + 1].time_ps;
+            bool cut = false;
+            for (double t : cuts) cut |= t >= from && t <= to;
+            if (cut) continue;
+            const Job& job = b.jobs[j];
+            int wrong = 0;
+            for (int row = 0; row < b.p.v_active; ++row)
+                for (int k = 0; k < b.p.words(); ++k)
+                    wrong += b.sdb.load(job.buf_base + uint32_t(row) * b.p.line_stride() + k) !=
+                             it->second[size_t(row) * b.p.words() + k];
+            if (wrong) {
+                ++broken;
+                b.fail("job " + std::to_string(j) + " left " + std::to_string(wrong) + " wrong words in its buffer at 0x" +
+                       Run::hex(job.buf_base).substr(2));
+            } else {
+                ++checked;
+            }
+            frames.erase(it);
+        }
+    }
+};
+
+// S1: a core or output reset under channel traffic costs capture nothing
+static void scenario_s1(Run& r, int domain) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(6));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 400);
+
+    FieldLanding landing{b};
+    FrameLanding frames{b};
+    landing.start();
+    frames.start();
+    b.on_core_edge = [&] {
+        landing.poll();
+        frames.poll();
+    };
+    uint32_t dropped_before = b.read_ok(reg::MEM_FW_DROPPED);
+    uint32_t abandoned_before = b.read_ok(reg::CORE_JOBS_ABANDONED);
+
+    std::string name = domain == 3 ? "s1_core_reset_capture_whole" : "s1_output_reset_writer_whole";
+    r.cases.begin(name);
+    // Core reset while field writer and deinterlacer share channel A, output
+    // reset while the frame writer bursts on channel B
+    const int half = b.source->field_lines() / 2;
+    r.wait([&] {
+        bool midfield = std::abs(b.source->field_line() - half) <= 2;
+        if (domain == 3) return midfield && !b.sda.last_column_write && b.sda.last_column_cycle() == b.sda.cycle();
+        return midfield && b.sdb.last_column_write && b.sdb.last_column_cycle() == b.sdb.cycle() &&
+               b.sdb.last_column_address < uint32_t(3 * b.p.slot_words());
+    }, 20 * b.field_period_ps() * 1e-6, domain == 3 ? "a read burst on channel A in mid-field" : "a frame writer burst on channel B");
+    double reset_at = b.now_ps;
+    b.set_soft_reset(1u << (domain - 1));
+    if (domain == 3) frames.cuts.push_back(b.now_ps);
+    b.run_for(2);
+    b.set_soft_reset(0);
+    if (domain == 3) frames.cuts.push_back(b.now_ps);
+    double release_at = b.now_ps;
+
+    size_t jobs_before = b.jobs.size();
+    r.wait_jobs(jobs_before + 6, 3000);
+    r.wait_shown_after(long(jobs_before) + 2, 1000);
+    r.wait_frames(2, 300);
+    b.on_core_edge = [&] { landing.poll(); };
+    b.run_for(7);
+
+    uint32_t dropped = b.read_ok(reg::MEM_FW_DROPPED) - dropped_before;
+    uint32_t overflows = b.read_ok(reg::CAP_OVERFLOWS);
+    r.cases.check(landing.missing == 0, std::to_string(landing.missing) + " complete fields missing from channel A");
+    r.cases.check(landing.checked >= 6, "only " + std::to_string(landing.checked) + " fields checked in channel A");
+    r.cases.check(dropped == 0, "FW_DROPPED rose by " + std::to_string(dropped));
+    r.cases.check(overflows == 0, "capture OVERFLOWS " + std::to_string(overflows));
+    r.cases.check(frames.broken == 0, std::to_string(frames.broken) + " job frames broken in channel B");
+    r.cases.check(frames.checked >= 4, "only " + std::to_string(frames.checked) + " job frames checked in channel B");
+    if (domain == 4) {
+        uint32_t abandoned = b.read_ok(reg::CORE_JOBS_ABANDONED) - abandoned_before;
+        r.cases.check(abandoned == 0, "an output reset abandoned " + std::to_string(abandoned) + " jobs");
+    }
+    b.on_core_edge = nullptr;
+    b.note("%s reset %.3f to %.3f us: %ld fields and %ld frames whole", domain == 3 ? "core" : "output",
+           reset_at * 1e-6, release_at * 1e-6, landing.checked, frames.checked);
+    r.cases.end(std::to_string(landing.checked) + " fields in channel A and " + std::to_string(frames.checked) +
+                " frames in channel B whole");
+}
+
+// S2: core reset inside a deinterlacer read burst (channel A) or a frame
+// writer write burst (channel B), timed off the SDRAM command stream
+static void scenario_s2(Run& r, int channel) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(7));
+    r.startup();
+    r.wait_jobs(5, 3000);
+    r.wait_shown_after(1, 500);
+
+    FrameLanding frames{b};
+    frames.start();
+    b.on_core_edge = [&] { frames.poll(); };
+    SdramModel& m = channel ? b.sdb : b.sda;
+    const uint32_t slot_limit = uint32_t((channel ? 3 : 8) * b.p.slot_words());
+
+    r.cases.begin(channel ? "s2_core_reset_in_write_burst_b" : "s2_core_reset_in_read_burst_a");
+    bool hit = false;
+    int attempts = 0;
+    long masked = 0;
+    double into_ns = 0;
+    for (int delay = 0; delay < 6 && !hit; ++delay) {
+        ++attempts;
+        b.usb.clear_received();
+        b.usb.gate_after(6);
+        b.usb.send({0x01, 0x00, 0x01, 0x00, 0x00, 0x00, 0x04});
+        r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
+
+        // First column command of a burst of the right kind
+        long previous = m.last_column_cycle();
+        r.wait([&] {
+            long now = m.last_column_cycle();
+            bool first = now == m.cycle() && now > previous + 1;
+            previous = now == m.cycle() ? now : previous;
+            return first && m.last_column_write == bool(channel) && m.last_column_address < slot_limit;
+        }, 200, channel ? "a frame writer burst" : "a deinterlacer read burst");
+        double burst_start = b.now_ps;
+        for (int n = 0; n < delay * 3; ++n) b.step();
+        long masked_before = m.masked_writes;
+        b.usb.open_gate();
+        r.wait([&] { return !probe_core_rst_n(b.top.get()); }, 5, "the core reset");
+        double reset_at = b.now_ps;
+        frames.cuts.push_back(reset_at);
+        into_ns = (reset_at - burst_start) * 1e-3;
+
+        // Inside the burst: its next column command follows on the next clock
+        long column = m.last_column_cycle();
+        uint32_t address = m.last_column_address;
+        bool active = m.cycle() - column <= 1;
+        while (m.cycle() < column + 1) b.step();
+        hit = active && m.last_column_cycle() == column + 1 && m.last_column_address == address + 1 &&
+              m.last_column_write == bool(channel);
+        int status = b.reply_write(0x81);
+        r.cases.check(status == OK, "SOFT_RESET write status " + std::to_string(status));
+        b.clear_history_at(reset_at);
+        b.run_for(1);
+        b.set_soft_reset(4);
+        b.set_soft_reset(0);
+        frames.cuts.push_back(b.now_ps);
+        masked = m.masked_writes - masked_before;
+        r.wait_jobs(b.jobs.size() + 2, 3000);
+    }
+    r.cases.check(hit, "core reset never landed inside a burst in " + std::to_string(attempts) + " attempts");
+    if (channel) r.cases.check(masked > 0, "no masked write words after a reset inside a write burst");
+
+    // Next jobs correct on the output and whole in channel B
+    size_t jobs_before = b.jobs.size();
+    long failed_before = b.frames_failed;
+    r.wait_jobs(jobs_before + 5, 3000);
+    r.wait_shown_after(long(jobs_before) + 2, 1000);
+    r.wait_frames(3, 300);
+    frames.poll();
+    b.on_core_edge = nullptr;
+    r.cases.check(b.frames_failed == failed_before, std::to_string(b.frames_failed - failed_before) +
+                                                         " output frames matched no job after the reset");
+    r.cases.check(frames.broken == 0, std::to_string(frames.broken) + " job frames broken in channel B");
+    r.cases.check(frames.checked >= 3, "only " + std::to_string(frames.checked) + " job frames checked in channel B");
+    char text[160];
+    std::snprintf(text, sizeof text, "reset %.0f ns into a %s burst after %d attempts, %ld masked words, %ld frames whole",
+                  into_ns, channel ? "write" : "read", attempts, masked, frames.checked);
+    r.cases.end(text);
+}
+
+// S4: a register write to capture while its clock is stopped
+static void scenario_s4(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_ramp());
+    r.startup();
+    r.wait_jobs(3, 3000);
+
+    r.cases.begin("s4_write_to_stopped_capture");
+    b.write_ok(reg::CAP_SCRATCH, 0x0123ABCD);
+    uint32_t timeouts_before = b.read_ok(reg::TIMEOUTS);
+
+    // Loss hold puts capture in reset once its clock has stopped
+    b.stop_clock(CAP);
+    b.capture_reset_begin();
+    b.clear_history_at(b.now_ps + 3e6);
+    b.loss_active = true;
+    b.run_for(4);
+    r.cases.check((b.read_ok(reg::CORE_STATUS) & 1) != 0, "no input loss 4 us after the capture clock stopped");
+
+    int write = b.reg_write(reg::CAP_SCRATCH, 0xBADBAD00);
+    uint32_t bus_status = b.read_ok(reg::BUS_STATUS);
+    uint32_t timeouts_mid = b.read_ok(reg::TIMEOUTS);
+    r.cases.check(write == TIMEOUT, "write to stopped capture status " + std::to_string(write));
+    r.cases.check(timeouts_mid == timeouts_before + 1,
+                  "TIMEOUTS went from " + std::to_string(timeouts_before) + " to " + std::to_string(timeouts_mid));
+    r.cases.check((bus_status & 0xE) == 0, "BUS_STATUS " + Run::hex(bus_status) + " names another domain");
+    uint32_t other = 0;
+    r.cases.check(b.reg_read(reg::MEM_SCRATCH, other) == OK, "memory domain access while capture is stopped");
+
+    // Clock back, hold released by the presence toggle
+    b.start_clock(CAP);
+    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
+    b.run_for(release_delay * 1e-6);
+    r.cases.check((b.read_ok(reg::CORE_STATUS) & 1) == 0, "input loss still set after the clock returned");
+    b.capture_reset_end();
+    b.loss_active = false;
+    b.run_for(1);
+
+    // Each access gets its own answer
+    uint32_t scratch = 0xFFFFFFFF, status = 0xFFFFFFFF, again = 0;
+    int first = b.reg_read(reg::CAP_SCRATCH, scratch);
+    int second = b.reg_read(reg::CAP_STATUS, status);
+    int write2 = b.reg_write(reg::CAP_SCRATCH, 0x5CA77E55);
+    int third = b.reg_read(reg::CAP_SCRATCH, again);
+    uint32_t bus_after = b.read_ok(reg::BUS_STATUS);
+    uint32_t timeouts_after = b.read_ok(reg::TIMEOUTS);
+    r.cases.check(first == OK && second == OK && write2 == OK && third == OK,
+                  "statuses after the return " + std::to_string(first) + " " + std::to_string(second) + " " +
+                      std::to_string(write2) + " " + std::to_string(third));
+    // The loss hold resets capture, so SCRATCH is back at its reset value
+    r.cases.check(scratch == 0, "capture SCRATCH reads " + Run::hex(scratch) + " after the return, expected 0");
+    r.cases.check(status < 8, "capture STATUS read gave " + Run::hex(status));
+    r.cases.check(again == 0x5CA77E55, "capture SCRATCH write after the return reads back " + Run::hex(again));
+    r.cases.check(bus_after == 0, "BUS_STATUS " + Run::hex(bus_after) + " after the domain answered again");
+    r.cases.check(timeouts_after == timeouts_mid,
+                  "TIMEOUTS moved from " + std::to_string(timeouts_mid) + " to " + std::to_string(timeouts_after));
+    r.cases.end("BUS_STATUS after timeout " + Run::hex(bus_status) + ", TIMEOUTS +" +
+                std::to_string(timeouts_mid - timeouts_before));
+
+    r.cases.begin("s4_traffic_after_return");
+    r.wait_jobs(b.jobs.size() + 3, 3000);
+    r.wait_frames(3, 300);
+    r.cases.end();
+}
+
+// S5: output independent of SDRAM power-up contents, history after a loss
+static void scenario_s5(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    b.decoder->hash_frames(30);
+
+    r.cases.begin("s5_history_after_loss");
+    r.wait_jobs(8, 3000);
+    r.wait_shown_after(3, 500);
+    const auto& fm = b.source->format();
+    r.wait([&] { return b.source->line() == fm.field1_first + 3 && b.source->position() == 10; },
+           3 * b.field_period_ps() * 1e-6, "the stop position");
+    b.stop_clock(CAP);
+    b.capture_reset_begin();
+    b.clear_history_at(b.now_ps + 3e6);
+    b.loss_active = true;
+    b.run_for(4);
+    uint32_t during = b.read_ok(reg::CORE_STATUS);
+    r.cases.check((during & 7) == 1, "CORE STATUS " + Run::hex(during) + " during loss");
+    b.run_for(b.field_period_ps() * 1e-6);
+    b.start_clock(CAP);
+    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
+    b.run_for(release_delay * 1e-6);
+    b.capture_reset_end();
+    b.loss_active = false;
+
+    size_t mark = b.jobs.size();
+    // STATUS is read until the first full job starts
+    uint32_t before_full = 0;
+    long first_full = -1;
+    double limit = b.now_ps + 6 * b.field_period_ps();
+    while (first_full < 0 && b.now_ps < limit) {
+        before_full = b.read_ok(reg::CORE_STATUS);
+        for (size_t j = mark; j < b.jobs.size() && first_full < 0; ++j)
+            if (b.jobs[j].mode == vpu_ref::MODE_FULL) first_full = long(j);
+    }
+    if (first_full < 0) b.fail("timeout waiting for a full job after the loss");
+    if (first_full >= 0) {
+        const Job& job = b.jobs[size_t(first_full)];
+        r.cases.check(job.hist_valid == 0, "first full job after the loss ran with history valid");
+        r.cases.check((before_full & 6) == 0, "CORE STATUS " + Run::hex(before_full) + " before the first full job");
+        r.wait([&] { return b.jobs[size_t(first_full)].shown > 0 || b.last_job_index > first_full; }, 1000,
+               "the first full job's frame on the output");
+        r.cases.check(b.jobs[size_t(first_full)].shown > 0,
+                      "frame of the first full job (history 0) never matched on the output");
+    }
+    r.cases.end("first full job after the loss is job " + std::to_string(first_full));
+
+    r.cases.begin("s5_stream_hash");
+    r.wait([&] { return b.decoder->hash_done(); }, 1000, "30 hashed output frames");
+    r.cases.check(b.decoder->hashed_frames() == 30, "hashed " + std::to_string(b.decoder->hashed_frames()) + " frames");
+    r.cases.end();
+}
+
 // MAIN
 
 int main(int argc, char** argv) {
     std::string scenario, hash_file;
     uint64_t seed = 1;
-    bool verbose = false, plant = false;
+    bool verbose = false, plant = false, own_divider = false;
+    uint64_t sdram_seed = 0;
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
         if (arg.rfind("+scenario=", 0) == 0) scenario = arg.substr(10);
@@ -680,6 +1042,8 @@ int main(int argc, char** argv) {
         else if (arg.rfind("+hash=", 0) == 0) hash_file = arg.substr(6);
         else if (arg == "+verbose") verbose = true;
         else if (arg == "+plant_decoder_fault") plant = true;
+        else if (arg.rfind("+sdram_seed=", 0) == 0) sdram_seed = std::strtoull(arg.c_str() + 12, nullptr, 0);
+        else if (arg == "+serial_own_divider") own_divider = true;
     }
 
     std::map<std::string, Scenario> scenarios{
@@ -701,6 +1065,12 @@ int main(int argc, char** argv) {
         {"mem_burst_a", [](Run& r) { scenario_mem_burst(r, 0); }},
         {"mem_burst_b", [](Run& r) { scenario_mem_burst(r, 1); }},
         {"trs", scenario_trs},
+        {"s1_core", [](Run& r) { scenario_s1(r, 3); }},
+        {"s1_output", [](Run& r) { scenario_s1(r, 4); }},
+        {"s2_burst_a", [](Run& r) { scenario_s2(r, 0); }},
+        {"s2_burst_b", [](Run& r) { scenario_s2(r, 1); }},
+        {"s4_stopped_capture", scenario_s4},
+        {"s5_powerup", scenario_s5},
         {"full", scenario_full},
     };
     if (scenario == "list") {
@@ -718,6 +1088,11 @@ int main(int argc, char** argv) {
     bench.verbose = verbose;
     bench.decoder->dump = verbose;
     bench.plant_fault = plant;
+    bench.serial_own_divider = own_divider;
+    if (sdram_seed) {
+        bench.sda.reseed(uint32_t(sdram_seed * 0x9E3779B9u));
+        bench.sdb.reseed(uint32_t(sdram_seed * 0x85EBCA6Bu));
+    }
     Cases cases(bench);
     Run run{bench, cases};
     it->second(run);

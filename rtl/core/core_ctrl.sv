@@ -136,10 +136,9 @@ module core_ctrl #(
   logic        slot_parity [8];
   logic        slot_progressive [8];
   logic [15:0] slot_ord [8];
-  logic [7:0]  slot_epoch [8];
+  logic        slot_current [8];   // stored in the current epoch
 
-  logic [15:0] ord_count;          // DONE messages since reset
-  logic [7:0]  epoch;
+  logic [15:0] ord_count;          // DONE messages with ok since reset
 
   // CONTROL STATE
   ctrl_state_t state;
@@ -175,7 +174,6 @@ module core_ctrl #(
   logic [15:0] f0_seq;
   logic        f0_parity;
   logic        f0_progressive;
-  logic [7:0]  f0_epoch;
   logic [15:0] f0_ord;
   logic        f1_found;
   logic [2:0]  f1_index;
@@ -207,8 +205,11 @@ module core_ctrl #(
   logic events_due, take_message, job_ready, ports_ready, grant_valid;
   logic [2:0] grant_slot;
 
+  // The reopen pulse itself also blocks a message, so the epoch moves before
+  // anything sent after the reopen is taken.
   assign ports_ready  = &port_open && ring_in_r_open && ring_out_w_open;
-  assign events_due   = loss_pending || ring_far_pending || (job_running && (abort_seen || done_seen));
+  assign events_due   = loss_pending || ring_far_pending || ring_in_r_far_reset
+                        || (job_running && (abort_seen || done_seen));
   assign take_message = (state == C_IDLE) && !events_due && ring_in_r_open && !ring_in_rd_empty
                         && ring_out_w_open && !ring_out_wr_full;
   assign job_ready    = (state == C_IDLE) && !events_due && !take_message && cfg_control && !job_running
@@ -234,6 +235,12 @@ module core_ctrl #(
   assign tb_out_wr_en   = tb_out_w_open && !tb_out_wr_full && (tb_done_pending || tb_req_pending);
   assign tb_out_wr_data = tb_done_pending ? {MSG_TB_DONE, 26'b0, tb_done_buffer} : {MSG_REQUEST, 28'b0};
 
+  // The buffer counts as held until its DONE has left
+  logic buffer_held, request_sent;
+
+  assign buffer_held  = have_buffer || tb_done_pending || job_running;
+  assign request_sent = tb_out_wr_en && !tb_done_pending;
+
   assign status = {job_running, hist_valid, lost};
 
   // CONTROL
@@ -245,10 +252,9 @@ module core_ctrl #(
         slot_parity[i]      <= 1'b0;
         slot_progressive[i] <= 1'b0;
         slot_ord[i]         <= '0;
-        slot_epoch[i]       <= '0;
+        slot_current[i]     <= 1'b0;
       end
       ord_count         <= '0;
-      epoch             <= '0;
       state             <= C_IDLE;
       scan_index        <= '0;
       loss_pending      <= 1'b0;
@@ -274,7 +280,6 @@ module core_ctrl #(
       f0_seq            <= '0;
       f0_parity         <= 1'b0;
       f0_progressive    <= 1'b0;
-      f0_epoch          <= '0;
       f0_ord            <= '0;
       f1_found          <= 1'b0;
       f1_index          <= '0;
@@ -324,6 +329,7 @@ module core_ctrl #(
       end
 
       // Triple buffer messages
+      // A REQUEST sent in the reopen clock already answers the far reset
       if (tb_out_wr_en) begin
         if (tb_done_pending) tb_done_pending <= 1'b0;
         else                 tb_req_pending  <= 1'b0;
@@ -332,14 +338,14 @@ module core_ctrl #(
         have_buffer <= 1'b1;
         buffer      <= tb_in_rd_data[1:0];
       end
-      if (tb_out_w_far_reset && !have_buffer && !tb_done_pending) tb_req_pending <= 1'b1;
+      if (tb_out_w_far_reset && !buffer_held && !request_sent) tb_req_pending <= 1'b1;
 
       case (state)
         // EVENTS, MESSAGES AND JOB START
         C_IDLE: begin
           if (loss_pending || ring_far_pending) begin
             // A reopened ring port means the memory domain was reset under the stored fields
-            epoch            <= epoch + 8'd1;
+            for (int i = 0; i < 8; i++) slot_current[i] <= 1'b0;
             hist_valid       <= '0;
             hist_armed       <= 1'b0;
             loss_pending     <= 1'b0;
@@ -405,23 +411,25 @@ module core_ctrl #(
             for (int i = 0; i < 8; i++)
               if (slot_state[i] == SLOT_WRITER) slot_state[i] <= SLOT_FREE;
 
+          // Restart moves the epoch before the field is stored
           if (msg_type == MSG_DONE) begin
-            ord_count <= ord_count + 16'd1;
             if (msg_restart) begin
-              epoch      <= epoch + 8'd1;
+              for (int i = 0; i < 8; i++) slot_current[i] <= 1'b0;
               hist_valid <= '0;
               hist_armed <= 1'b0;
             end
             if (msg_ok) begin
+              ord_count                  <= ord_count + 16'd1;
               slot_state[msg_slot]       <= SLOT_READY;
               slot_seq[msg_slot]         <= msg_seq;
               slot_parity[msg_slot]      <= msg_parity;
               slot_progressive[msg_slot] <= msg_progressive;
               slot_ord[msg_slot]         <= ord_count;
-              slot_epoch[msg_slot]       <= msg_restart ? epoch + 8'd1 : epoch;
+              slot_current[msg_slot]     <= 1'b1;
               fresh                      <= 1'b1;
             end else begin
-              slot_state[msg_slot] <= SLOT_FREE;
+              slot_state[msg_slot]   <= SLOT_FREE;
+              slot_current[msg_slot] <= 1'b0;
             end
           end else if (msg_type != MSG_NEED) begin
             state <= C_IDLE;
@@ -463,7 +471,6 @@ module core_ctrl #(
           f0_seq         <= slot_seq[f0_index];
           f0_parity      <= slot_parity[f0_index];
           f0_progressive <= slot_progressive[f0_index];
-          f0_epoch       <= slot_epoch[f0_index];
           f0_ord         <= slot_ord[f0_index];
           f1_found       <= 1'b0;
           f2_found       <= 1'b0;
@@ -476,14 +483,18 @@ module core_ctrl #(
             state <= C_JOB_SCAN_REF;
         end
 
+        // F-1 and F-2 must match F0 in both seq and ord, so a field that
+        // outlived a 16-bit wrap of seq never pairs again.
         C_JOB_SCAN_REF: begin
-          if (slot_state[scan_index] == SLOT_READY && slot_epoch[scan_index] == f0_epoch
+          if (slot_state[scan_index] == SLOT_READY && slot_current[scan_index]
               && !slot_progressive[scan_index]) begin
-            if (slot_seq[scan_index] == f0_seq - 16'd1 && slot_parity[scan_index] != f0_parity) begin
+            if (slot_seq[scan_index] == f0_seq - 16'd1 && slot_ord[scan_index] == f0_ord - 16'd1
+                && slot_parity[scan_index] != f0_parity) begin
               f1_found <= 1'b1;
               f1_index <= scan_index;
             end
-            if (slot_seq[scan_index] == f0_seq - 16'd2 && slot_parity[scan_index] == f0_parity) begin
+            if (slot_seq[scan_index] == f0_seq - 16'd2 && slot_ord[scan_index] == f0_ord - 16'd2
+                && slot_parity[scan_index] == f0_parity) begin
               f2_found <= 1'b1;
               f2_index <= scan_index;
             end
@@ -522,7 +533,7 @@ module core_ctrl #(
               job_f2_seq     <= f0_seq;
               hist_valid     <= '0;
               hist_armed     <= 1'b0;
-            end else if (f1_found && f2_found) begin
+            end else if (f1_found && f2_found && slot_current[f0_index]) begin
               job_mode       <= MODE_FULL;
               job_hist_valid <= hist_valid[f0_parity];
               job_f1_base    <= slot_base_of(f1_index);
@@ -554,5 +565,13 @@ module core_ctrl #(
       if (job_running && job_done) done_seen <= 1'b1;
       if (job_running && (|port_far_reset || !(&port_open))) abort_seen <= 1'b1;
     end
+
+  // CHECKS
+`ifdef VPU_SIM
+  always @(posedge clk)
+    if (tb_grant)
+      assert (!buffer_held)
+        else $error("core_ctrl: triple-buffer GRANT %0d while buffer %0d is held", tb_in_rd_data[1:0], buffer);
+`endif
 
 endmodule

@@ -110,8 +110,8 @@ module deint #(
   endfunction
 
   // JOB ACCEPT
-  // A start that arrives while the previous job still waits for its history
-  // acknowledges is held, because the new job may read the plane being written.
+  // A start that arrives while the previous job still counts its history
+  // acknowledges is held until they are in, so the two jobs never share a count.
   logic        pending;
   logic [1:0]  next_mode;
   logic        next_parity, next_hist_valid;
@@ -225,13 +225,14 @@ module deint #(
           buf_a  <= next_buf(buf_a);
           buf_b  <= next_buf(buf_a);
         end else if (!parity && pass_row) begin
-          // copied i to missing i: below is i + 1, repeated at the last line
+          // top field, copy i to missing i, last line repeated below
           pass_row <= 1'b0;
           if (line_i + 1'b1 < field_lines) begin
             line_b <= line_i + 1'b1;
             buf_b  <= next_buf(buf_a);
           end
         end else if (!parity) begin
+          // top field, missing i to copy i + 1
           pass_row <= 1'b1;
           line_i   <= line_i + 1'b1;
           line_a   <= line_i + 1'b1;
@@ -239,12 +240,12 @@ module deint #(
           buf_a    <= next_buf(buf_a);
           buf_b    <= next_buf(buf_a);
         end else if (!pass_row) begin
-          // missing i to copied i
+          // bottom field, missing i to copy i
           pass_row <= 1'b1;
           line_a   <= line_b;
           buf_a    <= buf_b;
         end else begin
-          // copied i to missing i + 1: above is i, below is i + 1
+          // bottom field, copy i to missing i + 1
           pass_row <= 1'b0;
           line_i   <= line_i + 1'b1;
           line_b   <= line_i + 1'b1;

@@ -169,6 +169,7 @@ module host_top #(
   logic [3:0]       ack_seen;
   logic [3:0][44:0] payload;
   logic [3:0]       pending;        // timed out, acknowledge not yet seen low
+  logic [3:0][32:0] ack_sampled;
 
   vpu_sync #(.WIDTH(4)) u_ack_sync (
     .clk   (clk),
@@ -178,6 +179,13 @@ module host_top #(
   );
 
   assign reg_req_payload = payload;
+
+  // Acknowledge payloads are registered every clock with no logic ahead, to
+  // keep each crossing a single net. A slave sets its payload on the edge
+  // that raises its acknowledge, and the sample taken on the edge where
+  // ack_seen rises is already settled.
+  always_ff @(posedge clk)
+    ack_sampled <= reg_ack_payload;
 
   // MEMORY CLIENT
   logic        channel;          // of the access in progress, 1 for B
@@ -243,6 +251,11 @@ module host_top #(
   logic [TIMER_WIDTH-1:0] timer;
   logic [31:0] timeouts;
   logic [31:0] scratch;
+
+  // The request is latched at dispatch, so the handshake states never wait
+  // on the opcode and address decode.
+  logic [1:0]  request_crossing;
+  logic [44:0] request;          // write, register, data
 
   logic [16:0] words_left;       // write words still to come from the host
   logic [1:0]  byte_index;
@@ -340,6 +353,8 @@ module host_top #(
       reply_words <= 1'b0;
       timer       <= '0;
       timeouts    <= '0;
+      request_crossing <= '0;
+      request     <= '0;
       scratch     <= '0;
       soft_reset  <= '0;
       reg_req     <= '0;
@@ -406,8 +421,10 @@ module host_top #(
                 reply    <= {opcode | 8'h80, ST_TIMEOUT, 32'b0};
                 timeouts <= timeouts + 1'b1;
               end else begin
-                timer <= '0;
-                state <= P_REG_START;
+                timer            <= '0;
+                request_crossing <= crossing;
+                request          <= {reg_write, reg_address[11:0], header[31:0]};
+                state            <= P_REG_START;
               end
             end
 
@@ -450,10 +467,10 @@ module host_top #(
         // acknowledge left over from a timed-out request is never taken.
         P_REG_START: begin
           timer <= timer + 1'b1;
-          if (!ack_seen[crossing]) begin
-            reg_req[crossing] <= 1'b1;
-            payload[crossing] <= {reg_write, reg_address[11:0], header[31:0]};
-            state             <= P_REG_WAIT;
+          if (!ack_seen[request_crossing]) begin
+            reg_req[request_crossing] <= 1'b1;
+            payload[request_crossing] <= request;
+            state                     <= P_REG_WAIT;
           end else if (timer == TIMER_WIDTH'(REG_TIMEOUT - 1)) begin
             reply    <= {opcode | 8'h80, ST_TIMEOUT, 32'b0};
             timeouts <= timeouts + 1'b1;
@@ -463,19 +480,19 @@ module host_top #(
 
         P_REG_WAIT: begin
           timer <= timer + 1'b1;
-          if (ack_seen[crossing]) begin
-            reg_req[crossing] <= 1'b0;
-            if (reg_ack_payload[33 * crossing + 32])
+          if (ack_seen[request_crossing]) begin
+            reg_req[request_crossing] <= 1'b0;
+            if (ack_sampled[request_crossing][32])
               reply <= {opcode | 8'h80, ST_BAD_ADDRESS, 32'b0};
             else
-              reply <= {opcode | 8'h80, ST_OK, reg_write ? 32'b0 : reg_ack_payload[33 * crossing +: 32]};
+              reply <= {opcode | 8'h80, ST_OK, request[44] ? 32'b0 : ack_sampled[request_crossing][31:0]};
             state <= P_REPLY;
           end else if (timer == TIMER_WIDTH'(REG_TIMEOUT - 1)) begin
-            reg_req[crossing] <= 1'b0;
-            pending[crossing] <= 1'b1;
-            reply             <= {opcode | 8'h80, ST_TIMEOUT, 32'b0};
-            timeouts          <= timeouts + 1'b1;
-            state             <= P_REPLY;
+            reg_req[request_crossing] <= 1'b0;
+            pending[request_crossing] <= 1'b1;
+            reply                     <= {opcode | 8'h80, ST_TIMEOUT, 32'b0};
+            timeouts                  <= timeouts + 1'b1;
+            state                     <= P_REPLY;
           end
         end
 

@@ -153,6 +153,9 @@ module field_writer #(
   assign msg_out_wr_en   = msg_out_w_open && !msg_out_wr_full && (done_pending || need_pending);
   assign msg_out_wr_data = done_pending ? done_message : {MSG_NEED, 28'b0};
 
+  logic need_sent;
+  assign need_sent = msg_out_wr_en && !done_pending;
+
   assign cmd_write = 1'b1;
 
   // CONTROL
@@ -297,6 +300,8 @@ module field_writer #(
       end
 
       // Ring messages out
+      // The NEED owed after reset and after a far reset is one flag. The far
+      // reset pulses in the first open clock, when a pending NEED already goes out.
       if (msg_out_wr_en) begin
         if (done_pending) begin
           done_pending <= 1'b0;
@@ -305,7 +310,7 @@ module field_writer #(
           need_pending <= 1'b0;
         end
       end
-      if (msg_out_w_far_reset && !have_slot && !done_pending) need_pending <= 1'b1;
+      if (msg_out_w_far_reset && !have_slot && !done_pending && !need_sent) need_pending <= 1'b1;
 
       // Grants are taken only between fields
       if (msg_in_rd_en && msg_in_rd_data[31:3] == {MSG_GRANT, 25'b0} && state == ST_IDLE && !field_begins) begin
@@ -314,5 +319,13 @@ module field_writer #(
         slot_base <= slot_base_of(msg_in_rd_data[2:0]);
       end
     end
+
+  // CHECKS
+`ifdef VPU_SIM
+  always @(posedge clk)
+    if (msg_in_rd_en && msg_in_rd_data[31:28] == MSG_GRANT)
+      assert (!have_slot && !done_pending && state == ST_IDLE)
+        else $error("field_writer: GRANT %0d while slot %0d is held", msg_in_rd_data[2:0], slot);
+`endif
 
 endmodule

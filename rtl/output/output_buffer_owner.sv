@@ -37,10 +37,11 @@ module output_buffer_owner (
   assign is_done    = msg_in_data[31:2] == {MSG_DONE, 26'd0} && msg_in_data[1:0] != 2'd3;
   assign done_index = msg_in_data[1:0];
 
-  // A REQUEST waits until its GRANT can be pushed, and nothing is taken on a
-  // frame start so that rotation and a message never meet in one clock.
-  assign msg_in_pop = !msg_in_empty && !frame_start &&
-                      !(is_request && (msg_out_full || msg_out_push));
+  // Every message waits while the GRANT FIFO is closed or full, and a REQUEST
+  // also waits for the GRANT still being pushed. Nothing is taken on a frame
+  // start, so that rotation and a message never meet in one clock.
+  assign msg_in_pop = !msg_in_empty && !frame_start && !msg_out_full &&
+                      !(is_request && msg_out_push);
 
   // GRANT CHOICE
 

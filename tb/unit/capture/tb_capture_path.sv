@@ -179,6 +179,16 @@ module tb_capture_path;
     end
   end
 
+  // RING MESSAGE MONITOR
+  int needs_sent = 0;
+  int grants_while_held = 0;
+
+  always @(posedge mem_clk) begin
+    if (mo_wr_en && !mo_full && mo_data == 32'h1000_0000) needs_sent++;
+    if (mi_rd_en && !mi_empty && mi_data[31:28] == 4'h3 && (u_fw.have_slot || u_fw.done_pending))
+      grants_while_held++;
+  end
+
   // TRIPLE BUFFER OWNER MODEL
   logic [31:0] owner_q [$];
   int          next_buffer = 0;
@@ -332,6 +342,7 @@ module tb_capture_path;
     for (int i = 0; i < 6; i++) gen_frame();
     check("full jobs in steady 1080i", jobs_full >= 4 && data_errors == 0 && pairing_errors == 0);
     check("frames finished", frames_done >= 6);
+    check($sformatf("one NEED after power-up (%0d sent)", needs_sent), needs_sent == 1);
 
     // Input loss: the capture clock stops for 20 us
     cap_running = 0;
@@ -364,6 +375,8 @@ module tb_capture_path;
     for (int i = 0; i < 4; i++) gen_frame();
     check("jobs resume after a core reset", jobs_full > full_before && frames_done > frames_before
           && data_errors == 0 && pairing_errors == 0);
+
+    check("no GRANT reached the writer while it held a slot", grants_while_held == 0);
 
     $display("jobs: %0d full, %0d intra, %0d bypass, %0d frames", jobs_full, jobs_intra, jobs_bypass, frames_done);
     $display("%0d passed, %0d failed", passed, failed);

@@ -36,8 +36,8 @@ module tb_core_ctrl;
   logic        ring_out_w_far_reset = 1'b0;
   logic        tb_out_wr_en;
   logic [31:0] tb_out_wr_data;
-  logic        tb_out_wr_full = 1'b0;
-  logic        tb_out_w_open = 1'b1;
+  logic        tb_out_wr_full = 1'b1;
+  logic        tb_out_w_open = 1'b0;
   logic        tb_out_w_far_reset = 1'b0;
   logic        tb_in_rd_en;
   logic [31:0] tb_in_rd_data = '0;
@@ -97,10 +97,14 @@ module tb_core_ctrl;
   logic [31:0] tb_in_q [$];
   logic [31:0] tb_out_q [$];
   int jobs_seen = 0, abandoned_seen = 0, losses_seen = 0, starts_seen = 0;
+  int grants_while_held = 0;
 
   always @(posedge clk) begin
     if (ring_in_rd_en && ring_in_q.size() > 0) void'(ring_in_q.pop_front());
-    if (tb_in_rd_en && tb_in_q.size() > 0) void'(tb_in_q.pop_front());
+    if (tb_in_rd_en && tb_in_q.size() > 0) begin
+      if (dut.have_buffer || dut.tb_done_pending || dut.job_running) grants_while_held++;
+      void'(tb_in_q.pop_front());
+    end
     // The message FIFOs are closed while the core is in reset
     if (ring_out_wr_en && rst_n) ring_out_q.push_back(ring_out_wr_data);
     if (tb_out_wr_en && rst_n) tb_out_q.push_back(tb_out_wr_data);
@@ -227,6 +231,64 @@ module tb_core_ctrl;
     return 1;
   endfunction
 
+  task automatic close_tb_out();
+    @(posedge clk);
+    tb_out_w_open  <= 1'b0;
+    tb_out_wr_full <= 1'b1;
+  endtask
+
+  // The far reset pulses in the first clock the FIFO is open again
+  task automatic reopen_tb_out();
+    @(posedge clk);
+    tb_out_w_open      <= 1'b1;
+    tb_out_wr_full     <= 1'b0;
+    tb_out_w_far_reset <= 1'b1;
+    @(posedge clk);
+    tb_out_w_far_reset <= 1'b0;
+  endtask
+
+  task automatic pulse_ring_in_far_reset();
+    @(posedge clk);
+    ring_in_r_far_reset <= 1'b1;
+    @(posedge clk);
+    ring_in_r_far_reset <= 1'b0;
+  endtask
+
+  // The writer's slot follows the GRANTs, as in the field writer
+  int writer_slot = 0;
+
+  task automatic deliver(input string name, input int seq, input bit parity, input bit ok = 1,
+                         input bit restart = 0);
+    logic [31:0] message;
+    bit got;
+    send_ring(done_msg(writer_slot, seq, parity, 0, ok, restart));
+    wait_ring_out(message, got);
+    if (!got || message[31:3] != {4'h3, 25'b0}) begin
+      $display("  no GRANT after field %0d", seq);
+      check(name, 0);
+    end else begin
+      writer_slot = int'(message[2:0]);
+    end
+  endtask
+
+  task automatic expect_mode(input string name, input logic [1:0] mode, input int f0_seq);
+    bit started;
+    wait_job(started);
+    @(posedge clk);
+    if (!started || job_mode != mode || dut.job_f0_seq != 16'(f0_seq))
+      $display("  started %0d mode %0d seq %0d", started, job_mode, dut.job_f0_seq);
+    check(name, started && job_mode == mode && dut.job_f0_seq == 16'(f0_seq));
+  endtask
+
+  task automatic finish_quietly();
+    @(posedge clk);
+    job_done <= 1'b1;
+    @(posedge clk);
+    job_done <= 1'b0;
+    repeat (10) @(posedge clk);
+    tb_out_q.delete();
+  endtask
+
   // SCENARIOS
   initial begin
     bit started;
@@ -237,9 +299,14 @@ module tb_core_ctrl;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
 
-    // Start-up
+    // Start-up: the owner FIFO opens with a far reset in its first open clock
+    quiet(20);
+    check("no REQUEST while the owner FIFO is closed", tb_out_q.size() == 0);
+    reopen_tb_out();
     expect_tb("REQUEST after reset", REQUEST);
     quiet(20);
+    check("one REQUEST for reset and far reset together", tb_out_q.size() == 0);
+    tb_out_q.delete();
     check("no GRANT unasked", ring_out_q.size() == 0 && !cap_hold && status == 4'b0000);
 
     // Ring grants and the first jobs
@@ -401,6 +468,149 @@ module tb_core_ctrl;
     finish_job(0, 0);
 
     check("event counts", jobs_seen == 10 && abandoned_seen == 1 && starts_seen == 11);
+
+    // ONE-SIDED FAR RESETS
+    // Slot 1 is WRITER here, and the REQUEST after the last job has been sent
+    writer_slot = 1;
+    cfg_control <= 1'b0;
+    @(posedge clk);
+    tb_in_r_far_reset <= 1'b1;
+    @(posedge clk);
+    tb_in_r_far_reset <= 1'b0;
+    quiet(20);
+    check("no REQUEST for the far reset of the GRANT FIFO", tb_out_q.size() == 0);
+    send_tb_grant(1);
+
+    deliver("field 1 stored", 1, 1);
+    quiet(5);
+    @(posedge clk);
+    ring_out_w_far_reset <= 1'b1;
+    @(posedge clk);
+    ring_out_w_far_reset <= 1'b0;
+    quiet(10);
+    check("far reset of the GRANT FIFO leaves READY fields", dut.slot_state[1] == READY);
+
+    // A DONE at the head in the reopen clock is stored after the reaction
+    @(posedge clk);
+    ring_in_q.push_back(done_msg(writer_slot, 2, 0));
+    @(posedge clk);
+    ring_in_r_far_reset <= 1'b1;
+    @(posedge clk);
+    ring_in_r_far_reset <= 1'b0;
+    quiet(30);
+    check("reaction to the reopen comes before the next message",
+          dut.slot_state[1] == FREE && dut.slot_state[writer_slot] == READY);
+    wait_ring_out(message, got);
+    writer_slot = int'(message[2:0]);
+
+    // GRANT FIFO CLOSED OR FULL
+    ring_out_w_open  <= 1'b0;
+    ring_out_wr_full <= 1'b1;
+    send_ring(NEED);
+    quiet(40);
+    check("NEED waits while the GRANT FIFO is closed", ring_in_q.size() == 1 && ring_out_q.size() == 0);
+    ring_out_w_open <= 1'b1;
+    quiet(40);
+    check("NEED waits while the GRANT FIFO is full", ring_in_q.size() == 1 && ring_out_q.size() == 0);
+    ring_out_wr_full <= 1'b0;
+    wait_ring_out(message, got);
+    check("NEED answered once the GRANT FIFO has room", got && message[31:3] == {4'h3, 25'b0});
+    writer_slot = int'(message[2:0]);
+
+    // TRIPLE-BUFFER DONE AND REQUEST
+    // The job ends while the owner FIFO is closed, which then reopens with a far reset
+    deliver("field 3 stored", 3, 1);
+    cfg_control <= 1'b1;
+    expect_mode("job on field 3", INTRA, 3);
+    close_tb_out();
+    finish_quietly();
+    check("DONE waits while the owner FIFO is closed", dut.tb_done_pending && tb_out_q.size() == 0);
+    reopen_tb_out();
+    expect_tb("DONE after the reopen", tb_done(1));
+    expect_tb("REQUEST follows the DONE", REQUEST);
+    quiet(20);
+    check("single REQUEST after a far reset while the DONE waited", tb_out_q.size() == 0);
+    tb_out_q.delete();
+
+    send_tb_grant(2);
+    deliver("field 4 stored", 4, 0);
+    expect_mode("job on field 4", FULL, 4);
+    finish_job(2, 0);
+
+    // LAST F0 AT JOB START
+    // The job is abandoned with the owner FIFO closed, so its REQUEST meets the far reset
+    send_tb_grant(0);
+    deliver("field 5 stored", 5, 1);
+    expect_mode("job on field 5", FULL, 5);
+    check("last F0 recorded at job start", dut.last_valid && dut.last_f0_ord == dut.f0_ord);
+    close_tb_out();
+    port_open[2] <= 1'b0;
+    quiet(2);
+    port_open[2] <= 1'b1;
+    for (int i = 0; i < 20 && !job_abort; i++) @(posedge clk);
+    check("job on field 5 abandoned", job_abort);
+    quiet(10);
+    check("REQUEST pending while the owner FIFO is closed", dut.tb_req_pending && tb_out_q.size() == 0);
+    reopen_tb_out();
+    expect_tb("REQUEST after the reopen", REQUEST);
+    quiet(20);
+    check("one REQUEST for an abandoned job and a far reset", tb_out_q.size() == 0);
+    tb_out_q.delete();
+    send_tb_grant(1);
+    wait_job(started);
+    check("abandoned F0 is not taken again", !started);
+
+    // PAIRING RULES
+    // Three fields stored, then an epoch advance before the job
+    cfg_control <= 1'b0;
+    deliver("field 10 stored", 10, 0);
+    deliver("field 11 stored", 11, 1);
+    deliver("field 12 stored", 12, 0);
+    deliver("failed field with restart", 0, 1, 0, 1);
+    cfg_control <= 1'b1;
+    expect_mode("F0 from an earlier epoch gives an intra job", INTRA, 12);
+    finish_quietly();
+
+    // seq adjacent but ord not
+    cfg_control <= 1'b0;
+    pulse_ring_in_far_reset();
+    quiet(5);
+    send_tb_grant(2);
+    deliver("field 20 stored", 20, 0);
+    deliver("field 21 stored", 21, 1);
+    deliver("stray field stored", 90, 0);
+    deliver("field 22 stored", 22, 0);
+    cfg_control <= 1'b1;
+    expect_mode("F-1 and F-2 with the right seq but the wrong ord give an intra job", INTRA, 22);
+    finish_quietly();
+
+    // A failed DONE takes no ord
+    cfg_control <= 1'b0;
+    pulse_ring_in_far_reset();
+    quiet(5);
+    send_tb_grant(0);
+    deliver("field 30 stored", 30, 0);
+    deliver("field 31 stored", 31, 1);
+    deliver("failed field", 77, 0, 0);
+    deliver("field 32 stored", 32, 0);
+    cfg_control <= 1'b1;
+    expect_mode("failed DONE between fields keeps the full job", FULL, 32);
+    finish_quietly();
+
+    // 256 epoch advances between the references and F0
+    cfg_control <= 1'b0;
+    pulse_ring_in_far_reset();
+    quiet(5);
+    send_tb_grant(1);
+    deliver("field 40 stored", 40, 0);
+    deliver("field 41 stored", 41, 1);
+    for (int i = 0; i < 255; i++) deliver("failed restart field", 0, 0, 0, 1);
+    deliver("field 42 stored", 42, 0, 1, 1);
+    cfg_control <= 1'b1;
+    expect_mode("references 256 epochs old give an intra job", INTRA, 42);
+    finish_quietly();
+
+    check("no triple-buffer GRANT while a buffer was held", grants_while_held == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -32,8 +32,8 @@ module tb_field_writer #(
   logic        wr_ack = 1'b0;
   logic        msg_out_wr_en;
   logic [31:0] msg_out_wr_data;
-  logic        msg_out_wr_full = 1'b0;
-  logic        msg_out_w_open = 1'b1;
+  logic        msg_out_wr_full = 1'b1;
+  logic        msg_out_w_open = 1'b0;
   logic        msg_out_w_far_reset = 1'b0;
   logic        msg_in_rd_en;
   logic [31:0] msg_in_rd_data = '0;
@@ -74,13 +74,18 @@ module tb_field_writer #(
   int          fields_seen = 0, dropped_seen = 0;
   int          cycle = 0;
   bit          stall = 0;
+  bit          hold_acks = 0;
+  int          grants_while_held = 0;
   int          last_ack_cycle = 0;
 
   always @(posedge clk) begin
     cycle++;
 
     if (rd_en && capture_q.size() > 0) void'(capture_q.pop_front());
-    if (msg_in_rd_en && msg_in_q.size() > 0) void'(msg_in_q.pop_front());
+    if (msg_in_rd_en && msg_in_q.size() > 0) begin
+      if (msg_in_q[0][31:28] == 4'h3 && (dut.have_slot || dut.done_pending)) grants_while_held++;
+      void'(msg_in_q.pop_front());
+    end
     if (msg_out_wr_en && rst_n) msg_out_q.push_back(msg_out_wr_data);
     if (wr_valid && wr_ready) data_q.push_back(wr_data);
     if (cmd_valid && cmd_ready) begin
@@ -101,7 +106,7 @@ module tb_field_writer #(
     end
 
     wr_ack <= 1'b0;
-    if (ack_due.size() > 0 && ack_due[0] <= cycle) begin
+    if (ack_due.size() > 0 && ack_due[0] <= cycle && !hold_acks) begin
       void'(ack_due.pop_front());
       wr_ack <= 1'b1;
       acks_given++;
@@ -181,16 +186,58 @@ module tb_field_writer #(
     check(name, got && message == expected);
   endtask
 
+  task automatic reopen_msg_out();
+    @(posedge clk);
+    msg_out_w_open      <= 1'b1;
+    msg_out_wr_full     <= 1'b0;
+    msg_out_w_far_reset <= 1'b1;
+    @(posedge clk);
+    msg_out_w_far_reset <= 1'b0;
+  endtask
+
+  task automatic close_msg_out();
+    @(posedge clk);
+    msg_out_w_open  <= 1'b0;
+    msg_out_wr_full <= 1'b1;
+  endtask
+
+  task automatic close_capture(input int clocks);
+    @(posedge clk);
+    r_open <= 1'b0;
+    capture_q.delete();
+    repeat (clocks) @(posedge clk);
+    r_open      <= 1'b1;
+    r_far_reset <= 1'b1;
+    @(posedge clk);
+    r_far_reset <= 1'b0;
+  endtask
+
+  task automatic wait_drain(output bit reached);
+    reached = 0;
+    for (int i = 0; i < 20000 && !reached; i++) begin
+      @(posedge clk);
+      if (dut.state == 2'd3) reached = 1;
+    end
+  endtask
+
   initial begin
     logic [31:0] message;
     bit got;
+    bit reached;
     int acks_before;
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
 
+    // Power-up: the message FIFO opens with a far reset in its first open clock
+    repeat (20) @(posedge clk);
+    check("no NEED while the message FIFO is closed", msg_out_q.size() == 0);
+    reopen_msg_out();
     wait_message(message, got, 50);
     check("NEED after reset", got && message == 32'h1000_0000);
+    repeat (50) @(posedge clk);
+    check("one NEED for reset and far reset together", msg_out_q.size() == 0);
+    msg_out_q.delete();
 
     // Interlaced field into slot 3
     grant(3);
@@ -253,8 +300,69 @@ module tb_field_writer #(
     wait_message(message, got, 50);
     check("NEED after a far reset with no slot", got && message == 32'h1000_0000);
 
-    check("every burst inside one 256-word block", bad_bursts == 0);
     check("FW_FIELDS and FW_DROPPED events", fields_seen == 5 && dropped_seen == 1);
+
+    // Far reset of the FIFO the writer receives on is not answered
+    @(posedge clk);
+    msg_in_r_far_reset <= 1'b1;
+    @(posedge clk);
+    msg_in_r_far_reset <= 1'b0;
+    repeat (50) @(posedge clk);
+    check("no NEED for the far reset of the GRANT FIFO", msg_out_q.size() == 0);
+
+    // Capture closes between END and DONE: the field keeps its own flag
+    grant(5);
+    repeat (10) @(posedge clk);
+    hold_acks = 1;
+    push_field(12, 1, V_ACTIVE / 2, 0);
+    wait_drain(reached);
+    close_capture(20);
+    repeat (20) @(posedge clk);
+    check("field waits for its bursts", reached && msg_out_q.size() == 0);
+    hold_acks = 0;
+    expect_done("field ended before the closure keeps restart clear", done_msg(5, 12, 1, 0, 1, 0));
+
+    // A START dropped for want of a slot leaves restart pending
+    push_field(0, 0, V_ACTIVE / 2, 0);
+    repeat (2000) @(posedge clk);
+    check("first field of the new run dropped", dropped_seen == 2 && msg_out_q.size() == 0);
+    grant(5);
+    repeat (10) @(posedge clk);
+    push_field(1, 1, V_ACTIVE / 2, 0);
+    expect_done("restart carried to the next field that starts", done_msg(5, 1, 1, 0, 1, 1));
+    grant(6);
+    repeat (10) @(posedge clk);
+    push_field(2, 0, V_ACTIVE / 2, 0);
+    expect_done("restart taken once", done_msg(6, 2, 0, 0, 1, 0));
+
+    // Far reset while the DONE waits: the DONE goes out and no NEED follows
+    grant(7);
+    repeat (10) @(posedge clk);
+    close_msg_out();
+    push_field(3, 1, V_ACTIVE / 2, 0);
+    wait_drain(reached);
+    repeat (ACK_DELAY * 4) @(posedge clk);
+    check("DONE held while the message FIFO is closed", reached && msg_out_q.size() == 0 && !dut.have_slot);
+    reopen_msg_out();
+    expect_done("DONE sent after the reopen", done_msg(7, 3, 1, 0, 1, 0));
+    repeat (50) @(posedge clk);
+    check("no NEED after a DONE that waited for the reopen", msg_out_q.size() == 0);
+
+    // Writer reset with the message FIFO closed, reopened with a far reset
+    close_msg_out();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (20) @(posedge clk);
+    reopen_msg_out();
+    wait_message(message, got, 50);
+    repeat (50) @(posedge clk);
+    check("one NEED after a writer reset and a far reset", got && message == 32'h1000_0000
+          && msg_out_q.size() == 0);
+
+    check("every burst inside one 256-word block", bad_bursts == 0);
+    check("no GRANT reached the writer while it held a slot", grants_while_held == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -5,7 +5,8 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${DEINT_UNIT_BUILD:-$root/build/deint/unit}
 wrap=${WRAP_DIR:-$root/rtl/wrap/silicon}
-sizes=${DEINT_SIZES:-"32x8 48x8 64x16 640x6"}
+rtl=${DEINT_RTL:-$root/rtl/core}
+sizes=${DEINT_SIZES:-"32x8 48x8 64x16 640x6 1920x16"}
 seeds=${DEINT_SEEDS:-"1 2 3"}
 
 passed=0
@@ -25,13 +26,14 @@ for size in $sizes; do
   h=${size%x*}
   v=${size#*x}
   dir=$out/h${h}_v${v}
+  rm -rf "$dir/obj"
   mkdir -p "$dir"
 
   if ! verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
       -GH_ACTIVE="$h" -GV_ACTIVE="$v" --top-module tb_deint -Mdir "$dir/obj" -o tb_deint \
       "$wrap/vpu_ram_dp.sv" \
-      "$root"/rtl/core/deint_fifo.sv "$root"/rtl/core/deint_reader.sv \
-      "$root"/rtl/core/deint_arith.sv "$root"/rtl/core/deint.sv "$root"/rtl/core/frame_writer.sv \
+      "$rtl"/deint_fifo.sv "$rtl"/deint_reader.sv \
+      "$rtl"/deint_arith.sv "$rtl"/deint.sv "$rtl"/frame_writer.sv \
       "$root"/tb/unit/deint/tb_mem.sv "$root"/tb/unit/deint/tb_deint.sv > "$dir/build.log" 2>&1; then
     tail -20 "$dir/build.log"
     fail "build failed for ${h}x${v}"
@@ -47,8 +49,8 @@ for size in $sizes; do
     passed=$((passed + p))
     failed=$((failed + f))
     grep -E '^(FAIL|ERROR|  )' "$log" | head -20
-    rate=$(grep '^RATE ' "$log")
-    echo "${h}x${v} seed $seed: $p passed, $f failed. $rate"
+    echo "${h}x${v} seed $seed: $p passed, $f failed"
+    grep '^RATE ' "$log"
     if [ $status -ne 0 ]; then fail "${h}x${v} seed $seed exited with status $status"; fi
     if ! grep -q '^SUMMARY ' "$log"; then fail "${h}x${v} seed $seed stopped before its summary"; fi
   done

@@ -416,6 +416,22 @@ module tb_deint;
     run_job("full rate full", 1, 1, 1'b1, 8, 1'b0, 1'b0, 0, clocks);
     $display("RATE %0d clocks for %0d pairs", clocks, V_ACTIVE * WORDS);
 
+    // A gap of 8 clocks after every burst stands for the other ports of the
+    // arbiter. At full width a job must stay within 1.6 clocks a pair, the
+    // margin that keeps 20 frames a second at 54 MHz.
+    max_gap = 8;
+    run_job("full with burst gaps", 1, 0, 1'b1, 8, 1'b0, 1'b0, 0, clocks);
+    $display("RATE %0d clocks for %0d pairs with burst gaps", clocks, V_ACTIVE * WORDS);
+    if (H_ACTIVE >= 1920) begin
+      if (clocks * 10 <= 16 * V_ACTIVE * WORDS) begin
+        passed++;
+        $display("PASS rate");
+      end else begin
+        failed++;
+        $display("FAIL rate, %0d clocks over the limit of %0d", clocks, 16 * V_ACTIVE * WORDS / 10);
+      end
+    end
+
     stall_pct = 20;
     max_gap = 12;
     max_ack = 40;

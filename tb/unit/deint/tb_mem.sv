@@ -35,16 +35,19 @@ module tb_mem #(
 
   logic [31:0] mem [1 << AW];
 
-  typedef struct {
-    logic        write;
-    int          addr;
-    int          len;
-  } command_t;
+  // Every queue is a ring of 1024 entries with free-running head and tail counts.
+  localparam int RING = 1024;
 
-  command_t    commands [NPORTS][$];
-  logic [31:0] write_fifo [NPORTS][$];
-  logic [31:0] read_fifo [NPORTS][$];
-  longint      ack_due [NPORTS][$];
+  logic        command_write [NPORTS][RING];
+  int          command_addr  [NPORTS][RING];
+  int          command_len   [NPORTS][RING];
+  logic [31:0] write_fifo    [NPORTS][RING];
+  logic [31:0] read_fifo     [NPORTS][RING];
+  longint      ack_due       [NPORTS][RING];
+  int          command_head [NPORTS], command_tail [NPORTS];
+  int          write_head [NPORTS], write_tail [NPORTS];
+  int          read_head [NPORTS], read_tail [NPORTS];
+  int          ack_head [NPORTS], ack_tail [NPORTS];
   int          gap [NPORTS];
   int          burst_left [NPORTS];
   int          burst_addr [NPORTS];
@@ -62,6 +65,14 @@ module tb_mem #(
     for (int p = 0; p < NPORTS; p++) begin
       gap[p] = 0;
       burst_left[p] = 0;
+      command_head[p] = 0;
+      command_tail[p] = 0;
+      write_head[p] = 0;
+      write_tail[p] = 0;
+      read_head[p] = 0;
+      read_tail[p] = 0;
+      ack_head[p] = 0;
+      ack_tail[p] = 0;
     end
   end
 
@@ -74,67 +85,83 @@ module tb_mem #(
     for (int p = 0; p < NPORTS; p++) begin
       // HANDSHAKES
       if (cmd_valid[p] && cmd_ready[p]) begin
-        command_t c;
-        c.write = cmd_write[p];
-        c.addr  = int'(cmd_addr[p*24 +: 24]);
-        c.len   = int'(cmd_len[p*9 +: 9]);
-        if (c.len < 1 || c.len > 256 || (c.addr / 256) != ((c.addr + c.len - 1) / 256)) begin
-          $display("ERROR port %0d: burst of %0d words at %0h leaves its 256-word block", p, c.len, c.addr);
+        logic write;
+        int   addr, len;
+        write = cmd_write[p];
+        addr  = int'(cmd_addr[p*24 +: 24]);
+        len   = int'(cmd_len[p*9 +: 9]);
+        if (len < 1 || len > 256 || (addr / 256) != ((addr + len - 1) / 256)) begin
+          $display("ERROR port %0d: burst of %0d words at %0h leaves its 256-word block", p, len, addr);
           errors++;
         end
-        if (c.write && (c.addr < write_low[p] || c.addr + c.len > write_high[p])) begin
-          $display("ERROR port %0d: write %0h+%0d outside [%0h, %0h)", p, c.addr, c.len, write_low[p], write_high[p]);
+        if (write && (addr < write_low[p] || addr + len > write_high[p])) begin
+          $display("ERROR port %0d: write %0h+%0d outside [%0h, %0h)", p, addr, len, write_low[p], write_high[p]);
           errors++;
         end
-        if (!c.write && (c.addr < read_low[p] || c.addr + c.len > read_high[p])) begin
-          $display("ERROR port %0d: read %0h+%0d outside [%0h, %0h)", p, c.addr, c.len, read_low[p], read_high[p]);
+        if (!write && (addr < read_low[p] || addr + len > read_high[p])) begin
+          $display("ERROR port %0d: read %0h+%0d outside [%0h, %0h)", p, addr, len, read_low[p], read_high[p]);
           errors++;
         end
-        commands[p].push_back(c);
+        command_write[p][command_tail[p] % RING] = write;
+        command_addr[p][command_tail[p] % RING]  = addr;
+        command_len[p][command_tail[p] % RING]   = len;
+        command_tail[p]++;
       end
-      if (wr_valid[p] && wr_ready[p]) write_fifo[p].push_back(wr_data[p*32 +: 32]);
-      if (rd_valid[p] && rd_ready[p]) read_fifo[p].delete(0);
+      if (wr_valid[p] && wr_ready[p]) begin
+        write_fifo[p][write_tail[p] % RING] = wr_data[p*32 +: 32];
+        write_tail[p]++;
+      end
+      if (rd_valid[p] && rd_ready[p]) read_head[p]++;
 
       // ARBITER AND BUS
       // Bursts are granted whole, as the real arbiter does: writes once all
       // their data is held, reads once the read FIFO has room.
       if (burst_left[p] > 0) begin
-        if (burst_write[p]) mem[burst_addr[p][AW-1:0]] = write_fifo[p].pop_front();
-        else read_fifo[p].push_back(mem[burst_addr[p][AW-1:0]]);
+        if (burst_write[p]) begin
+          mem[burst_addr[p][AW-1:0]] = write_fifo[p][write_head[p] % RING];
+          write_head[p]++;
+        end else begin
+          read_fifo[p][read_tail[p] % RING] = mem[burst_addr[p][AW-1:0]];
+          read_tail[p]++;
+        end
         burst_addr[p]++;
         burst_left[p]--;
-        if (burst_left[p] == 0 && burst_write[p])
-          ack_due[p].push_back(now + longint'($urandom_range(max_ack)));
+        if (burst_left[p] == 0 && burst_write[p]) begin
+          ack_due[p][ack_tail[p] % RING] = now + longint'($urandom_range(max_ack));
+          ack_tail[p]++;
+        end
         if (burst_left[p] == 0) gap[p] = $urandom_range(max_gap);
       end else if (gap[p] > 0) begin
         gap[p]--;
-      end else if (commands[p].size() > 0) begin
-        command_t c;
-        c = commands[p][0];
-        if (c.write ? (write_fifo[p].size() >= c.len) : (read_fifo[p].size() + c.len <= DATA_DEPTH)) begin
-          commands[p].delete(0);
-          burst_left[p] = c.len;
-          burst_addr[p] = c.addr;
-          burst_write[p] = c.write;
+      end else if (command_tail[p] != command_head[p]) begin
+        int len;
+        len = command_len[p][command_head[p] % RING];
+        if (command_write[p][command_head[p] % RING] ? (write_tail[p] - write_head[p] >= len)
+                                                     : (read_tail[p] - read_head[p] + len <= DATA_DEPTH)) begin
+          burst_left[p]  = len;
+          burst_addr[p]  = command_addr[p][command_head[p] % RING];
+          burst_write[p] = command_write[p][command_head[p] % RING];
+          command_head[p]++;
         end
       end
 
-      wr_ack[p] <= ack_due[p].size() > 0 && ack_due[p][0] <= now;
-      if (ack_due[p].size() > 0 && ack_due[p][0] <= now) ack_due[p].delete(0);
+      // acknowledges keep their order, so a later one waits for an earlier one
+      wr_ack[p] <= (ack_tail[p] != ack_head[p]) && ack_due[p][ack_head[p] % RING] <= now;
+      if ((ack_tail[p] != ack_head[p]) && ack_due[p][ack_head[p] % RING] <= now) ack_head[p]++;
 
       if (flush) begin
-        commands[p].delete();
-        write_fifo[p].delete();
-        read_fifo[p].delete();
-        ack_due[p].delete();
+        command_head[p] = command_tail[p];
+        write_head[p] = write_tail[p];
+        read_head[p] = read_tail[p];
+        ack_head[p] = ack_tail[p];
         burst_left[p] = 0;
       end
 
       // CLIENT OUTPUTS
-      cmd_ready[p] <= !flush && commands[p].size() < CMD_DEPTH && !refuse();
-      wr_ready[p]  <= !flush && write_fifo[p].size() < DATA_DEPTH && !refuse();
-      rd_valid[p]  <= !flush && read_fifo[p].size() > 0 && !refuse();
-      rd_data[p*32 +: 32] <= (read_fifo[p].size() > 0) ? read_fifo[p][0] : 32'hx;
+      cmd_ready[p] <= !flush && (command_tail[p] - command_head[p] < CMD_DEPTH) && !refuse();
+      wr_ready[p]  <= !flush && (write_tail[p] - write_head[p] < DATA_DEPTH) && !refuse();
+      rd_valid[p]  <= !flush && (read_tail[p] != read_head[p]) && !refuse();
+      rd_data[p*32 +: 32] <= read_fifo[p][read_head[p] % RING];
     end
   end
 

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Out-of-context synthesis, placement and routing of the deinterlacer at full size.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=${OOC_BUILD:-$root/build/deint/ooc}
+seed=${SEED:-1}
+mkdir -p "$out"
+
+# SYNTHESIS
+sources="$root/rtl/wrap/fpga/vpu_ram_dp.sv $root/rtl/core/deint_fifo.sv $root/rtl/core/deint_reader.sv
+  $root/rtl/core/deint_arith.sv $root/rtl/core/deint.sv"
+yosys -q -l "$out/synth.log" -p "read_slang -G H_ACTIVE=1920 -G V_ACTIVE=1080 --top deint $(echo $sources)" \
+  -p "synth_ecp5 -nowidelut -top deint -json $out/deint.json" \
+  -p "tee -o $out/synth_stat.txt stat"
+
+# PLACE AND ROUTE
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+  --freq 72 --placer static --seed "$seed" \
+  --json "$out/deint.json" --report "$out/report.json" --log "$out/pnr.log" --quiet
+
+# SUMMARY
+python3 - "$out/report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+clocks = report["fmax"]
+if not clocks:
+    sys.exit("no clock in the timing report")
+used = report["utilization"]
+for name, figure in clocks.items():
+    print(f"{name}: {figure['achieved']:.1f} MHz (target {figure['constraint']:.1f} MHz)")
+for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"):
+    print(f"{cell}: {used[cell]['used']} of {used[cell]['available']}")
+if any(f["achieved"] < f["constraint"] for f in clocks.values()):
+    sys.exit("timing not met")
+PY

@@ -1,0 +1,114 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+root=$PWD
+out=$root/build/vflow/gls
+filelist=${FILELIST:-rtl/files_fpga.f}
+jobs=${JOBS:-$(nproc)}
+start=$SECONDS
+
+for tool in yosys yosys-config verilator python3 make g++; do
+  command -v $tool > /dev/null || { echo "gls: $tool not found" >&2; exit 2; }
+done
+datdir=$(yosys-config --datdir)
+[ -f "$datdir/ecp5/cells_sim.v" ] || { echo "gls: no ECP5 cell models under $datdir" >&2; exit 2; }
+[ -f "$filelist" ] || { echo "gls: file list $filelist not found" >&2; exit 2; }
+
+# SHORT-FRAME PARAMETERS
+names=($(sed -n 's/^NAMES *:= *//p' tb/Makefile))
+values=($(sed -n 's/^CI_VALUES *:= *//p' tb/Makefile))
+if [ ${#names[@]} -eq 0 ] || [ ${#names[@]} -ne ${#values[@]} ]; then
+  echo "gls: cannot read NAMES and CI_VALUES from tb/Makefile" >&2
+  exit 2
+fi
+overrides=""
+defines=""
+for i in "${!names[@]}"; do
+  overrides+=" -G ${names[$i]}=${values[$i]}"
+  defines+=" -DTB_${names[$i]}=${values[$i]}"
+done
+
+# PROBES
+# The testbench reads these signals directly. The netlist keeps them and the
+# harness in tb/gls/vpu_top.sv brings them back under their RTL scopes.
+wanted=$(python3 -B -c "import sys; sys.path.insert(0, 'tb'); import probes; print(*probes.NAMES, *getattr(probes, 'RESETS', []))")
+for name in $wanted; do
+  if ! grep -q "\b$name\b" tb/gls/vpu_top.sv; then
+    echo "gls: the testbench reads $name, which the netlist harness does not provide" >&2
+    exit 2
+  fi
+done
+
+rm -rf "$out"
+mkdir -p "$out"
+
+# SYNTHESIS
+# The job registers the testbench reads are kept and brought out as ports.
+# DP16KD has only a black box among the Yosys ECP5 models, so vpu_ram_dp is
+# kept as a black box here and simulated from its FPGA wrapper source.
+if ! timeout 3600 yosys -q -l "$out/synth.log" -p "
+    read_verilog -lib -specify +/ecp5/cells_sim.v
+    read_verilog -sv -lib rtl/wrap/fpga/vpu_ram_dp.sv
+    read_slang --empty-blackboxes -v $datdir/ecp5/cells_bb.v --blackboxed-module vpu_ram_dp \
+      $overrides -f $filelist --top vpu_top
+    setattr -set keep 1 w:control.job_start w:control.job_mode w:control.job_parity w:control.job_hist_valid
+    setattr -set keep 1 w:control.job_f0_seq w:control.job_f1_seq w:control.job_f2_seq w:control.job_buf_base
+    setattr -set keep 1 w:core_rst_n w:out_rst_n
+    synth_ecp5 -top vpu_top -nowidelut
+    tee -q -o $out/stat.txt stat
+    cd vpu_top
+    rename control.job_start probe_job_start
+    rename control.job_mode probe_job_mode
+    rename control.job_parity probe_job_parity
+    rename control.job_hist_valid probe_job_hist_valid
+    rename control.job_f0_seq probe_job_f0_seq
+    rename control.job_f1_seq probe_job_f1_seq
+    rename control.job_f2_seq probe_job_f2_seq
+    rename control.job_buf_base probe_job_buf_base
+    cd ..
+    expose w:probe_* w:core_rst_n w:out_rst_n
+    select -assert-count 10 vpu_top/o:probe_* vpu_top/o:core_rst_n vpu_top/o:out_rst_n
+    rename vpu_top vpu_top_netlist
+    write_verilog -noattr $out/netlist.v
+  " > "$out/synth.out" 2>&1; then
+  grep -i error "$out/synth.out" "$out/synth.log" | tail -5 >&2
+  echo "gls: synthesis failed" >&2
+  exit 2
+fi
+grep -A12 'cells$' "$out/stat.txt" | sed -n '1,10p'
+echo "gls: synthesized in $((SECONDS - start)) s"
+
+# NETLIST BUILD
+if ! timeout 3600 verilator --cc --exe -O2 --x-initial unique --x-assign unique -DVPU_SIM \
+      -Wno-fatal -Wno-lint -Wno-style --top-module vpu_top --output-split 20000 -Mdir "$out/obj" \
+      +incdir+"$datdir/ecp5" "$datdir/ecp5/cells_sim.v" tb/gls/MULT18X18D.sv \
+      rtl/wrap/fpga/vpu_ram_dp.sv "$out/netlist.v" tb/gls/gls_probes.sv tb/gls/vpu_top.sv \
+      -CFLAGS "-O1 -std=c++17 -I$root/ref -I$root/tb$defines" \
+      tb/vpu_tb.cpp ref/vpu_ref.cpp > "$out/verilator.log" 2>&1; then
+  grep '%Error' "$out/verilator.log" | head -10 >&2
+  echo "gls: verilator failed on the netlist" >&2
+  exit 2
+fi
+python3 tb/probes.py "$out/obj/Vvpu_top___024root.h" "$out/obj/probes.h"
+if ! timeout 3600 make -s -C "$out/obj" -f Vvpu_top.mk -j"$jobs" OPT_FAST=-O1 > "$out/compile.log" 2>&1; then
+  tail -20 "$out/compile.log" >&2
+  echo "gls: C++ build of the netlist failed" >&2
+  exit 2
+fi
+echo "gls: built in $((SECONDS - start)) s"
+
+# SMOKE CASE
+set +e
+(cd "$out" && timeout 3600 obj/Vvpu_top +scenario=i60 +div_phase=0 > smoke.log 2>&1)
+status=$?
+set -e
+grep -E '^(CASE|FAIL|simulated)' "$out/smoke.log" | head -30
+cases=$(grep -c '^CASE ' "$out/smoke.log" || true)
+failed=$(grep -c '^CASE .* FAIL' "$out/smoke.log" || true)
+smoke=$(grep -c '^CASE i60_normal PASS' "$out/smoke.log" || true)
+echo "gls: smoke run took $((SECONDS - start)) s in all"
+if [ $status -ne 0 ] || [ "$cases" -eq 0 ] || [ "$failed" -ne 0 ] || [ "$smoke" -ne 1 ]; then
+  echo "gls: FAIL, exit code $status, $cases cases, $failed failed (log $out/smoke.log)"
+  exit 1
+fi
+echo "gls: PASS, $cases cases on the netlist"

@@ -1,0 +1,4 @@
+.PHONY: all test
+
+all test:
+	./run.sh

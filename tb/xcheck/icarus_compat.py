@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Rewrite two constructs that Icarus 13 cannot elaborate, keeping their meaning."""
+import re
+import sys
+
+DECLARATION = re.compile(r"^\s*logic\s*(\[[^\]]*\])?\s*([^;]*);")
+PACKED_2D = re.compile(r"^\s*logic\s*\[(\d+):0\]\s*\[(\d+):0\]\s*([\w\s,]+);")
+WHOLE_ASSIGN = re.compile(r"^(\s*)(\w+)\s*(<=|=)\s*(\w+)\s*;")
+
+
+def unpacked_names(lines):
+    names = set()
+    for line in lines:
+        match = DECLARATION.match(line)
+        if match:
+            for item in match.group(2).split(","):
+                entry = re.match(r"\s*(\w+)\s*\[[^\]]+\]", item)
+                if entry:
+                    names.add(entry.group(1))
+    return names
+
+
+def packed_widths(lines):
+    widths = {}
+    for line in lines:
+        match = PACKED_2D.match(line)
+        if match:
+            for name in match.group(3).split(","):
+                widths[name.strip()] = int(match.group(2)) + 1
+    return widths
+
+
+def rewrite(text):
+    lines = text.split("\n")
+    arrays = unpacked_names(lines)
+    widths = packed_widths(lines)
+    count = 0
+    for number, line in enumerate(lines):
+        # Whole unpacked array in one assignment
+        match = WHOLE_ASSIGN.match(line)
+        if match and match.group(2) in arrays and match.group(4) in arrays:
+            indent, target, operator, source = match.groups()
+            lines[number] = f"{indent}foreach ({target}[element]) {target}[element] {operator} {source}[element];"
+            count += 1
+            continue
+
+        # Element of a packed two-dimensional array, read with a select
+        for name, width in widths.items():
+            def bit(found):
+                return f"1'({name} >> ({width}*({found.group(1)}) + {found.group(2)}))"
+
+            def part(found):
+                high, low = int(found.group(2)), int(found.group(3))
+                return f"{high - low + 1}'({name} >> ({width}*({found.group(1)}) + {low}))"
+
+            head = re.match(rf"^\s*{name}\s*\[", line)
+            if head:
+                continue                    # a target, left alone
+            new = re.sub(rf"\b{name}\[([^\[\]]+)\]\[(\d+)\]", bit, line)
+            new = re.sub(rf"\b{name}\[([^\[\]]+)\]\[(\d+):(\d+)\]", part, new)
+            if new != line:
+                lines[number] = line = new
+                count += 1
+    return "\n".join(lines), count
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: icarus_compat.py SOURCE OUTPUT")
+    text, count = rewrite(open(sys.argv[1]).read())
+    open(sys.argv[2], "w").write(text)
+    print(count)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,74 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+out=$PWD/build/vflow/xcheck
+filelist=${FILELIST:-rtl/files_silicon.f}
+start=$SECONDS
+
+for tool in iverilog vvp; do
+  command -v $tool > /dev/null || { echo "xcheck: $tool not found" >&2; exit 2; }
+done
+[ -f "$filelist" ] || { echo "xcheck: file list $filelist not found" >&2; exit 2; }
+
+# SHORT-FRAME PARAMETERS
+names=($(sed -n 's/^NAMES *:= *//p' tb/Makefile))
+values=($(sed -n 's/^CI_VALUES *:= *//p' tb/Makefile))
+if [ ${#names[@]} -eq 0 ] || [ ${#names[@]} -ne ${#values[@]} ]; then
+  echo "xcheck: cannot read NAMES and CI_VALUES from tb/Makefile" >&2
+  exit 2
+fi
+params=()
+for i in "${!names[@]}"; do
+  params+=("-Ptb_xcheck.${names[$i]}=${values[$i]}")
+done
+
+rm -rf "$out"
+mkdir -p "$out/compat"
+
+# ICARUS COMPATIBILITY
+# Icarus 13 rejects two constructs that Verilator and Yosys accept: a whole
+# unpacked array assigned in one statement, and a select inside an element of
+# a packed two-dimensional array picked by a variable. Files that hold them
+# are rewritten into build copies with the same meaning.
+: > "$out/files.f"
+for source in $(sed -e 's://.*$::' "$filelist"); do
+  copy=$out/compat/$(basename "$source")
+  rewrites=$(python3 tb/xcheck/icarus_compat.py "$source" "$copy") || { echo "xcheck: cannot read $source" >&2; exit 2; }
+  if [ "$rewrites" -gt 0 ]; then
+    echo "xcheck: $source rewritten in $rewrites places for Icarus"
+    source=$copy
+  fi
+  echo "$source" >> "$out/files.f"
+done
+
+# BUILD
+if ! iverilog -g2012 -DVPU_SIM "${params[@]}" -s tb_xcheck -o "$out/tb_xcheck.vvp" \
+      -c "$out/files.f" tb/xcheck/tb_xcheck.sv > "$out/iverilog.log" 2>&1; then
+  grep -v 'sorry: constant selects' "$out/iverilog.log" | head -20 >&2
+  echo "xcheck: iverilog failed" >&2
+  exit 2
+fi
+
+# RUNS
+# The silicon divider has no reset, so both power-up phases are run.
+status=0
+for phase in 0 1; do
+  log=$out/phase$phase.log
+  set +e
+  timeout 900 vvp -n "$out/tb_xcheck.vvp" +div_phase=$phase > "$log" 2>&1
+  code=$?
+  set -e
+  grep '^xcheck:' "$log" | head -24 | sed "s/^xcheck:/xcheck phase $phase:/"
+  if [ $code -ne 0 ] || ! grep -q '^xcheck: \(PASS\|FAIL\)' "$log"; then
+    echo "xcheck phase $phase: no verdict, vvp exit code $code (log $log)" >&2
+    exit 2
+  fi
+  grep -q '^xcheck: PASS$' "$log" || status=1
+done
+
+echo "xcheck: took $((SECONDS - start)) s"
+if [ $status -ne 0 ]; then
+  echo "xcheck: FAIL"
+  exit 1
+fi
+echo "xcheck: PASS"

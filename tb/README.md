@@ -55,6 +55,14 @@ The history valid flags follow the specification's rules in the testbench. They 
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
 | trs_and_line_errors | trs | TRS protection faults, short and long lines, capture counters |
 | wrapper_equivalence_phase0/1 | i60 on both sets | output sample hash over 60 frames, silicon divider in both phases |
+| serializer_from_vout_clk | i60 | a pin serializer phased from `vout_clk` sends pixel 0 first, and its sample stream decodes to the same frames |
+| s1_core_reset_capture_whole | s1_core | core reset during a read burst on channel A in mid-field, every complete field whole in a slot of channel A, FW_DROPPED and OVERFLOWS unchanged |
+| s1_output_reset_writer_whole | s1_output | output reset during a frame writer burst on channel B, fields and job frames whole, no job abandoned |
+| s2_core_reset_in_read_burst_a | s2_burst_a | core reset inside a deinterlacer read burst, next jobs correct on the output and in channel B |
+| s2_core_reset_in_write_burst_b | s2_burst_b | core reset inside a frame writer burst, the rest of the burst masked by DQM, next jobs correct |
+| s4_write_to_stopped_capture, s4_traffic_after_return | s4_stopped_capture | TIMEOUT to capture under the loss hold, SCRATCH at its reset value afterwards, each later access answered for itself, BUS_STATUS and TIMEOUTS |
+| s5_history_after_loss, s5_stream_hash | s5_powerup | first full job after an input loss runs with history invalid and matches the reference model with history 0 |
+| s5_powerup_equivalence | s5_powerup twice | output sample hash over 30 frames equal for two SDRAM power-up contents (`+sdram_seed=2`) |
 
 Each scenario fails its cases on any model or decoder error, and on any `$error` from the design. A timed-out wait, a missing binary, a crash or a run without case lines is a failed case.
 
@@ -68,6 +76,32 @@ FAIL 155.617 us: output frame 8 (line 1 at 140.102 us) matches no job in order; 
      differs in 1 words, first row 3 word 0: got 1806c1a19c want 1906c1a19c
 ```
 
+The serializer check is shown to work with `+serial_own_divider`, which makes the serializer run its own toggle instead of following `vout_clk`. With the silicon set and `+div_phase=0` that run fails with "no 3FF 000 000 on Y", while `+div_phase=1` happens to line up and passes.
+
+## Timing a reset against the SDRAM bus
+
+The S2 cases send the `SOFT_RESET` write with its last byte held back, release it at the first column command of a burst of the wanted kind, and read `core_rst_n` through `probes.py` to find when the reset landed. The reset counts as inside the burst when the burst's next column command follows on the next clock. On channel B the SDRAM model also counts the column writes with every DQM bit high. The S1 and S2 cases compare each job's frame with its buffer in channel B when the next job starts, and skip a job when a core reset falls between the two starts.
+
+## Ownership unit testbench
+
+`tb/unit/ownership/run.sh` builds `core_ctrl`, `field_writer` and `output_buffer_owner` with the real `vpu_dcfifo` message and capture FIFOs, drives capture words directly into the capture FIFO, and resets the capture, memory, core and output domains one at a time or together. It prints one line per case and `N passed, M failed`, and it exits non-zero on a failed case, a failed build, a timeout or a missing summary. `CORE_RTL` and `WRITER_RTL` point it at other copies of the two files, and `BUILD_DIR` moves its outputs.
+
+| Case | What it shows |
+|---|---|
+| power_up_single_need_and_request | one NEED and one REQUEST after power-up, no GRANT while a slot or buffer is held |
+| steady_full_jobs | full jobs on F0, F-1 and F-2 of one capture run |
+| restart_latched_at_start | the field held across a capture reset is not paired with the new run (the job for the new seq 2 is intra) |
+| restart_kept_by_ended_field | a field that ended before the capture reset is sent without `restart` |
+| writer_answers_own_far_reset | core reset while the writer waits for its GRANT, one NEED afterwards |
+| core_answers_own_far_reset | output reset while the core waits for its GRANT, one REQUEST afterwards |
+| manager_answers_only_into_open_fifo | eight memory resets with the writer idle, fields written again within three fields |
+| single_need_after_memory_and_core_reset, single_request_after_core_and_output_reset | one pending flag for both reasons |
+| full_job_needs_adjacent_ord | a READY field with the right `seq` but not the right `ord` is not paired |
+| full_job_needs_current_epoch | input loss alone, with the capture FIFO left open, keeps the old fields from pairing |
+| job_fields_match_ring | every job of the run against a shadow of the ring kept by the specification's rules |
+
+The shadow counts `ord` only for DONE messages with `ok` and advances the epoch on a core reset, input loss, a DONE with `restart` and a far reset of the FIFO the manager receives on. A full job must find F-1 and F-2 with `seq` and `ord` one and two below F0, all three in the current epoch, and every word of the three slots as the capture words sent.
+
 ## Full-size run
 
 `make full` builds the FPGA wrapper set at 1920 x 1080 in a 2200 x 1125 raster with INIT_CYCLES 13500, runs five 1080i60 field periods and reports the core's processed frames per second (from the job starts after the first), the output underflows and the capture overflows. The SDRAM models keep the 1054-clock refresh limit at full size, where bursts are 256 words long.
@@ -78,3 +112,59 @@ FAIL 155.617 us: output frame 8 (line 1 at 140.102 us) matches no job in order; 
 - A reset of the capture domain restarts `seq` at 0, so a job's fields are looked up by sequence number among the fields that had ended before the job started, newest first.
 - The first complete field after a clock return is measured until its last line is in channel A, and must land within 2.0 field periods in 1080i60. For 1080p30 the limit is the specification's 3.96 field periods.
 - TIMEOUTS may count one or two for a timed-out write followed by a read, because the second access is refused at once.
+- The loss hold resets the capture domain, so capture SCRATCH reads 0 after the clock returns, not the value written before the stop.
+- BUS_STATUS may already read 0 right after a timeout to a domain held in reset, because its acknowledge never rose. It must read 0 once the domain answers again.
+- A client that sends its pending NEED or REQUEST on the clock of a far-reset pulse must not owe another one, because the pulse comes in the first open clock of the FIFO.
+
+## Release checks
+
+Three scripts give the release figures for the testbench. Each one writes only under `build/vflow/`, reads the short-frame parameters from this makefile, and exits 0 on a pass, 1 on a failed check and 2 when it cannot run (missing tool or file, unparsed data, crash, timeout).
+
+| Script | Check | Pass when |
+|---|---|---|
+| `tb/coverage/run.sh` | line coverage of `rtl/` over the CI case set, both wrapper sets | at least 90 % of lines covered |
+| `tb/gls/run.sh` | scenario `i60` on the synthesized FPGA netlist | every case of the scenario passes |
+| `tb/xcheck/run.sh` | four-state run in Icarus on the silicon wrapper set | no X or Z on a control output after reset |
+
+### Coverage
+
+Both wrapper sets are built again with `--coverage-line` and run through `run_cases.py`, so the planted-fault run and the extra seeds count as well. The C++ testbench never writes the coverage file, so `tb/coverage/coverage_flush.sv` is bound into `vpu_top` and writes one file per process from its final block. The files are merged with `verilator_coverage` and read by `report.py`.
+
+A line counts as covered when every line and branch point that lists it was hit in at least one instance. The report gives lines, lines hit and the percentage per file, with Verilator's own point figure beside it. Files without any point are listed and left out of the total. These are `vpu_top.sv` (connections only), the FPGA divider and both clock gate wrappers, which nothing instantiates yet. The uncovered lines go to `build/vflow/coverage/uncovered.txt` and annotated sources to `build/vflow/coverage/annotated/`.
+
+### Netlist smoke test
+
+The netlist comes from `read_slang` and `synth_ecp5 -nowidelut` on `rtl/files_fpga.f` with the CI parameters, as in the flow, and is written with `write_verilog -noattr`. It is simulated with the Yosys ECP5 models (`cells_sim.v`) under the unchanged C++ testbench. `tb/gls/vpu_top.sv` wraps the netlist under the RTL module name. The run differs from the flow netlist in three ways:
+
+- `vpu_ram_dp` is kept as a black box and simulated from its FPGA wrapper source, because the Yosys models give DP16KD only as a black box. The block RAM mapping itself is therefore not simulated.
+- The Yosys models have no MULT18X18D, so `tb/gls/MULT18X18D.sv` models it with every register bypassed, which is how `synth_ecp5` places it. An instance with parameters set will fail to build rather than simulate wrongly.
+- The job registers and the core and output resets that `probes.py` reads carry `keep` and are brought out as extra netlist ports. The wrapper returns them to the scopes `probes.py` looks for. This costs 32 flops and about 200 LUTs against the plain netlist. A new probe in `probes.py` stops the script until the wrapper and the synthesis step carry it too.
+
+The `$error` assertions of `mem_channel` are absent from a netlist, so `r11_write_grant` passes there without checking anything.
+
+### Four-state run
+
+`tb_xcheck.sv` instantiates `vpu_top` from `rtl/files_silicon.f`, whose RAM models start unknown. All six clocks run at their nominal frequencies. `arst_n` is held low for 200 ns and released, and the checks start 1 us later. The SDRAM data inputs are held at zero and the video input at black without timing references, so no video is captured. Over USB the testbench reads ID, writes the host scratch register and reads it back, and the 14 reply bytes must match. The run lasts 60 us and is repeated for both power-up phases of the silicon divider.
+
+| Signals | Sampled on | From |
+|---|---|---|
+| `sd?_cs_n`, `ras_n`, `cas_n`, `we_n`, `cke`, `dq_oe`, `dqm` | `mem_clk` | 1 us after release |
+| `usb_rd_n`, `usb_wr_n`, `usb_oe_n`, `usb_d_oe`, `i2c_scl_oe`, `i2c_sda_oe` | `host_clk` | 1 us after release |
+| `vout_clk` | `vout_clk` | 1 us after release |
+| `vout_pix0`, `vout_pix1` | `vout_clk` | first frame start after that |
+
+Icarus 13 cannot elaborate two constructs that Verilator and Yosys accept: a whole unpacked array assigned in one statement (`deint_arith.sv`) and a select inside an element of a packed two-dimensional array picked by a variable (`host_top.sv`). `icarus_compat.py` rewrites them element by element into build copies with the same meaning, and the script prints every file it rewrote.
+
+### Results
+
+| Check | Result | Run time on 15 threads |
+|---|---|---|
+| Line coverage | 95.2 % (1885 of 1980 lines), 159 cases passed | 40 s |
+| Netlist smoke test | 5 of 5 cases of `i60` passed, 946.9 us simulated | 4 min (synthesis 80 s, build 140 s, run 25 s) |
+| Four-state run | 78473 samples per phase, none unknown, both phases | 15 to 30 s |
+
+Files below 90 % are `host_top.sv` (87.5 %), `regs_core.sv` (84.2 %) and `output_frame_reader.sv` (87.0 %). Each check was also run once on a bad input and failed as it should:
+
+- coverage: a merged file with a garbled line (exit 2), and the data of a single run at 80.7 % (exit 1)
+- netlist: a copy of `output_formatter.sv` with the blanking level off by one code gave 3 failed cases (exit 1)
+- four-state: a copy of `host_top.sv` without the reset of `usb_oe_n` gave 121 unknown samples in each phase (exit 1)
