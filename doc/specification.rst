@@ -310,8 +310,10 @@ Ring manager:
   did not know as WRITER is accepted, because after a core reset the writer's
   slot is unknown. On DONE without ``ok`` the slot becomes FREE.
 - The epoch advances on input loss, on a DONE with ``restart`` (before that
-  field is stored), and when the FIFO it receives on reopens after a far
-  reset. An advance clears the current-epoch flag of every slot. On the last
+  field is stored), on a DONE without ``ok``, and when the FIFO it receives on
+  reopens after a far reset. The advance on a failed field keeps two fields
+  that stayed READY through 65,536 failed fields from pairing with a new one
+  whose ``seq`` and ``ord`` both look adjacent. An advance clears the current-epoch flag of every slot. On the last
   event every READY slot also becomes FREE, since the memory domain may have
   been reset in the middle of writing them.
 - Messages whose reserved bits are not zero are dropped unanswered.

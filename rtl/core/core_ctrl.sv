@@ -411,10 +411,13 @@ module core_ctrl #(
             for (int i = 0; i < 8; i++)
               if (slot_state[i] == SLOT_WRITER) slot_state[i] <= SLOT_FREE;
 
-          // Restart moves the epoch before the field is stored
+          // Restart moves the epoch before the field is stored. A failed
+          // field moves it too, so fields on either side of the gap never
+          // pair, even after seq and ord wrap.
           if (msg_type == MSG_DONE) begin
-            if (msg_restart) begin
+            if (msg_restart || !msg_ok)
               for (int i = 0; i < 8; i++) slot_current[i] <= 1'b0;
+            if (msg_restart) begin
               hist_valid <= '0;
               hist_armed <= 1'b0;
             end

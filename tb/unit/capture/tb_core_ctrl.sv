@@ -584,7 +584,7 @@ module tb_core_ctrl;
     expect_mode("F-1 and F-2 with the right seq but the wrong ord give an intra job", INTRA, 22);
     finish_quietly();
 
-    // A failed DONE takes no ord
+    // A failed DONE moves the epoch
     cfg_control <= 1'b0;
     pulse_ring_in_far_reset();
     quiet(5);
@@ -594,7 +594,7 @@ module tb_core_ctrl;
     deliver("failed field", 77, 0, 0);
     deliver("field 32 stored", 32, 0);
     cfg_control <= 1'b1;
-    expect_mode("failed DONE between fields keeps the full job", FULL, 32);
+    expect_mode("failed DONE between fields moves the epoch", INTRA, 32);
     finish_quietly();
 
     // 256 epoch advances between the references and F0
