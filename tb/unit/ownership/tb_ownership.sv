@@ -415,7 +415,7 @@ module tb_ownership;
       if (up_rd_en && !up_empty && up_r_open && up_rd_data[31:28] == 4'h2 && up_rd_data[7:3] == '0) begin
         int slot;
         slot = int'(up_rd_data[2:0]);
-        if (up_rd_data[27]) shadow_epoch_now++;
+        if (up_rd_data[27] || !up_rd_data[26]) shadow_epoch_now++;
         if (up_rd_data[26]) begin
           shadow_seq[slot]   = int'(up_rd_data[23:8]);
           shadow_ord[slot]   = shadow_ord_count;

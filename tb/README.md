@@ -100,7 +100,7 @@ The S2 cases send the `SOFT_RESET` write with its last byte held back, release i
 | full_job_needs_current_epoch | input loss alone, with the capture FIFO left open, keeps the old fields from pairing |
 | job_fields_match_ring | every job of the run against a shadow of the ring kept by the specification's rules |
 
-The shadow counts `ord` only for DONE messages with `ok` and advances the epoch on a core reset, input loss, a DONE with `restart` and a far reset of the FIFO the manager receives on. A full job must find F-1 and F-2 with `seq` and `ord` one and two below F0, all three in the current epoch, and every word of the three slots as the capture words sent.
+The shadow counts `ord` only for DONE messages with `ok` and advances the epoch on a core reset, input loss, a DONE with `restart`, a DONE without `ok` and a far reset of the FIFO the manager receives on. A full job must find F-1 and F-2 with `seq` and `ord` one and two below F0, all three in the current epoch, and every word of the three slots as the capture words sent.
 
 ## Full-size run
 
