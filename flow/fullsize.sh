@@ -1,0 +1,46 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+name=${RUN_NAME:-fullsize}
+seeds=${SEEDS:-"1 2 3 4"}
+run=${RUNS:-runs}/$(date +%Y-%m-%d)-$name
+work=build/flow/run-$name
+mkdir -p "$run" "$work"
+
+# SYNTHESIS
+synth=$(flow/synth.sh)
+python3 flow/check_clocks.py "$synth/vpu.json" > "$work/clocks.txt" 2>&1 || echo "clock check failed" >&2
+python3 flow/check_constraints.py "$synth/vpu.json" > "$work/constraints.txt" 2>&1 || echo "constraint check failed" >&2
+
+# PLACE AND ROUTE, ONE PROCESS A SEED
+for seed in $seeds; do
+  flow/pnr.sh "$synth/vpu.json" "$seed" > "$work/pnr-$seed.folder" 2> "$work/pnr-$seed.err" &
+done
+wait || true
+
+# PACK, CROSSINGS AND FIGURES FOR EACH SEED
+for seed in $seeds; do
+  pnr=$(tail -1 "$work/pnr-$seed.folder")
+  : > "$work/seed-$seed.failed"
+  : > "$work/seed-$seed.log"
+  # nextpnr writes its results even when a clock misses, so those seeds are
+  # measured and checked too. Only a seed that meets timing is packed.
+  if [ "$(cat "$pnr/status")" = 0 ]; then
+    flow/pack.sh "$pnr" > "$work/pack-$seed.folder" 2>> "$work/seed-$seed.log" || echo pack >> "$work/seed-$seed.failed"
+  else
+    echo "timing" >> "$work/seed-$seed.failed"
+  fi
+  if [ -f "$pnr/routed.json" ]; then
+    python3 flow/check_crossings.py "$pnr/routed.json" "$pnr/vpu.sdf" "$synth/vpu.json" \
+      --report "$run/crossings-seed$seed.md" >> "$work/seed-$seed.log" 2>&1 || echo crossings >> "$work/seed-$seed.failed"
+    python3 flow/collect.py "$pnr" --png "$run/placement-seed$seed.png" \
+      --summary "$work/summary-$seed.json" >> "$work/seed-$seed.log" 2>&1 || true
+  else
+    echo "place and route" >> "$work/seed-$seed.failed"
+  fi
+done
+
+# RUN RECORD
+python3 flow/record.py --work "$work" --synth "$synth" --run "$run" --seeds $seeds > "$run/README.md"
+echo "$run"
