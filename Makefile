@@ -7,7 +7,7 @@ CHECKS := build/flow/checks
 # build/ may be a link into a cache folder that does not exist yet
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
-.PHONY: ci lint test synth route pack checks faults fullsize model sim-full pinplan
+.PHONY: ci lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize model sim-full pinplan
 
 ci: lint test synth pack checks faults
 
@@ -17,12 +17,31 @@ lint:
 	verilator --lint-only -Wall -f $(SILICON_FILES) --top-module vpu_top
 
 # TESTS
-test:
+UNITS := infra mem capture deint output ownership
+
+# CI runs the deinterlacer suite on its small rasters with one seed, and
+# unit-full runs every raster and seed.
+DEINT_SIZES ?= 32x8 64x16 640x6
+DEINT_SEEDS ?= 1
+
+test: ref-test tb-test unit
+
+ref-test:
 	$(MAKE) -C ref test
+
+tb-test:
 	$(MAKE) -C tb test
-	@for unit in tb/unit/*/; do \
-	  if [ -f $$unit/Makefile ]; then $(MAKE) -C $$unit || exit 1; fi; \
-	done
+
+unit: $(addprefix unit-,$(UNITS))
+
+unit-%:
+	@mkdir -p build/unit
+	@DEINT_SIZES="$(DEINT_SIZES)" DEINT_SEEDS="$(DEINT_SEEDS)" bash tb/unit/$*/run.sh > build/unit/$*.log 2>&1; \
+	  status=$$?; echo "unit $*: $$(tail -1 build/unit/$*.log)"; \
+	  if [ $$status != 0 ]; then grep -E "FAIL|ERROR" build/unit/$*.log | head -20; fi; exit $$status
+
+unit-full:
+	$(MAKE) unit DEINT_SIZES="32x8 48x8 64x16 640x6 1920x16" DEINT_SEEDS="1 2 3"
 
 # SYNTHESIS, PLACE AND ROUTE, BITSTREAM
 synth:

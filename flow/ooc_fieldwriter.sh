@@ -120,12 +120,19 @@ yosys -q -l "$out/synth.log" \
   -p "tee -q -o $out/utilisation.txt stat"
 
 # PLACE AND ROUTE
+# The FIFO sides on the capture and core clocks get their own out-of-context
+# targets, 99 MHz and 72 MHz. Only the memory clock is judged here.
+cat > "$out/clocks.py" <<'PY'
+ctx.addClock("cap_clk", 99)
+ctx.addClock("core_clk", 72)
+PY
+
 # A missed target exits with 1 and still writes its report. Anything higher is a crash.
 declare -A runs
 for seed in $seeds; do
   rm -f "$out/report_$seed.json"
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-    --freq 180 --placer static --seed "$seed" \
+    --freq 180 --pre-pack "$out/clocks.py" --placer static --seed "$seed" \
     --json "$out/fw_ooc_top.json" --report "$out/report_$seed.json" \
     --log "$out/pnr_$seed.log" --quiet &
   runs[$seed]=$!

@@ -29,6 +29,9 @@ module vpu_dcfifo #(
 
   localparam int AW = $clog2(DEPTH);
 
+  // A full FIFO holds pointers that differ in the top two Gray bits only
+  localparam logic [AW:0] FULL_MASK = (AW + 1)'(3) << (AW - 1);
+
   if (DEPTH < 2 || (DEPTH & (DEPTH - 1)) != 0) begin : g_depth_check
     $error("vpu_dcfifo: DEPTH must be a power of two, at least 2");
   end
@@ -90,18 +93,29 @@ module vpu_dcfifo #(
     .q     (rgray_seen)
   );
 
-  assign w_used   = wbin - from_gray(rgray_seen);
-  assign wr_full  = !w_open || w_used == (AW + 1)'(DEPTH);
-  assign wr_count = w_open ? w_used : '0;
-  assign push     = wr_en && !wr_full;
+  // Full is a flop, compared in Gray code against the pointer after this
+  // clock's push. The read pointer it uses can only be behind, so full may
+  // stay high one clock after a pop but never reads low while full.
+  logic        full;
+  logic [AW:0] wgray_step;   // write pointer after one more push
+
+  assign wgray_step = to_gray(wbin + 1'b1);
+  assign w_used     = wbin - from_gray(rgray_seen);
+  assign wr_full    = !w_open || full;
+  assign wr_count   = w_open ? w_used : '0;
+  assign push       = wr_en && !wr_full;
 
   always_ff @(posedge wclk)
     if (w_clear) begin
       wbin  <= '0;
       wgray <= '0;
-    end else if (push) begin
-      wbin  <= wbin + 1'b1;
-      wgray <= to_gray(wbin + 1'b1);
+      full  <= 1'b0;
+    end else begin
+      if (push) begin
+        wbin  <= wbin + 1'b1;
+        wgray <= wgray_step;
+      end
+      full <= (push ? wgray_step : wgray) == (rgray_seen ^ FULL_MASK);
     end
 
   // READ POINTER
@@ -130,22 +144,31 @@ module vpu_dcfifo #(
     end
 
   // STORAGE
+  // Storage is written without the slow open flag, which gates only the
+  // pointers. The slot at the write pointer is outside what the reader can
+  // see until the pointer moves, so a word stored while closed is never read.
+  logic store;
+  assign store = wr_en && !full;
+
   if (USE_RAM) begin : g_ram
     // The RAM output register is the head of the FIFO. The writer sees the
     // pop pointer, so a slot is reused only after its word has been popped.
-    logic [AW:0] fetch_bin;
+    logic [AW:0] fetch_bin, fetch_gray;
     logic        head_valid;
     logic        fetch;
 
-    assign fetch = r_open && fetch_bin != from_gray(wgray_seen) && (!head_valid || pop);
+    assign fetch = r_open && fetch_gray != wgray_seen && (!head_valid || pop);
 
     always_ff @(posedge rclk)
       if (r_clear) begin
         fetch_bin  <= '0;
+        fetch_gray <= '0;
         head_valid <= 1'b0;
       end else begin
-        if (fetch)
-          fetch_bin <= fetch_bin + 1'b1;
+        if (fetch) begin
+          fetch_bin  <= fetch_bin + 1'b1;
+          fetch_gray <= to_gray(fetch_bin + 1'b1);
+        end
         if (fetch)
           head_valid <= 1'b1;
         else if (pop)
@@ -154,7 +177,7 @@ module vpu_dcfifo #(
 
     vpu_ram_dp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
       .wclk  (wclk),
-      .we    (push),
+      .we    (store),
       .waddr (wbin[AW-1:0]),
       .wdata (wr_data),
       .rclk  (rclk),
@@ -170,10 +193,10 @@ module vpu_dcfifo #(
     (* ram_style = "logic" *) logic [WIDTH-1:0] slots [DEPTH];
 
     always_ff @(posedge wclk)
-      if (push) slots[wbin[AW-1:0]] <= wr_data;
+      if (store) slots[wbin[AW-1:0]] <= wr_data;
 
     assign rd_data  = slots[rbin[AW-1:0]];
-    assign rd_empty = !r_open || r_avail == '0;
+    assign rd_empty = !r_open || wgray_seen == rgray;
     assign rd_count = r_open ? r_avail : '0;
   end
 

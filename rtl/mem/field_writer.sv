@@ -49,7 +49,12 @@ module field_writer #(
   localparam int WORDS       = H_ACTIVE / 2;
   localparam int LINE_STRIDE = 1 << $clog2(WORDS);
   localparam int SLOT_WORDS  = V_ACTIVE * LINE_STRIDE;
-  localparam int WORD_BITS   = $clog2(WORDS + 1);
+
+  // Bursts of a line: full blocks of 256 words, then the rest
+  localparam int BLOCKS     = (WORDS + 255) / 256;
+  localparam int BLOCK_BITS = BLOCKS > 1 ? $clog2(BLOCKS) : 1;
+  localparam int LAST_LEN   = WORDS - 256 * (BLOCKS - 1);
+  localparam int FIRST_LEN  = BLOCKS > 1 ? 256 : LAST_LEN;
 
   localparam logic [11:0]          LINES_MAX  = 12'(V_ACTIVE);
   localparam logic [31:0]          BLACK_PAIR = 32'h1080_1080;
@@ -77,76 +82,232 @@ module field_writer #(
   } state_t;
 
   // SLOT AND FIELD STATE
-  state_t               state;
-  logic                 have_slot;
-  logic [2:0]           slot;
-  logic [23:0]          slot_base;
-  logic                 abandon;        // flush ends the field without DONE
-  logic                 closed_seen;    // capture FIFO closed since the last field began
-  logic                 field_restart;
-  logic [15:0]          field_seq;
-  logic                 field_parity;
-  logic                 field_progressive;
-  logic                 field_ok;
+  state_t                state;
+  logic                  have_slot;
+  logic [2:0]            slot;
+  logic [23:0]           slot_base;
+  logic                  abandon;        // flush ends the field without DONE
+  logic                  closed_seen;    // capture FIFO closed since the last field began
+  logic                  field_restart;
+  logic [15:0]           field_seq;
+  logic                  field_parity;
+  logic                  field_progressive;
+  logic                  field_ok;
 
   // BURST STATE
-  logic [11:0]          line;
-  logic [23:0]          line_base;
-  logic [WORD_BITS-1:0] burst_offset;
-  logic [8:0]           burst_count;
-  logic [8:0]           burst_len;
-  logic [7:0]           outstanding;    // bursts accepted and not yet acknowledged
+  // Everything the push decision needs is held in flops and prepared one
+  // clock ahead, so no adder lies between these flops and the FIFO pops.
+  logic [11:0]           line;
+  logic                  lines_full;     // line == LINES_MAX
+  logic [23:0]           line_base;
+  logic [23:0]           burst_addr;     // first word of the current burst
+  logic [BLOCK_BITS-1:0] burst_block;    // 256-word block of the line
+  logic                  block_last;     // burst_block is the last block of the line
+  logic [8:0]            burst_len;
+  logic [8:0]            burst_count;    // words pushed into the current burst
+  logic                  burst_open;     // burst_count != 0
+  logic                  burst_last;     // burst_count == burst_len - 1
+  logic [7:0]            outstanding;    // bursts accepted and not yet acknowledged
 
   // MESSAGES
-  logic                 need_pending;
-  logic                 done_pending;
-  logic [31:0]          done_message;
+  logic                  need_pending;
+  logic                  done_pending;
+  logic [31:0]           done_message;
 
-  // CAPTURE WORD AT THE HEAD
-  logic       head_valid;
-  logic [1:0] head_tag;
+  // CAPTURE WORD STAGE
+  // The capture FIFO reads straight out of block RAM, whose output is late in
+  // the clock, so every word first lands in a flop with no logic in front.
+  // From there it moves into a head and a spare register. The pop depends
+  // only on flops and the FIFO's own empty flag, and all three registers are
+  // emptied with the FIFO when it closes.
+  // The head word is used without r_open, which is slow, so it may still be
+  // taken in the clock in which the FIFO closes. That word was captured
+  // before the closure, and the FIFO closes for several clocks, so the
+  // closure is still seen by closed_seen and the field state.
+  logic                  land_valid;
+  logic [33:0]           land;
+  logic                  word_loaded;
+  logic [33:0]           word;
+  logic                  word_pixel;     // a pixel word is loaded
+  logic                  word_start;     // a START word is loaded
+  logic                  spare_valid;
+  logic [33:0]           spare;
+  logic [33:0]           word_next;
+  logic                  word_next_valid;
+  logic [1:0]            word_tag;
+  logic                  word_moves;
+  logic                  take;
 
-  assign head_valid = !rd_empty && r_open;
-  assign head_tag   = rd_data[33:32];
+  assign rd_en      = !rd_empty && r_open && !(land_valid && spare_valid);
+  assign word_moves = land_valid && !spare_valid;
+  assign word_tag   = word[33:32];
+
+  assign word_next       = spare_valid ? spare : land;
+  assign word_next_valid = spare_valid || word_moves;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      land_valid  <= 1'b0;
+      word_loaded <= 1'b0;
+      word_pixel  <= 1'b0;
+      word_start  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!r_open) begin
+      land_valid  <= 1'b0;
+      word_loaded <= 1'b0;
+      word_pixel  <= 1'b0;
+      word_start  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      land_valid <= rd_en || (land_valid && spare_valid);
+      if (!word_loaded || take) begin
+        word_loaded <= word_next_valid;
+        word_pixel  <= word_next_valid && word_next[33:32] == TAG_PIXEL;
+        word_start  <= word_next_valid && word_next[33:32] == TAG_START;
+        spare_valid <= 1'b0;
+      end else if (word_moves) begin
+        spare_valid <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (rd_en)                land <= rd_data;
+    if (!word_loaded || take) word <= word_next;
+    if (!spare_valid)         spare <= land;
+  end
 
   logic field_begins;
-  assign field_begins = (state == ST_IDLE) && head_valid && (head_tag == TAG_START) && have_slot && !done_pending;
-
-  // Burst length runs to the next 256-word block of the line
-  always_comb begin
-    if (32'(WORDS) - 32'(burst_offset) > 32'd256) burst_len = 9'd256;
-    else                                          burst_len = 9'(WORDS - 32'(burst_offset));
-  end
+  assign field_begins = (state == ST_IDLE) && word_start && have_slot && !done_pending;
 
   // WRITE DATA
   // A word that completes a burst also loads the command, so it waits while
   // the command register is still full.
-  logic push_field, push_pad, push_allowed, push, burst_last, line_last;
+  logic        push_field, push_pad, push_allowed, push;
+  logic [1:0]  out_loaded;     // head and spare of the write data stage
+  logic [31:0] out_spare;
+  logic        out_take;
+  logic [31:0] push_data;
 
-  assign burst_last   = (burst_count + 9'd1 == burst_len);
-  assign line_last    = burst_last && (32'(burst_offset) + 32'(burst_len) == 32'(WORDS));
-  assign push_allowed = port_open && !(burst_last && cmd_valid);
-  assign push_field   = (state == ST_FIELD) && head_valid && (head_tag == TAG_PIXEL) && (line != LINES_MAX);
-  assign push_pad     = (state == ST_FLUSH) && (burst_count != '0);
+  assign push_allowed = port_open && !(burst_last && cmd_valid) && !out_loaded[1];
+  assign push_field   = (state == ST_FIELD) && word_pixel && !lines_full;
+  assign push_pad     = (state == ST_FLUSH) && burst_open;
+  assign push         = (push_field || push_pad) && push_allowed;
+  assign push_data    = push_pad ? BLACK_PAIR : word[31:0];
 
-  assign wr_valid = (push_field || push_pad) && push_allowed;
-  assign wr_data  = push_pad ? BLACK_PAIR : rd_data[31:0];
-  assign push     = wr_valid && wr_ready;
+  // WRITE DATA STAGE
+  // Words leave through a head and a spare register, so the bridge's ready
+  // reaches only this stage and never the burst logic or the capture pops.
+  // The bridge drops its queued words on a far reset, and so does the stage.
+  assign wr_valid = out_loaded[0];
+  assign out_take = out_loaded[0] && wr_ready;
 
-  // CAPTURE FIFO POP
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      out_loaded <= '0;
+    else if (far_reset)
+      out_loaded <= '0;
+    else if (!out_loaded[0] || out_take)
+      out_loaded <= {1'b0, out_loaded[1] || push};
+    else if (push)
+      out_loaded[1] <= 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!out_loaded[0] || out_take) wr_data <= out_loaded[1] ? out_spare : push_data;
+    if (!out_loaded[1])             out_spare <= push_data;
+  end
+
+  // WORD STAGE POP
+  // Written against push_allowed rather than push to keep it two levels deep
   always_comb begin
-    rd_en = 1'b0;
-    if (head_valid) begin
+    take = 1'b0;
+    if (word_loaded) begin
       case (state)
-        ST_IDLE:  rd_en = 1'b1;
-        ST_FIELD: begin
-          if (head_tag == TAG_PIXEL) rd_en = (line == LINES_MAX) || push;
-          else if (head_tag != TAG_START) rd_en = 1'b1;
-        end
-        default:  rd_en = 1'b0;
+        ST_IDLE:  take = 1'b1;
+        ST_FIELD: take = word_pixel ? lines_full || push_allowed : !word_start;
+        default:  take = 1'b0;
       endcase
     end
   end
+
+  // BURST AND LINE PROGRESS
+  // These registers are unused in ST_IDLE, so they take their start values
+  // on every idle clock rather than at the field start. Words are pushed
+  // only in the other states, so push drives only the enables, and neither
+  // push nor field_begins reaches the adders and multiplexers.
+  logic                  burst_end;
+  logic                  next_block_last;
+  logic [8:0]            next_len;
+  logic [8:0]            len_after;      // length of the burst after this one
+
+  assign burst_end       = push && burst_last;
+  assign next_block_last = 32'(burst_block) + 32'd1 == 32'(BLOCKS - 1);
+  assign next_len        = next_block_last ? 9'(LAST_LEN) : 9'd256;
+  assign len_after       = block_last ? 9'(FIRST_LEN) : next_len;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      line        <= '0;
+      lines_full  <= 1'b0;
+      line_base   <= '0;
+      burst_addr  <= '0;
+      burst_block <= '0;
+      block_last  <= BLOCKS == 1;
+      burst_len   <= 9'(FIRST_LEN);
+    end else if (state == ST_IDLE || burst_end) begin
+      if (state == ST_IDLE) begin
+        line        <= '0;
+        lines_full  <= 1'b0;
+        line_base   <= slot_base;
+        burst_addr  <= slot_base;
+        burst_block <= '0;
+        block_last  <= BLOCKS == 1;
+        burst_len   <= 9'(FIRST_LEN);
+      end else if (block_last) begin
+        line        <= line + 12'd1;
+        lines_full  <= line + 12'd1 == LINES_MAX;
+        line_base   <= line_base + 24'(LINE_STRIDE);
+        burst_addr  <= line_base + 24'(LINE_STRIDE);
+        burst_block <= '0;
+        block_last  <= BLOCKS == 1;
+        burst_len   <= 9'(FIRST_LEN);
+      end else begin
+        burst_addr  <= burst_addr + 24'd256;
+        burst_block <= burst_block + 1'b1;
+        block_last  <= next_block_last;
+        burst_len   <= next_len;
+      end
+    end
+
+  // A far reset restarts the burst, and the bridge drops its words
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      burst_count <= '0;
+      burst_open  <= 1'b0;
+      burst_last  <= FIRST_LEN == 1;
+    end else if (far_reset || state == ST_IDLE || push) begin
+      if (far_reset) begin
+        burst_count <= '0;
+        burst_open  <= 1'b0;
+        burst_last  <= burst_len == 9'd1;
+      end else if (state == ST_IDLE || burst_last) begin
+        burst_count <= '0;
+        burst_open  <= 1'b0;
+        burst_last  <= (state == ST_IDLE ? 9'(FIRST_LEN) : len_after) == 9'd1;
+      end else begin
+        burst_count <= burst_count + 9'd1;
+        burst_open  <= 1'b1;
+        burst_last  <= burst_count + 9'd2 == burst_len;
+      end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cmd_addr <= '0;
+      cmd_len  <= '0;
+    end else if (burst_end) begin
+      cmd_addr <= burst_addr;
+      cmd_len  <= burst_len;
+    end
 
   // MESSAGE PORTS
   assign msg_in_rd_en    = !msg_in_rd_empty && msg_in_r_open;
@@ -172,10 +333,6 @@ module field_writer #(
       field_parity      <= 1'b0;
       field_progressive <= 1'b0;
       field_ok          <= 1'b0;
-      line              <= '0;
-      line_base         <= '0;
-      burst_offset      <= '0;
-      burst_count       <= '0;
       outstanding       <= '0;
       cmd_valid         <= 1'b0;
       cmd_addr          <= '0;
@@ -192,6 +349,7 @@ module field_writer #(
       if (!r_open || r_far_reset) closed_seen <= 1'b1;
 
       // Command handshake and acknowledges
+      if (burst_end) cmd_valid <= 1'b1;
       if (cmd_valid && cmd_ready) cmd_valid <= 1'b0;
       case ({cmd_valid && cmd_ready, wr_ack})
         2'b10:   outstanding <= outstanding + 8'd1;
@@ -199,40 +357,17 @@ module field_writer #(
         default: ;
       endcase
 
-      // Burst and line progress
-      if (push) begin
-        if (burst_last) begin
-          cmd_valid   <= 1'b1;
-          cmd_addr    <= line_base + 24'(burst_offset);
-          cmd_len     <= burst_len;
-          burst_count <= '0;
-          if (line_last) begin
-            burst_offset <= '0;
-            line         <= line + 12'd1;
-            line_base    <= line_base + 24'(LINE_STRIDE);
-          end else begin
-            burst_offset <= burst_offset + WORD_BITS'(burst_len);
-          end
-        end else begin
-          burst_count <= burst_count + 9'd1;
-        end
-      end
-
       // FIELD SEQUENCE
       case (state)
         ST_IDLE: begin
-          if (head_valid && head_tag == TAG_START) begin
+          if (word_start) begin
             if (field_begins) begin
               state             <= ST_FIELD;
-              field_seq         <= rd_data[31:16];
-              field_parity      <= rd_data[0];
+              field_seq         <= word[31:16];
+              field_parity      <= word[0];
               field_ok          <= 1'b1;
               field_restart     <= closed_seen;
               closed_seen       <= r_far_reset;
-              line              <= '0;
-              line_base         <= slot_base;
-              burst_offset      <= '0;
-              burst_count       <= '0;
             end else begin
               ev_fw_dropped <= 1'b1;
             end
@@ -243,9 +378,9 @@ module field_writer #(
           if (!r_open) begin
             abandon <= 1'b1;
             state   <= ST_FLUSH;
-          end else if (head_valid) begin
-            case (head_tag)
-              TAG_PIXEL: if (line == LINES_MAX) field_ok <= 1'b0;
+          end else if (word_loaded) begin
+            case (word_tag)
+              TAG_PIXEL: if (lines_full) field_ok <= 1'b0;
               // A START before END means the END was lost. The field is
               // abandoned and the next one reuses the slot.
               TAG_START: begin
@@ -255,8 +390,8 @@ module field_writer #(
               TAG_END: begin
                 abandon           <= 1'b0;
                 state             <= ST_FLUSH;
-                field_progressive <= rd_data[1];
-                if (rd_data[0] || (rd_data[31:20] != line) || (burst_offset != '0) || (burst_count != '0))
+                field_progressive <= word[1];
+                if (word[0] || (word[31:20] != line) || (burst_block != '0) || burst_open)
                   field_ok <= 1'b0;
               end
               default: field_ok <= 1'b0;
@@ -265,7 +400,7 @@ module field_writer #(
         end
 
         ST_FLUSH: begin
-          if (burst_count == '0) begin
+          if (!burst_open) begin
             if (abandon) begin
               state <= ST_IDLE;
               if (field_restart) closed_seen <= 1'b1;
@@ -292,7 +427,6 @@ module field_writer #(
       if (far_reset) begin
         cmd_valid   <= 1'b0;
         outstanding <= '0;
-        burst_count <= '0;
         if (state != ST_IDLE) begin
           state       <= ST_IDLE;
           closed_seen <= 1'b1;

@@ -64,7 +64,7 @@ module mem_port_bridge #(
     .wclk        (clk),
     .wrst_n      (rst_n),
     .w_hold      (1'b0),
-    .wr_en       (cmd_valid && cmd_ready),
+    .wr_en       (cmd_valid && port_open),   // the FIFO takes no push while full
     .wr_data     ({cmd_write, cmd_addr, cmd_len}),
     .wr_full     (cmd_full),
     .wr_count    (cmd_wcount),
@@ -99,7 +99,7 @@ module mem_port_bridge #(
       .wclk        (clk),
       .wrst_n      (rst_n),
       .w_hold      (1'b0),
-      .wr_en       (wr_valid && wr_ready),
+      .wr_en       (wr_valid && port_open),
       .wr_data     (wr_data),
       .wr_full     (wr_full),
       .wr_count    (wr_wcount),
@@ -176,8 +176,23 @@ module mem_port_bridge #(
     logic [11:0]      pending;     // words granted but not yet pushed
     logic [11:0]      space;
     logic             cmd_take;
+    logic [8:0]       head_read_len;   // head command length if it is a read, else 0
 
     assign cmd_take = m_cmd_pop && !cmd_empty;
+
+    // The reservation takes the head's length from a copy made one clock
+    // earlier, which keeps the command FIFO's read multiplexer off the adder.
+    // The arbiter pops a head only after its own registered copy has seen it,
+    // so the head has not changed since the previous clock.
+    always_ff @(posedge m_clk)
+      head_read_len <= m_cmd_write ? 9'd0 : m_cmd_len;
+
+`ifdef VPU_SIM
+    always @(posedge m_clk)
+      if (m_port_open && cmd_take)
+        assert (head_read_len == (m_cmd_write ? 9'd0 : m_cmd_len))
+          else $error("mem_port_bridge: command popped in the clock it reached the head");
+`endif
 
     vpu_dcfifo #(.WIDTH(32), .DEPTH(RD_DEPTH), .USE_RAM(1)) read_fifo (
       .wclk        (m_clk),
@@ -210,7 +225,7 @@ module mem_port_bridge #(
       else if (!m_port_open)
         pending <= '0;
       else
-        pending <= pending + ((cmd_take && !m_cmd_write) ? 12'(m_cmd_len) : 12'd0)
+        pending <= pending + (cmd_take ? 12'(head_read_len) : 12'd0)
                            - (m_rd_push ? 12'd1 : 12'd0);
 
     assign space      = 12'(RD_DEPTH) - 12'(rd_wcount) - pending;

@@ -54,6 +54,8 @@ run_bench capture_rx tb_capture_rx "$CAPTURE_RTL" || broken=$((broken + 1))
 run_bench field_writer tb_field_writer "$WRITER_RTL" || broken=$((broken + 1))
 # Lines of 600 words, split into bursts of 256, 256 and 88
 run_bench field_writer_wide tb_field_writer -GH_ACTIVE=1200 -GV_ACTIVE=4 "$WRITER_RTL" || broken=$((broken + 1))
+# Lines of 257 words, so every line ends in a burst of one word
+run_bench field_writer_odd tb_field_writer -GH_ACTIVE=514 -GV_ACTIVE=4 "$WRITER_RTL" || broken=$((broken + 1))
 run_bench core_ctrl tb_core_ctrl "$WRAP_DIR/vpu_sync.sv" "$ROOT/rtl/core/loss_detect.sv" "$CORE_RTL" || broken=$((broken + 1))
 run_bench output_buffer_owner tb_output_buffer_owner "$OWNER_RTL" || broken=$((broken + 1))
 run_bench capture_path tb_capture_path -y "$WRAP_DIR" -y "$ROOT/rtl/cdc" "$CAPTURE_RTL" "$WRITER_RTL" \
