@@ -7,7 +7,7 @@ CHECKS := build/flow/checks
 # build/ may be a link into a cache folder that does not exist yet
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
-.PHONY: ci lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize model sim-full pinplan
+.PHONY: ci lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan
 
 ci: lint test synth pack checks faults
 
@@ -72,6 +72,15 @@ faults:
 	SEED=$(SEED) flow/run_faults.sh
 
 # FULL-SIZE RUNS, OUTSIDE CI
+OOC_UNITS := $(patsubst flow/ooc_%.sh,%,$(wildcard flow/ooc_*.sh))
+
+ooc: $(addprefix ooc-,$(OOC_UNITS))
+
+ooc-%:
+	@mkdir -p build/ooc
+	@bash flow/ooc_$*.sh > build/ooc/$*.log 2>&1; status=$$?; \
+	  echo "== $*"; grep -E "MHz|timing not met|missing|error" build/ooc/$*.log; exit $$status
+
 fullsize:
 	SEEDS="$(SEEDS)" FILELIST=$(FPGA_FILES) flow/fullsize.sh
 

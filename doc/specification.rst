@@ -651,3 +651,29 @@ V_START        42        5        first active output line
 LOSS_CYCLES    128       128      core clocks without a presence edge
 RETURN_CYCLES  256       256      core clocks of presence before release
 ============== ========= ======== ==================================
+
+Departures from the architecture
+--------------------------------
+
+The architecture is followed except in the points below, each taken for the
+reason given.
+
+- START carries no progressive flag. Capture can tell 1080p30 from 1080i60
+  only by counting the active lines, so the flag travels in END and DONE.
+  The field writer places the lines the same way in both cases, so nothing
+  is lost by learning the format at the end.
+- The ownership messages cross in four-entry Gray FIFOs, not in request and
+  acknowledge handshakes. They get the same two-sided reset as the port FIFOs
+  and need no second reset protocol.
+- Picture lines, history lines and graphics lines start on power-of-two
+  strides. Channel A holds 40.9 MB instead of the 38.4 MB of packed storage,
+  well inside its 64 MB.
+- The core's input-loss level reaches the output domain through a two-flop
+  synchronizer, a crossing that the architecture's table does not list. The
+  output needs it to choose between the last frame and the matte.
+- Refresh is issued every 768 clocks rather than at the 1054-clock tREFI, so
+  a refresh that waits behind a maximum burst still comes in time.
+- The 1080p30 relock cannot complete a frame within two field periods (see
+  `Input loss and relock`_). Capture is writing again within two field
+  periods, and the complete frame follows up to 3.96 field periods after the
+  clock returns.

@@ -15,7 +15,7 @@ make -C tb full     # 1920 x 1080 in a 2200 x 1125 raster, full SDRAM timing, ou
 build/tb/silicon/Vvpu_top +scenario=i60 +div_phase=0 +verbose
 ```
 
-The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, V_TOTAL 24, V_START 5, INIT_CYCLES 200, REFRESH_CYCLES 1000, LOSS_CYCLES 128, RETURN_CYCLES 256 and REG_TIMEOUT 1024. The input raster is the reference model's short raster, 96 samples a line with 26 lines (interlaced) or 24 lines (progressive), so the output frame period of 1152 clocks is close to one input field.
+The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, V_TOTAL 24, V_START 5, INIT_CYCLES 200, REFRESH_CYCLES 768, LOSS_CYCLES 128, RETURN_CYCLES 256 and REG_TIMEOUT 1024. The input raster is the reference model's short raster, 96 samples a line with 26 lines (interlaced) or 24 lines (progressive), so the output frame period of 1152 clocks is close to one input field.
 
 ## Models
 
