@@ -25,81 +25,81 @@ First reading
      - high
      - The presence divider and toggle take the power-on reset only. The hold
        is released 256 core clocks (4.7 us) after the toggle runs again.
-     - TB_R1
+     - ``loss_midline_i60``, ``loss_midfield_i60``, ``loss_midline_p30``, ``loss_midfield_p30``, ``soft_reset_capture_relock``
    * - R2
      - A reset of one side of the capture FIFO leaves the other side's pointer
        at 290, so the reader drains 734 stale words.
      - high
      - Every dual-clock FIFO clears both sides through a four-phase clear
        handshake and stays closed until both sides are out of reset.
-     - TB_R2
+     - ``reset_capture_midtraffic``, ``reset_memory_midtraffic``, ``reset_core_midtraffic``, ``reset_output_midtraffic``, and the FIFO unit suite (``tb/unit/infra``)
    * - R3
      - A memory reset in mid-burst leaves a client 156 words short of its
        read for ever.
      - high
      - Each bridge gives its client a far-reset pulse. The client drops its
        outstanding requests and restarts at its next field or frame.
-     - TB_R3
+     - ``mem_reset_burst_a``, ``mem_reset_burst_b``, ``mem_reset_frees_ready_fields``
    * - R4
      - The core takes fields n, n+3, n+6 of alternating parity with no way to
        know their parity, and one history plane mixes both parities.
      - high
      - START carries the parity and sequence, DONE carries them to the ring
        manager, and history has one plane for each parity.
-     - TB_R4
+     - ``static_detail_core40``, ``static_detail_core54``, ``static_detail_core74``, and the full-length 1080i60 run
    * - R5
      - A phase enable on the 148.5 MHz clock times the two-pixel output logic
        at 6.73 ns instead of its silicon 13.47 ns.
      - high
      - The output logic runs on the 74.25 MHz PLL output through the divider
        wrapper, and only I/O cells run at 148.5 MHz.
-     - RUN_PNR
+     - the full-size place and route (output clock met on four seeds) and the video output budget in the FPGA prototype notes
    * - R6
      - A 1080p30 frame of 4,147,200 B overruns a field slot of 2,073,600 B.
      - medium
      - Slots are one frame each, and a bypass job holds F0 only.
-     - TB_R6
+     - ``p30_frame_whole`` and the full-length 1080p30 run
    * - R7
      - A capture that waits for the next F-bit change completes its first
        field 2 lines before the two-field limit.
      - medium
      - Capture starts at the first active line of the next field. The
        specification records the 1080i60 and 1080p30 arithmetic.
-     - TB_R7
+     - ``loss_midline_i60`` and ``loss_midline_p30``, which measure the first complete field in field periods
    * - R8
      - Super-white 0x3FB rounds to 0xFF and leaves as 0x3FC, and a matte of
        0xFF or 0x00 does the same, forming a false TRS.
      - medium
      - Capture saturates to 1 to 254, and the formatter clamps active samples
        to 0x004 to 0x3FB.
-     - TB_R8
+     - ``superwhite_input``, ``extreme_matte``
    * - R9
      - An output reset in mid-frame makes the owner show a half-written
        buffer.
      - medium
      - Every message carries its index, and the owner shows the matte until
        the first DONE after its reset.
-     - MODEL, TB_R9
+     - the triple-buffer Murphi model, ``reset_output_midtraffic``
    * - R10
      - A Gray pointer stepping every 7.41 ns was allowed 18.52 ns of routed
        delay, so two of its bits could be sampled from different steps.
      - medium
      - Gray pointers and handshake payloads are bounded by the smaller of the
        two periods, for delay and for skew.
-     - RUN_CDC, FAULT_CDC
+     - ``check_crossings`` on every routed run, and the planted fault that drops a synchronizer stage
    * - R11
      - A 256-word write burst granted before its data arrives holds channel B
        for 4.74 us while the output FIFO drains.
      - medium
      - A write burst is granted only when its whole length is in the port's
        write FIFO.
-     - ASSERT_R11
+     - the write-grant assertion in ``mem_channel``, counted by ``r11_write_grant``
    * - R12
      - The USB and BT.1120 inputs miss hold on a primary clock with no
        input delay.
      - medium
      - Every data and flag input of both ports uses the fixed input delay.
-     - BUDGET_IO
+     - the I/O timing budgets in the FPGA prototype notes, with assumed figures marked
    * - R13
      - The loss hold wipes the capture trace that recorded the loss.
      - medium
@@ -111,7 +111,7 @@ First reading
        the crossing table.
      - low
      - The table lists each reset path and its synchronizer.
-     - RUN_CDC
+     - ``check_crossings``, which accepts a reset path only through a reset synchronizer
 
 Second reading
 --------------
@@ -133,21 +133,21 @@ Second reading
      - No pointer of a running side changes asynchronously. A reset only
        raises the clear request, and each side clears its own pointers
        synchronously inside the handshake.
-     - TB_S1
+     - ``s1_core_reset_capture_whole``, ``s1_output_reset_writer_whole``, and the FIFO unit suite
    * - S2
      - A core reset in mid-burst reopens the F0 port while the controller is
        still returning 139 words of the old burst.
      - high
      - The controller finishes the burst with reads dropped and writes masked
        by DQM, and the bridge stays closed until the burst is over.
-     - TB_S2
+     - ``s2_core_reset_in_read_burst_a``, ``s2_core_reset_in_write_burst_b``, and the masked-finish cases of the memory unit suite
    * - S3
      - A silicon pin serializer makes its own divide-by-two on the opposite
        edge and sends pixel 1 before pixel 0.
      - medium
      - The divided clock leaves the subsystem with the video pair
        (``vout_clk``), and the serializer takes its phase from it.
-     - TB_S3
+     - ``serializer_from_vout_clk`` with both divider phases, ``wrapper_equivalence_phase0``, ``wrapper_equivalence_phase1``
    * - S4
      - A register write that timed out during a capture reset is performed
        when the clock returns, or its late acknowledge completes the next
@@ -156,7 +156,7 @@ Second reading
      - A slave leaving reset waits for the request to fall before it accepts
        one. The master reports a timeout until it has seen the acknowledge
        low and discards an acknowledge it is not waiting for.
-     - TB_S4
+     - ``s4_write_to_stopped_capture``, ``s4_traffic_after_return``, ``reg_timeout_capture`` to ``reg_timeout_output``
    * - S5
      - History planes hold power-up garbage, or history of a picture from
        before an input loss, and the first frames differ between power-ups.
@@ -164,4 +164,4 @@ Second reading
      - A valid flag for each plane, cleared by reset, loss, a bypass job, an
        epoch change or an abandoned job, and set when a whole plane has been
        written. An invalid plane reads as 0.
-     - TB_S5
+     - ``s5_history_after_loss``, ``s5_powerup_equivalence``

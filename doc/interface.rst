@@ -60,6 +60,9 @@ dq_oe      out 1     drive ``dq_out`` onto the DQ pins
 dq_in      in  32    DQ pins, registered inside the controller
 ========== === ===== ========================================================
 
+Read data is sampled ``SDRAM_READ_DELAY`` clocks after its READ command (4 by
+default, 5 in the FPGA shell).
+
 All in ``mem_clk``. The SDRAM clock pins are driven by the FPGA shell.
 
 USB FIFO bridge (245-style synchronous FIFO)

@@ -552,8 +552,12 @@ contents through a short reset, but the ring manager treats every stored field
 as lost.
 
 The controller's outputs are registered, and ``dq_in`` is registered once
-inside the controller, so read data is taken ``CL + 1`` clocks after its READ.
-The FPGA shell adds only the tristate buffers and the forwarded clocks.
+inside the controller. Read data is taken ``SDRAM_READ_DELAY`` clocks after
+its READ, a parameter of ``vpu_top`` whose default of 4 is ``CL + 1``. The
+FPGA shell sets 5 and delays every DQ input by a fixed input delay, and the
+FPGA flow places the controller's pin registers in the I/O cells, as the
+I/O budget of the FPGA prototype notes derives. A port stays busy until the
+last read word of its burst has been pushed, whatever the delay.
 
 The longest wait of port 0 is one maximum burst of another port (3 clocks
 to open, 256 words, 3 clocks of CAS latency and 3 of precharge, 265 clocks),

@@ -23,7 +23,9 @@ BANK_STANDARD = {0: "LVCMOS18", 1: "LVCMOS18", 2: "LVCMOS33", 3: "LVCMOS33",
                  6: "LVCMOS33", 7: "LVCMOS33", 8: "LVCMOS33"}
 
 # Banks of each interface, by port prefix
+# The first matching prefix decides
 INTERFACE_BANKS = [
+    ("sda_cke", {8}),
     ("vin_", {0}), ("i2c_", {0}),
     ("vout_", {1}), ("ref_clk", {1}), ("reset_n", {1}),
     ("sda_", {6, 7}), ("sdb_", {2, 3}), ("usb_", {6, 8}),
@@ -81,8 +83,10 @@ def main():
         if bank == 8 and function.startswith(CONFIG_PINS):
             errors.append(f"{port}: {site} is configuration pin {function}")
         for prefix, banks in INTERFACE_BANKS:
-            if port.startswith(prefix) and bank not in banks:
-                errors.append(f"{port}: bank {bank}, expected {sorted(banks)}")
+            if port.startswith(prefix):
+                if bank not in banks:
+                    errors.append(f"{port}: bank {bank}, expected {sorted(banks)}")
+                break
         if port in CLOCK_SITES:
             wanted, wanted_bank = CLOCK_SITES[port]
             if wanted not in function or bank != wanted_bank:

@@ -42,16 +42,17 @@ GROUPS = [
     ("USB FIFO bridge", "usb_clk", 1, "in", 6, "PCLKT6_0"),
     ("USB FIFO bridge", "usb_rxf_n", 1, "in", 6, ("row", 95)),
     ("USB FIFO bridge", "usb_txe_n", 1, "in", 6, ("row", 95)),
+    ("USB FIFO bridge", "usb_oe_n", 1, "out", 6, ("row", 95)),
     ("USB FIFO bridge", "usb_d[4:0]", 5, "inout", 6, ("row", 95)),
     ("USB FIFO bridge", "usb_d[7:5]", 3, "inout", 8, ("col", 0)),
-    # The WRITEN pin has no input delay cell, so it takes the last output.
     ("USB FIFO bridge", "usb_rd_n", 1, "out", 8, ("col", 0)),
     ("USB FIFO bridge", "usb_wr_n", 1, "out", 8, ("col", 0)),
-    ("USB FIFO bridge", "usb_oe_n", 1, "out", 8, ("col", 0)),
+    # The WRITEN pin has neither an input delay nor I/O registers, so it takes
+    # the SDRAM A clock enable, which is static after initialisation.
+    ("SDRAM A", "sda_cke", 1, "out", 8, ("col", 0)),
 
     ("SDRAM A", "sda_dq", 32, "inout", 7, ("row", 47)),
     ("SDRAM A", "sda_clk", 1, "out", 6, ("row", 47)),
-    ("SDRAM A", "sda_cke", 1, "out", 6, ("row", 47)),
     ("SDRAM A", "sda_cs_n", 1, "out", 6, ("row", 47)),
     ("SDRAM A", "sda_ras_n", 1, "out", 6, ("row", 47)),
     ("SDRAM A", "sda_cas_n", 1, "out", 6, ("row", 47)),

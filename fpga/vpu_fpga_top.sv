@@ -53,8 +53,14 @@ module vpu_fpga_top (
   // SDRAM clock phase in VCO cycles, each 90 degrees of the 135 MHz clock,
   // counted with the divider's own offset of DIV - 1 = 3. Six makes the
   // forwarded clocks lag by three quarters of a cycle, so they lead mem_clk by
-  // 90 degrees, which centres the write window of the I/O budget.
+  // 90 degrees. The command hold and the fabric-driven DQ enable both need
+  // this lead, so reads are moved by the DQ delay and not by the phase.
   localparam int SDRAM_CLOCK_CPHASE = 6;
+
+  // Read data passes the DQ input delay and is taken at CL + 2, one clock
+  // later than in silicon, so the shell sets the controller's read delay.
+  localparam int SDRAM_READ_DELAY = 5;
+  localparam int SDRAM_DQ_DELAY_TAPS = 127;   // the longest fixed delay
 
   // PLL_SYS
   logic mem_clk;
@@ -142,8 +148,9 @@ module vpu_fpga_top (
 
   vpu_top #(
     .H_ACTIVE(1920), .V_ACTIVE(1080), .H_TOTAL(2200), .V_TOTAL(1125), .V_START(42),
-    .INIT_CYCLES(13500), .REFRESH_CYCLES(1000),
-    .LOSS_CYCLES(128), .RETURN_CYCLES(256), .REG_TIMEOUT(1024)
+    .INIT_CYCLES(13500), .REFRESH_CYCLES(768),
+    .LOSS_CYCLES(128), .RETURN_CYCLES(256), .REG_TIMEOUT(1024),
+    .SDRAM_READ_DELAY(SDRAM_READ_DELAY)
   ) vpu (
     .cap_clk(vin_clk), .core_clk(core_clk), .mem_clk(mem_clk),
     .out_clk_fast(vid_clk_fast), .out_clk_aligned(vid_clk_aligned), .host_clk(usb_clk),
@@ -177,9 +184,15 @@ module vpu_fpga_top (
   ODDRX1F sdb_clock_ddr (.SCLK(sdb_clk_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdb_clk));
 
   // SDRAM DATA
+  // The flow places the controller's DQ registers in these I/O cells. The
+  // enable stays a single fabric flop for all 32 pins.
+  logic [31:0] sda_dq_pin, sdb_dq_pin;
+
   for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
-    BB sda_buffer (.I(sda_dq_out[i]), .T(!sda_dq_oe), .O(sda_dq_in[i]), .B(sda_dq[i]));
-    BB sdb_buffer (.I(sdb_dq_out[i]), .T(!sdb_dq_oe), .O(sdb_dq_in[i]), .B(sdb_dq[i]));
+    BB sda_buffer (.I(sda_dq_out[i]), .T(!sda_dq_oe), .O(sda_dq_pin[i]), .B(sda_dq[i]));
+    BB sdb_buffer (.I(sdb_dq_out[i]), .T(!sdb_dq_oe), .O(sdb_dq_pin[i]), .B(sdb_dq[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(SDRAM_DQ_DELAY_TAPS)) sda_delay (.A(sda_dq_pin[i]), .Z(sda_dq_in[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(SDRAM_DQ_DELAY_TAPS)) sdb_delay (.A(sdb_dq_pin[i]), .Z(sdb_dq_in[i]));
   end
 
   // USB DATA

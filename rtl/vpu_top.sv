@@ -9,7 +9,8 @@ module vpu_top #(
   parameter int REFRESH_CYCLES = 768,
   parameter int LOSS_CYCLES    = 128,
   parameter int RETURN_CYCLES  = 256,
-  parameter int REG_TIMEOUT    = 1024
+  parameter int REG_TIMEOUT    = 1024,
+  parameter int SDRAM_READ_DELAY = 4     // READ at the pins to the controller's capture, CL + 1
 ) (
   input  logic        cap_clk,
   input  logic        core_clk,
@@ -252,7 +253,8 @@ module vpu_top #(
   mem_channel #(
     .NPORTS        (NA),
     .INIT_CYCLES   (INIT_CYCLES),
-    .REFRESH_CYCLES(REFRESH_CYCLES)
+    .REFRESH_CYCLES(REFRESH_CYCLES),
+    .READ_DELAY    (SDRAM_READ_DELAY)
   ) channel_a (
     .clk          (mem_clk),
     .rst_n        (mem_rst_n),
@@ -288,7 +290,8 @@ module vpu_top #(
   mem_channel #(
     .NPORTS        (NB),
     .INIT_CYCLES   (INIT_CYCLES),
-    .REFRESH_CYCLES(REFRESH_CYCLES)
+    .REFRESH_CYCLES(REFRESH_CYCLES),
+    .READ_DELAY    (SDRAM_READ_DELAY)
   ) channel_b (
     .clk          (mem_clk),
     .rst_n        (mem_rst_n),

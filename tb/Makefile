@@ -7,6 +7,18 @@ NAMES       := H_ACTIVE V_ACTIVE H_TOTAL V_TOTAL V_START INIT_CYCLES REFRESH_CYC
 CI_VALUES   := 64 16 96 24 5 200 768 128 256 1024
 FULL_VALUES := 1920 1080 2200 1125 42 13500 768 128 256 1024
 
+# Both wrapper sets take SDRAM reads at the read delay that the FPGA shell
+# sets, and the model returns read data to match. The two builds then differ
+# only in their wrappers, so their outputs can be compared bit for bit. The
+# silicon default of CL + 1 is run by the memory unit suite.
+FPGA_SHELL := $(ROOT)/fpga/vpu_fpga_top.sv
+FPGA_READ_DELAY := $(shell sed -n 's/^ *localparam int SDRAM_READ_DELAY = \([0-9]*\);.*/\1/p' $(FPGA_SHELL))
+ifeq ($(FPGA_READ_DELAY),)
+$(error cannot read SDRAM_READ_DELAY from $(FPGA_SHELL))
+endif
+FPGA_FLAGS := -GSDRAM_READ_DELAY=$(FPGA_READ_DELAY)
+FPGA_DEFINES := -DTB_SDRAM_READ_DELAY=$(FPGA_READ_DELAY)
+
 params = $(foreach i,1 2 3 4 5 6 7 8 9 10,-G$(word $(i),$(NAMES))=$(word $(i),$(1)))
 defines = $(foreach i,1 2 3 4 5 6 7 8 9 10,-DTB_$(word $(i),$(NAMES))=$(word $(i),$(1)))
 
@@ -23,28 +35,35 @@ build: $(BUILD)/fpga/Vvpu_top $(BUILD)/silicon/Vvpu_top
 
 # Each variant compiles the tree from its own file list
 define variant
-$(BUILD)/$(1)/Vvpu_top: $(2) $(TB_SOURCES) $(TB_HEADERS) $$(shell sed 's|^|$(ROOT)/|' $(2) 2>/dev/null)
+$(BUILD)/$(1)/Vvpu_top: $(2) $(TB_SOURCES) $(TB_HEADERS) $(if $(4),$(FPGA_SHELL)) $$(shell sed 's|^|$(ROOT)/|' $(2) 2>/dev/null)
 	rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
-	cd $(ROOT) && verilator $(VERILATOR_FLAGS) $(call params,$(3)) -Mdir $(BUILD)/$(1)/obj \
-	    -CFLAGS "-O2 -std=c++17 -I$(ROOT)/ref -I$(ROOT)/tb $(call defines,$(3))" \
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) $(call params,$(3)) $(4) -Mdir $(BUILD)/$(1)/obj \
+	    -CFLAGS "-O2 -std=c++17 -I$(ROOT)/ref -I$(ROOT)/tb $(call defines,$(3)) $(5)" \
 	    -f $(2) $(TB_SOURCES) > $(BUILD)/$(1)/verilator.log 2>&1 || (tail -30 $(BUILD)/$(1)/verilator.log; exit 1)
 	python3 $(ROOT)/tb/probes.py $(BUILD)/$(1)/obj/Vvpu_top___024root.h $(BUILD)/$(1)/obj/probes.h
 	$(MAKE) -s -C $(BUILD)/$(1)/obj -f Vvpu_top.mk -j$(JOBS) OPT_FAST=-O2 > $(BUILD)/$(1)/compile.log 2>&1 || (tail -30 $(BUILD)/$(1)/compile.log; exit 1)
 	cp $(BUILD)/$(1)/obj/Vvpu_top $$@
 endef
 
-$(eval $(call variant,fpga,$(ROOT)/rtl/files_fpga.f,$(CI_VALUES)))
-$(eval $(call variant,silicon,$(ROOT)/rtl/files_silicon.f,$(CI_VALUES)))
-$(eval $(call variant,full,$(ROOT)/rtl/files_fpga.f,$(FULL_VALUES)))
+$(eval $(call variant,fpga,$(ROOT)/rtl/files_fpga.f,$(CI_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
+$(eval $(call variant,silicon,$(ROOT)/rtl/files_silicon.f,$(CI_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
+$(eval $(call variant,full,$(ROOT)/rtl/files_fpga.f,$(FULL_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
 
 # A failed build leaves no binary, and the runner counts its cases as failed
 test:
 	-$(MAKE) -k build
 	python3 $(ROOT)/tb/run_cases.py --build $(BUILD) --jobs $(JOBS)
 
+# One second of 1080i60 and of 1080p30, side by side
+FULL_FIELDS ?= 60
+
 full: $(BUILD)/full/Vvpu_top
-	cd $(BUILD)/full && timeout 14400 ./Vvpu_top +scenario=full > full.log 2>&1; \
-	    status=$$?; grep -v 'refresh interval' full.log | tail -20; exit $$status
+	cd $(BUILD)/full; \
+	  (timeout 14400 ./Vvpu_top +scenario=full +fields=$(FULL_FIELDS) > full_i60.log 2>&1; echo $$? > full_i60.status) & \
+	  (timeout 14400 ./Vvpu_top +scenario=full_p30 +fields=$(FULL_FIELDS) > full_p30.log 2>&1; echo $$? > full_p30.status) & \
+	  wait; \
+	  for run in i60 p30; do grep -E '^(CASE|\[.*(frames per second|output frames shown))' full_$$run.log; done; \
+	  test "$$(cat full_i60.status full_p30.status)" = "$$(printf '0\n0')"
 
 clean:
 	rm -rf $(BUILD)/fpga $(BUILD)/silicon $(BUILD)/full $(BUILD)/runs

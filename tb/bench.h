@@ -112,6 +112,7 @@ public:
     long shown = 0, repeated = 0, dropped = 0, matte_frames = 0, black_frames = 0, underflow_words = 0;
     long frames_checked = 0, frames_failed = 0;
     double allow_black_until = -1, allow_matte_until = -1;
+    double allow_underflow_until = -1;            // frames starting earlier may carry underflows
     int previous_frame_kind = 0;                  // 0 none, 1 job, 2 matte
     bool loss_active = false;
 
@@ -662,6 +663,21 @@ public:
             last_f0_epoch = f0->epoch;
         }
 
+        // A memory reset frees every READY slot, so no later job may take a
+        // field that had ended before it
+        if (f0 && memory_reset_at >= 0) {
+            const FieldRecord* held[3] = {f0, f1, f2};
+            static const char* const names[3] = {"F0", "F-1", "F-2"};
+            for (int n = 0; n < 3; ++n) {
+                if (!held[n] || held[n]->end_ps >= memory_reset_at) continue;
+                char detail[160];
+                std::snprintf(detail, sizeof detail, ": %s is seq %d, which ended at %.3f us, before the memory reset at %.3f us",
+                              names[n], held[n]->field.seq, held[n]->end_ps * 1e-6, memory_reset_at * 1e-6);
+                fail(text + std::string(detail));
+            }
+            ++jobs_after_memory_reset;
+        }
+
         if (!f0) {
             fail(std::string(text) + ": F0 is no field the testbench sent");
         } else if (f0->field.error) {
@@ -696,6 +712,7 @@ public:
         jobs.push_back(std::move(job));
     }
     int last_f0_epoch = -1;
+    long jobs_after_memory_reset = 0;
     std::function<void(const Job&, const vpu_ref::Frame&)> on_job_frame;
     std::function<void(const OutputFrame&, int kind, long job)> on_output;
 
@@ -778,6 +795,8 @@ public:
             if (matches_with_underflow(f.words, jobs[j].expected, inserted)) {
                 if (f.start_ps < allow_black_until) {
                     ++black_frames;
+                } else if (f.start_ps < allow_underflow_until) {
+                    underflow_words += inserted;
                 } else {
                     underflow_words += inserted;
                     fail("output frame " + std::to_string(f.index) + " is job " + std::to_string(j) + " with " +

@@ -9,6 +9,10 @@
 #include <unordered_map>
 #include <vector>
 
+#ifndef TB_SDRAM_READ_DELAY
+#define TB_SDRAM_READ_DELAY 4
+#endif
+
 struct SdramPins {
     bool cs_n, ras_n, cas_n, we_n, cke;
     int ba, addr, dqm;
@@ -28,6 +32,7 @@ public:
     int t_rcd = 3, t_rp = 3, t_ras = 6, t_rc = 9, t_wr = 2, t_rfc = 9, t_mrd = 2, cas_latency = 3;
     int refresh_limit = 1054;                     // 7.8 us
     int init_cycles = 13500;
+    int read_delay = TB_SDRAM_READ_DELAY;         // READ at the pins to the controller's capture edge
 
     SdramModel(const char* name, uint32_t seed) : name_(name), seed_(seed) {}
 
@@ -133,10 +138,13 @@ public:
         }
     }
 
-    // Driven after the rising edge: the DQ value the DUT samples at the next edge
+    // Driven after the rising edge: the DQ value the DUT samples at the next edge.
+    // A read delay beyond CL + 1 holds the data back by whole clocks, as the
+    // FPGA DQ input delay does, while the bus itself keeps the SDRAM timing.
     uint32_t dq_in() {
-        while (!reads_.empty() && reads_.front().due < cycle_ + 1) reads_.pop_front();
-        if (!reads_.empty() && reads_.front().due == cycle_ + 1) return reads_.front().data;
+        long seen = cycle_ + 1 - (read_delay - cas_latency - 1);
+        while (!reads_.empty() && reads_.front().due < seen) reads_.pop_front();
+        if (!reads_.empty() && reads_.front().due == seen) return reads_.front().data;
         return junk(uint32_t(cycle_) * 2654435761u);
     }
 

@@ -1,4 +1,5 @@
 // Top-level testbench of vpu_top: scenarios and their named cases.
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -603,6 +604,7 @@ static void scenario_mem_burst(Run& r, int channel) {
         b.allow_black_until = 1e300;
         b.soft_reset_bits = 2;
         int status = b.reply_write(0x81);
+        b.memory_reset_at = b.now_ps;
         b.sda.controller_reset(false);
         b.sdb.controller_reset(false);
         hit = m.take_interrupted(&hit_write);
@@ -662,27 +664,36 @@ static void scenario_trs(Run& r) {
                 std::to_string(b.field_errors) + " errors");
 }
 
-static void scenario_full(Run& r) {
+static int full_field_periods = 60;
+
+// Full-size run of one format. The rate counts the job starts after the
+// first, so the start-up latency does not dilute it.
+static void scenario_full(Run& r, bool progressive) {
     Bench& b = r.b;
     b.verbose = true;
-    b.set_source(vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
+    b.set_source(progressive ? vpu_ref::source_1080p() : vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
     r.startup();
-    r.cases.begin("full_1080i60");
+    r.cases.begin(progressive ? "full_1080p30" : "full_1080i60");
 
-    // Rate from the job starts after the first, over five field periods
-    b.run_for(5 * b.field_period_ps() * 1e-6);
+    b.run_for(full_field_periods * b.field_period_ps() * 1e-6);
     double rate = 0;
     if (b.jobs.size() >= 3) {
         double span = (b.jobs.back().time_ps - b.jobs[1].time_ps) * 1e-12;
         rate = double(b.jobs.size() - 2) / span;
     }
     uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS), overflow = b.read_ok(reg::CAP_OVERFLOWS);
-    b.note("processed frames per second %.2f, output underflows %u, capture overflows %u", rate, under, overflow);
+    uint32_t shown = b.read_ok(reg::OUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUT_FRAMES_REPEATED);
+    uint32_t dropped = b.read_ok(reg::OUT_FRAMES_DROPPED), matte = b.read_ok(reg::OUT_MATTE_FRAMES);
+    b.note("field periods %d, jobs %zu, processed frames per second %.2f", full_field_periods, b.jobs.size(), rate);
+    b.note("output frames shown %u, repeated %u, dropped %u, matte %u, underflows %u, capture overflows %u",
+           shown, repeated, dropped, matte, under, overflow);
     r.cases.check(rate >= 20.0, "core rate " + std::to_string(rate) + " frames a second");
     r.cases.check(under == 0, "output underflows " + std::to_string(under));
     r.cases.check(overflow == 0, "capture overflows " + std::to_string(overflow));
-    r.cases.end("core " + std::to_string(rate).substr(0, 5) + " frames/s, underflows " + std::to_string(under) +
-                ", overflows " + std::to_string(overflow));
+    r.cases.end("core " + std::to_string(rate).substr(0, 5) + " frames/s over " + std::to_string(b.jobs.size()) +
+                " jobs, shown " + std::to_string(shown) + ", repeated " + std::to_string(repeated) + ", dropped " +
+                std::to_string(dropped) + ", underflows " + std::to_string(under) + ", overflows " +
+                std::to_string(overflow));
 }
 
 // FIELDS AND FRAMES IN SDRAM
@@ -1028,6 +1039,161 @@ static void scenario_s5(Run& r) {
     r.cases.end();
 }
 
+// UNDERFLOW AND DEBT
+
+// The memory clock is stopped from the last line of a frame into the first
+// active line of the next, so the read FIFO is empty when that line starts.
+// The restart leads (output clocks before the line) keep the debt under the
+// 16 clocks of horizontal blanking that pay it at CI size, so every later
+// line must start aligned.
+static void scenario_underflow(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 500);
+
+    r.cases.begin("underflow_debt_mem_stall");
+    uint32_t underflows_before = b.read_ok(reg::OUT_UNDERFLOWS);
+    r.cases.check(long(underflows_before) == b.underflow_words,
+                  "UNDERFLOWS " + std::to_string(underflows_before) + " before the stalls");
+    long counted_before = b.underflow_words, failed_before = b.frames_failed;
+
+    // The moving box has no black pair, so every black word is an underflow
+    const uint64_t black = Bench::word10(vpu_ref::BLACK_PAIR);
+    std::vector<long> black_words, inserted_words;
+    long counted_last = b.underflow_words;
+    b.on_output = [&](const OutputFrame& f, int, long) {
+        long count = 0;
+        for (uint64_t w : f.words) count += w == black;
+        black_words.push_back(count);
+        inserted_words.push_back(b.underflow_words - counted_last);
+        counted_last = b.underflow_words;
+    };
+
+    int started_line = 0;
+    b.decoder->on_line_start = [&](int line) { started_line = line; };
+    const double clock_ps = 2 * b.clocks[FAST].period_ps;
+    const int line_clocks = b.p.h_total / 2;
+    const std::vector<int> leads{6, 2, 0};
+    std::vector<size_t> stalled;
+    std::vector<int> read_margin;
+    const int early = 80;
+    const uint32_t buffers_end = uint32_t(3 * b.p.slot_words());
+    b.allow_underflow_until = 1e300;
+    for (int lead : leads) {
+        started_line = 0;
+        r.wait([&] { return started_line == b.p.v_total; }, 2 * b.frame_period_out_ps * 1e-6 + 10, "the last output line");
+        stalled.push_back(black_words.size() + 1);
+        double active_at = b.now_ps + double(b.p.v_start) * line_clocks * clock_ps;
+        b.stop_clock(MEM);
+        b.run_until_ps(active_at - early * clock_ps);
+
+        // Stopped again at the first READ of the frame reader, so the time
+        // to its data no longer depends on other traffic on channel B
+        b.start_clock(MEM);
+        r.wait([&] {
+            return b.sdb.last_column_cycle() == b.sdb.cycle() && !b.sdb.last_column_write &&
+                   b.sdb.last_column_address < buffers_end;
+        }, early * clock_ps * 1e-6, "the first READ of the frame reader");
+        b.stop_clock(MEM);
+        read_margin.push_back(int((active_at - b.now_ps) / clock_ps));
+        b.run_until_ps(active_at - lead * clock_ps);
+        b.start_clock(MEM);
+    }
+    b.allow_underflow_until = b.now_ps;
+
+    // Clock restored, whole frames again
+    r.wait_frames(5, 400);
+    b.decoder->on_line_start = nullptr;
+    b.on_output = nullptr;
+    long black_stalled = 0, inserted_stalled = 0, frames_with_underflow = 0, black_after = 0;
+    std::string per_frame;
+    for (size_t n = 0; n < black_words.size(); ++n) {
+        bool stress = std::find(stalled.begin(), stalled.end(), n) != stalled.end();
+        if (stress) {
+            black_stalled += black_words[n];
+            inserted_stalled += inserted_words[n];
+            frames_with_underflow += black_words[n] > 0;
+            per_frame += (per_frame.empty() ? "" : " ") + std::to_string(black_words[n]);
+        } else if (n > stalled.back()) {
+            black_after += black_words[n];
+        } else {
+            r.cases.check(black_words[n] == 0, "frame " + std::to_string(n) + " next to the stalls has " +
+                                                   std::to_string(black_words[n]) + " black words");
+        }
+    }
+    uint32_t underflows = b.read_ok(reg::OUT_UNDERFLOWS) - underflows_before;
+    r.cases.check(stalled.back() + 3 < black_words.size(), "only " + std::to_string(black_words.size()) + " frames decoded");
+    for (size_t n = 0; n < leads.size(); ++n)
+        r.cases.check(read_margin[n] > leads[n], "first READ of stalled frame " + std::to_string(n) + " only " +
+                                                     std::to_string(read_margin[n]) + " clocks before the line");
+    r.cases.check(frames_with_underflow == long(stalled.size()), std::to_string(frames_with_underflow) + " of " +
+                      std::to_string(stalled.size()) + " stalled frames underflowed");
+    r.cases.check(inserted_stalled == black_stalled, std::to_string(black_stalled) + " black words, " +
+                      std::to_string(inserted_stalled) + " of them black inserted into aligned lines");
+    r.cases.check(long(underflows) == black_stalled, "UNDERFLOWS rose by " + std::to_string(underflows) + ", decoder saw " +
+                      std::to_string(black_stalled) + " black words");
+    r.cases.check(black_after == 0, std::to_string(black_after) + " black words after the clock was restored");
+    r.cases.check(b.frames_failed == failed_before, std::to_string(b.frames_failed - failed_before) + " frames matched no job");
+    r.cases.check(b.underflow_words - counted_before == black_stalled, "testbench counted " +
+                      std::to_string(b.underflow_words - counted_before) + " underflow words");
+    r.compare_counters(true, true);
+    r.cases.end("black words " + per_frame + ", UNDERFLOWS +" + std::to_string(underflows));
+}
+
+// READY FIELDS AND A MEMORY RESET
+
+// Jobs are held off with CONTROL so that fields pile up READY, newer than the
+// last job's F0. After a memory reset none of them may be taken again.
+static void scenario_ready_reset(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(5));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 500);
+
+    r.cases.begin("mem_reset_frees_ready_fields");
+    b.write_ok(reg::CORE_CONTROL, 0);
+    double paused_at = b.now_ps;
+    size_t jobs_paused = b.jobs.size();
+    size_t fields_mark = b.fields.size();
+    r.wait([&] { return b.fields.size() >= fields_mark + 3; }, 5 * b.field_period_ps() * 1e-6, "three fields with jobs held");
+    b.run_for(6);
+    r.cases.check(b.jobs.size() == jobs_paused, "a job started with CONTROL at 0");
+
+    // Fields that had landed before the reset, none taken by a job
+    std::vector<int> ready;
+    for (const FieldRecord& f : b.fields)
+        if (f.end_ps > paused_at && f.end_ps < b.now_ps - 5e6 && !f.field.error) ready.push_back(f.field.seq);
+    r.cases.check(ready.size() >= 2, "only " + std::to_string(ready.size()) + " fields landed with jobs held");
+
+    b.set_soft_reset(2);
+    double reset_at = b.now_ps;
+    b.run_for(2);
+    b.set_soft_reset(0);
+    b.write_ok(reg::CORE_CONTROL, 1);
+    long checked_before = b.jobs_after_memory_reset;
+    r.wait_jobs(jobs_paused + 4, 3000);
+    r.wait_shown_after(long(jobs_paused) + 1, 1000);
+    r.wait_frames(2, 300);
+
+    int first_seq = -1;
+    if (b.jobs.size() > jobs_paused) {
+        const Job& first = b.jobs[jobs_paused];
+        first_seq = first.f0_seq;
+        const FieldRecord* f0 = b.find_field(first.f0_seq, -1, first.time_ps);
+        r.cases.check(first.time_ps > reset_at, "first job after the pause started before the reset");
+        r.cases.check(f0 && f0->end_ps > reset_at, "first job after the reset takes seq " + std::to_string(first_seq) +
+                                                       " as F0, captured before the reset");
+    }
+    r.cases.check(b.jobs_after_memory_reset - checked_before >= 4,
+                  "only " + std::to_string(b.jobs_after_memory_reset - checked_before) + " jobs checked after the reset");
+    std::string seqs;
+    for (int seq : ready) seqs += (seqs.empty() ? "" : " ") + std::to_string(seq);
+    r.cases.end("seq " + seqs + " READY at the reset, first F0 after it seq " + std::to_string(first_seq));
+}
+
 // MAIN
 
 int main(int argc, char** argv) {
@@ -1044,6 +1210,7 @@ int main(int argc, char** argv) {
         else if (arg == "+plant_decoder_fault") plant = true;
         else if (arg.rfind("+sdram_seed=", 0) == 0) sdram_seed = std::strtoull(arg.c_str() + 12, nullptr, 0);
         else if (arg == "+serial_own_divider") own_divider = true;
+        else if (arg.rfind("+fields=", 0) == 0) full_field_periods = std::atoi(arg.c_str() + 8);
     }
 
     std::map<std::string, Scenario> scenarios{
@@ -1071,11 +1238,14 @@ int main(int argc, char** argv) {
         {"s2_burst_b", [](Run& r) { scenario_s2(r, 1); }},
         {"s4_stopped_capture", scenario_s4},
         {"s5_powerup", scenario_s5},
-        {"full", scenario_full},
+        {"underflow", scenario_underflow},
+        {"ready_reset", scenario_ready_reset},
+        {"full", [](Run& r) { scenario_full(r, false); }},
+        {"full_p30", [](Run& r) { scenario_full(r, true); }},
     };
     if (scenario == "list") {
         for (auto& s : scenarios)
-            if (s.first != "full") std::printf("%s\n", s.first.c_str());
+            if (s.first.rfind("full", 0) != 0) std::printf("%s\n", s.first.c_str());
         return 0;
     }
     auto it = scenarios.find(scenario);

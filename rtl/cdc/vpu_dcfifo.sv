@@ -2,7 +2,8 @@
 module vpu_dcfifo #(
   parameter int WIDTH   = 32,
   parameter int DEPTH   = 512,
-  parameter bit USE_RAM = 1
+  parameter bit USE_RAM = 1,
+  parameter bit HEAD_REG = 0   // RAM variant: head word in a flop register, one more clock of latency
 ) (
   // write side
   input  logic                   wclk,
@@ -29,9 +30,6 @@ module vpu_dcfifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  // A full FIFO holds pointers that differ in the top two Gray bits only
-  localparam logic [AW:0] FULL_MASK = (AW + 1)'(3) << (AW - 1);
-
   if (DEPTH < 2 || (DEPTH & (DEPTH - 1)) != 0) begin : g_depth_check
     $error("vpu_dcfifo: DEPTH must be a power of two, at least 2");
   end
@@ -40,11 +38,12 @@ module vpu_dcfifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own XOR reduction, so synthesis builds shallow trees
+  // rather than one ripple chain through every bit.
   function automatic logic [AW:0] from_gray(input logic [AW:0] gray);
     logic [AW:0] value;
-    value[AW] = gray[AW];
-    for (int i = AW - 1; i >= 0; i--)
-      value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i <= AW; i++)
+      value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -82,7 +81,9 @@ module vpu_dcfifo #(
   // Pointers take no reset. They are cleared only inside the handshake,
   // when the far side is known to be closed.
   logic [AW:0] wbin, wgray;
+  logic [AW:0] wbin_next;
   logic [AW:0] rgray, rgray_seen;
+  logic [AW:0] rbin_seen;    // decoded read pointer, one clock behind rgray_seen
   logic [AW:0] w_used;
   logic        push;
 
@@ -93,35 +94,38 @@ module vpu_dcfifo #(
     .q     (rgray_seen)
   );
 
-  // Full is a flop, compared in Gray code against the pointer after this
-  // clock's push. The read pointer it uses can only be behind, so full may
-  // stay high one clock after a pop but never reads low while full.
-  logic        full;
-  logic [AW:0] wgray_step;   // write pointer after one more push
-
-  assign wgray_step = to_gray(wbin + 1'b1);
-  assign w_used     = wbin - from_gray(rgray_seen);
-  assign wr_full    = !w_open || full;
-  assign wr_count   = w_open ? w_used : '0;
-  assign push       = wr_en && !wr_full;
+  // The used count is a flop, taken against a read pointer decoded one clock
+  // earlier. It is exact for our own pushes and late only for pops, so it
+  // never reads below the words held, and full is its top bit.
+  assign wbin_next = push ? wbin + 1'b1 : wbin;
+  assign wr_full   = !w_open || w_used[AW];
+  assign wr_count  = w_open ? w_used : '0;
+  assign push      = wr_en && !wr_full;
 
   always_ff @(posedge wclk)
     if (w_clear) begin
       wbin  <= '0;
       wgray <= '0;
-      full  <= 1'b0;
+    end else if (push) begin
+      wbin  <= wbin_next;
+      wgray <= to_gray(wbin_next);
+    end
+
+  // The pointer copy still shows the far side's old pointer until the far
+  // side has cleared, so the decoded copy and the count are held at zero
+  // for as long as this side is closed, not only in the clear clock.
+  always_ff @(posedge wclk)
+    if (!w_open) begin
+      rbin_seen <= '0;
+      w_used    <= '0;
     end else begin
-      if (push) begin
-        wbin  <= wbin + 1'b1;
-        wgray <= wgray_step;
-      end
-      full <= (push ? wgray_step : wgray) == (rgray_seen ^ FULL_MASK);
+      rbin_seen <= from_gray(rgray_seen);
+      w_used    <= wbin_next - rbin_seen;
     end
 
   // READ POINTER
   logic [AW:0] rbin;
   logic [AW:0] wgray_seen;
-  logic [AW:0] r_avail;
   logic        pop;
 
   vpu_sync #(.WIDTH(AW + 1)) u_wptr_sync (
@@ -131,8 +135,7 @@ module vpu_dcfifo #(
     .q     (wgray_seen)
   );
 
-  assign r_avail = from_gray(wgray_seen) - rbin;
-  assign pop     = rd_en && !rd_empty;
+  assign pop = rd_en && !rd_empty;
 
   always_ff @(posedge rclk)
     if (r_clear) begin
@@ -148,31 +151,63 @@ module vpu_dcfifo #(
   // pointers. The slot at the write pointer is outside what the reader can
   // see until the pointer moves, so a word stored while closed is never read.
   logic store;
-  assign store = wr_en && !full;
+  assign store = wr_en && !w_used[AW];
 
   if (USE_RAM) begin : g_ram
-    // The RAM output register is the head of the FIFO. The writer sees the
-    // pop pointer, so a slot is reused only after its word has been popped.
-    logic [AW:0] fetch_bin, fetch_gray;
-    logic        head_valid;
-    logic        fetch;
+    // The writer sees the pop pointer, so a slot is reused only after its
+    // word has been popped.
+    logic [AW:0]      fetch_bin, fetch_gray;
+    logic [AW:0]      wbin_seen;    // decoded write pointer, one clock behind wgray_seen
+    logic [WIDTH-1:0] ram_data;
+    logic             head_valid;
+    logic             fetch;
 
-    assign fetch = r_open && fetch_gray != wgray_seen && (!head_valid || pop);
+    if (HEAD_REG) begin : g_head_reg
+      // A flop register is the head and the RAM output register holds the
+      // word behind it. The block RAM's clock-to-output is most of a memory
+      // clock, so it then drives only the head register and never a client.
+      logic [WIDTH-1:0] head;
+      logic             ram_valid;   // the RAM output holds a word for the head
+      logic             advance;     // RAM output word moves to the head
+
+      assign advance = ram_valid && (!head_valid || pop);
+      assign fetch   = r_open && fetch_gray != wgray_seen && (!ram_valid || advance);
+
+      always_ff @(posedge rclk)
+        if (r_clear) begin
+          ram_valid  <= 1'b0;
+          head_valid <= 1'b0;
+        end else begin
+          ram_valid  <= fetch || (ram_valid && !advance);
+          head_valid <= advance || (head_valid && !pop);
+        end
+
+      always_ff @(posedge rclk)
+        if (advance) head <= ram_data;
+
+      assign rd_data = head;
+    end else begin : g_head_ram
+      // The RAM output register is the head of the FIFO
+      assign fetch = r_open && fetch_gray != wgray_seen && (!head_valid || pop);
+
+      always_ff @(posedge rclk)
+        if (r_clear)
+          head_valid <= 1'b0;
+        else if (fetch)
+          head_valid <= 1'b1;
+        else if (pop)
+          head_valid <= 1'b0;
+
+      assign rd_data = ram_data;
+    end
 
     always_ff @(posedge rclk)
       if (r_clear) begin
         fetch_bin  <= '0;
         fetch_gray <= '0;
-        head_valid <= 1'b0;
-      end else begin
-        if (fetch) begin
-          fetch_bin  <= fetch_bin + 1'b1;
-          fetch_gray <= to_gray(fetch_bin + 1'b1);
-        end
-        if (fetch)
-          head_valid <= 1'b1;
-        else if (pop)
-          head_valid <= 1'b0;
+      end else if (fetch) begin
+        fetch_bin  <= fetch_bin + 1'b1;
+        fetch_gray <= to_gray(fetch_bin + 1'b1);
       end
 
     vpu_ram_dp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
@@ -183,11 +218,20 @@ module vpu_dcfifo #(
       .rclk  (rclk),
       .re    (fetch),
       .raddr (fetch_bin[AW-1:0]),
-      .rdata (rd_data)
+      .rdata (ram_data)
     );
 
+    // The count uses a write pointer decoded one clock late, which keeps the
+    // decoder off the reader's count. A fetch is decided against the same
+    // pointer one clock earlier, so the count is at least 1 with a valid head.
+    // The copy is held at zero while closed for the reason given at the
+    // write pointer.
+    always_ff @(posedge rclk)
+      if (!r_open) wbin_seen <= '0;
+      else         wbin_seen <= from_gray(wgray_seen);
+
     assign rd_empty = !r_open || !head_valid;
-    assign rd_count = rd_empty ? '0 : r_avail;
+    assign rd_count = rd_empty ? '0 : wbin_seen - rbin;
 
   end else begin : g_flops
     (* ram_style = "logic" *) logic [WIDTH-1:0] slots [DEPTH];
@@ -197,7 +241,7 @@ module vpu_dcfifo #(
 
     assign rd_data  = slots[rbin[AW-1:0]];
     assign rd_empty = !r_open || wgray_seen == rgray;
-    assign rd_count = r_open ? r_avail : '0;
+    assign rd_count = r_open ? from_gray(wgray_seen) - rbin : '0;
   end
 
 endmodule

@@ -35,6 +35,44 @@ module vpu_fifo_clear (
   assign ack_clear = far_req_seen && !clear_ack && !ack_cleared && !hold;
   assign clear     = req_clear || ack_clear;
 
+  // NEXT STATE
+  logic clear_req_next, req_cleared_next, wait_ack_low_next;
+  logic clear_ack_next, ack_cleared_next, far_pending_next;
+  logic settled;   // no clear of our own in progress, registered
+
+  always_comb begin
+    clear_req_next    = clear_req;
+    req_cleared_next  = req_cleared;
+    wait_ack_low_next = wait_ack_low;
+    clear_ack_next    = clear_ack;
+    ack_cleared_next  = ack_cleared;
+    far_pending_next  = far_pending;
+
+    // own request
+    if (req_clear)
+      req_cleared_next = 1'b1;
+    if (req_cleared) begin
+      clear_req_next    = 1'b0;
+      req_cleared_next  = 1'b0;
+      wait_ack_low_next = 1'b1;
+    end
+    if (wait_ack_low && !far_ack_seen)
+      wait_ack_low_next = 1'b0;
+
+    // far request
+    if (ack_clear)
+      ack_cleared_next = 1'b1;
+    if (ack_cleared) begin
+      clear_ack_next   = 1'b1;
+      ack_cleared_next = 1'b0;
+      far_pending_next = 1'b1;
+    end
+    if (clear_ack && !far_req_seen)
+      clear_ack_next = 1'b0;
+    if (open)
+      far_pending_next = 1'b0;
+  end
+
   // Reset raises our request at once and leaves the pointers alone, so the
   // far side never sees them move before it has closed.
   always_ff @(posedge clk or negedge rst_n)
@@ -45,33 +83,21 @@ module vpu_fifo_clear (
       clear_ack    <= 1'b0;
       ack_cleared  <= 1'b0;
       far_pending  <= 1'b0;
+      settled      <= 1'b0;
     end else begin
-      // OWN REQUEST
-      if (req_clear)
-        req_cleared <= 1'b1;
-      if (req_cleared) begin
-        clear_req    <= 1'b0;
-        req_cleared  <= 1'b0;
-        wait_ack_low <= 1'b1;
-      end
-      if (wait_ack_low && !far_ack_seen)
-        wait_ack_low <= 1'b0;
-
-      // FAR REQUEST
-      if (ack_clear)
-        ack_cleared <= 1'b1;
-      if (ack_cleared) begin
-        clear_ack   <= 1'b1;
-        ack_cleared <= 1'b0;
-        far_pending <= 1'b1;
-      end
-      if (clear_ack && !far_req_seen)
-        clear_ack <= 1'b0;
-      if (open)
-        far_pending <= 1'b0;
+      clear_req    <= clear_req_next;
+      req_cleared  <= req_cleared_next;
+      wait_ack_low <= wait_ack_low_next;
+      clear_ack    <= clear_ack_next;
+      ack_cleared  <= ack_cleared_next;
+      far_pending  <= far_pending_next;
+      settled      <= !clear_req_next && !wait_ack_low_next && !ack_cleared_next && !clear_ack_next;
     end
 
-  assign open      = !clear_req && !wait_ack_low && !far_req_seen && !ack_cleared && !clear_ack;
+  // Open is one flop and the far request, because the memory side ANDs the
+  // opens of several FIFOs into a port open that the arbiter uses in the
+  // same clock.
+  assign open      = settled && !far_req_seen;
   assign far_reset = open && far_pending;
 
 endmodule

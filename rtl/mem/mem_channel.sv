@@ -2,7 +2,8 @@
 module mem_channel #(
   parameter int NPORTS         = 6,
   parameter int INIT_CYCLES    = 13500,
-  parameter int REFRESH_CYCLES = 1000
+  parameter int REFRESH_CYCLES = 1000,
+  parameter int READ_DELAY     = 4       // READ leaving the pins to its data in dq_in_q
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -52,9 +53,6 @@ module mem_channel #(
   localparam int T_MRD = 2;
   localparam int INIT_REFRESHES = 8;
   localparam logic [12:0] MODE_WORD = 13'h030;   // burst length 1, sequential, CL 3
-
-  // Read data reaches dq_in_q four clocks after its READ leaves the pins
-  localparam int READ_DELAY = 4;
 
   // {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] CMD_NOP       = 4'b0111;
@@ -114,6 +112,7 @@ module mem_channel #(
   logic [PW-1:0]     pick;
   logic              pick_valid;
   logic [PW-1:0]     winner;
+  logic [NPORTS-1:0] winner_onehot;
   logic              winner_valid;
 
   always_comb begin
@@ -135,11 +134,14 @@ module mem_channel #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      winner       <= '0;
-      winner_valid <= 1'b0;
+      winner        <= '0;
+      winner_onehot <= NPORTS'(1);
+      winner_valid  <= 1'b0;
     end else begin
-      winner       <= pick;
-      winner_valid <= pick_valid;
+      winner        <= pick;
+      for (int port = 0; port < NPORTS; port++)
+        winner_onehot[port] <= pick == PW'(port);
+      winner_valid  <= pick_valid;
     end
 
   // SEQUENCER
@@ -177,6 +179,7 @@ module mem_channel #(
   logic [8:0]    left;
   logic          mask;           // port closed at some point of this burst
   logic          open_now;
+  logic [NPORTS-1:0] burst_onehot;
 
   // Decision of this clock, registered into stage 0
   logic [3:0]  next_cmd;
@@ -185,7 +188,9 @@ module mem_channel #(
   logic        next_read, next_write;
   logic        grant;
 
-  assign open_now = p_port_open[burst_port];
+  // The port opens arrive late from the bridges, so they are selected by
+  // one-hot copies of burst_port and winner rather than by multiplexers.
+  assign open_now = |(p_port_open & burst_onehot);
 
   always_comb begin
     next_cmd   = CMD_NOP;
@@ -250,6 +255,7 @@ module mem_channel #(
       tail_port     <= '0;
       active        <= 1'b0;
       burst_port    <= '0;
+      burst_onehot  <= NPORTS'(1);
       burst_write   <= 1'b0;
       burst_bank    <= '0;
       burst_row     <= '0;
@@ -315,12 +321,13 @@ module mem_channel #(
           end else if (grant) begin
             active      <= 1'b1;
             burst_port  <= winner;
+            burst_onehot <= winner_onehot;
             burst_write <= head_write[winner];
             burst_row   <= head_addr[winner][23:11];
             burst_bank  <= head_addr[winner][10:9];
             column      <= head_addr[winner][8:0];
             left        <= head_len[winner];
-            mask        <= !p_port_open[winner];
+            mask        <= !(|(p_port_open & winner_onehot));
             if (winner != '0)
               for (int port = 0; port < NPORTS; port++)
                 above_last[port] <= PW'(port) > winner;
@@ -338,12 +345,12 @@ module mem_channel #(
           if (gap == '0) begin
             column <= column + 1'b1;
             left   <= left - 1'b1;
-            // The last read word is pushed eight clocks after its READ is
-            // decided, and wr_done follows the last WRITE by three.
+            // The last read word is pushed READ_DELAY + 4 clocks after its
+            // READ is decided, and wr_done follows the last WRITE by three.
             if (left <= 9'd1) begin
               active    <= 1'b0;
               cool      <= 2'd2;
-              tail      <= burst_write ? 4'd5 : 4'd8;
+              tail      <= burst_write ? 4'd5 : 4'(READ_DELAY + 4);
               tail_port <= burst_port;
               gap       <= burst_write ? 4'(T_WR - 1) : 4'd0;
               state     <= ST_CLOSE;
@@ -362,6 +369,11 @@ module mem_channel #(
     end
 
   // PORT OUTPUTS
+  // With a read delay beyond CL + 1 the next burst can take tail_port before
+  // the last word of a read burst is pushed, so words still in the return
+  // pipeline keep their port busy as well.
+  logic [NPORTS-1:0] reads_pending;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       claim        <= '0;
@@ -374,11 +386,11 @@ module mem_channel #(
       for (int port = 0; port < NPORTS; port++) begin
         claim[port]        <= PW'(port) == burst_port && (active || cool != '0);
         p_cmd_pop[port]    <= grant && PW'(port) == winner;
-        p_wr_pop[port]     <= next_write && PW'(port) == burst_port && !mask && open_now;
+        p_wr_pop[port]     <= next_write && burst_onehot[port] && !mask && p_port_open[port];
         p_burst_busy[port] <= (active && PW'(port) == burst_port) ||
-                              (tail != '0 && PW'(port) == tail_port);
-        p_wr_done[port]    <= state == ST_CLOSE && next_cmd == CMD_PRECHARGE && burst_write &&
-                              !mask && open_now && PW'(port) == burst_port;
+                              (tail != '0 && PW'(port) == tail_port) || reads_pending[port];
+        p_wr_done[port]    <= state == ST_CLOSE && gap == '0 && ras_count == '0 && burst_write &&
+                              !mask && p_port_open[port] && burst_onehot[port];
       end
       ev_refresh <= next_cmd == CMD_REFRESH;
     end
@@ -462,6 +474,14 @@ module mem_channel #(
       rd_live <= '0;
     else
       rd_live <= {rd_live[READ_DELAY-1:0], s1_read && s1_keep};
+
+  always_comb begin
+    reads_pending = '0;
+    for (int stage = 0; stage <= READ_DELAY; stage++)
+      for (int port = 0; port < NPORTS; port++)
+        if (rd_live[stage] && rd_port[stage] == PW'(port))
+          reads_pending[port] = 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     rd_port[0] <= s1_port;

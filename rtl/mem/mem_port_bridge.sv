@@ -95,7 +95,9 @@ module mem_port_bridge #(
     logic [2:0]       ack_wcount, ack_rcount;
     logic             ack_w_far;
 
-    vpu_dcfifo #(.WIDTH(32), .DEPTH(WR_DEPTH), .USE_RAM(1)) write_fifo (
+    // The write FIFO head reaches the arbiter's data multiplexer from a flop,
+    // because the block RAM output alone takes most of a memory clock.
+    vpu_dcfifo #(.WIDTH(32), .DEPTH(WR_DEPTH), .USE_RAM(1), .HEAD_REG(1)) write_fifo (
       .wclk        (clk),
       .wrst_n      (rst_n),
       .w_hold      (1'b0),
@@ -175,21 +177,19 @@ module mem_port_bridge #(
     logic             rd_w_far;
     logic [11:0]      pending;     // words granted but not yet pushed
     logic [11:0]      space;
-    logic             cmd_take;
-    logic [8:0]       head_read_len;   // head command length if it is a read, else 0
+    logic [8:0]       head_read_len;   // head length if it is a read, 0 if a write or no head
 
-    assign cmd_take = m_cmd_pop && !cmd_empty;
-
-    // The reservation takes the head's length from a copy made one clock
-    // earlier, which keeps the command FIFO's read multiplexer off the adder.
-    // The arbiter pops a head only after its own registered copy has seen it,
-    // so the head has not changed since the previous clock.
+    // The reservation takes the head from a copy made one clock earlier,
+    // which keeps the command FIFO's empty compare and read multiplexer off
+    // the adder. The arbiter pops a head only after its own registered copy
+    // has seen it, so the head has not changed since the previous clock, and
+    // a pop of an empty FIFO reserves nothing.
     always_ff @(posedge m_clk)
-      head_read_len <= m_cmd_write ? 9'd0 : m_cmd_len;
+      head_read_len <= cmd_empty || m_cmd_write ? 9'd0 : m_cmd_len;
 
 `ifdef VPU_SIM
     always @(posedge m_clk)
-      if (m_port_open && cmd_take)
+      if (m_port_open && m_cmd_pop && !cmd_empty)
         assert (head_read_len == (m_cmd_write ? 9'd0 : m_cmd_len))
           else $error("mem_port_bridge: command popped in the clock it reached the head");
 `endif
@@ -225,7 +225,7 @@ module mem_port_bridge #(
       else if (!m_port_open)
         pending <= '0;
       else
-        pending <= pending + (cmd_take ? 12'(head_read_len) : 12'd0)
+        pending <= pending + (m_cmd_pop ? 12'(head_read_len) : 12'd0)
                            - (m_rd_push ? 12'd1 : 12'd0);
 
     assign space      = 12'(RD_DEPTH) - 12'(rd_wcount) - pending;

@@ -73,6 +73,8 @@ for wrap in silicon fpga; do
   run fifo_ram512_$wrap    tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=512 -GUSE_RAM=1 -GWORDS=20000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+12"
   run fifo_flop4_$wrap     tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=4 -GUSE_RAM=0 -GWORDS=20000" "+verilator+seed+13"
   run fifo_flop2_$wrap     tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=2 -GUSE_RAM=0 -GWORDS=10000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+14"
+  run fifo_head8_$wrap     tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=1 -GHEAD_REG=1 -GWORDS=20000" "+verilator+seed+15"
+  run fifo_head512_$wrap   tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=512 -GUSE_RAM=1 -GHEAD_REG=1 -GWORDS=20000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+16"
 done
 
 # Four-state runs of the FIFO with the silicon models
@@ -94,6 +96,7 @@ host="tb/tb_host_top.sv host/host_top.sv host/host_fifo.sv host/vpu_reg_slave.sv
 
 run_icarus fifo_ram8_4state  "-P tb_vpu_dcfifo.DEPTH=8 -P tb_vpu_dcfifo.USE_RAM=1 -P tb_vpu_dcfifo.WORDS=5000"
 run_icarus fifo_flop4_4state "-P tb_vpu_dcfifo.DEPTH=4 -P tb_vpu_dcfifo.USE_RAM=0 -P tb_vpu_dcfifo.WORDS=5000"
+run_icarus fifo_head8_4state "-P tb_vpu_dcfifo.DEPTH=8 -P tb_vpu_dcfifo.USE_RAM=1 -P tb_vpu_dcfifo.HEAD_REG=1 -P tb_vpu_dcfifo.WORDS=5000"
 
 for wrap in silicon fpga; do
   run host_$wrap tb_host_top $wrap "$host" "" "+verilator+seed+21"

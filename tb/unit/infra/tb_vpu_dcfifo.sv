@@ -4,6 +4,7 @@ module tb_vpu_dcfifo;
 
   parameter int  DEPTH   = 8;
   parameter bit  USE_RAM = 1;
+  parameter bit  HEAD_REG = 0;
   parameter int  WHALF_PS = 3705;   // half periods in ps
   parameter int  RHALF_PS = 9260;
   parameter int  WORDS   = 4000;
@@ -38,7 +39,7 @@ module tb_vpu_dcfifo;
   logic          wr_full, rd_empty, w_open, r_open, w_far_reset, r_far_reset;
   logic [CW-1:0] wr_count, rd_count;
 
-  vpu_dcfifo #(.WIDTH(32), .DEPTH(DEPTH), .USE_RAM(USE_RAM)) dut (.*);
+  vpu_dcfifo #(.WIDTH(32), .DEPTH(DEPTH), .USE_RAM(USE_RAM), .HEAD_REG(HEAD_REG)) dut (.*);
 
   // BOOKKEEPING
   int errors;
@@ -82,12 +83,20 @@ module tb_vpu_dcfifo;
   end
 
   bit w_open_q;
+  bit w_open_qq;
   always @(posedge wclk) begin
     if (w_open && wr_full && wr_count == CW'(DEPTH)) full_seen++;
     if (checking && !w_open && (!wr_full || wr_count != '0))
       fail("write side closed but not full or count not 0");
     if (checking && w_open && !w_open_q && (wr_full || !wr_en))
       fail("no push in the first open write cycle");
+    if (checking && w_open && !w_open_q && wr_count != '0)
+      fail($sformatf("write count %0d in the first open write cycle", wr_count));
+    if (checking && w_open && w_open_q && !w_open_qq && wr_count != CW'(1))
+      fail($sformatf("write count %0d after one push since reopen", wr_count));
+    if (checking && w_open && wr_full != (wr_count == CW'(DEPTH)))
+      fail("write full disagrees with the count");
+    w_open_qq <= w_open_q;
     if (wr_en && !wr_full) begin
       w_seq++;
       w_first = 1'b0;
@@ -133,6 +142,18 @@ module tb_vpu_dcfifo;
       r_seq   = s + 1;
       popped++;
     end
+  end
+
+  // WRITE COUNT
+  // The writer's count may lag pops but never pushes. It is checked on the
+  // falling write edge, after the writer's own updates, and one word of
+  // slack covers a pop on a read edge at the same instant.
+  int held;
+
+  always @(negedge wclk) begin
+    held = w_seq - (r_epoch == w_epoch ? r_seq : 0);
+    if (checking && w_open && w_open_q && (int'(wr_count) + 1 < held || int'(wr_count) > DEPTH))
+      fail($sformatf("write count %0d with %0d words held", wr_count, held));
   end
 
   // EVENT MONITORS
@@ -270,6 +291,7 @@ module tb_vpu_dcfifo;
     w_was_open = 1'b0;
     w_first = 1'b0;
     w_open_q = 1'b0;
+    w_open_qq = 1'b0;
     r_rate = 60;
     r_epoch = 0;
     r_seq = 0;

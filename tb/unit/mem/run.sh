@@ -78,6 +78,7 @@ for wrap in ${WRAPS:-fpga silicon}; do
   run channel_$wrap $wrap "" "+verilator+seed+21"
 done
 [ -n "${QUICK:-}" ] || run channel_refresh300 fpga "-GREFRESH_CYCLES=300 -GOPS=100" "+verilator+seed+22"
+[ -n "${QUICK:-}" ] || run channel_read5 fpga "-GREAD_DELAY=5" "+verilator+seed+23"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

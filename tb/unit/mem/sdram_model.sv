@@ -3,7 +3,8 @@
 
 module sdram_model #(
   parameter int INIT_CYCLES   = 200,
-  parameter int REFRESH_LIMIT = 1300    // longest allowed gap between refreshes
+  parameter int REFRESH_LIMIT = 1300,   // longest allowed gap between refreshes
+  parameter int READ_DELAY    = 4       // READ at the pins to the controller's capture edge
 ) (
   input  logic        clk,
   input  logic        rst_n,           // controller reset, restarts the init check
@@ -75,6 +76,11 @@ module sdram_model #(
 
   logic [31:0] pipe_data [CL];
   bit          pipe_live [CL];
+
+  // A read delay beyond CL + 1 holds read data back by whole clocks on its
+  // way to the controller, as the FPGA DQ input delay does
+  localparam int HELD = READ_DELAY - CL;
+  logic [31:0] dq_held [HELD];
 
   initial begin
     errors = 0;
@@ -253,7 +259,10 @@ module sdram_model #(
       if (dqm[i] && pipe_live[1]) pipe_data[1][8*i +: 8] = 8'h5A;
     pipe_live[CL-1] = !cs_n && command == 4'b0101;
     pipe_data[CL-1] = pipe_live[CL-1] ? peek(int'({open_row[b], ba, addr[8:0]})) : 32'hDEAD_0000 ^ 32'(cycle);
-    dq_in <= pipe_live[0] ? pipe_data[0] : 32'hBAD0_0000 ^ 32'(cycle);
+    for (int i = HELD - 1; i > 0; i--)
+      dq_held[i] = dq_held[i-1];
+    dq_held[0] = pipe_live[0] ? pipe_data[0] : 32'hBAD0_0000 ^ 32'(cycle);
+    dq_in <= dq_held[HELD-1];
   end
 
 endmodule

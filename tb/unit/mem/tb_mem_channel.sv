@@ -7,6 +7,7 @@ module tb_mem_channel;
   parameter int INIT_CYCLES    = 200;
   parameter int REFRESH_CYCLES = 1000;
   parameter int OPS            = 150;
+  parameter int READ_DELAY     = 4;       // 5 in the FPGA shell
   parameter int TRAFFIC_NS     = 60000;   // random traffic around the memory reset
 
   // A refresh waits for at most one burst of 256 words and its overhead
@@ -50,7 +51,8 @@ module tb_mem_channel;
   mem_channel #(
     .NPORTS        (NPORTS),
     .INIT_CYCLES   (INIT_CYCLES),
-    .REFRESH_CYCLES(REFRESH_CYCLES)
+    .REFRESH_CYCLES(REFRESH_CYCLES),
+    .READ_DELAY    (READ_DELAY)
   ) dut (
     .clk          (mem_clk),
     .rst_n        (mem_rst_n),
@@ -80,7 +82,8 @@ module tb_mem_channel;
 
   sdram_model #(
     .INIT_CYCLES  (INIT_CYCLES),
-    .REFRESH_LIMIT(REFRESH_LIMIT)
+    .REFRESH_LIMIT(REFRESH_LIMIT),
+    .READ_DELAY   (READ_DELAY)
   ) sdram (
     .clk          (mem_clk),
     .rst_n        (mem_rst_n),

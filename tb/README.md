@@ -33,7 +33,9 @@ Uninitialised SDRAM words read as a hash of their address, so history or picture
 
 The testbench feeds every sample it sends into its own `vpu_ref::Capture` and keeps the fields it returns, tagged with a capture epoch that advances on every capture reset the testbench causes. When the core controller pulses `job_start`, the testbench reads `job_mode`, `job_parity`, `job_hist_valid`, `job_f0_seq`, `job_f1_seq`, `job_f2_seq` and `job_buf_base`, finds the newest field with each sequence number that had ended by then, and runs `vpu_ref::deinterlace` on them. `probes.py` finds the scope of these signals in the generated header.
 
-Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job is counted as dropped. The matte is accepted before the first job frame after an output reset and while the input is lost with `LOSS_MATTE` set. Black words are accepted only as the formatter's underflow pattern (black inserted, the rest of the line shifted), and only in the two frames after a memory reset. The design's counters are read at mid-frame and compared with these counts.
+Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job is counted as dropped. The matte is accepted before the first job frame after an output reset and while the input is lost with `LOSS_MATTE` set. Black words are accepted only as the formatter's underflow pattern (black inserted, the rest of the line shifted, the next line aligned), and only in the two frames after a memory reset or in the frames that the underflow case stalls. The design's counters are read at mid-frame and compared with these counts.
+
+A job that starts after a memory reset must not take as F0, F-1 or F-2 a field that ended before the reset, because the reset frees every READY slot and the writer's open field is lost with it. Every scenario with a memory reset applies this check to every later job.
 
 The history valid flags follow the specification's rules in the testbench. They are cleared by core and memory resets, input loss, a bypass job and a new capture epoch in F0, and set by a full job. A flag that differs from `job_hist_valid` is a failure unless a clearing event lies within 3 us of the job start.
 
@@ -63,6 +65,8 @@ The history valid flags follow the specification's rules in the testbench. They 
 | s4_write_to_stopped_capture, s4_traffic_after_return | s4_stopped_capture | TIMEOUT to capture under the loss hold, SCRATCH at its reset value afterwards, each later access answered for itself, BUS_STATUS and TIMEOUTS |
 | s5_history_after_loss, s5_stream_hash | s5_powerup | first full job after an input loss runs with history invalid and matches the reference model with history 0 |
 | s5_powerup_equivalence | s5_powerup twice | output sample hash over 30 frames equal for two SDRAM power-up contents (`+sdram_seed=2`) |
+| underflow_debt_mem_stall | underflow | three frames with an underflow at the start of their first active line, UNDERFLOWS equal to the black words decoded, every later line aligned, whole frames once the memory clock runs again |
+| mem_reset_frees_ready_fields | ready_reset | fields left READY with jobs held off by CONTROL, none of them taken by a job after a memory reset |
 
 Each scenario fails its cases on any model or decoder error, and on any `$error` from the design. A timed-out wait, a missing binary, a crash or a run without case lines is a failed case.
 
@@ -76,7 +80,44 @@ FAIL 155.617 us: output frame 8 (line 1 at 140.102 us) matches no job in order; 
      differs in 1 words, first row 3 word 0: got 1806c1a19c want 1906c1a19c
 ```
 
+The two RTL faults below were planted in copies of the tree with `flow/plant_faults.py apply` (rows 1 and 2 of `tests/mutations/table.tsv`) and the whole of `make test` was run on each. Before these two cases were added, both copies passed all 159 cases.
+
+| Fault | Clean tree | Faulty tree |
+|---|---|---|
+| `output_formatter.sv`, debt register reset inverted, so the debt stays 0 | 167 passed | 163 passed, 4 failed: `underflow_debt_mem_stall` on every run |
+| `core_ctrl.sv`, the far reset of the ring frees every slot except the READY ones | 167 passed | 163 passed, 4 failed: `mem_reset_frees_ready_fields` on every run |
+
+The first failure of each reads
+
+```
+output frame 6 (line 1 at 109.064 us) matches no job in order; closest job 6 (last shown 3) differs in 463 words,
+    first row 0 word 0: got 1020010200 want 3220034200
+job 6 mode 2 parity 0 hist 0 seq 8 8 8 buffer 0x000200: F0 is seq 8, which ended at 147.436 us,
+    before the memory reset at 153.736 us
+```
+
+With the debt stuck at 0 the words owed stay in the FIFO, so the line after an underflow and every later frame are shifted.
+
 The serializer check is shown to work with `+serial_own_divider`, which makes the serializer run its own toggle instead of following `vout_clk`. With the silicon set and `+div_phase=0` that run fails with "no 3FF 000 000 on Y", while `+div_phase=1` happens to line up and passes.
+
+## Output underflow
+
+In normal traffic channel B fetches a whole CI frame long before it is shown, so the read FIFO never runs dry. The underflow scenario makes it run dry by stopping the memory clock, which the SDRAM model counts in clocks and therefore sees as a pause. For each of three frames in a row:
+
+1. The memory clock stops when the decoder starts the last line of the previous frame, so the fetch of the next frame cannot start.
+2. It runs again 80 output clocks before the first active line, and stops once more at the frame reader's first READ on channel B. From there the time to the first word no longer depends on the frame writer or a refresh on the same channel.
+3. It runs again 6, 2 and 0 output clocks before the first active line. This gives about 2, 6 and 10 black words at the start of that line.
+
+The horizontal blanking at CI size is 16 clocks, and the formatter pays at most one word of debt a clock there. A debt of more than 16 words, or a FIFO still empty during the blanking, leaves the next line shifted even in a correct design, so the leads are kept well under that. The moving box contains no black pair, so every black word in active video is an underflow. The case checks that:
+
+- each stalled frame has black words, and each row of it is its job's frame with black inserted and the rest of the row shifted, starting aligned
+- UNDERFLOWS rises by exactly the black words decoded
+- the frames around the stalls and the five frames after them have no black word and match a job exactly
+- the first READ came before the restart point, so the stall was in control
+
+## Memory reset and READY fields
+
+The ready_reset scenario writes CONTROL to 0 once jobs run, waits until three fields have ended and 6 us more so that their DONE has been taken, and resets the memory domain for 2 us. CONTROL is set to 1 right after the release. Every READY field is then newer than the last job's F0, so a ring manager that kept them would start a job on one of them before the first field after the reset lands. The case fails if any job after the reset takes a field that ended before it, if fewer than two fields had landed with jobs held off, or if fewer than four jobs follow the reset.
 
 ## Timing a reset against the SDRAM bus
 
@@ -115,6 +156,8 @@ The shadow counts `ord` only for DONE messages with `ok` and advances the epoch 
 - The loss hold resets the capture domain, so capture SCRATCH reads 0 after the clock returns, not the value written before the stop.
 - BUS_STATUS may already read 0 right after a timeout to a domain held in reset, because its acknowledge never rose. It must read 0 once the domain answers again.
 - A client that sends its pending NEED or REQUEST on the clock of a far-reset pulse must not owe another one, because the pulse comes in the first open clock of the FIFO.
+- The specification says the debt is paid so that the following line starts aligned. At CI size that holds only while the debt at the end of a line is at most 16 words and data reaches the FIFO in the blanking, so the underflow case keeps to that and does not test a fetch that falls behind for whole lines.
+- The check on fields after a memory reset counts from the time the `SOFT_RESET` write is answered, which is after the reset has been asserted. Fields that end in between can never become READY, because the field writer is held in reset.
 
 ## Release checks
 
