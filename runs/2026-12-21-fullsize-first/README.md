@@ -1,4 +1,4 @@
-# Full-size run of 2026-12-21
+# First full-size run of 2026-12-21
 
 `make fullsize` on commit 37df1ad with local changes, seeds 1, 2, 3, 4 placed and routed side by side. The first seed is the committed one.
 

@@ -1,0 +1,152 @@
+# polska-vpu
+
+FPGA prototype of the video subsystem of a broadcast format converter. The
+subsystem captures 1080i60 or 1080p30 from a 20-bit BT.1120 port, stores every
+field in SDRAM, deinterlaces it with a motion-adaptive filter, writes the
+frames into a triple buffer and holds 1080p60 at the output, repeating or
+dropping whole frames. The RTL in `rtl/` is the tape-out source, two pixels a
+clock. Only the wrappers in `rtl/wrap/` and the shell in `fpga/` are
+FPGA-specific. The target is an LFE5U-85F, speed grade 8, in CABGA381, with two
+32-bit SDR SDRAMs, a USB FIFO bridge and I2C.
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `doc/specification.rst` | formats, protocols, arithmetic, clocks, resets, derived sizes |
+| `doc/interface.rst` | subsystem ports, host packets, register map, concurrent requests |
+| `doc/design_review.rst` | review findings with their fixes and covering tests |
+| `doc/pinout.rst` | pin and bank plan (generated) |
+| `fpga/README.md` | FPGA shell, clock and reset plan, I/O timing budgets, floorplan, flow and checks |
+| `rtl/` | shared RTL, `rtl/wrap/silicon` and `rtl/wrap/fpga` wrapper sets, file lists |
+| `fpga/` | shell and constraints |
+| `ref/` | C++ reference model and its unit tests |
+| `model/` | Murphi models of the field ring and the triple buffer |
+| `tb/` | top-level Verilator testbench, unit suites in `tb/unit/`, coverage, netlist and four-state runs |
+| `flow/` | synthesis, place and route, checks, planted faults, out-of-context scripts |
+| `tests/mutations/` | planted-fault table |
+| `runs/` | records of the runs that decided something |
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+```
+make ci
+```
+
+It lints both file lists, runs the reference model's tests, the top-level
+testbench with both wrapper sets, every unit suite, synthesizes and places the
+whole design at full size on the committed seed, packs it, runs the
+constraint, clock-source and crossing checks, and the planted-fault table.
+`.ci/run` installs what it needs and works with an empty `HOME`.
+
+| Target | Runs | Where |
+|---|---|---|
+| `make test` | reference model, top-level testbench, unit suites | CI |
+| `make fullsize` | four seeds side by side, bitstream, figures and a record in `runs/` | release |
+| `make ooc` | every unit alone, out of context, a third above its clock | release |
+| `make sim-full` | one second of 1080i60 and of 1080p30 at full size | release |
+| `make model` | the Murphi models (Debian package rumur) | release |
+| `make unit-full` | unit suites on every raster and seed | release |
+| `bash tb/coverage/run.sh` | line coverage of the testbench | release |
+| `bash tb/gls/run.sh` | smoke case on the synthesized netlist | release |
+| `bash tb/xcheck/run.sh` | four-state run in Icarus | release |
+
+`build/` holds every result, keyed by the content of its inputs, so a stage
+reruns only when an input changes.
+
+## Status
+
+Figures are from commit 13a6ebc (the RTL of 0473ff8) unless a row says
+otherwise. The run records are in `runs/`.
+
+| Target | Figure | Met | Run |
+|---|---|---|---|
+| CI (`make ci`) on a fresh clone | passed in 12 min 18 s | yes | `.ci/run` on 0473ff8 |
+| Top-level testbench, both wrapper sets, short frames | 167 passed, 0 failed | yes | `make test` |
+| Wrapper sets give bit-identical output | equal hashes over 60 frames, divider in both phases | yes | `wrapper_equivalence_phase0`, `_phase1` |
+| Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` |
+| Reference model | 34 passed, 0 failed | yes | `make -C ref test` |
+| Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` on 0473ff8 |
+| Capture 74.25 MHz | 136.9 to 148.5 MHz, four seeds | yes | `runs/2026-12-21-fullsize` |
+| Core 54 MHz | 88.7 to 92.6 MHz, four seeds | yes | same |
+| Memory 135 MHz | 142.3 to 145.2 MHz, four seeds | yes | same |
+| Output 74.25 MHz | 99.7 to 109.9 MHz, four seeds | yes | same |
+| Host 60 MHz | 97.2 to 106.4 MHz, four seeds | yes | same |
+| Hold on every clock | worst 0.201 ns, four seeds | yes, without clock skew | same |
+| Every crossing synchronized and bounded | 154 crossings, 0 failures, four seeds | yes | same |
+| Bitstream | packed on all four seeds | yes | same |
+| Every port on its pin and I/O standard | 174 of 205 pins, `check_constraints` passes | yes | `make checks` |
+| Units out of context, a third above their clock | five units met, the field writer group met on two seeds of three | partly | `runs/2026-12-21-ooc` |
+| Core at least 20 frames a second, 1080i60 | 47.98 frames/s over one second | yes | `runs/2026-12-21-sim-full` |
+| Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
+| Line coverage of the RTL by the testbench, 90 % | 95.2 % (2002 of 2104 lines) | yes | `tb/coverage/run.sh` |
+| Smoke case on the synthesized netlist | 5 cases pass | yes | `tb/gls/run.sh` |
+| Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases | yes | `tb/xcheck/run.sh` |
+| Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model` |
+| Resources of the main path | 16,029 LUT4 and carry halves, 13,441 FF, 32 DP16KD, 8 MULT18X18D, 2 PLL | | `runs/2026-12-21-fullsize` |
+
+## Known issues
+
+Each item is a missed target, a failing test, a part not yet built or a
+weakness found by a run or by reading, with its reason.
+
+Not yet built:
+
+- Keyer and four-layer blender, graphics plane and palette, character layer.
+  The deinterlacer feeds the frame writer directly, and channel A port 4 is
+  tied off. Their budgets (13,000 LUTs, 20 RAMs, 50 multipliers) are unused.
+- I2C master. Its pins are placed and released (`i2c_scl_oe`, `i2c_sda_oe`
+  tied low).
+- The four trace units, so design review finding R13 has no covering test.
+- Region constraints. nextpnr-ecp5 reads none from the LPF, and the flow does
+  not yet set them another way, so the placement is one band across the
+  middle of the device instead of the floorplan of the architecture. Every
+  clock meets without them.
+
+Missed targets:
+
+- 1080p30 relock. A complete frame cannot follow a clock return within two
+  field periods at 30 frames a second. Capture writes again within two, and
+  the first complete frame came 3.23 field periods after the return in
+  `loss_midline_p30` (3.96 at worst). The specification records the
+  arithmetic.
+- Out-of-context target of the field writer group: 178.3 MHz on seed 3
+  against 180 MHz (181.9 and 181.6 on seeds 1 and 2). The memory clock meets
+  in the full design on all four seeds.
+
+Weaknesses:
+
+- Hold slack comes from nextpnr's SDF, which has no clock insertion delay,
+  so clock skew is not in the figure.
+- The I/O budgets in `fpga/README.md` rest on assumed device and board
+  figures, marked there. nextpnr gives no clock-to-pin figure for an I/O
+  register.
+- The wrapper equivalence cases pass on exactly equal clock edges. A head
+  register on every RAM FIFO changed the repeat and drop pattern between the
+  two wrapper sets, so the comparison is sensitive to the order of
+  coincident edges.
+- The netlist smoke test simulates block RAMs from their wrapper source,
+  because Yosys ships DP16KD only as a black box, and the write-grant
+  assertion has no meaning on the netlist. The multiplier model is the
+  project's own (`tb/gls/MULT18X18D.sv`).
+- Icarus cannot read two constructs (a whole unpacked array assigned in
+  `deint_arith.sv`, a select of a packed 2-D array element in `host_top.sv`),
+  so the four-state run rewrites them in build copies.
+- The underflow debt is paid only on clocks that show no FIFO word. A line
+  that ends with more debt than its horizontal blanking starts misaligned.
+  The testbench stays within that limit.
+- A register slave whose clock stops within an access without a reset, and
+  returns after the host's timeout, answers the next request with the old
+  data. Input loss resets capture within 2.4 us, well before the 17 us
+  timeout, so the case needs a clock that stops without a loss.
+- The ring manager checks for room in its GRANT FIFO when it takes a message
+  and pushes the GRANT about ten clocks later. A memory reset in between
+  drops that GRANT, and the writer's NEED after its reset recovers.
+- The ring model has four slots instead of eight and at most three fields a
+  capture run, and it does not cover the 16-bit wrap of seq and ord, which
+  the specification closes with an epoch advance on every failed field.
+- In the short-frame testbench with seeds 2 and 3, the USB model sees both
+  sides drive the data pins for up to 21 ns before the first reset has taken
+  effect. No case counts it.
