@@ -105,7 +105,8 @@ First reading
      - medium
      - Trace control and status take the power-on reset only, and a unit is
        forced to stopped when its domain is reset.
-     - open (trace units not built)
+     - open (trace units not built), planned as ``trace_capture_survives_loss``
+       and ``trace_stop_on_domain_reset``
    * - R14
      - The loss hold, soft resets and PLL locks cross domains but are not in
        the crossing table.

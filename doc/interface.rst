@@ -98,6 +98,9 @@ i2c_scl_oe  out 1     pull SCL low
 i2c_sda_oe  out 1     pull SDA low
 =========== === ===== ==================================================
 
+All four are in ``core_clk``. The two inputs pass through two-flop
+synchronizers.
+
 Host packets
 ------------
 
@@ -112,6 +115,7 @@ Opcode    Request after the opcode             Reply
 0x02      address[15:0]                        0x82, status, data[31:0]
 0x03      target[31:0], count[15:0], words     0x83, status
 0x04      target[31:0], count[15:0]            0x84, status, words if status is 0
+0x05      unit[7:0], start[15:0], count[15:0]  0x85, status, samples if status is 0
 other     --                                   0xFF, 0x03
 ========= ==================================== =========================================
 
@@ -122,14 +126,22 @@ in one 256-word aligned block. A write request carries its ``count + 1``
 words, each as four bytes. A write is acknowledged when its burst has been
 written to the SDRAM.
 
+A trace read returns ``count + 1`` samples of trace unit ``unit`` (0 capture,
+1 memory, 2 core, 3 output) from record index ``start`` on, where index 0 is
+the oldest sample and 2047 the newest. Each sample is 9 bytes, bits 71:64
+first. ``count`` is the number of samples less one, and ``start + count``
+must not exceed 2047.
+
 ====== ============ ===================================================
 Status Name         Meaning
 ====== ============ ===================================================
 0x00   OK
 0x01   TIMEOUT      the domain did not answer (reset or stopped clock)
-0x02   BAD_ADDRESS  no such domain or register, or a burst crossing a block
+0x02   BAD_ADDRESS  no such domain or register, or a burst crossing a block,
+                    or no such trace unit or sample
 0x03   BAD_OPCODE   the byte was not an opcode
 0x04   PORT_CLOSED  the memory port was closed by a reset
+0x05   NOT_STOPPED  the trace unit is not stopped
 ====== ============ ===================================================
 
 A write's data bytes are always taken, so a rejected write never leaves the
@@ -139,8 +151,9 @@ Register map
 ------------
 
 Registers are 32 bits. Counters count up from 0, wrap, and take their
-domain's reset. Writes to read-only registers are ignored. A register address
-with no register answers BAD_ADDRESS.
+domain's reset. Writes to read-only registers are ignored, and write-only
+registers read as 0. A register address with no register answers BAD_ADDRESS.
+Reset values are hexadecimal.
 
 Host, domain 0
 ~~~~~~~~~~~~~~
@@ -154,6 +167,36 @@ Address Name        Type Reset     Meaning
 0x003   TIMEOUTS    RO   0         register timeouts
 0x004   SCRATCH     RW   0
 ======= =========== ==== ========= ==============================================
+
+Trace units, domain 0
+~~~~~~~~~~~~~~~~~~~~~
+
+Unit ``u`` (0 capture, 1 memory, 2 core, 3 output) has its registers at
+``0x100 + 0x10 * u`` plus the offset below. Like every host register, they take
+only the power-on reset.
+
+====== ================ ==== ===== ===============================================
+Offset Name             Type Reset Meaning
+====== ================ ==== ===== ===============================================
+0x0    TRACE_CONTROL    WO   --    bit 0 ARM, bit 1 STOP, each when written 1,
+                                   nothing when both are
+0x1    TRACE_STATUS     RO   0     bits 1:0 state (0 IDLE, 1 ARMED, 2 TRIGGERED,
+                                   3 STOPPED), bit 2 triggered, bits 5:4 stop cause
+                                   (0 record complete, 1 STOP, 2 domain reset,
+                                   3 clock stopped), bits 18:8 trigger index,
+                                   bits 31:20 samples held (0 to 2048)
+0x2    TRACE_PRETRIGGER RW   400   bits 10:0, ``PRE``
+0x4    TRACE_MASK0      RW   0     mask bits 31:0
+0x5    TRACE_MASK1      RW   0     mask bits 63:32
+0x6    TRACE_MASK2      RW   0     bits 7:0, mask bits 71:64
+0x8    TRACE_VALUE0     RW   0     value bits 31:0
+0x9    TRACE_VALUE1     RW   0     value bits 63:32
+0xA    TRACE_VALUE2     RW   0     bits 7:0, value bits 71:64
+====== ================ ==== ===== ===============================================
+
+Bit 2 of TRACE_STATUS is set from the trigger to the next ARM. Bits 5:4, 18:8
+and 31:20 are 0 unless the unit is STOPPED, and bits 18:8 only mean something
+when bit 2 is set. PRE, mask and value are taken at ARM.
 
 Capture, domain 1
 ~~~~~~~~~~~~~~~~~
@@ -202,6 +245,78 @@ Address Name           Type Reset Meaning
 
 ``mode`` is 0 for bypass, 1 for a full job and 2 for an intra job.
 
+Keyer, blender and graphics, domain 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= =============== ==== ====== ============================================
+Address Name            Type Reset  Meaning
+======= =============== ==== ====== ============================================
+0x100   KEY_CONTROL     RW   0      bit 0 luma key on, bit 1 chroma key on
+0x101   LUMA_KEY        RW   100000 bits 7:0 LKEY_LOW, 15:8 LKEY_HIGH,
+                                    23:16 LKEY_GAIN in sixteenths
+0x102   CHROMA_KEY      RW   0      bits 15:8 CKEY_CB, 7:0 CKEY_CR
+0x103   CHROMA_RADIUS   RW   0      bits 16:0 CKEY_RADIUS, the square of the
+                                    inner radius
+0x104   CHROMA_GAIN     RW   100    bits 11:0 CKEY_GAIN in 256ths
+0x105   VIDEO_ALPHA     RW   FF     bits 7:0
+0x200   BLEND_MATTE     RW   108080 ``{8'b0, Y, Cb, Cr}`` of the bottom layer
+0x201   GFX_CONTROL     RW   0      bit 0 graphics on, bit 1 plane
+0x202   GFX_ALPHA       RW   FF     bits 7:0
+0x203   PALETTE_ADDRESS RW   0      bits 7:0, entry of the next PALETTE_DATA
+0x204   PALETTE_DATA    WO   --     ``{alpha, Y, Cb, Cr}`` to the entry, then
+                                    PALETTE_ADDRESS steps
+======= =============== ==== ====== ============================================
+
+Every register here except PALETTE_ADDRESS and PALETTE_DATA is taken at each
+job start.
+
+Character window, domain 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ============= ==== ====== ====================================
+Address         Name          Type Reset  Meaning
+=============== ============= ==== ====== ====================================
+0x300           CHAR_CONTROL  RW   0      bit 0 characters on
+0x301           CHAR_ORIGIN   RW   0      bits 11:0 CHAR_X0, bit 0 always 0,
+                                          bits 26:16 CHAR_Y0
+0x302           CHAR_SIZE     RW   0      bits 7:0 CHAR_COLUMNS,
+                                          bits 23:16 CHAR_ROWS
+0x303           CHAR_ALPHA    RW   FF00   bits 15:8 foreground, 7:0 background
+0x304           CELL_ADDRESS  RW   0      bits 11:0, cell of the next CELL_DATA
+0x305           CELL_DATA     WO   --     bits 16:0 to the cell, then
+                                          CELL_ADDRESS steps
+0x306           FONT_ADDRESS  RW   0      bits 11:0, ``{code, row}`` of the next
+                                          FONT_DATA
+0x307           FONT_DATA     WO   --     bits 7:0 to the font row, then
+                                          FONT_ADDRESS steps
+0x310 to 0x31F  CHAR_COLOUR   RW   108080 ``{8'b0, Y, Cb, Cr}`` of colour index
+                0 to 15                   0 to 15
+=============== ============= ==== ====== ====================================
+
+CHAR_CONTROL, CHAR_ORIGIN, CHAR_SIZE and CHAR_ALPHA are taken at each job
+start. The colours and the RAMs change at once.
+
+I2C master, domain 3
+~~~~~~~~~~~~~~~~~~~~
+
+======= ============= ==== ===== ================================================
+Address Name          Type Reset Meaning
+======= ============= ==== ===== ================================================
+0x400   I2C_DIVIDER   RW   BA    bits 11:0, core clocks a quarter bit
+0x401   I2C_COMMAND   WO   --    bits 7:0 byte to write, bit 8 START, 9 WRITE,
+                                 10 READ, 11 NACK after the READ, 12 STOP
+0x402   I2C_STATUS    RO   0     bit 0 busy, 1 bus held, 2 ACK received,
+                                 3 arbitration lost, 4 bus error, 5 rejected,
+                                 6 recovered
+0x403   I2C_READ_DATA RO   0     bits 7:0, the last byte read
+0x404   I2C_ERRORS    RO   0     rejected commands, NACKs to a WRITE,
+                                 arbitration losses and bus errors
+======= ============= ==== ===== ================================================
+
+Bits 2 to 4 and 6 of I2C_STATUS describe the last accepted command and clear
+when the next one is accepted. Bit 5 is set by a rejected command and cleared
+when a command is accepted. I2C_DIVIDER is taken when a command is accepted.
+
 Output, domain 4
 ~~~~~~~~~~~~~~~~
 
@@ -242,4 +357,27 @@ Register access to a domain in reset   TIMEOUT, and the access never takes
                                        effect later.
 Soft reset of a domain mid-burst       The burst finishes on the SDRAM bus with
                                        reads dropped and writes masked.
+Layer RAM or colour write mid-frame    Order free per pixel. The entry changes at
+                                       once, so a frame can show old entries above
+                                       some point and new ones below it. A read
+                                       that meets the write of its entry on one
+                                       clock gets the new value. No RAM is
+                                       double-buffered, which keeps this cheap.
+Layer register written during a frame  Taken at the next job start, like
+                                       DI_THRESH.
+Graphics plane switched mid-frame      GFX_CONTROL is taken at job start, so the
+                                       frame in progress keeps its plane to its
+                                       last row.
+Host writes the shown graphics plane   Order free for each word, as for any SDRAM
+                                       word.
+TRACE_READ of a unit not stopped       Reply 0x85 0x05 (NOT_STOPPED), no samples. The unit
+                                       goes on recording.
+Trace settings written while armed     Taken at the next ARM.
+ARM with the unit's domain in reset    Dropped, and the unit stays as it was. The
+                                       same holds while its clock is stopped.
+I2C_COMMAND written while busy         Rejected. The running command goes on,
+                                       I2C_STATUS shows rejected and I2C_ERRORS
+                                       counts one.
+Core reset during an I2C transfer      Both lines are released at once. The next
+                                       START recovers the bus if SDA is held low.
 ====================================== ===========================================

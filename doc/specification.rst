@@ -33,22 +33,23 @@ Capture rounds each 10-bit sample to 8 bits and saturates it:
 ``s8 = min(254, max(1, (s10 + 2) >> 2))``. The output formatter extends each
 8-bit sample as ``s10 = s8 << 2`` and clamps every active sample to 0x004 to
 0x3FB, because codes outside that range are reserved for timing references.
-Capture's own range keeps 0x004 to 0x3F8 on the way through, so the clamp acts
-only on matte, palette and blended values.
+Capture's own range keeps 0x004 to 0x3F8 on the way through, and the blender
+clamps its output to the same range (see `Blender`_), so the clamp acts only on
+the output domain's matte.
 
 Capture FIFO word
 ~~~~~~~~~~~~~~~~~
 
 Capture hands the memory domain 34-bit words through the capture FIFO.
 
-======== ===== ==================================================
+========= ===== ==================================================
 Tag 33:32 Name  Data 31:0
-======== ===== ==================================================
-00       PIXEL pixel pair
-01       START ``{seq[15:0], 15'b0, parity}``
-10       END   ``{lines[11:0], 18'b0, progressive, error}``
-11       --    never sent
-======== ===== ==================================================
+========= ===== ==================================================
+00        PIXEL pixel pair
+01        START ``{seq[15:0], 15'b0, parity}``
+10        END   ``{lines[11:0], 18'b0, progressive, error}``
+11        --    never sent
+========= ===== ==================================================
 
 ``parity`` is the F bit of the field's TRS (0 for field 1, the top field).
 ``seq`` counts field starts since the capture domain left reset, starting at
@@ -401,6 +402,310 @@ that name (default 8).
 The rows leave the deinterlacer in frame order, 0 to ``V_ACTIVE - 1``, one
 pixel pair a clock at most.
 
+Graphics plane and character window
+-----------------------------------
+
+Frame rows leave the deinterlacer for the keyer, the keyer for the blender,
+and the blender for the frame writer. The blender takes pair ``x`` of frame
+row ``r`` together with the graphics and character pixels at the same place,
+so both layers are produced in step with the video, one pair a clock at most.
+
+Every alpha is 8 bits, 0 for transparent and 255 for opaque. Where an alpha
+scales another 8-bit value, the product is
+
+.. code-block:: text
+
+   a'          = a + (a >> 7)              0 to 256
+   scale(x, a) = (x * a' + 128) >> 8
+
+so ``scale(x, 255)`` is ``x`` and ``scale(x, 0)`` is 0. Each layer gives the
+blender, for every pair, the samples ``Y0``, ``Y1``, ``Cb`` and ``Cr`` and an
+alpha for each pixel. A layer that colours its two pixels separately forms the
+pair's Cb and Cr from the pixel colours ``c0`` and ``c1`` with this pair rule,
+where ``p0`` and ``p1`` are the pixels' own alphas before any global alpha:
+
+.. code-block:: text
+
+   c = c1                    if p0 == 0
+       c0                    if p0 != 0 and p1 == 0
+       (c0 + c1 + 1) >> 1    otherwise
+
+A transparent pixel therefore leaves the chroma of the visible pixel beside
+it untouched.
+
+Graphics plane
+~~~~~~~~~~~~~~
+
+Row ``r`` of graphics plane ``g`` starts at
+``GFX_BASE + g * GFX_PLANE_WORDS + r * GFX_STRIDE`` on channel A and holds
+``H_ACTIVE / 4`` words (480 at full size), packed as in
+`External memory map`_.
+
+- The core takes ``GFX_CONTROL`` and ``GFX_ALPHA`` at each job start. A plane
+  switch or an enable written during a job takes effect at the next job
+  start, and the job in progress keeps its plane to the last row.
+- When the plane is enabled, the fetcher reads rows 0 to ``V_ACTIVE - 1`` of
+  the selected plane through port 4 of channel A, each row as one burst for
+  each 256-word block it touches (256 and 224 words at full size).
+- The fetcher queues commands as long as the port takes them. The arbiter
+  grants a read only when the port's 512-word read FIFO has room for the whole
+  burst. That FIFO therefore holds the fetch ahead of the blender, and the
+  unit needs no line buffer of its own.
+- Word ``x >> 1`` of a row serves the even pair ``x`` and the odd pair after
+  it. The blender pops the word with the odd pair.
+- When the plane is disabled nothing is read and both pixel alphas are 0.
+- A job whose port 4 closes is abandoned like any other (see
+  `Deinterlacer jobs`_), and the fetcher drops its outstanding reads at the
+  far reset.
+
+The palette has 256 entries of 32 bits:
+
+===== ======
+Bits  Field
+===== ======
+31:24 alpha
+23:16 Y
+15:8  Cb
+7:0   Cr
+===== ======
+
+Pair ``x`` of a row has the palette index ``e`` for its even pixel and ``o``
+for its odd pixel. Its graphics layer is
+
+.. code-block:: text
+
+   Y0 = P[e].Y         a0 = scale(P[e].alpha, GFX_ALPHA)
+   Y1 = P[o].Y         a1 = scale(P[o].alpha, GFX_ALPHA)
+
+with Cb and Cr taken from ``P[e]`` and ``P[o]`` by the pair rule, using
+``P[e].alpha`` and ``P[o].alpha`` as the pixels' own alphas. The palette is
+held twice, in two 256 x 32 wrapper memories that every host write updates
+together, because the blender reads two entries a clock.
+
+Character window
+~~~~~~~~~~~~~~~~
+
+The character window is a grid of cells of 8 x 16 pixels. Its top-left pixel
+is (``CHAR_X0``, ``CHAR_Y0``), and it is ``CHAR_COLUMNS`` cells wide and
+``CHAR_ROWS`` cells high. Because ``CHAR_X0`` is even, both pixels of a pair
+always fall in one cell. Pixel ``x`` of frame row ``r`` is inside the window
+when
+
+.. code-block:: text
+
+   u = x - CHAR_X0      0 <= u < 8 * CHAR_COLUMNS
+   v = r - CHAR_Y0      0 <= v < 16 * CHAR_ROWS
+
+The part of a window that lies past the frame is not shown, and a window with
+no columns or no rows shows nothing.
+
+The cell RAM holds a 17-bit word for each cell, row by row with no gap:
+
+===== ==============================
+Bits  Field
+===== ==============================
+7:0   character code
+11:8  background colour index
+15:12 foreground colour index
+16    background clear
+===== ==============================
+
+The cell of a pixel is at address
+``((v >> 4) * CHAR_COLUMNS + (u >> 3)) mod 4096``. The unit forms it by
+adding ``CHAR_COLUMNS`` at each new cell row, without a multiplier. The RAM
+holds 4096 cells, enough for 80 x 50 or 128 x 32. The font RAM holds 16 rows
+of 8 bits for each of 256 codes, row ``v & 15`` of code ``c`` at address
+``{c, v[3:0]}``. Bit ``7 - (u & 7)`` of the row is 1 for a foreground pixel,
+so bit 7 is the leftmost pixel of a cell.
+
+============ ============================ ===========================================
+Pixel        Colour                       Alpha
+============ ============================ ===========================================
+foreground   ``CHAR_COLOUR`` of fg index  foreground byte of ``CHAR_ALPHA``
+background   ``CHAR_COLOUR`` of bg index  0 if background clear, else background byte of ``CHAR_ALPHA``
+outside      none                         0
+============ ============================ ===========================================
+
+Every alpha is 0 while the layer is disabled. The pixel alphas are also the
+pixels' own alphas for the pair rule. The sixteen colours ``CHAR_COLOUR0`` to
+``CHAR_COLOUR15`` are core registers of ``{Y, Cb, Cr}``, which give two reads
+a clock without a RAM. ``CHAR_CONTROL``, ``CHAR_ORIGIN``, ``CHAR_SIZE`` and
+``CHAR_ALPHA`` are taken at each job start. The colours act at once, like the
+RAMs.
+
+Layer memories
+~~~~~~~~~~~~~~
+
+The host writes the palette, font and cell RAMs through address and data
+register pairs in the core domain. A data write reaches the RAM on the next
+core clock and increments the address register, which wraps at the size of
+its memory. No RAM is read back by the host.
+
+- A write acts at once, also in mid-frame. A frame can then show old entries
+  above some point and new ones below it.
+- A write and a layer read of the same entry on one clock would give unknown
+  read data from the silicon memory. The layer therefore takes the written
+  value from the write port on that clock instead of the RAM output.
+- No reset clears these RAMs, and their contents are unknown after power-up.
+  The host must load every entry that an enabled layer can reach.
+
+================== ============= ========= === ==========
+Memory             Words x bits  Bits      EBR Block
+================== ============= ========= === ==========
+Palette, two       2 x 256 x 32  16,384    2   512 x 36
+Font               4096 x 8      32,768    2   2K x 9
+Cell RAM           4096 x 17     69,632    4   1K x 18
+Total                                      8
+================== ============= ========= === ==========
+
+The graphics plane and character layer use 8 of the 16 block RAMs that the
+requirements give them. The graphics fetch needs none, because it reads
+through the port 4 read FIFO.
+
+Keyer and blender
+-----------------
+
+Keyer
+~~~~~
+
+The keyer gives each pixel of the deinterlaced video an alpha, 0 where the
+video is keyed out and 255 where it stays. The luma key acts on each pixel,
+and the chroma key on the pair, whose two pixels share one Cb and one Cr.
+
+.. code-block:: text
+
+   d_i  = max(0, LKEY_LOW - Y_i, Y_i - LKEY_HIGH)          i = 0, 1
+   kl_i = min(255, (d_i * LKEY_GAIN + 8) >> 4)
+
+   d2   = (Cb - CKEY_CB)^2 + (Cr - CKEY_CR)^2              0 to 130,050
+   e    = max(0, d2 - CKEY_RADIUS)
+   kc   = min(255, (e * CKEY_GAIN + 128) >> 8)
+
+   k_i  = scale(kl_i, kc)
+   av_i = scale(k_i, VIDEO_ALPHA)
+
+A pixel whose luma lies from ``LKEY_LOW`` to ``LKEY_HIGH`` is keyed out, and
+its alpha rises outside that band with a slope of ``LKEY_GAIN / 16``. A pair
+whose chroma lies within the radius ``sqrt(CKEY_RADIUS)`` of the key colour is
+keyed out, and its alpha rises with the squared distance beyond it at
+``CKEY_GAIN / 256``. For example, a hard radius of 20 codes with a soft edge
+out to 30 is ``CKEY_RADIUS`` 400 and ``CKEY_GAIN`` 131 (255 x 256 / 500). A
+key that is off gives 255 in place of ``kl_i`` or ``kc``. The keyer registers
+are taken at each job start.
+
+Blender
+~~~~~~~
+
+The blender lays four layers over each other. From the bottom:
+
+===== ========== ================== ==========================================
+Layer Name       Colour             Pixel alpha
+===== ========== ================== ==========================================
+0     matte      ``BLEND_MATTE``    none
+1     video      deinterlaced pair  ``av_i`` from the keyer
+2     graphics   palette            ``scale(P.alpha, GFX_ALPHA)``, 0 when off
+3     characters character colours  from ``CHAR_ALPHA``, 0 outside or when off
+===== ========== ================== ==========================================
+
+Each upper layer goes over the result below it, sample by sample. ``Y0`` uses
+the layer's alpha of pixel 0, ``Y1`` that of pixel 1, and Cb and Cr the
+layer's chroma alpha ``(a0 + a1 + 1) >> 1``. For a top sample ``t``, a bottom
+sample ``b`` and an alpha ``a``:
+
+.. code-block:: text
+
+   blend(t, b, a) = (t * a' + b * (256 - a') + 128) >> 8
+
+   L0  = BLEND_MATTE, its Y for both pixels
+   L1  = blend(video, L0, video alpha)
+   L2  = blend(graphics, L1, graphics alpha)
+   L3  = blend(characters, L2, character alpha)
+   out = min(254, max(1, L3))
+
+An alpha of 0 gives ``b`` and 255 gives ``t`` exactly. The blender computes
+``b + (((t - b) * a' + 128) >> 8)`` with an arithmetic shift, which equals
+the form above for every input and needs one multiplier a sample.
+
+The clamp keeps every finished frame inside capture's range of 1 to 254. With
+both keys off, ``VIDEO_ALPHA`` at 255 and both upper layers off, which is the
+reset state, the blender passes the deinterlaced video unchanged.
+
+``BLEND_MATTE`` is a core register and forms the bottom of every blended
+frame. The output domain's ``MATTE`` is a separate register, and it is what
+the output shows when it has no frame to show (after an output reset, or
+while the input is lost with ``LOSS_MATTE`` set).
+
+Pipeline and multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keyer and blender are one pipeline of 27 core clocks from a pair's
+admission to its write into the output FIFO. That is the depth silicon
+carries at 74.25 MHz, and the FPGA runs the same pipeline at 54 MHz. Every
+multiplier has registered operands and a registered product (the input and
+output registers of MULT18X18D), and each difference, rounding or clamp
+between two multipliers has a register stage of its own.
+
+===== ==========================================================
+Clock Stage
+===== ==========================================================
+1     admission of the video pair, graphics word and window position
+2     luma distances, chroma differences, video minus matte
+3-4   luma gain and chroma square products
+5     ``kl_i``, sum of squares ``d2``
+6     ``e``
+7-8   chroma gain product
+9     ``kc``
+10-11 key combination products
+12    ``k_i``
+13-14 video alpha products
+15    ``av_i``, chroma alpha, ``a'``
+16-17 video over matte products
+18    ``L1``
+19    graphics minus ``L1``
+20-21 graphics products
+22    ``L2``
+23    characters minus ``L2``
+24-25 character products
+26    ``L3``
+27    clamp, output FIFO write
+===== ==========================================================
+
+The palette reads and graphics alpha products, and the cell and font reads,
+run beside clocks 2 to 18 and meet the video at clocks 19 and 23.
+
+The pipeline does not stall. A pair is admitted only when the deinterlacer
+offers it, its graphics word is at the head of the port 4 read FIFO (when the
+plane is enabled), and the pairs in flight and in the output FIFO number fewer
+than 512. The frame writer drains the output FIFO, a 512 x 32 wrapper memory
+in one block RAM. We use this credit rather than a stall, because a clock
+enable for the whole pipeline would fan out to every stage.
+
+Lanes 0 and 1 below are the two pixels of a pair, and the pair column holds
+the products of the shared chroma. A width marked s is signed.
+
+=================== ======================== ======== ====== ====== ==== =====
+Product             Operands                 Widths   Lane 0 Lane 1 Pair Total
+=================== ======================== ======== ====== ====== ==== =====
+Luma key gain       ``d_i x LKEY_GAIN``      8 x 8    1      1           2
+Chroma distance     Cb and Cr differences    9s x 9s                2    2
+Chroma key gain     ``e x CKEY_GAIN``        17 x 12                1    1
+Key combination     ``kl_i x kc'``           8 x 9    1      1           2
+Video alpha         ``k_i x VIDEO_ALPHA'``   8 x 9    1      1           2
+Video over matte    ``(t - b) x a'``         9s x 9   1      1      2    4
+Graphics over L1    ``(t - b) x a'``         9s x 9   1      1      2    4
+Characters over L2  ``(t - b) x a'``         9s x 9   1      1      2    4
+Keyer and blender                                                        21
+Graphics alpha      ``P.alpha x GFX_ALPHA'`` 8 x 9    1      1           2
+=================== ======================== ======== ====== ====== ==== =====
+
+The keyer and blender use 21 of the 44 MULT18X18D that the requirements give
+them, and the graphics unit uses 2 of its 6. The chroma alpha of a layer is a
+rounded mean and needs no product. Writing each blend as two products would
+raise the blender's 12 to 24 with no change in any result. We keep the one
+product and leave 23 and 4 multipliers unused. With the deinterlacer's 8, the
+core holds 31 of the 74 multipliers budgeted for its units. The keyer and
+blender use one of their 4 block RAMs, for the output FIFO.
+
 Triple buffer
 -------------
 
@@ -588,7 +893,11 @@ core        Its port bridges and message FIFOs close. The field writer keeps
             writing its field and sends DONE after the reopen. The triple-buffer
             owner abandons the WRITING buffer at the core's next REQUEST. The
             output repeats its last frame. The trace units and the presence
-            divider are not reset.
+            divider are not reset. The keyer, blender, graphics and
+            character registers return to their reset values, which turn the
+            layers off until the host sets them again, and the palette, font
+            and cell RAMs keep their contents. The I2C master releases both
+            lines at once and recovers the bus at its next START.
 output      The frame reader's bridge and the triple-buffer message FIFO
             close. The core continues its job and sends DONE after the reopen.
             The output shows the matte until the first DONE.
@@ -597,7 +906,9 @@ host        Every register access in flight is cancelled. Host memory ports
 =========== ===============================================================
 
 The trace units' control and status, and the capture presence divider, take
-only the power-on reset.
+only the power-on reset. A reset of the capture, memory, core or output domain
+stops that domain's trace unit if it is armed or triggered, and its samples
+stay readable.
 
 Register bus
 ------------
@@ -621,6 +932,313 @@ A slave only fails to answer while its domain is in reset or its clock is
 stopped. A write interrupted by the slave's reset is undone by that reset,
 because every register takes its own domain's reset.
 
+Trace units
+-----------
+
+A trace unit sits in each of the capture, memory, core and output domains,
+numbered like the ``SOFT_RESET`` bits: 0 capture, 1 memory, 2 core, 3 output.
+While armed it writes a 72-bit probe word on every clock of its domain into a
+ring of 2048 samples, and it stops a set number of samples after its
+trigger. The ring is
+2048 x 72 bits (147,456), eight block RAMs of 2K x 9 with the write port in
+the probed clock and the read port in the host clock. The four units use the
+32 block RAMs of their budget.
+
+A unit is IDLE, ARMED, TRIGGERED or STOPPED.
+
+- ``ARM`` moves an IDLE or STOPPED unit to ARMED. The unit takes the
+  pre-trigger position ``PRE`` and the trigger mask and value at that point,
+  so a change written later counts from the next ``ARM``.
+- An ARMED or TRIGGERED unit writes the probe word on every clock.
+- An ARMED unit triggers on the first clock where
+  ``((probe ^ VALUE) & MASK) == 0`` once at least ``PRE`` samples have been
+  written since ``ARM``. The sample of that clock is the trigger sample. A
+  mask of zero triggers as soon as ``PRE`` samples are in.
+- A TRIGGERED unit writes ``2047 - PRE`` more samples and stops.
+- ``STOP`` moves an ARMED or TRIGGERED unit to STOPPED, and so do a reset of
+  the unit's domain and a stop of its clock.
+
+The record has index 0 for the oldest sample and 2047 for the newest. Index
+``i`` is ring address ``(S + i) mod 2048``, where ``S`` is the address after
+the last sample written. A unit that stopped after its trigger holds 2048
+samples, with the trigger sample at index ``PRE``. A unit stopped early holds
+``n`` samples, those written since ``ARM`` up to 2048, at indices ``2048 - n``
+to 2047. If it had triggered, its trigger sample is at index 2047 less the
+samples written after it. The probe word is registered once in the unit, so a
+sample shows its signals one clock late.
+
+Resets and clock loss
+~~~~~~~~~~~~~~~~~~~~~
+
+The control and status of every unit take only the power-on reset, through a
+reset synchronizer of their own in the probed clock. A unit is stopped, with
+its samples kept, when its domain is reset or its clock stops.
+
+- The unit samples its domain's reset through a two-flop synchronizer and
+  stops on the first clock it sees it asserted. At most three samples are
+  written after the reset is asserted, and they show the domain in reset.
+- A heartbeat bit in the probed domain toggles every 16 clocks and takes only
+  the power-on reset. The host side declares the clock stopped after 64 host
+  clocks (1.07 us) with no edge of the synchronized heartbeat, against an edge
+  every 18 host clocks from the slowest domain. It then shows the unit as
+  STOPPED and takes ``S``, ``n`` and the trigger index, which cannot change
+  while the clock is stopped. That record stays until the next ``ARM``.
+- Capture is the only domain whose clock can stop without a power-on reset,
+  since the other clocks come from PLLs whose lock drives ``arst_n``. The loss
+  hold keeps capture in reset when its clock returns, so the unit writes at
+  most three samples before it stops. These overwrite indices 0 to 2 of the
+  kept record.
+- An ``ARM`` while the unit's domain is in reset or its clock is stopped is
+  dropped, and the unit stays as it was.
+
+Crossings
+~~~~~~~~~
+
+The trace registers are host registers in domain 0 (see the interface
+document) and need no register bus crossing.
+
+=================================== ========== ===========================================
+What crosses                        Direction  Method
+=================================== ========== ===========================================
+ARM and STOP, with PRE, MASK, VALUE host, unit request and acknowledge, settings held until the acknowledge
+running, triggered, stopped levels  unit, host two-flop synchronizer each
+``S``, ``n``, trigger index         unit, host held, taken only when stopped or after the clock-stop timeout
+heartbeat                           unit, host toggle, synchronized and edge-detected
+ring read port                      unit, host dual-clock RAM, read only while stopped
+=================================== ========== ===========================================
+
+The host side reports ARMED from an ``ARM`` write until its acknowledge
+returns, and then decodes the synchronized levels: STOPPED if stopped, else
+TRIGGERED if triggered, else ARMED if running, else IDLE. The unit raises its
+acknowledge one clock after its levels change, so the host never sees the old
+state after the acknowledge. The trigger reaches the host as the triggered
+level. Only ``ARM`` takes a unit out of STOPPED, and it comes through the same
+bridge as ``TRACE_READ``, so the ring does not change under a read except for
+the three samples after a clock return.
+
+Probe words
+~~~~~~~~~~~
+
+Capture, unit 0:
+
+===== ========================================================
+Bits  Signal
+===== ========================================================
+71:52 ``vin_data``
+51:18 ``fifo_wr_data``, tag and data of the capture FIFO word
+17    ``fifo_wr_en``
+16    ``fifo_full``
+15    ``fifo_open``
+14    ``locked``
+13    TRS word with bad protection bits
+12    short or long line
+11    field ended with ``error``
+10    word lost to a full FIFO
+9     field start
+8     ``presence_toggle``
+7:4   valid TRS, F, V, H of the Y word
+3:0   0
+===== ========================================================
+
+Memory, unit 1:
+
+===== ========================================================
+Bits  Signal
+===== ========================================================
+71:68 channel A ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``
+67:66 channel A ``ba``
+65:53 channel A ``addr``
+52:50 channel A port of the burst in progress
+49    channel A burst in progress
+48:45 channel B ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``
+44:43 channel B ``ba``
+42:30 channel B ``addr``
+29:28 channel B port of the burst in progress
+27    channel B burst in progress
+26:21 channel A ``port_open``, ports 5 to 0
+20:18 channel B ``port_open``, ports 2 to 0
+17    field writer pops the capture FIFO
+16    capture FIFO empty
+15:14 tag of the word at the capture FIFO head
+13    field writer sends a ring message
+12    field writer takes a GRANT
+11:9  field writer slot
+8     field writer holds a slot
+7     refresh on channel A
+6     refresh on channel B
+5     channel A initialised
+4     channel B initialised
+3:0   0
+===== ========================================================
+
+Core, unit 2:
+
+===== ========================================================
+Bits  Signal
+===== ========================================================
+71:40 blended pair written into the output FIFO
+39    output FIFO write
+38    frame writer takes a pair
+37    deinterlacer offers a pair
+36    blender admits a pair
+35:28 ``av_0`` at pipeline clock 15
+27:26 job mode
+25    job running
+24    ``job_start``
+23    ``job_done``
+22    ``job_abort``
+21:11 frame row of the admitted pair
+10    graphics word ready
+9     port 4 command taken
+8     admitted pair inside the character window
+7     ``i2c_scl_oe``
+6     ``i2c_sda_oe``
+5     SCL pin, synchronized
+4     SDA pin, synchronized
+3     input lost
+2     capture hold
+1     ring manager takes a message
+0     triple-buffer GRANT taken
+===== ========================================================
+
+Output, unit 3:
+
+===== ========================================================
+Bits  Signal
+===== ========================================================
+71:52 ``vout_pix0``
+51:32 ``vout_pix1``
+31:21 raster line, 1 to 1125
+20:10 clock within the line, 0 to 1099
+9     ``frame_start``
+8     ``frame_live``
+7     frame sent as matte
+6     word taken from the read FIFO
+5     underflow
+4     a buffer is shown
+3:2   index of the shown buffer
+1     input lost, synchronized
+0     ``port_open`` of channel B port 0
+===== ========================================================
+
+Host bridge
+-----------
+
+The host bridge reads request bytes from the USB FIFO into a 16-byte receive
+FIFO and sends reply bytes from a 16-byte transmit FIFO. On the USB bus a
+waiting reply byte goes ahead of reading. The packet machine handles one
+request at a time:
+
+1. OPCODE takes one byte. An unknown byte is answered 0xFF 0x03 at once, and
+   the next byte is read as an opcode.
+2. HEADER takes the fixed number of bytes that follow the opcode: 6 for 0x01,
+   0x03 and 0x04, 2 for 0x02 and 5 for 0x05.
+3. The request is then executed. A register access goes to the host's own
+   registers or through its domain's crossing (see `Register bus`_). A memory
+   write takes its ``count + 1`` words and waits for the write acknowledge of
+   the burst. A memory read fills a 256-word read buffer with the whole burst
+   before its reply starts, and the port does not wait for the USB side. A
+   trace read checks the unit and range and then reads the ring in the host
+   clock.
+4. REPLY pushes the reply and any data bytes into the transmit FIFO. The next
+   opcode is taken only after the last of them. Replies therefore leave in
+   request order and do not interleave.
+
+The host can send requests back to back, and they wait in the receive FIFO and
+the USB bridge. A packet has no length field. Its length follows from its
+opcode and, for a memory write, from its count, so a write whose target or
+count is out of range still takes all ``count + 1`` of its words (up to
+65,536) before it answers BAD_ADDRESS.
+
+The bridge has no byte timeout. A request cut short is completed by the bytes
+that follow it. A host that has lost its place sends zero bytes until a
+0xFF 0x03 reply comes back. The request that the zeros complete acts on the
+register or word that its received bytes address, and the host should read
+its settings back.
+
+The read buffer is 256 x 32 in one block RAM. With none in the I2C master, the
+host bridge, register bus, I2C and wrappers use one of their 2 block RAMs.
+
+I2C master
+----------
+
+The I2C master sets up the SDI chips from the core domain. It drives
+``i2c_scl_oe`` and ``i2c_sda_oe`` from flops and reads both pins through
+two-flop synchronizers. The host gives it one command at a time through
+``I2C_COMMAND``. A command holds any of a START, one byte (WRITE or READ) and
+a STOP, executed in that order.
+
+The master steps in quarters of a bit, each ``I2C_DIVIDER`` core clocks long.
+Whenever it releases SCL, the next quarter starts counting only once SCL reads
+high, so a target can stretch the clock.
+
+========= =============================== ====================================
+Sequence  SCL                             SDA
+========= =============================== ====================================
+bit       low in Q0 and Q1                set at the start of Q1
+          released in Q2 and Q3           sampled at the start of Q3
+START     low in Q0 and Q1 if bus held    released in Q0 to Q3
+          released in Q2 to Q5            pulled low at the start of Q4
+          pulled low after Q5
+STOP      low in Q0 and Q1                pulled low at the start of Q1
+          released in Q2 to Q5            released at the start of Q4
+                                          checked at the start of Q5
+========= =============================== ====================================
+
+Every setup and hold time of a START or STOP is then two quarters. The divider
+is a register, because the core clock is 54 MHz on the FPGA and 74.25 MHz in
+silicon.
+
+============== ================================ ================================
+Setting        54 MHz                           74.25 MHz
+============== ================================ ================================
+standard mode  135, 100.0 kHz, SCL low 5.0 us   186, 99.8 kHz, SCL low 5.0 us
+fast mode      36, 375 kHz, SCL low 1.33 us     49, 379 kHz, SCL low 1.32 us
+============== ================================ ================================
+
+Fast mode runs below 400 kHz because SCL is low for half of each bit and
+fast mode needs it low for at least 1.3 us. The reset value of 186 stays
+within standard mode on both clocks (72.6 kHz on the FPGA). A slow SCL edge
+lengthens its bit, since the high quarters count from the edge.
+
+Commands:
+
+- START is a repeated START when the master holds the bus. Otherwise the
+  master checks that SDA reads high at the end of Q3, and recovers the bus if
+  it does not (below).
+- WRITE sends bits 7:0 of the command, most significant first, and releases
+  SDA for the ninth bit. The ACK received bit of ``I2C_STATUS`` is set when
+  SDA reads low at that bit's sample.
+- READ releases SDA for eight bits and shifts the samples into
+  ``I2C_READ_DATA``, most significant first. It then pulls the ninth bit low
+  for ACK, or releases it for NACK when the command asks for one.
+- STOP ends the transfer, and the master no longer holds the bus.
+
+A command is rejected without any bus activity when the master is busy, when
+it asks for both WRITE and READ, or when it has a WRITE, READ or STOP without
+a START while the master does not hold the bus. A command with none of the
+four does nothing. Errors during a command:
+
+- A NACK to a WRITE. The command goes on with its STOP if it has one, and
+  otherwise the master keeps the bus.
+- Arbitration lost. The master released SDA for a WRITE data bit or at a
+  STOP, and read it low at the sample. It releases both lines at once, drops
+  the rest of the command and no longer holds the bus.
+- Bus error. SCL did not read high within 2^20 core clocks of its release
+  (19.4 ms at 54 MHz), or the bus recovery failed. Both lines are released
+  and the rest of the command is dropped.
+
+A rejection and each of these errors count once in ``I2C_ERRORS``. The status
+bits of the last accepted command stay until the next one is accepted.
+
+A core reset releases both lines at once, in the middle of a bit if need be,
+and the master then does not hold the bus. A target that was sending a 0 or an
+ACK keeps SDA low. When a START finds SDA low on a bus that the master does
+not hold, the master clocks up to nine bits with SDA released. After the first
+bit whose sample reads SDA high, it sends a STOP, runs the START again from
+Q0 and sets the recovered bit of ``I2C_STATUS``. If SDA is still low after
+nine bits, or does not rise at that STOP, the command ends with a bus error.
+
 Clocks
 ------
 
@@ -640,6 +1258,175 @@ PLL_SYS multiplies the 27 MHz reference by 20 and PLL_VID by 22. The divider
 wrapper gives the output logic its clock and exports that clock at the video
 port, so a silicon pin serializer takes its phase from it and pixel 0 always
 leaves first.
+
+Clock domain crossings
+----------------------
+
+Every signal that leaves one domain and is captured in another uses one of
+the methods below. The routed-delay check of the FPGA flow accepts exactly
+these pairs and methods and bounds every Gray pointer, FIFO storage word and
+handshake payload by the smaller of the two clock periods, for delay and for
+skew.
+
+================ ================================================ =====================================
+From, to         What crosses                                     Method
+================ ================================================ =====================================
+capture, memory  capture FIFO words                               dual-clock FIFO, Gray pointers
+memory, core     ring GRANT, read data of every core port         dual-clock FIFO, Gray pointers
+core, memory     ring NEED and DONE, commands and write data      dual-clock FIFO, Gray pointers
+memory, output   read data of port B0                             dual-clock FIFO, Gray pointers
+output, memory   frame reader commands                            dual-clock FIFO, Gray pointers
+core, output     triple-buffer REQUEST and DONE                   dual-clock FIFO, Gray pointers
+core, output     input loss level                                 two-flop synchronizer
+output, core     triple-buffer GRANT                              dual-clock FIFO, Gray pointers
+capture, core    presence toggle                                  two-flop synchronizer, edge detect
+core, capture    loss hold                                        reset synchronizer of capture
+host, memory     host port commands and write data                dual-clock FIFO, Gray pointers
+memory, host     host port read data and write acknowledges       dual-clock FIFO, Gray pointers
+host, any        register requests                                four-phase handshake, held payload
+any, host        register acknowledges with read data             four-phase handshake, held payload
+host, any        ``SOFT_RESET`` bits                              reset synchronizer of the domain
+reset pin, PLLs  power-on reset                                   reset synchronizer of each domain
+================ ================================================ =====================================
+
+Both sides of every dual-clock FIFO also exchange the clear handshake of
+`Dual-clock FIFO and its reset`_ through two-flop synchronizers. The trace
+units add the crossings listed in their own section.
+
+Derived sizes and margins
+-------------------------
+
+The figures below follow from the formats and rules above. Measured figures
+name the run that gave them.
+
+Bandwidth
+~~~~~~~~~
+
+Each channel moves 4 bytes a clock at 135 MHz, 540 MB/s raw. A burst of
+``n`` words holds the bus for ``n + 9`` clocks (ACTIVE and tRCD, CAS latency,
+PRECHARGE and tRP), so a 960-word line in bursts of 256, 256, 256 and 192
+words takes 996 clocks, 96 % of raw. Refresh every 768 clocks takes another
+1.2 %, which leaves about 513 MB/s for long bursts. The specification's
+budget is 70 % of raw, 378 MB/s a channel.
+
+=============================== ============== ======= =============== ========
+Stream                          Per frame (MB) Channel  at 20 frames/s  at 48
+=============================== ============== ======= =============== ========
+Capture, 60 fields or 30 frames                A        124.4           124.4
+Fields F0, F-1, F-2             6.22           A        124.4           298.6
+History read and write          1.04           A        20.7            49.8
+Graphics plane                  2.07           A        41.5            99.5
+Frame write                     4.15           B        82.9            199.1
+Output, 60 frames               4.15           B        248.8           248.8
+=============================== ============== ======= =============== ========
+
+At 20 processed frames a second channel A carries 311 MB/s and channel B
+332 MB/s, 58 % and 61 % of raw. The deinterlacer moves one pixel pair a core
+clock, so a 1080-row job takes at least 1,036,800 clocks, 19.2 ms at 54 MHz
+(52 frames a second) and 14.0 ms at the 74.25 MHz of silicon. The full-length
+simulation of 1080i60 reached 47.98 frames a second without the graphics
+plane (``runs/2026-12-21-sim-full``), which puts 473 MB/s on channel A, 92 %
+of what long bursts allow. With the graphics plane the core is bound by
+channel A first: the 513 MB/s of long bursts allow
+(513 - 124.4) / 9.33 = 41.6 frames a second, and the 70 % budget allows 27.
+Channel B at 48 frames a second carries 448 MB/s, 87 % of long-burst
+capacity, and the output has the highest priority on it.
+
+Real-time FIFOs
+~~~~~~~~~~~~~~~
+
+Port 0 waits at most 274 memory clocks (2.03 us) for a grant, one maximum
+burst of another port and one refresh (see `SDRAM controller`_). Every other
+port only sets the core's rate, and its FIFOs of 512 words hold two maximum
+bursts, so one burst can queue while the previous one drains.
+
+Capture writes one pixel pair every two capture clocks during active video,
+37.1 M words a second, and the field writer forwards the words to the write
+FIFO of port 0 at the memory clock. A burst is requested when its whole
+length is in that FIFO. In the worst case a 256-word burst then waits
+2.03 us, while 76 more words arrive, and drains at 135 M words a second,
+faster than capture fills.
+
+================================== ======= ======== =====================
+FIFO                               Words   Needed   Margin at peak rate
+================================== ======= ======== =====================
+Capture FIFO, 34 bits              512     a few    the writer keeps it empty
+Port A0 write FIFO                 512     332      180 words, 4.8 us
+Port B0 read FIFO                  1024    see text 352 words, 4.7 us
+================================== ======= ======== =====================
+
+The output takes one word an output clock during active video, 74.25 M
+words a second, and 960 words in every 1100-clock line. The frame reader
+requests a burst when the read FIFO has room for it, counting the words of
+bursts already requested, so the FIFO and the requests in flight together
+hold at least 1024 - 256 = 768 words. A new request then waits at most
+2.03 us for its grant, 6 more memory clocks for its first word and a few
+clocks in each FIFO crossing, about 2.15 us or 160 output clocks in all.
+The FIFO holds at least 768 - 256 = 512 words when the request is made, so
+at least 352 words are left when its data arrives.
+
+Pins
+~~~~
+
+=================== ===== =========================================================
+Port                Pins  Count
+=================== ===== =========================================================
+Video in            21    20 data, clock
+Video out           21    20 data, clock
+SDRAM, each         57    32 DQ, 13 address, 2 bank, 4 DQM, CS#, RAS#, CAS#, WE#, CKE, clock
+USB bridge          14    8 data, RXF#, TXE#, RD#, WR#, OE#, clock
+I2C                 2     SCL, SDA
+Reference, reset    2
+All                 174
+=================== ===== =========================================================
+
+The package bonds 205 user pins, so 31 are spare. The pin and bank plan in
+the pinout document places 23 pins on bank 0 (27 bonded), 23 on bank 1 (33),
+32 on bank 7 (32), 33 on bank 6 (33), 6 on bank 8 (13), 32 on bank 2 (34) and
+25 on bank 3 (33). The board rule of the specification puts the memories on
+the top and bottom edges and the video ports on the left and right. The
+bottom edge of the CABGA381 has only bank 8, with 13 bonded pins of which 7
+serve configuration, against the 57 of one memory, so the rule cannot hold on
+this package. We keep the package's figures and the part of the rule that
+matters electrically: the 1.8 V video ports and the 3.3 V memories never
+share a bank, and the two memories sit on opposite edges. The video ports
+take the top edge and the memories the left and right.
+
+RAMs and multipliers
+~~~~~~~~~~~~~~~~~~~~
+
+An EBR holds 18 Kbit, as 512 x 36, 1K x 18 or 2K x 9. A 512-word FIFO of up
+to 36 bits takes one block and a 1024-word FIFO of 32 bits two.
+
+================================= ===== ==== ====== ===== ====== ==========================================
+Unit of the requirements          Built RAMs Budget Mults Budget Blocks
+================================= ===== ==== ====== ===== ====== ==========================================
+Input capture and field writer    yes   2    8      0     0      capture FIFO, port A0 write FIFO
+SDRAM controllers and arbiters    yes   9    16     0     0      port FIFOs of A1, A2, A3, A5, B1, B2
+Deinterlacer                      yes   18   24     8     24     eight line buffers, two history buffers
+Graphics plane, character layer   no    9    16     2     6      palette twice, font, cell RAM, port A4 read FIFO
+Keyer and four-layer blender      no    1    4      21    44     output FIFO
+Frame-rate converter and output   yes   2    16     0     8      port B0 read FIFO of 1024 words
+Trace units, four                 no    32   32     0     0      2048 x 72 bits each
+Host bridge, register bus, I2C    yes   1    2      0     0      read buffer of a block read
+All                                     74   118    31    82
+================================= ===== ==== ====== ===== ====== ==========================================
+
+The built units use 32 EBR and 8 MULT18X18D in the full-size run
+(``runs/2026-12-21-fullsize``), and the deinterlacer alone 18 EBR and 8
+MULT18X18D (``runs/2026-12-21-ooc``). The real-time FIFOs of ports A0 and B0
+are counted with their clients, the port A4 read FIFO with the graphics
+plane, which uses it as its line buffer, and every other port FIFO with the
+controllers, at whose end of the crossing it sits. The
+deinterlacer buffers three lines of F0, three of F-1 and two of F-2, each of
+960 words in two blocks as 1K x 18, and two history lines of 240 words in
+one block each. The eight multipliers are
+the weave and interpolation mix of the four samples of a pair in each of two
+lanes, against a budget of 24 that the specified arithmetic does not need.
+The figures of the units not yet built are derived in their own sections. The whole subsystem
+then needs 74 of the 118 block RAMs and 31 of the 82 multipliers of the
+requirements. Every unit fits its own budget, so no budget is moved between
+units.
 
 Parameters
 ----------
@@ -681,3 +1468,8 @@ reason given.
   `Input loss and relock`_). Capture is writing again within two field
   periods, and the complete frame follows up to 3.96 field periods after the
   clock returns.
+- The ARM and STOP requests of a trace unit cross from the host in a request
+  and acknowledge handshake with the trigger settings as held payload, and a
+  heartbeat toggle crosses back like the capture presence toggle. The
+  architecture's crossing table lists only the trace RAM and status. The
+  heartbeat lets the host stop a unit whose clock has stopped.

@@ -59,7 +59,8 @@ reruns only when an input changes.
 ## Status
 
 Figures are from commit 13a6ebc (the RTL of 0473ff8) unless a row says
-otherwise. The run records are in `runs/`.
+otherwise. The run records are in `runs/`. The full-size run was repeated on
+a fresh clone of 19ab34d, which has the same RTL, with identical figures.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
@@ -100,6 +101,15 @@ Not yet built:
 - I2C master. Its pins are placed and released (`i2c_scl_oe`, `i2c_sda_oe`
   tied low).
 - The four trace units, so design review finding R13 has no covering test.
+  The host bridge answers the specified `TRACE_READ` opcode (0x05) with
+  BAD_OPCODE until they exist.
+- The reference model stops at the deinterlacer output. The keyer and
+  blender arithmetic of the specification is not in it yet. With every layer
+  register at its reset value the specified blender passes the video
+  unchanged, so the model's frames are what the finished design must write in
+  that state.
+- The testbench cases of these units are planned in `tb/README.md` and not
+  yet written.
 - Region constraints. nextpnr-ecp5 reads none from the LPF, and the flow does
   not yet set them another way, so the placement is one band across the
   middle of the device instead of the floorplan of the architecture. Every

@@ -70,6 +70,30 @@ The history valid flags follow the specification's rules in the testbench. They 
 
 Each scenario fails its cases on any model or decoder error, and on any `$error` from the design. A timed-out wait, a missing binary, a crash or a run without case lines is a failed case.
 
+## Cases for the units not yet built
+
+The keyer and blender, the graphics plane and character layer, the I2C
+master and the trace units are specified but not built. Their cases are
+planned below and are written with the units. The reference model then grows
+the keyer and blender arithmetic of the specification, and the testbench an
+I2C target model.
+
+| Case | What it must show |
+|---|---|
+| blend_reset_passthrough | with every layer register at its reset value, the job frames equal the deinterlacer's output |
+| luma_key_band, chroma_key_radius | alphas at both edges of the band and of the radius, against the reference model |
+| gfx_palette_pair_rule | a pair with one transparent pixel keeps the visible pixel's chroma |
+| gfx_plane_switch_midjob | a GFX_CONTROL write during a job takes effect at the next job start |
+| layer_ram_write_midframe | a palette write on the clock of a read of the same entry gives the new value on both wrapper sets |
+| char_window_edges | a window at each frame edge and partly outside it, cell and font addressing |
+| i2c_write_read | START, WRITE, READ with ACK and NACK, STOP against the target model, with clock stretching |
+| i2c_busy_rejected | a command written while busy is rejected and counted in I2C_ERRORS |
+| i2c_core_reset_recovery | a core reset while the target holds SDA low, recovered at the next START |
+| trace_capture_survives_loss | the capture unit stops when the clock stops and its record stays readable through the loss hold and the relock |
+| trace_stop_on_domain_reset | a SOFT_RESET of each domain stops its unit, and the samples before it read back |
+| trace_read_not_stopped | TRACE_READ of an armed unit answers NOT_STOPPED and the unit keeps recording |
+| trace_pretrigger | the trigger sample lands at index PRE of the record |
+
 ## Checking the checks
 
 `planted_decoder_fault_caught` runs the p30 scenario with `+plant_decoder_fault`, which flips one luma bit of one active sample in frame 8 before the decoder sees it. The case passes only if that run fails with a CRC error on Y and a frame that matches no job. The report of such a run reads

@@ -6,6 +6,8 @@
 
 Every clock meets its target with positive hold slack on all four seeds, every seed was packed by ecppack, and the crossing check finds 154 crossings within their bounds on each. The local changes of this run were two run notes and the README, none of them an input of the flow. This is the run that closes the memory clock, whose steps are recorded in `runs/2026-12-21-memclock`.
 
+The run was repeated as `make fullsize RUN_NAME=fullsize-clean` on a fresh clone of commit 19ab34d with an empty `build/`. It took 9 minutes, and every figure below, every crossing report and every placement picture came out identical, so the record was not kept twice.
+
 The design holds the main path only: capture, the field writer, both SDRAM channels, the deinterlacer, the frame writer, the output path and the host bridge. The graphics plane and character layer, the keyer and blender, the I2C master and the trace units are not built, so about a fifth of the LUTs are used.
 
 Not checked in this run:
