@@ -317,6 +317,12 @@ Ring manager:
   whose ``seq`` and ``ord`` both look adjacent. An advance clears the current-epoch flag of every slot. On the last
   event every READY slot also becomes FREE, since the memory domain may have
   been reset in the middle of writing them.
+- The manager and the job sequencer share one state machine that handles
+  one event at a time, to its end, in this order of priority: input loss, a
+  far reset, a job's end or abandonment, a message, a job start. An event
+  reads the table only after the previous event has written it, so no update
+  works on a stale copy. The ownership model makes each event one step for
+  that reason, and no model of the manager's pipeline is needed.
 - Messages whose reserved bits are not zero are dropped unanswered.
 - An abandoned job frees every READY and HELD slot and clears both history
   flags, because the core ports close under a job only on a memory reset.
