@@ -69,7 +69,7 @@ a fresh clone of 19ab34d, which has the same RTL, with identical figures.
 | Wrapper sets give bit-identical output | equal hashes over 60 frames, divider in both phases | yes | `wrapper_equivalence_phase0`, `_phase1` |
 | Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` |
 | Reference model | 34 passed, 0 failed | yes | `make -C ref test` |
-| Unit suites on every raster and seed | deinterlacer 318 passed over five rasters (32 x 8 to 1920 x 16) and three seeds, other suites as in CI | yes | `make unit-full` on a fresh clone of 19ab34d |
+| Unit suites on every raster and seed | deinterlacer 318 passed over five rasters (32 x 8 to 1920 x 16) and three seeds, other suites as in CI | yes | `make unit-full` on a fresh clone of 19ab34d, with the 64 x 16 raster run again alone after its build was interrupted |
 | Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` on 0473ff8 |
 | Capture 74.25 MHz | 136.9 to 148.5 MHz, four seeds | yes | `runs/2026-12-21-fullsize` |
 | Core 54 MHz | 88.7 to 92.6 MHz, four seeds | yes | same |
