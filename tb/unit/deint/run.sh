@@ -29,7 +29,9 @@ for size in $sizes; do
   rm -rf "$dir/obj"
   mkdir -p "$dir"
 
-  if ! verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+  # Loops over whole test pictures stay rolled. Unrolled at the small rasters
+  # they made the 64 x 16 build take 18 minutes instead of 30 seconds.
+  if ! verilator --binary --timing -j 0 --unroll-count 8 -Wno-fatal -Wno-lint -Wno-style \
       -GH_ACTIVE="$h" -GV_ACTIVE="$v" --top-module tb_deint -Mdir "$dir/obj" -o tb_deint \
       "$wrap/vpu_ram_dp.sv" \
       "$rtl"/deint_fifo.sv "$rtl"/deint_reader.sv \
