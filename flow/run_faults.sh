@@ -57,12 +57,26 @@ failures() {
   grep -E "FAIL|^check_[a-z]+: " "$1" | grep -v -E ": (PASS|FAIL: [0-9]+ )" | sed -E 's/\([^)]*\)//g' | sort -u || true
 }
 
-# BASELINE
+# BASELINE AND PLANTED FAULTS
+# The unchanged tree and every planted copy run side by side. The baseline
+# is judged before any row is reported.
 copy_tree "$work/baseline"
 for check in $checks; do
   run_check "$work/baseline" "$check" "$work/baseline-$check.log" &
   eval "baseline_$check=$!"
 done
+
+while IFS=$'\t' read -r row check state; do
+  [ "$state" = active ] || continue
+  copy_tree "$work/row-$row"
+  python3 flow/plant_faults.py --table "$table" apply "$row" "$work/row-$row" > "$work/row-$row.fault"
+  (
+    result=0
+    run_check "$work/row-$row" "$check" "$work/row-$row.log" || result=$?
+    echo "$result" > "$work/row-$row.result"
+  ) &
+done <<< "$rows"
+
 status=0
 for check in $checks; do
   pid=baseline_$check
@@ -76,20 +90,8 @@ for check in $checks; do
   fi
   failures "$work/baseline-$check.log" > "$work/baseline-$check.failures"
 done
-[ $status = 0 ] || exit 1
-
-# PLANTED FAULTS
-while IFS=$'\t' read -r row check state; do
-  [ "$state" = active ] || continue
-  copy_tree "$work/row-$row"
-  python3 flow/plant_faults.py --table "$table" apply "$row" "$work/row-$row" > "$work/row-$row.fault"
-  (
-    result=0
-    run_check "$work/row-$row" "$check" "$work/row-$row.log" || result=$?
-    echo "$result" > "$work/row-$row.result"
-  ) &
-done <<< "$rows"
 wait
+[ $status = 0 ] || exit 1
 
 # REPORT
 caught=0

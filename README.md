@@ -64,13 +64,13 @@ a fresh clone of 19ab34d, which has the same RTL, with identical figures.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
-| CI (`make ci`) on a fresh clone | passed in 12 min 18 s | yes | `.ci/run` on 0473ff8 |
-| Top-level testbench, both wrapper sets, short frames | 167 passed, 0 failed | yes | `make test` |
+| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 21 min 30 s | within the 180-minute limit, 1.5 min over the 20-minute aim | `.ci/run` on 88ed539 |
+| Top-level testbench, both wrapper sets, short frames | 167 passed, 0 failed | yes | `make test` in CI on 88ed539 |
 | Wrapper sets give bit-identical output | equal hashes over 60 frames, divider in both phases | yes | `wrapper_equivalence_phase0`, `_phase1` |
-| Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` |
-| Reference model | 34 passed, 0 failed | yes | `make -C ref test` |
+| Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` in CI on 88ed539 |
+| Reference model | 34 passed, 0 failed | yes | `make -C ref test` in CI on 88ed539 |
 | Unit suites on every raster and seed | deinterlacer 318 passed over five rasters (32 x 8 to 1920 x 16) and three seeds, other suites as in CI | yes | `make unit-full` on a fresh clone of 19ab34d, with the 64 x 16 raster run again alone after its build was interrupted |
-| Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` on 0473ff8 |
+| Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` in CI on 88ed539 |
 | Capture 74.25 MHz | 136.9 to 148.5 MHz, four seeds | yes | `runs/2026-12-21-fullsize` |
 | Core 54 MHz | 88.7 to 92.6 MHz, four seeds | yes | same |
 | Memory 135 MHz | 142.3 to 145.2 MHz, four seeds | yes | same |
@@ -123,6 +123,10 @@ Missed targets:
   the first complete frame came 3.23 field periods after the return in
   `loss_midline_p30` (3.96 at worst). The specification records the
   arithmetic.
+- CI time. `.ci/run` took 21 min 30 s on 88ed539 against an aim of 20
+  minutes. Its two longest steps were the place and route of the checks and
+  that of the planted crossing fault, which then ran one after the other
+  because the faults waited for their baseline. They now run side by side.
 - Out-of-context target of the field writer group: 178.3 MHz on seed 3
   against 180 MHz (181.9 and 181.6 on seeds 1 and 2). The memory clock meets
   in the full design on all four seeds.
