@@ -64,13 +64,13 @@ a fresh clone of 19ab34d, which has the same RTL, with identical figures.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
-| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 21 min 30 s | within the 180-minute limit, 1.5 min over the 20-minute aim | `.ci/run` on 88ed539 |
-| Top-level testbench, both wrapper sets, short frames | 167 passed, 0 failed | yes | `make test` in CI on 88ed539 |
+| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 16 min 22 s | yes | `.ci/run` on a921eea |
+| Top-level testbench, both wrapper sets, short frames | 167 passed, 0 failed | yes | `make test` in CI on a921eea |
 | Wrapper sets give bit-identical output | equal hashes over 60 frames, divider in both phases | yes | `wrapper_equivalence_phase0`, `_phase1` |
-| Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` in CI on 88ed539 |
-| Reference model | 34 passed, 0 failed | yes | `make -C ref test` in CI on 88ed539 |
+| Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` in CI on a921eea |
+| Reference model | 34 passed, 0 failed | yes | `make -C ref test` in CI on a921eea |
 | Unit suites on every raster and seed | deinterlacer 318 passed over five rasters (32 x 8 to 1920 x 16) and three seeds, other suites as in CI | yes | `make unit-full` on a fresh clone of 19ab34d, with the 64 x 16 raster run again alone after its build was interrupted |
-| Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` in CI on 88ed539 |
+| Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` in CI on a921eea |
 | Capture 74.25 MHz | 136.9 to 148.5 MHz, four seeds | yes | `runs/2026-12-21-fullsize` |
 | Core 54 MHz | 88.7 to 92.6 MHz, four seeds | yes | same |
 | Memory 135 MHz | 142.3 to 145.2 MHz, four seeds | yes | same |
@@ -84,9 +84,9 @@ a fresh clone of 19ab34d, which has the same RTL, with identical figures.
 | Core at least 20 frames a second, 1080i60 | 47.98 frames/s over one second | yes | `runs/2026-12-21-sim-full` |
 | Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
 | Line coverage of the RTL by the testbench, 90 % | 95.2 % (2002 of 2104 lines) | yes | `tb/coverage/run.sh` |
-| Smoke case on the synthesized netlist | 5 cases pass | yes | `tb/gls/run.sh` |
-| Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases | yes | `tb/xcheck/run.sh` |
-| Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model` |
+| Smoke case on the synthesized netlist | 5 cases pass | yes | `tb/gls/run.sh`, repeated on a fresh clone of 88ed539 |
+| Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases | yes | `tb/xcheck/run.sh`, repeated on a fresh clone of 88ed539 |
+| Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model`, repeated with `make model` on a fresh clone of 88ed539 |
 | Resources of the main path | 16,029 LUT4 and carry halves, 13,441 FF, 32 DP16KD, 8 MULT18X18D, 2 PLL | | `runs/2026-12-21-fullsize` |
 
 ## Known issues
@@ -123,10 +123,6 @@ Missed targets:
   the first complete frame came 3.23 field periods after the return in
   `loss_midline_p30` (3.96 at worst). The specification records the
   arithmetic.
-- CI time. `.ci/run` took 21 min 30 s on 88ed539 against an aim of 20
-  minutes. Its two longest steps were the place and route of the checks and
-  that of the planted crossing fault, which then ran one after the other
-  because the faults waited for their baseline. They now run side by side.
 - Out-of-context target of the field writer group: 178.3 MHz on seed 3
   against 180 MHz (181.9 and 181.6 on seeds 1 and 2). The memory clock meets
   in the full design on all four seeds.

@@ -95,7 +95,7 @@ Testbench case: soft reset of the memory domain with the writer idle, then check
 
 ## Why the owners need no cycle model
 
-The specification gives each owner's answer as a function of its table and the message, in arrival order, and it states no pipeline, stall or bypass for either owner. A cycle model would have to invent those. The models therefore make every table update one step: a message with its answer, a job start, a job end, and a frame start. The RTL is correct against these models when it keeps that order, so each update must see the table as the previous update left it (by a bypass from the write stage or a one-clock stall), and a job start or frame start in the same clock as a message must be ordered before or after it, never merged. The job sequencer and the ring manager share the ring table, and the frame start and the message port share the triple-buffer table, so these are the places where the RTL needs an assertion.
+The specification gives each owner's answer as a function of its table and the message, in arrival order, and it states no pipeline, stall or bypass for either owner. A cycle model would have to invent those. The models therefore make every table update one step: a message with its answer, a job start, a job end, and a frame start. The RTL is correct against these models when it keeps that order, so each update must see the table as the previous update left it (by a bypass from the write stage or a one-clock stall), and a job start or frame start in the same clock as a message must be ordered before or after it, never merged. The job sequencer and the ring manager share the ring table, and the frame start and the message port share the triple-buffer table. In the RTL the ring manager and the job sequencer are one state machine in `core_ctrl.sv` that handles one event at a time, and the triple-buffer owner takes no message on the clock of a frame start, so both orders hold by construction rather than by an assertion.
 
 ## Unchecked
 
