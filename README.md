@@ -83,7 +83,7 @@ a fresh clone of 19ab34d, which has the same RTL, with identical figures.
 | Units out of context, a third above their clock | five units met, the field writer group met on two seeds of three | partly | `runs/2026-12-21-ooc` |
 | Core at least 20 frames a second, 1080i60 | 47.98 frames/s over one second | yes | `runs/2026-12-21-sim-full` |
 | Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
-| Line coverage of the RTL by the testbench, 90 % | 95.2 % (2002 of 2104 lines) | yes | `tb/coverage/run.sh` |
+| Line coverage of the RTL by the testbench, 90 % | 95.2 % (2002 of 2104 lines) | yes | `tb/coverage/run.sh`, repeated on a fresh clone of a921eea |
 | Smoke case on the synthesized netlist | 5 cases pass | yes | `tb/gls/run.sh`, repeated on a fresh clone of 88ed539 |
 | Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases | yes | `tb/xcheck/run.sh`, repeated on a fresh clone of 88ed539 |
 | Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model`, repeated with `make model` on a fresh clone of 88ed539 |
