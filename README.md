@@ -125,7 +125,14 @@ Missed targets:
   arithmetic.
 - Out-of-context target of the field writer group: 178.3 MHz on seed 3
   against 180 MHz (181.9 and 181.6 on seeds 1 and 2). The memory clock meets
-  in the full design on all four seeds.
+  in the full design on all four seeds. The worst path, read again on a fresh
+  clone of a921eea, is the head fetch of the port's write FIFO: the
+  synchronized write pointer is compared with the fetch pointer, gated by the
+  open flag and the pop, and the result enables the 32 head registers (five
+  LUT levels, 4.3 ns of its 5.6 ns in routing). A compare registered against
+  the next fetch pointer would remove two levels, but every dual-clock FIFO
+  shares this logic, so the change is left for a run that repeats every
+  suite and the full-size flow.
 
 Weaknesses:
 
