@@ -169,9 +169,25 @@ module vpu_dcfifo #(
       logic [WIDTH-1:0] head;
       logic             ram_valid;   // the RAM output holds a word for the head
       logic             advance;     // RAM output word moves to the head
+      logic [AW:0]      fetch_gray_next;
+      logic             more;        // a word is written beyond the fetch pointer
 
       assign advance = ram_valid && (!head_valid || pop);
-      assign fetch   = r_open && fetch_gray != wgray_seen && (!ram_valid || advance);
+      assign fetch   = more && (!ram_valid || advance);
+
+      // The fetch compare is registered, so the fetch enable that drives the
+      // whole head register starts from a flop. It is taken against the
+      // pointer that the fetch of this clock leaves, and against a write
+      // pointer that can only have moved on since, so it never claims a word
+      // that is not there. A new word is fetched one clock later.
+      always_ff @(posedge rclk)
+        if (r_clear) fetch_gray_next <= to_gray((AW + 1)'(1));
+        else if (fetch) fetch_gray_next <= to_gray(fetch_bin + (AW + 1)'(2));
+
+      always_ff @(posedge rclk)
+        if (!r_open) more <= 1'b0;
+        else if (fetch) more <= fetch_gray_next != wgray_seen;
+        else more <= fetch_gray != wgray_seen;
 
       always_ff @(posedge rclk)
         if (r_clear) begin
