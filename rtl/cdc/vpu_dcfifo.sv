@@ -38,8 +38,9 @@ module vpu_dcfifo #(
     return value ^ (value >> 1);
   endfunction
 
-  // Each bit is its own XOR reduction, so synthesis builds shallow trees
-  // rather than one ripple chain through every bit.
+  // Each bit is its own XOR reduction. The mapper can still share them into
+  // a ripple through every bit where it sees slack, so keep this decode off
+  // paths that also carry other logic.
   function automatic logic [AW:0] from_gray(input logic [AW:0] gray);
     logic [AW:0] value;
     for (int i = 0; i <= AW; i++)

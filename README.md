@@ -58,36 +58,37 @@ reruns only when an input changes.
 
 ## Status
 
-Figures are from commit 13a6ebc (the RTL of 0473ff8) unless a row says
-otherwise. The run records are in `runs/`. The full-size run was repeated on
-a fresh clone of 19ab34d, which has the same RTL, with identical figures.
+Figures are from commit 3fafbab, whose RTL differs from the current tree
+only in one comment, unless a row says otherwise. The run records are in `runs/`. Earlier figures of the RTL
+before the write FIFO's head-fetch change are kept in
+`runs/2026-12-21-fullsize`.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
-| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 16 min 22 s | yes | `.ci/run` on a921eea |
-| Top-level testbench, both wrapper sets, short frames | 167 passed, 0 failed | yes | `make test` in CI on a921eea |
+| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 19 min 15 s beside a full-size run and a full-length simulation, 16 min 22 s alone on a921eea | yes | `.ci/run` on 3fafbab |
+| Top-level testbench, both wrapper sets, short frames | 167 passed, 0 failed | yes | `make test` in CI on 3fafbab |
 | Wrapper sets give bit-identical output | equal hashes over 60 frames, divider in both phases | yes | `wrapper_equivalence_phase0`, `_phase1` |
-| Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` in CI on a921eea |
-| Reference model | 34 passed, 0 failed | yes | `make -C ref test` in CI on a921eea |
-| Unit suites on every raster and seed | deinterlacer 318 passed over five rasters (32 x 8 to 1920 x 16) and three seeds, other suites as in CI | yes | `make unit-full` on a fresh clone of 19ab34d, with the 64 x 16 raster run again alone after its build was interrupted |
-| Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` in CI on a921eea |
-| Capture 74.25 MHz | 136.9 to 148.5 MHz, four seeds | yes | `runs/2026-12-21-fullsize` |
-| Core 54 MHz | 88.7 to 92.6 MHz, four seeds | yes | same |
-| Memory 135 MHz | 142.3 to 145.2 MHz, four seeds | yes | same |
-| Output 74.25 MHz | 99.7 to 109.9 MHz, four seeds | yes | same |
-| Host 60 MHz | 97.2 to 106.4 MHz, four seeds | yes | same |
+| Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` in CI on 3fafbab |
+| Reference model | 34 passed, 0 failed | yes | `make -C ref test` in CI on 3fafbab |
+| Unit suites on every raster and seed | deinterlacer 318 passed over five rasters (32 x 8 to 1920 x 16) and three seeds, other suites as in CI | yes | `make unit-full` on a fresh clone of 19ab34d, with the 64 x 16 raster run again alone after its build was interrupted. The deinterlacer suite's sources have not changed since |
+| Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` in CI on 3fafbab |
+| Capture 74.25 MHz | 133.4 to 140.4 MHz, four seeds | yes | `runs/2026-12-21-fullsize-headfetch` |
+| Core 54 MHz | 87.7 to 92.8 MHz, four seeds | yes | same |
+| Memory 135 MHz | 135.8 to 144.2 MHz, four seeds | yes, by 0.6 % on seed 3 | same |
+| Output 74.25 MHz | 106.0 to 110.4 MHz, four seeds | yes | same |
+| Host 60 MHz | 91.8 to 102.9 MHz, four seeds | yes | same |
 | Hold on every clock | worst 0.201 ns, four seeds | yes, without clock skew | same |
 | Every crossing synchronized and bounded | 154 crossings, 0 failures, four seeds | yes | same |
 | Bitstream | packed on all four seeds | yes | same |
 | Every port on its pin and I/O standard | 174 of 205 pins, `check_constraints` passes | yes | `make checks` |
-| Units out of context, a third above their clock | five units met, the field writer group met on two seeds of three | partly | `runs/2026-12-21-ooc` |
-| Core at least 20 frames a second, 1080i60 | 47.98 frames/s over one second | yes | `runs/2026-12-21-sim-full` |
+| Units out of context, a third above their clock | all six units met, the field writer group at 183.4 to 184.5 MHz against 180 | yes | `make ooc` on 3fafbab, `runs/2026-12-21-ooc` |
+| Core at least 20 frames a second, 1080i60 | 47.98 frames/s over one second | yes | `runs/2026-12-21-sim-full`, repeated on 3fafbab |
 | Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
-| Line coverage of the RTL by the testbench, 90 % | 95.2 % (2002 of 2104 lines) | yes | `tb/coverage/run.sh`, repeated on a fresh clone of a921eea |
-| Smoke case on the synthesized netlist | 5 cases pass | yes | `tb/gls/run.sh`, repeated on a fresh clone of 88ed539 |
-| Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases | yes | `tb/xcheck/run.sh`, repeated on a fresh clone of 88ed539 |
+| Line coverage of the RTL by the testbench, 90 % | 95.2 % (2009 of 2111 lines) | yes | `tb/coverage/run.sh` on a fresh clone of 3fafbab |
+| Smoke case on the synthesized netlist | 5 cases pass | yes | `tb/gls/run.sh` on a fresh clone of 3fafbab |
+| Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases | yes | `tb/xcheck/run.sh` on a fresh clone of 3fafbab |
 | Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model`, repeated with `make model` on a fresh clone of 88ed539 |
-| Resources of the main path | 16,029 LUT4 and carry halves, 13,441 FF, 32 DP16KD, 8 MULT18X18D, 2 PLL | | `runs/2026-12-21-fullsize` |
+| Resources of the main path | 16,209 LUT4 and carry halves, 13,496 FF, 32 DP16KD, 8 MULT18X18D, 2 PLL | | `runs/2026-12-21-fullsize-headfetch` |
 
 ## Known issues
 
@@ -123,18 +124,16 @@ Missed targets:
   the first complete frame came 3.23 field periods after the return in
   `loss_midline_p30` (3.96 at worst). The specification records the
   arithmetic.
-- Out-of-context target of the field writer group: 178.3 MHz on seed 3
-  against 180 MHz (181.9 and 181.6 on seeds 1 and 2). The memory clock meets
-  in the full design on all four seeds. The worst path, read again on a fresh
-  clone of a921eea, is the head fetch of the port's write FIFO: the
-  synchronized write pointer is compared with the fetch pointer, gated by the
-  open flag and the pop, and the result enables the 32 head registers (five
-  LUT levels, 4.3 ns of its 5.6 ns in routing). A compare registered against
-  the next fetch pointer would remove two levels, but every dual-clock FIFO
-  shares this logic, so the change is left for a run that repeats every
-  suite and the full-size flow.
 
 Weaknesses:
+
+- The memory clock meets by only 0.6 % on seed 3 (135.8 MHz). Its worst path
+  there is the Gray decode of the synchronized read pointer in the read FIFO
+  of port A1, which synthesis maps as a ripple of nine LUTs because the
+  mapper's depth target is set by the slower core logic. A design-wide delay
+  target for the mapper lost two seeds and was not kept
+  (`runs/2026-12-21-abc9-delay`). A decode split over two clocks is the
+  planned fix.
 
 - Hold slack comes from nextpnr's SDF, which has no clock insertion delay,
   so clock skew is not in the figure.

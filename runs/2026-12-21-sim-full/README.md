@@ -17,6 +17,8 @@ CASE full_1080i60 PASS core 47.98 frames/s over 48 jobs, shown 47, repeated 11, 
 CASE full_1080p30 PASS core 30.00 frames/s over 30 jobs, shown 29, repeated 28, dropped 0, underflows 0, overflows 0
 ```
 
+The run was repeated on a fresh clone of 3fafbab, after the write FIFO's head-fetch change, with the same figures in every column.
+
 The rate counts the job starts after the first, so the start-up is left out.
 In 1080i60 a job takes about 19.6 ms at 54 MHz and the core starts the next
 one on the newest field, so about one field in five is skipped as F0. In
