@@ -4,6 +4,8 @@
 `synth_ecp5 -nowidelut` and placed and routed alone with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static`
 at a third above its clock, which the full device takes back.
+`make ooc` was repeated on a fresh clone of 3fafbab and gave the same figures
+for every unit except the field writer group, whose change is described below.
 
 | Unit | Script | Clock | Target (MHz) | Achieved (MHz) | Met |
 |---|---|---|---|---|---|
