@@ -134,7 +134,6 @@ Weaknesses:
   target for the mapper lost two seeds and was not kept
   (`runs/2026-12-21-abc9-delay`). A decode split over two clocks is the
   planned fix.
-
 - Hold slack comes from nextpnr's SDF, which has no clock insertion delay,
   so clock skew is not in the figure.
 - The I/O budgets in `fpga/README.md` rest on assumed device and board
@@ -164,6 +163,10 @@ Weaknesses:
 - The ring model has four slots instead of eight and at most three fields a
   capture run, and it does not cover the 16-bit wrap of seq and ord, which
   the specification closes with an epoch advance on every failed field.
+- The four domain register files (`rtl/host/regs_*.sv`) repeat one counter
+  and read-multiplexer structure, and `vpu_top.sv` instantiates the port
+  bridges of channels A and B in two near-identical loops. A shared module
+  would serve both, and they are left as written.
 - In the short-frame testbench with seeds 2 and 3, the USB model sees both
   sides drive the data pins for up to 21 ns before the first reset has taken
   effect. No case counts it.
