@@ -65,7 +65,7 @@ before the write FIFO's head-fetch change are kept in
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
-| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 19 min 15 s beside a full-size run and a full-length simulation, 16 min 22 s alone on a921eea | yes | `.ci/run` on 3fafbab |
+| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 16 min 33 s (19 min 15 s on 3fafbab beside a full-size run) | yes | `.ci/run` on cbb40b5 |
 | Top-level testbench, both wrapper sets, short frames | 167 passed, 0 failed | yes | `make test` in CI on 3fafbab |
 | Wrapper sets give bit-identical output | equal hashes over 60 frames, divider in both phases | yes | `wrapper_equivalence_phase0`, `_phase1` |
 | Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` in CI on 3fafbab |
