@@ -234,14 +234,21 @@ Core, domain 3
 Address Name           Type Reset Meaning
 ======= ============== ==== ===== ===============================================
 0x000   CONTROL        RW   1     bit 0 start jobs
-0x001   DI_THRESH      RW   8     motion threshold, bits 7:0
+0x001   DI_CORING      RW   10    bits 11:0, coring threshold of the motion sum
 0x002   STATUS         RO   0     bit 0 input lost, bits 2:1 history valid for parity 1 and 0, bit 3 job running
 0x003   JOBS           RO   0     jobs completed
 0x004   JOBS_ABANDONED RO   0     jobs abandoned
 0x005   LOSS_EVENTS    RO   0     input losses
 0x006   LAST_JOB       RO   0     ``{f0 seq[15:0], 8'b0, mode[1:0], parity, history valid, 2'b0, buffer[1:0]}``
 0x007   SCRATCH        RW   0
+0x008   DI_MODE        RW   0     bits 1:0, 0 adaptive, 1 weave only, 2 intra only, 3 blend picture
+0x009   DI_WEIGHTS     RW   4424  bits 3:0 same parity, 7:4 opposite parity, 11:8 luma, 15:12 chroma
+0x00A   DI_GAIN        RW   A0    bits 7:0, motion gain in 256ths
+0x00B   DI_VTAP        RW   48    bits 6:0, inner tap of the vertical filter in 128ths
+0x00C   DI_EDGE        RW   20    bits 9:0, margin by which a direction must beat vertical
 ======= ============== ==== ===== ===============================================
+
+Registers 0x001 and 0x008 to 0x00C are taken at each job start.
 
 ``mode`` is 0 for bypass, 1 for a full job and 2 for an intra job.
 
@@ -347,7 +354,7 @@ Host reads a buffer the core writes    Order free. The host sees old or new word
 Two ports ask for one bank             The arbiter serves port 0 first, then the
                                        others in round-robin order. Bursts never
                                        overlap on the bus.
-Register write during a frame          DI_THRESH is taken at each job start,
+Register write during a frame          DI_ registers are taken at each job start,
                                        MATTE and CONTROL of the output at each
                                        output frame start.
 DONE and REQUEST cross a GRANT         Each message carries its buffer or slot,
@@ -364,7 +371,7 @@ Layer RAM or colour write mid-frame    Order free per pixel. The entry changes a
                                        clock gets the new value. No RAM is
                                        double-buffered, which keeps this cheap.
 Layer register written during a frame  Taken at the next job start, like
-                                       DI_THRESH.
+                                       the DI_ registers.
 Graphics plane switched mid-frame      GFX_CONTROL is taken at job start, so the
                                        frame in progress keeps its plane to its
                                        last row.

@@ -360,13 +360,15 @@ Motion history
 ~~~~~~~~~~~~~~
 
 The core keeps a valid flag for each history plane. Both flags are cleared
-by core reset, input loss, a bypass job, a ring epoch change, and an
-abandoned job that wrote to the plane. A full job of parity p reads plane p
-only when its flag is set, and otherwise takes every stored value as 0. It
-always writes plane p, and it sets the flag when the plane's last burst is
-written. Intra jobs neither read nor write history. The same rule is in the
-reference model, so two power-ups with different SDRAM contents give the same
-frames.
+by core reset, input loss, a format change (a DONE whose progressive flag
+differs from the previous DONE's), a bypass job, a ring epoch change, a full
+job started in a mode other than adaptive or blend picture, and an abandoned
+job that wrote to the plane. A full job of parity p in adaptive or blend
+picture mode reads plane p only when its flag is set, and otherwise takes
+every stored value as 0. It always writes plane p, and it sets the flag when
+the plane's last burst is written. Intra jobs and full jobs in the other two
+modes neither read nor write history. The same rule is in the reference
+model, so two power-ups with different SDRAM contents give the same frames.
 
 Deinterlacer arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,34 +381,212 @@ line ``i`` unchanged. The missing rows ``r = 2i + 1 - p`` are computed, for
 Name      Line
 ========= =========================================================
 A, B      F0 lines above and below the missing row
-A2, B2    F-2 lines at the same places
+A3, B3    F0 lines above A and below B
+A2, B2    F-2 lines at the places of A and B
 W         F-1 line ``i`` (the missing row itself)
 H         history line ``i`` of plane ``p``
 ========= =========================================================
 
-For ``p = 0`` the lines above and below are field lines ``i`` and ``i + 1``,
-for ``p = 1`` they are ``i - 1`` and ``i``. A line index outside the field is
-replaced by the nearest one inside it (edge repeat).
+For ``p = 0`` the lines A3, A, B and B3 are field lines ``i - 1`` to
+``i + 2``, and for ``p = 1`` they are ``i - 2`` to ``i + 1``. A line index
+outside the field is replaced by the nearest one inside it, and so is a pixel
+index outside ``0`` to ``H_ACTIVE - 1`` or a pair index outside ``0`` to
+``H_ACTIVE / 2 - 1`` (edge repeat). The first and last rows and pixels
+therefore need no rule of their own.
 
-For each pixel ``x`` of the row, with luma samples ``a, b, a2, b2, w`` and
-stored history ``h`` (0 when the plane is invalid):
+Below, ``a(x)`` is the luma of pixel ``x`` on line A, and likewise for the
+other lines. Chroma is handled by pair ``q = x >> 1``, with ``ca(q)`` the Cb
+or Cr sample of pair ``q`` on line A. Every operation is on integers, and a
+shift of a signed value is arithmetic.
+
+The core registers of the deinterlacer are taken at each job start:
+
+============ ========= ===================================================
+Register     Reset     Use
+============ ========= ===================================================
+DI_MODE      0         0 adaptive, 1 weave only, 2 intra only, 3 blend picture
+DI_WEIGHTS   0x4424    ``ws`` 3:0 same parity, ``wo`` 7:4 opposite parity,
+                       ``wl`` 11:8 luma, ``wc`` 15:12 chroma
+DI_CORING    16        coring threshold of the motion sum, 12 bits
+DI_GAIN      160       motion gain in 256ths, 8 bits
+DI_VTAP      72        inner tap ``t`` of the vertical filter in 128ths, 7 bits
+DI_EDGE      32        margin by which a direction must beat vertical, 10 bits
+============ ========= ===================================================
+
+Motion
+^^^^^^
+
+The same-parity term compares F0 with F-2 on both lines. The opposite-parity
+term is the distance of the F-1 sample outside the range of the F0 samples
+above and below it, which is zero wherever F-1 lies between them, so static
+vertical detail of that kind is not taken for motion:
 
 .. code-block:: text
 
-   m      = max(|a - a2|, |b - b2|)
-   m4     = min(15, max(0, m - DI_THRESH) >> 1)
-   hn     = max(m4, h - 1 clamped at 0)          written back to H
-   k      = 16 if hn == 15 else hn
-   intra  = (a + b + 1) >> 1
-   out    = (w * (16 - k) + intra * k + 8) >> 4
+   s(x)  = max(|a(x) - a2(x)|, |b(x) - b2(x)|)
+   o(x)  = max(0, w(x) - max(a(x), b(x)), min(a(x), b(x)) - w(x))
 
-Chroma uses the same formula with its own samples, and with
-``k = max(k of Y0, k of Y1)`` of its pair. An intra job uses ``k = 16``
-everywhere. A bypass job copies F0. ``DI_THRESH`` is the core register of
-that name (default 8).
+Chroma forms the same two terms for Cb and for Cr, and adds them for each
+pair, ``sc(q) = s_Cb(q) + s_Cr(q)`` and ``oc(q) = o_Cb(q) + o_Cr(q)``. The
+terms are summed over a window of five pixels for luma and of five pairs
+(ten pixels) for chroma, so both pixels of a pair share one chroma window:
+
+.. code-block:: text
+
+   SY(x) = sum of s(x + j)  for j = -2 .. 2        0 to 1275
+   OY(x) = sum of o(x + j)  for j = -2 .. 2
+   SC(q) = sum of sc(q + j) for j = -2 .. 2        0 to 2550
+   OC(q) = sum of oc(q + j) for j = -2 .. 2
+
+The four weights are combined once a job into ``ksy = ws * wl``,
+``koy = wo * wl``, ``ksc = ws * wc`` and ``koc = wo * wc``. For pixel ``x``
+of pair ``q``:
+
+.. code-block:: text
+
+   S  = ksy * SY(x) + ksc * SC(q)
+   O  = koy * OY(x) + koc * OC(q)
+   M  = (S + min(O, 2 * S)) >> 6                   0 to 40,341
+   e  = max(0, M - DI_CORING)
+   m4 = min(15, (e * DI_GAIN + 128) >> 8)
+
+The opposite-parity term is limited to twice the same-parity term. A thin
+static line at the missing row puts F-1 outside its F0 neighbours, and the
+limit keeps such a line from reading as motion where F0 and F-2 agree. The
+term adds to the motion of an edge that has moved, where the comb that weave
+would show is larger than the change between F0 and F-2 suggests.
+
+The history keeps its recursion. With ``h`` the stored value of the pixel (0
+when the plane is invalid):
+
+.. code-block:: text
+
+   hn = max(m4, h - 1 clamped at 0)                 written back to H
+   k  = 16 if hn == 15 else hn
+
+Chroma takes ``kc = max(k(2q), k(2q + 1))``, the larger blend factor of its
+pair.
+
+Intra-field interpolation
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Luma is interpolated along the best of five directions ``d`` from -2 to 2,
+where a direction pairs pixel ``x + d`` of A with pixel ``x - d`` of B:
+
+.. code-block:: text
+
+   C(d) = |a(x+d-1) - b(x-d-1)| + |a(x+d) - b(x-d)| + |a(x+d+1) - b(x-d+1)|
+
+The candidate ``d*`` is the ``d`` other than 0 with the smallest ``C(d)``,
+ties going in the order -1, 1, -2, 2. It is taken when
+``C(d*) + DI_EDGE < C(0)``, and then
+
+.. code-block:: text
+
+   v = (a(x + d*) + b(x - d*) + 1) >> 1
+
+Otherwise the pixel takes the symmetric 4-tap vertical filter, with
+``t = DI_VTAP`` and the outer tap ``u = 64 - t`` (signed):
+
+.. code-block:: text
+
+   v = (t * (a(x) + b(x)) + u * (a3(x) + b3(x)) + 64) >> 7
+
+In both cases the result is limited to the range of its two vertical
+neighbours, ``intra = min(max(v, min(a(x), b(x))), max(a(x), b(x)))``, so a
+wrong direction or the filter's overshoot cannot create a new extreme. The
+reset value of 72 gives the taps -8, 72, 72, -8.
+
+Cb and Cr sit at the even pixel of a pair, so chroma follows the luma of
+that pixel. When pixel ``2q`` took a direction of -2 or 2, chroma uses the
+direction ``dc = d* / 2`` in whole chroma samples:
+
+.. code-block:: text
+
+   v = (ca(q + dc) + cb(q - dc) + 1) >> 1
+
+In every other case, including a luma direction of -1 or 1, which falls
+between two chroma samples, chroma takes the 4-tap filter on ``ca3``,
+``ca``, ``cb`` and ``cb3``. The chroma result is limited to the range of
+``ca(q)`` and ``cb(q)`` in the same way.
+
+Mix and modes
+^^^^^^^^^^^^^
+
+Weave and intra are mixed sample by sample:
+
+.. code-block:: text
+
+   out = (w * (16 - k) + intra * k + 8) >> 4
+
+with ``k`` of the pixel for Y0 and Y1 and ``kc`` for Cb and Cr.
+
+=========== ============================================================
+DI_MODE     Missing rows of a full job
+=========== ============================================================
+adaptive    the mix above
+weave only  ``k = 0``, so every missing row is F-1
+intra only  ``k = 16``, so every missing row is the intra value
+blend       Y0 and Y1 are ``16 + 13 * k`` of their pixel, Cb and Cr 128
+=========== ============================================================
+
+An intra job uses ``k = 16`` everywhere, and shows ``k = 16`` in blend
+picture mode. A bypass job copies F0 in every mode. The F0 rows of a full or
+intra job are F0 unchanged in every mode. Only adaptive and blend picture
+modes compute motion and use the history.
 
 The rows leave the deinterlacer in frame order, 0 to ``V_ACTIVE - 1``, one
 pixel pair a clock at most.
+
+Products
+^^^^^^^^
+
+Every product has registered operands and a registered product, as the
+keyer and blender have, and the unit uses 24 MULT18X18D. The two pixels of a
+pair are lanes 0 and 1.
+
+=================== ================================= ======== ====== ====== ==== =====
+Product             Operands                          Widths   Lane 0 Lane 1 Pair Total
+=================== ================================= ======== ====== ====== ==== =====
+Same-parity luma    ``ksy x SY(x)``                   8 x 11   1      1           2
+Opposite-parity     ``koy x OY(x)``                   8 x 11   1      1           2
+luma
+Same-parity chroma  ``ksc x SC(q)``                   8 x 12                1    1
+Opposite-parity     ``koc x OC(q)``                   8 x 12                1    1
+chroma
+Motion gain         ``e x DI_GAIN``                   16 x 8   1      1           2
+Vertical filter     ``t x (a + b)``, ``u x (a3 + b3)`` 7 x 9,  2      2      4    8
+                                                      8s x 10s
+Mix                 ``w x (16 - k)``, ``intra x k``   8 x 5    2      2      4    8
+Deinterlacer                                                                      24
+=================== ================================= ======== ====== ====== ==== =====
+
+The four weight products of a job are formed once at its start, in logic.
+
+Clock gates
+^^^^^^^^^^^
+
+The deinterlacer has two gated groups, each through vpu_clk_gate:
+
+============================ ==================================================
+Group                        Enable
+============================ ==================================================
+arithmetic and line buffers  from the clock that takes ``job_start`` to the
+                             clock after the job's last pair leaves the unit
+                             or ``job_abort``
+motion and history           the same, and only in full jobs of adaptive or
+                             blend picture mode
+============================ ==================================================
+
+Each enable is a flop of the ungated core clock that changes only on those
+clocks. It is duplicated, every copy taking the same input and kept from
+merging in synthesis, and each copy drives a gate instance of its own for a
+share of the group's flops and memories. The job registers taken at
+``job_start``, the job's counters read by the sequencer and the port command
+logic stay on the ungated clock. The gated logic sees its first edge one
+clock after ``job_start``, on both wrapper sets, because the FPGA wrapper's
+enable output is used as the clock enable directly and never registered
+again.
 
 Graphics plane and character window
 -----------------------------------
@@ -1409,30 +1589,25 @@ Unit of the requirements          Built RAMs Budget Mults Budget Blocks
 ================================= ===== ==== ====== ===== ====== ==========================================
 Input capture and field writer    yes   2    8      0     0      capture FIFO, port A0 write FIFO
 SDRAM controllers and arbiters    yes   9    16     0     0      port FIFOs of A1, A2, A3, A5, B1, B2
-Deinterlacer                      yes   18   24     8     24     eight line buffers, two history buffers
+Deinterlacer                      yes   22   24     24    24     ten line buffers, two history buffers
 Graphics plane, character layer   no    9    16     2     6      palette twice, font, cell RAM, port A4 read FIFO
 Keyer and four-layer blender      no    1    4      21    44     output FIFO
 Frame-rate converter and output   yes   2    16     0     8      port B0 read FIFO of 1024 words
 Trace units, four                 no    32   32     0     0      2048 x 72 bits each
 Host bridge, register bus, I2C    yes   1    2      0     0      read buffer of a block read
-All                                     74   118    31    82
+All                                     78   118    47    82
 ================================= ===== ==== ====== ===== ====== ==========================================
 
-The built units use 32 EBR and 8 MULT18X18D in the full-size run
-(``runs/2026-12-21-fullsize``), and the deinterlacer alone 18 EBR and 8
-MULT18X18D (``runs/2026-12-21-ooc``). The real-time FIFOs of ports A0 and B0
-are counted with their clients, the port A4 read FIFO with the graphics
-plane, which uses it as its line buffer, and every other port FIFO with the
-controllers, at whose end of the crossing it sits. The
-deinterlacer buffers three lines of F0, three of F-1 and two of F-2, each of
-960 words in two blocks as 1K x 18, and two history lines of 240 words in
-one block each. The eight multipliers are
-the weave and interpolation mix of the four samples of a pair in each of two
-lanes, against a budget of 24 that the specified arithmetic does not need.
-The figures of the units not yet built are derived in their own sections. The whole subsystem
-then needs 74 of the 118 block RAMs and 31 of the 82 multipliers of the
-requirements. Every unit fits its own budget, so no budget is moved between
-units.
+The real-time FIFOs of ports A0 and B0 are counted with their clients, the
+port A4 read FIFO with the graphics plane, which uses it as its line buffer,
+and every other port FIFO with the controllers, at whose end of the crossing
+it sits. The deinterlacer buffers five lines of F0 (four read and one
+written), two of F-1 and three of F-2, each of 960 words in two blocks as
+1K x 18, and two history lines of 240 words in one block each, 22 of its 24.
+Its 24 multipliers are listed in `Deinterlacer arithmetic`_. The figures of
+the other units are derived in their own sections. The whole subsystem needs
+78 of the 118 block RAMs and 47 of the 82 multipliers of the requirements.
+Every unit fits its own budget, so no budget is moved between units.
 
 Parameters
 ----------
