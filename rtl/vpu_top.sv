@@ -58,10 +58,8 @@ module vpu_top #(
   output logic        usb_wr_n,
   output logic        usb_oe_n,
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        i2c_scl_in,                 // I2C master not yet built
+  input  logic        i2c_scl_in,
   input  logic        i2c_sda_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        i2c_scl_oe,
   output logic        i2c_sda_oe
 );
@@ -147,62 +145,43 @@ module vpu_top #(
   localparam bit [NB-1:0] B_HAS_RD = 3'b101;
 
   for (genvar port = 0; port < NA; port++) begin : g_bridge_a
-    if (port == 4) begin : g_unused
-      // Graphics plane port, closed until its client is built
-      assign a_cmd_valid[port]         = 1'b0;
-      assign a_cmd_write[port]         = 1'b0;
-      assign a_cmd_addr[port*24 +: 24] = '0;
-      assign a_cmd_len[port*9 +: 9]    = '0;
-      assign a_wr_count[port*11 +: 11] = '0;
-      assign a_wr_data[port*32 +: 32]  = '0;
-      assign a_rd_space[port*11 +: 11] = '0;
-      assign a_port_open[port]         = 1'b0;
-      assign ac_cmd_ready[port]        = 1'b0;
-      assign ac_wr_ready[port]         = 1'b0;
-      assign ac_rd_valid[port]         = 1'b0;
-      assign ac_rd_data[port*32 +: 32] = '0;
-      assign ac_port_open[port]        = 1'b0;
-      assign ac_far_reset[port]        = 1'b0;
-      assign ac_wr_ack[port]           = 1'b0;
-    end else begin : g_bridge
-      mem_port_bridge #(
-        .HAS_WR(A_HAS_WR[port]),
-        .HAS_RD(A_HAS_RD[port])
-      ) bridge (
-        .clk          (a_client_clk[port]),
-        .rst_n        (a_client_rst_n[port]),
-        .cmd_valid    (ac_cmd_valid[port]),
-        .cmd_ready    (ac_cmd_ready[port]),
-        .cmd_write    (ac_cmd_write[port]),
-        .cmd_addr     (ac_cmd_addr[port*24 +: 24]),
-        .cmd_len      (ac_cmd_len[port*9 +: 9]),
-        .wr_valid     (ac_wr_valid[port]),
-        .wr_ready     (ac_wr_ready[port]),
-        .wr_data      (ac_wr_data[port*32 +: 32]),
-        .rd_valid     (ac_rd_valid[port]),
-        .rd_ready     (ac_rd_ready[port]),
-        .rd_data      (ac_rd_data[port*32 +: 32]),
-        .port_open    (ac_port_open[port]),
-        .far_reset    (ac_far_reset[port]),
-        .wr_ack       (ac_wr_ack[port]),
-        .m_clk        (mem_clk),
-        .m_rst_n      (mem_rst_n),
-        .m_cmd_valid  (a_cmd_valid[port]),
-        .m_cmd_write  (a_cmd_write[port]),
-        .m_cmd_addr   (a_cmd_addr[port*24 +: 24]),
-        .m_cmd_len    (a_cmd_len[port*9 +: 9]),
-        .m_cmd_pop    (a_cmd_pop[port]),
-        .m_wr_count   (a_wr_count[port*11 +: 11]),
-        .m_wr_pop     (a_wr_pop[port]),
-        .m_wr_data    (a_wr_data[port*32 +: 32]),
-        .m_rd_space   (a_rd_space[port*11 +: 11]),
-        .m_rd_push    (a_rd_push[port]),
-        .m_rd_data    (a_rd_data),
-        .m_port_open  (a_port_open[port]),
-        .m_burst_busy (a_burst_busy[port]),
-        .m_wr_done    (a_wr_done[port])
-      );
-    end
+    mem_port_bridge #(
+      .HAS_WR(A_HAS_WR[port]),
+      .HAS_RD(A_HAS_RD[port])
+    ) bridge (
+      .clk          (a_client_clk[port]),
+      .rst_n        (a_client_rst_n[port]),
+      .cmd_valid    (ac_cmd_valid[port]),
+      .cmd_ready    (ac_cmd_ready[port]),
+      .cmd_write    (ac_cmd_write[port]),
+      .cmd_addr     (ac_cmd_addr[port*24 +: 24]),
+      .cmd_len      (ac_cmd_len[port*9 +: 9]),
+      .wr_valid     (ac_wr_valid[port]),
+      .wr_ready     (ac_wr_ready[port]),
+      .wr_data      (ac_wr_data[port*32 +: 32]),
+      .rd_valid     (ac_rd_valid[port]),
+      .rd_ready     (ac_rd_ready[port]),
+      .rd_data      (ac_rd_data[port*32 +: 32]),
+      .port_open    (ac_port_open[port]),
+      .far_reset    (ac_far_reset[port]),
+      .wr_ack       (ac_wr_ack[port]),
+      .m_clk        (mem_clk),
+      .m_rst_n      (mem_rst_n),
+      .m_cmd_valid  (a_cmd_valid[port]),
+      .m_cmd_write  (a_cmd_write[port]),
+      .m_cmd_addr   (a_cmd_addr[port*24 +: 24]),
+      .m_cmd_len    (a_cmd_len[port*9 +: 9]),
+      .m_cmd_pop    (a_cmd_pop[port]),
+      .m_wr_count   (a_wr_count[port*11 +: 11]),
+      .m_wr_pop     (a_wr_pop[port]),
+      .m_wr_data    (a_wr_data[port*32 +: 32]),
+      .m_rd_space   (a_rd_space[port*11 +: 11]),
+      .m_rd_push    (a_rd_push[port]),
+      .m_rd_data    (a_rd_data),
+      .m_port_open  (a_port_open[port]),
+      .m_burst_busy (a_burst_busy[port]),
+      .m_wr_done    (a_wr_done[port])
+    );
   end
 
   for (genvar port = 0; port < NB; port++) begin : g_bridge_b
@@ -489,10 +468,20 @@ module vpu_top #(
   logic        job_start, job_parity, job_hist_valid, job_abort, job_done, job_hist_written;
   logic [1:0]  job_mode;
   logic [23:0] job_f0_base, job_f1_base, job_f2_base, job_hist_base, job_buf_base;
-  logic [7:0]  job_thresh;
+  logic [1:0]  job_di_mode;
+  logic [15:0] job_weights;
+  logic [11:0] job_coring;
+  logic [7:0]  job_gain;
+  logic [6:0]  job_vtap;
+  logic [9:0]  job_edge;
   logic        input_lost;
   logic        cfg_core_control;
-  logic [7:0]  cfg_di_thresh;
+  logic [1:0]  cfg_di_mode;
+  logic [15:0] cfg_di_weights;
+  logic [11:0] cfg_di_coring;
+  logic [7:0]  cfg_di_gain;
+  logic [6:0]  cfg_di_vtap;
+  logic [9:0]  cfg_di_edge;
   logic        core_input_lost, core_job_running;
   logic [1:0]  core_hist_valid;
   logic        ev_jobs, ev_jobs_abandoned, ev_loss_events;
@@ -538,14 +527,24 @@ module vpu_top #(
     .job_f2_base         (job_f2_base),
     .job_hist_base       (job_hist_base),
     .job_buf_base        (job_buf_base),
-    .job_thresh          (job_thresh),
+    .job_di_mode         (job_di_mode),
+    .job_weights         (job_weights),
+    .job_coring          (job_coring),
+    .job_gain            (job_gain),
+    .job_vtap            (job_vtap),
+    .job_edge            (job_edge),
     .job_abort           (job_abort),
     .job_done            (job_done),
     .job_hist_written    (job_hist_written),
-    .port_far_reset      ({bc_far_reset[1], ac_far_reset[3], ac_far_reset[2], ac_far_reset[1]}),
-    .port_open           ({bc_port_open[1], ac_port_open[3], ac_port_open[2], ac_port_open[1]}),
+    .port_far_reset      ({bc_far_reset[1], ac_far_reset[4:1]}),
+    .port_open           ({bc_port_open[1], ac_port_open[4:1]}),
     .cfg_control         (cfg_core_control),
-    .cfg_di_thresh       (cfg_di_thresh),
+    .cfg_di_mode         (cfg_di_mode),
+    .cfg_di_weights      (cfg_di_weights),
+    .cfg_di_coring       (cfg_di_coring),
+    .cfg_di_gain         (cfg_di_gain),
+    .cfg_di_vtap         (cfg_di_vtap),
+    .cfg_di_edge         (cfg_di_edge),
     .status              ({core_job_running, core_hist_valid, core_input_lost}),
     .ev_jobs             (ev_jobs),
     .ev_jobs_abandoned   (ev_jobs_abandoned),
@@ -572,7 +571,13 @@ module vpu_top #(
     .job_f1_base     (job_f1_base),
     .job_f2_base     (job_f2_base),
     .job_hist_base   (job_hist_base),
-    .job_thresh      (job_thresh),
+    .job_di_mode     (job_di_mode),
+    .job_weights     (job_weights),
+    .job_coring      (job_coring),
+    .job_gain        (job_gain),
+    .job_vtap        (job_vtap),
+    .job_edge        (job_edge),
+    .test_en         (1'b0),
     .job_abort       (job_abort),
     .job_hist_written(job_hist_written),
     .f0_cmd_valid    (ac_cmd_valid[1]),
@@ -622,13 +627,85 @@ module vpu_top #(
     .out_data        (di_data)
   );
 
-  assign ac_cmd_valid[4]         = 1'b0;
-  assign ac_cmd_write[4]         = 1'b0;
-  assign ac_cmd_addr[4*24 +: 24] = '0;
-  assign ac_cmd_len[4*9 +: 9]    = '0;
-  assign ac_wr_valid[4]          = 1'b0;
-  assign ac_wr_data[4*32 +: 32]  = '0;
-  assign ac_rd_ready[4]          = 1'b0;
+  // COMPOSITOR
+
+  logic        mix_valid, mix_ready;
+  logic [31:0] mix_data;
+  logic [31:0] unit_read_value, mix_read_value, i2c_read_value;
+  logic        unit_read_hit, mix_read_hit, i2c_read_hit;
+  logic        probe_fifo_write, probe_admit, probe_gfx_ready, probe_gfx_cmd_taken, probe_in_window;
+  logic [31:0] probe_fifo_data;
+  logic [7:0]  probe_video_alpha0;
+  logic [10:0] probe_row;
+
+  compositor #(
+    .H_ACTIVE(H_ACTIVE),
+    .V_ACTIVE(V_ACTIVE)
+  ) mixer (
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .test_en            (1'b0),
+    .job_start          (job_start),
+    .job_abort          (job_abort),
+    .reg_wr             (local_wr[2]),
+    .reg_rd             (local_rd[2]),
+    .reg_addr           (local_addr[2]),
+    .reg_wdata          (local_wdata[2]),
+    .reg_read_value     (mix_read_value),
+    .reg_read_hit       (mix_read_hit),
+    .in_valid           (di_valid),
+    .in_ready           (di_ready),
+    .in_data            (di_data),
+    .out_valid          (mix_valid),
+    .out_ready          (mix_ready),
+    .out_data           (mix_data),
+    .gfx_cmd_valid      (ac_cmd_valid[4]),
+    .gfx_cmd_ready      (ac_cmd_ready[4]),
+    .gfx_cmd_addr       (ac_cmd_addr[4*24 +: 24]),
+    .gfx_cmd_len        (ac_cmd_len[4*9 +: 9]),
+    .gfx_rd_valid       (ac_rd_valid[4]),
+    .gfx_rd_ready       (ac_rd_ready[4]),
+    .gfx_rd_data        (ac_rd_data[4*32 +: 32]),
+    .gfx_port_open      (ac_port_open[4]),
+    .gfx_far_reset      (ac_far_reset[4]),
+    .probe_fifo_write   (probe_fifo_write),
+    .probe_fifo_data    (probe_fifo_data),
+    .probe_admit        (probe_admit),
+    .probe_video_alpha0 (probe_video_alpha0),
+    .probe_row          (probe_row),
+    .probe_gfx_ready    (probe_gfx_ready),
+    .probe_gfx_cmd_taken(probe_gfx_cmd_taken),
+    .probe_in_window    (probe_in_window)
+  );
+
+  assign ac_cmd_write[4]        = 1'b0;
+  assign ac_wr_valid[4]         = 1'b0;
+  assign ac_wr_data[4*32 +: 32] = '0;
+
+  // I2C MASTER
+
+  logic probe_scl, probe_sda;
+
+  i2c_master sdi_setup (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .test_en       (1'b0),
+    .reg_wr        (local_wr[2]),
+    .reg_rd        (local_rd[2]),
+    .reg_addr      (local_addr[2]),
+    .reg_wdata     (local_wdata[2]),
+    .reg_read_value(i2c_read_value),
+    .reg_read_hit  (i2c_read_hit),
+    .scl_oe        (i2c_scl_oe),
+    .sda_oe        (i2c_sda_oe),
+    .scl_in        (i2c_scl_in),
+    .sda_in        (i2c_sda_in),
+    .probe_scl     (probe_scl),
+    .probe_sda     (probe_sda)
+  );
+
+  assign unit_read_value = mix_read_value | i2c_read_value;
+  assign unit_read_hit   = mix_read_hit | i2c_read_hit;
 
   // FRAME WRITER
 
@@ -641,9 +718,9 @@ module vpu_top #(
     .job_start    (job_start),
     .job_buf_base (job_buf_base),
     .job_abort    (job_abort),
-    .in_valid     (di_valid),
-    .in_ready     (di_ready),
-    .in_data      (di_data),
+    .in_valid     (mix_valid),
+    .in_ready     (mix_ready),
+    .in_data      (mix_data),
     .fb_cmd_valid (bc_cmd_valid[1]),
     .fb_cmd_ready (bc_cmd_ready[1]),
     .fb_cmd_write (bc_cmd_write[1]),
@@ -845,8 +922,15 @@ module vpu_top #(
     .reg_wdata         (local_wdata[2]),
     .reg_rdata         (local_rdata[2]),
     .reg_err           (local_err[2]),
+    .unit_read_value   (unit_read_value),
+    .unit_read_hit     (unit_read_hit),
     .cfg_control       (cfg_core_control),
-    .cfg_di_thresh     (cfg_di_thresh),
+    .cfg_di_mode       (cfg_di_mode),
+    .cfg_di_weights    (cfg_di_weights),
+    .cfg_di_coring     (cfg_di_coring),
+    .cfg_di_gain       (cfg_di_gain),
+    .cfg_di_vtap       (cfg_di_vtap),
+    .cfg_di_edge       (cfg_di_edge),
     .status_input_lost   (core_input_lost),
     .status_history_valid(core_hist_valid),
     .status_job_running  (core_job_running),
@@ -878,10 +962,6 @@ module vpu_top #(
     .ev_underflows      (ev_underflows),
     .ev_matte_frames    (ev_matte_frames)
   );
-
-  // I2C, not yet built: pins released
-  assign i2c_scl_oe = 1'b0;
-  assign i2c_sda_oe = 1'b0;
 
   /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_on PINCONNECTEMPTY */

@@ -55,16 +55,26 @@ module core_ctrl #(
   output logic [23:0] job_f2_base,
   output logic [23:0] job_hist_base,
   output logic [23:0] job_buf_base   /*verilator public_flat_rd*/,
-  output logic [7:0]  job_thresh,
+  output logic [1:0]  job_di_mode,
+  output logic [15:0] job_weights,
+  output logic [11:0] job_coring,
+  output logic [7:0]  job_gain,
+  output logic [6:0]  job_vtap,
+  output logic [9:0]  job_edge,
   output logic        job_abort,
   input  logic        job_done,
   input  logic        job_hist_written,
-  input  logic [3:0]  port_far_reset,    // A1, A2, A3, B1
-  input  logic [3:0]  port_open,
+  input  logic [4:0]  port_far_reset,    // A1, A2, A3, A4, B1
+  input  logic [4:0]  port_open,
 
   // Registers
   input  logic        cfg_control,
-  input  logic [7:0]  cfg_di_thresh,
+  input  logic [1:0]  cfg_di_mode,
+  input  logic [15:0] cfg_di_weights,
+  input  logic [11:0] cfg_di_coring,
+  input  logic [7:0]  cfg_di_gain,
+  input  logic [6:0]  cfg_di_vtap,
+  input  logic [9:0]  cfg_di_edge,
   output logic [3:0]  status,
   output logic        ev_jobs,
   output logic        ev_jobs_abandoned,
@@ -203,6 +213,10 @@ module core_ctrl #(
 
   // IDLE DECISIONS
   logic events_due, take_message, job_ready, ports_ready, grant_valid;
+  logic mode_uses_history;
+  logic done_progressive, done_seen_once;   // format of the last DONE
+
+  assign mode_uses_history = cfg_di_mode == 2'd0 || cfg_di_mode == 2'd3;
   logic [2:0] grant_slot;
 
   // The reopen pulse itself also blocks a message, so the epoch moves before
@@ -304,7 +318,14 @@ module core_ctrl #(
       job_f2_base       <= '0;
       job_hist_base     <= '0;
       job_buf_base      <= '0;
-      job_thresh        <= '0;
+      job_di_mode       <= '0;
+      job_weights       <= '0;
+      job_coring        <= '0;
+      job_gain          <= '0;
+      job_vtap          <= '0;
+      job_edge          <= '0;
+      done_progressive  <= 1'b0;
+      done_seen_once    <= 1'b0;
       job_abort         <= 1'b0;
       ev_jobs           <= 1'b0;
       ev_jobs_abandoned <= 1'b0;
@@ -417,9 +438,14 @@ module core_ctrl #(
           if (msg_type == MSG_DONE) begin
             if (msg_restart || !msg_ok)
               for (int i = 0; i < 8; i++) slot_current[i] <= 1'b0;
-            if (msg_restart) begin
+            // A change of format ends the history like a restart does
+            if (msg_restart || (msg_ok && done_seen_once && msg_progressive != done_progressive)) begin
               hist_valid <= '0;
               hist_armed <= 1'b0;
+            end
+            if (msg_ok) begin
+              done_progressive <= msg_progressive;
+              done_seen_once   <= 1'b1;
             end
             if (msg_ok) begin
               ord_count                  <= ord_count + 16'd1;
@@ -519,7 +545,12 @@ module core_ctrl #(
             last_f0_ord <= f0_ord;
             job_buffer  <= buffer;
             job_parity  <= f0_parity;
-            job_thresh  <= cfg_di_thresh;
+            job_di_mode <= cfg_di_mode;
+            job_weights <= cfg_di_weights;
+            job_coring  <= cfg_di_coring;
+            job_gain    <= cfg_di_gain;
+            job_vtap    <= cfg_di_vtap;
+            job_edge    <= cfg_di_edge;
             job_f0_seq  <= f0_seq;
 
             job_f0_base   <= slot_base_of(f0_index);
@@ -538,13 +569,21 @@ module core_ctrl #(
               hist_armed     <= 1'b0;
             end else if (f1_found && f2_found && slot_current[f0_index]) begin
               job_mode       <= MODE_FULL;
-              job_hist_valid <= hist_valid[f0_parity];
               job_f1_base    <= slot_base_of(f1_index);
               job_f2_base    <= slot_base_of(f2_index);
               job_f1_seq     <= slot_seq[f1_index];
               job_f2_seq     <= slot_seq[f2_index];
-              hist_armed     <= 1'b1;
               hist_parity    <= f0_parity;
+              // Weave-only and intra-only jobs leave the history untouched
+              // and end its validity, so a later adaptive job starts afresh.
+              if (mode_uses_history) begin
+                job_hist_valid <= hist_valid[f0_parity];
+                hist_armed     <= 1'b1;
+              end else begin
+                job_hist_valid <= 1'b0;
+                hist_armed     <= 1'b0;
+                hist_valid     <= '0;
+              end
               slot_state[f1_index] <= SLOT_HELD;
               slot_state[f2_index] <= SLOT_HELD;
             end else begin

@@ -22,8 +22,17 @@ module regs_core (
   input  logic        ev_jobs_abandoned,
   input  logic        ev_loss_events,
 
+  // registers of the compositor and the I2C master
+  input  logic [31:0] unit_read_value,
+  input  logic        unit_read_hit,
+
   output logic        cfg_control,            // start jobs
-  output logic [7:0]  cfg_di_thresh,
+  output logic [11:0] cfg_di_coring,
+  output logic [1:0]  cfg_di_mode,
+  output logic [15:0] cfg_di_weights,
+  output logic [7:0]  cfg_di_gain,
+  output logic [6:0]  cfg_di_vtap,
+  output logic [9:0]  cfg_di_edge,
   output logic [31:0] cfg_scratch
 );
 
@@ -38,7 +47,12 @@ module regs_core (
       jobs_abandoned <= '0;
       loss_events    <= '0;
       cfg_control    <= 1'b1;
-      cfg_di_thresh  <= 8'd8;
+      cfg_di_coring  <= 12'd16;
+      cfg_di_mode    <= 2'd0;
+      cfg_di_weights <= 16'h4424;
+      cfg_di_gain    <= 8'd160;
+      cfg_di_vtap    <= 7'd72;
+      cfg_di_edge    <= 10'd32;
       cfg_scratch    <= '0;
     end else begin
       if (ev_jobs)           jobs           <= jobs + 1'b1;
@@ -47,8 +61,13 @@ module regs_core (
       if (reg_wr)
         case (reg_addr)
           12'h000: cfg_control   <= reg_wdata[0];
-          12'h001: cfg_di_thresh <= reg_wdata[7:0];
-          12'h007: cfg_scratch   <= reg_wdata;
+          12'h001: cfg_di_coring  <= reg_wdata[11:0];
+          12'h007: cfg_scratch    <= reg_wdata;
+          12'h008: cfg_di_mode    <= reg_wdata[1:0];
+          12'h009: cfg_di_weights <= reg_wdata[15:0];
+          12'h00A: cfg_di_gain    <= reg_wdata[7:0];
+          12'h00B: cfg_di_vtap    <= reg_wdata[6:0];
+          12'h00C: cfg_di_edge    <= reg_wdata[9:0];
           default: ;
         endcase
     end
@@ -62,14 +81,22 @@ module regs_core (
     read_value = '0;
     case (reg_addr)
       12'h000: read_value = {31'b0, cfg_control};
-      12'h001: read_value = {24'b0, cfg_di_thresh};
+      12'h001: read_value = {20'b0, cfg_di_coring};
       12'h002: read_value = {28'b0, status_job_running, status_history_valid, status_input_lost};
       12'h003: read_value = jobs;
       12'h004: read_value = jobs_abandoned;
       12'h005: read_value = loss_events;
       12'h006: read_value = last_job;
       12'h007: read_value = cfg_scratch;
-      default: read_hit   = 1'b0;
+      12'h008: read_value = {30'b0, cfg_di_mode};
+      12'h009: read_value = {16'b0, cfg_di_weights};
+      12'h00A: read_value = {24'b0, cfg_di_gain};
+      12'h00B: read_value = {25'b0, cfg_di_vtap};
+      12'h00C: read_value = {22'b0, cfg_di_edge};
+      default: begin
+        read_hit   = unit_read_hit;
+        read_value = unit_read_value;
+      end
     endcase
   end
 
