@@ -34,6 +34,8 @@ for seed in $seeds; do
   if [ -f "$pnr/routed.json" ]; then
     python3 flow/check_crossings.py "$pnr/routed.json" "$pnr/vpu.sdf" "$synth/vpu.json" \
       --report "$run/crossings-seed$seed.md" >> "$work/seed-$seed.log" 2>&1 || echo crossings >> "$work/seed-$seed.failed"
+    python3 flow/report_gates.py "$pnr/routed.json" "$pnr/vpu.sdf" "$synth/vpu.json" \
+      --report "$run/gates-seed$seed.md" >> "$work/seed-$seed.log" 2>&1 || echo gates >> "$work/seed-$seed.failed"
     python3 flow/collect.py "$pnr" --png "$run/placement-seed$seed.png" \
       --summary "$work/summary-$seed.json" >> "$work/seed-$seed.log" 2>&1 || true
   else

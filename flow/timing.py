@@ -160,7 +160,9 @@ class TimingGraph:
                     domain = f"unknown {source}"
                 self.clock_of_pin[(name, pin)] = domain
 
-    def arrivals(self):
+    def arrivals(self, launch_only=None):
+        """Arrival times by launch domain. With launch_only, only those registers
+        launch, under the domain name "selected"."""
         edges = collections.defaultdict(list)
         indegree = collections.Counter()
         arrival = {}
@@ -180,7 +182,10 @@ class TimingGraph:
         for cell, arcs in self.sdf.arcs.items():
             for source, sink, low, high in arcs:
                 domain = self.clock_of_pin.get((cell, source))
-                if domain is not None:
+                if domain is not None and launch_only is not None:
+                    if cell in launch_only:
+                        launch((cell, sink), "selected", low, high, cell)
+                elif domain is not None:
                     launch((cell, sink), domain, low, high, cell)
                 elif source.startswith("CLK") or source == "WCK":
                     continue
@@ -188,6 +193,8 @@ class TimingGraph:
                     edges[(cell, source)].append(((cell, sink), low, high))
                     indegree[(cell, sink)] += 1
         for name, cell in self.routed.cells.items():
+            if launch_only is not None:
+                break
             if cell["type"] == "TRELLIS_IO" and "O" in cell["connections"]:
                 bit = cell["connections"]["B"][0]
                 port = self.routed.port_of_bit.get(bit, (name, ""))[0]
