@@ -115,6 +115,10 @@ POOLS = {
     "clocks": (["rtl/wrap/fpga/vpu_clk_gate.sv", "rtl/wrap/fpga/vpu_clk_div2.sv"],
                ["gate_clock", "clock_through_logic"], "check_clocks"),
     "crossings": (["rtl/wrap/fpga/vpu_sync.sv"], ["drop_sync_stage"], "check_crossings"),
+    "blender": (["rtl/core/keyer_blender.sv"], ["invert_condition", "off_by_one", "swap_operands"],
+                "unit:compose"),
+    "trace": (["rtl/trace/*.sv"], ["invert_condition", "off_by_one", "swap_operands"], "unit:trace"),
+    "i2c": (["rtl/core/i2c_master.sv"], ["invert_condition", "off_by_one", "swap_operands"], "unit:i2c"),
 }
 
 

@@ -41,6 +41,9 @@ run_check() {
         [ -f "$pnr/routed.json" ] || exit 2
         python3 flow/check_crossings.py "$pnr/routed.json" "$pnr/vpu.sdf" "$synth/vpu.json" \
           --report crossings.md || exit 1 ;;
+      unit:*)
+        # A unit suite that does not build reports failed cases, like any fault it catches.
+        timeout 1200 bash "tb/unit/${check#unit:}/run.sh" || exit 1 ;;
       *)
         echo "unknown check $check" ; exit 2 ;;
     esac
@@ -63,7 +66,7 @@ failures() {
 copy_tree "$work/baseline"
 for check in $checks; do
   run_check "$work/baseline" "$check" "$work/baseline-$check.log" &
-  eval "baseline_$check=$!"
+  eval "baseline_${check//[^A-Za-z0-9_]/_}=$!"
 done
 
 while IFS=$'\t' read -r row check state; do
@@ -79,7 +82,7 @@ done <<< "$rows"
 
 status=0
 for check in $checks; do
-  pid=baseline_$check
+  pid=baseline_${check//[^A-Za-z0-9_]/_}
   result=0
   wait "${!pid}" || result=$?
   if [ $result = 1 ]; then
