@@ -19,9 +19,11 @@ module vpu_ram_dp #(
   always_ff @(posedge wclk)
     if (we) mem[waddr] <= wdata;
 
-  // The collision test samples we and waddr at the rclk edge, so it is exact
-  // for a common clock and only approximate for unrelated clocks.
+  // A read collides with a write of its address whose edge came less than
+  // half a write period before it, which is exact for a common clock. A
+  // stopped or gated write clock rests low and writes nothing, so it never
+  // collides.
   always_ff @(posedge rclk)
-    if (re) rdata <= (we && waddr == raddr) ? 'x : mem[raddr];
+    if (re) rdata <= (wclk && we && waddr == raddr) ? 'x : mem[raddr];
 
 endmodule
