@@ -12,6 +12,7 @@ rtl/core/deint_arith.sv
 rtl/core/deint_fifo.sv
 rtl/core/deint_reader.sv
 rtl/core/frame_writer.sv
+rtl/core/i2c_master.sv
 rtl/core/loss_detect.sv
 rtl/host/host_fifo.sv
 rtl/host/host_top.sv

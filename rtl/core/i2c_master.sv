@@ -1,0 +1,406 @@
+// I2C master stepped in quarter bits, with open-drain pins.
+module i2c_master (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+
+  // local register bus
+  input  logic        reg_wr,
+  input  logic        reg_rd,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_read_value,
+  output logic        reg_read_hit,
+
+  // pins, pulled low while an enable is 1
+  output logic        scl_oe,
+  output logic        sda_oe,
+  input  logic        scl_in,
+  input  logic        sda_in,
+
+  output logic        probe_scl,
+  output logic        probe_sda
+);
+
+  localparam logic [11:0] DIVIDER_RESET = 12'd186;
+  localparam logic [11:0] DIVIDER_MIN   = 12'd4;
+
+  // PIN SYNCHRONIZERS
+  logic scl_high;
+  logic sda_high;
+
+  vpu_sync #(.WIDTH(2), .STAGES(2)) u_pin_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({scl_in, sda_in}),
+    .q     ({scl_high, sda_high})
+  );
+
+  assign probe_scl = scl_high;
+  assign probe_sda = sda_high;
+
+  // REGISTERS AND STATUS
+  logic [11:0] divider;
+  logic [11:0] quarter_length;   // divider taken with the command
+  logic [7:0]  command_byte;
+  logic        command_start;
+  logic        command_write;
+  logic        command_read;
+  logic        command_nack;
+  logic        command_stop;
+  logic        busy;             // gate enable
+  logic        bus_held;
+  logic        ack_received;
+  logic        arbitration_lost;
+  logic        bus_error;
+  logic        rejected;
+  logic        recovered;
+  logic [7:0]  read_data;
+  logic [31:0] errors;
+
+  // sequencer events
+  logic event_done;
+  logic event_ack;
+  logic event_nack;
+  logic event_lost;
+  logic event_bus_error;
+  logic event_recovered;
+  logic event_read_bit;
+  logic event_hold;
+  logic event_release;
+
+  logic event_error;
+  logic command_written;
+  logic command_active;
+  logic command_rejected;
+  logic command_accepted;
+
+  assign command_written  = reg_wr && reg_addr == 12'h401;
+  assign command_active   = reg_wdata[8] | reg_wdata[9] | reg_wdata[10] | reg_wdata[12];
+  assign command_rejected = command_written && command_active &&
+                            (busy || (reg_wdata[9] && reg_wdata[10]) || (!reg_wdata[8] && !bus_held));
+  assign command_accepted = command_written && command_active && !command_rejected;
+  assign event_error      = event_nack | event_lost | event_bus_error;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      divider          <= DIVIDER_RESET;
+      quarter_length   <= DIVIDER_RESET;
+      command_byte     <= '0;
+      command_start    <= 1'b0;
+      command_write    <= 1'b0;
+      command_read     <= 1'b0;
+      command_nack     <= 1'b0;
+      command_stop     <= 1'b0;
+      busy             <= 1'b0;
+      bus_held         <= 1'b0;
+      ack_received     <= 1'b0;
+      arbitration_lost <= 1'b0;
+      bus_error        <= 1'b0;
+      rejected         <= 1'b0;
+      recovered        <= 1'b0;
+      read_data        <= '0;
+      errors           <= '0;
+    end else begin
+      if (reg_wr && reg_addr == 12'h400) divider <= reg_wdata[11:0];
+
+      if (command_accepted) begin
+        quarter_length   <= divider < DIVIDER_MIN ? DIVIDER_MIN : divider;
+        command_byte     <= reg_wdata[7:0];
+        command_start    <= reg_wdata[8];
+        command_write    <= reg_wdata[9];
+        command_read     <= reg_wdata[10];
+        command_nack     <= reg_wdata[11];
+        command_stop     <= reg_wdata[12];
+        busy             <= 1'b1;
+        ack_received     <= 1'b0;
+        arbitration_lost <= 1'b0;
+        bus_error        <= 1'b0;
+        rejected         <= 1'b0;
+        recovered        <= 1'b0;
+      end else begin
+        if (event_done)      busy             <= 1'b0;
+        if (event_ack)       ack_received     <= 1'b1;
+        if (event_lost)      arbitration_lost <= 1'b1;
+        if (event_bus_error) bus_error        <= 1'b1;
+        if (event_recovered) recovered        <= 1'b1;
+        if (command_rejected) rejected        <= 1'b1;
+      end
+
+      if (event_hold)         bus_held <= 1'b1;
+      else if (event_release) bus_held <= 1'b0;
+
+      if (event_read_bit) read_data <= {read_data[6:0], sda_high};
+
+      errors <= errors + 32'(command_rejected) + 32'(event_error);
+    end
+
+  // READ
+  always_comb begin
+    reg_read_hit   = 1'b1;
+    reg_read_value = '0;
+    case (reg_addr)
+      12'h400: reg_read_value = {20'b0, divider};
+      12'h401: ;
+      12'h402: reg_read_value = {25'b0, recovered, rejected, bus_error, arbitration_lost,
+                                 ack_received, bus_held, busy};
+      12'h403: reg_read_value = {24'b0, read_data};
+      12'h404: reg_read_value = errors;
+      default: reg_read_hit   = 1'b0;
+    endcase
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_bus;   // reads have no side effect
+  assign unused_bus = ^{reg_rd, reg_wdata[31:13]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // CLOCK GATE
+  logic gated_clk;
+  logic gated_en;
+
+  vpu_clk_gate u_gate (
+    .clk     (clk),
+    .en      (busy),
+    .test_en (test_en),
+    .gclk    (gated_clk),
+    .gen     (gated_en)
+  );
+
+  // SEQUENCER
+  typedef enum logic [1:0] {
+    STAGE_IDLE,
+    STAGE_START,
+    STAGE_BIT,
+    STAGE_STOP
+  } stage_t;
+
+  stage_t      stage;
+  logic [2:0]  quarter;
+  logic [3:0]  bit_index;        // 8 is the acknowledge bit
+  logic        recovering;
+  logic        waiting;          // SCL released and not yet read high
+  logic [19:0] count;            // quarter clocks, or clocks spent waiting
+  logic        sampled_sda;
+
+  stage_t      next_stage;
+  logic [2:0]  next_quarter;
+  logic [3:0]  next_bit_index;
+  logic        next_recovering;
+  logic        next_scl_oe;
+  logic        next_sda_oe;
+  logic        next_sampled_sda;
+  logic        enter;
+
+  logic        counting;
+  logic [12:0] quarter_count;
+  logic        quarter_end;
+  logic        scl_timeout;
+
+  assign counting      = !waiting || scl_high;
+  assign quarter_count = waiting ? 13'd0 : {1'b0, count[11:0]};
+  assign quarter_end   = stage != STAGE_IDLE && counting &&
+                         quarter_count + 13'd1 >= {1'b0, quarter_length};
+  assign scl_timeout   = stage != STAGE_IDLE && waiting && !scl_high && &count;
+
+  always_comb begin
+    next_stage       = stage;
+    next_quarter     = quarter;
+    next_bit_index   = bit_index;
+    next_recovering  = recovering;
+    next_scl_oe      = scl_oe;
+    next_sda_oe      = sda_oe;
+    next_sampled_sda = sampled_sda;
+    enter            = 1'b0;
+
+    event_done      = 1'b0;
+    event_ack       = 1'b0;
+    event_nack      = 1'b0;
+    event_lost      = 1'b0;
+    event_bus_error = 1'b0;
+    event_recovered = 1'b0;
+    event_read_bit  = 1'b0;
+    event_hold      = 1'b0;
+    event_release   = 1'b0;
+
+    // Step to the next quarter
+    if (stage == STAGE_IDLE) begin
+      if (busy) begin
+        enter          = 1'b1;
+        next_quarter   = 3'd0;
+        next_bit_index = 4'd0;
+        if (command_start)                     next_stage = STAGE_START;
+        else if (command_write || command_read) next_stage = STAGE_BIT;
+        else                                   next_stage = STAGE_STOP;
+      end
+    end else if (scl_timeout) begin
+      event_bus_error = 1'b1;
+      event_release   = 1'b1;
+      event_done      = 1'b1;
+      next_stage      = STAGE_IDLE;
+      next_scl_oe     = 1'b0;
+      next_sda_oe     = 1'b0;
+    end else if (quarter_end) begin
+      enter        = 1'b1;
+      next_quarter = quarter + 3'd1;
+      case (stage)
+        STAGE_START:
+          if (quarter == 3'd5) begin
+            next_quarter   = 3'd0;
+            next_bit_index = 4'd0;
+            if (command_write || command_read) next_stage = STAGE_BIT;
+            else if (command_stop)             next_stage = STAGE_STOP;
+            else begin
+              next_stage  = STAGE_IDLE;
+              next_scl_oe = 1'b1;
+              event_done  = 1'b1;
+            end
+          end
+        STAGE_BIT:
+          if (quarter == 3'd3) begin
+            next_quarter   = 3'd0;
+            next_bit_index = bit_index + 4'd1;
+            if (recovering) begin
+              if (sampled_sda) next_stage = STAGE_STOP;
+            end else if (bit_index == 4'd8) begin
+              if (command_stop) next_stage = STAGE_STOP;
+              else begin
+                next_stage = STAGE_IDLE;
+                event_done = 1'b1;
+              end
+            end
+          end
+        STAGE_STOP:
+          if (quarter == 3'd5) begin
+            next_quarter = 3'd0;
+            if (recovering) begin
+              next_stage      = STAGE_START;
+              next_recovering = 1'b0;
+              event_recovered = 1'b1;
+            end else begin
+              next_stage = STAGE_IDLE;
+              event_done = 1'b1;
+            end
+          end
+        default: ;
+      endcase
+    end
+
+    // Pin actions and samples at the start of the new quarter
+    if (enter && next_stage != STAGE_IDLE)
+      case (next_stage)
+        STAGE_START:
+          case (next_quarter)
+            3'd0: if (bus_held) next_scl_oe = 1'b1;
+            3'd1: next_sda_oe = 1'b0;
+            3'd2: next_scl_oe = 1'b0;
+            3'd4:
+              if (bus_held || sda_high) begin
+                next_sda_oe = 1'b1;
+                event_hold  = 1'b1;
+              end else if (recovered) begin
+                next_stage      = STAGE_IDLE;
+                event_bus_error = 1'b1;
+                event_done      = 1'b1;
+              end else begin
+                next_stage      = STAGE_BIT;
+                next_quarter    = 3'd0;
+                next_bit_index  = 4'd0;
+                next_recovering = 1'b1;
+                next_scl_oe     = 1'b1;
+              end
+            default: ;
+          endcase
+        STAGE_BIT:
+          case (next_quarter)
+            3'd0: next_scl_oe = 1'b1;
+            3'd1:
+              if (recovering)                next_sda_oe = 1'b0;
+              else if (bit_index == 4'd8)    next_sda_oe = command_read && !command_nack;
+              else if (command_write)        next_sda_oe = !command_byte[3'd7 - bit_index[2:0]];
+              else                           next_sda_oe = 1'b0;
+            3'd2: next_scl_oe = 1'b0;
+            3'd3: begin
+              next_sampled_sda = sda_high;
+              if (recovering) begin
+                if (!sda_high && bit_index == 4'd8) begin
+                  next_stage      = STAGE_IDLE;
+                  event_bus_error = 1'b1;
+                  event_done      = 1'b1;
+                end
+              end else if (bit_index == 4'd8) begin
+                if (command_write) begin
+                  event_ack  = !sda_high;
+                  event_nack = sda_high;
+                end
+              end else if (command_write) begin
+                if (!sda_oe && !sda_high) begin
+                  next_stage    = STAGE_IDLE;
+                  event_lost    = 1'b1;
+                  event_release = 1'b1;
+                  event_done    = 1'b1;
+                end
+              end else begin
+                event_read_bit = 1'b1;
+              end
+            end
+            default: ;
+          endcase
+        STAGE_STOP:
+          case (next_quarter)
+            3'd0: next_scl_oe = 1'b1;
+            3'd1: next_sda_oe = 1'b1;
+            3'd2: next_scl_oe = 1'b0;
+            3'd4: begin
+              next_sda_oe   = 1'b0;
+              event_release = 1'b1;
+            end
+            3'd5:
+              if (!sda_high) begin
+                next_stage      = STAGE_IDLE;
+                event_lost      = !recovering;
+                event_bus_error = recovering;
+                event_done      = 1'b1;
+              end
+            default: ;
+          endcase
+        default: ;
+      endcase
+  end
+
+  // The enable flop of the gate is busy, so the sequencer is clocked from the
+  // edge after a command is accepted to the edge that finishes it. The pin
+  // enables take the core reset asynchronously, which releases both lines
+  // while the gate is closed.
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n) begin
+      stage       <= STAGE_IDLE;
+      quarter     <= '0;
+      bit_index   <= '0;
+      recovering  <= 1'b0;
+      waiting     <= 1'b0;
+      count       <= '0;
+      sampled_sda <= 1'b0;
+      scl_oe      <= 1'b0;
+      sda_oe      <= 1'b0;
+    end else if (gated_en) begin
+      stage       <= next_stage;
+      quarter     <= next_quarter;
+      bit_index   <= next_bit_index;
+      recovering  <= next_recovering;
+      sampled_sda <= next_sampled_sda;
+      scl_oe      <= next_scl_oe;
+      sda_oe      <= next_sda_oe;
+
+      if (enter) begin
+        waiting <= !next_scl_oe;
+        count   <= '0;
+      end else if (waiting && scl_high) begin
+        waiting <= 1'b0;
+        count   <= 20'd1;
+      end else if (stage != STAGE_IDLE) begin
+        count   <= count + 20'd1;
+      end
+    end
+
+endmodule
