@@ -1175,15 +1175,16 @@ two-flop synchronizers. The host gives it one command at a time through
 a STOP, executed in that order.
 
 The master steps in quarters of a bit, each ``I2C_DIVIDER`` core clocks long.
-Whenever it releases SCL, the next quarter starts counting only once SCL reads
-high, so a target can stretch the clock.
+A quarter in which SCL is released starts counting only once SCL reads high
+through its synchronizer, so a target can stretch the clock. Each high phase
+is therefore two core clocks longer than its two quarters.
 
 ========= =============================== ====================================
 Sequence  SCL                             SDA
 ========= =============================== ====================================
 bit       low in Q0 and Q1                set at the start of Q1
           released in Q2 and Q3           sampled at the start of Q3
-START     low in Q0 and Q1 if bus held    released in Q0 to Q3
+START     low in Q0 and Q1 if bus held    released at the start of Q1
           released in Q2 to Q5            pulled low at the start of Q4
           pulled low after Q5
 STOP      low in Q0 and Q1                pulled low at the start of Q1
@@ -1191,21 +1192,48 @@ STOP      low in Q0 and Q1                pulled low at the start of Q1
                                           checked at the start of Q5
 ========= =============================== ====================================
 
-Every setup and hold time of a START or STOP is then two quarters. The divider
-is a register, because the core clock is 54 MHz on the FPGA and 74.25 MHz in
-silicon.
+A repeated START releases SDA one quarter after SCL falls, because SDA can be
+low from an ACK that the master sent. A command that ends with its START
+leaves SCL low. One that ends with a byte leaves SCL released and SDA as the
+ninth bit left it.
 
-============== ================================ ================================
-Setting        54 MHz                           74.25 MHz
-============== ================================ ================================
-standard mode  135, 100.0 kHz, SCL low 5.0 us   186, 99.8 kHz, SCL low 5.0 us
-fast mode      36, 375 kHz, SCL low 1.33 us     49, 379 kHz, SCL low 1.32 us
-============== ================================ ================================
+The divider is a register, because the core clock is 54 MHz on the FPGA and
+74.25 MHz in silicon. Standard mode takes 135 at 54 MHz and 186 at 74.25 MHz,
+and fast mode takes 36 and 49. A divider below 4 counts as 4, so that the
+check at a STOP sees the synchronized level of SDA.
 
-Fast mode runs below 400 kHz because SCL is low for half of each bit and
-fast mode needs it low for at least 1.3 us. The reset value of 186 stays
-within standard mode on both clocks (72.6 kHz on the FPGA). A slow SCL edge
-lengthens its bit, since the high quarters count from the edge.
+With a quarter of D clocks of period T, a bit lasts (4D + 2)T. SCL is low for
+2DT and high for (2D + 2)T. The master changes SDA DT after SCL falls and DT
+before it releases SCL. A START holds SDA low for 2DT before SCL falls, and
+SCL is high for (2D + 2)T before a repeated START or a STOP. The bus is free
+for at least 5DT between a STOP and the next START (Q5 of the STOP and Q0 to
+Q3 of the START). The table gives these figures at the flops, with ideal pins,
+against the limits of the I2C-bus specification and user manual (electrical
+specifications, characteristics of the SDA and SCL bus lines).
+
+=========== ========== ======= ========= ========== ======= =========
+Figure      Standard   135 at  186 at    Fast mode  36 at   49 at
+            mode limit 54 MHz  74.25 MHz limit      54 MHz  74.25 MHz
+=========== ========== ======= ========= ========== ======= =========
+fSCL (kHz)  <= 100     99.6    99.5      <= 400     369.9   375.0
+tLOW        >= 4.7     5.00    5.01      >= 1.3     1.333   1.320
+tHIGH       >= 4.0     5.04    5.04      >= 0.6     1.370   1.347
+tSU;DAT     >= 0.25    2.50    2.51      >= 0.1     0.667   0.660
+tHD;DAT     0 to 3.45  2.50    2.51      0 to 0.9   0.667   0.660
+tHD;STA     >= 4.0     5.00    5.01      >= 0.6     1.333   1.320
+tSU;STA     >= 4.7     5.04    5.04      >= 0.6     1.370   1.347
+tSU;STO     >= 4.0     5.04    5.04      >= 0.6     1.370   1.347
+tBUF        >= 4.7     12.50   12.53     >= 1.3     3.333   3.300
+=========== ========== ======= ========= ========== ======= =========
+
+Times are in microseconds, and every figure meets its limit. The tightest is
+tLOW in fast mode at 74.25 MHz, 20 ns above 1.3 us, which the fall and rise
+of the SCL pin can move by a similar amount. Fast mode runs below 400 kHz
+because SCL is low for half of each bit and must stay low for 1.3 us. The
+reset value of 186 stays within standard mode on both clocks (72.4 kHz on the
+FPGA), where SDA changes 3.44 us after SCL falls, just inside the 3.45 us
+maximum of tHD;DAT. A slow SCL edge lengthens its bit, since the high
+quarters count from the edge.
 
 Commands:
 
@@ -1223,7 +1251,7 @@ Commands:
 A command is rejected without any bus activity when the master is busy, when
 it asks for both WRITE and READ, or when it has a WRITE, READ or STOP without
 a START while the master does not hold the bus. A command with none of the
-four does nothing. Errors during a command:
+four does nothing, even while the master is busy. Errors during a command:
 
 - A NACK to a WRITE. The command goes on with its STOP if it has one, and
   otherwise the master keeps the bus.
@@ -1231,8 +1259,8 @@ four does nothing. Errors during a command:
   STOP, and read it low at the sample. It releases both lines at once, drops
   the rest of the command and no longer holds the bus.
 - Bus error. SCL did not read high within 2^20 core clocks of its release
-  (19.4 ms at 54 MHz), or the bus recovery failed. Both lines are released
-  and the rest of the command is dropped.
+  (19.4 ms at 54 MHz), or the bus recovery failed. Both lines are released,
+  the rest of the command is dropped and the master no longer holds the bus.
 
 A rejection and each of these errors count once in ``I2C_ERRORS``. The status
 bits of the last accepted command stay until the next one is accepted.
@@ -1243,7 +1271,8 @@ ACK keeps SDA low. When a START finds SDA low on a bus that the master does
 not hold, the master clocks up to nine bits with SDA released. After the first
 bit whose sample reads SDA high, it sends a STOP, runs the START again from
 Q0 and sets the recovered bit of ``I2C_STATUS``. If SDA is still low after
-nine bits, or does not rise at that STOP, the command ends with a bus error.
+nine bits, does not rise at that STOP or is low again at the second START,
+the command ends with a bus error.
 
 Clocks
 ------
