@@ -48,7 +48,8 @@ module i2c_master (
   logic        command_read;
   logic        command_nack;
   logic        command_stop;
-  logic        busy;             // gate enable
+  (* keep *) logic i2c_gate_en;  // busy
+  logic        busy;
   logic        bus_held;
   logic        ack_received;
   logic        arbitration_lost;
@@ -75,6 +76,8 @@ module i2c_master (
   logic command_rejected;
   logic command_accepted;
 
+  assign busy = i2c_gate_en;
+
   assign command_written  = reg_wr && reg_addr == 12'h401;
   assign command_active   = reg_wdata[8] | reg_wdata[9] | reg_wdata[10] | reg_wdata[12];
   assign command_rejected = command_written && command_active &&
@@ -92,7 +95,7 @@ module i2c_master (
       command_read     <= 1'b0;
       command_nack     <= 1'b0;
       command_stop     <= 1'b0;
-      busy             <= 1'b0;
+      i2c_gate_en      <= 1'b0;
       bus_held         <= 1'b0;
       ack_received     <= 1'b0;
       arbitration_lost <= 1'b0;
@@ -112,14 +115,14 @@ module i2c_master (
         command_read     <= reg_wdata[10];
         command_nack     <= reg_wdata[11];
         command_stop     <= reg_wdata[12];
-        busy             <= 1'b1;
+        i2c_gate_en      <= 1'b1;
         ack_received     <= 1'b0;
         arbitration_lost <= 1'b0;
         bus_error        <= 1'b0;
         rejected         <= 1'b0;
         recovered        <= 1'b0;
       end else begin
-        if (event_done)      busy             <= 1'b0;
+        if (event_done)      i2c_gate_en      <= 1'b0;
         if (event_ack)       ack_received     <= 1'b1;
         if (event_lost)      arbitration_lost <= 1'b1;
         if (event_bus_error) bus_error        <= 1'b1;
@@ -161,7 +164,7 @@ module i2c_master (
 
   vpu_clk_gate u_gate (
     .clk     (clk),
-    .en      (busy),
+    .en      (i2c_gate_en),
     .test_en (test_en),
     .gclk    (gated_clk),
     .gen     (gated_en)
@@ -368,7 +371,7 @@ module i2c_master (
       endcase
   end
 
-  // The enable flop of the gate is busy, so the sequencer is clocked from the
+  // The gate enable is the busy flop, so the sequencer is clocked from the
   // edge after a command is accepted to the edge that finishes it. The pin
   // enables take the core reset asynchronously, which releases both lines
   // while the gate is closed.
