@@ -327,6 +327,145 @@ JobPlan plan_job(const std::vector<ReadyField>& ready, int last_ord) {
     return plan;
 }
 
+// KEYER, LAYERS AND BLENDER
+
+LayerSettings::LayerSettings() {
+    for (auto& colour : char_colour) colour = 0x108080;
+}
+
+int scale_alpha(int x, int alpha) { return (x * (alpha + (alpha >> 7)) + 128) >> 8; }
+
+int blend_sample(int top, int bottom, int alpha) {
+    return bottom + (((top - bottom) * (alpha + (alpha >> 7)) + 128) >> 8);
+}
+
+int pair_chroma(int c0, int c1, int own0, int own1) {
+    if (own0 == 0) return c1;
+    if (own1 == 0) return c0;
+    return (c0 + c1 + 1) >> 1;
+}
+
+namespace {
+
+struct Layer {
+    int y[2] = {0, 0}, cb = 0, cr = 0;
+    int alpha[2] = {0, 0};
+};
+
+void blend_over(Layer& below, const Layer& top) {
+    int chroma_alpha = (top.alpha[0] + top.alpha[1] + 1) >> 1;
+    for (int lane = 0; lane < 2; ++lane) below.y[lane] = blend_sample(top.y[lane], below.y[lane], top.alpha[lane]);
+    below.cb = blend_sample(top.cb, below.cb, chroma_alpha);
+    below.cr = blend_sample(top.cr, below.cr, chroma_alpha);
+}
+
+int clamp_out(int sample) { return std::min(254, std::max(1, sample)); }
+
+}  // namespace
+
+Frame compose(const Frame& video, const LayerSettings& settings, const LayerMemories& memories,
+              const std::vector<uint32_t>& gfx_plane) {
+    int words = video.words_per_line;
+    Sizes sizes(2 * words, video.rows);
+
+    // Keyer registers
+    bool luma_on = settings.key_control & 1, chroma_on = settings.key_control & 2;
+    int luma_low = settings.luma_key & 0xFF, luma_high = (settings.luma_key >> 8) & 0xFF;
+    int luma_gain = (settings.luma_key >> 16) & 0xFF;
+    int key_cb = (settings.chroma_key >> 8) & 0xFF, key_cr = settings.chroma_key & 0xFF;
+    int radius = int(settings.chroma_radius & 0x1FFFF), chroma_gain = int(settings.chroma_gain & 0xFFF);
+    int video_alpha = settings.video_alpha & 0xFF;
+
+    // Graphics registers
+    bool gfx_on = settings.gfx_control & 1;
+    int gfx_alpha = settings.gfx_alpha & 0xFF;
+    size_t gfx_needed = video.rows ? size_t(video.rows - 1) * sizes.gfx_stride + (words + 1) / 2 : 0;
+    if (gfx_on && gfx_plane.size() < gfx_needed) throw std::invalid_argument("graphics plane shorter than the frame");
+
+    // Character window registers
+    bool char_on = settings.char_control & 1;
+    int char_x0 = settings.char_origin & 0xFFE, char_y0 = (settings.char_origin >> 16) & 0x7FF;
+    int columns = settings.char_size & 0xFF, cell_rows = (settings.char_size >> 16) & 0xFF;
+    int fg_alpha = (settings.char_alpha >> 8) & 0xFF, bg_alpha = settings.char_alpha & 0xFF;
+
+    Layer matte;
+    matte.y[0] = matte.y[1] = (settings.blend_matte >> 16) & 0xFF;
+    matte.cb = (settings.blend_matte >> 8) & 0xFF;
+    matte.cr = settings.blend_matte & 0xFF;
+
+    Frame out(video.rows, words);
+    for (int row = 0; row < video.rows; ++row)
+        for (int q = 0; q < words; ++q) {
+            uint32_t pair = video.at(row, q);
+
+            // Video and its key
+            Layer layer_video;
+            layer_video.y[0] = pair_y0(pair);
+            layer_video.y[1] = pair_y1(pair);
+            layer_video.cb = pair_cb(pair);
+            layer_video.cr = pair_cr(pair);
+            int chroma_key = 255;
+            if (chroma_on) {
+                int dcb = layer_video.cb - key_cb, dcr = layer_video.cr - key_cr;
+                int excess = std::max(0, dcb * dcb + dcr * dcr - radius);
+                chroma_key = std::min(255, (excess * chroma_gain + 128) >> 8);
+            }
+            for (int lane = 0; lane < 2; ++lane) {
+                int luma = layer_video.y[lane];
+                int luma_alpha = 255;
+                if (luma_on) {
+                    int distance = std::max({0, luma_low - luma, luma - luma_high});
+                    luma_alpha = std::min(255, (distance * luma_gain + 8) >> 4);
+                }
+                layer_video.alpha[lane] = scale_alpha(scale_alpha(luma_alpha, chroma_key), video_alpha);
+            }
+
+            // Graphics plane
+            Layer layer_gfx;
+            if (gfx_on) {
+                uint32_t word = gfx_plane[size_t(row) * sizes.gfx_stride + (q >> 1)];
+                int shift = (q & 1) * 16;
+                uint32_t even = memories.palette[(word >> shift) & 0xFF];
+                uint32_t odd = memories.palette[(word >> (shift + 8)) & 0xFF];
+                int own0 = int(even >> 24), own1 = int(odd >> 24);
+                layer_gfx.y[0] = (even >> 16) & 0xFF;
+                layer_gfx.y[1] = (odd >> 16) & 0xFF;
+                layer_gfx.cb = pair_chroma((even >> 8) & 0xFF, (odd >> 8) & 0xFF, own0, own1);
+                layer_gfx.cr = pair_chroma(even & 0xFF, odd & 0xFF, own0, own1);
+                layer_gfx.alpha[0] = scale_alpha(own0, gfx_alpha);
+                layer_gfx.alpha[1] = scale_alpha(own1, gfx_alpha);
+            }
+
+            // Character window
+            Layer layer_char;
+            int colour[2] = {0, 0};
+            for (int lane = 0; lane < 2 && char_on; ++lane) {
+                int u = 2 * q + lane - char_x0, v = row - char_y0;
+                if (u < 0 || u >= 8 * columns || v < 0 || v >= 16 * cell_rows) continue;
+                uint32_t cell = memories.cells[((v >> 4) * columns + (u >> 3)) & 4095] & 0x1FFFF;
+                uint8_t font_row = memories.font[((cell & 0xFF) << 4) | (v & 15)];
+                bool foreground = (font_row >> (7 - (u & 7))) & 1;
+                int index = foreground ? (cell >> 12) & 0xF : (cell >> 8) & 0xF;
+                colour[lane] = int(settings.char_colour[index] & 0xFFFFFF);
+                layer_char.y[lane] = colour[lane] >> 16;
+                if (foreground) layer_char.alpha[lane] = fg_alpha;
+                else layer_char.alpha[lane] = (cell >> 16) & 1 ? 0 : bg_alpha;
+            }
+            layer_char.cb = pair_chroma((colour[0] >> 8) & 0xFF, (colour[1] >> 8) & 0xFF, layer_char.alpha[0],
+                                        layer_char.alpha[1]);
+            layer_char.cr = pair_chroma(colour[0] & 0xFF, colour[1] & 0xFF, layer_char.alpha[0], layer_char.alpha[1]);
+
+            // Blend from the matte up
+            Layer result = matte;
+            blend_over(result, layer_video);
+            blend_over(result, layer_gfx);
+            blend_over(result, layer_char);
+            out.at(row, q) = pack_pair(uint8_t(clamp_out(result.y[0])), uint8_t(clamp_out(result.cb)),
+                                       uint8_t(clamp_out(result.y[1])), uint8_t(clamp_out(result.cr)));
+        }
+    return out;
+}
+
 // OUTPUT FORMATTER
 
 uint16_t extend8(uint8_t s8) {

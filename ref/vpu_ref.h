@@ -164,6 +164,40 @@ struct JobPlan {
 // ord is compared as a 16-bit count modulo 2^16.
 JobPlan plan_job(const std::vector<ReadyField>& ready, int last_ord);
 
+// KEYER, LAYERS AND BLENDER
+
+// Core registers of the keyer, blender, graphics plane and character window
+// as the host writes them, reset values by default.
+struct LayerSettings {
+    uint32_t key_control = 0, luma_key = 0x100000, chroma_key = 0, chroma_radius = 0, chroma_gain = 0x100,
+             video_alpha = 0xFF;
+    uint32_t blend_matte = 0x108080, gfx_control = 0, gfx_alpha = 0xFF;
+    uint32_t char_control = 0, char_origin = 0, char_size = 0, char_alpha = 0xFF00;
+    uint32_t char_colour[16];            // every entry 0x108080
+    LayerSettings();
+};
+
+struct LayerMemories {
+    uint32_t palette[256] = {};          // {alpha, Y, Cb, Cr}
+    uint8_t font[4096] = {};             // row v of code c at {c, v[3:0]}
+    uint32_t cells[4096] = {};           // 17-bit words
+};
+
+// a' = a + (a >> 7), then (x * a' + 128) >> 8.
+int scale_alpha(int x, int alpha);
+// One sample of an upper layer over the result below, b + (((t - b) * a' + 128) >> 8).
+int blend_sample(int top, int bottom, int alpha);
+// Cb or Cr of a pair from two pixel colours and the pixels' own alphas.
+int pair_chroma(int c0, int c1, int own0, int own1);
+
+// Keys, graphics plane, character window and blend of one job, all settings
+// taken at the job start. gfx_plane is the selected plane as stored on
+// channel A, row r word k at r * Sizes(2 * words, rows).gfx_stride + k, and
+// may be empty while GFX_CONTROL bit 0 is clear. A plane too short for the
+// frame throws std::invalid_argument.
+Frame compose(const Frame& video, const LayerSettings& settings, const LayerMemories& memories,
+              const std::vector<uint32_t>& gfx_plane);
+
 // OUTPUT FORMATTER
 
 uint16_t extend8(uint8_t s8);               // s8 << 2 clamped to 0x004 .. 0x3FB
