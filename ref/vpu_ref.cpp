@@ -189,19 +189,51 @@ History::History(int h_active, int v_active) {
 
 namespace {
 
-struct Pixel {
-    int y0, cb, y1, cr;
+// One field line as separate sample planes
+struct Line {
+    std::vector<int> y, cb, cr;
+    int luma(int x) const { return y[size_t(std::min(std::max(x, 0), int(y.size()) - 1))]; }
+    int chroma(const std::vector<int>& plane, int q) const {
+        return plane[size_t(std::min(std::max(q, 0), int(plane.size()) - 1))];
+    }
 };
 
-Pixel unpack(uint32_t w) { return Pixel{pair_y0(w), pair_cb(w), pair_y1(w), pair_cr(w)}; }
+Line field_line(const Field& f, int i) {
+    Line line;
+    i = std::min(std::max(i, 0), f.lines - 1);
+    for (int k = 0; k < f.words_per_line; ++k) {
+        uint32_t pair = f.at(i, k);
+        line.y.push_back(pair_y0(pair));
+        line.y.push_back(pair_y1(pair));
+        line.cb.push_back(pair_cb(pair));
+        line.cr.push_back(pair_cr(pair));
+    }
+    return line;
+}
 
-int blend(int w, int intra, int k) { return (w * (16 - k) + intra * k + 8) >> 4; }
+int mix(int w, int intra, int k) { return (w * (16 - k) + intra * k + 8) >> 4; }
 
-int clamp_line(int i, int lines) { return std::min(std::max(i, 0), lines - 1); }
+int same_parity(int a, int b, int a2, int b2) { return std::max(std::abs(a - a2), std::abs(b - b2)); }
+
+int opposite_parity(int a, int b, int w) { return std::max({0, w - std::max(a, b), std::min(a, b) - w}); }
+
+int limit_between(int value, int a, int b) { return std::min(std::max(value, std::min(a, b)), std::max(a, b)); }
+
+int vertical_filter(int a3, int a, int b, int b3, int inner) {
+    int outer = 64 - inner;
+    return (inner * (a + b) + outer * (a3 + b3) + 64) >> 7;
+}
+
+int window_sum(const std::vector<int>& terms, int centre) {
+    int last = int(terms.size()) - 1, sum = 0;
+    for (int j = -2; j <= 2; ++j) sum += terms[size_t(std::min(std::max(centre + j, 0), last))];
+    return sum;
+}
 
 }  // namespace
 
-Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, History& hist, int thresh) {
+Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, History& hist,
+                  const DeintSettings& settings) {
     int words = f0.words_per_line;
     int h_active = 2 * words;
 
@@ -216,66 +248,138 @@ Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, H
     int p = f0.parity & 1;
     Frame out(2 * half, words);
     bool full = mode == MODE_FULL;
-    if (size_t(half) * words != f0.words.size()) throw std::invalid_argument("deinterlace: F0 size");
+    if (half < 1 || words < 1 || size_t(half) * words != f0.words.size())
+        throw std::invalid_argument("deinterlace: F0 size");
     if (full) {
         if (!f1 || !f2) throw std::invalid_argument("deinterlace: full job without F-1 and F-2");
         for (const Field* f : {f1, f2})
             if (f->lines != half || f->words_per_line != words || f->words.size() != f0.words.size())
                 throw std::invalid_argument("deinterlace: F-1 or F-2 differs in size from F0");
     }
-    bool use_history = full && hist.valid[p];
-    if (full && hist.plane[p].size() < size_t(half) * h_active) hist.plane[p].assign(size_t(half) * h_active, 0);
+
+    // Job registers
+    int di_mode = settings.mode & 3;
+    int ws = settings.weights & 0xF, wo = (settings.weights >> 4) & 0xF;
+    int wl = (settings.weights >> 8) & 0xF, wc = (settings.weights >> 12) & 0xF;
+    int ksy = ws * wl, koy = wo * wl, ksc = ws * wc, koc = wo * wc;
+    int coring = settings.coring & 0xFFF, gain = settings.gain & 0xFF;
+    int inner = settings.vtap & 0x7F, edge = settings.edge & 0x3FF;
+
+    bool motion = full && (di_mode == DI_ADAPTIVE || di_mode == DI_BLEND);
+    if (full && !motion) hist.clear_valid();
+    bool use_history = motion && hist.valid[p];
+    if (motion && hist.plane[p].size() < size_t(half) * h_active) hist.plane[p].assign(size_t(half) * h_active, 0);
 
     for (int i = 0; i < half; ++i) {
-        // Field row
         for (int k = 0; k < words; ++k) out.at(2 * i + p, k) = f0.at(i, k);
 
         int above = p == 0 ? i : i - 1;
-        int below = p == 0 ? i + 1 : i;
-        above = clamp_line(above, half);
-        below = clamp_line(below, half);
+        Line a3 = field_line(f0, above - 1), a = field_line(f0, above);
+        Line b = field_line(f0, above + 1), b3 = field_line(f0, above + 2);
         int row = 2 * i + 1 - p;
 
-        for (int k = 0; k < words; ++k) {
-            Pixel a = unpack(f0.at(above, k));
-            Pixel b = unpack(f0.at(below, k));
-            int intra_y0 = (a.y0 + b.y0 + 1) >> 1;
-            int intra_y1 = (a.y1 + b.y1 + 1) >> 1;
-            int intra_cb = (a.cb + b.cb + 1) >> 1;
-            int intra_cr = (a.cr + b.cr + 1) >> 1;
-
-            if (!full) {
-                out.at(row, k) = pack_pair(uint8_t(intra_y0), uint8_t(intra_cb), uint8_t(intra_y1), uint8_t(intra_cr));
-                continue;
+        // Intra luma along the best direction
+        std::vector<int> intra_y(h_active), direction(h_active, 0);
+        for (int x = 0; x < h_active; ++x) {
+            auto cost = [&](int d) {
+                int sum = 0;
+                for (int j = -1; j <= 1; ++j) sum += std::abs(a.luma(x + d + j) - b.luma(x - d + j));
+                return sum;
+            };
+            int best = 0, best_cost = 0;
+            for (int d : {-1, 1, -2, 2}) {
+                int c = cost(d);
+                if (best == 0 || c < best_cost) {
+                    best = d;
+                    best_cost = c;
+                }
             }
+            int v;
+            if (best_cost + edge < cost(0)) {
+                direction[size_t(x)] = best;
+                v = (a.luma(x + best) + b.luma(x - best) + 1) >> 1;
+            } else {
+                v = vertical_filter(a3.luma(x), a.luma(x), b.luma(x), b3.luma(x), inner);
+            }
+            intra_y[size_t(x)] = limit_between(v, a.luma(x), b.luma(x));
+        }
 
-            Pixel a2 = unpack(f2->at(above, k));
-            Pixel b2 = unpack(f2->at(below, k));
-            Pixel w = unpack(f1->at(i, k));
+        // Intra chroma, whole-sample directions only
+        std::vector<int> intra_c[2];
+        for (int c = 0; c < 2; ++c) {
+            const std::vector<int>& ca = c ? a.cr : a.cb;
+            const std::vector<int>& ca3 = c ? a3.cr : a3.cb;
+            const std::vector<int>& cb = c ? b.cr : b.cb;
+            const std::vector<int>& cb3 = c ? b3.cr : b3.cb;
+            for (int q = 0; q < words; ++q) {
+                int d = direction[size_t(2 * q)], v;
+                if (d == -2 || d == 2) {
+                    int dc = d / 2;
+                    v = (a.chroma(ca, q + dc) + b.chroma(cb, q - dc) + 1) >> 1;
+                } else {
+                    v = vertical_filter(ca3[size_t(q)], ca[size_t(q)], cb[size_t(q)], cb3[size_t(q)], inner);
+                }
+                intra_c[c].push_back(limit_between(v, ca[size_t(q)], cb[size_t(q)]));
+            }
+        }
 
-            // Motion and history, one lane per luma sample
-            int k_lane[2];
-            int luma_a[2] = {a.y0, a.y1}, luma_b[2] = {b.y0, b.y1};
-            int luma_a2[2] = {a2.y0, a2.y1}, luma_b2[2] = {b2.y0, b2.y1};
-            for (int lane = 0; lane < 2; ++lane) {
-                size_t index = size_t(i) * h_active + 2 * k + lane;
-                int m = std::max(std::abs(luma_a[lane] - luma_a2[lane]), std::abs(luma_b[lane] - luma_b2[lane]));
-                int m4 = std::min(15, std::max(0, m - thresh) >> 1);
+        // Blend factors
+        std::vector<int> k_pixel(h_active, full ? 0 : 16);
+        if (full && di_mode == DI_INTRA) std::fill(k_pixel.begin(), k_pixel.end(), 16);
+        Line w, a2, b2;
+        if (full) {
+            w = field_line(*f1, i);
+            a2 = field_line(*f2, above);
+            b2 = field_line(*f2, above + 1);
+        }
+        if (motion) {
+            std::vector<int> s(h_active), o(h_active), sc(words), oc(words);
+            for (int x = 0; x < h_active; ++x) {
+                size_t n = size_t(x);
+                s[n] = same_parity(a.y[n], b.y[n], a2.y[n], b2.y[n]);
+                o[n] = opposite_parity(a.y[n], b.y[n], w.y[n]);
+            }
+            for (int q = 0; q < words; ++q) {
+                size_t n = size_t(q);
+                sc[n] = same_parity(a.cb[n], b.cb[n], a2.cb[n], b2.cb[n]) + same_parity(a.cr[n], b.cr[n], a2.cr[n], b2.cr[n]);
+                oc[n] = opposite_parity(a.cb[n], b.cb[n], w.cb[n]) + opposite_parity(a.cr[n], b.cr[n], w.cr[n]);
+            }
+            for (int x = 0; x < h_active; ++x) {
+                int q = x >> 1;
+                int same = ksy * window_sum(s, x) + ksc * window_sum(sc, q);
+                int opposite = koy * window_sum(o, x) + koc * window_sum(oc, q);
+                int sum = (same + std::min(opposite, 2 * same)) >> 6;
+                int excess = std::max(0, sum - coring);
+                int m4 = std::min(15, (excess * gain + 128) >> 8);
+
+                size_t index = size_t(i) * h_active + x;
                 int h = use_history ? hist.plane[p][index] : 0;
                 int hn = std::max(m4, std::max(h - 1, 0));
                 hist.plane[p][index] = uint8_t(hn);
-                k_lane[lane] = hn == 15 ? 16 : hn;
+                k_pixel[size_t(x)] = hn == 15 ? 16 : hn;
             }
-            int k_chroma = std::max(k_lane[0], k_lane[1]);
+        }
 
-            out.at(row, k) = pack_pair(uint8_t(blend(w.y0, intra_y0, k_lane[0])),
-                                       uint8_t(blend(w.cb, intra_cb, k_chroma)),
-                                       uint8_t(blend(w.y1, intra_y1, k_lane[1])),
-                                       uint8_t(blend(w.cr, intra_cr, k_chroma)));
+        // Mix, or the blend picture
+        for (int q = 0; q < words; ++q) {
+            int k0 = k_pixel[size_t(2 * q)], k1 = k_pixel[size_t(2 * q + 1)], kc = std::max(k0, k1);
+            if (di_mode == DI_BLEND) {
+                out.at(row, q) = pack_pair(uint8_t(16 + 13 * k0), 128, uint8_t(16 + 13 * k1), 128);
+                continue;
+            }
+            int y0 = intra_y[size_t(2 * q)], y1 = intra_y[size_t(2 * q + 1)];
+            int cb = intra_c[0][size_t(q)], cr = intra_c[1][size_t(q)];
+            if (full) {
+                y0 = mix(w.y[size_t(2 * q)], y0, k0);
+                y1 = mix(w.y[size_t(2 * q + 1)], y1, k1);
+                cb = mix(w.cb[size_t(q)], cb, kc);
+                cr = mix(w.cr[size_t(q)], cr, kc);
+            }
+            out.at(row, q) = pack_pair(uint8_t(y0), uint8_t(cb), uint8_t(y1), uint8_t(cr));
         }
     }
 
-    if (full) hist.valid[p] = true;
+    if (motion) hist.valid[p] = true;
     return out;
 }
 

@@ -138,12 +138,27 @@ struct History {
 
 enum Mode { MODE_BYPASS = 0, MODE_FULL = 1, MODE_INTRA = 2 };
 
-// Returns the frame of v_active rows. A full job reads hist.plane[p] only when
-// hist.valid[p] is set, writes the plane and then sets the flag. A bypass job
-// clears both flags. An intra job leaves the history alone. f1 and f2 are
-// used by full jobs only and may be null otherwise. Fields that differ in
-// size throw std::invalid_argument.
-Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, History& hist, int thresh);
+// DI_MODE values
+enum DeintMode { DI_ADAPTIVE = 0, DI_WEAVE = 1, DI_INTRA = 2, DI_BLEND = 3 };
+
+// Deinterlacer core registers as the host writes them, reset values by default.
+struct DeintSettings {
+    uint32_t mode = DI_ADAPTIVE;
+    uint32_t weights = 0x4424;        // ws 3:0, wo 7:4, wl 11:8, wc 15:12
+    uint32_t coring = 16;
+    uint32_t gain = 160;
+    uint32_t vtap = 72;
+    uint32_t edge = 32;
+};
+
+// Returns the frame of v_active rows. A full job in adaptive or blend picture
+// mode reads hist.plane[p] only when hist.valid[p] is set, writes the plane
+// and then sets the flag. A full job in weave or intra mode and a bypass job
+// clear both flags. An intra job leaves the history alone. f1 and f2 are used
+// by full jobs only and may be null otherwise. Fields that differ in size
+// throw std::invalid_argument.
+Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, History& hist,
+                  const DeintSettings& settings);
 
 // History plane line i packed as in channel A, pixel 8k + j in bits 4j+3:4j
 // of word k, hist_stride words a line with the unused tail zero.

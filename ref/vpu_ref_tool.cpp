@@ -60,7 +60,7 @@ int run(const std::string& format, const std::string& pattern_name, int frames, 
         int mode = f0.progressive ? MODE_BYPASS : (n >= 2 ? MODE_FULL : MODE_INTRA);
         const Field* f1 = n >= 2 ? &fields[n - 1] : nullptr;
         const Field* f2 = n >= 2 ? &fields[n - 2] : nullptr;
-        Frame frame = deinterlace(mode, f0, f1, f2, hist, 8);
+        Frame frame = deinterlace(mode, f0, f1, f2, hist, DeintSettings());
         std::snprintf(name, sizeof name, "/frame%04zu", n);
         if (!write_frame(dir + name + ".txt", frame) || !write_pgm(dir + name + ".pgm", frame)) {
             std::fprintf(stderr, "cannot write %s%s\n", dir.c_str(), name);

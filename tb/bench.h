@@ -101,7 +101,7 @@ public:
 
     // Jobs and output frames
     std::vector<Job> jobs;
-    int di_thresh = 8;
+    vpu_ref::DeintSettings deint_settings;
     uint32_t matte = 0x108080;
     bool loss_matte = false;
     bool tb_hist_valid[2] = {false, false};
@@ -701,7 +701,7 @@ public:
                      std::to_string(tb_hist_valid[job.parity]) + ")");
             history.valid[job.parity] = job.mode == vpu_ref::MODE_FULL && job.hist_valid;
             vpu_ref::Frame frame = vpu_ref::deinterlace(job.mode, f0->field, f1 ? &f1->field : nullptr,
-                                                        f2 ? &f2->field : nullptr, history, di_thresh);
+                                                        f2 ? &f2->field : nullptr, history, deint_settings);
             if (job.mode == vpu_ref::MODE_BYPASS) tb_hist_valid[0] = tb_hist_valid[1] = false;
             if (job.mode == vpu_ref::MODE_FULL) tb_hist_valid[job.parity] = true;
             job.expected = frame_words(frame);

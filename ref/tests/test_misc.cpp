@@ -61,10 +61,10 @@ TEST_CASE(chain_static_interlaced_weaves) {
     History hist(64, 16);
     Frame expected = pattern_frame(pattern, 0, 64, 16);
     for (int n = 2; n < 4; ++n) {
-        Frame out = deinterlace(MODE_FULL, fields[n], &fields[n - 1], &fields[n - 2], hist, 8);
+        Frame out = deinterlace(MODE_FULL, fields[n], &fields[n - 1], &fields[n - 2], hist, DeintSettings());
         CHECK(out == expected);
     }
-    Frame intra = deinterlace(MODE_INTRA, fields[3], nullptr, nullptr, hist, 8);
+    Frame intra = deinterlace(MODE_INTRA, fields[3], nullptr, nullptr, hist, DeintSettings());
     CHECK(intra != expected);
 }
 
@@ -77,7 +77,7 @@ TEST_CASE(chain_progressive_bypass) {
         CHECK(capture.has_field());
         if (!capture.has_field()) return;
         Field f = capture.pop_field();
-        CHECK(deinterlace(MODE_BYPASS, f, nullptr, nullptr, hist, 8) == pattern_frame(pattern, n, 64, 16));
+        CHECK(deinterlace(MODE_BYPASS, f, nullptr, nullptr, hist, DeintSettings()) == pattern_frame(pattern, n, 64, 16));
     }
 }
 
