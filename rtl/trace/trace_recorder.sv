@@ -1,0 +1,218 @@
+// Probed-domain side of a trace unit: state, trigger and ring write port.
+module trace_recorder (
+  input  logic        clk,
+  input  logic        por_n,
+  input  logic        domain_rst_n,
+  input  logic        test_en,
+  input  logic [71:0] probe,
+
+  // host handshake, asynchronous
+  input  logic        handshake_request,
+  input  logic [1:0]  payload_command,     // bit 0 ARM, bit 1 STOP
+  input  logic [10:0] payload_pre,
+  input  logic [71:0] payload_mask,
+  input  logic [71:0] payload_value,
+  output logic        acknowledge,
+
+  // levels and held record, read by the host
+  output logic        running,
+  output logic        triggered,
+  output logic        stopped,
+  output logic        heartbeat,
+  output logic [10:0] write_address,       // S, the address after the last sample
+  output logic [11:0] sample_count,        // n, up to 2048
+  output logic [10:0] trigger_index,
+  output logic [1:0]  stop_cause,
+
+  // ring write port
+  output logic        ring_clk,
+  output logic        ring_we,
+  output logic [10:0] ring_address,
+  output logic [71:0] ring_data
+);
+
+  localparam logic [1:0] CAUSE_COMPLETE = 2'd0;
+  localparam logic [1:0] CAUSE_STOP     = 2'd1;
+  localparam logic [1:0] CAUSE_RESET    = 2'd2;
+
+  localparam int GROUPS = 8;
+  localparam int GROUP_BITS = 72 / GROUPS;
+
+  // RESETS
+  logic por_rst_n, domain_up;
+
+  vpu_reset_sync u_por_sync (
+    .clk    (clk),
+    .arst_n (por_n),
+    .rst_n  (por_rst_n)
+  );
+
+  vpu_sync u_domain_sync (
+    .clk   (clk),
+    .rst_n (por_rst_n),
+    .d     (domain_rst_n),
+    .q     (domain_up)
+  );
+
+  // HEARTBEAT
+  logic [4:0] beat_count;
+
+  always_ff @(posedge clk or negedge por_rst_n)
+    if (!por_rst_n) beat_count <= '0;
+    else            beat_count <= beat_count + 1'b1;
+
+  assign heartbeat = beat_count[4];
+
+  // HANDSHAKE
+  typedef enum logic [1:0] {HS_IDLE, HS_EXECUTED, HS_ACKED} handshake_t;
+
+  handshake_t handshake;
+  logic       request_seen;
+  logic       execute, arm, stop_request;
+
+  vpu_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (por_rst_n),
+    .d     (handshake_request),
+    .q     (request_seen)
+  );
+
+  // The payload has been held since the request rose, two clocks before it
+  // is seen here.
+  assign execute      = handshake == HS_IDLE && request_seen;
+  assign arm          = execute && payload_command == 2'b01 && domain_up;
+  assign stop_request = execute && payload_command == 2'b10;
+
+  // The acknowledge follows the level change of the execute clock by one
+  // clock, so the host never decodes the old levels after seeing it.
+  always_ff @(posedge clk or negedge por_rst_n)
+    if (!por_rst_n) begin
+      handshake   <= HS_IDLE;
+      acknowledge <= 1'b0;
+    end else begin
+      case (handshake)
+        HS_IDLE:
+          if (request_seen) handshake <= HS_EXECUTED;
+        HS_EXECUTED: begin
+          acknowledge <= 1'b1;
+          handshake   <= HS_ACKED;
+        end
+        HS_ACKED:
+          if (!request_seen) begin
+            acknowledge <= 1'b0;
+            handshake   <= HS_IDLE;
+          end
+        default:
+          handshake <= HS_IDLE;
+      endcase
+    end
+
+  // CLOCK GATE
+  logic gate_on;             // enable flop, ungated
+  logic gated_clk, gated_en;
+  logic [1:0] fill;          // gated edges since the gate opened, pipeline full at 2'b11
+  logic write;               // a sample is written on this edge
+
+  vpu_clk_gate u_gate (
+    .clk     (clk),
+    .en      (gate_on),
+    .test_en (test_en),
+    .gclk    (gated_clk),
+    .gen     (gated_en)
+  );
+
+  assign write = gate_on && fill[1];
+
+  // PROBE PIPELINE
+  // The probe is registered twice. The second stage holds the word being
+  // written while the registered group compares beside it decide whether it
+  // is the trigger sample, so the trigger is known on the clock that writes
+  // it and PRE = 2047 can stop at once.
+  logic [71:0]       probe_first, probe_second;
+  logic [GROUPS-1:0] group_match;
+  logic [71:0]       armed_mask, armed_value;
+
+  always_ff @(posedge gated_clk)
+    if (gated_en) begin
+      probe_first  <= probe;
+      probe_second <= probe_first;
+      for (int g = 0; g < GROUPS; g++)
+        group_match[g] <= ((probe_first[g*GROUP_BITS +: GROUP_BITS] ^ armed_value[g*GROUP_BITS +: GROUP_BITS])
+                           & armed_mask[g*GROUP_BITS +: GROUP_BITS]) == '0;
+    end
+
+  // Cleared while the gate is off, so it takes the asynchronous reset.
+  always_ff @(posedge gated_clk or negedge por_rst_n)
+    if (!por_rst_n)                write_address <= '0;
+    else if (gated_en && fill[1])  write_address <= write_address + 1'b1;
+
+  assign ring_clk     = gated_clk;
+  assign ring_we      = gated_en && fill[1];
+  assign ring_address = write_address;
+  assign ring_data    = probe_second;
+
+  // STATE
+  logic [10:0] armed_pre;
+  logic [11:0] stop_index;   // trigger index at which the record is complete, PRE + 1
+  logic        pre_full;     // PRE = 2047, the trigger sample is the last
+  logic        trigger_now, last_sample, stop_now;
+
+  assign trigger_now = running && !triggered && write && &group_match && sample_count >= {1'b0, armed_pre};
+  assign last_sample = write && ((trigger_now && pre_full)
+                                 || (running && triggered && {1'b0, trigger_index} == stop_index));
+  assign stop_now    = running && (last_sample || stop_request || !domain_up);
+
+  always_ff @(posedge clk or negedge por_rst_n)
+    if (!por_rst_n) begin
+      running       <= 1'b0;
+      triggered     <= 1'b0;
+      stopped       <= 1'b0;
+      stop_cause    <= CAUSE_COMPLETE;
+      gate_on       <= 1'b0;
+      fill          <= '0;
+      sample_count  <= '0;
+      trigger_index <= '0;
+      armed_pre     <= '0;
+      stop_index    <= '0;
+      pre_full      <= 1'b0;
+      armed_mask    <= '0;
+      armed_value   <= '0;
+    end else begin
+      fill <= gate_on && !arm ? {fill[0], 1'b1} : 2'b00;
+
+      if (write && !sample_count[11])
+        sample_count <= sample_count + 1'b1;
+
+      if (trigger_now) begin
+        triggered     <= 1'b1;
+        trigger_index <= 11'd2047;
+      end else if (running && triggered && write) begin
+        trigger_index <= trigger_index - 1'b1;
+      end
+
+      if (stop_now) begin
+        running    <= 1'b0;
+        stopped    <= 1'b1;
+        gate_on    <= 1'b0;
+        stop_cause <= last_sample ? CAUSE_COMPLETE : stop_request ? CAUSE_STOP : CAUSE_RESET;
+      end
+
+      // ARM restarts a running unit as well, and is dropped while the domain
+      // is in reset
+      if (arm) begin
+        running       <= 1'b1;
+        triggered     <= 1'b0;
+        stopped       <= 1'b0;
+        stop_cause    <= CAUSE_COMPLETE;
+        gate_on       <= 1'b1;
+        sample_count  <= '0;
+        trigger_index <= '0;
+        armed_pre     <= payload_pre;
+        stop_index    <= {1'b0, payload_pre} + 12'd1;
+        pre_full      <= payload_pre == 11'd2047;
+        armed_mask    <= payload_mask;
+        armed_value   <= payload_value;
+      end
+    end
+
+endmodule
