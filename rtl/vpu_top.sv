@@ -332,6 +332,7 @@ module vpu_top #(
   logic        presence_toggle;
   logic        cap_locked, cap_last_parity, cap_last_progressive;
   logic        ev_fields, ev_trs_errors, ev_line_errors, ev_field_errors, ev_overflows;
+  logic [3:0]  cap_probe_trs;
 
   capture_rx #(
     .H_ACTIVE(H_ACTIVE),
@@ -353,7 +354,8 @@ module vpu_top #(
     .ev_trs_errors   (ev_trs_errors),
     .ev_line_errors  (ev_line_errors),
     .ev_field_errors (ev_field_errors),
-    .ev_overflows    (ev_overflows)
+    .ev_overflows    (ev_overflows),
+    .probe_trs       (cap_probe_trs)
   );
 
   logic        capq_rd_en, capq_empty, capq_r_open, capq_r_far_reset;
@@ -415,7 +417,9 @@ module vpu_top #(
 
   // FIELD WRITER
 
-  logic ev_fw_fields, ev_fw_dropped;
+  logic       ev_fw_fields, ev_fw_dropped;
+  logic [2:0] fw_probe_slot;
+  logic       fw_probe_have_slot;
 
   field_writer #(
     .H_ACTIVE(H_ACTIVE),
@@ -450,7 +454,9 @@ module vpu_top #(
     .msg_in_r_open      (ring_dn_r_open),
     .msg_in_r_far_reset (ring_dn_r_far_reset),
     .ev_fw_fields       (ev_fw_fields),
-    .ev_fw_dropped      (ev_fw_dropped)
+    .ev_fw_dropped      (ev_fw_dropped),
+    .probe_slot         (fw_probe_slot),
+    .probe_have_slot    (fw_probe_have_slot)
   );
 
   assign ac_rd_ready[0] = 1'b0;
@@ -668,6 +674,8 @@ module vpu_top #(
   logic        ev_frames_shown, ev_frames_repeated, ev_frames_dropped, ev_underflows, ev_matte_frames;
   logic        out_shown_valid, out_input_lost;
   logic [1:0]  out_shown_index;
+  logic [10:0] out_probe_line, out_probe_clock;
+  logic        out_probe_frame_start, out_probe_frame_live, out_probe_frame_matte;
 
   output_path #(
     .H_ACTIVE(H_ACTIVE),
@@ -710,7 +718,12 @@ module vpu_top #(
     .ev_matte_frames    (ev_matte_frames),
     .status_shown_valid (out_shown_valid),
     .status_shown_index (out_shown_index),
-    .status_input_lost  (out_input_lost)
+    .status_input_lost  (out_input_lost),
+    .probe_line         (out_probe_line),
+    .probe_clock        (out_probe_clock),
+    .probe_frame_start  (out_probe_frame_start),
+    .probe_frame_live   (out_probe_frame_live),
+    .probe_frame_matte  (out_probe_frame_matte)
   );
 
   assign bc_wr_valid[0]         = 1'b0;
@@ -718,6 +731,12 @@ module vpu_top #(
 
   // HOST
 
+  logic [3:0]      trace_reg_wr, trace_reg_rd, trace_reg_hit, trace_read_en, trace_stopped;
+  logic [3:0]      trace_reg_offset;
+  logic [31:0]     trace_reg_wdata;
+  logic [4*32-1:0] trace_reg_value;
+  logic [10:0]     trace_read_index;
+  logic [4*72-1:0] trace_read_data;
   logic [3:0]    reg_req, reg_ack;
   logic [4*45-1:0] reg_req_payload;
   logic [4*33-1:0] reg_ack_payload;
@@ -767,7 +786,17 @@ module vpu_top #(
     .memb_rd_data    (bc_rd_data[2*32 +: 32]),
     .memb_port_open  (bc_port_open[2]),
     .memb_far_reset  (bc_far_reset[2]),
-    .memb_wr_ack     (bc_wr_ack[2])
+    .memb_wr_ack     (bc_wr_ack[2]),
+    .trace_reg_wr    (trace_reg_wr),
+    .trace_reg_rd    (trace_reg_rd),
+    .trace_reg_offset(trace_reg_offset),
+    .trace_reg_wdata (trace_reg_wdata),
+    .trace_reg_value (trace_reg_value),
+    .trace_reg_hit   (trace_reg_hit),
+    .trace_read_en   (trace_read_en),
+    .trace_read_index(trace_read_index),
+    .trace_read_data (trace_read_data),
+    .trace_stopped   (trace_stopped)
   );
 
   // REGISTER SLAVES
@@ -878,6 +907,94 @@ module vpu_top #(
     .ev_underflows      (ev_underflows),
     .ev_matte_frames    (ev_matte_frames)
   );
+
+  // TRACE
+
+  // Core probe sources not built yet, tied off until the compositor and the
+  // I2C master drive them
+  logic [31:0] probe_fifo_data;       // blended pair written into the output FIFO
+  logic        probe_fifo_write;
+  logic        probe_admit;
+  logic [7:0]  probe_video_alpha0;    // av_0 at pipeline clock 15
+  logic [10:0] probe_row;
+  logic        probe_gfx_ready, probe_gfx_cmd_taken, probe_in_window;
+  logic        probe_scl, probe_sda;
+
+  assign probe_fifo_data     = '0;
+  assign probe_fifo_write    = 1'b0;
+  assign probe_admit         = 1'b0;
+  assign probe_video_alpha0  = '0;
+  assign probe_row           = '0;
+  assign probe_gfx_ready     = 1'b0;
+  assign probe_gfx_cmd_taken = 1'b0;
+  assign probe_in_window     = 1'b0;
+  assign probe_scl           = 1'b0;
+  assign probe_sda           = 1'b0;
+
+  // Lowest port whose burst holds the channel
+  logic [2:0] a_burst_port;
+  logic [1:0] b_burst_port;
+
+  always_comb begin
+    a_burst_port = '0;
+    for (int port = NA - 1; port >= 0; port--)
+      if (a_burst_busy[port]) a_burst_port = 3'(port);
+    b_burst_port = '0;
+    for (int port = NB - 1; port >= 0; port--)
+      if (b_burst_busy[port]) b_burst_port = 2'(port);
+  end
+
+  logic [71:0] capture_probe, memory_probe, core_probe, output_probe;
+
+  assign capture_probe = {vin_data, cap_wr_data, cap_wr_en, cap_full, cap_w_open, cap_locked,
+                          ev_trs_errors, ev_line_errors, ev_field_errors, ev_overflows, ev_fields,
+                          presence_toggle, cap_probe_trs, 4'b0};
+
+  assign memory_probe = {sda_cs_n, sda_ras_n, sda_cas_n, sda_we_n, sda_ba, sda_addr, a_burst_port, |a_burst_busy,
+                         sdb_cs_n, sdb_ras_n, sdb_cas_n, sdb_we_n, sdb_ba, sdb_addr, b_burst_port, |b_burst_busy,
+                         a_port_open, b_port_open, capq_rd_en, capq_empty, capq_rd_data[33:32],
+                         ring_up_wr_en, ring_dn_rd_en, fw_probe_slot, fw_probe_have_slot,
+                         ev_refresh_a, ev_refresh_b, init_done_a, init_done_b, 4'b0};
+
+  assign core_probe = {probe_fifo_data, probe_fifo_write, di_valid && di_ready, di_valid, probe_admit,
+                       probe_video_alpha0, job_mode, core_job_running, job_start, job_done, job_abort,
+                       probe_row, probe_gfx_ready, probe_gfx_cmd_taken, probe_in_window,
+                       i2c_scl_oe, i2c_sda_oe, probe_scl, probe_sda,
+                       input_lost, cap_hold, ring_up_rd_en, tb_dn_rd_en};
+
+  assign output_probe = {vout_pix0, vout_pix1, out_probe_line, out_probe_clock,
+                         out_probe_frame_start, out_probe_frame_live, out_probe_frame_matte,
+                         bc_rd_valid[0] && bc_rd_ready[0], ev_underflows,
+                         out_shown_valid, out_shown_index, out_input_lost, bc_port_open[0]};
+
+  logic [3:0]      trace_clk, trace_domain_rst_n;
+  logic [4*72-1:0] trace_probe;
+
+  assign trace_clk          = {out_clk,      core_clk,   mem_clk,      cap_clk};
+  assign trace_domain_rst_n = {out_rst_n,    core_rst_n, mem_rst_n,    cap_rst_n};
+  assign trace_probe        = {output_probe, core_probe, memory_probe, capture_probe};
+
+  for (genvar unit = 0; unit < 4; unit++) begin : g_trace
+    trace_unit trace (
+      .clk            (trace_clk[unit]),
+      .por_n          (arst_n),
+      .domain_rst_n   (trace_domain_rst_n[unit]),
+      .test_en        (1'b0),
+      .probe          (trace_probe[unit*72 +: 72]),
+      .host_clk       (host_clk),
+      .host_rst_n     (host_rst_n),
+      .reg_wr         (trace_reg_wr[unit]),
+      .reg_rd         (trace_reg_rd[unit]),
+      .reg_offset     (trace_reg_offset),
+      .reg_wdata      (trace_reg_wdata),
+      .reg_read_value (trace_reg_value[unit*32 +: 32]),
+      .reg_read_hit   (trace_reg_hit[unit]),
+      .read_en        (trace_read_en[unit]),
+      .read_index     (trace_read_index),
+      .read_data      (trace_read_data[unit*72 +: 72]),
+      .stopped        (trace_stopped[unit])
+    );
+  end
 
   // I2C, not yet built: pins released
   assign i2c_scl_oe = 1'b0;

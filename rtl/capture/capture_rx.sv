@@ -22,7 +22,9 @@ module capture_rx #(
   output logic        ev_trs_errors,
   output logic        ev_line_errors,
   output logic        ev_field_errors,
-  output logic        ev_overflows
+  output logic        ev_overflows,
+
+  output logic [3:0]  probe_trs       // valid TRS, F, V, H of the Y word, one clock late
 );
 
   localparam int WORDS      = H_ACTIVE / 2;
@@ -268,6 +270,11 @@ module capture_rx #(
         end
       end
     end
+
+  // TRACE PROBE
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) probe_trs <= '0;
+    else        probe_trs <= {trs_now && xyz_ok, f_bit, v_bit, h_bit};
 
   // FIFO WRITE
   // Words are dropped while the FIFO is full or closed.

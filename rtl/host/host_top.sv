@@ -53,7 +53,19 @@ module host_top #(
   input  logic [31:0]      memb_rd_data,
   input  logic             memb_port_open,
   input  logic             memb_far_reset,
-  input  logic             memb_wr_ack
+  input  logic             memb_wr_ack,
+
+  // trace units, 0 capture, 1 memory, 2 core, 3 output
+  output logic [3:0]       trace_reg_wr,
+  output logic [3:0]       trace_reg_rd,
+  output logic [3:0]       trace_reg_offset,
+  output logic [31:0]      trace_reg_wdata,
+  input  logic [4*32-1:0]  trace_reg_value,
+  input  logic [3:0]       trace_reg_hit,
+  output logic [3:0]       trace_read_en,
+  output logic [10:0]      trace_read_index,
+  input  logic [4*72-1:0]  trace_read_data,
+  input  logic [3:0]       trace_stopped
 );
 
   localparam logic [31:0] SUBSYSTEM_ID = 32'h5650_5531;
@@ -63,6 +75,7 @@ module host_top #(
   localparam logic [7:0] ST_BAD_ADDRESS = 8'h02;
   localparam logic [7:0] ST_BAD_OPCODE  = 8'h03;
   localparam logic [7:0] ST_PORT_CLOSED = 8'h04;
+  localparam logic [7:0] ST_NOT_STOPPED = 8'h05;
 
   localparam int BYTE_FIFO_DEPTH = 16;
   localparam int TIMER_WIDTH     = $clog2(REG_TIMEOUT) + 1;
@@ -238,6 +251,10 @@ module host_top #(
     P_MR_DATA,
     P_MR_FETCH,
     P_MR_BYTES,
+    P_TR_FETCH,
+    P_TR_WAIT,
+    P_TR_LOAD,
+    P_TR_BYTES,
     P_REPLY
   } packet_t;
 
@@ -248,6 +265,7 @@ module host_top #(
   logic [47:0] reply;
   logic [2:0]  reply_left;
   logic        reply_words;      // read words follow the reply
+  logic        reply_samples;    // trace samples follow the reply
   logic [TIMER_WIDTH-1:0] timer;
   logic [31:0] timeouts;
   logic [31:0] scratch;
@@ -265,6 +283,12 @@ module host_top #(
   logic        mem_acked;
   logic [8:0]  word_index;
   logic [8:0]  word_total;
+
+  logic [1:0]  trace_unit;
+  logic [10:0] trace_index;      // record index of the sample being read
+  logic [10:0] trace_left;       // samples still to send after this one
+  logic [71:0] sample_word;
+  logic [3:0]  sample_byte;
 
   // HEADER FIELDS
   logic [15:0] reg_address;
@@ -288,22 +312,58 @@ module host_top #(
                         && {1'b0, mem_target[7:0]} + {1'b0, mem_count[7:0]} <= 9'd255;
   assign mem_open     = mem_channel ? memb_port_open : mema_port_open;
 
+  logic [7:0]  read_unit;
+  logic [15:0] read_start;
+  logic [15:0] read_count;
+  logic        read_range_ok;
+
+  assign read_unit     = header[39:32];
+  assign read_start    = header[31:16];
+  assign read_count    = header[15:0];
+  assign read_range_ok = read_unit < 8'd4 && {1'b0, read_start} + {1'b0, read_count} <= 17'd2047;
+
   // LOCAL REGISTERS
+  // The trace units sit at 0x100 + 0x10 * unit.
   logic [31:0] local_value;
   logic        local_hit;
+  logic        trace_address;
+  logic [1:0]  trace_select;
+
+  assign trace_address    = reg_address[11:6] == 6'b000100;
+  assign trace_select     = reg_address[5:4];
+  assign trace_reg_offset = reg_address[3:0];
+  assign trace_reg_wdata  = header[31:0];
+
+  always_comb begin
+    trace_reg_wr = '0;
+    trace_reg_rd = '0;
+    if (state == P_DISPATCH && domain == 4'd0 && trace_address) begin
+      trace_reg_wr[trace_select] = opcode == 8'h01;
+      trace_reg_rd[trace_select] = opcode == 8'h02;
+    end
+  end
 
   always_comb begin
     local_hit   = 1'b1;
     local_value = '0;
-    case (reg_address[11:0])
-      12'h000: local_value = SUBSYSTEM_ID;
-      12'h001: local_value = {28'b0, soft_reset};
-      12'h002: local_value = {28'b0, pending};
-      12'h003: local_value = timeouts;
-      12'h004: local_value = scratch;
-      default: local_hit   = 1'b0;
-    endcase
+    if (trace_address) begin
+      local_hit   = trace_reg_hit[trace_select];
+      local_value = trace_reg_value[trace_select*32 +: 32];
+    end else begin
+      case (reg_address[11:0])
+        12'h000: local_value = SUBSYSTEM_ID;
+        12'h001: local_value = {28'b0, soft_reset};
+        12'h002: local_value = {28'b0, pending};
+        12'h003: local_value = timeouts;
+        12'h004: local_value = scratch;
+        default: local_hit   = 1'b0;
+      endcase
+    end
   end
+
+  // TRACE READ
+  assign trace_read_en    = state == P_TR_FETCH ? 4'b0001 << trace_unit : 4'b0000;
+  assign trace_read_index = trace_index;
 
   // READ BUFFER
   logic [31:0] read_word;
@@ -339,6 +399,10 @@ module host_top #(
       tx_push = !tx_full;
       tx_data = read_word[{~byte_index, 3'b000} +: 8];
     end
+    if (state == P_TR_BYTES) begin
+      tx_push = !tx_full;
+      tx_data = sample_word[71:64];
+    end
   end
 
   // PACKET MACHINE
@@ -351,6 +415,7 @@ module host_top #(
       reply       <= '0;
       reply_left  <= '0;
       reply_words <= 1'b0;
+      reply_samples <= 1'b0;
       timer       <= '0;
       timeouts    <= '0;
       request_crossing <= '0;
@@ -375,6 +440,11 @@ module host_top #(
       mem_acked   <= 1'b0;
       word_index  <= '0;
       word_total  <= '0;
+      trace_unit  <= '0;
+      trace_index <= '0;
+      trace_left  <= '0;
+      sample_word <= '0;
+      sample_byte <= '0;
     end else begin
       for (int i = 0; i < 4; i++)
         if (pending[i] && !reg_req[i] && !ack_seen[i])
@@ -383,12 +453,14 @@ module host_top #(
       case (state)
         P_OPCODE:
           if (!rx_empty) begin
-            opcode      <= rx_head;
-            reply_words <= 1'b0;
-            state       <= P_HEADER;
+            opcode        <= rx_head;
+            reply_words   <= 1'b0;
+            reply_samples <= 1'b0;
+            state         <= P_HEADER;
             case (rx_head)
               8'h01, 8'h03, 8'h04: header_left <= 3'd6;
               8'h02:               header_left <= 3'd2;
+              8'h05:               header_left <= 3'd5;
               default: begin
                 reply      <= {8'hFF, ST_BAD_OPCODE, 32'b0};
                 reply_left <= 3'd2;
@@ -425,6 +497,22 @@ module host_top #(
                 request_crossing <= crossing;
                 request          <= {reg_write, reg_address[11:0], header[31:0]};
                 state            <= P_REG_START;
+              end
+            end
+
+            8'h05: begin
+              reply_left  <= 3'd2;
+              state       <= P_REPLY;
+              trace_unit  <= read_unit[1:0];
+              trace_index <= read_start[10:0];
+              trace_left  <= read_count[10:0];
+              if (!read_range_ok) begin
+                reply <= {8'h85, ST_BAD_ADDRESS, 32'b0};
+              end else if (!trace_stopped[read_unit[1:0]]) begin
+                reply <= {8'h85, ST_NOT_STOPPED, 32'b0};
+              end else begin
+                reply         <= {8'h85, ST_OK, 32'b0};
+                reply_samples <= 1'b1;
               end
             end
 
@@ -582,12 +670,39 @@ module host_top #(
             end
           end
 
+        // A sample is read two clocks after its strobe, then sent as nine
+        // bytes from bits 71:64 down.
+        P_TR_FETCH:
+          state <= P_TR_WAIT;
+
+        P_TR_WAIT:
+          state <= P_TR_LOAD;
+
+        P_TR_LOAD: begin
+          sample_word <= trace_read_data[trace_unit*72 +: 72];
+          sample_byte <= '0;
+          state       <= P_TR_BYTES;
+        end
+
+        P_TR_BYTES:
+          if (!tx_full) begin
+            sample_word <= sample_word << 8;
+            sample_byte <= sample_byte + 1'b1;
+            if (sample_byte == 4'd8) begin
+              trace_index <= trace_index + 1'b1;
+              trace_left  <= trace_left - 1'b1;
+              state       <= trace_left == '0 ? P_OPCODE : P_TR_FETCH;
+            end
+          end
+
         P_REPLY:
           if (!tx_full) begin
             reply      <= reply << 8;
             reply_left <= reply_left - 1'b1;
             if (reply_left == 3'd1 && reply_words)
               state <= P_MR_FETCH;
+            else if (reply_left == 3'd1 && reply_samples)
+              state <= P_TR_FETCH;
             else if (reply_left == 3'd1)
               state <= P_OPCODE;
           end

@@ -43,7 +43,10 @@ module field_writer #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        ev_fw_fields,
-  output logic        ev_fw_dropped
+  output logic        ev_fw_dropped,
+
+  output logic [2:0]  probe_slot,
+  output logic        probe_have_slot
 );
 
   localparam int WORDS       = H_ACTIVE / 2;
@@ -461,5 +464,8 @@ module field_writer #(
       assert (!have_slot && !done_pending && state == ST_IDLE)
         else $error("field_writer: GRANT %0d while slot %0d is held", msg_in_rd_data[2:0], slot);
 `endif
+
+  assign probe_slot      = slot;
+  assign probe_have_slot = have_slot;
 
 endmodule

@@ -23,7 +23,10 @@ module output_formatter #(
 
   output logic [19:0] vout_pix0,
   output logic [19:0] vout_pix1,
-  output logic        ev_underflow
+  output logic        ev_underflow,
+
+  output logic [10:0] raster_line,
+  output logic [10:0] raster_clock
 );
 
   localparam int WORDS      = H_ACTIVE / 2;
@@ -58,6 +61,9 @@ module output_formatter #(
       h_count     <= h_count + 1'b1;
       frame_start <= 1'b0;
     end
+
+  assign raster_line  = line_count;
+  assign raster_clock = 11'(h_count);
 
   logic active_line, next_active_line, active_word;
 

@@ -51,7 +51,13 @@ module output_path #(
   output logic        ev_matte_frames,
   output logic        status_shown_valid,
   output logic [1:0]  status_shown_index,
-  output logic        status_input_lost
+  output logic        status_input_lost,
+
+  output logic [10:0] probe_line,
+  output logic [10:0] probe_clock,
+  output logic        probe_frame_start,
+  output logic        probe_frame_live,
+  output logic        probe_frame_matte
 );
 
   /* verilator lint_off UNUSEDSIGNAL */  // closed FIFOs read empty and full, and a core reset shows as its next REQUEST
@@ -172,8 +178,14 @@ module output_path #(
     .port_lost    (port_lost),
     .vout_pix0    (vout_pix0),
     .vout_pix1    (vout_pix1),
-    .ev_underflow (ev_underflows)
+    .ev_underflow (ev_underflows),
+    .raster_line  (probe_line),
+    .raster_clock (probe_clock)
   );
+
+  assign probe_frame_start = frame_start;
+  assign probe_frame_live  = frame_live;
+  assign probe_frame_matte = frame_matte;
 
   // EVENTS AND STATUS
 

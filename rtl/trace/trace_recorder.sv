@@ -39,7 +39,10 @@ module trace_recorder (
   localparam int GROUP_BITS = 72 / GROUPS;
 
   // RESETS
-  logic por_rst_n, domain_up;
+  // The domain reset clears a flag asynchronously, and the flag reaches the
+  // state logic through the synchronizer. The reset net itself then stays an
+  // asynchronous reset only.
+  logic por_rst_n, domain_flag, domain_up;
 
   vpu_reset_sync u_por_sync (
     .clk    (clk),
@@ -47,10 +50,14 @@ module trace_recorder (
     .rst_n  (por_rst_n)
   );
 
+  always_ff @(posedge clk or negedge domain_rst_n)
+    if (!domain_rst_n) domain_flag <= 1'b0;
+    else               domain_flag <= 1'b1;
+
   vpu_sync u_domain_sync (
     .clk   (clk),
     .rst_n (por_rst_n),
-    .d     (domain_rst_n),
+    .d     (domain_flag),
     .q     (domain_up)
   );
 

@@ -115,8 +115,58 @@ module tb_host_top;
     .memb_rd_data    (mem_rd_data[1]),
     .memb_port_open  (mem_port_open[1]),
     .memb_far_reset  (mem_far_reset[1]),
-    .memb_wr_ack     (mem_wr_ack[1])
+    .memb_wr_ack     (mem_wr_ack[1]),
+    .trace_reg_wr    (trace_reg_wr),
+    .trace_reg_rd    (trace_reg_rd),
+    .trace_reg_offset(trace_reg_offset),
+    .trace_reg_wdata (trace_reg_wdata),
+    .trace_reg_value (trace_reg_value),
+    .trace_reg_hit   (trace_reg_hit),
+    .trace_read_en   (trace_read_en),
+    .trace_read_index(trace_read_index),
+    .trace_read_data (trace_read_data),
+    .trace_stopped   (trace_stopped)
   );
+
+  // FAKE TRACE UNITS
+  // Each keeps one register at offset 0x2 and answers a read with a word
+  // made of its unit and index, valid only on the second clock after the
+  // strobe.
+  logic [3:0]      trace_reg_wr, trace_reg_rd, trace_reg_hit, trace_read_en, trace_stopped;
+  logic [3:0]      trace_reg_offset;
+  logic [31:0]     trace_reg_wdata;
+  logic [4*32-1:0] trace_reg_value;
+  logic [10:0]     trace_read_index;
+  logic [4*72-1:0] trace_read_data;
+  logic [31:0]     trace_setting [4];
+  int              trace_strobes [4];
+  int              trace_bad_strobes;
+
+  function automatic logic [71:0] trace_word(input int unit, input int index);
+    return {8'(unit) ^ 8'hC0, 32'(index) * 32'h0001_0003, 32'hA000_0000 + 32'(index)};
+  endfunction
+
+  for (genvar u = 0; u < 4; u++) begin : g_trace
+    logic [10:0] index_d1, index_d2;
+    logic        read_d1, read_d2;
+
+    assign trace_reg_hit[u]            = trace_reg_offset inside {4'h0, 4'h1, 4'h2};
+    assign trace_reg_value[u*32 +: 32] = trace_reg_offset == 4'h2 ? trace_setting[u] : 32'h0;
+
+    always @(posedge host_clk) begin
+      read_d1  <= trace_read_en[u];
+      index_d1 <= trace_read_index;
+      read_d2  <= read_d1;
+      index_d2 <= index_d1;
+      if (trace_reg_wr[u]) begin
+        trace_strobes[u]++;
+        if (trace_reg_offset == 4'h2) trace_setting[u] <= trace_reg_wdata;
+      end
+      if (trace_read_en[u] && !trace_stopped[u]) trace_bad_strobes++;
+    end
+
+    assign trace_read_data[u*72 +: 72] = read_d2 ? trace_word(u, int'(index_d2)) : 72'hX;
+  end
 
   // REGISTER DOMAINS
   logic        reg_wr [4], reg_rd [4], reg_err [4];
@@ -376,6 +426,18 @@ module tb_host_top;
     expect_reply('{8'h83, status}, $sformatf("mem write %0d:%06x", channel, addr));
   endtask
 
+  task automatic trace_read(input logic [7:0] unit, input logic [15:0] start, input logic [15:0] count,
+                            input logic [7:0] status);
+    bytes_t expected = '{8'h85, status};
+    if (status == 8'h00)
+      for (int i = 0; i <= int'(count); i++) begin
+        automatic logic [71:0] word = trace_word(int'(unit), int'(start) + i);
+        for (int b = 8; b >= 0; b--) expected = {expected, word[b*8 +: 8]};
+      end
+    send({8'h05, unit, be16(start), be16(count)});
+    expect_reply(expected, $sformatf("trace read %0d:%0d+%0d", unit, start, count), 200 + int'(count));
+  endtask
+
   task automatic mem_read(input bit channel, input logic [23:0] addr, input logic [15:0] count,
                           input logic [31:0] seed, input logic [7:0] status);
     bytes_t expected = '{8'h84, status};
@@ -391,6 +453,10 @@ module tb_host_top;
     passed = 0;
     failed = 0;
     bad_rd_ready = 0;
+    trace_stopped = 4'b0000;
+    trace_setting = '{default: 32'h0};
+    trace_strobes = '{default: 0};
+    trace_bad_strobes = 0;
     domain_hold_n = '1;
     out_clk_run = 1'b1;
     arst_n = 1'b1;
@@ -597,6 +663,52 @@ module tb_host_top;
     expect_reply('{8'hFF, 8'h03}, "burst 4");
     expect_reply({8'h84, 8'h00, be32(32'h2000_0000), be32(32'h2101_0101)}, "burst 5");
     end_test("back-to-back requests");
+
+    begin_test();
+    reg_write(16'h0112, 32'h0000_0123, 8'h00);
+    reg_write(16'h0132, 32'h0000_0456, 8'h00);
+    reg_read(16'h0112, 32'h0000_0123, 8'h00);
+    reg_read(16'h0132, 32'h0000_0456, 8'h00);
+    reg_read(16'h0102, 32'h0, 8'h00);
+    reg_read(16'h0113, 32'h0, 8'h02);
+    reg_write(16'h011F, 32'h1, 8'h02);
+    reg_read(16'h0140, 32'h0, 8'h02);
+    if (trace_strobes[1] != 2 || trace_strobes[3] != 1 || trace_strobes[0] != 0 || trace_strobes[2] != 0)
+      fail($sformatf("trace register strobes %0d %0d %0d %0d", trace_strobes[0], trace_strobes[1],
+                     trace_strobes[2], trace_strobes[3]));
+    end_test("trace registers at 0x100 + 0x10 * unit");
+
+    begin_test();
+    trace_read(8'd1, 16'd0, 16'd0, 8'h05);
+    trace_stopped = 4'b0110;
+    trace_read(8'd0, 16'd5, 16'd3, 8'h05);
+    trace_read(8'd4, 16'd0, 16'd0, 8'h02);
+    trace_read(8'd255, 16'd0, 16'd0, 8'h02);
+    trace_read(8'd1, 16'd2000, 16'd48, 8'h02);
+    trace_read(8'd1, 16'd2048, 16'd0, 8'h02);
+    trace_read(8'd1, 16'd0, 16'hFFFF, 8'h02);
+    trace_read(8'd1, 16'd2047, 16'd0, 8'h00);
+    trace_read(8'd2, 16'd10, 16'd2, 8'h00);
+    tx_stall = 60;
+    trace_read(8'd1, 16'd1990, 16'd57, 8'h00);
+    tx_stall = 20;
+    trace_read(8'd2, 16'd0, 16'd2047, 8'h00);
+    reg_read(16'h0000, 32'h5650_5531, 8'h00);
+    if (trace_bad_strobes != 0)
+      fail($sformatf("%0d sample strobes to a unit not stopped", trace_bad_strobes));
+    end_test("TRACE_READ status, range and samples");
+
+    begin_test();
+    send({8'h05, 8'd2, be16(16'd100), be16(16'd1)});
+    send({8'h02, be16(16'h0000)});
+    send({8'h05, 8'd3, be16(16'd0), be16(16'd0)});
+    send('{8'h06});
+    expect_reply({8'h85, 8'h00, 8'hC2, be32(32'd100 * 32'h0001_0003), be32(32'hA000_0000 + 100),
+                  8'hC2, be32(32'd101 * 32'h0001_0003), be32(32'hA000_0000 + 101)}, "trace burst 1");
+    expect_reply({8'h82, 8'h00, be32(32'h5650_5531)}, "trace burst 2");
+    expect_reply('{8'h85, 8'h05}, "trace burst 3");
+    expect_reply('{8'hFF, 8'h03}, "trace burst 4");
+    end_test("TRACE_READ between other requests");
 
     if (bad_rd_ready != 0) begin
       failed++;
