@@ -159,12 +159,13 @@ module trace_recorder (
   assign ring_data    = probe_second;
 
   // STATE
-  logic [10:0] armed_pre;
+  logic [10:0] pre_less_one;
+  logic        pre_reached;  // at least PRE samples written since ARM
   logic [11:0] stop_index;   // trigger index at which the record is complete, PRE + 1
   logic        pre_full;     // PRE = 2047, the trigger sample is the last
   logic        trigger_now, last_sample, stop_now;
 
-  assign trigger_now = running && !triggered && write && &group_match && sample_count >= {1'b0, armed_pre};
+  assign trigger_now = running && !triggered && write && &group_match && pre_reached;
   assign last_sample = write && ((trigger_now && pre_full)
                                  || (running && triggered && {1'b0, trigger_index} == stop_index));
   assign stop_now    = running && (last_sample || stop_request || !domain_up);
@@ -179,7 +180,8 @@ module trace_recorder (
       fill          <= '0;
       sample_count  <= '0;
       trigger_index <= '0;
-      armed_pre     <= '0;
+      pre_less_one  <= '0;
+      pre_reached   <= 1'b0;
       stop_index    <= '0;
       pre_full      <= 1'b0;
       armed_mask    <= '0;
@@ -189,6 +191,8 @@ module trace_recorder (
 
       if (write && !sample_count[11])
         sample_count <= sample_count + 1'b1;
+      if (write && sample_count[10:0] == pre_less_one)
+        pre_reached <= 1'b1;
 
       if (trigger_now) begin
         triggered     <= 1'b1;
@@ -214,7 +218,8 @@ module trace_recorder (
         gate_on       <= 1'b1;
         sample_count  <= '0;
         trigger_index <= '0;
-        armed_pre     <= payload_pre;
+        pre_less_one  <= payload_pre - 1'b1;
+        pre_reached   <= payload_pre == '0;
         stop_index    <= {1'b0, payload_pre} + 12'd1;
         pre_full      <= payload_pre == 11'd2047;
         armed_mask    <= payload_mask;
