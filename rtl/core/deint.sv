@@ -5,6 +5,7 @@ module deint #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   // JOB
   input  logic        job_start,
@@ -15,7 +16,12 @@ module deint #(
   input  logic [23:0] job_f1_base,
   input  logic [23:0] job_f2_base,
   input  logic [23:0] job_hist_base,
-  input  logic [7:0]  job_thresh,
+  input  logic [1:0]  job_di_mode,      // 0 adaptive, 1 weave, 2 intra, 3 blend picture
+  input  logic [15:0] job_weights,
+  input  logic [11:0] job_coring,
+  input  logic [7:0]  job_gain,
+  input  logic [6:0]  job_vtap,
+  input  logic [9:0]  job_edge,
   input  logic        job_abort,
   output logic        job_hist_written,
 
@@ -82,11 +88,18 @@ module deint #(
   localparam int XW          = $clog2(WORDS);
   localparam int HXW         = $clog2(HIST_WORDS);
   localparam int HCW         = $clog2(HIST_WORDS + 1);
-  localparam int OUT_DEPTH   = 16;
-  localparam int HIST_DEPTH  = 8;
+  localparam int OUT_DEPTH   = 32;
+  localparam int HIST_DEPTH  = 16;
+  localparam int F0_BUFFERS  = 5;
+  localparam int F2_BUFFERS  = 3;
+  localparam int F1_BUFFERS  = 2;
 
-  if (H_ACTIVE % 8 != 0 || V_ACTIVE % 2 != 0 || H_ACTIVE < 32) begin : size_check
-    $error("deint needs H_ACTIVE a multiple of 8 from 32 and an even V_ACTIVE");
+  // Buffers that the last field line falls in, for a clamped line below the field
+  localparam logic [2:0] LAST_F0_BUFFER = 3'((FIELD_LINES - 1) % F0_BUFFERS);
+  localparam logic [1:0] LAST_F2_BUFFER = 2'((FIELD_LINES - 1) % F2_BUFFERS);
+
+  if (H_ACTIVE % 8 != 0 || V_ACTIVE % 2 != 0 || H_ACTIVE < 32 || V_ACTIVE < 4) begin : size_check
+    $error("deint needs H_ACTIVE a multiple of 8 from 32 and an even V_ACTIVE from 4");
   end
 
   // The job sequencer owns the port state and raises job_abort when a port
@@ -105,27 +118,58 @@ module deint #(
   assign fp_wr_valid  = 1'b0;
   assign fp_wr_data   = '0;
 
-  function automatic logic [1:0] next_buf(input logic [1:0] b);
-    return (b == 2'd2) ? 2'd0 : b + 2'd1;
+  // Shift-and-add, so that the weight products take no multiplier.
+  function automatic logic [7:0] weight_product(input logic [3:0] p, input logic [3:0] q);
+    logic [7:0] sum;
+    sum = '0;
+    for (int i = 0; i < 4; i++)
+      if (q[i]) sum = sum + ({4'b0, p} << i);
+    return sum;
+  endfunction
+
+  function automatic logic [2:0] ring5(input logic [2:0] base, input int offset);
+    int index;
+    index = int'(base) + offset;
+    if (index < 0) index += 5;
+    if (index > 4) index -= 5;
+    return 3'(index);
+  endfunction
+
+  function automatic logic [1:0] ring3(input logic [1:0] base, input int offset);
+    int index;
+    index = int'(base) + offset;
+    if (index < 0) index += 3;
+    if (index > 2) index -= 3;
+    return 2'(index);
   endfunction
 
   // JOB ACCEPT
   // A start that arrives while the previous job still counts its history
   // acknowledges is held until they are in, so the two jobs never share a count.
   logic        pending;
-  logic [1:0]  next_mode;
-  logic        next_parity, next_hist_valid;
+  logic [1:0]  next_mode, next_di_mode;
+  logic        next_parity, next_hist_valid, next_motion;
   logic [23:0] next_f0_base, next_f1_base, next_f2_base, next_hist_base;
-  logic [7:0]  next_thresh;
+  logic [15:0] next_weights;
+  logic [11:0] next_coring;
+  logic [7:0]  next_gain;
+  logic [6:0]  next_vtap;
+  logic [9:0]  next_edge;
   logic        running, begin_job, finish_job;
+  logic        start_motion;
 
-  assign begin_job = pending && !running && !job_abort;
+  assign begin_job    = pending && !running && !job_abort;
+  assign start_motion = (job_mode == 2'd1) && (job_di_mode == 2'd0 || job_di_mode == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) pending <= 1'b0;
     else if (job_abort) pending <= 1'b0;
     else if (job_start) pending <= 1'b1;
     else if (begin_job) pending <= 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) next_motion <= 1'b0;
+    else if (job_start) next_motion <= start_motion;
 
   always_ff @(posedge clk)
     if (job_start) begin
@@ -136,144 +180,241 @@ module deint #(
       next_f1_base    <= job_f1_base;
       next_f2_base    <= job_f2_base;
       next_hist_base  <= job_hist_base;
-      next_thresh     <= job_thresh;
+      next_di_mode    <= job_di_mode;
+      next_weights    <= job_weights;
+      next_coring     <= job_coring;
+      next_gain       <= job_gain;
+      next_vtap       <= job_vtap;
+      next_edge       <= job_edge;
     end
 
-  logic          bypass, full, parity, hist_use;
-  logic [7:0]    thresh;
-  logic [LW-1:0] field_lines;
+  logic          bypass, full, intra_job, motion, parity, hist_use;
+  logic [1:0]    di_mode;
+  logic [7:0]    ksy, koy, ksc, koc;
+  logic [11:0]   coring;
+  logic [7:0]    gain;
+  logic [6:0]    vtap;
+  logic [7:0]    vtap_outer;
+  logic [9:0]    edge_margin;
+  logic [LW-1:0] job_lines;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      running  <= 1'b0;
-      bypass   <= 1'b0;
-      full     <= 1'b0;
-      parity   <= 1'b0;
-      hist_use <= 1'b0;
-      thresh   <= '0;
+      running   <= 1'b0;
+      bypass    <= 1'b0;
+      full      <= 1'b0;
+      intra_job <= 1'b0;
+      motion    <= 1'b0;
+      parity    <= 1'b0;
+      hist_use  <= 1'b0;
+      job_lines <= '0;
     end else if (job_abort) begin
       running <= 1'b0;
     end else if (begin_job) begin
-      running  <= 1'b1;
-      bypass   <= (next_mode == 2'd0);
-      full     <= (next_mode == 2'd1);
-      parity   <= next_parity;
-      hist_use <= (next_mode == 2'd1) && next_hist_valid;
-      thresh   <= next_thresh;
+      running   <= 1'b1;
+      bypass    <= (next_mode == 2'd0);
+      full      <= (next_mode == 2'd1);
+      intra_job <= (next_mode == 2'd2);
+      motion    <= next_motion;
+      parity    <= next_parity;
+      hist_use  <= next_motion && next_hist_valid;
+      job_lines <= (next_mode == 2'd0) ? LW'(V_ACTIVE) : LW'(FIELD_LINES);
     end else if (finish_job) begin
       running <= 1'b0;
     end
 
-  assign field_lines = bypass ? LW'(V_ACTIVE) : LW'(FIELD_LINES);
+  always_ff @(posedge clk)
+    if (begin_job) begin
+      di_mode     <= next_di_mode;
+      ksy         <= weight_product(next_weights[3:0], next_weights[11:8]);
+      koy         <= weight_product(next_weights[7:4], next_weights[11:8]);
+      ksc         <= weight_product(next_weights[3:0], next_weights[15:12]);
+      koc         <= weight_product(next_weights[7:4], next_weights[15:12]);
+      coring      <= next_coring;
+      gain        <= next_gain;
+      vtap        <= next_vtap;
+      vtap_outer  <= 8'd64 - {1'b0, next_vtap};
+      edge_margin <= next_edge;
+    end
 
   logic [LW-1:0] begin_f0_lines, begin_fp_lines, begin_hist_lines;
 
   assign begin_f0_lines   = (next_mode == 2'd0) ? LW'(V_ACTIVE) : LW'(FIELD_LINES);
   assign begin_fp_lines   = (next_mode == 2'd1) ? LW'(FIELD_LINES) : '0;
-  assign begin_hist_lines = (next_mode == 2'd1 && next_hist_valid) ? LW'(FIELD_LINES) : '0;
+  assign begin_hist_lines = (next_motion && next_hist_valid) ? LW'(FIELD_LINES) : '0;
 
   // ROW SEQUENCE
-  // Each row reads F0 lines a and b (equal on a copied row), F-2 at the same
-  // lines, and F-1 and history at field line i.
-  logic [LW-1:0] row, line_i, line_a, line_b;
-  logic [1:0]    buf_a, buf_b;
-  logic          pass_row;
+  // Rows go in pairs around field line i: F0 line i and the missing row i, in
+  // frame order. A bypass job has one F0 row for each frame row. Two flush
+  // launches after the last row push the last pairs through the window.
+  logic [LW-1:0] line_i;
+  logic          second_row, rows_done, launch_done;
+  logic [1:0]    flush_left;
+  logic [2:0]    line_mod5;
+  logic [1:0]    line_mod3;
   logic [XW-1:0] x;
-  logic          launch, row_end;
+  logic          missing_row, lines_ready, out_room, hist_room;
+  logic          launch_row, launch_flush, launch, row_end;
   logic [LW-1:0] f0_loaded, f2_loaded, f1_loaded, h_loaded;
-  logic          rows_left, lines_ready, hist_row, hist_room, out_room;
-  logic [4:0]    out_reserved;
-  logic [3:0]    hist_reserved;
+  logic [LW:0]   need_f0, need_f2;
+  logic [5:0]    out_reserved;
+  logic [4:0]    hist_reserved;
 
-  assign rows_left   = row != LW'(V_ACTIVE);
-  assign hist_row    = full && !pass_row;
-  assign lines_ready = (f0_loaded > line_b) &&
-                       (!hist_row || ((f2_loaded > line_b) && (f1_loaded > line_i))) &&
-                       (!hist_row || !hist_use || (h_loaded > line_i));
-  assign out_room    = out_reserved < 5'(OUT_DEPTH);
-  assign hist_room   = !hist_row || (x[1:0] != 2'd3) || (hist_reserved < 4'(HIST_DEPTH));
-  assign launch      = running && rows_left && lines_ready && out_room && hist_room;
-  assign row_end     = launch && (x == XW'(WORDS - 1));
+  assign missing_row = !bypass && (second_row ^ parity);
+  assign need_f0     = {1'b0, line_i} + (LW+1)'(3) - (LW+1)'(parity);
+  assign need_f2     = {1'b0, line_i} + (LW+1)'(2) - (LW+1)'(parity);
+  assign lines_ready = missing_row
+                       ? ((f0_loaded == job_lines || {1'b0, f0_loaded} >= need_f0) &&
+                          (!full || ((f2_loaded == job_lines || {1'b0, f2_loaded} >= need_f2) &&
+                                     (f1_loaded > line_i))) &&
+                          (!hist_use || (h_loaded > line_i)))
+                       : (f0_loaded > line_i);
+  assign out_room     = out_reserved < 6'(OUT_DEPTH);
+  assign hist_room    = !(motion && missing_row) || (x[1:0] != 2'd3) || (hist_reserved < 5'(HIST_DEPTH));
+  assign launch_row   = running && !rows_done && lines_ready && out_room && hist_room;
+  assign launch_flush = running && rows_done && (flush_left != 2'd0);
+  assign launch       = launch_row || launch_flush;
+  assign row_end      = launch_row && (x == XW'(WORDS - 1));
+  assign launch_done  = rows_done && (flush_left == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      row      <= '0;
-      line_i   <= '0;
-      line_a   <= '0;
-      line_b   <= '0;
-      buf_a    <= '0;
-      buf_b    <= '0;
-      pass_row <= 1'b0;
-      x        <= '0;
+      line_i     <= '0;
+      second_row <= 1'b0;
+      rows_done  <= 1'b1;
+      flush_left <= '0;
+      line_mod5  <= '0;
+      line_mod3  <= '0;
+      x          <= '0;
     end else if (begin_job) begin
-      row      <= '0;
-      line_i   <= '0;
-      line_a   <= '0;
-      line_b   <= '0;
-      buf_a    <= '0;
-      buf_b    <= '0;
-      pass_row <= (next_mode == 2'd0) || !next_parity;
-      x        <= '0;
-    end else if (launch) begin
+      line_i     <= '0;
+      second_row <= 1'b0;
+      rows_done  <= 1'b0;
+      flush_left <= 2'd2;
+      line_mod5  <= '0;
+      line_mod3  <= '0;
+      x          <= '0;
+    end else if (launch_flush) begin
+      flush_left <= flush_left - 2'd1;
+    end else if (launch_row) begin
       x <= row_end ? '0 : x + 1'b1;
       if (row_end) begin
-        row <= row + 1'b1;
-        if (bypass) begin
-          line_i <= line_i + 1'b1;
-          line_a <= line_a + 1'b1;
-          line_b <= line_a + 1'b1;
-          buf_a  <= next_buf(buf_a);
-          buf_b  <= next_buf(buf_a);
-        end else if (!parity && pass_row) begin
-          // top field, copy i to missing i, last line repeated below
-          pass_row <= 1'b0;
-          if (line_i + 1'b1 < field_lines) begin
-            line_b <= line_i + 1'b1;
-            buf_b  <= next_buf(buf_a);
-          end
-        end else if (!parity) begin
-          // top field, missing i to copy i + 1
-          pass_row <= 1'b1;
-          line_i   <= line_i + 1'b1;
-          line_a   <= line_i + 1'b1;
-          line_b   <= line_i + 1'b1;
-          buf_a    <= next_buf(buf_a);
-          buf_b    <= next_buf(buf_a);
-        end else if (!pass_row) begin
-          // bottom field, missing i to copy i
-          pass_row <= 1'b1;
-          line_a   <= line_b;
-          buf_a    <= buf_b;
+        if (bypass || second_row) begin
+          line_i     <= line_i + 1'b1;
+          second_row <= 1'b0;
+          line_mod5  <= (line_mod5 == 3'd4) ? 3'd0 : line_mod5 + 3'd1;
+          line_mod3  <= (line_mod3 == 2'd2) ? 2'd0 : line_mod3 + 2'd1;
+          rows_done  <= (line_i + 1'b1 == job_lines);
         end else begin
-          // bottom field, copy i to missing i + 1
-          pass_row <= 1'b0;
-          line_i   <= line_i + 1'b1;
-          line_b   <= line_i + 1'b1;
-          buf_b    <= next_buf(buf_a);
+          second_row <= 1'b1;
         end
       end
     end
 
+  // LINE PLACES
+  // F0 line l sits in buffer l mod 5, F-2 line l in l mod 3, F-1 and history
+  // line l in l mod 2. A line outside the field takes the nearest inside it.
+  logic          above_one, above_two, below_one, below_two;
+  logic [2:0]    sel_a3, sel_a, sel_b, sel_b3;
+  logic [1:0]    sel_a2, sel_b2;
+  logic [LW-1:0] release_f0, release_f2;
+
+  assign above_one = (line_i == '0);
+  assign above_two = (line_i <= LW'(1));
+  assign below_one = (line_i == LW'(FIELD_LINES - 1));
+  assign below_two = (line_i >= LW'(FIELD_LINES - 2));
+
+  always_comb begin
+    if (!missing_row) begin
+      sel_a3 = line_mod5;
+      sel_a  = line_mod5;
+      sel_b  = line_mod5;
+      sel_b3 = line_mod5;
+      sel_a2 = line_mod3;
+      sel_b2 = line_mod3;
+    end else if (!parity) begin
+      sel_a3 = above_one ? 3'd0 : ring5(line_mod5, -1);
+      sel_a  = line_mod5;
+      sel_b  = below_one ? LAST_F0_BUFFER : ring5(line_mod5, 1);
+      sel_b3 = below_two ? LAST_F0_BUFFER : ring5(line_mod5, 2);
+      sel_a2 = line_mod3;
+      sel_b2 = below_one ? LAST_F2_BUFFER : ring3(line_mod3, 1);
+    end else begin
+      sel_a3 = above_two ? 3'd0 : ring5(line_mod5, -2);
+      sel_a  = above_one ? 3'd0 : ring5(line_mod5, -1);
+      sel_b  = line_mod5;
+      sel_b3 = below_one ? LAST_F0_BUFFER : ring5(line_mod5, 1);
+      sel_a2 = above_one ? 2'd0 : ring3(line_mod3, -1);
+      sel_b2 = line_mod3;
+    end
+  end
+
+  // Lines below the release are read by no later row.
+  always_comb begin
+    if (bypass)
+      release_f0 = line_i;
+    else if (parity && !second_row)
+      release_f0 = above_two ? '0 : line_i - LW'(2);
+    else
+      release_f0 = above_one ? '0 : line_i - LW'(1);
+    release_f2 = (parity && !second_row && !above_one) ? line_i - LW'(1) : line_i;
+  end
+
+  // CLOCK GATES
+  // Each enable is copied so that no copy drives more than a share of the
+  // group. The copies are kept apart in synthesis, and the wrapper's own
+  // enable output is never registered again.
+  logic       datapath_busy, arith_on, motion_on;
+  logic [3:0] arith_enable, gclk_arith, gen_arith;
+  logic [1:0] motion_enable, gclk_motion, gen_motion;
+
+  assign datapath_busy = running && !(launch_done && out_reserved == '0);
+  assign arith_on      = !job_abort && (job_start || pending || datapath_busy);
+  assign motion_on     = arith_on && (job_start ? start_motion : next_motion);
+
+  for (genvar c = 0; c < 4; c++) begin : arith_gate
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) arith_enable[c] <= 1'b0;
+      else        arith_enable[c] <= arith_on;
+
+    vpu_clk_gate gate (
+      .clk, .en(arith_enable[c]), .test_en,
+      .gclk(gclk_arith[c]), .gen(gen_arith[c]));
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : motion_gate
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) motion_enable[c] <= 1'b0;
+      else        motion_enable[c] <= motion_on;
+
+    vpu_clk_gate gate (
+      .clk, .en(motion_enable[c]), .test_en,
+      .gclk(gclk_motion[c]), .gen(gen_motion[c]));
+  end
+
   // LINE PREFETCH
-  logic [95:0] f0_rdata, f2_rdata;
-  logic [63:0] f1_rdata, h_rdata;
-  logic [31:0] f0_unused_rdata;
-  logic        hr_cmd_valid, hr_cmd_ready;
-  logic [23:0] hr_cmd_addr;
-  logic [8:0]  hr_cmd_len;
+  logic [159:0] f0_rdata;
+  logic [95:0]  f2_rdata;
+  logic [63:0]  f1_rdata, h_rdata;
+  logic [31:0]  f0_unused_rdata, h_unused_rdata;
+  logic         hr_cmd_valid, hr_cmd_ready;
+  logic [23:0]  hr_cmd_addr;
+  logic [8:0]   hr_cmd_len;
   logic [LW-1:0] f0_unused_loaded, h_unused_loaded;
-  logic [31:0]   h_unused_rdata;
 
   deint_reader #(
-    .WORDS0(WORDS), .STRIDE0(LINE_STRIDE), .NBUF0(3),
+    .WORDS0(WORDS), .STRIDE0(LINE_STRIDE), .NBUF0(F0_BUFFERS),
     .WORDS1(WORDS), .STRIDE1(LINE_STRIDE), .NBUF1(0),
     .LINES(V_ACTIVE)
   ) f0_reader (
     .clk, .rst_n,
+    .gclk0(gclk_arith[0]), .gen0(gen_arith[0]), .gclk1(1'b0), .gen1(1'b0),
     .start(begin_job), .abort(job_abort),
     .base0(next_f0_base), .base1('0),
     .count0(begin_f0_lines), .count1('0), .lead(1'b0),
-    .release0(line_a), .release1('0),
+    .release0(release_f0), .release1('0),
     .loaded0(f0_loaded), .loaded1(f0_unused_loaded),
     .re(launch), .raddr0(x), .raddr1(x),
     .rdata0(f0_rdata), .rdata1(f0_unused_rdata),
@@ -283,15 +424,16 @@ module deint #(
 
   // F-2 line b is fetched ahead of F-1 line i when F0 is the top field.
   deint_reader #(
-    .WORDS0(WORDS), .STRIDE0(LINE_STRIDE), .NBUF0(3),
-    .WORDS1(WORDS), .STRIDE1(LINE_STRIDE), .NBUF1(2),
+    .WORDS0(WORDS), .STRIDE0(LINE_STRIDE), .NBUF0(F2_BUFFERS),
+    .WORDS1(WORDS), .STRIDE1(LINE_STRIDE), .NBUF1(F1_BUFFERS),
     .LINES(V_ACTIVE)
   ) fp_reader (
     .clk, .rst_n,
+    .gclk0(gclk_motion[0]), .gen0(gen_motion[0]), .gclk1(gclk_arith[1]), .gen1(gen_arith[1]),
     .start(begin_job), .abort(job_abort),
     .base0(next_f2_base), .base1(next_f1_base),
     .count0(begin_fp_lines), .count1(begin_fp_lines), .lead(!next_parity),
-    .release0(line_a), .release1(line_i),
+    .release0(release_f2), .release1(line_i),
     .loaded0(f2_loaded), .loaded1(f1_loaded),
     .re(launch), .raddr0(x), .raddr1(x),
     .rdata0(f2_rdata), .rdata1(f1_rdata),
@@ -305,6 +447,7 @@ module deint #(
     .LINES(V_ACTIVE)
   ) hist_reader (
     .clk, .rst_n,
+    .gclk0(gclk_motion[1]), .gen0(gen_motion[1]), .gclk1(1'b0), .gen1(1'b0),
     .start(begin_job), .abort(job_abort),
     .base0(next_hist_base), .base1('0),
     .count0(begin_hist_lines), .count1('0), .lead(1'b0),
@@ -321,38 +464,23 @@ module deint #(
   assign unused_reader_outputs = ^{f0_unused_rdata, f0_unused_loaded, h_unused_loaded, h_unused_rdata};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // LAUNCH REGISTER
-  // These line up with the read data of the buffers, one clock after launch.
-  logic       l_valid, l_pass, l_intra, l_hist_use, l_hist_write, l_hist_last;
-  logic [1:0] l_buf_a, l_buf_b, l_h_sel;
-  logic       l_line_odd;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) l_valid <= 1'b0;
-    else l_valid <= launch && !job_abort;
-
-  always_ff @(posedge clk) begin
-    l_pass       <= pass_row;
-    l_intra      <= !pass_row && !full;
-    l_hist_use   <= hist_row && hist_use;
-    l_hist_write <= hist_row;
-    l_hist_last  <= (x[1:0] == 2'd3);
-    l_buf_a      <= buf_a;
-    l_buf_b      <= buf_b;
-    l_line_odd   <= line_i[0];
-    l_h_sel      <= x[1:0];
-  end
-
   // ARITHMETIC
   logic        pipe_valid, hist_push;
   logic [31:0] pipe_data, hist_word;
 
   deint_arith arith (
-    .clk, .rst_n, .flush(job_abort),
-    .in_valid(l_valid), .in_pass(l_pass), .in_intra(l_intra),
-    .in_hist_use(l_hist_use), .in_hist_write(l_hist_write), .in_hist_last(l_hist_last),
-    .in_a_buf(l_buf_a), .in_b_buf(l_buf_b), .in_w_buf(l_line_odd), .in_h_buf(l_line_odd),
-    .in_h_sel(l_h_sel), .thresh,
+    .rst_n, .abort(job_abort),
+    .gclk_arith(gclk_arith[3:1]), .gen_arith(gen_arith[3:1]),
+    .gclk_motion, .gen_motion,
+    .motion_job(motion), .intra_job, .di_mode, .hist_use,
+    .ksy, .koy, .ksc, .koc, .coring, .gain, .vtap, .vtap_outer, .edge_margin,
+    .launch, .launch_real(launch_row), .launch_pass(!missing_row),
+    .launch_first(x == '0), .launch_second(x == XW'(1)),
+    .launch_last(x == XW'(WORDS - 1)), .launch_penult(x == XW'(WORDS - 2)),
+    .launch_hist_row(motion && missing_row), .launch_hist_pair(x[1:0]),
+    .launch_sel_a3(sel_a3), .launch_sel_a(sel_a), .launch_sel_b(sel_b), .launch_sel_b3(sel_b3),
+    .launch_sel_a2(sel_a2), .launch_sel_b2(sel_b2),
+    .launch_sel_w(line_i[0]), .launch_sel_h(line_i[0]),
     .f0_rdata, .f2_rdata, .f1_rdata, .h_rdata,
     .out_valid(pipe_valid), .out_data(pipe_data),
     .hist_valid(hist_push), .hist_data(hist_word));
@@ -372,14 +500,14 @@ module deint #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) out_reserved <= '0;
     else if (job_abort) out_reserved <= '0;
-    else out_reserved <= out_reserved + 5'(launch) - 5'(out_pop);
+    else out_reserved <= out_reserved + 6'(launch_row) - 6'(out_pop);
 
   // HISTORY WRITE DATA
   logic hist_empty, hist_pop, hist_launch;
 
   assign hi_wr_valid = !hist_empty;
   assign hist_pop    = hi_wr_valid && hi_wr_ready;
-  assign hist_launch = launch && hist_row && (x[1:0] == 2'd3);
+  assign hist_launch = launch_row && motion && missing_row && (x[1:0] == 2'd3);
 
   deint_fifo #(.WIDTH(32), .DEPTH(HIST_DEPTH)) hist_fifo (
     .clk, .rst_n, .clear(job_abort),
@@ -389,7 +517,7 @@ module deint #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) hist_reserved <= '0;
     else if (job_abort) hist_reserved <= '0;
-    else hist_reserved <= hist_reserved + 4'(hist_launch) - 4'(hist_pop);
+    else hist_reserved <= hist_reserved + 5'(hist_launch) - 5'(hist_pop);
 
   // HISTORY WRITE COMMANDS
   // A burst is commanded only once all its words are in the bridge.
@@ -404,7 +532,7 @@ module deint #(
 
   assign hw_block_room = 9'd256 - {1'b0, hw_addr[7:0]};
   assign hw_len        = (32'(hw_left) < 32'(hw_block_room)) ? 9'(hw_left) : hw_block_room;
-  assign hw_cmd_valid  = running && full && (hw_line != LW'(FIELD_LINES)) && (hw_backlog >= 10'(hw_len));
+  assign hw_cmd_valid  = running && motion && (hw_line != LW'(FIELD_LINES)) && (hw_backlog >= 10'(hw_len));
   assign hw_accept     = hw_cmd_valid && hi_cmd_ready;
   assign hw_line_end   = (hw_left == HCW'(hw_len));
 
@@ -442,7 +570,7 @@ module deint #(
       end
     end
 
-  assign hist_done = running && full && (hw_line == LW'(FIELD_LINES)) && (hw_outstanding == '0);
+  assign hist_done = running && motion && (hw_line == LW'(FIELD_LINES)) && (hw_outstanding == '0);
 
   logic hist_finished;
 
@@ -455,7 +583,7 @@ module deint #(
       job_hist_written <= !job_abort && hist_done && !hist_finished;
     end
 
-  assign finish_job = running && !rows_left && (out_reserved == '0) && (!full || hist_finished);
+  assign finish_job = running && launch_done && (out_reserved == '0) && (!motion || hist_finished);
 
   // HISTORY PORT COMMANDS
   assign hi_cmd_valid = hw_cmd_valid || hr_cmd_valid;

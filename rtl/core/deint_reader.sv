@@ -14,6 +14,10 @@ module deint_reader #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                gclk0,        // gate of ring 0
+  input  logic                gen0,
+  input  logic                gclk1,        // gate of ring 1
+  input  logic                gen1,
 
   input  logic                start,
   input  logic                abort,
@@ -177,57 +181,69 @@ module deint_reader #(
       end
     end
 
-  // BUFFER WRITE REGISTER
+  // BUFFER WRITE REGISTERS
+  // The write flags clear on abort so that none is left set behind a closed gate.
   logic [NBUF0-1:0] write0;
-  logic [RW1-1:0]   write1;
-  logic [SW-1:0]    write_addr;
-  logic [31:0]      write_data;
+  logic [AW0-1:0]   write_addr0;
+  logic [31:0]      write_data0;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      write0 <= '0;
-      write1 <= '0;
-    end else begin
+  always_ff @(posedge gclk0 or negedge rst_n)
+    if (!rst_n) write0 <= '0;
+    else if (gen0)
       for (int b = 0; b < NBUF0; b++)
-        write0[b] <= sink_take && sink_ring0 && (sink_buf0 == BW0'(b));
-      for (int b = 0; b < RW1; b++)
-        write1[b] <= sink_take && sink_ring1 && (sink_buf1 == BW1'(b));
-    end
+        write0[b] <= !abort && sink_take && sink_ring0 && (sink_buf0 == BW0'(b));
 
-  always_ff @(posedge clk) begin
-    write_addr <= sink_word;
-    write_data <= rd_data;
-  end
+  always_ff @(posedge gclk0)
+    if (gen0) begin
+      write_addr0 <= AW0'(sink_word);
+      write_data0 <= rd_data;
+    end
 
   // LINE BUFFERS
   for (genvar b = 0; b < NBUF0; b++) begin : ring0
     vpu_ram_dp #(.WIDTH(32), .DEPTH(WORDS0)) line (
-      .wclk (clk),
-      .we   (write0[b]),
-      .waddr(AW0'(write_addr)),
-      .wdata(write_data),
-      .rclk (clk),
-      .re   (re),
+      .wclk (gclk0),
+      .we   (gen0 && write0[b]),
+      .waddr(write_addr0),
+      .wdata(write_data0),
+      .rclk (gclk0),
+      .re   (gen0 && re),
       .raddr(raddr0),
       .rdata(rdata0[b*32 +: 32]));
   end
 
   if (NBUF1 > 0) begin : ring1_present
+    logic [NBUF1-1:0] write1;
+    logic [AW1-1:0]   write_addr1;
+    logic [31:0]      write_data1;
+
+    always_ff @(posedge gclk1 or negedge rst_n)
+      if (!rst_n) write1 <= '0;
+      else if (gen1)
+        for (int b = 0; b < NBUF1; b++)
+          write1[b] <= !abort && sink_take && sink_ring1 && (sink_buf1 == BW1'(b));
+
+    always_ff @(posedge gclk1)
+      if (gen1) begin
+        write_addr1 <= AW1'(sink_word);
+        write_data1 <= rd_data;
+      end
+
     for (genvar b = 0; b < NBUF1; b++) begin : ring1
       vpu_ram_dp #(.WIDTH(32), .DEPTH(WORDS1)) line (
-        .wclk (clk),
-        .we   (write1[b]),
-        .waddr(AW1'(write_addr)),
-        .wdata(write_data),
-        .rclk (clk),
-        .re   (re),
+        .wclk (gclk1),
+        .we   (gen1 && write1[b]),
+        .waddr(write_addr1),
+        .wdata(write_data1),
+        .rclk (gclk1),
+        .re   (gen1 && re),
         .raddr(raddr1),
         .rdata(rdata1[b*32 +: 32]));
     end
   end else begin : ring1_absent
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_ring1;   // single-ring port
-    assign unused_ring1 = ^{raddr1, write1};
+    assign unused_ring1 = ^{raddr1, gclk1, gen1};
     /* verilator lint_on UNUSEDSIGNAL */
     assign rdata1 = '0;
   end
