@@ -6,9 +6,9 @@ MODEL_SRC = vpu_ref.cpp
 TEST_SRC  = tests/test_main.cpp tests/test_capture.cpp tests/test_deinterlace.cpp tests/test_format.cpp \
             tests/test_misc.cpp tests/test_compose.cpp
 
-.PHONY: all test tool clean
+.PHONY: all test tool quality clean
 
-all: $(BUILD)/libvpu_ref.a $(BUILD)/vpu_ref_tool $(BUILD)/vpu_ref_test
+all: $(BUILD)/libvpu_ref.a $(BUILD)/vpu_ref_tool $(BUILD)/vpu_ref_test $(BUILD)/vpu_quality
 
 $(BUILD):
 	mkdir -p $@
@@ -25,7 +25,17 @@ $(BUILD)/vpu_ref_tool: vpu_ref_tool.cpp $(BUILD)/libvpu_ref.a
 $(BUILD)/vpu_ref_test: $(TEST_SRC) tests/check.h vpu_ref.h $(BUILD)/libvpu_ref.a
 	$(CXX) $(CXXFLAGS) -I. $(TEST_SRC) $(BUILD)/libvpu_ref.a -o $@
 
+$(BUILD)/vpu_quality: quality_tool.cpp $(BUILD)/libvpu_ref.a
+	$(CXX) $(CXXFLAGS) $< $(BUILD)/libvpu_ref.a -o $@
+
 tool: $(BUILD)/vpu_ref_tool
+
+# Deinterlacer quality of the first and the current arithmetic, outside CI
+QUALITY_ARGS ?= --frames
+quality: $(BUILD)/vpu_quality
+	python3 ../tests/cases/deint_quality/make_sequences.py $(BUILD)/quality
+	$(BUILD)/vpu_quality $(QUALITY_ARGS) $(BUILD)/quality/static.y4m $(BUILD)/quality/pan.y4m \
+	  $(BUILD)/quality/rotating_line.y4m $(BUILD)/quality/chroma_edge.y4m
 
 # Run inside the build folder, where the file tests leave their scratch files
 test: $(BUILD)/vpu_ref_test
