@@ -395,7 +395,7 @@ index outside ``0`` to ``H_ACTIVE - 1`` or a pair index outside ``0`` to
 therefore need no rule of their own.
 
 Below, ``a(x)`` is the luma of pixel ``x`` on line A, and likewise for the
-other lines. Chroma is handled by pair ``q = x >> 1``, with ``ca(q)`` the Cb
+other lines. Chroma is handled by pair ``q = x >> 1``, with ``cA(q)`` the Cb
 or Cr sample of pair ``q`` on line A. Every operation is on integers, and a
 shift of a signed value is arithmetic.
 
@@ -446,7 +446,7 @@ of pair ``q``:
 
    S  = ksy * SY(x) + ksc * SC(q)
    O  = koy * OY(x) + koc * OC(q)
-   M  = (S + min(O, 2 * S)) >> 6                   0 to 40,341
+   M  = (S + min(O, 2 * S)) >> 6                   0 to 26,894
    e  = max(0, M - DI_CORING)
    m4 = min(15, (e * DI_GAIN + 128) >> 8)
 
@@ -498,17 +498,18 @@ wrong direction or the filter's overshoot cannot create a new extreme. The
 reset value of 72 gives the taps -8, 72, 72, -8.
 
 Cb and Cr sit at the even pixel of a pair, so chroma follows the luma of
-that pixel. When pixel ``2q`` took a direction of -2 or 2, chroma uses the
+that pixel. When pixel ``2q`` took a direction of -2 or 2 (one that passed
+the ``DI_EDGE`` test), chroma uses the
 direction ``dc = d* / 2`` in whole chroma samples:
 
 .. code-block:: text
 
-   v = (ca(q + dc) + cb(q - dc) + 1) >> 1
+   v = (cA(q + dc) + cB(q - dc) + 1) >> 1
 
 In every other case, including a luma direction of -1 or 1, which falls
-between two chroma samples, chroma takes the 4-tap filter on ``ca3``,
-``ca``, ``cb`` and ``cb3``. The chroma result is limited to the range of
-``ca(q)`` and ``cb(q)`` in the same way.
+between two chroma samples, chroma takes the 4-tap filter on ``cA3``,
+``cA``, ``cB`` and ``cB3``. The chroma result is limited to the range of
+``cA(q)`` and ``cB(q)`` in the same way.
 
 Mix and modes
 ^^^^^^^^^^^^^
@@ -554,7 +555,7 @@ luma
 Same-parity chroma  ``ksc x SC(q)``                   8 x 12                1    1
 Opposite-parity     ``koc x OC(q)``                   8 x 12                1    1
 chroma
-Motion gain         ``e x DI_GAIN``                   16 x 8   1      1           2
+Motion gain         ``e x DI_GAIN``                   15 x 8   1      1           2
 Vertical filter     ``t x (a + b)``, ``u x (a3 + b3)`` 7 x 9,  2      2      4    8
                                                       8s x 10s
 Mix                 ``w x (16 - k)``, ``intra x k``   8 x 5    2      2      4    8
