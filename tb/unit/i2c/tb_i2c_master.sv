@@ -1,0 +1,728 @@
+// Unit testbench of the I2C master against an SDI chip target model.
+`timescale 1ns / 1ps
+
+module tb_i2c_master;
+
+  localparam logic [11:0] DIVIDER = 12'h400, COMMAND = 12'h401, STATUS = 12'h402;
+  localparam logic [11:0] READ_DATA = 12'h403, ERRORS = 12'h404;
+
+  localparam logic [6:0] CHIP = 7'h2D;
+  localparam logic [7:0] CHIP_WRITE = {CHIP, 1'b0}, CHIP_READ = {CHIP, 1'b1};
+
+  localparam int START = 1 << 8, WRITE = 1 << 9, READ = 1 << 10, NACK = 1 << 11, STOP = 1 << 12;
+
+  localparam logic [6:0] BUSY = 7'h01, HELD = 7'h02, ACKED = 7'h04, ARBITRATION = 7'h08;
+  localparam logic [6:0] BUS_ERROR = 7'h10, REJECTED = 7'h20, RECOVERED = 7'h40;
+
+  localparam int STANDARD = 1, FAST = 2, UNCHECKED = 0;
+
+  localparam int SCL_TIMEOUT = 1 << 20;
+
+  // CLOCK
+  real  clock_half = 9.259;
+  real  clock_period = 18.518;
+  int   divider_standard = 135;
+  int   divider_fast = 36;
+  logic clk = 1'b0;
+
+  initial begin
+    int half_ps;
+    if (!$value$plusargs("core_half_ps=%d", half_ps)) half_ps = 9259;
+    if (!$value$plusargs("standard=%d", divider_standard)) divider_standard = 135;
+    if (!$value$plusargs("fast=%d", divider_fast)) divider_fast = 36;
+    clock_half = half_ps / 1000.0;
+    clock_period = 2.0 * clock_half;
+    forever #(clock_half) clk = ~clk;
+  end
+
+  // BUS
+  logic rst_n = 1'b0;
+  logic reg_wr = 1'b0;
+  logic reg_rd = 1'b0;
+  logic [11:0] reg_addr = STATUS;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_read_value;
+  logic reg_read_hit;
+  logic scl_oe, sda_oe, probe_scl, probe_sda;
+  logic scl_low, sda_low;
+  logic other_sda_low = 1'b0;    // a second master on the bus
+  logic scl, sda;
+
+  assign scl = !(scl_oe || scl_low);
+  assign sda = !(sda_oe || sda_low || other_sda_low);
+
+  i2c_master dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_en        (1'b0),
+    .reg_wr         (reg_wr),
+    .reg_rd         (reg_rd),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_read_value (reg_read_value),
+    .reg_read_hit   (reg_read_hit),
+    .scl_oe         (scl_oe),
+    .sda_oe         (sda_oe),
+    .scl_in         (scl),
+    .sda_in         (sda),
+    .probe_scl      (probe_scl),
+    .probe_sda      (probe_sda)
+  );
+
+  i2c_target #(.ADDRESS(CHIP)) target (
+    .scl           (scl),
+    .sda           (sda),
+    .master_scl_oe (scl_oe),
+    .master_sda_oe (sda_oe),
+    .scl_low       (scl_low),
+    .sda_low       (sda_low)
+  );
+
+  // RESULTS
+  int    passed = 0;
+  int    failed = 0;
+  string why = "";
+
+  task automatic check(input string name, input bit condition, input string detail = "");
+    if (condition) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s%s", name, detail == "" ? "" : {": ", detail});
+    end
+  endtask
+
+  function automatic void expect_that(input bit condition, input string message);
+    if (!condition && why.len() < 600) why = {why, why == "" ? "" : "; ", message};
+  endfunction
+
+  // Every case also fails on a bus timing error or an unexpected START or STOP
+  int timing_before, starts_before, stops_before;
+
+  task automatic begin_case();
+    why = "";
+    timing_before = target.timing_errors;
+    starts_before = target.starts;
+    stops_before  = target.stops;
+  endtask
+
+  task automatic finish_case(input string name, input int starts, input int stops);
+    expect_that(target.timing_errors == timing_before,
+                $sformatf("%0d bus timing errors", target.timing_errors - timing_before));
+    if (starts >= 0) expect_that(target.starts - starts_before == starts,
+                                 $sformatf("%0d STARTs on the bus, want %0d", target.starts - starts_before, starts));
+    if (stops >= 0) expect_that(target.stops - stops_before == stops,
+                                $sformatf("%0d STOPs on the bus, want %0d", target.stops - stops_before, stops));
+    check(name, why == "", why);
+    why = "";
+  endtask
+
+  // EDGE COUNTS
+  int scl_edges = 0, sda_edges = 0, scl_falls = 0;
+
+  always @(scl) scl_edges++;
+  always @(sda) sda_edges++;
+  always @(negedge scl) scl_falls++;
+
+  // PROBES
+  // Each probe is its pin through a two-flop synchronizer, with or without
+  // one more flop at the output.
+  logic [2:0] scl_seen = '1, sda_seen = '1;
+  int         probe_mismatches = 0, probe_changes = 0, settled = 0;
+  logic       last_probe_scl = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) settled = 0;
+    else if (settled < 4) settled++;
+    else begin
+      if ((probe_scl !== scl_seen[1] && probe_scl !== scl_seen[2]) ||
+          (probe_sda !== sda_seen[1] && probe_sda !== sda_seen[2])) begin
+        probe_mismatches++;
+        if (probe_mismatches <= 5)
+          $display("  probes %b %b at %0.3f us, pins before %b %b", probe_scl, probe_sda, $realtime / 1000.0,
+                   scl_seen, sda_seen);
+      end
+      if (probe_scl !== last_probe_scl) probe_changes++;
+    end
+    last_probe_scl = probe_scl;
+    scl_seen = {scl_seen[1:0], scl};
+    sda_seen = {sda_seen[1:0], sda};
+  end
+
+  // REGISTER ACCESS
+  // Inputs change on the falling clock edge and outputs are sampled 1 ns
+  // after it, so no bench process races the DUT at a rising edge.
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    @(negedge clk);
+    reg_wr    = 1'b1;
+    reg_addr  = address;
+    reg_wdata = data;
+    @(negedge clk);
+    reg_wr    = 1'b0;
+    reg_addr  = STATUS;
+    reg_wdata = '0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, output logic hit);
+    @(negedge clk);
+    reg_rd   = 1'b1;
+    reg_addr = address;
+    #1;
+    data = reg_read_value;
+    hit  = reg_read_hit;
+    @(negedge clk);
+    reg_rd   = 1'b0;
+    reg_addr = STATUS;
+  endtask
+
+  task automatic read_status(output logic [31:0] s);
+    @(negedge clk);
+    #1;
+    s = reg_read_value;
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    logic hit;
+    reg_read(address, value, hit);
+  endtask
+
+  int wait_limit = 0;     // core clocks, 0 for the length of one command
+
+  task automatic wait_idle(output logic [31:0] s);
+    int limit;
+    logic [31:0] divider;
+    limit = wait_limit;
+    if (limit == 0) begin
+      read_register(DIVIDER, divider);
+      limit = 128 * int'(divider[11:0]) + 2000 + int'((target.ack_stretch_ns * 4 + target.bit_stretch_ns * 12)
+                                                      / clock_period);
+    end
+    for (int i = 0; i < limit; i++) begin
+      read_status(s);
+      if (!s[0]) return;
+    end
+    expect_that(0, $sformatf("still busy after %0d clocks", limit));
+  endtask
+
+  task automatic run_command(input int command_bits, input logic [6:0] want, input string what);
+    logic [31:0] s;
+    reg_write(COMMAND, 32'(command_bits));
+    wait_idle(s);
+    expect_that(s == 32'(want), $sformatf("%s: status %b, want %b", what, s[6:0], want));
+  endtask
+
+  task automatic set_divider(input int divider, input int mode);
+    reg_write(DIVIDER, 32'(divider));
+    target.quarter_ns = divider * clock_period;
+    target.clock_ns = clock_period;
+    target.set_mode(mode);
+  endtask
+
+  task automatic read_errors(output int count);
+    logic [31:0] value;
+    read_register(ERRORS, value);
+    count = int'(value);
+  endtask
+
+  // No edge on either line for the given number of quarters
+  task automatic expect_quiet(input int quarters, input int divider, input string what);
+    int scl_before, sda_before;
+    scl_before = scl_edges;
+    sda_before = sda_edges;
+    repeat (quarters * divider) @(posedge clk);
+    expect_that(scl_edges == scl_before && sda_edges == sda_before,
+                $sformatf("%s: %0d SCL and %0d SDA edges", what, scl_edges - scl_before, sda_edges - sda_before));
+  endtask
+
+  // TRANSFERS
+  task automatic write_registers(input logic [7:0] first, input logic [7:0] data [$]);
+    run_command(START | WRITE | CHIP_WRITE, HELD | ACKED, "address for write");
+    run_command(WRITE | first, HELD | ACKED, "register pointer");
+    for (int i = 0; i < data.size(); i++)
+      if (i == data.size() - 1) run_command(WRITE | STOP | data[i], ACKED, "last data byte with STOP");
+      else                      run_command(WRITE | data[i], HELD | ACKED, "data byte");
+  endtask
+
+  task automatic read_registers(input logic [7:0] first, input int count, output logic [7:0] data [$]);
+    logic [31:0] value;
+    data = {};
+    run_command(START | WRITE | CHIP_WRITE, HELD | ACKED, "address for read");
+    run_command(WRITE | first, HELD | ACKED, "register pointer for read");
+    run_command(START | WRITE | CHIP_READ, HELD | ACKED, "repeated START and read address");
+    for (int i = 0; i < count; i++) begin
+      if (i == count - 1) run_command(READ | NACK | STOP, 7'h0, "last READ with NACK and STOP");
+      else                run_command(READ, HELD, "READ with ACK");
+      read_register(READ_DATA, value);
+      data.push_back(value[7:0]);
+    end
+  endtask
+
+  // CASES
+  task automatic case_write_read(input string name, input int divider, input int mode, input bit set);
+    logic [7:0] data [$], got [$];
+    int errors_before, errors_after, acks_before, nacks_before;
+    begin_case();
+    if (set) set_divider(divider, mode);
+    else begin
+      target.quarter_ns = divider * clock_period;
+      target.clock_ns = clock_period;
+      target.set_mode(mode);
+    end
+    read_errors(errors_before);
+    data = {8'($urandom), 8'($urandom), 8'($urandom)};
+    write_registers(8'h10, data);
+    for (int i = 0; i < 3; i++)
+      expect_that(target.registers[8'h10 + i] == data[i],
+                  $sformatf("register %h holds %h, written %h", 8'h10 + i, target.registers[8'h10 + i], data[i]));
+    acks_before = target.master_acks;
+    nacks_before = target.master_nacks;
+    read_registers(8'h10, 3, got);
+    for (int i = 0; i < 3; i++)
+      expect_that(got[i] == data[i], $sformatf("byte %0d read %h, want %h", i, got[i], data[i]));
+    expect_that(target.master_acks - acks_before == 2 && target.master_nacks - nacks_before == 1,
+                $sformatf("%0d ACKs and %0d NACKs from the master", target.master_acks - acks_before,
+                          target.master_nacks - nacks_before));
+    read_errors(errors_after);
+    expect_that(errors_after == errors_before, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+    finish_case(name, 3, 2);
+  endtask
+
+  task automatic case_nack_address(input string name, input bit with_stop);
+    int errors_before, errors_after;
+    begin_case();
+    read_errors(errors_before);
+    if (with_stop) run_command(START | WRITE | STOP | {7'h51, 1'b0}, 7'h0, "unknown address with STOP");
+    else begin
+      run_command(START | WRITE | {7'h51, 1'b0}, HELD, "unknown address");
+      run_command(STOP, 7'h0, "STOP alone");
+    end
+    read_errors(errors_after);
+    expect_that(errors_after == errors_before + 1, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+    finish_case(name, 1, 1);
+  endtask
+
+  task automatic case_nack_data(input string name);
+    int errors_before, errors_after;
+    logic [7:0] kept;
+    begin_case();
+    read_errors(errors_before);
+    kept = target.registers[8'h90];
+    run_command(START | WRITE | CHIP_WRITE, HELD | ACKED, "address");
+    run_command(WRITE | 8'h90, HELD | ACKED, "pointer to a read-only register");
+    run_command(WRITE | STOP | 8'h3C, 7'h0, "data byte NACKed, with STOP");
+    read_errors(errors_after);
+    expect_that(errors_after == errors_before + 1, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+    expect_that(target.registers[8'h90] == kept, "read-only register written");
+    finish_case(name, 1, 1);
+  endtask
+
+  task automatic case_stretch(input string name, input int divider, input int mode);
+    logic [7:0] data [$], got [$];
+    realtime started;
+    begin_case();
+    set_divider(divider, mode);
+    target.ack_stretch_ns = 7000.0;
+    target.bit_stretch_ns = 3.0 * divider * clock_period;
+    started = $realtime;
+    data = {8'h5E, 8'hA1};
+    write_registers(8'h30, data);
+    read_registers(8'h30, 2, got);
+    for (int i = 0; i < 2; i++)
+      expect_that(got[i] == data[i] && target.registers[8'h30 + i] == data[i],
+                  $sformatf("byte %0d wrote %h, holds %h, read %h", i, data[i], target.registers[8'h30 + i], got[i]));
+    expect_that($realtime - started > 8 * 7000.0, "transfers shorter than the stretches");
+    target.ack_stretch_ns = 0.0;
+    target.bit_stretch_ns = 0.0;
+    finish_case(name, 3, 2);
+  endtask
+
+  // A READ of a zero byte is cut by a core reset while the target drives
+  // bit 3, so the target keeps SDA low.
+  bit released_at_once;
+
+  task automatic reset_during_read(input int divider);
+    int rises;
+    target.registers[8'h20] = 8'h00;
+    set_divider(divider, FAST);
+    run_command(START | WRITE | CHIP_WRITE, HELD | ACKED, "address");
+    run_command(WRITE | 8'h20, HELD | ACKED, "pointer");
+    run_command(START | WRITE | CHIP_READ, HELD | ACKED, "read address");
+    rises = target.scl_rises;
+    reg_write(COMMAND, READ | NACK | STOP);
+    wait (target.scl_rises == rises + 3);
+    #(divider * clock_period / 2.0 + clock_half / 2.0);
+    expect_that(sda === 1'b0, "target not holding SDA before the reset");
+
+    // The high phase cut by the reset is not a bit of the master
+    target.quarter_ns = 0.0;
+    rst_n = 1'b0;
+    #0.1;
+    released_at_once = !scl_oe && !sda_oe;
+    expect_that(released_at_once, $sformatf("scl_oe %b sda_oe %b just after the reset", scl_oe, sda_oe));
+    #5000;
+    expect_that(scl === 1'b1 && sda === 1'b0, $sformatf("SCL %b SDA %b during the reset", scl, sda));
+  endtask
+
+  // Release the reset and write a START in the first clock after it
+  task automatic release_with_command(input int command_bits);
+    @(negedge clk);
+    rst_n     = 1'b1;
+    reg_wr    = 1'b1;
+    reg_addr  = COMMAND;
+    reg_wdata = 32'(command_bits);
+    @(negedge clk);
+    reg_wr    = 1'b0;
+    reg_addr  = STATUS;
+    reg_wdata = '0;
+  endtask
+
+  int rises_at_stop = 0;
+  always @(posedge sda) if (scl === 1'b1) rises_at_stop = target.scl_rises;
+
+  task automatic case_reset_recovery(input string name);
+    logic [31:0] s, value;
+    int rises, recovery_clocks;
+    begin_case();
+    reset_during_read(divider_fast);
+    target.set_mode(STANDARD);
+    rises = target.scl_rises;
+    fork
+      begin
+        @(negedge scl);
+        #1;
+        target.quarter_ns = 186 * clock_period;
+      end
+    join_none
+    release_with_command(START | WRITE | CHIP_WRITE);
+    wait_idle(s);
+    expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("START after the reset: status %b", s[6:0]));
+    recovery_clocks = rises_at_stop - rises - 1;
+    expect_that(recovery_clocks == 6, $sformatf("%0d recovery clocks, target released SDA after 6",
+                                                recovery_clocks));
+    read_register(DIVIDER, value);
+    expect_that(value == 32'hBA, $sformatf("I2C_DIVIDER %h after the reset", value));
+    run_command(WRITE | 8'h21, HELD | ACKED, "pointer after recovery");
+    run_command(WRITE | STOP | 8'h5C, ACKED, "data after recovery");
+    expect_that(target.registers[8'h21] == 8'h5C, "write after recovery lost");
+    read_register(ERRORS, value);
+    expect_that(value == 0, $sformatf("I2C_ERRORS %0d", value));
+    // START of the read address, recovery STOP and START, final STOP
+    finish_case(name, 3, 2);
+  endtask
+
+  task automatic case_recovery_stuck(input string name);
+    logic [31:0] s, value;
+    int rises, falls;
+    begin_case();
+    reset_during_read(divider_fast);
+    target.sda_stuck = 1'b1;
+    target.forget();
+    target.quarter_ns = 0.0;
+    target.set_mode(UNCHECKED);
+    @(negedge clk);
+    rst_n = 1'b1;
+    rises = target.scl_rises;
+    run_command(START | WRITE | CHIP_WRITE, BUS_ERROR, "START with SDA stuck low");
+    expect_that(target.scl_rises - rises == 9, $sformatf("%0d recovery clocks, want 9", target.scl_rises - rises));
+    expect_that(!scl_oe && !sda_oe, "lines not released after the bus error");
+    falls = scl_falls;
+    repeat (40 * 186) @(posedge clk);
+    expect_that(scl_falls == falls, "SCL pulled after the bus error");
+    read_register(ERRORS, value);
+    expect_that(value == 1, $sformatf("I2C_ERRORS %0d", value));
+    target.sda_stuck = 1'b0;
+    #1000;
+    set_divider(divider_fast, FAST);
+    run_command(START | WRITE | STOP | CHIP_WRITE, ACKED, "transfer once SDA is free");
+    // Two STARTs before the reset, a STOP when SDA is freed, and the last transfer
+    finish_case(name, 3, 2);
+  endtask
+
+  task automatic case_recovery_stop_fails(input string name);
+    logic [31:0] s, value;
+    int rises;
+    begin_case();
+    reset_during_read(divider_fast);
+    target.sda_stuck = 1'b1;
+    target.forget();
+    target.quarter_ns = 0.0;
+    target.set_mode(UNCHECKED);
+    @(negedge clk);
+    rst_n = 1'b1;
+    rises = target.scl_rises;
+    reg_write(COMMAND, START | WRITE | CHIP_WRITE);
+
+    // SDA is let go for the third recovery clock, and pulled again as the STOP begins
+    wait (target.scl_rises == rises + 2);
+    @(negedge scl);
+    #50;
+    target.sda_stuck = 1'b0;
+    @(posedge scl);
+    @(negedge scl);
+    #50;
+    target.sda_stuck = 1'b1;
+    wait_idle(s);
+    expect_that(s == 32'(BUS_ERROR), $sformatf("status %b after the failed STOP", s[6:0]));
+    expect_that(target.scl_rises - rises == 4, $sformatf("%0d SCL pulses, want three bits and the STOP",
+                                                         target.scl_rises - rises));
+    expect_that(!scl_oe && !sda_oe, "lines not released after the bus error");
+    read_register(ERRORS, value);
+    expect_that(value == 1, $sformatf("I2C_ERRORS %0d", value));
+    target.sda_stuck = 1'b0;
+    #1000;
+    set_divider(divider_fast, FAST);
+    run_command(START | WRITE | STOP | CHIP_WRITE, ACKED, "transfer once SDA is free");
+    finish_case(name, 3, 2);
+  endtask
+
+  // A second master pulls SDA low for bit 2 of the address, a 1 from us
+  task automatic case_arbitration(input string name);
+    logic [31:0] s;
+    int errors_before, errors_after, rises;
+    begin_case();
+    set_divider(divider_fast, FAST);
+    target.quarter_ns = 0.0;
+    read_errors(errors_before);
+    rises = target.scl_rises;
+    fork
+      begin
+        int falls;
+        wait (target.starts == starts_before + 1);
+        falls = scl_falls;
+        wait (scl_falls == falls + 2);
+        #100;
+        other_sda_low = 1'b1;
+        falls = scl_falls;
+        for (int t = 0; t < 500 && scl_falls == falls; t++) #10;
+        other_sda_low = 1'b0;
+      end
+    join_none
+    reg_write(COMMAND, START | WRITE | CHIP_WRITE);
+    wait_idle(s);
+    expect_that(s == 32'(ARBITRATION), $sformatf("status %b", s[6:0]));
+    expect_that(!scl_oe && !sda_oe, "lines not released after arbitration was lost");
+    repeat (20 * divider_fast) @(posedge clk);
+    expect_that(target.scl_rises - rises == 2, $sformatf("%0d SCL pulses, want 2", target.scl_rises - rises));
+    read_errors(errors_after);
+    expect_that(errors_after == errors_before + 1, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+    target.quarter_ns = divider_fast * clock_period;
+    run_command(START | WRITE | STOP | CHIP_WRITE, ACKED, "transfer after the lost arbitration");
+    finish_case(name, 2, 2);
+  endtask
+
+  task automatic case_reject_busy(input string name);
+    logic [31:0] s;
+    int errors_before, errors_after, bytes;
+    begin_case();
+    read_errors(errors_before);
+    bytes = target.written.size();
+    reg_write(COMMAND, START | WRITE | CHIP_WRITE);
+    reg_write(COMMAND, WRITE | 8'h33);
+    read_status(s);
+    expect_that(s == 32'(BUSY | REJECTED), $sformatf("status %b after the second command", s[6:0]));
+    wait_idle(s);
+    expect_that(s == 32'(HELD | ACKED | REJECTED), $sformatf("status %b once the first command ends", s[6:0]));
+    expect_that(target.written.size() == bytes + 1, $sformatf("%0d bytes reached the target",
+                                                              target.written.size() - bytes));
+    read_errors(errors_after);
+    expect_that(errors_after == errors_before + 1, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+    run_command(STOP, 7'h0, "STOP clears the rejected bit");
+    finish_case(name, 1, 1);
+  endtask
+
+  task automatic case_reject_rules(input string name);
+    logic [31:0] s;
+    int errors_before, errors_after;
+    int commands [$] = '{START | WRITE | READ | CHIP_WRITE, WRITE | 8'h12, READ, STOP, READ | NACK | STOP};
+    begin_case();
+    read_errors(errors_before);
+    foreach (commands[i]) begin
+      reg_write(COMMAND, 32'(commands[i]));
+      read_status(s);
+      expect_that(s == 32'(REJECTED), $sformatf("command %h: status %b", commands[i], s[6:0]));
+      expect_quiet(8, divider_fast, $sformatf("command %h", commands[i]));
+    end
+    read_errors(errors_after);
+    expect_that(errors_after == errors_before + commands.size(),
+                $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+
+    // With the bus held, both WRITE and READ is still rejected
+    run_command(START | WRITE | CHIP_WRITE, HELD | ACKED, "address");
+    reg_write(COMMAND, WRITE | READ | 8'h01);
+    read_status(s);
+    expect_that(s == 32'(HELD | ACKED | REJECTED), $sformatf("WRITE and READ with the bus held: status %b", s[6:0]));
+    expect_quiet(8, divider_fast, "WRITE and READ with the bus held");
+    run_command(STOP, 7'h0, "STOP");
+    read_errors(errors_after);
+    expect_that(errors_after == errors_before + commands.size() + 1,
+                $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+    finish_case(name, 1, 1);
+  endtask
+
+  task automatic case_no_action(input string name);
+    logic [31:0] s;
+    int errors_before, errors_after;
+    begin_case();
+    read_errors(errors_before);
+    reg_write(COMMAND, NACK | 8'hFF);
+    read_status(s);
+    expect_that(!s[0] && !s[5], $sformatf("status %b", s[6:0]));
+    expect_quiet(8, divider_fast, "command without START, WRITE, READ or STOP");
+    read_errors(errors_after);
+    expect_that(errors_after == errors_before, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+    finish_case(name, 0, 0);
+  endtask
+
+  task automatic case_scl_stuck(input string name);
+    logic [31:0] s;
+    int errors_before, errors_after, clocks;
+    realtime released;
+    begin_case();
+    set_divider(4, UNCHECKED);
+    target.quarter_ns = 0.0;
+    target.hold_ns = 20.0;
+    target.scl_stuck_fall = 3;
+    read_errors(errors_before);
+    reg_write(COMMAND, START | WRITE | CHIP_WRITE);
+    wait (target.stuck_low);
+    @(negedge scl_oe);
+    released = $realtime;
+    wait_limit = SCL_TIMEOUT + 1000;
+    wait_idle(s);
+    wait_limit = 0;
+    clocks = int'(($realtime - released) / clock_period);
+    $display("  %s: bus error %0d clocks after SCL was released", name, clocks);
+    expect_that(s == 32'(BUS_ERROR), $sformatf("status %b", s[6:0]));
+    expect_that(clocks >= SCL_TIMEOUT - 2 && clocks <= SCL_TIMEOUT + 16,
+                $sformatf("bus error %0d clocks after the release, want %0d", clocks, SCL_TIMEOUT));
+    expect_that(!scl_oe && !sda_oe, "lines not released after the bus error");
+    read_errors(errors_after);
+    expect_that(errors_after == errors_before + 1, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+    target.stuck_low = 1'b0;
+    target.scl_stuck_fall = 0;
+    target.hold_ns = 150.0;
+    #1000;
+
+    // No STOP was sent, but after a bus error the master no longer holds the bus
+    target.busy_bus = 1'b0;
+    set_divider(divider_fast, FAST);
+    run_command(START | WRITE | STOP | CHIP_WRITE, ACKED, "transfer after the bus error");
+    finish_case(name, 2, 1);
+  endtask
+
+  task automatic case_divider_at_accept(input string name);
+    logic [31:0] s, value;
+    begin_case();
+    set_divider(divider_standard, STANDARD);
+    reg_write(COMMAND, START | WRITE | CHIP_WRITE);
+    repeat (12 * divider_standard) @(posedge clk);
+    reg_write(DIVIDER, 32'(divider_fast));
+    wait_limit = 64 * divider_standard + 2000;
+    wait_idle(s);
+    wait_limit = 0;
+    expect_that(s == 32'(HELD | ACKED), $sformatf("status %b", s[6:0]));
+    read_register(DIVIDER, value);
+    expect_that(value == 32'(divider_fast), $sformatf("I2C_DIVIDER reads %0d", value));
+    target.quarter_ns = divider_fast * clock_period;
+    target.set_mode(FAST);
+    run_command(WRITE | 8'h40, HELD | ACKED, "pointer at the new divider");
+    run_command(WRITE | STOP | 8'h77, ACKED, "data at the new divider");
+    expect_that(target.registers[8'h40] == 8'h77, "write lost");
+    finish_case(name, 1, 1);
+  endtask
+
+  task automatic case_register_fields(input string name);
+    logic [31:0] value, s;
+    logic hit;
+    reg_write(DIVIDER, 32'hFFFF_FFFF);
+    reg_read(DIVIDER, value, hit);
+    expect_that(value == 32'hFFF, $sformatf("I2C_DIVIDER of all ones reads %h", value));
+    read_register(ERRORS, s);
+    reg_write(ERRORS, 32'h1234);
+    reg_write(STATUS, 32'h7F);
+    reg_write(READ_DATA, 32'hA5);
+    read_register(ERRORS, value);
+    expect_that(value == s, $sformatf("I2C_ERRORS written, %h then %h", s, value));
+    read_register(STATUS, value);
+    expect_that(value == 0, $sformatf("I2C_STATUS written reads %h", value));
+    reg_write(COMMAND, NACK | 8'h5A);
+    reg_read(COMMAND, value, hit);
+    expect_that(value == 0 && hit, $sformatf("I2C_COMMAND reads %h hit %b", value, hit));
+    set_divider(divider_fast, FAST);
+    check(name, why == "", why);
+    why = "";
+  endtask
+
+  // SEQUENCE
+  initial begin
+    logic [31:0] value;
+    logic        hit;
+    bit          ok;
+    int          addresses [$] = '{'h400, 'h401, 'h402, 'h403, 'h404, 'h3FF, 'h405, 'h000, 'hFFF};
+    logic [31:0] want [$] = '{32'hBA, 0, 0, 0, 0, 0, 0, 0, 0};
+
+    for (int i = 0; i < 256; i++) target.registers[i] = 8'(i) ^ 8'hA5;
+
+    // Registers read during the reset show their reset values
+    repeat (10) @(posedge clk);
+    ok = 1;
+    foreach (addresses[i]) begin
+      @(negedge clk);
+      reg_addr = 12'(addresses[i]);
+      #1;
+      if (reg_read_value != want[i] || reg_read_hit != (i < 5)) begin
+        ok = 0;
+        $display("  address %h reads %h hit %b", addresses[i], reg_read_value, reg_read_hit);
+      end
+    end
+    check("reset_values", ok && scl_oe === 1'b0 && sda_oe === 1'b0);
+
+    // Write in the first clock after the reset
+    @(negedge clk);
+    rst_n     = 1'b1;
+    reg_wr    = 1'b1;
+    reg_addr  = DIVIDER;
+    reg_wdata = 32'(divider_standard);
+    @(negedge clk);
+    reg_wr    = 1'b0;
+    reg_addr  = STATUS;
+    reg_read(DIVIDER, value, hit);
+    check("first_clock_write", value == 32'(divider_standard), $sformatf("I2C_DIVIDER reads %h", value));
+    reg_write(DIVIDER, 32'hBA);
+
+    case_write_read("default_divider", 186, STANDARD, 0);
+    case_write_read("standard_mode", divider_standard, STANDARD, 1);
+    case_write_read("fast_mode", divider_fast, FAST, 1);
+    case_register_fields("register_fields");
+    case_nack_address("nack_address_bus_kept", 0);
+    case_nack_address("nack_address_with_stop", 1);
+    case_nack_data("nack_data_with_stop");
+    case_stretch("clock_stretch_standard", divider_standard, STANDARD);
+    case_stretch("clock_stretch_fast", divider_fast, FAST);
+    set_divider(divider_fast, FAST);
+    case_reject_busy("reject_while_busy");
+    case_reject_rules("reject_rules");
+    case_no_action("command_without_action");
+    case_arbitration("arbitration_lost");
+    case_divider_at_accept("divider_taken_at_accept");
+    case_reset_recovery("core_reset_recovery");
+    case_recovery_stuck("recovery_sda_stuck");
+    case_recovery_stop_fails("recovery_stop_fails");
+    case_scl_stuck("scl_stuck_bus_error");
+
+    check("probes_follow_pins", probe_mismatches == 0 && probe_changes > 100,
+          $sformatf("%0d mismatches, %0d changes", probe_mismatches, probe_changes));
+    $display("%0d bus timing errors in all", target.timing_errors);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #200ms;
+    $display("FAIL timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
