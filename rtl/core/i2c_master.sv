@@ -369,6 +369,8 @@ module i2c_master (
           endcase
         default: ;
       endcase
+
+    if (next_stage == STAGE_IDLE) next_recovering = 1'b0;
   end
 
   // The gate enable is the busy flop, so the sequencer is clocked from the
