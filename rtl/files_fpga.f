@@ -13,6 +13,10 @@ rtl/core/deint_fifo.sv
 rtl/core/deint_reader.sv
 rtl/core/frame_writer.sv
 rtl/core/loss_detect.sv
+rtl/core/gfx_layer.sv
+rtl/core/char_layer.sv
+rtl/core/keyer_blender.sv
+rtl/core/compositor.sv
 rtl/host/host_fifo.sv
 rtl/host/host_top.sv
 rtl/host/regs_capture.sv
