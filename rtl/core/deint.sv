@@ -360,6 +360,40 @@ module deint #(
     release_f2 = (parity && !second_row && !above_one) ? line_i - LW'(1) : line_i;
   end
 
+  // ISSUE REGISTER
+  // The buffers are read one clock after the launch decision, which keeps the
+  // readiness compares off the read enables of all 22 blocks. A released
+  // buffer cannot be refilled that soon, because its next line still needs a
+  // command, a grant and a write register.
+  logic          issue, issue_real, issue_pass, issue_hist_row;
+  logic          issue_first, issue_second, issue_last, issue_penult;
+  logic [XW-1:0] issue_x;
+  logic [2:0]    issue_sel_a3, issue_sel_a, issue_sel_b, issue_sel_b3;
+  logic [1:0]    issue_sel_a2, issue_sel_b2;
+  logic          issue_sel_line;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) issue <= 1'b0;
+    else        issue <= launch && !job_abort;
+
+  always_ff @(posedge clk) begin
+    issue_real     <= launch_row;
+    issue_pass     <= !missing_row;
+    issue_hist_row <= motion && missing_row;
+    issue_first    <= (x == '0);
+    issue_second   <= (x == XW'(1));
+    issue_last     <= (x == XW'(WORDS - 1));
+    issue_penult   <= (x == XW'(WORDS - 2));
+    issue_x        <= x;
+    issue_sel_a3   <= sel_a3;
+    issue_sel_a    <= sel_a;
+    issue_sel_b    <= sel_b;
+    issue_sel_b3   <= sel_b3;
+    issue_sel_a2   <= sel_a2;
+    issue_sel_b2   <= sel_b2;
+    issue_sel_line <= line_i[0];
+  end
+
   // CLOCK GATES
   // Each enable is copied so that no copy drives more than a share of the
   // group. The copies are kept apart in synthesis, and the wrapper's own
@@ -416,7 +450,7 @@ module deint #(
     .count0(begin_f0_lines), .count1('0), .lead(1'b0),
     .release0(release_f0), .release1('0),
     .loaded0(f0_loaded), .loaded1(f0_unused_loaded),
-    .re(launch), .raddr0(x), .raddr1(x),
+    .re(issue), .raddr0(issue_x), .raddr1(issue_x),
     .rdata0(f0_rdata), .rdata1(f0_unused_rdata),
     .cmd_valid(f0_cmd_valid), .cmd_ready(f0_cmd_ready),
     .cmd_addr(f0_cmd_addr), .cmd_len(f0_cmd_len),
@@ -435,7 +469,7 @@ module deint #(
     .count0(begin_fp_lines), .count1(begin_fp_lines), .lead(!next_parity),
     .release0(release_f2), .release1(line_i),
     .loaded0(f2_loaded), .loaded1(f1_loaded),
-    .re(launch), .raddr0(x), .raddr1(x),
+    .re(issue), .raddr0(issue_x), .raddr1(issue_x),
     .rdata0(f2_rdata), .rdata1(f1_rdata),
     .cmd_valid(fp_cmd_valid), .cmd_ready(fp_cmd_ready),
     .cmd_addr(fp_cmd_addr), .cmd_len(fp_cmd_len),
@@ -453,7 +487,7 @@ module deint #(
     .count0(begin_hist_lines), .count1('0), .lead(1'b0),
     .release0(line_i), .release1('0),
     .loaded0(h_loaded), .loaded1(h_unused_loaded),
-    .re(launch), .raddr0(HXW'(x >> 2)), .raddr1(HXW'(x >> 2)),
+    .re(issue), .raddr0(HXW'(issue_x >> 2)), .raddr1(HXW'(issue_x >> 2)),
     .rdata0(h_rdata), .rdata1(h_unused_rdata),
     .cmd_valid(hr_cmd_valid), .cmd_ready(hr_cmd_ready),
     .cmd_addr(hr_cmd_addr), .cmd_len(hr_cmd_len),
@@ -474,13 +508,13 @@ module deint #(
     .gclk_motion, .gen_motion,
     .motion_job(motion), .intra_job, .di_mode, .hist_use,
     .ksy, .koy, .ksc, .koc, .coring, .gain, .vtap, .vtap_outer, .edge_margin,
-    .launch, .launch_real(launch_row), .launch_pass(!missing_row),
-    .launch_first(x == '0), .launch_second(x == XW'(1)),
-    .launch_last(x == XW'(WORDS - 1)), .launch_penult(x == XW'(WORDS - 2)),
-    .launch_hist_row(motion && missing_row), .launch_hist_pair(x[1:0]),
-    .launch_sel_a3(sel_a3), .launch_sel_a(sel_a), .launch_sel_b(sel_b), .launch_sel_b3(sel_b3),
-    .launch_sel_a2(sel_a2), .launch_sel_b2(sel_b2),
-    .launch_sel_w(line_i[0]), .launch_sel_h(line_i[0]),
+    .launch(issue), .launch_real(issue_real), .launch_pass(issue_pass),
+    .launch_first(issue_first), .launch_second(issue_second),
+    .launch_last(issue_last), .launch_penult(issue_penult),
+    .launch_hist_row(issue_hist_row), .launch_hist_pair(issue_x[1:0]),
+    .launch_sel_a3(issue_sel_a3), .launch_sel_a(issue_sel_a), .launch_sel_b(issue_sel_b),
+    .launch_sel_b3(issue_sel_b3), .launch_sel_a2(issue_sel_a2), .launch_sel_b2(issue_sel_b2),
+    .launch_sel_w(issue_sel_line), .launch_sel_h(issue_sel_line),
     .f0_rdata, .f2_rdata, .f1_rdata, .h_rdata,
     .out_valid(pipe_valid), .out_data(pipe_data),
     .hist_valid(hist_push), .hist_data(hist_word));
