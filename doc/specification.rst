@@ -347,6 +347,9 @@ job's start, so the F0 of an abandoned job is never taken again.
 - Otherwise the job is an intra job: it holds F0 only and interpolates every
   missing line.
 
+A job fetches every line of the fields it holds once, in every mode, so
+``DI_MODE`` changes only the history traffic.
+
 Held slots return to READY when the job ends, so they can serve the next job
 as F-1 and F-2. Eight slots suffice: three held, one with the writer, and at
 20 jobs a second the three or four fields that complete during a job.
@@ -587,6 +590,15 @@ logic stay on the ungated clock. The gated logic sees its first edge one
 clock after ``job_start``, on both wrapper sets, because the FPGA wrapper's
 enable output is used as the clock enable directly and never registered
 again.
+
+The last pair leaves the unit when the frame writer takes it from the output
+FIFO. A ``job_start`` that arrives while the previous job still waits for its
+history acknowledges opens the gates at once, and the new job begins when
+they are in. The F0 and F-1 line buffers belong to the arithmetic group and
+the F-2 and history line buffers to the motion group, so a full job in weave
+only or intra only mode fetches F-2 without writing it. The output FIFO, the
+history write FIFO with its burst commands and the fetch counters stay on the
+ungated clock, so history bursts can still drain after the gates close.
 
 Graphics plane and character window
 -----------------------------------
