@@ -23,7 +23,9 @@ module vpu_ram_dp #(
   // half a write period before it, which is exact for a common clock. A
   // stopped or gated write clock rests low and writes nothing, so it never
   // collides.
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge rclk)
     if (re) rdata <= (wclk && we && waddr == raddr) ? 'x : mem[raddr];
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
