@@ -469,6 +469,13 @@ module vpu_top #(
     .r_open(tb_dn_r_open), .r_far_reset(tb_dn_r_far_reset)
   );
 
+  // LOCAL REGISTER BUSES, one for each domain behind its slave
+
+  logic [3:0]  local_wr, local_rd, local_err;
+  logic [11:0] local_addr [4];
+  logic [31:0] local_wdata [4];
+  logic [31:0] local_rdata [4];
+
   // CORE CONTROL
 
   logic        job_start, job_parity, job_hist_valid, job_abort, job_done, job_hist_written;
@@ -878,10 +885,6 @@ module vpu_top #(
 
   // REGISTER SLAVES
 
-  logic [3:0]  local_wr, local_rd, local_err;
-  logic [11:0] local_addr [4];
-  logic [31:0] local_wdata [4];
-  logic [31:0] local_rdata [4];
   logic [3:0]  slave_clk, slave_rst_n;
 
   assign slave_clk   = {out_clk,   core_clk,   mem_clk,   cap_clk};
