@@ -242,6 +242,32 @@ reopens after a clear that the far side requested. Clients use it as the port
 reset epoch: on it they drop every outstanding request and restart at their
 next field (capture) or frame (core, output).
 
+Each side decodes the synchronized far pointer from Gray to binary before it
+forms its count. A pointer of up to five bits (FIFOs of up to 16 words) is
+decoded in one register stage. A wider one takes two stages of one LUT level
+each, because the one-stage decode of a ten-bit pointer was mapped as a
+ripple of nine LUTs and set the memory clock's worst path. The counts follow
+the far side late and never early, so the extra stage costs room, not
+safety. Empty is decided from the synchronized Gray pointer itself and is not
+delayed by the decode.
+
+============================ ============================ ========= ==========
+Event                        Seen as                      Up to 16  32 words
+                                                          words     and more
+============================ ============================ ========= ==========
+pop                          write count and ``wr_full``  4         5
+push, flop FIFO              read count                   2         2
+push, RAM FIFO               read count                   3         3
+push, RAM FIFO with the      read count                   3         4
+head register
+============================ ============================ ========= ==========
+
+The figures are edges of the observing side's clock after the edge that moves
+the far pointer, and the FIFO unit suite checks them. A RAM FIFO without the
+head register keeps the one-stage decode for its read count, because its head
+becomes valid one clock after the fetch and the count must then already read
+at least 1. No unit of the design reads that count.
+
 Cross-domain messages
 ---------------------
 
@@ -1349,16 +1375,17 @@ bursts, so one burst can queue while the previous one drains.
 Capture writes one pixel pair every two capture clocks during active video,
 37.1 M words a second, and the field writer forwards the words to the write
 FIFO of port 0 at the memory clock. A burst is requested when its whole
-length is in that FIFO. In the worst case a 256-word burst then waits
-2.03 us, while 76 more words arrive, and drains at 135 M words a second,
-faster than capture fills.
+length is counted in that FIFO, four memory clocks (30 ns) after the last
+word is pushed (see `Dual-clock FIFO and its reset`_). In the worst case a
+256-word burst then waits 2.06 us, while 77 more words arrive, and drains at
+135 M words a second, faster than capture fills.
 
 ================================== ======= ======== =====================
 FIFO                               Words   Needed   Margin at peak rate
 ================================== ======= ======== =====================
 Capture FIFO, 34 bits              512     a few    the writer keeps it empty
-Port A0 write FIFO                 512     332      180 words, 4.8 us
-Port B0 read FIFO                  1024    see text 352 words, 4.7 us
+Port A0 write FIFO                 512     333      179 words, 4.8 us
+Port B0 read FIFO                  1024    see text 351 words, 4.7 us
 ================================== ======= ======== =====================
 
 The output takes one word an output clock during active video, 74.25 M
@@ -1367,9 +1394,11 @@ requests a burst when the read FIFO has room for it, counting the words of
 bursts already requested, so the FIFO and the requests in flight together
 hold at least 1024 - 256 = 768 words. A new request then waits at most
 2.03 us for its grant, 6 more memory clocks for its first word and a few
-clocks in each FIFO crossing, about 2.15 us or 160 output clocks in all.
-The FIFO holds at least 768 - 256 = 512 words when the request is made, so
-at least 352 words are left when its data arrives.
+clocks in each FIFO crossing, about 2.16 us or 161 output clocks in all.
+That includes the arbiter's view of the space, which follows the reader's
+pops five memory clocks late. The FIFO holds at least 768 - 256 = 512 words
+when the request is made, so at least 351 words are left when its data
+arrives.
 
 Pins
 ~~~~

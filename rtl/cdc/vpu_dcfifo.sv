@@ -48,6 +48,29 @@ module vpu_dcfifo #(
     return value;
   endfunction
 
+  // Pointers of six bits or more are decoded over two clocks, because the
+  // mapper turned the one-clock decode of a ten-bit pointer into a ripple of
+  // nine LUTs. Each step is one LUT deep: the first folds every bit with up
+  // to three bits above it, the second XORs every fourth fold.
+  localparam bit SPLIT_DECODE = AW >= 5;
+
+  function automatic logic [AW:0] gray_fold(input logic [AW:0] gray);
+    logic [AW:0] fold;
+    for (int i = 0; i <= AW; i++)
+      fold[i] = ^((gray >> i) & (AW + 1)'(4'hF));
+    return fold;
+  endfunction
+
+  function automatic logic [AW:0] fold_to_binary(input logic [AW:0] fold);
+    logic [AW:0] value;
+    for (int i = 0; i <= AW; i++) begin
+      value[i] = 1'b0;
+      for (int j = i; j <= AW; j += 4)
+        value[i] ^= fold[j];
+    end
+    return value;
+  endfunction
+
   // CLEAR HANDSHAKE
   logic w_clear_req, w_clear_ack, w_clear;
   logic r_clear_req, r_clear_ack, r_clear;
@@ -84,7 +107,7 @@ module vpu_dcfifo #(
   logic [AW:0] wbin, wgray;
   logic [AW:0] wbin_next;
   logic [AW:0] rgray, rgray_seen;
-  logic [AW:0] rbin_seen;    // decoded read pointer, one clock behind rgray_seen
+  logic [AW:0] rbin_seen;    // decoded read pointer, one or two clocks behind rgray_seen
   logic [AW:0] w_used;
   logic        push;
 
@@ -95,9 +118,9 @@ module vpu_dcfifo #(
     .q     (rgray_seen)
   );
 
-  // The used count is a flop, taken against a read pointer decoded one clock
-  // earlier. It is exact for our own pushes and late only for pops, so it
-  // never reads below the words held, and full is its top bit.
+  // The used count is a flop, taken against a read pointer decoded one or two
+  // clocks earlier. It is exact for our own pushes and late only for pops, so
+  // it never reads below the words held, and full is its top bit.
   assign wbin_next = push ? wbin + 1'b1 : wbin;
   assign wr_full   = !w_open || w_used[AW];
   assign wr_count  = w_open ? w_used : '0;
@@ -115,14 +138,26 @@ module vpu_dcfifo #(
   // The pointer copy still shows the far side's old pointer until the far
   // side has cleared, so the decoded copy and the count are held at zero
   // for as long as this side is closed, not only in the clear clock.
+  if (SPLIT_DECODE) begin : g_rdecode_split
+    logic [AW:0] rfold_seen;
+
+    always_ff @(posedge wclk)
+      if (!w_open) begin
+        rfold_seen <= '0;
+        rbin_seen  <= '0;
+      end else begin
+        rfold_seen <= gray_fold(rgray_seen);
+        rbin_seen  <= fold_to_binary(rfold_seen);
+      end
+  end else begin : g_rdecode
+    always_ff @(posedge wclk)
+      if (!w_open) rbin_seen <= '0;
+      else         rbin_seen <= from_gray(rgray_seen);
+  end
+
   always_ff @(posedge wclk)
-    if (!w_open) begin
-      rbin_seen <= '0;
-      w_used    <= '0;
-    end else begin
-      rbin_seen <= from_gray(rgray_seen);
-      w_used    <= wbin_next - rbin_seen;
-    end
+    if (!w_open) w_used <= '0;
+    else         w_used <= wbin_next - rbin_seen;
 
   // READ POINTER
   logic [AW:0] rbin;
@@ -158,7 +193,7 @@ module vpu_dcfifo #(
     // The writer sees the pop pointer, so a slot is reused only after its
     // word has been popped.
     logic [AW:0]      fetch_bin, fetch_gray;
-    logic [AW:0]      wbin_seen;    // decoded write pointer, one clock behind wgray_seen
+    logic [AW:0]      wbin_seen;    // decoded write pointer, one or two clocks behind wgray_seen
     logic [WIDTH-1:0] ram_data;
     logic             head_valid;
     logic             fetch;
@@ -238,14 +273,29 @@ module vpu_dcfifo #(
       .rdata (ram_data)
     );
 
-    // The count uses a write pointer decoded one clock late, which keeps the
-    // decoder off the reader's count. A fetch is decided against the same
-    // pointer one clock earlier, so the count is at least 1 with a valid head.
-    // The copy is held at zero while closed for the reason given at the
-    // write pointer.
-    always_ff @(posedge rclk)
-      if (!r_open) wbin_seen <= '0;
-      else         wbin_seen <= from_gray(wgray_seen);
+    // The count uses a write pointer decoded late, which keeps the decoder
+    // off the reader's count. The head becomes valid one clock after its
+    // fetch, or two with the head register, and the fetch is decided against
+    // the undecoded pointer, so the decode may take as many clocks as the
+    // head does and the count is still at least 1 with a valid head. The
+    // copy is held at zero while closed for the reason given at the write
+    // pointer.
+    if (SPLIT_DECODE && HEAD_REG) begin : g_wdecode_split
+      logic [AW:0] wfold_seen;
+
+      always_ff @(posedge rclk)
+        if (!r_open) begin
+          wfold_seen <= '0;
+          wbin_seen  <= '0;
+        end else begin
+          wfold_seen <= gray_fold(wgray_seen);
+          wbin_seen  <= fold_to_binary(wfold_seen);
+        end
+    end else begin : g_wdecode
+      always_ff @(posedge rclk)
+        if (!r_open) wbin_seen <= '0;
+        else         wbin_seen <= from_gray(wgray_seen);
+    end
 
     assign rd_empty = !r_open || !head_valid;
     assign rd_count = rd_empty ? '0 : wbin_seen - rbin;

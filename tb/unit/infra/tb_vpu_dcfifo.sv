@@ -11,6 +11,13 @@ module tb_vpu_dcfifo;
 
   localparam int CW = $clog2(DEPTH) + 1;
 
+  // Clock edges from a push or pop to the far side's count, after the edge
+  // that moves the Gray pointer. Pointers of six bits or more take one more.
+  localparam bit WIDE = CW >= 6;
+  localparam int WRITE_COUNT_EDGES = WIDE ? 5 : 4;
+  localparam int READ_COUNT_EDGES  = !USE_RAM ? 2 : (WIDE && HEAD_REG) ? 4 : 3;
+  localparam int PROBES = DEPTH > 4 ? 3 : DEPTH - 1;
+
   // CLOCKS AND RESETS
   logic wclk;
   logic rclk;
@@ -68,6 +75,7 @@ module tb_vpu_dcfifo;
   int  w_closed_epoch;
   bit  w_was_open;
   bit  w_first;
+  bit  push_once;   // one push on the next write edge, set between edges
 
   always @(negedge wclk) begin
     if (w_open && !w_was_open) begin
@@ -78,8 +86,9 @@ module tb_vpu_dcfifo;
     if (!w_open && w_was_open)
       w_closed_epoch = w_epoch;
     w_was_open = w_open;
-    wr_en   <= w_open && (w_first || (writer_on && $urandom_range(99) < w_rate));
+    wr_en   <= w_open && (w_first || push_once || (writer_on && $urandom_range(99) < w_rate));
     wr_data <= {w_epoch[15:0], w_seq[15:0]};
+    push_once = 1'b0;
   end
 
   bit w_open_q;
@@ -111,12 +120,14 @@ module tb_vpu_dcfifo;
   int r_min_epoch;
   int popped;
   bit r_was_open;
+  bit pop_once;     // one pop on the next read edge, set between edges
 
   always @(negedge rclk) begin
     if (r_open && !r_was_open)
       r_min_epoch = w_closed_epoch + 1;
     r_was_open = r_open;
-    rd_en <= r_open && (!r_was_open || $urandom_range(99) < r_rate);
+    rd_en <= r_open && (!r_was_open || pop_once || $urandom_range(99) < r_rate);
+    pop_once = 1'b0;
   end
 
   int e, s;
@@ -234,6 +245,51 @@ module tb_vpu_dcfifo;
     end
   endtask
 
+  // POINTER LATENCY
+  // Edges are counted from the one after the push or pop edge, and each count
+  // is read between edges, after the design has settled.
+  task automatic quiet_fifo(input int write_rate);
+    writer_on = write_rate > 0;
+    w_rate    = write_rate;
+    r_rate    = 0;
+    repeat (40) @(posedge rclk);
+    repeat (40) @(posedge wclk);
+  endtask
+
+  task automatic read_count_latency(output int edges);
+    realtime pushed_at;
+    logic [CW-1:0] start_count;
+    @(posedge wclk);
+    push_once = 1'b1;
+    @(posedge wclk);
+    pushed_at = $realtime;
+    start_count = rd_count;
+    if (!wr_en || wr_full) fail("latency probe: the push was not taken");
+    edges = 0;
+    do begin
+      @(posedge rclk);
+      if ($realtime > pushed_at) edges++;
+      @(negedge rclk);
+    end while (rd_count == start_count && edges < 20);
+  endtask
+
+  task automatic write_count_latency(output int edges);
+    realtime popped_at;
+    logic [CW-1:0] start_count;
+    @(posedge rclk);
+    pop_once = 1'b1;
+    @(posedge rclk);
+    popped_at = $realtime;
+    start_count = wr_count;
+    if (!rd_en || rd_empty) fail("latency probe: the pop was not taken");
+    edges = 0;
+    do begin
+      @(posedge wclk);
+      if ($realtime > popped_at) edges++;
+      @(negedge wclk);
+    end while (wr_count == start_count && edges < 20);
+  endtask
+
   // side: 1 write, 2 read, 3 both
   task automatic reset_side(input int side);
     int hold_cycles = $urandom_range(1, 12);
@@ -290,6 +346,8 @@ module tb_vpu_dcfifo;
     w_closed_epoch = 0;
     w_was_open = 1'b0;
     w_first = 1'b0;
+    push_once = 1'b0;
+    pop_once = 1'b0;
     w_open_q = 1'b0;
     w_open_qq = 1'b0;
     r_rate = 60;
@@ -391,6 +449,39 @@ module tb_vpu_dcfifo;
     traffic(50);
     drain();
     end_test("stopped far clock keeps the FIFO closed");
+
+    // The far count follows a single push or pop after a fixed number of edges
+    begin_test();
+    begin
+      int edges;
+      drain();
+      quiet_fifo(0);
+      read_count_latency(edges);   // a head first, so the count no longer waits for one
+      quiet_fifo(0);
+      repeat (PROBES) begin
+        read_count_latency(edges);
+        if (edges != READ_COUNT_EDGES)
+          fail($sformatf("read count followed a push after %0d read edges, expected %0d", edges, READ_COUNT_EDGES));
+      end
+      quiet_fifo(100);
+      repeat (DEPTH) @(posedge wclk);
+      if (!wr_full) fail("latency probe: the FIFO did not fill");
+      quiet_fifo(0);
+      repeat (PROBES) begin
+        write_count_latency(edges);
+        if (edges != WRITE_COUNT_EDGES)
+          fail($sformatf("write count followed a pop after %0d write edges, expected %0d", edges, WRITE_COUNT_EDGES));
+        repeat (10) @(posedge wclk);
+      end
+      if (wr_full) fail("latency probe: still full after the pops");
+      w_rate = 60;
+      r_rate = 60;
+      writer_on = 1'b1;
+      drain();
+      $display("pointer latency: %0d read edges from a push, %0d write edges from a pop", READ_COUNT_EDGES,
+               WRITE_COUNT_EDGES);
+    end
+    end_test("far counts follow a push or pop after a fixed latency");
 
     begin_test();
     repeat (30) begin
