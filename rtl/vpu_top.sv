@@ -782,7 +782,7 @@ module vpu_top #(
   assign slave_rst_n = {out_rst_n, core_rst_n, mem_rst_n, cap_rst_n};
 
   for (genvar domain = 0; domain < 4; domain++) begin : g_slave
-    vpu_reg_slave slave (
+    vpu_reg_slave #(.DATA_STAGES(domain == 1 ? 2 : 1)) slave (
       .clk         (slave_clk[domain]),
       .rst_n       (slave_rst_n[domain]),
       .req         (reg_req[domain]),

@@ -46,30 +46,44 @@ module regs_memory (
     end
 
   // READ
-  logic [31:0] read_value;
-  logic        read_hit;
+  // The address is decoded into a registered select first, and the data is
+  // taken one clock later, so no path from the slave's address register to
+  // the counters carries logic at both ends. The memory domain's slave waits
+  // for the second stage (DATA_STAGES 2).
+  logic [5:0] read_select;   // one-hot, zero for a write or a missing register
+  logic       read_miss;
+  logic       access;
 
-  always_comb begin
-    read_hit   = 1'b1;
-    read_value = '0;
-    case (reg_addr)
-      12'h000: read_value = {30'b0, status_init_b, status_init_a};
-      12'h001: read_value = fw_fields;
-      12'h002: read_value = fw_dropped;
-      12'h003: read_value = refresh_a;
-      12'h004: read_value = refresh_b;
-      12'h005: read_value = cfg_scratch;
-      default: read_hit   = 1'b0;
-    endcase
-  end
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_select <= '0;
+      read_miss   <= 1'b0;
+      access      <= 1'b0;
+    end else begin
+      access      <= reg_wr || reg_rd;
+      read_miss   <= reg_addr > 12'h005;
+      read_select <= '0;
+      if (reg_rd && reg_addr <= 12'h005)
+        read_select[reg_addr[2:0]] <= 1'b1;
+    end
+
+  logic [31:0] read_value;
+
+  always_comb
+    read_value = ({32{read_select[0]}} & {30'b0, status_init_b, status_init_a})
+               | ({32{read_select[1]}} & fw_fields)
+               | ({32{read_select[2]}} & fw_dropped)
+               | ({32{read_select[3]}} & refresh_a)
+               | ({32{read_select[4]}} & refresh_b)
+               | ({32{read_select[5]}} & cfg_scratch);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       reg_rdata <= '0;
       reg_err   <= 1'b0;
-    end else if (reg_wr || reg_rd) begin
-      reg_rdata <= reg_rd ? read_value : '0;
-      reg_err   <= !read_hit;
+    end else if (access) begin
+      reg_rdata <= read_value;
+      reg_err   <= read_miss;
     end
 
 endmodule

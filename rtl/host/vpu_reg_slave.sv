@@ -1,5 +1,7 @@
 // Register bus slave of one domain, behind the host request and acknowledge crossing.
-module vpu_reg_slave (
+module vpu_reg_slave #(
+  parameter int DATA_STAGES = 1      // registers from reg_addr to reg_rdata and reg_err, 1 or 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        req,           // host domain, asynchronous
@@ -14,6 +16,10 @@ module vpu_reg_slave (
   input  logic        reg_err
 );
 
+  if (DATA_STAGES < 1 || DATA_STAGES > 2) begin : g_stages_check
+    $error("vpu_reg_slave: DATA_STAGES must be 1 or 2");
+  end
+
   logic req_seen;
 
   vpu_sync u_req_sync (
@@ -27,6 +33,7 @@ module vpu_reg_slave (
     WAIT_LOW,   // out of reset, a request raised before it is ignored
     IDLE,
     STROBE,
+    SETTLE,     // second register stage of the register file
     SAMPLE,
     ACKED
   } state_t;
@@ -57,6 +64,8 @@ module vpu_reg_slave (
             state  <= STROBE;
           end
         STROBE:
+          state <= DATA_STAGES > 1 ? SETTLE : SAMPLE;
+        SETTLE:
           state <= SAMPLE;
         SAMPLE: begin
           ack   <= 1'b1;

@@ -126,7 +126,7 @@ module tb_host_top;
   logic        ev_jobs;
 
   for (genvar d = 0; d < 4; d++) begin : g_slave
-    vpu_reg_slave u_slave (
+    vpu_reg_slave #(.DATA_STAGES(d == 1 ? 2 : 1)) u_slave (
       .clk         (domain_clk[d]),
       .rst_n       (domain_rst_n[d]),
       .req         (reg_req[d]),
