@@ -1,10 +1,12 @@
 // Clocks, models and checkers around one vpu_top instance.
 #pragma once
 
+#include <algorithm>
 #include <cmath>
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
+#include <cstring>
 #include <functional>
 #include <map>
 #include <memory>
@@ -85,6 +87,7 @@ public:
     ClockGen clocks[CLOCKS];
     bool aligned_level = false;
     double now_ps = 0;
+    long coincident_edges = 0;    // steps in which two or more clocks rise
 
     std::unique_ptr<VideoSource> source;
     std::unique_ptr<vpu_ref::Capture> capture;
@@ -160,6 +163,16 @@ public:
         top->i2c_sda_in = 1;
         sda.controller_reset(true);
         sdb.controller_reset(true);
+
+        // The aligned clock starts in the phase that +div_phase gives the
+        // silicon divider. The model is evaluated once with every clock low,
+        // because Verilator takes a level already high at its first eval as
+        // no edge, and the divider would then miss the first fast edge that
+        // the aligned clock counts.
+        for (int i = 1; i < argc; ++i)
+            if (std::strncmp(argv[i], "+div_phase=", 11) == 0) aligned_level = std::atoi(argv[i] + 11) % 2 != 0;
+        top->out_clk_aligned = aligned_level;
+        eval_all();
     }
 
     ~Bench() { top->final(); }
@@ -320,6 +333,7 @@ public:
             }
         }
         if (!any_rise) return;
+        if (std::count(rise, rise + CLOCKS, true) > 1) ++coincident_edges;
 
         if (need_pre_eval) eval_all();
 

@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--only", default="")
     parser.add_argument("--extra", default="", help="plusargs added to every run")
     parser.add_argument("--seeds", default="1,2,3", help="clock phase seeds for the silicon set")
+    parser.add_argument("--equivalence-seeds", default="2,3,4",
+                        help="clock phase seeds at which both sets run i60 in both divider phases")
     args = parser.parse_args()
 
     runs_dir = os.path.join(args.build, "runs")
@@ -68,12 +70,21 @@ def main():
         if args.only:
             names = [n for n in names if n in args.only.split(",")]
         for name in names:
-            phases = ["0", "1"] if variant == "silicon" and name == "i60" else ["0"]
+            phases = ["0", "1"] if name == "i60" else ["0"]
             for phase in phases:
                 tag = f"{variant}_{name}" + (f"_phase{phase}" if len(phases) > 1 else "")
                 plus = [f"+div_phase={phase}", f"+hash={os.path.join(runs_dir, tag + '.hash')}"]
                 plus += args.extra.split() if args.extra else []
-                work.append((variant, tag, binary, name, plus, os.path.join(runs_dir, tag + ".log")))
+                prefix = f"{variant}/phase{phase}" if len(phases) > 1 else variant
+                work.append((prefix, tag, binary, name, plus, os.path.join(runs_dir, tag + ".log")))
+            if name == "i60" and args.equivalence_seeds:
+                for seed in args.equivalence_seeds.split(","):
+                    for phase in ("0", "1"):
+                        tag = f"{variant}_i60_seed{seed}_phase{phase}"
+                        plus = [f"+seed={seed}", f"+div_phase={phase}", f"+hash={os.path.join(runs_dir, tag + '.hash')}"]
+                        plus += args.extra.split() if args.extra else []
+                        work.append((f"{variant}/seed{seed}/phase{phase}", tag, binary, name, plus,
+                                     os.path.join(runs_dir, tag + ".log")))
             if variant != "silicon":
                 continue
             for seed in args.seeds.split(",")[1:]:
@@ -97,10 +108,10 @@ def main():
                      os.path.join(runs_dir, "planted_fault.log")))
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_one, binary, name, plus, log, args.timeout): (variant, tag)
-                   for variant, tag, binary, name, plus, log in work}
+        futures = {pool.submit(run_one, binary, name, plus, log, args.timeout): (prefix, tag)
+                   for prefix, tag, binary, name, plus, log in work}
         for future in concurrent.futures.as_completed(futures):
-            variant, tag = futures[future]
+            prefix, tag = futures[future]
             if tag == "planted":
                 log = os.path.join(runs_dir, "planted_fault.log")
                 text = open(log).read() if os.path.exists(log) else ""
@@ -111,29 +122,33 @@ def main():
                                 else "the flipped luma bit went unnoticed"))
                 continue
             for name, ok, detail in future.result():
-                prefix = tag.replace(f"{variant}_i60_phase", f"{variant}/phase") if "_phase" in tag else variant
                 results.append((f"{prefix}/{name}", ok, detail))
 
-    # Output streams of both wrapper sets, bit for bit
-    hashes = {}
-    for tag in ("fpga_i60", "silicon_i60_phase0", "silicon_i60_phase1"):
-        path = os.path.join(runs_dir, tag + ".hash")
-        if os.path.exists(path):
-            hashes[tag] = open(path).read().split()
-    for phase in ("0", "1"):
-        other = f"silicon_i60_phase{phase}"
-        name = f"wrapper_equivalence_phase{phase}"
-        if "fpga_i60" not in hashes or other not in hashes:
-            results.append((name, False, "hash of a run is missing"))
-            continue
-        a, b = hashes["fpga_i60"], hashes[other]
-        same = a == b and int(a[1]) > 0
-        results.append((name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames"))
+    # Output streams of both wrapper sets, bit for bit, from the same clock
+    # edges. A hash file holds the hash, the frames hashed and the clock steps
+    # in which two clocks rose together. Those steps must be absent, because
+    # at a common edge the silicon divider's clock samples the other domain
+    # after its update and the FPGA's clock before it.
+    if "silicon" in args.variants and "fpga" in args.variants and (not args.only or "i60" in args.only.split(",")):
+        seeds = [""] + [f"_seed{seed}" for seed in args.equivalence_seeds.split(",") if seed]
+        for seed in seeds:
+            for phase in ("0", "1"):
+                name = f"wrapper_equivalence{seed}_phase{phase}"
+                files = [os.path.join(runs_dir, f"{variant}_i60{seed}_phase{phase}.hash") for variant in ("fpga", "silicon")]
+                try:
+                    a, b = (open(path).read().split() for path in files)
+                    frames, common = int(a[1]), [int(a[2]), int(b[2])]
+                except (OSError, ValueError, IndexError):
+                    results.append((name, False, "hash of a run is missing or unreadable"))
+                    continue
+                same = a == b and frames > 0 and common == [0, 0]
+                results.append((name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames, "
+                                            f"coincident edge steps {common[0]} and {common[1]}"))
 
     first, second = (os.path.join(runs_dir, t + ".hash") for t in ("silicon_s5_powerup", "silicon_s5_powerup_sdram2"))
     if "silicon" in args.variants and (not args.only or "s5_powerup" in args.only.split(",")):
         if os.path.exists(first) and os.path.exists(second):
-            a, b = open(first).read().split(), open(second).read().split()
+            a, b = open(first).read().split()[:2], open(second).read().split()[:2]
             same = a == b and int(a[1]) > 0
             results.append(("s5_powerup_equivalence", same,
                             f"sdram seed 1 {a[0]} over {a[1]} frames, seed 2 {b[0]} over {b[1]} frames"))

@@ -1276,8 +1276,10 @@ int main(int argc, char** argv) {
     }
     if (!hash_file.empty()) {
         std::ofstream out(hash_file);
-        out << std::hex << bench.decoder->stream_hash() << " " << std::dec << bench.decoder->hashed_frames() << "\n";
+        out << std::hex << bench.decoder->stream_hash() << " " << std::dec << bench.decoder->hashed_frames() << " "
+            << bench.coincident_edges << "\n";
     }
+    std::printf("clock steps with coincident rising edges: %ld\n", bench.coincident_edges);
     std::printf("simulated %.1f us, %zu jobs, %ld output frames\n", bench.now_ps * 1e-6, bench.jobs.size(),
                 bench.decoder->frames());
     return all ? 0 : 1;

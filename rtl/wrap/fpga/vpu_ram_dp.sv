@@ -18,7 +18,14 @@ module vpu_ram_dp #(
   always_ff @(posedge wclk)
     if (we) mem[waddr] <= wdata;
 
+  // In simulation a read of the word being written gives unknown data, as in
+  // the silicon model, so a design that used such data fails in both builds.
+`ifdef VPU_SIM
+  always_ff @(posedge rclk)
+    if (re) rdata <= (we && waddr == raddr) ? 'x : mem[raddr];
+`else
   always_ff @(posedge rclk)
     if (re) rdata <= mem[raddr];
+`endif
 
 endmodule

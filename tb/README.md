@@ -9,7 +9,7 @@ make -C tb test     # both wrapper sets, short frames, every case
 make -C tb full     # 1920 x 1080 in a 2200 x 1125 raster, full SDRAM timing, outside CI
 ```
 
-`make test` builds `build/tb/silicon` from `rtl/files_silicon.f` and `build/tb/fpga` from `rtl/files_fpga.f`, runs every scenario on both, runs the silicon set again with two more clock phase seeds (`+seed=2`, `+seed=3`), and prints one line per case and a last line `N passed, M failed`. It exits non-zero on a failed case, a failed build, a crash or a timeout. Logs are kept in `build/tb/runs/`. A single scenario runs as
+`make test` builds `build/tb/silicon` from `rtl/files_silicon.f` and `build/tb/fpga` from `rtl/files_fpga.f`, runs every scenario on both, runs the silicon set again with two more clock phase seeds (`+seed=2`, `+seed=3`), runs i60 on both sets in both divider phases at seeds 2 to 4 for the equivalence cases, and prints one line per case and a last line `N passed, M failed`. It exits non-zero on a failed case, a failed build, a crash or a timeout. Logs are kept in `build/tb/runs/`. A single scenario runs as
 
 ```
 build/tb/silicon/Vvpu_top +scenario=i60 +div_phase=0 +verbose
@@ -56,7 +56,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | loss_midline/midfield_i60/p30 | loss_* | capture clock stop and return, first complete field in SDRAM in field periods |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
 | trs_and_line_errors | trs | TRS protection faults, short and long lines, capture counters |
-| wrapper_equivalence_phase0/1 | i60 on both sets | output sample hash over 60 frames, silicon divider in both phases |
+| wrapper_equivalence_phase0/1, wrapper_equivalence_seedN_phase0/1 | i60 on both sets | output sample hash over 60 frames equal on both sets, for each divider phase at clock phase seeds 1 (no suffix) to 4, with no clock step in which two clocks rise together |
 | serializer_from_vout_clk | i60 | a pin serializer phased from `vout_clk` sends pixel 0 first, and its sample stream decodes to the same frames |
 | s1_core_reset_capture_whole | s1_core | core reset during a read burst on channel A in mid-field, every complete field whole in a slot of channel A, FW_DROPPED and OVERFLOWS unchanged |
 | s1_output_reset_writer_whole | s1_output | output reset during a frame writer burst on channel B, fields and job frames whole, no job abandoned |
@@ -93,6 +93,15 @@ I2C target model.
 | trace_stop_on_domain_reset | a SOFT_RESET of each domain stops its unit, and the samples before it read back |
 | trace_read_not_stopped | TRACE_READ of an armed unit answers NOT_STOPPED and the unit keeps recording |
 | trace_pretrigger | the trigger sample lands at index PRE of the record |
+
+## Wrapper equivalence
+
+Both sets must give the same output from the same clock edges. Two things in the simulation would otherwise make their edges differ.
+
+- Verilator takes a clock that is already high at the first evaluation as no edge. The testbench once left the first evaluation to the first clock edge, so when the 148.5 MHz clock rose first the silicon divider missed that edge while the testbench's aligned clock counted it. The two sets then ran their output one fast period (6.7 ns) apart, and `+div_phase=0` on silicon matched the FPGA only at seeds where another clock rose first. The bench now evaluates the model once with every clock low, and `+div_phase` sets the aligned clock's starting level too, so the FPGA runs each divider phase as well.
+- The silicon divider's clock rises in the update region of the fast edge, after every flop clocked at that instant has changed, while the FPGA's aligned clock rises with the fast clock. A domain whose edge falls in exactly the same step as an output edge is therefore sampled after its update in one set and before it in the other, the simulation's form of metastability. The bench counts the steps in which two clocks rise, writes the count after the hash, and an equivalence case fails unless both runs counted none. The capture clock drifts, so a seed can pick up such a step (seed 5 has one in i60).
+
+With the clocks aligned, a head register on every RAM FIFO, which had changed the repeat and drop pattern between the sets at seed 4, gives equal hashes on both sets at seeds 1 to 6 in both phases. Before the change, frame 19 of that run started at 310.766 us on the FPGA and at 310.759 us on silicon, and the DONE of job 17 arrived in between, so one set showed job 17 and the other job 16.
 
 ## Checking the checks
 
@@ -175,7 +184,7 @@ The shadow counts `ord` only for DONE messages with `ok` and advances the epoch 
 
 - The SAV that ends output line L carries V of line L + 1, as in the reference model.
 - A reset of the capture domain restarts `seq` at 0, so a job's fields are looked up by sequence number among the fields that had ended before the job started, newest first.
-- The first complete field after a clock return is measured until its last line is in channel A, and must land within 2.0 field periods in 1080i60. For 1080p30 the limit is the specification's 3.96 field periods.
+- The first complete field after a clock return is measured until its last line is in channel A, and must land within 2.0 field periods in 1080i60. For 1080p30 the limit is the specification's 3.9205 field periods, which the case, with its return after a first active line, meets with a margin.
 - TIMEOUTS may count one or two for a timed-out write followed by a read, because the second access is refused at once.
 - The loss hold resets the capture domain, so capture SCRATCH reads 0 after the clock returns, not the value written before the stop.
 - BUS_STATUS may already read 0 right after a timeout to a domain held in reset, because its acknowledge never rose. It must read 0 once the domain answers again.
