@@ -790,15 +790,39 @@ capture starts the field there. ``locked`` is set at each field start and
 cleared by reset or by a field that ends with an error. While lost, a quiet
 gap of ``LOSS_CYCLES / 4`` core clocks restarts the count towards release.
 
+With ``T_cap`` and ``T_core`` the capture and core clock periods, the release
+takes at most ``T_rel = 18 T_cap + (RETURN_CYCLES + 3) T_core`` from the
+first capture clock after the return:
+
+- up to 16 capture clocks to the first toggle edge, because the divider
+  keeps its count through the loss
+- three core clocks through the two-flop synchronizer and the edge detector
+- ``RETURN_CYCLES`` core clocks of run without a gap
+- two capture clocks through the capture reset synchronizer
+
+That is 0.24 + 4.80 = 5.04 us with the 54 MHz core of the FPGA, and 3.73 us
+with the 74.25 MHz core of silicon. To start a field, capture must also be
+out of reset one clock before the first word of the last TRS with V = 1
+reaches its input register. That is the EAV (sample 1920) of the line before
+the field's first active line, 276 capture clocks ahead of the SAV that
+starts the field. A clock that returns less than ``T_rel + 277 T_cap``
+(8.77 us on the FPGA) before that SAV therefore misses the field.
+
 - 1080i60: a clock that returns just after a field's first active line
   costs the rest of that field. The next field starts at most 1125 / 2 lines
   later and is complete 540 lines after that, 1.96 field periods after the
-  return. That leaves 22 lines (650 us) for the 4.7 us release and TRS lock.
-- 1080p30: the next frame starts at most one frame period (2.0 field periods
-  of 60 Hz) after the return, so capture is writing again within two fields.
-  The first complete frame follows 1080 lines later, up to 3.96 field periods
-  after the return. A complete 1080p30 frame within two fields is not possible
-  at that frame rate, and the figure stands as a listed miss.
+  return. That leaves 22 lines (650 us) for the 8.77 us of release and
+  arming.
+- 1080p30: a clock that returns just under 8.77 us before a frame's first
+  active line misses that frame, and the next one starts a frame period
+  (``T_frame``) later. Capture is writing again at most
+  ``T_frame + T_rel + 277 T_cap`` = 33,333.33 + 5.04 + 3.73 us = 33,342.10 us
+  after the return, which is 2.0005 field periods of 60 Hz (2.00045 in
+  silicon). The first complete frame ends 1080 lines (32,000 us) later, at
+  most 3.9205 field periods after the return, plus the few microseconds its
+  last line takes to reach channel A. Neither a complete frame within two
+  fields nor the start of one within exactly two is possible at that frame
+  rate, and both stand as a listed miss.
 
 The output keeps its timing from the reference throughout. While loss
 persists it repeats the last frame, or shows the matte when ``LOSS_MATTE`` is
@@ -1500,9 +1524,9 @@ reason given.
 - Refresh is issued every 768 clocks rather than at the 1054-clock tREFI, so
   a refresh that waits behind a maximum burst still comes in time.
 - The 1080p30 relock cannot complete a frame within two field periods (see
-  `Input loss and relock`_). Capture is writing again within two field
-  periods, and the complete frame follows up to 3.96 field periods after the
-  clock returns.
+  `Input loss and relock`_). Capture is writing again at most 2.0005 field
+  periods after the clock returns, and the complete frame follows up to
+  3.9205 field periods after it.
 - The ARM and STOP requests of a trace unit cross from the host in a request
   and acknowledge handshake with the trigger settings as held payload, and a
   heartbeat toggle crosses back like the capture presence toggle. The

@@ -561,7 +561,7 @@ static void scenario_loss(Run& r, bool interlaced, bool midline) {
         landed_at = b.now_ps;
     }
     double periods = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
-    double limit = interlaced ? 2.0 : 3.96;
+    double limit = interlaced ? 2.0 : 3.9205;
     r.cases.check(periods <= limit, "first complete field " + std::to_string(periods) + " field periods after return");
 
     r.wait_jobs(b.jobs.size() + 3, 3000);

@@ -120,10 +120,14 @@ Not yet built:
 Missed targets:
 
 - 1080p30 relock. A complete frame cannot follow a clock return within two
-  field periods at 30 frames a second. Capture writes again within two, and
-  the first complete frame came 3.23 field periods after the return in
-  `loss_midline_p30` (3.96 at worst). The specification records the
-  arithmetic.
+  field periods at 30 frames a second, and capture cannot even start one
+  within exactly two. A clock that returns just under 8.77 us (release and
+  arming) before a frame's first active line misses that frame, so capture
+  writes again at most 2.0005 field periods (33,342.10 us) after the return.
+  The first complete frame ends at most 3.9205 field periods after it, and
+  came 3.23 field periods after it in `loss_midline_p30`, which returns the
+  clock just after a first active line. No case returns it at the worst
+  point. The specification records the arithmetic.
 
 Weaknesses:
 
@@ -139,10 +143,16 @@ Weaknesses:
 - The I/O budgets in `fpga/README.md` rest on assumed device and board
   figures, marked there. nextpnr gives no clock-to-pin figure for an I/O
   register.
-- The wrapper equivalence cases pass on exactly equal clock edges. A head
-  register on every RAM FIFO changed the repeat and drop pattern between the
-  two wrapper sets, so the comparison is sensitive to the order of
-  coincident edges.
+- The wrapper equivalence cases cannot judge a clock step in which two
+  clocks rise together, because the silicon divider's clock then samples the
+  other domain after its update and the FPGA's clock before it. They fail on
+  such a step, so they run at clock phase seeds 1 to 4, which have none. The
+  drifting capture clock can bring one (seed 5 has one in i60).
+- With `+seed=8` the i60 scenario fails `r11_write_grant` on both sets: the
+  bridge's head assertion fires on the first memory clock, before the reset
+  has reached flops whose random power-up state the assertion reads. A
+  planted change of the FPGA reset synchronizer moved the same failure to
+  seed 1. The assertion is not qualified by reset.
 - The netlist smoke test simulates block RAMs from their wrapper source,
   because Yosys ships DP16KD only as a black box, and the write-grant
   assertion has no meaning on the netlist. The multiplier model is the
