@@ -101,6 +101,8 @@ Both sets must give the same output from the same clock edges. Two things in the
 - Verilator takes a clock that is already high at the first evaluation as no edge. The testbench once left the first evaluation to the first clock edge, so when the 148.5 MHz clock rose first the silicon divider missed that edge while the testbench's aligned clock counted it. The two sets then ran their output one fast period (6.7 ns) apart, and `+div_phase=0` on silicon matched the FPGA only at seeds where another clock rose first. The bench now evaluates the model once with every clock low, and `+div_phase` sets the aligned clock's starting level too, so the FPGA runs each divider phase as well.
 - The silicon divider's clock rises in the update region of the fast edge, after every flop clocked at that instant has changed, while the FPGA's aligned clock rises with the fast clock. A domain whose edge falls in exactly the same step as an output edge is therefore sampled after its update in one set and before it in the other, the simulation's form of metastability. The bench counts the steps in which two clocks rise, writes the count after the hash, and an equivalence case fails unless both runs counted none. The capture clock drifts, so a seed can pick up such a step (seed 5 has one in i60).
 
+The cases were seen to fail on two bad inputs, each in a copy of the tree with `run_cases.py --only i60`. An FPGA reset synchronizer of three stages failed `wrapper_equivalence_phase0` and both seed 4 cases on their hashes. The fast clock given the 777 ps offset of the memory clock made 11,779 steps with two rising clocks at seed 1, and both seed 1 cases failed although their hashes agreed.
+
 With the clocks aligned, a head register on every RAM FIFO, which had changed the repeat and drop pattern between the sets at seed 4, gives equal hashes on both sets at seeds 1 to 6 in both phases. Before the change, frame 19 of that run started at 310.766 us on the FPGA and at 310.759 us on silicon, and the DONE of job 17 arrived in between, so one set showed job 17 and the other job 16.
 
 ## Checking the checks
