@@ -3,9 +3,10 @@ Design review
 
 Each row is a fault shown in the plan by a concrete case, with its severity,
 the fix now in the specification, and the test or run that covers it. Rows R1
-to R14 come from the first review of the plan, and rows S1 to S5 from a second
-one. A covering test marked "open" is not yet written or has not yet passed,
-and the README lists it among the known issues.
+to R14 come from the first review of the plan, rows S1 to S5 from a second
+one, and rows L1 to L3 from a review of the landed tree. A covering test
+marked "open" is not yet written or has not yet passed, and the README lists
+it among the known issues.
 
 First reading
 -------------
@@ -166,3 +167,58 @@ Second reading
        epoch change or an abandoned job, and set when a whole plane has been
        written. An invalid plane reads as 0.
      - ``s5_history_after_loss``, ``s5_powerup_equivalence``
+
+Landed tree
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The memory clock meets by 0.6 % on seed 3, where the Gray decode of
+       the synchronized read pointer in the read FIFO of port A1 is mapped as
+       a ripple of nine LUTs. On seed 4 the worst path is the read
+       multiplexer of the memory register file, routed across 15 columns.
+       Port 4 and a trace unit have still to join the domain.
+     - medium
+     - Pointers of six bits or more are decoded in two register stages of one
+       LUT level each, so a pop reaches the write count one clock later. The
+       memory register file registers a one-hot select from the address and
+       takes the data a clock later, and its slave waits that clock
+       (``DATA_STAGES`` 2).
+     - the pointer latency case of the FIFO unit suite (``tb/unit/infra``),
+       the host unit suite, ``runs/2026-12-21-fullsize-memmargin`` (seeds 3
+       and 4)
+   * - L2
+     - The wrapper equivalence cases compared output clocks one fast period
+       apart whenever the 148.5 MHz clock rose first. Verilator takes a level
+       already high at its first evaluation as no edge, so the silicon
+       divider missed the first fast edge that the testbench's aligned clock
+       counted. A head register on every RAM FIFO moved a DONE into that
+       6.7 ns window, and one frame showed a different job in each build. A
+       read of the word being written gave unknown data in the silicon model
+       and the old word on the FPGA.
+     - medium
+     - The testbench evaluates the model once with every clock low and starts
+       the aligned clock in the phase that ``+div_phase`` gives the divider.
+       Both sets run i60 in both phases at four clock phase seeds, and a case
+       fails if two clocks rose in one step. The FPGA RAM wrapper gives
+       unknown data on a collision in simulation.
+     - ``wrapper_equivalence_phase0``, ``wrapper_equivalence_phase1``,
+       ``wrapper_equivalence_seed2_phase0`` to ``wrapper_equivalence_seed4_phase1``
+   * - L3
+     - A 1080p30 clock that returns just under the release and arming time
+       (8.77 us) before a frame's first active line leaves capture in reset
+       when the frame starts, so capture writes again after two field
+       periods and that time, not within two.
+     - low
+     - The specification derives the worst figure, 2.0005 field periods, and
+       3.9205 for the first complete frame. The README keeps the miss.
+     - the arithmetic in the specification (Input loss and relock). No
+       testbench case returns the clock at that point (open).

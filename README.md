@@ -58,37 +58,40 @@ reruns only when an input changes.
 
 ## Status
 
-Figures are from commit 3fafbab, whose RTL differs from the current tree
-only in one comment, unless a row says otherwise. The run records are in `runs/`. Earlier figures of the RTL
-before the write FIFO's head-fetch change are kept in
-`runs/2026-12-21-fullsize`.
+Figures are from commit 3fafbab unless a row names 5230b17 or bae8e80. The
+RTL of 5230b17 (and of bae8e80) adds to that of 3fafbab the two-stage
+decode of wide FIFO pointers, the registered select of the memory register
+file and the collision rule of the FPGA RAM model, and the rows that name
+only 3fafbab were not repeated on it. The run records are in `runs/`.
+Earlier figures of the RTL before the write FIFO's head-fetch change are
+kept in `runs/2026-12-21-fullsize`.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
 | CI (`make ci`) on a fresh clone, empty `HOME` | passed in 16 min 33 s (19 min 15 s on 3fafbab beside a full-size run) | yes | `.ci/run` on cbb40b5 |
-| Top-level testbench, both wrapper sets, short frames | 167 passed, 0 failed | yes | `make test` in CI on 3fafbab |
-| Wrapper sets give bit-identical output | equal hashes over 60 frames, divider in both phases | yes | `wrapper_equivalence_phase0`, `_phase1` |
-| Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` in CI on 3fafbab |
-| Reference model | 34 passed, 0 failed | yes | `make -C ref test` in CI on 3fafbab |
+| Top-level testbench, both wrapper sets, short frames | 238 passed, 0 failed | yes | `make test` on bae8e80 |
+| Wrapper sets give bit-identical output | equal hashes over 60 frames from the same clock edges, both divider phases on both sets at clock phase seeds 1 to 4, no step in which two clocks rise | yes | `wrapper_equivalence_phase0`, `_phase1`, `wrapper_equivalence_seed2_phase0` to `_seed4_phase1` in `make test` on bae8e80 |
+| Unit suites | infra 176, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` on bae8e80 |
+| Reference model | 34 passed, 0 failed | yes | `make test` on bae8e80 |
 | Unit suites on every raster and seed | deinterlacer 318 passed over five rasters (32 x 8 to 1920 x 16) and three seeds, other suites as in CI | yes | `make unit-full` on a fresh clone of 19ab34d, with the 64 x 16 raster run again alone after its build was interrupted. The deinterlacer suite's sources have not changed since |
 | Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` in CI on 3fafbab |
-| Capture 74.25 MHz | 133.4 to 140.4 MHz, four seeds | yes | `runs/2026-12-21-fullsize-headfetch` |
-| Core 54 MHz | 87.7 to 92.8 MHz, four seeds | yes | same |
-| Memory 135 MHz | 135.8 to 144.2 MHz, four seeds | yes, by 0.6 % on seed 3 | same |
-| Output 74.25 MHz | 106.0 to 110.4 MHz, four seeds | yes | same |
-| Host 60 MHz | 91.8 to 102.9 MHz, four seeds | yes | same |
-| Hold on every clock | worst 0.201 ns, four seeds | yes, without clock skew | same |
-| Every crossing synchronized and bounded | 154 crossings, 0 failures, four seeds | yes | same |
-| Bitstream | packed on all four seeds | yes | same |
+| Capture 74.25 MHz | 133.4 to 140.4 MHz, four seeds of 3fafbab; 145.3 and 138.9 MHz, seeds 3 and 4 of 5230b17 | yes | `runs/2026-12-21-fullsize-headfetch`, `runs/2026-12-21-fullsize-memmargin` |
+| Core 54 MHz | 87.7 to 92.8 MHz, four seeds of 3fafbab; 86.4 and 88.3 MHz, seeds 3 and 4 of 5230b17 | yes | same |
+| Memory 135 MHz | 152.4 and 151.6 MHz, seeds 3 and 4 of 5230b17 (135.8 and 137.2 on 3fafbab); seeds 1 and 2 not repeated | yes, by 12 % or more on the seeds run | same |
+| Output 74.25 MHz | 106.0 to 110.4 MHz, four seeds of 3fafbab; 110.1 and 105.4 MHz, seeds 3 and 4 of 5230b17 | yes | same |
+| Host 60 MHz | 91.8 to 102.9 MHz, four seeds of 3fafbab; 105.8 and 105.0 MHz, seeds 3 and 4 of 5230b17 | yes | same |
+| Hold on every clock | worst 0.201 ns, four seeds of 3fafbab; 0.307 ns, seeds 3 and 4 of 5230b17 | yes, without clock skew | same |
+| Every crossing synchronized and bounded | 154 crossings, 0 failures, four seeds of 3fafbab and seeds 3 and 4 of 5230b17 | yes | same |
+| Bitstream | packed on all four seeds of 3fafbab and on seeds 3 and 4 of 5230b17 | yes | same |
 | Every port on its pin and I/O standard | 174 of 205 pins, `check_constraints` passes | yes | `make checks` |
-| Units out of context, a third above their clock | all six units met, the field writer group at 183.4 to 184.5 MHz against 180 | yes | `make ooc` on 3fafbab, `runs/2026-12-21-ooc` |
+| Units out of context, a third above their clock | all six units met on 3fafbab; on 5230b17 the field writer group reaches 187.1, 181.8 and 182.3 MHz and the memory channel 239.6 MHz against 180 | yes | `make ooc` on 3fafbab (`runs/2026-12-21-ooc`), its memory and field writer units on 5230b17 (`runs/2026-12-21-fullsize-memmargin`) |
 | Core at least 20 frames a second, 1080i60 | 47.98 frames/s over one second | yes | `runs/2026-12-21-sim-full`, repeated on 3fafbab |
 | Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
 | Line coverage of the RTL by the testbench, 90 % | 95.2 % (2009 of 2111 lines) | yes | `tb/coverage/run.sh` on a fresh clone of 3fafbab |
 | Smoke case on the synthesized netlist | 5 cases pass | yes | `tb/gls/run.sh` on a fresh clone of 3fafbab |
 | Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases | yes | `tb/xcheck/run.sh` on a fresh clone of 3fafbab |
 | Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model`, repeated with `make model` on a fresh clone of 88ed539 |
-| Resources of the main path | 16,209 LUT4 and carry halves, 13,496 FF, 32 DP16KD, 8 MULT18X18D, 2 PLL | | `runs/2026-12-21-fullsize-headfetch` |
+| Resources of the main path | 16,221 LUT4 and carry halves, 13,676 FF, 32 DP16KD, 8 MULT18X18D, 2 PLL on 5230b17 (16,209 and 13,496 on 3fafbab) | | `runs/2026-12-21-fullsize-memmargin` |
 
 ## Known issues
 
@@ -131,13 +134,12 @@ Missed targets:
 
 Weaknesses:
 
-- The memory clock meets by only 0.6 % on seed 3 (135.8 MHz). Its worst path
-  there is the Gray decode of the synchronized read pointer in the read FIFO
-  of port A1, which synthesis maps as a ripple of nine LUTs because the
-  mapper's depth target is set by the slower core logic. A design-wide delay
-  target for the mapper lost two seeds and was not kept
-  (`runs/2026-12-21-abc9-delay`). A decode split over two clocks is the
-  planned fix.
+- The memory clock was placed and routed again only on seeds 3 and 4 after
+  the two-stage pointer decode and the registered select of the memory
+  register file (152.4 and 151.6 MHz). Seeds 1 and 2 of that RTL have not
+  been run. Its worst paths are now a reset fanout to an SDRAM I/O register
+  and a command FIFO count into a message register's clock enable, both
+  mostly routing.
 - Hold slack comes from nextpnr's SDF, which has no clock insertion delay,
   so clock skew is not in the figure.
 - The I/O budgets in `fpga/README.md` rest on assumed device and board
@@ -174,7 +176,8 @@ Weaknesses:
   capture run, and it does not cover the 16-bit wrap of seq and ord, which
   the specification closes with an epoch advance on every failed field.
 - The four domain register files (`rtl/host/regs_*.sv`) repeat one counter
-  and read-multiplexer structure, and `vpu_top.sv` instantiates the port
+  and read-multiplexer structure, registered in two stages in the memory
+  domain only, and `vpu_top.sv` instantiates the port
   bridges of channels A and B in two near-identical loops. A shared module
   would serve both, and they are left as written.
 - In the short-frame testbench with seeds 2 and 3, the USB model sees both
