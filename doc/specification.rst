@@ -976,7 +976,10 @@ and ``{error, data[31:0]}`` back. The host domain's own registers need no
 crossing.
 
 - A slave executes a request once, on the rising edge of its synchronized
-  request, and raises its acknowledge with the read data.
+  request, and raises its acknowledge with the read data. The memory
+  domain's register file takes the read data in two register stages (an
+  address select, then the data), so its slave acknowledges one memory clock
+  later than it would with one.
 - A slave leaving reset first waits to see the request low. A request that
   was raised before the slave's reset ended is therefore never executed.
 - The master gives up after ``REG_TIMEOUT`` host clocks (1024, 17 us),
