@@ -251,16 +251,15 @@ the far side late and never early, so the extra stage costs room, not
 safety. Empty is decided from the synchronized Gray pointer itself and is not
 delayed by the decode.
 
-============================ ============================ ========= ==========
-Event                        Seen as                      Up to 16  32 words
-                                                          words     and more
-============================ ============================ ========= ==========
-pop                          write count and ``wr_full``  4         5
-push, flop FIFO              read count                   2         2
-push, RAM FIFO               read count                   3         3
-push, RAM FIFO with the      read count                   3         4
-head register
-============================ ============================ ========= ==========
+===== ========================================= ============ ============
+Event Seen as                                   Up to 16     32 words
+                                                words        and more
+===== ========================================= ============ ============
+pop   write count and ``wr_full``               4            5
+push  read count, flop FIFO                     2            2
+push  read count, RAM FIFO                      3            3
+push  read count, RAM FIFO with head register   3            4
+===== ========================================= ============ ============
 
 The figures are edges of the observing side's clock after the edge that moves
 the far pointer, and the FIFO unit suite checks them. A RAM FIFO without the
