@@ -242,6 +242,31 @@ reopens after a clear that the far side requested. Clients use it as the port
 reset epoch: on it they drop every outstanding request and restart at their
 next field (capture) or frame (core, output).
 
+Each side decodes the synchronized far pointer from Gray to binary before it
+forms its count. A pointer of up to five bits (FIFOs of up to 16 words) is
+decoded in one register stage. A wider one takes two stages of one LUT level
+each, because the one-stage decode of a ten-bit pointer was mapped as a
+ripple of nine LUTs and set the memory clock's worst path. The counts follow
+the far side late and never early, so the extra stage costs room, not
+safety. Empty is decided from the synchronized Gray pointer itself and is not
+delayed by the decode.
+
+===== ========================================= ============ ============
+Event Seen as                                   Up to 16     32 words
+                                                words        and more
+===== ========================================= ============ ============
+pop   write count and ``wr_full``               4            5
+push  read count, flop FIFO                     2            2
+push  read count, RAM FIFO                      3            3
+push  read count, RAM FIFO with head register   3            4
+===== ========================================= ============ ============
+
+The figures are edges of the observing side's clock after the edge that moves
+the far pointer, and the FIFO unit suite checks them. A RAM FIFO without the
+head register keeps the one-stage decode for its read count, because its head
+becomes valid one clock after the fetch and the count must then already read
+at least 1. No unit of the design reads that count.
+
 Cross-domain messages
 ---------------------
 
@@ -957,15 +982,39 @@ capture starts the field there. ``locked`` is set at each field start and
 cleared by reset or by a field that ends with an error. While lost, a quiet
 gap of ``LOSS_CYCLES / 4`` core clocks restarts the count towards release.
 
+With ``T_cap`` and ``T_core`` the capture and core clock periods, the release
+takes at most ``T_rel = 18 T_cap + (RETURN_CYCLES + 3) T_core`` from the
+first capture clock after the return:
+
+- up to 16 capture clocks to the first toggle edge, because the divider
+  keeps its count through the loss
+- three core clocks through the two-flop synchronizer and the edge detector
+- ``RETURN_CYCLES`` core clocks of run without a gap
+- two capture clocks through the capture reset synchronizer
+
+That is 0.24 + 4.80 = 5.04 us with the 54 MHz core of the FPGA, and 3.73 us
+with the 74.25 MHz core of silicon. To start a field, capture must also be
+out of reset one clock before the first word of the last TRS with V = 1
+reaches its input register. That is the EAV (sample 1920) of the line before
+the field's first active line, 276 capture clocks ahead of the SAV that
+starts the field. A clock that returns less than ``T_rel + 277 T_cap``
+(8.77 us on the FPGA) before that SAV therefore misses the field.
+
 - 1080i60: a clock that returns just after a field's first active line
   costs the rest of that field. The next field starts at most 1125 / 2 lines
   later and is complete 540 lines after that, 1.96 field periods after the
-  return. That leaves 22 lines (650 us) for the 4.7 us release and TRS lock.
-- 1080p30: the next frame starts at most one frame period (2.0 field periods
-  of 60 Hz) after the return, so capture is writing again within two fields.
-  The first complete frame follows 1080 lines later, up to 3.96 field periods
-  after the return. A complete 1080p30 frame within two fields is not possible
-  at that frame rate, and the figure stands as a listed miss.
+  return. That leaves 22 lines (650 us) for the 8.77 us of release and
+  arming.
+- 1080p30: a clock that returns just under 8.77 us before a frame's first
+  active line misses that frame, and the next one starts a frame period
+  (``T_frame``) later. Capture is writing again at most
+  ``T_frame + T_rel + 277 T_cap`` = 33,333.33 + 5.04 + 3.73 us = 33,342.10 us
+  after the return, which is 2.0005 field periods of 60 Hz (2.00045 in
+  silicon). The first complete frame ends 1080 lines (32,000 us) later, at
+  most 3.9205 field periods after the return, plus the few microseconds its
+  last line takes to reach channel A. Neither a complete frame within two
+  fields nor the start of one within exactly two is possible at that frame
+  rate, and both stand as a listed miss.
 
 The output keeps its timing from the reference throughout. While loss
 persists it repeats the last frame, or shows the matte when ``LOSS_MATTE`` is
@@ -1119,7 +1168,10 @@ and ``{error, data[31:0]}`` back. The host domain's own registers need no
 crossing.
 
 - A slave executes a request once, on the rising edge of its synchronized
-  request, and raises its acknowledge with the read data.
+  request, and raises its acknowledge with the read data. The memory
+  domain's register file takes the read data in two register stages (an
+  address select, then the data), so its slave acknowledges one memory clock
+  later than it would with one.
 - A slave leaving reset first waits to see the request low. A request that
   was raised before the slave's reset ended is therefore never executed.
 - The master gives up after ``REG_TIMEOUT`` host clocks (1024, 17 us),
@@ -1571,16 +1623,17 @@ bursts, so one burst can queue while the previous one drains.
 Capture writes one pixel pair every two capture clocks during active video,
 37.1 M words a second, and the field writer forwards the words to the write
 FIFO of port 0 at the memory clock. A burst is requested when its whole
-length is in that FIFO. In the worst case a 256-word burst then waits
-2.03 us, while 76 more words arrive, and drains at 135 M words a second,
-faster than capture fills.
+length is counted in that FIFO, four memory clocks (30 ns) after the last
+word is pushed (see `Dual-clock FIFO and its reset`_). In the worst case a
+256-word burst then waits 2.06 us, while 77 more words arrive, and drains at
+135 M words a second, faster than capture fills.
 
 ================================== ======= ======== =====================
 FIFO                               Words   Needed   Margin at peak rate
 ================================== ======= ======== =====================
 Capture FIFO, 34 bits              512     a few    the writer keeps it empty
-Port A0 write FIFO                 512     332      180 words, 4.8 us
-Port B0 read FIFO                  1024    see text 352 words, 4.7 us
+Port A0 write FIFO                 512     333      179 words, 4.8 us
+Port B0 read FIFO                  1024    see text 351 words, 4.7 us
 ================================== ======= ======== =====================
 
 The output takes one word an output clock during active video, 74.25 M
@@ -1589,9 +1642,11 @@ requests a burst when the read FIFO has room for it, counting the words of
 bursts already requested, so the FIFO and the requests in flight together
 hold at least 1024 - 256 = 768 words. A new request then waits at most
 2.03 us for its grant, 6 more memory clocks for its first word and a few
-clocks in each FIFO crossing, about 2.15 us or 160 output clocks in all.
-The FIFO holds at least 768 - 256 = 512 words when the request is made, so
-at least 352 words are left when its data arrives.
+clocks in each FIFO crossing, about 2.16 us or 161 output clocks in all.
+That includes the arbiter's view of the space, which follows the reader's
+pops five memory clocks late. The FIFO holds at least 768 - 256 = 512 words
+when the request is made, so at least 351 words are left when its data
+arrives.
 
 Pins
 ~~~~
@@ -1688,9 +1743,9 @@ reason given.
 - Refresh is issued every 768 clocks rather than at the 1054-clock tREFI, so
   a refresh that waits behind a maximum burst still comes in time.
 - The 1080p30 relock cannot complete a frame within two field periods (see
-  `Input loss and relock`_). Capture is writing again within two field
-  periods, and the complete frame follows up to 3.96 field periods after the
-  clock returns.
+  `Input loss and relock`_). Capture is writing again at most 2.0005 field
+  periods after the clock returns, and the complete frame follows up to
+  3.9205 field periods after it.
 - The ARM and STOP requests of a trace unit cross from the host in a request
   and acknowledge handshake with the trigger settings as held payload, and a
   heartbeat toggle crosses back like the capture presence toggle. The

@@ -561,7 +561,7 @@ static void scenario_loss(Run& r, bool interlaced, bool midline) {
         landed_at = b.now_ps;
     }
     double periods = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
-    double limit = interlaced ? 2.0 : 3.96;
+    double limit = interlaced ? 2.0 : 3.9205;
     r.cases.check(periods <= limit, "first complete field " + std::to_string(periods) + " field periods after return");
 
     r.wait_jobs(b.jobs.size() + 3, 3000);
@@ -1276,8 +1276,10 @@ int main(int argc, char** argv) {
     }
     if (!hash_file.empty()) {
         std::ofstream out(hash_file);
-        out << std::hex << bench.decoder->stream_hash() << " " << std::dec << bench.decoder->hashed_frames() << "\n";
+        out << std::hex << bench.decoder->stream_hash() << " " << std::dec << bench.decoder->hashed_frames() << " "
+            << bench.coincident_edges << "\n";
     }
+    std::printf("clock steps with coincident rising edges: %ld\n", bench.coincident_edges);
     std::printf("simulated %.1f us, %zu jobs, %ld output frames\n", bench.now_ps * 1e-6, bench.jobs.size(),
                 bench.decoder->frames());
     return all ? 0 : 1;
