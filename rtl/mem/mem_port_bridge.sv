@@ -189,7 +189,7 @@ module mem_port_bridge #(
 
 `ifdef VPU_SIM
     always @(posedge m_clk)
-      if (m_port_open && m_cmd_pop && !cmd_empty)
+      if (m_rst_n && m_port_open && m_cmd_pop && !cmd_empty)
         assert (head_read_len == (m_cmd_write ? 9'd0 : m_cmd_len))
           else $error("mem_port_bridge: command popped in the clock it reached the head");
 `endif

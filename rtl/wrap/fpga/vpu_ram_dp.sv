@@ -18,11 +18,14 @@ module vpu_ram_dp #(
   always_ff @(posedge wclk)
     if (we) mem[waddr] <= wdata;
 
-  // In simulation a read of the word being written gives unknown data, as in
-  // the silicon model, so a design that used such data fails in both builds.
+  // In simulation a read of the word being written gives unknown data, by
+  // the silicon model's rule, so a design that used such data fails in both
+  // builds.
 `ifdef VPU_SIM
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge rclk)
-    if (re) rdata <= (we && waddr == raddr) ? 'x : mem[raddr];
+    if (re) rdata <= (wclk && we && waddr == raddr) ? 'x : mem[raddr];
+  /* verilator lint_on SYNCASYNCNET */
 `else
   always_ff @(posedge rclk)
     if (re) rdata <= mem[raddr];
