@@ -224,6 +224,7 @@ module i2c_target #(
 
   // TIMING CHECKER
   int      timing_errors = 0;
+  bit      show_all = $test$plusargs("show_timing");
   realtime t_scl_fall = -1.0, t_scl_rise = -1.0, t_sda_change = -1.0, t_start = -1.0, t_stop = -1.0;
   realtime t_master_release = -1.0;
   bit      busy_bus = 1'b0;
@@ -234,7 +235,7 @@ module i2c_target #(
 
   function automatic void violation(input string message);
     timing_errors++;
-    if (timing_errors <= 12) $display("  bus timing at %0.3f us: %s", $realtime / 1000.0, message);
+    if (timing_errors <= 12 || show_all) $display("  bus timing at %0.3f us: %s", $realtime / 1000.0, message);
   endfunction
 
   function automatic void at_least(input string name, input real measured, input real limit);

@@ -337,8 +337,8 @@ module tb_i2c_master;
     finish_case(name, 3, 2);
   endtask
 
-  // A READ of a zero byte is cut by a core reset while the target drives
-  // bit 3, so the target keeps SDA low.
+  // A READ of a zero byte is cut by a core reset in the low phase of bit 4,
+  // so the target keeps SDA low.
   bit released_at_once;
 
   task automatic reset_during_read(input int divider);
@@ -351,11 +351,13 @@ module tb_i2c_master;
     rises = target.scl_rises;
     reg_write(COMMAND, READ | NACK | STOP);
     wait (target.scl_rises == rises + 3);
+    @(negedge scl);
     #(divider * clock_period / 2.0 + clock_half / 2.0);
-    expect_that(sda === 1'b0, "target not holding SDA before the reset");
+    expect_that(sda === 1'b0 && scl_oe === 1'b1, $sformatf("SDA %b scl_oe %b before the reset", sda, scl_oe));
 
-    // The high phase cut by the reset is not a bit of the master
+    // The low phase cut by the reset is not a bit of the master
     target.quarter_ns = 0.0;
+    target.set_mode(UNCHECKED);
     rst_n = 1'b0;
     #0.1;
     released_at_once = !scl_oe && !sda_oe;
@@ -375,6 +377,32 @@ module tb_i2c_master;
     reg_wr    = 1'b0;
     reg_addr  = STATUS;
     reg_wdata = '0;
+  endtask
+
+  // Address 0 keeps SDA low from the master, so a reset in a low phase
+  // finds both enables set.
+  task automatic case_reset_releases_lines(input string name);
+    begin_case();
+    set_divider(divider_fast, FAST);
+    reg_write(COMMAND, START | WRITE | 8'h00);
+    wait (target.starts == starts_before + 1);
+    repeat (3) @(negedge scl);
+    #(divider_fast * clock_period / 2.0 + clock_half / 2.0);
+    expect_that(scl_oe === 1'b1 && sda_oe === 1'b1, $sformatf("scl_oe %b sda_oe %b before the reset", scl_oe, sda_oe));
+    target.quarter_ns = 0.0;
+    target.set_mode(UNCHECKED);
+    rst_n = 1'b0;
+    #0.1;
+    expect_that(!scl_oe && !sda_oe, $sformatf("scl_oe %b sda_oe %b just after the reset", scl_oe, sda_oe));
+    #2000;
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // Both lines rose together, which a target may or may not take as a STOP
+    target.busy_bus = 1'b0;
+    set_divider(divider_fast, FAST);
+    run_command(START | WRITE | STOP | CHIP_WRITE, ACKED, "transfer after the reset");
+    finish_case(name, 2, -1);
   endtask
 
   int rises_at_stop = 0;
@@ -397,8 +425,10 @@ module tb_i2c_master;
     release_with_command(START | WRITE | CHIP_WRITE);
     wait_idle(s);
     expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("START after the reset: status %b", s[6:0]));
+    // The release of SCL at the reset clocks bit 4, so bits 5 to 8 and the
+    // ninth bit remain
     recovery_clocks = rises_at_stop - rises - 1;
-    expect_that(recovery_clocks == 6, $sformatf("%0d recovery clocks, target released SDA after 6",
+    expect_that(recovery_clocks == 5, $sformatf("%0d recovery clocks, target released SDA after 5",
                                                 recovery_clocks));
     read_register(DIVIDER, value);
     expect_that(value == 32'hBA, $sformatf("I2C_DIVIDER %h after the reset", value));
@@ -517,16 +547,22 @@ module tb_i2c_master;
     begin_case();
     read_errors(errors_before);
     bytes = target.written.size();
+
+    // Each command written while busy would be accepted on an idle master
     reg_write(COMMAND, START | WRITE | CHIP_WRITE);
-    reg_write(COMMAND, WRITE | 8'h33);
+    reg_write(COMMAND, START | WRITE | 8'h33);
     read_status(s);
-    expect_that(s == 32'(BUSY | REJECTED), $sformatf("status %b after the second command", s[6:0]));
+    expect_that(s == 32'(BUSY | REJECTED), $sformatf("status %b after a START while busy", s[6:0]));
+    repeat (20 * divider_fast) @(posedge clk);
+    reg_write(COMMAND, WRITE | 8'h44);
+    read_status(s);
+    expect_that(s == 32'(BUSY | HELD | REJECTED), $sformatf("status %b after a WRITE while busy", s[6:0]));
     wait_idle(s);
     expect_that(s == 32'(HELD | ACKED | REJECTED), $sformatf("status %b once the first command ends", s[6:0]));
-    expect_that(target.written.size() == bytes + 1, $sformatf("%0d bytes reached the target",
-                                                              target.written.size() - bytes));
+    expect_that(target.written.size() == bytes + 1 && target.written[$] == CHIP_WRITE,
+                $sformatf("%0d bytes reached the target", target.written.size() - bytes));
     read_errors(errors_after);
-    expect_that(errors_after == errors_before + 1, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+    expect_that(errors_after == errors_before + 2, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
     run_command(STOP, 7'h0, "STOP clears the rejected bit");
     finish_case(name, 1, 1);
   endtask
@@ -706,6 +742,7 @@ module tb_i2c_master;
     case_no_action("command_without_action");
     case_arbitration("arbitration_lost");
     case_divider_at_accept("divider_taken_at_accept");
+    case_reset_releases_lines("core_reset_releases_lines");
     case_reset_recovery("core_reset_recovery");
     case_recovery_stuck("recovery_sda_stuck");
     case_recovery_stop_fails("recovery_stop_fails");

@@ -35,7 +35,8 @@ build() {
       return 1
     fi
   done
-  if ! verilator --binary --timing -j 3 -Wall -Wno-fatal --x-assign unique --x-initial unique \
+  # -O1 builds in three quarters of the time of the default and runs as fast
+  if ! verilator --binary --timing -j 3 -Wall -Wno-fatal --x-assign unique --x-initial unique -MAKEFLAGS OPT_FAST=-O1 \
        --top-module tb_trace_unit -Mdir "$dir" -o tb_trace_unit \
        -y "$ROOT/rtl/wrap/$wrap" -y "$ROOT/rtl/cdc" -y "$(dirname "$UNIT_RTL")" \
        "$UNIT_RTL" "$TB" > "$dir.build.log" 2>&1; then
@@ -65,7 +66,7 @@ run() {
 
 # The probed clock runs at 135 MHz and at 54 MHz against the 60 MHz host clock
 seed=1
-for wrap in silicon fpga; do
+for wrap in ${WRAPPERS:-silicon fpga}; do
   if ! build $wrap; then
     failed=$((failed + 1))
     continue
