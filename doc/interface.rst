@@ -375,6 +375,11 @@ TRACE_READ of a unit not stopped       Reply 0x85 0x05 (NOT_STOPPED), no samples
 Trace settings written while armed     Taken at the next ARM.
 ARM with the unit's domain in reset    Dropped, and the unit stays as it was. The
                                        same holds while its clock is stopped.
+ARM of an ARMED or TRIGGERED unit      The unit starts again with the settings
+                                       of this ARM.
+TRACE_CONTROL written while an earlier The new command runs after the one in
+ARM or STOP is in flight               flight. A later write replaces one still
+                                       waiting.
 I2C_COMMAND written while busy         Rejected. The running command goes on,
                                        I2C_STATUS shows rejected and I2C_ERRORS
                                        counts one.

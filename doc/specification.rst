@@ -952,9 +952,10 @@ the probed clock and the read port in the host clock. The four units use the
 
 A unit is IDLE, ARMED, TRIGGERED or STOPPED.
 
-- ``ARM`` moves an IDLE or STOPPED unit to ARMED. The unit takes the
-  pre-trigger position ``PRE`` and the trigger mask and value at that point,
-  so a change written later counts from the next ``ARM``.
+- ``ARM`` moves an IDLE or STOPPED unit to ARMED, and starts an ARMED or
+  TRIGGERED unit again. The unit takes the pre-trigger position ``PRE`` and
+  the trigger mask and value at that point, so a change written later counts
+  from the next ``ARM``.
 - An ARMED or TRIGGERED unit writes the probe word on every clock.
 - An ARMED unit triggers on the first clock where
   ``((probe ^ VALUE) & MASK) == 0`` once at least ``PRE`` samples have been
@@ -970,8 +971,21 @@ the last sample written. A unit that stopped after its trigger holds 2048
 samples, with the trigger sample at index ``PRE``. A unit stopped early holds
 ``n`` samples, those written since ``ARM`` up to 2048, at indices ``2048 - n``
 to 2047. If it had triggered, its trigger sample is at index 2047 less the
-samples written after it. The probe word is registered once in the unit, so a
-sample shows its signals one clock late.
+samples written after it.
+
+The probe word passes two registers in the unit, so a sample shows its
+signals two clocks late. The trigger compare is split over the first of
+them: the match of each 9-bit group is registered beside the second
+register, and the trigger is decided on the clock that writes the sample.
+The trigger sample is therefore the sample whose own word matches, and a
+unit with ``PRE`` of 2047 stops on that clock. The first sample after an
+``ARM`` shows the signals of the cycle that follows the edge taking it.
+
+The write side (both probe registers, the group compares, the write address
+and the ring's write port) sits behind the unit's clock gate, which is open
+while the unit is ARMED or TRIGGERED. The gate opens on the clock that takes
+the ``ARM``, and the first sample is written two clocks later, once both
+registers hold new words.
 
 Resets and clock loss
 ~~~~~~~~~~~~~~~~~~~~~
@@ -980,9 +994,11 @@ The control and status of every unit take only the power-on reset, through a
 reset synchronizer of their own in the probed clock. A unit is stopped, with
 its samples kept, when its domain is reset or its clock stops.
 
-- The unit samples its domain's reset through a two-flop synchronizer and
-  stops on the first clock it sees it asserted. At most three samples are
-  written after the reset is asserted, and they show the domain in reset.
+- The domain's reset clears a flag asynchronously, and the unit samples the
+  flag through a two-flop synchronizer and stops on the first clock it sees
+  it cleared. At most three samples are written after the reset is asserted.
+  The last of them shows the domain in reset, because a sample shows its
+  signals two clocks late.
 - A heartbeat bit in the probed domain toggles every 16 clocks and takes only
   the power-on reset. The host side declares the clock stopped after 64 host
   clocks (1.07 us) with no edge of the synchronized heartbeat, against an edge
@@ -1015,7 +1031,13 @@ ring read port                      unit, host dual-clock RAM, read only while s
 
 The host side reports ARMED from an ``ARM`` write until its acknowledge
 returns, and then decodes the synchronized levels: STOPPED if stopped, else
-TRIGGERED if triggered, else ARMED if running, else IDLE. The unit raises its
+TRIGGERED if triggered, else ARMED if running, else IDLE. One command is in
+flight at a time. A command written meanwhile waits, and a later write
+replaces the waiting one. A command written while the clock is declared
+stopped is dropped, and a request in flight when the clock-stop timeout
+fires is withdrawn with its command cleared, so that a request half taken
+by the unit's synchronizer before the stop executes nothing when the clock
+returns. The unit raises its
 acknowledge one clock after its levels change, so the host never sees the old
 state after the acknowledge. The trigger reaches the host as the triggered
 level. Only ``ARM`` takes a unit out of STOPPED, and it comes through the same
@@ -1076,6 +1098,10 @@ Bits  Signal
 4     channel B initialised
 3:0   0
 ===== ========================================================
+
+A port's burst is in progress from its grant until its last read word has
+been pushed, so a read burst can overlap the next burst on the bus. Bits
+52:50 and 29:28 then give the lowest port whose burst is in progress.
 
 Core, unit 2:
 
@@ -1293,11 +1319,18 @@ host, any        register requests                                four-phase han
 any, host        register acknowledges with read data             four-phase handshake, held payload
 host, any        ``SOFT_RESET`` bits                              reset synchronizer of the domain
 reset pin, PLLs  power-on reset                                   reset synchronizer of each domain
+host, any        trace ``ARM`` and ``STOP`` with their settings   four-phase handshake, held payload
+any, host        trace acknowledge, levels and heartbeat          two-flop synchronizer
+any, host        trace ``S``, ``n``, trigger index, stop cause    held payload, taken while stopped
+any, host        trace ring                                       dual-clock RAM, read only while stopped
 ================ ================================================ =====================================
 
 Both sides of every dual-clock FIFO also exchange the clear handshake of
-`Dual-clock FIFO and its reset`_ through two-flop synchronizers. The trace
-units add the crossings listed in their own section.
+`Dual-clock FIFO and its reset`_ through two-flop synchronizers. The
+routed-delay check also lists every block RAM whose ports sit in two
+domains. It accepts one only when its read address comes from a dual-clock
+FIFO or from the host side of a trace unit, and it bounds the held trace
+record like a handshake payload.
 
 Derived sizes and margins
 -------------------------
@@ -1413,7 +1446,7 @@ Deinterlacer                      yes   18   24     8     24     eight line buff
 Graphics plane, character layer   no    9    16     2     6      palette twice, font, cell RAM, port A4 read FIFO
 Keyer and four-layer blender      no    1    4      21    44     output FIFO
 Frame-rate converter and output   yes   2    16     0     8      port B0 read FIFO of 1024 words
-Trace units, four                 no    32   32     0     0      2048 x 72 bits each
+Trace units, four                 yes   32   32     0     0      2048 x 72 bits each
 Host bridge, register bus, I2C    yes   1    2      0     0      read buffer of a block read
 All                                     74   118    31    82
 ================================= ===== ==== ====== ===== ====== ==========================================

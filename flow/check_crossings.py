@@ -10,7 +10,7 @@ from timing import DOMAINS, Identity, TimingGraph
 
 TOOL = "check_crossings"
 
-FIFO_KINDS = {"Gray pointer", "FIFO storage", "FIFO clear"}
+FIFO_KINDS = {"Gray pointer", "FIFO storage", "FIFO clear", "FIFO RAM"}
 FIFO_RETURN = {"Gray pointer", "FIFO clear"}
 REGISTER_KINDS = {"synchronizer", "handshake payload"}
 
@@ -32,13 +32,24 @@ TABLE = {
 for domain in ("capture", "core", "output"):
     TABLE[("host", domain)] = REGISTER_KINDS | {"reset synchronizer"}
     TABLE[(domain, "host")] = REGISTER_KINDS
+# Each trace unit sends its held record and its ring back to the host
+for domain in ("capture", "memory", "core", "output"):
+    TABLE[(domain, "host")] = TABLE[(domain, "host")] | {"held payload", "trace ring"}
 
 # Inputs sampled by the clock of their own interface
 PORT_DOMAINS = [("vin_data", "capture"), ("usb_", "host"), ("sda_dq", "memory"), ("sdb_dq", "memory")]
 
-# Request payloads are captured inside the slave, acknowledge payloads leave it
-PAYLOAD_MODULES = {"vpu_reg_slave"}
-BOUNDED = {"Gray pointer", "FIFO storage", "handshake payload"}
+# Request payloads are captured inside the slave, acknowledge payloads leave
+# it. A trace unit's ARM and STOP settings leave its request module.
+PAYLOAD_MODULES = {"vpu_reg_slave", "trace_request"}
+BOUNDED = {"Gray pointer", "FIFO storage", "handshake payload", "held payload"}
+
+# A trace recorder's record is captured in the host's record module, which
+# takes it only while the recorder cannot change it.
+HELD_ORIGIN, HELD_MODULE = "trace_recorder", "trace_record"
+
+# Dual-clock block RAMs, named by the module that drives their read address
+RAM_KINDS = {"vpu_dcfifo": "FIFO RAM", "trace_host": "trace ring"}
 
 
 def source_domain_allowed(source, target, kind):
@@ -100,6 +111,8 @@ def main():
                 kind = "FIFO storage"
             elif module in PAYLOAD_MODULES or all(m in PAYLOAD_MODULES for m, _, _ in origins):
                 kind = "handshake payload"
+            elif module == HELD_MODULE and all(m == HELD_ORIGIN for m, _, _ in origins):
+                kind = "held payload"
             else:
                 kind = "unsynchronized"
 
@@ -118,8 +131,14 @@ def main():
                     errors.append(f"{instance}: synchronizer input {cell}.{pin} is not taken straight "
                                   f"from a register")
 
+            # One trace unit sits in each domain, and synthesis keeps few names
+            # of its registers, so its payloads are grouped by domain.
             if kind in ("Gray pointer",):
                 bus = (kind, source, target, instance)
+            elif kind == "held payload":
+                bus = (kind, source, target, "trace record")
+            elif kind == "handshake payload" and all(m == "trace_request" for m, _, _ in origins):
+                bus = (kind, source, target, "trace request")
             elif kind in BOUNDED:
                 bus = (kind, source, target, " ".join(sorted({f"{i}.{v}" for _, i, v in origins})))
             elif kind == "unsynchronized":
@@ -128,13 +147,20 @@ def main():
                 bus = (kind, source, target, instance)
             buses[bus].append((cell, pin, late, allowed, origins))
 
+    # DUAL-CLOCK BLOCK RAMS
+    # The RAM itself carries the data across, so no net shows it. Each block
+    # with its ports in two domains is listed under the module that drives
+    # its read address, which decides when a word may be read.
+    for cell, kind, source, target, name in dual_clock_rams(graph, identity, arrival, errors):
+        buses[(kind, source, target, name)].append((cell, "", None, source_domain_allowed(source, target, kind), []))
     # BOUNDS AND REPORT
     lines = ["| Kind | From | To | Destination or source | Bits | Max delay (ns) | Skew (ns) | Bound (ns) | Result |",
              "|---|---|---|---|---|---|---|---|---|"]
     counts = collections.Counter()
     for (kind, source, target, name), bits in sorted(buses.items()):
-        late = max(bit[2] for bit in bits)
-        skew = late - min(bit[2] for bit in bits)
+        delays = [bit[2] for bit in bits if bit[2] is not None]
+        late = max(delays) if delays else None
+        skew = late - min(delays) if delays else None
         bound = None
         result = "pass"
         if not all(bit[3] for bit in bits):
@@ -146,11 +172,13 @@ def main():
                 bound = min(period[source], period[target])
                 if late > bound or skew > bound:
                     result = "over the bound"
+        late_text = "" if late is None else f"{late:.2f}"
+        skew_text = "" if skew is None else f"{skew:.2f}"
         if result != "pass":
             errors.append(f"{kind} {source} to {target} at {name}: {result} "
-                          f"({len(bits)} bits, {late:.2f} ns, skew {skew:.2f} ns)")
+                          f"({len(bits)} bits, {late_text or '-'} ns, skew {skew_text or '-'} ns)")
         counts[result] += 1
-        lines.append(f"| {kind} | {source} | {target} | {name} | {len(bits)} | {late:.2f} | {skew:.2f} | "
+        lines.append(f"| {kind} | {source} | {target} | {name} | {len(bits)} | {late_text} | {skew_text} | "
                      f"{'' if bound is None else f'{bound:.2f}'} | {result} |")
 
     with open(args.report, "w") as handle:
@@ -164,6 +192,38 @@ def main():
             print(f"{TOOL}: {error}", file=sys.stderr)
         fail(TOOL, f"{len(errors)} crossing errors, report in {args.report}")
     print(f"{TOOL}: PASS, report in {args.report}")
+
+
+def dual_clock_rams(graph, identity, arrival, errors):
+    """Yields (cell, kind, write domain, read domain, name) for each block RAM clocked from two domains."""
+    routed = graph.routed
+    for cell, info in sorted(routed.cells.items()):
+        if info["type"] != "DP16KD":
+            continue
+        clocks = {side: graph.clock_of_pin.get((cell, f"CLK{side}")) for side in "AB"}
+        if None in clocks.values() or clocks["A"] == clocks["B"]:
+            continue
+        # The write port is the one whose clock launches the data pins. Wide
+        # modes spread one port's data over both sets of pins.
+        writers = {domain for pin in info["connections"] if pin.startswith("DI")
+                   for domain in arrival.get((cell, pin), {})}
+        if len(writers) != 1 or not writers <= set(clocks.values()):
+            errors.append(f"{cell}: cannot tell the write port of a block RAM across {clocks['A']} and "
+                          f"{clocks['B']} (data from {', '.join(sorted(writers)) or 'nowhere'})")
+            continue
+        source = writers.pop()
+        read = "A" if clocks["A"] != source else "B"
+        target = clocks[read]
+        drivers = set()
+        for pin in info["connections"]:
+            if pin.startswith(f"AD{read}"):
+                drivers |= arrival.get((cell, pin), {}).get(target, [0, 0, set()])[2]
+        modules = {identity.lookup(name)[0] for name in drivers}
+        kinds = {RAM_KINDS.get(module, "unsynchronized") for module in modules}
+        kind = kinds.pop() if len(kinds) == 1 else "unsynchronized"
+        # A trace ring is eight wrappers in the unit's generate loop
+        wrapper = cell.rsplit(".mem.", 1)[0]
+        yield cell, kind, source, target, wrapper.rsplit(".", 2)[0] if kind == "trace ring" else wrapper
 
 
 def second_stage_loads(graph, cell):

@@ -13,7 +13,8 @@ done
 
 # SYNTHESIS
 sources="$root/rtl/wrap/fpga/vpu_ram_dp.sv $root/rtl/wrap/fpga/vpu_sync.sv $root/rtl/wrap/fpga/vpu_reset_sync.sv
-  $root/rtl/wrap/fpga/vpu_clk_gate.sv $root/rtl/trace/trace_recorder.sv $root/rtl/trace/trace_host.sv
+  $root/rtl/wrap/fpga/vpu_clk_gate.sv $root/rtl/trace/trace_recorder.sv $root/rtl/trace/trace_request.sv
+  $root/rtl/trace/trace_record.sv $root/rtl/trace/trace_host.sv
   $root/rtl/trace/trace_unit.sv"
 yosys -q -l "$out/synth.log" -p "read_slang --top trace_unit $(echo $sources)" \
   -p "synth_ecp5 -nowidelut -top trace_unit -json $out/trace.json" \

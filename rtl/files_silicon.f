@@ -28,6 +28,8 @@ rtl/output/output_formatter.sv
 rtl/output/output_frame_reader.sv
 rtl/output/output_path.sv
 rtl/trace/trace_host.sv
+rtl/trace/trace_record.sv
 rtl/trace/trace_recorder.sv
+rtl/trace/trace_request.sv
 rtl/trace/trace_unit.sv
 rtl/vpu_top.sv

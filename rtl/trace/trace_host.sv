@@ -45,8 +45,6 @@ module trace_host (
   localparam logic [1:0] STATE_TRIGGERED = 2'd2;
   localparam logic [1:0] STATE_STOPPED   = 2'd3;
 
-  localparam logic [1:0] CAUSE_CLOCK = 2'd3;
-
   localparam int QUIET_LIMIT = 64;   // host clocks without a heartbeat edge
 
   // SYNCHRONIZERS
@@ -126,33 +124,40 @@ module trace_host (
   assign arm_shown = pending == COMMAND_ARM || (in_flight && payload_command == COMMAND_ARM);
   assign arm_done  = in_flight && acknowledge_seen && payload_command == COMMAND_ARM;
 
+  logic start, withdraw;
+
+  assign start    = !in_flight && pending != COMMAND_NONE && !acknowledge_seen && !clock_lost;
+  assign withdraw = in_flight && !acknowledge_seen && clock_lost;
+
+  // The crossing check knows the payload by its module
+  trace_request request (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .load            (start),
+    .clear           (withdraw),
+    .command         (pending),
+    .pre             (pre),
+    .mask            (mask),
+    .value           (value),
+    .payload_command (payload_command),
+    .payload_pre     (payload_pre),
+    .payload_mask    (payload_mask),
+    .payload_value   (payload_value)
+  );
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pending           <= COMMAND_NONE;
       in_flight         <= 1'b0;
       handshake_request <= 1'b0;
-      payload_command   <= COMMAND_NONE;
-      payload_pre       <= '0;
-      payload_mask      <= '0;
-      payload_value     <= '0;
     end else begin
-      if (!in_flight) begin
-        if (pending != COMMAND_NONE && !acknowledge_seen && !clock_lost) begin
-          handshake_request <= 1'b1;
-          in_flight         <= 1'b1;
-          payload_command   <= pending;
-          payload_pre       <= pre;
-          payload_mask      <= mask;
-          payload_value     <= value;
-          pending           <= COMMAND_NONE;
-        end
-      end else if (acknowledge_seen) begin
+      if (start) begin
+        handshake_request <= 1'b1;
+        in_flight         <= 1'b1;
+        pending           <= COMMAND_NONE;
+      end else if (in_flight && (acknowledge_seen || clock_lost)) begin
         handshake_request <= 1'b0;
         in_flight         <= 1'b0;
-      end else if (clock_lost) begin
-        handshake_request <= 1'b0;
-        in_flight         <= 1'b0;
-        payload_command   <= COMMAND_NONE;
       end
 
       if (clock_lost)
@@ -174,25 +179,25 @@ module trace_host (
   assign take_stopped = stopped_seen && !clock_record && !arm_shown;
   assign take_clock   = clock_timeout && running_seen && !stopped_seen && !clock_record;
 
+  trace_record record (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .take_stopped  (take_stopped),
+    .take_clock    (take_clock),
+    .write_address (write_address),
+    .sample_count  (sample_count),
+    .trigger_index (trigger_index),
+    .stop_cause    (stop_cause),
+    .held_start    (held_start),
+    .held_count    (held_count),
+    .held_index    (held_index),
+    .held_cause    (held_cause)
+  );
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      clock_record <= 1'b0;
-      held_start   <= '0;
-      held_count   <= '0;
-      held_index   <= '0;
-      held_cause   <= '0;
-    end else begin
-      if (take_stopped || take_clock) begin
-        held_start <= write_address;
-        held_count <= sample_count;
-        held_index <= trigger_index;
-        held_cause <= take_clock ? CAUSE_CLOCK : stop_cause;
-      end
-      if (take_clock)
-        clock_record <= 1'b1;
-      else if (arm_done && !stopped_seen)
-        clock_record <= 1'b0;
-    end
+    if (!rst_n)                        clock_record <= 1'b0;
+    else if (take_clock)               clock_record <= 1'b1;
+    else if (arm_done && !stopped_seen) clock_record <= 1'b0;
 
   // STATUS
   logic [1:0] state;
