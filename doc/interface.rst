@@ -373,8 +373,18 @@ Host writes the shown graphics plane   Order free for each word, as for any SDRA
 TRACE_READ of a unit not stopped       Reply 0x85 0x05 (NOT_STOPPED), no samples. The unit
                                        goes on recording.
 Trace settings written while armed     Taken at the next ARM.
-ARM with the unit's domain in reset    Dropped, and the unit stays as it was. The
-                                       same holds while its clock is stopped.
+ARM with the unit's domain in reset    Dropped, and the unit stays as it was.
+                                       TRACE_STATUS shows ARMED from the write
+                                       until the unit's acknowledge returns, at
+                                       most four clocks of the unit's domain
+                                       and four host clocks, and then the old
+                                       state again.
+ARM while the unit's clock is stopped  Dropped. Once the host side has declared
+                                       the clock stopped, after 64 host clocks
+                                       without a heartbeat edge, TRACE_STATUS
+                                       does not show ARMED at all. An ARM
+                                       written before that shows ARMED until
+                                       the declaration.
 ARM of an ARMED or TRIGGERED unit      The unit starts again with the settings
                                        of this ARM.
 TRACE_CONTROL written while an earlier The new command runs after the one in
