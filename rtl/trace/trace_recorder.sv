@@ -115,20 +115,20 @@ module trace_recorder (
     end
 
   // CLOCK GATE
-  logic gate_on;             // enable flop, ungated
+  (* keep *) logic write_gate_en;  // enable flop, ungated
   logic gated_clk, gated_en;
   logic [1:0] fill;          // gated edges since the gate opened, pipeline full at 2'b11
   logic write;               // a sample is written on this edge
 
   vpu_clk_gate u_gate (
     .clk     (clk),
-    .en      (gate_on),
+    .en      (write_gate_en),
     .test_en (test_en),
     .gclk    (gated_clk),
     .gen     (gated_en)
   );
 
-  assign write = gate_on && fill[1];
+  assign write = write_gate_en && fill[1];
 
   // PROBE PIPELINE
   // The probe is registered twice. The second stage holds the word being
@@ -176,7 +176,7 @@ module trace_recorder (
       triggered     <= 1'b0;
       stopped       <= 1'b0;
       stop_cause    <= CAUSE_COMPLETE;
-      gate_on       <= 1'b0;
+      write_gate_en <= 1'b0;
       fill          <= '0;
       sample_count  <= '0;
       trigger_index <= '0;
@@ -187,7 +187,7 @@ module trace_recorder (
       armed_mask    <= '0;
       armed_value   <= '0;
     end else begin
-      fill <= gate_on && !arm ? {fill[0], 1'b1} : 2'b00;
+      fill <= write_gate_en && !arm ? {fill[0], 1'b1} : 2'b00;
 
       if (write && !sample_count[11])
         sample_count <= sample_count + 1'b1;
@@ -202,10 +202,10 @@ module trace_recorder (
       end
 
       if (stop_now) begin
-        running    <= 1'b0;
-        stopped    <= 1'b1;
-        gate_on    <= 1'b0;
-        stop_cause <= last_sample ? CAUSE_COMPLETE : stop_request ? CAUSE_STOP : CAUSE_RESET;
+        running       <= 1'b0;
+        stopped       <= 1'b1;
+        write_gate_en <= 1'b0;
+        stop_cause    <= last_sample ? CAUSE_COMPLETE : stop_request ? CAUSE_STOP : CAUSE_RESET;
       end
 
       // ARM restarts a running unit as well, and is dropped while the domain
@@ -215,7 +215,7 @@ module trace_recorder (
         triggered     <= 1'b0;
         stopped       <= 1'b0;
         stop_cause    <= CAUSE_COMPLETE;
-        gate_on       <= 1'b1;
+        write_gate_en <= 1'b1;
         sample_count  <= '0;
         trigger_index <= '0;
         pre_less_one  <= payload_pre - 1'b1;
