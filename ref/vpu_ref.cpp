@@ -189,19 +189,51 @@ History::History(int h_active, int v_active) {
 
 namespace {
 
-struct Pixel {
-    int y0, cb, y1, cr;
+// One field line as separate sample planes
+struct Line {
+    std::vector<int> y, cb, cr;
+    int luma(int x) const { return y[size_t(std::min(std::max(x, 0), int(y.size()) - 1))]; }
+    int chroma(const std::vector<int>& plane, int q) const {
+        return plane[size_t(std::min(std::max(q, 0), int(plane.size()) - 1))];
+    }
 };
 
-Pixel unpack(uint32_t w) { return Pixel{pair_y0(w), pair_cb(w), pair_y1(w), pair_cr(w)}; }
+Line field_line(const Field& f, int i) {
+    Line line;
+    i = std::min(std::max(i, 0), f.lines - 1);
+    for (int k = 0; k < f.words_per_line; ++k) {
+        uint32_t pair = f.at(i, k);
+        line.y.push_back(pair_y0(pair));
+        line.y.push_back(pair_y1(pair));
+        line.cb.push_back(pair_cb(pair));
+        line.cr.push_back(pair_cr(pair));
+    }
+    return line;
+}
 
-int blend(int w, int intra, int k) { return (w * (16 - k) + intra * k + 8) >> 4; }
+int mix(int w, int intra, int k) { return (w * (16 - k) + intra * k + 8) >> 4; }
 
-int clamp_line(int i, int lines) { return std::min(std::max(i, 0), lines - 1); }
+int same_parity(int a, int b, int a2, int b2) { return std::max(std::abs(a - a2), std::abs(b - b2)); }
+
+int opposite_parity(int a, int b, int w) { return std::max({0, w - std::max(a, b), std::min(a, b) - w}); }
+
+int limit_between(int value, int a, int b) { return std::min(std::max(value, std::min(a, b)), std::max(a, b)); }
+
+int vertical_filter(int a3, int a, int b, int b3, int inner) {
+    int outer = 64 - inner;
+    return (inner * (a + b) + outer * (a3 + b3) + 64) >> 7;
+}
+
+int window_sum(const std::vector<int>& terms, int centre) {
+    int last = int(terms.size()) - 1, sum = 0;
+    for (int j = -2; j <= 2; ++j) sum += terms[size_t(std::min(std::max(centre + j, 0), last))];
+    return sum;
+}
 
 }  // namespace
 
-Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, History& hist, int thresh) {
+Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, History& hist,
+                  const DeintSettings& settings) {
     int words = f0.words_per_line;
     int h_active = 2 * words;
 
@@ -216,66 +248,138 @@ Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, H
     int p = f0.parity & 1;
     Frame out(2 * half, words);
     bool full = mode == MODE_FULL;
-    if (size_t(half) * words != f0.words.size()) throw std::invalid_argument("deinterlace: F0 size");
+    if (half < 1 || words < 1 || size_t(half) * words != f0.words.size())
+        throw std::invalid_argument("deinterlace: F0 size");
     if (full) {
         if (!f1 || !f2) throw std::invalid_argument("deinterlace: full job without F-1 and F-2");
         for (const Field* f : {f1, f2})
             if (f->lines != half || f->words_per_line != words || f->words.size() != f0.words.size())
                 throw std::invalid_argument("deinterlace: F-1 or F-2 differs in size from F0");
     }
-    bool use_history = full && hist.valid[p];
-    if (full && hist.plane[p].size() < size_t(half) * h_active) hist.plane[p].assign(size_t(half) * h_active, 0);
+
+    // Job registers
+    int di_mode = settings.mode & 3;
+    int ws = settings.weights & 0xF, wo = (settings.weights >> 4) & 0xF;
+    int wl = (settings.weights >> 8) & 0xF, wc = (settings.weights >> 12) & 0xF;
+    int ksy = ws * wl, koy = wo * wl, ksc = ws * wc, koc = wo * wc;
+    int coring = settings.coring & 0xFFF, gain = settings.gain & 0xFF;
+    int inner = settings.vtap & 0x7F, edge = settings.edge & 0x3FF;
+
+    bool motion = full && (di_mode == DI_ADAPTIVE || di_mode == DI_BLEND);
+    if (full && !motion) hist.clear_valid();
+    bool use_history = motion && hist.valid[p];
+    if (motion && hist.plane[p].size() < size_t(half) * h_active) hist.plane[p].assign(size_t(half) * h_active, 0);
 
     for (int i = 0; i < half; ++i) {
-        // Field row
         for (int k = 0; k < words; ++k) out.at(2 * i + p, k) = f0.at(i, k);
 
         int above = p == 0 ? i : i - 1;
-        int below = p == 0 ? i + 1 : i;
-        above = clamp_line(above, half);
-        below = clamp_line(below, half);
+        Line a3 = field_line(f0, above - 1), a = field_line(f0, above);
+        Line b = field_line(f0, above + 1), b3 = field_line(f0, above + 2);
         int row = 2 * i + 1 - p;
 
-        for (int k = 0; k < words; ++k) {
-            Pixel a = unpack(f0.at(above, k));
-            Pixel b = unpack(f0.at(below, k));
-            int intra_y0 = (a.y0 + b.y0 + 1) >> 1;
-            int intra_y1 = (a.y1 + b.y1 + 1) >> 1;
-            int intra_cb = (a.cb + b.cb + 1) >> 1;
-            int intra_cr = (a.cr + b.cr + 1) >> 1;
-
-            if (!full) {
-                out.at(row, k) = pack_pair(uint8_t(intra_y0), uint8_t(intra_cb), uint8_t(intra_y1), uint8_t(intra_cr));
-                continue;
+        // Intra luma along the best direction
+        std::vector<int> intra_y(h_active), direction(h_active, 0);
+        for (int x = 0; x < h_active; ++x) {
+            auto cost = [&](int d) {
+                int sum = 0;
+                for (int j = -1; j <= 1; ++j) sum += std::abs(a.luma(x + d + j) - b.luma(x - d + j));
+                return sum;
+            };
+            int best = 0, best_cost = 0;
+            for (int d : {-1, 1, -2, 2}) {
+                int c = cost(d);
+                if (best == 0 || c < best_cost) {
+                    best = d;
+                    best_cost = c;
+                }
             }
+            int v;
+            if (best_cost + edge < cost(0)) {
+                direction[size_t(x)] = best;
+                v = (a.luma(x + best) + b.luma(x - best) + 1) >> 1;
+            } else {
+                v = vertical_filter(a3.luma(x), a.luma(x), b.luma(x), b3.luma(x), inner);
+            }
+            intra_y[size_t(x)] = limit_between(v, a.luma(x), b.luma(x));
+        }
 
-            Pixel a2 = unpack(f2->at(above, k));
-            Pixel b2 = unpack(f2->at(below, k));
-            Pixel w = unpack(f1->at(i, k));
+        // Intra chroma, whole-sample directions only
+        std::vector<int> intra_c[2];
+        for (int c = 0; c < 2; ++c) {
+            const std::vector<int>& ca = c ? a.cr : a.cb;
+            const std::vector<int>& ca3 = c ? a3.cr : a3.cb;
+            const std::vector<int>& cb = c ? b.cr : b.cb;
+            const std::vector<int>& cb3 = c ? b3.cr : b3.cb;
+            for (int q = 0; q < words; ++q) {
+                int d = direction[size_t(2 * q)], v;
+                if (d == -2 || d == 2) {
+                    int dc = d / 2;
+                    v = (a.chroma(ca, q + dc) + b.chroma(cb, q - dc) + 1) >> 1;
+                } else {
+                    v = vertical_filter(ca3[size_t(q)], ca[size_t(q)], cb[size_t(q)], cb3[size_t(q)], inner);
+                }
+                intra_c[c].push_back(limit_between(v, ca[size_t(q)], cb[size_t(q)]));
+            }
+        }
 
-            // Motion and history, one lane per luma sample
-            int k_lane[2];
-            int luma_a[2] = {a.y0, a.y1}, luma_b[2] = {b.y0, b.y1};
-            int luma_a2[2] = {a2.y0, a2.y1}, luma_b2[2] = {b2.y0, b2.y1};
-            for (int lane = 0; lane < 2; ++lane) {
-                size_t index = size_t(i) * h_active + 2 * k + lane;
-                int m = std::max(std::abs(luma_a[lane] - luma_a2[lane]), std::abs(luma_b[lane] - luma_b2[lane]));
-                int m4 = std::min(15, std::max(0, m - thresh) >> 1);
+        // Blend factors
+        std::vector<int> k_pixel(h_active, full ? 0 : 16);
+        if (full && di_mode == DI_INTRA) std::fill(k_pixel.begin(), k_pixel.end(), 16);
+        Line w, a2, b2;
+        if (full) {
+            w = field_line(*f1, i);
+            a2 = field_line(*f2, above);
+            b2 = field_line(*f2, above + 1);
+        }
+        if (motion) {
+            std::vector<int> s(h_active), o(h_active), sc(words), oc(words);
+            for (int x = 0; x < h_active; ++x) {
+                size_t n = size_t(x);
+                s[n] = same_parity(a.y[n], b.y[n], a2.y[n], b2.y[n]);
+                o[n] = opposite_parity(a.y[n], b.y[n], w.y[n]);
+            }
+            for (int q = 0; q < words; ++q) {
+                size_t n = size_t(q);
+                sc[n] = same_parity(a.cb[n], b.cb[n], a2.cb[n], b2.cb[n]) + same_parity(a.cr[n], b.cr[n], a2.cr[n], b2.cr[n]);
+                oc[n] = opposite_parity(a.cb[n], b.cb[n], w.cb[n]) + opposite_parity(a.cr[n], b.cr[n], w.cr[n]);
+            }
+            for (int x = 0; x < h_active; ++x) {
+                int q = x >> 1;
+                int same = ksy * window_sum(s, x) + ksc * window_sum(sc, q);
+                int opposite = koy * window_sum(o, x) + koc * window_sum(oc, q);
+                int sum = (same + std::min(opposite, 2 * same)) >> 6;
+                int excess = std::max(0, sum - coring);
+                int m4 = std::min(15, (excess * gain + 128) >> 8);
+
+                size_t index = size_t(i) * h_active + x;
                 int h = use_history ? hist.plane[p][index] : 0;
                 int hn = std::max(m4, std::max(h - 1, 0));
                 hist.plane[p][index] = uint8_t(hn);
-                k_lane[lane] = hn == 15 ? 16 : hn;
+                k_pixel[size_t(x)] = hn == 15 ? 16 : hn;
             }
-            int k_chroma = std::max(k_lane[0], k_lane[1]);
+        }
 
-            out.at(row, k) = pack_pair(uint8_t(blend(w.y0, intra_y0, k_lane[0])),
-                                       uint8_t(blend(w.cb, intra_cb, k_chroma)),
-                                       uint8_t(blend(w.y1, intra_y1, k_lane[1])),
-                                       uint8_t(blend(w.cr, intra_cr, k_chroma)));
+        // Mix, or the blend picture
+        for (int q = 0; q < words; ++q) {
+            int k0 = k_pixel[size_t(2 * q)], k1 = k_pixel[size_t(2 * q + 1)], kc = std::max(k0, k1);
+            if (di_mode == DI_BLEND) {
+                out.at(row, q) = pack_pair(uint8_t(16 + 13 * k0), 128, uint8_t(16 + 13 * k1), 128);
+                continue;
+            }
+            int y0 = intra_y[size_t(2 * q)], y1 = intra_y[size_t(2 * q + 1)];
+            int cb = intra_c[0][size_t(q)], cr = intra_c[1][size_t(q)];
+            if (full) {
+                y0 = mix(w.y[size_t(2 * q)], y0, k0);
+                y1 = mix(w.y[size_t(2 * q + 1)], y1, k1);
+                cb = mix(w.cb[size_t(q)], cb, kc);
+                cr = mix(w.cr[size_t(q)], cr, kc);
+            }
+            out.at(row, q) = pack_pair(uint8_t(y0), uint8_t(cb), uint8_t(y1), uint8_t(cr));
         }
     }
 
-    if (full) hist.valid[p] = true;
+    if (motion) hist.valid[p] = true;
     return out;
 }
 
@@ -325,6 +429,145 @@ JobPlan plan_job(const std::vector<ReadyField>& ready, int last_ord) {
         plan.mode = MODE_INTRA;
     }
     return plan;
+}
+
+// KEYER, LAYERS AND BLENDER
+
+LayerSettings::LayerSettings() {
+    for (auto& colour : char_colour) colour = 0x108080;
+}
+
+int scale_alpha(int x, int alpha) { return (x * (alpha + (alpha >> 7)) + 128) >> 8; }
+
+int blend_sample(int top, int bottom, int alpha) {
+    return bottom + (((top - bottom) * (alpha + (alpha >> 7)) + 128) >> 8);
+}
+
+int pair_chroma(int c0, int c1, int own0, int own1) {
+    if (own0 == 0) return c1;
+    if (own1 == 0) return c0;
+    return (c0 + c1 + 1) >> 1;
+}
+
+namespace {
+
+struct Layer {
+    int y[2] = {0, 0}, cb = 0, cr = 0;
+    int alpha[2] = {0, 0};
+};
+
+void blend_over(Layer& below, const Layer& top) {
+    int chroma_alpha = (top.alpha[0] + top.alpha[1] + 1) >> 1;
+    for (int lane = 0; lane < 2; ++lane) below.y[lane] = blend_sample(top.y[lane], below.y[lane], top.alpha[lane]);
+    below.cb = blend_sample(top.cb, below.cb, chroma_alpha);
+    below.cr = blend_sample(top.cr, below.cr, chroma_alpha);
+}
+
+int clamp_out(int sample) { return std::min(254, std::max(1, sample)); }
+
+}  // namespace
+
+Frame compose(const Frame& video, const LayerSettings& settings, const LayerMemories& memories,
+              const std::vector<uint32_t>& gfx_plane) {
+    int words = video.words_per_line;
+    Sizes sizes(2 * words, video.rows);
+
+    // Keyer registers
+    bool luma_on = settings.key_control & 1, chroma_on = settings.key_control & 2;
+    int luma_low = settings.luma_key & 0xFF, luma_high = (settings.luma_key >> 8) & 0xFF;
+    int luma_gain = (settings.luma_key >> 16) & 0xFF;
+    int key_cb = (settings.chroma_key >> 8) & 0xFF, key_cr = settings.chroma_key & 0xFF;
+    int radius = int(settings.chroma_radius & 0x1FFFF), chroma_gain = int(settings.chroma_gain & 0xFFF);
+    int video_alpha = settings.video_alpha & 0xFF;
+
+    // Graphics registers
+    bool gfx_on = settings.gfx_control & 1;
+    int gfx_alpha = settings.gfx_alpha & 0xFF;
+    size_t gfx_needed = video.rows ? size_t(video.rows - 1) * sizes.gfx_stride + (words + 1) / 2 : 0;
+    if (gfx_on && gfx_plane.size() < gfx_needed) throw std::invalid_argument("graphics plane shorter than the frame");
+
+    // Character window registers
+    bool char_on = settings.char_control & 1;
+    int char_x0 = settings.char_origin & 0xFFE, char_y0 = (settings.char_origin >> 16) & 0x7FF;
+    int columns = settings.char_size & 0xFF, cell_rows = (settings.char_size >> 16) & 0xFF;
+    int fg_alpha = (settings.char_alpha >> 8) & 0xFF, bg_alpha = settings.char_alpha & 0xFF;
+
+    Layer matte;
+    matte.y[0] = matte.y[1] = (settings.blend_matte >> 16) & 0xFF;
+    matte.cb = (settings.blend_matte >> 8) & 0xFF;
+    matte.cr = settings.blend_matte & 0xFF;
+
+    Frame out(video.rows, words);
+    for (int row = 0; row < video.rows; ++row)
+        for (int q = 0; q < words; ++q) {
+            uint32_t pair = video.at(row, q);
+
+            // Video and its key
+            Layer layer_video;
+            layer_video.y[0] = pair_y0(pair);
+            layer_video.y[1] = pair_y1(pair);
+            layer_video.cb = pair_cb(pair);
+            layer_video.cr = pair_cr(pair);
+            int chroma_key = 255;
+            if (chroma_on) {
+                int dcb = layer_video.cb - key_cb, dcr = layer_video.cr - key_cr;
+                int excess = std::max(0, dcb * dcb + dcr * dcr - radius);
+                chroma_key = std::min(255, (excess * chroma_gain + 128) >> 8);
+            }
+            for (int lane = 0; lane < 2; ++lane) {
+                int luma = layer_video.y[lane];
+                int luma_alpha = 255;
+                if (luma_on) {
+                    int distance = std::max({0, luma_low - luma, luma - luma_high});
+                    luma_alpha = std::min(255, (distance * luma_gain + 8) >> 4);
+                }
+                layer_video.alpha[lane] = scale_alpha(scale_alpha(luma_alpha, chroma_key), video_alpha);
+            }
+
+            // Graphics plane
+            Layer layer_gfx;
+            if (gfx_on) {
+                uint32_t word = gfx_plane[size_t(row) * sizes.gfx_stride + (q >> 1)];
+                int shift = (q & 1) * 16;
+                uint32_t even = memories.palette[(word >> shift) & 0xFF];
+                uint32_t odd = memories.palette[(word >> (shift + 8)) & 0xFF];
+                int own0 = int(even >> 24), own1 = int(odd >> 24);
+                layer_gfx.y[0] = (even >> 16) & 0xFF;
+                layer_gfx.y[1] = (odd >> 16) & 0xFF;
+                layer_gfx.cb = pair_chroma((even >> 8) & 0xFF, (odd >> 8) & 0xFF, own0, own1);
+                layer_gfx.cr = pair_chroma(even & 0xFF, odd & 0xFF, own0, own1);
+                layer_gfx.alpha[0] = scale_alpha(own0, gfx_alpha);
+                layer_gfx.alpha[1] = scale_alpha(own1, gfx_alpha);
+            }
+
+            // Character window
+            Layer layer_char;
+            int colour[2] = {0, 0};
+            for (int lane = 0; lane < 2 && char_on; ++lane) {
+                int u = 2 * q + lane - char_x0, v = row - char_y0;
+                if (u < 0 || u >= 8 * columns || v < 0 || v >= 16 * cell_rows) continue;
+                uint32_t cell = memories.cells[((v >> 4) * columns + (u >> 3)) & 4095] & 0x1FFFF;
+                uint8_t font_row = memories.font[((cell & 0xFF) << 4) | (v & 15)];
+                bool foreground = (font_row >> (7 - (u & 7))) & 1;
+                int index = foreground ? (cell >> 12) & 0xF : (cell >> 8) & 0xF;
+                colour[lane] = int(settings.char_colour[index] & 0xFFFFFF);
+                layer_char.y[lane] = colour[lane] >> 16;
+                if (foreground) layer_char.alpha[lane] = fg_alpha;
+                else layer_char.alpha[lane] = (cell >> 16) & 1 ? 0 : bg_alpha;
+            }
+            layer_char.cb = pair_chroma((colour[0] >> 8) & 0xFF, (colour[1] >> 8) & 0xFF, layer_char.alpha[0],
+                                        layer_char.alpha[1]);
+            layer_char.cr = pair_chroma(colour[0] & 0xFF, colour[1] & 0xFF, layer_char.alpha[0], layer_char.alpha[1]);
+
+            // Blend from the matte up
+            Layer result = matte;
+            blend_over(result, layer_video);
+            blend_over(result, layer_gfx);
+            blend_over(result, layer_char);
+            out.at(row, q) = pack_pair(uint8_t(clamp_out(result.y[0])), uint8_t(clamp_out(result.cb)),
+                                       uint8_t(clamp_out(result.y[1])), uint8_t(clamp_out(result.cr)));
+        }
+    return out;
 }
 
 // OUTPUT FORMATTER
