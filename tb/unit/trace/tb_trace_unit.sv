@@ -239,11 +239,13 @@ module tb_trace_unit;
   // CONTROL
   logic [31:0] arm_count;
 
-  // The host shows ARMED from the write until the unit acknowledges, so a
-  // dropped ARM may show ARMED for the length of the handshake.
-  task automatic arm(input bit dropped);
+  // The host shows ARMED from the write until the unit acknowledges, at most
+  // four probed and four host clocks, and not at all once it has declared
+  // the probed clock stopped. One more host clock covers the status register.
+  task automatic arm(input bit dropped, input bit clock_stopped = 1'b0);
     logic [31:0] previous, s;
-    int clocks;
+    int clocks, window;
+    window = clock_stopped ? 0 : int'($ceil(4.0 * 2.0 * probed_half / HOST_PERIOD)) + 5;
     read_status(previous);
     arm_allowed    = !dropped;
     arm_dropping   = dropped;
@@ -258,6 +260,8 @@ module tb_trace_unit;
         clocks++;
       end
       expect_that(s == previous, $sformatf("dropped ARM left the status at %s", show(s)));
+      expect_that(clocks - 1 <= window, $sformatf("dropped ARM showed ARMED for %0d host clocks, at most %0d",
+                                                  clocks - 1, window));
       if (clocks > 1) $display("  dropped ARM showed ARMED for %0d host clocks", clocks - 1);
       read_status(s);
       arm_dropping = 1'b0;
@@ -509,17 +513,20 @@ module tb_trace_unit;
       first = RING - n;
       read_record(first, RING - 1);
 
-      // The samples before the reset run up to the one written on the last
-      // clock before it, and those after it show the domain in reset.
+      // A sample shows its signals two clocks late, so the clock before the
+      // reset writes count - 3. Samples after it run on to count - 1 and then
+      // show the domain in reset, which the last of them must.
       written = 0;
       for (int i = RING - 1; i > first && record[i] === pattern(32'd0); i--) written++;
       last = record[RING - 1 - written][31:0];
       expect_contiguous(first, RING - 1 - written);
       expect_first_sample(first);
-      expect_that(last == reset_count - 2 || last == reset_count - 1,
-                  $sformatf("last sample previous the reset shows count %0d, reset at count %0d", last, reset_count));
-      written += int'(last - (reset_count - 2));
+      expect_that(last >= reset_count - 3 && last <= reset_count - 1,
+                  $sformatf("last sample before the reset shows count %0d, reset at count %0d", last, reset_count));
+      written += int'(last - (reset_count - 3));
       expect_that(written <= 3, $sformatf("%0d samples written after the reset", written));
+      expect_that(written == 0 || record[RING - 1] === pattern(32'd0),
+                  "the last sample after the reset does not show the domain in reset");
       for (int i = 0; i < RING; i++) saved[i] = record[i];
       $display("  %s: %0d samples held, %0d written after the reset", name, n, written);
     end
@@ -571,7 +578,7 @@ module tb_trace_unit;
                 $sformatf("status %s", show(s)));
     read_record(0, RING - 1);
     expect_contiguous(0, RING - 1);
-    expect_that(record[RING - 1] === pattern(last_count - 32'd2),
+    expect_that(record[RING - 1] === pattern(last_count - 32'd3),
                 $sformatf("last sample count %0d, last probed edge made count %0d", record[RING - 1][31:0],
                           last_count));
     expect_that(index == RING - 1 - int'(record[RING - 1][31:0] - at_count),
@@ -585,7 +592,7 @@ module tb_trace_unit;
   endtask
 
   task automatic case_arm_dropped_clock_stopped(input string name);
-    arm(1);
+    arm(1, 1);
     hold_status(300, clock_stop_record, "ARM with the probed clock stopped");
     finish_case(name);
   endtask
@@ -606,8 +613,8 @@ module tb_trace_unit;
         break;
       end
     for (int i = 0; i < 3; i++)
-      expect_that(record[i] === saved[i] || record[i] === pattern(last_count - 32'd1)
-                  || record[i] === pattern(32'd0),
+      expect_that(record[i] === saved[i] || record[i] === pattern(last_count - 32'd2)
+                  || record[i] === pattern(last_count - 32'd1) || record[i] === pattern(32'd0),
                   $sformatf("index %0d holds %h after the clock returned", i, record[i]));
     for (int i = 0; i < RING; i++) saved[i] = record[i];
     domain_rst_n = 1'b1;
@@ -645,6 +652,59 @@ module tb_trace_unit;
     expect_that(value == s, $sformatf("TRACE_STATUS written, %h then %h", s, value));
     reg_read(CONTROL, value, hit);
     expect_that(value == 0 && hit, $sformatf("TRACE_CONTROL reads %h hit %b", value, hit));
+    finish_case(name);
+  endtask
+
+  // ARM of a running unit starts it again with the settings of that ARM
+  task automatic case_rearm_running(input string name, input bit triggered);
+    logic [31:0] s, at_count;
+    if (triggered) begin
+      at_count = count + 32'd300;
+      set_count_trigger(0, at_count);
+      arm(0);
+      wait_count(at_count + 32'd200);
+      read_status(s);
+      expect_that(s[1:0] == 2'd2, $sformatf("status %s before the second ARM", show(s)));
+    end else begin
+      set_no_trigger();
+      arm(0);
+      wait_count(arm_count + 32'd500);
+    end
+    reg_write(PRETRIGGER, 32'd100);
+    reg_write(MASK0, 32'h0);
+    arm(0);
+    wait_stopped(host_clocks(2300), s);
+    expect_that(s[5:4] == CAUSE_COMPLETE && s[2] && held(s) == RING && trigger_index(s) == 100,
+                $sformatf("status %s", show(s)));
+    read_record(0, RING - 1);
+    expect_contiguous(0, RING - 1);
+    expect_first_sample(0);
+    finish_case(name);
+  endtask
+
+  // One command is in flight at a time, the next waits, and a later write
+  // replaces the one waiting
+  task automatic case_command_queue(input string name);
+    logic [31:0] s;
+    set_no_trigger();
+    arm_allowed = 1'b1;
+    reg_write(CONTROL, 32'h1);
+    reg_write(CONTROL, 32'h2);
+    wait_stopped(400, s);
+    expect_that(s[5:4] == CAUSE_STOP && !s[2] && held(s) < 64, $sformatf("ARM then STOP: %s", show(s)));
+
+    // The first ARM must be in flight before the STOP is written, so the
+    // acknowledge of the last STOP has to fall first
+    repeat (20) @(negedge host_clk);
+    arm_allowed = 1'b1;
+    reg_write(CONTROL, 32'h1);
+    reg_write(CONTROL, 32'h2);
+    reg_write(CONTROL, 32'h1);
+    hold_status(300, 32'h1, "ARM, STOP and ARM");
+    stop_unit();
+    wait_stopped(400, s);
+    expect_that(s[5:4] == CAUSE_STOP && held(s) > int'(300 * HOST_PERIOD / (2.0 * probed_half)) - 64,
+                $sformatf("after the final STOP: %s", show(s)));
     finish_case(name);
   endtask
 
@@ -718,6 +778,9 @@ module tb_trace_unit;
     case_stop_after_trigger("stop_after_trigger");
     case_settings_while_armed("settings_while_armed");
     case_control_nothing("control_without_effect");
+    case_rearm_running("rearm_while_armed", 0);
+    case_rearm_running("rearm_while_triggered", 1);
+    case_command_queue("command_queue");
     case_registers("register_fields");
     case_domain_reset("domain_reset_during_capture");
     case_arm_dropped_in_reset("arm_dropped_domain_in_reset");

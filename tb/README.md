@@ -167,6 +167,82 @@ The S2 cases send the `SOFT_RESET` write with its last byte held back, release i
 
 The shadow counts `ord` only for DONE messages with `ok` and advances the epoch on a core reset, input loss, a DONE with `restart`, a DONE without `ok` and a far reset of the FIFO the manager receives on. A full job must find F-1 and F-2 with `seq` and `ord` one and two below F0, all three in the current epoch, and every word of the three slots as the capture words sent.
 
+## Trace unit suite
+
+`tb/unit/trace/run.sh` builds one `trace_unit` with each wrapper set and runs it with the probed clock at 135 MHz and at 54 MHz against the 60 MHz host clock. Probed rising edges fall on even picoseconds and host ones on odd picoseconds, so no two edges coincide. The probe word is a counter spread over all 72 bits (count in 31:0, a multiplicative hash in 63:32, the low byte again in 71:64), so every sample read back shows its own count, and the record must run in steps of one. Each record is read over the whole ring with `read_en` on every host clock, and each answer is taken exactly two host clocks after its `read_en`. `UNIT_RTL` points the suite at another copy of the unit, `BUILD_DIR` moves its outputs and `WRAPPERS=fpga` runs one wrapper set.
+
+A status monitor reads TRACE_STATUS on every host clock where it is selected. It fails the run on a state change other than IDLE or STOPPED to ARMED after an ARM, ARMED to TRIGGERED or STOPPED, and TRIGGERED to STOPPED, on record fields that are not 0 outside STOPPED, and on `stopped` differing from the state.
+
+| Case | What it shows |
+|---|---|
+| reset_values, first_clock_write, register_fields | reset values and read hits of all 16 offsets, a write in the first host clock after the reset, field widths, read-only and write-only registers |
+| pre_1024_reset_value, pre_0, pre_1, pre_400, pre_2047 | a trigger on one count puts that sample at index PRE, with 2048 samples in steps of one |
+| mask_zero, mask_zero_pre_0 | the trigger falls PRE samples after the ARM |
+| pattern_trigger | a mask over all three mask words, value bits outside the mask set |
+| stop_before_trigger_500, stop_before_trigger_3000 | n samples at indices 2048 - n to 2047, or all 2048 |
+| stop_after_trigger | trigger index 2047 less the samples after the trigger |
+| settings_while_armed | PRE and mask written while armed apply from the next ARM |
+| control_without_effect | ARM and STOP together, STOP of a STOPPED unit, CONTROL of 0 |
+| rearm_while_armed, rearm_while_triggered | a second ARM starts the unit again with its own settings |
+| command_queue | ARM then STOP ends STOPPED, and a second ARM replaces a waiting STOP |
+| domain_reset_during_capture | stop cause 2, at most three samples after the reset, the last showing the domain in reset, record kept |
+| arm_dropped_idle_in_reset, arm_dropped_domain_in_reset | ARMED for at most four probed and four host clocks, then the old status and record |
+| clock_stop_during_capture | stop cause 3 between 40 and 80 host clocks after the last probed edge, newest sample two clocks late |
+| arm_dropped_clock_stopped | no ARMED at all once the clock is declared stopped |
+| clock_return_in_reset | the clock returns under reset, only indices 0 to 2 change, status kept |
+| rearm_after_domain_reset, rearm_after_clock_return | ordinary records afterwards |
+| status_sequence | no monitor error in the run |
+
+## I2C master suite
+
+`tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 135 and 36, and the silicon set again at 74.25 MHz with 186 and 49.
+
+The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. It also checks the specification's own figures for a quarter of D clocks of period T, each within one clock: SCL low 2DT, high (2D + 2)T within a byte, data changed by the master DT after SCL falls and DT before it rises, tHD;STA 2DT, and tSU;STA and tSU;STO (2D + 2)T. A stretched low phase is checked against the limits only. Every case fails on a timing error and on an unexpected START or STOP count. `+show_timing` prints every violation.
+
+| Case | What it shows |
+|---|---|
+| reset_values, first_clock_write, register_fields | reset values and hits of 0x400 to 0x404 and neighbours, a write in the first clock after the reset, field widths |
+| default_divider, standard_mode, fast_mode | pointer write, three data writes, repeated-START read of three bytes with ACK, ACK and NACK |
+| nack_address_bus_kept, nack_address_with_stop, nack_data_with_stop | status, I2C_ERRORS, the bus kept or the STOP sent |
+| clock_stretch_standard, clock_stretch_fast | 7 us after each ninth bit and three quarters on every other bit |
+| reject_while_busy | a START and a WRITE written while busy are rejected and counted, the running command completes |
+| reject_rules, command_without_action | WRITE with READ, each command without START on a free bus, and a command with none of the four |
+| arbitration_lost | a second master pulls SDA for a 1 of the address, both lines released |
+| divider_taken_at_accept | a divider written during a command applies from the next one |
+| core_reset_releases_lines | a reset while the master pulls both lines releases them at once |
+| core_reset_recovery | a reset cuts a READ of 0x00, the START in the first clock after it clocks five bits, sends a STOP, starts again and sets recovered |
+| recovery_sda_stuck, recovery_stop_fails | nine clocks and a bus error, or a bus error at the recovery STOP, then an ordinary transfer |
+| scl_stuck_bus_error | SCL held low with a divider of 4, bus error 2^20 clocks after the release |
+| probes_follow_pins | `probe_scl` and `probe_sda` are the pins two or three clocks late |
+
+## Unit suite checks
+
+Both benches change DUT inputs on the falling clock edge and sample outputs 1 ns after it. A bench process that resumes at a rising edge can otherwise change an input before the DUT samples it, and Verilator then shows the DUT a strobe one clock early while its combinational decode still shows the old value.
+
+Each check of the two suites was seen to fail on a planted fault in a copy of the RTL, built with `UNIT_RTL` and `WRAPPERS=fpga`, or on a bench that writes in the last clock of a reset instead of the first after it:
+
+| Fault | Cases that failed |
+|---|---|
+| TRACE_PRETRIGGER reset 0x190 | reset_values, pre_1024_reset_value |
+| ring read one address ahead | every record |
+| trigger mask ignored, or the trigger index stepped by two | the PRE, pattern and stop cases |
+| mask and value used live instead of taken at ARM | settings_while_armed |
+| clock-stop timeout of 24 host clocks | clock_stop_during_capture (STOPPED after 13 and 25 host clocks) |
+| ARM taken in reset and after a clock stop | every dropped-ARM case, clock_return_in_reset |
+| ARM of a running unit ignored, later command not replacing a waiting one | rearm cases, command_queue |
+| domain reset flag taken synchronously, or the stop taken before the synchronizer | domain_reset_during_capture (4 samples, last not in reset) |
+| reset cause reported as STOP, record fields shown outside STOPPED | domain_reset_during_capture, status_sequence |
+| I2C_DIVIDER reset 135 | reset_values, core_reset_recovery |
+| quarter one clock long, or the high quarters counted from the release | every transfer case (bus timing) |
+| ACK sampled inverted | every ACK status |
+| busy not rejecting | reject_while_busy |
+| SCL timeout 2^19 | scl_stuck_bus_error |
+| probe taken from the pin | probes_follow_pins |
+| recovery of seven bits | recovery_sda_stuck |
+| pin enables reset synchronously | core_reset_releases_lines, core_reset_recovery |
+
+Dividers of 4 (fast mode) and 200 (standard mode) make the target report every limit it checks: tLOW, tHIGH, tSU;DAT, tVD;DAT, tHD;STA, tSU;STA, tSU;STO and tBUF.
+
 ## Full-size run
 
 `make full` builds the FPGA wrapper set at 1920 x 1080 in a 2200 x 1125 raster with INIT_CYCLES 13500, runs five 1080i60 field periods and reports the core's processed frames per second (from the job starts after the first), the output underflows and the capture overflows. The SDRAM models keep the 1054-clock refresh limit at full size, where bursts are 256 words long.
