@@ -17,7 +17,7 @@ lint:
 	verilator --lint-only -Wall -f $(SILICON_FILES) --top-module vpu_top
 
 # TESTS
-UNITS := infra mem capture deint output ownership
+UNITS := infra mem capture deint output ownership compose
 
 # CI runs the deinterlacer suite on its small rasters with one seed, and
 # unit-full runs every raster and seed.

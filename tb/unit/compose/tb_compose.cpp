@@ -1,0 +1,992 @@
+#include <cinttypes>
+#include <cstring>
+
+#include "compose_bench.h"
+
+using namespace compose_tb;
+using vpu_ref::Frame;
+using vpu_ref::LayerMemories;
+using vpu_ref::LayerSettings;
+
+namespace {
+
+// ARITHMETIC OF THE SPECIFICATION, FOR CHECKS THAT DO NOT USE THE MODEL
+
+int scale(int x, int a) { return (x * (a + (a >> 7)) + 128) >> 8; }
+int blend(int top, int bottom, int a) { return bottom + (((top - bottom) * (a + (a >> 7)) + 128) >> 8); }
+int clamp_sample(int s) { return std::min(254, std::max(1, s)); }
+
+uint32_t clamp_pair(uint32_t w) {
+  return uint32_t(clamp_sample(w >> 24)) << 24 | uint32_t(clamp_sample((w >> 16) & 0xFF)) << 16 |
+         uint32_t(clamp_sample((w >> 8) & 0xFF)) << 8 | uint32_t(clamp_sample(w & 0xFF));
+}
+
+uint32_t matte_pair(uint32_t matte) {
+  uint32_t y = (matte >> 16) & 0xFF, cb = (matte >> 8) & 0xFF, cr = matte & 0xFF;
+  return clamp_pair(y << 24 | cb << 16 | y << 8 | cr);
+}
+
+// av_0 of the keyer for one pair
+int video_alpha0(const LayerSettings& s, uint32_t pair) {
+  int y0 = pair >> 24, cb = (pair >> 16) & 0xFF, cr = pair & 0xFF;
+  int kl = 255, kc = 255;
+  if (s.key_control & 1) {
+    int low = s.luma_key & 0xFF, high = (s.luma_key >> 8) & 0xFF, gain = (s.luma_key >> 16) & 0xFF;
+    int d = std::max(0, std::max(low - y0, y0 - high));
+    kl = std::min(255, (d * gain + 8) >> 4);
+  }
+  if (s.key_control & 2) {
+    int kcb = (s.chroma_key >> 8) & 0xFF, kcr = s.chroma_key & 0xFF;
+    long d2 = long(cb - kcb) * (cb - kcb) + long(cr - kcr) * (cr - kcr);
+    long e = std::max(0L, d2 - long(s.chroma_radius));
+    kc = int(std::min(255L, (e * long(s.chroma_gain) + 128) >> 8));
+  }
+  return scale(scale(kl, kc), s.video_alpha & 0xFF);
+}
+
+// Character window position of pair k, from CHAR_ORIGIN and CHAR_SIZE
+bool in_window(const LayerSettings& s, long k) {
+  int x = int(k % kPairs) * 2, r = int(k / kPairs);
+  int x0 = s.char_origin & 0xFFE, y0 = (s.char_origin >> 16) & 0x7FF;
+  int columns = s.char_size & 0xFF, rows = (s.char_size >> 16) & 0xFF;
+  int u = x - x0, v = r - y0;
+  return u >= 0 && u < 8 * columns && v >= 0 && v < 16 * rows;
+}
+
+// STIMULUS
+
+struct Random {
+  std::mt19937 rng;
+  explicit Random(uint32_t seed) : rng(seed) {}
+  int range(int low, int high) { return low + int(rng() % uint32_t(high - low + 1)); }
+  uint32_t word() { return rng(); }
+
+  Frame video(int low = 1, int high = 254) {
+    Frame f(V_ACTIVE, kPairs);
+    for (auto& w : f.words)
+      w = vpu_ref::pack_pair(uint8_t(range(low, high)), uint8_t(range(low, high)), uint8_t(range(low, high)),
+                             uint8_t(range(low, high)));
+    return f;
+  }
+
+  // Palette alphas are a mix of transparent, opaque and in between
+  void palette(uint32_t* entries) {
+    for (int i = 0; i < 256; i++) {
+      int kind = range(0, 3);
+      uint32_t alpha = kind == 0 ? 0 : kind == 1 ? 255 : uint32_t(range(1, 254));
+      entries[i] = alpha << 24 | (word() & 0xFFFFFF);
+    }
+  }
+
+  void plane(std::vector<uint32_t>& words) {
+    for (auto& w : words) w = word();
+  }
+
+  void font(uint8_t* rows) {
+    for (int i = 0; i < 4096; i++) rows[i] = uint8_t(word());
+  }
+
+  void cells(uint32_t* cells) {
+    for (int i = 0; i < 4096; i++) cells[i] = word() & 0x1FFFF;
+  }
+
+  void colours(uint32_t* colours) {
+    for (int i = 0; i < 16; i++) colours[i] = word() & 0xFFFFFF;
+  }
+
+  // A window of at least one cell that starts inside the frame
+  void window(LayerSettings& s) {
+    int x0 = range(0, H_ACTIVE - 2) & ~1, y0 = range(0, V_ACTIVE - 1);
+    int columns = range(1, std::max(1, H_ACTIVE / 8)), rows = range(1, std::max(1, V_ACTIVE / 16) + 1);
+    s.char_origin = uint32_t(y0) << 16 | uint32_t(x0);
+    s.char_size = uint32_t(rows) << 16 | uint32_t(columns);
+  }
+
+  LayerSettings settings(bool keys, bool gfx, bool chars) {
+    LayerSettings s;
+    if (keys) {
+      s.key_control = 3;
+      int low = range(1, 200);
+      s.luma_key = uint32_t(range(1, 64)) << 16 | uint32_t(range(low, 254)) << 8 | uint32_t(low);
+      s.chroma_key = word() & 0xFFFF;
+      s.chroma_radius = uint32_t(range(0, 3000));
+      s.chroma_gain = uint32_t(range(16, 1024));
+      s.video_alpha = uint32_t(range(0, 255));
+      s.blend_matte = word() & 0xFFFFFF;
+    }
+    if (gfx) {
+      s.gfx_control = 1 | uint32_t(range(0, 1)) << 1;
+      s.gfx_alpha = uint32_t(range(0, 255));
+    }
+    if (chars) {
+      s.char_control = 1;
+      window(s);
+      s.char_alpha = word() & 0xFFFF;
+    }
+    colours(s.char_colour);
+    return s;
+  }
+};
+
+// Loads random layer memories and both planes.
+void load_random_layers(Bench& tb, Random& random) {
+  uint32_t palette[256];
+  random.palette(palette);
+  tb.load_palette(palette);
+  std::vector<uint8_t> font(4096);
+  random.font(font.data());
+  tb.load_font(font.data());
+  std::vector<uint32_t> cells(4096);
+  random.cells(cells.data());
+  tb.load_cells(cells.data());
+  random.plane(tb.plane[0]);
+  random.plane(tb.plane[1]);
+}
+
+void expect_unchanged(const Bench& tb, const char* what) {
+  const Job& j = *tb.job;
+  int differ = 0;
+  for (size_t k = 0; k < j.out.size(); k++)
+    if (j.out[k] != j.video.words[k] && differ++ < 3)
+      fail("%s: pair %zu is %08x, input %08x", what, k, j.out[k], j.video.words[k]);
+}
+
+void expect_everywhere(const Bench& tb, uint32_t pair, const char* what) {
+  const Job& j = *tb.job;
+  int differ = 0;
+  for (size_t k = 0; k < j.out.size(); k++)
+    if (j.out[k] != pair && differ++ < 3) fail("%s: pair %zu is %08x, expected %08x", what, k, j.out[k], pair);
+}
+
+void expect_outside_window_unchanged(const Bench& tb, const LayerSettings& s, const char* what) {
+  const Job& j = *tb.job;
+  int differ = 0;
+  for (size_t k = 0; k < j.out.size(); k++)
+    if (!in_window(s, long(k)) && j.out[k] != j.video.words[k] && differ++ < 3)
+      fail("%s: pair %zu outside the window is %08x, input %08x", what, k, j.out[k], j.video.words[k]);
+}
+
+// REGISTERS
+
+void register_reset_values(Bench& tb, Random&) {
+  tb.reset();
+  for (int addr = 0; addr < 4096; addr++) {
+    bool hit = false;
+    uint32_t value = tb.read(uint16_t(addr), hit);
+    const RegisterInfo* info = find_register(uint16_t(addr));
+    if (info) {
+      CHECK(hit, "%s (0x%03x) not hit", info->name, addr);
+      CHECK(value == info->reset, "%s reads %08x after reset, expected %08x", info->name, value, info->reset);
+    } else {
+      CHECK(!hit, "address 0x%03x hit", addr);
+      CHECK(value == 0, "address 0x%03x reads %08x", addr, value);
+    }
+  }
+}
+
+void register_write_read(Bench& tb, Random& random) {
+  tb.reset();
+  for (const auto& r : register_map()) {
+    for (uint32_t pattern : {0xFFFFFFFFu, 0u, random.word()}) {
+      tb.write(r.address, pattern);
+      bool hit = false;
+      uint32_t value = tb.read(r.address, hit);
+      uint32_t want = pattern & r.mask;
+      if (r.address == PALETTE_DATA || r.address == CELL_DATA || r.address == FONT_DATA) want = 0;
+      CHECK(hit && value == want, "%s written %08x reads %08x, expected %08x", r.name, pattern, value, want);
+    }
+  }
+
+  // address registers step after each data write and wrap at the memory size
+  struct Step {
+    uint16_t address, data;
+    uint32_t last;
+  };
+  for (Step s : {Step{PALETTE_ADDRESS, PALETTE_DATA, 0xFF}, Step{CELL_ADDRESS, CELL_DATA, 0xFFF},
+                 Step{FONT_ADDRESS, FONT_DATA, 0xFFF}}) {
+    const char* name = find_register(s.address)->name;
+    bool hit = false;
+    tb.write(s.address, s.last - 1);
+    tb.write(s.data, 0x12345);
+    uint32_t value = tb.read(s.address, hit);
+    CHECK(value == s.last, "%s reads %03x after one data write from %03x", name, value, s.last - 1);
+    tb.write(s.data, 0x12345);
+    value = tb.read(s.address, hit);
+    CHECK(value == 0, "%s reads %03x after a data write at %03x, expected a wrap to 0", name, value, s.last);
+    tb.write(s.data, 0x12345);
+    tb.write(s.data, 0x12345);
+    value = tb.read(s.address, hit);
+    CHECK(value == 2, "%s reads %03x after two more data writes", name, value);
+  }
+}
+
+// PASS-THROUGH AND SINGLE LAYERS
+
+void blend_reset_passthrough(Bench& tb, Random& random) {
+  tb.reset();
+  tb.in_gap_permille = 200;
+  tb.out_stall_permille = 100;
+
+  Frame ramp(V_ACTIVE, kPairs), edges(V_ACTIVE, kPairs, 0);
+  for (size_t k = 0; k < ramp.words.size(); k++) {
+    int base = int(k % 254);
+    ramp.words[k] = vpu_ref::pack_pair(uint8_t(1 + base), uint8_t(254 - base), uint8_t(1 + (base + 127) % 254),
+                                       uint8_t(1 + (base * 7) % 254));
+    uint32_t bits = random.word();
+    for (int i = 0; i < 4; i++) edges.words[k] |= (bits >> i & 1 ? 0xFEu : 0x01u) << (8 * i);
+  }
+  for (const Frame& f : {random.video(), ramp, edges}) {
+    LayerSettings defaults;
+    Frame model = vpu_ref::compose(f, defaults, LayerMemories(), {});
+    CHECK(model == f, "reference model does not return the input with every register at reset");
+    if (tb.run_frame(f)) expect_unchanged(tb, "reset registers");
+  }
+}
+
+void layers_loaded_while_disabled(Bench& tb, Random& random) {
+  // Layer RAMs are loaded with every gate closed, then the layers are enabled
+  tb.reset();
+  load_random_layers(tb, random);
+  LayerSettings on = random.settings(true, true, true);
+  on.char_origin = 0;
+  on.char_size = 0x00FF00FF;
+  on.char_alpha = 0xFFC0;
+  on.gfx_alpha = 0xFF;
+  on.video_alpha = 0xFF;
+  tb.load_colours(on.char_colour);
+
+  if (tb.run_frame(random.video())) expect_unchanged(tb, "layers disabled");
+  tb.load_settings(on);
+  tb.run_frame(random.video());
+
+  // reload while disabled, enable again
+  tb.load_settings(LayerSettings());
+  load_random_layers(tb, random);
+  if (tb.run_frame(random.video())) expect_unchanged(tb, "layers disabled again");
+  on.gfx_control ^= 2;
+  tb.load_settings(on);
+  tb.run_frame(random.video());
+}
+
+void all_layers_on(Bench& tb, Random& random) {
+  tb.reset();
+  tb.in_gap_permille = 100;
+  tb.out_stall_permille = 50;
+  for (int i = 0; i < 3; i++) {
+    load_random_layers(tb, random);
+    tb.load_settings(random.settings(true, true, true));
+    tb.run_frame(random.video());
+  }
+}
+
+void keyer_alone(Bench& tb, Random& random) {
+  tb.reset();
+  for (uint32_t keys : {1u, 2u, 3u}) {
+    LayerSettings s = random.settings(true, false, false);
+    s.key_control = keys;
+    tb.load_settings(s);
+    tb.run_frame(random.video());
+  }
+}
+
+void graphics_alone(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  for (int i = 0; i < 2; i++) {
+    LayerSettings s = random.settings(false, true, false);
+    tb.load_settings(s);
+    tb.run_frame(random.video());
+  }
+}
+
+void characters_alone(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  for (int i = 0; i < 3; i++) {
+    LayerSettings s = random.settings(false, false, true);
+    tb.load_settings(s);
+    if (tb.run_frame(random.video())) expect_outside_window_unchanged(tb, s, "characters alone");
+  }
+}
+
+// KEYS
+
+// Luma runs through every code along the frame, so both edges of the band
+// and the soft slopes beside them are crossed.
+Frame luma_ramp(Random& random) {
+  Frame f(V_ACTIVE, kPairs);
+  for (size_t k = 0; k < f.words.size(); k++)
+    f.words[k] = vpu_ref::pack_pair(uint8_t(1 + (2 * k) % 254), uint8_t(random.range(1, 254)),
+                                    uint8_t(1 + (2 * k + 1) % 254), uint8_t(random.range(1, 254)));
+  return f;
+}
+
+void luma_key_band(Bench& tb, Random& random) {
+  tb.reset();
+  struct Band {
+    int low, high, gain;
+  };
+  for (Band b : {Band{0x40, 0x90, 0x10}, Band{0x20, 0x21, 0x01}, Band{0x80, 0x80, 0xFF}, Band{1, 254, 0x40},
+                 Band{0x90, 0x40, 0x08}, Band{0x40, 0x90, 0x00}}) {
+    LayerSettings s;
+    s.key_control = 1;
+    s.luma_key = uint32_t(b.gain) << 16 | uint32_t(b.high) << 8 | uint32_t(b.low);
+    s.blend_matte = random.word() & 0xFFFFFF;
+    tb.load_settings(s);
+    if (!tb.run_frame(luma_ramp(random))) continue;
+
+    // keyed-out pixels show the matte's luma, pixels far outside the band the video
+    const Job& j = *tb.job;
+    int differ = 0;
+    for (size_t k = 0; k < j.out.size(); k++)
+      for (int lane = 0; lane < 2; lane++) {
+        int shift = lane ? 8 : 24;
+        int y = (j.video.words[k] >> shift) & 0xFF, got = (j.out[k] >> shift) & 0xFF;
+        int d = std::max(0, std::max(b.low - y, y - b.high));
+        int want = -1;
+        if (d == 0 || b.gain == 0) want = clamp_sample((s.blend_matte >> 16) & 0xFF);
+        if (d * b.gain >= 255 * 16) want = y;
+        if (want >= 0 && got != want && differ++ < 3)
+          fail("band %02x..%02x gain %02x: Y %02x gives %02x, expected %02x", b.low, b.high, b.gain, y, got, want);
+      }
+  }
+}
+
+// Chroma at random offsets around the key colour.
+Frame chroma_around(Random& random, int key_cb, int key_cr, int reach) {
+  Frame f(V_ACTIVE, kPairs);
+  for (size_t k = 0; k < f.words.size(); k++) {
+    int cb = clamp_sample(key_cb + random.range(-reach, reach));
+    int cr = clamp_sample(key_cr + random.range(-reach, reach));
+    f.words[k] = vpu_ref::pack_pair(uint8_t(random.range(1, 254)), uint8_t(cb), uint8_t(random.range(1, 254)),
+                                    uint8_t(cr));
+  }
+  return f;
+}
+
+void chroma_key_radius(Bench& tb, Random& random) {
+  tb.reset();
+  struct Key {
+    int radius, gain, reach;
+  };
+  // the specification's example: keyed out within 20 codes, fully kept beyond 30
+  for (Key key : {Key{400, 131, 40}, Key{0, 0xFFF, 6}, Key{0x1FFFF, 0xFFF, 127}, Key{900, 1, 60}}) {
+    LayerSettings s;
+    s.key_control = 2;
+    s.chroma_key = 0x7090;
+    s.chroma_radius = uint32_t(key.radius);
+    s.chroma_gain = uint32_t(key.gain);
+    s.blend_matte = 0x305070;
+    tb.load_settings(s);
+    if (!tb.run_frame(chroma_around(random, 0x70, 0x90, key.reach)) || key.radius != 400) continue;
+
+    const Job& j = *tb.job;
+    int differ = 0;
+    for (size_t k = 0; k < j.out.size(); k++) {
+      int cb = (j.video.words[k] >> 16) & 0xFF, cr = j.video.words[k] & 0xFF;
+      int d2 = (cb - 0x70) * (cb - 0x70) + (cr - 0x90) * (cr - 0x90);
+      uint32_t want = d2 <= 400 ? matte_pair(s.blend_matte) : d2 >= 900 ? j.video.words[k] : j.out[k];
+      if (j.out[k] != want && differ++ < 3)
+        fail("radius example: Cb %02x Cr %02x (d2 %d) gives %08x, expected %08x", cb, cr, d2, j.out[k], want);
+    }
+  }
+}
+
+void video_alpha_limits(Bench& tb, Random& random) {
+  tb.reset();
+  for (uint32_t alpha : {0u, 255u, 1u, 128u, 254u}) {
+    LayerSettings s;
+    s.video_alpha = alpha;
+    s.blend_matte = random.word() & 0xFFFFFF;
+    tb.load_settings(s);
+    if (!tb.run_frame(random.video())) continue;
+    if (alpha == 0) expect_everywhere(tb, matte_pair(s.blend_matte), "VIDEO_ALPHA 0");
+    if (alpha == 255) expect_unchanged(tb, "VIDEO_ALPHA 255");
+  }
+}
+
+// MATTE AND CLAMP
+
+void matte_extremes(Bench& tb, Random& random) {
+  tb.reset();
+  for (uint32_t matte : {0x00FF00u, 0xFF00FFu, 0x000000u, 0xFFFFFFu}) {
+    LayerSettings s;
+    s.video_alpha = 0;
+    s.blend_matte = matte;
+    tb.load_settings(s);
+    if (tb.run_frame(random.video())) expect_everywhere(tb, matte_pair(matte), "matte alone");
+  }
+
+  // half video over an extreme matte, with extreme samples in the video and the layers
+  uint32_t palette[256];
+  random.palette(palette);
+  for (int i = 0; i < 256; i += 2) palette[i] = 0xFF000000u | (i & 4 ? 0x00FF00u : 0xFF00FFu);
+  tb.load_palette(palette);
+  random.plane(tb.plane[0]);
+  std::vector<uint8_t> font(4096);
+  random.font(font.data());
+  tb.load_font(font.data());
+  std::vector<uint32_t> cells(4096);
+  random.cells(cells.data());
+  tb.load_cells(cells.data());
+  for (int i = 0; i < 2; i++) {
+    LayerSettings s;
+    s.video_alpha = 128;
+    s.blend_matte = i ? 0xFF00FFu : 0x00FF00u;
+    s.gfx_control = 1;
+    s.gfx_alpha = 0xFF;
+    s.char_control = 1;
+    s.char_origin = 0x00000010;
+    s.char_size = 0x00010002;
+    s.char_alpha = 0xFFFF;
+    for (int c = 0; c < 16; c++) s.char_colour[c] = c & 1 ? 0xFF00FFu : 0x00FF00u;
+    tb.load_settings(s);
+    if (!tb.run_frame(random.video(0, 255))) continue;
+    int outside = 0;
+    for (uint32_t w : tb.job->out)
+      if (w != clamp_pair(w) && outside++ < 3) fail("pair %08x has a sample outside 1 to 254", w);
+  }
+}
+
+// GRAPHICS PLANE
+
+void gfx_palette_pair_rule(Bench& tb, Random& random) {
+  tb.reset();
+  uint32_t palette[256];
+  random.palette(palette);
+  for (int i = 0; i < 256; i++) palette[i] = (i & 1 ? 0xFF000000u : 0u) | (palette[i] & 0xFFFFFF);
+  tb.load_palette(palette);
+
+  // pixel pairs: transparent then opaque, opaque then transparent, both, neither
+  for (auto& w : tb.plane[0]) {
+    uint32_t index[4];
+    for (int p = 0; p < 4; p++) index[p] = random.word() & 0xFE;
+    int kinds = random.range(0, 15);
+    for (int p = 0; p < 4; p++) index[p] |= (kinds >> p) & 1;
+    w = index[0] | index[1] << 8 | index[2] << 16 | index[3] << 24;
+  }
+  LayerSettings s;
+  s.gfx_control = 1;
+  tb.load_settings(s);
+  if (!tb.run_frame(random.video())) return;
+
+  // a pair with one transparent pixel keeps the visible pixel's chroma
+  const Job& j = *tb.job;
+  int differ = 0;
+  for (size_t k = 0; k < j.out.size(); k++) {
+    uint32_t word = tb.plane[0][(k / kPairs) * sizes().gfx_stride + (k % kPairs) / 2];
+    int shift = (k & 1) ? 16 : 0;
+    uint32_t even = (word >> shift) & 0xFF, odd = (word >> (shift + 8)) & 0xFF;
+    if (((even ^ odd) & 1) == 0) continue;
+    uint32_t visible = palette[even & 1 ? even : odd];
+    uint32_t video = j.video.words[k];
+    int y0 = even & 1 ? int(visible >> 16 & 0xFF) : int(video >> 24);
+    int y1 = odd & 1 ? int(visible >> 16 & 0xFF) : int(video >> 8 & 0xFF);
+    int cb = blend(visible >> 8 & 0xFF, video >> 16 & 0xFF, 128);
+    int cr = blend(visible & 0xFF, video & 0xFF, 128);
+    uint32_t want = clamp_pair(uint32_t(y0) << 24 | uint32_t(cb) << 16 | uint32_t(y1) << 8 | uint32_t(cr));
+    if (j.out[k] != want && differ++ < 3)
+      fail("pair %zu with indices %02x %02x gives %08x, expected %08x", k, even, odd, j.out[k], want);
+  }
+}
+
+void gfx_both_planes(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  for (uint32_t control : {1u, 3u}) {
+    for (uint32_t alpha : {255u, 100u, 0u}) {
+      LayerSettings s;
+      s.gfx_control = control;
+      s.gfx_alpha = alpha;
+      tb.load_settings(s);
+      if (tb.run_frame(random.video()) && alpha == 0) expect_unchanged(tb, "GFX_ALPHA 0");
+    }
+  }
+}
+
+void gfx_plane_switch_midjob(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  tb.write(GFX_CONTROL, 1);
+  tb.flush_bus();
+
+  // plane 0 to plane 1, then off, then on again, each written during a job
+  for (uint32_t next : {3u, 0u, 1u, 3u}) {
+    tb.start_job(random.video());
+    tb.at_pair(kFramePairs / 3, [&tb, next, &random] {
+      tb.write(GFX_CONTROL, next);
+      tb.write(GFX_ALPHA, uint32_t(random.range(0, 255)));
+    });
+    tb.finish();
+  }
+  tb.run_frame(random.video());
+}
+
+void layer_registers_at_job_start(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  tb.load_settings(random.settings(true, true, true));
+  for (int i = 0; i < 3; i++) {
+    LayerSettings next = random.settings(i != 1, true, i != 2);
+    tb.start_job(random.video());
+    tb.at_pair(kFramePairs / 2, [&tb, next] {
+      tb.write(KEY_CONTROL, next.key_control);
+      tb.write(LUMA_KEY, next.luma_key);
+      tb.write(CHROMA_KEY, next.chroma_key);
+      tb.write(CHROMA_RADIUS, next.chroma_radius);
+      tb.write(CHROMA_GAIN, next.chroma_gain);
+      tb.write(VIDEO_ALPHA, next.video_alpha);
+      tb.write(BLEND_MATTE, next.blend_matte);
+      tb.write(GFX_ALPHA, next.gfx_alpha);
+      tb.write(CHAR_CONTROL, next.char_control);
+      tb.write(CHAR_ORIGIN, next.char_origin);
+      tb.write(CHAR_SIZE, next.char_size);
+      tb.write(CHAR_ALPHA, next.char_alpha);
+    });
+    tb.finish();
+  }
+  tb.run_frame(random.video());
+}
+
+// WRITES DURING A FRAME
+
+// Spaced writes to the layer RAMs and colours while the frame runs. Each
+// must show from close to its clock on, and no pair may carry anything but
+// the old or the new contents.
+void layer_ram_write_midframe(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  const int common_index = 0x5A, common_code = 0x3C;
+  for (size_t i = 0; i < tb.plane[0].size(); i += 2) tb.plane[0][i] = common_index * 0x01010101u;
+  std::vector<uint32_t> cells(4096);
+  random.cells(cells.data());
+  for (int i = 0; i < 4096; i += 2) cells[i] = (cells[i] & ~0xFFu) | common_code;
+  tb.load_cells(cells.data());
+
+  LayerSettings s = random.settings(false, true, true);
+  s.gfx_control = 1;
+  s.gfx_alpha = 0xFF;
+  s.char_origin = 0;
+  s.char_size = 0x00FF00FF;
+  s.char_alpha = 0xC080;
+  tb.load_settings(s);
+
+  int writes = std::min(8, std::max(3, kFramePairs / 100));
+  for (int frame = 0; frame < 2; frame++) {
+    tb.start_job(random.video());
+    for (int n = 0; n < writes; n++) {
+      long at = long(kFramePairs) * (n + 1) / (writes + 1);
+      int kind = (n + frame) % 4;
+      uint32_t value = random.word();
+      tb.at_pair(at, [&tb, kind, value, at] {
+        int row = int(at / kPairs);
+        switch (kind) {
+          case 0:
+            tb.write(PALETTE_ADDRESS, common_index);
+            tb.write(PALETTE_DATA, value);
+            break;
+          case 1:
+            tb.write(FONT_ADDRESS, uint32_t(common_code) << 4 | uint32_t(row & 15));
+            tb.write(FONT_DATA, value);
+            break;
+          case 2:
+            tb.write(CELL_ADDRESS, uint32_t((row >> 4) * 255 + int(at % kPairs) / 4));
+            tb.write(CELL_DATA, value);
+            break;
+          default:
+            tb.write(uint16_t(CHAR_COLOUR + (value & 15)), value >> 8);
+            break;
+        }
+      });
+    }
+    tb.finish();
+  }
+}
+
+// Every pixel of the plane uses one palette entry, which is rewritten
+// several times while the pairs stream through without a gap, so a write
+// meets a read of the same entry on one clock.
+void palette_write_read_collision(Bench& tb, Random& random) {
+  tb.reset();
+  const int entry = 0xA7;
+  uint32_t palette[256];
+  random.palette(palette);
+  palette[entry] = 0xFF204060u;
+  tb.load_palette(palette);
+  for (auto& w : tb.plane[0]) w = entry * 0x01010101u;
+  tb.port.latency_min = 1;
+  tb.port.latency_max = 4;
+
+  LayerSettings s;
+  s.gfx_control = 1;
+  tb.load_settings(s);
+  int writes = std::min(8, std::max(3, kFramePairs / 100));
+  for (int frame = 0; frame < 2; frame++) {
+    tb.start_job(random.video(), 1);
+    for (int n = 0; n < writes; n++) {
+      long at = long(kFramePairs) * (n + 1) / (writes + 1);
+      uint32_t value = 0xFF000000u | uint32_t(0x30 + 0x18 * n + frame) << 16 | (random.word() & 0xFFFF);
+      tb.at_pair(at, [&tb, value] {
+        tb.write(PALETTE_ADDRESS, entry);
+        tb.write(PALETTE_DATA, value);
+      });
+    }
+    tb.finish();
+  }
+}
+
+// The same for the font row of the one code in every cell, and for single
+// cells a few pairs behind the one being admitted.
+void char_write_read_collision(Bench& tb, Random& random) {
+  tb.reset();
+  const int code = 0x77;
+  std::vector<uint8_t> font(4096);
+  random.font(font.data());
+  tb.load_font(font.data());
+  std::vector<uint32_t> cells(4096);
+  for (int i = 0; i < 4096; i++) cells[i] = uint32_t(random.range(0, 255)) << 8 | code;
+  tb.load_cells(cells.data());
+
+  LayerSettings s;
+  s.char_control = 1;
+  s.char_size = 0x00FF00FF;
+  s.char_alpha = 0xFFFF;
+  random.colours(s.char_colour);
+  tb.load_settings(s);
+  int writes = std::min(8, std::max(3, kFramePairs / 100));
+  for (int frame = 0; frame < 2; frame++) {
+    tb.start_job(random.video(), 1);
+    for (int n = 0; n < writes; n++) {
+      long at = long(kFramePairs) * (n + 1) / (writes + 1);
+      uint32_t value = random.word();
+      int behind = 4 * (n % 5);
+      tb.at_pair(at, [&tb, frame, value, at, behind] {
+        int row = int(at / kPairs);
+        if (frame == 0) {
+          tb.write(FONT_ADDRESS, uint32_t(code) << 4 | uint32_t(row & 15));
+          tb.write(FONT_DATA, value);
+        } else {
+          long target = std::max(0L, at + 2 - behind);
+          tb.write(CELL_ADDRESS, uint32_t((int(target / kPairs) >> 4) * 255 + int(target % kPairs) / 4));
+          tb.write(CELL_DATA, (value & 0x1FF00u) | code);
+        }
+      });
+    }
+    tb.finish();
+  }
+}
+
+// CHARACTER WINDOW
+
+void char_window_edges(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  struct Window {
+    const char* name;
+    int x0, y0, columns, rows;
+  };
+  const int h = H_ACTIVE, v = V_ACTIVE;
+  const Window windows[] = {
+      {"left edge", 0, 1, 2, 1},
+      {"right edge, partly past it", h - 12, 2, 3, 1},
+      {"ending on the right edge", h - 16, 0, 2, 1},
+      {"top edge", 10, 0, 1, 1},
+      {"bottom edge, partly past it", 4, v - 5, 2, 2},
+      {"ending on the bottom edge", 6, std::max(0, v - 16), 3, 1},
+      {"past the right edge", h, 0, 4, 2},
+      {"far past the right edge", 4094, 0, 255, 255},
+      {"past the bottom edge", 0, v, 4, 2},
+      {"far past the bottom edge", 0, 2047, 255, 255},
+      {"no columns", 2, 0, 0, 3},
+      {"no rows", 2, 0, 5, 0},
+      {"whole frame and beyond", 0, 0, 255, 255},
+      {"odd origin written", 7, 3, 2, 1},
+  };
+  for (const Window& w : windows) {
+    LayerSettings s;
+    s.char_control = 1;
+    s.char_origin = (uint32_t(w.y0) << 16 | uint32_t(w.x0)) & 0x07FF0FFEu;
+    s.char_size = uint32_t(w.rows) << 16 | uint32_t(w.columns);
+    s.char_alpha = uint32_t(random.range(128, 255)) << 8 | uint32_t(random.range(1, 255));
+    random.colours(s.char_colour);
+    tb.load_settings(s);
+    tb.write(CHAR_ORIGIN, uint32_t(w.y0) << 16 | uint32_t(w.x0));
+    tb.flush_bus();
+    if (tb.run_frame(random.video())) expect_outside_window_unchanged(tb, s, w.name);
+  }
+}
+
+// A window of 255 columns reaches cell address 4096 in its 17th cell row,
+// where the address wraps to 0.
+void char_cell_wrap(Bench& tb, Random& random) {
+  tb.reset();
+  std::vector<uint8_t> font(4096);
+  random.font(font.data());
+  const int unique = 0xE1;
+  for (int r = 0; r < 16; r++) font[unique << 4 | r] = 0xFF;
+  tb.load_font(font.data());
+  std::vector<uint32_t> cells(4096);
+  random.cells(cells.data());
+  for (auto& c : cells)
+    if ((c & 0xFF) == unique) c ^= 1;
+  cells[0] = 0xF000u | unique;
+  tb.load_cells(cells.data());
+
+  LayerSettings s;
+  s.char_control = 1;
+  s.char_size = 0x00FF00FF;
+  s.char_alpha = 0xFFFF;
+  random.colours(s.char_colour);
+  s.char_colour[15] = 0xE01050;
+  tb.load_settings(s);
+  if (!tb.run_frame(random.video())) return;
+
+  // cell 0 shows at the top-left corner and again at cell row 16, column 16
+  const Job& j = *tb.job;
+  uint32_t want = clamp_pair(0xE010E050u);
+  for (int corner = 0; corner < 2; corner++)
+    for (int r = 0; r < 16; r++)
+      for (int p = 0; p < 4; p++) {
+        size_t k = size_t(corner * 256 + r) * kPairs + size_t(corner * 64 + p);
+        CHECK(j.out[k] == want, "cell row %d column %d, row %d pair %d: %08x, expected %08x from cell 0",
+              corner * 16, corner * 16, r, p, j.out[k], want);
+      }
+}
+
+// ABORT AND FAR RESET
+
+void job_abort_midframe(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  tb.port.latency_min = 20;
+  tb.port.latency_max = 120;
+  tb.out_stall_permille = 50;
+  struct Abort {
+    uint32_t gfx;
+    long at;     // admitted pairs, -1 right after job_start
+    int gap;     // clocks to the next job_start
+    long hold;   // clocks of output held off from job_start
+  };
+  for (Abort a : {Abort{1, kFramePairs * 45 / 100, 8, 0}, Abort{3, -1, 8, 0}, Abort{0, kFramePairs * 7 / 10, 60, 0},
+                  Abort{1, std::min(kFramePairs / 4, kCredit - 100), 30, 100000}, Abort{3, kFramePairs - 1, 5, 0}}) {
+    LayerSettings s = random.settings(true, a.gfx != 0, true);
+    s.gfx_control = a.gfx;
+    tb.load_settings(s);
+    tb.start_job(random.video());
+    if (a.hold) tb.out_hold_until = tb.now + a.hold;
+    if (a.at < 0) {
+      tb.abort_job();
+    } else {
+      long limit = tb.now + 40L * kFramePairs + 20000;
+      while (long(tb.job->admit_edge.size()) < a.at && tb.now < limit) tb.tick();
+      CHECK(long(tb.job->admit_edge.size()) >= a.at, "only %zu pairs admitted before the abort",
+            tb.job->admit_edge.size());
+      if (a.hold) CHECK(tb.job->out.empty(), "pairs left while out_ready was held low");
+
+      // the next job's registers go in before the abort, so the gap stays short
+      tb.load_settings(random.settings(true, true, true));
+      tb.abort_job();
+    }
+    tb.out_hold_until = 0;
+    tb.run(a.gap);
+    tb.run_frame(random.video());
+  }
+}
+
+void far_reset_then_abort(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  tb.port.latency_min = 10;
+  tb.port.latency_max = 60;
+  for (int i = 0; i < 2; i++) {
+    tb.load_settings(random.settings(true, true, true));
+    tb.start_job(random.video());
+    tb.at_pair(kFramePairs * 2 / 5, [&tb] { tb.port.close(tb.now, 50, true); });
+    long limit = tb.now + 40L * kFramePairs;
+    while (!tb.after_far_reset && tb.now < limit) tb.tick();
+    CHECK(tb.after_far_reset, "the port never closed");
+    tb.run(30 + 200 * i);
+    tb.abort_job();
+    tb.run(12);
+    tb.run_frame(random.video());
+  }
+}
+
+void abort_during_close(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  tb.port.latency_min = 10;
+  tb.port.latency_max = 60;
+  tb.load_settings(random.settings(true, true, true));
+  tb.start_job(random.video());
+  tb.at_pair(kFramePairs / 2, [&tb] { tb.port.close(tb.now, 80, true); });
+  long limit = tb.now + 40L * kFramePairs;
+  while (tb.port.open && tb.now < limit) tb.tick();
+  CHECK(!tb.port.open, "the port never closed");
+  tb.run(10);
+  tb.abort_job();
+  while (!tb.port.open && tb.now < limit) tb.tick();
+  tb.run(10);
+  tb.run_frame(random.video());
+}
+
+// BACK-PRESSURE AND CREDIT
+
+void backpressure_random(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  tb.in_gap_permille = 300;
+  tb.out_stall_permille = 150;
+  tb.out_burst_max = 60;
+  tb.port.max_rate = 1;
+  tb.port.stall_permille = 20;
+  tb.port.command_stall_permille = 200;
+  for (int i = 0; i < 3; i++) {
+    tb.load_settings(random.settings(true, true, true));
+    tb.run_frame(random.video());
+  }
+  std::printf("  [backpressure_random] at most %ld pairs in flight\n", tb.max_in_flight);
+}
+
+void output_fifo_credit(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  tb.load_settings(random.settings(true, true, true));
+  tb.start_job(random.video());
+  tb.out_hold_until = tb.now + 4L * kCredit + 400;
+  tb.run(4L * kCredit + 300);
+  CHECK(tb.in_flight == kCredit, "%ld pairs admitted while the output was held, expected %d", tb.in_flight,
+        kCredit);
+  tb.finish();
+
+  // repeated stalls of about the FIFO's length while the input never pauses
+  tb.out_stall_permille = 5;
+  tb.out_burst_max = 3 * kCredit;
+  tb.run_frame(random.video(), 1);
+  std::printf("  [output_fifo_credit] at most %ld pairs in flight\n", tb.max_in_flight);
+}
+
+// PROBES
+
+void probes(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  LayerSettings s = random.settings(true, true, true);
+  s.gfx_control = 1;
+  tb.load_settings(s);
+  tb.in_gap_permille = 200;
+  tb.out_stall_permille = 100;
+  tb.watch_probes = true;
+  tb.probe_admit_edges.clear();
+  tb.in_edges.clear();
+  tb.command_edges.clear();
+  tb.probe_command_edges.clear();
+  tb.probe_fifo_pairs.clear();
+  tb.probe_rows_at_admit.clear();
+  tb.probe_window_at_admit.clear();
+  tb.probe_alpha0.clear();
+  bool ran = tb.run_frame(random.video());
+  tb.watch_probes = false;
+  if (!ran) return;
+  const Job& j = *tb.job;
+
+  CHECK(tb.probe_admit_edges == tb.in_edges, "probe_admit pulses %zu times, pairs admitted %zu, or on other clocks",
+        tb.probe_admit_edges.size(), tb.in_edges.size());
+  CHECK(tb.probe_command_edges == tb.command_edges, "probe_gfx_cmd_taken on %zu clocks, commands taken on %zu",
+        tb.probe_command_edges.size(), tb.command_edges.size());
+  CHECK(tb.probe_fifo_pairs == j.out, "probe_fifo_data carries %zu pairs that differ from the output",
+        tb.probe_fifo_pairs.size());
+  int differ = 0;
+  for (size_t k = 0; k < tb.probe_rows_at_admit.size() && k < size_t(kFramePairs); k++) {
+    bool row_ok = tb.probe_rows_at_admit[k] == k / kPairs;
+    bool window_ok = tb.probe_window_at_admit[k] == int(in_window(s, long(k)));
+    if ((!row_ok || !window_ok) && differ++ < 3)
+      fail("pair %zu admitted with probe_row %u, probe_in_window %d, expected %zu and %d", k,
+           tb.probe_rows_at_admit[k], tb.probe_window_at_admit[k], k / kPairs, int(in_window(s, long(k))));
+  }
+
+  // av_0 appears a fixed number of clocks after admission
+  std::vector<int> alpha_by_edge(size_t(tb.now + 64), -1);
+  for (auto& sample : tb.probe_alpha0)
+    if (sample.first < long(alpha_by_edge.size())) alpha_by_edge[size_t(sample.first)] = sample.second;
+  int found = -1;
+  for (int offset = 10; offset <= 20 && found < 0; offset++) {
+    bool all = true;
+    for (size_t k = 0; k < j.admit_edge.size() && all; k++) {
+      long edge = j.admit_edge[k] + offset;
+      all = edge < long(alpha_by_edge.size()) &&
+            alpha_by_edge[size_t(edge)] == video_alpha0(j.versions[0].settings, j.video.words[k]);
+    }
+    if (all) found = offset;
+  }
+  CHECK(found >= 0, "probe_video_alpha0 does not follow av_0 of the admitted pairs at any fixed delay");
+  if (found >= 0) std::printf("  [probes] av_0 shows %d clocks after admission\n", found);
+}
+
+// CASE LIST
+
+struct Case {
+  const char* name;
+  void (*body)(Bench&, Random&);
+  bool applies;
+};
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  uint32_t seed = 1;
+  for (int i = 1; i < argc; i++)
+    if (std::strncmp(argv[i], "+seed=", 6) == 0) seed = uint32_t(std::strtoul(argv[i] + 6, nullptr, 10));
+
+  const bool credit_binds = kFramePairs > kCredit + kCredit / 4;
+  const bool wrap_reachable = V_ACTIVE >= 17 * 16 && H_ACTIVE >= 17 * 8;
+  const Case cases[] = {
+      {"register_reset_values", register_reset_values, true},
+      {"layers_loaded_while_disabled", layers_loaded_while_disabled, true},
+      {"register_write_read", register_write_read, true},
+      {"blend_reset_passthrough", blend_reset_passthrough, true},
+      {"all_layers_on", all_layers_on, true},
+      {"keyer_alone", keyer_alone, true},
+      {"graphics_alone", graphics_alone, true},
+      {"characters_alone", characters_alone, true},
+      {"luma_key_band", luma_key_band, true},
+      {"chroma_key_radius", chroma_key_radius, true},
+      {"video_alpha_limits", video_alpha_limits, true},
+      {"matte_extremes", matte_extremes, true},
+      {"gfx_palette_pair_rule", gfx_palette_pair_rule, true},
+      {"gfx_both_planes", gfx_both_planes, true},
+      {"gfx_plane_switch_midjob", gfx_plane_switch_midjob, true},
+      {"layer_registers_at_job_start", layer_registers_at_job_start, true},
+      {"layer_ram_write_midframe", layer_ram_write_midframe, true},
+      {"palette_write_read_collision", palette_write_read_collision, true},
+      {"char_write_read_collision", char_write_read_collision, true},
+      {"char_window_edges", char_window_edges, true},
+      {"char_cell_wrap", char_cell_wrap, wrap_reachable},
+      {"job_abort_midframe", job_abort_midframe, true},
+      {"far_reset_then_abort", far_reset_then_abort, true},
+      {"abort_during_close", abort_during_close, true},
+      {"backpressure_random", backpressure_random, true},
+      {"output_fifo_credit", output_fifo_credit, credit_binds},
+      {"probes", probes, true},
+  };
+
+  Bench tb(seed);
+  Random random(seed * 7919u + 17u);
+  tb.reset();
+  int passed = 0, failed = 0;
+  for (const Case& c : cases) {
+    if (!c.applies) continue;
+    results().push_back({c.name});
+    tb.data_hash = tb.timing_hash = 0xCBF29CE484222325ull;
+    c.body(tb, random);
+    tb.in_gap_permille = tb.out_stall_permille = 0;
+    tb.out_burst_max = 1;
+    const Result& r = results().back();
+    std::printf("%s %s\n", r.failures ? "FAIL" : "PASS", c.name);
+    std::printf("HASH %s %016" PRIx64 " %016" PRIx64 "\n", c.name, tb.data_hash, tb.timing_hash);
+    (r.failures ? failed : passed)++;
+  }
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}
