@@ -39,21 +39,39 @@ fi
 
 # BUILDS
 # Every RTL file of the core directory is given, so the compositor's
-# submodules are found whatever their names.
+# submodules are found whatever their names. Three builds run side by side,
+# each on one core.
+build_one() {
+  local set=$1 size=$2
+  local h=${size%x*} v=${size#*x}
+  local dir=$out/$set/$size
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  verilator --cc --exe --build -j 1 --x-assign unique --x-initial unique -DVPU_SIM \
+    -Wno-fatal -Wno-lint -Wno-style --top-module compositor -GH_ACTIVE="$h" -GV_ACTIVE="$v" \
+    --Mdir "$dir/obj" -o tb_compose \
+    -CFLAGS "-O1 -std=c++17 -I$root/ref -DH_ACTIVE=$h -DV_ACTIVE=$v" \
+    "$root"/rtl/wrap/"$set"/*.sv "$core"/*.sv \
+    "$root/tb/unit/compose/tb_compose.cpp" "$ref_build/libvpu_ref.a" > "$dir/build.log" 2>&1
+  echo $? > "$dir/build.status"
+}
+running=0
 for set in $sets; do
   for size in $sizes; do
-    h=${size%x*}
-    v=${size#*x}
+    build_one "$set" "$size" &
+    running=$((running + 1))
+    if [ "$running" -ge "$jobs" ]; then
+      wait -n
+      running=$((running - 1))
+    fi
+  done
+done
+wait
+for set in $sets; do
+  for size in $sizes; do
     dir=$out/$set/$size
-    rm -rf "$dir"
-    mkdir -p "$dir"
-    if ! verilator --cc --exe --build -j "$jobs" -O2 --x-assign unique --x-initial unique -DVPU_SIM \
-        -Wno-fatal -Wno-lint -Wno-style --top-module compositor -GH_ACTIVE="$h" -GV_ACTIVE="$v" \
-        --Mdir "$dir/obj" -o tb_compose \
-        -CFLAGS "-O2 -std=c++17 -I$root/ref -DH_ACTIVE=$h -DV_ACTIVE=$v" \
-        "$root"/rtl/wrap/"$set"/*.sv "$core"/*.sv \
-        "$root/tb/unit/compose/tb_compose.cpp" "$ref_build/libvpu_ref.a" > "$dir/build.log" 2>&1; then
-      tail -20 "$dir/build.log"
+    if [ "$(cat "$dir/build.status" 2>/dev/null)" != 0 ] || [ ! -x "$dir/obj/tb_compose" ]; then
+      grep -E "%Error|error:" "$dir/build.log" | head -10
       fail "$set $size: build failed, see $dir/build.log"
     fi
   done
@@ -72,7 +90,7 @@ for set in $sets; do
   for size in $sizes; do
     for seed in $seeds; do
       bin=$out/$set/$size/obj/tb_compose
-      [ -x "$bin" ] || continue
+      [ "$(cat "$out/$set/$size/build.status")" = 0 ] && [ -x "$bin" ] || continue
       run_one "$bin" "$out/$set/$size/seed$seed.log" "$seed" &
       running=$((running + 1))
       if [ "$running" -ge "$jobs" ]; then
@@ -89,7 +107,7 @@ for size in $sizes; do
   for seed in $seeds; do
     for set in $sets; do
       log=$out/$set/$size/seed$seed.log
-      [ -x "$out/$set/$size/obj/tb_compose" ] || continue
+      [ "$(cat "$out/$set/$size/build.status")" = 0 ] && [ -x "$out/$set/$size/obj/tb_compose" ] || continue
       status=$(cat "$log.status" 2>/dev/null || echo missing)
       grep -E '^(PASS|FAIL|  )' "$log" | sed "s/^/$set $size seed $seed: /"
       p=$(grep -c '^PASS ' "$log")

@@ -143,27 +143,46 @@ void load_random_layers(Bench& tb, Random& random) {
   random.plane(tb.plane[1]);
 }
 
-void expect_unchanged(const Bench& tb, const char* what) {
-  const Job& j = *tb.job;
-  int differ = 0;
-  for (size_t k = 0; k < j.out.size(); k++)
-    if (j.out[k] != j.video.words[k] && differ++ < 3)
-      fail("%s: pair %zu is %08x, input %08x", what, k, j.out[k], j.video.words[k]);
+// The checks below follow the specification's arithmetic without the
+// model. Each runs on the output and on the model's frame, so a failure
+// names the side that departs from the specification.
+struct Source {
+  const char* label;
+  std::vector<uint32_t> pairs;
+};
+
+std::vector<Source> sources(Bench& tb) {
+  return {{"output", tb.job->out}, {"model", tb.expected(*tb.job, tb.job->versions[0])}};
 }
 
-void expect_everywhere(const Bench& tb, uint32_t pair, const char* what) {
+void expect_unchanged(Bench& tb, const char* what) {
   const Job& j = *tb.job;
-  int differ = 0;
-  for (size_t k = 0; k < j.out.size(); k++)
-    if (j.out[k] != pair && differ++ < 3) fail("%s: pair %zu is %08x, expected %08x", what, k, j.out[k], pair);
+  for (const Source& src : sources(tb)) {
+    int differ = 0;
+    for (size_t k = 0; k < src.pairs.size(); k++)
+      if (src.pairs[k] != j.video.words[k] && differ++ < 3)
+        fail("%s, %s: pair %zu is %08x, input %08x", what, src.label, k, src.pairs[k], j.video.words[k]);
+  }
 }
 
-void expect_outside_window_unchanged(const Bench& tb, const LayerSettings& s, const char* what) {
+void expect_everywhere(Bench& tb, uint32_t pair, const char* what) {
+  for (const Source& src : sources(tb)) {
+    int differ = 0;
+    for (size_t k = 0; k < src.pairs.size(); k++)
+      if (src.pairs[k] != pair && differ++ < 3)
+        fail("%s, %s: pair %zu is %08x, expected %08x", what, src.label, k, src.pairs[k], pair);
+  }
+}
+
+void expect_outside_window_unchanged(Bench& tb, const LayerSettings& s, const char* what) {
   const Job& j = *tb.job;
-  int differ = 0;
-  for (size_t k = 0; k < j.out.size(); k++)
-    if (!in_window(s, long(k)) && j.out[k] != j.video.words[k] && differ++ < 3)
-      fail("%s: pair %zu outside the window is %08x, input %08x", what, k, j.out[k], j.video.words[k]);
+  for (const Source& src : sources(tb)) {
+    int differ = 0;
+    for (size_t k = 0; k < src.pairs.size(); k++)
+      if (!in_window(s, long(k)) && src.pairs[k] != j.video.words[k] && differ++ < 3)
+        fail("%s, %s: pair %zu outside the window is %08x, input %08x", what, src.label, k, src.pairs[k],
+             j.video.words[k]);
+  }
 }
 
 // REGISTERS
@@ -337,18 +356,21 @@ void luma_key_band(Bench& tb, Random& random) {
 
     // keyed-out pixels show the matte's luma, pixels far outside the band the video
     const Job& j = *tb.job;
-    int differ = 0;
-    for (size_t k = 0; k < j.out.size(); k++)
-      for (int lane = 0; lane < 2; lane++) {
-        int shift = lane ? 8 : 24;
-        int y = (j.video.words[k] >> shift) & 0xFF, got = (j.out[k] >> shift) & 0xFF;
-        int d = std::max(0, std::max(b.low - y, y - b.high));
-        int want = -1;
-        if (d == 0 || b.gain == 0) want = clamp_sample((s.blend_matte >> 16) & 0xFF);
-        if (d * b.gain >= 255 * 16) want = y;
-        if (want >= 0 && got != want && differ++ < 3)
-          fail("band %02x..%02x gain %02x: Y %02x gives %02x, expected %02x", b.low, b.high, b.gain, y, got, want);
-      }
+    for (const Source& src : sources(tb)) {
+      int differ = 0;
+      for (size_t k = 0; k < src.pairs.size(); k++)
+        for (int lane = 0; lane < 2; lane++) {
+          int shift = lane ? 8 : 24;
+          int y = (j.video.words[k] >> shift) & 0xFF, got = (src.pairs[k] >> shift) & 0xFF;
+          int d = std::max(0, std::max(b.low - y, y - b.high));
+          int want = -1;
+          if (d == 0 || b.gain == 0) want = clamp_sample((s.blend_matte >> 16) & 0xFF);
+          if (d * b.gain >= 255 * 16) want = y;
+          if (want >= 0 && got != want && differ++ < 3)
+            fail("band %02x..%02x gain %02x, %s: Y %02x gives %02x, expected %02x", b.low, b.high, b.gain,
+                 src.label, y, got, want);
+        }
+    }
   }
 }
 
@@ -381,13 +403,16 @@ void chroma_key_radius(Bench& tb, Random& random) {
     if (!tb.run_frame(chroma_around(random, 0x70, 0x90, key.reach)) || key.radius != 400) continue;
 
     const Job& j = *tb.job;
-    int differ = 0;
-    for (size_t k = 0; k < j.out.size(); k++) {
-      int cb = (j.video.words[k] >> 16) & 0xFF, cr = j.video.words[k] & 0xFF;
-      int d2 = (cb - 0x70) * (cb - 0x70) + (cr - 0x90) * (cr - 0x90);
-      uint32_t want = d2 <= 400 ? matte_pair(s.blend_matte) : d2 >= 900 ? j.video.words[k] : j.out[k];
-      if (j.out[k] != want && differ++ < 3)
-        fail("radius example: Cb %02x Cr %02x (d2 %d) gives %08x, expected %08x", cb, cr, d2, j.out[k], want);
+    for (const Source& src : sources(tb)) {
+      int differ = 0;
+      for (size_t k = 0; k < src.pairs.size(); k++) {
+        int cb = (j.video.words[k] >> 16) & 0xFF, cr = j.video.words[k] & 0xFF;
+        int d2 = (cb - 0x70) * (cb - 0x70) + (cr - 0x90) * (cr - 0x90);
+        uint32_t want = d2 <= 400 ? matte_pair(s.blend_matte) : d2 >= 900 ? j.video.words[k] : src.pairs[k];
+        if (src.pairs[k] != want && differ++ < 3)
+          fail("radius example, %s: Cb %02x Cr %02x (d2 %d) gives %08x, expected %08x", src.label, cb, cr, d2,
+               src.pairs[k], want);
+      }
     }
   }
 }
@@ -442,9 +467,11 @@ void matte_extremes(Bench& tb, Random& random) {
     for (int c = 0; c < 16; c++) s.char_colour[c] = c & 1 ? 0xFF00FFu : 0x00FF00u;
     tb.load_settings(s);
     if (!tb.run_frame(random.video(0, 255))) continue;
-    int outside = 0;
-    for (uint32_t w : tb.job->out)
-      if (w != clamp_pair(w) && outside++ < 3) fail("pair %08x has a sample outside 1 to 254", w);
+    for (const Source& src : sources(tb)) {
+      int outside = 0;
+      for (uint32_t w : src.pairs)
+        if (w != clamp_pair(w) && outside++ < 3) fail("%s pair %08x has a sample outside 1 to 254", src.label, w);
+    }
   }
 }
 
@@ -472,21 +499,24 @@ void gfx_palette_pair_rule(Bench& tb, Random& random) {
 
   // a pair with one transparent pixel keeps the visible pixel's chroma
   const Job& j = *tb.job;
-  int differ = 0;
-  for (size_t k = 0; k < j.out.size(); k++) {
-    uint32_t word = tb.plane[0][(k / kPairs) * sizes().gfx_stride + (k % kPairs) / 2];
-    int shift = (k & 1) ? 16 : 0;
-    uint32_t even = (word >> shift) & 0xFF, odd = (word >> (shift + 8)) & 0xFF;
-    if (((even ^ odd) & 1) == 0) continue;
-    uint32_t visible = palette[even & 1 ? even : odd];
-    uint32_t video = j.video.words[k];
-    int y0 = even & 1 ? int(visible >> 16 & 0xFF) : int(video >> 24);
-    int y1 = odd & 1 ? int(visible >> 16 & 0xFF) : int(video >> 8 & 0xFF);
-    int cb = blend(visible >> 8 & 0xFF, video >> 16 & 0xFF, 128);
-    int cr = blend(visible & 0xFF, video & 0xFF, 128);
-    uint32_t want = clamp_pair(uint32_t(y0) << 24 | uint32_t(cb) << 16 | uint32_t(y1) << 8 | uint32_t(cr));
-    if (j.out[k] != want && differ++ < 3)
-      fail("pair %zu with indices %02x %02x gives %08x, expected %08x", k, even, odd, j.out[k], want);
+  for (const Source& src : sources(tb)) {
+    int differ = 0;
+    for (size_t k = 0; k < src.pairs.size(); k++) {
+      uint32_t word = tb.plane[0][(k / kPairs) * sizes().gfx_stride + (k % kPairs) / 2];
+      int shift = (k & 1) ? 16 : 0;
+      uint32_t even = (word >> shift) & 0xFF, odd = (word >> (shift + 8)) & 0xFF;
+      if (((even ^ odd) & 1) == 0) continue;
+      uint32_t visible = palette[even & 1 ? even : odd];
+      uint32_t video = j.video.words[k];
+      int y0 = even & 1 ? int(visible >> 16 & 0xFF) : int(video >> 24);
+      int y1 = odd & 1 ? int(visible >> 16 & 0xFF) : int(video >> 8 & 0xFF);
+      int cb = blend(visible >> 8 & 0xFF, video >> 16 & 0xFF, 128);
+      int cr = blend(visible & 0xFF, video & 0xFF, 128);
+      uint32_t want = clamp_pair(uint32_t(y0) << 24 | uint32_t(cb) << 16 | uint32_t(y1) << 8 | uint32_t(cr));
+      if (src.pairs[k] != want && differ++ < 3)
+        fail("%s pair %zu with indices %02x %02x gives %08x, expected %08x", src.label, k, even, odd, src.pairs[k],
+             want);
+    }
   }
 }
 
@@ -742,15 +772,18 @@ void char_cell_wrap(Bench& tb, Random& random) {
   if (!tb.run_frame(random.video())) return;
 
   // cell 0 shows at the top-left corner and again at cell row 16, column 16
-  const Job& j = *tb.job;
   uint32_t want = clamp_pair(0xE010E050u);
-  for (int corner = 0; corner < 2; corner++)
-    for (int r = 0; r < 16; r++)
-      for (int p = 0; p < 4; p++) {
-        size_t k = size_t(corner * 256 + r) * kPairs + size_t(corner * 64 + p);
-        CHECK(j.out[k] == want, "cell row %d column %d, row %d pair %d: %08x, expected %08x from cell 0",
-              corner * 16, corner * 16, r, p, j.out[k], want);
-      }
+  for (const Source& src : sources(tb)) {
+    int differ = 0;
+    for (int corner = 0; corner < 2; corner++)
+      for (int r = 0; r < 16; r++)
+        for (int p = 0; p < 4; p++) {
+          size_t k = size_t(corner * 256 + r) * kPairs + size_t(corner * 64 + p);
+          if (src.pairs[k] != want && differ++ < 3)
+            fail("%s, cell row %d column %d, row %d pair %d: %08x, expected %08x from cell 0", src.label,
+                 corner * 16, corner * 16, r, p, src.pairs[k], want);
+        }
+  }
 }
 
 // ABORT AND FAR RESET

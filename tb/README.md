@@ -167,6 +167,44 @@ The S2 cases send the `SOFT_RESET` write with its last byte held back, release i
 
 The shadow counts `ord` only for DONE messages with `ok` and advances the epoch on a core reset, input loss, a DONE with `restart`, a DONE without `ok` and a far reset of the FIFO the manager receives on. A full job must find F-1 and F-2 with `seq` and `ord` one and two below F0, all three in the current epoch, and every word of the three slots as the capture words sent.
 
+## Compositor unit testbench
+
+`tb/unit/compose/run.sh` builds `compositor` under Verilator with a C++ harness (`tb_compose.cpp`, `compose_bench.h`) for each wrapper set and raster, and checks every frame against `vpu_ref::compose`. The harness drives the job pulses, the register bus, the video input and the frame writer's `out_ready`, and answers port 4 as the specification's bridge: commands wait in a 16-entry FIFO, a read is granted only when the 512-word read FIFO has room for its whole burst, and the words come back in command order after a random delay. Memory contents are those of the silicon models, so with `+verilator+rand+reset+2` an unloaded RAM word or a read that meets a write of its entry shows up as a random value.
+
+The default rasters are 64 x 16, 160 x 272 and 1280 x 8, each on both wrapper sets. The tall one is the smallest on which a window of 255 columns reaches cell address 4096 and on which a frame is longer than the 512-pair credit. The wide one has graphics rows of 320 words, which take two bursts. `COMPOSE_SIZES`, `COMPOSE_SEEDS`, `COMPOSE_SETS` and `CORE_DIR` select other rasters, seeds, wrapper sets or a copy of the RTL. The script prints one line per case, then `N passed, M failed`, and exits non-zero on a failed case, a failed build, a missing tool, a crash, a timeout or a run without its summary.
+
+Every output pair is checked against the model. A write to the palette, font or cell RAM or to a colour inside a job gives a window of pairs, from those admitted 40 clocks before the write to those admitted 3 clocks after it, inside which the frame must change once from the old contents to the new. Pairs outside the windows must match exactly. On every clock the pairs admitted and not yet taken by the frame writer must number at most 512, and no pair may leave between `job_abort` and the next `job_start`. The port 4 commands of a job must be the rows of its plane in order, split at 256-word blocks, and none may be taken after a far reset or a `job_abort` until the next `job_start`. Each case also prints a hash of its frames and one of the clocks of its handshakes, and the two wrapper sets must give the same of each.
+
+| Case | What it shows |
+|---|---|
+| register_reset_values | every register at its reset value of the interface document, `reg_read_hit` low and the value 0 at every other address |
+| register_write_read | writable bits of each register, data registers read as 0, address registers step and wrap at 256 and 4096 |
+| layers_loaded_while_disabled | palette, font and cells loaded with every layer off, then shown when the layers are enabled, twice |
+| blend_reset_passthrough | output equal to input with every register at reset, for random, ramp and 1 or 254 samples |
+| all_layers_on, keyer_alone, graphics_alone, characters_alone | random settings of every layer together and of each alone |
+| luma_key_band | bands with soft and hard edges, an empty band and gain 0, with keyed-out and kept pixels checked without the model |
+| chroma_key_radius | the specification's example (radius 400, gain 131): matte within 20 codes of the key, video beyond 30, and the extreme radius and gain |
+| video_alpha_limits | VIDEO_ALPHA 0 gives the matte everywhere and 255 the video |
+| matte_extremes | mattes, video, palette and colours with 0x00 and 0xFF samples, every output sample inside 1 to 254 |
+| gfx_palette_pair_rule | a pair with one transparent pixel keeps the visible pixel's chroma |
+| gfx_both_planes | plane 0 and plane 1 at three values of GFX_ALPHA |
+| gfx_plane_switch_midjob | plane switch, disable and enable written during a job take effect at the next job start |
+| layer_registers_at_job_start | keyer, matte, alpha and window registers written during a job act from the next one |
+| layer_ram_write_midframe | palette, font, cell and colour writes during a frame act at once |
+| palette_write_read_collision | every pixel uses one palette entry that is rewritten while pairs stream without a gap |
+| char_write_read_collision | the same for the font row of the one code in every cell, and for cells a few pairs behind admission |
+| char_window_edges | windows at each edge, partly and wholly past the frame, with no columns or rows, and an odd origin; pixels outside unchanged |
+| char_cell_wrap | cell 0 shown again at cell row 16, column 16 of a window 255 cells wide |
+| job_abort_midframe | aborts in mid-frame, right after `job_start`, before the last pair and with the output FIFO full, each followed by a clean frame |
+| far_reset_then_abort | port 4 closed and reopened with a far reset in mid-frame, then `job_abort` and a clean frame |
+| abort_during_close | `job_abort` while port 4 is closed, the far reset after it, then a clean frame |
+| backpressure_random | random stalls of the output, gaps on the input and the read FIFO, slow command acceptance |
+| output_fifo_credit | the output held off from `job_start`, so exactly 512 pairs are admitted, then long stalls with the input never pausing |
+| probes | `probe_admit`, `probe_gfx_cmd_taken`, `probe_fifo_data`, `probe_row` and `probe_in_window` against the harness, and `probe_video_alpha0` against the keyer arithmetic at a fixed delay |
+| wrapper_equivalence, wrapper_timing | hashes of frames and of handshake clocks equal on both wrapper sets, for each raster and seed |
+
+`char_cell_wrap` runs only on the tall raster and `output_fifo_credit` only where a frame is longer than 640 pairs, and the script fails if no raster ran them. Several checks follow the specification's arithmetic without the model (band edges, the radius example, the pair rule, VIDEO_ALPHA 0 and 255, the clamp, the window bounds and the cell wrap), and they are applied to the model's frame as well, so a failure names the side that departs from the specification.
+
 ## Full-size run
 
 `make full` builds the FPGA wrapper set at 1920 x 1080 in a 2200 x 1125 raster with INIT_CYCLES 13500, runs five 1080i60 field periods and reports the core's processed frames per second (from the job starts after the first), the output underflows and the capture overflows. The SDRAM models keep the 1054-clock refresh limit at full size, where bursts are 256 words long.
