@@ -289,6 +289,7 @@ class Bench {
     bool fired;
   };
   std::vector<Trigger> triggers;
+  std::function<void()> idle_bus;  // fills the bus while a job runs
 
   long in_flight = 0, max_in_flight = 0;
 
@@ -340,9 +341,9 @@ class Bench {
       case GFX_ALPHA: regs.gfx_alpha = value; break;
       case PALETTE_ADDRESS: palette_address = value; break;
       case PALETTE_DATA:
+        memory_change = memories.palette[palette_address] != data;
         memories.palette[palette_address] = data;
         palette_address = (palette_address + 1) & 0xFF;
-        memory_change = true;
         break;
       case CHAR_CONTROL: regs.char_control = value; break;
       case CHAR_ORIGIN: regs.char_origin = value; break;
@@ -350,24 +351,25 @@ class Bench {
       case CHAR_ALPHA: regs.char_alpha = value; break;
       case CELL_ADDRESS: cell_address = value; break;
       case CELL_DATA:
+        memory_change = memories.cells[cell_address] != (data & 0x1FFFF);
         memories.cells[cell_address] = data & 0x1FFFF;
         cell_address = (cell_address + 1) & 0xFFF;
-        memory_change = true;
         break;
       case FONT_ADDRESS: font_address = value; break;
       case FONT_DATA:
+        memory_change = memories.font[font_address] != uint8_t(data);
         memories.font[font_address] = uint8_t(data);
         font_address = (font_address + 1) & 0xFFF;
-        memory_change = true;
         break;
       default:
         if (addr >= CHAR_COLOUR && addr < CHAR_COLOUR + 16) {
+          memory_change = regs.char_colour[addr - CHAR_COLOUR] != value;
           regs.char_colour[addr - CHAR_COLOUR] = value;
-          memory_change = true;
         }
         break;
     }
-    // RAMs and colours act at once, so a write inside a job opens a new version
+    // RAMs and colours act at once, so a write inside a job that changes
+    // one opens a new version
     if (memory_change && job && !job->done && !job->aborted) {
       Version v = job->versions.back();
       v.edge = now;
@@ -385,6 +387,8 @@ class Bench {
   // ONE CORE CLOCK
 
   void tick() {
+    if (bus.empty() && idle_bus && job && !job->done && !job->aborted) idle_bus();
+
     // drive
     bool bus_op = !bus.empty();
     BusOp op = bus_op ? bus.front() : BusOp{false, 0, 0};
@@ -825,6 +829,7 @@ class Bench {
     bus.clear();
     job.reset();
     triggers.clear();
+    idle_bus = nullptr;
     feeding = false;
     offering = false;
     source.clear();

@@ -4,6 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${COMPOSE_UNIT_BUILD:-$root/build/compose/unit}
 core=${CORE_DIR:-$root/rtl/core}
+wraps=${WRAP_ROOT:-$root/rtl/wrap}
 sizes=${COMPOSE_SIZES:-"64x16 160x272 1280x8"}
 seeds=${COMPOSE_SEEDS:-1}
 sets=${COMPOSE_SETS:-"silicon fpga"}
@@ -51,7 +52,7 @@ build_one() {
     -Wno-fatal -Wno-lint -Wno-style --top-module compositor -GH_ACTIVE="$h" -GV_ACTIVE="$v" \
     --Mdir "$dir/obj" -o tb_compose \
     -CFLAGS "-O1 -std=c++17 -I$root/ref -DH_ACTIVE=$h -DV_ACTIVE=$v" \
-    "$root"/rtl/wrap/"$set"/*.sv "$core"/*.sv \
+    "$wraps"/"$set"/*.sv "$core"/*.sv \
     "$root/tb/unit/compose/tb_compose.cpp" "$ref_build/libvpu_ref.a" > "$dir/build.log" 2>&1
   echo $? > "$dir/build.status"
 }

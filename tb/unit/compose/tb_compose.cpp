@@ -665,8 +665,11 @@ void palette_write_read_collision(Bench& tb, Random& random) {
   }
 }
 
-// The same for the font row of the one code in every cell, and for single
-// cells a few pairs behind the one being admitted.
+// Every cell holds one code, and the font row of that code for the row being
+// admitted is written again with its own value on every free bus clock, so
+// reads meet writes of their entry whatever the pipeline delay. A one-column
+// window does the same for the cell of each cell row. Spaced writes with new
+// values run beside them.
 void char_write_read_collision(Bench& tb, Random& random) {
   tb.reset();
   const int code = 0x77;
@@ -679,30 +682,41 @@ void char_write_read_collision(Bench& tb, Random& random) {
 
   LayerSettings s;
   s.char_control = 1;
-  s.char_size = 0x00FF00FF;
   s.char_alpha = 0xFFFF;
   random.colours(s.char_colour);
-  tb.load_settings(s);
   int writes = std::min(8, std::max(3, kFramePairs / 100));
   for (int frame = 0; frame < 2; frame++) {
+    s.char_size = frame == 0 ? 0x00FF00FF : 0x00FF0001;
+    tb.load_settings(s);
     tb.start_job(random.video(), 1);
+    tb.idle_bus = [&tb, frame] {
+      long row = long(tb.job->admit_edge.size()) / kPairs;
+      if (frame == 0) {
+        uint32_t address = uint32_t(code) << 4 | uint32_t(row & 15);
+        tb.write(FONT_ADDRESS, address);
+        tb.write(FONT_DATA, tb.memories.font[address]);
+      } else {
+        uint32_t address = uint32_t(row >> 4);
+        tb.write(CELL_ADDRESS, address);
+        tb.write(CELL_DATA, tb.memories.cells[address]);
+      }
+    };
     for (int n = 0; n < writes; n++) {
       long at = long(kFramePairs) * (n + 1) / (writes + 1);
       uint32_t value = random.word();
-      int behind = 4 * (n % 5);
-      tb.at_pair(at, [&tb, frame, value, at, behind] {
+      tb.at_pair(at, [&tb, frame, value, at] {
         int row = int(at / kPairs);
         if (frame == 0) {
           tb.write(FONT_ADDRESS, uint32_t(code) << 4 | uint32_t(row & 15));
           tb.write(FONT_DATA, value);
         } else {
-          long target = std::max(0L, at + 2 - behind);
-          tb.write(CELL_ADDRESS, uint32_t((int(target / kPairs) >> 4) * 255 + int(target % kPairs) / 4));
+          tb.write(CELL_ADDRESS, uint32_t(row >> 4));
           tb.write(CELL_DATA, (value & 0x1FF00u) | code);
         }
       });
     }
     tb.finish();
+    tb.idle_bus = nullptr;
   }
 }
 
@@ -923,10 +937,22 @@ void probes(Bench& tb, Random& random) {
   if (!ran) return;
   const Job& j = *tb.job;
 
-  CHECK(tb.probe_admit_edges == tb.in_edges, "probe_admit pulses %zu times, pairs admitted %zu, or on other clocks",
+  // A probe may come from a flop, so it can follow its event by one clock
+  auto delay_of = [](const std::vector<long>& probe, const std::vector<long>& event) {
+    for (long delay = 0; delay <= 1; delay++) {
+      bool same = probe.size() == event.size();
+      for (size_t i = 0; i < event.size() && same; i++) same = probe[i] == event[i] + delay;
+      if (same) return int(delay);
+    }
+    return -1;
+  };
+  int admit_delay = delay_of(tb.probe_admit_edges, tb.in_edges);
+  int command_delay = delay_of(tb.probe_command_edges, tb.command_edges);
+  CHECK(admit_delay >= 0, "probe_admit pulses %zu times for %zu pairs admitted, or not on their clocks",
         tb.probe_admit_edges.size(), tb.in_edges.size());
-  CHECK(tb.probe_command_edges == tb.command_edges, "probe_gfx_cmd_taken on %zu clocks, commands taken on %zu",
+  CHECK(command_delay >= 0, "probe_gfx_cmd_taken on %zu clocks for %zu commands taken, or not on their clocks",
         tb.probe_command_edges.size(), tb.command_edges.size());
+  CHECK(!tb.command_edges.empty(), "no port 4 command in the probe frame");
   CHECK(tb.probe_fifo_pairs == j.out, "probe_fifo_data carries %zu pairs that differ from the output",
         tb.probe_fifo_pairs.size());
   int differ = 0;
@@ -943,7 +969,7 @@ void probes(Bench& tb, Random& random) {
   for (auto& sample : tb.probe_alpha0)
     if (sample.first < long(alpha_by_edge.size())) alpha_by_edge[size_t(sample.first)] = sample.second;
   int found = -1;
-  for (int offset = 10; offset <= 20 && found < 0; offset++) {
+  for (int offset = 14; offset <= 15 && found < 0; offset++) {
     bool all = true;
     for (size_t k = 0; k < j.admit_edge.size() && all; k++) {
       long edge = j.admit_edge[k] + offset;
@@ -953,7 +979,8 @@ void probes(Bench& tb, Random& random) {
     if (all) found = offset;
   }
   CHECK(found >= 0, "probe_video_alpha0 does not follow av_0 of the admitted pairs at any fixed delay");
-  if (found >= 0) std::printf("  [probes] av_0 shows %d clocks after admission\n", found);
+  std::printf("  [probes] probe_admit %d, probe_gfx_cmd_taken %d and probe_video_alpha0 %d clocks after their events\n",
+              admit_delay, command_delay, found);
 }
 
 // CASE LIST
@@ -969,8 +996,11 @@ struct Case {
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   uint32_t seed = 1;
-  for (int i = 1; i < argc; i++)
+  std::string only;  // +case=NAME runs one case, for debugging
+  for (int i = 1; i < argc; i++) {
     if (std::strncmp(argv[i], "+seed=", 6) == 0) seed = uint32_t(std::strtoul(argv[i] + 6, nullptr, 10));
+    if (std::strncmp(argv[i], "+case=", 6) == 0) only = argv[i] + 6;
+  }
 
   const bool credit_binds = kFramePairs > kCredit + kCredit / 4;
   const bool wrap_reachable = V_ACTIVE >= 17 * 16 && H_ACTIVE >= 17 * 8;
@@ -1009,7 +1039,7 @@ int main(int argc, char** argv) {
   tb.reset();
   int passed = 0, failed = 0;
   for (const Case& c : cases) {
-    if (!c.applies) continue;
+    if (!c.applies || (!only.empty() && only != c.name)) continue;
     results().push_back({c.name});
     tb.data_hash = tb.timing_hash = 0xCBF29CE484222325ull;
     c.body(tb, random);
