@@ -449,6 +449,13 @@ class Bench {
     bool probe_command = top->probe_gfx_cmd_taken;
     uint8_t probe_alpha = top->probe_video_alpha0;
 
+    // nothing is accepted or offered while the unit is in reset
+    if (!top->rst_n) {
+      CHECK(!top->in_ready && !top->out_valid && !top->gfx_cmd_valid,
+            "in reset at clock %ld: in_ready %d, out_valid %d, gfx_cmd_valid %d", now, top->in_ready, top->out_valid,
+            top->gfx_cmd_valid);
+    }
+
     top->clk = 1;
     top->eval();
     now++;
@@ -824,25 +831,34 @@ class Bench {
 
   // RESET
 
-  void reset() {
+  // Core reset for the given clocks, in the middle of whatever runs. The
+  // input keeps offering pairs and the output stays ready meanwhile.
+  void hold_reset(int clocks) {
     top->rst_n = 0;
     bus.clear();
     job.reset();
     triggers.clear();
     idle_bus = nullptr;
-    feeding = false;
-    offering = false;
-    source.clear();
     start_pending = abort_pending = false;
     after_abort = after_far_reset = false;
     in_flight = max_in_flight = 0;
     port = Port();
-    port.close(now, 6, false);
+    port.close(now, clocks + 2, false);
     out_hold_until = 0;
     out_stall_left = 0;
-    run(4);
+    source.assign(64, 0x80808080u);
+    feeding = true;
+    feed_from = 0;
+    run(clocks);
+    feeding = false;
+    offering = false;
+    source.clear();
     top->rst_n = 1;
     shadow_reset();
+  }
+
+  void reset() {
+    hold_reset(4);
     run(4);
   }
 

@@ -877,6 +877,33 @@ void abort_during_close(Bench& tb, Random& random) {
   tb.run_frame(random.video());
 }
 
+// A core reset in mid-frame with reads outstanding, a register access on the
+// first clocks after the release, and a clean frame from the RAM contents
+// loaded before the reset, which no reset clears.
+void core_reset_midframe(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  tb.port.latency_min = 20;
+  tb.port.latency_max = 80;
+  tb.load_settings(random.settings(true, true, true));
+  for (int round = 0; round < 2; round++) {
+    tb.start_job(random.video());
+    long limit = tb.now + 40L * kFramePairs;
+    while (long(tb.job->admit_edge.size()) < kFramePairs / 3 + round && tb.now < limit) tb.tick();
+    tb.hold_reset(3 + round);
+
+    bool hit = false;
+    uint32_t value = tb.read(CHAR_ALPHA, hit);
+    CHECK(hit && value == 0xFF00, "CHAR_ALPHA reads %08x on the first clock after reset", value);
+    tb.write(KEY_CONTROL, 3);
+    value = tb.read(KEY_CONTROL, hit);
+    CHECK(value == 3, "KEY_CONTROL written on the second clock after reset reads %08x", value);
+
+    tb.load_settings(random.settings(true, true, true));
+    tb.run_frame(random.video());
+  }
+}
+
 // BACK-PRESSURE AND CREDIT
 
 void backpressure_random(Bench& tb, Random& random) {
@@ -1029,6 +1056,7 @@ int main(int argc, char** argv) {
       {"job_abort_midframe", job_abort_midframe, true},
       {"far_reset_then_abort", far_reset_then_abort, true},
       {"abort_during_close", abort_during_close, true},
+      {"core_reset_midframe", core_reset_midframe, true},
       {"backpressure_random", backpressure_random, true},
       {"output_fifo_credit", output_fifo_credit, credit_binds},
       {"probes", probes, true},
@@ -1036,8 +1064,11 @@ int main(int argc, char** argv) {
 
   Bench tb(seed);
   Random random(seed * 7919u + 17u);
-  tb.reset();
   int passed = 0, failed = 0;
+  results().push_back({"power_up_reset"});
+  tb.reset();
+  std::printf("%s power_up_reset\n", results().back().failures ? "FAIL" : "PASS");
+  (results().back().failures ? failed : passed)++;
   for (const Case& c : cases) {
     if (!c.applies || (!only.empty() && only != c.name)) continue;
     results().push_back({c.name});

@@ -177,6 +177,7 @@ Every output pair is checked against the model. A write to the palette, font or 
 
 | Case | What it shows |
 |---|---|
+| power_up_reset | nothing accepted or offered while the reset is held |
 | register_reset_values | every register at its reset value of the interface document, `reg_read_hit` low and the value 0 at every other address |
 | register_write_read | writable bits of each register, data registers read as 0, address registers step and wrap at 256 and 4096 |
 | layers_loaded_while_disabled | palette, font and cells loaded with every layer off, then shown when the layers are enabled, twice |
@@ -191,8 +192,8 @@ Every output pair is checked against the model. A write to the palette, font or 
 | gfx_plane_switch_midjob | plane switch, disable and enable written during a job take effect at the next job start |
 | layer_registers_at_job_start | keyer, matte, alpha and window registers written during a job act from the next one |
 | layer_ram_write_midframe | palette, font, cell and colour writes during a frame act at once |
-| palette_write_read_collision | every pixel uses one palette entry that is rewritten while pairs stream without a gap |
-| char_write_read_collision | the same for the font row of the one code in every cell, and for cells a few pairs behind admission |
+| palette_write_read_collision | every pixel uses one palette entry, rewritten several times while pairs stream without a gap |
+| char_write_read_collision | the font row of the one code in every cell, and the cell of a one-column window, rewritten with their own values on every free bus clock beside spaced writes of new values |
 | char_window_edges | windows at each edge, partly and wholly past the frame, with no columns or rows, and an odd origin; pixels outside unchanged |
 | char_cell_wrap | cell 0 shown again at cell row 16, column 16 of a window 255 cells wide |
 | job_abort_midframe | aborts in mid-frame, right after `job_start`, before the last pair and with the output FIFO full, each followed by a clean frame |
@@ -200,7 +201,8 @@ Every output pair is checked against the model. A write to the palette, font or 
 | abort_during_close | `job_abort` while port 4 is closed, the far reset after it, then a clean frame |
 | backpressure_random | random stalls of the output, gaps on the input and the read FIFO, slow command acceptance |
 | output_fifo_credit | the output held off from `job_start`, so exactly 512 pairs are admitted, then long stalls with the input never pausing |
-| probes | `probe_admit`, `probe_gfx_cmd_taken`, `probe_fifo_data`, `probe_row` and `probe_in_window` against the harness, and `probe_video_alpha0` against the keyer arithmetic at a fixed delay |
+| core_reset_midframe | a core reset with reads outstanding, nothing accepted or offered during it, a register read and write on the first clocks after it, then a clean frame |
+| probes | `probe_admit`, `probe_gfx_cmd_taken`, `probe_fifo_data`, `probe_row` and `probe_in_window` against the harness, and `probe_video_alpha0` against the keyer arithmetic. A probe may lag its event by one clock, and av_0 must show 14 or 15 clocks after admission |
 | wrapper_equivalence, wrapper_timing | hashes of frames and of handshake clocks equal on both wrapper sets, for each raster and seed |
 
 `char_cell_wrap` runs only on the tall raster and `output_fifo_credit` only where a frame is longer than 640 pairs, and the script fails if no raster ran them. Several checks follow the specification's arithmetic without the model (band edges, the radius example, the pair rule, VIDEO_ALPHA 0 and 255, the clamp, the window bounds and the cell wrap), and they are applied to the model's frame as well, so a failure names the side that departs from the specification.
