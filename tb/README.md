@@ -215,7 +215,7 @@ On the compositor of commit 7da3060, with the reference model's `compose` of 334
 
 At the smaller rasters every command of the frame has been taken before the port closes, so the case cannot see it there. The collision cases were run once with a silicon RAM model that counts a read and a write of one address on one edge. At 64 x 16 they gave 10 collisions on each palette copy, 126 on the font RAM and 41 on the cell RAM, and a model that also corrupts the stored word on a collision made both cases fail.
 
-Each check was also seen to fail on a bad input. A stand-in compositor with planted faults (a wrong reset value, an extra address hit, a palette address of nine bits, a credit of 513, an abort that keeps its FIFO or its fetch, a far reset that keeps fetching, one extra row fetched, a probe two clocks late, a flipped output bit, a gated flop without its enable, a gated flop that throttles the input) failed the matching check each time, and the last two failed `wrapper_equivalence` and `wrapper_timing` alone. Palette writes dropped while the plane was off failed `layers_loaded_while_disabled` on both wrapper sets. A missing tool, a missing `compositor.sv`, a syntax error and a `$fatal` in mid-run each gave a failure and a non-zero exit.
+Each check was also seen to fail on a bad input. A stand-in compositor with planted faults (a wrong reset value, an extra address hit, a palette address of nine bits, a credit of 513, an abort that keeps its FIFO or its fetch, a far reset that keeps fetching, one extra row fetched, a probe two clocks late, a flipped output bit, a gated flop without its enable, a gated flop that throttles the input) failed the matching check each time. The gated flop without its enable failed `wrapper_equivalence`, and the one that throttles the input failed `wrapper_timing` while the two sets' frames stayed equal. Palette writes dropped while the plane was off failed `layers_loaded_while_disabled` on both wrapper sets. A missing tool, a missing `compositor.sv`, a syntax error and a `$fatal` in mid-run each gave a failure and a non-zero exit.
 
 ## Full-size run
 
