@@ -31,7 +31,9 @@ done
 mkdir -p "$out"
 
 # REFERENCE MODEL
-ref_build=$root/build/ref
+# The library is built in the suite's own folder, so a parallel make of the
+# model's tests never writes the same objects.
+ref_build=$out/ref
 if ! make -s -C "$root/ref" BUILD="$ref_build" "$ref_build/libvpu_ref.a" > "$out/ref.log" 2>&1; then
   tail -20 "$out/ref.log"
   fail "reference model does not build"
