@@ -78,11 +78,14 @@ module gfx_layer #(
   assign row_end    = 32'(cmd_len) == 32'(row_left);
   assign last_row   = fetch_row == 11'(V_ACTIVE - 1);
 
+  // A far reset ends the fetch of the job in progress, which the job
+  // sequencer abandons. The job_on term keeps the fetch idle when test_en
+  // holds the gate open with the plane off.
   always_ff @(posedge gfx_clk or negedge rst_n)
     if (!rst_n) cmd_valid <= 1'b0;
     else if (gfx_enable) begin
-      if (job_abort) cmd_valid <= 1'b0;
-      else if (job_begin) cmd_valid <= 1'b1;
+      if (job_abort || far_reset) cmd_valid <= 1'b0;
+      else if (job_begin) cmd_valid <= job_on;
       else if (accept && row_end && last_row) cmd_valid <= 1'b0;
     end
 
