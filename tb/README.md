@@ -207,13 +207,13 @@ Every output pair is checked against the model. A write to the palette, font or 
 
 `char_cell_wrap` runs only on the tall raster and `output_fifo_credit` only where a frame is longer than 640 pairs, and the script fails if no raster ran them. Several checks follow the specification's arithmetic without the model (band edges, the radius example, the pair rule, VIDEO_ALPHA 0 and 255, the clamp, the window bounds and the cell wrap), and they are applied to the model's frame as well, so a failure names the side that departs from the specification.
 
-On the compositor of commit 7da3060, with the reference model's `compose` of 334821c, `make unit-compose` gave 172 passed and 2 failed in 66 s on three cores, and seeds 2 to 6 gave the same. Both failures are `far_reset_then_abort` at 160 x 272 on the two wrapper sets, where the graphics fetch carries on with the rows of the abandoned frame as soon as port 4 reopens:
+On the compositor of commit 7da3060, with the reference model's `compose` of 334821c, `make unit-compose` gave 172 passed and 2 failed in 66 s on three cores. Both failures were `far_reset_then_abort` at 160 x 272 on the two wrapper sets, where the graphics fetch carried on with the rows of the abandoned frame as soon as port 4 reopened:
 
 ```
 [far_reset_then_abort] port 4 command 04c840+40 at clock 2060519 after a far reset, before the next job_start
 ```
 
-At the smaller rasters every command of the frame has been taken before the port closes, so the case cannot see it there. The collision cases were run once with a silicon RAM model that counts a read and a write of one address on one edge. At 64 x 16 they gave 10 collisions on each palette copy, 126 on the font RAM and 41 on the cell RAM, and a model that also corrupts the stored word on a collision made both cases fail.
+At the smaller rasters every command of the frame has been taken before the port closes, so the case cannot see it there. With the fetch stopped at the far reset (ee15639) the suite gives 174 passed and 0 failed in 62 s, and seeds 2 to 6 give 870 passed and 0 failed. The collision cases were run once with a silicon RAM model that counts a read and a write of one address on one edge. At 64 x 16 they gave 10 collisions on each palette copy, 126 on the font RAM and 41 on the cell RAM, and a model that also corrupts the stored word on a collision made both cases fail.
 
 Each check was also seen to fail on a bad input. A stand-in compositor with planted faults (a wrong reset value, an extra address hit, a palette address of nine bits, a credit of 513, an abort that keeps its FIFO or its fetch, a far reset that keeps fetching, one extra row fetched, a probe two clocks late, a flipped output bit, a gated flop without its enable, a gated flop that throttles the input) failed the matching check each time. The gated flop without its enable failed `wrapper_equivalence`, and the one that throttles the input failed `wrapper_timing` while the two sets' frames stayed equal. Palette writes dropped while the plane was off failed `layers_loaded_while_disabled` on both wrapper sets. A missing tool, a missing `compositor.sv`, a syntax error and a `$fatal` in mid-run each gave a failure and a non-zero exit.
 
