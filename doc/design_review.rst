@@ -105,8 +105,11 @@ First reading
      - medium
      - Trace control and status take the power-on reset only, and a unit is
        forced to stopped when its domain is reset.
-     - open (trace units not built), planned as ``trace_capture_survives_loss``
-       and ``trace_stop_on_domain_reset``
+     - open. The unit suite cases ``clock_stop_during_capture``,
+       ``clock_return_in_reset`` and ``domain_reset_during_capture`` exercise
+       the fix on one unit, and the first two do not pass yet. The top-level
+       cases ``trace_capture_survives_loss`` and ``trace_stop_on_domain_reset``
+       are planned.
    * - R14
      - The loss hold, soft resets and PLL locks cross domains but are not in
        the crossing table.

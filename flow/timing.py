@@ -18,6 +18,10 @@ DOMAINS = {
 
 MAX_SOURCES = 32
 
+# Names that synthesis makes up from a neighbouring cell and pin. They can
+# belong to another instance, so a register's own name is preferred.
+MADE_UP_NAME = re.compile(r"_(TRELLIS_FF|TRELLIS_COMB|LUT4|CCU2C|DP16KD|MULT18X18D|PFUMX|L6MUX21)_")
+
 
 def source_module(source):
     """Module named by the first project file in a Yosys src attribute."""
@@ -103,7 +107,7 @@ class Identity:
                     for hidden, net in self.netlist.names.get(bit, []):
                         if not hidden and "." in net:
                             names.add(net)
-            candidates[name] = (module, sorted(names))
+            candidates[name] = (module, sorted(names, key=lambda net: (bool(MADE_UP_NAME.search(net)), net)))
         # The register listing taken right after elaboration names the module of
         # every instance that holds a register, through the source file of its
         # always block (one module a file).
@@ -123,7 +127,7 @@ class Identity:
                     chosen = net
                     break
             if chosen is None and names:
-                chosen = min(names, key=lambda n: (n.count("."), n))
+                chosen = min(names, key=lambda n: (bool(MADE_UP_NAME.search(n)), n.count("."), n))
             instance, _, variable = (chosen or name).rpartition(".")
             if module == "?":
                 module = known.get(instance, "?")
