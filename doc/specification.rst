@@ -1482,7 +1482,11 @@ All                                     74   118    31    82
 
 The built units use 32 EBR and 8 MULT18X18D in the full-size run
 (``runs/2026-12-21-fullsize``), and the deinterlacer alone 18 EBR and 8
-MULT18X18D (``runs/2026-12-21-ooc``). The real-time FIFOs of ports A0 and B0
+MULT18X18D (``runs/2026-12-21-ooc``). The trace units add 28 EBR in a
+seed-1 route of the whole design, eight for each unit except the core's.
+Its compositor and I2C bits are still tied to zero, so synthesis removes the
+four blocks that hold only tied bits (71:45 and 17:9). They return once the
+compositor and the I2C master drive them. The real-time FIFOs of ports A0 and B0
 are counted with their clients, the port A4 read FIFO with the graphics
 plane, which uses it as its line buffer, and every other port FIFO with the
 controllers, at whose end of the crossing it sits. The

@@ -148,7 +148,7 @@ module trace_recorder (
                            & armed_mask[g*GROUP_BITS +: GROUP_BITS]) == '0;
     end
 
-  // Cleared while the gate is off, so it takes the asynchronous reset.
+  // The power-on reset arrives while the gate is off, so it is asynchronous
   always_ff @(posedge gated_clk or negedge por_rst_n)
     if (!por_rst_n)                write_address <= '0;
     else if (gated_en && fill[1])  write_address <= write_address + 1'b1;
