@@ -22,6 +22,7 @@ module tb_capture_rx;
   logic        presence_toggle;
   logic        locked, last_parity, last_progressive;
   logic        ev_fields, ev_trs_errors, ev_line_errors, ev_field_errors, ev_overflows;
+  logic [3:0]  probe_trs;
 
   always #6.734 clk = ~clk;
 

@@ -41,6 +41,8 @@ module tb_field_writer #(
   logic        msg_in_r_open = 1'b1;
   logic        msg_in_r_far_reset = 1'b0;
   logic        ev_fw_fields, ev_fw_dropped;
+  logic [2:0]  probe_slot;
+  logic        probe_have_slot;
 
   always #3.704 clk = ~clk;
 

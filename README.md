@@ -69,6 +69,8 @@ before the write FIFO's head-fetch change are kept in
 | Top-level testbench, both wrapper sets, short frames | 167 passed, 0 failed | yes | `make test` in CI on 3fafbab |
 | Wrapper sets give bit-identical output | equal hashes over 60 frames, divider in both phases | yes | `wrapper_equivalence_phase0`, `_phase1` |
 | Unit suites | infra 161, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` in CI on 3fafbab |
+| Unit suites with the trace units | infra 167, memory 72, capture 227, output 22, ownership 12 passing, trace 92 passed and 8 failed (see known issues); deinterlacer and I2C suites not run | no | `make unit-<name>` on the trace branch after the merge of the suites |
+| Top-level testbench with the trace units | 167 passed, 0 failed | yes | `make tb-test` on 10c03cd |
 | Reference model | 34 passed, 0 failed | yes | `make -C ref test` in CI on 3fafbab |
 | Unit suites on every raster and seed | deinterlacer 318 passed over five rasters (32 x 8 to 1920 x 16) and three seeds, other suites as in CI | yes | `make unit-full` on a fresh clone of 19ab34d, with the 64 x 16 raster run again alone after its build was interrupted. The deinterlacer suite's sources have not changed since |
 | Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` in CI on 3fafbab |
@@ -79,9 +81,11 @@ before the write FIFO's head-fetch change are kept in
 | Host 60 MHz | 91.8 to 102.9 MHz, four seeds | yes | same |
 | Hold on every clock | worst 0.201 ns, four seeds | yes, without clock skew | same |
 | Every crossing synchronized and bounded | 154 crossings, 0 failures, four seeds | yes | same |
+| Every crossing with the trace units | 193 crossings, 0 failures, with the trace request, record and ring rows and every dual-clock block RAM listed | yes, seed 1 only | `make synth route checks SEED=1` on ad03e6b, check as of 437b6a0 |
 | Bitstream | packed on all four seeds | yes | same |
 | Every port on its pin and I/O standard | 174 of 205 pins, `check_constraints` passes | yes | `make checks` |
 | Units out of context, a third above their clock | all six units met, the field writer group at 183.4 to 184.5 MHz against 180 | yes | `make ooc` on 3fafbab, `runs/2026-12-21-ooc` |
+| Trace unit out of context, at each probed domain's target beside the 80 MHz host | probed clock 244.6 MHz (targets 99, 180, 72, 99), host 229.7 MHz, the same placement in all four runs, 470 LUT, 765 FF, 8 DP16KD | yes | `make ooc-trace` on 10c03cd |
 | Core at least 20 frames a second, 1080i60 | 47.98 frames/s over one second | yes | `runs/2026-12-21-sim-full`, repeated on 3fafbab |
 | Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
 | Line coverage of the RTL by the testbench, 90 % | 95.2 % (2009 of 2111 lines) | yes | `tb/coverage/run.sh` on a fresh clone of 3fafbab |
@@ -89,6 +93,7 @@ before the write FIFO's head-fetch change are kept in
 | Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases | yes | `tb/xcheck/run.sh` on a fresh clone of 3fafbab |
 | Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model`, repeated with `make model` on a fresh clone of 88ed539 |
 | Resources of the main path | 16,209 LUT4 and carry halves, 13,496 FF, 32 DP16KD, 8 MULT18X18D, 2 PLL | | `runs/2026-12-21-fullsize-headfetch` |
+| Resources with the trace units | 18,544 TRELLIS_COMB, 16,549 FF, 60 DP16KD, 8 MULT18X18D, 2 PLL (nextpnr utilisation) | | seed-1 route of ad03e6b |
 
 ## Known issues
 
@@ -102,9 +107,13 @@ Not yet built:
   tied off. Their budgets (13,000 LUTs, 20 RAMs, 50 multipliers) are unused.
 - I2C master. Its pins are placed and released (`i2c_scl_oe`, `i2c_sda_oe`
   tied low).
-- The four trace units, so design review finding R13 has no covering test.
-  The host bridge answers the specified `TRACE_READ` opcode (0x05) with
-  BAD_OPCODE until they exist.
+- Top-level cases of the trace units (`trace_capture_survives_loss`,
+  `trace_stop_on_domain_reset`, `trace_read_not_stopped`,
+  `trace_pretrigger`). Design review finding R13 is exercised only by the
+  trace unit suite.
+- The core trace unit's compositor and I2C probe bits are tied to zero in
+  `vpu_top.sv` through named placeholders, so synthesis keeps only 4 of the
+  core ring's 8 blocks until they are driven.
 - The reference model stops at the deinterlacer output. The keyer and
   blender arithmetic of the specification is not in it yet. With every layer
   register at its reset value the specified blender passes the video
@@ -117,7 +126,24 @@ Not yet built:
   middle of the device instead of the floorplan of the architecture. Every
   clock meets without them.
 
+Failing tests:
+
+- Trace unit suite, 92 passed and 8 failed. `clock_stop_during_capture`
+  and `clock_return_in_reset` (four runs each) expect the one-clock sample
+  alignment that the specification gave before the recorder's second probe
+  register. The specification now states two clocks, and the suite has still
+  to follow it. The silicon runs of the first case also read an unknown word
+  at index 0, from the silicon RAM model's collision test while the probed
+  clock is stopped with its write enable high.
+
 Missed targets:
+
+- Memory clock with the trace units, seed 1 only: 131.8 MHz against 135 on
+  ad03e6b. The worst path is the memory register file's read multiplexer
+  (`regs_memory` behind `vpu_reg_slave`, 6.1 ns of 7.6 ns in routing), the
+  path that was already worst on seed 4 of
+  `runs/2026-12-21-fullsize-headfetch`. Capture reached 122.7, core
+  87.0, output 108.6 and host 83.7 MHz. The other seeds were not run.
 
 - 1080p30 relock. A complete frame cannot follow a clock return within two
   field periods at 30 frames a second. Capture writes again within two, and
@@ -167,6 +193,18 @@ Weaknesses:
   and read-multiplexer structure, and `vpu_top.sv` instantiates the port
   bridges of channels A and B in two near-identical loops. A shared module
   would serve both, and they are left as written.
+- The crossing check knows the trace payloads by their modules
+  (`trace_request`, `trace_record`) and a dual-clock block RAM by the module
+  that drives its read address, because synthesis renames most trace
+  registers. A register added to those modules would be trusted as payload.
+- A trace unit's acknowledge and levels share one synchronizer, and the host
+  relies on the acknowledge rising a probed clock after the levels. The skew
+  between those bits is not bounded by the crossing check.
+- Bits 52:50 and 29:28 of the memory probe word give the lowest port whose
+  burst is in progress, so a read burst whose data is still arriving hides a
+  higher port's burst on the bus.
+- The capture probe word takes `vin_data` straight from the input pins, one
+  more fabric load on each video input beside its capture register.
 - In the short-frame testbench with seeds 2 and 3, the USB model sees both
   sides drive the data pins for up to 21 ns before the first reset has taken
   effect. No case counts it.
