@@ -10,10 +10,13 @@ this note. The other three seeds and the bitstream were not run.
 The first route (RTL of 786da0f) gave 441 crossing errors. Synthesis keeps
 few names of the trace host's registers, and the check then found the held
 record and the request settings under names made up from neighbouring cells,
-some of them in other units. The settings and the record now sit in modules
-of their own (`trace_request`, `trace_record`), and the check knows them by
-module, as it knows the register slave. It also lists every block RAM whose
-ports sit in two domains, by the module that drives its read address.
+some of them in other units. Ten more came from the check itself, which took
+the read port of a block RAM to be the one whose data pins have loads, while
+a 36-bit FIFO block reads through both. It now takes the write port from the
+clock that launches the data pins. The settings and the record now sit in
+modules of their own (`trace_request`, `trace_record`), and the check knows
+them by module, as it knows the register slave. It also lists every block RAM
+whose ports sit in two domains, by the module that drives its read address.
 
 The second route (ad03e6b) left two errors, both on the triple-buffer FIFO:
 
