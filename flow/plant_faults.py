@@ -117,7 +117,7 @@ POOLS = {
     "crossings": (["rtl/wrap/fpga/vpu_sync.sv"], ["drop_sync_stage"], "check_crossings"),
     "blender": (["rtl/core/keyer_blender.sv"], ["invert_condition", "off_by_one", "swap_operands"],
                 "unit:compose"),
-    "trace": (["rtl/trace/*.sv"], ["invert_condition", "off_by_one", "swap_operands"], "unit:trace"),
+    "trace": (["rtl/trace/trace_recorder.sv"], ["invert_condition", "off_by_one", "swap_operands"], "unit:trace"),
     "i2c": (["rtl/core/i2c_master.sv"], ["invert_condition", "off_by_one", "swap_operands"], "unit:i2c"),
 }
 
