@@ -438,8 +438,8 @@ module core_ctrl #(
           if (msg_type == MSG_DONE) begin
             if (msg_restart || !msg_ok)
               for (int i = 0; i < 8; i++) slot_current[i] <= 1'b0;
-            // A change of format ends the history like a restart does
-            if (msg_restart || (msg_ok && done_seen_once && msg_progressive != done_progressive)) begin
+            // A new epoch or a change of format ends the history
+            if (msg_restart || !msg_ok || (done_seen_once && msg_progressive != done_progressive)) begin
               hist_valid <= '0;
               hist_armed <= 1'b0;
             end
