@@ -70,10 +70,12 @@ module deint_reader #(
     end
 
   // Both the command side and the data side walk the same sequence of lines,
-  // so read data is placed without a tag queue.
-  function automatic logic pick_ring0(input logic [LW-1:0] n0, input logic [LW-1:0] n1);
-    return (n0 < count0_q) &&
-           ((n1 >= count1_q) || ({1'b0, n0} <= {1'b0, n1} + (LW+1)'(lead_q)));
+  // so read data is placed without a tag queue. The job counts are arguments
+  // because Icarus does not re-evaluate a continuous assignment when a
+  // variable read inside its function changes.
+  function automatic logic pick_ring0(input logic [LW-1:0] n0, input logic [LW-1:0] n1,
+                                      input logic [LW-1:0] c0, input logic [LW-1:0] c1, input logic ahead);
+    return (n0 < c0) && ((n1 >= c1) || ({1'b0, n0} <= {1'b0, n1} + (LW+1)'(ahead)));
   endfunction
 
   // COMMANDS
@@ -85,7 +87,7 @@ module deint_reader #(
   logic           want0, want1, room0, room1, take;
   logic [8:0]     block_room;
 
-  assign want0 = pick_ring0(cmd_line0, cmd_line1);
+  assign want0 = pick_ring0(cmd_line0, cmd_line1, count0_q, count1_q, lead_q);
   assign want1 = !want0 && (cmd_line1 < count1_q);
   assign room0 = {1'b0, cmd_line0} < {1'b0, release0} + (LW+1)'(NBUF0);
   assign room1 = {1'b0, cmd_line1} < {1'b0, release1} + (LW+1)'(NBUF1);
@@ -139,7 +141,7 @@ module deint_reader #(
   logic [SW-1:0]  sink_word;
   logic           sink_ring0, sink_ring1, sink_take, sink_last;
 
-  assign sink_ring0 = pick_ring0(sink_line0, sink_line1);
+  assign sink_ring0 = pick_ring0(sink_line0, sink_line1, count0_q, count1_q, lead_q);
   assign sink_ring1 = !sink_ring0 && (sink_line1 < count1_q);
   assign sink_take  = rd_valid && (sink_ring0 || sink_ring1);
   assign sink_last  = sink_ring0 ? (sink_word == SW'(WORDS0 - 1)) : (sink_word == SW'(WORDS1 - 1));
