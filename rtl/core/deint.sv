@@ -399,8 +399,8 @@ module deint #(
   // group. The copies are kept apart in synthesis, and the wrapper's own
   // enable output is never registered again.
   logic       datapath_busy, arith_on, motion_on;
-  logic [3:0] arith_enable, gclk_arith, gen_arith;
-  logic [1:0] motion_enable, gclk_motion, gen_motion;
+  logic [3:0] arith_gate_en, gclk_arith, gen_arith;
+  logic [1:0] motion_gate_en, gclk_motion, gen_motion;
 
   assign datapath_busy = running && !(launch_done && out_reserved == '0);
   assign arith_on      = !job_abort && (job_start || pending || datapath_busy);
@@ -409,22 +409,22 @@ module deint #(
   for (genvar c = 0; c < 4; c++) begin : arith_gate
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) arith_enable[c] <= 1'b0;
-      else        arith_enable[c] <= arith_on;
+      if (!rst_n) arith_gate_en[c] <= 1'b0;
+      else        arith_gate_en[c] <= arith_on;
 
     vpu_clk_gate gate (
-      .clk, .en(arith_enable[c]), .test_en,
+      .clk, .en(arith_gate_en[c]), .test_en,
       .gclk(gclk_arith[c]), .gen(gen_arith[c]));
   end
 
   for (genvar c = 0; c < 2; c++) begin : motion_gate
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) motion_enable[c] <= 1'b0;
-      else        motion_enable[c] <= motion_on;
+      if (!rst_n) motion_gate_en[c] <= 1'b0;
+      else        motion_gate_en[c] <= motion_on;
 
     vpu_clk_gate gate (
-      .clk, .en(motion_enable[c]), .test_en,
+      .clk, .en(motion_gate_en[c]), .test_en,
       .gclk(gclk_motion[c]), .gen(gen_motion[c]));
   end
 
