@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
-# Builds the deinterlacer unit testbench for each raster size and runs every seed.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${DEINT_UNIT_BUILD:-$root/build/deint/unit}
-wrap=${WRAP_DIR:-$root/rtl/wrap/silicon}
 rtl=${DEINT_RTL:-$root/rtl/core}
 sizes=${DEINT_SIZES:-"32x8 48x8 64x16 640x6 1920x16"}
 seeds=${DEINT_SEEDS:-"1 2 3"}
+wraps=${WRAP_DIR:-"$root/rtl/wrap/silicon $root/rtl/wrap/fpga"}
+cases=${DEINT_CASES:-$root/tests/cases/deint_unit.txt}
 
 passed=0
 failed=0
@@ -17,44 +17,75 @@ fail() {
   failed=$((failed + 1))
 }
 
-for tool in verilator timeout make g++; do
+for tool in verilator timeout make g++ cmp; do
   command -v "$tool" >/dev/null || { echo "ERROR: $tool not found"; echo "0 passed, 1 failed"; exit 1; }
 done
-[ -f "$wrap/vpu_ram_dp.sv" ] || { echo "ERROR: $wrap/vpu_ram_dp.sv missing"; echo "0 passed, 1 failed"; exit 1; }
+[ -f "$cases" ] || { echo "ERROR: $cases missing"; echo "0 passed, 1 failed"; exit 1; }
+for wrap in $wraps; do
+  for file in vpu_ram_dp.sv vpu_clk_gate.sv; do
+    [ -f "$wrap/$file" ] || { echo "ERROR: $wrap/$file missing"; echo "0 passed, 1 failed"; exit 1; }
+  done
+done
 
 for size in $sizes; do
   h=${size%x*}
   v=${size#*x}
-  dir=$out/h${h}_v${v}
-  rm -rf "$dir/obj"
-  mkdir -p "$dir"
+  built=""
 
-  # Loops over whole test pictures stay rolled. Unrolled at the small rasters
-  # they made the 64 x 16 build take 18 minutes instead of 30 seconds.
-  if ! verilator --binary --timing -j 0 --unroll-count 8 -Wno-fatal -Wno-lint -Wno-style \
-      -GH_ACTIVE="$h" -GV_ACTIVE="$v" --top-module tb_deint -Mdir "$dir/obj" -o tb_deint \
-      "$wrap/vpu_ram_dp.sv" \
-      "$rtl"/deint_fifo.sv "$rtl"/deint_reader.sv \
-      "$rtl"/deint_arith.sv "$rtl"/deint.sv "$rtl"/frame_writer.sv \
-      "$root"/tb/unit/deint/tb_mem.sv "$root"/tb/unit/deint/tb_deint.sv > "$dir/build.log" 2>&1; then
-    tail -20 "$dir/build.log"
-    fail "build failed for ${h}x${v}"
-    continue
-  fi
+  for wrap in $wraps; do
+    set_name=$(basename "$wrap")
+    dir=$out/h${h}_v${v}/$set_name
+    rm -rf "$dir"
+    mkdir -p "$dir"
+
+    # Every loop stays rolled. Unrolled picture loops made the 64 x 16 build
+    # take 18 minutes, and the short loops of the model add a third to a build.
+    if ! verilator --binary --timing -j 3 --unroll-count 1 -Wno-fatal -Wno-lint -Wno-style \
+        -GH_ACTIVE="$h" -GV_ACTIVE="$v" --top-module tb_deint -Mdir "$dir/obj" -o tb_deint \
+        "$wrap/vpu_ram_dp.sv" "$wrap/vpu_clk_gate.sv" \
+        "$rtl"/deint_fifo.sv "$rtl"/deint_reader.sv \
+        "$rtl"/deint_arith.sv "$rtl"/deint.sv "$rtl"/frame_writer.sv \
+        "$root"/tb/unit/deint/tb_mem.sv "$root"/tb/unit/deint/tb_deint.sv > "$dir/build.log" 2>&1; then
+      tail -20 "$dir/build.log"
+      fail "build failed for ${h}x${v} on $set_name"
+      continue
+    fi
+    built="$built $set_name"
+  done
 
   for seed in $seeds; do
-    log=$dir/seed$seed.log
-    timeout 600 "$dir/obj/tb_deint" +seed="$seed" +verilator+seed+"$seed" > "$log" 2>&1
-    status=$?
-    p=$(grep -c '^PASS ' "$log")
-    f=$(grep -c '^FAIL ' "$log")
-    passed=$((passed + p))
-    failed=$((failed + f))
-    grep -E '^(FAIL|ERROR|  )' "$log" | head -20
-    echo "${h}x${v} seed $seed: $p passed, $f failed"
-    grep '^RATE ' "$log"
-    if [ $status -ne 0 ]; then fail "${h}x${v} seed $seed exited with status $status"; fi
-    if ! grep -q '^SUMMARY ' "$log"; then fail "${h}x${v} seed $seed stopped before its summary"; fi
+    for set_name in $built; do
+      dir=$out/h${h}_v${v}/$set_name
+      log=$dir/seed$seed.log
+      timeout 900 "$dir/obj/tb_deint" +seed="$seed" +verilator+seed+"$seed" +cases="$cases" > "$log" 2>&1
+      status=$?
+      p=$(grep -c '^PASS ' "$log")
+      f=$(grep -c '^FAIL ' "$log")
+      passed=$((passed + p))
+      failed=$((failed + f))
+      grep -E '^(FAIL|ERROR|  )' "$log" | head -20
+      echo "${h}x${v} $set_name seed $seed: $p passed, $f failed"
+      grep '^RATE ' "$log"
+      if [ $status -ne 0 ]; then fail "${h}x${v} $set_name seed $seed exited with status $status"; fi
+      if ! grep -q '^SUMMARY ' "$log"; then fail "${h}x${v} $set_name seed $seed stopped before its summary"; fi
+      grep -E '^(DIGEST|RATE|PASS|FAIL) ' "$log" > "$dir/seed$seed.digest"
+    done
+
+    # Both sets must give the same frames, history and clock counts.
+    set -- $built
+    if [ $# -eq 2 ]; then
+      first=$out/h${h}_v${v}/$1/seed$seed.digest
+      second=$out/h${h}_v${v}/$2/seed$seed.digest
+      jobs=$(grep -c '^DIGEST ' "$first")
+      if [ "$jobs" -gt 0 ] && cmp -s "$first" "$second"; then
+        echo "PASS ${h}x${v} seed $seed: $1 and $2 agree on $jobs jobs"
+        passed=$((passed + 1))
+      else
+        echo "FAIL ${h}x${v} seed $seed: $1 and $2 differ"
+        diff "$first" "$second" | head -6
+        failed=$((failed + 1))
+      fi
+    fi
   done
 done
 

@@ -167,6 +167,27 @@ The S2 cases send the `SOFT_RESET` write with its last byte held back, release i
 
 The shadow counts `ord` only for DONE messages with `ok` and advances the epoch on a core reset, input loss, a DONE with `restart`, a DONE without `ok` and a far reset of the FIFO the manager receives on. A full job must find F-1 and F-2 with `seq` and `ord` one and two below F0, all three in the current epoch, and every word of the three slots as the capture words sent.
 
+## Deinterlacer unit testbench
+
+`tb/unit/deint/run.sh` builds `deint` and `frame_writer` behind two behavioural memory channels (`tb_mem.sv`) for each raster in `DEINT_SIZES`, once with each wrapper set, and runs every seed in `DEINT_SEEDS` on both. Each job's frame buffer and history plane are compared word for word with a golden model written from the specification's deinterlacer arithmetic, one sample at a time. The job registers stay on the ports from `job_start` to the next start, `test_en` is tied low, and the memory windows refuse a read of an invalid history plane and any history access outside full jobs in adaptive or blend picture mode.
+
+The cases are the lines of `tests/cases/deint_unit.txt`, read at run time and run from one loop, because every task call is inlined and fifty calls of the job task made a 77 MB model. A line gives the job kind, DI_MODE, parity, history flag, the five registers, the picture, the F0 alignment, the history chain, the memory traffic and the rules the picture must reach. A `*` draws a value, the register limits more often than others. An unknown word or a line without its 17 fields fails the run.
+
+| Picture | Content |
+|---|---|
+| random | F-2 and F-1 within spreads of 0 to 128 codes of F0, changing every four pairs |
+| still | F-2 and F-1 within 3 codes of F0 |
+| diagonal | step edges moving 2d pixels a field line for direction d, chroma d pairs a line |
+| tie | periodic edges whose two best directions cost the same (-1 and 1, 1 and -2, -1 and 2, -2 and 2) |
+| lines | horizontal lines two field lines thick, flat for argument 1 |
+| thin | F-2 equal to F0, F-1 between its F0 neighbours except for thin bright lines |
+| comb | F-1 with the edges of F0 moved by six pixels, F-2 within 2 or 12 codes of F0 |
+| extreme | blocks of 0 against 255 |
+
+The model counts how often each rule of the arithmetic reaches the output: each direction and the filter, ties, range limits, the chroma rule on split pairs, directions at the line ends, the opposite-parity limit, coring, mid and full blend factors and decayed history. A case that names a rule fails if its picture did not reach it at that raster, so a case cannot pass without testing what it is named after.
+
+Every job prints a `DIGEST` line with a hash of its frame and history and its clock count. `run.sh` compares these lines, the rate lines and the case results of the two wrapper sets for each raster and seed, and reports the comparison as one more case. `WRAP_DIR` runs one set alone, `DEINT_RTL` and `DEINT_CASES` point the suite at other copies of the RTL and the case file, and `DEINT_UNIT_BUILD` moves its outputs.
+
 ## Full-size run
 
 `make full` builds the FPGA wrapper set at 1920 x 1080 in a 2200 x 1125 raster with INIT_CYCLES 13500, runs five 1080i60 field periods and reports the core's processed frames per second (from the job starts after the first), the output underflows and the capture overflows. The SDRAM models keep the 1054-clock refresh limit at full size, where bursts are 256 words long.
