@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import re
 import sys
 
 sys.dont_write_bytecode = True  # keep the source folder free of caches
@@ -52,6 +53,23 @@ def main():
             else:
                 errors.append(f"{name}.{pin} ({cell['type']}): clock driven by {kind} {source}")
 
+    # CLOCK-GATE ENABLES
+    # The FPGA gate wrapper hands its enable register straight to the clock
+    # enables. A register loaded from that enable would open the gated flops
+    # one clock after the silicon gate, so no flop may take it as its data.
+    enables = set()
+    for bit, names in netlist.names.items():
+        driver = netlist.driver.get(bit)
+        if driver and driver[0] != "port" and netlist.cells[driver[0]]["type"] == "TRELLIS_FF" \
+                and any(re.search(r"gate_en$", name.rpartition(".")[2]) for _, name in names):
+            enables.add(bit)
+    if not enables:
+        errors.append("no clock-gate enable register (a name with gate_en) in the netlist")
+    for bit in sorted(enables):
+        for cell_name, pin in netlist.sinks.get(bit, []):
+            if netlist.cells[cell_name]["type"] == "TRELLIS_FF" and pin == "DI":
+                errors.append(f"{cell_name}: registered copy of the gate enable {netlist.net_name(bit)}")
+
     # REPORT
     if clocked == 0:
         errors.append("no clocked cell found in the netlist")
@@ -60,8 +78,8 @@ def main():
     if errors:
         for error in errors[:50]:
             print(f"{TOOL}: {error}", file=sys.stderr)
-        fail(TOOL, f"{len(errors)} clock pins not driven from a PLL output or clock pin")
-    print(f"{TOOL}: PASS, {clocked} clock pins traced")
+        fail(TOOL, f"{len(errors)} faults in clock pins or gate enables")
+    print(f"{TOOL}: PASS, {clocked} clock pins traced, {len(enables)} gate enable registers")
 
 
 if __name__ == "__main__":

@@ -8,7 +8,7 @@ from netlist import CheckError, fail, read_lpf
 from timing import DOMAINS, Identity, TimingGraph
 
 TOOL = "report_gates"
-ENABLE = r"gate_en"
+ENABLE = r"gate_en(\[\d+\])?$"
 
 
 def main():
