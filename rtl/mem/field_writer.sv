@@ -101,16 +101,19 @@ module field_writer #(
   // Everything the push decision needs is held in flops and prepared one
   // clock ahead, so no adder lies between these flops and the FIFO pops.
   logic [11:0]           line;
-  logic                  lines_full;     // line == LINES_MAX
+  logic                  line_last;      // line == LINES_MAX - 1
+  logic                  lines_full;     // every line of the slot written
   logic [23:0]           line_base;
   logic [23:0]           burst_addr;     // first word of the current burst
   logic [BLOCK_BITS-1:0] burst_block;    // 256-word block of the line
   logic                  block_last;     // burst_block is the last block of the line
   logic [8:0]            burst_len;
-  logic [8:0]            burst_count;    // words pushed into the current burst
-  logic                  burst_open;     // burst_count != 0
-  logic                  burst_last;     // burst_count == burst_len - 1
+  logic [8:0]            burst_left;     // words of the current burst not yet pushed
+  logic                  burst_open;     // a word of the current burst pushed
+  logic                  burst_last;     // burst_left == 1
+  logic                  burst_done;     // a burst ended in the previous clock
   logic [7:0]            outstanding;    // bursts accepted and not yet acknowledged
+  logic                  all_acked;      // outstanding == 0
 
   // MESSAGES
   logic                  need_pending;
@@ -226,7 +229,7 @@ module field_writer #(
     if (word_loaded) begin
       case (state)
         ST_IDLE:  take = 1'b1;
-        ST_FIELD: take = word_pixel ? lines_full || push_allowed : !word_start;
+        ST_FIELD: take = word_pixel ? lines_full || push_allowed : !word_start && !burst_done;
         default:  take = 1'b0;
       endcase
     end
@@ -234,9 +237,11 @@ module field_writer #(
 
   // BURST AND LINE PROGRESS
   // These registers are unused in ST_IDLE, so they take their start values
-  // on every idle clock rather than at the field start. Words are pushed
-  // only in the other states, so push drives only the enables, and neither
-  // push nor field_begins reaches the adders and multiplexers.
+  // on every idle clock rather than at the field start. A burst end moves
+  // them one clock later (burst_done), which keeps push off their enables.
+  // They are stale in that clock and nothing reads them there: the counter
+  // below already holds the next burst, no burst can end while cmd_valid
+  // holds the last one, and an END word waits a clock before its check.
   logic                  burst_end;
   logic                  next_block_last;
   logic [8:0]            next_len;
@@ -248,26 +253,30 @@ module field_writer #(
   assign len_after       = block_last ? 9'(FIRST_LEN) : next_len;
 
   always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) burst_done <= 1'b0;
+    else        burst_done <= burst_end;
+
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       line        <= '0;
-      lines_full  <= 1'b0;
+      line_last   <= LINES_MAX == 12'd1;
       line_base   <= '0;
       burst_addr  <= '0;
       burst_block <= '0;
       block_last  <= BLOCKS == 1;
       burst_len   <= 9'(FIRST_LEN);
-    end else if (state == ST_IDLE || burst_end) begin
-      if (state == ST_IDLE) begin
-        line        <= '0;
-        lines_full  <= 1'b0;
-        line_base   <= slot_base;
-        burst_addr  <= slot_base;
-        burst_block <= '0;
-        block_last  <= BLOCKS == 1;
-        burst_len   <= 9'(FIRST_LEN);
-      end else if (block_last) begin
+    end else if (state == ST_IDLE) begin
+      line        <= '0;
+      line_last   <= LINES_MAX == 12'd1;
+      line_base   <= slot_base;
+      burst_addr  <= slot_base;
+      burst_block <= '0;
+      block_last  <= BLOCKS == 1;
+      burst_len   <= 9'(FIRST_LEN);
+    end else if (burst_done) begin
+      if (block_last) begin
         line        <= line + 12'd1;
-        lines_full  <= line + 12'd1 == LINES_MAX;
+        line_last   <= line + 12'd2 == LINES_MAX;
         line_base   <= line_base + 24'(LINE_STRIDE);
         burst_addr  <= line_base + 24'(LINE_STRIDE);
         burst_block <= '0;
@@ -281,33 +290,44 @@ module field_writer #(
       end
     end
 
-  // A far reset restarts the burst, and the bridge drops its words
+  // lines_full gates the next push, so it follows the burst end at once
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      lines_full <= 1'b0;
+    else if (state == ST_IDLE)
+      lines_full <= 1'b0;
+    else if (burst_end && block_last && line_last)
+      lines_full <= 1'b1;
+
+  // A far reset always leads to ST_IDLE, which starts the burst again
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      burst_count <= '0;
-      burst_open  <= 1'b0;
-      burst_last  <= FIRST_LEN == 1;
-    end else if (far_reset || state == ST_IDLE || push) begin
-      if (far_reset) begin
-        burst_count <= '0;
-        burst_open  <= 1'b0;
-        burst_last  <= burst_len == 9'd1;
-      end else if (state == ST_IDLE || burst_last) begin
-        burst_count <= '0;
-        burst_open  <= 1'b0;
-        burst_last  <= (state == ST_IDLE ? 9'(FIRST_LEN) : len_after) == 9'd1;
+      burst_left <= 9'(FIRST_LEN);
+      burst_open <= 1'b0;
+      burst_last <= FIRST_LEN == 1;
+    end else if (far_reset || state == ST_IDLE) begin
+      burst_left <= 9'(FIRST_LEN);
+      burst_open <= 1'b0;
+      burst_last <= FIRST_LEN == 1;
+    end else if (push) begin
+      if (burst_last) begin
+        burst_left <= len_after;
+        burst_open <= 1'b0;
+        burst_last <= len_after == 9'd1;
       end else begin
-        burst_count <= burst_count + 9'd1;
-        burst_open  <= 1'b1;
-        burst_last  <= burst_count + 9'd2 == burst_len;
+        burst_left <= burst_left - 9'd1;
+        burst_open <= 1'b1;
+        burst_last <= burst_left == 9'd2;
       end
     end
 
+  // The command copies the burst while its last word waits, and a burst end
+  // needs cmd_valid low, so the copy of the ending clock is the one sent.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       cmd_addr <= '0;
       cmd_len  <= '0;
-    end else if (burst_end) begin
+    end else if (burst_last && !cmd_valid) begin
       cmd_addr <= burst_addr;
       cmd_len  <= burst_len;
     end
@@ -337,9 +357,8 @@ module field_writer #(
       field_progressive <= 1'b0;
       field_ok          <= 1'b0;
       outstanding       <= '0;
+      all_acked         <= 1'b1;
       cmd_valid         <= 1'b0;
-      cmd_addr          <= '0;
-      cmd_len           <= '0;
       need_pending      <= 1'b1;
       done_pending      <= 1'b0;
       done_message      <= '0;
@@ -355,8 +374,14 @@ module field_writer #(
       if (burst_end) cmd_valid <= 1'b1;
       if (cmd_valid && cmd_ready) cmd_valid <= 1'b0;
       case ({cmd_valid && cmd_ready, wr_ack})
-        2'b10:   outstanding <= outstanding + 8'd1;
-        2'b01:   outstanding <= outstanding - 8'd1;
+        2'b10: begin
+          outstanding <= outstanding + 8'd1;
+          all_acked   <= 1'b0;
+        end
+        2'b01: begin
+          outstanding <= outstanding - 8'd1;
+          all_acked   <= outstanding == 8'd1;
+        end
         default: ;
       endcase
 
@@ -381,7 +406,7 @@ module field_writer #(
           if (!r_open) begin
             abandon <= 1'b1;
             state   <= ST_FLUSH;
-          end else if (word_loaded) begin
+          end else if (word_loaded && (word_pixel || !burst_done)) begin
             case (word_tag)
               TAG_PIXEL: if (lines_full) field_ok <= 1'b0;
               // A START before END means the END was lost. The field is
@@ -414,7 +439,7 @@ module field_writer #(
         end
 
         ST_DRAIN: begin
-          if (!cmd_valid && outstanding == '0) begin
+          if (!cmd_valid && all_acked) begin
             state        <= ST_IDLE;
             have_slot    <= 1'b0;
             done_pending <= 1'b1;
@@ -430,6 +455,7 @@ module field_writer #(
       if (far_reset) begin
         cmd_valid   <= 1'b0;
         outstanding <= '0;
+        all_acked   <= 1'b1;
         if (state != ST_IDLE) begin
           state       <= ST_IDLE;
           closed_seen <= 1'b1;
@@ -463,6 +489,10 @@ module field_writer #(
     if (msg_in_rd_en && msg_in_rd_data[31:28] == MSG_GRANT)
       assert (!have_slot && !done_pending && state == ST_IDLE)
         else $error("field_writer: GRANT %0d while slot %0d is held", msg_in_rd_data[2:0], slot);
+
+  always @(posedge clk)
+    if (rst_n && burst_done)
+      assert (!burst_end) else $error("field_writer: burst ended in the clock after a burst end");
 `endif
 
   assign probe_slot      = slot;
