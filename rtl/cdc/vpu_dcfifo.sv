@@ -105,10 +105,10 @@ module vpu_dcfifo #(
   // Pointers take no reset. They are cleared only inside the handshake,
   // when the far side is known to be closed.
   logic [AW:0] wbin, wgray;
-  logic [AW:0] wbin_next;
   logic [AW:0] rgray, rgray_seen;
   logic [AW:0] rbin_seen;    // decoded read pointer, one or two clocks behind rgray_seen
   logic [AW:0] w_used;
+  logic [AW:0] used_held, used_pushed;
   logic        push;
 
   vpu_sync #(.WIDTH(AW + 1)) u_rptr_sync (
@@ -121,18 +121,17 @@ module vpu_dcfifo #(
   // The used count is a flop, taken against a read pointer decoded one or two
   // clocks earlier. It is exact for our own pushes and late only for pops, so
   // it never reads below the words held, and full is its top bit.
-  assign wbin_next = push ? wbin + 1'b1 : wbin;
-  assign wr_full   = !w_open || w_used[AW];
-  assign wr_count  = w_open ? w_used : '0;
-  assign push      = wr_en && !wr_full;
+  assign wr_full  = !w_open || w_used[AW];
+  assign wr_count = w_open ? w_used : '0;
+  assign push     = wr_en && !wr_full;
 
   always_ff @(posedge wclk)
     if (w_clear) begin
       wbin  <= '0;
       wgray <= '0;
     end else if (push) begin
-      wbin  <= wbin_next;
-      wgray <= to_gray(wbin_next);
+      wbin  <= wbin + 1'b1;
+      wgray <= to_gray(wbin + 1'b1);
     end
 
   // The pointer copy still shows the far side's old pointer until the far
@@ -155,9 +154,15 @@ module vpu_dcfifo #(
       else         rbin_seen <= from_gray(rgray_seen);
   end
 
+  // Both counts are formed from flops and push only chooses between them,
+  // because push comes late from the client and would otherwise ripple
+  // through the subtraction.
+  assign used_held   = wbin - rbin_seen;
+  assign used_pushed = used_held + 1'b1;
+
   always_ff @(posedge wclk)
     if (!w_open) w_used <= '0;
-    else         w_used <= wbin_next - rbin_seen;
+    else         w_used <= push ? used_pushed : used_held;
 
   // READ POINTER
   logic [AW:0] rbin;
@@ -208,7 +213,11 @@ module vpu_dcfifo #(
       logic [AW:0]      fetch_gray_next;
       logic             more;        // a word is written beyond the fetch pointer
 
-      assign advance = ram_valid && (!head_valid || pop);
+      // The head stage follows rd_en without the open flag, which comes late
+      // from the clear handshake and fed the enables of the whole head. While
+      // open the two agree. While closed the stage may move, but every
+      // closure clears this side before it opens again.
+      assign advance = ram_valid && (!head_valid || rd_en);
       assign fetch   = more && (!ram_valid || advance);
 
       // The fetch compare is registered, so the fetch enable that drives the
@@ -231,7 +240,7 @@ module vpu_dcfifo #(
           head_valid <= 1'b0;
         end else begin
           ram_valid  <= fetch || (ram_valid && !advance);
-          head_valid <= advance || (head_valid && !pop);
+          head_valid <= advance || (head_valid && !rd_en);
         end
 
       always_ff @(posedge rclk)
