@@ -284,7 +284,11 @@ module mem_channel #(
         end
       end
 
-      if (active && !open_now)
+      // mask follows the registered opens, a clock behind p_port_open, to keep
+      // the late opens off the grant logic. Every pop, push, acknowledge and
+      // s0_keep still takes p_port_open itself, and a port that closes stays
+      // closed for longer than that clock, so the lag lets no word through.
+      if (active && !(|(head_open & burst_onehot)))
         mask <= 1'b1;
 
       case (state)
@@ -327,7 +331,7 @@ module mem_channel #(
             burst_bank  <= head_addr[winner][10:9];
             column      <= head_addr[winner][8:0];
             left        <= head_len[winner];
-            mask        <= !(|(p_port_open & winner_onehot));
+            mask        <= !(|(head_open & winner_onehot));
             if (winner != '0)
               for (int port = 0; port < NPORTS; port++)
                 above_last[port] <= PW'(port) > winner;
@@ -501,6 +505,16 @@ module mem_channel #(
 
   // CHECKS
 `ifdef VPU_SIM
+  logic [NPORTS-1:0] open_before;
+
+  always @(posedge clk) begin
+    open_before <= head_open;
+    if (rst_n)
+      for (int port = 0; port < NPORTS; port++)
+        assert (!(open_before[port] && !head_open[port] && p_port_open[port]))
+          else $error("mem_channel: port %0d closed for a single clock", port);
+  end
+
   always @(posedge clk)
     if (grant && p_port_open[winner]) begin
       assert (head_len[winner] >= 9'd1 && head_len[winner] <= 9'd256)
