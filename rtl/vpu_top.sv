@@ -94,6 +94,14 @@ module vpu_top #(
   vpu_reset_sync out_rst_sync  (.clk(out_clk),  .arst_n(arst_n & ~soft_reset[3]),                .rst_n(out_rst_n));
   vpu_reset_sync host_rst_sync (.clk(host_clk), .arst_n(arst_n),                                 .rst_n(host_rst_n));
 
+  // The SDRAM pin registers of each channel take their memory reset from a
+  // synchronizer of their own, placed by their edge, because one reset net
+  // from the centre could not reach both edges of the device in a clock.
+  logic sda_pins_rst_n, sdb_pins_rst_n;
+
+  vpu_reset_sync sda_pins_rst_sync (.clk(mem_clk), .arst_n(arst_n & ~soft_reset[1]), .rst_n(sda_pins_rst_n));
+  vpu_reset_sync sdb_pins_rst_sync (.clk(mem_clk), .arst_n(arst_n & ~soft_reset[1]), .rst_n(sdb_pins_rst_n));
+
   // CHANNEL PORT ARRAYS
 
   localparam int NA = 6;
@@ -237,6 +245,7 @@ module vpu_top #(
   ) channel_a (
     .clk          (mem_clk),
     .rst_n        (mem_rst_n),
+    .pins_rst_n   (sda_pins_rst_n),
     .p_cmd_valid  (a_cmd_valid),
     .p_cmd_write  (a_cmd_write),
     .p_cmd_addr   (a_cmd_addr),
@@ -274,6 +283,7 @@ module vpu_top #(
   ) channel_b (
     .clk          (mem_clk),
     .rst_n        (mem_rst_n),
+    .pins_rst_n   (sdb_pins_rst_n),
     .p_cmd_valid  (b_cmd_valid),
     .p_cmd_write  (b_cmd_write),
     .p_cmd_addr   (b_cmd_addr),

@@ -7,6 +7,7 @@ module mem_channel #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 pins_rst_n,   // SDRAM pin registers, released with rst_n
 
   // ports, index = port number
   input  logic [NPORTS-1:0]    p_cmd_valid,
@@ -448,8 +449,8 @@ module mem_channel #(
     s1_data <= p_wr_data[s0_port*32 +: 32];
 
   // SDRAM PINS
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pins_rst_n)
+    if (!pins_rst_n) begin
       {cs_n, ras_n, cas_n, we_n} <= CMD_NOP;
       cke    <= 1'b0;
       ba     <= '0;

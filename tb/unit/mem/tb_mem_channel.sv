@@ -56,6 +56,7 @@ module tb_mem_channel;
   ) dut (
     .clk          (mem_clk),
     .rst_n        (mem_rst_n),
+    .pins_rst_n   (mem_rst_n),
     .p_cmd_valid  (cmd_valid),
     .p_cmd_write  (cmd_write),
     .p_cmd_addr   (cmd_addr),
