@@ -18,7 +18,6 @@ def main():
     parser.add_argument("synthesized", help="synthesized JSON, for register names")
     parser.add_argument("--lpf", default="fpga/vpu.lpf")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--domain", default="core")
     parser.add_argument("--pattern", default=ENABLE, help="register names of the enables")
     args = parser.parse_args()
 
@@ -29,20 +28,25 @@ def main():
     except (CheckError, OSError, ValueError, KeyError) as error:
         fail(TOOL, error)
 
-    periods = [1000.0 / frequency[net] for net, domain in DOMAINS.items()
-               if domain == args.domain and net in frequency]
-    if not periods:
-        fail(TOOL, f"no clock of domain {args.domain} in {args.lpf}")
-    period = min(periods)
+    periods = {}
+    for net, domain in DOMAINS.items():
+        if net in frequency:
+            periods[domain] = min(periods.get(domain, 1e9), 1000.0 / frequency[net])
 
     # ENABLE REGISTERS AND THEIR FANOUT
+    # Registers are found by the names of their outputs in the synthesized
+    # netlist, whose cell names the routed design keeps.
+    synthesized = identity.netlist
     enables = {}
-    for name, cell in graph.routed.cells.items():
-        if cell["type"] != "TRELLIS_FF":
+    for bit, names in synthesized.names.items():
+        driver = synthesized.driver.get(bit)
+        if not driver or driver[0] == "port" or driver[0] not in graph.routed.cells:
             continue
-        _, instance, variable = identity.lookup(name)
-        if re.search(args.pattern, variable):
-            enables[name] = f"{instance}.{variable}"
+        if graph.routed.cells[driver[0]]["type"] != "TRELLIS_FF":
+            continue
+        matching = sorted(name for _, name in names if re.search(args.pattern, name.rpartition(".")[2]))
+        if matching:
+            enables[driver[0]] = matching[0]
     if not enables:
         fail(TOOL, "no clock-gate enable register (a name with gate_en) in the routed design")
     fanout = {}
@@ -50,7 +54,8 @@ def main():
         bits = graph.routed.cells[name]["connections"].get("Q", [])
         fanout[name] = sum(len(graph.routed.sinks.get(bit, [])) for bit in bits if not isinstance(bit, str))
 
-    # WORST PATH FROM EACH ENABLE
+    # WORST PATH FROM EACH ENABLE, IN ITS OWN DOMAIN
+    domain_of = {name: graph.clock_of_pin.get((name, "CLK")) for name in enables}
     try:
         arrival = graph.arrivals(launch_only=set(enables))
         endpoints = list(graph.endpoints())
@@ -59,31 +64,31 @@ def main():
     worst = {}
     reached = collections.Counter()
     for cell, pin, domain, setup in endpoints:
-        if domain != args.domain:
-            continue
         entry = arrival.get((cell, pin), {}).get("selected")
-        if entry is None:
+        if entry is None or domain not in periods:
             continue
         _, late, sources = entry
-        slack = period - late - setup
         for source in sources:
+            if domain_of[source] != domain:
+                continue
+            slack = periods[domain] - late - setup
             reached[source] += 1
             if source not in worst or slack < worst[source][0]:
                 worst[source] = (slack, late + setup, f"{cell}.{pin}")
 
-    lines = [f"Clock-gate enables of the {args.domain} domain, period {period:.3f} ns", "",
-             "| Enable register | Fanout | Endpoints | Worst path (ns) | Slack (ns) | Endpoint |",
-             "|---|---|---|---|---|---|"]
+    lines = ["| Enable register | Domain | Fanout | Endpoints | Worst path (ns) | Slack (ns) | Endpoint |",
+             "|---|---|---|---|---|---|---|"]
     errors = []
     for name in sorted(enables, key=lambda n: enables[n]):
         if name not in worst:
-            errors.append(f"{enables[name]} reaches no {args.domain} register")
-            lines.append(f"| {enables[name]} | {fanout[name]} | 0 | - | - | - |")
+            errors.append(f"{enables[name]} reaches no register of its domain {domain_of[name]}")
+            lines.append(f"| {enables[name]} | {domain_of[name]} | {fanout[name]} | 0 | - | - | - |")
             continue
         slack, delay, endpoint = worst[name]
         if slack < 0:
             errors.append(f"{enables[name]} misses by {-slack:.3f} ns at {endpoint}")
-        lines.append(f"| {enables[name]} | {fanout[name]} | {reached[name]} | {delay:.3f} | {slack:.3f} | "
+        lines.append(f"| {enables[name]} | {domain_of[name]} | {fanout[name]} | {reached[name]} | {delay:.3f} | "
+                     f"{slack:.3f} | "
                      f"{endpoint} |")
     total = sum(fanout.values())
     slacks = [worst[n][0] for n in worst]
