@@ -641,8 +641,13 @@ Row ``r`` of graphics plane ``g`` starts at
   it. The blender pops the word with the odd pair.
 - When the plane is disabled nothing is read and both pixel alphas are 0.
 - A job whose port 4 closes is abandoned like any other (see
-  `Deinterlacer jobs`_), and the fetcher drops its outstanding reads at the
-  far reset.
+  `Deinterlacer jobs`_). At the far reset the fetcher drops its outstanding
+  reads and issues no further command until the next job start.
+- The reads of a job abandoned by ``job_abort`` still arrive, because only a
+  far reset clears the bridge. The unit counts the words it has commanded
+  and not yet taken, and drops that many at the head of the read FIFO before
+  it serves the next job, so no word of an abandoned frame reaches a later
+  one.
 
 The palette has 256 entries of 32 bits:
 
@@ -683,7 +688,8 @@ when
    v = r - CHAR_Y0      0 <= v < 16 * CHAR_ROWS
 
 The part of a window that lies past the frame is not shown, and a window with
-no columns or no rows shows nothing.
+no columns or no rows shows nothing. While the layer is disabled no pair is
+inside the window, also for the core probe of that name.
 
 The cell RAM holds a 17-bit word for each cell, row by row with no gap:
 
@@ -865,6 +871,37 @@ plane is enabled), and the pairs in flight and in the output FIFO number fewer
 than 512. The frame writer drains the output FIFO, a 512 x 32 wrapper memory
 in one block RAM. We use this credit rather than a stall, because a clock
 enable for the whole pipeline would fan out to every stage.
+
+The layer registers taken at a job start are applied when the pairs of the
+previous job have left the pipeline. A job may therefore start as soon as the
+last pair of the frame before it has been admitted, and those pairs are still
+blended with their own settings. A ``job_start`` during the admission of a
+frame takes effect after its last pair. After ``job_abort`` the pipeline and
+the output FIFO are empty on the next clock, and the next frame waits for
+its own ``job_start``.
+
+The probes of this unit come from flops and follow their events by one
+clock. The ``av_0`` probe is the register of clock 15, so it shows a pair's
+value 15 clocks after the pair's admission.
+
+Three groups sit behind clock gates, each through one vpu_clk_gate:
+
+=============================== ===========================================
+Group                           Off while
+=============================== ===========================================
+graphics fetch, palette reads,  ``GFX_CONTROL`` bit 0 is 0
+graphics alpha
+character layer and its RAM     ``CHAR_CONTROL`` bit 0 is 0
+reads
+keyer, clocks 2 to 12           both keys are off
+=============================== ===========================================
+
+Each enable is a flop of the ungated clock that changes only when the
+settings of a job are applied. The register file, the RAM write ports, the
+admission, the count of port 4 words and the blender stay on the ungated
+clock, so the host can load a disabled layer. The blender takes an alpha of
+0 from a disabled layer and 255 from a stopped keyer, so a gate held open by
+``test_en`` changes no output.
 
 Lanes 0 and 1 below are the two pixels of a pair, and the pair column holds
 the products of the shared chroma. A width marked s is signed.
