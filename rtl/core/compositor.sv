@@ -427,16 +427,15 @@ module compositor #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       probe_fifo_write    <= 1'b0;
+      probe_fifo_data     <= '0;
       probe_gfx_ready     <= 1'b0;
       probe_gfx_cmd_taken <= 1'b0;
     end else begin
       probe_fifo_write    <= fifo_write;
       probe_gfx_ready     <= gfx_word_ready;
       probe_gfx_cmd_taken <= gfx_cmd_valid && gfx_cmd_ready;
+      if (fifo_write) probe_fifo_data <= blended;
     end
-
-  always_ff @(posedge clk)
-    probe_fifo_data <= blended;
 
   assign probe_admit        = valid[1];
   assign probe_video_alpha0 = video_alpha15;
