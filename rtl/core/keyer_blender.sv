@@ -204,6 +204,8 @@ module keyer_blender (
     end
 
   // GRAPHICS OVER L1
+  // Both operands of a disabled layer are forced to 0, because its gated
+  // registers hold unknown values after power-up in the silicon model.
   logic signed [8:0]  gfx_difference19 [4], gfx_operand20 [4];
   logic signed [9:0]  gfx_scale20 [4];
   logic signed [17:0] gfx_blend21 [4];
@@ -215,7 +217,7 @@ module keyer_blender (
       gfx_difference19[s] <= difference(sample(gfx_colour18, s), layer1_18[s]);
       layer1_19[s]        <= layer1_18[s];
 
-      gfx_operand20[s] <= gfx_difference19[s];
+      gfx_operand20[s] <= gfx_on ? gfx_difference19[s] : 9'sd0;
       gfx_scale20[s]   <= gfx_on ? $signed({1'b0, lane_scale(gfx_alpha19, s)}) : 10'sd0;
       layer1_20[s]     <= layer1_19[s];
 
@@ -237,7 +239,7 @@ module keyer_blender (
       char_difference23[s] <= difference(sample(char_colour22, s), layer2_22[s]);
       layer2_23[s]         <= layer2_22[s];
 
-      char_operand24[s] <= char_difference23[s];
+      char_operand24[s] <= char_on ? char_difference23[s] : 9'sd0;
       char_scale24[s]   <= char_on ? $signed({1'b0, lane_scale(char_alpha23, s)}) : 10'sd0;
       layer2_24[s]      <= layer2_23[s];
 
