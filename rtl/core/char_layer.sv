@@ -59,7 +59,7 @@ module char_layer (
       window_u2   <= pair_u1[10:2];
       font_row2   <= window_v1[3:0];
       pixel_pair2 <= pair_u1[1:0];
-      in_window2     <= in_window1;
+      in_window2  <= in_window1;
     end
 
   // CELL ADDRESS
@@ -75,12 +75,12 @@ module char_layer (
       cell_address[3] <= row_base + 12'(window_u2);
       font_row[3]     <= font_row2;
       pixel_pair[3]   <= pixel_pair2;
-      in_window[3]       <= in_window2;
+      in_window[3]    <= in_window2;
       for (int s = 4; s <= 17; s++) cell_address[s] <= cell_address[s-1];
       for (int s = 4; s <= 19; s++) font_row[s] <= font_row[s-1];
       for (int s = 4; s <= 20; s++) begin
         pixel_pair[s] <= pixel_pair[s-1];
-        in_window[s]     <= in_window[s-1];
+        in_window[s]  <= in_window[s-1];
       end
     end
 

@@ -286,9 +286,9 @@ module compositor #(
 
   assign window_u = $signed({1'b0, x, 1'b0}) - $signed({1'b0, job.char_x0});
   assign window_v = $signed({1'b0, row}) - $signed({1'b0, job.char_y0});
-  assign in_window   = job.char_control &&
-                    !window_u[12] && (window_u[11:0] < {1'b0, job.char_columns, 3'b0}) &&
-                    !window_v[11] && ({1'b0, window_v[10:0]} < {job.char_rows, 4'b0});
+  assign in_window = job.char_control &&
+                     !window_u[12] && (window_u[11:0] < {1'b0, job.char_columns, 3'b0}) &&
+                     !window_v[11] && ({1'b0, window_v[10:0]} < {job.char_rows, 4'b0});
 
   // ADMISSION
   // A pair enters only when the output FIFO has room for it behind every
@@ -321,10 +321,10 @@ module compositor #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      row1    <= '0;
+      row1       <= '0;
       in_window1 <= 1'b0;
     end else if (admit) begin
-      row1    <= row;
+      row1       <= row;
       in_window1 <= in_window;
     end
 

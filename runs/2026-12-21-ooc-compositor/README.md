@@ -1,7 +1,7 @@
 # Compositor out of context, 2026-12-21
 
-`flow/ooc_compositor.sh` on commit 8e6dc5e, with `SEED` set to 1 to 4. The compositor is synthesized alone at full size
-(1920 x 1080) with `synth_ecp5 -nowidelut` and placed and routed with
+`flow/ooc_compositor.sh` on commit 8e6dc5e, with `SEED` set to 1 to 4. The
+compositor is synthesized alone at full size (1920 x 1080) with `synth_ecp5 -nowidelut` and placed and routed with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer heap`
 at 72 MHz, a third above the 54 MHz core clock.
 
