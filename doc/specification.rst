@@ -886,15 +886,13 @@ value 15 clocks after the pair's admission.
 
 Three groups sit behind clock gates, each through one vpu_clk_gate:
 
-=============================== ===========================================
-Group                           Off while
-=============================== ===========================================
-graphics fetch, palette reads,  ``GFX_CONTROL`` bit 0 is 0
-graphics alpha
-character layer and its RAM     ``CHAR_CONTROL`` bit 0 is 0
-reads
-keyer, clocks 2 to 12           both keys are off
-=============================== ===========================================
+============================================== ===========================
+Group                                          Off while
+============================================== ===========================
+graphics fetch, palette reads, graphics alpha  ``GFX_CONTROL`` bit 0 is 0
+character layer and its RAM reads              ``CHAR_CONTROL`` bit 0 is 0
+keyer, clocks 2 to 12                          both keys are off
+============================================== ===========================
 
 Each enable is a flop of the ungated clock that changes only when the
 settings of a job are applied. The register file, the RAM write ports, the
