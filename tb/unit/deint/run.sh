@@ -68,6 +68,8 @@ for size in $sizes; do
       grep '^RATE ' "$log"
       if [ $status -ne 0 ]; then fail "${h}x${v} $set_name seed $seed exited with status $status"; fi
       if ! grep -q '^SUMMARY ' "$log"; then fail "${h}x${v} $set_name seed $seed stopped before its summary"; fi
+      errors=$(grep -c '^ERROR' "$log")
+      if [ "$errors" -gt 0 ]; then fail "${h}x${v} $set_name seed $seed logged $errors errors"; fi
       grep -E '^(DIGEST|RATE|PASS|FAIL) ' "$log" > "$dir/seed$seed.digest"
     done
 

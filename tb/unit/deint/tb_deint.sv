@@ -599,6 +599,42 @@ module tb_deint;
     if (job_done) done_pulses++;
   end
 
+  // words commanded on each port of channel A, read and written
+  longint read_words [3] = '{0, 0, 0};
+  longint write_words [3] = '{0, 0, 0};
+
+  always @(posedge clk)
+    for (int p = 0; p < 3; p++)
+      if (a_cmd_valid[p] && a_cmd_ready[p]) begin
+        if (a_cmd_write[p]) write_words[p] += longint'(a_cmd_len[9*p +: 9]);
+        else read_words[p] += longint'(a_cmd_len[9*p +: 9]);
+      end
+
+  // Every line of a held field is fetched once in every mode. History is
+  // read only from a valid plane, and written in adaptive and blend picture.
+  function automatic int check_traffic(job_t job, longint reads [3], longint writes [3], logic history_writes);
+    int bad = 0;
+    longint want [4];
+    want[0] = longint'((job.kind == BYPASS) ? V_ACTIVE * WORDS : FIELD_LINES * WORDS);
+    want[1] = longint'((job.kind == FULL) ? 2 * FIELD_LINES * WORDS : 0);
+    want[2] = longint'((uses_history(job) && job.hist_valid) ? FIELD_LINES * HIST_WORDS : 0);
+    want[3] = longint'(uses_history(job) ? FIELD_LINES * HIST_WORDS : 0);
+    for (int p = 0; p < 3; p++)
+      if (read_words[p] - reads[p] != want[p]) begin
+        $display("  port %0d read %0d words, %0d expected", p, read_words[p] - reads[p], want[p]);
+        bad++;
+      end
+    if (write_words[0] != writes[0] || write_words[1] != writes[1]) begin
+      $display("  field ports wrote %0d words", write_words[0] + write_words[1] - writes[0] - writes[1]);
+      bad++;
+    end
+    if (history_writes && write_words[2] - writes[2] != want[3]) begin
+      $display("  history written %0d words, %0d expected", write_words[2] - writes[2], want[3]);
+      bad++;
+    end
+    return bad;
+  endfunction
+
   function automatic logic [31:0] hash(logic [31:0] value, logic [31:0] word);
     return (value ^ word) * 32'h0100_0193;
   endfunction
@@ -712,6 +748,8 @@ module tb_deint;
                          logic overlap, logic [COV_COUNT-1:0] require, output longint clocks);
     int f0_slot, f0_base, f1_slot, f2_slot, buffer, bad, hist_before, hist_want, done_before, wait_clocks;
     longint begin_cycle;
+    longint reads [3], writes [3];
+    logic history_writes;
     f0_slot = $urandom_range(7);
     f1_slot = (f0_slot + 1 + $urandom_range(2)) % 8;
     f2_slot = (f1_slot + 1 + $urandom_range(2)) % 8;
@@ -732,6 +770,9 @@ module tb_deint;
     hist_want   = hist_owed + (uses_history(job) ? 1 : 0);
     done_before = done_pulses;
     begin_cycle = cycle;
+    history_writes = !overlap && hist_owed == 0;
+    reads = read_words;
+    writes = write_words;
     pulse_start(job, f0_base, f1_slot, f2_slot, buffer, offset);
 
     wait_clocks = 0;
@@ -763,6 +804,7 @@ module tb_deint;
     end
     bad += check_frame(buffer, offset);
     if (!overlap) bad += check_history(int'(job.parity));
+    bad += check_traffic(job, reads, writes, history_writes);
     if (a_errors + b_errors != 0) begin
       $display("  port errors A %0d B %0d", a_errors, b_errors);
       bad++;
@@ -896,14 +938,14 @@ module tb_deint;
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("ERROR cannot open %s", path);
-      $finish;
+      errors++;
     end
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 
     cases = 0;
-    while ($fgets(line, file) > 0) begin
+    while (file != 0 && $fgets(line, file) > 0) begin
       job_t job;
       int picture_index, picture_arg, history_index, traffic_index;
 
@@ -966,13 +1008,13 @@ module tb_deint;
         end
       end
     end
-    $fclose(file);
+    if (file != 0) $fclose(file);
 
-    if (errors > 0 || cases == 0) begin
+    // $finish lets the block run on, so the summary is withheld instead
+    if (errors > 0 || cases == 0)
       $display("ERROR %0d bad case lines, %0d cases read from %s", errors, cases, path);
-      $finish;
-    end
-    $display("SUMMARY %0d passed, %0d failed", passed, failed);
+    else
+      $display("SUMMARY %0d passed, %0d failed", passed, failed);
     $finish;
   end
 
