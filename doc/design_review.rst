@@ -4,7 +4,8 @@ Design review
 Each row is a fault shown in the plan by a concrete case, with its severity,
 the fix now in the specification, and the test or run that covers it. Rows R1
 to R14 come from the first review of the plan, rows S1 to S5 from a second
-one, and rows L1 to L3 from a review of the landed tree. A covering test
+one, rows L1 to L3 from a review of the landed tree, and rows G1 to G5 from
+the review of the deinterlacer and clock-gate change. A covering test
 marked "open" is not yet written or has not yet passed, and the README lists
 it among the known issues.
 
@@ -225,3 +226,66 @@ Landed tree
        3.9205 for the first complete frame. The README keeps the miss.
      - the arithmetic in the specification (Input loss and relock). No
        testbench case returns the clock at that point (open).
+
+Deinterlacer and clock gates
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The host loads the palette, font and cell RAMs while their layers are
+       off and their gates closed. The silicon RAMs see no gated edge and keep
+       their power-up contents, the FPGA RAMs take the writes, and the first
+       graphics frame differs between the builds.
+     - high
+     - Host write ports, registers and enable bits stay on the ungated clock.
+       Only fetch and datapath logic sits behind a gate, and a RAM behind a
+       gate takes the gate's enable on its read enable.
+     - ``g1_layers_loaded_while_disabled`` on both wrapper sets,
+       ``layers_loaded_while_disabled`` of the compositor unit suite
+   * - G2
+     - A registered copy of a gate enable opens the FPGA flops one clock after
+       the silicon gate, so a job ends a clock later in one build.
+     - medium
+     - The enable flop is duplicated, each copy kept from merging and driving
+       its own gate, and the wrapper's enable output is never registered
+       again. The clock check after synthesis fails on any flop loaded from a
+       gate enable register.
+     - ``gates_switch_every_job`` at three clock phase seeds on both wrapper
+       sets, ``check_clocks`` in CI. The deinterlacer's gated logic is idle on
+       the first gated edge after a job start, so a registered enable leaves
+       its outputs unchanged and only the structural check can see it.
+   * - G3
+     - A fast pan leaves 15 in a history plane, the input is lost and comes
+       back on a still picture in intra-only mode, and the first adaptive job
+       takes the decayed history, so the still picture stays interpolated for
+       about 30 jobs.
+     - medium
+     - A plane's valid flag is also cleared by a format change and by a full
+       job in a mode other than adaptive or blend picture.
+     - ``g3_intra_to_adaptive_history_invalid``, ``history_format_change``,
+       ``s5_history_after_loss``, the history cases of the deinterlacer unit
+       suite
+   * - G4
+     - At a pair whose two pixels choose directions 1 and -2, chroma has no
+       single direction, and a direction of 1 is no whole chroma offset.
+     - medium
+     - Chroma follows the direction that the pair's even pixel took, halved,
+       when it is -2 or 2 and passed the edge margin. Every other pair takes
+       the 4-tap filter.
+     - ``deinterlace_diagonal_edges`` and ``deinterlace_direction_ties_and_margin``
+       of the reference model, ``direction_-2_top`` to ``direction_2_bottom``
+       and ``tie_-1_and_1`` to ``tie_-2_and_2`` of the deinterlacer unit suite
+   * - G5
+     - Four F0 lines read and one written, two of F-1 and three of F-2 make
+       ten line buffers, not nine.
+     - low
+     - The count is ten, 20 blocks, and 22 with the history lines.
+     - the deinterlacer's block RAM count in ``make ooc`` (22 DP16KD)
