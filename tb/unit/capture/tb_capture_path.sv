@@ -102,14 +102,14 @@ module tb_capture_path;
   logic [23:0] job_f0_base, job_f1_base, job_f2_base, job_hist_base, job_buf_base;
   logic [7:0]  job_thresh;
   logic        job_done = 1'b0, job_hist_written = 1'b0;
-  logic [3:0]  port_open_sync;
+  logic [4:0]  port_open_sync;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        input_lost, ev_jobs, ev_jobs_abandoned, ev_loss_events;
   logic [3:0]  status;
   logic [31:0] last_job;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  vpu_sync #(.WIDTH(4)) u_port_open_sync (.clk(core_clk), .rst_n(core_rst_n), .d({4{mem_rst_n}}), .q(port_open_sync));
+  vpu_sync #(.WIDTH(5)) u_port_open_sync (.clk(core_clk), .rst_n(core_rst_n), .d({5{mem_rst_n}}), .q(port_open_sync));
 
   core_ctrl #(.H_ACTIVE(H_ACTIVE), .V_ACTIVE(V_ACTIVE)) u_core (
     .clk(core_clk), .rst_n(core_rst_n), .presence_toggle, .cap_hold, .input_lost,
@@ -120,8 +120,11 @@ module tb_capture_path;
     .tb_out_wr_en, .tb_out_wr_data, .tb_out_wr_full(1'b0), .tb_out_w_open(core_rst_n), .tb_out_w_far_reset(1'b0),
     .tb_in_rd_en, .tb_in_rd_data, .tb_in_rd_empty, .tb_in_r_open(1'b1), .tb_in_r_far_reset(1'b0),
     .job_start, .job_mode, .job_parity, .job_hist_valid, .job_f0_base, .job_f1_base, .job_f2_base,
-    .job_hist_base, .job_buf_base, .job_thresh, .job_abort, .job_done, .job_hist_written,
-    .port_far_reset(4'h0), .port_open(port_open_sync), .cfg_control(1'b1), .cfg_di_thresh(8'd8),
+    .job_hist_base, .job_buf_base, .job_di_mode(), .job_weights(), .job_coring(), .job_gain(),
+    .job_vtap(), .job_edge(), .job_abort, .job_done, .job_hist_written,
+    .port_far_reset(5'h0), .port_open(port_open_sync), .cfg_control(1'b1),
+    .cfg_di_mode(2'd0), .cfg_di_weights(16'h4424), .cfg_di_coring(12'd16), .cfg_di_gain(8'd160),
+    .cfg_di_vtap(7'd72), .cfg_di_edge(10'd32),
     .status, .ev_jobs, .ev_jobs_abandoned, .ev_loss_events, .last_job);
 
   // RESULTS

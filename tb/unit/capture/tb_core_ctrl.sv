@@ -48,14 +48,24 @@ module tb_core_ctrl;
   logic [1:0]  job_mode;
   logic        job_parity, job_hist_valid;
   logic [23:0] job_f0_base, job_f1_base, job_f2_base, job_hist_base, job_buf_base;
-  logic [7:0]  job_thresh;
+  logic [1:0]  job_di_mode;
+  logic [15:0] job_weights;
+  logic [11:0] job_coring;
+  logic [7:0]  job_gain;
+  logic [6:0]  job_vtap;
+  logic [9:0]  job_edge;
   logic        job_abort;
   logic        job_done = 1'b0;
   logic        job_hist_written = 1'b0;
-  logic [3:0]  port_far_reset = '0;
-  logic [3:0]  port_open = 4'hF;
+  logic [4:0]  port_far_reset = '0;
+  logic [4:0]  port_open = 5'h1F;
   logic        cfg_control = 1'b0;
-  logic [7:0]  cfg_di_thresh = 8'h21;
+  logic [1:0]  cfg_di_mode = 2'd3;
+  logic [15:0] cfg_di_weights = 16'h1234;
+  logic [11:0] cfg_di_coring = 12'h567;
+  logic [7:0]  cfg_di_gain = 8'h89;
+  logic [6:0]  cfg_di_vtap = 7'h2A;
+  logic [9:0]  cfg_di_edge = 10'h3BC;
   logic [3:0]  status;
   logic        ev_jobs, ev_jobs_abandoned, ev_loss_events;
   logic [31:0] last_job;
@@ -196,7 +206,9 @@ module tb_core_ctrl;
          && job_f0_base == 24'(f0 * SLOT_WORDS) && job_f1_base == 24'(f1 * SLOT_WORDS)
          && job_f2_base == 24'(f2 * SLOT_WORDS) && job_buf_base == 24'(buffer * SLOT_WORDS)
          && job_hist_base == 24'(HIST_BASE + (parity ? HIST_PLANE_WORDS : 0))
-         && job_thresh == cfg_di_thresh && dut.job_f0_seq == 16'(f0_seq)
+         && job_di_mode == cfg_di_mode && job_weights == cfg_di_weights && job_coring == cfg_di_coring
+         && job_gain == cfg_di_gain && job_vtap == cfg_di_vtap && job_edge == cfg_di_edge
+         && dut.job_f0_seq == 16'(f0_seq)
          && dut.slot_state[f0] == HELD;
     if (mode == FULL) ok = ok && dut.slot_state[f1] == HELD && dut.slot_state[f2] == HELD
                           && dut.job_f1_seq == 16'(f0_seq - 1) && dut.job_f2_seq == 16'(f0_seq - 2);

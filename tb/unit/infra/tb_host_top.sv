@@ -218,7 +218,9 @@ module tb_host_top;
     .status_input_lost (1'b0), .status_history_valid (2'b10), .status_job_running (1'b1),
     .last_job (32'h1234_0105),
     .ev_jobs (ev_jobs), .ev_jobs_abandoned (1'b0), .ev_loss_events (1'b0),
-    .cfg_control (), .cfg_di_thresh (), .cfg_scratch ()
+    .unit_read_value (32'h0), .unit_read_hit (1'b0),
+    .cfg_control (), .cfg_di_mode (), .cfg_di_weights (), .cfg_di_coring (), .cfg_di_gain (),
+    .cfg_di_vtap (), .cfg_di_edge (), .cfg_scratch ()
   );
 
   regs_output u_regs_output (
@@ -503,7 +505,7 @@ module tb_host_top;
     reg_read(16'h1000, 32'h5, 8'h00);
     reg_read(16'h2000, 32'h1, 8'h00);
     reg_read(16'h3000, 32'h1, 8'h00);
-    reg_read(16'h3001, 32'h8, 8'h00);
+    reg_read(16'h3001, 32'h10, 8'h00);
     reg_read(16'h3002, 32'hC, 8'h00);
     reg_read(16'h3006, 32'h1234_0105, 8'h00);
     reg_read(16'h4001, 32'h0010_8080, 8'h00);
@@ -551,7 +553,7 @@ module tb_host_top;
     reg_write(16'h0001, 32'h0, 8'h00);
     #1us;
     reg_read(16'h3007, 32'h0, 8'h00);
-    reg_read(16'h3001, 32'h8, 8'h00);
+    reg_read(16'h3001, 32'h10, 8'h00);
     end_test("timeout against a domain held in reset");
 
     // The memory domain leaves reset while a request is raised, and must
