@@ -1755,8 +1755,8 @@ Unit of the requirements          Built RAMs Budget Mults Budget Blocks
 Input capture and field writer    yes   2    8      0     0      capture FIFO, port A0 write FIFO
 SDRAM controllers and arbiters    yes   9    16     0     0      port FIFOs of A1, A2, A3, A5, B1, B2
 Deinterlacer                      yes   22   24     24    24     ten line buffers, two history buffers
-Graphics plane, character layer   no    9    16     2     6      palette twice, font, cell RAM, port A4 read FIFO
-Keyer and four-layer blender      no    1    4      21    44     output FIFO
+Graphics plane, character layer   yes   9    16     2     6      palette twice, font, cell RAM, port A4 read FIFO
+Keyer and four-layer blender      yes   1    4      21    44     output FIFO
 Frame-rate converter and output   yes   2    16     0     8      port B0 read FIFO of 1024 words
 Trace units, four                 yes   32   32     0     0      2048 x 72 bits each
 Host bridge, register bus, I2C    yes   1    2      0     0      read buffer of a block read
