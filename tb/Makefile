@@ -22,7 +22,7 @@ FPGA_DEFINES := -DTB_SDRAM_READ_DELAY=$(FPGA_READ_DELAY)
 params = $(foreach i,1 2 3 4 5 6 7 8 9 10,-G$(word $(i),$(NAMES))=$(word $(i),$(1)))
 defines = $(foreach i,1 2 3 4 5 6 7 8 9 10,-DTB_$(word $(i),$(NAMES))=$(word $(i),$(1)))
 
-VERILATOR_FLAGS := --cc --exe -O2 --x-initial unique --x-assign unique --assert -DVPU_SIM \
+VERILATOR_FLAGS := --cc --exe -O2 --x-initial unique --x-initial-edge --x-assign unique --assert -DVPU_SIM \
                    -Wno-fatal --top-module vpu_top
 TB_SOURCES := $(ROOT)/tb/vpu_tb.cpp $(ROOT)/ref/vpu_ref.cpp
 TB_HEADERS := $(wildcard $(ROOT)/tb/*.h) $(ROOT)/ref/vpu_ref.h $(ROOT)/tb/probes.py
@@ -45,9 +45,12 @@ $(BUILD)/$(1)/Vvpu_top: $(2) $(TB_SOURCES) $(TB_HEADERS) $(if $(4),$(FPGA_SHELL)
 	cp $(BUILD)/$(1)/obj/Vvpu_top $$@
 endef
 
-$(eval $(call variant,fpga,$(ROOT)/rtl/files_fpga.f,$(CI_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
-$(eval $(call variant,silicon,$(ROOT)/rtl/files_silicon.f,$(CI_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
-$(eval $(call variant,full,$(ROOT)/rtl/files_fpga.f,$(FULL_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
+FPGA_LIST    ?= $(ROOT)/rtl/files_fpga.f
+SILICON_LIST ?= $(ROOT)/rtl/files_silicon.f
+
+$(eval $(call variant,fpga,$(FPGA_LIST),$(CI_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
+$(eval $(call variant,silicon,$(SILICON_LIST),$(CI_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
+$(eval $(call variant,full,$(FPGA_LIST),$(FULL_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
 
 # A failed build leaves no binary, and the runner counts its cases as failed
 test:

@@ -153,6 +153,13 @@ public:
         };
         decoder->on_frame = [this](const OutputFrame& f) { output_frame(f); };
 
+        // Clock pins start low and the design is evaluated once at time zero
+        // with arst_n low. Built with --x-initial-edge, that evaluation gives
+        // every asynchronous reset the falling edge that a four-state
+        // simulator sees, so no output keeps its random power-up value until
+        // the first clock edge.
+        for (int i = 0; i < CLOCKS; ++i) set_pin(i, false);
+        top->out_clk_aligned = 0;
         top->arst_n = 0;
         top->usb_rxf_n = 1;
         top->usb_txe_n = 1;
@@ -160,6 +167,8 @@ public:
         top->i2c_sda_in = 1;
         sda.controller_reset(true);
         sdb.controller_reset(true);
+        top->eval();
+        usb.watch(top->usb_oe_n, top->usb_d_oe, 0);
     }
 
     ~Bench() { top->final(); }
@@ -342,6 +351,7 @@ public:
         }
         (void)aligned_rise;
         eval_all();
+        usb.watch(top->usb_oe_n, top->usb_d_oe, now_ps);
 
         // Inputs for the next edge
         if (rise[CAP]) drive_capture();

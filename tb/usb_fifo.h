@@ -2,6 +2,7 @@
 #pragma once
 
 #include <cstdint>
+#include <cstdio>
 #include <deque>
 #include <functional>
 #include <string>
@@ -34,6 +35,23 @@ public:
         last_oe_ = bridge_drives;
         last_d_oe_ = pins.d_oe;
     }
+
+    // Pins after every evaluation from time zero, so a drive fight between
+    // clock edges counts too
+    void watch(bool oe_n, bool d_oe, double time_ps) {
+        bool fight = !oe_n && d_oe;
+        if (fight && fight_from_ < 0) fight_from_ = time_ps;
+        if (!fight && fight_from_ >= 0) {
+            double length = time_ps - fight_from_;
+            contention_ps += length;
+            char text[120];
+            std::snprintf(text, sizeof text, "both sides drive the data pins for %.1f ns from %.1f ns", length * 1e-3,
+                          fight_from_ * 1e-3);
+            fight_from_ = -1;
+            error(text);
+        }
+    }
+    double contention_ps = 0;
 
     // Driven after the rising edge
     void drive(bool oe_n, bool& rxf_n, bool& txe_n, uint8_t& d_in) {
@@ -80,6 +98,7 @@ private:
     std::deque<uint8_t> to_dut_, from_dut_;
     uint64_t consumed_ = 0, gate_ = UINT64_MAX;
     long cycle_ = 0;
+    double fight_from_ = -1;
     bool rxf_n_ = true, txe_n_ = true, last_oe_ = false, last_d_oe_ = false;
     int rx_stall_period_ = 0, rx_stall_length_ = 0, tx_stall_period_ = 0, tx_stall_length_ = 0;
 };

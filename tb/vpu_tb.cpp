@@ -42,7 +42,24 @@ public:
                     b_.failure_text(mark_);
         }
         results.push_back({name_, new_failures == 0, text});
+        claimed_.push_back({mark_, b_.failure_count()});
         name_.clear();
+    }
+
+    // A failure outside every case, at power-up or between cases, fails the
+    // scenario under a case of its own
+    void close(const std::string& scenario) {
+        size_t first = SIZE_MAX, count = 0;
+        for (size_t n = 0; n < b_.failure_count(); ++n) {
+            bool inside = false;
+            for (auto& range : claimed_) inside |= n >= range.first && n < range.second;
+            if (inside) continue;
+            ++count;
+            first = std::min(first, n);
+        }
+        if (count)
+            results.push_back({scenario + "_outside_cases", false,
+                               std::to_string(count) + " failures outside every case, first: " + b_.failure_text(first)});
     }
     bool open() const { return !name_.empty(); }
 
@@ -52,6 +69,7 @@ private:
     Bench& b_;
     std::string name_, checks_;
     size_t mark_ = 0;
+    std::vector<std::pair<size_t, size_t>> claimed_;
 };
 
 // COMMON STEPS
@@ -1267,6 +1285,7 @@ int main(int argc, char** argv) {
     Run run{bench, cases};
     it->second(run);
     if (cases.open()) cases.end();
+    cases.close(scenario);
 
     bool all = true;
     for (auto& c : cases.results) {

@@ -31,7 +31,7 @@ mkdir -p "$out"
 for variant in silicon fpga; do
   dir=$out/$variant
   mkdir -p "$dir"
-  if ! timeout 1800 verilator --cc --exe -O2 --x-initial unique --x-assign unique --assert -DVPU_SIM \
+  if ! timeout 1800 verilator --cc --exe -O2 --x-initial unique --x-initial-edge --x-assign unique --assert -DVPU_SIM \
         -Wno-fatal --top-module vpu_top --coverage-line "${params[@]}" -Mdir "$dir/obj" \
         -CFLAGS "-O2 -std=c++17 -I$root/ref -I$root/tb$defines" \
         -f rtl/files_$variant.f tb/coverage/coverage_flush.sv \

@@ -79,7 +79,7 @@ grep -A12 'cells$' "$out/stat.txt" | sed -n '1,10p'
 echo "gls: synthesized in $((SECONDS - start)) s"
 
 # NETLIST BUILD
-if ! timeout 3600 verilator --cc --exe -O2 --x-initial unique --x-assign unique -DVPU_SIM \
+if ! timeout 3600 verilator --cc --exe -O2 --x-initial unique --x-initial-edge --x-assign unique -DVPU_SIM \
       -Wno-fatal -Wno-lint -Wno-style --top-module vpu_top --output-split 20000 -Mdir "$out/obj" \
       +incdir+"$datdir/ecp5" "$datdir/ecp5/cells_sim.v" tb/gls/MULT18X18D.sv \
       rtl/wrap/fpga/vpu_ram_dp.sv "$out/netlist.v" tb/gls/gls_probes.sv tb/gls/vpu_top.sv \
