@@ -5,6 +5,7 @@
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
+#include <deque>
 #include <functional>
 #include <map>
 #include <memory>
@@ -51,19 +52,125 @@ constexpr int CAP_STATUS = 0x1000, CAP_FIELDS = 0x1001, CAP_TRS_ERRORS = 0x1002,
 constexpr int CAP_FIELD_ERRORS = 0x1004, CAP_OVERFLOWS = 0x1005, CAP_SCRATCH = 0x1006;
 constexpr int MEM_STATUS = 0x2000, MEM_FW_FIELDS = 0x2001, MEM_FW_DROPPED = 0x2002, MEM_REFRESH_A = 0x2003;
 constexpr int MEM_REFRESH_B = 0x2004, MEM_SCRATCH = 0x2005;
-constexpr int CORE_CONTROL = 0x3000, CORE_DI_THRESH = 0x3001, CORE_STATUS = 0x3002, CORE_JOBS = 0x3003;
+constexpr int CORE_CONTROL = 0x3000, CORE_DI_CORING = 0x3001, CORE_STATUS = 0x3002, CORE_JOBS = 0x3003;
 constexpr int CORE_JOBS_ABANDONED = 0x3004, CORE_LOSS_EVENTS = 0x3005, CORE_LAST_JOB = 0x3006, CORE_SCRATCH = 0x3007;
+constexpr int DI_MODE = 0x3008, DI_WEIGHTS = 0x3009, DI_GAIN = 0x300A, DI_VTAP = 0x300B, DI_EDGE = 0x300C;
+constexpr int KEY_CONTROL = 0x3100, LUMA_KEY = 0x3101, CHROMA_KEY = 0x3102, CHROMA_RADIUS = 0x3103;
+constexpr int CHROMA_GAIN = 0x3104, VIDEO_ALPHA = 0x3105;
+constexpr int BLEND_MATTE = 0x3200, GFX_CONTROL = 0x3201, GFX_ALPHA = 0x3202, PALETTE_ADDRESS = 0x3203;
+constexpr int PALETTE_DATA = 0x3204;
+constexpr int CHAR_CONTROL = 0x3300, CHAR_ORIGIN = 0x3301, CHAR_SIZE = 0x3302, CHAR_ALPHA = 0x3303;
+constexpr int CELL_ADDRESS = 0x3304, CELL_DATA = 0x3305, FONT_ADDRESS = 0x3306, FONT_DATA = 0x3307;
+constexpr int CHAR_COLOUR = 0x3310;
+constexpr int I2C_DIVIDER = 0x3400, I2C_COMMAND = 0x3401, I2C_STATUS = 0x3402, I2C_READ_DATA = 0x3403;
+constexpr int I2C_ERRORS = 0x3404;
+constexpr int TRACE = 0x0100;                     // unit u at TRACE + 0x10 * u
+constexpr int TRACE_CONTROL = 0x0, TRACE_STATUS = 0x1, TRACE_PRETRIGGER = 0x2, TRACE_MASK = 0x4, TRACE_VALUE = 0x8;
 constexpr int OUT_CONTROL = 0x4000, OUT_MATTE = 0x4001, OUT_FRAMES_SHOWN = 0x4002, OUT_FRAMES_REPEATED = 0x4003;
 constexpr int OUT_FRAMES_DROPPED = 0x4004, OUT_UNDERFLOWS = 0x4005, OUT_MATTE_FRAMES = 0x4006, OUT_STATUS = 0x4007;
 constexpr int OUT_SCRATCH = 0x4008;
 }  // namespace reg
 
-enum Status { OK = 0, TIMEOUT = 1, BAD_ADDRESS = 2, BAD_OPCODE = 3, PORT_CLOSED = 4, NO_REPLY = -1 };
+enum Status { OK = 0, TIMEOUT = 1, BAD_ADDRESS = 2, BAD_OPCODE = 3, PORT_CLOSED = 4, NOT_STOPPED = 5, NO_REPLY = -1 };
+
+// CORE REGISTER MIRROR
+
+// What the core holds: registers taken at each job start, and the layer
+// RAMs, colours and graphics planes, which act at once.
+struct CoreState {
+    vpu_ref::DeintSettings deint;
+    vpu_ref::LayerSettings layers;                // char_colour holds the colours
+    vpu_ref::LayerMemories memories;
+    uint32_t palette_address = 0, cell_address = 0, font_address = 0;
+    std::shared_ptr<const std::vector<uint32_t>> planes[2];
+
+    // Reset values, RAMs and planes kept
+    void reset_registers() {
+        deint = vpu_ref::DeintSettings();
+        layers = vpu_ref::LayerSettings();
+        palette_address = cell_address = font_address = 0;
+    }
+
+    static bool mirrored(int address) {
+        return address == reg::CORE_DI_CORING || (address >= reg::DI_MODE && address <= reg::DI_EDGE) ||
+               (address >= reg::KEY_CONTROL && address <= reg::VIDEO_ALPHA) ||
+               (address >= reg::BLEND_MATTE && address <= reg::PALETTE_DATA) ||
+               (address >= reg::CHAR_CONTROL && address <= reg::FONT_DATA) ||
+               (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16);
+    }
+    static bool at_once(int address) {
+        return address == reg::PALETTE_DATA || address == reg::CELL_DATA || address == reg::FONT_DATA ||
+               (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16);
+    }
+
+    void apply(int address, uint32_t data) {
+        auto& l = layers;
+        switch (address) {
+        case reg::CORE_DI_CORING: deint.coring = data & 0xFFF; break;
+        case reg::DI_MODE: deint.mode = data & 3; break;
+        case reg::DI_WEIGHTS: deint.weights = data & 0xFFFF; break;
+        case reg::DI_GAIN: deint.gain = data & 0xFF; break;
+        case reg::DI_VTAP: deint.vtap = data & 0x7F; break;
+        case reg::DI_EDGE: deint.edge = data & 0x3FF; break;
+        case reg::KEY_CONTROL: l.key_control = data & 3; break;
+        case reg::LUMA_KEY: l.luma_key = data & 0xFFFFFF; break;
+        case reg::CHROMA_KEY: l.chroma_key = data & 0xFFFF; break;
+        case reg::CHROMA_RADIUS: l.chroma_radius = data & 0x1FFFF; break;
+        case reg::CHROMA_GAIN: l.chroma_gain = data & 0xFFF; break;
+        case reg::VIDEO_ALPHA: l.video_alpha = data & 0xFF; break;
+        case reg::BLEND_MATTE: l.blend_matte = data & 0xFFFFFF; break;
+        case reg::GFX_CONTROL: l.gfx_control = data & 3; break;
+        case reg::GFX_ALPHA: l.gfx_alpha = data & 0xFF; break;
+        case reg::PALETTE_ADDRESS: palette_address = data & 0xFF; break;
+        case reg::PALETTE_DATA:
+            memories.palette[palette_address] = data;
+            palette_address = (palette_address + 1) & 0xFF;
+            break;
+        case reg::CHAR_CONTROL: l.char_control = data & 1; break;
+        case reg::CHAR_ORIGIN: l.char_origin = data & 0x07FF0FFF; break;
+        case reg::CHAR_SIZE: l.char_size = data & 0x00FF00FF; break;
+        case reg::CHAR_ALPHA: l.char_alpha = data & 0xFFFF; break;
+        case reg::CELL_ADDRESS: cell_address = data & 0xFFF; break;
+        case reg::CELL_DATA:
+            memories.cells[cell_address] = data & 0x1FFFF;
+            cell_address = (cell_address + 1) & 0xFFF;
+            break;
+        case reg::FONT_ADDRESS: font_address = data & 0xFFF; break;
+        case reg::FONT_DATA:
+            memories.font[font_address] = uint8_t(data);
+            font_address = (font_address + 1) & 0xFFF;
+            break;
+        default:
+            if (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16)
+                l.char_colour[address - reg::CHAR_COLOUR] = data & 0xFFFFFF;
+        }
+    }
+};
+
+// A register write or a graphics plane write that the host has sent
+struct HostWrite {
+    int address = 0;                              // register, or -1 for a plane write
+    uint32_t data = 0;
+    int plane = 0;
+    uint32_t offset = 0;                          // first word within the plane
+    std::vector<uint32_t> words;
+    double sent_ps = 0;
+    bool at_once() const { return address < 0 || CoreState::at_once(address); }
+};
 
 struct FieldRecord {
     int epoch;                // capture reset count
     vpu_ref::Field field;
     double end_ps;
+};
+
+// One set of settings that the job may have taken, with the frames that the
+// writes acting at once allow in order. The job's frame is variant 0 down to
+// some pair, then variant 1, and so on.
+struct Outcome {
+    size_t video;                                 // index into Job::videos
+    CoreState start;                              // settings taken, layer data at the start
+    std::vector<std::vector<uint64_t>> variants;
 };
 
 struct Job {
@@ -72,9 +179,14 @@ struct Job {
     int f0_seq, f1_seq, f2_seq;
     uint32_t buf_base;
     bool known = false;       // expected frame computed
-    std::vector<uint64_t> expected;
+    std::vector<uint64_t> expected;               // outcome 0, variant 0
     uint64_t hash = 0;
     int shown = 0;
+    std::vector<vpu_ref::Frame> videos;           // deinterlaced, dropped once the job is over
+    std::vector<Outcome> outcomes;
+    bool written = false;                         // last word of its frame in channel B
+    size_t matched_outcome = 0;
+    long matched_switch = -1;                     // first pair taken from a later variant
 };
 
 class Bench {
@@ -101,7 +213,12 @@ public:
 
     // Jobs and output frames
     std::vector<Job> jobs;
-    vpu_ref::DeintSettings deint_settings;
+    CoreState core_now;                           // after every answered write
+    std::deque<HostWrite> in_flight;              // sent, reply pending
+    long write_serial = 0, job_write_serial = -1; // last write sent, and sent before the current job began
+    std::vector<vpu_ref::History> history_options;
+    int history_option_parity = 0;
+    bool tb_hist_unknown[2] = {false, false};
     uint32_t matte = 0x108080;
     bool loss_matte = false;
     bool tb_hist_valid[2] = {false, false};
@@ -152,6 +269,8 @@ public:
             if (!output_in_reset) fail(s);
         };
         decoder->on_frame = [this](const OutputFrame& f) { output_frame(f); };
+        sdb.on_write = [this](uint32_t address, uint32_t) { frame_word_written(address); };
+        power_up_planes();
 
         // Clock pins start low and the design is evaluated once at time zero
         // with arst_n low. Built with --x-initial-edge, that evaluation gives
@@ -444,10 +563,19 @@ public:
     }
 
     int reg_write(int address, uint32_t data) {
+        bool mirrored = CoreState::mirrored(address);
+        if (mirrored) {
+            HostWrite write;
+            write.address = address;
+            write.data = data;
+            host_write_sent(write);
+        }
         usb.clear_received();
         usb.send({0x01, uint8_t(address >> 8), uint8_t(address), uint8_t(data >> 24), uint8_t(data >> 16),
                   uint8_t(data >> 8), uint8_t(data)});
-        return reply_write(0x81);
+        int status = reply_write(0x81);
+        if (mirrored) host_write_answered(status == OK);
+        return status;
     }
     int reply_write(int opcode) {
         if (!wait_bytes(2)) {
@@ -500,6 +628,22 @@ public:
     }
 
     int mem_write(int channel, uint32_t address, const std::vector<uint32_t>& words) {
+        uint32_t base = gfx_base(), size = gfx_plane_words();
+        bool plane = channel == 0 && address >= base && address + words.size() <= base + 2 * size &&
+                     (address - base) / size == (address + words.size() - 1 - base) / size;
+        if (plane) {
+            HostWrite write;
+            write.address = -1;
+            write.plane = int((address - base) / size);
+            write.offset = (address - base) % size;
+            write.words = words;
+            host_write_sent(write);
+        }
+        int status = mem_write_raw(channel, address, words);
+        if (plane) host_write_answered(status == OK);
+        return status;
+    }
+    int mem_write_raw(int channel, uint32_t address, const std::vector<uint32_t>& words) {
         usb.clear_received();
         std::vector<uint8_t> bytes{0x03};
         auto t = target_bytes(channel, address);
@@ -565,7 +709,10 @@ public:
             clear_history_at(now_ps);
             allow_black_until = 1e300;
         }
-        if (rising & 4) clear_history_at(now_ps);
+        if (rising & 4) {
+            clear_history_at(now_ps);
+            core_registers_reset();
+        }
         if (falling & 1) capture_reset_end();
         if (falling & 2) memory_released();
         if (falling & 8) {
@@ -630,6 +777,130 @@ public:
         return nullptr;
     }
 
+    // CORE REGISTER MIRROR
+
+    uint32_t gfx_base() const {
+        vpu_ref::Sizes sizes(p.h_active, p.v_active);
+        return uint32_t(8 * sizes.slot_words + 2 * sizes.hist_plane_words);
+    }
+    uint32_t gfx_plane_words() const {
+        return uint32_t(p.v_active * vpu_ref::Sizes(p.h_active, p.v_active).gfx_stride);
+    }
+
+    // A plane the host never wrote holds what the SDRAM held at power-up
+    void power_up_planes() {
+        for (int g = 0; g < 2; ++g) {
+            auto words = std::make_shared<std::vector<uint32_t>>(gfx_plane_words());
+            for (uint32_t n = 0; n < words->size(); ++n) (*words)[n] = sda.power_up(gfx_base() + g * gfx_plane_words() + n);
+            core_now.planes[g] = words;
+        }
+    }
+
+    // A plane loaded straight into the SDRAM model, for full-size runs
+    void preload_plane(int g, const std::vector<uint32_t>& words) {
+        auto plane = std::make_shared<std::vector<uint32_t>>(words);
+        plane->resize(gfx_plane_words());
+        for (uint32_t n = 0; n < plane->size(); ++n) sda.preload(gfx_base() + g * gfx_plane_words() + n, (*plane)[n]);
+        core_now.planes[g] = plane;
+    }
+
+    static void apply_write(CoreState& state, const HostWrite& write) {
+        if (write.address >= 0) {
+            state.apply(write.address, write.data);
+            return;
+        }
+        auto plane = std::make_shared<std::vector<uint32_t>>(*state.planes[write.plane]);
+        for (size_t n = 0; n < write.words.size(); ++n) (*plane)[write.offset + n] = write.words[n];
+        state.planes[write.plane] = plane;
+    }
+
+    void host_write_sent(HostWrite write) {
+        write.sent_ps = now_ps;
+        in_flight.push_back(write);
+        ++write_serial;
+    }
+
+    // The write landed somewhere between its sending and its reply. One that
+    // acts at once gives the running job another variant.
+    void host_write_answered(bool ok) {
+        if (in_flight.empty()) return;
+        HostWrite write = in_flight.front();
+        in_flight.pop_front();
+        long serial = write_serial - long(in_flight.size());
+        if (!ok) return;
+        apply_write(core_now, write);
+        if (!write.at_once() || jobs.empty() || serial <= job_write_serial) return;
+        Job& job = jobs.back();
+        if (job.written && write.sent_ps > job_written_ps) return;
+        for (auto& outcome : job.outcomes) {
+            if (job.videos.empty()) break;
+            auto words = compose_words(job, outcome, core_now);
+            if (words != outcome.variants.back()) outcome.variants.push_back(std::move(words));
+        }
+    }
+
+    // A core reset returns every register to its reset value
+    void core_registers_reset() {
+        core_now.reset_registers();
+        in_flight.clear();
+    }
+
+    std::vector<uint64_t> compose_words(const Job& job, const Outcome& outcome, const CoreState& data) const {
+        vpu_ref::LayerSettings layers = outcome.start.layers;
+        for (int i = 0; i < 16; ++i) layers.char_colour[i] = data.layers.char_colour[i];
+        int g = (layers.gfx_control >> 1) & 1;
+        return frame_words(vpu_ref::compose(job.videos[outcome.video], layers, data.memories, *data.planes[g]));
+    }
+
+    static bool same_taken(const CoreState& a, const CoreState& b) {
+        const auto &x = a.deint, &y = b.deint;
+        const auto &l = a.layers, &m = b.layers;
+        return x.mode == y.mode && x.weights == y.weights && x.coring == y.coring && x.gain == y.gain &&
+               x.vtap == y.vtap && x.edge == y.edge && l.key_control == m.key_control && l.luma_key == m.luma_key &&
+               l.chroma_key == m.chroma_key && l.chroma_radius == m.chroma_radius && l.chroma_gain == m.chroma_gain &&
+               l.video_alpha == m.video_alpha && l.blend_matte == m.blend_matte && l.gfx_control == m.gfx_control &&
+               l.gfx_alpha == m.gfx_alpha && l.char_control == m.char_control && l.char_origin == m.char_origin &&
+               l.char_size == m.char_size && l.char_alpha == m.char_alpha;
+    }
+    static bool same_deint(const vpu_ref::DeintSettings& x, const vpu_ref::DeintSettings& y) {
+        return x.mode == y.mode && x.weights == y.weights && x.coring == y.coring && x.gain == y.gain &&
+               x.vtap == y.vtap && x.edge == y.edge;
+    }
+    static bool uses_history(const vpu_ref::DeintSettings& d) {
+        return d.mode == vpu_ref::DI_ADAPTIVE || d.mode == vpu_ref::DI_BLEND;
+    }
+
+    double job_written_ps = -1;
+    void frame_word_written(uint32_t address) {
+        if (jobs.empty() || jobs.back().written) return;
+        Job& job = jobs.back();
+        if (address != job.buf_base + uint32_t(p.v_active - 1) * p.line_stride() + uint32_t(p.words() - 1)) return;
+        job.written = true;
+        job_written_ps = now_ps;
+    }
+
+    // A history plane that two candidate settings would have left differently
+    // is settled by what the design wrote to channel A
+    void settle_history() {
+        if (history_options.empty()) return;
+        vpu_ref::Sizes sizes(p.h_active, p.v_active);
+        uint32_t base = uint32_t(8 * sizes.slot_words + history_option_parity * sizes.hist_plane_words);
+        int used = (p.h_active + 7) / 8;
+        long chosen = -1;
+        for (size_t n = 0; n < history_options.size() && chosen < 0; ++n) {
+            auto packed = vpu_ref::pack_history(history_options[n], history_option_parity, p.h_active, p.v_active);
+            bool same = true;
+            for (int line = 0; line < p.v_active / 2 && same; ++line)
+                for (int k = 0; k < used && same; ++k)
+                    same = sda.load(base + line * sizes.hist_stride + k) == packed[size_t(line) * sizes.hist_stride + k];
+            if (same) chosen = long(n);
+        }
+        if (chosen < 0 && tb_hist_valid[history_option_parity] && !tb_hist_unknown[history_option_parity])
+            fail("history plane " + std::to_string(history_option_parity) + " in channel A matches no candidate job");
+        history = history_options[size_t(std::max(0L, chosen))];
+        history_options.clear();
+    }
+
     void job_started() {
         Job job;
         job.time_ps = now_ps;
@@ -640,17 +911,32 @@ public:
         job.f1_seq = probe_job_f1_seq(top.get());
         job.f2_seq = probe_job_f2_seq(top.get());
         job.buf_base = probe_job_buf_base(top.get());
+        settle_history();
+        if (!jobs.empty()) jobs.back().videos.clear();
 
         // Flag clears due before this job
         bool ambiguous = false;
         for (double t : hist_clear_at) {
-            if (t <= now_ps) tb_hist_valid[0] = tb_hist_valid[1] = false;
+            if (t <= now_ps) {
+                tb_hist_valid[0] = tb_hist_valid[1] = false;
+                tb_hist_unknown[0] = tb_hist_unknown[1] = false;
+            }
             if (std::fabs(t - now_ps) < 3e6) ambiguous = true;
         }
         std::vector<double> later;
         for (double t : hist_clear_at)
             if (t > now_ps) later.push_back(t);
         hist_clear_at = later;
+
+        // Settings the job may have taken: the answered writes, then each
+        // write still in flight in turn
+        std::vector<CoreState> states{core_now};
+        for (const HostWrite& write : in_flight) {
+            CoreState next = states.back();
+            apply_write(next, write);
+            states.push_back(std::move(next));
+        }
+        job_write_serial = write_serial;
 
         char text[200];
         std::snprintf(text, sizeof text, "job %zu mode %d parity %d hist %d seq %d %d %d buffer 0x%06x",
@@ -668,6 +954,7 @@ public:
             // A new capture epoch in F0 means the ring epoch moved on
             if (f0->epoch != last_f0_epoch && last_f0_epoch >= 0) {
                 tb_hist_valid[0] = tb_hist_valid[1] = false;
+                tb_hist_unknown[0] = tb_hist_unknown[1] = false;
                 if (f0->end_ps > now_ps - 3e6) ambiguous = true;
             }
             last_f0_epoch = f0->epoch;
@@ -706,24 +993,98 @@ public:
             fail(std::string(text) + ": full job fields out of sequence");
         } else {
             // History flag by the specification's rules against the design's
-            if (job.mode == vpu_ref::MODE_FULL && bool(job.hist_valid) != tb_hist_valid[job.parity] && !ambiguous)
+            int parity = job.parity;
+            bool full = job.mode == vpu_ref::MODE_FULL;
+            if (full && bool(job.hist_valid) != tb_hist_valid[parity] && !ambiguous && !tb_hist_unknown[parity])
                 fail(std::string(text) + ": history valid flag differs from the testbench's (" +
-                     std::to_string(tb_hist_valid[job.parity]) + ")");
-            history.valid[job.parity] = job.mode == vpu_ref::MODE_FULL && job.hist_valid;
-            vpu_ref::Frame frame = vpu_ref::deinterlace(job.mode, f0->field, f1 ? &f1->field : nullptr,
-                                                        f2 ? &f2->field : nullptr, history, deint_settings);
-            if (job.mode == vpu_ref::MODE_BYPASS) tb_hist_valid[0] = tb_hist_valid[1] = false;
-            if (job.mode == vpu_ref::MODE_FULL) tb_hist_valid[job.parity] = true;
-            job.expected = frame_words(frame);
+                     std::to_string(tb_hist_valid[parity]) + ")");
+            history.valid[parity] = full && job.hist_valid;
+
+            // One deinterlaced frame for each distinct set of DI_ registers
+            std::vector<vpu_ref::History> histories;
+            for (size_t c = 0; c < states.size(); ++c) {
+                if (c > 0 && same_taken(states[c], states[c - 1])) continue;
+                size_t video = job.videos.size();
+                for (size_t v = 0; v < job.videos.size(); ++v)
+                    if (same_deint(job.outcomes[v].start.deint, states[c].deint)) video = v;
+                if (video == job.videos.size()) {
+                    vpu_ref::History copy = history;
+                    job.videos.push_back(vpu_ref::deinterlace(job.mode, f0->field, f1 ? &f1->field : nullptr,
+                                                              f2 ? &f2->field : nullptr, copy, states[c].deint));
+                    histories.push_back(std::move(copy));
+                }
+                Outcome outcome;
+                outcome.video = video;
+                outcome.start = states[c];
+                for (size_t d = c; d < states.size(); ++d) {
+                    auto words = compose_words(job, outcome, states[d]);
+                    if (outcome.variants.empty() || words != outcome.variants.back())
+                        outcome.variants.push_back(std::move(words));
+                }
+                job.outcomes.push_back(std::move(outcome));
+            }
+            bool one_history = true;
+            for (auto& h : histories)
+                one_history &= h.plane[parity] == histories[0].plane[parity] && h.valid[0] == histories[0].valid[0] &&
+                               h.valid[1] == histories[0].valid[1];
+            if (one_history) {
+                history = histories[0];
+            } else {
+                history_options = histories;
+                history_option_parity = parity;
+            }
+
+            // Flags after the job
+            bool adaptive = uses_history(job.outcomes[0].start.deint);
+            bool mixed = false;
+            for (auto& outcome : job.outcomes) mixed |= uses_history(outcome.start.deint) != adaptive;
+            if (job.mode == vpu_ref::MODE_BYPASS || (full && !adaptive)) {
+                tb_hist_valid[0] = tb_hist_valid[1] = false;
+                tb_hist_unknown[0] = tb_hist_unknown[1] = mixed;
+            } else if (full) {
+                tb_hist_valid[parity] = true;
+                tb_hist_unknown[parity] = mixed;
+                if (mixed) tb_hist_unknown[1 - parity] = true;
+            }
+
+            job.expected = job.outcomes[0].variants[0];
             job.hash = hash_words(job.expected);
             job.known = true;
-            if (on_job_frame) on_job_frame(job, frame);
+            if (on_job_frame) on_job_frame(job);
         }
         jobs.push_back(std::move(job));
     }
+
+    // The frame of a job, or its variants switched once each in raster order
+    bool job_matches(Job& job, const std::vector<uint64_t>& words, uint64_t hash) {
+        if (!job.known) return false;
+        if (job.hash == hash && job.expected == words) {
+            job.matched_outcome = 0;
+            job.matched_switch = -1;
+            return true;
+        }
+        for (size_t o = 0; o < job.outcomes.size(); ++o) {
+            const auto& variants = job.outcomes[o].variants;
+            size_t c = 0;
+            long first_switch = -1;
+            bool ok = true;
+            for (size_t n = 0; n < words.size() && ok; ++n) {
+                size_t before = c;
+                while (c < variants.size() && variants[c][n] != words[n]) ++c;
+                if (c == variants.size()) ok = false;
+                else if (c != before && first_switch < 0) first_switch = long(n);
+            }
+            if (ok) {
+                job.matched_outcome = o;
+                job.matched_switch = first_switch;
+                return true;
+            }
+        }
+        return false;
+    }
     int last_f0_epoch = -1;
     long jobs_after_memory_reset = 0;
-    std::function<void(const Job&, const vpu_ref::Frame&)> on_job_frame;
+    std::function<void(const Job&)> on_job_frame;
     std::function<void(const OutputFrame&, int kind, long job)> on_output;
 
     // Underflow alignment: black words inserted and the rest of the line shifted
@@ -765,7 +1126,7 @@ public:
         // Shown jobs, in order from the last one shown
         long first = std::max<long>(0, last_job_index);
         for (long j = first; j < long(jobs.size()); ++j) {
-            if (!jobs[j].known || jobs[j].hash != h || jobs[j].expected != f.words) continue;
+            if (!job_matches(jobs[j], f.words, h)) continue;
             if (j == last_job_index && previous_frame_kind == 1) {
                 ++repeated;
             } else {

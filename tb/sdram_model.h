@@ -172,6 +172,8 @@ public:
         return it == memory_.end() ? junk(address) : it->second;
     }
     bool written(uint32_t address) const { return memory_.count(address) != 0; }
+    uint32_t power_up(uint32_t address) const { return junk(address); }
+    void preload(uint32_t address, uint32_t data) { memory_[address] = data; }
 
     bool initialised() const { return initialised_; }
     bool row_open() const {

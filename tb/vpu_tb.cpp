@@ -755,38 +755,33 @@ struct FieldLanding {
 // starts. Jobs that a core or memory reset may have cut are skipped.
 struct FrameLanding {
     Bench& b;
-    std::map<size_t, std::vector<uint32_t>> frames;
     std::vector<double> cuts;
     size_t seen = 0;
     long checked = 0, broken = 0;
 
-    void start() {
-        seen = b.jobs.size();
-        b.on_job_frame = [this](const Job&, const vpu_ref::Frame& frame) { frames[b.jobs.size()] = frame.words; };
-    }
+    void start() { seen = b.jobs.size(); }
     void poll() {
         while (seen + 1 < b.jobs.size()) {
             size_t j = seen++;
-            auto it = frames.find(j);
-            if (it == frames.end()) continue;
-            double from = b.jobs[j].time_ps, to = b.jobs[j + 1].time_ps;
+            Job& job = b.jobs[j];
+            if (!job.known) continue;
+            double from = job.time_ps, to = b.jobs[j + 1].time_ps;
             bool cut = false;
             for (double t : cuts) cut |= t >= from && t <= to;
             if (cut) continue;
-            const Job& job = b.jobs[j];
-            int wrong = 0;
+            std::vector<uint64_t> words;
             for (int row = 0; row < b.p.v_active; ++row)
                 for (int k = 0; k < b.p.words(); ++k)
-                    wrong += b.sdb.load(job.buf_base + uint32_t(row) * b.p.line_stride() + k) !=
-                             it->second[size_t(row) * b.p.words() + k];
-            if (wrong) {
+                    words.push_back(Bench::word10(b.sdb.load(job.buf_base + uint32_t(row) * b.p.line_stride() + k)));
+            if (!b.job_matches(job, words, Bench::hash_words(words))) {
+                int wrong = 0;
+                for (size_t n = 0; n < words.size(); ++n) wrong += words[n] != job.expected[n];
                 ++broken;
                 b.fail("job " + std::to_string(j) + " left " + std::to_string(wrong) + " wrong words in its buffer at 0x" +
                        Run::hex(job.buf_base).substr(2));
             } else {
                 ++checked;
             }
-            frames.erase(it);
         }
     }
 };
