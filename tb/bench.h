@@ -398,6 +398,7 @@ public:
         capture->push(sample.first, sample.second);
         while (capture->has_field()) {
             FieldRecord record{capture_epoch, capture->pop_field(), now_ps};
+            history_events(record.field);
             if (verbose)
                 note("ref field seq %d parity %d lines %d progressive %d error %d", record.field.seq,
                      record.field.parity, record.field.lines, record.field.progressive, record.field.error);
@@ -406,6 +407,19 @@ public:
         trs_errors = capture->trs_errors;
         line_errors = capture->line_errors;
         field_errors = capture->field_errors;
+    }
+
+    // A failed field moves the ring epoch on, and a field whose format
+    // differs from the last good one's is a format change. Either clears both
+    // history flags when its DONE arrives.
+    int last_good_progressive = -1;
+    void history_events(const vpu_ref::Field& field) {
+        if (field.error) {
+            clear_history_at(now_ps);
+            return;
+        }
+        if (last_good_progressive >= 0 && int(field.progressive) != last_good_progressive) clear_history_at(now_ps);
+        last_good_progressive = field.progressive;
     }
 
     // Counters since the last capture reset
