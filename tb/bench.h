@@ -239,6 +239,9 @@ public:
     double frame_period_out_ps = 0;
 
     std::function<void()> on_core_edge;
+    long coincident_edges = 0;
+    double closest_edges_ps = 1e300, last_rise_ps = -1;
+    int last_rise_clock = -1;
 
     explicit Bench(int argc, char** argv, uint64_t seed) {
         context.reset(new VerilatedContext);
@@ -462,6 +465,16 @@ public:
             }
         }
         if (!any_rise) return;
+
+        // Rising edges of two domains on one step, and the closest pair apart
+        int rising = 0, which = -1;
+        for (int i = 0; i < CLOCKS; ++i)
+            if (rise[i]) ++rising, which = i;
+        if (rising > 1) ++coincident_edges;
+        else if (last_rise_clock >= 0 && last_rise_clock != which)
+            closest_edges_ps = std::min(closest_edges_ps, t - last_rise_ps);
+        last_rise_ps = t;
+        last_rise_clock = rising > 1 ? -1 : which;
 
         if (need_pre_eval) eval_all();
 
@@ -1007,11 +1020,15 @@ public:
             fail(std::string(text) + ": full job fields out of sequence");
         } else {
             // History flag by the specification's rules against the design's
+            // A job in weave or intra mode reads no history and shows it as invalid
             int parity = job.parity;
             bool full = job.mode == vpu_ref::MODE_FULL;
-            if (full && bool(job.hist_valid) != tb_hist_valid[parity] && !ambiguous && !tb_hist_unknown[parity])
+            bool adaptive = uses_history(states[0].deint), mixed = false;
+            for (auto& state : states) mixed |= uses_history(state.deint) != adaptive;
+            bool expect_valid = adaptive && tb_hist_valid[parity];
+            if (full && !mixed && bool(job.hist_valid) != expect_valid && !ambiguous && !tb_hist_unknown[parity])
                 fail(std::string(text) + ": history valid flag differs from the testbench's (" +
-                     std::to_string(tb_hist_valid[parity]) + ")");
+                     std::to_string(expect_valid) + ")");
             history.valid[parity] = full && job.hist_valid;
 
             // One deinterlaced frame for each distinct set of DI_ registers
@@ -1049,9 +1066,6 @@ public:
             }
 
             // Flags after the job
-            bool adaptive = uses_history(job.outcomes[0].start.deint);
-            bool mixed = false;
-            for (auto& outcome : job.outcomes) mixed |= uses_history(outcome.start.deint) != adaptive;
             if (job.mode == vpu_ref::MODE_BYPASS || (full && !adaptive)) {
                 tb_hist_valid[0] = tb_hist_valid[1] = false;
                 tb_hist_unknown[0] = tb_hist_unknown[1] = mixed;

@@ -1207,6 +1207,479 @@ static void scenario_ready_reset(Run& r) {
     r.cases.end("seq " + seqs + " READY at the reset, first F0 after it seq " + std::to_string(first_seq));
 }
 
+// LAYERS
+
+struct Layers {
+    Run& r;
+    Bench& b;
+
+    static uint32_t palette_entry(int e) {
+        static const uint8_t alphas[8] = {0, 255, 1, 128, 200, 64, 254, 32};
+        uint32_t alpha = alphas[e & 7];
+        uint32_t y = 20 + (e * 7) % 215, cb = 30 + (e * 13) % 190, cr = 40 + (e * 29) % 180;
+        return (alpha << 24) | (y << 16) | (cb << 8) | cr;
+    }
+    static uint8_t plane_index(int g, int row, int x) { return uint8_t(x * 3 + row * 5 + g * 17 + (x >> 3) * 11); }
+    static uint8_t font_row(int code, int row) { return uint8_t(((code * 0x35) ^ (row * 0x1B) ^ (0x80 >> (code & 7))) & 0xFF); }
+    static uint32_t cell_word(int cell) {
+        uint32_t code = uint32_t(cell * 7) & 15, bg = uint32_t(cell * 5 + 3) & 15, fg = uint32_t(cell * 3 + 1) & 15;
+        return code | (bg << 8) | (fg << 12) | (uint32_t(cell % 3 == 2) << 16);
+    }
+    static uint32_t colour(int i) { return (uint32_t(30 + i * 13) << 16) | (uint32_t(200 - i * 9) << 8) | uint32_t(60 + i * 11); }
+
+    std::vector<uint32_t> plane_words(int g, const std::function<uint8_t(int, int)>& index) const {
+        vpu_ref::Sizes sizes(b.p.h_active, b.p.v_active);
+        std::vector<uint32_t> words(b.gfx_plane_words(), 0);
+        for (int row = 0; row < b.p.v_active; ++row)
+            for (int x = 0; x < b.p.h_active; ++x)
+                words[size_t(row) * sizes.gfx_stride + x / 4] |= uint32_t(index(row, x)) << (8 * (x % 4));
+        (void)g;
+        return words;
+    }
+
+    // Host writes of a plane in bursts inside 256-word blocks
+    void write_plane(int g, const std::vector<uint32_t>& words) {
+        uint32_t base = b.gfx_base() + uint32_t(g) * b.gfx_plane_words();
+        size_t n = 0;
+        while (n < words.size()) {
+            uint32_t address = base + uint32_t(n);
+            size_t count = std::min<size_t>(words.size() - n, 256 - (address & 255));
+            std::vector<uint32_t> chunk(words.begin() + long(n), words.begin() + long(n + count));
+            r.cases.check(b.mem_write(0, address, chunk) == OK, "graphics plane write status");
+            n += count;
+        }
+    }
+
+    void load_palette() {
+        b.write_ok(reg::PALETTE_ADDRESS, 0);
+        for (int e = 0; e < 256; ++e) b.write_ok(reg::PALETTE_DATA, palette_entry(e));
+    }
+    void load_characters() {
+        b.write_ok(reg::FONT_ADDRESS, 0);
+        for (int code = 0; code < 16; ++code)
+            for (int row = 0; row < 16; ++row) b.write_ok(reg::FONT_DATA, font_row(code, row));
+        b.write_ok(reg::CELL_ADDRESS, 0);
+        for (int cell = 0; cell < 64; ++cell) b.write_ok(reg::CELL_DATA, cell_word(cell));
+        for (int i = 0; i < 16; ++i) b.write_ok(reg::CHAR_COLOUR + i, colour(i));
+    }
+    void load_all() {
+        load_palette();
+        load_characters();
+        write_plane(0, plane_words(0, [](int row, int x) { return plane_index(0, row, x); }));
+        write_plane(1, plane_words(1, [](int row, int x) { return plane_index(1, row, x); }));
+    }
+
+    // Writes sent just after a job starts land inside it, so the job after it
+    // is the first to take them. Returns the index of that job.
+    size_t set_between_jobs(const std::vector<std::pair<int, uint32_t>>& writes) {
+        r.wait_jobs(b.jobs.size() + 1, 400);
+        for (auto& w : writes) b.write_ok(w.first, w.second);
+        return b.jobs.size();
+    }
+
+    // Jobs from first on whose frames reached the output
+    long shown_from(size_t first) const {
+        long count = 0;
+        for (size_t j = first; j < b.jobs.size(); ++j) count += b.jobs[j].shown > 0;
+        return count;
+    }
+    bool wait_shown_from(size_t first, long count, double timeout_us) {
+        return r.wait([&] { return shown_from(first) >= count; }, timeout_us,
+                      std::to_string(count) + " frames of jobs from job " + std::to_string(first));
+    }
+    // Output frames matched to those jobs, repeats included
+    long frames_from(size_t first) const {
+        long count = 0;
+        for (size_t j = first; j < b.jobs.size(); ++j) count += b.jobs[j].shown;
+        return count;
+    }
+
+    // Every layer register back to its reset value
+    std::vector<std::pair<int, uint32_t>> all_off() const {
+        return {{reg::KEY_CONTROL, 0}, {reg::VIDEO_ALPHA, 0xFF}, {reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 0}};
+    }
+};
+
+static const std::vector<std::pair<int, uint32_t>> all_layers_on = {
+    {reg::KEY_CONTROL, 3}, {reg::LUMA_KEY, (0x40u << 16) | (58u << 8) | 45u}, {reg::CHROMA_KEY, (75u << 8) | 175u},
+    {reg::CHROMA_RADIUS, 400}, {reg::CHROMA_GAIN, 131}, {reg::VIDEO_ALPHA, 230}, {reg::BLEND_MATTE, 0x5A3CB4},
+    {reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 200}, {reg::CHAR_CONTROL, 1}, {reg::CHAR_ORIGIN, (4u << 16) | 8u},
+    {reg::CHAR_SIZE, (1u << 16) | 5u}, {reg::CHAR_ALPHA, 0xFF80}};
+
+// Layer RAMs and planes loaded while every layer is off, then the layers on
+// one at a time and together
+static void scenario_layers(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(3, 3000);
+
+    r.cases.begin("g1_layers_loaded_while_disabled");
+    double load_from = b.now_ps;
+    layers.load_all();
+    double load_us = (b.now_ps - load_from) * 1e-6;
+    size_t off_from = b.jobs.size();
+    r.wait_jobs(off_from + 1, 400);
+    size_t on_from = layers.set_between_jobs(all_layers_on);
+    layers.wait_shown_from(on_from, 3, 1500);
+    r.cases.check(layers.shown_from(on_from) >= 3, "only " + std::to_string(layers.shown_from(on_from)) +
+                                                       " frames with every layer on after loading");
+    r.cases.end("palette, font, cells, colours and both planes loaded in " + std::to_string(int(load_us)) +
+                " us with the layers off, " + std::to_string(layers.shown_from(on_from)) + " frames with them on");
+
+    r.cases.begin("layers_all_on");
+    r.wait_jobs(b.jobs.size() + 3, 800);
+    long all_on = layers.shown_from(on_from);
+    r.cases.check(all_on >= 4, "only " + std::to_string(all_on) + " frames with every layer on");
+    r.cases.end(std::to_string(all_on) + " frames");
+
+    struct Alone {
+        const char* name;
+        std::vector<std::pair<int, uint32_t>> writes;
+    };
+    const std::vector<Alone> alone = {
+        {"layer_matte_alone", {{reg::KEY_CONTROL, 0}, {reg::VIDEO_ALPHA, 0}, {reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 0}}},
+        {"layer_keyed_video_alone", {{reg::KEY_CONTROL, 3}, {reg::VIDEO_ALPHA, 0xFF}}},
+        {"layer_graphics_alone", {{reg::KEY_CONTROL, 0}, {reg::GFX_CONTROL, 3}, {reg::GFX_ALPHA, 0xFF}}},
+        {"layer_characters_alone", {{reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 1}, {reg::CHAR_ORIGIN, 0}, {reg::CHAR_SIZE, (1u << 16) | 8u}}},
+    };
+    for (auto& phase : alone) {
+        r.cases.begin(phase.name);
+        auto writes = phase.writes;
+        if (std::string(phase.name) != "layer_characters_alone") writes.push_back({reg::CHAR_CONTROL, 0});
+        size_t first = layers.set_between_jobs(writes);
+
+        // Every matte frame is the same, so the frames of later jobs match
+        // the first one as repeats
+        bool flat = std::string(phase.name) == "layer_matte_alone";
+        auto count = [&] { return flat ? layers.frames_from(first) : layers.shown_from(first); };
+        r.wait([&] { return count() >= 2; }, 1000, "two frames from job " + std::to_string(first));
+        r.cases.check(count() >= 2, "only " + std::to_string(count()) + " frames shown");
+        r.cases.end(std::to_string(count()) + " frames from job " + std::to_string(first));
+    }
+}
+
+// Luma and chroma at set distances from the keys, the same on every row
+static std::pair<uint16_t, uint16_t> key_sample(int x) {
+    static const int luma[16] = {80, 120, 79, 121, 60, 40, 200, 100, 81, 119, 78, 122, 50, 16, 235, 90};
+    static const int chroma[16][2] = {{0, 0}, {10, 0}, {19, 6}, {20, 0}, {20, 1}, {20, 10}, {25, 0}, {29, 7},
+                                      {27, 13}, {30, 0}, {40, 0}, {-20, 0}, {0, -20}, {-27, -13}, {-20, -1}, {5, 5}};
+    int q = (x >> 1) & 15;
+    int c = (x & 1) ? 130 + chroma[q][1] : 120 + chroma[q][0];
+    return {uint16_t(luma[x & 15] << 2), uint16_t(c << 2)};
+}
+
+static void scenario_keys(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), [](int, int, int x) { return key_sample(x); });
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(3, 3000);
+    layers.load_palette();
+    layers.write_plane(0, layers.plane_words(0, [](int row, int x) { return uint8_t((row + x) & 1 ? 1 : 9); }));
+
+    // Chroma distances of the pattern against the key colour (120, 130)
+    int kc_zero = 0, kc_one = 0, kc_mid = 0, kc_full = 0;
+    std::vector<int> d2_seen;
+    for (int q = 0; q < b.p.words(); ++q) {
+        int dcb = (key_sample(2 * q).second >> 2) - 120, dcr = (key_sample(2 * q + 1).second >> 2) - 130;
+        int d2 = dcb * dcb + dcr * dcr;
+        int kc = std::min(255, (std::max(0, d2 - 400) * 131 + 128) >> 8);
+        d2_seen.push_back(d2);
+        kc_zero += kc == 0;
+        kc_one += kc == 1;
+        kc_mid += kc > 1 && kc < 255;
+        kc_full += kc == 255;
+    }
+
+    struct Phase {
+        const char* name;
+        std::vector<std::pair<int, uint32_t>> writes;
+    };
+    const std::vector<Phase> phases = {
+        {"luma_key_soft_band", {{reg::KEY_CONTROL, 1}, {reg::LUMA_KEY, (0x80u << 16) | (120u << 8) | 80u}, {reg::BLEND_MATTE, 0xC0F010}}},
+        {"luma_key_hard_band", {{reg::LUMA_KEY, (0xFFu << 16) | (100u << 8) | 90u}}},
+        {"chroma_key_radius", {{reg::KEY_CONTROL, 2}, {reg::CHROMA_KEY, (120u << 8) | 130u}, {reg::CHROMA_RADIUS, 400}, {reg::CHROMA_GAIN, 131}}},
+        {"both_keys_video_alpha_128", {{reg::KEY_CONTROL, 3}, {reg::LUMA_KEY, (0x80u << 16) | (120u << 8) | 80u}, {reg::VIDEO_ALPHA, 128}}},
+        {"video_alpha_0", {{reg::VIDEO_ALPHA, 0}}},
+        {"video_alpha_255_graphics_alpha_0", {{reg::VIDEO_ALPHA, 255}, {reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 0}}},
+        {"graphics_alpha_255", {{reg::GFX_ALPHA, 255}}},
+        {"character_alpha_limits", {{reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 1}, {reg::CHAR_SIZE, (1u << 16) | 8u}, {reg::CHAR_ALPHA, 0xFF00}}},
+        {"character_alpha_swapped", {{reg::CHAR_ALPHA, 0x00FF}}},
+    };
+    layers.load_characters();
+    for (auto& phase : phases) {
+        r.cases.begin(phase.name);
+        // The picture is still, so later jobs show as repeats of the first
+        size_t first = layers.set_between_jobs(phase.writes);
+        r.wait([&] { return layers.frames_from(first) >= 2; }, 1000, "two frames from job " + std::to_string(first));
+        r.cases.check(layers.frames_from(first) >= 2, "only " + std::to_string(layers.frames_from(first)) + " frames shown");
+        if (std::string(phase.name) == "chroma_key_radius") {
+            bool edges = std::count(d2_seen.begin(), d2_seen.end(), 400) && std::count(d2_seen.begin(), d2_seen.end(), 401) &&
+                         std::count(d2_seen.begin(), d2_seen.end(), 898);
+            r.cases.check(edges && kc_zero && kc_one && kc_mid && kc_full, "pattern misses a point of the radius example");
+            r.cases.end("pairs with kc 0: " + std::to_string(kc_zero) + ", 1: " + std::to_string(kc_one) + ", 2 to 254: " +
+                        std::to_string(kc_mid) + ", 255: " + std::to_string(kc_full) + ", " +
+                        std::to_string(layers.frames_from(first)) + " frames");
+        } else {
+            r.cases.end(std::to_string(layers.frames_from(first)) + " frames");
+        }
+    }
+}
+
+// A plane switch taken at the next job start and a palette write acting at
+// once, both written while a job runs
+static void scenario_layer_timing(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(2));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(3, 3000);
+    layers.load_palette();
+    layers.write_plane(0, layers.plane_words(0, [](int row, int x) { return Layers::plane_index(0, row, x); }));
+    layers.write_plane(1, layers.plane_words(1, [](int, int) { return uint8_t(7); }));
+    FrameLanding frames{b};
+    frames.start();
+    b.on_core_edge = [&] { frames.poll(); };
+
+    r.cases.begin("gfx_plane_switch_midjob");
+    size_t first = layers.set_between_jobs({{reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 0xFF}});
+    r.wait_jobs(first + 2, 400);
+    r.wait_jobs(b.jobs.size() + 1, 400);
+    size_t running = b.jobs.size() - 1;
+    double started = b.jobs[running].time_ps;
+    b.write_ok(reg::GFX_CONTROL, 3);
+    double landed_by = b.now_ps;
+    r.cases.check(b.jobs.size() == running + 1, "the job ended before the plane switch was answered");
+    r.wait_jobs(running + 3, 400);
+    r.wait_frames(2, 200);
+    const Job& kept = b.jobs[running];
+    const Job& next = b.jobs[running + 1];
+    r.cases.check(kept.outcomes.size() == 1 && ((kept.outcomes[0].start.layers.gfx_control >> 1) & 1) == 0,
+                  "the job running at the switch does not keep plane 0");
+    r.cases.check(next.outcomes.size() == 1 && ((next.outcomes[0].start.layers.gfx_control >> 1) & 1) == 1,
+                  "the job after the switch does not take plane 1");
+    r.cases.check(frames.broken == 0 && frames.checked >= 3, std::to_string(frames.checked) + " frames checked in channel B, " +
+                                                                 std::to_string(frames.broken) + " wrong");
+    char text[160];
+    std::snprintf(text, sizeof text, "switch answered %.2f us into job %zu, which kept plane 0; job %zu took plane 1",
+                  (landed_by - started) * 1e-6, running, running + 1);
+    r.cases.end(text);
+
+    // Every pixel of plane 1 uses entry 7, so the frame of the job running
+    // at the write is old above some pair and new from it on
+    r.cases.begin("palette_write_midjob");
+    std::vector<long> switches;
+    int inside = 0;
+    for (int attempt = 0; attempt < 3; ++attempt) {
+        r.wait_jobs(b.jobs.size() + 1, 400);
+        size_t job = b.jobs.size() - 1;
+        double delay_us = 4.0 + 3.0 * attempt;
+        b.run_for(delay_us);
+        b.write_ok(reg::PALETTE_ADDRESS, 7);
+        b.write_ok(reg::PALETTE_DATA, attempt & 1 ? 0xFF20F040u : 0xFFE01090u);
+        r.wait_jobs(job + 2, 400);
+        frames.poll();
+        const Job& cut = b.jobs[job];
+        const auto& variants = cut.outcomes[cut.matched_outcome].variants;
+        long first_diff = -1;
+        if (variants.size() == 2)
+            for (size_t n = 0; n < variants[0].size() && first_diff < 0; ++n)
+                if (variants[0][n] != variants[1][n]) first_diff = long(n);
+        r.cases.check(variants.size() == 2, "job " + std::to_string(job) + " has " + std::to_string(variants.size()) +
+                                                 " palette variants, not 2");
+        inside += cut.matched_switch > first_diff && first_diff >= 0;
+        switches.push_back(cut.matched_switch);
+    }
+    r.cases.check(inside >= 2, std::to_string(inside) + " of 3 frames show the old entry above the new one");
+    r.wait_frames(2, 200);
+    b.on_core_edge = nullptr;
+    r.cases.check(frames.broken == 0, std::to_string(frames.broken) + " job frames wrong in channel B");
+    std::string at;
+    for (long s : switches) at += (at.empty() ? "" : ", ") + std::to_string(s / b.p.words()) + ":" + std::to_string(s % b.p.words());
+    r.cases.end("new entry from row:pair " + at + " of the frames written during the palette writes");
+}
+
+// Character windows at the edges of the picture and past them
+static void scenario_char_edges(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(3, 3000);
+    layers.load_characters();
+    const int w = b.p.h_active, h = b.p.v_active;
+    struct Window {
+        const char* name;
+        int x0, y0, columns, rows;
+    };
+    const std::vector<Window> windows = {
+        {"char_window_top_left", 0, 0, 3, 1},
+        {"char_window_right_edge", w - 24, 2, 5, 1},
+        {"char_window_bottom_edge", 6, h - 6, 2, 2},
+        {"char_window_bottom_right", w - 8, h - 3, 4, 3},
+        {"char_window_whole_picture", 0, 0, w / 8, h / 16},
+        {"char_window_no_columns", 8, 0, 0, 1},
+    };
+    bool enabled = false;
+    for (auto& window : windows) {
+        r.cases.begin(window.name);
+        std::vector<std::pair<int, uint32_t>> writes = {
+            {reg::CHAR_ORIGIN, (uint32_t(window.y0) << 16) | uint32_t(window.x0)},
+            {reg::CHAR_SIZE, (uint32_t(window.rows) << 16) | uint32_t(window.columns)},
+            {reg::CHAR_ALPHA, 0xF040}};
+        if (!enabled) writes.push_back({reg::CHAR_CONTROL, 1});
+        enabled = true;
+        size_t first = layers.set_between_jobs(writes);
+        layers.wait_shown_from(first, 2, 1000);
+        r.cases.check(layers.shown_from(first) >= 2, "only " + std::to_string(layers.shown_from(first)) + " frames shown");
+        char text[120];
+        std::snprintf(text, sizeof text, "origin %d,%d, %d x %d cells, %ld frames", window.x0, window.y0, window.columns,
+                      window.rows, layers.shown_from(first));
+        r.cases.end(text);
+    }
+}
+
+// DEINTERLACER MODES AND HISTORY
+
+static uint32_t status_history(Bench& b) { return (b.read_ok(reg::CORE_STATUS) >> 1) & 3; }
+
+static void scenario_deint_modes(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(5, 3000);
+
+    auto full_shown_from = [&](size_t first) {
+        long count = 0;
+        for (size_t j = first; j < b.jobs.size(); ++j) count += b.jobs[j].shown > 0 && b.jobs[j].mode == vpu_ref::MODE_FULL;
+        return count;
+    };
+    struct Mode {
+        const char* name;
+        std::vector<std::pair<int, uint32_t>> writes;
+    };
+    const std::vector<Mode> modes = {
+        {"di_mode_weave", {{reg::DI_MODE, 1}}},
+        {"di_mode_blend_picture", {{reg::DI_MODE, 3}}},
+        {"di_mode_intra", {{reg::DI_MODE, 2}}},
+        {"di_mode_adaptive_registers", {{reg::DI_MODE, 0}, {reg::DI_WEIGHTS, 0x3B71}, {reg::CORE_DI_CORING, 40},
+                                        {reg::DI_GAIN, 255}, {reg::DI_VTAP, 100}, {reg::DI_EDGE, 5}}},
+        {"di_mode_adaptive_reset_values", {{reg::DI_WEIGHTS, 0x4424}, {reg::CORE_DI_CORING, 16}, {reg::DI_GAIN, 160},
+                                           {reg::DI_VTAP, 72}, {reg::DI_EDGE, 32}}},
+    };
+    for (auto& mode : modes) {
+        r.cases.begin(mode.name);
+        size_t first = layers.set_between_jobs(mode.writes);
+        r.wait([&] { return full_shown_from(first) >= 3; }, 1500, "three frames of full jobs");
+        r.cases.check(full_shown_from(first) >= 3, "only " + std::to_string(full_shown_from(first)) + " frames of full jobs");
+        std::string detail = std::to_string(full_shown_from(first)) + " frames of full jobs";
+        if (std::string(mode.name) == "di_mode_weave" || std::string(mode.name) == "di_mode_intra") {
+            uint32_t flags = status_history(b);
+            r.cases.check(flags == 0, "history valid flags " + std::to_string(flags) + " after full jobs in a non-adaptive mode");
+            detail += ", history flags 0";
+        }
+        r.cases.end(detail);
+    }
+
+    // Intra only for a while, then adaptive: the first adaptive job of each
+    // parity must take its history as invalid
+    r.cases.begin("g3_intra_to_adaptive_history_invalid");
+    layers.set_between_jobs({{reg::DI_MODE, 2}});
+    r.wait_jobs(b.jobs.size() + 4, 800);
+    uint32_t flags_intra = status_history(b);
+    r.cases.check(flags_intra == 0, "history flags " + std::to_string(flags_intra) + " in intra only mode");
+    size_t first = layers.set_between_jobs({{reg::DI_MODE, 0}});
+    r.wait_jobs(first + 4, 800);
+    std::vector<int> valid;
+    for (size_t j = first; j < b.jobs.size() && valid.size() < 4; ++j)
+        if (b.jobs[j].mode == vpu_ref::MODE_FULL) valid.push_back(b.jobs[j].hist_valid);
+    r.cases.check(valid.size() == 4, "fewer than four full jobs after the change");
+    if (valid.size() == 4) {
+        r.cases.check(valid[0] == 0 && valid[1] == 0, "first adaptive jobs ran with history valid");
+        r.cases.check(valid[2] == 1 && valid[3] == 1, "third and fourth adaptive jobs ran with history invalid");
+    }
+    layers.wait_shown_from(first, 3, 1000);
+    std::string list;
+    for (int v : valid) list += (list.empty() ? "" : " ") + std::to_string(v);
+    r.cases.end("history valid of the first adaptive full jobs: " + list);
+
+    // A progressive frame captured with jobs held off is a format change
+    r.cases.begin("history_format_change");
+    r.wait_jobs(b.jobs.size() + 3, 800);
+    uint32_t flags_before = status_history(b);
+    uint32_t field_errors = b.read_ok(reg::CAP_FIELD_ERRORS);
+    b.write_ok(reg::CORE_CONTROL, 0);
+    const int i_total = format_i().v_total, p_total = format_p().v_total;
+    r.wait([&] { return b.source->line() == i_total; }, 2 * b.field_period_ps() * 1e-6 + 20, "the last source line");
+    b.source->set_format(format_p());
+    r.wait([&] { return b.source->line() == p_total; }, 4 * b.field_period_ps() * 1e-6 + 20, "the end of a progressive frame");
+    b.source->set_format(format_i());
+    size_t fields_mark = b.fields.size();
+    r.wait([&] { return b.fields.size() >= fields_mark + 3; }, 6 * b.field_period_ps() * 1e-6, "three interlaced fields");
+    b.run_for(5);
+    uint32_t flags_held = status_history(b);
+    uint32_t errors_after = b.read_ok(reg::CAP_FIELD_ERRORS);
+    size_t resumed = b.jobs.size();
+    b.write_ok(reg::CORE_CONTROL, 1);
+    r.wait_jobs(resumed + 3, 800);
+    int first_full = -1;
+    for (size_t j = resumed; j < b.jobs.size() && first_full < 0; ++j)
+        if (b.jobs[j].mode == vpu_ref::MODE_FULL) first_full = int(j);
+    r.cases.check(flags_before == 3, "history flags " + std::to_string(flags_before) + " before the change");
+    r.cases.check(errors_after == field_errors, "the format change gave " + std::to_string(errors_after - field_errors) +
+                                                    " failed fields, so it was not the change that cleared the flags");
+    r.cases.check(flags_held == 0, "history flags " + std::to_string(flags_held) + " after the progressive frame");
+    r.cases.check(first_full >= 0 && b.jobs[size_t(first_full)].hist_valid == 0, "first full job after the change ran with history valid");
+    layers.wait_shown_from(resumed, 2, 1000);
+    r.cases.end("flags " + std::to_string(flags_before) + " before, " + std::to_string(flags_held) +
+                " after one progressive frame, first full job " + std::to_string(first_full));
+}
+
+// CLOCK GATES AND WRAPPER EQUIVALENCE
+
+// Every gate switches from job to job: the deinterlacer's motion group in
+// adaptive full jobs only, the graphics, character and keyer groups as their
+// layers are turned on and off. Both wrapper sets must give the same stream.
+static void scenario_gates(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(2, 3000);
+    layers.load_all();
+    b.decoder->hash_frames(36);
+
+    r.cases.begin("gates_switch_every_job");
+    size_t first = b.jobs.size();
+    int changes = 0;
+    while (!b.decoder->hash_done() && b.jobs.size() < first + 60) {
+        int k = int(b.jobs.size());
+        std::vector<std::pair<int, uint32_t>> writes = {
+            {reg::DI_MODE, k % 2 ? 1u : 0u},
+            {reg::KEY_CONTROL, uint32_t(k % 4)},
+            {reg::GFX_CONTROL, k % 3 == 0 ? 0u : uint32_t(1 | ((k / 3) & 1) << 1)},
+            {reg::CHAR_CONTROL, uint32_t((k / 2) % 2)},
+            {reg::CHAR_SIZE, (1u << 16) | 6u}};
+        layers.set_between_jobs(writes);
+        ++changes;
+    }
+    r.wait([&] { return b.decoder->hash_done(); }, 1000, "36 hashed output frames");
+    long adaptive = 0, weave = 0;
+    for (size_t j = first; j < b.jobs.size(); ++j)
+        if (b.jobs[j].mode == vpu_ref::MODE_FULL && b.jobs[j].known)
+            (Bench::uses_history(b.jobs[j].outcomes[0].start.deint) ? adaptive : weave) += 1;
+    r.cases.check(adaptive >= 5 && weave >= 5, std::to_string(adaptive) + " adaptive and " + std::to_string(weave) +
+                                                   " weave full jobs");
+    r.cases.check(b.coincident_edges == 0, std::to_string(b.coincident_edges) + " clock edges coincided");
+    char text[160];
+    std::snprintf(text, sizeof text, "%d setting changes, %ld adaptive and %ld weave full jobs, closest edges %.1f ps",
+                  changes, adaptive, weave, b.closest_edges_ps);
+    r.cases.end(text);
+}
+
 // MAIN
 
 int main(int argc, char** argv) {
@@ -1253,6 +1726,12 @@ int main(int argc, char** argv) {
         {"s5_powerup", scenario_s5},
         {"underflow", scenario_underflow},
         {"ready_reset", scenario_ready_reset},
+        {"layers", scenario_layers},
+        {"keys", scenario_keys},
+        {"layer_timing", scenario_layer_timing},
+        {"char_edges", scenario_char_edges},
+        {"deint_modes", scenario_deint_modes},
+        {"gates", scenario_gates},
         {"full", [](Run& r) { scenario_full(r, false); }},
         {"full_p30", [](Run& r) { scenario_full(r, true); }},
     };
