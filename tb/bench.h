@@ -13,6 +13,7 @@
 #include <vector>
 
 #include "Vvpu_top.h"
+#include "i2c_target.h"
 #include "probes.h"
 #include "sdram_model.h"
 #include "usb_fifo.h"
@@ -203,6 +204,7 @@ public:
     vpu_ref::History history;
     SdramModel sda{"A", 0x1234}, sdb{"B", 0x5678};
     UsbFifo usb;
+    I2cTarget i2c{0x2D};
     std::unique_ptr<VideoDecoder> decoder;
 
     // Reference capture state
@@ -526,8 +528,9 @@ public:
             if (probe_job_start(top.get())) job_started();
             if (on_core_edge) on_core_edge();
         }
-        top->i2c_scl_in = !top->i2c_scl_oe;
-        top->i2c_sda_in = !top->i2c_sda_oe;
+        i2c.step(top->i2c_scl_oe, top->i2c_sda_oe, now_ps);
+        top->i2c_scl_in = !(top->i2c_scl_oe || i2c.scl_low());
+        top->i2c_sda_in = !(top->i2c_sda_oe || i2c.sda_low());
     }
 
     void eval_all() {
@@ -604,6 +607,28 @@ public:
         if (mirrored) host_write_answered(status == OK);
         return status;
     }
+    // A register write sent without waiting for its reply
+    std::deque<bool> queued_mirrored;
+    void queue_reg_write(int address, uint32_t data) {
+        bool mirrored = CoreState::mirrored(address);
+        if (mirrored) {
+            HostWrite write;
+            write.address = address;
+            write.data = data;
+            host_write_sent(write);
+        }
+        queued_mirrored.push_back(mirrored);
+        usb.send({0x01, uint8_t(address >> 8), uint8_t(address), uint8_t(data >> 24), uint8_t(data >> 16),
+                  uint8_t(data >> 8), uint8_t(data)});
+    }
+    int queued_reply() {
+        bool mirrored = !queued_mirrored.empty() && queued_mirrored.front();
+        if (!queued_mirrored.empty()) queued_mirrored.pop_front();
+        int status = reply_write(0x81);
+        if (mirrored) host_write_answered(status == OK);
+        return status;
+    }
+
     int reply_write(int opcode) {
         if (!wait_bytes(2)) {
             fail("no reply to a host request");
@@ -748,6 +773,17 @@ public:
         }
         soft_reset_bits = bits;
         return status;
+    }
+
+    // The testbench's side of a release whose write was sent by hand
+    void soft_reset_released(uint32_t bits) {
+        if (bits & 1) capture_reset_end();
+        if (bits & 2) memory_released();
+        if (bits & 8) {
+            output_in_reset = false;
+            output_reset_done();
+        }
+        soft_reset_bits &= ~bits;
     }
 
     // Frames that start while the memory domain is in reset may be black

@@ -74,11 +74,14 @@ def main():
                 plus = [f"+div_phase={phase}", f"+hash={os.path.join(runs_dir, tag + '.hash')}"]
                 plus += args.extra.split() if args.extra else []
                 work.append((variant, tag, binary, name, plus, os.path.join(runs_dir, tag + ".log")))
-            if variant != "silicon":
+            # The gate scenario runs on both sets at every seed, hashed
+            if variant != "silicon" and name != "gates":
                 continue
             for seed in args.seeds.split(",")[1:]:
                 tag = f"{variant}_{name}_seed{seed}"
                 plus = [f"+seed={seed}"] + (args.extra.split() if args.extra else [])
+                if name == "gates":
+                    plus.append(f"+hash={os.path.join(runs_dir, tag + '.hash')}")
                 work.append((f"{variant}/seed{seed}", tag, binary, name, plus, os.path.join(runs_dir, tag + ".log")))
 
     # Same input, other SDRAM power-up contents
@@ -129,6 +132,20 @@ def main():
         a, b = hashes["fpga_i60"], hashes[other]
         same = a == b and int(a[1]) > 0
         results.append((name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames"))
+
+    # Every clock gate switching from job to job, at clock phases where no
+    # two domains share an edge
+    if not args.only or "gates" in args.only.split(","):
+        for seed in args.seeds.split(","):
+            suffix = "" if seed == args.seeds.split(",")[0] else f"_seed{seed}"
+            paths = [os.path.join(runs_dir, f"{v}_gates{suffix}.hash") for v in ("fpga", "silicon")]
+            name = f"gate_equivalence_seed{seed}"
+            if not all(os.path.exists(path) for path in paths):
+                results.append((name, False, "hash of a run is missing"))
+                continue
+            a, b = (open(path).read().split() for path in paths)
+            same = a == b and int(a[1]) > 0
+            results.append((name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames"))
 
     first, second = (os.path.join(runs_dir, t + ".hash") for t in ("silicon_s5_powerup", "silicon_s5_powerup_sdram2"))
     if "silicon" in args.variants and (not args.only or "s5_powerup" in args.only.split(",")):

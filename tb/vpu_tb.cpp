@@ -1673,11 +1673,636 @@ static void scenario_gates(Run& r) {
             (Bench::uses_history(b.jobs[j].outcomes[0].start.deint) ? adaptive : weave) += 1;
     r.cases.check(adaptive >= 5 && weave >= 5, std::to_string(adaptive) + " adaptive and " + std::to_string(weave) +
                                                    " weave full jobs");
-    r.cases.check(b.coincident_edges == 0, std::to_string(b.coincident_edges) + " clock edges coincided");
+    r.cases.check(b.coincident_edges == 0 && b.closest_edges_ps >= 1.0,
+                  std::to_string(b.coincident_edges) + " clock edges coincided, closest pair " +
+                      std::to_string(b.closest_edges_ps) + " ps apart");
     char text[160];
     std::snprintf(text, sizeof text, "%d setting changes, %ld adaptive and %ld weave full jobs, closest edges %.1f ps",
                   changes, adaptive, weave, b.closest_edges_ps);
     r.cases.end(text);
+}
+
+// TRACE UNITS
+
+struct Sample72 {
+    uint8_t high = 0;
+    uint64_t low = 0;
+    bool bit(int n) const { return n >= 64 ? (high >> (n - 64)) & 1 : (low >> n) & 1; }
+    uint32_t field(int msb, int lsb) const {
+        uint32_t value = 0;
+        for (int n = msb; n >= lsb; --n) value = (value << 1) | uint32_t(bit(n));
+        return value;
+    }
+    bool operator==(const Sample72& other) const { return high == other.high && low == other.low; }
+};
+
+struct TraceStatus {
+    int state, cause, trigger_index, held;
+    bool triggered;
+    explicit TraceStatus(uint32_t v)
+        : state(int(v & 3)), cause(int((v >> 4) & 3)), trigger_index(int((v >> 8) & 0x7FF)), held(int(v >> 20)),
+          triggered((v >> 2) & 1) {}
+    std::string text() const {
+        static const char* states[4] = {"IDLE", "ARMED", "TRIGGERED", "STOPPED"};
+        char out[120];
+        std::snprintf(out, sizeof out, "%s cause %d triggered %d index %d held %d", states[state], cause, int(triggered),
+                      trigger_index, held);
+        return out;
+    }
+};
+
+enum TraceState { T_IDLE = 0, T_ARMED = 1, T_TRIGGERED = 2, T_STOPPED = 3 };
+
+struct Trace {
+    Run& r;
+    Bench& b;
+
+    static int address(int unit, int offset) { return reg::TRACE + 0x10 * unit + offset; }
+
+    void settings(int unit, int pre, const Sample72& mask, const Sample72& value) {
+        b.write_ok(address(unit, reg::TRACE_PRETRIGGER), uint32_t(pre));
+        b.write_ok(address(unit, reg::TRACE_MASK), uint32_t(mask.low));
+        b.write_ok(address(unit, reg::TRACE_MASK + 1), uint32_t(mask.low >> 32));
+        b.write_ok(address(unit, reg::TRACE_MASK + 2), mask.high);
+        b.write_ok(address(unit, reg::TRACE_VALUE), uint32_t(value.low));
+        b.write_ok(address(unit, reg::TRACE_VALUE + 1), uint32_t(value.low >> 32));
+        b.write_ok(address(unit, reg::TRACE_VALUE + 2), value.high);
+    }
+    void arm(int unit) { b.write_ok(address(unit, reg::TRACE_CONTROL), 1); }
+    void stop(int unit) { b.write_ok(address(unit, reg::TRACE_CONTROL), 2); }
+    TraceStatus status(int unit) { return TraceStatus(b.read_ok(address(unit, reg::TRACE_STATUS))); }
+
+    bool wait_state(int unit, int state, double timeout_us) {
+        double limit = b.now_ps + timeout_us * 1e6;
+        while (b.now_ps < limit) {
+            if (status(unit).state == state) return true;
+            b.run_for(1);
+        }
+        b.fail("trace unit " + std::to_string(unit) + " never reached state " + std::to_string(state) + ", last " +
+               status(unit).text());
+        return false;
+    }
+
+    static std::vector<uint8_t> read_request(int unit, int start, int count) {
+        return {0x05, uint8_t(unit), uint8_t(start >> 8), uint8_t(start), uint8_t((count - 1) >> 8), uint8_t(count - 1)};
+    }
+
+    // TRACE_READ reply, samples only with status OK
+    int read_reply(int count, std::vector<Sample72>& samples) {
+        samples.clear();
+        if (!b.wait_bytes(2)) {
+            b.fail("no reply to a trace read");
+            return NO_REPLY;
+        }
+        int code = b.usb.take(), status = b.usb.take();
+        if (code != 0x85) b.fail("trace read reply opcode " + std::to_string(code));
+        if (status != OK) return status;
+        if (!b.wait_bytes(size_t(9 * count), 400)) {
+            b.fail("trace read reply short");
+            return NO_REPLY;
+        }
+        for (int n = 0; n < count; ++n) {
+            Sample72 sample;
+            sample.high = b.usb.take();
+            for (int i = 0; i < 8; ++i) sample.low = (sample.low << 8) | b.usb.take();
+            samples.push_back(sample);
+        }
+        return status;
+    }
+    int read(int unit, int start, int count, std::vector<Sample72>& samples) {
+        b.usb.clear_received();
+        b.usb.send(read_request(unit, start, count));
+        return read_reply(count, samples);
+    }
+    std::vector<Sample72> read_ok(int unit, int start, int count) {
+        std::vector<Sample72> samples;
+        int status = read(unit, start, count, samples);
+        r.cases.check(status == OK, "TRACE_READ of unit " + std::to_string(unit) + " status " + std::to_string(status));
+        return samples;
+    }
+
+    // Raster position of an output sample, one clock later each sample
+    static bool output_steps(const std::vector<Sample72>& samples, const Params& p, size_t from, size_t to) {
+        for (size_t n = from + 1; n < to && n < samples.size(); ++n) {
+            int line = int(samples[n - 1].field(31, 21)), clock = int(samples[n - 1].field(20, 10));
+            int next_clock = clock + 1 == p.h_total / 2 ? 0 : clock + 1;
+            int next_line = next_clock ? line : (line == p.v_total ? 1 : line + 1);
+            if (int(samples[n].field(31, 21)) != next_line || int(samples[n].field(20, 10)) != next_clock) return false;
+        }
+        return true;
+    }
+};
+
+static const char* const trace_units[4] = {"capture", "memory", "core", "output"};
+
+// One bit a unit that pulses once in a while: field start, refresh on
+// channel A, job_start, output frame start
+static const int trace_pulse_bit[4] = {9, 7, 24, 9};
+
+// A value each unit's probe never shows while the input runs
+static void never(int unit, Sample72& mask, Sample72& value) {
+    mask = value = Sample72();
+    if (unit == 0 || unit == 1) {
+        mask.low = 1;                             // bits 3:0 are always 0
+        value.low = 1;
+    } else if (unit == 2) {
+        mask.low = 1u << 3;                       // input lost
+        value.low = 1u << 3;
+    } else {
+        mask.low = uint64_t(0x7FF) << 21;         // raster line 0
+    }
+}
+
+static void scenario_trace(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Trace trace{r, b};
+    r.wait_jobs(3, 3000);
+
+    for (int unit = 0; unit < 4; ++unit) {
+        std::string name = trace_units[unit];
+
+        // Trigger on a pulse, record complete
+        r.cases.begin("trace_" + name + "_trigger_at_pre");
+        int pre = 100 + 600 * unit;
+        Sample72 mask, value;
+        mask.low = value.low = uint64_t(1) << trace_pulse_bit[unit];
+        trace.settings(unit, pre, mask, value);
+        trace.arm(unit);
+        trace.wait_state(unit, T_STOPPED, 200);
+        TraceStatus done = trace.status(unit);
+        r.cases.check(done.state == T_STOPPED && done.triggered && done.cause == 0 && done.trigger_index == pre &&
+                          done.held == 2048, "status " + done.text());
+        auto around = trace.read_ok(unit, pre - 3, 7);
+        if (around.size() == 7) {
+            r.cases.check(around[3].bit(trace_pulse_bit[unit]), "sample at PRE does not hold the trigger bit");
+            r.cases.check(!around[2].bit(trace_pulse_bit[unit]), "sample before PRE holds the one-clock trigger pulse");
+            if (unit == 3) r.cases.check(Trace::output_steps(around, b.p, 0, 7), "output samples around PRE not one clock apart");
+        }
+        r.cases.end(done.text());
+
+        // A zero mask triggers once PRE samples are in
+        r.cases.begin("trace_" + name + "_mask_zero");
+        trace.settings(unit, 5, Sample72(), Sample72());
+        trace.arm(unit);
+        trace.wait_state(unit, T_STOPPED, 200);
+        done = trace.status(unit);
+        r.cases.check(done.state == T_STOPPED && done.triggered && done.trigger_index == 5 && done.held == 2048,
+                      "status " + done.text());
+        auto head = trace.read_ok(unit, 0, 16);
+        auto tail = trace.read_ok(unit, 2040, 8);
+        if (unit == 3)
+            r.cases.check(Trace::output_steps(head, b.p, 0, 16) && Trace::output_steps(tail, b.p, 0, 8),
+                          "output samples not one clock apart");
+        r.cases.end(done.text());
+
+        // STOP before any trigger, and a read while armed refused
+        r.cases.begin("trace_" + name + "_stop_before_trigger");
+        never(unit, mask, value);
+        trace.settings(unit, 100, mask, value);
+        trace.arm(unit);
+        b.run_for(6);
+        std::vector<Sample72> refused;
+        int status = trace.read(unit, 0, 4, refused);
+        r.cases.check(status == NOT_STOPPED && refused.empty(), "TRACE_READ of an armed unit answers " + std::to_string(status));
+        TraceStatus armed = trace.status(unit);
+        r.cases.check(armed.state == T_ARMED, "unit not armed after the refused read: " + armed.text());
+        trace.stop(unit);
+        trace.wait_state(unit, T_STOPPED, 20);
+        done = trace.status(unit);
+        r.cases.check(done.cause == 1 && !done.triggered && done.held > 100 && done.held < 2048, "status " + done.text());
+        if (done.held > 8 && done.held < 2048) {
+            auto oldest = trace.read_ok(unit, 2048 - done.held, 8);
+            auto newest = trace.read_ok(unit, 2040, 8);
+            if (unit == 3)
+                r.cases.check(Trace::output_steps(oldest, b.p, 0, 8) && Trace::output_steps(newest, b.p, 0, 8),
+                              "output samples not one clock apart");
+        }
+        r.cases.end(done.text());
+
+        // A reset of the probed domain stops the unit. The release is
+        // followed at once by a read and an ARM.
+        r.cases.begin("trace_" + name + "_domain_reset");
+        trace.settings(unit, 100, mask, value);
+        trace.arm(unit);
+        b.run_for(4);
+        uint32_t bit = 1u << unit;
+        b.set_soft_reset(bit);
+        b.run_for(2);
+        TraceStatus reset = trace.status(unit);
+        r.cases.check(reset.state == T_STOPPED && reset.cause == 2 && reset.held > 0, "status after the reset " + reset.text());
+        auto before = trace.read_ok(unit, 2040, 8);
+
+        if (bit & 1) b.capture_reset_end();
+        b.usb.clear_received();
+        b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+        b.usb.send(Trace::read_request(unit, 2040, 8));
+        b.usb.send({0x01, 0x01, uint8_t(0x10 * unit), 0, 0, 0, 1});
+        int release = b.reply_write(0x81);
+        b.soft_reset_released(bit);
+        std::vector<Sample72> first;
+        int read = trace.read_reply(8, first);
+        int arm = b.reply_write(0x81);
+        r.cases.check(release == OK && read == OK && arm == OK, "statuses of release, read and ARM " + std::to_string(release) +
+                                                                  " " + std::to_string(read) + " " + std::to_string(arm));
+        r.cases.check(first == before, "record read right after the release differs from the one read in reset");
+        b.run_for(2);
+        TraceStatus after = trace.status(unit);
+        bool taken = after.state == T_ARMED || after.state == T_TRIGGERED;
+        bool dropped = after.state == T_STOPPED && after.cause == reset.cause && after.held == reset.held;
+        r.cases.check(taken || dropped, "ARM at the release left " + after.text());
+        if (taken) trace.stop(unit);
+        r.cases.end("in reset " + reset.text() + ", ARM at the release " + (taken ? "taken" : "dropped"));
+        r.wait_jobs(b.jobs.size() + 2, 1000);
+    }
+}
+
+// R13: the capture unit triggers on a TRS error just before the input is
+// pulled, and its record is read through the loss hold and after the return
+static void scenario_trace_loss(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Trace trace{r, b};
+    r.wait_jobs(3, 3000);
+    const auto& fm = b.source->format();
+
+    r.cases.begin("r13_capture_trace_survives_loss");
+    const int pre = 2040;
+    Sample72 mask, value;
+    mask.low = value.low = uint64_t(1) << 13;
+    trace.settings(0, pre, mask, value);
+    trace.arm(0);
+    long error_frame = b.source->frame() + 2;
+    b.source->inject({error_frame, fm.field1_first + 2, Fault::trs_protection});
+    r.wait([&] { return b.source->frame() == error_frame && b.source->line() == fm.field1_first + 3; },
+           6 * b.field_period_ps() * 1e-6, "the TRS error");
+    b.run_for(1);
+    b.stop_clock(CAP);
+    double pulled_at = b.now_ps;
+    b.capture_reset_begin();
+    b.clear_history_at(b.now_ps + 3e6);
+    b.loss_active = true;
+    b.run_for(6);
+    bool lost = (b.read_ok(reg::CORE_STATUS) & 1) != 0;
+    TraceStatus during = trace.status(0);
+    auto record = trace.read_ok(0, pre - 2, 5);
+    r.cases.check(lost, "no input loss while the capture clock is stopped");
+    r.cases.check(during.state == T_STOPPED && during.triggered && during.trigger_index == pre && during.held == 2048,
+                  "status in the loss hold " + during.text());
+    if (record.size() == 5) {
+        r.cases.check(record[2].bit(13), "sample at PRE holds no TRS error");
+        r.cases.check(!record[1].bit(13), "sample before PRE holds a TRS error");
+    }
+
+    b.start_clock(CAP);
+    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
+    b.run_for(release_delay * 1e-6);
+    b.capture_reset_end();
+    b.loss_active = false;
+    r.wait_jobs(b.jobs.size() + 2, 1000);
+    TraceStatus returned = trace.status(0);
+    auto again = trace.read_ok(0, pre - 2, 5);
+    r.cases.check(returned.state == T_STOPPED && returned.trigger_index == pre, "status after the return " + returned.text());
+    r.cases.check(again == record, "record changed through the loss and the return");
+    r.cases.end("TRS error at index " + std::to_string(during.trigger_index) + " read " +
+                std::to_string(int((b.now_ps - pulled_at) * 1e-6)) + " us after the clock was pulled");
+
+    // The clock stops while the unit records after its trigger
+    r.cases.begin("trace_capture_clock_stop");
+    mask.low = value.low = uint64_t(1) << 9;
+    trace.settings(0, 100, mask, value);
+    trace.arm(0);
+    trace.wait_state(0, T_TRIGGERED, 100);
+    b.run_for(3);
+    b.stop_clock(CAP);
+    b.capture_reset_begin();
+    b.clear_history_at(b.now_ps + 3e6);
+    b.loss_active = true;
+    b.run_for(4);
+    TraceStatus cut = trace.status(0);
+    r.cases.check(cut.state == T_STOPPED && cut.cause == 3 && cut.triggered && cut.held > 200 && cut.trigger_index < 2047,
+                  "status with the clock stopped " + cut.text());
+    auto trigger = trace.read_ok(0, std::max(1, cut.trigger_index) - 1, 2);
+    if (trigger.size() == 2) r.cases.check(trigger[1].bit(9) && !trigger[0].bit(9), "no field start at the trigger index");
+    auto oldest = trace.read_ok(0, 2048 - cut.held, 16);
+    b.start_clock(CAP);
+    b.run_for(release_delay * 1e-6);
+    b.capture_reset_end();
+    b.loss_active = false;
+    r.wait_jobs(b.jobs.size() + 2, 1000);
+    TraceStatus back = trace.status(0);
+    auto oldest_again = trace.read_ok(0, 2048 - cut.held, 16);
+    // Only indices 0 to 2 may take the samples written as the clock returns
+    int changed = 0, wrong = 0;
+    for (size_t n = 0; n < oldest.size() && n < oldest_again.size(); ++n) {
+        bool differs = !(oldest[n] == oldest_again[n]);
+        changed += differs;
+        wrong += differs && 2048 - cut.held + int(n) > 2;
+    }
+    r.cases.check(back.state == T_STOPPED && back.trigger_index == cut.trigger_index, "status after the return " + back.text());
+    r.cases.check(wrong == 0, std::to_string(wrong) + " samples above index 2 changed after the return");
+    r.cases.end(cut.text() + ", " + std::to_string(changed) + " oldest samples rewritten at the return");
+}
+
+// I2C MASTER
+
+struct I2c {
+    Run& r;
+    Bench& b;
+    enum { START = 1 << 8, WRITE = 1 << 9, READ = 1 << 10, NACK = 1 << 11, STOP = 1 << 12 };
+
+    // One command, then I2C_STATUS once it is no longer busy
+    uint32_t command(uint32_t bits, double timeout_us = 400) {
+        b.write_ok(reg::I2C_COMMAND, bits);
+        uint32_t status = 0;
+        double limit = b.now_ps + timeout_us * 1e6;
+        do {
+            b.run_for(2);
+            status = b.read_ok(reg::I2C_STATUS);
+        } while ((status & 1) && b.now_ps < limit);
+        if (status & 1) b.fail("I2C command " + Run::hex(bits) + " still busy after " + std::to_string(int(timeout_us)) + " us");
+        return status;
+    }
+
+    // Register write and read of the SDI chip, ACK on every byte
+    bool write_register(uint8_t chip, uint8_t index, uint8_t data) {
+        bool acked = command(START | WRITE | uint32_t(chip << 1)) & 4;
+        acked &= (command(WRITE | index) & 4) != 0;
+        acked &= (command(WRITE | STOP | data) & 4) != 0;
+        return acked;
+    }
+    bool read_register(uint8_t chip, uint8_t index, uint8_t& data) {
+        bool acked = command(START | WRITE | uint32_t(chip << 1)) & 4;
+        acked &= (command(WRITE | index) & 4) != 0;
+        acked &= (command(START | WRITE | uint32_t(chip << 1) | 1) & 4) != 0;
+        command(READ | NACK | STOP);
+        data = uint8_t(b.read_ok(reg::I2C_READ_DATA));
+        return acked;
+    }
+
+    // Bus figures against the divider and the I2C-bus limits, in ns
+    void check_timing(int divider, bool fast) {
+        double t = b.clocks[CORE].period_ps * 1e-3, d = divider * t;
+        struct Expect {
+            const char* name;
+            double at_least, limit_low, limit_high;
+            bool exact_least, exact_most;
+        };
+        const double low_limit = fast ? 1300 : 4700, high_limit = fast ? 600 : 4000, su_dat = fast ? 100 : 250;
+        const double hd_dat_max = fast ? 900 : 3450, hd_sta = fast ? 600 : 4000, su_sta = fast ? 600 : 4700;
+        const double su_sto = fast ? 600 : 4000, buf = fast ? 1300 : 4700;
+        const std::vector<Expect> expects = {
+            {"tLOW", 2 * d, low_limit, 1e300, true, false},
+            {"tHIGH", 2 * d + 2 * t, high_limit, 1e300, true, false},
+            {"tHD;STA", 2 * d, hd_sta, 1e300, true, true},
+            {"tSU;STA", 2 * d + 2 * t, su_sta, 1e300, true, true},
+            {"tSU;DAT", d, su_dat, 1e300, true, false},
+            {"tHD;DAT", d, 0, hd_dat_max, true, true},
+            {"tSU;STO", 2 * d + 2 * t, su_sto, 1e300, true, true},
+            {"tBUF", 5 * d, buf, 1e300, false, false},
+        };
+        for (auto& e : expects) {
+            auto it = b.i2c.figures.find(e.name);
+            if (it == b.i2c.figures.end() || !it->second.count) {
+                r.cases.check(false, std::string("no ") + e.name + " measured");
+                continue;
+            }
+            const BusFigure& f = it->second;
+            char text[200];
+            std::snprintf(text, sizeof text, "%s %.1f to %.1f ns over %ld, expected %.1f, limits %.0f to %.0f", e.name,
+                          f.least, f.most, f.count, e.at_least, e.limit_low, e.limit_high);
+            bool ok = f.least >= e.limit_low && f.most <= e.limit_high && f.least >= e.at_least - 1.5 * t;
+            if (e.exact_least) ok &= f.least <= e.at_least + 1.5 * t;
+            if (e.exact_most) ok &= f.most <= e.at_least + 1.5 * t;
+            r.cases.check(ok, text);
+            if (b.verbose) b.note("%s", text);
+        }
+    }
+};
+
+static void scenario_i2c(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    I2c i2c{r, b};
+    r.wait_jobs(2, 3000);
+    const uint8_t chip = 0x2D;
+
+    const struct {
+        const char* name;
+        int divider;
+        bool fast;
+    } speeds[2] = {{"i2c_write_read_standard", 135, false}, {"i2c_write_read_fast", 36, true}};
+    for (auto& speed : speeds) {
+        r.cases.begin(speed.name);
+        b.write_ok(reg::I2C_DIVIDER, uint32_t(speed.divider));
+        b.i2c.clear_figures();
+        uint8_t value = speed.fast ? 0xA5 : 0x3C, back = 0;
+        bool wrote = i2c.write_register(chip, 0x21, value);
+        bool read = i2c.read_register(chip, 0x21, back);
+        r.cases.check(wrote && read, "a byte was not acknowledged");
+        r.cases.check(b.i2c.registers[0x21] == value, "chip register holds " + Run::hex(b.i2c.registers[0x21]));
+        r.cases.check(back == value, "I2C_READ_DATA " + Run::hex(back) + " after reading " + Run::hex(value));
+        r.cases.check(!b.top->i2c_scl_oe && !b.top->i2c_sda_oe, "a line still pulled after the STOP");
+        i2c.check_timing(speed.divider, speed.fast);
+        char text[160];
+        std::snprintf(text, sizeof text, "divider %d, tLOW %.0f ns, tHIGH %.0f ns, tHD;DAT %.0f ns, tBUF %.0f ns", speed.divider,
+                      b.i2c.figures["tLOW"].least, b.i2c.figures["tHIGH"].least, b.i2c.figures["tHD;DAT"].most,
+                      b.i2c.figures["tBUF"].least);
+        r.cases.end(text);
+    }
+
+    r.cases.begin("i2c_address_nack");
+    uint32_t errors_before = b.read_ok(reg::I2C_ERRORS);
+    long nacks_before = b.i2c.address_nacks;
+    uint32_t status = i2c.command(I2c::START | I2c::WRITE | I2c::STOP | uint32_t(0x11 << 1));
+    uint32_t errors = b.read_ok(reg::I2C_ERRORS) - errors_before;
+    r.cases.check(!(status & 4), "ACK received from an absent chip, status " + Run::hex(status));
+    r.cases.check(errors == 1, "I2C_ERRORS rose by " + std::to_string(errors));
+    r.cases.check(b.i2c.address_nacks == nacks_before + 1, "target saw no foreign address");
+    r.cases.check(!(status & 2) && !b.top->i2c_scl_oe && !b.top->i2c_sda_oe, "bus still held after the STOP");
+    r.cases.end("status " + Run::hex(status) + ", I2C_ERRORS +" + std::to_string(errors));
+
+    // Core reset while the chip sends a 0, then a command in the first
+    // cycle after the release recovers the bus
+    r.cases.begin("i2c_core_reset_midtransfer");
+    b.write_ok(reg::I2C_DIVIDER, 36);
+    b.i2c.registers[0x40] = 0x00;
+    i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1));
+    i2c.command(I2c::WRITE | 0x40);
+    i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1) | 1);
+    b.write_ok(reg::I2C_COMMAND, I2c::READ);
+    r.wait([&] { return b.i2c.sda_low() && b.top->i2c_scl_oe; }, 20, "the chip driving a 0");
+    b.run_for(0.2);
+    b.usb.clear_received();
+    b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 4});
+    bool released_at_once = true;
+    r.wait([&] { return !probe_core_rst_n(b.top.get()); }, 10, "the core reset");
+    released_at_once = !b.top->i2c_scl_oe && !b.top->i2c_sda_oe;
+    b.clear_history_at(b.now_ps);
+    b.core_registers_reset();
+    int reset = b.reply_write(0x81);
+    b.soft_reset_bits = 4;
+    b.run_for(2);
+    bool chip_holds = b.i2c.sda_low();
+    bool lines_free = !b.top->i2c_scl_oe && !b.top->i2c_sda_oe;
+
+    b.usb.clear_received();
+    b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+    b.queue_reg_write(reg::I2C_COMMAND, I2c::START | I2c::WRITE | uint32_t(chip << 1));
+    int release = b.reply_write(0x81);
+    b.soft_reset_released(4);
+    int first = b.queued_reply();
+    if (first == TIMEOUT) {
+        b.run_for(3);
+        first = b.reg_write(reg::I2C_COMMAND, I2c::START | I2c::WRITE | uint32_t(chip << 1));
+    }
+    uint32_t after = 0;
+    double limit = b.now_ps + 400e6;
+    do {
+        b.run_for(2);
+        after = b.read_ok(reg::I2C_STATUS);
+    } while ((after & 1) && b.now_ps < limit);
+    i2c.command(I2c::STOP);
+    bool later_ok = i2c.write_register(chip, 0x41, 0x77) && b.i2c.registers[0x41] == 0x77;
+    r.cases.check(reset == OK && release == OK && (first == OK || first == TIMEOUT), "statuses " + std::to_string(reset) + " " +
+                                                                                      std::to_string(release) + " " + std::to_string(first));
+    r.cases.check(released_at_once, "a line still pulled as the core reset landed");
+    r.cases.check(lines_free, "a line pulled during the core reset");
+    r.cases.check(chip_holds, "the chip did not keep SDA low through the reset");
+    r.cases.check((after & 0x44) == 0x44, "I2C_STATUS " + Run::hex(after) + " after the START, expected recovered and ACK");
+    r.cases.check(later_ok, "register write after the recovery failed");
+    r.cases.end("first command after the release status " + std::to_string(first) + ", I2C_STATUS " + Run::hex(after));
+}
+
+// PORT A4
+
+// Core and memory resets in the middle of a graphics plane fetch, with an
+// access queued behind each release
+static void scenario_port_a4(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(4));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(3, 3000);
+    layers.load_palette();
+    layers.write_plane(0, layers.plane_words(0, [](int row, int x) { return Layers::plane_index(0, row, x); }));
+    layers.set_between_jobs({{reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 0xE0}});
+    r.wait_jobs(b.jobs.size() + 2, 800);
+    FrameLanding frames{b};
+    frames.start();
+    b.on_core_edge = [&] { frames.poll(); };
+    const uint32_t plane_from = b.gfx_base(), plane_to = b.gfx_base() + 2 * b.gfx_plane_words();
+    auto plane_burst = [&] {
+        return b.sda.last_column_cycle() == b.sda.cycle() && !b.sda.last_column_write &&
+               b.sda.last_column_address >= plane_from && b.sda.last_column_address < plane_to;
+    };
+
+    for (int domain : {3, 2}) {
+        uint32_t bit = 1u << (domain - 1);
+        r.cases.begin(domain == 3 ? "port_a4_core_reset_midfetch" : "port_a4_memory_reset_midfetch");
+        b.usb.clear_received();
+        b.usb.gate_after(6);
+        b.usb.send({0x01, 0x00, 0x01, 0x00, 0x00, 0x00, uint8_t(bit)});
+        r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
+        r.wait(plane_burst, 100, "a graphics plane read on channel A");
+        double burst_at = b.now_ps;
+        b.usb.open_gate();
+        bool in_fetch = false;
+        double reset_at = 0;
+        int status = NO_REPLY;
+        if (domain == 3) {
+            // The burst goes on after the port has closed under it
+            r.wait([&] { return !probe_core_rst_n(b.top.get()); }, 10, "the core reset");
+            reset_at = b.now_ps;
+            for (int n = 0; n < 40 && !in_fetch; ++n) {
+                b.step();
+                in_fetch |= plane_burst();
+            }
+            status = b.reply_write(0x81);
+            b.core_registers_reset();
+        } else {
+            status = b.reply_write(0x81);
+            reset_at = b.now_ps;
+            b.sda.controller_reset(false);
+            b.sdb.controller_reset(false);
+            bool write = false;
+            in_fetch = b.sda.take_interrupted(&write) && !write;
+            b.sdb.take_interrupted(nullptr);
+            b.memory_reset_at = b.now_ps;
+            b.allow_black_until = 1e300;
+        }
+        b.soft_reset_bits = bit;
+        frames.cuts.push_back(b.now_ps);
+        b.clear_history_at(b.now_ps);
+        b.run_for(2);
+
+        // Release, then at once the graphics registers (core) or a host
+        // read of the plane on channel A (memory)
+        b.usb.clear_received();
+        b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+        if (domain == 3) {
+            b.queue_reg_write(reg::GFX_CONTROL, 1);
+            b.queue_reg_write(reg::GFX_ALPHA, 0xE0);
+        } else {
+            auto target = Bench::target_bytes(0, plane_from);
+            b.usb.send({0x04, target[0], target[1], target[2], target[3], 0x00, 0x07});
+        }
+        int release = b.reply_write(0x81);
+        b.soft_reset_released(bit);
+        frames.cuts.push_back(b.now_ps);
+        std::string detail;
+        if (domain == 3) {
+            int first = b.queued_reply(), second = b.queued_reply();
+            r.cases.check(first == OK || first == TIMEOUT, "GFX_CONTROL write after the release status " + std::to_string(first));
+            if (first == TIMEOUT || second == TIMEOUT) {
+                b.write_ok(reg::GFX_CONTROL, 1);
+                b.write_ok(reg::GFX_ALPHA, 0xE0);
+            }
+            detail = "first access status " + std::to_string(first);
+        } else {
+            int read = NO_REPLY;
+            if (b.wait_bytes(2)) {
+                b.usb.take();
+                read = b.usb.take();
+                if (read == OK && b.wait_bytes(32)) {
+                    bool same = true;
+                    for (int n = 0; n < 8; ++n) {
+                        uint32_t w = 0;
+                        for (int i = 0; i < 4; ++i) w = (w << 8) | b.usb.take();
+                        same &= w == (*b.core_now.planes[0])[size_t(n)];
+                    }
+                    r.cases.check(same, "plane words read at the release differ from those written");
+                }
+            }
+            r.cases.check(read == OK || read == PORT_CLOSED, "plane read after the release status " + std::to_string(read));
+            detail = "host read of the plane at the release status " + std::to_string(read);
+        }
+        r.cases.check(status == OK && release == OK, "reset and release statuses " + std::to_string(status) + " " +
+                                                          std::to_string(release));
+        r.cases.check(in_fetch, "the reset did not land during the plane fetch");
+
+        // Graphics again on the output and in channel B
+        size_t from = b.jobs.size();
+        long checked_before = frames.checked;
+        r.wait_jobs(from + 4, 3000);
+        layers.wait_shown_from(from + 1, 2, 1000);
+        frames.poll();
+        long with_gfx = 0;
+        for (size_t j = from; j < b.jobs.size(); ++j)
+            with_gfx += b.jobs[j].known && (b.jobs[j].outcomes.back().start.layers.gfx_control & 1) && b.jobs[j].shown;
+        r.cases.check(with_gfx >= 2, "only " + std::to_string(with_gfx) + " graphics frames shown after the reset");
+        r.cases.check(frames.broken == 0 && frames.checked > checked_before, std::to_string(frames.checked - checked_before) +
+                                                                                 " frames checked in channel B, " +
+                                                                                 std::to_string(frames.broken) + " wrong");
+        char text[200];
+        std::snprintf(text, sizeof text, "reset %.0f ns after a plane read began, %s, %ld graphics frames after",
+                      (reset_at - burst_at) * 1e-3, detail.c_str(), with_gfx);
+        r.cases.end(text);
+    }
+    b.on_core_edge = nullptr;
 }
 
 // MAIN
@@ -1732,6 +2357,10 @@ int main(int argc, char** argv) {
         {"char_edges", scenario_char_edges},
         {"deint_modes", scenario_deint_modes},
         {"gates", scenario_gates},
+        {"trace", scenario_trace},
+        {"trace_loss", scenario_trace_loss},
+        {"i2c", scenario_i2c},
+        {"port_a4", scenario_port_a4},
         {"full", [](Run& r) { scenario_full(r, false); }},
         {"full_p30", [](Run& r) { scenario_full(r, true); }},
     };

@@ -1,0 +1,180 @@
+// I2C target acting as the register file of an SDI chip, with a bus timing checker.
+#pragma once
+
+#include <algorithm>
+#include <cstdint>
+#include <functional>
+#include <map>
+#include <string>
+
+// Smallest and largest value of one bus figure, in ns
+struct BusFigure {
+    double least = 1e300, most = -1e300;
+    long count = 0;
+    void add(double ns) {
+        least = std::min(least, ns);
+        most = std::max(most, ns);
+        ++count;
+    }
+};
+
+class I2cTarget {
+public:
+    explicit I2cTarget(uint8_t address) : address_(address) {
+        for (int n = 0; n < 256; ++n) registers[n] = uint8_t(n * 37 + 5);
+    }
+
+    uint8_t registers[256];
+    uint8_t pointer = 0;
+    double hold_ns = 300;                         // SDA change after SCL falls
+    long starts = 0, stops = 0, address_acks = 0, address_nacks = 0, bytes_written = 0, bytes_read = 0;
+    std::map<std::string, BusFigure> figures;     // tLOW, tHIGH, tHD;STA, tSU;STA, tSU;DAT, tHD;DAT, tSU;STO, tBUF
+
+    bool sda_low() const { return drive_low_; }
+    bool scl_low() const { return false; }
+
+    // Called after every evaluation of the design with the master's drives
+    void step(bool master_scl_low, bool master_sda_low, double t_ps) {
+        if (pending_at_ >= 0 && t_ps >= pending_at_) {
+            drive_low_ = pending_low_;
+            pending_at_ = -1;
+        }
+        bool scl = !master_scl_low, sda = !(master_sda_low || drive_low_);
+        double ns = t_ps * 1e-3;
+
+        // A data change by the master while SCL is low
+        if (master_sda_low != master_sda_low_) {
+            if (!scl && scl_fell_ns_ >= 0) {
+                figures["tHD;DAT"].add(ns - scl_fell_ns_);
+                master_change_ns_ = ns;
+            }
+            master_sda_low_ = master_sda_low;
+        }
+
+        if (scl != scl_) {
+            if (scl) {
+                if (scl_fell_ns_ >= 0) figures["tLOW"].add(ns - scl_fell_ns_);
+                if (master_change_ns_ >= 0) figures["tSU;DAT"].add(ns - master_change_ns_);
+                master_change_ns_ = -1;
+                scl_rose_ns_ = ns;
+                rise(sda);
+            } else {
+                if (scl_rose_ns_ >= 0) figures["tHIGH"].add(ns - scl_rose_ns_);
+                if (start_ns_ >= 0) figures["tHD;STA"].add(ns - start_ns_);
+                start_ns_ = -1;
+                scl_fell_ns_ = ns;
+                fall();
+            }
+            scl_ = scl;
+        } else if (sda != sda_ && scl) {
+            if (!sda) {
+                ++starts;
+                if (stop_ns_ >= 0) figures["tBUF"].add(ns - stop_ns_);
+                else if (scl_rose_ns_ >= 0 && seen_start_) figures["tSU;STA"].add(ns - scl_rose_ns_);
+                stop_ns_ = -1;
+                start_ns_ = ns;
+                seen_start_ = true;
+                state_ = ADDRESS;
+                bits_ = 0;
+                ninth_ = false;
+            } else {
+                ++stops;
+                if (scl_rose_ns_ >= 0) figures["tSU;STO"].add(ns - scl_rose_ns_);
+                stop_ns_ = ns;
+                state_ = IDLE;
+                release();
+            }
+        }
+        sda_ = sda;
+    }
+
+    // Figures of the next transfers only
+    void clear_figures() { figures.clear(); }
+
+private:
+    enum State { IDLE, ADDRESS, POINTER, WRITE, READ, IGNORE };
+
+    void rise(bool sda) {
+        if (state_ == IDLE || state_ == IGNORE) return;
+        if (bits_ < 8) {
+            if (state_ != READ) shift_ = uint8_t((shift_ << 1) | sda);
+            ++bits_;
+            return;
+        }
+        // Ninth bit of a byte read: the master's ACK or NACK
+        if (state_ == READ) master_nacked_ = sda;
+    }
+
+    void fall() {
+        if (state_ == IDLE || state_ == IGNORE) return;
+        if (bits_ < 8) {
+            if (state_ == READ && bits_ > 0) later(!((out_ << bits_) & 0x80));
+            return;
+        }
+        if (!ninth_) {
+            ninth_ = true;
+            switch (state_) {
+            case ADDRESS:
+                if ((shift_ >> 1) != address_) {
+                    ++address_nacks;
+                    state_ = IGNORE;
+                    release();
+                    return;
+                }
+                ++address_acks;
+                reading_ = shift_ & 1;
+                later(true);
+                break;
+            case POINTER:
+                pointer = shift_;
+                later(true);
+                break;
+            case WRITE:
+                registers[pointer++] = shift_;
+                ++bytes_written;
+                later(true);
+                break;
+            default:
+                later(false);
+            }
+            return;
+        }
+
+        // End of the ninth bit
+        ninth_ = false;
+        bits_ = 0;
+        if (state_ == ADDRESS) state_ = reading_ ? READ : POINTER;
+        else if (state_ == POINTER) state_ = WRITE;
+        else if (state_ == READ && master_nacked_) {
+            state_ = IGNORE;
+            later(false);
+            return;
+        }
+        if (state_ == READ) {
+            out_ = registers[pointer++];
+            ++bytes_read;
+            later(!(out_ & 0x80));
+        } else {
+            later(false);
+        }
+    }
+
+    void later(bool low) {
+        pending_low_ = low;
+        pending_at_ = scl_fell_ns_ * 1e3 + hold_ns * 1e3;
+    }
+    void release() {
+        drive_low_ = false;
+        pending_at_ = -1;
+    }
+
+    uint8_t address_;
+    State state_ = IDLE;
+    uint8_t shift_ = 0, out_ = 0;
+    int bits_ = 0;
+    bool ninth_ = false, reading_ = false, master_nacked_ = false;
+    bool scl_ = true, sda_ = true, master_sda_low_ = false, drive_low_ = false, pending_low_ = false;
+    bool seen_start_ = false;
+    double pending_at_ = -1;
+    double scl_fell_ns_ = -1, scl_rose_ns_ = -1, start_ns_ = -1, stop_ns_ = -1, master_change_ns_ = -1;
+};
