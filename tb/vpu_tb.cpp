@@ -2071,8 +2071,9 @@ struct I2c {
             }
             const BusFigure& f = it->second;
             char text[200];
-            std::snprintf(text, sizeof text, "%s %.1f to %.1f ns over %ld, expected %.1f, limits %.0f to %.0f", e.name,
-                          f.least, f.most, f.count, e.at_least, e.limit_low, e.limit_high);
+            std::snprintf(text, sizeof text, "%s %.1f to %.1f ns over %ld, expected %.1f, limit %s %.0f", e.name, f.least,
+                          f.most, f.count, e.at_least, e.limit_high < 1e300 ? "at most" : "at least",
+                          e.limit_high < 1e300 ? e.limit_high : e.limit_low);
             bool ok = f.least >= e.limit_low && f.most <= e.limit_high && f.least >= e.at_least - 1.5 * t;
             if (e.exact_least) ok &= f.least <= e.at_least + 1.5 * t;
             if (e.exact_most) ok &= f.most <= e.at_least + 1.5 * t;
