@@ -14,6 +14,10 @@ rtl/core/deint_reader.sv
 rtl/core/frame_writer.sv
 rtl/core/i2c_master.sv
 rtl/core/loss_detect.sv
+rtl/core/gfx_layer.sv
+rtl/core/char_layer.sv
+rtl/core/keyer_blender.sv
+rtl/core/compositor.sv
 rtl/host/host_fifo.sv
 rtl/host/host_top.sv
 rtl/host/regs_capture.sv
@@ -29,6 +33,8 @@ rtl/output/output_formatter.sv
 rtl/output/output_frame_reader.sv
 rtl/output/output_path.sv
 rtl/trace/trace_host.sv
+rtl/trace/trace_record.sv
 rtl/trace/trace_recorder.sv
+rtl/trace/trace_request.sv
 rtl/trace/trace_unit.sv
 rtl/vpu_top.sv

@@ -469,6 +469,13 @@ module vpu_top #(
     .r_open(tb_dn_r_open), .r_far_reset(tb_dn_r_far_reset)
   );
 
+  // LOCAL REGISTER BUSES, one for each domain behind its slave
+
+  logic [3:0]  local_wr, local_rd, local_err;
+  logic [11:0] local_addr [4];
+  logic [31:0] local_wdata [4];
+  logic [31:0] local_rdata [4];
+
   // CORE CONTROL
 
   logic        job_start, job_parity, job_hist_valid, job_abort, job_done, job_hist_written;
@@ -878,17 +885,13 @@ module vpu_top #(
 
   // REGISTER SLAVES
 
-  logic [3:0]  local_wr, local_rd, local_err;
-  logic [11:0] local_addr [4];
-  logic [31:0] local_wdata [4];
-  logic [31:0] local_rdata [4];
   logic [3:0]  slave_clk, slave_rst_n;
 
   assign slave_clk   = {out_clk,   core_clk,   mem_clk,   cap_clk};
   assign slave_rst_n = {out_rst_n, core_rst_n, mem_rst_n, cap_rst_n};
 
   for (genvar domain = 0; domain < 4; domain++) begin : g_slave
-    vpu_reg_slave slave (
+    vpu_reg_slave #(.DATA_STAGES(domain == 1 ? 2 : 1)) slave (
       .clk         (slave_clk[domain]),
       .rst_n       (slave_rst_n[domain]),
       .req         (reg_req[domain]),

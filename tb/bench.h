@@ -1,10 +1,12 @@
 // Clocks, models and checkers around one vpu_top instance.
 #pragma once
 
+#include <algorithm>
 #include <cmath>
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
+#include <cstring>
 #include <deque>
 #include <functional>
 #include <map>
@@ -198,6 +200,7 @@ public:
     ClockGen clocks[CLOCKS];
     bool aligned_level = false;
     double now_ps = 0;
+    long coincident_edges = 0;    // steps in which two or more clocks rise
 
     std::unique_ptr<VideoSource> source;
     std::unique_ptr<vpu_ref::Capture> capture;
@@ -241,7 +244,6 @@ public:
     double frame_period_out_ps = 0;
 
     std::function<void()> on_core_edge;
-    long coincident_edges = 0;
     double closest_edges_ps = 1e300, last_rise_ps = -1;
     int last_rise_clock = -1;
 
@@ -277,13 +279,7 @@ public:
         sdb.on_write = [this](uint32_t address, uint32_t) { frame_word_written(address); };
         power_up_planes();
 
-        // Clock pins start low and the design is evaluated once at time zero
-        // with arst_n low. Built with --x-initial-edge, that evaluation gives
-        // every asynchronous reset the falling edge that a four-state
-        // simulator sees, so no output keeps its random power-up value until
-        // the first clock edge.
         for (int i = 0; i < CLOCKS; ++i) set_pin(i, false);
-        top->out_clk_aligned = 0;
         top->arst_n = 0;
         top->usb_rxf_n = 1;
         top->usb_txe_n = 1;
@@ -291,7 +287,17 @@ public:
         top->i2c_sda_in = 1;
         sda.controller_reset(true);
         sdb.controller_reset(true);
-        top->eval();
+
+        // The model is evaluated once at time zero with arst_n low and every
+        // clock low, except the aligned clock, which starts in the phase that
+        // +div_phase gives the silicon divider. Built with --x-initial-edge,
+        // that evaluation gives every asynchronous reset the falling edge that
+        // a four-state simulator sees, so no output keeps its random power-up
+        // value until the first clock edge.
+        for (int i = 1; i < argc; ++i)
+            if (std::strncmp(argv[i], "+div_phase=", 11) == 0) aligned_level = std::atoi(argv[i] + 11) % 2 != 0;
+        top->out_clk_aligned = aligned_level;
+        eval_all();
         usb.watch(top->usb_oe_n, top->usb_d_oe, 0);
     }
 
@@ -467,7 +473,6 @@ public:
             }
         }
         if (!any_rise) return;
-
         // Rising edges of two domains on one step, and the closest pair apart
         int rising = 0, which = -1;
         for (int i = 0; i < CLOCKS; ++i)

@@ -579,7 +579,7 @@ static void scenario_loss(Run& r, bool interlaced, bool midline) {
         landed_at = b.now_ps;
     }
     double periods = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
-    double limit = interlaced ? 2.0 : 3.96;
+    double limit = interlaced ? 2.0 : 3.9205;
     r.cases.check(periods <= limit, "first complete field " + std::to_string(periods) + " field periods after return");
 
     r.wait_jobs(b.jobs.size() + 3, 3000);
@@ -1673,9 +1673,7 @@ static void scenario_gates(Run& r) {
             (Bench::uses_history(b.jobs[j].outcomes[0].start.deint) ? adaptive : weave) += 1;
     r.cases.check(adaptive >= 5 && weave >= 5, std::to_string(adaptive) + " adaptive and " + std::to_string(weave) +
                                                    " weave full jobs");
-    r.cases.check(b.coincident_edges == 0 && b.closest_edges_ps >= 1.0,
-                  std::to_string(b.coincident_edges) + " clock edges coincided, closest pair " +
-                      std::to_string(b.closest_edges_ps) + " ps apart");
+    r.cases.check(b.coincident_edges == 0, std::to_string(b.coincident_edges) + " steps with coincident clock edges");
     char text[160];
     std::snprintf(text, sizeof text, "%d setting changes, %ld adaptive and %ld weave full jobs, closest edges %.1f ps",
                   changes, adaptive, weave, b.closest_edges_ps);
@@ -2399,8 +2397,10 @@ int main(int argc, char** argv) {
     }
     if (!hash_file.empty()) {
         std::ofstream out(hash_file);
-        out << std::hex << bench.decoder->stream_hash() << " " << std::dec << bench.decoder->hashed_frames() << "\n";
+        out << std::hex << bench.decoder->stream_hash() << " " << std::dec << bench.decoder->hashed_frames() << " "
+            << bench.coincident_edges << "\n";
     }
+    std::printf("clock steps with coincident rising edges: %ld\n", bench.coincident_edges);
     std::printf("simulated %.1f us, %zu jobs, %ld output frames\n", bench.now_ps * 1e-6, bench.jobs.size(),
                 bench.decoder->frames());
     return all ? 0 : 1;

@@ -9,7 +9,7 @@ make -C tb test     # both wrapper sets, short frames, every case
 make -C tb full     # 1920 x 1080 in a 2200 x 1125 raster, full SDRAM timing, outside CI
 ```
 
-`make test` builds `build/tb/silicon` from `rtl/files_silicon.f` and `build/tb/fpga` from `rtl/files_fpga.f`, runs every scenario on both, runs the silicon set again with two more clock phase seeds (`+seed=2`, `+seed=3`), and prints one line per case and a last line `N passed, M failed`. It exits non-zero on a failed case, a failed build, a crash or a timeout. Logs are kept in `build/tb/runs/`. A single scenario runs as
+`make test` builds `build/tb/silicon` from `rtl/files_silicon.f` and `build/tb/fpga` from `rtl/files_fpga.f`, runs every scenario on both, runs the silicon set again with two more clock phase seeds (`+seed=2`, `+seed=3`), runs i60 on both sets in both divider phases at seeds 2 to 4 for the equivalence cases, and prints one line per case and a last line `N passed, M failed`. It exits non-zero on a failed case, a failed build, a crash or a timeout. Logs are kept in `build/tb/runs/`. A single scenario runs as
 
 ```
 build/tb/silicon/Vvpu_top +scenario=i60 +div_phase=0 +verbose
@@ -56,7 +56,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | loss_midline/midfield_i60/p30 | loss_* | capture clock stop and return, first complete field in SDRAM in field periods |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
 | trs_and_line_errors | trs | TRS protection faults, short and long lines, capture counters |
-| wrapper_equivalence_phase0/1 | i60 on both sets | output sample hash over 60 frames, silicon divider in both phases |
+| wrapper_equivalence_phase0/1, wrapper_equivalence_seedN_phase0/1 | i60 on both sets | output sample hash over 60 frames equal on both sets, for each divider phase at clock phase seeds 1 (no suffix) to 4, with no clock step in which two clocks rise together |
 | serializer_from_vout_clk | i60 | a pin serializer phased from `vout_clk` sends pixel 0 first, and its sample stream decodes to the same frames |
 | s1_core_reset_capture_whole | s1_core | core reset during a read burst on channel A in mid-field, every complete field whole in a slot of channel A, FW_DROPPED and OVERFLOWS unchanged |
 | s1_output_reset_writer_whole | s1_output | output reset during a frame writer burst on channel B, fields and job frames whole, no job abandoned |
@@ -93,6 +93,17 @@ I2C target model.
 | trace_stop_on_domain_reset | a SOFT_RESET of each domain stops its unit, and the samples before it read back |
 | trace_read_not_stopped | TRACE_READ of an armed unit answers NOT_STOPPED and the unit keeps recording |
 | trace_pretrigger | the trigger sample lands at index PRE of the record |
+
+## Wrapper equivalence
+
+Both sets must give the same output from the same clock edges. Two things in the simulation would otherwise make their edges differ.
+
+- Verilator takes a clock that is already high at the first evaluation as no edge. The testbench once left the first evaluation to the first clock edge, so when the 148.5 MHz clock rose first the silicon divider missed that edge while the testbench's aligned clock counted it. The two sets then ran their output one fast period (6.7 ns) apart, and `+div_phase=0` on silicon matched the FPGA only at seeds where another clock rose first. The bench now evaluates the model once with every clock low, and `+div_phase` sets the aligned clock's starting level too, so the FPGA runs each divider phase as well.
+- The silicon divider's clock rises in the update region of the fast edge, after every flop clocked at that instant has changed, while the FPGA's aligned clock rises with the fast clock. A domain whose edge falls in exactly the same step as an output edge is therefore sampled after its update in one set and before it in the other, the simulation's form of metastability. The bench counts the steps in which two clocks rise, writes the count after the hash, and an equivalence case fails unless both runs counted none. The capture clock drifts, so a seed can pick up such a step (seed 5 has one in i60).
+
+The cases were seen to fail on two bad inputs, each in a copy of the tree with `run_cases.py --only i60`. An FPGA reset synchronizer of three stages failed `wrapper_equivalence_phase0` and both seed 4 cases on their hashes. The fast clock given the 777 ps offset of the memory clock made 11,779 steps with two rising clocks at seed 1, and both seed 1 cases failed although their hashes agreed.
+
+With the clocks aligned, a head register on every RAM FIFO, which had changed the repeat and drop pattern between the sets at seed 4, gives equal hashes on both sets at seeds 1 to 6 in both phases. Before the change, frame 19 of that run started at 310.766 us on the FPGA and at 310.759 us on silicon, and the DONE of job 17 arrived in between, so one set showed job 17 and the other job 16.
 
 ## Checking the checks
 
@@ -167,6 +178,153 @@ The S2 cases send the `SOFT_RESET` write with its last byte held back, release i
 
 The shadow counts `ord` only for DONE messages with `ok` and advances the epoch on a core reset, input loss, a DONE with `restart`, a DONE without `ok` and a far reset of the FIFO the manager receives on. A full job must find F-1 and F-2 with `seq` and `ord` one and two below F0, all three in the current epoch, and every word of the three slots as the capture words sent.
 
+## Trace unit suite
+
+`tb/unit/trace/run.sh` builds one `trace_unit` with each wrapper set and runs it with the probed clock at 135 MHz and at 54 MHz against the 60 MHz host clock. Probed rising edges fall on even picoseconds and host ones on odd picoseconds, so no two edges coincide. The probe word is a counter spread over all 72 bits (count in 31:0, a multiplicative hash in 63:32, the low byte again in 71:64), so every sample read back shows its own count, and the record must run in steps of one. Each record is read over the whole ring with `read_en` on every host clock, and each answer is taken exactly two host clocks after its `read_en`. `UNIT_RTL` points the suite at another copy of the unit, `BUILD_DIR` moves its outputs and `WRAPPERS=fpga` runs one wrapper set.
+
+A status monitor reads TRACE_STATUS on every host clock where it is selected. It fails the run on a state change other than IDLE or STOPPED to ARMED after an ARM, ARMED to TRIGGERED or STOPPED, and TRIGGERED to STOPPED, on record fields that are not 0 outside STOPPED, and on `stopped` differing from the state.
+
+| Case | What it shows |
+|---|---|
+| reset_values, first_clock_write, register_fields | reset values and read hits of all 16 offsets, a write in the first host clock after the reset, field widths, read-only and write-only registers |
+| pre_1024_reset_value, pre_0, pre_1, pre_400, pre_2047 | a trigger on one count puts that sample at index PRE, with 2048 samples in steps of one |
+| mask_zero, mask_zero_pre_0 | the trigger falls PRE samples after the ARM |
+| pattern_trigger | a mask over all three mask words, value bits outside the mask set |
+| stop_before_trigger_500, stop_before_trigger_3000 | n samples at indices 2048 - n to 2047, or all 2048 |
+| stop_after_trigger | trigger index 2047 less the samples after the trigger |
+| settings_while_armed | PRE and mask written while armed apply from the next ARM |
+| control_without_effect | ARM and STOP together, STOP of a STOPPED unit, CONTROL of 0 |
+| rearm_while_armed, rearm_while_triggered | a second ARM starts the unit again with its own settings |
+| command_queue | ARM then STOP ends STOPPED, and a second ARM replaces a waiting STOP |
+| domain_reset_during_capture | stop cause 2, at most three samples after the reset, the last showing the domain in reset, record kept |
+| arm_dropped_idle_in_reset, arm_dropped_domain_in_reset | ARMED for at most four probed and four host clocks, then the old status and record |
+| clock_stop_during_capture | stop cause 3 between 40 and 80 host clocks after the last probed edge, newest sample two clocks late |
+| arm_dropped_clock_stopped | no ARMED at all once the clock is declared stopped |
+| clock_return_in_reset | the clock returns under reset, only indices 0 to 2 change, status kept |
+| rearm_after_domain_reset, rearm_after_clock_return | ordinary records afterwards |
+| status_sequence | no monitor error in the run |
+
+## I2C master suite
+
+`tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 135 and 36, and the silicon set again at 74.25 MHz with 186 and 49.
+
+The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. It also checks the specification's own figures for a quarter of D clocks of period T, each within one clock: SCL low 2DT, high (2D + 2)T within a byte, data changed by the master DT after SCL falls and DT before it rises, tHD;STA 2DT, and tSU;STA and tSU;STO (2D + 2)T. A stretched low phase is checked against the limits only. Every case fails on a timing error and on an unexpected START or STOP count. `+show_timing` prints every violation.
+
+| Case | What it shows |
+|---|---|
+| reset_values, first_clock_write, register_fields | reset values and hits of 0x400 to 0x404 and neighbours, a write in the first clock after the reset, field widths |
+| default_divider, standard_mode, fast_mode | pointer write, three data writes, repeated-START read of three bytes with ACK, ACK and NACK |
+| nack_address_bus_kept, nack_address_with_stop, nack_data_with_stop | status, I2C_ERRORS, the bus kept or the STOP sent |
+| clock_stretch_standard, clock_stretch_fast | 7 us after each ninth bit and three quarters on every other bit |
+| reject_while_busy | a START and a WRITE written while busy are rejected and counted, the running command completes |
+| reject_rules, command_without_action | WRITE with READ, each command without START on a free bus, and a command with none of the four |
+| arbitration_lost | a second master pulls SDA for a 1 of the address, both lines released |
+| divider_taken_at_accept | a divider written during a command applies from the next one |
+| core_reset_releases_lines | a reset while the master pulls both lines releases them at once |
+| core_reset_recovery | a reset cuts a READ of 0x00, the START in the first clock after it clocks five bits, sends a STOP, starts again and sets recovered |
+| recovery_sda_stuck, recovery_stop_fails | nine clocks and a bus error, or a bus error at the recovery STOP, then an ordinary transfer |
+| scl_stuck_bus_error | SCL held low with a divider of 4, bus error 2^20 clocks after the release |
+| probes_follow_pins | `probe_scl` and `probe_sda` are the pins two or three clocks late |
+
+## Unit suite checks
+
+Both benches change DUT inputs on the falling clock edge and sample outputs 1 ns after it. A bench process that resumes at a rising edge can otherwise change an input before the DUT samples it, and Verilator then shows the DUT a strobe one clock early while its combinational decode still shows the old value.
+
+Each check of the two suites was seen to fail on a planted fault in a copy of the RTL, built with `UNIT_RTL` and `WRAPPERS=fpga`, or on a bench that writes in the last clock of a reset instead of the first after it:
+
+| Fault | Cases that failed |
+|---|---|
+| TRACE_PRETRIGGER reset 0x190 | reset_values, pre_1024_reset_value |
+| ring read one address ahead | every record |
+| trigger mask ignored, or the trigger index stepped by two | the PRE, pattern and stop cases |
+| mask and value used live instead of taken at ARM | settings_while_armed |
+| clock-stop timeout of 24 host clocks | clock_stop_during_capture (STOPPED after 13 and 25 host clocks) |
+| ARM taken in reset and after a clock stop | every dropped-ARM case, clock_return_in_reset |
+| ARM of a running unit ignored, later command not replacing a waiting one | rearm cases, command_queue |
+| domain reset flag taken synchronously, or the stop taken before the synchronizer | domain_reset_during_capture (4 samples, last not in reset) |
+| reset cause reported as STOP, record fields shown outside STOPPED | domain_reset_during_capture, status_sequence |
+| I2C_DIVIDER reset 135 | reset_values, core_reset_recovery |
+| quarter one clock long, or the high quarters counted from the release | every transfer case (bus timing) |
+| ACK sampled inverted | every ACK status |
+| busy not rejecting | reject_while_busy |
+| SCL timeout 2^19 | scl_stuck_bus_error |
+| probe taken from the pin | probes_follow_pins |
+| recovery of seven bits | recovery_sda_stuck |
+| pin enables reset synchronously | core_reset_releases_lines, core_reset_recovery |
+
+Dividers of 4 (fast mode) and 200 (standard mode) make the target report every limit it checks: tLOW, tHIGH, tSU;DAT, tVD;DAT, tHD;STA, tSU;STA, tSU;STO and tBUF.
+
+## Compositor unit testbench
+
+`tb/unit/compose/run.sh` builds `compositor` under Verilator with a C++ harness (`tb_compose.cpp`, `compose_bench.h`) for each wrapper set and raster, and checks every frame against `vpu_ref::compose`. The harness drives the job pulses, the register bus, the video input and the frame writer's `out_ready`, and answers port 4 as the specification's bridge: commands wait in a 16-entry FIFO, a read is granted only when the 512-word read FIFO has room for its whole burst, and the words come back in command order after a random delay. Memory contents are those of the silicon models, so with `+verilator+rand+reset+2` an unloaded RAM word or a read that meets a write of its entry shows up as a random value.
+
+The default rasters are 64 x 16, 160 x 272 and 1280 x 8, each on both wrapper sets. The tall one is the smallest on which a window of 255 columns reaches cell address 4096 and on which a frame is longer than the 512-pair credit. The wide one has graphics rows of 320 words, which take two bursts. `COMPOSE_SIZES`, `COMPOSE_SEEDS`, `COMPOSE_SETS` and `CORE_DIR` select other rasters, seeds, wrapper sets or a copy of the RTL. The script prints one line per case, then `N passed, M failed`, and exits non-zero on a failed case, a failed build, a missing tool, a crash, a timeout or a run without its summary.
+
+Every output pair is checked against the model. A write to the palette, font or cell RAM or to a colour inside a job gives a window of pairs, from those admitted 40 clocks before the write to those admitted 3 clocks after it, inside which the frame must change once from the old contents to the new. Pairs outside the windows must match exactly. On every clock the pairs admitted and not yet taken by the frame writer must number at most 512, and no pair may leave between `job_abort` and the next `job_start`. The port 4 commands of a job must be the rows of its plane in order, split at 256-word blocks, and none may be taken after a far reset or a `job_abort` until the next `job_start`. Each case also prints a hash of its frames and one of the clocks of its handshakes, and the two wrapper sets must give the same of each.
+
+| Case | What it shows |
+|---|---|
+| power_up_reset | nothing accepted or offered while the reset is held |
+| register_reset_values | every register at its reset value of the interface document, `reg_read_hit` low and the value 0 at every other address |
+| register_write_read | writable bits of each register, data registers read as 0, address registers step and wrap at 256 and 4096 |
+| layers_loaded_while_disabled | palette, font and cells loaded with every layer off, then shown when the layers are enabled, twice |
+| blend_reset_passthrough | output equal to input with every register at reset, for random, ramp and 1 or 254 samples |
+| all_layers_on, keyer_alone, graphics_alone, characters_alone | random settings of every layer together and of each alone |
+| luma_key_band | bands with soft and hard edges, an empty band and gain 0, with keyed-out and kept pixels checked without the model |
+| chroma_key_radius | the specification's example (radius 400, gain 131): matte within 20 codes of the key, video beyond 30, and the extreme radius and gain |
+| video_alpha_limits | VIDEO_ALPHA 0 gives the matte everywhere and 255 the video |
+| matte_extremes | mattes, video, palette and colours with 0x00 and 0xFF samples, every output sample inside 1 to 254 |
+| gfx_palette_pair_rule | a pair with one transparent pixel keeps the visible pixel's chroma |
+| gfx_both_planes | plane 0 and plane 1 at three values of GFX_ALPHA |
+| gfx_plane_switch_midjob | plane switch, disable and enable written during a job take effect at the next job start |
+| layer_registers_at_job_start | keyer, matte, alpha and window registers written during a job act from the next one |
+| layer_ram_write_midframe | palette, font, cell and colour writes during a frame act at once |
+| palette_write_read_collision | every pixel uses one palette entry, rewritten several times while pairs stream without a gap |
+| char_write_read_collision | the font row of the one code in every cell, and the cell of a one-column window, rewritten with their own values on every free bus clock beside spaced writes of new values |
+| char_window_edges | windows at each edge, partly and wholly past the frame, with no columns or rows, and an odd origin; pixels outside unchanged |
+| char_cell_wrap | cell 0 shown again at cell row 16, column 16 of a window 255 cells wide |
+| job_abort_midframe | aborts in mid-frame, right after `job_start`, before the last pair and with the output FIFO full, each followed by a clean frame |
+| far_reset_then_abort | port 4 closed and reopened with a far reset in mid-frame, then `job_abort` and a clean frame |
+| abort_during_close | `job_abort` while port 4 is closed, the far reset after it, then a clean frame |
+| backpressure_random | random stalls of the output, gaps on the input and the read FIFO, slow command acceptance |
+| output_fifo_credit | the output held off from `job_start`, so exactly 512 pairs are admitted, then long stalls with the input never pausing |
+| core_reset_midframe | a core reset with reads outstanding, nothing accepted or offered during it, a register read and write on the first clocks after it, then a clean frame |
+| probes | `probe_admit`, `probe_gfx_cmd_taken`, `probe_fifo_data`, `probe_row` and `probe_in_window` against the harness, and `probe_video_alpha0` against the keyer arithmetic. A probe may lag its event by one clock, and av_0 must show 14 or 15 clocks after admission |
+| wrapper_equivalence, wrapper_timing | hashes of frames and of handshake clocks equal on both wrapper sets, for each raster and seed |
+
+`char_cell_wrap` runs only on the tall raster and `output_fifo_credit` only where a frame is longer than 640 pairs, and the script fails if no raster ran them. Several checks follow the specification's arithmetic without the model (band edges, the radius example, the pair rule, VIDEO_ALPHA 0 and 255, the clamp, the window bounds and the cell wrap), and they are applied to the model's frame as well, so a failure names the side that departs from the specification.
+
+On the compositor of commit 7da3060, with the reference model's `compose` of 334821c, `make unit-compose` gave 172 passed and 2 failed in 66 s on three cores. Both failures were `far_reset_then_abort` at 160 x 272 on the two wrapper sets, where the graphics fetch carried on with the rows of the abandoned frame as soon as port 4 reopened:
+
+```
+[far_reset_then_abort] port 4 command 04c840+40 at clock 2060519 after a far reset, before the next job_start
+```
+
+At the smaller rasters every command of the frame has been taken before the port closes, so the case cannot see it there. With the fetch stopped at the far reset (ee15639) the suite gives 174 passed and 0 failed in 62 s, and seeds 2 to 6 give 870 passed and 0 failed. The collision cases were run once with a silicon RAM model that counts a read and a write of one address on one edge. At 64 x 16 they gave 10 collisions on each palette copy, 126 on the font RAM and 41 on the cell RAM, and a model that also corrupts the stored word on a collision made both cases fail.
+
+Each check was also seen to fail on a bad input. A stand-in compositor with planted faults (a wrong reset value, an extra address hit, a palette address of nine bits, a credit of 513, an abort that keeps its FIFO or its fetch, a far reset that keeps fetching, one extra row fetched, a probe two clocks late, a flipped output bit, a gated flop without its enable, a gated flop that throttles the input) failed the matching check each time. The gated flop without its enable failed `wrapper_equivalence`, and the one that throttles the input failed `wrapper_timing` while the two sets' frames stayed equal. Palette writes dropped while the plane was off failed `layers_loaded_while_disabled` on both wrapper sets. A missing tool, a missing `compositor.sv`, a syntax error and a `$fatal` in mid-run each gave a failure and a non-zero exit.
+
+## Deinterlacer unit testbench
+
+`tb/unit/deint/run.sh` builds `deint` and `frame_writer` behind two behavioural memory channels (`tb_mem.sv`) for each raster in `DEINT_SIZES`, once with each wrapper set, and runs every seed in `DEINT_SEEDS` on both. Each job's frame buffer and history plane are compared word for word with a golden model written from the specification's deinterlacer arithmetic, one sample at a time. The job registers stay on the ports from `job_start` to the next start, `test_en` is tied low, and the memory windows refuse a read of an invalid history plane and any history access outside full jobs in adaptive or blend picture mode.
+
+The cases are the lines of `tests/cases/deint_unit.txt`, read at run time and run from one loop, because every task call is inlined and fifty calls of the job task made a 77 MB model. A line gives the job kind, DI_MODE, parity, history flag, the five registers, the picture, the F0 alignment, the history chain, the memory traffic and the rules the picture must reach. A `*` draws a value, the register limits more often than others. An unknown word or a line without its 17 fields fails the run.
+
+| Picture | Content |
+|---|---|
+| random | F-2 and F-1 within spreads of 0 to 128 codes of F0, changing every four pairs |
+| still | F-2 and F-1 within 3 codes of F0 |
+| diagonal | step edges moving 2d pixels a field line for direction d, chroma d pairs a line |
+| tie | periodic edges whose two best directions cost the same (-1 and 1, 1 and -2, -1 and 2, -2 and 2) |
+| lines | horizontal lines two field lines thick, flat for argument 1 |
+| thin | F-2 equal to F0, F-1 between its F0 neighbours except for thin bright lines |
+| comb | F-1 with the edges of F0 moved by six pixels, F-2 within 2 or 12 codes of F0 |
+| extreme | blocks of 0 against 255 |
+
+The model counts how often each rule of the arithmetic reaches the output: each direction and the filter, ties, range limits, the chroma rule on split pairs, directions at the line ends, the opposite-parity limit, coring, mid and full blend factors and decayed history. A case that names a rule fails if its picture did not reach it at that raster, so a case cannot pass without testing what it is named after.
+
+Every job prints a `DIGEST` line with a hash of its frame and history and its clock count. `run.sh` compares these lines, the rate lines and the case results of the two wrapper sets for each raster and seed, and reports the comparison as one more case. `WRAP_DIR` runs one set alone, `DEINT_RTL` and `DEINT_CASES` point the suite at other copies of the RTL and the case file, and `DEINT_UNIT_BUILD` moves its outputs.
+
 ## Full-size run
 
 `make full` builds the FPGA wrapper set at 1920 x 1080 in a 2200 x 1125 raster with INIT_CYCLES 13500, runs five 1080i60 field periods and reports the core's processed frames per second (from the job starts after the first), the output underflows and the capture overflows. The SDRAM models keep the 1054-clock refresh limit at full size, where bursts are 256 words long.
@@ -175,7 +333,7 @@ The shadow counts `ord` only for DONE messages with `ok` and advances the epoch 
 
 - The SAV that ends output line L carries V of line L + 1, as in the reference model.
 - A reset of the capture domain restarts `seq` at 0, so a job's fields are looked up by sequence number among the fields that had ended before the job started, newest first.
-- The first complete field after a clock return is measured until its last line is in channel A, and must land within 2.0 field periods in 1080i60. For 1080p30 the limit is the specification's 3.96 field periods.
+- The first complete field after a clock return is measured until its last line is in channel A, and must land within 2.0 field periods in 1080i60. For 1080p30 the limit is the specification's 3.9205 field periods, which the case, with its return after a first active line, meets with a margin.
 - TIMEOUTS may count one or two for a timed-out write followed by a read, because the second access is refused at once.
 - The loss hold resets the capture domain, so capture SCRATCH reads 0 after the clock returns, not the value written before the stop.
 - BUS_STATUS may already read 0 right after a timeout to a domain held in reset, because its acknowledge never rose. It must read 0 once the domain answers again.
