@@ -1156,6 +1156,17 @@ public:
     std::function<void(const Job&)> on_job_frame;
     std::function<void(const OutputFrame&, int kind, long job)> on_output;
 
+    // Full-size runs keep the frames of the last few jobs shown only
+    bool keep_old_jobs = true;
+    void drop_old_jobs() {
+        for (long n = last_job_index - 4; n >= 0 && jobs[size_t(n)].known; --n) {
+            Job& old = jobs[size_t(n)];
+            old.known = false;
+            std::vector<uint64_t>().swap(old.expected);
+            std::vector<Outcome>().swap(old.outcomes);
+        }
+    }
+
     // Underflow alignment: black words inserted and the rest of the line shifted
     bool matches_with_underflow(const std::vector<uint64_t>& got, const std::vector<uint64_t>& want, long& inserted) {
         uint64_t black = word10(vpu_ref::BLACK_PAIR);
@@ -1206,6 +1217,7 @@ public:
             shown_since_reset = true;
             previous_frame_kind = 1;
             ++jobs[j].shown;
+            if (!keep_old_jobs) drop_old_jobs();
             if (on_output) on_output(f, 1, j);
             return;
         }

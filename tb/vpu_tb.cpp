@@ -682,38 +682,6 @@ static void scenario_trs(Run& r) {
                 std::to_string(b.field_errors) + " errors");
 }
 
-static int full_field_periods = 60;
-
-// Full-size run of one format. The rate counts the job starts after the
-// first, so the start-up latency does not dilute it.
-static void scenario_full(Run& r, bool progressive) {
-    Bench& b = r.b;
-    b.verbose = true;
-    b.set_source(progressive ? vpu_ref::source_1080p() : vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
-    r.startup();
-    r.cases.begin(progressive ? "full_1080p30" : "full_1080i60");
-
-    b.run_for(full_field_periods * b.field_period_ps() * 1e-6);
-    double rate = 0;
-    if (b.jobs.size() >= 3) {
-        double span = (b.jobs.back().time_ps - b.jobs[1].time_ps) * 1e-12;
-        rate = double(b.jobs.size() - 2) / span;
-    }
-    uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS), overflow = b.read_ok(reg::CAP_OVERFLOWS);
-    uint32_t shown = b.read_ok(reg::OUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUT_FRAMES_REPEATED);
-    uint32_t dropped = b.read_ok(reg::OUT_FRAMES_DROPPED), matte = b.read_ok(reg::OUT_MATTE_FRAMES);
-    b.note("field periods %d, jobs %zu, processed frames per second %.2f", full_field_periods, b.jobs.size(), rate);
-    b.note("output frames shown %u, repeated %u, dropped %u, matte %u, underflows %u, capture overflows %u",
-           shown, repeated, dropped, matte, under, overflow);
-    r.cases.check(rate >= 20.0, "core rate " + std::to_string(rate) + " frames a second");
-    r.cases.check(under == 0, "output underflows " + std::to_string(under));
-    r.cases.check(overflow == 0, "capture overflows " + std::to_string(overflow));
-    r.cases.end("core " + std::to_string(rate).substr(0, 5) + " frames/s over " + std::to_string(b.jobs.size()) +
-                " jobs, shown " + std::to_string(shown) + ", repeated " + std::to_string(repeated) + ", dropped " +
-                std::to_string(dropped) + ", underflows " + std::to_string(under) + ", overflows " +
-                std::to_string(overflow));
-}
-
 // FIELDS AND FRAMES IN SDRAM
 
 // Every complete field the reference capture returns must lie whole in one
@@ -2302,6 +2270,61 @@ static void scenario_port_a4(Run& r) {
         r.cases.end(text);
     }
     b.on_core_edge = nullptr;
+}
+
+// FULL SIZE
+
+static int full_field_periods = 60;
+
+// Full-size run of one format. The rate counts the job starts after the
+// first, so the start-up latency does not dilute it.
+static void scenario_full(Run& r, bool progressive) {
+    Bench& b = r.b;
+    b.verbose = true;
+    b.keep_old_jobs = false;
+    b.set_source(progressive ? vpu_ref::source_1080p() : vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
+    r.startup();
+    r.cases.begin(progressive ? "full_1080p30" : "full_1080i60");
+
+    // Every layer on before the first field lands. The plane goes straight
+    // into the SDRAM model, because at USB rates it would take 35 ms.
+    Layers layers{r, b};
+    layers.load_palette();
+    b.write_ok(reg::FONT_ADDRESS, 0);
+    for (int code = 0; code < 16; ++code)
+        for (int row = 0; row < 16; ++row) b.write_ok(reg::FONT_DATA, Layers::font_row(code, row));
+    b.write_ok(reg::CELL_ADDRESS, 0);
+    for (int cell = 0; cell < 160; ++cell) b.write_ok(reg::CELL_DATA, Layers::cell_word(cell));
+    for (int i = 0; i < 16; ++i) b.write_ok(reg::CHAR_COLOUR + i, Layers::colour(i));
+    b.preload_plane(0, layers.plane_words(0, [](int row, int x) { return Layers::plane_index(0, row, x); }));
+    for (auto& w : all_layers_on) b.write_ok(w.first, w.second);
+    b.write_ok(reg::CHAR_ORIGIN, (100u << 16) | 200u);
+    b.write_ok(reg::CHAR_SIZE, (4u << 16) | 40u);
+    b.note("layers on at %.1f us, first job %s", b.now_ps * 1e-6, b.jobs.empty() ? "still to come" : "already started");
+    r.cases.check(b.jobs.empty(), "a job started before the layers were on");
+
+    b.run_for(full_field_periods * b.field_period_ps() * 1e-6);
+    double rate = 0;
+    if (b.jobs.size() >= 3) {
+        double span = (b.jobs.back().time_ps - b.jobs[1].time_ps) * 1e-12;
+        rate = double(b.jobs.size() - 2) / span;
+    }
+    uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS), overflow = b.read_ok(reg::CAP_OVERFLOWS);
+    uint32_t shown = b.read_ok(reg::OUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUT_FRAMES_REPEATED);
+    uint32_t dropped = b.read_ok(reg::OUT_FRAMES_DROPPED), matte = b.read_ok(reg::OUT_MATTE_FRAMES);
+    b.note("field periods %d, jobs %zu, processed frames per second %.2f", full_field_periods, b.jobs.size(), rate);
+    b.note("output frames shown %u, repeated %u, dropped %u, matte %u, underflows %u, capture overflows %u",
+           shown, repeated, dropped, matte, under, overflow);
+    r.cases.check(rate >= 20.0, "core rate " + std::to_string(rate) + " frames a second");
+    r.cases.check(under == 0, "output underflows " + std::to_string(under));
+    r.cases.check(overflow == 0, "capture overflows " + std::to_string(overflow));
+    r.cases.check(b.frames_checked > 10 && b.frames_failed == 0, std::to_string(b.frames_failed) + " of " +
+                                                                      std::to_string(b.frames_checked) +
+                                                                      " output frames matched no job");
+    r.cases.end("core " + std::to_string(rate).substr(0, 5) + " frames/s over " + std::to_string(b.jobs.size()) +
+                " jobs, shown " + std::to_string(shown) + ", repeated " + std::to_string(repeated) + ", dropped " +
+                std::to_string(dropped) + ", underflows " + std::to_string(under) + ", overflows " +
+                std::to_string(overflow));
 }
 
 // MAIN
