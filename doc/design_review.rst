@@ -4,7 +4,8 @@ Design review
 Each row is a fault shown in the plan by a concrete case, with its severity,
 the fix now in the specification, and the test or run that covers it. Rows R1
 to R14 come from the first review of the plan, rows S1 to S5 from a second
-one, and rows L1 to L3 from a review of the landed tree. A covering test
+one, rows L1 to L3 from a review of the landed tree, and rows G1 to G3 from
+the review of the deinterlacer and clock-gate change. A covering test
 marked "open" is not yet written or has not yet passed, and the README lists
 it among the known issues.
 
@@ -106,11 +107,12 @@ First reading
      - medium
      - Trace control and status take the power-on reset only, and a unit is
        forced to stopped when its domain is reset.
-     - open. The unit suite cases ``clock_stop_during_capture``,
-       ``clock_return_in_reset`` and ``domain_reset_during_capture`` exercise
-       the fix on one unit, and the first two do not pass yet. The top-level
-       cases ``trace_capture_survives_loss`` and ``trace_stop_on_domain_reset``
-       are planned.
+     - ``r13_capture_trace_survives_loss`` (trigger on a TRS error, clock
+       pulled, record read over the host bridge with the error at index PRE),
+       ``trace_capture_clock_stop``, ``trace_capture_domain_reset`` to
+       ``trace_output_domain_reset``, and the trace unit suite cases
+       ``clock_stop_during_capture``, ``clock_return_in_reset`` and
+       ``domain_reset_during_capture``
    * - R14
      - The loss hold, soft resets and PLL locks cross domains but are not in
        the crossing table.
@@ -225,3 +227,50 @@ Landed tree
        3.9205 for the first complete frame. The README keeps the miss.
      - the arithmetic in the specification (Input loss and relock). No
        testbench case returns the clock at that point (open).
+
+Deinterlacer and clock gates
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With every layer off after reset, their gates are closed while the
+       host loads the palette, font and cell RAMs. The silicon palette sees
+       no edge and keeps its power-up contents, the FPGA block RAM takes the
+       writes, and the first graphics frame differs between the builds.
+     - high
+     - Host write ports, registers and enable bits stay on the ungated
+       clock, and only fetch and datapath logic sits behind a gate. A memory
+       wrapper behind a gate takes the gate's enable on its clock enable.
+     - ``g1_layers_loaded_while_disabled`` on both wrapper sets, with
+       ``layers_all_on`` and the ``layer_*_alone`` cases after it
+   * - G2
+     - A copy of a gate enable registered from the wrapper's enable output
+       opens the FPGA flops one clock after the silicon gate, so a job ends a
+       clock later on the FPGA and an output frame can show another job.
+     - medium
+     - The enable flop itself is duplicated, every copy from the same input
+       and kept from merging, and the wrapper's enable output is never
+       registered again.
+     - ``gate_equivalence`` and ``gate_equivalence_seed2`` to
+       ``gate_equivalence_seed4`` (every gate switching from job to job, no
+       two clocks rising in one step), after ``gates_switch_every_job``
+   * - G3
+     - A fast pan leaves 15 in a history plane, the input is lost, and the
+       first jobs after its return run intra only. The first adaptive job
+       takes the decayed history and keeps a still picture interpolated for
+       about 30 jobs.
+     - medium
+     - Each plane keeps a valid flag, cleared also by a format change, an
+       epoch change and every full job in weave or intra only mode. A job on
+       an invalid plane takes its history as 0 and writes the plane afresh.
+     - ``g3_intra_to_adaptive_history_invalid``, ``history_format_change``,
+       ``s5_history_after_loss``, and the testbench's flag check on every
+       full job

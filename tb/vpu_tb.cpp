@@ -2318,9 +2318,9 @@ static void scenario_full(Run& r, bool progressive) {
     r.cases.check(rate >= 20.0, "core rate " + std::to_string(rate) + " frames a second");
     r.cases.check(under == 0, "output underflows " + std::to_string(under));
     r.cases.check(overflow == 0, "capture overflows " + std::to_string(overflow));
-    r.cases.check(b.frames_checked > 10 && b.frames_failed == 0, std::to_string(b.frames_failed) + " of " +
-                                                                      std::to_string(b.frames_checked) +
-                                                                      " output frames matched no job");
+    r.cases.check(b.frames_checked > 10 && b.frames_failed == 0,
+                  std::to_string(b.frames_checked) + " output frames checked, " + std::to_string(b.frames_failed) +
+                      " of them matched no job");
     r.cases.end("core " + std::to_string(rate).substr(0, 5) + " frames/s over " + std::to_string(b.jobs.size()) +
                 " jobs, shown " + std::to_string(shown) + ", repeated " + std::to_string(repeated) + ", dropped " +
                 std::to_string(dropped) + ", underflows " + std::to_string(under) + ", overflows " +

@@ -105,10 +105,6 @@ Not yet built:
   tied off. Their budgets (13,000 LUTs, 20 RAMs, 50 multipliers) are unused.
 - I2C master. Its pins are placed and released (`i2c_scl_oe`, `i2c_sda_oe`
   tied low).
-- Top-level cases of the trace units (`trace_capture_survives_loss`,
-  `trace_stop_on_domain_reset`, `trace_read_not_stopped`,
-  `trace_pretrigger`). Design review finding R13 is exercised only by the
-  trace unit suite.
 - The core trace unit's compositor and I2C probe bits are tied to zero in
   `vpu_top.sv` through named placeholders, so synthesis keeps only 4 of the
   core ring's 8 blocks until they are driven.
@@ -117,8 +113,6 @@ Not yet built:
   register at its reset value the specified blender passes the video
   unchanged, so the model's frames are what the finished design must write in
   that state.
-- The testbench cases of these units are planned in `tb/README.md` and not
-  yet written.
 - Region constraints. nextpnr-ecp5 reads none from the LPF, and the flow does
   not yet set them another way, so the placement is one band across the
   middle of the device instead of the floorplan of the architecture. Every

@@ -9,7 +9,7 @@ make -C tb test     # both wrapper sets, short frames, every case
 make -C tb full     # 1920 x 1080 in a 2200 x 1125 raster, full SDRAM timing, outside CI
 ```
 
-`make test` builds `build/tb/silicon` from `rtl/files_silicon.f` and `build/tb/fpga` from `rtl/files_fpga.f`, runs every scenario on both, runs the silicon set again with two more clock phase seeds (`+seed=2`, `+seed=3`), runs i60 on both sets in both divider phases at seeds 2 to 4 for the equivalence cases, and prints one line per case and a last line `N passed, M failed`. It exits non-zero on a failed case, a failed build, a crash or a timeout. Logs are kept in `build/tb/runs/`. A single scenario runs as
+`make test` builds `build/tb/silicon` from `rtl/files_silicon.f` and `build/tb/fpga` from `rtl/files_fpga.f`, runs every scenario on both, runs the silicon set again with two more clock phase seeds (`+seed=2`, `+seed=3`), runs i60 on both sets in both divider phases and the gate scenario on both sets at seeds 2 to 4 for the equivalence cases, and prints one line per case and a last line `N passed, M failed`. It exits non-zero on a failed case, a failed build, a crash or a timeout. Logs are kept in `build/tb/runs/`. A single scenario runs as
 
 ```
 build/tb/silicon/Vvpu_top +scenario=i60 +div_phase=0 +verbose
@@ -24,20 +24,29 @@ The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, V_TOTAL 24, V_START 
 | Clocks | `bench.h` | capture 74.25 MHz with drift up to 100 ppm and stop, core 54 MHz or as the case sets, memory 135 MHz, output 148.5 MHz with the edge-aligned 74.25 MHz, host 60 MHz |
 | BT.1120 source | `video_source.h` | EAV, LN, CRC, SAV, F and V as in the reference raster; TRS protection faults, short and long lines |
 | SDRAM, one for each channel | `sdram_model.h` | tRCD, tRP, tRAS, tRC, tWR, tRFC, tMRD, CAS latency 3, refresh gap of at most 1054 clocks, power-up wait and init sequence, mode word 0x030, bank state, DQ contention |
-| USB FIFO | `usb_fifo.h` | oe_n a clock before rd_n, one idle clock at each bus turnaround, no contention |
+| USB FIFO | `usb_fifo.h` | oe_n a clock before rd_n, one idle clock at each bus turnaround, no contention at any evaluation from time zero |
+| I2C target | `i2c_target.h` | register file of an SDI chip at address 0x2D (pointer byte, then data), bus times against the I2C-bus limits and the divider's figures |
 | Output decoder | `video_decoder.h` | raster, EAV and SAV with XYZ, line numbers, CRC on Y and C, blanking levels, reserved codes in active video |
 
 Uninitialised SDRAM words read as a hash of their address, so history or pictures used before they are written show up as wrong output.
 
 ## Expected frames
 
-The testbench feeds every sample it sends into its own `vpu_ref::Capture` and keeps the fields it returns, tagged with a capture epoch that advances on every capture reset the testbench causes. When the core controller pulses `job_start`, the testbench reads `job_mode`, `job_parity`, `job_hist_valid`, `job_f0_seq`, `job_f1_seq`, `job_f2_seq` and `job_buf_base`, finds the newest field with each sequence number that had ended by then, and runs `vpu_ref::deinterlace` on them. `probes.py` finds the scope of these signals in the generated header.
+The testbench feeds every sample it sends into its own `vpu_ref::Capture` and keeps the fields it returns, tagged with a capture epoch that advances on every capture reset the testbench causes. When the core controller pulses `job_start`, the testbench reads `job_mode`, `job_parity`, `job_hist_valid`, `job_f0_seq`, `job_f1_seq`, `job_f2_seq` and `job_buf_base`, finds the newest field with each sequence number that had ended by then, and runs `vpu_ref::compose(vpu_ref::deinterlace(...))` on them. `probes.py` finds the scope of these signals in the generated header.
+
+The settings come from the testbench's own copy of the core registers, kept from the writes it sends. It holds the DI_ registers, every keyer, blender, graphics and character register, the layer RAMs behind their address and data registers, the sixteen colours, and both graphics planes as the host writes them to channel A (words never written hold the SDRAM model's power-up contents). A core reset returns the registers to their reset values and keeps the RAMs and planes. A write lands somewhere between its request and its reply, so a job that starts in that interval may or may not have taken it:
+
+- A register taken at the job start gives the job one set of settings without the write and one with it. The frame may equal either.
+- A RAM, colour or plane write acts at once. Every such write that can land while the job runs adds a variant of its frame, and the frame must be variant 0 up to some pair, variant 1 from there, and so on in raster order. The job counts as running until the last word of its frame is written to channel B.
+- When two sets of DI_ registers would leave different history, the plane that the design wrote to channel A picks the one that the testbench keeps, and a plane that matches neither fails.
+
+Scenarios that need one outcome send their writes just after a job starts, so that they land inside it and the next job is the first to take them.
 
 Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job is counted as dropped. The matte is accepted before the first job frame after an output reset and while the input is lost with `LOSS_MATTE` set. Black words are accepted only as the formatter's underflow pattern (black inserted, the rest of the line shifted, the next line aligned), and only in the two frames after a memory reset or in the frames that the underflow case stalls. The design's counters are read at mid-frame and compared with these counts.
 
 A job that starts after a memory reset must not take as F0, F-1 or F-2 a field that ended before the reset, because the reset frees every READY slot and the writer's open field is lost with it. Every scenario with a memory reset applies this check to every later job.
 
-The history valid flags follow the specification's rules in the testbench. They are cleared by core and memory resets, input loss, a bypass job and a new capture epoch in F0, and set by a full job. A flag that differs from `job_hist_valid` is a failure unless a clearing event lies within 3 us of the job start.
+The history valid flags follow the specification's rules in the testbench. They are cleared by core and memory resets, input loss, a failed field (its DONE moves the ring epoch on), a good field whose format differs from the last good one, a bypass job, a full job in weave or intra only mode and a new capture epoch in F0, and a full job in adaptive or blend picture mode sets the flag of its parity. A full job in those two modes must show the flag as `job_hist_valid`, and one in the other two modes must show 0, unless a clearing event lies within 3 us of the job start.
 
 ## Cases
 
@@ -67,32 +76,38 @@ The history valid flags follow the specification's rules in the testbench. They 
 | s5_powerup_equivalence | s5_powerup twice | output sample hash over 30 frames equal for two SDRAM power-up contents (`+sdram_seed=2`) |
 | underflow_debt_mem_stall | underflow | three frames with an underflow at the start of their first active line, UNDERFLOWS equal to the black words decoded, every later line aligned, whole frames once the memory clock runs again |
 | mem_reset_frees_ready_fields | ready_reset | fields left READY with jobs held off by CONTROL, none of them taken by a job after a memory reset |
+| g1_layers_loaded_while_disabled | layers | palette, font, cells, colours and both planes loaded with every layer off and their gates closed, then every layer on, frames equal to the model on both wrapper sets |
+| layers_all_on | layers | both keys, video alpha 230, graphics plane and character window together over a coloured matte |
+| layer_matte_alone, layer_keyed_video_alone, layer_graphics_alone, layer_characters_alone | layers | each layer with the upper ones off |
+| luma_key_soft_band, luma_key_hard_band, chroma_key_radius, both_keys_video_alpha_128 | keys | a still picture with luma and chroma at set distances from the keys, so kl and kc take 0, 1, values between and 255; the radius case is CKEY_RADIUS 400 and CKEY_GAIN 131 and the picture holds d2 of 400, 401, 890 and 898 |
+| video_alpha_0, video_alpha_255_graphics_alpha_0, graphics_alpha_255, character_alpha_limits, character_alpha_swapped | keys | every alpha at 0 and at 255 |
+| gfx_plane_switch_midjob | layer_timing | GFX_CONTROL answered during a job: that job keeps plane 0 to its last row, the next one takes plane 1, both whole in channel B |
+| palette_write_midjob | layer_timing | a palette write during a job acts at once: the frame in channel B has the old entry above some pair and the new one from it, in at least two of three jobs |
+| char_window_top_left, _right_edge, _bottom_edge, _bottom_right, _whole_picture, _no_columns | char_edges | windows at each picture edge and cut by it, the whole picture, and a window of no columns |
+| di_mode_weave, di_mode_blend_picture, di_mode_intra, di_mode_adaptive_registers, di_mode_adaptive_reset_values | deint_modes | three frames of full jobs in each DI_MODE and with other DI_ registers, flags 0 after weave and intra only jobs |
+| g3_intra_to_adaptive_history_invalid | deint_modes | after intra only, the first adaptive full job of each parity runs with history invalid and the next ones with it valid |
+| history_format_change | deint_modes | one progressive frame captured with jobs held off clears both flags without a failed field, and the first full job after it takes history as invalid |
+| gates_switch_every_job | gates | DI_MODE adaptive and weave in turn, keys, plane and window on and off in other rhythms, so every gate opens and closes from job to job |
+| gate_equivalence, gate_equivalence_seedN | gates on both sets | output hash over 36 frames of the gate scenario equal on both sets at seeds 1 to 4, with no clock step in which two clocks rise together |
+| trace_U_trigger_at_pre | trace | for each unit U (capture, memory, core, output), a trigger on a one-clock pulse (field start, refresh on A, `job_start`, frame start) lands at index PRE, the sample before lacks it |
+| trace_U_mask_zero | trace | a zero mask triggers once PRE samples are in; the output unit's raster position steps by one clock a sample |
+| trace_U_stop_before_trigger | trace | TRACE_READ of an armed unit answers NOT_STOPPED and the unit stays armed, STOP holds n samples at indices 2048 - n to 2047 |
+| trace_U_domain_reset | trace | a SOFT_RESET of the unit's domain stops it with cause 2, a TRACE_READ queued behind the release reads the same record, and an ARM queued behind it is taken or dropped |
+| r13_capture_trace_survives_loss | trace_loss | the capture unit triggers on a TRS error with PRE 2040, the clock is pulled 1 us later, and the record read under the loss hold and after the return holds the error at index PRE |
+| trace_capture_clock_stop | trace_loss | the clock stops while the unit records after its trigger: cause 3, the field start at the reported trigger index, and after the return no sample above index 2 changed |
+| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 135 and 36, bus times against the limits and within 1.5 core clocks of the divider's figures |
+| i2c_address_nack | i2c | no ACK from an absent chip, I2C_ERRORS + 1, bus free after the STOP |
+| i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
+| port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
+| full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window), every output frame against the model, rate, underflows and overflows |
 
-Each scenario fails its cases on any model or decoder error, and on any `$error` from the design. A timed-out wait, a missing binary, a crash or a run without case lines is a failed case.
+Each scenario fails its cases on any model or decoder error, and on any `$error` from the design. A failure outside every case, at power-up or between cases, fails the scenario as a case of its own (`SCENARIO_outside_cases`). A timed-out wait, a missing binary, a crash or a run without case lines is a failed case.
 
-## Cases for the units not yet built
+## Power-up
 
-The keyer and blender, the graphics plane and character layer, the I2C
-master and the trace units are specified but not built. Their cases are
-planned below and are written with the units. The reference model then grows
-the keyer and blender arithmetic of the specification, and the testbench an
-I2C target model.
+Verilator starts every flop at a random value and sees no edge on a reset that is already low at its first evaluation. The testbench used to evaluate the design first at the first clock edge, with clock pins left at random levels, so the host domain took its reset only at the first real rising edge of `host_clk`. At seeds 2 and 3 the random state drove `usb_oe_n` low and `usb_d_oe` high until then, and both sides drove the USB data pins for up to 21 ns. The RTL is not at fault: both enables are reset asynchronously from the host reset synchronizer, which arst_n clears at once.
 
-| Case | What it must show |
-|---|---|
-| blend_reset_passthrough | with every layer register at its reset value, the job frames equal the deinterlacer's output |
-| luma_key_band, chroma_key_radius | alphas at both edges of the band and of the radius, against the reference model |
-| gfx_palette_pair_rule | a pair with one transparent pixel keeps the visible pixel's chroma |
-| gfx_plane_switch_midjob | a GFX_CONTROL write during a job takes effect at the next job start |
-| layer_ram_write_midframe | a palette write on the clock of a read of the same entry gives the new value on both wrapper sets |
-| char_window_edges | a window at each frame edge and partly outside it, cell and font addressing |
-| i2c_write_read | START, WRITE, READ with ACK and NACK, STOP against the target model, with clock stretching |
-| i2c_busy_rejected | a command written while busy is rejected and counted in I2C_ERRORS |
-| i2c_core_reset_recovery | a core reset while the target holds SDA low, recovered at the next START |
-| trace_capture_survives_loss | the capture unit stops when the clock stops and its record stays readable through the loss hold and the relock |
-| trace_stop_on_domain_reset | a SOFT_RESET of each domain stops its unit, and the samples before it read back |
-| trace_read_not_stopped | TRACE_READ of an armed unit answers NOT_STOPPED and the unit keeps recording |
-| trace_pretrigger | the trigger sample lands at index PRE of the record |
+The USB model now counts a drive fight after every evaluation from time zero, and the testbench evaluates the design once at time zero with arst_n low and the clock pins low. The builds use `--x-initial-edge`, so that evaluation gives every asynchronous reset the falling edge that a four-state simulator sees. Both wrapper sets then hold both enables off from time zero at every seed. With the old power-up the p30 scenario fails at seeds 2 and 3 with `p30_outside_cases  5 failures outside every case, first: 0.005 us: USB: both sides drive the data pins`.
 
 ## Wrapper equivalence
 
@@ -132,6 +147,18 @@ job 6 mode 2 parity 0 hist 0 seq 8 8 8 buffer 0x000200: F0 is seq 8, which ended
 ```
 
 With the debt stuck at 0 the words owed stay in the FIFO, so the line after an underflow and every later frame are shifted.
+
+The faults below were planted by hand in the tree, one at a time, and the scenarios named were run on the build before the tree was restored.
+
+| Fault | Cases that failed |
+|---|---|
+| FPGA `vpu_clk_gate`, enable output registered (design review G2) | `gates_switch_every_job` on the FPGA set at seeds 1 to 3 (jobs stall), `gate_equivalence` at seeds 1 to 3 on their hashes |
+| `gfx_layer.sv`, even palette RAM written on the gated clock (design review G1) | `g1_layers_loaded_while_disabled`, `layers_all_on` and three of the four `layer_*_alone` cases on the silicon set only; the FPGA set passed |
+| `vpu_top.sv`, trace control reset by its domain's reset (design review R13) | `r13_capture_trace_survives_loss` (TRACE_READ answered NOT_STOPPED), `trace_capture_clock_stop`, all four `trace_U_domain_reset` (IDLE after the reset) |
+| `i2c_master.sv`, every quarter 8 clocks short | `i2c_write_read_standard` (tLOW 4703.7 ns, expected 5000.0), `i2c_write_read_fast` (tLOW 1037.0 ns against the 1300 ns limit) |
+| `gfx_layer.sv`, outstanding plane reads kept at a far reset | `port_a4_memory_reset_midfetch` (no job after the release) |
+| `core_ctrl.sv`, full jobs in weave or intra only mode keep the history flags (design review G3) | `di_mode_weave`, `di_mode_intra`, `g3_intra_to_adaptive_history_invalid` (history valid 1 1 1 1), and the flag check in two more |
+| `core_ctrl.sv`, no flag clear on a change of format | `history_format_change` (flags 3 after the progressive frame) |
 
 The serializer check is shown to work with `+serial_own_divider`, which makes the serializer run its own toggle instead of following `vout_clk`. With the silicon set and `+div_phase=0` that run fails with "no 3FF 000 000 on Y", while `+div_phase=1` happens to line up and passes.
 
@@ -327,7 +354,7 @@ Every job prints a `DIGEST` line with a hash of its frame and history and its cl
 
 ## Full-size run
 
-`make full` builds the FPGA wrapper set at 1920 x 1080 in a 2200 x 1125 raster with INIT_CYCLES 13500, runs five 1080i60 field periods and reports the core's processed frames per second (from the job starts after the first), the output underflows and the capture overflows. The SDRAM models keep the 1054-clock refresh limit at full size, where bursts are 256 words long.
+`make full` builds the FPGA wrapper set at 1920 x 1080 in a 2200 x 1125 raster with INIT_CYCLES 13500, runs 60 field periods of 1080i60 and of 1080p30 side by side and reports the core's processed frames per second (from the job starts after the first), the output underflows and the capture overflows. Before the first field lands, every layer is switched on: both keys, the graphics plane of the CI cases read from channel A, and a window of 40 x 4 cells. The plane is stored straight into the SDRAM model and the testbench's copy, because loading its 518,400 words over USB would take 35 ms. Every output frame is still compared with the frame of its job, and the frames of jobs more than four behind the last one shown are released. The SDRAM models keep the 1054-clock refresh limit at full size, where bursts are 256 words long.
 
 ## Decisions
 
