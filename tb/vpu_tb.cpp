@@ -1195,13 +1195,12 @@ struct Layers {
     }
     static uint32_t colour(int i) { return (uint32_t(30 + i * 13) << 16) | (uint32_t(200 - i * 9) << 8) | uint32_t(60 + i * 11); }
 
-    std::vector<uint32_t> plane_words(int g, const std::function<uint8_t(int, int)>& index) const {
+    std::vector<uint32_t> plane_words(const std::function<uint8_t(int, int)>& index) const {
         vpu_ref::Sizes sizes(b.p.h_active, b.p.v_active);
         std::vector<uint32_t> words(b.gfx_plane_words(), 0);
         for (int row = 0; row < b.p.v_active; ++row)
             for (int x = 0; x < b.p.h_active; ++x)
                 words[size_t(row) * sizes.gfx_stride + x / 4] |= uint32_t(index(row, x)) << (8 * (x % 4));
-        (void)g;
         return words;
     }
 
@@ -1233,8 +1232,8 @@ struct Layers {
     void load_all() {
         load_palette();
         load_characters();
-        write_plane(0, plane_words(0, [](int row, int x) { return plane_index(0, row, x); }));
-        write_plane(1, plane_words(1, [](int row, int x) { return plane_index(1, row, x); }));
+        write_plane(0, plane_words([](int row, int x) { return plane_index(0, row, x); }));
+        write_plane(1, plane_words([](int row, int x) { return plane_index(1, row, x); }));
     }
 
     // Writes sent just after a job starts land inside it, so the job after it
@@ -1260,11 +1259,6 @@ struct Layers {
         long count = 0;
         for (size_t j = first; j < b.jobs.size(); ++j) count += b.jobs[j].shown;
         return count;
-    }
-
-    // Every layer register back to its reset value
-    std::vector<std::pair<int, uint32_t>> all_off() const {
-        return {{reg::KEY_CONTROL, 0}, {reg::VIDEO_ALPHA, 0xFF}, {reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 0}};
     }
 };
 
@@ -1345,7 +1339,7 @@ static void scenario_keys(Run& r) {
     Layers layers{r, b};
     r.wait_jobs(3, 3000);
     layers.load_palette();
-    layers.write_plane(0, layers.plane_words(0, [](int row, int x) { return uint8_t((row + x) & 1 ? 1 : 9); }));
+    layers.write_plane(0, layers.plane_words([](int row, int x) { return uint8_t((row + x) & 1 ? 1 : 9); }));
 
     // Chroma distances of the pattern against the key colour (120, 130)
     int kc_zero = 0, kc_one = 0, kc_mid = 0, kc_full = 0;
@@ -1405,8 +1399,8 @@ static void scenario_layer_timing(Run& r) {
     Layers layers{r, b};
     r.wait_jobs(3, 3000);
     layers.load_palette();
-    layers.write_plane(0, layers.plane_words(0, [](int row, int x) { return Layers::plane_index(0, row, x); }));
-    layers.write_plane(1, layers.plane_words(1, [](int, int) { return uint8_t(7); }));
+    layers.write_plane(0, layers.plane_words([](int row, int x) { return Layers::plane_index(0, row, x); }));
+    layers.write_plane(1, layers.plane_words([](int, int) { return uint8_t(7); }));
     FrameLanding frames{b};
     frames.start();
     b.on_core_edge = [&] { frames.poll(); };
@@ -2155,7 +2149,7 @@ static void scenario_port_a4(Run& r) {
     Layers layers{r, b};
     r.wait_jobs(3, 3000);
     layers.load_palette();
-    layers.write_plane(0, layers.plane_words(0, [](int row, int x) { return Layers::plane_index(0, row, x); }));
+    layers.write_plane(0, layers.plane_words([](int row, int x) { return Layers::plane_index(0, row, x); }));
     layers.set_between_jobs({{reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 0xE0}});
     r.wait_jobs(b.jobs.size() + 2, 800);
     FrameLanding frames{b};
@@ -2296,7 +2290,7 @@ static void scenario_full(Run& r, bool progressive) {
     b.write_ok(reg::CELL_ADDRESS, 0);
     for (int cell = 0; cell < 160; ++cell) b.write_ok(reg::CELL_DATA, Layers::cell_word(cell));
     for (int i = 0; i < 16; ++i) b.write_ok(reg::CHAR_COLOUR + i, Layers::colour(i));
-    b.preload_plane(0, layers.plane_words(0, [](int row, int x) { return Layers::plane_index(0, row, x); }));
+    b.preload_plane(0, layers.plane_words([](int row, int x) { return Layers::plane_index(0, row, x); }));
     for (auto& w : all_layers_on) b.write_ok(w.first, w.second);
     b.write_ok(reg::CHAR_ORIGIN, (100u << 16) | 200u);
     b.write_ok(reg::CHAR_SIZE, (4u << 16) | 40u);
