@@ -53,6 +53,11 @@ public:
     }
     double contention_ps = 0;
 
+    // A fight still going at the end of the run
+    void finish(double time_ps) {
+        if (fight_from_ >= 0) watch(true, false, time_ps);
+    }
+
     // Driven after the rising edge
     void drive(bool oe_n, bool& rxf_n, bool& txe_n, uint8_t& d_in) {
         bool stall_rx = rx_stall_period_ && (cycle_ % rx_stall_period_) < rx_stall_length_;

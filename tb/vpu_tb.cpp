@@ -2404,6 +2404,7 @@ int main(int argc, char** argv) {
     Run run{bench, cases};
     it->second(run);
     if (cases.open()) cases.end();
+    bench.usb.finish(bench.now_ps);
     cases.close(scenario);
 
     bool all = true;
