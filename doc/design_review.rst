@@ -107,11 +107,12 @@ First reading
      - medium
      - Trace control and status take the power-on reset only, and a unit is
        forced to stopped when its domain is reset.
-     - open. The unit suite cases ``clock_stop_during_capture``,
-       ``clock_return_in_reset`` and ``domain_reset_during_capture`` exercise
-       the fix on one unit, and the first two do not pass yet. The top-level
-       cases ``trace_capture_survives_loss`` and ``trace_stop_on_domain_reset``
-       are planned.
+     - ``r13_capture_trace_survives_loss`` (trigger on a TRS error, clock
+       pulled, record read over the host bridge with the error at index PRE),
+       ``trace_capture_clock_stop``, ``trace_capture_domain_reset`` to
+       ``trace_output_domain_reset``, and the trace unit suite cases
+       ``clock_stop_during_capture``, ``clock_return_in_reset`` and
+       ``domain_reset_during_capture``
    * - R14
      - The loss hold, soft resets and PLL locks cross domains but are not in
        the crossing table.
@@ -258,10 +259,13 @@ Deinterlacer and clock gates
        its own gate, and the wrapper's enable output is never registered
        again. The clock check after synthesis fails on any flop loaded from a
        gate enable register.
-     - ``gates_switch_every_job`` at three clock phase seeds on both wrapper
-       sets, ``check_clocks`` in CI. The deinterlacer's gated logic is idle on
-       the first gated edge after a job start, so a registered enable leaves
-       its outputs unchanged and only the structural check can see it.
+     - ``gates_switch_every_job`` on both wrapper sets with
+       ``gate_equivalence`` and ``gate_equivalence_seed2`` to
+       ``gate_equivalence_seed4`` (equal output hashes, no two clocks rising
+       in one step), ``check_clocks`` in CI. The deinterlacer's gated logic
+       is idle on the first gated edge after a job start, so a registered
+       enable leaves its outputs unchanged and only the structural check can
+       see it.
    * - G3
      - A fast pan leaves 15 in a history plane, the input is lost and comes
        back on a still picture in intra-only mode, and the first adaptive job
