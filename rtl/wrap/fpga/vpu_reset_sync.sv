@@ -7,6 +7,9 @@ module vpu_reset_sync (
 
   (* async_reg = "true" *) logic [1:0] stage;
 
+  // Copies with the same input are kept apart, because each one can serve
+  // flops in a different part of the device.
+  (* keep *)
   always_ff @(posedge clk or negedge arst_n)
     if (!arst_n) stage <= '0;
     else         stage <= {stage[0], 1'b1};
