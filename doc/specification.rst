@@ -1147,13 +1147,14 @@ FPGA flow places the controller's pin registers in the I/O cells, as the
 I/O budget of the FPGA prototype notes derives. A port stays busy until the
 last read word of its burst has been pushed, whatever the delay.
 
-The pin registers of each channel take the memory reset through a reset
-synchronizer of their own, placed by the channel's pins, because a single
-reset net from the centre of the device could not reach both edges within
-a memory clock. It has the same input as the memory domain's synchronizer
-and is released on the same edge, or one edge apart when either first stage
-resolves late. Until then the pins hold NOP with CKE low, DQM high and DQ
-not driven.
+The pin registers of each channel take the memory reset through a second
+reset synchronizer of their own, which can sit by the channel's pins,
+because a single reset net from the centre of the device could not reach
+both edges within a memory clock. They are released two memory clocks after the rest
+of the domain and hold NOP with CKE low, DQM high and DQ not driven until
+then, well inside the wait of ``INIT_CYCLES``. The memory trace unit takes a
+copy of the command and address pins registered beside them, so it shows
+the same values on the same edges.
 
 The longest wait of port 0 is one maximum burst of another port (3 clocks
 to open, 256 words, 3 clocks of CAS latency and 3 of precharge, 265 clocks),

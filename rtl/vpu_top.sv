@@ -94,13 +94,14 @@ module vpu_top #(
   vpu_reset_sync out_rst_sync  (.clk(out_clk),  .arst_n(arst_n & ~soft_reset[3]),                .rst_n(out_rst_n));
   vpu_reset_sync host_rst_sync (.clk(host_clk), .arst_n(arst_n),                                 .rst_n(host_rst_n));
 
-  // The SDRAM pin registers of each channel take their memory reset from a
-  // synchronizer of their own, placed by their edge, because one reset net
-  // from the centre could not reach both edges of the device in a clock.
+  // The SDRAM pin registers of each channel take the memory reset again
+  // through a synchronizer of their own, which can sit by their edge,
+  // because one reset net from the centre could not reach both edges of the
+  // device in a clock. They are released two clocks after the channel.
   logic sda_pins_rst_n, sdb_pins_rst_n;
 
-  vpu_reset_sync sda_pins_rst_sync (.clk(mem_clk), .arst_n(arst_n & ~soft_reset[1]), .rst_n(sda_pins_rst_n));
-  vpu_reset_sync sdb_pins_rst_sync (.clk(mem_clk), .arst_n(arst_n & ~soft_reset[1]), .rst_n(sdb_pins_rst_n));
+  vpu_reset_sync sda_pins_rst_sync (.clk(mem_clk), .arst_n(mem_rst_n), .rst_n(sda_pins_rst_n));
+  vpu_reset_sync sdb_pins_rst_sync (.clk(mem_clk), .arst_n(mem_rst_n), .rst_n(sdb_pins_rst_n));
 
   // CHANNEL PORT ARRAYS
 
@@ -236,6 +237,9 @@ module vpu_top #(
   // SDRAM CHANNELS
 
   logic init_done_a, init_done_b, ev_refresh_a, ev_refresh_b;
+  logic [3:0]  a_probe_cmd, b_probe_cmd;
+  logic [1:0]  a_probe_ba, b_probe_ba;
+  logic [12:0] a_probe_addr, b_probe_addr;
 
   mem_channel #(
     .NPORTS        (NA),
@@ -272,7 +276,10 @@ module vpu_top #(
     .dq_oe        (sda_dq_oe),
     .dq_in        (sda_dq_in),
     .init_done    (init_done_a),
-    .ev_refresh   (ev_refresh_a)
+    .ev_refresh   (ev_refresh_a),
+    .probe_cmd    (a_probe_cmd),
+    .probe_ba     (a_probe_ba),
+    .probe_addr   (a_probe_addr)
   );
 
   mem_channel #(
@@ -310,7 +317,10 @@ module vpu_top #(
     .dq_oe        (sdb_dq_oe),
     .dq_in        (sdb_dq_in),
     .init_done    (init_done_b),
-    .ev_refresh   (ev_refresh_b)
+    .ev_refresh   (ev_refresh_b),
+    .probe_cmd    (b_probe_cmd),
+    .probe_ba     (b_probe_ba),
+    .probe_addr   (b_probe_addr)
   );
 
   // CAPTURE
@@ -1026,8 +1036,8 @@ module vpu_top #(
                           ev_trs_errors, ev_line_errors, ev_field_errors, ev_overflows, ev_fields,
                           presence_toggle, cap_probe_trs, 4'b0};
 
-  assign memory_probe = {sda_cs_n, sda_ras_n, sda_cas_n, sda_we_n, sda_ba, sda_addr, a_burst_port, |a_burst_busy,
-                         sdb_cs_n, sdb_ras_n, sdb_cas_n, sdb_we_n, sdb_ba, sdb_addr, b_burst_port, |b_burst_busy,
+  assign memory_probe = {a_probe_cmd, a_probe_ba, a_probe_addr, a_burst_port, |a_burst_busy,
+                         b_probe_cmd, b_probe_ba, b_probe_addr, b_burst_port, |b_burst_busy,
                          a_port_open, b_port_open, capq_rd_en, capq_empty, capq_rd_data[33:32],
                          ring_up_wr_en, ring_dn_rd_en, fw_probe_slot, fw_probe_have_slot,
                          ev_refresh_a, ev_refresh_b, init_done_a, init_done_b, 4'b0};

@@ -7,7 +7,7 @@ module mem_channel #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 pins_rst_n,   // SDRAM pin registers, released with rst_n
+  input  logic                 pins_rst_n,   // SDRAM pin registers, released after rst_n
 
   // ports, index = port number
   input  logic [NPORTS-1:0]    p_cmd_valid,
@@ -40,7 +40,10 @@ module mem_channel #(
 
   // status
   output logic                 init_done,
-  output logic                 ev_refresh
+  output logic                 ev_refresh,
+  output logic [3:0]           probe_cmd,    // command pins as the trace unit sees them
+  output logic [1:0]           probe_ba,
+  output logic [12:0]          probe_addr
 );
 
   localparam int PW = NPORTS > 1 ? $clog2(NPORTS) : 1;
@@ -467,6 +470,19 @@ module mem_channel #(
       dq_oe  <= s1_write;
       // DQM stays low outside writes, because it masks read data two clocks on
       dqm    <= (s1_write && !s1_keep) || !init_done ? 4'hF : 4'h0;
+    end
+
+  // The trace unit takes its own copy of the command pins, so the pin
+  // registers drive nothing but their I/O cells and stay near them.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      probe_cmd  <= CMD_NOP;
+      probe_ba   <= '0;
+      probe_addr <= '0;
+    end else begin
+      probe_cmd  <= s1_cmd;
+      probe_ba   <= s1_ba;
+      probe_addr <= s1_addr;
     end
 
   // READ RETURN

@@ -72,7 +72,10 @@ module tb_mem_channel;
     .p_burst_busy (burst_busy),
     .p_wr_done    (wr_done),
     .cs_n, .ras_n, .cas_n, .we_n, .cke, .ba, .addr, .dqm, .dq_out, .dq_oe, .dq_in,
-    .init_done, .ev_refresh
+    .init_done, .ev_refresh,
+    .probe_cmd    (),
+    .probe_ba     (),
+    .probe_addr   ()
   );
 
   int          sdram_errors, refreshes, max_refresh_gap, inits;
