@@ -119,21 +119,33 @@ module mem_channel #(
   logic [NPORTS-1:0] winner_onehot;
   logic              winner_valid;
 
+  // The lowest port of each candidate set is found on its own and the two
+  // are chosen between at the end, because a priority loop over the ports
+  // was mapped as a ripple of eight LUTs.
+  logic [NPORTS-1:0] rotated, others;       // eligible ports above the last grant, eligible ports from 1
+  logic [NPORTS-1:0] rotated_low, others_low;
+  logic [NPORTS-1:0] pick_onehot;
+
+  assign rotated = eligible & above_last & ~NPORTS'(1);
+  assign others  = eligible & ~NPORTS'(1);
+
   always_comb begin
-    pick       = '0;
-    pick_valid = 1'b0;
-    for (int port = NPORTS - 1; port >= 1; port--)
-      if (eligible[port]) begin
-        pick       = PW'(port);
-        pick_valid = 1'b1;
-      end
-    for (int port = NPORTS - 1; port >= 1; port--)
-      if (eligible[port] && above_last[port])
-        pick = PW'(port);
-    if (eligible[0]) begin
-      pick       = '0;
-      pick_valid = 1'b1;
+    for (int port = 0; port < NPORTS; port++) begin
+      rotated_low[port] = rotated[port] && (rotated & ((NPORTS'(1) << port) - 1'b1)) == '0;
+      others_low[port]  = others[port] && (others & ((NPORTS'(1) << port) - 1'b1)) == '0;
     end
+    if (eligible[0] || others == '0)
+      pick_onehot = NPORTS'(1);
+    else if (rotated != '0)
+      pick_onehot = rotated_low;
+    else
+      pick_onehot = others_low;
+
+    pick = '0;
+    for (int port = 1; port < NPORTS; port++)
+      if (pick_onehot[port])
+        pick = pick | PW'(port);
+    pick_valid = eligible != '0;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -143,8 +155,7 @@ module mem_channel #(
       winner_valid  <= 1'b0;
     end else begin
       winner        <= pick;
-      for (int port = 0; port < NPORTS; port++)
-        winner_onehot[port] <= pick == PW'(port);
+      winner_onehot <= pick_onehot;
       winner_valid  <= pick_valid;
     end
 
