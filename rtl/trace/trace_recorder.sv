@@ -162,12 +162,13 @@ module trace_recorder (
   logic [10:0] pre_less_one;
   logic        pre_reached;  // at least PRE samples written since ARM
   logic [11:0] stop_index;   // trigger index at which the record is complete, PRE + 1
+  logic        at_stop;      // trigger_index == stop_index
   logic        pre_full;     // PRE = 2047, the trigger sample is the last
   logic        trigger_now, last_sample, stop_now;
 
   assign trigger_now = running && !triggered && write && &group_match && pre_reached;
   assign last_sample = write && ((trigger_now && pre_full)
-                                 || (running && triggered && {1'b0, trigger_index} == stop_index));
+                                 || (running && triggered && at_stop));
   assign stop_now    = running && (last_sample || stop_request || !domain_up);
 
   always_ff @(posedge clk or negedge por_rst_n)
@@ -183,6 +184,7 @@ module trace_recorder (
       pre_less_one  <= '0;
       pre_reached   <= 1'b0;
       stop_index    <= '0;
+      at_stop       <= 1'b1;
       pre_full      <= 1'b0;
       armed_mask    <= '0;
       armed_value   <= '0;
@@ -194,11 +196,15 @@ module trace_recorder (
       if (write && sample_count[10:0] == pre_less_one)
         pre_reached <= 1'b1;
 
+      // The stop compare is kept as a flag beside the index, so the stop
+      // decision does not wait for a twelve-bit compare.
       if (trigger_now) begin
         triggered     <= 1'b1;
         trigger_index <= 11'd2047;
+        at_stop       <= stop_index == 12'd2047;
       end else if (running && triggered && write) begin
         trigger_index <= trigger_index - 1'b1;
+        at_stop       <= {1'b0, trigger_index - 1'b1} == stop_index;
       end
 
       if (stop_now) begin
@@ -218,6 +224,7 @@ module trace_recorder (
         write_gate_en <= 1'b1;
         sample_count  <= '0;
         trigger_index <= '0;
+        at_stop       <= 1'b0;
         pre_less_one  <= payload_pre - 1'b1;
         pre_reached   <= payload_pre == '0;
         stop_index    <= {1'b0, payload_pre} + 12'd1;
