@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Rewrite two constructs that Icarus 13 cannot elaborate, keeping their meaning."""
+"""Rewrite three constructs that Icarus 13 cannot elaborate, keeping their meaning."""
 import re
 import sys
 
 DECLARATION = re.compile(r"^\s*logic\s*(\[[^\]]*\])?\s*([^;]*);")
 PACKED_2D = re.compile(r"^\s*logic\s*\[(\d+):0\]\s*\[(\d+):0\]\s*([\w\s,]+);")
 WHOLE_ASSIGN = re.compile(r"^(\s*)(\w+)\s*(<=|=)\s*(\w+)\s*;")
+ENUM_TYPE = re.compile(r"\}\s*(\w+)\s*;")
+CHOICE_ASSIGN = re.compile(r"^(\s*)(\w+)(\s*)(<=|=)\s*([^;]*\?[^;]*:[^;]*);(.*)$")
 
 
 def unpacked_names(lines):
@@ -30,12 +32,34 @@ def packed_widths(lines):
     return widths
 
 
+def enum_variables(text):
+    types = set()
+    for block in re.finditer(r"typedef\s+enum\b[^{]*\{[^}]*\}\s*\w+\s*;", text):
+        types.add(ENUM_TYPE.search(block.group(0)).group(1))
+    variables = {}
+    for kind in types:
+        for declaration in re.finditer(rf"^\s*{kind}\s+([\w\s,]+);", text, re.MULTILINE):
+            for name in declaration.group(1).split(","):
+                variables[name.strip()] = kind
+    return variables
+
+
 def rewrite(text):
     lines = text.split("\n")
     arrays = unpacked_names(lines)
     widths = packed_widths(lines)
+    enums = enum_variables(text)
     count = 0
     for number, line in enumerate(lines):
+        # Conditional between two enum values, which Icarus will not assign
+        # to an enum without a cast
+        match = CHOICE_ASSIGN.match(line)
+        if match and match.group(2) in enums:
+            indent, target, space, operator, value, rest = match.groups()
+            lines[number] = f"{indent}{target}{space}{operator} {enums[target]}'({value});{rest}"
+            count += 1
+            continue
+
         # Whole unpacked array in one assignment
         match = WHOLE_ASSIGN.match(line)
         if match and match.group(2) in arrays and match.group(4) in arrays:

@@ -26,10 +26,11 @@ rm -rf "$out"
 mkdir -p "$out/compat"
 
 # ICARUS COMPATIBILITY
-# Icarus 13 rejects two constructs that Verilator and Yosys accept: a whole
-# unpacked array assigned in one statement, and a select inside an element of
-# a packed two-dimensional array picked by a variable. Files that hold them
-# are rewritten into build copies with the same meaning.
+# Icarus 13 rejects three constructs that Verilator and Yosys accept: a whole
+# unpacked array assigned in one statement, a select inside an element of a
+# packed two-dimensional array picked by a variable, and a conditional between
+# two enum values assigned to an enum. Files that hold them are rewritten into
+# build copies with the same meaning.
 : > "$out/files.f"
 for source in $(sed -e 's://.*$::' "$filelist"); do
   copy=$out/compat/$(basename "$source")
