@@ -57,17 +57,17 @@ if ! timeout 3600 yosys -q -l "$out/synth.log" -p "
     synth_ecp5 -top vpu_top -nowidelut
     tee -q -o $out/stat.txt stat
     cd vpu_top
-    rename control.job_start probe_job_start
-    rename control.job_mode probe_job_mode
-    rename control.job_parity probe_job_parity
-    rename control.job_hist_valid probe_job_hist_valid
-    rename control.job_f0_seq probe_job_f0_seq
-    rename control.job_f1_seq probe_job_f1_seq
-    rename control.job_f2_seq probe_job_f2_seq
-    rename control.job_buf_base probe_job_buf_base
+    rename control.job_start gls_job_start
+    rename control.job_mode gls_job_mode
+    rename control.job_parity gls_job_parity
+    rename control.job_hist_valid gls_job_hist_valid
+    rename control.job_f0_seq gls_job_f0_seq
+    rename control.job_f1_seq gls_job_f1_seq
+    rename control.job_f2_seq gls_job_f2_seq
+    rename control.job_buf_base gls_job_buf_base
     cd ..
-    expose w:probe_* w:core_rst_n w:out_rst_n
-    select -assert-count 10 vpu_top/o:probe_* vpu_top/o:core_rst_n vpu_top/o:out_rst_n
+    expose w:gls_job_* w:core_rst_n w:out_rst_n
+    select -assert-count 10 vpu_top/o:gls_job_* vpu_top/o:core_rst_n vpu_top/o:out_rst_n
     rename vpu_top vpu_top_netlist
     write_verilog -noattr $out/netlist.v
   " > "$out/synth.out" 2>&1; then

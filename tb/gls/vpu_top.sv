@@ -54,10 +54,10 @@ module vpu_top (
 
   // NETLIST
 
-  logic        probe_job_start, probe_job_parity, probe_job_hist_valid;
-  logic [1:0]  probe_job_mode;
-  logic [15:0] probe_job_f0_seq, probe_job_f1_seq, probe_job_f2_seq;
-  logic [23:0] probe_job_buf_base;
+  logic        gls_job_start, gls_job_parity, gls_job_hist_valid;
+  logic [1:0]  gls_job_mode;
+  logic [15:0] gls_job_f0_seq, gls_job_f1_seq, gls_job_f2_seq;
+  logic [23:0] gls_job_buf_base;
   logic        core_rst_n /*verilator public_flat_rd*/;
   logic        out_rst_n  /*verilator public_flat_rd*/;
 
@@ -66,14 +66,14 @@ module vpu_top (
   // JOB PROBES
 
   gls_probes control (
-    .job_start     (probe_job_start),
-    .job_mode      (probe_job_mode),
-    .job_parity    (probe_job_parity),
-    .job_hist_valid(probe_job_hist_valid),
-    .job_f0_seq    (probe_job_f0_seq),
-    .job_f1_seq    (probe_job_f1_seq),
-    .job_f2_seq    (probe_job_f2_seq),
-    .job_buf_base  (probe_job_buf_base)
+    .job_start     (gls_job_start),
+    .job_mode      (gls_job_mode),
+    .job_parity    (gls_job_parity),
+    .job_hist_valid(gls_job_hist_valid),
+    .job_f0_seq    (gls_job_f0_seq),
+    .job_f1_seq    (gls_job_f1_seq),
+    .job_f2_seq    (gls_job_f2_seq),
+    .job_buf_base  (gls_job_buf_base)
   );
 
 endmodule
