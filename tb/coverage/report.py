@@ -7,6 +7,7 @@ import re
 import sys
 
 ENTRY = re.compile(r"^C '(.*)' (\d+)$")
+PROCEDURAL = re.compile(r"\b(always|always_ff|always_comb|always_latch|initial|final)\b")
 
 
 def fail(message):
@@ -102,8 +103,18 @@ def main():
         for entry in open(filelist).read().split():
             if entry.startswith(args.under):
                 listed.add(entry)
+    # Verilator gives line points to procedural code only, so a listed file
+    # with an always block and no points was never elaborated or never counted.
+    lost = []
     for name in sorted(listed - set(files)):
         print(f"{name:<{width}}  {'-':>6} {'-':>6} {'-':>7}  {'-':>8}  no coverage points")
+        path = os.path.join(args.root, name)
+        if not os.path.isfile(path):
+            fail(f"{name} from the file lists not found")
+        if PROCEDURAL.search(re.sub(r"//.*", "", open(path, errors="replace").read())):
+            lost.append(name)
+    if lost:
+        fail(f"procedural code without coverage points in {', '.join(lost)}")
     print(f"{'total':<{width}}  {lines_total:>6} {lines_hit:>6} {figure:>6.1f}%  {percent(points_hit, points_all):>7.1f}%")
 
     with open(args.uncovered, "w") as out:
