@@ -105,9 +105,13 @@ Not yet built:
   tied off. Their budgets (13,000 LUTs, 20 RAMs, 50 multipliers) are unused.
 - I2C master. Its pins are placed and released (`i2c_scl_oe`, `i2c_sda_oe`
   tied low).
-- The four trace units, so design review finding R13 has no covering test.
-  The host bridge answers the specified `TRACE_READ` opcode (0x05) with
-  BAD_OPCODE until they exist.
+- Top-level cases of the trace units (`trace_capture_survives_loss`,
+  `trace_stop_on_domain_reset`, `trace_read_not_stopped`,
+  `trace_pretrigger`). Design review finding R13 is exercised only by the
+  trace unit suite.
+- The core trace unit's compositor and I2C probe bits are tied to zero in
+  `vpu_top.sv` through named placeholders, so synthesis keeps only 4 of the
+  core ring's 8 blocks until they are driven.
 - The reference model stops at the deinterlacer output. The keyer and
   blender arithmetic of the specification is not in it yet. With every layer
   register at its reset value the specified blender passes the video
@@ -120,7 +124,24 @@ Not yet built:
   middle of the device instead of the floorplan of the architecture. Every
   clock meets without them.
 
+Failing tests:
+
+- Trace unit suite, 92 passed and 8 failed. `clock_stop_during_capture`
+  and `clock_return_in_reset` (four runs each) expect the one-clock sample
+  alignment that the specification gave before the recorder's second probe
+  register. The specification now states two clocks, and the suite has still
+  to follow it. The silicon runs of the first case also read an unknown word
+  at index 0, from the silicon RAM model's collision test while the probed
+  clock is stopped with its write enable high.
+
 Missed targets:
+
+- Memory clock with the trace units, seed 1 only: 131.8 MHz against 135 on
+  ad03e6b. The worst path is the memory register file's read multiplexer
+  (`regs_memory` behind `vpu_reg_slave`, 6.1 ns of 7.6 ns in routing), the
+  path that was already worst on seed 4 of
+  `runs/2026-12-21-fullsize-headfetch`. Capture reached 122.7, core
+  87.0, output 108.6 and host 83.7 MHz. The other seeds were not run.
 
 - 1080p30 relock. A complete frame cannot follow a clock return within two
   field periods at 30 frames a second, and capture cannot even start one
@@ -180,6 +201,18 @@ Weaknesses:
   domain only, and `vpu_top.sv` instantiates the port
   bridges of channels A and B in two near-identical loops. A shared module
   would serve both, and they are left as written.
+- The crossing check knows the trace payloads by their modules
+  (`trace_request`, `trace_record`) and a dual-clock block RAM by the module
+  that drives its read address, because synthesis renames most trace
+  registers. A register added to those modules would be trusted as payload.
+- A trace unit's acknowledge and levels share one synchronizer, and the host
+  relies on the acknowledge rising a probed clock after the levels. The skew
+  between those bits is not bounded by the crossing check.
+- Bits 52:50 and 29:28 of the memory probe word give the lowest port whose
+  burst is in progress, so a read burst whose data is still arriving hides a
+  higher port's burst on the bus.
+- The capture probe word takes `vin_data` straight from the input pins, one
+  more fabric load on each video input beside its capture register.
 - In the short-frame testbench with seeds 2 and 3, the USB model sees both
   sides drive the data pins for up to 21 ns before the first reset has taken
   effect. No case counts it.
