@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Rewrite three constructs that Icarus 13 cannot elaborate, keeping their meaning."""
+"""Rewrite constructs that Icarus 13 cannot elaborate or gets wrong, keeping their meaning."""
 import re
 import sys
 
@@ -7,6 +7,8 @@ DECLARATION = re.compile(r"^\s*logic\s*(\[[^\]]*\])?\s*([^;]*);")
 PACKED_2D = re.compile(r"^\s*logic\s*\[(\d+):0\]\s*\[(\d+):0\]\s*([\w\s,]+);")
 WHOLE_ASSIGN = re.compile(r"^(\s*)(\w+)\s*(<=|=)\s*(\w+)\s*;")
 ENUM_TYPE = re.compile(r"\}\s*(\w+)\s*;")
+FUNCTION = re.compile(r"^\s*function\s+automatic\b[^(;]*?(\w+)\s*\(", re.MULTILINE)
+CALL_ASSIGN = re.compile(r"^(\s*)assign(\s+)(\w+)(\s*=\s*[^;]*;.*)$")
 CHOICE_ASSIGN = re.compile(r"^(\s*)(\w+)(\s*)(<=|=)\s*([^;]*\?[^;]*:[^;]*);(.*)$")
 
 
@@ -44,13 +46,33 @@ def enum_variables(text):
     return variables
 
 
+def logic_names(text):
+    names = set()
+    for declaration in re.finditer(r"\blogic\b(?:\s+signed)?\s*(?:\[[^\]]*\]\s*)*([\w\s,]+?)\s*[;,)=\n]", text):
+        names.update(name.strip() for name in declaration.group(1).split(",") if name.strip())
+    return names
+
+
 def rewrite(text):
     lines = text.split("\n")
     arrays = unpacked_names(lines)
     widths = packed_widths(lines)
     enums = enum_variables(text)
+    functions = set(FUNCTION.findall(text))
+    variables = logic_names(text)
     count = 0
     for number, line in enumerate(lines):
+        # A continuous assignment that calls a function is evaluated again
+        # only when an argument changes, never when a module variable that the
+        # function reads does, so it becomes always_comb
+        match = CALL_ASSIGN.match(line)
+        if match and match.group(3) in variables and \
+                any(re.search(rf"\b{name}\s*\(", match.group(4)) for name in functions):
+            indent, space, target, rest = match.groups()
+            lines[number] = f"{indent}always_comb{space}{target}{rest}"
+            count += 1
+            continue
+
         # Conditional between two enum values, which Icarus will not assign
         # to an enum without a cast
         match = CHOICE_ASSIGN.match(line)

@@ -5,7 +5,7 @@ out=$PWD/build/vflow/xcheck
 filelist=${FILELIST:-rtl/files_silicon.f}
 start=$SECONDS
 
-for tool in iverilog vvp; do
+for tool in iverilog vvp g++; do
   command -v $tool > /dev/null || { echo "xcheck: $tool not found" >&2; exit 2; }
 done
 [ -f "$filelist" ] || { echo "xcheck: file list $filelist not found" >&2; exit 2; }
@@ -20,16 +20,30 @@ fi
 params=()
 for i in "${!names[@]}"; do
   params+=("-Ptb_xcheck.${names[$i]}=${values[$i]}")
+  [ "${names[$i]}" = H_ACTIVE ] && h_active=${values[$i]}
+  [ "${names[$i]}" = V_ACTIVE ] && v_active=${values[$i]}
 done
 
 rm -rf "$out"
 mkdir -p "$out/compat"
 
+# SOURCE
+if ! g++ -O1 -std=c++17 -Iref -o "$out/source" tb/xcheck/source.cpp ref/vpu_ref.cpp > "$out/source.log" 2>&1; then
+  tail -5 "$out/source.log" >&2
+  echo "xcheck: cannot build the source generator" >&2
+  exit 2
+fi
+source_samples=$("$out/source" "$h_active" "$v_active" 4 "$out/source.hex") || { echo "xcheck: no source samples" >&2; exit 2; }
+params+=("-Ptb_xcheck.SOURCE_SAMPLES=$source_samples")
+
 # ICARUS COMPATIBILITY
 # Icarus 13 rejects three constructs that Verilator and Yosys accept: a whole
 # unpacked array assigned in one statement, a select inside an element of a
 # packed two-dimensional array picked by a variable, and a conditional between
-# two enum values assigned to an enum. Files that hold them are rewritten into
+# two enum values assigned to an enum. It also evaluates a continuous
+# assignment that calls a function only when an argument changes, never when
+# a module variable read inside the function does, which left the
+# deinterlacer's line reader idle. Files that hold these are rewritten into
 # build copies with the same meaning.
 : > "$out/files.f"
 for source in $(sed -e 's://.*$::' "$filelist"); do
@@ -51,16 +65,20 @@ if ! iverilog -g2012 -DVPU_SIM "${params[@]}" -s tb_xcheck -o "$out/tb_xcheck.vv
 fi
 
 # RUNS
-# The silicon divider has no reset, so both power-up phases are run.
+# The silicon divider has no reset, so both power-up phases are run, side by side.
+for phase in 0 1; do
+  (code=0
+   timeout 1800 vvp -n "$out/tb_xcheck.vvp" +div_phase=$phase +source="$out/source.hex" > "$out/phase$phase.log" 2>&1 || code=$?
+   echo $code > "$out/phase$phase.status") &
+done
+wait
+
 status=0
 for phase in 0 1; do
   log=$out/phase$phase.log
-  set +e
-  timeout 900 vvp -n "$out/tb_xcheck.vvp" +div_phase=$phase > "$log" 2>&1
-  code=$?
-  set -e
-  grep '^xcheck:' "$log" | head -24 | sed "s/^xcheck:/xcheck phase $phase:/"
-  if [ $code -ne 0 ] || ! grep -q '^xcheck: \(PASS\|FAIL\)' "$log"; then
+  code=$(cat "$out/phase$phase.status" 2> /dev/null || echo none)
+  grep '^xcheck:' "$log" | head -30 | sed "s/^xcheck:/xcheck phase $phase:/"
+  if [ "$code" != 0 ] || ! grep -q '^xcheck: \(PASS\|FAIL\)' "$log"; then
     echo "xcheck phase $phase: no verdict, vvp exit code $code (log $log)" >&2
     exit 2
   fi
