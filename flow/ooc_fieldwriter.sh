@@ -127,20 +127,29 @@ ctx.addClock("cap_clk", 99)
 ctx.addClock("core_clk", 72)
 PY
 
-# A missed target exits with 1 and still writes its report. Anything higher is a crash.
-declare -A runs
+# At most two runs go side by side. A missed target exits with 1 and still
+# writes its report. Anything higher is a crash.
+finish() {
+  local status=0
+  wait "$1" || status=$?
+  [ $status -le 1 ] || { echo "nextpnr crashed on seed $2 with status $status"; exit 1; }
+}
+
+running=()
 for seed in $seeds; do
   rm -f "$out/report_$seed.json"
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
     --freq 180 --pre-pack "$out/clocks.py" --placer static --seed "$seed" \
     --json "$out/fw_ooc_top.json" --report "$out/report_$seed.json" \
     --log "$out/pnr_$seed.log" --quiet &
-  runs[$seed]=$!
+  running+=("$! $seed")
+  if [ ${#running[@]} -eq 2 ]; then
+    finish ${running[0]}
+    running=("${running[@]:1}")
+  fi
 done
-for seed in $seeds; do
-  status=0
-  wait "${runs[$seed]}" || status=$?
-  [ $status -le 1 ] || { echo "nextpnr crashed on seed $seed with status $status"; exit 1; }
+for run in "${running[@]}"; do
+  finish $run
 done
 
 # SUMMARY
