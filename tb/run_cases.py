@@ -77,6 +77,13 @@ def main():
                 plus += args.extra.split() if args.extra else []
                 prefix = f"{variant}/phase{phase}" if len(phases) > 1 else variant
                 work.append((prefix, tag, binary, name, plus, os.path.join(runs_dir, tag + ".log")))
+            # Every clock gate switching from job to job, on both sets
+            if name == "gates" and args.equivalence_seeds:
+                for seed in args.equivalence_seeds.split(","):
+                    tag = f"{variant}_gates_seed{seed}"
+                    plus = [f"+seed={seed}", f"+hash={os.path.join(runs_dir, tag + '.hash')}"]
+                    plus += args.extra.split() if args.extra else []
+                    work.append((f"{variant}/seed{seed}", tag, binary, name, plus, os.path.join(runs_dir, tag + ".log")))
             if name == "i60" and args.equivalence_seeds:
                 for seed in args.equivalence_seeds.split(","):
                     for phase in ("0", "1"):
@@ -88,6 +95,8 @@ def main():
             if variant != "silicon":
                 continue
             for seed in args.seeds.split(",")[1:]:
+                if name == "gates" and seed in args.equivalence_seeds.split(","):
+                    continue
                 tag = f"{variant}_{name}_seed{seed}"
                 plus = [f"+seed={seed}"] + (args.extra.split() if args.extra else [])
                 work.append((f"{variant}/seed{seed}", tag, binary, name, plus, os.path.join(runs_dir, tag + ".log")))
@@ -144,6 +153,21 @@ def main():
                 same = a == b and frames > 0 and common == [0, 0]
                 results.append((name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames, "
                                             f"coincident edge steps {common[0]} and {common[1]}"))
+
+    # The same for the gate scenario
+    if "silicon" in args.variants and "fpga" in args.variants and (not args.only or "gates" in args.only.split(",")):
+        for seed in [""] + [f"_seed{seed}" for seed in args.equivalence_seeds.split(",") if seed]:
+            name = f"gate_equivalence{seed}"
+            files = [os.path.join(runs_dir, f"{variant}_gates{seed}.hash") for variant in ("fpga", "silicon")]
+            try:
+                a, b = (open(path).read().split() for path in files)
+                frames, common = int(a[1]), [int(a[2]), int(b[2])]
+            except (OSError, ValueError, IndexError):
+                results.append((name, False, "hash of a run is missing or unreadable"))
+                continue
+            same = a == b and frames > 0 and common == [0, 0]
+            results.append((name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames, "
+                                        f"coincident edge steps {common[0]} and {common[1]}"))
 
     first, second = (os.path.join(runs_dir, t + ".hash") for t in ("silicon_s5_powerup", "silicon_s5_powerup_sdram2"))
     if "silicon" in args.variants and (not args.only or "s5_powerup" in args.only.split(",")):

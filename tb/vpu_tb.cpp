@@ -42,7 +42,24 @@ public:
                     b_.failure_text(mark_);
         }
         results.push_back({name_, new_failures == 0, text});
+        claimed_.push_back({mark_, b_.failure_count()});
         name_.clear();
+    }
+
+    // A failure outside every case, at power-up or between cases, fails the
+    // scenario under a case of its own
+    void close(const std::string& scenario) {
+        size_t first = SIZE_MAX, count = 0;
+        for (size_t n = 0; n < b_.failure_count(); ++n) {
+            bool inside = false;
+            for (auto& range : claimed_) inside |= n >= range.first && n < range.second;
+            if (inside) continue;
+            ++count;
+            first = std::min(first, n);
+        }
+        if (count)
+            results.push_back({scenario + "_outside_cases", false,
+                               std::to_string(count) + " failures outside every case, first: " + b_.failure_text(first)});
     }
     bool open() const { return !name_.empty(); }
 
@@ -52,6 +69,7 @@ private:
     Bench& b_;
     std::string name_, checks_;
     size_t mark_ = 0;
+    std::vector<std::pair<size_t, size_t>> claimed_;
 };
 
 // COMMON STEPS
@@ -664,38 +682,6 @@ static void scenario_trs(Run& r) {
                 std::to_string(b.field_errors) + " errors");
 }
 
-static int full_field_periods = 60;
-
-// Full-size run of one format. The rate counts the job starts after the
-// first, so the start-up latency does not dilute it.
-static void scenario_full(Run& r, bool progressive) {
-    Bench& b = r.b;
-    b.verbose = true;
-    b.set_source(progressive ? vpu_ref::source_1080p() : vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
-    r.startup();
-    r.cases.begin(progressive ? "full_1080p30" : "full_1080i60");
-
-    b.run_for(full_field_periods * b.field_period_ps() * 1e-6);
-    double rate = 0;
-    if (b.jobs.size() >= 3) {
-        double span = (b.jobs.back().time_ps - b.jobs[1].time_ps) * 1e-12;
-        rate = double(b.jobs.size() - 2) / span;
-    }
-    uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS), overflow = b.read_ok(reg::CAP_OVERFLOWS);
-    uint32_t shown = b.read_ok(reg::OUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUT_FRAMES_REPEATED);
-    uint32_t dropped = b.read_ok(reg::OUT_FRAMES_DROPPED), matte = b.read_ok(reg::OUT_MATTE_FRAMES);
-    b.note("field periods %d, jobs %zu, processed frames per second %.2f", full_field_periods, b.jobs.size(), rate);
-    b.note("output frames shown %u, repeated %u, dropped %u, matte %u, underflows %u, capture overflows %u",
-           shown, repeated, dropped, matte, under, overflow);
-    r.cases.check(rate >= 20.0, "core rate " + std::to_string(rate) + " frames a second");
-    r.cases.check(under == 0, "output underflows " + std::to_string(under));
-    r.cases.check(overflow == 0, "capture overflows " + std::to_string(overflow));
-    r.cases.end("core " + std::to_string(rate).substr(0, 5) + " frames/s over " + std::to_string(b.jobs.size()) +
-                " jobs, shown " + std::to_string(shown) + ", repeated " + std::to_string(repeated) + ", dropped " +
-                std::to_string(dropped) + ", underflows " + std::to_string(under) + ", overflows " +
-                std::to_string(overflow));
-}
-
 // FIELDS AND FRAMES IN SDRAM
 
 // Every complete field the reference capture returns must lie whole in one
@@ -737,38 +723,33 @@ struct FieldLanding {
 // starts. Jobs that a core or memory reset may have cut are skipped.
 struct FrameLanding {
     Bench& b;
-    std::map<size_t, std::vector<uint32_t>> frames;
     std::vector<double> cuts;
     size_t seen = 0;
     long checked = 0, broken = 0;
 
-    void start() {
-        seen = b.jobs.size();
-        b.on_job_frame = [this](const Job&, const vpu_ref::Frame& frame) { frames[b.jobs.size()] = frame.words; };
-    }
+    void start() { seen = b.jobs.size(); }
     void poll() {
         while (seen + 1 < b.jobs.size()) {
             size_t j = seen++;
-            auto it = frames.find(j);
-            if (it == frames.end()) continue;
-            double from = b.jobs[j].time_ps, to = b.jobs[j + 1].time_ps;
+            Job& job = b.jobs[j];
+            if (!job.known) continue;
+            double from = job.time_ps, to = b.jobs[j + 1].time_ps;
             bool cut = false;
             for (double t : cuts) cut |= t >= from && t <= to;
             if (cut) continue;
-            const Job& job = b.jobs[j];
-            int wrong = 0;
+            std::vector<uint64_t> words;
             for (int row = 0; row < b.p.v_active; ++row)
                 for (int k = 0; k < b.p.words(); ++k)
-                    wrong += b.sdb.load(job.buf_base + uint32_t(row) * b.p.line_stride() + k) !=
-                             it->second[size_t(row) * b.p.words() + k];
-            if (wrong) {
+                    words.push_back(Bench::word10(b.sdb.load(job.buf_base + uint32_t(row) * b.p.line_stride() + k)));
+            if (!b.job_matches(job, words, Bench::hash_words(words))) {
+                int wrong = 0;
+                for (size_t n = 0; n < words.size(); ++n) wrong += words[n] != job.expected[n];
                 ++broken;
                 b.fail("job " + std::to_string(j) + " left " + std::to_string(wrong) + " wrong words in its buffer at 0x" +
                        Run::hex(job.buf_base).substr(2));
             } else {
                 ++checked;
             }
-            frames.erase(it);
         }
     }
 };
@@ -1194,6 +1175,1152 @@ static void scenario_ready_reset(Run& r) {
     r.cases.end("seq " + seqs + " READY at the reset, first F0 after it seq " + std::to_string(first_seq));
 }
 
+// LAYERS
+
+struct Layers {
+    Run& r;
+    Bench& b;
+
+    static uint32_t palette_entry(int e) {
+        static const uint8_t alphas[8] = {0, 255, 1, 128, 200, 64, 254, 32};
+        uint32_t alpha = alphas[e & 7];
+        uint32_t y = 20 + (e * 7) % 215, cb = 30 + (e * 13) % 190, cr = 40 + (e * 29) % 180;
+        return (alpha << 24) | (y << 16) | (cb << 8) | cr;
+    }
+    static uint8_t plane_index(int g, int row, int x) { return uint8_t(x * 3 + row * 5 + g * 17 + (x >> 3) * 11); }
+    static uint8_t font_row(int code, int row) { return uint8_t(((code * 0x35) ^ (row * 0x1B) ^ (0x80 >> (code & 7))) & 0xFF); }
+    static uint32_t cell_word(int cell) {
+        uint32_t code = uint32_t(cell * 7) & 15, bg = uint32_t(cell * 5 + 3) & 15, fg = uint32_t(cell * 3 + 1) & 15;
+        return code | (bg << 8) | (fg << 12) | (uint32_t(cell % 3 == 2) << 16);
+    }
+    static uint32_t colour(int i) { return (uint32_t(30 + i * 13) << 16) | (uint32_t(200 - i * 9) << 8) | uint32_t(60 + i * 11); }
+
+    std::vector<uint32_t> plane_words(const std::function<uint8_t(int, int)>& index) const {
+        vpu_ref::Sizes sizes(b.p.h_active, b.p.v_active);
+        std::vector<uint32_t> words(b.gfx_plane_words(), 0);
+        for (int row = 0; row < b.p.v_active; ++row)
+            for (int x = 0; x < b.p.h_active; ++x)
+                words[size_t(row) * sizes.gfx_stride + x / 4] |= uint32_t(index(row, x)) << (8 * (x % 4));
+        return words;
+    }
+
+    // Host writes of a plane in bursts inside 256-word blocks
+    void write_plane(int g, const std::vector<uint32_t>& words) {
+        uint32_t base = b.gfx_base() + uint32_t(g) * b.gfx_plane_words();
+        size_t n = 0;
+        while (n < words.size()) {
+            uint32_t address = base + uint32_t(n);
+            size_t count = std::min<size_t>(words.size() - n, 256 - (address & 255));
+            std::vector<uint32_t> chunk(words.begin() + long(n), words.begin() + long(n + count));
+            r.cases.check(b.mem_write(0, address, chunk) == OK, "graphics plane write status");
+            n += count;
+        }
+    }
+
+    void load_palette() {
+        b.write_ok(reg::PALETTE_ADDRESS, 0);
+        for (int e = 0; e < 256; ++e) b.write_ok(reg::PALETTE_DATA, palette_entry(e));
+    }
+    void load_characters() {
+        b.write_ok(reg::FONT_ADDRESS, 0);
+        for (int code = 0; code < 16; ++code)
+            for (int row = 0; row < 16; ++row) b.write_ok(reg::FONT_DATA, font_row(code, row));
+        b.write_ok(reg::CELL_ADDRESS, 0);
+        for (int cell = 0; cell < 64; ++cell) b.write_ok(reg::CELL_DATA, cell_word(cell));
+        for (int i = 0; i < 16; ++i) b.write_ok(reg::CHAR_COLOUR + i, colour(i));
+    }
+    void load_all() {
+        load_palette();
+        load_characters();
+        write_plane(0, plane_words([](int row, int x) { return plane_index(0, row, x); }));
+        write_plane(1, plane_words([](int row, int x) { return plane_index(1, row, x); }));
+    }
+
+    // Writes sent just after a job starts land inside it, so the job after it
+    // is the first to take them. Returns the index of that job.
+    size_t set_between_jobs(const std::vector<std::pair<int, uint32_t>>& writes) {
+        r.wait_jobs(b.jobs.size() + 1, 400);
+        for (auto& w : writes) b.write_ok(w.first, w.second);
+        return b.jobs.size();
+    }
+
+    // Jobs from first on whose frames reached the output
+    long shown_from(size_t first) const {
+        long count = 0;
+        for (size_t j = first; j < b.jobs.size(); ++j) count += b.jobs[j].shown > 0;
+        return count;
+    }
+    bool wait_shown_from(size_t first, long count, double timeout_us) {
+        return r.wait([&] { return shown_from(first) >= count; }, timeout_us,
+                      std::to_string(count) + " frames of jobs from job " + std::to_string(first));
+    }
+    // Output frames matched to those jobs, repeats included
+    long frames_from(size_t first) const {
+        long count = 0;
+        for (size_t j = first; j < b.jobs.size(); ++j) count += b.jobs[j].shown;
+        return count;
+    }
+};
+
+static const std::vector<std::pair<int, uint32_t>> all_layers_on = {
+    {reg::KEY_CONTROL, 3}, {reg::LUMA_KEY, (0x40u << 16) | (58u << 8) | 45u}, {reg::CHROMA_KEY, (75u << 8) | 175u},
+    {reg::CHROMA_RADIUS, 400}, {reg::CHROMA_GAIN, 131}, {reg::VIDEO_ALPHA, 230}, {reg::BLEND_MATTE, 0x5A3CB4},
+    {reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 200}, {reg::CHAR_CONTROL, 1}, {reg::CHAR_ORIGIN, (4u << 16) | 8u},
+    {reg::CHAR_SIZE, (1u << 16) | 5u}, {reg::CHAR_ALPHA, 0xFF80}};
+
+// Layer RAMs and planes loaded while every layer is off, then the layers on
+// one at a time and together
+static void scenario_layers(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(3, 3000);
+
+    r.cases.begin("g1_layers_loaded_while_disabled");
+    double load_from = b.now_ps;
+    layers.load_all();
+    double load_us = (b.now_ps - load_from) * 1e-6;
+    size_t off_from = b.jobs.size();
+    r.wait_jobs(off_from + 1, 400);
+    size_t on_from = layers.set_between_jobs(all_layers_on);
+    layers.wait_shown_from(on_from, 3, 1500);
+    r.cases.check(layers.shown_from(on_from) >= 3, "only " + std::to_string(layers.shown_from(on_from)) +
+                                                       " frames with every layer on after loading");
+    r.cases.end("palette, font, cells, colours and both planes loaded in " + std::to_string(int(load_us)) +
+                " us with the layers off, " + std::to_string(layers.shown_from(on_from)) + " frames with them on");
+
+    r.cases.begin("layers_all_on");
+    r.wait_jobs(b.jobs.size() + 3, 800);
+    long all_on = layers.shown_from(on_from);
+    r.cases.check(all_on >= 4, "only " + std::to_string(all_on) + " frames with every layer on");
+    r.cases.end(std::to_string(all_on) + " frames");
+
+    struct Alone {
+        const char* name;
+        std::vector<std::pair<int, uint32_t>> writes;
+    };
+    const std::vector<Alone> alone = {
+        {"layer_matte_alone", {{reg::KEY_CONTROL, 0}, {reg::VIDEO_ALPHA, 0}, {reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 0}}},
+        {"layer_keyed_video_alone", {{reg::KEY_CONTROL, 3}, {reg::VIDEO_ALPHA, 0xFF}}},
+        {"layer_graphics_alone", {{reg::KEY_CONTROL, 0}, {reg::GFX_CONTROL, 3}, {reg::GFX_ALPHA, 0xFF}}},
+        {"layer_characters_alone", {{reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 1}, {reg::CHAR_ORIGIN, 0}, {reg::CHAR_SIZE, (1u << 16) | 8u}}},
+    };
+    for (auto& phase : alone) {
+        r.cases.begin(phase.name);
+        auto writes = phase.writes;
+        if (std::string(phase.name) != "layer_characters_alone") writes.push_back({reg::CHAR_CONTROL, 0});
+        size_t first = layers.set_between_jobs(writes);
+
+        // Every matte frame is the same, so the frames of later jobs match
+        // the first one as repeats
+        bool flat = std::string(phase.name) == "layer_matte_alone";
+        auto count = [&] { return flat ? layers.frames_from(first) : layers.shown_from(first); };
+        r.wait([&] { return count() >= 2; }, 1000, "two frames from job " + std::to_string(first));
+        r.cases.check(count() >= 2, "only " + std::to_string(count()) + " frames shown");
+        r.cases.end(std::to_string(count()) + " frames from job " + std::to_string(first));
+    }
+}
+
+// Luma and chroma at set distances from the keys, the same on every row
+static std::pair<uint16_t, uint16_t> key_sample(int x) {
+    static const int luma[16] = {80, 120, 79, 121, 60, 40, 200, 100, 81, 119, 78, 122, 50, 16, 235, 90};
+    static const int chroma[16][2] = {{0, 0}, {10, 0}, {19, 6}, {20, 0}, {20, 1}, {20, 10}, {25, 0}, {29, 7},
+                                      {27, 13}, {30, 0}, {40, 0}, {-20, 0}, {0, -20}, {-27, -13}, {-20, -1}, {5, 5}};
+    int q = (x >> 1) & 15;
+    int c = (x & 1) ? 130 + chroma[q][1] : 120 + chroma[q][0];
+    return {uint16_t(luma[x & 15] << 2), uint16_t(c << 2)};
+}
+
+static void scenario_keys(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), [](int, int, int x) { return key_sample(x); });
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(3, 3000);
+    layers.load_palette();
+    layers.write_plane(0, layers.plane_words([](int row, int x) { return uint8_t((row + x) & 1 ? 1 : 9); }));
+
+    // Chroma distances of the pattern against the key colour (120, 130)
+    int kc_zero = 0, kc_one = 0, kc_mid = 0, kc_full = 0;
+    std::vector<int> d2_seen;
+    for (int q = 0; q < b.p.words(); ++q) {
+        int dcb = (key_sample(2 * q).second >> 2) - 120, dcr = (key_sample(2 * q + 1).second >> 2) - 130;
+        int d2 = dcb * dcb + dcr * dcr;
+        int kc = std::min(255, (std::max(0, d2 - 400) * 131 + 128) >> 8);
+        d2_seen.push_back(d2);
+        kc_zero += kc == 0;
+        kc_one += kc == 1;
+        kc_mid += kc > 1 && kc < 255;
+        kc_full += kc == 255;
+    }
+
+    struct Phase {
+        const char* name;
+        std::vector<std::pair<int, uint32_t>> writes;
+    };
+    const std::vector<Phase> phases = {
+        {"luma_key_soft_band", {{reg::KEY_CONTROL, 1}, {reg::LUMA_KEY, (0x80u << 16) | (120u << 8) | 80u}, {reg::BLEND_MATTE, 0xC0F010}}},
+        {"luma_key_hard_band", {{reg::LUMA_KEY, (0xFFu << 16) | (100u << 8) | 90u}}},
+        {"chroma_key_radius", {{reg::KEY_CONTROL, 2}, {reg::CHROMA_KEY, (120u << 8) | 130u}, {reg::CHROMA_RADIUS, 400}, {reg::CHROMA_GAIN, 131}}},
+        {"both_keys_video_alpha_128", {{reg::KEY_CONTROL, 3}, {reg::LUMA_KEY, (0x80u << 16) | (120u << 8) | 80u}, {reg::VIDEO_ALPHA, 128}}},
+        {"video_alpha_0", {{reg::VIDEO_ALPHA, 0}}},
+        {"video_alpha_255_graphics_alpha_0", {{reg::VIDEO_ALPHA, 255}, {reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 0}}},
+        {"graphics_alpha_255", {{reg::GFX_ALPHA, 255}}},
+        {"character_alpha_limits", {{reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 1}, {reg::CHAR_SIZE, (1u << 16) | 8u}, {reg::CHAR_ALPHA, 0xFF00}}},
+        {"character_alpha_swapped", {{reg::CHAR_ALPHA, 0x00FF}}},
+    };
+    layers.load_characters();
+    for (auto& phase : phases) {
+        r.cases.begin(phase.name);
+        // The picture is still, so later jobs show as repeats of the first
+        size_t first = layers.set_between_jobs(phase.writes);
+        r.wait([&] { return layers.frames_from(first) >= 2; }, 1000, "two frames from job " + std::to_string(first));
+        r.cases.check(layers.frames_from(first) >= 2, "only " + std::to_string(layers.frames_from(first)) + " frames shown");
+        if (std::string(phase.name) == "chroma_key_radius") {
+            bool edges = std::count(d2_seen.begin(), d2_seen.end(), 400) && std::count(d2_seen.begin(), d2_seen.end(), 401) &&
+                         std::count(d2_seen.begin(), d2_seen.end(), 898);
+            r.cases.check(edges && kc_zero && kc_one && kc_mid && kc_full, "pattern misses a point of the radius example");
+            r.cases.end("pairs with kc 0: " + std::to_string(kc_zero) + ", 1: " + std::to_string(kc_one) + ", 2 to 254: " +
+                        std::to_string(kc_mid) + ", 255: " + std::to_string(kc_full) + ", " +
+                        std::to_string(layers.frames_from(first)) + " frames");
+        } else {
+            r.cases.end(std::to_string(layers.frames_from(first)) + " frames");
+        }
+    }
+}
+
+// A plane switch taken at the next job start and a palette write acting at
+// once, both written while a job runs
+static void scenario_layer_timing(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(2));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(3, 3000);
+    layers.load_palette();
+    layers.write_plane(0, layers.plane_words([](int row, int x) { return Layers::plane_index(0, row, x); }));
+    layers.write_plane(1, layers.plane_words([](int, int) { return uint8_t(7); }));
+    FrameLanding frames{b};
+    frames.start();
+    b.on_core_edge = [&] { frames.poll(); };
+
+    r.cases.begin("gfx_plane_switch_midjob");
+    size_t first = layers.set_between_jobs({{reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 0xFF}});
+    r.wait_jobs(first + 2, 400);
+    r.wait_jobs(b.jobs.size() + 1, 400);
+    size_t running = b.jobs.size() - 1;
+    double started = b.jobs[running].time_ps;
+    b.write_ok(reg::GFX_CONTROL, 3);
+    double landed_by = b.now_ps;
+    r.cases.check(b.jobs.size() == running + 1, "the job ended before the plane switch was answered");
+    r.wait_jobs(running + 3, 400);
+    r.wait_frames(2, 200);
+    const Job& kept = b.jobs[running];
+    const Job& next = b.jobs[running + 1];
+    r.cases.check(kept.outcomes.size() == 1 && ((kept.outcomes[0].start.layers.gfx_control >> 1) & 1) == 0,
+                  "the job running at the switch does not keep plane 0");
+    r.cases.check(next.outcomes.size() == 1 && ((next.outcomes[0].start.layers.gfx_control >> 1) & 1) == 1,
+                  "the job after the switch does not take plane 1");
+    r.cases.check(frames.broken == 0 && frames.checked >= 3, std::to_string(frames.checked) + " frames checked in channel B, " +
+                                                                 std::to_string(frames.broken) + " wrong");
+    char text[160];
+    std::snprintf(text, sizeof text, "switch answered %.2f us into job %zu, which kept plane 0; job %zu took plane 1",
+                  (landed_by - started) * 1e-6, running, running + 1);
+    r.cases.end(text);
+
+    // Every pixel of plane 1 uses entry 7, so the frame of the job running
+    // at the write is old above some pair and new from it on
+    r.cases.begin("palette_write_midjob");
+    std::vector<long> switches;
+    int inside = 0;
+    for (int attempt = 0; attempt < 3; ++attempt) {
+        r.wait_jobs(b.jobs.size() + 1, 400);
+        size_t job = b.jobs.size() - 1;
+        double delay_us = 4.0 + 3.0 * attempt;
+        b.run_for(delay_us);
+        b.write_ok(reg::PALETTE_ADDRESS, 7);
+        b.write_ok(reg::PALETTE_DATA, attempt & 1 ? 0xFF20F040u : 0xFFE01090u);
+        r.wait_jobs(job + 2, 400);
+        frames.poll();
+        const Job& cut = b.jobs[job];
+        const auto& variants = cut.outcomes[cut.matched_outcome].variants;
+        long first_diff = -1;
+        if (variants.size() == 2)
+            for (size_t n = 0; n < variants[0].size() && first_diff < 0; ++n)
+                if (variants[0][n] != variants[1][n]) first_diff = long(n);
+        r.cases.check(variants.size() == 2, "job " + std::to_string(job) + " has " + std::to_string(variants.size()) +
+                                                 " palette variants, not 2");
+        inside += cut.matched_switch > first_diff && first_diff >= 0;
+        switches.push_back(cut.matched_switch);
+    }
+    r.cases.check(inside >= 2, std::to_string(inside) + " of 3 frames show the old entry above the new one");
+    r.wait_frames(2, 200);
+    b.on_core_edge = nullptr;
+    r.cases.check(frames.broken == 0, std::to_string(frames.broken) + " job frames wrong in channel B");
+    std::string at;
+    for (long s : switches) at += (at.empty() ? "" : ", ") + std::to_string(s / b.p.words()) + ":" + std::to_string(s % b.p.words());
+    r.cases.end("new entry from row:pair " + at + " of the frames written during the palette writes");
+}
+
+// Character windows at the edges of the picture and past them
+static void scenario_char_edges(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(3, 3000);
+    layers.load_characters();
+    const int w = b.p.h_active, h = b.p.v_active;
+    struct Window {
+        const char* name;
+        int x0, y0, columns, rows;
+    };
+    const std::vector<Window> windows = {
+        {"char_window_top_left", 0, 0, 3, 1},
+        {"char_window_right_edge", w - 24, 2, 5, 1},
+        {"char_window_bottom_edge", 6, h - 6, 2, 2},
+        {"char_window_bottom_right", w - 8, h - 3, 4, 3},
+        {"char_window_whole_picture", 0, 0, w / 8, h / 16},
+        {"char_window_no_columns", 8, 0, 0, 1},
+    };
+    bool enabled = false;
+    for (auto& window : windows) {
+        r.cases.begin(window.name);
+        std::vector<std::pair<int, uint32_t>> writes = {
+            {reg::CHAR_ORIGIN, (uint32_t(window.y0) << 16) | uint32_t(window.x0)},
+            {reg::CHAR_SIZE, (uint32_t(window.rows) << 16) | uint32_t(window.columns)},
+            {reg::CHAR_ALPHA, 0xF040}};
+        if (!enabled) writes.push_back({reg::CHAR_CONTROL, 1});
+        enabled = true;
+        size_t first = layers.set_between_jobs(writes);
+        layers.wait_shown_from(first, 2, 1000);
+        r.cases.check(layers.shown_from(first) >= 2, "only " + std::to_string(layers.shown_from(first)) + " frames shown");
+        char text[120];
+        std::snprintf(text, sizeof text, "origin %d,%d, %d x %d cells, %ld frames", window.x0, window.y0, window.columns,
+                      window.rows, layers.shown_from(first));
+        r.cases.end(text);
+    }
+}
+
+// DEINTERLACER MODES AND HISTORY
+
+static uint32_t status_history(Bench& b) { return (b.read_ok(reg::CORE_STATUS) >> 1) & 3; }
+
+static void scenario_deint_modes(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(5, 3000);
+
+    auto full_shown_from = [&](size_t first) {
+        long count = 0;
+        for (size_t j = first; j < b.jobs.size(); ++j) count += b.jobs[j].shown > 0 && b.jobs[j].mode == vpu_ref::MODE_FULL;
+        return count;
+    };
+    struct Mode {
+        const char* name;
+        std::vector<std::pair<int, uint32_t>> writes;
+    };
+    const std::vector<Mode> modes = {
+        {"di_mode_weave", {{reg::DI_MODE, 1}}},
+        {"di_mode_blend_picture", {{reg::DI_MODE, 3}}},
+        {"di_mode_intra", {{reg::DI_MODE, 2}}},
+        {"di_mode_adaptive_registers", {{reg::DI_MODE, 0}, {reg::DI_WEIGHTS, 0x3B71}, {reg::CORE_DI_CORING, 40},
+                                        {reg::DI_GAIN, 255}, {reg::DI_VTAP, 100}, {reg::DI_EDGE, 5}}},
+        {"di_mode_adaptive_reset_values", {{reg::DI_WEIGHTS, 0x4424}, {reg::CORE_DI_CORING, 16}, {reg::DI_GAIN, 160},
+                                           {reg::DI_VTAP, 72}, {reg::DI_EDGE, 32}}},
+    };
+    for (auto& mode : modes) {
+        r.cases.begin(mode.name);
+        size_t first = layers.set_between_jobs(mode.writes);
+        r.wait([&] { return full_shown_from(first) >= 3; }, 1500, "three frames of full jobs");
+        r.cases.check(full_shown_from(first) >= 3, "only " + std::to_string(full_shown_from(first)) + " frames of full jobs");
+        std::string detail = std::to_string(full_shown_from(first)) + " frames of full jobs";
+        if (std::string(mode.name) == "di_mode_weave" || std::string(mode.name) == "di_mode_intra") {
+            uint32_t flags = status_history(b);
+            r.cases.check(flags == 0, "history valid flags " + std::to_string(flags) + " after full jobs in a non-adaptive mode");
+            detail += ", history flags 0";
+        }
+        r.cases.end(detail);
+    }
+
+    // Intra only for a while, then adaptive: the first adaptive job of each
+    // parity must take its history as invalid
+    r.cases.begin("g3_intra_to_adaptive_history_invalid");
+    layers.set_between_jobs({{reg::DI_MODE, 2}});
+    r.wait_jobs(b.jobs.size() + 4, 800);
+    uint32_t flags_intra = status_history(b);
+    r.cases.check(flags_intra == 0, "history flags " + std::to_string(flags_intra) + " in intra only mode");
+    size_t first = layers.set_between_jobs({{reg::DI_MODE, 0}});
+    r.wait_jobs(first + 4, 800);
+    std::vector<int> valid;
+    for (size_t j = first; j < b.jobs.size() && valid.size() < 4; ++j)
+        if (b.jobs[j].mode == vpu_ref::MODE_FULL) valid.push_back(b.jobs[j].hist_valid);
+    r.cases.check(valid.size() == 4, "fewer than four full jobs after the change");
+    if (valid.size() == 4) {
+        r.cases.check(valid[0] == 0 && valid[1] == 0, "first adaptive jobs ran with history valid");
+        r.cases.check(valid[2] == 1 && valid[3] == 1, "third and fourth adaptive jobs ran with history invalid");
+    }
+    layers.wait_shown_from(first, 3, 1000);
+    std::string list;
+    for (int v : valid) list += (list.empty() ? "" : " ") + std::to_string(v);
+    r.cases.end("history valid of the first adaptive full jobs: " + list);
+
+    // A progressive frame captured with jobs held off is a format change
+    r.cases.begin("history_format_change");
+    r.wait_jobs(b.jobs.size() + 3, 800);
+    uint32_t flags_before = status_history(b);
+    uint32_t field_errors = b.read_ok(reg::CAP_FIELD_ERRORS);
+    b.write_ok(reg::CORE_CONTROL, 0);
+    const int i_total = format_i().v_total, p_total = format_p().v_total;
+    r.wait([&] { return b.source->line() == i_total; }, 2 * b.field_period_ps() * 1e-6 + 20, "the last source line");
+    b.source->set_format(format_p());
+    r.wait([&] { return b.source->line() == p_total; }, 4 * b.field_period_ps() * 1e-6 + 20, "the end of a progressive frame");
+    b.source->set_format(format_i());
+    size_t fields_mark = b.fields.size();
+    r.wait([&] { return b.fields.size() >= fields_mark + 3; }, 6 * b.field_period_ps() * 1e-6, "three interlaced fields");
+    b.run_for(5);
+    uint32_t flags_held = status_history(b);
+    uint32_t errors_after = b.read_ok(reg::CAP_FIELD_ERRORS);
+    size_t resumed = b.jobs.size();
+    b.write_ok(reg::CORE_CONTROL, 1);
+    r.wait_jobs(resumed + 3, 800);
+    int first_full = -1;
+    for (size_t j = resumed; j < b.jobs.size() && first_full < 0; ++j)
+        if (b.jobs[j].mode == vpu_ref::MODE_FULL) first_full = int(j);
+    r.cases.check(flags_before == 3, "history flags " + std::to_string(flags_before) + " before the change");
+    r.cases.check(errors_after == field_errors, "the format change gave " + std::to_string(errors_after - field_errors) +
+                                                    " failed fields, so it was not the change that cleared the flags");
+    r.cases.check(flags_held == 0, "history flags " + std::to_string(flags_held) + " after the progressive frame");
+    r.cases.check(first_full >= 0 && b.jobs[size_t(first_full)].hist_valid == 0, "first full job after the change ran with history valid");
+    layers.wait_shown_from(resumed, 2, 1000);
+    r.cases.end("flags " + std::to_string(flags_before) + " before, " + std::to_string(flags_held) +
+                " after one progressive frame, first full job " + std::to_string(first_full));
+}
+
+// CLOCK GATES AND WRAPPER EQUIVALENCE
+
+// Every gate switches from job to job: the deinterlacer's motion group in
+// adaptive full jobs only, the graphics, character and keyer groups as their
+// layers are turned on and off. Both wrapper sets must give the same stream.
+static void scenario_gates(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(2, 3000);
+    layers.load_all();
+    b.decoder->hash_frames(36);
+
+    r.cases.begin("gates_switch_every_job");
+    size_t first = b.jobs.size();
+    int changes = 0;
+    while (!b.decoder->hash_done() && b.jobs.size() < first + 60) {
+        int k = int(b.jobs.size());
+        std::vector<std::pair<int, uint32_t>> writes = {
+            {reg::DI_MODE, k % 2 ? 1u : 0u},
+            {reg::KEY_CONTROL, uint32_t(k % 4)},
+            {reg::GFX_CONTROL, k % 3 == 0 ? 0u : uint32_t(1 | ((k / 3) & 1) << 1)},
+            {reg::CHAR_CONTROL, uint32_t((k / 2) % 2)},
+            {reg::CHAR_SIZE, (1u << 16) | 6u}};
+        layers.set_between_jobs(writes);
+        ++changes;
+    }
+    r.wait([&] { return b.decoder->hash_done(); }, 1000, "36 hashed output frames");
+    long adaptive = 0, weave = 0;
+    for (size_t j = first; j < b.jobs.size(); ++j)
+        if (b.jobs[j].mode == vpu_ref::MODE_FULL && b.jobs[j].known)
+            (Bench::uses_history(b.jobs[j].outcomes[0].start.deint) ? adaptive : weave) += 1;
+    r.cases.check(adaptive >= 5 && weave >= 5, std::to_string(adaptive) + " adaptive and " + std::to_string(weave) +
+                                                   " weave full jobs");
+    r.cases.check(b.coincident_edges == 0, std::to_string(b.coincident_edges) + " steps with coincident clock edges");
+    char text[160];
+    std::snprintf(text, sizeof text, "%d setting changes, %ld adaptive and %ld weave full jobs, closest edges %.1f ps",
+                  changes, adaptive, weave, b.closest_edges_ps);
+    r.cases.end(text);
+}
+
+// TRACE UNITS
+
+struct Sample72 {
+    uint8_t high = 0;
+    uint64_t low = 0;
+    bool bit(int n) const { return n >= 64 ? (high >> (n - 64)) & 1 : (low >> n) & 1; }
+    uint32_t field(int msb, int lsb) const {
+        uint32_t value = 0;
+        for (int n = msb; n >= lsb; --n) value = (value << 1) | uint32_t(bit(n));
+        return value;
+    }
+    bool operator==(const Sample72& other) const { return high == other.high && low == other.low; }
+};
+
+struct TraceStatus {
+    int state, cause, trigger_index, held;
+    bool triggered;
+    explicit TraceStatus(uint32_t v)
+        : state(int(v & 3)), cause(int((v >> 4) & 3)), trigger_index(int((v >> 8) & 0x7FF)), held(int(v >> 20)),
+          triggered((v >> 2) & 1) {}
+    std::string text() const {
+        static const char* states[4] = {"IDLE", "ARMED", "TRIGGERED", "STOPPED"};
+        char out[120];
+        std::snprintf(out, sizeof out, "%s cause %d triggered %d index %d held %d", states[state], cause, int(triggered),
+                      trigger_index, held);
+        return out;
+    }
+};
+
+enum TraceState { T_IDLE = 0, T_ARMED = 1, T_TRIGGERED = 2, T_STOPPED = 3 };
+
+struct Trace {
+    Run& r;
+    Bench& b;
+
+    static int address(int unit, int offset) { return reg::TRACE + 0x10 * unit + offset; }
+
+    void settings(int unit, int pre, const Sample72& mask, const Sample72& value) {
+        b.write_ok(address(unit, reg::TRACE_PRETRIGGER), uint32_t(pre));
+        b.write_ok(address(unit, reg::TRACE_MASK), uint32_t(mask.low));
+        b.write_ok(address(unit, reg::TRACE_MASK + 1), uint32_t(mask.low >> 32));
+        b.write_ok(address(unit, reg::TRACE_MASK + 2), mask.high);
+        b.write_ok(address(unit, reg::TRACE_VALUE), uint32_t(value.low));
+        b.write_ok(address(unit, reg::TRACE_VALUE + 1), uint32_t(value.low >> 32));
+        b.write_ok(address(unit, reg::TRACE_VALUE + 2), value.high);
+    }
+    void arm(int unit) { b.write_ok(address(unit, reg::TRACE_CONTROL), 1); }
+    void stop(int unit) { b.write_ok(address(unit, reg::TRACE_CONTROL), 2); }
+    TraceStatus status(int unit) { return TraceStatus(b.read_ok(address(unit, reg::TRACE_STATUS))); }
+
+    bool wait_state(int unit, int state, double timeout_us) {
+        double limit = b.now_ps + timeout_us * 1e6;
+        while (b.now_ps < limit) {
+            if (status(unit).state == state) return true;
+            b.run_for(1);
+        }
+        b.fail("trace unit " + std::to_string(unit) + " never reached state " + std::to_string(state) + ", last " +
+               status(unit).text());
+        return false;
+    }
+
+    static std::vector<uint8_t> read_request(int unit, int start, int count) {
+        return {0x05, uint8_t(unit), uint8_t(start >> 8), uint8_t(start), uint8_t((count - 1) >> 8), uint8_t(count - 1)};
+    }
+
+    // TRACE_READ reply, samples only with status OK
+    int read_reply(int count, std::vector<Sample72>& samples) {
+        samples.clear();
+        if (!b.wait_bytes(2)) {
+            b.fail("no reply to a trace read");
+            return NO_REPLY;
+        }
+        int code = b.usb.take(), status = b.usb.take();
+        if (code != 0x85) b.fail("trace read reply opcode " + std::to_string(code));
+        if (status != OK) return status;
+        if (!b.wait_bytes(size_t(9 * count), 400)) {
+            b.fail("trace read reply short");
+            return NO_REPLY;
+        }
+        for (int n = 0; n < count; ++n) {
+            Sample72 sample;
+            sample.high = b.usb.take();
+            for (int i = 0; i < 8; ++i) sample.low = (sample.low << 8) | b.usb.take();
+            samples.push_back(sample);
+        }
+        return status;
+    }
+    int read(int unit, int start, int count, std::vector<Sample72>& samples) {
+        b.usb.clear_received();
+        b.usb.send(read_request(unit, start, count));
+        return read_reply(count, samples);
+    }
+    std::vector<Sample72> read_ok(int unit, int start, int count) {
+        std::vector<Sample72> samples;
+        int status = read(unit, start, count, samples);
+        r.cases.check(status == OK, "TRACE_READ of unit " + std::to_string(unit) + " status " + std::to_string(status));
+        return samples;
+    }
+
+    // Raster position of an output sample, one clock later each sample
+    static bool output_steps(const std::vector<Sample72>& samples, const Params& p, size_t from, size_t to) {
+        for (size_t n = from + 1; n < to && n < samples.size(); ++n) {
+            int line = int(samples[n - 1].field(31, 21)), clock = int(samples[n - 1].field(20, 10));
+            int next_clock = clock + 1 == p.h_total / 2 ? 0 : clock + 1;
+            int next_line = next_clock ? line : (line == p.v_total ? 1 : line + 1);
+            if (int(samples[n].field(31, 21)) != next_line || int(samples[n].field(20, 10)) != next_clock) return false;
+        }
+        return true;
+    }
+};
+
+static const char* const trace_units[4] = {"capture", "memory", "core", "output"};
+
+// One bit a unit that pulses once in a while: field start, refresh on
+// channel A, job_start, output frame start
+static const int trace_pulse_bit[4] = {9, 7, 24, 9};
+
+// A value each unit's probe never shows while the input runs
+static void never(int unit, Sample72& mask, Sample72& value) {
+    mask = value = Sample72();
+    if (unit == 0 || unit == 1) {
+        mask.low = 1;                             // bits 3:0 are always 0
+        value.low = 1;
+    } else if (unit == 2) {
+        mask.low = 1u << 3;                       // input lost
+        value.low = 1u << 3;
+    } else {
+        mask.low = uint64_t(0x7FF) << 21;         // raster line 0
+    }
+}
+
+static void scenario_trace(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Trace trace{r, b};
+    r.wait_jobs(3, 3000);
+
+    for (int unit = 0; unit < 4; ++unit) {
+        std::string name = trace_units[unit];
+
+        // Trigger on a pulse, record complete
+        r.cases.begin("trace_" + name + "_trigger_at_pre");
+        int pre = 100 + 600 * unit;
+        Sample72 mask, value;
+        mask.low = value.low = uint64_t(1) << trace_pulse_bit[unit];
+        trace.settings(unit, pre, mask, value);
+        trace.arm(unit);
+        trace.wait_state(unit, T_STOPPED, 200);
+        TraceStatus done = trace.status(unit);
+        r.cases.check(done.state == T_STOPPED && done.triggered && done.cause == 0 && done.trigger_index == pre &&
+                          done.held == 2048, "status " + done.text());
+        auto around = trace.read_ok(unit, pre - 3, 7);
+        if (around.size() == 7) {
+            r.cases.check(around[3].bit(trace_pulse_bit[unit]), "sample at PRE does not hold the trigger bit");
+            r.cases.check(!around[2].bit(trace_pulse_bit[unit]), "sample before PRE holds the one-clock trigger pulse");
+            if (unit == 3) r.cases.check(Trace::output_steps(around, b.p, 0, 7), "output samples around PRE not one clock apart");
+        }
+        r.cases.end(done.text());
+
+        // A zero mask triggers once PRE samples are in
+        r.cases.begin("trace_" + name + "_mask_zero");
+        trace.settings(unit, 5, Sample72(), Sample72());
+        trace.arm(unit);
+        trace.wait_state(unit, T_STOPPED, 200);
+        done = trace.status(unit);
+        r.cases.check(done.state == T_STOPPED && done.triggered && done.trigger_index == 5 && done.held == 2048,
+                      "status " + done.text());
+        auto head = trace.read_ok(unit, 0, 16);
+        auto tail = trace.read_ok(unit, 2040, 8);
+        if (unit == 3)
+            r.cases.check(Trace::output_steps(head, b.p, 0, 16) && Trace::output_steps(tail, b.p, 0, 8),
+                          "output samples not one clock apart");
+        r.cases.end(done.text());
+
+        // STOP before any trigger, and a read while armed refused
+        r.cases.begin("trace_" + name + "_stop_before_trigger");
+        never(unit, mask, value);
+        trace.settings(unit, 100, mask, value);
+        trace.arm(unit);
+        b.run_for(6);
+        std::vector<Sample72> refused;
+        int status = trace.read(unit, 0, 4, refused);
+        r.cases.check(status == NOT_STOPPED && refused.empty(), "TRACE_READ of an armed unit answers " + std::to_string(status));
+        TraceStatus armed = trace.status(unit);
+        r.cases.check(armed.state == T_ARMED, "unit not armed after the refused read: " + armed.text());
+        trace.stop(unit);
+        trace.wait_state(unit, T_STOPPED, 20);
+        done = trace.status(unit);
+        r.cases.check(done.cause == 1 && !done.triggered && done.held > 100 && done.held < 2048, "status " + done.text());
+        if (done.held > 8 && done.held < 2048) {
+            auto oldest = trace.read_ok(unit, 2048 - done.held, 8);
+            auto newest = trace.read_ok(unit, 2040, 8);
+            if (unit == 3)
+                r.cases.check(Trace::output_steps(oldest, b.p, 0, 8) && Trace::output_steps(newest, b.p, 0, 8),
+                              "output samples not one clock apart");
+        }
+        r.cases.end(done.text());
+
+        // A reset of the probed domain stops the unit. The release is
+        // followed at once by a read and an ARM.
+        r.cases.begin("trace_" + name + "_domain_reset");
+        trace.settings(unit, 100, mask, value);
+        trace.arm(unit);
+        b.run_for(4);
+        uint32_t bit = 1u << unit;
+        b.set_soft_reset(bit);
+        b.run_for(2);
+        TraceStatus reset = trace.status(unit);
+        r.cases.check(reset.state == T_STOPPED && reset.cause == 2 && reset.held > 0, "status after the reset " + reset.text());
+        auto before = trace.read_ok(unit, 2040, 8);
+
+        if (bit & 1) b.capture_reset_end();
+        b.usb.clear_received();
+        b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+        b.usb.send(Trace::read_request(unit, 2040, 8));
+        b.usb.send({0x01, 0x01, uint8_t(0x10 * unit), 0, 0, 0, 1});
+        int release = b.reply_write(0x81);
+        b.soft_reset_released(bit);
+        std::vector<Sample72> first;
+        int read = trace.read_reply(8, first);
+        int arm = b.reply_write(0x81);
+        r.cases.check(release == OK && read == OK && arm == OK, "statuses of release, read and ARM " + std::to_string(release) +
+                                                                  " " + std::to_string(read) + " " + std::to_string(arm));
+        r.cases.check(first == before, "record read right after the release differs from the one read in reset");
+        b.run_for(2);
+        TraceStatus after = trace.status(unit);
+        bool taken = after.state == T_ARMED || after.state == T_TRIGGERED;
+        bool dropped = after.state == T_STOPPED && after.cause == reset.cause && after.held == reset.held;
+        r.cases.check(taken || dropped, "ARM at the release left " + after.text());
+        if (taken) trace.stop(unit);
+        r.cases.end("in reset " + reset.text() + ", ARM at the release " + (taken ? "taken" : "dropped"));
+        r.wait_jobs(b.jobs.size() + 2, 1000);
+    }
+}
+
+// R13: the capture unit triggers on a TRS error just before the input is
+// pulled, and its record is read through the loss hold and after the return
+static void scenario_trace_loss(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Trace trace{r, b};
+    r.wait_jobs(3, 3000);
+    const auto& fm = b.source->format();
+
+    r.cases.begin("r13_capture_trace_survives_loss");
+    const int pre = 2040;
+    Sample72 mask, value;
+    mask.low = value.low = uint64_t(1) << 13;
+    trace.settings(0, pre, mask, value);
+    trace.arm(0);
+    long error_frame = b.source->frame() + 2;
+    b.source->inject({error_frame, fm.field1_first + 2, Fault::trs_protection});
+    r.wait([&] { return b.source->frame() == error_frame && b.source->line() == fm.field1_first + 3; },
+           6 * b.field_period_ps() * 1e-6, "the TRS error");
+    b.run_for(1);
+    b.stop_clock(CAP);
+    double pulled_at = b.now_ps;
+    b.capture_reset_begin();
+    b.clear_history_at(b.now_ps + 3e6);
+    b.loss_active = true;
+    b.run_for(6);
+    bool lost = (b.read_ok(reg::CORE_STATUS) & 1) != 0;
+    TraceStatus during = trace.status(0);
+    auto record = trace.read_ok(0, pre - 2, 5);
+    r.cases.check(lost, "no input loss while the capture clock is stopped");
+    r.cases.check(during.state == T_STOPPED && during.triggered && during.trigger_index == pre && during.held == 2048,
+                  "status in the loss hold " + during.text());
+    if (record.size() == 5) {
+        r.cases.check(record[2].bit(13), "sample at PRE holds no TRS error");
+        r.cases.check(!record[1].bit(13), "sample before PRE holds a TRS error");
+    }
+
+    b.start_clock(CAP);
+    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
+    b.run_for(release_delay * 1e-6);
+    b.capture_reset_end();
+    b.loss_active = false;
+    r.wait_jobs(b.jobs.size() + 2, 1000);
+    TraceStatus returned = trace.status(0);
+    auto again = trace.read_ok(0, pre - 2, 5);
+    r.cases.check(returned.state == T_STOPPED && returned.trigger_index == pre, "status after the return " + returned.text());
+    r.cases.check(again == record, "record changed through the loss and the return");
+    r.cases.end("TRS error at index " + std::to_string(during.trigger_index) + " read " +
+                std::to_string(int((b.now_ps - pulled_at) * 1e-6)) + " us after the clock was pulled");
+
+    // The clock stops while the unit records after its trigger
+    r.cases.begin("trace_capture_clock_stop");
+    mask.low = value.low = uint64_t(1) << 9;
+    trace.settings(0, 100, mask, value);
+    trace.arm(0);
+    trace.wait_state(0, T_TRIGGERED, 100);
+    b.run_for(3);
+    b.stop_clock(CAP);
+    b.capture_reset_begin();
+    b.clear_history_at(b.now_ps + 3e6);
+    b.loss_active = true;
+    b.run_for(4);
+    TraceStatus cut = trace.status(0);
+    r.cases.check(cut.state == T_STOPPED && cut.cause == 3 && cut.triggered && cut.held > 200 && cut.trigger_index < 2047,
+                  "status with the clock stopped " + cut.text());
+    auto trigger = trace.read_ok(0, std::max(1, cut.trigger_index) - 1, 2);
+    if (trigger.size() == 2) r.cases.check(trigger[1].bit(9) && !trigger[0].bit(9), "no field start at the trigger index");
+    auto oldest = trace.read_ok(0, 2048 - cut.held, 16);
+    b.start_clock(CAP);
+    b.run_for(release_delay * 1e-6);
+    b.capture_reset_end();
+    b.loss_active = false;
+    r.wait_jobs(b.jobs.size() + 2, 1000);
+    TraceStatus back = trace.status(0);
+    auto oldest_again = trace.read_ok(0, 2048 - cut.held, 16);
+    // Only indices 0 to 2 may take the samples written as the clock returns
+    int changed = 0, wrong = 0;
+    for (size_t n = 0; n < oldest.size() && n < oldest_again.size(); ++n) {
+        bool differs = !(oldest[n] == oldest_again[n]);
+        changed += differs;
+        wrong += differs && 2048 - cut.held + int(n) > 2;
+    }
+    r.cases.check(back.state == T_STOPPED && back.trigger_index == cut.trigger_index, "status after the return " + back.text());
+    r.cases.check(wrong == 0, std::to_string(wrong) + " samples above index 2 changed after the return");
+    r.cases.end(cut.text() + ", " + std::to_string(changed) + " oldest samples rewritten at the return");
+}
+
+// I2C MASTER
+
+struct I2c {
+    Run& r;
+    Bench& b;
+    enum { START = 1 << 8, WRITE = 1 << 9, READ = 1 << 10, NACK = 1 << 11, STOP = 1 << 12 };
+
+    // One command, then I2C_STATUS once it is no longer busy
+    uint32_t command(uint32_t bits, double timeout_us = 400) {
+        b.write_ok(reg::I2C_COMMAND, bits);
+        uint32_t status = 0;
+        double limit = b.now_ps + timeout_us * 1e6;
+        do {
+            b.run_for(2);
+            status = b.read_ok(reg::I2C_STATUS);
+        } while ((status & 1) && b.now_ps < limit);
+        if (status & 1) b.fail("I2C command " + Run::hex(bits) + " still busy after " + std::to_string(int(timeout_us)) + " us");
+        return status;
+    }
+
+    // Register write and read of the SDI chip, ACK on every byte
+    bool write_register(uint8_t chip, uint8_t index, uint8_t data) {
+        bool acked = command(START | WRITE | uint32_t(chip << 1)) & 4;
+        acked &= (command(WRITE | index) & 4) != 0;
+        acked &= (command(WRITE | STOP | data) & 4) != 0;
+        return acked;
+    }
+    bool read_register(uint8_t chip, uint8_t index, uint8_t& data) {
+        bool acked = command(START | WRITE | uint32_t(chip << 1)) & 4;
+        acked &= (command(WRITE | index) & 4) != 0;
+        acked &= (command(START | WRITE | uint32_t(chip << 1) | 1) & 4) != 0;
+        command(READ | NACK | STOP);
+        data = uint8_t(b.read_ok(reg::I2C_READ_DATA));
+        return acked;
+    }
+
+    // Bus figures against the divider and the I2C-bus limits, in ns
+    void check_timing(int divider, bool fast) {
+        double t = b.clocks[CORE].period_ps * 1e-3, d = divider * t;
+        struct Expect {
+            const char* name;
+            double at_least, limit_low, limit_high;
+            bool exact_least, exact_most;
+        };
+        const double low_limit = fast ? 1300 : 4700, high_limit = fast ? 600 : 4000, su_dat = fast ? 100 : 250;
+        const double hd_dat_max = fast ? 900 : 3450, hd_sta = fast ? 600 : 4000, su_sta = fast ? 600 : 4700;
+        const double su_sto = fast ? 600 : 4000, buf = fast ? 1300 : 4700;
+        const std::vector<Expect> expects = {
+            {"tLOW", 2 * d, low_limit, 1e300, true, false},
+            {"tHIGH", 2 * d + 2 * t, high_limit, 1e300, true, false},
+            {"tHD;STA", 2 * d, hd_sta, 1e300, true, true},
+            {"tSU;STA", 2 * d + 2 * t, su_sta, 1e300, true, true},
+            {"tSU;DAT", d, su_dat, 1e300, true, false},
+            {"tHD;DAT", d, 0, hd_dat_max, true, true},
+            {"tSU;STO", 2 * d + 2 * t, su_sto, 1e300, true, true},
+            {"tBUF", 5 * d, buf, 1e300, false, false},
+        };
+        for (auto& e : expects) {
+            auto it = b.i2c.figures.find(e.name);
+            if (it == b.i2c.figures.end() || !it->second.count) {
+                r.cases.check(false, std::string("no ") + e.name + " measured");
+                continue;
+            }
+            const BusFigure& f = it->second;
+            char text[200];
+            std::snprintf(text, sizeof text, "%s %.1f to %.1f ns over %ld, expected %.1f, limit %s %.0f", e.name, f.least,
+                          f.most, f.count, e.at_least, e.limit_high < 1e300 ? "at most" : "at least",
+                          e.limit_high < 1e300 ? e.limit_high : e.limit_low);
+            bool ok = f.least >= e.limit_low && f.most <= e.limit_high && f.least >= e.at_least - 1.5 * t;
+            if (e.exact_least) ok &= f.least <= e.at_least + 1.5 * t;
+            if (e.exact_most) ok &= f.most <= e.at_least + 1.5 * t;
+            r.cases.check(ok, text);
+            if (b.verbose) b.note("%s", text);
+        }
+    }
+};
+
+static void scenario_i2c(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    I2c i2c{r, b};
+    r.wait_jobs(2, 3000);
+    const uint8_t chip = 0x2D;
+
+    const struct {
+        const char* name;
+        int divider;
+        bool fast;
+    } speeds[2] = {{"i2c_write_read_standard", 135, false}, {"i2c_write_read_fast", 36, true}};
+    for (auto& speed : speeds) {
+        r.cases.begin(speed.name);
+        b.write_ok(reg::I2C_DIVIDER, uint32_t(speed.divider));
+        b.i2c.clear_figures();
+        uint8_t value = speed.fast ? 0xA5 : 0x3C, back = 0;
+        bool wrote = i2c.write_register(chip, 0x21, value);
+        bool read = i2c.read_register(chip, 0x21, back);
+        r.cases.check(wrote && read, "a byte was not acknowledged");
+        r.cases.check(b.i2c.registers[0x21] == value, "chip register holds " + Run::hex(b.i2c.registers[0x21]));
+        r.cases.check(back == value, "I2C_READ_DATA " + Run::hex(back) + " after reading " + Run::hex(value));
+        r.cases.check(!b.top->i2c_scl_oe && !b.top->i2c_sda_oe, "a line still pulled after the STOP");
+        i2c.check_timing(speed.divider, speed.fast);
+        char text[160];
+        std::snprintf(text, sizeof text, "divider %d, tLOW %.0f ns, tHIGH %.0f ns, tHD;DAT %.0f ns, tBUF %.0f ns", speed.divider,
+                      b.i2c.figures["tLOW"].least, b.i2c.figures["tHIGH"].least, b.i2c.figures["tHD;DAT"].most,
+                      b.i2c.figures["tBUF"].least);
+        r.cases.end(text);
+    }
+
+    r.cases.begin("i2c_address_nack");
+    uint32_t errors_before = b.read_ok(reg::I2C_ERRORS);
+    long nacks_before = b.i2c.address_nacks;
+    uint32_t status = i2c.command(I2c::START | I2c::WRITE | I2c::STOP | uint32_t(0x11 << 1));
+    uint32_t errors = b.read_ok(reg::I2C_ERRORS) - errors_before;
+    r.cases.check(!(status & 4), "ACK received from an absent chip, status " + Run::hex(status));
+    r.cases.check(errors == 1, "I2C_ERRORS rose by " + std::to_string(errors));
+    r.cases.check(b.i2c.address_nacks == nacks_before + 1, "target saw no foreign address");
+    r.cases.check(!(status & 2) && !b.top->i2c_scl_oe && !b.top->i2c_sda_oe, "bus still held after the STOP");
+    r.cases.end("status " + Run::hex(status) + ", I2C_ERRORS +" + std::to_string(errors));
+
+    // Core reset while the chip sends a 0, then a command in the first
+    // cycle after the release recovers the bus
+    r.cases.begin("i2c_core_reset_midtransfer");
+    b.write_ok(reg::I2C_DIVIDER, 36);
+    b.i2c.registers[0x40] = 0x00;
+    i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1));
+    i2c.command(I2c::WRITE | 0x40);
+    i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1) | 1);
+    b.write_ok(reg::I2C_COMMAND, I2c::READ);
+    r.wait([&] { return b.i2c.sda_low() && b.top->i2c_scl_oe; }, 20, "the chip driving a 0");
+    b.run_for(0.2);
+    b.usb.clear_received();
+    b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 4});
+    bool released_at_once = true;
+    r.wait([&] { return !probe_core_rst_n(b.top.get()); }, 10, "the core reset");
+    released_at_once = !b.top->i2c_scl_oe && !b.top->i2c_sda_oe;
+    b.clear_history_at(b.now_ps);
+    b.core_registers_reset();
+    int reset = b.reply_write(0x81);
+    b.soft_reset_bits = 4;
+    b.run_for(2);
+    bool chip_holds = b.i2c.sda_low();
+    bool lines_free = !b.top->i2c_scl_oe && !b.top->i2c_sda_oe;
+
+    b.usb.clear_received();
+    b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+    b.queue_reg_write(reg::I2C_COMMAND, I2c::START | I2c::WRITE | uint32_t(chip << 1));
+    int release = b.reply_write(0x81);
+    b.soft_reset_released(4);
+    int first = b.queued_reply();
+    if (first == TIMEOUT) {
+        b.run_for(3);
+        first = b.reg_write(reg::I2C_COMMAND, I2c::START | I2c::WRITE | uint32_t(chip << 1));
+    }
+    uint32_t after = 0;
+    double limit = b.now_ps + 400e6;
+    do {
+        b.run_for(2);
+        after = b.read_ok(reg::I2C_STATUS);
+    } while ((after & 1) && b.now_ps < limit);
+    i2c.command(I2c::STOP);
+    bool later_ok = i2c.write_register(chip, 0x41, 0x77) && b.i2c.registers[0x41] == 0x77;
+    r.cases.check(reset == OK && release == OK && (first == OK || first == TIMEOUT), "statuses " + std::to_string(reset) + " " +
+                                                                                      std::to_string(release) + " " + std::to_string(first));
+    r.cases.check(released_at_once, "a line still pulled as the core reset landed");
+    r.cases.check(lines_free, "a line pulled during the core reset");
+    r.cases.check(chip_holds, "the chip did not keep SDA low through the reset");
+    r.cases.check((after & 0x44) == 0x44, "I2C_STATUS " + Run::hex(after) + " after the START, expected recovered and ACK");
+    r.cases.check(later_ok, "register write after the recovery failed");
+    r.cases.end("first command after the release status " + std::to_string(first) + ", I2C_STATUS " + Run::hex(after));
+}
+
+// PORT A4
+
+// Core and memory resets in the middle of a graphics plane fetch, with an
+// access queued behind each release
+static void scenario_port_a4(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(4));
+    r.startup();
+    Layers layers{r, b};
+    r.wait_jobs(3, 3000);
+    layers.load_palette();
+    layers.write_plane(0, layers.plane_words([](int row, int x) { return Layers::plane_index(0, row, x); }));
+    layers.set_between_jobs({{reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 0xE0}});
+    r.wait_jobs(b.jobs.size() + 2, 800);
+    FrameLanding frames{b};
+    frames.start();
+    b.on_core_edge = [&] { frames.poll(); };
+    const uint32_t plane_from = b.gfx_base(), plane_to = b.gfx_base() + 2 * b.gfx_plane_words();
+    auto plane_burst = [&] {
+        return b.sda.last_column_cycle() == b.sda.cycle() && !b.sda.last_column_write &&
+               b.sda.last_column_address >= plane_from && b.sda.last_column_address < plane_to;
+    };
+
+    for (int domain : {3, 2}) {
+        uint32_t bit = 1u << (domain - 1);
+        r.cases.begin(domain == 3 ? "port_a4_core_reset_midfetch" : "port_a4_memory_reset_midfetch");
+        b.usb.clear_received();
+        b.usb.gate_after(6);
+        b.usb.send({0x01, 0x00, 0x01, 0x00, 0x00, 0x00, uint8_t(bit)});
+        r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
+        r.wait(plane_burst, 100, "a graphics plane read on channel A");
+        double burst_at = b.now_ps;
+        b.usb.open_gate();
+        bool in_fetch = false;
+        double reset_at = 0;
+        int status = NO_REPLY;
+        if (domain == 3) {
+            // The burst goes on after the port has closed under it
+            r.wait([&] { return !probe_core_rst_n(b.top.get()); }, 10, "the core reset");
+            reset_at = b.now_ps;
+            for (int n = 0; n < 40 && !in_fetch; ++n) {
+                b.step();
+                in_fetch |= plane_burst();
+            }
+            status = b.reply_write(0x81);
+            b.core_registers_reset();
+        } else {
+            status = b.reply_write(0x81);
+            reset_at = b.now_ps;
+            b.sda.controller_reset(false);
+            b.sdb.controller_reset(false);
+            bool write = false;
+            in_fetch = b.sda.take_interrupted(&write) && !write;
+            b.sdb.take_interrupted(nullptr);
+            b.memory_reset_at = b.now_ps;
+            b.allow_black_until = 1e300;
+        }
+        b.soft_reset_bits = bit;
+        frames.cuts.push_back(b.now_ps);
+        b.clear_history_at(b.now_ps);
+        b.run_for(2);
+
+        // Release, then at once the graphics registers (core) or a host
+        // read of the plane on channel A (memory)
+        b.usb.clear_received();
+        b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+        if (domain == 3) {
+            b.queue_reg_write(reg::GFX_CONTROL, 1);
+            b.queue_reg_write(reg::GFX_ALPHA, 0xE0);
+        } else {
+            auto target = Bench::target_bytes(0, plane_from);
+            b.usb.send({0x04, target[0], target[1], target[2], target[3], 0x00, 0x07});
+        }
+        int release = b.reply_write(0x81);
+        b.soft_reset_released(bit);
+        frames.cuts.push_back(b.now_ps);
+        std::string detail;
+        if (domain == 3) {
+            int first = b.queued_reply(), second = b.queued_reply();
+            r.cases.check(first == OK || first == TIMEOUT, "GFX_CONTROL write after the release status " + std::to_string(first));
+            if (first == TIMEOUT || second == TIMEOUT) {
+                b.write_ok(reg::GFX_CONTROL, 1);
+                b.write_ok(reg::GFX_ALPHA, 0xE0);
+            }
+            detail = "first access status " + std::to_string(first);
+        } else {
+            int read = NO_REPLY;
+            if (b.wait_bytes(2)) {
+                b.usb.take();
+                read = b.usb.take();
+                if (read == OK && b.wait_bytes(32)) {
+                    bool same = true;
+                    for (int n = 0; n < 8; ++n) {
+                        uint32_t w = 0;
+                        for (int i = 0; i < 4; ++i) w = (w << 8) | b.usb.take();
+                        same &= w == (*b.core_now.planes[0])[size_t(n)];
+                    }
+                    r.cases.check(same, "plane words read at the release differ from those written");
+                }
+            }
+            r.cases.check(read == OK || read == PORT_CLOSED, "plane read after the release status " + std::to_string(read));
+            detail = "host read of the plane at the release status " + std::to_string(read);
+        }
+        r.cases.check(status == OK && release == OK, "reset and release statuses " + std::to_string(status) + " " +
+                                                          std::to_string(release));
+        r.cases.check(in_fetch, "the reset did not land during the plane fetch");
+
+        // Graphics again on the output and in channel B
+        size_t from = b.jobs.size();
+        long checked_before = frames.checked;
+        r.wait_jobs(from + 4, 3000);
+        layers.wait_shown_from(from + 1, 2, 1000);
+        frames.poll();
+        long with_gfx = 0;
+        for (size_t j = from; j < b.jobs.size(); ++j)
+            with_gfx += b.jobs[j].known && (b.jobs[j].outcomes.back().start.layers.gfx_control & 1) && b.jobs[j].shown;
+        r.cases.check(with_gfx >= 2, "only " + std::to_string(with_gfx) + " graphics frames shown after the reset");
+        r.cases.check(frames.broken == 0 && frames.checked > checked_before, std::to_string(frames.checked - checked_before) +
+                                                                                 " frames checked in channel B, " +
+                                                                                 std::to_string(frames.broken) + " wrong");
+        char text[200];
+        std::snprintf(text, sizeof text, "reset %.0f ns after a plane read began, %s, %ld graphics frames after",
+                      (reset_at - burst_at) * 1e-3, detail.c_str(), with_gfx);
+        r.cases.end(text);
+    }
+    b.on_core_edge = nullptr;
+}
+
+// FULL SIZE
+
+static int full_field_periods = 60;
+
+// Full-size run of one format. The rate counts the job starts after the
+// first, so the start-up latency does not dilute it.
+static void scenario_full(Run& r, bool progressive) {
+    Bench& b = r.b;
+    b.verbose = true;
+    b.keep_old_jobs = false;
+    b.set_source(progressive ? vpu_ref::source_1080p() : vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
+    r.startup();
+    r.cases.begin(progressive ? "full_1080p30" : "full_1080i60");
+
+    // Every layer on before the first field lands. The plane goes straight
+    // into the SDRAM model, because at USB rates it would take 35 ms.
+    Layers layers{r, b};
+    layers.load_palette();
+    b.write_ok(reg::FONT_ADDRESS, 0);
+    for (int code = 0; code < 16; ++code)
+        for (int row = 0; row < 16; ++row) b.write_ok(reg::FONT_DATA, Layers::font_row(code, row));
+    b.write_ok(reg::CELL_ADDRESS, 0);
+    for (int cell = 0; cell < 160; ++cell) b.write_ok(reg::CELL_DATA, Layers::cell_word(cell));
+    for (int i = 0; i < 16; ++i) b.write_ok(reg::CHAR_COLOUR + i, Layers::colour(i));
+    b.preload_plane(0, layers.plane_words([](int row, int x) { return Layers::plane_index(0, row, x); }));
+    for (auto& w : all_layers_on) b.write_ok(w.first, w.second);
+    b.write_ok(reg::CHAR_ORIGIN, (100u << 16) | 200u);
+    b.write_ok(reg::CHAR_SIZE, (4u << 16) | 40u);
+    b.note("layers on at %.1f us, first job %s", b.now_ps * 1e-6, b.jobs.empty() ? "still to come" : "already started");
+    r.cases.check(b.jobs.empty(), "a job started before the layers were on");
+
+    b.run_for(full_field_periods * b.field_period_ps() * 1e-6);
+    double rate = 0;
+    if (b.jobs.size() >= 3) {
+        double span = (b.jobs.back().time_ps - b.jobs[1].time_ps) * 1e-12;
+        rate = double(b.jobs.size() - 2) / span;
+    }
+    uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS), overflow = b.read_ok(reg::CAP_OVERFLOWS);
+    uint32_t shown = b.read_ok(reg::OUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUT_FRAMES_REPEATED);
+    uint32_t dropped = b.read_ok(reg::OUT_FRAMES_DROPPED), matte = b.read_ok(reg::OUT_MATTE_FRAMES);
+    b.note("field periods %d, jobs %zu, processed frames per second %.2f", full_field_periods, b.jobs.size(), rate);
+    b.note("output frames shown %u, repeated %u, dropped %u, matte %u, underflows %u, capture overflows %u",
+           shown, repeated, dropped, matte, under, overflow);
+    r.cases.check(rate >= 20.0, "core rate " + std::to_string(rate) + " frames a second");
+    r.cases.check(under == 0, "output underflows " + std::to_string(under));
+    r.cases.check(overflow == 0, "capture overflows " + std::to_string(overflow));
+    r.cases.check(b.frames_checked > 10 && b.frames_failed == 0,
+                  std::to_string(b.frames_checked) + " output frames checked, " + std::to_string(b.frames_failed) +
+                      " of them matched no job");
+    r.cases.end("core " + std::to_string(rate).substr(0, 5) + " frames/s over " + std::to_string(b.jobs.size()) +
+                " jobs, shown " + std::to_string(shown) + ", repeated " + std::to_string(repeated) + ", dropped " +
+                std::to_string(dropped) + ", underflows " + std::to_string(under) + ", overflows " +
+                std::to_string(overflow));
+}
+
 // MAIN
 
 int main(int argc, char** argv) {
@@ -1240,6 +2367,16 @@ int main(int argc, char** argv) {
         {"s5_powerup", scenario_s5},
         {"underflow", scenario_underflow},
         {"ready_reset", scenario_ready_reset},
+        {"layers", scenario_layers},
+        {"keys", scenario_keys},
+        {"layer_timing", scenario_layer_timing},
+        {"char_edges", scenario_char_edges},
+        {"deint_modes", scenario_deint_modes},
+        {"gates", scenario_gates},
+        {"trace", scenario_trace},
+        {"trace_loss", scenario_trace_loss},
+        {"i2c", scenario_i2c},
+        {"port_a4", scenario_port_a4},
         {"full", [](Run& r) { scenario_full(r, false); }},
         {"full_p30", [](Run& r) { scenario_full(r, true); }},
     };
@@ -1267,6 +2404,8 @@ int main(int argc, char** argv) {
     Run run{bench, cases};
     it->second(run);
     if (cases.open()) cases.end();
+    bench.usb.finish(bench.now_ps);
+    cases.close(scenario);
 
     bool all = true;
     for (auto& c : cases.results) {
