@@ -42,9 +42,8 @@ params+=("-Ptb_xcheck.SOURCE_SAMPLES=$source_samples")
 # packed two-dimensional array picked by a variable, and a conditional between
 # two enum values assigned to an enum. It also evaluates a continuous
 # assignment that calls a function only when an argument changes, never when
-# a module variable read inside the function does, which left the
-# deinterlacer's line reader idle. Files that hold these are rewritten into
-# build copies with the same meaning.
+# a module variable read inside the function does. Files that hold these are
+# rewritten into build copies with the same meaning.
 : > "$out/files.f"
 for source in $(sed -e 's://.*$::' "$filelist"); do
   copy=$out/compat/$(basename "$source")

@@ -15,6 +15,7 @@ module tb_xcheck #(
   parameter int SOURCE_SAMPLES = 9984,
   parameter real RUN_US        = 250.0,
   parameter real SETTLE_US     = 1.0,  // after the release of arst_n
+  parameter real LAYERS_US     = 60.0,
   parameter real REPORT_US     = 200.0
 );
 
@@ -105,16 +106,17 @@ module tb_xcheck #(
     .ba(sdb_ba), .addr(sdb_addr), .dqm(sdb_dqm), .dq_out(sdb_dq_out), .dq_in(sdb_dq_in));
 
   // USB FIFO
-  // The first requests switch on every clock-gated unit, so the gates open
-  // while the outputs are checked. The report requests are released near the
-  // end of the run. Bit 8 of an expected byte stands for any known value.
+  // The requests switch on every clock-gated unit, so the gates open while
+  // the outputs are checked. The layers follow once jobs have run without
+  // them, and the report requests near the end of the run. Bit 8 of an
+  // expected byte stands for any known value.
 
   localparam int BYTES_MAX = 1024;
 
   logic [7:0] request [BYTES_MAX];
   logic [8:0] expected [BYTES_MAX];
   logic [7:0] reply [BYTES_MAX];
-  int         request_total = 0, expected_total = 0, request_released = 0;
+  int         request_total = 0, expected_total = 0, request_released = 0, report_first = 0;
   int         sent = 0, received = 0;
   logic       usb_start = 1'b0;
   int         fields_offset, trs_errors_offset, written_offset, core_status_offset;
@@ -175,19 +177,16 @@ module tb_xcheck #(
     write_register(16'h0004, 32'hA5C3_F00D);
     read_register(16'h0004, 32'hA5C3_F00D, 1'b1, unused);
 
-    // Jobs wait until every layer is on. The blender multiplies the colour of
-    // a layer that is off by an alpha of 0, and a layer never switched on
-    // since power-up still holds unknown colour registers behind its gate.
-    write_register(16'h3000, 32'h0);
-
     // Trace units triggered at once by an empty mask
     for (int unit = 0; unit < 4; unit++) write_register(16'h0100 + 16'(unit * 16), 32'h1);
 
     // I2C write of one byte with no target, so it ends in a NACK
     write_register(16'h3400, 32'h4);
     write_register(16'h3401, 32'h13A0);
+    request_released = request_total;
 
     // Keyer, graphics plane and character window
+    read_register(16'h3003, '0, 1'b0, jobs_before_offset);
     write_register(16'h3100, 32'h3);
     write_register(16'h3203, 32'h0);
     write_register(16'h3204, 32'h80EB_8080);
@@ -202,11 +201,9 @@ module tb_xcheck #(
     for (int row = 0; row < 16; row++) write_register(16'h3307, 32'h5A);
     write_register(16'h3302, {8'b0, 8'((V_ACTIVE + 15) / 16), 8'b0, 8'(H_ACTIVE / 8)});
     write_register(16'h3300, 32'h1);
-    read_register(16'h3003, '0, 1'b0, jobs_before_offset);
-    write_register(16'h3000, 32'h1);
-    request_released = request_total;
 
     // Report, read once jobs have run with every layer on
+    report_first = request_total;
     read_register(16'h1001, '0, 1'b0, fields_offset);
     read_register(16'h1002, '0, 1'b0, trs_errors_offset);
     read_register(16'h2001, '0, 1'b0, written_offset);
@@ -298,7 +295,9 @@ module tb_xcheck #(
     checking = 1'b1;
     #2000;
     usb_start = 1'b1;
-    #(REPORT_US * 1000.0 - SETTLE_US * 1000.0 - 2000.0);
+    #(LAYERS_US * 1000.0 - SETTLE_US * 1000.0 - 2000.0);
+    request_released = report_first;
+    #(REPORT_US * 1000.0 - LAYERS_US * 1000.0);
     request_released = request_total;
     #(RUN_US * 1000.0 - REPORT_US * 1000.0);
 
@@ -316,16 +315,18 @@ module tb_xcheck #(
              samples, unknown_samples, frame_starts, sent, received);
     $display("xcheck: FIELDS %0d, TRS_ERRORS %0d, FW_FIELDS %0d, core STATUS %h", reply_word(fields_offset),
              reply_word(trs_errors_offset), reply_word(written_offset), reply_word(core_status_offset));
-    $display("xcheck: JOBS %0d before the report and %0d at it, LAST_JOB %h, I2C_STATUS %h, I2C_ERRORS %0d, FRAMES_SHOWN %0d",
+    $display("xcheck: JOBS %0d before the layers and %0d at the report, LAST_JOB %h, I2C_STATUS %h, I2C_ERRORS %0d, FRAMES_SHOWN %0d",
              reply_word(jobs_before_offset), reply_word(jobs_offset), reply_word(last_job_offset),
              reply_word(i2c_status_offset), reply_word(i2c_errors_offset), reply_word(frames_offset));
     $display("xcheck: TRACE_STATUS %h %h %h %h", reply_word(trace_status_offset[0]), reply_word(trace_status_offset[1]),
              reply_word(trace_status_offset[2]), reply_word(trace_status_offset[3]));
 
-    // Two jobs after the layer writes, the last one full, so every gate of the core opened
+    // Jobs before the layer writes and two after them, the last one full, so
+    // every gate of the core opened and the layers ran both off and on
     last_job   = reply_word(last_job_offset);
     i2c_status = reply_word(i2c_status_offset);
-    layers_ran = reply_word(jobs_offset) >= reply_word(jobs_before_offset) + 2 && last_job[7:6] == 2'd1;
+    layers_ran = reply_word(jobs_before_offset) != 0 && reply_word(jobs_offset) >= reply_word(jobs_before_offset) + 2 &&
+                 last_job[7:6] == 2'd1;
 
     if (!source_loaded)
       $display("xcheck: FAIL, no source samples (+source=FILE with %0d lines)", SOURCE_SAMPLES);
@@ -336,7 +337,7 @@ module tb_xcheck #(
     else if (received != expected_total || reply_errors != 0)
       $display("xcheck: FAIL, USB replies %0d bytes with %0d wrong, not the %0d expected", received, reply_errors, expected_total);
     else if (!layers_ran)
-      $display("xcheck: FAIL, fewer than two jobs with the layers on, or the last job not a full one");
+      $display("xcheck: FAIL, no job before the layer writes, fewer than two after them, or the last job not a full one");
     else if (i2c_status[0] || reply_word(i2c_errors_offset) == 0)
       $display("xcheck: FAIL, the I2C write never finished with its NACK");
     else
