@@ -97,18 +97,43 @@ if ! timeout 3600 make -s -C "$out/obj" -f Vvpu_top.mk -j"$jobs" OPT_FAST=-O1 > 
 fi
 echo "gls: built in $((SECONDS - start)) s"
 
-# SMOKE CASE
-set +e
-(cd "$out" && timeout 3600 obj/Vvpu_top +scenario=i60 +div_phase=0 > smoke.log 2>&1)
-status=$?
-set -e
-grep -E '^(CASE|FAIL|simulated)' "$out/smoke.log" | head -30
-cases=$(grep -c '^CASE ' "$out/smoke.log" || true)
-failed=$(grep -c '^CASE .* FAIL' "$out/smoke.log" || true)
-smoke=$(grep -c '^CASE i60_normal PASS' "$out/smoke.log" || true)
-echo "gls: smoke run took $((SECONDS - start)) s in all"
-if [ $status -ne 0 ] || [ "$cases" -eq 0 ] || [ "$failed" -ne 0 ] || [ "$smoke" -ne 1 ]; then
-  echo "gls: FAIL, exit code $status, $cases cases, $failed failed (log $out/smoke.log)"
+# SMOKE CASES
+# With every layer off, i60 leaves the signed multipliers of the keyer and
+# blender at zero operands, so keys and layers run as well to put negative
+# differences and chroma distances through them.
+scenarios="i60 keys layers"
+for scenario in $scenarios; do
+  (code=0
+   cd "$out" && timeout 3600 obj/Vvpu_top +scenario=$scenario +div_phase=0 > $scenario.log 2>&1 || code=$?
+   echo $code > "$out/$scenario.status") &
+done
+wait
+
+total=0
+verdict=0
+for scenario in $scenarios; do
+  log=$out/$scenario.log
+  code=$(cat "$out/$scenario.status" 2> /dev/null || echo none)
+  grep -E '^(CASE|FAIL|simulated)' "$log" | head -30
+  cases=$(grep -c '^CASE ' "$log" || true)
+  failed=$(grep -c '^CASE .* FAIL' "$log" || true)
+  total=$((total + cases))
+  if [ "$code" != 0 ] && [ "$code" != 1 ]; then
+    echo "gls: $scenario crashed or timed out, exit code $code (log $log)" >&2
+    exit 2
+  fi
+  if [ "$code" != 0 ] || [ "$cases" -eq 0 ] || [ "$failed" -ne 0 ]; then
+    echo "gls: $scenario FAIL, exit code $code, $cases cases, $failed failed (log $log)"
+    verdict=1
+  fi
+done
+if ! grep -q '^CASE i60_normal PASS' "$out/i60.log"; then
+  echo "gls: i60_normal did not pass"
+  verdict=1
+fi
+echo "gls: smoke runs took $((SECONDS - start)) s in all"
+if [ $verdict -ne 0 ]; then
+  echo "gls: FAIL"
   exit 1
 fi
-echo "gls: PASS, $cases cases on the netlist"
+echo "gls: PASS, $total cases on the netlist"
