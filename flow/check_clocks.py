@@ -65,9 +65,17 @@ def main():
             enables.add(bit)
     if not enables:
         errors.append("no clock-gate enable register (a name with gate_en) in the netlist")
+    # A synchronizer of another clock that takes the enable as a level is a
+    # crossing, which the crossing check judges, not a copy.
+    def clock_of(cell_name):
+        bits = netlist.cells[cell_name]["connections"].get("CLK", [])
+        return netlist.trace_clock(bits[0])[1] if bits else None
+
     for bit in sorted(enables):
+        own_clock = clock_of(netlist.driver[bit][0])
         for cell_name, pin in netlist.sinks.get(bit, []):
-            if netlist.cells[cell_name]["type"] == "TRELLIS_FF" and pin == "DI":
+            if netlist.cells[cell_name]["type"] == "TRELLIS_FF" and pin == "DI" \
+                    and clock_of(cell_name) == own_clock:
                 errors.append(f"{cell_name}: registered copy of the gate enable {netlist.net_name(bit)}")
 
     # REPORT
