@@ -7,6 +7,7 @@ module mem_channel #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 pins_rst_n,   // SDRAM pin registers, released with rst_n
 
   // ports, index = port number
   input  logic [NPORTS-1:0]    p_cmd_valid,
@@ -284,7 +285,11 @@ module mem_channel #(
         end
       end
 
-      if (active && !open_now)
+      // mask follows the registered opens, a clock behind p_port_open, to keep
+      // the late opens off the grant logic. Every pop, push, acknowledge and
+      // s0_keep still takes p_port_open itself, and a port that closes stays
+      // closed for longer than that clock, so the lag lets no word through.
+      if (active && !(|(head_open & burst_onehot)))
         mask <= 1'b1;
 
       case (state)
@@ -327,7 +332,7 @@ module mem_channel #(
             burst_bank  <= head_addr[winner][10:9];
             column      <= head_addr[winner][8:0];
             left        <= head_len[winner];
-            mask        <= !(|(p_port_open & winner_onehot));
+            mask        <= !(|(head_open & winner_onehot));
             if (winner != '0)
               for (int port = 0; port < NPORTS; port++)
                 above_last[port] <= PW'(port) > winner;
@@ -444,8 +449,8 @@ module mem_channel #(
     s1_data <= p_wr_data[s0_port*32 +: 32];
 
   // SDRAM PINS
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pins_rst_n)
+    if (!pins_rst_n) begin
       {cs_n, ras_n, cas_n, we_n} <= CMD_NOP;
       cke    <= 1'b0;
       ba     <= '0;
@@ -501,6 +506,16 @@ module mem_channel #(
 
   // CHECKS
 `ifdef VPU_SIM
+  logic [NPORTS-1:0] open_before;
+
+  always @(posedge clk) begin
+    open_before <= head_open;
+    if (rst_n)
+      for (int port = 0; port < NPORTS; port++)
+        assert (!(open_before[port] && !head_open[port] && p_port_open[port]))
+          else $error("mem_channel: port %0d closed for a single clock", port);
+  end
+
   always @(posedge clk)
     if (grant && p_port_open[winner]) begin
       assert (head_len[winner] >= 9'd1 && head_len[winner] <= 9'd256)
