@@ -120,7 +120,8 @@ Each stage writes to `build/<stage>/<key>/`, where the key is a hash of the name
 
 Each check fails when its input is missing or cannot be parsed.
 
-- `check_clocks.py` traces every flop, RAM, multiplier and I/O register clock pin of the synthesized netlist back through buffers. It fails unless the source is a PLL output or a top port on a PCLK or PLL input pin.
+- `check_clocks.py` traces every flop, RAM, multiplier and I/O register clock pin of the synthesized netlist back through buffers. It fails unless the source is a PLL output or a top port on a PCLK or PLL input pin. It also finds every clock-gate enable register by its name (`*gate_en`) and fails when there is none or when a flop of the same clock takes one as its data, because such a registered copy would open the gated flops one clock after the silicon gate. A synchronizer of another clock that samples an enable as a level is a crossing, judged by `check_crossings.py`.
+- `report_gates.py` runs in `make fullsize` on each routed seed. It lists every gate enable register with its fanout and its worst routed path to a register of its own domain, and fails the seed when one misses its clock.
 - `check_constraints.py` needs a LOCATE and an IO_TYPE for every top port bit, the IO standard of its bank, each interface on its banks, the clock pins on their PCLK and PLL sites, no bank 8 configuration pin, and a FREQUENCY at its specified value for every clock.
 - `check_crossings.py` propagates arrival times from the SDF through the routed netlist and lists every register input reached from another clock domain or from an asynchronous pin. A crossing must end in a `vpu_reset_sync`, in a `vpu_sync` whose first stage feeds only a second stage, in the flop storage (`slots`) of a `vpu_dcfifo`, or in a `vpu_reg_slave` payload, and its pair of domains must allow that method in the architecture's crossing table. A `vpu_sync` inside a `vpu_dcfifo` carries a Gray pointer, and one inside a `vpu_fifo_clear` carries the clear handshake. Gray pointers, FIFO storage and register payloads are bounded by the smaller of the two clock periods, for the largest delay and for the skew within the bus. The delay is the source clock-to-out plus interconnect and any logic on the way.
 
@@ -130,6 +131,6 @@ The hold slack in the run records comes from the same SDF arrival times, taken a
 
 ## Planted faults
 
-`flow/plant_faults.py draw` picks lines from the RTL, the wrappers and the LPF and applies one operator from a fixed list to each (inverted condition, constant off by one, swapped operands, deleted reset term, dropped synchronizer stage, clock gated or combined in logic, halved FREQUENCY, swapped IO_TYPE). Rows are only ever added to `tests/mutations/table.tsv`. A row is applied to the line that matches its anchor text, or to the closest line of its file if the anchor was rewritten. A row whose fault is shown to be equivalent keeps its place with the status `equivalent` and is not run, and another row is drawn.
+`flow/plant_faults.py draw` picks lines from the RTL, the wrappers and the LPF and applies one operator from a fixed list to each (inverted condition, constant off by one, swapped operands, deleted reset term, dropped synchronizer stage, clock gated or combined in logic, halved FREQUENCY, swapped IO_TYPE). Faults in the keyer and blender, the trace recorder and the I2C master are caught by their unit suites (check `unit:compose`, `unit:trace`, `unit:i2c`), the rest of the RTL by the top-level testbench. Rows are only ever added to `tests/mutations/table.tsv`. A row is applied to the line that matches its anchor text, or to the closest line of its file if the anchor was rewritten. A row whose fault is shown to be equivalent keeps its place with the status `equivalent` and is not run, and another row is drawn.
 
 `flow/run_faults.sh` copies the tree once for every active row and once unchanged. The copies share the content-keyed synthesis, place-and-route and bitstream folders, so only the stages that a fault changes are run again. Every named check is first run on the unchanged copy. A check that cannot run there stops the run. A fault counts as caught only when its check fails with a failure line that the unchanged copy does not show, so a design problem that is already present never hides a missed fault. The run fails unless every active row is caught and at least three are.
