@@ -4,8 +4,10 @@ import argparse
 import concurrent.futures
 import os
 import re
+import select
 import subprocess
 import sys
+import time
 
 CASE = re.compile(r"^CASE (\S+) (PASS|FAIL)(?: (.*))?$")
 
@@ -18,17 +20,38 @@ def scenarios(binary):
     return names
 
 
+LOG_LIMIT = 64 << 20   # bytes of output a run may write before it is stopped
+
+
 def run_one(binary, scenario, plusargs, log, timeout):
+    # A fault that makes an assertion fire on every clock would otherwise
+    # fill the disk, so a run that writes past the limit is stopped and fails.
     cmd = [binary, f"+scenario={scenario}"] + plusargs
-    try:
-        with open(log, "w") as out:
-            proc = subprocess.run(cmd, stdout=out, stderr=subprocess.STDOUT, timeout=timeout,
-                                  cwd=os.path.dirname(log))
-        code = proc.returncode
-    except subprocess.TimeoutExpired:
-        return [(scenario, False, f"timed out after {timeout} s")]
+    deadline = time.monotonic() + timeout
+    written = 0
+    with open(log, "wb") as out:
+        proc = subprocess.Popen(cmd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                cwd=os.path.dirname(log))
+        while True:
+            if time.monotonic() > deadline:
+                proc.kill()
+                proc.wait()
+                return [(scenario, False, f"timed out after {timeout} s")]
+            ready, _, _ = select.select([proc.stdout], [], [], 1.0)
+            if not ready:
+                continue
+            chunk = os.read(proc.stdout.fileno(), 1 << 16)
+            if not chunk:
+                break
+            written += len(chunk)
+            if written > LOG_LIMIT:
+                proc.kill()
+                proc.wait()
+                return [(scenario, False, f"stopped after writing {LOG_LIMIT >> 20} MB of output")]
+            out.write(chunk)
+        code = proc.wait()
     cases = []
-    with open(log) as text:
+    with open(log, errors="replace") as text:
         for line in text:
             match = CASE.match(line.rstrip("\n"))
             if match:
