@@ -84,12 +84,12 @@ kept in `runs/2026-12-21-fullsize`.
 | Every crossing synchronized and bounded | 154 crossings, 0 failures, four seeds of 3fafbab and seeds 3 and 4 of 5230b17 | yes | same |
 | Bitstream | packed on all four seeds of 3fafbab and on seeds 3 and 4 of 5230b17 | yes | same |
 | Every port on its pin and I/O standard | 174 of 205 pins, `check_constraints` passes | yes | `make checks` |
-| Units out of context, a third above their clock | all six units met on 3fafbab; on 5230b17 the field writer group reaches 187.1, 181.8 and 182.3 MHz and the memory channel 239.6 MHz against 180 | yes | `make ooc` on 3fafbab (`runs/2026-12-21-ooc`), its memory and field writer units on 5230b17 (`runs/2026-12-21-fullsize-memmargin`) |
+| Units out of context, a third above their clock | all eight units met on 5e44032, the closest the field writer group at 181.5, 184.1 and 184.8 MHz against 180 | yes | `make ooc` on a fresh clone of d3aa57d, the trace unit repeated on 1f52988 (`runs/2026-12-21-ooc-complete`) |
 | Core at least 20 frames a second, 1080i60 | 47.98 frames/s over one second | yes | `runs/2026-12-21-sim-full`, repeated on 3fafbab |
 | Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
-| Line coverage of the RTL by the testbench, 90 % | 95.2 % (2009 of 2111 lines) | yes | `tb/coverage/run.sh` on a fresh clone of 3fafbab |
-| Smoke case on the synthesized netlist | 5 cases pass | yes | `tb/gls/run.sh` on a fresh clone of 3fafbab |
-| Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases | yes | `tb/xcheck/run.sh` on a fresh clone of 3fafbab |
+| Line coverage of the RTL by the testbench, 90 % | 96.1 % (3352 of 3488 lines), no file below 80 % | yes | `tb/coverage/run.sh` on a fresh clone of cedccf5 (`runs/2026-12-21-release-checks`) |
+| Smoke cases on the synthesized netlist | 20 cases of `i60`, `keys` and `layers` pass | yes | `tb/gls/run.sh` on a fresh clone of cedccf5 |
+| Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases, with every clock gate opened | yes | `tb/xcheck/run.sh` on a fresh clone of cedccf5 |
 | Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model`, repeated with `make model` on a fresh clone of 88ed539 |
 | Resources of the main path | 16,221 LUT4 and carry halves, 13,676 FF, 32 DP16KD, 8 MULT18X18D, 2 PLL on 5230b17 (16,209 and 13,496 on 3fafbab) | | `runs/2026-12-21-fullsize-memmargin` |
 
@@ -173,10 +173,19 @@ Weaknesses:
 - The netlist smoke test simulates block RAMs from their wrapper source,
   because Yosys ships DP16KD only as a black box, and the write-grant
   assertion has no meaning on the netlist. The multiplier model is the
-  project's own (`tb/gls/MULT18X18D.sv`).
-- Icarus cannot read two constructs (a whole unpacked array assigned in
-  `deint_arith.sv`, a select of a packed 2-D array element in `host_top.sv`),
-  so the four-state run rewrites them in build copies.
+  project's own (`tb/gls/MULT18X18D.sv`), and a model that ignores the
+  operands' signedness passes every case, because the design keeps only
+  product bits that do not depend on it.
+- Icarus cannot read three constructs and evaluates a fourth differently
+  from Verilator (a continuous assignment that calls a function), so the
+  four-state run rewrites them in build copies. Its SDRAM model reads words
+  never written as 0, and its character window covers the whole frame,
+  because a pair outside the window multiplies an unwritten cell's unknown
+  colour by 0.
+- In the coverage build every scenario run with `+seed=3` fails at 0 us on
+  the port bridge's head assertion (46 case results), while the plain build
+  passes at that seed. It is the same unqualified power-up assertion as at
+  `+seed=8`.
 - The underflow debt is paid only on clocks that show no FIFO word. A line
   that ends with more debt than its horizontal blanking starts misaligned.
   The testbench stays within that limit.

@@ -375,28 +375,34 @@ Three scripts give the release figures for the testbench. Each one writes only u
 | Script | Check | Pass when |
 |---|---|---|
 | `tb/coverage/run.sh` | line coverage of `rtl/` over the CI case set, both wrapper sets | at least 90 % of lines covered |
-| `tb/gls/run.sh` | scenario `i60` on the synthesized FPGA netlist | every case of the scenario passes |
-| `tb/xcheck/run.sh` | four-state run in Icarus on the silicon wrapper set | no X or Z on a control output after reset |
+| `tb/gls/run.sh` | scenarios `i60`, `keys` and `layers` on the synthesized FPGA netlist | every case of the three scenarios passes |
+| `tb/xcheck/run.sh` | four-state run in Icarus on the silicon wrapper set, every clock gate opened | no X or Z on a control output after reset |
 
 ### Coverage
 
 Both wrapper sets are built again with `--coverage-line` and run through `run_cases.py`, so the planted-fault run and the extra seeds count as well. The C++ testbench never writes the coverage file, so `tb/coverage/coverage_flush.sv` is bound into `vpu_top` and writes one file per process from its final block. The files are merged with `verilator_coverage` and read by `report.py`.
 
-A line counts as covered when every line and branch point that lists it was hit in at least one instance. The report gives lines, lines hit and the percentage per file, with Verilator's own point figure beside it. Files without any point are listed and left out of the total. These are `vpu_top.sv` (connections only), the FPGA divider and both clock gate wrappers, which nothing instantiates yet. The uncovered lines go to `build/vflow/coverage/uncovered.txt` and annotated sources to `build/vflow/coverage/annotated/`.
+A line counts as covered when every line and branch point that lists it was hit in at least one instance. The report gives lines, lines hit and the percentage per file, with Verilator's own point figure beside it. Verilator gives points to procedural code only, so files of connections and continuous assignments have none. They are listed and left out of the total: `trace_unit.sv`, the FPGA divider and the FPGA clock gate. A listed file that holds an `always`, `initial` or `final` block and has no point stops the report with exit 2, because its unit has dropped out of the build or out of the count and would otherwise leave the total higher. The uncovered lines go to `build/vflow/coverage/uncovered.txt` and annotated sources to `build/vflow/coverage/annotated/`.
 
 ### Netlist smoke test
 
 The netlist comes from `read_slang` and `synth_ecp5 -nowidelut` on `rtl/files_fpga.f` with the CI parameters, as in the flow, and is written with `write_verilog -noattr`. It is simulated with the Yosys ECP5 models (`cells_sim.v`) under the unchanged C++ testbench. `tb/gls/vpu_top.sv` wraps the netlist under the RTL module name. The run differs from the flow netlist in three ways:
 
 - `vpu_ram_dp` is kept as a black box and simulated from its FPGA wrapper source, because the Yosys models give DP16KD only as a black box. The block RAM mapping itself is therefore not simulated.
-- The Yosys models have no MULT18X18D, so `tb/gls/MULT18X18D.sv` models it with every register bypassed, which is how `synth_ecp5` places it. An instance with parameters set will fail to build rather than simulate wrongly.
-- The job registers and the core and output resets that `probes.py` reads carry `keep` and are brought out as extra netlist ports. The wrapper returns them to the scopes `probes.py` looks for. This costs 32 flops and about 200 LUTs against the plain netlist. A new probe in `probes.py` stops the script until the wrapper and the synthesis step carry it too.
+- The Yosys models have no MULT18X18D, so `tb/gls/MULT18X18D.sv` models it with every register bypassed, which is how `synth_ecp5` places it. An instance with parameters set will fail to build rather than simulate wrongly. The netlist holds 47 of them, 18 with signed operands.
+- The job registers and the core and output resets that `probes.py` reads carry `keep` and are brought out as extra netlist ports named `gls_job_*`, since `vpu_top` has probe outputs of its own named `probe_*`. The wrapper returns them to the scopes `probes.py` looks for. A new probe in `probes.py` stops the script until the wrapper and the synthesis step carry it too.
 
-The `$error` assertions of `mem_channel` are absent from a netlist, so `r11_write_grant` passes there without checking anything.
+With every layer off, `i60` leaves the keyer and blender multipliers at zero operands, so `keys` and `layers` run beside it. The `$error` assertions of `mem_channel` are absent from a netlist, so `r11_write_grant` passes there without checking anything.
 
 ### Four-state run
 
-`tb_xcheck.sv` instantiates `vpu_top` from `rtl/files_silicon.f`, whose RAM models start unknown. All six clocks run at their nominal frequencies. `arst_n` is held low for 200 ns and released, and the checks start 1 us later. The SDRAM data inputs are held at zero and the video input at black without timing references, so no video is captured. Over USB the testbench reads ID, writes the host scratch register and reads it back, and the 14 reply bytes must match. The run lasts 60 us and is repeated for both power-up phases of the silicon divider.
+`tb_xcheck.sv` instantiates `vpu_top` from `rtl/files_silicon.f`, whose RAM models start unknown. All six clocks run at their nominal frequencies. `arst_n` is held low for 200 ns and released, and the checks start 1 us later. The video input repeats four interlaced frames of the reference model's moving box, written by `source.cpp`. Each SDRAM bus is answered by a small model in the same file that stores written words and returns them after the read delay, and a word never written reads as 0. Over the USB FIFO the testbench:
+
+1. reads ID, writes the host scratch register and reads it back, arms the four trace units with an empty mask, and starts an I2C write with no target, which ends in a NACK
+2. at 60 us, after jobs have run with every layer off, switches on both keys, the graphics plane with palette entry 0 and a character window over the whole frame
+3. at 200 us reads the capture, memory and core counters, stops the trace units and reads the two newest samples of each
+
+The run lasts 250 us and is repeated for both power-up phases of the silicon divider, side by side. Besides the signals below, it fails unless every reply byte arrives and is known (fixed bytes must match), a job ran before the layer writes and two after them, the last one a full job, and the I2C write finished with I2C_ERRORS above 0. So every clock gate of the design opens at least once while the outputs are checked.
 
 | Signals | Sampled on | From |
 |---|---|---|
@@ -405,18 +411,22 @@ The `$error` assertions of `mem_channel` are absent from a netlist, so `r11_writ
 | `vout_clk` | `vout_clk` | 1 us after release |
 | `vout_pix0`, `vout_pix1` | `vout_clk` | first frame start after that |
 
-Icarus 13 cannot elaborate two constructs that Verilator and Yosys accept: a whole unpacked array assigned in one statement (`deint_arith.sv`) and a select inside an element of a packed two-dimensional array picked by a variable (`host_top.sv`). `icarus_compat.py` rewrites them element by element into build copies with the same meaning, and the script prints every file it rewrote.
+A pair outside the character window still reads a cell, and the blender multiplies that cell's colour by an alpha of 0. In silicon the product is 0 whatever the RAM holds, but a four-state simulator keeps it unknown when the cell was never written, so the window covers the whole frame.
+
+Icarus 13 cannot elaborate three constructs that Verilator and Yosys accept: a select inside an element of a packed two-dimensional array picked by a variable (`host_top.sv`), a conditional between two enum values assigned to an enum (`host_top.sv`, `vpu_reg_slave.sv`), and a whole unpacked array assigned in one statement. It also evaluates a continuous assignment that calls a function only when an argument changes, never when a module variable read inside the function does (`deint_reader.sv` had such a call until its counts became arguments). `icarus_compat.py` rewrites all four into build copies with the same meaning, using shifts, a cast, element loops and `always_comb`, and the script prints every file it rewrote.
 
 ### Results
 
-| Check | Result | Run time on 15 threads |
+| Check | Result | Run time with `JOBS=3` |
 |---|---|---|
-| Line coverage | 95.2 % (1885 of 1980 lines), 159 cases passed | 40 s |
-| Netlist smoke test | 5 of 5 cases of `i60` passed, 946.9 us simulated | 4 min (synthesis 80 s, build 140 s, run 25 s) |
-| Four-state run | 78473 samples per phase, none unknown, both phases | 15 to 30 s |
+| Line coverage | 96.1 % (3352 of 3488 lines), 507 case results | 4 min |
+| Netlist smoke test | 20 of 20 cases passed: `i60` 5, `keys` 9, `layers` 6 | 12 to 17 min (synthesis 3 to 5 min, build 8 to 16 min, runs 1 to 2 min) |
+| Four-state run | 334,673 and 334,671 samples, none unknown, 11 jobs, 16 output frame starts | 4 to 6 min |
 
-Files below 90 % are `host_top.sv` (87.5 %), `regs_core.sv` (84.2 %) and `output_frame_reader.sv` (87.0 %). Each check was also run once on a bad input and failed as it should:
+No file is below 80 %. The lowest are `i2c_master.sv` (83.3 %), `output_frame_reader.sv` (87.0 %), `gfx_layer.sv` (87.1 %) and `host_top.sv` (89.6 %). In the coverage build every scenario run with `+seed=3` fails at 0 us on the port bridge's head assertion (46 of the 507 case results), while the plain build passes `i60` at that seed. The instrumented model draws other random power-up values, and the assertion reads flops before the power-up reset reaches them. Those runs still count towards the figure. Each check was also run once on a bad input and failed as it should:
 
-- coverage: a merged file with a garbled line (exit 2), and the data of a single run at 80.7 % (exit 1)
-- netlist: a copy of `output_formatter.sv` with the blanking level off by one code gave 3 failed cases (exit 1)
-- four-state: a copy of `host_top.sv` without the reset of `usb_oe_n` gave 121 unknown samples in each phase (exit 1)
+- coverage: a merged file with a garbled line (exit 2), the data of a single run at 80.7 % (exit 1), and merged data without the points of `i2c_master.sv` (exit 2)
+- netlist: a copy of `output_formatter.sv` with the blanking level off by one code gave 3 failed cases (exit 1), and a multiplier model with product bit 0 held at 0 failed 7 of the 9 `keys` cases while `i60` and `layers` passed (exit 1)
+- four-state: a copy of `host_top.sv` without the reset of `usb_oe_n` gave 121 unknown samples in each phase, and a copy of `i2c_master.sv` without the reset of `sda_oe` 264 (exit 1). `keyer_blender.sv` of c5de57f, which still multiplied the unknown colour of a disabled layer by 0, gave 2,640 (exit 1).
+
+A multiplier model that ignores SIGNEDA and SIGNEDB passes every case. Each product the design keeps lies in the low bits, which do not depend on how the operands are signed, so the netlist run cannot check that part of the model.
