@@ -70,8 +70,9 @@ master and output trace probes in `vpu_top` now match that name too. The job
 signals now come out as `gls_job_*`. The netlist has 47 MULT18X18D, against
 8 before, and 18 of them take signed operands. The smoke case `i60` runs with
 every layer off, which keeps the keyer and blender multipliers at zero
-operands, so the `keys` and `layers` scenarios now run beside it. A multiplier model with product bit 0
-held at 0 passed `i60` and `layers` and failed 7 of the 9 `keys` cases:
+operands, so the `keys` and `layers` scenarios now run beside it. A
+multiplier model with product bit 0 held at 0 passed `i60` and `layers` and
+failed 7 of the 9 `keys` cases:
 
 ```
 CASE chroma_key_radius FAIL ... output frame 34 (line 1 at 543.489 us) matches no job in order; closest job 30 (last shown 26) differs in 96 words
