@@ -1679,12 +1679,12 @@ Output, 60 frames               4.15           B        248.8           248.8
 At 20 processed frames a second channel A carries 311 MB/s and channel B
 332 MB/s, 58 % and 61 % of raw. The deinterlacer moves one pixel pair a core
 clock, so a 1080-row job takes at least 1,036,800 clocks, 19.2 ms at 54 MHz
-(52 frames a second) and 14.0 ms at the 74.25 MHz of silicon. The full-length
-simulation of 1080i60 reached 47.98 frames a second without the graphics
-plane (``runs/2026-12-21-sim-full``), which puts 473 MB/s on channel A, 92 %
-of what long bursts allow. With the graphics plane the core is bound by
-channel A first: the 513 MB/s of long bursts allow
-(513 - 124.4) / 9.33 = 41.6 frames a second, and the 70 % budget allows 27.
+(52 frames a second) and 14.0 ms at the 74.25 MHz of silicon. With the graphics plane the core is bound by channel A first: the 513 MB/s
+of long bursts allow (513 - 124.4) / 9.33 = 41.6 frames a second, and the
+70 % budget allows 27. The full-length simulation of 1080i60 with every
+layer on reached 40.79 frames a second (``runs/2026-12-21-sim-full-complete``),
+and 47.98 without the graphics plane on the main path alone
+(``runs/2026-12-21-sim-full``).
 Channel B at 48 frames a second carries 448 MB/s, 87 % of long-burst
 capacity, and the output has the highest priority on it.
 
