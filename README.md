@@ -1,10 +1,15 @@
 # polska-vpu
 
 FPGA prototype of the video subsystem of a broadcast format converter. The
-subsystem captures 1080i60 or 1080p30 from a 20-bit BT.1120 port, stores every
-field in SDRAM, deinterlaces it with a motion-adaptive filter, writes the
-frames into a triple buffer and holds 1080p60 at the output, repeating or
-dropping whole frames. The RTL in `rtl/` is the tape-out source, two pixels a
+subsystem captures 1080i60 or 1080p30 from a 20-bit BT.1120 port and stores
+every field in SDRAM. A motion-adaptive deinterlacer measures motion against
+the two previous fields and a stored history and mixes weave with
+edge-directed interpolation. A keyer and four-layer blender lay the video over
+a matte and under a palettized graphics plane and a character window. The
+finished frames go into a triple buffer, and the output holds 1080p60,
+repeating or dropping whole frames. Four trace units record 2048 samples of
+72 bits in the capture, memory, core and output domains, and an I2C master
+sets up the SDI chips. The RTL in `rtl/` is the tape-out source, two pixels a
 clock. Only the wrappers in `rtl/wrap/` and the shell in `fpga/` are
 FPGA-specific. The target is an LFE5U-85F, speed grade 8, in CABGA381, with two
 32-bit SDR SDRAMs, a USB FIFO bridge and I2C.
@@ -20,10 +25,11 @@ FPGA-specific. The target is an LFE5U-85F, speed grade 8, in CABGA381, with two
 | `fpga/README.md` | FPGA shell, clock and reset plan, I/O timing budgets, floorplan, flow and checks |
 | `rtl/` | shared RTL, `rtl/wrap/silicon` and `rtl/wrap/fpga` wrapper sets, file lists |
 | `fpga/` | shell and constraints |
-| `ref/` | C++ reference model and its unit tests |
+| `ref/` | C++ reference model, its unit tests and the deinterlacer quality tool |
 | `model/` | Murphi models of the field ring and the triple buffer |
 | `tb/` | top-level Verilator testbench, unit suites in `tb/unit/`, coverage, netlist and four-state runs |
 | `flow/` | synthesis, place and route, checks, planted faults, out-of-context scripts |
+| `tests/cases/` | test inputs the project generates (deinterlacer cases and quality sequences) |
 | `tests/mutations/` | planted-fault table |
 | `runs/` | records of the runs that decided something |
 
@@ -44,13 +50,14 @@ constraint, clock-source and crossing checks, and the planted-fault table.
 | Target | Runs | Where |
 |---|---|---|
 | `make test` | reference model, top-level testbench, unit suites | CI |
-| `make fullsize` | four seeds side by side, bitstream, figures and a record in `runs/` | release |
+| `make fullsize` | four seeds side by side, bitstream, crossing and gate reports, a record in `runs/` | release |
 | `make ooc` | every unit alone, out of context, a third above its clock | release |
-| `make sim-full` | one second of 1080i60 and of 1080p30 at full size | release |
+| `make sim-full` | one second of 1080i60 and of 1080p30 at full size with every layer on | release |
 | `make model` | the Murphi models (Debian package rumur) | release |
 | `make unit-full` | unit suites on every raster and seed | release |
+| `make -C ref quality` | deinterlacer quality sequences and PSNR table | release |
 | `bash tb/coverage/run.sh` | line coverage of the testbench | release |
-| `bash tb/gls/run.sh` | smoke case on the synthesized netlist | release |
+| `bash tb/gls/run.sh` | smoke cases on the synthesized netlist | release |
 | `bash tb/xcheck/run.sh` | four-state run in Icarus | release |
 
 `build/` holds every result, keyed by the content of its inputs, so a stage
@@ -58,40 +65,38 @@ reruns only when an input changes.
 
 ## Status
 
-Figures are from commit 3fafbab unless a row names 5230b17 or bae8e80. The
-RTL of 5230b17 (and of bae8e80) adds to that of 3fafbab the two-stage
-decode of wide FIFO pointers, the registered select of the memory register
-file and the collision rule of the FPGA RAM model, and the rows that name
-only 3fafbab were not repeated on it. The run records are in `runs/`.
-Earlier figures of the RTL before the write FIFO's head-fetch change are
-kept in `runs/2026-12-21-fullsize`.
+Figures are from commit 1f52988 (the RTL of every later commit) unless a row names another. The run
+records are in `runs/`, and the records of earlier trees stay there for
+comparison.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
-| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 16 min 33 s (19 min 15 s on 3fafbab beside a full-size run) | yes | `.ci/run` on cbb40b5 |
-| Top-level testbench, both wrapper sets, short frames | 238 passed, 0 failed | yes | `make test` on bae8e80 |
-| Wrapper sets give bit-identical output | equal hashes over 60 frames from the same clock edges, both divider phases on both sets at clock phase seeds 1 to 4, no step in which two clocks rise | yes | `wrapper_equivalence_phase0`, `_phase1`, `wrapper_equivalence_seed2_phase0` to `_seed4_phase1` in `make test` on bae8e80 |
-| Unit suites | infra 176, memory 72, capture 227, output 22, ownership 12, deinterlacer 63 (CI set), all passing | yes | `make test` on bae8e80 |
-| Reference model | 34 passed, 0 failed | yes | `make test` on bae8e80 |
-| Unit suites on every raster and seed | deinterlacer 318 passed over five rasters (32 x 8 to 1920 x 16) and three seeds, other suites as in CI | yes | `make unit-full` on a fresh clone of 19ab34d, with the 64 x 16 raster run again alone after its build was interrupted. The deinterlacer suite's sources have not changed since |
-| Planted faults | 7 of 7 active rows caught (one row equivalent) | yes | `make faults` in CI on 3fafbab |
-| Capture 74.25 MHz | 133.4 to 140.4 MHz, four seeds of 3fafbab; 145.3 and 138.9 MHz, seeds 3 and 4 of 5230b17 | yes | `runs/2026-12-21-fullsize-headfetch`, `runs/2026-12-21-fullsize-memmargin` |
-| Core 54 MHz | 87.7 to 92.8 MHz, four seeds of 3fafbab; 86.4 and 88.3 MHz, seeds 3 and 4 of 5230b17 | yes | same |
-| Memory 135 MHz | 152.4 and 151.6 MHz, seeds 3 and 4 of 5230b17 (135.8 and 137.2 on 3fafbab); seeds 1 and 2 not repeated | yes, by 12 % or more on the seeds run | same |
-| Output 74.25 MHz | 106.0 to 110.4 MHz, four seeds of 3fafbab; 110.1 and 105.4 MHz, seeds 3 and 4 of 5230b17 | yes | same |
-| Host 60 MHz | 91.8 to 102.9 MHz, four seeds of 3fafbab; 105.8 and 105.0 MHz, seeds 3 and 4 of 5230b17 | yes | same |
-| Hold on every clock | worst 0.201 ns, four seeds of 3fafbab; 0.307 ns, seeds 3 and 4 of 5230b17 | yes, without clock skew | same |
-| Every crossing synchronized and bounded | 154 crossings, 0 failures, four seeds of 3fafbab and seeds 3 and 4 of 5230b17 | yes | same |
-| Bitstream | packed on all four seeds of 3fafbab and on seeds 3 and 4 of 5230b17 | yes | same |
+| CI (`make ci`) on a fresh clone, empty `HOME` | not yet run on this tree | open | `.ci/run` |
+| Top-level testbench, both wrapper sets, short frames | 466 passed, 0 failed | yes | `make test` on 5e44032 |
+| Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 in both divider phases, with every clock gate switching from job to job, and no step in which two clocks rise | yes | `wrapper_equivalence_*`, `gates_*` cases of `make test` on 5e44032 |
+| Unit suites (CI set) | infra 182, memory 72, capture 227, output 22, ownership 12, deinterlacer 645, compositor 174, trace 112, I2C 66, all passing | yes | `make test` on 5e44032 |
+| Reference model | 53 passed, 0 failed | yes | `make -C ref test` on 5e44032 |
+| Deinterlacer suite on every raster and seed | 3231 passed, 0 failed over five rasters (32 x 8 to 1920 x 16), three seeds and both wrapper sets | yes | `tb/unit/deint/run.sh` with the unit-full rasters on the deinterlacer of e44bf3e, whose RTL is the one in 1f52988 (the RTL of every later commit) |
+| Planted faults | 11 active rows (one equivalent), three of them new for the keyer and blender, the trace trigger and the I2C master; not yet run on this tree | open | `make faults` |
+| Capture 74.25 MHz | 120.7 MHz on the committed seed 2; 133.3, 134.8 and 135.3 on seeds 1, 3 and 4 | yes | `runs/2026-12-21-fullsize-complete` |
+| Core 54 MHz | 67.7 MHz on seed 2; 76.8, 72.8 and 64.9 on seeds 1, 3 and 4 | yes | same |
+| Memory 135 MHz | 137.7 MHz on seed 2 and 135.5 on seed 3; seeds 1 and 4 miss at 124.1 and 133.2 | on seeds 2 and 3 only | same |
+| Output 74.25 MHz | 102.4 MHz on seed 2; 109.2, 107.7 and 100.1 on seeds 1, 3 and 4 | yes | same |
+| Host 60 MHz | 80.5 MHz on seed 2; 77.2, 81.3 and 74.4 on seeds 1, 3 and 4 | yes | same |
+| Hold on every clock | worst 0.201 ns over the four seeds | yes, without clock skew | same |
+| Every crossing synchronized and bounded | 211 crossings, 0 failures, on each of the four seeds | yes | same |
+| Clock-gate enables, fanout and worst path | 14 enable registers, 7,076 loads. The deinterlacer's six enable copies drive 4,957 loads with a worst path of 4.9 ns against 18.5 ns (seed 2). The memory trace unit's enable has 0.028 ns of slack on seed 2 and misses by 0.091 ns on seed 3 | on seed 2; not on seed 3 | same, `gates-seed*.md` |
+| Bitstream | packed on seeds 2 and 3, the seeds that meet nextpnr's timing | yes | same |
 | Every port on its pin and I/O standard | 174 of 205 pins, `check_constraints` passes | yes | `make checks` |
-| Units out of context, a third above their clock | all eight units met on 5e44032, the closest the field writer group at 181.5, 184.1 and 184.8 MHz against 180 | yes | `make ooc` on a fresh clone of d3aa57d, the trace unit repeated on 1f52988 (`runs/2026-12-21-ooc-complete`) |
-| Core at least 20 frames a second, 1080i60 | 47.98 frames/s over one second | yes | `runs/2026-12-21-sim-full`, repeated on 3fafbab |
+| Units out of context, a third above their clock | all eight units met: deinterlacer 90.9 to 100.3 MHz against 72, compositor 117.8 against 72, field writer group 181.6 to 185.8 against 180, one trace unit 244.6 against each domain's target | yes | `runs/2026-12-21-ooc-complete` |
+| Core at least 20 frames a second, 1080i60, every layer on | 40.79 frames/s over one second with both keys, the graphics plane fetched on channel A and the character window on; 1080p30 30.00 | yes | `make sim-full` on 1f52988, `runs/2026-12-21-sim-full-complete` |
 | Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
-| Line coverage of the RTL by the testbench, 90 % | 96.1 % (3352 of 3488 lines), no file below 80 % | yes | `tb/coverage/run.sh` on a fresh clone of cedccf5 (`runs/2026-12-21-release-checks`) |
-| Smoke cases on the synthesized netlist | 20 cases of `i60`, `keys` and `layers` pass | yes | `tb/gls/run.sh` on a fresh clone of cedccf5 |
-| Four-state run, no unknown control output after reset | 0 unknown samples in both divider phases, with every clock gate opened | yes | `tb/xcheck/run.sh` on a fresh clone of cedccf5 |
+| Line coverage of the RTL by the testbench, 90 % | 96.1 % (3352 of 3488 lines), no file below 80 % | yes | `tb/coverage/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`) |
+| Smoke cases on the synthesized netlist | 20 cases pass (i60, keys, layers) on the netlist with all 47 multipliers | yes | `tb/gls/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`) |
+| Four-state run, no unknown control output after reset | 0 unknown samples of 334,673 and 334,671 in both divider phases, with every layer, the I2C master and the trace units working | yes | `tb/xcheck/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`) |
+| Deinterlacer quality against progressive sources | static detail exact, chroma-only edge exact and free of combs, pan 19.93 dB Y, rotating thin line 35.04 dB Y (first version 20.49 and 33.46) | yes | `runs/2026-12-21-deint-quality` |
 | Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model`, repeated with `make model` on a fresh clone of 88ed539 |
-| Resources of the main path | 16,221 LUT4 and carry halves, 13,676 FF, 32 DP16KD, 8 MULT18X18D, 2 PLL on 5230b17 (16,209 and 13,496 on 3fafbab) | | `runs/2026-12-21-fullsize-memmargin` |
+| Resources of the complete subsystem | 27,887 LUT4 and carry halves (33 %), 27,158 FF, 78 of 208 DP16KD, 47 of 156 MULT18X18D, 2 PLL, 174 of 205 I/O | | `runs/2026-12-21-fullsize-complete` |
 
 ## Known issues
 
@@ -100,43 +105,25 @@ weakness found by a run or by reading, with its reason.
 
 Not yet built:
 
-- Keyer and four-layer blender, graphics plane and palette, character layer.
-  The deinterlacer feeds the frame writer directly, and channel A port 4 is
-  tied off. Their budgets (13,000 LUTs, 20 RAMs, 50 multipliers) are unused.
-- I2C master. Its pins are placed and released (`i2c_scl_oe`, `i2c_sda_oe`
-  tied low).
-- The core trace unit's compositor and I2C probe bits are tied to zero in
-  `vpu_top.sv` through named placeholders, so synthesis keeps only 4 of the
-  core ring's 8 blocks until they are driven.
-- The reference model stops at the deinterlacer output. The keyer and
-  blender arithmetic of the specification is not in it yet. With every layer
-  register at its reset value the specified blender passes the video
-  unchanged, so the model's frames are what the finished design must write in
-  that state.
 - Region constraints. nextpnr-ecp5 reads none from the LPF, and the flow does
-  not yet set them another way, so the placement is one band across the
-  middle of the device instead of the floorplan of the architecture. Every
-  clock meets without them.
-
-Failing tests:
-
-- Trace unit suite, 92 passed and 8 failed. `clock_stop_during_capture`
-  and `clock_return_in_reset` (four runs each) expect the one-clock sample
-  alignment that the specification gave before the recorder's second probe
-  register. The specification now states two clocks, and the suite has still
-  to follow it. The silicon runs of the first case also read an unknown word
-  at index 0, from the silicon RAM model's collision test while the probed
-  clock is stopped with its write enable high.
-
+  not yet set them another way, so the placement is not the floorplan of the
+  architecture. The memory domain is the one that suffers (see below).
+- The tally-border layer that the requirements add after the first release.
 Missed targets:
 
-- Memory clock with the trace units, seed 1 only: 131.8 MHz against 135 on
-  ad03e6b. The worst path is the memory register file's read multiplexer
-  (`regs_memory` behind `vpu_reg_slave`, 6.1 ns of 7.6 ns in routing), the
-  path that was already worst on seed 4 of
-  `runs/2026-12-21-fullsize-headfetch`. Capture reached 122.7, core
-  87.0, output 108.6 and host 83.7 MHz. The other seeds were not run.
-
+- Memory clock on two of four seeds. On the complete design the memory
+  clock meets on the committed seed 2 (137.7 MHz) and on seed 3 (135.5 MHz),
+  and misses on seeds 1 and 4 (124.1 and 133.2 MHz). On seed 3 the project's
+  gate report also finds the memory trace unit's enable 0.091 ns late, where
+  nextpnr's own timing passes. The worst paths are routing across the middle
+  of the device, where the placer puts the field writer, the channel A ports
+  and the memory trace unit between the two channels. Three RTL changes took
+  the complete design from 125.0 and 124.1 MHz to its present figures: the
+  two-stage Gray decode and registered memory register file
+  (`runs/2026-12-21-fullsize-memmargin`), and the field writer's burst and
+  line registers stepping a clock after a burst ends. The committed seed was
+  moved from 1 to 2 for that reason, and CI routes seed 2. Region
+  constraints, which would keep the memory logic by its pins, are not set.
 - 1080p30 relock. A complete frame cannot follow a clock return within two
   field periods at 30 frames a second, and capture cannot even start one
   within exactly two. A clock that returns just under 8.77 us (release and
@@ -149,43 +136,68 @@ Missed targets:
 
 Weaknesses:
 
-- The memory clock was placed and routed again only on seeds 3 and 4 after
-  the two-stage pointer decode and the registered select of the memory
-  register file (152.4 and 151.6 MHz). Seeds 1 and 2 of that RTL have not
-  been run. Its worst paths are now a reset fanout to an SDRAM I/O register
-  and a command FIFO count into a message register's clock enable, both
-  mostly routing.
-- Hold slack comes from nextpnr's SDF, which has no clock insertion delay,
-  so clock skew is not in the figure.
-- The I/O budgets in `fpga/README.md` rest on assumed device and board
-  figures, marked there. nextpnr gives no clock-to-pin figure for an I/O
-  register.
+- The deinterlacer's opposite-parity term is limited to twice the
+  same-parity term, so that static thin lines are never taken for motion. A
+  thin line that moves fast enough to leave F0 and F-2 equal is then not seen
+  as moving: 1182 of the 1540 combed samples left in the rotating-line
+  sequence come from that limit. Without it the static sequence falls from
+  exact to 20.7 dB. Edge-directed interpolation also loses to a plain line
+  average on thin lines (36.3 against 40.4 dB, intra only), and the pan comes
+  out 0.6 dB below the first version in luma (`runs/2026-12-21-deint-quality`).
+- A registered copy of a gate enable cannot be seen at the deinterlacer's
+  ports, because its gated logic idles for a clock at both ends of every
+  enable window. Only the clock check's structural test catches it there.
+- Full jobs in weave-only and intra-only mode still fetch F-2, so that the
+  SDRAM traffic is the same in every mode, and do not use it.
+- The compositor's out-of-context run uses the HeAP placer, because the
+  static placer did not finish it on two seeds (two block RAMs kept competing
+  for one site). The full-size flow places the whole design with the static
+  placer and finishes.
+- Yosys leaves the input and output registers of the MULT18X18D unused and
+  builds the multiplier pipeline registers in the fabric. The specified
+  depth is kept, and timing meets.
+- I2C: fast mode at 74.25 MHz keeps SCL low 1.32 us, 20 ns above the 1.3 us
+  minimum, and the SDA hold at the FPGA's reset divider is 3.44 us against a
+  3.45 us maximum. Only the start of a quarter waits for SCL high, so a
+  second master pulling SCL low within a quarter is not seen. The target
+  models have zero rise times, and arbitration is tested on an address bit
+  only.
+- Trace: the crossing check knows the trace payloads by their modules
+  (`trace_request`, `trace_record`) and a dual-clock block RAM by the module
+  that drives its read address, because synthesis renames most trace
+  registers. A register added to those modules would be trusted as payload.
+  A unit's acknowledge and levels share one synchronizer, and the skew
+  between those bits is not bounded by the check. Bits 52:50 and 29:28 of the
+  memory probe word give the lowest busy port, so a read burst whose data is
+  still arriving hides a higher port's burst. The capture probe takes
+  `vin_data` from the pins, one more fabric load on each video input. An ARM
+  in the first clock after the probed domain's reset is not tested.
+- The testbench's gate scenario makes every gate switch but does not observe
+  the enable flops, and its mid-job palette case needs two of three attempts
+  to split inside a frame. At full size the graphics plane is loaded into the
+  SDRAM model directly rather than over USB, which would take 35 ms.
+- `test_en` of the clock gates is tied low in every test.
 - The wrapper equivalence cases cannot judge a clock step in which two
   clocks rise together, because the silicon divider's clock then samples the
   other domain after its update and the FPGA's clock before it. They fail on
   such a step, so they run at clock phase seeds 1 to 4, which have none. The
   drifting capture clock can bring one (seed 5 has one in i60).
-- With `+seed=8` the i60 scenario fails `r11_write_grant` on both sets: the
-  bridge's head assertion fires on the first memory clock, before the reset
-  has reached flops whose random power-up state the assertion reads. A
-  planted change of the FPGA reset synchronizer moved the same failure to
-  seed 1. The assertion is not qualified by reset.
+- In simulation the FPGA RAM wrapper gives unknown data on a read of the
+  word being written, by the silicon model's rule, so it carries a second
+  code branch that synthesis does not see.
+- The memory register file needs its slave set to two data stages, and only
+  the host unit suite checks that pairing.
+- Hold slack comes from nextpnr's SDF, which has no clock insertion delay,
+  so clock skew is not in the figure.
+- The I/O budgets in `fpga/README.md` rest on assumed device and board
+  figures, marked there. nextpnr gives no clock-to-pin figure for an I/O
+  register.
 - The netlist smoke test simulates block RAMs from their wrapper source,
   because Yosys ships DP16KD only as a black box, and the write-grant
   assertion has no meaning on the netlist. The multiplier model is the
-  project's own (`tb/gls/MULT18X18D.sv`), and a model that ignores the
-  operands' signedness passes every case, because the design keeps only
-  product bits that do not depend on it.
-- Icarus cannot read three constructs and evaluates a fourth differently
-  from Verilator (a continuous assignment that calls a function), so the
-  four-state run rewrites them in build copies. Its SDRAM model reads words
-  never written as 0, and its character window covers the whole frame,
-  because a pair outside the window multiplies an unwritten cell's unknown
-  colour by 0.
-- In the coverage build every scenario run with `+seed=3` fails at 0 us on
-  the port bridge's head assertion (46 case results), while the plain build
-  passes at that seed. It is the same unqualified power-up assertion as at
-  `+seed=8`.
+  project's own (`tb/gls/MULT18X18D.sv`).
+- Icarus cannot read some constructs of the RTL, so the four-state run
+  rewrites them in build copies (`tb/xcheck/icarus_compat.py`).
 - The underflow debt is paid only on clocks that show no FIFO word. A line
   that ends with more debt than its horizontal blanking starts misaligned.
   The testbench stays within that limit.
@@ -200,22 +212,6 @@ Weaknesses:
   capture run, and it does not cover the 16-bit wrap of seq and ord, which
   the specification closes with an epoch advance on every failed field.
 - The four domain register files (`rtl/host/regs_*.sv`) repeat one counter
-  and read-multiplexer structure, registered in two stages in the memory
-  domain only, and `vpu_top.sv` instantiates the port
+  and read-multiplexer structure, and `vpu_top.sv` instantiates the port
   bridges of channels A and B in two near-identical loops. A shared module
   would serve both, and they are left as written.
-- The crossing check knows the trace payloads by their modules
-  (`trace_request`, `trace_record`) and a dual-clock block RAM by the module
-  that drives its read address, because synthesis renames most trace
-  registers. A register added to those modules would be trusted as payload.
-- A trace unit's acknowledge and levels share one synchronizer, and the host
-  relies on the acknowledge rising a probed clock after the levels. The skew
-  between those bits is not bounded by the crossing check.
-- Bits 52:50 and 29:28 of the memory probe word give the lowest port whose
-  burst is in progress, so a read burst whose data is still arriving hides a
-  higher port's burst on the bus.
-- The capture probe word takes `vin_data` straight from the input pins, one
-  more fabric load on each video input beside its capture register.
-- In the short-frame testbench with seeds 2 and 3, the USB model sees both
-  sides drive the data pins for up to 21 ns before the first reset has taken
-  effect. No case counts it.
