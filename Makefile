@@ -1,5 +1,5 @@
-SEED ?= 2
-SEEDS ?= $(SEED) 1 3 4
+SEED ?= 1
+SEEDS ?= $(SEED) 2 3 4
 FPGA_FILES ?= rtl/files_fpga.f
 SILICON_FILES ?= rtl/files_silicon.f
 CHECKS := build/flow/checks
