@@ -65,38 +65,41 @@ reruns only when an input changes.
 
 ## Status
 
-Figures are from commit 1f52988 (the RTL of every later commit) unless a row names another. The run
+Figures are from commit b762a99 unless a row names another. Its RTL adds to
+that of 1f52988 the memory-clock changes of `runs/2026-12-21-memclock-complete`
+(field writer, FIFO head and count, arbiter mask and pick, SDRAM pin resets,
+trace stop flag). Rows that name 1f52988 were not repeated on it. The run
 records are in `runs/`, and the records of earlier trees stay there for
 comparison.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
-| CI (`make ci`) on a fresh clone, empty `HOME` | not yet run on this tree | open | `.ci/run` |
+| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 33 min 6 s, with the four-seed full-size run on the same machine for most of it | yes, above the twenty minutes aimed at | `.ci/run` on a fresh clone of b762a99 |
 | Top-level testbench, both wrapper sets, short frames | 466 passed, 0 failed | yes | `make test` on 5e44032 |
 | Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 in both divider phases, with every clock gate switching from job to job, and no step in which two clocks rise | yes | `wrapper_equivalence_*`, `gates_*` cases of `make test` on 5e44032 |
 | Unit suites (CI set) | infra 182, memory 72, capture 227, output 22, ownership 12, deinterlacer 645, compositor 174, trace 112, I2C 66, all passing | yes | `make test` on 5e44032 |
 | Reference model | 53 passed, 0 failed | yes | `make -C ref test` on 5e44032 |
 | Deinterlacer suite on every raster and seed | 3231 passed, 0 failed over five rasters (32 x 8 to 1920 x 16), three seeds and both wrapper sets | yes | `tb/unit/deint/run.sh` with the unit-full rasters on the deinterlacer of e44bf3e, whose RTL is the one in 1f52988 (the RTL of every later commit) |
-| Planted faults | 11 active rows (one equivalent), three of them new for the keyer and blender, the trace trigger and the I2C master; not yet run on this tree | open | `make faults` |
-| Capture 74.25 MHz | 120.7 MHz on the committed seed 2; 133.3, 134.8 and 135.3 on seeds 1, 3 and 4 | yes | `runs/2026-12-21-fullsize-complete` |
-| Core 54 MHz | 67.7 MHz on seed 2; 76.8, 72.8 and 64.9 on seeds 1, 3 and 4 | yes | same |
-| Memory 135 MHz | 137.7 MHz on seed 2 and 135.5 on seed 3; seeds 1 and 4 miss at 124.1 and 133.2 | on seeds 2 and 3 only | same |
-| Output 74.25 MHz | 102.4 MHz on seed 2; 109.2, 107.7 and 100.1 on seeds 1, 3 and 4 | yes | same |
-| Host 60 MHz | 80.5 MHz on seed 2; 77.2, 81.3 and 74.4 on seeds 1, 3 and 4 | yes | same |
-| Hold on every clock | worst 0.201 ns over the four seeds | yes, without clock skew | same |
-| Every crossing synchronized and bounded | 211 crossings, 0 failures, on each of the four seeds | yes | same |
-| Clock-gate enables, fanout and worst path | 14 enable registers, 7,076 loads. The deinterlacer's six enable copies drive 4,957 loads with a worst path of 4.9 ns against 18.5 ns (seed 2). The memory trace unit's enable has 0.028 ns of slack on seed 2 and misses by 0.091 ns on seed 3 | on seed 2; not on seed 3 | same, `gates-seed*.md` |
-| Bitstream | packed on seeds 2 and 3, the seeds that meet nextpnr's timing | yes | same |
+| Planted faults | 10 of 10 active rows caught (one row equivalent), among them the new rows for the keyer and blender, the trace trigger and the I2C master, each caught by its unit suite | yes | `make faults` in the CI run above |
+| Capture 74.25 MHz | 126.7 to 139.0 MHz, four seeds | yes | `runs/2026-12-21-fullsize-final` |
+| Core 54 MHz | 71.8 to 74.9 MHz, four seeds | yes | same |
+| Memory 135 MHz | 151.7 to 166.7 MHz, four seeds (124.1 to 137.7 before the memory-clock changes, `runs/2026-12-21-fullsize-complete`) | yes | same |
+| Output 74.25 MHz | 103.6 to 106.9 MHz, four seeds | yes | same |
+| Host 60 MHz | 75.0 to 81.9 MHz, four seeds | yes | same |
+| Hold on every clock | worst 0.201 ns, four seeds | yes, without clock skew | same |
+| Every crossing synchronized and bounded | 205 crossings, 0 failures, on each of the four seeds | yes | same |
+| Clock-gate enables, fanout and worst path | 14 enable registers, 7,078 loads, worst slack 1.026 ns over the four seeds. The deinterlacer's six enable copies drive 4,957 loads with a worst path of 4.6 ns against 18.5 ns (seed 1) | yes | same, `gates-seed*.md` |
+| Bitstream | packed on all four seeds | yes | same |
 | Every port on its pin and I/O standard | 174 of 205 pins, `check_constraints` passes | yes | `make checks` |
-| Units out of context, a third above their clock | all eight units met: deinterlacer 90.9 to 100.3 MHz against 72, compositor 117.8 against 72, field writer group 181.6 to 185.8 against 180, one trace unit 244.6 against each domain's target | yes | `runs/2026-12-21-ooc-complete` |
-| Core at least 20 frames a second, 1080i60, every layer on | 40.79 frames/s over one second with both keys, the graphics plane fetched on channel A and the character window on; 1080p30 30.00 | yes | `make sim-full` on 1f52988, `runs/2026-12-21-sim-full-complete` |
+| Units out of context, a third above their clock | all eight units met on 5e44032: deinterlacer 90.9 to 100.3 MHz against 72, compositor 117.8 against 72, field writer group 181.5 to 184.8 against 180, one trace unit 244.6 against each domain's target; on the final RTL the field writer group reached 181.5 to 184.8 and the memory channel 255.9 against 180 | yes | `runs/2026-12-21-ooc-complete`, `runs/2026-12-21-memclock-complete` |
+| Core at least 20 frames a second, 1080i60, every layer on | 40.79 frames/s over one second with both keys, the graphics plane fetched on channel A and the character window on; 1080p30 30.00 | yes | `make sim-full` on 1f52988, `runs/2026-12-21-sim-full-complete`, not repeated on the final RTL |
 | Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
-| Line coverage of the RTL by the testbench, 90 % | 96.1 % (3352 of 3488 lines), no file below 80 % | yes | `tb/coverage/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`) |
+| Line coverage of the RTL by the testbench, 90 % | 96.1 % (3352 of 3488 lines), no file below 80 % | yes | `tb/coverage/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`), not repeated on the final RTL |
 | Smoke cases on the synthesized netlist | 20 cases pass (i60, keys, layers) on the netlist with all 47 multipliers | yes | `tb/gls/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`) |
 | Four-state run, no unknown control output after reset | 0 unknown samples of 334,673 and 334,671 in both divider phases, with every layer, the I2C master and the trace units working | yes | `tb/xcheck/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`) |
 | Deinterlacer quality against progressive sources | static detail exact, chroma-only edge exact and free of combs, pan 19.93 dB Y, rotating thin line 35.04 dB Y (first version 20.49 and 33.46) | yes | `runs/2026-12-21-deint-quality` |
 | Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model`, repeated with `make model` on a fresh clone of 88ed539 |
-| Resources of the complete subsystem | 27,887 LUT4 and carry halves (33 %), 27,158 FF, 78 of 208 DP16KD, 47 of 156 MULT18X18D, 2 PLL, 174 of 205 I/O | | `runs/2026-12-21-fullsize-complete` |
+| Resources of the complete subsystem | 27,974 LUT4 and carry halves (33 %), 27,156 FF, 78 of 208 DP16KD, 47 of 156 MULT18X18D, 2 PLL, 174 of 205 I/O | | `runs/2026-12-21-fullsize-final` |
 
 ## Known issues
 
@@ -107,23 +110,11 @@ Not yet built:
 
 - Region constraints. nextpnr-ecp5 reads none from the LPF, and the flow does
   not yet set them another way, so the placement is not the floorplan of the
-  architecture. The memory domain is the one that suffers (see below).
+  architecture. The memory domain, which sits between the two channels, is
+  the one that suffered, and it now meets on every seed without them.
 - The tally-border layer that the requirements add after the first release.
 Missed targets:
 
-- Memory clock on two of four seeds. On the complete design the memory
-  clock meets on the committed seed 2 (137.7 MHz) and on seed 3 (135.5 MHz),
-  and misses on seeds 1 and 4 (124.1 and 133.2 MHz). On seed 3 the project's
-  gate report also finds the memory trace unit's enable 0.091 ns late, where
-  nextpnr's own timing passes. The worst paths are routing across the middle
-  of the device, where the placer puts the field writer, the channel A ports
-  and the memory trace unit between the two channels. Three RTL changes took
-  the complete design from 125.0 and 124.1 MHz to its present figures: the
-  two-stage Gray decode and registered memory register file
-  (`runs/2026-12-21-fullsize-memmargin`), and the field writer's burst and
-  line registers stepping a clock after a burst ends. The committed seed was
-  moved from 1 to 2 for that reason, and CI routes seed 2. Region
-  constraints, which would keep the memory logic by its pins, are not set.
 - 1080p30 relock. A complete frame cannot follow a clock return within two
   field periods at 30 frames a second, and capture cannot even start one
   within exactly two. A clock that returns just under 8.77 us (release and
@@ -213,5 +204,17 @@ Weaknesses:
   the specification closes with an epoch advance on every failed field.
 - The four domain register files (`rtl/host/regs_*.sv`) repeat one counter
   and read-multiplexer structure, and `vpu_top.sv` instantiates the port
-  bridges of channels A and B in two near-identical loops. A shared module
-  would serve both, and they are left as written.
+  bridges of channels A and B in two near-identical loops. The trace and
+  I2C unit suites repeat one build-and-run script and harness pattern. A
+  shared module or script would serve each, and they are left as written.
+- The field writer's head stage and the arbiter's registered mask rest on
+  two arguments, that every closure clears a FIFO side before it reopens and
+  that a port never closes for a single clock. The FIFO suite and a
+  simulation check cover them, and nothing proves them formally.
+- CI took 33 min 6 s with a full-size run beside it, against 16 min 33 s
+  for the main path alone. The testbench grew from 167 to 466 cases, three
+  unit suites joined, and the route of the complete design and the planted
+  faults' routes take longer. It was not timed on an idle machine.
+- The sim-full, coverage, netlist and four-state figures are of 1f52988 and
+  were not repeated on the memory-clock changes. The top-level testbench
+  and every unit suite pass on the final RTL.
