@@ -63,6 +63,19 @@ def run_one(binary, scenario, plusargs, log, timeout):
     return cases
 
 
+def equivalence(runs_dir, name, tag):
+    """Compare the hash files of the fpga and silicon runs of one tag."""
+    files = [os.path.join(runs_dir, f"{variant}_{tag}.hash") for variant in ("fpga", "silicon")]
+    try:
+        a, b = (open(path).read().split() for path in files)
+        frames, common = int(a[1]), [int(a[2]), int(b[2])]
+    except (OSError, ValueError, IndexError):
+        return (name, False, "hash of a run is missing or unreadable")
+    same = a == b and frames > 0 and common == [0, 0]
+    return (name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames, "
+                        f"coincident edge steps {common[0]} and {common[1]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
@@ -165,32 +178,13 @@ def main():
         seeds = [""] + [f"_seed{seed}" for seed in args.equivalence_seeds.split(",") if seed]
         for seed in seeds:
             for phase in ("0", "1"):
-                name = f"wrapper_equivalence{seed}_phase{phase}"
-                files = [os.path.join(runs_dir, f"{variant}_i60{seed}_phase{phase}.hash") for variant in ("fpga", "silicon")]
-                try:
-                    a, b = (open(path).read().split() for path in files)
-                    frames, common = int(a[1]), [int(a[2]), int(b[2])]
-                except (OSError, ValueError, IndexError):
-                    results.append((name, False, "hash of a run is missing or unreadable"))
-                    continue
-                same = a == b and frames > 0 and common == [0, 0]
-                results.append((name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames, "
-                                            f"coincident edge steps {common[0]} and {common[1]}"))
+                results.append(equivalence(runs_dir, f"wrapper_equivalence{seed}_phase{phase}",
+                                           f"i60{seed}_phase{phase}"))
 
     # The same for the gate scenario
     if "silicon" in args.variants and "fpga" in args.variants and (not args.only or "gates" in args.only.split(",")):
         for seed in [""] + [f"_seed{seed}" for seed in args.equivalence_seeds.split(",") if seed]:
-            name = f"gate_equivalence{seed}"
-            files = [os.path.join(runs_dir, f"{variant}_gates{seed}.hash") for variant in ("fpga", "silicon")]
-            try:
-                a, b = (open(path).read().split() for path in files)
-                frames, common = int(a[1]), [int(a[2]), int(b[2])]
-            except (OSError, ValueError, IndexError):
-                results.append((name, False, "hash of a run is missing or unreadable"))
-                continue
-            same = a == b and frames > 0 and common == [0, 0]
-            results.append((name, same, f"fpga {a[0]} over {a[1]} frames, silicon {b[0]} over {b[1]} frames, "
-                                        f"coincident edge steps {common[0]} and {common[1]}"))
+            results.append(equivalence(runs_dir, f"gate_equivalence{seed}", f"gates{seed}"))
 
     first, second = (os.path.join(runs_dir, t + ".hash") for t in ("silicon_s5_powerup", "silicon_s5_powerup_sdram2"))
     if "silicon" in args.variants and (not args.only or "s5_powerup" in args.only.split(",")):
