@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import re
 import sys
 
 sys.dont_write_bytecode = True  # keep the source folder free of caches
@@ -57,12 +56,7 @@ def main():
     # The FPGA gate wrapper hands its enable register straight to the clock
     # enables. A register loaded from that enable would open the gated flops
     # one clock after the silicon gate, so no flop may take it as its data.
-    enables = set()
-    for bit, names in netlist.names.items():
-        driver = netlist.driver.get(bit)
-        if driver and driver[0] != "port" and netlist.cells[driver[0]]["type"] == "TRELLIS_FF" \
-                and any(re.search(r"gate_en$", name.rpartition(".")[2]) for _, name in names):
-            enables.add(bit)
+    enables = set(netlist.registers_named(r"gate_en$"))
     if not enables:
         errors.append("no clock-gate enable register (a name with gate_en) in the netlist")
     # A synchronizer of another clock that takes the enable as a level is a

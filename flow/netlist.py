@@ -67,6 +67,19 @@ class Netlist:
                 if not isinstance(bit, str):
                     self.names.setdefault(bit, []).append((net.get("hide_name", 0), name))
 
+    def registers_named(self, pattern):
+        """Flops whose output carries a net name, last component matching pattern.
+        Returns {bit: (cell, net name)}."""
+        found = {}
+        for bit, names in self.names.items():
+            driver = self.driver.get(bit)
+            if not driver or driver[0] == "port" or self.cells[driver[0]]["type"] != "TRELLIS_FF":
+                continue
+            matching = sorted(name for _, name in names if re.search(pattern, name.rpartition(".")[2]))
+            if matching:
+                found[bit] = (driver[0], matching[0])
+        return found
+
     def net_name(self, bit):
         names = sorted(self.names.get(bit, [(1, f"bit{bit}")]))
         return names[0][1]

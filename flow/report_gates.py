@@ -1,7 +1,6 @@
 """Clock-gate enables on the routed design: fanout and worst path of every enable register."""
 import argparse
 import collections
-import re
 import sys
 
 from netlist import CheckError, fail, read_lpf
@@ -36,17 +35,8 @@ def main():
     # ENABLE REGISTERS AND THEIR FANOUT
     # Registers are found by the names of their outputs in the synthesized
     # netlist, whose cell names the routed design keeps.
-    synthesized = identity.netlist
-    enables = {}
-    for bit, names in synthesized.names.items():
-        driver = synthesized.driver.get(bit)
-        if not driver or driver[0] == "port" or driver[0] not in graph.routed.cells:
-            continue
-        if graph.routed.cells[driver[0]]["type"] != "TRELLIS_FF":
-            continue
-        matching = sorted(name for _, name in names if re.search(args.pattern, name.rpartition(".")[2]))
-        if matching:
-            enables[driver[0]] = matching[0]
+    enables = {cell: name for cell, name in identity.netlist.registers_named(args.pattern).values()
+               if graph.routed.cells.get(cell, {}).get("type") == "TRELLIS_FF"}
     if not enables:
         fail(TOOL, "no clock-gate enable register (a name with gate_en) in the routed design")
     fanout = {}
