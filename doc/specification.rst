@@ -506,12 +506,16 @@ where a direction pairs pixel ``x + d`` of A with pixel ``x - d`` of B:
    C(d) = |a(x+d-1) - b(x-d-1)| + |a(x+d) - b(x-d)| + |a(x+d+1) - b(x-d+1)|
 
 The candidate ``d*`` is the ``d`` other than 0 with the smallest ``C(d)``,
-ties going in the order -1, 1, -2, 2. It is taken when
-``C(d*) + DI_EDGE < C(0)``, and then
+ties going in the order -1, 1, -2, 2. Its average is
 
 .. code-block:: text
 
-   v = (a(x + d*) + b(x - d*) + 1) >> 1
+   v(d*) = (a(x + d*) + b(x - d*) + 1) >> 1
+
+The pixel takes ``v = v(d*)`` when both of these hold:
+
+- ``C(d*) + DI_EDGE < C(0)``
+- ``min(a(x), b(x)) <= v(d*) <= max(a(x), b(x))``
 
 Otherwise the pixel takes the symmetric 4-tap vertical filter, with
 ``t = DI_VTAP`` and the outer tap ``u = 64 - t`` (signed):
@@ -520,15 +524,21 @@ Otherwise the pixel takes the symmetric 4-tap vertical filter, with
 
    v = (t * (a(x) + b(x)) + u * (a3(x) + b3(x)) + 64) >> 7
 
-In both cases the result is limited to the range of its two vertical
-neighbours, ``intra = min(max(v, min(a(x), b(x))), max(a(x), b(x)))``, so a
-wrong direction or the filter's overshoot cannot create a new extreme. The
-reset value of 72 gives the taps -8, 72, 72, -8.
+The second test is needed for thin lines. Beside a line one or two pixels
+wide, a direction of -2 or 2 can pair background with background on both
+field lines, so its cost is low while the vertical pair crosses the line.
+Its average then lies outside the range of the vertical neighbours, and the
+filter is used instead of a value that would lose the line.
+
+The result is limited to the range of its two vertical neighbours,
+``intra = min(max(v, min(a(x), b(x))), max(a(x), b(x)))``, so the filter's
+overshoot cannot create a new extreme. A taken direction already lies in
+that range. The reset value of 72 gives the taps -8, 72, 72, -8.
 
 Cb and Cr sit at the even pixel of a pair, so chroma follows the luma of
 that pixel. When pixel ``2q`` took a direction of -2 or 2 (one that passed
-the ``DI_EDGE`` test), chroma uses the
-direction ``dc = d* / 2`` in whole chroma samples:
+both tests), chroma uses the direction ``dc = d* / 2`` in whole chroma
+samples:
 
 .. code-block:: text
 
