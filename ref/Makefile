@@ -30,12 +30,14 @@ $(BUILD)/vpu_quality: quality_tool.cpp $(BUILD)/libvpu_ref.a
 
 tool: $(BUILD)/vpu_ref_tool
 
-# Deinterlacer quality of the first and the current arithmetic, outside CI
-QUALITY_ARGS ?= --frames
+# Deinterlacer quality of the first and the current arithmetic, outside CI,
+# with full jobs and then with intra jobs only
+QUALITY_ARGS ?= --directions
+QUALITY_SEQUENCES = $(addprefix $(BUILD)/quality/,static.y4m pan.y4m rotating_line.y4m chroma_edge.y4m)
 quality: $(BUILD)/vpu_quality
 	python3 ../tests/cases/deint_quality/make_sequences.py $(BUILD)/quality
-	$(BUILD)/vpu_quality $(QUALITY_ARGS) $(BUILD)/quality/static.y4m $(BUILD)/quality/pan.y4m \
-	  $(BUILD)/quality/rotating_line.y4m $(BUILD)/quality/chroma_edge.y4m
+	$(BUILD)/vpu_quality $(QUALITY_ARGS) $(QUALITY_SEQUENCES)
+	$(BUILD)/vpu_quality --intra $(QUALITY_ARGS) $(QUALITY_SEQUENCES)
 
 # Run inside the build folder, where the file tests leave their scratch files
 test: $(BUILD)/vpu_ref_test

@@ -170,51 +170,88 @@ Score measure(const Frame& out, const Frame& original, int parity) {
     return score;
 }
 
+// DIRECTIONS
+
+// Luma of the computed rows by the direction that the current version took
+// there (0 is the filter), with the line average at the same samples.
+struct DirectionCount {
+    long samples = 0, errors = 0;
+    double error = 0, line_average_error = 0;
+};
+
+constexpr int ERROR_MARGIN = 16;
+
+void count_directions(const Frame& out, const Frame& original, int parity, const std::vector<int8_t>& directions,
+                      DirectionCount counts[5]) {
+    int h_active = 2 * out.words_per_line, half = out.rows / 2;
+    auto luma = [](const Frame& f, int row, int x) { return sample(f, row, x >> 1, (x & 1) * 2); };
+    for (int i = 0; i < half; ++i) {
+        int above = std::max(parity == 0 ? i : i - 1, 0), below = std::min(parity == 0 ? i + 1 : i, half - 1);
+        int row = 2 * i + 1 - parity;
+        for (int x = 0; x < h_active; ++x) {
+            int truth = luma(original, row, x);
+            int error = luma(out, row, x) - truth;
+            int average = (luma(out, 2 * above + parity, x) + luma(out, 2 * below + parity, x) + 1) >> 1;
+            DirectionCount& count = counts[directions[size_t(row) * h_active + x] + 2];
+            ++count.samples;
+            count.errors += std::abs(error) > ERROR_MARGIN;
+            count.error += double(error) * error;
+            count.line_average_error += double(average - truth) * (average - truth);
+        }
+    }
+}
+
 // RUN
 
 struct Result {
     std::vector<Score> first, current;
+    DirectionCount directions[5];
 };
 
-Result run_sequence(const std::vector<Frame>& frames) {
+Result run_sequence(const std::vector<Frame>& frames, bool intra_only, int settle) {
     Result result;
     int h_active = 2 * frames[0].words_per_line, v_active = frames[0].rows;
     History first_hist(h_active, v_active), current_hist(h_active, v_active);
     DeintSettings defaults;
     std::vector<Field> fields;
+    std::vector<int8_t> directions;
     for (size_t n = 0; n < frames.size(); ++n) {
         fields.push_back(field_from(frames[n], int(n)));
         const Field& f0 = fields[n];
-        int mode = n >= 2 ? MODE_FULL : MODE_INTRA;
+        int mode = n >= 2 && !intra_only ? MODE_FULL : MODE_INTRA;
         const Field* f1 = n >= 2 ? &fields[n - 1] : nullptr;
         const Field* f2 = n >= 2 ? &fields[n - 2] : nullptr;
         Frame first = deinterlace_first_version(mode, f0, f1, f2, first_hist, 8);
-        Frame current = deinterlace(mode, f0, f1, f2, current_hist, defaults);
+        Frame current = deinterlace(mode, f0, f1, f2, current_hist, defaults, &directions);
         result.first.push_back(measure(first, frames[n], f0.parity));
         result.current.push_back(measure(current, frames[n], f0.parity));
+        if (int(n) >= settle) count_directions(current, frames[n], f0.parity, directions, result.directions);
     }
     return result;
 }
 
 int usage() {
-    std::fprintf(stderr, "usage: vpu_quality [--frames] [--settle N] SEQUENCE.y4m ...\n");
+    std::fprintf(stderr, "usage: vpu_quality [--frames] [--intra] [--directions] [--settle N] SEQUENCE.y4m ...\n");
     return 2;
 }
 
 }  // namespace
 
 int main(int argc, char** argv) {
-    bool per_frame = false;
+    bool per_frame = false, intra_only = false, by_direction = false;
     int settle = 15;
     std::vector<std::string> paths;
     for (int n = 1; n < argc; ++n) {
         if (!std::strcmp(argv[n], "--frames")) per_frame = true;
+        else if (!std::strcmp(argv[n], "--intra")) intra_only = true;
+        else if (!std::strcmp(argv[n], "--directions")) by_direction = true;
         else if (!std::strcmp(argv[n], "--settle") && n + 1 < argc) settle = std::atoi(argv[++n]);
         else if (argv[n][0] == '-') return usage();
         else paths.push_back(argv[n]);
     }
     if (paths.empty() || settle < 0) return usage();
 
+    if (intra_only) std::printf("intra jobs only\n");
     std::printf("%-20s %6s | %-27s | %-27s\n", "sequence", "frames", "first version Y, C, combs",
                 "new arithmetic Y, C, combs");
     int status = 0;
@@ -230,7 +267,7 @@ int main(int argc, char** argv) {
             status = 1;
             continue;
         }
-        Result result = run_sequence(frames);
+        Result result = run_sequence(frames, intra_only, settle);
 
         std::string name = path.substr(path.find_last_of('/') + 1);
         name = name.substr(0, name.rfind('.'));
@@ -256,6 +293,19 @@ int main(int argc, char** argv) {
                     psnr_text(current.luma_error, current.luma_count).c_str(),
                     psnr_text(current.chroma_error, current.chroma_count).c_str(), current.luma_combs,
                     current.chroma_combs);
+
+        if (by_direction) {
+            std::printf("  %-18s %9s %9s %8s %14s %14s\n", "luma direction", "samples", "error>16", "share",
+                        "squared error", "line average");
+            double total = 0;
+            for (const auto& count : result.directions) total += count.error;
+            for (int d = -2; d <= 2; ++d) {
+                const DirectionCount& count = result.directions[d + 2];
+                std::printf("  %-18s %9ld %9ld %7.1f%% %14.0f %14.0f\n", d ? std::to_string(d).c_str() : "filter",
+                            count.samples, count.errors, total > 0 ? 100 * count.error / total : 0.0, count.error,
+                            count.line_average_error);
+            }
+        }
     }
     return status;
 }

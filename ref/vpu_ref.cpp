@@ -233,13 +233,14 @@ int window_sum(const std::vector<int>& terms, int centre) {
 }  // namespace
 
 Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, History& hist,
-                  const DeintSettings& settings) {
+                  const DeintSettings& settings, std::vector<int8_t>* directions) {
     int words = f0.words_per_line;
     int h_active = 2 * words;
 
     if (mode == MODE_BYPASS) {
         Frame out(f0.lines, words);
         out.words = f0.words;
+        if (directions) directions->assign(size_t(f0.lines) * h_active, 0);
         hist.clear_valid();
         return out;
     }
@@ -247,6 +248,7 @@ Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, H
     int half = f0.lines;
     int p = f0.parity & 1;
     Frame out(2 * half, words);
+    if (directions) directions->assign(size_t(2 * half) * h_active, 0);
     bool full = mode == MODE_FULL;
     if (half < 1 || words < 1 || size_t(half) * words != f0.words.size())
         throw std::invalid_argument("deinterlace: F0 size");
@@ -294,15 +296,16 @@ Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, H
                     best_cost = c;
                 }
             }
-            int v;
-            if (best_cost + edge < cost(0)) {
+            int v = (a.luma(x + best) + b.luma(x - best) + 1) >> 1;
+            bool inside = v >= std::min(a.luma(x), b.luma(x)) && v <= std::max(a.luma(x), b.luma(x));
+            if (best_cost + edge < cost(0) && inside)
                 direction[size_t(x)] = best;
-                v = (a.luma(x + best) + b.luma(x - best) + 1) >> 1;
-            } else {
+            else
                 v = vertical_filter(a3.luma(x), a.luma(x), b.luma(x), b3.luma(x), inner);
-            }
             intra_y[size_t(x)] = limit_between(v, a.luma(x), b.luma(x));
         }
+        if (directions)
+            for (int x = 0; x < h_active; ++x) (*directions)[size_t(row) * h_active + x] = int8_t(direction[size_t(x)]);
 
         // Intra chroma, whole-sample directions only
         std::vector<int> intra_c[2];

@@ -156,9 +156,11 @@ struct DeintSettings {
 // and then sets the flag. A full job in weave or intra mode and a bypass job
 // clear both flags. An intra job leaves the history alone. f1 and f2 are used
 // by full jobs only and may be null otherwise. Fields that differ in size
-// throw std::invalid_argument.
+// throw std::invalid_argument. If directions is given, it receives the luma
+// direction taken at every pixel of the frame, row by row, with 0 for the
+// filter and for the rows of F0.
 Frame deinterlace(int mode, const Field& f0, const Field* f1, const Field* f2, History& hist,
-                  const DeintSettings& settings);
+                  const DeintSettings& settings, std::vector<int8_t>* directions = nullptr);
 
 // History plane line i packed as in channel A, pixel 8k + j in bits 4j+3:4j
 // of word k, hist_stride words a line with the unused tail zero.

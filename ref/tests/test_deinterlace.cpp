@@ -201,14 +201,15 @@ TEST_CASE(deinterlace_diagonal_edges) {
 }
 
 TEST_CASE(deinterlace_direction_ties_and_margin) {
-    // Equal costs go in the order -1, 1, -2, 2
+    // Equal costs go in the order -1, 1, -2, 2, and both averages lie in range
     struct Case {
         std::vector<int> a, b;
         int x, chosen, other;
     } cases[] = {
-        {{110, 20, 110, 200, 200, 200, 200, 200}, {20, 110, 200, 20, 20, 110, 20, 110}, 2, 110, 155},   // -1 over 1
-        {{110, 20, 200, 200, 20, 20, 20, 200}, {110, 20, 110, 200, 110, 110, 200, 200}, 4, 110, 65},    // -2 over 2
-        {{200, 200, 20, 20, 200, 200, 200, 200}, {20, 200, 20, 200, 110, 110, 20, 110}, 5, 155, 110},   // 1 over -2
+        {{110, 20, 155, 65, 65, 200, 200, 200}, {200, 110, 20, 110, 200, 110, 110, 155}, 4, 88, 155},  // -1 over 1
+        {{155, 110, 155, 20, 20, 155, 200, 110}, {65, 200, 20, 155, 65, 65, 110, 110}, 2, 110, 43},    // -2 over 2
+        {{155, 155, 200, 20, 155, 110, 20, 155}, {200, 65, 110, 20, 20, 155, 110, 65}, 4, 65, 155},    // 1 over -2
+        {{110, 110, 155, 155, 65, 20, 110, 65}, {155, 65, 110, 20, 200, 200, 65, 20}, 4, 178, 110},    // -1 over 2
     };
     for (const auto& c : cases) {
         Field f0 = make_field(0, {luma_line(c.a), luma_line(c.b)});
@@ -218,28 +219,62 @@ TEST_CASE(deinterlace_direction_ties_and_margin) {
         CHECK(c.chosen != c.other);
     }
 
-    // Pixel 2 takes -1, so chroma of its pair takes the filter on 20, 100, 60, 200
+    // Pixel 4 takes -1, so chroma of its pair takes the filter on 20, 100, 60, 200
     auto with_chroma = [](std::vector<int> luma, int cb) {
         std::vector<uint32_t> line = luma_line(luma);
-        line[1] = (line[1] & 0xFF00FFFFu) | uint32_t(cb) << 16;
+        line[2] = (line[2] & 0xFF00FFFFu) | uint32_t(cb) << 16;
         return line;
     };
     Field column = make_field(0, {with_chroma(cases[0].a, 20), with_chroma(cases[0].a, 100),
                                   with_chroma(cases[0].b, 60), with_chroma(cases[0].b, 200)});
     History column_hist(8, 8);
     Frame filtered = deinterlace(MODE_INTRA, column, nullptr, nullptr, column_hist, DeintSettings());
-    CHECK_EQ(luma_at(filtered, 3, 2), 110);
-    CHECK_EQ(pair_cb(filtered.at(3, 1)), 76);
+    CHECK_EQ(luma_at(filtered, 3, 4), 88);
+    CHECK_EQ(pair_cb(filtered.at(3, 2)), 76);
 
-    // C(-1) = 180 against C(0) = 360, so a margin of 180 falls back to the filter
+    // C(-1) = 135 against C(0) = 270, so a margin of 135 falls back to the filter
     Field f0 = make_field(0, {luma_line(cases[0].a), luma_line(cases[0].b)});
-    for (int margin : {0, 179, 180, 1023}) {
+    for (int margin : {0, 134, 135, 1023}) {
         DeintSettings settings;
         settings.edge = uint32_t(margin);
         History hist(8, 4);
         Frame out = deinterlace(MODE_INTRA, f0, nullptr, nullptr, hist, settings);
-        CHECK_EQ(luma_at(out, 1, 2), margin < 180 ? 110 : 155);
+        CHECK_EQ(luma_at(out, 1, 4), margin < 135 ? 88 : 133);
     }
+}
+
+TEST_CASE(deinterlace_direction_outside_range) {
+    // Beside a thin line, direction 2 pairs background on both lines and beats
+    // the margin at pixels 4 and 5, but its average of 50 lies outside both
+    // vertical ranges, so they take the filter (the line average here)
+    auto with_cb = [](std::vector<int> luma, std::vector<int> cb) {
+        std::vector<uint32_t> line = luma_line(luma);
+        for (size_t q = 0; q < line.size(); ++q) line[q] = (line[q] & 0xFF00FFFFu) | uint32_t(cb[q]) << 16;
+        return line;
+    };
+    Field thin = make_field(0, {with_cb({50, 50, 50, 88, 213, 101, 50, 50}, {128, 128, 60, 170}),
+                                with_cb({50, 50, 50, 50, 81, 206, 108, 50}, {128, 150, 180, 128})});
+    History hist(8, 4);
+    std::vector<int8_t> directions;
+    Frame out = deinterlace(MODE_INTRA, thin, nullptr, nullptr, hist, DeintSettings(), &directions);
+    int expected[8] = {50, 50, 50, 69, 147, 154, 79, 50};
+    for (int x = 0; x < 8; ++x) {
+        CHECK_EQ(luma_at(out, 1, x), expected[x]);
+        CHECK_EQ(directions[size_t(8 + x)], 0);
+    }
+
+    // Chroma of pair 2 therefore takes the filter, 120, and not direction 1, 160
+    CHECK_EQ(pair_cb(out.at(1, 2)), 120);
+
+    // The range is closed: a sharp edge at direction -1 gives averages equal
+    // to one neighbour, and they are taken
+    Field edge = make_field(0, {luma_line({20, 20, 20, 200, 200, 200, 200, 200}),
+                                luma_line({20, 20, 20, 20, 20, 200, 200, 200})});
+    out = deinterlace(MODE_INTRA, edge, nullptr, nullptr, hist, DeintSettings(), &directions);
+    int expected_edge[8] = {20, 20, 20, 20, 200, 200, 200, 200};
+    for (int x = 0; x < 8; ++x) CHECK_EQ(luma_at(out, 1, x), expected_edge[x]);
+    for (int x = 2; x <= 5; ++x) CHECK_EQ(directions[size_t(8 + x)], -1);
+    CHECK_EQ(directions[size_t(8 + 6)], 0);
 }
 
 TEST_CASE(deinterlace_vertical_filter_taps) {
