@@ -458,12 +458,19 @@ module deint_arith (
   logic signed [17:0] product_outer [4];
   logic [7:0]         average_late [8:11][2][4];
   logic [7:0]         chroma_late [8:11][2][2];
+  logic [3:0]         inside_late [8:10][2];    // direction average within the vertical range
 
   always_ff @(posedge gclk_arith[2])
     if (gen_arith[2]) begin
       for (int lane = 0; lane < 2; lane++)
         for (int d = 0; d < 5; d++)
           cost[lane][d] <= 10'(distance_ab[lane][d]) + 10'(distance_ab[lane+1][d]) + 10'(distance_ab[lane+2][d]);
+      for (int lane = 0; lane < 2; lane++)
+        for (int d = 0; d < 4; d++)
+          inside_late[8][lane][d] <= direction_average[lane][d] >= range_low[7][2*lane] &&
+                                     direction_average[lane][d] <= range_high[7][2*lane];
+      for (int t = 9; t <= 10; t++)
+        for (int lane = 0; lane < 2; lane++) inside_late[t][lane] <= inside_late[t-1][lane];
       for (int s = 0; s < 4; s++) begin
         product_inner[s] <= vtap * sum_ab[s];
         product_outer[s] <= $signed(vtap_outer) * $signed({1'b0, sum_ab3[s]});
@@ -481,7 +488,8 @@ module deint_arith (
     end
 
   // INTRA: DIRECTION CHOICE
-  // Ties go to -1, then 1, -2 and 2.
+  // Ties go to -1, then 1, -2 and 2. A direction whose average leaves the
+  // vertical range is refused, and the pixel takes the filter.
   logic [9:0]         near_cost [2], far_cost [2], best_cost [2];
   logic               near_right [2], far_right [2];
   logic [9:0]         vertical_cost [9:10][2];
@@ -504,7 +512,8 @@ module deint_arith (
         best_cost[lane]         <= (far_cost[lane] < near_cost[lane]) ? far_cost[lane] : near_cost[lane];
         vertical_cost[10][lane] <= vertical_cost[9][lane];
 
-        take[lane]              <= 11'(best_cost[lane]) + 11'(edge_margin) < 11'(vertical_cost[10][lane]);
+        take[lane]              <= 11'(best_cost[lane]) + 11'(edge_margin) < 11'(vertical_cost[10][lane]) &&
+                                   inside_late[10][lane][{best_far[10][lane], best_right[10][lane]}];
         best_far[11][lane]      <= best_far[10][lane];
         best_right[11][lane]    <= best_right[10][lane];
       end

@@ -153,7 +153,7 @@ module tb_deint;
   localparam int COV_DIRECTION   = 0;   // five counts, direction -2 to 2 taken (0 is the filter)
   localparam int COV_TIE         = 5;   // taken direction tied with another
   localparam int COV_TIE_VERTICAL = 6;  // direction missed the margin by exactly nothing
-  localparam int COV_CLAMP_DIR   = 7;   // direction average outside its vertical neighbours
+  localparam int COV_OUTSIDE_DIR = 7;   // direction beat the margin, average outside its vertical neighbours
   localparam int COV_CLAMP_TAP   = 8;   // filter result outside its vertical neighbours
   localparam int COV_NEGATIVE    = 9;   // filter result below zero
   localparam int COV_CHROMA_DIR  = 10;  // chroma took a whole-sample direction
@@ -175,7 +175,7 @@ module tb_deint;
 
   string coverage_name [COV_COUNT] = '{
     "direction -2", "direction -1", "the filter", "direction 1", "direction 2",
-    "a tie between directions", "a tie with vertical", "a direction limited to range",
+    "a tie between directions", "a tie with vertical", "a direction refused outside the range",
     "a filter value limited to range", "a negative filter value", "a chroma direction",
     "chroma on the filter after direction -1 or 1", "a pair split with -2 or 2 on the even pixel",
     "a pair split with -2 or 2 on the odd pixel", "a direction at the line end",
@@ -318,7 +318,7 @@ module tb_deint;
     for (int x = 0; x < H_ACTIVE; x++) begin
       int cost [5];
       int best, ties, v, low, high;
-      logic taken;
+      logic beats, in_range, taken;
       for (int d = -2; d <= 2; d++) begin
         cost[d + 2] = 0;
         for (int t = -1; t <= 1; t++) cost[d + 2] += distance(y(A, x + d + t), y(B, x - d + t));
@@ -329,11 +329,13 @@ module tb_deint;
       ties = 0;
       for (int n = 0; n < 4; n++)
         if (cost[order[n] + 2] == cost[best + 2]) ties++;
-      taken = (cost[best + 2] + int'(job.margin) < cost[2]);
-      if (taken) v = (y(A, x + best) + y(B, x - best) + 1) >> 1;
-      else v = vertical_filter(y(A3, x), y(A, x), y(B, x), y(B3, x), int'(job.vtap));
-      low  = minimum(y(A, x), y(B, x));
-      high = maximum(y(A, x), y(B, x));
+      low      = minimum(y(A, x), y(B, x));
+      high     = maximum(y(A, x), y(B, x));
+      v        = (y(A, x + best) + y(B, x - best) + 1) >> 1;
+      beats    = (cost[best + 2] + int'(job.margin) < cost[2]);
+      in_range = (v >= low && v <= high);
+      taken    = beats && in_range;
+      if (!taken) v = vertical_filter(y(A3, x), y(A, x), y(B, x), y(B3, x), int'(job.vtap));
       intra_luma[x] = clip(v, low, high);
       direction[x] = taken ? best : 0;
 
@@ -341,7 +343,8 @@ module tb_deint;
         count(COV_DIRECTION + direction[x] + 2, 1'b1);
         count(COV_TIE, taken && ties > 1);
         count(COV_TIE_VERTICAL, cost[best + 2] + int'(job.margin) == cost[2] && cost[2] > 0);
-        count(taken ? COV_CLAMP_DIR : COV_CLAMP_TAP, v != intra_luma[x]);
+        count(COV_OUTSIDE_DIR, beats && !in_range);
+        count(COV_CLAMP_TAP, !taken && v != intra_luma[x]);
         count(COV_NEGATIVE, !taken && v < 0);
         count(COV_BORDER_DIR, taken && (x - maximum(best, -best) - 1 < 0 || x + maximum(best, -best) + 1 > H_ACTIVE - 1));
       end
@@ -494,6 +497,19 @@ module tb_deint;
       levels[n] = levels[m];
       levels[m] = swap;
     end
+
+    // The tie picture ramps up through the levels of its period. Shuffled
+    // levels can alternate high and low at every pixel, and then every tied
+    // direction has its average outside the vertical range and is refused.
+    if (picture == PIC_TIE)
+      for (int n = 1; n < period; n++)
+        for (int m = n; m > 0; m--)
+          if (levels[m - 1] > levels[m]) begin
+            int swap;
+            swap = levels[m];
+            levels[m] = levels[m - 1];
+            levels[m - 1] = swap;
+          end
 
     // Spreads change every four pairs, so every line of a random picture has
     // still and moving parts and every motion value is reached.
@@ -861,7 +877,7 @@ module tb_deint;
   string traffic_names [5] = '{"ready", "gaps", "stalls", "long_acks", "heavy"};
   string history_names [4] = '{"new", "kept", "new+overlap", "kept+overlap"};
   string coverage_key [COV_COUNT] = '{
-    "dir-2", "dir-1", "filter", "dir1", "dir2", "tie", "tie_vertical", "clamp_dir", "clamp_filter",
+    "dir-2", "dir-1", "filter", "dir1", "dir2", "tie", "tie_vertical", "outside_dir", "clamp_filter",
     "negative", "chroma_dir", "chroma_half", "split_even", "split_odd", "line_end", "protect", "capped",
     "open", "cored", "above_coring", "mid", "full", "decay"};
   localparam int READY = 0, GAPS = 1, STALLS = 2, LONG_ACKS = 3, HEAVY = 4;
