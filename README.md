@@ -91,13 +91,13 @@ comparison.
 | Clock-gate enables, fanout and worst path | 14 enable registers, 7,078 loads, worst slack 1.026 ns over the four seeds. The deinterlacer's six enable copies drive 4,957 loads with a worst path of 4.6 ns against 18.5 ns (seed 1) | yes | same, `gates-seed*.md` |
 | Bitstream | packed on all four seeds | yes | same |
 | Every port on its pin and I/O standard | 174 of 205 pins, `check_constraints` passes | yes | `make checks` |
-| Units out of context, a third above their clock | all eight units met on 5e44032: deinterlacer 90.9 to 100.3 MHz against 72, compositor 117.8 against 72, field writer group 181.5 to 184.8 against 180, one trace unit 244.6 against each domain's target; on the final RTL the field writer group reached 181.5 to 184.8 and the memory channel 255.9 against 180 | yes | `runs/2026-12-21-ooc-complete`, `runs/2026-12-21-memclock-complete` |
+| Units out of context, a third above their clock | all eight units met on 5e44032: deinterlacer 90.9 to 100.3 MHz against 72, compositor 117.8 against 72, field writer group 181.5 to 184.8 against 180, one trace unit 244.6 against each domain's target; on the final RTL the field writer group reached 181.5 to 184.8 and the memory channel 255.9 against 180; with the range test of the intra rule the deinterlacer gives 90.4 to 99.7 | yes | `runs/2026-12-21-ooc-complete`, `runs/2026-12-21-memclock-complete`, `runs/2026-12-21-deint-edge-rule` |
 | Core at least 20 frames a second, 1080i60, every layer on | 40.79 frames/s over one second with both keys, the graphics plane fetched on channel A and the character window on; 1080p30 30.00 | yes | `make sim-full` on 1f52988, `runs/2026-12-21-sim-full-complete`, not repeated on the final RTL |
 | Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
 | Line coverage of the RTL by the testbench, 90 % | 96.1 % (3352 of 3488 lines), no file below 80 % | yes | `tb/coverage/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`), not repeated on the final RTL |
 | Smoke cases on the synthesized netlist | 20 cases pass (i60, keys, layers) on the netlist with all 47 multipliers | yes | `tb/gls/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`) |
 | Four-state run, no unknown control output after reset | 0 unknown samples of 334,673 and 334,671 in both divider phases, with every layer, the I2C master and the trace units working | yes | `tb/xcheck/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`) |
-| Deinterlacer quality against progressive sources | static detail exact, chroma-only edge exact and free of combs, pan 19.93 dB Y, rotating thin line 35.04 dB Y (first version 20.49 and 33.46) | yes | `runs/2026-12-21-deint-quality` |
+| Deinterlacer quality against progressive sources | static detail exact, chroma-only edge exact and free of combs, pan 19.84 dB Y, rotating thin line 36.38 dB Y (first version 20.49 and 33.46); intra only, thin line 44.85 dB Y against 43.47 for the line average | yes | `runs/2026-12-21-deint-edge-rule` |
 | Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model`, repeated with `make model` on a fresh clone of 88ed539 |
 | Resources of the complete subsystem | 27,974 LUT4 and carry halves (33 %), 27,156 FF, 78 of 208 DP16KD, 47 of 156 MULT18X18D, 2 PLL, 174 of 205 I/O | | `runs/2026-12-21-fullsize-final` |
 
@@ -132,9 +132,10 @@ Weaknesses:
   thin line that moves fast enough to leave F0 and F-2 equal is then not seen
   as moving: 1182 of the 1540 combed samples left in the rotating-line
   sequence come from that limit. Without it the static sequence falls from
-  exact to 20.7 dB. Edge-directed interpolation also loses to a plain line
-  average on thin lines (36.3 against 40.4 dB, intra only), and the pan comes
-  out 0.6 dB below the first version in luma (`runs/2026-12-21-deint-quality`).
+  exact to 20.7 dB. The pan comes out 0.65 dB below the first version in
+  luma, 0.42 dB of it from the intra method on uncorrelated texture, where no
+  direction and no filter beats a line average, and 0.23 dB from the motion
+  decision (`runs/2026-12-21-deint-quality`, `runs/2026-12-21-deint-edge-rule`).
 - A registered copy of a gate enable cannot be seen at the deinterlacer's
   ports, because its gated logic idles for a clock at both ends of every
   enable window. Only the clock check's structural test catches it there.
