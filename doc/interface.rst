@@ -194,9 +194,14 @@ Offset Name             Type Reset Meaning
 0xA    TRACE_VALUE2     RW   0     bits 7:0, value bits 71:64
 ====== ================ ==== ===== ===============================================
 
-Bit 2 of TRACE_STATUS is set from the trigger to the next ARM. Bits 5:4, 18:8
-and 31:20 are 0 unless the unit is STOPPED, and bits 18:8 only mean something
-when bit 2 is set. PRE, mask and value are taken at ARM.
+Bits 2:0 of TRACE_STATUS read 0 (IDLE), 1 (ARMED), 6 (TRIGGERED), 3 (STOPPED
+before a trigger) or 7 (STOPPED after the trigger). Bit 2 is set from the
+trigger until the next ARM is written. Bits 5:4, 18:8 and 31:20 are 0 unless
+the unit is STOPPED, bits 18:8 only mean something when bit 2 is set, and
+bit 3 and bits 7:6 and 19 are always 0. The register changes only along the
+transitions listed in the Status part of the specification's Trace units
+section, and holds every bit while STOPPED until the next ARM write. PRE, mask
+and value are taken at ARM.
 
 Capture, domain 1
 ~~~~~~~~~~~~~~~~~

@@ -1302,36 +1302,118 @@ its samples kept, when its domain is reset or its clock stops.
 - An ``ARM`` while the unit's domain is in reset or its clock is stopped is
   dropped, and the unit stays as it was.
 
+Status
+~~~~~~
+
+The host side keeps the value of ``TRACE_STATUS`` in registers of the host
+clock, so it changes only on a host clock edge. A testbench can sample it on
+every host clock as ``status_word`` of ``g_trace[u].trace.host`` in
+``vpu_top``. Bits 2:0 take one of five values, and bits 31:3 are 0 except in
+STOPPED, where they hold the record of the interface document.
+
+========== =========== ====== ===================================================
+Bits 2:0   State       Bit 2  Meaning
+========== =========== ====== ===================================================
+0          IDLE        0      not armed since the power-on reset
+1          ARMED       0      recording before the trigger, or an ``ARM`` is on its way
+6          TRIGGERED   1      recording after the trigger
+3          STOPPED     0      stopped before a trigger
+7          STOPPED     1      stopped after its trigger
+========== =========== ====== ===================================================
+
+From one host clock to the next the value either holds or makes one of the
+transitions below. Any other change is an error, for example IDLE to
+TRIGGERED or STOPPED, a return to IDLE from anything but a dropped ``ARM``,
+STOPPED to TRIGGERED, or a change of any bit while STOPPED.
+
+============= ============= ==========================================================
+From          To            Cause
+============= ============= ==========================================================
+IDLE          ARMED         ``ARM`` written
+ARMED         TRIGGERED     trigger
+ARMED         STOPPED, 0    ``STOP``, domain reset or clock stop before the trigger
+ARMED         STOPPED, 1    trigger and stop seen on the same host clock
+TRIGGERED     STOPPED, 1    record complete, ``STOP``, domain reset or clock stop
+TRIGGERED     ARMED         ``ARM`` written
+STOPPED       ARMED         ``ARM`` written
+ARMED         IDLE          ``ARM`` dropped or replaced, and the unit was IDLE
+ARMED         STOPPED       ``ARM`` dropped or replaced, and the unit was STOPPED
+============= ============= ==========================================================
+
+- ARMED is shown from the host clock after an ``ARM`` write. An ``ARM`` of an
+  ARMED unit leaves the value at ARMED.
+- An ``ARM`` is dropped while the unit's domain is in reset or its clock is
+  declared stopped, and replaced when a ``STOP`` is written before it leaves
+  the host side. If the unit was IDLE or STOPPED, the value then returns to
+  exactly the value it had before the write, record included. If it was
+  ARMED or TRIGGERED, the value goes on from the unit's present state.
+- While STOPPED the value does not change until the next ``ARM`` write.
+
+With the unit's domain out of reset, its clock running and no further
+``TRACE_CONTROL`` write, the values read from an ``ARM`` write onwards are
+therefore the old value, ARMED for at least one host clock, TRIGGERED for
+zero or more host clocks, and then STOPPED until the next ``ARM``. STOPPED
+has bit 2 set when the trigger came before the stop.
+
+State code
+~~~~~~~~~~
+
+The recorder keeps its state as a three-bit code, and the code and the
+recorder's acknowledge cross to the host through one synchronizer as a Gray
+code. Exactly one of the four bits changes on any clock of the probed domain
+on which any changes.
+
+===== ==========
+Code  State
+===== ==========
+000   IDLE
+001   ARMED
+011   TRIGGERED
+010   STOPPED
+110   ARMED
+111   TRIGGERED
+101   STOPPED
+100   not used
+===== ==========
+
+Bits 1:0 hold the state in the order IDLE 00, ARMED 01, TRIGGERED 11,
+STOPPED 10, with the two bits swapped while bit 2 is set. Every transition of
+the recorder changes one of them, except a move between ARMED and STOPPED,
+which would change both and flips bit 2 instead. The acknowledge changes only
+on a clock on which the code does not, and waits a clock when both would.
+With the delay and skew of the crossing bounded by the shorter clock period,
+the host therefore takes only codes the recorder held, in the order it held
+them, and a host clock that sees the acknowledge also sees the state that its
+command left.
+
 Crossings
 ~~~~~~~~~
 
 The trace registers are host registers in domain 0 (see the interface
 document) and need no register bus crossing.
 
-=================================== ========== ===========================================
-What crosses                        Direction  Method
-=================================== ========== ===========================================
-ARM and STOP, with PRE, MASK, VALUE host, unit request and acknowledge, settings held until the acknowledge
-running, triggered, stopped levels  unit, host two-flop synchronizer each
-``S``, ``n``, trigger index         unit, host held, taken only when stopped or after the clock-stop timeout
-heartbeat                           unit, host toggle, synchronized and edge-detected
-ring read port                      unit, host dual-clock RAM, read only while stopped
-=================================== ========== ===========================================
+====================================== ========== ===============================================
+What crosses                           Direction  Method
+====================================== ========== ===============================================
+ARM and STOP, with PRE, MASK, VALUE    host, unit four-phase handshake, settings held until the acknowledge
+state code and acknowledge             unit, host Gray code, one synchronizer
+heartbeat                              unit, host toggle, synchronized alone and edge-detected
+``S``, ``n``, index, cause, triggered  unit, host held, taken only while stopped or after the clock-stop timeout
+ring read port                         unit, host dual-clock RAM, read only while stopped
+====================================== ========== ===============================================
 
-The host side reports ARMED from an ``ARM`` write until its acknowledge
-returns, and then decodes the synchronized levels: STOPPED if stopped, else
-TRIGGERED if triggered, else ARMED if running, else IDLE. One command is in
-flight at a time. A command written meanwhile waits, and a later write
-replaces the waiting one. A command written while the clock is declared
-stopped is dropped, and a request in flight when the clock-stop timeout
-fires is withdrawn with its command cleared, so that a request half taken
-by the unit's synchronizer before the stop executes nothing when the clock
-returns. The unit raises its
-acknowledge one clock after its levels change, so the host never sees the old
-state after the acknowledge. The trigger reaches the host as the triggered
-level. Only ``ARM`` takes a unit out of STOPPED, and it comes through the same
-bridge as ``TRACE_READ``, so the ring does not change under a read except for
-the three samples after a clock return.
+The host side shows ARMED from an ``ARM`` write until its acknowledge
+returns, and then decodes the synchronized code. After the clock-stop timeout
+it shows STOPPED until an ``ARM`` takes effect. In STOPPED, bit 2 comes from
+the recorder's triggered flag, which crosses with the held record. One
+command is in flight at a time. A command written meanwhile waits, and a
+later write replaces the waiting one. A command written while the clock is
+declared stopped is dropped, and a request in flight when the clock-stop
+timeout fires is withdrawn with its command cleared, so that a request half
+taken by the unit's synchronizer before the stop executes nothing when the
+clock returns. Only ``ARM`` takes a unit out of STOPPED, and it comes through
+the same bridge as ``TRACE_READ``, so the ring does not change under a read
+except for the three samples after a clock return.
 
 Probe words
 ~~~~~~~~~~~
@@ -1614,7 +1696,7 @@ Clock domain crossings
 
 Every signal that leaves one domain and is captured in another uses one of
 the methods below. The routed-delay check of the FPGA flow accepts exactly
-these pairs and methods and bounds every Gray pointer, FIFO storage word and
+these pairs and methods and bounds every Gray pointer or Gray code, FIFO storage word and
 handshake payload by the smaller of the two clock periods, for delay and for
 skew.
 
@@ -1638,8 +1720,9 @@ any, host        register acknowledges with read data             four-phase han
 host, any        ``SOFT_RESET`` bits                              reset synchronizer of the domain
 reset pin, PLLs  power-on reset                                   reset synchronizer of each domain
 host, any        trace ``ARM`` and ``STOP`` with their settings   four-phase handshake, held payload
-any, host        trace acknowledge, levels and heartbeat          two-flop synchronizer
-any, host        trace ``S``, ``n``, trigger index, stop cause    held payload, taken while stopped
+any, host        trace state code and acknowledge                 Gray code, one synchronizer
+any, host        trace heartbeat                                  two-flop synchronizer, edge detect
+any, host        trace record and triggered flag                  held payload, taken while stopped
 any, host        trace ring                                       dual-clock RAM, read only while stopped
 ================ ================================================ =====================================
 
