@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import re
 import sys
 
 sys.dont_write_bytecode = True  # keep the source folder free of caches
 
 from netlist import CheckError, fail, read_lpf
-from timing import DOMAINS, Identity, TimingGraph
+from timing import DOMAINS, MADE_UP_NAME, Identity, TimingGraph
 
 TOOL = "check_crossings"
 
 FIFO_KINDS = {"Gray pointer", "FIFO storage", "FIFO clear", "FIFO RAM"}
 FIFO_RETURN = {"Gray pointer", "FIFO clear"}
-REGISTER_KINDS = {"synchronizer", "handshake payload"}
+REGISTER_KINDS = {"synchronizer", "register payload"}
+TRACE_KINDS = {"Gray code", "trace payload", "trace ring"}
 
 # The crossing table of the architecture, with the kinds each method may show
 TABLE = {
@@ -32,24 +34,27 @@ TABLE = {
 for domain in ("capture", "core", "output"):
     TABLE[("host", domain)] = REGISTER_KINDS | {"reset synchronizer"}
     TABLE[(domain, "host")] = REGISTER_KINDS
-# Each trace unit sends its held record and its ring back to the host
+# Each trace unit takes its settings from the host and sends its state code,
+# held record and ring back
 for domain in ("capture", "memory", "core", "output"):
-    TABLE[(domain, "host")] = TABLE[(domain, "host")] | {"held payload", "trace ring"}
+    TABLE[("host", domain)] = TABLE[("host", domain)] | {"trace payload"}
+    TABLE[(domain, "host")] = TABLE[(domain, "host")] | TRACE_KINDS
 
 # Inputs sampled by the clock of their own interface
 PORT_DOMAINS = [("vin_data", "capture"), ("usb_", "host"), ("sda_dq", "memory"), ("sdb_dq", "memory")]
 
-# Request payloads are captured inside the slave, acknowledge payloads leave
-# it. A trace unit's ARM and STOP settings leave its request module.
-PAYLOAD_MODULES = {"vpu_reg_slave", "trace_request"}
-BOUNDED = {"Gray pointer", "FIFO storage", "handshake payload", "held payload"}
-
-# A trace recorder's record is captured in the host's record module, which
-# takes it only while the recorder cannot change it.
-HELD_ORIGIN, HELD_MODULE = "trace_recorder", "trace_record"
-
-# Dual-clock block RAMs, named by the module that drives their read address
-RAM_KINDS = {"vpu_dcfifo": "FIFO RAM", "trace_host": "trace ring"}
+# Crossing marks. A register that takes a crossing carries the mark of its
+# kind, or else every register that launches it carries a payload mark. The
+# registers that drive the read address of a dual-clock block RAM carry a RAM
+# mark. Only a Gray mark allows several bits from one source domain into one
+# synchronizer.
+TAKING_KINDS = {"synchronizer", "reset synchronizer", "FIFO clear", "Gray pointer", "Gray code",
+                "register payload", "trace payload"}
+LAUNCHING_KINDS = {"FIFO storage", "register payload", "trace payload"}
+RAM_KINDS = {"FIFO RAM", "trace ring"}
+GRAY_KINDS = {"Gray pointer", "Gray code"}
+SYNCHRONIZERS = {"synchronizer", "FIFO clear"} | GRAY_KINDS
+BOUNDED = GRAY_KINDS | {"FIFO storage", "register payload", "trace payload"}
 
 
 def source_domain_allowed(source, target, kind):
@@ -75,12 +80,29 @@ def main():
         _, _, frequency = read_lpf(args.lpf)
         graph = TimingGraph(args.routed, args.sdf)
         identity = Identity(args.synthesized)
+        marked, errors = identity.netlist.crossing_marks(TAKING_KINDS | LAUNCHING_KINDS | RAM_KINDS)
         arrival = graph.arrivals()
         endpoints = list(graph.endpoints())
     except (CheckError, OSError, ValueError, KeyError) as error:
         fail(TOOL, error)
 
-    errors = [f"clock not in the domain table: {clock}" for clock in sorted(graph.unknown_clocks)]
+    def synthesized(cell):
+        while cell not in identity.cells and "$" in cell:
+            cell = cell.rpartition("$")[0]
+        return cell
+
+    def mark_of(cell):
+        return marked.get(synthesized(cell))
+
+    def block_of(cell):
+        """File and line of the always block that made a register."""
+        source = identity.cells.get(synthesized(cell), {}).get("attributes", {}).get("src", "")
+        location = re.match(r"[^|]*?:\d+", source)
+        return location.group(0) if location else cell
+
+    if not marked:
+        errors.append("no register carries a crossing mark")
+    errors += [f"clock not in the domain table: {clock}" for clock in sorted(graph.unknown_clocks)]
     period = {}
     for net, domain in DOMAINS.items():
         if net in frequency:
@@ -94,64 +116,58 @@ def main():
         for source, (_, late, launchers) in arrival.get((cell, pin), {}).items():
             if source == target:
                 continue
-            module, instance, variable = identity.lookup(cell)
+            _, instance, variable = identity.lookup(cell)
             origins = sorted({identity.lookup(name) if not name.startswith(("port ", "pll")) else
                               (name, "", "") for name in launchers})
-            parent = identity.module_of(instance.rpartition(".")[0])
 
-            if module == "vpu_reset_sync":
-                kind = "reset synchronizer"
-            elif module == "vpu_sync" and parent == "vpu_dcfifo":
-                kind = "Gray pointer"
-            elif module == "vpu_sync" and parent == "vpu_fifo_clear":
-                kind = "FIFO clear"
-            elif module == "vpu_sync":
-                kind = "synchronizer"
-            elif all(m == "vpu_dcfifo" and v.startswith("slots") for m, _, v in origins):
-                kind = "FIFO storage"
-            elif module in PAYLOAD_MODULES or all(m in PAYLOAD_MODULES for m, _, _ in origins):
-                kind = "handshake payload"
-            elif module == HELD_MODULE and all(m == HELD_ORIGIN for m, _, _ in origins):
-                kind = "held payload"
+            # KIND FROM THE MARKS
+            mark = mark_of(cell)
+            launching = {mark_of(name) if not name.startswith(("port ", "pll")) else None for name in launchers}
+            if mark in TAKING_KINDS:
+                kind = mark
+            elif mark:
+                kind = f"'{mark}' mark on a register that takes a crossing"
+            elif len(launching) == 1 and launching <= LAUNCHING_KINDS:
+                kind = launching.pop()
             else:
                 kind = "unsynchronized"
 
             allowed = source_domain_allowed(source, target, kind)
             if allowed is None:
                 continue
-            if kind in ("synchronizer", "Gray pointer", "FIFO clear"):
+            if kind in SYNCHRONIZERS:
                 loads = second_stage_loads(graph, cell)
-                if not loads or any(identity.lookup(load)[0] != module or
+                if not loads or any(mark_of(load) != mark or
                                     graph.clock_of_pin.get((load, "CLK")) != target for load in loads):
                     errors.append(f"{instance}: first stage {cell} does not feed a second stage of its own")
-            if kind in ("synchronizer", "Gray pointer", "FIFO clear"):
                 driver = graph.driver_of.get((cell, pin), ("", ""))[0]
                 if graph.routed.cells.get(driver, {}).get("type") not in ("TRELLIS_FF", "TRELLIS_IO", "IOLOGIC",
                                                                           "SIOLOGIC"):
                     errors.append(f"{instance}: synchronizer input {cell}.{pin} is not taken straight "
                                   f"from a register")
 
-            # One trace unit sits in each domain, and synthesis keeps few names
-            # of its registers, so its payloads are grouped by domain.
-            if kind in ("Gray pointer",):
-                bus = (kind, source, target, instance)
-            elif kind == "held payload":
-                bus = (kind, source, target, "trace record")
-            elif kind == "handshake payload" and all(m == "trace_request" for m, _, _ in origins):
-                bus = (kind, source, target, "trace request")
-            elif kind in BOUNDED:
-                bus = (kind, source, target, " ".join(sorted({f"{i}.{v}" for _, i, v in origins})))
-            elif kind == "unsynchronized":
-                bus = (kind, source, target, f"{instance}.{variable}" if instance else cell)
+            # Names only label the report and group its bits. A synchronizer is
+            # listed under its instance, which must be known because its bits
+            # are counted. Synthesis keeps few names of payload registers, so a
+            # payload is listed under the always blocks that hold it, and the
+            # pair of domains tells the units apart.
+            if kind in SYNCHRONIZERS | {"reset synchronizer"}:
+                if not instance or MADE_UP_NAME.search(instance):
+                    errors.append(f"{cell}: synthesis kept no instance name for a {kind} register")
+                name = instance
+            elif kind in TAKING_KINDS:
+                name = block_of(cell)
+            elif kind in LAUNCHING_KINDS:
+                name = " ".join(sorted({block_of(name) for name in launchers}))
             else:
-                bus = (kind, source, target, instance)
-            buses[bus].append((cell, pin, late, allowed, origins))
+                name = f"{instance}.{variable}" if instance else cell
+            buses[(kind, source, target, name)].append((cell, pin, late, allowed, origins))
 
     # DUAL-CLOCK BLOCK RAMS
     # The RAM itself carries the data across, so no net shows it. Each block
-    # with its ports in two domains is listed under the module that drives
-    # its read address, which decides when a word may be read.
-    for cell, kind, source, target, name in dual_clock_rams(graph, identity, arrival, errors):
+    # with its ports in two domains is listed under the marked registers that
+    # drive its read address, which decide when a word may be read.
+    for cell, kind, source, target, name in dual_clock_rams(graph, identity, mark_of, arrival, errors):
         buses[(kind, source, target, name)].append((cell, "", None, source_domain_allowed(source, target, kind), []))
     # BOUNDS AND REPORT
     lines = ["| Kind | From | To | Destination or source | Bits | Max delay (ns) | Skew (ns) | Bound (ns) | Result |",
@@ -165,6 +181,8 @@ def main():
         result = "pass"
         if not all(bit[3] for bit in bits):
             result = "not in the crossing table"
+        elif kind in SYNCHRONIZERS - GRAY_KINDS and len(bits) > 1:
+            result = "several bits without a Gray mark"
         elif kind in BOUNDED:
             if source not in period or target not in period:
                 result = "no clock period"
@@ -194,7 +212,7 @@ def main():
     print(f"{TOOL}: PASS, report in {args.report}")
 
 
-def dual_clock_rams(graph, identity, arrival, errors):
+def dual_clock_rams(graph, identity, mark_of, arrival, errors):
     """Yields (cell, kind, write domain, read domain, name) for each block RAM clocked from two domains."""
     routed = graph.routed
     for cell, info in sorted(routed.cells.items()):
@@ -218,12 +236,14 @@ def dual_clock_rams(graph, identity, arrival, errors):
         for pin in info["connections"]:
             if pin.startswith(f"AD{read}"):
                 drivers |= arrival.get((cell, pin), {}).get(target, [0, 0, set()])[2]
-        modules = {identity.lookup(name)[0] for name in drivers}
-        kinds = {RAM_KINDS.get(module, "unsynchronized") for module in modules}
-        kind = kinds.pop() if len(kinds) == 1 else "unsynchronized"
-        # A trace ring is eight wrappers in the unit's generate loop
-        wrapper = cell.rsplit(".mem.", 1)[0]
-        yield cell, kind, source, target, wrapper.rsplit(".", 2)[0] if kind == "trace ring" else wrapper
+        kinds = {mark_of(name) for name in drivers}
+        if not drivers or len(kinds) != 1 or not kinds <= RAM_KINDS:
+            yield cell, "unsynchronized", source, target, cell
+            continue
+        names = {identity.lookup(name)[1] for name in drivers}
+        if not all(names) or any(MADE_UP_NAME.search(name) for name in names):
+            names = {"unnamed read address"}
+        yield cell, kinds.pop(), source, target, " ".join(sorted(names))
 
 
 def second_stage_loads(graph, cell):

@@ -10,6 +10,9 @@ CLOCK_PIN = re.compile(r"^(CLK[A-Z0-9]*|WCK|SCLK|ECLK)$")
 PLL_TYPES = {"EHXPLLL"}
 PLL_OUTPUTS = {"CLKOP", "CLKOS", "CLKOS2", "CLKOS3"}
 
+# Attribute that the RTL puts on each register of a crossing, naming its kind
+CROSSING_MARK = "vpu_crossing"
+
 
 class CheckError(Exception):
     pass
@@ -79,6 +82,23 @@ class Netlist:
             if matching:
                 found[bit] = (driver[0], matching[0])
         return found
+
+    def crossing_marks(self, kinds):
+        """Kind of every register that carries the crossing mark. Synthesis
+        keeps the attribute of an always block on each flop it makes from it.
+        Returns ({cell: kind}, errors)."""
+        marks, errors = {}, []
+        for name, cell in self.cells.items():
+            kind = cell.get("attributes", {}).get(CROSSING_MARK)
+            if kind is None:
+                continue
+            if kind not in kinds:
+                errors.append(f"{name}: unknown crossing mark '{kind}'")
+            elif cell["type"] != "TRELLIS_FF":
+                errors.append(f"{name}: crossing mark '{kind}' on a {cell['type']}, not a register")
+            else:
+                marks[name] = kind
+        return marks, errors
 
     def net_name(self, bit):
         names = sorted(self.names.get(bit, [(1, f"bit{bit}")]))

@@ -111,7 +111,7 @@ module vpu_dcfifo #(
   logic [AW:0] used_held, used_pushed;
   logic        push;
 
-  vpu_sync #(.WIDTH(AW + 1)) u_rptr_sync (
+  vpu_sync #(.WIDTH(AW + 1), .CROSSING("Gray pointer")) u_rptr_sync (
     .clk   (wclk),
     .rst_n (wrst_n),
     .d     (rgray),
@@ -169,7 +169,7 @@ module vpu_dcfifo #(
   logic [AW:0] wgray_seen;
   logic        pop;
 
-  vpu_sync #(.WIDTH(AW + 1)) u_wptr_sync (
+  vpu_sync #(.WIDTH(AW + 1), .CROSSING("Gray pointer")) u_wptr_sync (
     .clk   (rclk),
     .rst_n (rrst_n),
     .d     (wgray),
@@ -262,14 +262,14 @@ module vpu_dcfifo #(
       assign rd_data = ram_data;
     end
 
+    (* vpu_crossing = "FIFO RAM" *)
     always_ff @(posedge rclk)
-      if (r_clear) begin
-        fetch_bin  <= '0;
-        fetch_gray <= '0;
-      end else if (fetch) begin
-        fetch_bin  <= fetch_bin + 1'b1;
-        fetch_gray <= to_gray(fetch_bin + 1'b1);
-      end
+      if (r_clear)    fetch_bin <= '0;
+      else if (fetch) fetch_bin <= fetch_bin + 1'b1;
+
+    always_ff @(posedge rclk)
+      if (r_clear)    fetch_gray <= '0;
+      else if (fetch) fetch_gray <= to_gray(fetch_bin + 1'b1);
 
     vpu_ram_dp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
       .wclk  (wclk),
@@ -310,8 +310,11 @@ module vpu_dcfifo #(
     assign rd_count = rd_empty ? '0 : wbin_seen - rbin;
 
   end else begin : g_flops
-    (* ram_style = "logic" *) logic [WIDTH-1:0] slots [DEPTH];
+    // The storage is a packed array, because synthesis drops the attributes
+    // of a memory that it maps to flops.
+    logic [DEPTH-1:0][WIDTH-1:0] slots;
 
+    (* vpu_crossing = "FIFO storage" *)
     always_ff @(posedge wclk)
       if (store) slots[wbin[AW-1:0]] <= wr_data;
 

@@ -15,11 +15,20 @@ module vpu_fifo_clear (
   logic far_req_seen;
   logic far_ack_seen;
 
-  vpu_sync #(.WIDTH(2)) u_sync (
+  // The two lines belong to separate handshakes, so each has a synchronizer
+  // of its own and no order between them is assumed.
+  vpu_sync #(.CROSSING("FIFO clear")) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({far_req, far_ack}),
-    .q     ({far_req_seen, far_ack_seen})
+    .d     (far_req),
+    .q     (far_req_seen)
+  );
+
+  vpu_sync #(.CROSSING("FIFO clear")) u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (far_ack),
+    .q     (far_ack_seen)
   );
 
   // STATE

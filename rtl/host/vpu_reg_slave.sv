@@ -48,21 +48,13 @@ module vpu_reg_slave #(
       state   <= WAIT_LOW;
       settled <= '0;
       ack     <= 1'b0;
-      reg_wr  <= 1'b0;
-      reg_rd  <= 1'b0;
     end else begin
       settled <= {settled[0], 1'b1};
-      reg_wr  <= 1'b0;
-      reg_rd  <= 1'b0;
       case (state)
         WAIT_LOW:
           if (settled[1] && !req_seen) state <= IDLE;
         IDLE:
-          if (req_seen) begin
-            reg_wr <= req_payload[44];
-            reg_rd <= !req_payload[44];
-            state  <= STROBE;
-          end
+          if (req_seen) state <= STROBE;
         STROBE:
           state <= DATA_STAGES > 1 ? SETTLE : SAMPLE;
         SETTLE:
@@ -81,14 +73,27 @@ module vpu_reg_slave #(
       endcase
     end
 
+  // PAYLOADS
   // The payload has been stable since the request rose, two clocks before
   // it is seen here.
+  (* vpu_crossing = "register payload" *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reg_wr <= 1'b0;
+      reg_rd <= 1'b0;
+    end else begin
+      reg_wr <= state == IDLE && req_seen && req_payload[44];
+      reg_rd <= state == IDLE && req_seen && !req_payload[44];
+    end
+
+  (* vpu_crossing = "register payload" *)
   always_ff @(posedge clk)
     if (state == IDLE && req_seen) begin
       reg_addr  <= req_payload[43:32];
       reg_wdata <= req_payload[31:0];
     end
 
+  (* vpu_crossing = "register payload" *)
   always_ff @(posedge clk)
     if (state == SAMPLE)
       ack_payload <= {reg_err, reg_rdata};

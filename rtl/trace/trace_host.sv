@@ -129,7 +129,6 @@ module trace_host (
   assign start    = !in_flight && pending != COMMAND_NONE && !acknowledge_seen && !clock_lost;
   assign withdraw = in_flight && !acknowledge_seen && clock_lost;
 
-  // The crossing check knows the payload by its module
   trace_request request (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -247,6 +246,7 @@ module trace_host (
   end
 
   // RING READ
+  (* vpu_crossing = "trace ring" *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       ring_re      <= 1'b0;

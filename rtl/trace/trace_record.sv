@@ -16,6 +16,7 @@ module trace_record (
 
   localparam logic [1:0] CAUSE_CLOCK = 2'd3;
 
+  (* vpu_crossing = "trace payload" *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       held_start <= '0;

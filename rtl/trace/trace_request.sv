@@ -14,6 +14,7 @@ module trace_request (
   output logic [71:0] payload_value
 );
 
+  (* vpu_crossing = "trace payload" *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       payload_command <= '0;

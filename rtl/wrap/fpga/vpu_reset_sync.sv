@@ -9,7 +9,7 @@ module vpu_reset_sync (
 
   // Copies with the same input are kept apart, because each one can serve
   // flops in a different part of the device.
-  (* keep *)
+  (* keep, vpu_crossing = "reset synchronizer" *)
   always_ff @(posedge clk or negedge arst_n)
     if (!arst_n) stage <= '0;
     else         stage <= {stage[0], 1'b1};

@@ -1,7 +1,10 @@
 // Flop chain synchronizer.
 module vpu_sync #(
   parameter int WIDTH  = 1,
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  /* verilator lint_off UNUSEDPARAM */
+  parameter string CROSSING = "synchronizer"   // mark for the crossing check
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +14,7 @@ module vpu_sync #(
 
   (* async_reg = "true" *) logic [WIDTH-1:0] stage [STAGES];
 
+  (* vpu_crossing = CROSSING *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int i = 0; i < STAGES; i++) stage[i] <= '0;

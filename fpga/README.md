@@ -123,9 +123,27 @@ Each check fails when its input is missing or cannot be parsed.
 - `check_clocks.py` traces every flop, RAM, multiplier and I/O register clock pin of the synthesized netlist back through buffers. It fails unless the source is a PLL output or a top port on a PCLK or PLL input pin. It also finds every clock-gate enable register by its name (`*gate_en`) and fails when there is none or when a flop of the same clock takes one as its data, because such a registered copy would open the gated flops one clock after the silicon gate. A synchronizer of another clock that samples an enable as a level is a crossing, judged by `check_crossings.py`.
 - `report_gates.py` runs in `make fullsize` on each routed seed. It lists every gate enable register with its fanout and its worst routed path to a register of its own domain, and fails the seed when one misses its clock.
 - `check_constraints.py` needs a LOCATE and an IO_TYPE for every top port bit, the IO standard of its bank, each interface on its banks, the clock pins on their PCLK and PLL sites, no bank 8 configuration pin, and a FREQUENCY at its specified value for every clock.
-- `check_crossings.py` propagates arrival times from the SDF through the routed netlist and lists every register input reached from another clock domain or from an asynchronous pin. A crossing must end in a `vpu_reset_sync`, in a `vpu_sync` whose first stage feeds only a second stage, in the flop storage (`slots`) of a `vpu_dcfifo`, or in a `vpu_reg_slave` payload, and its pair of domains must allow that method in the architecture's crossing table. A `vpu_sync` inside a `vpu_dcfifo` carries a Gray pointer, and one inside a `vpu_fifo_clear` carries the clear handshake. Gray pointers, FIFO storage and register payloads are bounded by the smaller of the two clock periods, for the largest delay and for the skew within the bus. The delay is the source clock-to-out plus interconnect and any logic on the way.
+- `check_crossings.py` propagates arrival times from the SDF through the routed netlist and lists every register input reached from another clock domain or from an asynchronous pin. It knows the method of a crossing only by its mark, described below, and the pair of domains must allow that method in the architecture's crossing table. Gray buses, FIFO storage and payloads are bounded by the smaller of the two clock periods, for the largest delay and for the skew within the bus. The delay is the source clock-to-out plus interconnect and any logic on the way.
 
-Synthesis renames most registers, so the module of each instance is taken from `registers.json`, a listing of every register that the synthesis script writes straight after elaboration. Each file holds one module, so the source file of a register's always block names its module.
+### Crossing marks
+
+Every register of a crossing is made in an always block that carries the attribute `vpu_crossing`, with the kind as its value. Synthesis keeps an always block's attributes on every flop it makes from it, through `read_slang` and `synth_ecp5`, while the net names of many registers are lost (a trace unit's held record keeps none). An attribute on a declaration stays only on the net name, so it is not used. The flop storage of a `vpu_dcfifo` is a packed array, because a memory that synthesis maps to flops loses the attribute. The `vpu_sync` wrapper takes its mark from its `CROSSING` parameter, which is `synchronizer` unless set.
+
+| Mark | Sits on | Rule |
+|---|---|---|
+| `synchronizer` | first stage of a `vpu_sync` | one bit for each source domain and instance, first stage feeding only its own second stage, input taken straight from a register |
+| `FIFO clear` | `vpu_sync` of a `vpu_fifo_clear` | as a synchronizer |
+| `Gray pointer` | `vpu_sync` of a `vpu_dcfifo` pointer | as a synchronizer but any width, bounded |
+| `Gray code` | `vpu_sync` of a trace unit's state code and acknowledge | as a synchronizer but any width, bounded |
+| `reset synchronizer` | both stages of a `vpu_reset_sync` | |
+| `register payload` | request registers of a `vpu_reg_slave` (taking) and its acknowledge payload (launching) | bounded |
+| `trace payload` | trace request settings (launching) and trace record (taking) | bounded |
+| `FIFO storage` | `slots` of a flop `vpu_dcfifo` (launching) | bounded |
+| `FIFO RAM`, `trace ring` | registers that drive the read address of a dual-clock block RAM | every driver carries the same RAM mark |
+
+A register that takes a crossing is judged by its own mark. Without one, every register that launches the crossing must carry the same launching mark, and otherwise the crossing is unsynchronized. So a register added beside a payload is never trusted because of the module it sits in. Only a Gray mark allows several bits from one source domain into one synchronizer, because the check cannot tell a Gray bus from a bus of levels with unbounded skew between them. A reset synchronizer takes one asynchronous reset on both stages and is not counted in bits. The check also fails on a mark of an unknown kind, on a mark on a net that no register drives, and on a netlist without marks.
+
+Names only label the report. The instance of a register is taken from the net names that synthesis kept, matched against `registers.json`, a listing of every register that the synthesis script writes straight after elaboration. A synchronizer must keep its instance name, because its bits are counted by instance, and the check fails otherwise. A payload is listed under the source line of the always blocks that hold it, since one trace unit and one register slave sit in each domain.
 
 The hold slack in the run records comes from the same SDF arrival times, taken against the larger of the two figures that nextpnr writes in each register's SETUPHOLD entry. nextpnr writes zero clock insertion delay into the SDF, so clock skew is not part of that figure.
 
