@@ -18,11 +18,10 @@ module trace_host (
   output logic [71:0] payload_value,
   input  logic        acknowledge,
 
-  // levels and held record of the recorder, asynchronous
-  input  logic        running,
-  input  logic        triggered,
-  input  logic        stopped_level,
+  // state code, heartbeat and held record of the recorder, asynchronous
+  input  logic [2:0]  state_code,
   input  logic        heartbeat,
+  input  logic        triggered,
   input  logic [10:0] write_address,
   input  logic [11:0] sample_count,
   input  logic [10:0] trigger_index,
@@ -48,14 +47,33 @@ module trace_host (
   localparam int QUIET_LIMIT = 64;   // host clocks without a heartbeat edge
 
   // SYNCHRONIZERS
-  logic acknowledge_seen, running_seen, triggered_seen, stopped_seen, heartbeat_seen;
+  // The recorder changes one bit of the code and acknowledge on any clock,
+  // so the four bits cross together as a Gray code.
+  logic [2:0] code_seen;
+  logic       acknowledge_seen, heartbeat_seen;
 
-  vpu_sync #(.WIDTH(5)) u_level_sync (
+  vpu_sync #(.WIDTH(4), .CROSSING("Gray code")) u_code_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({acknowledge, running, triggered, stopped_level, heartbeat}),
-    .q     ({acknowledge_seen, running_seen, triggered_seen, stopped_seen, heartbeat_seen})
+    .d     ({state_code, acknowledge}),
+    .q     ({code_seen, acknowledge_seen})
   );
+
+  vpu_sync u_heartbeat_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (heartbeat),
+    .q     (heartbeat_seen)
+  );
+
+  // STATE DECODE
+  logic [1:0] level_seen;   // IDLE 00, ARMED 01, TRIGGERED 11, STOPPED 10
+  logic       running_seen, triggered_seen, stopped_seen;
+
+  assign level_seen     = code_seen[2] ? {code_seen[0], code_seen[1]} : code_seen[1:0];
+  assign running_seen   = level_seen[0];
+  assign triggered_seen = level_seen == 2'b11;
+  assign stopped_seen   = level_seen == 2'b10;
 
   // CLOCK PRESENCE
   logic       heartbeat_last;
@@ -173,24 +191,27 @@ module trace_host (
   logic [11:0] held_count;
   logic [10:0] held_index;
   logic [1:0]  held_cause;
+  logic        held_triggered;
   logic        take_stopped, take_clock;
 
   assign take_stopped = stopped_seen && !clock_record && !arm_shown;
   assign take_clock   = clock_timeout && running_seen && !stopped_seen && !clock_record;
 
   trace_record record (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .take_stopped  (take_stopped),
-    .take_clock    (take_clock),
-    .write_address (write_address),
-    .sample_count  (sample_count),
-    .trigger_index (trigger_index),
-    .stop_cause    (stop_cause),
-    .held_start    (held_start),
-    .held_count    (held_count),
-    .held_index    (held_index),
-    .held_cause    (held_cause)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .take_stopped   (take_stopped),
+    .take_clock     (take_clock),
+    .write_address  (write_address),
+    .sample_count   (sample_count),
+    .trigger_index  (trigger_index),
+    .stop_cause     (stop_cause),
+    .triggered      (triggered),
+    .held_start     (held_start),
+    .held_count     (held_count),
+    .held_index     (held_index),
+    .held_cause     (held_cause),
+    .held_triggered (held_triggered)
   );
 
   always_ff @(posedge clk or negedge rst_n)
@@ -199,31 +220,33 @@ module trace_host (
     else if (arm_done && !stopped_seen) clock_record <= 1'b0;
 
   // STATUS
+  // In STOPPED the triggered bit comes from the held record, which is taken
+  // on the same clock as the state.
   logic [1:0] state;
   logic       triggered_bit;
   logic [1:0] state_next;
 
   always_comb begin
-    if (arm_shown)                           state_next = STATE_ARMED;
-    else if (clock_record || stopped_seen)   state_next = STATE_STOPPED;
-    else if (running_seen && triggered_seen) state_next = STATE_TRIGGERED;
-    else if (running_seen)                   state_next = STATE_ARMED;
-    else                                     state_next = STATE_IDLE;
+    if (arm_shown)                         state_next = STATE_ARMED;
+    else if (clock_record || stopped_seen) state_next = STATE_STOPPED;
+    else if (triggered_seen)               state_next = STATE_TRIGGERED;
+    else if (running_seen)                 state_next = STATE_ARMED;
+    else                                   state_next = STATE_IDLE;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state         <= STATE_IDLE;
-      triggered_bit <= 1'b0;
-      stopped       <= 1'b0;
+      state   <= STATE_IDLE;
+      stopped <= 1'b0;
     end else begin
-      state         <= state_next;
-      triggered_bit <= triggered_seen && !arm_shown;
-      stopped       <= state_next == STATE_STOPPED;
+      state   <= state_next;
+      stopped <= state_next == STATE_STOPPED;
     end
 
+  assign triggered_bit = state == STATE_TRIGGERED || (stopped && held_triggered);
+
   // REGISTER READ
-  logic [31:0] status_word;
+  logic [31:0] status_word /*verilator public_flat_rd*/;
 
   assign status_word = stopped ? {held_count, 1'b0, held_index, 2'b00, held_cause, 1'b0, triggered_bit, state}
                                : {29'b0, triggered_bit, state};

@@ -14,11 +14,10 @@ module trace_recorder (
   input  logic [71:0] payload_value,
   output logic        acknowledge,
 
-  // levels and held record, read by the host
-  output logic        running,
-  output logic        triggered,
-  output logic        stopped,
+  // state code, heartbeat and held record, read by the host
+  output logic [2:0]  state_code,
   output logic        heartbeat,
+  output logic        triggered,
   output logic [10:0] write_address,       // S, the address after the last sample
   output logic [11:0] sample_count,        // n, up to 2048
   output logic [10:0] trigger_index,
@@ -34,6 +33,11 @@ module trace_recorder (
   localparam logic [1:0] CAUSE_COMPLETE = 2'd0;
   localparam logic [1:0] CAUSE_STOP     = 2'd1;
   localparam logic [1:0] CAUSE_RESET    = 2'd2;
+
+  localparam logic [1:0] LEVEL_IDLE      = 2'b00;
+  localparam logic [1:0] LEVEL_ARMED     = 2'b01;
+  localparam logic [1:0] LEVEL_TRIGGERED = 2'b11;
+  localparam logic [1:0] LEVEL_STOPPED   = 2'b10;
 
   localparam int GROUPS = 8;
   localparam int GROUP_BITS = 72 / GROUPS;
@@ -90,8 +94,12 @@ module trace_recorder (
   assign arm          = execute && payload_command == 2'b01 && domain_up;
   assign stop_request = execute && payload_command == 2'b10;
 
-  // The acknowledge follows the level change of the execute clock by one
-  // clock, so the host never decodes the old levels after seeing it.
+  // The acknowledge crosses in one Gray code with the state code, so it
+  // changes only on a clock where the code does not. It then follows the
+  // state change of the execute clock, and the host never decodes the old
+  // state after seeing it.
+  logic code_change;
+
   always_ff @(posedge clk or negedge por_rst_n)
     if (!por_rst_n) begin
       handshake   <= HS_IDLE;
@@ -100,12 +108,13 @@ module trace_recorder (
       case (handshake)
         HS_IDLE:
           if (request_seen) handshake <= HS_EXECUTED;
-        HS_EXECUTED: begin
-          acknowledge <= 1'b1;
-          handshake   <= HS_ACKED;
-        end
+        HS_EXECUTED:
+          if (!code_change) begin
+            acknowledge <= 1'b1;
+            handshake   <= HS_ACKED;
+          end
         HS_ACKED:
-          if (!request_seen) begin
+          if (!request_seen && !code_change) begin
             acknowledge <= 1'b0;
             handshake   <= HS_IDLE;
           end
@@ -159,6 +168,7 @@ module trace_recorder (
   assign ring_data    = probe_second;
 
   // STATE
+  logic        running, stopped;
   logic [10:0] pre_less_one;
   logic        pre_reached;  // at least PRE samples written since ARM
   logic [11:0] stop_index;   // trigger index at which the record is complete, PRE + 1
@@ -171,11 +181,36 @@ module trace_recorder (
                                  || (running && triggered && at_stop));
   assign stop_now    = running && (last_sample || stop_request || !domain_up);
 
+  // STATE CODE
+  // Bits 1:0 hold the level in Gray order, swapped while bit 2 is set. A move
+  // between ARMED and STOPPED would change both, so it flips bit 2 instead,
+  // and every move changes exactly one bit.
+  function automatic logic [2:0] code_step(input logic [2:0] code, input logic [1:0] level);
+    logic [1:0] shown;
+    shown = code[2] ? {code[0], code[1]} : code[1:0];
+    if ((shown ^ level) == 2'b11) return {!code[2], code[1:0]};
+    return {code[2], code[2] ? {level[0], level[1]} : level};
+  endfunction
+
+  logic [1:0] level_next;
+  logic [2:0] code_next;
+
+  always_comb begin
+    level_next = running ? (triggered ? LEVEL_TRIGGERED : LEVEL_ARMED) : stopped ? LEVEL_STOPPED : LEVEL_IDLE;
+    if (trigger_now) level_next = LEVEL_TRIGGERED;
+    if (stop_now)    level_next = LEVEL_STOPPED;
+    if (arm)         level_next = LEVEL_ARMED;
+  end
+
+  assign code_next   = code_step(state_code, level_next);
+  assign code_change = code_next != state_code;
+
   always_ff @(posedge clk or negedge por_rst_n)
     if (!por_rst_n) begin
       running       <= 1'b0;
       triggered     <= 1'b0;
       stopped       <= 1'b0;
+      state_code    <= '0;
       stop_cause    <= CAUSE_COMPLETE;
       write_gate_en <= 1'b0;
       fill          <= '0;
@@ -189,7 +224,8 @@ module trace_recorder (
       armed_mask    <= '0;
       armed_value   <= '0;
     end else begin
-      fill <= write_gate_en && !arm ? {fill[0], 1'b1} : 2'b00;
+      state_code <= code_next;
+      fill       <= write_gate_en && !arm ? {fill[0], 1'b1} : 2'b00;
 
       if (write && !sample_count[11])
         sample_count <= sample_count + 1'b1;
@@ -233,5 +269,25 @@ module trace_recorder (
         armed_value   <= payload_value;
       end
     end
+
+  // CHECKS
+  // Compared only from the second clock after a power-on reset, because the
+  // code starts at random values in simulation.
+`ifdef VPU_SIM
+  logic [3:0] crossing_last;
+  logic       crossing_valid = 1'b0;
+
+  always @(posedge clk or negedge por_rst_n)
+    if (!por_rst_n) begin
+      crossing_valid <= 1'b0;
+    end else begin
+      if (crossing_valid)
+        assert ($countones({state_code, acknowledge} ^ crossing_last) <= 1)
+          else $error("trace_recorder: code and acknowledge went from %b to %b", crossing_last,
+                      {state_code, acknowledge});
+      crossing_valid <= 1'b1;
+      crossing_last  <= {state_code, acknowledge};
+    end
+`endif
 
 endmodule

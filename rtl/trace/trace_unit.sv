@@ -29,7 +29,8 @@ module trace_unit (
   logic [1:0]  payload_command;
   logic [10:0] payload_pre;
   logic [71:0] payload_mask, payload_value;
-  logic        running, triggered, stopped_level, heartbeat;
+  logic [2:0]  state_code;
+  logic        heartbeat, triggered;
   logic [10:0] write_address, trigger_index;
   logic [11:0] sample_count;
   logic [1:0]  stop_cause;
@@ -51,10 +52,9 @@ module trace_unit (
     .payload_mask      (payload_mask),
     .payload_value     (payload_value),
     .acknowledge       (acknowledge),
-    .running           (running),
-    .triggered         (triggered),
-    .stopped           (stopped_level),
+    .state_code        (state_code),
     .heartbeat         (heartbeat),
+    .triggered         (triggered),
     .write_address     (write_address),
     .sample_count      (sample_count),
     .trigger_index     (trigger_index),
@@ -79,10 +79,9 @@ module trace_unit (
     .payload_mask      (payload_mask),
     .payload_value     (payload_value),
     .acknowledge       (acknowledge),
-    .running           (running),
-    .triggered         (triggered),
-    .stopped_level     (stopped_level),
+    .state_code        (state_code),
     .heartbeat         (heartbeat),
+    .triggered         (triggered),
     .write_address     (write_address),
     .sample_count      (sample_count),
     .trigger_index     (trigger_index),

@@ -36,7 +36,8 @@ build() {
     fi
   done
   # -O1 builds in three quarters of the time of the default and runs as fast
-  if ! verilator --binary --timing -j 3 -Wall -Wno-fatal --x-assign unique --x-initial unique -MAKEFLAGS OPT_FAST=-O1 \
+  if ! verilator --binary --timing -j 3 -Wall -Wno-fatal --x-assign unique --x-initial unique --assert -DVPU_SIM \
+       -MAKEFLAGS OPT_FAST=-O1 \
        --top-module tb_trace_unit -Mdir "$dir" -o tb_trace_unit \
        -y "$ROOT/rtl/wrap/$wrap" -y "$ROOT/rtl/cdc" -y "$(dirname "$UNIT_RTL")" \
        "$UNIT_RTL" "$TB" > "$dir.build.log" 2>&1; then
