@@ -97,8 +97,11 @@ def main():
     def block_of(cell):
         """File and line of the always block that made a register."""
         source = identity.cells.get(synthesized(cell), {}).get("attributes", {}).get("src", "")
-        location = re.match(r"[^|]*?:\d+", source)
-        return location.group(0) if location else cell
+        for part in source.split("|"):
+            location = re.match(r".*?:\d+", part)
+            if location and "/share/yosys/" not in part:
+                return location.group(0)
+        return "no source line"
 
     if not marked:
         errors.append("no register carries a crossing mark")
@@ -155,10 +158,10 @@ def main():
                 if not instance or MADE_UP_NAME.search(instance):
                     errors.append(f"{cell}: synthesis kept no instance name for a {kind} register")
                 name = instance
-            elif kind in TAKING_KINDS:
+            elif mark:
                 name = block_of(cell)
             elif kind in LAUNCHING_KINDS:
-                name = " ".join(sorted({block_of(name) for name in launchers}))
+                name = " ".join(sorted({block_of(launcher) for launcher in launchers}))
             else:
                 name = f"{instance}.{variable}" if instance else cell
             buses[(kind, source, target, name)].append((cell, pin, late, allowed, origins))

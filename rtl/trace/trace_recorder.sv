@@ -96,8 +96,8 @@ module trace_recorder (
 
   // The acknowledge crosses in one Gray code with the state code, so it
   // changes only on a clock where the code does not. It then follows the
-  // state change of the execute clock, and the host never decodes the old
-  // state after seeing it.
+  // code change that the executed command makes, and the host never decodes
+  // the old state after seeing it.
   logic code_change;
 
   always_ff @(posedge clk or negedge por_rst_n)
@@ -184,7 +184,8 @@ module trace_recorder (
   // STATE CODE
   // Bits 1:0 hold the level in Gray order, swapped while bit 2 is set. A move
   // between ARMED and STOPPED would change both, so it flips bit 2 instead,
-  // and every move changes exactly one bit.
+  // and every move changes exactly one bit. The code follows the state flags
+  // one clock later, which keeps the trigger compare off the acknowledge.
   function automatic logic [2:0] code_step(input logic [2:0] code, input logic [1:0] level);
     logic [1:0] shown;
     shown = code[2] ? {code[0], code[1]} : code[1:0];
@@ -192,17 +193,11 @@ module trace_recorder (
     return {code[2], code[2] ? {level[0], level[1]} : level};
   endfunction
 
-  logic [1:0] level_next;
+  logic [1:0] level;
   logic [2:0] code_next;
 
-  always_comb begin
-    level_next = running ? (triggered ? LEVEL_TRIGGERED : LEVEL_ARMED) : stopped ? LEVEL_STOPPED : LEVEL_IDLE;
-    if (trigger_now) level_next = LEVEL_TRIGGERED;
-    if (stop_now)    level_next = LEVEL_STOPPED;
-    if (arm)         level_next = LEVEL_ARMED;
-  end
-
-  assign code_next   = code_step(state_code, level_next);
+  assign level       = running ? (triggered ? LEVEL_TRIGGERED : LEVEL_ARMED) : stopped ? LEVEL_STOPPED : LEVEL_IDLE;
+  assign code_next   = code_step(state_code, level);
   assign code_change = code_next != state_code;
 
   always_ff @(posedge clk or negedge por_rst_n)
