@@ -4,7 +4,7 @@ Design review
 Each row is a fault shown in the plan by a concrete case, with its severity,
 the fix now in the specification, and the test or run that covers it. Rows R1
 to R14 come from the first review of the plan, rows S1 to S5 from a second
-one, rows L1 to L3 from a review of the landed tree, and rows G1 to G5 from
+one, rows L1 to L5 from a review of the landed tree, and rows G1 to G5 from
 the review of the deinterlacer and clock-gate change. A covering test
 marked "open" is not yet written or has not yet passed, and the README lists
 it among the known issues.
@@ -227,6 +227,34 @@ Landed tree
        3.9205 for the first complete frame. The README keeps the miss.
      - the arithmetic in the specification (Input loss and relock). No
        testbench case returns the clock at that point (open).
+   * - L4
+     - A trace unit stops while the host samples its status. Running,
+       triggered, stopped and the acknowledge cross in one synchronizer with
+       no bound on the skew between bits, so the host can take running low
+       before stopped high and read IDLE between TRIGGERED and STOPPED, or
+       take the acknowledge of an ARM before running and read the old state.
+     - medium
+     - The recorder keeps a three-bit Gray state code, and its acknowledge
+       changes only on a clock where the code does not. The four bits cross
+       in one synchronizer bounded like a Gray pointer, and the triggered
+       flag crosses with the held record.
+     - the one-bit assertion in the recorder, run by the trace unit suite and
+       the top-level testbench, the status monitor of the trace unit suite,
+       and the crossing check. A top-level case that samples the status on
+       every host clock across ARM, trigger and stop (open).
+   * - L5
+     - A register added to the trace request module, or to a module that
+       drives the read address of a dual-clock block RAM, is trusted by the
+       crossing check as payload, because the check knew payloads by module
+       name. A synchronizer of five unrelated levels passed as five
+       synchronizers.
+     - medium
+     - Every crossing register is made in an always block marked with its
+       kind, and the check judges a crossing by the marks alone. Only a Gray
+       mark allows several bits into one synchronizer.
+     - ``check_crossings`` seen failing on the five-bit trace synchronizer
+       and on an unmarked register added to ``trace_request``
+       (``runs/2026-12-21-trace-crossings``)
 
 Deinterlacer and clock gates
 ----------------------------

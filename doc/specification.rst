@@ -1727,11 +1727,17 @@ any, host        trace ring                                       dual-clock RAM
 ================ ================================================ =====================================
 
 Both sides of every dual-clock FIFO also exchange the clear handshake of
-`Dual-clock FIFO and its reset`_ through two-flop synchronizers. The
-routed-delay check also lists every block RAM whose ports sit in two
-domains. It accepts one only when its read address comes from a dual-clock
-FIFO or from the host side of a trace unit, and it bounds the held trace
-record like a handshake payload.
+`Dual-clock FIFO and its reset`_, each line through a two-flop synchronizer
+of its own. The routed-delay check also lists every block RAM whose ports sit
+in two domains. It accepts one only when its read address comes from a
+dual-clock FIFO or from the host side of a trace unit, and it bounds the held
+trace record like a handshake payload.
+
+The check knows each method by a mark on the registers of the crossing, not
+by the module they sit in (see Checks in the FPGA prototype notes). A
+synchronizer carries one bit from each source domain, and only a Gray pointer
+or Gray code may carry several, because the bits of any other bus may be
+taken on different clocks.
 
 Derived sizes and margins
 -------------------------

@@ -147,19 +147,22 @@ Weaknesses:
 - Yosys leaves the input and output registers of the MULT18X18D unused and
   builds the multiplier pipeline registers in the fabric. The specified
   depth is kept, and timing meets.
+- Crossings: the check knows a crossing only by the marks on its always
+  blocks. A flop that synthesis merges with an identical flop of another
+  block keeps the mark of one of them, which is not checked. The two lines of
+  a FIFO's clear handshake now pass through separate one-bit synchronizers,
+  as before without a bound on the skew between them, and no proof shows
+  that the clear protocol needs no order between the two.
 - I2C: fast mode at 74.25 MHz keeps SCL low 1.32 us, 20 ns above the 1.3 us
   minimum, and the SDA hold at the FPGA's reset divider is 3.44 us against a
   3.45 us maximum. Only the start of a quarter waits for SCL high, so a
   second master pulling SCL low within a quarter is not seen. The target
   models have zero rise times, and arbitration is tested on an address bit
   only.
-- Trace: the crossing check knows the trace payloads by their modules
-  (`trace_request`, `trace_record`) and a dual-clock block RAM by the module
-  that drives its read address, because synthesis renames most trace
-  registers. A register added to those modules would be trusted as payload.
-  A unit's acknowledge and levels share one synchronizer, and the skew
-  between those bits is not bounded by the check. Bits 52:50 and 29:28 of the
-  memory probe word give the lowest busy port, so a read burst whose data is
+- Trace: no top-level case yet samples the trace status on every host clock
+  across ARM, trigger and stop. That the state code and acknowledge change
+  one bit a clock is checked only by an assertion in the recorder, in
+  simulation. Bits 52:50 and 29:28 of the memory probe word give the lowest busy port, so a read burst whose data is
   still arriving hides a higher port's burst. The capture probe takes
   `vin_data` from the pins, one more fabric load on each video input. An ARM
   in the first clock after the probed domain's reset is not tested.
