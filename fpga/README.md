@@ -131,7 +131,7 @@ Every register of a crossing is made in an always block that carries the attribu
 
 | Mark | Sits on | Rule |
 |---|---|---|
-| `synchronizer` | first stage of a `vpu_sync` | one bit for each source domain and instance, first stage feeding only its own second stage, input taken straight from a register |
+| `synchronizer` | both stages of a `vpu_sync`, judged at the first | one bit for each source domain and instance, first stage feeding only its own second stage, input taken straight from a register |
 | `FIFO clear` | `vpu_sync` of a `vpu_fifo_clear` | as a synchronizer |
 | `Gray pointer` | `vpu_sync` of a `vpu_dcfifo` pointer | as a synchronizer but any width, bounded |
 | `Gray code` | `vpu_sync` of a trace unit's state code and acknowledge | as a synchronizer but any width, bounded |
@@ -141,7 +141,7 @@ Every register of a crossing is made in an always block that carries the attribu
 | `FIFO storage` | `slots` of a flop `vpu_dcfifo` (launching) | bounded |
 | `FIFO RAM`, `trace ring` | registers that drive the read address of a dual-clock block RAM | every driver carries the same RAM mark |
 
-A register that takes a crossing is judged by its own mark. Without one, every register that launches the crossing must carry the same launching mark, and otherwise the crossing is unsynchronized. So a register added beside a payload is never trusted because of the module it sits in. Only a Gray mark allows several bits from one source domain into one synchronizer, because the check cannot tell a Gray bus from a bus of levels with unbounded skew between them. A reset synchronizer takes one asynchronous reset on both stages and is not counted in bits. The check also fails on a mark of an unknown kind, on a mark on a net that no register drives, and on a netlist without marks.
+A register that takes a crossing is judged by its own mark. Without one, every register that launches the crossing must carry the same launching mark, and otherwise the crossing is unsynchronized. So a register added beside a payload is never trusted because of the module it sits in. Only a Gray mark allows several bits from one source domain into one synchronizer, because the check cannot tell a Gray bus from a bus of levels with unbounded skew between them. A reset synchronizer takes one asynchronous reset on both stages and is not counted in bits. The check also fails on a mark of an unknown kind, on a mark on a cell that is not a register, and on a netlist without marks. It was seen failing on the five-bit trace synchronizer of the old status and on an unmarked register added to `trace_request` (`runs/2026-12-21-trace-crossings`).
 
 Names only label the report. The instance of a register is taken from the net names that synthesis kept, matched against `registers.json`, a listing of every register that the synthesis script writes straight after elaboration. A synchronizer must keep its instance name, because its bits are counted by instance, and the check fails otherwise. A payload is listed under the source line of the always blocks that hold it, since one trace unit and one register slave sit in each domain.
 
