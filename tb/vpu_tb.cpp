@@ -2002,9 +2002,10 @@ struct I2c {
         return acked;
     }
 
-    // Bus figures against the divider and the I2C-bus limits, in ns
+    // Bus figures against the divider and the I2C-bus limits, in ns. The
+    // master reads SCL high 7 core clocks after it rises.
     void check_timing(int divider, bool fast) {
-        double t = b.clocks[CORE].period_ps * 1e-3, d = divider * t;
+        double t = b.clocks[CORE].period_ps * 1e-3, d = divider * t, seen = 7 * t;
         struct Expect {
             const char* name;
             double at_least, limit_low, limit_high;
@@ -2014,14 +2015,14 @@ struct I2c {
         const double hd_dat_max = fast ? 900 : 3450, hd_sta = fast ? 600 : 4000, su_sta = fast ? 600 : 4700;
         const double su_sto = fast ? 600 : 4000, buf = fast ? 1300 : 4700;
         const std::vector<Expect> expects = {
-            {"tLOW", 2 * d, low_limit, 1e300, true, false},
-            {"tHIGH", 2 * d + 2 * t, high_limit, 1e300, true, false},
-            {"tHD;STA", 2 * d, hd_sta, 1e300, true, true},
-            {"tSU;STA", 2 * d + 2 * t, su_sta, 1e300, true, true},
-            {"tSU;DAT", d, su_dat, 1e300, true, false},
+            {"tLOW", 4 * d, low_limit, 1e300, true, false},
+            {"tHIGH", 4 * d + seen, high_limit, 1e300, true, false},
+            {"tHD;STA", 4 * d, hd_sta, 1e300, true, true},
+            {"tSU;STA", 4 * d + seen, su_sta, 1e300, true, true},
+            {"tSU;DAT", 3 * d, su_dat, 1e300, true, false},
             {"tHD;DAT", d, 0, hd_dat_max, true, true},
-            {"tSU;STO", 2 * d + 2 * t, su_sto, 1e300, true, true},
-            {"tBUF", 5 * d, buf, 1e300, false, false},
+            {"tSU;STO", 4 * d + seen, su_sto, 1e300, true, true},
+            {"tBUF", 12 * d, buf, 1e300, false, false},
         };
         for (auto& e : expects) {
             auto it = b.i2c.figures.find(e.name);
@@ -2055,7 +2056,7 @@ static void scenario_i2c(Run& r) {
         const char* name;
         int divider;
         bool fast;
-    } speeds[2] = {{"i2c_write_read_standard", 135, false}, {"i2c_write_read_fast", 36, true}};
+    } speeds[2] = {{"i2c_write_read_standard", 90, false}, {"i2c_write_read_fast", 25, true}};
     for (auto& speed : speeds) {
         r.cases.begin(speed.name);
         b.write_ok(reg::I2C_DIVIDER, uint32_t(speed.divider));
@@ -2089,7 +2090,7 @@ static void scenario_i2c(Run& r) {
     // Core reset while the chip sends a 0, then a command in the first
     // cycle after the release recovers the bus
     r.cases.begin("i2c_core_reset_midtransfer");
-    b.write_ok(reg::I2C_DIVIDER, 36);
+    b.write_ok(reg::I2C_DIVIDER, 25);
     b.i2c.registers[0x40] = 0x00;
     i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1));
     i2c.command(I2c::WRITE | 0x40);

@@ -1,4 +1,4 @@
-// I2C master stepped in quarter bits, with open-drain pins.
+// I2C master stepped in eighths of a bit, with open-drain pins.
 module i2c_master (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,26 +22,56 @@ module i2c_master (
   output logic        probe_sda
 );
 
-  localparam logic [11:0] DIVIDER_RESET = 12'd186;
+  localparam logic [11:0] DIVIDER_RESET = 12'd113;
   localparam logic [11:0] DIVIDER_MIN   = 12'd4;
+  localparam logic [2:0]  FILTER_LAST   = 3'd4;
 
   // PIN SYNCHRONIZERS
-  logic scl_high;
-  logic sda_high;
+  logic scl_synced;
+  logic sda_synced;
 
   vpu_sync #(.WIDTH(2), .STAGES(2)) u_pin_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     ({scl_in, sda_in}),
-    .q     ({scl_high, sda_high})
+    .q     ({scl_synced, sda_synced})
   );
 
-  assign probe_scl = scl_high;
-  assign probe_sda = sda_high;
+  assign probe_scl = scl_synced;
+  assign probe_sda = sda_synced;
+
+  // SPIKE FILTERS
+  // A new level is taken after five equal samples in a row. A spike of 50 ns
+  // covers at most four samples at 74.25 MHz and three at 54 MHz, so it is
+  // never taken, as fast mode asks.
+  logic       scl_high;
+  logic       sda_high;
+  logic [2:0] scl_run;
+  logic [2:0] sda_run;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      scl_high <= 1'b0;
+      sda_high <= 1'b0;
+      scl_run  <= '0;
+      sda_run  <= '0;
+    end else begin
+      if (scl_synced == scl_high) scl_run <= '0;
+      else if (scl_run == FILTER_LAST) begin
+        scl_high <= scl_synced;
+        scl_run  <= '0;
+      end else scl_run <= scl_run + 3'd1;
+
+      if (sda_synced == sda_high) sda_run <= '0;
+      else if (sda_run == FILTER_LAST) begin
+        sda_high <= sda_synced;
+        sda_run  <= '0;
+      end else sda_run <= sda_run + 3'd1;
+    end
 
   // REGISTERS AND STATUS
   logic [11:0] divider;
-  logic [11:0] quarter_length;   // divider taken with the command
+  logic [11:0] step_length;      // divider taken with the command
   logic [7:0]  command_byte;
   logic        command_start;
   logic        command_write;
@@ -88,7 +118,7 @@ module i2c_master (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       divider          <= DIVIDER_RESET;
-      quarter_length   <= DIVIDER_RESET;
+      step_length      <= DIVIDER_RESET;
       command_byte     <= '0;
       command_start    <= 1'b0;
       command_write    <= 1'b0;
@@ -108,7 +138,7 @@ module i2c_master (
       if (reg_wr && reg_addr == 12'h400) divider <= reg_wdata[11:0];
 
       if (command_accepted) begin
-        quarter_length   <= divider < DIVIDER_MIN ? DIVIDER_MIN : divider;
+        step_length      <= divider < DIVIDER_MIN ? DIVIDER_MIN : divider;
         command_byte     <= reg_wdata[7:0];
         command_start    <= reg_wdata[8];
         command_write    <= reg_wdata[9];
@@ -171,6 +201,8 @@ module i2c_master (
   );
 
   // SEQUENCER
+  // Every stage releases SCL at step 4. A bit ends after step 7, a START or
+  // STOP after step 11.
   typedef enum logic [1:0] {
     STAGE_IDLE,
     STAGE_START,
@@ -179,15 +211,15 @@ module i2c_master (
   } stage_t;
 
   stage_t      stage;
-  logic [2:0]  quarter;
+  logic [3:0]  step;
   logic [3:0]  bit_index;        // 8 is the acknowledge bit
   logic        recovering;
   logic        waiting;          // SCL released and not yet read high
-  logic [19:0] count;            // quarter clocks, or clocks spent waiting
+  logic [19:0] count;            // step clocks, or clocks spent waiting
   logic        sampled_sda;
 
   stage_t      next_stage;
-  logic [2:0]  next_quarter;
+  logic [3:0]  next_step;
   logic [3:0]  next_bit_index;
   logic        next_recovering;
   logic        next_scl_oe;
@@ -196,19 +228,37 @@ module i2c_master (
   logic        enter;
 
   logic        counting;
-  logic [12:0] quarter_count;
-  logic        quarter_end;
+  logic [12:0] step_count;
+  logic        step_end;
   logic        scl_timeout;
+  logic        scl_pulled;
+  logic        synchronize;
+  logic        abandon;
+  logic        last_step;
+  logic        sample;
+  logic        sample_value;
 
-  assign counting      = !waiting || scl_high;
-  assign quarter_count = waiting ? 13'd0 : {1'b0, count[11:0]};
-  assign quarter_end   = stage != STAGE_IDLE && counting &&
-                         quarter_count + 13'd1 >= {1'b0, quarter_length};
-  assign scl_timeout   = stage != STAGE_IDLE && waiting && !scl_high && &count;
+  assign counting    = !waiting || scl_high;
+  assign step_count  = waiting ? 13'd0 : {1'b0, count[11:0]};
+  assign step_end    = stage != STAGE_IDLE && counting && step_count + 13'd1 >= {1'b0, step_length};
+  assign scl_timeout = stage != STAGE_IDLE && waiting && !scl_high && &count;
+
+  // Another master pulls SCL low while ours is released and read high. In a
+  // bit or after the START condition, ours follows at once (clock
+  // synchronization). Before the START condition or the STOP condition, the
+  // bus has gone to the other master.
+  assign scl_pulled  = stage != STAGE_IDLE && step[3:2] != 2'd0 && !waiting && !scl_high;
+  assign synchronize = scl_pulled && (stage == STAGE_BIT || (stage == STAGE_START && step[3]));
+  assign abandon     = scl_pulled && !synchronize && step[3:2] == 2'd1;
+  assign last_step   = synchronize || (step_end && step == (stage == STAGE_BIT ? 4'd7 : 4'd11));
+
+  // A bit samples SDA as step 6 begins, or when SCL is pulled before it
+  assign sample       = stage == STAGE_BIT && ((step_end && step == 4'd5) || (synchronize && step < 4'd6));
+  assign sample_value = sample ? sda_high : sampled_sda;
 
   always_comb begin
     next_stage       = stage;
-    next_quarter     = quarter;
+    next_step        = step;
     next_bit_index   = bit_index;
     next_recovering  = recovering;
     next_scl_oe      = scl_oe;
@@ -226,78 +276,101 @@ module i2c_master (
     event_hold      = 1'b0;
     event_release   = 1'b0;
 
-    // Step to the next quarter
+    // Step on
     if (stage == STAGE_IDLE) begin
       if (busy) begin
         enter          = 1'b1;
-        next_quarter   = 3'd0;
+        next_step      = 4'd0;
         next_bit_index = 4'd0;
-        if (command_start)                     next_stage = STAGE_START;
+        if (command_start)                       next_stage = STAGE_START;
         else if (command_write || command_read) next_stage = STAGE_BIT;
-        else                                   next_stage = STAGE_STOP;
+        else                                     next_stage = STAGE_STOP;
       end
-    end else if (scl_timeout) begin
-      event_bus_error = 1'b1;
+    end else if (scl_timeout || abandon) begin
+      event_bus_error = scl_timeout || recovering;
+      event_lost      = abandon && !recovering;
       event_release   = 1'b1;
       event_done      = 1'b1;
       next_stage      = STAGE_IDLE;
       next_scl_oe     = 1'b0;
       next_sda_oe     = 1'b0;
-    end else if (quarter_end) begin
-      enter        = 1'b1;
-      next_quarter = quarter + 3'd1;
+    end else if (last_step) begin
+      enter     = 1'b1;
+      next_step = 4'd0;
       case (stage)
-        STAGE_START:
-          if (quarter == 3'd5) begin
-            next_quarter   = 3'd0;
-            next_bit_index = 4'd0;
-            if (command_write || command_read) next_stage = STAGE_BIT;
-            else if (command_stop)             next_stage = STAGE_STOP;
+        STAGE_START: begin
+          next_bit_index = 4'd0;
+          if (command_write || command_read) next_stage = STAGE_BIT;
+          else if (command_stop)             next_stage = STAGE_STOP;
+          else begin
+            next_stage  = STAGE_IDLE;
+            next_scl_oe = 1'b1;
+            event_done  = 1'b1;
+          end
+        end
+        STAGE_BIT: begin
+          next_bit_index = bit_index + 4'd1;
+          if (recovering) begin
+            if (sample_value) next_stage = STAGE_STOP;
+          end else if (bit_index == 4'd8) begin
+            if (command_stop) next_stage = STAGE_STOP;
             else begin
-              next_stage  = STAGE_IDLE;
-              next_scl_oe = 1'b1;
-              event_done  = 1'b1;
-            end
-          end
-        STAGE_BIT:
-          if (quarter == 3'd3) begin
-            next_quarter   = 3'd0;
-            next_bit_index = bit_index + 4'd1;
-            if (recovering) begin
-              if (sampled_sda) next_stage = STAGE_STOP;
-            end else if (bit_index == 4'd8) begin
-              if (command_stop) next_stage = STAGE_STOP;
-              else begin
-                next_stage = STAGE_IDLE;
-                event_done = 1'b1;
-              end
-            end
-          end
-        STAGE_STOP:
-          if (quarter == 3'd5) begin
-            next_quarter = 3'd0;
-            if (recovering) begin
-              next_stage      = STAGE_START;
-              next_recovering = 1'b0;
-              event_recovered = 1'b1;
-            end else begin
               next_stage = STAGE_IDLE;
               event_done = 1'b1;
             end
           end
+        end
+        STAGE_STOP:
+          if (recovering) begin
+            next_stage      = STAGE_START;
+            next_recovering = 1'b0;
+            event_recovered = 1'b1;
+          end else begin
+            next_stage = STAGE_IDLE;
+            event_done = 1'b1;
+          end
         default: ;
       endcase
+    end else if (step_end) begin
+      enter     = 1'b1;
+      next_step = step + 4'd1;
     end
 
-    // Pin actions and samples at the start of the new quarter
+    // Bit sample
+    if (sample) begin
+      next_sampled_sda = sda_high;
+      if (recovering) begin
+        if (!sda_high && bit_index == 4'd8) begin
+          next_stage      = STAGE_IDLE;
+          event_bus_error = 1'b1;
+          event_done      = 1'b1;
+        end
+      end else if (bit_index == 4'd8) begin
+        if (command_write) begin
+          event_ack  = !sda_high;
+          event_nack = sda_high;
+        end
+      end else if (command_write) begin
+        if (!sda_oe && !sda_high) begin
+          next_stage    = STAGE_IDLE;
+          event_lost    = 1'b1;
+          event_release = 1'b1;
+          event_done    = 1'b1;
+        end
+      end else begin
+        event_read_bit = 1'b1;
+      end
+    end
+
+    // Pin actions and checks as a step begins
     if (enter && next_stage != STAGE_IDLE)
       case (next_stage)
         STAGE_START:
-          case (next_quarter)
-            3'd0: if (bus_held) next_scl_oe = 1'b1;
-            3'd1: next_sda_oe = 1'b0;
-            3'd2: next_scl_oe = 1'b0;
-            3'd4:
+          case (next_step)
+            4'd0: if (bus_held) next_scl_oe = 1'b1;
+            4'd1: next_sda_oe = 1'b0;
+            4'd4: next_scl_oe = 1'b0;
+            4'd8:
               if (bus_held || sda_high) begin
                 next_sda_oe = 1'b1;
                 event_hold  = 1'b1;
@@ -307,7 +380,7 @@ module i2c_master (
                 event_done      = 1'b1;
               end else begin
                 next_stage      = STAGE_BIT;
-                next_quarter    = 3'd0;
+                next_step       = 4'd0;
                 next_bit_index  = 4'd0;
                 next_recovering = 1'b1;
                 next_scl_oe     = 1'b1;
@@ -315,50 +388,26 @@ module i2c_master (
             default: ;
           endcase
         STAGE_BIT:
-          case (next_quarter)
-            3'd0: next_scl_oe = 1'b1;
-            3'd1:
-              if (recovering)                next_sda_oe = 1'b0;
-              else if (bit_index == 4'd8)    next_sda_oe = command_read && !command_nack;
-              else if (command_write)        next_sda_oe = !command_byte[3'd7 - bit_index[2:0]];
-              else                           next_sda_oe = 1'b0;
-            3'd2: next_scl_oe = 1'b0;
-            3'd3: begin
-              next_sampled_sda = sda_high;
-              if (recovering) begin
-                if (!sda_high && bit_index == 4'd8) begin
-                  next_stage      = STAGE_IDLE;
-                  event_bus_error = 1'b1;
-                  event_done      = 1'b1;
-                end
-              end else if (bit_index == 4'd8) begin
-                if (command_write) begin
-                  event_ack  = !sda_high;
-                  event_nack = sda_high;
-                end
-              end else if (command_write) begin
-                if (!sda_oe && !sda_high) begin
-                  next_stage    = STAGE_IDLE;
-                  event_lost    = 1'b1;
-                  event_release = 1'b1;
-                  event_done    = 1'b1;
-                end
-              end else begin
-                event_read_bit = 1'b1;
-              end
-            end
+          case (next_step)
+            4'd0: next_scl_oe = 1'b1;
+            4'd1:
+              if (recovering)             next_sda_oe = 1'b0;
+              else if (bit_index == 4'd8) next_sda_oe = command_read && !command_nack;
+              else if (command_write)     next_sda_oe = !command_byte[3'd7 - bit_index[2:0]];
+              else                        next_sda_oe = 1'b0;
+            4'd4: next_scl_oe = 1'b0;
             default: ;
           endcase
         STAGE_STOP:
-          case (next_quarter)
-            3'd0: next_scl_oe = 1'b1;
-            3'd1: next_sda_oe = 1'b1;
-            3'd2: next_scl_oe = 1'b0;
-            3'd4: begin
+          case (next_step)
+            4'd0: next_scl_oe = 1'b1;
+            4'd1: next_sda_oe = 1'b1;
+            4'd4: next_scl_oe = 1'b0;
+            4'd8: begin
               next_sda_oe   = 1'b0;
               event_release = 1'b1;
             end
-            3'd5:
+            4'd10:
               if (!sda_high) begin
                 next_stage      = STAGE_IDLE;
                 event_lost      = !recovering;
@@ -380,7 +429,7 @@ module i2c_master (
   always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n) begin
       stage       <= STAGE_IDLE;
-      quarter     <= '0;
+      step        <= '0;
       bit_index   <= '0;
       recovering  <= 1'b0;
       waiting     <= 1'b0;
@@ -390,7 +439,7 @@ module i2c_master (
       sda_oe      <= 1'b0;
     end else if (gated_en) begin
       stage       <= next_stage;
-      quarter     <= next_quarter;
+      step        <= next_step;
       bit_index   <= next_bit_index;
       recovering  <= next_recovering;
       sampled_sda <= next_sampled_sda;
@@ -398,7 +447,7 @@ module i2c_master (
       sda_oe      <= next_sda_oe;
 
       if (enter) begin
-        waiting <= !next_scl_oe;
+        waiting <= next_step == 4'd4;
         count   <= '0;
       end else if (waiting && scl_high) begin
         waiting <= 1'b0;

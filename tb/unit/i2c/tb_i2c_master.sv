@@ -21,15 +21,15 @@ module tb_i2c_master;
   // CLOCK
   real  clock_half = 9.259;
   real  clock_period = 18.518;
-  int   divider_standard = 135;
-  int   divider_fast = 36;
+  int   divider_standard = 90;
+  int   divider_fast = 25;
   logic clk = 1'b0;
 
   initial begin
     int half_ps;
     if (!$value$plusargs("core_half_ps=%d", half_ps)) half_ps = 9259;
-    if (!$value$plusargs("standard=%d", divider_standard)) divider_standard = 135;
-    if (!$value$plusargs("fast=%d", divider_fast)) divider_fast = 36;
+    if (!$value$plusargs("standard=%d", divider_standard)) divider_standard = 90;
+    if (!$value$plusargs("fast=%d", divider_fast)) divider_fast = 25;
     clock_half = half_ps / 1000.0;
     clock_period = 2.0 * clock_half;
     forever #(clock_half) clk = ~clk;
@@ -45,11 +45,16 @@ module tb_i2c_master;
   logic reg_read_hit;
   logic scl_oe, sda_oe, probe_scl, probe_sda;
   logic scl_low, sda_low;
-  logic other_sda_low = 1'b0;    // a second master on the bus
-  logic scl, sda;
+  logic other_scl_low = 1'b0;    // a second master on the bus
+  logic other_sda_low = 1'b0;
+  logic scl_spike = 1'b0;        // seen by the master alone
+  logic sda_spike = 1'b0;
+  logic scl, sda, master_scl, master_sda;
 
-  assign scl = !(scl_oe || scl_low);
+  assign scl = !(scl_oe || scl_low || other_scl_low);
   assign sda = !(sda_oe || sda_low || other_sda_low);
+  assign master_scl = scl && !scl_spike;
+  assign master_sda = sda && !sda_spike;
 
   i2c_master dut (
     .clk            (clk),
@@ -63,8 +68,8 @@ module tb_i2c_master;
     .reg_read_hit   (reg_read_hit),
     .scl_oe         (scl_oe),
     .sda_oe         (sda_oe),
-    .scl_in         (scl),
-    .sda_in         (sda),
+    .scl_in         (master_scl),
+    .sda_in         (master_sda),
     .probe_scl      (probe_scl),
     .probe_sda      (probe_sda)
   );
@@ -98,11 +103,12 @@ module tb_i2c_master;
   endfunction
 
   // Every case also fails on a bus timing error or an unexpected START or STOP
-  int timing_before, starts_before, stops_before;
+  int timing_before, figures_before, starts_before, stops_before;
 
   task automatic begin_case();
     why = "";
     timing_before = target.timing_errors;
+    figures_before = figure_errors;
     starts_before = target.starts;
     stops_before  = target.stops;
   endtask
@@ -110,6 +116,7 @@ module tb_i2c_master;
   task automatic finish_case(input string name, input int starts, input int stops);
     expect_that(target.timing_errors == timing_before,
                 $sformatf("%0d bus timing errors", target.timing_errors - timing_before));
+    expect_that(figure_errors == figures_before, $sformatf("%0d bus figures off", figure_errors - figures_before));
     if (starts >= 0) expect_that(target.starts - starts_before == starts,
                                  $sformatf("%0d STARTs on the bus, want %0d", target.starts - starts_before, starts));
     if (stops >= 0) expect_that(target.stops - stops_before == stops,
@@ -124,6 +131,87 @@ module tb_i2c_master;
   always @(scl) scl_edges++;
   always @(sda) sda_edges++;
   always @(negedge scl) scl_falls++;
+
+  // BUS FIGURES
+  // Each time in steps of the divider and core clocks, within one clock.
+  // The master reads SCL high 7 clocks after it rises, through the
+  // synchronizer and the spike filter.
+  localparam int SEEN_HIGH = 7;
+
+  real     step_ns = 0.0;        // zero turns the checks off
+  int      figure_errors = 0;
+  realtime scl_fell = -1.0, scl_rose = -1.0, sda_moved = -1.0, start_at = -1.0, stop_at = -1.0;
+  realtime scl_released = -1.0, sda_released = -1.0;
+  real     stop_tail_ns = 0.0;   // STOP steps after SDA rises, at the divider of the STOP
+  bit      start_in_high = 1'b0, condition_in_high = 1'b0, bus_busy = 1'b0;
+  int      rises_since_start = 0;
+
+  function automatic void figure(input string name, input real measured, input int steps, input int clocks);
+    real expected;
+    if (step_ns == 0.0) return;
+    expected = steps * step_ns + clocks * clock_period;
+    if (measured < expected - clock_period - 0.01 || measured > expected + clock_period + 0.01) begin
+      figure_errors++;
+      if (figure_errors - figures_before <= 6)
+        $display("  bus figure at %0.3f us: %s %0.1f ns, expected %0d steps and %0d clocks", $realtime / 1000.0,
+                 name, measured, steps, clocks);
+    end
+  endfunction
+
+  always @(negedge scl_oe) scl_released = $realtime;
+  always @(negedge sda_oe) sda_released = $realtime;
+
+  always @(posedge scl) begin
+    if (scl_fell >= 0.0 && $realtime - scl_released < 0.5) begin
+      figure("tLOW", $realtime - scl_fell, 4, 0);
+      if (sda_moved > scl_fell) figure("tSU;DAT", $realtime - sda_moved, 3, 0);
+    end
+    scl_rose = $realtime;
+    start_in_high = 1'b0;
+    condition_in_high = 1'b0;
+    rises_since_start++;
+  end
+
+  // The ninth bit can end a command, which leaves SCL high until the next one
+  always @(negedge scl) begin
+    if (start_in_high) figure("tHD;STA", $realtime - start_at, 4, 0);
+    else if (!condition_in_high && scl_rose >= 0.0 && rises_since_start % 9 != 0)
+      figure("tHIGH", $realtime - scl_rose, 4, SEEN_HIGH);
+    scl_fell = $realtime;
+  end
+
+  always @(sda_oe)
+    if (scl === 1'b0 && scl_fell >= 0.0) begin
+      figure("tHD;DAT", $realtime - scl_fell, 1, 0);
+      sda_moved = $realtime;
+    end
+
+  always @(sda)
+    if (scl === 1'b1) begin
+      condition_in_high = 1'b1;
+      if (sda === 1'b0) begin
+        if (bus_busy) figure("tSU;STA", $realtime - scl_rose, 4, SEEN_HIGH);
+        else if (stop_at >= 0.0 && step_ns > 0.0 && $realtime - stop_at < stop_tail_ns + 8 * step_ns - clock_period)
+        begin
+          figure_errors++;
+          $display("  bus figure at %0.3f us: tBUF %0.1f ns, at least 4 steps of the STOP and 8 of the START",
+                   $realtime / 1000.0, $realtime - stop_at);
+        end
+        stop_at = -1.0;
+        start_at = $realtime;
+        start_in_high = 1'b1;
+        bus_busy = 1'b1;
+        rises_since_start = 0;
+      end else if (bus_busy) begin
+        // A STOP that the master made
+        if ($realtime - sda_released < 0.5) begin
+          figure("tSU;STO", $realtime - scl_rose, 4, SEEN_HIGH);
+          stop_at = $realtime;
+          stop_tail_ns = 4 * step_ns;
+        end
+        bus_busy = 1'b0;
+      end
+    end
 
   // PROBES
   // Each probe is its pin through a two-flop synchronizer, with or without
@@ -146,8 +234,8 @@ module tb_i2c_master;
       if (probe_scl !== last_probe_scl) probe_changes++;
     end
     last_probe_scl = probe_scl;
-    scl_seen = {scl_seen[1:0], scl};
-    sda_seen = {sda_seen[1:0], sda};
+    scl_seen = {scl_seen[1:0], master_scl};
+    sda_seen = {sda_seen[1:0], master_sda};
   end
 
   // REGISTER ACCESS
@@ -214,8 +302,7 @@ module tb_i2c_master;
 
   task automatic set_divider(input int divider, input int mode);
     reg_write(DIVIDER, 32'(divider));
-    target.quarter_ns = divider * clock_period;
-    target.clock_ns = clock_period;
+    step_ns = divider * clock_period;
     target.set_mode(mode);
   endtask
 
@@ -225,12 +312,12 @@ module tb_i2c_master;
     count = int'(value);
   endtask
 
-  // No edge on either line for the given number of quarters
-  task automatic expect_quiet(input int quarters, input int divider, input string what);
+  // No edge on either line for the given number of steps
+  task automatic expect_quiet(input int steps, input int divider, input string what);
     int scl_before, sda_before;
     scl_before = scl_edges;
     sda_before = sda_edges;
-    repeat (quarters * divider) @(posedge clk);
+    repeat (steps * divider) @(posedge clk);
     expect_that(scl_edges == scl_before && sda_edges == sda_before,
                 $sformatf("%s: %0d SCL and %0d SDA edges", what, scl_edges - scl_before, sda_edges - sda_before));
   endtask
@@ -265,8 +352,7 @@ module tb_i2c_master;
     begin_case();
     if (set) set_divider(divider, mode);
     else begin
-      target.quarter_ns = divider * clock_period;
-      target.clock_ns = clock_period;
+      step_ns = divider * clock_period;
       target.set_mode(mode);
     end
     read_errors(errors_before);
@@ -356,7 +442,7 @@ module tb_i2c_master;
     expect_that(sda === 1'b0 && scl_oe === 1'b1, $sformatf("SDA %b scl_oe %b before the reset", sda, scl_oe));
 
     // The low phase cut by the reset is not a bit of the master
-    target.quarter_ns = 0.0;
+    step_ns = 0.0;
     target.set_mode(UNCHECKED);
     rst_n = 1'b0;
     #0.1;
@@ -389,7 +475,7 @@ module tb_i2c_master;
     repeat (3) @(negedge scl);
     #(divider_fast * clock_period / 2.0 + clock_half / 2.0);
     expect_that(scl_oe === 1'b1 && sda_oe === 1'b1, $sformatf("scl_oe %b sda_oe %b before the reset", scl_oe, sda_oe));
-    target.quarter_ns = 0.0;
+    step_ns = 0.0;
     target.set_mode(UNCHECKED);
     rst_n = 1'b0;
     #0.1;
@@ -400,6 +486,7 @@ module tb_i2c_master;
 
     // Both lines rose together, which a target may or may not take as a STOP
     target.busy_bus = 1'b0;
+    bus_busy = 1'b0;
     set_divider(divider_fast, FAST);
     run_command(START | WRITE | STOP | CHIP_WRITE, ACKED, "transfer after the reset");
     finish_case(name, 2, -1);
@@ -419,7 +506,7 @@ module tb_i2c_master;
       begin
         @(negedge scl);
         #1;
-        target.quarter_ns = 186 * clock_period;
+        step_ns = 113 * clock_period;
       end
     join_none
     release_with_command(START | WRITE | CHIP_WRITE);
@@ -431,7 +518,7 @@ module tb_i2c_master;
     expect_that(recovery_clocks == 5, $sformatf("%0d recovery clocks, target released SDA after 5",
                                                 recovery_clocks));
     read_register(DIVIDER, value);
-    expect_that(value == 32'hBA, $sformatf("I2C_DIVIDER %h after the reset", value));
+    expect_that(value == 32'h71, $sformatf("I2C_DIVIDER %h after the reset", value));
     run_command(WRITE | 8'h21, HELD | ACKED, "pointer after recovery");
     run_command(WRITE | STOP | 8'h5C, ACKED, "data after recovery");
     expect_that(target.registers[8'h21] == 8'h5C, "write after recovery lost");
@@ -448,7 +535,7 @@ module tb_i2c_master;
     reset_during_read(divider_fast);
     target.sda_stuck = 1'b1;
     target.forget();
-    target.quarter_ns = 0.0;
+    step_ns = 0.0;
     target.set_mode(UNCHECKED);
     @(negedge clk);
     rst_n = 1'b1;
@@ -457,7 +544,7 @@ module tb_i2c_master;
     expect_that(target.scl_rises - rises == 9, $sformatf("%0d recovery clocks, want 9", target.scl_rises - rises));
     expect_that(!scl_oe && !sda_oe, "lines not released after the bus error");
     falls = scl_falls;
-    repeat (40 * 186) @(posedge clk);
+    repeat (40 * 113) @(posedge clk);
     expect_that(scl_falls == falls, "SCL pulled after the bus error");
     read_register(ERRORS, value);
     expect_that(value == 1, $sformatf("I2C_ERRORS %0d", value));
@@ -476,7 +563,7 @@ module tb_i2c_master;
     reset_during_read(divider_fast);
     target.sda_stuck = 1'b1;
     target.forget();
-    target.quarter_ns = 0.0;
+    step_ns = 0.0;
     target.set_mode(UNCHECKED);
     @(negedge clk);
     rst_n = 1'b1;
@@ -512,7 +599,7 @@ module tb_i2c_master;
     int errors_before, errors_after, rises;
     begin_case();
     set_divider(divider_fast, FAST);
-    target.quarter_ns = 0.0;
+    step_ns = 0.0;
     read_errors(errors_before);
     rises = target.scl_rises;
     fork
@@ -536,9 +623,124 @@ module tb_i2c_master;
     expect_that(target.scl_rises - rises == 2, $sformatf("%0d SCL pulses, want 2", target.scl_rises - rises));
     read_errors(errors_after);
     expect_that(errors_after == errors_before + 1, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
-    target.quarter_ns = divider_fast * clock_period;
+    step_ns = divider_fast * clock_period;
     run_command(START | WRITE | STOP | CHIP_WRITE, ACKED, "transfer after the lost arbitration");
     finish_case(name, 2, 2);
+  endtask
+
+  // SECOND MASTER ON SCL
+  // The other master pulls SCL low for 1.4 us, after_rise_ns after SCL
+  // rises. Ours must pull SCL within the filter delay and then keep it low
+  // for its own four steps.
+  realtime scl_oe_set = -1.0;
+  always @(posedge scl_oe) scl_oe_set = $realtime;
+
+  task automatic pull_scl(input real after_rise_ns, input int divider, input string what);
+    realtime pulled;
+    real follow, own_low;
+    #(after_rise_ns);
+    other_scl_low = 1'b1;
+    pulled = $realtime;
+    #1400;
+    other_scl_low = 1'b0;
+    @(posedge scl);
+    follow = (scl_oe_set - pulled) / clock_period;
+    own_low = ($realtime - scl_oe_set) / clock_period;
+    expect_that(follow > 6.5 && follow < 8.5, $sformatf("%s: SCL pulled %0.1f clocks after the other master", what,
+                                                        follow));
+    expect_that(own_low > 4 * divider - 0.5 && own_low < 4 * divider + 0.5,
+                $sformatf("%s: SCL held %0.1f clocks, want %0d", what, own_low, 4 * divider));
+  endtask
+
+  // Bits cut before and after their sample, in the address, the pointer and
+  // a byte read, and the hold of the repeated START
+  task automatic case_clock_sync(input string name);
+    logic [7:0] data [$], got [$];
+    begin_case();
+    set_divider(divider_fast, FAST);
+    step_ns = 0.0;
+    fork
+      begin
+        int rises;
+        rises = target.scl_rises;
+        wait (target.scl_rises == rises + 4);
+        pull_scl(700.0, divider_fast, "address bit 3 before the sample");
+        wait (target.scl_rises == rises + 13);
+        pull_scl(1500.0, divider_fast, "pointer bit 3 after the sample");
+        wait (target.scl_rises == rises + 57);
+        pull_scl(700.0, divider_fast, "read bit 2 before the sample");
+      end
+      begin
+        wait (target.starts == starts_before + 3);
+        pull_scl(700.0, divider_fast, "repeated START");
+      end
+    join_none
+    data = {8'hC3};
+    write_registers(8'h50, data);
+    read_registers(8'h50, 1, got);
+    expect_that(target.registers[8'h50] == 8'hC3 && got[0] == 8'hC3,
+                $sformatf("register holds %h, read %h, want c3", target.registers[8'h50], got[0]));
+    finish_case(name, 3, 2);
+  endtask
+
+  // SCL pulled by the other master before our START condition, or before
+  // our STOP condition, loses the bus without either condition
+  task automatic case_scl_taken(input string name, input bit at_stop);
+    logic [31:0] s;
+    int errors_before, errors_after, rises;
+    begin_case();
+    set_divider(divider_fast, FAST);
+    step_ns = 0.0;
+    read_errors(errors_before);
+    run_command(START | WRITE | CHIP_WRITE, HELD | ACKED, "address");
+    rises = target.scl_rises;
+    reg_write(COMMAND, at_stop ? STOP : START | WRITE | CHIP_READ);
+    wait (target.scl_rises == rises + 1);
+    #700;
+    other_scl_low = 1'b1;
+    #1400;
+    other_scl_low = 1'b0;
+    wait_idle(s);
+    expect_that(s == 32'(ARBITRATION), $sformatf("status %b", s[6:0]));
+    expect_that(!scl_oe && !sda_oe, "lines not released");
+    #2000;
+    read_errors(errors_after);
+    expect_that(errors_after == errors_before + 1, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
+    run_command(START | WRITE | STOP | CHIP_WRITE, ACKED, "transfer after the lost bus");
+    finish_case(name, 2, 1);
+  endtask
+
+  // Spikes of 52.5 ns pull each line low every 250 ns at the master's
+  // inputs alone, once that line has been high for 150 ns
+  bit      spiking = 1'b0;
+  realtime scl_high_since = 0.0, sda_high_since = 0.0;
+
+  always @(posedge scl) scl_high_since = $realtime;
+  always @(posedge sda) sda_high_since = $realtime;
+
+  always @(posedge spiking)
+    while (spiking) begin
+      #197.5;
+      scl_spike = scl && $realtime - scl_high_since > 150.0;
+      sda_spike = sda && $realtime - sda_high_since > 150.0;
+      #52.5;
+      scl_spike = 1'b0;
+      sda_spike = 1'b0;
+    end
+
+  task automatic case_spikes(input string name);
+    logic [7:0] data [$], got [$];
+    begin_case();
+    set_divider(divider_fast, FAST);
+    spiking = 1'b1;
+    data = {8'hFF, 8'h81};
+    write_registers(8'h60, data);
+    read_registers(8'h60, 2, got);
+    spiking = 1'b0;
+    for (int i = 0; i < 2; i++)
+      expect_that(got[i] == data[i] && target.registers[8'h60 + i] == data[i],
+                  $sformatf("byte %0d wrote %h, holds %h, read %h", i, data[i], target.registers[8'h60 + i], got[i]));
+    finish_case(name, 3, 2);
   endtask
 
   task automatic case_reject_busy(input string name);
@@ -577,7 +779,7 @@ module tb_i2c_master;
       reg_write(COMMAND, 32'(commands[i]));
       read_status(s);
       expect_that(s == 32'(REJECTED), $sformatf("command %h: status %b", commands[i], s[6:0]));
-      expect_quiet(8, divider_fast, $sformatf("command %h", commands[i]));
+      expect_quiet(16, divider_fast, $sformatf("command %h", commands[i]));
     end
     read_errors(errors_after);
     expect_that(errors_after == errors_before + commands.size(),
@@ -588,7 +790,7 @@ module tb_i2c_master;
     reg_write(COMMAND, WRITE | READ | 8'h01);
     read_status(s);
     expect_that(s == 32'(HELD | ACKED | REJECTED), $sformatf("WRITE and READ with the bus held: status %b", s[6:0]));
-    expect_quiet(8, divider_fast, "WRITE and READ with the bus held");
+    expect_quiet(16, divider_fast, "WRITE and READ with the bus held");
     run_command(STOP, 7'h0, "STOP");
     read_errors(errors_after);
     expect_that(errors_after == errors_before + commands.size() + 1,
@@ -604,7 +806,7 @@ module tb_i2c_master;
     reg_write(COMMAND, NACK | 8'hFF);
     read_status(s);
     expect_that(!s[0] && !s[5], $sformatf("status %b", s[6:0]));
-    expect_quiet(8, divider_fast, "command without START, WRITE, READ or STOP");
+    expect_quiet(16, divider_fast, "command without START, WRITE, READ or STOP");
     read_errors(errors_after);
     expect_that(errors_after == errors_before, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
     finish_case(name, 0, 0);
@@ -616,7 +818,7 @@ module tb_i2c_master;
     realtime released;
     begin_case();
     set_divider(4, UNCHECKED);
-    target.quarter_ns = 0.0;
+    step_ns = 0.0;
     target.hold_ns = 20.0;
     target.scl_stuck_fall = 3;
     read_errors(errors_before);
@@ -642,6 +844,7 @@ module tb_i2c_master;
 
     // No STOP was sent, but after a bus error the master no longer holds the bus
     target.busy_bus = 1'b0;
+    bus_busy = 1'b0;
     set_divider(divider_fast, FAST);
     run_command(START | WRITE | STOP | CHIP_WRITE, ACKED, "transfer after the bus error");
     finish_case(name, 2, 1);
@@ -660,7 +863,7 @@ module tb_i2c_master;
     expect_that(s == 32'(HELD | ACKED), $sformatf("status %b", s[6:0]));
     read_register(DIVIDER, value);
     expect_that(value == 32'(divider_fast), $sformatf("I2C_DIVIDER reads %0d", value));
-    target.quarter_ns = divider_fast * clock_period;
+    step_ns = divider_fast * clock_period;
     target.set_mode(FAST);
     run_command(WRITE | 8'h40, HELD | ACKED, "pointer at the new divider");
     run_command(WRITE | STOP | 8'h77, ACKED, "data at the new divider");
@@ -696,7 +899,7 @@ module tb_i2c_master;
     logic        hit;
     bit          ok;
     int          addresses [$] = '{'h400, 'h401, 'h402, 'h403, 'h404, 'h3FF, 'h405, 'h000, 'hFFF};
-    logic [31:0] want [$] = '{32'hBA, 0, 0, 0, 0, 0, 0, 0, 0};
+    logic [31:0] want [$] = '{32'h71, 0, 0, 0, 0, 0, 0, 0, 0};
 
     for (int i = 0; i < 256; i++) target.registers[i] = 8'(i) ^ 8'hA5;
 
@@ -725,9 +928,9 @@ module tb_i2c_master;
     reg_addr  = STATUS;
     reg_read(DIVIDER, value, hit);
     check("first_clock_write", value == 32'(divider_standard), $sformatf("I2C_DIVIDER reads %h", value));
-    reg_write(DIVIDER, 32'hBA);
+    reg_write(DIVIDER, 32'h71);
 
-    case_write_read("default_divider", 186, STANDARD, 0);
+    case_write_read("default_divider", 113, STANDARD, 0);
     case_write_read("standard_mode", divider_standard, STANDARD, 1);
     case_write_read("fast_mode", divider_fast, FAST, 1);
     case_register_fields("register_fields");
@@ -741,6 +944,10 @@ module tb_i2c_master;
     case_reject_rules("reject_rules");
     case_no_action("command_without_action");
     case_arbitration("arbitration_lost");
+    case_clock_sync("clock_synchronization");
+    case_scl_taken("scl_taken_before_start", 0);
+    case_scl_taken("scl_taken_before_stop", 1);
+    case_spikes("spikes_filtered");
     case_divider_at_accept("divider_taken_at_accept");
     case_reset_releases_lines("core_reset_releases_lines");
     case_reset_recovery("core_reset_recovery");
@@ -750,7 +957,7 @@ module tb_i2c_master;
 
     check("probes_follow_pins", probe_mismatches == 0 && probe_changes > 100,
           $sformatf("%0d mismatches, %0d changes", probe_mismatches, probe_changes));
-    $display("%0d bus timing errors in all", target.timing_errors);
+    $display("%0d bus timing errors and %0d bus figures off in all", target.timing_errors, figure_errors);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
