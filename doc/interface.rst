@@ -309,7 +309,7 @@ I2C master, domain 3
 ======= ============= ==== ===== ================================================
 Address Name          Type Reset Meaning
 ======= ============= ==== ===== ================================================
-0x400   I2C_DIVIDER   RW   BA    bits 11:0, core clocks a quarter bit
+0x400   I2C_DIVIDER   RW   71    bits 11:0, core clocks an eighth of a bit
 0x401   I2C_COMMAND   WO   --    bits 7:0 byte to write, bit 8 START, 9 WRITE,
                                  10 READ, 11 NACK after the READ, 12 STOP
 0x402   I2C_STATUS    RO   0     bit 0 busy, 1 bus held, 2 ACK received,
@@ -323,6 +323,9 @@ Address Name          Type Reset Meaning
 Bits 2 to 4 and 6 of I2C_STATUS describe the last accepted command and clear
 when the next one is accepted. Bit 5 is set by a rejected command and cleared
 when a command is accepted. I2C_DIVIDER is taken when a command is accepted.
+The host sets it for the core clock and mode, 90 or 124 for standard mode
+and 25 or 34 for fast mode at 54 or 74.25 MHz. Its reset value of 0x71 (113)
+meets standard mode at either clock.
 
 Output, domain 4
 ~~~~~~~~~~~~~~~~
@@ -402,4 +405,10 @@ I2C_COMMAND written while busy         Rejected. The running command goes on,
                                        counts one.
 Core reset during an I2C transfer      Both lines are released at once. The next
                                        START recovers the bus if SDA is held low.
+SCL pulled by another master during    In a bit or after the START condition,
+an SCL high phase of the I2C master    the master pulls SCL in the next clock
+                                       and counts its low phase from there.
+                                       Before its START or STOP condition it
+                                       releases both lines and reports
+                                       arbitration lost.
 ====================================== ===========================================

@@ -1489,66 +1489,142 @@ two-flop synchronizers. The host gives it one command at a time through
 ``I2C_COMMAND``. A command holds any of a START, one byte (WRITE or READ) and
 a STOP, executed in that order.
 
-The master steps in quarters of a bit, each ``I2C_DIVIDER`` core clocks long.
-A quarter in which SCL is released starts counting only once SCL reads high
-through its synchronizer, so a target can stretch the clock. Each high phase
-is therefore two core clocks longer than its two quarters.
+The master steps in eighths of a bit, each of D core clocks of period T,
+where D is ``I2C_DIVIDER``. Both pins pass a two-flop synchronizer and then a
+spike filter, which takes a new level only after five equal samples in a row.
+A spike shorter than 4T is never seen (53.9 ns at 74.25 MHz and 74.1 ns at
+54 MHz, against the 50 ns that fast mode must suppress). The master
+therefore reads a pin 7 clocks after it changes. The probes show the
+synchronizer outputs.
 
 ========= =============================== ====================================
 Sequence  SCL                             SDA
 ========= =============================== ====================================
-bit       low in Q0 and Q1                set at the start of Q1
-          released in Q2 and Q3           sampled at the start of Q3
-START     low in Q0 and Q1 if bus held    released at the start of Q1
-          released in Q2 to Q5            pulled low at the start of Q4
-          pulled low after Q5
-STOP      low in Q0 and Q1                pulled low at the start of Q1
-          released in Q2 to Q5            released at the start of Q4
-                                          checked at the start of Q5
+bit       pulled low at step 0            set at step 1
+          released at step 4              sampled at step 6
+START     pulled low at step 0 if the     released at step 1
+          bus is held
+          released at step 4              pulled low at step 8
+          pulled low after step 11
+STOP      pulled low at step 0            pulled low at step 1
+          released at step 4              released at step 8
+                                          checked at step 10
 ========= =============================== ====================================
 
-A repeated START releases SDA one quarter after SCL falls, because SDA can be
-low from an ACK that the master sent. A command that ends with its START
-leaves SCL low. One that ends with a byte leaves SCL released and SDA as the
-ninth bit left it.
+A bit ends after step 7, and a START or STOP after step 11. Step 4 starts
+counting only once SCL reads high, so a target can stretch the clock, and
+every high phase is 7 clocks longer than its four steps. A repeated START
+releases SDA one step after SCL falls, because SDA can be low from an ACK
+that the master sent. A command that ends with its START leaves SCL low. One
+that ends with a byte leaves SCL released and SDA as the ninth bit left it.
+
+Once SCL has read high at step 4, SCL read low later in the same high phase
+means that another master has pulled it:
+
+- In a bit, the master pulls SCL in the next clock and starts the low phase
+  of the following bit there, which is the clock synchronization of the
+  I2C-bus specification. If step 6 has not yet come, SDA is sampled in the
+  same clock. Both pins pass equal delays, so the sample shows SDA as it was
+  when SCL fell, and the 300 ns internal hold that the specification asks of
+  every device keeps it valid.
+- After the START condition (steps 8 to 11), the master does the same and
+  goes on with the command.
+- Before the START condition or the STOP condition (steps 4 to 7), the bus
+  has gone to the other master. Ours releases both lines, drops the rest of
+  the command, reports arbitration lost and no longer holds the bus.
+- After the STOP condition SCL is not watched. The check at step 10 reports
+  arbitration lost if another master has pulled SDA low by then.
+
+Bus times
+~~~~~~~~~
+
+We count each bus time the way a board sees it. A line that a device pulls
+passes 0.7 VDD at once and 0.3 VDD within the fall time tf. A released line
+passes 0.3 VDD at once and 0.7 VDD within the rise time tr. Each time is
+taken between the thresholds that the I2C-bus specification and user manual
+draw for it, with the maximum tr of each mode (1000 ns in standard mode,
+300 ns in fast mode) and the maximum tf of 300 ns (characteristics of the SDA
+and SCL bus lines). The master may read SCL high as early as 0.3 VDD. With a
+step of D clocks of period T, the worst cases are:
+
+=========== ======================= =========================================
+Figure      Worst case              Set by
+=========== ======================= =========================================
+fSCL        1 / ((8D + 7)T)         edges at once
+tLOW        4DT - tf                SCL low for steps 0 to 3
+tHIGH       (4D + 7)T - tr          SCL high for steps 4 to 7
+tSU;DAT     3DT - tr                SDA set at step 1, SCL released at step 4
+tVD;DAT     DT + tr                 SDA set one step after SCL falls
+tHD;STA     4DT - tf                START steps 8 to 11
+tSU;STA     (4D + 7)T - tr          START steps 4 to 7
+tSU;STO     (4D + 7)T - tr          STOP steps 4 to 7
+tBUF        12DT - tr               STOP steps 8 to 11, START steps 0 to 7
+=========== ======================= =========================================
+
+We hold every time at least 5 % inside its limit: fSCL at most 95 or 380 kHz,
+a maximum time at most 95 % of its limit, a minimum time at least 105 %. The
+limits that bind are tVD;DAT from above and tLOW and tSU;STA from below.
+Standard mode then allows a divider of 79 to 122 at 54 MHz and of 109 to 169
+at 74.25 MHz. Fast mode allows 23 to 29 and 31 to 41. Within each range we
+take the divider whose smallest margin is largest. The data hold is one step
+and the low phase four, because with equal quarters of a bit tLOW and
+tVD;DAT cannot both keep 5 % in fast mode (tLOW needs a quarter of at least
+832 ns, tVD;DAT one of at most 555 ns).
 
 The divider is a register, because the core clock is 54 MHz on the FPGA and
-74.25 MHz in silicon. Standard mode takes 135 at 54 MHz and 186 at 74.25 MHz,
-and fast mode takes 36 and 49. A divider below 4 counts as 4, so that the
-check at a STOP sees the synchronized level of SDA.
+74.25 MHz in silicon. The host sets it for its core clock and mode:
 
-With a quarter of D clocks of period T, a bit lasts (4D + 2)T. SCL is low for
-2DT and high for (2D + 2)T. The master changes SDA DT after SCL falls and DT
-before it releases SCL. A START holds SDA low for 2DT before SCL falls, and
-SCL is high for (2D + 2)T before a repeated START or a STOP. The bus is free
-for at least 5DT between a STOP and the next START (Q5 of the STOP and Q0 to
-Q3 of the START). The table gives these figures at the flops, with ideal pins,
-against the limits of the I2C-bus specification and user manual (electrical
-specifications, characteristics of the SDA and SCL bus lines).
+============= ========= ========== =========
+Mode          54 MHz    74.25 MHz  Reset
+============= ========= ========== =========
+Standard mode 90        124        113
+Fast mode     25        34
+============= ========= ========== =========
 
-=========== ========== ======= ========= ========== ======= =========
-Figure      Standard   135 at  186 at    Fast mode  36 at   49 at
-            mode limit 54 MHz  74.25 MHz limit      54 MHz  74.25 MHz
-=========== ========== ======= ========= ========== ======= =========
-fSCL (kHz)  <= 100     99.6    99.5      <= 400     369.9   375.0
-tLOW        >= 4.7     5.00    5.01      >= 1.3     1.333   1.320
-tHIGH       >= 4.0     5.04    5.04      >= 0.6     1.370   1.347
-tSU;DAT     >= 0.25    2.50    2.51      >= 0.1     0.667   0.660
-tHD;DAT     0 to 3.45  2.50    2.51      0 to 0.9   0.667   0.660
-tHD;STA     >= 4.0     5.00    5.01      >= 0.6     1.333   1.320
-tSU;STA     >= 4.7     5.04    5.04      >= 0.6     1.370   1.347
-tSU;STO     >= 4.0     5.04    5.04      >= 0.6     1.370   1.347
-tBUF        >= 4.7     12.50   12.53     >= 1.3     3.333   3.300
-=========== ========== ======= ========= ========== ======= =========
+The reset value of 113 lies in both standard-mode ranges, so a host that
+never writes the divider still meets standard mode on either core clock. A
+divider below 4 counts as 4, so that the check at step 10 of a STOP sees the
+filtered level of SDA. That check needs SDA to read high within two steps of
+its release, which allows a rise of up to 2DT - 7T (at least 1.95 us in
+standard mode and 0.50 us in fast mode at the dividers above).
 
-Times are in microseconds, and every figure meets its limit. The tightest is
-tLOW in fast mode at 74.25 MHz, 20 ns above 1.3 us, which the fall and rise
-of the SCL pin can move by a similar amount. Fast mode runs below 400 kHz
-because SCL is low for half of each bit and must stay low for 1.3 us. The
-reset value of 186 stays within standard mode on both clocks (72.4 kHz on the
-FPGA), where SDA changes 3.44 us after SCL falls, just inside the 3.45 us
-maximum of tHD;DAT. A slow SCL edge lengthens its bit, since the high
-quarters count from the edge.
+The times in microseconds, with the margin to each limit:
+
+=========== ======== ============ ============ ============ ============
+Standard    Limit    90 at 54 MHz 124 at 74.25 113 at 54    113 at 74.25
+mode                              MHz          MHz          MHz
+=========== ======== ============ ============ ============ ============
+fSCL (kHz)  <= 100   74.3 (25 %)  74.3 (25 %)  59.3 (40 %)  81.5 (18 %)
+tLOW        >= 4.7   6.37 (35 %)  6.38 (35 %)  8.07 (71 %)  5.79 (23 %)
+tHIGH       >= 4.0   5.80 (44 %)  5.77 (44 %)  7.50 (87 %)  5.18 (29 %)
+tSU;DAT     >= 0.25  4.00         4.01         5.28         3.57
+tVD;DAT     <= 3.45  2.67 (22 %)  2.67 (22 %)  3.09 (10 %)  2.52 (26 %)
+tHD;STA     >= 4.0   6.37 (59 %)  6.38 (59 %)  8.07         5.79 (44 %)
+tSU;STA     >= 4.7   5.80 (23 %)  5.77 (22 %)  7.50 (59 %)  5.18 (10 %)
+tSU;STO     >= 4.0   5.80 (44 %)  5.77 (44 %)  7.50 (87 %)  5.18 (29 %)
+tBUF        >= 4.7   19.00        19.04        24.11        17.26
+=========== ======== ============ ============ ============ ============
+
+=========== ======== ============ ============
+Fast mode   Limit    25 at 54 MHz 34 at 74.25
+                                  MHz
+=========== ======== ============ ============
+fSCL (kHz)  <= 400   260.9 (34 %) 266.1 (33 %)
+tLOW        >= 1.3   1.55 (19 %)  1.53 (17 %)
+tHIGH       >= 0.6   1.68         1.63
+tSU;DAT     >= 0.1   1.09         1.07
+tVD;DAT     <= 0.9   0.76 (15 %)  0.76 (15 %)
+tHD;STA     >= 0.6   1.55         1.53
+tSU;STA     >= 0.6   1.68         1.63
+tSU;STO     >= 0.6   1.68         1.63
+tBUF        >= 1.3   5.26         5.19
+=========== ======== ============ ============
+
+Margins above 100 % are left out. The data hold after SCL passes 0.7 VDD is
+one step, at least 458 ns, above the 300 ns that the specification asks of a
+device. Fast mode runs near 265 kHz rather than 400 kHz, because SCL is low
+for half of each bit and its first step must stay below 555 ns. A slow SCL
+rise lengthens its bit, since the high phase counts from the read level.
 
 Commands:
 
@@ -1585,7 +1661,7 @@ and the master then does not hold the bus. A target that was sending a 0 or an
 ACK keeps SDA low. When a START finds SDA low on a bus that the master does
 not hold, the master clocks up to nine bits with SDA released. After the first
 bit whose sample reads SDA high, it sends a STOP, runs the START again from
-Q0 and sets the recovered bit of ``I2C_STATUS``. If SDA is still low after
+step 0 and sets the recovered bit of ``I2C_STATUS``. If SDA is still low after
 nine bits, does not rise at that STOP or is low again at the second START,
 the command ends with a bus error.
 

@@ -147,12 +147,13 @@ Weaknesses:
 - Yosys leaves the input and output registers of the MULT18X18D unused and
   builds the multiplier pipeline registers in the fabric. The specified
   depth is kept, and timing meets.
-- I2C: fast mode at 74.25 MHz keeps SCL low 1.32 us, 20 ns above the 1.3 us
-  minimum, and the SDA hold at the FPGA's reset divider is 3.44 us against a
-  3.45 us maximum. Only the start of a quarter waits for SCL high, so a
-  second master pulling SCL low within a quarter is not seen. The target
-  models have zero rise times, and arbitration is tested on an address bit
-  only.
+- I2C: every bus time keeps at least 10 % to its limit at the specified
+  dividers, counted with the maximum rise and fall times, but the target
+  models still have zero rise times, so simulation checks the step counts
+  and the limits with ideal pins only. Fast mode runs near 265 kHz. A second
+  master on SCL is followed in a bit and after a START condition, ends the
+  command before a START or STOP condition, and is not watched after a STOP
+  condition. Arbitration on SDA is tested on an address bit only.
 - Trace: the crossing check knows the trace payloads by their modules
   (`trace_request`, `trace_record`) and a dual-clock block RAM by the module
   that drives its read address, because synthesis renames most trace

@@ -95,7 +95,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | trace_U_domain_reset | trace | a SOFT_RESET of the unit's domain stops it with cause 2, a TRACE_READ queued behind the release reads the same record, and an ARM queued behind it is taken or dropped |
 | r13_capture_trace_survives_loss | trace_loss | the capture unit triggers on a TRS error with PRE 2040, the clock is pulled 1 us later, and the record read under the loss hold and after the return holds the error at index PRE |
 | trace_capture_clock_stop | trace_loss | the clock stops while the unit records after its trigger: cause 3, the field start at the reported trigger index, and after the return no sample above index 2 changed |
-| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 135 and 36, bus times against the limits and within 1.5 core clocks of the divider's figures |
+| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 90 and 25, bus times against the limits and within 1.5 core clocks of the divider's figures |
 | i2c_address_nack | i2c | no ACK from an absent chip, I2C_ERRORS + 1, bus free after the STOP |
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
@@ -233,9 +233,9 @@ A status monitor reads TRACE_STATUS on every host clock where it is selected. It
 
 ## I2C master suite
 
-`tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 135 and 36, and the silicon set again at 74.25 MHz with 186 and 49.
+`tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 90 and 25, and the silicon set again at 74.25 MHz with 124 and 34.
 
-The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. It also checks the specification's own figures for a quarter of D clocks of period T, each within one clock: SCL low 2DT, high (2D + 2)T within a byte, data changed by the master DT after SCL falls and DT before it rises, tHD;STA 2DT, and tSU;STA and tSU;STO (2D + 2)T. A stretched low phase is checked against the limits only. Every case fails on a timing error and on an unexpected START or STOP count. `+show_timing` prints every violation.
+The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 4DT, high (4D + 7)T within a byte, the master's SDA changes DT after SCL falls and 3DT before it rises, tHD;STA 4DT, tSU;STA and tSU;STO (4D + 7)T, and tBUF at least the four steps of the STOP and the eight of the START. A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
 
 | Case | What it shows |
 |---|---|
@@ -251,7 +251,10 @@ The target checks every bus time against the minimum and maximum of the I2C-bus 
 | core_reset_recovery | a reset cuts a READ of 0x00, the START in the first clock after it clocks five bits, sends a STOP, starts again and sets recovered |
 | recovery_sda_stuck, recovery_stop_fails | nine clocks and a bus error, or a bus error at the recovery STOP, then an ordinary transfer |
 | scl_stuck_bus_error | SCL held low with a divider of 4, bus error 2^20 clocks after the release |
-| probes_follow_pins | `probe_scl` and `probe_sda` are the pins two or three clocks late |
+| clock_synchronization | a second master pulls SCL 0.7 us into the high phase of an address bit, the repeated START and a read bit (before their samples) and 1.5 us into a pointer bit (after it). The master pulls SCL 7 to 8.5 clocks later and holds it for four steps, and the data read back is right |
+| scl_taken_before_start, scl_taken_before_stop | SCL pulled 0.7 us after the release of a repeated START or a STOP: arbitration lost, both lines released, no START or STOP on the bus |
+| spikes_filtered | low spikes of 52.5 ns every 250 ns on both of the master's inputs while a line is high change no bus figure and no byte |
+| probes_follow_pins | `probe_scl` and `probe_sda` are the master's inputs two or three clocks late |
 
 ## Unit suite checks
 
@@ -271,6 +274,11 @@ Each check of the two suites was seen to fail on a planted fault in a copy of th
 | domain reset flag taken synchronously, or the stop taken before the synchronizer | domain_reset_during_capture (4 samples, last not in reset) |
 | reset cause reported as STOP, record fields shown outside STOPPED | domain_reset_during_capture, status_sequence |
 | I2C_DIVIDER reset 135 | reset_values, core_reset_recovery |
+| the quarter-bit master of the previous release | every transfer case (limits and step figures) |
+| SDA set at step 2 | every transfer case (tHD;DAT, tSU;DAT) |
+| spike filter taking a level after one sample | spikes_filtered (arbitration lost), every step figure |
+| no clock synchronization | clock_synchronization, scl_taken_before_stop |
+| SCL pulled before a START or STOP condition ignored | scl_taken_before_start, scl_taken_before_stop |
 | quarter one clock long, or the high quarters counted from the release | every transfer case (bus timing) |
 | ACK sampled inverted | every ACK status |
 | busy not rejecting | reject_while_busy |
@@ -279,7 +287,7 @@ Each check of the two suites was seen to fail on a planted fault in a copy of th
 | recovery of seven bits | recovery_sda_stuck |
 | pin enables reset synchronously | core_reset_releases_lines, core_reset_recovery |
 
-Dividers of 4 (fast mode) and 200 (standard mode) make the target report every limit it checks: tLOW, tHIGH, tSU;DAT, tVD;DAT, tHD;STA, tSU;STA, tSU;STO and tBUF.
+With the quarter-bit master of the previous release, dividers of 4 (fast mode) and 200 (standard mode) made the target report every limit it checks: tLOW, tHIGH, tSU;DAT, tVD;DAT, tHD;STA, tSU;STA, tSU;STO and tBUF.
 
 ## Compositor unit testbench
 
