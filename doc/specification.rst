@@ -1485,17 +1485,16 @@ I2C master
 
 The I2C master sets up the SDI chips from the core domain. It drives
 ``i2c_scl_oe`` and ``i2c_sda_oe`` from flops and reads both pins through
-two-flop synchronizers. The host gives it one command at a time through
-``I2C_COMMAND``. A command holds any of a START, one byte (WRITE or READ) and
-a STOP, executed in that order.
+two-flop synchronizers and spike filters. The host gives it one command at a
+time through ``I2C_COMMAND``. A command holds any of a START, one byte (WRITE
+or READ) and a STOP, executed in that order.
 
 The master steps in eighths of a bit, each of D core clocks of period T,
-where D is ``I2C_DIVIDER``. Both pins pass a two-flop synchronizer and then a
-spike filter, which takes a new level only after five equal samples in a row.
-A spike shorter than 4T is never seen (53.9 ns at 74.25 MHz and 74.1 ns at
-54 MHz, against the 50 ns that fast mode must suppress). The master
-therefore reads a pin 7 clocks after it changes. The probes show the
-synchronizer outputs.
+where D is ``I2C_DIVIDER``. A spike filter takes a new level only after five
+equal samples in a row, so a spike shorter than 4T is never seen (53.9 ns at
+74.25 MHz and 74.1 ns at 54 MHz, against the 50 ns that fast mode must
+suppress). The master therefore reads a pin 7 clocks after it changes. The
+probes show the synchronizer outputs.
 
 ========= =============================== ====================================
 Sequence  SCL                             SDA
@@ -1629,8 +1628,8 @@ rise lengthens its bit, since the high phase counts from the read level.
 Commands:
 
 - START is a repeated START when the master holds the bus. Otherwise the
-  master checks that SDA reads high at the end of Q3, and recovers the bus if
-  it does not (below).
+  master checks that SDA reads high at the end of step 7, and recovers the
+  bus if it does not (below).
 - WRITE sends bits 7:0 of the command, most significant first, and releases
   SDA for the ninth bit. The ACK received bit of ``I2C_STATUS`` is set when
   SDA reads low at that bit's sample.

@@ -242,7 +242,7 @@ The target checks every bus time against the minimum and maximum of the I2C-bus 
 | reset_values, first_clock_write, register_fields | reset values and hits of 0x400 to 0x404 and neighbours, a write in the first clock after the reset, field widths |
 | default_divider, standard_mode, fast_mode | pointer write, three data writes, repeated-START read of three bytes with ACK, ACK and NACK |
 | nack_address_bus_kept, nack_address_with_stop, nack_data_with_stop | status, I2C_ERRORS, the bus kept or the STOP sent |
-| clock_stretch_standard, clock_stretch_fast | 7 us after each ninth bit and three quarters on every other bit |
+| clock_stretch_standard, clock_stretch_fast | 7 us after each ninth bit and three times the divider on every other bit |
 | reject_while_busy | a START and a WRITE written while busy are rejected and counted, the running command completes |
 | reject_rules, command_without_action | WRITE with READ, each command without START on a free bus, and a command with none of the four |
 | arbitration_lost | a second master pulls SDA for a 1 of the address, both lines released |
