@@ -25,7 +25,7 @@ defines = $(foreach i,1 2 3 4 5 6 7 8 9 10,-DTB_$(word $(i),$(NAMES))=$(word $(i
 VERILATOR_FLAGS := --cc --exe -O2 --x-initial unique --x-initial-edge --x-assign unique --assert -DVPU_SIM \
                    -Wno-fatal --top-module vpu_top
 TB_SOURCES := $(ROOT)/tb/vpu_tb.cpp $(ROOT)/ref/vpu_ref.cpp
-TB_HEADERS := $(wildcard $(ROOT)/tb/*.h) $(ROOT)/ref/vpu_ref.h $(ROOT)/tb/probes.py
+TB_HEADERS := $(wildcard $(ROOT)/tb/*.h) $(ROOT)/ref/vpu_ref.h $(ROOT)/tb/probes.py $(ROOT)/tb/probes.vlt
 
 .PHONY: all build test full clean
 
@@ -39,7 +39,7 @@ $(BUILD)/$(1)/Vvpu_top: $(2) $(TB_SOURCES) $(TB_HEADERS) $(if $(4),$(FPGA_SHELL)
 	rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
 	cd $(ROOT) && verilator $(VERILATOR_FLAGS) $(call params,$(3)) $(4) -Mdir $(BUILD)/$(1)/obj \
 	    -CFLAGS "-O2 -std=c++17 -I$(ROOT)/ref -I$(ROOT)/tb $(call defines,$(3)) $(5)" \
-	    -f $(2) $(TB_SOURCES) > $(BUILD)/$(1)/verilator.log 2>&1 || (tail -30 $(BUILD)/$(1)/verilator.log; exit 1)
+	    $(ROOT)/tb/probes.vlt -f $(2) $(TB_SOURCES) > $(BUILD)/$(1)/verilator.log 2>&1 || (tail -30 $(BUILD)/$(1)/verilator.log; exit 1)
 	python3 $(ROOT)/tb/probes.py $(BUILD)/$(1)/obj/Vvpu_top___024root.h $(BUILD)/$(1)/obj/probes.h
 	$(MAKE) -s -C $(BUILD)/$(1)/obj -f Vvpu_top.mk -j$(JOBS) OPT_FAST=-O2 > $(BUILD)/$(1)/compile.log 2>&1 || (tail -30 $(BUILD)/$(1)/compile.log; exit 1)
 	cp $(BUILD)/$(1)/obj/Vvpu_top $$@

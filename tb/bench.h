@@ -243,15 +243,78 @@ public:
     bool verbose = false;
     double frame_period_out_ps = 0;
 
-    std::function<void()> on_core_edge;
+    std::function<void()> on_core_edge, on_host_edge;
     double closest_edges_ps = 1e300, last_rise_ps = -1;
     int last_rise_clock = -1;
+
+    // Skew model of the trace units' host-side synchronizers. Each bit that
+    // changes at a synchronizer input reaches the first flop after a delay
+    // drawn alone for that bit, below the shorter of the two clock periods,
+    // the bound the crossing check puts on delay and skew. A host edge that
+    // comes before a bit's delay is up takes the bit's old value.
+    struct SkewBit {
+        double visible_ps = -1;
+        bool old = false;
+    };
+    bool sync_skew = false;
+    uint64_t skew_random = 0;
+    long skew_changes = 0, skew_held = 0;
+    uint64_t skew_input[4][8] = {};
+    SkewBit skew_bits[4][8][64];
+
+    double unit_period_ps(int unit) const {
+        static const int clock[4] = {CAP, MEM, CORE, FAST};
+        return clocks[clock[unit]].period_ps * (unit == 3 ? 2 : 1);
+    }
+    double skew_draw(double bound_ps) {
+        skew_random ^= skew_random << 13;
+        skew_random ^= skew_random >> 7;
+        skew_random ^= skew_random << 17;
+        return bound_ps * double(skew_random >> 11) / double(1ull << 53);
+    }
+    void skew_start() {
+        for (int unit = 0; unit < 4; ++unit)
+            for (int n = 0; n < probe_trace_syncs() && n < 8; ++n) skew_input[unit][n] = probe_trace_sync_input(top.get(), unit, n);
+        sync_skew = true;
+    }
+    void skew_track() {
+        for (int unit = 0; unit < 4; ++unit) {
+            double bound = std::min(unit_period_ps(unit), clocks[HOST].period_ps);
+            for (int n = 0; n < probe_trace_syncs() && n < 8; ++n) {
+                uint64_t input = probe_trace_sync_input(top.get(), unit, n);
+                uint64_t changed = input ^ skew_input[unit][n];
+                for (int bit = 0; changed && bit < probe_trace_sync_width(n); ++bit)
+                    if ((changed >> bit) & 1) {
+                        skew_bits[unit][n][bit].old = (skew_input[unit][n] >> bit) & 1;
+                        skew_bits[unit][n][bit].visible_ps = now_ps + skew_draw(bound);
+                        ++skew_changes;
+                    }
+                skew_input[unit][n] = input;
+            }
+        }
+    }
+    void skew_apply() {
+        for (int unit = 0; unit < 4; ++unit)
+            for (int n = 0; n < probe_trace_syncs() && n < 8; ++n) {
+                uint64_t stage = probe_trace_sync_get(top.get(), unit, n), taken = stage;
+                for (int bit = 0; bit < probe_trace_sync_width(n); ++bit) {
+                    const SkewBit& b = skew_bits[unit][n][bit];
+                    if (b.visible_ps <= now_ps) continue;
+                    taken = (taken & ~(uint64_t(1) << bit)) | (uint64_t(b.old) << bit);
+                }
+                if (taken != stage) {
+                    skew_held += __builtin_popcountll(taken ^ stage);
+                    probe_trace_sync_set(top.get(), unit, n, taken);
+                }
+            }
+    }
 
     explicit Bench(int argc, char** argv, uint64_t seed) {
         context.reset(new VerilatedContext);
         context->commandArgs(argc, argv);
         context->randReset(2);
         context->randSeed(int(seed));
+        skew_random = (seed + 1) * 0x9E3779B97F4A7C15ull;
         context->errorLimit(1000000);
         context->fatalOnError(false);
         top.reset(new Vvpu_top{context.get(), "vpu_top"});
@@ -505,6 +568,11 @@ public:
         (void)aligned_rise;
         eval_all();
         usb.watch(top->usb_oe_n, top->usb_d_oe, now_ps);
+        if (sync_skew) {
+            if (rise[HOST]) skew_apply();
+            skew_track();
+        }
+        if (rise[HOST] && on_host_edge) on_host_edge();
 
         // Inputs for the next edge
         if (rise[CAP]) drive_capture();

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 """Write probes.h with accessors for the core controller's public job signals."""
+import glob
+import os
 import re
 import sys
 
@@ -7,11 +9,89 @@ NAMES = ["job_start", "job_mode", "job_parity", "job_hist_valid",
          "job_f0_seq", "job_f1_seq", "job_f2_seq", "job_buf_base"]
 RESETS = ["core_rst_n", "out_rst_n"]
 
+# Read only by the trace, reset and clock-stop cases, which fail when a
+# build lacks them. The netlist build has none of these.
+OPTIONAL_SIGNALS = ["cap_rst_n", "mem_rst_n", "reg_req"]
+TRACE_UNITS = 4
+
+
+def trace_scopes(root_text, headers):
+    """Each trace unit as (C++ expression prefix, member text), or None."""
+    scopes = []
+    for unit in range(TRACE_UNITS):
+        scope = f"vpu_top__DOT__g_trace__BRA__{unit}__KET____DOT__trace"
+        pointer = re.search(rf"(\w+)\*\s+(__PVT__{scope});", root_text)
+        if pointer:
+            text = headers.get(pointer.group(1), "")
+            scopes.append((f"top->rootp->{pointer.group(2)}->", text, pointer.group(1)))
+        elif re.search(rf"\b{scope}__DOT__", root_text):
+            lines = "\n".join(l for l in root_text.splitlines() if f"{scope}__DOT__" in l)
+            scopes.append((f"top->rootp->{scope}__DOT__", lines.replace(f"{scope}__DOT__", ""), None))
+        else:
+            return None
+    return scopes
+
+
+def write_trace(out, scopes):
+    # Host-side status word, and the first stage of every host-side
+    # synchronizer, which the skew model may hold back by one host clock
+    if scopes is None:
+        out.write("static inline bool probe_trace_available() { return false; }\n")
+        out.write("static inline uint32_t probe_trace_status(Vvpu_top*, int) { return 0; }\n")
+        out.write("static inline int probe_trace_syncs() { return 0; }\n")
+        out.write("static inline int probe_trace_sync_width(int) { return 0; }\n")
+        out.write("static inline uint64_t probe_trace_sync_get(Vvpu_top*, int, int) { return 0; }\n")
+        out.write("static inline uint64_t probe_trace_sync_input(Vvpu_top*, int, int) { return 0; }\n")
+        out.write("static inline void probe_trace_sync_set(Vvpu_top*, int, int, uint64_t) {}\n")
+        return "none"
+    prefix, text, _ = scopes[0]
+    status = re.search(r"\b((?:__PVT__)?host__DOT__status_word);", text)
+    syncs = []
+    for kind, msb, stage in re.findall(r"VlUnpacked<(\w+)/\*(\d+):0\*/, *\d+> ((?:__PVT__)?host__DOT__\w+?__DOT__stage);", text):
+        base = stage.replace("__PVT__", "")[:-len("stage")]
+        if re.search(rf"\b{base}d;", text):
+            syncs.append((kind, msb, stage, base + "d"))
+    out.write(f"static inline bool probe_trace_available() {{ return {'true' if status else 'false'}; }}\n")
+    out.write("static inline uint32_t probe_trace_status(Vvpu_top* top, int unit) {\n    switch (unit) {\n")
+    for unit, (prefix, _, _) in enumerate(scopes):
+        value = f"uint32_t({prefix}{status.group(1)})" if status else "0"
+        out.write(f"    case {unit}: return {value};\n")
+    out.write("    default: return 0;\n    }\n}\n")
+    out.write(f"static inline int probe_trace_syncs() {{ return {len(syncs)}; }}\n")
+    out.write("// Width and first stage of synchronizer n of a unit's host side\n")
+    out.write("static inline int probe_trace_sync_width(int n) {\n    switch (n) {\n")
+    for n, (_, msb, _, _) in enumerate(syncs):
+        out.write(f"    case {n}: return {int(msb) + 1};\n")
+    out.write("    default: return 0;\n    }\n}\n")
+    out.write("static inline uint64_t probe_trace_sync_get(Vvpu_top* top, int unit, int n) {\n")
+    out.write("    switch (unit * 64 + n) {\n")
+    for unit, (prefix, _, _) in enumerate(scopes):
+        for n, (_, _, name, _) in enumerate(syncs):
+            out.write(f"    case {unit * 64 + n}: return uint64_t({prefix}{name}[0]);\n")
+    out.write("    default: return 0;\n    }\n}\n")
+    out.write("static inline uint64_t probe_trace_sync_input(Vvpu_top* top, int unit, int n) {\n")
+    out.write("    switch (unit * 64 + n) {\n")
+    for unit, (prefix, _, _) in enumerate(scopes):
+        for n, (_, _, _, name) in enumerate(syncs):
+            out.write(f"    case {unit * 64 + n}: return uint64_t({prefix}{name});\n")
+    out.write("    default: return 0;\n    }\n}\n")
+    out.write("static inline void probe_trace_sync_set(Vvpu_top* top, int unit, int n, uint64_t value) {\n")
+    out.write("    switch (unit * 64 + n) {\n")
+    for unit, (prefix, _, _) in enumerate(scopes):
+        for n, (kind, _, name, _) in enumerate(syncs):
+            out.write(f"    case {unit * 64 + n}: {prefix}{name}[0] = {kind}(value); break;\n")
+    out.write("    default: break;\n    }\n}\n")
+    names = ", ".join(n.replace("__PVT__", "").replace("__DOT__", ".") for _, _, n, _ in syncs)
+    return f"status {'found' if status else 'missing'}, synchronizers {names or 'none'}"
+
 
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: probes.py ROOT_HEADER OUTPUT")
     text = open(sys.argv[1]).read()
+    headers = {}
+    for path in glob.glob(os.path.join(os.path.dirname(sys.argv[1]), "Vvpu_top_*.h")):
+        headers[os.path.basename(path)[:-2]] = open(path).read()
     members = re.findall(r"\b(vpu_top__DOT__\w+?)__DOT__(job_\w+);", text)
     by_prefix = {}
     for prefix, name in members:
@@ -21,8 +101,11 @@ def main():
         found = sorted(f"{p}.{n}" for p, n in members)
         sys.exit("probes.py: no scope holds every job signal; found: " + ", ".join(found[:20]))
     prefix = max(prefixes, key=len)
+    scopes = trace_scopes(text, headers)
     with open(sys.argv[2], "w") as out:
         out.write("#pragma once\n#include \"Vvpu_top___024root.h\"\n")
+        for klass in sorted({s[2] for s in scopes or [] if s[2]}):
+            out.write(f"#include \"{klass}.h\"\n")
         out.write(f"// Scope {prefix.replace('__DOT__', '.')}\n")
         for name in NAMES:
             out.write(f"static inline uint32_t probe_{name}(Vvpu_top* top) "
@@ -33,7 +116,16 @@ def main():
                 sys.exit(f"probes.py: no signal vpu_top.{name} in the root header")
             out.write(f"static inline uint32_t probe_{name}(Vvpu_top* top) "
                       f"{{ return uint32_t(top->rootp->vpu_top__DOT__{name}); }}\n")
-    print(f"probes: {prefix.replace('__DOT__', '.')}")
+        missing = []
+        for name in OPTIONAL_SIGNALS:
+            found = re.search(rf"\bvpu_top__DOT__{name};", text)
+            missing += [] if found else [name]
+            value = f"uint32_t(top->rootp->vpu_top__DOT__{name})" if found else "0"
+            out.write(f"static inline bool probe_has_{name}() {{ return {'true' if found else 'false'}; }}\n")
+            out.write(f"static inline uint32_t probe_{name}(Vvpu_top* top) {{ (void)top; return {value}; }}\n")
+        trace = write_trace(out, scopes)
+    print(f"probes: {prefix.replace('__DOT__', '.')}; trace {trace}"
+          + (f"; missing {' '.join(missing)}" if missing else ""))
 
 
 if __name__ == "__main__":

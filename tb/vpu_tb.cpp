@@ -1966,6 +1966,187 @@ static void scenario_trace_loss(Run& r) {
     r.cases.end(cut.text() + ", " + std::to_string(changed) + " oldest samples rewritten at the return");
 }
 
+// TRACE STATUS SEQUENCE
+
+static const char* const trace_state_names[4] = {"IDLE", "ARMED", "TRIGGERED", "STOPPED"};
+
+// The host-side status word of every unit on every host clock, against the
+// values and transitions the specification allows
+struct StatusMonitor {
+    Bench& b;
+    bool seen[4] = {};
+    uint32_t last[4] = {};
+    bool arm_window[4] = {};                      // ARM sent, reply not yet in
+    bool drop_allowed[4] = {};                    // the ARM may be dropped
+    uint32_t before_arm[4] = {};
+    std::string path[4];                          // distinct states since the last mark
+    std::deque<std::pair<double, uint32_t>> history[4];
+    long samples = 0, errors = 0;
+
+    void fail(int unit, const std::string& what) {
+        ++errors;
+        b.fail(std::string("trace unit ") + trace_units[unit] + " status: " + what);
+    }
+    static std::string word(uint32_t v) { return TraceStatus(v).text(); }
+
+    void mark(int unit) { path[unit] = trace_state_names[last[unit] & 3]; }
+    void arm_sent(int unit, bool may_drop) {
+        before_arm[unit] = last[unit];
+        drop_allowed[unit] = may_drop;
+        arm_window[unit] = true;
+    }
+
+    void sample() {
+        for (int unit = 0; unit < 4; ++unit) {
+            uint32_t v = probe_trace_status(b.top.get(), unit);
+            ++samples;
+            history[unit].emplace_back(b.now_ps, v);
+            if (history[unit].size() > 4096) history[unit].pop_front();
+            TraceStatus s(v);
+            uint32_t low = v & 7;
+            if (low != 0 && low != 1 && low != 6 && low != 3 && low != 7) fail(unit, "bits 2:0 read " + std::to_string(low));
+            if (s.state != T_STOPPED && (v >> 3) != 0) fail(unit, "record fields outside STOPPED: " + word(v));
+            if (v & 0x800C8u) fail(unit, "bit 3, 7:6 or 19 set: " + Run::hex(v));
+            if (seen[unit] && v != last[unit]) {
+                int from = int(last[unit] & 3), to = s.state;
+                bool dropped = from == T_ARMED && drop_allowed[unit] && v == before_arm[unit];
+                bool ok;
+                if (from == to) ok = to != T_STOPPED;
+                else if (to == T_ARMED) ok = arm_window[unit];
+                else if (to == T_TRIGGERED) ok = from == T_ARMED;
+                else if (to == T_STOPPED) ok = from == T_ARMED || (from == T_TRIGGERED && s.triggered);
+                else ok = dropped;
+                if (!ok)
+                    fail(unit, word(last[unit]) + " then " + word(v) + (to == T_ARMED && !arm_window[unit] ? " with no ARM sent" : ""));
+                if (from != to) path[unit] += std::string(" ") + trace_state_names[to];
+            }
+            seen[unit] = true;
+            last[unit] = v;
+        }
+    }
+
+    // A value read over the bus must be one the probe showed between the
+    // request and the reply
+    bool shown_between(int unit, uint32_t value, double from_ps, double to_ps) const {
+        for (auto& h : history[unit])
+            if (h.first >= from_ps && h.first <= to_ps && h.second == value) return true;
+        return false;
+    }
+};
+
+static void scenario_trace_status(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Trace trace{r, b};
+    StatusMonitor monitor{b};
+    r.wait_jobs(3, 3000);
+
+    bool runnable = probe_trace_available() && probe_trace_syncs() > 0;
+    if (runnable) {
+        b.skew_start();
+        b.on_host_edge = [&] { monitor.sample(); };
+    }
+
+    long reads = 0, unmatched = 0;
+    auto read_status = [&](int unit) {
+        double sent = b.now_ps;
+        uint32_t v = b.read_ok(Trace::address(unit, reg::TRACE_STATUS));
+        ++reads;
+        if (runnable && !monitor.shown_between(unit, v, sent, b.now_ps)) {
+            ++unmatched;
+            r.cases.check(false, "TRACE_STATUS read " + TraceStatus(v).text() + " never shown by the probe during the read");
+        }
+        return TraceStatus(v);
+    };
+    auto arm = [&](int unit) {
+        monitor.arm_sent(unit, false);
+        trace.arm(unit);
+        monitor.arm_window[unit] = false;
+    };
+    auto wait_for = [&](int unit, int state, double timeout_us) {
+        double limit = b.now_ps + timeout_us * 1e6;
+        TraceStatus s = read_status(unit);
+        while (s.state != state && b.now_ps < limit) {
+            b.run_for(0.5);
+            s = read_status(unit);
+        }
+        if (s.state != state)
+            r.cases.check(false, std::string("never reached ") + trace_state_names[state] + ", last " + s.text());
+        return s;
+    };
+    auto expect_path = [&](int unit, const std::string& want) {
+        r.cases.check(monitor.path[unit] == want, "states " + monitor.path[unit] + ", expected " + want);
+    };
+
+    for (int unit = 0; unit < 4; ++unit) {
+        std::string name = trace_units[unit];
+        r.cases.begin("trace_" + name + "_status_sequence");
+        if (!runnable) {
+            r.cases.check(false, "this build has no probe of the trace status word or of its synchronizers");
+            r.cases.end();
+            continue;
+        }
+        long errors_before = monitor.errors, held_before = b.skew_held, reads_before = reads, unmatched_before = unmatched;
+        Sample72 mask, value;
+
+        // Several rounds, so that many transitions meet the skew model
+        for (int round = 0; round < 8; ++round) {
+            // ARM, trigger on a pulse, record complete
+            std::string start = trace_state_names[monitor.last[unit] & 3];
+            int pre = 100;
+            mask.low = value.low = uint64_t(1) << trace_pulse_bit[unit];
+            trace.settings(unit, pre, mask, value);
+            monitor.mark(unit);
+            arm(unit);
+            TraceStatus done = wait_for(unit, T_STOPPED, 200);
+            expect_path(unit, start + " ARMED TRIGGERED STOPPED");
+            r.cases.check(done.cause == 0 && done.triggered && done.trigger_index == pre && done.held == 2048,
+                          "complete record " + done.text());
+
+            // ARM, STOP before any trigger
+            never(unit, mask, value);
+            trace.settings(unit, pre, mask, value);
+            monitor.mark(unit);
+            arm(unit);
+            b.run_for(4);
+            trace.stop(unit);
+            done = wait_for(unit, T_STOPPED, 20);
+            expect_path(unit, "STOPPED ARMED STOPPED");
+            r.cases.check(done.cause == 1 && !done.triggered, "stopped before the trigger " + done.text());
+
+            // ARM, trigger at once, STOP while TRIGGERED
+            trace.settings(unit, 0, Sample72(), Sample72());
+            monitor.mark(unit);
+            arm(unit);
+            r.wait([&] { return (monitor.last[unit] & 3) == T_TRIGGERED; }, 20, "TRIGGERED");
+            trace.stop(unit);
+            done = wait_for(unit, T_STOPPED, 20);
+            expect_path(unit, "STOPPED ARMED TRIGGERED STOPPED");
+            r.cases.check(done.cause == 1 && done.triggered && done.held < 2048, "stopped after the trigger " + done.text());
+
+            // A second ARM while TRIGGERED starts again and completes
+            monitor.mark(unit);
+            arm(unit);
+            r.wait([&] { return (monitor.last[unit] & 3) == T_TRIGGERED; }, 20, "TRIGGERED");
+            arm(unit);
+            done = wait_for(unit, T_STOPPED, 200);
+            expect_path(unit, "STOPPED ARMED TRIGGERED ARMED TRIGGERED STOPPED");
+            r.cases.check(done.cause == 0 && done.triggered && done.trigger_index == 0 && done.held == 2048,
+                          "record after the second ARM " + done.text());
+        }
+
+        char text[160];
+        std::snprintf(text, sizeof text, "%ld status errors, %ld synchronizer bits held back, %ld reads, %ld unmatched",
+                      monitor.errors - errors_before, b.skew_held - held_before, reads - reads_before,
+                      unmatched - unmatched_before);
+        r.cases.check(b.skew_held > held_before, "the skew model held back no synchronizer bit");
+        r.cases.end(text);
+    }
+    b.on_host_edge = nullptr;
+    b.sync_skew = false;
+}
+
 // I2C MASTER
 
 struct I2c {
@@ -2375,6 +2556,7 @@ int main(int argc, char** argv) {
         {"gates", scenario_gates},
         {"trace", scenario_trace},
         {"trace_loss", scenario_trace_loss},
+        {"trace_status", scenario_trace_status},
         {"i2c", scenario_i2c},
         {"port_a4", scenario_port_a4},
         {"full", [](Run& r) { scenario_full(r, false); }},

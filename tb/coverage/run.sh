@@ -34,7 +34,7 @@ for variant in silicon fpga; do
   if ! timeout 1800 verilator --cc --exe -O2 --x-initial unique --x-initial-edge --x-assign unique --assert -DVPU_SIM \
         -Wno-fatal --top-module vpu_top --coverage-line "${params[@]}" -Mdir "$dir/obj" \
         -CFLAGS "-O2 -std=c++17 -I$root/ref -I$root/tb$defines" \
-        -f rtl/files_$variant.f tb/coverage/coverage_flush.sv \
+        tb/probes.vlt -f rtl/files_$variant.f tb/coverage/coverage_flush.sv \
         tb/vpu_tb.cpp ref/vpu_ref.cpp tb/coverage/coverage_flush.cpp > "$dir/verilator.log" 2>&1; then
     tail -20 "$dir/verilator.log" >&2
     echo "coverage: verilator failed on the $variant set" >&2

@@ -1,0 +1,4 @@
+`verilator_config
+
+public_flat_rd -module "trace_host" -var "status_word"
+public_flat_rd -module "vpu_sync" -var "d"

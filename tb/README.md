@@ -95,6 +95,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | trace_U_domain_reset | trace | a SOFT_RESET of the unit's domain stops it with cause 2, a TRACE_READ queued behind the release reads the same record, and an ARM queued behind it is taken or dropped |
 | r13_capture_trace_survives_loss | trace_loss | the capture unit triggers on a TRS error with PRE 2040, the clock is pulled 1 us later, and the record read under the loss hold and after the return holds the error at index PRE |
 | trace_capture_clock_stop | trace_loss | the clock stops while the unit records after its trigger: cause 3, the field start at the reported trigger index, and after the return no sample above index 2 changed |
+| trace_U_status_sequence | trace_status | for each unit, eight rounds of an ARM to a complete record, an ARM and a STOP before the trigger, a STOP while TRIGGERED and a second ARM while TRIGGERED, with the status word sampled on every host clock under the synchronizer skew model; each round's states in order, and no value or transition outside the specification's status table |
 | i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 135 and 36, bus times against the limits and within 1.5 core clocks of the divider's figures |
 | i2c_address_nack | i2c | no ACK from an absent chip, I2C_ERRORS + 1, bus free after the STOP |
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
@@ -161,6 +162,19 @@ The faults below were planted by hand in the tree, one at a time, and the scenar
 | `core_ctrl.sv`, no flag clear on a change of format | `history_format_change` (flags 3 after the progressive frame) |
 
 The serializer check is shown to work with `+serial_own_divider`, which makes the serializer run its own toggle instead of following `vout_clk`. With the silicon set and `+div_phase=0` that run fails with "no 3FF 000 000 on Y", while `+div_phase=1` happens to line up and passes.
+
+## Trace status and synchronizer skew
+
+A Verilator model moves every bit of a synchronizer on the same edge, so a multi-bit crossing never shows the skew between its bits that a board can. The trace_status scenario therefore turns on a skew model for the synchronizers of each trace unit's host side. `probes.vlt` makes the input of every `vpu_sync` and the host's `status_word` readable, and `probes.py` finds the first stage and input of each host-side synchronizer of the four units. After every evaluation the bench notes each input bit that changed and draws a delay for it alone, below the shorter of the probed and host clock periods, which is the bound the crossing check puts on delay and skew. A host edge that comes before that delay is up gets the bit's old value in the first stage. Bits that changed on one probed edge can therefore reach the host on different host edges, but never out of the order in which they changed, since a later change comes at least one probed period later.
+
+`StatusMonitor` samples `status_word` of every unit on every host clock. It fails on a value of bits 2:0 other than 0, 1, 6, 3 and 7, on record bits outside STOPPED or in a reserved field, on any change while STOPPED, and on a transition missing from the specification's table. ARMED may only be entered between an ARM write and its reply, and a return from ARMED to the value before the ARM only where the case allows the ARM to be dropped. Each TRACE_STATUS read over the bus must equal a value the probe showed between the request and the reply. A build without the probes (the netlist run) fails the cases instead of skipping them.
+
+On the RTL of dbc3d8e the levels cross as separate bits. At seeds 1 to 3 of the silicon set the cases failed 11 of 12 times, with a unit passing through IDLE between TRIGGERED or ARMED and STOPPED, for example
+
+```
+FAIL 218.253 us: trace unit core status: bits 2:0 read 4
+FAIL 218.253 us: trace unit core status: TRIGGERED cause 0 triggered 1 index 0 held 0 then IDLE cause 0 triggered 1 index 0 held 0
+```
 
 ## Output underflow
 
