@@ -11,7 +11,7 @@ RESETS = ["core_rst_n", "out_rst_n"]
 
 # Read only by the trace, reset and clock-stop cases, which fail when a
 # build lacks them. The netlist build has none of these.
-OPTIONAL_SIGNALS = ["cap_rst_n", "mem_rst_n", "reg_req"]
+OPTIONAL_SIGNALS = ["cap_rst_n", "mem_rst_n", "reg_req", "soft_reset", "presence_toggle"]
 TRACE_UNITS = 4
 
 

@@ -2147,6 +2147,204 @@ static void scenario_trace_status(Run& r) {
     b.sync_skew = false;
 }
 
+// TRACE ARM AT A DOMAIN RESET RELEASE
+
+static bool domain_up(Bench& b, int unit) {
+    switch (unit) {
+    case 0: return probe_cap_rst_n(b.top.get());
+    case 1: return probe_mem_rst_n(b.top.get());
+    case 2: return probe_core_rst_n(b.top.get());
+    default: return probe_out_rst_n(b.top.get());
+    }
+}
+
+static std::vector<uint8_t> arm_packet(int unit) { return {0x01, 0x01, uint8_t(0x10 * unit), 0, 0, 0, 1}; }
+
+static void scenario_trace_reset_arm(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Trace trace{r, b};
+    StatusMonitor monitor{b};
+    r.wait_jobs(3, 3000);
+
+    bool runnable = probe_trace_available() && probe_has_cap_rst_n() && probe_has_mem_rst_n() && probe_has_soft_reset();
+    long host_edges = 0, rise_edge = -1, armed_edge = -1;
+    int watched = -1;
+    if (runnable) {
+        b.on_host_edge = [&] {
+            ++host_edges;
+            monitor.sample();
+            if (watched < 0) return;
+            if (rise_edge < 0 && domain_up(b, watched)) rise_edge = host_edges;
+            if (armed_edge < 0 && (monitor.last[watched] & 7) == 1) armed_edge = host_edges;
+        };
+    }
+    auto watch = [&](int unit) {
+        watched = unit;
+        rise_edge = armed_edge = -1;
+    };
+
+    // A complete record on PRE 5, which a dropped ARM must leave as it is
+    auto complete = [&](int unit) {
+        trace.settings(unit, 5, Sample72(), Sample72());
+        monitor.arm_sent(unit, false);
+        trace.arm(unit);
+        monitor.arm_window[unit] = false;
+        trace.wait_state(unit, T_STOPPED, 200);
+        return trace.read_ok(unit, 2040, 8);
+    };
+
+    // Dropped: the old value and record again. Taken: a new complete record.
+    auto outcome = [&](int unit, uint32_t old_value, const std::vector<Sample72>& old_tail, std::string& text) {
+        b.run_for(3);
+        monitor.arm_window[unit] = false;
+        bool dropped = monitor.last[unit] == old_value;
+        if (!dropped) trace.wait_state(unit, T_STOPPED, 200);
+        TraceStatus s(monitor.last[unit]);
+        auto tail = trace.read_ok(unit, 2040, 8);
+        bool taken = !dropped && s.state == T_STOPPED && s.cause == 0 && s.triggered && s.trigger_index == 5 &&
+                     s.held == 2048 && !(tail == old_tail);
+        if (dropped) r.cases.check(tail == old_tail, "record changed by a dropped ARM");
+        if (!dropped && !taken) r.cases.check(false, "ARM neither dropped nor taken, status " + s.text());
+        text = dropped ? "dropped" : taken ? "taken" : "neither";
+        return dropped ? 0 : taken ? 1 : -1;
+    };
+
+    for (int unit = 0; unit < 4; ++unit) {
+        std::string name = trace_units[unit];
+        r.cases.begin("trace_" + name + "_arm_at_reset_release");
+        if (!runnable) {
+            r.cases.check(false, "this build has no probe of the trace status word or of the domain resets");
+            r.cases.end();
+            continue;
+        }
+        uint32_t bit = 1u << unit;
+        auto tail = complete(unit);
+        uint32_t old_value = monitor.last[unit];
+
+        // An ARM in reset is dropped
+        b.set_soft_reset(bit);
+        b.run_for(1);
+        monitor.mark(unit);
+        monitor.arm_sent(unit, true);
+        trace.arm(unit);
+        std::string in_reset;
+        int first = outcome(unit, old_value, tail, in_reset);
+        r.cases.check(first == 0, "ARM with the domain in reset " + in_reset);
+        r.cases.check(monitor.path[unit] == "STOPPED ARMED STOPPED", "states " + monitor.path[unit] + " for the ARM in reset");
+
+        // The release, and an ARM right behind it: the first write the
+        // bridge can take after it
+        watch(unit);
+        if (bit & 1) b.capture_reset_end();
+        monitor.mark(unit);
+        monitor.arm_sent(unit, false);
+        b.usb.clear_received();
+        b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+        b.usb.send(arm_packet(unit));
+        int release = b.reply_write(0x81);
+        b.soft_reset_released(bit);
+        int arm = b.reply_write(0x81);
+        std::string after;
+        int second = outcome(unit, old_value, tail, after);
+        long edges = rise_edge >= 0 && armed_edge >= 0 ? armed_edge - rise_edge : -99;
+        r.cases.check(release == OK && arm == OK, "statuses of release and ARM " + std::to_string(release) + " " + std::to_string(arm));
+        r.cases.check(rise_edge >= 0 && armed_edge > rise_edge, "ARM not written after the domain reset ended");
+        r.cases.check(second == 1, "ARM written " + std::to_string(edges) + " host clocks after the reset ended " + after);
+        r.cases.check(monitor.path[unit] == "STOPPED ARMED TRIGGERED STOPPED", "states " + monitor.path[unit] + " after the release");
+        watched = -1;
+        r.cases.end("in reset " + in_reset + ", ARM written " + std::to_string(edges) + " host clocks after the release " + after);
+        r.wait_jobs(b.jobs.size() + 2, 1000);
+    }
+
+    // The capture domain also leaves reset at the end of the loss hold, at a
+    // time no host write sets, so an ARM can be placed on any host clock
+    // around it. The hold ends a fixed time after the first presence toggle
+    // that follows the return, and the ARM lands a fixed number of host
+    // clocks after its last byte is let through. Both are measured first.
+    r.cases.begin("trace_capture_arm_first_clock_after_loss_hold");
+    if (!runnable || !probe_has_presence_toggle()) {
+        r.cases.check(false, "this build has no probe of the trace status word, the domain resets or the presence toggle");
+        r.cases.end();
+        return;
+    }
+    auto lose = [&] {
+        b.stop_clock(CAP);
+        b.capture_reset_begin();
+        b.clear_history_at(b.now_ps + 3e6);
+        b.loss_active = true;
+        b.run_for(5);
+    };
+    // Returns the time of the first presence toggle after the clock returns
+    auto regain = [&](const std::function<void(double)>& at_toggle) {
+        uint32_t toggle = probe_presence_toggle(b.top.get());
+        b.start_clock(CAP);
+        r.wait([&] { return probe_presence_toggle(b.top.get()) != toggle; }, 5, "the presence toggle");
+        double toggled = b.now_ps;
+        if (at_toggle) at_toggle(toggled);
+        r.wait([&] { return domain_up(b, 0); }, 50, "the end of the loss hold");
+        b.capture_reset_end();
+        b.loss_active = false;
+        return toggled;
+    };
+    auto tail = complete(0);
+    lose();
+    double toggled = regain(nullptr);
+    double hold_ps = b.now_ps - toggled;
+
+    watch(0);
+    trace.settings(0, 5, Sample72(), Sample72());
+    b.usb.clear_received();
+    b.usb.gate_after(6);
+    monitor.arm_sent(0, false);
+    b.usb.send(arm_packet(0));
+    r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
+    long opened = host_edges;
+    b.usb.open_gate();
+    b.reply_write(0x81);
+    r.wait([&] { return armed_edge >= 0; }, 5, "ARMED");
+    long gate_edges = armed_edge - opened;
+    monitor.arm_window[0] = false;
+    trace.wait_state(0, T_STOPPED, 200);
+    watched = -1;
+
+    const double host_ps = b.clocks[HOST].period_ps;
+    std::map<long, std::string> seen;
+    for (int offset = -4; offset <= 6; ++offset) {
+        tail = complete(0);
+        uint32_t old_value = monitor.last[0];
+        lose();
+        b.usb.clear_received();
+        b.usb.gate_after(6);
+        b.usb.send(arm_packet(0));
+        r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
+        watch(0);
+        monitor.mark(0);
+        monitor.arm_sent(0, true);
+        regain([&](double at) {
+            b.run_until_ps(at + hold_ps - double(gate_edges - 1 - offset) * host_ps);
+            b.usb.open_gate();
+        });
+        int status = b.reply_write(0x81);
+        std::string text;
+        int result = outcome(0, old_value, tail, text);
+        long edges = rise_edge >= 0 && armed_edge >= 0 ? armed_edge - rise_edge : -99;
+        r.cases.check(status == OK, "ARM status " + std::to_string(status));
+        if (edges >= 1)
+            r.cases.check(result == 1, "ARM written " + std::to_string(edges) + " host clocks after the hold ended " + text);
+        seen[edges] += (seen[edges].empty() ? "" : "/") + text;
+        watched = -1;
+        r.wait_jobs(b.jobs.size() + 1, 1000);
+    }
+    std::string summary;
+    for (auto& s : seen) summary += (summary.empty() ? "" : ", ") + std::to_string(s.first) + " " + s.second;
+    r.cases.check(seen.count(1) != 0, "no ARM was written on the first host clock after the hold ended");
+    r.cases.end("host clocks from the release to ARMED: " + summary);
+    b.on_host_edge = nullptr;
+    b.sync_skew = false;
+}
+
 // I2C MASTER
 
 struct I2c {
@@ -2557,6 +2755,7 @@ int main(int argc, char** argv) {
         {"trace", scenario_trace},
         {"trace_loss", scenario_trace_loss},
         {"trace_status", scenario_trace_status},
+        {"trace_reset_arm", scenario_trace_reset_arm},
         {"i2c", scenario_i2c},
         {"port_a4", scenario_port_a4},
         {"full", [](Run& r) { scenario_full(r, false); }},

@@ -95,6 +95,8 @@ The history valid flags follow the specification's rules in the testbench. They 
 | trace_U_domain_reset | trace | a SOFT_RESET of the unit's domain stops it with cause 2, a TRACE_READ queued behind the release reads the same record, and an ARM queued behind it is taken or dropped |
 | r13_capture_trace_survives_loss | trace_loss | the capture unit triggers on a TRS error with PRE 2040, the clock is pulled 1 us later, and the record read under the loss hold and after the return holds the error at index PRE |
 | trace_capture_clock_stop | trace_loss | the clock stops while the unit records after its trigger: cause 3, the field start at the reported trigger index, and after the return no sample above index 2 changed |
+| trace_U_arm_at_reset_release | trace_reset_arm | for each unit, an ARM written with the domain in SOFT_RESET is dropped (value and record as before), and an ARM sent right behind the release packet, the first write the bridge can take after it (11 to 13 host clocks after the domain reset ends), is taken and gives a complete record |
+| trace_capture_arm_first_clock_after_loss_hold | trace_reset_arm | ARMs placed on host clocks from four before to about six after the end of the loss hold: each is dropped or taken, one written on or after the first host clock after the hold ended must be taken, and one must land on that first clock |
 | trace_U_status_sequence | trace_status | for each unit, eight rounds of an ARM to a complete record, an ARM and a STOP before the trigger, a STOP while TRIGGERED and a second ARM while TRIGGERED, with the status word sampled on every host clock under the synchronizer skew model; each round's states in order, and no value or transition outside the specification's status table |
 | i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 135 and 36, bus times against the limits and within 1.5 core clocks of the divider's figures |
 | i2c_address_nack | i2c | no ACK from an absent chip, I2C_ERRORS + 1, bus free after the STOP |
@@ -175,6 +177,10 @@ On the RTL of dbc3d8e the levels cross as separate bits. At seeds 1 to 3 of the 
 FAIL 218.253 us: trace unit core status: bits 2:0 read 4
 FAIL 218.253 us: trace unit core status: TRIGGERED cause 0 triggered 1 index 0 held 0 then IDLE cause 0 triggered 1 index 0 held 0
 ```
+
+## Trace ARM at a reset release
+
+A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5.
 
 ## Output underflow
 
