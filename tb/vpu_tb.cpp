@@ -1123,6 +1123,155 @@ static void scenario_underflow(Run& r) {
     r.cases.end("black words " + per_frame + ", UNDERFLOWS +" + std::to_string(underflows));
 }
 
+// OUTPUT STARVED FOR LONGER THAN A BLANKING INTERVAL
+
+// The memory clock stops before a frame's first active line and runs again
+// more than a line later, so the backlog at the next line start is far
+// beyond the 16 words that the blanking can take. Each such frame must show
+// black up to the restart line of the resynchronization and its own pairs
+// from there, and the restart line must follow the specification's rule.
+static void scenario_underflow_long(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 500);
+
+    r.cases.begin("underflow_resync_long_stall");
+    uint32_t underflows_before = b.read_ok(reg::OUT_UNDERFLOWS);
+    long counted_before = b.underflow_words, failed_before = b.frames_failed;
+    const uint64_t black = Bench::word10(vpu_ref::BLACK_PAIR);
+    const int words = b.p.words(), rows = b.p.v_active;
+
+    struct Seen {
+        double start_ps;
+        long job;
+        std::vector<uint64_t> words;
+    };
+    std::vector<Seen> frames;
+    b.on_output = [&](const OutputFrame& f, int, long job) { frames.push_back({f.start_ps, job, f.words}); };
+    int line_now = 0;
+    b.decoder->on_line_start = [&](int line) { line_now = line; };
+
+    // The reader's READs on channel B, and the first one after the memory
+    // clock returns that skips ahead of the line before it
+    const uint32_t buffers_end = uint32_t(3 * b.p.slot_words());
+    long last_read_cycle = -1;
+    int last_row = -1, restart_row = -1, restart_seen_line = -1;
+    bool watch_reads = false;
+    b.on_core_edge = nullptr;
+
+    const double clock_ps = 2 * b.clocks[FAST].period_ps;
+    const int line_clocks = b.p.h_total / 2;
+    struct Stall {
+        double stop_ps, restart_ps;
+        int restart_line;
+        int restart_row = -1, seen_line = -1;
+    };
+    std::vector<Stall> stalls;
+    b.allow_underflow_until = 1e300;
+    for (int lines = 1; lines <= 3; ++lines) {
+        line_now = 0;
+        r.wait([&] { return line_now == b.p.v_total; }, 2 * b.frame_period_out_ps * 1e-6 + 10, "the last output line");
+        Stall stall{b.now_ps, 0, 0};
+        double active_at = b.now_ps + double(b.p.v_start) * line_clocks * clock_ps;
+        b.stop_clock(MEM);
+        b.run_until_ps(active_at + (double(lines) * line_clocks + 8) * clock_ps);
+        stall.restart_ps = b.now_ps;
+        stall.restart_line = line_now;
+        b.start_clock(MEM);
+
+        watch_reads = true;
+        last_row = -1;
+        restart_row = restart_seen_line = -1;
+        r.wait([&] {
+            if (b.sdb.last_column_cycle() == b.sdb.cycle() && b.sdb.last_column_cycle() != last_read_cycle &&
+                !b.sdb.last_column_write && b.sdb.last_column_address < buffers_end) {
+                last_read_cycle = b.sdb.last_column_cycle();
+                int row = int(b.sdb.last_column_address % uint32_t(b.p.slot_words())) / b.p.line_stride();
+                if (last_row >= 0 && row > last_row + 1 && restart_row < 0) {
+                    restart_row = row;
+                    restart_seen_line = line_now;
+                }
+                last_row = row;
+            }
+            return restart_row >= 0 || line_now == b.p.v_total;
+        }, 2 * b.frame_period_out_ps * 1e-6, "the end of the stalled frame");
+        watch_reads = false;
+        stall.restart_row = restart_row;
+        stall.seen_line = restart_seen_line;
+        stalls.push_back(stall);
+    }
+    b.allow_underflow_until = b.now_ps;
+    r.wait_frames(4, 400);
+    b.decoder->on_line_start = nullptr;
+    b.on_output = nullptr;
+    (void)watch_reads;
+
+    // Each stalled frame row by row against its job
+    long black_total = 0;
+    std::string detail;
+    for (auto& stall : stalls) {
+        const Seen* frame = nullptr;
+        for (auto& f : frames)
+            if (f.start_ps > stall.stop_ps && (!frame || f.start_ps < frame->start_ps)) frame = &f;
+        if (!frame || frame->job < 0) {
+            r.cases.check(false, "the frame after the stall at " + std::to_string(int(stall.stop_ps * 1e-6)) +
+                                     " us matches no job with pairs black or in place");
+            continue;
+        }
+        const auto& want = b.jobs[size_t(frame->job)].expected;
+        int first_complete = rows;
+        for (int row = rows - 1; row >= 0; --row) {
+            bool complete = true;
+            for (int k = 0; k < words; ++k) complete &= frame->words[size_t(row) * words + k] == want[size_t(row) * words + k];
+            if (!complete) break;
+            first_complete = row;
+        }
+        long black_rows = 0;
+        for (int row = 0; row < first_complete; ++row) {
+            bool all_black = true;
+            for (int k = 0; k < words; ++k) all_black &= frame->words[size_t(row) * words + k] == black;
+            black_rows += all_black;
+            r.cases.check(all_black, "row " + std::to_string(row) + " before the first complete row " +
+                                         std::to_string(first_complete) + " is not all black");
+        }
+        for (auto w : frame->words) black_total += w == black;
+
+        // Restart at L + 1 + ceil(256 / (H_TOTAL / 2)) from the line on which
+        // no requested word is left, which is at most a line before its READ
+        int ahead = 1 + (256 + line_clocks - 1) / line_clocks;
+        int restart_line = stall.restart_row >= 0 ? b.p.v_start + stall.restart_row : -1;
+        if (stall.restart_row >= 0) {
+            r.cases.check(first_complete == stall.restart_row, "first complete row " + std::to_string(first_complete) +
+                                                                   ", the reader restarted at row " + std::to_string(stall.restart_row));
+            r.cases.check(restart_line - stall.seen_line == ahead || restart_line - stall.seen_line == ahead - 1,
+                          "restart line " + std::to_string(restart_line) + " fetched on line " + std::to_string(stall.seen_line) +
+                              ", expected " + std::to_string(ahead - 1) + " or " + std::to_string(ahead) + " lines ahead");
+        } else {
+            r.cases.check(first_complete == rows, "no restart READ seen, yet row " + std::to_string(first_complete) + " is complete");
+        }
+        detail += (detail.empty() ? "" : "; ") + std::string("clock back on line ") + std::to_string(stall.restart_line) +
+                  ", restart row " + std::to_string(stall.restart_row) + " fetched on line " + std::to_string(stall.seen_line) +
+                  ", " + std::to_string(black_rows) + " black rows";
+    }
+
+    // Frames after the stalls whole again, counters equal to the black pairs
+    long black_after = 0;
+    for (auto& f : frames)
+        if (f.start_ps > stalls.back().restart_ps + b.frame_period_out_ps)
+            for (auto w : f.words) black_after += w == black;
+    uint32_t underflows = b.read_ok(reg::OUT_UNDERFLOWS) - underflows_before;
+    r.cases.check(black_after == 0, std::to_string(black_after) + " black pairs after the stalls");
+    r.cases.check(long(underflows) == black_total, "UNDERFLOWS rose by " + std::to_string(underflows) + ", decoder saw " +
+                                                       std::to_string(black_total) + " black pairs");
+    r.cases.check(b.frames_failed == failed_before, std::to_string(b.frames_failed - failed_before) + " frames matched no job");
+    r.cases.check(b.underflow_words - counted_before == black_total,
+                  "testbench counted " + std::to_string(b.underflow_words - counted_before) + " black pairs");
+    r.compare_counters(true, true);
+    r.cases.end(detail + ", UNDERFLOWS +" + std::to_string(underflows));
+}
+
 // READY FIELDS AND A MEMORY RESET
 
 // Jobs are held off with CONTROL so that fields pile up READY, newer than the
@@ -2745,6 +2894,7 @@ int main(int argc, char** argv) {
         {"s4_stopped_capture", scenario_s4},
         {"s5_powerup", scenario_s5},
         {"underflow", scenario_underflow},
+        {"underflow_long", scenario_underflow_long},
         {"ready_reset", scenario_ready_reset},
         {"layers", scenario_layers},
         {"keys", scenario_keys},

@@ -75,6 +75,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | s5_history_after_loss, s5_stream_hash | s5_powerup | first full job after an input loss runs with history invalid and matches the reference model with history 0 |
 | s5_powerup_equivalence | s5_powerup twice | output sample hash over 30 frames equal for two SDRAM power-up contents (`+sdram_seed=2`) |
 | underflow_debt_mem_stall | underflow | three frames with an underflow at the start of their first active line, UNDERFLOWS equal to the black words decoded, every later line aligned, whole frames once the memory clock runs again |
+| underflow_resync_long_stall | underflow_long | three frames whose fetch is held off by the memory clock from the last line before them to 8 clocks into active line 1, 2 or 3, so the backlog at the next line start exceeds the 16-word blanking: every row before the reader's restart row all black, the restart row and every later row equal to the job's frame, the restart row 6 or 7 lines ahead of the line on which it is fetched, UNDERFLOWS equal to the black pairs, the decoder's raster checks on every line, later frames whole |
 | mem_reset_frees_ready_fields | ready_reset | fields left READY with jobs held off by CONTROL, none of them taken by a job after a memory reset |
 | g1_layers_loaded_while_disabled | layers | palette, font, cells, colours and both planes loaded with every layer off and their gates closed, then every layer on, frames equal to the model on both wrapper sets |
 | layers_all_on | layers | both keys, video alpha 230, graphics plane and character window together over a coloured matte |
@@ -196,6 +197,16 @@ The horizontal blanking at CI size is 16 clocks, and the formatter pays at most 
 - UNDERFLOWS rises by exactly the black words decoded
 - the frames around the stalls and the five frames after them have no black word and match a job exactly
 - the first READ came before the restart point, so the stall was in control
+
+## Output starved for longer than a blanking interval
+
+The underflow_long scenario stops the memory clock when the decoder starts the last line before a frame and runs it again 8 clocks into active line 1, 2 or 3 of that frame. The first active line is then wholly late, so the line after it starts with the head behind its first pair, and the specification's resynchronization applies. The case watches the READs of the frame reader on channel B after the clock returns. The first READ whose buffer row jumps ahead of the row before it gives the restart row, and the decoder's line at that READ is taken as the line on which no requested word was left, which can be one line early because the READ follows that clock through the port bridge. The rule gives L + 1 + ceil(256 / 48), 7 lines ahead at CI size, so 6 or 7 is accepted.
+
+Black pairs are accepted in place as well as inserted with the rest of the row shifted (`matches_in_place` beside `matches_with_underflow`), and only in frames the case stalls. The moving box has no black pair, so every black pair counts as an underflow. On dbc3d8e the three stalled frames match no job, because the debt left at the end of a line moves the next lines along:
+
+```
+FAIL 124.586 us: output frame 6 (line 1 at 109.071 us) matches no job in order; closest job 4 (last shown 3) differs in 120 words, first row 0 word 0: got 1020010200 want 3220034200
+```
 
 ## Memory reset and READY fields
 
