@@ -1272,6 +1272,85 @@ static void scenario_underflow_long(Run& r) {
     r.cases.end(detail + ", UNDERFLOWS +" + std::to_string(underflows));
 }
 
+// REGISTER ANSWER AFTER A CLOCK STOP
+
+// A domain's clock stops while a register read of it is inside the slave,
+// without a reset, and returns after the host has timed out. The read sent
+// next, while the clock is still stopped, and the one after it must return
+// their own data.
+static void scenario_reg_clock_stop(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    r.wait_jobs(3, 3000);
+
+    const struct {
+        const char* name;
+        int clock, edges_per_clock;
+        int scratch, other;
+        uint32_t value;
+    } domains[2] = {{"core", CORE, 1, reg::CORE_SCRATCH, reg::CORE_CONTROL, 0xC0DE5A5Au},
+                    {"output", FAST, 2, reg::OUT_SCRATCH, reg::OUT_MATTE, 0x0A5A5A5Au}};
+    for (auto& d : domains) {
+        r.cases.begin(std::string("reg_") + d.name + "_clock_stop_in_access");
+        if (!probe_has_reg_req()) {
+            r.cases.check(false, "this build has no probe of the register requests");
+            r.cases.end();
+            continue;
+        }
+        b.write_ok(d.scratch, d.value);
+        uint32_t other = b.read_ok(d.other);
+        r.cases.check(other != d.value, "the two registers hold the same value");
+
+        std::string detail;
+        int timeouts = 0;
+        for (int stop_after = 1; stop_after <= 6; ++stop_after) {
+            // The read, and the clock stopped a number of its edges after the request rose
+            b.usb.clear_received();
+            b.usb.send({0x02, uint8_t(d.scratch >> 8), uint8_t(d.scratch)});
+            r.wait([&] { return probe_reg_req(b.top.get()) != 0; }, 20, "the register request");
+            int rises = 0;
+            bool level = b.clocks[d.clock].level;
+            while (rises < stop_after * d.edges_per_clock) {
+                b.step();
+                if (b.clocks[d.clock].level && !level) ++rises;
+                level = b.clocks[d.clock].level;
+            }
+            b.stop_clock(d.clock);
+            double stopped_at = b.now_ps;
+            uint32_t first = 0;
+            int status = b.reply_read(first);
+            r.cases.check(status == TIMEOUT || (status == OK && first == d.value),
+                          "read with the clock stopped " + std::to_string(stop_after) + " clocks in: status " +
+                              std::to_string(status) + " data " + Run::hex(first));
+
+            // Next read sent at once, the clock back 2 us later
+            b.usb.clear_received();
+            b.usb.send({0x02, uint8_t(d.other >> 8), uint8_t(d.other)});
+            b.run_for(2);
+            double stopped_us = (b.now_ps - stopped_at) * 1e-6;
+            b.start_clock(d.clock);
+            uint32_t second = 0, third = 0;
+            int second_status = b.reply_read(second);
+            int third_status = b.reg_read(d.scratch, third);
+            r.cases.check(second_status == OK && second == other,
+                          std::to_string(stop_after) + " clocks in: next read of " + Run::hex(uint32_t(d.other)) +
+                              " status " + std::to_string(second_status) + " data " + Run::hex(second) + ", expected " +
+                              Run::hex(other));
+            r.cases.check(third_status == OK && third == d.value,
+                          std::to_string(stop_after) + " clocks in: read after it status " + std::to_string(third_status) +
+                              " data " + Run::hex(third) + ", expected " + Run::hex(d.value));
+            timeouts += status == TIMEOUT;
+            detail += (detail.empty() ? "" : ", ") + std::to_string(stop_after) + (status == TIMEOUT ? " timeout" : " answered") +
+                      " (" + std::to_string(int(stopped_us)) + " us stopped)";
+            b.run_for(5);
+        }
+        r.cases.check(timeouts >= 2, "only " + std::to_string(timeouts) + " reads timed out, so the stop never fell inside an access");
+        r.cases.end(detail);
+        r.wait_jobs(b.jobs.size() + 2, 1000);
+    }
+}
+
 // READY FIELDS AND A MEMORY RESET
 
 // Jobs are held off with CONTROL so that fields pile up READY, newer than the
@@ -2895,6 +2974,7 @@ int main(int argc, char** argv) {
         {"s5_powerup", scenario_s5},
         {"underflow", scenario_underflow},
         {"underflow_long", scenario_underflow_long},
+        {"reg_clock_stop", scenario_reg_clock_stop},
         {"ready_reset", scenario_ready_reset},
         {"layers", scenario_layers},
         {"keys", scenario_keys},
