@@ -602,8 +602,8 @@ public:
             if (on_core_edge) on_core_edge();
         }
         i2c.step(top->i2c_scl_oe, top->i2c_sda_oe, now_ps);
-        top->i2c_scl_in = !(top->i2c_scl_oe || i2c.scl_low());
-        top->i2c_sda_in = !(top->i2c_sda_oe || i2c.sda_low());
+        top->i2c_scl_in = i2c.scl();
+        top->i2c_sda_in = i2c.sda();
     }
 
     void eval_all() {

@@ -18,6 +18,21 @@ struct BusFigure {
     }
 };
 
+// An open-drain line with its pull-up. A pulled line falls at once. A
+// released one charges from 0 V with the time constant that gives rise_ns
+// from 0.3 to 0.7 VDD, and reads high once it passes VIH (0.7 VDD), which is
+// ln(1 / 0.3) / ln(0.7 / 0.3) = 1.421 rise times after the release.
+struct BusLine {
+    static constexpr double VIH_RISES = 1.42096;
+    bool pulled = false;
+    double released_ns = -1e300;
+    void drive(bool pull, double ns) {
+        if (pulled && !pull) released_ns = ns;
+        pulled = pull;
+    }
+    bool high(double ns, double rise_ns) const { return !pulled && ns - released_ns >= VIH_RISES * rise_ns; }
+};
+
 class I2cTarget {
 public:
     explicit I2cTarget(uint8_t address) : address_(address) {
@@ -27,11 +42,15 @@ public:
     uint8_t registers[256];
     uint8_t pointer = 0;
     double hold_ns = 300;                         // SDA change after SCL falls
+    double rise_ns = 0;                           // 30 % to 70 % rise time of a released line
+    double vih_delay_ns() const { return BusLine::VIH_RISES * rise_ns; }
     long starts = 0, stops = 0, address_acks = 0, address_nacks = 0, bytes_written = 0, bytes_read = 0;
     std::map<std::string, BusFigure> figures;     // tLOW, tHIGH, tHD;STA, tSU;STA, tSU;DAT, tHD;DAT, tSU;STO, tBUF
 
     bool sda_low() const { return drive_low_; }
     bool scl_low() const { return false; }
+    bool scl() const { return scl_; }
+    bool sda() const { return sda_; }
 
     // Called after every evaluation of the design with the master's drives
     void step(bool master_scl_low, bool master_sda_low, double t_ps) {
@@ -39,16 +58,21 @@ public:
             drive_low_ = pending_low_;
             pending_at_ = -1;
         }
-        bool scl = !master_scl_low, sda = !(master_sda_low || drive_low_);
         double ns = t_ps * 1e-3;
+        scl_line_.drive(master_scl_low, ns);
+        sda_line_.drive(master_sda_low || drive_low_, ns);
+        bool scl = scl_line_.high(ns, rise_ns), sda = sda_line_.high(ns, rise_ns);
 
-        // A data change by the master while SCL is low
+        // A data change by the master while SCL is low, timed where the line
+        // crosses the input threshold
         if (master_sda_low != master_sda_low_) {
-            if (!scl && scl_fell_ns_ >= 0) {
-                figures["tHD;DAT"].add(ns - scl_fell_ns_);
-                master_change_ns_ = ns;
-            }
+            if (!scl && scl_fell_ns_ >= 0) master_moved_ = true;
             master_sda_low_ = master_sda_low;
+        }
+        if (sda != sda_ && !scl && master_moved_ && scl_fell_ns_ >= 0) {
+            figures["tHD;DAT"].add(ns - scl_fell_ns_);
+            master_change_ns_ = ns;
+            master_moved_ = false;
         }
 
         if (scl != scl_) {
@@ -63,6 +87,7 @@ public:
                 if (start_ns_ >= 0) figures["tHD;STA"].add(ns - start_ns_);
                 start_ns_ = -1;
                 scl_fell_ns_ = ns;
+                master_moved_ = false;
                 fall();
             }
             scl_ = scl;
@@ -174,7 +199,8 @@ private:
     int bits_ = 0;
     bool ninth_ = false, reading_ = false, master_nacked_ = false;
     bool scl_ = true, sda_ = true, master_sda_low_ = false, drive_low_ = false, pending_low_ = false;
-    bool seen_start_ = false;
+    bool seen_start_ = false, master_moved_ = false;
+    BusLine scl_line_, sda_line_;
     double pending_at_ = -1;
     double scl_fell_ns_ = -1, scl_rose_ns_ = -1, start_ns_ = -1, stop_ns_ = -1, master_change_ns_ = -1;
 };

@@ -2609,26 +2609,28 @@ struct I2c {
         return acked;
     }
 
-    // Bus figures against the divider and the I2C-bus limits, in ns
+    // Bus figures against the divider and the I2C-bus limits, in ns. A time
+    // that ends where a released line reaches VIH is longer by that delay R,
+    // and the data hold of a rising SDA too.
     void check_timing(int divider, bool fast) {
-        double t = b.clocks[CORE].period_ps * 1e-3, d = divider * t;
+        double t = b.clocks[CORE].period_ps * 1e-3, d = divider * t, rise = b.i2c.vih_delay_ns();
         struct Expect {
             const char* name;
-            double at_least, limit_low, limit_high;
+            double least, most, limit_low, limit_high;
             bool exact_least, exact_most;
         };
         const double low_limit = fast ? 1300 : 4700, high_limit = fast ? 600 : 4000, su_dat = fast ? 100 : 250;
         const double hd_dat_max = fast ? 900 : 3450, hd_sta = fast ? 600 : 4000, su_sta = fast ? 600 : 4700;
         const double su_sto = fast ? 600 : 4000, buf = fast ? 1300 : 4700;
         const std::vector<Expect> expects = {
-            {"tLOW", 2 * d, low_limit, 1e300, true, false},
-            {"tHIGH", 2 * d + 2 * t, high_limit, 1e300, true, false},
-            {"tHD;STA", 2 * d, hd_sta, 1e300, true, true},
-            {"tSU;STA", 2 * d + 2 * t, su_sta, 1e300, true, true},
-            {"tSU;DAT", d, su_dat, 1e300, true, false},
-            {"tHD;DAT", d, 0, hd_dat_max, true, true},
-            {"tSU;STO", 2 * d + 2 * t, su_sto, 1e300, true, true},
-            {"tBUF", 5 * d, buf, 1e300, false, false},
+            {"tLOW", 2 * d + rise, 0, low_limit, 1e300, true, false},
+            {"tHIGH", 2 * d + 2 * t, 0, high_limit, 1e300, true, false},
+            {"tHD;STA", 2 * d, 2 * d, hd_sta, 1e300, true, true},
+            {"tSU;STA", 2 * d + 2 * t, 2 * d + 2 * t, su_sta, 1e300, true, true},
+            {"tSU;DAT", d, 0, su_dat, 1e300, true, false},
+            {"tHD;DAT", d, d + rise, 0, hd_dat_max, true, true},
+            {"tSU;STO", 2 * d + 2 * t + rise, 2 * d + 2 * t + rise, su_sto, 1e300, true, true},
+            {"tBUF", 5 * d, 0, buf, 1e300, false, false},
         };
         for (auto& e : expects) {
             auto it = b.i2c.figures.find(e.name);
@@ -2637,13 +2639,13 @@ struct I2c {
                 continue;
             }
             const BusFigure& f = it->second;
-            char text[200];
-            std::snprintf(text, sizeof text, "%s %.1f to %.1f ns over %ld, expected %.1f, limit %s %.0f", e.name, f.least,
-                          f.most, f.count, e.at_least, e.limit_high < 1e300 ? "at most" : "at least",
-                          e.limit_high < 1e300 ? e.limit_high : e.limit_low);
-            bool ok = f.least >= e.limit_low && f.most <= e.limit_high && f.least >= e.at_least - 1.5 * t;
-            if (e.exact_least) ok &= f.least <= e.at_least + 1.5 * t;
-            if (e.exact_most) ok &= f.most <= e.at_least + 1.5 * t;
+            char text[220];
+            std::snprintf(text, sizeof text, "%s %.1f to %.1f ns over %ld, expected from %.1f, limit %s %.0f, rise time %.0f ns",
+                          e.name, f.least, f.most, f.count, e.least, e.limit_high < 1e300 ? "at most" : "at least",
+                          e.limit_high < 1e300 ? e.limit_high : e.limit_low, b.i2c.rise_ns);
+            bool ok = f.least >= e.limit_low && f.most <= e.limit_high && f.least >= e.least - 1.5 * t;
+            if (e.exact_least) ok &= f.least <= e.least + 1.5 * t;
+            if (e.exact_most) ok &= f.most <= e.most + 1.5 * t && f.most >= e.most - 1.5 * t;
             r.cases.check(ok, text);
             if (b.verbose) b.note("%s", text);
         }
@@ -2663,8 +2665,11 @@ static void scenario_i2c(Run& r) {
         int divider;
         bool fast;
     } speeds[2] = {{"i2c_write_read_standard", 135, false}, {"i2c_write_read_fast", 36, true}};
+    // Largest rise time of each mode, from the I2C-bus specification and user
+    // manual, table of characteristics of the SDA and SCL bus lines
     for (auto& speed : speeds) {
         r.cases.begin(speed.name);
+        b.i2c.rise_ns = speed.fast ? 300 : 1000;
         b.write_ok(reg::I2C_DIVIDER, uint32_t(speed.divider));
         b.i2c.clear_figures();
         uint8_t value = speed.fast ? 0xA5 : 0x3C, back = 0;
@@ -2675,10 +2680,11 @@ static void scenario_i2c(Run& r) {
         r.cases.check(back == value, "I2C_READ_DATA " + Run::hex(back) + " after reading " + Run::hex(value));
         r.cases.check(!b.top->i2c_scl_oe && !b.top->i2c_sda_oe, "a line still pulled after the STOP");
         i2c.check_timing(speed.divider, speed.fast);
-        char text[160];
-        std::snprintf(text, sizeof text, "divider %d, tLOW %.0f ns, tHIGH %.0f ns, tHD;DAT %.0f ns, tBUF %.0f ns", speed.divider,
-                      b.i2c.figures["tLOW"].least, b.i2c.figures["tHIGH"].least, b.i2c.figures["tHD;DAT"].most,
-                      b.i2c.figures["tBUF"].least);
+        char text[300];
+        std::snprintf(text, sizeof text, "divider %d, rise time %.0f ns, tLOW %.0f ns, tHIGH %.0f ns, tSU;DAT %.0f ns, "
+                      "tHD;DAT %.0f ns, tSU;STO %.0f ns, tBUF %.0f ns", speed.divider, b.i2c.rise_ns,
+                      b.i2c.figures["tLOW"].least, b.i2c.figures["tHIGH"].least, b.i2c.figures["tSU;DAT"].least,
+                      b.i2c.figures["tHD;DAT"].most, b.i2c.figures["tSU;STO"].least, b.i2c.figures["tBUF"].least);
         r.cases.end(text);
     }
 

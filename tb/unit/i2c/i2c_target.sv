@@ -197,23 +197,31 @@ module i2c_target #(
   // TIMING LIMITS
   // Minimum and maximum times of the I2C-bus specification, characteristics
   // of the SDA and SCL bus lines, in ns. A mode of 0 checks order only.
+  // The bus lines of the bench rise over rise_ns, the largest rise time of
+  // the mode in the same table, and read high at VIH, vih_ns after a release.
   real t_low_min, t_high_min, t_su_dat_min, t_vd_dat_max, t_hd_sta_min, t_su_sta_min, t_su_sto_min, t_buf_min;
+  real rise_ns = 0.0;
+  real vih_ns = 0.0;
 
   task automatic set_mode(input int mode);
     case (mode)
       1: begin
         t_low_min = 4700.0; t_high_min = 4000.0; t_su_dat_min = 250.0; t_vd_dat_max = 3450.0;
         t_hd_sta_min = 4000.0; t_su_sta_min = 4700.0; t_su_sto_min = 4000.0; t_buf_min = 4700.0;
+        rise_ns = 1000.0;
       end
       2: begin
         t_low_min = 1300.0; t_high_min = 600.0; t_su_dat_min = 100.0; t_vd_dat_max = 900.0;
         t_hd_sta_min = 600.0; t_su_sta_min = 600.0; t_su_sto_min = 600.0; t_buf_min = 1300.0;
+        rise_ns = 300.0;
       end
       default: begin
         t_low_min = 0.0; t_high_min = 0.0; t_su_dat_min = 0.0; t_vd_dat_max = 1.0e9;
         t_hd_sta_min = 0.0; t_su_sta_min = 0.0; t_su_sto_min = 0.0; t_buf_min = 0.0;
+        rise_ns = 0.0;
       end
     endcase
+    vih_ns = 1.42096 * rise_ns;
   endtask
 
   initial set_mode(0);
@@ -243,11 +251,13 @@ module i2c_target #(
   endfunction
 
   // Expected n quarters, plus two clocks when the time starts at an SCL rise
-  // that the master sees through its synchronizer, within one clock
-  function automatic void quarters(input string name, input real measured, input int n, input int sync_clocks);
+  // that the master sees through its synchronizer, plus the delay to VIH
+  // when it ends on a released line, within one clock
+  function automatic void quarters(input string name, input real measured, input int n, input int sync_clocks,
+                                   input bit plus_vih = 1'b0);
     real expected;
     if (quarter_ns == 0.0) return;
-    expected = n * quarter_ns + sync_clocks * clock_ns;
+    expected = n * quarter_ns + sync_clocks * clock_ns + (plus_vih ? vih_ns : 0.0);
     if (measured < expected - clock_ns - 0.01 || measured > expected + clock_ns + 0.01)
       violation($sformatf("%s %0.1f ns, expected %0d quarters of %0.1f ns and %0d clocks", name, measured, n,
                           quarter_ns, sync_clocks));
@@ -258,12 +268,12 @@ module i2c_target #(
   always @(posedge scl) begin
     if (busy_bus && t_scl_fall >= 0.0) begin
       bit stretched_low;
-      stretched_low = $realtime - t_master_release > 0.5;
+      stretched_low = $realtime - t_master_release > vih_ns + 0.5;
       at_least("tLOW", $realtime - t_scl_fall, t_low_min);
-      if (!stretched_low) quarters("tLOW", $realtime - t_scl_fall, 2, 0);
+      if (!stretched_low) quarters("tLOW", $realtime - t_scl_fall, 2, 0, 1'b1);
       if (t_sda_change > t_scl_fall) begin
         at_least("tSU;DAT", $realtime - t_sda_change, t_su_dat_min);
-        if (sda_by_master && !stretched_low) quarters("tSU;DAT", $realtime - t_sda_change, 1, 0);
+        if (sda_by_master && !stretched_low) quarters("tSU;DAT", $realtime - t_sda_change, 1, 0, !sda);
       end
     end
     t_scl_rise = $realtime;
@@ -297,20 +307,54 @@ module i2c_target #(
         bit_position = 0;
       end else begin
         at_least("tSU;STO", $realtime - t_scl_rise, t_su_sto_min);
-        if (busy_bus) quarters("tSU;STO", $realtime - t_scl_rise, 2, 2);
+        if (busy_bus) quarters("tSU;STO", $realtime - t_scl_rise, 2, 2, 1'b1);
         t_stop = $realtime;
         busy_bus = 1'b0;
         stop_in_high = 1'b1;
       end
     end else if (t_scl_fall >= 0.0) begin
-      // The target stamps its own changes, so any other change is the master's
-      sda_by_master = t_target_change != $realtime && (sda === 1'b1 || master_sda_oe);
+      // The target stamps its own changes, which reach the line at once when
+      // it pulls and vih_ns later when it releases, so any other change is
+      // the master's
+      sda_by_master = !($realtime - t_target_change > (sda === 1'b1 ? vih_ns : 0.0) - 0.001 &&
+                        $realtime - t_target_change < (sda === 1'b1 ? vih_ns : 0.0) + 0.001) &&
+                      (sda === 1'b1 || master_sda_oe);
       if (sda_by_master && busy_bus) begin
         if ($realtime - t_scl_fall > t_vd_dat_max)
           violation($sformatf("tVD;DAT %0.1f ns, limit %0.1f ns", $realtime - t_scl_fall, t_vd_dat_max));
-        quarters("tHD;DAT", $realtime - t_scl_fall, 1, 0);
+        quarters("tHD;DAT", $realtime - t_scl_fall, 1, 0, sda === 1'b1);
       end
       t_sda_change = $realtime;
+    end
+  end
+
+endmodule
+
+// Open-drain bus line with its pull-up.
+module i2c_bus_line (
+  input  logic pulled,
+  output logic level
+);
+
+  // A pulled line falls at once. A released one charges from 0 V with the
+  // time constant that gives rise_ns from 0.3 to 0.7 VDD, and reads high
+  // once it passes VIH (0.7 VDD), 1.421 rise times after the release.
+  real rise_ns = 0.0;
+  int  serial = 0;
+
+  initial level = 1'b1;
+
+  always @(pulled) begin
+    serial++;
+    if (pulled) level = 1'b0;
+    else begin
+      automatic int mine = serial;
+      fork
+        begin
+          #(1.42096 * rise_ns);
+          if (mine == serial) level = 1'b1;
+        end
+      join_none
     end
   end
 

@@ -48,8 +48,13 @@ module tb_i2c_master;
   logic other_sda_low = 1'b0;    // a second master on the bus
   logic scl, sda;
 
-  assign scl = !(scl_oe || scl_low);
-  assign sda = !(sda_oe || sda_low || other_sda_low);
+  i2c_bus_line scl_line (.pulled(scl_oe || scl_low), .level(scl));
+  i2c_bus_line sda_line (.pulled(sda_oe || sda_low || other_sda_low), .level(sda));
+
+  always @(target.rise_ns) begin
+    scl_line.rise_ns = target.rise_ns;
+    sda_line.rise_ns = target.rise_ns;
+  end
 
   i2c_master dut (
     .clk            (clk),

@@ -25,7 +25,7 @@ The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, V_TOTAL 24, V_START 
 | BT.1120 source | `video_source.h` | EAV, LN, CRC, SAV, F and V as in the reference raster; TRS protection faults, short and long lines |
 | SDRAM, one for each channel | `sdram_model.h` | tRCD, tRP, tRAS, tRC, tWR, tRFC, tMRD, CAS latency 3, refresh gap of at most 1054 clocks, power-up wait and init sequence, mode word 0x030, bank state, DQ contention |
 | USB FIFO | `usb_fifo.h` | oe_n a clock before rd_n, one idle clock at each bus turnaround, no contention at any evaluation from time zero |
-| I2C target | `i2c_target.h` | register file of an SDI chip at address 0x2D (pointer byte, then data), bus times against the I2C-bus limits and the divider's figures |
+| I2C target | `i2c_target.h` | register file of an SDI chip at address 0x2D (pointer byte, then data), both lines with the largest rise time of the mode, bus times at the input threshold against the I2C-bus limits and the divider's figures |
 | Output decoder | `video_decoder.h` | raster, EAV and SAV with XYZ, line numbers, CRC on Y and C, blanking levels, reserved codes in active video |
 
 Uninitialised SDRAM words read as a hash of their address, so history or pictures used before they are written show up as wrong output.
@@ -100,7 +100,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | trace_U_arm_at_reset_release | trace_reset_arm | for each unit, an ARM written with the domain in SOFT_RESET is dropped (value and record as before), and an ARM sent right behind the release packet, the first write the bridge can take after it (11 to 13 host clocks after the domain reset ends), is taken and gives a complete record |
 | trace_capture_arm_first_clock_after_loss_hold | trace_reset_arm | ARMs placed on host clocks from four before to about six after the end of the loss hold: each is dropped or taken, one written on or after the first host clock after the hold ended must be taken, and one must land on that first clock |
 | trace_U_status_sequence | trace_status | for each unit, eight rounds of an ARM to a complete record, an ARM and a STOP before the trigger, a STOP while TRIGGERED and a second ARM while TRIGGERED, with the status word sampled on every host clock under the synchronizer skew model; each round's states in order, and no value or transition outside the specification's status table |
-| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 135 and 36, bus times against the limits and within 1.5 core clocks of the divider's figures |
+| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 135 and 36, lines rising over 1000 ns and 300 ns, bus times against the limits and within 1.5 core clocks of the divider's figures plus the delay to VIH where a time ends on a rising line |
 | i2c_address_nack | i2c | no ACK from an absent chip, I2C_ERRORS + 1, bus free after the STOP |
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
@@ -277,7 +277,7 @@ A status monitor reads TRACE_STATUS on every host clock where it is selected. It
 
 `tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 135 and 36, and the silicon set again at 74.25 MHz with 186 and 49.
 
-The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. It also checks the specification's own figures for a quarter of D clocks of period T, each within one clock: SCL low 2DT, high (2D + 2)T within a byte, data changed by the master DT after SCL falls and DT before it rises, tHD;STA 2DT, and tSU;STA and tSU;STO (2D + 2)T. A stretched low phase is checked against the limits only. Every case fails on a timing error and on an unexpected START or STOP count. `+show_timing` prints every violation.
+The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. It also checks the specification's own figures for a quarter of D clocks of period T, each within one clock: SCL low 2DT, high (2D + 2)T within a byte, data changed by the master DT after SCL falls and DT before it rises, tHD;STA 2DT, and tSU;STA and tSU;STO (2D + 2)T. Where a time ends on a line that was released, the delay to VIH is added (see the I2C rise time section). A stretched low phase is checked against the limits only. Every case fails on a timing error and on an unexpected START or STOP count. `+show_timing` prints every violation.
 
 | Case | What it shows |
 |---|---|
@@ -322,6 +322,23 @@ Each check of the two suites was seen to fail on a planted fault in a copy of th
 | pin enables reset synchronously | core_reset_releases_lines, core_reset_recovery |
 
 Dividers of 4 (fast mode) and 200 (standard mode) make the target report every limit it checks: tLOW, tHIGH, tSU;DAT, tVD;DAT, tHD;STA, tSU;STA, tSU;STO and tBUF.
+
+## I2C rise time
+
+Both I2C target models see the bus as a board would. The bench joins the pulls of the master and the target on each line (`BusLine` in `i2c_target.h`, `i2c_bus_line` in the unit bench). A pulled line falls at once. A released line charges from 0 V with the time constant that gives the largest rise time of the mode from 0.3 to 0.7 VDD, 1000 ns in standard mode and 300 ns in fast mode (I2C-bus specification and user manual, table of characteristics of the SDA and SCL bus lines for Standard, Fast and Fast-mode Plus devices). Every reader, the master's pins included, takes the line as high once it passes VIH (0.7 VDD). On an RC rise that is ln(1 / 0.3) / ln(0.7 / 0.3) = 1.421 rise times after the release, so R = 1421 ns and 426 ns. Falls are taken as instant. The unit cases that check order only keep ideal lines, because a divider of 4 cannot wait for a 300 ns rise.
+
+The master counts a high phase from the moment it sees SCL high, so a slow SCL rise lengthens the low phase and leaves the high phase as it was. The table below gives the top-level figures of commit 7cd1834 plus this change (`build/tb/silicon/Vvpu_top +scenario=i2c`), the least value of each time and the most of the data hold, against the ideal pins of the specification's table.
+
+| Figure | Limit, standard | 135 at 54 MHz, ideal | with 1000 ns rise | Limit, fast | 36 at 54 MHz, ideal | with 300 ns rise |
+|---|---|---|---|---|---|---|
+| tLOW | >= 4700 | 5000 | 6421 | >= 1300 | 1333 | 1760 |
+| tHIGH | >= 4000 | 5037 | 5019 | >= 600 | 1370 | 1365 |
+| tSU;DAT | >= 250 | 2500 | 2498 | >= 100 | 667 | 665 |
+| tHD;DAT, most | <= 3450 | 2500 | 3926 | <= 900 | 667 | 1097 |
+| tSU;STO | >= 4000 | 5037 | 6444 | >= 600 | 1370 | 1796 |
+| tBUF | >= 4700 | 12500 | 15039 | >= 1300 | 3333 | 5810 |
+
+Only the data valid time tightens, by R, and it fails in both modes: the master releases SDA DT after SCL falls, and a rising SDA then reaches VIH at DT + R. The divider would need DT + R at most 3450 ns and 900 ns, that is DT at most 2029 ns and 474 ns, while the present quarters are 2500 ns and 667 ns. tBUF is counted in quarters from the release of SDA, so it would shrink by R too, but 5DT leaves a wide margin in both modes. The STOP check at the start of Q5 needs SDA at VIH within DT less two clocks, which holds with 2500 and 667 ns against 1421 and 426 ns. The unit suite fails the same way, with tVD;DAT of 4865 ns at the reset divider of 186, 3921 ns and 1093 ns at 54 MHz, and 3926 ns and 1086 ns at 74.25 MHz (`make unit-i2c`: 15 passed, 51 failed, every failure a tVD;DAT error).
 
 ## Compositor unit testbench
 
