@@ -1123,6 +1123,234 @@ static void scenario_underflow(Run& r) {
     r.cases.end("black words " + per_frame + ", UNDERFLOWS +" + std::to_string(underflows));
 }
 
+// OUTPUT STARVED FOR LONGER THAN A BLANKING INTERVAL
+
+// The memory clock stops before a frame's first active line and runs again
+// more than a line later, so the backlog at the next line start is far
+// beyond the 16 words that the blanking can take. Each such frame must show
+// black up to the restart line of the resynchronization and its own pairs
+// from there, and the restart line must follow the specification's rule.
+static void scenario_underflow_long(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 500);
+
+    r.cases.begin("underflow_resync_long_stall");
+    uint32_t underflows_before = b.read_ok(reg::OUT_UNDERFLOWS);
+    long counted_before = b.underflow_words, failed_before = b.frames_failed;
+    const uint64_t black = Bench::word10(vpu_ref::BLACK_PAIR);
+    const int words = b.p.words(), rows = b.p.v_active;
+
+    struct Seen {
+        double start_ps;
+        long job;
+        std::vector<uint64_t> words;
+    };
+    std::vector<Seen> frames;
+    b.on_output = [&](const OutputFrame& f, int, long job) { frames.push_back({f.start_ps, job, f.words}); };
+    int line_now = 0;
+    b.decoder->on_line_start = [&](int line) { line_now = line; };
+
+    // The reader's READs on channel B, and the first one after the memory
+    // clock returns that skips ahead of the line before it
+    const uint32_t buffers_end = uint32_t(3 * b.p.slot_words());
+    long last_read_cycle = -1;
+    int last_row = -1, restart_row = -1, restart_seen_line = -1;
+    bool watch_reads = false;
+    b.on_core_edge = nullptr;
+
+    const double clock_ps = 2 * b.clocks[FAST].period_ps;
+    const int line_clocks = b.p.h_total / 2;
+    struct Stall {
+        double stop_ps, restart_ps;
+        int restart_line;
+        int restart_row = -1, seen_line = -1;
+    };
+    std::vector<Stall> stalls;
+    b.allow_underflow_until = 1e300;
+    for (int lines = 1; lines <= 3; ++lines) {
+        line_now = 0;
+        r.wait([&] { return line_now == b.p.v_total; }, 2 * b.frame_period_out_ps * 1e-6 + 10, "the last output line");
+        Stall stall{b.now_ps, 0, 0};
+        double active_at = b.now_ps + double(b.p.v_start) * line_clocks * clock_ps;
+        b.stop_clock(MEM);
+        b.run_until_ps(active_at + (double(lines) * line_clocks + 8) * clock_ps);
+        stall.restart_ps = b.now_ps;
+        stall.restart_line = line_now;
+        b.start_clock(MEM);
+
+        watch_reads = true;
+        last_row = -1;
+        restart_row = restart_seen_line = -1;
+        r.wait([&] {
+            if (b.sdb.last_column_cycle() == b.sdb.cycle() && b.sdb.last_column_cycle() != last_read_cycle &&
+                !b.sdb.last_column_write && b.sdb.last_column_address < buffers_end) {
+                last_read_cycle = b.sdb.last_column_cycle();
+                int row = int(b.sdb.last_column_address % uint32_t(b.p.slot_words())) / b.p.line_stride();
+                if (last_row >= 0 && row > last_row + 1 && restart_row < 0) {
+                    restart_row = row;
+                    restart_seen_line = line_now;
+                }
+                last_row = row;
+            }
+            return restart_row >= 0 || line_now == b.p.v_total;
+        }, 2 * b.frame_period_out_ps * 1e-6, "the end of the stalled frame");
+        watch_reads = false;
+        stall.restart_row = restart_row;
+        stall.seen_line = restart_seen_line;
+        stalls.push_back(stall);
+    }
+    b.allow_underflow_until = b.now_ps;
+    r.wait_frames(4, 400);
+    b.decoder->on_line_start = nullptr;
+    b.on_output = nullptr;
+    (void)watch_reads;
+
+    // Each stalled frame row by row against its job
+    long black_total = 0;
+    std::string detail;
+    for (auto& stall : stalls) {
+        const Seen* frame = nullptr;
+        for (auto& f : frames)
+            if (f.start_ps > stall.stop_ps && (!frame || f.start_ps < frame->start_ps)) frame = &f;
+        if (!frame || frame->job < 0) {
+            r.cases.check(false, "the frame after the stall at " + std::to_string(int(stall.stop_ps * 1e-6)) +
+                                     " us matches no job with pairs black or in place");
+            continue;
+        }
+        const auto& want = b.jobs[size_t(frame->job)].expected;
+        int first_complete = rows;
+        for (int row = rows - 1; row >= 0; --row) {
+            bool complete = true;
+            for (int k = 0; k < words; ++k) complete &= frame->words[size_t(row) * words + k] == want[size_t(row) * words + k];
+            if (!complete) break;
+            first_complete = row;
+        }
+        long black_rows = 0;
+        for (int row = 0; row < first_complete; ++row) {
+            bool all_black = true;
+            for (int k = 0; k < words; ++k) all_black &= frame->words[size_t(row) * words + k] == black;
+            black_rows += all_black;
+            r.cases.check(all_black, "row " + std::to_string(row) + " before the first complete row " +
+                                         std::to_string(first_complete) + " is not all black");
+        }
+        for (auto w : frame->words) black_total += w == black;
+
+        // Restart at L + 1 + ceil(256 / (H_TOTAL / 2)) from the line on which
+        // no requested word is left, which is at most a line before its READ
+        int ahead = 1 + (256 + line_clocks - 1) / line_clocks;
+        int restart_line = stall.restart_row >= 0 ? b.p.v_start + stall.restart_row : -1;
+        if (stall.restart_row >= 0) {
+            r.cases.check(first_complete == stall.restart_row, "first complete row " + std::to_string(first_complete) +
+                                                                   ", the reader restarted at row " + std::to_string(stall.restart_row));
+            r.cases.check(restart_line - stall.seen_line == ahead || restart_line - stall.seen_line == ahead - 1,
+                          "restart line " + std::to_string(restart_line) + " fetched on line " + std::to_string(stall.seen_line) +
+                              ", expected " + std::to_string(ahead - 1) + " or " + std::to_string(ahead) + " lines ahead");
+        } else {
+            r.cases.check(first_complete == rows, "no restart READ seen, yet row " + std::to_string(first_complete) + " is complete");
+        }
+        detail += (detail.empty() ? "" : "; ") + std::string("clock back on line ") + std::to_string(stall.restart_line) +
+                  ", restart row " + std::to_string(stall.restart_row) + " fetched on line " + std::to_string(stall.seen_line) +
+                  ", " + std::to_string(black_rows) + " black rows";
+    }
+
+    // Frames after the stalls whole again, counters equal to the black pairs
+    long black_after = 0;
+    for (auto& f : frames)
+        if (f.start_ps > stalls.back().restart_ps + b.frame_period_out_ps)
+            for (auto w : f.words) black_after += w == black;
+    uint32_t underflows = b.read_ok(reg::OUT_UNDERFLOWS) - underflows_before;
+    r.cases.check(black_after == 0, std::to_string(black_after) + " black pairs after the stalls");
+    r.cases.check(long(underflows) == black_total, "UNDERFLOWS rose by " + std::to_string(underflows) + ", decoder saw " +
+                                                       std::to_string(black_total) + " black pairs");
+    r.cases.check(b.frames_failed == failed_before, std::to_string(b.frames_failed - failed_before) + " frames matched no job");
+    r.cases.check(b.underflow_words - counted_before == black_total,
+                  "testbench counted " + std::to_string(b.underflow_words - counted_before) + " black pairs");
+    r.compare_counters(true, true);
+    r.cases.end(detail + ", UNDERFLOWS +" + std::to_string(underflows));
+}
+
+// REGISTER ANSWER AFTER A CLOCK STOP
+
+// A domain's clock stops while a register read of it is inside the slave,
+// without a reset, and returns after the host has timed out. The read sent
+// next, while the clock is still stopped, and the one after it must return
+// their own data.
+static void scenario_reg_clock_stop(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    r.wait_jobs(3, 3000);
+
+    const struct {
+        const char* name;
+        int clock, edges_per_clock;
+        int scratch, other;
+        uint32_t value;
+    } domains[2] = {{"core", CORE, 1, reg::CORE_SCRATCH, reg::CORE_CONTROL, 0xC0DE5A5Au},
+                    {"output", FAST, 2, reg::OUT_SCRATCH, reg::OUT_MATTE, 0x0A5A5A5Au}};
+    for (auto& d : domains) {
+        r.cases.begin(std::string("reg_") + d.name + "_clock_stop_in_access");
+        if (!probe_has_reg_req()) {
+            r.cases.check(false, "this build has no probe of the register requests");
+            r.cases.end();
+            continue;
+        }
+        b.write_ok(d.scratch, d.value);
+        uint32_t other = b.read_ok(d.other);
+        r.cases.check(other != d.value, "the two registers hold the same value");
+
+        std::string detail;
+        int timeouts = 0;
+        for (int stop_after = 1; stop_after <= 6; ++stop_after) {
+            // The read, and the clock stopped a number of its edges after the request rose
+            b.usb.clear_received();
+            b.usb.send({0x02, uint8_t(d.scratch >> 8), uint8_t(d.scratch)});
+            r.wait([&] { return probe_reg_req(b.top.get()) != 0; }, 20, "the register request");
+            int rises = 0;
+            bool level = b.clocks[d.clock].level;
+            while (rises < stop_after * d.edges_per_clock) {
+                b.step();
+                if (b.clocks[d.clock].level && !level) ++rises;
+                level = b.clocks[d.clock].level;
+            }
+            b.stop_clock(d.clock);
+            double stopped_at = b.now_ps;
+            uint32_t first = 0;
+            int status = b.reply_read(first);
+            r.cases.check(status == TIMEOUT || (status == OK && first == d.value),
+                          "read with the clock stopped " + std::to_string(stop_after) + " clocks in: status " +
+                              std::to_string(status) + " data " + Run::hex(first));
+
+            // Next read sent at once, the clock back 2 us later
+            b.usb.clear_received();
+            b.usb.send({0x02, uint8_t(d.other >> 8), uint8_t(d.other)});
+            b.run_for(2);
+            double stopped_us = (b.now_ps - stopped_at) * 1e-6;
+            b.start_clock(d.clock);
+            uint32_t second = 0, third = 0;
+            int second_status = b.reply_read(second);
+            int third_status = b.reg_read(d.scratch, third);
+            r.cases.check(second_status == OK && second == other,
+                          std::to_string(stop_after) + " clocks in: next read of " + Run::hex(uint32_t(d.other)) +
+                              " status " + std::to_string(second_status) + " data " + Run::hex(second) + ", expected " +
+                              Run::hex(other));
+            r.cases.check(third_status == OK && third == d.value,
+                          std::to_string(stop_after) + " clocks in: read after it status " + std::to_string(third_status) +
+                              " data " + Run::hex(third) + ", expected " + Run::hex(d.value));
+            timeouts += status == TIMEOUT;
+            detail += (detail.empty() ? "" : ", ") + std::to_string(stop_after) + (status == TIMEOUT ? " timeout" : " answered") +
+                      " (" + std::to_string(int(stopped_us)) + " us stopped)";
+            b.run_for(5);
+        }
+        r.cases.check(timeouts >= 2, "only " + std::to_string(timeouts) + " reads timed out, so the stop never fell inside an access");
+        r.cases.end(detail);
+        r.wait_jobs(b.jobs.size() + 2, 1000);
+    }
+}
+
 // READY FIELDS AND A MEMORY RESET
 
 // Jobs are held off with CONTROL so that fields pile up READY, newer than the
@@ -1966,6 +2194,385 @@ static void scenario_trace_loss(Run& r) {
     r.cases.end(cut.text() + ", " + std::to_string(changed) + " oldest samples rewritten at the return");
 }
 
+// TRACE STATUS SEQUENCE
+
+static const char* const trace_state_names[4] = {"IDLE", "ARMED", "TRIGGERED", "STOPPED"};
+
+// The host-side status word of every unit on every host clock, against the
+// values and transitions the specification allows
+struct StatusMonitor {
+    Bench& b;
+    bool seen[4] = {};
+    uint32_t last[4] = {};
+    bool arm_window[4] = {};                      // ARM sent, reply not yet in
+    bool drop_allowed[4] = {};                    // the ARM may be dropped
+    uint32_t before_arm[4] = {};
+    std::string path[4];                          // distinct states since the last mark
+    std::deque<std::pair<double, uint32_t>> history[4];
+    long samples = 0, errors = 0;
+
+    void fail(int unit, const std::string& what) {
+        ++errors;
+        b.fail(std::string("trace unit ") + trace_units[unit] + " status: " + what);
+    }
+    static std::string word(uint32_t v) { return TraceStatus(v).text(); }
+
+    void mark(int unit) { path[unit] = trace_state_names[last[unit] & 3]; }
+    void arm_sent(int unit, bool may_drop) {
+        before_arm[unit] = last[unit];
+        drop_allowed[unit] = may_drop;
+        arm_window[unit] = true;
+    }
+
+    void sample() {
+        for (int unit = 0; unit < 4; ++unit) {
+            uint32_t v = probe_trace_status(b.top.get(), unit);
+            ++samples;
+            history[unit].emplace_back(b.now_ps, v);
+            if (history[unit].size() > 4096) history[unit].pop_front();
+            TraceStatus s(v);
+            uint32_t low = v & 7;
+            if (low != 0 && low != 1 && low != 6 && low != 3 && low != 7) fail(unit, "bits 2:0 read " + std::to_string(low));
+            if (s.state != T_STOPPED && (v >> 3) != 0) fail(unit, "record fields outside STOPPED: " + word(v));
+            if (v & 0x800C8u) fail(unit, "bit 3, 7:6 or 19 set: " + Run::hex(v));
+            if (seen[unit] && v != last[unit]) {
+                int from = int(last[unit] & 3), to = s.state;
+                bool dropped = from == T_ARMED && drop_allowed[unit] && v == before_arm[unit];
+                bool ok;
+                if (from == to) ok = to != T_STOPPED;
+                else if (to == T_ARMED) ok = arm_window[unit];
+                else if (to == T_TRIGGERED) ok = from == T_ARMED;
+                else if (to == T_STOPPED) ok = from == T_ARMED || (from == T_TRIGGERED && s.triggered);
+                else ok = dropped;
+                if (!ok)
+                    fail(unit, word(last[unit]) + " then " + word(v) + (to == T_ARMED && !arm_window[unit] ? " with no ARM sent" : ""));
+                if (from != to) path[unit] += std::string(" ") + trace_state_names[to];
+            }
+            seen[unit] = true;
+            last[unit] = v;
+        }
+    }
+
+    // A value read over the bus must be one the probe showed between the
+    // request and the reply
+    bool shown_between(int unit, uint32_t value, double from_ps, double to_ps) const {
+        for (auto& h : history[unit])
+            if (h.first >= from_ps && h.first <= to_ps && h.second == value) return true;
+        return false;
+    }
+};
+
+static void scenario_trace_status(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Trace trace{r, b};
+    StatusMonitor monitor{b};
+    r.wait_jobs(3, 3000);
+
+    bool runnable = probe_trace_available() && probe_trace_syncs() > 0;
+    if (runnable) {
+        b.skew_start();
+        b.on_host_edge = [&] { monitor.sample(); };
+    }
+
+    long reads = 0, unmatched = 0;
+    auto read_status = [&](int unit) {
+        double sent = b.now_ps;
+        uint32_t v = b.read_ok(Trace::address(unit, reg::TRACE_STATUS));
+        ++reads;
+        if (runnable && !monitor.shown_between(unit, v, sent, b.now_ps)) {
+            ++unmatched;
+            r.cases.check(false, "TRACE_STATUS read " + TraceStatus(v).text() + " never shown by the probe during the read");
+        }
+        return TraceStatus(v);
+    };
+    auto arm = [&](int unit) {
+        monitor.arm_sent(unit, false);
+        trace.arm(unit);
+        monitor.arm_window[unit] = false;
+    };
+    auto wait_for = [&](int unit, int state, double timeout_us) {
+        double limit = b.now_ps + timeout_us * 1e6;
+        TraceStatus s = read_status(unit);
+        while (s.state != state && b.now_ps < limit) {
+            b.run_for(0.5);
+            s = read_status(unit);
+        }
+        if (s.state != state)
+            r.cases.check(false, std::string("never reached ") + trace_state_names[state] + ", last " + s.text());
+        return s;
+    };
+    auto expect_path = [&](int unit, const std::string& want) {
+        r.cases.check(monitor.path[unit] == want, "states " + monitor.path[unit] + ", expected " + want);
+    };
+
+    for (int unit = 0; unit < 4; ++unit) {
+        std::string name = trace_units[unit];
+        r.cases.begin("trace_" + name + "_status_sequence");
+        if (!runnable) {
+            r.cases.check(false, "this build has no probe of the trace status word or of its synchronizers");
+            r.cases.end();
+            continue;
+        }
+        long errors_before = monitor.errors, held_before = b.skew_held, reads_before = reads, unmatched_before = unmatched;
+        Sample72 mask, value;
+
+        // Several rounds, so that many transitions meet the skew model
+        for (int round = 0; round < 8; ++round) {
+            // ARM, trigger on a pulse, record complete
+            std::string start = trace_state_names[monitor.last[unit] & 3];
+            int pre = 100;
+            mask.low = value.low = uint64_t(1) << trace_pulse_bit[unit];
+            trace.settings(unit, pre, mask, value);
+            monitor.mark(unit);
+            arm(unit);
+            TraceStatus done = wait_for(unit, T_STOPPED, 200);
+            expect_path(unit, start + " ARMED TRIGGERED STOPPED");
+            r.cases.check(done.cause == 0 && done.triggered && done.trigger_index == pre && done.held == 2048,
+                          "complete record " + done.text());
+
+            // ARM, STOP before any trigger
+            never(unit, mask, value);
+            trace.settings(unit, pre, mask, value);
+            monitor.mark(unit);
+            arm(unit);
+            b.run_for(4);
+            trace.stop(unit);
+            done = wait_for(unit, T_STOPPED, 20);
+            expect_path(unit, "STOPPED ARMED STOPPED");
+            r.cases.check(done.cause == 1 && !done.triggered, "stopped before the trigger " + done.text());
+
+            // ARM, trigger at once, STOP while TRIGGERED
+            trace.settings(unit, 0, Sample72(), Sample72());
+            monitor.mark(unit);
+            arm(unit);
+            r.wait([&] { return (monitor.last[unit] & 3) == T_TRIGGERED; }, 20, "TRIGGERED");
+            trace.stop(unit);
+            done = wait_for(unit, T_STOPPED, 20);
+            expect_path(unit, "STOPPED ARMED TRIGGERED STOPPED");
+            r.cases.check(done.cause == 1 && done.triggered && done.held < 2048, "stopped after the trigger " + done.text());
+
+            // A second ARM while TRIGGERED starts again and completes
+            monitor.mark(unit);
+            arm(unit);
+            r.wait([&] { return (monitor.last[unit] & 3) == T_TRIGGERED; }, 20, "TRIGGERED");
+            arm(unit);
+            done = wait_for(unit, T_STOPPED, 200);
+            expect_path(unit, "STOPPED ARMED TRIGGERED ARMED TRIGGERED STOPPED");
+            r.cases.check(done.cause == 0 && done.triggered && done.trigger_index == 0 && done.held == 2048,
+                          "record after the second ARM " + done.text());
+        }
+
+        char text[160];
+        std::snprintf(text, sizeof text, "%ld status errors, %ld synchronizer bits held back, %ld reads, %ld unmatched",
+                      monitor.errors - errors_before, b.skew_held - held_before, reads - reads_before,
+                      unmatched - unmatched_before);
+        r.cases.check(b.skew_held > held_before, "the skew model held back no synchronizer bit");
+        r.cases.end(text);
+    }
+    b.on_host_edge = nullptr;
+    b.sync_skew = false;
+}
+
+// TRACE ARM AT A DOMAIN RESET RELEASE
+
+static bool domain_up(Bench& b, int unit) {
+    switch (unit) {
+    case 0: return probe_cap_rst_n(b.top.get());
+    case 1: return probe_mem_rst_n(b.top.get());
+    case 2: return probe_core_rst_n(b.top.get());
+    default: return probe_out_rst_n(b.top.get());
+    }
+}
+
+static std::vector<uint8_t> arm_packet(int unit) { return {0x01, 0x01, uint8_t(0x10 * unit), 0, 0, 0, 1}; }
+
+static void scenario_trace_reset_arm(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Trace trace{r, b};
+    StatusMonitor monitor{b};
+    r.wait_jobs(3, 3000);
+
+    bool runnable = probe_trace_available() && probe_has_cap_rst_n() && probe_has_mem_rst_n() && probe_has_soft_reset();
+    long host_edges = 0, rise_edge = -1, armed_edge = -1;
+    int watched = -1;
+    if (runnable) {
+        b.on_host_edge = [&] {
+            ++host_edges;
+            monitor.sample();
+            if (watched < 0) return;
+            if (rise_edge < 0 && domain_up(b, watched)) rise_edge = host_edges;
+            if (armed_edge < 0 && (monitor.last[watched] & 7) == 1) armed_edge = host_edges;
+        };
+    }
+    auto watch = [&](int unit) {
+        watched = unit;
+        rise_edge = armed_edge = -1;
+    };
+
+    // A complete record on PRE 5, which a dropped ARM must leave as it is
+    auto complete = [&](int unit) {
+        trace.settings(unit, 5, Sample72(), Sample72());
+        monitor.arm_sent(unit, false);
+        trace.arm(unit);
+        monitor.arm_window[unit] = false;
+        trace.wait_state(unit, T_STOPPED, 200);
+        return trace.read_ok(unit, 2040, 8);
+    };
+
+    // Dropped: the old value and record again. Taken: a new complete record.
+    auto outcome = [&](int unit, uint32_t old_value, const std::vector<Sample72>& old_tail, std::string& text) {
+        b.run_for(3);
+        monitor.arm_window[unit] = false;
+        bool dropped = monitor.last[unit] == old_value;
+        if (!dropped) trace.wait_state(unit, T_STOPPED, 200);
+        TraceStatus s(monitor.last[unit]);
+        auto tail = trace.read_ok(unit, 2040, 8);
+        bool taken = !dropped && s.state == T_STOPPED && s.cause == 0 && s.triggered && s.trigger_index == 5 &&
+                     s.held == 2048 && !(tail == old_tail);
+        if (dropped) r.cases.check(tail == old_tail, "record changed by a dropped ARM");
+        if (!dropped && !taken) r.cases.check(false, "ARM neither dropped nor taken, status " + s.text());
+        text = dropped ? "dropped" : taken ? "taken" : "neither";
+        return dropped ? 0 : taken ? 1 : -1;
+    };
+
+    for (int unit = 0; unit < 4; ++unit) {
+        std::string name = trace_units[unit];
+        r.cases.begin("trace_" + name + "_arm_at_reset_release");
+        if (!runnable) {
+            r.cases.check(false, "this build has no probe of the trace status word or of the domain resets");
+            r.cases.end();
+            continue;
+        }
+        uint32_t bit = 1u << unit;
+        auto tail = complete(unit);
+        uint32_t old_value = monitor.last[unit];
+
+        // An ARM in reset is dropped
+        b.set_soft_reset(bit);
+        b.run_for(1);
+        monitor.mark(unit);
+        monitor.arm_sent(unit, true);
+        trace.arm(unit);
+        std::string in_reset;
+        int first = outcome(unit, old_value, tail, in_reset);
+        r.cases.check(first == 0, "ARM with the domain in reset " + in_reset);
+        r.cases.check(monitor.path[unit] == "STOPPED ARMED STOPPED", "states " + monitor.path[unit] + " for the ARM in reset");
+
+        // The release, and an ARM right behind it: the first write the
+        // bridge can take after it
+        watch(unit);
+        if (bit & 1) b.capture_reset_end();
+        monitor.mark(unit);
+        monitor.arm_sent(unit, false);
+        b.usb.clear_received();
+        b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+        b.usb.send(arm_packet(unit));
+        int release = b.reply_write(0x81);
+        b.soft_reset_released(bit);
+        int arm = b.reply_write(0x81);
+        std::string after;
+        int second = outcome(unit, old_value, tail, after);
+        long edges = rise_edge >= 0 && armed_edge >= 0 ? armed_edge - rise_edge : -99;
+        r.cases.check(release == OK && arm == OK, "statuses of release and ARM " + std::to_string(release) + " " + std::to_string(arm));
+        r.cases.check(rise_edge >= 0 && armed_edge > rise_edge, "ARM not written after the domain reset ended");
+        r.cases.check(second == 1, "ARM written " + std::to_string(edges) + " host clocks after the reset ended " + after);
+        r.cases.check(monitor.path[unit] == "STOPPED ARMED TRIGGERED STOPPED", "states " + monitor.path[unit] + " after the release");
+        watched = -1;
+        r.cases.end("in reset " + in_reset + ", ARM written " + std::to_string(edges) + " host clocks after the release " + after);
+        r.wait_jobs(b.jobs.size() + 2, 1000);
+    }
+
+    // The capture domain also leaves reset at the end of the loss hold, at a
+    // time no host write sets, so an ARM can be placed on any host clock
+    // around it. The hold ends a fixed time after the first presence toggle
+    // that follows the return, and the ARM lands a fixed number of host
+    // clocks after its last byte is let through. Both are measured first.
+    r.cases.begin("trace_capture_arm_first_clock_after_loss_hold");
+    if (!runnable || !probe_has_presence_toggle()) {
+        r.cases.check(false, "this build has no probe of the trace status word, the domain resets or the presence toggle");
+        r.cases.end();
+        return;
+    }
+    auto lose = [&] {
+        b.stop_clock(CAP);
+        b.capture_reset_begin();
+        b.clear_history_at(b.now_ps + 3e6);
+        b.loss_active = true;
+        b.run_for(5);
+    };
+    // Returns the time of the first presence toggle after the clock returns
+    auto regain = [&](const std::function<void(double)>& at_toggle) {
+        uint32_t toggle = probe_presence_toggle(b.top.get());
+        b.start_clock(CAP);
+        r.wait([&] { return probe_presence_toggle(b.top.get()) != toggle; }, 5, "the presence toggle");
+        double toggled = b.now_ps;
+        if (at_toggle) at_toggle(toggled);
+        r.wait([&] { return domain_up(b, 0); }, 50, "the end of the loss hold");
+        b.capture_reset_end();
+        b.loss_active = false;
+        return toggled;
+    };
+    auto tail = complete(0);
+    lose();
+    double toggled = regain(nullptr);
+    double hold_ps = b.now_ps - toggled;
+
+    watch(0);
+    trace.settings(0, 5, Sample72(), Sample72());
+    b.usb.clear_received();
+    b.usb.gate_after(6);
+    monitor.arm_sent(0, false);
+    b.usb.send(arm_packet(0));
+    r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
+    long opened = host_edges;
+    b.usb.open_gate();
+    b.reply_write(0x81);
+    r.wait([&] { return armed_edge >= 0; }, 5, "ARMED");
+    long gate_edges = armed_edge - opened;
+    monitor.arm_window[0] = false;
+    trace.wait_state(0, T_STOPPED, 200);
+    watched = -1;
+
+    const double host_ps = b.clocks[HOST].period_ps;
+    std::map<long, std::string> seen;
+    for (int offset = -4; offset <= 6; ++offset) {
+        tail = complete(0);
+        uint32_t old_value = monitor.last[0];
+        lose();
+        b.usb.clear_received();
+        b.usb.gate_after(6);
+        b.usb.send(arm_packet(0));
+        r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
+        watch(0);
+        monitor.mark(0);
+        monitor.arm_sent(0, true);
+        regain([&](double at) {
+            b.run_until_ps(at + hold_ps - double(gate_edges - 1 - offset) * host_ps);
+            b.usb.open_gate();
+        });
+        int status = b.reply_write(0x81);
+        std::string text;
+        int result = outcome(0, old_value, tail, text);
+        long edges = rise_edge >= 0 && armed_edge >= 0 ? armed_edge - rise_edge : -99;
+        r.cases.check(status == OK, "ARM status " + std::to_string(status));
+        if (edges >= 1)
+            r.cases.check(result == 1, "ARM written " + std::to_string(edges) + " host clocks after the hold ended " + text);
+        seen[edges] += (seen[edges].empty() ? "" : "/") + text;
+        watched = -1;
+        r.wait_jobs(b.jobs.size() + 1, 1000);
+    }
+    std::string summary;
+    for (auto& s : seen) summary += (summary.empty() ? "" : ", ") + std::to_string(s.first) + " " + s.second;
+    r.cases.check(seen.count(1) != 0, "no ARM was written on the first host clock after the hold ended");
+    r.cases.end("host clocks from the release to ARMED: " + summary);
+    b.on_host_edge = nullptr;
+    b.sync_skew = false;
+}
+
 // I2C MASTER
 
 struct I2c {
@@ -2003,26 +2610,28 @@ struct I2c {
     }
 
     // Bus figures against the divider and the I2C-bus limits, in ns. The
-    // master reads SCL high 7 core clocks after it rises.
+    // master reads SCL high 7 core clocks after it reaches VIH. A time that
+    // ends where a released line reaches VIH is longer by that delay, and the
+    // data hold of a rising SDA too.
     void check_timing(int divider, bool fast) {
-        double t = b.clocks[CORE].period_ps * 1e-3, d = divider * t, seen = 7 * t;
+        double t = b.clocks[CORE].period_ps * 1e-3, d = divider * t, seen = 7 * t, rise = b.i2c.vih_delay_ns();
         struct Expect {
             const char* name;
-            double at_least, limit_low, limit_high;
+            double least, most, limit_low, limit_high;
             bool exact_least, exact_most;
         };
         const double low_limit = fast ? 1300 : 4700, high_limit = fast ? 600 : 4000, su_dat = fast ? 100 : 250;
         const double hd_dat_max = fast ? 900 : 3450, hd_sta = fast ? 600 : 4000, su_sta = fast ? 600 : 4700;
         const double su_sto = fast ? 600 : 4000, buf = fast ? 1300 : 4700;
         const std::vector<Expect> expects = {
-            {"tLOW", 4 * d, low_limit, 1e300, true, false},
-            {"tHIGH", 4 * d + seen, high_limit, 1e300, true, false},
-            {"tHD;STA", 4 * d, hd_sta, 1e300, true, true},
-            {"tSU;STA", 4 * d + seen, su_sta, 1e300, true, true},
-            {"tSU;DAT", 3 * d, su_dat, 1e300, true, false},
-            {"tHD;DAT", d, 0, hd_dat_max, true, true},
-            {"tSU;STO", 4 * d + seen, su_sto, 1e300, true, true},
-            {"tBUF", 12 * d, buf, 1e300, false, false},
+            {"tLOW", 4 * d + rise, 0, low_limit, 1e300, true, false},
+            {"tHIGH", 4 * d + seen, 0, high_limit, 1e300, true, false},
+            {"tHD;STA", 4 * d, 4 * d, hd_sta, 1e300, true, true},
+            {"tSU;STA", 4 * d + seen, 4 * d + seen, su_sta, 1e300, true, true},
+            {"tSU;DAT", 3 * d, 0, su_dat, 1e300, true, false},
+            {"tHD;DAT", d, d + rise, 0, hd_dat_max, true, true},
+            {"tSU;STO", 4 * d + seen + rise, 4 * d + seen + rise, su_sto, 1e300, true, true},
+            {"tBUF", 12 * d, 0, buf, 1e300, false, false},
         };
         for (auto& e : expects) {
             auto it = b.i2c.figures.find(e.name);
@@ -2031,13 +2640,13 @@ struct I2c {
                 continue;
             }
             const BusFigure& f = it->second;
-            char text[200];
-            std::snprintf(text, sizeof text, "%s %.1f to %.1f ns over %ld, expected %.1f, limit %s %.0f", e.name, f.least,
-                          f.most, f.count, e.at_least, e.limit_high < 1e300 ? "at most" : "at least",
-                          e.limit_high < 1e300 ? e.limit_high : e.limit_low);
-            bool ok = f.least >= e.limit_low && f.most <= e.limit_high && f.least >= e.at_least - 1.5 * t;
-            if (e.exact_least) ok &= f.least <= e.at_least + 1.5 * t;
-            if (e.exact_most) ok &= f.most <= e.at_least + 1.5 * t;
+            char text[220];
+            std::snprintf(text, sizeof text, "%s %.1f to %.1f ns over %ld, expected from %.1f, limit %s %.0f, rise time %.0f ns",
+                          e.name, f.least, f.most, f.count, e.least, e.limit_high < 1e300 ? "at most" : "at least",
+                          e.limit_high < 1e300 ? e.limit_high : e.limit_low, b.i2c.rise_ns);
+            bool ok = f.least >= e.limit_low && f.most <= e.limit_high && f.least >= e.least - 1.5 * t;
+            if (e.exact_least) ok &= f.least <= e.least + 1.5 * t;
+            if (e.exact_most) ok &= f.most <= e.most + 1.5 * t && f.most >= e.most - 1.5 * t;
             r.cases.check(ok, text);
             if (b.verbose) b.note("%s", text);
         }
@@ -2057,8 +2666,11 @@ static void scenario_i2c(Run& r) {
         int divider;
         bool fast;
     } speeds[2] = {{"i2c_write_read_standard", 90, false}, {"i2c_write_read_fast", 25, true}};
+    // Largest rise time of each mode, from the I2C-bus specification and user
+    // manual, table of characteristics of the SDA and SCL bus lines
     for (auto& speed : speeds) {
         r.cases.begin(speed.name);
+        b.i2c.rise_ns = speed.fast ? 300 : 1000;
         b.write_ok(reg::I2C_DIVIDER, uint32_t(speed.divider));
         b.i2c.clear_figures();
         uint8_t value = speed.fast ? 0xA5 : 0x3C, back = 0;
@@ -2069,10 +2681,11 @@ static void scenario_i2c(Run& r) {
         r.cases.check(back == value, "I2C_READ_DATA " + Run::hex(back) + " after reading " + Run::hex(value));
         r.cases.check(!b.top->i2c_scl_oe && !b.top->i2c_sda_oe, "a line still pulled after the STOP");
         i2c.check_timing(speed.divider, speed.fast);
-        char text[160];
-        std::snprintf(text, sizeof text, "divider %d, tLOW %.0f ns, tHIGH %.0f ns, tHD;DAT %.0f ns, tBUF %.0f ns", speed.divider,
-                      b.i2c.figures["tLOW"].least, b.i2c.figures["tHIGH"].least, b.i2c.figures["tHD;DAT"].most,
-                      b.i2c.figures["tBUF"].least);
+        char text[300];
+        std::snprintf(text, sizeof text, "divider %d, rise time %.0f ns, tLOW %.0f ns, tHIGH %.0f ns, tSU;DAT %.0f ns, "
+                      "tHD;DAT %.0f ns, tSU;STO %.0f ns, tBUF %.0f ns", speed.divider, b.i2c.rise_ns,
+                      b.i2c.figures["tLOW"].least, b.i2c.figures["tHIGH"].least, b.i2c.figures["tSU;DAT"].least,
+                      b.i2c.figures["tHD;DAT"].most, b.i2c.figures["tSU;STO"].least, b.i2c.figures["tBUF"].least);
         r.cases.end(text);
     }
 
@@ -2367,6 +2980,8 @@ int main(int argc, char** argv) {
         {"s4_stopped_capture", scenario_s4},
         {"s5_powerup", scenario_s5},
         {"underflow", scenario_underflow},
+        {"underflow_long", scenario_underflow_long},
+        {"reg_clock_stop", scenario_reg_clock_stop},
         {"ready_reset", scenario_ready_reset},
         {"layers", scenario_layers},
         {"keys", scenario_keys},
@@ -2376,6 +2991,8 @@ int main(int argc, char** argv) {
         {"gates", scenario_gates},
         {"trace", scenario_trace},
         {"trace_loss", scenario_trace_loss},
+        {"trace_status", scenario_trace_status},
+        {"trace_reset_arm", scenario_trace_reset_arm},
         {"i2c", scenario_i2c},
         {"port_a4", scenario_port_a4},
         {"full", [](Run& r) { scenario_full(r, false); }},

@@ -51,8 +51,14 @@ module tb_i2c_master;
   logic sda_spike = 1'b0;
   logic scl, sda, master_scl, master_sda;
 
-  assign scl = !(scl_oe || scl_low || other_scl_low);
-  assign sda = !(sda_oe || sda_low || other_sda_low);
+  i2c_bus_line scl_line (.pulled(scl_oe || scl_low || other_scl_low), .level(scl));
+  i2c_bus_line sda_line (.pulled(sda_oe || sda_low || other_sda_low), .level(sda));
+
+  always @(target.rise_ns) begin
+    scl_line.rise_ns = target.rise_ns;
+    sda_line.rise_ns = target.rise_ns;
+  end
+
   assign master_scl = scl && !scl_spike;
   assign master_sda = sda && !sda_spike;
 
@@ -134,22 +140,24 @@ module tb_i2c_master;
 
   // BUS FIGURES
   // Each time in steps of the divider and core clocks, within one clock.
-  // The master reads SCL high 7 clocks after it rises, through the
-  // synchronizer and the spike filter.
+  // The master reads SCL high 7 clocks after it reaches VIH, through the
+  // synchronizer and the spike filter. A time that ends where a released
+  // line reaches VIH is longer by the target's vih_ns.
   localparam int SEEN_HIGH = 7;
 
   real     step_ns = 0.0;        // zero turns the checks off
   int      figure_errors = 0;
   realtime scl_fell = -1.0, scl_rose = -1.0, sda_moved = -1.0, start_at = -1.0, stop_at = -1.0;
   realtime scl_released = -1.0, sda_released = -1.0;
-  real     stop_tail_ns = 0.0;   // STOP steps after SDA rises, at the divider of the STOP
+  real     stop_tail_ns = 0.0;   // rest of the STOP once SDA reads high, at its own divider
   bit      start_in_high = 1'b0, condition_in_high = 1'b0, bus_busy = 1'b0;
   int      rises_since_start = 0;
 
-  function automatic void figure(input string name, input real measured, input int steps, input int clocks);
+  function automatic void figure(input string name, input real measured, input int steps, input int clocks,
+                                 input bit plus_vih = 1'b0);
     real expected;
     if (step_ns == 0.0) return;
-    expected = steps * step_ns + clocks * clock_period;
+    expected = steps * step_ns + clocks * clock_period + (plus_vih ? target.vih_ns : 0.0);
     if (measured < expected - clock_period - 0.01 || measured > expected + clock_period + 0.01) begin
       figure_errors++;
       if (figure_errors - figures_before <= 6)
@@ -162,9 +170,9 @@ module tb_i2c_master;
   always @(negedge sda_oe) sda_released = $realtime;
 
   always @(posedge scl) begin
-    if (scl_fell >= 0.0 && $realtime - scl_released < 0.5) begin
-      figure("tLOW", $realtime - scl_fell, 4, 0);
-      if (sda_moved > scl_fell) figure("tSU;DAT", $realtime - sda_moved, 3, 0);
+    if (scl_fell >= 0.0 && $realtime - scl_released < target.vih_ns + 0.5) begin
+      figure("tLOW", $realtime - scl_fell, 4, 0, 1'b1);
+      if (sda_moved > scl_fell) figure("tSU;DAT", $realtime - sda_moved, 3, 0, 1'b1);
     end
     scl_rose = $realtime;
     start_in_high = 1'b0;
@@ -191,7 +199,8 @@ module tb_i2c_master;
       condition_in_high = 1'b1;
       if (sda === 1'b0) begin
         if (bus_busy) figure("tSU;STA", $realtime - scl_rose, 4, SEEN_HIGH);
-        else if (stop_at >= 0.0 && step_ns > 0.0 && $realtime - stop_at < stop_tail_ns + 8 * step_ns - clock_period)
+        else if (stop_at >= 0.0 && step_ns > 0.0 &&
+                 $realtime - stop_at < stop_tail_ns + 8 * step_ns - clock_period)
         begin
           figure_errors++;
           $display("  bus figure at %0.3f us: tBUF %0.1f ns, at least 4 steps of the STOP and 8 of the START",
@@ -204,10 +213,10 @@ module tb_i2c_master;
         rises_since_start = 0;
       end else if (bus_busy) begin
         // A STOP that the master made
-        if ($realtime - sda_released < 0.5) begin
-          figure("tSU;STO", $realtime - scl_rose, 4, SEEN_HIGH);
+        if ($realtime - sda_released < target.vih_ns + 0.5) begin
+          figure("tSU;STO", $realtime - scl_rose, 4, SEEN_HIGH, 1'b1);
           stop_at = $realtime;
-          stop_tail_ns = 4 * step_ns;
+          stop_tail_ns = 4 * step_ns - target.vih_ns;
         end
         bus_busy = 1'b0;
       end
@@ -283,7 +292,7 @@ module tb_i2c_master;
     limit = wait_limit;
     if (limit == 0) begin
       read_register(DIVIDER, divider);
-      limit = 128 * int'(divider[11:0]) + 2000 + int'((target.ack_stretch_ns * 4 + target.bit_stretch_ns * 12)
+      limit = 256 * int'(divider[11:0]) + 2000 + int'((target.ack_stretch_ns * 4 + target.bit_stretch_ns * 12)
                                                       / clock_period);
     end
     for (int i = 0; i < limit; i++) begin
@@ -645,7 +654,7 @@ module tb_i2c_master;
     other_scl_low = 1'b0;
     @(posedge scl);
     follow = (scl_oe_set - pulled) / clock_period;
-    own_low = ($realtime - scl_oe_set) / clock_period;
+    own_low = ($realtime - scl_oe_set - target.vih_ns) / clock_period;
     expect_that(follow > 6.5 && follow < 8.5, $sformatf("%s: SCL pulled %0.1f clocks after the other master", what,
                                                         follow));
     expect_that(own_low > 4 * divider - 0.5 && own_low < 4 * divider + 0.5,

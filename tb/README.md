@@ -25,7 +25,7 @@ The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, V_TOTAL 24, V_START 
 | BT.1120 source | `video_source.h` | EAV, LN, CRC, SAV, F and V as in the reference raster; TRS protection faults, short and long lines |
 | SDRAM, one for each channel | `sdram_model.h` | tRCD, tRP, tRAS, tRC, tWR, tRFC, tMRD, CAS latency 3, refresh gap of at most 1054 clocks, power-up wait and init sequence, mode word 0x030, bank state, DQ contention |
 | USB FIFO | `usb_fifo.h` | oe_n a clock before rd_n, one idle clock at each bus turnaround, no contention at any evaluation from time zero |
-| I2C target | `i2c_target.h` | register file of an SDI chip at address 0x2D (pointer byte, then data), bus times against the I2C-bus limits and the divider's figures |
+| I2C target | `i2c_target.h` | register file of an SDI chip at address 0x2D (pointer byte, then data), both lines with the largest rise time of the mode, bus times at the input threshold against the I2C-bus limits and the divider's figures |
 | Output decoder | `video_decoder.h` | raster, EAV and SAV with XYZ, line numbers, CRC on Y and C, blanking levels, reserved codes in active video |
 
 Uninitialised SDRAM words read as a hash of their address, so history or pictures used before they are written show up as wrong output.
@@ -61,6 +61,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | superwhite_input, extreme_matte | superwhite | 0x3FB and 0x000 input, mattes 0xFF00FF and 0x00FF00 |
 | reset_X_midtraffic | reset_X | SOFT_RESET of capture, memory, core or output in mid-traffic, an access queued behind the release |
 | soft_reset_capture_relock | reset_capture | first complete field after a capture reset, no input loss counted |
+| reg_core_clock_stop_in_access, reg_output_clock_stop_in_access | reg_clock_stop | a read of SCRATCH with the domain clock stopped 1 to 6 of its clocks after the request rose, without a reset, then a read of CONTROL (core) or MATTE (output) sent at once and the clock back 2 us later, then SCRATCH again: each read returns its own register, and at least two stops fall inside the access |
 | reg_timeout_X | reg_timeout | TIMEOUT to a domain in reset, and the write never takes effect |
 | loss_midline/midfield_i60/p30 | loss_* | capture clock stop and return, first complete field in SDRAM in field periods |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
@@ -75,6 +76,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | s5_history_after_loss, s5_stream_hash | s5_powerup | first full job after an input loss runs with history invalid and matches the reference model with history 0 |
 | s5_powerup_equivalence | s5_powerup twice | output sample hash over 30 frames equal for two SDRAM power-up contents (`+sdram_seed=2`) |
 | underflow_debt_mem_stall | underflow | three frames with an underflow at the start of their first active line, UNDERFLOWS equal to the black words decoded, every later line aligned, whole frames once the memory clock runs again |
+| underflow_resync_long_stall | underflow_long | three frames whose fetch is held off by the memory clock from the last line before them to 8 clocks into active line 1, 2 or 3, so the backlog at the next line start exceeds the 16-word blanking: every row before the reader's restart row all black, the restart row and every later row equal to the job's frame, the restart row 6 or 7 lines ahead of the line on which it is fetched, UNDERFLOWS equal to the black pairs, the decoder's raster checks on every line, later frames whole |
 | mem_reset_frees_ready_fields | ready_reset | fields left READY with jobs held off by CONTROL, none of them taken by a job after a memory reset |
 | g1_layers_loaded_while_disabled | layers | palette, font, cells, colours and both planes loaded with every layer off and their gates closed, then every layer on, frames equal to the model on both wrapper sets |
 | layers_all_on | layers | both keys, video alpha 230, graphics plane and character window together over a coloured matte |
@@ -95,7 +97,10 @@ The history valid flags follow the specification's rules in the testbench. They 
 | trace_U_domain_reset | trace | a SOFT_RESET of the unit's domain stops it with cause 2, a TRACE_READ queued behind the release reads the same record, and an ARM queued behind it is taken or dropped |
 | r13_capture_trace_survives_loss | trace_loss | the capture unit triggers on a TRS error with PRE 2040, the clock is pulled 1 us later, and the record read under the loss hold and after the return holds the error at index PRE |
 | trace_capture_clock_stop | trace_loss | the clock stops while the unit records after its trigger: cause 3, the field start at the reported trigger index, and after the return no sample above index 2 changed |
-| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 90 and 25, bus times against the limits and within 1.5 core clocks of the divider's figures |
+| trace_U_arm_at_reset_release | trace_reset_arm | for each unit, an ARM written with the domain in SOFT_RESET is dropped (value and record as before), and an ARM sent right behind the release packet, the first write the bridge can take after it (11 to 13 host clocks after the domain reset ends), is taken and gives a complete record |
+| trace_capture_arm_first_clock_after_loss_hold | trace_reset_arm | ARMs placed on host clocks from four before to about six after the end of the loss hold: each is dropped or taken, one written on or after the first host clock after the hold ended must be taken, and one must land on that first clock |
+| trace_U_status_sequence | trace_status | for each unit, eight rounds of an ARM to a complete record, an ARM and a STOP before the trigger, a STOP while TRIGGERED and a second ARM while TRIGGERED, with the status word sampled on every host clock under the synchronizer skew model; each round's states in order, and no value or transition outside the specification's status table |
+| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 90 and 25, lines rising over 1000 ns and 300 ns, bus times against the limits and within 1.5 core clocks of the divider's figures plus the delay to VIH where a time ends on a rising line |
 | i2c_address_nack | i2c | no ACK from an absent chip, I2C_ERRORS + 1, bus free after the STOP |
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
@@ -162,6 +167,23 @@ The faults below were planted by hand in the tree, one at a time, and the scenar
 
 The serializer check is shown to work with `+serial_own_divider`, which makes the serializer run its own toggle instead of following `vout_clk`. With the silicon set and `+div_phase=0` that run fails with "no 3FF 000 000 on Y", while `+div_phase=1` happens to line up and passes.
 
+## Trace status and synchronizer skew
+
+A Verilator model moves every bit of a synchronizer on the same edge, so a multi-bit crossing never shows the skew between its bits that a board can. The trace_status scenario therefore turns on a skew model for the synchronizers of each trace unit's host side. `probes.vlt` makes the input of every `vpu_sync` and the host's `status_word` readable, and `probes.py` finds the first stage and input of each host-side synchronizer of the four units. After every evaluation the bench notes each input bit that changed and draws a delay for it alone, below the shorter of the probed and host clock periods, which is the bound the crossing check puts on delay and skew. A host edge that comes before that delay is up gets the bit's old value in the first stage. Bits that changed on one probed edge can therefore reach the host on different host edges, but never out of the order in which they changed, since a later change comes at least one probed period later.
+
+`StatusMonitor` samples `status_word` of every unit on every host clock. It fails on a value of bits 2:0 other than 0, 1, 6, 3 and 7, on record bits outside STOPPED or in a reserved field, on any change while STOPPED, and on a transition missing from the specification's table. ARMED may only be entered between an ARM write and its reply, and a return from ARMED to the value before the ARM only where the case allows the ARM to be dropped. Each TRACE_STATUS read over the bus must equal a value the probe showed between the request and the reply. A build without the probes (the netlist run) fails the cases instead of skipping them.
+
+On the RTL of dbc3d8e the levels cross as separate bits. At seeds 1 to 3 of the silicon set the cases failed 11 of 12 times, with a unit passing through IDLE between TRIGGERED or ARMED and STOPPED, for example
+
+```
+FAIL 218.253 us: trace unit core status: bits 2:0 read 4
+FAIL 218.253 us: trace unit core status: TRIGGERED cause 0 triggered 1 index 0 held 0 then IDLE cause 0 triggered 1 index 0 held 0
+```
+
+## Trace ARM at a reset release
+
+A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5.
+
 ## Output underflow
 
 In normal traffic channel B fetches a whole CI frame long before it is shown, so the read FIFO never runs dry. The underflow scenario makes it run dry by stopping the memory clock, which the SDRAM model counts in clocks and therefore sees as a pause. For each of three frames in a row:
@@ -176,6 +198,26 @@ The horizontal blanking at CI size is 16 clocks, and the formatter pays at most 
 - UNDERFLOWS rises by exactly the black words decoded
 - the frames around the stalls and the five frames after them have no black word and match a job exactly
 - the first READ came before the restart point, so the stall was in control
+
+## Register answer after a clock stop
+
+The reg_clock_stop scenario sends a register read, waits for the request to rise (`reg_req`, through `probes.py`), counts 1 to 6 rising edges of the domain clock and stops it. A stop of 5 or more clocks comes after the acknowledge and the read is answered. Stops of 1 to 4 clocks time out after 17 us. The next read is sent at once, to another register of the same domain, and the clock returns 2 us later, so that read is the first request the slave sees after the return. The memory domain is left out, because stopping its clock for 19 us also starves the output and channel A, which other cases cover.
+
+On dbc3d8e the stops of 3 and 4 clocks, which fall between the slave's strobe and its acknowledge, give the next read the data of the timed-out one:
+
+```
+FAIL 118.803 us: reg_core_clock_stop_in_access: 3 clocks in: next read of 0x00003000 status 0 data 0xc0de5a5a, expected 0x00000001
+```
+
+## Output starved for longer than a blanking interval
+
+The underflow_long scenario stops the memory clock when the decoder starts the last line before a frame and runs it again 8 clocks into active line 1, 2 or 3 of that frame. The first active line is then wholly late, so the line after it starts with the head behind its first pair, and the specification's resynchronization applies. The case watches the READs of the frame reader on channel B after the clock returns. The first READ whose buffer row jumps ahead of the row before it gives the restart row, and the decoder's line at that READ is taken as the line on which no requested word was left, which can be one line early because the READ follows that clock through the port bridge. The rule gives L + 1 + ceil(256 / 48), 7 lines ahead at CI size, so 6 or 7 is accepted.
+
+Black pairs are accepted in place as well as inserted with the rest of the row shifted (`matches_in_place` beside `matches_with_underflow`), and only in frames the case stalls. The moving box has no black pair, so every black pair counts as an underflow. On dbc3d8e the three stalled frames match no job, because the debt left at the end of a line moves the next lines along:
+
+```
+FAIL 124.586 us: output frame 6 (line 1 at 109.071 us) matches no job in order; closest job 4 (last shown 3) differs in 120 words, first row 0 word 0: got 1020010200 want 3220034200
+```
 
 ## Memory reset and READY fields
 
@@ -235,7 +277,7 @@ A status monitor reads TRACE_STATUS on every host clock where it is selected. It
 
 `tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 90 and 25, and the silicon set again at 74.25 MHz with 124 and 34.
 
-The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 4DT, high (4D + 7)T within a byte, the master's SDA changes DT after SCL falls and 3DT before it rises, tHD;STA 4DT, tSU;STA and tSU;STO (4D + 7)T, and tBUF at least the four steps of the STOP and the eight of the START. A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
+The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 4DT, high (4D + 7)T within a byte, the master's SDA changes DT after SCL falls and 3DT before it rises, tHD;STA 4DT, tSU;STA and tSU;STO (4D + 7)T, and tBUF at least the four steps of the STOP and the eight of the START. Where a time ends on a line that was released, the delay to VIH is added (see the I2C rise time section). A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
 
 | Case | What it shows |
 |---|---|
@@ -288,6 +330,23 @@ Each check of the two suites was seen to fail on a planted fault in a copy of th
 | pin enables reset synchronously | core_reset_releases_lines, core_reset_recovery |
 
 With the quarter-bit master of the previous release, dividers of 4 (fast mode) and 200 (standard mode) made the target report every limit it checks: tLOW, tHIGH, tSU;DAT, tVD;DAT, tHD;STA, tSU;STA, tSU;STO and tBUF.
+
+## I2C rise time
+
+Both I2C target models see the bus as a board would. The bench joins the pulls of the master and the target on each line (`BusLine` in `i2c_target.h`, `i2c_bus_line` in the unit bench). A pulled line falls at once. A released line charges from 0 V with the time constant that gives the largest rise time of the mode from 0.3 to 0.7 VDD, 1000 ns in standard mode and 300 ns in fast mode (I2C-bus specification and user manual, table of characteristics of the SDA and SCL bus lines for Standard, Fast and Fast-mode Plus devices). Every reader, the master's pins included, takes the line as high once it passes VIH (0.7 VDD). On an RC rise that is ln(1 / 0.3) / ln(0.7 / 0.3) = 1.421 rise times after the release, so R = 1421 ns and 426 ns. Falls are taken as instant. The unit cases that check order only keep ideal lines, because a divider of 4 cannot wait for a 300 ns rise.
+
+The master counts a high phase from the moment it sees SCL high, so a slow SCL rise lengthens the low phase and leaves the high phase as it was. The table below gives the top-level figures of commit 7cd1834 plus this change (`build/tb/silicon/Vvpu_top +scenario=i2c`), the least value of each time and the most of the data hold, against the ideal pins of the specification's table.
+
+| Figure | Limit, standard | 135 at 54 MHz, ideal | with 1000 ns rise | Limit, fast | 36 at 54 MHz, ideal | with 300 ns rise |
+|---|---|---|---|---|---|---|
+| tLOW | >= 4700 | 5000 | 6421 | >= 1300 | 1333 | 1760 |
+| tHIGH | >= 4000 | 5037 | 5019 | >= 600 | 1370 | 1365 |
+| tSU;DAT | >= 250 | 2500 | 2498 | >= 100 | 667 | 665 |
+| tHD;DAT, most | <= 3450 | 2500 | 3926 | <= 900 | 667 | 1097 |
+| tSU;STO | >= 4000 | 5037 | 6444 | >= 600 | 1370 | 1796 |
+| tBUF | >= 4700 | 12500 | 15039 | >= 1300 | 3333 | 5810 |
+
+Only the data valid time tightens, by R, and it fails in both modes: the master releases SDA DT after SCL falls, and a rising SDA then reaches VIH at DT + R. The divider would need DT + R at most 3450 ns and 900 ns, that is DT at most 2029 ns and 474 ns, while the present quarters are 2500 ns and 667 ns. tBUF is counted in quarters from the release of SDA, so it would shrink by R too, but 5DT leaves a wide margin in both modes. The STOP check at the start of Q5 needs SDA at VIH within DT less two clocks, which holds with 2500 and 667 ns against 1421 and 426 ns. The unit suite fails the same way, with tVD;DAT of 4865 ns at the reset divider of 186, 3921 ns and 1093 ns at 54 MHz, and 3926 ns and 1086 ns at 74.25 MHz (`make unit-i2c`: 15 passed, 51 failed, every failure a tVD;DAT error).
 
 ## Compositor unit testbench
 
