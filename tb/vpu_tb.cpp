@@ -2624,14 +2624,14 @@ struct I2c {
         const double hd_dat_max = fast ? 900 : 3450, hd_sta = fast ? 600 : 4000, su_sta = fast ? 600 : 4700;
         const double su_sto = fast ? 600 : 4000, buf = fast ? 1300 : 4700;
         const std::vector<Expect> expects = {
-            {"tLOW", 4 * d + rise, 0, low_limit, 1e300, true, false},
-            {"tHIGH", 4 * d + seen, 0, high_limit, 1e300, true, false},
-            {"tHD;STA", 4 * d, 4 * d, hd_sta, 1e300, true, true},
-            {"tSU;STA", 4 * d + seen, 4 * d + seen, su_sta, 1e300, true, true},
-            {"tSU;DAT", 3 * d, 0, su_dat, 1e300, true, false},
+            {"tLOW", 5 * d + rise, 0, low_limit, 1e300, true, false},
+            {"tHIGH", 5 * d + seen, 0, high_limit, 1e300, true, false},
+            {"tHD;STA", 5 * d, 5 * d, hd_sta, 1e300, true, true},
+            {"tSU;STA", 5 * d + seen, 5 * d + seen, su_sta, 1e300, true, true},
+            {"tSU;DAT", 4 * d, 0, su_dat, 1e300, true, false},
             {"tHD;DAT", d, d + rise, 0, hd_dat_max, true, true},
-            {"tSU;STO", 4 * d + seen + rise, 4 * d + seen + rise, su_sto, 1e300, true, true},
-            {"tBUF", 12 * d, 0, buf, 1e300, false, false},
+            {"tSU;STO", 5 * d + seen + rise, 5 * d + seen + rise, su_sto, 1e300, true, true},
+            {"tBUF", 15 * d - rise, 0, buf, 1e300, false, false},
         };
         for (auto& e : expects) {
             auto it = b.i2c.figures.find(e.name);
@@ -2665,7 +2665,7 @@ static void scenario_i2c(Run& r) {
         const char* name;
         int divider;
         bool fast;
-    } speeds[2] = {{"i2c_write_read_standard", 90, false}, {"i2c_write_read_fast", 25, true}};
+    } speeds[2] = {{"i2c_write_read_standard", 71, false}, {"i2c_write_read_fast", 19, true}};
     // Largest rise time of each mode, from the I2C-bus specification and user
     // manual, table of characteristics of the SDA and SCL bus lines
     for (auto& speed : speeds) {
@@ -2703,7 +2703,7 @@ static void scenario_i2c(Run& r) {
     // Core reset while the chip sends a 0, then a command in the first
     // cycle after the release recovers the bus
     r.cases.begin("i2c_core_reset_midtransfer");
-    b.write_ok(reg::I2C_DIVIDER, 25);
+    b.write_ok(reg::I2C_DIVIDER, 19);
     b.i2c.registers[0x40] = 0x00;
     i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1));
     i2c.command(I2c::WRITE | 0x40);

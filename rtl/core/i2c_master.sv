@@ -1,4 +1,4 @@
-// I2C master stepped in eighths of a bit, with open-drain pins.
+// I2C master stepped in tenths of a bit, with open-drain pins.
 module i2c_master (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,7 +22,7 @@ module i2c_master (
   output logic        probe_sda
 );
 
-  localparam logic [11:0] DIVIDER_RESET = 12'd113;
+  localparam logic [11:0] DIVIDER_RESET = 12'd91;
   localparam logic [11:0] DIVIDER_MIN   = 12'd4;
   localparam logic [2:0]  FILTER_LAST   = 3'd4;
 
@@ -201,8 +201,8 @@ module i2c_master (
   );
 
   // SEQUENCER
-  // Every stage releases SCL at step 4. A bit ends after step 7, a START or
-  // STOP after step 11.
+  // Every stage releases SCL at step 5. A bit ends after step 9, a START or
+  // STOP after step 14.
   typedef enum logic [1:0] {
     STAGE_IDLE,
     STAGE_START,
@@ -247,13 +247,13 @@ module i2c_master (
   // bit or after the START condition, ours follows at once (clock
   // synchronization). Before the START condition or the STOP condition, the
   // bus has gone to the other master.
-  assign scl_pulled  = stage != STAGE_IDLE && step[3:2] != 2'd0 && !waiting && !scl_high;
-  assign synchronize = scl_pulled && (stage == STAGE_BIT || (stage == STAGE_START && step[3]));
-  assign abandon     = scl_pulled && !synchronize && step[3:2] == 2'd1;
-  assign last_step   = synchronize || (step_end && step == (stage == STAGE_BIT ? 4'd7 : 4'd11));
+  assign scl_pulled  = stage != STAGE_IDLE && step >= 4'd5 && !waiting && !scl_high;
+  assign synchronize = scl_pulled && (stage == STAGE_BIT || (stage == STAGE_START && step >= 4'd10));
+  assign abandon     = scl_pulled && !synchronize && step < 4'd10;
+  assign last_step   = synchronize || (step_end && step == (stage == STAGE_BIT ? 4'd9 : 4'd14));
 
-  // A bit samples SDA as step 6 begins, or when SCL is pulled before it
-  assign sample       = stage == STAGE_BIT && ((step_end && step == 4'd5) || (synchronize && step < 4'd6));
+  // A bit samples SDA as step 7 begins, or when SCL is pulled before it
+  assign sample       = stage == STAGE_BIT && ((step_end && step == 4'd6) || (synchronize && step < 4'd7));
   assign sample_value = sample ? sda_high : sampled_sda;
 
   always_comb begin
@@ -369,8 +369,8 @@ module i2c_master (
           case (next_step)
             4'd0: if (bus_held) next_scl_oe = 1'b1;
             4'd1: next_sda_oe = 1'b0;
-            4'd4: next_scl_oe = 1'b0;
-            4'd8:
+            4'd5: next_scl_oe = 1'b0;
+            4'd10:
               if (bus_held || sda_high) begin
                 next_sda_oe = 1'b1;
                 event_hold  = 1'b1;
@@ -395,19 +395,19 @@ module i2c_master (
               else if (bit_index == 4'd8) next_sda_oe = command_read && !command_nack;
               else if (command_write)     next_sda_oe = !command_byte[3'd7 - bit_index[2:0]];
               else                        next_sda_oe = 1'b0;
-            4'd4: next_scl_oe = 1'b0;
+            4'd5: next_scl_oe = 1'b0;
             default: ;
           endcase
         STAGE_STOP:
           case (next_step)
             4'd0: next_scl_oe = 1'b1;
             4'd1: next_sda_oe = 1'b1;
-            4'd4: next_scl_oe = 1'b0;
-            4'd8: begin
+            4'd5: next_scl_oe = 1'b0;
+            4'd10: begin
               next_sda_oe   = 1'b0;
               event_release = 1'b1;
             end
-            4'd10:
+            4'd12:
               if (!sda_high) begin
                 next_stage      = STAGE_IDLE;
                 event_lost      = !recovering;
@@ -447,7 +447,7 @@ module i2c_master (
       sda_oe      <= next_sda_oe;
 
       if (enter) begin
-        waiting <= next_step == 4'd4;
+        waiting <= next_step == 4'd5;
         count   <= '0;
       end else if (waiting && scl_high) begin
         waiting <= 1'b0;

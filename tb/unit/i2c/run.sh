@@ -72,9 +72,9 @@ for wrap in ${WRAPPERS:-silicon fpga}; do
     failed=$((failed + 1))
     continue
   fi
-  run ${wrap}_54mhz $wrap "+core_half_ps=9259 +standard=90 +fast=25"
+  run ${wrap}_54mhz $wrap "+core_half_ps=9259 +standard=71 +fast=19"
   if [ $wrap = silicon ]; then
-    run ${wrap}_74mhz $wrap "+core_half_ps=6734 +standard=124 +fast=34"
+    run ${wrap}_74mhz $wrap "+core_half_ps=6734 +standard=98 +fast=27"
   fi
 done
 

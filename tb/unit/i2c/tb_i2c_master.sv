@@ -21,15 +21,15 @@ module tb_i2c_master;
   // CLOCK
   real  clock_half = 9.259;
   real  clock_period = 18.518;
-  int   divider_standard = 90;
-  int   divider_fast = 25;
+  int   divider_standard = 71;
+  int   divider_fast = 19;
   logic clk = 1'b0;
 
   initial begin
     int half_ps;
     if (!$value$plusargs("core_half_ps=%d", half_ps)) half_ps = 9259;
-    if (!$value$plusargs("standard=%d", divider_standard)) divider_standard = 90;
-    if (!$value$plusargs("fast=%d", divider_fast)) divider_fast = 25;
+    if (!$value$plusargs("standard=%d", divider_standard)) divider_standard = 71;
+    if (!$value$plusargs("fast=%d", divider_fast)) divider_fast = 19;
     clock_half = half_ps / 1000.0;
     clock_period = 2.0 * clock_half;
     forever #(clock_half) clk = ~clk;
@@ -171,8 +171,8 @@ module tb_i2c_master;
 
   always @(posedge scl) begin
     if (scl_fell >= 0.0 && $realtime - scl_released < target.vih_ns + 0.5) begin
-      figure("tLOW", $realtime - scl_fell, 4, 0, 1'b1);
-      if (sda_moved > scl_fell) figure("tSU;DAT", $realtime - sda_moved, 3, 0, 1'b1);
+      figure("tLOW", $realtime - scl_fell, 5, 0, 1'b1);
+      if (sda_moved > scl_fell) figure("tSU;DAT", $realtime - sda_moved, 4, 0, 1'b1);
     end
     scl_rose = $realtime;
     start_in_high = 1'b0;
@@ -182,9 +182,9 @@ module tb_i2c_master;
 
   // The ninth bit can end a command, which leaves SCL high until the next one
   always @(negedge scl) begin
-    if (start_in_high) figure("tHD;STA", $realtime - start_at, 4, 0);
+    if (start_in_high) figure("tHD;STA", $realtime - start_at, 5, 0);
     else if (!condition_in_high && scl_rose >= 0.0 && rises_since_start % 9 != 0)
-      figure("tHIGH", $realtime - scl_rose, 4, SEEN_HIGH);
+      figure("tHIGH", $realtime - scl_rose, 5, SEEN_HIGH);
     scl_fell = $realtime;
   end
 
@@ -198,12 +198,12 @@ module tb_i2c_master;
     if (scl === 1'b1) begin
       condition_in_high = 1'b1;
       if (sda === 1'b0) begin
-        if (bus_busy) figure("tSU;STA", $realtime - scl_rose, 4, SEEN_HIGH);
+        if (bus_busy) figure("tSU;STA", $realtime - scl_rose, 5, SEEN_HIGH);
         else if (stop_at >= 0.0 && step_ns > 0.0 &&
-                 $realtime - stop_at < stop_tail_ns + 8 * step_ns - clock_period)
+                 $realtime - stop_at < stop_tail_ns + 10 * step_ns - clock_period)
         begin
           figure_errors++;
-          $display("  bus figure at %0.3f us: tBUF %0.1f ns, at least 4 steps of the STOP and 8 of the START",
+          $display("  bus figure at %0.3f us: tBUF %0.1f ns, at least 5 steps of the STOP and 10 of the START",
                    $realtime / 1000.0, $realtime - stop_at);
         end
         stop_at = -1.0;
@@ -214,9 +214,9 @@ module tb_i2c_master;
       end else if (bus_busy) begin
         // A STOP that the master made
         if ($realtime - sda_released < target.vih_ns + 0.5) begin
-          figure("tSU;STO", $realtime - scl_rose, 4, SEEN_HIGH, 1'b1);
+          figure("tSU;STO", $realtime - scl_rose, 5, SEEN_HIGH, 1'b1);
           stop_at = $realtime;
-          stop_tail_ns = 4 * step_ns - target.vih_ns;
+          stop_tail_ns = 5 * step_ns - target.vih_ns;
         end
         bus_busy = 1'b0;
       end
@@ -515,7 +515,7 @@ module tb_i2c_master;
       begin
         @(negedge scl);
         #1;
-        step_ns = 113 * clock_period;
+        step_ns = 91 * clock_period;
       end
     join_none
     release_with_command(START | WRITE | CHIP_WRITE);
@@ -527,7 +527,7 @@ module tb_i2c_master;
     expect_that(recovery_clocks == 5, $sformatf("%0d recovery clocks, target released SDA after 5",
                                                 recovery_clocks));
     read_register(DIVIDER, value);
-    expect_that(value == 32'h71, $sformatf("I2C_DIVIDER %h after the reset", value));
+    expect_that(value == 32'h5B, $sformatf("I2C_DIVIDER %h after the reset", value));
     run_command(WRITE | 8'h21, HELD | ACKED, "pointer after recovery");
     run_command(WRITE | STOP | 8'h5C, ACKED, "data after recovery");
     expect_that(target.registers[8'h21] == 8'h5C, "write after recovery lost");
@@ -553,7 +553,7 @@ module tb_i2c_master;
     expect_that(target.scl_rises - rises == 9, $sformatf("%0d recovery clocks, want 9", target.scl_rises - rises));
     expect_that(!scl_oe && !sda_oe, "lines not released after the bus error");
     falls = scl_falls;
-    repeat (40 * 113) @(posedge clk);
+    repeat (40 * 91) @(posedge clk);
     expect_that(scl_falls == falls, "SCL pulled after the bus error");
     read_register(ERRORS, value);
     expect_that(value == 1, $sformatf("I2C_ERRORS %0d", value));
@@ -640,7 +640,7 @@ module tb_i2c_master;
   // SECOND MASTER ON SCL
   // The other master pulls SCL low for 1.4 us, after_rise_ns after SCL
   // rises. Ours must pull SCL within the filter delay and then keep it low
-  // for its own four steps.
+  // for its own five steps.
   realtime scl_oe_set = -1.0;
   always @(posedge scl_oe) scl_oe_set = $realtime;
 
@@ -657,8 +657,8 @@ module tb_i2c_master;
     own_low = ($realtime - scl_oe_set - target.vih_ns) / clock_period;
     expect_that(follow > 6.5 && follow < 8.5, $sformatf("%s: SCL pulled %0.1f clocks after the other master", what,
                                                         follow));
-    expect_that(own_low > 4 * divider - 0.5 && own_low < 4 * divider + 0.5,
-                $sformatf("%s: SCL held %0.1f clocks, want %0d", what, own_low, 4 * divider));
+    expect_that(own_low > 5 * divider - 0.5 && own_low < 5 * divider + 0.5,
+                $sformatf("%s: SCL held %0.1f clocks, want %0d", what, own_low, 5 * divider));
   endtask
 
   // Bits cut before and after their sample, in the address, the pointer and
@@ -673,15 +673,15 @@ module tb_i2c_master;
         int rises;
         rises = target.scl_rises;
         wait (target.scl_rises == rises + 4);
-        pull_scl(700.0, divider_fast, "address bit 3 before the sample");
+        pull_scl(620.0, divider_fast, "address bit 3 before the sample");
         wait (target.scl_rises == rises + 13);
         pull_scl(1500.0, divider_fast, "pointer bit 3 after the sample");
         wait (target.scl_rises == rises + 57);
-        pull_scl(700.0, divider_fast, "read bit 2 before the sample");
+        pull_scl(620.0, divider_fast, "read bit 2 before the sample");
       end
       begin
         wait (target.starts == starts_before + 3);
-        pull_scl(700.0, divider_fast, "repeated START");
+        pull_scl(620.0, divider_fast, "repeated START");
       end
     join_none
     data = {8'hC3};
@@ -788,7 +788,7 @@ module tb_i2c_master;
       reg_write(COMMAND, 32'(commands[i]));
       read_status(s);
       expect_that(s == 32'(REJECTED), $sformatf("command %h: status %b", commands[i], s[6:0]));
-      expect_quiet(16, divider_fast, $sformatf("command %h", commands[i]));
+      expect_quiet(20, divider_fast, $sformatf("command %h", commands[i]));
     end
     read_errors(errors_after);
     expect_that(errors_after == errors_before + commands.size(),
@@ -799,7 +799,7 @@ module tb_i2c_master;
     reg_write(COMMAND, WRITE | READ | 8'h01);
     read_status(s);
     expect_that(s == 32'(HELD | ACKED | REJECTED), $sformatf("WRITE and READ with the bus held: status %b", s[6:0]));
-    expect_quiet(16, divider_fast, "WRITE and READ with the bus held");
+    expect_quiet(20, divider_fast, "WRITE and READ with the bus held");
     run_command(STOP, 7'h0, "STOP");
     read_errors(errors_after);
     expect_that(errors_after == errors_before + commands.size() + 1,
@@ -815,7 +815,7 @@ module tb_i2c_master;
     reg_write(COMMAND, NACK | 8'hFF);
     read_status(s);
     expect_that(!s[0] && !s[5], $sformatf("status %b", s[6:0]));
-    expect_quiet(16, divider_fast, "command without START, WRITE, READ or STOP");
+    expect_quiet(20, divider_fast, "command without START, WRITE, READ or STOP");
     read_errors(errors_after);
     expect_that(errors_after == errors_before, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
     finish_case(name, 0, 0);
@@ -866,7 +866,7 @@ module tb_i2c_master;
     reg_write(COMMAND, START | WRITE | CHIP_WRITE);
     repeat (12 * divider_standard) @(posedge clk);
     reg_write(DIVIDER, 32'(divider_fast));
-    wait_limit = 64 * divider_standard + 2000;
+    wait_limit = 160 * divider_standard + 2000;
     wait_idle(s);
     wait_limit = 0;
     expect_that(s == 32'(HELD | ACKED), $sformatf("status %b", s[6:0]));
@@ -908,7 +908,7 @@ module tb_i2c_master;
     logic        hit;
     bit          ok;
     int          addresses [$] = '{'h400, 'h401, 'h402, 'h403, 'h404, 'h3FF, 'h405, 'h000, 'hFFF};
-    logic [31:0] want [$] = '{32'h71, 0, 0, 0, 0, 0, 0, 0, 0};
+    logic [31:0] want [$] = '{32'h5B, 0, 0, 0, 0, 0, 0, 0, 0};
 
     for (int i = 0; i < 256; i++) target.registers[i] = 8'(i) ^ 8'hA5;
 
@@ -937,9 +937,9 @@ module tb_i2c_master;
     reg_addr  = STATUS;
     reg_read(DIVIDER, value, hit);
     check("first_clock_write", value == 32'(divider_standard), $sformatf("I2C_DIVIDER reads %h", value));
-    reg_write(DIVIDER, 32'h71);
+    reg_write(DIVIDER, 32'h5B);
 
-    case_write_read("default_divider", 113, STANDARD, 0);
+    case_write_read("default_divider", 91, STANDARD, 0);
     case_write_read("standard_mode", divider_standard, STANDARD, 1);
     case_write_read("fast_mode", divider_fast, FAST, 1);
     case_register_fields("register_fields");
