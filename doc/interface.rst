@@ -309,7 +309,7 @@ I2C master, domain 3
 ======= ============= ==== ===== ================================================
 Address Name          Type Reset Meaning
 ======= ============= ==== ===== ================================================
-0x400   I2C_DIVIDER   RW   71    bits 11:0, core clocks an eighth of a bit
+0x400   I2C_DIVIDER   RW   5B    bits 11:0, core clocks a tenth of a bit
 0x401   I2C_COMMAND   WO   --    bits 7:0 byte to write, bit 8 START, 9 WRITE,
                                  10 READ, 11 NACK after the READ, 12 STOP
 0x402   I2C_STATUS    RO   0     bit 0 busy, 1 bus held, 2 ACK received,
@@ -323,8 +323,8 @@ Address Name          Type Reset Meaning
 Bits 2 to 4 and 6 of I2C_STATUS describe the last accepted command and clear
 when the next one is accepted. Bit 5 is set by a rejected command and cleared
 when a command is accepted. I2C_DIVIDER is taken when a command is accepted.
-The host sets it for the core clock and mode, 90 or 124 for standard mode
-and 25 or 34 for fast mode at 54 or 74.25 MHz. Its reset value of 0x71 (113)
+The host sets it for the core clock and mode, 71 or 98 for standard mode
+and 19 or 27 for fast mode at 54 or 74.25 MHz. Its reset value of 0x5B (91)
 meets standard mode at either clock.
 
 Output, domain 4

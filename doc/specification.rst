@@ -1489,86 +1489,92 @@ two-flop synchronizers and spike filters. The host gives it one command at a
 time through ``I2C_COMMAND``. A command holds any of a START, one byte (WRITE
 or READ) and a STOP, executed in that order.
 
-The master steps in eighths of a bit, each of D core clocks of period T,
+The master steps in tenths of a bit, each of D core clocks of period T,
 where D is ``I2C_DIVIDER``. A spike filter takes a new level only after five
 equal samples in a row, so a spike shorter than 4T is never seen (53.9 ns at
 74.25 MHz and 74.1 ns at 54 MHz, against the 50 ns that fast mode must
-suppress). The master therefore reads a pin 7 clocks after it changes. The
-probes show the synchronizer outputs.
+suppress). The master therefore reads a pin 7 clocks after it passes the
+input threshold. The probes show the synchronizer outputs.
 
 ========= =============================== ====================================
 Sequence  SCL                             SDA
 ========= =============================== ====================================
 bit       pulled low at step 0            set at step 1
-          released at step 4              sampled at step 6
+          released at step 5              sampled at step 7
 START     pulled low at step 0 if the     released at step 1
           bus is held
-          released at step 4              pulled low at step 8
-          pulled low after step 11
+          released at step 5              pulled low at step 10
+          pulled low after step 14
 STOP      pulled low at step 0            pulled low at step 1
-          released at step 4              released at step 8
-                                          checked at step 10
+          released at step 5              released at step 10
+                                          checked at step 12
 ========= =============================== ====================================
 
-A bit ends after step 7, and a START or STOP after step 11. Step 4 starts
+A bit ends after step 9, and a START or STOP after step 14. Step 5 starts
 counting only once SCL reads high, so a target can stretch the clock, and
-every high phase is 7 clocks longer than its four steps. A repeated START
+every high phase is 7 clocks longer than its five steps. A repeated START
 releases SDA one step after SCL falls, because SDA can be low from an ACK
 that the master sent. A command that ends with its START leaves SCL low. One
 that ends with a byte leaves SCL released and SDA as the ninth bit left it.
 
-Once SCL has read high at step 4, SCL read low later in the same high phase
+Once SCL has read high at step 5, SCL read low later in the same high phase
 means that another master has pulled it:
 
 - In a bit, the master pulls SCL in the next clock and starts the low phase
   of the following bit there, which is the clock synchronization of the
-  I2C-bus specification. If step 6 has not yet come, SDA is sampled in the
+  I2C-bus specification. If step 7 has not yet come, SDA is sampled in the
   same clock. Both pins pass equal delays, so the sample shows SDA as it was
   when SCL fell, and the 300 ns internal hold that the specification asks of
   every device keeps it valid.
-- After the START condition (steps 8 to 11), the master does the same and
+- After the START condition (steps 10 to 14), the master does the same and
   goes on with the command.
-- Before the START condition or the STOP condition (steps 4 to 7), the bus
+- Before the START condition or the STOP condition (steps 5 to 9), the bus
   has gone to the other master. Ours releases both lines, drops the rest of
   the command, reports arbitration lost and no longer holds the bus.
-- After the STOP condition SCL is not watched. The check at step 10 reports
+- After the STOP condition SCL is not watched. The check at step 12 reports
   arbitration lost if another master has pulled SDA low by then.
 
 Bus times
 ~~~~~~~~~
 
-We count each bus time the way a board sees it. A line that a device pulls
-passes 0.7 VDD at once and 0.3 VDD within the fall time tf. A released line
-passes 0.3 VDD at once and 0.7 VDD within the rise time tr. Each time is
-taken between the thresholds that the I2C-bus specification and user manual
-draw for it, with the maximum tr of each mode (1000 ns in standard mode,
-300 ns in fast mode) and the maximum tf of 300 ns (characteristics of the SDA
-and SCL bus lines). The master may read SCL high as early as 0.3 VDD. With a
-step of D clocks of period T, the worst cases are:
+We count each bus time the way a board sees it. A pulled line passes
+0.7 VDD at once and 0.3 VDD within the fall time tf. A released line charges
+from 0 V through its pull-up, so it passes 0.3 VDD 0.42 tr after the release
+and 0.7 VDD 1.42 tr after it, where tr is the rise time from 0.3 to 0.7 VDD.
+Each time is taken between the thresholds that the I2C-bus specification and
+user manual draw for it, with the maximum tr of each mode (1000 ns in
+standard mode, 300 ns in fast mode) and the maximum tf of 300 ns
+(characteristics of the SDA and SCL bus lines). The master may read SCL high
+anywhere between the two thresholds. With a step of D clocks of period T,
+the worst cases are:
 
 =========== ======================= =========================================
 Figure      Worst case              Set by
 =========== ======================= =========================================
-fSCL        1 / ((8D + 7)T)         edges at once
-tLOW        4DT - tf                SCL low for steps 0 to 3
-tHIGH       (4D + 7)T - tr          SCL high for steps 4 to 7
-tSU;DAT     3DT - tr                SDA set at step 1, SCL released at step 4
-tVD;DAT     DT + tr                 SDA set one step after SCL falls
-tHD;STA     4DT - tf                START steps 8 to 11
-tSU;STA     (4D + 7)T - tr          START steps 4 to 7
-tSU;STO     (4D + 7)T - tr          STOP steps 4 to 7
-tBUF        12DT - tr               STOP steps 8 to 11, START steps 0 to 7
+fSCL        1 / ((10D + 7)T)        edges at once
+tLOW        5DT - tf                SCL low for steps 0 to 4
+tHIGH       (5D + 7)T - tr          SCL high for steps 5 to 9
+tSU;DAT     4DT - 1.42 tr           SDA set at step 1, SCL released at step 5
+tVD;DAT     DT + 1.42 tr            SDA set one step after SCL falls
+tHD;STA     5DT - tf                START steps 10 to 14
+tSU;STA     (5D + 7)T - tr          START steps 5 to 9
+tSU;STO     (5D + 7)T - tr          STOP steps 5 to 9
+tBUF        15DT - 1.42 tr          STOP steps 10 to 14, START steps 0 to 9
 =========== ======================= =========================================
 
 We hold every time at least 5 % inside its limit: fSCL at most 95 or 380 kHz,
 a maximum time at most 95 % of its limit, a minimum time at least 105 %. The
 limits that bind are tVD;DAT from above and tLOW and tSU;STA from below.
-Standard mode then allows a divider of 79 to 122 at 54 MHz and of 109 to 169
-at 74.25 MHz. Fast mode allows 23 to 29 and 31 to 41. Within each range we
-take the divider whose smallest margin is largest. The data hold is one step
-and the low phase four, because with equal quarters of a bit tLOW and
-tVD;DAT cannot both keep 5 % in fast mode (tLOW needs a quarter of at least
-832 ns, tVD;DAT one of at most 555 ns).
+Standard mode then allows a divider of 63 to 100 at 54 MHz and of 87 to 137
+at 74.25 MHz. Fast mode allows 18 to 23 and 25 to 31. Within each range we
+take the divider whose smallest margin is largest.
+
+The data hold is one step and the low phase five. With equal quarters of a
+bit, tLOW and tVD;DAT cannot both keep 5 % in fast mode (tLOW needs a
+quarter of at least 832 ns, tVD;DAT one of at most 429 ns). With a low
+phase of four steps, fast mode would keep 5.3 % at a single divider on each
+core clock. The START condition waits five steps like a bit, because tSU;STA
+is the longest of the minimum times in standard mode.
 
 The divider is a register, because the core clock is 54 MHz on the FPGA and
 74.25 MHz in silicon. The host sets it for its core clock and mode:
@@ -1576,59 +1582,60 @@ The divider is a register, because the core clock is 54 MHz on the FPGA and
 ============= ========= ========== =========
 Mode          54 MHz    74.25 MHz  Reset
 ============= ========= ========== =========
-Standard mode 90        124        113
-Fast mode     25        34
+Standard mode 71        98         91
+Fast mode     19        27
 ============= ========= ========== =========
 
-The reset value of 113 lies in both standard-mode ranges, so a host that
+The reset value of 91 lies in both standard-mode ranges, so a host that
 never writes the divider still meets standard mode on either core clock. A
-divider below 4 counts as 4, so that the check at step 10 of a STOP sees the
+divider below 4 counts as 4, so that the check at step 12 of a STOP sees the
 filtered level of SDA. That check needs SDA to read high within two steps of
-its release, which allows a rise of up to 2DT - 7T (at least 1.95 us in
-standard mode and 0.50 us in fast mode at the dividers above).
+its release, which allows a 0.7 VDD crossing up to 2DT - 7T after the
+release (at least 2.3 us in standard mode and 0.57 us in fast mode at the
+dividers above, against 1.42 and 0.43 us).
 
 The times in microseconds, with the margin to each limit:
 
 =========== ======== ============ ============ ============ ============
-Standard    Limit    90 at 54 MHz 124 at 74.25 113 at 54    113 at 74.25
-mode                              MHz          MHz          MHz
+Standard    Limit    71 at 54 MHz 98 at 74.25  91 at 54 MHz 91 at 74.25
+mode                              MHz                       MHz
 =========== ======== ============ ============ ============ ============
-fSCL (kHz)  <= 100   74.3 (25 %)  74.3 (25 %)  59.3 (40 %)  81.5 (18 %)
-tLOW        >= 4.7   6.37 (35 %)  6.38 (35 %)  8.07 (71 %)  5.79 (23 %)
-tHIGH       >= 4.0   5.80 (44 %)  5.77 (44 %)  7.50 (87 %)  5.18 (29 %)
-tSU;DAT     >= 0.25  4.00         4.01         5.28         3.57
-tVD;DAT     <= 3.45  2.67 (22 %)  2.67 (22 %)  3.09 (10 %)  2.52 (26 %)
-tHD;STA     >= 4.0   6.37 (59 %)  6.38 (59 %)  8.07         5.79 (44 %)
-tSU;STA     >= 4.7   5.80 (23 %)  5.77 (22 %)  7.50 (59 %)  5.18 (10 %)
-tSU;STO     >= 4.0   5.80 (44 %)  5.77 (44 %)  7.50 (87 %)  5.18 (29 %)
-tBUF        >= 4.7   19.00        19.04        24.11        17.26
+fSCL (kHz)  <= 100   75.3 (24 %)  75.2 (24 %)  58.9 (41 %)  81.0 (19 %)
+tLOW        >= 4.7   6.27 (33 %)  6.30 (34 %)  8.13 (72 %)  5.83 (23 %)
+tHIGH       >= 4.0   5.70 (42 %)  5.69 (42 %)  7.56 (88 %)  5.22 (30 %)
+tSU;DAT     >= 0.25  3.84         3.86         5.32         3.48
+tVD;DAT     <= 3.45  2.74 (20 %)  2.74 (20 %)  3.11 (9 %)   2.65 (23 %)
+tHD;STA     >= 4.0   6.27 (56 %)  6.30 (57 %)  8.13         5.83 (45 %)
+tSU;STA     >= 4.7   5.70 (21 %)  5.69 (21 %)  7.56 (60 %)  5.22 (11 %)
+tSU;STO     >= 4.0   5.70 (42 %)  5.69 (42 %)  7.56 (88 %)  5.22 (30 %)
+tBUF        >= 4.7   18.30        18.38        23.86        16.96
 =========== ======== ============ ============ ============ ============
 
 =========== ======== ============ ============
-Fast mode   Limit    25 at 54 MHz 34 at 74.25
+Fast mode   Limit    19 at 54 MHz 27 at 74.25
                                   MHz
 =========== ======== ============ ============
-fSCL (kHz)  <= 400   260.9 (34 %) 266.1 (33 %)
-tLOW        >= 1.3   1.55 (19 %)  1.53 (17 %)
-tHIGH       >= 0.6   1.68         1.63
-tSU;DAT     >= 0.1   1.09         1.07
-tVD;DAT     <= 0.9   0.76 (15 %)  0.76 (15 %)
-tHD;STA     >= 0.6   1.55         1.53
-tSU;STA     >= 0.6   1.68         1.63
-tSU;STO     >= 0.6   1.68         1.63
-tBUF        >= 1.3   5.26         5.19
+fSCL (kHz)  <= 400   274.1 (31 %) 268.1 (32 %)
+tLOW        >= 1.3   1.46 (12 %)  1.52 (16 %)
+tHIGH       >= 0.6   1.59         1.61
+tSU;DAT     >= 0.1   0.98         1.03
+tVD;DAT     <= 0.9   0.78 (13 %)  0.79 (12 %)
+tHD;STA     >= 0.6   1.46         1.52
+tSU;STA     >= 0.6   1.59         1.61
+tSU;STO     >= 0.6   1.59         1.61
+tBUF        >= 1.3   4.85         5.03
 =========== ======== ============ ============
 
 Margins above 100 % are left out. The data hold after SCL passes 0.7 VDD is
-one step, at least 458 ns, above the 300 ns that the specification asks of a
-device. Fast mode runs near 265 kHz rather than 400 kHz, because SCL is low
-for half of each bit and its first step must stay below 555 ns. A slow SCL
+one step, at least 352 ns, above the 300 ns that the specification asks of a
+device. Fast mode runs near 270 kHz rather than 400 kHz, because SCL is low
+for half of each bit and its first step must stay below 429 ns. A slow SCL
 rise lengthens its bit, since the high phase counts from the read level.
 
 Commands:
 
 - START is a repeated START when the master holds the bus. Otherwise the
-  master checks that SDA reads high at the end of step 7, and recovers the
+  master checks that SDA reads high at the end of step 9, and recovers the
   bus if it does not (below).
 - WRITE sends bits 7:0 of the command, most significant first, and releases
   SDA for the ninth bit. The ACK received bit of ``I2C_STATUS`` is set when

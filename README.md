@@ -147,13 +147,15 @@ Weaknesses:
 - Yosys leaves the input and output registers of the MULT18X18D unused and
   builds the multiplier pipeline registers in the fabric. The specified
   depth is kept, and timing meets.
-- I2C: every bus time keeps at least 10 % to its limit at the specified
-  dividers, counted with the maximum rise and fall times, but the target
-  models still have zero rise times, so simulation checks the step counts
-  and the limits with ideal pins only. Fast mode runs near 265 kHz. A second
-  master on SCL is followed in a bit and after a START condition, ends the
-  command before a START or STOP condition, and is not watched after a STOP
-  condition. Arbitration on SDA is tested on an address bit only.
+- I2C: every bus time keeps at least 9 % to its limit at the specified
+  dividers, counted with the maximum rise and fall times. The benches model
+  the rise but not the fall, and their master reads a rising line at VIH,
+  never earlier, so the shortest tHIGH, tSU;STA and tSU;STO of the
+  specification are derived, not simulated. Fast mode runs near 270 kHz. A
+  second master on SCL is followed in a bit and after a START condition,
+  ends the command before a START or STOP condition, and is not watched
+  after a STOP condition. Arbitration on SDA is tested on an address bit
+  only.
 - Trace: the crossing check knows the trace payloads by their modules
   (`trace_request`, `trace_record`) and a dual-clock block RAM by the module
   that drives its read address, because synthesis renames most trace

@@ -100,7 +100,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | trace_U_arm_at_reset_release | trace_reset_arm | for each unit, an ARM written with the domain in SOFT_RESET is dropped (value and record as before), and an ARM sent right behind the release packet, the first write the bridge can take after it (11 to 13 host clocks after the domain reset ends), is taken and gives a complete record |
 | trace_capture_arm_first_clock_after_loss_hold | trace_reset_arm | ARMs placed on host clocks from four before to about six after the end of the loss hold: each is dropped or taken, one written on or after the first host clock after the hold ended must be taken, and one must land on that first clock |
 | trace_U_status_sequence | trace_status | for each unit, eight rounds of an ARM to a complete record, an ARM and a STOP before the trigger, a STOP while TRIGGERED and a second ARM while TRIGGERED, with the status word sampled on every host clock under the synchronizer skew model; each round's states in order, and no value or transition outside the specification's status table |
-| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 90 and 25, lines rising over 1000 ns and 300 ns, bus times against the limits and within 1.5 core clocks of the divider's figures plus the delay to VIH where a time ends on a rising line |
+| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 71 and 19, lines rising over 1000 ns and 300 ns, bus times against the limits and within 1.5 core clocks of the divider's figures plus the delay to VIH where a time ends on a rising line |
 | i2c_address_nack | i2c | no ACK from an absent chip, I2C_ERRORS + 1, bus free after the STOP |
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
@@ -275,9 +275,9 @@ A status monitor reads TRACE_STATUS on every host clock where it is selected. It
 
 ## I2C master suite
 
-`tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 90 and 25, and the silicon set again at 74.25 MHz with 124 and 34.
+`tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 71 and 19, and the silicon set again at 74.25 MHz with 98 and 27.
 
-The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 4DT, high (4D + 7)T within a byte, the master's SDA changes DT after SCL falls and 3DT before it rises, tHD;STA 4DT, tSU;STA and tSU;STO (4D + 7)T, and tBUF at least the four steps of the STOP and the eight of the START. Where a time ends on a line that was released, the delay to VIH is added (see the I2C rise time section). A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
+The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 5DT, high (5D + 7)T within a byte, the master's SDA changes DT after SCL falls and 4DT before it rises, tHD;STA 5DT, tSU;STA and tSU;STO (5D + 7)T, and tBUF at least the five steps of the STOP and the ten of the START. Where a time ends on a line that was released, the delay to VIH is added (see the I2C rise time section). A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
 
 | Case | What it shows |
 |---|---|
@@ -293,7 +293,7 @@ The target checks every bus time against the minimum and maximum of the I2C-bus 
 | core_reset_recovery | a reset cuts a READ of 0x00, the START in the first clock after it clocks five bits, sends a STOP, starts again and sets recovered |
 | recovery_sda_stuck, recovery_stop_fails | nine clocks and a bus error, or a bus error at the recovery STOP, then an ordinary transfer |
 | scl_stuck_bus_error | SCL held low with a divider of 4, bus error 2^20 clocks after the release |
-| clock_synchronization | a second master pulls SCL 0.7 us into the high phase of an address bit, the repeated START and a read bit (before their samples) and 1.5 us into a pointer bit (after it). The master pulls SCL 7 to 8.5 clocks later and holds it for four steps, and the data read back is right |
+| clock_synchronization | a second master pulls SCL 0.62 us into the high phase of an address bit, the repeated START and a read bit (before their samples) and 1.5 us into a pointer bit (after it). The master pulls SCL 6.5 to 8.5 clocks later and holds it for five steps, and the data read back is right |
 | scl_taken_before_start, scl_taken_before_stop | SCL pulled 0.7 us after the release of a repeated START or a STOP: arbitration lost, both lines released, no START or STOP on the bus |
 | spikes_filtered | low spikes of 52.5 ns every 250 ns on both of the master's inputs while a line is high change no bus figure and no byte |
 | probes_follow_pins | `probe_scl` and `probe_sda` are the master's inputs two or three clocks late |
@@ -317,7 +317,8 @@ Each check of the two suites was seen to fail on a planted fault in a copy of th
 | reset cause reported as STOP, record fields shown outside STOPPED | domain_reset_during_capture, status_sequence |
 | I2C_DIVIDER reset 135 | reset_values, core_reset_recovery |
 | the quarter-bit master of the previous release | every transfer case (limits and step figures) |
-| SDA set at step 2 | every transfer case (tHD;DAT, tSU;DAT) |
+| the eighth-bit master, with lines rising as in the I2C rise time section | default_divider (tVD;DAT 3513.5 ns against 3450 ns at its reset divider of 113) |
+| SDA set at step 2 (of the eighth-bit master, and again of the tenth-bit one) | every transfer case (tHD;DAT, tSU;DAT) |
 | spike filter taking a level after one sample | spikes_filtered (arbitration lost), every step figure |
 | no clock synchronization | clock_synchronization, scl_taken_before_stop |
 | SCL pulled before a START or STOP condition ignored | scl_taken_before_start, scl_taken_before_stop |
