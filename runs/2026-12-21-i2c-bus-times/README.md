@@ -36,10 +36,10 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 74.25 --
 | `i2c_master` alone, synth_ecp5 | 250 LUT4, 44 CCU2C, 122 FF | 255 LUT4, 44 CCU2C, 131 FF |
 | `i2c_master` alone, out of context, seeds 1, 2, 3 | 88.1, 94.0, 97.0 MHz | 83.4, 89.0, 85.8 MHz |
 | Smallest margin of the specification's arithmetic | 1.5 % (tLOW, fast mode, 74.25 MHz, ideal pins) | 9 % (tVD;DAT, reset divider, 54 MHz, rise and fall counted) |
-| `make unit-i2c` | 66 passed | 78 passed, 0 failed |
-| I2C cases of `make -C tb test` | 16 passed, ideal lines | 16 passed, lines rising over 1000 and 300 ns |
-| Four-state run | 0 unknown | 0 of 334,673 and 334,671 samples unknown |
-| Line coverage of `i2c_master.sv` | 83.3 % | 84.5 % (total 96.1 %) |
+| `make unit-i2c` | 66 passed (README, 5e44032) | 78 passed, 0 failed |
+| I2C cases of `make -C tb test` | passed, ideal lines (README, 5e44032) | 16 passed, lines rising over 1000 and 300 ns |
+| Four-state run | 0 unknown (README, cedccf5) | 0 of 334,673 and 334,671 samples unknown |
+| Line coverage of `i2c_master.sv` | 83.3 % (tb/README.md) | 84.5 % (total 96.1 %) |
 
 The top-level I2C cases at 54 MHz measured, for example:
 
