@@ -13,7 +13,7 @@ release. The testbench lines, merged from the rise-time work, charge from
 at the reset divider of 113 on 54 MHz:
 
 ```
-bus timing at 17.268 us: tVD;DAT 3513.5 ns, limit 3450.0 ns
+  bus timing at 47.429 us: tVD;DAT 3513.5 ns, limit 3450.0 ns
 ```
 
 The master now steps in tenths (hold one step, low five, high five, START and
