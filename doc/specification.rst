@@ -1577,76 +1577,158 @@ I2C master
 
 The I2C master sets up the SDI chips from the core domain. It drives
 ``i2c_scl_oe`` and ``i2c_sda_oe`` from flops and reads both pins through
-two-flop synchronizers. The host gives it one command at a time through
-``I2C_COMMAND``. A command holds any of a START, one byte (WRITE or READ) and
-a STOP, executed in that order.
+two-flop synchronizers and spike filters. The host gives it one command at a
+time through ``I2C_COMMAND``. A command holds any of a START, one byte (WRITE
+or READ) and a STOP, executed in that order.
 
-The master steps in quarters of a bit, each ``I2C_DIVIDER`` core clocks long.
-A quarter in which SCL is released starts counting only once SCL reads high
-through its synchronizer, so a target can stretch the clock. Each high phase
-is therefore two core clocks longer than its two quarters.
+The master steps in tenths of a bit, each of D core clocks of period T,
+where D is ``I2C_DIVIDER``. A spike filter takes a new level only after five
+equal samples in a row, so a spike shorter than 4T is never seen (53.9 ns at
+74.25 MHz and 74.1 ns at 54 MHz, against the 50 ns that fast mode must
+suppress). The master therefore reads a pin 7 clocks after it passes the
+input threshold. The probes show the synchronizer outputs.
 
 ========= =============================== ====================================
 Sequence  SCL                             SDA
 ========= =============================== ====================================
-bit       low in Q0 and Q1                set at the start of Q1
-          released in Q2 and Q3           sampled at the start of Q3
-START     low in Q0 and Q1 if bus held    released at the start of Q1
-          released in Q2 to Q5            pulled low at the start of Q4
-          pulled low after Q5
-STOP      low in Q0 and Q1                pulled low at the start of Q1
-          released in Q2 to Q5            released at the start of Q4
-                                          checked at the start of Q5
+bit       pulled low at step 0            set at step 1
+          released at step 5              sampled at step 7
+START     pulled low at step 0 if the     released at step 1
+          bus is held
+          released at step 5              pulled low at step 10
+          pulled low after step 14
+STOP      pulled low at step 0            pulled low at step 1
+          released at step 5              released at step 10
+                                          checked at step 12
 ========= =============================== ====================================
 
-A repeated START releases SDA one quarter after SCL falls, because SDA can be
-low from an ACK that the master sent. A command that ends with its START
-leaves SCL low. One that ends with a byte leaves SCL released and SDA as the
-ninth bit left it.
+A bit ends after step 9, and a START or STOP after step 14. Step 5 starts
+counting only once SCL reads high, so a target can stretch the clock, and
+every high phase is 7 clocks longer than its five steps. A repeated START
+releases SDA one step after SCL falls, because SDA can be low from an ACK
+that the master sent. A command that ends with its START leaves SCL low. One
+that ends with a byte leaves SCL released and SDA as the ninth bit left it.
+
+Once SCL has read high at step 5, SCL read low later in the same high phase
+means that another master has pulled it:
+
+- In a bit, the master pulls SCL in the next clock and starts the low phase
+  of the following bit there, which is the clock synchronization of the
+  I2C-bus specification. If step 7 has not yet come, SDA is sampled in the
+  same clock. Both pins pass equal delays, so the sample shows SDA as it was
+  when SCL fell, and the 300 ns internal hold that the specification asks of
+  every device keeps it valid.
+- After the START condition (steps 10 to 14), the master does the same and
+  goes on with the command.
+- Before the START condition or the STOP condition (steps 5 to 9), the bus
+  has gone to the other master. Ours releases both lines, drops the rest of
+  the command, reports arbitration lost and no longer holds the bus.
+- After the STOP condition SCL is not watched. The check at step 12 reports
+  arbitration lost if another master has pulled SDA low by then.
+
+Bus times
+~~~~~~~~~
+
+We count each bus time the way a board sees it. A pulled line passes
+0.7 VDD at once and 0.3 VDD within the fall time tf. A released line charges
+from 0 V through its pull-up, so it passes 0.3 VDD 0.42 tr after the release
+and 0.7 VDD 1.42 tr after it, where tr is the rise time from 0.3 to 0.7 VDD.
+Each time is taken between the thresholds that the I2C-bus specification and
+user manual draw for it, with the maximum tr of each mode (1000 ns in
+standard mode, 300 ns in fast mode) and the maximum tf of 300 ns
+(characteristics of the SDA and SCL bus lines). The master may read SCL high
+anywhere between the two thresholds. With a step of D clocks of period T,
+the worst cases are:
+
+=========== ======================= =========================================
+Figure      Worst case              Set by
+=========== ======================= =========================================
+fSCL        1 / ((10D + 7)T)        edges at once
+tLOW        5DT - tf                SCL low for steps 0 to 4
+tHIGH       (5D + 7)T - tr          SCL high for steps 5 to 9
+tSU;DAT     4DT - 1.42 tr           SDA set at step 1, SCL released at step 5
+tVD;DAT     DT + 1.42 tr            SDA set one step after SCL falls
+tHD;STA     5DT - tf                START steps 10 to 14
+tSU;STA     (5D + 7)T - tr          START steps 5 to 9
+tSU;STO     (5D + 7)T - tr          STOP steps 5 to 9
+tBUF        15DT - 1.42 tr          STOP steps 10 to 14, START steps 0 to 9
+=========== ======================= =========================================
+
+We hold every time at least 5 % inside its limit: fSCL at most 95 or 380 kHz,
+a maximum time at most 95 % of its limit, a minimum time at least 105 %. The
+limits that bind are tVD;DAT from above and tLOW and tSU;STA from below.
+Standard mode then allows a divider of 63 to 100 at 54 MHz and of 87 to 137
+at 74.25 MHz. Fast mode allows 18 to 23 and 25 to 31. Within each range we
+take the divider whose smallest margin is largest.
+
+The data hold is one step and the low phase five. With equal quarters of a
+bit, tLOW and tVD;DAT cannot both keep 5 % in fast mode (tLOW needs a
+quarter of at least 832 ns, tVD;DAT one of at most 429 ns). With a low
+phase of four steps, fast mode would keep 5.3 % at a single divider on each
+core clock. The START condition waits five steps like a bit, because tSU;STA
+is the longest of the minimum times in standard mode.
 
 The divider is a register, because the core clock is 54 MHz on the FPGA and
-74.25 MHz in silicon. Standard mode takes 135 at 54 MHz and 186 at 74.25 MHz,
-and fast mode takes 36 and 49. A divider below 4 counts as 4, so that the
-check at a STOP sees the synchronized level of SDA.
+74.25 MHz in silicon. The host sets it for its core clock and mode:
 
-With a quarter of D clocks of period T, a bit lasts (4D + 2)T. SCL is low for
-2DT and high for (2D + 2)T. The master changes SDA DT after SCL falls and DT
-before it releases SCL. A START holds SDA low for 2DT before SCL falls, and
-SCL is high for (2D + 2)T before a repeated START or a STOP. The bus is free
-for at least 5DT between a STOP and the next START (Q5 of the STOP and Q0 to
-Q3 of the START). The table gives these figures at the flops, with ideal pins,
-against the limits of the I2C-bus specification and user manual (electrical
-specifications, characteristics of the SDA and SCL bus lines).
+============= ========= ========== =========
+Mode          54 MHz    74.25 MHz  Reset
+============= ========= ========== =========
+Standard mode 71        98         91
+Fast mode     19        27
+============= ========= ========== =========
 
-=========== ========== ======= ========= ========== ======= =========
-Figure      Standard   135 at  186 at    Fast mode  36 at   49 at
-            mode limit 54 MHz  74.25 MHz limit      54 MHz  74.25 MHz
-=========== ========== ======= ========= ========== ======= =========
-fSCL (kHz)  <= 100     99.6    99.5      <= 400     369.9   375.0
-tLOW        >= 4.7     5.00    5.01      >= 1.3     1.333   1.320
-tHIGH       >= 4.0     5.04    5.04      >= 0.6     1.370   1.347
-tSU;DAT     >= 0.25    2.50    2.51      >= 0.1     0.667   0.660
-tHD;DAT     0 to 3.45  2.50    2.51      0 to 0.9   0.667   0.660
-tHD;STA     >= 4.0     5.00    5.01      >= 0.6     1.333   1.320
-tSU;STA     >= 4.7     5.04    5.04      >= 0.6     1.370   1.347
-tSU;STO     >= 4.0     5.04    5.04      >= 0.6     1.370   1.347
-tBUF        >= 4.7     12.50   12.53     >= 1.3     3.333   3.300
-=========== ========== ======= ========= ========== ======= =========
+The reset value of 91 lies in both standard-mode ranges, so a host that
+never writes the divider still meets standard mode on either core clock. A
+divider below 4 counts as 4, so that the check at step 12 of a STOP sees the
+filtered level of SDA. That check needs SDA to read high within two steps of
+its release, which allows a 0.7 VDD crossing up to 2DT - 7T after the
+release (at least 2.3 us in standard mode and 0.57 us in fast mode at the
+dividers above, against 1.42 and 0.43 us).
 
-Times are in microseconds, and every figure meets its limit. The tightest is
-tLOW in fast mode at 74.25 MHz, 20 ns above 1.3 us, which the fall and rise
-of the SCL pin can move by a similar amount. Fast mode runs below 400 kHz
-because SCL is low for half of each bit and must stay low for 1.3 us. The
-reset value of 186 stays within standard mode on both clocks (72.4 kHz on the
-FPGA), where SDA changes 3.44 us after SCL falls, just inside the 3.45 us
-maximum of tHD;DAT. A slow SCL edge lengthens its bit, since the high
-quarters count from the edge.
+The times in microseconds, with the margin to each limit:
+
+=========== ======== ============ ============ ============ ============
+Standard    Limit    71 at 54 MHz 98 at 74.25  91 at 54 MHz 91 at 74.25
+mode                              MHz                       MHz
+=========== ======== ============ ============ ============ ============
+fSCL (kHz)  <= 100   75.3 (24 %)  75.2 (24 %)  58.9 (41 %)  81.0 (19 %)
+tLOW        >= 4.7   6.27 (33 %)  6.30 (34 %)  8.13 (72 %)  5.83 (23 %)
+tHIGH       >= 4.0   5.70 (42 %)  5.69 (42 %)  7.56 (88 %)  5.22 (30 %)
+tSU;DAT     >= 0.25  3.84         3.86         5.32         3.48
+tVD;DAT     <= 3.45  2.74 (20 %)  2.74 (20 %)  3.11 (9 %)   2.65 (23 %)
+tHD;STA     >= 4.0   6.27 (56 %)  6.30 (57 %)  8.13         5.83 (45 %)
+tSU;STA     >= 4.7   5.70 (21 %)  5.69 (21 %)  7.56 (60 %)  5.22 (11 %)
+tSU;STO     >= 4.0   5.70 (42 %)  5.69 (42 %)  7.56 (88 %)  5.22 (30 %)
+tBUF        >= 4.7   18.30        18.38        23.86        16.96
+=========== ======== ============ ============ ============ ============
+
+=========== ======== ============ ============
+Fast mode   Limit    19 at 54 MHz 27 at 74.25
+                                  MHz
+=========== ======== ============ ============
+fSCL (kHz)  <= 400   274.1 (31 %) 268.1 (32 %)
+tLOW        >= 1.3   1.46 (12 %)  1.52 (16 %)
+tHIGH       >= 0.6   1.59         1.61
+tSU;DAT     >= 0.1   0.98         1.03
+tVD;DAT     <= 0.9   0.78 (13 %)  0.79 (12 %)
+tHD;STA     >= 0.6   1.46         1.52
+tSU;STA     >= 0.6   1.59         1.61
+tSU;STO     >= 0.6   1.59         1.61
+tBUF        >= 1.3   4.85         5.03
+=========== ======== ============ ============
+
+Margins above 100 % are left out. The data hold after SCL passes 0.7 VDD is
+one step, at least 352 ns, above the 300 ns that the specification asks of a
+device. Fast mode runs near 270 kHz rather than 400 kHz, because SCL is low
+for half of each bit and its first step must stay below 429 ns. A slow SCL
+rise lengthens its bit, since the high phase counts from the read level.
 
 Commands:
 
 - START is a repeated START when the master holds the bus. Otherwise the
-  master checks that SDA reads high at the end of Q3, and recovers the bus if
-  it does not (below).
+  master checks that SDA reads high at the end of step 9, and recovers the
+  bus if it does not (below).
 - WRITE sends bits 7:0 of the command, most significant first, and releases
   SDA for the ninth bit. The ACK received bit of ``I2C_STATUS`` is set when
   SDA reads low at that bit's sample.
@@ -1677,7 +1759,7 @@ and the master then does not hold the bus. A target that was sending a 0 or an
 ACK keeps SDA low. When a START finds SDA low on a bus that the master does
 not hold, the master clocks up to nine bits with SDA released. After the first
 bit whose sample reads SDA high, it sends a STOP, runs the START again from
-Q0 and sets the recovered bit of ``I2C_STATUS``. If SDA is still low after
+step 0 and sets the recovered bit of ``I2C_STATUS``. If SDA is still low after
 nine bits, does not rise at that STOP or is low again at the second START,
 the command ends with a bus error.
 

@@ -154,11 +154,14 @@ Weaknesses:
   a FIFO's clear handshake now pass through separate one-bit synchronizers,
   as before without a bound on the skew between them, and no proof shows
   that the clear protocol needs no order between the two.
-- I2C: fast mode at 74.25 MHz keeps SCL low 1.32 us, 20 ns above the 1.3 us
-  minimum, and the SDA hold at the FPGA's reset divider is 3.44 us against a
-  3.45 us maximum. Only the start of a quarter waits for SCL high, so a
-  second master pulling SCL low within a quarter is not seen. The target
-  models have zero rise times, and arbitration is tested on an address bit
+- I2C: every bus time keeps at least 9 % to its limit at the specified
+  dividers, counted with the maximum rise and fall times. The benches model
+  the rise but not the fall, and their master reads a rising line at VIH,
+  never earlier, so the shortest tHIGH, tSU;STA and tSU;STO of the
+  specification are derived, not simulated. Fast mode runs near 270 kHz. A
+  second master on SCL is followed in a bit and after a START condition,
+  ends the command before a START or STOP condition, and is not watched
+  after a STOP condition. Arbitration on SDA is tested on an address bit
   only.
 - Trace: no top-level case yet samples the trace status on every host clock
   across ARM, trigger and stop. That the state code and acknowledge change
