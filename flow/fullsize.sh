@@ -36,6 +36,8 @@ for seed in $seeds; do
       --report "$run/crossings-seed$seed.md" >> "$work/seed-$seed.log" 2>&1 || echo crossings >> "$work/seed-$seed.failed"
     python3 flow/report_gates.py "$pnr/routed.json" "$pnr/vpu.sdf" "$synth/vpu.json" \
       --report "$run/gates-seed$seed.md" >> "$work/seed-$seed.log" 2>&1 || echo gates >> "$work/seed-$seed.failed"
+    python3 flow/report_skew.py "$pnr/routed.json" "$pnr/vpu.sdf" \
+      --report "$run/skew-seed$seed.md" >> "$work/seed-$seed.log" 2>&1 || echo skew >> "$work/seed-$seed.failed"
     python3 flow/collect.py "$pnr" --png "$run/placement-seed$seed.png" \
       --summary "$work/summary-$seed.json" >> "$work/seed-$seed.log" 2>&1 || true
   else

@@ -53,9 +53,10 @@ class Sdf:
         self.interconnect = []
         self.arcs = collections.defaultdict(list)
         self.checks = collections.defaultdict(list)
+        self.clock_edges = collections.defaultdict(set)
         interconnect = re.compile(r"\(INTERCONNECT\s+(\S+)\s+(\S+)\s+" + self.number)
         iopath = re.compile(r"\(IOPATH\s+(\S+)\s+(\S+)\s+" + self.number)
-        setuphold = re.compile(r"\(SETUPHOLD\s+\((?:posedge|negedge)\s+(\S+)\)\s+\((?:posedge|negedge)\s+(\S+)\)\s+"
+        setuphold = re.compile(r"\(SETUPHOLD\s+\((?:posedge|negedge)\s+(\S+)\)\s+\((posedge|negedge)\s+(\S+)\)\s+"
                                + self.number + r"\s+" + self.number)
         instance = re.compile(r"\(INSTANCE\s*(\S*)\)")
         cell = None
@@ -81,7 +82,8 @@ class Sdf:
                     match = setuphold.match(line)
                     if not match:
                         raise CheckError(f"SDF: cannot parse '{line}'")
-                    data, clock, _, first, _, second = match.groups()
+                    data, edge, clock, _, first, _, second = match.groups()
+                    self.clock_edges[cell].add(edge)
                     # The SDF from nextpnr carries the register figure in the setup field
                     # and zero in the hold field, so the larger one is taken as hold.
                     hold = max(float(first), float(second)) / 1000
@@ -164,14 +166,19 @@ class TimingGraph:
                     domain = f"unknown {source}"
                 self.clock_of_pin[(name, pin)] = domain
 
-    def arrivals(self, launch_only=None):
+    def arrivals(self, launch_only=None, insertion=None):
         """Arrival times by launch domain. With launch_only, only those registers
-        launch, under the domain name "selected"."""
+        launch, under the domain name "selected". With insertion, a map from
+        (cell, clock pin) to the early and late clock arrival, every register
+        launches that much later."""
         edges = collections.defaultdict(list)
         indegree = collections.Counter()
         arrival = {}
 
-        def launch(node, domain, low, high, source):
+        def launch(node, domain, low, high, source, clock=None):
+            if insertion is not None and clock is not None:
+                early, late = insertion[(source, clock)]
+                low, high = low + early, high + late
             entry = arrival.setdefault(node, {})
             old = entry.get(domain)
             if old is None:
@@ -188,9 +195,9 @@ class TimingGraph:
                 domain = self.clock_of_pin.get((cell, source))
                 if domain is not None and launch_only is not None:
                     if cell in launch_only:
-                        launch((cell, sink), "selected", low, high, cell)
+                        launch((cell, sink), "selected", low, high, cell, source)
                 elif domain is not None:
-                    launch((cell, sink), domain, low, high, cell)
+                    launch((cell, sink), domain, low, high, cell, source)
                 elif source.startswith("CLK") or source == "WCK":
                     continue
                 else:
@@ -241,6 +248,18 @@ class TimingGraph:
         if visited != len(nodes):
             raise CheckError(f"combinational loop: {len(nodes) - visited} pins never ordered")
         return arrival
+
+    def clocked_endpoints(self):
+        """Yields (cell, data pin, clock pin, capture domain, requirement)."""
+        for cell, checks in self.sdf.checks.items():
+            seen = set()
+            for data, clock, requirement in checks:
+                if data in seen:
+                    continue
+                seen.add(data)
+                domain = self.clock_of_pin.get((cell, clock))
+                if domain is not None:
+                    yield cell, data, clock, domain, requirement
 
     def endpoints(self):
         """Yields (cell, data pin, capture domain, hold requirement)."""
