@@ -20,7 +20,36 @@ PLL_SYS runs its phase detector at 27 MHz with a feedback divider of 5 on CLKOP,
 
 No fabric flop runs at 148.5 MHz. The output logic runs at 74.25 MHz, and the 20 ODDRX1F cells of the video port send `vout_pix0` in the first half of each cycle and `vout_pix1` in the second. The forwarded 148.5 MHz clock leaves through its own ODDRX1F with D0 = 0 and D1 = 1, so its rising edge falls in the middle of each pixel.
 
-Every clock has a FREQUENCY constraint in `vpu.lpf`, including both PLL outputs that only reach I/O cells.
+Every clock but the two forwarded SDRAM clocks has a FREQUENCY constraint in `vpu.lpf`, `vid_clk_fast` included. The skew report takes the period of each PLL output from the PLL's dividers and fails when a FREQUENCY disagrees with it.
+
+### Clock skew
+
+nextpnr-ecp5 0.11.1 gives the clock network no delay. Its timing analyser starts each path at the clock-to-out of the launching register and ends it at the setup or hold figure of the capturing one, with no clock routing on either side (`walk_forward` and `walk_backward` in `common/kernel/timing.cc` of the nextpnr source). `Context::getNetinfoRouteDelay` returns zero for every net on the ECP5 global network (`common/kernel/context.cc`), and the SDF is written through the same call. On the routed seed 1 all 27,551 arcs from a DCC output to a clock pin in `vpu.sdf` read `(0:0:0)`, and every critical path in the log begins with the clock-to-out of its source. Only the short nets from a PLL output or a clock pad to its DCC carry a delay there (0.15 ns and 0.25 ns).
+
+`flow/report_skew.py` therefore takes the insertion delay of every clock pin from the routed netlist:
+
+- It walks each clock net from the sink's pin wire back to its DCC, and the net in front of the DCC back to the PLL output or the clock pad, adding the delay of every pip on the way. The global router binds the branch and spine wires of each tile without a pip, so such a wire is joined to the tap or spine wire of the same name that drives it.
+- A pip takes the delay of its class in the Trellis timing database for speed grade 8 (`interconnect.json`), times 1.1 plus the fanout adder, which is how nextpnr builds its own chip database. A pip of no class takes 50 ps, nextpnr's default. No pip of the global network (DCC output, quadrant clocks, spines, branches) has a class in the database, so each of those counts 50 ps.
+- A clock pad adds the PAD to PADDI delay of its I/O standard (`PIO:IOTYPE=LVCMOS18` or `LVCMOS33` in `cells.json`). The DCC has no entry and counts as zero, as in nextpnr.
+- I/O registers take the database figures of `IOLOGIC:MODE=IREG`, `OREG` and `TSREG` instead of nextpnr's fixed 0.5 ns clock-to-out and 0.1 ns setup.
+
+Every register then launches at its own insertion plus its clock-to-out, and every endpoint is checked against its own insertion, early launch against late capture for hold and the reverse for setup. Slices take the larger of the two figures of their SETUPHOLD entry for both checks, as in the crossing report, because the database lists 0 ns setup and 0.196 to 0.232 ns hold for the slice registers.
+
+Related clocks are the outputs of one PLL that the specification times together: `vid_clk_aligned` with `vid_clk_fast`, and `mem_clk` with each forwarded SDRAM clock. Their edges follow from the dividers and phases in the routed netlist. A path from `mem_clk` to a forwarded clock gets 5.556 ns for setup and -1.852 ns for hold, and one from `vid_clk_aligned` to `vid_clk_fast` gets 6.734 ns and 0 ns. No fabric register is clocked by `vid_clk_fast` or by a forwarded SDRAM clock, so these pairs have no register path, and their skew at the I/O cells enters the budgets below. All other pairs of domains are asynchronous and belong to the crossing check.
+
+The report fails on any negative setup or hold slack, on a clock pin that it cannot trace to a PLL or clock pad, and on a domain with no register path. Seed 1 (`SEEDS=1 RUN_NAME=skew flow/fullsize.sh` on commit 50ca94e, `runs/2026-12-21-skew/skew-seed1.md`) gave:
+
+| Domain | Insertion (ns) | Skew (ns) | Setup slack, without and with skew (ns) | Hold slack, without and with skew (ns) |
+|---|---|---|---|---|
+| capture (`vin_clk`, from the pad) | 1.645 to 1.821 | 0.176 | 5.459, 5.357 | 0.201, 0.183 |
+| core | 0.400 to 0.484 | 0.084 | 4.971, 4.960 | 0.201, 0.275 |
+| memory | 0.400 to 0.484 | 0.084 | 0.581, 0.571 | 0.359, 0.349 |
+| output | 0.400 to 0.484 | 0.084 | 3.652, 3.642 | 0.359, 0.349 |
+| host (`usb_clk`, from the pad) | 1.421 to 1.554 | 0.133 | 4.219, 4.160 | 0.229, 0.254 |
+
+Every slack stays positive. The worst hold with skew is 0.183 ns on the address inputs of a trace ring RAM in the capture domain. With `mem_clk` raised to 160 MHz (`tests/cases/skew/mem_clk_160.lpf`) the report fails with a setup slack of -0.586 ns and flags the FREQUENCY that disagrees with PLL_SYS.
+
+The skew found here is only the difference in pips between sinks. The delay of the global network's own buffers is in neither the database nor nextpnr, so silicon skew from the spines and branches is not in these figures. The hold slack left with skew, 0.183 ns at worst, is the margin for it. The I/O budgets below therefore use the routed insertion only as a lower bound and keep an assumed upper bound.
 
 ## Reset
 
@@ -44,61 +73,118 @@ The design uses 174 of the 205 user pins. Bank 8 gives only D4 to D7, CS1N and W
 
 ## I/O timing
 
-nextpnr does not time paths to and from pins, so each port has a budget here. Figures marked (a) are assumed from typical parts and must be replaced by the board and device data before a board is built. Every margin must stay positive.
+nextpnr does not time paths to and from pins, so each port has a budget here. Device figures come from the Trellis timing database for speed grade 8 (db, the `cells.json` entry named in the first table). Clock insertion and fabric routes come from the skew report of seed 1 (r, `runs/2026-12-21-skew/skew-seed1.md`, commit 50ca94e). Figures marked (a) are assumed from typical parts and must be replaced by the board and device data before a board is built. The database has no figure for the global clock network, the DCC, the PLL outputs or the input delay cell (neither the DELAYG tap step nor its zero-hold setting), so those stay assumed. Every margin must stay positive, and the two that are not are listed under Known misses.
 
-Video in, 74.25 MHz, period 13.47 ns:
+| Item | ns | Source |
+|---|---|---|
+| LVCMOS18 pad in, out, enable (PAD to PADDI, PADDO to PAD, PADDT to PAD) | 1.145 to 1.237, 1.441 to 1.734, 1.750 to 2.027 | db `PIO:IOTYPE=LVCMOS18` |
+| LVCMOS33 pad in, out, enable | 0.921 to 0.970, 1.819 to 2.193, 2.113 to 2.542 | db `PIO:IOTYPE=LVCMOS33` |
+| output register, CLK to IOLDO | 1.018 | db `IOLOGIC:MODE=OREG` |
+| input register, DI setup and hold | 0.317, 0.258 | db `IOLOGIC:MODE=IREG` |
+| ODDRX1F, CLK to IOLDO | 0.739 to 0.743 | db `IOLOGIC:MODE=ODDRX1F` |
+| fabric register requirement, taken for setup and hold | 0.232 | db `SLOGICB`, DI and M |
+| clock pad to any register through the primary clock, upper bound | 3.5 | (a) |
+| zero-hold input delay (`SCLK_ZEROHOLD`) | 2.5 | (a) |
+| skew between two PLL outputs at their I/O cells beyond the routed pips, phase error and duty cycle included | 0.3 | (a) |
 
-| Item | ns |
-|---|---|
-| receiver clock to data, min and max (a) | 1.0, 5.0 |
-| clock pin to capture flop, primary clock (a) | 3.5 |
-| data pin to capture flop, min and max (a) | 1.5, 3.0 |
-| zero-hold input delay (a) | 2.5 |
-| capture flop setup (a) | 0.2 |
-| hold margin without delay, 1.0 + 1.5 - 3.5 | -1.0 |
-| hold margin with delay, 1.0 + 1.5 + 2.5 - 3.5 | 1.5 |
-| setup margin with delay, 13.47 + 3.5 - 5.0 - 3.0 - 2.5 - 0.2 | 6.27 |
+The routed clock insertion counts each global pip at 50 ps (see Clock skew), so it is used only as the lower bound of a clock path. The upper bound stays the assumed 3.5 ns.
 
-USB bridge, 60 MHz, period 16.67 ns. The inputs take the same zero-hold delay as the video inputs and have 8 ns more period, so they close with a larger margin. The outputs are the tight side. `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and the eight data outputs leave from registers in their I/O cells (see I/O registers below):
+### Video in
 
-| Item | ns |
-|---|---|
-| clock pin to I/O register (a) | 3.5 |
-| I/O register to output pin, max (a) | 3.0 |
-| board flight (a) | 0.5 |
-| setup required by the bridge (a) | 8.0 |
-| output setup margin, 16.67 - 3.5 - 3.0 - 0.5 - 8.0 | 1.67 |
+74.25 MHz, period 13.468 ns. The receiver clock reaches the capture registers through PCLKT0_0 and the global network with no PLL. Each data pin passes the zero-hold delay into a fabric register (the capture registers and the capture trace probe).
 
-From a fabric flop the same path took 5.0 ns (a) and the margin was -0.33 ns. nextpnr gives no figure for the packed path, because its model of the I/O register has no arc to the pin (the SDF holds only a 0.1 ns setup check on TXDATA0). The 3.0 ns is therefore the assumed clock-to-pin of an I/O cell, the same figure that the SDRAM budget uses for the ODDRX1F.
+| Item | ns | Source |
+|---|---|---|
+| receiver clock to data, min and max | 1.0, 5.0 | (a) |
+| clock pad to capture register, min and max | 1.719, 3.5 | r, (a) |
+| data pad | 1.145 to 1.237 | db |
+| delay cell to capture register, routed | 1.119 to 3.468 | r |
+| setup margin, 13.468 + 1.719 - 5.0 - 1.237 - 2.5 - 3.468 - 0.232 | 2.750 | |
+| hold margin, 1.0 + 1.145 + 2.5 + 1.119 - 3.5 - 0.232 | 2.032 | |
+| hold margin without the delay | -0.468 | |
 
-The data enable `usb_d_oe` drives eight pins from one fabric flop and keeps the 5.0 ns figure. It is set in the idle turnaround clock, one clock before the first byte and WR#, so its path has two periods and a margin of 33.33 - 3.5 - 5.0 - 0.5 - 8.0 = 16.33 ns. It falls with the last WR#, and the bus then stays idle for a turnaround clock before OE# lets the bridge drive.
+### Video out
 
-Video out, 148.5 MHz pixel rate, 6.73 ns a pixel. Data and clock leave identical ODDRX1F cells on one bank, and the inverted clock edge sits 3.37 ns from each data transition. With 0.5 ns of pin-to-pin skew (a) and a serializer needing 1.0 ns setup and 0.5 ns hold (a), the margins are 1.87 ns and 2.37 ns.
+148.5 MHz pixel rate, 6.734 ns a pixel. The 20 data pins leave ODDRX1F cells clocked by `vid_clk_aligned` and the forwarded clock leaves its own ODDRX1F clocked by `vid_clk_fast`, all at LVCMOS18 in bank 1. The two PLL outputs are edge-aligned, so the rising edge of the forwarded clock sits 3.367 ns from each data transition.
 
-SDRAM, 135 MHz, period 7.41 ns. The forwarded clock leaves an ODDRX1F that leads `mem_clk` by 90 degrees (1.85 ns, set by `SDRAM_CLOCK_CPHASE`). Command, address, DQM and write data leave from I/O registers, and read data is captured in the I/O register of each DQ pin behind a fixed delay of 127 taps. Three outputs stay in the fabric. CS# is a constant, because every command of the controller has it low. The DQ enable is one flop for 32 pins and is covered separately below. CKE of channel A leaves a fabric flop, because its pin has no I/O registers, while CKE of channel B leaves an I/O register. It rises on the first clock after reset and the first command follows 100 us later, so its timing never enters the budget.
+| Item | ns | Source |
+|---|---|---|
+| clock edge to pin, ODDRX1F and pad | 2.180 to 2.477 | db |
+| spread between any two such pins | 0.297 | db |
+| `vid_clk_aligned` at the 20 data cells, `vid_clk_fast` at the clock cell | 0.450, 0.450 | r |
+| skew of the two clocks beyond the routed pips | 0.3 | (a) |
+| serializer setup and hold | 1.0, 0.5 | (a) |
+| setup margin, 3.367 - 0.297 - 0.000 - 0.3 - 1.0 | 1.770 | |
+| hold margin, 3.367 - 0.297 - 0.000 - 0.3 - 0.5 | 2.270 | |
 
-We take 3.0 ns from clock to pin for an I/O register or an ODDRX1F (a), and at most 0.5 ns between any two such pins, PLL phase error included (a). A fabric flop reaches its pin 1.0 to 2.5 ns later (a).
+### SDRAM
 
-| Item | ns |
-|---|---|
-| SDRAM input setup and hold tIS, tIH (a) | 1.5, 0.8 |
-| command and write setup margin, 7.41 - 1.85 - 0.5 - 1.5 | 3.56 |
-| command and write hold margin, 1.85 - 0.5 - 0.8 | 0.55 |
-| DQ enable setup margin at the first WRITE, 7.41 - 1.85 - 2.5 - 1.5 | 1.56 |
-| read data valid at the DQ I/O register, after the READ edge plus 3 cycles | 12.05 to 15.66 |
-| capture edge at CL + 2, after the same point | 14.82 |
-| read setup margin, 14.82 - 0.2 - 12.05 | 2.57 |
-| read hold margin, 15.66 - 14.82 - 0.2 | 0.64 |
+135 MHz, period 7.407 ns. The forwarded clock leaves an ODDRX1F that leads `mem_clk` by 90 degrees (1.852 ns, set by `SDRAM_CLOCK_CPHASE`). A command launched by `mem_clk` is therefore taken by the SDRAM clock edge 5.556 ns later, and the edge before sits 1.852 ns ahead of the launch. Command, address, DQM and write data leave from I/O registers, and read data is captured in the I/O register of each DQ pin behind a fixed delay of 127 taps. Three outputs stay in the fabric. CS# is a constant, because every command of the controller has it low. The DQ enable is one flop for 32 pins and has its own row below. CKE of channel A leaves a fabric flop, because its pin has no I/O registers, while CKE of channel B leaves an I/O register. It rises on the first clock after reset and the first command follows 100 us later, so its timing never enters the budget. Board flight is taken as equal for the clock and the command pins, so it cancels (a).
 
-The read window uses tAC 5.4 ns, tOH 2.7 ns, 0.5 ns of flight each way, 0.5 to 1.0 ns from the pin to the I/O register, a delay of 127 taps of 25 ps that varies from 2.9 to 3.5 ns, and 0.2 ns of setup and hold at the I/O register (all a). The SDRAM clock edge that takes a READ reaches the SDRAM 7.41 - 1.85 + 3.0 + 0.5 = 9.06 ns after the READ leaves its register. The data is valid at the FPGA pin from 9.06 + 14.82 + 5.4 + 0.5 = 29.78 ns to 9.06 + 22.23 + 2.7 + 0.5 = 34.49 ns, and at the I/O register from 29.78 + 1.0 + 3.5 = 34.28 ns to 34.49 + 0.5 + 2.9 = 37.89 ns. The table counts both from the READ edge plus three cycles (22.23 ns).
+| Item | ns | Source |
+|---|---|---|
+| I/O register to pin, OREG and LVCMOS33 pad | 2.837 to 3.211 | db |
+| forwarded clock edge to pin, ODDRX1F and pad | 2.558 to 2.936 | db |
+| `mem_clk` at the SDRAM I/O cells, forwarded clock at its ODDRX1F | 0.450, 0.450 | r |
+| skew of the two clocks beyond the routed pips | 0.3 | (a) |
+| SDRAM input setup and hold tIS, tIH | 1.5, 0.8 | (a) |
+| command and write setup margin, 5.556 + 2.558 - 3.211 - 0.3 - 1.5 | 3.103 | |
+| command and write hold margin, 1.852 + 2.837 - 2.936 - 0.3 - 0.8 | 0.653 | |
+| DQ enable at the pad's T input after the `mem_clk` edge, A and B | 2.269 to 4.702, 1.985 to 3.804 | r |
+| DQ enable setup margin at the first WRITE, A, 5.556 + 0.450 + 2.558 - 4.702 - 2.542 - 0.3 - 1.5 | -0.480 | |
+| the same for B, with 3.804 | 0.418 | |
+| read data valid at the DQ I/O register, after the READ edge plus 3 cycles | 12.404 to 16.085 | |
+| capture edge at CL + 2 after the same point, `mem_clk` insertion included | 15.265 | |
+| read setup margin, 15.265 - 12.404 - 0.317 - 0.3 | 2.244 | |
+| read hold margin, 16.085 - 15.265 - 0.258 - 0.3 | 0.262 | |
 
-Before this change the controller took read data in a fabric flop at CL + 1, 2.64 ns before the window opened. A larger clock lead cannot buy that time, because the DQ enable setup above allows only 1.56 ns more. We therefore delay the data and take it one clock later. The read delay of the controller becomes 5 clocks from the READ at the pins to `dq_in_q`, against 4 in silicon, and the shell sets it through `SDRAM_READ_DELAY`. The FPGA variants of the top-level testbench read the value from the shell and build the SDRAM model with the same delay, so they run the logic that the bitstream runs. A longer delay would even out the two read margins, but 127 taps is the longest that the cell offers.
+The read window uses tAC 5.4 ns, tOH 2.7 ns, 0.5 ns of flight each way and a delay of 127 taps of 25 ps that varies from 2.9 to 3.5 ns (all a), with the LVCMOS33 input pad and the input register figures of the database. All times count from the READ edge of `mem_clk` at PLL_SYS. The SDRAM clock edge that takes the READ reaches the SDRAM at 5.556 + 0.450 + 2.558 + 0.5 = 9.064 ns at the earliest and 9.442 ns at the latest. The data is valid at the FPGA pin from 9.442 + 14.815 + 5.4 + 0.5 = 30.157 ns to 9.064 + 22.222 + 2.7 + 0.5 = 34.486 ns, and at the I/O register from 30.157 + 0.970 + 3.5 = 34.626 ns to 34.486 + 0.921 + 2.9 = 38.307 ns. The capture edge arrives at 37.037 + 0.450 = 37.487 ns. The table counts all three from the READ edge plus three cycles (22.222 ns).
 
-The DQ enable rises with the first WRITE of a burst and falls after the last one. Every burst opens and closes its own row, so between a read burst and a write burst the bus is idle for at least three clocks (PRECHARGE, tRP and tRCD against the last read data), and after the last WRITE the next read data is at least eleven clocks away. Only the turn-on has a one-cycle budget, and it takes the fabric figure above.
+Before the read data moved into the I/O register, the controller took it in a fabric flop at CL + 1, 2.64 ns before the window opened. A larger clock lead cannot buy that time, because it shortens the command hold and the DQ enable setup. We therefore delay the data and take it one clock later. The read delay of the controller becomes 5 clocks from the READ at the pins to `dq_in_q`, against 4 in silicon, and the shell sets it through `SDRAM_READ_DELAY`. The FPGA variants of the top-level testbench read the value from the shell and build the SDRAM model with the same delay, so they run the logic that the bitstream runs. A longer delay would even out the two read margins, but 127 taps is the longest that the cell offers.
+
+The DQ enable rises with the first WRITE of a burst and falls after the last one. Every burst opens and closes its own row, so between a read burst and a write burst the bus is idle for at least three clocks (PRECHARGE, tRP and tRCD against the last read data), and after the last WRITE the next read data is at least eleven clocks away. Only the turn-on has a one-cycle budget, and on channel A its routed path misses it (see Known misses).
+
+### USB bridge
+
+60 MHz, period 16.667 ns. The bridge's clock comes in on PCLKT6_0 with no PLL. Data, RXF# and TXE# pass the zero-hold delay into fabric registers, RXF# and TXE# through the bus logic of `host_top` that answers them in the same clock. `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and the eight data outputs leave from I/O registers (see I/O registers below). Flight is the same for the clock and for the inputs, so it cancels on the inputs and counts twice on the outputs.
+
+| Item | ns | Source |
+|---|---|---|
+| bridge clock to output, min and max | 1.0, 7.15 | (a) |
+| setup and hold required by the bridge | 8.0, 0 | (a) |
+| board flight each way | 0.5 | (a) |
+| clock pad to a fabric register, min | 1.495 | r |
+| clock pad to an I/O register, min and max | 1.471, 3.5 | r, (a) |
+| data pad | 0.921 to 0.970 | db |
+| delay cell to register, `usb_d` | 2.569 to 3.921 | r |
+| delay cell to register, `usb_rxf_n` | 3.415 to 8.258 | r |
+| delay cell to register, `usb_txe_n` | 1.726 to 10.070 | r |
+| input setup margin, 16.667 + 1.495 - 7.15 - 0.970 - 2.5 - 3.921 - 0.232, `usb_d` | 3.389 | |
+| the same with 8.258, `usb_rxf_n` | -0.948 | |
+| the same with 10.070, `usb_txe_n` | -2.760 | |
+| input hold margin, 1.0 + 0.921 + 2.5 + 1.726 - 3.5 - 0.232 | 2.415 | |
+| output setup margin, 16.667 - 0.5 - 3.5 - 1.018 - 2.193 - 0.5 - 8.0 | 0.956 | |
+
+The data enable `usb_d_oe` drives eight pins from one fabric flop. It is set in the idle turnaround clock, one clock before the first byte and WR#, so its path has two periods. The report puts it at the pads' T inputs 2.932 to 3.945 ns after the clock pad, 1.554 ns of that being routed clock insertion. With the assumed 3.5 ns clock in its place the margin is 33.333 - 0.5 - 5.891 - 2.542 - 0.5 - 8.0 = 15.900 ns. It falls with the last WR#, and the bus then stays idle for a turnaround clock before OE# lets the bridge drive.
+
+### I2C
+
+SCL and SDA are open drain at LVCMOS18 in bank 0. Both are driven through their pads' enables from core flops and read back through two-flop synchronizers, so no pin has a setup or hold figure in the core clock. The master times the bus in quarters of `I2C_DIVIDER` core clocks, and the specification's I2C table gives every bus figure at the flops. Between the flops and the pins the enables arrive 5.878 to 7.187 ns after the core clock edge (r), and the pads add 1.750 to 2.027 ns (db), so SCL and SDA move by at most 1.6 ns against each other. The tightest bus figure is tLOW in fast mode, 33 ns above its limit at 54 MHz. The rise time is set by the board's pull-ups (a) and only lengthens tLOW, because tLOW ends when the rising edge crosses 30 % of VDD. The time the pad takes to pull the bus below 30 % of VDD (a) shortens it.
+
+### Reference clock and reset
+
+The 27 MHz reference enters on A19 (URC_GPLL1T_IN), which feeds PLL_VID directly (0.25 ns in the SDF). PLL_SYS sits in the lower-right corner and takes the reference through fabric routing, 4.478 to 5.078 ns in the SDF of seed 1. That delay only moves the phase of PLL_SYS against PLL_VID, whose domains are asynchronous to each other, but the fabric route adds jitter that the database does not give (a). The phase detectors run at 27 MHz and 13.5 MHz and the VCOs at 540 and 594 MHz, which we take to be inside the PLL's ranges (a).
+
+`reset_n` is asynchronous. It reaches the LSR inputs of the 20 reset synchronizer stages 3.102 to 4.774 ns after its pad (r), asserts every domain at once and is released by each domain's own synchronizer, so it has no setup or hold. A pulse must outlast the 1.672 ns spread of those routes plus the 0.567 ns minimum LSR width (db `SLOGICB`) to reset every domain, which a reset supervisor does by far (a).
 
 ### I/O registers
 
 `flow/synth.sh` marks every register that drives an SDRAM or USB output pin, and every register fed by an SDRAM DQ input, with `syn_useioff`. nextpnr then packs each one into the I/O cell of its pin and stops with an error if it cannot. A register that also feeds logic or another pin is copied once for each pin before marking (`usb_rd_n`, `usb_wr_n`, the DQM flop of each channel and the CKE flop shared by both channels). `sda_cke` is left out, because its WRITEN pin has no I/O registers. The copies are the same flop and change no function. The script also fails when one of these outputs is driven by logic instead of a register, or when a DQ input does not reach exactly one register. It writes the list to `ioregs.txt` beside the netlist.
+
+### Known misses
+
+- **DQ enable of SDRAM A, -0.480 ns.** One fabric flop drives the T inputs of all 32 DQ pads in bank 7, and the farthest is 4.702 ns from the `mem_clk` edge. Without the assumed 0.3 ns clock skew it still misses by 0.180 ns. Channel B passes with 0.418 ns. We propose to raise the enable in the idle clock before the first WRITE, since the bus is idle for at least three clocks after a read, which gives the turn-on a second period. That is an RTL change in the shared controller, and the extra period needs a testbench assertion that the enable is high one clock before every first WRITE. Packing a copy of the enable into the tristate register of each DQ pin (`IOLOGIC:MODE=TSREG`, 0.763 ns to IOLTO) would also close it, with a change to the I/O register marking in `flow/synth.sh`.
+- **USB TXE# and RXF# inputs, -2.760 and -0.948 ns.** TXE# reaches the transmit FIFO's carry chain at X62/Y78 (`usb_txe_n_delayed_LUT4_B_C_TRELLIS_FF_Q`), 10.070 ns from its pad cell at X0/Y92, and RXF# the WR# and RD# logic in 8.258 ns. With the clock pad at the assumed 3.5 ns TXE# still misses by 0.755 ns, while RXF# passes with 1.057 ns. Dropping the zero-hold delay on these two pins would gain 2.5 ns but leaves TXE# with -0.085 ns of hold. We propose to register both flags in their I/O cells and let the bus state machine of `host_top` act on the registered flags, with one byte held back for the write that TXE# refuses. The 16.67 ns cycle is the same in silicon, so the change belongs in the shared RTL.
 
 ## Floorplan
 
@@ -112,7 +198,7 @@ The architecture places capture at the top left, the output at the top right, ch
 | `make pack` | nextpnr-ecp5 with the committed seed (`SEED` in the Makefile), then ecppack |
 | `make checks` | pin plan regeneration, `check_constraints`, `check_clocks`, `check_crossings` |
 | `make faults` | every active row of `tests/mutations/table.tsv`, each in its own copy of the tree |
-| `make fullsize` | the committed seed and three others side by side, ecppack, crossings, figures and a record in `runs/` |
+| `make fullsize` | the committed seed and three others side by side, ecppack, crossings, gate enables, clock skew, figures and a record in `runs/` |
 
 Each stage writes to `build/<stage>/<key>/`, where the key is a hash of the names and contents of its inputs, the stage script and the tool version. A stage whose key already has a result is not run again, so a fresh checkout with the build cache reuses every result, and any edit to an input reruns exactly the stages below it. Place and route runs with the static placer and writes a routed JSON, an SDF and a JSON report. No option that lets timing fail or leaves ports unconstrained is used.
 
@@ -121,13 +207,14 @@ Each stage writes to `build/<stage>/<key>/`, where the key is a hash of the name
 Each check fails when its input is missing or cannot be parsed.
 
 - `check_clocks.py` traces every flop, RAM, multiplier and I/O register clock pin of the synthesized netlist back through buffers. It fails unless the source is a PLL output or a top port on a PCLK or PLL input pin. It also finds every clock-gate enable register by its name (`*gate_en`) and fails when there is none or when a flop of the same clock takes one as its data, because such a registered copy would open the gated flops one clock after the silicon gate. A synchronizer of another clock that samples an enable as a level is a crossing, judged by `check_crossings.py`.
+- `report_skew.py` runs in `make fullsize` on each routed seed and writes `skew-seed<N>.md` beside the run record. It adds the routed clock insertion of every clock pin to nextpnr's SDF figures and fails the seed on a negative setup or hold slack within a clock or between related clocks, on a clock pin it cannot trace, on a FREQUENCY that disagrees with its PLL, and on a falling-edge register, which it does not time (see Clock skew). It also lists the clock insertion and routed input paths of every port for the I/O budgets.
 - `report_gates.py` runs in `make fullsize` on each routed seed. It lists every gate enable register with its fanout and its worst routed path to a register of its own domain, and fails the seed when one misses its clock.
 - `check_constraints.py` needs a LOCATE and an IO_TYPE for every top port bit, the IO standard of its bank, each interface on its banks, the clock pins on their PCLK and PLL sites, no bank 8 configuration pin, and a FREQUENCY at its specified value for every clock.
 - `check_crossings.py` propagates arrival times from the SDF through the routed netlist and lists every register input reached from another clock domain or from an asynchronous pin. A crossing must end in a `vpu_reset_sync`, in a `vpu_sync` whose first stage feeds only a second stage, in the flop storage (`slots`) of a `vpu_dcfifo`, or in a `vpu_reg_slave` payload, and its pair of domains must allow that method in the architecture's crossing table. A `vpu_sync` inside a `vpu_dcfifo` carries a Gray pointer, and one inside a `vpu_fifo_clear` carries the clear handshake. Gray pointers, FIFO storage and register payloads are bounded by the smaller of the two clock periods, for the largest delay and for the skew within the bus. The delay is the source clock-to-out plus interconnect and any logic on the way.
 
 Synthesis renames most registers, so the module of each instance is taken from `registers.json`, a listing of every register that the synthesis script writes straight after elaboration. Each file holds one module, so the source file of a register's always block names its module.
 
-The hold slack in the run records comes from the same SDF arrival times, taken against the larger of the two figures that nextpnr writes in each register's SETUPHOLD entry. nextpnr writes zero clock insertion delay into the SDF, so clock skew is not part of that figure.
+The hold slack in the run records comes from the same SDF arrival times, taken against the larger of the two figures that nextpnr writes in each register's SETUPHOLD entry. nextpnr writes zero clock insertion delay into the SDF, so clock skew is not part of that figure. The skew report gives the slack with it.
 
 ## Planted faults
 
