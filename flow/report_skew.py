@@ -341,7 +341,7 @@ def edge_requirements(launch, capture):
 
 # REPORT
 
-def iolog_overrides(graph, database):
+def io_register_figures(graph, database):
     """Replaces nextpnr's fixed I/O register figures by those of the database."""
     changed = 0
     for name, cell in graph.routed.cells.items():
@@ -391,7 +391,7 @@ def main():
             early, late, source = trees.insertion(*key)
             insertion[key] = (early, late)
             source_of[key] = source
-        overrides = iolog_overrides(graph, database)
+        overrides = io_register_figures(graph, database)
         plain = graph.arrivals()
         skewed = graph.arrivals(insertion=insertion)
         endpoints = list(graph.clocked_endpoints())

@@ -35,7 +35,7 @@ nextpnr-ecp5 0.11.1 gives the clock network no delay. Its timing analyser starts
 
 Every register then launches at its own insertion plus its clock-to-out, and every endpoint is checked against its own insertion, early launch against late capture for hold and the reverse for setup. Slices take the larger of the two figures of their SETUPHOLD entry for both checks, as in the crossing report, because the database lists 0 ns setup and 0.196 to 0.232 ns hold for the slice registers.
 
-Related clocks are the outputs of one PLL that the specification times together: `vid_clk_aligned` with `vid_clk_fast`, and `mem_clk` with each forwarded SDRAM clock. Their edges follow from the dividers and phases in the routed netlist. A path from `mem_clk` to a forwarded clock gets 5.556 ns for setup and -1.852 ns for hold, and one from `vid_clk_aligned` to `vid_clk_fast` gets 6.734 ns and 0 ns. No fabric register is clocked by `vid_clk_fast` or by a forwarded SDRAM clock, so these pairs have no register path, and their skew at the I/O cells enters the budgets below. All other pairs of domains are asynchronous and belong to the crossing check.
+Related clocks are outputs of one PLL whose phase the design relies on, as the specification's clock table gives them: `vid_clk_aligned` with `vid_clk_fast`, and `mem_clk` with each forwarded SDRAM clock. The core clock shares PLL_SYS with `mem_clk`, but the architecture treats the two as asynchronous. Their edges follow from the dividers and phases in the routed netlist. A path from `mem_clk` to a forwarded clock gets 5.556 ns for setup and -1.852 ns for hold, and one from `vid_clk_aligned` to `vid_clk_fast` gets 6.734 ns and 0 ns. No fabric register is clocked by `vid_clk_fast` or by a forwarded SDRAM clock, so these pairs have no register path, and their skew at the I/O cells enters the budgets below. All other pairs of domains are asynchronous and belong to the crossing check.
 
 The report fails on any negative setup or hold slack, on a clock pin that it cannot trace to a PLL or clock pad, and on a domain with no register path. Seed 1 (`SEEDS=1 RUN_NAME=skew flow/fullsize.sh` on commit 50ca94e, `runs/2026-12-21-skew/skew-seed1.md`) gave:
 
@@ -87,7 +87,7 @@ nextpnr does not time paths to and from pins, so each port has a budget here. De
 | zero-hold input delay (`SCLK_ZEROHOLD`) | 2.5 | (a) |
 | skew between two PLL outputs at their I/O cells beyond the routed pips, phase error and duty cycle included | 0.3 | (a) |
 
-The routed clock insertion counts each global pip at 50 ps (see Clock skew), so it is used only as the lower bound of a clock path. The upper bound stays the assumed 3.5 ns.
+The routed clock insertion counts each global pip at 50 ps (see Clock skew), which is surely short of the silicon figure. We therefore use it only where a short clock is the worse case, and keep the assumed 3.5 ns as the upper bound.
 
 ### Video in
 
@@ -183,7 +183,7 @@ The 27 MHz reference enters on A19 (URC_GPLL1T_IN), which feeds PLL_VID directly
 
 ### Known misses
 
-- **DQ enable of SDRAM A, -0.480 ns.** One fabric flop drives the T inputs of all 32 DQ pads in bank 7, and the farthest is 4.702 ns from the `mem_clk` edge. Without the assumed 0.3 ns clock skew it still misses by 0.180 ns. Channel B passes with 0.418 ns. We propose to raise the enable in the idle clock before the first WRITE, since the bus is idle for at least three clocks after a read, which gives the turn-on a second period. That is an RTL change in the shared controller, and the extra period needs a testbench assertion that the enable is high one clock before every first WRITE. Packing a copy of the enable into the tristate register of each DQ pin (`IOLOGIC:MODE=TSREG`, 0.763 ns to IOLTO) would also close it, with a change to the I/O register marking in `flow/synth.sh`.
+- **DQ enable of SDRAM A, -0.480 ns.** One fabric flop (`vpu.channel_a.s1_write`) drives the T inputs of all 32 DQ pads in bank 7, and the farthest (`sda_dq[0]` and `sda_dq[1]` at X0/Y11) is 4.702 ns from the `mem_clk` edge. Without the assumed 0.3 ns clock skew it still misses by 0.180 ns. Channel B passes with 0.418 ns. We propose to raise the enable in the idle clock before the first WRITE, since the bus is idle for at least three clocks after a read, which gives the turn-on a second period. That is an RTL change in the shared controller, and the extra period needs a testbench assertion that the enable is high one clock before every first WRITE. Packing a copy of the enable into the tristate register of each DQ pin (`IOLOGIC:MODE=TSREG`, 0.763 ns to IOLTO) would also close it, with a change to the I/O register marking in `flow/synth.sh`.
 - **USB TXE# and RXF# inputs, -2.760 and -0.948 ns.** TXE# reaches the transmit FIFO's carry chain at X62/Y78 (`usb_txe_n_delayed_LUT4_B_C_TRELLIS_FF_Q`), 10.070 ns from its pad cell at X0/Y92, and RXF# the WR# and RD# logic in 8.258 ns. With the clock pad at the assumed 3.5 ns TXE# still misses by 0.755 ns, while RXF# passes with 1.057 ns. Dropping the zero-hold delay on these two pins would gain 2.5 ns but leaves TXE# with -0.085 ns of hold. We propose to register both flags in their I/O cells and let the bus state machine of `host_top` act on the registered flags, with one byte held back for the write that TXE# refuses. The 16.67 ns cycle is the same in silicon, so the change belongs in the shared RTL.
 
 ## Floorplan
