@@ -47,7 +47,7 @@ The report fails on any negative setup or hold slack, on a clock pin that it can
 | output | 0.400 to 0.484 | 0.084 | 3.652, 3.642 | 0.359, 0.349 |
 | host (`usb_clk`, from the pad) | 1.421 to 1.554 | 0.133 | 4.219, 4.160 | 0.229, 0.254 |
 
-Every slack stays positive. The worst hold with skew is 0.183 ns on the address inputs of a trace ring RAM in the capture domain. With `mem_clk` raised to 160 MHz (`tests/cases/skew/mem_clk_160.lpf`) the report fails with a setup slack of -0.586 ns and flags the FREQUENCY that disagrees with PLL_SYS.
+Every slack stays positive. The worst hold with skew is 0.183 ns on the address inputs of a trace ring RAM in the capture domain. On all four seeds (`SEEDS="1 2 3 4" RUN_NAME=skew-four flow/fullsize.sh` on commit 8c94f6d, `runs/2026-12-21-skew-four`) the insertion figures are the same, because every sink of a clock reaches it through the same kinds of pip, and the worst hold with skew is 0.183, 0.257, 0.257 and 0.257 ns and the worst setup 0.571, 0.988, 1.281 and 0.948 ns. With `mem_clk` raised to 160 MHz (`tests/cases/skew/mem_clk_160.lpf`) the report fails with a setup slack of -0.586 ns and flags the FREQUENCY that disagrees with PLL_SYS.
 
 The skew found here is only the difference in pips between sinks. The delay of the global network's own buffers is in neither the database nor nextpnr, so silicon skew from the spines and branches is not in these figures. The hold slack left with skew, 0.183 ns at worst, is the margin for it. The I/O budgets below therefore use the routed insertion only as a lower bound and keep an assumed upper bound.
 
@@ -183,8 +183,8 @@ The 27 MHz reference enters on A19 (URC_GPLL1T_IN), which feeds PLL_VID directly
 
 ### Known misses
 
-- **DQ enable of SDRAM A, -0.480 ns.** One fabric flop (`vpu.channel_a.s1_write`) drives the T inputs of all 32 DQ pads in bank 7, and the farthest (`sda_dq[0]` and `sda_dq[1]` at X0/Y11) is 4.702 ns from the `mem_clk` edge. Without the assumed 0.3 ns clock skew it still misses by 0.180 ns. Channel B passes with 0.418 ns. We propose to raise the enable in the idle clock before the first WRITE, since the bus is idle for at least three clocks after a read, which gives the turn-on a second period. That is an RTL change in the shared controller, and the extra period needs a testbench assertion that the enable is high one clock before every first WRITE. Packing a copy of the enable into the tristate register of each DQ pin (`IOLOGIC:MODE=TSREG`, 0.763 ns to IOLTO) would also close it, with a change to the I/O register marking in `flow/synth.sh`.
-- **USB TXE# and RXF# inputs, -2.760 and -0.948 ns.** TXE# reaches the transmit FIFO's carry chain at X62/Y78 (`usb_txe_n_delayed_LUT4_B_C_TRELLIS_FF_Q`), 10.070 ns from its pad cell at X0/Y92, and RXF# the WR# and RD# logic in 8.258 ns. With the clock pad at the assumed 3.5 ns TXE# still misses by 0.755 ns, while RXF# passes with 1.057 ns. Dropping the zero-hold delay on these two pins would gain 2.5 ns but leaves TXE# with -0.085 ns of hold. We propose to register both flags in their I/O cells and let the bus state machine of `host_top` act on the registered flags, with one byte held back for the write that TXE# refuses. The 16.67 ns cycle is the same in silicon, so the change belongs in the shared RTL.
+- **DQ enable of SDRAM A, -0.480 ns.** One fabric flop (`vpu.channel_a.s1_write`) drives the T inputs of all 32 DQ pads in bank 7, and the farthest (`sda_dq[0]` and `sda_dq[1]` at X0/Y11) is 4.702 ns from the `mem_clk` edge. Without the assumed 0.3 ns clock skew it still misses by 0.180 ns. Seed 4 misses by 0.551 ns and seeds 2 and 3 pass with 0.316 and 0.482 ns. Channel B passes on every seed, with 0.166 ns at worst (seed 3). We propose to raise the enable in the idle clock before the first WRITE, since the bus is idle for at least three clocks after a read, which gives the turn-on a second period. That is an RTL change in the shared controller, and the extra period needs a testbench assertion that the enable is high one clock before every first WRITE. Packing a copy of the enable into the tristate register of each DQ pin (`IOLOGIC:MODE=TSREG`, 0.763 ns to IOLTO) would also close it, with a change to the I/O register marking in `flow/synth.sh`.
+- **USB TXE# and RXF# inputs, -2.760 and -0.948 ns.** TXE# reaches the transmit FIFO's carry chain at X62/Y78 (`usb_txe_n_delayed_LUT4_B_C_TRELLIS_FF_Q`), 10.070 ns from its pad cell at X0/Y92, and RXF# the WR# and RD# logic in 8.258 ns. With the clock pad at the assumed 3.5 ns TXE# still misses by 0.755 ns, while RXF# passes with 1.057 ns. TXE# misses on every seed, by 4.268 ns at worst (seed 2, 11.578 ns of route), and RXF# on seed 1 only. Dropping the zero-hold delay on these two pins would gain 2.5 ns but leaves TXE# with -0.085 ns of hold. We propose to register both flags in their I/O cells and let the bus state machine of `host_top` act on the registered flags, with one byte held back for the write that TXE# refuses. The 16.67 ns cycle is the same in silicon, so the change belongs in the shared RTL.
 
 ## Floorplan
 

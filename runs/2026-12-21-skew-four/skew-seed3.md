@@ -1,0 +1,121 @@
+# Clock skew
+
+Routed design `build/pnr/a498f111e1ea256d/routed.json`, LPF `fpga/vpu.lpf`, Trellis timing database `/usr/local/share/trellis/database/ECP5/timing/speed_8`.
+
+## Clock insertion
+
+| Clock net | Domain | Source | Sinks | Earliest (ns) | Latest (ns) | Skew (ns) |
+|---|---|---|---|---|---|---|
+| core_clk | core | pll_sys.CLKOS3 | 16125 | 0.400 | 0.484 | 0.084 |
+| mem_clk | memory | pll_sys.CLKOP | 4600 | 0.400 | 0.484 | 0.084 |
+| sda_clk_shifted | memory pins | pll_sys.CLKOS | 1 | 0.450 | 0.450 | 0.000 |
+| sdb_clk_shifted | memory pins | pll_sys.CLKOS2 | 1 | 0.450 | 0.450 | 0.000 |
+| usb_clk | host | pin usb_clk | 4195 | 1.421 | 1.554 | 0.133 |
+| vid_clk_aligned | output | pll_vid.CLKOS | 1651 | 0.400 | 0.484 | 0.084 |
+| vid_clk_fast | output pins | pll_vid.CLKOP | 1 | 0.450 | 0.450 | 0.000 |
+| vin_clk | capture | pin vin_clk | 977 | 1.645 | 1.821 | 0.176 |
+
+## Register-to-register paths
+
+Slack in ns without and with the clock insertion of both registers.
+
+| Launch | Capture | Setup edge | Hold edge | Endpoints | Setup, no skew | Setup | Hold, no skew | Hold |
+|---|---|---|---|---|---|---|---|---|
+| capture | capture | 13.468 | 0.000 | 2366 | 6.157 | 6.055 | 0.359 | 0.257 |
+| core | core | 18.518 | 0.000 | 35180 | 4.780 | 4.770 | 0.229 | 0.303 |
+| host | host | 16.667 | 0.000 | 10641 | 3.100 | 3.041 | 0.359 | 0.300 |
+| memory | memory | 7.407 | 0.000 | 10018 | 1.291 | 1.281 | 0.359 | 0.349 |
+| memory | memory pins | 5.556 | -1.852 | 0 | - | - | - | - |
+| memory pins | memory | 1.852 | -5.556 | 0 | - | - | - | - |
+| memory pins | memory pins | 7.407 | 0.000 | 0 | - | - | - | - |
+| output | output | 13.468 | 0.000 | 3859 | 3.881 | 3.871 | 0.359 | 0.349 |
+| output | output pins | 6.734 | 0.000 | 0 | - | - | - | - |
+| output pins | output | 6.734 | 0.000 | 0 | - | - | - | - |
+| output pins | output pins | 6.734 | 0.000 | 0 | - | - | - | - |
+
+### Worst hold endpoints
+
+| Slack (ns) | Launch, capture | Capture clock (ns) | Endpoint | One launching register |
+|---|---|---|---|---|
+| 0.257 | capture, capture | 1.821 | `vpu.cap_por_sync.stage_TRELLIS_FF_DI.M` | `vpu.cap_por_sync.stage_TRELLIS_FF_Q` |
+| 0.257 | capture, capture | 1.821 | `vpu.cap_rst_sync.stage_TRELLIS_FF_DI.M` | `vpu.cap_rst_sync.stage_TRELLIS_FF_Q` |
+| 0.257 | capture, capture | 1.821 | `vpu.capture.c_d1_TRELLIS_FF_Q_3.M` | `vpu.capture.c_in_TRELLIS_FF_Q_3` |
+| 0.257 | capture, capture | 1.821 | `vpu.capture_fifo.g_rdecode_split.rfold_seen_TRELLIS_FF_Q_9_DI_LUT4_Z_C_TRELLIS_FF_Q.M` | `vpu.capture_fifo.u_rptr_sync.stage_TRELLIS_FF_Q_8` |
+| 0.257 | capture, capture | 1.821 | `vpu.capture_fifo.u_rptr_sync.stage_TRELLIS_FF_Q_10.M` | `vpu.capture_fifo.u_rptr_sync.stage_TRELLIS_FF_Q_9` |
+| 0.257 | capture, capture | 1.821 | `vpu.g_trace[0].trace.recorder.probe_second_TRELLIS_FF_Q_25.M` | `vpu.g_trace[0].trace.recorder.probe_first_TRELLIS_FF_Q_26` |
+| 0.257 | capture, capture | 1.821 | `vpu.g_trace[0].trace.recorder.probe_second_TRELLIS_FF_Q_32.M` | `vpu.g_trace[0].trace.recorder.probe_first_TRELLIS_FF_Q_33` |
+| 0.257 | capture, capture | 1.821 | `vpu.g_trace[0].trace.recorder.probe_second_TRELLIS_FF_Q_3.M` | `vpu.g_trace[0].trace.recorder.probe_first_TRELLIS_FF_Q_4` |
+
+### Worst setup endpoints
+
+| Slack (ns) | Launch, capture | Capture clock (ns) | Endpoint | One launching register |
+|---|---|---|---|---|
+| 1.281 | memory, memory | 0.474 | `vpu.g_trace[1].trace.recorder.running_TRELLIS_FF_Q.CE` | `vpu.g_trace[1].trace.g_ring[0].ram.we_LUT4_Z_C_TRELLIS_FF_Q` |
+| 1.281 | memory, memory | 0.474 | `vpu.g_trace[1].trace.recorder.u_domain_sync.stage_TRELLIS_FF_DI_Q_LUT4_A_D_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_C_Z_LUT4_Z_C_TRELLIS_FF_Q.CE` | `vpu.g_trace[1].trace.g_ring[0].ram.we_LUT4_Z_C_TRELLIS_FF_Q` |
+| 1.318 | memory, memory | 0.474 | `vpu.g_trace[1].trace.recorder.triggered_LUT4_D_Z_LUT4_D_Z_LUT4_Z_B_TRELLIS_FF_Q.DI` | `vpu.g_trace[1].trace.g_ring[0].ram.we_LUT4_Z_C_TRELLIS_FF_Q` |
+| 1.386 | memory, memory | 0.474 | `vpu.channel_a.s0_addr_TRELLIS_FF_Q_2.DI` | `vpu.channel_a.next_addr_LUT4_Z_4_C_LUT4_D_Z_TRELLIS_FF_Q` |
+| 1.416 | memory, memory | 0.474 | `vpu.channel_a.s0_addr_TRELLIS_FF_Q_7.DI` | `vpu.channel_a.next_addr_LUT4_Z_12_B_TRELLIS_FF_Q` |
+| 1.442 | memory, memory | 0.474 | `vpu.channel_a.s0_addr_TRELLIS_FF_Q_11.DI` | `vpu.channel_a.next_addr_LUT4_Z_2_B_TRELLIS_FF_Q` |
+| 1.442 | memory, memory | 0.474 | `vpu.channel_a.s0_addr_TRELLIS_FF_Q_8.DI` | `vpu.channel_a.next_addr_LUT4_Z_4_C_LUT4_D_Z_TRELLIS_FF_Q` |
+| 1.449 | memory, memory | 0.474 | `vpu.g_bridge_a[0].bridge.cmd_fifo.g_flops.slots[11]_TRELLIS_FF_Q_14.CE` | `vpu.g_bridge_a[0].bridge.cmd_fifo.w_used_TRELLIS_FF_Q` |
+
+## Related clocks at the I/O cells
+
+| Clock net | PLL output | Period (ns) | Phase (ns) | I/O cells | Earliest (ns) | Latest (ns) |
+|---|---|---|---|---|---|---|
+| mem_clk | pll_sys.CLKOP | 7.407 | 0.000 | 109 | 0.450 | 0.450 |
+| sda_clk_shifted | pll_sys.CLKOS | 7.407 | 5.556 | 1 | 0.450 | 0.450 |
+| sdb_clk_shifted | pll_sys.CLKOS2 | 7.407 | 5.556 | 1 | 0.450 | 0.450 |
+| vid_clk_aligned | pll_vid.CLKOS | 13.468 | 0.000 | 20 | 0.450 | 0.450 |
+| vid_clk_fast | pll_vid.CLKOP | 6.734 | 0.000 | 1 | 0.450 | 0.450 |
+
+## I/O cells
+
+Clock insertion at the I/O registers and DDR cells of each port, and for inputs taken by a fabric register, the routed delay from the pad's input cell to that register (the input delay cell is not in it).
+
+| Port | Clock | I/O cells | Clock at I/O cells (ns) | Fabric captures | Data route (ns) | Clock at capture (ns) |
+|---|---|---|---|---|---|---|
+| i2c_scl | core_clk | 0 | - | 1 | 2.642 to 2.912 | 0.474 to 0.484 |
+| i2c_sda | core_clk | 0 | - | 1 | 2.694 to 2.972 | 0.474 to 0.484 |
+| reset_n | core_clk, mem_clk, usb_clk, vid_clk_aligned, vin_clk | 0 | - | 20 | 1.608 to 4.227 | 0.474 to 1.821 |
+| sda_addr | mem_clk | 13 | 0.450 to 0.450 | 0 | - | - |
+| sda_ba | mem_clk | 2 | 0.450 to 0.450 | 0 | - | - |
+| sda_cas_n | mem_clk | 1 | 0.450 to 0.450 | 0 | - | - |
+| sda_clk | sda_clk_shifted | 1 | 0.450 to 0.450 | 0 | - | - |
+| sda_dq | mem_clk | 32 | 0.450 to 0.450 | 0 | - | - |
+| sda_dqm | mem_clk | 4 | 0.450 to 0.450 | 0 | - | - |
+| sda_ras_n | mem_clk | 1 | 0.450 to 0.450 | 0 | - | - |
+| sda_we_n | mem_clk | 1 | 0.450 to 0.450 | 0 | - | - |
+| sdb_addr | mem_clk | 13 | 0.450 to 0.450 | 0 | - | - |
+| sdb_ba | mem_clk | 2 | 0.450 to 0.450 | 0 | - | - |
+| sdb_cas_n | mem_clk | 1 | 0.450 to 0.450 | 0 | - | - |
+| sdb_cke | mem_clk | 1 | 0.450 to 0.450 | 0 | - | - |
+| sdb_clk | sdb_clk_shifted | 1 | 0.450 to 0.450 | 0 | - | - |
+| sdb_dq | mem_clk | 32 | 0.450 to 0.450 | 0 | - | - |
+| sdb_dqm | mem_clk | 4 | 0.450 to 0.450 | 0 | - | - |
+| sdb_ras_n | mem_clk | 1 | 0.450 to 0.450 | 0 | - | - |
+| sdb_we_n | mem_clk | 1 | 0.450 to 0.450 | 0 | - | - |
+| usb_d | usb_clk | 8 | 1.471 to 1.520 | 128 | 1.174 to 2.799 | 1.495 to 1.554 |
+| usb_oe_n | usb_clk | 1 | 1.471 to 1.520 | 0 | - | - |
+| usb_rd_n | usb_clk | 1 | 1.471 to 1.520 | 0 | - | - |
+| usb_rxf_n | usb_clk | 0 | - | 142 | 1.852 to 4.559 | 1.495 to 1.554 |
+| usb_txe_n | usb_clk | 0 | - | 16 | 1.486 to 10.455 | 1.495 to 1.554 |
+| usb_wr_n | usb_clk | 1 | 1.471 to 1.520 | 0 | - | - |
+| vin_data | vin_clk | 0 | - | 39 | 1.027 to 3.211 | 1.719 to 1.821 |
+| vout_data | vid_clk_aligned | 20 | 0.450 to 0.450 | 0 | - | - |
+| vout_pixel_clk | vid_clk_fast | 1 | 0.450 to 0.450 | 0 | - | - |
+
+## Pads driven from fabric registers
+
+Arrival at the pad cell's data (I) or enable (T) input after the launching clock edge at its PLL output or clock pad, with the clock insertion.
+
+| Port | Input | Domain | Pads | Arrival (ns) |
+|---|---|---|---|---|
+| i2c_scl | T | core | 1 | 5.724 to 6.530 |
+| i2c_sda | T | core | 1 | 5.681 to 6.419 |
+| sda_cke | I | memory | 1 | 2.414 to 2.761 |
+| sda_dq | T | memory | 32 | 1.828 to 3.740 |
+| sdb_dq | T | memory | 32 | 1.948 to 4.056 |
+| usb_d | T | host | 8 | 3.049 to 3.804 |
+
+41980 routed clock pips were given a delay, 24733 of them without a class in the database at 0.050 ns. 304 I/O register figures were taken from the database in place of the SDF.
