@@ -73,7 +73,7 @@ The design uses 174 of the 205 user pins. Bank 8 gives only D4 to D7, CS1N and W
 
 ## I/O timing
 
-nextpnr does not time paths to and from pins, so each port has a budget here. Device figures come from the Trellis timing database for speed grade 8 (db, the `cells.json` entry named in the first table). Clock insertion and fabric routes come from the skew report of seed 1 (r, `runs/2026-12-21-skew/skew-seed1.md`, commit 50ca94e). Figures marked (a) are assumed from typical parts and must be replaced by the board and device data before a board is built. The database has no figure for the global clock network, the DCC, the PLL outputs or the input delay cell (neither the DELAYG tap step nor its zero-hold setting), so those stay assumed. Every margin must stay positive, and the two that are not are listed under Known misses.
+nextpnr does not time paths to and from pins, so each port has a budget here. Device figures come from the Trellis timing database for speed grade 8 (db, the `cells.json` entry named in the first table). Clock insertion and fabric routes come from the skew report of seed 1 (r, `runs/2026-12-21-skew/skew-seed1.md`, commit 50ca94e). Figures marked (a) are assumed from typical parts and must be replaced by the board and device data before a board is built. The database has no figure for the global clock network, the DCC, the PLL outputs or the input delay cell (neither the DELAYG tap step nor its zero-hold setting), so those stay assumed. Every margin must stay positive, and those that are not are listed under Known misses.
 
 | Item | ns | Source |
 |---|---|---|
@@ -133,12 +133,12 @@ The routed clock insertion counts each global pip at 50 ps (see Clock skew), whi
 | DQ enable at the pad's T input after the `mem_clk` edge, A and B | 2.269 to 4.702, 1.985 to 3.804 | r |
 | DQ enable setup margin at the first WRITE, A, 5.556 + 0.450 + 2.558 - 4.702 - 2.542 - 0.3 - 1.5 | -0.480 | |
 | the same for B, with 3.804 | 0.418 | |
-| read data valid at the DQ I/O register, after the READ edge plus 3 cycles | 12.404 to 16.085 | |
+| read data valid at the DQ I/O register, after the READ edge plus 3 cycles | 12.405 to 16.085 | |
 | capture edge at CL + 2 after the same point, `mem_clk` insertion included | 15.265 | |
-| read setup margin, 15.265 - 12.404 - 0.317 - 0.3 | 2.244 | |
+| read setup margin, 15.265 - 12.405 - 0.317 - 0.3 | 2.243 | |
 | read hold margin, 16.085 - 15.265 - 0.258 - 0.3 | 0.262 | |
 
-The read window uses tAC 5.4 ns, tOH 2.7 ns, 0.5 ns of flight each way and a delay of 127 taps of 25 ps that varies from 2.9 to 3.5 ns (all a), with the LVCMOS33 input pad and the input register figures of the database. All times count from the READ edge of `mem_clk` at PLL_SYS. The SDRAM clock edge that takes the READ reaches the SDRAM at 5.556 + 0.450 + 2.558 + 0.5 = 9.064 ns at the earliest and 9.442 ns at the latest. The data is valid at the FPGA pin from 9.442 + 14.815 + 5.4 + 0.5 = 30.157 ns to 9.064 + 22.222 + 2.7 + 0.5 = 34.486 ns, and at the I/O register from 30.157 + 0.970 + 3.5 = 34.626 ns to 34.486 + 0.921 + 2.9 = 38.307 ns. The capture edge arrives at 37.037 + 0.450 = 37.487 ns. The table counts all three from the READ edge plus three cycles (22.222 ns).
+The read window uses tAC 5.4 ns, tOH 2.7 ns, 0.5 ns of flight each way and a delay of 127 taps of 25 ps that varies from 2.9 to 3.5 ns (all a), with the LVCMOS33 input pad and the input register figures of the database. All times count from the READ edge of `mem_clk` at PLL_SYS. The SDRAM clock edge that takes the READ reaches the SDRAM at 5.556 + 0.450 + 2.558 + 0.5 = 9.064 ns at the earliest and 9.442 ns at the latest. The data is valid at the FPGA pin from 9.442 + 14.815 + 5.4 + 0.5 = 30.157 ns to 9.064 + 22.222 + 2.7 + 0.5 = 34.486 ns, and at the I/O register from 30.157 + 0.970 + 3.5 = 34.627 ns to 34.486 + 0.921 + 2.9 = 38.307 ns. The capture edge arrives at 37.037 + 0.450 = 37.487 ns. The table counts all three from the READ edge plus three cycles (22.222 ns).
 
 Before the read data moved into the I/O register, the controller took it in a fabric flop at CL + 1, 2.64 ns before the window opened. A larger clock lead cannot buy that time, because it shortens the command hold and the DQ enable setup. We therefore delay the data and take it one clock later. The read delay of the controller becomes 5 clocks from the READ at the pins to `dq_in_q`, against 4 in silicon, and the shell sets it through `SDRAM_READ_DELAY`. The FPGA variants of the top-level testbench read the value from the shell and build the SDRAM model with the same delay, so they run the logic that the bitstream runs. A longer delay would even out the two read margins, but 127 taps is the longest that the cell offers.
 
