@@ -146,6 +146,7 @@ module tb_deint;
   int same_luma [H_ACTIVE], opposite_luma [H_ACTIVE];
   int same_chroma [WORDS], opposite_chroma [WORDS];
   int blend_factor [H_ACTIVE], direction [H_ACTIVE], intra_luma [H_ACTIVE];
+  int refused [H_ACTIVE];       // direction that beat the margin outside the range, else 0
 
   // Coverage of the arithmetic, counted where the value reaches the output.
   // A case can require some of these so that its picture is shown to reach
@@ -169,7 +170,24 @@ module tb_deint;
   localparam int COV_MID         = 20;  // blend factor from 1 to 14
   localparam int COV_FULL        = 21;  // history value 15, blend factor 16
   localparam int COV_DECAY       = 22;  // decayed history above the motion
-  localparam int COV_COUNT       = 23;
+  localparam int COV_COUNT       = 35;
+
+  // Range test of the direction. A refusal counts only where the filter
+  // differs from the direction's average limited to range, and a taken
+  // average at a range end only where it differs from the filter, so a rule
+  // without the test, or with an open range, changes the frame there.
+  localparam int COV_ABOVE       = 23;  // refused, average above the range
+  localparam int COV_BELOW       = 24;  // refused, average below the range
+  localparam int COV_REFUSED_EVEN = 25;
+  localparam int COV_REFUSED_ODD = 26;
+  localparam int COV_REFUSED_LEFT = 27;  // refused with a window past the line start
+  localparam int COV_REFUSED_RIGHT = 28;
+  localparam int COV_AT_MIN      = 29;  // taken, average equal to the lower neighbour
+  localparam int COV_AT_MAX      = 30;
+  localparam int COV_RUNNER_UP   = 31;  // refused, another direction in range also beats the margin
+  localparam int COV_TIE_REFUSED = 32;  // refused, a direction of equal cost lies in range
+  localparam int COV_CHROMA_REFUSED = 33;  // direction -2 or 2 refused on pixel 2q, chroma on the filter
+  localparam int COV_CHROMA_ODD  = 34;  // as above, with -2 or 2 taken on pixel 2q + 1
 
   int coverage [COV_COUNT];
 
@@ -181,7 +199,14 @@ module tb_deint;
     "a pair split with -2 or 2 on the odd pixel", "a direction at the line end",
     "an opposite term without same-parity motion", "an opposite term at its limit",
     "an opposite term under its limit", "motion removed by coring", "motion above the coring",
-    "a blend factor from 1 to 14", "a blend factor of 16", "a decayed history above the motion"};
+    "a blend factor from 1 to 14", "a blend factor of 16", "a decayed history above the motion",
+    "a direction refused above the range", "a direction refused below the range",
+    "a direction refused on pixel 2q", "a direction refused on pixel 2q + 1",
+    "a direction refused at the line start", "a direction refused at the line end",
+    "a direction taken at the lower range end", "a direction taken at the upper range end",
+    "a refused direction with a direction in range behind it",
+    "a refused direction tied with a direction in range", "chroma on the filter after a refused -2 or 2",
+    "chroma on the filter with -2 or 2 taken on the odd pixel only"};
 
   function automatic int sample(logic [31:0] word, int s);
     return int'(word[31 - 8*s -: 8]);
@@ -313,12 +338,16 @@ module tb_deint;
     end
   endtask
 
+  function automatic int direction_average(int x, int d);
+    return (y(A, x + d) + y(B, x - d) + 1) >> 1;
+  endfunction
+
   task automatic intra_row(job_t job);
     int order [4] = '{-1, 1, -2, 2};
     for (int x = 0; x < H_ACTIVE; x++) begin
       int cost [5];
-      int best, ties, v, low, high;
-      logic beats, in_range, taken;
+      int best, ties, v, low, high, filtered, average;
+      logic beats, in_range, taken, runner_up, tie_in_range;
       for (int d = -2; d <= 2; d++) begin
         cost[d + 2] = 0;
         for (int t = -1; t <= 1; t++) cost[d + 2] += distance(y(A, x + d + t), y(B, x - d + t));
@@ -338,6 +367,21 @@ module tb_deint;
       if (!taken) v = vertical_filter(y(A3, x), y(A, x), y(B, x), y(B3, x), int'(job.vtap));
       intra_luma[x] = clip(v, low, high);
       direction[x] = taken ? best : 0;
+      refused[x] = (beats && !in_range) ? best : 0;
+
+      // directions in range behind a refused one
+      filtered = clip(vertical_filter(y(A3, x), y(A, x), y(B, x), y(B3, x), int'(job.vtap)), low, high);
+      average = direction_average(x, best);
+      runner_up = 1'b0;
+      tie_in_range = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        int other;
+        other = direction_average(x, order[n]);
+        if (order[n] != best && other >= low && other <= high && other != filtered) begin
+          if (cost[order[n] + 2] + int'(job.margin) < cost[2]) runner_up = 1'b1;
+          if (cost[order[n] + 2] == cost[best + 2]) tie_in_range = 1'b1;
+        end
+      end
 
       if (blend_factor[x] > 0 && job.mode != BLEND) begin
         count(COV_DIRECTION + direction[x] + 2, 1'b1);
@@ -347,14 +391,29 @@ module tb_deint;
         count(COV_CLAMP_TAP, !taken && v != intra_luma[x]);
         count(COV_NEGATIVE, !taken && v < 0);
         count(COV_BORDER_DIR, taken && (x - maximum(best, -best) - 1 < 0 || x + maximum(best, -best) + 1 > H_ACTIVE - 1));
+        if (refused[x] != 0 && clip(average, low, high) != filtered) begin
+          count(COV_ABOVE, average > high);
+          count(COV_BELOW, average < low);
+          count(COV_REFUSED_EVEN, x % 2 == 0);
+          count(COV_REFUSED_ODD, x % 2 == 1);
+          count(COV_REFUSED_LEFT, x - maximum(best, -best) - 1 < 0);
+          count(COV_REFUSED_RIGHT, x + maximum(best, -best) + 1 > H_ACTIVE - 1);
+        end
+        count(COV_AT_MIN, taken && low < high && average == low && average != filtered);
+        count(COV_AT_MAX, taken && low < high && average == high && average != filtered);
+        count(COV_RUNNER_UP, refused[x] != 0 && runner_up);
+        count(COV_TIE_REFUSED, refused[x] != 0 && tie_in_range);
       end
     end
   endtask
 
   // Chroma follows the luma direction of the even pixel of its pair.
   function automatic int intra_chroma(job_t job, int q, int component);
-    int v, d;
-    d = direction[2*q];
+    return chroma_along(job, q, component, direction[2*q]);
+  endfunction
+
+  function automatic int chroma_along(job_t job, int q, int component, int d);
+    int v;
     if (d == 2 || d == -2)
       v = (c(A, component, q + d / 2) + c(B, component, q - d / 2) + 1) >> 1;
     else
@@ -389,6 +448,12 @@ module tb_deint;
         count(COV_CHROMA_HALF, direction[2*q] == 1 || direction[2*q] == -1);
         count(COV_SPLIT_EVEN, (direction[2*q] == 2 || direction[2*q] == -2) && direction[2*q + 1] != direction[2*q]);
         count(COV_SPLIT_ODD, (direction[2*q + 1] == 2 || direction[2*q + 1] == -2) && direction[2*q + 1] != direction[2*q]);
+        for (int k = 0; k < 2; k++) begin
+          count(COV_CHROMA_REFUSED, (refused[2*q] == 2 || refused[2*q] == -2) &&
+                                    chroma_along(job, q, k, refused[2*q]) != chroma_along(job, q, k, 0));
+          count(COV_CHROMA_ODD, refused[2*q] != 0 && (direction[2*q + 1] == 2 || direction[2*q + 1] == -2) &&
+                                chroma_along(job, q, k, direction[2*q + 1]) != chroma_along(job, q, k, 0));
+        end
       end
       frame_expect[r][q] = {8'(out[0]), 8'(out[1]), 8'(out[2]), 8'(out[3])};
     end
@@ -417,6 +482,7 @@ module tb_deint;
   localparam int PIC_THIN    = 5;   // still picture with thin lines in F-1 only
   localparam int PIC_COMB    = 6;   // edges of F-1 moved, F-2 near F0
   localparam int PIC_EXTREME = 7;   // F0 at 0 against F-1 and F-2 at 255 in blocks
+  localparam int PIC_NARROW  = 8;   // steep lines, argument 0 and 1 one pixel, 2 and 3 two, odd dark
 
   int step_luma [H_ACTIVE + 8 * V_ACTIVE + 32];
   int step_cb [WORDS + 4 * V_ACTIVE + 16];
@@ -473,6 +539,96 @@ module tb_deint;
         channel_a.mem[base + l * LINE_STRIDE + x] = (which == 0) ? f0[l][x] : (which == 1) ? f1[l][x] : f2[l][x];
   endtask
 
+  // In the tie picture line B is line A moved by the shift, so the two tied
+  // directions pair equal samples and their averages are levels of A.
+  function automatic logic tie_levels_fit(int levels [8], int variant);
+    int periods [4] = '{4, 6, 6, 8};
+    int shifts [4]  = '{2, 2, 4, 4};
+    int first [4]   = '{-1, 1, -1, -2};
+    int second [4]  = '{1, -2, 2, 2};
+    logic taken, passed_on;
+    taken = 1'b0;
+    passed_on = 1'b0;
+    for (int x = 0; x < periods[variant]; x++) begin
+      int a, b, one, two;
+      a   = levels[x % periods[variant]];
+      b   = levels[(x + shifts[variant]) % periods[variant]];
+      one = levels[(x + first[variant] + periods[variant]) % periods[variant]];
+      two = levels[(x + second[variant] + periods[variant]) % periods[variant]];
+      if (one >= minimum(a, b) && one <= maximum(a, b)) taken |= (x % 2 == 0);
+      else if (two >= minimum(a, b) && two <= maximum(a, b)) passed_on = 1'b1;
+    end
+    return taken && passed_on;
+  endfunction
+
+  // NARROW LINES
+  // A steep line one or two pixels wide sits one pixel to the side on odd
+  // field lines. Where the vertical pair crosses it, direction -2 or 2
+  // pairs background with background at a low cost. Every 8-pixel tile holds
+  // one line, placed in quarter pixels from the tile centre, with the first
+  // and last lines at the picture edges. Some tiles raise or lower the
+  // background of odd field lines by 15, which puts a second direction in
+  // range behind the refused one.
+  int narrow_luma [FIELD_LINES][H_ACTIVE];
+  int narrow_cb [FIELD_LINES][WORDS], narrow_cr [FIELD_LINES][WORDS];
+
+  task automatic make_narrow(int variant);
+    int tiles, width, sign, background, line, cb_back, cb_line, cr_back, cr_line, dark, bright;
+    int one_phase [3]  = '{1, 3, 1};
+    int one_step [3]   = '{1, -1, 1};
+    int one_offset [3] = '{0, -15, -15};
+    int two_phase [2]  = '{1, 3};
+    int two_step [2]   = '{-1, -1};
+    int two_offset [2] = '{-15, 15};
+    int centre [H_ACTIVE / 8], step [H_ACTIVE / 8], offset [H_ACTIVE / 8];
+
+    tiles   = H_ACTIVE / 8;
+    width   = (variant < 2) ? 4 : 8;
+    sign    = (variant % 2 == 0) ? 1 : -1;
+    dark    = 16 + $urandom_range(48);
+    bright  = 192 + $urandom_range(48);
+    cb_back = 96 + $urandom_range(64);
+    cb_line = 192 + $urandom_range(48);
+    cr_back = 96 + $urandom_range(64);
+    cr_line = 16 + $urandom_range(48);
+    background = (sign > 0) ? dark : bright;
+    line       = (sign > 0) ? bright : dark;
+
+    // placement of each tile's line
+    for (int t = 1; t < tiles - 1; t++) begin
+      int n;
+      n = (variant < 2) ? (t - 1) % 3 : (t - 1) % 2;
+      centre[t] = 4 * (8*t + 4) + ((variant < 2) ? one_phase[n] : two_phase[n]);
+      step[t]   = (variant < 2) ? one_step[n] : two_step[n];
+      offset[t] = sign * ((variant < 2) ? one_offset[n] : two_offset[n]);
+    end
+    centre[0] = 7;
+    step[0] = 1;
+    offset[0] = 0;
+    centre[tiles - 1] = 4 * H_ACTIVE - 7;
+    step[tiles - 1] = -1;
+    offset[tiles - 1] = 0;
+
+    // coverage of each pixel by its tile's line, in quarters
+    for (int l = 0; l < FIELD_LINES; l++) begin
+      int covered [H_ACTIVE];
+      for (int x = 0; x < H_ACTIVE; x++) begin
+        int t, position, back;
+        t = x / 8;
+        position = centre[t] + ((l % 2) ? 4 * step[t] : 0);
+        covered[x] = maximum(0, minimum(4*x + 4, position + width / 2) - maximum(4*x, position - width / 2));
+        back = background + ((l % 2) ? offset[t] : 0);
+        narrow_luma[l][x] = back + (((line - back) * minimum(covered[x], 4) + 2) >>> 2);
+      end
+      for (int q = 0; q < WORDS; q++) begin
+        int pair;
+        pair = minimum(covered[2*q] + covered[2*q + 1], 4);
+        narrow_cb[l][q] = cb_back + (((cb_line - cb_back) * pair + 2) >>> 2);
+        narrow_cr[l][q] = cr_back + (((cr_line - cr_back) * pair + 2) >>> 2);
+      end
+    end
+  endtask
+
   task automatic fill_fields(job_t job, int picture, int argument, int f0_base, int f1_slot, int f2_slot);
     int spreads [5] = '{0, 3, 10, 30, 128};
     int periods [4] = '{4, 6, 6, 8};
@@ -490,26 +646,22 @@ module tb_deint;
     make_steps();
     period = periods[argument % 4];
     shift = shifts[argument % 4];
-    for (int n = 7; n > 0; n--) begin
-      int m, swap;
-      m = $urandom_range(n);
-      swap = levels[n];
-      levels[n] = levels[m];
-      levels[m] = swap;
-    end
 
-    // The tie picture ramps up through the levels of its period. Shuffled
-    // levels can alternate high and low at every pixel, and then every tied
-    // direction has its average outside the vertical range and is refused.
-    if (picture == PIC_TIE)
-      for (int n = 1; n < period; n++)
-        for (int m = n; m > 0; m--)
-          if (levels[m - 1] > levels[m]) begin
-            int swap;
-            swap = levels[m];
-            levels[m] = levels[m - 1];
-            levels[m - 1] = swap;
-          end
+    // Shuffled levels can put every tied direction's average outside the
+    // vertical range, so the tie picture draws again until its period both
+    // takes the first tied direction on an even pixel, which chroma follows,
+    // and refuses it beside a second in range.
+    for (int draw = 0; draw < 1000; draw++) begin
+      for (int n = 7; n > 0; n--) begin
+        int m, swap;
+        m = $urandom_range(n);
+        swap = levels[n];
+        levels[n] = levels[m];
+        levels[m] = swap;
+      end
+      if (picture != PIC_TIE || tie_levels_fit(levels, argument % 4)) break;
+    end
+    if (picture == PIC_NARROW) make_narrow(argument % 4);
 
     // Spreads change every four pairs, so every line of a random picture has
     // still and moving parts and every motion value is reached.
@@ -554,6 +706,11 @@ module tb_deint;
             f0[l][x] = diagonal_word(0, l, x, 0);
             f2[l][x] = near_word(f0[l][x], ((x / 8) % 2) ? 2 : 12);
             f1[l][x] = diagonal_word(0, l, x, 6);
+          end
+          PIC_NARROW: begin
+            f0[l][x] = pack(narrow_luma[l][2*x], narrow_cb[l][x], narrow_luma[l][2*x + 1], narrow_cr[l][x]);
+            f2[l][x] = near_word(f0[l][x], 10);
+            f1[l][x] = $urandom();
           end
           PIC_EXTREME: begin
             if ((x / 4) % 2) begin
@@ -873,13 +1030,15 @@ module tb_deint;
   // of a task is inlined. Fifty calls of run_job made a 77 MB model.
   string job_names [3]     = '{"bypass", "full", "intra"};
   string mode_names [4]    = '{"adaptive", "weave", "intra", "blend"};
-  string picture_names [8] = '{"random", "still", "diagonal", "tie", "lines", "thin", "comb", "extreme"};
+  string picture_names [9] = '{"random", "still", "diagonal", "tie", "lines", "thin", "comb", "extreme", "narrow"};
   string traffic_names [5] = '{"ready", "gaps", "stalls", "long_acks", "heavy"};
   string history_names [4] = '{"new", "kept", "new+overlap", "kept+overlap"};
   string coverage_key [COV_COUNT] = '{
     "dir-2", "dir-1", "filter", "dir1", "dir2", "tie", "tie_vertical", "outside_dir", "clamp_filter",
     "negative", "chroma_dir", "chroma_half", "split_even", "split_odd", "line_end", "protect", "capped",
-    "open", "cored", "above_coring", "mid", "full", "decay"};
+    "open", "cored", "above_coring", "mid", "full", "decay", "above", "below", "refused_even",
+    "refused_odd", "refused_left", "refused_right", "at_min", "at_max", "runner_up", "tie_refused",
+    "chroma_refused", "chroma_odd"};
   localparam int READY = 0, GAPS = 1, STALLS = 2, LONG_ACKS = 3, HEAVY = 4;
   int errors = 0;
 
@@ -985,7 +1144,7 @@ module tb_deint;
       job.gain       = 8'(value(gain, 255));
       job.vtap       = 7'(value(vtap, 127));
       job.margin     = 10'((margin == "*" && $urandom_range(1)) ? $urandom_range(64) : value(margin, 1023));
-      picture_index  = choose(picture, picture_names, 8, line);
+      picture_index  = choose(picture, picture_names, 9, line);
       picture_arg    = (argument != "*") ? argument.atoi() :
                        (picture_index == PIC_DIAGONAL) ? $urandom_range(4) - 2 : $urandom_range(3);
       history_index  = choose(history, history_names, 4, line);
