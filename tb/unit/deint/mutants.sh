@@ -46,13 +46,15 @@ for name in $names; do
 
   DEINT_RTL=$dir/rtl DEINT_UNIT_BUILD=$dir/unit WRAP_DIR=$root/rtl/wrap/fpga DEINT_SIZES="$sizes" \
     DEINT_SEEDS="$seeds" bash "$root/tb/unit/deint/run.sh" > "$dir/run.log" 2>&1
-  if grep -q 'build failed\|not found\|missing' "$dir/run.log"; then
+  logs=$(ls "$dir"/unit/*/fpga/seed*.log 2>/dev/null)
+  if grep -q 'build failed\|not found\|missing' "$dir/run.log" || [ -z "$logs" ] || \
+     [ "$(grep -l '^SUMMARY ' $logs | wc -l)" -ne "$(echo "$logs" | wc -l)" ]; then
     echo "ERROR: fault $name did not build and run"
     errors=$((errors + 1))
     continue
   fi
 
-  caught=$(grep -h '^FAIL ' "$dir"/unit/*/fpga/seed*.log | awk '{print $2}' | sort -u)
+  caught=$(grep -h '^FAIL ' $logs | awk '{print $2}' | sort -u)
   if [ -z "$caught" ]; then
     echo "ERROR: fault $name passed every case"
     errors=$((errors + 1))
