@@ -342,15 +342,44 @@ The cases are the lines of `tests/cases/deint_unit.txt`, read at run time and ru
 | random | F-2 and F-1 within spreads of 0 to 128 codes of F0, changing every four pairs |
 | still | F-2 and F-1 within 3 codes of F0 |
 | diagonal | step edges moving 2d pixels a field line for direction d, chroma d pairs a line |
-| tie | periodic edges whose two best directions cost the same (-1 and 1, 1 and -2, -1 and 2, -2 and 2) |
+| tie | periodic edges whose two best directions cost the same (-1 and 1, 1 and -2, -1 and 2, -2 and 2), with shuffled levels |
 | lines | horizontal lines two field lines thick, flat for argument 1 |
 | thin | F-2 equal to F0, F-1 between its F0 neighbours except for thin bright lines |
 | comb | F-1 with the edges of F0 moved by six pixels, F-2 within 2 or 12 codes of F0 |
 | extreme | blocks of 0 against 255 |
+| narrow | steep lines one pixel (arguments 0 and 1) or two pixels wide (2 and 3), bright on dark or dark on bright (odd arguments), one to each 8-pixel tile and one at each picture edge |
 
 The model counts how often each rule of the arithmetic reaches the output: each direction and the filter, ties, range limits, the chroma rule on split pairs, directions at the line ends, the opposite-parity limit, coring, mid and full blend factors and decayed history. A case that names a rule fails if its picture did not reach it at that raster, so a case cannot pass without testing what it is named after.
 
+The range test of the intra direction has counts of its own, and each one is taken only where the test decides the frame. A refused direction counts only where the filter differs from the direction's average limited to range, and a direction taken at the lower or upper end of the range only where its average differs from the filter. The refusals are split by side of the range, by lane, by picture edge, by a second direction in range behind the refused one (one that also beats the margin, or one of equal cost), and by the chroma that follows pixel 2q, also where pixel 2q + 1 took -2 or 2.
+
+The narrow picture places each tile's line in quarter pixels and moves it one pixel to the side on odd field lines, so every missing row crosses a line that directions -2 and 2 pass beside. Its tiles cycle through placements that were chosen for the rules they reach, and some of them shift the background of odd field lines by 15 codes, which puts a second direction in range behind the refused one. The tie picture shuffles its levels, and draws again until its period takes the first direction of the tie on an even pixel somewhere and refuses it somewhere else beside a second direction in range.
+
 Every job prints a `DIGEST` line with a hash of its frame and history and its clock count. `run.sh` compares these lines, the rate lines and the case results of the two wrapper sets for each raster and seed, and reports the comparison as one more case. `WRAP_DIR` runs one set alone, `DEINT_RTL` and `DEINT_CASES` point the suite at other copies of the RTL and the case file, and `DEINT_UNIT_BUILD` moves its outputs.
+
+`tb/unit/deint/mutants.sh` plants faults of the range test in copies of `deint_arith.sv` under `build/deint/mutants/` and runs the case file on each copy with the FPGA wrapper set. It lists the cases that failed on each fault, and it fails when an edit no longer matches the RTL, when a copy does not build or a seed stops before its summary, or when a fault passes every case. Each of these three endings was seen once, with an unknown fault name, with a case file of one bypass job, and with verilator off the path. The faults are:
+
+| Fault | Edit |
+|---|---|
+| old_rule | the range flag left out of the take decision |
+| open_range | the range test with `<` and `>` in place of `<=` and `>=` |
+| chroma_margin_only | chroma follows a -2 or 2 of pixel 2q that beat the margin, refused or not |
+| range_of_lane_0 | both lanes tested against the range of pixel 2q |
+| next_direction | a direction outside the range costs 1023, so the best one in range is taken |
+| chroma_either_pixel | chroma follows a -2 or 2 taken on pixel 2q + 1 when pixel 2q took none |
+
+On 9e3dd53, `tb/unit/deint/mutants.sh` (32 x 8, 64 x 16 and 640 x 6, seed 1) caught every fault in 10 min 39 s. The table counts the failed cases among the 18 of the range test section and the 107 others. The older cases catch every fault as well, through their random and diagonal pictures, so the new cases add named coverage of each side of the rule rather than new detection of these faults.
+
+| Fault | Range test cases failed | Other cases failed |
+|---|---|---|
+| old_rule | 18 | 56 |
+| open_range | 18 | 62 |
+| chroma_margin_only | 17, not `tie_-1_refused_before_1`, whose ties are -1 and 1 | 54 |
+| range_of_lane_0 | 18 | 54 |
+| next_direction | 18 | 53 |
+| chroma_either_pixel | 12, not the four two-pixel cases, `refused_before_direction_in_range_2` or `refused_before_direction_edge_0`, all on two-pixel lines | 59 |
+
+On the unchanged RTL of 7cbb603, `DEINT_SIZES="32x8 48x8 64x16 640x6 1920x16" DEINT_SEEDS="1 2 3" bash tb/unit/deint/run.sh` gave 3771 passed and 0 failed in 9 min 42 s, every case of the range test section reaching its named rules at every raster, seed and wrapper set.
 
 ## Full-size run
 
