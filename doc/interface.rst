@@ -335,7 +335,7 @@ Address Name            Type Reset    Meaning
 0x002   FRAMES_SHOWN    RO   0        frame starts that showed a new frame
 0x003   FRAMES_REPEATED RO   0        frame starts that repeated a frame
 0x004   FRAMES_DROPPED  RO   0        finished frames replaced before they were shown
-0x005   UNDERFLOWS      RO   0        active words sent as black for want of data
+0x005   UNDERFLOWS      RO   0        active pairs sent as black for want of their word
 0x006   MATTE_FRAMES    RO   0        frames sent as matte
 0x007   STATUS          RO   0        bit 0 a buffer is shown, bits 2:1 its index, bit 3 input lost
 0x008   SCRATCH         RW   0

@@ -1093,14 +1093,65 @@ The input follows the same rule.
 Sample ``2n`` of a line goes out in the first half of clock ``n``. Pixel 0
 of a pair carries Y0 and Cb, pixel 1 carries Y1 and Cr.
 
-The frame reader fetches the shown buffer line by line into the port's
-1024-word read FIFO. If the FIFO is empty when an active word is due, the
-formatter sends black, counts ``UNDERFLOW`` and owes the FIFO one word. It
-pays the debt by discarding words on every clock that shows no FIFO word, so
-the following line starts aligned. At each frame start the debt is set to the
-words of the previous frame still outstanding, so a fetch that fell behind
-never shifts the next frame. Every frame start counts exactly one of
-``FRAMES_SHOWN``, ``FRAMES_REPEATED`` and ``MATTE_FRAMES``.
+The frame reader fetches the shown buffer line by line, in order, into the
+port's 1024-word read FIFO. The formatter keeps the position (output line and
+pair) of the next word it will take from the FIFO, the head, whether that word
+has arrived or not. A word is only ever sent at its own position. On every
+clock of a live frame (shown or repeated, with its port open):
+
+- a word whose position is the active pair now due is taken and sent
+- a word whose position has already passed is taken and discarded
+- a word whose position is still ahead waits in the FIFO
+
+An active pair whose word is not at the head when it is due is sent as black
+(Y 0x040, C 0x200) and counted in ``UNDERFLOWS``. Its word is discarded when
+it arrives. The raster counters never wait for data, so the EAV, line number,
+CRC and SAV keep their clocks whatever the FIFO holds. A line whose data comes
+late shows black in place of the missing pairs and every other pair at its own
+place. Because the FIFO gives one word a clock, late words are discarded while
+the pairs of the same line fall due, and the backlog shrinks only during
+horizontal blanking, by up to 140 words a line (16 at CI size). A backlog of
+at most that size at the end of a line's active samples therefore does not
+reach into the next line.
+
+A line of a live frame that starts while the head is still behind its first
+pair starts a resynchronization, so that a longer backlog does not spread over
+many lines:
+
+1. The reader stops requesting, and the formatter discards every word that
+   arrives, due or not, until no requested word is outstanding.
+2. The reader then restarts at output line ``L + 1 + ceil(256 / (H_TOTAL /
+   2))``, where ``L`` is the output line at that clock. That is ``L + 2`` at
+   full size and ``L + 7`` at CI size. The restart line starts at least 256
+   clocks (3.45 us) later, more than the 161 clocks that a fetch can take
+   (see `Real-time FIFOs`_).
+3. Every active pair up to the restart line is sent as black and counted in
+   ``UNDERFLOWS``. The restart line and the lines after it are complete when
+   the port delivers at its normal rate. A restart line past the last active
+   line ends the fetch of that frame.
+
+At each frame start the words of the previous frame still outstanding are
+discarded before any word of the new frame, and a resynchronization in
+progress ends, so a fetch that fell behind never reaches into the next frame.
+Pairs of a frame whose port was lost (see `Reset plan`_) are sent as black and
+are not counted.
+
+The output counters count these events:
+
+================= ================================================================
+Counter           Counts
+================= ================================================================
+FRAMES_SHOWN      frame starts that show a buffer not shown before
+FRAMES_REPEATED   frame starts that show the buffer of the previous frame again
+MATTE_FRAMES      frame starts that send the matte
+FRAMES_DROPPED    finished buffers replaced by a newer one before they were shown
+UNDERFLOWS        active pairs of a shown or repeated frame sent as black for want
+                  of their word, on a line with data late or skipped by a
+                  resynchronization
+================= ================================================================
+
+Every frame start counts exactly one of ``FRAMES_SHOWN``,
+``FRAMES_REPEATED`` and ``MATTE_FRAMES``. Discarded words are not counted.
 
 SDRAM controller
 ----------------
