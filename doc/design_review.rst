@@ -162,8 +162,10 @@ Second reading
      - medium
      - A slave leaving reset waits for the request to fall before it accepts
        one. The master reports a timeout until it has seen the acknowledge
-       low and discards an acknowledge it is not waiting for.
-     - ``s4_write_to_stopped_capture``, ``s4_traffic_after_return``, ``reg_timeout_capture`` to ``reg_timeout_output``
+       low and discards an acknowledge it is not waiting for. Each request
+       carries a tag that the answer returns, and the master drops an answer
+       with the wrong tag, which covers a clock that stops without a reset.
+     - ``s4_write_to_stopped_capture``, ``s4_traffic_after_return``, ``reg_timeout_capture`` to ``reg_timeout_output``, and the infra unit case ``answer held over a clock stop is dropped``
    * - S5
      - History planes hold power-up garbage, or history of a picture from
        before an input loss, and the first frames differ between power-ups.

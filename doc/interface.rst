@@ -362,6 +362,13 @@ DONE and REQUEST cross a GRANT         Each message carries its buffer or slot,
                                        of the specification in arrival order.
 Register access to a domain in reset   TIMEOUT, and the access never takes
                                        effect later.
+Register access to a domain whose      TIMEOUT. A write already taken by the
+clock stops during it                  domain can take effect when the clock
+                                       returns. The next access to that domain
+                                       is answered for itself, never with the
+                                       data of the timed-out one, and may take
+                                       longer because the late answer is
+                                       dropped and the request raised again.
 Soft reset of a domain mid-burst       The burst finishes on the SDRAM bus with
                                        reads dropped and writes masked.
 Layer RAM or colour write mid-frame    Order free per pixel. The entry changes at

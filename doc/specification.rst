@@ -1258,9 +1258,9 @@ Register bus
 
 The host bridge is the register bus master. Each of the capture, memory,
 core and output domains has a register slave behind a four-phase request and
-acknowledge crossing that carries ``{write, address[11:0], data[31:0]}`` out
-and ``{error, data[31:0]}`` back. The host domain's own registers need no
-crossing.
+acknowledge crossing that carries ``{tag, write, address[11:0], data[31:0]}``
+out and ``{tag, error, data[31:0]}`` back. The host domain's own registers
+need no crossing.
 
 - A slave executes a request once, on the rising edge of its synchronized
   request, and raises its acknowledge with the read data. The memory
@@ -1273,10 +1273,30 @@ crossing.
   lowers the request and reports a timeout. It then returns a timeout at once
   for that domain until it has seen the acknowledge low, and it discards any
   acknowledge that was not for the request it is waiting on.
+- A slave returns the tag of the request that it executed. The master takes
+  an answer only when its tag is that of the request it is waiting on. An
+  answer with the other tag is dropped: the master lowers the request, waits
+  for the acknowledge to fall and raises the same request again, all within
+  the same ``REG_TIMEOUT``.
+- The master keeps one tag for each domain and inverts it after every
+  answered request. After a timeout it inverts the tag once, and further
+  timeouts leave it alone until an answer arrives.
 
 A slave only fails to answer while its domain is in reset or its clock is
 stopped. A write interrupted by the slave's reset is undone by that reset,
 because every register takes its own domain's reset.
+
+A slave whose clock stops inside an access, without a reset, keeps that
+access and answers it when the clock returns. By then the master has timed
+it out and may be waiting on a later request. The held access has the tag
+from before the first timeout, and every later request carries the other one
+until an answer arrives, so one bit suffices however many timeouts the stop
+lasts. The held access is still executed, so a timed-out write can take
+effect when the clock returns. No register has a read side effect, so a held
+read changes nothing. A clock that stops twice,
+and returns in between only while no request is raised, can leave a later
+access held with the same tag as the next request. That case is not
+covered.
 
 Trace units
 -----------

@@ -842,8 +842,8 @@ module vpu_top #(
   logic [10:0]     trace_read_index;
   logic [4*72-1:0] trace_read_data;
   logic [3:0]    reg_req, reg_ack;
-  logic [4*45-1:0] reg_req_payload;
-  logic [4*33-1:0] reg_ack_payload;
+  logic [4*46-1:0] reg_req_payload;
+  logic [4*34-1:0] reg_ack_payload;
 
   host_top #(
     .REG_TIMEOUT(REG_TIMEOUT)
@@ -915,9 +915,9 @@ module vpu_top #(
       .clk         (slave_clk[domain]),
       .rst_n       (slave_rst_n[domain]),
       .req         (reg_req[domain]),
-      .req_payload (reg_req_payload[domain*45 +: 45]),
+      .req_payload (reg_req_payload[domain*46 +: 46]),
       .ack         (reg_ack[domain]),
-      .ack_payload (reg_ack_payload[domain*33 +: 33]),
+      .ack_payload (reg_ack_payload[domain*34 +: 34]),
       .reg_wr      (local_wr[domain]),
       .reg_rd      (local_rd[domain]),
       .reg_addr    (local_addr[domain]),

@@ -19,9 +19,9 @@ module host_top #(
 
   // register crossings, 0 capture, 1 memory, 2 core, 3 output
   output logic [3:0]       reg_req,
-  output logic [4*45-1:0]  reg_req_payload,
+  output logic [4*46-1:0]  reg_req_payload,
   input  logic [3:0]       reg_ack,
-  input  logic [4*33-1:0]  reg_ack_payload,
+  input  logic [4*34-1:0]  reg_ack_payload,
 
   // host client of the channel A port bridge
   output logic             mema_cmd_valid,
@@ -180,9 +180,11 @@ module host_top #(
 
   // REGISTER CROSSINGS
   logic [3:0]       ack_seen;
-  logic [3:0][44:0] payload;
+  logic [3:0][45:0] payload;
   logic [3:0]       pending;        // timed out, acknowledge not yet seen low
-  logic [3:0][32:0] ack_sampled;
+  logic [3:0][33:0] ack_sampled;
+  logic [3:0]       tag;            // of the next request
+  logic [3:0]       unresolved;     // a timed-out request may still be answered
 
   vpu_sync #(.WIDTH(4)) u_ack_sync (
     .clk   (clk),
@@ -425,6 +427,8 @@ module host_top #(
       reg_req     <= '0;
       payload     <= '0;
       pending     <= '0;
+      tag         <= '0;
+      unresolved  <= '0;
       channel     <= 1'b0;
       cmd_valid   <= 1'b0;
       cmd_write   <= 1'b0;
@@ -557,7 +561,7 @@ module host_top #(
           timer <= timer + 1'b1;
           if (!ack_seen[request_crossing]) begin
             reg_req[request_crossing] <= 1'b1;
-            payload[request_crossing] <= request;
+            payload[request_crossing] <= {tag[request_crossing], request};
             state                     <= P_REG_WAIT;
           end else if (timer == TIMER_WIDTH'(REG_TIMEOUT - 1)) begin
             reply    <= {opcode | 8'h80, ST_TIMEOUT, 32'b0};
@@ -566,10 +570,19 @@ module host_top #(
           end
         end
 
+        // An answer with the other tag is for a request that timed out
+        // before a clock stop. It is dropped, and the request is raised again
+        // once that acknowledge has fallen, within the same timeout.
         P_REG_WAIT: begin
           timer <= timer + 1'b1;
-          if (ack_seen[request_crossing]) begin
-            reg_req[request_crossing] <= 1'b0;
+          if (ack_seen[request_crossing] && ack_sampled[request_crossing][33] != tag[request_crossing]) begin
+            reg_req[request_crossing]    <= 1'b0;
+            unresolved[request_crossing] <= 1'b0;
+            state                        <= P_REG_START;
+          end else if (ack_seen[request_crossing]) begin
+            reg_req[request_crossing]    <= 1'b0;
+            tag[request_crossing]        <= !tag[request_crossing];
+            unresolved[request_crossing] <= 1'b0;
             if (ack_sampled[request_crossing][32])
               reply <= {opcode | 8'h80, ST_BAD_ADDRESS, 32'b0};
             else
@@ -581,6 +594,13 @@ module host_top #(
             reply                     <= {opcode | 8'h80, ST_TIMEOUT, 32'b0};
             timeouts                  <= timeouts + 1'b1;
             state                     <= P_REPLY;
+
+            // Only the first of several timeouts changes the tag, because the
+            // slave can hold only the access it took before its clock stopped.
+            if (!unresolved[request_crossing]) begin
+              tag[request_crossing]        <= !tag[request_crossing];
+              unresolved[request_crossing] <= 1'b1;
+            end
           end
         end
 

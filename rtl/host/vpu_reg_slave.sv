@@ -5,9 +5,9 @@ module vpu_reg_slave #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        req,           // host domain, asynchronous
-  input  logic [44:0] req_payload,   // {write, addr[11:0], wdata[31:0]}
+  input  logic [45:0] req_payload,   // {tag, write, addr[11:0], wdata[31:0]}
   output logic        ack,
-  output logic [32:0] ack_payload,   // {error, rdata[31:0]}
+  output logic [33:0] ack_payload,   // {tag, error, rdata[31:0]}
   output logic        reg_wr,
   output logic        reg_rd,
   output logic [11:0] reg_addr,
@@ -83,14 +83,19 @@ module vpu_reg_slave #(
 
   // The payload has been stable since the request rose, two clocks before
   // it is seen here.
+  logic tag;
+
   always_ff @(posedge clk)
     if (state == IDLE && req_seen) begin
+      tag       <= req_payload[45];
       reg_addr  <= req_payload[43:32];
       reg_wdata <= req_payload[31:0];
     end
 
+  // The answer carries the tag of the request it was taken from, so the
+  // master can tell an access held over a clock stop from its current one.
   always_ff @(posedge clk)
     if (state == SAMPLE)
-      ack_payload <= {reg_err, reg_rdata};
+      ack_payload <= {tag, reg_err, reg_rdata};
 
 endmodule

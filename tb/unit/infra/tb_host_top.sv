@@ -60,8 +60,8 @@ module tb_host_top;
   logic            usb_d_oe, usb_rd_n, usb_wr_n, usb_oe_n;
   logic            usb_rxf_n, usb_txe_n;
   logic [3:0]      reg_req, reg_ack;
-  logic [4*45-1:0] reg_req_payload;
-  logic [4*33-1:0] reg_ack_payload;
+  logic [4*46-1:0] reg_req_payload;
+  logic [4*34-1:0] reg_ack_payload;
 
   logic        mem_cmd_valid [2], mem_cmd_ready [2], mem_cmd_write [2];
   logic [23:0] mem_cmd_addr [2];
@@ -180,9 +180,9 @@ module tb_host_top;
       .clk         (domain_clk[d]),
       .rst_n       (domain_rst_n[d]),
       .req         (reg_req[d]),
-      .req_payload (reg_req_payload[45 * d +: 45]),
+      .req_payload (reg_req_payload[46 * d +: 46]),
       .ack         (reg_ack[d]),
-      .ack_payload (reg_ack_payload[33 * d +: 33]),
+      .ack_payload (reg_ack_payload[34 * d +: 34]),
       .reg_wr      (reg_wr[d]),
       .reg_rd      (reg_rd[d]),
       .reg_addr    (reg_addr[d]),
@@ -578,6 +578,27 @@ module tb_host_top;
     reg_read(16'h4001, 32'h0010_8080, 8'h00);
     reg_read(16'h0003, 32'd4, 8'h00);
     end_test("timeout against a stopped clock");
+
+    // The output clock stops inside a read of MATTE and returns after two
+    // timeouts, while a read of SCRATCH waits. The held MATTE answer must be
+    // dropped and SCRATCH read for itself.
+    begin_test();
+    reg_write(16'h4008, 32'h5A5A_0001, 8'h00);
+    fork
+      begin
+        @(posedge reg_rd[3]);
+        out_clk_run = 1'b0;
+      end
+      reg_read(16'h4001, 32'h0, 8'h01);
+    join
+    reg_read(16'h4008, 32'h0, 8'h01);
+    send({8'h02, be16(16'h4008)});
+    #2us;
+    out_clk_run = 1'b1;
+    expect_reply({8'h82, 8'h00, be32(32'h5A5A_0001)}, "read of SCRATCH after the clock returned");
+    reg_read(16'h4001, 32'h0010_8080, 8'h00);
+    reg_read(16'h0003, 32'd6, 8'h00);
+    end_test("answer held over a clock stop is dropped");
 
     // Access in the first host clocks after a domain reset ends
     begin_test();

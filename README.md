@@ -192,10 +192,12 @@ Weaknesses:
 - The underflow debt is paid only on clocks that show no FIFO word. A line
   that ends with more debt than its horizontal blanking starts misaligned.
   The testbench stays within that limit.
-- A register slave whose clock stops within an access without a reset, and
-  returns after the host's timeout, answers the next request with the old
-  data. Input loss resets capture within 2.4 us, well before the 17 us
-  timeout, so the case needs a clock that stops without a loss.
+- A register request carries a one-bit tag, so a slave whose clock stops
+  within an access and returns after the timeout no longer answers the next
+  request with the old data. A clock that stops twice and returns in between
+  only while no request is raised can still leave an access held under the
+  tag of the next request. The held access itself is executed late, so a
+  timed-out write can take effect when the clock returns.
 - The ring manager checks for room in its GRANT FIFO when it takes a message
   and pushes the GRANT about ten clocks later. A memory reset in between
   drops that GRANT, and the writer's NEED after its reset recovers.
