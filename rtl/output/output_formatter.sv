@@ -21,6 +21,10 @@ module output_formatter #(
   input  logic [$clog2(FIFO_WORDS+1)-1:0] outstanding,
   input  logic        port_lost,
 
+  output logic        flush,         // reader holds its requests
+  output logic        restart,       // reader fetches from restart_line on
+  output logic [10:0] restart_line,
+
   output logic [19:0] vout_pix0,
   output logic [19:0] vout_pix1,
   output logic        ev_underflow,
@@ -32,7 +36,8 @@ module output_formatter #(
   localparam int WORDS      = H_ACTIVE / 2;
   localparam int HALF       = H_TOTAL / 2;
   localparam int H_BITS     = $clog2(HALF);
-  localparam int DEBT_BITS  = $clog2(FIFO_WORDS + V_ACTIVE * WORDS + 1);
+  localparam int COUNT_BITS = $clog2(FIFO_WORDS + 1);
+  localparam int LEAD_LINES = 1 + (256 + HALF - 1) / HALF;  // restart at least 256 clocks ahead
   localparam logic [31:0] BLACK_PAIR = 32'h10801080;  // also the blanking level once extended
 
   typedef enum logic [2:0] {
@@ -71,30 +76,72 @@ module output_formatter #(
   assign next_active_line = line_count >= 11'(V_START - 1) && line_count < 11'(V_START + V_ACTIVE - 1);
   assign active_word      = h_count < H_BITS'(WORDS);
 
-  // READ AND DEBT
+  // HEAD POSITION
 
-  logic                 display, matte_word, taken, underflow, discard;
-  logic [DEBT_BITS-1:0] debt;
+  // head_line and head_word give the raster position of the next word the
+  // FIFO will deliver, whether it has arrived or not. Words of the previous
+  // frame still outstanding at a frame start are counted in stale and go
+  // first.
+  logic                  live, display, matte_word;
+  logic [10:0]           head_line;
+  logic [H_BITS-1:0]     head_word;
+  logic [COUNT_BITS-1:0] stale;
+  logic                  late, due, show, taken, sent, underflow, behind;
 
-  assign display    = active_line && active_word && !frame_matte && frame_live;
+  assign live       = frame_live && !frame_matte;
+  assign display    = active_line && active_word && live;
   assign matte_word = active_line && active_word && frame_matte;
-  assign rd_ready   = (display || debt != '0) && !frame_start && !port_lost;
-  assign taken      = rd_valid && rd_ready;
-  assign underflow  = display && !taken && !port_lost;
-  assign discard    = taken && !display;
 
-  // On a frame start every word still outstanding belongs to the old frame,
-  // so the debt is set to exactly that. This also forgives debt for words
-  // that a slow fetch never requested.
+  assign late  = head_line < line_count || (head_line == line_count && head_word < h_count);
+  assign due   = head_line == line_count && head_word == h_count;
+  assign show  = display && due && stale == '0 && !flush;
+
+  assign rd_ready  = (show || late || stale != '0 || flush) && !frame_start && !port_lost;
+  assign taken     = rd_valid && rd_ready;
+  assign sent      = taken && show;
+  assign underflow = display && !sent && !port_lost;
+  assign behind    = live && active_line && h_count == '0 && (stale != '0 || head_line < line_count);
+
+  assign restart      = flush && outstanding == '0;
+  assign restart_line = line_count + 11'(LEAD_LINES);
+
+  // On a frame start every word still outstanding belongs to the old frame.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      debt <= '0;
+      stale <= '0;
     else if (frame_start)
-      debt <= DEBT_BITS'(outstanding);
+      stale <= outstanding;
     else if (port_lost)
-      debt <= '0;
-    else
-      debt <= debt + DEBT_BITS'(underflow) - DEBT_BITS'(discard);
+      stale <= '0;
+    else if (taken && stale != '0)
+      stale <= stale - 1'b1;
+
+  // The reader stops requesting while flush is set, so outstanding only falls
+  // and reaches zero once every requested word has been taken and dropped.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_line <= 11'(V_START);
+      head_word <= '0;
+      flush     <= 1'b0;
+    end else if (frame_start) begin
+      head_line <= 11'(V_START);
+      head_word <= '0;
+      flush     <= 1'b0;
+    end else if (port_lost) begin
+      flush <= 1'b0;
+    end else if (restart) begin
+      head_line <= restart_line;
+      head_word <= '0;
+      flush     <= 1'b0;
+    end else begin
+      if (behind && !flush)
+        flush <= 1'b1;
+      if (taken && stale == '0 && !flush) begin
+        head_word <= head_word == H_BITS'(WORDS - 1) ? '0 : head_word + 1'b1;
+        if (head_word == H_BITS'(WORDS - 1))
+          head_line <= head_line + 11'd1;
+      end
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) ev_underflow <= 1'b0;
@@ -125,7 +172,7 @@ module output_formatter #(
       crc_on_b    <= h_count <= H_BITS'(WORDS + 2);
       crc_first_b <= h_count == '0;
 
-      if (taken && display)
+      if (sent)
         pair_b <= rd_data;
       else if (matte_word)
         pair_b <= {matte_color[23:16], matte_color[15:8], matte_color[23:16], matte_color[7:0]};

@@ -2,6 +2,7 @@
 module output_frame_reader #(
   parameter int H_ACTIVE   = 1920,
   parameter int V_ACTIVE   = 1080,
+  parameter int V_START    = 42,
   parameter int FIFO_WORDS = 1024
 ) (
   input  logic        clk,
@@ -12,6 +13,9 @@ module output_frame_reader #(
   input  logic [1:0]  frame_index,
   input  logic        port_lost,     // far reset or port closed
   input  logic        word_taken,
+  input  logic        flush,         // hold requests until restart
+  input  logic        restart,
+  input  logic [10:0] restart_line,
 
   output logic        cmd_valid,
   input  logic        cmd_ready,
@@ -34,6 +38,7 @@ module output_frame_reader #(
 
   logic                  fetch_active;
   logic                  cmd_pending;
+  logic [23:0]           frame_base;
   logic [23:0]           row_base;
   logic [COL_BITS-1:0]   column;
   logic [ROW_BITS-1:0]   row;
@@ -43,8 +48,8 @@ module output_frame_reader #(
 
   // A command is withheld on a frame start and while the port is lost, so
   // outstanding is stable on the clocks where the formatter copies or clears
-  // its debt.
-  assign cmd_valid = cmd_pending && !frame_start && !port_lost;
+  // its count of stale words.
+  assign cmd_valid = cmd_pending && !frame_start && !port_lost && !flush;
   assign cmd_write = 1'b0;
   assign cmd_addr  = row_base | 24'(column);
   assign cmd_len   = burst_len;
@@ -66,6 +71,14 @@ module output_frame_reader #(
   assign next_len    = row_done ? 9'(FIRST_LEN) : remaining < BLOCK ? remaining[8:0] : 9'(BLOCK);
   assign room        = 32'(outstanding) + 32'(burst_len) <= FIFO_WORDS;
 
+  // RESTART
+
+  logic [11:0]         restart_row;
+  logic                restart_in_frame;
+
+  assign restart_row      = 12'(restart_line) - 12'(V_START);
+  assign restart_in_frame = restart_line >= 11'(V_START) && restart_row < 12'(V_ACTIVE);
+
   function automatic logic [23:0] buffer_base(input logic [1:0] index);
     case (index)
       2'd1:    return 24'(SLOT_WORDS);
@@ -79,6 +92,7 @@ module output_frame_reader #(
       fetch_active <= 1'b0;
       cmd_pending  <= 1'b0;
       frame_live   <= 1'b0;
+      frame_base   <= 24'd0;
       row_base     <= 24'd0;
       column       <= '0;
       row          <= '0;
@@ -91,9 +105,17 @@ module output_frame_reader #(
       fetch_active <= 1'b1;
       cmd_pending  <= 1'b0;
       frame_live   <= 1'b1;
+      frame_base   <= buffer_base(frame_index);
       row_base     <= buffer_base(frame_index);
       column       <= '0;
       row          <= '0;
+      burst_len    <= 9'(FIRST_LEN);
+    end else if (restart) begin
+      fetch_active <= frame_live && restart_in_frame;
+      cmd_pending  <= 1'b0;
+      row_base     <= frame_base + (24'(restart_row[ROW_BITS-1:0]) << $clog2(LINE_STRIDE));
+      column       <= '0;
+      row          <= restart_row[ROW_BITS-1:0];
       burst_len    <= 9'(FIRST_LEN);
     end else if (issue) begin
       cmd_pending <= 1'b0;
@@ -107,7 +129,7 @@ module output_frame_reader #(
       end else begin
         column <= next_column;
       end
-    end else if (fetch_active && !cmd_pending && room) begin
+    end else if (fetch_active && !cmd_pending && room && !flush) begin
       cmd_pending <= 1'b1;
     end
 

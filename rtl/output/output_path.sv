@@ -130,6 +130,9 @@ module output_path #(
   logic                           word_taken;
   logic [$clog2(FIFO_WORDS+1)-1:0] outstanding;
   logic                           frame_live;
+  logic                           flush;
+  logic                           restart /*verilator public_flat_rd*/;
+  logic [10:0]                    restart_line /*verilator public_flat_rd*/;
 
   assign port_lost  = fr_far_reset || !fr_port_open;
   assign word_taken = fr_rd_valid && fr_rd_ready;
@@ -137,6 +140,7 @@ module output_path #(
   output_frame_reader #(
     .H_ACTIVE   (H_ACTIVE),
     .V_ACTIVE   (V_ACTIVE),
+    .V_START    (V_START),
     .FIFO_WORDS (FIFO_WORDS)
   ) reader (
     .clk         (clk),
@@ -146,6 +150,9 @@ module output_path #(
     .frame_index (shown_index),
     .port_lost   (port_lost),
     .word_taken  (word_taken),
+    .flush       (flush),
+    .restart     (restart),
+    .restart_line(restart_line),
     .cmd_valid   (fr_cmd_valid),
     .cmd_ready   (fr_cmd_ready),
     .cmd_write   (fr_cmd_write),
@@ -176,6 +183,9 @@ module output_path #(
     .rd_ready     (fr_rd_ready),
     .outstanding  (outstanding),
     .port_lost    (port_lost),
+    .flush        (flush),
+    .restart      (restart),
+    .restart_line (restart_line),
     .vout_pix0    (vout_pix0),
     .vout_pix1    (vout_pix1),
     .ev_underflow (ev_underflows),

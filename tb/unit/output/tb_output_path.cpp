@@ -252,6 +252,11 @@ class Bench {
   bool have_frame = false;
   bool loss_active = false;
   long black_words = 0;
+
+  // black words of each row, one vector a frame, while collecting
+  bool collect_rows = false;
+  std::vector<std::vector<long>> rows_black;
+  std::vector<std::pair<size_t, int>> restarts;  // frame in rows_black, restart line
   long frames_checked = 0;
   long lines_checked = 0;
   long status_check_at = -1;
@@ -327,6 +332,8 @@ class Bench {
     int cmd_len = top->fr_cmd_len;
     bool cmd_write = top->fr_cmd_write;
     bool pop = top->fr_rd_valid && top->fr_rd_ready;
+    if (collect_rows && root->output_path__DOT__restart)
+      restarts.push_back({rows_black.size(), int(root->output_path__DOT__restart_line)});
 
     top->clk = 1;
     top->eval();
@@ -532,6 +539,9 @@ class Bench {
       return uint32_t(s.y0) << 30 | uint32_t(s.c0) << 20 | uint32_t(s.y1) << 10 | s.c1;
     };
     if (row == 0) frames_checked++;
+    if (collect_rows && row == 0 && !latest.matte) rows_black.emplace_back(V_ACTIVE, -1);
+    long* row_black = collect_rows && !latest.matte && !rows_black.empty() ? &rows_black.back()[row] : nullptr;
+    if (row_black) *row_black = 0;
 
     if (latest.matte) {
       uint32_t m = latest.matte_color;
@@ -549,30 +559,16 @@ class Bench {
       return;
     }
 
-    // Underflow or port loss: data words are a contiguous run of the frame,
-    // never ahead of their place, and the rest is black.
+    // Underflow or port loss: every word is its own or black
     uint32_t black = pack(kBlackPair);
-    long stream = -1;
     for (int w = 0; w < kWords; w++) {
       if (got[w] == black) {
         black_words++;
+        if (row_black) ++*row_black;
         continue;
       }
-      if (stream < 0) {
-        for (int r = 0; r <= row && stream < 0; r++)
-          for (int x = 0; x < kWords; x++)
-            if (pack(content(latest.buffer, latest.gen, r, x)) == got[w]) {
-              stream = long(r) * kWords + x;
-              break;
-            }
-        CHECK(stream >= 0, "row %d word %d is not from this frame", row, w);
-        if (stream < 0) return;
-        CHECK(stream <= long(row) * kWords + w, "row %d word %d is ahead of its place", row, w);
-      } else {
-        stream++;
-        uint32_t expected = pack(content(latest.buffer, latest.gen, int(stream / kWords), int(stream % kWords)));
-        CHECK(got[w] == expected, "row %d word %d breaks the run", row, w);
-      }
+      CHECK(got[w] == want[w], "buffer %d gen %u row %d word %d: %08x, neither its own %08x nor black",
+            latest.buffer, latest.gen, row, w, got[w], want[w]);
     }
   }
 
@@ -717,6 +713,69 @@ int main(int argc, char** argv) {
   CHECK(under > kWords, "only %ld underflows", under);
   CHECK(under == tb.black_words, "%ld underflows counted, %ld black words seen", under, tb.black_words);
   tb.check_counts("underflow");
+
+  // The port stalls from a frame start to three clocks into row 0. The late
+  // words of row 0 are dropped while its pairs go out black, the blanking
+  // clears the backlog, and row 1 starts complete without a resynchronization.
+  tb.begin("stall shorter than the blanking");
+  under_before = tb.seen.underflows;
+  tb.black_words = 0;
+  tb.port.max_rate = 3;
+  tb.run_to_frame_offset(0);
+  tb.collect_rows = true;
+  tb.rows_black.clear();
+  tb.restarts.clear();
+  tb.latest.relaxed = true;
+  tb.port.stall_until = tb.now + (V_START - 1) * kHalf + 3;
+  tb.run_frames(1);
+  tb.collect_rows = false;
+  tb.port.max_rate = 2;
+  under = tb.seen.underflows - under_before;
+  CHECK(under == tb.black_words, "%ld underflows counted, %ld black words seen", under, tb.black_words);
+  CHECK(tb.restarts.empty(), "resynchronized at line %d", tb.restarts.empty() ? 0 : tb.restarts.front().second);
+  CHECK(!tb.rows_black.empty(), "no frame decoded");
+  if (!tb.rows_black.empty()) {
+    const auto& stalled = tb.rows_black[0];
+    CHECK(stalled[0] == kWords, "row 0 has %ld black words", stalled[0]);
+    for (int row = 1; row < V_ACTIVE; row++)
+      CHECK(stalled[row] == 0, "row %d after the stall has %ld black words", row, stalled[row]);
+  }
+  tb.check_counts("stall shorter than the blanking");
+
+  // The port stalls from a frame start to the middle of row 2, so row 1
+  // starts behind and resynchronizes the fetch. The restart line and every
+  // line after it must be complete, and so must the next frame.
+  tb.begin("stall longer than a line");
+  under_before = tb.seen.underflows;
+  tb.black_words = 0;
+  tb.run_to_frame_offset(0);
+  tb.collect_rows = true;
+  tb.rows_black.clear();
+  tb.restarts.clear();
+  tb.latest.relaxed = true;
+  tb.port.stall_until = tb.now + (V_START + 1) * kHalf + kWords / 2;
+  tb.run_frames(2);
+  tb.collect_rows = false;
+  under = tb.seen.underflows - under_before;
+  CHECK(under == tb.black_words, "%ld underflows counted, %ld black words seen", under, tb.black_words);
+  CHECK(tb.rows_black.size() >= 2, "only %zu frames decoded", tb.rows_black.size());
+  CHECK(!tb.restarts.empty(), "no resynchronization");
+  if (tb.rows_black.size() >= 2 && !tb.restarts.empty()) {
+    const auto& stalled = tb.rows_black[0];
+    CHECK(stalled[0] == kWords && stalled[1] == kWords, "rows 0 and 1 have %ld and %ld black words", stalled[0],
+          stalled[1]);
+    for (auto [frame, line] : tb.restarts) {
+      CHECK(frame == 1 && line > V_START + 2, "restart at line %d in frame %zu of the collection", line, frame);
+      for (int row = line - V_START; frame == 1 && row < V_ACTIVE; row++)
+        CHECK(stalled[row] == 0, "row %d from the restart line %d on has %ld black words", row, line, stalled[row]);
+    }
+    for (int row = 0; row < V_ACTIVE; row++)
+      CHECK(tb.rows_black[1][row] == 0, "row %d of the next frame has %ld black words", row, tb.rows_black[1][row]);
+    std::printf("restart at line %d, black words by row:", tb.restarts.front().second);
+    for (long n : stalled) std::printf(" %ld", n);
+    std::printf("\n");
+  }
+  tb.check_counts("stall longer than a line");
 
   tb.begin("stall over a whole frame");
   under_before = tb.seen.underflows;
