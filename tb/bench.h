@@ -1167,23 +1167,14 @@ public:
         }
     }
 
-    // Underflow alignment: black words inserted and the rest of the line shifted
+    // Underflow: every word is its own or black, never shifted
     bool matches_with_underflow(const std::vector<uint64_t>& got, const std::vector<uint64_t>& want, long& inserted) {
         uint64_t black = word10(vpu_ref::BLACK_PAIR);
-        int words = p.words();
         inserted = 0;
-        for (int row = 0; row < p.v_active; ++row) {
-            int shift = 0;
-            for (int k = 0; k < words; ++k) {
-                uint64_t g = got[size_t(row) * words + k];
-                if (k - shift >= 0 && g == want[size_t(row) * words + k - shift]) continue;
-                if (g == black) {
-                    ++shift;
-                    ++inserted;
-                    continue;
-                }
-                return false;
-            }
+        for (size_t k = 0; k < got.size(); ++k) {
+            if (got[k] == want[k]) continue;
+            if (got[k] != black) return false;
+            ++inserted;
         }
         return true;
     }
