@@ -57,16 +57,18 @@ test:
 	-$(MAKE) -k build
 	python3 $(ROOT)/tb/run_cases.py --build $(BUILD) --jobs $(JOBS)
 
-# One second of 1080i60 and of 1080p30, side by side
+# One second of 1080i60 and of 1080p30, and an input loss in 1080i60, side by side
 FULL_FIELDS ?= 60
 
 full: $(BUILD)/full/Vvpu_top
 	cd $(BUILD)/full; \
 	  (timeout 14400 ./Vvpu_top +scenario=full +fields=$(FULL_FIELDS) > full_i60.log 2>&1; echo $$? > full_i60.status) & \
 	  (timeout 14400 ./Vvpu_top +scenario=full_p30 +fields=$(FULL_FIELDS) > full_p30.log 2>&1; echo $$? > full_p30.status) & \
+	  (timeout 14400 ./Vvpu_top +scenario=full_loss > full_loss.log 2>&1; echo $$? > full_loss.status) & \
 	  wait; \
 	  for run in i60 p30; do grep -E '^(CASE|\[.*(frames per second|output frames shown))' full_$$run.log; done; \
-	  test "$$(cat full_i60.status full_p30.status)" = "$$(printf '0\n0')"
+	  grep -E '^(CASE|\[.*(stop|output lines))' full_loss.log; \
+	  test "$$(cat full_i60.status full_p30.status full_loss.status)" = "$$(printf '0\n0\n0')"
 
 clean:
 	rm -rf $(BUILD)/fpga $(BUILD)/silicon $(BUILD)/full $(BUILD)/runs

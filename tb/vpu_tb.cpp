@@ -2321,6 +2321,152 @@ static void scenario_full(Run& r, bool progressive) {
                 std::to_string(overflow));
 }
 
+// FULL-SIZE INPUT LOSS
+
+// The capture clock stops in the middle of a 1080i60 field and returns two
+// field periods later, also in mid-field. The output must keep every line
+// with no underflow, and the case reports the relock in field periods from
+// the return to the first complete field in channel A and to the first output
+// frame whose job takes that field as F0.
+static void scenario_full_loss(Run& r) {
+    Bench& b = r.b;
+    b.keep_old_jobs = false;
+    b.set_source(vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
+    r.startup();
+    const double field_us = b.field_period_ps() * 1e-6;
+    r.wait_jobs(4, 10 * field_us);
+    r.wait_shown_after(1, 4 * field_us);
+
+    r.cases.begin("full_loss_1080i60");
+    uint32_t under_before = b.read_ok(reg::OUT_UNDERFLOWS), loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+    uint32_t jobs_reg_before = b.read_ok(reg::CORE_JOBS);
+    long failed_before = b.frames_failed, errors_before = b.decoder->errors;
+    long counted_before = b.underflow_words;
+    r.wait_output_line(1);
+    double lines_from = b.now_ps;
+    long lines_before = b.decoder->lines_checked();
+
+    // Output frames from here on, with the job each one showed
+    std::vector<std::pair<double, long>> shown_frames;
+    b.on_output = [&](const OutputFrame& f, int kind, long job) {
+        if (kind == 1 || kind == 3) shown_frames.push_back({f.start_ps, job});
+    };
+
+    // Stop
+    r.wait_source_midfield();
+    double stop_at = b.now_ps;
+    b.stop_clock(CAP);
+    b.capture_reset_begin();
+    b.run_for(4);
+    b.clear_history_at(stop_at + 3e6);
+    b.loss_active = true;
+    size_t fields_before = b.fields.size();
+
+    // Return two field periods later, with writes to the last word of a
+    // field's last line recorded from then on
+    b.run_until_ps(stop_at + 2 * b.field_period_ps());
+    const uint32_t last_line_word =
+        uint32_t(b.source->field_lines() - 1) * b.p.line_stride() + uint32_t(b.p.words() - 1);
+    std::vector<std::pair<double, uint32_t>> last_writes;
+    b.sda.on_write = [&](uint32_t address, uint32_t) {
+        if (address % b.p.slot_words() == last_line_word) last_writes.push_back({b.now_ps, address / b.p.slot_words()});
+    };
+    b.start_clock(CAP);
+    double return_at = b.now_ps;
+    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
+    b.run_for(release_delay * 1e-6);
+    b.capture_reset_end();
+    b.loss_active = false;
+
+    // First complete field in channel A
+    const FieldRecord* first = nullptr;
+    r.wait([&] {
+        for (size_t n = fields_before; n < b.fields.size() && !first; ++n)
+            if (!b.fields[n].field.error) first = &b.fields[n];
+        return first != nullptr;
+    }, 4 * field_us, "a field after the return");
+    double landed_at = -1;
+    int first_seq = -1;
+    if (first) {
+        const vpu_ref::Field field = first->field;
+        first_seq = field.seq;
+        auto whole = [&](uint32_t slot) {
+            for (int line = 0; line < field.lines; ++line)
+                for (int k = 0; k < b.p.words(); ++k)
+                    if (b.sda.load(slot * b.p.slot_words() + uint32_t(line) * b.p.line_stride() + k) != field.at(line, k))
+                        return false;
+            return true;
+        };
+        size_t tried = 0;
+        r.wait([&] {
+            for (; tried < last_writes.size(); ++tried)
+                if (whole(last_writes[tried].second)) {
+                    landed_at = last_writes[tried].first;
+                    return true;
+                }
+            return false;
+        }, 100, "the first field after the return in channel A");
+    }
+    b.sda.on_write = nullptr;
+
+    // First output frame of a job on that field. Fields that were READY
+    // before the loss stay valid, so a job is matched by time and sequence.
+    long first_job = -1;
+    double shown_at = -1;
+    size_t job_scan = 0, frame_scan = 0;
+    r.wait([&] {
+        for (; job_scan < b.jobs.size() && first_job < 0; ++job_scan) {
+            const Job& job = b.jobs[job_scan];
+            if (job.time_ps > landed_at && job.f0_seq >= first_seq && job.f0_seq < first_seq + 4)
+                first_job = long(job_scan);
+        }
+        for (; first_job >= 0 && frame_scan < shown_frames.size(); ++frame_scan)
+            if (shown_frames[frame_scan].second >= first_job) {
+                shown_at = shown_frames[frame_scan].first;
+                return true;
+            }
+        return false;
+    }, 6 * field_us, "an output frame made from the first field after the return");
+    int job_seq = first_job >= 0 ? b.jobs[size_t(first_job)].f0_seq : -1;
+
+    // Four more output frames, then the counters
+    r.wait_frames(4, 6 * field_us);
+    r.wait_output_line(1);
+    double lines_to = b.now_ps;
+    long lines = b.decoder->lines_checked() - lines_before;
+    long expected_lines = std::lround((lines_to - lines_from) / (b.frame_period_out_ps / b.p.v_total));
+    long dropped_lines = expected_lines - lines;
+    long line_errors = b.decoder->errors - errors_before;
+    uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS) - under_before;
+    uint32_t loss_after = b.read_ok(reg::CORE_LOSS_EVENTS), jobs_reg_after = b.read_ok(reg::CORE_JOBS);
+    b.on_output = nullptr;
+
+    double to_field = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
+    double to_output = shown_at > 0 ? (shown_at - return_at) / b.field_period_ps() : 99;
+    b.note("stop %.3f us, return %.3f us, field seq %d in channel A %.3f us, first output frame of job %ld (F0 seq %d) "
+           "at %.3f us", stop_at * 1e-6, return_at * 1e-6, first_seq, landed_at * 1e-6, first_job, job_seq,
+           shown_at * 1e-6);
+    b.note("output lines %ld of %ld, dropped %ld, line errors %ld, UNDERFLOWS +%u, frames matching no job %ld",
+           lines, expected_lines, dropped_lines, line_errors, under, b.frames_failed - failed_before);
+    r.cases.check(dropped_lines == 0, std::to_string(dropped_lines) + " output lines dropped");
+    r.cases.check(line_errors == 0, std::to_string(line_errors) + " TRS, line number or CRC errors on the output");
+    r.cases.check(under == 0 && b.underflow_words == counted_before, "UNDERFLOWS rose by " + std::to_string(under));
+    r.cases.check(b.frames_failed == failed_before, std::to_string(b.frames_failed - failed_before) +
+                                                         " output frames matched no job");
+    r.cases.check(loss_after == loss_before + 1, "LOSS_EVENTS " + std::to_string(loss_before) + " to " +
+                                                     std::to_string(loss_after));
+    r.cases.check(jobs_reg_after > jobs_reg_before, "core JOBS did not advance, core reset?");
+    r.cases.check(to_field <= 2.0, "first complete field " + std::to_string(to_field) + " field periods after return");
+    r.cases.check(job_seq == first_seq, "first job after the return took F0 seq " + std::to_string(job_seq) +
+                                            ", not the first field " + std::to_string(first_seq));
+    char text[240];
+    std::snprintf(text, sizeof text,
+                  "relock %.3f field periods to the first complete field in channel A, %.3f to the first output "
+                  "frame from it; %ld lines, 0 dropped is %s, UNDERFLOWS +%u, %ld line errors",
+                  to_field, to_output, lines, dropped_lines == 0 ? "met" : "missed", under, line_errors);
+    r.cases.end(text);
+}
+
 // MAIN
 
 int main(int argc, char** argv) {
@@ -2379,6 +2525,7 @@ int main(int argc, char** argv) {
         {"port_a4", scenario_port_a4},
         {"full", [](Run& r) { scenario_full(r, false); }},
         {"full_p30", [](Run& r) { scenario_full(r, true); }},
+        {"full_loss", scenario_full_loss},
     };
     if (scenario == "list") {
         for (auto& s : scenarios)
