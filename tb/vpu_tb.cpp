@@ -2467,6 +2467,70 @@ static void scenario_full_loss(Run& r) {
     r.cases.end(text);
 }
 
+// OLD WORDS AT A FRAME START
+
+// The memory clock stops while a frame is fetched and starts again in the
+// vertical blanking of the next frame, so words of the old frame are still
+// outstanding at the frame start. They must be dropped, never sent as the
+// first rows of the new frame. Every row of the noise pattern differs, so an
+// old row in a new place matches no job.
+static void scenario_old_words(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_noise(7));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 500);
+
+    r.cases.begin("underflow_old_words_at_frame_start");
+
+    // A frame that comes out all black must not pass for the matte
+    b.write_ok(reg::OUT_MATTE, 0x40A060);
+    b.matte = 0x40A060;
+    r.wait_frames(2, 100);
+    uint32_t under_before = b.read_ok(reg::OUT_UNDERFLOWS);
+    long counted_before = b.underflow_words, failed_before = b.frames_failed;
+    const uint64_t black = Bench::word10(vpu_ref::BLACK_PAIR);
+    std::vector<long> black_words;
+    b.on_output = [&](const OutputFrame& f, int, long) {
+        long count = 0;
+        for (uint64_t w : f.words) count += w == black;
+        black_words.push_back(count);
+    };
+    int started_line = 0;
+    b.decoder->on_line_start = [&](int line) { started_line = line; };
+
+    const double frame_us = b.frame_period_out_ps * 1e-6;
+    r.wait([&] { return started_line == 3; }, 2 * frame_us + 10, "output line 3");
+    size_t stalled = black_words.size();
+    b.allow_underflow_until = 1e300;
+    b.stop_clock(MEM);
+    started_line = 0;
+    r.wait([&] { return started_line == 2; }, 2 * frame_us + 10, "output line 2 of the next frame");
+    b.start_clock(MEM);
+    b.allow_underflow_until = b.now_ps;
+
+    r.wait_frames(5, 400);
+    b.decoder->on_line_start = nullptr;
+    b.on_output = nullptr;
+    long black_stalled = 0, black_after = 0;
+    for (size_t n = stalled; n < black_words.size(); ++n) (n <= stalled + 1 ? black_stalled : black_after) += black_words[n];
+    uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS) - under_before;
+    r.cases.check(black_words.size() > stalled + 4, "only " + std::to_string(black_words.size() - stalled) +
+                                                        " frames decoded from the stall on");
+    r.cases.check(black_words.size() > stalled && black_words[stalled] > 0,
+                  "the stalled frame had no black word, so no word was outstanding at the next frame start");
+    r.cases.check(black_after == 0, std::to_string(black_after) + " black words after the two stalled frames");
+    r.cases.check(b.frames_failed == failed_before, std::to_string(b.frames_failed - failed_before) +
+                                                         " frames matched no job");
+    r.cases.check(long(under) == black_stalled && b.underflow_words - counted_before == black_stalled,
+                  "UNDERFLOWS rose by " + std::to_string(under) + ", decoder saw " + std::to_string(black_stalled) +
+                      " black words");
+    r.compare_counters(true, true);
+    r.cases.end("black words " + std::to_string(black_words.size() > stalled ? black_words[stalled] : -1) + " and " +
+                std::to_string(black_words.size() > stalled + 1 ? black_words[stalled + 1] : -1) +
+                ", UNDERFLOWS +" + std::to_string(under));
+}
+
 // MAIN
 
 int main(int argc, char** argv) {
@@ -2525,6 +2589,7 @@ int main(int argc, char** argv) {
         {"port_a4", scenario_port_a4},
         {"full", [](Run& r) { scenario_full(r, false); }},
         {"full_p30", [](Run& r) { scenario_full(r, true); }},
+        {"old_words", scenario_old_words},
         {"full_loss", scenario_full_loss},
     };
     if (scenario == "list") {
