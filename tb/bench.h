@@ -1243,7 +1243,7 @@ public:
                 } else {
                     underflow_words += inserted;
                     fail("output frame " + std::to_string(f.index) + " is job " + std::to_string(j) + " with " +
-                         std::to_string(inserted) + " black words inserted");
+                         std::to_string(inserted) + " words sent black");
                 }
                 if (j != last_job_index) ++shown;
                 else ++repeated;

@@ -189,9 +189,14 @@ Weaknesses:
   project's own (`tb/gls/MULT18X18D.sv`).
 - Icarus cannot read some constructs of the RTL, so the four-state run
   rewrites them in build copies (`tb/xcheck/icarus_compat.py`).
-- The underflow debt is paid only on clocks that show no FIFO word. A line
-  that ends with more debt than its horizontal blanking starts misaligned.
-  The testbench stays within that limit.
+- The output drops a late word and sends black in its place, and the read
+  FIFO gives one word a clock, so a backlog shrinks only in the horizontal
+  blanking. One late word therefore blanks the rest of its line. A line
+  that starts behind flushes the fetch, which waits for every requested word
+  (up to 1024) before it restarts two lines ahead at full size and seven at
+  CI size. In the output unit suite a stall from a frame start to the
+  middle of row 2 left rows 0 to 4 black and rows 5 to 7 complete on the
+  1200 x 8 raster.
 - A register request carries a one-bit tag, so a slave whose clock stops
   within an access and returns after the timeout no longer answers the next
   request with the old data. A clock that stops twice and returns in between

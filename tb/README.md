@@ -42,7 +42,7 @@ The settings come from the testbench's own copy of the core registers, kept from
 
 Scenarios that need one outcome send their writes just after a job starts, so that they land inside it and the next job is the first to take them.
 
-Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job is counted as dropped. The matte is accepted before the first job frame after an output reset and while the input is lost with `LOSS_MATTE` set. Black words are accepted only as the formatter's underflow pattern (black inserted, the rest of the line shifted, the next line aligned), and only in the two frames after a memory reset or in the frames that the underflow case stalls. The design's counters are read at mid-frame and compared with these counts.
+Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job is counted as dropped. The matte is accepted before the first job frame after an output reset and while the input is lost with `LOSS_MATTE` set. Black words are accepted only as the formatter's underflow pattern (every word its own or black, never shifted), and only in the two frames after a memory reset or in the frames that the underflow case stalls. The design's counters are read at mid-frame and compared with these counts.
 
 A job that starts after a memory reset must not take as F0, F-1 or F-2 a field that ended before the reset, because the reset frees every READY slot and the writer's open field is lost with it. Every scenario with a memory reset applies this check to every later job.
 
@@ -75,6 +75,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | s5_history_after_loss, s5_stream_hash | s5_powerup | first full job after an input loss runs with history invalid and matches the reference model with history 0 |
 | s5_powerup_equivalence | s5_powerup twice | output sample hash over 30 frames equal for two SDRAM power-up contents (`+sdram_seed=2`) |
 | underflow_debt_mem_stall | underflow | three frames with an underflow at the start of their first active line, UNDERFLOWS equal to the black words decoded, every later line aligned, whole frames once the memory clock runs again |
+| underflow_old_words_at_frame_start | old_words | memory clock stopped from output line 3 of a frame to line 2 of the next, so words of the old frame are outstanding at the frame start. Every word of both frames is its own or black (noise pattern, so an old row in a new place matches no job), whole frames afterwards, UNDERFLOWS equal to the black words decoded |
 | mem_reset_frees_ready_fields | ready_reset | fields left READY with jobs held off by CONTROL, none of them taken by a job after a memory reset |
 | g1_layers_loaded_while_disabled | layers | palette, font, cells, colours and both planes loaded with every layer off and their gates closed, then every layer on, frames equal to the model on both wrapper sets |
 | layers_all_on | layers | both keys, video alpha 230, graphics plane and character window together over a coloured matte |
@@ -100,6 +101,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
 | full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window), every output frame against the model, rate, underflows and overflows |
+| full_loss_1080i60 | full_loss | capture clock stopped in mid-field for two field periods at full size, no dropped output line, no line error, no underflow, and the relock time |
 
 Each scenario fails its cases on any model or decoder error, and on any `$error` from the design. A failure outside every case, at power-up or between cases, fails the scenario as a case of its own (`SCENARIO_outside_cases`). A timed-out wait, a missing binary, a crash or a run without case lines is a failed case.
 
@@ -148,6 +150,8 @@ job 6 mode 2 parity 0 hist 0 seq 8 8 8 buffer 0x000200: F0 is seq 8, which ended
 
 With the debt stuck at 0 the words owed stay in the FIFO, so the line after an underflow and every later frame are shifted.
 
+The debt register has since been replaced. Row 1 now lands on the formatter's count of old-frame words (`stale`), which only a frame start with words still outstanding exercises, and `make -C tb test` passed all 466 cases on a copy of ac0fd28 with that fault. The `old_words` scenario was added for it, and on the faulty copy its case fails with four frames that match no job.
+
 The faults below were planted by hand in the tree, one at a time, and the scenarios named were run on the build before the tree was restored.
 
 | Fault | Cases that failed |
@@ -168,11 +172,11 @@ In normal traffic channel B fetches a whole CI frame long before it is shown, so
 
 1. The memory clock stops when the decoder starts the last line of the previous frame, so the fetch of the next frame cannot start.
 2. It runs again 80 output clocks before the first active line, and stops once more at the frame reader's first READ on channel B. From there the time to the first word no longer depends on the frame writer or a refresh on the same channel.
-3. It runs again 6, 2 and 0 output clocks before the first active line. This gives about 2, 6 and 10 black words at the start of that line.
+3. It runs again 6, 2 and 0 output clocks before the first active line. This leaves a backlog of about 2, 6 and 10 words at the start of that line.
 
-The horizontal blanking at CI size is 16 clocks, and the formatter pays at most one word of debt a clock there. A debt of more than 16 words, or a FIFO still empty during the blanking, leaves the next line shifted even in a correct design, so the leads are kept well under that. The moving box contains no black pair, so every black word in active video is an underflow. The case checks that:
+The formatter drops the late words of the first active line while its pairs go out black, so that line is black from its start. The horizontal blanking at CI size is 16 clocks, enough to drop the backlog that the leads leave, so no resynchronization starts and the next lines are whole unless their own words come late. The moving box contains no black pair, so every black word in active video is an underflow. The case checks that:
 
-- each stalled frame has black words, and each row of it is its job's frame with black inserted and the rest of the row shifted, starting aligned
+- each stalled frame has black words, and every word of it is its job's word at the same place or black
 - UNDERFLOWS rises by exactly the black words decoded
 - the frames around the stalls and the five frames after them have no black word and match a job exactly
 - the first READ came before the restart point, so the stall was in control
@@ -356,6 +360,19 @@ Every job prints a `DIGEST` line with a hash of its frame and history and its cl
 
 `make full` builds the FPGA wrapper set at 1920 x 1080 in a 2200 x 1125 raster with INIT_CYCLES 13500, runs 60 field periods of 1080i60 and of 1080p30 side by side and reports the core's processed frames per second (from the job starts after the first), the output underflows and the capture overflows. Before the first field lands, every layer is switched on: both keys, the graphics plane of the CI cases read from channel A, and a window of 40 x 4 cells. The plane is stored straight into the SDRAM model and the testbench's copy, because loading its 518,400 words over USB would take 35 ms. Every output frame is still compared with the frame of its job, and the frames of jobs more than four behind the last one shown are released. The SDRAM models keep the 1054-clock refresh limit at full size, where bursts are 256 words long.
 
+The input loss case (`full_loss`) runs beside the other two, on the same build with every layer off. Once four jobs have run and a job frame is on the output, the capture clock stops in the middle of an active line in the middle of a field and returns two field periods later. From the output line 1 before the stop to the output line 1 four frames after the first relocked frame, the case counts the output lines that the decoder checked against the lines the raster must have sent, the decoder's TRS, line number and CRC errors and the rise of UNDERFLOWS, each of which must be 0. Every output frame must still be a job's frame. It reports two relock times from the return, in field periods: to the moment the last word of the first complete field after the return is written to channel A (at most 2.0, from the requirements), and to line 1 of the first output frame showing the job whose F0 is that field.
+
+| Figure | Value |
+|---|---|
+| Stop, return | 108,609.281 us, 141,942.616 us |
+| First complete field (seq 0) in channel A | 166,609.053 us, 1.480 field periods after the return |
+| First output frame from it (job 6, F0 seq 0) | line 1 at 200,000.458 us, 3.483 field periods after the return |
+| Output lines checked | 12,375 of 12,375, 0 dropped |
+| Output line errors, UNDERFLOWS rise, frames matching no job | 0, 0, 0 |
+| Wall time, maximum resident set | 5 min 21 s, 505,568 kB |
+
+These are from `build/tb/full/Vvpu_top +scenario=full_loss`, the binary that `make -C tb full` builds, from the tree of c11a750, run on its own rather than beside the other two. The other two full-size runs were not repeated on this tree. The same run with `+plant_decoder_fault` fails the case on the flipped bit (a CRC error on Y and a frame that matches no job). Two copies of the case were also run with one clock stopped for 100 us right after the return: with the output clock it failed on 7 output lines dropped (12,375 of 12,382), and with the memory clock on UNDERFLOWS rising by 7,680, eight whole lines.
+
 ## Decisions
 
 - The SAV that ends output line L carries V of line L + 1, as in the reference model.
@@ -365,7 +382,7 @@ Every job prints a `DIGEST` line with a hash of its frame and history and its cl
 - The loss hold resets the capture domain, so capture SCRATCH reads 0 after the clock returns, not the value written before the stop.
 - BUS_STATUS may already read 0 right after a timeout to a domain held in reset, because its acknowledge never rose. It must read 0 once the domain answers again.
 - A client that sends its pending NEED or REQUEST on the clock of a far-reset pulse must not owe another one, because the pulse comes in the first open clock of the FIFO.
-- The specification says the debt is paid so that the following line starts aligned. At CI size that holds only while the debt at the end of a line is at most 16 words and data reaches the FIFO in the blanking, so the underflow case keeps to that and does not test a fetch that falls behind for whole lines.
+- The underflow case keeps its backlog within one CI blanking and does not start a resynchronization. The output unit suite covers the resynchronization, with a stall over two lines on both of its rasters.
 - The check on fields after a memory reset counts from the time the `SOFT_RESET` write is answered, which is after the reset has been asserted. Fields that end in between can never become READY, because the field writer is held in reset.
 
 ## Release checks
