@@ -371,7 +371,7 @@ The input loss case (`full_loss`) runs beside the other two, on the same build w
 | Output line errors, UNDERFLOWS rise, frames matching no job | 0, 0, 0 |
 | Wall time, maximum resident set | 5 min 21 s, 505,568 kB |
 
-These are from `build/tb/full/Vvpu_top +scenario=full_loss`, the binary that `make -C tb full` builds, from the tree of c11a750, run on its own rather than beside the other two. The other two full-size runs were not repeated on this tree. The same run with `+plant_decoder_fault` fails the case on the flipped bit (a CRC error on Y and a frame that matches no job). Two copies of the case were also run with one clock stopped for 100 us right after the return: with the output clock it failed on 7 output lines dropped (12,375 of 12,382), and with the memory clock on UNDERFLOWS rising by 7,680, eight whole lines.
+These are from `build/tb/full/Vvpu_top +scenario=full_loss`, the binary that `make -C tb full` builds, from the tree of c11a750, run on its own rather than beside the other two. `make -C tb full FULL_FIELDS=14` on eba3d94 gave the same figures with the three runs side by side and passed in 9 min 49 s, build included. The other two ran only 14 field periods there, so their one-second figures were not repeated on this tree. The same run with `+plant_decoder_fault` fails the case on the flipped bit (a CRC error on Y and a frame that matches no job). Two copies of the case were also run with one clock stopped for 100 us right after the return: with the output clock it failed on 7 output lines dropped (12,375 of 12,382), and with the memory clock on UNDERFLOWS rising by 7,680, eight whole lines.
 
 ## Decisions
 
