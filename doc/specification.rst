@@ -1103,14 +1103,65 @@ The input follows the same rule.
 Sample ``2n`` of a line goes out in the first half of clock ``n``. Pixel 0
 of a pair carries Y0 and Cb, pixel 1 carries Y1 and Cr.
 
-The frame reader fetches the shown buffer line by line into the port's
-1024-word read FIFO. If the FIFO is empty when an active word is due, the
-formatter sends black, counts ``UNDERFLOW`` and owes the FIFO one word. It
-pays the debt by discarding words on every clock that shows no FIFO word, so
-the following line starts aligned. At each frame start the debt is set to the
-words of the previous frame still outstanding, so a fetch that fell behind
-never shifts the next frame. Every frame start counts exactly one of
-``FRAMES_SHOWN``, ``FRAMES_REPEATED`` and ``MATTE_FRAMES``.
+The frame reader fetches the shown buffer line by line, in order, into the
+port's 1024-word read FIFO. The formatter keeps the position (output line and
+pair) of the next word it will take from the FIFO, the head, whether that word
+has arrived or not. A word is only ever sent at its own position. On every
+clock of a live frame (shown or repeated, with its port open):
+
+- a word whose position is the active pair now due is taken and sent
+- a word whose position has already passed is taken and discarded
+- a word whose position is still ahead waits in the FIFO
+
+An active pair whose word is not at the head when it is due is sent as black
+(Y 0x040, C 0x200) and counted in ``UNDERFLOWS``. Its word is discarded when
+it arrives. The raster counters never wait for data, so the EAV, line number,
+CRC and SAV keep their clocks whatever the FIFO holds. A line whose data comes
+late shows black in place of the missing pairs and every other pair at its own
+place. Because the FIFO gives one word a clock, late words are discarded while
+the pairs of the same line fall due, and the backlog shrinks only during
+horizontal blanking, by up to 140 words a line (16 at CI size). A backlog of
+at most that size at the end of a line's active samples therefore does not
+reach into the next line.
+
+A line of a live frame that starts while the head is still behind its first
+pair starts a resynchronization, so that a longer backlog does not spread over
+many lines:
+
+1. The reader stops requesting, and the formatter discards every word that
+   arrives, due or not, until no requested word is outstanding.
+2. The reader then restarts at output line ``L + 1 + ceil(256 / (H_TOTAL /
+   2))``, where ``L`` is the output line at that clock. That is ``L + 2`` at
+   full size and ``L + 7`` at CI size. The restart line starts at least 256
+   clocks (3.45 us) later, more than the 161 clocks that a fetch can take
+   (see `Real-time FIFOs`_).
+3. Every active pair up to the restart line is sent as black and counted in
+   ``UNDERFLOWS``. The restart line and the lines after it are complete when
+   the port delivers at its normal rate. A restart line past the last active
+   line ends the fetch of that frame.
+
+At each frame start the words of the previous frame still outstanding are
+discarded before any word of the new frame, and a resynchronization in
+progress ends, so a fetch that fell behind never reaches into the next frame.
+Pairs of a frame whose port was lost (see `Reset plan`_) are sent as black and
+are not counted.
+
+The output counters count these events:
+
+================= ================================================================
+Counter           Counts
+================= ================================================================
+FRAMES_SHOWN      frame starts that show a buffer not shown before
+FRAMES_REPEATED   frame starts that show the buffer of the previous frame again
+MATTE_FRAMES      frame starts that send the matte
+FRAMES_DROPPED    finished buffers replaced by a newer one before they were shown
+UNDERFLOWS        active pairs of a shown or repeated frame sent as black for want
+                  of their word, on a line with data late or skipped by a
+                  resynchronization
+================= ================================================================
+
+Every frame start counts exactly one of ``FRAMES_SHOWN``,
+``FRAMES_REPEATED`` and ``MATTE_FRAMES``. Discarded words are not counted.
 
 SDRAM controller
 ----------------
@@ -1217,9 +1268,9 @@ Register bus
 
 The host bridge is the register bus master. Each of the capture, memory,
 core and output domains has a register slave behind a four-phase request and
-acknowledge crossing that carries ``{write, address[11:0], data[31:0]}`` out
-and ``{error, data[31:0]}`` back. The host domain's own registers need no
-crossing.
+acknowledge crossing that carries ``{tag, write, address[11:0], data[31:0]}``
+out and ``{tag, error, data[31:0]}`` back. The host domain's own registers
+need no crossing.
 
 - A slave executes a request once, on the rising edge of its synchronized
   request, and raises its acknowledge with the read data. The memory
@@ -1232,10 +1283,30 @@ crossing.
   lowers the request and reports a timeout. It then returns a timeout at once
   for that domain until it has seen the acknowledge low, and it discards any
   acknowledge that was not for the request it is waiting on.
+- A slave returns the tag of the request that it executed. The master takes
+  an answer only when its tag is that of the request it is waiting on. An
+  answer with the other tag is dropped: the master lowers the request, waits
+  for the acknowledge to fall and raises the same request again, all within
+  the same ``REG_TIMEOUT``.
+- The master keeps one tag for each domain and inverts it after every
+  answered request. After a timeout it inverts the tag once, and further
+  timeouts leave it alone until an answer arrives.
 
 A slave only fails to answer while its domain is in reset or its clock is
 stopped. A write interrupted by the slave's reset is undone by that reset,
 because every register takes its own domain's reset.
+
+A slave whose clock stops inside an access, without a reset, keeps that
+access and answers it when the clock returns. By then the master has timed
+it out and may be waiting on a later request. The held access has the tag
+from before the first timeout, and every later request carries the other one
+until an answer arrives, so one bit suffices however many timeouts the stop
+lasts. The held access is still executed, so a timed-out write can take
+effect when the clock returns. No register has a read side effect, so a held
+read changes nothing. A clock that stops twice,
+and returns in between only while no request is raised, can leave a later
+access held with the same tag as the next request. That case is not
+covered.
 
 Trace units
 -----------
