@@ -602,8 +602,8 @@ public:
             if (on_core_edge) on_core_edge();
         }
         i2c.step(top->i2c_scl_oe, top->i2c_sda_oe, now_ps);
-        top->i2c_scl_in = i2c.scl();
-        top->i2c_sda_in = i2c.sda();
+        top->i2c_scl_in = i2c.scl_to_master();
+        top->i2c_sda_in = i2c.sda_to_master();
     }
 
     void eval_all() {
