@@ -333,20 +333,22 @@ With the quarter-bit master of the previous release, dividers of 4 (fast mode) a
 
 ## I2C rise time
 
-Both I2C target models see the bus as a board would. The bench joins the pulls of the master and the target on each line (`BusLine` in `i2c_target.h`, `i2c_bus_line` in the unit bench). A pulled line falls at once. A released line charges from 0 V with the time constant that gives the largest rise time of the mode from 0.3 to 0.7 VDD, 1000 ns in standard mode and 300 ns in fast mode (I2C-bus specification and user manual, table of characteristics of the SDA and SCL bus lines for Standard, Fast and Fast-mode Plus devices). Every reader, the master's pins included, takes the line as high once it passes VIH (0.7 VDD). On an RC rise that is ln(1 / 0.3) / ln(0.7 / 0.3) = 1.421 rise times after the release, so R = 1421 ns and 426 ns. Falls are taken as instant. The unit cases that check order only keep ideal lines, because a divider of 4 cannot wait for a 300 ns rise.
+Both I2C target models see the bus as a board would, with the bus-time rules of the specification's I2C master section. The bench joins the pulls of the master and the target on each line (`BusLine` in `i2c_target.h`, `i2c_bus_line` in the unit bench). A pulled line falls at once. A released line passes 0.3 VDD at once and 0.7 VDD after the largest rise time of the mode, 1000 ns in standard mode and 300 ns in fast mode (I2C-bus specification and user manual, table of characteristics of the SDA and SCL bus lines for Standard, Fast and Fast-mode Plus devices). The target reads the lines at 0.7 VDD. The master reads them at 0.3 VDD, the earliest the specification allows, so every time that starts where the master sees a rise is at its shortest. Each time is taken between the thresholds that the I2C-bus specification draws for it: tLOW and tSU;DAT end where SCL passes 0.3 VDD, tSU;STO ends where SDA does, and the other times take the 0.7 VDD point of a rise. Falls are instant, so the fall time is not modelled. The unit cases that check order only keep ideal lines.
 
-The master counts a high phase from the moment it sees SCL high, so a slow SCL rise lengthens the low phase and leaves the high phase as it was. The table below gives the top-level figures of commit 7cd1834 plus this change (`build/tb/silicon/Vvpu_top +scenario=i2c`), the least value of each time and the most of the data hold, against the ideal pins of the specification's table.
+Against ideal lines the rise shortens tHIGH, tSU;STA, tSU;STO, tSU;DAT (of a rising SDA) and tBUF by tr, and lengthens the data valid time of a rising SDA by tr. tLOW and tHD;STA stay as they were. The divider checks of both benches allow for this. The table gives the least value of each time, and the most of the data valid time (tHD;DAT in the top-level bench), in ns, from `Vvpu_top +scenario=i2c +verbose` on the silicon set. The dbc3d8e columns come from a build copy of be1ab54 with the quarter-bit `i2c_master.sv` of dbc3d8e and its dividers, the be1ab54 columns from this branch with wave2-i2c merged.
 
-| Figure | Limit, standard | 135 at 54 MHz, ideal | with 1000 ns rise | Limit, fast | 36 at 54 MHz, ideal | with 300 ns rise |
+| Figure | Standard limit | dbc3d8e, 135 | be1ab54, 90 | Fast limit | dbc3d8e, 36 | be1ab54, 25 |
 |---|---|---|---|---|---|---|
-| tLOW | >= 4700 | 5000 | 6421 | >= 1300 | 1333 | 1760 |
-| tHIGH | >= 4000 | 5037 | 5019 | >= 600 | 1370 | 1365 |
-| tSU;DAT | >= 250 | 2500 | 2498 | >= 100 | 667 | 665 |
-| tHD;DAT, most | <= 3450 | 2500 | 3926 | <= 900 | 667 | 1097 |
-| tSU;STO | >= 4000 | 5037 | 6444 | >= 600 | 1370 | 1796 |
-| tBUF | >= 4700 | 12500 | 15039 | >= 1300 | 3333 | 5810 |
+| tLOW | >= 4700 | 5000 | 6667 | >= 1300 | 1333 | 1852 |
+| tHIGH | >= 4000 | 4032 | 5791 | >= 600 | 1065 | 1676 |
+| tHD;STA | >= 4000 | 5000 | 6667 | >= 600 | 1333 | 1852 |
+| tSU;STA | >= 4700 | 4036 | 5796 | >= 600 | 1068 | 1680 |
+| tSU;DAT | >= 250 | 1495 | 3995 | >= 100 | 361 | 1083 |
+| tVD;DAT | <= 3450 | 3505 | 2672 | <= 900 | 973 | 769 |
+| tSU;STO | >= 4000 | 4036 | 5794 | >= 600 | 1068 | 1680 |
+| tBUF | >= 4700 | 14815 | 20722 | >= 1300 | 5291 | 7311 |
 
-Only the data valid time tightens, by R, and it fails in both modes: the master releases SDA DT after SCL falls, and a rising SDA then reaches VIH at DT + R. The divider would need DT + R at most 3450 ns and 900 ns, that is DT at most 2029 ns and 474 ns, while the present quarters are 2500 ns and 667 ns. tBUF is counted in quarters from the release of SDA, so it would shrink by R too, but 5DT leaves a wide margin in both modes. The STOP check at the start of Q5 needs SDA at VIH within DT less two clocks, which holds with 2500 and 667 ns against 1421 and 426 ns. The unit suite fails the same way, with tVD;DAT of 4865 ns at the reset divider of 186, 3921 ns and 1093 ns at 54 MHz, and 3926 ns and 1086 ns at 74.25 MHz (`make unit-i2c`: 15 passed, 51 failed, every failure a tVD;DAT error).
+The quarter-bit divider of dbc3d8e fails with maximum rise times. The data valid time is 55 ns over its limit in standard mode and 73 ns in fast mode, tSU;STA is 664 ns short in standard mode, and tHIGH and tSU;STO keep less than 1 % in standard mode. The eighth-step master of wave2-i2c passes every time in both benches (`make unit-i2c`: 78 passed, 0 failed on be1ab54). The STOP check of the master is exercised only with the master reading at 0.3 VDD, where SDA reads high at once, so a slow SDA at that check is not tested.
 
 ## Compositor unit testbench
 
