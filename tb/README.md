@@ -173,16 +173,19 @@ A Verilator model moves every bit of a synchronizer on the same edge, so a multi
 
 `StatusMonitor` samples `status_word` of every unit on every host clock. It fails on a value of bits 2:0 other than 0, 1, 6, 3 and 7, on record bits outside STOPPED or in a reserved field, on any change while STOPPED, and on a transition missing from the specification's table. ARMED may only be entered between an ARM write and its reply, and a return from ARMED to the value before the ARM only where the case allows the ARM to be dropped. Each TRACE_STATUS read over the bus must equal a value the probe showed between the request and the reply. A build without the probes (the netlist run) fails the cases instead of skipping them.
 
-On the RTL of dbc3d8e the levels cross as separate bits. At seeds 1 to 3 of the silicon set the cases failed 11 of 12 times, with a unit passing through IDLE between TRIGGERED or ARMED and STOPPED, for example
+On the RTL of dbc3d8e the levels cross as separate bits. In `make test` on 04fa322 the four cases failed on both wrapper sets and at seeds 2 and 3, except the memory unit at seed 3 (11 of 12 silicon runs, 4 of 4 FPGA runs), each time with a unit passing through IDLE between TRIGGERED or ARMED and STOPPED, for example
 
 ```
-FAIL 218.253 us: trace unit core status: bits 2:0 read 4
-FAIL 218.253 us: trace unit core status: TRIGGERED cause 0 triggered 1 index 0 held 0 then IDLE cause 0 triggered 1 index 0 held 0
+FAIL 539.086 us: trace unit capture status: bits 2:0 read 4
+FAIL 539.086 us: trace unit capture status: TRIGGERED cause 0 triggered 1 index 0 held 0 then IDLE cause 0 triggered 1 index 0 held 0
+FAIL 539.570 us: trace_capture_status_sequence: states STOPPED ARMED TRIGGERED ARMED TRIGGERED IDLE STOPPED, expected STOPPED ARMED TRIGGERED ARMED TRIGGERED STOPPED
 ```
+
+Without the skew model the same cases pass on dbc3d8e, because the simulated levels then always move together.
 
 ## Trace ARM at a reset release
 
-A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5.
+A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5. The check was seen to fail on a build copy of 041a92e whose recorder takes the domain flag through six stages instead of two (`vpu_sync #(.STAGES(6)) u_domain_sync`). At seeds 1 to 3 the loss-hold case failed, first with `ARM written 1 host clocks after the hold ended dropped`, and ARMs up to 3 host clocks after the end were dropped. The four release cases still passed, since their ARM lands 11 to 13 host clocks after the release.
 
 ## Output underflow
 
