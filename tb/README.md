@@ -181,7 +181,7 @@ FAIL 539.086 us: trace unit capture status: TRIGGERED cause 0 triggered 1 index 
 FAIL 539.570 us: trace_capture_status_sequence: states STOPPED ARMED TRIGGERED ARMED TRIGGERED IDLE STOPPED, expected STOPPED ARMED TRIGGERED ARMED TRIGGERED STOPPED
 ```
 
-Without the skew model the same cases pass on dbc3d8e, because the simulated levels then always move together.
+In a build copy of 04fa322 without the skew model the cases showed no status error at seeds 1 to 3, because the simulated levels then always move together (they failed only on the check that the model held back a bit).
 
 ## Trace ARM at a reset release
 
