@@ -343,7 +343,7 @@ Address Name            Type Reset    Meaning
 0x002   FRAMES_SHOWN    RO   0        frame starts that showed a new frame
 0x003   FRAMES_REPEATED RO   0        frame starts that repeated a frame
 0x004   FRAMES_DROPPED  RO   0        finished frames replaced before they were shown
-0x005   UNDERFLOWS      RO   0        active words sent as black for want of data
+0x005   UNDERFLOWS      RO   0        active pairs sent as black for want of their word
 0x006   MATTE_FRAMES    RO   0        frames sent as matte
 0x007   STATUS          RO   0        bit 0 a buffer is shown, bits 2:1 its index, bit 3 input lost
 0x008   SCRATCH         RW   0
@@ -370,6 +370,13 @@ DONE and REQUEST cross a GRANT         Each message carries its buffer or slot,
                                        of the specification in arrival order.
 Register access to a domain in reset   TIMEOUT, and the access never takes
                                        effect later.
+Register access to a domain whose      TIMEOUT. A write already taken by the
+clock stops during it                  domain can take effect when the clock
+                                       returns. The next access to that domain
+                                       is answered for itself, never with the
+                                       data of the timed-out one, and may take
+                                       longer because the late answer is
+                                       dropped and the request raised again.
 Soft reset of a domain mid-burst       The burst finishes on the SDRAM bus with
                                        reads dropped and writes masked.
 Layer RAM or colour write mid-frame    Order free per pixel. The entry changes at
