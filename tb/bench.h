@@ -1247,18 +1247,6 @@ public:
         return true;
     }
 
-    // Underflow with every pair at its own place or black
-    bool matches_in_place(const std::vector<uint64_t>& got, const std::vector<uint64_t>& want, long& black_words) {
-        uint64_t black = word10(vpu_ref::BLACK_PAIR);
-        black_words = 0;
-        for (size_t n = 0; n < got.size(); ++n) {
-            if (got[n] == want[n]) continue;
-            if (got[n] != black) return false;
-            ++black_words;
-        }
-        return true;
-    }
-
     void output_frame(const OutputFrame& f) {
         if (serial_on) main_frame_hashes.push_back(hash_words(f.words));
         if (output_in_reset) return;
@@ -1333,22 +1321,6 @@ public:
                 if (on_output) on_output(f, 3, j);
                 return;
             }
-        }
-
-        for (long j = std::max<long>(0, last_job_index); j < long(jobs.size()); ++j) {
-            long black = 0;
-            if (!jobs[j].known || !matches_in_place(f.words, jobs[j].expected, black)) continue;
-            underflow_words += black;
-            if (f.start_ps >= allow_underflow_until)
-                fail("output frame " + std::to_string(f.index) + " is job " + std::to_string(j) + " with " +
-                     std::to_string(black) + " pairs sent as black");
-            if (j != last_job_index) ++shown;
-            else ++repeated;
-            last_job_index = j;
-            shown_since_reset = true;
-            previous_frame_kind = 1;
-            if (on_output) on_output(f, 4, j);
-            return;
         }
 
         ++frames_failed;

@@ -1138,6 +1138,9 @@ static void scenario_underflow_long(Run& r) {
     r.wait_shown_after(2, 500);
 
     r.cases.begin("underflow_resync_long_stall");
+    // A matte other than black, so that a frame sent wholly black is told from it
+    b.write_ok(reg::OUT_MATTE, 0x4080C0);
+    b.matte = 0x4080C0;
     uint32_t underflows_before = b.read_ok(reg::OUT_UNDERFLOWS);
     long counted_before = b.underflow_words, failed_before = b.frames_failed;
     const uint64_t black = Bench::word10(vpu_ref::BLACK_PAIR);
@@ -1198,6 +1201,8 @@ static void scenario_underflow_long(Run& r) {
             return restart_row >= 0 || line_now == b.p.v_total;
         }, 2 * b.frame_period_out_ps * 1e-6, "the end of the stalled frame");
         watch_reads = false;
+        if (b.verbose) b.note("stall until line %d: restart row %d fetched on line %d", stall.restart_line, restart_row,
+                              restart_seen_line);
         stall.restart_row = restart_row;
         stall.seen_line = restart_seen_line;
         stalls.push_back(stall);
@@ -1256,8 +1261,17 @@ static void scenario_underflow_long(Run& r) {
                   ", " + std::to_string(black_rows) + " black rows";
     }
 
-    // Frames after the stalls whole again, counters equal to the black pairs
+    // The frame after each stall and every frame after the last one whole,
+    // counters equal to the black pairs
     long black_after = 0;
+    for (auto& stall : stalls) {
+        const Seen* next = nullptr;
+        for (auto& f : frames)
+            if (f.start_ps > stall.restart_ps && (!next || f.start_ps < next->start_ps)) next = &f;
+        bool whole = next && next->job >= 0 && next->words == b.jobs[size_t(next->job)].expected;
+        r.cases.check(whole, "the frame after the stall at " + std::to_string(int(stall.stop_ps * 1e-6)) +
+                                 " us is not its job's frame");
+    }
     for (auto& f : frames)
         if (f.start_ps > stalls.back().restart_ps + b.frame_period_out_ps)
             for (auto w : f.words) black_after += w == black;
@@ -1268,7 +1282,10 @@ static void scenario_underflow_long(Run& r) {
     r.cases.check(b.frames_failed == failed_before, std::to_string(b.frames_failed - failed_before) + " frames matched no job");
     r.cases.check(b.underflow_words - counted_before == black_total,
                   "testbench counted " + std::to_string(b.underflow_words - counted_before) + " black pairs");
-    r.compare_counters(true, true);
+
+    // A frame sent wholly black shows no job, so the testbench cannot tell a
+    // new frame from a repeat there, and the frame counters are not compared
+    r.compare_counters(false, true);
     r.cases.end(detail + ", UNDERFLOWS +" + std::to_string(underflows));
 }
 
