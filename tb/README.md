@@ -76,7 +76,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | s5_history_after_loss, s5_stream_hash | s5_powerup | first full job after an input loss runs with history invalid and matches the reference model with history 0 |
 | s5_powerup_equivalence | s5_powerup twice | output sample hash over 30 frames equal for two SDRAM power-up contents (`+sdram_seed=2`) |
 | underflow_debt_mem_stall | underflow | three frames with an underflow at the start of their first active line, UNDERFLOWS equal to the black words decoded, every later line aligned, whole frames once the memory clock runs again |
-| underflow_resync_long_stall | underflow_long | three frames whose fetch is held off by the memory clock from the last line before them to 8 clocks into active line 1, 2 or 3, so the backlog at the next line start exceeds the 16-word blanking: every row before the reader's restart row all black, the restart row and every later row equal to the job's frame, the restart row 6 or 7 lines ahead of the line on which it is fetched, UNDERFLOWS equal to the black pairs, the decoder's raster checks on every line, later frames whole |
+| underflow_resync_long_stall | underflow_long | three frames whose fetch is held off by the memory clock from the last line before them to 8 clocks into active line 1, 2 or 3, so the backlog at the next line start exceeds the 16-word blanking: rows all black up to the first complete row and complete from there, a restart row inside the frame 6 or 7 lines ahead of the line on which it is fetched, the next frame equal to its job's frame, UNDERFLOWS equal to the black pairs, the decoder's raster checks on every line, later frames whole |
 | mem_reset_frees_ready_fields | ready_reset | fields left READY with jobs held off by CONTROL, none of them taken by a job after a memory reset |
 | g1_layers_loaded_while_disabled | layers | palette, font, cells, colours and both planes loaded with every layer off and their gates closed, then every layer on, frames equal to the model on both wrapper sets |
 | layers_all_on | layers | both keys, video alpha 230, graphics plane and character window together over a coloured matte |
@@ -181,11 +181,11 @@ FAIL 539.086 us: trace unit capture status: TRIGGERED cause 0 triggered 1 index 
 FAIL 539.570 us: trace_capture_status_sequence: states STOPPED ARMED TRIGGERED ARMED TRIGGERED IDLE STOPPED, expected STOPPED ARMED TRIGGERED ARMED TRIGGERED STOPPED
 ```
 
-In a build copy of 04fa322 without the skew model the cases showed no status error at seeds 1 to 3, because the simulated levels then always move together (they failed only on the check that the model held back a bit).
+In a build copy of 04fa322 without the skew model the cases showed no status error at seeds 1 to 3, because the simulated levels then always move together (they failed only on the check that the model held back a bit). With the Gray-coded state of wave2-tracecdc merged (4c87e1f) the four cases pass at seeds 1 to 3, with about 2,800 to 6,400 synchronizer bits held back per unit. `probes.py` then finds `u_code_sync` and `u_heartbeat_sync` on the host side.
 
 ## Trace ARM at a reset release
 
-A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5. The check was seen to fail on a build copy of 041a92e whose recorder takes the domain flag through six stages instead of two (`vpu_sync #(.STAGES(6)) u_domain_sync`). At seeds 1 to 3 the loss-hold case failed, first with `ARM written 1 host clocks after the hold ended dropped`, and ARMs up to 3 host clocks after the end were dropped. The four release cases still passed, since their ARM lands 11 to 13 host clocks after the release.
+A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5. The check was seen to fail on a build copy of 041a92e whose recorder takes the domain flag through six stages instead of two (`vpu_sync #(.STAGES(6)) u_domain_sync`). At seeds 1 to 3 the loss-hold case failed, first with `ARM written 1 host clocks after the hold ended dropped`, and ARMs up to 3 host clocks after the end were dropped. The four release cases still passed, since their ARM lands 11 to 13 host clocks after the release. With wave2-tracecdc merged (4c87e1f) the five cases pass at seeds 1 to 3.
 
 ## Output underflow
 
@@ -212,11 +212,17 @@ On dbc3d8e the stops of 3 and 4 clocks, which fall between the slave's strobe an
 FAIL 118.803 us: reg_core_clock_stop_in_access: 3 clocks in: next read of 0x00003000 status 0 data 0xc0de5a5a, expected 0x00000001
 ```
 
+With the request tags of wave2-rtlfix merged (f8cfec8) both cases pass at seeds 1 to 3, each with four reads timed out and two answered.
+
 ## Output starved for longer than a blanking interval
 
-The underflow_long scenario stops the memory clock when the decoder starts the last line before a frame and runs it again 8 clocks into active line 1, 2 or 3 of that frame. The first active line is then wholly late, so the line after it starts with the head behind its first pair, and the specification's resynchronization applies. The case watches the READs of the frame reader on channel B after the clock returns. The first READ whose buffer row jumps ahead of the row before it gives the restart row, and the decoder's line at that READ is taken as the line on which no requested word was left, which can be one line early because the READ follows that clock through the port bridge. The rule gives L + 1 + ceil(256 / 48), 7 lines ahead at CI size, so 6 or 7 is accepted.
+The underflow_long scenario stops the memory clock when the decoder starts the last line before a frame and runs it again 8 clocks into active line 1, 2 or 3 of that frame. The first active line is then wholly late, so the line after it starts with the head behind its first pair, and the specification's resynchronization applies. The case sets a matte other than black, so that a frame sent wholly black is not taken for the matte.
 
-Black pairs are accepted in place as well as inserted with the rest of the row shifted (`matches_in_place` beside `matches_with_underflow`), and only in frames the case stalls. The moving box has no black pair, so every black pair counts as an underflow. On dbc3d8e the three stalled frames match no job, because the debt left at the end of a line moves the next lines along:
+Each stalled frame must be black in whole rows up to its first complete row and its job's frame from there on. The case also watches the READs of the frame reader on channel B after the clock returns. A READ whose buffer row jumps ahead of the row before it is a restart. Its row must be the first complete row, and the decoder's line at that READ is taken as the line on which no requested word was left, which can be one line early because the READ follows that clock through the port bridge. The rule gives L + 1 + ceil(256 / 48), 7 lines ahead at CI size, so 6 or 7 is accepted. The frame after each stall must equal its job's frame, and OUT_UNDERFLOWS must rise by the black pairs decoded. The moving box has no black pair, so every black pair counts as an underflow. A wholly black frame names no job, so the testbench cannot tell a new frame from a repeat there, and the case compares only the capture counters and UNDERFLOWS.
+
+At CI size the frame reader requests the whole frame (16 bursts of 32 words) before the stall, and draining them after the clock returns takes about 10 output lines. L then lies past line 13, the restart line past the last active line, and the fetch of the frame ends. With the output of wave2-rtlfix merged (cf23590) every stalled frame was black in all 16 rows, UNDERFLOWS rose by 1536, and the next frames were whole, at seeds 1 to 3 and on both wrapper sets. A restart inside a frame was therefore never seen, so the restart rule and the first complete row after a restart are not checked by this case.
+
+On dbc3d8e the three stalled frames match no job, because the debt left at the end of a line moves the next lines along:
 
 ```
 FAIL 124.586 us: output frame 6 (line 1 at 109.071 us) matches no job in order; closest job 4 (last shown 3) differs in 120 words, first row 0 word 0: got 1020010200 want 3220034200
