@@ -64,9 +64,9 @@ public:
         sda_line_.drive(master_sda_low || drive_low_, ns);
         bool scl = scl_line_.above_vih(ns, rise_ns), sda = sda_line_.above_vih(ns, rise_ns);
 
-        // The target reads at 0.7 VDD. Each time is taken between the
-        // thresholds that the I2C-bus specification draws for it, so tLOW and
-        // tSU;DAT end, and tSU;STO ends, where SCL or SDA passes 0.3 VDD.
+        // The target reads at 0.7 VDD. tLOW and tSU;DAT end where SCL passes
+        // 0.3 VDD and tSU;STO where SDA does, the thresholds that the I2C-bus
+        // specification draws for them.
 
         // A data change by the master while SCL is low, where the line
         // becomes valid
