@@ -1301,14 +1301,21 @@ static void scenario_reg_clock_stop(Run& r) {
     r.startup();
     r.wait_jobs(3, 3000);
 
+    // A memory stop starves the output, which then sends black pairs, so the
+    // matte is set apart from black
+    b.write_ok(reg::OUT_MATTE, 0x4080C0);
+    b.matte = 0x4080C0;
+
     const struct {
         const char* name;
         int clock, edges_per_clock;
         int scratch, other;
         uint32_t value;
-    } domains[2] = {{"core", CORE, 1, reg::CORE_SCRATCH, reg::CORE_CONTROL, 0xC0DE5A5Au},
+    } domains[3] = {{"memory", MEM, 1, reg::MEM_SCRATCH, reg::MEM_STATUS, 0x3E3A5A5Au},
+                    {"core", CORE, 1, reg::CORE_SCRATCH, reg::CORE_CONTROL, 0xC0DE5A5Au},
                     {"output", FAST, 2, reg::OUT_SCRATCH, reg::OUT_MATTE, 0x0A5A5A5Au}};
     for (auto& d : domains) {
+        b.allow_underflow_until = d.clock == MEM ? 1e300 : -1;
         r.cases.begin(std::string("reg_") + d.name + "_clock_stop_in_access");
         if (!probe_has_reg_req()) {
             r.cases.check(false, "this build has no probe of the register requests");
@@ -1363,8 +1370,12 @@ static void scenario_reg_clock_stop(Run& r) {
             b.run_for(5);
         }
         r.cases.check(timeouts >= 2, "only " + std::to_string(timeouts) + " reads timed out, so the stop never fell inside an access");
-        r.cases.end(detail);
         r.wait_jobs(b.jobs.size() + 2, 1000);
+        if (d.clock == MEM) {
+            r.wait_frames(2, 100);
+            b.allow_underflow_until = b.now_ps;
+        }
+        r.cases.end(detail);
     }
 }
 

@@ -61,7 +61,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | superwhite_input, extreme_matte | superwhite | 0x3FB and 0x000 input, mattes 0xFF00FF and 0x00FF00 |
 | reset_X_midtraffic | reset_X | SOFT_RESET of capture, memory, core or output in mid-traffic, an access queued behind the release |
 | soft_reset_capture_relock | reset_capture | first complete field after a capture reset, no input loss counted |
-| reg_core_clock_stop_in_access, reg_output_clock_stop_in_access | reg_clock_stop | a read of SCRATCH with the domain clock stopped 1 to 6 of its clocks after the request rose, without a reset, then a read of CONTROL (core) or MATTE (output) sent at once and the clock back 2 us later, then SCRATCH again: each read returns its own register, and at least two stops fall inside the access |
+| reg_memory_clock_stop_in_access, reg_core_clock_stop_in_access, reg_output_clock_stop_in_access | reg_clock_stop | a read of SCRATCH with the domain clock stopped 1 to 6 of its clocks after the request rose, without a reset, then a read of STATUS (memory), CONTROL (core) or MATTE (output) sent at once and the clock back 2 us later, then SCRATCH again: each read returns its own register, and at least two stops fall inside the access |
 | reg_timeout_X | reg_timeout | TIMEOUT to a domain in reset, and the write never takes effect |
 | loss_midline/midfield_i60/p30 | loss_* | capture clock stop and return, first complete field in SDRAM in field periods |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
@@ -204,7 +204,7 @@ The horizontal blanking at CI size is 16 clocks, and the formatter pays at most 
 
 ## Register answer after a clock stop
 
-The reg_clock_stop scenario sends a register read, waits for the request to rise (`reg_req`, through `probes.py`), counts 1 to 6 rising edges of the domain clock and stops it. A stop of 5 or more clocks comes after the acknowledge and the read is answered. Stops of 1 to 4 clocks time out after 17 us. The next read is sent at once, to another register of the same domain, and the clock returns 2 us later, so that read is the first request the slave sees after the return. The memory domain is left out, because stopping its clock for 19 us also starves the output and channel A, which other cases cover.
+The reg_clock_stop scenario sends a register read, waits for the request to rise (`reg_req`, through `probes.py`), counts 1 to 6 rising edges of the domain clock and stops it. A stop of 5 or more clocks comes after the acknowledge and the read is answered. Stops of 1 to 4 clocks time out after 17 us. The next read is sent at once, to another register of the same domain, and the clock returns 2 us later, so that read is the first request the slave sees after the return. A memory stop of 19 us also starves the output, so that case accepts black pairs until two frames after it and sets a matte other than black. The memory slave takes its read data in two stages, so there a stop of 5 clocks still falls inside the access.
 
 On dbc3d8e the stops of 3 and 4 clocks, which fall between the slave's strobe and its acknowledge, give the next read the data of the timed-out one:
 
@@ -212,7 +212,7 @@ On dbc3d8e the stops of 3 and 4 clocks, which fall between the slave's strobe an
 FAIL 118.803 us: reg_core_clock_stop_in_access: 3 clocks in: next read of 0x00003000 status 0 data 0xc0de5a5a, expected 0x00000001
 ```
 
-With the request tags of wave2-rtlfix merged (f8cfec8) both cases pass at seeds 1 to 3, each with four reads timed out and two answered.
+With the request tags of wave2-rtlfix merged (f8cfec8) the core and output cases pass at seeds 1 to 3, each with four reads timed out and two answered, and the memory case added afterwards passes with five timed out and one answered. With the register bus of dbc3d8e (`vpu_top.sv`, `host_top.sv` and `vpu_reg_slave.sv` of that commit in a build copy) all three cases fail at seeds 1 to 3, the memory case at stops of 3, 4 and 5 clocks.
 
 ## Output starved for longer than a blanking interval
 
