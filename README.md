@@ -147,20 +147,23 @@ Weaknesses:
 - Yosys leaves the input and output registers of the MULT18X18D unused and
   builds the multiplier pipeline registers in the fabric. The specified
   depth is kept, and timing meets.
+- Crossings: the check knows a crossing only by the marks on its always
+  blocks. A flop that synthesis merges with an identical flop of another
+  block keeps the mark of one of them, which is not checked. The two lines of
+  a FIFO's clear handshake now pass through separate one-bit synchronizers,
+  as before without a bound on the skew between them, and no proof shows
+  that the clear protocol needs no order between the two.
 - I2C: every bus time keeps at least 10 % to its limit at the specified
-  dividers, counted with the maximum rise and fall times, but the target
-  models still have zero rise times, so simulation checks the step counts
-  and the limits with ideal pins only. Fast mode runs near 265 kHz. A second
-  master on SCL is followed in a bit and after a START condition, ends the
-  command before a START or STOP condition, and is not watched after a STOP
-  condition. Arbitration on SDA is tested on an address bit only.
-- Trace: the crossing check knows the trace payloads by their modules
-  (`trace_request`, `trace_record`) and a dual-clock block RAM by the module
-  that drives its read address, because synthesis renames most trace
-  registers. A register added to those modules would be trusted as payload.
-  A unit's acknowledge and levels share one synchronizer, and the skew
-  between those bits is not bounded by the check. Bits 52:50 and 29:28 of the
-  memory probe word give the lowest busy port, so a read burst whose data is
+  dividers, counted with the maximum rise and fall times, and the target
+  models give both lines the largest rise time of the mode. Fast mode runs
+  near 265 kHz. A second master on SCL is followed in a bit and after a START
+  condition, ends the command before a START or STOP condition, and is not
+  watched after a STOP condition. Arbitration on SDA is tested on an address
+  bit only.
+- Trace: that the state code and acknowledge change one bit a clock is
+  checked by an assertion in the recorder, in simulation, and by the
+  top-level trace_status cases under a skew model of the host-side
+  synchronizers. Bits 52:50 and 29:28 of the memory probe word give the lowest busy port, so a read burst whose data is
   still arriving hides a higher port's burst. The capture probe takes
   `vin_data` from the pins, one more fabric load on each video input. An ARM
   in the first clock after the probed domain's reset is not tested.
