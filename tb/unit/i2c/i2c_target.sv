@@ -199,10 +199,13 @@ module i2c_target #(
   // TIMING LIMITS
   // Minimum and maximum times of the I2C-bus specification, characteristics
   // of the SDA and SCL bus lines, in ns. A mode of 0 checks order only.
-  // The bench's lines rise over rise_ns, the largest rise time of the mode
-  // in the same table.
+  // The bench's lines charge from 0 V with rise_ns, the largest rise time of
+  // the mode in the same table, from 0.3 to 0.7 VDD. They pass 0.3 VDD
+  // vil_ns and 0.7 VDD vih_ns after a release.
   real t_low_min, t_high_min, t_su_dat_min, t_vd_dat_max, t_hd_sta_min, t_su_sta_min, t_su_sto_min, t_buf_min;
   real rise_ns = 0.0;
+  real vil_ns = 0.0;
+  real vih_ns = 0.0;
 
   task automatic set_mode(input int mode);
     case (mode)
@@ -222,6 +225,8 @@ module i2c_target #(
         rise_ns = 0.0;
       end
     endcase
+    vil_ns = 0.42096 * rise_ns;
+    vih_ns = 1.42096 * rise_ns;
   endtask
 
   initial set_mode(0);
@@ -322,10 +327,10 @@ module i2c_target #(
       end
     end else if (t_scl_fall >= 0.0) begin
       // The target stamps its own changes, which reach 0.7 VDD at once when
-      // it pulls and rise_ns later when it releases, so any other change is
+      // it pulls and vih_ns later when it releases, so any other change is
       // the master's
-      sda_by_master = !($realtime - t_target_change > (sda === 1'b1 ? rise_ns : 0.0) - 0.001 &&
-                        $realtime - t_target_change < (sda === 1'b1 ? rise_ns : 0.0) + 0.001) &&
+      sda_by_master = !($realtime - t_target_change > (sda === 1'b1 ? vih_ns : 0.0) - 0.001 &&
+                        $realtime - t_target_change < (sda === 1'b1 ? vih_ns : 0.0) + 0.001) &&
                       (sda === 1'b1 || master_sda_oe);
       if (sda_by_master && busy_bus) begin
         if ($realtime - t_scl_fall > t_vd_dat_max)
@@ -345,22 +350,28 @@ module i2c_bus_line (
   output logic early              // read at 0.3 VDD
 );
 
-  // A pulled line falls at once. A released one passes 0.3 VDD at once and
-  // 0.7 VDD rise_ns later, the slowest rise the mode allows.
+  // A pulled line falls at once. A released one charges from 0 V with the
+  // time constant that gives rise_ns from 0.3 to 0.7 VDD, so it passes
+  // 0.3 VDD 0.421 rise_ns and 0.7 VDD 1.421 rise_ns after the release.
   real rise_ns = 0.0;
   int  serial = 0;
 
-  initial level = 1'b1;
-
-  assign early = !pulled;
+  initial begin
+    level = 1'b1;
+    early = 1'b1;
+  end
 
   always @(pulled) begin
     serial++;
-    if (pulled) level = 1'b0;
-    else begin
+    if (pulled) begin
+      level = 1'b0;
+      early = 1'b0;
+    end else begin
       automatic int mine = serial;
       fork
         begin
+          #(0.42096 * rise_ns);
+          if (mine == serial) early = 1'b1;
           #(rise_ns);
           if (mine == serial) level = 1'b1;
         end

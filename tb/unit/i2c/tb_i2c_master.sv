@@ -21,15 +21,15 @@ module tb_i2c_master;
   // CLOCK
   real  clock_half = 9.259;
   real  clock_period = 18.518;
-  int   divider_standard = 90;
-  int   divider_fast = 25;
+  int   divider_standard = 71;
+  int   divider_fast = 19;
   logic clk = 1'b0;
 
   initial begin
     int half_ps;
     if (!$value$plusargs("core_half_ps=%d", half_ps)) half_ps = 9259;
-    if (!$value$plusargs("standard=%d", divider_standard)) divider_standard = 90;
-    if (!$value$plusargs("fast=%d", divider_fast)) divider_fast = 25;
+    if (!$value$plusargs("standard=%d", divider_standard)) divider_standard = 71;
+    if (!$value$plusargs("fast=%d", divider_fast)) divider_fast = 19;
     clock_half = half_ps / 1000.0;
     clock_period = 2.0 * clock_half;
     forever #(clock_half) clk = ~clk;
@@ -144,25 +144,25 @@ module tb_i2c_master;
 
   // BUS FIGURES
   // Each time in steps of the divider and core clocks, within one clock.
-  // The master reads SCL high 7 clocks after it rises, through the
-  // synchronizer and the spike filter. tLOW ends where SCL passes 0.3 VDD,
-  // and a time that starts where a released line passes 0.7 VDD is shorter
-  // by the rise time.
+  // The master reads SCL high 7 clocks after it passes 0.3 VDD, through the
+  // synchronizer and the spike filter. A released line passes 0.3 VDD vil_ns
+  // and 0.7 VDD vih_ns after its release (the target's figures), and each
+  // time is offset by where its ends cross.
   localparam int SEEN_HIGH = 7;
 
   real     step_ns = 0.0;        // zero turns the checks off
   int      figure_errors = 0;
   realtime scl_fell = -1.0, scl_rose = -1.0, sda_moved = -1.0, start_at = -1.0, stop_at = -1.0;
   realtime scl_released = -1.0, sda_released = -1.0;
-  real     stop_tail_ns = 0.0;   // STOP steps after SDA passes 0.7 VDD, at the divider of the STOP
+  real     stop_tail_ns = 0.0;   // rest of the STOP once SDA passes 0.7 VDD, at its own divider
   bit      start_in_high = 1'b0, condition_in_high = 1'b0, bus_busy = 1'b0;
   int      rises_since_start = 0;
 
   function automatic void figure(input string name, input real measured, input int steps, input int clocks,
-                                 input bit less_rise = 1'b0);
+                                 input real offset_ns = 0.0);
     real expected;
     if (step_ns == 0.0) return;
-    expected = steps * step_ns + clocks * clock_period - (less_rise ? target.rise_ns : 0.0);
+    expected = steps * step_ns + clocks * clock_period + offset_ns;
     if (measured < expected - clock_period - 0.01 || measured > expected + clock_period + 0.01) begin
       figure_errors++;
       if (figure_errors - figures_before <= 6)
@@ -175,9 +175,9 @@ module tb_i2c_master;
   always @(negedge sda_oe) sda_released = $realtime;
 
   always @(posedge scl_early)
-    if (scl_fell >= 0.0 && $realtime - scl_released < 0.5) begin
-      figure("tLOW", $realtime - scl_fell, 4, 0);
-      if (sda_moved > scl_fell) figure("tSU;DAT", $realtime - sda_moved, 3, 0);
+    if (scl_fell >= 0.0 && $realtime - scl_released < target.vil_ns + 0.5) begin
+      figure("tLOW", $realtime - scl_fell, 5, 0, target.vil_ns);
+      if (sda_moved > scl_fell) figure("tSU;DAT", $realtime - sda_moved, 4, 0, target.vil_ns);
     end
 
   always @(posedge scl) begin
@@ -189,9 +189,9 @@ module tb_i2c_master;
 
   // The ninth bit can end a command, which leaves SCL high until the next one
   always @(negedge scl) begin
-    if (start_in_high) figure("tHD;STA", $realtime - start_at, 4, 0);
+    if (start_in_high) figure("tHD;STA", $realtime - start_at, 5, 0);
     else if (!condition_in_high && scl_rose >= 0.0 && rises_since_start % 9 != 0)
-      figure("tHIGH", $realtime - scl_rose, 4, SEEN_HIGH, 1'b1);
+      figure("tHIGH", $realtime - scl_rose, 5, SEEN_HIGH, target.vil_ns - target.vih_ns);
     scl_fell = $realtime;
   end
 
@@ -205,12 +205,12 @@ module tb_i2c_master;
     if (scl === 1'b1) begin
       condition_in_high = 1'b1;
       if (sda === 1'b0) begin
-        if (bus_busy) figure("tSU;STA", $realtime - scl_rose, 4, SEEN_HIGH, 1'b1);
+        if (bus_busy) figure("tSU;STA", $realtime - scl_rose, 5, SEEN_HIGH, target.vil_ns - target.vih_ns);
         else if (stop_at >= 0.0 && step_ns > 0.0 &&
-                 $realtime - stop_at < stop_tail_ns + 8 * step_ns - clock_period)
+                 $realtime - stop_at < stop_tail_ns + 10 * step_ns - clock_period)
         begin
           figure_errors++;
-          $display("  bus figure at %0.3f us: tBUF %0.1f ns, at least 4 steps of the STOP and 8 of the START",
+          $display("  bus figure at %0.3f us: tBUF %0.1f ns, at least 5 steps of the STOP and 10 of the START",
                    $realtime / 1000.0, $realtime - stop_at);
         end
         stop_at = -1.0;
@@ -220,10 +220,10 @@ module tb_i2c_master;
         rises_since_start = 0;
       end else if (bus_busy) begin
         // A STOP that the master made
-        if ($realtime - sda_released < target.rise_ns + 0.5) begin
-          figure("tSU;STO", sda_released - scl_rose, 4, SEEN_HIGH, 1'b1);
+        if ($realtime - sda_released < target.vih_ns + 0.5) begin
+          figure("tSU;STO", sda_released + target.vil_ns - scl_rose, 5, SEEN_HIGH, 2 * target.vil_ns - target.vih_ns);
           stop_at = $realtime;
-          stop_tail_ns = 4 * step_ns - target.rise_ns;
+          stop_tail_ns = 5 * step_ns - target.vih_ns;
         end
         bus_busy = 1'b0;
       end
@@ -299,7 +299,7 @@ module tb_i2c_master;
     limit = wait_limit;
     if (limit == 0) begin
       read_register(DIVIDER, divider);
-      limit = 128 * int'(divider[11:0]) + 2000 + int'((target.ack_stretch_ns * 4 + target.bit_stretch_ns * 12)
+      limit = 256 * int'(divider[11:0]) + 2000 + int'((target.ack_stretch_ns * 4 + target.bit_stretch_ns * 12)
                                                       / clock_period);
     end
     for (int i = 0; i < limit; i++) begin
@@ -522,7 +522,7 @@ module tb_i2c_master;
       begin
         @(negedge scl);
         #1;
-        step_ns = 113 * clock_period;
+        step_ns = 91 * clock_period;
       end
     join_none
     release_with_command(START | WRITE | CHIP_WRITE);
@@ -534,7 +534,7 @@ module tb_i2c_master;
     expect_that(recovery_clocks == 5, $sformatf("%0d recovery clocks, target released SDA after 5",
                                                 recovery_clocks));
     read_register(DIVIDER, value);
-    expect_that(value == 32'h71, $sformatf("I2C_DIVIDER %h after the reset", value));
+    expect_that(value == 32'h5B, $sformatf("I2C_DIVIDER %h after the reset", value));
     run_command(WRITE | 8'h21, HELD | ACKED, "pointer after recovery");
     run_command(WRITE | STOP | 8'h5C, ACKED, "data after recovery");
     expect_that(target.registers[8'h21] == 8'h5C, "write after recovery lost");
@@ -560,7 +560,7 @@ module tb_i2c_master;
     expect_that(target.scl_rises - rises == 9, $sformatf("%0d recovery clocks, want 9", target.scl_rises - rises));
     expect_that(!scl_oe && !sda_oe, "lines not released after the bus error");
     falls = scl_falls;
-    repeat (40 * 113) @(posedge clk);
+    repeat (40 * 91) @(posedge clk);
     expect_that(scl_falls == falls, "SCL pulled after the bus error");
     read_register(ERRORS, value);
     expect_that(value == 1, $sformatf("I2C_ERRORS %0d", value));
@@ -647,7 +647,7 @@ module tb_i2c_master;
   // SECOND MASTER ON SCL
   // The other master pulls SCL low for 1.4 us, after_rise_ns after SCL
   // rises. Ours must pull SCL within the filter delay and then keep it low
-  // for its own four steps.
+  // for its own five steps.
   realtime scl_oe_set = -1.0;
   always @(posedge scl_oe) scl_oe_set = $realtime;
 
@@ -659,13 +659,13 @@ module tb_i2c_master;
     pulled = $realtime;
     #1400;
     other_scl_low = 1'b0;
-    @(posedge scl_early);
+    @(posedge scl);
     follow = (scl_oe_set - pulled) / clock_period;
-    own_low = ($realtime - scl_oe_set) / clock_period;
+    own_low = ($realtime - scl_oe_set - target.vih_ns) / clock_period;
     expect_that(follow > 6.5 && follow < 8.5, $sformatf("%s: SCL pulled %0.1f clocks after the other master", what,
                                                         follow));
-    expect_that(own_low > 4 * divider - 0.5 && own_low < 4 * divider + 0.5,
-                $sformatf("%s: SCL held %0.1f clocks, want %0d", what, own_low, 4 * divider));
+    expect_that(own_low > 5 * divider - 0.5 && own_low < 5 * divider + 0.5,
+                $sformatf("%s: SCL held %0.1f clocks, want %0d", what, own_low, 5 * divider));
   endtask
 
   // Bits cut before and after their sample, in the address, the pointer and
@@ -675,20 +675,26 @@ module tb_i2c_master;
     begin_case();
     set_divider(divider_fast, FAST);
     step_ns = 0.0;
+
+    // Ideal lines, because with a master that reads a rise at 0.3 VDD no
+    // second master can cut a bit before its sample and still leave tHIGH
+    target.rise_ns = 0.0;
+    target.vil_ns = 0.0;
+    target.vih_ns = 0.0;
     fork
       begin
         int rises;
         rises = target.scl_rises;
         wait (target.scl_rises == rises + 4);
-        pull_scl(700.0, divider_fast, "address bit 3 before the sample");
+        pull_scl(620.0, divider_fast, "address bit 3 before the sample");
         wait (target.scl_rises == rises + 13);
         pull_scl(1500.0, divider_fast, "pointer bit 3 after the sample");
         wait (target.scl_rises == rises + 57);
-        pull_scl(700.0, divider_fast, "read bit 2 before the sample");
+        pull_scl(620.0, divider_fast, "read bit 2 before the sample");
       end
       begin
         wait (target.starts == starts_before + 3);
-        pull_scl(700.0, divider_fast, "repeated START");
+        pull_scl(620.0, divider_fast, "repeated START");
       end
     join_none
     data = {8'hC3};
@@ -795,7 +801,7 @@ module tb_i2c_master;
       reg_write(COMMAND, 32'(commands[i]));
       read_status(s);
       expect_that(s == 32'(REJECTED), $sformatf("command %h: status %b", commands[i], s[6:0]));
-      expect_quiet(16, divider_fast, $sformatf("command %h", commands[i]));
+      expect_quiet(20, divider_fast, $sformatf("command %h", commands[i]));
     end
     read_errors(errors_after);
     expect_that(errors_after == errors_before + commands.size(),
@@ -806,7 +812,7 @@ module tb_i2c_master;
     reg_write(COMMAND, WRITE | READ | 8'h01);
     read_status(s);
     expect_that(s == 32'(HELD | ACKED | REJECTED), $sformatf("WRITE and READ with the bus held: status %b", s[6:0]));
-    expect_quiet(16, divider_fast, "WRITE and READ with the bus held");
+    expect_quiet(20, divider_fast, "WRITE and READ with the bus held");
     run_command(STOP, 7'h0, "STOP");
     read_errors(errors_after);
     expect_that(errors_after == errors_before + commands.size() + 1,
@@ -822,7 +828,7 @@ module tb_i2c_master;
     reg_write(COMMAND, NACK | 8'hFF);
     read_status(s);
     expect_that(!s[0] && !s[5], $sformatf("status %b", s[6:0]));
-    expect_quiet(16, divider_fast, "command without START, WRITE, READ or STOP");
+    expect_quiet(20, divider_fast, "command without START, WRITE, READ or STOP");
     read_errors(errors_after);
     expect_that(errors_after == errors_before, $sformatf("I2C_ERRORS %0d to %0d", errors_before, errors_after));
     finish_case(name, 0, 0);
@@ -873,7 +879,7 @@ module tb_i2c_master;
     reg_write(COMMAND, START | WRITE | CHIP_WRITE);
     repeat (12 * divider_standard) @(posedge clk);
     reg_write(DIVIDER, 32'(divider_fast));
-    wait_limit = 64 * divider_standard + 2000;
+    wait_limit = 160 * divider_standard + 2000;
     wait_idle(s);
     wait_limit = 0;
     expect_that(s == 32'(HELD | ACKED), $sformatf("status %b", s[6:0]));
@@ -915,7 +921,7 @@ module tb_i2c_master;
     logic        hit;
     bit          ok;
     int          addresses [$] = '{'h400, 'h401, 'h402, 'h403, 'h404, 'h3FF, 'h405, 'h000, 'hFFF};
-    logic [31:0] want [$] = '{32'h71, 0, 0, 0, 0, 0, 0, 0, 0};
+    logic [31:0] want [$] = '{32'h5B, 0, 0, 0, 0, 0, 0, 0, 0};
 
     for (int i = 0; i < 256; i++) target.registers[i] = 8'(i) ^ 8'hA5;
 
@@ -944,9 +950,9 @@ module tb_i2c_master;
     reg_addr  = STATUS;
     reg_read(DIVIDER, value, hit);
     check("first_clock_write", value == 32'(divider_standard), $sformatf("I2C_DIVIDER reads %h", value));
-    reg_write(DIVIDER, 32'h71);
+    reg_write(DIVIDER, 32'h5B);
 
-    case_write_read("default_divider", 113, STANDARD, 0);
+    case_write_read("default_divider", 91, STANDARD, 0);
     case_write_read("standard_mode", divider_standard, STANDARD, 1);
     case_write_read("fast_mode", divider_fast, FAST, 1);
     case_register_fields("register_fields");

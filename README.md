@@ -153,13 +153,15 @@ Weaknesses:
   a FIFO's clear handshake now pass through separate one-bit synchronizers,
   as before without a bound on the skew between them, and no proof shows
   that the clear protocol needs no order between the two.
-- I2C: every bus time keeps at least 10 % to its limit at the specified
-  dividers, counted with the maximum rise and fall times, and the target
-  models give both lines the largest rise time of the mode. Fast mode runs
-  near 265 kHz. A second master on SCL is followed in a bit and after a START
-  condition, ends the command before a START or STOP condition, and is not
-  watched after a STOP condition. Arbitration on SDA is tested on an address
-  bit only.
+- I2C: every bus time keeps at least 9 % to its limit at the specified
+  dividers, counted with the maximum rise and fall times. The benches model
+  the rise but not the fall, and their master reads a rising line at
+  0.3 VDD, the earliest the specification allows, so the latest reading
+  (at 0.7 VDD) is derived, not simulated. Fast mode runs near 270 kHz. A
+  second master on SCL is followed in a bit and after a START condition,
+  ends the command before a START or STOP condition, and is not watched
+  after a STOP condition. Arbitration on SDA is tested on an address bit
+  only.
 - Trace: that the state code and acknowledge change one bit a clock is
   checked by an assertion in the recorder, in simulation, and by the
   top-level trace_status cases under a skew model of the host-side
