@@ -343,22 +343,22 @@ With the quarter-bit master of the previous release, dividers of 4 (fast mode) a
 
 ## I2C rise time
 
-Both I2C target models see the bus as a board would, with the bus-time rules of the specification's I2C master section. The bench joins the pulls of the master and the target on each line (`BusLine` in `i2c_target.h`, `i2c_bus_line` in the unit bench). A pulled line falls at once. A released line passes 0.3 VDD at once and 0.7 VDD after the largest rise time of the mode, 1000 ns in standard mode and 300 ns in fast mode (I2C-bus specification and user manual, table of characteristics of the SDA and SCL bus lines for Standard, Fast and Fast-mode Plus devices). The target reads the lines at 0.7 VDD. The master reads them at 0.3 VDD, the earliest the specification allows, so every time that starts where the master sees a rise is at its shortest. Each time is taken between the thresholds that the I2C-bus specification draws for it: tLOW and tSU;DAT end where SCL passes 0.3 VDD, tSU;STO ends where SDA does, and the other times take the 0.7 VDD point of a rise. Falls are instant, so the fall time is not modelled. The unit cases that check order only keep ideal lines.
+Both I2C target models see the bus as a board would, with the bus-time rules of the specification's I2C master section. The bench joins the pulls of the master and the target on each line (`BusLine` in `i2c_target.h`, `i2c_bus_line` in the unit bench). A pulled line falls at once. A released line charges from 0 V with the time constant that gives the largest rise time of the mode from 0.3 to 0.7 VDD, 1000 ns in standard mode and 300 ns in fast mode (I2C-bus specification and user manual, table of characteristics of the SDA and SCL bus lines for Standard, Fast and Fast-mode Plus devices). It therefore passes 0.3 VDD 0.421 tr and 0.7 VDD 1.421 tr after the release. The target reads the lines at 0.7 VDD. The master reads them at 0.3 VDD, the earliest the specification allows, so every time that starts where the master sees a rise is at its shortest. Each time is taken between the thresholds that the I2C-bus specification draws for it: tLOW and tSU;DAT end where SCL passes 0.3 VDD, tSU;STO ends where SDA does, and the other times take the 0.7 VDD point of a rise. Falls are instant, so the fall time is not modelled. The unit cases that check order only keep ideal lines, and so does the clock synchronization case, because with a master that reads a rise at 0.3 VDD no second master can cut a bit before its sample and still leave tHIGH.
 
-Against ideal lines the rise shortens tHIGH, tSU;STA, tSU;STO, tSU;DAT (of a rising SDA) and tBUF by tr, and lengthens the data valid time of a rising SDA by tr. tLOW and tHD;STA stay as they were. The divider checks of both benches allow for this. The table gives the least value of each time, and the most of the data valid time (tHD;DAT in the top-level bench), in ns, from `Vvpu_top +scenario=i2c +verbose` on the silicon set. The dbc3d8e columns come from a build copy of be1ab54 with the quarter-bit `i2c_master.sv` of dbc3d8e and its dividers, the be1ab54 columns from this branch with wave2-i2c merged.
+Against ideal lines the rise shortens tHIGH and tSU;STA by tr, tSU;STO by 0.58 tr, tSU;DAT of a rising SDA by tr and tBUF by 1.42 tr, and lengthens tLOW by 0.42 tr and the data valid time of a rising SDA by 1.42 tr. tHD;STA stays as it was. The divider checks of both benches allow for this. The table gives the least value of each time, and the most of the data valid time (tHD;DAT in the top-level bench), in ns, from `Vvpu_top +scenario=i2c +verbose` on the silicon set. The dbc3d8e columns come from a build copy of 33f3dbd with the quarter-bit `i2c_master.sv` of dbc3d8e and its dividers, the 33f3dbd columns from this branch with the tenth-step master of wave2-i2c merged.
 
-| Figure | Standard limit | dbc3d8e, 135 | be1ab54, 90 | Fast limit | dbc3d8e, 36 | be1ab54, 25 |
+| Figure | Standard limit | dbc3d8e, 135 | 33f3dbd, 71 | Fast limit | dbc3d8e, 36 | 33f3dbd, 19 |
 |---|---|---|---|---|---|---|
-| tLOW | >= 4700 | 5000 | 6667 | >= 1300 | 1333 | 1852 |
-| tHIGH | >= 4000 | 4032 | 5791 | >= 600 | 1065 | 1676 |
-| tHD;STA | >= 4000 | 5000 | 6667 | >= 600 | 1333 | 1852 |
-| tSU;STA | >= 4700 | 4036 | 5796 | >= 600 | 1068 | 1680 |
-| tSU;DAT | >= 250 | 1495 | 3995 | >= 100 | 361 | 1083 |
-| tVD;DAT | <= 3450 | 3505 | 2672 | <= 900 | 973 | 769 |
-| tSU;STO | >= 4000 | 4036 | 5794 | >= 600 | 1068 | 1680 |
-| tBUF | >= 4700 | 14815 | 20722 | >= 1300 | 5291 | 7311 |
+| tLOW | >= 4700 | 5421 | 6995 | >= 1300 | 1460 | 1886 |
+| tHIGH | >= 4000 | 4020 | 5685 | >= 600 | 1051 | 1569 |
+| tHD;STA | >= 4000 | 5000 | 6574 | >= 600 | 1333 | 1759 |
+| tSU;STA | >= 4700 | 4020 | 5689 | >= 600 | 1055 | 1591 |
+| tSU;DAT | >= 250 | 1497 | 4255 | >= 100 | 362 | 1103 |
+| tVD;DAT | <= 3450 | 3924 | 2741 | <= 900 | 1098 | 783 |
+| tSU;STO | >= 4000 | 4443 | 6108 | >= 600 | 1177 | 1696 |
+| tBUF | >= 4700 | 15206 | 20357 | >= 1300 | 6514 | 7699 |
 
-The quarter-bit divider of dbc3d8e fails with maximum rise times. The data valid time is 55 ns over its limit in standard mode and 73 ns in fast mode, tSU;STA is 664 ns short in standard mode, and tHIGH and tSU;STO keep less than 1 % in standard mode. The eighth-step master of wave2-i2c passes every time in both benches (`make unit-i2c`: 78 passed, 0 failed on be1ab54). The STOP check of the master is exercised only with the master reading at 0.3 VDD, where SDA reads high at once, so a slow SDA at that check is not tested.
+The quarter-bit divider of dbc3d8e fails with maximum rise times. Its data valid time is 474 ns over the limit in standard mode and 198 ns in fast mode, its tSU;STA is 680 ns short in standard mode, and its tHIGH keeps 0.5 % in standard mode. The tenth-step master of wave2-i2c passes every time in both benches (`make unit-i2c`: 78 passed, 0 failed on 33f3dbd). An earlier version of this model let the master read at 0.7 VDD like the target, and wave2-i2c designed its master against it. The STOP check of the master is exercised only with the master reading at 0.3 VDD, so a slow SDA at that check is not tested.
 
 ## Compositor unit testbench
 
