@@ -20,17 +20,19 @@ struct BusFigure {
 
 // An open-drain line with its pull-up. A pulled line falls at once. A
 // released one charges from 0 V with the time constant that gives rise_ns
-// from 0.3 to 0.7 VDD, and reads high once it passes VIH (0.7 VDD), which is
-// ln(1 / 0.3) / ln(0.7 / 0.3) = 1.421 rise times after the release.
+// from 0.3 to 0.7 VDD, so it passes 0.3 VDD 0.421 rise_ns and 0.7 VDD 1.421
+// rise_ns after the release.
 struct BusLine {
-    static constexpr double VIH_RISES = 1.42096;
+    static constexpr double VIL_RISES = 0.42096, VIH_RISES = 1.42096;
     bool pulled = false;
     double released_ns = -1e300;
     void drive(bool pull, double ns) {
         if (pulled && !pull) released_ns = ns;
         pulled = pull;
     }
-    bool high(double ns, double rise_ns) const { return !pulled && ns - released_ns >= VIH_RISES * rise_ns; }
+    double vil_at(double rise_ns) const { return released_ns + VIL_RISES * rise_ns; }
+    bool above_vil(double ns, double rise_ns) const { return !pulled && ns >= vil_at(rise_ns); }
+    bool above_vih(double ns, double rise_ns) const { return !pulled && ns - released_ns >= VIH_RISES * rise_ns; }
 };
 
 class I2cTarget {
@@ -42,15 +44,18 @@ public:
     uint8_t registers[256];
     uint8_t pointer = 0;
     double hold_ns = 300;                         // SDA change after SCL falls
-    double rise_ns = 0;                           // 30 % to 70 % rise time of a released line
-    double vih_delay_ns() const { return BusLine::VIH_RISES * rise_ns; }
+    double rise_ns = 0;                           // 0.3 to 0.7 VDD rise time of a released line
+    double vil_delay_ns() const { return BusLine::VIL_RISES * rise_ns; }
     long starts = 0, stops = 0, address_acks = 0, address_nacks = 0, bytes_written = 0, bytes_read = 0;
     std::map<std::string, BusFigure> figures;     // tLOW, tHIGH, tHD;STA, tSU;STA, tSU;DAT, tHD;DAT, tSU;STO, tBUF
 
     bool sda_low() const { return drive_low_; }
     bool scl_low() const { return false; }
-    bool scl() const { return scl_; }
-    bool sda() const { return sda_; }
+    // The master reads each line at 0.3 VDD, the earliest the specification
+    // allows it, which makes every time that starts at its reading of a rise
+    // the shortest
+    bool scl_to_master() const { return scl_to_master_; }
+    bool sda_to_master() const { return sda_to_master_; }
 
     // Called after every evaluation of the design with the master's drives
     void step(bool master_scl_low, bool master_sda_low, double t_ps) {
@@ -61,10 +66,16 @@ public:
         double ns = t_ps * 1e-3;
         scl_line_.drive(master_scl_low, ns);
         sda_line_.drive(master_sda_low || drive_low_, ns);
-        bool scl = scl_line_.high(ns, rise_ns), sda = sda_line_.high(ns, rise_ns);
+        bool scl = scl_line_.above_vih(ns, rise_ns), sda = sda_line_.above_vih(ns, rise_ns);
+        scl_to_master_ = scl_line_.above_vil(ns, rise_ns);
+        sda_to_master_ = sda_line_.above_vil(ns, rise_ns);
 
-        // A data change by the master while SCL is low, timed where the line
-        // crosses the input threshold
+        // The target reads at 0.7 VDD. tLOW and tSU;DAT end where SCL passes
+        // 0.3 VDD and tSU;STO where SDA does, the thresholds that the I2C-bus
+        // specification draws for them.
+
+        // A data change by the master while SCL is low, where the line
+        // becomes valid
         if (master_sda_low != master_sda_low_) {
             if (!scl && scl_fell_ns_ >= 0) master_moved_ = true;
             master_sda_low_ = master_sda_low;
@@ -77,8 +88,9 @@ public:
 
         if (scl != scl_) {
             if (scl) {
-                if (scl_fell_ns_ >= 0) figures["tLOW"].add(ns - scl_fell_ns_);
-                if (master_change_ns_ >= 0) figures["tSU;DAT"].add(ns - master_change_ns_);
+                double crossed = scl_line_.vil_at(rise_ns);
+                if (scl_fell_ns_ >= 0) figures["tLOW"].add(crossed - scl_fell_ns_);
+                if (master_change_ns_ >= 0) figures["tSU;DAT"].add(crossed - master_change_ns_);
                 master_change_ns_ = -1;
                 scl_rose_ns_ = ns;
                 rise(sda);
@@ -104,7 +116,7 @@ public:
                 ninth_ = false;
             } else {
                 ++stops;
-                if (scl_rose_ns_ >= 0) figures["tSU;STO"].add(ns - scl_rose_ns_);
+                if (scl_rose_ns_ >= 0) figures["tSU;STO"].add(sda_line_.vil_at(rise_ns) - scl_rose_ns_);
                 stop_ns_ = ns;
                 state_ = IDLE;
                 release();
@@ -201,6 +213,7 @@ private:
     bool scl_ = true, sda_ = true, master_sda_low_ = false, drive_low_ = false, pending_low_ = false;
     bool seen_start_ = false, master_moved_ = false;
     BusLine scl_line_, sda_line_;
+    bool scl_to_master_ = true, sda_to_master_ = true;
     double pending_at_ = -1;
     double scl_fell_ns_ = -1, scl_rose_ns_ = -1, start_ns_ = -1, stop_ns_ = -1, master_change_ns_ = -1;
 };

@@ -4,8 +4,10 @@
 module i2c_target #(
   parameter logic [6:0] ADDRESS = 7'h2D
 ) (
-  input  logic scl,
+  input  logic scl,               // the lines read at 0.7 VDD
   input  logic sda,
+  input  logic scl_early,         // and at 0.3 VDD
+  input  logic sda_early,
   input  logic master_scl_oe,
   input  logic master_sda_oe,
   output logic scl_low,
@@ -197,10 +199,12 @@ module i2c_target #(
   // TIMING LIMITS
   // Minimum and maximum times of the I2C-bus specification, characteristics
   // of the SDA and SCL bus lines, in ns. A mode of 0 checks order only.
-  // The bus lines of the bench rise over rise_ns, the largest rise time of
-  // the mode in the same table, and read high at VIH, vih_ns after a release.
+  // The bench's lines charge from 0 V with rise_ns, the largest rise time of
+  // the mode in the same table, from 0.3 to 0.7 VDD. They pass 0.3 VDD
+  // vil_ns and 0.7 VDD vih_ns after a release.
   real t_low_min, t_high_min, t_su_dat_min, t_vd_dat_max, t_hd_sta_min, t_su_sta_min, t_su_sto_min, t_buf_min;
   real rise_ns = 0.0;
+  real vil_ns = 0.0;
   real vih_ns = 0.0;
 
   task automatic set_mode(input int mode);
@@ -221,6 +225,7 @@ module i2c_target #(
         rise_ns = 0.0;
       end
     endcase
+    vil_ns = 0.42096 * rise_ns;
     vih_ns = 1.42096 * rise_ns;
   endtask
 
@@ -251,13 +256,11 @@ module i2c_target #(
   endfunction
 
   // Expected n quarters, plus two clocks when the time starts at an SCL rise
-  // that the master sees through its synchronizer, plus the delay to VIH
-  // when it ends on a released line, within one clock
-  function automatic void quarters(input string name, input real measured, input int n, input int sync_clocks,
-                                   input bit plus_vih = 1'b0);
+  // that the master sees through its synchronizer, within one clock
+  function automatic void quarters(input string name, input real measured, input int n, input int sync_clocks);
     real expected;
     if (quarter_ns == 0.0) return;
-    expected = n * quarter_ns + sync_clocks * clock_ns + (plus_vih ? vih_ns : 0.0);
+    expected = n * quarter_ns + sync_clocks * clock_ns;
     if (measured < expected - clock_ns - 0.01 || measured > expected + clock_ns + 0.01)
       violation($sformatf("%s %0.1f ns, expected %0d quarters of %0.1f ns and %0d clocks", name, measured, n,
                           quarter_ns, sync_clocks));
@@ -265,17 +268,27 @@ module i2c_target #(
 
   always @(negedge master_scl_oe) t_master_release = $realtime;
 
-  always @(posedge scl) begin
+  // Each time is taken between the thresholds that the I2C-bus specification
+  // draws for it. tLOW and tSU;DAT end where SCL passes 0.3 VDD, tSU;STO
+  // where SDA does, and the others at 0.7 VDD on a rise.
+  realtime t_sda_early_rise = -1.0;
+
+  always @(posedge sda_early) t_sda_early_rise = $realtime;
+
+  always @(posedge scl_early) begin
     if (busy_bus && t_scl_fall >= 0.0) begin
       bit stretched_low;
-      stretched_low = $realtime - t_master_release > vih_ns + 0.5;
+      stretched_low = $realtime - t_master_release > 0.5;
       at_least("tLOW", $realtime - t_scl_fall, t_low_min);
-      if (!stretched_low) quarters("tLOW", $realtime - t_scl_fall, 2, 0, 1'b1);
+      if (!stretched_low) quarters("tLOW", $realtime - t_scl_fall, 2, 0);
       if (t_sda_change > t_scl_fall) begin
         at_least("tSU;DAT", $realtime - t_sda_change, t_su_dat_min);
-        if (sda_by_master && !stretched_low) quarters("tSU;DAT", $realtime - t_sda_change, 1, 0, !sda);
+        if (sda_by_master && !stretched_low) quarters("tSU;DAT", $realtime - t_sda_change, 1, 0);
       end
     end
+  end
+
+  always @(posedge scl) begin
     t_scl_rise = $realtime;
     start_in_high = 1'b0;
     stop_in_high = 1'b0;
@@ -306,14 +319,14 @@ module i2c_target #(
         start_in_high = 1'b1;
         bit_position = 0;
       end else begin
-        at_least("tSU;STO", $realtime - t_scl_rise, t_su_sto_min);
-        if (busy_bus) quarters("tSU;STO", $realtime - t_scl_rise, 2, 2, 1'b1);
+        if (t_scl_rise >= 0.0) at_least("tSU;STO", t_sda_early_rise - t_scl_rise, t_su_sto_min);
+        if (busy_bus) quarters("tSU;STO", t_sda_early_rise - t_scl_rise, 2, 2);
         t_stop = $realtime;
         busy_bus = 1'b0;
         stop_in_high = 1'b1;
       end
     end else if (t_scl_fall >= 0.0) begin
-      // The target stamps its own changes, which reach the line at once when
+      // The target stamps its own changes, which reach 0.7 VDD at once when
       // it pulls and vih_ns later when it releases, so any other change is
       // the master's
       sda_by_master = !($realtime - t_target_change > (sda === 1'b1 ? vih_ns : 0.0) - 0.001 &&
@@ -322,7 +335,7 @@ module i2c_target #(
       if (sda_by_master && busy_bus) begin
         if ($realtime - t_scl_fall > t_vd_dat_max)
           violation($sformatf("tVD;DAT %0.1f ns, limit %0.1f ns", $realtime - t_scl_fall, t_vd_dat_max));
-        quarters("tHD;DAT", $realtime - t_scl_fall, 1, 0, sda === 1'b1);
+        quarters("tHD;DAT", $realtime - t_scl_fall, 1, 0);
       end
       t_sda_change = $realtime;
     end
@@ -333,25 +346,33 @@ endmodule
 // Open-drain bus line with its pull-up.
 module i2c_bus_line (
   input  logic pulled,
-  output logic level
+  output logic level,             // read at 0.7 VDD
+  output logic early              // read at 0.3 VDD
 );
 
   // A pulled line falls at once. A released one charges from 0 V with the
-  // time constant that gives rise_ns from 0.3 to 0.7 VDD, and reads high
-  // once it passes VIH (0.7 VDD), 1.421 rise times after the release.
+  // time constant that gives rise_ns from 0.3 to 0.7 VDD, so it passes
+  // 0.3 VDD 0.421 rise_ns and 0.7 VDD 1.421 rise_ns after the release.
   real rise_ns = 0.0;
   int  serial = 0;
 
-  initial level = 1'b1;
+  initial begin
+    level = 1'b1;
+    early = 1'b1;
+  end
 
   always @(pulled) begin
     serial++;
-    if (pulled) level = 1'b0;
-    else begin
+    if (pulled) begin
+      level = 1'b0;
+      early = 1'b0;
+    end else begin
       automatic int mine = serial;
       fork
         begin
-          #(1.42096 * rise_ns);
+          #(0.42096 * rise_ns);
+          if (mine == serial) early = 1'b1;
+          #(rise_ns);
           if (mine == serial) level = 1'b1;
         end
       join_none

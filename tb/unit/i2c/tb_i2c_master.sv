@@ -49,18 +49,20 @@ module tb_i2c_master;
   logic other_sda_low = 1'b0;
   logic scl_spike = 1'b0;        // seen by the master alone
   logic sda_spike = 1'b0;
-  logic scl, sda, master_scl, master_sda;
+  logic scl, sda, scl_early, sda_early, master_scl, master_sda;
 
-  i2c_bus_line scl_line (.pulled(scl_oe || scl_low || other_scl_low), .level(scl));
-  i2c_bus_line sda_line (.pulled(sda_oe || sda_low || other_sda_low), .level(sda));
+  // The lines rise over the target's rise_ns. The master reads them at
+  // 0.3 VDD, the earliest the specification allows, and the target at 0.7.
+  i2c_bus_line scl_line (.pulled(scl_oe || scl_low || other_scl_low), .level(scl), .early(scl_early));
+  i2c_bus_line sda_line (.pulled(sda_oe || sda_low || other_sda_low), .level(sda), .early(sda_early));
 
   always @(target.rise_ns) begin
     scl_line.rise_ns = target.rise_ns;
     sda_line.rise_ns = target.rise_ns;
   end
 
-  assign master_scl = scl && !scl_spike;
-  assign master_sda = sda && !sda_spike;
+  assign master_scl = scl_early && !scl_spike;
+  assign master_sda = sda_early && !sda_spike;
 
   i2c_master dut (
     .clk            (clk),
@@ -83,6 +85,8 @@ module tb_i2c_master;
   i2c_target #(.ADDRESS(CHIP)) target (
     .scl           (scl),
     .sda           (sda),
+    .scl_early     (scl_early),
+    .sda_early     (sda_early),
     .master_scl_oe (scl_oe),
     .master_sda_oe (sda_oe),
     .scl_low       (scl_low),
@@ -140,24 +144,25 @@ module tb_i2c_master;
 
   // BUS FIGURES
   // Each time in steps of the divider and core clocks, within one clock.
-  // The master reads SCL high 7 clocks after it reaches VIH, through the
-  // synchronizer and the spike filter. A time that ends where a released
-  // line reaches VIH is longer by the target's vih_ns.
+  // The master reads SCL high 7 clocks after it passes 0.3 VDD, through the
+  // synchronizer and the spike filter. A released line passes 0.3 VDD vil_ns
+  // and 0.7 VDD vih_ns after its release (the target's figures), and each
+  // time is offset by where its ends cross.
   localparam int SEEN_HIGH = 7;
 
   real     step_ns = 0.0;        // zero turns the checks off
   int      figure_errors = 0;
   realtime scl_fell = -1.0, scl_rose = -1.0, sda_moved = -1.0, start_at = -1.0, stop_at = -1.0;
   realtime scl_released = -1.0, sda_released = -1.0;
-  real     stop_tail_ns = 0.0;   // rest of the STOP once SDA reads high, at its own divider
+  real     stop_tail_ns = 0.0;   // rest of the STOP once SDA passes 0.7 VDD, at its own divider
   bit      start_in_high = 1'b0, condition_in_high = 1'b0, bus_busy = 1'b0;
   int      rises_since_start = 0;
 
   function automatic void figure(input string name, input real measured, input int steps, input int clocks,
-                                 input bit plus_vih = 1'b0);
+                                 input real offset_ns = 0.0);
     real expected;
     if (step_ns == 0.0) return;
-    expected = steps * step_ns + clocks * clock_period + (plus_vih ? target.vih_ns : 0.0);
+    expected = steps * step_ns + clocks * clock_period + offset_ns;
     if (measured < expected - clock_period - 0.01 || measured > expected + clock_period + 0.01) begin
       figure_errors++;
       if (figure_errors - figures_before <= 6)
@@ -169,11 +174,13 @@ module tb_i2c_master;
   always @(negedge scl_oe) scl_released = $realtime;
   always @(negedge sda_oe) sda_released = $realtime;
 
-  always @(posedge scl) begin
-    if (scl_fell >= 0.0 && $realtime - scl_released < target.vih_ns + 0.5) begin
-      figure("tLOW", $realtime - scl_fell, 5, 0, 1'b1);
-      if (sda_moved > scl_fell) figure("tSU;DAT", $realtime - sda_moved, 4, 0, 1'b1);
+  always @(posedge scl_early)
+    if (scl_fell >= 0.0 && $realtime - scl_released < target.vil_ns + 0.5) begin
+      figure("tLOW", $realtime - scl_fell, 5, 0, target.vil_ns);
+      if (sda_moved > scl_fell) figure("tSU;DAT", $realtime - sda_moved, 4, 0, target.vil_ns);
     end
+
+  always @(posedge scl) begin
     scl_rose = $realtime;
     start_in_high = 1'b0;
     condition_in_high = 1'b0;
@@ -184,7 +191,7 @@ module tb_i2c_master;
   always @(negedge scl) begin
     if (start_in_high) figure("tHD;STA", $realtime - start_at, 5, 0);
     else if (!condition_in_high && scl_rose >= 0.0 && rises_since_start % 9 != 0)
-      figure("tHIGH", $realtime - scl_rose, 5, SEEN_HIGH);
+      figure("tHIGH", $realtime - scl_rose, 5, SEEN_HIGH, target.vil_ns - target.vih_ns);
     scl_fell = $realtime;
   end
 
@@ -198,7 +205,7 @@ module tb_i2c_master;
     if (scl === 1'b1) begin
       condition_in_high = 1'b1;
       if (sda === 1'b0) begin
-        if (bus_busy) figure("tSU;STA", $realtime - scl_rose, 5, SEEN_HIGH);
+        if (bus_busy) figure("tSU;STA", $realtime - scl_rose, 5, SEEN_HIGH, target.vil_ns - target.vih_ns);
         else if (stop_at >= 0.0 && step_ns > 0.0 &&
                  $realtime - stop_at < stop_tail_ns + 10 * step_ns - clock_period)
         begin
@@ -214,7 +221,7 @@ module tb_i2c_master;
       end else if (bus_busy) begin
         // A STOP that the master made
         if ($realtime - sda_released < target.vih_ns + 0.5) begin
-          figure("tSU;STO", $realtime - scl_rose, 5, SEEN_HIGH, 1'b1);
+          figure("tSU;STO", sda_released + target.vil_ns - scl_rose, 5, SEEN_HIGH, 2 * target.vil_ns - target.vih_ns);
           stop_at = $realtime;
           stop_tail_ns = 5 * step_ns - target.vih_ns;
         end
@@ -668,6 +675,12 @@ module tb_i2c_master;
     begin_case();
     set_divider(divider_fast, FAST);
     step_ns = 0.0;
+
+    // Ideal lines, because with a master that reads a rise at 0.3 VDD no
+    // second master can cut a bit before its sample and still leave tHIGH
+    target.rise_ns = 0.0;
+    target.vil_ns = 0.0;
+    target.vih_ns = 0.0;
     fork
       begin
         int rises;
