@@ -4,8 +4,9 @@ Design review
 Each row is a fault shown in the plan by a concrete case, with its severity,
 the fix now in the specification, and the test or run that covers it. Rows R1
 to R14 come from the first review of the plan, rows S1 to S5 from a second
-one, rows L1 to L5 from a review of the landed tree, and rows G1 to G5 from
-the review of the deinterlacer and clock-gate change. A covering test
+one, rows L1 to L3 from a review of the landed tree, rows G1 to G5 from
+the review of the deinterlacer and clock-gate change, and rows C1 to C9
+from the review of the complete subsystem and its I/O budgets. A covering test
 marked "open" is not yet written or has not yet passed, and the README lists
 it among the known issues.
 
@@ -229,34 +230,6 @@ Landed tree
        3.9205 for the first complete frame. The README keeps the miss.
      - the arithmetic in the specification (Input loss and relock). No
        testbench case returns the clock at that point (open).
-   * - L4
-     - A trace unit stops while the host samples its status. Running,
-       triggered, stopped and the acknowledge cross in one synchronizer with
-       no bound on the skew between bits, so the host can take running low
-       before stopped high and read IDLE between TRIGGERED and STOPPED, or
-       take the acknowledge of an ARM before running and read the old state.
-     - medium
-     - The recorder keeps a three-bit Gray state code, and its acknowledge
-       changes only on a clock where the code does not. The four bits cross
-       in one synchronizer bounded like a Gray pointer, and the triggered
-       flag crosses with the held record.
-     - the one-bit assertion in the recorder, run by the trace unit suite and
-       the top-level testbench, the status monitor of the trace unit suite,
-       and the crossing check. A top-level case that samples the status on
-       every host clock across ARM, trigger and stop (open).
-   * - L5
-     - A register added to the trace request module, or to a module that
-       drives the read address of a dual-clock block RAM, is trusted by the
-       crossing check as payload, because the check knew payloads by module
-       name. A synchronizer of five unrelated levels passed as five
-       synchronizers.
-     - medium
-     - Every crossing register is made in an always block marked with its
-       kind, and the check judges a crossing by the marks alone. Only a Gray
-       mark allows several bits into one synchronizer.
-     - ``check_crossings`` seen failing on the five-bit trace synchronizer
-       and on an unmarked register added to ``trace_request``
-       (``runs/2026-12-21-trace-crossings``)
 
 Deinterlacer and clock gates
 ----------------------------
@@ -323,3 +296,126 @@ Deinterlacer and clock gates
      - low
      - The count is ten, 20 blocks, and 22 with the history lines.
      - the deinterlacer's block RAM count in ``make ooc`` (22 DP16KD)
+
+Complete subsystem
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The planted fault that turns the FPGA clock-gate wrapper into
+       ``gclk = clk & en`` is still marked equivalent, from the time when no
+       unit used the gate. Fourteen gates now clock their flops through
+       ``gclk``, so the fault is a live gated clock and no check runs it.
+     - high
+     - The row is active again. It was the only row marked equivalent.
+     - ``make faults``, row 6, caught by ``check_clocks`` (8324 clock pins
+       driven by logic)
+   * - C2
+     - A trace unit stops while the host samples its status. Running,
+       triggered, stopped and the acknowledge cross in one synchronizer with
+       no bound on the skew between bits, so the host can read IDLE between
+       TRIGGERED and STOPPED, or take the acknowledge of an ARM before
+       running and read the old state.
+     - medium
+     - The recorder keeps a three-bit Gray state code, and its acknowledge
+       changes only on a clock where the code does not. The four bits cross
+       in one synchronizer bounded like a Gray pointer, and the triggered
+       flag crosses with the held record. The five TRACE_STATUS values and
+       every legal change between host clocks are specified.
+     - ``trace_capture_status_sequence`` to ``trace_output_status_sequence``
+       at seeds 1 to 3 under the testbench's synchronizer skew model (15 of
+       16 runs fail on the old recorder), the one-bit assertion in the
+       recorder, the crossing check
+   * - C3
+     - A register added to the trace request module, or to a module that
+       drives the read address of a dual-clock block RAM, is trusted by the
+       crossing check as payload, because the check knew payloads by module
+       name. A synchronizer of five unrelated levels passed as five
+       synchronizers.
+     - medium
+     - Every crossing register is made in an always block marked with its
+       kind (``vpu_crossing``), which synthesis keeps on each flop, and the
+       check judges a crossing by the marks alone. Only a Gray mark allows
+       several bits into one synchronizer.
+     - ``check_crossings`` seen failing on the five-bit trace synchronizer
+       and on an unmarked register added to ``trace_request``
+       (``runs/2026-12-21-trace-crossings``)
+   * - C4
+     - The output FIFO is starved for longer than a horizontal blanking
+       interval. The debt is paid only on clocks without a FIFO word, so the
+       next line starts shifted and every later line of the frame stays
+       shifted.
+     - medium
+     - Every active pair is its own word or black, and late words are
+       dropped. A line that starts with its data behind stops the fetch,
+       drains the outstanding words and restarts ahead. The TRS positions
+       never move.
+     - ``underflow_resync_long_stall``, ``underflow_old_words_at_frame_start``,
+       ``underflow_debt_mem_stall``, the stall cases of the output unit suite
+   * - C5
+     - A register slave's clock stops inside a read without a reset and
+       returns after the host's timeout. The slave answers the next request
+       with the data of the old one.
+     - low
+     - Every request carries a tag that the answer returns, and the master
+       drops an answer with the wrong tag and asks again within the same
+       timeout.
+     - ``reg_memory_clock_stop_in_access``, ``reg_core_clock_stop_in_access``,
+       ``reg_output_clock_stop_in_access``, the infra unit case ``answer held
+       over a clock stop is dropped``
+   * - C6
+     - No test arms a trace unit in the first clock after its probed
+       domain's reset ends.
+     - low
+     - No change to the design. The capture unit is armed on every host
+       clock around the end of the loss hold, and every unit right behind its
+       soft reset release. The bridge cannot land a packet sooner than 11
+       host clocks after a soft reset ends.
+     - ``trace_capture_arm_at_reset_release`` to
+       ``trace_output_arm_at_reset_release``,
+       ``trace_capture_arm_first_clock_after_loss_hold``
+   * - C7
+     - Fast-mode tLOW is 20 ns above 1.3 us at 74.25 MHz, and the
+       standard-mode data hold is 10 ns below its 3.45 us maximum at the
+       reset divider. With the maximum rise times a board can have, both
+       fail.
+     - low
+     - The master steps in tenths of a bit, with SDA changed one step after
+       SCL falls. Every bus time keeps at least 9 % to its limit with the
+       maximum rise and fall times at the specified dividers (71 and 19 at
+       54 MHz, 98 and 27 at 74.25 MHz). The master follows a second master
+       that pulls SCL low.
+     - ``i2c_write_read_standard``, ``i2c_write_read_fast`` and the I2C unit
+       suite with target models whose lines rise over 1000 ns and 300 ns
+       (``runs/2026-12-21-i2c-bus-times``)
+   * - C8
+     - On a rotating thin line, intra only, edge-directed interpolation gives
+       36.3 dB Y against 40.4 dB for a line average, because directions -2
+       and 2 pair background with background beside the line and carry
+       95.5 % of the error.
+     - low
+     - A direction is taken only when its average lies within the range of
+       the vertical neighbours. The thin line now gives 44.85 dB against
+       43.47 dB (whole-frame figures), with the static and chroma-edge
+       sequences exact.
+     - ``deinterlace_direction_outside_range`` of the reference model, the 18
+       range cases of the deinterlacer unit suite,
+       ``runs/2026-12-21-deint-edge-rule``
+   * - C9
+     - The I/O budgets taken from the Trellis database and the routed clock
+       insertion show three misses: the DQ output enable of SDRAM A, driven
+       by one fabric flop 4.7 ns from its farthest pad (-0.480 ns), and the
+       USB TXE# and RXF# flags, routed from their pads into fabric logic
+       (-2.760 ns and -0.948 ns).
+     - medium
+     - See the I/O timing section of ``fpga/README.md`` for the fix and the
+       margins after it.
+     - the I/O budgets of ``fpga/README.md`` (I/O timing)
