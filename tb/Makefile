@@ -1,6 +1,7 @@
 ROOT  := $(abspath ..)
 BUILD := $(ROOT)/build/tb
 JOBS  ?= $(shell nproc)
+RUN_OPTIONS ?=
 
 # H_ACTIVE V_ACTIVE H_TOTAL V_TOTAL V_START INIT_CYCLES REFRESH_CYCLES LOSS_CYCLES RETURN_CYCLES REG_TIMEOUT
 NAMES       := H_ACTIVE V_ACTIVE H_TOTAL V_TOTAL V_START INIT_CYCLES REFRESH_CYCLES LOSS_CYCLES RETURN_CYCLES REG_TIMEOUT
@@ -55,7 +56,7 @@ $(eval $(call variant,full,$(FPGA_LIST),$(FULL_VALUES),$(FPGA_FLAGS),$(FPGA_DEFI
 # A failed build leaves no binary, and the runner counts its cases as failed
 test:
 	-$(MAKE) -k build
-	python3 $(ROOT)/tb/run_cases.py --build $(BUILD) --jobs $(JOBS)
+	python3 $(ROOT)/tb/run_cases.py --build $(BUILD) --jobs $(JOBS) $(RUN_OPTIONS)
 
 # One second of 1080i60 and of 1080p30, side by side
 FULL_FIELDS ?= 60

@@ -7,6 +7,7 @@ import re
 import select
 import subprocess
 import sys
+import threading
 import time
 
 CASE = re.compile(r"^CASE (\S+) (PASS|FAIL)(?: (.*))?$")
@@ -21,11 +22,14 @@ def scenarios(binary):
 
 
 LOG_LIMIT = 64 << 20   # bytes of output a run may write before it is stopped
+STOP = threading.Event()  # set by --first-failure once a case has failed
 
 
 def run_one(binary, scenario, plusargs, log, timeout):
     # A fault that makes an assertion fire on every clock would otherwise
     # fill the disk, so a run that writes past the limit is stopped and fails.
+    if STOP.is_set():
+        return None
     cmd = [binary, f"+scenario={scenario}"] + plusargs
     deadline = time.monotonic() + timeout
     written = 0
@@ -33,6 +37,10 @@ def run_one(binary, scenario, plusargs, log, timeout):
         proc = subprocess.Popen(cmd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 cwd=os.path.dirname(log))
         while True:
+            if STOP.is_set():
+                proc.kill()
+                proc.wait()
+                return None
             if time.monotonic() > deadline:
                 proc.kill()
                 proc.wait()
@@ -87,6 +95,8 @@ def main():
     parser.add_argument("--seeds", default="1,2,3", help="clock phase seeds for the silicon set")
     parser.add_argument("--equivalence-seeds", default="2,3,4",
                         help="clock phase seeds at which both sets run i60 in both divider phases")
+    parser.add_argument("--first-failure", action="store_true",
+                        help="stop every run once a case has failed")
     args = parser.parse_args()
 
     runs_dir = os.path.join(args.build, "runs")
@@ -152,11 +162,17 @@ def main():
         work.append(("silicon", "planted", binary, "p30", ["+plant_decoder_fault"],
                      os.path.join(runs_dir, "planted_fault.log")))
 
+    if args.first_failure and not all(ok for _, ok, _ in results):
+        STOP.set()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(run_one, binary, name, plus, log, args.timeout): (prefix, tag)
                    for prefix, tag, binary, name, plus, log in work}
+        unfinished = 0
         for future in concurrent.futures.as_completed(futures):
             prefix, tag = futures[future]
+            if future.result() is None:
+                unfinished += 1
+                continue
             if tag == "planted":
                 log = os.path.join(runs_dir, "planted_fault.log")
                 text = open(log).read() if os.path.exists(log) else ""
@@ -165,9 +181,19 @@ def main():
                 results.append(("planted_decoder_fault_caught", caught,
                                 "a flipped luma bit gave a CRC error and a frame mismatch" if caught
                                 else "the flipped luma bit went unnoticed"))
+                if args.first_failure and not caught:
+                    STOP.set()
                 continue
             for name, ok, detail in future.result():
                 results.append((f"{prefix}/{name}", ok, detail))
+            if args.first_failure and not all(ok for _, ok, _ in future.result()):
+                STOP.set()
+
+    # The comparisons below need every run
+    if STOP.is_set():
+        report(results)
+        print(f"stopped after the first failure, {unfinished} runs not finished")
+        sys.exit(1)
 
     # Output streams of both wrapper sets, bit for bit, from the same clock
     # edges. A hash file holds the hash, the frames hashed and the clock steps
@@ -196,13 +222,17 @@ def main():
         else:
             results.append(("s5_powerup_equivalence", False, "hash of a run is missing"))
 
+    sys.exit(0 if report(results) else 1)
+
+
+def report(results):
     results.sort(key=lambda r: r[0])
     for name, ok, detail in results:
         print(f"{'PASS' if ok else 'FAIL'} {name}" + (f"  {detail}" if detail else ""))
     passed = sum(1 for r in results if r[1])
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    return failed == 0
 
 
 if __name__ == "__main__":
