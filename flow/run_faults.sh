@@ -23,14 +23,17 @@ copy_tree() {
 }
 
 # Runs one check in a tree. Exit 0 is a pass, 1 a failure, 2 a tree that
-# does not build.
+# does not build. Simulations run at a lower priority than synthesis and
+# place and route, which make up the longest path of the run.
 run_check() {
-  local tree=$1 check=$2 log=$3 synth pnr
+  local tree=$1 check=$2 log=$3 synth pnr options=""
+  # A planted copy needs only its first failed case, the unchanged tree every case.
+  [ "$tree" = "$work/baseline" ] || options=--first-failure
   (
     cd "$tree"
     case $check in
       tb)
-        timeout 1800 make -C tb test || exit 1 ;;
+        timeout 1800 nice -n 10 make -C tb test RUN_OPTIONS="$options" || exit 1 ;;
       check_clocks|check_constraints)
         synth=$(flow/synth.sh) || exit 2
         python3 "flow/$check.py" "$synth/vpu.json" || exit 1 ;;
@@ -43,7 +46,7 @@ run_check() {
           --report crossings.md || exit 1 ;;
       unit:*)
         # A unit suite that does not build reports failed cases, like any fault it catches.
-        timeout 1200 bash "tb/unit/${check#unit:}/run.sh" || exit 1 ;;
+        timeout 1200 nice -n 10 bash "tb/unit/${check#unit:}/run.sh" || exit 1 ;;
       *)
         echo "unknown check $check" ; exit 2 ;;
     esac
@@ -75,8 +78,9 @@ while IFS=$'\t' read -r row check state; do
   python3 flow/plant_faults.py --table "$table" apply "$row" "$work/row-$row" > "$work/row-$row.fault"
   (
     result=0
+    start=$SECONDS
     run_check "$work/row-$row" "$check" "$work/row-$row.log" || result=$?
-    echo "$result" > "$work/row-$row.result"
+    echo "$result $((SECONDS - start))" > "$work/row-$row.result"
   ) &
 done <<< "$rows"
 
@@ -101,15 +105,15 @@ caught=0
 missed=0
 while IFS=$'\t' read -r row check state; do
   [ "$state" = active ] || { echo "row $row: $state, not run"; continue; }
-  result=$(cat "$work/row-$row.result" 2>/dev/null || echo none)
+  { read -r result seconds < "$work/row-$row.result"; } 2>/dev/null || result=none
   fault=$(cat "$work/row-$row.fault")
   failures "$work/row-$row.log" > "$work/row-$row.failures" || true
   if [ "$result" = 1 ] && [ -z "$(comm -23 "$work/row-$row.failures" "$work/baseline-$check.failures")" ]; then
     result=0
   fi
   case $result in
-    1) echo "row $row: caught by $check: $fault"; caught=$((caught + 1)) ;;
-    0) echo "row $row: MISSED by $check: $fault"; missed=$((missed + 1)) ;;
+    1) echo "row $row: caught by $check in $seconds s: $fault"; caught=$((caught + 1)) ;;
+    0) echo "row $row: MISSED by $check in $seconds s: $fault"; missed=$((missed + 1)) ;;
     *) echo "row $row: does not build or could not run ($result), see $work/row-$row.log"; missed=$((missed + 1)) ;;
   esac
 done <<< "$rows"
