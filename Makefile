@@ -31,7 +31,7 @@ DEINT_SEEDS ?= 1
 
 # Simulations run below the priority of synthesis and place and route, so
 # that the longest path of make -j keeps its cores.
-SIM := nice -n 10
+SIM := nice -n 19
 
 test: tb-test ref-test $(addprefix unit-,$(CI_UNITS))
 

@@ -23,8 +23,9 @@ copy_tree() {
 }
 
 # Runs one check in a tree. Exit 0 is a pass, 1 a failure, 2 a tree that
-# does not build. Simulations run at a lower priority than synthesis and
-# place and route, which make up the longest path of the run.
+# does not build. Simulations run at the lowest priority, and a testbench
+# copy with four jobs, so that synthesis and place and route, the longest
+# path of the run, keep their cores.
 run_check() {
   local tree=$1 check=$2 log=$3 synth pnr options=""
   # A planted copy needs only its first failed case, the unchanged tree every case.
@@ -33,7 +34,7 @@ run_check() {
     cd "$tree"
     case $check in
       tb)
-        timeout 1800 nice -n 10 make -C tb test RUN_OPTIONS="$options" || exit 1 ;;
+        timeout 1800 nice -n 19 make -C tb test JOBS=4 RUN_OPTIONS="$options" || exit 1 ;;
       check_clocks|check_constraints)
         synth=$(flow/synth.sh) || exit 2
         python3 "flow/$check.py" "$synth/vpu.json" || exit 1 ;;
@@ -46,7 +47,7 @@ run_check() {
           --report crossings.md || exit 1 ;;
       unit:*)
         # A unit suite that does not build reports failed cases, like any fault it catches.
-        timeout 1200 nice -n 10 bash "tb/unit/${check#unit:}/run.sh" || exit 1 ;;
+        timeout 1200 nice -n 19 bash "tb/unit/${check#unit:}/run.sh" || exit 1 ;;
       *)
         echo "unknown check $check" ; exit 2 ;;
     esac
@@ -72,6 +73,10 @@ for check in $checks; do
   eval "baseline_${check//[^A-Za-z0-9_]/_}=$!"
 done
 
+# Routed rows start first, then the other flow checks, because their
+# synthesis and place and route take longest.
+launch_order=$(echo "$rows" | awk -F'\t' '{print ($2 == "check_crossings" ? 0 : $2 ~ /^check_/ ? 1 : 2) "\t" $0}' |
+  sort -s -n -k1,1 | cut -f2-)
 while IFS=$'\t' read -r row check state; do
   [ "$state" = active ] || continue
   copy_tree "$work/row-$row"
@@ -82,7 +87,7 @@ while IFS=$'\t' read -r row check state; do
     run_check "$work/row-$row" "$check" "$work/row-$row.log" || result=$?
     echo "$result $((SECONDS - start))" > "$work/row-$row.result"
   ) &
-done <<< "$rows"
+done <<< "$launch_order"
 
 status=0
 for check in $checks; do
