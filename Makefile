@@ -7,11 +7,15 @@ CHECKS := build/flow/checks
 # build/ may be a link into a cache folder that does not exist yet
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
-.PHONY: ci lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan
+.PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan
 
-# The longest paths, synthesis with place and route and the planted faults,
-# are named first so that make -j starts them first.
-ci: synth faults test lint pack checks
+# Synthesis with place and route and the planted faults are the longest
+# paths. The flow runs in a make of its own, whose own job slot starts the
+# route as soon as synthesis ends, ahead of the simulations queued by -j.
+ci: implement faults test lint
+
+implement:
+	$(MAKE) pack checks
 
 # LINT
 lint:
