@@ -114,7 +114,7 @@ The architecture places capture at the top left, the output at the top right, ch
 | `make faults` | every active row of `tests/mutations/table.tsv`, each in its own copy of the tree |
 | `make fullsize` | the committed seed and three others side by side, ecppack, crossings, figures and a record in `runs/` |
 
-Each stage writes to `build/<stage>/<key>/`, where the key is a hash of the names and contents of its inputs, the stage script and the tool version. A stage whose key already has a result is not run again, so a fresh checkout with the build cache reuses every result, and any edit to an input reruns exactly the stages below it. Place and route runs with the static placer and writes a routed JSON, an SDF and a JSON report. No option that lets timing fail or leaves ports unconstrained is used.
+Each stage writes to `build/<stage>/<key>/`, where the key is a hash of the names and contents of its inputs, the stage script and the tool version. A stage whose key already has a result is not run again, so a fresh checkout with the build cache reuses every result, and any edit to an input reruns exactly the stages below it. A stage builds in `<key>.tmp.<pid>`, and a run that finds a live process building its key waits for that result instead of building it a second time. Place and route runs with the static placer and writes a routed JSON, an SDF and a JSON report. No option that lets timing fail or leaves ports unconstrained is used.
 
 ## Checks
 
@@ -133,4 +133,4 @@ The hold slack in the run records comes from the same SDF arrival times, taken a
 
 `flow/plant_faults.py draw` picks lines from the RTL, the wrappers and the LPF and applies one operator from a fixed list to each (inverted condition, constant off by one, swapped operands, deleted reset term, dropped synchronizer stage, clock gated or combined in logic, halved FREQUENCY, swapped IO_TYPE). Faults in the keyer and blender, the trace recorder and the I2C master are caught by their unit suites (check `unit:compose`, `unit:trace`, `unit:i2c`), the rest of the RTL by the top-level testbench. Rows are only ever added to `tests/mutations/table.tsv`. A row is applied to the line that matches its anchor text, or to the closest line of its file if the anchor was rewritten. A row whose fault is shown to be equivalent keeps its place with the status `equivalent` and is not run, and another row is drawn.
 
-`flow/run_faults.sh` copies the tree once for every active row and once unchanged. The copies share the content-keyed synthesis, place-and-route and bitstream folders, so only the stages that a fault changes are run again. Every named check is first run on the unchanged copy. A check that cannot run there stops the run. A fault counts as caught only when its check fails with a failure line that the unchanged copy does not show, so a design problem that is already present never hides a missed fault. The run fails unless every active row is caught and at least three are.
+`flow/run_faults.sh` copies the tree once for every active row and once unchanged. The copies share the content-keyed synthesis, place-and-route and bitstream folders, so only the stages that a fault changes are run again, and the unchanged design is synthesized and routed once for CI, the unchanged copy and the LPF rows together. Rows with a routed check are started first. A planted copy of the testbench stops at its first failed case (`--first-failure` of `tb/run_cases.py`) and builds with four jobs, and the simulations run at nice 19, so that synthesis and routing keep their cores. When the unchanged copy already fails a case, a planted copy can stop on that same failure, and its row is then reported as missed rather than caught. Every named check is first run on the unchanged copy. A check that cannot run there stops the run. A fault counts as caught only when its check fails with a failure line that the unchanged copy does not show, so a design problem that is already present never hides a missed fault. The run fails unless every active row is caught and at least three are.
