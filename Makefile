@@ -23,10 +23,10 @@ lint:
 	verilator --lint-only -Wall -f $(SILICON_FILES) --top-module vpu_top
 
 # TESTS
-# CI runs the unit suites that the planted faults name. The others run in
-# make unit, outside CI.
-CI_UNITS := compose trace i2c
-UNITS := infra capture deint mem ownership output $(CI_UNITS)
+# CI runs the unit suites that the planted-fault table names. The others run
+# in make unit, outside CI.
+CI_UNITS := $(sort $(patsubst unit:%,%,$(filter unit:%,$(shell cut -f5 tests/mutations/table.tsv))))
+UNITS := infra capture deint mem ownership output compose trace i2c
 
 # make unit runs the deinterlacer suite on its small rasters with one seed,
 # and unit-full runs every raster and seed.
