@@ -96,13 +96,13 @@ comparison.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
-| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 19 min 2 s with other runs on the machine (load average 9 to 50), 5836 s of CPU; 16.5 to 18 min expected on an idle machine | yes, not timed idle | `make -k -j4 ci` on a fresh clone of b10710b (`runs/2026-12-21-ci-time`) |
+| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 16 min 48 s with other runs on the machine (load average 9 to 38), 5128 s of CPU; 15.5 to 18 min expected on an idle machine | yes, not timed idle | `make -k -j4 ci` on a fresh clone of 4f1bc37 (`runs/2026-12-21-ci-time`) |
 | Top-level testbench, both wrapper sets, short frames | 466 passed, 0 failed | yes | `make test` on 5e44032 |
 | Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 in both divider phases, with every clock gate switching from job to job, and no step in which two clocks rise | yes | `wrapper_equivalence_*`, `gates_*` cases of `make test` on 5e44032 |
 | Unit suites (`make unit`) | infra 182, memory 72, capture 227, output 22, ownership 12, deinterlacer 645, compositor 174, trace 112, I2C 66, all passing | yes | `make -k -j4 ci` on a fresh clone of dbc3d8e, which still ran every suite |
 | Reference model | 53 passed, 0 failed | yes | `make -C ref test` on 5e44032 |
 | Deinterlacer suite on every raster and seed | 3231 passed, 0 failed over five rasters (32 x 8 to 1920 x 16), three seeds and both wrapper sets | yes | `tb/unit/deint/run.sh` with the unit-full rasters on the deinterlacer of e44bf3e, whose RTL is the one in 1f52988 (the RTL of every later commit) |
-| Planted faults | 11 of 11 active rows caught (one row equivalent), among them the rows for the keyer and blender, the trace trigger and the I2C master, each caught by its unit suite | yes | `make faults` in the CI run of b10710b above |
+| Planted faults | 11 of 11 active rows caught (one row equivalent), among them the rows for the keyer and blender, the trace trigger and the I2C master, each caught by its unit suite | yes | `make faults` in the CI run of 4f1bc37 above |
 | Capture 74.25 MHz | 126.7 to 139.0 MHz, four seeds | yes | `runs/2026-12-21-fullsize-final` |
 | Core 54 MHz | 71.8 to 74.9 MHz, four seeds | yes | same |
 | Memory 135 MHz | 151.7 to 166.7 MHz, four seeds (124.1 to 137.7 before the memory-clock changes, `runs/2026-12-21-fullsize-complete`) | yes | same |
@@ -233,8 +233,8 @@ Weaknesses:
   two arguments, that every closure clears a FIFO side before it reopens and
   that a port never closes for a single clock. The FIFO suite and a
   simulation check cover them, and nothing proves them formally.
-- CI took 19 min 2 s on a shared machine and was not timed on an idle
-  one. Place and route of seed 1 is about three quarters of it and runs on
+- CI took 16 min 48 s and 19 min 2 s on a shared machine and was not timed
+  on an idle one. Place and route of seed 1 is about three quarters of it and runs on
   one core, so a design that lengthens the route by a fifth takes CI past
   twenty minutes again.
 - CI no longer runs the infra, capture, deinterlacer, memory, ownership and

@@ -11,8 +11,10 @@ guide. The runs were:
 - `099b8e6`, with the changes below except the make of its own for the flow,
   20 min 54 s.
 - `b10710b`, with all of them, 19 min 2 s.
+- `4f1bc37`, which takes the CI unit suites from the fault table, 16 min
+  48 s.
 
-All three passed, with 466 testbench cases and 11 of 11 planted faults caught.
+All four passed, with 466 testbench cases and 11 of 11 planted faults caught.
 
 ## Where the time went
 
@@ -76,12 +78,15 @@ it started late:
 | `dbc3d8e` | 3126 s | 10126 s | 1589 s | 2983 s | 3126 s |
 | `099b8e6` | 1254 s | 6329 s | 361 s | 1226 s | 1247 s |
 | `b10710b` | 1142 s | 5836 s | 274 s | 1119 s | 1137 s |
+| `4f1bc37` | 1008 s | 5128 s | 274 s | 984 s | 1006 s |
 
 In `b10710b` the four syntheses took 259 to 264 s each (203 to 211 s of
 user time). The route of the CI target took 844 s with 868 s of CPU, and the
 route of the dropped-synchronizer row ran beside it and ended 53 s earlier.
 The checks after the route took 23 s, 18 s of it in `check_crossings`. The
-fault run ended 5 s before the CI target.
+fault run ended 5 s before the CI target. In `4f1bc37`, with the load
+between 9 and 38, the syntheses took 184 to 190 s of user time and the route
+710 s with 776 s of CPU.
 
 ```
 row 7: caught by check_crossings in 1080 s: rtl/wrap/fpga/vpu_sync.sv:4: parameter int STAGES = 1
@@ -102,8 +107,8 @@ Logs of earlier runs of the same design on this machine (stage keys
 route while the load rose from 6 to about 40 (251 s of annealing and 315 s
 of routing). In `b10710b` nextpnr ran at 103 % of a core for the whole
 route, and a loaded route took 986 s with four threads and 996 s with
-eight, so more threads do not shorten it. We expect the path to
-take 200 + 760 to 845 + 23 s, that is 16.5 to 18 min, on an idle machine.
+eight, so more threads do not shorten it. We expect the path to take
+200 + 710 to 845 + 23 s, that is 15.5 to 18 min, on an idle machine.
 
 ## Not run or not kept
 
@@ -111,7 +116,9 @@ take 200 + 760 to 845 + 23 s, that is 16.5 to 18 min, on an idle machine.
   load of other runs.
 - router2 was tried on the same netlist. It took 854 s of CPU against 915 s
   and missed the memory clock (102.9 MHz against 135 MHz), so the flow keeps
-  router1.
+  router1. `--parallel-refine` leaves the refinement after the static placer
+  as it is (simulated annealing, 245 s), and that run was stopped while it
+  routed.
 - Two processes that compute the same key in the same instant, before either
   has made its temporary folder, still both build it. In these runs make
   started the route within a second of synthesis ending, and the fault copy
