@@ -5,7 +5,8 @@ clones with an empty `HOME` and an empty build folder, with a recipe timer as
 the make shell (wall, user and system time of every recipe line). The machine
 was shared with other place-and-route and simulation runs throughout (load
 average 7 to 63), so the wall times are long and the CPU times are the better
-guide. The runs were:
+guide. The times of single fault rows on `dbc3d8e` come from a timer added
+to `flow/run_faults.sh` in that clone only. The runs were:
 
 - `dbc3d8e`, the tree before the changes, 52 min 6 s.
 - `099b8e6`, with the changes below except the make of its own for the flow,
