@@ -7,9 +7,15 @@ CHECKS := build/flow/checks
 # build/ may be a link into a cache folder that does not exist yet
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
-.PHONY: ci lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan
+.PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan
 
-ci: lint test synth pack checks faults
+# Synthesis with place and route and the planted faults are the longest
+# paths. The flow runs in a make of its own, whose own job slot starts the
+# route as soon as synthesis ends, ahead of the simulations queued by -j.
+ci: implement faults test lint
+
+implement:
+	$(MAKE) pack checks
 
 # LINT
 lint:
@@ -17,26 +23,33 @@ lint:
 	verilator --lint-only -Wall -f $(SILICON_FILES) --top-module vpu_top
 
 # TESTS
-UNITS := infra mem capture deint output ownership compose trace i2c
+# CI runs the unit suites that the planted-fault table names. The others run
+# in make unit, outside CI.
+CI_UNITS := $(sort $(patsubst unit:%,%,$(filter unit:%,$(shell cut -f5 tests/mutations/table.tsv))))
+UNITS := infra capture deint mem ownership output compose trace i2c
 
-# CI runs the deinterlacer suite on its small rasters with one seed, and
-# unit-full runs every raster and seed.
+# make unit runs the deinterlacer suite on its small rasters with one seed,
+# and unit-full runs every raster and seed.
 DEINT_SIZES ?= 32x8 64x16 640x6
 DEINT_SEEDS ?= 1
 
-test: ref-test tb-test unit
+# Simulations run below the priority of synthesis and place and route, so
+# that the longest path of make -j keeps its cores.
+SIM := nice -n 19
+
+test: tb-test ref-test $(addprefix unit-,$(CI_UNITS))
 
 ref-test:
 	$(MAKE) -C ref test
 
 tb-test:
-	$(MAKE) -C tb test
+	$(SIM) $(MAKE) -C tb test
 
 unit: $(addprefix unit-,$(UNITS))
 
 unit-%:
 	@mkdir -p build/unit
-	@DEINT_SIZES="$(DEINT_SIZES)" DEINT_SEEDS="$(DEINT_SEEDS)" bash tb/unit/$*/run.sh > build/unit/$*.log 2>&1; \
+	@DEINT_SIZES="$(DEINT_SIZES)" DEINT_SEEDS="$(DEINT_SEEDS)" $(SIM) bash tb/unit/$*/run.sh > build/unit/$*.log 2>&1; \
 	  status=$$?; echo "unit $*: $$(tail -1 build/unit/$*.log)"; \
 	  if [ $$status != 0 ]; then grep -E "FAIL|ERROR" build/unit/$*.log | head -20; fi; exit $$status
 
