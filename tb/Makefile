@@ -57,18 +57,23 @@ test:
 	-$(MAKE) -k build
 	python3 $(ROOT)/tb/run_cases.py --build $(BUILD) --jobs $(JOBS)
 
-# One second of 1080i60 and of 1080p30, and an input loss in 1080i60, side by side
+# One second of 1080i60 and of 1080p30, an input loss in 1080i60, and the two
+# output starvation runs one after the other, four processes side by side
 FULL_FIELDS ?= 60
+FULL_RUNS := i60 p30 loss starve_midframe starve_frame_start
 
 full: $(BUILD)/full/Vvpu_top
-	cd $(BUILD)/full; \
+	cd $(BUILD)/full; rm -f $(foreach run,$(FULL_RUNS),full_$(run).status); \
 	  (timeout 14400 ./Vvpu_top +scenario=full +fields=$(FULL_FIELDS) > full_i60.log 2>&1; echo $$? > full_i60.status) & \
 	  (timeout 14400 ./Vvpu_top +scenario=full_p30 +fields=$(FULL_FIELDS) > full_p30.log 2>&1; echo $$? > full_p30.status) & \
 	  (timeout 14400 ./Vvpu_top +scenario=full_loss > full_loss.log 2>&1; echo $$? > full_loss.status) & \
+	  (for run in starve_midframe starve_frame_start; do \
+	     timeout 7200 ./Vvpu_top +scenario=full_$$run > full_$$run.log 2>&1; echo $$? > full_$$run.status; done) & \
 	  wait; \
 	  for run in i60 p30; do grep -E '^(CASE|\[.*(frames per second|output frames shown))' full_$$run.log; done; \
 	  grep -E '^(CASE|\[.*(stop|output lines))' full_loss.log; \
-	  test "$$(cat full_i60.status full_p30.status full_loss.status)" = "$$(printf '0\n0\n0')"
+	  grep -h '^CASE' full_starve_midframe.log full_starve_frame_start.log; \
+	  test "$$(cat $(foreach run,$(FULL_RUNS),full_$(run).status))" = "$$(printf '0\n0\n0\n0\n0')"
 
 clean:
 	rm -rf $(BUILD)/fpga $(BUILD)/silicon $(BUILD)/full $(BUILD)/runs

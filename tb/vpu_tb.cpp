@@ -143,7 +143,7 @@ struct Run {
             uint32_t dropped = b.read_ok(reg::OUT_FRAMES_DROPPED), under = b.read_ok(reg::OUT_UNDERFLOWS);
             uint32_t matte = b.read_ok(reg::OUT_MATTE_FRAMES);
             // The design counts a frame at its line 1, the testbench when the frame is complete
-            wait_frames(1, 100);
+            wait_frames(1, 2 * b.frame_period_out_ps * 1e-6 + 100);
             long pending = long(b.jobs.size()) - 1 - b.last_job_index;
             cases.check(long(shown) == b.shown, "FRAMES_SHOWN " + std::to_string(shown) + ", counted " + std::to_string(b.shown));
             cases.check(long(repeated) == b.repeated,
@@ -3110,6 +3110,335 @@ static void scenario_full_loss(Run& r) {
     r.cases.end(text);
 }
 
+// FULL-SIZE OUTPUT STARVATION
+
+// The memory clock is stopped only while the input is in its vertical
+// blanking, so that capture has nothing to write and the output alone
+// starves. A mid-frame stop comes at the frame reader's READ of pair 512 of a
+// row, and a stop across a frame start at output line 1125, once the last
+// word of the frame has been taken. The clock returns a set number of clocks
+// after a given pair is due.
+struct StarveStall {
+    const char* name;
+    bool frame_start;
+    int rows_after;           // row of the return, after the stalled row or from row 0
+    int clocks_after;         // clocks after pair 512 (mid-frame) or pair 0 of that row is due
+    bool resync;
+    bool hold_jobs;           // channel B left to the frame reader
+};
+
+struct StarveFrame {
+    double start_ps, done_ps;
+    long job;                 // -1 when no job's frame matches with black pairs
+    bool exact;
+    std::vector<int> first_black;   // first pair sent black for want of its word, -1 in a whole row
+    std::vector<char> black_tail;   // every pair from first_black on is black
+    long inserted = 0;
+};
+
+struct StarveRestart {
+    int row = -1, line = -1, clock = -1;
+};
+
+static void scenario_full_starve(Run& r, bool frame_start) {
+    Bench& b = r.b;
+    if (b.p.v_active != 1080 || b.p.h_total != 2200) {
+        b.fail("the starvation cases need the full-size build");
+        return;
+    }
+    b.keep_old_jobs = false;
+
+    // Input line 561 opens the 23-line blanking after field 1 and lands on
+    // output line 2 (560 - N) + 1 when the source starts N lines into its
+    // frame. N = 325 puts it on line 471, and N = 1124 on line 1123, where
+    // the blanking after field 2 (22 lines, on line 1124) still holds every
+    // stall across a frame start.
+    b.set_source(vpu_ref::source_1080i(), vpu_ref::pattern_noise(7));
+    const long skip_lines = frame_start ? 1124 : 325;
+    for (long n = 0; n < skip_lines * b.source->format().h_total; ++n) b.source->next();
+
+    r.startup();
+    const double field_us = b.field_period_ps() * 1e-6;
+    r.wait_jobs(4, 10 * field_us);
+    r.wait_shown_after(1, 4 * field_us);
+
+    const double clock_ps = 2 * b.clocks[FAST].period_ps;
+    const int line_clocks = b.p.h_total / 2, words = b.p.words(), rows = b.p.v_active, stride = b.p.line_stride();
+    const double line_ps = line_clocks * clock_ps, frame_us = b.frame_period_out_ps * 1e-6;
+    const uint32_t buffers_end = uint32_t(3 * b.p.slot_words());
+    const uint64_t black = Bench::word10(vpu_ref::BLACK_PAIR);
+    const int lead_lines = 1 + (256 + line_clocks - 1) / line_clocks;
+
+    // Output position, from the decoder
+    int line_now = 0;
+    long line_starts = 0;
+    double line_start_ps = 0;
+    b.decoder->on_line_start = [&](int line) {
+        line_now = line;
+        line_start_ps = b.now_ps;
+        ++line_starts;
+    };
+    auto pair_due_ps = [&](int line, int pair) {
+        int ahead = (line - line_now + b.p.v_total) % b.p.v_total;
+        return line_start_ps + double(ahead) * line_ps + double(pair + 1) * clock_ps;
+    };
+    auto clock_in_line = [&] { return int((b.now_ps - line_start_ps) / clock_ps) - 1; };
+
+    // Time to the input's next active sample
+    auto quiet_ps = [&] {
+        const auto& f = b.source->format();
+        int half = f.v_active / 2, lead = f.h_total - f.h_active;
+        auto active = [&](int line) {
+            return (line >= f.field1_first && line < f.field1_first + half) ||
+                   (line >= f.field2_first && line < f.field2_first + half);
+        };
+        int line = b.source->line();
+        long position = long(b.source->position()), samples = 0;
+        if (active(line)) {
+            if (position >= lead) return 0.0;
+            samples = lead - position;
+        } else {
+            samples = f.h_total - position;
+            for (line = line % f.v_total + 1; !active(line); line = line % f.v_total + 1) samples += f.h_total;
+            samples += lead;
+        }
+        return double(samples) * b.clocks[CAP].period_ps;
+    };
+
+    // Every READ of the frame reader on channel B. A READ that does not
+    // follow the one before it, other than the first of a frame, is a restart.
+    long read_cycle = -1, previous_read = -1;
+    bool watching = false;
+    StarveRestart restart;
+    auto poll_reads = [&] {
+        if (b.sdb.last_column_cycle() != b.sdb.cycle() || b.sdb.cycle() == read_cycle) return;
+        read_cycle = b.sdb.cycle();
+        if (b.sdb.last_column_write || b.sdb.last_column_address >= buffers_end) return;
+        long address = long(b.sdb.last_column_address);
+        int column = int(address % stride), row = int(address % b.p.slot_words()) / stride;
+        long next = previous_read % stride == words - 1 ? previous_read - (words - 1) + stride : previous_read + 1;
+        bool first_of_frame = row == 0 && column == 0;
+        if (watching && previous_read >= 0 && address != next && !first_of_frame && restart.row < 0)
+            restart = {row, line_now, clock_in_line()};
+        previous_read = address;
+    };
+    auto wait_for = [&](const std::function<bool()>& done, double timeout_us, const std::string& what) {
+        return r.wait([&] {
+            poll_reads();
+            return done();
+        }, timeout_us, what);
+    };
+
+    // Each output frame row by row against the job it matched
+    std::vector<StarveFrame> seen;
+    b.on_output = [&](const OutputFrame& f, int kind, long job) {
+        StarveFrame frame{f.start_ps, b.now_ps, (kind == 1 || kind == 3) ? job : -1, kind == 1, {}, {}, 0};
+        if (frame.job >= 0) {
+            const auto& want = b.jobs[size_t(job)].expected;
+            frame.first_black.assign(size_t(rows), -1);
+            frame.black_tail.assign(size_t(rows), 1);
+            for (int row = 0; row < rows; ++row)
+                for (int k = 0; k < words; ++k) {
+                    size_t n = size_t(row) * words + k;
+                    if (f.words[n] != want[n]) {
+                        ++frame.inserted;
+                        if (frame.first_black[row] < 0) frame.first_black[row] = k;
+                    }
+                    if (frame.first_black[row] >= 0 && f.words[n] != black) frame.black_tail[row] = 0;
+                }
+        }
+        seen.push_back(std::move(frame));
+    };
+    auto frame_at = [&](double ps) {
+        for (size_t n = 0; n < seen.size(); ++n)
+            if (seen[n].start_ps <= ps && ps < seen[n].done_ps) return long(n);
+        return -1L;
+    };
+
+    r.wait_output_line(1);
+    const double lines_from = line_start_ps;
+    const long lines_before = b.decoder->lines_checked(), errors_before = b.decoder->errors;
+    const long failed_before = b.frames_failed;
+    const size_t seen_from = seen.size();
+    std::vector<long> stalled_frames;
+
+    const std::vector<StarveStall> plan = frame_start
+        ? std::vector<StarveStall>{{"full_starve_frame_start_short", true, 0, 40, false, true},
+                                   {"full_starve_frame_start_backlog", true, 0, 300, true, false},
+                                   {"full_starve_frame_start_row_1", true, 1, 8, true, false}}
+        : std::vector<StarveStall>{{"full_starve_midline_short", false, 0, 40, false, true},
+                                   {"full_starve_midline_backlog", false, 0, 400, true, false},
+                                   {"full_starve_midframe_lines", false, 3, 0, true, false}};
+    for (const auto& stall : plan) {
+        r.cases.begin(stall.name);
+
+        // A frame writer burst granted between two reader bursts holds the
+        // reader off for up to 274 memory clocks and can push a short backlog
+        // past the blanking, so a short stall runs once the last job is written.
+        if (stall.hold_jobs) {
+            b.write_ok(reg::CORE_CONTROL, 0);
+            r.wait([&] { return b.jobs.back().written; }, 3 * frame_us, "the last job's frame in channel B");
+        }
+        uint32_t under_before = b.read_ok(reg::OUT_UNDERFLOWS);
+        long counted_before = b.underflow_words;
+        double read_before = b.now_ps;
+        b.allow_underflow_until = 1e300;
+
+        // A stop whose whole stall lies in the input's blanking
+        double stop_ps = -1, back_ps = -1, quiet_at_stop = 0;
+        int stop_line = -1, stalled_row = -1;
+        for (int tries = 0; tries < 4 && stop_ps < 0; ++tries) {
+            if (stall.frame_start) {
+                long mark = line_starts;
+                if (!wait_for([&] { return line_starts > mark && line_now == b.p.v_total; }, 2 * frame_us,
+                              "output line 1125"))
+                    break;
+                double back = pair_due_ps(b.p.v_start + stall.rows_after, 0) + stall.clocks_after * clock_ps;
+                if (quiet_ps() < back - b.now_ps + 1e6) continue;
+                back_ps = back;
+                stalled_row = 0;
+            } else {
+                double need = (2 + stall.rows_after) * line_ps + stall.clocks_after * clock_ps + 1e6;
+                if (!wait_for([&] {
+                        int row = line_now - b.p.v_start;
+                        return row >= 16 && row < rows - 64 && quiet_ps() >= need;
+                    }, 2 * frame_us, "the input's vertical blanking in mid-frame"))
+                    break;
+                long armed_cycle = b.sdb.cycle();
+                if (!wait_for([&] {
+                        return read_cycle > armed_cycle && read_cycle == b.sdb.cycle() && !b.sdb.last_column_write &&
+                               b.sdb.last_column_address == uint32_t(previous_read) && previous_read % stride == 512;
+                    }, 2 * line_ps * 1e-6, "a READ of pair 512"))
+                    break;
+                stalled_row = int(previous_read % b.p.slot_words()) / stride;
+                back_ps = pair_due_ps(b.p.v_start + stalled_row + stall.rows_after, 512) + stall.clocks_after * clock_ps;
+            }
+            b.stop_clock(MEM);
+            stop_ps = b.now_ps;
+            stop_line = line_now;
+            quiet_at_stop = quiet_ps();
+        }
+        if (stop_ps < 0) {
+            r.cases.check(false, "no stop point with the stall inside the input's vertical blanking");
+            if (stall.hold_jobs) b.write_ok(reg::CORE_CONTROL, 1);
+            r.cases.end();
+            continue;
+        }
+        r.cases.check(quiet_at_stop >= back_ps - stop_ps, "the input leaves its blanking " +
+                      std::to_string((back_ps - stop_ps - quiet_at_stop) * 1e-6) + " us before the clock returns");
+
+        // Stall, then watch the READs to the end of the stalled frame
+        watching = true;
+        restart = StarveRestart();
+        wait_for([&] { return b.now_ps >= back_ps; }, (back_ps - b.now_ps) * 1e-6 + 1, "the return time");
+        b.start_clock(MEM);
+        int back_line = line_now, back_clock = clock_in_line();
+        long mark = line_starts;
+        wait_for([&] { return line_starts > mark && line_now == 1; }, 2 * frame_us, "the end of the stalled frame");
+        watching = false;
+        r.wait_frames(1, 2 * frame_us);
+        b.allow_underflow_until = b.now_ps;
+        uint32_t underflows = b.read_ok(reg::OUT_UNDERFLOWS) - under_before;
+        double read_after = b.now_ps;
+        if (stall.hold_jobs) b.write_ok(reg::CORE_CONTROL, 1);
+
+        // The stalled frame: whole rows, the row that ran dry, black rows up
+        // to the restart row and whole rows from there
+        long stalled = frame_at(back_ps);
+        if (stalled < 0 || seen[size_t(stalled)].job < 0) {
+            r.cases.check(false, "the stalled frame matches no job with its pairs in place or black");
+            r.cases.end();
+            continue;
+        }
+        stalled_frames.push_back(stalled);
+        const StarveFrame* frame = &seen[size_t(stalled)];
+        int dry = 0;
+        while (dry < rows && frame->first_black[dry] < 0) ++dry;
+        int from = dry < rows ? frame->first_black[dry] : -1;
+        int complete = dry + 1;
+        while (complete < rows && frame->first_black[complete] >= 0) ++complete;
+        int black_rows = 0;
+        for (int row = dry + 1; row < complete; ++row) {
+            bool all_black = frame->first_black[row] == 0 && frame->black_tail[row];
+            black_rows += all_black;
+            r.cases.check(all_black, "row " + std::to_string(row) + " between the dry row and the first complete row is not all black");
+        }
+        for (int row = complete; row < rows; ++row)
+            r.cases.check(frame->first_black[row] < 0, "row " + std::to_string(row) + " after the first complete row " +
+                                                           std::to_string(complete) + " is not whole");
+        r.cases.check(dry < rows, "no pair of the stalled frame was sent black");
+        if (dry < rows) r.cases.check(frame->black_tail[dry], "row " + std::to_string(dry) + " has an own pair after a black one");
+        if (stall.frame_start)
+            r.cases.check(dry == 0 && from == 0, "the first black pair is row " + std::to_string(dry) + " pair " +
+                                                     std::to_string(from) + ", not the first pair of the frame");
+        else
+            r.cases.check(dry == stalled_row && from <= 512, "the first black pair is row " + std::to_string(dry) + " pair " +
+                          std::to_string(from) + ", expected row " + std::to_string(stalled_row) + " up to pair 512");
+
+        // The READ of the restart follows the restart clock by at most 161
+        // output clocks (Real-time FIFOs), and the pins follow the raster by a
+        // few more, so near a line start it may name the line after L.
+        const int read_window = 171;
+        int restart_line = restart.row >= 0 ? b.p.v_start + restart.row : -1;
+        bool near_start = restart.clock < read_window;
+        if (stall.resync) {
+            r.cases.check(restart.row >= 0, "no restart READ in the stalled frame");
+            if (restart.row >= 0) {
+                r.cases.check(restart.row == complete, "the reader restarted at row " + std::to_string(restart.row) +
+                                                           ", the first complete row is " + std::to_string(complete));
+                r.cases.check(restart_line == restart.line + lead_lines ||
+                                  (near_start && restart_line == restart.line - 1 + lead_lines),
+                              "restart line " + std::to_string(restart_line) + " fetched on line " +
+                                  std::to_string(restart.line) + " clock " + std::to_string(restart.clock) +
+                                  ", expected L + " + std::to_string(lead_lines));
+            }
+        } else {
+            r.cases.check(restart.row < 0, "a restart READ of row " + std::to_string(restart.row) + " after a short stall");
+            r.cases.check(complete == dry + 1, "the row after the dry row " + std::to_string(dry) + " is not whole");
+        }
+
+        // UNDERFLOWS counts the black pairs of the frames completed meanwhile
+        long inserted = 0;
+        for (auto& f : seen)
+            if (f.done_ps > read_before && f.done_ps <= read_after) inserted += f.inserted;
+        r.cases.check(long(underflows) == inserted, "UNDERFLOWS rose by " + std::to_string(underflows) + ", decoder saw " +
+                                                        std::to_string(inserted) + " black pairs");
+        r.cases.check(b.underflow_words - counted_before == inserted,
+                      "testbench counted " + std::to_string(b.underflow_words - counted_before) + " black pairs");
+
+        char text[400];
+        std::snprintf(text, sizeof text,
+                      "stop on line %d, %.3f us, back on line %d clock %d after %.2f us; black from row %d pair %d, "
+                      "%d black rows, first complete row %d; restart READ row %d on line %d clock %d; UNDERFLOWS +%u",
+                      stop_line, stop_ps * 1e-6, back_line, back_clock, (back_ps - stop_ps) * 1e-6, dry, from,
+                      black_rows, complete, restart.row, restart.line, restart.clock, underflows);
+        b.note("%s: %s", stall.name, text);
+        r.cases.end(text);
+    }
+
+    // Every other frame whole, every line in place, counters
+    r.cases.begin(frame_start ? "full_starve_frame_start_frames" : "full_starve_midframe_frames");
+    r.wait_frames(1, 2 * frame_us);
+    r.wait_output_line(1);
+    long lines = b.decoder->lines_checked() - lines_before;
+    long expected_lines = std::lround((line_start_ps - lines_from) / line_ps);
+    long whole = 0, other = 0;
+    for (size_t n = seen_from; n < seen.size(); ++n) {
+        if (std::find(stalled_frames.begin(), stalled_frames.end(), long(n)) != stalled_frames.end()) continue;
+        (seen[n].exact && seen[n].inserted == 0 ? whole : other) += 1;
+    }
+    r.cases.check(stalled_frames.size() == plan.size(), std::to_string(stalled_frames.size()) + " stalled frames found");
+    r.cases.check(other == 0, std::to_string(other) + " frames outside the stalls not whole");
+    r.cases.check(lines == expected_lines, std::to_string(lines) + " output lines checked of " + std::to_string(expected_lines));
+    r.cases.check(b.decoder->errors == errors_before, std::to_string(b.decoder->errors - errors_before) + " output line errors");
+    r.cases.check(b.frames_failed == failed_before, std::to_string(b.frames_failed - failed_before) + " frames matched no job");
+    b.decoder->on_line_start = nullptr;
+    b.on_output = nullptr;
+    r.compare_counters(true, true);
+    r.cases.end(std::to_string(whole) + " whole frames beside " + std::to_string(stalled_frames.size()) + " stalled, " +
+                std::to_string(lines) + " of " + std::to_string(expected_lines) + " lines");
+}
+
 // OLD WORDS AT A FRAME START
 
 // The memory clock stops while a frame is fetched and starts again in the
@@ -3238,6 +3567,8 @@ int main(int argc, char** argv) {
         {"full_p30", [](Run& r) { scenario_full(r, true); }},
         {"old_words", scenario_old_words},
         {"full_loss", scenario_full_loss},
+        {"full_starve_midframe", [](Run& r) { scenario_full_starve(r, false); }},
+        {"full_starve_frame_start", [](Run& r) { scenario_full_starve(r, true); }},
     };
     if (scenario == "list") {
         for (auto& s : scenarios)
