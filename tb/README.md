@@ -107,6 +107,9 @@ The history valid flags follow the specification's rules in the testbench. They 
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
 | full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window), every output frame against the model, rate, underflows and overflows |
 | full_loss_1080i60 | full_loss | capture clock stopped in mid-field for two field periods at full size, no dropped output line, no line error, no underflow, and the relock time |
+| full_starve_midline_short, full_starve_midline_backlog, full_starve_midframe_lines | full_starve_midframe | memory clock stopped at the READ of pair 512 of a row in mid-frame and back 40 or 400 clocks after that pair is due, or three rows later: the row that ran dry black from its first late pair, no restart after the short stall, a restart row inside the frame at L + 2 after the others, every row before it black or the job's own and every row from it whole, UNDERFLOWS equal to the black pairs |
+| full_starve_frame_start_short, full_starve_frame_start_backlog, full_starve_frame_start_row_1 | full_starve_frame_start | the same with the memory clock stopped from output line 1125 to 40 or 300 clocks into row 0, or 8 clocks into row 1, of the next frame |
+| full_starve_midframe_frames, full_starve_frame_start_frames | both | every other frame whole, every output line checked for TRS, line number and CRC, capture and output counters |
 
 Each scenario fails its cases on any model or decoder error, and on any `$error` from the design. A failure outside every case, at power-up or between cases, fails the scenario as a case of its own (`SCENARIO_outside_cases`). A timed-out wait, a missing binary, a crash or a run without case lines is a failed case.
 
@@ -224,7 +227,7 @@ The underflow_long scenario stops the memory clock when the decoder starts the l
 
 Each stalled frame must be black in whole rows up to its first complete row and its job's frame from there on. The case also watches the READs of the frame reader on channel B after the clock returns. A READ whose buffer row jumps ahead of the row before it is a restart. Its row must be the first complete row, and the decoder's line at that READ is taken as the line on which no requested word was left, which can be one line early because the READ follows that clock through the port bridge. The rule gives L + 1 + ceil(256 / 48), 7 lines ahead at CI size, so 6 or 7 is accepted. The frame after each stall must equal its job's frame, and OUT_UNDERFLOWS must rise by the black pairs decoded. The moving box has no black pair, so every black pair counts as an underflow. A wholly black frame names no job, so the testbench cannot tell a new frame from a repeat there, and the case compares only the capture counters and UNDERFLOWS.
 
-At CI size the frame reader requests the whole frame (16 bursts of 32 words) before the stall, and draining them after the clock returns takes about 10 output lines. L then lies past line 13, the restart line past the last active line, and the fetch of the frame ends. With the output of wave2-rtlfix merged (cf23590) every stalled frame was black in all 16 rows, UNDERFLOWS rose by 1536, and the next frames were whole, at seeds 1 to 3 and on both wrapper sets. A restart inside a frame was therefore never seen, so the restart rule and the first complete row after a restart are not checked by this case.
+At CI size the frame reader requests the whole frame (16 bursts of 32 words) before the stall, and draining them after the clock returns takes about 10 output lines. L then lies past line 13, the restart line past the last active line, and the fetch of the frame ends. With the output of wave2-rtlfix merged (cf23590) every stalled frame was black in all 16 rows, UNDERFLOWS rose by 1536, and the next frames were whole, at seeds 1 to 3 and on both wrapper sets. A restart inside a frame was therefore never seen, so the restart rule and the first complete row after a restart are not checked by this case. The full-size starvation runs check them (see Full-size output starvation).
 
 On dbc3d8e the three stalled frames match no job, because the debt left at the end of a line moves the next lines along:
 
@@ -480,6 +483,70 @@ The input loss case (`full_loss`) runs beside the other two, on the same build w
 | Wall time, maximum resident set | 5 min 21 s, 505,568 kB |
 
 These are from `build/tb/full/Vvpu_top +scenario=full_loss`, the binary that `make -C tb full` builds, from the tree of c11a750, run on its own rather than beside the other two. `make -C tb full FULL_FIELDS=14` on eba3d94 gave the same figures with the three runs side by side and passed in 9 min 49 s, build included. The other two ran only 14 field periods there, so their one-second figures were not repeated on this tree. The same run with `+plant_decoder_fault` fails the case on the flipped bit (a CRC error on Y and a frame that matches no job). Two copies of the case were also run with one clock stopped for 100 us right after the return: with the output clock it failed on 7 output lines dropped (12,375 of 12,382), and with the memory clock on UNDERFLOWS rising by 7,680, eight whole lines.
+
+## Full-size output starvation
+
+At full size the read FIFO holds about one line, so a stall can leave the restart line inside the frame, which the CI-size underflow_long case can never show. `make full` therefore runs two starvation scenarios one after the other, beside the three runs above, on the same build. Both run 1080i60 with every layer off and the noise pattern, whose rows differ from job to job, so a row out of place or from another job matches nothing.
+
+The testbench can only hold channel B off by stopping the memory clock, which stops channel A as well. The capture FIFO holds 512 words, about 14 us of active input, so every stop lies inside the input's vertical blanking of 22 or 23 lines (655.6 or 685.2 us to the next active sample). The source starts 325 or 1124 lines into its frame, which puts that blanking at output line 471 or 1123. A stop is taken only when the time left to the input's next active sample covers the whole stall, and the case fails if no such stop comes within four frames.
+
+| Case | Memory clock stopped | Memory clock back |
+|---|---|---|
+| full_starve_midline_short | at the frame reader's READ of pair 512 of a row, in mid-frame | 40 clocks after that pair is due |
+| full_starve_midline_backlog | as above | 400 clocks after that pair is due |
+| full_starve_midframe_lines | as above | when pair 512 of the row three rows on is due |
+| full_starve_frame_start_short | at the start of output line 1125 | 40 clocks into row 0 of the next frame |
+| full_starve_frame_start_backlog | as above | 300 clocks into row 0 |
+| full_starve_frame_start_row_1 | as above | 8 clocks into row 1 |
+
+For each stall the case checks the frame that contains the return against the frame of the job it matched:
+
+- every pair is its own or black, which the testbench's frame match already requires
+- the rows before the row that ran dry are whole, that row holds its own pairs up to its first black pair and black from there, every row from there up to the first complete row is black, and every row from it on is whole
+- the row that ran dry is the row of the stalled READ with its first black pair at 512 or before, or row 0 with pair 0 black across a frame start
+- after a short stall no restart is fetched and the next row is whole
+- after the other four the reader restarts inside the frame. The first READ of the frame reader that does not follow the READ before it, other than row 0 pair 0, is the restart. Its row must be the first complete row, and its line must be L + 2, where L is the decoder's line at that READ. The READ follows the restart by at most 161 output clocks (Real-time FIFOs in the specification), and the pins follow the raster by a few clocks, so a READ in the first 171 clocks of a line may also give L + 1.
+- UNDERFLOWS rises by the black pairs of the frames that ended between two reads around the stall, and the testbench counts the same
+
+A last case of each run checks every frame outside the stalls whole (the frame after each stall among them), the output lines that the decoder checked against the lines the raster must have sent, no TRS, line number or CRC error, and the capture and output counters against the testbench's.
+
+The short stalls run with jobs held off (CONTROL 0) from the end of the last job, so that channel B carries the reader alone. A frame writer burst granted between two reader bursts holds the reader off for up to 274 memory clocks, and in a first run with jobs going the short stall across a frame start left a backlog above the 140 clocks of blanking at the end of row 0. The design then restarted at row 3, fetched on line 43 at clock 1087, as the rule requires, but the case showed no recovery. The other four stalls run with jobs going.
+
+| Case | Stop | Dry row, first black pair | Restart READ: row, line, clock | First complete row | UNDERFLOWS |
+|---|---|---|---|---|---|
+| full_starve_midline_short | 12.71 us | 430, 512 | none | 431 | +448 |
+| full_starve_midline_backlog | 17.55 us | 430, 512 | 433, 473, 819 | 433 | +2,368 |
+| full_starve_midframe_lines | 55.49 us | 430, 512 | 436, 476, 529 | 436 | +5,248 |
+| full_starve_frame_start_short | 622.77 us | 0, 0 | none | 1 | +960 |
+| full_starve_frame_start_backlog | 626.28 us | 0, 0 | 3, 43, 999 | 3 | +2,880 |
+| full_starve_frame_start_row_1 | 637.16 us | 0, 0 | 3, 44, 48 | 3 | +2,880 |
+
+The mid-frame run kept 4 whole frames beside its 3 stalled ones and checked 7,875 of 7,875 output lines, the frame-start run 7 and 11,250 of 11,250, with no line error and the counters equal. The restart of full_starve_frame_start_row_1 was fetched 48 clocks into line 44, so that case accepts L of 43 or 44. The runs took 6 min 44 s and 7 min 31 s of wall time side by side, with about 520 MB resident each. The figures are from `build/tb/full/Vvpu_top +scenario=full_starve_midframe` and `+scenario=full_starve_frame_start` on the binary that `make -C tb full` builds, from the tree of 62bbd71.
+
+Each check was seen to fail on a fault planted in a copy of the tree (`output_formatter.sv` or the scenario), on the run named:
+
+| Fault | Run | Failed |
+|---|---|---|
+| restart line L + 3 | midframe | backlog and lines cases, `restart line 476 fetched on line 473 clock 819, expected L + 2` |
+| no resynchronization at all | midframe | backlog and lines cases, `no restart READ in the stalled frame`, with the backlog spread over 3 and 23 black rows |
+| pairs sent black during a flush not counted | midframe | backlog, lines and the last case, `UNDERFLOWS rose by 1554, decoder saw 2368 black pairs` |
+| raster counter held for one clock at a restart | midframe | backlog and lines cases, `no EAV where the raster puts it, lock lost`, and the last case with 7,873 of 7,875 lines and 2 line errors |
+| head set one line before the reader's restart row | midframe | backlog and lines cases (stalled frame matches no job), the last case with 2 frames matching no job |
+| resynchronization on any late pair, not only at a line start | midframe | short case, `a restart READ of row 433 after a short stall` |
+| source started 1119 lines in, so no stall fits the blanking | frame start | every stall case, `no stop point with the stall inside the input's vertical blanking`, and the last case |
+| stop taken without checking the blanking left | midframe | every stall case, `the input leaves its blanking 12.705455 us before the clock returns` |
+| decoded frames altered: a black pair after the first complete row, an own pair at the end of the dry row, an own pair in a black row | midframe | short, backlog and lines cases, each on its own check and on UNDERFLOWS against the black pairs |
+| restart row taken one row on | frame start | backlog case on the first complete row and on L + 2, row 1 case on the first complete row only |
+| short stall back 900 clocks early, and one more 20 us stop after the last stall | midframe | short case, `no pair of the stalled frame was sent black`, and the last case, `1 frames outside the stalls not whole` |
+
+The shifted restart row passed the L + 2 check in the row 1 case, whose READ fell 48 clocks into its line, where the check accepts two lines.
+
+Some parts of the rule are not reached at full size:
+
+- Words of the old frame outstanding at a frame start. The stall would have to run from the last rows of one frame into the first rows of the next, about 700 us, longer than either input blanking. The CI case underflow_old_words_at_frame_start covers it.
+- A restart line past the last active line, and a resynchronization still running at a frame start. The CI case underflow_resync_long_stall covers the first.
+- Recovery from a short stall while the frame writer competes for channel B.
+- A pair that is black in the job's own frame counts as its own and not as an underflow. In the noise frames that chance is about 2^-32 a pair.
 
 ## Decisions
 
