@@ -521,9 +521,9 @@ The short stalls run with jobs held off (CONTROL 0) from the end of the last job
 | full_starve_frame_start_backlog | 626.28 us | 0, 0 | 3, 43, 999 | 3 | +2,880 |
 | full_starve_frame_start_row_1 | 637.16 us | 0, 0 | 3, 44, 48 | 3 | +2,880 |
 
-The mid-frame run kept 4 whole frames beside its 3 stalled ones and checked 7,875 of 7,875 output lines, the frame-start run 7 and 11,250 of 11,250, with no line error and the counters equal. The restart of full_starve_frame_start_row_1 was fetched 48 clocks into line 44, so that case accepts L of 43 or 44. The runs took 6 min 44 s and 7 min 31 s of wall time side by side, with about 520 MB resident each. The figures are from `build/tb/full/Vvpu_top +scenario=full_starve_midframe` and `+scenario=full_starve_frame_start` on the binary that `make -C tb full` builds, from the tree of 62bbd71.
+The mid-frame run kept 4 whole frames beside its 3 stalled ones and checked 7,875 of 7,875 output lines, the frame-start run 7 and 11,250 of 11,250, with no line error and the counters equal. The restart of full_starve_frame_start_row_1 was fetched 48 clocks into line 44, so that case accepts L of 43 or 44. The runs took 6 min 44 s and 7 min 31 s of wall time side by side, with about 520 MB resident each. The figures are from `build/tb/full/Vvpu_top +scenario=full_starve_midframe` and `+scenario=full_starve_frame_start` on the binary that `make -C tb full` builds, from the tree of 62bbd71. `make -C tb full FULL_FIELDS=14` on bcaefc9 gave the same figures for all six with the five runs in four slots, beside the unchanged i60, p30 and loss figures, and passed in 10 min 22 s. The silicon wrapper set, built at full size with `FPGA_LIST=rtl/files_silicon.f` and a build folder of its own, gave the same rows, dry rows, restart rows and UNDERFLOWS, and its row 1 restart was fetched on clock 47 of line 44. The runs use seed 1 only.
 
-Each check was seen to fail on a fault planted in a copy of the tree (`output_formatter.sv` or the scenario), on the run named:
+Each check was seen to fail on a fault planted in a copy of the tree of 62bbd71 (`output_formatter.sv` or the scenario), built for full size, on the run named:
 
 | Fault | Run | Failed |
 |---|---|---|
