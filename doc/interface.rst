@@ -86,6 +86,17 @@ All in ``host_clk``. ``usb_oe_n`` falls at least one clock before
 is read on a rising edge where ``usb_rxf_n`` and ``usb_rd_n`` are both low,
 and written on one where ``usb_txe_n`` and ``usb_wr_n`` are both low.
 
+``usb_rxf_n``, ``usb_txe_n`` and ``usb_d_in`` are registered at the pins, and
+the bridge acts on each edge one clock after it:
+
+- ``usb_rd_n`` can stay low for two edges after ``usb_rxf_n`` rises. No byte
+  is read on those edges, and the value on ``usb_d_in`` there is dropped.
+- ``usb_wr_n`` is low on at most every other edge, and ``usb_d_oe`` is high
+  on the edge before each of them.
+- A byte stays on ``usb_d_out`` until an edge with ``usb_txe_n`` low has
+  taken it. A refused byte is offered again two clocks later, so every byte
+  is written once and in order.
+
 I2C
 ~~~
 

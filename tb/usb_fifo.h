@@ -25,6 +25,7 @@ public:
         if (pins.d_oe && last_oe_) error("no idle clock from bridge to FPGA drive");
         if (bridge_drives && last_d_oe_) error("no idle clock from FPGA to bridge drive");
         if (write && !pins.d_oe) error("wr_n low without usb_d_oe");
+        if (write && !last_d_oe_) error("wr_n low without usb_d_oe on the clock before");
 
         if (read && !rxf_n_) {
             to_dut_.pop_front();
@@ -32,9 +33,31 @@ public:
         }
         if (write && !txe_n_) from_dut_.push_back(pins.d_out);
 
+        // Flag edges that the bridge answers one clock late
+        if (write && txe_n_) {
+            ++refused_writes;
+            if (!wrote_since_d_oe_) ++refused_first_writes;
+            if (last_write_refused_) ++refused_retries;
+        }
+        if (read && rxf_n_) {
+            ++dropped_reads;
+            if (!read_since_oe_) ++dropped_first_reads;
+        }
+        if (read && !rxf_n_ && last_read_dropped_) ++reads_after_drop;
+        if (write) last_write_refused_ = txe_n_;
+        last_read_dropped_ = read && rxf_n_;
+        wrote_since_d_oe_ = pins.d_oe && (wrote_since_d_oe_ || write);
+        read_since_oe_ = bridge_drives && (read_since_oe_ || read);
+
         last_oe_ = bridge_drives;
         last_d_oe_ = pins.d_oe;
     }
+
+    // Writes refused by TXE# high, also as the first of a burst and as the
+    // retry of a refused byte. Reads dropped by RXF# high, also as the first
+    // after OE#, and reads taken on the clock right after a dropped one.
+    long refused_writes = 0, refused_first_writes = 0, refused_retries = 0;
+    long dropped_reads = 0, dropped_first_reads = 0, reads_after_drop = 0;
 
     // Pins after every evaluation from time zero, so a drive fight between
     // clock edges counts too
@@ -105,5 +128,6 @@ private:
     long cycle_ = 0;
     double fight_from_ = -1;
     bool rxf_n_ = true, txe_n_ = true, last_oe_ = false, last_d_oe_ = false;
+    bool wrote_since_d_oe_ = false, read_since_oe_ = false, last_write_refused_ = false, last_read_dropped_ = false;
     int rx_stall_period_ = 0, rx_stall_length_ = 0, tx_stall_period_ = 0, tx_stall_length_ = 0;
 };

@@ -2880,6 +2880,50 @@ static void scenario_port_a4(Run& r) {
     b.on_core_edge = nullptr;
 }
 
+// USB FLAG TIMING
+// The bridge registers TXE# and RXF# and acts on them a clock late. Stall
+// periods of 2 to 13 clocks, most of them odd so that they slide against the
+// two-clock write, make TXE# rise on the edge of a write and RXF# on the edge
+// of a read at many phases of a request and its reply. Every byte must still
+// arrive once and in order.
+static void scenario_usb_flags(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_ramp());
+    r.startup();
+
+    r.cases.begin("usb_flag_phases");
+    static const int patterns[][4] = {{3, 1, 3, 1}, {4, 1, 5, 1}, {5, 2, 7, 2}, {7, 3, 4, 1},
+                                      {2, 1, 9, 4}, {11, 1, 6, 2}, {13, 6, 11, 5}};
+    uint32_t n = 0;
+    for (auto& p : patterns) {
+        b.usb.stalls(p[0], p[1], p[2], p[3]);
+        ++n;
+        std::string label = " with stalls " + std::to_string(p[0]) + "/" + std::to_string(p[1]) + " and " +
+                            std::to_string(p[2]) + "/" + std::to_string(p[3]);
+        uint32_t value = 0x9E3779B9u * n;
+        b.write_ok(reg::HOST_SCRATCH, value);
+        r.cases.check(b.read_ok(reg::HOST_SCRATCH) == value, "SCRATCH read back" + label);
+
+        std::vector<uint32_t> words, back;
+        for (uint32_t k = 0; k < 24; ++k) words.push_back(value ^ (0x01020408u * (k + 1)));
+        uint32_t address = 0xF00000 + 32 * n;
+        r.cases.check(b.mem_write(0, address, words) == OK, "memory write status" + label);
+        r.cases.check(b.mem_read(0, address, 24, back) == OK && back == words, "memory read back" + label);
+    }
+    b.usb.stalls(0, 0, 0, 0);
+
+    const UsbFifo& u = b.usb;
+    r.cases.check(u.refused_writes > 0 && u.refused_first_writes > 0 && u.refused_retries > 0,
+                  "TXE# never rose on a write at some phase");
+    r.cases.check(u.dropped_reads > 0 && u.dropped_first_reads > 0 && u.reads_after_drop > 0,
+                  "RXF# never rose on a read at some phase");
+    r.cases.end("writes refused " + std::to_string(u.refused_writes) + " (first " +
+                std::to_string(u.refused_first_writes) + ", retries " + std::to_string(u.refused_retries) +
+                "), reads dropped " + std::to_string(u.dropped_reads) + " (first " +
+                std::to_string(u.dropped_first_reads) + "), reads right after a drop " +
+                std::to_string(u.reads_after_drop));
+}
+
 // FULL SIZE
 
 static int full_field_periods = 60;
@@ -2995,6 +3039,7 @@ int main(int argc, char** argv) {
         {"trace_reset_arm", scenario_trace_reset_arm},
         {"i2c", scenario_i2c},
         {"port_a4", scenario_port_a4},
+        {"usb_flags", scenario_usb_flags},
         {"full", [](Run& r) { scenario_full(r, false); }},
         {"full_p30", [](Run& r) { scenario_full(r, true); }},
     };

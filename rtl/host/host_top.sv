@@ -82,6 +82,7 @@ module host_top #(
 
   // BYTE FIFOS
   logic       rx_push, rx_pop, rx_empty;
+  logic [7:0] d_in_q;          // read data from the pins' I/O registers
   logic [7:0] rx_head;
   logic [4:0] rx_count;
   logic       tx_push, tx_pop, tx_empty;
@@ -92,7 +93,7 @@ module host_top #(
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (rx_push),
-    .push_data (usb_d_in),
+    .push_data (d_in_q),
     .pop       (rx_pop),
     .head      (rx_head),
     .empty     (rx_empty),
@@ -111,36 +112,69 @@ module host_top #(
   );
 
   // USB BUS
-  // rd_n is decided a clock ahead, so a read needs room for the byte that
-  // may arrive at this edge and the one at the next.
+  // RXF#, TXE# and the read data are taken in the pins' I/O registers, so
+  // the bus logic learns what happened at an edge one clock after it. A read
+  // byte is pushed a clock late and dropped when RXF# was high. A write is
+  // known to be taken only a clock after its edge, so WR# is low on at most
+  // every other edge and the byte stays in usb_d_out until it is taken.
   typedef enum logic [1:0] {BUS_IDLE, BUS_READ, BUS_WRITE} bus_t;
 
-  bus_t bus;
-  logic rx_room;
-  logic tx_full;
-  logic tx_taken;
-  logic tx_load;
-  logic want_write;
-  logic want_read;
+  bus_t       bus;
+  logic       rxf_n_q;
+  logic       txe_n_q;
+  logic       rd_n_q;          // RD# and WR# at the edge of those samples
+  logic       wr_n_q;
+  logic       tx_held;         // usb_d_out holds a byte not yet known taken
+  logic       tx_taken;
+  logic       tx_waiting;
+  logic       rx_room;
+  logic       tx_full;
+  logic       tx_load;
+  logic       want_write;
+  logic       want_read;
 
-  assign rx_room    = rx_count <= 5'(BYTE_FIFO_DEPTH - 2);
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      d_in_q  <= '0;
+      rxf_n_q <= 1'b1;
+      txe_n_q <= 1'b1;
+    end else begin
+      d_in_q  <= usb_d_in;
+      rxf_n_q <= usb_rxf_n;
+      txe_n_q <= usb_txe_n;
+    end
+
+  // RD# is decided a clock ahead and its byte pushed a clock after the read,
+  // so a read needs room for the bytes of the last edge and the next two.
+  assign rx_room    = rx_count <= 5'(BYTE_FIFO_DEPTH - 3);
   assign tx_full    = tx_count == 5'(BYTE_FIFO_DEPTH);
-  assign rx_push    = !usb_rd_n && !usb_rxf_n;
-  assign tx_taken   = !usb_wr_n && !usb_txe_n;
-  assign want_write = !tx_empty && !usb_txe_n;
-  assign want_read  = !usb_rxf_n && rx_room;
-  assign tx_load    = bus == BUS_WRITE && (usb_wr_n || tx_taken) && want_write;
+  assign rx_push    = !rd_n_q && !rxf_n_q;
+  assign tx_taken   = !wr_n_q && !txe_n_q;
+  assign tx_waiting = tx_held && !tx_taken;
+  assign want_write = (tx_waiting || !tx_empty) && !txe_n_q;
+  assign want_read  = !rxf_n_q && rx_room;
+  assign tx_load    = bus == BUS_WRITE && usb_wr_n && !tx_waiting && !tx_empty && !txe_n_q;
   assign tx_pop     = tx_load;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       bus       <= BUS_IDLE;
+      rd_n_q    <= 1'b1;
+      wr_n_q    <= 1'b1;
+      tx_held   <= 1'b0;
       usb_d_out <= '0;
       usb_d_oe  <= 1'b0;
       usb_rd_n  <= 1'b1;
       usb_wr_n  <= 1'b1;
       usb_oe_n  <= 1'b1;
     end else begin
+      rd_n_q <= usb_rd_n;
+      wr_n_q <= usb_wr_n;
+      if (tx_load)
+        tx_held <= 1'b1;
+      else if (tx_taken)
+        tx_held <= 1'b0;
+
       case (bus)
         // turnaround clock, nobody drives
         BUS_IDLE:
@@ -161,16 +195,21 @@ module host_top #(
             usb_rd_n <= !want_read;
           end
 
+        // A refused byte is sent again two clocks later whatever TXE# shows.
+        // Waiting for TXE# low instead would lose to a TXE# that is low for
+        // two clocks at a time, because the write lands two clocks after the
+        // sample.
         BUS_WRITE:
-          if (tx_load) begin
+          if (!usb_wr_n) begin
+            usb_wr_n <= 1'b1;
+          end else if (tx_waiting) begin
+            usb_wr_n <= 1'b0;
+          end else if (tx_load) begin
             usb_d_out <= tx_head;
             usb_wr_n  <= 1'b0;
-          end else if (usb_wr_n || tx_taken) begin
-            usb_wr_n <= 1'b1;
-            if (want_read) begin
-              usb_d_oe <= 1'b0;
-              bus      <= BUS_IDLE;
-            end
+          end else if (want_read) begin
+            usb_d_oe <= 1'b0;
+            bus      <= BUS_IDLE;
           end
 
         default:

@@ -262,6 +262,8 @@ module tb_host_top;
   int  rx_stall;   // percent of clocks the chip has no byte to offer
   int  tx_stall;   // percent of clocks the chip cannot take a byte
   bit  prev_oe_low, prev_d_oe, prev_oe_n;
+  int  refused_writes, refused_retries, dropped_reads, reads_after_drop;
+  bit  last_write_refused, last_read_dropped;
 
   always @(posedge host_clk) begin
     if (!usb_rxf_n && !usb_rd_n)
@@ -280,6 +282,18 @@ module tb_host_top;
         fail("usb_rd_n fell without usb_oe_n low the clock before");
       if (!usb_wr_n && !usb_d_oe)
         fail("usb_wr_n low with the data bus not driven");
+      if (!usb_wr_n && !prev_d_oe)
+        fail("usb_wr_n low without usb_d_oe the clock before");
+
+      // edges that the bridge only sees a clock later
+      if (!usb_wr_n) begin
+        refused_writes  += usb_txe_n;
+        refused_retries += usb_txe_n && last_write_refused;
+        last_write_refused = usb_txe_n;
+      end
+      dropped_reads    += !usb_rd_n && usb_rxf_n;
+      reads_after_drop += !usb_rd_n && !usb_rxf_n && last_read_dropped;
+      last_read_dropped = !usb_rd_n && usb_rxf_n;
     end
     prev_oe_low = !usb_oe_n;
     prev_d_oe   = usb_d_oe;
@@ -472,6 +486,12 @@ module tb_host_top;
     prev_oe_low = 1'b0;
     prev_d_oe = 1'b0;
     prev_oe_n = 1'b1;
+    refused_writes = 0;
+    refused_retries = 0;
+    dropped_reads = 0;
+    reads_after_drop = 0;
+    last_write_refused = 1'b0;
+    last_read_dropped = 1'b0;
     port_up = '{1'b1, 1'b1};
     read_delay = '{0, 0};
     cmd_stall = 30;
@@ -715,6 +735,14 @@ module tb_host_top;
     if (bad_rd_ready != 0) begin
       failed++;
       $display("FAIL rd_ready was low on %0d clocks", bad_rd_ready);
+    end
+    if (refused_writes == 0 || refused_retries == 0 || dropped_reads == 0 || reads_after_drop == 0) begin
+      failed++;
+      $display("FAIL flag edges not reached: %0d writes refused, %0d retries refused, %0d reads dropped, %0d reads right after a drop",
+               refused_writes, refused_retries, dropped_reads, reads_after_drop);
+    end else begin
+      $display("flag edges: %0d writes refused, %0d retries refused, %0d reads dropped, %0d reads right after a drop",
+               refused_writes, refused_retries, dropped_reads, reads_after_drop);
     end
     if (from_fpga.size() != 0) begin
       failed++;

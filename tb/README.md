@@ -24,7 +24,7 @@ The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, V_TOTAL 24, V_START 
 | Clocks | `bench.h` | capture 74.25 MHz with drift up to 100 ppm and stop, core 54 MHz or as the case sets, memory 135 MHz, output 148.5 MHz with the edge-aligned 74.25 MHz, host 60 MHz |
 | BT.1120 source | `video_source.h` | EAV, LN, CRC, SAV, F and V as in the reference raster; TRS protection faults, short and long lines |
 | SDRAM, one for each channel | `sdram_model.h` | tRCD, tRP, tRAS, tRC, tWR, tRFC, tMRD, CAS latency 3, refresh gap of at most 1054 clocks, power-up wait and init sequence, mode word 0x030, bank state, DQ contention |
-| USB FIFO | `usb_fifo.h` | oe_n a clock before rd_n, one idle clock at each bus turnaround, no contention at any evaluation from time zero |
+| USB FIFO | `usb_fifo.h` | oe_n a clock before rd_n, usb_d_oe a clock before wr_n, one idle clock at each bus turnaround, no contention at any evaluation from time zero; counts refused writes and dropped reads |
 | I2C target | `i2c_target.h` | register file of an SDI chip at address 0x2D (pointer byte, then data), both lines with the largest rise time of the mode, bus times at the input threshold against the I2C-bus limits and the divider's figures |
 | Output decoder | `video_decoder.h` | raster, EAV and SAV with XYZ, line numbers, CRC on Y and C, blanking levels, reserved codes in active video |
 
@@ -104,6 +104,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | i2c_address_nack | i2c | no ACK from an absent chip, I2C_ERRORS + 1, bus free after the STOP |
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
+| usb_flag_phases | usb_flags | seven pairs of RXF# and TXE# stall patterns with periods of 2 to 13 clocks, each with a register write and read and a 24-word memory write and read, all data returned once and in order, and a write refused at the first byte of a burst and on a retry, a read dropped at the first RD# after OE# and a read taken on the clock after a dropped one |
 | full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window), every output frame against the model, rate, underflows and overflows |
 
 Each scenario fails its cases on any model or decoder error, and on any `$error` from the design. A failure outside every case, at power-up or between cases, fails the scenario as a case of its own (`SCENARIO_outside_cases`). A timed-out wait, a missing binary, a crash or a run without case lines is a failed case.
