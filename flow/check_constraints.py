@@ -4,7 +4,7 @@ import sys
 
 sys.dont_write_bytecode = True  # keep the source folder free of caches
 
-from netlist import CheckError, Netlist, fail, package_pins, port_bits, read_lpf
+from netlist import PLL_OUTPUTS, PLL_TYPES, CheckError, Netlist, fail, package_pins, port_bits, read_lpf
 
 TOOL = "check_constraints"
 
@@ -14,6 +14,8 @@ CLOCKS = {
     "vin_clk": 74.25,
     "core_clk": 54.0,
     "mem_clk": 135.0,
+    "sda_clk_shifted": 135.0,
+    "sdb_clk_shifted": 135.0,
     "vid_clk_aligned": 74.25,
     "vid_clk_fast": 148.5,
     "usb_clk": 60.0,
@@ -94,7 +96,24 @@ def main():
                               f"is not a {wanted} pin of bank {wanted_bank}")
 
     # CLOCK FREQUENCIES
+    # Every PLL output and every source of a clock pin, the PLL inputs included
     names = {name for name in netlist.module["netnames"]} | set(netlist.ports)
+    found = set()
+    for name, cell in netlist.cells.items():
+        clock_inputs = netlist.clock_pins(name)
+        if cell["type"] in PLL_TYPES:
+            for pin, bits in cell["connections"].items():
+                if pin in PLL_OUTPUTS and bits and not isinstance(bits[0], str):
+                    found.add(netlist.net_name(bits[0]))
+            clock_inputs = ["CLKI"]
+        for pin in clock_inputs:
+            kind, source, _ = netlist.trace_clock(cell["connections"][pin][0])
+            if kind in ("pll", "port"):
+                found.add(source)
+    if not found:
+        errors.append("no clock found in the netlist")
+    for clock in sorted(found - set(CLOCKS)):
+        errors.append(f"clock {clock}: not in the clock table of this check")
     for clock, mhz in CLOCKS.items():
         if clock not in frequency:
             errors.append(f"clock {clock}: no FREQUENCY")
@@ -115,7 +134,7 @@ def main():
         for error in errors[:60]:
             print(f"{TOOL}: {error}", file=sys.stderr)
         fail(TOOL, f"{len(errors)} constraint errors")
-    print(f"{TOOL}: PASS, {len(ports)} port bits, {len(frequency)} clocks")
+    print(f"{TOOL}: PASS, {len(ports)} port bits, {len(frequency)} clocks, {len(found)} found in the netlist")
 
 
 if __name__ == "__main__":

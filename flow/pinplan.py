@@ -21,6 +21,8 @@ CLOCKS = [
     ("vin_clk", "PORT", "74.25"),
     ("core_clk", "NET", "54"),
     ("mem_clk", "NET", "135"),
+    ("sda_clk_shifted", "NET", "135"),
+    ("sdb_clk_shifted", "NET", "135"),
     ("vid_clk_aligned", "NET", "74.25"),
     ("vid_clk_fast", "NET", "148.5"),
     ("usb_clk", "PORT", "60"),
