@@ -30,6 +30,8 @@ if [ ! -f "$out/vpu.json" ]; then
   # nextpnr packs every flop marked syn_useioff into its I/O cell, and stops
   # if it cannot. An I/O register drives nothing but its pad, so a flop that
   # also feeds logic or another pin is copied once for each of its pins first.
+  # The same goes for the DQ enables, whose inverter toward the pads' T inputs
+  # moves ahead of the copies.
   python3 - "$tmp/vpu.json" "$tmp/ioregs.txt" <<'PYTHON'
 import collections, json, sys
 
@@ -42,7 +44,8 @@ sdram = [f"{channel}_{name}" for channel in ("sda", "sdb")
 # sda_cke stays in the fabric, because its pin in bank 8 has an I/O cell
 # without registers, which ecppack rejects. It is static after initialisation.
 outputs = (set(sdram) - {"sda_cke"}) | {"usb_d", "usb_rd_n", "usb_wr_n", "usb_oe_n"}
-inputs = {"sda_dq", "sdb_dq"}
+inputs = {"sda_dq", "sdb_dq", "usb_d", "usb_rxf_n", "usb_txe_n"}
+tristates = {"sda_dq", "sdb_dq"}
 marked = "00000000000000000000000000000001"
 
 driver, loads = {}, collections.defaultdict(list)
@@ -61,7 +64,69 @@ buffer_of = {cell["connections"]["B"][0]: cell for cell in cells.values() if cel
 next_bit = 1 + max(b for c in cells.values() for bits in c["connections"].values() for b in bits if isinstance(b, int))
 listing = []
 copied = set()
-errors = [f"{port} is not a port of the top" for port in sorted(outputs - set(ports))]
+errors = [f"{port} is not a port of the top" for port in sorted((outputs | inputs) - set(ports))]
+pin_registers = collections.defaultdict(list)
+
+
+def new_bit():
+    global next_bit
+    next_bit += 1
+    return next_bit - 1
+
+
+def lut_value(lut, net, level):
+    index = 0
+    for position, pin in enumerate("ABCD"):
+        bit = lut["connections"].get(pin, ["0"])[0]
+        value = level if bit == net else bit == "1"
+        if bit not in (net, "0", "1"):
+            return None
+        index |= value << position
+    return lut["parameters"]["INIT"][15 - index] == "1"
+
+
+# A tristate register takes the enable itself, or its inverse through a
+# flop copy with the inverted input and the opposite reset value.
+inverted_input = {}
+replaced_luts = set()
+
+
+def tristate_copy(label, port, index, buffer):
+    bit = buffer["connections"]["T"][0]
+    source = driver.get(bit)
+    invert = False
+    if source is not None and cells[source]["type"] == "LUT4":
+        lut = cells[source]
+        inputs_used = [b for pin in "ABCD" for b in lut["connections"].get(pin, []) if b not in ("0", "1")]
+        flop = driver.get(inputs_used[0]) if len(inputs_used) == 1 else None
+        if flop and cells[flop]["type"] == "TRELLIS_FF" and \
+                (lut_value(lut, inputs_used[0], 0), lut_value(lut, inputs_used[0], 1)) == (True, False):
+            replaced_luts.add(source)
+            source, invert = flop, True
+    if source is None or cells[source]["type"] != "TRELLIS_FF":
+        errors.append(f"{label} enable is not driven by a register or its inverse")
+        return
+    copy = json.loads(json.dumps(cells[source]))
+    if invert:
+        data = cells[source]["connections"]["DI"][0]
+        if data not in inverted_input:
+            inverted_input[data] = new_bit()
+            cells[f"{source}$ioreg_not"] = {
+                "hide_name": 1, "type": "LUT4", "attributes": {},
+                "parameters": {"INIT": "0101010101010101"},
+                "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
+                "connections": {"A": [data], "B": ["0"], "C": ["0"], "D": ["0"], "Z": [inverted_input[data]]}}
+        copy["connections"]["DI"] = [inverted_input[data]]
+        regset = copy["parameters"].get("REGSET", "RESET")
+        copy["parameters"]["REGSET"] = "SET" if regset == "RESET" else "RESET"
+    copy["connections"]["Q"] = [new_bit()]
+    copy["attributes"].update(syn_useioff=marked, ioff_dir="output")
+    copied.add(source)
+    name = f"{source}$ioreg_{port}_{index}_t"
+    cells[name] = copy
+    buffer["connections"]["T"] = copy["connections"]["Q"]
+    pin_registers[label].append(name)
+    listing.append(f"{label} tristate {name}")
 
 for port, info in sorted(ports.items()):
     for index, pad in enumerate(info["bits"]):
@@ -69,10 +134,11 @@ for port, info in sorted(ports.items()):
         buffer = buffer_of.get(pad)
 
         if port in inputs:
-            bit = buffer["connections"]["O"][0]
-            if len(loads[bit]) == 1 and cells[loads[bit][0][0]]["type"] == "DELAYG":
-                bit = cells[loads[bit][0][0]]["connections"]["Z"][0]
-            flop, pin = loads[bit][0] if len(loads[bit]) == 1 else ("", "")
+            bit = buffer["connections"]["O"][0] if buffer else pad
+            readers = [load for load in loads[bit] if load[1] != "port"]
+            if len(readers) == 1 and cells[readers[0][0]]["type"] == "DELAYG":
+                readers = loads[cells[readers[0][0]]["connections"]["Z"][0]]
+            flop, pin = readers[0] if len(readers) == 1 else ("", "")
             if pin != "DI" or cells[flop]["type"] != "TRELLIS_FF":
                 errors.append(f"{label} does not reach exactly one register")
                 continue
@@ -81,7 +147,11 @@ for port, info in sorted(ports.items()):
             if cells[flop]["connections"].get("LSR") == ["0"]:
                 del cells[flop]["connections"]["LSR"], cells[flop]["port_directions"]["LSR"]
             cells[flop]["attributes"].update(syn_useioff=marked, ioff_dir="input")
+            pin_registers[label].append(flop)
             listing.append(f"{label} input {flop}")
+
+        if port in tristates:
+            tristate_copy(label, port, index, buffer)
 
         if port not in outputs:
             continue
@@ -95,25 +165,39 @@ for port, info in sorted(ports.items()):
         if len(loads[bit]) > 1:
             copied.add(flop)
             copy = json.loads(json.dumps(cells[flop]))
-            copy["connections"]["Q"] = [next_bit]
+            copy["connections"]["Q"] = [new_bit()]
             flop = f"{flop}$ioreg_{port}_{index}"
             cells[flop] = copy
             if buffer:
-                buffer["connections"]["I"] = [next_bit]
+                buffer["connections"]["I"] = copy["connections"]["Q"]
             else:
-                info["bits"][index] = next_bit
-                top["netnames"][port]["bits"][index] = next_bit
-            next_bit += 1
+                info["bits"][index] = copy["connections"]["Q"][0]
+                top["netnames"][port]["bits"][index] = copy["connections"]["Q"][0]
         cells[flop]["attributes"].update(syn_useioff=marked, ioff_dir="output")
+        pin_registers[label].append(flop)
         listing.append(f"{label} output {flop}")
 
-# An original left driving nothing is removed
-used = {bit for cell in cells.values() for pin, bits in cell["connections"].items()
-        if cell["port_directions"][pin] != "output" for bit in bits}
-used |= {bit for port in ports.values() for bit in port["bits"]}
-for flop in copied:
-    if cells[flop]["connections"]["Q"][0] not in used:
-        del cells[flop]
+# The registers of one I/O cell share its clock enable, and nextpnr does not
+# check that they agree.
+for label, flops in sorted(pin_registers.items()):
+    enables = {tuple(cells[flop]["connections"].get("CE", [])) for flop in flops
+               if cells[flop]["parameters"].get("CEMUX", "").strip() == "CE"}
+    if len(enables) > 1:
+        errors.append(f"{label} has I/O registers with different clock enables")
+
+# An original left driving nothing is removed, an inverter ahead of its flop
+# so that the flop is seen unused too.
+def remove_unused(names):
+    used = {bit for cell in cells.values() for pin, bits in cell["connections"].items()
+            if cell["port_directions"][pin] != "output" for bit in bits}
+    used |= {bit for port in ports.values() for bit in port["bits"]}
+    for name in names:
+        output = "Z" if cells[name]["type"] == "LUT4" else "Q"
+        if cells[name]["connections"][output][0] not in used:
+            del cells[name]
+
+remove_unused(sorted(replaced_luts))
+remove_unused(sorted(copied))
 
 if errors:
     sys.exit("synth: " + "\n".join(errors))

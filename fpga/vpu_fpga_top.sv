@@ -53,8 +53,8 @@ module vpu_fpga_top (
   // SDRAM clock phase in VCO cycles, each 90 degrees of the 135 MHz clock,
   // counted with the divider's own offset of DIV - 1 = 3. Six makes the
   // forwarded clocks lag by three quarters of a cycle, so they lead mem_clk by
-  // 90 degrees. The command hold and the fabric-driven DQ enable both need
-  // this lead, so reads are moved by the DQ delay and not by the phase.
+  // 90 degrees. The command hold needs this lead, so reads are moved by the
+  // DQ delay and not by the phase.
   localparam int SDRAM_CLOCK_CPHASE = 6;
 
   // Read data passes the DQ input delay and is taken at CL + 2, one clock
@@ -116,7 +116,8 @@ module vpu_fpga_top (
 
   // INPUT DELAYS
   // Video in and the USB bridge are clocked straight from their pins, so
-  // every data and flag input takes the fixed zero-hold delay.
+  // every data and flag input takes the fixed zero-hold delay. The USB inputs
+  // end in the I/O registers of their pins.
   logic [19:0] vin_data_delayed;
   logic [7:0]  usb_d_pin;
   logic [7:0]  usb_d_delayed;
@@ -184,8 +185,8 @@ module vpu_fpga_top (
   ODDRX1F sdb_clock_ddr (.SCLK(sdb_clk_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdb_clk));
 
   // SDRAM DATA
-  // The flow places the controller's DQ registers in these I/O cells. The
-  // enable stays a single fabric flop for all 32 pins.
+  // The flow places the controller's DQ registers in these I/O cells, with a
+  // copy of the inverted enable in each pin's tristate register.
   logic [31:0] sda_dq_pin, sdb_dq_pin;
 
   for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
