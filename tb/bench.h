@@ -516,6 +516,15 @@ public:
         for (auto& c : clocks) t = std::min(t, c.next_ps);
         now_ps = t;
 
+        // A drifting clock due to rise on the step of another rising edge is
+        // held back by 1 ps. Its phase is arbitrary anyway, and a tie would
+        // leave the order of the two edges to each wrapper set.
+        int due_rising = 0;
+        for (auto& c : clocks) due_rising += c.next_ps <= t + 0.01 && !c.level && !c.stopped;
+        if (due_rising > 1)
+            for (auto& c : clocks)
+                if (c.next_ps <= t + 0.01 && !c.level && !c.stopped && c.ppm != 0) c.next_ps = t + 1.0;
+
         bool rise[CLOCKS] = {};
         bool aligned_rise = false, need_pre_eval = false, any_rise = false;
         for (int i = 0; i < CLOCKS; ++i) {

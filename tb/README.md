@@ -21,7 +21,7 @@ The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, V_TOTAL 24, V_START 
 
 | Model | File | Checks |
 |---|---|---|
-| Clocks | `bench.h` | capture 74.25 MHz with drift up to 100 ppm and stop, core 54 MHz or as the case sets, memory 135 MHz, output 148.5 MHz with the edge-aligned 74.25 MHz, host 60 MHz |
+| Clocks | `bench.h` | capture 74.25 MHz with drift up to 100 ppm and stop, core 54 MHz or as the case sets, memory 135 MHz, output 148.5 MHz with the edge-aligned 74.25 MHz, host 60 MHz; a drifting edge due with another rising edge is held back 1 ps |
 | BT.1120 source | `video_source.h` | EAV, LN, CRC, SAV, F and V as in the reference raster; TRS protection faults, short and long lines |
 | SDRAM, one for each channel | `sdram_model.h` | tRCD, tRP, tRAS, tRC, tWR, tRFC, tMRD, CAS latency 3, refresh gap of at most 1054 clocks, power-up wait and init sequence, mode word 0x030, bank state, DQ contention |
 | USB FIFO | `usb_fifo.h` | oe_n a clock before rd_n, usb_d_oe a clock before wr_n, one idle clock at each bus turnaround, no contention at any evaluation from time zero; counts refused writes and dropped reads |
