@@ -116,8 +116,15 @@ module vpu_fpga_top (
 
   // INPUT DELAYS
   // Video in and the USB bridge are clocked straight from their pins, so
-  // every data and flag input takes the fixed zero-hold delay. The USB inputs
-  // end in the I/O registers of their pins.
+  // every data and flag input passes a fixed delay to meet hold. The delays
+  // are given as tap counts, because synthesis writes the default DEL_VALUE
+  // of 0 on every DELAYG and nextpnr lets it override the taps of DEL_MODE,
+  // which left SCLK_ZEROHOLD with no delay at all. Video in takes the 59 taps
+  // of SCLK_ZEROHOLD. The USB inputs end in I/O registers and take the
+  // longest delay, which their 16.7 ns cycle has room for.
+  localparam int VIDEO_IN_DELAY_TAPS = 59;
+  localparam int USB_DELAY_TAPS      = 127;
+
   logic [19:0] vin_data_delayed;
   logic [7:0]  usb_d_pin;
   logic [7:0]  usb_d_delayed;
@@ -125,15 +132,15 @@ module vpu_fpga_top (
   logic        usb_txe_n_delayed;
 
   for (genvar i = 0; i < 20; i++) begin : g_vin_delay
-    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) delay (.A(vin_data[i]), .Z(vin_data_delayed[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(VIDEO_IN_DELAY_TAPS)) delay (.A(vin_data[i]), .Z(vin_data_delayed[i]));
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_usb_delay
-    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) delay (.A(usb_d_pin[i]), .Z(usb_d_delayed[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_DELAY_TAPS)) delay (.A(usb_d_pin[i]), .Z(usb_d_delayed[i]));
   end
 
-  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) usb_rxf_delay (.A(usb_rxf_n), .Z(usb_rxf_n_delayed));
-  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) usb_txe_delay (.A(usb_txe_n), .Z(usb_txe_n_delayed));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_DELAY_TAPS)) usb_rxf_delay (.A(usb_rxf_n), .Z(usb_rxf_n_delayed));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_DELAY_TAPS)) usb_txe_delay (.A(usb_txe_n), .Z(usb_txe_n_delayed));
 
   // SUBSYSTEM
   logic        vout_clk;
