@@ -1565,10 +1565,11 @@ for three more bytes, those of the last edge and of the next two. A write is
 known to be taken only a clock after its edge, so WR# is low on every other
 edge at most, and the byte stays on the pins until an edge with TXE# low has
 taken it. A refused byte is offered again two clocks later whatever TXE# shows,
-which also takes it when TXE# keeps falling for short spells. Requests arrive
-at up to one byte a clock (60 MB/s) and replies leave at up to one byte every
-two clocks (30 MB/s), half the rate of a bridge that answers TXE# in the clock
-it sees it. A request and its reply each take one clock more to start.
+so it is taken at the latest in the first two clocks in a row with TXE# low.
+Requests arrive at up to one byte a clock (60 MB/s) and replies leave at up to
+one byte every two clocks (30 MB/s), half the rate of a bridge that answers
+TXE# in the clock it sees it. A request and its reply each take one clock more
+to start.
 
 The host can send requests back to back, and they wait in the receive FIFO and
 the USB bridge. A packet has no length field. Its length follows from its

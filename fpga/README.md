@@ -20,7 +20,7 @@ PLL_SYS runs its phase detector at 27 MHz with a feedback divider of 5 on CLKOP,
 
 No fabric flop runs at 148.5 MHz. The output logic runs at 74.25 MHz, and the 20 ODDRX1F cells of the video port send `vout_pix0` in the first half of each cycle and `vout_pix1` in the second. The forwarded 148.5 MHz clock leaves through its own ODDRX1F with D0 = 0 and D1 = 1, so its rising edge falls in the middle of each pixel.
 
-Every clock but the two forwarded SDRAM clocks has a FREQUENCY constraint in `vpu.lpf`, `vid_clk_fast` included. The skew report takes the period of each PLL output from the PLL's dividers and fails when a FREQUENCY disagrees with it.
+Every clock has a FREQUENCY constraint in `vpu.lpf`, the forwarded SDRAM clocks and `vid_clk_fast` included. The skew report takes the period of each PLL output from the PLL's dividers and fails when a FREQUENCY disagrees with it.
 
 ### Clock skew
 
@@ -49,7 +49,7 @@ The report fails on any negative setup or hold slack, on a clock pin that it can
 
 Every slack stays positive. The worst hold with skew is 0.183 ns on the address inputs of a trace ring RAM in the capture domain. On all four seeds (`SEEDS="1 2 3 4" RUN_NAME=skew-four flow/fullsize.sh` on commit 8c94f6d, `runs/2026-12-21-skew-four`) the insertion figures are the same, because every sink of a clock reaches it through the same kinds of pip, and the worst hold with skew is 0.183, 0.257, 0.257 and 0.257 ns and the worst setup 0.571, 0.988, 1.281 and 0.948 ns. With `mem_clk` raised to 160 MHz (`tests/cases/skew/mem_clk_160.lpf`) the report fails with a setup slack of -0.586 ns and flags the FREQUENCY that disagrees with PLL_SYS.
 
-The skew found here is only the difference in pips between sinks. The delay of the global network's own buffers is in neither the database nor nextpnr, so silicon skew from the spines and branches is not in these figures. The hold slack left with skew, 0.183 ns at worst, is the margin for it. The I/O budgets below therefore use the routed insertion only as a lower bound and keep an assumed upper bound.
+The skew found here is only the difference in pips between sinks. The delay of the global network's own buffers is in neither the database nor nextpnr, so silicon skew from the spines and branches is not in these figures. The hold slack left with skew, 0.183 ns at worst, is the margin for it. On seed 1 of commit 5761923 (`runs/2026-12-21-usbio`) it is 0.172 ns, on the clock enable of a trace ring RAM in the host domain. The I/O budgets below therefore use the routed insertion only as a lower bound and keep an assumed upper bound.
 
 ## Reset
 
@@ -73,7 +73,7 @@ The design uses 174 of the 205 user pins. Bank 8 gives only D4 to D7, CS1N and W
 
 ## I/O timing
 
-nextpnr does not time paths to and from pins, so each port has a budget here. Device figures come from the Trellis timing database for speed grade 8 (db, the `cells.json` entry named in the first table). Clock insertion and fabric routes come from the skew report of seed 1 (r, `runs/2026-12-21-skew/skew-seed1.md`, commit 50ca94e). Figures marked (a) are assumed from typical parts and must be replaced by the board and device data before a board is built. The database has no figure for the global clock network, the DCC, the PLL outputs or the input delay cell (neither the DELAYG tap step nor its zero-hold setting), so those stay assumed. Every margin must stay positive, and those that are not are listed under Known misses.
+nextpnr does not time paths to and from pins, so each port has a budget here. Device figures come from the Trellis timing database for speed grade 8 (db, the `cells.json` entry named in the first table). Clock insertion and fabric routes come from the skew report of seed 1 (r, `runs/2026-12-21-usbio/skew-seed1.md`, `make synth route` and `SEEDS=1 RUN_NAME=usbio flow/fullsize.sh` on commit 5761923). Figures marked (a) are assumed from typical parts and must be replaced by the board and device data before a board is built. The database has no figure for the global clock network, the DCC, the PLL outputs or the DELAYG tap step, so those stay assumed. Every margin must stay positive, and those that are not are listed under Known misses.
 
 | Item | ns | Source |
 |---|---|---|
@@ -84,24 +84,27 @@ nextpnr does not time paths to and from pins, so each port has a budget here. De
 | ODDRX1F, CLK to IOLDO | 0.739 to 0.743 | db `IOLOGIC:MODE=ODDRX1F` |
 | fabric register requirement, taken for setup and hold | 0.232 | db `SLOGICB`, DI and M |
 | clock pad to any register through the primary clock, upper bound | 3.5 | (a) |
-| zero-hold input delay (`SCLK_ZEROHOLD`) | 2.5 | (a) |
+| input delay of 59 and of 127 taps, at 23 to 28 ps a tap | 1.35 to 1.63, 2.9 to 3.5 | (a) |
 | skew between two PLL outputs at their I/O cells beyond the routed pips, phase error and duty cycle included | 0.3 | (a) |
 
 The routed clock insertion counts each global pip at 50 ps (see Clock skew), which is surely short of the silicon figure. We therefore use it only where a short clock is the worse case, and keep the assumed 3.5 ns as the upper bound.
 
+Every input delay is set in the shell by its tap count with `DEL_MODE` USER_DEFINED. Synthesis writes the default `DEL_VALUE` of 0 on every DELAYG, and nextpnr takes that value ahead of the tap count of a named mode, so the `SCLK_ZEROHOLD` delays that the shell used to ask for were built with no delay at all. The routed designs that we checked from before commit 5761923 show `DELAY.DEL_VALUE` 0 on all 20 video and 10 USB inputs, so the earlier hold margins of both ports counted 2.5 ns that the bitstream did not have. Video in now takes the 59 taps that nextpnr gives `SCLK_ZEROHOLD`, and the USB inputs take 127 (`DELAY.DEL_VALUE` 0111011 and 1111111 in the configuration of the routed seed 1).
+
 ### Video in
 
-74.25 MHz, period 13.468 ns. The receiver clock reaches the capture registers through PCLKT0_0 and the global network with no PLL. Each data pin passes the zero-hold delay into a fabric register (the capture registers and the capture trace probe).
+74.25 MHz, period 13.468 ns. The receiver clock reaches the capture registers through PCLKT0_0 and the global network with no PLL. Each data pin passes a delay of 59 taps into a fabric register (the capture registers and the capture trace probe).
 
 | Item | ns | Source |
 |---|---|---|
 | receiver clock to data, min and max | 1.0, 5.0 | (a) |
 | clock pad to capture register, min and max | 1.719, 3.5 | r, (a) |
 | data pad | 1.145 to 1.237 | db |
-| delay cell to capture register, routed | 1.119 to 3.468 | r |
-| setup margin, 13.468 + 1.719 - 5.0 - 1.237 - 2.5 - 3.468 - 0.232 | 2.750 | |
-| hold margin, 1.0 + 1.145 + 2.5 + 1.119 - 3.5 - 0.232 | 2.032 | |
-| hold margin without the delay | -0.468 | |
+| input delay, 59 taps | 1.35 to 1.63 | (a) |
+| delay cell to capture register, routed | 1.123 to 3.229 | r |
+| setup margin, 13.468 + 1.719 - 5.0 - 1.237 - 1.63 - 3.229 - 0.232 | 3.859 | |
+| hold margin, 1.0 + 1.145 + 1.35 + 1.123 - 3.5 - 0.232 | 0.886 | |
+| hold margin without the delay | -0.464 | |
 
 ### Video out
 
@@ -119,7 +122,7 @@ The routed clock insertion counts each global pip at 50 ps (see Clock skew), whi
 
 ### SDRAM
 
-135 MHz, period 7.407 ns. The forwarded clock leaves an ODDRX1F that leads `mem_clk` by 90 degrees (1.852 ns, set by `SDRAM_CLOCK_CPHASE`). A command launched by `mem_clk` is therefore taken by the SDRAM clock edge 5.556 ns later, and the edge before sits 1.852 ns ahead of the launch. Command, address, DQM and write data leave from I/O registers, and read data is captured in the I/O register of each DQ pin behind a fixed delay of 127 taps. Three outputs stay in the fabric. CS# is a constant, because every command of the controller has it low. The DQ enable is one flop for 32 pins and has its own row below. CKE of channel A leaves a fabric flop, because its pin has no I/O registers, while CKE of channel B leaves an I/O register. It rises on the first clock after reset and the first command follows 100 us later, so its timing never enters the budget. Board flight is taken as equal for the clock and the command pins, so it cancels (a).
+135 MHz, period 7.407 ns. The forwarded clock leaves an ODDRX1F that leads `mem_clk` by 90 degrees (1.852 ns, set by `SDRAM_CLOCK_CPHASE`). A command launched by `mem_clk` is therefore taken by the SDRAM clock edge 5.556 ns later, and the edge before sits 1.852 ns ahead of the launch. Command, address, DQM and write data leave from I/O registers, the DQ enable leaves the tristate register of each DQ pin, and read data is captured in the I/O register of each DQ pin behind a fixed delay of 127 taps. Two outputs stay in the fabric. CS# is a constant, because every command of the controller has it low. CKE of channel A leaves a fabric flop, because its pin has no I/O registers, while CKE of channel B leaves an I/O register. It rises on the first clock after reset and the first command follows 100 us later, so its timing never enters the budget. Board flight is taken as equal for the clock and the command pins, so it cancels (a).
 
 | Item | ns | Source |
 |---|---|---|
@@ -130,9 +133,8 @@ The routed clock insertion counts each global pip at 50 ps (see Clock skew), whi
 | SDRAM input setup and hold tIS, tIH | 1.5, 0.8 | (a) |
 | command and write setup margin, 5.556 + 2.558 - 3.211 - 0.3 - 1.5 | 3.103 | |
 | command and write hold margin, 1.852 + 2.837 - 2.936 - 0.3 - 0.8 | 0.653 | |
-| DQ enable at the pad's T input after the `mem_clk` edge, A and B | 2.269 to 4.702, 1.985 to 3.804 | r |
-| DQ enable setup margin at the first WRITE, A, 5.556 + 0.450 + 2.558 - 4.702 - 2.542 - 0.3 - 1.5 | -0.480 | |
-| the same for B, with 3.804 | 0.418 | |
+| tristate register to pin, TSREG and LVCMOS33 enable | 2.876 to 3.305 | db |
+| DQ enable setup margin at the first WRITE, 5.556 + 0.450 + 2.558 - 0.450 - 3.305 - 0.3 - 1.5 | 3.009 | |
 | read data valid at the DQ I/O register, after the READ edge plus 3 cycles | 12.405 to 16.085 | |
 | capture edge at CL + 2 after the same point, `mem_clk` insertion included | 15.265 | |
 | read setup margin, 15.265 - 12.405 - 0.317 - 0.3 | 2.243 | |
@@ -142,49 +144,45 @@ The read window uses tAC 5.4 ns, tOH 2.7 ns, 0.5 ns of flight each way and a del
 
 Before the read data moved into the I/O register, the controller took it in a fabric flop at CL + 1, 2.64 ns before the window opened. A larger clock lead cannot buy that time, because it shortens the command hold and the DQ enable setup. We therefore delay the data and take it one clock later. The read delay of the controller becomes 5 clocks from the READ at the pins to `dq_in_q`, against 4 in silicon, and the shell sets it through `SDRAM_READ_DELAY`. The FPGA variants of the top-level testbench read the value from the shell and build the SDRAM model with the same delay, so they run the logic that the bitstream runs. A longer delay would even out the two read margins, but 127 taps is the longest that the cell offers.
 
-The DQ enable rises with the first WRITE of a burst and falls after the last one. Every burst opens and closes its own row, so between a read burst and a write burst the bus is idle for at least three clocks (PRECHARGE, tRP and tRCD against the last read data), and after the last WRITE the next read data is at least eleven clocks away. Only the turn-on has a one-cycle budget, and on channel A its routed path misses it (see Known misses).
+The DQ enable rises with the first WRITE of a burst and falls after the last one. Every burst opens and closes its own row, so between a read burst and a write burst the bus is idle for at least three clocks (PRECHARGE, tRP and tRCD against the last read data), and after the last WRITE the next read data is at least eleven clocks away. Only the turn-on has a one-cycle budget. The turn-off reaches the pins no earlier than a change of the data pins (2.876 against 2.837 ns from the clock at the I/O cell), so the last word is held as any command. The enable is copied into every pin's tristate register from the controller's `s1_write` through one inverter, a path of one `mem_clk` period that nextpnr and the skew report time with the other memory paths (worst setup with skew 0.761 ns on seed 1).
 
 ### USB bridge
 
-60 MHz, period 16.667 ns. The bridge's clock comes in on PCLKT6_0 with no PLL. Data, RXF# and TXE# pass the zero-hold delay into fabric registers, RXF# and TXE# through the bus logic of `host_top` that answers them in the same clock. `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and the eight data outputs leave from I/O registers (see I/O registers below). Flight is the same for the clock and for the inputs, so it cancels on the inputs and counts twice on the outputs.
+60 MHz, period 16.667 ns. The bridge's clock comes in on PCLKT6_0 with no PLL. Data, RXF# and TXE# pass a delay of 127 taps into the input registers of their pins, and `host_top` acts on them one clock later (see the specification's host bridge). `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and the eight data outputs leave from I/O registers (see I/O registers below). Flight is the same for the clock and for the inputs, so it cancels on the inputs and counts twice on the outputs.
 
 | Item | ns | Source |
 |---|---|---|
 | bridge clock to output, min and max | 1.0, 7.15 | (a) |
 | setup and hold required by the bridge | 8.0, 0 | (a) |
 | board flight each way | 0.5 | (a) |
-| clock pad to a fabric register, min | 1.495 | r |
 | clock pad to an I/O register, min and max | 1.471, 3.5 | r, (a) |
 | data pad | 0.921 to 0.970 | db |
-| delay cell to register, `usb_d` | 2.569 to 3.921 | r |
-| delay cell to register, `usb_rxf_n` | 3.415 to 8.258 | r |
-| delay cell to register, `usb_txe_n` | 1.726 to 10.070 | r |
-| input setup margin, 16.667 + 1.495 - 7.15 - 0.970 - 2.5 - 3.921 - 0.232, `usb_d` | 3.389 | |
-| the same with 8.258, `usb_rxf_n` | -0.948 | |
-| the same with 10.070, `usb_txe_n` | -2.760 | |
-| input hold margin, 1.0 + 0.921 + 2.5 + 1.726 - 3.5 - 0.232 | 2.415 | |
+| input delay, 127 taps | 2.9 to 3.5 | (a) |
+| input setup margin, 16.667 + 1.471 - 7.15 - 0.970 - 3.5 - 0.317 | 6.201 | |
+| input hold margin, 1.0 + 0.921 + 2.9 - 3.5 - 0.258 | 1.063 | |
 | output setup margin, 16.667 - 0.5 - 3.5 - 1.018 - 2.193 - 0.5 - 8.0 | 0.956 | |
 
-The data enable `usb_d_oe` drives eight pins from one fabric flop. It is set in the idle turnaround clock, one clock before the first byte and WR#, so its path has two periods. The report puts it at the pads' T inputs 2.932 to 3.945 ns after the clock pad, 1.554 ns of that being routed clock insertion. With the assumed 3.5 ns clock in its place the margin is 33.333 - 0.5 - 5.891 - 2.542 - 0.5 - 8.0 = 15.900 ns. It falls with the last WR#, and the bus then stays idle for a turnaround clock before OE# lets the bridge drive.
+The three inputs share one budget, because each ends in its own I/O register. Without the delay the input hold margin would be -1.837 ns. A shorter delay of 59 taps would leave -0.487 ns of hold against the assumed 3.5 ns clock, so the USB inputs take the longest one, which the 16.7 ns cycle has room for.
+
+The data enable `usb_d_oe` drives eight pins from one fabric flop. It is set in the idle turnaround clock, one clock before the first byte and WR#, so its path has two periods. The USB models of the top-level testbench and of the host unit suite fail on a WR# low without `usb_d_oe` high on the clock before. The report puts the enable at the pads' T inputs 2.968 to 3.872 ns after the clock pad, 1.554 ns of that being routed clock insertion. With the assumed 3.5 ns clock in its place the margin is 33.333 - 0.5 - 5.818 - 2.542 - 0.5 - 8.0 = 15.973 ns. It falls with the last WR#, and the bus then stays idle for a turnaround clock before OE# lets the bridge drive. It is not placed in the pins' tristate registers, because the data output registers of the same I/O cells have their own clock enable and an I/O cell has one.
 
 ### I2C
 
-SCL and SDA are open drain at LVCMOS18 in bank 0. Both are driven through their pads' enables from core flops and read back through two-flop synchronizers, so no pin has a setup or hold figure in the core clock. The master times the bus in quarters of `I2C_DIVIDER` core clocks, and the specification's I2C table gives every bus figure at the flops. Between the flops and the pins the enables arrive 5.878 to 7.187 ns after the core clock edge (r), and the pads add 1.750 to 2.027 ns (db), so SCL and SDA move by at most 1.6 ns against each other. The tightest bus figure is tLOW in fast mode, 33 ns above its limit at 54 MHz. The rise time is set by the board's pull-ups (a) and only lengthens tLOW, because tLOW ends when the rising edge crosses 30 % of VDD. The time the pad takes to pull the bus below 30 % of VDD (a) shortens it.
+SCL and SDA are open drain at LVCMOS18 in bank 0. Both are driven through their pads' enables from core flops and read back through two-flop synchronizers, so no pin has a setup or hold figure in the core clock. The master times the bus in quarters of `I2C_DIVIDER` core clocks, and the specification's I2C table gives every bus figure at the flops. Between the flops and the pins the enables arrive 5.561 to 6.527 ns after the core clock edge (r), and the pads add 1.750 to 2.027 ns (db), so SCL and SDA move by at most 1.3 ns against each other. The tightest bus figure is tLOW in fast mode, 33 ns above its limit at 54 MHz. The rise time is set by the board's pull-ups (a) and only lengthens tLOW, because tLOW ends when the rising edge crosses 30 % of VDD. The time the pad takes to pull the bus below 30 % of VDD (a) shortens it.
 
 ### Reference clock and reset
 
 The 27 MHz reference enters on A19 (URC_GPLL1T_IN), which feeds PLL_VID directly (0.25 ns in the SDF). PLL_SYS sits in the lower-right corner and takes the reference through fabric routing, 4.478 to 5.078 ns in the SDF of seed 1. That delay only moves the phase of PLL_SYS against PLL_VID, whose domains are asynchronous to each other, but the fabric route adds jitter that the database does not give (a). The phase detectors run at 27 MHz and 13.5 MHz and the VCOs at 540 and 594 MHz, which we take to be inside the PLL's ranges (a).
 
-`reset_n` is asynchronous. It reaches the LSR inputs of the 20 reset synchronizer stages 3.102 to 4.774 ns after its pad (r), asserts every domain at once and is released by each domain's own synchronizer, so it has no setup or hold. A pulse must outlast the 1.672 ns spread of those routes plus the 0.567 ns minimum LSR width (db `SLOGICB`) to reset every domain, which a reset supervisor does by far (a).
+`reset_n` is asynchronous. It reaches the LSR inputs of the 20 reset synchronizer stages 3.362 to 5.370 ns after its pad (r), asserts every domain at once and is released by each domain's own synchronizer, so it has no setup or hold. A pulse must outlast the 2.008 ns spread of those routes plus the 0.567 ns minimum LSR width (db `SLOGICB`) to reset every domain, which a reset supervisor does by far (a).
 
 ### I/O registers
 
-`flow/synth.sh` marks every register that drives an SDRAM or USB output pin, and every register fed by an SDRAM DQ input, with `syn_useioff`. nextpnr then packs each one into the I/O cell of its pin and stops with an error if it cannot. A register that also feeds logic or another pin is copied once for each pin before marking (`usb_rd_n`, `usb_wr_n`, the DQM flop of each channel and the CKE flop shared by both channels). `sda_cke` is left out, because its WRITEN pin has no I/O registers. The copies are the same flop and change no function. The script also fails when one of these outputs is driven by logic instead of a register, or when a DQ input does not reach exactly one register. It writes the list to `ioregs.txt` beside the netlist.
+`flow/synth.sh` marks every register that drives an SDRAM or USB output pin, every register fed by an SDRAM DQ input or a USB input, and a copy of the DQ enable in every DQ pin, with `syn_useioff`. nextpnr then packs each one into the I/O cell of its pin and stops with an error if it cannot. A register that also feeds logic or another pin is copied once for each pin before marking (`usb_rd_n`, `usb_wr_n`, the DQM flop of each channel and the CKE flop shared by both channels). `sda_cke` is left out, because its WRITEN pin has no I/O registers. The copies are the same flop and change no function. The DQ pads take the inverse of the controller's `dq_oe`, so the script copies the enable flop once for each pin with its input inverted and its reset value set, and the one inverter moves ahead of the copies. nextpnr packs each copy as the pin's `TSREG` and drives the pad's T input from it (`TRIMUX_TSREG` IOLTO on all 64 DQ pads of the routed seed 1). The registers of one I/O cell share its clock enable, and nextpnr does not check that they agree, so the script fails when two of them use different enables. It also fails when one of these outputs is driven by logic instead of a register, when an enable is driven by neither a register nor its inverse, or when an input does not reach exactly one register. It writes the list to `ioregs.txt` beside the netlist.
 
 ### Known misses
 
-- **DQ enable of SDRAM A, -0.480 ns.** One fabric flop (`vpu.channel_a.s1_write`) drives the T inputs of all 32 DQ pads in bank 7, and the farthest (`sda_dq[0]` and `sda_dq[1]` at X0/Y11) is 4.702 ns from the `mem_clk` edge. Without the assumed 0.3 ns clock skew it still misses by 0.180 ns. Seed 4 misses by 0.551 ns and seeds 2 and 3 pass with 0.316 and 0.482 ns. Channel B passes on every seed, with 0.166 ns at worst (seed 3). We propose to raise the enable in the idle clock before the first WRITE, since the bus is idle for at least three clocks after a read, which gives the turn-on a second period. That is an RTL change in the shared controller, and the extra period needs a testbench assertion that the enable is high one clock before every first WRITE. Packing a copy of the enable into the tristate register of each DQ pin (`IOLOGIC:MODE=TSREG`, 0.763 ns to IOLTO) would also close it, with a change to the I/O register marking in `flow/synth.sh`.
-- **USB TXE# and RXF# inputs, -2.760 and -0.948 ns.** TXE# reaches the transmit FIFO's carry chain at X62/Y78 (`usb_txe_n_delayed_LUT4_B_C_TRELLIS_FF_Q`), 10.070 ns from its pad cell at X0/Y92, and RXF# the WR# and RD# logic in 8.258 ns. With the clock pad at the assumed 3.5 ns TXE# still misses by 0.755 ns, while RXF# passes with 1.057 ns. TXE# misses on every seed, by 4.268 ns at worst (seed 2, 11.578 ns of route), and RXF# on seed 1 only. Dropping the zero-hold delay on these two pins would gain 2.5 ns but leaves TXE# with -0.085 ns of hold. We propose to register both flags in their I/O cells and let the bus state machine of `host_top` act on the registered flags, with one byte held back for the write that TXE# refuses. The 16.67 ns cycle is the same in silicon, so the change belongs in the shared RTL.
+None on seed 1 of commit 5761923. Seeds 2 to 4 were not routed again. The USB inputs and the DQ enables now leave or enter I/O registers, so their budgets above no longer depend on the placement, and the fabric path into the tristate registers is timed by nextpnr on every seed.
 
 ## Floorplan
 
@@ -209,7 +207,7 @@ Each check fails when its input is missing or cannot be parsed.
 - `check_clocks.py` traces every flop, RAM, multiplier and I/O register clock pin of the synthesized netlist back through buffers. It fails unless the source is a PLL output or a top port on a PCLK or PLL input pin. It also finds every clock-gate enable register by its name (`*gate_en`) and fails when there is none or when a flop of the same clock takes one as its data, because such a registered copy would open the gated flops one clock after the silicon gate. A synchronizer of another clock that samples an enable as a level is a crossing, judged by `check_crossings.py`.
 - `report_skew.py` runs in `make fullsize` on each routed seed and writes `skew-seed<N>.md` beside the run record. It adds the routed clock insertion of every clock pin to nextpnr's SDF figures and fails the seed on a negative setup or hold slack within a clock or between related clocks, on a clock pin it cannot trace, on a FREQUENCY that disagrees with its PLL, and on a falling-edge register, which it does not time (see Clock skew). It also lists the clock insertion and routed input paths of every port for the I/O budgets.
 - `report_gates.py` runs in `make fullsize` on each routed seed. It lists every gate enable register with its fanout and its worst routed path to a register of its own domain, and fails the seed when one misses its clock.
-- `check_constraints.py` needs a LOCATE and an IO_TYPE for every top port bit, the IO standard of its bank, each interface on its banks, the clock pins on their PCLK and PLL sites, no bank 8 configuration pin, and a FREQUENCY at its specified value for every clock.
+- `check_constraints.py` needs a LOCATE and an IO_TYPE for every top port bit, the IO standard of its bank, each interface on its banks, the clock pins on their PCLK and PLL sites, no bank 8 configuration pin, and a FREQUENCY at its specified value for every clock. It takes the clocks from the netlist (every PLL output and the source of every clock pin) and fails on one that is missing from its own table.
 - `check_crossings.py` propagates arrival times from the SDF through the routed netlist and lists every register input reached from another clock domain or from an asynchronous pin. It knows the method of a crossing only by its mark, described below, and the pair of domains must allow that method in the architecture's crossing table. Gray buses, FIFO storage and payloads are bounded by the smaller of the two clock periods, for the largest delay and for the skew within the bus. The delay is the source clock-to-out plus interconnect and any logic on the way.
 
 ### Crossing marks
