@@ -125,7 +125,7 @@ def tristate_copy(label, port, index, buffer):
     name = f"{source}$ioreg_{port}_{index}_t"
     cells[name] = copy
     buffer["connections"]["T"] = copy["connections"]["Q"]
-    pin_registers[label].append(name)
+    pin_registers[label].append((name, "output"))
     listing.append(f"{label} tristate {name}")
 
 for port, info in sorted(ports.items()):
@@ -147,7 +147,7 @@ for port, info in sorted(ports.items()):
             if cells[flop]["connections"].get("LSR") == ["0"]:
                 del cells[flop]["connections"]["LSR"], cells[flop]["port_directions"]["LSR"]
             cells[flop]["attributes"].update(syn_useioff=marked, ioff_dir="input")
-            pin_registers[label].append(flop)
+            pin_registers[label].append((flop, "input"))
             listing.append(f"{label} input {flop}")
 
         if port in tristates:
@@ -174,15 +174,20 @@ for port, info in sorted(ports.items()):
                 info["bits"][index] = copy["connections"]["Q"][0]
                 top["netnames"][port]["bits"][index] = copy["connections"]["Q"][0]
         cells[flop]["attributes"].update(syn_useioff=marked, ioff_dir="output")
-        pin_registers[label].append(flop)
+        pin_registers[label].append((flop, "output"))
         listing.append(f"{label} output {flop}")
 
-# The registers of one I/O cell share its clock enable, and nextpnr does not
-# check that they agree.
+# The registers of one I/O cell share its clock enable, and the output and
+# tristate registers also share its enable select. nextpnr checks neither.
+def enable(flop):
+    if cells[flop]["parameters"].get("CEMUX", "").strip() != "CE":
+        return None
+    return tuple(cells[flop]["connections"]["CE"])
+
 for label, flops in sorted(pin_registers.items()):
-    enables = {tuple(cells[flop]["connections"].get("CE", [])) for flop in flops
-               if cells[flop]["parameters"].get("CEMUX", "").strip() == "CE"}
-    if len(enables) > 1:
+    used = {enable(flop) for flop, _ in flops} - {None}
+    output_side = {enable(flop) for flop, side in flops if side == "output"}
+    if len(used) > 1 or len(output_side) > 1:
         errors.append(f"{label} has I/O registers with different clock enables")
 
 # An original left driving nothing is removed, an inverter ahead of its flop

@@ -196,9 +196,9 @@ module host_top #(
           end
 
         // A refused byte is sent again two clocks later whatever TXE# shows.
-        // Waiting for TXE# low instead would lose to a TXE# that is low for
-        // two clocks at a time, because the write lands two clocks after the
-        // sample.
+        // Waiting for TXE# low instead would never get it out while TXE#
+        // falls for one or two clocks at a time, because the write lands two
+        // clocks after the sample.
         BUS_WRITE:
           if (!usb_wr_n) begin
             usb_wr_n <= 1'b1;
