@@ -49,7 +49,7 @@ The report fails on any negative setup or hold slack, on a clock pin that it can
 
 Every slack stays positive. The worst hold with skew is 0.183 ns on the address inputs of a trace ring RAM in the capture domain. On all four seeds (`SEEDS="1 2 3 4" RUN_NAME=skew-four flow/fullsize.sh` on commit 8c94f6d, `runs/2026-12-21-skew-four`) the insertion figures are the same, because every sink of a clock reaches it through the same kinds of pip, and the worst hold with skew is 0.183, 0.257, 0.257 and 0.257 ns and the worst setup 0.571, 0.988, 1.281 and 0.948 ns. With `mem_clk` raised to 160 MHz (`tests/cases/skew/mem_clk_160.lpf`) the report fails with a setup slack of -0.586 ns and flags the FREQUENCY that disagrees with PLL_SYS.
 
-The skew found here is only the difference in pips between sinks. The delay of the global network's own buffers is in neither the database nor nextpnr, so silicon skew from the spines and branches is not in these figures. The hold slack left with skew, 0.183 ns at worst, is the margin for it. On seed 1 of commit 5761923 (`runs/2026-12-21-usbio`) it is 0.172 ns, on the clock enable of a trace ring RAM in the host domain. The I/O budgets below therefore use the routed insertion only as a lower bound and keep an assumed upper bound.
+The skew found here is only the difference in pips between sinks. The delay of the global network's own buffers is in neither the database nor nextpnr, so silicon skew from the spines and branches is not in these figures. The hold slack left with skew, 0.183 ns at worst, is the margin for it. On seed 1 of commit e2c469d (`runs/2026-12-21-usbio`) it is 0.172 ns, on the clock enable of a trace ring RAM in the host domain. The I/O budgets below therefore use the routed insertion only as a lower bound and keep an assumed upper bound.
 
 ## Reset
 
@@ -73,7 +73,7 @@ The design uses 174 of the 205 user pins. Bank 8 gives only D4 to D7, CS1N and W
 
 ## I/O timing
 
-nextpnr does not time paths to and from pins, so each port has a budget here. Device figures come from the Trellis timing database for speed grade 8 (db, the `cells.json` entry named in the first table). Clock insertion and fabric routes come from the skew report of seed 1 (r, `runs/2026-12-21-usbio/skew-seed1.md`, `make synth route` and `SEEDS=1 RUN_NAME=usbio flow/fullsize.sh` on commit 5761923). Figures marked (a) are assumed from typical parts and must be replaced by the board and device data before a board is built. The database has no figure for the global clock network, the DCC, the PLL outputs or the DELAYG tap step, so those stay assumed. Every margin must stay positive, and those that are not are listed under Known misses.
+nextpnr does not time paths to and from pins, so each port has a budget here. Device figures come from the Trellis timing database for speed grade 8 (db, the `cells.json` entry named in the first table). Clock insertion and fabric routes come from the skew report of seed 1 (r, `runs/2026-12-21-usbio/skew-seed1.md`, `make synth route` and `SEEDS=1 RUN_NAME=usbio flow/fullsize.sh` on commit e2c469d). Figures marked (a) are assumed from typical parts and must be replaced by the board and device data before a board is built. The database has no figure for the global clock network, the DCC, the PLL outputs or the DELAYG tap step, so those stay assumed. Every margin must stay positive, and those that are not are listed under Known misses.
 
 | Item | ns | Source |
 |---|---|---|
@@ -182,7 +182,7 @@ The 27 MHz reference enters on A19 (URC_GPLL1T_IN), which feeds PLL_VID directly
 
 ### Known misses
 
-None on seed 1 of commit 5761923. Seeds 2 to 4 were not routed again. The USB inputs and the DQ enables now leave or enter I/O registers, so their budgets above no longer depend on the placement, and the fabric path into the tristate registers is timed by nextpnr on every seed.
+None on seed 1 of commit e2c469d. Seeds 2 to 4 were not routed again. The USB inputs and the DQ enables now leave or enter I/O registers, so their budgets above no longer depend on the placement, and the fabric path into the tristate registers is timed by nextpnr on every seed.
 
 ## Floorplan
 

@@ -1,6 +1,6 @@
 # USB flags and SDRAM DQ enables in I/O registers, 2026-12-21
 
-We ran `make synth route` and then `SEEDS=1 RUN_NAME=usbio flow/fullsize.sh` on commit 5761923 with no local changes. Seed 1 met every clock (mem_clk 153.37 MHz, core_clk 68.16 MHz, vid_clk_aligned 105.86 MHz, vin_clk 134.37 MHz, usb_clk 75.94 MHz), the bitstream packed, the 260 crossings and 14 gate enables passed, and the skew report passed:
+We ran `make synth route` and then `SEEDS=1 RUN_NAME=usbio flow/fullsize.sh` on commit e2c469d with no local changes. The same commands on commit 5761923, which differs only in a comment of `host_top` and in a check of `flow/synth.sh` that passes here, gave the same figures. Seed 1 met every clock (mem_clk 153.37 MHz, core_clk 68.16 MHz, vid_clk_aligned 105.86 MHz, vin_clk 134.37 MHz, usb_clk 75.94 MHz), the bitstream packed, the 260 crossings and 14 gate enables passed, and the skew report passed:
 
 ```
 report_skew: 62280 timed endpoints, worst setup 0.761 ns, worst hold 0.172 ns with clock skew
@@ -40,7 +40,7 @@ The after figures use the routed insertion of `skew-seed1.md`, the database figu
 - The host unit suite failed on three faults planted in `host_top` by hand: a refused byte dropped (`tx_waiting` tied low), reads pushed whatever RXF# showed, and WR# low on consecutive edges. They ended with 14, 15 and 16 failures. WR# lowered together with `usb_d_oe` failed the new check of the enable on the clock before (85 times). With TXE# never high the suite failed on its count of refused writes.
 - The top-level case `usb_flag_phases` failed with WR# low on consecutive edges (wrong reply bytes from the first register read) and with the stall patterns replaced by none (`TXE# never rose on a write at some phase`).
 - `check_constraints.py` failed on the LPF of commit 911bc86 (`clock sda_clk_shifted: no FREQUENCY`, the same for B) and, with `sdb_clk_shifted` taken out of its table, on `clock sdb_clk_shifted: not in the clock table of this check`.
-- The I/O register marking failed on the old netlist, where `usb_d` feeds the receive FIFO (`usb_d[0] does not reach exactly one register`), and with `usb_d` added to the tristate pins, whose output registers have their own clock enable (`usb_d[0] has I/O registers with different clock enables`).
+- The I/O register marking failed on the old netlist, where `usb_d` feeds the receive FIFO (`usb_d[0] does not reach exactly one register`), with `usb_d` added to the tristate pins, whose output registers have their own clock enable (`usb_d[0] has I/O registers with different clock enables`), and with a clock enable added to the DQ enable flop of channel A, whose pins' output registers have none (the same line for `sda_dq[0]`).
 
 The faults were applied to copies of the tree outside the repository and are not kept.
 

@@ -1,6 +1,6 @@
 # Clock skew
 
-Routed design `build/pnr/92913ca726761d18/routed.json`, LPF `fpga/vpu.lpf`, Trellis timing database `/usr/local/share/trellis/database/ECP5/timing/speed_8`.
+Routed design `build/pnr/bc6f60f4135e3a19/routed.json`, LPF `fpga/vpu.lpf`, Trellis timing database `/usr/local/share/trellis/database/ECP5/timing/speed_8`.
 
 ## Clock insertion
 
@@ -53,7 +53,7 @@ Slack in ns without and with the clock insertion of both registers.
 | 0.761 | memory, memory | 0.474 | `vpu.writer.have_slot_LUT4_B_Z_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_B_Z_LUT4_Z_12_B_TRELLIS_FF_Q.CE` | `vpu.ring_dn_fifo.rbin_TRELLIS_FF_Q_2` |
 | 0.761 | memory, memory | 0.474 | `vpu.writer.have_slot_LUT4_B_Z_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_B_Z_LUT4_Z_2_D_CCU2C_S0_S1_LUT4_D_Z_TRELLIS_FF_Q.CE` | `vpu.ring_dn_fifo.rbin_TRELLIS_FF_Q_2` |
 | 0.761 | memory, memory | 0.474 | `vpu.writer.have_slot_LUT4_B_Z_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_B_Z_LUT4_Z_B_TRELLIS_FF_Q.CE` | `vpu.ring_dn_fifo.rbin_TRELLIS_FF_Q_2` |
-| 0.793 | memory, memory | 0.474 | `vpu.g_bridge_a[0].bridge.m_port_open_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_Q.DI` | `vpu.channel_a.next_write_LUT4_D_B_TRELLIS_FF_Q` |
+| 0.793 | memory, memory | 0.474 | `vpu.g_bridge_a[0].bridge.m_port_open_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_Q.DI` | `vpu.g_bridge_a[0].bridge.cmd_fifo.u_rclear.clear_ack_next_LUT4_D_Z_TRELLIS_FF_DI` |
 | 0.945 | memory, memory | 0.474 | `vpu.writer.have_slot_LUT4_B_Z_LUT4_C_Z_TRELLIS_FF_CE.CE` | `vpu.ring_dn_fifo.rbin_TRELLIS_FF_Q_2` |
 | 0.945 | memory, memory | 0.474 | `vpu.writer.have_slot_LUT4_B_Z_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_B_Z_LUT4_Z_11_B_TRELLIS_FF_Q.CE` | `vpu.ring_dn_fifo.rbin_TRELLIS_FF_Q_2` |
 | 0.948 | memory, memory | 0.474 | `vpu.writer.have_slot_LUT4_B_Z_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_B_Z_LUT4_Z_4_B_TRELLIS_FF_Q.CE` | `vpu.ring_dn_fifo.rbin_TRELLIS_FF_Q_2` |
