@@ -53,8 +53,8 @@ module vpu_fpga_top (
   // SDRAM clock phase in VCO cycles, each 90 degrees of the 135 MHz clock,
   // counted with the divider's own offset of DIV - 1 = 3. Six makes the
   // forwarded clocks lag by three quarters of a cycle, so they lead mem_clk by
-  // 90 degrees. The command hold and the fabric-driven DQ enable both need
-  // this lead, so reads are moved by the DQ delay and not by the phase.
+  // 90 degrees. The command hold needs this lead, so reads are moved by the
+  // DQ delay and not by the phase.
   localparam int SDRAM_CLOCK_CPHASE = 6;
 
   // Read data passes the DQ input delay and is taken at CL + 2, one clock
@@ -116,7 +116,15 @@ module vpu_fpga_top (
 
   // INPUT DELAYS
   // Video in and the USB bridge are clocked straight from their pins, so
-  // every data and flag input takes the fixed zero-hold delay.
+  // every data and flag input passes a fixed delay to meet hold. The delays
+  // are given as tap counts, because synthesis writes the default DEL_VALUE
+  // of 0 on every DELAYG and nextpnr lets it override the taps of DEL_MODE,
+  // which left SCLK_ZEROHOLD with no delay at all. Video in takes the 59 taps
+  // of SCLK_ZEROHOLD. The USB inputs end in I/O registers and take the
+  // longest delay, which their 16.7 ns cycle has room for.
+  localparam int VIDEO_IN_DELAY_TAPS = 59;
+  localparam int USB_DELAY_TAPS      = 127;
+
   logic [19:0] vin_data_delayed;
   logic [7:0]  usb_d_pin;
   logic [7:0]  usb_d_delayed;
@@ -124,15 +132,15 @@ module vpu_fpga_top (
   logic        usb_txe_n_delayed;
 
   for (genvar i = 0; i < 20; i++) begin : g_vin_delay
-    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) delay (.A(vin_data[i]), .Z(vin_data_delayed[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(VIDEO_IN_DELAY_TAPS)) delay (.A(vin_data[i]), .Z(vin_data_delayed[i]));
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_usb_delay
-    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) delay (.A(usb_d_pin[i]), .Z(usb_d_delayed[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_DELAY_TAPS)) delay (.A(usb_d_pin[i]), .Z(usb_d_delayed[i]));
   end
 
-  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) usb_rxf_delay (.A(usb_rxf_n), .Z(usb_rxf_n_delayed));
-  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) usb_txe_delay (.A(usb_txe_n), .Z(usb_txe_n_delayed));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_DELAY_TAPS)) usb_rxf_delay (.A(usb_rxf_n), .Z(usb_rxf_n_delayed));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(USB_DELAY_TAPS)) usb_txe_delay (.A(usb_txe_n), .Z(usb_txe_n_delayed));
 
   // SUBSYSTEM
   logic        vout_clk;
@@ -184,8 +192,8 @@ module vpu_fpga_top (
   ODDRX1F sdb_clock_ddr (.SCLK(sdb_clk_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdb_clk));
 
   // SDRAM DATA
-  // The flow places the controller's DQ registers in these I/O cells. The
-  // enable stays a single fabric flop for all 32 pins.
+  // The flow places the controller's DQ registers in these I/O cells, with a
+  // copy of the inverted enable in each pin's tristate register.
   logic [31:0] sda_dq_pin, sdb_dq_pin;
 
   for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
