@@ -584,21 +584,19 @@ Every product has registered operands and a registered product, as the
 keyer and blender have, and the unit uses 24 MULT18X18D. The two pixels of a
 pair are lanes 0 and 1.
 
-=================== ================================= ======== ====== ====== ==== =====
-Product             Operands                          Widths   Lane 0 Lane 1 Pair Total
-=================== ================================= ======== ====== ====== ==== =====
-Same-parity luma    ``ksy x SY(x)``                   8 x 11   1      1           2
-Opposite-parity     ``koy x OY(x)``                   8 x 11   1      1           2
-luma
-Same-parity chroma  ``ksc x SC(q)``                   8 x 12                1    1
-Opposite-parity     ``koc x OC(q)``                   8 x 12                1    1
-chroma
-Motion gain         ``e x DI_GAIN``                   15 x 8   1      1           2
-Vertical filter     ``t x (a + b)``, ``u x (a3 + b3)`` 7 x 9,  2      2      4    8
-                                                      8s x 10s
-Mix                 ``w x (16 - k)``, ``intra x k``   8 x 5    2      2      4    8
-Deinterlacer                                                                      24
-=================== ================================= ======== ====== ====== ==== =====
+========================= ================================== ========= ====== ====== ==== =====
+Product                   Operands                           Widths    Lane 0 Lane 1 Pair Total
+========================= ================================== ========= ====== ====== ==== =====
+Same-parity luma          ``ksy x SY(x)``                    8 x 11    1      1           2
+Opposite-parity luma      ``koy x OY(x)``                    8 x 11    1      1           2
+Same-parity chroma        ``ksc x SC(q)``                    8 x 12                1    1
+Opposite-parity chroma    ``koc x OC(q)``                    8 x 12                1    1
+Motion gain               ``e x DI_GAIN``                    15 x 8    1      1           2
+Vertical filter           ``t x (a + b)``, ``u x (a3 + b3)`` 7 x 9,    2      2      4    8
+                                                             8s x 10s
+Mix                       ``w x (16 - k)``, ``intra x k``    8 x 5     2      2      4    8
+Deinterlacer                                                                              24
+========================= ================================== ========= ====== ====== ==== =====
 
 The four weight products of a job are formed once at its start, in logic.
 
