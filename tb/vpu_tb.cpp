@@ -1138,6 +1138,9 @@ static void scenario_underflow_long(Run& r) {
     r.wait_shown_after(2, 500);
 
     r.cases.begin("underflow_resync_long_stall");
+    // A matte other than black, so that a frame sent wholly black is told from it
+    b.write_ok(reg::OUT_MATTE, 0x4080C0);
+    b.matte = 0x4080C0;
     uint32_t underflows_before = b.read_ok(reg::OUT_UNDERFLOWS);
     long counted_before = b.underflow_words, failed_before = b.frames_failed;
     const uint64_t black = Bench::word10(vpu_ref::BLACK_PAIR);
@@ -1198,6 +1201,8 @@ static void scenario_underflow_long(Run& r) {
             return restart_row >= 0 || line_now == b.p.v_total;
         }, 2 * b.frame_period_out_ps * 1e-6, "the end of the stalled frame");
         watch_reads = false;
+        if (b.verbose) b.note("stall until line %d: restart row %d fetched on line %d", stall.restart_line, restart_row,
+                              restart_seen_line);
         stall.restart_row = restart_row;
         stall.seen_line = restart_seen_line;
         stalls.push_back(stall);
@@ -1256,8 +1261,17 @@ static void scenario_underflow_long(Run& r) {
                   ", " + std::to_string(black_rows) + " black rows";
     }
 
-    // Frames after the stalls whole again, counters equal to the black pairs
+    // The frame after each stall and every frame after the last one whole,
+    // counters equal to the black pairs
     long black_after = 0;
+    for (auto& stall : stalls) {
+        const Seen* next = nullptr;
+        for (auto& f : frames)
+            if (f.start_ps > stall.restart_ps && (!next || f.start_ps < next->start_ps)) next = &f;
+        bool whole = next && next->job >= 0 && next->words == b.jobs[size_t(next->job)].expected;
+        r.cases.check(whole, "the frame after the stall at " + std::to_string(int(stall.stop_ps * 1e-6)) +
+                                 " us is not its job's frame");
+    }
     for (auto& f : frames)
         if (f.start_ps > stalls.back().restart_ps + b.frame_period_out_ps)
             for (auto w : f.words) black_after += w == black;
@@ -1268,7 +1282,10 @@ static void scenario_underflow_long(Run& r) {
     r.cases.check(b.frames_failed == failed_before, std::to_string(b.frames_failed - failed_before) + " frames matched no job");
     r.cases.check(b.underflow_words - counted_before == black_total,
                   "testbench counted " + std::to_string(b.underflow_words - counted_before) + " black pairs");
-    r.compare_counters(true, true);
+
+    // A frame sent wholly black shows no job, so the testbench cannot tell a
+    // new frame from a repeat there, and the frame counters are not compared
+    r.compare_counters(false, true);
     r.cases.end(detail + ", UNDERFLOWS +" + std::to_string(underflows));
 }
 
@@ -1284,14 +1301,21 @@ static void scenario_reg_clock_stop(Run& r) {
     r.startup();
     r.wait_jobs(3, 3000);
 
+    // A memory stop starves the output, which then sends black pairs, so the
+    // matte is set apart from black
+    b.write_ok(reg::OUT_MATTE, 0x4080C0);
+    b.matte = 0x4080C0;
+
     const struct {
         const char* name;
         int clock, edges_per_clock;
         int scratch, other;
         uint32_t value;
-    } domains[2] = {{"core", CORE, 1, reg::CORE_SCRATCH, reg::CORE_CONTROL, 0xC0DE5A5Au},
+    } domains[3] = {{"memory", MEM, 1, reg::MEM_SCRATCH, reg::MEM_STATUS, 0x3E3A5A5Au},
+                    {"core", CORE, 1, reg::CORE_SCRATCH, reg::CORE_CONTROL, 0xC0DE5A5Au},
                     {"output", FAST, 2, reg::OUT_SCRATCH, reg::OUT_MATTE, 0x0A5A5A5Au}};
     for (auto& d : domains) {
+        b.allow_underflow_until = d.clock == MEM ? 1e300 : -1;
         r.cases.begin(std::string("reg_") + d.name + "_clock_stop_in_access");
         if (!probe_has_reg_req()) {
             r.cases.check(false, "this build has no probe of the register requests");
@@ -1346,8 +1370,12 @@ static void scenario_reg_clock_stop(Run& r) {
             b.run_for(5);
         }
         r.cases.check(timeouts >= 2, "only " + std::to_string(timeouts) + " reads timed out, so the stop never fell inside an access");
-        r.cases.end(detail);
         r.wait_jobs(b.jobs.size() + 2, 1000);
+        if (d.clock == MEM) {
+            r.wait_frames(2, 100);
+            b.allow_underflow_until = b.now_ps;
+        }
+        r.cases.end(detail);
     }
 }
 
@@ -2610,11 +2638,12 @@ struct I2c {
     }
 
     // Bus figures against the divider and the I2C-bus limits, in ns. The
-    // master reads SCL high 7 core clocks after it reaches VIH. A time that
-    // ends where a released line reaches VIH is longer by that delay, and the
-    // data hold of a rising SDA too.
+    // master reads SCL high 7 core clocks after it passes 0.3 VDD. A released
+    // line passes 0.3 VDD vil and 0.7 VDD vil + rise after its release, and
+    // each time is offset by where its ends cross.
     void check_timing(int divider, bool fast) {
-        double t = b.clocks[CORE].period_ps * 1e-3, d = divider * t, seen = 7 * t, rise = b.i2c.vih_delay_ns();
+        double t = b.clocks[CORE].period_ps * 1e-3, d = divider * t, seen = 7 * t;
+        double rise = b.i2c.rise_ns, vil = b.i2c.vil_delay_ns(), vih = vil + rise;
         struct Expect {
             const char* name;
             double least, most, limit_low, limit_high;
@@ -2624,14 +2653,14 @@ struct I2c {
         const double hd_dat_max = fast ? 900 : 3450, hd_sta = fast ? 600 : 4000, su_sta = fast ? 600 : 4700;
         const double su_sto = fast ? 600 : 4000, buf = fast ? 1300 : 4700;
         const std::vector<Expect> expects = {
-            {"tLOW", 5 * d + rise, 0, low_limit, 1e300, true, false},
-            {"tHIGH", 5 * d + seen, 0, high_limit, 1e300, true, false},
+            {"tLOW", 5 * d + vil, 0, low_limit, 1e300, true, false},
+            {"tHIGH", 5 * d + seen - rise, 0, high_limit, 1e300, true, false},
             {"tHD;STA", 5 * d, 5 * d, hd_sta, 1e300, true, true},
-            {"tSU;STA", 5 * d + seen, 5 * d + seen, su_sta, 1e300, true, true},
-            {"tSU;DAT", 4 * d, 0, su_dat, 1e300, true, false},
-            {"tHD;DAT", d, d + rise, 0, hd_dat_max, true, true},
-            {"tSU;STO", 5 * d + seen + rise, 5 * d + seen + rise, su_sto, 1e300, true, true},
-            {"tBUF", 15 * d - rise, 0, buf, 1e300, false, false},
+            {"tSU;STA", 5 * d + seen - rise, 5 * d + seen - rise, su_sta, 1e300, true, true},
+            {"tSU;DAT", 4 * d - rise, 0, su_dat, 1e300, true, false},
+            {"tHD;DAT", d, d + vih, 0, hd_dat_max, true, true},
+            {"tSU;STO", 5 * d + seen + vil - rise, 5 * d + seen + vil - rise, su_sto, 1e300, true, true},
+            {"tBUF", 15 * d - vih, 0, buf, 1e300, false, false},
         };
         for (auto& e : expects) {
             auto it = b.i2c.figures.find(e.name);

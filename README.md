@@ -156,17 +156,17 @@ Weaknesses:
   that the clear protocol needs no order between the two.
 - I2C: every bus time keeps at least 9 % to its limit at the specified
   dividers, counted with the maximum rise and fall times. The benches model
-  the rise but not the fall, and their master reads a rising line at VIH,
-  never earlier, so the shortest tHIGH, tSU;STA and tSU;STO of the
-  specification are derived, not simulated. Fast mode runs near 270 kHz. A
+  the rise but not the fall, and their master reads a rising line at
+  0.3 VDD, the earliest the specification allows, so the latest reading
+  (at 0.7 VDD) is derived, not simulated. Fast mode runs near 270 kHz. A
   second master on SCL is followed in a bit and after a START condition,
   ends the command before a START or STOP condition, and is not watched
   after a STOP condition. Arbitration on SDA is tested on an address bit
   only.
-- Trace: no top-level case yet samples the trace status on every host clock
-  across ARM, trigger and stop. That the state code and acknowledge change
-  one bit a clock is checked only by an assertion in the recorder, in
-  simulation. Bits 52:50 and 29:28 of the memory probe word give the lowest busy port, so a read burst whose data is
+- Trace: that the state code and acknowledge change one bit a clock is
+  checked by an assertion in the recorder, in simulation, and by the
+  top-level trace_status cases under a skew model of the host-side
+  synchronizers. Bits 52:50 and 29:28 of the memory probe word give the lowest busy port, so a read burst whose data is
   still arriving hides a higher port's burst. The capture probe takes
   `vin_data` from the pins, one more fabric load on each video input. An ARM
   in the first clock after the probed domain's reset is not tested.

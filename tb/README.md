@@ -9,7 +9,7 @@ make -C tb test     # both wrapper sets, short frames, every case
 make -C tb full     # 1920 x 1080 in a 2200 x 1125 raster, full SDRAM timing, outside CI
 ```
 
-`make test` builds `build/tb/silicon` from `rtl/files_silicon.f` and `build/tb/fpga` from `rtl/files_fpga.f`, runs every scenario on both, runs the silicon set again with two more clock phase seeds (`+seed=2`, `+seed=3`), runs i60 on both sets in both divider phases and the gate scenario on both sets at seeds 2 to 4 for the equivalence cases, and prints one line per case and a last line `N passed, M failed`. It exits non-zero on a failed case, a failed build, a crash or a timeout. Logs are kept in `build/tb/runs/`. A single scenario runs as
+`make test` builds `build/tb/silicon` from `rtl/files_silicon.f` and `build/tb/fpga` from `rtl/files_fpga.f`, runs every scenario on both, runs the silicon set again with two more clock phase seeds (`+seed=2`, `+seed=3`), runs i60 on both sets in both divider phases and the gate scenario on both sets at seeds 2 to 4 for the equivalence cases, and prints one line per case and a last line `N passed, M failed`. It exits non-zero on a failed case, a failed build, a crash or a timeout. Logs are kept in `build/tb/runs/`. On 017665b, with wave2-tracecdc, wave2-rtlfix, wave2-i2c and main merged, `make -C tb test JOBS=4` gave 522 passed and 0 failed in about 9 minutes. A single scenario runs as
 
 ```
 build/tb/silicon/Vvpu_top +scenario=i60 +div_phase=0 +verbose
@@ -61,7 +61,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | superwhite_input, extreme_matte | superwhite | 0x3FB and 0x000 input, mattes 0xFF00FF and 0x00FF00 |
 | reset_X_midtraffic | reset_X | SOFT_RESET of capture, memory, core or output in mid-traffic, an access queued behind the release |
 | soft_reset_capture_relock | reset_capture | first complete field after a capture reset, no input loss counted |
-| reg_core_clock_stop_in_access, reg_output_clock_stop_in_access | reg_clock_stop | a read of SCRATCH with the domain clock stopped 1 to 6 of its clocks after the request rose, without a reset, then a read of CONTROL (core) or MATTE (output) sent at once and the clock back 2 us later, then SCRATCH again: each read returns its own register, and at least two stops fall inside the access |
+| reg_memory_clock_stop_in_access, reg_core_clock_stop_in_access, reg_output_clock_stop_in_access | reg_clock_stop | a read of SCRATCH with the domain clock stopped 1 to 6 of its clocks after the request rose, without a reset, then a read of STATUS (memory), CONTROL (core) or MATTE (output) sent at once and the clock back 2 us later, then SCRATCH again: each read returns its own register, and at least two stops fall inside the access |
 | reg_timeout_X | reg_timeout | TIMEOUT to a domain in reset, and the write never takes effect |
 | loss_midline/midfield_i60/p30 | loss_* | capture clock stop and return, first complete field in SDRAM in field periods |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
@@ -76,7 +76,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | s5_history_after_loss, s5_stream_hash | s5_powerup | first full job after an input loss runs with history invalid and matches the reference model with history 0 |
 | s5_powerup_equivalence | s5_powerup twice | output sample hash over 30 frames equal for two SDRAM power-up contents (`+sdram_seed=2`) |
 | underflow_debt_mem_stall | underflow | three frames with an underflow at the start of their first active line, UNDERFLOWS equal to the black words decoded, every later line aligned, whole frames once the memory clock runs again |
-| underflow_resync_long_stall | underflow_long | three frames whose fetch is held off by the memory clock from the last line before them to 8 clocks into active line 1, 2 or 3, so the backlog at the next line start exceeds the 16-word blanking: every row before the reader's restart row all black, the restart row and every later row equal to the job's frame, the restart row 6 or 7 lines ahead of the line on which it is fetched, UNDERFLOWS equal to the black pairs, the decoder's raster checks on every line, later frames whole |
+| underflow_resync_long_stall | underflow_long | three frames whose fetch is held off by the memory clock from the last line before them to 8 clocks into active line 1, 2 or 3, so the backlog at the next line start exceeds the 16-word blanking: rows all black up to the first complete row and complete from there, a restart row inside the frame 6 or 7 lines ahead of the line on which it is fetched, the next frame equal to its job's frame, UNDERFLOWS equal to the black pairs, the decoder's raster checks on every line, later frames whole |
 | underflow_old_words_at_frame_start | old_words | memory clock stopped from output line 3 of a frame to line 2 of the next, so words of the old frame are outstanding at the frame start. Every word of both frames is its own or black (noise pattern, so an old row in a new place matches no job), whole frames afterwards, UNDERFLOWS equal to the black words decoded |
 | mem_reset_frees_ready_fields | ready_reset | fields left READY with jobs held off by CONTROL, none of them taken by a job after a memory reset |
 | g1_layers_loaded_while_disabled | layers | palette, font, cells, colours and both planes loaded with every layer off and their gates closed, then every layer on, frames equal to the model on both wrapper sets |
@@ -101,7 +101,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | trace_U_arm_at_reset_release | trace_reset_arm | for each unit, an ARM written with the domain in SOFT_RESET is dropped (value and record as before), and an ARM sent right behind the release packet, the first write the bridge can take after it (11 to 13 host clocks after the domain reset ends), is taken and gives a complete record |
 | trace_capture_arm_first_clock_after_loss_hold | trace_reset_arm | ARMs placed on host clocks from four before to about six after the end of the loss hold: each is dropped or taken, one written on or after the first host clock after the hold ended must be taken, and one must land on that first clock |
 | trace_U_status_sequence | trace_status | for each unit, eight rounds of an ARM to a complete record, an ARM and a STOP before the trigger, a STOP while TRIGGERED and a second ARM while TRIGGERED, with the status word sampled on every host clock under the synchronizer skew model; each round's states in order, and no value or transition outside the specification's status table |
-| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 71 and 19, lines rising over 1000 ns and 300 ns, bus times against the limits and within 1.5 core clocks of the divider's figures plus the delay to VIH where a time ends on a rising line |
+| i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 71 and 19, lines rising over 1000 ns and 300 ns, bus times against the limits and within 1.5 core clocks of the divider's figures, offset where a time ends or starts on a rising line |
 | i2c_address_nack | i2c | no ACK from an absent chip, I2C_ERRORS + 1, bus free after the STOP |
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
@@ -177,16 +177,19 @@ A Verilator model moves every bit of a synchronizer on the same edge, so a multi
 
 `StatusMonitor` samples `status_word` of every unit on every host clock. It fails on a value of bits 2:0 other than 0, 1, 6, 3 and 7, on record bits outside STOPPED or in a reserved field, on any change while STOPPED, and on a transition missing from the specification's table. ARMED may only be entered between an ARM write and its reply, and a return from ARMED to the value before the ARM only where the case allows the ARM to be dropped. Each TRACE_STATUS read over the bus must equal a value the probe showed between the request and the reply. A build without the probes (the netlist run) fails the cases instead of skipping them.
 
-On the RTL of dbc3d8e the levels cross as separate bits. At seeds 1 to 3 of the silicon set the cases failed 11 of 12 times, with a unit passing through IDLE between TRIGGERED or ARMED and STOPPED, for example
+On the RTL of dbc3d8e the levels cross as separate bits. In `make test` on 04fa322 the four cases failed on both wrapper sets and at seeds 2 and 3, except the memory unit at seed 3 (11 of 12 silicon runs, 4 of 4 FPGA runs), each time with a unit passing through IDLE between TRIGGERED or ARMED and STOPPED, for example
 
 ```
-FAIL 218.253 us: trace unit core status: bits 2:0 read 4
-FAIL 218.253 us: trace unit core status: TRIGGERED cause 0 triggered 1 index 0 held 0 then IDLE cause 0 triggered 1 index 0 held 0
+FAIL 539.086 us: trace unit capture status: bits 2:0 read 4
+FAIL 539.086 us: trace unit capture status: TRIGGERED cause 0 triggered 1 index 0 held 0 then IDLE cause 0 triggered 1 index 0 held 0
+FAIL 539.570 us: trace_capture_status_sequence: states STOPPED ARMED TRIGGERED ARMED TRIGGERED IDLE STOPPED, expected STOPPED ARMED TRIGGERED ARMED TRIGGERED STOPPED
 ```
+
+In a build copy of 04fa322 without the skew model the cases showed no status error at seeds 1 to 3, because the simulated levels then always move together (they failed only on the check that the model held back a bit). With the Gray-coded state of wave2-tracecdc merged (4c87e1f) the four cases pass at seeds 1 to 3, with about 2,800 to 6,400 synchronizer bits held back per unit. `probes.py` then finds `u_code_sync` and `u_heartbeat_sync` on the host side.
 
 ## Trace ARM at a reset release
 
-A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5.
+A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5. The check was seen to fail on a build copy of 041a92e whose recorder takes the domain flag through six stages instead of two (`vpu_sync #(.STAGES(6)) u_domain_sync`). At seeds 1 to 3 the loss-hold case failed, first with `ARM written 1 host clocks after the hold ended dropped`, and ARMs up to 3 host clocks after the end were dropped. The four release cases still passed, since their ARM lands 11 to 13 host clocks after the release. With wave2-tracecdc merged (4c87e1f) the five cases pass at seeds 1 to 3.
 
 ## Output underflow
 
@@ -205,7 +208,7 @@ The formatter drops the late words of the first active line while its pairs go o
 
 ## Register answer after a clock stop
 
-The reg_clock_stop scenario sends a register read, waits for the request to rise (`reg_req`, through `probes.py`), counts 1 to 6 rising edges of the domain clock and stops it. A stop of 5 or more clocks comes after the acknowledge and the read is answered. Stops of 1 to 4 clocks time out after 17 us. The next read is sent at once, to another register of the same domain, and the clock returns 2 us later, so that read is the first request the slave sees after the return. The memory domain is left out, because stopping its clock for 19 us also starves the output and channel A, which other cases cover.
+The reg_clock_stop scenario sends a register read, waits for the request to rise (`reg_req`, through `probes.py`), counts 1 to 6 rising edges of the domain clock and stops it. A stop of 5 or more clocks comes after the acknowledge and the read is answered. Stops of 1 to 4 clocks time out after 17 us. The next read is sent at once, to another register of the same domain, and the clock returns 2 us later, so that read is the first request the slave sees after the return. A memory stop of 19 us also starves the output, so that case accepts black pairs until two frames after it and sets a matte other than black. The memory slave takes its read data in two stages, so there a stop of 5 clocks still falls inside the access.
 
 On dbc3d8e the stops of 3 and 4 clocks, which fall between the slave's strobe and its acknowledge, give the next read the data of the timed-out one:
 
@@ -213,11 +216,17 @@ On dbc3d8e the stops of 3 and 4 clocks, which fall between the slave's strobe an
 FAIL 118.803 us: reg_core_clock_stop_in_access: 3 clocks in: next read of 0x00003000 status 0 data 0xc0de5a5a, expected 0x00000001
 ```
 
+With the request tags of wave2-rtlfix merged (f8cfec8) the core and output cases pass at seeds 1 to 3, each with four reads timed out and two answered, and the memory case added afterwards passes with five timed out and one answered. With the register bus of dbc3d8e (`vpu_top.sv`, `host_top.sv` and `vpu_reg_slave.sv` of that commit in a build copy) all three cases fail at seeds 1 to 3, the memory case at stops of 3, 4 and 5 clocks.
+
 ## Output starved for longer than a blanking interval
 
-The underflow_long scenario stops the memory clock when the decoder starts the last line before a frame and runs it again 8 clocks into active line 1, 2 or 3 of that frame. The first active line is then wholly late, so the line after it starts with the head behind its first pair, and the specification's resynchronization applies. The case watches the READs of the frame reader on channel B after the clock returns. The first READ whose buffer row jumps ahead of the row before it gives the restart row, and the decoder's line at that READ is taken as the line on which no requested word was left, which can be one line early because the READ follows that clock through the port bridge. The rule gives L + 1 + ceil(256 / 48), 7 lines ahead at CI size, so 6 or 7 is accepted.
+The underflow_long scenario stops the memory clock when the decoder starts the last line before a frame and runs it again 8 clocks into active line 1, 2 or 3 of that frame. The first active line is then wholly late, so the line after it starts with the head behind its first pair, and the specification's resynchronization applies. The case sets a matte other than black, so that a frame sent wholly black is not taken for the matte.
 
-Black pairs are accepted in place as well as inserted with the rest of the row shifted (`matches_in_place` beside `matches_with_underflow`), and only in frames the case stalls. The moving box has no black pair, so every black pair counts as an underflow. On dbc3d8e the three stalled frames match no job, because the debt left at the end of a line moves the next lines along:
+Each stalled frame must be black in whole rows up to its first complete row and its job's frame from there on. The case also watches the READs of the frame reader on channel B after the clock returns. A READ whose buffer row jumps ahead of the row before it is a restart. Its row must be the first complete row, and the decoder's line at that READ is taken as the line on which no requested word was left, which can be one line early because the READ follows that clock through the port bridge. The rule gives L + 1 + ceil(256 / 48), 7 lines ahead at CI size, so 6 or 7 is accepted. The frame after each stall must equal its job's frame, and OUT_UNDERFLOWS must rise by the black pairs decoded. The moving box has no black pair, so every black pair counts as an underflow. A wholly black frame names no job, so the testbench cannot tell a new frame from a repeat there, and the case compares only the capture counters and UNDERFLOWS.
+
+At CI size the frame reader requests the whole frame (16 bursts of 32 words) before the stall, and draining them after the clock returns takes about 10 output lines. L then lies past line 13, the restart line past the last active line, and the fetch of the frame ends. With the output of wave2-rtlfix merged (cf23590) every stalled frame was black in all 16 rows, UNDERFLOWS rose by 1536, and the next frames were whole, at seeds 1 to 3 and on both wrapper sets. A restart inside a frame was therefore never seen, so the restart rule and the first complete row after a restart are not checked by this case.
+
+On dbc3d8e the three stalled frames match no job, because the debt left at the end of a line moves the next lines along:
 
 ```
 FAIL 124.586 us: output frame 6 (line 1 at 109.071 us) matches no job in order; closest job 4 (last shown 3) differs in 120 words, first row 0 word 0: got 1020010200 want 3220034200
@@ -281,7 +290,7 @@ A status monitor reads TRACE_STATUS on every host clock where it is selected. It
 
 `tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 71 and 19, and the silicon set again at 74.25 MHz with 98 and 27.
 
-The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 5DT, high (5D + 7)T within a byte, the master's SDA changes DT after SCL falls and 4DT before it rises, tHD;STA 5DT, tSU;STA and tSU;STO (5D + 7)T, and tBUF at least the five steps of the STOP and the ten of the START. Where a time ends on a line that was released, the delay to VIH is added (see the I2C rise time section). A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
+The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 5DT, high (5D + 7)T within a byte, the master's SDA changes DT after SCL falls and 4DT before it rises, tHD;STA 5DT, tSU;STA and tSU;STO (5D + 7)T, and tBUF at least the five steps of the STOP and the ten of the START. Each time is offset by where its ends cross the thresholds on a rising line (see the I2C rise time section). A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
 
 | Case | What it shows |
 |---|---|
@@ -338,20 +347,22 @@ With the quarter-bit master of the previous release, dividers of 4 (fast mode) a
 
 ## I2C rise time
 
-Both I2C target models see the bus as a board would. The bench joins the pulls of the master and the target on each line (`BusLine` in `i2c_target.h`, `i2c_bus_line` in the unit bench). A pulled line falls at once. A released line charges from 0 V with the time constant that gives the largest rise time of the mode from 0.3 to 0.7 VDD, 1000 ns in standard mode and 300 ns in fast mode (I2C-bus specification and user manual, table of characteristics of the SDA and SCL bus lines for Standard, Fast and Fast-mode Plus devices). Every reader, the master's pins included, takes the line as high once it passes VIH (0.7 VDD). On an RC rise that is ln(1 / 0.3) / ln(0.7 / 0.3) = 1.421 rise times after the release, so R = 1421 ns and 426 ns. Falls are taken as instant. The unit cases that check order only keep ideal lines, because a divider of 4 cannot wait for a 300 ns rise.
+Both I2C target models see the bus as a board would, with the bus-time rules of the specification's I2C master section. The bench joins the pulls of the master and the target on each line (`BusLine` in `i2c_target.h`, `i2c_bus_line` in the unit bench). A pulled line falls at once. A released line charges from 0 V with the time constant that gives the largest rise time of the mode from 0.3 to 0.7 VDD, 1000 ns in standard mode and 300 ns in fast mode (I2C-bus specification and user manual, table of characteristics of the SDA and SCL bus lines for Standard, Fast and Fast-mode Plus devices). It therefore passes 0.3 VDD 0.421 tr and 0.7 VDD 1.421 tr after the release. The target reads the lines at 0.7 VDD. The master reads them at 0.3 VDD, the earliest the specification allows, so every time that starts where the master sees a rise is at its shortest. Each time is taken between the thresholds that the I2C-bus specification draws for it: tLOW and tSU;DAT end where SCL passes 0.3 VDD, tSU;STO ends where SDA does, and the other times take the 0.7 VDD point of a rise. Falls are instant, so the fall time is not modelled. The unit cases that check order only keep ideal lines, and so does the clock synchronization case, because with a master that reads a rise at 0.3 VDD no second master can cut a bit before its sample and still leave tHIGH.
 
-The master counts a high phase from the moment it sees SCL high, so a slow SCL rise lengthens the low phase and leaves the high phase as it was. The table below gives the top-level figures of commit 7cd1834 plus this change (`build/tb/silicon/Vvpu_top +scenario=i2c`), the least value of each time and the most of the data hold, against the ideal pins of the specification's table.
+Against ideal lines the rise shortens tHIGH and tSU;STA by tr, tSU;STO by 0.58 tr, tSU;DAT of a rising SDA by tr and tBUF by 1.42 tr, and lengthens tLOW by 0.42 tr and the data valid time of a rising SDA by 1.42 tr. tHD;STA stays as it was. The divider checks of both benches allow for this. The table gives the least value of each time, and the most of the data valid time (tHD;DAT in the top-level bench), in ns, from `Vvpu_top +scenario=i2c +verbose` on the silicon set. The dbc3d8e columns come from a build copy of 33f3dbd with the quarter-bit `i2c_master.sv` of dbc3d8e and its dividers, the 33f3dbd columns from this branch with the tenth-step master of wave2-i2c merged.
 
-| Figure | Limit, standard | 135 at 54 MHz, ideal | with 1000 ns rise | Limit, fast | 36 at 54 MHz, ideal | with 300 ns rise |
+| Figure | Standard limit | dbc3d8e, 135 | 33f3dbd, 71 | Fast limit | dbc3d8e, 36 | 33f3dbd, 19 |
 |---|---|---|---|---|---|---|
-| tLOW | >= 4700 | 5000 | 6421 | >= 1300 | 1333 | 1760 |
-| tHIGH | >= 4000 | 5037 | 5019 | >= 600 | 1370 | 1365 |
-| tSU;DAT | >= 250 | 2500 | 2498 | >= 100 | 667 | 665 |
-| tHD;DAT, most | <= 3450 | 2500 | 3926 | <= 900 | 667 | 1097 |
-| tSU;STO | >= 4000 | 5037 | 6444 | >= 600 | 1370 | 1796 |
-| tBUF | >= 4700 | 12500 | 15039 | >= 1300 | 3333 | 5810 |
+| tLOW | >= 4700 | 5421 | 6995 | >= 1300 | 1460 | 1886 |
+| tHIGH | >= 4000 | 4020 | 5685 | >= 600 | 1051 | 1569 |
+| tHD;STA | >= 4000 | 5000 | 6574 | >= 600 | 1333 | 1759 |
+| tSU;STA | >= 4700 | 4020 | 5689 | >= 600 | 1055 | 1591 |
+| tSU;DAT | >= 250 | 1497 | 4255 | >= 100 | 362 | 1103 |
+| tVD;DAT | <= 3450 | 3924 | 2741 | <= 900 | 1098 | 783 |
+| tSU;STO | >= 4000 | 4443 | 6108 | >= 600 | 1177 | 1696 |
+| tBUF | >= 4700 | 15206 | 20357 | >= 1300 | 6514 | 7699 |
 
-Only the data valid time tightens, by R, and it fails in both modes: the master releases SDA DT after SCL falls, and a rising SDA then reaches VIH at DT + R. The divider would need DT + R at most 3450 ns and 900 ns, that is DT at most 2029 ns and 474 ns, while the present quarters are 2500 ns and 667 ns. tBUF is counted in quarters from the release of SDA, so it would shrink by R too, but 5DT leaves a wide margin in both modes. The STOP check at the start of Q5 needs SDA at VIH within DT less two clocks, which holds with 2500 and 667 ns against 1421 and 426 ns. The unit suite fails the same way, with tVD;DAT of 4865 ns at the reset divider of 186, 3921 ns and 1093 ns at 54 MHz, and 3926 ns and 1086 ns at 74.25 MHz (`make unit-i2c`: 15 passed, 51 failed, every failure a tVD;DAT error).
+The quarter-bit divider of dbc3d8e fails with maximum rise times. Its data valid time is 474 ns over the limit in standard mode and 198 ns in fast mode, its tSU;STA is 680 ns short in standard mode, and its tHIGH keeps 0.5 % in standard mode. The tenth-step master of wave2-i2c passes every time in both benches (`make unit-i2c`: 78 passed, 0 failed on 33f3dbd). An earlier version of this model let the master read at 0.7 VDD like the target, and wave2-i2c designed its master against it. The STOP check of the master is exercised only with the master reading at 0.3 VDD, so a slow SDA at that check is not tested.
 
 ## Compositor unit testbench
 
