@@ -1,112 +1,176 @@
 VPU subsystem interface
 =======================
 
-This document gives what is seen at the subsystem's ports, its registers and
-its host packets, fully enough to verify from. The data formats and protocols
-behind them are in the specification.
+``vpu_top`` is the tape-out top of the subsystem. It takes BT.1120 video in,
+sends 1080p60 out, drives two SDR SDRAMs and an I2C bus, and is controlled by
+a host through a 245-style USB FIFO bridge. The host reaches every register
+and both SDRAM channels through the request packets below. The data formats
+and the protocols behind the ports are in the specification.
 
 Subsystem ports
 ---------------
 
-``vpu_top`` is the tape-out top. Ports are grouped by clock domain. Every
-output is driven from a flip-flop.
+Ports are grouped by clock domain. Every output except ``vout_clk`` is driven
+from a flip-flop. The reset column gives the value that an output holds
+while its domain is in reset. The host domain takes only the power-on reset
+(``arst_n``).
 
 Clocks and reset
 ~~~~~~~~~~~~~~~~
 
-================ === ===== =====================================================
+================ === ===== ===================================================
 Port             Dir Width Meaning
-================ === ===== =====================================================
+================ === ===== ===================================================
 cap_clk          in  1     receiver pixel clock, 74.25 MHz, may stop
-core_clk         in  1     54 MHz (74.25 MHz in silicon)
+core_clk         in  1     54 MHz on the FPGA, 74.25 MHz in silicon
 mem_clk          in  1     135 MHz
 out_clk_fast     in  1     148.5 MHz
-out_clk_aligned  in  1     74.25 MHz edge-aligned with out_clk_fast (FPGA divider only)
+out_clk_aligned  in  1     74.25 MHz edge-aligned with ``out_clk_fast``,
+                           used by the FPGA divider wrapper only
 host_clk         in  1     60 MHz from the USB bridge
-arst_n           in  1     asynchronous reset, low while the pin or either PLL lock says so
-================ === ===== =====================================================
+arst_n           in  1     power-on reset, low while the reset pin is low or
+                           either PLL is out of lock
+================ === ===== ===================================================
+
+Every domain is reset asynchronously by ``arst_n`` and released by a
+synchronizer of its own clock. The capture, memory, core and output domains
+are also reset by their ``SOFT_RESET`` bit, and capture by the input loss
+hold. The specification's Reset plan gives each synchronizer.
 
 Video
 ~~~~~
 
-============== === ===== ======== ==============================================
-Port           Dir Width Clock    Meaning
-============== === ===== ======== ==============================================
-vin_data       in  20    cap_clk  BT.1120, Y in 19:10, C in 9:0, one pixel a clock
-vout_clk       out 1     --       the output logic clock from the divider wrapper
-vout_pix0      out 20    vout_clk first pixel of the pair, Y in 19:10, C in 9:0
-vout_pix1      out 20    vout_clk second pixel of the pair
-============== === ===== ======== ==============================================
+========== === ===== ======== ====================== =========================
+Port       Dir Width Clock    Reset                  Meaning
+========== === ===== ======== ====================== =========================
+vin_data   in  20    cap_clk                         BT.1120, Y in 19:10, C in
+                                                     9:0, one pixel a clock
+vout_clk   out 1              clock                  output logic clock from
+                                                     the divider wrapper
+vout_pix0  out 20    vout_clk Y 0x040, C 0x200       first pixel of the pair,
+                                                     Y in 19:10, C in 9:0
+vout_pix1  out 20    vout_clk Y 0x040, C 0x200       second pixel of the pair
+========== === ===== ======== ====================== =========================
 
 A serializer sends ``vout_pix0`` in the first half of each ``vout_clk``
-cycle and ``vout_pix1`` in the second.
+cycle and ``vout_pix1`` in the second. The raster, TRS, line numbers and CRC
+are given in the Output section of the specification. After an output reset
+the raster starts at line 1 and shows the matte until the first finished
+frame arrives.
 
-SDRAM, one set for each of channels A (``sda_``) and B (``sdb_``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+SDRAM
+~~~~~
 
-========== === ===== ========================================================
-Port       Dir Width Meaning
-========== === ===== ========================================================
-cs_n       out 1     chip select
-ras_n      out 1
-cas_n      out 1
-we_n       out 1
-cke        out 1
-ba         out 2
-addr       out 13
-dqm        out 4
-dq_out     out 32
-dq_oe      out 1     drive ``dq_out`` onto the DQ pins
-dq_in      in  32    DQ pins, registered inside the controller
-========== === ===== ========================================================
+There is one set for each of channels A (``sda_``) and B (``sdb_``), all in
+``mem_clk``.
 
-Read data is sampled ``SDRAM_READ_DELAY`` clocks after its READ command (4 by
-default, 5 in the FPGA shell).
+========== === ===== ============= ==========================================
+Port       Dir Width Reset         Meaning
+========== === ===== ============= ==========================================
+cs_n       out 1     0             chip select
+ras_n      out 1     1
+cas_n      out 1     1
+we_n       out 1     1
+cke        out 1     0             clock enable
+ba         out 2     0
+addr       out 13    0
+dqm        out 4     0xF
+dq_out     out 32    0
+dq_oe      out 1     0             drive ``dq_out`` onto the DQ pins
+dq_in      in  32                  DQ pins, registered inside the controller
+========== === ===== ============= ==========================================
 
-All in ``mem_clk``. The SDRAM clock pins are driven by the FPGA shell.
+The pin registers of a channel are released two memory clocks after the rest
+of the memory domain, and hold the reset values (NOP with CKE low) until
+then. Read data is sampled ``SDRAM_READ_DELAY`` clocks after its READ
+command, 4 by default and 5 in the FPGA shell.
 
-USB FIFO bridge (245-style synchronous FIFO)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+USB FIFO bridge
+~~~~~~~~~~~~~~~
 
-=========== === ===== =======================================================
-Port        Dir Width Meaning
-=========== === ===== =======================================================
-usb_d_in    in  8     data from the bridge
-usb_d_out   out 8     data to the bridge
-usb_d_oe    out 1     drive ``usb_d_out`` onto the data pins
-usb_rxf_n   in  1     low: the bridge holds a byte for us
-usb_txe_n   in  1     low: the bridge can take a byte
-usb_rd_n    out 1     low: read a byte on this clock
-usb_wr_n    out 1     low: write ``usb_d_out`` on this clock
-usb_oe_n    out 1     low: the bridge drives the data pins
-=========== === ===== =======================================================
+All in ``host_clk``.
 
-All in ``host_clk``. ``usb_oe_n`` falls at least one clock before
-``usb_rd_n``, and the bus turns around with one idle clock each way. A byte
-is read on a rising edge where ``usb_rxf_n`` and ``usb_rd_n`` are both low,
-and written on one where ``usb_txe_n`` and ``usb_wr_n`` are both low.
+=========== === ===== ===== ==================================================
+Port        Dir Width Reset Meaning
+=========== === ===== ===== ==================================================
+usb_d_in    in  8           data from the bridge
+usb_d_out   out 8     0     data to the bridge
+usb_d_oe    out 1     0     drive ``usb_d_out`` onto the data pins
+usb_rxf_n   in  1           low: the bridge holds a byte for us
+usb_txe_n   in  1           low: the bridge can take a byte
+usb_rd_n    out 1     1     low: read a byte on this clock
+usb_wr_n    out 1     1     low: write ``usb_d_out`` on this clock
+usb_oe_n    out 1     1     low: the bridge drives the data pins
+=========== === ===== ===== ==================================================
+
+A byte is read on a rising edge where ``usb_rxf_n`` and ``usb_rd_n`` are both
+low, and written on one where ``usb_txe_n`` and ``usb_wr_n`` are both low.
+``usb_wr_n`` and ``usb_d_out`` hold until the byte is taken. ``usb_oe_n``
+falls at least one clock before ``usb_rd_n``, and the bus turns around with
+one idle clock each way, in which neither side drives the data pins. A reply
+byte waiting to be sent goes ahead of reading. Reading stops while the
+16-byte receive FIFO has fewer than two free places.
 
 I2C
 ~~~
 
-=========== === ===== ==================================================
-Port        Dir Width Meaning
-=========== === ===== ==================================================
-i2c_scl_in  in  1     SCL pin
-i2c_sda_in  in  1     SDA pin
-i2c_scl_oe  out 1     pull SCL low
-i2c_sda_oe  out 1     pull SDA low
-=========== === ===== ==================================================
+All in ``core_clk``.
 
-All four are in ``core_clk``. The two inputs pass through two-flop
-synchronizers.
+=========== === ===== ===== ==================================================
+Port        Dir Width Reset Meaning
+=========== === ===== ===== ==================================================
+i2c_scl_in  in  1           SCL pin
+i2c_sda_in  in  1           SDA pin
+i2c_scl_oe  out 1     0     pull SCL low
+i2c_sda_oe  out 1     0     pull SDA low
+=========== === ===== ===== ==================================================
+
+The two inputs pass through two-flop synchronizers and spike filters. Both
+enables are cleared at once by a core reset, in the middle of a bit if need
+be.
+
+FPGA pins
+~~~~~~~~~
+
+The FPGA shell ``vpu_fpga_top`` joins the ports to its pins as below. The
+pinout document gives every pin and bank, and the FPGA prototype notes give
+the clocks and I/O budgets.
+
+=================== =============================== ===== ==========================
+Shell port          Subsystem port                  Bank  I/O standard
+=================== =============================== ===== ==========================
+ref_clk             both PLLs, 27 MHz               1     LVCMOS18
+reset_n             ``arst_n`` with both PLL locks  1     LVCMOS18
+vin_clk             ``cap_clk``                     0     LVCMOS18
+vin_data            ``vin_data``, fixed delay       0     LVCMOS18
+vout_pixel_clk      148.5 MHz, inverted             1     LVCMOS18
+vout_data           ``vout_pix0``, ``vout_pix1``    1     LVCMOS18
+sda_clk, sdb_clk    135 MHz, 90 degrees ahead of    6, 3  LVCMOS33
+                    ``mem_clk``
+sda_dq, sdb_dq      ``dq_out``, ``dq_oe``,          7, 2  LVCMOS33
+                    ``dq_in`` after a fixed delay
+other SDRAM pins    the port of the same name       6, 3  LVCMOS33 (A CKE in bank 8)
+usb_clk             ``host_clk``                    6     LVCMOS33
+usb_d               ``usb_d_out``, ``usb_d_oe``,    6, 8  LVCMOS33
+                    ``usb_d_in`` after a fixed
+                    delay
+usb_rxf_n,          ``usb_rxf_n``, ``usb_txe_n``,   6     LVCMOS33
+usb_txe_n           after a fixed delay
+usb_rd_n, usb_wr_n, the port of the same name       8, 6  LVCMOS33
+usb_oe_n
+i2c_scl, i2c_sda    open drain from ``i2c_*_oe``,   0     LVCMOS18
+                    read into ``i2c_*_in``
+=================== =============================== ===== ==========================
+
+``vout_data`` carries ``vout_pix0`` in the first half of each 74.25 MHz cycle
+and ``vout_pix1`` in the second, and the rising edge of ``vout_pixel_clk``
+falls in the middle of each pixel.
 
 Host packets
 ------------
 
-The host sends a request and the bridge answers with one reply. Requests are
-handled in order, and a new request may follow at once. Every field is
-big-endian.
+The host sends a request and the bridge answers with exactly one reply.
+Every field is big-endian, most significant byte first.
 
 ========= ==================================== =========================================
 Opcode    Request after the opcode             Reply
@@ -116,70 +180,128 @@ Opcode    Request after the opcode             Reply
 0x03      target[31:0], count[15:0], words     0x83, status
 0x04      target[31:0], count[15:0]            0x84, status, words if status is 0
 0x05      unit[7:0], start[15:0], count[15:0]  0x85, status, samples if status is 0
-other     --                                   0xFF, 0x03
+other                                          0xFF, 0x03
 ========= ==================================== =========================================
 
-Register addresses are ``{domain[3:0], register[11:0]}``. A memory target is
-``{7'b0, channel, word address[23:0]}`` with channel 0 for A and 1 for B.
-``count`` is the number of words less one (0 to 255), and the words must lie
-in one 256-word aligned block. A write request carries its ``count + 1``
-words, each as four bytes. A write is acknowledged when its burst has been
-written to the SDRAM.
+A register read always returns four data bytes, which are 0 unless the
+status is 0.
 
-A trace read returns ``count + 1`` samples of trace unit ``unit`` (0 capture,
-1 memory, 2 core, 3 output) from record index ``start`` on, where index 0 is
-the oldest sample and 2047 the newest. Each sample is 9 bytes, bits 71:64
-first. ``count`` is the number of samples less one, and ``start + count``
-must not exceed 2047.
+Register addresses are ``{domain[3:0], register[11:0]}`` (see `Register
+map`_). A memory target is ``{7'b0, channel, word address[23:0]}``, with
+channel 0 for A and 1 for B. For a memory access ``count`` is the number of
+words less one (0 to 255), and the words must lie in one 256-word aligned
+block. Each word is four bytes. A write request carries ``count + 1`` words.
+Its reply is sent when the PRECHARGE that ends its burst has been issued, so
+a later read of the same words returns the new data. A read reply is sent
+when the whole burst has arrived in the bridge's read buffer.
 
-====== ============ ===================================================
+A trace read returns ``count + 1`` samples of trace unit ``unit`` (0
+capture, 1 memory, 2 core, 3 output), from record index ``start`` on. Index
+0 is the oldest sample and 2047 the newest. Each sample is 9 bytes, bits
+71:64 first. ``start + count`` must not exceed 2047. A unit that stopped
+before it had written 2048 samples since its ARM holds ``n`` of them (bits
+31:20 of TRACE_STATUS) at indices ``2048 - n`` to 2047, and the lower indices
+return whatever the ring held before, which is unknown after power-up.
+
+====== ============ ===========================================================
 Status Name         Meaning
-====== ============ ===================================================
+====== ============ ===========================================================
 0x00   OK
-0x01   TIMEOUT      the domain did not answer (reset or stopped clock)
-0x02   BAD_ADDRESS  no such domain or register, or a burst crossing a block,
-                    or no such trace unit or sample
+0x01   TIMEOUT      the register's domain did not answer within
+                    ``REG_TIMEOUT`` host clocks (1024, 17.1 us)
+0x02   BAD_ADDRESS  no such domain or register, a memory target with bits
+                    31:25 set, a count above 255 or a burst crossing a
+                    256-word block, a trace unit above 3, or ``start + count``
+                    above 2047
 0x03   BAD_OPCODE   the byte was not an opcode
-0x04   PORT_CLOSED  the memory port was closed by a reset
+0x04   PORT_CLOSED  the host's memory port of that channel is closed by a
+                    memory reset, or closed during the access
 0x05   NOT_STOPPED  the trace unit is not stopped
-====== ============ ===================================================
+====== ============ ===========================================================
 
-A write's data bytes are always taken, so a rejected write never leaves the
-bridge out of step with the host.
+Order and timing
+~~~~~~~~~~~~~~~~
+
+- Requests are executed one at a time in the order received, and the next
+  opcode is taken only after the last byte of the previous reply has been
+  queued. Replies therefore leave in request order and never interleave,
+  and a request takes effect before the next one starts. The host may send
+  requests back to back.
+- A register access to the host domain is answered at once. One to another
+  domain crosses to that domain and back, and is answered TIMEOUT if no
+  answer has come ``REG_TIMEOUT`` host clocks after the header was complete.
+  The bridge takes no other request in that time.
+- After a timeout the bridge answers every access to that domain TIMEOUT at
+  once, without a crossing, until it sees the domain's acknowledge low, and
+  BUS_STATUS shows this. For a domain in reset that is the next host clock.
+  Every TIMEOUT reply counts in TIMEOUTS.
+- A memory access has no timeout. Once its header has passed the checks, it
+  ends with OK or PORT_CLOSED.
+
+Bad and short packets
+~~~~~~~~~~~~~~~~~~~~~
+
+- A byte that is not an opcode is answered 0xFF 0x03 at once, and the next
+  byte is taken as an opcode.
+- A packet has no length field, and the bridge has no byte timeout. Its
+  length follows from the opcode: 6 header bytes for 0x01, 0x03 and 0x04, 2
+  for 0x02 and 5 for 0x05, and ``count + 1`` words after the header of 0x03.
+  A packet cut short is completed by the bytes that follow it.
+- A memory write always takes all ``count + 1`` of its words (up to 65,536
+  when ``count`` is above 255), also when it is answered BAD_ADDRESS or
+  PORT_CLOSED, so a rejected write never leaves the bridge out of step with
+  the host.
+- A host that has lost its place sends zero bytes until a 0xFF 0x03 reply
+  comes back. The request that the zeros complete acts on the register or
+  words that its received bytes address, so the host should read its
+  settings back.
 
 Register map
 ------------
 
-Registers are 32 bits. Counters count up from 0, wrap, and take their
-domain's reset. Writes to read-only registers are ignored, and write-only
-registers read as 0. A register address with no register answers BAD_ADDRESS.
-Reset values are hexadecimal.
+Registers are 32 bits. Bits outside the fields below read as 0 and are
+ignored on write. A write to a read-only register is answered OK and
+changes nothing. Write-only registers read as 0. An address with no register
+answers BAD_ADDRESS with data 0, for a read and for a write, and a write to
+it changes nothing. No read has a side effect.
+
+Every register takes the reset of its own domain, so a reset of a domain
+returns all its registers and counters to the values below. Counters are 32
+bits, count up from 0 and wrap, and count at most one event a clock. Reset
+values are hexadecimal.
 
 Host, domain 0
 ~~~~~~~~~~~~~~
 
-======= =========== ==== ========= ==============================================
+The host registers and the trace registers take only the power-on reset.
+
+======= =========== ==== ========= ==================================================
 Address Name        Type Reset     Meaning
-======= =========== ==== ========= ==============================================
+======= =========== ==== ========= ==================================================
 0x000   ID          RO   56505531  subsystem identifier
-0x001   SOFT_RESET  RW   0         hold in reset: bit 0 capture, 1 memory, 2 core, 3 output
-0x002   BUS_STATUS  RO   0         bits 3:0, a timeout is pending for domains 1 to 4
-0x003   TIMEOUTS    RO   0         register timeouts
+0x001   SOFT_RESET  RW   0         bits 3:0, hold in reset: bit 0 capture, 1 memory,
+                                   2 core, 3 output
+0x002   BUS_STATUS  RO   0         bits 3:0, bit ``d - 1`` set while an access to
+                                   domain ``d`` is answered TIMEOUT at once
+0x003   TIMEOUTS    RO   0         TIMEOUT replies
 0x004   SCRATCH     RW   0
-======= =========== ==== ========= ==============================================
+======= =========== ==== ========= ==================================================
+
+A SOFT_RESET bit resets its domain as long as it is 1. The reset is asserted
+asynchronously after the write and released through the domain's reset
+synchronizer two clocks of that domain after the bit is cleared.
 
 Trace units, domain 0
 ~~~~~~~~~~~~~~~~~~~~~
 
 Unit ``u`` (0 capture, 1 memory, 2 core, 3 output) has its registers at
-``0x100 + 0x10 * u`` plus the offset below. Like every host register, they take
-only the power-on reset.
+``0x100 + 0x10 * u`` plus the offset below. The other offsets of a unit,
+and domain 0 addresses from 0x140 up, have no register.
 
 ====== ================ ==== ===== ===============================================
 Offset Name             Type Reset Meaning
 ====== ================ ==== ===== ===============================================
-0x0    TRACE_CONTROL    WO   --    bit 0 ARM, bit 1 STOP, each when written 1,
-                                   nothing when both are
+0x0    TRACE_CONTROL    WO         bits 1:0, 1 ARM, 2 STOP, 0 and 3 nothing
 0x1    TRACE_STATUS     RO   0     bits 1:0 state (0 IDLE, 1 ARMED, 2 TRIGGERED,
                                    3 STOPPED), bit 2 triggered, bits 5:4 stop cause
                                    (0 record complete, 1 STOP, 2 domain reset,
@@ -198,25 +320,36 @@ Bits 2:0 of TRACE_STATUS read 0 (IDLE), 1 (ARMED), 6 (TRIGGERED), 3 (STOPPED
 before a trigger) or 7 (STOPPED after the trigger). Bit 2 is set from the
 trigger until the next ARM is written. Bits 5:4, 18:8 and 31:20 are 0 unless
 the unit is STOPPED, bits 18:8 only mean something when bit 2 is set, and
-bit 3 and bits 7:6 and 19 are always 0. The register changes only along the
+bits 3, 7:6 and 19 are always 0. The register changes only along the
 transitions listed in the Status part of the specification's Trace units
-section, and holds every bit while STOPPED until the next ARM write. PRE, mask
-and value are taken at ARM.
+section, and holds every bit while STOPPED until the next ARM write. PRE,
+mask and value are taken when an ARM leaves the host side, which is at once
+unless an earlier ARM or STOP is still in flight. The probe words of each
+unit are listed in the same section.
 
 Capture, domain 1
 ~~~~~~~~~~~~~~~~~
 
+The input loss hold resets the capture domain, so every capture register and
+counter returns to 0 when the input is lost, and an access to capture is
+answered TIMEOUT while the input is lost or its clock is stopped.
+
 ======= ============ ==== ===== =================================================
 Address Name         Type Reset Meaning
 ======= ============ ==== ===== =================================================
-0x000   STATUS       RO   0     bit 0 locked, 1 parity of the last field, 2 last field progressive
+0x000   STATUS       RO   0     bit 0 locked, bit 1 parity of the last field
+                                that ended, bit 2 that field was progressive
 0x001   FIELDS       RO   0     fields started
 0x002   TRS_ERRORS   RO   0     TRS words with bad protection bits
-0x003   LINE_ERRORS  RO   0     short or long active lines
+0x003   LINE_ERRORS  RO   0     short or long active lines, and lines dropped
+                                past ``V_ACTIVE``
 0x004   FIELD_ERRORS RO   0     fields ended with ``error``
 0x005   OVERFLOWS    RO   0     words lost to a full capture FIFO
 0x006   SCRATCH      RW   0
 ======= ============ ==== ===== =================================================
+
+Words dropped while the capture FIFO is closed by a memory reset
+are not counted in OVERFLOWS.
 
 Memory, domain 2
 ~~~~~~~~~~~~~~~~
@@ -224,11 +357,15 @@ Memory, domain 2
 ======= =========== ==== ===== ==================================================
 Address Name        Type Reset Meaning
 ======= =========== ==== ===== ==================================================
-0x000   STATUS      RO   0     bit 0 channel A initialised, bit 1 channel B initialised
-0x001   FW_FIELDS   RO   0     fields written and sent as DONE
-0x002   FW_DROPPED  RO   0     fields dropped for want of a slot
-0x003   REFRESH_A   RO   0     refreshes on channel A
-0x004   REFRESH_B   RO   0     refreshes on channel B
+0x000   STATUS      RO   0     bit 0 channel A initialised, bit 1 channel B
+                               initialised
+0x001   FW_FIELDS   RO   0     DONE messages sent by the field writer, with or
+                               without ``ok``
+0x002   FW_DROPPED  RO   0     field starts dropped because the writer held no
+                               slot
+0x003   REFRESH_A   RO   0     AUTO REFRESH commands on channel A, the eight of
+                               the initialisation included
+0x004   REFRESH_B   RO   0     the same on channel B
 0x005   SCRATCH     RW   0
 ======= =========== ==== ===== ==================================================
 
@@ -240,22 +377,32 @@ Address Name           Type Reset Meaning
 ======= ============== ==== ===== ===============================================
 0x000   CONTROL        RW   1     bit 0 start jobs
 0x001   DI_CORING      RW   10    bits 11:0, coring threshold of the motion sum
-0x002   STATUS         RO   0     bit 0 input lost, bits 2:1 history valid for parity 1 and 0, bit 3 job running
+0x002   STATUS         RO   0     bit 0 input lost, bit 1 history valid for
+                                  parity 0, bit 2 for parity 1, bit 3 job
+                                  running
 0x003   JOBS           RO   0     jobs completed
 0x004   JOBS_ABANDONED RO   0     jobs abandoned
-0x005   LOSS_EVENTS    RO   0     input losses
-0x006   LAST_JOB       RO   0     ``{f0 seq[15:0], 8'b0, mode[1:0], parity, history valid, 2'b0, buffer[1:0]}``
+0x005   LOSS_EVENTS    RO   0     input losses declared
+0x006   LAST_JOB       RO   0     the last completed job, ``{f0 seq[15:0], 8'b0,
+                                  mode[1:0], parity, history valid, 2'b0,
+                                  buffer[1:0]}``
 0x007   SCRATCH        RW   0
-0x008   DI_MODE        RW   0     bits 1:0, 0 adaptive, 1 weave only, 2 intra only, 3 blend picture
-0x009   DI_WEIGHTS     RW   4424  bits 3:0 same parity, 7:4 opposite parity, 11:8 luma, 15:12 chroma
+0x008   DI_MODE        RW   0     bits 1:0, 0 adaptive, 1 weave only, 2 intra
+                                  only, 3 blend picture
+0x009   DI_WEIGHTS     RW   4424  bits 3:0 same parity, 7:4 opposite parity,
+                                  11:8 luma, 15:12 chroma
 0x00A   DI_GAIN        RW   A0    bits 7:0, motion gain in 256ths
-0x00B   DI_VTAP        RW   48    bits 6:0, inner tap of the vertical filter in 128ths
-0x00C   DI_EDGE        RW   20    bits 9:0, margin by which a direction must beat vertical
+0x00B   DI_VTAP        RW   48    bits 6:0, inner tap of the vertical filter in
+                                  128ths
+0x00C   DI_EDGE        RW   20    bits 9:0, margin by which a direction must beat
+                                  vertical
 ======= ============== ==== ===== ===============================================
 
-Registers 0x001 and 0x008 to 0x00C are taken at each job start.
-
-``mode`` is 0 for bypass, 1 for a full job and 2 for an intra job.
+Registers 0x001 and 0x008 to 0x00C are taken at each job start. Clearing
+CONTROL bit 0 lets a running job finish and starts no further job. ``mode``
+is 0 for bypass, 1 for a full job and 2 for an intra job. The rules that
+these registers set are in the Deinterlacer arithmetic section of the
+specification.
 
 Keyer, blender and graphics, domain 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,12 +422,12 @@ Address Name            Type Reset  Meaning
 0x201   GFX_CONTROL     RW   0      bit 0 graphics on, bit 1 plane
 0x202   GFX_ALPHA       RW   FF     bits 7:0
 0x203   PALETTE_ADDRESS RW   0      bits 7:0, entry of the next PALETTE_DATA
-0x204   PALETTE_DATA    WO   --     ``{alpha, Y, Cb, Cr}`` to the entry, then
-                                    PALETTE_ADDRESS steps
+0x204   PALETTE_DATA    WO          ``{alpha, Y, Cb, Cr}`` to the entry, then
+                                    PALETTE_ADDRESS steps and wraps
 ======= =============== ==== ====== ============================================
 
 Every register here except PALETTE_ADDRESS and PALETTE_DATA is taken at each
-job start.
+job start and applied from the first pair of that job.
 
 Character window, domain 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,19 +441,22 @@ Address         Name          Type Reset  Meaning
 0x302           CHAR_SIZE     RW   0      bits 7:0 CHAR_COLUMNS,
                                           bits 23:16 CHAR_ROWS
 0x303           CHAR_ALPHA    RW   FF00   bits 15:8 foreground, 7:0 background
-0x304           CELL_ADDRESS  RW   0      bits 11:0, cell of the next CELL_DATA
-0x305           CELL_DATA     WO   --     bits 16:0 to the cell, then
-                                          CELL_ADDRESS steps
-0x306           FONT_ADDRESS  RW   0      bits 11:0, ``{code, row}`` of the next
-                                          FONT_DATA
-0x307           FONT_DATA     WO   --     bits 7:0 to the font row, then
-                                          FONT_ADDRESS steps
-0x310 to 0x31F  CHAR_COLOUR   RW   108080 ``{8'b0, Y, Cb, Cr}`` of colour index
-                0 to 15                   0 to 15
+0x304           CELL_ADDRESS  RW   0      bits 11:0, cell of the next
+                                          CELL_DATA
+0x305           CELL_DATA     WO          bits 16:0 to the cell, then
+                                          CELL_ADDRESS steps and wraps
+0x306           FONT_ADDRESS  RW   0      bits 11:0, ``{code, row}`` of the
+                                          next FONT_DATA
+0x307           FONT_DATA     WO          bits 7:0 to the font row, then
+                                          FONT_ADDRESS steps and wraps
+0x310 to 0x31F  CHAR_COLOUR   RW   108080 ``{8'b0, Y, Cb, Cr}`` of colour
+                0 to 15                   index 0 to 15
 =============== ============= ==== ====== ====================================
 
 CHAR_CONTROL, CHAR_ORIGIN, CHAR_SIZE and CHAR_ALPHA are taken at each job
-start. The colours and the RAMs change at once.
+start. The colours and the RAMs change at once. A core reset leaves the
+palette, font and cell RAMs as they were, and they are unknown after
+power-up.
 
 I2C master, domain 3
 ~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +465,7 @@ I2C master, domain 3
 Address Name          Type Reset Meaning
 ======= ============= ==== ===== ================================================
 0x400   I2C_DIVIDER   RW   5B    bits 11:0, core clocks a tenth of a bit
-0x401   I2C_COMMAND   WO   --    bits 7:0 byte to write, bit 8 START, 9 WRITE,
+0x401   I2C_COMMAND   WO         bits 7:0 byte to write, bit 8 START, 9 WRITE,
                                  10 READ, 11 NACK after the READ, 12 STOP
 0x402   I2C_STATUS    RO   0     bit 0 busy, 1 bus held, 2 ACK received,
                                  3 arbitration lost, 4 bus error, 5 rejected,
@@ -325,12 +475,14 @@ Address Name          Type Reset Meaning
                                  arbitration losses and bus errors
 ======= ============= ==== ===== ================================================
 
-Bits 2 to 4 and 6 of I2C_STATUS describe the last accepted command and clear
-when the next one is accepted. Bit 5 is set by a rejected command and cleared
-when a command is accepted. I2C_DIVIDER is taken when a command is accepted.
-The host sets it for the core clock and mode, 71 or 98 for standard mode
-and 19 or 27 for fast mode at 54 or 74.25 MHz. Its reset value of 0x5B (91)
-meets standard mode at either clock.
+A command is accepted, rejected or ignored by the rules of the I2C master
+section of the specification. Bits 2 to 4 and 6 of I2C_STATUS describe the last accepted command
+and clear when the next one is accepted. Bit 5 is set by a rejected command
+and cleared when a command is accepted.
+
+I2C_DIVIDER is taken when a command is accepted. The same section gives the
+value for each core clock and mode, and the reset value of 0x5B (91) meets
+standard mode at either clock.
 
 Output, domain 4
 ~~~~~~~~~~~~~~~~
@@ -338,38 +490,56 @@ Output, domain 4
 ======= =============== ==== ======== ============================================
 Address Name            Type Reset    Meaning
 ======= =============== ==== ======== ============================================
-0x000   CONTROL         RW   0        bit 0 LOSS_MATTE, show the matte while the input is lost
+0x000   CONTROL         RW   0        bit 0 LOSS_MATTE, show the matte while the
+                                      input is lost
 0x001   MATTE           RW   108080   ``{8'b0, Y, Cb, Cr}`` at 8 bits
-0x002   FRAMES_SHOWN    RO   0        frame starts that showed a new frame
-0x003   FRAMES_REPEATED RO   0        frame starts that repeated a frame
-0x004   FRAMES_DROPPED  RO   0        finished frames replaced before they were shown
-0x005   UNDERFLOWS      RO   0        active pairs sent as black for want of their word
+0x002   FRAMES_SHOWN    RO   0        live frames that show a newly finished
+                                      buffer
+0x003   FRAMES_REPEATED RO   0        live frames that show the buffer shown
+                                      before
+0x004   FRAMES_DROPPED  RO   0        finished buffers replaced by a newer one
+                                      before a frame start took them
+0x005   UNDERFLOWS      RO   0        active pairs of a live frame sent as black
+                                      for want of their word
 0x006   MATTE_FRAMES    RO   0        frames sent as matte
-0x007   STATUS          RO   0        bit 0 a buffer is shown, bits 2:1 its index, bit 3 input lost
+0x007   STATUS          RO   0        bit 0 a buffer is SHOWING, bits 2:1 its
+                                      index, bit 3 input lost
 0x008   SCRATCH         RW   0
 ======= =============== ==== ======== ============================================
+
+CONTROL and MATTE are taken one output clock after each frame start and hold
+for the whole frame. A frame is live when it is not sent as matte. The
+counters follow the rules of the Output section of the specification.
 
 Concurrent requests
 -------------------
 
+The outcome below holds wherever two requests meet on one register, counter,
+SDRAM bank or unit. "Order free" means that either order may be seen and a
+test must accept both.
+
+Host requests and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 ====================================== ===========================================
 Case                                   Outcome
 ====================================== ===========================================
-Host and core write one SDRAM word     Order free. Each burst is written whole
-                                       in grant order, and the later grant wins.
-Host reads a buffer the core writes    Order free. The host sees old or new words,
-                                       never a torn word.
-Two ports ask for one bank             The arbiter serves port 0 first, then the
-                                       others in round-robin order. Bursts never
-                                       overlap on the bus.
-Register write during a frame          DI_ registers are taken at each job start,
-                                       MATTE and CONTROL of the output at each
-                                       output frame start.
-DONE and REQUEST cross a GRANT         Each message carries its buffer or slot,
-                                       so the owner's answer follows the table
-                                       of the specification in arrival order.
-Register access to a domain in reset   TIMEOUT, and the access never takes
-                                       effect later.
+Two host requests to one register or   Never concurrent. Requests run one at a
+word                                   time, so the second sees the effect of
+                                       the first.
+Host read of a counter on the clock of Order free. The read returns the count
+its event                              from before or after the event, all 32
+                                       bits from one clock. No event is lost.
+Host write to a counter or status      Answered OK, and the value is unchanged.
+register
+Register write to a domain in reset    TIMEOUT after ``REG_TIMEOUT``, and the
+                                       write never takes effect later. A
+                                       request raised before the first clock
+                                       of the domain after its release is also
+                                       ignored and times out.
+Reset of a domain during an access     TIMEOUT, or the answer if it crossed
+                                       before the reset. A write is undone by
+                                       the reset either way.
 Register access to a domain whose      TIMEOUT. A write already taken by the
 clock stops during it                  domain can take effect when the clock
                                        returns. The next access to that domain
@@ -377,23 +547,87 @@ clock stops during it                  domain can take effect when the clock
                                        data of the timed-out one, and may take
                                        longer because the late answer is
                                        dropped and the request raised again.
-Soft reset of a domain mid-burst       The burst finishes on the SDRAM bus with
-                                       reads dropped and writes masked.
-Layer RAM or colour write mid-frame    Order free per pixel. The entry changes at
-                                       once, so a frame can show old entries above
-                                       some point and new ones below it. A read
-                                       that meets the write of its entry on one
-                                       clock gets the new value. No RAM is
-                                       double-buffered, which keeps this cheap.
-Layer register written during a frame  Taken at the next job start, like
-                                       the DI_ registers.
+                                       Only capture's clock can stop, and a
+                                       clock that stops a second time before
+                                       the held access is answered is not
+                                       covered (see Register bus in the
+                                       specification).
+Access to capture while the input is   TIMEOUT, because the loss hold keeps
+lost                                   capture in reset.
+Core register written during a job     CONTROL acts at once for the next job
+                                       start. The DI, keyer, blender, graphics
+                                       and window registers are taken at the
+                                       next job start and leave the running
+                                       job alone.
 Graphics plane switched mid-frame      GFX_CONTROL is taken at job start, so the
                                        frame in progress keeps its plane to its
                                        last row.
-Host writes the shown graphics plane   Order free for each word, as for any SDRAM
-                                       word.
-TRACE_READ of a unit not stopped       Reply 0x85 0x05 (NOT_STOPPED), no samples. The unit
-                                       goes on recording.
+Layer RAM or colour written during a   Order free for each pixel. The entry
+frame                                  changes at once, so a frame can show old
+                                       entries above some point and new ones
+                                       below it. A read that meets the write of
+                                       its entry on one clock gets the new
+                                       value.
+Output CONTROL or MATTE written during Taken at the next frame start.
+a frame
+I2C_COMMAND written while busy         Rejected. The running command goes on,
+                                       I2C_STATUS shows rejected and I2C_ERRORS
+                                       counts one.
+I2C_DIVIDER written while busy         Taken with the next accepted command.
+Core reset during an I2C transfer      Both lines are released at once. The next
+                                       START recovers the bus if SDA is held low.
+SCL pulled by another master during    In a bit or after the START condition,
+an SCL high phase of the I2C master    the master pulls SCL in the next clock
+                                       and counts its low phase from there.
+                                       Before its START or STOP condition it
+                                       releases both lines and reports
+                                       arbitration lost.
+====================================== ===========================================
+
+SDRAM
+~~~~~
+
+====================================== ===========================================
+Case                                   Outcome
+====================================== ===========================================
+Two ports ask for one channel or bank  The arbiter serves port 0 first, then the
+                                       others in round-robin order. Bursts never
+                                       overlap on the bus, and every burst opens
+                                       and closes its own row, so no bank state
+                                       passes from one burst to the next. A
+                                       refresh that is due goes after the burst
+                                       in progress.
+Host and a video port write one word   Order free. Each burst is written whole
+                                       in grant order, and the later grant wins.
+Host reads words that a video port     Order free for each burst of the other
+writes                                 port. The host sees its old or its new
+                                       words, never a torn word.
+Host writes the graphics plane or a    Order free for each word. A job reads a
+field or frame buffer in use           row once, so a frame can show old rows
+                                       above some point and new ones below it.
+Memory reset during a host access      PORT_CLOSED. A write may have reached the
+                                       SDRAM in part, as a leading part of its
+                                       burst from none to all of its words.
+Memory reset during a video burst      The burst finishes on the SDRAM bus with
+                                       reads dropped and writes masked.
+Core or output reset during a host     No effect on the host ports.
+access
+DONE and REQUEST cross a GRANT         Each message carries its buffer or slot,
+                                       so the owner's answer follows the tables
+                                       of the specification in arrival order.
+====================================== ===========================================
+
+Trace units
+~~~~~~~~~~~
+
+====================================== ===========================================
+Case                                   Outcome
+====================================== ===========================================
+TRACE_READ of a unit not stopped       Reply 0x85 0x05 (NOT_STOPPED), no samples.
+                                       The unit goes on recording.
+TRACE_READ of the capture unit while   Indices 0 to 2 can change during the read,
+its clock returns                      because the unit writes up to three
+                                       samples before the loss hold stops it.
 Trace settings written while armed     Taken at the next ARM.
 ARM with the unit's domain in reset    Dropped, and the unit stays as it was.
                                        TRACE_STATUS shows ARMED from the write
@@ -412,15 +646,8 @@ ARM of an ARMED or TRIGGERED unit      The unit starts again with the settings
 TRACE_CONTROL written while an earlier The new command runs after the one in
 ARM or STOP is in flight               flight. A later write replaces one still
                                        waiting.
-I2C_COMMAND written while busy         Rejected. The running command goes on,
-                                       I2C_STATUS shows rejected and I2C_ERRORS
-                                       counts one.
-Core reset during an I2C transfer      Both lines are released at once. The next
-                                       START recovers the bus if SDA is held low.
-SCL pulled by another master during    In a bit or after the START condition,
-an SCL high phase of the I2C master    the master pulls SCL in the next clock
-                                       and counts its low phase from there.
-                                       Before its START or STOP condition it
-                                       releases both lines and reports
-                                       arbitration lost.
+Reset of the unit's domain while it    The unit stops and keeps its samples, with
+records                                at most three written after the reset
+                                       (see Resets and clock loss in the
+                                       specification).
 ====================================== ===========================================

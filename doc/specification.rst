@@ -998,11 +998,11 @@ GRANT        O to C    ``{4'h6, 26'b0, buffer[1:0]}``
   NEWEST nor SHOWING. A buffer that was WRITING when REQUEST arrives is
   abandoned first. One buffer is always available, because only two can be
   NEWEST or SHOWING.
-- On DONE the buffer becomes NEWEST. A NEWEST buffer that was never shown
-  becomes FREE, and ``FRAMES_DROPPED`` counts it.
-- At each output frame start (line 1 of the raster) the reader shows NEWEST
-  if there is one, and the old SHOWING becomes FREE. Otherwise it repeats
-  SHOWING and ``FRAMES_REPEATED`` counts it.
+- On DONE the buffer becomes NEWEST. A NEWEST buffer that no frame start
+  has taken becomes FREE, and ``FRAMES_DROPPED`` counts it.
+- At each output frame start (line 1 of the raster) NEWEST, if there is one,
+  becomes SHOWING, and the old SHOWING becomes FREE. Otherwise SHOWING stays
+  and is repeated. The counters are given under `Output`_.
 - After an output reset nothing is SHOWING, and the output shows the matte
   until the first DONE. The owner never shows a buffer that it has not seen
   DONE for since its reset, so a half-written buffer is never shown.
@@ -1149,17 +1149,22 @@ The output counters count these events:
 ================= ================================================================
 Counter           Counts
 ================= ================================================================
-FRAMES_SHOWN      frame starts that show a buffer not shown before
-FRAMES_REPEATED   frame starts that show the buffer of the previous frame again
+FRAMES_SHOWN      frame starts of a live frame that take a NEWEST buffer
+FRAMES_REPEATED   frame starts of a live frame that keep the SHOWING buffer
 MATTE_FRAMES      frame starts that send the matte
-FRAMES_DROPPED    finished buffers replaced by a newer one before they were shown
+FRAMES_DROPPED    NEWEST buffers replaced by a newer DONE before a frame start
+                  took them
 UNDERFLOWS        active pairs of a shown or repeated frame sent as black for want
                   of their word, on a line with data late or skipped by a
                   resynchronization
 ================= ================================================================
 
-Every frame start counts exactly one of ``FRAMES_SHOWN``,
-``FRAMES_REPEATED`` and ``MATTE_FRAMES``. Discarded words are not counted.
+A frame is live when it is not sent as matte. Every frame start counts
+exactly one of ``FRAMES_SHOWN``, ``FRAMES_REPEATED`` and ``MATTE_FRAMES``.
+The buffers rotate at every frame start, matte or not, so a NEWEST buffer
+taken by a matte frame (input lost with ``LOSS_MATTE`` set) becomes SHOWING
+unseen, and the first live frame after it counts as repeated. Discarded
+words are not counted.
 
 SDRAM controller
 ----------------
@@ -1627,16 +1632,8 @@ request at a time:
    request order and do not interleave.
 
 The host can send requests back to back, and they wait in the receive FIFO and
-the USB bridge. A packet has no length field. Its length follows from its
-opcode and, for a memory write, from its count, so a write whose target or
-count is out of range still takes all ``count + 1`` of its words (up to
-65,536) before it answers BAD_ADDRESS.
-
-The bridge has no byte timeout. A request cut short is completed by the bytes
-that follow it. A host that has lost its place sends zero bytes until a
-0xFF 0x03 reply comes back. The request that the zeros complete acts on the
-register or word that its received bytes address, and the host should read
-its settings back.
+the USB bridge. The packet formats, their answers and what a bad or short
+packet does are given in the Host packets section of the interface document.
 
 The read buffer is 256 x 32 in one block RAM. With none in the I2C master, the
 host bridge, register bus, I2C and wrappers use one of their 2 block RAMs.
