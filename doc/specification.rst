@@ -1230,8 +1230,37 @@ Reset plan
 Each domain has its own reset, asserted asynchronously and released through a
 synchronizer of its own clock. The reset pin and the PLL lock signals reset
 every domain. The host can hold the capture, memory, core and output domains
-in reset one at a time through ``SOFT_RESET``, and the core holds capture in
-reset while the input is lost.
+in reset through their bits of ``SOFT_RESET``, alone or together, and the
+core holds capture in reset while the input is lost.
+
+Every reset is made by a ``vpu_reset_sync`` of two flops, asserted at once
+and released on the second edge of its clock after its inputs go high:
+
+=================== ========== ============================== ================================
+Reset               Clock      Asserted while                 Resets
+=================== ========== ============================== ================================
+``cap_por_n``       capture    ``arst_n`` low                 presence divider and toggle
+``cap_rst_n``       capture    ``arst_n`` low, ``SOFT_RESET`` rest of capture, its register
+                               bit 0, loss hold               slave and registers, capture
+                                                              FIFO write side
+``mem_rst_n``       memory     ``arst_n`` low, ``SOFT_RESET`` memory domain
+                               bit 1
+``sda_pins_rst_n``, memory     ``mem_rst_n`` low              SDRAM pin registers of A and B
+``sdb_pins_rst_n``
+``core_rst_n``      core       ``arst_n`` low, ``SOFT_RESET`` core domain
+                               bit 2
+``out_rst_n``       output     ``arst_n`` low, ``SOFT_RESET`` output domain
+                               bit 3
+``host_rst_n``      host       ``arst_n`` low                 host bridge, host and trace
+                                                              registers, host sides of the
+                                                              trace units and FIFOs
+trace ``por_rst_n`` each trace ``arst_n`` low                 recorder control and status
+                    domain
+=================== ========== ============================== ================================
+
+Each side of a dual-clock FIFO takes the reset of its own domain (see
+`Dual-clock FIFO and its reset`_). The output reset synchronizer is clocked
+by the output logic clock that the divider wrapper gives.
 
 =========== ===============================================================
 Reset of    Effect on its neighbours

@@ -53,7 +53,7 @@ The skew found here is only the difference in pips between sinks. The delay of t
 
 ## Reset
 
-`arst_n` is the reset pin ANDed with the lock outputs of both PLLs. It is asserted asynchronously in every domain and released by that domain's own `vpu_reset_sync`, so a PLL that loses lock resets the whole subsystem. The shell has no other reset logic.
+`arst_n` is the reset pin ANDed with the lock outputs of both PLLs. It is asserted asynchronously in every domain and released by that domain's own `vpu_reset_sync`, so a PLL that loses lock resets the whole subsystem. The Reset plan section of the specification lists every synchronizer. Ten of them take `arst_n` straight (both capture resets, memory, core, output, host and the four trace units), and the two SDRAM pin resets take the memory reset. The shell has no other reset logic.
 
 ## Pins and banks
 
@@ -169,7 +169,7 @@ The data enable `usb_d_oe` drives eight pins from one fabric flop. It is set in 
 
 ### I2C
 
-SCL and SDA are open drain at LVCMOS18 in bank 0. Both are driven through their pads' enables from core flops and read back through two-flop synchronizers, so no pin has a setup or hold figure in the core clock. The master times the bus in quarters of `I2C_DIVIDER` core clocks, and the specification's I2C table gives every bus figure at the flops. Between the flops and the pins the enables arrive 5.878 to 7.187 ns after the core clock edge (r), and the pads add 1.750 to 2.027 ns (db), so SCL and SDA move by at most 1.6 ns against each other. The tightest bus figure is tLOW in fast mode, 33 ns above its limit at 54 MHz. The rise time is set by the board's pull-ups (a) and only lengthens tLOW, because tLOW ends when the rising edge crosses 30 % of VDD. The time the pad takes to pull the bus below 30 % of VDD (a) shortens it.
+SCL and SDA are open drain at LVCMOS18 in bank 0. Both are driven through their pads' enables from core flops and read back through two-flop synchronizers, so no pin has a setup or hold figure in the core clock. The master steps in tenths of a bit, each of `I2C_DIVIDER` core clocks, and the Bus times part of the specification's I2C master section gives every bus figure at the flops. Between the flops and the pins the enables arrive 5.878 to 7.187 ns after the core clock edge (r), and the pads add 1.750 to 2.027 ns (db), so SCL and SDA move by at most 1.6 ns against each other. The tightest bus figures at the specified dividers are fast-mode tLOW at 54 MHz, 159 ns above its limit, and fast-mode tVD;DAT at 74.25 MHz, 110 ns below its limit. The rise time is set by the board's pull-ups (a) and only lengthens tLOW, because tLOW ends when the rising edge crosses 30 % of VDD. The time the pad takes to pull the bus below 30 % of VDD (a) shortens it.
 
 ### Reference clock and reset
 
