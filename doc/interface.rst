@@ -267,7 +267,8 @@ it changes nothing. No read has a side effect.
 
 Every register takes the reset of its own domain, so a reset of a domain
 returns all its registers and counters to the values below. Counters are 32
-bits, count up from 0 and wrap, and count at most one event a clock. Reset
+bits, count up from 0 by one for each event, and wrap. I2C_ERRORS can count
+two in one clock, a rejection and an error of the running command. Reset
 values are hexadecimal.
 
 Host, domain 0
