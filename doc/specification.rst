@@ -2104,3 +2104,8 @@ reason given.
   heartbeat toggle crosses back like the capture presence toggle. The
   architecture's crossing table lists only the trace RAM and status. The
   heartbeat lets the host stop a unit whose clock has stopped.
+- The USB bridge takes 9 pins of bank 6 and 5 of bank 8, not 8 and 6, and
+  the clock enable of SDRAM A takes the sixth user pin of bank 8. That pin
+  (WRITEN) has neither an input delay nor I/O registers, so it cannot carry
+  a bridge input or a registered bridge output, and the clock enable is
+  static after initialisation. Both standards still keep to their banks.
