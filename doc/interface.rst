@@ -34,8 +34,8 @@ arst_n           in  1     power-on reset, low while the reset pin is low or
 
 Every domain is reset asynchronously by ``arst_n`` and released by a
 synchronizer of its own clock. The capture, memory, core and output domains
-are also reset by their ``SOFT_RESET`` bit, and capture by the input loss
-hold. The specification's Reset plan gives each synchronizer.
+are also reset by their bits of ``SOFT_RESET``, and capture by the input
+loss hold. The specification's Reset plan gives each synchronizer.
 
 Video
 ~~~~~
@@ -45,7 +45,7 @@ Port       Dir Width Clock    Reset                  Meaning
 ========== === ===== ======== ====================== =========================
 vin_data   in  20    cap_clk                         BT.1120, Y in 19:10, C in
                                                      9:0, one pixel a clock
-vout_clk   out 1              clock                  output logic clock from
+vout_clk   out 1              runs                   output logic clock from
                                                      the divider wrapper
 vout_pix0  out 20    vout_clk Y 0x040, C 0x200       first pixel of the pair,
                                                      Y in 19:10, C in 9:0
@@ -55,8 +55,8 @@ vout_pix1  out 20    vout_clk Y 0x040, C 0x200       second pixel of the pair
 A serializer sends ``vout_pix0`` in the first half of each ``vout_clk``
 cycle and ``vout_pix1`` in the second. The raster, TRS, line numbers and CRC
 are given in the Output section of the specification. After an output reset
-the raster starts at line 1 and shows the matte until the first finished
-frame arrives.
+the raster starts at line 1 and shows the matte until the first frame start
+after a finished frame has arrived.
 
 SDRAM
 ~~~~~
