@@ -471,7 +471,8 @@ Address Name          Type Reset Meaning
 0x402   I2C_STATUS    RO   0     bit 0 busy, 1 bus held, 2 ACK received,
                                  3 arbitration lost, 4 bus error, 5 rejected,
                                  6 recovered
-0x403   I2C_READ_DATA RO   0     bits 7:0, the last byte read
+0x403   I2C_READ_DATA RO   0     bits 7:0, the last byte read, shifted in a
+                                 bit at a time while a READ runs
 0x404   I2C_ERRORS    RO   0     rejected commands, NACKs to a WRITE,
                                  arbitration losses and bus errors
 ======= ============= ==== ===== ================================================
