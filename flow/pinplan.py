@@ -21,6 +21,8 @@ CLOCKS = [
     ("vin_clk", "PORT", "74.25", "receiver pixel clock"),
     ("core_clk", "NET", "54", "PLL_SYS CLKOS3"),
     ("mem_clk", "NET", "135", "PLL_SYS CLKOP"),
+    ("sda_clk_shifted", "NET", "135", "PLL_SYS CLKOS"),
+    ("sdb_clk_shifted", "NET", "135", "PLL_SYS CLKOS2"),
     ("vid_clk_aligned", "NET", "74.25", "PLL_VID CLKOS"),
     ("vid_clk_fast", "NET", "148.5", "PLL_VID CLKOP"),
     ("usb_clk", "PORT", "60", "USB bridge clock"),
@@ -178,9 +180,9 @@ def write_rst(placed, pins, path):
              "data and flag input of the video and USB ports goes through a fixed input",
              f"delay, so WRITEN takes ``{writen[0]}``, which is static after initialisation.", "",
              "Clocks", "------", "",
-             "Every clock input and clock net has a FREQUENCY constraint in",
-             "``fpga/vpu.lpf``. The forwarded SDRAM clocks leave ODDRX1F cells fed by",
-             "PLL_SYS CLKOS and CLKOS2 and have none.", ""]
+             "Every clock input and every PLL output has a FREQUENCY constraint in",
+             "``fpga/vpu.lpf``. The SDRAM clock pins are driven by ODDRX1F cells from",
+             "``sda_clk_shifted`` and ``sdb_clk_shifted``.", ""]
     lines += table(["Clock", "Object", "Pin", "MHz", "Source"],
                    [[name, kind, pin_of[name]["pin"] if kind == "PORT" else "", mhz, source]
                     for name, kind, mhz, source in CLOCKS])
