@@ -146,7 +146,7 @@ The DQ enable rises with the first WRITE of a burst and falls after the last one
 
 ### USB bridge
 
-60 MHz, period 16.667 ns. The bridge's clock comes in on PCLKT6_0 with no PLL. Data, RXF# and TXE# pass the zero-hold delay into one register each in `host_top` (`d_in_q`, `rxf_n_q`, `txe_n_q`), and the bus logic acts on those registers a clock later. `flow/synth.sh` marks only the SDRAM DQ inputs for their I/O cells, so these three are fabric flops wherever nextpnr puts them. The routed rows below come from seed 1 of commit 50ca94e, where RXF# and TXE# still fed the bus logic directly, and the merged bridge has not been routed for these notes. `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and the eight data outputs leave from I/O registers (see I/O registers below). Flight is the same for the clock and for the inputs, so it cancels on the inputs and counts twice on the outputs.
+60 MHz, period 16.667 ns. The bridge's clock comes in on PCLKT6_0 with no PLL. Data, RXF# and TXE# pass the zero-hold delay into one register each in `host_top` (`d_in_q`, `rxf_n_q`, `txe_n_q`), and the bus logic acts on those registers a clock later. They reach the I/O cells of their pins only if the I/O register marking of the flow names them (see I/O registers below). The routed rows below come from seed 1 of commit 50ca94e, where RXF# and TXE# still fed the bus logic directly, and the merged bridge has not been routed for these notes. `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and the eight data outputs leave from I/O registers (see I/O registers below). Flight is the same for the clock and for the inputs, so it cancels on the inputs and counts twice on the outputs.
 
 | Item | ns | Source |
 |---|---|---|
@@ -184,7 +184,7 @@ The 27 MHz reference enters on A19 (URC_GPLL1T_IN), which feeds PLL_VID directly
 ### Known misses
 
 - **DQ enable of SDRAM A, -0.480 ns.** One fabric flop (`vpu.channel_a.s1_write`) drives the T inputs of all 32 DQ pads in bank 7, and the farthest (`sda_dq[0]` and `sda_dq[1]` at X0/Y11) is 4.702 ns from the `mem_clk` edge. Without the assumed 0.3 ns clock skew it still misses by 0.180 ns. Seed 4 misses by 0.551 ns and seeds 2 and 3 pass with 0.316 and 0.482 ns. Channel B passes on every seed, with 0.166 ns at worst (seed 3). We propose to raise the enable in the idle clock before the first WRITE, since the bus is idle for at least three clocks after a read, which gives the turn-on a second period. That is an RTL change in the shared controller, and the extra period needs a testbench assertion that the enable is high one clock before every first WRITE. Packing a copy of the enable into the tristate register of each DQ pin (`IOLOGIC:MODE=TSREG`, 0.763 ns to IOLTO) would also close it, with a change to the I/O register marking in `flow/synth.sh`.
-- **USB TXE# and RXF# inputs, -2.760 and -0.948 ns.** TXE# reaches the transmit FIFO's carry chain at X62/Y78 (`usb_txe_n_delayed_LUT4_B_C_TRELLIS_FF_Q`), 10.070 ns from its pad cell at X0/Y92, and RXF# the WR# and RD# logic in 8.258 ns. With the clock pad at the assumed 3.5 ns TXE# still misses by 0.755 ns, while RXF# passes with 1.057 ns. TXE# misses on every seed, by 4.268 ns at worst (seed 2, 11.578 ns of route), and RXF# on seed 1 only. Dropping the zero-hold delay on these two pins would gain 2.5 ns but leaves TXE# with -0.085 ns of hold. The shared RTL now registers both flags and acts on them a clock later, with a refused byte offered again (see the Host bridge section of the specification). The miss stays listed until a routed run of that tree gives the new paths, and the flags reach I/O cells only once the flow marks their registers.
+- **USB TXE# and RXF# inputs, -2.760 and -0.948 ns.** TXE# reaches the transmit FIFO's carry chain at X62/Y78 (`usb_txe_n_delayed_LUT4_B_C_TRELLIS_FF_Q`), 10.070 ns from its pad cell at X0/Y92, and RXF# the WR# and RD# logic in 8.258 ns. With the clock pad at the assumed 3.5 ns TXE# still misses by 0.755 ns, while RXF# passes with 1.057 ns. TXE# misses on every seed, by 4.268 ns at worst (seed 2, 11.578 ns of route), and RXF# on seed 1 only. Dropping the zero-hold delay on these two pins would gain 2.5 ns but leaves TXE# with -0.085 ns of hold. The shared RTL now registers both flags and acts on them a clock later, with a refused byte offered again (see the Host bridge section of the specification). The miss stays listed until a routed run of that tree gives the new paths.
 
 ## Floorplan
 
