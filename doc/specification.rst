@@ -584,21 +584,19 @@ Every product has registered operands and a registered product, as the
 keyer and blender have, and the unit uses 24 MULT18X18D. The two pixels of a
 pair are lanes 0 and 1.
 
-=================== ================================= ======== ====== ====== ==== =====
-Product             Operands                          Widths   Lane 0 Lane 1 Pair Total
-=================== ================================= ======== ====== ====== ==== =====
-Same-parity luma    ``ksy x SY(x)``                   8 x 11   1      1           2
-Opposite-parity     ``koy x OY(x)``                   8 x 11   1      1           2
-luma
-Same-parity chroma  ``ksc x SC(q)``                   8 x 12                1    1
-Opposite-parity     ``koc x OC(q)``                   8 x 12                1    1
-chroma
-Motion gain         ``e x DI_GAIN``                   15 x 8   1      1           2
-Vertical filter     ``t x (a + b)``, ``u x (a3 + b3)`` 7 x 9,  2      2      4    8
-                                                      8s x 10s
-Mix                 ``w x (16 - k)``, ``intra x k``   8 x 5    2      2      4    8
-Deinterlacer                                                                      24
-=================== ================================= ======== ====== ====== ==== =====
+========================= ================================== ========= ====== ====== ==== =====
+Product                   Operands                           Widths    Lane 0 Lane 1 Pair Total
+========================= ================================== ========= ====== ====== ==== =====
+Same-parity luma          ``ksy x SY(x)``                    8 x 11    1      1           2
+Opposite-parity luma      ``koy x OY(x)``                    8 x 11    1      1           2
+Same-parity chroma        ``ksc x SC(q)``                    8 x 12                1    1
+Opposite-parity chroma    ``koc x OC(q)``                    8 x 12                1    1
+Motion gain               ``e x DI_GAIN``                    15 x 8    1      1           2
+Vertical filter           ``t x (a + b)``, ``u x (a3 + b3)`` 7 x 9,    2      2      4    8
+                                                             8s x 10s
+Mix                       ``w x (16 - k)``, ``intra x k``    8 x 5     2      2      4    8
+Deinterlacer                                                                              24
+========================= ================================== ========= ====== ====== ==== =====
 
 The four weight products of a job are formed once at its start, in logic.
 
@@ -1000,11 +998,11 @@ GRANT        O to C    ``{4'h6, 26'b0, buffer[1:0]}``
   NEWEST nor SHOWING. A buffer that was WRITING when REQUEST arrives is
   abandoned first. One buffer is always available, because only two can be
   NEWEST or SHOWING.
-- On DONE the buffer becomes NEWEST. A NEWEST buffer that was never shown
-  becomes FREE, and ``FRAMES_DROPPED`` counts it.
-- At each output frame start (line 1 of the raster) the reader shows NEWEST
-  if there is one, and the old SHOWING becomes FREE. Otherwise it repeats
-  SHOWING and ``FRAMES_REPEATED`` counts it.
+- On DONE the buffer becomes NEWEST. A NEWEST buffer that no frame start
+  has taken becomes FREE, and ``FRAMES_DROPPED`` counts it.
+- At each output frame start (line 1 of the raster) NEWEST, if there is one,
+  becomes SHOWING, and the old SHOWING becomes FREE. Otherwise SHOWING stays
+  and is repeated. The counters are given under `Output`_.
 - After an output reset nothing is SHOWING, and the output shows the matte
   until the first DONE. The owner never shows a buffer that it has not seen
   DONE for since its reset, so a half-written buffer is never shown.
@@ -1151,17 +1149,22 @@ The output counters count these events:
 ================= ================================================================
 Counter           Counts
 ================= ================================================================
-FRAMES_SHOWN      frame starts that show a buffer not shown before
-FRAMES_REPEATED   frame starts that show the buffer of the previous frame again
+FRAMES_SHOWN      frame starts of a live frame that take a NEWEST buffer
+FRAMES_REPEATED   frame starts of a live frame that keep the SHOWING buffer
 MATTE_FRAMES      frame starts that send the matte
-FRAMES_DROPPED    finished buffers replaced by a newer one before they were shown
+FRAMES_DROPPED    NEWEST buffers replaced by a newer DONE before a frame start
+                  took them
 UNDERFLOWS        active pairs of a shown or repeated frame sent as black for want
                   of their word, on a line with data late or skipped by a
                   resynchronization
 ================= ================================================================
 
-Every frame start counts exactly one of ``FRAMES_SHOWN``,
-``FRAMES_REPEATED`` and ``MATTE_FRAMES``. Discarded words are not counted.
+A frame is live when it is not sent as matte. Every frame start counts
+exactly one of ``FRAMES_SHOWN``, ``FRAMES_REPEATED`` and ``MATTE_FRAMES``.
+The buffers rotate at every frame start, matte or not, so a NEWEST buffer
+taken by a matte frame (input lost with ``LOSS_MATTE`` set) becomes SHOWING
+unseen, and the first live frame after it counts as repeated. Discarded
+words are not counted.
 
 SDRAM controller
 ----------------
@@ -1227,8 +1230,37 @@ Reset plan
 Each domain has its own reset, asserted asynchronously and released through a
 synchronizer of its own clock. The reset pin and the PLL lock signals reset
 every domain. The host can hold the capture, memory, core and output domains
-in reset one at a time through ``SOFT_RESET``, and the core holds capture in
-reset while the input is lost.
+in reset through their bits of ``SOFT_RESET``, alone or together, and the
+core holds capture in reset while the input is lost.
+
+Every reset is made by a ``vpu_reset_sync`` of two flops, asserted at once
+and released on the second edge of its clock after its inputs go high:
+
+=================== ========== ============================== ================================
+Reset               Clock      Asserted while                 Resets
+=================== ========== ============================== ================================
+``cap_por_n``       capture    ``arst_n`` low                 presence divider and toggle
+``cap_rst_n``       capture    ``arst_n`` low, ``SOFT_RESET`` rest of capture, its register
+                               bit 0, loss hold               slave and registers, capture
+                                                              FIFO write side
+``mem_rst_n``       memory     ``arst_n`` low, ``SOFT_RESET`` memory domain
+                               bit 1
+``sda_pins_rst_n``, memory     ``mem_rst_n`` low              SDRAM pin registers of A and B
+``sdb_pins_rst_n``
+``core_rst_n``      core       ``arst_n`` low, ``SOFT_RESET`` core domain
+                               bit 2
+``out_rst_n``       output     ``arst_n`` low, ``SOFT_RESET`` output domain
+                               bit 3
+``host_rst_n``      host       ``arst_n`` low                 host bridge, host and trace
+                                                              registers, host sides of the
+                                                              trace units and FIFOs
+trace ``por_rst_n`` each trace ``arst_n`` low                 recorder control and status
+                    domain
+=================== ========== ============================== ================================
+
+Each side of a dual-clock FIFO takes the reset of its own domain (see
+`Dual-clock FIFO and its reset`_). The output reset synchronizer is clocked
+by the output logic clock that the divider wrapper gives.
 
 =========== ===============================================================
 Reset of    Effect on its neighbours
@@ -1643,16 +1675,8 @@ TXE# in the clock it sees it. A request and its reply each take one clock more
 to start.
 
 The host can send requests back to back, and they wait in the receive FIFO and
-the USB bridge. A packet has no length field. Its length follows from its
-opcode and, for a memory write, from its count, so a write whose target or
-count is out of range still takes all ``count + 1`` of its words (up to
-65,536) before it answers BAD_ADDRESS.
-
-The bridge has no byte timeout. A request cut short is completed by the bytes
-that follow it. A host that has lost its place sends zero bytes until a
-0xFF 0x03 reply comes back. The request that the zeros complete acts on the
-register or word that its received bytes address, and the host should read
-its settings back.
+the USB bridge. The packet formats, their answers and what a bad or short
+packet does are given in the Host packets section of the interface document.
 
 The read buffer is 256 x 32 in one block RAM. With none in the I2C master, the
 host bridge, register bus, I2C and wrappers use one of their 2 block RAMs.
@@ -2094,3 +2118,8 @@ reason given.
   heartbeat toggle crosses back like the capture presence toggle. The
   architecture's crossing table lists only the trace RAM and status. The
   heartbeat lets the host stop a unit whose clock has stopped.
+- The USB bridge takes 9 pins of bank 6 and 5 of bank 8, not 8 and 6, and
+  the clock enable of SDRAM A takes the sixth user pin of bank 8. That pin
+  (WRITEN) has neither an input delay nor I/O registers, so it cannot carry
+  a bridge input or a registered bridge output, and the clock enable is
+  static after initialisation. Both standards still keep to their banks.
