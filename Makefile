@@ -7,7 +7,8 @@ CHECKS := build/flow/checks
 # build/ may be a link into a cache folder that does not exist yet
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
-.PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan
+.PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan \
+  quality coverage gls xcheck release
 
 # Synthesis with place and route and the planted faults are the longest
 # paths. The flow runs in a make of its own, whose own job slot starts the
@@ -105,3 +106,22 @@ sim-full:
 
 pinplan:
 	python3 flow/pinplan.py
+
+quality:
+	$(MAKE) -C ref quality
+
+coverage:
+	bash tb/coverage/run.sh
+
+gls:
+	bash tb/gls/run.sh
+
+xcheck:
+	bash tb/xcheck/run.sh
+
+# RELEASE
+# Every run of a release from committed files. The four seeds and the long
+# simulations start first, and the shorter runs share the other job slots.
+release:
+	$(MAKE) ci
+	$(MAKE) -k -j4 fullsize sim-full unit-full model quality coverage gls xcheck ooc
