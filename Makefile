@@ -1,5 +1,6 @@
 SEED ?= 1
 SEEDS ?= $(SEED) 2 3 4
+REGIONS ?= kept
 FPGA_FILES ?= rtl/files_fpga.f
 SILICON_FILES ?= rtl/files_silicon.f
 CHECKS := build/flow/checks
@@ -51,7 +52,7 @@ synth:
 # A design that misses a clock is still routed, so the checks below can run on
 # it while the pack target reports the miss.
 route: synth
-	flow/pnr.sh $$(cat $(CHECKS)/synth.folder)/vpu.json $(SEED) > $(CHECKS)/pnr.folder || \
+	REGIONS="$(REGIONS)" flow/pnr.sh $$(cat $(CHECKS)/synth.folder)/vpu.json $(SEED) > $(CHECKS)/pnr.folder || \
 	  test -f $$(tail -1 $(CHECKS)/pnr.folder)/routed.json
 
 pack: route
@@ -82,7 +83,7 @@ ooc-%:
 	  echo "== $*"; grep -E "MHz|timing not met|missing|error" build/ooc/$*.log; exit $$status
 
 fullsize:
-	SEEDS="$(SEEDS)" FILELIST=$(FPGA_FILES) flow/fullsize.sh
+	REGIONS="$(REGIONS)" SEEDS="$(SEEDS)" FILELIST=$(FPGA_FILES) flow/fullsize.sh
 
 model:
 	$(MAKE) -C model model

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import struct
 import sys
@@ -21,6 +22,9 @@ DOMAIN_COLOURS = {"capture": (230, 120, 30), "core": (40, 150, 60), "memory": (4
                   "output": (200, 40, 160), "host": (150, 110, 40)}
 TYPE_COLOURS = {"TRELLIS_COMB": (170, 170, 170), "DP16KD": (0, 190, 200), "MULT18X18D": (220, 30, 30),
                 "TRELLIS_IO": (0, 0, 0), "EHXPLLL": (250, 200, 0)}
+REGION_COLOURS = {"capture": DOMAIN_COLOURS["capture"], "core": DOMAIN_COLOURS["core"],
+                  "channel_a": DOMAIN_COLOURS["memory"], "channel_b": DOMAIN_COLOURS["memory"],
+                  "output": DOMAIN_COLOURS["output"], "host": DOMAIN_COLOURS["host"]}
 
 
 def write_png(path, width, height, pixels):
@@ -37,7 +41,7 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def draw_placement(graph, path, scale=4):
+def draw_placement(graph, path, regions, scale=4):
     cells = graph.routed.cells
     locations = {}
     for name, cell in cells.items():
@@ -68,7 +72,32 @@ def draw_placement(graph, path, scale=4):
         for dy in range(scale - 1):
             offset = ((y * scale + dy) * width + x * scale) * 3
             pixels[offset:offset + (scale - 1) * 3] = bytes(colour) * (scale - 1)
+
+    # Region outlines
+    def dot(x, y, colour):
+        if 0 <= x < width and 0 <= y < height:
+            pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(colour)
+
+    for name, (x0, y0, x1, y1) in regions.items():
+        colour = REGION_COLOURS.get(name, (0, 0, 0))
+        left, top, right, bottom = x0 * scale, y0 * scale, (x1 + 1) * scale - 1, (y1 + 1) * scale - 1
+        for x in range(left, right + 1):
+            dot(x, top, colour)
+            dot(x, bottom, colour)
+        for y in range(top, bottom + 1):
+            dot(left, y, colour)
+            dot(right, y, colour)
     write_png(path, width, height, pixels)
+
+
+def routed_pips(graph):
+    """Programmable connections used by every net but the global clocks."""
+    count = 0
+    for name, net in graph.routed.module["netnames"].items():
+        routing = net.get("attributes", {}).get("ROUTING", "")
+        if routing and not name.startswith("$glbnet$"):
+            count += sum(1 for pip in routing.split(";")[1::3] if pip)
+    return count
 
 
 def hold_slack(graph):
@@ -100,8 +129,16 @@ def main():
             seed = handle.read().strip()
         with open(f"{args.pnr}/status") as handle:
             status = int(handle.read().strip())
+        with open(f"{args.pnr}/seconds") as handle:
+            seconds = int(handle.read().strip())
+        regions = {}
+        if os.path.exists(f"{args.pnr}/regions.json"):
+            regions = load_json(f"{args.pnr}/regions.json")["regions"]
+        placed = re.findall(r"wirelen = (\d+)", log)
+        if not placed:
+            raise CheckError(f"no placer wirelength in {args.pnr}/pnr.log")
         holds = hold_slack(graph)
-        draw_placement(graph, args.png)
+        draw_placement(graph, args.png, regions)
     except (CheckError, OSError, ValueError, KeyError) as error:
         fail(TOOL, error)
 
@@ -122,6 +159,8 @@ def main():
         "seed": seed, "status": status, "utilisation": utilisation, "clocks": clocks,
         "hold": {domain: {"slack": slack, "endpoint": where} for domain, (slack, where) in holds.items()},
         "hold_violations_reported": len(violations), "paths": paths[:5],
+        "regions": regions, "seconds": seconds, "placed_wirelength": int(placed[-1]),
+        "routed_pips": routed_pips(graph),
     }
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=1)

@@ -14,6 +14,7 @@ python3 flow/check_clocks.py "$synth/vpu.json" > "$work/clocks.txt" 2>&1 || echo
 python3 flow/check_constraints.py "$synth/vpu.json" > "$work/constraints.txt" 2>&1 || echo "constraint check failed" >&2
 
 # PLACE AND ROUTE, ONE PROCESS A SEED
+# REGIONS picks the region set of fpga/regions.py, the committed one unless set.
 for seed in $seeds; do
   flow/pnr.sh "$synth/vpu.json" "$seed" > "$work/pnr-$seed.folder" 2> "$work/pnr-$seed.err" &
 done
@@ -26,10 +27,13 @@ for seed in $seeds; do
   : > "$work/seed-$seed.log"
   # nextpnr writes its results even when a clock misses, so those seeds are
   # measured and checked too. Only a seed that meets timing is packed.
-  if [ "$(cat "$pnr/status")" = 0 ]; then
+  status=$(cat "$pnr/status" 2>/dev/null || echo none)
+  if [ "$status" = 0 ]; then
     flow/pack.sh "$pnr" > "$work/pack-$seed.folder" 2>> "$work/seed-$seed.log" || echo pack >> "$work/seed-$seed.failed"
-  else
+  elif [ "$status" = 1 ]; then
     echo "timing" >> "$work/seed-$seed.failed"
+  elif [ "$status" = 3 ]; then
+    echo "regions" >> "$work/seed-$seed.failed"
   fi
   if [ -f "$pnr/routed.json" ]; then
     python3 flow/check_crossings.py "$pnr/routed.json" "$pnr/vpu.sdf" "$synth/vpu.json" \

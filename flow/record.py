@@ -48,14 +48,33 @@ def main():
            f"seeds {', '.join(args.seeds)} placed and routed side by side. The first seed is the committed one.", ""]
 
     # RESULT PER SEED
-    out += ["## Seeds", "", "| Seed | Place and route | Problems |", "|---|---|---|"]
+    out += ["## Seeds", "",
+            "Run time is the wall time of nextpnr. Placed wirelength is the placer's last estimate in its log, and "
+            "routed pips count the programmable connections of every net but the global clocks.", "",
+            "| Seed | Place and route | Problems | Regions | Run time (min) | Placed wirelength | Routed pips |",
+            "|---|---|---|---|---|---|---|"]
     for seed in args.seeds:
-        status = summaries.get(seed, {}).get("status")
-        result = {0: "routed, timing met", 1: "routed, timing missed"}.get(status, "failed")
+        summary = summaries.get(seed, {})
+        status = summary.get("status")
+        result = {0: "routed, timing met", 1: "routed, timing missed",
+                  3: "routed, cells outside their regions"}.get(status, "failed")
         problems = ", ".join(line for line in failures[seed].splitlines()
                              if re.fullmatch(r"[a-z ]+", line)) or "none"
-        out.append(f"| {seed} | {result} | {problems} |")
+        regions = ", ".join(summary.get("regions", {})) or "none"
+        if summary:
+            out.append(f"| {seed} | {result} | {problems} | {regions} | {summary['seconds'] / 60:.1f} | "
+                       f"{summary['placed_wirelength']:,} | {summary['routed_pips']:,} |")
+        else:
+            out.append(f"| {seed} | {result} | {problems} | | | | |")
     out.append("")
+
+    # REGIONS
+    boxes = next((summaries[s]["regions"] for s in args.seeds if summaries.get(s, {}).get("regions")), {})
+    if boxes:
+        out += ["## Regions", "", "Tile rectangles (x0, y0, x1, y1), both corners included, y = 0 at the top edge.", "",
+                "| Region | Rectangle |", "|---|---|"]
+        out += [f"| {name} | {tuple(box)} |" for name, box in boxes.items()]
+        out.append("")
 
     # UTILISATION
     first = next((summaries[s] for s in args.seeds if s in summaries), None)
