@@ -31,6 +31,7 @@ if [ ! -f "$out/status" ]; then
   fi
 
   # PLACE AND ROUTE
+  # With -q nextpnr prints nothing but what the region script prints.
   status=0
   start=$(date +%s)
   REGIONS="$regions" REGION_MAP="$tmp/regions.json" \
@@ -39,12 +40,12 @@ if [ ! -f "$out/status" ]; then
     "${placement[@]}" --seed "$seed" --threads "$threads" \
     --write "$tmp/routed.json" --sdf "$tmp/vpu.sdf" \
     --report "$tmp/report.json" --textcfg "$tmp/vpu.config" \
-    --log "$tmp/pnr.log" -q || status=$?
+    --log "$tmp/pnr.log" -q > "$tmp/regions.log" || status=$?
   echo $(( $(date +%s) - start )) > "$tmp/seconds"
 
   # A placer that lets a cell out of its region fails the run.
   if [ "$status" -le 1 ] && [ "$regions" != none ]; then
-    python3 fpga/regions.py check "$tmp/routed.json" "$tmp/regions.json" >> "$tmp/pnr.log" 2>&1 || status=3
+    python3 fpga/regions.py check "$tmp/routed.json" "$tmp/regions.json" >> "$tmp/regions.log" 2>&1 || status=3
   fi
   echo "$status" > "$tmp/status"
   echo "$seed" > "$tmp/seed"
