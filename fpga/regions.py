@@ -121,11 +121,10 @@ def clustered(cell):
 
 
 # REPAIR, RUN BY NEXTPNR BEFORE ROUTING
-# The refinement step of nextpnr 0.11 checks the region of the cell that it
-# moves but not of the cell that it swaps out of the way, so constrained
-# cells leak out across region edges. Each one is moved back to the nearest
-# free legal bel of its region before routing. Clustered cells cannot move
-# alone and are left for the check to report.
+# The refinement after HeAP leaves a few dozen constrained cells just outside
+# their regions, so each one is moved back to the nearest free legal bel of
+# its region before routing. Clustered cells cannot move alone and are left
+# for the check to report.
 def repair(ctx, path):
     with open(path) as handle:
         saved = json.load(handle)

@@ -108,10 +108,6 @@ weakness found by a run or by reading, with its reason.
 
 Not yet built:
 
-- Region constraints. nextpnr-ecp5 reads none from the LPF, and the flow does
-  not yet set them another way, so the placement is not the floorplan of the
-  architecture. The memory domain, which sits between the two channels, is
-  the one that suffered, and it now meets on every seed without them.
 - The tally-border layer that the requirements add after the first release.
 Missed targets:
 
@@ -127,6 +123,13 @@ Missed targets:
 
 Weaknesses:
 
+- Region constraints. `fpga/regions.py` applies the six regions of the
+  architecture's floorplan through nextpnr, but none is kept. They need the
+  HeAP placer, which alone costs the memory clock 11 to 22 MHz, and the
+  channel, host and core regions each made a clock fail on some seed. The
+  placement is therefore the static placer's, which puts capture and the
+  output beside their banks but does not follow the floorplan exactly
+  (`runs/2026-12-21-floorplan`).
 - The deinterlacer's opposite-parity term is limited to twice the
   same-parity term, so that static thin lines are never taken for motion. A
   thin line that moves fast enough to leave F0 and F-2 equal is then not seen

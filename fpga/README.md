@@ -102,7 +102,74 @@ The DQ enable rises with the first WRITE of a burst and falls after the last one
 
 ## Floorplan
 
-The architecture places capture at the top left, the output at the top right, channel A down the left edge and channel B down the right, with the core in the centre and the host bridge in the lower-left corner. The pin plan follows it. The LPF holds no region constraints, because nextpnr-ecp5 reads none from an LPF. The placement picture of each full-size run shows where the placer put each domain's registers (capture orange, core green, memory blue, output magenta, host brown, RAM cyan, multipliers red).
+The architecture places capture at the top left beside bank 0 and the output at the top right beside bank 1. Controller and arbiter A run down the left edge and B down the right edge, the core fills the centre with its port FIFOs at the arbiter end, each trace unit sits beside its domain and the host bridge takes the lower-left corner. The pin plan (`doc/pinout.rst`) follows it. nextpnr-ecp5 reads no region constraints from an LPF, so `fpga/regions.py` applies them as a nextpnr Python hook.
+
+The committed region set is empty. Every region needs the HeAP placer, HeAP alone costs the memory clock 11 to 22 MHz against the static placer, and no region gained enough to pay for that (see Results). The static placer already puts capture near bank 0, the output near bank 1 and each channel towards its own edge (`runs/2026-12-21-fullsize-final/placement-seed1.png`). The placement picture of each full-size run shows where each domain's registers went (capture orange, core green, memory blue, output magenta, host brown, RAM cyan, multipliers red) and outlines every region in force.
+
+### Regions
+
+A region is a rectangle of tiles (x0, y0, x1, y1), both corners included, with y = 0 at the top edge. Logic tiles span x 2 to 124 and y 2 to 93, block RAM rows are y 22, 46, 70 and 82, and multiplier rows y 10, 34 and 58. Cells are picked by the prefix of their instance name under `vpu`. Every carry chain or distributed RAM takes the region of most of its members, because it is placed as one cluster.
+
+| Region | Rectangle | Instances | Cells | Kept |
+|---|---|---|---|---|
+| `capture` | (2, 2, 62, 33) | `capture`, `capture_fifo`, `g_trace[0]` | 2,556 | no |
+| `output` | (64, 2, 124, 33) | `output_unit`, `g_trace[3]` | 2,576 | no |
+| `channel_a` | (2, 2, 41, 93) | `channel_a`, `g_bridge_a[*]`, `writer`, `g_trace[1]` | 13,563 | no |
+| `channel_b` | (85, 2, 124, 93) | `channel_b`, `g_bridge_b[*]` | 6,265 | no |
+| `core` | (26, 12, 100, 93) | `deinterlacer`, `mixer`, `control`, `frame_out`, `sdi_setup`, `g_trace[2]` | 25,773 | no |
+| `host` | (2, 62, 41, 93) | `host` | 1,437 | no |
+
+Each region was dropped for its own reason:
+
+- `capture` gave 120.9 to 130.8 MHz on the capture clock, against 126.7 to 132.7 MHz from HeAP without regions, so it gains nothing.
+- `output` raised the output clock from 104.7 to 106.4 MHz to 106.6 to 114.7 MHz. That clock already has 39 % of margin, and the memory clock pays more for the placer change.
+- `channel_a` made the memory clock fail on three of four seeds. The release of `mem_rst_sync` then has to cross the die to the bridges on the left edge in one LUT level (7.69 ns on seed 3).
+- `channel_b` made the memory clock fail on seed 2 (133.5 MHz), and seed 1 met with 1 MHz to spare.
+- `host` made the host clock fail on two of four seeds. The combinational register read of the trace units then runs from the lower-left corner to the core trace unit and back (17.6 ns on seed 4).
+- `core` crowded the routing. Seed 1 took 53 minutes and missed the memory clock (130.3 MHz) with the core clock down to 65.5 MHz, and seed 2 reached the 60-minute limit of `flow/pnr.sh` while routing, with 7,090 arcs left.
+
+### Placer
+
+`flow/pnr.sh` places with the static placer when no region is set and with HeAP otherwise.
+
+- The static placer spreads cells with no regard to regions, and only its final legaliser moves them in. With all six regions the run was still legalising after 33 minutes and was stopped, while a whole run without regions takes 13 to 15 minutes.
+- The annealing placer (`--placer sa`) started from a random placement and had an estimated wirelength of 2.69 million after 17 minutes, against about 0.25 million from HeAP. It was stopped.
+- HeAP gives up on a cell after 10,000 tries on a design of this size. A few carry chains need more once a region exists, so the flow passes `--placer-heap-cell-placement-timeout 0`.
+- The refinement after HeAP leaves 15 to 72 constrained cells just outside their regions. The pre-route step of `fpga/regions.py` moves each one back to the nearest free legal bel of its region, in about 2 s.
+- With all six regions, with both channel regions, or with channel B beside capture, output and host, HeAP had not finished its first iteration when it was stopped after 2.5 to 22 minutes. Each region alone finished it in 26 to 97 s. The edge regions were enlarged from their first sizes (channels from 24 to 40 tiles wide, capture and output from 22 to 32 rows), because HeAP searches only half a region's size around a cell's spread position.
+
+After routing, `flow/pnr.sh` runs `fpga/regions.py check` on the routed netlist and gives the run status 3 when any constrained cell lies outside its rectangle. `make fullsize` then reports the seed with the problem `regions`, and `make pack` stops.
+
+### Selecting regions
+
+`REGIONS` selects the set: `kept` (the default, the list `KEPT` in `fpga/regions.py`), `none`, `all`, or region names. `make route`, which CI runs, and `make fullsize` pass the same variable to `flow/pnr.sh`, so both use the committed set unless another is given (`make fullsize REGIONS="capture output"`). The set is part of the key of the place-and-route folder.
+
+### Results
+
+Fmax in MHz for seeds 1 / 2 / 3 / 4, with a star on a missed clock. Hold is the worst slack over all clocks. Placed wirelength is the last estimate of nextpnr's refinement, and routed pips count the programmable connections of every net but the global clocks. Run time is the wall time of nextpnr with four threads on a shared machine. Channel B and the core were run on seeds 1 and 2 only, and core seed 2 did not finish routing.
+
+| | Static | HeAP | Round 1 | Round 2 | Channel B | Core |
+|---|---|---|---|---|---|---|
+| capture | 126.7 / 127.1 / 139.0 / 136.4 | 132.7 / 129.4 / 129.5 / 126.7 | 137.2 / 136.3 / 125.7 / 139.1 | 120.9 / 128.3 / 128.1 / 130.8 | 128.0 / 126.2 | 121.3 |
+| core | 74.4 / 71.8 / 73.4 / 74.9 | 82.8 / 77.9 / 77.0 / 79.2 | 74.3 / 77.5 / 75.4 / 78.9 | 81.4 / 81.6 / 78.7 / 78.8 | 80.2 / 79.8 | 65.5 |
+| memory | 151.7 / 156.6 / 166.7 / 155.4 | 139.6 / 140.9 / 145.1 / 144.2 | 130.7* / 132.0* / 130.1* / 138.3 | 139.5 / 139.5 / 138.4 / 148.2 | 136.0 / 133.5* | 130.3* |
+| output | 104.3 / 105.4 / 106.9 / 103.6 | 105.9 / 105.2 / 104.7 / 106.4 | 110.4 / 109.5 / 116.3 / 109.6 | 111.4 / 108.3 / 114.7 / 106.6 | 101.9 / 111.7 | 104.6 |
+| host | 81.9 / 81.6 / 75.0 / 78.6 | 72.2 / 73.6 / 74.5 / 74.6 | 58.1* / 60.4 / 60.6 / 56.9* | 68.3 / 70.4 / 64.9 / 71.5 | 73.2 / 74.1 | 72.2 |
+| hold (ns) | 0.201 / 0.229 / 0.229 / 0.201 | 0.359 / 0.359 / 0.359 / 0.201 | 0.359 / 0.359 / 0.359 / 0.359 | 0.359 / 0.359 / 0.359 / 0.359 | 0.359 / 0.359 | 0.359 |
+| placed wirelength (thousands) | 207 / 206 / 207 / 210 | 250 / 251 / 261 / 247 | 303 / 281 / 269 / 276 | 258 / 256 / 259 / 255 | 267 / 271 | 308 |
+| routed pips (thousands) | 499 / 500 / 501 / 501 | 512 / 515 / 516 / 515 | 532 / 526 / 521 / 523 | 517 / 517 / 519 / 515 | 519 / 518 | 541 |
+| run time (min) | 15 / 15 / 13 / 15 | 12 / 12 / 14 / 12 | 26 / 19 / 21 / 19 | 16 / 15 / 14 / 15 | 18 / 15 | 53 |
+
+| Column | Commit | Command |
+|---|---|---|
+| Static | 9368570 | `REGIONS=none flow/pnr.sh <netlist> N`, whose nextpnr command is that of `runs/2026-12-21-fullsize-final`, with identical Fmax and hold |
+| HeAP | e96126c | nextpnr as in `flow/pnr.sh` with `--placer heap --placer-heap-cell-placement-timeout 0` and no hook (`runs/2026-12-21-floorplan`) |
+| Round 1 | 9368570 | `make fullsize REGIONS="capture output host channel_a" RUN_NAME=regions-round1` |
+| Round 2 | e96126c | `make fullsize REGIONS="capture output" RUN_NAME=regions-round2` |
+| Channel B | e96126c | `make fullsize REGIONS=channel_b SEEDS="1 2" RUN_NAME=regions-channel-b` |
+| Core | e96126c | `make fullsize REGIONS=core SEEDS="1 2" RUN_NAME=regions-core` |
+
+HeAP packs the design into about three quarters of the die. The memory clock's worst path then becomes the read of a bridge FIFO block RAM into a register some 30 rows away, where with the static placer it is the pick logic of arbiter A. The figures of the released design stay those of `runs/2026-12-21-fullsize-final`. The record of this comparison is `runs/2026-12-21-floorplan`, and `runs/2026-12-21-regions-round2/placement-seed1.png` shows the committed seed with the capture and output outlines.
 
 ## Flow
 
@@ -114,7 +181,7 @@ The architecture places capture at the top left, the output at the top right, ch
 | `make faults` | every active row of `tests/mutations/table.tsv`, each in its own copy of the tree |
 | `make fullsize` | the committed seed and three others side by side, ecppack, crossings, figures and a record in `runs/` |
 
-Each stage writes to `build/<stage>/<key>/`, where the key is a hash of the names and contents of its inputs, the stage script and the tool version. A stage whose key already has a result is not run again, so a fresh checkout with the build cache reuses every result, and any edit to an input reruns exactly the stages below it. Place and route runs with the static placer and writes a routed JSON, an SDF and a JSON report. No option that lets timing fail or leaves ports unconstrained is used.
+Each stage writes to `build/<stage>/<key>/`, where the key is a hash of the names and contents of its inputs, the stage script and the tool version. A stage whose key already has a result is not run again, so a fresh checkout with the build cache reuses every result, and any edit to an input reruns exactly the stages below it. Place and route runs with the static placer, or with HeAP when a region set is given (see Floorplan), and writes a routed JSON, an SDF and a JSON report. No option that lets timing fail or leaves ports unconstrained is used.
 
 ## Checks
 
