@@ -118,6 +118,7 @@ def main():
     parser.add_argument("pnr", help="place-and-route folder")
     parser.add_argument("--png", required=True)
     parser.add_argument("--summary", required=True, help="JSON written for the run record")
+    parser.add_argument("--regions", help="region outlines to draw instead of those of the run")
     args = parser.parse_args()
 
     try:
@@ -134,11 +135,12 @@ def main():
         regions = {}
         if os.path.exists(f"{args.pnr}/regions.json"):
             regions = load_json(f"{args.pnr}/regions.json")["regions"]
+        outlines = load_json(args.regions)["regions"] if args.regions else regions
         placed = re.findall(r"wirelen = (\d+)", log)
         if not placed:
             raise CheckError(f"no placer wirelength in {args.pnr}/pnr.log")
         holds = hold_slack(graph)
-        draw_placement(graph, args.png, regions)
+        draw_placement(graph, args.png, outlines)
     except (CheckError, OSError, ValueError, KeyError) as error:
         fail(TOOL, error)
 

@@ -214,7 +214,12 @@ elif __name__ == "__main__":
             print(" ".join(selected(arguments[1])) or "none")
         except ValueError as error:
             sys.exit(f"regions: {error}")
+    elif arguments[:1] == ["boxes"] and len(arguments) == 2:
+        try:
+            print(json.dumps({"regions": {name: REGIONS[name][0] for name in selected(arguments[1])}}))
+        except ValueError as error:
+            sys.exit(f"regions: {error}")
     elif arguments[:1] == ["check"] and len(arguments) == 3:
         sys.exit(check(arguments[1], arguments[2]))
     else:
-        sys.exit("usage: regions.py select SET | regions.py check routed.json regions.json")
+        sys.exit("usage: regions.py select SET | regions.py boxes SET | regions.py check routed.json regions.json")

@@ -169,7 +169,7 @@ Fmax in MHz for seeds 1 / 2 / 3 / 4, with a star on a missed clock. Hold is the 
 | Channel B | e96126c | `make fullsize REGIONS=channel_b SEEDS="1 2" RUN_NAME=regions-channel-b` |
 | Core | e96126c | `make fullsize REGIONS=core SEEDS="1 2" RUN_NAME=regions-core` |
 
-HeAP packs the design into about three quarters of the die. The memory clock's worst path then becomes the read of a bridge FIFO block RAM into a register some 30 rows away, where with the static placer it is the pick logic of arbiter A. The figures of the released design stay those of `runs/2026-12-21-fullsize-final`. The record of this comparison is `runs/2026-12-21-floorplan`, and `runs/2026-12-21-regions-round2/placement-seed1.png` shows the committed seed with the capture and output outlines.
+HeAP packs the design into about three quarters of the die. The memory clock's worst path then becomes the read of a bridge FIFO block RAM into a register some 30 rows away, where with the static placer it is the pick logic of arbiter A. The figures of the released design stay those of `runs/2026-12-21-fullsize-final`. The record of this comparison is `runs/2026-12-21-floorplan`. Its `placement-static-seed1.png` shows the committed seed, placed without regions, with the outlines of all six regions, and `runs/2026-12-21-regions-round2/placement-seed1.png` shows the same seed placed with the capture and output regions.
 
 ## Flow
 
