@@ -48,7 +48,7 @@ Fmax in MHz for seeds 1 / 2 / 3 / 4, a star marking a miss. Hold is the worst sl
 
 Channel B and the core ran on seeds 1 and 2 only. Core seed 2 was stopped by the 60-minute limit of `flow/pnr.sh` while routing, with 7,090 arcs left, after 5.7 minutes of HeAP and 7.2 of refinement. Core seed 1 spent 18 minutes in HeAP alone.
 
-`placement-static-seed1.png` is the static seed 1, the committed seed, with the outlines of all six regions drawn over it. It was made with `python3 fpga/regions.py boxes all > all.json` and `python3 flow/collect.py <seed 1 folder> --png placement-static-seed1.png --summary summary.json --regions all.json`. Capture and the output already sit inside their regions, the memory logic spreads over both channel regions and the core region, and the host bridge sits left of centre rather than in its corner.
+`placement-static-seed1.png` is the static seed 1, the committed seed, with the outlines of all six regions drawn over it. It was made with `python3 fpga/regions.py boxes all > all.json` and `python3 flow/collect.py <seed 1 folder> --png placement-static-seed1.png --summary summary.json --regions all.json`. Capture and the output lie mostly inside their regions, the memory logic spreads over both channel regions and the core region, and the host registers sit at the left edge halfway down and near the bottom centre, not in the lower-left corner.
 
 ## Causes
 
