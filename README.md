@@ -56,15 +56,16 @@ needs, works with an empty `HOME` and runs `make -k -j4 ci`.
 | `make checks` | pin plan, `check_constraints`, `check_clocks`, `check_crossings` | CI |
 | `make faults` | every active row of the planted-fault table | CI |
 | `make unit` | all nine unit suites on their small rasters, among them `infra`, `capture`, `deint`, `mem`, `ownership` and `output`, which CI leaves out | release |
-| `make fullsize` | four seeds side by side, bitstream, crossing and gate reports, a record in `runs/` | release |
-| `make ooc` | every unit alone, out of context, a third above its clock | release |
-| `make sim-full` | one second of 1080i60 and of 1080p30 at full size with every layer on | release |
-| `make model` | the Murphi models (Debian package rumur) | release |
 | `make unit-full` | unit suites on every raster and seed | release |
-| `make -C ref quality` | deinterlacer quality sequences and PSNR table | release |
-| `bash tb/coverage/run.sh` | line coverage of the testbench | release |
-| `bash tb/gls/run.sh` | smoke cases on the synthesized netlist | release |
-| `bash tb/xcheck/run.sh` | four-state run in Icarus | release |
+| `make fullsize` | four seeds side by side, bitstream, crossing, gate-enable and clock-skew reports, a record in `runs/` | release |
+| `make ooc` | every unit alone, out of context, a third above its clock | release |
+| `make sim-full` | one second of 1080i60 and of 1080p30 at full size with every layer on, a full-size input loss and six output starvations | release |
+| `make model` | the Murphi models (Debian package rumur) | release |
+| `make quality` | deinterlacer quality sequences and PSNR table | release |
+| `make coverage` | line coverage of the testbench | release |
+| `make gls` | smoke cases on the synthesized netlist | release |
+| `make xcheck` | four-state run in Icarus | release |
+| `make release` | `make ci`, then every release target above with `-j4` | release |
 
 `build/` holds every result, keyed by the content of its inputs, so a stage
 reruns only when an input changes.
@@ -82,90 +83,159 @@ three quarters of it. We keep the rest off that path:
   jobs and stops at its first failed case
 - only the unit suites that planted rows name run in CI
 
-The timings and the estimate for an idle machine are in
-`runs/2026-12-21-ci-time`.
+The timings on a shared machine are in `runs/2026-12-21-ci-time`, and the
+idle-machine time of the release is in `runs/2026-12-22-release`.
 
-## Status
+## Release 1.0
 
-Figures are from commit b762a99 unless a row names another. Its RTL adds to
-that of 1f52988 the memory-clock changes of `runs/2026-12-21-memclock-complete`
-(field writer, FIFO head and count, arbiter mask and pick, SDRAM pin resets,
-trace stop flag). Rows that name 1f52988 were not repeated on it. The run
-records are in `runs/`, and the records of earlier trees stay there for
-comparison.
+Release 1.0 is the complete prototype with working trace capture, closed at
+full size. It is commit 2422481. Every figure in the table below comes from
+that commit, run in one clean clone with an empty build folder on an
+otherwise idle machine: `.ci/run` first, then the rest of `make release`
+(`runs/2026-12-22-release`, with the four seeds in
+`runs/2026-12-22-fullsize`). Later commits change only this README and the
+run records. The records of earlier trees stay in `runs/` for comparison.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
-| CI (`make ci`) on a fresh clone, empty `HOME` | passed in 16 min 48 s with other runs on the machine (load average 9 to 38), 5128 s of CPU; 15.5 to 18 min expected on an idle machine | yes, not timed idle | `make -k -j4 ci` on a fresh clone of 4f1bc37 (`runs/2026-12-21-ci-time`) |
-| Top-level testbench, both wrapper sets, short frames | 466 passed, 0 failed | yes | `make test` on 5e44032 |
-| Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 in both divider phases, with every clock gate switching from job to job, and no step in which two clocks rise | yes | `wrapper_equivalence_*`, `gates_*` cases of `make test` on 5e44032 |
-| Unit suites (`make unit`) | infra 182, memory 72, capture 227, output 22, ownership 12, deinterlacer 645, compositor 174, trace 112, I2C 66, all passing | yes | `make -k -j4 ci` on a fresh clone of dbc3d8e, which still ran every suite |
-| Reference model | 53 passed, 0 failed | yes | `make -C ref test` on 5e44032 |
-| Deinterlacer suite on every raster and seed | 3231 passed, 0 failed over five rasters (32 x 8 to 1920 x 16), three seeds and both wrapper sets | yes | `tb/unit/deint/run.sh` with the unit-full rasters on the deinterlacer of e44bf3e, whose RTL is the one in 1f52988 (the RTL of every later commit) |
-| Planted faults | 11 of 11 active rows caught (one row equivalent), among them the rows for the keyer and blender, the trace trigger and the I2C master, each caught by its unit suite | yes | `make faults` in the CI run of 4f1bc37 above |
-| Capture 74.25 MHz | 126.7 to 139.0 MHz, four seeds | yes | `runs/2026-12-21-fullsize-final` |
-| Core 54 MHz | 71.8 to 74.9 MHz, four seeds | yes | same |
-| Memory 135 MHz | 151.7 to 166.7 MHz, four seeds (124.1 to 137.7 before the memory-clock changes, `runs/2026-12-21-fullsize-complete`) | yes | same |
-| Output 74.25 MHz | 103.6 to 106.9 MHz, four seeds | yes | same |
-| Host 60 MHz | 75.0 to 81.9 MHz, four seeds | yes | same |
-| Hold on every clock | worst 0.201 ns, four seeds | yes, without clock skew | same |
-| Every crossing synchronized and bounded | 205 crossings, 0 failures, on each of the four seeds | yes | same |
-| Clock-gate enables, fanout and worst path | 14 enable registers, 7,078 loads, worst slack 1.026 ns over the four seeds. The deinterlacer's six enable copies drive 4,957 loads with a worst path of 4.6 ns against 18.5 ns (seed 1) | yes | same, `gates-seed*.md` |
+| CI (`.ci/run`) on a fresh clone, empty `HOME`, idle machine, twenty minutes | passed in 18 min 21 s | yes | `.ci/run` |
+| Top-level testbench against the reference model, both wrapper sets, short frames with stalls, errors, resets and drifting clocks | 526 passed, 0 failed | yes | `.ci/run` |
+| Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 in both divider phases, with every clock gate switching from job to job | yes | `wrapper_equivalence_*`, `gates_*` cases of `.ci/run` |
+| Planted faults | 11 of 11 rows caught, the gated-clock row by `check_clocks` among them | yes | `make faults` in `.ci/run` |
+| Reference model | 54 passed, 0 failed | yes | `.ci/run` |
+| Unit suites on every raster and seed | infra 184, capture 227, memory 72, ownership 12, output 26, deinterlacer 3771, compositor 174, trace 112, I2C 78, all passing | yes | `make unit-full` |
+| Capture 74.25 MHz | 115.5 to 118.6 MHz, four seeds | yes | `make fullsize` |
+| Core 54 MHz | 66.3 to 75.5 MHz, four seeds | yes | same |
+| Memory 135 MHz | 149.8 to 157.2 MHz, four seeds | yes | same |
+| Output 74.25 MHz | 97.5 to 105.4 MHz, four seeds | yes | same |
+| Host 60 MHz | 75.6 to 77.7 MHz, four seeds | yes | same |
+| Setup and hold with clock skew, every same-clock and related-clock path | worst setup 0.489 ns, worst hold 0.172 ns over the four seeds, skew from the routed clock nets | yes | same, `skew-seed*.md` |
+| Every crossing listed, synchronized and bounded | 260 crossings, 0 failures, on each of the four seeds, every multi-bit synchronizer Gray-marked | yes | same, `crossings-seed*.md` |
+| Clock-gate enables, fanout and worst path | 14 enable registers, 7,117 loads, worst slack 1.164 ns over the four seeds. The deinterlacer's six enable copies drive 4,981 loads with a worst path of 4.5 to 5.1 ns against 18.5 ns | yes | same, `gates-seed*.md` |
 | Bitstream | packed on all four seeds | yes | same |
-| Every port on its pin and I/O standard | 174 of 205 pins, `check_constraints` passes | yes | `make checks` |
-| Units out of context, a third above their clock | all eight units met on 5e44032: deinterlacer 90.9 to 100.3 MHz against 72, compositor 117.8 against 72, field writer group 181.5 to 184.8 against 180, one trace unit 244.6 against each domain's target; on the final RTL the field writer group reached 181.5 to 184.8 and the memory channel 255.9 against 180; with the range test of the intra rule the deinterlacer gives 90.4 to 99.7 | yes | `runs/2026-12-21-ooc-complete`, `runs/2026-12-21-memclock-complete`, `runs/2026-12-21-deint-edge-rule` |
-| Core at least 20 frames a second, 1080i60, every layer on | 40.79 frames/s over one second with both keys, the graphics plane fetched on channel A and the character window on; 1080p30 30.00 | yes | `make sim-full` on 1f52988, `runs/2026-12-21-sim-full-complete`, not repeated on the final RTL |
+| Every port on its pin and I/O standard, every clock with its FREQUENCY | 174 of 205 pins, 9 clocks, `check_constraints` passes | yes | `make checks` in `.ci/run` |
+| I/O budget of every external interface | every margin positive on all four seeds; assumed figures marked | yes | `fpga/README.md` (I/O timing), from `make fullsize` |
+| Units out of context, a third above their clock | all eight units met: deinterlacer 90.4 to 99.7 MHz against 72, compositor 117.8 against 72, field writer group 181.5 to 185.6 against 180, memory channel 255.9 against 180 | yes | `make ooc` |
+| Core at least 20 frames a second, 1080i60, every layer on | 40.79 frames/s over one second; 1080p30 30.00 | yes | `make sim-full` |
 | Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
-| Line coverage of the RTL by the testbench, 90 % | 96.1 % (3352 of 3488 lines), no file below 80 % | yes | `tb/coverage/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`), not repeated on the final RTL |
-| Smoke cases on the synthesized netlist | 20 cases pass (i60, keys, layers) on the netlist with all 47 multipliers | yes | `tb/gls/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`) |
-| Four-state run, no unknown control output after reset | 0 unknown samples of 334,673 and 334,671 in both divider phases, with every layer, the I2C master and the trace units working | yes | `tb/xcheck/run.sh` on a fresh clone of cedccf5, whose RTL and testbench are those of 1f52988 (`runs/2026-12-21-release-checks`) |
-| Deinterlacer quality against progressive sources | static detail exact, chroma-only edge exact and free of combs, pan 19.84 dB Y, rotating thin line 36.38 dB Y (first version 20.49 and 33.46); intra only, thin line 44.85 dB Y against 43.47 for the line average | yes | `runs/2026-12-21-deint-edge-rule` |
-| Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `runs/model`, repeated with `make model` on a fresh clone of 88ed539 |
-| Resources of the complete subsystem | 27,974 LUT4 and carry halves (33 %), 27,156 FF, 78 of 208 DP16KD, 47 of 156 MULT18X18D, 2 PLL, 174 of 205 I/O | | `runs/2026-12-21-fullsize-final` |
+| Input loss and return at full size | 0 of 12,375 output lines dropped, relock 1.480 field periods to the first complete field (3.483 to the first output frame from it) | yes | same, `full_loss_1080i60` |
+| Output starved past a blanking interval at full size | six stalls, every line's TRS in place, restart rows inside their frames, every later row equal to the reference model | yes | same, `full_starve_*` |
+| Line coverage of the RTL by the testbench, 90 % | 96.3 % (3468 of 3603 lines), no file below 84 % | yes | `make coverage` |
+| Smoke cases on the synthesized netlist | 20 cases pass | yes | `make gls` |
+| Four-state run, no unknown control output after reset | 0 unknown samples of 334,673 and 334,671 in both divider phases | yes | `make xcheck` |
+| Deinterlacer quality against progressive sources | static detail and chroma-only edge exact, pan 19.84 dB Y, rotating thin line 36.38 dB Y; intra only, thin line 44.85 dB Y against 43.47 for the line average | yes | `make quality` |
+| Ownership models | 3 runs pass, 6 runs give their expected counterexample | yes | `make model` |
+| 1080p30 relock within two field periods | not possible at 30 frames a second (see Known issues) | no | specification, `loss_midline_p30` |
+| Resources of the complete subsystem | 28,453 LUT4 and carry halves (34 %), 27,265 FF, 78 of 208 DP16KD, 47 of 156 MULT18X18D, 2 PLL, 174 of 205 I/O | | `make fullsize` |
 
 ## Known issues
 
 Each item is a missed target, a failing test, a part not yet built or a
-weakness found by a run or by reading, with its reason.
+weakness found by a run or by reading, with its reason. Figures are from
+release 1.0 (commit 2422481) unless an item names another run.
 
-Not yet built:
-
-- The tally-border layer that the requirements add after the first release.
-Missed targets:
+Missed target:
 
 - 1080p30 relock. A complete frame cannot follow a clock return within two
   field periods at 30 frames a second, and capture cannot even start one
   within exactly two. A clock that returns just under 8.77 us (release and
   arming) before a frame's first active line misses that frame, so capture
   writes again at most 2.0005 field periods (33,342.10 us) after the return.
-  The first complete frame ends at most 3.9205 field periods after it, and
-  came 3.23 field periods after it in `loss_midline_p30`, which returns the
-  clock just after a first active line. No case returns it at the worst
-  point. The specification records the arithmetic.
+  The first complete frame ends at most 3.9205 field periods after it. The
+  best measured figure is 3.23 field periods in `loss_midline_p30` and
+  `loss_midfield_p30`, which return the clock just after a first active
+  line. No case returns it at the worst point. The specification records the
+  arithmetic. In 1080i60 the full-size loss case relocks in 1.480 field
+  periods.
+
+Not yet built:
+
+- The tally-border layer that the requirements add after the first release.
 
 Weaknesses:
 
-- Region constraints. `fpga/regions.py` applies the six regions of the
-  architecture's floorplan through nextpnr, but none is kept. They need the
-  HeAP placer, which alone costs the memory clock 11 to 22 MHz, and the
-  channel, host and core regions each made a clock fail on some seed. The
-  placement is therefore the static placer's, which puts capture and the
-  output beside their banks but does not follow the floorplan exactly
-  (`runs/2026-12-21-floorplan`).
+- Floorplan. No region constraint is used. The static placer applies
+  regions only in its legaliser and did not finish with them, and HeAP,
+  which honours them, costs the memory clock 11 to 22 MHz before any region
+  is set. Each region of the architecture was routed on its own or in
+  groups, and none paid for that loss (`runs/2026-12-21-floorplan`). The
+  placement therefore follows the pins, not the architecture's floorplan.
+- Clock skew comes from the pips of each routed clock net at the Trellis
+  figures, 50 ps for a global pip that the database does not list. The
+  delay of the global network's own buffers is in neither the database nor
+  nextpnr, so the 0.172 ns worst hold slack with skew is also the margin
+  left for it. The I/O budgets use the routed insertion only as a lower
+  bound and an assumed 3.5 ns as the upper one.
+- The I/O budgets rest on assumed device and board figures where the
+  Trellis database has none (global network, DCC, PLL outputs, the DELAYG
+  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.874 ns at
+  worst) and USB input hold (1.063 ns) need their input delays of 59 and
+  127 taps. The delay a tap is assumed. Before commit 5761923 the shell asked
+  for the zero-hold delay in a way that nextpnr overrode with a delay of 0,
+  so bitstreams of earlier commits had no input delay.
+- The USB bridge learns whether a byte was written one clock later, because
+  TXE# and RXF# are taken in their I/O registers. It therefore writes on at
+  most every other clock (30 MB/s instead of 60) and resends a refused byte,
+  and an arbitrary TXE# pattern can delay a byte without bound. Reads keep
+  one byte a clock.
+- The output drops a late word and sends black in its place, and the read
+  FIFO gives one word a clock, so a backlog shrinks only in the horizontal
+  blanking and one late word blanks the rest of its line. A line that starts
+  behind flushes the fetch and restarts two lines ahead at full size (seven
+  at CI size, where the whole frame is outstanding and a long stall blanks
+  the rest of the frame). At full size a short stall with jobs running can
+  meet a frame-writer burst and restart two lines later instead of
+  recovering at the next line; the full-size starvation cases hold the jobs
+  off for their short stalls.
+- A register request carries a one-bit tag, so a slave whose clock stops
+  within an access and returns after the timeout no longer answers the next
+  request with the old data. A clock that stops twice and returns in between
+  only while no request is raised can still leave an access held under the
+  tag of the next request, and a timed-out write can still take effect when
+  the clock returns. Only reads are tested after a clock stop. A request
+  raised on the first clock edge after a domain's release is ignored and
+  times out, as the interface document states.
+- Crossings are known by the `vpu_crossing` marks on their always blocks.
+  The check trusts a Gray mark (a simulation assertion in the trace
+  recorder checks the code), and a payload mark says that the source holds
+  still without the check proving it. A flop that synthesis merges with an
+  identical flop of another block keeps one mark, which is not checked. The
+  two lines of a FIFO's clear handshake pass through separate one-bit
+  synchronizers with no bound on the skew between them, and no proof shows
+  that the clear protocol needs no order between the two.
+- Trace: the top-level status cases find a skewed status only through the
+  testbench's skew model, which delays synchronizer bits by writing into
+  Verilator's flop state, because Verilator moves every bit of a
+  synchronizer together. An ARM written through a soft reset lands 11 to 13
+  host clocks after the reset ends, so only the capture unit is armed on the
+  exact first clock (at the end of the loss hold). Bits 52:50 and 29:28 of
+  the memory probe word give the lowest busy port, so a read burst whose
+  data is still arriving hides a higher port's burst. The capture probe
+  takes `vin_data` from the pins, one more fabric load on each video input.
 - The deinterlacer's opposite-parity term is limited to twice the
   same-parity term, so that static thin lines are never taken for motion. A
   thin line that moves fast enough to leave F0 and F-2 equal is then not seen
   as moving: 1182 of the 1540 combed samples left in the rotating-line
-  sequence come from that limit. Without it the static sequence falls from
-  exact to 20.7 dB. The pan comes out 0.65 dB below the first version in
-  luma, 0.42 dB of it from the intra method on uncorrelated texture, where no
-  direction and no filter beats a line average, and 0.23 dB from the motion
-  decision (`runs/2026-12-21-deint-quality`, `runs/2026-12-21-deint-edge-rule`).
+  sequence come from that limit. The pan comes out 0.65 dB below the first
+  version in luma, 0.42 dB of it from the intra method on uncorrelated
+  texture and 0.23 dB from the motion decision. 163 samples of the thin line
+  still take a direction of -2 or 2 with an error above 16, and chroma that
+  follows such a direction is only limited to its range
+  (`runs/2026-12-21-deint-edge-rule`).
+- Full jobs in weave-only and intra-only mode still fetch F-2, so that the
+  SDRAM traffic is the same in every mode, and do not use it.
 - A registered copy of a gate enable cannot be seen at the deinterlacer's
   ports, because its gated logic idles for a clock at both ends of every
   enable window. Only the clock check's structural test catches it there.
-- Full jobs in weave-only and intra-only mode still fetch F-2, so that the
-  SDRAM traffic is the same in every mode, and do not use it.
+- I2C: every bus time keeps at least 9 % to its limit at the specified
+  dividers, counted with the maximum rise and fall times. The benches model
+  the rise but not the fall, so the shortest tHIGH, tSU;STA and tSU;STO are
+  derived, not simulated. Fast mode runs near 270 kHz, because SDA changes one
+  tenth of a bit after SCL falls and must still be valid within tVD;DAT
+  with the maximum rise time. A second master on
+  SCL is followed in a bit and after a START condition, ends the command
+  before a START or STOP condition, and is not watched after a STOP
+  condition. Arbitration on SDA is tested on an address bit only.
 - The compositor's out-of-context run uses the HeAP placer, because the
   static placer did not finish it on two seeds (two block RAMs kept competing
   for one site). The full-size flow places the whole design with the static
@@ -173,28 +243,6 @@ Weaknesses:
 - Yosys leaves the input and output registers of the MULT18X18D unused and
   builds the multiplier pipeline registers in the fabric. The specified
   depth is kept, and timing meets.
-- Crossings: the check knows a crossing only by the marks on its always
-  blocks. A flop that synthesis merges with an identical flop of another
-  block keeps the mark of one of them, which is not checked. The two lines of
-  a FIFO's clear handshake now pass through separate one-bit synchronizers,
-  as before without a bound on the skew between them, and no proof shows
-  that the clear protocol needs no order between the two.
-- I2C: every bus time keeps at least 9 % to its limit at the specified
-  dividers, counted with the maximum rise and fall times. The benches model
-  the rise but not the fall, and their master reads a rising line at
-  0.3 VDD, the earliest the specification allows, so the latest reading
-  (at 0.7 VDD) is derived, not simulated. Fast mode runs near 270 kHz. A
-  second master on SCL is followed in a bit and after a START condition,
-  ends the command before a START or STOP condition, and is not watched
-  after a STOP condition. Arbitration on SDA is tested on an address bit
-  only.
-- Trace: that the state code and acknowledge change one bit a clock is
-  checked by an assertion in the recorder, in simulation, and by the
-  top-level trace_status cases under a skew model of the host-side
-  synchronizers. Bits 52:50 and 29:28 of the memory probe word give the lowest busy port, so a read burst whose data is
-  still arriving hides a higher port's burst. The capture probe takes
-  `vin_data` from the pins, one more fabric load on each video input. An ARM
-  in the first clock after the probed domain's reset is not tested.
 - The testbench's gate scenario makes every gate switch but does not observe
   the enable flops, and its mid-job palette case needs two of three attempts
   to split inside a frame. At full size the graphics plane is loaded into the
@@ -203,60 +251,44 @@ Weaknesses:
 - The wrapper equivalence cases cannot judge a clock step in which two
   clocks rise together, because the silicon divider's clock then samples the
   other domain after its update and the FPGA's clock before it. They fail on
-  such a step, so they run at clock phase seeds 1 to 4, which have none. The
-  drifting capture clock can bring one (seed 5 has one in i60).
+  such a step, so they run at clock phase seeds 1 to 4, and the testbench
+  holds a drifting capture edge back 1 ps when it would tie with another
+  rising edge.
 - In simulation the FPGA RAM wrapper gives unknown data on a read of the
   word being written, by the silicon model's rule, so it carries a second
   code branch that synthesis does not see.
 - The memory register file needs its slave set to two data stages, and only
   the host unit suite checks that pairing.
-- Hold slack comes from nextpnr's SDF, which has no clock insertion delay,
-  so clock skew is not in the figure.
-- The I/O budgets in `fpga/README.md` rest on assumed device and board
-  figures, marked there. nextpnr gives no clock-to-pin figure for an I/O
-  register.
 - The netlist smoke test simulates block RAMs from their wrapper source,
   because Yosys ships DP16KD only as a black box, and the write-grant
   assertion has no meaning on the netlist. The multiplier model is the
   project's own (`tb/gls/MULT18X18D.sv`).
 - Icarus cannot read some constructs of the RTL, so the four-state run
   rewrites them in build copies (`tb/xcheck/icarus_compat.py`).
-- The output drops a late word and sends black in its place, and the read
-  FIFO gives one word a clock, so a backlog shrinks only in the horizontal
-  blanking. One late word therefore blanks the rest of its line. A line
-  that starts behind flushes the fetch, which waits for every requested word
-  (up to 1024) before it restarts two lines ahead at full size and seven at
-  CI size. In the output unit suite a stall from a frame start to the
-  middle of row 2 left rows 0 to 4 black and rows 5 to 7 complete on the
-  1200 x 8 raster.
-- A register request carries a one-bit tag, so a slave whose clock stops
-  within an access and returns after the timeout no longer answers the next
-  request with the old data. A clock that stops twice and returns in between
-  only while no request is raised can still leave an access held under the
-  tag of the next request. The held access itself is executed late, so a
-  timed-out write can take effect when the clock returns.
+- Verilator lint passed a declaration-order error that only Yosys
+  `read_slang` rejected, so lint alone does not catch that class of error.
 - The ring manager checks for room in its GRANT FIFO when it takes a message
   and pushes the GRANT about ten clocks later. A memory reset in between
   drops that GRANT, and the writer's NEED after its reset recovers.
 - The ring model has four slots instead of eight and at most three fields a
   capture run, and it does not cover the 16-bit wrap of seq and ord, which
   the specification closes with an epoch advance on every failed field.
-- The four domain register files (`rtl/host/regs_*.sv`) repeat one counter
-  and read-multiplexer structure, and `vpu_top.sv` instantiates the port
-  bridges of channels A and B in two near-identical loops. The trace and
-  I2C unit suites repeat one build-and-run script and harness pattern. A
-  shared module or script would serve each, and they are left as written.
 - The field writer's head stage and the arbiter's registered mask rest on
   two arguments, that every closure clears a FIFO side before it reopens and
   that a port never closes for a single clock. The FIFO suite and a
   simulation check cover them, and nothing proves them formally.
-- CI took 16 min 48 s and 19 min 2 s on a shared machine and was not timed
-  on an idle one. Place and route of seed 1 is about three quarters of it and runs on
-  one core, so a design that lengthens the route by a fifth takes CI past
-  twenty minutes again.
-- CI no longer runs the infra, capture, deinterlacer, memory, ownership and
-  output unit suites. A change to those units is tested in CI only by the
-  top-level testbench until `make unit` is run.
-- The sim-full, coverage, netlist and four-state figures are of 1f52988 and
-  were not repeated on the memory-clock changes. The top-level testbench
-  and every unit suite pass on the final RTL.
+- BUS_STATUS shows a timeout against a domain in reset for one host clock
+  only, the capture error counters are cleared by the input loss they would
+  help to diagnose, and the bridge has no byte timeout.
+- CI took 18 min 21 s on an idle machine. Place and route of seed 1 is
+  about three quarters of it and runs on one core, so a design that
+  lengthens the route by a fifth takes CI past twenty minutes again. CI runs
+  only the unit suites that planted rows name, so a change to the infra,
+  capture, deinterlacer, memory, ownership or output unit is tested in CI
+  by the top-level testbench alone until `make unit` is run.
+- The four domain register files (`rtl/host/regs_*.sv`) repeat one counter
+  and read-multiplexer structure, `vpu_top.sv` instantiates the port
+  bridges of channels A and B in two near-identical loops, and scenarios of
+  `tb/vpu_tb.cpp` repeat one set-up shape. The trace and I2C unit suites
+  repeat one build-and-run script and harness pattern. A shared module or
+  script would serve each, and they are left as written.
