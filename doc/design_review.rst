@@ -416,6 +416,12 @@ Complete subsystem
        USB TXE# and RXF# flags, routed from their pads into fabric logic
        (-2.760 ns and -0.948 ns).
      - medium
-     - See the I/O timing section of ``fpga/README.md`` for the fix and the
-       margins after it.
-     - the I/O budgets of ``fpga/README.md`` (I/O timing)
+     - TXE#, RXF# and the read data are taken in the I/O registers of their
+       pins, and the bridge acts on them a clock later, holding a written
+       byte until it knows the byte was taken. Each DQ enable is copied into
+       the tristate register of every DQ pin. The input delays are set as
+       tap counts, because the zero-hold setting had been built as no delay.
+       Every margin is positive on the four seeds of the release.
+     - ``usb_flags`` and the host unit suite's stall patterns, the I/O
+       budgets of ``fpga/README.md`` (I/O timing) from
+       ``runs/2026-12-22-fullsize``
