@@ -422,6 +422,6 @@ Complete subsystem
        the tristate register of every DQ pin. The input delays are set as
        tap counts, because the zero-hold setting had been built as no delay.
        Every margin is positive on the four seeds of the release.
-     - ``usb_flags`` and the host unit suite's stall patterns, the I/O
+     - ``usb_flag_phases`` and the host unit suite's stall patterns, the I/O
        budgets of ``fpga/README.md`` (I/O timing) from
        ``runs/2026-12-22-fullsize``
