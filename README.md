@@ -93,8 +93,9 @@ full size. It is commit 2422481. Every figure in the table below comes from
 that commit, run in one clean clone with an empty build folder on an
 otherwise idle machine: `.ci/run` first, then the rest of `make release`
 (`runs/2026-12-22-release`, with the four seeds in
-`runs/2026-12-22-fullsize`). Later commits change only this README and the
-run records. The records of earlier trees stay in `runs/` for comparison.
+`runs/2026-12-22-fullsize`). Later commits change only documents: this
+README, the run records, the I/O budgets of `fpga/README.md` (refreshed
+from the release run) and one row of the design review. The records of earlier trees stay in `runs/` for comparison.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
