@@ -9,7 +9,7 @@ make -C tb test     # both wrapper sets, short frames, every case
 make -C tb full     # 1920 x 1080 in a 2200 x 1125 raster, full SDRAM timing, outside CI
 ```
 
-`make test` builds `build/tb/silicon` from `rtl/files_silicon.f` and `build/tb/fpga` from `rtl/files_fpga.f`, runs every scenario on both, runs the silicon set again with two more clock phase seeds (`+seed=2`, `+seed=3`), runs i60 on both sets in both divider phases and the gate scenario on both sets at seeds 2 to 4 for the equivalence cases, and prints one line per case and a last line `N passed, M failed`. It exits non-zero on a failed case, a failed build, a crash or a timeout. Logs are kept in `build/tb/runs/`. On 017665b, with wave2-tracecdc, wave2-rtlfix, wave2-i2c and main merged, `make -C tb test JOBS=4` gave 522 passed and 0 failed in about 9 minutes. A single scenario runs as
+`make test` builds `build/tb/silicon` from `rtl/files_silicon.f` and `build/tb/fpga` from `rtl/files_fpga.f`, runs every scenario on both, runs the silicon set again with two more clock phase seeds (`+seed=2`, `+seed=3`), runs i60 on both sets in both divider phases and the gate scenario on both sets at seeds 2 to 4 for the equivalence cases, and prints one line per case and a last line `N passed, M failed`. It exits non-zero on a failed case, a failed build, a crash or a timeout. Logs are kept in `build/tb/runs/`. On commit 2422481 (release 1.0) `make test` gave 526 passed and 0 failed in CI. A single scenario runs as
 
 ```
 build/tb/silicon/Vvpu_top +scenario=i60 +div_phase=0 +verbose
@@ -189,11 +189,11 @@ FAIL 539.086 us: trace unit capture status: TRIGGERED cause 0 triggered 1 index 
 FAIL 539.570 us: trace_capture_status_sequence: states STOPPED ARMED TRIGGERED ARMED TRIGGERED IDLE STOPPED, expected STOPPED ARMED TRIGGERED ARMED TRIGGERED STOPPED
 ```
 
-In a build copy of 04fa322 without the skew model the cases showed no status error at seeds 1 to 3, because the simulated levels then always move together (they failed only on the check that the model held back a bit). With the Gray-coded state of wave2-tracecdc merged (4c87e1f) the four cases pass at seeds 1 to 3, with about 2,800 to 6,400 synchronizer bits held back per unit. `probes.py` then finds `u_code_sync` and `u_heartbeat_sync` on the host side.
+In a build copy of 04fa322 without the skew model the cases showed no status error at seeds 1 to 3, because the simulated levels then always move together (they failed only on the check that the model held back a bit). With the Gray-coded trace state (4c87e1f) the four cases pass at seeds 1 to 3, with about 2,800 to 6,400 synchronizer bits held back per unit. `probes.py` then finds `u_code_sync` and `u_heartbeat_sync` on the host side.
 
 ## Trace ARM at a reset release
 
-A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5. The check was seen to fail on a build copy of 041a92e whose recorder takes the domain flag through six stages instead of two (`vpu_sync #(.STAGES(6)) u_domain_sync`). At seeds 1 to 3 the loss-hold case failed, first with `ARM written 1 host clocks after the hold ended dropped`, and ARMs up to 3 host clocks after the end were dropped. The four release cases still passed, since their ARM lands 11 to 13 host clocks after the release. With wave2-tracecdc merged (4c87e1f) the five cases pass at seeds 1 to 3.
+A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5. The check was seen to fail on a build copy of 041a92e whose recorder takes the domain flag through six stages instead of two (`vpu_sync #(.STAGES(6)) u_domain_sync`). At seeds 1 to 3 the loss-hold case failed, first with `ARM written 1 host clocks after the hold ended dropped`, and ARMs up to 3 host clocks after the end were dropped. The four release cases still passed, since their ARM lands 11 to 13 host clocks after the release. With the Gray-coded trace state (4c87e1f) the five cases pass at seeds 1 to 3.
 
 ## Output underflow
 
@@ -220,7 +220,7 @@ On dbc3d8e the stops of 3 and 4 clocks, which fall between the slave's strobe an
 FAIL 118.803 us: reg_core_clock_stop_in_access: 3 clocks in: next read of 0x00003000 status 0 data 0xc0de5a5a, expected 0x00000001
 ```
 
-With the request tags of wave2-rtlfix merged (f8cfec8) the core and output cases pass at seeds 1 to 3, each with four reads timed out and two answered, and the memory case added afterwards passes with five timed out and one answered. With the register bus of dbc3d8e (`vpu_top.sv`, `host_top.sv` and `vpu_reg_slave.sv` of that commit in a build copy) all three cases fail at seeds 1 to 3, the memory case at stops of 3, 4 and 5 clocks.
+With the register request tags (f8cfec8) the core and output cases pass at seeds 1 to 3, each with four reads timed out and two answered, and the memory case added afterwards passes with five timed out and one answered. With the register bus of dbc3d8e (`vpu_top.sv`, `host_top.sv` and `vpu_reg_slave.sv` of that commit in a build copy) all three cases fail at seeds 1 to 3, the memory case at stops of 3, 4 and 5 clocks.
 
 ## Output starved for longer than a blanking interval
 
@@ -228,7 +228,7 @@ The underflow_long scenario stops the memory clock when the decoder starts the l
 
 Each stalled frame must be black in whole rows up to its first complete row and its job's frame from there on. The case also watches the READs of the frame reader on channel B after the clock returns. A READ whose buffer row jumps ahead of the row before it is a restart. Its row must be the first complete row, and the decoder's line at that READ is taken as the line on which no requested word was left, which can be one line early because the READ follows that clock through the port bridge. The rule gives L + 1 + ceil(256 / 48), 7 lines ahead at CI size, so 6 or 7 is accepted. The frame after each stall must equal its job's frame, and OUT_UNDERFLOWS must rise by the black pairs decoded. The moving box has no black pair, so every black pair counts as an underflow. A wholly black frame names no job, so the testbench cannot tell a new frame from a repeat there, and the case compares only the capture counters and UNDERFLOWS.
 
-At CI size the frame reader requests the whole frame (16 bursts of 32 words) before the stall, and draining them after the clock returns takes about 10 output lines. L then lies past line 13, the restart line past the last active line, and the fetch of the frame ends. With the output of wave2-rtlfix merged (cf23590) every stalled frame was black in all 16 rows, UNDERFLOWS rose by 1536, and the next frames were whole, at seeds 1 to 3 and on both wrapper sets. A restart inside a frame was therefore never seen, so the restart rule and the first complete row after a restart are not checked by this case. The full-size starvation runs check them (see Full-size output starvation).
+At CI size the frame reader requests the whole frame (16 bursts of 32 words) before the stall, and draining them after the clock returns takes about 10 output lines. L then lies past line 13, the restart line past the last active line, and the fetch of the frame ends. With the output resynchronization (cf23590) every stalled frame was black in all 16 rows, UNDERFLOWS rose by 1536, and the next frames were whole, at seeds 1 to 3 and on both wrapper sets. A restart inside a frame was therefore never seen, so the restart rule and the first complete row after a restart are not checked by this case. The full-size starvation runs check them (see Full-size output starvation).
 
 On dbc3d8e the three stalled frames match no job, because the debt left at the end of a line moves the next lines along:
 
@@ -353,7 +353,7 @@ With the quarter-bit master of the previous release, dividers of 4 (fast mode) a
 
 Both I2C target models see the bus as a board would, with the bus-time rules of the specification's I2C master section. The bench joins the pulls of the master and the target on each line (`BusLine` in `i2c_target.h`, `i2c_bus_line` in the unit bench). A pulled line falls at once. A released line charges from 0 V with the time constant that gives the largest rise time of the mode from 0.3 to 0.7 VDD, 1000 ns in standard mode and 300 ns in fast mode (I2C-bus specification and user manual, table of characteristics of the SDA and SCL bus lines for Standard, Fast and Fast-mode Plus devices). It therefore passes 0.3 VDD 0.421 tr and 0.7 VDD 1.421 tr after the release. The target reads the lines at 0.7 VDD. The master reads them at 0.3 VDD, the earliest the specification allows, so every time that starts where the master sees a rise is at its shortest. Each time is taken between the thresholds that the I2C-bus specification draws for it: tLOW and tSU;DAT end where SCL passes 0.3 VDD, tSU;STO ends where SDA does, and the other times take the 0.7 VDD point of a rise. Falls are instant, so the fall time is not modelled. The unit cases that check order only keep ideal lines, and so does the clock synchronization case, because with a master that reads a rise at 0.3 VDD no second master can cut a bit before its sample and still leave tHIGH.
 
-Against ideal lines the rise shortens tHIGH and tSU;STA by tr, tSU;STO by 0.58 tr, tSU;DAT of a rising SDA by tr and tBUF by 1.42 tr, and lengthens tLOW by 0.42 tr and the data valid time of a rising SDA by 1.42 tr. tHD;STA stays as it was. The divider checks of both benches allow for this. The table gives the least value of each time, and the most of the data valid time (tHD;DAT in the top-level bench), in ns, from `Vvpu_top +scenario=i2c +verbose` on the silicon set. The dbc3d8e columns come from a build copy of 33f3dbd with the quarter-bit `i2c_master.sv` of dbc3d8e and its dividers, the 33f3dbd columns from this branch with the tenth-step master of wave2-i2c merged.
+Against ideal lines the rise shortens tHIGH and tSU;STA by tr, tSU;STO by 0.58 tr, tSU;DAT of a rising SDA by tr and tBUF by 1.42 tr, and lengthens tLOW by 0.42 tr and the data valid time of a rising SDA by 1.42 tr. tHD;STA stays as it was. The divider checks of both benches allow for this. The table gives the least value of each time, and the most of the data valid time (tHD;DAT in the top-level bench), in ns, from `Vvpu_top +scenario=i2c +verbose` on the silicon set. The dbc3d8e columns come from a build copy of 33f3dbd with the quarter-bit `i2c_master.sv` of dbc3d8e and its dividers, the 33f3dbd columns from the tenth-step master.
 
 | Figure | Standard limit | dbc3d8e, 135 | 33f3dbd, 71 | Fast limit | dbc3d8e, 36 | 33f3dbd, 19 |
 |---|---|---|---|---|---|---|
@@ -366,7 +366,7 @@ Against ideal lines the rise shortens tHIGH and tSU;STA by tr, tSU;STO by 0.58 t
 | tSU;STO | >= 4000 | 4443 | 6108 | >= 600 | 1177 | 1696 |
 | tBUF | >= 4700 | 15206 | 20357 | >= 1300 | 6514 | 7699 |
 
-The quarter-bit divider of dbc3d8e fails with maximum rise times. Its data valid time is 474 ns over the limit in standard mode and 198 ns in fast mode, its tSU;STA is 680 ns short in standard mode, and its tHIGH keeps 0.5 % in standard mode. The tenth-step master of wave2-i2c passes every time in both benches (`make unit-i2c`: 78 passed, 0 failed on 33f3dbd). An earlier version of this model let the master read at 0.7 VDD like the target, and wave2-i2c designed its master against it. The STOP check of the master is exercised only with the master reading at 0.3 VDD, so a slow SDA at that check is not tested.
+The quarter-bit divider of dbc3d8e fails with maximum rise times. Its data valid time is 474 ns over the limit in standard mode and 198 ns in fast mode, its tSU;STA is 680 ns short in standard mode, and its tHIGH keeps 0.5 % in standard mode. The tenth-step master passes every time in both benches (`make unit-i2c`: 78 passed, 0 failed on 33f3dbd). An earlier version of this model let the master read at 0.7 VDD like the target, and the tenth-step master was first sized against it. The STOP check of the master is exercised only with the master reading at 0.3 VDD, so a slow SDA at that check is not tested.
 
 ## Compositor unit testbench
 
