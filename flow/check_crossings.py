@@ -86,17 +86,12 @@ def main():
     except (CheckError, OSError, ValueError, KeyError) as error:
         fail(TOOL, error)
 
-    def synthesized(cell):
-        while cell not in identity.cells and "$" in cell:
-            cell = cell.rpartition("$")[0]
-        return cell
-
     def mark_of(cell):
-        return marked.get(synthesized(cell))
+        return marked.get(identity.cell_of(cell))
 
     def block_of(cell):
         """File and line of the always block that made a register."""
-        source = identity.cells.get(synthesized(cell), {}).get("attributes", {}).get("src", "")
+        source = identity.cells.get(identity.cell_of(cell), {}).get("attributes", {}).get("src", "")
         for part in source.split("|"):
             location = re.match(r".*?:\d+", part)
             if location and "/share/yosys/" not in part:

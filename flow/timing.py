@@ -99,10 +99,8 @@ class Identity:
         self.netlist = Netlist(path)
         self.cells = self.netlist.cells
         candidates = {}
-        self.file_module = {}
         for name, cell in self.cells.items():
             module = source_module(cell.get("attributes", {}).get("src", ""))
-            self.file_module[name] = module
             names = set()
             for pin in ("Q", "DOA0", "DOB0", "DO0", "F"):
                 for bit in cell["connections"].get(pin, [])[:1]:
@@ -134,15 +132,17 @@ class Identity:
             if module == "?":
                 module = known.get(instance, "?")
             self.identity[name] = (module, instance, variable)
-        self.modules = known
+
+    def cell_of(self, cell):
+        """Synthesized cell that a placed cell was made from. nextpnr adds
+        $-suffixes to the cells it splits or packs."""
+        while cell not in self.cells and "$" in cell:
+            cell = cell.rpartition("$")[0]
+        return cell
 
     def lookup(self, cell):
-        while cell not in self.identity and "$" in cell:
-            cell = cell.rpartition("$")[0]
+        cell = self.cell_of(cell)
         return self.identity.get(cell, ("?", cell, ""))
-
-    def module_of(self, instance):
-        return self.modules.get(instance, "?")
 
 
 class TimingGraph:
