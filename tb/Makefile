@@ -74,7 +74,7 @@ full: $(BUILD)/full/Vvpu_top
 	  for run in i60 p30; do grep -E '^(CASE|\[.*(frames per second|output frames shown))' full_$$run.log; done; \
 	  grep -E '^(CASE|\[.*(stop|output lines))' full_loss.log; \
 	  grep -h '^CASE' full_starve_midframe.log full_starve_frame_start.log; \
-	  test "$$(cat $(foreach run,$(FULL_RUNS),full_$(run).status))" = "$$(printf '0\n0\n0\n0\n0')"
+	  for run in $(FULL_RUNS); do test "$$(cat full_$$run.status)" = 0 || exit 1; done
 
 clean:
 	rm -rf $(BUILD)/fpga $(BUILD)/silicon $(BUILD)/full $(BUILD)/runs
