@@ -93,9 +93,12 @@ full size. It is commit 2422481. Every figure in the table below comes from
 that commit, run in one clean clone with an empty build folder on an
 otherwise idle machine: `.ci/run` first, then the rest of `make release`
 (`runs/2026-12-22-release`, with the four seeds in
-`runs/2026-12-22-fullsize`). Later commits change only documents: this
-README, the run records, the I/O budgets of `fpga/README.md` (refreshed
-from the release run) and one row of the design review. The records of earlier trees stay in `runs/` for comparison.
+`runs/2026-12-22-fullsize`). Later commits change documents (this README,
+the run records, the I/O budgets of `fpga/README.md` refreshed from the
+release run, one row of the design review) and make two clean-ups with no
+change of result: the crossing check shares one cell-name lookup with its
+netlist reader (same report on the release netlist), and `make sim-full`
+checks the status of each of its runs in a loop. The records of earlier trees stay in `runs/` for comparison.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
