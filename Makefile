@@ -9,7 +9,7 @@ CHECKS := build/flow/checks
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
 .PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan \
-  quality coverage gls xcheck release
+  quality coverage gls xcheck budget release
 
 # Synthesis with place and route and the planted faults are the longest
 # paths. The flow runs in a make of its own, whose own job slot starts the
@@ -95,6 +95,9 @@ ooc-%:
 	@mkdir -p build/ooc
 	@bash flow/ooc_$*.sh > build/ooc/$*.log 2>&1; status=$$?; \
 	  echo "== $*"; grep -E "MHz|timing not met|missing|error" build/ooc/$*.log; exit $$status
+
+budget:
+	flow/budget.sh
 
 fullsize:
 	REGIONS="$(REGIONS)" SEEDS="$(SEEDS)" FILELIST=$(FPGA_FILES) flow/fullsize.sh
