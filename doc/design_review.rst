@@ -5,8 +5,9 @@ Each row is a fault shown in the plan by a concrete case, with its severity,
 the fix now in the specification, and the test or run that covers it. Rows R1
 to R14 come from the first review of the plan, rows S1 to S5 from a second
 one, rows L1 to L3 from a review of the landed tree, rows G1 to G5 from
-the review of the deinterlacer and clock-gate change, and rows C1 to C9
-from the review of the complete subsystem and its I/O budgets. A covering test
+the review of the deinterlacer and clock-gate change, rows C1 to C9
+from the review of the complete subsystem and its I/O budgets, and rows T1 to
+T3 from the review of the tally-border change. A covering test
 marked "open" is not yet written or has not yet passed, and the README lists
 it among the known issues.
 
@@ -425,3 +426,59 @@ Complete subsystem
      - ``usb_flag_phases`` and the host unit suite's stall patterns, the I/O
        budgets of ``fpga/README.md`` (I/O timing) from
        ``runs/2026-12-22-fullsize``
+
+Tally border
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Program, opaque, whole-frame rectangle 4 pairs and 8 rows thick. The
+       last pair of a frame is in the border, so when the state is written
+       off and the gate closes at the next job start, the generator keeps
+       "inside, program colour". A mix stage that trusts it paints every pair
+       of the next frame. One that reads the wrapper's enable output is right
+       on the FPGA and wrong in silicon, whose enable output is tied high.
+       After power-up the flag is unknown.
+     - high
+     - The mix stage takes the alpha as 0 unless its own job copy of the
+       state, a flop of the ungated clock, is lit, and ANDs that with the
+       generator's flag. The wrapper's enable output drives only flops
+       behind the gate.
+     - ``tally_gate_close_last_pair`` on both wrapper sets, the compositor
+       unit case of the same name, and the four-state run with the border
+       never enabled
+   * - T2
+     - A source on program with a red border loses its input clock. The
+       output repeats the last frame with the border, and a write of preview
+       or off is never taken, because no job starts while no field arrives.
+       A dead source shows as on air for the whole loss.
+     - high
+     - While the input is lost, a write to a job-start layer register starts
+       a loss job on the fields of the last job, with the history taken as
+       zero and not written back. A loss job in progress when the input
+       returns finishes first. LOSS_MATTE still shows the plain matte.
+     - ``tally_loss_1080i60`` and ``tally_loss_1080p30`` on both wrapper
+       sets, and ``full_loss_1080i60`` with a tally change during the loss in
+       ``make sim-full``
+   * - T3
+     - The tally registers were to sit in the core register file but count
+       with the graphics unit. A module list cannot take part of a module, so
+       either about 150 register bits with decode and read-back are counted
+       nowhere, or the whole register file joins the graphics unit and its
+       tenth is taken of a larger figure.
+     - medium
+     - The tally registers, decode, read-back and job copies are the module
+       ``tally_regs`` on the graphics unit's list. Both units are measured
+       by one script before and after the change, and the full-size use of
+       the whole design grows by no more than the two allowances together.
+     - ``make budget`` against ``fpga/budget_baseline.tsv``
+       (``runs/2026-12-22-budget-baseline``), and the full-size utilisation
+       before and after

@@ -395,9 +395,9 @@ Address Name           Type Reset Meaning
 0x003   JOBS           RO   0     jobs completed
 0x004   JOBS_ABANDONED RO   0     jobs abandoned
 0x005   LOSS_EVENTS    RO   0     input losses declared
-0x006   LAST_JOB       RO   0     the last completed job, ``{f0 seq[15:0], 8'b0,
-                                  mode[1:0], parity, history valid, 2'b0,
-                                  buffer[1:0]}``
+0x006   LAST_JOB       RO   0     the last completed job, ``{f0 seq[15:0], 7'b0,
+                                  loss job, mode[1:0], parity, history valid,
+                                  2'b0, buffer[1:0]}``
 0x007   SCRATCH        RW   0
 0x008   DI_MODE        RW   0     bits 1:0, 0 adaptive, 1 weave only, 2 intra
                                   only, 3 blend picture
@@ -415,6 +415,16 @@ CONTROL bit 0 lets a running job finish and starts no further job. ``mode``
 is 0 for bypass, 1 for a full job and 2 for an intra job. The rules that
 these registers set are in the Deinterlacer arithmetic section of the
 specification.
+
+While the input is lost, a write to a register of the keyer, blender,
+graphics, character window or tally border that is taken at job start
+(0x100 to 0x105, 0x200 to 0x202, 0x300 to 0x303, 0x500 to 0x506) starts a
+loss job on the fields of the last job, so the held picture is shown again
+with the new settings. A loss job takes the history as zero, writes none
+back, counts in JOBS and sets ``loss job`` in LAST_JOB. The rules are in the
+Loss jobs section of the specification. Palette, font, cell and colour
+writes act at once but reach no frame until the next job, so during a loss
+they show only after a job-start register is written or the input returns.
 
 Keyer, blender and graphics, domain 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,6 +479,37 @@ CHAR_CONTROL, CHAR_ORIGIN, CHAR_SIZE and CHAR_ALPHA are taken at each job
 start. The colours and the RAMs change at once. A core reset leaves the
 palette, font and cell RAMs as they were, and they are unknown after
 power-up.
+
+Tally border, domain 3
+~~~~~~~~~~~~~~~~~~~~~~
+
+================ ================ ==== ========== ===============================
+Address          Name             Type Reset      Meaning
+================ ================ ==== ========== ===============================
+0x500            TALLY_CONTROL    RW   0          bits 1:0 state (0 off, 1
+                                                  program, 2 preview, 3 both),
+                                                  bit 4 half transparent
+0x501            TALLY_ORIGIN     RW   0          bits 11:0 TALLY_X0, bit 0
+                                                  always 0, bits 26:16 TALLY_Y0
+0x502            TALLY_SIZE       RW   4380780    bits 11:0 TALLY_WIDTH, bit 0
+                                                  always 0, bits 26:16
+                                                  TALLY_HEIGHT
+0x503            TALLY_THICKNESS  RW   100008     bits 10:0 TALLY_SIDE in pixel
+                                                  pairs, bits 26:16 TALLY_ROWS
+0x504            TALLY_PROGRAM    RW   3F66F0     ``{8'b0, Y, Cb, Cr}`` of program
+0x505            TALLY_PREVIEW    RW   AD2A1A     ``{8'b0, Y, Cb, Cr}`` of preview
+0x506            TALLY_BOTH       RW   DB108A     ``{8'b0, Y, Cb, Cr}`` of both
+================ ================ ==== ========== ===============================
+
+Every tally register is taken at each job start, so a write changes the
+output from the first frame of a later job and no frame shows two states.
+The reset of TALLY_SIZE is ``{V_ACTIVE, H_ACTIVE}``, the whole active frame
+(1920 x 1080 at full size), and the state after reset is off. The colours
+after reset are the BT.709 codes of red, green and yellow. The geometry,
+including thicknesses of half the rectangle or more, a rectangle past the
+frame and a zero width or height, and the blend are given in the Tally border
+and Blender sections of the specification. A write reaches the output within
+``2 T_job + T_out`` (Latency in the specification).
 
 I2C master, domain 3
 ~~~~~~~~~~~~~~~~~~~~
@@ -568,10 +609,27 @@ clock stops during it                  domain can take effect when the clock
 Access to capture while the input is   TIMEOUT, because the loss hold keeps
 lost                                   capture in reset.
 Core register written during a job     CONTROL acts at once for the next job
-                                       start. The DI, keyer, blender, graphics
-                                       and window registers are taken at the
-                                       next job start and leave the running
+                                       start. The DI, keyer, blender, graphics,
+                                       window and tally registers are taken at
+                                       the next job start and leave the running
                                        job alone.
+Tally or other job-start register      The job that starts on that clock takes
+written on the clock of a job start    the value from before the write, and
+                                       the next job takes the new one. While
+                                       the input is lost that next job is a
+                                       loss job.
+Job-start register written during a    The running loss job keeps its settings.
+loss job                               Another loss job follows it with the new
+                                       ones. Several writes during one job
+                                       start one loss job between them.
+Input returns during a loss job        The loss job finishes and its frame is
+                                       shown like any other. The first new
+                                       field then starts a normal job, which
+                                       takes any write made since the loss
+                                       job started. Relock is unchanged.
+Job-start register written while the   A loss job runs and its frame waits in
+input is lost with LOSS_MATTE set      the triple buffer. The output shows the
+                                       plain matte until the input returns.
 Graphics plane switched mid-frame      GFX_CONTROL is taken at job start, so the
                                        frame in progress keeps its plane to its
                                        last row.

@@ -384,6 +384,43 @@ The sequencer then sends DONE to the triple-buffer owner. If a core port of
 channel A or B closes during a job, the job is abandoned, no DONE is sent, and
 the next job asks for a new write buffer.
 
+Loss jobs
+~~~~~~~~~
+
+While the input is lost no field arrives, so no job starts on its own, and
+a layer register written then would never reach a frame. The sequencer
+therefore keeps a flag that a host write to any register taken at job start
+by the keyer, blender, graphics plane, character window or tally border sets
+(addresses 0x100 to 0x105, 0x200 to 0x202, 0x300 to 0x303 and 0x500 to
+0x506 of domain 3). A job start clears it, except when such a write arrives
+on the same clock. While the input is lost and the flag is set, the
+sequencer starts a loss job as soon as no job runs, it holds a write buffer,
+every core port is open and ``CONTROL`` bit 0 is set. A job on a new READY
+field goes first.
+
+A loss job runs on the fields of the last job that started:
+
+- Its F0 must still be READY with the ``ord`` that it had then. Otherwise no
+  loss job starts and the flag stays set, so the next job on a new field
+  takes the writes.
+- After a full job, the loss job is a full job on the same F0, F-1 and
+  F-2 if both references are still READY with their ``ord``, and otherwise
+  an intra job on F0. After an intra job it is an intra job, and after a
+  bypass a bypass.
+- The deinterlacer registers are taken at its start as at any other. The
+  history is taken as zero and is not written back, and the history flags
+  are left as they are.
+- It holds and returns its slots, sends DONE, counts in ``JOBS`` and can be
+  abandoned like any other job. ``LAST_JOB`` bit 8 marks it. The record of
+  the last job's F0, which decides whether a READY field is new, stays as it
+  was.
+
+A loss job in progress when the first new field arrives finishes first.
+Without such a write the output keeps repeating the last frame, as before.
+With ``LOSS_MATTE`` set the output shows its own plain matte while the input
+is lost, with no layers and no border, and the frames of any loss jobs wait
+in the triple buffer like other frames.
+
 Motion history
 ~~~~~~~~~~~~~~
 
@@ -395,7 +432,8 @@ job that wrote to the plane. A full job of parity p in adaptive or blend
 picture mode reads plane p only when its flag is set, and otherwise takes
 every stored value as 0. It always writes plane p, and it sets the flag when
 the plane's last burst is written. Intra jobs and full jobs in the other two
-modes neither read nor write history. The same rule is in the reference
+modes neither read nor write history, and a loss job in any mode takes every
+stored value as 0 and writes nothing. The same rule is in the reference
 model, so two power-ups with different SDRAM contents give the same frames.
 
 Deinterlacer arithmetic
@@ -771,6 +809,81 @@ a clock without a RAM. ``CHAR_CONTROL``, ``CHAR_ORIGIN``, ``CHAR_SIZE`` and
 ``CHAR_ALPHA`` are taken at each job start. The colours act at once, like the
 RAMs.
 
+Tally border
+~~~~~~~~~~~~
+
+The tally border is a coloured frame drawn around a rectangle of the
+picture to show whether the source is on air (program), cued (preview) or
+both. It is layer 4, above the characters, so a caption never hides it. Its
+registers (``TALLY_*`` in the interface) are taken at each job start with
+the other layer registers, so every frame shows one tally state from its
+first row to its last.
+
+With pair ``p`` (pixels ``2p`` and ``2p + 1``) and frame row ``r``, and
+
+.. code-block:: text
+
+   L = TALLY_X0 / 2        W = TALLY_WIDTH / 2      S = TALLY_SIDE   (pairs)
+   T = TALLY_Y0            H = TALLY_HEIGHT         V = TALLY_ROWS   (rows)
+
+a pair is in the border when
+
+.. code-block:: text
+
+   outer  = L <= p < L + W          and  T <= r < T + H
+   inner  = L + S <= p < L + W - S  and  T + V <= r < T + H - V
+   border = outer and not inner
+
+The sums are exact, with no wrap of any field. Bit 0 of ``TALLY_X0`` and
+``TALLY_WIDTH`` is always 0, and a write of an odd value drops it, so both
+pixels of a pair are in the border or both are outside it. It follows that:
+
+- After reset the rectangle is the whole active frame.
+- A side thickness of ``W / 2`` or more, or a top and bottom thickness of
+  ``H / 2`` or more, leaves no inner part, and the border fills the
+  rectangle.
+- The part of a rectangle that lies past the frame is not shown. Its other
+  edges are drawn as usual.
+- A width or a height of 0 shows nothing.
+
+``TALLY_CONTROL`` bits 1:0 give the state: 0 off, 1 program, 2 preview and
+3 both. Each lit state has its own colour register of ``{Y, Cb, Cr}``, and a
+pair in the border takes ``{Y, Cb, Y, Cr}`` of the colour of the job's
+state. Both pixels of a pair in the border have the alpha 255 when
+``TALLY_CONTROL`` bit 4 is 0 (opaque) and 128 when it is 1 (half), and
+every other pair has 0. Because both pixels share one alpha, the chroma
+alpha is the same value.
+
+The border generator forms the flag of each pair in step with the video, one
+pair a clock, from the pair's column and row, and it sits behind a clock gate
+that is off while the job's state is off. The mix stage of the blender reads
+the flag together with its own copy of the job's state, which it takes with
+the job's other settings on the ungated clock, and uses an alpha of 0
+whenever that state is off. A closed gate leaves the generator's last flag
+in place, and one that was never opened leaves it unknown, so the flag alone
+is never trusted.
+
+Latency
+^^^^^^^
+
+A write to a tally register is taken by the first job that starts after it.
+With ``T_job`` the time from one job start to the next and ``T_out`` the
+output frame period (16.67 ms), that job starts at most ``T_job`` after the
+write and ends ``T_job`` later. The triple buffer shows its frame from the
+next output frame start. The change therefore reaches the output at most
+
+.. code-block:: text
+
+   2 T_job + T_out
+
+after the write, plus the few microseconds that the buffer messages take.
+At the 20 frames a second of the requirements this is 2 x 50 + 16.67 =
+116.7 ms. At the rates of the release runs it is 2 x 24.52 + 16.67 =
+65.7 ms for 1080i60 (40.79 frames a second) and 2 x 33.33 + 16.67 =
+83.3 ms for 1080p30 (30.00, one job per input frame). The same bound holds
+for a write while the input is lost, because a loss job starts as soon as
+the job in progress has ended (see `Loss jobs`_).
+
 Layer memories
 ~~~~~~~~~~~~~~
 
@@ -834,7 +947,7 @@ are taken at each job start.
 Blender
 ~~~~~~~
 
-The blender lays four layers over each other. From the bottom:
+The blender lays five layers over each other. From the bottom:
 
 ===== ========== ================== ==========================================
 Layer Name       Colour             Pixel alpha
@@ -843,6 +956,7 @@ Layer Name       Colour             Pixel alpha
 1     video      deinterlaced pair  ``av_i`` from the keyer
 2     graphics   palette            ``scale(P.alpha, GFX_ALPHA)``, 0 when off
 3     characters character colours  from ``CHAR_ALPHA``, 0 outside or when off
+4     tally      tally colour       255 or 128 in the border, 0 outside or off
 ===== ========== ================== ==========================================
 
 Each upper layer goes over the result below it, sample by sample. ``Y0`` uses
@@ -858,15 +972,23 @@ sample ``b`` and an alpha ``a``:
    L1  = blend(video, L0, video alpha)
    L2  = blend(graphics, L1, graphics alpha)
    L3  = blend(characters, L2, character alpha)
-   out = min(254, max(1, L3))
+   L4  = blend(tally, L3, tally alpha)
+   out = min(254, max(1, L4))
 
 An alpha of 0 gives ``b`` and 255 gives ``t`` exactly. The blender computes
 ``b + (((t - b) * a' + 128) >> 8)`` with an arithmetic shift, which equals
 the form above for every input and needs one multiplier a sample.
 
+The tally layer's alpha is 0, 128 or 255, so its blend is ``b``, ``b + (((t -
+b) * 129 + 128) >> 8)`` or ``t``. It needs no multiplier: the half mix is a
+subtraction, a rounding add and a final add a sample, and the mix stage
+forms it as ``b + ((d + (d >>> 7) + 1) >>> 1)`` with ``d = t - b``, which
+equals it for every ``d`` from -255 to 255.
+
 The clamp keeps every finished frame inside capture's range of 1 to 254. With
-both keys off, ``VIDEO_ALPHA`` at 255 and both upper layers off, which is the
-reset state, the blender passes the deinterlaced video unchanged.
+both keys off, ``VIDEO_ALPHA`` at 255 and the three upper layers off, which is
+the reset state, the blender passes the deinterlaced video unchanged, and
+with the tally off every frame equals that of the four-layer blender.
 
 ``BLEND_MATTE`` is a core register and forms the bottom of every blended
 frame. The output domain's ``MATTE`` is a separate register, and it is what
@@ -876,7 +998,7 @@ while the input is lost with ``LOSS_MATTE`` set).
 Pipeline and multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The keyer and blender are one pipeline of 27 core clocks from a pair's
+The keyer and blender are one pipeline of 30 core clocks from a pair's
 admission to its write into the output FIFO. That is the depth silicon
 carries at 74.25 MHz, and the FPGA runs the same pipeline at 54 MHz. Every
 multiplier has registered operands and a registered product (the input and
@@ -905,11 +1027,15 @@ Clock Stage
 23    characters minus ``L2``
 24-25 character products
 26    ``L3``
-27    clamp, output FIFO write
+27    ``d`` = tally minus ``L3``, 0 where the tally alpha is 0
+28    half mix rounding
+29    ``L4``
+30    clamp, output FIFO write
 ===== ==========================================================
 
 The palette reads and graphics alpha products, and the cell and font reads,
-run beside clocks 2 to 18 and meet the video at clocks 19 and 23.
+run beside clocks 2 to 18 and meet the video at clocks 19 and 23. The border
+generator forms a pair's flag at clock 2 and delays it to clock 27.
 
 The pipeline does not stall. A pair is admitted only when the deinterlacer
 offers it, its graphics word is at the head of the port 4 read FIFO (when the
@@ -930,7 +1056,7 @@ The probes of this unit come from flops and follow their events by one
 clock. The ``av_0`` probe is the register of clock 15, so it shows a pair's
 value 15 clocks after the pair's admission.
 
-Three groups sit behind clock gates, each through one vpu_clk_gate:
+Four groups sit behind clock gates, each through one vpu_clk_gate:
 
 ============================================== ===========================
 Group                                          Off while
@@ -938,14 +1064,16 @@ Group                                          Off while
 graphics fetch, palette reads, graphics alpha  ``GFX_CONTROL`` bit 0 is 0
 character layer and its RAM reads              ``CHAR_CONTROL`` bit 0 is 0
 keyer, clocks 2 to 12                          both keys are off
+tally border generator                         ``TALLY_CONTROL`` bits 1:0 are 0
 ============================================== ===========================
 
 Each enable is a flop of the ungated clock that changes only when the
 settings of a job are applied. The register file, the RAM write ports, the
 admission, the count of port 4 words and the blender stay on the ungated
-clock, so the host can load a disabled layer. The blender takes an alpha of
-0 from a disabled layer and 255 from a stopped keyer, so a gate held open by
-``test_en`` changes no output.
+clock, so the host can load a disabled layer. The tally registers with their
+job copies and the mix stage stay on the ungated clock too. The blender takes
+an alpha of 0 from a disabled layer and 255 from a stopped keyer, so a gate
+held open by ``test_en`` changes no output.
 
 Lanes 0 and 1 below are the two pixels of a pair, and the pair column holds
 the products of the shared chroma. A width marked s is signed.
@@ -2072,6 +2200,28 @@ Its 24 multipliers are listed in `Deinterlacer arithmetic`_. The figures of
 the other units are derived in their own sections. The whole subsystem needs
 78 of the 118 block RAMs and 47 of the 82 multipliers of the requirements.
 Every unit fits its own budget, so no budget is moved between units.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+The graphics unit and the keyer and blender are measured out of context by
+``flow/budget.sh``, each from its own module list:
+
+=================================== ==============================================
+Unit                                Modules
+=================================== ==============================================
+Graphics plane and character layer  ``gfx_layer``, ``char_layer``, ``tally_regs``,
+                                    ``tally_border``
+Keyer and four-layer blender        ``compositor`` with the instances above cut
+                                    out at their ports, ``keyer_blender``
+=================================== ==============================================
+
+The graphics modules are built one at a time and their figures added. The
+tally registers, their decode, read-back and job copies are ``tally_regs``,
+so the border adds no logic outside the two lists. Against its release 1.0
+figure (``fpga/budget_baseline.tsv``) each unit may grow by a tenth in LUT4
+and carry halves and take no new block RAM. The graphics unit may take no
+new multiplier and the keyer and blender at most two.
 
 Parameters
 ----------
