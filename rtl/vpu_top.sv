@@ -671,6 +671,10 @@ module vpu_top #(
   logic [7:0]  probe_video_alpha0;
   logic [10:0] probe_row;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        layer_written;                // loss jobs take it in core_ctrl
+  /* verilator lint_on UNUSEDSIGNAL */
+
   compositor #(
     .H_ACTIVE(H_ACTIVE),
     .V_ACTIVE(V_ACTIVE)
@@ -686,6 +690,7 @@ module vpu_top #(
     .reg_wdata          (local_wdata[2]),
     .reg_read_value     (mix_read_value),
     .reg_read_hit       (mix_read_hit),
+    .layer_written      (layer_written),
     .in_valid           (di_valid),
     .in_ready           (di_ready),
     .in_data            (di_data),

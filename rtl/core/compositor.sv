@@ -20,6 +20,7 @@ module compositor #(
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_read_value,
   output logic        reg_read_hit,
+  output logic        layer_written,       // a register taken at job start written on this clock
 
   // VIDEO IN
   input  logic        in_valid,
@@ -146,6 +147,16 @@ module compositor #(
           if (reg_addr[11:4] == 8'h31) char_colour[reg_addr[3:0]] <= reg_wdata[23:0];
       endcase
     end
+
+  // JOB-START REGISTER WRITES
+  always_comb
+    case (reg_addr)
+      12'h100, 12'h101, 12'h102, 12'h103, 12'h104, 12'h105,
+      12'h200, 12'h201, 12'h202,
+      12'h300, 12'h301, 12'h302, 12'h303,
+      12'h500, 12'h501, 12'h502, 12'h503, 12'h504, 12'h505, 12'h506: layer_written = reg_wr;
+      default: layer_written = 1'b0;
+    endcase
 
   // LAYER RAM WRITES
   always_ff @(posedge clk or negedge rst_n)
