@@ -1256,6 +1256,14 @@ public:
         return true;
     }
 
+    // Each job frame at its first showing, for the comparison with release 1.0
+    struct ShownJob {
+        long job;
+        int f0_seq, mode;
+        uint64_t hash;
+    };
+    std::vector<ShownJob> first_shown;
+
     void output_frame(const OutputFrame& f) {
         if (serial_on) main_frame_hashes.push_back(hash_words(f.words));
         if (output_in_reset) return;
@@ -1284,7 +1292,7 @@ public:
             last_job_index = j;
             shown_since_reset = true;
             previous_frame_kind = 1;
-            ++jobs[j].shown;
+            if (++jobs[j].shown == 1) first_shown.push_back({j, jobs[j].f0_seq, jobs[j].mode, h});
             if (!keep_old_jobs) drop_old_jobs();
             if (on_output) on_output(f, 1, j);
             return;

@@ -95,6 +95,10 @@ def main():
     parser.add_argument("--seeds", default="1,2,3", help="clock phase seeds for the silicon set")
     parser.add_argument("--equivalence-seeds", default="2,3,4",
                         help="clock phase seeds at which both sets run i60 in both divider phases")
+    parser.add_argument("--release-frames",
+                        default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",
+                                             "release_frames.txt"),
+                        help="job frames that release 1.0 showed, by run")
     parser.add_argument("--first-failure", action="store_true",
                         help="stop every run once a case has failed")
     args = parser.parse_args()
@@ -102,7 +106,7 @@ def main():
     runs_dir = os.path.join(args.build, "runs")
     os.makedirs(runs_dir, exist_ok=True)
     for old in os.listdir(runs_dir):
-        if old.endswith((".hash", ".log")):
+        if old.endswith((".hash", ".log", ".frames")):
             os.remove(os.path.join(runs_dir, old))
     results = []
     work = []
@@ -164,6 +168,11 @@ def main():
 
     if args.first_failure and not all(ok for _, ok, _ in results):
         STOP.set()
+    # Every run but the planted one lists the job frames it showed
+    work = [(prefix, tag, binary, name, plus + ([] if tag == "planted" else
+             [f"+frames={os.path.join(runs_dir, tag + '.frames')}"]), log)
+            for prefix, tag, binary, name, plus, log in work]
+
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(run_one, binary, name, plus, log, args.timeout): (prefix, tag)
                    for prefix, tag, binary, name, plus, log in work}
@@ -222,7 +231,61 @@ def main():
         else:
             results.append(("s5_powerup_equivalence", False, "hash of a run is missing"))
 
+    tags = {tag for _, tag, _, _, _, _ in work if tag != "planted"}
+    results.append(release_frames(args.release_frames, runs_dir, tags, whole=not args.only))
+
     sys.exit(0 if report(results) else 1)
+
+
+def release_frames(reference, runs_dir, tags, whole):
+    """Compare the job frames of every run with those that release 1.0 showed.
+
+    A job is known by its index, F0 sequence number and mode. Every job that
+    both runs showed must have the same frame, and at least nine in ten of
+    the reference's jobs must be found again, since a run whose jobs drift
+    apart from the reference's would otherwise compare nothing."""
+    name = "release_frames"
+    try:
+        expected = {}
+        for line in open(reference):
+            if line.startswith("#") or not line.strip():
+                continue
+            tag, job, f0, mode, value = line.split()
+            expected.setdefault(tag, {})[(job, f0, mode)] = value
+    except (OSError, ValueError) as error:
+        return (name, False, f"reference {reference} unreadable: {error}")
+    if not expected:
+        return (name, False, f"reference {reference} lists no frames")
+    compared = matched = 0
+    problems = []
+    for tag in sorted(expected):
+        if tag not in tags:
+            if whole:
+                problems.append(f"{tag} not run")
+            continue
+        try:
+            got = {}
+            for line in open(os.path.join(runs_dir, tag + ".frames")):
+                job, f0, mode, value = line.split()
+                got[(job, f0, mode)] = value
+        except (OSError, ValueError):
+            problems.append(f"{tag} gave no frame list")
+            continue
+        for key, value in expected[tag].items():
+            compared += 1
+            if key not in got:
+                continue
+            if got[key] != value:
+                problems.append(f"{tag} job {key[0]} (F0 {key[1]}, mode {key[2]}) shows {got[key]}, "
+                                f"release 1.0 showed {value}")
+            else:
+                matched += 1
+    if compared and matched * 10 < compared * 9:
+        problems.append(f"only {matched} of {compared} reference jobs found again")
+    detail = f"{matched} of {compared} job frames of release 1.0 found and equal"
+    if problems:
+        detail += f", {len(problems)} problems, first: {problems[0]}"
+    return (name, not problems and compared > 0, detail)
 
 
 def report(results):

@@ -3550,7 +3550,7 @@ static void scenario_old_words(Run& r) {
 // MAIN
 
 int main(int argc, char** argv) {
-    std::string scenario, hash_file;
+    std::string scenario, hash_file, frames_file;
     uint64_t seed = 1;
     bool verbose = false, plant = false, own_divider = false;
     uint64_t sdram_seed = 0;
@@ -3559,6 +3559,7 @@ int main(int argc, char** argv) {
         if (arg.rfind("+scenario=", 0) == 0) scenario = arg.substr(10);
         else if (arg.rfind("+seed=", 0) == 0) seed = std::strtoull(arg.c_str() + 6, nullptr, 0);
         else if (arg.rfind("+hash=", 0) == 0) hash_file = arg.substr(6);
+        else if (arg.rfind("+frames=", 0) == 0) frames_file = arg.substr(8);
         else if (arg == "+verbose") verbose = true;
         else if (arg == "+plant_decoder_fault") plant = true;
         else if (arg.rfind("+sdram_seed=", 0) == 0) sdram_seed = std::strtoull(arg.c_str() + 12, nullptr, 0);
@@ -3652,6 +3653,12 @@ int main(int argc, char** argv) {
         std::ofstream out(hash_file);
         out << std::hex << bench.decoder->stream_hash() << " " << std::dec << bench.decoder->hashed_frames() << " "
             << bench.coincident_edges << "\n";
+    }
+    if (!frames_file.empty()) {
+        std::ofstream out(frames_file);
+        for (auto& shown : bench.first_shown)
+            out << shown.job << " " << shown.f0_seq << " " << shown.mode << " " << std::hex << shown.hash << std::dec
+                << "\n";
     }
     std::printf("clock steps with coincident rising edges: %ld\n", bench.coincident_edges);
     std::printf("simulated %.1f us, %zu jobs, %ld output frames\n", bench.now_ps * 1e-6, bench.jobs.size(),
