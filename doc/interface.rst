@@ -487,24 +487,24 @@ Tally border, domain 3
 Address          Name             Type Reset      Meaning
 ================ ================ ==== ========== ===============================
 0x500            TALLY_CONTROL    RW   0          bits 1:0 state (0 off, 1
-                                                  program, 2 preview, 3 both),
-                                                  bit 4 half transparent
-0x501            TALLY_ORIGIN     RW   0          bits 11:0 TALLY_X0, bit 0
-                                                  always 0, bits 26:16 TALLY_Y0
-0x502            TALLY_SIZE       RW   4380780    bits 11:0 TALLY_WIDTH, bit 0
-                                                  always 0, bits 26:16
+                                                  program, 2 preview, 3 both)
+0x501            TALLY_ORIGIN     WO   0          bits 11:0 TALLY_X0, bit 0
+                                                  ignored, bits 26:16 TALLY_Y0
+0x502            TALLY_SIZE       WO   4380780    bits 11:0 TALLY_WIDTH, bit 0
+                                                  ignored, bits 26:16
                                                   TALLY_HEIGHT
-0x503            TALLY_THICKNESS  RW   100008     bits 10:0 TALLY_SIDE in pixel
+0x503            TALLY_THICKNESS  WO   100008     bits 10:0 TALLY_SIDE in pixel
                                                   pairs, bits 26:16 TALLY_ROWS
-0x504            TALLY_PROGRAM    RW   3F66F0     ``{8'b0, Y, Cb, Cr}`` of program
-0x505            TALLY_PREVIEW    RW   AD2A1A     ``{8'b0, Y, Cb, Cr}`` of preview
-0x506            TALLY_BOTH       RW   DB108A     ``{8'b0, Y, Cb, Cr}`` of both
+0x504            TALLY_PROGRAM    WO   3F66F0     ``{8'b0, Y, Cb, Cr}`` of program
+0x505            TALLY_PREVIEW    WO   AD2A1A     ``{8'b0, Y, Cb, Cr}`` of preview
+0x506            TALLY_BOTH       WO   DB108A     ``{8'b0, Y, Cb, Cr}`` of both
 ================ ================ ==== ========== ===============================
 
 Every tally register is taken at each job start, so a write changes the
 output from the first frame of a later job and no frame shows two states.
 The reset of TALLY_SIZE is ``{V_ACTIVE, H_ACTIVE}``, the whole active frame
-(1920 x 1080 at full size), and the state after reset is off. The colours
+(1920 x 1080 at full size), and the state after reset is off. A read of
+0x501 to 0x506 is answered OK with 0. The colours
 after reset are the BT.709 codes of red, green and yellow. The geometry,
 including thicknesses of half the rectangle or more, a rectangle past the
 frame and a zero width or height, and the blend are given in the Tally border

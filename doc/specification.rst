@@ -849,10 +849,11 @@ pixels of a pair are in the border or both are outside it. It follows that:
 ``TALLY_CONTROL`` bits 1:0 give the state: 0 off, 1 program, 2 preview and
 3 both. Each lit state has its own colour register of ``{Y, Cb, Cr}``, and a
 pair in the border takes ``{Y, Cb, Y, Cr}`` of the colour of the job's
-state. Both pixels of a pair in the border have the alpha 255 when
-``TALLY_CONTROL`` bit 4 is 0 (opaque) and 128 when it is 1 (half), and
-every other pair has 0. Because both pixels share one alpha, the chroma
-alpha is the same value.
+state. The border is opaque: both pixels of a pair in the border have the
+alpha 255 and every other pair has 0, so the chroma alpha is the same value.
+The half-transparent border of the architecture is left out, because it does
+not fit the keyer and blender's budget (see `Departures from the
+architecture`_).
 
 The border generator forms the flag of each pair in step with the video, one
 pair a clock, from the pair's column and row, and it sits behind a clock gate
@@ -956,7 +957,7 @@ Layer Name       Colour             Pixel alpha
 1     video      deinterlaced pair  ``av_i`` from the keyer
 2     graphics   palette            ``scale(P.alpha, GFX_ALPHA)``, 0 when off
 3     characters character colours  from ``CHAR_ALPHA``, 0 outside or when off
-4     tally      tally colour       255 or 128 in the border, 0 outside or off
+4     tally      tally colour       255 in the border, 0 outside or when off
 ===== ========== ================== ==========================================
 
 Each upper layer goes over the result below it, sample by sample. ``Y0`` uses
@@ -979,11 +980,8 @@ An alpha of 0 gives ``b`` and 255 gives ``t`` exactly. The blender computes
 ``b + (((t - b) * a' + 128) >> 8)`` with an arithmetic shift, which equals
 the form above for every input and needs one multiplier a sample.
 
-The tally layer's alpha is 0, 128 or 255, so its blend is ``b``, ``b + (((t -
-b) * 129 + 128) >> 8)`` or ``t``. It needs no multiplier: the half mix is a
-subtraction, a rounding add and a final add a sample, and the mix stage
-forms it as ``b + ((d + (d >>> 7) + 1) >>> 1)`` with ``d = t - b``, which
-equals it for every ``d`` from -255 to 255.
+The tally layer's alpha is 0 or 255, so its blend is ``b`` or ``t``, a
+selection without arithmetic.
 
 The clamp keeps every finished frame inside capture's range of 1 to 254. With
 both keys off, ``VIDEO_ALPHA`` at 255 and the three upper layers off, which is
@@ -998,7 +996,7 @@ while the input is lost with ``LOSS_MATTE`` set).
 Pipeline and multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The keyer and blender are one pipeline of 30 core clocks from a pair's
+The keyer and blender are one pipeline of 28 core clocks from a pair's
 admission to its write into the output FIFO. That is the depth silicon
 carries at 74.25 MHz, and the FPGA runs the same pipeline at 54 MHz. Every
 multiplier has registered operands and a registered product (the input and
@@ -1027,10 +1025,8 @@ Clock Stage
 23    characters minus ``L2``
 24-25 character products
 26    ``L3``
-27    ``d`` = tally minus ``L3``, 0 where the tally alpha is 0
-28    half mix rounding
-29    ``L4``
-30    clamp, output FIFO write
+27    ``L4``
+28    clamp, output FIFO write
 ===== ==========================================================
 
 The palette reads and graphics alpha products, and the cell and font reads,
@@ -2268,6 +2264,17 @@ reason given.
   heartbeat toggle crosses back like the capture presence toggle. The
   architecture's crossing table lists only the trace RAM and status. The
   heartbeat lets the host stop a unit whose clock has stopped.
+- The tally border is opaque only. The half mix, ``b + (((t - b) * 129 +
+  128) >> 8)`` a sample, was built as a subtraction, a rounding add, a
+  selection between half and opaque and a final add for each of the four
+  samples, and it took the keyer and blender from 1,871 to 2,084 LUT4 and
+  carry halves against the limit of 2,058 (``flow/budget.sh``). The opaque
+  border alone takes it to 1,918. The pipeline therefore grows by one clock,
+  the selection of ``L4``, not by two or three.
+- Of the tally registers only ``TALLY_CONTROL`` is read back. The six
+  geometry and colour registers are write-only, because their read-back
+  multiplexer took 142 LUT4 of the graphics unit, about the whole tenth that
+  the unit may grow.
 - The USB bridge takes 9 pins of bank 6 and 5 of bank 8, not 8 and 6, and
   the clock enable of SDRAM A takes the sixth user pin of bank 8. That pin
   (WRITEN) has neither an input delay nor I/O registers, so it cannot carry

@@ -16,6 +16,8 @@ rtl/core/i2c_master.sv
 rtl/core/loss_detect.sv
 rtl/core/gfx_layer.sv
 rtl/core/char_layer.sv
+rtl/core/tally_regs.sv
+rtl/core/tally_border.sv
 rtl/core/keyer_blender.sv
 rtl/core/compositor.sv
 rtl/host/host_fifo.sv

@@ -1,4 +1,4 @@
-// Graphics plane, character window, keyer and four-layer blender of the core.
+// Graphics plane, character window, tally border, keyer and blender of the core.
 module compositor #(
   parameter int H_ACTIVE = 1920,
   parameter int V_ACTIVE = 1080
@@ -58,7 +58,7 @@ module compositor #(
 
   localparam int WORDS      = H_ACTIVE / 2;
   localparam int XW         = $clog2(WORDS);
-  localparam int DEPTH      = 27;
+  localparam int DEPTH      = 28;
   localparam int FIFO_WORDS = 512;
 
   if (H_ACTIVE % 8 != 0 || H_ACTIVE < 32 || H_ACTIVE > 4096 || V_ACTIVE % 2 != 0 || V_ACTIVE > 2047) begin : size_check
@@ -180,6 +180,9 @@ module compositor #(
   end
 
   // REGISTER READ
+  logic [4:0]  tally_read_value;
+  logic        tally_read_hit;
+
   always_comb begin
     reg_read_hit   = 1'b1;
     reg_read_value = '0;
@@ -205,7 +208,10 @@ module compositor #(
       12'h307: ;
       default:
         if (reg_addr[11:4] == 8'h31) reg_read_value = {8'b0, char_colour[reg_addr[3:0]]};
-        else reg_read_hit = 1'b0;
+        else begin
+          reg_read_value = {27'b0, tally_read_value};
+          reg_read_hit   = tally_read_hit;
+        end
     endcase
   end
 
@@ -318,6 +324,7 @@ module compositor #(
   // STAGE 1
   logic [DEPTH-1:1]   valid;
   logic [31:0]        video1;
+  logic [XW-1:0]      x1;
   logic [10:0]        row1;
   logic [10:0]        pair_u1;             // u >> 1
   logic signed [11:0] window_v1;
@@ -341,6 +348,7 @@ module compositor #(
 
   always_ff @(posedge clk) begin
     video1     <= in_data;
+    x1         <= x;
     pair_u1    <= window_u[11:1];
     window_v1  <= window_v;
     row_first1 <= (x == '0);
@@ -378,6 +386,34 @@ module compositor #(
     .valid1(valid[1]), .row_first1, .pair_u1, .window_v1, .in_window1,
     .colour22(char_colour22), .alpha23(char_alpha23));
 
+  // TALLY BORDER
+  logic        tally_gate_en, tally_lit;
+  logic [23:0] tally_colour;
+  logic [10:0] tally_left, tally_top;
+  logic [11:0] tally_right, tally_inner_left, tally_bottom, tally_inner_top;
+  logic [12:0] tally_inner_right, tally_inner_bottom;
+  logic        tally_clk, tally_enable, tally_border26;
+
+  tally_regs #(.H_ACTIVE(H_ACTIVE), .V_ACTIVE(V_ACTIVE)) tally_registers (
+    .clk, .rst_n,
+    .reg_wr, .reg_addr, .reg_wdata,
+    .reg_read_value(tally_read_value), .reg_read_hit(tally_read_hit),
+    .job_start, .apply,
+    .gate_en(tally_gate_en), .lit(tally_lit), .colour(tally_colour),
+    .left(tally_left), .right(tally_right), .inner_left(tally_inner_left), .inner_right(tally_inner_right),
+    .top(tally_top), .bottom(tally_bottom), .inner_top(tally_inner_top), .inner_bottom(tally_inner_bottom));
+
+  vpu_clk_gate tally_gate (
+    .clk, .en(tally_gate_en), .test_en, .gclk(tally_clk), .gen(tally_enable));
+
+  tally_border #(.H_ACTIVE(H_ACTIVE)) tally_generator (
+    .tally_clk, .tally_enable,
+    .job_begin(begin_job),
+    .left(tally_left), .right(tally_right), .inner_left(tally_inner_left), .inner_right(tally_inner_right),
+    .top(tally_top), .bottom(tally_bottom), .inner_top(tally_inner_top), .inner_bottom(tally_inner_bottom),
+    .valid1(valid[1]), .row_first1, .x1, .row1,
+    .border26(tally_border26));
+
   // KEYER AND BLENDER
   logic [31:0] blended;
   logic [7:0]  video_alpha15;
@@ -391,9 +427,11 @@ module compositor #(
     .ckey_radius(job.ckey_radius), .ckey_gain(job.ckey_gain),
     .video_alpha(job.video_alpha), .matte(job.blend_matte),
     .gfx_on(job.gfx_control[0]), .char_on(job.char_control),
+    .tally_lit, .tally_colour,
     .video1,
     .gfx_colour18, .gfx_alpha19,
     .char_colour22, .char_alpha23,
+    .tally_border26,
     .video_alpha15, .blended);
 
   // OUTPUT FIFO

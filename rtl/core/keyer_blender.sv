@@ -1,4 +1,4 @@
-// Luma and chroma keyer and four-layer blender, 27 clocks from admission to the FIFO.
+// Luma and chroma keyer and blender of five layers, 28 clocks from admission to the FIFO.
 module keyer_blender (
   input  logic        clk,
   input  logic        key_clk,             // gated while both keys are off
@@ -18,6 +18,8 @@ module keyer_blender (
   input  logic [23:0] matte,               // {Y, Cb, Cr}
   input  logic        gfx_on,
   input  logic        char_on,
+  input  logic        tally_lit,           // ungated job copy of the tally state
+  input  logic [23:0] tally_colour,        // {Y, Cb, Cr}
 
   // LAYERS
   input  logic [31:0] video1,              // {Y0, Cb, Y1, Cr}
@@ -25,9 +27,10 @@ module keyer_blender (
   input  logic [26:0] gfx_alpha19,         // a' of pixel 0, pixel 1 and chroma
   input  logic [31:0] char_colour22,
   input  logic [26:0] char_alpha23,
+  input  logic        tally_border26,      // from a gated generator, unknown until it first runs
 
   output logic [7:0]  video_alpha15,       // av_0
-  output logic [31:0] blended              // clamped L3, written into the FIFO at clock 27
+  output logic [31:0] blended              // clamped L4, written into the FIFO at clock 28
 );
 
   // Samples are numbered 0 Y0, 1 Cb, 2 Y1, 3 Cr. Luma takes the alpha of its
@@ -249,10 +252,22 @@ module keyer_blender (
       layer3_26[s] <= blend_sum(layer2_25[s], char_blend25[s]);
     end
 
+  // TALLY OVER L3
+  // The generator's flag counts only under the ungated copy of the state,
+  // because a closed gate leaves its last flag in place.
+  logic [31:0] tally_pair;
+  logic [7:0]  layer4_27 [4];
+
+  assign tally_pair = {tally_colour[23:16], tally_colour[15:8], tally_colour[23:16], tally_colour[7:0]};
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 4; s++)
+      layer4_27[s] <= (tally_lit && tally_border26) ? sample(tally_pair, s) : layer3_26[s];
+
   // CLAMP
   always_comb
     for (int s = 0; s < 4; s++)
-      blended[31 - 8*s -: 8] = (layer3_26[s] == 8'd0) ? 8'd1 :
-                               (layer3_26[s] == 8'd255) ? 8'd254 : layer3_26[s];
+      blended[31 - 8*s -: 8] = (layer4_27[s] == 8'd0) ? 8'd1 :
+                               (layer4_27[s] == 8'd255) ? 8'd254 : layer4_27[s];
 
 endmodule
