@@ -8,6 +8,11 @@ run=${RUNS:-runs}/$(date +%Y-%m-%d)-$name
 work=build/flow/run-$name
 mkdir -p "$run" "$work"
 
+# PROVENANCE
+# Read before the run writes its records, which the tree may already hold.
+git rev-parse --short HEAD > "$work/commit.txt"
+git status --porcelain --untracked-files=no > "$work/changes.txt"
+
 # SYNTHESIS
 synth=$(flow/synth.sh)
 python3 flow/check_clocks.py "$synth/vpu.json" > "$work/clocks.txt" 2>&1 || echo "clock check failed" >&2

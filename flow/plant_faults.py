@@ -119,6 +119,8 @@ POOLS = {
                 "unit:compose"),
     "trace": (["rtl/trace/trace_recorder.sv"], ["invert_condition", "off_by_one", "swap_operands"], "unit:trace"),
     "i2c": (["rtl/core/i2c_master.sv"], ["invert_condition", "off_by_one", "swap_operands"], "unit:i2c"),
+    "tally": (["rtl/core/tally_regs.sv", "rtl/core/tally_border.sv"], ["invert_condition", "off_by_one",
+              "swap_operands"], "unit:compose"),
 }
 
 

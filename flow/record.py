@@ -3,7 +3,7 @@ import argparse
 import json
 import os
 import re
-import subprocess
+import sys
 import time
 
 PACKAGE_PINS = 205                  # user I/O bonded in CABGA381
@@ -40,9 +40,11 @@ def main():
         folder = read(f"{args.work}/pnr-{seed}.folder").strip().splitlines()
         logs[seed] = read(f"{folder[-1]}/pnr.log") if folder else ""
 
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
-                           capture_output=True, text=True).stdout.strip()
+    # Taken by fullsize.sh before the run wrote anything
+    if not os.path.exists(f"{args.work}/commit.txt") or not os.path.exists(f"{args.work}/changes.txt"):
+        sys.exit("error: no provenance in the work folder")
+    commit = read(f"{args.work}/commit.txt").strip()
+    dirty = read(f"{args.work}/changes.txt").strip()
     out = [f"# Full-size run of {time.strftime('%Y-%m-%d')}", "",
            f"`make fullsize` on commit {commit or 'unknown'}{' with local changes' if dirty else ''}, "
            f"seeds {', '.join(args.seeds)} placed and routed side by side. The first seed is the committed one.", ""]

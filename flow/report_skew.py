@@ -509,7 +509,10 @@ def main():
         lines += ["", f"### Worst {name} endpoints", "",
                   "| Slack (ns) | Launch, capture | Capture clock (ns) | Endpoint | One launching register |",
                   "|---|---|---|---|---|"]
-        for slack, pair, start, endpoint, clock in sorted(listed[name])[:WORST_LISTED]:
+        # Slacks are sums taken in no fixed order, so they are rounded before
+        # endpoints of equal slack are ordered by name.
+        ranked = sorted(listed[name], key=lambda entry: (round(entry[0], 6), entry[3], entry[1], entry[2]))
+        for slack, pair, start, endpoint, clock in ranked[:WORST_LISTED]:
             lines.append(f"| {slack:.3f} | {pair[0]}, {pair[1]} | {clock:.3f} | `{endpoint}` | `{start}` |")
 
     lines += ["", "## Related clocks at the I/O cells", "",

@@ -199,7 +199,7 @@ Every figure comes from the skew report of its seed. The report gives the enable
 
 The architecture places capture at the top left beside bank 0 and the output at the top right beside bank 1. Controller and arbiter A run down the left edge and B down the right edge, the core fills the centre with its port FIFOs at the arbiter end, each trace unit sits beside its domain and the host bridge takes the lower-left corner. The pin plan (`doc/pinout.rst`) follows it. nextpnr-ecp5 reads no region constraints from an LPF, so `fpga/regions.py` applies them as a nextpnr Python hook.
 
-The committed region set is empty. Every region needs the HeAP placer, HeAP alone costs the memory clock 11 to 22 MHz against the static placer, and no region gained enough to pay for that (see Results). The static placer already puts capture near bank 0, the output near bank 1 and each channel towards its own edge (`runs/2026-12-21-fullsize-final/placement-seed1.png`). The placement picture of each full-size run shows where each domain's registers went (capture orange, core green, memory blue, output magenta, host brown, RAM cyan, multipliers red) and outlines every region in force.
+The committed region set is empty. Every region needs the HeAP placer, HeAP alone costs the memory clock 11 to 22 MHz against the static placer, and no region gained enough to pay for that (see Results). The static placer already puts capture near bank 0, the output near bank 1 and each channel towards its own edge (`runs/2026-12-22-fullsize/placement-seed1.png`). The placement picture of each full-size run shows where each domain's registers went (capture orange, core green, memory blue, output magenta, host brown, RAM cyan, multipliers red) and outlines every region in force.
 
 ### Regions
 
@@ -264,7 +264,7 @@ Fmax in MHz for seeds 1 / 2 / 3 / 4, with a star on a missed clock. Hold is the 
 | Channel B | e96126c | `make fullsize REGIONS=channel_b SEEDS="1 2" RUN_NAME=regions-channel-b` |
 | Core | e96126c | `make fullsize REGIONS=core SEEDS="1 2" RUN_NAME=regions-core` |
 
-HeAP packs the design into about three quarters of the die. The memory clock's worst path then becomes the read of a bridge FIFO block RAM into a register some 30 rows away, where with the static placer it is the pick logic of arbiter A. The figures of the released design stay those of `runs/2026-12-21-fullsize-final`. The record of this comparison is `runs/2026-12-21-floorplan`. Its `placement-static-seed1.png` shows the committed seed, placed without regions, with the outlines of all six regions, and `runs/2026-12-21-regions-round2/placement-seed1.png` shows the same seed placed with the capture and output regions.
+HeAP packs the design into about three quarters of the die. The memory clock's worst path then becomes the read of a bridge FIFO block RAM into a register some 30 rows away, where with the static placer it is the pick logic of arbiter A. The figures of release 1.0 are those of `runs/2026-12-22-fullsize`. The record of this comparison is `runs/2026-12-21-floorplan`. Its `placement-static-seed1.png` shows the committed seed, placed without regions, with the outlines of all six regions, and `runs/2026-12-21-regions-round2/placement-seed1.png` shows the same seed placed with the capture and output regions.
 
 ## Flow
 
