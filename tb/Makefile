@@ -71,8 +71,8 @@ full: $(BUILD)/full/Vvpu_top
 	  (for run in starve_midframe starve_frame_start; do \
 	     timeout 7200 ./Vvpu_top +scenario=full_$$run > full_$$run.log 2>&1; echo $$? > full_$$run.status; done) & \
 	  wait; \
-	  for run in i60 p30; do grep -E '^(CASE|\[.*(frames per second|output frames shown))' full_$$run.log; done; \
-	  grep -E '^(CASE|\[.*(stop|output lines))' full_loss.log; \
+	  for run in i60 p30; do grep -E '^(CASE|\[.*(frames per second|output frames shown|border))' full_$$run.log; done; \
+	  grep -E '^(CASE|\[.*(stop|output lines|tally))' full_loss.log; \
 	  grep -h '^CASE' full_starve_midframe.log full_starve_frame_start.log; \
 	  for run in $(FULL_RUNS); do test "$$(cat full_$$run.status)" = 0 || exit 1; done
 

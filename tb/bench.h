@@ -67,6 +67,8 @@ constexpr int CELL_ADDRESS = 0x3304, CELL_DATA = 0x3305, FONT_ADDRESS = 0x3306, 
 constexpr int CHAR_COLOUR = 0x3310;
 constexpr int I2C_DIVIDER = 0x3400, I2C_COMMAND = 0x3401, I2C_STATUS = 0x3402, I2C_READ_DATA = 0x3403;
 constexpr int I2C_ERRORS = 0x3404;
+constexpr int TALLY_CONTROL = 0x3500, TALLY_ORIGIN = 0x3501, TALLY_SIZE = 0x3502, TALLY_THICKNESS = 0x3503;
+constexpr int TALLY_COLOUR = 0x3504;             // program, preview, both
 constexpr int TRACE = 0x0100;                     // unit u at TRACE + 0x10 * u
 constexpr int TRACE_CONTROL = 0x0, TRACE_STATUS = 0x1, TRACE_PRETRIGGER = 0x2, TRACE_MASK = 0x4, TRACE_VALUE = 0x8;
 constexpr int OUT_CONTROL = 0x4000, OUT_MATTE = 0x4001, OUT_FRAMES_SHOWN = 0x4002, OUT_FRAMES_REPEATED = 0x4003;
@@ -82,7 +84,7 @@ enum Status { OK = 0, TIMEOUT = 1, BAD_ADDRESS = 2, BAD_OPCODE = 3, PORT_CLOSED 
 // RAMs, colours and graphics planes, which act at once.
 struct CoreState {
     vpu_ref::DeintSettings deint;
-    vpu_ref::LayerSettings layers;                // char_colour holds the colours
+    vpu_ref::LayerSettings layers{TB_H_ACTIVE, TB_V_ACTIVE};  // char_colour holds the colours
     vpu_ref::LayerMemories memories;
     uint32_t palette_address = 0, cell_address = 0, font_address = 0;
     std::shared_ptr<const std::vector<uint32_t>> planes[2];
@@ -90,7 +92,7 @@ struct CoreState {
     // Reset values, RAMs and planes kept
     void reset_registers() {
         deint = vpu_ref::DeintSettings();
-        layers = vpu_ref::LayerSettings();
+        layers = vpu_ref::LayerSettings(TB_H_ACTIVE, TB_V_ACTIVE);
         palette_address = cell_address = font_address = 0;
     }
 
@@ -99,7 +101,16 @@ struct CoreState {
                (address >= reg::KEY_CONTROL && address <= reg::VIDEO_ALPHA) ||
                (address >= reg::BLEND_MATTE && address <= reg::PALETTE_DATA) ||
                (address >= reg::CHAR_CONTROL && address <= reg::FONT_DATA) ||
-               (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16);
+               (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16) ||
+               (address >= reg::TALLY_CONTROL && address <= reg::TALLY_COLOUR + 2);
+    }
+    // Registers of the keyer, blender, graphics, window and border taken at
+    // job start, whose writes start a loss job while the input is lost
+    static bool layer_job_start(int address) {
+        return (address >= reg::KEY_CONTROL && address <= reg::VIDEO_ALPHA) ||
+               (address >= reg::BLEND_MATTE && address <= reg::GFX_ALPHA) ||
+               (address >= reg::CHAR_CONTROL && address <= reg::CHAR_ALPHA) ||
+               (address >= reg::TALLY_CONTROL && address <= reg::TALLY_COLOUR + 2);
     }
     static bool at_once(int address) {
         return address == reg::PALETTE_DATA || address == reg::CELL_DATA || address == reg::FONT_DATA ||
@@ -143,6 +154,13 @@ struct CoreState {
             memories.font[font_address] = uint8_t(data);
             font_address = (font_address + 1) & 0xFFF;
             break;
+        case reg::TALLY_CONTROL: l.tally_control = data & 3; break;
+        case reg::TALLY_ORIGIN: l.tally_origin = data & 0x07FF0FFE; break;
+        case reg::TALLY_SIZE: l.tally_size = data & 0x07FF0FFE; break;
+        case reg::TALLY_THICKNESS: l.tally_thickness = data & 0x07FF07FF; break;
+        case reg::TALLY_COLOUR:
+        case reg::TALLY_COLOUR + 1:
+        case reg::TALLY_COLOUR + 2: l.tally_colour[address - reg::TALLY_COLOUR] = data & 0xFFFFFF; break;
         default:
             if (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16)
                 l.char_colour[address - reg::CHAR_COLOUR] = data & 0xFFFFFF;
@@ -178,6 +196,8 @@ struct Outcome {
 
 struct Job {
     double time_ps;
+    double end_ps = -1;                           // last word of its frame in channel B
+    bool loss = false;                            // loss job, history zero and not written
     int mode, parity, hist_valid;
     int f0_seq, f1_seq, f2_seq;
     uint32_t buf_base;
@@ -961,6 +981,7 @@ public:
 
     void host_write_sent(HostWrite write) {
         write.sent_ps = now_ps;
+        if (write.address >= 0 && CoreState::layer_job_start(write.address)) ++layer_writes_sent;
         in_flight.push_back(write);
         ++write_serial;
     }
@@ -971,6 +992,7 @@ public:
         if (in_flight.empty()) return;
         HostWrite write = in_flight.front();
         in_flight.pop_front();
+        if (write.address >= 0 && CoreState::layer_job_start(write.address)) ++layer_writes_answered;
         long serial = write_serial - long(in_flight.size());
         if (!ok) return;
         apply_write(core_now, write);
@@ -987,7 +1009,11 @@ public:
     // A core reset returns every register to its reset value
     void core_registers_reset() {
         core_now.reset_registers();
+        for (const HostWrite& write : in_flight)
+            if (write.address >= 0 && CoreState::layer_job_start(write.address)) ++layer_writes_answered;
         in_flight.clear();
+        layer_answered_at_job = layer_writes_answered;
+        last_core_reset_ps = now_ps;
     }
 
     std::vector<uint64_t> compose_words(const Job& job, const Outcome& outcome, const CoreState& data) const {
@@ -1005,7 +1031,10 @@ public:
                l.chroma_key == m.chroma_key && l.chroma_radius == m.chroma_radius && l.chroma_gain == m.chroma_gain &&
                l.video_alpha == m.video_alpha && l.blend_matte == m.blend_matte && l.gfx_control == m.gfx_control &&
                l.gfx_alpha == m.gfx_alpha && l.char_control == m.char_control && l.char_origin == m.char_origin &&
-               l.char_size == m.char_size && l.char_alpha == m.char_alpha;
+               l.char_size == m.char_size && l.char_alpha == m.char_alpha && l.tally_control == m.tally_control &&
+               l.tally_origin == m.tally_origin && l.tally_size == m.tally_size &&
+               l.tally_thickness == m.tally_thickness && l.tally_colour[0] == m.tally_colour[0] &&
+               l.tally_colour[1] == m.tally_colour[1] && l.tally_colour[2] == m.tally_colour[2];
     }
     static bool same_deint(const vpu_ref::DeintSettings& x, const vpu_ref::DeintSettings& y) {
         return x.mode == y.mode && x.weights == y.weights && x.coring == y.coring && x.gain == y.gain &&
@@ -1016,11 +1045,17 @@ public:
     }
 
     double job_written_ps = -1;
+
+    // Loss job bookkeeping
+    long layer_writes_sent = 0, layer_writes_answered = 0;
+    long layer_answered_at_job = 0;               // answered when the last job started
+    double last_core_reset_ps = -1;
     void frame_word_written(uint32_t address) {
         if (jobs.empty() || jobs.back().written) return;
         Job& job = jobs.back();
         if (address != job.buf_base + uint32_t(p.v_active - 1) * p.line_stride() + uint32_t(p.words() - 1)) return;
         job.written = true;
+        job.end_ps = now_ps;
         job_written_ps = now_ps;
     }
 
@@ -1056,6 +1091,10 @@ public:
         job.f1_seq = probe_job_f1_seq(top.get());
         job.f2_seq = probe_job_f2_seq(top.get());
         job.buf_base = probe_job_buf_base(top.get());
+        job.loss = probe_job_loss(top.get()) != 0;
+        const Job* previous = jobs.empty() ? nullptr : &jobs.back();
+        bool layer_written = layer_writes_sent > layer_answered_at_job;
+        layer_answered_at_job = layer_writes_answered;
         settle_history();
         if (!jobs.empty()) jobs.back().videos.clear();
 
@@ -1084,8 +1123,8 @@ public:
         job_write_serial = write_serial;
 
         char text[200];
-        std::snprintf(text, sizeof text, "job %zu mode %d parity %d hist %d seq %d %d %d buffer 0x%06x",
-                      jobs.size(), job.mode, job.parity, job.hist_valid, job.f0_seq, job.f1_seq, job.f2_seq,
+        std::snprintf(text, sizeof text, "job %zu%s mode %d parity %d hist %d seq %d %d %d buffer 0x%06x",
+                      jobs.size(), job.loss ? " (loss)" : "", job.mode, job.parity, job.hist_valid, job.f0_seq, job.f1_seq, job.f2_seq,
                       job.buf_base);
         if (verbose) note("%s", text);
 
@@ -1120,7 +1159,10 @@ public:
             ++jobs_after_memory_reset;
         }
 
-        if (!f0) {
+        std::string unexplained = job.loss ? loss_job_fault(job, previous, layer_written) : "";
+        if (!unexplained.empty()) {
+            fail(std::string(text) + ": loss job " + unexplained);
+        } else if (!f0) {
             fail(std::string(text) + ": F0 is no field the testbench sent");
         } else if (f0->field.error) {
             fail(std::string(text) + ": F0 is a field captured with an error");
@@ -1144,10 +1186,13 @@ public:
             bool adaptive = uses_history(states[0].deint), mixed = false;
             for (auto& state : states) mixed |= uses_history(state.deint) != adaptive;
             bool expect_valid = adaptive && tb_hist_valid[parity];
-            if (full && !mixed && bool(job.hist_valid) != expect_valid && !ambiguous && !tb_hist_unknown[parity])
+            if (job.loss && job.hist_valid)
+                fail(std::string(text) + ": loss job takes the history as valid");
+            else if (!job.loss && full && !mixed && bool(job.hist_valid) != expect_valid && !ambiguous &&
+                     !tb_hist_unknown[parity])
                 fail(std::string(text) + ": history valid flag differs from the testbench's (" +
                      std::to_string(expect_valid) + ")");
-            history.valid[parity] = full && job.hist_valid;
+            if (!job.loss) history.valid[parity] = full && job.hist_valid;
 
             // One deinterlaced frame for each distinct set of DI_ registers
             std::vector<vpu_ref::History> histories;
@@ -1156,7 +1201,10 @@ public:
                 size_t video = job.videos.size();
                 for (size_t v = 0; v < job.videos.size(); ++v)
                     if (same_deint(job.outcomes[v].start.deint, states[c].deint)) video = v;
-                if (video == job.videos.size()) {
+                if (video == job.videos.size() && job.loss) {
+                    job.videos.push_back(vpu_ref::deinterlace_loss(job.mode, f0->field, f1 ? &f1->field : nullptr,
+                                                                   f2 ? &f2->field : nullptr, states[c].deint));
+                } else if (video == job.videos.size()) {
                     vpu_ref::History copy = history;
                     job.videos.push_back(vpu_ref::deinterlace(job.mode, f0->field, f1 ? &f1->field : nullptr,
                                                               f2 ? &f2->field : nullptr, copy, states[c].deint));
@@ -1172,22 +1220,23 @@ public:
                 }
                 job.outcomes.push_back(std::move(outcome));
             }
+            // A loss job leaves the history model and its flags alone
             bool one_history = true;
             for (auto& h : histories)
                 one_history &= h.plane[parity] == histories[0].plane[parity] && h.valid[0] == histories[0].valid[0] &&
                                h.valid[1] == histories[0].valid[1];
-            if (one_history) {
+            if (!job.loss && one_history) {
                 history = histories[0];
-            } else {
+            } else if (!job.loss) {
                 history_options = histories;
                 history_option_parity = parity;
             }
 
             // Flags after the job
-            if (job.mode == vpu_ref::MODE_BYPASS || (full && !adaptive)) {
+            if (!job.loss && (job.mode == vpu_ref::MODE_BYPASS || (full && !adaptive))) {
                 tb_hist_valid[0] = tb_hist_valid[1] = false;
                 tb_hist_unknown[0] = tb_hist_unknown[1] = mixed;
-            } else if (full) {
+            } else if (!job.loss && full) {
                 tb_hist_valid[parity] = true;
                 tb_hist_unknown[parity] = mixed;
                 if (mixed) tb_hist_unknown[1 - parity] = true;
@@ -1199,6 +1248,26 @@ public:
             if (on_job_frame) on_job_frame(job);
         }
         jobs.push_back(std::move(job));
+    }
+
+    // Why the design may not have started this loss job, or empty. It must
+    // run on the fields of the job before it, in the mode that the rules of
+    // loss jobs allow, while the input is lost and after a layer write.
+    std::string loss_job_fault(const Job& job, const Job* previous, bool layer_written) const {
+        if (!clocks[CAP].stopped && !loss_active) return "while the input runs";
+        if (!previous || previous->time_ps < last_core_reset_ps) return "with no job since the core reset";
+        if (!layer_written) return "with no layer register written since the last job started";
+        if (job.f0_seq != previous->f0_seq)
+            return "on F0 seq " + std::to_string(job.f0_seq) + ", the last job's is " + std::to_string(previous->f0_seq);
+        bool same_refs = job.f1_seq == previous->f1_seq && job.f2_seq == previous->f2_seq;
+        switch (previous->mode) {
+        case vpu_ref::MODE_FULL:
+            if (job.mode == vpu_ref::MODE_INTRA || (job.mode == vpu_ref::MODE_FULL && same_refs)) return "";
+            return "in mode " + std::to_string(job.mode) + " after a full job";
+        default:
+            if (job.mode == previous->mode) return "";
+            return "in mode " + std::to_string(job.mode) + " after a job in mode " + std::to_string(previous->mode);
+        }
     }
 
     // The frame of a job, or its variants switched once each in raster order

@@ -9,6 +9,10 @@ NAMES = ["job_start", "job_mode", "job_parity", "job_hist_valid",
          "job_f0_seq", "job_f1_seq", "job_f2_seq", "job_buf_base"]
 RESETS = ["core_rst_n", "out_rst_n"]
 
+# Job signals that a build may lack; probe_has_<name>() tells the cases that
+# need them, and they read 0 otherwise. The netlist build has none of these.
+OPTIONAL_JOB = ["job_loss"]
+
 # Read only by the trace, reset and clock-stop cases, which fail when a
 # build lacks them. The netlist build has none of these.
 OPTIONAL_SIGNALS = ["cap_rst_n", "mem_rst_n", "reg_req", "soft_reset", "presence_toggle"]
@@ -110,13 +114,18 @@ def main():
         for name in NAMES:
             out.write(f"static inline uint32_t probe_{name}(Vvpu_top* top) "
                       f"{{ return uint32_t(top->rootp->{prefix}__DOT__{name}); }}\n")
+        for name in OPTIONAL_JOB:
+            found = name in by_prefix[prefix]
+            value = f"uint32_t(top->rootp->{prefix}__DOT__{name})" if found else "0"
+            out.write(f"static inline bool probe_has_{name}() {{ return {'true' if found else 'false'}; }}\n")
+            out.write(f"static inline uint32_t probe_{name}(Vvpu_top* top) {{ (void)top; return {value}; }}\n")
         # Domain resets, to time a case against the SDRAM command stream
         for name in RESETS:
             if not re.search(rf"\bvpu_top__DOT__{name};", text):
                 sys.exit(f"probes.py: no signal vpu_top.{name} in the root header")
             out.write(f"static inline uint32_t probe_{name}(Vvpu_top* top) "
                       f"{{ return uint32_t(top->rootp->vpu_top__DOT__{name}); }}\n")
-        missing = []
+        missing = [name for name in OPTIONAL_JOB if name not in by_prefix[prefix]]
         for name in OPTIONAL_SIGNALS:
             found = re.search(rf"\bvpu_top__DOT__{name};", text)
             missing += [] if found else [name]

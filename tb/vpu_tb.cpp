@@ -1898,6 +1898,393 @@ static void scenario_gates(Run& r) {
     r.cases.end(text);
 }
 
+// TALLY BORDER
+
+// Bit 4 selected the half-transparent border of the architecture, which the
+// design leaves out, so it must be ignored like any bit outside the fields
+static const uint32_t TALLY_PROGRAM = 1, TALLY_PREVIEW = 2, TALLY_BOTH = 3, TALLY_HALF = 0x10;
+static const char* const tally_state_names[4] = {"off", "program", "preview", "both"};
+
+static bool same_tally(const vpu_ref::LayerSettings& a, const vpu_ref::LayerSettings& c) {
+    return a.tally_control == c.tally_control && a.tally_origin == c.tally_origin && a.tally_size == c.tally_size &&
+           a.tally_thickness == c.tally_thickness && a.tally_colour[0] == c.tally_colour[0] &&
+           a.tally_colour[1] == c.tally_colour[1] && a.tally_colour[2] == c.tally_colour[2];
+}
+
+// Output frames with the tally settings that their jobs took, and the
+// latency of each change against the bound of 2 T_job + T_out
+struct TallyWatch {
+    Run& r;
+    Bench& b;
+    struct Shown {
+        double start_ps;
+        long job;
+        vpu_ref::LayerSettings taken;
+    };
+    std::vector<Shown> frames;
+    double slack_ps = 2e6;                        // buffer messages
+
+    void record(const OutputFrame& f, int kind, long job) {
+        if (kind != 1) return;
+        const Job& j = b.jobs[size_t(job)];
+        frames.push_back({f.start_ps, job, j.outcomes[j.matched_outcome].start.layers});
+    }
+    void start() {
+        b.on_output = [this](const OutputFrame& f, int kind, long job) { record(f, kind, job); };
+    }
+    void stop() { b.on_output = nullptr; }
+
+    // Mean spacing of the last starts of jobs on new fields
+    double job_period_ps(size_t count = 6) const {
+        std::vector<double> starts;
+        for (auto it = b.jobs.rbegin(); it != b.jobs.rend() && starts.size() <= count; ++it)
+            if (!it->loss) starts.push_back(it->time_ps);
+        if (starts.size() < 2) return 0;
+        return (starts.front() - starts.back()) / double(starts.size() - 1);
+    }
+
+    // The first frame after a time that shows the target, or job -1
+    Shown first_showing(double after_ps, const vpu_ref::LayerSettings& target) const {
+        for (auto& f : frames)
+            if (f.start_ps > after_ps && same_tally(f.taken, target)) return f;
+        return Shown{-1, -1, target};
+    }
+
+    // Writes sent together, just after a job start unless the input is
+    // lost, and the first output frame that shows them all
+    Shown change(const std::vector<std::pair<int, uint32_t>>& writes, double t_job_ps, std::string& detail,
+                 bool after_job_start = true) {
+        if (after_job_start) r.wait_jobs(b.jobs.size() + 1, 1000);
+        double sent = b.now_ps;
+        for (auto& w : writes) {
+            sent = b.now_ps;
+            b.write_ok(w.first, w.second);
+        }
+        vpu_ref::LayerSettings target = b.core_now.layers;
+        double t_out = b.frame_period_out_ps, bound = 2 * t_job_ps + t_out + slack_ps;
+        r.wait([&] { return first_showing(sent, target).job >= 0; }, (bound + 4 * t_out) * 1e-6,
+               "the tally change on the output");
+        Shown shown = first_showing(sent, target);
+        double latency = shown.job >= 0 ? shown.start_ps - sent : -1;
+        char text[240];
+        std::snprintf(text, sizeof text,
+                      "%s shown after %.1f us (%.2f T_job, %.2f T_out), bound %.1f us with T_job %.1f us and "
+                      "T_out %.1f us", tally_state_names[target.tally_control & 3], latency * 1e-6, latency / t_job_ps,
+                      latency / t_out, bound * 1e-6, t_job_ps * 1e-6, t_out * 1e-6);
+        detail = text;
+        r.cases.check(t_job_ps > 0, "no job period measured");
+        r.cases.check(shown.job >= 0, "change never shown on the output");
+        r.cases.check(latency <= bound, "change shown after " + std::to_string(latency * 1e-6) + " us, bound " +
+                                            std::to_string(bound * 1e-6) + " us");
+        return shown;
+    }
+
+    // Whole case of one change, with two more frames of later jobs checked
+    void change_case(const std::string& name, const std::vector<std::pair<int, uint32_t>>& writes) {
+        r.cases.begin(name);
+        std::string detail;
+        long job = change(writes, job_period_ps(), detail).job;
+        if (job >= 0)
+            r.wait([&] { return b.last_job_index >= job + 2; }, 20 * b.frame_period_out_ps * 1e-6,
+                   "two later jobs on the output");
+        r.cases.end(detail);
+    }
+};
+
+static const std::vector<std::pair<int, uint32_t>> tally_colours_reset = {
+    {reg::TALLY_COLOUR, 0x3F66F0}, {reg::TALLY_COLOUR + 1, 0xAD2A1A}, {reg::TALLY_COLOUR + 2, 0xDB108A}};
+
+// Read-back of the tally registers: TALLY_CONTROL keeps its state bits
+// only, and the six geometry and colour registers are write-only
+static void tally_register_case(Run& r, const std::string& name) {
+    Bench& b = r.b;
+    r.cases.begin(name);
+    uint32_t control = b.read_ok(reg::TALLY_CONTROL);
+    r.cases.check(control == 0, "TALLY_CONTROL resets to " + Run::hex(control));
+    b.write_ok(reg::TALLY_CONTROL, ~3u);
+    control = b.read_ok(reg::TALLY_CONTROL);
+    r.cases.check(control == 0, "TALLY_CONTROL reads " + Run::hex(control) + " after every bit but the state");
+    b.write_ok(reg::TALLY_CONTROL, 0);
+    const uint32_t resets[6] = {0, (uint32_t(b.p.v_active) << 16) | uint32_t(b.p.h_active), 0x100008,
+                                0x3F66F0, 0xAD2A1A, 0xDB108A};
+    for (int n = 0; n < 6; ++n) {
+        int address = reg::TALLY_ORIGIN + n;
+        uint32_t before = 1, after = 1;
+        r.cases.check(b.reg_read(address, before) == OK && before == 0,
+                      "register " + Run::hex(uint32_t(address)) + " reads " + Run::hex(before) + " at reset");
+        b.write_ok(address, 0xFFFFFFFF);
+        r.cases.check(b.reg_read(address, after) == OK && after == 0,
+                      "register " + Run::hex(uint32_t(address)) + " reads " + Run::hex(after) + " after all ones");
+        b.write_ok(address, resets[n]);
+    }
+    r.cases.end("TALLY_CONTROL holds bits 1:0 only, 0x501 to 0x506 read 0");
+}
+
+// Tally changes between jobs with every layer on: each state and colour,
+// opaque and half, a smaller rectangle, then off
+static void scenario_tally(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    const std::string format = interlaced ? "i60" : "p30";
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Layers layers{r, b};
+    TallyWatch watch{r, b};
+    r.wait_jobs(2, 3000);
+    tally_register_case(r, "tally_" + format + "_registers");
+
+    r.cases.begin("tally_" + format + "_layers_on");
+    layers.load_all();
+    size_t on_from = layers.set_between_jobs(all_layers_on);
+    layers.wait_shown_from(on_from, 2, 1500);
+    r.cases.end(std::to_string(layers.shown_from(on_from)) + " frames with every layer on and the border off");
+
+    // Program on the reset rectangle, whose rows fill the CI frame, then each
+    // state on a thinner border, and bit 4 ignored
+    watch.start();
+    watch.change_case("tally_" + format + "_program_reset_geometry", {{reg::TALLY_CONTROL, TALLY_PROGRAM}});
+    b.write_ok(reg::TALLY_THICKNESS, (3u << 16) | 5u);
+    for (uint32_t state : {TALLY_PREVIEW, TALLY_BOTH, TALLY_PROGRAM})
+        watch.change_case("tally_" + format + "_" + tally_state_names[state], {{reg::TALLY_CONTROL, state}});
+    watch.change_case("tally_" + format + "_half_bit_ignored", {{reg::TALLY_CONTROL, TALLY_PREVIEW | TALLY_HALF}});
+
+    // New colours in every lit state, then a rectangle inside the frame
+    for (uint32_t state : {TALLY_PROGRAM, TALLY_PREVIEW, TALLY_BOTH}) {
+        uint32_t colour = (uint32_t(40 + 50 * state) << 16) | (uint32_t(200 - 40 * state) << 8) | uint32_t(30 + 60 * state);
+        watch.change_case("tally_" + format + "_colour_" + tally_state_names[state],
+                          {{reg::TALLY_COLOUR + int(state) - 1, colour}, {reg::TALLY_CONTROL, state}});
+    }
+    watch.change_case("tally_" + format + "_rectangle",
+                      {{reg::TALLY_ORIGIN, (2u << 16) | 6u}, {reg::TALLY_SIZE, (11u << 16) | 40u},
+                       {reg::TALLY_THICKNESS, (3u << 16) | 2u}, {reg::TALLY_CONTROL, TALLY_PREVIEW}});
+    watch.change_case("tally_" + format + "_off", {{reg::TALLY_CONTROL, 0}});
+    watch.stop();
+
+    long lit = 0;
+    for (auto& f : watch.frames) lit += (f.taken.tally_control & 3) != 0;
+    r.cases.begin("tally_" + format + "_frames");
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.cases.check(lit >= 20, "only " + std::to_string(lit) + " frames with the border lit");
+    r.cases.end(std::to_string(watch.frames.size()) + " job frames checked, " + std::to_string(lit) + " with the border lit");
+}
+
+// T1: a lit job whose last pair is inside the border, then the state off.
+// The generator's gate closes with its last flag set, and no later frame may
+// show it. Both wrapper sets hash the same stream.
+static void scenario_tally_gate(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    TallyWatch watch{r, b};
+    r.wait_jobs(2, 3000);
+    b.decoder->hash_frames(24);
+
+    r.cases.begin("tally_gate_close_last_pair");
+    b.write_ok(reg::TALLY_THICKNESS, (4u << 16) | 4u);
+    watch.start();
+    std::string lit_detail, off_detail;
+    TallyWatch::Shown lit = watch.change({{reg::TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(), lit_detail);
+    bool last_inside = lit.job >= 0 && vpu_ref::tally_border(lit.taken, b.p.words() - 1, b.p.v_active - 1);
+    r.cases.check(last_inside, "the last pair of the lit frame is outside the border");
+
+    // Off during the job after the first lit one
+    long lit_job = lit.job >= 0 ? lit.job : long(b.jobs.size());
+    r.wait([&] { return long(b.jobs.size()) > lit_job + 1; }, 200, "the job after the lit one");
+    TallyWatch::Shown off = watch.change({{reg::TALLY_CONTROL, 0}}, watch.job_period_ps(), off_detail, false);
+    long off_job = off.job >= 0 ? off.job : long(b.jobs.size());
+    r.wait([&] { return b.last_job_index >= off_job + 4; }, 40 * b.frame_period_out_ps * 1e-6,
+           "four jobs after the border went off");
+    long unlit = 0;
+    for (auto& f : watch.frames) unlit += f.job >= off_job && (f.taken.tally_control & 3) == 0;
+    watch.stop();
+    r.cases.check(unlit >= 4, "only " + std::to_string(unlit) + " frames after the border went off");
+    r.wait([&] { return b.decoder->hash_done(); }, 1000, "24 hashed output frames");
+    r.cases.check(b.coincident_edges == 0, std::to_string(b.coincident_edges) + " steps with coincident clock edges");
+    r.cases.end("lit " + lit_detail + "; " + off_detail + ", " + std::to_string(unlit) + " frames after");
+}
+
+// T2: the border is lit when the input is lost, is written off and then to
+// preview during the loss, and the clock returns while a loss job runs
+static void scenario_tally_loss(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    const std::string name = std::string("tally_loss_") + (interlaced ? "1080i60" : "1080p30");
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(4));
+    r.startup();
+    Layers layers{r, b};
+    TallyWatch watch{r, b};
+    r.wait_jobs(2, 3000);
+    layers.load_all();
+    layers.set_between_jobs(all_layers_on);
+    watch.start();
+
+    r.cases.begin(name);
+    r.cases.check(probe_has_job_loss(), "the build has no job_loss probe");
+    std::string detail, lit_detail;
+    watch.change({{reg::TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(), lit_detail);
+    r.wait_jobs(b.jobs.size() + 2, 1000);
+    const double t_job = watch.job_period_ps();
+    uint32_t loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+
+    // Loss in mid-field, declared by the core, with the last job ended
+    r.wait_source_midfield();
+    double stop_at = b.now_ps;
+    b.stop_clock(CAP);
+    b.capture_reset_begin();
+    b.run_for(4);
+    b.clear_history_at(stop_at + 3e6);
+    b.loss_active = true;
+    size_t fields_before = b.fields.size();
+    r.wait([&] { return !b.jobs.empty() && b.jobs.back().written; }, 200, "the last job before the loss to end");
+    r.cases.check((b.read_ok(reg::CORE_STATUS) & 1) != 0, "core STATUS does not show the input lost");
+
+    // No job without a write
+    size_t jobs_quiet = b.jobs.size();
+    b.run_for(3 * t_job * 1e-6);
+    r.cases.check(b.jobs.size() == jobs_quiet, std::to_string(b.jobs.size() - jobs_quiet) +
+                                                   " jobs started while the input was lost and nothing was written");
+
+    // Off, then preview, each by a loss job of its own
+    for (uint32_t state : {0u, TALLY_PREVIEW}) {
+        size_t jobs_before = b.jobs.size();
+        uint32_t counted_before = b.read_ok(reg::CORE_JOBS);
+        std::string change_detail;
+        long job = watch.change({{reg::TALLY_CONTROL, state}}, t_job, change_detail, false).job;
+        r.cases.check(job >= 0 && b.jobs[size_t(job)].loss, std::string("the frame that shows ") +
+                                                                tally_state_names[state] + " is no loss job's");
+        b.run_for(3 * t_job * 1e-6);
+        uint32_t counted = b.read_ok(reg::CORE_JOBS), last_job = b.read_ok(reg::CORE_LAST_JOB);
+        r.cases.check(b.jobs.size() == jobs_before + 1, std::to_string(b.jobs.size() - jobs_before) +
+                                                            " jobs for one write during the loss");
+        r.cases.check(counted == counted_before + 1, "JOBS went from " + std::to_string(counted_before) + " to " +
+                                                         std::to_string(counted));
+        r.cases.check((last_job >> 8) & 1, "LAST_JOB " + Run::hex(last_job) + " has no loss job bit");
+        detail += (detail.empty() ? "" : "; ") + change_detail;
+    }
+    r.cases.check(b.repeated > 0, "the output never repeated a frame during the loss");
+    r.cases.end("lit " + lit_detail + "; during the loss " + detail);
+
+    // Program again, and the clock back half way through its loss job
+    r.cases.begin(name + "_return");
+    double loss_job_us = 0;
+    for (auto it = b.jobs.rbegin(); it != b.jobs.rend() && loss_job_us == 0; ++it)
+        if (it->loss && it->end_ps > 0) loss_job_us = (it->end_ps - it->time_ps) * 1e-6;
+    size_t loss_job = b.jobs.size();
+    b.write_ok(reg::TALLY_CONTROL, TALLY_PROGRAM);
+    vpu_ref::LayerSettings program = b.core_now.layers;
+    r.wait_jobs(loss_job + 1, 200);
+    b.run_for(0.5 * loss_job_us);
+    bool running = b.jobs.size() == loss_job + 1 && b.jobs.back().loss && !b.jobs.back().written;
+    r.cases.check(running, "no loss job running when the clock returned");
+    b.start_clock(CAP);
+    double return_at = b.now_ps;
+    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
+    b.run_for(release_delay * 1e-6);
+    b.capture_reset_end();
+    b.loss_active = false;
+
+    // First complete field in channel A
+    const FieldRecord* first = nullptr;
+    r.wait([&] {
+        for (size_t n = fields_before; n < b.fields.size() && !first; ++n)
+            if (!b.fields[n].field.error) first = &b.fields[n];
+        return first != nullptr;
+    }, 6 * b.field_period_ps() * 1e-6, "a field after the return");
+    double landed_at = -1;
+    if (first) {
+        const vpu_ref::Field field = first->field;
+        int last = field.lines - 1;
+        r.wait([&] {
+            for (int slot = 0; slot < 8; ++slot) {
+                uint32_t base = uint32_t(slot) * b.p.slot_words() + uint32_t(last) * b.p.line_stride();
+                bool all = true;
+                for (int k = 0; k < b.p.words() && all; ++k)
+                    all = b.sda.written(base + k) && b.sda.load(base + k) == field.at(last, k);
+                if (all) return true;
+            }
+            return false;
+        }, 50, "the first field after the return in channel A");
+        landed_at = b.now_ps;
+    }
+    double periods = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
+    double limit = interlaced ? 2.0 : 3.9205;
+    r.cases.check(periods <= limit, "first complete field " + std::to_string(periods) + " field periods after return");
+
+    // The loss job ends before the first job on a new field, and both are shown
+    long new_job = -1;
+    r.wait([&] {
+        for (size_t j = loss_job + 1; j < b.jobs.size() && new_job < 0; ++j)
+            if (!b.jobs[j].loss && b.jobs[j].time_ps > return_at) new_job = long(j);
+        return new_job >= 0 && b.last_job_index >= new_job;
+    }, 8 * b.field_period_ps() * 1e-6, "the first frame of a new field on the output");
+    const double lost_start = b.jobs[loss_job].time_ps, lost_end = b.jobs[loss_job].end_ps;
+    r.cases.check(b.jobs[loss_job].shown > 0, "the frame of the loss job in progress at the return was never shown");
+    if (new_job >= 0) {
+        const Job& fresh = b.jobs[size_t(new_job)];
+        r.cases.check(lost_end > 0 && lost_end < fresh.time_ps, "the first new job started before the loss job ended");
+        r.cases.check(first && fresh.f0_seq == first->field.seq && fresh.time_ps > landed_at,
+                      "the first new job took F0 seq " + std::to_string(fresh.f0_seq));
+        r.cases.check(fresh.known && same_tally(fresh.outcomes[0].start.layers, program),
+                      "the first new frame lost the program border");
+    }
+    uint32_t loss_after = b.read_ok(reg::CORE_LOSS_EVENTS), last_job = b.read_ok(reg::CORE_LAST_JOB);
+    r.cases.check(loss_after == loss_before + 1, "LOSS_EVENTS " + std::to_string(loss_before) + " to " +
+                                                     std::to_string(loss_after));
+    r.cases.check(((last_job >> 8) & 1) == 0, "LAST_JOB " + Run::hex(last_job) + " still marks a loss job");
+    r.wait_frames(3, 300);
+    watch.stop();
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    char text[240];
+    std::snprintf(text, sizeof text,
+                  "clock back %.1f us into a loss job of %.1f us, first complete field %.2f field periods after, "
+                  "first new frame from job %ld", (return_at - lost_start) * 1e-6, loss_job_us, periods, new_job);
+    r.cases.end(text);
+}
+
+// Core reset in the middle of a job with the border lit. The registers
+// return to reset, so the frames after it have no border until it is lit again.
+static void scenario_tally_core_reset(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(5));
+    r.startup();
+    TallyWatch watch{r, b};
+    r.wait_jobs(3, 3000);
+    watch.start();
+
+    r.cases.begin("tally_core_reset_midjob");
+    std::string lit_detail, again_detail;
+    watch.change({{reg::TALLY_THICKNESS, (2u << 16) | 3u}, {reg::TALLY_CONTROL, TALLY_BOTH}},
+                 watch.job_period_ps(), lit_detail);
+    const double t_job = watch.job_period_ps();
+    r.wait_jobs(b.jobs.size() + 1, 400);
+    double job_at = b.jobs.back().time_ps;
+    b.run_for(4);
+    bool midjob = !b.jobs.back().written;
+    double reset_at = b.now_ps;
+    b.set_soft_reset(4);
+    b.run_for(2);
+    b.set_soft_reset(0);
+    r.cases.check(midjob, "the job had ended before the reset");
+
+    uint32_t control = b.read_ok(reg::TALLY_CONTROL), size = b.read_ok(reg::TALLY_SIZE);
+    uint32_t raster = (uint32_t(b.p.v_active) << 16) | uint32_t(b.p.h_active);
+    r.cases.check(control == 0, "TALLY_CONTROL " + Run::hex(control) + " after the core reset");
+    r.cases.check(size == raster, "TALLY_SIZE " + Run::hex(size) + " after the core reset");
+
+    size_t after = b.jobs.size();
+    r.wait([&] { return b.last_job_index >= long(after) + 2; }, 3000, "three jobs after the reset on the output");
+    long unlit = 0;
+    for (auto& f : watch.frames) unlit += f.job >= long(after) && (f.taken.tally_control & 3) == 0;
+    r.cases.check(unlit >= 3, "only " + std::to_string(unlit) + " frames without the border after the reset");
+
+    watch.change({{reg::TALLY_CONTROL, TALLY_PROGRAM}}, t_job, again_detail);
+    r.wait_frames(2, 300);
+    watch.stop();
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    char text[300];
+    std::snprintf(text, sizeof text, "reset %.1f us into a job; lit %s; %ld unlit frames after; again %s",
+                  (reset_at - job_at) * 1e-6, lit_detail.c_str(), unlit, again_detail.c_str());
+    r.cases.end(text);
+}
+
 // TRACE UNITS
 
 struct Sample72 {
@@ -2981,7 +3368,9 @@ static void scenario_full(Run& r, bool progressive) {
     for (auto& w : all_layers_on) b.write_ok(w.first, w.second);
     b.write_ok(reg::CHAR_ORIGIN, (100u << 16) | 200u);
     b.write_ok(reg::CHAR_SIZE, (4u << 16) | 40u);
-    b.note("layers on at %.1f us, first job %s", b.now_ps * 1e-6, b.jobs.empty() ? "still to come" : "already started");
+    b.write_ok(reg::TALLY_CONTROL, progressive ? TALLY_PREVIEW : TALLY_PROGRAM);
+    b.note("layers on at %.1f us with the border on %s, first job %s", b.now_ps * 1e-6,
+           progressive ? "preview" : "program", b.jobs.empty() ? "still to come" : "already started");
     r.cases.check(b.jobs.empty(), "a job started before the layers were on");
 
     b.run_for(full_field_periods * b.field_period_ps() * 1e-6);
@@ -3014,12 +3403,16 @@ static void scenario_full(Run& r, bool progressive) {
 // field periods later, also in mid-field. The output must keep every line
 // with no underflow, and the case reports the relock in field periods from
 // the return to the first complete field in channel A and to the first output
-// frame whose job takes that field as F0.
+// frame whose job takes that field as F0. The border, lit on program, is
+// written to preview as the loss begins and must reach the output within
+// 2 T_job + T_out of the write.
 static void scenario_full_loss(Run& r) {
     Bench& b = r.b;
     b.keep_old_jobs = false;
     b.set_source(vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
     r.startup();
+    TallyWatch watch{r, b};
+    b.write_ok(reg::TALLY_CONTROL, TALLY_PROGRAM);
     const double field_us = b.field_period_ps() * 1e-6;
     r.wait_jobs(4, 10 * field_us);
     r.wait_shown_after(1, 4 * field_us);
@@ -3037,7 +3430,9 @@ static void scenario_full_loss(Run& r) {
     std::vector<std::pair<double, long>> shown_frames;
     b.on_output = [&](const OutputFrame& f, int kind, long job) {
         if (kind == 1 || kind == 3) shown_frames.push_back({f.start_ps, job});
+        watch.record(f, kind, job);
     };
+    const double t_job = watch.job_period_ps();
 
     // Stop
     r.wait_source_midfield();
@@ -3048,6 +3443,11 @@ static void scenario_full_loss(Run& r) {
     b.clear_history_at(stop_at + 3e6);
     b.loss_active = true;
     size_t fields_before = b.fields.size();
+
+    // Border to preview during the loss
+    double preview_at = b.now_ps;
+    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    vpu_ref::LayerSettings preview = b.core_now.layers;
 
     // Return two field periods later, with writes to the last word of a
     // field's last line recorded from then on
@@ -3128,6 +3528,18 @@ static void scenario_full_loss(Run& r) {
     uint32_t loss_after = b.read_ok(reg::CORE_LOSS_EVENTS), jobs_reg_after = b.read_ok(reg::CORE_JOBS);
     b.on_output = nullptr;
 
+    // The preview border within 2 T_job + T_out of its write
+    TallyWatch::Shown preview_shown = watch.first_showing(preview_at, preview);
+    double tally_bound = 2 * t_job + b.frame_period_out_ps + watch.slack_ps;
+    double tally_latency = preview_shown.job >= 0 ? preview_shown.start_ps - preview_at : -1;
+    bool by_loss_job = preview_shown.job >= 0 && b.jobs[size_t(preview_shown.job)].loss;
+    b.note("tally preview written %.3f us into the loss, shown after %.3f ms by %s job %ld, bound %.3f ms "
+           "with T_job %.3f ms", (preview_at - stop_at) * 1e-6, tally_latency * 1e-9,
+           by_loss_job ? "loss" : "normal", preview_shown.job, tally_bound * 1e-9, t_job * 1e-9);
+    r.cases.check(preview_shown.job >= 0, "the preview border never reached the output");
+    r.cases.check(tally_latency <= tally_bound, "preview border shown after " + std::to_string(tally_latency * 1e-9) +
+                                                    " ms, bound " + std::to_string(tally_bound * 1e-9) + " ms");
+
     double to_field = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
     double to_output = shown_at > 0 ? (shown_at - return_at) / b.field_period_ps() : 99;
     b.note("stop %.3f us, return %.3f us, field seq %d in channel A %.3f us, first output frame of job %ld (F0 seq %d) "
@@ -3146,11 +3558,13 @@ static void scenario_full_loss(Run& r) {
     r.cases.check(to_field <= 2.0, "first complete field " + std::to_string(to_field) + " field periods after return");
     r.cases.check(job_seq == first_seq, "first job after the return took F0 seq " + std::to_string(job_seq) +
                                             ", not the first field " + std::to_string(first_seq));
-    char text[240];
+    char text[360];
     std::snprintf(text, sizeof text,
                   "relock %.3f field periods to the first complete field in channel A, %.3f to the first output "
-                  "frame from it; %ld lines, 0 dropped is %s, UNDERFLOWS +%u, %ld line errors",
-                  to_field, to_output, lines, dropped_lines == 0 ? "met" : "missed", under, line_errors);
+                  "frame from it; %ld lines, 0 dropped is %s, UNDERFLOWS +%u, %ld line errors; tally preview "
+                  "shown %.1f ms after its write",
+                  to_field, to_output, lines, dropped_lines == 0 ? "met" : "missed", under, line_errors,
+                  tally_latency * 1e-9);
     r.cases.end(text);
 }
 
@@ -3602,6 +4016,12 @@ int main(int argc, char** argv) {
         {"char_edges", scenario_char_edges},
         {"deint_modes", scenario_deint_modes},
         {"gates", scenario_gates},
+        {"tally_i60", [](Run& r) { scenario_tally(r, true); }},
+        {"tally_p30", [](Run& r) { scenario_tally(r, false); }},
+        {"tally_gate_close", scenario_tally_gate},
+        {"tally_loss_i60", [](Run& r) { scenario_tally_loss(r, true); }},
+        {"tally_loss_p30", [](Run& r) { scenario_tally_loss(r, false); }},
+        {"tally_core_reset", scenario_tally_core_reset},
         {"trace", scenario_trace},
         {"trace_loss", scenario_trace_loss},
         {"trace_status", scenario_trace_status},

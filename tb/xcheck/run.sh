@@ -64,24 +64,30 @@ if ! iverilog -g2012 -DVPU_SIM "${params[@]}" -s tb_xcheck -o "$out/tb_xcheck.vv
 fi
 
 # RUNS
-# The silicon divider has no reset, so both power-up phases are run, side by side.
-for phase in 0 1; do
-  (code=0
-   timeout 1800 vvp -n "$out/tb_xcheck.vvp" +div_phase=$phase +source="$out/source.hex" > "$out/phase$phase.log" 2>&1 || code=$?
-   echo $code > "$out/phase$phase.status") &
-done
-wait
-
+# The silicon divider has no reset, so both power-up phases are run, side by
+# side. The border is first never enabled and then lit, in two rounds.
 status=0
-for phase in 0 1; do
-  log=$out/phase$phase.log
-  code=$(cat "$out/phase$phase.status" 2> /dev/null || echo none)
-  grep '^xcheck:' "$log" | head -30 | sed "s/^xcheck:/xcheck phase $phase:/"
-  if [ "$code" != 0 ] || ! grep -q '^xcheck: \(PASS\|FAIL\)' "$log"; then
-    echo "xcheck phase $phase: no verdict, vvp exit code $code (log $log)" >&2
-    exit 2
-  fi
-  grep -q '^xcheck: PASS$' "$log" || status=1
+for border in off lit; do
+  plus=()
+  [ $border = lit ] && plus=(+tally)
+  for phase in 0 1; do
+    (code=0
+     timeout 1800 vvp -n "$out/tb_xcheck.vvp" +div_phase=$phase +source="$out/source.hex" "${plus[@]}" \
+       > "$out/$border$phase.log" 2>&1 || code=$?
+     echo $code > "$out/$border$phase.status") &
+  done
+  wait
+
+  for phase in 0 1; do
+    log=$out/$border$phase.log
+    code=$(cat "$out/$border$phase.status" 2> /dev/null || echo none)
+    grep '^xcheck:' "$log" | head -30 | sed "s/^xcheck:/xcheck border $border phase $phase:/"
+    if [ "$code" != 0 ] || ! grep -q '^xcheck: \(PASS\|FAIL\)' "$log"; then
+      echo "xcheck border $border phase $phase: no verdict, vvp exit code $code (log $log)" >&2
+      exit 2
+    fi
+    grep -q '^xcheck: PASS$' "$log" || status=1
+  done
 done
 
 echo "xcheck: took $((SECONDS - start)) s"

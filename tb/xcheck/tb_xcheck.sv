@@ -16,6 +16,7 @@ module tb_xcheck #(
   parameter real RUN_US        = 250.0,
   parameter real SETTLE_US     = 1.0,  // after the release of arst_n
   parameter real LAYERS_US     = 60.0,
+  parameter real TALLY_US      = 130.0,
   parameter real REPORT_US     = 200.0
 );
 
@@ -116,12 +117,14 @@ module tb_xcheck #(
   logic [7:0] request [BYTES_MAX];
   logic [8:0] expected [BYTES_MAX];
   logic [7:0] reply [BYTES_MAX];
-  int         request_total = 0, expected_total = 0, request_released = 0, report_first = 0;
+  int         request_total = 0, expected_total = 0, request_released = 0, tally_first = 0, report_first = 0;
   int         sent = 0, received = 0;
   logic       usb_start = 1'b0;
   int         fields_offset, trs_errors_offset, written_offset, core_status_offset;
   int         jobs_before_offset, jobs_offset, last_job_offset, i2c_status_offset, i2c_errors_offset, frames_offset;
   int         trace_status_offset [4];
+  int         jobs_tally_offset, tally_offset;
+  logic       tally;                 // +tally lights the border
 
   task automatic put(input logic [7:0] value);
     request[request_total] = value;
@@ -202,6 +205,16 @@ module tb_xcheck #(
     write_register(16'h3302, {8'b0, 8'((V_ACTIVE + 15) / 16), 8'b0, 8'(H_ACTIVE / 8)});
     write_register(16'h3300, 32'h1);
 
+    // Tally border on program with the layers, then on both. Bit 4, the half
+    // border that the design leaves out, is written too and must be ignored.
+    tally = $test$plusargs("tally");
+    if (tally) write_register(16'h3500, 32'h1);
+    tally_first = request_total;
+    if (tally) begin
+      read_register(16'h3003, '0, 1'b0, jobs_tally_offset);
+      write_register(16'h3500, 32'h13);
+    end
+
     // Report, read once jobs have run with every layer on
     report_first = request_total;
     read_register(16'h1001, '0, 1'b0, fields_offset);
@@ -213,6 +226,7 @@ module tb_xcheck #(
     read_register(16'h3402, '0, 1'b0, i2c_status_offset);
     read_register(16'h3404, '0, 1'b0, i2c_errors_offset);
     read_register(16'h4002, '0, 1'b0, frames_offset);
+    if (tally) read_register(16'h3500, 32'h3, 1'b1, tally_offset);
     for (int unit = 0; unit < 4; unit++) begin
       write_register(16'h0100 + 16'(unit * 16), 32'h2);
       read_register(16'h0101 + 16'(unit * 16), '0, 1'b0, trace_status_offset[unit]);
@@ -296,8 +310,10 @@ module tb_xcheck #(
     #2000;
     usb_start = 1'b1;
     #(LAYERS_US * 1000.0 - SETTLE_US * 1000.0 - 2000.0);
+    request_released = tally_first;
+    #(TALLY_US * 1000.0 - LAYERS_US * 1000.0);
     request_released = report_first;
-    #(REPORT_US * 1000.0 - LAYERS_US * 1000.0);
+    #(REPORT_US * 1000.0 - TALLY_US * 1000.0);
     request_released = request_total;
     #(RUN_US * 1000.0 - REPORT_US * 1000.0);
 
@@ -327,6 +343,12 @@ module tb_xcheck #(
     i2c_status = reply_word(i2c_status_offset);
     layers_ran = reply_word(jobs_before_offset) != 0 && reply_word(jobs_offset) >= reply_word(jobs_before_offset) + 2 &&
                  last_job[7:6] == 2'd1;
+    if (tally) begin
+      $display("xcheck: border lit, JOBS %0d before the second tally write", reply_word(jobs_tally_offset));
+      layers_ran &= reply_word(jobs_offset) >= reply_word(jobs_tally_offset) + 2;
+    end else begin
+      $display("xcheck: border never enabled");
+    end
 
     if (!source_loaded)
       $display("xcheck: FAIL, no source samples (+source=FILE with %0d lines)", SOURCE_SAMPLES);
@@ -337,7 +359,7 @@ module tb_xcheck #(
     else if (received != expected_total || reply_errors != 0)
       $display("xcheck: FAIL, USB replies %0d bytes with %0d wrong, not the %0d expected", received, reply_errors, expected_total);
     else if (!layers_ran)
-      $display("xcheck: FAIL, no job before the layer writes, fewer than two after them, or the last job not a full one");
+      $display("xcheck: FAIL, no job before the layer writes, fewer than two after them or after the second tally write, or the last job not a full one");
     else if (i2c_status[0] || reply_word(i2c_errors_offset) == 0)
       $display("xcheck: FAIL, the I2C write never finished with its NACK");
     else
