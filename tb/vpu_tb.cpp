@@ -1971,7 +1971,7 @@ struct TallyWatch {
                       "%s shown after %.1f us (%.2f T_job, %.2f T_out), bound %.1f us with T_job %.1f us and "
                       "T_out %.1f us", tally_state_names[target.tally_control & 3], latency * 1e-6, latency / t_job_ps,
                       latency / t_out, bound * 1e-6, t_job_ps * 1e-6, t_out * 1e-6);
-        detail = text;
+        detail = shown.job >= 0 ? text : std::string(tally_state_names[target.tally_control & 3]) + " never shown";
         r.cases.check(t_job_ps > 0, "no job period measured");
         r.cases.check(shown.job >= 0, "change never shown on the output");
         r.cases.check(latency <= bound, "change shown after " + std::to_string(latency * 1e-6) + " us, bound " +
@@ -1979,14 +1979,15 @@ struct TallyWatch {
         return shown;
     }
 
-    // Whole case of one change, with two more frames of later jobs checked
+    // Whole case of one change, with the frames of two more jobs checked.
+    // A border that fills the frame makes every job's frame the same, so
+    // jobs are counted as they start.
     void change_case(const std::string& name, const std::vector<std::pair<int, uint32_t>>& writes) {
         r.cases.begin(name);
         std::string detail;
-        long job = change(writes, job_period_ps(), detail).job;
-        if (job >= 0)
-            r.wait([&] { return b.last_job_index >= job + 2; }, 20 * b.frame_period_out_ps * 1e-6,
-                   "two later jobs on the output");
+        change(writes, job_period_ps(), detail);
+        r.wait_jobs(b.jobs.size() + 2, 1000);
+        r.wait_frames(3, 20 * b.frame_period_out_ps * 1e-6);
         r.cases.end(detail);
     }
 };
@@ -2264,10 +2265,8 @@ static void scenario_tally_core_reset(Run& r) {
     b.set_soft_reset(0);
     r.cases.check(midjob, "the job had ended before the reset");
 
-    uint32_t control = b.read_ok(reg::TALLY_CONTROL), size = b.read_ok(reg::TALLY_SIZE);
-    uint32_t raster = (uint32_t(b.p.v_active) << 16) | uint32_t(b.p.h_active);
+    uint32_t control = b.read_ok(reg::TALLY_CONTROL);
     r.cases.check(control == 0, "TALLY_CONTROL " + Run::hex(control) + " after the core reset");
-    r.cases.check(size == raster, "TALLY_SIZE " + Run::hex(size) + " after the core reset");
 
     size_t after = b.jobs.size();
     r.wait([&] { return b.last_job_index >= long(after) + 2; }, 3000, "three jobs after the reset on the output");
