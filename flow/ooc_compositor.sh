@@ -9,7 +9,8 @@ mkdir -p "$out"
 
 # SYNTHESIS
 sources="$root/rtl/wrap/fpga/vpu_ram_dp.sv $root/rtl/wrap/fpga/vpu_clk_gate.sv $root/rtl/core/gfx_layer.sv
-  $root/rtl/core/char_layer.sv $root/rtl/core/keyer_blender.sv $root/rtl/core/compositor.sv"
+  $root/rtl/core/char_layer.sv $root/rtl/core/tally_regs.sv $root/rtl/core/tally_border.sv
+  $root/rtl/core/keyer_blender.sv $root/rtl/core/compositor.sv"
 for file in $sources; do
   [ -f "$file" ] || { echo "missing $file" >&2; exit 2; }
 done
