@@ -128,4 +128,4 @@ xcheck:
 # simulations start first, and the shorter runs share the other job slots.
 release:
 	$(MAKE) ci
-	$(MAKE) -k -j4 fullsize sim-full unit-full model quality coverage gls xcheck ooc
+	$(MAKE) -k -j4 fullsize sim-full unit-full model quality coverage gls xcheck ooc budget
