@@ -498,7 +498,7 @@ module vpu_top #(
 
   // CORE CONTROL
 
-  logic        job_start, job_parity, job_hist_valid, job_abort, job_done, job_hist_written;
+  logic        job_start, job_parity, job_hist_valid, job_hist_write, job_abort, job_done, job_hist_written;
   logic [1:0]  job_mode;
   logic [23:0] job_f0_base, job_f1_base, job_f2_base, job_hist_base, job_buf_base;
   logic [1:0]  job_di_mode;
@@ -507,7 +507,7 @@ module vpu_top #(
   logic [7:0]  job_gain;
   logic [6:0]  job_vtap;
   logic [9:0]  job_edge;
-  logic        input_lost;
+  logic        input_lost, layer_written;
   logic        cfg_core_control;
   logic [1:0]  cfg_di_mode;
   logic [15:0] cfg_di_weights;
@@ -555,6 +555,8 @@ module vpu_top #(
     .job_mode            (job_mode),
     .job_parity          (job_parity),
     .job_hist_valid      (job_hist_valid),
+    .job_hist_write      (job_hist_write),
+    .job_loss            (),
     .job_f0_base         (job_f0_base),
     .job_f1_base         (job_f1_base),
     .job_f2_base         (job_f2_base),
@@ -578,6 +580,7 @@ module vpu_top #(
     .cfg_di_gain         (cfg_di_gain),
     .cfg_di_vtap         (cfg_di_vtap),
     .cfg_di_edge         (cfg_di_edge),
+    .layer_written       (layer_written),
     .status              ({core_job_running, core_hist_valid, core_input_lost}),
     .ev_jobs             (ev_jobs),
     .ev_jobs_abandoned   (ev_jobs_abandoned),
@@ -600,6 +603,7 @@ module vpu_top #(
     .job_mode        (job_mode),
     .job_parity      (job_parity),
     .job_hist_valid  (job_hist_valid),
+    .job_hist_write  (job_hist_write),
     .job_f0_base     (job_f0_base),
     .job_f1_base     (job_f1_base),
     .job_f2_base     (job_f2_base),
@@ -670,10 +674,6 @@ module vpu_top #(
   logic [31:0] probe_fifo_data;
   logic [7:0]  probe_video_alpha0;
   logic [10:0] probe_row;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        layer_written;                // loss jobs take it in core_ctrl
-  /* verilator lint_on UNUSEDSIGNAL */
 
   compositor #(
     .H_ACTIVE(H_ACTIVE),

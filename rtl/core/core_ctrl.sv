@@ -50,6 +50,8 @@ module core_ctrl #(
   output logic [1:0]  job_mode       /*verilator public_flat_rd*/,
   output logic        job_parity     /*verilator public_flat_rd*/,
   output logic        job_hist_valid /*verilator public_flat_rd*/,
+  output logic        job_hist_write,
+  output logic        job_loss       /*verilator public_flat_rd*/,
   output logic [23:0] job_f0_base,
   output logic [23:0] job_f1_base,
   output logic [23:0] job_f2_base,
@@ -75,6 +77,7 @@ module core_ctrl #(
   input  logic [7:0]  cfg_di_gain,
   input  logic [6:0]  cfg_di_vtap,
   input  logic [9:0]  cfg_di_edge,
+  input  logic        layer_written,     // a job-start layer register is written on this clock
   output logic [3:0]  status,
   output logic        ev_jobs,
   output logic        ev_jobs_abandoned,
@@ -191,6 +194,14 @@ module core_ctrl #(
   logic [2:0]  f2_index;
   logic        last_valid;
   logic [15:0] last_f0_ord;
+  logic [2:0]  last_f0_index;      // fields and kind of the last job that started
+  logic [2:0]  last_f1_index;
+  logic [2:0]  last_f2_index;
+  logic [1:0]  last_mode;
+
+  // Loss jobs
+  logic        layer_pending;      // a job-start layer register written since the last job start
+  logic        start_loss;
 
   // Job and history
   logic        job_running;
@@ -228,6 +239,17 @@ module core_ctrl #(
                         && ring_out_w_open && !ring_out_wr_full;
   assign job_ready    = (state == C_IDLE) && !events_due && !take_message && cfg_control && !job_running
                         && have_buffer && fresh && ports_ready;
+
+  // A loss job waits out the clock of loss_event, because the epoch and the
+  // history flags change only on the next one.
+  logic loss_ready, last_f0_kept, last_f1_kept, last_f2_kept;
+
+  assign last_f0_kept = slot_state[last_f0_index] == SLOT_READY && slot_ord[last_f0_index] == last_f0_ord;
+  assign last_f1_kept = slot_state[last_f1_index] == SLOT_READY && slot_ord[last_f1_index] == last_f0_ord - 16'd1;
+  assign last_f2_kept = slot_state[last_f2_index] == SLOT_READY && slot_ord[last_f2_index] == last_f0_ord - 16'd2;
+  assign loss_ready   = (state == C_IDLE) && !events_due && !take_message && !job_ready && !loss_event
+                        && lost && layer_pending && cfg_control && !job_running && have_buffer && ports_ready
+                        && last_valid && last_f0_kept;
 
   assign ring_in_rd_en = take_message;
 
@@ -301,6 +323,12 @@ module core_ctrl #(
       f2_index          <= '0;
       last_valid        <= 1'b0;
       last_f0_ord       <= '0;
+      last_f0_index     <= '0;
+      last_f1_index     <= '0;
+      last_f2_index     <= '0;
+      last_mode         <= MODE_BYPASS;
+      layer_pending     <= 1'b0;
+      start_loss        <= 1'b0;
       job_running       <= 1'b0;
       job_buffer        <= '0;
       hist_valid        <= '0;
@@ -313,6 +341,8 @@ module core_ctrl #(
       job_mode          <= MODE_BYPASS;
       job_parity        <= 1'b0;
       job_hist_valid    <= 1'b0;
+      job_hist_write    <= 1'b0;
+      job_loss          <= 1'b0;
       job_f0_base       <= '0;
       job_f1_base       <= '0;
       job_f2_base       <= '0;
@@ -399,7 +429,7 @@ module core_ctrl #(
             tb_done_buffer  <= job_buffer;
             tb_req_pending  <= 1'b1;
             done_seen       <= 1'b0;
-            last_job        <= {job_f0_seq, 8'b0, job_mode, job_parity, job_hist_valid, 2'b0, job_buffer};
+            last_job        <= {job_f0_seq, 7'b0, job_loss, job_mode, job_parity, job_hist_valid, 2'b0, job_buffer};
 
           end else if (take_message) begin
             msg_type        <= message_ok ? ring_in_rd_data[31:28] : 4'h0;
@@ -415,7 +445,21 @@ module core_ctrl #(
             fresh      <= 1'b0;
             f0_found   <= 1'b0;
             scan_index <= '0;
+            start_loss <= 1'b0;
             state      <= C_JOB_SCAN_F0;
+
+          end else if (loss_ready) begin
+            f0_index       <= last_f0_index;
+            f0_seq         <= slot_seq[last_f0_index];
+            f0_parity      <= slot_parity[last_f0_index];
+            f0_progressive <= slot_progressive[last_f0_index];
+            f0_ord         <= last_f0_ord;
+            f1_index       <= last_f1_index;
+            f2_index       <= last_f2_index;
+            f1_found       <= last_f1_kept;
+            f2_found       <= last_f2_kept;
+            start_loss     <= 1'b1;
+            state          <= C_JOB_START;
           end
         end
 
@@ -535,14 +579,13 @@ module core_ctrl #(
         C_JOB_START: begin
           state <= C_IDLE;
           if (!ports_ready || !have_buffer) begin
-            fresh <= 1'b1;
+            if (!start_loss) fresh <= 1'b1;
           end else begin
             job_start   <= 1'b1;
             job_running <= 1'b1;
             done_seen   <= 1'b0;
             abort_seen  <= 1'b0;
             last_valid  <= 1'b1;
-            last_f0_ord <= f0_ord;
             job_buffer  <= buffer;
             job_parity  <= f0_parity;
             job_di_mode <= cfg_di_mode;
@@ -552,15 +595,52 @@ module core_ctrl #(
             job_vtap    <= cfg_di_vtap;
             job_edge    <= cfg_di_edge;
             job_f0_seq  <= f0_seq;
+            job_loss    <= start_loss;
 
             job_f0_base   <= slot_base_of(f0_index);
             job_buf_base  <= slot_base_of({1'b0, buffer});
             job_hist_base <= f0_parity ? 24'(HIST_BASE + HIST_PLANE_WORDS) : 24'(HIST_BASE);
             slot_state[f0_index] <= SLOT_HELD;
+            last_f0_index        <= f0_index;
+            last_f1_index        <= f1_index;
+            last_f2_index        <= f2_index;
 
-            if (f0_progressive) begin
+            if (start_loss) begin
+              // Loss job on the last job's fields: history zero, nothing
+              // written back, history flags and the last F0 record kept.
+              job_hist_valid <= 1'b0;
+              job_hist_write <= 1'b0;
+              if (last_mode == MODE_BYPASS) begin
+                job_mode    <= MODE_BYPASS;
+                last_mode   <= MODE_BYPASS;
+                job_f1_base <= slot_base_of(f0_index);
+                job_f2_base <= slot_base_of(f0_index);
+                job_f1_seq  <= f0_seq;
+                job_f2_seq  <= f0_seq;
+              end else if (last_mode == MODE_FULL && f1_found && f2_found) begin
+                job_mode    <= MODE_FULL;
+                last_mode   <= MODE_FULL;
+                job_f1_base <= slot_base_of(f1_index);
+                job_f2_base <= slot_base_of(f2_index);
+                job_f1_seq  <= slot_seq[f1_index];
+                job_f2_seq  <= slot_seq[f2_index];
+                slot_state[f1_index] <= SLOT_HELD;
+                slot_state[f2_index] <= SLOT_HELD;
+              end else begin
+                job_mode    <= MODE_INTRA;
+                last_mode   <= MODE_INTRA;
+                job_f1_base <= slot_base_of(f0_index);
+                job_f2_base <= slot_base_of(f0_index);
+                job_f1_seq  <= f0_seq;
+                job_f2_seq  <= f0_seq;
+              end
+
+            end else if (f0_progressive) begin
+              last_f0_ord    <= f0_ord;
+              last_mode      <= MODE_BYPASS;
               job_mode       <= MODE_BYPASS;
               job_hist_valid <= 1'b0;
+              job_hist_write <= 1'b0;
               job_f1_base    <= slot_base_of(f0_index);
               job_f2_base    <= slot_base_of(f0_index);
               job_f1_seq     <= f0_seq;
@@ -568,6 +648,8 @@ module core_ctrl #(
               hist_valid     <= '0;
               hist_armed     <= 1'b0;
             end else if (f1_found && f2_found && slot_current[f0_index]) begin
+              last_f0_ord    <= f0_ord;
+              last_mode      <= MODE_FULL;
               job_mode       <= MODE_FULL;
               job_f1_base    <= slot_base_of(f1_index);
               job_f2_base    <= slot_base_of(f2_index);
@@ -578,17 +660,22 @@ module core_ctrl #(
               // and end its validity, so a later adaptive job starts afresh.
               if (mode_uses_history) begin
                 job_hist_valid <= hist_valid[f0_parity];
+                job_hist_write <= 1'b1;
                 hist_armed     <= 1'b1;
               end else begin
                 job_hist_valid <= 1'b0;
+                job_hist_write <= 1'b0;
                 hist_armed     <= 1'b0;
                 hist_valid     <= '0;
               end
               slot_state[f1_index] <= SLOT_HELD;
               slot_state[f2_index] <= SLOT_HELD;
             end else begin
+              last_f0_ord    <= f0_ord;
+              last_mode      <= MODE_INTRA;
               job_mode       <= MODE_INTRA;
               job_hist_valid <= 1'b0;
+              job_hist_write <= 1'b0;
               job_f1_base    <= slot_base_of(f0_index);
               job_f2_base    <= slot_base_of(f0_index);
               job_f1_seq     <= f0_seq;
@@ -603,6 +690,8 @@ module core_ctrl #(
 
       // EVENT LATCHES
       if (loss_event)          loss_pending     <= 1'b1;
+      if (layer_written)       layer_pending    <= 1'b1;
+      else if (job_start)      layer_pending    <= 1'b0;
       if (ring_in_r_far_reset) ring_far_pending <= 1'b1;
       if (job_running && job_done) done_seen <= 1'b1;
       if (job_running && (|port_far_reset || !(&port_open))) abort_seen <= 1'b1;

@@ -12,6 +12,7 @@ module deint #(
   input  logic [1:0]  job_mode,         // 0 bypass, 1 full, 2 intra
   input  logic        job_parity,
   input  logic        job_hist_valid,
+  input  logic        job_hist_write,   // 0 for a job that writes no history back
   input  logic [23:0] job_f0_base,
   input  logic [23:0] job_f1_base,
   input  logic [23:0] job_f2_base,
@@ -148,7 +149,7 @@ module deint #(
   // acknowledges is held until they are in, so the two jobs never share a count.
   logic        pending;
   logic [1:0]  next_mode, next_di_mode;
-  logic        next_parity, next_hist_valid, next_motion;
+  logic        next_parity, next_hist_valid, next_hist_write, next_motion;
   logic [23:0] next_f0_base, next_f1_base, next_f2_base, next_hist_base;
   logic [15:0] next_weights;
   logic [11:0] next_coring;
@@ -176,6 +177,7 @@ module deint #(
       next_mode       <= job_mode;
       next_parity     <= job_parity;
       next_hist_valid <= job_hist_valid;
+      next_hist_write <= job_hist_write;
       next_f0_base    <= job_f0_base;
       next_f1_base    <= job_f1_base;
       next_f2_base    <= job_f2_base;
@@ -188,7 +190,7 @@ module deint #(
       next_edge       <= job_edge;
     end
 
-  logic          bypass, full, intra_job, motion, parity, hist_use;
+  logic          bypass, full, intra_job, motion, parity, hist_use, hist_write;
   logic [1:0]    di_mode;
   logic [7:0]    ksy, koy, ksc, koc;
   logic [11:0]   coring;
@@ -200,27 +202,29 @@ module deint #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      running   <= 1'b0;
-      bypass    <= 1'b0;
-      full      <= 1'b0;
-      intra_job <= 1'b0;
-      motion    <= 1'b0;
-      parity    <= 1'b0;
-      hist_use  <= 1'b0;
-      job_lines <= '0;
+      running    <= 1'b0;
+      bypass     <= 1'b0;
+      full       <= 1'b0;
+      intra_job  <= 1'b0;
+      motion     <= 1'b0;
+      parity     <= 1'b0;
+      hist_use   <= 1'b0;
+      hist_write <= 1'b0;
+      job_lines  <= '0;
     end else if (job_abort) begin
-      running <= 1'b0;
+      running    <= 1'b0;
     end else if (begin_job) begin
-      running   <= 1'b1;
-      bypass    <= (next_mode == 2'd0);
-      full      <= (next_mode == 2'd1);
-      intra_job <= (next_mode == 2'd2);
-      motion    <= next_motion;
-      parity    <= next_parity;
-      hist_use  <= next_motion && next_hist_valid;
-      job_lines <= (next_mode == 2'd0) ? LW'(V_ACTIVE) : LW'(FIELD_LINES);
+      running    <= 1'b1;
+      bypass     <= (next_mode == 2'd0);
+      full       <= (next_mode == 2'd1);
+      intra_job  <= (next_mode == 2'd2);
+      motion     <= next_motion;
+      parity     <= next_parity;
+      hist_use   <= next_motion && next_hist_valid;
+      hist_write <= next_motion && next_hist_write;
+      job_lines  <= (next_mode == 2'd0) ? LW'(V_ACTIVE) : LW'(FIELD_LINES);
     end else if (finish_job) begin
-      running <= 1'b0;
+      running    <= 1'b0;
     end
 
   always_ff @(posedge clk)
@@ -270,7 +274,7 @@ module deint #(
                           (!hist_use || (h_loaded > line_i)))
                        : (f0_loaded > line_i);
   assign out_room     = out_reserved < 6'(OUT_DEPTH);
-  assign hist_room    = !(motion && missing_row) || (x[1:0] != 2'd3) || (hist_reserved < 5'(HIST_DEPTH));
+  assign hist_room    = !(hist_write && missing_row) || (x[1:0] != 2'd3) || (hist_reserved < 5'(HIST_DEPTH));
   assign launch_row   = running && !rows_done && lines_ready && out_room && hist_room;
   assign launch_flush = running && rows_done && (flush_left != 2'd0);
   assign launch       = launch_row || launch_flush;
@@ -379,7 +383,7 @@ module deint #(
   always_ff @(posedge clk) begin
     issue_real     <= launch_row;
     issue_pass     <= !missing_row;
-    issue_hist_row <= motion && missing_row;
+    issue_hist_row <= hist_write && missing_row;
     issue_first    <= (x == '0);
     issue_second   <= (x == XW'(1));
     issue_last     <= (x == XW'(WORDS - 1));
@@ -541,7 +545,7 @@ module deint #(
 
   assign hi_wr_valid = !hist_empty;
   assign hist_pop    = hi_wr_valid && hi_wr_ready;
-  assign hist_launch = launch_row && motion && missing_row && (x[1:0] == 2'd3);
+  assign hist_launch = launch_row && hist_write && missing_row && (x[1:0] == 2'd3);
 
   deint_fifo #(.WIDTH(32), .DEPTH(HIST_DEPTH)) hist_fifo (
     .clk, .rst_n, .clear(job_abort),
@@ -566,7 +570,7 @@ module deint #(
 
   assign hw_block_room = 9'd256 - {1'b0, hw_addr[7:0]};
   assign hw_len        = (32'(hw_left) < 32'(hw_block_room)) ? 9'(hw_left) : hw_block_room;
-  assign hw_cmd_valid  = running && motion && (hw_line != LW'(FIELD_LINES)) && (hw_backlog >= 10'(hw_len));
+  assign hw_cmd_valid  = running && hist_write && (hw_line != LW'(FIELD_LINES)) && (hw_backlog >= 10'(hw_len));
   assign hw_accept     = hw_cmd_valid && hi_cmd_ready;
   assign hw_line_end   = (hw_left == HCW'(hw_len));
 
@@ -604,7 +608,7 @@ module deint #(
       end
     end
 
-  assign hist_done = running && motion && (hw_line == LW'(FIELD_LINES)) && (hw_outstanding == '0);
+  assign hist_done = running && hist_write && (hw_line == LW'(FIELD_LINES)) && (hw_outstanding == '0);
 
   logic hist_finished;
 
@@ -617,7 +621,7 @@ module deint #(
       job_hist_written <= !job_abort && hist_done && !hist_finished;
     end
 
-  assign finish_job = running && launch_done && (out_reserved == '0) && (!motion || hist_finished);
+  assign finish_job = running && launch_done && (out_reserved == '0) && (!hist_write || hist_finished);
 
   // HISTORY PORT COMMANDS
   assign hi_cmd_valid = hw_cmd_valid || hr_cmd_valid;

@@ -119,12 +119,13 @@ module tb_capture_path;
     .ring_out_w_open(co_open), .ring_out_w_far_reset(co_far),
     .tb_out_wr_en, .tb_out_wr_data, .tb_out_wr_full(1'b0), .tb_out_w_open(core_rst_n), .tb_out_w_far_reset(1'b0),
     .tb_in_rd_en, .tb_in_rd_data, .tb_in_rd_empty, .tb_in_r_open(1'b1), .tb_in_r_far_reset(1'b0),
-    .job_start, .job_mode, .job_parity, .job_hist_valid, .job_f0_base, .job_f1_base, .job_f2_base,
+    .job_start, .job_mode, .job_parity, .job_hist_valid, .job_hist_write(), .job_loss(),
+    .job_f0_base, .job_f1_base, .job_f2_base,
     .job_hist_base, .job_buf_base, .job_di_mode(), .job_weights(), .job_coring(), .job_gain(),
     .job_vtap(), .job_edge(), .job_abort, .job_done, .job_hist_written,
     .port_far_reset(5'h0), .port_open(port_open_sync), .cfg_control(1'b1),
     .cfg_di_mode(2'd0), .cfg_di_weights(16'h4424), .cfg_di_coring(12'd16), .cfg_di_gain(8'd160),
-    .cfg_di_vtap(7'd72), .cfg_di_edge(10'd32),
+    .cfg_di_vtap(7'd72), .cfg_di_edge(10'd32), .layer_written(1'b0),
     .status, .ev_jobs, .ev_jobs_abandoned, .ev_loss_events, .last_job);
 
   // RESULTS

@@ -43,7 +43,7 @@ module tb_deint;
   // JOB
   logic        job_start = 1'b0, job_abort = 1'b0;
   logic [1:0]  job_mode = '0;
-  logic        job_parity = 1'b0, job_hist_valid = 1'b0;
+  logic        job_parity = 1'b0, job_hist_valid = 1'b0, job_hist_write = 1'b0;
   logic [23:0] job_f0_base = '0, job_f1_base = '0, job_f2_base = '0, job_hist_base = '0, job_buf_base = '0;
   logic [1:0]  job_di_mode = '0;
   logic [15:0] job_weights = 16'h4424;
@@ -78,7 +78,7 @@ module tb_deint;
 
   deint #(.H_ACTIVE(H_ACTIVE), .V_ACTIVE(V_ACTIVE)) dut (
     .clk, .rst_n, .test_en(1'b0),
-    .job_start, .job_mode, .job_parity, .job_hist_valid,
+    .job_start, .job_mode, .job_parity, .job_hist_valid, .job_hist_write,
     .job_f0_base, .job_f1_base, .job_f2_base, .job_hist_base,
     .job_di_mode, .job_weights, .job_coring, .job_gain, .job_vtap, .job_edge,
     .job_abort, .job_hist_written,
@@ -877,6 +877,7 @@ module tb_deint;
     job_mode       <= job.kind;
     job_parity     <= job.parity;
     job_hist_valid <= job.hist_valid;
+    job_hist_write <= uses_history(job);
     job_di_mode    <= job.mode;
     job_weights    <= job.weights;
     job_coring     <= job.coring;

@@ -145,12 +145,13 @@ module tb_ownership;
     .tb_out_w_open(tbu_w_open), .tb_out_w_far_reset(tbu_w_far_reset),
     .tb_in_rd_en(tbd_rd_en), .tb_in_rd_data(tbd_rd_data), .tb_in_rd_empty(tbd_empty),
     .tb_in_r_open(tbd_r_open), .tb_in_r_far_reset(tbd_r_far_reset),
-    .job_start, .job_mode, .job_parity, .job_hist_valid, .job_f0_base, .job_f1_base, .job_f2_base,
+    .job_start, .job_mode, .job_parity, .job_hist_valid, .job_hist_write(), .job_loss(),
+    .job_f0_base, .job_f1_base, .job_f2_base,
     .job_hist_base, .job_buf_base, .job_di_mode(), .job_weights(), .job_coring(), .job_gain(),
     .job_vtap(), .job_edge(), .job_abort, .job_done, .job_hist_written,
     .port_far_reset({5{core_port_far}}), .port_open({5{core_port_open}}),
     .cfg_control, .cfg_di_mode(2'd0), .cfg_di_weights(16'h4424), .cfg_di_coring(12'd16),
-    .cfg_di_gain(8'd160), .cfg_di_vtap(7'd72), .cfg_di_edge(10'd32),
+    .cfg_di_gain(8'd160), .cfg_di_vtap(7'd72), .cfg_di_edge(10'd32), .layer_written(1'b0),
     .status(core_status), .ev_jobs, .ev_jobs_abandoned, .ev_loss_events, .last_job);
 
   // TRIPLE-BUFFER OWNER
