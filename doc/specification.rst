@@ -436,6 +436,11 @@ modes neither read nor write history, and a loss job in any mode takes every
 stored value as 0 and writes nothing. The same rule is in the reference
 model, so two power-ups with different SDRAM contents give the same frames.
 
+A full loss job in adaptive or blend picture mode still computes motion,
+against a history of 0, so its motion gate opens as for any such job. It
+commands no history burst and ends with its last pair, without waiting for
+history acknowledges.
+
 Deinterlacer arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -27,6 +27,8 @@ model:
 	    's/  if c_state = C_NONE then c_need := true; endif;/  -- planted fault/'
 	./run_model.sh ring_no_need ring.m 'liveness property "jobs keep starting" violated' \
 	    '$(LIVENESS); s/  if !w_has_slot then w_need := true; endif;/  -- planted fault/'
+	./run_model.sh ring_loss_index_only ring.m "loss job runs on a field other than the last job's" \
+	    '$(SAFETY); s/LOSS_SAME_FIELD : true;/LOSS_SAME_FIELD : false;/'
 
 clean:
 	rm -rf $(BUILD)

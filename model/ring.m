@@ -18,6 +18,11 @@ const
   -- GRANT is then lost.
   STALL_FOR_ANSWER : true;
 
+  -- A loss job finds the last job's fields by slot index, and takes a slot
+  -- only while it still holds the same field (the ord check of the RTL).
+  -- Clearing this takes any READY field at those indices.
+  LOSS_SAME_FIELD : true;
+
   -- Liveness holds trivially while a domain reset is always one step away,
   -- so the liveness run may stop the memory and core resets for good at any
   -- point. Every state is then also checked in a copy where only the input
@@ -63,6 +68,7 @@ type
     age     : age_t;              -- arrival order, 0 is the newest
     fresh   : boolean;            -- arrived after the last job's F0
     current : boolean;            -- field of the current epoch
+    last    : boolean;            -- ghost, one of the fields of the last job
     run     : run_t;              -- ghost
   end;
 
@@ -93,6 +99,13 @@ var
   table       : array [slot_t] of entry_t;
   job_running : boolean;
   job_started : boolean;          -- set by a job start, cleared by every other step
+
+  -- Fields of the last job, kept while its F0 holds the same field
+  last_valid : boolean;
+  last_full  : boolean;
+  last_f0    : slot_t;
+  last_f1    : slot_t;
+  last_f2    : slot_t;
   calm        : boolean;          -- memory and core resets have stopped
 
 -- FIFO HELPERS
@@ -150,6 +163,18 @@ begin
   end;
 end;
 
+-- The record of the last job is dropped as soon as its F0 is gone, and a
+-- full record falls back to F0 alone when a reference goes, because no later
+-- loss job can use what is left.
+procedure forget_last();
+begin
+  last_valid := false;
+  undefine last_full;
+  undefine last_f0;
+  undefine last_f1;
+  undefine last_f2;
+end;
+
 procedure free_slot(s : slot_t);
 begin
   table[s].state := FREE;
@@ -157,7 +182,17 @@ begin
   undefine table[s].age;
   undefine table[s].fresh;
   undefine table[s].current;
+  table[s].last := false;
   undefine table[s].run;
+  if LOSS_SAME_FIELD & last_valid then
+    if s = last_f0 then
+      forget_last();
+    elsif last_full & (s = last_f1 | s = last_f2) then
+      last_full := false;
+      undefine last_f1;
+      undefine last_f2;
+    endif;
+  endif;
 end;
 
 -- RUN LABELS
@@ -258,6 +293,7 @@ end;
 procedure manager_reset();
 begin
   for s : slot_t do free_slot(s); end;
+  forget_last();
   job_running := false;
 end;
 
@@ -303,6 +339,7 @@ begin
   cap_seq := 0;
   cap_in_field := false;
   undefine table;
+  last_valid := false;
   writer_reset();
   manager_reset();
   job_started := false;
@@ -505,6 +542,7 @@ begin
       table[m.slot].age := 0;
       table[m.slot].fresh := true;
       table[m.slot].current := true;
+      table[m.slot].last := false;
       table[m.slot].run := m.run;
     endif;
     compact_ages();
@@ -545,13 +583,27 @@ begin
     end;
   endif;
 
+  for s : slot_t do
+    if holds_field(s) then table[s].last := false; endif;
+  end;
   table[f0].state := HELD;
+  table[f0].last := true;
+  last_valid := true;
+  last_f0 := f0;
+  last_full := found1 & found2;
   if found1 & found2 then
     -- Full job: F-1 and F-2 must be the two fields captured just before F0
     assert table[f1].run = table[f0].run & table[f2].run = table[f0].run
       "full job pairs fields of different capture runs";
     table[f1].state := HELD;
     table[f2].state := HELD;
+    table[f1].last := true;
+    table[f2].last := true;
+    last_f1 := f1;
+    last_f2 := f2;
+  else
+    undefine last_f1;
+    undefine last_f2;
   endif;
 
   for s : slot_t do
@@ -559,6 +611,36 @@ begin
   end;
   job_running := true;
   job_started := true;
+end;
+
+-- The loss and the layer write that a loss job needs are not modelled, so a
+-- loss job may start at any step while no job runs. It leaves the freshness
+-- of every field alone and counts as no job start for the liveness check.
+rule "loss job starts"
+  !job_running & last_valid & table[last_f0].state = READY
+==>
+var full : boolean;
+begin
+  job_started := false;
+  assert table[last_f0].last "loss job runs on a field other than the last job's";
+  full := false;
+  if last_full then
+    full := table[last_f1].state = READY & table[last_f2].state = READY;
+  endif;
+  table[last_f0].state := HELD;
+  if full then
+    assert table[last_f1].last & table[last_f2].last "loss job runs on a field other than the last job's";
+    table[last_f1].state := HELD;
+    table[last_f2].state := HELD;
+  elsif last_full then
+    -- Intra loss job, and every later one too
+    table[last_f1].last := false;
+    table[last_f2].last := false;
+    last_full := false;
+    undefine last_f1;
+    undefine last_f2;
+  endif;
+  job_running := true;
 end;
 
 -- Normal end and abandonment look the same to the ring.

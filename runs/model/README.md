@@ -4,7 +4,7 @@ We model both ownership protocols of the specification in Murphi and check them 
 
 ## Models
 
-`model/ring.m` holds the field writer, the ring manager with its job sequencer, the capture input and the two message FIFOs between the memory and core domains. `model/tribuf.m` holds the core frame writer, the output owner with its frame starts, and the two message FIFOs between the core and output domains.
+`model/ring.m` holds the field writer, the ring manager with its job sequencer and its loss jobs, the capture input and the two message FIFOs between the memory and core domains. `model/tribuf.m` holds the core frame writer, the output owner with its frame starts, and the two message FIFOs between the core and output domains.
 
 Every message FIFO has two entries. A reset of either of its domains closes it and drops what it holds. It reopens as one step, and each side then gets a far reset if the other side asked for the clear. The memory, core, output and capture resets can each happen at any step, including while a FIFO is still closed from an earlier reset. Every message that a state does not expect stops the run with an error: a GRANT to a writer or core that holds a slot or buffer or has nothing outstanding, a DONE for a READY or HELD slot, and a DONE for a NEWEST or SHOWING buffer.
 
@@ -14,6 +14,7 @@ Every message FIFO has two entries. A reset of either of its domains closes it a
 | HELD slots exist only while a job runs | ring | invariant |
 | F-1 and F-2 of a full job are the fields captured just before F0, in the same capture run | ring | assertion at job start, against a ghost run label |
 | F0 is newer than the last job's F0 | ring | assertion at job start |
+| A loss job runs only on the fields of the last job that started | ring | assertion at loss job start, against a ghost flag on those fields |
 | Jobs keep starting | ring | liveness, from every state |
 | A buffer the core holds is never NEWEST or SHOWING | tribuf | invariant |
 | A SHOWING buffer holds a complete frame | tribuf | invariant, against a ghost written by the core |
@@ -30,6 +31,7 @@ Rumur's liveness means that from every reachable state a state with the property
 - The arrival order `ord` is kept as an exact rank among the stored fields, so the check that F0 is newer than the last job's F0 holds by construction. The epoch is one bit per slot that is cleared on every epoch advance (see the decisions below).
 - A job can end at any step. The ring cannot tell a normal end from an abandoned job, so one rule covers both, and a job start does not wait for a write buffer.
 - Input loss is not a separate event. Its effect on the ring is a capture reset, which is modelled, plus one more epoch advance, which only removes pairings.
+- A loss job may start at any step while no job runs and the last job's F0 is still READY. The model has no input loss, no flag of layer writes, no write buffer and no priority for a job on a new field, so it allows every loss job that the RTL can start, and more. The RTL finds the last job's fields by slot index and `ord`. The model keeps the index and clears the record when the slot is freed, which is what the `ord` check gives while `ord` does not wrap. A loss job does not count as a job start for the liveness check, so loss jobs cannot hide a stall of the normal jobs.
 - The run labels are dropped in the liveness run of the ring, because they only serve the pairing check.
 - SDRAM bursts, port bridges and the frame reader are not modelled. A buffer or slot stops being written when the core or writer lets go of it, which the specification's DQM rule for a closed port gives.
 
@@ -38,16 +40,17 @@ Rumur's liveness means that from every reachable state a state with the property
 | Run | Expected | States | Rules fired | Time (s) | Outcome |
 | --- | --- | ---: | ---: | ---: | --- |
 | tribuf | pass | 4,250 | 16,589 | 0 | pass |
-| ring_safety | pass | 4,563,192 | 27,009,538 | 61 | pass |
-| ring_liveness | pass | 4,006,004 | 21,894,916 | 57 | pass |
-| tribuf_request_both | error | 133 | 419 | 0 | GRANT the core did not expect |
-| ring_need_both | error | 373 | 1,553 | 0 | GRANT the writer did not expect |
-| ring_restart_at_done | error | 10,717 | 46,908 | 0 | full job pairs fields of different capture runs |
-| ring_no_answer_stall | error | 4,016,256 | 21,954,640 | 58 | liveness property "jobs keep starting" violated |
+| ring_safety | pass | 4,637,584 | 29,211,782 | 146 | pass |
+| ring_liveness | pass | 4,106,936 | 23,995,696 | 83 | pass |
+| tribuf_request_both | error | 94 | 318 | 0 | GRANT the core did not expect |
+| ring_need_both | error | 577 | 2,560 | 0 | GRANT the writer did not expect |
+| ring_restart_at_done | error | 23,666 | 109,644 | 1 | full job pairs fields of different capture runs |
+| ring_no_answer_stall | error | 4,117,200 | 24,059,676 | 85 | liveness property "jobs keep starting" violated |
 | tribuf_no_request | error | 68 | 237 | 0 | deadlock |
-| ring_no_need | error | 4,005,920 | 21,894,374 | 64 | liveness property "jobs keep starting" violated |
+| ring_no_need | error | 4,106,852 | 23,995,154 | 88 | liveness property "jobs keep starting" violated |
+| ring_loss_index_only | error | 2,480 | 11,176 | 0 | loss job runs on a field other than the last job's |
 
-Times are wall-clock on the 15-core build machine, and the whole make took 4 min 34 s. The verifiers run on every core, so a run that stops on an error explores a slightly different number of states each time. The last two runs plant a fault (no REQUEST or NEED after a far reset) to show that the liveness checks fail when progress is lost. The ring runs take about a minute each.
+These figures were taken with the verifiers held to three cores (`taskset -c 0-2`), and the whole make took 7 min 42 s. The loss job added 74,392 states (1.6%) to ring_safety and 100,932 (2.5%) to ring_liveness. On the 15-core build machine, before the loss job, the make took 4 min 34 s and the ring runs about a minute each. The verifiers run on every core they are given, so a run that stops on an error explores a slightly different number of states each time. The planted faults of tribuf_no_request and ring_no_need (no REQUEST or NEED after a far reset) show that the liveness checks fail when progress is lost, and ring_loss_index_only shows that the loss job's check fails when a loss job takes a slot by its index alone.
 
 ## Decisions the models forced
 
@@ -85,6 +88,19 @@ Testbench case: soft reset of the core while the writer waits for a GRANT after 
 The ring manager and the triple-buffer owner take a NEED, DONE or REQUEST only while their GRANT FIFO is open and has room (ring_no_answer_stall). Otherwise a NEED sent in the window after the writer-to-manager FIFO has reopened, but before the manager-to-writer FIFO has, is answered into a closed FIFO. The GRANT is lost, nothing resends the NEED, and the writer drops every field from then on. A DONE in the triple buffer needs no answer and is taken at once.
 
 Testbench case: soft reset of the memory domain with the writer idle, then check that `FW_FIELDS` counts again within three fields. The window between the two reopenings is only a few clocks, so an assertion in the manager that it never answers into a closed GRANT FIFO covers this case better than the run.
+
+### A loss job checks that its slots still hold the same fields
+
+A loss job runs on the slots of the last job that started. The slot index alone does not name a field, because a slot can be freed and written again after the job (ring_loss_index_only):
+
+1. A job runs on a field in slot 0 and ends, while the writer-to-manager FIFO is still closed from a memory reset.
+2. The FIFO reopens, the manager takes the far reset, and slot 0 becomes FREE with every other READY slot.
+3. The writer sends NEED, is granted slot 0 and writes a new field into it, which becomes READY.
+4. A loss job that checks only the state of slot 0 takes the new field as the last job's F0.
+
+The loss job therefore also requires the `ord` that F0 had at the last job's start, and one and two below it for F-1 and F-2. In the RTL a job on the new field has priority and would take it first, so the `ord` check is a second guard there.
+
+Testbench case: lose the input after a job, reset the memory domain, write a layer register, and check that `JOBS` stays unchanged until the input returns and that the first job after the return has `loss job` clear in `LAST_JOB`.
 
 ### Smaller decisions
 
