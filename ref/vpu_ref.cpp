@@ -434,10 +434,49 @@ JobPlan plan_job(const std::vector<ReadyField>& ready, int last_ord) {
     return plan;
 }
 
+JobPlan plan_loss_job(const std::vector<ReadyField>& ready, const JobPlan& last, int last_ord) {
+    JobPlan plan;
+    if (!last.start || last_ord < 0) return plan;
+    auto still_ready = [&](int slot, int ord) {
+        for (const auto& f : ready)
+            if (f.slot == slot && ((f.ord - ord) & 0xFFFF) == 0) return true;
+        return false;
+    };
+    if (!still_ready(last.f0, last_ord)) return plan;
+
+    plan.start = true;
+    plan.f0 = last.f0;
+    plan.mode = last.mode;
+    if (last.mode == MODE_FULL) {
+        if (still_ready(last.f1, last_ord - 1) && still_ready(last.f2, last_ord - 2)) {
+            plan.f1 = last.f1;
+            plan.f2 = last.f2;
+        } else {
+            plan.mode = MODE_INTRA;
+        }
+    }
+    return plan;
+}
+
+Frame deinterlace_loss(int mode, const Field& f0, const Field* f1, const Field* f2, const DeintSettings& settings) {
+    History scratch;
+    return deinterlace(mode, f0, f1, f2, scratch, settings);
+}
+
 // KEYER, LAYERS AND BLENDER
 
-LayerSettings::LayerSettings() {
+LayerSettings::LayerSettings(int h_active, int v_active)
+    : tally_size(uint32_t(v_active) << 16 | uint32_t(h_active)), tally_colour{0x3F66F0, 0xAD2A1A, 0xDB108A} {
     for (auto& colour : char_colour) colour = 0x108080;
+}
+
+bool tally_border(const LayerSettings& s, int pair, int row) {
+    int left = int(s.tally_origin & 0xFFE) / 2, top = int(s.tally_origin >> 16 & 0x7FF);
+    int width = int(s.tally_size & 0xFFE) / 2, height = int(s.tally_size >> 16 & 0x7FF);
+    int side = int(s.tally_thickness & 0x7FF), rows = int(s.tally_thickness >> 16 & 0x7FF);
+    bool outer = left <= pair && pair < left + width && top <= row && row < top + height;
+    bool inner = left + side <= pair && pair < left + width - side && top + rows <= row && row < top + height - rows;
+    return outer && !inner;
 }
 
 int scale_alpha(int x, int alpha) { return (x * (alpha + (alpha >> 7)) + 128) >> 8; }
@@ -494,6 +533,11 @@ Frame compose(const Frame& video, const LayerSettings& settings, const LayerMemo
     int char_x0 = settings.char_origin & 0xFFE, char_y0 = (settings.char_origin >> 16) & 0x7FF;
     int columns = settings.char_size & 0xFF, cell_rows = (settings.char_size >> 16) & 0xFF;
     int fg_alpha = (settings.char_alpha >> 8) & 0xFF, bg_alpha = settings.char_alpha & 0xFF;
+
+    // Tally registers
+    int tally_state = settings.tally_control & 3;
+    int tally_alpha = settings.tally_control & 0x10 ? 128 : 255;
+    uint32_t tally_colour = tally_state ? settings.tally_colour[tally_state - 1] & 0xFFFFFF : 0;
 
     Layer matte;
     matte.y[0] = matte.y[1] = (settings.blend_matte >> 16) & 0xFF;
@@ -562,11 +606,21 @@ Frame compose(const Frame& video, const LayerSettings& settings, const LayerMemo
                                         layer_char.alpha[1]);
             layer_char.cr = pair_chroma(colour[0] & 0xFF, colour[1] & 0xFF, layer_char.alpha[0], layer_char.alpha[1]);
 
+            // Tally border
+            Layer layer_tally;
+            if (tally_state && tally_border(settings, q, row)) {
+                layer_tally.y[0] = layer_tally.y[1] = int(tally_colour >> 16);
+                layer_tally.cb = int(tally_colour >> 8 & 0xFF);
+                layer_tally.cr = int(tally_colour & 0xFF);
+                layer_tally.alpha[0] = layer_tally.alpha[1] = tally_alpha;
+            }
+
             // Blend from the matte up
             Layer result = matte;
             blend_over(result, layer_video);
             blend_over(result, layer_gfx);
             blend_over(result, layer_char);
+            blend_over(result, layer_tally);
             out.at(row, q) = pack_pair(uint8_t(clamp_out(result.y[0])), uint8_t(clamp_out(result.cb)),
                                        uint8_t(clamp_out(result.y[1])), uint8_t(clamp_out(result.cr)));
         }

@@ -181,17 +181,29 @@ struct JobPlan {
 // ord is compared as a 16-bit count modulo 2^16.
 JobPlan plan_job(const std::vector<ReadyField>& ready, int last_ord);
 
+// Loss job on the slots of last, the last job that started, whose F0 had
+// last_ord. No start when F0 is no longer READY with that ord. A full job
+// needs F-1 and F-2 still READY with ord one and two below, and falls back
+// to intra otherwise. Intra stays intra and bypass stays bypass.
+JobPlan plan_loss_job(const std::vector<ReadyField>& ready, const JobPlan& last, int last_ord);
+
+// Frame of a loss job. The history is taken as zero and nothing is written.
+Frame deinterlace_loss(int mode, const Field& f0, const Field* f1, const Field* f2, const DeintSettings& settings);
+
 // KEYER, LAYERS AND BLENDER
 
-// Core registers of the keyer, blender, graphics plane and character window
-// as the host writes them, reset values by default.
+// Core registers of the keyer, blender, graphics plane, character window
+// and tally border as the host writes them, reset values by default. The
+// reset of TALLY_SIZE is the whole active frame of the raster given.
 struct LayerSettings {
     uint32_t key_control = 0, luma_key = 0x100000, chroma_key = 0, chroma_radius = 0, chroma_gain = 0x100,
              video_alpha = 0xFF;
     uint32_t blend_matte = 0x108080, gfx_control = 0, gfx_alpha = 0xFF;
     uint32_t char_control = 0, char_origin = 0, char_size = 0, char_alpha = 0xFF00;
     uint32_t char_colour[16];            // every entry 0x108080
-    LayerSettings();
+    uint32_t tally_control = 0, tally_origin = 0, tally_size, tally_thickness = 0x00100008;
+    uint32_t tally_colour[3];            // program, preview, both
+    LayerSettings(int h_active = 1920, int v_active = 1080);
 };
 
 struct LayerMemories {
@@ -207,8 +219,13 @@ int blend_sample(int top, int bottom, int alpha);
 // Cb or Cr of a pair from two pixel colours and the pixels' own alphas.
 int pair_chroma(int c0, int c1, int own0, int own1);
 
-// Keys, graphics plane, character window and blend of one job, all settings
-// taken at the job start. gfx_plane is the selected plane as stored on
+// Whether pair pair (pixels 2 * pair and 2 * pair + 1) of frame row row lies
+// in the border rectangle of TALLY_ORIGIN, TALLY_SIZE and TALLY_THICKNESS,
+// whatever the tally state.
+bool tally_border(const LayerSettings& s, int pair, int row);
+
+// Keys, graphics plane, character window, tally border and blend of one job,
+// all settings taken at the job start. gfx_plane is the selected plane as stored on
 // channel A, row r word k at r * Sizes(2 * words, rows).gfx_stride + k, and
 // may be empty while GFX_CONTROL bit 0 is clear. A plane too short for the
 // frame throws std::invalid_argument.
