@@ -4,7 +4,7 @@ CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra -Werror
 
 MODEL_SRC = vpu_ref.cpp
 TEST_SRC  = tests/test_main.cpp tests/test_capture.cpp tests/test_deinterlace.cpp tests/test_format.cpp \
-            tests/test_misc.cpp tests/test_compose.cpp
+            tests/test_misc.cpp tests/test_compose.cpp tests/test_tally.cpp tests/test_loss.cpp
 
 .PHONY: all test tool quality clean
 
