@@ -536,7 +536,6 @@ Frame compose(const Frame& video, const LayerSettings& settings, const LayerMemo
 
     // Tally registers
     int tally_state = settings.tally_control & 3;
-    int tally_alpha = settings.tally_control & 0x10 ? 128 : 255;
     uint32_t tally_colour = tally_state ? settings.tally_colour[tally_state - 1] & 0xFFFFFF : 0;
 
     Layer matte;
@@ -612,7 +611,7 @@ Frame compose(const Frame& video, const LayerSettings& settings, const LayerMemo
                 layer_tally.y[0] = layer_tally.y[1] = int(tally_colour >> 16);
                 layer_tally.cb = int(tally_colour >> 8 & 0xFF);
                 layer_tally.cr = int(tally_colour & 0xFF);
-                layer_tally.alpha[0] = layer_tally.alpha[1] = tally_alpha;
+                layer_tally.alpha[0] = layer_tally.alpha[1] = 255;
             }
 
             // Blend from the matte up

@@ -39,14 +39,10 @@ int count_border(const LayerSettings& s, int pairs, int rows) {
 
 uint32_t grey_pair(int y) { return pack_pair(uint8_t(y), 0x80, uint8_t(y), 0x80); }
 
-// Expected pair of a flat video under a lit border
-uint32_t painted(uint32_t colour, uint32_t video, bool half) {
-    int y = int(colour >> 16 & 0xFF), cb = int(colour >> 8 & 0xFF), cr = int(colour & 0xFF);
-    auto mix = [half](int top, int bottom) {
-        int sample = half ? (top * 129 + bottom * 127 + 128) >> 8 : top;
-        return uint8_t(std::min(254, std::max(1, sample)));
-    };
-    return pack_pair(mix(y, pair_y0(video)), mix(cb, pair_cb(video)), mix(y, pair_y1(video)), mix(cr, pair_cr(video)));
+// Pair of a lit border, opaque and clamped
+uint32_t painted(uint32_t colour) {
+    auto clamp = [](uint32_t sample) { return uint8_t(std::min(254u, std::max(1u, sample & 0xFF))); };
+    return pack_pair(clamp(colour >> 16), clamp(colour >> 8), clamp(colour >> 16), clamp(colour));
 }
 
 uint64_t fnv(uint64_t hash, uint32_t word) {
@@ -230,19 +226,20 @@ TEST_CASE(tally_states_and_colours) {
     Border border{8, 2, 40, 10, 2, 3};
     const uint32_t colours[3] = {0xFF3C66F0u, 0x01AD2A1Au, 0x80DB108Au};    // bits 31:24 are ignored
 
-    for (int half = 0; half < 2; ++half)
-        for (int state = 0; state < 4; ++state) {
+    // Bits of TALLY_CONTROL above the state name nothing, bit 4 among them
+    for (uint32_t high : {0u, 0x10u, 0xFFFFFFFCu})
+        for (uint32_t state = 0; state < 4; ++state) {
             LayerSettings s = border.settings(h, v);
             for (int n = 0; n < 3; ++n) s.tally_colour[n] = colours[n];
-            s.tally_control = uint32_t(state) | uint32_t(half) << 4 | 0xFFFFFF0Cu * uint32_t(state == 1);
+            s.tally_control = state | high;
             Frame out = compose(video, s, memories, no_plane);
             int differ = 0;
             for (int row = 0; row < v; ++row)
                 for (int pair = 0; pair < h / 2; ++pair) {
                     uint32_t want = video.at(row, pair);
-                    if (state && border.has(pair, row)) want = painted(colours[state - 1] & 0xFFFFFF, want, half);
+                    if (state && border.has(pair, row)) want = painted(colours[state - 1]);
                     if (out.at(row, pair) != want && differ++ < 2)
-                        std::printf("  state %d half %d, pair %d row %d: %08x, expected %08x\n", state, half, pair,
+                        std::printf("  TALLY_CONTROL %08x, pair %d row %d: %08x, expected %08x\n", state | high, pair,
                                     row, out.at(row, pair), want);
                 }
             CHECK_EQ(differ, 0);
@@ -261,38 +258,34 @@ TEST_CASE(tally_states_and_colours) {
     CHECK_EQ(out.at(540, 8), grey_pair(0x80));
 }
 
-TEST_CASE(tally_mix_every_sample_pair) {
-    // Row 0 of pair q carries b = 2q and 2q + 1 in both lanes of luma and
-    // chroma, and the border colour carries t in all three samples
+TEST_CASE(tally_opaque_every_sample_pair) {
+    // Pair q carries b = 2q and 2q + 1 in luma and chroma, and the border
+    // colour carries t in all three samples. The border gives t clamped,
+    // which is blend_sample(t, b, 255), and the frame outside it gives b.
     LayerMemories memories;
-    Frame video(1, 128);
-    for (int q = 0; q < 128; ++q) video.at(0, q) = pack_pair(uint8_t(2 * q), uint8_t(2 * q), uint8_t(2 * q + 1), uint8_t(2 * q + 1));
-    LayerSettings s(256, 1);
-    int opaque_wrong = 0, half_wrong = 0, rule_wrong = 0;
+    Frame video(2, 128);
+    for (int q = 0; q < 128; ++q)
+        video.at(0, q) = video.at(1, q) = pack_pair(uint8_t(2 * q), uint8_t(2 * q), uint8_t(2 * q + 1), uint8_t(2 * q + 1));
+    LayerSettings s(256, 2);
+    s.tally_size = origin(256, 1);
+    s.tally_control = 1;
+    int border_wrong = 0, outside_wrong = 0;
     for (int t = 0; t < 256; ++t) {
-        for (int b = 0; b < 256; ++b) {
-            int d = t - b;
-            int shifted = b + ((d + (d >> 7) + 1) >> 1);
-            if (shifted != blend_sample(t, b, 128) || blend_sample(t, b, 128) != (t * 129 + b * 127 + 128) >> 8) ++rule_wrong;
-        }
         s.tally_colour[0] = uint32_t(t) * 0x010101u;
-        for (int half = 0; half < 2; ++half) {
-            s.tally_control = 1u | uint32_t(half) << 4;
-            Frame out = compose(video, s, memories, no_plane);
-            for (int q = 0; q < 128; ++q) {
-                uint32_t pair = out.at(0, q);
-                for (int lane = 0; lane < 2; ++lane) {
-                    int b = 2 * q + lane;
-                    int want = std::min(254, std::max(1, half ? blend_sample(t, b, 128) : t));
+        Frame out = compose(video, s, memories, no_plane);
+        for (int q = 0; q < 128; ++q)
+            for (int lane = 0; lane < 2; ++lane) {
+                int b = 2 * q + lane;
+                for (int row = 0; row < 2; ++row) {
+                    uint32_t pair = out.at(row, q);
                     int y = lane ? pair_y1(pair) : pair_y0(pair), c = lane ? pair_cr(pair) : pair_cb(pair);
-                    if (y != want || c != want) ++(half ? half_wrong : opaque_wrong);
+                    int want = std::min(254, std::max(1, row == 0 ? blend_sample(t, b, 255) : b));
+                    if (y != want || c != want) ++(row == 0 ? border_wrong : outside_wrong);
                 }
             }
-        }
     }
-    CHECK_EQ(rule_wrong, 0);
-    CHECK_EQ(opaque_wrong, 0);
-    CHECK_EQ(half_wrong, 0);
+    CHECK_EQ(border_wrong, 0);
+    CHECK_EQ(outside_wrong, 0);
 }
 
 TEST_CASE(tally_clamp_after_border) {
@@ -305,19 +298,15 @@ TEST_CASE(tally_clamp_after_border) {
     s.tally_colour[0] = 0x00FF00;
     CHECK_EQ(compose(Frame(1, 2, grey_pair(0x80)), s, memories, no_plane).at(0, 1), pack_pair(1, 254, 1, 1));
 
-    // Video of 0 under half of 2: the mix gives 1 from 0, where a clamp
-    // before the mix would give 2 from 1
-    s.tally_control = 0x11;
-    s.tally_colour[0] = 0x020202;
-    CHECK_EQ(compose(Frame(1, 2, 0), s, memories, no_plane).at(0, 0), pack_pair(1, 1, 1, 1));
-    s.tally_colour[0] = 0xFDFDFD;
-    CHECK_EQ(compose(Frame(1, 2, 0xFFFFFFFFu), s, memories, no_plane).at(0, 0), pack_pair(254, 254, 254, 254));
-
-    // Half over a matte of 255 shown through video alpha 0
-    s.video_alpha = 0;
-    s.blend_matte = 0xFFFFFF;
     s.tally_colour[0] = 0xFFFFFF;
-    CHECK_EQ(compose(Frame(1, 2, 0), s, memories, no_plane).at(0, 1), pack_pair(254, 254, 254, 254));
+    CHECK_EQ(compose(Frame(1, 2, 0), s, memories, no_plane).at(0, 0), pack_pair(254, 254, 254, 254));
+
+    // Extremes below the border are clamped outside it and covered inside it
+    s.tally_size = origin(2, 1);
+    s.tally_colour[0] = 0x408020;
+    Frame out = compose(Frame(1, 2, 0xFF00FF00u), s, memories, no_plane);
+    CHECK_EQ(out.at(0, 0), pack_pair(0x40, 0x80, 0x40, 0x20));
+    CHECK_EQ(out.at(0, 1), pack_pair(254, 1, 254, 1));
 }
 
 TEST_CASE(tally_over_every_layer) {
@@ -345,7 +334,7 @@ TEST_CASE(tally_over_every_layer) {
     int differ = 0;
     for (int row = 0; row < 16; ++row)
         for (int pair = 0; pair < 32; ++pair) {
-            uint32_t want = border.has(pair, row) ? painted(0xAD2A1A, 0, false) : below.at(row, pair);
+            uint32_t want = border.has(pair, row) ? painted(0xAD2A1A) : below.at(row, pair);
             differ += out.at(row, pair) != want;
         }
     CHECK_EQ(differ, 0);
