@@ -64,13 +64,20 @@ enum Address : uint16_t {
   FONT_ADDRESS = 0x306,
   FONT_DATA = 0x307,
   CHAR_COLOUR = 0x310,
+  TALLY_CONTROL = 0x500,
+  TALLY_ORIGIN = 0x501,
+  TALLY_SIZE = 0x502,
+  TALLY_THICKNESS = 0x503,
+  TALLY_PROGRAM = 0x504,
+  TALLY_PREVIEW = 0x505,
+  TALLY_BOTH = 0x506,
 };
 
 struct RegisterInfo {
   uint16_t address;
   const char* name;
-  uint32_t reset;
-  uint32_t mask;  // bits that read back, 0 for write-only
+  uint32_t reset;  // as read back
+  uint32_t mask;   // bits that read back, 0 for write-only
 };
 
 inline const std::vector<RegisterInfo>& register_map() {
@@ -95,6 +102,13 @@ inline const std::vector<RegisterInfo>& register_map() {
         {CELL_DATA, "CELL_DATA", 0x0, 0x0},
         {FONT_ADDRESS, "FONT_ADDRESS", 0x0, 0xFFF},
         {FONT_DATA, "FONT_DATA", 0x0, 0x0},
+        {TALLY_CONTROL, "TALLY_CONTROL", 0x0, 0x3},
+        {TALLY_ORIGIN, "TALLY_ORIGIN", 0x0, 0x0},
+        {TALLY_SIZE, "TALLY_SIZE", 0x0, 0x0},
+        {TALLY_THICKNESS, "TALLY_THICKNESS", 0x0, 0x0},
+        {TALLY_PROGRAM, "TALLY_PROGRAM", 0x0, 0x0},
+        {TALLY_PREVIEW, "TALLY_PREVIEW", 0x0, 0x0},
+        {TALLY_BOTH, "TALLY_BOTH", 0x0, 0x0},
     };
     static const char* colour_names[16] = {
         "CHAR_COLOUR0", "CHAR_COLOUR1", "CHAR_COLOUR2",  "CHAR_COLOUR3",  "CHAR_COLOUR4",  "CHAR_COLOUR5",
@@ -361,6 +375,16 @@ class Bench {
         memories.font[font_address] = uint8_t(data);
         font_address = (font_address + 1) & 0xFFF;
         break;
+
+      // The tally geometry and colours are write-only, so the shadow keeps
+      // the word as written and the model applies the fields
+      case TALLY_CONTROL: regs.tally_control = data; break;
+      case TALLY_ORIGIN: regs.tally_origin = data; break;
+      case TALLY_SIZE: regs.tally_size = data; break;
+      case TALLY_THICKNESS: regs.tally_thickness = data; break;
+      case TALLY_PROGRAM: regs.tally_colour[0] = data; break;
+      case TALLY_PREVIEW: regs.tally_colour[1] = data; break;
+      case TALLY_BOTH: regs.tally_colour[2] = data; break;
       default:
         if (addr >= CHAR_COLOUR && addr < CHAR_COLOUR + 16) {
           memory_change = regs.char_colour[addr - CHAR_COLOUR] != value;
@@ -380,7 +404,7 @@ class Bench {
   }
 
   void shadow_reset() {
-    regs = vpu_ref::LayerSettings();
+    regs = vpu_ref::LayerSettings(H_ACTIVE, V_ACTIVE);
     palette_address = cell_address = font_address = 0;
   }
 
@@ -460,17 +484,18 @@ class Bench {
     top->eval();
     now++;
 
+    // A job starts before anything else of its clock, so a register written
+    // on the clock of job_start reaches the next job only. Pairs and
+    // commands on the clock of job_abort still belong to the aborted job.
+    bool aborting = abort_pending;
+    if (start_pending) begin_job_at_edge();
+    start_pending = abort_pending = false;
+
     // bus
     if (bus_op) {
       if (op.write) shadow_write(op.addr, op.data);
       bus.pop_front();
     }
-
-    // A job starts before anything else of its clock. Pairs and commands on
-    // the clock of job_abort still belong to the aborted job.
-    bool aborting = abort_pending;
-    if (start_pending) begin_job_at_edge();
-    start_pending = abort_pending = false;
 
     // video in
     if (in_taken) {
@@ -826,6 +851,13 @@ class Bench {
     write(CHAR_ORIGIN, s.char_origin);
     write(CHAR_SIZE, s.char_size);
     write(CHAR_ALPHA, s.char_alpha);
+    write(TALLY_CONTROL, s.tally_control);
+    write(TALLY_ORIGIN, s.tally_origin);
+    write(TALLY_SIZE, s.tally_size);
+    write(TALLY_THICKNESS, s.tally_thickness);
+    write(TALLY_PROGRAM, s.tally_colour[0]);
+    write(TALLY_PREVIEW, s.tally_colour[1]);
+    write(TALLY_BOTH, s.tally_colour[2]);
     load_colours(s.char_colour);
   }
 

@@ -53,6 +53,35 @@ bool in_window(const LayerSettings& s, long k) {
   return u >= 0 && u < 8 * columns && v >= 0 && v < 16 * rows;
 }
 
+// Tally border of pair k, from the distances to the rectangle's edges
+bool in_border(const LayerSettings& s, long k) {
+  int pair = int(k % kPairs), row = int(k / kPairs);
+  int left = int(s.tally_origin & 0xFFE) / 2, top = int(s.tally_origin >> 16 & 0x7FF);
+  int pairs = int(s.tally_size & 0xFFE) / 2, rows = int(s.tally_size >> 16 & 0x7FF);
+  int side = int(s.tally_thickness & 0x7FF), thick = int(s.tally_thickness >> 16 & 0x7FF);
+  int from_left = pair - left, from_right = left + pairs - 1 - pair;
+  int from_top = row - top, from_bottom = top + rows - 1 - row;
+  if (from_left < 0 || from_right < 0 || from_top < 0 || from_bottom < 0) return false;
+  return from_left < side || from_right < side || from_top < thick || from_bottom < thick;
+}
+
+// Pair of a lit border, {Y, Cb, Y, Cr} of the state's colour, clamped
+uint32_t border_pair(const LayerSettings& s) {
+  int state = s.tally_control & 3;
+  uint32_t colour = state ? s.tally_colour[state - 1] : 0;
+  uint32_t y = colour >> 16 & 0xFF, cb = colour >> 8 & 0xFF, cr = colour & 0xFF;
+  return clamp_pair(y << 24 | cb << 16 | y << 8 | cr);
+}
+
+LayerSettings with_tally(LayerSettings s, uint32_t control, int x0, int y0, int width, int height, int side,
+                         int rows) {
+  s.tally_control = control;
+  s.tally_origin = uint32_t(y0) << 16 | uint32_t(x0);
+  s.tally_size = uint32_t(height) << 16 | uint32_t(width);
+  s.tally_thickness = uint32_t(rows) << 16 | uint32_t(side);
+  return s;
+}
+
 // STIMULUS
 
 struct Random {
@@ -183,6 +212,37 @@ void expect_outside_window_unchanged(Bench& tb, const LayerSettings& s, const ch
         fail("%s, %s: pair %zu outside the window is %08x, input %08x", what, src.label, k, src.pairs[k],
              j.video.words[k]);
   }
+}
+
+// Pairs in the border show the state's colour and the others the frame
+// below, given as the input when the layers below are off or as the model's
+// four-layer frame otherwise.
+void expect_border(Bench& tb, const LayerSettings& s, const std::vector<uint32_t>& below, const char* what,
+                   long* count = nullptr) {
+  bool lit = (s.tally_control & 3) != 0;
+  uint32_t painted = border_pair(s);
+  for (const Source& src : sources(tb)) {
+    int differ = 0;
+    long inside = 0;
+    for (size_t k = 0; k < src.pairs.size(); k++) {
+      bool border = lit && in_border(s, long(k));
+      inside += border;
+      uint32_t want = border ? painted : below[k];
+      if (src.pairs[k] != want && differ++ < 3)
+        fail("%s, %s: row %zu pair %zu is %08x, expected %08x (%s)", what, src.label, k / kPairs, k % kPairs,
+             src.pairs[k], want, border ? "border" : "outside");
+    }
+    if (count) *count = inside;
+  }
+}
+
+std::vector<uint32_t> without_tally(Bench& tb) {
+  const Version& v = tb.job->versions[0];
+  LayerSettings off = v.settings;
+  off.tally_control = 0;
+  std::vector<uint32_t> gfx;
+  if (off.gfx_control & 1) gfx = tb.plane[(off.gfx_control >> 1) & 1];
+  return vpu_ref::compose(tb.job->video, off, v.memories, gfx).words;
 }
 
 // REGISTERS
@@ -1010,6 +1070,218 @@ void probes(Bench& tb, Random& random) {
               admit_delay, command_delay, found);
 }
 
+// TALLY BORDER
+
+// After reset the rectangle is the whole frame, 8 pairs and 16 rows thick.
+void tally_reset_geometry(Bench& tb, Random& random) {
+  tb.reset();
+  for (uint32_t state : {1u, 2u, 3u}) {
+    tb.write(TALLY_CONTROL, state);
+    tb.flush_bus();
+    if (!tb.run_frame(random.video())) continue;
+    LayerSettings s(H_ACTIVE, V_ACTIVE);
+    s.tally_control = state;
+    long inside = 0;
+    expect_border(tb, s, tb.job->video.words, "reset geometry", &inside);
+    long pairs = kPairs, rows = V_ACTIVE;
+    long inner = std::max(0L, pairs - 16) * std::max(0L, rows - 32);
+    CHECK(inside == pairs * rows - inner, "reset geometry: %ld pairs in the border, expected %ld", inside,
+          pairs * rows - inner);
+  }
+}
+
+void tally_edges(Bench& tb, Random& random) {
+  tb.reset();
+  struct Geometry {
+    const char* name;
+    int x0, y0, width, height, side, rows;
+  };
+  const int h = H_ACTIVE, v = V_ACTIVE, w = kPairs;
+  const int inside_x = 2 * (w / 8), inside_w = 2 * (w / 2), inside_y = v / 4, inside_h = v / 2;
+  const int half_pairs = inside_w / 2, half_rows = inside_h;
+  const Geometry geometries[] = {
+      {"whole frame", 0, 0, h, v, 8, 16},
+      {"inside the frame", inside_x, inside_y, inside_w, inside_h, 2, 1},
+      {"side of half the width", inside_x, inside_y, inside_w, inside_h, half_pairs / 2 + half_pairs % 2, 0},
+      {"side just below half the width", inside_x, inside_y, inside_w, inside_h, (half_pairs - 1) / 2, 0},
+      {"side of half an odd width", inside_x, inside_y, 2 * (half_pairs | 1), inside_h, (half_pairs | 1) / 2 + 1, 0},
+      {"side just below half an odd width", inside_x, inside_y, 2 * (half_pairs | 1), inside_h, (half_pairs | 1) / 2, 0},
+      {"rows of half the height", inside_x, inside_y, inside_w, half_rows, 0, half_rows / 2 + half_rows % 2},
+      {"rows just below half the height", inside_x, inside_y, inside_w, half_rows, 0, (half_rows - 1) / 2},
+      {"rows of half an odd height", inside_x, 0, inside_w, v - 1, 0, v / 2},
+      {"rows just below half an odd height", inside_x, 0, inside_w, v - 1, 0, v / 2 - 1},
+      {"largest thicknesses", inside_x, inside_y, inside_w, inside_h, 2047, 2047},
+      {"no side and no rows", inside_x, inside_y, inside_w, inside_h, 0, 0},
+      {"side only", 0, 0, h, v, 3, 0},
+      {"rows only", 0, 0, h, v, 0, 1},
+      {"past the right edge", h - 6, inside_y, 40, inside_h, 2, 1},
+      {"past the bottom edge", inside_x, v - 2, inside_w, 6, 2, 1},
+      {"past the right and bottom edges", h - 6, v - 2, 40, 6, 2, 1},
+      {"ending on the right edge", h - 20, 0, 20, v, 3, 1},
+      {"ending on the bottom edge", 0, v - 3, h, 3, 1, 1},
+      {"starting at the right edge", h, 0, 40, v, 2, 1},
+      {"starting at the bottom edge", 0, v, h, 10, 2, 1},
+      {"far past both edges", 4094, 2047, 4094, 2047, 2047, 2047},
+      {"largest rectangle, thin border", 0, 0, 4094, 2047, 1, 1},
+      {"right edge past pair 2047", h / 2, 0, 4094, v, 1, 1},
+      {"bottom edge past row 2047", 0, v / 2, h, 2047, 1, 1},
+      {"width 0", inside_x, inside_y, 0, inside_h, 1, 1},
+      {"height 0", inside_x, inside_y, inside_w, 0, 1, 1},
+      {"width 1 written", inside_x, inside_y, 1, inside_h, 1, 1},
+      {"one pair wide", inside_x, inside_y, 2, inside_h, 1, 1},
+      {"one row high", inside_x, inside_y, inside_w, 1, 1, 1},
+      {"odd origin and width written", inside_x + 1, inside_y, inside_w + 1, inside_h, 2, 1},
+  };
+  for (const Geometry& g : geometries) {
+    LayerSettings s = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), uint32_t(random.range(1, 3)), g.x0, g.y0,
+                                 g.width, g.height, g.side, g.rows);
+    for (auto& colour : s.tally_colour) colour = random.word();
+    tb.load_settings(s);
+    if (!tb.run_frame(random.video())) continue;
+    expect_border(tb, s, tb.job->video.words, g.name);
+  }
+}
+
+// Each state with its own colour over every other layer. The bits of
+// TALLY_CONTROL above the state, and of the colours above Cr, Cb and Y,
+// name nothing.
+void tally_states_and_colours(Bench& tb, Random& random) {
+  tb.reset();
+  load_random_layers(tb, random);
+  for (int round = 0; round < 8; round++) {
+    uint32_t state = uint32_t(round % 4);
+    LayerSettings s = random.settings(true, true, true);
+    int x0 = random.range(0, H_ACTIVE - 2), y0 = random.range(0, V_ACTIVE - 1);
+    s = with_tally(s, state | (round >= 4 ? random.word() & ~3u : 0u), x0, y0, random.range(2, H_ACTIVE),
+                   random.range(1, V_ACTIVE), random.range(0, 6), random.range(0, 4));
+    for (auto& colour : s.tally_colour) colour = random.word();
+
+    // samples of 0 and 255 in the first rounds, which the clamp after the border must catch
+    if (round < 4) s.tally_colour[(round + 3) % 4 % 3] = round & 1 ? 0xFF00FFu : 0x00FF00u;
+    tb.load_settings(s);
+    if (!tb.run_frame(random.video())) continue;
+    expect_border(tb, s, without_tally(tb), "state over every layer");
+  }
+}
+
+// Tally writes during a job leave it alone and reach the next job.
+void tally_write_during_job(Bench& tb, Random& random) {
+  tb.reset();
+  const uint32_t sequence[] = {1, 2, 0, 3, 3, 1};
+  LayerSettings now = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), 0, 0, 0, H_ACTIVE, V_ACTIVE, 2, 1);
+  tb.load_settings(now);
+  for (uint32_t state : sequence) {
+    LayerSettings next = with_tally(now, state, 2 * random.range(0, kPairs / 2), random.range(0, V_ACTIVE / 2),
+                                    H_ACTIVE / 2 + 2 * random.range(0, kPairs / 2), random.range(1, V_ACTIVE),
+                                    random.range(1, 4), random.range(1, 3));
+    for (auto& colour : next.tally_colour) colour = random.word();
+    tb.start_job(random.video());
+    tb.at_pair(kFramePairs / 2, [&tb, next] {
+      tb.write(TALLY_CONTROL, next.tally_control);
+      tb.write(TALLY_ORIGIN, next.tally_origin);
+      tb.write(TALLY_SIZE, next.tally_size);
+      tb.write(TALLY_THICKNESS, next.tally_thickness);
+      tb.write(TALLY_PROGRAM, next.tally_colour[0]);
+      tb.write(TALLY_PREVIEW, next.tally_colour[1]);
+      tb.write(TALLY_BOTH, next.tally_colour[2]);
+    });
+    if (tb.finish()) expect_border(tb, now, tb.job->video.words, "job with a tally write in its middle");
+    now = next;
+  }
+  if (tb.run_frame(random.video())) expect_border(tb, now, tb.job->video.words, "job after the last write");
+}
+
+// A tally write on the clock of job_start reaches only the next job, and one
+// a clock earlier reaches the job that starts.
+void tally_write_on_job_start_clock(Bench& tb, Random& random) {
+  tb.reset();
+  struct Step {
+    uint16_t address;
+    uint32_t value;
+    bool same_clock;
+  };
+  const Step steps[] = {
+      {TALLY_CONTROL, 1, true},  {TALLY_CONTROL, 2, false}, {TALLY_SIZE, uint32_t(V_ACTIVE / 2) << 16 | 8, true},
+      {TALLY_CONTROL, 0, true},  {TALLY_CONTROL, 3, false}, {TALLY_PREVIEW, 0x204060, true},
+      {TALLY_CONTROL, 2, true},  {TALLY_CONTROL, 0, false},
+  };
+  for (const Step& step : steps) {
+    if (!step.same_clock) {
+      tb.write(step.address, step.value);
+      tb.tick();
+    }
+    tb.flush_bus();
+    LayerSettings before = tb.regs;
+    if (step.same_clock) tb.write(step.address, step.value);
+    tb.start_job(random.video());
+    CHECK(tb.bus.empty() && tb.job->start_edge == tb.now, "the write did not meet job_start on one clock");
+    LayerSettings want = step.same_clock ? before : tb.regs;
+    CHECK(tb.job->versions[0].settings.tally_control == want.tally_control &&
+              tb.job->versions[0].settings.tally_size == want.tally_size,
+          "the bench took the write of %03x on the wrong side of job_start", step.address);
+    if (tb.finish()) expect_border(tb, want, tb.job->video.words, step.same_clock ? "write on the clock of job_start"
+                                                                                   : "write a clock before job_start");
+  }
+  if (tb.run_frame(random.video())) expect_border(tb, tb.regs, tb.job->video.words, "job after the last write");
+}
+
+// A lit job whose last pair lies in the border, then the state written off.
+// The generator's gate closes with its last flag set, and the frames after
+// it must show no border on either wrapper set.
+void tally_gate_close_last_pair(Bench& tb, Random& random) {
+  tb.reset();
+  LayerSettings lit = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), 1, 0, 0, H_ACTIVE, V_ACTIVE, 4, 8);
+  CHECK(vpu_ref::tally_border(lit, kPairs - 1, V_ACTIVE - 1), "the last pair is not in the border");
+  for (int round = 0; round < 2; round++) {
+    tb.load_settings(lit);
+    if (tb.run_frame(random.video())) expect_border(tb, lit, tb.job->video.words, "lit frame");
+    tb.write(TALLY_CONTROL, 0);
+    tb.flush_bus();
+    for (int frame = 0; frame < 3; frame++)
+      if (tb.run_frame(random.video())) expect_unchanged(tb, "frame after the state was written off");
+
+    // the same with every other layer on, against the model
+    load_random_layers(tb, random);
+    LayerSettings layers = random.settings(true, true, true);
+    layers.tally_origin = lit.tally_origin;
+    layers.tally_size = lit.tally_size;
+    layers.tally_thickness = lit.tally_thickness;
+    layers.tally_control = 1;
+    tb.load_settings(layers);
+    if (tb.run_frame(random.video())) expect_border(tb, layers, without_tally(tb), "lit frame over every layer");
+    tb.write(TALLY_CONTROL, 0);
+    tb.flush_bus();
+    if (tb.run_frame(random.video())) expect_border(tb, tb.regs, without_tally(tb), "layers after the state went off");
+    tb.load_settings(LayerSettings(H_ACTIVE, V_ACTIVE));
+  }
+}
+
+// A core reset in the middle of a lit frame clears the state and restores
+// the whole-frame rectangle and the reset colours.
+void tally_reset_while_lit(Bench& tb, Random& random) {
+  tb.reset();
+  LayerSettings lit = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), 3, 2, 1, H_ACTIVE / 2, V_ACTIVE / 2, 1, 1);
+  lit.tally_colour[1] = 0x112233;
+  tb.load_settings(lit);
+  tb.run_frame(random.video());
+  tb.start_job(random.video());
+  long limit = tb.now + 40L * kFramePairs;
+  while (long(tb.job->admit_edge.size()) < kFramePairs / 2 && tb.now < limit) tb.tick();
+  tb.hold_reset(3);
+
+  bool hit = false;
+  uint32_t value = tb.read(TALLY_CONTROL, hit);
+  CHECK(hit && value == 0, "TALLY_CONTROL reads %08x on the first clock after reset", value);
+  if (tb.run_frame(random.video())) expect_unchanged(tb, "frame after reset");
+  tb.write(TALLY_CONTROL, 2);
+  tb.flush_bus();
+  if (tb.run_frame(random.video())) {
+    LayerSettings preview(H_ACTIVE, V_ACTIVE);
+    preview.tally_control = 2;
+    expect_border(tb, preview, tb.job->video.words, "preview after reset");
+  }
+}
+
 // CASE LIST
 
 struct Case {
@@ -1060,6 +1332,13 @@ int main(int argc, char** argv) {
       {"backpressure_random", backpressure_random, true},
       {"output_fifo_credit", output_fifo_credit, credit_binds},
       {"probes", probes, true},
+      {"tally_reset_geometry", tally_reset_geometry, true},
+      {"tally_edges", tally_edges, true},
+      {"tally_states_and_colours", tally_states_and_colours, true},
+      {"tally_write_during_job", tally_write_during_job, true},
+      {"tally_write_on_job_start_clock", tally_write_on_job_start_clock, true},
+      {"tally_gate_close_last_pair", tally_gate_close_last_pair, true},
+      {"tally_reset_while_lit", tally_reset_while_lit, true},
   };
 
   Bench tb(seed);
