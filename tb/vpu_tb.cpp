@@ -2120,7 +2120,8 @@ static void scenario_tally_loss(Run& r, bool interlaced) {
     r.cases.begin(name);
     r.cases.check(probe_has_job_loss(), "the build has no job_loss probe");
     std::string detail, lit_detail;
-    watch.change({{reg::TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(), lit_detail);
+    watch.change({{reg::TALLY_THICKNESS, (3u << 16) | 5u}, {reg::TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(),
+                 lit_detail);
     r.wait_jobs(b.jobs.size() + 2, 1000);
     const double t_job = watch.job_period_ps();
     uint32_t loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
@@ -2190,6 +2191,7 @@ static void scenario_tally_loss(Run& r, bool interlaced) {
         return first != nullptr;
     }, 6 * b.field_period_ps() * 1e-6, "a field after the return");
     double landed_at = -1;
+    int first_seq = first ? first->field.seq : -1;
     if (first) {
         const vpu_ref::Field field = first->field;
         int last = field.lines - 1;
@@ -2221,7 +2223,7 @@ static void scenario_tally_loss(Run& r, bool interlaced) {
     if (new_job >= 0) {
         const Job& fresh = b.jobs[size_t(new_job)];
         r.cases.check(lost_end > 0 && lost_end < fresh.time_ps, "the first new job started before the loss job ended");
-        r.cases.check(first && fresh.f0_seq == first->field.seq && fresh.time_ps > landed_at,
+        r.cases.check(fresh.f0_seq == first_seq && fresh.time_ps > landed_at,
                       "the first new job took F0 seq " + std::to_string(fresh.f0_seq));
         r.cases.check(fresh.known && same_tally(fresh.outcomes[0].start.layers, program),
                       "the first new frame lost the program border");
