@@ -32,9 +32,9 @@ Uninitialised SDRAM words read as a hash of their address, so history or picture
 
 ## Expected frames
 
-The testbench feeds every sample it sends into its own `vpu_ref::Capture` and keeps the fields it returns, tagged with a capture epoch that advances on every capture reset the testbench causes. When the core controller pulses `job_start`, the testbench reads `job_mode`, `job_parity`, `job_hist_valid`, `job_f0_seq`, `job_f1_seq`, `job_f2_seq` and `job_buf_base`, finds the newest field with each sequence number that had ended by then, and runs `vpu_ref::compose(vpu_ref::deinterlace(...))` on them. `probes.py` finds the scope of these signals in the generated header.
+The testbench feeds every sample it sends into its own `vpu_ref::Capture` and keeps the fields it returns, tagged with a capture epoch that advances on every capture reset the testbench causes. When the core controller pulses `job_start`, the testbench reads `job_mode`, `job_parity`, `job_hist_valid`, `job_f0_seq`, `job_f1_seq`, `job_f2_seq`, `job_buf_base` and `job_loss`, finds the newest field with each sequence number that had ended by then, and runs `vpu_ref::compose(vpu_ref::deinterlace(...))` on them. `probes.py` finds the scope of these signals in the generated header.
 
-The settings come from the testbench's own copy of the core registers, kept from the writes it sends. It holds the DI_ registers, every keyer, blender, graphics and character register, the layer RAMs behind their address and data registers, the sixteen colours, and both graphics planes as the host writes them to channel A (words never written hold the SDRAM model's power-up contents). A core reset returns the registers to their reset values and keeps the RAMs and planes. A write lands somewhere between its request and its reply, so a job that starts in that interval may or may not have taken it:
+The settings come from the testbench's own copy of the core registers, kept from the writes it sends. It holds the DI_ registers, every keyer, blender, graphics, character and tally register (TALLY_SIZE resets to the raster's size), the layer RAMs behind their address and data registers, the sixteen colours, and both graphics planes as the host writes them to channel A (words never written hold the SDRAM model's power-up contents). A core reset returns the registers to their reset values and keeps the RAMs and planes. A write lands somewhere between its request and its reply, so a job that starts in that interval may or may not have taken it:
 
 - A register taken at the job start gives the job one set of settings without the write and one with it. The frame may equal either.
 - A RAM, colour or plane write acts at once. Every such write that can land while the job runs adds a variant of its frame, and the frame must be variant 0 up to some pair, variant 1 from there, and so on in raster order. The job counts as running until the last word of its frame is written to channel B.
@@ -43,6 +43,8 @@ The settings come from the testbench's own copy of the core registers, kept from
 Scenarios that need one outcome send their writes just after a job starts, so that they land inside it and the next job is the first to take them.
 
 Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job is counted as dropped. The matte is accepted before the first job frame after an output reset and while the input is lost with `LOSS_MATTE` set. Black words are accepted only as the formatter's underflow pattern (every word its own or black, never shifted), and only in the two frames after a memory reset or in the frames that the underflow case stalls. The design's counters are read at mid-frame and compared with these counts.
+
+A loss job is expected as `vpu_ref::compose(vpu_ref::deinterlace_loss(...))` and leaves the testbench's history and its flags as they were. The testbench fails any loss job that it cannot explain: one that starts while the input runs, with no job since the last core reset, with no write to a keyer, blender, graphics, window or tally register taken at job start sent since the previous job start, on another F0 than the previous job, or in a mode that the rules of loss jobs do not allow after the previous job's mode. A loss job must also show `job_hist_valid` as 0.
 
 A job that starts after a memory reset must not take as F0, F-1 or F-2 a field that ended before the reset, because the reset frees every READY slot and the writer's open field is lost with it. Every scenario with a memory reset applies this check to every later job.
 
@@ -106,13 +108,31 @@ The history valid flags follow the specification's rules in the testbench. They 
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
 | usb_flag_phases | usb_flags | seven pairs of RXF# and TXE# stall patterns with periods of 2 to 13 clocks, each with a register write and read and a 24-word memory write and read, all data returned once and in order, and a write refused at the first byte of a burst and on a retry, a read dropped at the first RD# after OE# and a read taken on the clock after a dropped one |
-| full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window), every output frame against the model, rate, underflows and overflows |
-| full_loss_1080i60 | full_loss | capture clock stopped in mid-field for two field periods at full size, no dropped output line, no line error, no underflow, and the relock time |
+| tally_F_registers | tally_i60, tally_p30 | TALLY_CONTROL resets to 0 and keeps bits 1:0 only, 0x501 to 0x506 read 0 before and after a write of all ones |
+| tally_F_layers_on | tally_i60, tally_p30 | every layer on and the border off |
+| tally_F_program_reset_geometry, tally_F_preview, tally_F_both, tally_F_program, tally_F_half_bit_ignored, tally_F_colour_program, tally_F_colour_preview, tally_F_colour_both, tally_F_rectangle, tally_F_off | tally_i60, tally_p30 | with every layer on, a tally change written just after a job start: each state on the reset rectangle and on a thinner border, bit 4 (the half border the design leaves out) ignored, a new colour for each state, a rectangle inside the frame, then off. Each shows on the output within 2 T_job + T_out |
+| tally_F_frames | tally_i60, tally_p30 | every frame of the changes above matched the model, at least 20 with the border lit |
+| tally_gate_close_last_pair | tally_gate_close | T1: a lit job whose last pair is inside the whole-frame border, the state written off during the next job, and four frames after it without the border |
+| tally_gate_equivalence | tally_gate_close on both sets | output hash over 24 frames of that scenario equal on both sets, with no clock step in which two clocks rise together |
+| tally_loss_1080i60, tally_loss_1080p30 | tally_loss_i60, tally_loss_p30 | T2: the border lit when the input is lost, no job while nothing is written, then off and preview written during the loss, each shown by one loss job within 2 T_job + T_out, JOBS counting it and LAST_JOB bit 8 set |
+| tally_loss_1080i60_return, tally_loss_1080p30_return | tally_loss_i60, tally_loss_p30 | program written, and the capture clock back half way through that loss job: the loss job ends first and is shown, the first complete field within 2 field periods (3.9205 in 1080p30), the first job on it shown with the program border, one loss event, LAST_JOB bit 8 clear |
+| tally_core_reset_midjob | tally_core_reset | core reset 4 us into a job with the border lit on both, TALLY_CONTROL 0 after it, three frames without the border, then lit again within the bound |
+| release_frames | every run | each job frame that a run showed equals the frame that release 1.0 showed for the same job (see Release 1.0 frames) |
+| full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window, border lit on program in 1080i60 and on preview in 1080p30), every output frame against the model, rate, underflows and overflows |
+| full_loss_1080i60 | full_loss | capture clock stopped in mid-field for two field periods at full size with the border lit, preview written as the loss begins and shown within 2 T_job + T_out, no dropped output line, no line error, no underflow, and the relock time |
 | full_starve_midline_short, full_starve_midline_backlog, full_starve_midframe_lines | full_starve_midframe | memory clock stopped at the READ of pair 512 of a row in mid-frame and back 40 or 400 clocks after that pair is due, or three rows later: the row that ran dry black from its first late pair, no restart after the short stall, a restart row inside the frame at L + 2 after the others, every row before it black or the job's own and every row from it whole, UNDERFLOWS equal to the black pairs |
 | full_starve_frame_start_short, full_starve_frame_start_backlog, full_starve_frame_start_row_1 | full_starve_frame_start | the same with the memory clock stopped from output line 1125 to 40 or 300 clocks into row 0, or 8 clocks into row 1, of the next frame |
 | full_starve_midframe_frames, full_starve_frame_start_frames | both | every other frame whole, every output line checked for TRS, line number and CRC, capture and output counters |
 
 Each scenario fails its cases on any model or decoder error, and on any `$error` from the design. A failure outside every case, at power-up or between cases, fails the scenario as a case of its own (`SCENARIO_outside_cases`). A timed-out wait, a missing binary, a crash or a run without case lines is a failed case.
+
+## Tally latency
+
+A tally change counts as shown at the start of the first output frame whose job took every register of the change, and its latency runs from the sending of the last write. The bound is the specification's 2 T_job + T_out. T_job is the mean spacing of the last six starts of jobs on new fields before the write, so a write during an input loss is held to the rate from before the loss. T_out is the output frame period. The specification allows a few microseconds more for the buffer messages without a figure, and we allow 2 us. At CI size T_job is 16.8 us in 1080i60 and 31.0 us in 1080p30, T_out is 15.5 us, and the changes are shown after 35 to 48 us and 50 to 51 us against bounds of 51 and 80 us.
+
+## Release 1.0 frames
+
+Every run writes, with `+frames=FILE`, each job frame at its first showing as its job index, F0 sequence number, mode and frame hash. `tests/cases/release_frames.txt` holds these lists for the 187 runs of the suite on 6832dee, the release 1.0 design and model with this testbench, written by `tests/cases/release_frames.py`. The `release_frames` case matches jobs by index, F0 and mode, so a run whose timing moves by a few clocks still compares. Every job found in both must show the same frame, and nine in ten of the reference's jobs must be found. With the tally border, the loss jobs and the new model in, all 4,890 frames are found and equal. A copy of the list with one hash changed failed the case, and so did a missing list.
 
 ## Power-up
 
@@ -595,7 +615,7 @@ With every layer off, `i60` leaves the keyer and blender multipliers at zero ope
 2. at 60 us, after jobs have run with every layer off, switches on both keys, the graphics plane with palette entry 0 and a character window over the whole frame
 3. at 200 us reads the capture, memory and core counters, stops the trace units and reads the two newest samples of each
 
-The run lasts 250 us and is repeated for both power-up phases of the silicon divider, side by side. Besides the signals below, it fails unless every reply byte arrives and is known (fixed bytes must match), a job ran before the layer writes and two after them, the last one a full job, and the I2C write finished with I2C_ERRORS above 0. So every clock gate of the design opens at least once while the outputs are checked.
+The run lasts 250 us and is repeated for both power-up phases of the silicon divider, side by side. It runs twice: once with the border never enabled, and once with `+tally`, which lights it on program with the layers at 60 us and writes 0x13 (both, with bit 4 set) at 130 us. The second round also fails unless TALLY_CONTROL reads 3 at the report and two jobs completed after the second write. Besides the signals below, it fails unless every reply byte arrives and is known (fixed bytes must match), a job ran before the layer writes and two after them, the last one a full job, and the I2C write finished with I2C_ERRORS above 0. So every clock gate of the design opens at least once while the outputs are checked.
 
 | Signals | Sampled on | From |
 |---|---|---|
@@ -620,6 +640,7 @@ No file is below 80 %. The lowest are `i2c_master.sv` (83.3 %), `output_frame_re
 
 - coverage: a merged file with a garbled line (exit 2), the data of a single run at 80.7 % (exit 1), and merged data without the points of `i2c_master.sv` (exit 2)
 - netlist: a copy of `output_formatter.sv` with the blanking level off by one code gave 3 failed cases (exit 1), and a multiplier model with product bit 0 held at 0 failed 7 of the 9 `keys` cases while `i60` and `layers` passed (exit 1)
-- four-state: a copy of `host_top.sv` without the reset of `usb_oe_n` gave 121 unknown samples in each phase, and a copy of `i2c_master.sv` without the reset of `sda_oe` 264 (exit 1). `keyer_blender.sv` of c5de57f, which still multiplied the unknown colour of a disabled layer by 0, gave 2,640 (exit 1).
+- four-state: a copy of `host_top.sv` without the reset of `usb_oe_n` gave 121 unknown samples in each phase, and a copy of `i2c_master.sv` without the reset of `sda_oe` 264 (exit 1). `keyer_blender.sv` of c5de57f, which still multiplied the unknown colour of a disabled layer by 0, gave 2,640 (exit 1). A copy of `keyer_blender.sv` whose mix stage trusts the border generator's flag alone, the fault of review row T1, gave 7,392 in each phase of the round with the border never enabled, and the design before the tally registers failed the lit round on BAD_ADDRESS replies (exit 1).
+- tally and loss cases: the same copy of `keyer_blender.sv` failed `tally_gate_close_last_pair` on the silicon set. A `tally_regs.sv` that resets the state to program failed `tally_F_registers` and `tally_core_reset_midjob`. A bench copy that no longer counts tally writes as layer writes flagged the loss job at the return, one with its latency bound cut by 17 us failed the latency checks, and the design before loss jobs failed every check of `tally_loss_1080i60`.
 
 A multiplier model that ignores SIGNEDA and SIGNEDB passes every case. Each product the design keeps lies in the low bits, which do not depend on how the operands are signed, so the netlist run cannot check that part of the model.
