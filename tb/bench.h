@@ -1050,6 +1050,7 @@ public:
     long layer_writes_sent = 0, layer_writes_answered = 0;
     long layer_answered_at_job = 0;               // answered when the last job started
     double last_core_reset_ps = -1;
+
     void frame_word_written(uint32_t address) {
         if (jobs.empty() || jobs.back().written) return;
         Job& job = jobs.back();
@@ -1124,8 +1125,8 @@ public:
 
         char text[200];
         std::snprintf(text, sizeof text, "job %zu%s mode %d parity %d hist %d seq %d %d %d buffer 0x%06x",
-                      jobs.size(), job.loss ? " (loss)" : "", job.mode, job.parity, job.hist_valid, job.f0_seq, job.f1_seq, job.f2_seq,
-                      job.buf_base);
+                      jobs.size(), job.loss ? " (loss)" : "", job.mode, job.parity, job.hist_valid, job.f0_seq,
+                      job.f1_seq, job.f2_seq, job.buf_base);
         if (verbose) note("%s", text);
 
         const FieldRecord* f0 = find_field(job.f0_seq, -1, now_ps);
