@@ -237,7 +237,12 @@ def main():
             results.append(("s5_powerup_equivalence", False, "hash of a run is missing"))
 
     tags = {tag for _, tag, _, _, _, _ in work if tag != "planted"}
-    results.append(release_frames(args.release_frames, runs_dir, tags, whole=not args.only))
+    # With the default run set every run of the reference must be present
+    whole = not args.only and all(getattr(args, option) == parser.get_default(option)
+                                  for option in ("variants", "seeds", "equivalence_seeds"))
+    result = release_frames(args.release_frames, runs_dir, tags, whole)
+    if result:
+        results.append(result)
 
     sys.exit(0 if report(results) else 1)
 
@@ -261,6 +266,9 @@ def release_frames(reference, runs_dir, tags, whole):
         return (name, False, f"reference {reference} unreadable: {error}")
     if not expected:
         return (name, False, f"reference {reference} lists no frames")
+    # A selection of new scenarios only has nothing to compare
+    if not whole and not tags & set(expected):
+        return None
     compared = matched = 0
     problems = []
     for tag in sorted(expected):
