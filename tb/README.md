@@ -505,6 +505,16 @@ The input loss case (`full_loss`) runs beside the other two, on the same build w
 
 These are from `build/tb/full/Vvpu_top +scenario=full_loss`, the binary that `make -C tb full` builds, from the tree of c11a750, run on its own rather than beside the other two. `make -C tb full FULL_FIELDS=14` on eba3d94 gave the same figures with the three runs side by side and passed in 9 min 49 s, build included. The other two ran only 14 field periods there, so their one-second figures were not repeated on this tree. The same run with `+plant_decoder_fault` fails the case on the flipped bit (a CRC error on Y and a frame that matches no job). Two copies of the case were also run with one clock stopped for 100 us right after the return: with the output clock it failed on 7 output lines dropped (12,375 of 12,382), and with the memory clock on UNDERFLOWS rising by 7,680, eight whole lines.
 
+With the tally border, `full_1080i60` lights it on program and `full_1080p30` on preview, with the other layers, before the first field lands. `full_loss` lights it on program before its first job and writes preview 4 us into the loss. That write must reach the output within 2 T_job + T_out, with T_job measured before the stop. On 3951457 the three runs, side by side, gave:
+
+| Run | Result |
+|---|---|
+| full_1080i60 | 40.79 frames/s over 41 jobs, 40 shown, 18 repeated, 0 dropped, 0 underflows, 0 overflows |
+| full_1080p30 | 30.00 frames/s over 30 jobs, 29 shown, 28 repeated, 0 dropped, 0 underflows, 0 overflows |
+| full_loss_1080i60 | relock 1.480 and 3.483 field periods, 12,375 lines with 0 dropped, preview shown 41.4 ms after its write against 55.8 ms (T_job 19.6 ms) |
+
+Note that at full size the preview write was taken by job 5, a normal job on a field that was already READY when the clock stopped, so no loss job ran there. Loss jobs are covered at CI size only. The starvation runs were not repeated.
+
 ## Full-size output starvation
 
 At full size the read FIFO holds about one line, so a stall can leave the restart line inside the frame, which the CI-size underflow_long case can never show. `make full` therefore runs two starvation scenarios one after the other, beside the three runs above, on the same build. Both run 1080i60 with every layer off and the noise pattern, whose rows differ from job to job, so a row out of place or from another job matches nothing.
@@ -634,7 +644,7 @@ Icarus 13 cannot elaborate three constructs that Verilator and Yosys accept: a s
 |---|---|---|
 | Line coverage | 96.1 % (3352 of 3488 lines), 507 case results | 4 min |
 | Netlist smoke test | 20 of 20 cases passed: `i60` 5, `keys` 9, `layers` 6 | 12 to 17 min (synthesis 3 to 5 min, build 8 to 16 min, runs 1 to 2 min) |
-| Four-state run | 334,673 and 334,671 samples, none unknown, 11 jobs, 16 output frame starts | 4 to 6 min |
+| Four-state run | 334,673 and 334,671 samples, none unknown, 11 jobs, 16 output frame starts, in both rounds (border never enabled, border lit) | 6 min |
 
 No file is below 80 %. The lowest are `i2c_master.sv` (83.3 %), `output_frame_reader.sv` (87.0 %), `gfx_layer.sv` (87.1 %) and `host_top.sv` (89.6 %). In the coverage build every scenario run with `+seed=3` fails at 0 us on the port bridge's head assertion (46 of the 507 case results), while the plain build passes `i60` at that seed. The instrumented model draws other random power-up values, and the assertion reads flops before the power-up reset reaches them. Those runs still count towards the figure. Each check was also run once on a bad input and failed as it should:
 
