@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <fstream>
 #include <string>
 
 using namespace vpu_ref;
@@ -14,7 +15,10 @@ int usage() {
                  "usage: vpu_ref_tool run FORMAT PATTERN FRAMES DIR\n"
                  "         FORMAT 1080i, 1080p, short-i or short-p; PATTERN bars, ramp, box, detail or noise\n"
                  "       vpu_ref_tool pgm FRAME_FILE PGM_FILE\n"
-                 "       vpu_ref_tool compare FRAME_FILE FRAME_FILE\n");
+                 "       vpu_ref_tool compare FRAME_FILE FRAME_FILE\n"
+                 "       vpu_ref_tool loss PREFIX\n"
+                 "         PREFIX.settings holds the job kind, DI_MODE, DI_WEIGHTS, DI_CORING, DI_GAIN,\n"
+                 "         DI_VTAP and DI_EDGE, PREFIX.f0, .f1 and .f2 the fields and PREFIX.frame the frame\n");
     return 2;
 }
 
@@ -92,6 +96,40 @@ int compare(const std::string& a_path, const std::string& b_path) {
     return differences ? 1 : 0;
 }
 
+// Frame of a loss job against deinterlace_loss on the same fields and settings.
+int loss(const std::string& prefix) {
+    std::ifstream file(prefix + ".settings");
+    int kind = -1;
+    DeintSettings settings;
+    Field f0, f1, f2;
+    Frame frame;
+    if (!(file >> kind >> settings.mode >> settings.weights >> settings.coring >> settings.gain >> settings.vtap >>
+          settings.edge) ||
+        kind < MODE_BYPASS || kind > MODE_INTRA) {
+        std::fprintf(stderr, "cannot read %s.settings\n", prefix.c_str());
+        return 2;
+    }
+    bool full = kind == MODE_FULL;
+    if (!read_field(prefix + ".f0", f0) || (full && (!read_field(prefix + ".f1", f1) || !read_field(prefix + ".f2", f2))) ||
+        !read_frame(prefix + ".frame", frame)) {
+        std::fprintf(stderr, "cannot read the fields and frame of %s\n", prefix.c_str());
+        return 2;
+    }
+    Frame want = deinterlace_loss(kind, f0, full ? &f1 : nullptr, full ? &f2 : nullptr, settings);
+    if (want.rows != frame.rows || want.words_per_line != frame.words_per_line) {
+        std::printf("sizes differ: %dx%d from the model, %dx%d from the unit\n", want.rows, want.words_per_line,
+                    frame.rows, frame.words_per_line);
+        return 1;
+    }
+    int differences = 0;
+    for (int r = 0; r < frame.rows; ++r)
+        for (int k = 0; k < frame.words_per_line; ++k)
+            if (frame.at(r, k) != want.at(r, k) && differences++ < 4)
+                std::printf("row %d word %d: %08x, deinterlace_loss gives %08x\n", r, k, frame.at(r, k), want.at(r, k));
+    std::printf("%d words differ\n", differences);
+    return differences ? 1 : 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -105,5 +143,6 @@ int main(int argc, char** argv) {
         return 0;
     }
     if (argc == 4 && !std::strcmp(argv[1], "compare")) return compare(argv[2], argv[3]);
+    if (argc == 3 && !std::strcmp(argv[1], "loss")) return loss(argv[2]);
     return usage();
 }

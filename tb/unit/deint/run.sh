@@ -27,6 +27,19 @@ for wrap in $wraps; do
   done
 done
 
+# REFERENCE MODEL
+# Loss jobs leave their fields and frames for vpu_ref_tool, which compares
+# them with deinterlace_loss.
+tool=$out/ref/vpu_ref_tool
+mkdir -p "$out"
+if ! make -s -C "$root/ref" BUILD="$out/ref" "$tool" > "$out/ref.log" 2>&1; then
+  tail -20 "$out/ref.log"
+  echo "ERROR: reference model tool does not build"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+loss_cases=$(awk '!/^#/ && NF == 17 && $15 == "loss"' "$cases" | wc -l)
+
 for size in $sizes; do
   h=${size%x*}
   v=${size#*x}
@@ -57,8 +70,23 @@ for size in $sizes; do
     for set_name in $built; do
       dir=$out/h${h}_v${v}/$set_name
       log=$dir/seed$seed.log
-      timeout 900 "$dir/obj/tb_deint" +seed="$seed" +verilator+seed+"$seed" +cases="$cases" > "$log" 2>&1
+      rm -rf "$dir/loss$seed"
+      mkdir -p "$dir/loss$seed"
+      timeout 900 "$dir/obj/tb_deint" +seed="$seed" +verilator+seed+"$seed" +cases="$cases" \
+        +dump="$dir/loss$seed" > "$log" 2>&1
       status=$?
+      while read -r _ name prefix; do
+        if "$tool" loss "$prefix" > "$prefix.log" 2>&1; then
+          echo "PASS loss_model_$name" >> "$log"
+        else
+          echo "FAIL loss_model_$name" >> "$log"
+          sed 's/^/  /' "$prefix.log" | head -5 >> "$log"
+        fi
+      done < <(grep '^LOSS ' "$log")
+      dumped=$(grep -c '^LOSS ' "$log")
+      if [ "$dumped" -ne "$loss_cases" ]; then
+        fail "${h}x${v} $set_name seed $seed: $dumped of $loss_cases loss jobs reached the model"
+      fi
       p=$(grep -c '^PASS ' "$log")
       f=$(grep -c '^FAIL ' "$log")
       passed=$((passed + p))

@@ -28,6 +28,7 @@ module tb_deint;
     logic [1:0]  mode;
     logic        parity;
     logic        hist_valid;
+    logic        hist_write;      // 0 for a loss job
     logic [15:0] weights;
     logic [11:0] coring;
     logic [7:0]  gain;
@@ -772,6 +773,12 @@ module tb_deint;
     if (job_done) done_pulses++;
   end
 
+  // history words pushed, whether or not a command takes them
+  longint hist_words = 0;
+
+  always @(posedge clk)
+    if (a_wr_valid[2] && a_wr_ready[2]) hist_words++;
+
   // words commanded on each port of channel A, read and written
   longint read_words [3] = '{0, 0, 0};
   longint write_words [3] = '{0, 0, 0};
@@ -791,7 +798,7 @@ module tb_deint;
     want[0] = longint'((job.kind == BYPASS) ? V_ACTIVE * WORDS : FIELD_LINES * WORDS);
     want[1] = longint'((job.kind == FULL) ? 2 * FIELD_LINES * WORDS : 0);
     want[2] = longint'((uses_history(job) && job.hist_valid) ? FIELD_LINES * HIST_WORDS : 0);
-    want[3] = longint'(uses_history(job) ? FIELD_LINES * HIST_WORDS : 0);
+    want[3] = longint'(writes_history(job) ? FIELD_LINES * HIST_WORDS : 0);
     for (int p = 0; p < 3; p++)
       if (read_words[p] - reads[p] != want[p]) begin
         $display("  port %0d read %0d words, %0d expected", p, read_words[p] - reads[p], want[p]);
@@ -847,6 +854,11 @@ module tb_deint;
     return job.kind == FULL && (job.mode == ADAPTIVE || job.mode == BLEND);
   endfunction
 
+  // A loss job computes motion like any full job but writes nothing back.
+  function automatic logic writes_history(job_t job);
+    return uses_history(job) && job.hist_write;
+  endfunction
+
   task automatic set_windows(job_t job, int f0_base, int f1_slot, int f2_slot, int buffer, int offset);
     int f0_words, plane;
     f0_words = (job.kind == BYPASS) ? SLOT_WORDS : SLOT_WORDS / 2;
@@ -863,8 +875,8 @@ module tb_deint;
     // an invalid plane is never read, and only adaptive and blend picture touch history
     a_read_low[2]   = (uses_history(job) && job.hist_valid) ? plane : 0;
     a_read_high[2]  = (uses_history(job) && job.hist_valid) ? plane + HIST_PLANE : 0;
-    a_write_low[2]  = uses_history(job) ? plane : 0;
-    a_write_high[2] = uses_history(job) ? plane + HIST_PLANE : 0;
+    a_write_low[2]  = writes_history(job) ? plane : 0;
+    a_write_high[2] = writes_history(job) ? plane + HIST_PLANE : 0;
     b_read_low[0]   = 0;
     b_read_high[0]  = 0;
     b_write_low[0]  = buffer * SLOT_WORDS + offset;
@@ -877,7 +889,7 @@ module tb_deint;
     job_mode       <= job.kind;
     job_parity     <= job.parity;
     job_hist_valid <= job.hist_valid;
-    job_hist_write <= uses_history(job);
+    job_hist_write <= writes_history(job);
     job_di_mode    <= job.mode;
     job_weights    <= job.weights;
     job_coring     <= job.coring;
@@ -904,6 +916,7 @@ module tb_deint;
     job.mode       = 2'(mode);
     job.parity     = 1'(parity);
     job.hist_valid = hist_valid;
+    job.hist_write = 1'b1;
     job.weights    = 16'h4424;
     job.coring     = 12'd16;
     job.gain       = 8'd160;
@@ -911,6 +924,55 @@ module tb_deint;
     job.margin     = 10'd32;
     return job;
   endfunction
+
+  // FILES FOR THE REFERENCE MODEL
+  // A loss job leaves its fields, settings and frame as text files, which
+  // run.sh gives to vpu_ref_tool to compare with deinterlace_loss.
+  string dump_dir = "";
+
+  task automatic dump_words(int file, string header, int lines, int which, int buffer, int offset);
+    $fdisplay(file, "%s", header);
+    for (int l = 0; l < lines; l++) begin
+      string row;
+      row = "";
+      for (int x = 0; x < WORDS; x++) begin
+        logic [31:0] word;
+        case (which)
+          0: word = f0[l][x];
+          1: word = f1[l][x];
+          2: word = f2[l][x];
+          default: word = channel_b.mem[buffer * SLOT_WORDS + offset + l * LINE_STRIDE + x];
+        endcase
+        row = {row, (x == 0) ? "" : " ", $sformatf("%08h", word)};
+      end
+      $fdisplay(file, "%s", row);
+    end
+  endtask
+
+  task automatic dump_loss_job(string name, job_t job, int buffer, int offset);
+    int file, lines;
+    string prefix;
+    prefix = {dump_dir, "/", name};
+    lines = (job.kind == BYPASS) ? V_ACTIVE : FIELD_LINES;
+    file = $fopen({prefix, ".settings"}, "w");
+    $fdisplay(file, "%0d %0d %0d %0d %0d %0d %0d", job.kind, job.mode, job.weights, job.coring, job.gain, job.vtap,
+              job.margin);
+    $fclose(file);
+    file = $fopen({prefix, ".f0"}, "w");
+    dump_words(file, $sformatf("vpufield %0d %0d 0 %0d %0d 0", lines, WORDS, job.parity, job.kind == BYPASS), lines,
+               0, 0, 0);
+    $fclose(file);
+    file = $fopen({prefix, ".f1"}, "w");
+    dump_words(file, $sformatf("vpufield %0d %0d 0 %0d 0 0", FIELD_LINES, WORDS, !job.parity), FIELD_LINES, 1, 0, 0);
+    $fclose(file);
+    file = $fopen({prefix, ".f2"}, "w");
+    dump_words(file, $sformatf("vpufield %0d %0d 0 %0d 0 0", FIELD_LINES, WORDS, job.parity), FIELD_LINES, 2, 0, 0);
+    $fclose(file);
+    file = $fopen({prefix, ".frame"}, "w");
+    dump_words(file, $sformatf("vpuframe %0d %0d", V_ACTIVE, WORDS), V_ACTIVE, 3, buffer, offset);
+    $fclose(file);
+    $display("LOSS %s %s", name, prefix);
+  endtask
 
   // One job from start to the last acknowledge, checked against the model.
   // keep_history runs on the plane that the previous job wrote. With overlap
@@ -921,6 +983,7 @@ module tb_deint;
   task automatic run_job(string name, job_t job, int picture, int argument, int offset, logic keep_history,
                          logic overlap, logic [COV_COUNT-1:0] require, output longint clocks);
     int f0_slot, f0_base, f1_slot, f2_slot, buffer, bad, hist_before, hist_want, done_before, wait_clocks;
+    longint hist_words_before;
     longint begin_cycle;
     longint reads [3], writes [3];
     logic history_writes;
@@ -933,20 +996,30 @@ module tb_deint;
     if (keep_history) begin
       for (int l = 0; l < FIELD_LINES; l++)
         for (int k = 0; k < HIST_STRIDE; k++) hist_in[l][k] = hist_expect[l][k];
+    end else if (!job.hist_write) begin
+      for (int l = 0; l < FIELD_LINES; l++)
+        for (int k = 0; k < HIST_STRIDE; k++)
+          hist_in[l][k] = channel_a.mem[HIST_BASE + int'(job.parity) * HIST_PLANE + l * HIST_STRIDE + k];
     end else begin
       fill_history(int'(job.parity));
     end
     golden(job);
+
+    // the plane of a loss job must keep what it held
+    if (!job.hist_write)
+      for (int l = 0; l < FIELD_LINES; l++)
+        for (int k = 0; k < HIST_STRIDE; k++) hist_expect[l][k] = hist_in[l][k];
     clear_buffer(buffer, offset);
     set_windows(job, f0_base, f1_slot, f2_slot, buffer, offset);
 
     hist_before = hist_pulses;
-    hist_want   = hist_owed + (uses_history(job) ? 1 : 0);
+    hist_want   = hist_owed + (writes_history(job) ? 1 : 0);
     done_before = done_pulses;
     begin_cycle = cycle;
     history_writes = !overlap && hist_owed == 0;
     reads = read_words;
     writes = write_words;
+    hist_words_before = hist_words;
     pulse_start(job, f0_base, f1_slot, f2_slot, buffer, offset);
 
     wait_clocks = 0;
@@ -978,6 +1051,11 @@ module tb_deint;
     end
     bad += check_frame(buffer, offset);
     if (!overlap) bad += check_history(int'(job.parity));
+    if (!job.hist_write && hist_words != hist_words_before) begin
+      $display("  loss job pushed %0d history words", hist_words - hist_words_before);
+      bad++;
+    end
+    if (!job.hist_write && dump_dir != "") dump_loss_job(name, job, buffer, offset);
     bad += check_traffic(job, reads, writes, history_writes);
     if (a_errors + b_errors != 0) begin
       $display("  port errors A %0d B %0d", a_errors, b_errors);
@@ -1033,7 +1111,7 @@ module tb_deint;
   string mode_names [4]    = '{"adaptive", "weave", "intra", "blend"};
   string picture_names [9] = '{"random", "still", "diagonal", "tie", "lines", "thin", "comb", "extreme", "narrow"};
   string traffic_names [5] = '{"ready", "gaps", "stalls", "long_acks", "heavy"};
-  string history_names [4] = '{"new", "kept", "new+overlap", "kept+overlap"};
+  string history_names [5] = '{"new", "kept", "new+overlap", "kept+overlap", "loss"};
   string coverage_key [COV_COUNT] = '{
     "dir-2", "dir-1", "filter", "dir1", "dir2", "tie", "tie_vertical", "outside_dir", "clamp_filter",
     "negative", "chroma_dir", "chroma_half", "split_even", "split_odd", "line_end", "protect", "capped",
@@ -1041,6 +1119,7 @@ module tb_deint;
     "refused_odd", "refused_left", "refused_right", "at_min", "at_max", "runner_up", "tie_refused",
     "chroma_refused", "chroma_odd"};
   localparam int READY = 0, GAPS = 1, STALLS = 2, LONG_ACKS = 3, HEAVY = 4;
+  localparam int NEW = 0, KEPT = 1, NEW_OVERLAP = 2, KEPT_OVERLAP = 3, LOSS = 4;
   int errors = 0;
 
   // index of a word in a list, or -1
@@ -1107,6 +1186,7 @@ module tb_deint;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cases=%s", path)) path = "tests/cases/deint_unit.txt";
+    if (!$value$plusargs("dump=%s", dump_dir)) dump_dir = "";
     void'($urandom(seed));
     for (int w = 0; w < MEM_A_WORDS; w++) channel_a.mem[w] = $urandom();
     for (int w = 0; w < MEM_B_WORDS; w++) channel_b.mem[w] = POISON;
@@ -1148,7 +1228,8 @@ module tb_deint;
       picture_index  = choose(picture, picture_names, 9, line);
       picture_arg    = (argument != "*") ? argument.atoi() :
                        (picture_index == PIC_DIAGONAL) ? $urandom_range(4) - 2 : $urandom_range(3);
-      history_index  = choose(history, history_names, 4, line);
+      history_index  = (history == "*") ? $urandom_range(3) : choose(history, history_names, 5, line);
+      job.hist_write = history_index != LOSS;
       traffic_index  = choose(traffic, traffic_names, 5, line);
       set_traffic(traffic_index);
       cases++;
@@ -1162,7 +1243,8 @@ module tb_deint;
         continue;
       end
 
-      run_job(name, job, picture_index, picture_arg, offset.atoi(), history_index % 2 == 1, history_index >= 2,
+      run_job(name, job, picture_index, picture_arg, offset.atoi(), history_index == KEPT || history_index == KEPT_OVERLAP,
+              history_index == NEW_OVERLAP || history_index == KEPT_OVERLAP,
               requirements(require, line), clocks);
 
       if (traffic_index == READY && job.kind == FULL)
