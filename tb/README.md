@@ -404,7 +404,13 @@ Every output pair is checked against the model. A write to the palette, font or 
 | output_fifo_credit | the output held off from `job_start`, so exactly 512 pairs are admitted, then long stalls with the input never pausing |
 | core_reset_midframe | a core reset with reads outstanding, nothing accepted or offered during it, a register read and write on the first clocks after it, then a clean frame |
 | probes | `probe_admit`, `probe_gfx_cmd_taken`, `probe_fifo_data`, `probe_row` and `probe_in_window` against the harness, and `probe_video_alpha0` against the keyer arithmetic. A probe may lag its event by one clock, and av_0 must show 14 or 15 clocks after admission |
-| wrapper_equivalence, wrapper_timing | hashes of frames and of handshake clocks equal on both wrapper sets, for each raster and seed |
+| tally_reset_geometry | TALLY_CONTROL alone written to each lit state: the whole frame, 8 pairs and 16 rows thick, in the reset colours |
+| tally_edges | 31 rectangles: the whole frame, thicknesses of half the rectangle and just below it on even and odd sizes, the largest thicknesses and none, rectangles past the right edge, the bottom edge and both, ending on them, starting at them, far past both, right and bottom edges beyond pair 2047 and row 2047, a width or height of 0, a width of 1, one pair and one row, and an odd origin and width |
+| tally_states_and_colours | each state over keys, graphics and characters, with colour samples of 0 and 255 and bits above the fields set |
+| tally_write_during_job | state, geometry and colours written in mid-frame leave the frame alone and show in the next one |
+| tally_write_on_job_start_clock | a tally write on the clock of `job_start` reaches the next job only, and one a clock earlier the job that starts |
+| tally_gate_close_last_pair | review row T1: a lit whole-frame border 4 pairs and 8 rows thick, whose last pair is in the border, then the state written off and three frames with no border, again over every layer |
+| tally_reset_while_lit | a core reset in mid-frame with the border lit, TALLY_CONTROL 0 on the first clock after it, no border, then preview on the reset geometry |
 
 `char_cell_wrap` runs only on the tall raster and `output_fifo_credit` only where a frame is longer than 640 pairs, and the script fails if no raster ran them. Several checks follow the specification's arithmetic without the model (band edges, the radius example, the pair rule, VIDEO_ALPHA 0 and 255, the clamp, the window bounds and the cell wrap), and they are applied to the model's frame as well, so a failure names the side that departs from the specification.
 
@@ -417,6 +423,26 @@ On the compositor of commit 7da3060, with the reference model's `compose` of 334
 At the smaller rasters every command of the frame has been taken before the port closes, so the case cannot see it there. With the fetch stopped at the far reset (ee15639) the suite gives 174 passed and 0 failed in 62 s, and seeds 2 to 6 give 870 passed and 0 failed. The collision cases were run once with a silicon RAM model that counts a read and a write of one address on one edge. At 64 x 16 they gave 10 collisions on each palette copy, 126 on the font RAM and 41 on the cell RAM, and a model that also corrupts the stored word on a collision made both cases fail.
 
 Each check was also seen to fail on a bad input. A stand-in compositor with planted faults (a wrong reset value, an extra address hit, a palette address of nine bits, a credit of 513, an abort that keeps its FIFO or its fetch, a far reset that keeps fetching, one extra row fetched, a probe two clocks late, a flipped output bit, a gated flop without its enable, a gated flop that throttles the input) failed the matching check each time. The gated flop without its enable failed `wrapper_equivalence`, and the one that throttles the input failed `wrapper_timing` while the two sets' frames stayed equal. Palette writes dropped while the plane was off failed `layers_loaded_while_disabled` on both wrapper sets. A missing tool, a missing `compositor.sv`, a syntax error and a `$fatal` in mid-run each gave a failure and a non-zero exit.
+
+The harness keeps the tally registers as written, because only TALLY_CONTROL is read back, and takes the reset of TALLY_SIZE from the raster. A register written on the clock of `job_start` belongs to the next job, as the interface document's concurrent requests give. Each tally case checks the border without the model as well, from the distances of a pair to the rectangle's four edges rather than from the inner rectangle of the specification, and each was seen to fail on a planted fault in a copy of the RTL at 64 x 16 on both wrapper sets:
+
+| Fault | Cases that failed |
+|---|---|
+| the mix stage trusts the generator's flag alone | tally_gate_close_last_pair on both sets |
+| the mix stage takes the gate wrapper's enable output as the state | tally_gate_close_last_pair on the silicon set, wrapper_equivalence |
+| right edge formed in 11 bits | tally_edges |
+| odd TALLY_X0 rounded up | tally_edges, tally_states_and_colours |
+| both state shows the preview colour | every tally case but tally_gate_close_last_pair |
+| state applied as written, not as taken at job start | tally_write_during_job, tally_write_on_job_start_clock |
+| job copy taking a write on the clock of `job_start` | tally_write_on_job_start_clock |
+| TALLY_SIZE reset one pair narrower | tally_reset_geometry, tally_reset_while_lit, tally_write_on_job_start_clock |
+| state without its reset | tally_reset_while_lit, tally_write_on_job_start_clock, blend_reset_passthrough |
+| no clamp on a border sample of 0 or 255 | tally_edges, tally_states_and_colours |
+| inner part not ended at its right edge, or bottom band a row too thick | tally_edges, tally_reset_while_lit, tally_write_during_job |
+
+Three edits changed no case and are equivalent here. The sign test of `inner_right` in `tally_border.sv` never decides a flag, because a negative inner edge lies beyond a cleared outer one. Row flags evaluated on every pair instead of the first of a row give the same flags. A job copy taken on every clock instead of at `job_start` differs only for a write between `job_start` and the clock that applies the settings, which this harness never makes, because it starts a job only after the last pair of the one before has left.
+
+With the tally cases, `make unit-compose` gives 216 passed and 0 failed (36 cases at each raster on each wrapper set).
 
 ## Deinterlacer unit testbench
 
@@ -467,6 +493,20 @@ On 9e3dd53, `tb/unit/deint/mutants.sh` (32 x 8, 64 x 16 and 640 x 6, seed 1) cau
 | chroma_either_pixel | 12, not the four two-pixel cases, `refused_before_direction_in_range_2` or `refused_before_direction_edge_0`, all on two-pixel lines | 59 |
 
 On the unchanged RTL of 7cbb603, `DEINT_SIZES="32x8 48x8 64x16 640x6 1920x16" DEINT_SEEDS="1 2 3" bash tb/unit/deint/run.sh` gave 3771 passed and 0 failed in 9 min 42 s, every case of the range test section reaching its named rules at every raster, seed and wrapper set.
+
+### Loss jobs
+
+A history chain of `loss` drives `job_hist_write` low, as the core controller does for a loss job, with the history flag low as well. The job computes motion against a history of 0, and it must command no history burst, push no history word, pulse no `job_hist_written` and end with its frame. The plane must keep what it held, and `loss_chain_3_adaptive` reads that plane as the valid history of the job before the loss job. Each loss job also leaves its fields, settings and frame in the build folder, and `run.sh` has `vpu_ref_tool loss` compare the frame with the reference model's `deinterlace_loss`. Every such comparison is one more case (`loss_model_NAME`), and a run fails when fewer loss jobs reach the model than the case file holds.
+
+| Fault in a copy | Cases that failed at 32 x 8 |
+|---|---|
+| `job_hist_write` ignored | every loss case (history burst outside the window, plane changed) |
+| history words pushed without their commands | the loss cases of full jobs in adaptive and blend picture mode, and the chain |
+| history read when `job_hist_write` is 0 | every loss case and every `loss_model` case |
+| the job waits for history acknowledges | every case after the first loss job, which never ends in the deinterlacer |
+| `deinterlace_loss` with a valid history of 15 in the model | the four `loss_model` cases of adaptive and blend picture full jobs |
+
+With the loss cases, `make unit-deint` (32 x 8, 64 x 16 and 640 x 6, seed 1) gives 873 passed and 0 failed.
 
 ## Full-size run
 
