@@ -292,6 +292,7 @@ class Bench {
 
   Port port;
   std::unique_ptr<Job> job;
+  std::unique_ptr<Job> draining;  // admitted in full, pairs still leaving behind the next job
   int jobs_started = 0;
   bool start_pending = false, abort_pending = false;
   bool after_abort = false;       // between job_abort and the next job_start
@@ -512,10 +513,10 @@ class Bench {
       timing_hash = fnv(timing_hash, uint64_t(now) << 2 | 2);
       if (after_abort) {
         fail("pair %08x leaves at clock %ld after job_abort, before the next job_start", out_data, now);
-      } else if (!job || job->done) {
+      } else if (Job* leaving = draining ? draining.get() : job.get(); !leaving || leaving->done) {
         fail("pair %08x leaves at clock %ld with no frame in progress", out_data, now);
       } else {
-        job->out.push_back(out_data);
+        leaving->out.push_back(out_data);
         in_flight--;
       }
       CHECK(in_flight >= 0, "more pairs out than admitted at clock %ld", now);
@@ -540,7 +541,12 @@ class Bench {
       if (job && owner == job->index) job->pops++;
     }
     advance_port();
-    if (out_taken && job && !job->done && int(job->out.size()) == kFramePairs) finish_job();
+    if (out_taken && draining && int(draining->out.size()) == kFramePairs) {
+      finish_job(*draining, false);
+      draining.reset();
+    } else if (out_taken && job && !job->done && int(job->out.size()) == kFramePairs) {
+      finish_job(*job, true);
+    }
 
     // probes
     if (watch_probes) {
@@ -660,7 +666,8 @@ class Bench {
 
   // Pulses job_start on the next clock and feeds the frame from a few clocks later.
   void start_job(const vpu_ref::Frame& video, int first_pair_delay = -1) {
-    CHECK(!job || job->done || job->aborted, "a job starts while the last one is still running");
+    CHECK(!job || job->done || job->aborted || (!draining && long(job->admit_edge.size()) == kFramePairs),
+          "a job starts while the last one is still admitting pairs");
     pending_video = video;
     start_pending = true;
     feed_delay = first_pair_delay >= 0 ? first_pair_delay : uniform(1, 20);
@@ -668,6 +675,8 @@ class Bench {
   }
 
   void begin_job_at_edge() {
+    bool overlap = job && !job->done && !job->aborted;
+    if (overlap) draining = std::move(job);
     job.reset(new Job);
     job->index = jobs_started++;
     job->video = pending_video;
@@ -679,7 +688,7 @@ class Bench {
     if (job->gfx_on) job->commands = plane_commands(job->plane);
     after_abort = false;
     after_far_reset = false;
-    in_flight = 0;
+    if (!overlap) in_flight = 0;
     source.assign(job->video.words.begin(), job->video.words.end());
     feed_from = now + feed_delay - 1;
     feeding = true;
@@ -693,6 +702,7 @@ class Bench {
 
   void abort_at_edge() {
     if (job) job->aborted = true;
+    draining.reset();
     after_abort = true;
     feeding = false;
     offering = false;
@@ -701,12 +711,17 @@ class Bench {
     triggers.clear();
   }
 
-  void finish_job() {
-    job->done = true;
-    feeding = false;
-    CHECK(in_flight == 0, "%ld pairs still counted in flight at the end of the frame", in_flight);
-    check_frame(*job);
-    for (uint32_t w : job->out) data_hash = fnv(data_hash, w);
+  // A frame that leaves behind a newer job shares the port and the credit
+  // with it, so only the newest frame is checked for an idle port and an
+  // empty pipeline.
+  void finish_job(Job& j, bool newest) {
+    j.done = true;
+    if (newest) {
+      feeding = false;
+      CHECK(in_flight == 0, "%ld pairs still counted in flight at the end of the frame", in_flight);
+    }
+    check_frame(j, newest);
+    for (uint32_t w : j.out) data_hash = fnv(data_hash, w);
   }
 
   // Runs the current job until its last pair has left, then a few idle clocks.
@@ -746,12 +761,12 @@ class Bench {
   // which the frame must switch once from the old contents to the new.
   static constexpr long kWindowBefore = 40, kWindowAfter = 3;
 
-  void check_frame(const Job& j) {
+  void check_frame(const Job& j, bool port_idle) {
     size_t n = size_t(kFramePairs);
     CHECK(j.out.size() == n, "frame %d has %zu pairs, expected %zu", j.index, j.out.size(), n);
     if (j.out.size() != n) return;
     if (j.gfx_on) {
-      CHECK(port.fifo.empty() && port.commands.empty() && port.burst_left == 0,
+      CHECK(!port_idle || (port.fifo.empty() && port.commands.empty() && port.burst_left == 0),
             "frame %d ends with %zu words and %zu commands left at port 4", j.index, port.fifo.size(),
             port.commands.size());
       CHECK(j.pops == long(V_ACTIVE) * kGfxWords, "frame %d popped %ld graphics words, expected %d", j.index, j.pops,
@@ -869,6 +884,7 @@ class Bench {
     top->rst_n = 0;
     bus.clear();
     job.reset();
+    draining.reset();
     triggers.clear();
     idle_bus = nullptr;
     start_pending = abort_pending = false;

@@ -1225,6 +1225,35 @@ void tally_write_on_job_start_clock(Bench& tb, Random& random) {
   if (tb.run_frame(random.video())) expect_border(tb, tb.regs, tb.job->video.words, "job after the last write");
 }
 
+// The next job starts as soon as the last pair of a lit frame is admitted,
+// with the output held so that the frame is still leaving. Tally writes on
+// the clock of job_start and in the clocks before the new settings are
+// applied reach neither the frame leaving nor the job that started.
+void tally_write_before_apply(Bench& tb, Random& random) {
+  tb.reset();
+  LayerSettings first = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), 1, 0, 0, H_ACTIVE, V_ACTIVE, 2, 1);
+  tb.load_settings(first);
+  for (int round = 0; round < 4; round++) {
+    tb.start_job(random.video());
+    long limit = tb.now + 40L * kFramePairs;
+    while (long(tb.job->admit_edge.size()) < kFramePairs && tb.now < limit) tb.tick();
+    if (round & 1) tb.out_hold_until = tb.now + 100;
+    uint32_t state = uint32_t(round + 3) % 4, later = uint32_t(round + 1) % 4;
+
+    // on the clock of job_start, then on each of the next clocks
+    tb.write(TALLY_CONTROL, state);
+    tb.start_job(random.video());
+    CHECK(tb.draining != nullptr, "round %d: the next job did not start behind the frame", round);
+    LayerSettings taken = tb.job->versions[0].settings;
+    for (int n = 0; n < 6; n++) tb.write(TALLY_CONTROL, n & 1 ? later : state ^ 1);
+    tb.write(TALLY_SIZE, uint32_t(V_ACTIVE / 2) << 16 | uint32_t(H_ACTIVE / 2));
+    tb.write(TALLY_CONTROL, later);
+    if (tb.finish()) expect_border(tb, taken, tb.job->video.words, "job started behind a lit frame");
+    tb.out_hold_until = 0;
+  }
+  if (tb.run_frame(random.video())) expect_border(tb, tb.regs, tb.job->video.words, "job after the last writes");
+}
+
 // A lit job whose last pair lies in the border, then the state written off.
 // The generator's gate closes with its last flag set, and the frames after
 // it must show no border on either wrapper set.
@@ -1337,6 +1366,7 @@ int main(int argc, char** argv) {
       {"tally_states_and_colours", tally_states_and_colours, true},
       {"tally_write_during_job", tally_write_during_job, true},
       {"tally_write_on_job_start_clock", tally_write_on_job_start_clock, true},
+      {"tally_write_before_apply", tally_write_before_apply, true},
       {"tally_gate_close_last_pair", tally_gate_close_last_pair, true},
       {"tally_reset_while_lit", tally_reset_while_lit, true},
   };

@@ -409,6 +409,7 @@ Every output pair is checked against the model. A write to the palette, font or 
 | tally_states_and_colours | each state over keys, graphics and characters, with colour samples of 0 and 255 and bits above the fields set |
 | tally_write_during_job | state, geometry and colours written in mid-frame leave the frame alone and show in the next one |
 | tally_write_on_job_start_clock | a tally write on the clock of `job_start` reaches the next job only, and one a clock earlier the job that starts |
+| tally_write_before_apply | the next job starts on the clock after the last pair of a lit frame is admitted, with the output held in two of four rounds, and tally writes on its `job_start` clock and on the clocks before its settings are applied reach neither frame |
 | tally_gate_close_last_pair | review row T1: a lit whole-frame border 4 pairs and 8 rows thick, whose last pair is in the border, then the state written off and three frames with no border, again over every layer |
 | tally_reset_while_lit | a core reset in mid-frame with the border lit, TALLY_CONTROL 0 on the first clock after it, no border, then preview on the reset geometry |
 
@@ -424,7 +425,7 @@ At the smaller rasters every command of the frame has been taken before the port
 
 Each check was also seen to fail on a bad input. A stand-in compositor with planted faults (a wrong reset value, an extra address hit, a palette address of nine bits, a credit of 513, an abort that keeps its FIFO or its fetch, a far reset that keeps fetching, one extra row fetched, a probe two clocks late, a flipped output bit, a gated flop without its enable, a gated flop that throttles the input) failed the matching check each time. The gated flop without its enable failed `wrapper_equivalence`, and the one that throttles the input failed `wrapper_timing` while the two sets' frames stayed equal. Palette writes dropped while the plane was off failed `layers_loaded_while_disabled` on both wrapper sets. A missing tool, a missing `compositor.sv`, a syntax error and a `$fatal` in mid-run each gave a failure and a non-zero exit.
 
-The harness keeps the tally registers as written, because only TALLY_CONTROL is read back, and takes the reset of TALLY_SIZE from the raster. A register written on the clock of `job_start` belongs to the next job, as the interface document's concurrent requests give. Each tally case checks the border without the model as well, from the distances of a pair to the rectangle's four edges rather than from the inner rectangle of the specification, and each was seen to fail on a planted fault in a copy of the RTL at 64 x 16 on both wrapper sets:
+The harness keeps the tally registers as written, because only TALLY_CONTROL is read back, and takes the reset of TALLY_SIZE from the raster. A register written on the clock of `job_start` belongs to the next job, as the interface document's concurrent requests give. A job may start once the last pair of the one before has been admitted, and the harness then checks the older frame as its pairs leave, against its own settings. Each tally case checks the border without the model as well, from the distances of a pair to the rectangle's four edges rather than from the inner rectangle of the specification, and each was seen to fail on a planted fault in a copy of the RTL at 64 x 16 on both wrapper sets:
 
 | Fault | Cases that failed |
 |---|---|
@@ -433,16 +434,17 @@ The harness keeps the tally registers as written, because only TALLY_CONTROL is 
 | right edge formed in 11 bits | tally_edges |
 | odd TALLY_X0 rounded up | tally_edges, tally_states_and_colours |
 | both state shows the preview colour | every tally case but tally_gate_close_last_pair |
-| state applied as written, not as taken at job start | tally_write_during_job, tally_write_on_job_start_clock |
-| job copy taking a write on the clock of `job_start` | tally_write_on_job_start_clock |
+| state applied as written, not as taken at job start | tally_write_during_job, tally_write_on_job_start_clock, tally_write_before_apply |
+| job copy taking a write on the clock of `job_start` | tally_write_on_job_start_clock, tally_write_before_apply |
+| job copy taken on every clock, not at `job_start` | tally_write_before_apply |
 | TALLY_SIZE reset one pair narrower | tally_reset_geometry, tally_reset_while_lit, tally_write_on_job_start_clock |
 | state without its reset | tally_reset_while_lit, tally_write_on_job_start_clock, blend_reset_passthrough |
 | no clamp on a border sample of 0 or 255 | tally_edges, tally_states_and_colours |
 | inner part not ended at its right edge, or bottom band a row too thick | tally_edges, tally_reset_while_lit, tally_write_during_job |
 
-Three edits changed no case and are equivalent here. The sign test of `inner_right` in `tally_border.sv` never decides a flag, because a negative inner edge lies beyond a cleared outer one. Row flags evaluated on every pair instead of the first of a row give the same flags. A job copy taken on every clock instead of at `job_start` differs only for a write between `job_start` and the clock that applies the settings, which this harness never makes, because it starts a job only after the last pair of the one before has left.
+Two edits changed no case and are equivalent. The sign test of `inner_right` in `tally_border.sv` never decides a flag, because a negative inner edge lies beyond a cleared outer one. Row flags evaluated on every pair instead of the first of a row give the same flags.
 
-With the tally cases, `make unit-compose` gives 216 passed and 0 failed (36 cases at each raster on each wrapper set).
+With the tally cases, `make unit-compose` gives 222 passed and 0 failed in 67 s (37 cases at each raster on each wrapper set).
 
 ## Deinterlacer unit testbench
 
