@@ -1143,8 +1143,8 @@ void tally_edges(Bench& tb, Random& random) {
 }
 
 // Each state with its own colour over every other layer. The bits of
-// TALLY_CONTROL above the state, and of the colours above Cr, Cb and Y,
-// name nothing.
+// TALLY_CONTROL above the state name nothing, bit 4 of the half mix that was
+// left out among them, and neither do the colour bits above Y.
 void tally_states_and_colours(Bench& tb, Random& random) {
   tb.reset();
   load_random_layers(tb, random);
@@ -1152,7 +1152,7 @@ void tally_states_and_colours(Bench& tb, Random& random) {
     uint32_t state = uint32_t(round % 4);
     LayerSettings s = random.settings(true, true, true);
     int x0 = random.range(0, H_ACTIVE - 2), y0 = random.range(0, V_ACTIVE - 1);
-    s = with_tally(s, state | (round >= 4 ? random.word() & ~3u : 0u), x0, y0, random.range(2, H_ACTIVE),
+    s = with_tally(s, state | (round >= 4 ? (random.word() & ~3u) | 0x10u : 0u), x0, y0, random.range(2, H_ACTIVE),
                    random.range(1, V_ACTIVE), random.range(0, 6), random.range(0, 4));
     for (auto& colour : s.tally_colour) colour = random.word();
 
