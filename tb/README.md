@@ -444,7 +444,7 @@ The harness keeps the tally registers as written, because only TALLY_CONTROL is 
 
 Two edits changed no case and are equivalent. The sign test of `inner_right` in `tally_border.sv` never decides a flag, because a negative inner edge lies beyond a cleared outer one. Row flags evaluated on every pair instead of the first of a row give the same flags.
 
-With the tally cases, `make unit-compose` gives 222 passed and 0 failed in 67 s (37 cases at each raster on each wrapper set).
+With the tally cases, `make unit-compose` gives 222 passed and 0 failed in 67 s (37 cases at each raster on each wrapper set), and seeds 1 to 3 give 666 passed and 0 failed.
 
 ## Deinterlacer unit testbench
 
@@ -508,7 +508,7 @@ A history chain of `loss` drives `job_hist_write` low, as the core controller do
 | the job waits for history acknowledges | every case after the first loss job, which never ends in the deinterlacer |
 | `deinterlace_loss` with a valid history of 15 in the model | the four `loss_model` cases of adaptive and blend picture full jobs |
 
-With the loss cases, `make unit-deint` (32 x 8, 64 x 16 and 640 x 6, seed 1) gives 873 passed and 0 failed.
+With the loss cases, `make unit-deint` (32 x 8, 64 x 16 and 640 x 6, seed 1) gives 873 passed and 0 failed, and the two other rasters of `make unit-full` (48 x 8 and 1920 x 16, seeds 1 and 2) give 1168 passed and 0 failed in 256 s.
 
 ## Full-size run
 
