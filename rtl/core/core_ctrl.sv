@@ -606,8 +606,8 @@ module core_ctrl #(
             last_f2_index        <= f2_index;
 
             if (start_loss) begin
-              // Loss job on the last job's fields: history zero, nothing
-              // written back, history flags and the last F0 record kept.
+              // A loss job reads and writes no history, and it leaves the
+              // history flags and the record of the last F0 as they were.
               job_hist_valid <= 1'b0;
               job_hist_write <= 1'b0;
               if (last_mode == MODE_BYPASS) begin
