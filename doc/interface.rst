@@ -416,11 +416,12 @@ is 0 for bypass, 1 for a full job and 2 for an intra job. The rules that
 these registers set are in the Deinterlacer arithmetic section of the
 specification.
 
-While the input is lost, a write to a register of the keyer, blender,
-graphics, character window or tally border that is taken at job start
-(0x100 to 0x105, 0x200 to 0x202, 0x300 to 0x303, 0x500 to 0x506) starts a
-loss job on the fields of the last job, so the held picture is shown again
-with the new settings. A loss job takes the history as zero, writes none
+A write to a register of the keyer, blender, graphics, character window or
+tally border that is taken at job start (0x100 to 0x105, 0x200 to 0x202,
+0x300 to 0x303, 0x500 to 0x506) and that no job has taken when the input is
+lost, or that is made while it is lost, starts a loss job on the fields of
+the last job, so the held picture is shown again with the new settings. A
+write to the DI registers alone starts none. A loss job takes the history as zero, writes none
 back, counts in JOBS and sets ``loss job`` in LAST_JOB. The rules are in the
 Loss jobs section of the specification. Palette, font, cell and colour
 writes act at once but reach no frame until the next job, so during a loss
