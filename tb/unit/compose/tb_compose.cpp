@@ -1143,8 +1143,8 @@ void tally_edges(Bench& tb, Random& random) {
 }
 
 // Each state with its own colour over every other layer. The bits of
-// TALLY_CONTROL above the state, and of the colours above Cr, Cb and Y,
-// name nothing.
+// TALLY_CONTROL above the state name nothing, bit 4 of the half mix that was
+// left out among them, and neither do the colour bits above Y.
 void tally_states_and_colours(Bench& tb, Random& random) {
   tb.reset();
   load_random_layers(tb, random);
@@ -1152,7 +1152,7 @@ void tally_states_and_colours(Bench& tb, Random& random) {
     uint32_t state = uint32_t(round % 4);
     LayerSettings s = random.settings(true, true, true);
     int x0 = random.range(0, H_ACTIVE - 2), y0 = random.range(0, V_ACTIVE - 1);
-    s = with_tally(s, state | (round >= 4 ? random.word() & ~3u : 0u), x0, y0, random.range(2, H_ACTIVE),
+    s = with_tally(s, state | (round >= 4 ? (random.word() & ~3u) | 0x10u : 0u), x0, y0, random.range(2, H_ACTIVE),
                    random.range(1, V_ACTIVE), random.range(0, 6), random.range(0, 4));
     for (auto& colour : s.tally_colour) colour = random.word();
 
@@ -1223,6 +1223,35 @@ void tally_write_on_job_start_clock(Bench& tb, Random& random) {
                                                                                    : "write a clock before job_start");
   }
   if (tb.run_frame(random.video())) expect_border(tb, tb.regs, tb.job->video.words, "job after the last write");
+}
+
+// The next job starts as soon as the last pair of a lit frame is admitted,
+// with the output held so that the frame is still leaving. Tally writes on
+// the clock of job_start and in the clocks before the new settings are
+// applied reach neither the frame leaving nor the job that started.
+void tally_write_before_apply(Bench& tb, Random& random) {
+  tb.reset();
+  LayerSettings first = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), 1, 0, 0, H_ACTIVE, V_ACTIVE, 2, 1);
+  tb.load_settings(first);
+  for (int round = 0; round < 4; round++) {
+    tb.start_job(random.video());
+    long limit = tb.now + 40L * kFramePairs;
+    while (long(tb.job->admit_edge.size()) < kFramePairs && tb.now < limit) tb.tick();
+    if (round & 1) tb.out_hold_until = tb.now + 100;
+    uint32_t state = uint32_t(round + 3) % 4, later = uint32_t(round + 1) % 4;
+
+    // on the clock of job_start, then on each of the next clocks
+    tb.write(TALLY_CONTROL, state);
+    tb.start_job(random.video());
+    CHECK(tb.draining != nullptr, "round %d: the next job did not start behind the frame", round);
+    LayerSettings taken = tb.job->versions[0].settings;
+    for (int n = 0; n < 6; n++) tb.write(TALLY_CONTROL, n & 1 ? later : state ^ 1);
+    tb.write(TALLY_SIZE, uint32_t(V_ACTIVE / 2) << 16 | uint32_t(H_ACTIVE / 2));
+    tb.write(TALLY_CONTROL, later);
+    if (tb.finish()) expect_border(tb, taken, tb.job->video.words, "job started behind a lit frame");
+    tb.out_hold_until = 0;
+  }
+  if (tb.run_frame(random.video())) expect_border(tb, tb.regs, tb.job->video.words, "job after the last writes");
 }
 
 // A lit job whose last pair lies in the border, then the state written off.
@@ -1337,6 +1366,7 @@ int main(int argc, char** argv) {
       {"tally_states_and_colours", tally_states_and_colours, true},
       {"tally_write_during_job", tally_write_during_job, true},
       {"tally_write_on_job_start_clock", tally_write_on_job_start_clock, true},
+      {"tally_write_before_apply", tally_write_before_apply, true},
       {"tally_gate_close_last_pair", tally_gate_close_last_pair, true},
       {"tally_reset_while_lit", tally_reset_while_lit, true},
   };
