@@ -3405,7 +3405,8 @@ static void scenario_full(Run& r, bool progressive) {
 // with no underflow, and the case reports the relock in field periods from
 // the return to the first complete field in channel A and to the first output
 // frame whose job takes that field as F0. The border, lit on program, is
-// written to preview as the loss begins and must reach the output within
+// written to preview 3.5 field periods into the loss, when no field is left
+// for a normal job, and a loss job must bring it to the output within
 // 2 T_job + T_out of the write.
 static void scenario_full_loss(Run& r) {
     Bench& b = r.b;
@@ -3445,14 +3446,16 @@ static void scenario_full_loss(Run& r) {
     b.loss_active = true;
     size_t fields_before = b.fields.size();
 
-    // Border to preview during the loss
+    // Border to preview during the loss, once the jobs on fields from before
+    // it have ended, so that only a loss job can take the write
+    b.run_until_ps(stop_at + 3.5 * b.field_period_ps());
     double preview_at = b.now_ps;
     b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
     vpu_ref::LayerSettings preview = b.core_now.layers;
 
-    // Return two field periods later, with writes to the last word of a
-    // field's last line recorded from then on
-    b.run_until_ps(stop_at + 2 * b.field_period_ps());
+    // Return eight field periods after the stop, with writes to the last
+    // word of a field's last line recorded from then on
+    b.run_until_ps(stop_at + 8 * b.field_period_ps());
     const uint32_t last_line_word =
         uint32_t(b.source->field_lines() - 1) * b.p.line_stride() + uint32_t(b.p.words() - 1);
     std::vector<std::pair<double, uint32_t>> last_writes;
@@ -3538,6 +3541,7 @@ static void scenario_full_loss(Run& r) {
            "with T_job %.3f ms", (preview_at - stop_at) * 1e-6, tally_latency * 1e-9,
            by_loss_job ? "loss" : "normal", preview_shown.job, tally_bound * 1e-9, t_job * 1e-9);
     r.cases.check(preview_shown.job >= 0, "the preview border never reached the output");
+    r.cases.check(preview_shown.job < 0 || by_loss_job, "the preview border came from a normal job, not a loss job");
     r.cases.check(tally_latency <= tally_bound, "preview border shown after " + std::to_string(tally_latency * 1e-9) +
                                                     " ms, bound " + std::to_string(tally_bound * 1e-9) + " ms");
 
