@@ -517,6 +517,41 @@ static void scenario_reg_timeout(Run& r) {
 }
 
 // Capture clock stop and return, measured in field periods
+// First complete field that capture writes to channel A after a clock
+// return, checked against the relock limit of its format. Sets first to the
+// field, or null, and landed_at to when its last line was in channel A, and
+// returns the relock in field periods.
+static double relock_periods(Run& r, size_t fields_before, double return_at, bool interlaced,
+                             const FieldRecord*& first, double& landed_at) {
+    Bench& b = r.b;
+    first = nullptr;
+    r.wait([&] {
+        for (size_t n = fields_before; n < b.fields.size() && !first; ++n)
+            if (!b.fields[n].field.error) first = &b.fields[n];
+        return first != nullptr;
+    }, 6 * b.field_period_ps() * 1e-6, "a field after the return");
+    landed_at = -1;
+    if (first) {
+        const vpu_ref::Field field = first->field;
+        int last = field.lines - 1;
+        r.wait([&] {
+            for (int slot = 0; slot < 8; ++slot) {
+                uint32_t base = uint32_t(slot) * b.p.slot_words() + uint32_t(last) * b.p.line_stride();
+                bool all = true;
+                for (int k = 0; k < b.p.words() && all; ++k)
+                    all = b.sda.written(base + k) && b.sda.load(base + k) == field.at(last, k);
+                if (all) return true;
+            }
+            return false;
+        }, 50, "the first field after the return in channel A");
+        landed_at = b.now_ps;
+    }
+    double periods = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
+    double limit = interlaced ? 2.0 : 3.9205;
+    r.cases.check(periods <= limit, "first complete field " + std::to_string(periods) + " field periods after return");
+    return periods;
+}
+
 static void scenario_loss(Run& r, bool interlaced, bool midline) {
     Bench& b = r.b;
     b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(4));
@@ -554,33 +589,8 @@ static void scenario_loss(Run& r, bool interlaced, bool midline) {
 
     // First complete field written to channel A after the return
     const FieldRecord* first = nullptr;
-    r.wait([&] {
-        for (size_t n = fields_before; n < b.fields.size(); ++n)
-            if (!b.fields[n].field.error) {
-                first = &b.fields[n];
-                return true;
-            }
-        return false;
-    }, 6 * b.field_period_ps() * 1e-6, "a field after the return");
     double landed_at = -1;
-    if (first) {
-        const vpu_ref::Field field = first->field;
-        int last = field.lines - 1;
-        r.wait([&] {
-            for (int slot = 0; slot < 8; ++slot) {
-                uint32_t base = uint32_t(slot) * b.p.slot_words() + uint32_t(last) * b.p.line_stride();
-                bool all = true;
-                for (int k = 0; k < b.p.words() && all; ++k)
-                    all = b.sda.written(base + k) && b.sda.load(base + k) == field.at(last, k);
-                if (all) return true;
-            }
-            return false;
-        }, 50, "the first field after the return in SDRAM");
-        landed_at = b.now_ps;
-    }
-    double periods = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
-    double limit = interlaced ? 2.0 : 3.9205;
-    r.cases.check(periods <= limit, "first complete field " + std::to_string(periods) + " field periods after return");
+    double periods = relock_periods(r, fields_before, return_at, interlaced, first, landed_at);
 
     r.wait_jobs(b.jobs.size() + 3, 3000);
     r.wait_shown_after(long(b.jobs.size()) - 2, 500);
@@ -2185,31 +2195,9 @@ static void scenario_tally_loss(Run& r, bool interlaced) {
 
     // First complete field in channel A
     const FieldRecord* first = nullptr;
-    r.wait([&] {
-        for (size_t n = fields_before; n < b.fields.size() && !first; ++n)
-            if (!b.fields[n].field.error) first = &b.fields[n];
-        return first != nullptr;
-    }, 6 * b.field_period_ps() * 1e-6, "a field after the return");
     double landed_at = -1;
+    double periods = relock_periods(r, fields_before, return_at, interlaced, first, landed_at);
     int first_seq = first ? first->field.seq : -1;
-    if (first) {
-        const vpu_ref::Field field = first->field;
-        int last = field.lines - 1;
-        r.wait([&] {
-            for (int slot = 0; slot < 8; ++slot) {
-                uint32_t base = uint32_t(slot) * b.p.slot_words() + uint32_t(last) * b.p.line_stride();
-                bool all = true;
-                for (int k = 0; k < b.p.words() && all; ++k)
-                    all = b.sda.written(base + k) && b.sda.load(base + k) == field.at(last, k);
-                if (all) return true;
-            }
-            return false;
-        }, 50, "the first field after the return in channel A");
-        landed_at = b.now_ps;
-    }
-    double periods = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
-    double limit = interlaced ? 2.0 : 3.9205;
-    r.cases.check(periods <= limit, "first complete field " + std::to_string(periods) + " field periods after return");
 
     // The loss job ends before the first job on a new field, and both are shown
     long new_job = -1;
