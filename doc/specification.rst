@@ -1407,10 +1407,12 @@ core        Its port bridges and message FIFOs close. The field writer keeps
             writing its field and sends DONE after the reopen. The triple-buffer
             owner abandons the WRITING buffer at the core's next REQUEST. The
             output repeats its last frame. The trace units and the presence
-            divider are not reset. The keyer, blender, graphics and
-            character registers return to their reset values, which turn the
-            layers off until the host sets them again, and the palette, font
-            and cell RAMs keep their contents. The I2C master releases both
+            divider are not reset. The keyer, blender, graphics,
+            character and tally registers return to their reset values, which
+            turn the layers and the border off until the host sets them again,
+            and the palette, font and cell RAMs keep their contents. The
+            record of the last job is lost, so no loss job starts until a
+            job has run on a new field. The I2C master releases both
             lines at once and recovers the bus at its next START.
 output      The frame reader's bridge and the triple-buffer message FIFO
             close. The core continues its job and sends DONE after the reopen.
