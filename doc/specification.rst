@@ -402,7 +402,10 @@ A loss job runs on the fields of the last job that started:
 
 - Its F0 must still be READY with the ``ord`` that it had then. Otherwise no
   loss job starts and the flag stays set, so the next job on a new field
-  takes the writes.
+  takes the writes. The sequencer knows this from a flag for the last job's
+  F0 and one for its references, which a DONE or GRANT for one of those
+  slots, a far reset of the ring port and an abandoned job clear, because
+  only these take a field out of a READY slot.
 - After a full job, the loss job is a full job on the same F0, F-1 and
   F-2 if both references are still READY with their ``ord``, and otherwise
   an intra job on F0. After an intra job it is an intra job, and after a

@@ -10,8 +10,10 @@ mkdir -p "$run" "$work"
 
 # PROVENANCE
 # Read before the run writes its records, which the tree may already hold.
+# Records under runs/ are not inputs, and a release writes some of them
+# beside this run.
 git rev-parse --short HEAD > "$work/commit.txt"
-git status --porcelain --untracked-files=no > "$work/changes.txt"
+git status --porcelain --untracked-files=no -- . ':!runs' > "$work/changes.txt"
 
 # SYNTHESIS
 synth=$(flow/synth.sh)

@@ -194,10 +194,11 @@ module core_ctrl #(
   logic [2:0]  f2_index;
   logic        last_valid;
   logic [15:0] last_f0_ord;
-  logic [2:0]  last_f0_index;      // fields and kind of the last job that started
+  logic [2:0]  last_f0_index;      // slots of the last job that started
   logic [2:0]  last_f1_index;
   logic [2:0]  last_f2_index;
-  logic [1:0]  last_mode;
+  logic        last_f0_kept;       // its F0 slot still holds that field
+  logic        last_refs_kept;     // a full job, and its F-1 and F-2 slots still hold theirs
 
   // Loss jobs
   logic        layer_pending;      // a job-start layer register written since the last job start
@@ -242,14 +243,11 @@ module core_ctrl #(
 
   // A loss job waits out the clock of loss_event, because the epoch and the
   // history flags change only on the next one.
-  logic loss_ready, last_f0_kept, last_f1_kept, last_f2_kept;
+  logic loss_ready;
 
-  assign last_f0_kept = slot_state[last_f0_index] == SLOT_READY && slot_ord[last_f0_index] == last_f0_ord;
-  assign last_f1_kept = slot_state[last_f1_index] == SLOT_READY && slot_ord[last_f1_index] == last_f0_ord - 16'd1;
-  assign last_f2_kept = slot_state[last_f2_index] == SLOT_READY && slot_ord[last_f2_index] == last_f0_ord - 16'd2;
-  assign loss_ready   = (state == C_IDLE) && !events_due && !take_message && !job_ready && !loss_event
-                        && lost && layer_pending && cfg_control && !job_running && have_buffer && ports_ready
-                        && last_valid && last_f0_kept;
+  assign loss_ready = (state == C_IDLE) && !events_due && !take_message && !job_ready && !loss_event
+                      && lost && layer_pending && cfg_control && !job_running && have_buffer && ports_ready
+                      && last_f0_kept;
 
   assign ring_in_rd_en = take_message;
 
@@ -326,7 +324,8 @@ module core_ctrl #(
       last_f0_index     <= '0;
       last_f1_index     <= '0;
       last_f2_index     <= '0;
-      last_mode         <= MODE_BYPASS;
+      last_f0_kept      <= 1'b0;
+      last_refs_kept    <= 1'b0;
       layer_pending     <= 1'b0;
       start_loss        <= 1'b0;
       job_running       <= 1'b0;
@@ -401,9 +400,12 @@ module core_ctrl #(
             hist_armed       <= 1'b0;
             loss_pending     <= 1'b0;
             ring_far_pending <= 1'b0;
-            if (ring_far_pending)
+            if (ring_far_pending) begin
               for (int i = 0; i < 8; i++)
                 if (slot_state[i] == SLOT_READY) slot_state[i] <= SLOT_FREE;
+              last_f0_kept   <= 1'b0;
+              last_refs_kept <= 1'b0;
+            end
 
           end else if (job_running && abort_seen) begin
             // Ports close under a job only on a memory reset, so every stored field goes too
@@ -412,6 +414,8 @@ module core_ctrl #(
             job_running       <= 1'b0;
             job_abort         <= 1'b1;
             ev_jobs_abandoned <= 1'b1;
+            last_f0_kept      <= 1'b0;
+            last_refs_kept    <= 1'b0;
             hist_valid        <= '0;
             hist_armed        <= 1'b0;
             have_buffer       <= 1'b0;
@@ -449,17 +453,11 @@ module core_ctrl #(
             state      <= C_JOB_SCAN_F0;
 
           end else if (loss_ready) begin
-            f0_index       <= last_f0_index;
-            f0_seq         <= slot_seq[last_f0_index];
-            f0_parity      <= slot_parity[last_f0_index];
-            f0_progressive <= slot_progressive[last_f0_index];
-            f0_ord         <= last_f0_ord;
-            f1_index       <= last_f1_index;
-            f2_index       <= last_f2_index;
-            f1_found       <= last_f1_kept;
-            f2_found       <= last_f2_kept;
-            start_loss     <= 1'b1;
-            state          <= C_JOB_START;
+            f0_index   <= last_f0_index;
+            f1_index   <= last_f1_index;
+            f2_index   <= last_f2_index;
+            start_loss <= 1'b1;
+            state      <= C_JOB_CHECK;
           end
         end
 
@@ -480,6 +478,9 @@ module core_ctrl #(
           // field moves it too, so fields on either side of the gap never
           // pair, even after seq and ord wrap.
           if (msg_type == MSG_DONE) begin
+            // A DONE stores a new field in its slot, or frees it
+            if (msg_slot == last_f0_index) last_f0_kept <= 1'b0;
+            if (msg_slot == last_f1_index || msg_slot == last_f2_index) last_refs_kept <= 1'b0;
             if (msg_restart || !msg_ok)
               for (int i = 0; i < 8; i++) slot_current[i] <= 1'b0;
             // A new epoch or a change of format ends the history
@@ -525,7 +526,11 @@ module core_ctrl #(
 
         C_MSG_GRANT: begin
           // No FREE slot: the oldest READY field is dropped
-          if (ring_out_wr_en) slot_state[grant_slot] <= SLOT_WRITER;
+          if (ring_out_wr_en) begin
+            slot_state[grant_slot] <= SLOT_WRITER;
+            if (grant_slot == last_f0_index) last_f0_kept <= 1'b0;
+            if (grant_slot == last_f1_index || grant_slot == last_f2_index) last_refs_kept <= 1'b0;
+          end
           state <= C_IDLE;
         end
 
@@ -545,10 +550,13 @@ module core_ctrl #(
           f0_parity      <= slot_parity[f0_index];
           f0_progressive <= slot_progressive[f0_index];
           f0_ord         <= slot_ord[f0_index];
-          f1_found       <= 1'b0;
-          f2_found       <= 1'b0;
+          f1_found       <= start_loss && last_refs_kept;
+          f2_found       <= start_loss && last_refs_kept;
           scan_index     <= '0;
-          if (!f0_found || (last_valid && $signed(slot_ord[f0_index] - last_f0_ord) <= 0))
+          // A loss job takes the last job's slots as they are
+          if (start_loss)
+            state <= C_JOB_START;
+          else if (!f0_found || (last_valid && $signed(slot_ord[f0_index] - last_f0_ord) <= 0))
             state <= C_IDLE;
           else if (slot_progressive[f0_index])
             state <= C_JOB_START;
@@ -586,6 +594,7 @@ module core_ctrl #(
             done_seen   <= 1'b0;
             abort_seen  <= 1'b0;
             last_valid  <= 1'b1;
+            last_f0_ord <= f0_ord;
             job_buffer  <= buffer;
             job_parity  <= f0_parity;
             job_di_mode <= cfg_di_mode;
@@ -604,40 +613,13 @@ module core_ctrl #(
             last_f0_index        <= f0_index;
             last_f1_index        <= f1_index;
             last_f2_index        <= f2_index;
+            last_f0_kept         <= 1'b1;
 
-            if (start_loss) begin
-              // A loss job reads and writes no history, and it leaves the
-              // history flags and the record of the last F0 as they were.
-              job_hist_valid <= 1'b0;
-              job_hist_write <= 1'b0;
-              if (last_mode == MODE_BYPASS) begin
-                job_mode    <= MODE_BYPASS;
-                last_mode   <= MODE_BYPASS;
-                job_f1_base <= slot_base_of(f0_index);
-                job_f2_base <= slot_base_of(f0_index);
-                job_f1_seq  <= f0_seq;
-                job_f2_seq  <= f0_seq;
-              end else if (last_mode == MODE_FULL && f1_found && f2_found) begin
-                job_mode    <= MODE_FULL;
-                last_mode   <= MODE_FULL;
-                job_f1_base <= slot_base_of(f1_index);
-                job_f2_base <= slot_base_of(f2_index);
-                job_f1_seq  <= slot_seq[f1_index];
-                job_f2_seq  <= slot_seq[f2_index];
-                slot_state[f1_index] <= SLOT_HELD;
-                slot_state[f2_index] <= SLOT_HELD;
-              end else begin
-                job_mode    <= MODE_INTRA;
-                last_mode   <= MODE_INTRA;
-                job_f1_base <= slot_base_of(f0_index);
-                job_f2_base <= slot_base_of(f0_index);
-                job_f1_seq  <= f0_seq;
-                job_f2_seq  <= f0_seq;
-              end
-
-            end else if (f0_progressive) begin
-              last_f0_ord    <= f0_ord;
-              last_mode      <= MODE_BYPASS;
+            // A loss job reads and writes no history and leaves the history
+            // flags as they are. Its F0 is the last job's, so the record of
+            // the last F0 does not change.
+            if (f0_progressive) begin
+              last_refs_kept <= 1'b0;
               job_mode       <= MODE_BYPASS;
               job_hist_valid <= 1'b0;
               job_hist_write <= 1'b0;
@@ -645,24 +627,29 @@ module core_ctrl #(
               job_f2_base    <= slot_base_of(f0_index);
               job_f1_seq     <= f0_seq;
               job_f2_seq     <= f0_seq;
-              hist_valid     <= '0;
-              hist_armed     <= 1'b0;
-            end else if (f1_found && f2_found && slot_current[f0_index]) begin
-              last_f0_ord    <= f0_ord;
-              last_mode      <= MODE_FULL;
+              if (!start_loss) begin
+                hist_valid <= '0;
+                hist_armed <= 1'b0;
+              end
+            end else if (f1_found && f2_found && (slot_current[f0_index] || start_loss)) begin
+              last_refs_kept <= 1'b1;
               job_mode       <= MODE_FULL;
               job_f1_base    <= slot_base_of(f1_index);
               job_f2_base    <= slot_base_of(f2_index);
               job_f1_seq     <= slot_seq[f1_index];
               job_f2_seq     <= slot_seq[f2_index];
-              hist_parity    <= f0_parity;
               // Weave-only and intra-only jobs leave the history untouched
               // and end its validity, so a later adaptive job starts afresh.
-              if (mode_uses_history) begin
+              if (start_loss) begin
+                job_hist_valid <= 1'b0;
+                job_hist_write <= 1'b0;
+              end else if (mode_uses_history) begin
+                hist_parity    <= f0_parity;
                 job_hist_valid <= hist_valid[f0_parity];
                 job_hist_write <= 1'b1;
                 hist_armed     <= 1'b1;
               end else begin
+                hist_parity    <= f0_parity;
                 job_hist_valid <= 1'b0;
                 job_hist_write <= 1'b0;
                 hist_armed     <= 1'b0;
@@ -671,8 +658,7 @@ module core_ctrl #(
               slot_state[f1_index] <= SLOT_HELD;
               slot_state[f2_index] <= SLOT_HELD;
             end else begin
-              last_f0_ord    <= f0_ord;
-              last_mode      <= MODE_INTRA;
+              last_refs_kept <= 1'b0;
               job_mode       <= MODE_INTRA;
               job_hist_valid <= 1'b0;
               job_hist_write <= 1'b0;
@@ -680,7 +666,7 @@ module core_ctrl #(
               job_f2_base    <= slot_base_of(f0_index);
               job_f1_seq     <= f0_seq;
               job_f2_seq     <= f0_seq;
-              hist_armed     <= 1'b0;
+              if (!start_loss) hist_armed <= 1'b0;
             end
           end
         end

@@ -4,9 +4,10 @@ FPGA prototype of the video subsystem of a broadcast format converter. The
 subsystem captures 1080i60 or 1080p30 from a 20-bit BT.1120 port and stores
 every field in SDRAM. A motion-adaptive deinterlacer measures motion against
 the two previous fields and a stored history and mixes weave with
-edge-directed interpolation. A keyer and four-layer blender lay the video over
-a matte and under a palettized graphics plane and a character window. The
-finished frames go into a triple buffer, and the output holds 1080p60,
+edge-directed interpolation. A keyer and blender lay the video over a matte
+and under a palettized graphics plane, a character window and a tally border
+that shows whether the source is on air. The finished frames go into a
+triple buffer, and the output holds 1080p60,
 repeating or dropping whole frames. Four trace units record 2048 samples of
 72 bits in the capture, memory, core and output domains, and an I2C master
 sets up the SDI chips. The RTL in `rtl/` is the tape-out source, two pixels a
@@ -64,7 +65,8 @@ needs, works with an empty `HOME` and runs `make -k -j4 ci`.
 | `make quality` | deinterlacer quality sequences and PSNR table | release |
 | `make coverage` | line coverage of the testbench | release |
 | `make gls` | smoke cases on the synthesized netlist | release |
-| `make xcheck` | four-state run in Icarus | release |
+| `make xcheck` | four-state run in Icarus, with the tally border never enabled and lit | release |
+| `make budget` | the graphics unit and the keyer and blender out of context against their release 1.0 figures | release |
 | `make release` | `make ci`, then every release target above with `-j4` | release |
 
 `build/` holds every result, keyed by the content of its inputs, so a stage
@@ -152,12 +154,46 @@ Missed target:
   arithmetic. In 1080i60 the full-size loss case relocks in 1.480 field
   periods.
 
-Not yet built:
+- Graphics unit budget. The tally border may grow the graphics plane and
+  character layer by a tenth of its release 1.0 figure, 1,497 LUT4 and
+  carry halves out of context, so to 1,646. It takes the unit to 1,749
+  (+16.8 %). The first design measured, with every tally register read
+  back and the lit colour chosen by a multiplexer, came to 1,910. Making six
+  registers write-only and taking the colour as the OR of three cleared
+  copies brought it to 1,749. What is left is the
+  arithmetic of the job copies (the right, bottom and four inner edges, 76
+  carry halves) and eight equality comparisons of the pair column and row
+  against those edges (about 64 LUT4), which a tenth of so small a unit
+  cannot hold (`runs/2026-12-22-budget`). The keyer and blender meets its
+  budget, and the full-size design grows by 317 LUT4 and carry halves
+  against the 336 of the two allowances together.
 
-- The tally-border layer that the requirements add after the first release.
+Left out:
+
+- The half-transparent tally border. The half mix,
+  `b + (((t - b) * 129 + 128) >> 8)` a sample, took the keyer and blender to 2,084 LUT4 and carry
+  halves against its limit of 2,058, so the border is opaque only, as the
+  architecture allows. The specification says so.
 
 Weaknesses:
 
+- Of the tally registers only TALLY_CONTROL is read back. The geometry and
+  colour registers answer 0, because their read-back took 142 LUT4 of the
+  graphics unit, so the host must keep its own copy.
+- Loss jobs are tested at CI size in both formats (`tally_loss_1080i60`,
+  `tally_loss_1080p30` and their clock-return cases) and at full size once
+  (`full_loss_1080i60`, one preview write). No test runs a loss job with
+  LOSS_MATTE set or abandons one, and the write on the clock of a job start
+  is tested only in the compositor unit suite. The latency checks allow
+  2 us beyond `2 T_job + T_out` for the buffer messages, which the
+  specification gives only as a few microseconds.
+- The sign tests of the inner far edges in `tally_border.sv` never decide a
+  flag, because an inner far edge below 0 puts the inner near edge past the
+  outer far edge. A planted edit that removed them changed no case. They are
+  kept as written.
+- `flow/budget.sh` builds each graphics module alone and adds the figures,
+  so nothing is optimised across the boundaries between them, and each
+  gate's clock is a port of its own there.
 - Floorplan. No region constraint is used. The static placer applies
   regions only in its legaliser and did not finish with them, and HeAP,
   which honours them, costs the memory clock 11 to 22 MHz before any region
