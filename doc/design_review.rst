@@ -481,4 +481,6 @@ Tally border
        the whole design grows by no more than the two allowances together.
      - ``make budget`` against ``fpga/budget_baseline.tsv``
        (``runs/2026-12-22-budget-baseline``), and the full-size utilisation
-       before and after
+       before and after (``runs/2026-12-22-release2``): the full-size design
+       grows by 322 of the 336 allowed and the keyer and blender meets its
+       tenth, but the graphics unit misses (1,749 against 1,646, listed)

@@ -86,7 +86,68 @@ three quarters of it. We keep the rest off that path:
 - only the unit suites that planted rows name run in CI
 
 The timings on a shared machine are in `runs/2026-12-21-ci-time`, and the
-idle-machine time of the release is in `runs/2026-12-22-release`.
+idle-machine times of the releases are in `runs/2026-12-22-release` and
+`runs/2026-12-22-release2`.
+
+## Release 2.0
+
+Release 2.0 adds the tally border, layer 4 of the blender, and loss jobs,
+which redraw the held picture while the input is lost when a layer register
+is written, and closes the design again. It is commit b5ac67e. Every figure
+in the tables below comes from that commit, run in one clean clone with an
+empty build folder on an otherwise idle machine: `.ci/run` first, then the
+rest of `make release` (`runs/2026-12-22-release2`, with the four seeds in
+`runs/2026-12-22-release2-fullsize`). Later commits change documents and run
+records only.
+
+| Target | Figure | Met | Run |
+|---|---|---|---|
+| CI (`.ci/run`) on a fresh clone, empty `HOME`, idle machine, twenty minutes | passed in 15 min 8 s | yes | `.ci/run` |
+| Top-level testbench against the reference model, both wrapper sets | 656 passed, 0 failed, with the tally and loss-job cases | yes | `.ci/run` |
+| Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 with every gate switching, and with the border lit and closed (`tally_gate_equivalence`) | yes | `.ci/run` |
+| With the tally off, every earlier case keeps its frames | 4,890 of 4,890 job frames of release 1.0 equal (`release_frames`) | yes | `.ci/run` |
+| Planted faults | 12 of 12 rows caught, the new tally row by the compositor suite | yes | `make faults` in `.ci/run` |
+| Reference model | 66 passed, 0 failed | yes | `.ci/run` |
+| Unit suites on every raster and seed | infra 184, capture 227, memory 72, ownership 12, output 26, deinterlacer 4371, compositor 222, trace 112, I2C 78, all passing | yes | `make unit-full` |
+| Capture 74.25 MHz | 120.3 to 126.0 MHz, four seeds | yes | `make fullsize` |
+| Core 54 MHz | 68.4 to 79.1 MHz, four seeds | yes | same |
+| Memory 135 MHz | 149.6 to 154.0 MHz, four seeds | yes | same |
+| Output 74.25 MHz | 98.6 to 115.1 MHz, four seeds | yes | same |
+| Host 60 MHz | 79.5 to 87.6 MHz, four seeds | yes | same |
+| Setup and hold with clock skew | worst setup 0.644 ns, worst hold 0.172 ns over the four seeds | yes | same, `skew-seed*.md` |
+| Every crossing listed, synchronized and bounded | 260 crossings on each seed, the count of release 1.0, since the border adds none | yes | same, `crossings-seed*.md` |
+| Clock-gate enables, fanout and worst path | 15 enable registers, 7,173 loads, worst slack 1.119 ns; the tally gate drives 60 loads with 14.688 ns of slack on seed 1 | yes | same, `gates-seed*.md` |
+| Bitstream | packed on all four seeds | yes | same |
+| I/O budget of every external interface | every margin positive on all four seeds; assumed figures marked | yes | `fpga/README.md` (I/O timing) |
+| Units out of context, a third above their clock | all eight met: deinterlacer 90.7 to 97.6 MHz against 72, compositor 122.5 against 72, field writer group 181.5 to 185.6 against 180 | yes | `make ooc` |
+| Core at least 20 frames a second, 1080i60, every layer on with the border lit | 40.79 frames/s; 1080p30 30.00 | yes | `make sim-full` |
+| Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
+| Input loss at full size with a tally change during it | preview shown by a loss job 33.1 ms after its write (bound 55.8 ms); 19,125 output lines, 0 dropped; relock 1.480 field periods to the first complete field | yes | same, `full_loss_1080i60` |
+| Tally change latency, CI size | every change within `2 T_job + T_out` in both formats and during a loss | yes | `tally_*` cases of `.ci/run` |
+| Line coverage, 90 % | 96.4 % (3610 of 3744 lines) | yes | `make coverage` |
+| Smoke cases on the synthesized netlist | 20 cases pass | yes | `make gls` |
+| Four-state run, border never enabled and lit | 0 unknown samples in all four rounds | yes | `make xcheck` |
+| Deinterlacer quality | unchanged from release 1.0 | yes | `make quality` |
+| Ownership models | 3 runs pass, 7 give their expected counterexample | yes | `make model` |
+| Graphics unit grows by a tenth at most | 1,497 to 1,749 LUT4 and carry halves, +16.8 % (see Known issues) | no | `make budget` |
+| Keyer and blender grows by a tenth at most | 1,871 to 1,918, +2.5 %, with the opaque border only | yes | same |
+| Full-size use grows by the two allowances at most | 28,453 to 28,775, +322 against 336 | yes | `make fullsize` |
+| 1080p30 relock within two field periods | not possible at 30 frames a second (see Known issues) | no | specification, `loss_midline_p30` |
+
+The budget of the change, measured out of context by `flow/budget.sh`:
+
+| Unit | LUT4 and carry halves | FF | DP16KD | MULT18X18D | Fmax (MHz) |
+|---|---|---|---|---|---|
+| Graphics unit, release 1.0 | 1,497 | 1,212 | 8 | 2 | 119.6 |
+| Graphics unit, release 2.0 | 1,749 | 1,644 | 8 | 2 | 119.6 |
+| Limit | 1,646 | | 8 | 2 | |
+| Keyer and blender, release 1.0 | 1,871 | 2,862 | 1 | 21 | 138.9 |
+| Keyer and blender, release 2.0 | 1,918 | 2,905 | 1 | 21 | 131.9 |
+| Limit | 2,058 | | 1 | 23 | |
+
+The release 1.0 figures are `runs/2026-12-22-budget-baseline`, taken on
+2422481 before any tally RTL, and the designs tried on the way are in
+`runs/2026-12-22-budget`.
 
 ## Release 1.0
 
@@ -95,7 +156,8 @@ full size. It is commit 2422481. Every figure in the table below comes from
 that commit, run in one clean clone with an empty build folder on an
 otherwise idle machine: `.ci/run` first, then the rest of `make release`
 (`runs/2026-12-22-release`, with the four seeds in
-`runs/2026-12-22-fullsize`). Later commits change documents (this README,
+`runs/2026-12-22-fullsize`). The commits after it and before the tally
+border changed documents (this README,
 the run records, the I/O budgets of `fpga/README.md` refreshed from the
 release run, one row of the design review) and make two clean-ups with no
 change of result: the crossing check shares one cell-name lookup with its
@@ -138,7 +200,7 @@ checks the status of each of its runs in a loop. The records of earlier trees st
 
 Each item is a missed target, a failing test, a part not yet built or a
 weakness found by a run or by reading, with its reason. Figures are from
-release 1.0 (commit 2422481) unless an item names another run.
+release 2.0 (commit b5ac67e) unless an item names another run.
 
 Missed target:
 
@@ -165,7 +227,7 @@ Missed target:
   carry halves) and eight equality comparisons of the pair column and row
   against those edges (about 64 LUT4), which a tenth of so small a unit
   cannot hold (`runs/2026-12-22-budget`). The keyer and blender meets its
-  budget, and the full-size design grows by 317 LUT4 and carry halves
+  budget, and the full-size design grows by 322 LUT4 and carry halves
   against the 336 of the two allowances together.
 
 Left out:
@@ -208,7 +270,7 @@ Weaknesses:
   bound and an assumed 3.5 ns as the upper one.
 - The I/O budgets rest on assumed device and board figures where the
   Trellis database has none (global network, DCC, PLL outputs, the DELAYG
-  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.874 ns at
+  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.991 ns at
   worst) and USB input hold (1.063 ns) need their input delays of 59 and
   127 taps. The delay a tap is assumed. Before commit 5761923 the shell asked
   for the zero-hold delay in a way that nextpnr overrode with a delay of 0,
@@ -320,9 +382,11 @@ Weaknesses:
 - BUS_STATUS shows a timeout against a domain in reset for one host clock
   only, the capture error counters are cleared by the input loss they would
   help to diagnose, and the bridge has no byte timeout.
-- CI took 18 min 21 s on an idle machine. Place and route of seed 1 is
-  about three quarters of it and runs on one core, so a design that
-  lengthens the route by a fifth takes CI past twenty minutes again. CI runs
+- CI took 15 min 8 s on an idle machine for release 2.0 and 18 min 21 s
+  for release 1.0, because the route time of a seed varies by minutes. Place
+  and route of seed 1 is about three quarters of it and runs on one core, so
+  a design that lengthens the route by a fifth takes CI past twenty minutes
+  again. CI runs
   only the unit suites that planted rows name, so a change to the infra,
   capture, deinterlacer, memory, ownership or output unit is tested in CI
   by the top-level testbench alone until `make unit` is run.
