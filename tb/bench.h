@@ -680,6 +680,18 @@ public:
     }
     void start_clock(int id) { clocks[id].stopped = false; }
 
+    // Capture clock back after a loss: the time of the return, once the hold
+    // has been released and the reference capture is out of reset
+    double return_capture_clock() {
+        start_clock(CAP);
+        double return_at = now_ps;
+        double release_delay = (p.return_cycles + 24) * clocks[CORE].period_ps + 20 * clocks[CAP].period_ps;
+        run_for(release_delay * 1e-6);
+        capture_reset_end();
+        loss_active = false;
+        return return_at;
+    }
+
     void power_on(double hold_us = 0.4) {
         top->arst_n = 0;
         run_for(hold_us);

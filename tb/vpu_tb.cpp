@@ -580,12 +580,7 @@ static void scenario_loss(Run& r, bool interlaced, bool midline) {
     int return_line = fm.field1_first + 1;
     r.wait([&] { return b.source->line() == return_line && b.source->position() == 20; },
            3 * b.field_period_ps() * 1e-6, "the return position");
-    b.start_clock(CAP);
-    double return_at = b.now_ps;
-    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
-    b.run_for(release_delay * 1e-6);
-    b.capture_reset_end();
-    b.loss_active = false;
+    double return_at = b.return_capture_clock();
 
     // First complete field written to channel A after the return
     const FieldRecord* first = nullptr;
@@ -996,11 +991,7 @@ static void scenario_s5(Run& r) {
     uint32_t during = b.read_ok(reg::CORE_STATUS);
     r.cases.check((during & 7) == 1, "CORE STATUS " + Run::hex(during) + " during loss");
     b.run_for(b.field_period_ps() * 1e-6);
-    b.start_clock(CAP);
-    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
-    b.run_for(release_delay * 1e-6);
-    b.capture_reset_end();
-    b.loss_active = false;
+    b.return_capture_clock();
 
     size_t mark = b.jobs.size();
     // STATUS is read until the first full job starts
@@ -2186,12 +2177,7 @@ static void scenario_tally_loss(Run& r, bool interlaced) {
     b.run_for(0.5 * loss_job_us);
     bool running = b.jobs.size() == loss_job + 1 && b.jobs.back().loss && !b.jobs.back().written;
     r.cases.check(running, "no loss job running when the clock returned");
-    b.start_clock(CAP);
-    double return_at = b.now_ps;
-    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
-    b.run_for(release_delay * 1e-6);
-    b.capture_reset_end();
-    b.loss_active = false;
+    double return_at = b.return_capture_clock();
 
     // First complete field in channel A
     const FieldRecord* first = nullptr;
@@ -2548,11 +2534,7 @@ static void scenario_trace_loss(Run& r) {
         r.cases.check(!record[1].bit(13), "sample before PRE holds a TRS error");
     }
 
-    b.start_clock(CAP);
-    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
-    b.run_for(release_delay * 1e-6);
-    b.capture_reset_end();
-    b.loss_active = false;
+    b.return_capture_clock();
     r.wait_jobs(b.jobs.size() + 2, 1000);
     TraceStatus returned = trace.status(0);
     auto again = trace.read_ok(0, pre - 2, 5);
@@ -2579,10 +2561,7 @@ static void scenario_trace_loss(Run& r) {
     auto trigger = trace.read_ok(0, std::max(1, cut.trigger_index) - 1, 2);
     if (trigger.size() == 2) r.cases.check(trigger[1].bit(9) && !trigger[0].bit(9), "no field start at the trigger index");
     auto oldest = trace.read_ok(0, 2048 - cut.held, 16);
-    b.start_clock(CAP);
-    b.run_for(release_delay * 1e-6);
-    b.capture_reset_end();
-    b.loss_active = false;
+    b.return_capture_clock();
     r.wait_jobs(b.jobs.size() + 2, 1000);
     TraceStatus back = trace.status(0);
     auto oldest_again = trace.read_ok(0, 2048 - cut.held, 16);
@@ -3450,12 +3429,7 @@ static void scenario_full_loss(Run& r) {
     b.sda.on_write = [&](uint32_t address, uint32_t) {
         if (address % b.p.slot_words() == last_line_word) last_writes.push_back({b.now_ps, address / b.p.slot_words()});
     };
-    b.start_clock(CAP);
-    double return_at = b.now_ps;
-    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
-    b.run_for(release_delay * 1e-6);
-    b.capture_reset_end();
-    b.loss_active = false;
+    double return_at = b.return_capture_clock();
 
     // First complete field in channel A
     const FieldRecord* first = nullptr;

@@ -866,6 +866,11 @@ class Bench {
     write(CHAR_ORIGIN, s.char_origin);
     write(CHAR_SIZE, s.char_size);
     write(CHAR_ALPHA, s.char_alpha);
+    write_tally(s);
+    load_colours(s.char_colour);
+  }
+
+  void write_tally(const vpu_ref::LayerSettings& s) {
     write(TALLY_CONTROL, s.tally_control);
     write(TALLY_ORIGIN, s.tally_origin);
     write(TALLY_SIZE, s.tally_size);
@@ -873,7 +878,6 @@ class Bench {
     write(TALLY_PROGRAM, s.tally_colour[0]);
     write(TALLY_PREVIEW, s.tally_colour[1]);
     write(TALLY_BOTH, s.tally_colour[2]);
-    load_colours(s.char_colour);
   }
 
   // RESET

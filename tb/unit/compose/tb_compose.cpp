@@ -1176,15 +1176,7 @@ void tally_write_during_job(Bench& tb, Random& random) {
                                     random.range(1, 4), random.range(1, 3));
     for (auto& colour : next.tally_colour) colour = random.word();
     tb.start_job(random.video());
-    tb.at_pair(kFramePairs / 2, [&tb, next] {
-      tb.write(TALLY_CONTROL, next.tally_control);
-      tb.write(TALLY_ORIGIN, next.tally_origin);
-      tb.write(TALLY_SIZE, next.tally_size);
-      tb.write(TALLY_THICKNESS, next.tally_thickness);
-      tb.write(TALLY_PROGRAM, next.tally_colour[0]);
-      tb.write(TALLY_PREVIEW, next.tally_colour[1]);
-      tb.write(TALLY_BOTH, next.tally_colour[2]);
-    });
+    tb.at_pair(kFramePairs / 2, [&tb, next] { tb.write_tally(next); });
     if (tb.finish()) expect_border(tb, now, tb.job->video.words, "job with a tally write in its middle");
     now = next;
   }
