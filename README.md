@@ -98,7 +98,11 @@ in the tables below comes from that commit, run in one clean clone with an
 empty build folder on an otherwise idle machine: `.ci/run` first, then the
 rest of `make release` (`runs/2026-12-22-release2`, with the four seeds in
 `runs/2026-12-22-release2-fullsize`). Later commits change documents and run
-records only.
+records, and make one testbench clean-up with no change of result: the
+capture clock return after a loss is one bench method, and the compositor
+bench writes the tally registers through one function (the 656 top-level
+cases, the compositor suite and `full_loss_1080i60` give the release
+figures).
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
