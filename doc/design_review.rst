@@ -6,8 +6,9 @@ the fix now in the specification, and the test or run that covers it. Rows R1
 to R14 come from the first review of the plan, rows S1 to S5 from a second
 one, rows L1 to L3 from a review of the landed tree, rows G1 to G5 from
 the review of the deinterlacer and clock-gate change, rows C1 to C9
-from the review of the complete subsystem and its I/O budgets, and rows T1 to
-T3 from the review of the tally-border change. A covering test
+from the review of the complete subsystem and its I/O budgets, rows T1 to
+T3 from the review of the tally-border change, and rows T4 to T7 from the
+review of the border tied to the frame. A covering test
 marked "open" is not yet written or has not yet passed, and the README lists
 it among the known issues.
 
@@ -484,3 +485,56 @@ Tally border
        before and after (``runs/2026-12-22-release2``): the full-size design
        grows by 322 of the 336 allowed and the keyer and blender meets its
        tenth, but the graphics unit misses (1,749 against 1,646, listed)
+   * - T4
+     - 1080p30, program, reset thickness. With only pair 8 and row 16
+       compared, the flag set at pair 0 clears at pair 8 and is never set
+       again, so the border is an L. With one set and clear flag an axis, a
+       side of 600 pairs sets at 0, sets again at 360 and clears at 600, so
+       pairs 600 to 959 show video. At thickness 0, a set that wins over the
+       clear at pair 0 paints the whole picture.
+     - high
+     - Four inner edges (``S``, ``W/2 - S``, ``T``, ``H - T``), one flag a
+       bar, the border the OR of the four, and a clear wins over a set on the
+       same pair or row. Thickness 0 draws no bar and half or more fills.
+     - open: ``tally_thickness_i60`` and ``tally_thickness_p30`` on both
+       wrapper sets, the compositor unit's thickness cases, and the reference
+       model's tally tests, at 0, 1, just under half, half and past half on
+       both axes
+   * - T5
+     - The allowance is 149. The second release's parts sum to 223 of its
+       252 growth. Dropping the rectangle arithmetic and four comparisons
+       but adding two parallel subtractors leaves about 152 with every
+       register write-only, and read-back cost about 24 LUT4 a register.
+     - medium
+     - The far inner edges may be formed once a job before the first pair.
+       Only TALLY_CONTROL is read back. The 29 LUT4 outside the listed
+       modules are found and assigned.
+     - open: ``make budget`` against ``fpga/budget_baseline.tsv``
+   * - T6
+     - 1080p30, DI_MODE adaptive. The deinterlacer holds one slot, the clock
+       stops and the host writes the tally. A loss job in the adaptive mode
+       reads F-1 and F-2 from slots that hold stale fields, or that the field
+       writer is granted when the clock returns during the job. In 1080i60 a
+       second loss one field after a return leaves only one field held.
+     - medium
+     - A loss job repeats the last job: a bypass as a bypass, a full job in
+       the DI_MODE mode only while the F-1 and F-2 slots still hold the last
+       job's fields, and an intra job otherwise.
+     - open: ``tally_loss_bypass_adaptive``, ``tally_loss_again_i60`` and
+       ``tally_loss_again_p30`` on both wrapper sets
+   * - T7
+     - 1080i60, program, input lost, the output holds the last frame with its
+       border. A core reset returns the tally to off and forgets the held
+       slots, so a later write of preview starts no loss job and the program
+       border stays for the whole loss. A memory reset in the middle of a
+       loss job does the same.
+     - medium
+     - After a core or memory reset during the loss the core holds the last
+       frame stale, and the output shows the plain matte until the first
+       frame that a job finishes after the reset. A write made during a
+       running loss job, or taken by one that is abandoned, starts one more
+       loss job, or is taken by the next job when none can run.
+     - open: ``tally_loss_core_reset_i60``, ``tally_loss_core_reset_p30``,
+       ``tally_loss_memory_reset_i60``, ``tally_loss_memory_reset_p30``,
+       ``tally_loss_write_during_job_i60`` and
+       ``tally_loss_write_during_job_p30`` on both wrapper sets

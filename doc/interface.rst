@@ -391,7 +391,7 @@ Address Name           Type Reset Meaning
 0x001   DI_CORING      RW   10    bits 11:0, coring threshold of the motion sum
 0x002   STATUS         RO   0     bit 0 input lost, bit 1 history valid for
                                   parity 0, bit 2 for parity 1, bit 3 job
-                                  running
+                                  running, bit 4 held frame stale
 0x003   JOBS           RO   0     jobs completed
 0x004   JOBS_ABANDONED RO   0     jobs abandoned
 0x005   LOSS_EVENTS    RO   0     input losses declared
@@ -418,14 +418,23 @@ specification.
 
 A write to a register of the keyer, blender, graphics, character window or
 tally border that is taken at job start (0x100 to 0x105, 0x200 to 0x202,
-0x300 to 0x303, 0x500 to 0x506) and that no job has taken when the input is
-lost, or that is made while it is lost, starts a loss job on the fields of
-the last job, so the held picture is shown again with the new settings. A
-write to the DI registers alone starts none. A loss job takes the history as zero, writes none
-back, counts in JOBS and sets ``loss job`` in LAST_JOB. The rules are in the
-Loss jobs section of the specification. Palette, font, cell and colour
-writes act at once but reach no frame until the next job, so during a loss
-they show only after a job-start register is written or the input returns.
+0x300 to 0x303, 0x500, 0x503 to 0x506) and that no job has taken when the
+input is lost, or that is made while it is lost, starts a loss job, so the
+held picture is shown again with the new settings. A write to the DI
+registers alone starts none. A loss job repeats the last job on the fields
+that it took: a bypass as a bypass, a full job in the ``DI_MODE`` mode only
+while the slots of F-1 and F-2 still hold those fields, and otherwise an
+intra job. It takes the history as zero, writes none back, counts in JOBS
+and sets ``loss job`` in LAST_JOB. Palette, font, cell and colour writes act
+at once but reach no frame until the next job, so during a loss they show
+only after a job-start register is written or the input returns.
+
+After a core reset or a memory reset no field is held for a loss job. If the
+input is lost then, or is lost before a job has finished since the reset,
+STATUS bit 4 is set and the output shows its matte, as with LOSS_MATTE, until
+the first frame that a job finishes after the reset, which during a loss is
+the first frame after the input returns. The rules are in the Loss jobs
+section of the specification.
 
 Keyer, blender and graphics, domain 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,11 +498,8 @@ Address          Name             Type Reset      Meaning
 ================ ================ ==== ========== ===============================
 0x500            TALLY_CONTROL    RW   0          bits 1:0 state (0 off, 1
                                                   program, 2 preview, 3 both)
-0x501            TALLY_ORIGIN     WO   0          bits 11:0 TALLY_X0, bit 0
-                                                  ignored, bits 26:16 TALLY_Y0
-0x502            TALLY_SIZE       WO   4380780    bits 11:0 TALLY_WIDTH, bit 0
-                                                  ignored, bits 26:16
-                                                  TALLY_HEIGHT
+0x501, 0x502     reserved              0          a write is ignored, a read
+                                                  answers OK with 0
 0x503            TALLY_THICKNESS  WO   100008     bits 10:0 TALLY_SIDE in pixel
                                                   pairs, bits 26:16 TALLY_ROWS
 0x504            TALLY_PROGRAM    WO   3F66F0     ``{8'b0, Y, Cb, Cr}`` of program
@@ -501,16 +507,24 @@ Address          Name             Type Reset      Meaning
 0x506            TALLY_BOTH       WO   DB108A     ``{8'b0, Y, Cb, Cr}`` of both
 ================ ================ ==== ========== ===============================
 
-Every tally register is taken at each job start, so a write changes the
-output from the first frame of a later job and no frame shows two states.
-The reset of TALLY_SIZE is ``{V_ACTIVE, H_ACTIVE}``, the whole active frame
-(1920 x 1080 at full size), and the state after reset is off. A read of
-0x501 to 0x506 is answered OK with 0. The colours
-after reset are the BT.709 codes of red, green and yellow. The geometry,
-including thicknesses of half the rectangle or more, a rectangle past the
-frame and a zero width or height, and the blend are given in the Tally border
-and Blender sections of the specification. A write reaches the output within
-``2 T_job + T_out`` (Latency in the specification).
+The border runs along the four edges of the active frame, ``TALLY_SIDE``
+pairs wide at the left and right and ``TALLY_ROWS`` rows high at the top and
+bottom. A thickness of 0 draws no bar on that axis. A side thickness of
+``H_ACTIVE / 4`` pairs (480 at full size, half the width) or more, or a top
+and bottom thickness of ``V_ACTIVE / 2`` rows (540) or more, fills the frame. The
+rule is given in the Tally border section of the specification.
+
+TALLY_CONTROL and TALLY_THICKNESS and the three colours are taken at each job
+start, so a write changes the output from the first frame of a later job and
+no frame shows two states. The state after reset is off and the colours are
+the BT.709 codes of red, green and yellow. TALLY_THICKNESS and the colours
+are write-only, and a read of them answers OK with 0. A write reaches the
+output within ``2 T_job + T_out + A`` (Latency in the specification).
+
+Compared with release 2.0 the border no longer takes a position and size:
+TALLY_ORIGIN (0x501) and TALLY_SIZE (0x502) are reserved, and a write to
+them is ignored and starts no loss job. TALLY_THICKNESS keeps its address
+and fields, and the colours keep theirs.
 
 I2C master, domain 3
 ~~~~~~~~~~~~~~~~~~~~
@@ -558,7 +572,8 @@ Address Name            Type Reset    Meaning
                                       for want of their word
 0x006   MATTE_FRAMES    RO   0        frames sent as matte
 0x007   STATUS          RO   0        bit 0 a buffer is SHOWING, bits 2:1 its
-                                      index, bit 3 input lost
+                                      index, bit 3 input lost, bit 4 held
+                                      frame stale
 0x008   SCRATCH         RW   0
 ======= =============== ==== ======== ============================================
 
@@ -631,6 +646,25 @@ Input returns during a loss job        The loss job finishes and its frame is
 Job-start register written while the   A loss job runs and its frame waits in
 input is lost with LOSS_MATTE set      the triple buffer. The output shows the
                                        plain matte until the input returns.
+Core reset while the input is lost     The tally and layer registers return to
+                                       reset and STATUS bit 4 is set once the
+                                       loss is declared again. The output shows
+                                       the matte from the next frame start. A
+                                       later write starts no loss job and is
+                                       taken by the first job after the input
+                                       returns, whose frame ends the matte.
+Memory reset during a loss job         The loss job is abandoned, STATUS bit 4
+                                       is set and the output shows the matte.
+                                       The writes that the job had taken are
+                                       kept for the next job, and a later
+                                       write too. No loss job can run, so the
+                                       first job after the input returns takes
+                                       them and its frame ends the matte.
+Input lost again soon after a return   The loss job repeats the last job on
+                                       its own fields. If the last job was an
+                                       intra job on the first new field, or
+                                       its F-1 or F-2 slot has been granted
+                                       again, the loss job is an intra job.
 Graphics plane switched mid-frame      GFX_CONTROL is taken at job start, so the
                                        frame in progress keeps its plane to its
                                        last row.

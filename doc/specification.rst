@@ -391,14 +391,14 @@ While the input is lost no field arrives, so no job starts on its own, and
 a layer register written then would never reach a frame. The sequencer
 therefore keeps a flag that a host write to any register taken at job start
 by the keyer, blender, graphics plane, character window or tally border sets
-(addresses 0x100 to 0x105, 0x200 to 0x202, 0x300 to 0x303 and 0x500 to
-0x506 of domain 3). A job start clears it, except when such a write arrives
-on the same clock. While the input is lost and the flag is set, the
-sequencer starts a loss job as soon as no job runs, it holds a write buffer,
-every core port is open and ``CONTROL`` bit 0 is set. A job on a new READY
-field goes first.
+(addresses 0x100 to 0x105, 0x200 to 0x202, 0x300 to 0x303, 0x500 and 0x503
+to 0x506 of domain 3). A job start clears it, except when such a write
+arrives on the same clock. An abandoned loss job sets it again. While the
+input is lost and the flag is set, the sequencer starts a loss job as soon as
+no job runs, it holds a write buffer, every core port is open and
+``CONTROL`` bit 0 is set. A job on a new READY field goes first.
 
-A loss job runs on the fields of the last job that started:
+A loss job repeats the last job that started, on the fields that it took:
 
 - Its F0 must still be READY with the ``ord`` that it had then. Otherwise no
   loss job starts and the flag stays set, so the next job on a new field
@@ -406,10 +406,13 @@ A loss job runs on the fields of the last job that started:
   F0 and one for its references, which a DONE or GRANT for one of those
   slots, a far reset of the ring port and an abandoned job clear, because
   only these take a field out of a READY slot.
-- After a full job, the loss job is a full job on the same F0, F-1 and
-  F-2 if both references are still READY with their ``ord``, and otherwise
-  an intra job on F0. After an intra job it is an intra job, and after a
-  bypass a bypass.
+- A bypass is repeated as a bypass, so a progressive frame never reads a
+  reference in any ``DI_MODE``.
+- After a full job the loss job is a full job in the mode that ``DI_MODE``
+  selects, but only while the slots of F-1 and F-2 still hold the fields that
+  the last job took, READY with their ``ord``. Otherwise it is an intra job
+  on F0. After an intra job it is an intra job. A loss job therefore never
+  reads a slot that has been granted to the field writer again.
 - The deinterlacer registers are taken at its start as at any other. The
   history is taken as zero and is not written back, and the history flags
   are left as they are.
@@ -418,11 +421,37 @@ A loss job runs on the fields of the last job that started:
   the last job's F0, which decides whether a READY field is new, stays as it
   was.
 
-A loss job in progress when the first new field arrives finishes first.
-Without such a write the output keeps repeating the last frame, as before.
-With ``LOSS_MATTE`` set the output shows its own plain matte while the input
-is lost, with no layers and no border, and the frames of any loss jobs wait
-in the triple buffer like other frames.
+A write made while a loss job runs leaves that job's settings alone and
+starts one more loss job after it. Several writes during one job start one
+loss job between them. A loss job in progress when the first new field
+arrives finishes first. Without such a write the output keeps repeating the
+last frame, as before. With ``LOSS_MATTE`` set the output shows its own
+plain matte while the input is lost, with no layers and no border, and the
+frames of any loss jobs wait in the triple buffer like other frames.
+
+A core reset or a memory reset leaves no held field that a loss job could
+repeat, because the core forgets the last job and the ring manager frees
+every READY slot. The frame on the output was then made with settings that
+the registers may no longer hold, and no write can replace it while the input
+is lost. The core therefore decides, in its own domain, that the held frame
+is stale:
+
+- ``stale_reset`` is set by a core reset and by a far reset of the ring port,
+  and cleared when a DONE is queued for a finished job.
+- ``stale`` is set on any clock on which ``stale_reset`` and the loss level
+  are both set. It is cleared by the first GRANT that the core receives while
+  ``stale_reset`` is clear, which answers the REQUEST sent after that DONE.
+  The owner takes REQUEST after DONE from the same FIFO, so by then the new
+  frame is NEWEST.
+
+``stale`` reaches the output domain through a two-flop synchronizer, and
+the output shows the matte from the first frame start at which it is set (see
+`Output`_). During the loss no job can finish after such a reset, so the
+matte stays until the first frame that a job finishes on a field captured
+after the input returns. A memory reset while the input is present sets
+``stale_reset`` only, and the next DONE clears it. If the input is lost
+before that DONE, the matte is shown until it. ``STATUS`` bit 4 of the core
+reads ``stale`` and bit 4 of the output's ``STATUS`` its synchronized copy.
 
 Motion history
 ~~~~~~~~~~~~~~
@@ -820,39 +849,49 @@ RAMs.
 Tally border
 ~~~~~~~~~~~~
 
-The tally border is a coloured frame drawn around a rectangle of the
+The tally border is a coloured frame drawn around the edges of the active
 picture to show whether the source is on air (program), cued (preview) or
 both. It is layer 4, above the characters, so a caption never hides it. Its
 registers (``TALLY_*`` in the interface) are taken at each job start with
 the other layer registers, so every frame shows one tally state from its
 first row to its last.
 
-With pair ``p`` (pixels ``2p`` and ``2p + 1``) and frame row ``r``, and
+The border is four bars, one along each edge of the frame. With pair ``p``
+(pixels ``2p`` and ``2p + 1``), frame row ``r``, the active size ``W`` x
+``H`` (``H_ACTIVE`` x ``V_ACTIVE``), the side thickness ``S`` in pairs
+(``TALLY_SIDE``) and the top and bottom thickness ``T`` in rows
+(``TALLY_ROWS``), a pair is in the border when
 
 .. code-block:: text
 
-   L = TALLY_X0 / 2        W = TALLY_WIDTH / 2      S = TALLY_SIDE   (pairs)
-   T = TALLY_Y0            H = TALLY_HEIGHT         V = TALLY_ROWS   (rows)
+   left   = p < S
+   right  = p >= W/2 - S
+   top    = r < T
+   bottom = r >= H - T
+   border = left or right or top or bottom
 
-a pair is in the border when
+with exact arithmetic, so ``W/2 - S`` and ``H - T`` may be negative. Both
+pixels of a pair are therefore in the border or both outside it. It follows
+that:
 
-.. code-block:: text
+- A thickness of 0 draws no bar on that axis.
+- A side thickness of ``W/4`` or more, or a top and bottom thickness of
+  ``H/2`` or more, fills the frame. One less leaves a strip of two pairs or
+  two rows in the middle.
+- After reset the thickness is 8 pairs (16 pixels) and 16 rows. At the CI
+  size of 16 rows that fills the frame.
 
-   outer  = L <= p < L + W          and  T <= r < T + H
-   inner  = L + S <= p < L + W - S  and  T + V <= r < T + H - V
-   border = outer and not inner
-
-The sums are exact, with no wrap of any field. Bit 0 of ``TALLY_X0`` and
-``TALLY_WIDTH`` is always 0, and a write of an odd value drops it, so both
-pixels of a pair are in the border or both are outside it. It follows that:
-
-- After reset the rectangle is the whole active frame.
-- A side thickness of ``W / 2`` or more, or a top and bottom thickness of
-  ``H / 2`` or more, leaves no inner part, and the border fills the
-  rectangle.
-- The part of a rectangle that lies past the frame is not shown. Its other
-  edges are drawn as usual.
-- A width or a height of 0 shows nothing.
+The generator keeps one flag a bar and forms the border as the OR of the
+four. The left bar's flag is set at pair 0 and cleared at pair ``S``, the
+right bar's set at pair ``W/2 - S`` and cleared at the end of the line, the
+top bar's set at row 0 and cleared at row ``T``, and the bottom bar's set at
+row ``H - T`` and cleared at the end of the frame. Where a set and a clear
+fall on one pair or row the clear wins. The flags test the pair column and
+the row for equality only, so the far edges ``W/2 - S`` and ``H - T`` are
+formed once a job, from the job's copy of the thickness, before its first
+pair. An edge that wraps below 0 in that arithmetic can set a right or bottom
+flag at a wrong place only where the left or top bar already fills the
+line or the frame, so the result equals the rule above.
 
 ``TALLY_CONTROL`` bits 1:0 give the state: 0 off, 1 program, 2 preview and
 3 both. Each lit state has its own colour register of ``{Y, Cb, Cr}``, and a
@@ -876,22 +915,44 @@ Latency
 ^^^^^^^
 
 A write to a tally register is taken by the first job that starts after it.
-With ``T_job`` the time from one job start to the next and ``T_out`` the
-output frame period (16.67 ms), that job starts at most ``T_job`` after the
-write and ends ``T_job`` later. The triple buffer shows its frame from the
-next output frame start. The change therefore reaches the output at most
+The latency runs from the core clock edge that writes the register to the
+output frame start (line 1, clock 0 of the output raster) of the first frame
+that shows it. With ``T_job`` the longest time from one job start to the
+next and ``T_out`` the output frame period (16.67 ms), that job starts at
+most ``T_job`` after the write and ends ``T_job`` later. Its DONE then
+reaches the triple-buffer owner within ``A``, and the buffer is shown from
+the next output frame start, at most ``T_out`` later. The bound is
 
 .. code-block:: text
 
-   2 T_job + T_out
+   2 T_job + T_out + A        A = 14 T_core + 4 T_o
 
-after the write, plus the few microseconds that the buffer messages take.
-At the 20 frames a second of the requirements this is 2 x 50 + 16.67 =
-116.7 ms. At the rates of the release runs it is 2 x 24.52 + 16.67 =
-65.7 ms for 1080i60 (40.79 frames a second) and 2 x 33.33 + 16.67 =
-83.3 ms for 1080p30 (30.00, one job per input frame). The same bound holds
-for a write while the input is lost, because a loss job starts as soon as
-the job in progress has ended (see `Loss jobs`_).
+``A`` counts the messages from the frame writer's last acknowledge to the
+owner's NEWEST buffer, with ``T_core`` the core and ``T_o`` the output logic
+clock period:
+
+- one core clock to latch the job's end
+- up to ten core clocks while the sequencer finishes a ring message (one to
+  apply it, eight to scan the slots, one to grant), because a ring message
+  once taken is completed first
+- one core clock if a loss event or a reopened ring port is handled first
+- one core clock to queue DONE and one to push it, which moves the write
+  pointer of the four-entry Gray FIFO
+- one output clock to the first synchronizer stage and one to the second,
+  after up to one output clock before the first edge
+- one output clock to pop DONE, which the owner postpones by one on a frame
+  start clock
+
+That is 14 x 18.52 + 4 x 13.47 = 313 ns on the FPGA and 18 x 13.47 =
+242 ns in silicon. At the 20 frames a second of the requirements the bound
+is 2 x 50 + 16.67 = 116.7 ms. At the rates of the release runs it is
+2 x 24.52 + 16.67 = 65.7 ms for 1080i60 (40.79 frames a second) and
+2 x 33.33 + 16.67 = 83.3 ms for 1080p30 (30.00, one job per input frame),
+each with ``A`` added. The same bound holds for a write while the input is
+lost, because a loss job starts as soon as the job in progress has ended
+(see `Loss jobs`_). The first frame start that shows the change sends line 1
+to the pins a fixed number of output clocks later, which a testbench that
+times the frame at its decoder adds to the bound.
 
 Layer memories
 ~~~~~~~~~~~~~~
@@ -1193,8 +1254,11 @@ starts the field. A clock that returns less than ``T_rel + 277 T_cap``
 
 The output keeps its timing from the reference throughout. While loss
 persists it repeats the last frame, or shows the matte when ``LOSS_MATTE`` is
-set in the output control register. The core's loss level reaches the output
-domain through a two-flop synchronizer.
+set in the output control register. It also shows the matte while the core
+holds the last frame stale after a core or memory reset (see `Loss jobs`_).
+The core's loss level and its ``stale`` flag reach the output domain each
+through a two-flop synchronizer, and the output samples both one clock after
+each frame start, with ``CONTROL`` and ``MATTE``.
 
 Output
 ------
@@ -1294,8 +1358,8 @@ UNDERFLOWS        active pairs of a shown or repeated frame sent as black for wa
 A frame is live when it is not sent as matte. Every frame start counts
 exactly one of ``FRAMES_SHOWN``, ``FRAMES_REPEATED`` and ``MATTE_FRAMES``.
 The buffers rotate at every frame start, matte or not, so a NEWEST buffer
-taken by a matte frame (input lost with ``LOSS_MATTE`` set) becomes SHOWING
-unseen, and the first live frame after it counts as repeated. Discarded
+taken by a matte frame (input lost with ``LOSS_MATTE`` set, or the held
+frame stale) becomes SHOWING unseen, and the first live frame after it counts as repeated. Discarded
 words are not counted.
 
 SDRAM controller
@@ -1405,11 +1469,15 @@ memory      Every port bridge and both ring message FIFOs close. Deinterlacer,
             frame writer and frame reader drop their outstanding requests.
             The current core job is abandoned and the ring manager frees every
             READY slot. The frame reader shows black for the rest of the frame
-            and starts again at the next frame start.
+            and starts again at the next frame start. While the input is lost
+            the output then shows the matte until a job finishes (see `Loss
+            jobs`_).
 core        Its port bridges and message FIFOs close. The field writer keeps
             writing its field and sends DONE after the reopen. The triple-buffer
             owner abandons the WRITING buffer at the core's next REQUEST. The
-            output repeats its last frame. The trace units and the presence
+            output repeats its last frame, or shows the matte while the input
+            is lost until a job finishes (see `Loss jobs`_). The trace units
+            and the presence
             divider are not reset. The keyer, blender, graphics,
             character and tally registers return to their reset values, which
             turn the layers and the border off until the host sets them again,
@@ -2045,6 +2113,7 @@ memory, output   read data of port B0                             dual-clock FIF
 output, memory   frame reader commands                            dual-clock FIFO, Gray pointers
 core, output     triple-buffer REQUEST and DONE                   dual-clock FIFO, Gray pointers
 core, output     input loss level                                 two-flop synchronizer
+core, output     ``stale``, the held frame after a reset in a loss two-flop synchronizer
 output, core     triple-buffer GRANT                              dual-clock FIFO, Gray pointers
 capture, core    presence toggle                                  two-flop synchronizer, edge detect
 core, capture    loss hold                                        reset synchronizer of capture
@@ -2260,9 +2329,10 @@ reason given.
 - Picture lines, history lines and graphics lines start on power-of-two
   strides. Channel A holds 40.9 MB instead of the 38.4 MB of packed storage,
   well inside its 64 MB.
-- The core's input-loss level reaches the output domain through a two-flop
-  synchronizer, a crossing that the architecture's table does not list. The
-  output needs it to choose between the last frame and the matte.
+- The core's input-loss level and its ``stale`` flag reach the output domain
+  each through a two-flop synchronizer, crossings that the architecture's
+  table does not list. The output needs them to choose between the last frame
+  and the matte.
 - Refresh is issued every 768 clocks rather than at the 1054-clock tREFI, so
   a refresh that waits behind a maximum burst still comes in time.
 - The 1080p30 relock cannot complete a frame within two field periods (see
@@ -2281,10 +2351,10 @@ reason given.
   carry halves against the limit of 2,058 (``flow/budget.sh``). The opaque
   border alone takes it to 1,918. The pipeline therefore grows by one clock,
   the selection of ``L4``, not by two or three.
-- Of the tally registers only ``TALLY_CONTROL`` is read back. The six
-  geometry and colour registers are write-only, because their read-back
-  multiplexer took 142 LUT4 of the graphics unit, about the whole tenth that
-  the unit may grow.
+- Of the tally registers only ``TALLY_CONTROL`` is read back. The thickness
+  and colour registers are write-only, because in the second release their
+  read-back took about 24 LUT4 a register of the graphics unit, whose whole
+  growth may be a tenth.
 - The USB bridge takes 9 pins of bank 6 and 5 of bank 8, not 8 and 6, and
   the clock enable of SDRAM A takes the sixth user pin of bank 8. That pin
   (WRITEN) has neither an input delay nor I/O registers, so it cannot carry
