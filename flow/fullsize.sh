@@ -4,8 +4,21 @@ cd "$(dirname "$0")/.."
 
 name=${RUN_NAME:-fullsize}
 seeds=${SEEDS:-"1 2 3 4"}
+
+# RUN FOLDER
+# A folder that the tree already tracks holds a committed record, so a second
+# run on the same day takes the next free suffix unless RUN_OVERWRITE=1.
 run=${RUNS:-runs}/$(date +%Y-%m-%d)-$name
-work=build/flow/run-$name
+if [ "${RUN_OVERWRITE:-0}" != 1 ]; then
+  base=$run
+  suffix=1
+  while [ -n "$(git ls-files -- "$run")" ]; do
+    suffix=$((suffix + 1))
+    run=$base-$suffix
+  done
+fi
+echo "run record in $run" >&2
+work=build/flow/run-$(basename "$run")
 mkdir -p "$run" "$work"
 
 # PROVENANCE

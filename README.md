@@ -58,7 +58,7 @@ needs, works with an empty `HOME` and runs `make -k -j4 ci`.
 | `make faults` | every active row of the planted-fault table | CI |
 | `make unit` | all nine unit suites on their small rasters, among them `infra`, `capture`, `deint`, `mem`, `ownership` and `output`, which CI leaves out | release |
 | `make unit-full` | unit suites on every raster and seed | release |
-| `make fullsize` | four seeds side by side, bitstream, crossing, gate-enable and clock-skew reports, a record in `runs/` | release |
+| `make fullsize` | four seeds side by side, bitstream, crossing, gate-enable and clock-skew reports, a record in `runs/<date>-<RUN_NAME>`, with a suffix `-2`, `-3` when the tree already tracks that folder (`RUN_OVERWRITE=1` reuses it) | release |
 | `make ooc` | every unit alone, out of context, a third above its clock | release |
 | `make sim-full` | one second of 1080i60 and of 1080p30 at full size with every layer on, a full-size input loss and six output starvations | release |
 | `make model` | the Murphi models (Debian package rumur) | release |
