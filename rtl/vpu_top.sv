@@ -515,7 +515,7 @@ module vpu_top #(
   logic [7:0]  cfg_di_gain;
   logic [6:0]  cfg_di_vtap;
   logic [9:0]  cfg_di_edge;
-  logic        core_input_lost, core_job_running;
+  logic        core_input_lost, core_job_running, core_stale;
   logic [1:0]  core_hist_valid;
   logic        ev_jobs, ev_jobs_abandoned, ev_loss_events;
   logic [31:0] core_last_job;
@@ -581,7 +581,7 @@ module vpu_top #(
     .cfg_di_vtap         (cfg_di_vtap),
     .cfg_di_edge         (cfg_di_edge),
     .layer_written       (layer_written),
-    .status              ({core_job_running, core_hist_valid, core_input_lost}),
+    .status              ({core_stale, core_job_running, core_hist_valid, core_input_lost}),
     .ev_jobs             (ev_jobs),
     .ev_jobs_abandoned   (ev_jobs_abandoned),
     .ev_loss_events      (ev_loss_events),
@@ -781,7 +781,7 @@ module vpu_top #(
   logic        cfg_out_control;
   logic [23:0] cfg_matte;
   logic        ev_frames_shown, ev_frames_repeated, ev_frames_dropped, ev_underflows, ev_matte_frames;
-  logic        out_shown_valid, out_input_lost;
+  logic        out_shown_valid, out_input_lost, out_stale;
   logic [1:0]  out_shown_index;
   logic [10:0] out_probe_line, out_probe_clock;
   logic        out_probe_frame_start, out_probe_frame_live, out_probe_frame_matte;
@@ -816,6 +816,7 @@ module vpu_top #(
     .fr_port_open       (bc_port_open[0]),
     .fr_far_reset       (bc_far_reset[0]),
     .input_lost_async   (input_lost),
+    .stale_async        (core_stale),
     .cfg_loss_matte     (cfg_out_control),
     .cfg_matte          (cfg_matte),
     .vout_pix0          (vout_pix0),
@@ -828,6 +829,7 @@ module vpu_top #(
     .status_shown_valid (out_shown_valid),
     .status_shown_index (out_shown_index),
     .status_input_lost  (out_input_lost),
+    .status_stale       (out_stale),
     .probe_line         (out_probe_line),
     .probe_clock        (out_probe_clock),
     .probe_frame_start  (out_probe_frame_start),
@@ -991,6 +993,7 @@ module vpu_top #(
     .status_input_lost   (core_input_lost),
     .status_history_valid(core_hist_valid),
     .status_job_running  (core_job_running),
+    .status_stale        (core_stale),
     .cfg_scratch       (),
     .ev_jobs           (ev_jobs),
     .ev_jobs_abandoned (ev_jobs_abandoned),
@@ -1012,6 +1015,7 @@ module vpu_top #(
     .status_shown       (out_shown_valid),
     .status_buffer      (out_shown_index),
     .status_input_lost  (out_input_lost),
+    .status_stale       (out_stale),
     .cfg_scratch        (),
     .ev_frames_shown    (ev_frames_shown),
     .ev_frames_repeated (ev_frames_repeated),

@@ -78,7 +78,7 @@ module core_ctrl #(
   input  logic [6:0]  cfg_di_vtap,
   input  logic [9:0]  cfg_di_edge,
   input  logic        layer_written,     // a job-start layer register is written on this clock
-  output logic [3:0]  status,
+  output logic [4:0]  status,
   output logic        ev_jobs,
   output logic        ev_jobs_abandoned,
   output logic        ev_loss_events,
@@ -204,6 +204,10 @@ module core_ctrl #(
   logic        layer_pending;      // a job-start layer register written since the last job start
   logic        start_loss;
 
+  // Held frame after a reset
+  logic        stale_reset;        // no job has finished since a core or memory reset
+  logic        stale;              // the output must not show the held frame
+
   // Job and history
   logic        job_running;
   logic [1:0]  job_buffer;
@@ -275,7 +279,7 @@ module core_ctrl #(
   assign buffer_held  = have_buffer || tb_done_pending || job_running;
   assign request_sent = tb_out_wr_en && !tb_done_pending;
 
-  assign status = {job_running, hist_valid, lost};
+  assign status = {stale, job_running, hist_valid, lost};
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n)
@@ -365,6 +369,8 @@ module core_ctrl #(
       tb_req_pending    <= 1'b1;
       tb_done_pending   <= 1'b0;
       tb_done_buffer    <= '0;
+      stale_reset       <= 1'b1;
+      stale             <= 1'b0;
     end else begin
       job_start         <= 1'b0;
       job_abort         <= 1'b0;
@@ -416,6 +422,7 @@ module core_ctrl #(
             ev_jobs_abandoned <= 1'b1;
             last_f0_kept      <= 1'b0;
             last_refs_kept    <= 1'b0;
+            if (job_loss) layer_pending <= 1'b1;
             hist_valid        <= '0;
             hist_armed        <= 1'b0;
             have_buffer       <= 1'b0;
@@ -432,6 +439,7 @@ module core_ctrl #(
             tb_done_pending <= 1'b1;
             tb_done_buffer  <= job_buffer;
             tb_req_pending  <= 1'b1;
+            stale_reset     <= 1'b0;
             done_seen       <= 1'b0;
             last_job        <= {job_f0_seq, 7'b0, job_loss, job_mode, job_parity, job_hist_valid, 2'b0, job_buffer};
 
@@ -681,6 +689,13 @@ module core_ctrl #(
       if (ring_in_r_far_reset) ring_far_pending <= 1'b1;
       if (job_running && job_done) done_seen <= 1'b1;
       if (job_running && (|port_far_reset || !(&port_open))) abort_seen <= 1'b1;
+
+      // HELD FRAME
+      // A far reset on the clock that queues DONE wins, so a frame that
+      // straddles a memory reset is never trusted.
+      if (ring_in_r_far_reset) stale_reset <= 1'b1;
+      if (stale_reset && lost) stale <= 1'b1;
+      else if (tb_grant && !stale_reset) stale <= 1'b0;
     end
 
   // CHECKS

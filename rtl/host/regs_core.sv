@@ -15,6 +15,7 @@ module regs_core (
   input  logic        status_input_lost,
   input  logic [1:0]  status_history_valid,   // index is the parity
   input  logic        status_job_running,
+  input  logic        status_stale,
   input  logic [31:0] last_job,
 
   // events
@@ -82,7 +83,7 @@ module regs_core (
     case (reg_addr)
       12'h000: read_value = {31'b0, cfg_control};
       12'h001: read_value = {20'b0, cfg_di_coring};
-      12'h002: read_value = {28'b0, status_job_running, status_history_valid, status_input_lost};
+      12'h002: read_value = {27'b0, status_stale, status_job_running, status_history_valid, status_input_lost};
       12'h003: read_value = jobs;
       12'h004: read_value = jobs_abandoned;
       12'h005: read_value = loss_events;

@@ -15,6 +15,7 @@ module regs_output (
   input  logic        status_shown,
   input  logic [1:0]  status_buffer,
   input  logic        status_input_lost,
+  input  logic        status_stale,
 
   // events
   input  logic        ev_frames_shown,
@@ -75,7 +76,7 @@ module regs_output (
       12'h004: read_value = frames_dropped;
       12'h005: read_value = underflows;
       12'h006: read_value = matte_frames;
-      12'h007: read_value = {28'b0, status_input_lost, status_buffer, status_shown};
+      12'h007: read_value = {27'b0, status_stale, status_input_lost, status_buffer, status_shown};
       12'h008: read_value = cfg_scratch;
       default: read_hit   = 1'b0;
     endcase

@@ -37,6 +37,7 @@ module output_path #(
   input  logic        fr_far_reset,
 
   input  logic        input_lost_async,
+  input  logic        stale_async,      // held frame stale after a core or memory reset
 
   input  logic        cfg_loss_matte,
   input  logic [23:0] cfg_matte,     // {Y, Cb, Cr}
@@ -52,6 +53,7 @@ module output_path #(
   output logic        status_shown_valid,
   output logic [1:0]  status_shown_index,
   output logic        status_input_lost,
+  output logic        status_stale,
 
   output logic [10:0] probe_line,
   output logic [10:0] probe_clock,
@@ -65,15 +67,22 @@ module output_path #(
   assign unused_message_flags = tb_in_r_open ^ tb_in_r_far_reset ^ tb_out_w_open ^ tb_out_w_far_reset;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // INPUT LOSS
+  // INPUT LOSS AND STALE FRAME
 
-  logic input_lost;
+  logic input_lost, stale;
 
   vpu_sync #(.WIDTH(1), .STAGES(2)) lost_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (input_lost_async),
     .q     (input_lost)
+  );
+
+  vpu_sync #(.WIDTH(1), .STAGES(2)) stale_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (stale_async),
+    .q     (stale)
   );
 
   // TRIPLE-BUFFER OWNER
@@ -109,7 +118,7 @@ module output_path #(
   logic [23:0] matte_color;
   logic        matte_next;
 
-  assign matte_next = !shown_valid || (input_lost && cfg_loss_matte);
+  assign matte_next = !shown_valid || (input_lost && cfg_loss_matte) || stale;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -209,6 +218,7 @@ module output_path #(
       status_shown_valid <= 1'b0;
       status_shown_index <= 2'd0;
       status_input_lost  <= 1'b0;
+      status_stale       <= 1'b0;
     end else begin
       ev_frames_shown    <= frame_decide && !matte_next && took_newest;
       ev_frames_repeated <= frame_decide && !matte_next && !took_newest;
@@ -217,6 +227,7 @@ module output_path #(
       status_shown_valid <= shown_valid;
       status_shown_index <= shown_index;
       status_input_lost  <= input_lost;
+      status_stale       <= stale;
     end
 
 endmodule

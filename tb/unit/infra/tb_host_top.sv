@@ -216,6 +216,7 @@ module tb_host_top;
     .reg_wr (reg_wr[2]), .reg_rd (reg_rd[2]), .reg_addr (reg_addr[2]), .reg_wdata (reg_wdata[2]),
     .reg_rdata (reg_rdata[2]), .reg_err (reg_err[2]),
     .status_input_lost (1'b0), .status_history_valid (2'b10), .status_job_running (1'b1),
+    .status_stale (1'b0),
     .last_job (32'h1234_0105),
     .ev_jobs (ev_jobs), .ev_jobs_abandoned (1'b0), .ev_loss_events (1'b0),
     .unit_read_value (32'h0), .unit_read_hit (1'b0),
@@ -227,7 +228,7 @@ module tb_host_top;
     .clk (out_clk), .rst_n (domain_rst_n[3]),
     .reg_wr (reg_wr[3]), .reg_rd (reg_rd[3]), .reg_addr (reg_addr[3]), .reg_wdata (reg_wdata[3]),
     .reg_rdata (reg_rdata[3]), .reg_err (reg_err[3]),
-    .status_shown (1'b1), .status_buffer (2'd2), .status_input_lost (1'b0),
+    .status_shown (1'b1), .status_buffer (2'd2), .status_input_lost (1'b0), .status_stale (1'b0),
     .ev_frames_shown (1'b0), .ev_frames_repeated (1'b0), .ev_frames_dropped (1'b0),
     .ev_underflows (1'b0), .ev_matte_frames (1'b0),
     .cfg_control (), .cfg_matte (), .cfg_scratch ()
