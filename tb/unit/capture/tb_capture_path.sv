@@ -105,7 +105,7 @@ module tb_capture_path;
   logic [4:0]  port_open_sync;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        input_lost, ev_jobs, ev_jobs_abandoned, ev_loss_events;
-  logic [3:0]  status;
+  logic [4:0]  status;
   logic [31:0] last_job;
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -67,7 +67,7 @@ module tb_core_ctrl;
   logic [6:0]  cfg_di_vtap = 7'h2A;
   logic [9:0]  cfg_di_edge = 10'h3BC;
   logic        layer_written = 1'b0;
-  logic [3:0]  status;
+  logic [4:0]  status;
   logic        ev_jobs, ev_jobs_abandoned, ev_loss_events;
   logic [31:0] last_job;
 

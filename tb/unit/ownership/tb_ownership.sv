@@ -131,7 +131,7 @@ module tb_ownership;
   logic        cfg_control = 1'b1;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        input_lost, ev_jobs, ev_jobs_abandoned, ev_loss_events;
-  logic [3:0]  core_status;
+  logic [4:0]  core_status;
   logic [31:0] last_job;
   /* verilator lint_on UNUSEDSIGNAL */
 
