@@ -154,7 +154,7 @@ module compositor #(
       12'h100, 12'h101, 12'h102, 12'h103, 12'h104, 12'h105,
       12'h200, 12'h201, 12'h202,
       12'h300, 12'h301, 12'h302, 12'h303,
-      12'h500, 12'h501, 12'h502, 12'h503, 12'h504, 12'h505, 12'h506: layer_written = reg_wr;
+      12'h500, 12'h503, 12'h504, 12'h505, 12'h506: layer_written = reg_wr;
       default: layer_written = 1'b0;
     endcase
 
@@ -180,7 +180,7 @@ module compositor #(
   end
 
   // REGISTER READ
-  logic [4:0]  tally_read_value;
+  logic [1:0]  tally_read_value;
   logic        tally_read_hit;
 
   always_comb begin
@@ -209,7 +209,7 @@ module compositor #(
       default:
         if (reg_addr[11:4] == 8'h31) reg_read_value = {8'b0, char_colour[reg_addr[3:0]]};
         else begin
-          reg_read_value = {27'b0, tally_read_value};
+          reg_read_value = {30'b0, tally_read_value};
           reg_read_hit   = tally_read_hit;
         end
     endcase
@@ -389,9 +389,7 @@ module compositor #(
   // TALLY BORDER
   logic        tally_gate_en, tally_lit;
   logic [23:0] tally_colour;
-  logic [10:0] tally_left, tally_top;
-  logic [11:0] tally_right, tally_inner_left, tally_bottom, tally_inner_top;
-  logic [12:0] tally_inner_right, tally_inner_bottom;
+  logic [10:0] tally_side, tally_right_edge, tally_rows, tally_bottom_edge;
   logic        tally_clk, tally_enable, tally_border26;
 
   tally_regs #(.H_ACTIVE(H_ACTIVE), .V_ACTIVE(V_ACTIVE)) tally_registers (
@@ -400,8 +398,7 @@ module compositor #(
     .reg_read_value(tally_read_value), .reg_read_hit(tally_read_hit),
     .job_start, .apply,
     .gate_en(tally_gate_en), .lit(tally_lit), .colour(tally_colour),
-    .left(tally_left), .right(tally_right), .inner_left(tally_inner_left), .inner_right(tally_inner_right),
-    .top(tally_top), .bottom(tally_bottom), .inner_top(tally_inner_top), .inner_bottom(tally_inner_bottom));
+    .side(tally_side), .right_edge(tally_right_edge), .rows(tally_rows), .bottom_edge(tally_bottom_edge));
 
   vpu_clk_gate tally_gate (
     .clk, .en(tally_gate_en), .test_en, .gclk(tally_clk), .gen(tally_enable));
@@ -409,8 +406,7 @@ module compositor #(
   tally_border #(.H_ACTIVE(H_ACTIVE)) tally_generator (
     .tally_clk, .tally_enable,
     .job_begin(begin_job),
-    .left(tally_left), .right(tally_right), .inner_left(tally_inner_left), .inner_right(tally_inner_right),
-    .top(tally_top), .bottom(tally_bottom), .inner_top(tally_inner_top), .inner_bottom(tally_inner_bottom),
+    .side(tally_side), .right_edge(tally_right_edge), .rows(tally_rows), .bottom_edge(tally_bottom_edge),
     .valid1(valid[1]), .row_first1, .x1, .row1,
     .border26(tally_border26));
 

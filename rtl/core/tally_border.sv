@@ -7,14 +7,10 @@ module tally_border #(
 
   // JOB
   input  logic              job_begin,
-  input  logic [10:0]       left,
-  input  logic [11:0]       right,
-  input  logic [11:0]       inner_left,
-  input  logic [12:0]       inner_right,
-  input  logic [10:0]       top,
-  input  logic [11:0]       bottom,
-  input  logic [11:0]       inner_top,
-  input  logic [12:0]       inner_bottom,
+  input  logic [10:0]       side,
+  input  logic [10:0]       right_edge,
+  input  logic [10:0]       rows,
+  input  logic [10:0]       bottom_edge,
 
   // PAIR POSITION
   input  logic              valid1,
@@ -25,54 +21,46 @@ module tally_border #(
   output logic              border26
 );
 
-  // Each flag is set on the pair or row at its near edge and cleared on the
-  // one at its far edge, so only equality is tested. An inner edge reached
-  // after its far edge, or one that lies before 0, leaves the inner part
-  // empty.
-  logic [12:0] column, line;
+  // Each bar has a flag that is set at its near edge and cleared at its
+  // inner or far edge, and a clear on the same pair or row wins, so only
+  // equality is tested.
+  logic [10:0] column;
 
-  assign column = 13'(x1);
-  assign line   = 13'(row1);
+  assign column = 11'(x1);
 
   // COLUMNS
-  logic outer_x, inner_x, past_x;
-  logic outer_x_now, inner_x_now, past_x_now;
+  logic left_bar, right_bar;
+  logic left_now, right_now;
 
   always_comb begin
-    past_x_now  = (!row_first1 && past_x) || column == inner_right;
-    outer_x_now = ((!row_first1 && outer_x) || column == 13'(left)) && column != 13'(right);
-    inner_x_now = ((!row_first1 && inner_x) || column == 13'(inner_left)) && !past_x_now && !inner_right[12];
+    left_now  = (row_first1 || left_bar) && column != side;
+    right_now = (!row_first1 && right_bar) || column == right_edge;
   end
 
   // ROWS
   // Row flags step on the first pair of each row.
-  logic outer_y, inner_y, past_y;
-  logic outer_y_now, inner_y_now, past_y_now;
+  logic top_bar, bottom_bar;
+  logic top_now, bottom_now;
 
   always_comb begin
-    outer_y_now = outer_y;
-    inner_y_now = inner_y;
-    past_y_now  = past_y;
+    top_now    = top_bar;
+    bottom_now = bottom_bar;
     if (row_first1) begin
-      past_y_now  = past_y || line == inner_bottom;
-      outer_y_now = (outer_y || line == 13'(top)) && line != 13'(bottom);
-      inner_y_now = (inner_y || line == 13'(inner_top)) && !past_y_now && !inner_bottom[12];
+      top_now    = top_bar && row1 != rows;
+      bottom_now = bottom_bar || row1 == bottom_edge;
     end
   end
 
   always_ff @(posedge tally_clk)
     if (tally_enable) begin
       if (job_begin) begin
-        outer_y <= 1'b0;
-        inner_y <= 1'b0;
-        past_y  <= 1'b0;
+        top_bar    <= 1'b1;
+        bottom_bar <= 1'b0;
       end else if (valid1) begin
-        outer_x <= outer_x_now;
-        inner_x <= inner_x_now;
-        past_x  <= past_x_now;
-        outer_y <= outer_y_now;
-        inner_y <= inner_y_now;
-        past_y  <= past_y_now;
+        left_bar   <= left_now;
+        right_bar  <= right_now;
+        top_bar    <= top_now;
+        bottom_bar <= bottom_now;
       end
     end
 
@@ -81,7 +69,7 @@ module tally_border #(
 
   always_ff @(posedge tally_clk)
     if (tally_enable) begin
-      border[2] <= outer_x_now && outer_y_now && !(inner_x_now && inner_y_now);
+      border[2] <= left_now || right_now || top_now || bottom_now;
       for (int s = 3; s <= 26; s++) border[s] <= border[s-1];
     end
 

@@ -10,9 +10,9 @@ module tally_regs #(
   input  logic        reg_wr,
   input  logic [11:0] reg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] reg_wdata,           // bits 31:27 name no field
+  input  logic [31:0] reg_wdata,           // bits 31:27 and 15:11 name no field
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [4:0]  reg_read_value,      // TALLY_CONTROL, 0 at the other addresses
+  output logic [1:0]  reg_read_value,      // TALLY_CONTROL, 0 at the other addresses
   output logic        reg_read_hit,
 
   // JOB
@@ -22,40 +22,30 @@ module tally_regs #(
   output logic        lit,                 // mix stage copy of the state
   output logic [23:0] colour,              // {Y, Cb, Cr}
 
-  // BORDER EDGES, PAIRS AND ROWS
-  output logic [10:0] left,
-  output logic [11:0] right,
-  output logic [11:0] inner_left,
-  output logic [12:0] inner_right,         // negative when the sides overlap
-  output logic [10:0] top,
-  output logic [11:0] bottom,
-  output logic [11:0] inner_top,
-  output logic [12:0] inner_bottom
+  // BAR EDGES
+  output logic [10:0] side,                // left bar cleared at this pair
+  output logic [10:0] right_edge,          // right bar set at this pair
+  output logic [10:0] rows,                // top bar cleared at this row
+  output logic [10:0] bottom_edge          // bottom bar set at this row
 );
 
   // REGISTERS
   logic [1:0]  state;
-  logic [10:0] x0_pairs, width_pairs, side, y0, height, rows;
+  logic [10:0] side_pairs, side_rows;
   logic [23:0] program_colour, preview_colour, both_colour;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state          <= '0;
-      x0_pairs       <= '0;
-      y0             <= '0;
-      width_pairs    <= 11'(H_ACTIVE / 2);
-      height         <= 11'(V_ACTIVE);
-      side           <= 11'd8;
-      rows           <= 11'd16;
+      side_pairs     <= 11'd8;
+      side_rows      <= 11'd16;
       program_colour <= 24'h3F66F0;
       preview_colour <= 24'hAD2A1A;
       both_colour    <= 24'hDB108A;
     end else if (reg_wr) begin
       case (reg_addr)
         12'h500: state <= reg_wdata[1:0];
-        12'h501: {y0, x0_pairs} <= {reg_wdata[26:16], reg_wdata[11:1]};
-        12'h502: {height, width_pairs} <= {reg_wdata[26:16], reg_wdata[11:1]};
-        12'h503: {rows, side} <= {reg_wdata[26:16], reg_wdata[10:0]};
+        12'h503: {side_rows, side_pairs} <= {reg_wdata[26:16], reg_wdata[10:0]};
         12'h504: program_colour <= reg_wdata[23:0];
         12'h505: preview_colour <= reg_wdata[23:0];
         12'h506: both_colour <= reg_wdata[23:0];
@@ -64,31 +54,26 @@ module tally_regs #(
     end
 
   // READ-BACK
-  // Only TALLY_CONTROL is read back. The geometry and colour registers
-  // answer 0, because their read-back would take about the whole growth
-  // that the unit is allowed.
+  // Only TALLY_CONTROL is read back. The thickness and colour registers
+  // answer 0 because their read-back does not fit the unit's budget.
   assign reg_read_hit   = reg_addr[11:3] == 9'h0A0 && reg_addr[2:0] != 3'd7;
-  assign reg_read_value = (reg_addr == 12'h500) ? {3'b0, state} : 5'b0;
+  assign reg_read_value = (reg_addr == 12'h500) ? state : 2'b0;
 
   // JOB START
   // Each colour is taken only when it is the lit one and cleared otherwise,
   // so the job copy is the OR of the three without a multiplexer.
   logic [1:0]  next_state;
   logic [23:0] next_program, next_preview, next_both;
-  logic [10:0] next_x0, next_width, next_side, next_y0, next_height, next_rows;
+  logic [10:0] next_side, next_rows;
 
   always_ff @(posedge clk)
     if (job_start) begin
-      next_state  <= state;
+      next_state   <= state;
       next_program <= (state == 2'd1) ? program_colour : 24'b0;
       next_preview <= (state == 2'd2) ? preview_colour : 24'b0;
       next_both    <= (state == 2'd3) ? both_colour : 24'b0;
-      next_x0     <= x0_pairs;
-      next_width  <= width_pairs;
-      next_side   <= side;
-      next_y0     <= y0;
-      next_height <= height;
-      next_rows   <= rows;
+      next_side    <= side_pairs;
+      next_rows    <= side_rows;
     end
 
   // JOB COPY
@@ -101,22 +86,21 @@ module tally_regs #(
       lit     <= next_state != 2'd0;
     end
 
-  logic [11:0] next_right, next_bottom;
+  // FAR EDGES
+  // Both far edges come from one 22-bit subtraction. A side thickness past
+  // half the width borrows one row from the bottom edge, which is harmless
+  // because the left bar then fills every line. An edge that wraps lies
+  // beyond the last pair or row, so it is never reached.
+  logic [21:0] far_edges;
 
-  assign next_right  = 12'(next_x0) + 12'(next_width);
-  assign next_bottom = 12'(next_y0) + 12'(next_height);
+  assign far_edges = {11'(V_ACTIVE), 11'(H_ACTIVE / 2)} - {next_rows, next_side};
 
   always_ff @(posedge clk)
     if (apply) begin
-      colour       <= next_program | next_preview | next_both;
-      left         <= next_x0;
-      right        <= next_right;
-      inner_left   <= 12'(next_x0) + 12'(next_side);
-      inner_right  <= 13'(next_right) - 13'(next_side);
-      top          <= next_y0;
-      bottom       <= next_bottom;
-      inner_top    <= 12'(next_y0) + 12'(next_rows);
-      inner_bottom <= 13'(next_bottom) - 13'(next_rows);
+      colour                    <= next_program | next_preview | next_both;
+      side                      <= next_side;
+      rows                      <= next_rows;
+      {bottom_edge, right_edge} <= far_edges;
     end
 
 endmodule
