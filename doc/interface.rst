@@ -510,9 +510,10 @@ Address          Name             Type Reset      Meaning
 The border runs along the four edges of the active frame, ``TALLY_SIDE``
 pairs wide at the left and right and ``TALLY_ROWS`` rows high at the top and
 bottom. A thickness of 0 draws no bar on that axis. A side thickness of
-``H_ACTIVE / 4`` pairs (480 at full size, half the width) or more, or a top
-and bottom thickness of ``V_ACTIVE / 2`` rows (540) or more, fills the frame. The
-rule is given in the Tally border section of the specification.
+``H_ACTIVE / 4`` pairs (480 at full size, where the two side bars meet) or
+more, or a top and bottom thickness of ``V_ACTIVE / 2`` rows (540) or more,
+fills the frame. The rule is given in the Tally border section of the
+specification.
 
 TALLY_CONTROL and TALLY_THICKNESS and the three colours are taken at each job
 start, so a write changes the output from the first frame of a later job and

@@ -876,8 +876,9 @@ that:
 
 - A thickness of 0 draws no bar on that axis.
 - A side thickness of ``W/4`` or more, or a top and bottom thickness of
-  ``H/2`` or more, fills the frame. One less leaves a strip of two pairs or
-  two rows in the middle.
+  ``H/2`` or more, fills the frame. One less leaves a strip in the middle,
+  two pairs or two rows wide where ``W/2`` or ``H`` is even and one where it
+  is odd.
 - After reset the thickness is 8 pairs (16 pixels) and 16 rows. At the CI
   size of 16 rows that fills the frame.
 
@@ -889,9 +890,10 @@ row ``H - T`` and cleared at the end of the frame. Where a set and a clear
 fall on one pair or row the clear wins. The flags test the pair column and
 the row for equality only, so the far edges ``W/2 - S`` and ``H - T`` are
 formed once a job, from the job's copy of the thickness, before its first
-pair. An edge that wraps below 0 in that arithmetic can set a right or bottom
-flag at a wrong place only where the left or top bar already fills the
-line or the frame, so the result equals the rule above.
+pair. They come from one subtraction of two 11-bit fields. An edge below 0
+wraps past the last pair or row and is never reached, and a side thickness
+past ``W/2`` borrows one row from the bottom edge where the left bar already
+fills every line, so the result equals the rule above.
 
 ``TALLY_CONTROL`` bits 1:0 give the state: 0 off, 1 program, 2 preview and
 3 both. Each lit state has its own colour register of ``{Y, Cb, Cr}``, and a
@@ -2113,7 +2115,7 @@ memory, output   read data of port B0                             dual-clock FIF
 output, memory   frame reader commands                            dual-clock FIFO, Gray pointers
 core, output     triple-buffer REQUEST and DONE                   dual-clock FIFO, Gray pointers
 core, output     input loss level                                 two-flop synchronizer
-core, output     ``stale``, the held frame after a reset in a loss two-flop synchronizer
+core, output     ``stale``, held frame after a reset in a loss     two-flop synchronizer
 output, core     triple-buffer GRANT                              dual-clock FIFO, Gray pointers
 capture, core    presence toggle                                  two-flop synchronizer, edge detect
 core, capture    loss hold                                        reset synchronizer of capture
