@@ -465,18 +465,15 @@ Frame deinterlace_loss(int mode, const Field& f0, const Field* f1, const Field* 
 
 // KEYER, LAYERS AND BLENDER
 
-LayerSettings::LayerSettings(int h_active, int v_active)
-    : tally_size(uint32_t(v_active) << 16 | uint32_t(h_active)), tally_colour{0x3F66F0, 0xAD2A1A, 0xDB108A} {
+LayerSettings::LayerSettings() {
     for (auto& colour : char_colour) colour = 0x108080;
 }
 
-bool tally_border(const LayerSettings& s, int pair, int row) {
-    int left = int(s.tally_origin & 0xFFE) / 2, top = int(s.tally_origin >> 16 & 0x7FF);
-    int width = int(s.tally_size & 0xFFE) / 2, height = int(s.tally_size >> 16 & 0x7FF);
-    int side = int(s.tally_thickness & 0x7FF), rows = int(s.tally_thickness >> 16 & 0x7FF);
-    bool outer = left <= pair && pair < left + width && top <= row && row < top + height;
-    bool inner = left + side <= pair && pair < left + width - side && top + rows <= row && row < top + height - rows;
-    return outer && !inner;
+bool tally_border(const LayerSettings& s, int pair, int row, int pairs, int rows) {
+    int side = int(s.tally_thickness & 0x7FF), depth = int(s.tally_thickness >> 16 & 0x7FF);
+    bool left = pair < side, right = pair >= pairs - side;
+    bool top = row < depth, bottom = row >= rows - depth;
+    return left || right || top || bottom;
 }
 
 int scale_alpha(int x, int alpha) { return (x * (alpha + (alpha >> 7)) + 128) >> 8; }
@@ -607,7 +604,7 @@ Frame compose(const Frame& video, const LayerSettings& settings, const LayerMemo
 
             // Tally border
             Layer layer_tally;
-            if (tally_state && tally_border(settings, q, row)) {
+            if (tally_state && tally_border(settings, q, row, words, video.rows)) {
                 layer_tally.y[0] = layer_tally.y[1] = int(tally_colour >> 16);
                 layer_tally.cb = int(tally_colour >> 8 & 0xFF);
                 layer_tally.cr = int(tally_colour & 0xFF);

@@ -193,17 +193,16 @@ Frame deinterlace_loss(int mode, const Field& f0, const Field* f1, const Field* 
 // KEYER, LAYERS AND BLENDER
 
 // Core registers of the keyer, blender, graphics plane, character window
-// and tally border as the host writes them, reset values by default. The
-// reset of TALLY_SIZE is the whole active frame of the raster given.
+// and tally border as the host writes them, reset values by default.
 struct LayerSettings {
     uint32_t key_control = 0, luma_key = 0x100000, chroma_key = 0, chroma_radius = 0, chroma_gain = 0x100,
              video_alpha = 0xFF;
     uint32_t blend_matte = 0x108080, gfx_control = 0, gfx_alpha = 0xFF;
     uint32_t char_control = 0, char_origin = 0, char_size = 0, char_alpha = 0xFF00;
     uint32_t char_colour[16];            // every entry 0x108080
-    uint32_t tally_control = 0, tally_origin = 0, tally_size, tally_thickness = 0x00100008;
-    uint32_t tally_colour[3];            // program, preview, both
-    LayerSettings(int h_active = 1920, int v_active = 1080);
+    uint32_t tally_control = 0, tally_thickness = 0x00100008;
+    uint32_t tally_colour[3] = {0x3F66F0, 0xAD2A1A, 0xDB108A};  // program, preview, both
+    LayerSettings();
 };
 
 struct LayerMemories {
@@ -220,9 +219,10 @@ int blend_sample(int top, int bottom, int alpha);
 int pair_chroma(int c0, int c1, int own0, int own1);
 
 // Whether pair pair (pixels 2 * pair and 2 * pair + 1) of frame row row lies
-// in the border rectangle of TALLY_ORIGIN, TALLY_SIZE and TALLY_THICKNESS,
-// whatever the tally state.
-bool tally_border(const LayerSettings& s, int pair, int row);
+// in one of the four bars of TALLY_THICKNESS, in a frame of pairs pairs
+// (H_ACTIVE / 2) and rows rows, whatever the tally state. The far edges
+// pairs - side and rows - depth may be negative.
+bool tally_border(const LayerSettings& s, int pair, int row, int pairs, int rows);
 
 // Keys, graphics plane, character window, tally border and blend of one job,
 // all settings taken at the job start. gfx_plane is the selected plane as stored on

@@ -10,22 +10,19 @@ const std::vector<uint32_t> no_plane;
 
 uint32_t origin(int x0, int y0) { return uint32_t(y0) << 16 | uint32_t(x0); }
 
-// The border as distances to the rectangle's edges, so the model's inner
-// rectangle is checked against a second form of the same rule
-struct Border {
-    int x0, y0, width, height, side, rows;    // as written, pixels and rows
-    bool has(int pair, int row) const {
-        int left = (x0 & ~1) / 2, pairs = (width & ~1) / 2;
-        int from_left = pair - left, from_right = left + pairs - 1 - pair;
-        int from_top = row - y0, from_bottom = y0 + height - 1 - row;
-        if (from_left < 0 || from_right < 0 || from_top < 0 || from_bottom < 0) return false;
-        return from_left < side || from_right < side || from_top < rows || from_bottom < rows;
+uint32_t thickness(int side, int depth) { return uint32_t(depth) << 16 | uint32_t(side); }
+
+// The border as the distance of a pair to the nearest side and of a row to
+// the nearest top or bottom edge, a second form of the rule for the model
+struct Bars {
+    int side, depth;                    // pairs, rows
+    bool has(int pair, int row, int pairs, int rows) const {
+        int across = std::min(pair, pairs - 1 - pair), down = std::min(row, rows - 1 - row);
+        return across < side || down < depth;
     }
-    LayerSettings settings(int h_active, int v_active) const {
-        LayerSettings s(h_active, v_active);
-        s.tally_origin = origin(x0, y0);
-        s.tally_size = origin(width, height);
-        s.tally_thickness = uint32_t(rows) << 16 | uint32_t(side);
+    LayerSettings settings() const {
+        LayerSettings s;
+        s.tally_thickness = thickness(side, depth);
         return s;
     }
 };
@@ -33,7 +30,7 @@ struct Border {
 int count_border(const LayerSettings& s, int pairs, int rows) {
     int count = 0;
     for (int row = 0; row < rows; ++row)
-        for (int pair = 0; pair < pairs; ++pair) count += tally_border(s, pair, row);
+        for (int pair = 0; pair < pairs; ++pair) count += tally_border(s, pair, row, pairs, rows);
     return count;
 }
 
@@ -67,7 +64,7 @@ struct Random {
 
 // Every layer below the tally on, with random registers and memories
 LayerSettings random_layers(Random& random, LayerMemories& memories, std::vector<uint32_t>& plane, int h, int v) {
-    LayerSettings s(h, v);
+    LayerSettings s;
     s.key_control = 3;
     int low = random.range(1, 200);
     s.luma_key = uint32_t(random.range(1, 64)) << 16 | uint32_t(random.range(low, 254)) << 8 | uint32_t(low);
@@ -102,119 +99,153 @@ Frame random_video(Random& random, int h, int v) {
 // REGISTERS AND GEOMETRY
 
 TEST_CASE(tally_reset_values) {
-    LayerSettings full;
-    CHECK_EQ(full.tally_control, 0);
-    CHECK_EQ(full.tally_origin, 0);
-    CHECK_EQ(full.tally_size, 0x4380780);
-    CHECK_EQ(full.tally_thickness, 0x100008);
-    CHECK_EQ(full.tally_colour[0], 0x3F66F0);
-    CHECK_EQ(full.tally_colour[1], 0xAD2A1A);
-    CHECK_EQ(full.tally_colour[2], 0xDB108A);
-    CHECK_EQ(LayerSettings(64, 16).tally_size, 0x100040);
-    CHECK_EQ(LayerSettings(1280, 8).tally_size, 0x80500);
+    LayerSettings s;
+    CHECK_EQ(s.tally_control, 0);
+    CHECK_EQ(s.tally_thickness, 0x100008);
+    CHECK_EQ(s.tally_colour[0], 0x3F66F0);
+    CHECK_EQ(s.tally_colour[1], 0xAD2A1A);
+    CHECK_EQ(s.tally_colour[2], 0xDB108A);
 }
 
-TEST_CASE(tally_reset_geometry_is_whole_frame) {
+TEST_CASE(tally_reset_geometry) {
     // 8 pairs at each side and 16 rows at top and bottom of 960 x 1080 pairs
-    LayerSettings full;
-    CHECK_EQ(count_border(full, 960, 1080), 960 * 1080 - 944 * 1048);
-    CHECK(tally_border(full, 0, 0));
-    CHECK(tally_border(full, 959, 1079));
-    CHECK(tally_border(full, 7, 500));
-    CHECK(!tally_border(full, 8, 500));
-    CHECK(tally_border(full, 952, 500));
-    CHECK(!tally_border(full, 951, 500));
-    CHECK(tally_border(full, 500, 15));
-    CHECK(!tally_border(full, 500, 16));
-    CHECK(tally_border(full, 500, 1064));
-    CHECK(!tally_border(full, 500, 1063));
-    CHECK(!tally_border(full, 960, 500));
-    CHECK(!tally_border(full, 500, 1080));
+    LayerSettings s;
+    CHECK_EQ(count_border(s, 960, 1080), 960 * 1080 - 944 * 1048);
+    CHECK(tally_border(s, 0, 0, 960, 1080));
+    CHECK(tally_border(s, 959, 1079, 960, 1080));
+    CHECK(tally_border(s, 959, 0, 960, 1080));
+    CHECK(tally_border(s, 0, 1079, 960, 1080));
+    CHECK(tally_border(s, 7, 500, 960, 1080));
+    CHECK(!tally_border(s, 8, 500, 960, 1080));
+    CHECK(tally_border(s, 952, 500, 960, 1080));
+    CHECK(!tally_border(s, 951, 500, 960, 1080));
+    CHECK(tally_border(s, 500, 15, 960, 1080));
+    CHECK(!tally_border(s, 500, 16, 960, 1080));
+    CHECK(tally_border(s, 500, 1064, 960, 1080));
+    CHECK(!tally_border(s, 500, 1063, 960, 1080));
 
     // 16 rows are half the CI frame, so the border fills it
-    LayerSettings ci(64, 16);
-    CHECK_EQ(count_border(ci, 32, 16), 32 * 16);
-    CHECK(!tally_border(ci, 32, 0));
-    CHECK(!tally_border(ci, 0, 16));
-    LayerSettings tall(160, 272);
-    CHECK_EQ(count_border(tall, 80, 272), 80 * 272 - 64 * 240);
+    CHECK_EQ(count_border(s, 32, 16), 32 * 16);
+    CHECK_EQ(count_border(s, 80, 272), 80 * 272 - 64 * 240);
 }
 
-TEST_CASE(tally_geometry_limits) {
-    const int h = 160, v = 40, pairs = h / 2;
-    struct Case {
-        const char* name;
-        Border border;
-        int count;                          // pairs in the border, -1 to take the distance form alone
-    } cases[] = {
-        {"inside the frame", {20, 5, 40, 20, 3, 4}, 20 * 20 - 14 * 12},
-        {"side of half the width", {20, 5, 40, 20, 10, 1}, 20 * 20},
-        {"side one below half the width", {20, 5, 40, 20, 9, 1}, 20 * 20 - 2 * 18},
-        {"side past half of an odd width", {20, 5, 18, 20, 5, 1}, 9 * 20},
-        {"side below half of an odd width", {20, 5, 18, 20, 4, 1}, 9 * 20 - 1 * 18},
-        {"rows of half the height", {20, 5, 40, 20, 1, 10}, 20 * 20},
-        {"rows one below half the height", {20, 5, 40, 20, 1, 9}, 20 * 20 - 18 * 2},
-        {"rows past half of an odd height", {20, 5, 40, 21, 1, 11}, 20 * 21},
-        {"rows below half of an odd height", {20, 5, 40, 21, 1, 10}, 20 * 21 - 18 * 1},
-        {"both thicknesses at the largest value", {20, 5, 40, 20, 2047, 2047}, 20 * 20},
-        {"no side and no rows", {20, 5, 40, 20, 0, 0}, 0},
-        {"no side", {20, 5, 40, 20, 0, 3}, 20 * 6},
-        {"no rows", {20, 5, 40, 20, 3, 0}, 6 * 20},
-        {"width 0", {20, 5, 0, 20, 3, 4}, 0},
-        {"height 0", {20, 5, 40, 0, 3, 4}, 0},
-        {"width 1 written, read as 0", {20, 5, 1, 20, 3, 4}, 0},
-        {"width 2, one pair", {20, 5, 2, 20, 3, 4}, 20},
-        {"height 1, one row", {20, 5, 40, 1, 3, 4}, 20},
-        {"past the right edge", {140, 5, 60, 20, 3, 4}, 10 * 20 - 7 * 12},
-        {"past the bottom edge", {20, 30, 40, 20, 3, 4}, 20 * 10 - 14 * 6},
-        {"past the right and bottom edges", {140, 30, 60, 20, 3, 4}, 10 * 10 - 7 * 6},
-        {"ending on the right edge", {120, 5, 40, 20, 3, 4}, 20 * 20 - 14 * 12},
-        {"ending on the bottom edge", {20, 20, 40, 20, 3, 4}, 20 * 20 - 14 * 12},
-        {"on the left and top edges", {0, 0, 40, 20, 3, 4}, 20 * 20 - 14 * 12},
-        {"starting on the right edge", {160, 5, 40, 20, 3, 4}, 0},
-        {"starting on the bottom edge", {20, 40, 40, 20, 3, 4}, 0},
-        {"far past both edges", {4094, 2047, 4094, 2047, 2047, 2047}, 0},
-        {"largest rectangle from the origin", {0, 0, 4094, 2047, 8, 16}, -1},
-        {"largest rectangle, thin border", {0, 0, 4094, 2047, 1, 1}, pairs * 1 + 39 * 1},
-        {"whole frame", {0, 0, 160, 40, 8, 16}, -1},
-        {"odd origin written, read one pixel left", {21, 5, 40, 20, 3, 4}, 20 * 20 - 14 * 12},
-        {"odd width written, read one pixel less", {20, 5, 41, 20, 3, 4}, 20 * 20 - 14 * 12},
-        {"odd origin and width past the right edge", {135, 0, 31, 40, 40, 40}, 13 * 40},
-        {"right edge past 2047 pairs", {80, 0, 4080, 40, 1, 1}, 40 + 2 * 39},
-        {"bottom edge past row 2047", {0, 10, 40, 2040, 1, 1}, 20 + 2 * 29},
-    };
-    for (const auto& c : cases) {
-        LayerSettings s = c.border.settings(h, v);
-        int count = 0, differ = 0;
-        for (int row = 0; row < v; ++row)
-            for (int pair = 0; pair < pairs; ++pair) {
-                bool in = tally_border(s, pair, row);
-                count += in;
-                if (in != c.border.has(pair, row) && differ++ < 2)
-                    std::printf("  %s: pair %d row %d gives %d\n", c.name, pair, row, int(in));
+// Thickness 0, 1, one below half, half, one past half and 2047 on each
+// axis, alone and together. Every row and column is counted against the
+// closed form, and every pair against the distance form.
+void check_limits(int pairs, int rows) {
+    int sides[] = {0, 1, pairs / 2 - 1, pairs / 2, pairs / 2 + 1, 2047};
+    int depths[] = {0, 1, rows / 2 - 1, rows / 2, rows / 2 + 1, 2047};
+    int reported = 0;
+    for (int side : sides)
+        for (int depth : depths) {
+            Bars bars{side, depth};
+            LayerSettings s = bars.settings();
+            int across = std::min(pairs, 2 * side), down = std::min(rows, 2 * depth);
+            std::vector<int> in_column(size_t(pairs), 0);
+            int total = 0, wrong = 0;
+            for (int row = 0; row < rows; ++row) {
+                bool in_rows = row < depth || rows - 1 - row < depth;
+                int in_row = 0;
+                for (int pair = 0; pair < pairs; ++pair) {
+                    bool in = tally_border(s, pair, row, pairs, rows);
+                    in_row += in;
+                    in_column[size_t(pair)] += in;
+                    if (in != bars.has(pair, row, pairs, rows) && wrong++ < 2 && reported < 8) {
+                        ++reported;
+                        std::printf("  %d x %d, side %d depth %d: pair %d row %d gives %d\n", pairs, rows, side,
+                                    depth, pair, row, int(in));
+                    }
+                }
+                total += in_row;
+                if (in_row != (in_rows ? pairs : across) && reported < 8) {
+                    ++reported;
+                    std::printf("  %d x %d, side %d depth %d: row %d has %d pairs\n", pairs, rows, side, depth, row,
+                                in_row);
+                }
+                CHECK_EQ(in_row, in_rows ? pairs : across);
             }
-        if (c.count >= 0 && count != c.count) std::printf("  %s: %d pairs, expected %d\n", c.name, count, c.count);
-        CHECK(differ == 0);
-        CHECK(c.count < 0 || count == c.count);
+            for (int pair = 0; pair < pairs; ++pair) {
+                bool in_side = pair < side || pairs - 1 - pair < side;
+                CHECK_EQ(in_column[size_t(pair)], in_side ? rows : down);
+            }
+            CHECK_EQ(wrong, 0);
+            CHECK_EQ(total, pairs * rows - (pairs - across) * (rows - down));
+        }
+}
+
+TEST_CASE(tally_thickness_limits_small) { check_limits(32, 16); }
+
+TEST_CASE(tally_thickness_limits_full) { check_limits(960, 1080); }
+
+TEST_CASE(tally_thickness_limits_odd) { check_limits(33, 15); }
+
+TEST_CASE(tally_thickness_edges) {
+    // One below half leaves the middle two pairs and two rows
+    LayerSettings s;
+    s.tally_thickness = thickness(479, 0);
+    for (int pair = 0; pair < 960; ++pair) CHECK_EQ(tally_border(s, pair, 540, 960, 1080), pair != 479 && pair != 480);
+    s.tally_thickness = thickness(0, 539);
+    for (int row = 0; row < 1080; ++row) CHECK_EQ(tally_border(s, 480, row, 960, 1080), row != 539 && row != 540);
+
+    // Half fills
+    s.tally_thickness = thickness(480, 0);
+    CHECK(tally_border(s, 479, 540, 960, 1080));
+    CHECK(tally_border(s, 480, 540, 960, 1080));
+    s.tally_thickness = thickness(0, 540);
+    CHECK(tally_border(s, 0, 539, 960, 1080));
+    CHECK(tally_border(s, 959, 540, 960, 1080));
+
+    // Thickness 1 takes the outermost pair and row only
+    s.tally_thickness = thickness(1, 1);
+    CHECK(tally_border(s, 0, 540, 960, 1080));
+    CHECK(!tally_border(s, 1, 540, 960, 1080));
+    CHECK(tally_border(s, 959, 540, 960, 1080));
+    CHECK(!tally_border(s, 958, 540, 960, 1080));
+    CHECK(tally_border(s, 480, 0, 960, 1080));
+    CHECK(!tally_border(s, 480, 1, 960, 1080));
+    CHECK(tally_border(s, 480, 1079, 960, 1080));
+    CHECK(!tally_border(s, 480, 1078, 960, 1080));
+
+    // Thickness 0 draws nothing, the frame edges included
+    s.tally_thickness = 0;
+    CHECK(!tally_border(s, 0, 0, 960, 1080));
+    CHECK(!tally_border(s, 959, 1079, 960, 1080));
+    CHECK_EQ(count_border(s, 32, 16), 0);
+
+    // 2047 on one axis fills whatever the other holds
+    s.tally_thickness = thickness(2047, 0);
+    CHECK(tally_border(s, 480, 540, 960, 1080));
+    s.tally_thickness = thickness(0, 2047);
+    CHECK(tally_border(s, 480, 540, 960, 1080));
+}
+
+TEST_CASE(tally_thickness_fields) {
+    // Bits outside the two 11-bit fields are ignored
+    for (uint32_t value : {0x00030005u, 0x00000000u, 0x07FF07FFu, 0x00090000u}) {
+        LayerSettings plain, noisy;
+        plain.tally_thickness = value;
+        noisy.tally_thickness = value | 0xF800F800u;
+        int differ = 0;
+        for (int row = 0; row < 16; ++row)
+            for (int pair = 0; pair < 32; ++pair)
+                differ += tally_border(noisy, pair, row, 32, 16) != tally_border(plain, pair, row, 32, 16);
+        CHECK_EQ(differ, 0);
     }
 
-    // An odd X0 and WIDTH read as the even value below, pair for pair
-    Border odd{21, 5, 41, 20, 3, 4}, even{20, 5, 40, 20, 3, 4};
-    int differ = 0;
-    for (int row = 0; row < v; ++row)
-        for (int pair = 0; pair < pairs; ++pair)
-            differ += tally_border(odd.settings(h, v), pair, row) != tally_border(even.settings(h, v), pair, row);
-    CHECK_EQ(differ, 0);
+    // Side in bits 10:0 and depth in bits 26:16, not the other way round
+    LayerSettings s;
+    s.tally_thickness = thickness(3, 0);
+    CHECK(tally_border(s, 2, 8, 32, 16));
+    CHECK(!tally_border(s, 16, 2, 32, 16));
+    s.tally_thickness = thickness(0, 3);
+    CHECK(!tally_border(s, 2, 8, 32, 16));
+    CHECK(tally_border(s, 16, 2, 32, 16));
 
-    // Bits outside the fields are ignored
-    LayerSettings plain = even.settings(h, v), noisy = plain;
-    noisy.tally_origin |= 0xF800F000u;
-    noisy.tally_size |= 0xF800F000u;
-    noisy.tally_thickness |= 0xF800F800u;
-    CHECK_EQ(count_border(noisy, pairs, v), count_border(plain, pairs, v));
-    for (int row = 0; row < v; ++row)
-        for (int pair = 0; pair < pairs; ++pair) CHECK(tally_border(noisy, pair, row) == tally_border(plain, pair, row));
-
+    // Bit 10 of each field counts
+    s.tally_thickness = thickness(1024, 0);
+    CHECK(tally_border(s, 480, 540, 960, 1080));
+    s.tally_thickness = thickness(0, 1024);
+    CHECK(tally_border(s, 480, 540, 960, 1080));
 }
 
 // STATES, COLOURS AND THE MIX
@@ -223,13 +254,13 @@ TEST_CASE(tally_states_and_colours) {
     const int h = 64, v = 16;
     LayerMemories memories;
     Frame video(v, h / 2, pack_pair(0x50, 0x70, 0x60, 0x90));
-    Border border{8, 2, 40, 10, 2, 3};
+    Bars bars{2, 3};
     const uint32_t colours[3] = {0xFF3C66F0u, 0x01AD2A1Au, 0x80DB108Au};    // bits 31:24 are ignored
 
     // Bits of TALLY_CONTROL above the state name nothing, bit 4 among them
     for (uint32_t high : {0u, 0x10u, 0xFFFFFFFCu})
         for (uint32_t state = 0; state < 4; ++state) {
-            LayerSettings s = border.settings(h, v);
+            LayerSettings s = bars.settings();
             for (int n = 0; n < 3; ++n) s.tally_colour[n] = colours[n];
             s.tally_control = state | high;
             Frame out = compose(video, s, memories, no_plane);
@@ -237,7 +268,7 @@ TEST_CASE(tally_states_and_colours) {
             for (int row = 0; row < v; ++row)
                 for (int pair = 0; pair < h / 2; ++pair) {
                     uint32_t want = video.at(row, pair);
-                    if (state && border.has(pair, row)) want = painted(colours[state - 1]);
+                    if (state && bars.has(pair, row, h / 2, v)) want = painted(colours[state - 1]);
                     if (out.at(row, pair) != want && differ++ < 2)
                         std::printf("  TALLY_CONTROL %08x, pair %d row %d: %08x, expected %08x\n", state | high, pair,
                                     row, out.at(row, pair), want);
@@ -263,11 +294,12 @@ TEST_CASE(tally_opaque_every_sample_pair) {
     // colour carries t in all three samples. The border gives t clamped,
     // which is blend_sample(t, b, 255), and the frame outside it gives b.
     LayerMemories memories;
-    Frame video(2, 128);
+    Frame video(3, 128);
     for (int q = 0; q < 128; ++q)
-        video.at(0, q) = video.at(1, q) = pack_pair(uint8_t(2 * q), uint8_t(2 * q), uint8_t(2 * q + 1), uint8_t(2 * q + 1));
-    LayerSettings s(256, 2);
-    s.tally_size = origin(256, 1);
+        for (int row = 0; row < 3; ++row)
+            video.at(row, q) = pack_pair(uint8_t(2 * q), uint8_t(2 * q), uint8_t(2 * q + 1), uint8_t(2 * q + 1));
+    LayerSettings s;
+    s.tally_thickness = thickness(0, 1);
     s.tally_control = 1;
     int border_wrong = 0, outside_wrong = 0;
     for (int t = 0; t < 256; ++t) {
@@ -276,11 +308,11 @@ TEST_CASE(tally_opaque_every_sample_pair) {
         for (int q = 0; q < 128; ++q)
             for (int lane = 0; lane < 2; ++lane) {
                 int b = 2 * q + lane;
-                for (int row = 0; row < 2; ++row) {
+                for (int row = 0; row < 3; ++row) {
                     uint32_t pair = out.at(row, q);
                     int y = lane ? pair_y1(pair) : pair_y0(pair), c = lane ? pair_cr(pair) : pair_cb(pair);
-                    int want = std::min(254, std::max(1, row == 0 ? blend_sample(t, b, 255) : b));
-                    if (y != want || c != want) ++(row == 0 ? border_wrong : outside_wrong);
+                    int want = std::min(254, std::max(1, row != 1 ? blend_sample(t, b, 255) : b));
+                    if (y != want || c != want) ++(row != 1 ? border_wrong : outside_wrong);
                 }
             }
     }
@@ -290,8 +322,7 @@ TEST_CASE(tally_opaque_every_sample_pair) {
 
 TEST_CASE(tally_clamp_after_border) {
     LayerMemories memories;
-    LayerSettings s(4, 1);
-    s.tally_size = origin(4, 1);
+    LayerSettings s;
 
     // Opaque extremes of the border colour are clamped
     s.tally_control = 1;
@@ -302,11 +333,12 @@ TEST_CASE(tally_clamp_after_border) {
     CHECK_EQ(compose(Frame(1, 2, 0), s, memories, no_plane).at(0, 0), pack_pair(254, 254, 254, 254));
 
     // Extremes below the border are clamped outside it and covered inside it
-    s.tally_size = origin(2, 1);
+    s.tally_thickness = thickness(1, 0);
     s.tally_colour[0] = 0x408020;
-    Frame out = compose(Frame(1, 2, 0xFF00FF00u), s, memories, no_plane);
+    Frame out = compose(Frame(1, 3, 0xFF00FF00u), s, memories, no_plane);
     CHECK_EQ(out.at(0, 0), pack_pair(0x40, 0x80, 0x40, 0x20));
     CHECK_EQ(out.at(0, 1), pack_pair(254, 1, 254, 1));
+    CHECK_EQ(out.at(0, 2), pack_pair(0x40, 0x80, 0x40, 0x20));
 }
 
 TEST_CASE(tally_over_every_layer) {
@@ -324,17 +356,15 @@ TEST_CASE(tally_over_every_layer) {
     for (auto& cell : memories->cells) cell &= 0xFFFF;
     Frame video = random_video(random, 64, 16);
     Frame below = compose(video, s, *memories, plane);
-    Border border{10, 1, 40, 12, 3, 2};
+    Bars bars{3, 2};
     LayerSettings lit = s;
-    lit.tally_origin = origin(10, 1);
-    lit.tally_size = origin(40, 12);
-    lit.tally_thickness = 0x20003;
+    lit.tally_thickness = thickness(3, 2);
     lit.tally_control = 2;
     Frame out = compose(video, lit, *memories, plane);
     int differ = 0;
     for (int row = 0; row < 16; ++row)
         for (int pair = 0; pair < 32; ++pair) {
-            uint32_t want = border.has(pair, row) ? painted(0xAD2A1A) : below.at(row, pair);
+            uint32_t want = bars.has(pair, row, 32, 16) ? painted(0xAD2A1A) : below.at(row, pair);
             differ += out.at(row, pair) != want;
         }
     CHECK_EQ(differ, 0);
@@ -363,8 +393,6 @@ TEST_CASE(tally_off_keeps_four_layer_frames) {
         for (int n = 0; n < 8; ++n) {
             LayerSettings off = s;
             off.tally_control = random.next() & ~3u;
-            off.tally_origin = random.next() & 0x000F0007u;
-            off.tally_size = random.next();
             off.tally_thickness = random.next() & 0x00030003u;
             for (auto& colour : off.tally_colour) colour = random.next();
             CHECK(compose(video, off, *memories, plane) == reset);
