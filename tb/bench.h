@@ -67,7 +67,7 @@ constexpr int CELL_ADDRESS = 0x3304, CELL_DATA = 0x3305, FONT_ADDRESS = 0x3306, 
 constexpr int CHAR_COLOUR = 0x3310;
 constexpr int I2C_DIVIDER = 0x3400, I2C_COMMAND = 0x3401, I2C_STATUS = 0x3402, I2C_READ_DATA = 0x3403;
 constexpr int I2C_ERRORS = 0x3404;
-constexpr int TALLY_CONTROL = 0x3500, TALLY_ORIGIN = 0x3501, TALLY_SIZE = 0x3502, TALLY_THICKNESS = 0x3503;
+constexpr int TALLY_CONTROL = 0x3500, TALLY_THICKNESS = 0x3503;    // 0x3501 and 0x3502 reserved
 constexpr int TALLY_COLOUR = 0x3504;             // program, preview, both
 constexpr int TRACE = 0x0100;                     // unit u at TRACE + 0x10 * u
 constexpr int TRACE_CONTROL = 0x0, TRACE_STATUS = 0x1, TRACE_PRETRIGGER = 0x2, TRACE_MASK = 0x4, TRACE_VALUE = 0x8;
@@ -84,7 +84,7 @@ enum Status { OK = 0, TIMEOUT = 1, BAD_ADDRESS = 2, BAD_OPCODE = 3, PORT_CLOSED 
 // RAMs, colours and graphics planes, which act at once.
 struct CoreState {
     vpu_ref::DeintSettings deint;
-    vpu_ref::LayerSettings layers{TB_H_ACTIVE, TB_V_ACTIVE};  // char_colour holds the colours
+    vpu_ref::LayerSettings layers;                // char_colour holds the colours
     vpu_ref::LayerMemories memories;
     uint32_t palette_address = 0, cell_address = 0, font_address = 0;
     std::shared_ptr<const std::vector<uint32_t>> planes[2];
@@ -92,7 +92,7 @@ struct CoreState {
     // Reset values, RAMs and planes kept
     void reset_registers() {
         deint = vpu_ref::DeintSettings();
-        layers = vpu_ref::LayerSettings(TB_H_ACTIVE, TB_V_ACTIVE);
+        layers = vpu_ref::LayerSettings();
         palette_address = cell_address = font_address = 0;
     }
 
@@ -101,16 +101,17 @@ struct CoreState {
                (address >= reg::KEY_CONTROL && address <= reg::VIDEO_ALPHA) ||
                (address >= reg::BLEND_MATTE && address <= reg::PALETTE_DATA) ||
                (address >= reg::CHAR_CONTROL && address <= reg::FONT_DATA) ||
-               (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16) ||
-               (address >= reg::TALLY_CONTROL && address <= reg::TALLY_COLOUR + 2);
+               (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16) || tally(address);
+    }
+    static bool tally(int address) {
+        return address == reg::TALLY_CONTROL || (address >= reg::TALLY_THICKNESS && address <= reg::TALLY_COLOUR + 2);
     }
     // Registers of the keyer, blender, graphics, window and border taken at
     // job start, whose writes start a loss job while the input is lost
     static bool layer_job_start(int address) {
         return (address >= reg::KEY_CONTROL && address <= reg::VIDEO_ALPHA) ||
                (address >= reg::BLEND_MATTE && address <= reg::GFX_ALPHA) ||
-               (address >= reg::CHAR_CONTROL && address <= reg::CHAR_ALPHA) ||
-               (address >= reg::TALLY_CONTROL && address <= reg::TALLY_COLOUR + 2);
+               (address >= reg::CHAR_CONTROL && address <= reg::CHAR_ALPHA) || tally(address);
     }
     static bool at_once(int address) {
         return address == reg::PALETTE_DATA || address == reg::CELL_DATA || address == reg::FONT_DATA ||
@@ -155,8 +156,6 @@ struct CoreState {
             font_address = (font_address + 1) & 0xFFF;
             break;
         case reg::TALLY_CONTROL: l.tally_control = data & 3; break;
-        case reg::TALLY_ORIGIN: l.tally_origin = data & 0x07FF0FFE; break;
-        case reg::TALLY_SIZE: l.tally_size = data & 0x07FF0FFE; break;
         case reg::TALLY_THICKNESS: l.tally_thickness = data & 0x07FF07FF; break;
         case reg::TALLY_COLOUR:
         case reg::TALLY_COLOUR + 1:
@@ -1044,7 +1043,6 @@ public:
                l.video_alpha == m.video_alpha && l.blend_matte == m.blend_matte && l.gfx_control == m.gfx_control &&
                l.gfx_alpha == m.gfx_alpha && l.char_control == m.char_control && l.char_origin == m.char_origin &&
                l.char_size == m.char_size && l.char_alpha == m.char_alpha && l.tally_control == m.tally_control &&
-               l.tally_origin == m.tally_origin && l.tally_size == m.tally_size &&
                l.tally_thickness == m.tally_thickness && l.tally_colour[0] == m.tally_colour[0] &&
                l.tally_colour[1] == m.tally_colour[1] && l.tally_colour[2] == m.tally_colour[2];
     }

@@ -1907,8 +1907,7 @@ static const uint32_t TALLY_PROGRAM = 1, TALLY_PREVIEW = 2, TALLY_BOTH = 3, TALL
 static const char* const tally_state_names[4] = {"off", "program", "preview", "both"};
 
 static bool same_tally(const vpu_ref::LayerSettings& a, const vpu_ref::LayerSettings& c) {
-    return a.tally_control == c.tally_control && a.tally_origin == c.tally_origin && a.tally_size == c.tally_size &&
-           a.tally_thickness == c.tally_thickness && a.tally_colour[0] == c.tally_colour[0] &&
+    return a.tally_control == c.tally_control && a.tally_thickness == c.tally_thickness && a.tally_colour[0] == c.tally_colour[0] &&
            a.tally_colour[1] == c.tally_colour[1] && a.tally_colour[2] == c.tally_colour[2];
 }
 
@@ -1997,7 +1996,8 @@ static const std::vector<std::pair<int, uint32_t>> tally_colours_reset = {
     {reg::TALLY_COLOUR, 0x3F66F0}, {reg::TALLY_COLOUR + 1, 0xAD2A1A}, {reg::TALLY_COLOUR + 2, 0xDB108A}};
 
 // Read-back of the tally registers: TALLY_CONTROL keeps its state bits
-// only, and the six geometry and colour registers are write-only
+// only, 0x501 and 0x502 are reserved, and the thickness and colours are
+// write-only
 static void tally_register_case(Run& r, const std::string& name) {
     Bench& b = r.b;
     r.cases.begin(name);
@@ -2007,10 +2007,9 @@ static void tally_register_case(Run& r, const std::string& name) {
     control = b.read_ok(reg::TALLY_CONTROL);
     r.cases.check(control == 0, "TALLY_CONTROL reads " + Run::hex(control) + " after every bit but the state");
     b.write_ok(reg::TALLY_CONTROL, 0);
-    const uint32_t resets[6] = {0, (uint32_t(b.p.v_active) << 16) | uint32_t(b.p.h_active), 0x100008,
-                                0x3F66F0, 0xAD2A1A, 0xDB108A};
+    const uint32_t resets[6] = {0, 0, 0x100008, 0x3F66F0, 0xAD2A1A, 0xDB108A};
     for (int n = 0; n < 6; ++n) {
-        int address = reg::TALLY_ORIGIN + n;
+        int address = reg::TALLY_CONTROL + 1 + n;
         uint32_t before = 1, after = 1;
         r.cases.check(b.reg_read(address, before) == OK && before == 0,
                       "register " + Run::hex(uint32_t(address)) + " reads " + Run::hex(before) + " at reset");
@@ -2023,7 +2022,7 @@ static void tally_register_case(Run& r, const std::string& name) {
 }
 
 // Tally changes between jobs with every layer on: each state and colour,
-// opaque and half, a smaller rectangle, then off
+// opaque and half, a thinner border, then off
 static void scenario_tally(Run& r, bool interlaced) {
     Bench& b = r.b;
     const std::string format = interlaced ? "i60" : "p30";
@@ -2040,7 +2039,7 @@ static void scenario_tally(Run& r, bool interlaced) {
     layers.wait_shown_from(on_from, 2, 1500);
     r.cases.end(std::to_string(layers.shown_from(on_from)) + " frames with every layer on and the border off");
 
-    // Program on the reset rectangle, whose rows fill the CI frame, then each
+    // Program on the reset thickness, whose rows fill the CI frame, then each
     // state on a thinner border, and bit 4 ignored
     watch.start();
     watch.change_case("tally_" + format + "_program_reset_geometry", {{reg::TALLY_CONTROL, TALLY_PROGRAM}});
@@ -2049,15 +2048,14 @@ static void scenario_tally(Run& r, bool interlaced) {
         watch.change_case("tally_" + format + "_" + tally_state_names[state], {{reg::TALLY_CONTROL, state}});
     watch.change_case("tally_" + format + "_half_bit_ignored", {{reg::TALLY_CONTROL, TALLY_PREVIEW | TALLY_HALF}});
 
-    // New colours in every lit state, then a rectangle inside the frame
+    // New colours in every lit state, then new thicknesses on both axes
     for (uint32_t state : {TALLY_PROGRAM, TALLY_PREVIEW, TALLY_BOTH}) {
         uint32_t colour = (uint32_t(40 + 50 * state) << 16) | (uint32_t(200 - 40 * state) << 8) | uint32_t(30 + 60 * state);
         watch.change_case("tally_" + format + "_colour_" + tally_state_names[state],
                           {{reg::TALLY_COLOUR + int(state) - 1, colour}, {reg::TALLY_CONTROL, state}});
     }
-    watch.change_case("tally_" + format + "_rectangle",
-                      {{reg::TALLY_ORIGIN, (2u << 16) | 6u}, {reg::TALLY_SIZE, (11u << 16) | 40u},
-                       {reg::TALLY_THICKNESS, (3u << 16) | 2u}, {reg::TALLY_CONTROL, TALLY_PREVIEW}});
+    watch.change_case("tally_" + format + "_thickness",
+                      {{reg::TALLY_THICKNESS, (1u << 16) | 2u}, {reg::TALLY_CONTROL, TALLY_PREVIEW}});
     watch.change_case("tally_" + format + "_off", {{reg::TALLY_CONTROL, 0}});
     watch.stop();
 
@@ -2085,7 +2083,7 @@ static void scenario_tally_gate(Run& r) {
     watch.start();
     std::string lit_detail, off_detail;
     TallyWatch::Shown lit = watch.change({{reg::TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(), lit_detail);
-    bool last_inside = lit.job >= 0 && vpu_ref::tally_border(lit.taken, b.p.words() - 1, b.p.v_active - 1);
+    bool last_inside = lit.job >= 0 && vpu_ref::tally_border(lit.taken, b.p.words() - 1, b.p.v_active - 1, b.p.words(), b.p.v_active);
     r.cases.check(last_inside, "the last pair of the lit frame is outside the border");
 
     // Off during the job after the first lit one
