@@ -65,8 +65,7 @@ enum Address : uint16_t {
   FONT_DATA = 0x307,
   CHAR_COLOUR = 0x310,
   TALLY_CONTROL = 0x500,
-  TALLY_ORIGIN = 0x501,
-  TALLY_SIZE = 0x502,
+  TALLY_RESERVED = 0x501,  // and 0x502
   TALLY_THICKNESS = 0x503,
   TALLY_PROGRAM = 0x504,
   TALLY_PREVIEW = 0x505,
@@ -103,8 +102,8 @@ inline const std::vector<RegisterInfo>& register_map() {
         {FONT_ADDRESS, "FONT_ADDRESS", 0x0, 0xFFF},
         {FONT_DATA, "FONT_DATA", 0x0, 0x0},
         {TALLY_CONTROL, "TALLY_CONTROL", 0x0, 0x3},
-        {TALLY_ORIGIN, "TALLY_ORIGIN", 0x0, 0x0},
-        {TALLY_SIZE, "TALLY_SIZE", 0x0, 0x0},
+        {TALLY_RESERVED, "reserved 0x501", 0x0, 0x0},
+        {TALLY_RESERVED + 1, "reserved 0x502", 0x0, 0x0},
         {TALLY_THICKNESS, "TALLY_THICKNESS", 0x0, 0x0},
         {TALLY_PROGRAM, "TALLY_PROGRAM", 0x0, 0x0},
         {TALLY_PREVIEW, "TALLY_PREVIEW", 0x0, 0x0},
@@ -377,11 +376,9 @@ class Bench {
         font_address = (font_address + 1) & 0xFFF;
         break;
 
-      // The tally geometry and colours are write-only, so the shadow keeps
+      // The tally thickness and colours are write-only, so the shadow keeps
       // the word as written and the model applies the fields
       case TALLY_CONTROL: regs.tally_control = data; break;
-      case TALLY_ORIGIN: regs.tally_origin = data; break;
-      case TALLY_SIZE: regs.tally_size = data; break;
       case TALLY_THICKNESS: regs.tally_thickness = data; break;
       case TALLY_PROGRAM: regs.tally_colour[0] = data; break;
       case TALLY_PREVIEW: regs.tally_colour[1] = data; break;
@@ -405,7 +402,7 @@ class Bench {
   }
 
   void shadow_reset() {
-    regs = vpu_ref::LayerSettings(H_ACTIVE, V_ACTIVE);
+    regs = vpu_ref::LayerSettings();
     palette_address = cell_address = font_address = 0;
   }
 
@@ -872,8 +869,6 @@ class Bench {
 
   void write_tally(const vpu_ref::LayerSettings& s) {
     write(TALLY_CONTROL, s.tally_control);
-    write(TALLY_ORIGIN, s.tally_origin);
-    write(TALLY_SIZE, s.tally_size);
     write(TALLY_THICKNESS, s.tally_thickness);
     write(TALLY_PROGRAM, s.tally_colour[0]);
     write(TALLY_PREVIEW, s.tally_colour[1]);

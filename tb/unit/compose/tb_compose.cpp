@@ -53,16 +53,13 @@ bool in_window(const LayerSettings& s, long k) {
   return u >= 0 && u < 8 * columns && v >= 0 && v < 16 * rows;
 }
 
-// Tally border of pair k, from the distances to the rectangle's edges
+// Tally border of pair k, from the distances to the nearest side and to the
+// nearest top or bottom edge
 bool in_border(const LayerSettings& s, long k) {
   int pair = int(k % kPairs), row = int(k / kPairs);
-  int left = int(s.tally_origin & 0xFFE) / 2, top = int(s.tally_origin >> 16 & 0x7FF);
-  int pairs = int(s.tally_size & 0xFFE) / 2, rows = int(s.tally_size >> 16 & 0x7FF);
-  int side = int(s.tally_thickness & 0x7FF), thick = int(s.tally_thickness >> 16 & 0x7FF);
-  int from_left = pair - left, from_right = left + pairs - 1 - pair;
-  int from_top = row - top, from_bottom = top + rows - 1 - row;
-  if (from_left < 0 || from_right < 0 || from_top < 0 || from_bottom < 0) return false;
-  return from_left < side || from_right < side || from_top < thick || from_bottom < thick;
+  int side = int(s.tally_thickness & 0x7FF), depth = int(s.tally_thickness >> 16 & 0x7FF);
+  int across = std::min(pair, kPairs - 1 - pair), down = std::min(row, V_ACTIVE - 1 - row);
+  return across < side || down < depth;
 }
 
 // Pair of a lit border, {Y, Cb, Y, Cr} of the state's colour, clamped
@@ -73,11 +70,8 @@ uint32_t border_pair(const LayerSettings& s) {
   return clamp_pair(y << 24 | cb << 16 | y << 8 | cr);
 }
 
-LayerSettings with_tally(LayerSettings s, uint32_t control, int x0, int y0, int width, int height, int side,
-                         int rows) {
+LayerSettings with_tally(LayerSettings s, uint32_t control, int side, int rows) {
   s.tally_control = control;
-  s.tally_origin = uint32_t(y0) << 16 | uint32_t(x0);
-  s.tally_size = uint32_t(height) << 16 | uint32_t(width);
   s.tally_thickness = uint32_t(rows) << 16 | uint32_t(side);
   return s;
 }
@@ -1072,14 +1066,14 @@ void probes(Bench& tb, Random& random) {
 
 // TALLY BORDER
 
-// After reset the rectangle is the whole frame, 8 pairs and 16 rows thick.
+// After reset the border is 8 pairs and 16 rows thick.
 void tally_reset_geometry(Bench& tb, Random& random) {
   tb.reset();
   for (uint32_t state : {1u, 2u, 3u}) {
     tb.write(TALLY_CONTROL, state);
     tb.flush_bus();
     if (!tb.run_frame(random.video())) continue;
-    LayerSettings s(H_ACTIVE, V_ACTIVE);
+    LayerSettings s;
     s.tally_control = state;
     long inside = 0;
     expect_border(tb, s, tb.job->video.words, "reset geometry", &inside);
@@ -1090,51 +1084,36 @@ void tally_reset_geometry(Bench& tb, Random& random) {
   }
 }
 
-void tally_edges(Bench& tb, Random& random) {
+// Thickness limits on each axis alone and on both, up to the largest value
+void tally_thickness(Bench& tb, Random& random) {
   tb.reset();
   struct Geometry {
     const char* name;
-    int x0, y0, width, height, side, rows;
+    int side, rows;
   };
-  const int h = H_ACTIVE, v = V_ACTIVE, w = kPairs;
-  const int inside_x = 2 * (w / 8), inside_w = 2 * (w / 2), inside_y = v / 4, inside_h = v / 2;
-  const int half_pairs = inside_w / 2, half_rows = inside_h;
+  const int half_pairs = kPairs / 2, half_rows = V_ACTIVE / 2;
   const Geometry geometries[] = {
-      {"whole frame", 0, 0, h, v, 8, 16},
-      {"inside the frame", inside_x, inside_y, inside_w, inside_h, 2, 1},
-      {"side of half the width", inside_x, inside_y, inside_w, inside_h, half_pairs / 2 + half_pairs % 2, 0},
-      {"side just below half the width", inside_x, inside_y, inside_w, inside_h, (half_pairs - 1) / 2, 0},
-      {"side of half an odd width", inside_x, inside_y, 2 * (half_pairs | 1), inside_h, (half_pairs | 1) / 2 + 1, 0},
-      {"side just below half an odd width", inside_x, inside_y, 2 * (half_pairs | 1), inside_h, (half_pairs | 1) / 2, 0},
-      {"rows of half the height", inside_x, inside_y, inside_w, half_rows, 0, half_rows / 2 + half_rows % 2},
-      {"rows just below half the height", inside_x, inside_y, inside_w, half_rows, 0, (half_rows - 1) / 2},
-      {"rows of half an odd height", inside_x, 0, inside_w, v - 1, 0, v / 2},
-      {"rows just below half an odd height", inside_x, 0, inside_w, v - 1, 0, v / 2 - 1},
-      {"largest thicknesses", inside_x, inside_y, inside_w, inside_h, 2047, 2047},
-      {"no side and no rows", inside_x, inside_y, inside_w, inside_h, 0, 0},
-      {"side only", 0, 0, h, v, 3, 0},
-      {"rows only", 0, 0, h, v, 0, 1},
-      {"past the right edge", h - 6, inside_y, 40, inside_h, 2, 1},
-      {"past the bottom edge", inside_x, v - 2, inside_w, 6, 2, 1},
-      {"past the right and bottom edges", h - 6, v - 2, 40, 6, 2, 1},
-      {"ending on the right edge", h - 20, 0, 20, v, 3, 1},
-      {"ending on the bottom edge", 0, v - 3, h, 3, 1, 1},
-      {"starting at the right edge", h, 0, 40, v, 2, 1},
-      {"starting at the bottom edge", 0, v, h, 10, 2, 1},
-      {"far past both edges", 4094, 2047, 4094, 2047, 2047, 2047},
-      {"largest rectangle, thin border", 0, 0, 4094, 2047, 1, 1},
-      {"right edge past pair 2047", h / 2, 0, 4094, v, 1, 1},
-      {"bottom edge past row 2047", 0, v / 2, h, 2047, 1, 1},
-      {"width 0", inside_x, inside_y, 0, inside_h, 1, 1},
-      {"height 0", inside_x, inside_y, inside_w, 0, 1, 1},
-      {"width 1 written", inside_x, inside_y, 1, inside_h, 1, 1},
-      {"one pair wide", inside_x, inside_y, 2, inside_h, 1, 1},
-      {"one row high", inside_x, inside_y, inside_w, 1, 1, 1},
-      {"odd origin and width written", inside_x + 1, inside_y, inside_w + 1, inside_h, 2, 1},
+      {"reset thickness", 8, 16},
+      {"thin border", 2, 1},
+      {"no side and no rows", 0, 0},
+      {"side of one pair", 1, 0},
+      {"side just below half the width", half_pairs - 1, 0},
+      {"side of half the width", half_pairs, 0},
+      {"side just past half the width", half_pairs + 1, 0},
+      {"largest side", 2047, 0},
+      {"rows of one row", 0, 1},
+      {"rows just below half the height", 0, half_rows - 1},
+      {"rows of half the height", 0, half_rows},
+      {"rows just past half the height", 0, half_rows + 1},
+      {"largest rows", 0, 2047},
+      {"both of one", 1, 1},
+      {"both just below half", half_pairs - 1, half_rows - 1},
+      {"both of half", half_pairs, half_rows},
+      {"both just past half", half_pairs + 1, half_rows + 1},
+      {"both largest", 2047, 2047},
   };
   for (const Geometry& g : geometries) {
-    LayerSettings s = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), uint32_t(random.range(1, 3)), g.x0, g.y0,
-                                 g.width, g.height, g.side, g.rows);
+    LayerSettings s = with_tally(LayerSettings(), uint32_t(random.range(1, 3)), g.side, g.rows);
     for (auto& colour : s.tally_colour) colour = random.word();
     tb.load_settings(s);
     if (!tb.run_frame(random.video())) continue;
@@ -1151,9 +1130,8 @@ void tally_states_and_colours(Bench& tb, Random& random) {
   for (int round = 0; round < 8; round++) {
     uint32_t state = uint32_t(round % 4);
     LayerSettings s = random.settings(true, true, true);
-    int x0 = random.range(0, H_ACTIVE - 2), y0 = random.range(0, V_ACTIVE - 1);
-    s = with_tally(s, state | (round >= 4 ? (random.word() & ~3u) | 0x10u : 0u), x0, y0, random.range(2, H_ACTIVE),
-                   random.range(1, V_ACTIVE), random.range(0, 6), random.range(0, 4));
+    s = with_tally(s, state | (round >= 4 ? (random.word() & ~3u) | 0x10u : 0u), random.range(0, 6),
+                   random.range(0, 4));
     for (auto& colour : s.tally_colour) colour = random.word();
 
     // samples of 0 and 255 in the first rounds, which the clamp after the border must catch
@@ -1168,12 +1146,10 @@ void tally_states_and_colours(Bench& tb, Random& random) {
 void tally_write_during_job(Bench& tb, Random& random) {
   tb.reset();
   const uint32_t sequence[] = {1, 2, 0, 3, 3, 1};
-  LayerSettings now = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), 0, 0, 0, H_ACTIVE, V_ACTIVE, 2, 1);
+  LayerSettings now = with_tally(LayerSettings(), 0, 2, 1);
   tb.load_settings(now);
   for (uint32_t state : sequence) {
-    LayerSettings next = with_tally(now, state, 2 * random.range(0, kPairs / 2), random.range(0, V_ACTIVE / 2),
-                                    H_ACTIVE / 2 + 2 * random.range(0, kPairs / 2), random.range(1, V_ACTIVE),
-                                    random.range(1, 4), random.range(1, 3));
+    LayerSettings next = with_tally(now, state, random.range(1, 4), random.range(1, 3));
     for (auto& colour : next.tally_colour) colour = random.word();
     tb.start_job(random.video());
     tb.at_pair(kFramePairs / 2, [&tb, next] { tb.write_tally(next); });
@@ -1193,7 +1169,7 @@ void tally_write_on_job_start_clock(Bench& tb, Random& random) {
     bool same_clock;
   };
   const Step steps[] = {
-      {TALLY_CONTROL, 1, true},  {TALLY_CONTROL, 2, false}, {TALLY_SIZE, uint32_t(V_ACTIVE / 2) << 16 | 8, true},
+      {TALLY_CONTROL, 1, true},  {TALLY_CONTROL, 2, false}, {TALLY_THICKNESS, uint32_t(V_ACTIVE / 4) << 16 | 3, true},
       {TALLY_CONTROL, 0, true},  {TALLY_CONTROL, 3, false}, {TALLY_PREVIEW, 0x204060, true},
       {TALLY_CONTROL, 2, true},  {TALLY_CONTROL, 0, false},
   };
@@ -1209,7 +1185,7 @@ void tally_write_on_job_start_clock(Bench& tb, Random& random) {
     CHECK(tb.bus.empty() && tb.job->start_edge == tb.now, "the write did not meet job_start on one clock");
     LayerSettings want = step.same_clock ? before : tb.regs;
     CHECK(tb.job->versions[0].settings.tally_control == want.tally_control &&
-              tb.job->versions[0].settings.tally_size == want.tally_size,
+              tb.job->versions[0].settings.tally_thickness == want.tally_thickness,
           "the bench took the write of %03x on the wrong side of job_start", step.address);
     if (tb.finish()) expect_border(tb, want, tb.job->video.words, step.same_clock ? "write on the clock of job_start"
                                                                                    : "write a clock before job_start");
@@ -1223,7 +1199,7 @@ void tally_write_on_job_start_clock(Bench& tb, Random& random) {
 // applied reach neither the frame leaving nor the job that started.
 void tally_write_before_apply(Bench& tb, Random& random) {
   tb.reset();
-  LayerSettings first = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), 1, 0, 0, H_ACTIVE, V_ACTIVE, 2, 1);
+  LayerSettings first = with_tally(LayerSettings(), 1, 2, 1);
   tb.load_settings(first);
   for (int round = 0; round < 4; round++) {
     tb.start_job(random.video());
@@ -1238,7 +1214,7 @@ void tally_write_before_apply(Bench& tb, Random& random) {
     CHECK(tb.draining != nullptr, "round %d: the next job did not start behind the frame", round);
     LayerSettings taken = tb.job->versions[0].settings;
     for (int n = 0; n < 6; n++) tb.write(TALLY_CONTROL, n & 1 ? later : state ^ 1);
-    tb.write(TALLY_SIZE, uint32_t(V_ACTIVE / 2) << 16 | uint32_t(H_ACTIVE / 2));
+    tb.write(TALLY_THICKNESS, uint32_t(V_ACTIVE / 4) << 16 | uint32_t(kPairs / 4));
     tb.write(TALLY_CONTROL, later);
     if (tb.finish()) expect_border(tb, taken, tb.job->video.words, "job started behind a lit frame");
     tb.out_hold_until = 0;
@@ -1251,8 +1227,8 @@ void tally_write_before_apply(Bench& tb, Random& random) {
 // it must show no border on either wrapper set.
 void tally_gate_close_last_pair(Bench& tb, Random& random) {
   tb.reset();
-  LayerSettings lit = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), 1, 0, 0, H_ACTIVE, V_ACTIVE, 4, 8);
-  CHECK(vpu_ref::tally_border(lit, kPairs - 1, V_ACTIVE - 1), "the last pair is not in the border");
+  LayerSettings lit = with_tally(LayerSettings(), 1, 4, 8);
+  CHECK(vpu_ref::tally_border(lit, kPairs - 1, V_ACTIVE - 1, kPairs, V_ACTIVE), "the last pair is not in the border");
   for (int round = 0; round < 2; round++) {
     tb.load_settings(lit);
     if (tb.run_frame(random.video())) expect_border(tb, lit, tb.job->video.words, "lit frame");
@@ -1264,8 +1240,6 @@ void tally_gate_close_last_pair(Bench& tb, Random& random) {
     // the same with every other layer on, against the model
     load_random_layers(tb, random);
     LayerSettings layers = random.settings(true, true, true);
-    layers.tally_origin = lit.tally_origin;
-    layers.tally_size = lit.tally_size;
     layers.tally_thickness = lit.tally_thickness;
     layers.tally_control = 1;
     tb.load_settings(layers);
@@ -1273,15 +1247,15 @@ void tally_gate_close_last_pair(Bench& tb, Random& random) {
     tb.write(TALLY_CONTROL, 0);
     tb.flush_bus();
     if (tb.run_frame(random.video())) expect_border(tb, tb.regs, without_tally(tb), "layers after the state went off");
-    tb.load_settings(LayerSettings(H_ACTIVE, V_ACTIVE));
+    tb.load_settings(LayerSettings());
   }
 }
 
 // A core reset in the middle of a lit frame clears the state and restores
-// the whole-frame rectangle and the reset colours.
+// the reset thickness and colours.
 void tally_reset_while_lit(Bench& tb, Random& random) {
   tb.reset();
-  LayerSettings lit = with_tally(LayerSettings(H_ACTIVE, V_ACTIVE), 3, 2, 1, H_ACTIVE / 2, V_ACTIVE / 2, 1, 1);
+  LayerSettings lit = with_tally(LayerSettings(), 3, 1, 1);
   lit.tally_colour[1] = 0x112233;
   tb.load_settings(lit);
   tb.run_frame(random.video());
@@ -1297,7 +1271,7 @@ void tally_reset_while_lit(Bench& tb, Random& random) {
   tb.write(TALLY_CONTROL, 2);
   tb.flush_bus();
   if (tb.run_frame(random.video())) {
-    LayerSettings preview(H_ACTIVE, V_ACTIVE);
+    LayerSettings preview;
     preview.tally_control = 2;
     expect_border(tb, preview, tb.job->video.words, "preview after reset");
   }
@@ -1354,7 +1328,7 @@ int main(int argc, char** argv) {
       {"output_fifo_credit", output_fifo_credit, credit_binds},
       {"probes", probes, true},
       {"tally_reset_geometry", tally_reset_geometry, true},
-      {"tally_edges", tally_edges, true},
+      {"tally_thickness", tally_thickness, true},
       {"tally_states_and_colours", tally_states_and_colours, true},
       {"tally_write_during_job", tally_write_during_job, true},
       {"tally_write_on_job_start_clock", tally_write_on_job_start_clock, true},
