@@ -34,7 +34,7 @@ Uninitialised SDRAM words read as a hash of their address, so history or picture
 
 The testbench feeds every sample it sends into its own `vpu_ref::Capture` and keeps the fields it returns, tagged with a capture epoch that advances on every capture reset the testbench causes. When the core controller pulses `job_start`, the testbench reads `job_mode`, `job_parity`, `job_hist_valid`, `job_f0_seq`, `job_f1_seq`, `job_f2_seq`, `job_buf_base` and `job_loss`, finds the newest field with each sequence number that had ended by then, and runs `vpu_ref::compose(vpu_ref::deinterlace(...))` on them. `probes.py` finds the scope of these signals in the generated header.
 
-The settings come from the testbench's own copy of the core registers, kept from the writes it sends. It holds the DI_ registers, every keyer, blender, graphics, character and tally register (TALLY_SIZE resets to the raster's size), the layer RAMs behind their address and data registers, the sixteen colours, and both graphics planes as the host writes them to channel A (words never written hold the SDRAM model's power-up contents). A core reset returns the registers to their reset values and keeps the RAMs and planes. A write lands somewhere between its request and its reply, so a job that starts in that interval may or may not have taken it:
+The settings come from the testbench's own copy of the core registers, kept from the writes it sends. It holds the DI_ registers, every keyer, blender, graphics, character and tally register, the layer RAMs behind their address and data registers, the sixteen colours, and both graphics planes as the host writes them to channel A (words never written hold the SDRAM model's power-up contents). A core reset returns the registers to their reset values and keeps the RAMs and planes. A write lands somewhere between its request and its reply, so a job that starts in that interval may or may not have taken it:
 
 - A register taken at the job start gives the job one set of settings without the write and one with it. The frame may equal either.
 - A RAM, colour or plane write acts at once. Every such write that can land while the job runs adds a variant of its frame, and the frame must be variant 0 up to some pair, variant 1 from there, and so on in raster order. The job counts as running until the last word of its frame is written to channel B.
@@ -108,9 +108,9 @@ The history valid flags follow the specification's rules in the testbench. They 
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
 | usb_flag_phases | usb_flags | seven pairs of RXF# and TXE# stall patterns with periods of 2 to 13 clocks, each with a register write and read and a 24-word memory write and read, all data returned once and in order, and a write refused at the first byte of a burst and on a retry, a read dropped at the first RD# after OE# and a read taken on the clock after a dropped one |
-| tally_F_registers | tally_i60, tally_p30 | TALLY_CONTROL resets to 0 and keeps bits 1:0 only, 0x501 to 0x506 read 0 before and after a write of all ones |
+| tally_F_registers | tally_i60, tally_p30 | TALLY_CONTROL resets to 0 and keeps bits 1:0 only, 0x501 to 0x506 (two reserved, four write-only) read 0 before and after a write of all ones |
 | tally_F_layers_on | tally_i60, tally_p30 | every layer on and the border off |
-| tally_F_program_reset_geometry, tally_F_preview, tally_F_both, tally_F_program, tally_F_half_bit_ignored, tally_F_colour_program, tally_F_colour_preview, tally_F_colour_both, tally_F_rectangle, tally_F_off | tally_i60, tally_p30 | with every layer on, a tally change written just after a job start: each state on the reset rectangle and on a thinner border, bit 4 (the half border the design leaves out) ignored, a new colour for each state, a rectangle inside the frame, then off. Each shows on the output within 2 T_job + T_out |
+| tally_F_program_reset_geometry, tally_F_preview, tally_F_both, tally_F_program, tally_F_half_bit_ignored, tally_F_colour_program, tally_F_colour_preview, tally_F_colour_both, tally_F_thickness, tally_F_off | tally_i60, tally_p30 | with every layer on, a tally change written just after a job start: each state on the reset thickness and on a thinner border, bit 4 (the half border the design leaves out) ignored, a new colour for each state, a border 2 pairs and 1 row thick, then off. Each shows on the output within 2 T_job + T_out |
 | tally_F_frames | tally_i60, tally_p30 | every frame of the changes above matched the model, at least 20 with the border lit |
 | tally_gate_close_last_pair | tally_gate_close | T1: a lit job whose last pair is inside the whole-frame border, the state written off during the next job, and four frames after it without the border |
 | tally_gate_equivalence | tally_gate_close on both sets | output hash over 24 frames of that scenario equal on both sets, with no clock step in which two clocks rise together |
@@ -424,13 +424,13 @@ Every output pair is checked against the model. A write to the palette, font or 
 | output_fifo_credit | the output held off from `job_start`, so exactly 512 pairs are admitted, then long stalls with the input never pausing |
 | core_reset_midframe | a core reset with reads outstanding, nothing accepted or offered during it, a register read and write on the first clocks after it, then a clean frame |
 | probes | `probe_admit`, `probe_gfx_cmd_taken`, `probe_fifo_data`, `probe_row` and `probe_in_window` against the harness, and `probe_video_alpha0` against the keyer arithmetic. A probe may lag its event by one clock, and av_0 must show 14 or 15 clocks after admission |
-| tally_reset_geometry | TALLY_CONTROL alone written to each lit state: the whole frame, 8 pairs and 16 rows thick, in the reset colours |
-| tally_edges | 31 rectangles: the whole frame, thicknesses of half the rectangle and just below it on even and odd sizes, the largest thicknesses and none, rectangles past the right edge, the bottom edge and both, ending on them, starting at them, far past both, right and bottom edges beyond pair 2047 and row 2047, a width or height of 0, a width of 1, one pair and one row, and an odd origin and width |
+| tally_reset_geometry | TALLY_CONTROL alone written to each lit state: 8 pairs and 16 rows thick, in the reset colours |
+| tally_thickness | 18 thicknesses: the reset one, a thin border, none, and 1, one below half, half, one past half and 2047 on each axis alone and on both together |
 | tally_states_and_colours | each state over keys, graphics and characters, with colour samples of 0 and 255 and bits above the fields set |
-| tally_write_during_job | state, geometry and colours written in mid-frame leave the frame alone and show in the next one |
+| tally_write_during_job | state, thickness and colours written in mid-frame leave the frame alone and show in the next one |
 | tally_write_on_job_start_clock | a tally write on the clock of `job_start` reaches the next job only, and one a clock earlier the job that starts |
 | tally_write_before_apply | the next job starts on the clock after the last pair of a lit frame is admitted, with the output held in two of four rounds, and tally writes on its `job_start` clock and on the clocks before its settings are applied reach neither frame |
-| tally_gate_close_last_pair | review row T1: a lit whole-frame border 4 pairs and 8 rows thick, whose last pair is in the border, then the state written off and three frames with no border, again over every layer |
+| tally_gate_close_last_pair | review row T1: a lit border 4 pairs and 8 rows thick, whose last pair is in the border, then the state written off and three frames with no border, again over every layer |
 | tally_reset_while_lit | a core reset in mid-frame with the border lit, TALLY_CONTROL 0 on the first clock after it, no border, then preview on the reset geometry |
 
 `char_cell_wrap` runs only on the tall raster and `output_fifo_credit` only where a frame is longer than 640 pairs, and the script fails if no raster ran them. Several checks follow the specification's arithmetic without the model (band edges, the radius example, the pair rule, VIDEO_ALPHA 0 and 255, the clamp, the window bounds and the cell wrap), and they are applied to the model's frame as well, so a failure names the side that departs from the specification.
@@ -445,7 +445,9 @@ At the smaller rasters every command of the frame has been taken before the port
 
 Each check was also seen to fail on a bad input. A stand-in compositor with planted faults (a wrong reset value, an extra address hit, a palette address of nine bits, a credit of 513, an abort that keeps its FIFO or its fetch, a far reset that keeps fetching, one extra row fetched, a probe two clocks late, a flipped output bit, a gated flop without its enable, a gated flop that throttles the input) failed the matching check each time. The gated flop without its enable failed `wrapper_equivalence`, and the one that throttles the input failed `wrapper_timing` while the two sets' frames stayed equal. Palette writes dropped while the plane was off failed `layers_loaded_while_disabled` on both wrapper sets. A missing tool, a missing `compositor.sv`, a syntax error and a `$fatal` in mid-run each gave a failure and a non-zero exit.
 
-The harness keeps the tally registers as written, because only TALLY_CONTROL is read back, and takes the reset of TALLY_SIZE from the raster. A register written on the clock of `job_start` belongs to the next job, as the interface document's concurrent requests give. A job may start once the last pair of the one before has been admitted, and the harness then checks the older frame as its pairs leave, against its own settings. Each tally case checks the border without the model as well, from the distances of a pair to the rectangle's four edges rather than from the inner rectangle of the specification, and each was seen to fail on a planted fault in a copy of the RTL at 64 x 16 on both wrapper sets:
+The harness keeps the tally registers as written, because only TALLY_CONTROL is read back. The reserved 0x501 and 0x502 read 0 and a write to them changes nothing. A register written on the clock of `job_start` belongs to the next job, as the interface document's concurrent requests give. A job may start once the last pair of the one before has been admitted, and the harness then checks the older frame as its pairs leave, against its own settings. Each tally case checks the border without the model as well, from the distance of a pair to the nearest side and of its row to the nearest top or bottom edge, rather than from the four inequalities of the specification.
+
+The faults below were planted in a copy of the second release's rectangle generator at 64 x 16 on both wrapper sets, when `tally_thickness` was still `tally_edges` over 31 rectangles. They have not yet been planted in the four-bar generator, and the rows on the right edge, TALLY_X0, the TALLY_SIZE reset and the inner part concern registers and logic that the four bars no longer have:
 
 | Fault | Cases that failed |
 |---|---|
@@ -462,7 +464,7 @@ The harness keeps the tally registers as written, because only TALLY_CONTROL is 
 | no clamp on a border sample of 0 or 255 | tally_edges, tally_states_and_colours |
 | inner part not ended at its right edge, or bottom band a row too thick | tally_edges, tally_reset_while_lit, tally_write_during_job |
 
-Two edits changed no case and are equivalent. The sign test of `inner_right` in `tally_border.sv` never decides a flag, because a negative inner edge lies beyond a cleared outer one. Row flags evaluated on every pair instead of the first of a row give the same flags.
+Two edits to the rectangle generator changed no case and are equivalent. The sign test of `inner_right` never decided a flag, because a negative inner edge lay beyond a cleared outer one. Row flags evaluated on every pair instead of the first of a row gave the same flags.
 
 With the tally cases, `make unit-compose` gives 222 passed and 0 failed in 67 s (37 cases at each raster on each wrapper set), and seeds 1 to 3 give 666 passed and 0 failed.
 
