@@ -509,7 +509,12 @@ Tally border
      - The far inner edges may be formed once a job before the first pair.
        Only TALLY_CONTROL is read back. The 29 LUT4 outside the listed
        modules are found and assigned.
-     - open: ``make budget`` against ``fpga/budget_baseline.tsv``
+     - ``make budget`` against ``fpga/budget_baseline.tsv``
+       (``runs/2026-12-22-budget-frame-tied``): the graphics unit 1,625
+       against 1,646 and the keyer and blender 1,919 against 2,058, with no
+       new block RAM or multiplier. The 29 are 24 carry cells that nextpnr
+       inserts on the six chains of release 2.0, three constant drivers and
+       two LUT4 misread from the synthesis log
    * - T6
      - 1080p30, DI_MODE adaptive. The deinterlacer holds one slot, the clock
        stops and the host writes the tally. A loss job in the adaptive mode

@@ -220,20 +220,6 @@ Missed target:
   arithmetic. In 1080i60 the full-size loss case relocks in 1.480 field
   periods.
 
-- Graphics unit budget. The tally border may grow the graphics plane and
-  character layer by a tenth of its release 1.0 figure, 1,497 LUT4 and
-  carry halves out of context, so to 1,646. It takes the unit to 1,749
-  (+16.8 %). The first design measured, with every tally register read
-  back and the lit colour chosen by a multiplexer, came to 1,910. Making six
-  registers write-only and taking the colour as the OR of three cleared
-  copies brought it to 1,749. What is left is the
-  arithmetic of the job copies (the right, bottom and four inner edges, 76
-  carry halves) and eight equality comparisons of the pair column and row
-  against those edges (about 64 LUT4), which a tenth of so small a unit
-  cannot hold (`runs/2026-12-22-budget`). The keyer and blender meets its
-  budget, and the full-size design grows by 322 LUT4 and carry halves
-  against the 336 of the two allowances together.
-
 Left out:
 
 - The half-transparent tally border. The half mix,
@@ -243,9 +229,6 @@ Left out:
 
 Weaknesses:
 
-- Of the tally registers only TALLY_CONTROL is read back. The geometry and
-  colour registers answer 0, because their read-back took 142 LUT4 of the
-  graphics unit, so the host must keep its own copy.
 - Loss jobs are tested at CI size in both formats (`tally_loss_1080i60`,
   `tally_loss_1080p30` and their clock-return cases) and at full size once
   (`full_loss_1080i60`, one preview write). No test runs a loss job with
@@ -253,10 +236,6 @@ Weaknesses:
   is tested only in the compositor unit suite. The latency checks allow
   2 us beyond `2 T_job + T_out` for the buffer messages, which the
   specification gives only as a few microseconds.
-- The sign tests of the inner far edges in `tally_border.sv` never decide a
-  flag, because an inner far edge below 0 puts the inner near edge past the
-  outer far edge. A planted edit that removed them changed no case. They are
-  kept as written.
 - `flow/budget.sh` builds each graphics module alone and adds the figures,
   so nothing is optimised across the boundaries between them, and each
   gate's clock is a port of its own there.
