@@ -314,6 +314,11 @@ class Bench {
   std::vector<int> probe_window_at_admit;
   std::vector<std::pair<long, uint8_t>> probe_alpha0;
 
+  // layer_written on each bus write, and pulses on clocks without one
+  bool log_layer_writes = false;
+  std::vector<std::pair<uint16_t, bool>> layer_writes;
+  long stray_layer_pulses = 0;
+
   uint64_t data_hash = 0xCBF29CE484222325ull;
   uint64_t timing_hash = 0xCBF29CE484222325ull;
 
@@ -470,6 +475,12 @@ class Bench {
     bool probe_in_window = top->probe_in_window;
     bool probe_command = top->probe_gfx_cmd_taken;
     uint8_t probe_alpha = top->probe_video_alpha0;
+    if (log_layer_writes) {
+      if (bus_op && op.write)
+        layer_writes.push_back({op.addr, bool(top->layer_written)});
+      else
+        stray_layer_pulses += top->layer_written;
+    }
 
     // nothing is accepted or offered while the unit is in reset
     if (!top->rst_n) {

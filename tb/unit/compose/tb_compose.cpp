@@ -239,6 +239,80 @@ std::vector<uint32_t> without_tally(Bench& tb) {
   return vpu_ref::compose(tb.job->video, off, v.memories, gfx).words;
 }
 
+// Random video in which no pair equals the given one
+Frame video_without(Random& random, uint32_t pair) {
+  Frame f = random.video();
+  for (auto& w : f.words)
+    while (w == pair) w = random.video().words[0];
+  return f;
+}
+
+// Border pairs counted in every row and column, and the pairs on either side
+// of each inner edge, from the four bars of the specification. The video
+// must not hold the border pair, so every pair that shows it is painted.
+void expect_bars(Bench& tb, const LayerSettings& s, const char* what) {
+  const int pairs = kPairs, rows = V_ACTIVE;
+  const int side = int(s.tally_thickness & 0x7FF), depth = int(s.tally_thickness >> 16 & 0x7FF);
+  auto left = [&](int p) { return p < side; };
+  auto right = [&](int p) { return p >= pairs - side; };
+  auto top = [&](int r) { return r < depth; };
+  auto bottom = [&](int r) { return r >= rows - depth; };
+  const long side_pairs = std::min(pairs, 2 * side), bar_rows = std::min(rows, 2 * depth);
+  const uint32_t painted = border_pair(s);
+  CHECK((s.tally_control & 3) != 0, "%s: the bars are counted on a lit border only", what);
+
+  for (const Source& src : sources(tb)) {
+    auto shown = [&](int p, int r) { return src.pairs[size_t(r) * size_t(pairs) + size_t(p)] == painted; };
+    int differ = 0;
+    long total = 0;
+
+    // rows
+    for (int r = 0; r < rows; r++) {
+      long count = 0;
+      for (int p = 0; p < pairs; p++) count += shown(p, r);
+      long want = top(r) || bottom(r) ? pairs : side_pairs;
+      total += count;
+      if (count != want && differ++ < 3)
+        fail("%s, %s: row %d has %ld border pairs, expected %ld", what, src.label, r, count, want);
+    }
+    long want_total = long(pairs) * rows - (pairs - side_pairs) * (rows - bar_rows);
+    CHECK(total == want_total, "%s, %s: %ld border pairs in the frame, expected %ld", what, src.label, total,
+          want_total);
+
+    // columns
+    for (int p = 0; p < pairs; p++) {
+      long count = 0;
+      for (int r = 0; r < rows; r++) count += shown(p, r);
+      long want = left(p) || right(p) ? rows : bar_rows;
+      if (count != want && differ++ < 6)
+        fail("%s, %s: pair column %d has %ld border pairs, expected %ld", what, src.label, p, count, want);
+    }
+
+    // inner edges, on a row clear of the top and bottom bars and a column
+    // clear of the side bars
+    auto edge = [&](int p, int r, bool inside, const char* name) {
+      if (p < 0 || p >= pairs || r < 0 || r >= rows) return;
+      if (shown(p, r) != inside)
+        fail("%s, %s: %s, pair %d of row %d, is %s the border", what, src.label, name, p, r,
+             inside ? "outside" : "inside");
+    };
+    if (depth < rows - depth) {
+      int r = depth;
+      if (side > 0) edge(side - 1, r, true, "last pair of the left bar");
+      if (side < pairs - side) edge(side, r, false, "pair right of the left bar");
+      if (side > 0) edge(pairs - side, r, true, "first pair of the right bar");
+      if (pairs - side - 1 >= side) edge(pairs - side - 1, r, false, "pair left of the right bar");
+    }
+    if (side < pairs - side) {
+      int p = side;
+      if (depth > 0) edge(p, depth - 1, true, "last row of the top bar");
+      if (depth < rows - depth) edge(p, depth, false, "row below the top bar");
+      if (depth > 0) edge(p, rows - depth, true, "first row of the bottom bar");
+      if (rows - depth - 1 >= depth) edge(p, rows - depth - 1, false, "row above the bottom bar");
+    }
+  }
+}
+
 // REGISTERS
 
 void register_reset_values(Bench& tb, Random&) {
@@ -1072,11 +1146,17 @@ void tally_reset_geometry(Bench& tb, Random& random) {
   for (uint32_t state : {1u, 2u, 3u}) {
     tb.write(TALLY_CONTROL, state);
     tb.flush_bus();
-    if (!tb.run_frame(random.video())) continue;
     LayerSettings s;
     s.tally_control = state;
+    if (!tb.run_frame(video_without(random, border_pair(s)))) continue;
     long inside = 0;
     expect_border(tb, s, tb.job->video.words, "reset geometry", &inside);
+    expect_bars(tb, s, "reset geometry");
+
+    // reset colours of the interface document, as {Y, Cb, Y, Cr}
+    const uint32_t reset_pairs[] = {0x3F663FF0, 0xAD2AAD1A, 0xDB10DB8A};
+    CHECK(tb.job->out[0] == reset_pairs[state - 1], "state %u after reset shows %08x at pair 0, expected %08x", state,
+          tb.job->out[0], reset_pairs[state - 1]);
     long pairs = kPairs, rows = V_ACTIVE;
     long inner = std::max(0L, pairs - 16) * std::max(0L, rows - 32);
     CHECK(inside == pairs * rows - inner, "reset geometry: %ld pairs in the border, expected %ld", inside,
@@ -1116,8 +1196,9 @@ void tally_thickness(Bench& tb, Random& random) {
     LayerSettings s = with_tally(LayerSettings(), uint32_t(random.range(1, 3)), g.side, g.rows);
     for (auto& colour : s.tally_colour) colour = random.word();
     tb.load_settings(s);
-    if (!tb.run_frame(random.video())) continue;
+    if (!tb.run_frame(video_without(random, border_pair(s)))) continue;
     expect_border(tb, s, tb.job->video.words, g.name);
+    expect_bars(tb, s, g.name);
   }
 }
 
@@ -1251,6 +1332,60 @@ void tally_gate_close_last_pair(Bench& tb, Random& random) {
   }
 }
 
+// Writes to the reserved 0x501 and 0x502 change no frame and are no job-start
+// register writes, while 0x500 and 0x503 to 0x506 are.
+void tally_reserved_writes(Bench& tb, Random& random) {
+  tb.reset();
+  tb.log_layer_writes = true;
+  tb.layer_writes.clear();
+  tb.stray_layer_pulses = 0;
+  LayerSettings lit = with_tally(LayerSettings(), 3, 3, 2);
+  for (auto& colour : lit.tally_colour) colour = random.word();
+  tb.write_tally(lit);
+  tb.flush_bus();
+  if (tb.run_frame(random.video())) expect_border(tb, lit, tb.job->video.words, "lit before the reserved writes");
+
+  // between jobs, then in mid-frame and on the clock of job_start
+  const uint32_t values[] = {0xFFFFFFFFu, 0x00010001u, 0u, random.word()};
+  for (uint32_t value : values) {
+    tb.write(TALLY_RESERVED, value);
+    tb.write(TALLY_RESERVED + 1, ~value);
+    tb.flush_bus();
+    if (tb.run_frame(random.video())) expect_border(tb, lit, tb.job->video.words, "job after a reserved write");
+
+    tb.start_job(random.video());
+    tb.at_pair(kFramePairs / 3, [&tb, value] {
+      tb.write(TALLY_RESERVED, value);
+      tb.write(TALLY_RESERVED + 1, value);
+    });
+    if (tb.finish()) expect_border(tb, lit, tb.job->video.words, "job with a reserved write in its middle");
+
+    tb.write(value & 1 ? TALLY_RESERVED : uint16_t(TALLY_RESERVED + 1), value);
+    tb.start_job(random.video());
+    if (tb.finish()) expect_border(tb, lit, tb.job->video.words, "reserved write on the clock of job_start");
+  }
+  for (uint16_t addr : {uint16_t(TALLY_RESERVED), uint16_t(TALLY_RESERVED + 1)}) {
+    bool hit = false;
+    uint32_t value = tb.read(addr, hit);
+    CHECK(hit && value == 0, "reserved 0x%03x reads %08x, hit %d, after the writes", addr, value, hit);
+  }
+  tb.write_tally(with_tally(lit, 0, 1, 1));
+  tb.flush_bus();
+  tb.log_layer_writes = false;
+
+  // layer_written on the clock of each write
+  int seen[7] = {};
+  for (const auto& w : tb.layer_writes) {
+    if (w.first < TALLY_CONTROL || w.first > TALLY_BOTH) continue;
+    bool reserved = w.first == TALLY_RESERVED || w.first == TALLY_RESERVED + 1;
+    seen[w.first - TALLY_CONTROL]++;
+    CHECK(w.second != reserved, "a write to 0x%03x %s layer_written", w.first,
+          reserved ? "pulses" : "does not pulse");
+  }
+  for (int i = 0; i < 7; i++) CHECK(seen[i] > 0, "no write to 0x%03x seen", TALLY_CONTROL + i);
+  CHECK(tb.stray_layer_pulses == 0, "layer_written pulsed on %ld clocks without a bus write", tb.stray_layer_pulses);
+}
+
 // A core reset in the middle of a lit frame clears the state and restores
 // the reset thickness and colours.
 void tally_reset_while_lit(Bench& tb, Random& random) {
@@ -1334,6 +1469,7 @@ int main(int argc, char** argv) {
       {"tally_write_on_job_start_clock", tally_write_on_job_start_clock, true},
       {"tally_write_before_apply", tally_write_before_apply, true},
       {"tally_gate_close_last_pair", tally_gate_close_last_pair, true},
+      {"tally_reserved_writes", tally_reserved_writes, true},
       {"tally_reset_while_lit", tally_reset_while_lit, true},
   };
 
