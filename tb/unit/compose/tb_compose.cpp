@@ -263,7 +263,7 @@ void expect_bars(Bench& tb, const LayerSettings& s, const char* what) {
 
   for (const Source& src : sources(tb)) {
     auto shown = [&](int p, int r) { return src.pairs[size_t(r) * size_t(pairs) + size_t(p)] == painted; };
-    int differ = 0;
+    int row_differ = 0, column_differ = 0;
     long total = 0;
 
     // rows
@@ -272,7 +272,7 @@ void expect_bars(Bench& tb, const LayerSettings& s, const char* what) {
       for (int p = 0; p < pairs; p++) count += shown(p, r);
       long want = top(r) || bottom(r) ? pairs : side_pairs;
       total += count;
-      if (count != want && differ++ < 3)
+      if (count != want && row_differ++ < 3)
         fail("%s, %s: row %d has %ld border pairs, expected %ld", what, src.label, r, count, want);
     }
     long want_total = long(pairs) * rows - (pairs - side_pairs) * (rows - bar_rows);
@@ -284,7 +284,7 @@ void expect_bars(Bench& tb, const LayerSettings& s, const char* what) {
       long count = 0;
       for (int r = 0; r < rows; r++) count += shown(p, r);
       long want = left(p) || right(p) ? rows : bar_rows;
-      if (count != want && differ++ < 6)
+      if (count != want && column_differ++ < 3)
         fail("%s, %s: pair column %d has %ld border pairs, expected %ld", what, src.label, p, count, want);
     }
 
