@@ -424,13 +424,14 @@ Every output pair is checked against the model. A write to the palette, font or 
 | output_fifo_credit | the output held off from `job_start`, so exactly 512 pairs are admitted, then long stalls with the input never pausing |
 | core_reset_midframe | a core reset with reads outstanding, nothing accepted or offered during it, a register read and write on the first clocks after it, then a clean frame |
 | probes | `probe_admit`, `probe_gfx_cmd_taken`, `probe_fifo_data`, `probe_row` and `probe_in_window` against the harness, and `probe_video_alpha0` against the keyer arithmetic. A probe may lag its event by one clock, and av_0 must show 14 or 15 clocks after admission |
-| tally_reset_geometry | TALLY_CONTROL alone written to each lit state: 8 pairs and 16 rows thick, in the reset colours |
-| tally_thickness | 18 thicknesses: the reset one, a thin border, none, and 1, one below half, half, one past half and 2047 on each axis alone and on both together |
+| tally_reset_geometry | TALLY_CONTROL alone written to each lit state: 8 pairs and 16 rows thick, with pair 0 of the first lit frame in the interface document's reset colour of each state |
+| tally_thickness | 18 thicknesses: the reset one, a thin border, none, and 1, one below half, half, one past half and 2047 on each axis alone and on both together, each also counted bar by bar |
 | tally_states_and_colours | each state over keys, graphics and characters, with colour samples of 0 and 255 and bits above the fields set |
 | tally_write_during_job | state, thickness and colours written in mid-frame leave the frame alone and show in the next one |
 | tally_write_on_job_start_clock | a tally write on the clock of `job_start` reaches the next job only, and one a clock earlier the job that starts |
 | tally_write_before_apply | the next job starts on the clock after the last pair of a lit frame is admitted, with the output held in two of four rounds, and tally writes on its `job_start` clock and on the clocks before its settings are applied reach neither frame |
 | tally_gate_close_last_pair | review row T1: a lit border 4 pairs and 8 rows thick, whose last pair is in the border, then the state written off and three frames with no border, again over every layer |
+| tally_reserved_writes | writes of all ones, zero and other values to 0x501 and 0x502 between jobs, in mid-frame and on the clock of `job_start` leave a lit border as it was, both still read 0, and `layer_written` is high on the clock of every write to 0x500 and 0x503 to 0x506, low for 0x501 and 0x502 and low on clocks without a write |
 | tally_reset_while_lit | a core reset in mid-frame with the border lit, TALLY_CONTROL 0 on the first clock after it, no border, then preview on the reset geometry |
 
 `char_cell_wrap` runs only on the tall raster and `output_fifo_credit` only where a frame is longer than 640 pairs, and the script fails if no raster ran them. Several checks follow the specification's arithmetic without the model (band edges, the radius example, the pair rule, VIDEO_ALPHA 0 and 255, the clamp, the window bounds and the cell wrap), and they are applied to the model's frame as well, so a failure names the side that departs from the specification.
@@ -445,7 +446,7 @@ At the smaller rasters every command of the frame has been taken before the port
 
 Each check was also seen to fail on a bad input. A stand-in compositor with planted faults (a wrong reset value, an extra address hit, a palette address of nine bits, a credit of 513, an abort that keeps its FIFO or its fetch, a far reset that keeps fetching, one extra row fetched, a probe two clocks late, a flipped output bit, a gated flop without its enable, a gated flop that throttles the input) failed the matching check each time. The gated flop without its enable failed `wrapper_equivalence`, and the one that throttles the input failed `wrapper_timing` while the two sets' frames stayed equal. Palette writes dropped while the plane was off failed `layers_loaded_while_disabled` on both wrapper sets. A missing tool, a missing `compositor.sv`, a syntax error and a `$fatal` in mid-run each gave a failure and a non-zero exit.
 
-The harness keeps the tally registers as written, because only TALLY_CONTROL is read back. The reserved 0x501 and 0x502 read 0 and a write to them changes nothing. A register written on the clock of `job_start` belongs to the next job, as the interface document's concurrent requests give. A job may start once the last pair of the one before has been admitted, and the harness then checks the older frame as its pairs leave, against its own settings. Each tally case checks the border without the model as well, from the distance of a pair to the nearest side and of its row to the nearest top or bottom edge, rather than from the four inequalities of the specification.
+The harness keeps the tally registers as written, because only TALLY_CONTROL is read back. The reserved 0x501 and 0x502 read 0 and a write to them changes nothing. A register written on the clock of `job_start` belongs to the next job, as the interface document's concurrent requests give. A job may start once the last pair of the one before has been admitted, and the harness then checks the older frame as its pairs leave, against its own settings. Each tally case checks the border without the model as well, from the distance of a pair to the nearest side and of its row to the nearest top or bottom edge. `tally_reset_geometry` and `tally_thickness` also check it from the four inequalities of the specification. Every row and every pair column must hold the border pair exactly as often as the bars give (the whole line inside a bar, otherwise `min(W/2, 2S)` pairs or `min(H, 2T)` rows), the frame must hold it `W/2 H - (W/2 - min(W/2, 2S)) (H - min(H, 2T))` times, and on a row clear of the top and bottom bars and a column clear of the side bars the pair on each side of every inner edge must be inside or outside as the inequalities give. The video of these frames never holds the border pair, so every pair that shows it was painted. Every raster has an even `W/2` and `H`, so the one-pair strip that an odd size leaves is not reached.
 
 The faults below were planted in a copy of the second release's rectangle generator at 64 x 16 on both wrapper sets, when `tally_thickness` was still `tally_edges` over 31 rectangles. They have not yet been planted in the four-bar generator, and the rows on the right edge, TALLY_X0, the TALLY_SIZE reset and the inner part concern registers and logic that the four bars no longer have:
 
@@ -466,7 +467,20 @@ The faults below were planted in a copy of the second release's rectangle genera
 
 Two edits to the rectangle generator changed no case and are equivalent. The sign test of `inner_right` never decided a flag, because a negative inner edge lay beyond a cleared outer one. Row flags evaluated on every pair instead of the first of a row gave the same flags.
 
-With the tally cases, `make unit-compose` gives 222 passed and 0 failed in 67 s (37 cases at each raster on each wrapper set), and seeds 1 to 3 give 666 passed and 0 failed.
+The checks of the bar counts, the inner edges, the reset colours and the reserved writes were seen to fail on the four-bar generator, with each fault planted in a copy of the core at 64 x 16 on the FPGA set unless noted:
+
+| Fault | Checks that failed |
+|---|---|
+| right edge formed one pair late (`W/2 - S + 1`) | row, column and frame counts and the first pair of the right bar, in `tally_thickness` and, at 160 x 272, `tally_reset_geometry` |
+| program reset colour 3F66F1 | the reset colour at pair 0 and the counts in `tally_reset_geometry` |
+| a write to 0x501 taken as TALLY_THICKNESS | `tally_reserved_writes`, on the frames after the write |
+| `layer_written` high for 0x501 | `tally_reserved_writes` |
+| `layer_written` low for 0x504 | `tally_reserved_writes` |
+| `layer_written` high on a read of any other address | `tally_reserved_writes`, as pulses without a write |
+
+With the core unchanged, an expected row count, column count and frame count each one too high, and the row below the top bar expected inside, each failed in `tally_thickness` and `tally_reset_geometry`.
+
+With the tally cases, `make unit-compose` gives 228 passed and 0 failed in 26 s (38 cases at each raster on each wrapper set), and seeds 1 to 3 give 684 passed and 0 failed.
 
 ## Deinterlacer unit testbench
 
