@@ -534,6 +534,7 @@ public:
         double t = 1e300;
         for (auto& c : clocks) t = std::min(t, c.next_ps);
         now_ps = t;
+        if (loss_active != loss_seen) track_loss();
 
         // A drifting clock due to rise on the step of another rising edge is
         // held back by 1 ps. Its phase is arbitrary anyway, and a tie would
@@ -867,6 +868,10 @@ public:
             decoder->relock();
         }
         int status = reg_write(reg::SOFT_RESET, bits);
+        for (int bit : {2, 4})
+            if (rising & bit) stale_resets.push_back({now_ps, 1e300, bit == 4, -1});
+        for (int bit : {2, 4})
+            if (falling & bit) stale_released(bit == 4);
         if (rising & 2) {
             sda.controller_reset(false);
             sdb.controller_reset(false);
@@ -890,6 +895,8 @@ public:
 
     // The testbench's side of a release whose write was sent by hand
     void soft_reset_released(uint32_t bits) {
+        for (int bit : {2, 4})
+            if (bits & soft_reset_bits & bit) stale_released(bit == 4);
         if (bits & 1) capture_reset_end();
         if (bits & 2) memory_released();
         if (bits & 8) {
@@ -1068,6 +1075,73 @@ public:
         job.written = true;
         job.end_ps = now_ps;
         job_written_ps = now_ps;
+        for (auto& reset : stale_resets)
+            if (reset.cleared_ps < 0 && job.time_ps > reset.reset_ps) reset.cleared_ps = now_ps;
+    }
+
+    // INPUT LOSS AND THE STALE HELD FRAME
+
+    // Spans of loss_active as the scenarios set it, a few microseconds
+    // after the core declares the loss and after it releases the hold
+    struct Span {
+        double from_ps, to_ps;
+    };
+    std::vector<Span> loss_spans;
+    bool loss_seen = false;
+    void track_loss() {
+        if (loss_active) loss_spans.push_back({now_ps, 1e300});
+        else if (!loss_spans.empty()) loss_spans.back().to_ps = now_ps;
+        loss_seen = loss_active;
+    }
+
+    // A core or memory reset sets stale_reset, and the DONE of the first job
+    // that finishes after it clears it
+    struct StaleReset {
+        double reset_ps, release_ps;
+        bool core;
+        double cleared_ps;
+    };
+    std::vector<StaleReset> stale_resets;
+    void stale_released(bool core) {
+        for (auto& reset : stale_resets)
+            if (reset.core == core && reset.release_ps > 1e299) reset.release_ps = now_ps;
+    }
+
+    // Whether the held frame is stale at a frame start, for certain or
+    // possibly. The output takes stale from the first frame start at which
+    // both stale_reset and the loss level are set, and the GRANT that clears
+    // it follows the DONE within a microsecond. A core reset clears the loss
+    // level, which returns after LOSS_CYCLES.
+    bool stale_at(double t, bool certain) const {
+        for (const auto& reset : stale_resets) {
+            double cleared = reset.cleared_ps < 0 ? 1e300 : reset.cleared_ps;
+            double set_after_reset = reset.core ? reset.release_ps + p.loss_cycles * clocks[CORE].period_ps : reset.release_ps;
+            for (const auto& loss : loss_spans) {
+                if (certain) {
+                    double on = std::max(loss.from_ps + 3e6, set_after_reset + 1e6);
+                    if (on < loss.to_ps - 1e6 && on < cleared && t >= on && t < cleared) return true;
+                } else {
+                    double on = std::max(loss.from_ps - 5e6, reset.reset_ps);
+                    if (on < loss.to_ps + 1e6 && on < cleared && t >= on && t <= cleared + 2e6) return true;
+                }
+            }
+        }
+        return false;
+    }
+    bool matte_due(double t, bool certain) const {
+        if (stale_at(t, certain)) return true;
+        if (!loss_matte) return false;
+        for (const auto& loss : loss_spans) {
+            if (certain && t >= loss.from_ps + 3e6 && t <= loss.to_ps - 1e6) return true;
+            if (!certain && t >= loss.from_ps - 5e6 && t <= loss.to_ps + 1e6) return true;
+        }
+        return false;
+    }
+    // A field other than the job's own F0 whose DONE may have come after the job started
+    bool other_field_ended(const Job& job, double to_ps) const {
+        for (auto it = fields.rbegin(); it != fields.rend() && it->end_ps > job.time_ps - 5e6; ++it)
+            if (it->end_ps <= to_ps && it->field.seq != job.f0_seq) return true;
+        return false;
     }
 
     // A history plane that two candidate settings would have left differently
@@ -1273,7 +1347,10 @@ public:
         bool same_refs = job.f1_seq == previous->f1_seq && job.f2_seq == previous->f2_seq;
         switch (previous->mode) {
         case vpu_ref::MODE_FULL:
-            if (job.mode == vpu_ref::MODE_INTRA || (job.mode == vpu_ref::MODE_FULL && same_refs)) return "";
+            // F-1 and F-2 leave READY only by a GRANT, which answers a field's DONE
+            if (job.mode == vpu_ref::MODE_FULL && same_refs) return "";
+            if (job.mode == vpu_ref::MODE_INTRA && other_field_ended(*previous, now_ps)) return "";
+            if (job.mode == vpu_ref::MODE_INTRA) return "is an intra job after a full job, with no field ended since";
             return "in mode " + std::to_string(job.mode) + " after a full job";
         default:
             if (job.mode == previous->mode) return "";
@@ -1358,6 +1435,14 @@ public:
         }
         ++frames_checked;
         uint64_t h = hash_words(f.words);
+        bool is_matte = f.words == matte_words(matte);
+        if (!is_matte && matte_due(f.start_ps, true)) {
+            char text[160];
+            std::snprintf(text, sizeof text, "output frame %ld (line 1 at %.3f us) is not the plain matte, which %s",
+                          f.index, f.start_ps * 1e-6,
+                          stale_at(f.start_ps, true) ? "the stale held frame requires" : "LOSS_MATTE requires");
+            fail(text);
+        }
 
         // Shown jobs, in order from the last one shown
         long first = std::max<long>(0, last_job_index);
@@ -1387,9 +1472,9 @@ public:
             return;
         }
 
-        if (f.words == matte_words(matte)) {
+        if (is_matte) {
             ++matte_frames;
-            bool allowed = !shown_since_reset || (loss_active && loss_matte) || now_ps < allow_matte_until;
+            bool allowed = !shown_since_reset || matte_due(f.start_ps, false) || now_ps < allow_matte_until;
             if (!allowed) fail("output frame " + std::to_string(f.index) + " shows the matte");
             previous_frame_kind = 2;
             if (on_output) on_output(f, 2, -1);
