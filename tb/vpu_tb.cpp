@@ -2214,6 +2214,456 @@ static void scenario_tally_loss(Run& r, bool interlaced) {
     r.cases.end(text);
 }
 
+// LOSS JOB CASES
+
+// Every output frame with its kind (1 job, 2 matte, 3 job with black words)
+struct OutputLog {
+    struct Entry {
+        double start_ps;
+        int kind;
+        long job;
+    };
+    std::vector<Entry> frames;
+
+    // Chained behind the tally watch, which must be started first
+    void attach(Bench& b) {
+        auto inner = b.on_output;
+        b.on_output = [this, inner](const OutputFrame& f, int kind, long job) {
+            if (inner) inner(f, kind, job);
+            frames.push_back({f.start_ps, kind, job});
+        };
+    }
+    long count(int kind, double from_ps, double to_ps = 1e300) const {
+        long n = 0;
+        for (auto& e : frames) n += e.kind == kind && e.start_ps >= from_ps && e.start_ps < to_ps;
+        return n;
+    }
+    const Entry* first_after(double t_ps) const {
+        for (auto& e : frames)
+            if (e.start_ps > t_ps) return &e;
+        return nullptr;
+    }
+    const Entry* last_matte() const {
+        for (auto it = frames.rbegin(); it != frames.rend(); ++it)
+            if (it->kind == 2) return &*it;
+        return nullptr;
+    }
+};
+
+// LAST_JOB fields
+static int last_job_mode(uint32_t word) { return int(word >> 6) & 3; }
+static bool last_job_loss(uint32_t word) { return (word >> 8) & 1; }
+static int last_job_seq(uint32_t word) { return int(word >> 16); }
+
+static uint32_t status_stale(Bench& b, int address) { return (b.read_ok(address) >> 4) & 1; }
+
+// The reset matte is the black pair, which a frame sent black for want of
+// its words also gives, so these cases set a colour that no underflow can
+static void distinct_matte(Bench& b) {
+    b.matte = 0x2A7C9E;
+    b.write_ok(reg::OUT_MATTE, b.matte);
+}
+
+// Border lit on program with a thin border, the job period measured
+static double tally_lit(Run& r, TallyWatch& watch, std::string& detail) {
+    Bench& b = r.b;
+    r.wait_jobs(3, 3000);
+    watch.start();
+    watch.change({{reg::TALLY_THICKNESS, (3u << 16) | 5u}, {reg::TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(),
+                 detail);
+    r.wait_jobs(b.jobs.size() + 2, 1000);
+    return watch.job_period_ps();
+}
+
+// Capture clock stopped here, the loss declared and the last job ended.
+// Returns the count of reference fields at the stop.
+static size_t tally_stop_input(Run& r) {
+    Bench& b = r.b;
+    double stop_at = b.now_ps;
+    b.stop_clock(CAP);
+    b.capture_reset_begin();
+    b.run_for(4);
+    b.clear_history_at(stop_at + 3e6);
+    b.loss_active = true;
+    size_t fields_before = b.fields.size();
+    r.wait([&] { return !b.jobs.empty() && b.jobs.back().written; }, 200, "the last job before the loss to end");
+    return fields_before;
+}
+
+// The first job on a field captured after a time, or -1
+static long first_new_job(Bench& b, double after_ps) {
+    for (size_t j = 0; j < b.jobs.size(); ++j)
+        if (!b.jobs[j].loss && b.jobs[j].time_ps > after_ps) return long(j);
+    return -1;
+}
+
+// The input back, and the first job after it ends the matte of a stale
+// held frame with the settings written during the loss
+static void tally_return_ends_matte(Run& r, const OutputLog& log, const vpu_ref::LayerSettings& target) {
+    Bench& b = r.b;
+    double return_at = b.return_capture_clock();
+    long fresh = -1;
+    r.wait([&] {
+        fresh = first_new_job(b, return_at);
+        return fresh >= 0 && b.last_job_index >= fresh;
+    }, 10 * b.field_period_ps() * 1e-6, "the first frame of a new field on the output");
+    if (fresh < 0) return;
+    const Job& job = b.jobs[size_t(fresh)];
+    r.cases.check(job.known && same_tally(job.outcomes[job.matched_outcome].start.layers, target),
+                  "the first job after the return lost the writes made during the loss");
+    const OutputLog::Entry* matte = log.last_matte();
+    const OutputLog::Entry* next = log.first_after(job.end_ps + 2e6);
+    r.cases.check(matte && matte->start_ps < job.end_ps + 2e6, "the matte ended before the first new job's frame");
+    r.cases.check(next && next->kind == 1 && next->job == fresh, "the first frame after the first new job is not its frame");
+    r.wait_frames(2, 100);
+    r.cases.check(status_stale(b, reg::CORE_STATUS) == 0, "core STATUS bit 4 still set after the first new frame");
+    r.cases.check(status_stale(b, reg::OUT_STATUS) == 0, "output STATUS bit 4 still set after the first new frame");
+}
+
+// A progressive frame's loss job is a bypass in the adaptive DI_MODE
+static void scenario_tally_loss_bypass(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_p(), vpu_ref::pattern_moving_box(6));
+    r.startup();
+    TallyWatch watch{r, b};
+    b.write_ok(reg::DI_MODE, 0);
+
+    r.cases.begin("tally_loss_bypass_adaptive");
+    std::string lit_detail, detail;
+    const double t_job = tally_lit(r, watch, lit_detail);
+    r.wait_source_midfield();
+    tally_stop_input(r);
+    const size_t last = b.jobs.size() - 1;
+    uint32_t counted_before = b.read_ok(reg::CORE_JOBS);
+    long shown = watch.change({{reg::TALLY_CONTROL, TALLY_PREVIEW}}, t_job, detail, false).job;
+    b.run_for(3 * t_job * 1e-6);
+
+    r.cases.check(b.jobs.size() == last + 2, std::to_string(b.jobs.size() - last - 1) + " jobs for one write");
+    if (b.jobs.size() > last + 1) {
+        const Job& before = b.jobs[last];
+        const Job& loss = b.jobs[last + 1];
+        r.cases.check(before.mode == vpu_ref::MODE_BYPASS, "the last job before the loss is not a bypass");
+        r.cases.check(loss.loss && loss.mode == vpu_ref::MODE_BYPASS,
+                      "the job after the write is " + std::string(loss.loss ? "a loss job" : "no loss job") +
+                          " in mode " + std::to_string(loss.mode));
+        r.cases.check(loss.f0_seq == before.f0_seq, "the loss job took F0 seq " + std::to_string(loss.f0_seq));
+        r.cases.check(shown == long(last + 1), "the preview border came from job " + std::to_string(shown));
+    }
+    uint32_t counted = b.read_ok(reg::CORE_JOBS), last_job = b.read_ok(reg::CORE_LAST_JOB);
+    r.cases.check(counted == counted_before + 1, "JOBS went from " + std::to_string(counted_before) + " to " +
+                                                     std::to_string(counted));
+    r.cases.check(last_job_loss(last_job) && last_job_mode(last_job) == vpu_ref::MODE_BYPASS,
+                  "LAST_JOB " + Run::hex(last_job) + " is no bypass loss job");
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.cases.end("lit " + lit_detail + "; during the loss " + detail);
+}
+
+// The input lost again one field after a return. The last job is the one on
+// the first new field, which has no F-1 and F-2, so its loss job repeats it.
+// Writes to the reserved 0x501 and 0x502 start none.
+static void scenario_tally_loss_again(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    const std::string name = std::string("tally_loss_again_") + (interlaced ? "i60" : "p30");
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(7));
+    r.startup();
+    TallyWatch watch{r, b};
+
+    r.cases.begin(name);
+    std::string lit_detail, detail;
+    const double t_job = tally_lit(r, watch, lit_detail);
+    r.wait_source_midfield();
+    size_t fields_before = tally_stop_input(r);
+    b.run_for(b.field_period_ps() * 1e-6);
+    double return_at = b.return_capture_clock();
+
+    // Lost again as the job on the first new field starts
+    long fresh = -1;
+    r.wait([&] { return (fresh = first_new_job(b, return_at)) >= 0; }, 8 * b.field_period_ps() * 1e-6,
+           "the first job after the return");
+    if (fresh < 0) {
+        r.cases.end();
+        return;
+    }
+    tally_stop_input(r);
+    long new_fields = 0;
+    for (size_t n = fields_before; n < b.fields.size(); ++n) new_fields += !b.fields[n].field.error;
+    const int fresh_mode = b.jobs[size_t(fresh)].mode, fresh_seq = b.jobs[size_t(fresh)].f0_seq;
+    r.cases.check(new_fields == 1, std::to_string(new_fields) + " fields captured between the two losses");
+    r.cases.check(fresh_mode == (interlaced ? vpu_ref::MODE_INTRA : vpu_ref::MODE_BYPASS),
+                  "the job on the first new field is in mode " + std::to_string(fresh_mode));
+
+    // Reserved registers
+    size_t jobs_before = b.jobs.size();
+    uint32_t counted_before = b.read_ok(reg::CORE_JOBS), last_before = b.read_ok(reg::CORE_LAST_JOB);
+    b.write_ok(reg::TALLY_CONTROL + 1, 0x00100010);
+    b.write_ok(reg::TALLY_CONTROL + 2, 0x00080008);
+    b.run_for(3 * t_job * 1e-6);
+    uint32_t counted = b.read_ok(reg::CORE_JOBS), last_job = b.read_ok(reg::CORE_LAST_JOB);
+    r.cases.check(b.jobs.size() == jobs_before, "a write to 0x501 or 0x502 started " +
+                                                   std::to_string(b.jobs.size() - jobs_before) + " jobs");
+    r.cases.check(counted == counted_before && last_job == last_before,
+                  "JOBS " + std::to_string(counted_before) + " to " + std::to_string(counted) + ", LAST_JOB " +
+                      Run::hex(last_before) + " to " + Run::hex(last_job) + " after writes to 0x501 and 0x502");
+
+    // A tally write repeats the job on the first new field
+    long shown = watch.change({{reg::TALLY_CONTROL, TALLY_PREVIEW}}, t_job, detail, false).job;
+    b.run_for(3 * t_job * 1e-6);
+    r.cases.check(b.jobs.size() == jobs_before + 1, std::to_string(b.jobs.size() - jobs_before) + " jobs for one write");
+    if (b.jobs.size() > jobs_before) {
+        const Job& loss = b.jobs[jobs_before];
+        r.cases.check(loss.loss && loss.mode == fresh_mode && loss.f0_seq == fresh_seq,
+                      std::string(loss.loss ? "loss job" : "job") + " in mode " + std::to_string(loss.mode) +
+                          " on F0 seq " + std::to_string(loss.f0_seq) + ", the last job's was mode " +
+                          std::to_string(fresh_mode) + " on seq " + std::to_string(fresh_seq));
+        r.cases.check(shown == long(jobs_before), "the preview border came from job " + std::to_string(shown));
+    }
+    last_job = b.read_ok(reg::CORE_LAST_JOB);
+    r.cases.check(last_job_loss(last_job) && last_job_mode(last_job) == fresh_mode &&
+                      last_job_seq(last_job) == (fresh_seq & 0xFFFF),
+                  "LAST_JOB " + Run::hex(last_job));
+
+    // Back to normal jobs
+    double again_at = b.return_capture_clock();
+    r.wait([&] {
+        long j = first_new_job(b, again_at);
+        return j >= 0 && b.last_job_index >= j + 1;
+    }, 12 * b.field_period_ps() * 1e-6, "two jobs after the second return on the output");
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.cases.end("lit " + lit_detail + "; lost again " + std::to_string((b.jobs[size_t(fresh)].time_ps - return_at) * 1e-6).substr(0, 5) +
+                " us after the return, " + detail);
+}
+
+// Core reset during the loss: the registers return to reset, the held frame
+// is stale, and the matte stays until the first frame after the return
+static void scenario_tally_loss_core_reset(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    const std::string name = std::string("tally_loss_core_reset_") + (interlaced ? "i60" : "p30");
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(8));
+    r.startup();
+    distinct_matte(b);
+    TallyWatch watch{r, b};
+    OutputLog log;
+
+    r.cases.begin(name);
+    std::string lit_detail;
+    const double t_job = tally_lit(r, watch, lit_detail);
+    log.attach(b);
+    r.wait_source_midfield();
+    tally_stop_input(r);
+    r.cases.check(status_stale(b, reg::CORE_STATUS) == 0, "core STATUS bit 4 set by the loss alone");
+
+    double reset_at = b.now_ps;
+    b.set_soft_reset(4);
+    b.run_for(2);
+    b.set_soft_reset(0);
+    uint32_t control = b.read_ok(reg::TALLY_CONTROL);
+    r.cases.check(control == 0, "TALLY_CONTROL " + Run::hex(control) + " after the core reset");
+    b.run_for(b.p.loss_cycles * b.clocks[CORE].period_ps * 1e-6 + 2);
+    uint32_t status = b.read_ok(reg::CORE_STATUS);
+    r.cases.check((status & 0x11) == 0x11, "core STATUS " + Run::hex(status) + " once the loss is declared again");
+    r.wait_frames(2, 100);
+    r.cases.check(status_stale(b, reg::OUT_STATUS) == 1, "output STATUS bit 4 clear while the held frame is stale");
+    r.cases.check(log.count(2, reset_at) >= 1, "no matte frame after the core reset");
+
+    // A write starts no loss job
+    size_t jobs_before = b.jobs.size();
+    uint32_t counted_before = b.read_ok(reg::CORE_JOBS);
+    b.write_ok(reg::TALLY_THICKNESS, (1u << 16) | 2u);
+    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    vpu_ref::LayerSettings target = b.core_now.layers;
+    b.run_for(3 * t_job * 1e-6);
+    uint32_t counted = b.read_ok(reg::CORE_JOBS);
+    r.cases.check(b.jobs.size() == jobs_before && counted == counted_before,
+                  "a write after the core reset started " + std::to_string(b.jobs.size() - jobs_before) +
+                      " jobs, JOBS " + std::to_string(counted_before) + " to " + std::to_string(counted));
+    long mattes = log.count(2, reset_at);
+    tally_return_ends_matte(r, log, target);
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.cases.end("lit " + lit_detail + "; " + std::to_string(mattes) + " matte frames during the loss after the reset");
+}
+
+// Memory reset in the middle of a loss job: the job is abandoned, no field
+// is left for another, and the writes wait for the first job after the return
+static void scenario_tally_loss_memory_reset(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    const std::string name = std::string("tally_loss_memory_reset_") + (interlaced ? "i60" : "p30");
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(9));
+    r.startup();
+    distinct_matte(b);
+    TallyWatch watch{r, b};
+    OutputLog log;
+
+    r.cases.begin(name);
+    std::string lit_detail;
+    const double t_job = tally_lit(r, watch, lit_detail);
+    log.attach(b);
+    r.wait_source_midfield();
+    tally_stop_input(r);
+    uint32_t abandoned_before = b.read_ok(reg::CORE_JOBS_ABANDONED), counted_before = b.read_ok(reg::CORE_JOBS);
+
+    size_t loss = b.jobs.size();
+    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    r.wait_jobs(loss + 1, 3 * t_job * 1e-6);
+    b.run_for(3);
+    bool running = b.jobs.size() == loss + 1 && b.jobs[loss].loss && !b.jobs[loss].written;
+    r.cases.check(running, "no loss job running at the memory reset");
+    double reset_at = b.now_ps;
+    b.set_soft_reset(2);
+    b.run_for(2);
+    b.set_soft_reset(0);
+    b.run_for(2 * t_job * 1e-6);
+    uint32_t abandoned = b.read_ok(reg::CORE_JOBS_ABANDONED), counted = b.read_ok(reg::CORE_JOBS);
+    r.cases.check(abandoned == abandoned_before + 1, "JOBS_ABANDONED " + std::to_string(abandoned_before) + " to " +
+                                                         std::to_string(abandoned));
+    r.cases.check(counted == counted_before, "JOBS " + std::to_string(counted_before) + " to " + std::to_string(counted));
+    r.cases.check(b.jobs.size() > loss && !b.jobs[loss].written, "the loss job wrote its whole frame");
+    r.cases.check(status_stale(b, reg::CORE_STATUS) == 1, "core STATUS bit 4 clear after the memory reset");
+    r.wait_frames(2, 100);
+    r.cases.check(status_stale(b, reg::OUT_STATUS) == 1, "output STATUS bit 4 clear after the memory reset");
+
+    // A later write starts no loss job either
+    size_t jobs_before = b.jobs.size();
+    b.write_ok(reg::TALLY_COLOUR + 1, 0x51F05A);
+    vpu_ref::LayerSettings target = b.core_now.layers;
+    b.run_for(3 * t_job * 1e-6);
+    r.cases.check(b.jobs.size() == jobs_before, "a write after the memory reset started " +
+                                                   std::to_string(b.jobs.size() - jobs_before) + " jobs");
+    long mattes = log.count(2, reset_at);
+    r.cases.check(mattes >= 2, std::to_string(mattes) + " matte frames after the memory reset");
+    tally_return_ends_matte(r, log, target);
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    char text[200];
+    std::snprintf(text, sizeof text, "lit %s; memory reset %.1f us into the loss job, %ld matte frames during the loss",
+                  lit_detail.c_str(), running ? (reset_at - b.jobs[loss].time_ps) * 1e-6 : -1.0, mattes);
+    r.cases.end(text);
+}
+
+// The frame a job left in its channel B buffer, or empty if it is not whole
+static bool buffer_settings(Bench& b, Job& job, vpu_ref::LayerSettings& taken) {
+    std::vector<uint64_t> words;
+    for (int row = 0; row < b.p.v_active; ++row)
+        for (int k = 0; k < b.p.words(); ++k)
+            words.push_back(Bench::word10(b.sdb.load(job.buf_base + uint32_t(row) * b.p.line_stride() + k)));
+    if (!b.job_matches(job, words, Bench::hash_words(words))) return false;
+    taken = job.outcomes[job.matched_outcome].start.layers;
+    return true;
+}
+
+// Writes while a loss job runs: it keeps its settings, and exactly one more
+// loss job follows it with all of them
+static void scenario_tally_loss_write_during_job(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    const std::string name = std::string("tally_loss_write_during_job_") + (interlaced ? "i60" : "p30");
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(10));
+    r.startup();
+    TallyWatch watch{r, b};
+
+    r.cases.begin(name);
+    std::string lit_detail;
+    const double t_job = tally_lit(r, watch, lit_detail);
+    r.wait_source_midfield();
+    tally_stop_input(r);
+    uint32_t counted_before = b.read_ok(reg::CORE_JOBS);
+
+    size_t first = b.jobs.size();
+    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    vpu_ref::LayerSettings preview = b.core_now.layers;
+    r.wait_jobs(first + 1, 3 * t_job * 1e-6);
+    if (b.jobs.size() <= first) {
+        r.cases.end();
+        return;
+    }
+    b.write_ok(reg::TALLY_COLOUR + 2, 0x6EC828);
+    b.write_ok(reg::TALLY_CONTROL, TALLY_BOTH);
+    vpu_ref::LayerSettings both = b.core_now.layers;
+    double answered = b.now_ps;
+    r.cases.check(b.jobs.size() == first + 1 && !b.jobs[first].written,
+                  "the first loss job had ended when the writes were answered");
+
+    // The running job's frame in channel B keeps preview
+    r.wait([&] { return b.jobs[first].written; }, 200, "the first loss job to end");
+    vpu_ref::LayerSettings taken;
+    bool whole = buffer_settings(b, b.jobs[first], taken);
+    r.cases.check(whole, "the first loss job's buffer holds no frame of it");
+    r.cases.check(!whole || same_tally(taken, preview), "the first loss job took the writes made while it ran");
+
+    b.run_for(4 * t_job * 1e-6);
+    r.cases.check(b.jobs.size() == first + 2, std::to_string(b.jobs.size() - first) + " loss jobs for writes before and during one");
+    if (b.jobs.size() > first + 1) {
+        Job& next = b.jobs[first + 1];
+        r.cases.check(next.loss && next.time_ps >= b.jobs[first].end_ps, "the second job is no loss job after the first");
+        whole = buffer_settings(b, next, taken);
+        r.cases.check(whole && same_tally(taken, both), "the second loss job lacks the writes made during the first");
+        r.wait([&] { return next.shown > 0; }, 4 * b.frame_period_out_ps * 1e-6, "the second loss job on the output");
+    }
+    uint32_t counted = b.read_ok(reg::CORE_JOBS), last_job = b.read_ok(reg::CORE_LAST_JOB);
+    r.cases.check(counted == counted_before + 2, "JOBS went from " + std::to_string(counted_before) + " to " +
+                                                     std::to_string(counted));
+    r.cases.check(last_job_loss(last_job), "LAST_JOB " + Run::hex(last_job) + " has no loss job bit");
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    char text[160];
+    std::snprintf(text, sizeof text, "writes answered %.1f us into a loss job of %.1f us",
+                  (answered - b.jobs[first].time_ps) * 1e-6, (b.jobs[first].end_ps - b.jobs[first].time_ps) * 1e-6);
+    r.cases.end(text);
+}
+
+// LOSS_MATTE set: the loss job's frame waits in the triple buffer behind the
+// matte and is the first live frame after the return
+static void scenario_tally_loss_matte(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    const std::string name = std::string("tally_loss_matte_") + (interlaced ? "i60" : "p30");
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(11));
+    r.startup();
+    distinct_matte(b);
+    TallyWatch watch{r, b};
+    OutputLog log;
+    b.write_ok(reg::OUT_CONTROL, 1);
+    b.loss_matte = true;
+
+    r.cases.begin(name);
+    std::string lit_detail;
+    const double t_job = tally_lit(r, watch, lit_detail);
+    log.attach(b);
+    r.wait_source_midfield();
+    double stop_at = b.now_ps;
+    tally_stop_input(r);
+    uint32_t counted_before = b.read_ok(reg::CORE_JOBS);
+
+    size_t loss = b.jobs.size();
+    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    vpu_ref::LayerSettings preview = b.core_now.layers;
+    r.wait([&] { return b.jobs.size() > loss && b.jobs[loss].written; }, 3 * t_job * 1e-6, "a loss job to end");
+    b.run_for(3 * t_job * 1e-6);
+    uint32_t counted = b.read_ok(reg::CORE_JOBS), last_job = b.read_ok(reg::CORE_LAST_JOB);
+    r.cases.check(b.jobs.size() == loss + 1 && b.jobs[loss].loss, std::to_string(b.jobs.size() - loss) +
+                                                                     " jobs for one write, the first no loss job");
+    r.cases.check(counted == counted_before + 1 && last_job_loss(last_job),
+                  "JOBS " + std::to_string(counted_before) + " to " + std::to_string(counted) + ", LAST_JOB " + Run::hex(last_job));
+    vpu_ref::LayerSettings taken;
+    r.cases.check(b.jobs.size() > loss && buffer_settings(b, b.jobs[loss], taken) && same_tally(taken, preview),
+                  "the loss job's buffer holds no preview frame");
+    r.cases.check(status_stale(b, reg::CORE_STATUS) == 0 && status_stale(b, reg::OUT_STATUS) == 0,
+                  "STATUS bit 4 set by LOSS_MATTE alone");
+    long mattes = log.count(2, stop_at), live = log.count(1, stop_at + 3e6) + log.count(3, stop_at + 3e6);
+    r.cases.check(mattes >= 3 && live == 0, std::to_string(mattes) + " matte and " + std::to_string(live) +
+                                                " live frames during the loss");
+
+    // The first live frame after the return is the loss job's
+    double return_at = b.return_capture_clock();
+    r.wait([&] { return log.count(1, return_at) > 0; }, 4 * b.frame_period_out_ps * 1e-6, "a live frame after the return");
+    const OutputLog::Entry* after = nullptr;
+    for (auto& e : log.frames)
+        if (e.start_ps > return_at && e.kind != 2 && !after) after = &e;
+    r.cases.check(after && after->kind == 1 && after->job == long(loss),
+                  "the first live frame after the return is not the loss job's");
+    r.wait([&] {
+        long j = first_new_job(b, return_at);
+        return j >= 0 && b.last_job_index >= j;
+    }, 10 * b.field_period_ps() * 1e-6, "the first frame of a new field on the output");
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.cases.end("lit " + lit_detail + "; " + std::to_string(mattes) + " matte frames during the loss");
+}
+
 // Core reset in the middle of a job with the border lit. The registers
 // return to reset, so the frames after it have no border until it is lit again.
 static void scenario_tally_core_reset(Run& r) {
@@ -3986,6 +4436,17 @@ int main(int argc, char** argv) {
         {"tally_gate_close", scenario_tally_gate},
         {"tally_loss_i60", [](Run& r) { scenario_tally_loss(r, true); }},
         {"tally_loss_p30", [](Run& r) { scenario_tally_loss(r, false); }},
+        {"tally_loss_bypass_adaptive", scenario_tally_loss_bypass},
+        {"tally_loss_again_i60", [](Run& r) { scenario_tally_loss_again(r, true); }},
+        {"tally_loss_again_p30", [](Run& r) { scenario_tally_loss_again(r, false); }},
+        {"tally_loss_core_reset_i60", [](Run& r) { scenario_tally_loss_core_reset(r, true); }},
+        {"tally_loss_core_reset_p30", [](Run& r) { scenario_tally_loss_core_reset(r, false); }},
+        {"tally_loss_memory_reset_i60", [](Run& r) { scenario_tally_loss_memory_reset(r, true); }},
+        {"tally_loss_memory_reset_p30", [](Run& r) { scenario_tally_loss_memory_reset(r, false); }},
+        {"tally_loss_write_during_job_i60", [](Run& r) { scenario_tally_loss_write_during_job(r, true); }},
+        {"tally_loss_write_during_job_p30", [](Run& r) { scenario_tally_loss_write_during_job(r, false); }},
+        {"tally_loss_matte_i60", [](Run& r) { scenario_tally_loss_matte(r, true); }},
+        {"tally_loss_matte_p30", [](Run& r) { scenario_tally_loss_matte(r, false); }},
         {"tally_core_reset", scenario_tally_core_reset},
         {"trace", scenario_trace},
         {"trace_loss", scenario_trace_loss},
