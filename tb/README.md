@@ -42,9 +42,21 @@ The settings come from the testbench's own copy of the core registers, kept from
 
 Scenarios that need one outcome send their writes just after a job starts, so that they land inside it and the next job is the first to take them.
 
-Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job is counted as dropped. The matte is accepted before the first job frame after an output reset and while the input is lost with `LOSS_MATTE` set. Black words are accepted only as the formatter's underflow pattern (every word its own or black, never shifted), and only in the two frames after a memory reset or in the frames that the underflow case stalls. The design's counters are read at mid-frame and compared with these counts.
+Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job is counted as dropped. The matte is accepted before the first job frame after an output reset, while the input is lost with `LOSS_MATTE` set, and while the held frame may be stale. Black words are accepted only as the formatter's underflow pattern (every word its own or black, never shifted), and only in the two frames after a memory reset or in the frames that the underflow case stalls. The design's counters are read at mid-frame and compared with these counts.
 
-A loss job is expected as `vpu_ref::compose(vpu_ref::deinterlace_loss(...))` and leaves the testbench's history and its flags as they were. The testbench fails any loss job that it cannot explain: one that starts while the input runs, with no job since the last core reset, with no write to a keyer, blender, graphics, window or tally register taken at job start sent since the previous job start, on another F0 than the previous job, or in a mode that the rules of loss jobs do not allow after the previous job's mode. A loss job must also show `job_hist_valid` as 0.
+The testbench keeps its own copy of the stale flag. It is set while the loss level and a core or memory reset that no finished job has followed are both present, and the first job that starts after the reset and writes the last word of its frame clears it. The loss level is taken from the spans in which a scenario declares the input lost, which begin a little after the core declares the loss and end a little after it releases the hold. Frame starts are judged with margins of a few microseconds, well inside the 15.5 us frame period:
+
+| Window | Matte |
+|---|---|
+| stale for certain: from the later of 3 us into the loss span, 1 us after a memory reset ends and LOSS_CYCLES + 1 us after a core reset ends, to the clearing job's last word | required |
+| possibly stale: from the later of the reset and 5 us before the loss span, to 2 us after the clearing job's last word | accepted |
+| `LOSS_MATTE` set, from 3 us into the loss span to 1 us before its end | required |
+| `LOSS_MATTE` set, from 5 us before the loss span to 1 us after it | accepted |
+| anywhere else, except after an output reset or where a scenario allows it | failed |
+
+A frame that must be the matte and is anything else fails, and a frame taken as the matte must equal the plain matte word for word. The reset matte equals the black pair of an underflow, so the loss cases with resets or `LOSS_MATTE` set a matte colour of their own.
+
+A loss job is expected as `vpu_ref::compose(vpu_ref::deinterlace_loss(...))` and leaves the testbench's history and its flags as they were. The testbench fails any loss job that it cannot explain: one that starts while the input runs, with no job since the last core reset, with no write to a keyer, blender, graphics, window or tally register taken at job start sent since the previous job start, on another F0 than the previous job, or in a mode that the rules of loss jobs do not allow after the previous job's mode. After a full job the loss job must be a full job on the same fields, and it may be an intra job only when a field other than that job's F0 has ended since it started, because only a GRANT, which answers a field's DONE, can take F-1 or F-2 out of READY during a loss. A loss job must also show `job_hist_valid` as 0.
 
 A job that starts after a memory reset must not take as F0, F-1 or F-2 a field that ended before the reset, because the reset frees every READY slot and the writer's open field is lost with it. Every scenario with a memory reset applies this check to every later job.
 
@@ -116,6 +128,12 @@ The history valid flags follow the specification's rules in the testbench. They 
 | tally_gate_equivalence | tally_gate_close on both sets | output hash over 24 frames of that scenario equal on both sets, with no clock step in which two clocks rise together |
 | tally_loss_1080i60, tally_loss_1080p30 | tally_loss_i60, tally_loss_p30 | T2: the border lit when the input is lost, no job while nothing is written, then off and preview written during the loss, each shown by one loss job within 2 T_job + T_out, JOBS counting it and LAST_JOB bit 8 set |
 | tally_loss_1080i60_return, tally_loss_1080p30_return | tally_loss_i60, tally_loss_p30 | program written, and the capture clock back half way through that loss job: the loss job ends first and is shown, the first complete field within 2 field periods (3.9205 in 1080p30), the first job on it shown with the program border, one loss event, LAST_JOB bit 8 clear |
+| tally_loss_bypass_adaptive | tally_loss_bypass_adaptive | 1080p30 with `DI_MODE` adaptive: the loss job of a progressive frame is a bypass on the last job's F0, LAST_JOB mode 0 with bit 8 set, JOBS + 1, and its frame equals the model's |
+| tally_loss_again_i60, tally_loss_again_p30 | tally_loss_again_i60, tally_loss_again_p30 | the input lost again as the job on the first new field starts, with one field captured between the losses. Writes to the reserved 0x501 and 0x502 start no job (JOBS and LAST_JOB unchanged). A tally write then starts one loss job that repeats the last job: an intra job in 1080i60 and a bypass in 1080p30, on the same F0, LAST_JOB to match |
+| tally_loss_core_reset_i60, tally_loss_core_reset_p30 | tally_loss_core_reset_i60, tally_loss_core_reset_p30 | core reset during the loss with the border lit: TALLY_CONTROL 0, core STATUS bits 0 and 4 once the loss is declared again, output STATUS bit 4, the plain matte from the next frame start, a later write starts no job, and the first job after the return takes it and ends the matte. Both bit 4 are clear afterwards |
+| tally_loss_memory_reset_i60, tally_loss_memory_reset_p30 | tally_loss_memory_reset_i60, tally_loss_memory_reset_p30 | memory reset 3 us into a loss job: JOBS_ABANDONED + 1, JOBS unchanged, the job's frame never complete, STATUS bit 4 on both and the matte, a later colour write starts no job, and the first job after the return takes both writes and ends the matte |
+| tally_loss_write_during_job_i60, tally_loss_write_during_job_p30 | tally_loss_write_during_job_i60, tally_loss_write_during_job_p30 | two writes answered while a loss job runs: that job's frame in channel B keeps its own settings, exactly one more loss job follows it with both writes, JOBS + 2 |
+| tally_loss_matte_i60, tally_loss_matte_p30 | tally_loss_matte_i60, tally_loss_matte_p30 | `LOSS_MATTE` set and a tally write during the loss: one loss job, its frame in channel B, only the matte on the output, STATUS bit 4 clear, and the loss job's frame is the first live frame after the return |
 | tally_core_reset_midjob | tally_core_reset | core reset 4 us into a job with the border lit on both, TALLY_CONTROL 0 after it, three frames without the border, then lit again within the bound |
 | release_frames | every run | each job frame that a run showed equals the frame that release 1.0 showed for the same job (see Release 1.0 frames) |
 | full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window, border lit on program in 1080i60 and on preview in 1080p30), every output frame against the model, rate, underflows and overflows |
@@ -129,6 +147,26 @@ Each scenario fails its cases on any model or decoder error, and on any `$error`
 ## Tally latency
 
 A tally change counts as shown at the start of the first output frame whose job took every register of the change, and its latency runs from the sending of the last write. The bound is the specification's 2 T_job + T_out. T_job is the mean spacing of the last six starts of jobs on new fields before the write, so a write during an input loss is held to the rate from before the loss. T_out is the output frame period. The specification allows a few microseconds more for the buffer messages without a figure, and we allow 2 us. At CI size T_job is 16.8 us in 1080i60 and 31.0 us in 1080p30, T_out is 15.5 us, and the changes are shown after 35 to 48 us and 50 to 51 us against bounds of 51 and 80 us.
+
+## Loss-job checks
+
+Each check of the `tally_loss_*` cases and of the matte windows was seen to fail on a bad input, planted for one run and then removed:
+
+| Bad input | Checks that failed |
+|---|---|
+| register reads altered in the testbench (JOBS rising with every read, LAST_JOB bits 6 and 8 flipped, STATUS bit 4 of both domains and core bit 0 flipped, TALLY_CONTROL bit 0 flipped) | every JOBS, LAST_JOB, STATUS and TALLY_CONTROL check, JOBS and LAST_JOB unchanged after the reserved writes |
+| the loss job's mode changed as the probe is read (full to intra, intra to bypass, bypass to intra) | the mode checks, the frames, the channel B buffers, and the testbench's intra-after-full rule |
+| the loss job's F0 one higher | the F0 check of the bypass case |
+| an interlaced source in the bypass case, a second tally write in the bypass, again, write-during and `LOSS_MATTE` cases | the bypass checks, the counts of loss jobs and JOBS, the first live frame after the return |
+| 0x500 written in place of 0x501, a second field before the second loss | the reserved write check, the count of fields between the losses |
+| no core or memory reset, a memory reset after the loss job had ended, writes after the loss job had ended, a write after the return | the TALLY_CONTROL, STATUS, matte, abandoned job, running job, whole-frame and later-write checks, the writes kept for the first new job |
+| `LOSS_MATTE` cleared in the design but kept in the testbench, and the reverse | the LOSS_MATTE required window, the count of matte and live frames, and the accepted window (frames shown as matte) |
+| a stale reset that never happened given to the testbench in `tally_loss_i60` | the stale required window |
+| the stale accepted window removed | the matte frames after the core reset |
+| a wrong matte colour in the testbench | the required window and the underflow check (the reset matte is the black pair) |
+| `+plant_decoder_fault` | the frame checks of the reset and `LOSS_MATTE` cases |
+
+A few expected values were inverted instead, where the design cannot be made to misbehave from the testbench: the mode of the first job after a return, the settings of the first loss job in the write-during case, the order of the second loss job, and the job of the first frame after the first new job.
 
 ## Release 1.0 frames
 
