@@ -255,6 +255,25 @@ public:
     double allow_black_until = -1, allow_matte_until = -1;
     double allow_underflow_until = -1;            // frames starting earlier may carry underflows
     int previous_frame_kind = 0;                  // 0 none, 1 job, 2 matte
+    double last_matte_start_ps = -1;
+    std::vector<double> matte_starts;             // since the last job frame shown
+
+    // Jobs between two shown ones that the owner dropped, each replaced by a
+    // newer DONE before a frame start took it. A matte frame start takes a
+    // buffer unseen, and an abandoned job never finishes.
+    long drops_between(long from, long to) const {
+        long count = 0;
+        for (long s = from + 1; s < to; ++s) {
+            if (jobs[size_t(s)].end_ps < 0) continue;
+            double next = -1;
+            for (long n = s + 1; n <= to && next < 0; ++n)
+                if (jobs[size_t(n)].end_ps >= 0) next = jobs[size_t(n)].end_ps;
+            bool taken = false;
+            for (double start : matte_starts) taken |= start > jobs[size_t(s)].end_ps + 2e6 && (next < 0 || start < next);
+            count += !taken;
+        }
+        return count;
+    }
     bool loss_active = false;
 
     std::vector<std::string> failures;
@@ -1448,12 +1467,14 @@ public:
         long first = std::max<long>(0, last_job_index);
         for (long j = first; j < long(jobs.size()); ++j) {
             if (!job_matches(jobs[j], f.words, h)) continue;
-            if (j == last_job_index && previous_frame_kind == 1) {
-                ++repeated;
-            } else {
-                ++shown;
-                if (last_job_index >= 0 && j > last_job_index + 1 && shown_since_reset) dropped += j - last_job_index - 1;
-            }
+            // A buffer finished before a matte frame started became SHOWING
+            // unseen at that frame start, so it shows now as a repeat
+            bool taken_by_matte = previous_frame_kind == 2 && jobs[j].end_ps >= 0 &&
+                                  jobs[j].end_ps + 2e6 < last_matte_start_ps;
+            if (last_job_index >= 0 && shown_since_reset) dropped += drops_between(last_job_index, j);
+            matte_starts.clear();
+            if ((j == last_job_index && previous_frame_kind == 1) || taken_by_matte) ++repeated;
+            else ++shown;
             last_job_index = j;
             shown_since_reset = true;
             previous_frame_kind = 1;
@@ -1477,6 +1498,8 @@ public:
             bool allowed = !shown_since_reset || matte_due(f.start_ps, false) || now_ps < allow_matte_until;
             if (!allowed) fail("output frame " + std::to_string(f.index) + " shows the matte");
             previous_frame_kind = 2;
+            last_matte_start_ps = f.start_ps;
+            matte_starts.push_back(f.start_ps);
             if (on_output) on_output(f, 2, -1);
             return;
         }
