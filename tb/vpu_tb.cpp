@@ -2478,6 +2478,7 @@ static void scenario_tally_loss_core_reset(Run& r, bool interlaced) {
                       " jobs, JOBS " + std::to_string(counted_before) + " to " + std::to_string(counted));
     long mattes = log.count(2, reset_at);
     tally_return_ends_matte(r, log, target);
+    r.compare_counters(true, false);
     r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
     r.cases.end("lit " + lit_detail + "; " + std::to_string(mattes) + " matte frames during the loss after the reset");
 }
@@ -2507,6 +2508,9 @@ static void scenario_tally_loss_memory_reset(Run& r, bool interlaced) {
     b.run_for(3);
     bool running = b.jobs.size() == loss + 1 && b.jobs[loss].loss && !b.jobs[loss].written;
     r.cases.check(running, "no loss job running at the memory reset");
+
+    // The pairs that the lost port leaves black are not underflows
+    uint32_t underflows_before = b.read_ok(reg::OUT_UNDERFLOWS);
     double reset_at = b.now_ps;
     b.set_soft_reset(2);
     b.run_for(2);
@@ -2531,6 +2535,9 @@ static void scenario_tally_loss_memory_reset(Run& r, bool interlaced) {
     long mattes = log.count(2, reset_at);
     r.cases.check(mattes >= 2, std::to_string(mattes) + " matte frames after the memory reset");
     tally_return_ends_matte(r, log, target);
+    uint32_t underflows = b.read_ok(reg::OUT_UNDERFLOWS);
+    r.cases.check(underflows == underflows_before, "UNDERFLOWS " + std::to_string(underflows_before) + " to " +
+                                                       std::to_string(underflows) + " across the memory reset");
     r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
     char text[200];
     std::snprintf(text, sizeof text, "lit %s; memory reset %.1f us into the loss job, %ld matte frames during the loss",
@@ -2660,6 +2667,7 @@ static void scenario_tally_loss_matte(Run& r, bool interlaced) {
         long j = first_new_job(b, return_at);
         return j >= 0 && b.last_job_index >= j;
     }, 10 * b.field_period_ps() * 1e-6, "the first frame of a new field on the output");
+    r.compare_counters(true, false);
     r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
     r.cases.end("lit " + lit_detail + "; " + std::to_string(mattes) + " matte frames during the loss");
 }
