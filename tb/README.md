@@ -42,7 +42,7 @@ The settings come from the testbench's own copy of the core registers, kept from
 
 Scenarios that need one outcome send their writes just after a job starts, so that they land inside it and the next job is the first to take them.
 
-Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job is counted as dropped. The matte is accepted before the first job frame after an output reset, while the input is lost with `LOSS_MATTE` set, and while the held frame may be stale. Black words are accepted only as the formatter's underflow pattern (every word its own or black, never shifted), and only in the two frames after a memory reset or in the frames that the underflow case stalls. The design's counters are read at mid-frame and compared with these counts.
+Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job that finished is counted as dropped. A matte frame start takes the newest finished buffer unseen, so a job that finished more than 2 us before a matte frame started is neither dropped nor shown anew: its first live frame counts as repeated. The counts cannot tell two jobs with equal frames apart, so a case that compares them needs a picture that changes from field to field. The matte is accepted before the first job frame after an output reset, while the input is lost with `LOSS_MATTE` set, and while the held frame may be stale. Black words are accepted only as the formatter's underflow pattern (every word its own or black, never shifted), and only in the two frames after a memory reset or in the frames that the underflow case stalls. The design's counters are read at mid-frame and compared with these counts.
 
 The testbench keeps its own copy of the stale flag. It is set while the loss level and a core or memory reset that no finished job has followed are both present, and the first job that starts after the reset and writes the last word of its frame clears it. The loss level is taken from the spans in which a scenario declares the input lost, which begin a little after the core declares the loss and end a little after it releases the hold. Frame starts are judged with margins of a few microseconds, well inside the 15.5 us frame period:
 
@@ -130,10 +130,10 @@ The history valid flags follow the specification's rules in the testbench. They 
 | tally_loss_1080i60_return, tally_loss_1080p30_return | tally_loss_i60, tally_loss_p30 | program written, and the capture clock back half way through that loss job: the loss job ends first and is shown, the first complete field within 2 field periods (3.9205 in 1080p30), the first job on it shown with the program border, one loss event, LAST_JOB bit 8 clear |
 | tally_loss_bypass_adaptive | tally_loss_bypass_adaptive | 1080p30 with `DI_MODE` adaptive: the loss job of a progressive frame is a bypass on the last job's F0, LAST_JOB mode 0 with bit 8 set, JOBS + 1, and its frame equals the model's |
 | tally_loss_again_i60, tally_loss_again_p30 | tally_loss_again_i60, tally_loss_again_p30 | the input lost again as the job on the first new field starts, with one field captured between the losses. Writes to the reserved 0x501 and 0x502 start no job (JOBS and LAST_JOB unchanged). A tally write then starts one loss job that repeats the last job: an intra job in 1080i60 and a bypass in 1080p30, on the same F0, LAST_JOB to match |
-| tally_loss_core_reset_i60, tally_loss_core_reset_p30 | tally_loss_core_reset_i60, tally_loss_core_reset_p30 | core reset during the loss with the border lit: TALLY_CONTROL 0, core STATUS bits 0 and 4 once the loss is declared again, output STATUS bit 4, the plain matte from the next frame start, a later write starts no job, and the first job after the return takes it and ends the matte. Both bit 4 are clear afterwards |
-| tally_loss_memory_reset_i60, tally_loss_memory_reset_p30 | tally_loss_memory_reset_i60, tally_loss_memory_reset_p30 | memory reset 3 us into a loss job: JOBS_ABANDONED + 1, JOBS unchanged, the job's frame never complete, STATUS bit 4 on both and the matte, a later colour write starts no job, and the first job after the return takes both writes and ends the matte |
+| tally_loss_core_reset_i60, tally_loss_core_reset_p30 | tally_loss_core_reset_i60, tally_loss_core_reset_p30 | core reset during the loss with the border lit: TALLY_CONTROL 0, core STATUS bits 0 and 4 once the loss is declared again, output STATUS bit 4, the plain matte from the next frame start, a later write starts no job, and the first job after the return takes it and ends the matte. Both bit 4 are clear afterwards, and the output counters match the testbench's |
+| tally_loss_memory_reset_i60, tally_loss_memory_reset_p30 | tally_loss_memory_reset_i60, tally_loss_memory_reset_p30 | memory reset 3 us into a loss job: JOBS_ABANDONED + 1, JOBS unchanged, the job's frame never complete, STATUS bit 4 on both and the matte, a later colour write starts no job, and the first job after the return takes both writes and ends the matte. UNDERFLOWS is unchanged across the reset |
 | tally_loss_write_during_job_i60, tally_loss_write_during_job_p30 | tally_loss_write_during_job_i60, tally_loss_write_during_job_p30 | two writes answered while a loss job runs: that job's frame in channel B keeps its own settings, exactly one more loss job follows it with both writes, JOBS + 2 |
-| tally_loss_matte_i60, tally_loss_matte_p30 | tally_loss_matte_i60, tally_loss_matte_p30 | `LOSS_MATTE` set and a tally write during the loss: one loss job, its frame in channel B, only the matte on the output, STATUS bit 4 clear, and the loss job's frame is the first live frame after the return |
+| tally_loss_matte_i60, tally_loss_matte_p30 | tally_loss_matte_i60, tally_loss_matte_p30 | `LOSS_MATTE` set and a tally write during the loss: one loss job, its frame in channel B, only the matte on the output, STATUS bit 4 clear, and the loss job's frame is the first live frame after the return, counted as repeated by FRAMES_REPEATED |
 | tally_core_reset_midjob | tally_core_reset | core reset 4 us into a job with the border lit on both, TALLY_CONTROL 0 after it, three frames without the border, then lit again within the bound |
 | release_frames | every run | each job frame that a run showed equals the frame that release 1.0 showed for the same job (see Release 1.0 frames) |
 | full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window, border lit on program in 1080i60 and on preview in 1080p30), every output frame against the model, rate, underflows and overflows |
@@ -166,7 +166,13 @@ Each check of the `tally_loss_*` cases and of the matte windows was seen to fail
 | a wrong matte colour in the testbench | the required window and the underflow check (the reset matte is the black pair) |
 | `+plant_decoder_fault` | the frame checks of the reset and `LOSS_MATTE` cases |
 
+The counter rule for matte frames failed the `LOSS_MATTE` cases on FRAMES_SHOWN and FRAMES_REPEATED when it was left out, and the old rule that every skipped job is dropped failed the core reset case on FRAMES_DROPPED.
+
 A few expected values were inverted instead, where the design cannot be made to misbehave from the testbench: the mode of the first job after a return, the settings of the first loss job in the write-during case, the order of the second loss job, and the job of the first frame after the first new job.
+
+### Underflow counted at a memory reset
+
+`tally_loss_memory_reset_i60` and `tally_loss_memory_reset_p30` fail on the current RTL. The memory reset lands 3.7 us into a loss job, on output line 18 of a live frame, and UNDERFLOWS reads 0 just before the reset and 1 two microseconds later. The specification counts no pair of a frame whose port was lost (Output, and the memory row of the reset table), so we expect 0. The rest of that frame is black as the specification says, and every other check of the two cases passes.
 
 ## Release 1.0 frames
 
