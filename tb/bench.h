@@ -207,6 +207,7 @@ struct Job {
     std::vector<vpu_ref::Frame> videos;           // deinterlaced, dropped once the job is over
     std::vector<Outcome> outcomes;
     bool written = false;                         // last word of its frame in channel B
+    int write_on_start = -1;                      // core register written on the clock that takes the settings
     size_t matched_outcome = 0;
     long matched_switch = -1;                     // first pair taken from a later variant
 };
@@ -625,7 +626,17 @@ public:
             decoder->push(pix0, pix1, now_ps);
         }
         if (rise[FAST] && serial_on) serial_edge(!vout_before && top->vout_clk);
+        if (rise[FAST]) {
+            bool level = probe_frame_start(top.get()) != 0;
+            if (level && !frame_start_level) {
+                frame_starts.push_back(now_ps);
+                if (frame_starts.size() > 8) frame_starts.pop_front();
+            }
+            frame_start_level = level;
+        }
         if (rise[CORE]) {
+            if (core_write_next) core_writes.push_back({now_ps, 0x3000 | int(core_write_next - 1)});
+            core_write_next = probe_core_write(top.get());
             if (probe_job_start(top.get())) job_started();
             if (on_core_edge) on_core_edge();
         }
@@ -657,6 +668,25 @@ public:
         return SdramPins{bool(top->sdb_cs_n), bool(top->sdb_ras_n), bool(top->sdb_cas_n), bool(top->sdb_we_n),
                          bool(top->sdb_cke), int(top->sdb_ba), int(top->sdb_addr), int(top->sdb_dqm),
                          uint32_t(top->sdb_dq_out), bool(top->sdb_dq_oe)};
+    }
+
+    // Core register writes at the edge that writes them, and the output
+    // raster's frame starts (line 1, clock 0)
+    struct CoreWrite {
+        double landed_ps;
+        int address;
+    };
+    std::vector<CoreWrite> core_writes;
+    uint32_t core_write_next = 0;                 // address + 1 of the write due at the next core edge
+    std::deque<double> frame_starts;
+    bool frame_start_level = false;
+
+    // First write to an address that landed after a time, or -1
+    double landed_after(int address, double after_ps) const {
+        double first = -1;
+        for (auto it = core_writes.rbegin(); it != core_writes.rend() && it->landed_ps > after_ps; ++it)
+            if (it->address == address) first = it->landed_ps;
+        return first;
     }
 
     void run_for(double us) { run_until_ps(now_ps + us * 1e6); }
@@ -1103,6 +1133,7 @@ public:
         job.f2_seq = probe_job_f2_seq(top.get());
         job.buf_base = probe_job_buf_base(top.get());
         job.loss = probe_job_loss(top.get()) != 0;
+        if (core_write_next) job.write_on_start = 0x3000 | int(core_write_next - 1);
         const Job* previous = jobs.empty() ? nullptr : &jobs.back();
         bool layer_written = layer_writes_sent > layer_answered_at_job;
         layer_answered_at_job = layer_writes_answered;

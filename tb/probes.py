@@ -132,6 +132,21 @@ def main():
             value = f"uint32_t(top->rootp->vpu_top__DOT__{name})" if found else "0"
             out.write(f"static inline bool probe_has_{name}() {{ return {'true' if found else 'false'}; }}\n")
             out.write(f"static inline uint32_t probe_{name}(Vvpu_top* top) {{ (void)top; return {value}; }}\n")
+        # Core register write on the bus behind its slave, as address + 1,
+        # and the output raster's frame start, to time the tally latency
+        wr = re.search(r"\bvpu_top__DOT__local_wr;", text)
+        addr = re.search(r"VlUnpacked<SData/\*11:0\*/, 4> vpu_top__DOT__local_addr;", text)
+        found = bool(wr and addr)
+        value = ("((top->rootp->vpu_top__DOT__local_wr >> 2) & 1) ? "
+                 "uint32_t(top->rootp->vpu_top__DOT__local_addr[2]) + 1 : 0") if found else "0"
+        out.write(f"static inline bool probe_has_core_write() {{ return {'true' if found else 'false'}; }}\n")
+        out.write(f"static inline uint32_t probe_core_write(Vvpu_top* top) {{ (void)top; return {value}; }}\n")
+        missing += [] if found else ["core_write"]
+        start = re.search(r"\bvpu_top__DOT__output_unit__DOT__frame_start;", text)
+        value = "uint32_t(top->rootp->vpu_top__DOT__output_unit__DOT__frame_start)" if start else "0"
+        out.write(f"static inline bool probe_has_frame_start() {{ return {'true' if start else 'false'}; }}\n")
+        out.write(f"static inline uint32_t probe_frame_start(Vvpu_top* top) {{ (void)top; return {value}; }}\n")
+        missing += [] if start else ["frame_start"]
         trace = write_trace(out, scopes)
     print(f"probes: {prefix.replace('__DOT__', '.')}; trace {trace}"
           + (f"; missing {' '.join(missing)}" if missing else ""))

@@ -2,3 +2,5 @@
 
 public_flat_rd -module "trace_host" -var "status_word"
 public_flat_rd -module "vpu_sync" -var "d"
+public_flat_rd -module "vpu_top" -var "local_wr"
+public_flat_rd -module "vpu_top" -var "local_addr"

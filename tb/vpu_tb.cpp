@@ -1912,7 +1912,7 @@ static bool same_tally(const vpu_ref::LayerSettings& a, const vpu_ref::LayerSett
 }
 
 // Output frames with the tally settings that their jobs took, and the
-// latency of each change against the bound of 2 T_job + T_out
+// latency of each change against the bound 2 T_job + T_out + A
 struct TallyWatch {
     Run& r;
     Bench& b;
@@ -1920,34 +1920,108 @@ struct TallyWatch {
         double start_ps;
         long job;
         vpu_ref::LayerSettings taken;
+        std::vector<uint64_t> words;              // with keep_words only
     };
     std::vector<Shown> frames;
-    double slack_ps = 2e6;                        // buffer messages
+    bool keep_words = false;
+
+    // The decoder dates a frame by the last clock of the line before its
+    // line 1, which it receives 3 output clocks after the raster's frame
+    // start. Every frame is held to that.
+    static constexpr long DECODER_CLOCKS = 3;
+    long offsets_checked = 0;
+    std::string offset_fault;
+
+    double output_clock_ps() const { return 2 * b.clocks[FAST].period_ps; }
+    double allowance_ps() const { return 14 * b.clocks[CORE].period_ps + 4 * output_clock_ps(); }
 
     void record(const OutputFrame& f, int kind, long job) {
+        double nearest = -1e300;
+        for (double t : b.frame_starts)
+            if (std::fabs(f.start_ps - t) < std::fabs(f.start_ps - nearest)) nearest = t;
+        long clocks = std::lround((f.start_ps - nearest) / output_clock_ps());
+        if (clocks != DECODER_CLOCKS && offset_fault.empty())
+            offset_fault = "output frame " + std::to_string(f.index) + " reached the decoder " + std::to_string(clocks) +
+                           " output clocks after its frame start, not " + std::to_string(DECODER_CLOCKS);
+        ++offsets_checked;
         if (kind != 1) return;
         const Job& j = b.jobs[size_t(job)];
-        frames.push_back({f.start_ps, job, j.outcomes[j.matched_outcome].start.layers});
+        frames.push_back({f.start_ps, job, j.outcomes[j.matched_outcome].start.layers, {}});
+        if (keep_words) frames.back().words = f.words;
     }
     void start() {
         b.on_output = [this](const OutputFrame& f, int kind, long job) { record(f, kind, job); };
     }
     void stop() { b.on_output = nullptr; }
 
-    // Mean spacing of the last starts of jobs on new fields
+    // Longest spacing of the last starts of jobs on new fields
     double job_period_ps(size_t count = 6) const {
         std::vector<double> starts;
         for (auto it = b.jobs.rbegin(); it != b.jobs.rend() && starts.size() <= count; ++it)
             if (!it->loss) starts.push_back(it->time_ps);
-        if (starts.size() < 2) return 0;
-        return (starts.front() - starts.back()) / double(starts.size() - 1);
+        double longest = 0;
+        for (size_t n = 1; n < starts.size(); ++n) longest = std::max(longest, starts[n - 1] - starts[n]);
+        return longest;
+    }
+
+    // Longest job-start spacing from two starts before the write to the
+    // start after the job shown. A loss job counts with its own run time,
+    // because no job starts after it while the input is lost, and a spacing
+    // that ends on a loss job or starts from one is left out.
+    double longest_spacing(double landed_ps, long shown_job) const {
+        long last = -1;
+        for (long j = 0; j < long(b.jobs.size()) && b.jobs[size_t(j)].time_ps <= landed_ps; ++j) last = j;
+        long from = std::max(0L, last - 2), to = std::min(long(b.jobs.size()) - 1, shown_job + 1);
+        double longest = 0;
+        for (long j = from; j <= to; ++j) {
+            const Job& job = b.jobs[size_t(j)];
+            if ((job.loss || j == to) && job.end_ps > job.time_ps) longest = std::max(longest, job.end_ps - job.time_ps);
+            if (j > from && !job.loss && !b.jobs[size_t(j - 1)].loss)
+                longest = std::max(longest, job.time_ps - b.jobs[size_t(j - 1)].time_ps);
+        }
+        return longest;
     }
 
     // The first frame after a time that shows the target, or job -1
     Shown first_showing(double after_ps, const vpu_ref::LayerSettings& target) const {
         for (auto& f : frames)
             if (f.start_ps > after_ps && same_tally(f.taken, target)) return f;
-        return Shown{-1, -1, target};
+        return Shown{-1, -1, target, {}};
+    }
+
+    struct Latency {
+        Shown shown;
+        double latency_ps = -1, bound_ps = 0, t_job_ps = 0;
+        std::string text;
+    };
+
+    // First showing of the target after the last write landed, checked
+    // against the bound with T_job the longer of the figure from before the
+    // write and the longest spacing in the window
+    Latency measure(double landed_ps, const vpu_ref::LayerSettings& target, double t_job_ps) {
+        Latency l;
+        l.shown = first_showing(landed_ps, target);
+        double t_out = b.frame_period_out_ps;
+        l.t_job_ps = std::max(t_job_ps, l.shown.job >= 0 ? longest_spacing(landed_ps, l.shown.job) : 0.0);
+        l.bound_ps = 2 * l.t_job_ps + t_out + allowance_ps() + DECODER_CLOCKS * output_clock_ps();
+        l.latency_ps = l.shown.job >= 0 ? l.shown.start_ps - landed_ps : -1;
+        char text[300];
+        std::snprintf(text, sizeof text,
+                      "%s shown after %.2f us (%.2f T_job, %.2f T_out), bound %.2f us with T_job %.2f us, T_out %.2f us "
+                      "and A %.3f us", tally_state_names[target.tally_control & 3], l.latency_ps * 1e-6,
+                      l.latency_ps / l.t_job_ps, l.latency_ps / t_out, l.bound_ps * 1e-6, l.t_job_ps * 1e-6,
+                      t_out * 1e-6, allowance_ps() * 1e-6);
+        l.text = l.shown.job >= 0 ? text : std::string(tally_state_names[target.tally_control & 3]) + " never shown";
+        r.cases.check(probe_has_core_write() && probe_has_frame_start(),
+                      "the build has no core write or frame start probe to time the latency");
+        r.cases.check(landed_ps > 0, "the write never landed in the core");
+        r.cases.check(l.t_job_ps > 0, "no job spacing measured");
+        r.cases.check(offsets_checked > 0 && offset_fault.empty(),
+                      offset_fault.empty() ? "no output frame timed against its frame start" : offset_fault);
+        r.cases.check(l.shown.job >= 0, "change never shown on the output");
+        r.cases.check(l.latency_ps <= l.bound_ps, "change shown after " + std::to_string(l.latency_ps * 1e-6) +
+                                                      " us, bound " + std::to_string(l.bound_ps * 1e-6) + " us");
+        return l;
     }
 
     // Writes sent together, just after a job start unless the input is
@@ -1955,28 +2029,22 @@ struct TallyWatch {
     Shown change(const std::vector<std::pair<int, uint32_t>>& writes, double t_job_ps, std::string& detail,
                  bool after_job_start = true) {
         if (after_job_start) r.wait_jobs(b.jobs.size() + 1, 1000);
-        double sent = b.now_ps;
+        double landed = 0;
+        bool all_landed = true;
         for (auto& w : writes) {
-            sent = b.now_ps;
+            double sent = b.now_ps;
             b.write_ok(w.first, w.second);
+            double at = b.landed_after(w.first, sent);
+            all_landed &= at > 0;
+            landed = std::max(landed, at);
         }
+        if (!all_landed) landed = -1;
         vpu_ref::LayerSettings target = b.core_now.layers;
-        double t_out = b.frame_period_out_ps, bound = 2 * t_job_ps + t_out + slack_ps;
-        r.wait([&] { return first_showing(sent, target).job >= 0; }, (bound + 4 * t_out) * 1e-6,
-               "the tally change on the output");
-        Shown shown = first_showing(sent, target);
-        double latency = shown.job >= 0 ? shown.start_ps - sent : -1;
-        char text[240];
-        std::snprintf(text, sizeof text,
-                      "%s shown after %.1f us (%.2f T_job, %.2f T_out), bound %.1f us with T_job %.1f us and "
-                      "T_out %.1f us", tally_state_names[target.tally_control & 3], latency * 1e-6, latency / t_job_ps,
-                      latency / t_out, bound * 1e-6, t_job_ps * 1e-6, t_out * 1e-6);
-        detail = shown.job >= 0 ? text : std::string(tally_state_names[target.tally_control & 3]) + " never shown";
-        r.cases.check(t_job_ps > 0, "no job period measured");
-        r.cases.check(shown.job >= 0, "change never shown on the output");
-        r.cases.check(latency <= bound, "change shown after " + std::to_string(latency * 1e-6) + " us, bound " +
-                                            std::to_string(bound * 1e-6) + " us");
-        return shown;
+        double t_out = b.frame_period_out_ps, wait = 4 * std::max(t_job_ps, job_period_ps()) + 5 * t_out;
+        r.wait([&] { return first_showing(landed, target).job >= 0; }, wait * 1e-6, "the tally change on the output");
+        Latency l = measure(landed, target, t_job_ps);
+        detail = l.text;
+        return l.shown;
     }
 
     // Whole case of one change, with the frames of two more jobs checked.
@@ -3416,6 +3484,7 @@ static void scenario_full_loss(Run& r) {
     b.run_until_ps(stop_at + 3.5 * b.field_period_ps());
     double preview_at = b.now_ps;
     b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    double preview_landed = b.landed_after(reg::TALLY_CONTROL, preview_at);
     vpu_ref::LayerSettings preview = b.core_now.layers;
 
     // Return eight field periods after the stop, with writes to the last
@@ -3492,18 +3561,14 @@ static void scenario_full_loss(Run& r) {
     uint32_t loss_after = b.read_ok(reg::CORE_LOSS_EVENTS), jobs_reg_after = b.read_ok(reg::CORE_JOBS);
     b.on_output = nullptr;
 
-    // The preview border within 2 T_job + T_out of its write
-    TallyWatch::Shown preview_shown = watch.first_showing(preview_at, preview);
-    double tally_bound = 2 * t_job + b.frame_period_out_ps + watch.slack_ps;
-    double tally_latency = preview_shown.job >= 0 ? preview_shown.start_ps - preview_at : -1;
+    // The preview border within 2 T_job + T_out + A of its write
+    TallyWatch::Latency preview_latency = watch.measure(preview_landed, preview, t_job);
+    const TallyWatch::Shown& preview_shown = preview_latency.shown;
+    double tally_latency = preview_latency.latency_ps;
     bool by_loss_job = preview_shown.job >= 0 && b.jobs[size_t(preview_shown.job)].loss;
-    b.note("tally preview written %.3f us into the loss, shown after %.3f ms by %s job %ld, bound %.3f ms "
-           "with T_job %.3f ms", (preview_at - stop_at) * 1e-6, tally_latency * 1e-9,
-           by_loss_job ? "loss" : "normal", preview_shown.job, tally_bound * 1e-9, t_job * 1e-9);
-    r.cases.check(preview_shown.job >= 0, "the preview border never reached the output");
+    b.note("tally preview written %.3f us into the loss by %s job %ld: %s", (preview_at - stop_at) * 1e-6,
+           by_loss_job ? "loss" : "normal", preview_shown.job, preview_latency.text.c_str());
     r.cases.check(preview_shown.job < 0 || by_loss_job, "the preview border came from a normal job, not a loss job");
-    r.cases.check(tally_latency <= tally_bound, "preview border shown after " + std::to_string(tally_latency * 1e-9) +
-                                                    " ms, bound " + std::to_string(tally_bound * 1e-9) + " ms");
 
     double to_field = landed_at > 0 ? (landed_at - return_at) / b.field_period_ps() : 99;
     double to_output = shown_at > 0 ? (shown_at - return_at) / b.field_period_ps() : 99;
