@@ -2071,22 +2071,65 @@ static void tally_register_case(Run& r, const std::string& name) {
     r.cases.begin(name);
     uint32_t control = b.read_ok(reg::TALLY_CONTROL);
     r.cases.check(control == 0, "TALLY_CONTROL resets to " + Run::hex(control));
-    b.write_ok(reg::TALLY_CONTROL, ~3u);
-    control = b.read_ok(reg::TALLY_CONTROL);
-    r.cases.check(control == 0, "TALLY_CONTROL reads " + Run::hex(control) + " after every bit but the state");
-    b.write_ok(reg::TALLY_CONTROL, 0);
+    for (uint32_t value : {1u, 2u, 3u, 0xFFFFFFFEu, ~3u, 0xFFFFFFFFu}) {
+        b.write_ok(reg::TALLY_CONTROL, value);
+        control = b.read_ok(reg::TALLY_CONTROL);
+        r.cases.check(control == (value & 3), "TALLY_CONTROL reads " + Run::hex(control) + " after " + Run::hex(value));
+    }
+
+    // Reserved and write-only registers, with the state at preview so that
+    // a reserved write landing on TALLY_CONTROL would show
+    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
     const uint32_t resets[6] = {0, 0, 0x100008, 0x3F66F0, 0xAD2A1A, 0xDB108A};
     for (int n = 0; n < 6; ++n) {
         int address = reg::TALLY_CONTROL + 1 + n;
         uint32_t before = 1, after = 1;
         r.cases.check(b.reg_read(address, before) == OK && before == 0,
                       "register " + Run::hex(uint32_t(address)) + " reads " + Run::hex(before) + " at reset");
-        b.write_ok(address, 0xFFFFFFFF);
-        r.cases.check(b.reg_read(address, after) == OK && after == 0,
-                      "register " + Run::hex(uint32_t(address)) + " reads " + Run::hex(after) + " after all ones");
+        for (uint32_t value : {0xFFFFFFFFu, 0x00010001u}) {
+            b.write_ok(address, value);
+            r.cases.check(b.reg_read(address, after) == OK && after == 0,
+                          "register " + Run::hex(uint32_t(address)) + " reads " + Run::hex(after) + " after " +
+                              Run::hex(value));
+            control = b.read_ok(reg::TALLY_CONTROL);
+            r.cases.check(control == TALLY_PREVIEW, "TALLY_CONTROL reads " + Run::hex(control) + " after " +
+                                                        Run::hex(value) + " to " + Run::hex(uint32_t(address)));
+        }
         b.write_ok(address, resets[n]);
     }
-    r.cases.end("TALLY_CONTROL holds bits 1:0 only, 0x501 to 0x506 read 0");
+    b.write_ok(reg::TALLY_CONTROL, 0);
+    r.cases.end("TALLY_CONTROL reads back bits 1:0 of every write, 0x501 and 0x502 reserved and 0x503 to 0x506 "
+                "write-only all read OK with 0");
+}
+
+// Reserved 0x501 and 0x502 written with the border lit: no frame may differ
+// from the model, which ignores them, and no loss job may start
+static void tally_reserved_case(Run& r, TallyWatch& watch, const std::string& name) {
+    Bench& b = r.b;
+    r.cases.begin(name);
+    r.wait_jobs(b.jobs.size() + 1, 1000);
+    vpu_ref::LayerSettings before = b.core_now.layers;
+    long failed_before = b.frames_failed;
+    size_t first_job = b.jobs.size(), first_frame = watch.frames.size();
+    for (int address : {reg::TALLY_CONTROL + 1, reg::TALLY_CONTROL + 2})
+        for (uint32_t value : {0xFFFFFFFFu, 0x00010001u, 0u}) b.write_ok(address, value);
+    uint32_t control = b.read_ok(reg::TALLY_CONTROL);
+    r.wait_jobs(first_job + 4, 1000);
+    r.wait([&] { return b.last_job_index >= long(first_job) + 3; }, 20 * b.frame_period_out_ps * 1e-6,
+           "four jobs after the reserved writes on the output");
+    long frames = 0, other = 0;
+    for (size_t n = first_frame; n < watch.frames.size(); ++n) {
+        frames += watch.frames[n].job >= long(first_job);
+        other += watch.frames[n].job >= long(first_job) && !same_tally(watch.frames[n].taken, before);
+    }
+    for (size_t j = first_job; j < b.jobs.size(); ++j)
+        r.cases.check(!b.jobs[j].loss, "job " + std::to_string(j) + " is a loss job");
+    r.cases.check(control == before.tally_control, "TALLY_CONTROL reads " + Run::hex(control));
+    r.cases.check(b.frames_failed == failed_before, std::to_string(b.frames_failed - failed_before) +
+                                                         " output frames matched no job after the reserved writes");
+    r.cases.check(frames >= 3 && other == 0, std::to_string(frames) + " frames after the writes, " +
+                                                 std::to_string(other) + " with other tally settings");
+    r.cases.end(std::to_string(frames) + " frames after six writes to 0x501 and 0x502, each equal to the model");
 }
 
 // Tally changes between jobs with every layer on: each state and colour,
@@ -2124,6 +2167,7 @@ static void scenario_tally(Run& r, bool interlaced) {
     }
     watch.change_case("tally_" + format + "_thickness",
                       {{reg::TALLY_THICKNESS, (1u << 16) | 2u}, {reg::TALLY_CONTROL, TALLY_PREVIEW}});
+    tally_reserved_case(r, watch, "tally_" + format + "_reserved_writes");
     watch.change_case("tally_" + format + "_off", {{reg::TALLY_CONTROL, 0}});
     watch.stop();
 
@@ -2168,6 +2212,154 @@ static void scenario_tally_gate(Run& r) {
     r.wait([&] { return b.decoder->hash_done(); }, 1000, "24 hashed output frames");
     r.cases.check(b.coincident_edges == 0, std::to_string(b.coincident_edges) + " steps with coincident clock edges");
     r.cases.end("lit " + lit_detail + "; " + off_detail + ", " + std::to_string(unlit) + " frames after");
+}
+
+// Thickness at the limits of each axis and of both, the state switched
+// between program and preview at every step so that no two steps show the
+// same frame. The first frame of each step is also counted pair by pair
+// against the four bars.
+static void scenario_tally_thickness(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    const std::string name = std::string("tally_thickness_") + (interlaced ? "i60" : "p30");
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(5));
+    r.startup();
+    TallyWatch watch{r, b};
+    watch.keep_words = true;
+    r.wait_jobs(2, 3000);
+    watch.start();
+
+    const uint32_t pairs = uint32_t(b.p.words()), rows = uint32_t(b.p.v_active);
+    const uint32_t q = pairs / 2, h = rows / 2;
+    std::vector<std::pair<uint32_t, uint32_t>> steps = {
+        {1, 0}, {0, 0}, {q - 1, 0}, {q, 0}, {q + 1, 0}, {2047, 0},
+        {0, 1}, {0, h - 1}, {0, h}, {0, h + 1}, {0, 2047},
+        {1, 1}, {q - 1, h - 1}, {q, h}, {q + 1, h + 1}, {2047, 2047}};
+    int filled = 0, fills = 0;
+    for (size_t n = 0; n < steps.size(); ++n) {
+        const uint32_t side = steps[n].first, top = steps[n].second;
+        fills += side >= q || top >= h;
+        const uint32_t state = n % 2 ? TALLY_PREVIEW : TALLY_PROGRAM;
+        r.cases.begin(name + "_s" + std::to_string(side) + "_t" + std::to_string(top));
+        std::string detail;
+        TallyWatch::Shown shown = watch.change({{reg::TALLY_THICKNESS, (top << 16) | side}, {reg::TALLY_CONTROL, state}},
+                                               watch.job_period_ps(), detail);
+
+        // Pairs of the tally colour against left, right, top and bottom bars
+        uint32_t colour = b.core_now.layers.tally_colour[state - 1];
+        uint64_t lit = Bench::word10(vpu_ref::pack_pair(uint8_t(colour >> 16), uint8_t(colour >> 8),
+                                                        uint8_t(colour >> 16), uint8_t(colour)));
+        long inside = 0, coloured = 0, wrong = 0;
+        r.cases.check(shown.words.size() == size_t(pairs * rows), "no frame words kept");
+        for (long row = 0; row < long(rows) && shown.words.size() == size_t(pairs * rows); ++row)
+            for (long pair = 0; pair < long(pairs); ++pair) {
+                bool border = pair < long(side) || pair >= long(pairs) - long(side) || row < long(top) ||
+                              row >= long(rows) - long(top);
+                bool got = shown.words[size_t(row * pairs + pair)] == lit;
+                inside += border;
+                coloured += got;
+                wrong += border != got;
+            }
+        filled += inside == long(pairs * rows);
+        r.cases.check(wrong == 0, std::to_string(wrong) + " pairs differ from the four bars (" +
+                                      std::to_string(coloured) + " coloured, " + std::to_string(inside) + " expected)");
+        r.wait_jobs(b.jobs.size() + 2, 1000);
+        r.wait_frames(3, 20 * b.frame_period_out_ps * 1e-6);
+        r.cases.end(std::to_string(inside) + " of " + std::to_string(pairs * rows) + " pairs in the border by count; " +
+                    detail);
+    }
+    watch.stop();
+
+    r.cases.begin(name + "_frames");
+    long lit_frames = 0;
+    for (auto& f : watch.frames) lit_frames += (f.taken.tally_control & 3) != 0;
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.cases.check(filled == fills, std::to_string(filled) + " steps filled the frame, " + std::to_string(fills) +
+                                       " should");
+    r.cases.end(std::to_string(watch.frames.size()) + " job frames against the model, " + std::to_string(lit_frames) +
+                " lit, " + std::to_string(filled) + " steps filling the frame");
+}
+
+// TALLY_CONTROL written so that it lands on the clock of a job start. The
+// packet's last byte is held and let go at a time predicted from the job
+// starts before, corrected after each try. Every try also checks the rule
+// for a write that lands earlier or later.
+static void scenario_tally_write_job_start(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    const std::string name = std::string("tally_write_job_start_") + (interlaced ? "i60" : "p30");
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(6));
+    r.startup();
+    TallyWatch watch{r, b};
+    r.wait_jobs(4, 3000);
+    watch.start();
+    r.cases.begin(name);
+    r.cases.check(probe_has_core_write(), "the build has no core write probe");
+    b.write_ok(reg::TALLY_THICKNESS, (1u << 16) | 2u);
+    b.write_ok(reg::TALLY_CONTROL, TALLY_PROGRAM);
+    r.wait_jobs(b.jobs.size() + 2, 1000);
+
+    const double core_ps = b.clocks[CORE].period_ps;
+    double correction = 0;
+    long hit = -1, earlier = 0, later = 0;
+    struct Try {
+        size_t job;
+        uint32_t old_state, new_state;
+    };
+    std::vector<Try> tries;
+    for (int attempt = 0; attempt < 40 && hit < 0; ++attempt) {
+        r.wait_jobs(b.jobs.size() + 1, 1000);
+        const size_t n = b.jobs.size();
+        const uint32_t old_state = b.core_now.layers.tally_control, new_state = old_state ^ 3;
+
+        // Fields alternate in length, so the next spacing is the one before last
+        double predicted = b.jobs[n - 1].time_ps + (b.jobs[n - 2].time_ps - b.jobs[n - 3].time_ps);
+        b.usb.clear_received();
+        b.usb.gate_after(6);
+        b.queue_reg_write(reg::TALLY_CONTROL, new_state);
+        r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
+        double open_at = predicted + core_ps + correction;
+        if (open_at > b.now_ps) b.run_until_ps(open_at);
+        b.usb.open_gate();
+        int status = b.queued_reply();
+        r.cases.check(status == OK, "TALLY_CONTROL write status " + std::to_string(status));
+        double landed = b.landed_after(reg::TALLY_CONTROL, open_at - 1);
+        r.wait_jobs(n + 2, 1000);
+
+        // The job that takes its settings nearest the landing edge
+        size_t job = n;
+        for (size_t j = n - 1; j < b.jobs.size(); ++j)
+            if (std::fabs(b.jobs[j].time_ps + core_ps - landed) < std::fabs(b.jobs[job].time_ps + core_ps - landed)) job = j;
+        double error = landed - (b.jobs[job].time_ps + core_ps);
+        bool same_clock = std::fabs(error) < 0.5 * core_ps;
+        r.cases.check(landed > 0, "the write never landed");
+        r.cases.check(same_clock == (b.jobs[job].write_on_start == reg::TALLY_CONTROL),
+                      "job " + std::to_string(job) + " and the write disagree on the clock");
+        size_t first_new = same_clock || error > 0 ? job + 1 : job;
+        tries.push_back({first_new, old_state, new_state});
+        if (same_clock) hit = long(job);
+        else (error < 0 ? earlier : later) += 1;
+        correction -= error;
+    }
+    r.cases.check(hit >= 0, "no write landed on the clock of a job start in " + std::to_string(tries.size()) + " tries");
+
+    // Each try: the job before first_new keeps the old state, first_new takes the new one
+    r.wait([&] { return !tries.empty() && b.last_job_index > long(tries.back().job); },
+           20 * b.frame_period_out_ps * 1e-6, "the job after the last try on the output");
+    watch.stop();
+    auto shown_state = [&](size_t j) {
+        const Job& job = b.jobs[j];
+        return job.shown > 0 && job.known ? int(job.outcomes[job.matched_outcome].start.layers.tally_control & 3) : -1;
+    };
+    for (auto& t : tries) {
+        int before = shown_state(t.job - 1), after = shown_state(t.job);
+        r.cases.check(before == int(t.old_state), "job " + std::to_string(t.job - 1) + " before the write shows state " +
+                                                      std::to_string(before) + ", not " + std::to_string(t.old_state));
+        r.cases.check(after == int(t.new_state), "job " + std::to_string(t.job) + " after the write shows state " +
+                                                     std::to_string(after) + ", not " + std::to_string(t.new_state));
+    }
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.cases.end("write on the clock of job " + std::to_string(hit) + " after " + std::to_string(tries.size()) +
+                " tries (" + std::to_string(earlier) + " landed earlier, " + std::to_string(later) +
+                " later), that job kept the old state and the next took the new one");
 }
 
 // T2: the border is lit when the input is lost, is written off and then to
@@ -4049,6 +4241,10 @@ int main(int argc, char** argv) {
         {"tally_i60", [](Run& r) { scenario_tally(r, true); }},
         {"tally_p30", [](Run& r) { scenario_tally(r, false); }},
         {"tally_gate_close", scenario_tally_gate},
+        {"tally_thickness_i60", [](Run& r) { scenario_tally_thickness(r, true); }},
+        {"tally_thickness_p30", [](Run& r) { scenario_tally_thickness(r, false); }},
+        {"tally_write_job_start_i60", [](Run& r) { scenario_tally_write_job_start(r, true); }},
+        {"tally_write_job_start_p30", [](Run& r) { scenario_tally_write_job_start(r, false); }},
         {"tally_loss_i60", [](Run& r) { scenario_tally_loss(r, true); }},
         {"tally_loss_p30", [](Run& r) { scenario_tally_loss(r, false); }},
         {"tally_core_reset", scenario_tally_core_reset},
