@@ -2331,6 +2331,7 @@ static void scenario_tally_write_job_start(Run& r, bool interlaced) {
         double error = landed - (b.jobs[job].time_ps + core_ps);
         bool same_clock = std::fabs(error) < 0.5 * core_ps;
         r.cases.check(landed > 0, "the write never landed");
+        if (landed < 0) break;
         r.cases.check(same_clock == (b.jobs[job].write_on_start == reg::TALLY_CONTROL),
                       "job " + std::to_string(job) + " and the write disagree on the clock");
         size_t first_new = same_clock || error > 0 ? job + 1 : job;

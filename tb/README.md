@@ -108,18 +108,21 @@ The history valid flags follow the specification's rules in the testbench. They 
 | i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
 | usb_flag_phases | usb_flags | seven pairs of RXF# and TXE# stall patterns with periods of 2 to 13 clocks, each with a register write and read and a 24-word memory write and read, all data returned once and in order, and a write refused at the first byte of a burst and on a retry, a read dropped at the first RD# after OE# and a read taken on the clock after a dropped one |
-| tally_F_registers | tally_i60, tally_p30 | TALLY_CONTROL resets to 0 and keeps bits 1:0 only, 0x501 to 0x506 (two reserved, four write-only) read 0 before and after a write of all ones |
+| tally_F_registers | tally_i60, tally_p30 | TALLY_CONTROL resets to 0 and reads back bits 1:0 of each state, of all ones and of every bit but the state; 0x501 and 0x502 (reserved) and 0x503 to 0x506 (write-only) read OK with 0 at reset and after writes of all ones and of 0x00010001, and leave TALLY_CONTROL at preview |
 | tally_F_layers_on | tally_i60, tally_p30 | every layer on and the border off |
-| tally_F_program_reset_geometry, tally_F_preview, tally_F_both, tally_F_program, tally_F_half_bit_ignored, tally_F_colour_program, tally_F_colour_preview, tally_F_colour_both, tally_F_thickness, tally_F_off | tally_i60, tally_p30 | with every layer on, a tally change written just after a job start: each state on the reset thickness and on a thinner border, bit 4 (the half border the design leaves out) ignored, a new colour for each state, a border 2 pairs and 1 row thick, then off. Each shows on the output within 2 T_job + T_out |
+| tally_F_program_reset_geometry, tally_F_preview, tally_F_both, tally_F_program, tally_F_half_bit_ignored, tally_F_colour_program, tally_F_colour_preview, tally_F_colour_both, tally_F_thickness, tally_F_off | tally_i60, tally_p30 | with every layer on, a tally change written just after a job start: each state on the reset thickness and on a thinner border, bit 4 (the half border the design leaves out) ignored, a new colour for each state, a border 2 pairs and 1 row thick, then off. Each shows on the output within 2 T_job + T_out + A (see Tally latency) |
+| tally_F_reserved_writes | tally_i60, tally_p30 | six writes to the reserved 0x501 and 0x502 with the border lit on preview: four jobs later every frame still equals the model, which ignores them, TALLY_CONTROL reads as before and no loss job starts |
+| tally_thickness_F_sS_tT, tally_thickness_F_frames | tally_thickness_i60, tally_thickness_p30 | S in 0, 1, W/4 - 1, W/4, W/4 + 1 and 2047 with T 0, T in 1, H/2 - 1, H/2, H/2 + 1 and 2047 with S 0, and both together at 1, half - 1, half, half + 1 and 2047 (16 steps, W 64 and H 16 at CI size), the state switched between program and preview at each step. Every frame is checked against the model, and the first frame of each step is counted pair by pair against the specification's four bars. Each step within the latency bound, and 9 of the 16 fill the frame |
+| tally_write_job_start_i60, tally_write_job_start_p30 | same names | TALLY_CONTROL held back in the USB FIFO and let go so that it lands on the clock of a job start, the time corrected after each try from the landing edge: the job on that clock shows the old state and the next one the new state. Every try that lands earlier or later is held to the same rule, and the core write probe must mark the job whose clock the write shares |
 | tally_F_frames | tally_i60, tally_p30 | every frame of the changes above matched the model, at least 20 with the border lit |
 | tally_gate_close_last_pair | tally_gate_close | T1: a lit job whose last pair is inside the whole-frame border, the state written off during the next job, and four frames after it without the border |
 | tally_gate_equivalence | tally_gate_close on both sets | output hash over 24 frames of that scenario equal on both sets, with no clock step in which two clocks rise together |
-| tally_loss_1080i60, tally_loss_1080p30 | tally_loss_i60, tally_loss_p30 | T2: the border lit when the input is lost, no job while nothing is written, then off and preview written during the loss, each shown by one loss job within 2 T_job + T_out, JOBS counting it and LAST_JOB bit 8 set |
+| tally_loss_1080i60, tally_loss_1080p30 | tally_loss_i60, tally_loss_p30 | T2: the border lit when the input is lost, no job while nothing is written, then off and preview written during the loss, each shown by one loss job within 2 T_job + T_out + A, JOBS counting it and LAST_JOB bit 8 set |
 | tally_loss_1080i60_return, tally_loss_1080p30_return | tally_loss_i60, tally_loss_p30 | program written, and the capture clock back half way through that loss job: the loss job ends first and is shown, the first complete field within 2 field periods (3.9205 in 1080p30), the first job on it shown with the program border, one loss event, LAST_JOB bit 8 clear |
 | tally_core_reset_midjob | tally_core_reset | core reset 4 us into a job with the border lit on both, TALLY_CONTROL 0 after it, three frames without the border, then lit again within the bound |
 | release_frames | every run | each job frame that a run showed equals the frame that release 1.0 showed for the same job (see Release 1.0 frames) |
 | full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window, border lit on program in 1080i60 and on preview in 1080p30), every output frame against the model, rate, underflows and overflows |
-| full_loss_1080i60 | full_loss | capture clock stopped in mid-field for two field periods at full size with the border lit, preview written as the loss begins and shown within 2 T_job + T_out, no dropped output line, no line error, no underflow, and the relock time |
+| full_loss_1080i60 | full_loss | capture clock stopped in mid-field for two field periods at full size with the border lit, preview written 3.5 field periods into the loss and shown by a loss job within 2 T_job + T_out + A, no dropped output line, no line error, no underflow, and the relock time |
 | full_starve_midline_short, full_starve_midline_backlog, full_starve_midframe_lines | full_starve_midframe | memory clock stopped at the READ of pair 512 of a row in mid-frame and back 40 or 400 clocks after that pair is due, or three rows later: the row that ran dry black from its first late pair, no restart after the short stall, a restart row inside the frame at L + 2 after the others, every row before it black or the job's own and every row from it whole, UNDERFLOWS equal to the black pairs |
 | full_starve_frame_start_short, full_starve_frame_start_backlog, full_starve_frame_start_row_1 | full_starve_frame_start | the same with the memory clock stopped from output line 1125 to 40 or 300 clocks into row 0, or 8 clocks into row 1, of the next frame |
 | full_starve_midframe_frames, full_starve_frame_start_frames | both | every other frame whole, every output line checked for TRS, line number and CRC, capture and output counters |
@@ -128,7 +131,16 @@ Each scenario fails its cases on any model or decoder error, and on any `$error`
 
 ## Tally latency
 
-A tally change counts as shown at the start of the first output frame whose job took every register of the change, and its latency runs from the sending of the last write. The bound is the specification's 2 T_job + T_out. T_job is the mean spacing of the last six starts of jobs on new fields before the write, so a write during an input loss is held to the rate from before the loss. T_out is the output frame period. The specification allows a few microseconds more for the buffer messages without a figure, and we allow 2 us. At CI size T_job is 16.8 us in 1080i60 and 31.0 us in 1080p30, T_out is 15.5 us, and the changes are shown after 35 to 48 us and 50 to 51 us against bounds of 51 and 80 us.
+A tally change counts as shown at the start of the first output frame whose job took every register of the change. Its latency runs from the core clock edge that writes the last register of the change, which the testbench takes from the core register bus behind its slave (`local_wr` and `local_addr` of `vpu_top`, made readable by `probes.vlt`). The bound is the specification's 2 T_job + T_out + A, plus the decoder's offset:
+
+- A = 14 T_core + 4 T_o from the bench's own core and output logic clock periods, 0.313 us at 54 MHz and 74.25 MHz.
+- T_job is the longest job-start spacing from two job starts before the write to the start after the job shown. A loss job counts with its own run time, because no job follows it while the input is lost, and a spacing that starts or ends on a loss job is left out. A figure taken before the write (the longest of the last six spacings of jobs on new fields) is a floor, so a write during an input loss is held to the rate from before the loss.
+- T_out is the output frame period.
+- The decoder dates a frame by the last clock of the line before line 1, and it receives that clock 3 output clocks (40.4 ns) after the raster's frame start (line 1, clock 0). The testbench reads the frame start of `output_unit` and fails a tally case if any frame it recorded arrives at another offset.
+
+At CI size T_job is 17.5 to 18.1 us in 1080i60 and 31.0 us in 1080p30, T_out is 15.5 us, and the changes are shown after 29.6 to 47.8 us and 50.4 to 50.9 us against bounds of 50.9 to 52.1 us and 77.9 us. With A at 0 and T_job scaled by 0.8, tally_i60_program_reset_geometry failed (45.6 us against 44.5 us).
+
+We saw each new check fail once on a planted input: the decoder offset set to 0, a right bar one pair narrower in the count of tally_thickness_i60, a third TALLY_CONTROL bit expected, a model that takes 0x501 as the thickness (tally_i60_reserved_writes, 24 frames matching no job), the job on the write's clock expected to take the new state and the probe checked for another address (tally_write_job_start_i60 and _p30), a landing time never found, and a single try.
 
 ## Release 1.0 frames
 
