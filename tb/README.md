@@ -138,7 +138,7 @@ A tally change counts as shown at the start of the first output frame whose job 
 - T_out is the output frame period.
 - The decoder dates a frame by the last clock of the line before line 1, and it receives that clock 3 output clocks (40.4 ns) after the raster's frame start (line 1, clock 0). The testbench reads the frame start of `output_unit` and fails a tally case if any frame it recorded arrives at another offset.
 
-At CI size T_job is 17.5 to 18.1 us in 1080i60 and 31.0 us in 1080p30, T_out is 15.5 us, and the changes are shown after 29.6 to 47.8 us and 50.4 to 50.9 us against bounds of 50.9 to 52.1 us and 77.9 us. With A at 0 and T_job scaled by 0.8, tally_i60_program_reset_geometry failed (45.6 us against 44.5 us).
+At CI size T_job is 17.5 to 18.1 us in 1080i60 and 31.0 us in 1080p30, T_out is 15.5 us, and the changes are shown after 29.6 to 47.8 us and 50.4 to 50.9 us against bounds of 50.9 to 52.1 us and 77.9 us. `make -C tb test` gives 808 passed and 0 failed with these cases (152 of them new across the two wrapper sets and three seeds), and `release_frames` still finds all 4,890 frames of release 1.0. With A at 0 and T_job scaled by 0.8, tally_i60_program_reset_geometry failed (45.6 us against 44.5 us).
 
 We saw each new check fail once on a planted input: the decoder offset set to 0, a right bar one pair narrower in the count of tally_thickness_i60, a third TALLY_CONTROL bit expected, a model that takes 0x501 as the thickness (tally_i60_reserved_writes, 24 frames matching no job), the job on the write's clock expected to take the new state and the probe checked for another address (tally_write_job_start_i60 and _p30), a landing time never found, and a single try.
 
