@@ -256,28 +256,34 @@ module mem_port_bridge #(
 
   // A far reset is signalled one clock before the port opens, so a client
   // drops its old requests before any of them can be taken.
+  logic opened;     // port state, a clock behind a FIFO that closes
   logic far_seen;   // a FIFO reopened after a far reset while the port was closed
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      port_open <= 1'b0;
+      opened    <= 1'b0;
       far_reset <= 1'b0;
       far_seen  <= 1'b0;
     end else begin
       far_reset <= 1'b0;
       if (!(&c_open)) begin
-        port_open <= 1'b0;
+        opened <= 1'b0;
         if (|c_far)
           far_seen <= 1'b1;
-      end else if (!port_open) begin
+      end else if (!opened) begin
         if (far_seen || |c_far) begin
           far_reset <= 1'b1;
           far_seen  <= 1'b0;
         end else begin
-          port_open <= 1'b1;
+          opened <= 1'b1;
         end
       end
     end
+
+  // The port closes on the clock that a FIFO closes. The read FIFO is empty
+  // from that clock, and a client that saw the port still open would count
+  // the missing word as late.
+  assign port_open = opened && &c_open;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_command;   // status the bridge does not need

@@ -229,13 +229,30 @@ Left out:
 
 Weaknesses:
 
-- Loss jobs are tested at CI size in both formats (`tally_loss_1080i60`,
-  `tally_loss_1080p30` and their clock-return cases) and at full size once
-  (`full_loss_1080i60`, one preview write). No test runs a loss job with
-  LOSS_MATTE set or abandons one, and the write on the clock of a job start
-  is tested only in the compositor unit suite. The latency checks allow
-  2 us beyond `2 T_job + T_out` for the buffer messages, which the
-  specification gives only as a few microseconds.
+- Loss jobs are tested at CI size in both formats and at full size once
+  (`full_loss_1080i60`, one preview write). The branch in which a loss job
+  turns intra because its F-1 or F-2 slot was granted again is never
+  reached, because a new field starts a normal job first, so the testbench
+  checks only that a loss job is full while no field has ended since the
+  last job started. The testbench judges the matte windows of a stale held
+  frame and of LOSS_MATTE by the scenario's loss times with margins of 1 to
+  5 us, not by the core's own loss level, and reads LOSS_MATTE as it is now
+  rather than as it was in each loss. That an abandoned loss job keeps its
+  writes shows only in the first frame after the input returns.
+- `stale` is not among the trace probes, because the core and output probe
+  words have no free bit. Its synchronized copy is read in the STATUS
+  registers only.
+- The tally latency is timed from an internal probe of the core register
+  bus to the output frame start, which the decoder sees a fixed 3 output
+  clocks later, a figure that the testbench measures and holds on every
+  frame rather than one the specification gives. The netlist smoke test does
+  not run these cases.
+- The tally geometry at CI size (64 x 16) is filled by the reset thickness
+  and by the gate case, so those two cases see no geometry fault there. The
+  compositor suite's 160 x 272 raster does. Every raster of the testbenches
+  has an even pair count and row count, so the one-pair strip of an odd size
+  is checked only by the reference model's tests (33 x 15 pairs and rows).
+  The top-level thickness cases run with the other layers off.
 - `flow/budget.sh` builds each graphics module alone and adds the figures,
   so nothing is optimised across the boundaries between them, and each
   gate's clock is a port of its own there.

@@ -182,9 +182,9 @@ The counter rule for matte frames failed the `LOSS_MATTE` cases on FRAMES_SHOWN 
 
 A few expected values were inverted instead, where the design cannot be made to misbehave from the testbench: the mode of the first job after a return, the settings of the first loss job in the write-during case, the order of the second loss job, and the job of the first frame after the first new job.
 
-### Underflow counted at a memory reset
+### Underflow at a memory reset
 
-`tally_loss_memory_reset_i60` and `tally_loss_memory_reset_p30` fail on the current RTL. The memory reset lands 3.7 us into a loss job, on output line 18 of a live frame, and UNDERFLOWS reads 0 just before the reset and 1 two microseconds later. The specification counts no pair of a frame whose port was lost (Output, and the memory row of the reset table), so we expect 0. The rest of that frame is black as the specification says, and every other check of the two cases passes.
+`tally_loss_memory_reset_i60` and `tally_loss_memory_reset_p30` first failed. The memory reset landed 3.7 us into a loss job, on output line 18 of a live frame, and UNDERFLOWS went from 0 to 1. The port bridge registered its `port_open` a clock behind the FIFO that closed, so for one clock the read FIFO was empty while the port still read open, and the formatter counted the missing word as late. The bridge now drops `port_open` on the clock that a FIFO closes, and both cases pass on both wrapper sets. The earlier memory-reset cases passed with the old bridge.
 
 ## Release 1.0 frames
 
