@@ -496,10 +496,11 @@ Tally border
      - Four inner edges (``S``, ``W/2 - S``, ``T``, ``H - T``), one flag a
        bar, the border the OR of the four, and a clear wins over a set on the
        same pair or row. Thickness 0 draws no bar and half or more fills.
-     - open: ``tally_thickness_i60`` and ``tally_thickness_p30`` on both
-       wrapper sets, the compositor unit's thickness cases, and the reference
-       model's tally tests, at 0, 1, just under half, half and past half on
-       both axes
+     - ``tally_thickness_i60`` and ``tally_thickness_p30`` on both wrapper
+       sets, the compositor suite's ``tally_thickness`` on three rasters, and
+       the reference model's tally tests, at 0, 1, just under half, half,
+       past half and 2047 on each axis and both, each frame counted against
+       the four inequalities as well as the model
    * - T5
      - The allowance is 149. The second release's parts sum to 223 of its
        252 growth. Dropping the rectangle arithmetic and four comparisons
@@ -525,8 +526,9 @@ Tally border
      - A loss job repeats the last job: a bypass as a bypass, a full job in
        the DI_MODE mode only while the F-1 and F-2 slots still hold the last
        job's fields, and an intra job otherwise.
-     - open: ``tally_loss_bypass_adaptive``, ``tally_loss_again_i60`` and
-       ``tally_loss_again_p30`` on both wrapper sets
+     - ``tally_loss_bypass_adaptive``, ``tally_loss_again_i60`` and
+       ``tally_loss_again_p30`` on both wrapper sets. The granted-again
+       branch is never reached (listed in the README)
    * - T7
      - 1080i60, program, input lost, the output holds the last frame with its
        border. A core reset returns the tally to off and forgets the held
@@ -539,7 +541,10 @@ Tally border
        frame that a job finishes after the reset. A write made during a
        running loss job, or taken by one that is abandoned, starts one more
        loss job, or is taken by the next job when none can run.
-     - open: ``tally_loss_core_reset_i60``, ``tally_loss_core_reset_p30``,
+     - ``tally_loss_core_reset_i60``, ``tally_loss_core_reset_p30``,
        ``tally_loss_memory_reset_i60``, ``tally_loss_memory_reset_p30``,
        ``tally_loss_write_during_job_i60`` and
-       ``tally_loss_write_during_job_p30`` on both wrapper sets
+       ``tally_loss_write_during_job_p30`` on both wrapper sets, with
+       ``tally_loss_matte_i60`` and ``_p30`` for LOSS_MATTE. The memory reset
+       cases first found an underflow counted for the word that the closing
+       read FIFO took away, fixed in the port bridge
