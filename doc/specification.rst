@@ -173,10 +173,12 @@ fits: a write when ``wr_count >= cmd_len``, and a read when
 and the controller never stalls in mid-burst.
 
 ``far_reset`` pulses one clock before ``port_open`` rises, so a client has
-dropped its old requests before a new one can be taken. ``port_open`` falls
-on the clock that a FIFO of the port closes, which is the clock on which
-``rd_valid`` falls for that reason, so a client never takes a missing word
-of a closed port for a late one. ``wr_ack`` pulses
+dropped its old requests before a new one can be taken. On the frame
+reader's port (B0) ``port_open`` falls on the clock that a FIFO of the port
+closes, which is the clock on which ``rd_valid`` falls for that reason, so
+the reader never takes a missing word of a closed port for a late one. The
+other ports drop ``port_open`` one clock later, from a register, which keeps
+the field writer's memory clock paths short. ``wr_ack`` pulses
 when the PRECHARGE of a write burst is issued, and crosses to the client in a
 four-entry FIFO with the same two-sided reset. Every arbiter input is
 registered before arbitration.

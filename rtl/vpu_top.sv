@@ -195,9 +195,10 @@ module vpu_top #(
 
   for (genvar port = 0; port < NB; port++) begin : g_bridge_b
     mem_port_bridge #(
-      .RD_DEPTH(port == 0 ? 1024 : 512),
-      .HAS_WR  (B_HAS_WR[port]),
-      .HAS_RD  (B_HAS_RD[port])
+      .RD_DEPTH (port == 0 ? 1024 : 512),
+      .HAS_WR   (B_HAS_WR[port]),
+      .HAS_RD   (B_HAS_RD[port]),
+      .CLOSE_NOW(port == 0)
     ) bridge (
       .clk          (b_client_clk[port]),
       .rst_n        (b_client_rst_n[port]),

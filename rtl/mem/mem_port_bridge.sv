@@ -4,7 +4,8 @@ module mem_port_bridge #(
   parameter int WR_DEPTH  = 512,
   parameter int RD_DEPTH  = 512,
   parameter bit HAS_WR    = 1,
-  parameter bit HAS_RD    = 1
+  parameter bit HAS_RD    = 1,
+  parameter bit CLOSE_NOW = 0    // port_open falls with the FIFO that closes
 ) (
   // client side
   input  logic        clk,
@@ -280,10 +281,11 @@ module mem_port_bridge #(
       end
     end
 
-  // The port closes on the clock that a FIFO closes. The read FIFO is empty
-  // from that clock, and a client that saw the port still open would count
-  // the missing word as late.
-  assign port_open = opened && &c_open;
+  // With CLOSE_NOW the port closes on the clock that a FIFO closes. The read
+  // FIFO is empty from that clock, and the frame reader would otherwise count
+  // the missing word as late. The other clients keep the registered state,
+  // because the extra level sits on the field writer's memory clock paths.
+  assign port_open = opened && (!CLOSE_NOW || &c_open);
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_command;   // status the bridge does not need

@@ -184,7 +184,7 @@ A few expected values were inverted instead, where the design cannot be made to 
 
 ### Underflow at a memory reset
 
-`tally_loss_memory_reset_i60` and `tally_loss_memory_reset_p30` first failed. The memory reset landed 3.7 us into a loss job, on output line 18 of a live frame, and UNDERFLOWS went from 0 to 1. The port bridge registered its `port_open` a clock behind the FIFO that closed, so for one clock the read FIFO was empty while the port still read open, and the formatter counted the missing word as late. The bridge now drops `port_open` on the clock that a FIFO closes, and both cases pass on both wrapper sets. The earlier memory-reset cases passed with the old bridge.
+`tally_loss_memory_reset_i60` and `tally_loss_memory_reset_p30` first failed. The memory reset landed 3.7 us into a loss job, on output line 18 of a live frame, and UNDERFLOWS went from 0 to 1. The port bridge registered its `port_open` a clock behind the FIFO that closed, so for one clock the read FIFO was empty while the port still read open, and the formatter counted the missing word as late. The frame reader's port bridge now drops `port_open` on the clock that a FIFO closes, and both cases pass on both wrapper sets. The first form of the fix did this on every port and took the memory clock of seed 1 to 134.93 MHz through the field writer's port, so the other ports keep the registered state. The earlier memory-reset cases passed with the old bridge.
 
 ## Release 1.0 frames
 
