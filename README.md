@@ -86,8 +86,79 @@ three quarters of it. We keep the rest off that path:
 - only the unit suites that planted rows name run in CI
 
 The timings on a shared machine are in `runs/2026-12-21-ci-time`, and the
-idle-machine times of the releases are in `runs/2026-12-22-release` and
-`runs/2026-12-22-release2`.
+idle-machine times of the releases are in `runs/2026-12-22-release`,
+`runs/2026-12-22-release2` and `runs/2026-12-22-release3`.
+
+## Release 3.0
+
+Release 3.0 ties the tally border to the edges of the frame, which brings the
+graphics unit within its budget, and closes the design again. The border is
+four bars whose thickness is set in pairs and rows, TALLY_ORIGIN and
+TALLY_SIZE are reserved, and loss jobs now repeat the last job, show the
+matte after a core or memory reset during a loss and run again after a
+write made during one. It is commit 560dc1c. Every figure in the tables
+below comes from that commit, run in one clean clone with an empty build
+folder on an otherwise idle machine: `.ci/run` first, then `make release`
+(`runs/2026-12-22-release3`, with the four seeds in
+`runs/2026-12-22-release3-fullsize`). Later commits change documents and run
+records only.
+
+| Target | Figure | Met | Run |
+|---|---|---|---|
+| CI (`.ci/run`) on a fresh clone, empty `HOME`, idle machine, twenty minutes | passed in 8 min 49 s | yes | `.ci/run` |
+| Top-level testbench against the reference model, both wrapper sets | 852 passed, 0 failed, with the thickness, latency, job-start and loss-job cases of the border | yes | `.ci/run` |
+| Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 with every gate switching, and with the border lit and closed (`tally_gate_equivalence`) | yes | `.ci/run` |
+| With the tally off, every earlier case keeps its frames | 4,890 of 4,890 job frames of release 1.0 equal (`release_frames`) | yes | `.ci/run` |
+| Planted faults | 12 of 12 rows caught, the tally row on its rewritten line by the compositor suite | yes | `make faults` in `.ci/run` |
+| Reference model | 70 passed, 0 failed, the border at every thickness limit on both axes | yes | `.ci/run` |
+| Unit suites on every raster and seed | infra 184, capture 227, memory 72, ownership 12, output 26, deinterlacer 4371, compositor 228, trace 112, I2C 78, all passing | yes | `make unit-full` |
+| Capture 74.25 MHz | 116.0 to 127.1 MHz, four seeds | yes | `make fullsize` |
+| Core 54 MHz | 67.9 to 75.1 MHz, four seeds | yes | same |
+| Memory 135 MHz | 145.7 to 158.8 MHz, four seeds | yes | same |
+| Output 74.25 MHz | 94.4 to 101.3 MHz, four seeds | yes | same |
+| Host 60 MHz | 74.7 to 76.9 MHz, four seeds | yes | same |
+| Setup and hold with clock skew | worst setup 0.533 ns, worst hold 0.183 ns over the four seeds | yes | same, `skew-seed*.md` |
+| Every crossing listed, synchronized and bounded | 261 crossings on each seed, one more than release 2.0 for the `stale` flag of the specification | yes | same, `crossings-seed*.md` |
+| Clock-gate enables, fanout and worst path | 15 enable registers, 7,177 loads, worst slack 1.078 ns | yes | same, `gates-seed*.md` |
+| Bitstream | packed on all four seeds | yes | same |
+| I/O budget of every external interface | every margin positive on all four seeds; assumed figures marked | yes | `fpga/README.md` (I/O timing) |
+| Units out of context, a third above their clock | all eight met: deinterlacer 90.7 to 97.6 MHz against 72, compositor 114.4 against 72, field writer group 181.5 to 187.1 against 180 | yes | `make ooc` |
+| Core at least 20 frames a second, 1080i60, every layer on with the border lit | 40.79 frames/s; 1080p30 30.00 | yes | `make sim-full` |
+| Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
+| Input loss at full size with a tally change during it | preview shown by a loss job 33.1 ms after its write against 57.8 ms; 19,125 output lines, 0 dropped; relock 1.480 field periods to the first complete field | yes | same, `full_loss_1080i60` |
+| Tally change latency | every change within `2 T_job + T_out + A`, A = 313 ns from the specification, in both formats and during a loss | yes | `tally_*` cases of `.ci/run` |
+| Line coverage, 90 % | 96.4 % (3597 of 3733 lines) | yes | `make coverage` |
+| Smoke cases on the synthesized netlist | 20 cases pass | yes | `make gls` |
+| Four-state run, border never enabled and lit | 0 unknown samples in all four rounds | yes | `make xcheck` |
+| Deinterlacer quality | unchanged from release 1.0 | yes | `make quality` |
+| Ownership models | 3 runs pass, 7 give their expected counterexample | yes | `make model` |
+| Graphics unit grows by a tenth at most | 1,497 to 1,625 LUT4 and carry halves, +8.6 % | yes | `make budget` |
+| Keyer and blender grows by a tenth at most | 1,871 to 1,913, +2.2 %, with the opaque border only | yes | same |
+| Full-size use grows by the two allowances at most | 28,453 to 28,666, +213 against 336 | yes | `make fullsize` |
+| 1080p30 relock within two field periods | not possible at 30 frames a second (see Known issues) | no | specification, `loss_midline_p30` |
+
+The budget of the three tally designs, each measured out of context by
+`flow/budget.sh` against release 1.0:
+
+| Unit and design | LUT4 and carry halves | FF | DP16KD | MULT18X18D | Fmax (MHz) |
+|---|---|---|---|---|---|
+| Graphics unit, release 1.0 | 1,497 | 1,212 | 8 | 2 | 119.6 |
+| Graphics unit, rectangle with every register read back (not committed) | 1,910 | | | | |
+| Graphics unit, rectangle of release 2.0 | 1,749 | 1,644 | 8 | 2 | 119.6 |
+| Graphics unit, border tied to the frame, release 3.0 | 1,625 | 1,502 | 8 | 2 | 119.6 |
+| Limit | 1,646 | | 8 | 2 | |
+| Keyer and blender, release 1.0 | 1,871 | 2,862 | 1 | 21 | 138.9 |
+| Keyer and blender, rectangle with the half mix (not committed) | 2,112 | | | | |
+| Keyer and blender, release 2.0 | 1,918 | 2,905 | 1 | 21 | 131.9 |
+| Keyer and blender, release 3.0 | 1,913 | 2,905 | 1 | 21 | 142.1 |
+| Limit | 2,058 | | 1 | 23 | |
+
+The release 1.0 figures are `runs/2026-12-22-budget-baseline`, taken on
+2422481 before any tally RTL. The first design and release 2.0 are in
+`runs/2026-12-22-budget`, and the third design, with the 29 LUT4 of release
+2.0 that no module's synthesis figure held (24 carry cells that nextpnr
+inserts, three constant drivers, two misread), in
+`runs/2026-12-22-budget-frame-tied`.
 
 ## Release 2.0
 
@@ -204,7 +275,7 @@ checks the status of each of its runs in a loop. The records of earlier trees st
 
 Each item is a missed target, a failing test, a part not yet built or a
 weakness found by a run or by reading, with its reason. Figures are from
-release 2.0 (commit b5ac67e) unless an item names another run.
+release 3.0 (commit 560dc1c) unless an item names another run.
 
 Missed target:
 
@@ -382,12 +453,11 @@ Weaknesses:
 - BUS_STATUS shows a timeout against a domain in reset for one host clock
   only, the capture error counters are cleared by the input loss they would
   help to diagnose, and the bridge has no byte timeout.
-- CI took 15 min 8 s on an idle machine for release 2.0 and 18 min 21 s
-  for release 1.0, because the route time of a seed varies by minutes. Place
-  and route of seed 1 is about three quarters of it and runs on one core, so
-  a design that lengthens the route by a fifth takes CI past twenty minutes
-  again. CI runs
-  only the unit suites that planted rows name, so a change to the infra,
+- CI took 8 min 49 s on an idle machine for release 3.0, 15 min 8 s for
+  release 2.0 and 18 min 21 s for release 1.0, because the route time of a
+  seed varies by minutes (6.0 min for seed 1 of release 3.0). Place and
+  route of seed 1 is most of it and runs on one core, so CI time follows
+  the router more than the tests. CI runs only the unit suites that planted rows name, so a change to the infra,
   capture, deinterlacer, memory, ownership or output unit is tested in CI
   by the top-level testbench alone until `make unit` is run.
 - The four domain register files (`rtl/host/regs_*.sv`) repeat one counter
