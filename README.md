@@ -310,6 +310,13 @@ Weaknesses:
   5 us, not by the core's own loss level, and reads LOSS_MATTE as it is now
   rather than as it was in each loss. That an abandoned loss job keeps its
   writes shows only in the first frame after the input returns.
+- The faults planted in the second release's rectangle generator that
+  still apply to the four-bar border (a mix stage that trusts the flag
+  alone, the colour of the both state, the job copy's timing, the state's
+  reset, the clamp) have not been planted again. The new bar counts, inner
+  edges, reset colours and reserved writes were seen to fail on planted
+  copies of the four-bar generator at 64 x 16, mostly on the FPGA set only
+  (`tb/README.md`, compositor suite).
 - `stale` is not among the trace probes, because the core and output probe
   words have no free bit. Its synchronized copy is read in the STATUS
   registers only.
