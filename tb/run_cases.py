@@ -222,9 +222,10 @@ def main():
             results.append(equivalence(runs_dir, f"gate_equivalence{seed}", f"gates{seed}"))
 
     # A gated-off border generator must not reach either stream
-    if "silicon" in args.variants and "fpga" in args.variants and \
-            (not args.only or "tally_gate_close" in args.only.split(",")):
-        results.append(equivalence(runs_dir, "tally_gate_equivalence", "tally_gate_close"))
+    for suffix in ("", "_p30"):
+        if "silicon" in args.variants and "fpga" in args.variants and \
+                (not args.only or "tally_gate_close" + suffix in args.only.split(",")):
+            results.append(equivalence(runs_dir, "tally_gate_equivalence" + suffix, "tally_gate_close" + suffix))
 
     first, second = (os.path.join(runs_dir, t + ".hash") for t in ("silicon_s5_powerup", "silicon_s5_powerup_sdram2"))
     if "silicon" in args.variants and (not args.only or "s5_powerup" in args.only.split(",")):

@@ -2182,15 +2182,15 @@ static void scenario_tally(Run& r, bool interlaced) {
 // T1: a lit job whose last pair is inside the border, then the state off.
 // The generator's gate closes with its last flag set, and no later frame may
 // show it. Both wrapper sets hash the same stream.
-static void scenario_tally_gate(Run& r) {
+static void scenario_tally_gate(Run& r, bool interlaced) {
     Bench& b = r.b;
-    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(3));
     r.startup();
     TallyWatch watch{r, b};
     r.wait_jobs(2, 3000);
     b.decoder->hash_frames(24);
 
-    r.cases.begin("tally_gate_close_last_pair");
+    r.cases.begin(interlaced ? "tally_gate_close_last_pair" : "tally_gate_close_last_pair_p30");
     b.write_ok(reg::TALLY_THICKNESS, (4u << 16) | 4u);
     watch.start();
     std::string lit_detail, off_detail;
@@ -4699,7 +4699,8 @@ int main(int argc, char** argv) {
         {"gates", scenario_gates},
         {"tally_i60", [](Run& r) { scenario_tally(r, true); }},
         {"tally_p30", [](Run& r) { scenario_tally(r, false); }},
-        {"tally_gate_close", scenario_tally_gate},
+        {"tally_gate_close", [](Run& r) { scenario_tally_gate(r, true); }},
+        {"tally_gate_close_p30", [](Run& r) { scenario_tally_gate(r, false); }},
         {"tally_thickness_i60", [](Run& r) { scenario_tally_thickness(r, true); }},
         {"tally_thickness_p30", [](Run& r) { scenario_tally_thickness(r, false); }},
         {"tally_write_job_start_i60", [](Run& r) { scenario_tally_write_job_start(r, true); }},
