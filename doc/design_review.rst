@@ -453,9 +453,9 @@ Tally border
        state, a flop of the ungated clock, is lit, and ANDs that with the
        generator's flag. The wrapper's enable output drives only flops
        behind the gate.
-     - ``tally_gate_close_last_pair`` on both wrapper sets, the compositor
-       unit case of the same name, and the four-state run with the border
-       never enabled
+     - ``tally_gate_close_last_pair`` and ``tally_gate_close_last_pair_p30``
+       on both wrapper sets, the compositor unit case of the first name, and
+       the four-state run with the border never enabled
    * - T2
      - A source on program with a red border loses its input clock. The
        output repeats the last frame with the border, and a write of preview

@@ -123,12 +123,12 @@ The history valid flags follow the specification's rules in the testbench. They 
 | tally_F_registers | tally_i60, tally_p30 | TALLY_CONTROL resets to 0 and reads back bits 1:0 of each state, of all ones and of every bit but the state; 0x501 and 0x502 (reserved) and 0x503 to 0x506 (write-only) read OK with 0 at reset and after writes of all ones and of 0x00010001, and leave TALLY_CONTROL at preview |
 | tally_F_layers_on | tally_i60, tally_p30 | every layer on and the border off |
 | tally_F_program_reset_geometry, tally_F_preview, tally_F_both, tally_F_program, tally_F_half_bit_ignored, tally_F_colour_program, tally_F_colour_preview, tally_F_colour_both, tally_F_thickness, tally_F_off | tally_i60, tally_p30 | with every layer on, a tally change written just after a job start: each state on the reset thickness and on a thinner border, bit 4 (the half border the design leaves out) ignored, a new colour for each state, a border 2 pairs and 1 row thick, then off. Each shows on the output within 2 T_job + T_out + A (see Tally latency) |
-| tally_F_reserved_writes | tally_i60, tally_p30 | six writes to the reserved 0x501 and 0x502 with the border lit on preview: four jobs later every frame still equals the model, which ignores them, TALLY_CONTROL reads as before and no loss job starts |
+| tally_F_reserved_writes | tally_i60, tally_p30 | six writes to the reserved 0x501 and 0x502 with the border lit on preview: four jobs later every frame still equals the model, which ignores them, TALLY_CONTROL reads as before and no loss job starts (a guard only, see Tally latency) |
 | tally_thickness_F_sS_tT, tally_thickness_F_frames | tally_thickness_i60, tally_thickness_p30 | S in 0, 1, W/4 - 1, W/4, W/4 + 1 and 2047 with T 0, T in 1, H/2 - 1, H/2, H/2 + 1 and 2047 with S 0, and both together at 1, half - 1, half, half + 1 and 2047 (16 steps, W 64 and H 16 at CI size), the state switched between program and preview at each step. Every frame is checked against the model, and the first frame of each step is counted pair by pair against the specification's four bars. Each step within the latency bound, and 9 of the 16 fill the frame |
 | tally_write_job_start_i60, tally_write_job_start_p30 | same names | TALLY_CONTROL held back in the USB FIFO and let go so that it lands on the clock of a job start, the time corrected after each try from the landing edge: the job on that clock shows the old state and the next one the new state. Every try that lands earlier or later is held to the same rule, and the core write probe must mark the job whose clock the write shares |
 | tally_F_frames | tally_i60, tally_p30 | every frame of the changes above matched the model, at least 20 with the border lit |
-| tally_gate_close_last_pair | tally_gate_close | T1: a lit job whose last pair is inside the whole-frame border, the state written off during the next job, and four frames after it without the border |
-| tally_gate_equivalence | tally_gate_close on both sets | output hash over 24 frames of that scenario equal on both sets, with no clock step in which two clocks rise together |
+| tally_gate_close_last_pair, tally_gate_close_last_pair_p30 | tally_gate_close, tally_gate_close_p30 | T1 in 1080i60 and in 1080p30: a lit job whose last pair is inside the whole-frame border, the state written off during the next job, and four frames after it without the border |
+| tally_gate_equivalence, tally_gate_equivalence_p30 | tally_gate_close, tally_gate_close_p30 on both sets | output hash over 24 frames of each scenario equal on both sets, with no clock step in which two clocks rise together |
 | tally_loss_1080i60, tally_loss_1080p30 | tally_loss_i60, tally_loss_p30 | T2: the border lit when the input is lost, no job while nothing is written, then off and preview written during the loss, each shown by one loss job within 2 T_job + T_out + A, JOBS counting it and LAST_JOB bit 8 set |
 | tally_loss_1080i60_return, tally_loss_1080p30_return | tally_loss_i60, tally_loss_p30 | program written, and the capture clock back half way through that loss job: the loss job ends first and is shown, the first complete field within 2 field periods (3.9205 in 1080p30), the first job on it shown with the program border, one loss event, LAST_JOB bit 8 clear |
 | tally_loss_bypass_adaptive | tally_loss_bypass_adaptive | 1080p30 with `DI_MODE` adaptive: the loss job of a progressive frame is a bypass on the last job's F0, LAST_JOB mode 0 with bit 8 set, JOBS + 1, and its frame equals the model's |
@@ -159,6 +159,10 @@ A tally change counts as shown at the start of the first output frame whose job 
 At CI size T_job is 17.5 to 18.1 us in 1080i60 and 31.0 us in 1080p30, T_out is 15.5 us, and the changes are shown after 29.6 to 47.8 us and 50.4 to 50.9 us against bounds of 50.9 to 52.1 us and 77.9 us. `make -C tb test` gives 808 passed and 0 failed with these cases (152 of them new across the two wrapper sets and three seeds), and `release_frames` still finds all 4,890 frames of release 1.0. With A at 0 and T_job scaled by 0.8, tally_i60_program_reset_geometry failed (45.6 us against 44.5 us).
 
 We saw each new check fail once on a planted input: the decoder offset set to 0, a right bar one pair narrower in the count of tally_thickness_i60, a third TALLY_CONTROL bit expected, a model that takes 0x501 as the thickness (tally_i60_reserved_writes, 24 frames matching no job), the job on the write's clock expected to take the new state and the probe checked for another address (tally_write_job_start_i60 and _p30), a landing time never found, and a single try.
+
+The two other checks of tally_p30_reserved_writes were seen to fail as well. A write of program to TALLY_CONTROL between the writes to 0x501 and 0x502 failed "TALLY_CONTROL reads 0x00000001", together with the frame check (7 frames, 7 with other tally settings). The input runs for the whole case, and a loss job needs it lost, so the check that no loss job starts can only guard there. It failed ("job 72 is a loss job") only when the capture clock was stopped and TALLY_CONTROL written inside the case. Reserved writes during a loss are checked in tally_loss_again_i60 and _p30, which count JOBS and LAST_JOB across them.
+
+In 1080p30 the gate case shows the lit border after 50.9 us and the state off after 46.2 us against a bound of 77.9 us, and each job is shown for about two output frames. The case adds five results (FPGA, silicon at seeds 1 to 3 and the equivalence), and `make -C tb test` gives 857 passed and 0 failed with it. A bench copy of the registers kept at program after the off write failed tally_gate_close_last_pair_p30 (38 frames matching no job), and a hash file with one bit changed failed tally_gate_equivalence_p30. The two T1 faults in the design are listed under Checking the checks.
 
 ## Loss-job checks
 
@@ -248,6 +252,8 @@ The faults below were planted by hand in the tree, one at a time, and the scenar
 | `gfx_layer.sv`, outstanding plane reads kept at a far reset | `port_a4_memory_reset_midfetch` (no job after the release) |
 | `core_ctrl.sv`, full jobs in weave or intra only mode keep the history flags (design review G3) | `di_mode_weave`, `di_mode_intra`, `g3_intra_to_adaptive_history_invalid` (history valid 1 1 1 1), and the flag check in two more |
 | `core_ctrl.sv`, no flag clear on a change of format | `history_format_change` (flags 3 after the progressive frame) |
+| `keyer_blender.sv`, the border mix trusts the generator's flag alone (design review T1) | `tally_gate_close_last_pair` and `_p30` on both sets, the state off never shown |
+| `compositor.sv`, the mix stage given the tally gate's enable output as the state (design review T1) | `tally_gate_close_last_pair` and `_p30` on the silicon set only, so the two sets' hashes differ in both formats (`9f365fbe` against `bb20d582` in 1080i60, `a6fc28d7` against `ba92c710` in 1080p30) |
 
 The serializer check is shown to work with `+serial_own_divider`, which makes the serializer run its own toggle instead of following `vout_clk`. With the silicon set and `+div_phase=0` that run fails with "no 3FF 000 000 on Y", while `+div_phase=1` happens to line up and passes.
 
