@@ -101,7 +101,9 @@ below comes from that commit, run in one clean clone with an empty build
 folder on an otherwise idle machine: `.ci/run` first, then `make release`
 (`runs/2026-12-22-release3`, with the four seeds in
 `runs/2026-12-22-release3-fullsize`). Later commits change documents and run
-records only.
+records, and add one testbench case with no change of design: T1's gate case
+in 1080p30 (`tally_gate_close_last_pair_p30` and its wrapper equivalence),
+after which the top-level testbench gives 857 passed and 0 failed.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
