@@ -31,21 +31,21 @@ module tally_regs #(
 
   // REGISTERS
   logic [1:0]  state;
-  logic [10:0] side_pairs, side_rows;
+  logic [10:0] thickness_pairs, thickness_rows;
   logic [23:0] program_colour, preview_colour, both_colour;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state          <= '0;
-      side_pairs     <= 11'd8;
-      side_rows      <= 11'd16;
-      program_colour <= 24'h3F66F0;
-      preview_colour <= 24'hAD2A1A;
-      both_colour    <= 24'hDB108A;
+      state           <= '0;
+      thickness_pairs <= 11'd8;
+      thickness_rows  <= 11'd16;
+      program_colour  <= 24'h3F66F0;
+      preview_colour  <= 24'hAD2A1A;
+      both_colour     <= 24'hDB108A;
     end else if (reg_wr) begin
       case (reg_addr)
         12'h500: state <= reg_wdata[1:0];
-        12'h503: {side_rows, side_pairs} <= {reg_wdata[26:16], reg_wdata[10:0]};
+        12'h503: {thickness_rows, thickness_pairs} <= {reg_wdata[26:16], reg_wdata[10:0]};
         12'h504: program_colour <= reg_wdata[23:0];
         12'h505: preview_colour <= reg_wdata[23:0];
         12'h506: both_colour <= reg_wdata[23:0];
@@ -72,8 +72,8 @@ module tally_regs #(
       next_program <= (state == 2'd1) ? program_colour : 24'b0;
       next_preview <= (state == 2'd2) ? preview_colour : 24'b0;
       next_both    <= (state == 2'd3) ? both_colour : 24'b0;
-      next_side    <= side_pairs;
-      next_rows    <= side_rows;
+      next_side    <= thickness_pairs;
+      next_rows    <= thickness_rows;
     end
 
   // JOB COPY
