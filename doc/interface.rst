@@ -287,17 +287,21 @@ Host, domain 0
 
 The host registers and the trace registers take only the power-on reset.
 
-======= =========== ==== ========= ==================================================
-Address Name        Type Reset     Meaning
-======= =========== ==== ========= ==================================================
-0x000   ID          RO   56505531  subsystem identifier
-0x001   SOFT_RESET  RW   0         bits 3:0, hold in reset: bit 0 capture, 1 memory,
-                                   2 core, 3 output
-0x002   BUS_STATUS  RO   0         bits 3:0, bit ``d - 1`` set while an access to
-                                   domain ``d`` is answered TIMEOUT at once
-0x003   TIMEOUTS    RO   0         TIMEOUT replies
-0x004   SCRATCH     RW   0
-======= =========== ==== ========= ==================================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: registers host
+
+======= ========== ==== ======== =================================================
+Address Name       Type Reset    Meaning
+======= ========== ==== ======== =================================================
+0x000   ID         RO   56505531 subsystem identifier
+0x001   SOFT_RESET RW   0        bits 3:0, hold in reset: bit 0 capture, 1 memory,
+                                 2 core, 3 output
+0x002   BUS_STATUS RO   0        bits 3:0, bit ``d - 1`` set while an access to
+                                 domain ``d`` is answered TIMEOUT at once
+0x003   TIMEOUTS   RO   0        TIMEOUT replies
+0x004   SCRATCH    RW   0
+======= ========== ==== ======== =================================================
+
+.. end of generated text
 
 A SOFT_RESET bit resets its domain as long as it is 1. The reset is asserted
 asynchronously after the write and released through the domain's reset
@@ -310,15 +314,17 @@ Unit ``u`` (0 capture, 1 memory, 2 core, 3 output) has its registers at
 ``0x100 + 0x10 * u`` plus the offset below. The other offsets of a unit,
 and domain 0 addresses from 0x140 up, have no register.
 
-====== ================ ==== ===== ===============================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: registers trace
+
+====== ================ ==== ===== =================================================
 Offset Name             Type Reset Meaning
-====== ================ ==== ===== ===============================================
+====== ================ ==== ===== =================================================
 0x0    TRACE_CONTROL    WO         bits 1:0, 1 ARM, 2 STOP, 0 and 3 nothing
-0x1    TRACE_STATUS     RO   0     bits 1:0 state (0 IDLE, 1 ARMED, 2 TRIGGERED,
-                                   3 STOPPED), bit 2 triggered, bits 5:4 stop cause
-                                   (0 record complete, 1 STOP, 2 domain reset,
-                                   3 clock stopped), bits 18:8 trigger index,
-                                   bits 31:20 samples held (0 to 2048)
+0x1    TRACE_STATUS     RO   0     bits 1:0 state (0 IDLE, 1 ARMED, 2 TRIGGERED, 3
+                                   STOPPED), bit 2 triggered, bits 5:4 stop cause (0
+                                   record complete, 1 STOP, 2 domain reset, 3 clock
+                                   stopped), bits 18:8 trigger index, bits 31:20
+                                   samples held (0 to 2048)
 0x2    TRACE_PRETRIGGER RW   400   bits 10:0, ``PRE``
 0x4    TRACE_MASK0      RW   0     mask bits 31:0
 0x5    TRACE_MASK1      RW   0     mask bits 63:32
@@ -326,7 +332,9 @@ Offset Name             Type Reset Meaning
 0x8    TRACE_VALUE0     RW   0     value bits 31:0
 0x9    TRACE_VALUE1     RW   0     value bits 63:32
 0xA    TRACE_VALUE2     RW   0     bits 7:0, value bits 71:64
-====== ================ ==== ===== ===============================================
+====== ================ ==== ===== =================================================
+
+.. end of generated text
 
 Bits 2:0 of TRACE_STATUS read 0 (IDLE), 1 (ARMED), 6 (TRIGGERED), 3 (STOPPED
 before a trigger) or 7 (STOPPED after the trigger). Bit 2 is set from the
@@ -346,19 +354,23 @@ The input loss hold resets the capture domain, so every capture register and
 counter returns to 0 when the input is lost, and an access to capture is
 answered TIMEOUT while the input is lost or its clock is stopped.
 
-======= ============ ==== ===== =================================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: registers capture
+
+======= ============ ==== ===== ==================================================
 Address Name         Type Reset Meaning
-======= ============ ==== ===== =================================================
-0x000   STATUS       RO   0     bit 0 locked, bit 1 parity of the last field
-                                that ended, bit 2 that field was progressive
+======= ============ ==== ===== ==================================================
+0x000   STATUS       RO   0     bit 0 locked, bit 1 parity of the last field that
+                                ended, bit 2 that field was progressive
 0x001   FIELDS       RO   0     fields started
 0x002   TRS_ERRORS   RO   0     TRS words with bad protection bits
-0x003   LINE_ERRORS  RO   0     short or long active lines, and lines dropped
-                                past ``V_ACTIVE``
+0x003   LINE_ERRORS  RO   0     short or long active lines, and lines dropped past
+                                ``V_ACTIVE``
 0x004   FIELD_ERRORS RO   0     fields ended with ``error``
 0x005   OVERFLOWS    RO   0     words lost to a full capture FIFO
 0x006   SCRATCH      RW   0
-======= ============ ==== ===== =================================================
+======= ============ ==== ===== ==================================================
+
+.. end of generated text
 
 Words dropped while the capture FIFO is closed by a memory reset
 are not counted in OVERFLOWS.
@@ -366,49 +378,57 @@ are not counted in OVERFLOWS.
 Memory, domain 2
 ~~~~~~~~~~~~~~~~
 
-======= =========== ==== ===== ==================================================
-Address Name        Type Reset Meaning
-======= =========== ==== ===== ==================================================
-0x000   STATUS      RO   0     bit 0 channel A initialised, bit 1 channel B
-                               initialised
-0x001   FW_FIELDS   RO   0     DONE messages sent by the field writer, with or
-                               without ``ok``
-0x002   FW_DROPPED  RO   0     field starts dropped because the writer held no
-                               slot
-0x003   REFRESH_A   RO   0     AUTO REFRESH commands on channel A, the eight of
-                               the initialisation included
-0x004   REFRESH_B   RO   0     the same on channel B
-0x005   SCRATCH     RW   0
-======= =========== ==== ===== ==================================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: registers memory
+
+======= ========== ==== ===== ================================================
+Address Name       Type Reset Meaning
+======= ========== ==== ===== ================================================
+0x000   STATUS     RO   0     bit 0 channel A initialised, bit 1 channel B
+                              initialised
+0x001   FW_FIELDS  RO   0     DONE messages sent by the field writer, with or
+                              without ``ok``
+0x002   FW_DROPPED RO   0     field starts dropped because the writer held no
+                              slot
+0x003   REFRESH_A  RO   0     AUTO REFRESH commands on channel A, the eight of
+                              the initialisation included
+0x004   REFRESH_B  RO   0     the same on channel B
+0x005   SCRATCH    RW   0
+======= ========== ==== ===== ================================================
+
+.. end of generated text
 
 Core, domain 3
 ~~~~~~~~~~~~~~
 
-======= ============== ==== ===== ===============================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: registers core
+
+======= ============== ==== ===== =================================================
 Address Name           Type Reset Meaning
-======= ============== ==== ===== ===============================================
+======= ============== ==== ===== =================================================
 0x000   CONTROL        RW   1     bit 0 start jobs
 0x001   DI_CORING      RW   10    bits 11:0, coring threshold of the motion sum
-0x002   STATUS         RO   0     bit 0 input lost, bit 1 history valid for
-                                  parity 0, bit 2 for parity 1, bit 3 job
-                                  running, bit 4 held frame stale
+0x002   STATUS         RO   0     bit 0 input lost, bit 1 history valid for parity
+                                  0, bit 2 for parity 1, bit 3 job running, bit 4
+                                  held frame stale
 0x003   JOBS           RO   0     jobs completed
 0x004   JOBS_ABANDONED RO   0     jobs abandoned
 0x005   LOSS_EVENTS    RO   0     input losses declared
 0x006   LAST_JOB       RO   0     the last completed job, ``{f0 seq[15:0], 7'b0,
-                                  loss job, mode[1:0], parity, history valid,
-                                  2'b0, buffer[1:0]}``
+                                  loss job, mode[1:0], parity, history valid, 2'b0,
+                                  buffer[1:0]}``
 0x007   SCRATCH        RW   0
-0x008   DI_MODE        RW   0     bits 1:0, 0 adaptive, 1 weave only, 2 intra
-                                  only, 3 blend picture
-0x009   DI_WEIGHTS     RW   4424  bits 3:0 same parity, 7:4 opposite parity,
-                                  11:8 luma, 15:12 chroma
+0x008   DI_MODE        RW   0     bits 1:0, 0 adaptive, 1 weave only, 2 intra only,
+                                  3 blend picture
+0x009   DI_WEIGHTS     RW   4424  bits 3:0 same parity, 7:4 opposite parity, 11:8
+                                  luma, 15:12 chroma
 0x00A   DI_GAIN        RW   A0    bits 7:0, motion gain in 256ths
 0x00B   DI_VTAP        RW   48    bits 6:0, inner tap of the vertical filter in
                                   128ths
 0x00C   DI_EDGE        RW   20    bits 9:0, margin by which a direction must beat
                                   vertical
-======= ============== ==== ===== ===============================================
+======= ============== ==== ===== =================================================
+
+.. end of generated text
 
 Registers 0x001 and 0x008 to 0x00C are taken at each job start. Clearing
 CONTROL bit 0 lets a running job finish and starts no further job. ``mode``
@@ -439,15 +459,17 @@ section of the specification.
 Keyer, blender and graphics, domain 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======= =============== ==== ====== ============================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: registers blender
+
+======= =============== ==== ====== ==================================================
 Address Name            Type Reset  Meaning
-======= =============== ==== ====== ============================================
+======= =============== ==== ====== ==================================================
 0x100   KEY_CONTROL     RW   0      bit 0 luma key on, bit 1 chroma key on
-0x101   LUMA_KEY        RW   100000 bits 7:0 LKEY_LOW, 15:8 LKEY_HIGH,
-                                    23:16 LKEY_GAIN in sixteenths
+0x101   LUMA_KEY        RW   100000 bits 7:0 LKEY_LOW, 15:8 LKEY_HIGH, 23:16 LKEY_GAIN
+                                    in sixteenths
 0x102   CHROMA_KEY      RW   0      bits 15:8 CKEY_CB, 7:0 CKEY_CR
-0x103   CHROMA_RADIUS   RW   0      bits 16:0 CKEY_RADIUS, the square of the
-                                    inner radius
+0x103   CHROMA_RADIUS   RW   0      bits 16:0 CKEY_RADIUS, the square of the inner
+                                    radius
 0x104   CHROMA_GAIN     RW   100    bits 11:0 CKEY_GAIN in 256ths
 0x105   VIDEO_ALPHA     RW   FF     bits 7:0
 0x200   BLEND_MATTE     RW   108080 ``{8'b0, Y, Cb, Cr}`` of the bottom layer
@@ -456,7 +478,9 @@ Address Name            Type Reset  Meaning
 0x203   PALETTE_ADDRESS RW   0      bits 7:0, entry of the next PALETTE_DATA
 0x204   PALETTE_DATA    WO          ``{alpha, Y, Cb, Cr}`` to the entry, then
                                     PALETTE_ADDRESS steps and wraps
-======= =============== ==== ====== ============================================
+======= =============== ==== ====== ==================================================
+
+.. end of generated text
 
 Every register here except PALETTE_ADDRESS and PALETTE_DATA is taken at each
 job start and applied from the first pair of that job.
@@ -464,26 +488,26 @@ job start and applied from the first pair of that job.
 Character window, domain 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============== ============= ==== ====== ====================================
-Address         Name          Type Reset  Meaning
-=============== ============= ==== ====== ====================================
-0x300           CHAR_CONTROL  RW   0      bit 0 characters on
-0x301           CHAR_ORIGIN   RW   0      bits 11:0 CHAR_X0, bit 0 always 0,
-                                          bits 26:16 CHAR_Y0
-0x302           CHAR_SIZE     RW   0      bits 7:0 CHAR_COLUMNS,
-                                          bits 23:16 CHAR_ROWS
-0x303           CHAR_ALPHA    RW   FF00   bits 15:8 foreground, 7:0 background
-0x304           CELL_ADDRESS  RW   0      bits 11:0, cell of the next
-                                          CELL_DATA
-0x305           CELL_DATA     WO          bits 16:0 to the cell, then
-                                          CELL_ADDRESS steps and wraps
-0x306           FONT_ADDRESS  RW   0      bits 11:0, ``{code, row}`` of the
-                                          next FONT_DATA
-0x307           FONT_DATA     WO          bits 7:0 to the font row, then
-                                          FONT_ADDRESS steps and wraps
-0x310 to 0x31F  CHAR_COLOUR   RW   108080 ``{8'b0, Y, Cb, Cr}`` of colour
-                0 to 15                   index 0 to 15
-=============== ============= ==== ====== ====================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: registers character
+
+============== =================== ==== ====== ==================================================
+Address        Name                Type Reset  Meaning
+============== =================== ==== ====== ==================================================
+0x300          CHAR_CONTROL        RW   0      bit 0 characters on
+0x301          CHAR_ORIGIN         RW   0      bits 11:0 CHAR_X0, bit 0 always 0, bits 26:16
+                                               CHAR_Y0
+0x302          CHAR_SIZE           RW   0      bits 7:0 CHAR_COLUMNS, bits 23:16 CHAR_ROWS
+0x303          CHAR_ALPHA          RW   FF00   bits 15:8 foreground, 7:0 background
+0x304          CELL_ADDRESS        RW   0      bits 11:0, cell of the next CELL_DATA
+0x305          CELL_DATA           WO          bits 16:0 to the cell, then CELL_ADDRESS steps and
+                                               wraps
+0x306          FONT_ADDRESS        RW   0      bits 11:0, ``{code, row}`` of the next FONT_DATA
+0x307          FONT_DATA           WO          bits 7:0 to the font row, then FONT_ADDRESS steps
+                                               and wraps
+0x310 to 0x31F CHAR_COLOUR 0 to 15 RW   108080 ``{8'b0, Y, Cb, Cr}`` of colour index 0 to 15
+============== =================== ==== ====== ==================================================
+
+.. end of generated text
 
 CHAR_CONTROL, CHAR_ORIGIN, CHAR_SIZE and CHAR_ALPHA are taken at each job
 start. The colours and the RAMs change at once. A core reset leaves the
@@ -493,19 +517,22 @@ power-up.
 Tally border, domain 3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-================ ================ ==== ========== ===============================
-Address          Name             Type Reset      Meaning
-================ ================ ==== ========== ===============================
-0x500            TALLY_CONTROL    RW   0          bits 1:0 state (0 off, 1
-                                                  program, 2 preview, 3 both)
-0x501, 0x502     reserved              0          a write is ignored, a read
-                                                  answers OK with 0
-0x503            TALLY_THICKNESS  WO   100008     bits 10:0 TALLY_SIDE in pixel
-                                                  pairs, bits 26:16 TALLY_ROWS
-0x504            TALLY_PROGRAM    WO   3F66F0     ``{8'b0, Y, Cb, Cr}`` of program
-0x505            TALLY_PREVIEW    WO   AD2A1A     ``{8'b0, Y, Cb, Cr}`` of preview
-0x506            TALLY_BOTH       WO   DB108A     ``{8'b0, Y, Cb, Cr}`` of both
-================ ================ ==== ========== ===============================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: registers tally
+
+============ =============== ==== ====== ===============================================
+Address      Name            Type Reset  Meaning
+============ =============== ==== ====== ===============================================
+0x500        TALLY_CONTROL   RW   0      bits 1:0 state (0 off, 1 program, 2 preview, 3
+                                         both)
+0x501, 0x502 reserved             0      a write is ignored, a read answers OK with 0
+0x503        TALLY_THICKNESS WO   100008 bits 10:0 TALLY_SIDE in pixel pairs, bits 26:16
+                                         TALLY_ROWS
+0x504        TALLY_PROGRAM   WO   3F66F0 ``{8'b0, Y, Cb, Cr}`` of program
+0x505        TALLY_PREVIEW   WO   AD2A1A ``{8'b0, Y, Cb, Cr}`` of preview
+0x506        TALLY_BOTH      WO   DB108A ``{8'b0, Y, Cb, Cr}`` of both
+============ =============== ==== ====== ===============================================
+
+.. end of generated text
 
 The border runs along the four edges of the active frame, ``TALLY_SIDE``
 pairs wide at the left and right and ``TALLY_ROWS`` rows high at the top and
@@ -530,20 +557,24 @@ and fields, and the colours keep theirs.
 I2C master, domain 3
 ~~~~~~~~~~~~~~~~~~~~
 
-======= ============= ==== ===== ================================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: registers i2c
+
+======= ============= ==== ===== =================================================
 Address Name          Type Reset Meaning
-======= ============= ==== ===== ================================================
+======= ============= ==== ===== =================================================
 0x400   I2C_DIVIDER   RW   5B    bits 11:0, core clocks a tenth of a bit
-0x401   I2C_COMMAND   WO         bits 7:0 byte to write, bit 8 START, 9 WRITE,
-                                 10 READ, 11 NACK after the READ, 12 STOP
-0x402   I2C_STATUS    RO   0     bit 0 busy, 1 bus held, 2 ACK received,
-                                 3 arbitration lost, 4 bus error, 5 rejected,
-                                 6 recovered
-0x403   I2C_READ_DATA RO   0     bits 7:0, the last byte read, shifted in a
-                                 bit at a time while a READ runs
-0x404   I2C_ERRORS    RO   0     rejected commands, NACKs to a WRITE,
-                                 arbitration losses and bus errors
-======= ============= ==== ===== ================================================
+0x401   I2C_COMMAND   WO         bits 7:0 byte to write, bit 8 START, 9 WRITE, 10
+                                 READ, 11 NACK after the READ, 12 STOP
+0x402   I2C_STATUS    RO   0     bit 0 busy, 1 bus held, 2 ACK received, 3
+                                 arbitration lost, 4 bus error, 5 rejected, 6
+                                 recovered
+0x403   I2C_READ_DATA RO   0     bits 7:0, the last byte read, shifted in a bit at
+                                 a time while a READ runs
+0x404   I2C_ERRORS    RO   0     rejected commands, NACKs to a WRITE, arbitration
+                                 losses and bus errors
+======= ============= ==== ===== =================================================
+
+.. end of generated text
 
 A command is accepted, rejected or ignored by the rules of the I2C master
 section of the specification. Bits 2 to 4 and 6 of I2C_STATUS describe the last accepted command
@@ -557,26 +588,27 @@ standard mode at either clock.
 Output, domain 4
 ~~~~~~~~~~~~~~~~
 
-======= =============== ==== ======== ============================================
-Address Name            Type Reset    Meaning
-======= =============== ==== ======== ============================================
-0x000   CONTROL         RW   0        bit 0 LOSS_MATTE, show the matte while the
-                                      input is lost
-0x001   MATTE           RW   108080   ``{8'b0, Y, Cb, Cr}`` at 8 bits
-0x002   FRAMES_SHOWN    RO   0        live frames that show a newly finished
-                                      buffer
-0x003   FRAMES_REPEATED RO   0        live frames that show the buffer shown
-                                      before
-0x004   FRAMES_DROPPED  RO   0        finished buffers replaced by a newer one
-                                      before a frame start took them
-0x005   UNDERFLOWS      RO   0        active pairs of a live frame sent as black
-                                      for want of their word
-0x006   MATTE_FRAMES    RO   0        frames sent as matte
-0x007   STATUS          RO   0        bit 0 a buffer is SHOWING, bits 2:1 its
-                                      index, bit 3 input lost, bit 4 held
-                                      frame stale
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: registers output
+
+======= =============== ==== ====== ==================================================
+Address Name            Type Reset  Meaning
+======= =============== ==== ====== ==================================================
+0x000   CONTROL         RW   0      bit 0 LOSS_MATTE, show the matte while the input
+                                    is lost
+0x001   MATTE           RW   108080 ``{8'b0, Y, Cb, Cr}`` at 8 bits
+0x002   FRAMES_SHOWN    RO   0      live frames that show a newly finished buffer
+0x003   FRAMES_REPEATED RO   0      live frames that show the buffer shown before
+0x004   FRAMES_DROPPED  RO   0      finished buffers replaced by a newer one before a
+                                    frame start took them
+0x005   UNDERFLOWS      RO   0      active pairs of a live frame sent as black for
+                                    want of their word
+0x006   MATTE_FRAMES    RO   0      frames sent as matte
+0x007   STATUS          RO   0      bit 0 a buffer is SHOWING, bits 2:1 its index, bit
+                                    3 input lost, bit 4 held frame stale
 0x008   SCRATCH         RW   0
-======= =============== ==== ======== ============================================
+======= =============== ==== ====== ==================================================
+
+.. end of generated text
 
 CONTROL and MATTE are taken one output clock after each frame start and hold
 for the whole frame. A frame is live when it is not sent as matte. The

@@ -78,43 +78,56 @@ address is 24 bits, split as ``row = a[23:11]``, ``bank = a[10:9]``,
 banks. Every burst lies inside one 256-word aligned block, so it never crosses
 a row.
 
-A line of a picture starts on a ``LINE_STRIDE`` boundary, where
-``LINE_STRIDE`` is the next power of two of ``H_ACTIVE / 2`` (1024 at full
-size). A line of ``H_ACTIVE / 2`` words is written and read as bursts of at
-most 256 words, one for each 256-word block it touches (256, 256, 256 and 192
-words at full size).
+A line of a picture starts on a power-of-two stride, so every address is a
+shift and an add. A line is written and read as bursts of at most 256 words,
+one for each 256-word block it touches (256, 256, 256 and 192 words for a
+frame line at full size). The regions and sizes below are given in words as
+functions of ``H_ACTIVE`` and ``V_ACTIVE``, where ``pow2(x)`` is the next power
+of two of ``x``, with their values at full size.
 
-Channel A, the field store:
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: memory regions
 
-===================== ==================================== ===============
-Region                Base (word)                          Size (words)
-===================== ==================================== ===============
-Field slot s (0 to 7) ``s * SLOT_WORDS``                   ``SLOT_WORDS``
-History plane p       ``HIST_BASE + p * HIST_PLANE_WORDS`` 138,240
-Graphics plane g      ``GFX_BASE + g * GFX_PLANE_WORDS``   552,960
-===================== ==================================== ===============
+======================= ======= ====================================================== ======================
+Region                  Channel Row r starts at (word)                                 Row length (words)
+======================= ======= ====================================================== ======================
+Field slot s (0 to 7)   A       ``s * SLOT_WORDS + r * LINE_STRIDE``                   ``H_ACTIVE / 2`` (960)
+History plane p         A       ``HIST_BASE + p * HIST_PLANE_WORDS + r * HIST_STRIDE`` ``H_ACTIVE / 8`` (240)
+Graphics plane g        A       ``GFX_BASE + g * GFX_PLANE_WORDS + r * GFX_STRIDE``    ``H_ACTIVE / 4`` (480)
+Frame buffer b (0 to 2) B       ``b * SLOT_WORDS + r * LINE_STRIDE``                   ``H_ACTIVE / 2`` (960)
+======================= ======= ====================================================== ======================
 
-``SLOT_WORDS = V_ACTIVE * LINE_STRIDE`` (1,105,920),
-``HIST_BASE = 8 * SLOT_WORDS`` (8,847,360),
-``HIST_PLANE_WORDS = (V_ACTIVE / 2) * HIST_STRIDE`` with ``HIST_STRIDE`` the
-next power of two of ``H_ACTIVE / 8`` (256 at full size),
-``GFX_BASE = HIST_BASE + 2 * HIST_PLANE_WORDS`` (9,123,840), and
-``GFX_PLANE_WORDS = V_ACTIVE * GFX_STRIDE`` with ``GFX_STRIDE`` the next power
-of two of ``H_ACTIVE / 4`` (512). Channel A uses 10,229,760 of its
-16,777,216 words (40.9 MB of 64 MB). The power-of-two strides cost 2.5 MB
-against the packed 38.4 MB and keep every address a shift and an add.
+.. end of generated text
 
-An interlaced field is stored packed, field line ``i`` at
-``slot base + i * LINE_STRIDE``, so it fills the first half of a slot. A
-progressive frame fills the whole slot.
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: memory sizes
+
+==================== ==================================== =========
+Name                 Value                                Full size
+==================== ==================================== =========
+``LINE_STRIDE``      ``pow2(H_ACTIVE / 2)``               1,024
+``SLOT_WORDS``       ``V_ACTIVE * LINE_STRIDE``           1,105,920
+``HIST_BASE``        ``8 * SLOT_WORDS``                   8,847,360
+``HIST_STRIDE``      ``pow2(H_ACTIVE / 8)``               256
+``HIST_PLANE_WORDS`` ``(V_ACTIVE / 2) * HIST_STRIDE``     138,240
+``GFX_BASE``         ``HIST_BASE + 2 * HIST_PLANE_WORDS`` 9,123,840
+``GFX_STRIDE``       ``pow2(H_ACTIVE / 4)``               512
+``GFX_PLANE_WORDS``  ``V_ACTIVE * GFX_STRIDE``            552,960
+==================== ==================================== =========
+
+.. end of generated text
+
+Channel A, the field store, holds the field ring of eight slots, two history
+planes and two graphics planes. It uses 10,229,760 of its 16,777,216 words
+(40.9 MB of 64 MB), and the power-of-two strides cost 2.5 MB against the
+packed 38.4 MB. Channel B, the frame store, holds the triple buffer.
+
+An interlaced field is stored packed, field line ``i`` in row ``i`` of its
+slot, so it fills the first half of the slot. A progressive frame fills the
+whole slot.
 
 A history line holds 4 bits for each pixel of a field line, pixel ``8k + j``
-of the line in bits ``4j + 3 : 4j`` of word ``k`` (240 words at full size).
-A graphics line holds one 8-bit palette index for each pixel, pixel ``4k + j``
-in bits ``8j + 7 : 8j`` of word ``k``.
-
-Channel B, the frame store, holds the triple buffer: buffer ``b`` (0 to 2) at
-``b * SLOT_WORDS``, frame row ``r`` at ``b * SLOT_WORDS + r * LINE_STRIDE``.
+of the line in bits ``4j + 3 : 4j`` of word ``k``. A graphics line holds one
+8-bit palette index for each pixel, pixel ``4k + j`` in bits ``8j + 7 : 8j``
+of word ``k``.
 
 Memory ports
 ~~~~~~~~~~~~
@@ -748,10 +761,8 @@ it untouched.
 Graphics plane
 ~~~~~~~~~~~~~~
 
-Row ``r`` of graphics plane ``g`` starts at
-``GFX_BASE + g * GFX_PLANE_WORDS + r * GFX_STRIDE`` on channel A and holds
-``H_ACTIVE / 4`` words (480 at full size), packed as in
-`External memory map`_.
+Row ``r`` of graphics plane ``g`` lies on channel A at the address and with
+the length that `External memory map`_ gives.
 
 - The core takes ``GFX_CONTROL`` and ``GFX_ALPHA`` at each job start. A plane
   switch or an enable written during a job takes effect at the next job
@@ -1742,9 +1753,11 @@ Probe words
 
 Capture, unit 0:
 
-===== ========================================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: probe capture
+
+===== =======================================================
 Bits  Signal
-===== ========================================================
+===== =======================================================
 71:52 ``vin_data``
 51:18 ``fifo_wr_data``, tag and data of the capture FIFO word
 17    ``fifo_wr_en``
@@ -1759,13 +1772,17 @@ Bits  Signal
 8     ``presence_toggle``
 7:4   valid TRS, F, V, H of the Y word
 3:0   0
-===== ========================================================
+===== =======================================================
+
+.. end of generated text
 
 Memory, unit 1:
 
-===== ========================================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: probe memory
+
+===== ==================================================
 Bits  Signal
-===== ========================================================
+===== ==================================================
 71:68 channel A ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``
 67:66 channel A ``ba``
 65:53 channel A ``addr``
@@ -1790,7 +1807,9 @@ Bits  Signal
 5     channel A initialised
 4     channel B initialised
 3:0   0
-===== ========================================================
+===== ==================================================
+
+.. end of generated text
 
 A port's burst is in progress from its grant until its last read word has
 been pushed, so a read burst can overlap the next burst on the bus. Bits
@@ -1798,9 +1817,11 @@ been pushed, so a read burst can overlap the next burst on the bus. Bits
 
 Core, unit 2:
 
-===== ========================================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: probe core
+
+===== =========================================
 Bits  Signal
-===== ========================================================
+===== =========================================
 71:40 blended pair written into the output FIFO
 39    output FIFO write
 38    frame writer takes a pair
@@ -1824,13 +1845,17 @@ Bits  Signal
 2     capture hold
 1     ring manager takes a message
 0     triple-buffer GRANT taken
-===== ========================================================
+===== =========================================
+
+.. end of generated text
 
 Output, unit 3:
 
-===== ========================================================
+.. generated from host/vpuctl/map.toml by host/gen_tables.py: probe output
+
+===== =================================
 Bits  Signal
-===== ========================================================
+===== =================================
 71:52 ``vout_pix0``
 51:32 ``vout_pix1``
 31:21 raster line, 1 to 1125
@@ -1844,7 +1869,9 @@ Bits  Signal
 3:2   index of the shown buffer
 1     input lost, synchronized
 0     ``port_open`` of channel B port 0
-===== ========================================================
+===== =================================
+
+.. end of generated text
 
 Host bridge
 -----------
