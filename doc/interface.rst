@@ -262,10 +262,21 @@ Bad and short packets
   when ``count`` is above 255), also when it is answered BAD_ADDRESS or
   PORT_CLOSED, so a rejected write never leaves the bridge out of step with
   the host.
-- A host that has lost its place sends zero bytes until a 0xFF 0x03 reply
-  comes back. The request that the zeros complete acts on the register or
-  words that its received bytes address, so the host should read its
-  settings back.
+- A host that has lost its place sends at least as many zero bytes as the
+  longest packet it sends (1,031 for a memory write of 256 words). The zeros
+  complete any request cut short, and each zero after it is answered
+  0xFF 0x03. The host then reads and drops every byte until the link has been
+  quiet for longer than the longest reply (a trace read of 2048 samples,
+  18,434 bytes, 615 us at 30 MB/s) and the link's own latency together,
+  because replies to the zeros may still be on their way and a 0xFF 0x03 can
+  sit inside a trace or memory payload. It then sends an ID read and requires
+  exactly 0x82 0x00 0x56 0x50 0x55 0x31 and nothing after it.
+- The request that the zeros completed acted on the register or words that
+  its received bytes address, with zeros for the rest. Its effect cannot
+  always be read back, because the write-only registers and the RAM data
+  ports read 0 and a cut memory write can leave up to 256 zero words. The
+  host therefore repeats the cut request whole, after restoring any address
+  register that it had set for it.
 
 Register map
 ------------

@@ -37,6 +37,22 @@ Capture's own range keeps 0x004 to 0x3F8 on the way through, and the blender
 clamps its output to the same range (see `Blender`_), so the clamp acts only on
 the output domain's matte.
 
+Viewing conversion
+~~~~~~~~~~~~~~~~~~
+
+A pixel is shown on a PC as 8-bit RGB by the BT.709 matrix for 8-bit
+studio range, in fixed point with eight fraction bits. Both pixels of a pair
+take the pair's Cb and Cr, and each result is clamped to 0 to 255:
+
+.. code-block:: text
+
+   R = (298 * (Y - 16) + 459 * (Cr - 128) + 128) >> 8
+   G = (298 * (Y - 16) - 55 * (Cb - 128) - 136 * (Cr - 128) + 128) >> 8
+   B = (298 * (Y - 16) + 541 * (Cb - 128) + 128) >> 8
+
+The shift is arithmetic. The conversion serves only the host tool's frame
+dumps and is not part of the datapath.
+
 Capture FIFO word
 ~~~~~~~~~~~~~~~~~
 
