@@ -17,6 +17,7 @@
 #include "Vvpu_top.h"
 #include "i2c_target.h"
 #include "probes.h"
+#include "regmap.h"
 #include "sdram_model.h"
 #include "usb_fifo.h"
 #include "verilated.h"
@@ -48,33 +49,6 @@ struct ClockGen {
     double half() const { return 0.5 * period_ps * (1.0 + ppm * 1e-6); }
 };
 
-// Register addresses
-namespace reg {
-constexpr int ID = 0x0000, SOFT_RESET = 0x0001, BUS_STATUS = 0x0002, TIMEOUTS = 0x0003, HOST_SCRATCH = 0x0004;
-constexpr int CAP_STATUS = 0x1000, CAP_FIELDS = 0x1001, CAP_TRS_ERRORS = 0x1002, CAP_LINE_ERRORS = 0x1003;
-constexpr int CAP_FIELD_ERRORS = 0x1004, CAP_OVERFLOWS = 0x1005, CAP_SCRATCH = 0x1006;
-constexpr int MEM_STATUS = 0x2000, MEM_FW_FIELDS = 0x2001, MEM_FW_DROPPED = 0x2002, MEM_REFRESH_A = 0x2003;
-constexpr int MEM_REFRESH_B = 0x2004, MEM_SCRATCH = 0x2005;
-constexpr int CORE_CONTROL = 0x3000, CORE_DI_CORING = 0x3001, CORE_STATUS = 0x3002, CORE_JOBS = 0x3003;
-constexpr int CORE_JOBS_ABANDONED = 0x3004, CORE_LOSS_EVENTS = 0x3005, CORE_LAST_JOB = 0x3006, CORE_SCRATCH = 0x3007;
-constexpr int DI_MODE = 0x3008, DI_WEIGHTS = 0x3009, DI_GAIN = 0x300A, DI_VTAP = 0x300B, DI_EDGE = 0x300C;
-constexpr int KEY_CONTROL = 0x3100, LUMA_KEY = 0x3101, CHROMA_KEY = 0x3102, CHROMA_RADIUS = 0x3103;
-constexpr int CHROMA_GAIN = 0x3104, VIDEO_ALPHA = 0x3105;
-constexpr int BLEND_MATTE = 0x3200, GFX_CONTROL = 0x3201, GFX_ALPHA = 0x3202, PALETTE_ADDRESS = 0x3203;
-constexpr int PALETTE_DATA = 0x3204;
-constexpr int CHAR_CONTROL = 0x3300, CHAR_ORIGIN = 0x3301, CHAR_SIZE = 0x3302, CHAR_ALPHA = 0x3303;
-constexpr int CELL_ADDRESS = 0x3304, CELL_DATA = 0x3305, FONT_ADDRESS = 0x3306, FONT_DATA = 0x3307;
-constexpr int CHAR_COLOUR = 0x3310;
-constexpr int I2C_DIVIDER = 0x3400, I2C_COMMAND = 0x3401, I2C_STATUS = 0x3402, I2C_READ_DATA = 0x3403;
-constexpr int I2C_ERRORS = 0x3404;
-constexpr int TALLY_CONTROL = 0x3500, TALLY_THICKNESS = 0x3503;    // 0x3501 and 0x3502 reserved
-constexpr int TALLY_COLOUR = 0x3504;             // program, preview, both
-constexpr int TRACE = 0x0100;                     // unit u at TRACE + 0x10 * u
-constexpr int TRACE_CONTROL = 0x0, TRACE_STATUS = 0x1, TRACE_PRETRIGGER = 0x2, TRACE_MASK = 0x4, TRACE_VALUE = 0x8;
-constexpr int OUT_CONTROL = 0x4000, OUT_MATTE = 0x4001, OUT_FRAMES_SHOWN = 0x4002, OUT_FRAMES_REPEATED = 0x4003;
-constexpr int OUT_FRAMES_DROPPED = 0x4004, OUT_UNDERFLOWS = 0x4005, OUT_MATTE_FRAMES = 0x4006, OUT_STATUS = 0x4007;
-constexpr int OUT_SCRATCH = 0x4008;
-}  // namespace reg
 
 enum Status { OK = 0, TIMEOUT = 1, BAD_ADDRESS = 2, BAD_OPCODE = 3, PORT_CLOSED = 4, NOT_STOPPED = 5, NO_REPLY = -1 };
 
@@ -97,72 +71,72 @@ struct CoreState {
     }
 
     static bool mirrored(int address) {
-        return address == reg::CORE_DI_CORING || (address >= reg::DI_MODE && address <= reg::DI_EDGE) ||
-               (address >= reg::KEY_CONTROL && address <= reg::VIDEO_ALPHA) ||
-               (address >= reg::BLEND_MATTE && address <= reg::PALETTE_DATA) ||
-               (address >= reg::CHAR_CONTROL && address <= reg::FONT_DATA) ||
-               (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16) || tally(address);
+        return address == reg::CORE_DI_CORING || (address >= reg::CORE_DI_MODE && address <= reg::CORE_DI_EDGE) ||
+               (address >= reg::CORE_KEY_CONTROL && address <= reg::CORE_VIDEO_ALPHA) ||
+               (address >= reg::CORE_BLEND_MATTE && address <= reg::CORE_PALETTE_DATA) ||
+               (address >= reg::CORE_CHAR_CONTROL && address <= reg::CORE_FONT_DATA) ||
+               (address >= reg::CORE_CHAR_COLOUR && address < reg::CORE_CHAR_COLOUR + 16) || tally(address);
     }
     static bool tally(int address) {
-        return address == reg::TALLY_CONTROL || (address >= reg::TALLY_THICKNESS && address <= reg::TALLY_COLOUR + 2);
+        return address == reg::CORE_TALLY_CONTROL || (address >= reg::CORE_TALLY_THICKNESS && address <= reg::CORE_TALLY_PROGRAM + 2);
     }
     // Registers of the keyer, blender, graphics, window and border taken at
     // job start, whose writes start a loss job while the input is lost
     static bool layer_job_start(int address) {
-        return (address >= reg::KEY_CONTROL && address <= reg::VIDEO_ALPHA) ||
-               (address >= reg::BLEND_MATTE && address <= reg::GFX_ALPHA) ||
-               (address >= reg::CHAR_CONTROL && address <= reg::CHAR_ALPHA) || tally(address);
+        return (address >= reg::CORE_KEY_CONTROL && address <= reg::CORE_VIDEO_ALPHA) ||
+               (address >= reg::CORE_BLEND_MATTE && address <= reg::CORE_GFX_ALPHA) ||
+               (address >= reg::CORE_CHAR_CONTROL && address <= reg::CORE_CHAR_ALPHA) || tally(address);
     }
     static bool at_once(int address) {
-        return address == reg::PALETTE_DATA || address == reg::CELL_DATA || address == reg::FONT_DATA ||
-               (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16);
+        return address == reg::CORE_PALETTE_DATA || address == reg::CORE_CELL_DATA || address == reg::CORE_FONT_DATA ||
+               (address >= reg::CORE_CHAR_COLOUR && address < reg::CORE_CHAR_COLOUR + 16);
     }
 
     void apply(int address, uint32_t data) {
         auto& l = layers;
         switch (address) {
         case reg::CORE_DI_CORING: deint.coring = data & 0xFFF; break;
-        case reg::DI_MODE: deint.mode = data & 3; break;
-        case reg::DI_WEIGHTS: deint.weights = data & 0xFFFF; break;
-        case reg::DI_GAIN: deint.gain = data & 0xFF; break;
-        case reg::DI_VTAP: deint.vtap = data & 0x7F; break;
-        case reg::DI_EDGE: deint.edge = data & 0x3FF; break;
-        case reg::KEY_CONTROL: l.key_control = data & 3; break;
-        case reg::LUMA_KEY: l.luma_key = data & 0xFFFFFF; break;
-        case reg::CHROMA_KEY: l.chroma_key = data & 0xFFFF; break;
-        case reg::CHROMA_RADIUS: l.chroma_radius = data & 0x1FFFF; break;
-        case reg::CHROMA_GAIN: l.chroma_gain = data & 0xFFF; break;
-        case reg::VIDEO_ALPHA: l.video_alpha = data & 0xFF; break;
-        case reg::BLEND_MATTE: l.blend_matte = data & 0xFFFFFF; break;
-        case reg::GFX_CONTROL: l.gfx_control = data & 3; break;
-        case reg::GFX_ALPHA: l.gfx_alpha = data & 0xFF; break;
-        case reg::PALETTE_ADDRESS: palette_address = data & 0xFF; break;
-        case reg::PALETTE_DATA:
+        case reg::CORE_DI_MODE: deint.mode = data & 3; break;
+        case reg::CORE_DI_WEIGHTS: deint.weights = data & 0xFFFF; break;
+        case reg::CORE_DI_GAIN: deint.gain = data & 0xFF; break;
+        case reg::CORE_DI_VTAP: deint.vtap = data & 0x7F; break;
+        case reg::CORE_DI_EDGE: deint.edge = data & 0x3FF; break;
+        case reg::CORE_KEY_CONTROL: l.key_control = data & 3; break;
+        case reg::CORE_LUMA_KEY: l.luma_key = data & 0xFFFFFF; break;
+        case reg::CORE_CHROMA_KEY: l.chroma_key = data & 0xFFFF; break;
+        case reg::CORE_CHROMA_RADIUS: l.chroma_radius = data & 0x1FFFF; break;
+        case reg::CORE_CHROMA_GAIN: l.chroma_gain = data & 0xFFF; break;
+        case reg::CORE_VIDEO_ALPHA: l.video_alpha = data & 0xFF; break;
+        case reg::CORE_BLEND_MATTE: l.blend_matte = data & 0xFFFFFF; break;
+        case reg::CORE_GFX_CONTROL: l.gfx_control = data & 3; break;
+        case reg::CORE_GFX_ALPHA: l.gfx_alpha = data & 0xFF; break;
+        case reg::CORE_PALETTE_ADDRESS: palette_address = data & 0xFF; break;
+        case reg::CORE_PALETTE_DATA:
             memories.palette[palette_address] = data;
             palette_address = (palette_address + 1) & 0xFF;
             break;
-        case reg::CHAR_CONTROL: l.char_control = data & 1; break;
-        case reg::CHAR_ORIGIN: l.char_origin = data & 0x07FF0FFF; break;
-        case reg::CHAR_SIZE: l.char_size = data & 0x00FF00FF; break;
-        case reg::CHAR_ALPHA: l.char_alpha = data & 0xFFFF; break;
-        case reg::CELL_ADDRESS: cell_address = data & 0xFFF; break;
-        case reg::CELL_DATA:
+        case reg::CORE_CHAR_CONTROL: l.char_control = data & 1; break;
+        case reg::CORE_CHAR_ORIGIN: l.char_origin = data & 0x07FF0FFF; break;
+        case reg::CORE_CHAR_SIZE: l.char_size = data & 0x00FF00FF; break;
+        case reg::CORE_CHAR_ALPHA: l.char_alpha = data & 0xFFFF; break;
+        case reg::CORE_CELL_ADDRESS: cell_address = data & 0xFFF; break;
+        case reg::CORE_CELL_DATA:
             memories.cells[cell_address] = data & 0x1FFFF;
             cell_address = (cell_address + 1) & 0xFFF;
             break;
-        case reg::FONT_ADDRESS: font_address = data & 0xFFF; break;
-        case reg::FONT_DATA:
+        case reg::CORE_FONT_ADDRESS: font_address = data & 0xFFF; break;
+        case reg::CORE_FONT_DATA:
             memories.font[font_address] = uint8_t(data);
             font_address = (font_address + 1) & 0xFFF;
             break;
-        case reg::TALLY_CONTROL: l.tally_control = data & 3; break;
-        case reg::TALLY_THICKNESS: l.tally_thickness = data & 0x07FF07FF; break;
-        case reg::TALLY_COLOUR:
-        case reg::TALLY_COLOUR + 1:
-        case reg::TALLY_COLOUR + 2: l.tally_colour[address - reg::TALLY_COLOUR] = data & 0xFFFFFF; break;
+        case reg::CORE_TALLY_CONTROL: l.tally_control = data & 3; break;
+        case reg::CORE_TALLY_THICKNESS: l.tally_thickness = data & 0x07FF07FF; break;
+        case reg::CORE_TALLY_PROGRAM:
+        case reg::CORE_TALLY_PROGRAM + 1:
+        case reg::CORE_TALLY_PROGRAM + 2: l.tally_colour[address - reg::CORE_TALLY_PROGRAM] = data & 0xFFFFFF; break;
         default:
-            if (address >= reg::CHAR_COLOUR && address < reg::CHAR_COLOUR + 16)
-                l.char_colour[address - reg::CHAR_COLOUR] = data & 0xFFFFFF;
+            if (address >= reg::CORE_CHAR_COLOUR && address < reg::CORE_CHAR_COLOUR + 16)
+                l.char_colour[address - reg::CORE_CHAR_COLOUR] = data & 0xFFFFFF;
         }
     }
 };
@@ -916,7 +890,7 @@ public:
             output_in_reset = true;
             decoder->relock();
         }
-        int status = reg_write(reg::SOFT_RESET, bits);
+        int status = reg_write(reg::HOST_SOFT_RESET, bits);
         for (int bit : {2, 4})
             if (rising & bit) stale_resets.push_back({now_ps, 1e300, bit == 4, -1});
         for (int bit : {2, 4})

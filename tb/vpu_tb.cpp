@@ -113,7 +113,7 @@ struct Run {
         b.power_on();
         wait([&] { return b.sda.initialised() && b.sdb.initialised(); }, 300 + b.p.init_cycles / 135.0 * 2,
              "SDRAM initialisation");
-        uint32_t id = b.read_ok(reg::ID);
+        uint32_t id = b.read_ok(reg::HOST_ID);
         if (id != 0x56505531) b.fail("ID register reads " + hex(id));
     }
 
@@ -127,9 +127,9 @@ struct Run {
     void compare_counters(bool output_counts, bool capture_counts) {
         wait_source_midfield();
         if (capture_counts) {
-            uint32_t trs = b.read_ok(reg::CAP_TRS_ERRORS), line = b.read_ok(reg::CAP_LINE_ERRORS);
-            uint32_t field = b.read_ok(reg::CAP_FIELD_ERRORS), overflow = b.read_ok(reg::CAP_OVERFLOWS);
-            uint32_t started = b.read_ok(reg::CAP_FIELDS);
+            uint32_t trs = b.read_ok(reg::CAPTURE_TRS_ERRORS), line = b.read_ok(reg::CAPTURE_LINE_ERRORS);
+            uint32_t field = b.read_ok(reg::CAPTURE_FIELD_ERRORS), overflow = b.read_ok(reg::CAPTURE_OVERFLOWS);
+            uint32_t started = b.read_ok(reg::CAPTURE_FIELDS);
             cases.check(int(trs) == b.trs_errors, "TRS_ERRORS " + std::to_string(trs) + ", counted " + std::to_string(b.trs_errors));
             cases.check(int(line) == b.line_errors, "LINE_ERRORS " + std::to_string(line) + ", counted " + std::to_string(b.line_errors));
             cases.check(int(field) == b.field_errors, "FIELD_ERRORS " + std::to_string(field) + ", counted " + std::to_string(b.field_errors));
@@ -139,9 +139,9 @@ struct Run {
         }
         if (output_counts) {
             wait_output_line(b.p.v_start + b.p.v_active / 2);
-            uint32_t shown = b.read_ok(reg::OUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUT_FRAMES_REPEATED);
-            uint32_t dropped = b.read_ok(reg::OUT_FRAMES_DROPPED), under = b.read_ok(reg::OUT_UNDERFLOWS);
-            uint32_t matte = b.read_ok(reg::OUT_MATTE_FRAMES);
+            uint32_t shown = b.read_ok(reg::OUTPUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUTPUT_FRAMES_REPEATED);
+            uint32_t dropped = b.read_ok(reg::OUTPUT_FRAMES_DROPPED), under = b.read_ok(reg::OUTPUT_UNDERFLOWS);
+            uint32_t matte = b.read_ok(reg::OUTPUT_MATTE_FRAMES);
             // The design counts a frame at its line 1, the testbench when the frame is complete
             wait_frames(1, 2 * b.frame_period_out_ps * 1e-6 + 100);
             long pending = long(b.jobs.size()) - 1 - b.last_job_index;
@@ -211,15 +211,15 @@ static void scenario_i60(Run& r) {
     uint32_t value = 0;
     b.write_ok(reg::HOST_SCRATCH, 0xA5C3F00D);
     r.cases.check(b.read_ok(reg::HOST_SCRATCH) == 0xA5C3F00D, "host SCRATCH read back");
-    b.write_ok(reg::OUT_SCRATCH, 0x12345678);
-    r.cases.check(b.read_ok(reg::OUT_SCRATCH) == 0x12345678, "output SCRATCH read back");
+    b.write_ok(reg::OUTPUT_SCRATCH, 0x12345678);
+    r.cases.check(b.read_ok(reg::OUTPUT_SCRATCH) == 0x12345678, "output SCRATCH read back");
     r.cases.check(b.reg_read(0x0FFF, value) == BAD_ADDRESS, "missing host register answers BAD_ADDRESS");
     r.cases.check(b.reg_read(0x7000, value) == BAD_ADDRESS, "missing domain answers BAD_ADDRESS");
     b.usb.clear_received();
     b.usb.send({0x5A});
     r.cases.check(b.wait_bytes(2) && b.usb.take() == 0xFF && b.usb.take() == 0x03, "bad opcode reply FF 03");
-    b.write_ok(reg::ID, 0);
-    r.cases.check(b.read_ok(reg::ID) == 0x56505531, "ID is read-only");
+    b.write_ok(reg::HOST_ID, 0);
+    r.cases.check(b.read_ok(reg::HOST_ID) == 0x56505531, "ID is read-only");
 
     // Host memory ports, above the regions the design uses
     for (int channel = 0; channel < 2; ++channel) {
@@ -239,7 +239,7 @@ static void scenario_i60(Run& r) {
     r.cases.end();
 
     r.cases.begin("refresh_and_timing");
-    uint32_t ref_a = b.read_ok(reg::MEM_REFRESH_A);
+    uint32_t ref_a = b.read_ok(reg::MEMORY_REFRESH_A);
     long model_a = b.sda.all_refreshes;
     r.cases.check(std::labs(long(ref_a) - model_a) <= 1,
                   "REFRESH_A " + std::to_string(ref_a) + ", SDRAM model saw " + std::to_string(model_a));
@@ -351,8 +351,8 @@ static void scenario_superwhite(Run& r) {
     const uint32_t mattes[2] = {0xFF00FF, 0x00FF00};
     long matte_seen = 0;
     for (uint32_t m : mattes) {
-        b.write_ok(reg::OUT_MATTE, m);
-        b.write_ok(reg::OUT_CONTROL, 1);
+        b.write_ok(reg::OUTPUT_MATTE, m);
+        b.write_ok(reg::OUTPUT_CONTROL, 1);
         b.matte = m;
         b.loss_matte = true;
         b.stop_clock(CAP);
@@ -378,7 +378,7 @@ static void scenario_superwhite(Run& r) {
 static void scenario_reset(Run& r, int domain) {
     Bench& b = r.b;
     static const char* names[5] = {"", "capture", "memory", "core", "output"};
-    static const int scratch[5] = {reg::HOST_SCRATCH, reg::CAP_SCRATCH, reg::MEM_SCRATCH, reg::CORE_SCRATCH, reg::OUT_SCRATCH};
+    static const int scratch[5] = {reg::HOST_SCRATCH, reg::CAPTURE_SCRATCH, reg::MEMORY_SCRATCH, reg::CORE_SCRATCH, reg::OUTPUT_SCRATCH};
     b.set_source(format_i(), vpu_ref::pattern_moving_box(5));
     r.startup();
     r.wait_jobs(6, 3000);
@@ -481,14 +481,14 @@ static void scenario_reset(Run& r, int domain) {
 static void scenario_reg_timeout(Run& r) {
     Bench& b = r.b;
     static const char* names[5] = {"", "capture", "memory", "core", "output"};
-    static const int scratch[5] = {0, reg::CAP_SCRATCH, reg::MEM_SCRATCH, reg::CORE_SCRATCH, reg::OUT_SCRATCH};
+    static const int scratch[5] = {0, reg::CAPTURE_SCRATCH, reg::MEMORY_SCRATCH, reg::CORE_SCRATCH, reg::OUTPUT_SCRATCH};
     b.set_source(format_i(), vpu_ref::pattern_ramp());
     r.startup();
     r.wait_jobs(3, 3000);
     for (int domain = 1; domain <= 4; ++domain) {
         r.cases.begin(std::string("reg_timeout_") + names[domain]);
         uint32_t bit = 1u << (domain - 1);
-        uint32_t timeouts_before = b.read_ok(reg::TIMEOUTS);
+        uint32_t timeouts_before = b.read_ok(reg::HOST_TIMEOUTS);
         b.set_soft_reset(bit);
         b.run_for(1);
         uint32_t data = 0;
@@ -504,7 +504,7 @@ static void scenario_reg_timeout(Run& r) {
         int after = b.reg_read(scratch[domain], data);
         r.cases.check(after == OK, "read after release status " + std::to_string(after));
         r.cases.check(data == 0, "write made in reset took effect later: " + Run::hex(data));
-        uint32_t timeouts = b.read_ok(reg::TIMEOUTS);
+        uint32_t timeouts = b.read_ok(reg::HOST_TIMEOUTS);
         r.cases.check(timeouts >= timeouts_before + 1 && timeouts <= timeouts_before + 2,
                       "TIMEOUTS went from " + std::to_string(timeouts_before) + " to " + std::to_string(timeouts));
         b.run_for(20);
@@ -775,7 +775,7 @@ static void scenario_s1(Run& r, int domain) {
         landing.poll();
         frames.poll();
     };
-    uint32_t dropped_before = b.read_ok(reg::MEM_FW_DROPPED);
+    uint32_t dropped_before = b.read_ok(reg::MEMORY_FW_DROPPED);
     uint32_t abandoned_before = b.read_ok(reg::CORE_JOBS_ABANDONED);
 
     std::string name = domain == 3 ? "s1_core_reset_capture_whole" : "s1_output_reset_writer_whole";
@@ -804,8 +804,8 @@ static void scenario_s1(Run& r, int domain) {
     b.on_core_edge = [&] { landing.poll(); };
     b.run_for(7);
 
-    uint32_t dropped = b.read_ok(reg::MEM_FW_DROPPED) - dropped_before;
-    uint32_t overflows = b.read_ok(reg::CAP_OVERFLOWS);
+    uint32_t dropped = b.read_ok(reg::MEMORY_FW_DROPPED) - dropped_before;
+    uint32_t overflows = b.read_ok(reg::CAPTURE_OVERFLOWS);
     r.cases.check(landing.missing == 0, std::to_string(landing.missing) + " complete fields missing from channel A");
     r.cases.check(landing.checked >= 6, "only " + std::to_string(landing.checked) + " fields checked in channel A");
     r.cases.check(dropped == 0, "FW_DROPPED rose by " + std::to_string(dropped));
@@ -913,8 +913,8 @@ static void scenario_s4(Run& r) {
     r.wait_jobs(3, 3000);
 
     r.cases.begin("s4_write_to_stopped_capture");
-    b.write_ok(reg::CAP_SCRATCH, 0x0123ABCD);
-    uint32_t timeouts_before = b.read_ok(reg::TIMEOUTS);
+    b.write_ok(reg::CAPTURE_SCRATCH, 0x0123ABCD);
+    uint32_t timeouts_before = b.read_ok(reg::HOST_TIMEOUTS);
 
     // Loss hold puts capture in reset once its clock has stopped
     b.stop_clock(CAP);
@@ -924,15 +924,15 @@ static void scenario_s4(Run& r) {
     b.run_for(4);
     r.cases.check((b.read_ok(reg::CORE_STATUS) & 1) != 0, "no input loss 4 us after the capture clock stopped");
 
-    int write = b.reg_write(reg::CAP_SCRATCH, 0xBADBAD00);
-    uint32_t bus_status = b.read_ok(reg::BUS_STATUS);
-    uint32_t timeouts_mid = b.read_ok(reg::TIMEOUTS);
+    int write = b.reg_write(reg::CAPTURE_SCRATCH, 0xBADBAD00);
+    uint32_t bus_status = b.read_ok(reg::HOST_BUS_STATUS);
+    uint32_t timeouts_mid = b.read_ok(reg::HOST_TIMEOUTS);
     r.cases.check(write == TIMEOUT, "write to stopped capture status " + std::to_string(write));
     r.cases.check(timeouts_mid == timeouts_before + 1,
                   "TIMEOUTS went from " + std::to_string(timeouts_before) + " to " + std::to_string(timeouts_mid));
     r.cases.check((bus_status & 0xE) == 0, "BUS_STATUS " + Run::hex(bus_status) + " names another domain");
     uint32_t other = 0;
-    r.cases.check(b.reg_read(reg::MEM_SCRATCH, other) == OK, "memory domain access while capture is stopped");
+    r.cases.check(b.reg_read(reg::MEMORY_SCRATCH, other) == OK, "memory domain access while capture is stopped");
 
     // Clock back, hold released by the presence toggle
     b.start_clock(CAP);
@@ -945,12 +945,12 @@ static void scenario_s4(Run& r) {
 
     // Each access gets its own answer
     uint32_t scratch = 0xFFFFFFFF, status = 0xFFFFFFFF, again = 0;
-    int first = b.reg_read(reg::CAP_SCRATCH, scratch);
-    int second = b.reg_read(reg::CAP_STATUS, status);
-    int write2 = b.reg_write(reg::CAP_SCRATCH, 0x5CA77E55);
-    int third = b.reg_read(reg::CAP_SCRATCH, again);
-    uint32_t bus_after = b.read_ok(reg::BUS_STATUS);
-    uint32_t timeouts_after = b.read_ok(reg::TIMEOUTS);
+    int first = b.reg_read(reg::CAPTURE_SCRATCH, scratch);
+    int second = b.reg_read(reg::CAPTURE_STATUS, status);
+    int write2 = b.reg_write(reg::CAPTURE_SCRATCH, 0x5CA77E55);
+    int third = b.reg_read(reg::CAPTURE_SCRATCH, again);
+    uint32_t bus_after = b.read_ok(reg::HOST_BUS_STATUS);
+    uint32_t timeouts_after = b.read_ok(reg::HOST_TIMEOUTS);
     r.cases.check(first == OK && second == OK && write2 == OK && third == OK,
                   "statuses after the return " + std::to_string(first) + " " + std::to_string(second) + " " +
                       std::to_string(write2) + " " + std::to_string(third));
@@ -1036,7 +1036,7 @@ static void scenario_underflow(Run& r) {
     r.wait_shown_after(2, 500);
 
     r.cases.begin("underflow_debt_mem_stall");
-    uint32_t underflows_before = b.read_ok(reg::OUT_UNDERFLOWS);
+    uint32_t underflows_before = b.read_ok(reg::OUTPUT_UNDERFLOWS);
     r.cases.check(long(underflows_before) == b.underflow_words,
                   "UNDERFLOWS " + std::to_string(underflows_before) + " before the stalls");
     long counted_before = b.underflow_words, failed_before = b.frames_failed;
@@ -1105,7 +1105,7 @@ static void scenario_underflow(Run& r) {
                                                    std::to_string(black_words[n]) + " black words");
         }
     }
-    uint32_t underflows = b.read_ok(reg::OUT_UNDERFLOWS) - underflows_before;
+    uint32_t underflows = b.read_ok(reg::OUTPUT_UNDERFLOWS) - underflows_before;
     r.cases.check(stalled.back() + 3 < black_words.size(), "only " + std::to_string(black_words.size()) + " frames decoded");
     for (size_t n = 0; n < leads.size(); ++n)
         r.cases.check(read_margin[n] > leads[n], "first READ of stalled frame " + std::to_string(n) + " only " +
@@ -1140,9 +1140,9 @@ static void scenario_underflow_long(Run& r) {
 
     r.cases.begin("underflow_resync_long_stall");
     // A matte other than black, so that a frame sent wholly black is told from it
-    b.write_ok(reg::OUT_MATTE, 0x4080C0);
+    b.write_ok(reg::OUTPUT_MATTE, 0x4080C0);
     b.matte = 0x4080C0;
-    uint32_t underflows_before = b.read_ok(reg::OUT_UNDERFLOWS);
+    uint32_t underflows_before = b.read_ok(reg::OUTPUT_UNDERFLOWS);
     long counted_before = b.underflow_words, failed_before = b.frames_failed;
     const uint64_t black = Bench::word10(vpu_ref::BLACK_PAIR);
     const int words = b.p.words(), rows = b.p.v_active;
@@ -1276,7 +1276,7 @@ static void scenario_underflow_long(Run& r) {
     for (auto& f : frames)
         if (f.start_ps > stalls.back().restart_ps + b.frame_period_out_ps)
             for (auto w : f.words) black_after += w == black;
-    uint32_t underflows = b.read_ok(reg::OUT_UNDERFLOWS) - underflows_before;
+    uint32_t underflows = b.read_ok(reg::OUTPUT_UNDERFLOWS) - underflows_before;
     r.cases.check(black_after == 0, std::to_string(black_after) + " black pairs after the stalls");
     r.cases.check(long(underflows) == black_total, "UNDERFLOWS rose by " + std::to_string(underflows) + ", decoder saw " +
                                                        std::to_string(black_total) + " black pairs");
@@ -1304,7 +1304,7 @@ static void scenario_reg_clock_stop(Run& r) {
 
     // A memory stop starves the output, which then sends black pairs, so the
     // matte is set apart from black
-    b.write_ok(reg::OUT_MATTE, 0x4080C0);
+    b.write_ok(reg::OUTPUT_MATTE, 0x4080C0);
     b.matte = 0x4080C0;
 
     const struct {
@@ -1312,9 +1312,9 @@ static void scenario_reg_clock_stop(Run& r) {
         int clock, edges_per_clock;
         int scratch, other;
         uint32_t value;
-    } domains[3] = {{"memory", MEM, 1, reg::MEM_SCRATCH, reg::MEM_STATUS, 0x3E3A5A5Au},
+    } domains[3] = {{"memory", MEM, 1, reg::MEMORY_SCRATCH, reg::MEMORY_STATUS, 0x3E3A5A5Au},
                     {"core", CORE, 1, reg::CORE_SCRATCH, reg::CORE_CONTROL, 0xC0DE5A5Au},
-                    {"output", FAST, 2, reg::OUT_SCRATCH, reg::OUT_MATTE, 0x0A5A5A5Au}};
+                    {"output", FAST, 2, reg::OUTPUT_SCRATCH, reg::OUTPUT_MATTE, 0x0A5A5A5Au}};
     for (auto& d : domains) {
         b.allow_underflow_until = d.clock == MEM ? 1e300 : -1;
         r.cases.begin(std::string("reg_") + d.name + "_clock_stop_in_access");
@@ -1475,16 +1475,16 @@ struct Layers {
     }
 
     void load_palette() {
-        b.write_ok(reg::PALETTE_ADDRESS, 0);
-        for (int e = 0; e < 256; ++e) b.write_ok(reg::PALETTE_DATA, palette_entry(e));
+        b.write_ok(reg::CORE_PALETTE_ADDRESS, 0);
+        for (int e = 0; e < 256; ++e) b.write_ok(reg::CORE_PALETTE_DATA, palette_entry(e));
     }
     void load_characters() {
-        b.write_ok(reg::FONT_ADDRESS, 0);
+        b.write_ok(reg::CORE_FONT_ADDRESS, 0);
         for (int code = 0; code < 16; ++code)
-            for (int row = 0; row < 16; ++row) b.write_ok(reg::FONT_DATA, font_row(code, row));
-        b.write_ok(reg::CELL_ADDRESS, 0);
-        for (int cell = 0; cell < 64; ++cell) b.write_ok(reg::CELL_DATA, cell_word(cell));
-        for (int i = 0; i < 16; ++i) b.write_ok(reg::CHAR_COLOUR + i, colour(i));
+            for (int row = 0; row < 16; ++row) b.write_ok(reg::CORE_FONT_DATA, font_row(code, row));
+        b.write_ok(reg::CORE_CELL_ADDRESS, 0);
+        for (int cell = 0; cell < 64; ++cell) b.write_ok(reg::CORE_CELL_DATA, cell_word(cell));
+        for (int i = 0; i < 16; ++i) b.write_ok(reg::CORE_CHAR_COLOUR + i, colour(i));
     }
     void load_all() {
         load_palette();
@@ -1520,10 +1520,10 @@ struct Layers {
 };
 
 static const std::vector<std::pair<int, uint32_t>> all_layers_on = {
-    {reg::KEY_CONTROL, 3}, {reg::LUMA_KEY, (0x40u << 16) | (58u << 8) | 45u}, {reg::CHROMA_KEY, (75u << 8) | 175u},
-    {reg::CHROMA_RADIUS, 400}, {reg::CHROMA_GAIN, 131}, {reg::VIDEO_ALPHA, 230}, {reg::BLEND_MATTE, 0x5A3CB4},
-    {reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 200}, {reg::CHAR_CONTROL, 1}, {reg::CHAR_ORIGIN, (4u << 16) | 8u},
-    {reg::CHAR_SIZE, (1u << 16) | 5u}, {reg::CHAR_ALPHA, 0xFF80}};
+    {reg::CORE_KEY_CONTROL, 3}, {reg::CORE_LUMA_KEY, (0x40u << 16) | (58u << 8) | 45u}, {reg::CORE_CHROMA_KEY, (75u << 8) | 175u},
+    {reg::CORE_CHROMA_RADIUS, 400}, {reg::CORE_CHROMA_GAIN, 131}, {reg::CORE_VIDEO_ALPHA, 230}, {reg::CORE_BLEND_MATTE, 0x5A3CB4},
+    {reg::CORE_GFX_CONTROL, 1}, {reg::CORE_GFX_ALPHA, 200}, {reg::CORE_CHAR_CONTROL, 1}, {reg::CORE_CHAR_ORIGIN, (4u << 16) | 8u},
+    {reg::CORE_CHAR_SIZE, (1u << 16) | 5u}, {reg::CORE_CHAR_ALPHA, 0xFF80}};
 
 // Layer RAMs and planes loaded while every layer is off, then the layers on
 // one at a time and together
@@ -1558,15 +1558,15 @@ static void scenario_layers(Run& r) {
         std::vector<std::pair<int, uint32_t>> writes;
     };
     const std::vector<Alone> alone = {
-        {"layer_matte_alone", {{reg::KEY_CONTROL, 0}, {reg::VIDEO_ALPHA, 0}, {reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 0}}},
-        {"layer_keyed_video_alone", {{reg::KEY_CONTROL, 3}, {reg::VIDEO_ALPHA, 0xFF}}},
-        {"layer_graphics_alone", {{reg::KEY_CONTROL, 0}, {reg::GFX_CONTROL, 3}, {reg::GFX_ALPHA, 0xFF}}},
-        {"layer_characters_alone", {{reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 1}, {reg::CHAR_ORIGIN, 0}, {reg::CHAR_SIZE, (1u << 16) | 8u}}},
+        {"layer_matte_alone", {{reg::CORE_KEY_CONTROL, 0}, {reg::CORE_VIDEO_ALPHA, 0}, {reg::CORE_GFX_CONTROL, 0}, {reg::CORE_CHAR_CONTROL, 0}}},
+        {"layer_keyed_video_alone", {{reg::CORE_KEY_CONTROL, 3}, {reg::CORE_VIDEO_ALPHA, 0xFF}}},
+        {"layer_graphics_alone", {{reg::CORE_KEY_CONTROL, 0}, {reg::CORE_GFX_CONTROL, 3}, {reg::CORE_GFX_ALPHA, 0xFF}}},
+        {"layer_characters_alone", {{reg::CORE_GFX_CONTROL, 0}, {reg::CORE_CHAR_CONTROL, 1}, {reg::CORE_CHAR_ORIGIN, 0}, {reg::CORE_CHAR_SIZE, (1u << 16) | 8u}}},
     };
     for (auto& phase : alone) {
         r.cases.begin(phase.name);
         auto writes = phase.writes;
-        if (std::string(phase.name) != "layer_characters_alone") writes.push_back({reg::CHAR_CONTROL, 0});
+        if (std::string(phase.name) != "layer_characters_alone") writes.push_back({reg::CORE_CHAR_CONTROL, 0});
         size_t first = layers.set_between_jobs(writes);
 
         // Every matte frame is the same, so the frames of later jobs match
@@ -1617,15 +1617,15 @@ static void scenario_keys(Run& r) {
         std::vector<std::pair<int, uint32_t>> writes;
     };
     const std::vector<Phase> phases = {
-        {"luma_key_soft_band", {{reg::KEY_CONTROL, 1}, {reg::LUMA_KEY, (0x80u << 16) | (120u << 8) | 80u}, {reg::BLEND_MATTE, 0xC0F010}}},
-        {"luma_key_hard_band", {{reg::LUMA_KEY, (0xFFu << 16) | (100u << 8) | 90u}}},
-        {"chroma_key_radius", {{reg::KEY_CONTROL, 2}, {reg::CHROMA_KEY, (120u << 8) | 130u}, {reg::CHROMA_RADIUS, 400}, {reg::CHROMA_GAIN, 131}}},
-        {"both_keys_video_alpha_128", {{reg::KEY_CONTROL, 3}, {reg::LUMA_KEY, (0x80u << 16) | (120u << 8) | 80u}, {reg::VIDEO_ALPHA, 128}}},
-        {"video_alpha_0", {{reg::VIDEO_ALPHA, 0}}},
-        {"video_alpha_255_graphics_alpha_0", {{reg::VIDEO_ALPHA, 255}, {reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 0}}},
-        {"graphics_alpha_255", {{reg::GFX_ALPHA, 255}}},
-        {"character_alpha_limits", {{reg::GFX_CONTROL, 0}, {reg::CHAR_CONTROL, 1}, {reg::CHAR_SIZE, (1u << 16) | 8u}, {reg::CHAR_ALPHA, 0xFF00}}},
-        {"character_alpha_swapped", {{reg::CHAR_ALPHA, 0x00FF}}},
+        {"luma_key_soft_band", {{reg::CORE_KEY_CONTROL, 1}, {reg::CORE_LUMA_KEY, (0x80u << 16) | (120u << 8) | 80u}, {reg::CORE_BLEND_MATTE, 0xC0F010}}},
+        {"luma_key_hard_band", {{reg::CORE_LUMA_KEY, (0xFFu << 16) | (100u << 8) | 90u}}},
+        {"chroma_key_radius", {{reg::CORE_KEY_CONTROL, 2}, {reg::CORE_CHROMA_KEY, (120u << 8) | 130u}, {reg::CORE_CHROMA_RADIUS, 400}, {reg::CORE_CHROMA_GAIN, 131}}},
+        {"both_keys_video_alpha_128", {{reg::CORE_KEY_CONTROL, 3}, {reg::CORE_LUMA_KEY, (0x80u << 16) | (120u << 8) | 80u}, {reg::CORE_VIDEO_ALPHA, 128}}},
+        {"video_alpha_0", {{reg::CORE_VIDEO_ALPHA, 0}}},
+        {"video_alpha_255_graphics_alpha_0", {{reg::CORE_VIDEO_ALPHA, 255}, {reg::CORE_GFX_CONTROL, 1}, {reg::CORE_GFX_ALPHA, 0}}},
+        {"graphics_alpha_255", {{reg::CORE_GFX_ALPHA, 255}}},
+        {"character_alpha_limits", {{reg::CORE_GFX_CONTROL, 0}, {reg::CORE_CHAR_CONTROL, 1}, {reg::CORE_CHAR_SIZE, (1u << 16) | 8u}, {reg::CORE_CHAR_ALPHA, 0xFF00}}},
+        {"character_alpha_swapped", {{reg::CORE_CHAR_ALPHA, 0x00FF}}},
     };
     layers.load_characters();
     for (auto& phase : phases) {
@@ -1663,12 +1663,12 @@ static void scenario_layer_timing(Run& r) {
     b.on_core_edge = [&] { frames.poll(); };
 
     r.cases.begin("gfx_plane_switch_midjob");
-    size_t first = layers.set_between_jobs({{reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 0xFF}});
+    size_t first = layers.set_between_jobs({{reg::CORE_GFX_CONTROL, 1}, {reg::CORE_GFX_ALPHA, 0xFF}});
     r.wait_jobs(first + 2, 400);
     r.wait_jobs(b.jobs.size() + 1, 400);
     size_t running = b.jobs.size() - 1;
     double started = b.jobs[running].time_ps;
-    b.write_ok(reg::GFX_CONTROL, 3);
+    b.write_ok(reg::CORE_GFX_CONTROL, 3);
     double landed_by = b.now_ps;
     r.cases.check(b.jobs.size() == running + 1, "the job ended before the plane switch was answered");
     r.wait_jobs(running + 3, 400);
@@ -1696,8 +1696,8 @@ static void scenario_layer_timing(Run& r) {
         size_t job = b.jobs.size() - 1;
         double delay_us = 4.0 + 3.0 * attempt;
         b.run_for(delay_us);
-        b.write_ok(reg::PALETTE_ADDRESS, 7);
-        b.write_ok(reg::PALETTE_DATA, attempt & 1 ? 0xFF20F040u : 0xFFE01090u);
+        b.write_ok(reg::CORE_PALETTE_ADDRESS, 7);
+        b.write_ok(reg::CORE_PALETTE_DATA, attempt & 1 ? 0xFF20F040u : 0xFFE01090u);
         r.wait_jobs(job + 2, 400);
         frames.poll();
         const Job& cut = b.jobs[job];
@@ -1745,10 +1745,10 @@ static void scenario_char_edges(Run& r) {
     for (auto& window : windows) {
         r.cases.begin(window.name);
         std::vector<std::pair<int, uint32_t>> writes = {
-            {reg::CHAR_ORIGIN, (uint32_t(window.y0) << 16) | uint32_t(window.x0)},
-            {reg::CHAR_SIZE, (uint32_t(window.rows) << 16) | uint32_t(window.columns)},
-            {reg::CHAR_ALPHA, 0xF040}};
-        if (!enabled) writes.push_back({reg::CHAR_CONTROL, 1});
+            {reg::CORE_CHAR_ORIGIN, (uint32_t(window.y0) << 16) | uint32_t(window.x0)},
+            {reg::CORE_CHAR_SIZE, (uint32_t(window.rows) << 16) | uint32_t(window.columns)},
+            {reg::CORE_CHAR_ALPHA, 0xF040}};
+        if (!enabled) writes.push_back({reg::CORE_CHAR_CONTROL, 1});
         enabled = true;
         size_t first = layers.set_between_jobs(writes);
         layers.wait_shown_from(first, 2, 1000);
@@ -1781,13 +1781,13 @@ static void scenario_deint_modes(Run& r) {
         std::vector<std::pair<int, uint32_t>> writes;
     };
     const std::vector<Mode> modes = {
-        {"di_mode_weave", {{reg::DI_MODE, 1}}},
-        {"di_mode_blend_picture", {{reg::DI_MODE, 3}}},
-        {"di_mode_intra", {{reg::DI_MODE, 2}}},
-        {"di_mode_adaptive_registers", {{reg::DI_MODE, 0}, {reg::DI_WEIGHTS, 0x3B71}, {reg::CORE_DI_CORING, 40},
-                                        {reg::DI_GAIN, 255}, {reg::DI_VTAP, 100}, {reg::DI_EDGE, 5}}},
-        {"di_mode_adaptive_reset_values", {{reg::DI_WEIGHTS, 0x4424}, {reg::CORE_DI_CORING, 16}, {reg::DI_GAIN, 160},
-                                           {reg::DI_VTAP, 72}, {reg::DI_EDGE, 32}}},
+        {"di_mode_weave", {{reg::CORE_DI_MODE, 1}}},
+        {"di_mode_blend_picture", {{reg::CORE_DI_MODE, 3}}},
+        {"di_mode_intra", {{reg::CORE_DI_MODE, 2}}},
+        {"di_mode_adaptive_registers", {{reg::CORE_DI_MODE, 0}, {reg::CORE_DI_WEIGHTS, 0x3B71}, {reg::CORE_DI_CORING, 40},
+                                        {reg::CORE_DI_GAIN, 255}, {reg::CORE_DI_VTAP, 100}, {reg::CORE_DI_EDGE, 5}}},
+        {"di_mode_adaptive_reset_values", {{reg::CORE_DI_WEIGHTS, 0x4424}, {reg::CORE_DI_CORING, 16}, {reg::CORE_DI_GAIN, 160},
+                                           {reg::CORE_DI_VTAP, 72}, {reg::CORE_DI_EDGE, 32}}},
     };
     for (auto& mode : modes) {
         r.cases.begin(mode.name);
@@ -1806,11 +1806,11 @@ static void scenario_deint_modes(Run& r) {
     // Intra only for a while, then adaptive: the first adaptive job of each
     // parity must take its history as invalid
     r.cases.begin("g3_intra_to_adaptive_history_invalid");
-    layers.set_between_jobs({{reg::DI_MODE, 2}});
+    layers.set_between_jobs({{reg::CORE_DI_MODE, 2}});
     r.wait_jobs(b.jobs.size() + 4, 800);
     uint32_t flags_intra = status_history(b);
     r.cases.check(flags_intra == 0, "history flags " + std::to_string(flags_intra) + " in intra only mode");
-    size_t first = layers.set_between_jobs({{reg::DI_MODE, 0}});
+    size_t first = layers.set_between_jobs({{reg::CORE_DI_MODE, 0}});
     r.wait_jobs(first + 4, 800);
     std::vector<int> valid;
     for (size_t j = first; j < b.jobs.size() && valid.size() < 4; ++j)
@@ -1829,7 +1829,7 @@ static void scenario_deint_modes(Run& r) {
     r.cases.begin("history_format_change");
     r.wait_jobs(b.jobs.size() + 3, 800);
     uint32_t flags_before = status_history(b);
-    uint32_t field_errors = b.read_ok(reg::CAP_FIELD_ERRORS);
+    uint32_t field_errors = b.read_ok(reg::CAPTURE_FIELD_ERRORS);
     b.write_ok(reg::CORE_CONTROL, 0);
     const int i_total = format_i().v_total, p_total = format_p().v_total;
     r.wait([&] { return b.source->line() == i_total; }, 2 * b.field_period_ps() * 1e-6 + 20, "the last source line");
@@ -1840,7 +1840,7 @@ static void scenario_deint_modes(Run& r) {
     r.wait([&] { return b.fields.size() >= fields_mark + 3; }, 6 * b.field_period_ps() * 1e-6, "three interlaced fields");
     b.run_for(5);
     uint32_t flags_held = status_history(b);
-    uint32_t errors_after = b.read_ok(reg::CAP_FIELD_ERRORS);
+    uint32_t errors_after = b.read_ok(reg::CAPTURE_FIELD_ERRORS);
     size_t resumed = b.jobs.size();
     b.write_ok(reg::CORE_CONTROL, 1);
     r.wait_jobs(resumed + 3, 800);
@@ -1877,11 +1877,11 @@ static void scenario_gates(Run& r) {
     while (!b.decoder->hash_done() && b.jobs.size() < first + 60) {
         int k = int(b.jobs.size());
         std::vector<std::pair<int, uint32_t>> writes = {
-            {reg::DI_MODE, k % 2 ? 1u : 0u},
-            {reg::KEY_CONTROL, uint32_t(k % 4)},
-            {reg::GFX_CONTROL, k % 3 == 0 ? 0u : uint32_t(1 | ((k / 3) & 1) << 1)},
-            {reg::CHAR_CONTROL, uint32_t((k / 2) % 2)},
-            {reg::CHAR_SIZE, (1u << 16) | 6u}};
+            {reg::CORE_DI_MODE, k % 2 ? 1u : 0u},
+            {reg::CORE_KEY_CONTROL, uint32_t(k % 4)},
+            {reg::CORE_GFX_CONTROL, k % 3 == 0 ? 0u : uint32_t(1 | ((k / 3) & 1) << 1)},
+            {reg::CORE_CHAR_CONTROL, uint32_t((k / 2) % 2)},
+            {reg::CORE_CHAR_SIZE, (1u << 16) | 6u}};
         layers.set_between_jobs(writes);
         ++changes;
     }
@@ -2061,7 +2061,7 @@ struct TallyWatch {
 };
 
 static const std::vector<std::pair<int, uint32_t>> tally_colours_reset = {
-    {reg::TALLY_COLOUR, 0x3F66F0}, {reg::TALLY_COLOUR + 1, 0xAD2A1A}, {reg::TALLY_COLOUR + 2, 0xDB108A}};
+    {reg::CORE_TALLY_PROGRAM, 0x3F66F0}, {reg::CORE_TALLY_PROGRAM + 1, 0xAD2A1A}, {reg::CORE_TALLY_PROGRAM + 2, 0xDB108A}};
 
 // Read-back of the tally registers: TALLY_CONTROL keeps its state bits
 // only, 0x501 and 0x502 are reserved, and the thickness and colours are
@@ -2069,20 +2069,20 @@ static const std::vector<std::pair<int, uint32_t>> tally_colours_reset = {
 static void tally_register_case(Run& r, const std::string& name) {
     Bench& b = r.b;
     r.cases.begin(name);
-    uint32_t control = b.read_ok(reg::TALLY_CONTROL);
+    uint32_t control = b.read_ok(reg::CORE_TALLY_CONTROL);
     r.cases.check(control == 0, "TALLY_CONTROL resets to " + Run::hex(control));
     for (uint32_t value : {1u, 2u, 3u, 0xFFFFFFFEu, ~3u, 0xFFFFFFFFu}) {
-        b.write_ok(reg::TALLY_CONTROL, value);
-        control = b.read_ok(reg::TALLY_CONTROL);
+        b.write_ok(reg::CORE_TALLY_CONTROL, value);
+        control = b.read_ok(reg::CORE_TALLY_CONTROL);
         r.cases.check(control == (value & 3), "TALLY_CONTROL reads " + Run::hex(control) + " after " + Run::hex(value));
     }
 
     // Reserved and write-only registers, with the state at preview so that
     // a reserved write landing on TALLY_CONTROL would show
-    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_PREVIEW);
     const uint32_t resets[6] = {0, 0, 0x100008, 0x3F66F0, 0xAD2A1A, 0xDB108A};
     for (int n = 0; n < 6; ++n) {
-        int address = reg::TALLY_CONTROL + 1 + n;
+        int address = reg::CORE_TALLY_CONTROL + 1 + n;
         uint32_t before = 1, after = 1;
         r.cases.check(b.reg_read(address, before) == OK && before == 0,
                       "register " + Run::hex(uint32_t(address)) + " reads " + Run::hex(before) + " at reset");
@@ -2091,13 +2091,13 @@ static void tally_register_case(Run& r, const std::string& name) {
             r.cases.check(b.reg_read(address, after) == OK && after == 0,
                           "register " + Run::hex(uint32_t(address)) + " reads " + Run::hex(after) + " after " +
                               Run::hex(value));
-            control = b.read_ok(reg::TALLY_CONTROL);
+            control = b.read_ok(reg::CORE_TALLY_CONTROL);
             r.cases.check(control == TALLY_PREVIEW, "TALLY_CONTROL reads " + Run::hex(control) + " after " +
                                                         Run::hex(value) + " to " + Run::hex(uint32_t(address)));
         }
         b.write_ok(address, resets[n]);
     }
-    b.write_ok(reg::TALLY_CONTROL, 0);
+    b.write_ok(reg::CORE_TALLY_CONTROL, 0);
     r.cases.end("TALLY_CONTROL reads back bits 1:0 of every write, 0x501 and 0x502 reserved and 0x503 to 0x506 "
                 "write-only all read OK with 0");
 }
@@ -2111,9 +2111,9 @@ static void tally_reserved_case(Run& r, TallyWatch& watch, const std::string& na
     vpu_ref::LayerSettings before = b.core_now.layers;
     long failed_before = b.frames_failed;
     size_t first_job = b.jobs.size(), first_frame = watch.frames.size();
-    for (int address : {reg::TALLY_CONTROL + 1, reg::TALLY_CONTROL + 2})
+    for (int address : {reg::CORE_TALLY_CONTROL + 1, reg::CORE_TALLY_CONTROL + 2})
         for (uint32_t value : {0xFFFFFFFFu, 0x00010001u, 0u}) b.write_ok(address, value);
-    uint32_t control = b.read_ok(reg::TALLY_CONTROL);
+    uint32_t control = b.read_ok(reg::CORE_TALLY_CONTROL);
     r.wait_jobs(first_job + 4, 1000);
     r.wait([&] { return b.last_job_index >= long(first_job) + 3; }, 20 * b.frame_period_out_ps * 1e-6,
            "four jobs after the reserved writes on the output");
@@ -2153,22 +2153,22 @@ static void scenario_tally(Run& r, bool interlaced) {
     // Program on the reset thickness, whose rows fill the CI frame, then each
     // state on a thinner border, and bit 4 ignored
     watch.start();
-    watch.change_case("tally_" + format + "_program_reset_geometry", {{reg::TALLY_CONTROL, TALLY_PROGRAM}});
-    b.write_ok(reg::TALLY_THICKNESS, (3u << 16) | 5u);
+    watch.change_case("tally_" + format + "_program_reset_geometry", {{reg::CORE_TALLY_CONTROL, TALLY_PROGRAM}});
+    b.write_ok(reg::CORE_TALLY_THICKNESS, (3u << 16) | 5u);
     for (uint32_t state : {TALLY_PREVIEW, TALLY_BOTH, TALLY_PROGRAM})
-        watch.change_case("tally_" + format + "_" + tally_state_names[state], {{reg::TALLY_CONTROL, state}});
-    watch.change_case("tally_" + format + "_half_bit_ignored", {{reg::TALLY_CONTROL, TALLY_PREVIEW | TALLY_HALF}});
+        watch.change_case("tally_" + format + "_" + tally_state_names[state], {{reg::CORE_TALLY_CONTROL, state}});
+    watch.change_case("tally_" + format + "_half_bit_ignored", {{reg::CORE_TALLY_CONTROL, TALLY_PREVIEW | TALLY_HALF}});
 
     // New colours in every lit state, then new thicknesses on both axes
     for (uint32_t state : {TALLY_PROGRAM, TALLY_PREVIEW, TALLY_BOTH}) {
         uint32_t colour = (uint32_t(40 + 50 * state) << 16) | (uint32_t(200 - 40 * state) << 8) | uint32_t(30 + 60 * state);
         watch.change_case("tally_" + format + "_colour_" + tally_state_names[state],
-                          {{reg::TALLY_COLOUR + int(state) - 1, colour}, {reg::TALLY_CONTROL, state}});
+                          {{reg::CORE_TALLY_PROGRAM + int(state) - 1, colour}, {reg::CORE_TALLY_CONTROL, state}});
     }
     watch.change_case("tally_" + format + "_thickness",
-                      {{reg::TALLY_THICKNESS, (1u << 16) | 2u}, {reg::TALLY_CONTROL, TALLY_PREVIEW}});
+                      {{reg::CORE_TALLY_THICKNESS, (1u << 16) | 2u}, {reg::CORE_TALLY_CONTROL, TALLY_PREVIEW}});
     tally_reserved_case(r, watch, "tally_" + format + "_reserved_writes");
-    watch.change_case("tally_" + format + "_off", {{reg::TALLY_CONTROL, 0}});
+    watch.change_case("tally_" + format + "_off", {{reg::CORE_TALLY_CONTROL, 0}});
     watch.stop();
 
     long lit = 0;
@@ -2191,17 +2191,17 @@ static void scenario_tally_gate(Run& r, bool interlaced) {
     b.decoder->hash_frames(24);
 
     r.cases.begin(interlaced ? "tally_gate_close_last_pair" : "tally_gate_close_last_pair_p30");
-    b.write_ok(reg::TALLY_THICKNESS, (4u << 16) | 4u);
+    b.write_ok(reg::CORE_TALLY_THICKNESS, (4u << 16) | 4u);
     watch.start();
     std::string lit_detail, off_detail;
-    TallyWatch::Shown lit = watch.change({{reg::TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(), lit_detail);
+    TallyWatch::Shown lit = watch.change({{reg::CORE_TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(), lit_detail);
     bool last_inside = lit.job >= 0 && vpu_ref::tally_border(lit.taken, b.p.words() - 1, b.p.v_active - 1, b.p.words(), b.p.v_active);
     r.cases.check(last_inside, "the last pair of the lit frame is outside the border");
 
     // Off during the job after the first lit one
     long lit_job = lit.job >= 0 ? lit.job : long(b.jobs.size());
     r.wait([&] { return long(b.jobs.size()) > lit_job + 1; }, 200, "the job after the lit one");
-    TallyWatch::Shown off = watch.change({{reg::TALLY_CONTROL, 0}}, watch.job_period_ps(), off_detail, false);
+    TallyWatch::Shown off = watch.change({{reg::CORE_TALLY_CONTROL, 0}}, watch.job_period_ps(), off_detail, false);
     long off_job = off.job >= 0 ? off.job : long(b.jobs.size());
     r.wait([&] { return b.last_job_index >= off_job + 4; }, 40 * b.frame_period_out_ps * 1e-6,
            "four jobs after the border went off");
@@ -2241,7 +2241,7 @@ static void scenario_tally_thickness(Run& r, bool interlaced) {
         const uint32_t state = n % 2 ? TALLY_PREVIEW : TALLY_PROGRAM;
         r.cases.begin(name + "_s" + std::to_string(side) + "_t" + std::to_string(top));
         std::string detail;
-        TallyWatch::Shown shown = watch.change({{reg::TALLY_THICKNESS, (top << 16) | side}, {reg::TALLY_CONTROL, state}},
+        TallyWatch::Shown shown = watch.change({{reg::CORE_TALLY_THICKNESS, (top << 16) | side}, {reg::CORE_TALLY_CONTROL, state}},
                                                watch.job_period_ps(), detail);
 
         // Pairs of the tally colour against left, right, top and bottom bars
@@ -2293,8 +2293,8 @@ static void scenario_tally_write_job_start(Run& r, bool interlaced) {
     watch.start();
     r.cases.begin(name);
     r.cases.check(probe_has_core_write(), "the build has no core write probe");
-    b.write_ok(reg::TALLY_THICKNESS, (1u << 16) | 2u);
-    b.write_ok(reg::TALLY_CONTROL, TALLY_PROGRAM);
+    b.write_ok(reg::CORE_TALLY_THICKNESS, (1u << 16) | 2u);
+    b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_PROGRAM);
     r.wait_jobs(b.jobs.size() + 2, 1000);
 
     const double core_ps = b.clocks[CORE].period_ps;
@@ -2314,14 +2314,14 @@ static void scenario_tally_write_job_start(Run& r, bool interlaced) {
         double predicted = b.jobs[n - 1].time_ps + (b.jobs[n - 2].time_ps - b.jobs[n - 3].time_ps);
         b.usb.clear_received();
         b.usb.gate_after(6);
-        b.queue_reg_write(reg::TALLY_CONTROL, new_state);
+        b.queue_reg_write(reg::CORE_TALLY_CONTROL, new_state);
         r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
         double open_at = predicted + core_ps + correction;
         if (open_at > b.now_ps) b.run_until_ps(open_at);
         b.usb.open_gate();
         int status = b.queued_reply();
         r.cases.check(status == OK, "TALLY_CONTROL write status " + std::to_string(status));
-        double landed = b.landed_after(reg::TALLY_CONTROL, open_at - 1);
+        double landed = b.landed_after(reg::CORE_TALLY_CONTROL, open_at - 1);
         r.wait_jobs(n + 2, 1000);
 
         // The job that takes its settings nearest the landing edge
@@ -2332,7 +2332,7 @@ static void scenario_tally_write_job_start(Run& r, bool interlaced) {
         bool same_clock = std::fabs(error) < 0.5 * core_ps;
         r.cases.check(landed > 0, "the write never landed");
         if (landed < 0) break;
-        r.cases.check(same_clock == (b.jobs[job].write_on_start == reg::TALLY_CONTROL),
+        r.cases.check(same_clock == (b.jobs[job].write_on_start == reg::CORE_TALLY_CONTROL),
                       "job " + std::to_string(job) + " and the write disagree on the clock");
         size_t first_new = same_clock || error > 0 ? job + 1 : job;
         tries.push_back({first_new, old_state, new_state});
@@ -2380,7 +2380,7 @@ static void scenario_tally_loss(Run& r, bool interlaced) {
     r.cases.begin(name);
     r.cases.check(probe_has_job_loss(), "the build has no job_loss probe");
     std::string detail, lit_detail;
-    watch.change({{reg::TALLY_THICKNESS, (3u << 16) | 5u}, {reg::TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(),
+    watch.change({{reg::CORE_TALLY_THICKNESS, (3u << 16) | 5u}, {reg::CORE_TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(),
                  lit_detail);
     r.wait_jobs(b.jobs.size() + 2, 1000);
     const double t_job = watch.job_period_ps();
@@ -2409,7 +2409,7 @@ static void scenario_tally_loss(Run& r, bool interlaced) {
         size_t jobs_before = b.jobs.size();
         uint32_t counted_before = b.read_ok(reg::CORE_JOBS);
         std::string change_detail;
-        long job = watch.change({{reg::TALLY_CONTROL, state}}, t_job, change_detail, false).job;
+        long job = watch.change({{reg::CORE_TALLY_CONTROL, state}}, t_job, change_detail, false).job;
         r.cases.check(job >= 0 && b.jobs[size_t(job)].loss, std::string("the frame that shows ") +
                                                                 tally_state_names[state] + " is no loss job's");
         b.run_for(3 * t_job * 1e-6);
@@ -2430,7 +2430,7 @@ static void scenario_tally_loss(Run& r, bool interlaced) {
     for (auto it = b.jobs.rbegin(); it != b.jobs.rend() && loss_job_us == 0; ++it)
         if (it->loss && it->end_ps > 0) loss_job_us = (it->end_ps - it->time_ps) * 1e-6;
     size_t loss_job = b.jobs.size();
-    b.write_ok(reg::TALLY_CONTROL, TALLY_PROGRAM);
+    b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_PROGRAM);
     vpu_ref::LayerSettings program = b.core_now.layers;
     r.wait_jobs(loss_job + 1, 200);
     b.run_for(0.5 * loss_job_us);
@@ -2522,7 +2522,7 @@ static uint32_t status_stale(Bench& b, int address) { return (b.read_ok(address)
 // its words also gives, so these cases set a colour that no underflow can
 static void distinct_matte(Bench& b) {
     b.matte = 0x2A7C9E;
-    b.write_ok(reg::OUT_MATTE, b.matte);
+    b.write_ok(reg::OUTPUT_MATTE, b.matte);
 }
 
 // Border lit on program with a thin border, the job period measured
@@ -2530,7 +2530,7 @@ static double tally_lit(Run& r, TallyWatch& watch, std::string& detail) {
     Bench& b = r.b;
     r.wait_jobs(3, 3000);
     watch.start();
-    watch.change({{reg::TALLY_THICKNESS, (3u << 16) | 5u}, {reg::TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(),
+    watch.change({{reg::CORE_TALLY_THICKNESS, (3u << 16) | 5u}, {reg::CORE_TALLY_CONTROL, TALLY_PROGRAM}}, watch.job_period_ps(),
                  detail);
     r.wait_jobs(b.jobs.size() + 2, 1000);
     return watch.job_period_ps();
@@ -2578,7 +2578,7 @@ static void tally_return_ends_matte(Run& r, const OutputLog& log, const vpu_ref:
     r.cases.check(next && next->kind == 1 && next->job == fresh, "the first frame after the first new job is not its frame");
     r.wait_frames(2, 100);
     r.cases.check(status_stale(b, reg::CORE_STATUS) == 0, "core STATUS bit 4 still set after the first new frame");
-    r.cases.check(status_stale(b, reg::OUT_STATUS) == 0, "output STATUS bit 4 still set after the first new frame");
+    r.cases.check(status_stale(b, reg::OUTPUT_STATUS) == 0, "output STATUS bit 4 still set after the first new frame");
 }
 
 // A progressive frame's loss job is a bypass in the adaptive DI_MODE
@@ -2587,7 +2587,7 @@ static void scenario_tally_loss_bypass(Run& r) {
     b.set_source(format_p(), vpu_ref::pattern_moving_box(6));
     r.startup();
     TallyWatch watch{r, b};
-    b.write_ok(reg::DI_MODE, 0);
+    b.write_ok(reg::CORE_DI_MODE, 0);
 
     r.cases.begin("tally_loss_bypass_adaptive");
     std::string lit_detail, detail;
@@ -2596,7 +2596,7 @@ static void scenario_tally_loss_bypass(Run& r) {
     tally_stop_input(r);
     const size_t last = b.jobs.size() - 1;
     uint32_t counted_before = b.read_ok(reg::CORE_JOBS);
-    long shown = watch.change({{reg::TALLY_CONTROL, TALLY_PREVIEW}}, t_job, detail, false).job;
+    long shown = watch.change({{reg::CORE_TALLY_CONTROL, TALLY_PREVIEW}}, t_job, detail, false).job;
     b.run_for(3 * t_job * 1e-6);
 
     r.cases.check(b.jobs.size() == last + 2, std::to_string(b.jobs.size() - last - 1) + " jobs for one write");
@@ -2656,8 +2656,8 @@ static void scenario_tally_loss_again(Run& r, bool interlaced) {
     // Reserved registers
     size_t jobs_before = b.jobs.size();
     uint32_t counted_before = b.read_ok(reg::CORE_JOBS), last_before = b.read_ok(reg::CORE_LAST_JOB);
-    b.write_ok(reg::TALLY_CONTROL + 1, 0x00100010);
-    b.write_ok(reg::TALLY_CONTROL + 2, 0x00080008);
+    b.write_ok(reg::CORE_TALLY_CONTROL + 1, 0x00100010);
+    b.write_ok(reg::CORE_TALLY_CONTROL + 2, 0x00080008);
     b.run_for(3 * t_job * 1e-6);
     uint32_t counted = b.read_ok(reg::CORE_JOBS), last_job = b.read_ok(reg::CORE_LAST_JOB);
     r.cases.check(b.jobs.size() == jobs_before, "a write to 0x501 or 0x502 started " +
@@ -2667,7 +2667,7 @@ static void scenario_tally_loss_again(Run& r, bool interlaced) {
                       Run::hex(last_before) + " to " + Run::hex(last_job) + " after writes to 0x501 and 0x502");
 
     // A tally write repeats the job on the first new field
-    long shown = watch.change({{reg::TALLY_CONTROL, TALLY_PREVIEW}}, t_job, detail, false).job;
+    long shown = watch.change({{reg::CORE_TALLY_CONTROL, TALLY_PREVIEW}}, t_job, detail, false).job;
     b.run_for(3 * t_job * 1e-6);
     r.cases.check(b.jobs.size() == jobs_before + 1, std::to_string(b.jobs.size() - jobs_before) + " jobs for one write");
     if (b.jobs.size() > jobs_before) {
@@ -2717,20 +2717,20 @@ static void scenario_tally_loss_core_reset(Run& r, bool interlaced) {
     b.set_soft_reset(4);
     b.run_for(2);
     b.set_soft_reset(0);
-    uint32_t control = b.read_ok(reg::TALLY_CONTROL);
+    uint32_t control = b.read_ok(reg::CORE_TALLY_CONTROL);
     r.cases.check(control == 0, "TALLY_CONTROL " + Run::hex(control) + " after the core reset");
     b.run_for(b.p.loss_cycles * b.clocks[CORE].period_ps * 1e-6 + 2);
     uint32_t status = b.read_ok(reg::CORE_STATUS);
     r.cases.check((status & 0x11) == 0x11, "core STATUS " + Run::hex(status) + " once the loss is declared again");
     r.wait_frames(2, 100);
-    r.cases.check(status_stale(b, reg::OUT_STATUS) == 1, "output STATUS bit 4 clear while the held frame is stale");
+    r.cases.check(status_stale(b, reg::OUTPUT_STATUS) == 1, "output STATUS bit 4 clear while the held frame is stale");
     r.cases.check(log.count(2, reset_at) >= 1, "no matte frame after the core reset");
 
     // A write starts no loss job
     size_t jobs_before = b.jobs.size();
     uint32_t counted_before = b.read_ok(reg::CORE_JOBS);
-    b.write_ok(reg::TALLY_THICKNESS, (1u << 16) | 2u);
-    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    b.write_ok(reg::CORE_TALLY_THICKNESS, (1u << 16) | 2u);
+    b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_PREVIEW);
     vpu_ref::LayerSettings target = b.core_now.layers;
     b.run_for(3 * t_job * 1e-6);
     uint32_t counted = b.read_ok(reg::CORE_JOBS);
@@ -2764,14 +2764,14 @@ static void scenario_tally_loss_memory_reset(Run& r, bool interlaced) {
     uint32_t abandoned_before = b.read_ok(reg::CORE_JOBS_ABANDONED), counted_before = b.read_ok(reg::CORE_JOBS);
 
     size_t loss = b.jobs.size();
-    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_PREVIEW);
     r.wait_jobs(loss + 1, 3 * t_job * 1e-6);
     b.run_for(3);
     bool running = b.jobs.size() == loss + 1 && b.jobs[loss].loss && !b.jobs[loss].written;
     r.cases.check(running, "no loss job running at the memory reset");
 
     // The pairs that the lost port leaves black are not underflows
-    uint32_t underflows_before = b.read_ok(reg::OUT_UNDERFLOWS);
+    uint32_t underflows_before = b.read_ok(reg::OUTPUT_UNDERFLOWS);
     double reset_at = b.now_ps;
     b.set_soft_reset(2);
     b.run_for(2);
@@ -2784,11 +2784,11 @@ static void scenario_tally_loss_memory_reset(Run& r, bool interlaced) {
     r.cases.check(b.jobs.size() > loss && !b.jobs[loss].written, "the loss job wrote its whole frame");
     r.cases.check(status_stale(b, reg::CORE_STATUS) == 1, "core STATUS bit 4 clear after the memory reset");
     r.wait_frames(2, 100);
-    r.cases.check(status_stale(b, reg::OUT_STATUS) == 1, "output STATUS bit 4 clear after the memory reset");
+    r.cases.check(status_stale(b, reg::OUTPUT_STATUS) == 1, "output STATUS bit 4 clear after the memory reset");
 
     // A later write starts no loss job either
     size_t jobs_before = b.jobs.size();
-    b.write_ok(reg::TALLY_COLOUR + 1, 0x51F05A);
+    b.write_ok(reg::CORE_TALLY_PROGRAM + 1, 0x51F05A);
     vpu_ref::LayerSettings target = b.core_now.layers;
     b.run_for(3 * t_job * 1e-6);
     r.cases.check(b.jobs.size() == jobs_before, "a write after the memory reset started " +
@@ -2796,7 +2796,7 @@ static void scenario_tally_loss_memory_reset(Run& r, bool interlaced) {
     long mattes = log.count(2, reset_at);
     r.cases.check(mattes >= 2, std::to_string(mattes) + " matte frames after the memory reset");
     tally_return_ends_matte(r, log, target);
-    uint32_t underflows = b.read_ok(reg::OUT_UNDERFLOWS);
+    uint32_t underflows = b.read_ok(reg::OUTPUT_UNDERFLOWS);
     r.cases.check(underflows == underflows_before, "UNDERFLOWS " + std::to_string(underflows_before) + " to " +
                                                        std::to_string(underflows) + " across the memory reset");
     r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
@@ -2834,15 +2834,15 @@ static void scenario_tally_loss_write_during_job(Run& r, bool interlaced) {
     uint32_t counted_before = b.read_ok(reg::CORE_JOBS);
 
     size_t first = b.jobs.size();
-    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_PREVIEW);
     vpu_ref::LayerSettings preview = b.core_now.layers;
     r.wait_jobs(first + 1, 3 * t_job * 1e-6);
     if (b.jobs.size() <= first) {
         r.cases.end();
         return;
     }
-    b.write_ok(reg::TALLY_COLOUR + 2, 0x6EC828);
-    b.write_ok(reg::TALLY_CONTROL, TALLY_BOTH);
+    b.write_ok(reg::CORE_TALLY_PROGRAM + 2, 0x6EC828);
+    b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_BOTH);
     vpu_ref::LayerSettings both = b.core_now.layers;
     double answered = b.now_ps;
     r.cases.check(b.jobs.size() == first + 1 && !b.jobs[first].written,
@@ -2885,7 +2885,7 @@ static void scenario_tally_loss_matte(Run& r, bool interlaced) {
     distinct_matte(b);
     TallyWatch watch{r, b};
     OutputLog log;
-    b.write_ok(reg::OUT_CONTROL, 1);
+    b.write_ok(reg::OUTPUT_CONTROL, 1);
     b.loss_matte = true;
 
     r.cases.begin(name);
@@ -2898,7 +2898,7 @@ static void scenario_tally_loss_matte(Run& r, bool interlaced) {
     uint32_t counted_before = b.read_ok(reg::CORE_JOBS);
 
     size_t loss = b.jobs.size();
-    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
+    b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_PREVIEW);
     vpu_ref::LayerSettings preview = b.core_now.layers;
     r.wait([&] { return b.jobs.size() > loss && b.jobs[loss].written; }, 3 * t_job * 1e-6, "a loss job to end");
     b.run_for(3 * t_job * 1e-6);
@@ -2910,7 +2910,7 @@ static void scenario_tally_loss_matte(Run& r, bool interlaced) {
     vpu_ref::LayerSettings taken;
     r.cases.check(b.jobs.size() > loss && buffer_settings(b, b.jobs[loss], taken) && same_tally(taken, preview),
                   "the loss job's buffer holds no preview frame");
-    r.cases.check(status_stale(b, reg::CORE_STATUS) == 0 && status_stale(b, reg::OUT_STATUS) == 0,
+    r.cases.check(status_stale(b, reg::CORE_STATUS) == 0 && status_stale(b, reg::OUTPUT_STATUS) == 0,
                   "STATUS bit 4 set by LOSS_MATTE alone");
     long mattes = log.count(2, stop_at), live = log.count(1, stop_at + 3e6) + log.count(3, stop_at + 3e6);
     r.cases.check(mattes >= 3 && live == 0, std::to_string(mattes) + " matte and " + std::to_string(live) +
@@ -2945,7 +2945,7 @@ static void scenario_tally_core_reset(Run& r) {
 
     r.cases.begin("tally_core_reset_midjob");
     std::string lit_detail, again_detail;
-    watch.change({{reg::TALLY_THICKNESS, (2u << 16) | 3u}, {reg::TALLY_CONTROL, TALLY_BOTH}},
+    watch.change({{reg::CORE_TALLY_THICKNESS, (2u << 16) | 3u}, {reg::CORE_TALLY_CONTROL, TALLY_BOTH}},
                  watch.job_period_ps(), lit_detail);
     const double t_job = watch.job_period_ps();
     r.wait_jobs(b.jobs.size() + 1, 400);
@@ -2958,7 +2958,7 @@ static void scenario_tally_core_reset(Run& r) {
     b.set_soft_reset(0);
     r.cases.check(midjob, "the job had ended before the reset");
 
-    uint32_t control = b.read_ok(reg::TALLY_CONTROL);
+    uint32_t control = b.read_ok(reg::CORE_TALLY_CONTROL);
     r.cases.check(control == 0, "TALLY_CONTROL " + Run::hex(control) + " after the core reset");
 
     size_t after = b.jobs.size();
@@ -2967,7 +2967,7 @@ static void scenario_tally_core_reset(Run& r) {
     for (auto& f : watch.frames) unlit += f.job >= long(after) && (f.taken.tally_control & 3) == 0;
     r.cases.check(unlit >= 3, "only " + std::to_string(unlit) + " frames without the border after the reset");
 
-    watch.change({{reg::TALLY_CONTROL, TALLY_PROGRAM}}, t_job, again_detail);
+    watch.change({{reg::CORE_TALLY_CONTROL, TALLY_PROGRAM}}, t_job, again_detail);
     r.wait_frames(2, 300);
     watch.stop();
     r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
@@ -3012,20 +3012,20 @@ struct Trace {
     Run& r;
     Bench& b;
 
-    static int address(int unit, int offset) { return reg::TRACE + 0x10 * unit + offset; }
+    static int address(int unit, int offset) { return offset + reg::HOST_TRACE_CONTROL_STRIDE * unit; }
 
     void settings(int unit, int pre, const Sample72& mask, const Sample72& value) {
-        b.write_ok(address(unit, reg::TRACE_PRETRIGGER), uint32_t(pre));
-        b.write_ok(address(unit, reg::TRACE_MASK), uint32_t(mask.low));
-        b.write_ok(address(unit, reg::TRACE_MASK + 1), uint32_t(mask.low >> 32));
-        b.write_ok(address(unit, reg::TRACE_MASK + 2), mask.high);
-        b.write_ok(address(unit, reg::TRACE_VALUE), uint32_t(value.low));
-        b.write_ok(address(unit, reg::TRACE_VALUE + 1), uint32_t(value.low >> 32));
-        b.write_ok(address(unit, reg::TRACE_VALUE + 2), value.high);
+        b.write_ok(address(unit, reg::HOST_TRACE_PRETRIGGER), uint32_t(pre));
+        b.write_ok(address(unit, reg::HOST_TRACE_MASK0), uint32_t(mask.low));
+        b.write_ok(address(unit, reg::HOST_TRACE_MASK0 + 1), uint32_t(mask.low >> 32));
+        b.write_ok(address(unit, reg::HOST_TRACE_MASK0 + 2), mask.high);
+        b.write_ok(address(unit, reg::HOST_TRACE_VALUE0), uint32_t(value.low));
+        b.write_ok(address(unit, reg::HOST_TRACE_VALUE0 + 1), uint32_t(value.low >> 32));
+        b.write_ok(address(unit, reg::HOST_TRACE_VALUE0 + 2), value.high);
     }
-    void arm(int unit) { b.write_ok(address(unit, reg::TRACE_CONTROL), 1); }
-    void stop(int unit) { b.write_ok(address(unit, reg::TRACE_CONTROL), 2); }
-    TraceStatus status(int unit) { return TraceStatus(b.read_ok(address(unit, reg::TRACE_STATUS))); }
+    void arm(int unit) { b.write_ok(address(unit, reg::HOST_TRACE_CONTROL), 1); }
+    void stop(int unit) { b.write_ok(address(unit, reg::HOST_TRACE_CONTROL), 2); }
+    TraceStatus status(int unit) { return TraceStatus(b.read_ok(address(unit, reg::HOST_TRACE_STATUS))); }
 
     bool wait_state(int unit, int state, double timeout_us) {
         double limit = b.now_ps + timeout_us * 1e6;
@@ -3379,7 +3379,7 @@ static void scenario_trace_status(Run& r) {
     long reads = 0, unmatched = 0;
     auto read_status = [&](int unit) {
         double sent = b.now_ps;
-        uint32_t v = b.read_ok(Trace::address(unit, reg::TRACE_STATUS));
+        uint32_t v = b.read_ok(Trace::address(unit, reg::HOST_TRACE_STATUS));
         ++reads;
         if (runnable && !monitor.shown_between(unit, v, sent, b.now_ps)) {
             ++unmatched;
@@ -3682,12 +3682,12 @@ struct I2c {
 
     // One command, then I2C_STATUS once it is no longer busy
     uint32_t command(uint32_t bits, double timeout_us = 400) {
-        b.write_ok(reg::I2C_COMMAND, bits);
+        b.write_ok(reg::CORE_I2C_COMMAND, bits);
         uint32_t status = 0;
         double limit = b.now_ps + timeout_us * 1e6;
         do {
             b.run_for(2);
-            status = b.read_ok(reg::I2C_STATUS);
+            status = b.read_ok(reg::CORE_I2C_STATUS);
         } while ((status & 1) && b.now_ps < limit);
         if (status & 1) b.fail("I2C command " + Run::hex(bits) + " still busy after " + std::to_string(int(timeout_us)) + " us");
         return status;
@@ -3705,7 +3705,7 @@ struct I2c {
         acked &= (command(WRITE | index) & 4) != 0;
         acked &= (command(START | WRITE | uint32_t(chip << 1) | 1) & 4) != 0;
         command(READ | NACK | STOP);
-        data = uint8_t(b.read_ok(reg::I2C_READ_DATA));
+        data = uint8_t(b.read_ok(reg::CORE_I2C_READ_DATA));
         return acked;
     }
 
@@ -3772,7 +3772,7 @@ static void scenario_i2c(Run& r) {
     for (auto& speed : speeds) {
         r.cases.begin(speed.name);
         b.i2c.rise_ns = speed.fast ? 300 : 1000;
-        b.write_ok(reg::I2C_DIVIDER, uint32_t(speed.divider));
+        b.write_ok(reg::CORE_I2C_DIVIDER, uint32_t(speed.divider));
         b.i2c.clear_figures();
         uint8_t value = speed.fast ? 0xA5 : 0x3C, back = 0;
         bool wrote = i2c.write_register(chip, 0x21, value);
@@ -3791,10 +3791,10 @@ static void scenario_i2c(Run& r) {
     }
 
     r.cases.begin("i2c_address_nack");
-    uint32_t errors_before = b.read_ok(reg::I2C_ERRORS);
+    uint32_t errors_before = b.read_ok(reg::CORE_I2C_ERRORS);
     long nacks_before = b.i2c.address_nacks;
     uint32_t status = i2c.command(I2c::START | I2c::WRITE | I2c::STOP | uint32_t(0x11 << 1));
-    uint32_t errors = b.read_ok(reg::I2C_ERRORS) - errors_before;
+    uint32_t errors = b.read_ok(reg::CORE_I2C_ERRORS) - errors_before;
     r.cases.check(!(status & 4), "ACK received from an absent chip, status " + Run::hex(status));
     r.cases.check(errors == 1, "I2C_ERRORS rose by " + std::to_string(errors));
     r.cases.check(b.i2c.address_nacks == nacks_before + 1, "target saw no foreign address");
@@ -3804,12 +3804,12 @@ static void scenario_i2c(Run& r) {
     // Core reset while the chip sends a 0, then a command in the first
     // cycle after the release recovers the bus
     r.cases.begin("i2c_core_reset_midtransfer");
-    b.write_ok(reg::I2C_DIVIDER, 19);
+    b.write_ok(reg::CORE_I2C_DIVIDER, 19);
     b.i2c.registers[0x40] = 0x00;
     i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1));
     i2c.command(I2c::WRITE | 0x40);
     i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1) | 1);
-    b.write_ok(reg::I2C_COMMAND, I2c::READ);
+    b.write_ok(reg::CORE_I2C_COMMAND, I2c::READ);
     r.wait([&] { return b.i2c.sda_low() && b.top->i2c_scl_oe; }, 20, "the chip driving a 0");
     b.run_for(0.2);
     b.usb.clear_received();
@@ -3827,19 +3827,19 @@ static void scenario_i2c(Run& r) {
 
     b.usb.clear_received();
     b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
-    b.queue_reg_write(reg::I2C_COMMAND, I2c::START | I2c::WRITE | uint32_t(chip << 1));
+    b.queue_reg_write(reg::CORE_I2C_COMMAND, I2c::START | I2c::WRITE | uint32_t(chip << 1));
     int release = b.reply_write(0x81);
     b.soft_reset_released(4);
     int first = b.queued_reply();
     if (first == TIMEOUT) {
         b.run_for(3);
-        first = b.reg_write(reg::I2C_COMMAND, I2c::START | I2c::WRITE | uint32_t(chip << 1));
+        first = b.reg_write(reg::CORE_I2C_COMMAND, I2c::START | I2c::WRITE | uint32_t(chip << 1));
     }
     uint32_t after = 0;
     double limit = b.now_ps + 400e6;
     do {
         b.run_for(2);
-        after = b.read_ok(reg::I2C_STATUS);
+        after = b.read_ok(reg::CORE_I2C_STATUS);
     } while ((after & 1) && b.now_ps < limit);
     i2c.command(I2c::STOP);
     bool later_ok = i2c.write_register(chip, 0x41, 0x77) && b.i2c.registers[0x41] == 0x77;
@@ -3865,7 +3865,7 @@ static void scenario_port_a4(Run& r) {
     r.wait_jobs(3, 3000);
     layers.load_palette();
     layers.write_plane(0, layers.plane_words([](int row, int x) { return Layers::plane_index(0, row, x); }));
-    layers.set_between_jobs({{reg::GFX_CONTROL, 1}, {reg::GFX_ALPHA, 0xE0}});
+    layers.set_between_jobs({{reg::CORE_GFX_CONTROL, 1}, {reg::CORE_GFX_ALPHA, 0xE0}});
     r.wait_jobs(b.jobs.size() + 2, 800);
     FrameLanding frames{b};
     frames.start();
@@ -3920,8 +3920,8 @@ static void scenario_port_a4(Run& r) {
         b.usb.clear_received();
         b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
         if (domain == 3) {
-            b.queue_reg_write(reg::GFX_CONTROL, 1);
-            b.queue_reg_write(reg::GFX_ALPHA, 0xE0);
+            b.queue_reg_write(reg::CORE_GFX_CONTROL, 1);
+            b.queue_reg_write(reg::CORE_GFX_ALPHA, 0xE0);
         } else {
             auto target = Bench::target_bytes(0, plane_from);
             b.usb.send({0x04, target[0], target[1], target[2], target[3], 0x00, 0x07});
@@ -3934,8 +3934,8 @@ static void scenario_port_a4(Run& r) {
             int first = b.queued_reply(), second = b.queued_reply();
             r.cases.check(first == OK || first == TIMEOUT, "GFX_CONTROL write after the release status " + std::to_string(first));
             if (first == TIMEOUT || second == TIMEOUT) {
-                b.write_ok(reg::GFX_CONTROL, 1);
-                b.write_ok(reg::GFX_ALPHA, 0xE0);
+                b.write_ok(reg::CORE_GFX_CONTROL, 1);
+                b.write_ok(reg::CORE_GFX_ALPHA, 0xE0);
             }
             detail = "first access status " + std::to_string(first);
         } else {
@@ -4043,17 +4043,17 @@ static void scenario_full(Run& r, bool progressive) {
     // into the SDRAM model, because at USB rates it would take 35 ms.
     Layers layers{r, b};
     layers.load_palette();
-    b.write_ok(reg::FONT_ADDRESS, 0);
+    b.write_ok(reg::CORE_FONT_ADDRESS, 0);
     for (int code = 0; code < 16; ++code)
-        for (int row = 0; row < 16; ++row) b.write_ok(reg::FONT_DATA, Layers::font_row(code, row));
-    b.write_ok(reg::CELL_ADDRESS, 0);
-    for (int cell = 0; cell < 160; ++cell) b.write_ok(reg::CELL_DATA, Layers::cell_word(cell));
-    for (int i = 0; i < 16; ++i) b.write_ok(reg::CHAR_COLOUR + i, Layers::colour(i));
+        for (int row = 0; row < 16; ++row) b.write_ok(reg::CORE_FONT_DATA, Layers::font_row(code, row));
+    b.write_ok(reg::CORE_CELL_ADDRESS, 0);
+    for (int cell = 0; cell < 160; ++cell) b.write_ok(reg::CORE_CELL_DATA, Layers::cell_word(cell));
+    for (int i = 0; i < 16; ++i) b.write_ok(reg::CORE_CHAR_COLOUR + i, Layers::colour(i));
     b.preload_plane(0, layers.plane_words([](int row, int x) { return Layers::plane_index(0, row, x); }));
     for (auto& w : all_layers_on) b.write_ok(w.first, w.second);
-    b.write_ok(reg::CHAR_ORIGIN, (100u << 16) | 200u);
-    b.write_ok(reg::CHAR_SIZE, (4u << 16) | 40u);
-    b.write_ok(reg::TALLY_CONTROL, progressive ? TALLY_PREVIEW : TALLY_PROGRAM);
+    b.write_ok(reg::CORE_CHAR_ORIGIN, (100u << 16) | 200u);
+    b.write_ok(reg::CORE_CHAR_SIZE, (4u << 16) | 40u);
+    b.write_ok(reg::CORE_TALLY_CONTROL, progressive ? TALLY_PREVIEW : TALLY_PROGRAM);
     b.note("layers on at %.1f us with the border on %s, first job %s", b.now_ps * 1e-6,
            progressive ? "preview" : "program", b.jobs.empty() ? "still to come" : "already started");
     r.cases.check(b.jobs.empty(), "a job started before the layers were on");
@@ -4064,9 +4064,9 @@ static void scenario_full(Run& r, bool progressive) {
         double span = (b.jobs.back().time_ps - b.jobs[1].time_ps) * 1e-12;
         rate = double(b.jobs.size() - 2) / span;
     }
-    uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS), overflow = b.read_ok(reg::CAP_OVERFLOWS);
-    uint32_t shown = b.read_ok(reg::OUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUT_FRAMES_REPEATED);
-    uint32_t dropped = b.read_ok(reg::OUT_FRAMES_DROPPED), matte = b.read_ok(reg::OUT_MATTE_FRAMES);
+    uint32_t under = b.read_ok(reg::OUTPUT_UNDERFLOWS), overflow = b.read_ok(reg::CAPTURE_OVERFLOWS);
+    uint32_t shown = b.read_ok(reg::OUTPUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUTPUT_FRAMES_REPEATED);
+    uint32_t dropped = b.read_ok(reg::OUTPUT_FRAMES_DROPPED), matte = b.read_ok(reg::OUTPUT_MATTE_FRAMES);
     b.note("field periods %d, jobs %zu, processed frames per second %.2f", full_field_periods, b.jobs.size(), rate);
     b.note("output frames shown %u, repeated %u, dropped %u, matte %u, underflows %u, capture overflows %u",
            shown, repeated, dropped, matte, under, overflow);
@@ -4098,13 +4098,13 @@ static void scenario_full_loss(Run& r) {
     b.set_source(vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
     r.startup();
     TallyWatch watch{r, b};
-    b.write_ok(reg::TALLY_CONTROL, TALLY_PROGRAM);
+    b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_PROGRAM);
     const double field_us = b.field_period_ps() * 1e-6;
     r.wait_jobs(4, 10 * field_us);
     r.wait_shown_after(1, 4 * field_us);
 
     r.cases.begin("full_loss_1080i60");
-    uint32_t under_before = b.read_ok(reg::OUT_UNDERFLOWS), loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+    uint32_t under_before = b.read_ok(reg::OUTPUT_UNDERFLOWS), loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
     uint32_t jobs_reg_before = b.read_ok(reg::CORE_JOBS);
     long failed_before = b.frames_failed, errors_before = b.decoder->errors;
     long counted_before = b.underflow_words;
@@ -4134,8 +4134,8 @@ static void scenario_full_loss(Run& r) {
     // it have ended, so that only a loss job can take the write
     b.run_until_ps(stop_at + 3.5 * b.field_period_ps());
     double preview_at = b.now_ps;
-    b.write_ok(reg::TALLY_CONTROL, TALLY_PREVIEW);
-    double preview_landed = b.landed_after(reg::TALLY_CONTROL, preview_at);
+    b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_PREVIEW);
+    double preview_landed = b.landed_after(reg::CORE_TALLY_CONTROL, preview_at);
     vpu_ref::LayerSettings preview = b.core_now.layers;
 
     // Return eight field periods after the stop, with writes to the last
@@ -4208,7 +4208,7 @@ static void scenario_full_loss(Run& r) {
     long expected_lines = std::lround((lines_to - lines_from) / (b.frame_period_out_ps / b.p.v_total));
     long dropped_lines = expected_lines - lines;
     long line_errors = b.decoder->errors - errors_before;
-    uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS) - under_before;
+    uint32_t under = b.read_ok(reg::OUTPUT_UNDERFLOWS) - under_before;
     uint32_t loss_after = b.read_ok(reg::CORE_LOSS_EVENTS), jobs_reg_after = b.read_ok(reg::CORE_JOBS);
     b.on_output = nullptr;
 
@@ -4418,7 +4418,7 @@ static void scenario_full_starve(Run& r, bool frame_start) {
             b.write_ok(reg::CORE_CONTROL, 0);
             r.wait([&] { return b.jobs.back().written; }, 3 * frame_us, "the last job's frame in channel B");
         }
-        uint32_t under_before = b.read_ok(reg::OUT_UNDERFLOWS);
+        uint32_t under_before = b.read_ok(reg::OUTPUT_UNDERFLOWS);
         long counted_before = b.underflow_words;
         double read_before = b.now_ps;
         b.allow_underflow_until = 1e300;
@@ -4477,7 +4477,7 @@ static void scenario_full_starve(Run& r, bool frame_start) {
         watching = false;
         r.wait_frames(1, 2 * frame_us);
         b.allow_underflow_until = b.now_ps;
-        uint32_t underflows = b.read_ok(reg::OUT_UNDERFLOWS) - under_before;
+        uint32_t underflows = b.read_ok(reg::OUTPUT_UNDERFLOWS) - under_before;
         double read_after = b.now_ps;
         if (stall.hold_jobs) b.write_ok(reg::CORE_CONTROL, 1);
 
@@ -4595,10 +4595,10 @@ static void scenario_old_words(Run& r) {
     r.cases.begin("underflow_old_words_at_frame_start");
 
     // A frame that comes out all black must not pass for the matte
-    b.write_ok(reg::OUT_MATTE, 0x40A060);
+    b.write_ok(reg::OUTPUT_MATTE, 0x40A060);
     b.matte = 0x40A060;
     r.wait_frames(2, 100);
-    uint32_t under_before = b.read_ok(reg::OUT_UNDERFLOWS);
+    uint32_t under_before = b.read_ok(reg::OUTPUT_UNDERFLOWS);
     long counted_before = b.underflow_words, failed_before = b.frames_failed;
     const uint64_t black = Bench::word10(vpu_ref::BLACK_PAIR);
     std::vector<long> black_words;
@@ -4625,7 +4625,7 @@ static void scenario_old_words(Run& r) {
     b.on_output = nullptr;
     long black_stalled = 0, black_after = 0;
     for (size_t n = stalled; n < black_words.size(); ++n) (n <= stalled + 1 ? black_stalled : black_after) += black_words[n];
-    uint32_t under = b.read_ok(reg::OUT_UNDERFLOWS) - under_before;
+    uint32_t under = b.read_ok(reg::OUTPUT_UNDERFLOWS) - under_before;
     r.cases.check(black_words.size() > stalled + 4, "only " + std::to_string(black_words.size() - stalled) +
                                                         " frames decoded from the stall on");
     r.cases.check(black_words.size() > stalled && black_words[stalled] > 0,
