@@ -9,7 +9,7 @@ CHECKS := build/flow/checks
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
 .PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan \
-  quality coverage gls xcheck budget release
+  quality coverage gls xcheck budget release link-test host-full
 
 # Synthesis with place and route and the planted faults are the longest
 # paths. The flow runs in a make of its own, whose own job slot starts the
@@ -39,13 +39,16 @@ DEINT_SEEDS ?= 1
 # that the longest path of make -j keeps its cores.
 SIM := nice -n 19
 
-test: tb-test ref-test $(addprefix unit-,$(CI_UNITS))
+test: tb-test ref-test link-test $(addprefix unit-,$(CI_UNITS))
 
 ref-test:
 	$(MAKE) -C ref test
 
 tb-test:
 	$(SIM) $(MAKE) -C tb test
+
+link-test:
+	$(SIM) $(MAKE) -C tb link-test
 
 unit: $(addprefix unit-,$(UNITS))
 
@@ -108,6 +111,9 @@ model:
 sim-full:
 	$(MAKE) -C tb full
 
+host-full:
+	$(SIM) $(MAKE) -C tb link-full
+
 pinplan:
 	python3 flow/pinplan.py
 
@@ -128,4 +134,4 @@ xcheck:
 # simulations start first, and the shorter runs share the other job slots.
 release:
 	$(MAKE) ci
-	$(MAKE) -k -j4 fullsize sim-full unit-full model quality coverage gls xcheck ooc budget
+	$(MAKE) -k -j4 fullsize sim-full host-full unit-full model quality coverage gls xcheck ooc budget

@@ -28,7 +28,7 @@ VERILATOR_FLAGS := --cc --exe -O2 --x-initial unique --x-initial-edge --x-assign
 TB_SOURCES := $(ROOT)/tb/vpu_tb.cpp $(ROOT)/ref/vpu_ref.cpp
 TB_HEADERS := $(wildcard $(ROOT)/tb/*.h) $(ROOT)/ref/vpu_ref.h $(ROOT)/tb/probes.py $(ROOT)/tb/probes.vlt
 
-.PHONY: all build test full clean
+.PHONY: all build test full clean link-test link-full
 
 all: test
 
@@ -57,6 +57,17 @@ $(eval $(call variant,full,$(FPGA_LIST),$(FULL_VALUES),$(FPGA_FLAGS),$(FPGA_DEFI
 test:
 	-$(MAKE) -k build
 	python3 $(ROOT)/tb/run_cases.py --build $(BUILD) --jobs $(JOBS) $(RUN_OPTIONS)
+
+# The host tool's cases over the simulation link, on both wrapper sets. A
+# failed build leaves no binary, and the runner fails every case of that set.
+link-test:
+	-$(MAKE) -k link-build
+	python3 $(ROOT)/tb/link_cases.py --build $(BUILD) --jobs $(JOBS) $(LINK_OPTIONS)
+
+# Full-size plane load and trace readout over the link, outside CI
+link-full:
+	-$(MAKE) $(BUILD)/full/Vvpu_top
+	python3 $(ROOT)/tb/link_cases.py --build $(BUILD) --full --jobs 2
 
 # One second of 1080i60 and of 1080p30, an input loss in 1080i60, and the two
 # output starvation runs one after the other, four processes side by side
