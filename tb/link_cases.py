@@ -77,6 +77,20 @@ class Bench:
         self.h_active, self.v_active, self.h_total, self.v_total = (int(x) for x in fields)
         self.layout = self.map.layout(self.h_active, self.v_active)
         self.dev = self.device()
+        self.settle()
+
+    def settle(self):
+        """Wait until both channels are initialised and capture has locked after power-up."""
+        from vpuctl import device
+        deadline = self.now_ns() + 1_000_000
+        while self.now_ns() < deadline:
+            try:
+                if self.dev.read("memory.STATUS") == 3 and self.dev.read("capture.STATUS") & 1:
+                    return
+            except device.DeviceError:
+                pass
+            self.run_us(2)
+        raise CaseFailure("capture not locked or SDRAM not initialised 1 ms after power-up")
 
     def connect(self):
         from vpuctl import transport
@@ -456,7 +470,6 @@ def case_regmap_reset(bench):
 
     # second read of every live counter
     grown = 0
-    again_ns = bench.now_ns()
     for register in bench.map.registers:
         if register.live != "counter":
             continue
@@ -467,7 +480,6 @@ def case_regmap_reset(bench):
         check(value >= first, f"{register.qualified} fell from {first} to {value}")
         check(value - first <= bound, f"{register.qualified} grew by {value - first}, bound {bound:.1f}")
         grown += value > first
-    del again_ns
 
     # dump agrees with the single reads of static registers
     from vpuctl import device
@@ -596,21 +608,19 @@ def case_regmap_bad_addresses(bench):
 def soft_reset_case(domain):
     def case(bench):
         dev = bench.dev
-        soft_reset = reg(bench, "SOFT_RESET")
-        bit = soft_reset.field(domain)
         scratch = f"{domain}.SCRATCH"
         address = reg(bench, scratch).address
         dev.write(scratch, 0x5A5A0000 | address)
         check(dev.read(scratch) == 0x5A5A0000 | address, f"{scratch} before the reset")
         jobs = dev.read("JOBS") if domain != "core" else None
+        timeouts = dev.read("TIMEOUTS")
 
         dev.write_fields("SOFT_RESET", **{domain: 1})
         from vpuctl import packets
         read_message = expect_error(lambda: dev.read(scratch), packets.TIMEOUT, (scratch, "TIMEOUT"))
         expect_error(lambda: dev.write(scratch, 1), packets.TIMEOUT, (scratch, "TIMEOUT"))
         check(f"{address:04x}" in read_message.lower(), f"message has no address: {read_message}")
-        busy = dev.read("BUS_STATUS")
-        check(busy == 1 << bit.lsb, f"BUS_STATUS 0x{busy:x} while {domain} is held")
+        check(dev.read("TIMEOUTS") == timeouts + 2, "TIMEOUTS did not count both accesses")
         bench.run_us(5)
 
         dev.write("SOFT_RESET", 0)
@@ -816,10 +826,10 @@ def case_trace_early_stop(bench):
     check(record.first_valid == 2048 - record.held, f"first_valid {record.first_valid}")
     previous = None
     for index in range(record.first_valid, 2048):
-        position = record.field(index, "line") * (bench.h_total // 2) + record.field(index, "clock")
+        position = (record.field(index, "line") - 1) * (bench.h_total // 2) + record.field(index, "clock")
         if previous is not None:
-            check(position == (previous + 1) % (bench.output_frame_clocks + bench.h_total // 2) or
-                  record.field(index, "clock") == 0, f"output sample {index} not one clock after the one before")
+            check(position == (previous + 1) % bench.output_frame_clocks,
+                  f"output sample {index} not one clock after the one before")
         previous = position
     vcd = check_vcd(bench, record, os.path.join(bench.folder, "early.vcd"))
     expect_clean(bench, "after the early stop")
@@ -838,8 +848,7 @@ def case_trace_arm_refused_loss(bench):
     returned_input(bench)
     dev = bench.dev
     dev.trace_trigger("capture")
-    record = dev.trace_wait("capture", 200e-6)
-    del record
+    dev.trace_wait("capture", 200e-6)
     expect_clean(bench, "after the return")
     return f"refused: {message}; CLI: {output.strip().splitlines()[-1] if output.strip() else ''}"
 
@@ -868,7 +877,7 @@ def case_trace_capture_clock_loss(bench):
     set_condition(dev, "capture", 1024, trs_error=1)
     dev.trace_arm("capture")
     bench.run_us(40)
-    bench.command("input stop")
+    lost_input(bench)
     dev.trace_wait("capture", 100e-6)
     status = reg(bench, "TRACE_STATUS[capture]")
     value = dev.read("TRACE_STATUS[capture]")
@@ -1048,18 +1057,20 @@ def case_errors(bench):
 # RECOVERY (H1)
 
 class Cut:
-    """Transport that forwards the first k bytes of the next request and then fails."""
+    """Transport that, once given keep, forwards only that many more bytes and then fails."""
 
-    def __init__(self, inner, keep):
+    def __init__(self, inner):
         self.inner = inner
         self.latency_s = inner.latency_s
-        self.keep = keep
+        self.keep = None
         self.cut = False
 
     def write(self, data):
         from vpuctl import transport
         if self.cut:
             raise transport.LinkError("link already cut")
+        if self.keep is None:
+            return self.inner.write(data)
         if len(data) > self.keep:
             self.inner.write(bytes(data[:self.keep]))
             self.cut = True
@@ -1079,8 +1090,9 @@ class Cut:
 
 def cut_and_recover(bench, keep, request):
     """Run request on a device whose link is cut after keep bytes; recover on a new link."""
-    cut = Cut(bench.link, keep)
+    cut = Cut(bench.link)
     device = bench.device(link=cut, recover=False)
+    cut.keep = keep
     try:
         request(device)
     except Exception as error:
@@ -1122,7 +1134,7 @@ def case_recover_register_write(bench):
         done = completed(request, keep)
         address, value = int.from_bytes(done[1:3], "big"), int.from_bytes(done[3:7], "big")
         hit = bench.map.by_address.get(address)
-        check(report_names(lines, f"{address:04x}", f"{value:08x}"),
+        check(report_names(lines, f"0x{address:04x}", f"0x{value:08x}"),
               f"cut at {keep}: report does not name 0x{address:04x} = 0x{value:08x}: {lines}")
         check(dev.read("core.SCRATCH") == data, f"cut at {keep}: SCRATCH not repeated")
         if hit is not None and hit.access == "RW" and hit is not target:
@@ -1153,7 +1165,7 @@ def case_recover_memory_write(bench):
         channel, word = "AB"[target >> 24 & 1], target & 0xFFFFFF
         before = bench.peek(channel, word, 1)[0]
         lines = cut_and_recover(bench, keep, lambda device: device.mem_write("B", address, words))
-        check(report_names(lines, f"{word:06x}") or report_names(lines, f"{word:x}"),
+        check(report_names(lines, f"{channel} 0x{word:06x}") or report_names(lines, f"{channel} 0x{word:x}"),
               f"cut at {keep}: report does not name {channel} 0x{word:06x}: {lines}")
         check(bench.peek("B", address, 256) == words, f"cut at {keep}: words not repeated")
         if (channel, word) != ("B", address):
@@ -1239,8 +1251,6 @@ def case_cli(bench):
     vcd_folder = os.path.join(folder, "vcd")
     os.makedirs(vcd_folder)
     cli_expect(bench, 0, "trace", "read", "output", "--vcd", vcd_folder)
-    got, output = cli(bench, "id")
-    del got, output
     bench.reopen()
     dev = bench.dev
     check(dev.read("core.SCRATCH") == 0x1234, "SCRATCH after the CLI write")

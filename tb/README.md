@@ -699,6 +699,42 @@ Some parts of the rule are not reached at full size:
 - Recovery from a short stall while the frame writer competes for channel B.
 - A pair that is black in the job's own frame counts as its own and not as an underflow. In the noise frames that chance is about 2^-32 a pair.
 
+## Host tool cases
+
+`tb/link_cases.py` runs the host tool `vpuctl` from `host/` against the design. Each case starts its own bench in scenario `link` (`+link=SOCKET`, `+seed=1`), connects a `SimLink` and a `Device` with its journal in a temporary folder, and ends by requiring the bench's `status` to show no failure and, after `quit`, the bench's own `CASE link_bench PASS`. The binaries come from `make -C tb link-build` at a 48 x 16 raster, where a frame line of 24 words sits in a stride of 32 and a graphics line of 12 words in a stride of 16. The cases use bench commands only for what a host cannot do: input loss, a TRS error, `peek`, the model's expected frame, the I2C target's registers and the time.
+
+```
+make -C tb link-test JOBS=4                       # both wrapper sets, every case
+python3 tb/link_cases.py --only 'recover_*'       # some cases, both sets
+python3 tb/link_cases.py --only link_fpga/errors
+make host-full                                   # full-size cases, outside CI
+```
+
+The runner prints `CASE <set>/<name> PASS|FAIL <detail>` for each case and `N passed, M failed`, and exits 1 if any failed. A case runs in a process of its own with a time limit (600 s, or 4 hours with `--full`). A missing binary, a crash, a timeout or a bench that does not pass is a failed case. The output of each case is kept in `build/tb/runs/link/`.
+
+| Case | Review | What it shows |
+|---|---|---|
+| regmap_reset | H5 | every register of the map read after power-up: static ones at their reset value, write-only ones 0, reserved ones 0 with OK, status registers with no bit outside their fields, counters at least their reset value, no more than the elapsed link time over their event period plus one (plus the eight refreshes of the initialisation), never falling between two reads. `dump` agrees with the single reads |
+| regmap_rw_fields | H5 | all ones, all zeros and a walking one through every RW register that does not act, read back through its writable bits, with jobs stopped and each register set back to its reset value |
+| regmap_ro_writes | H5 | the tool refuses an RO write before sending, and a forced write of all ones to every RO register is answered OK and changes nothing |
+| regmap_bad_addresses | H5 | every address of domains 0 to 4 with no register, read and written with raw packets: BAD_ADDRESS with data 0, and every static register unchanged afterwards. Twelve addresses of domains 5 to 15 the same way |
+| soft_reset_capture, _memory, _core, _output | | a domain held by SOFT_RESET answers TIMEOUT to a read and a write, with the register and address in the tool's message and both counted in TIMEOUTS. After the release its SCRATCH is 0 and the bench checks further frames |
+| memory_blocks | H2 | blocks of 256, 700 and 1 words on each channel, the last 256-word block among them, read back and compared with `peek` |
+| memory_layers | H2 | plane 0, palette, cells and font loaded over the link and both layers on: the bench checks more frames against its model, and every graphics row sits at its stride with the padding words as written before the load |
+| frame_dump | H4 | `dump_frame` with the layers on equals the bench's expected frame for the F0 of LAST_JOB, CONTROL is restored and jobs go on. The YUV and PPM files follow the words and the viewing conversion |
+| trace_units | H3 | all four units armed in running video (output on `frame_start`, capture on `trs_error` after the bench's `trs_error`, core on `job_start`, memory on `a_refresh`): each trigger at index PRE, 2048 samples held, output frame starts H_TOTAL / 2 x V_TOTAL clocks apart, and each VCD decoded against its record |
+| trace_early_stop | H3 | a STOP before the trigger: fewer than 2048 samples, the output raster stepping one clock a sample, and the VCD showing only the samples held |
+| trace_arm_refused_loss, trace_arm_refused_reset | H3 | an ARM of capture during an input loss and of output during its SOFT_RESET is refused by `trace_arm` and by `vpuctl trace arm` (exit 1), TRACE_STATUS is unchanged, and an ARM after the return or release works |
+| trace_capture_clock_loss | H3 | capture armed, its clock stopped (stop cause 3) and returned: indices 0 to 2 invalid in the record, `valid` 0 and `x` on every field in the VCD |
+| i2c_script | | a script writes three registers of the chip at 0x2D and reads them back with `expect`, the bench's `i2c` command shows them, and a write to 0x20 is reported as a NACK (and exits 1 from the CLI) |
+| errors | | TIMEOUT from a domain in reset, PORT_CLOSED from a memory reset, BAD_ADDRESS from a map with one extra register, NOT_STOPPED from an ARM slipped in ahead of the tool's trace read and BAD_OPCODE from a request replaced by one byte that is no opcode. Each message names the request and the status, and the link stays in step |
+| recover_register_write, recover_memory_write, recover_trace_read | H1 | each request cut after 1 byte, inside its header, before its last byte and, for the memory write, inside its words. A new link and device on the same journal recover: ID reads back, the report names what the zeros completed, and the repeated request took effect (register, `peek` or the samples of the first read). The test also checks what the zeros did where it can be read (core CONTROL written 0, a zero word at A 0) |
+| cli | | `vpuctl` in a subprocess for id, read, write, dump, mem, load, frame dump, trace and i2c (exit 0), bad input (exit 2) and a missing link (exit 3) |
+| full_plane_load | H2 | full size: a 1080p plane and its palette loaded over the link, the plane on and frames checked by the bench. The load time in host clocks is printed against 2,336,000 (39 ms) |
+| full_trace_rate | | full size: the four records read out, with the rate of 73,728 bytes over the link time of the four reads, which must be within 5 % of 30 MB/s |
+
+The counter bounds take their periods from the raster and the clocks: a capture line of H_TOTAL clocks and a field of V_TOTAL / 2 lines at 74.25 MHz less the source's 100 ppm drift, an output frame of H_TOTAL / 2 x V_TOTAL clocks at 74.25 MHz, a refresh every 768 memory clocks, a timeout every 1024 host clocks and an I2C bit of ten steps of I2C_DIVIDER clocks at the silicon core clock of 74.25 MHz.
+
 ## Decisions
 
 - The SAV that ends output line L carries V of line L + 1, as in the reference model.
