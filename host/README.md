@@ -1,0 +1,247 @@
+# vpuctl
+
+vpuctl drives the host bridge of the VPU subsystem from a PC for bring-up. It
+sends the host packets of the interface document (Host packets) over a byte
+link and reads their replies in order. Every register address, field, memory
+stride, layer RAM and probe word comes from `vpuctl/map.toml` through
+`vpuctl/regmap.py`, the same source that `gen_tables.py` turns into the
+documents' tables and `tb/regmap.h`.
+
+The tool has four layers:
+
+- `packets.py` encodes the five requests, checks their fields before anything
+  is sent and parses the replies.
+- `transport.py` carries bytes, to the FT232H on the board or to the
+  Verilator testbench through a Unix socket.
+- `device.py` names registers, splits memory into bursts, keeps the journal
+  and recovers a link that has lost its place. `trace.py` and `i2c.py` hold
+  the trace records and the I2C scripts.
+- `cli.py` is the `vpuctl` command.
+
+Only the standard library of Python 3.11 is needed, except for the board,
+where the FT232H link needs pyftdi.
+
+## Installation
+
+```
+pip install ./host                 # vpuctl on PATH
+pip install './host[ft232h]'       # with pyftdi, for the board
+```
+
+The package can also run from the checkout without installing:
+
+```
+PYTHONPATH=host python3 -m vpuctl --help
+```
+
+## Connecting
+
+The link is given by `--link` or by `VPUCTL_LINK`.
+
+| Link | URL | Latency bound |
+|---|---|---|
+| FT232H on the board | `ftdi://ftdi:232h/1` or any pyftdi URL | 2 ms latency timer and one USB frame |
+| Verilator testbench | `sim:/tmp/vpu.sock` | none, the link runs in simulated time |
+
+On the board the FT232H must be set in its EEPROM for the 245 FIFO
+interface. The tool opens it in synchronous FIFO mode and sets the latency
+timer to 2 ms. The FT232H link has not been run here, because no board is on
+this machine, and it should be treated as untested until it has read ID on a
+board.
+
+For simulation we start a link binary of the top-level testbench, which
+carries the same bytes to its USB FIFO model and runs its clocks while the
+tool waits for reply bytes:
+
+```
+build/tb/link_fpga/Vvpu_top +scenario=link +link=/tmp/vpu.sock &
+vpuctl --link sim:/tmp/vpu.sock --raster 48x16 id
+```
+
+`--raster` must match the raster that the binary was built for, because the
+plane size and every memory row address follow from it. Time limits such as
+`trace wait --timeout` count link time, which is simulated time on this link.
+The bench stays up between commands, so each `vpuctl` run connects again.
+
+## Bring-up order
+
+We bring a board up in this order:
+
+1. `vpuctl id` must print `ID 0x56505531`.
+2. `vpuctl read SOFT_RESET` shows which domains the host holds in reset.
+   `vpuctl write SOFT_RESET 0` releases them, and `vpuctl dump` then answers
+   for every domain. A domain that still answers TIMEOUT is in reset, has lost
+   its input (capture) or has no clock.
+3. `vpuctl i2c run sdi.i2c` sets up the SDI chips.
+4. The layers are loaded (`load palette`, `load plane`, `load font`, `load
+   cells`) and enabled through their registers.
+5. Trace units are set up, armed and read out when something needs a look.
+
+## Commands
+
+Global options come before the command: `--link URL`, `--raster WxH`
+(1920x1080 by default) and `--journal PATH`. Registers are named as in the
+map, with the domain where a name is in several (`core.CONTROL`), an index
+for repeated registers (`TRACE_STATUS[core]`, `CHAR_COLOUR[3]`) or a number
+(`0x3000`). Trace units are named `capture`, `memory`, `core` and `output`
+or numbered 0 to 3.
+
+| Command | Does |
+|---|---|
+| `id` | reads ID and fails unless it is the map's value |
+| `read REG...` | prints each value and its decoded fields on one line |
+| `write REG VALUE` | writes a value, refused for RO and reserved registers unless `--force` is given |
+| `write REG FIELD=VALUE...` | read-modify-write of an RW register, fields by number or value name |
+| `dump [DOMAIN...]` | reads every RO and RW register of the domains, all five by default |
+| `mem read A\|B ADDRESS COUNT FILE` | words of a channel into a file |
+| `mem write A\|B ADDRESS FILE` | a file into a channel |
+| `load plane 0\|1 FILE` | graphics plane, one palette index a pixel |
+| `load palette FILE` | 256 palette entries |
+| `load cells FILE` | 4096 character cells |
+| `load font FILE` | 4096 font rows |
+| `frame dump FILE [--image FILE.ppm] [--buffer N]` | the last finished frame, or buffer N |
+| `trace setup UNIT [--pre N] [--mask HEX] [--value HEX] [--when FIELD=VALUE...]` | pre-trigger samples and trigger condition |
+| `trace arm UNIT...` | ARM, confirmed by reading ARMED or TRIGGERED |
+| `trace trigger UNIT...` | ARM with mask 0, so the unit triggers once PRE samples are in |
+| `trace stop UNIT...` | STOP |
+| `trace wait UNIT... [--timeout SECONDS]` | waits for STOPPED, 1 s by default |
+| `trace read UNIT... --vcd DIR` | reads each record into `DIR/<unit>.vcd` |
+| `i2c run FILE` | runs an I2C script |
+| `recover` | regains step with the bridge and repeats any cut request |
+
+Examples:
+
+```
+vpuctl read core.STATUS LAST_JOB
+vpuctl write DI_WEIGHTS luma=5 chroma=4
+vpuctl write TALLY_CONTROL state=PREVIEW
+vpuctl write TALLY_THICKNESS 0x00100008
+vpuctl dump core output
+vpuctl mem read B 0 960 row0.bin
+vpuctl mem write A 0x8b3800 plane_row.bin
+vpuctl load plane 0 logo.idx
+vpuctl write GFX_CONTROL enable=1 plane=0
+vpuctl frame dump frame.yuv --image frame.ppm
+vpuctl trace setup output --pre 64 --when frame_start=1
+vpuctl trace arm output capture
+vpuctl trace wait output capture --timeout 0.1
+vpuctl trace read output capture --vcd traces
+vpuctl trace trigger core
+vpuctl i2c run sdi.i2c
+```
+
+A write of a write-only register by fields starts from 0, because it cannot
+be read back, so every field that matters must be given.
+
+`frame dump` clears core CONTROL bit 0, waits until core STATUS bit 3 (job
+running) reads 0, reads LAST_JOB and dumps the buffer of that job row by row.
+CONTROL is restored as it was, also when the dump fails. While the dump runs
+no new job starts, so the output repeats the last frame.
+
+`trace arm` first checks that SOFT_RESET does not hold the unit's domain,
+that a register of the domain answers and, for capture, that core STATUS
+does not show the input lost. A unit drops an ARM in any of those cases and
+then shows its old record again, so the tool refuses the ARM rather than
+give back an old record as new. After the ARM it reads TRACE_STATUS behind
+three host register reads and requires ARMED or TRIGGERED.
+
+## File formats
+
+| File | Format |
+|---|---|
+| memory (`mem read`, `mem write`) | 32-bit words, big-endian, length a multiple of 4 |
+| plane | exactly H_ACTIVE x V_ACTIVE bytes, row-major palette indices |
+| palette | exactly 1024 bytes, 256 entries of alpha, Y, Cb, Cr |
+| cells | exactly 16384 bytes, 4096 big-endian words, bits 16:0 used |
+| font | exactly 4096 bytes, row `v` of code `c` at index `16 c + v` |
+| frame dump | V_ACTIVE rows of H_ACTIVE / 2 pair words, big-endian (Y0, Cb, Y1, Cr), no stride padding |
+| image | binary PPM (P6) by the viewing conversion of the specification |
+| trace | one VCD a unit, described below |
+
+A plane is stored with pixel `4k + j` of a row in bits `8j + 7:8j` of word
+`k`, and each row at its own row address, which is shorter than the stride
+whenever H_ACTIVE / 4 is not a power of two.
+
+A VCD has a timescale of 1 ps and one sample a clock period of the unit
+(74.25 MHz capture and output, 135 MHz memory, 54 MHz core). Each probe
+field of the map is a wire of its own width, with `trigger` high on the
+trigger sample and `valid` high on valid samples. Only the samples the unit
+holds appear (from index `2048 - held`). After a stop by a lost capture
+clock, indices 0 to 2 can have been written by the returning clock, so they
+show `valid` low and `x` on every field. A `$comment` at the top gives the
+unit, its clock, TRACE_STATUS, the samples held, the trigger index and the
+stop cause.
+
+An I2C script has one bus command a line. A line holds any of `start`,
+`write <byte>`, `read`, `nack` and `stop`, which the master runs in the order
+START, byte, STOP. `read ... expect <byte>` checks the byte read, and `wait
+<number> us` or `ms` lets link time pass. Text after `#` is a comment. The
+whole script is checked before anything is sent, and a bad line is reported
+with its number.
+
+```
+start write 0xa0          # receiver, register 0x10
+write 0x10
+start write 0xa1
+read nack stop expect 0x5a
+wait 2 ms
+```
+
+Each line waits until I2C_STATUS is no longer busy and is reported with any
+of rejected, arbitration lost, bus error or a NACK to its write, and the byte
+of a read. A line that fails does not stop the script, and the command then
+exits with status 1.
+
+## Exit status
+
+| Status | Meaning |
+|---|---|
+| 0 | success |
+| 1 | device error: a status other than OK, a refused ARM or read, a NACK or a failed check |
+| 2 | bad input: usage, unknown name, wrong file size, value or count out of range (nothing was sent) |
+| 3 | link error: no link, no reply in time, a reply out of step, or recovery failed |
+
+## Journal and recovery
+
+Before a request is handed to the link it is written to the journal, with
+its bytes, its description and, for a data write of the palette, cell or
+font RAM, the address register value to restore before it is repeated. It is
+removed once its whole reply has been read. The journal is `--journal`, else
+`$VPUCTL_JOURNAL`, else `$XDG_STATE_HOME/vpuctl/journal`, else
+`~/.local/state/vpuctl/journal`. Each line is one JSON object.
+
+A run that is killed or loses the link leaves its requests in the journal,
+and the next run recovers before it does anything else. `vpuctl recover`
+does the same on demand:
+
+1. It sends 1,031 zero bytes, the longest request, which complete any cut
+   request.
+2. It reads and drops bytes until the link has been quiet for the longest
+   reply, a register timeout and the link latency together (632 us on the
+   simulation link, 3.6 ms on the FT232H).
+3. It sends an ID read and requires exactly `82 00 56 50 55 31` and then
+   quiet. The sequence is tried three times before the tool gives up.
+4. For each pending request it reports what the cut may have written for
+   every number of its bytes that reached the bridge, restores the address
+   register and repeats the request whole.
+
+A cut write can act on another register than its own. A cut write of
+TALLY_THICKNESS after 2 of its 7 bytes, for example, writes
+TALLY_CONTROL = 0, and the repeat does not undo that. The report names such
+registers, and we set them again by hand. A cut memory write can leave zeros
+in its block. A RAM load or plane load that was cut has only its pending
+requests repeated, so the load must be run again.
+
+## Limits
+
+- One tool at a time may use a link. Two processes on one link interleave
+  their requests and replies.
+- A reply that does not arrive within the link latency, 17.1 us, 1 ms for the
+  memory arbiter and five longest replies of link time is a link error.
+- The tool does not check the video itself. A frame dump is compared with the
+  reference model by the testbench, not by vpuctl.
+- It writes no register that the command does not name, except core CONTROL
+  during a frame dump and the address registers of the layer RAMs.
+- It has no retry of a request that was answered with an error status.
+- The FT232H link is untested, and the EEPROM set-up of the FT232H is not
+  done by the tool.
