@@ -187,10 +187,12 @@ def do_frame(args, the_map):
           f"to {args.file}" + (f" and {args.image}" if args.image else ""))
 
 
-def status_line(name, status):
-    text = f"{name} {trace.STATES[status['state']]}"
-    if trace.STATES[status["state"]] == "STOPPED":
-        text += f", {status['held']} samples held, stop cause {trace.STOP_CAUSES[status['stop_cause']]}"
+def status_line(register, status):
+    state = register.field("state").text(status["state"])
+    text = f"{register.index_name} {state}"
+    if state == "STOPPED":
+        cause = register.field("stop_cause").text(status["stop_cause"])
+        text += f", {status['samples']} samples held, stop cause {cause}"
         if status["triggered"]:
             text += f", trigger index {status['trigger_index']}"
     return text
@@ -198,10 +200,11 @@ def status_line(name, status):
 
 def do_trace(args, the_map):
     units = args.units if isinstance(args.units, list) else [args.units]
+    probes = {str(probe.unit): probe.name for probe in the_map.probes}
     for unit in units:
-        if unit not in packets.TRACE_UNITS and unit not in ("0", "1", "2", "3"):
-            raise InputError(f"no trace unit {unit!r} (0 to 3 or {', '.join(packets.TRACE_UNITS)})")
-    names = [packets.TRACE_UNITS[int(unit)] if unit.isdigit() else unit for unit in units]
+        if unit not in probes and unit not in probes.values():
+            raise InputError(f"no trace unit {unit!r} ({', '.join(f'{n} {name}' for n, name in probes.items())})")
+    names = [probes.get(unit, unit) for unit in units]
 
     if args.action == "setup":
         mask = number(args.mask, "mask") if args.mask is not None else None
@@ -223,15 +226,16 @@ def do_trace(args, the_map):
 
     device = args.open()
     for name in names:
+        register = device.register(f"TRACE_STATUS[{name}]")
         if args.action == "arm":
-            print(status_line(name, device.trace_arm(name)))
+            print(status_line(register, device.trace_arm(name)))
         elif args.action == "trigger":
-            print(status_line(name, device.trace_trigger(name)))
+            print(status_line(register, device.trace_trigger(name)))
         elif args.action == "stop":
             device.trace_stop(name)
-            print(status_line(name, device.trace_status(name)))
+            print(status_line(register, device.trace_status(name)))
         elif args.action == "wait":
-            print(status_line(name, device.trace_wait(name, args.timeout)))
+            print(status_line(register, device.trace_wait(name, args.timeout)))
         else:
             record = device.trace_read(name)
             os.makedirs(args.vcd, exist_ok=True)
@@ -241,7 +245,7 @@ def do_trace(args, the_map):
             except OSError as error:
                 raise FileProblem(f"cannot write {path}: {error.strerror}") from error
             invalid = f", indices {sorted(record.invalid)} invalid" if record.invalid else ""
-            print(f"{status_line(name, trace.decode_status(record.status))}{invalid}, to {path}")
+            print(f"{status_line(register, register.decode(record.status))}{invalid}, to {path}")
 
 
 def do_i2c(args, the_map):

@@ -6,13 +6,12 @@ import tempfile
 
 from . import packets, regmap
 from .packets import (LONGEST_REPLY, LONGEST_REQUEST, REG_TIMEOUT_S, REPLY_BYTES_PER_SECOND, TRACE_SAMPLES,
-                      TRACE_UNITS, RequestError, ReplyError, describe)
-from .trace import STATES, TraceRecord, decode_status
+                      RequestError, ReplyError, describe)
+from .trace import TraceRecord
 from .transport import LinkError
 
 # Allowance for a memory burst that waits for the arbiter and the video ports
 MEMORY_WAIT_S = 1e-3
-ARMED, TRIGGERED, STOPPED = 1, 2, 3
 HOST_READS_BEHIND_ARM = 3
 
 
@@ -98,13 +97,18 @@ class Journal:
                 os.unlink(self.path)
             except FileNotFoundError:
                 pass
+            except OSError as error:
+                raise JournalError(f"cannot clear the journal {self.path}: {error.strerror}") from error
             return
         folder = os.path.dirname(os.path.abspath(self.path))
-        os.makedirs(folder, exist_ok=True)
-        handle, temporary = tempfile.mkstemp(dir=folder, prefix=".journal.")
-        with os.fdopen(handle, "w") as output:
-            output.write("".join(json.dumps(entry) + "\n" for entry in self.entries))
-        os.replace(temporary, self.path)
+        try:
+            os.makedirs(folder, exist_ok=True)
+            handle, temporary = tempfile.mkstemp(dir=folder, prefix=".journal.")
+            with os.fdopen(handle, "w") as output:
+                output.write("".join(json.dumps(entry) + "\n" for entry in self.entries))
+            os.replace(temporary, self.path)
+        except OSError as error:
+            raise JournalError(f"cannot write the journal {self.path}: {error.strerror}") from error
 
 
 # RESULTS
@@ -463,13 +467,15 @@ class Device:
     # TRACE
 
     def _unit(self, unit):
+        names = {probe.unit: probe.name for probe in self.map.probes}
         if isinstance(unit, str) and unit.isdigit():
             unit = int(unit)
-        if isinstance(unit, int) and not isinstance(unit, bool) and 0 <= unit < len(TRACE_UNITS):
-            return unit, TRACE_UNITS[unit]
-        if isinstance(unit, str) and unit in TRACE_UNITS:
-            return TRACE_UNITS.index(unit), unit
-        raise InputError(f"no trace unit {unit!r} (0 to 3 or {', '.join(TRACE_UNITS)})")
+        if isinstance(unit, int) and not isinstance(unit, bool) and unit in names:
+            return unit, names[unit]
+        for number, name in names.items():
+            if unit == name:
+                return number, name
+        raise InputError(f"no trace unit {unit!r} ({', '.join(f'{n} {name}' for n, name in names.items())})")
 
     def _trace_register(self, base, name):
         return self.register(f"{base}[{name}]")
@@ -540,10 +546,11 @@ class Device:
         batch += [self.request(packets.reg_read(host_register.address))] * HOST_READS_BEHIND_ARM
         batch.append(self.request(packets.reg_read(status_register.address)))
         status = self._run(batch, window=len(batch))[-1].data
-        decoded = decode_status(status)
-        if decoded["state"] not in (ARMED, TRIGGERED):
+        decoded = status_register.decode(status)
+        state = status_register.field("state")
+        if state.text(decoded["state"]) not in ("ARMED", "TRIGGERED"):
             raise DeviceError(f"trace arm {name}: ARM dropped, {status_register.qualified} reads "
-                              f"0x{status:08x} ({STATES[decoded['state']]}) behind "
+                              f"0x{status:08x} ({state.text(decoded['state'])}) behind "
                               f"{HOST_READS_BEHIND_ARM} host register reads")
         return decoded
 
@@ -558,30 +565,31 @@ class Device:
 
     def trace_status(self, unit):
         name = self._unit(unit)[1]
-        return decode_status(self.read(self._trace_register("TRACE_STATUS", name)))
+        return self.read_fields(self._trace_register("TRACE_STATUS", name))
 
     def trace_wait(self, unit, timeout_s=1.0):
         number, name = self._unit(unit)
+        state = self._trace_register("TRACE_STATUS", name).field("state")
         seen = {}
 
         def stopped():
             seen.update(self.trace_status(number))
-            return seen["state"] == STOPPED
+            return state.text(seen["state"]) == "STOPPED"
         try:
             self.poll(f"trace wait {name}", stopped, timeout_s)
         except DeviceError as error:
-            raise DeviceError(f"{error} (state {STATES[seen['state']]})") from error
+            raise DeviceError(f"{error} (state {state.text(seen['state'])})") from error
         return dict(seen)
 
     def trace_read(self, unit):
         number, name = self._unit(unit)
         status_register = self._trace_register("TRACE_STATUS", name)
         status = self.read(status_register)
-        state = decode_status(status)["state"]
-        if state != STOPPED:
-            raise DeviceError(f"trace read {name} refused: the unit is {STATES[state]}, not STOPPED")
+        state = status_register.field("state").text(status_register.decode(status)["state"])
+        if state != "STOPPED":
+            raise DeviceError(f"trace read {name} refused: the unit is {state}, not STOPPED")
         reply = self._run([self.request(packets.trace_read(number, 0, TRACE_SAMPLES))])[0]
-        return TraceRecord(number, self.map.probe(number), status, reply.samples)
+        return TraceRecord(number, self.map.probe(number), status, reply.samples, self.map)
 
     # RECOVERY
 

@@ -1,6 +1,8 @@
 """Host packets of the USB FIFO bridge."""
 from dataclasses import dataclass, field
 
+from . import regmap
+
 # STATUS CODES
 
 OK = 0
@@ -42,7 +44,7 @@ REPLY_BYTES_PER_SECOND = 30e6
 REG_TIMEOUT_S = 1024 / 60e6
 
 CHANNEL_NAMES = ("A", "B")
-TRACE_UNITS = ("capture", "memory", "core", "output")
+TRACE_UNIT_COUNT = 4
 
 
 class RequestError(ValueError):
@@ -71,7 +73,9 @@ def _integer(name, value, low, high):
     if isinstance(value, bool) or not isinstance(value, int):
         raise RequestError(f"{name} must be an integer, not {value!r}")
     if not low <= value <= high:
-        raise RequestError(f"{name} {value:#x} out of range {low:#x} to {high:#x}")
+        if high > 0xFFFF:
+            raise RequestError(f"{name} {value:#x} out of range {low:#x} to {high:#x}")
+        raise RequestError(f"{name} {value} out of range {low} to {high}")
     return value
 
 
@@ -122,7 +126,7 @@ def mem_read(channel, word_address, count):
 
 
 def trace_read(unit, start, count):
-    _integer("trace unit", unit, 0, len(TRACE_UNITS) - 1)
+    _integer("trace unit", unit, 0, TRACE_UNIT_COUNT - 1)
     _integer("first sample", start, 0, TRACE_SAMPLES - 1)
     _integer("sample count", count, 1, TRACE_SAMPLES)
     if start + count - 1 > TRACE_SAMPLES - 1:
@@ -211,19 +215,8 @@ def parse_reply(request, reply):
 
 # DESCRIPTIONS
 
-_default_map = None
-
-
-def _map():
-    global _default_map
-    if _default_map is None:
-        from . import regmap
-        _default_map = regmap.load()
-    return _default_map
-
-
 def register_text(address, the_map=None):
-    register = (the_map or _map()).by_address.get(address)
+    register = (the_map or regmap.default_map()).by_address.get(address)
     if register is None:
         return f"0x{address:04x}"
     return f"{register.qualified} (0x{address:04x})"
@@ -241,7 +234,8 @@ def describe(request, the_map=None):
         noun = "word" if count == 1 else "words"
         return f"memory {verb} {channel} 0x{where & 0xFFFFFF:06x}, {count} {noun}"
     unit, start = where
-    name = TRACE_UNITS[unit] if unit < len(TRACE_UNITS) else f"unit {unit}"
+    probes = {probe.unit: probe.name for probe in (the_map or regmap.default_map()).probes}
+    name = probes.get(unit, f"unit {unit}")
     return f"trace read {name}, samples {start} to {start + count - 1}"
 
 

@@ -354,3 +354,14 @@ def load(path=MAP_FILE):
     except tomllib.TOMLDecodeError as error:
         raise MapError(f"{path}: {error}") from error
     return Map(data)
+
+
+_default = None
+
+
+def default_map():
+    """The package's own map, read once."""
+    global _default
+    if _default is None:
+        _default = load()
+    return _default

@@ -1,35 +1,32 @@
 """Trace records and their VCD files."""
+from . import regmap
 from .packets import TRACE_SAMPLES
 
-STATES = ("IDLE", "ARMED", "TRIGGERED", "STOPPED")
-STOP_CAUSES = ("COMPLETE", "STOP", "DOMAIN_RESET", "CLOCK_STOPPED")
-CLOCK_STOPPED = 3
 
-
-def decode_status(status):
-    return {
-        "state": status & 3,
-        "triggered": (status >> 2) & 1,
-        "stop_cause": (status >> 4) & 3,
-        "trigger_index": (status >> 8) & 0x7FF,
-        "held": (status >> 20) & 0xFFF,
-    }
+def status_register(the_map=None):
+    return (the_map or regmap.default_map()).lookup("TRACE_STATUS[0]")
 
 
 class TraceRecord:
-    def __init__(self, unit, probe, status, samples):
+    def __init__(self, unit, probe, status, samples, the_map=None):
         if len(samples) != TRACE_SAMPLES:
             raise ValueError(f"a record has {TRACE_SAMPLES} samples, not {len(samples)}")
         self.unit = unit
         self.probe = probe
         self.status = status
-        for name, value in decode_status(status).items():
-            setattr(self, name, value)
+        self.status_register = status_register(the_map)
+        fields = self.status_register.decode(status)
+        self.state = fields["state"]
+        self.triggered = fields["triggered"]
+        self.stop_cause = fields["stop_cause"]
+        self.trigger_index = fields["trigger_index"]
+        self.held = fields["samples"]
         self.samples = list(samples)
         self.first_valid = TRACE_SAMPLES - min(self.held, TRACE_SAMPLES)
 
         # The returning capture clock writes up to three samples before the loss hold stops the unit
-        self.invalid = {0, 1, 2} if self.stop_cause == CLOCK_STOPPED else set()
+        clock_stopped = self.status_register.field("stop_cause").values["CLOCK_STOPPED"]
+        self.invalid = {0, 1, 2} if self.stop_cause == clock_stopped else set()
 
     @property
     def name(self):
@@ -37,11 +34,11 @@ class TraceRecord:
 
     @property
     def state_name(self):
-        return STATES[self.state]
+        return self.status_register.field("state").text(self.state)
 
     @property
     def stop_cause_name(self):
-        return STOP_CAUSES[self.stop_cause]
+        return self.status_register.field("stop_cause").text(self.stop_cause)
 
     def valid(self, index):
         return self.first_valid <= index < TRACE_SAMPLES and index not in self.invalid
