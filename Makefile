@@ -47,6 +47,10 @@ ref-test:
 tb-test:
 	$(SIM) $(MAKE) -C tb test
 
+host-test:
+	python3 -m unittest discover -s host/tests -t host -v
+	python3 host/gen_tables.py --check
+
 unit: $(addprefix unit-,$(UNITS))
 
 unit-%:
