@@ -292,11 +292,12 @@ class Device:
             raise InputError(f"{register.qualified} is {register.access}, so its fields cannot be written")
         if not fields:
             raise InputError(f"{register.qualified}: no field given")
-        base = self.read(register) if register.access == "RW" else 0
         try:
-            word = register.encode(base, **fields)
+            register.encode(0, **fields)
         except regmap.MapError as error:
             raise InputError(str(error)) from error
+        base = self.read(register) if register.access == "RW" else 0
+        word = register.encode(base, **fields)
         self.write(register, word)
         return word
 
