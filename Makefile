@@ -9,7 +9,7 @@ CHECKS := build/flow/checks
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
 .PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan \
-  quality coverage gls xcheck budget release
+  quality coverage gls xcheck budget release host-test
 
 # Synthesis with place and route and the planted faults are the longest
 # paths. The flow runs in a make of its own, whose own job slot starts the
@@ -39,7 +39,7 @@ DEINT_SEEDS ?= 1
 # that the longest path of make -j keeps its cores.
 SIM := nice -n 19
 
-test: tb-test ref-test $(addprefix unit-,$(CI_UNITS))
+test: tb-test ref-test host-test $(addprefix unit-,$(CI_UNITS))
 
 ref-test:
 	$(MAKE) -C ref test
