@@ -2179,6 +2179,39 @@ static void scenario_tally(Run& r, bool interlaced) {
     r.cases.end(std::to_string(watch.frames.size()) + " job frames checked, " + std::to_string(lit) + " with the border lit");
 }
 
+// Border lit on program and preview over every layer, then off, each state
+// checked on the first frames that took it. No latency is timed, so the case
+// also runs on the netlist, which has no core write or frame start probe.
+static void scenario_tally_short(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    Layers layers{r, b};
+    TallyWatch watch{r, b};
+    r.wait_jobs(2, 3000);
+    layers.load_all();
+    layers.set_between_jobs(all_layers_on);
+    b.write_ok(reg::TALLY_THICKNESS, (3u << 16) | 5u);
+    watch.start();
+
+    for (uint32_t state : {TALLY_PROGRAM, TALLY_PREVIEW, 0u}) {
+        r.cases.begin(std::string("tally_short_") + tally_state_names[state]);
+        double sent = b.now_ps;
+        b.write_ok(reg::TALLY_CONTROL, state);
+        vpu_ref::LayerSettings target = b.core_now.layers;
+        r.wait([&] { return watch.first_showing(sent, target).job >= 0; }, 200, "the tally change on the output");
+        size_t frames_before = watch.frames.size();
+        r.wait_frames(3, 100);
+        long taken = 0;
+        for (size_t n = frames_before; n < watch.frames.size(); ++n) taken += same_tally(watch.frames[n].taken, target);
+        r.cases.check(taken >= 2, std::to_string(taken) + " of the next frames with the " +
+                                      tally_state_names[state] + " state");
+        r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+        r.cases.end(std::to_string(taken) + " frames with the " + tally_state_names[state] + " state after it was shown");
+    }
+    watch.stop();
+}
+
 // T1: a lit job whose last pair is inside the border, then the state off.
 // The generator's gate closes with its last flag set, and no later frame may
 // show it. Both wrapper sets hash the same stream.
@@ -4699,6 +4732,7 @@ int main(int argc, char** argv) {
         {"gates", scenario_gates},
         {"tally_i60", [](Run& r) { scenario_tally(r, true); }},
         {"tally_p30", [](Run& r) { scenario_tally(r, false); }},
+        {"tally_short", scenario_tally_short},
         {"tally_gate_close", [](Run& r) { scenario_tally_gate(r, true); }},
         {"tally_gate_close_p30", [](Run& r) { scenario_tally_gate(r, false); }},
         {"tally_thickness_i60", [](Run& r) { scenario_tally_thickness(r, true); }},

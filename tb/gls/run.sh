@@ -100,8 +100,10 @@ echo "gls: built in $((SECONDS - start)) s"
 # SMOKE CASES
 # With every layer off, i60 leaves the signed multipliers of the keyer and
 # blender at zero operands, so keys and layers run as well to put negative
-# differences and chroma distances through them.
-scenarios="i60 keys layers"
+# differences and chroma distances through them. The border is lit by
+# tally_short, because tally_i60 times its latency from the core write and
+# frame start probes, which the netlist does not carry.
+scenarios="i60 keys layers tally_short"
 for scenario in $scenarios; do
   (code=0
    cd "$out" && timeout 3600 obj/Vvpu_top +scenario=$scenario +div_phase=0 > $scenario.log 2>&1 || code=$?
