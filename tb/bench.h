@@ -655,6 +655,7 @@ public:
             frame_start_level = level;
         }
         if (rise[CORE]) {
+            track_core_reset();
             if (core_write_next) core_writes.push_back({now_ps, 0x3000 | int(core_write_next - 1)});
             core_write_next = probe_core_write(top.get());
             if (probe_job_start(top.get())) job_started();
@@ -1144,33 +1145,72 @@ public:
     }
 
     // A core or memory reset sets stale_reset, and the DONE of the first job
-    // that finishes after it clears it
+    // that finishes after it clears it. A core reset's entry also keeps the
+    // core edge on which core_rst_n went high again.
     struct StaleReset {
         double reset_ps, release_ps;
         bool core;
         double cleared_ps;
+        double core_high_ps = -1;
+        int toggle_high = -1;                     // presence toggle then, -1 without its probe
     };
     std::vector<StaleReset> stale_resets;
     void stale_released(bool core) {
         for (auto& reset : stale_resets)
             if (reset.core == core && reset.release_ps > 1e299) reset.release_ps = now_ps;
     }
+    bool core_rst_level = false;
+    void track_core_reset() {
+        bool level = probe_core_rst_n(top.get()) != 0;
+        if (level && !core_rst_level)
+            for (auto& reset : stale_resets)
+                if (reset.core && reset.core_high_ps < 0) {
+                    reset.core_high_ps = now_ps;
+                    if (probe_has_presence_toggle()) reset.toggle_high = probe_presence_toggle(top.get()) != 0;
+                }
+        core_rst_level = level;
+    }
+
+    // Frame starts after a core reset during a loss at which the output can
+    // first and must first see stale. The reset clears stale and the loss
+    // level, loss_detect declares the loss again LOSS_CYCLES clocks after
+    // core_rst_n (3 more when the stopped presence toggle is high, for the
+    // edge its synchronizer makes), stale follows a clock later, and the
+    // output's two-flop copy is seen by a frame start one or two output clocks
+    // after that. Before the first figure the held frame is repeated.
+    double stale_window_ps(const StaleReset& reset, bool certain) const {
+        if (reset.core_high_ps < 0) return 1e300;
+        int extra = reset.toggle_high < 0 ? (certain ? 4 : 1) : reset.toggle_high ? 4 : 1;
+        double output_clock = 2 * clocks[FAST].period_ps;
+        return reset.core_high_ps + (p.loss_cycles + extra) * clocks[CORE].period_ps + (certain ? 2 : 1) * output_clock;
+    }
+    // The raster's frame start of a frame dated by the decoder, which receives
+    // its line 1 three output clocks later
+    double frame_start_of(double line_one_ps) const { return line_one_ps - 3 * 2 * clocks[FAST].period_ps; }
 
     // Whether the held frame is stale at a frame start, for certain or
     // possibly. The output takes stale from the first frame start at which
     // both stale_reset and the loss level are set, and the GRANT that clears
-    // it follows the DONE within a microsecond. A core reset clears the loss
-    // level, which returns after LOSS_CYCLES.
+    // it follows the DONE within a microsecond. After a core reset the window
+    // above is exact, and no matte is accepted while the reset is held.
     bool stale_at(double t, bool certain) const {
         for (const auto& reset : stale_resets) {
             double cleared = reset.cleared_ps < 0 ? 1e300 : reset.cleared_ps;
-            double set_after_reset = reset.core ? reset.release_ps + p.loss_cycles * clocks[CORE].period_ps : reset.release_ps;
             for (const auto& loss : loss_spans) {
+                double on;
+                if (reset.core && loss.from_ps < reset.reset_ps && loss.to_ps > reset.reset_ps) {
+                    on = stale_window_ps(reset, certain);
+                    if (on < loss.to_ps && on < cleared && frame_start_of(t) >= on && t < (certain ? cleared : cleared + 2e6))
+                        return true;
+                    continue;
+                }
                 if (certain) {
-                    double on = std::max(loss.from_ps + 3e6, set_after_reset + 1e6);
+                    double set_after_reset = reset.core ? reset.release_ps + p.loss_cycles * clocks[CORE].period_ps
+                                                        : reset.release_ps;
+                    on = std::max(loss.from_ps + 3e6, set_after_reset + 1e6);
                     if (on < loss.to_ps - 1e6 && on < cleared && t >= on && t < cleared) return true;
                 } else {
-                    double on = std::max(loss.from_ps - 5e6, reset.reset_ps);
+                    on = std::max(loss.from_ps - 5e6, reset.reset_ps);
                     if (on < loss.to_ps + 1e6 && on < cleared && t >= on && t <= cleared + 2e6) return true;
                 }
             }

@@ -2777,6 +2777,110 @@ static void scenario_tally_loss_core_reset(Run& r, bool interlaced) {
     r.cases.end("lit " + lit_detail + "; " + std::to_string(mattes) + " matte frames during the loss after the reset");
 }
 
+// Core reset held across output frame starts during the loss. The output
+// repeats the held frame while the reset is held and until stale has crossed
+// after the release, at most LOSS_CYCLES + 6 core clocks and 2 output clocks,
+// and then shows the matte until the first frame after the return. The
+// release is placed so that a frame start falls inside that window.
+static void scenario_tally_loss_core_reset_hold(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    const std::string name = std::string("tally_loss_core_reset_hold_") + (interlaced ? "i60" : "p30");
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(11));
+    r.startup();
+    distinct_matte(b);
+    TallyWatch watch{r, b};
+    OutputLog log;
+
+    r.cases.begin(name);
+    std::string lit_detail;
+    tally_lit(r, watch, lit_detail);
+    log.attach(b);
+    r.wait_source_midfield();
+    tally_stop_input(r);
+    r.wait_frames(2, 100);
+    r.cases.check(probe_has_frame_start(), "the build has no frame start probe to place the release");
+    const long held = b.last_job_index;
+    r.cases.check(!log.frames.empty() && log.frames.back().kind == 1 && log.frames.back().job == held,
+                  "the output does not repeat the last job's frame before the reset");
+
+    // Assert, and time the write's lag to core_rst_n
+    const double t_out = b.frame_period_out_ps, core_clock = b.clocks[CORE].period_ps;
+    const double output_clock = 2 * b.clocks[FAST].period_ps;
+    double call_at = b.now_ps, low_at = -1;
+    b.on_core_edge = [&] {
+        if (low_at < 0 && !probe_core_rst_n(b.top.get())) low_at = b.now_ps;
+    };
+    b.set_soft_reset(4);
+    b.on_core_edge = nullptr;
+    r.cases.check(low_at > 0, "core_rst_n never fell");
+    const double lag = low_at - call_at;
+
+    // Release so that core_rst_n rises about 1.2 us before a frame start
+    // more than one frame period after the assertion
+    double next_start = b.frame_starts.empty() ? b.now_ps : b.frame_starts.back();
+    while (next_start < low_at + 1.2 * t_out) next_start += t_out;
+    b.run_until_ps(next_start - 1.2e6 - lag - 2 * core_clock);
+    b.set_soft_reset(0);
+    const Bench::StaleReset& reset = b.stale_resets.back();
+    r.wait([&] { return reset.core_high_ps > 0; }, 5, "core_rst_n high");
+    const double may_from = b.stale_window_ps(reset, false), must_from = b.stale_window_ps(reset, true);
+    const double release_bound = reset.core_high_ps + (b.p.loss_cycles + 4) * core_clock + 2 * output_clock;
+    r.cases.check(must_from <= release_bound, "the testbench window ends after the stated bound");
+    r.wait_frames(3, 100);
+
+    // Frame by frame from the assertion
+    long in_hold = 0, in_window = 0, wrong = 0;
+    const OutputLog::Entry* first_after = nullptr;
+    std::string first_wrong;
+    for (const auto& f : log.frames) {
+        double start = b.frame_start_of(f.start_ps);
+        if (start < low_at) continue;
+        bool ok;
+        if (start < may_from) {
+            ok = f.kind == 1 && f.job == held;
+            (start < reset.core_high_ps ? in_hold : in_window) += 1;
+        } else if (start < must_from) {
+            ok = (f.kind == 1 && f.job == held) || f.kind == 2;
+        } else {
+            if (!first_after) first_after = &f;
+            ok = f.kind == 2;
+        }
+        if (!ok && first_wrong.empty())
+            first_wrong = "frame start " + std::to_string((start - reset.core_high_ps) * 1e-6).substr(0, 6) +
+                          " us after core_rst_n rose shows kind " + std::to_string(f.kind) + " job " + std::to_string(f.job);
+        wrong += !ok;
+    }
+    r.cases.check(in_hold >= 1, std::to_string(in_hold) + " frame starts while the reset was held");
+    r.cases.check(in_window >= 1, std::to_string(in_window) + " frame starts between the release and the window's end");
+    r.cases.check(first_after && first_after->kind == 2, "the first frame after the window is not the plain matte");
+    r.cases.check(wrong == 0, std::to_string(wrong) + " frames against the rule, " + first_wrong);
+    uint32_t status = b.read_ok(reg::CORE_STATUS);
+    r.cases.check((status & 0x11) == 0x11, "core STATUS " + Run::hex(status) + " after the window");
+
+    // The matte stays until the first frame after the return
+    vpu_ref::LayerSettings target = b.core_now.layers;
+    tally_return_ends_matte(r, log, target);
+    const OutputLog::Entry* fresh = nullptr;
+    for (const auto& f : log.frames)
+        if (!fresh && f.kind == 1 && f.job > held) fresh = &f;
+    long live = 0, mattes = 0;
+    for (const auto& f : log.frames) {
+        bool between = b.frame_start_of(f.start_ps) >= must_from && (!fresh || f.start_ps < fresh->start_ps);
+        live += between && f.kind != 2;
+        mattes += between && f.kind == 2;
+    }
+    r.cases.check(fresh != nullptr, "no frame of a new job after the return");
+    r.cases.check(live == 0, std::to_string(live) + " frames other than the matte between the window and the return");
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    char text[300];
+    std::snprintf(text, sizeof text,
+                  "lit %s; held %.2f us, %ld frame starts held, %ld in the window after the release (%.3f us from "
+                  "core_rst_n, matte due from %.3f us), then %ld matte frames to the return",
+                  lit_detail.c_str(), (reset.core_high_ps - low_at) * 1e-6, in_hold, in_window,
+                  (may_from - reset.core_high_ps) * 1e-6, (must_from - reset.core_high_ps) * 1e-6, mattes);
+    r.cases.end(text);
+}
+
 // Memory reset in the middle of a loss job: the job is abandoned, no field
 // is left for another, and the writes wait for the first job after the return
 static void scenario_tally_loss_memory_reset(Run& r, bool interlaced) {
@@ -4746,6 +4850,8 @@ int main(int argc, char** argv) {
         {"tally_loss_again_p30", [](Run& r) { scenario_tally_loss_again(r, false); }},
         {"tally_loss_core_reset_i60", [](Run& r) { scenario_tally_loss_core_reset(r, true); }},
         {"tally_loss_core_reset_p30", [](Run& r) { scenario_tally_loss_core_reset(r, false); }},
+        {"tally_loss_core_reset_hold_i60", [](Run& r) { scenario_tally_loss_core_reset_hold(r, true); }},
+        {"tally_loss_core_reset_hold_p30", [](Run& r) { scenario_tally_loss_core_reset_hold(r, false); }},
         {"tally_loss_memory_reset_i60", [](Run& r) { scenario_tally_loss_memory_reset(r, true); }},
         {"tally_loss_memory_reset_p30", [](Run& r) { scenario_tally_loss_memory_reset(r, false); }},
         {"tally_loss_write_during_job_i60", [](Run& r) { scenario_tally_loss_write_during_job(r, true); }},
