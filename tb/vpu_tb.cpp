@@ -2796,6 +2796,12 @@ static void scenario_tally_loss_core_reset_hold(Run& r, bool interlaced) {
     tally_lit(r, watch, lit_detail);
     log.attach(b);
     r.wait_source_midfield();
+
+    // The 1080p30 case stops the clock with the presence toggle high, whose
+    // synchronizer then restarts the loss count once after the reset
+    const uint32_t toggle = interlaced ? 0 : 1;
+    r.cases.check(probe_has_presence_toggle(), "the build has no presence toggle probe");
+    r.wait([&] { return probe_presence_toggle(b.top.get()) == toggle; }, 5, "the presence toggle at " + std::to_string(toggle));
     tally_stop_input(r);
     r.wait_frames(2, 100);
     r.cases.check(probe_has_frame_start(), "the build has no frame start probe to place the release");
@@ -2823,6 +2829,8 @@ static void scenario_tally_loss_core_reset_hold(Run& r, bool interlaced) {
     b.set_soft_reset(0);
     const Bench::StaleReset& reset = b.stale_resets.back();
     r.wait([&] { return reset.core_high_ps > 0; }, 5, "core_rst_n high");
+    r.cases.check(reset.toggle_high == int(toggle), "presence toggle " + std::to_string(reset.toggle_high) +
+                                                      " at the release, not " + std::to_string(toggle));
     const double may_from = b.stale_window_ps(reset, false), must_from = b.stale_window_ps(reset, true);
     const double release_bound = reset.core_high_ps + (b.p.loss_cycles + 4) * core_clock + 2 * output_clock;
     r.cases.check(must_from <= release_bound, "the testbench window ends after the stated bound");
