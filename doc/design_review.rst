@@ -548,3 +548,14 @@ Tally border
        ``tally_loss_matte_i60`` and ``_p30`` for LOSS_MATTE. The memory reset
        cases first found an underflow counted for the word that the closing
        read FIFO took away, fixed in the port bridge
+   * - T7a
+     - Follow-up of T7. A core reset held during the loss clears ``stale``
+       and the loss level, so frames that start while it is held, and for
+       up to ``LOSS_CYCLES`` + 6 core clocks and 2 output clocks after the
+       release, repeat the held frame with its border and not the matte.
+     - low
+     - No RTL change. The window is stated in the Loss jobs section and the
+       reset table of the specification, and in the Core section and the
+       concurrent-request table of the interface document.
+     - ``tally_loss_core_reset_hold_i60`` and ``tally_loss_core_reset_hold_p30``
+       on both wrapper sets, with a frame start placed inside the window

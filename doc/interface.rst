@@ -433,8 +433,13 @@ After a core reset or a memory reset no field is held for a loss job. If the
 input is lost then, or is lost before a job has finished since the reset,
 STATUS bit 4 is set and the output shows its matte, as with LOSS_MATTE, until
 the first frame that a job finishes after the reset, which during a loss is
-the first frame after the input returns. The rules are in the Loss jobs
-section of the specification.
+the first frame after the input returns. A core reset during a loss clears
+bit 4 and the loss level, so every frame that starts while the reset is held,
+or after its release but before the loss is declared again and bit 4 has
+reached the output, repeats the held frame with its border. Bit 4 is set at
+most LOSS_CYCLES + 6 core clocks after SOFT_RESET bit 2 is cleared, and every
+frame start later than that plus 2 output clocks (2.51 us on the FPGA) shows
+the matte. The rules are in the Loss jobs section of the specification.
 
 Keyer, blender and graphics, domain 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -649,11 +654,17 @@ input is lost with LOSS_MATTE set      the triple buffer. The output shows the
                                        plain matte until the input returns.
 Core reset while the input is lost     The tally and layer registers return to
                                        reset and STATUS bit 4 is set once the
-                                       loss is declared again. The output shows
-                                       the matte from the next frame start. A
-                                       later write starts no loss job and is
-                                       taken by the first job after the input
-                                       returns, whose frame ends the matte.
+                                       loss is declared again, at most
+                                       LOSS_CYCLES + 6 core clocks after the
+                                       release. A frame that starts while the
+                                       reset is held, or before bit 4 has
+                                       reached the output, repeats the held
+                                       frame. Every frame start later than
+                                       that bound plus 2 output clocks shows
+                                       the matte. A later write starts no loss
+                                       job and is taken by the first job after
+                                       the input returns, whose frame ends the
+                                       matte.
 Memory reset during a loss job         The loss job is abandoned, STATUS bit 4
                                        is set and the output shows the matte.
                                        The writes that the job had taken are

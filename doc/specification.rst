@@ -458,6 +458,29 @@ after the input returns. A memory reset while the input is present sets
 before that DONE, the matte is shown until it. ``STATUS`` bit 4 of the core
 reads ``stale`` and bit 4 of the output's ``STATUS`` its synchronized copy.
 
+A core reset during a loss clears ``stale`` and the loss level as well, so
+the output repeats the held frame, border included, while the reset is held
+and for a short window after its release:
+
+- ``core_rst_n`` rises on the second core clock after ``SOFT_RESET`` bit 2
+  is cleared, and ``loss_detect`` then counts quiet clocks from 0.
+- The loss is declared again on the ``LOSS_CYCLES``\ th core clock after
+  that. When the stopped presence toggle is high, its synchronizer makes one
+  edge after the reset, which restarts the count, and the loss is declared
+  on the (``LOSS_CYCLES`` + 3)th clock.
+- ``stale`` is set on the next core clock, so at most ``LOSS_CYCLES`` + 6
+  core clocks after the release (134 clocks, 2.48 us at 54 MHz).
+- The output's copy is set on the second output clock after that. A frame
+  start whose decision clock comes after the copy is set shows the matte.
+
+Every frame start that falls while the reset is held, or after the release
+but before the output's copy of ``stale`` is set, repeats the held frame.
+Every frame start later than ``(LOSS_CYCLES + 6) T_core + 2 T_o`` after the
+release (2.51 us on the FPGA) shows the plain matte, and
+the matte stays until the first frame after the input returns, as above. A
+first synchronizer flop that resolves a clock late adds one core or one
+output clock to these figures.
+
 Motion history
 ~~~~~~~~~~~~~~
 
@@ -1482,8 +1505,11 @@ memory      Every port bridge and both ring message FIFOs close. Deinterlacer,
 core        Its port bridges and message FIFOs close. The field writer keeps
             writing its field and sends DONE after the reopen. The triple-buffer
             owner abandons the WRITING buffer at the core's next REQUEST. The
-            output repeats its last frame, or shows the matte while the input
-            is lost until a job finishes (see `Loss jobs`_). The trace units
+            output repeats its last frame. While the input is lost it repeats
+            it during the reset and until ``stale`` has crossed, at most
+            ``LOSS_CYCLES`` + 6 core clocks and 2 output clocks after the
+            release, and then shows the matte until a job finishes (see
+            `Loss jobs`_). The trace units
             and the presence
             divider are not reset. The keyer, blender, graphics,
             character and tally registers return to their reset values, which

@@ -312,6 +312,12 @@ Weaknesses:
   5 us, not by the core's own loss level, and reads LOSS_MATTE as it is now
   rather than as it was in each loss. That an abandoned loss job keeps its
   writes shows only in the first frame after the input returns.
+- After a core reset during a loss the testbench judges the stale window to
+  the clock from `core_rst_n` and the presence toggle, but the hold cases
+  place their frame start 1.2 us inside the window, so neither end of it is
+  probed to the clock. A testbench that counted 1 extra clock for a high
+  toggle instead of 4 still passed them. No case holds a core reset during a
+  loss with LOSS_MATTE set.
 - The faults planted in the second release's rectangle generator that
   still apply to the four-bar border (a mix stage that trusts the flag
   alone, the colour of the both state, the job copy's timing, the state's
@@ -326,7 +332,8 @@ Weaknesses:
   bus to the output frame start, which the decoder sees a fixed 3 output
   clocks later, a figure that the testbench measures and holds on every
   frame rather than one the specification gives. The netlist smoke test does
-  not run these cases.
+  not run these cases, and lights the border in `tally_short` without
+  timing it.
 - The tally geometry at CI size (64 x 16) is filled by the reset thickness
   and by the gate case, so those two cases see no geometry fault there. The
   compositor suite's 160 x 272 raster does. Every raster of the testbenches

@@ -48,11 +48,15 @@ The testbench keeps its own copy of the stale flag. It is set while the loss lev
 
 | Window | Matte |
 |---|---|
-| stale for certain: from the later of 3 us into the loss span, 1 us after a memory reset ends and LOSS_CYCLES + 1 us after a core reset ends, to the clearing job's last word | required |
-| possibly stale: from the later of the reset and 5 us before the loss span, to 2 us after the clearing job's last word | accepted |
+| stale for certain: from the later of 3 us into the loss span, 1 us after a memory reset ends and LOSS_CYCLES + 1 us after a core reset before the span ends, to the clearing job's last word | required |
+| possibly stale: from the later of the reset and 5 us before the loss span, to 2 us after the clearing job's last word, for a memory reset or a core reset before the span | accepted |
+| core reset inside a loss span: from the raster frame start (LOSS_CYCLES + 4) T_core + 2 T_o after `core_rst_n` rises, to the clearing job's last word | required |
+| core reset inside a loss span: from the raster frame start (LOSS_CYCLES + 1) T_core + T_o after `core_rst_n` rises, to 2 us after the clearing job's last word | accepted |
 | `LOSS_MATTE` set, from 3 us into the loss span to 1 us before its end | required |
 | `LOSS_MATTE` set, from 5 us before the loss span to 1 us after it | accepted |
 | anywhere else, except after an output reset or where a scenario allows it | failed |
+
+A core reset during a loss is judged without margins, because the output repeats the held frame until the core has declared the loss again and its `stale` has crossed (see the specification's Loss jobs section). The testbench takes the core edge on which `core_rst_n` rises from its probe, and the raster frame start as the decoder's line 1 less 3 output clocks. The two figures differ by 3 core clocks, for the edge that a stopped presence toggle left high makes in its synchronizer, and by one output clock, for the phase of the output synchronizer. Where `presence_toggle` is probed, only the output clock is left, and the netlist run keeps the wider span.
 
 A frame that must be the matte and is anything else fails, and a frame taken as the matte must equal the plain matte word for word. The reset matte equals the black pair of an underflow, so the loss cases with resets or `LOSS_MATTE` set a matte colour of their own.
 
@@ -126,6 +130,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | tally_F_reserved_writes | tally_i60, tally_p30 | six writes to the reserved 0x501 and 0x502 with the border lit on preview: four jobs later every frame still equals the model, which ignores them, TALLY_CONTROL reads as before and no loss job starts (a guard only, see Tally latency) |
 | tally_thickness_F_sS_tT, tally_thickness_F_frames | tally_thickness_i60, tally_thickness_p30 | S in 0, 1, W/4 - 1, W/4, W/4 + 1 and 2047 with T 0, T in 1, H/2 - 1, H/2, H/2 + 1 and 2047 with S 0, and both together at 1, half - 1, half, half + 1 and 2047 (16 steps, W 64 and H 16 at CI size), the state switched between program and preview at each step. Every frame is checked against the model, and the first frame of each step is counted pair by pair against the specification's four bars. Each step within the latency bound, and 9 of the 16 fill the frame |
 | tally_write_job_start_i60, tally_write_job_start_p30 | same names | TALLY_CONTROL held back in the USB FIFO and let go so that it lands on the clock of a job start, the time corrected after each try from the landing edge: the job on that clock shows the old state and the next one the new state. Every try that lands earlier or later is held to the same rule, and the core write probe must mark the job whose clock the write shares |
+| tally_short_program, tally_short_preview, tally_short_off | tally_short | every layer on, TALLY_CONTROL written to program, preview and off, and at least two of the three frames after each first showing take the new state. No latency is timed, so the scenario runs on the netlist as well |
 | tally_F_frames | tally_i60, tally_p30 | every frame of the changes above matched the model, at least 20 with the border lit |
 | tally_gate_close_last_pair, tally_gate_close_last_pair_p30 | tally_gate_close, tally_gate_close_p30 | T1 in 1080i60 and in 1080p30: a lit job whose last pair is inside the whole-frame border, the state written off during the next job, and four frames after it without the border |
 | tally_gate_equivalence, tally_gate_equivalence_p30 | tally_gate_close, tally_gate_close_p30 on both sets | output hash over 24 frames of each scenario equal on both sets, with no clock step in which two clocks rise together |
@@ -134,6 +139,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | tally_loss_bypass_adaptive | tally_loss_bypass_adaptive | 1080p30 with `DI_MODE` adaptive: the loss job of a progressive frame is a bypass on the last job's F0, LAST_JOB mode 0 with bit 8 set, JOBS + 1, and its frame equals the model's |
 | tally_loss_again_i60, tally_loss_again_p30 | tally_loss_again_i60, tally_loss_again_p30 | the input lost again as the job on the first new field starts, with one field captured between the losses. Writes to the reserved 0x501 and 0x502 start no job (JOBS and LAST_JOB unchanged). A tally write then starts one loss job that repeats the last job: an intra job in 1080i60 and a bypass in 1080p30, on the same F0, LAST_JOB to match |
 | tally_loss_core_reset_i60, tally_loss_core_reset_p30 | tally_loss_core_reset_i60, tally_loss_core_reset_p30 | core reset during the loss with the border lit: TALLY_CONTROL 0, core STATUS bits 0 and 4 once the loss is declared again, output STATUS bit 4, the plain matte from the next frame start, a later write starts no job, and the first job after the return takes it and ends the matte. Both bit 4 are clear afterwards, and the output counters match the testbench's |
+| tally_loss_core_reset_hold_i60, tally_loss_core_reset_hold_p30 | same names | the core reset held for about two output frame periods during the loss with the border lit (the capture clock stopped with the presence toggle low in 1080i60 and high in 1080p30), and released so that `core_rst_n` rises 1.2 us before a frame start. Every frame start during the hold and before the stale window repeats the held job's frame, the first after the window is the plain matte, the matte lasts until the first frame of a job after the return, and core STATUS bits 0 and 4 are set. At least one frame start must fall in the hold and one between the release and the window's end |
 | tally_loss_memory_reset_i60, tally_loss_memory_reset_p30 | tally_loss_memory_reset_i60, tally_loss_memory_reset_p30 | memory reset 3 us into a loss job: JOBS_ABANDONED + 1, JOBS unchanged, the job's frame never complete, STATUS bit 4 on both and the matte, a later colour write starts no job, and the first job after the return takes both writes and ends the matte. UNDERFLOWS is unchanged across the reset |
 | tally_loss_write_during_job_i60, tally_loss_write_during_job_p30 | tally_loss_write_during_job_i60, tally_loss_write_during_job_p30 | two writes answered while a loss job runs: that job's frame in channel B keeps its own settings, exactly one more loss job follows it with both writes, JOBS + 2 |
 | tally_loss_matte_i60, tally_loss_matte_p30 | tally_loss_matte_i60, tally_loss_matte_p30 | `LOSS_MATTE` set and a tally write during the loss: one loss job, its frame in channel B, only the matte on the output, STATUS bit 4 clear, and the loss job's frame is the first live frame after the return, counted as repeated by FRAMES_REPEATED |
@@ -178,9 +184,14 @@ Each check of the `tally_loss_*` cases and of the matte windows was seen to fail
 | no core or memory reset, a memory reset after the loss job had ended, writes after the loss job had ended, a write after the return | the TALLY_CONTROL, STATUS, matte, abandoned job, running job, whole-frame and later-write checks, the writes kept for the first new job |
 | `LOSS_MATTE` cleared in the design but kept in the testbench, and the reverse | the LOSS_MATTE required window, the count of matte and live frames, and the accepted window (frames shown as matte) |
 | a stale reset that never happened given to the testbench in `tally_loss_i60` | the stale required window |
+| the window after a core reset set to 0 clocks in the testbench | the core reset required window, and the window, first-matte and frame checks of `tally_loss_core_reset_hold_i60` and `_p30` |
+| the same window one frame period longer | the accepted window (frames shown as matte), and the bound check of the hold cases |
+| the matte required during the hold in the hold cases | their frame-by-frame check |
 | the stale accepted window removed | the matte frames after the core reset |
 | a wrong matte colour in the testbench | the required window and the underflow check (the reset matte is the black pair) |
 | `+plant_decoder_fault` | the frame checks of the reset and `LOSS_MATTE` cases |
+
+With `tally_short` and the two hold cases, `make -C tb test` gives 877 passed and 0 failed.
 
 The counter rule for matte frames failed the `LOSS_MATTE` cases on FRAMES_SHOWN and FRAMES_REPEATED when it was left out, and the old rule that every skipped job is dropped failed the core reset case on FRAMES_DROPPED.
 
@@ -718,7 +729,7 @@ Three scripts give the release figures for the testbench. Each one writes only u
 | Script | Check | Pass when |
 |---|---|---|
 | `tb/coverage/run.sh` | line coverage of `rtl/` over the CI case set, both wrapper sets | at least 90 % of lines covered |
-| `tb/gls/run.sh` | scenarios `i60`, `keys` and `layers` on the synthesized FPGA netlist | every case of the three scenarios passes |
+| `tb/gls/run.sh` | scenarios `i60`, `keys`, `layers` and `tally_short` on the synthesized FPGA netlist | every case of the four scenarios passes |
 | `tb/xcheck/run.sh` | four-state run in Icarus on the silicon wrapper set, every clock gate opened | no X or Z on a control output after reset |
 
 ### Coverage
@@ -735,7 +746,7 @@ The netlist comes from `read_slang` and `synth_ecp5 -nowidelut` on `rtl/files_fp
 - The Yosys models have no MULT18X18D, so `tb/gls/MULT18X18D.sv` models it with every register bypassed, which is how `synth_ecp5` places it. An instance with parameters set will fail to build rather than simulate wrongly. The netlist holds 47 of them, 18 with signed operands.
 - The job registers and the core and output resets that `probes.py` reads carry `keep` and are brought out as extra netlist ports named `gls_job_*`, since `vpu_top` has probe outputs of its own named `probe_*`. The wrapper returns them to the scopes `probes.py` looks for. A new probe in `probes.py` stops the script until the wrapper and the synthesis step carry it too.
 
-With every layer off, `i60` leaves the keyer and blender multipliers at zero operands, so `keys` and `layers` run beside it. The `$error` assertions of `mem_channel` are absent from a netlist, so `r11_write_grant` passes there without checking anything.
+With every layer off, `i60` leaves the keyer and blender multipliers at zero operands, so `keys` and `layers` run beside it. `tally_short` lights the border. The other tally cases time their latency from the core write and frame start probes, which the netlist does not carry, and `tally_i60` checks that the build carries them, so it cannot pass there. The `$error` assertions of `mem_channel` are absent from a netlist, so `r11_write_grant` passes there without checking anything.
 
 ### Four-state run
 
@@ -763,7 +774,7 @@ Icarus 13 cannot elaborate three constructs that Verilator and Yosys accept: a s
 | Check | Result | Run time with `JOBS=3` |
 |---|---|---|
 | Line coverage | 96.1 % (3352 of 3488 lines), 507 case results | 4 min |
-| Netlist smoke test | 20 of 20 cases passed: `i60` 5, `keys` 9, `layers` 6 | 12 to 17 min (synthesis 3 to 5 min, build 8 to 16 min, runs 1 to 2 min) |
+| Netlist smoke test | 23 of 23 cases passed: `i60` 5, `keys` 9, `layers` 6, `tally_short` 3 | 7 min with `JOBS=4` (synthesis 2 min, build 4 min, runs 41 s); 12 to 17 min before, with `JOBS=3` |
 | Four-state run | 334,673 and 334,671 samples, none unknown, 11 jobs, 16 output frame starts, in both rounds (border never enabled, border lit) | 6 min |
 
 No file is below 80 %. The lowest are `i2c_master.sv` (83.3 %), `output_frame_reader.sv` (87.0 %), `gfx_layer.sv` (87.1 %) and `host_top.sv` (89.6 %). In the coverage build every scenario run with `+seed=3` fails at 0 us on the port bridge's head assertion (46 of the 507 case results), while the plain build passes `i60` at that seed. The instrumented model draws other random power-up values, and the assertion reads flops before the power-up reset reaches them. Those runs still count towards the figure. Each check was also run once on a bad input and failed as it should:
