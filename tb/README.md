@@ -774,7 +774,7 @@ Icarus 13 cannot elaborate three constructs that Verilator and Yosys accept: a s
 | Check | Result | Run time with `JOBS=3` |
 |---|---|---|
 | Line coverage | 96.1 % (3352 of 3488 lines), 507 case results | 4 min |
-| Netlist smoke test | 23 of 23 cases passed: `i60` 5, `keys` 9, `layers` 6, `tally_short` 3 | 7 min with `JOBS=4` (synthesis 2 min, build 4 min, runs 41 s); 12 to 17 min before, with `JOBS=3` |
+| Netlist smoke test | 23 of 23 cases passed: `i60` 5, `keys` 9, `layers` 6, `tally_short` 3 | 6 to 7 min with `JOBS=4` (synthesis 1.5 to 2 min, build 3.5 to 4.5 min, runs 34 to 41 s); 12 to 17 min before, with `JOBS=3` |
 | Four-state run | 334,673 and 334,671 samples, none unknown, 11 jobs, 16 output frame starts, in both rounds (border never enabled, border lit) | 6 min |
 
 No file is below 80 %. The lowest are `i2c_master.sv` (83.3 %), `output_frame_reader.sv` (87.0 %), `gfx_layer.sv` (87.1 %) and `host_top.sv` (89.6 %). In the coverage build every scenario run with `+seed=3` fails at 0 us on the port bridge's head assertion (46 of the 507 case results), while the plain build passes `i60` at that seed. The instrumented model draws other random power-up values, and the assertion reads flops before the power-up reset reaches them. Those runs still count towards the figure. Each check was also run once on a bad input and failed as it should:
