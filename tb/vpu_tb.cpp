@@ -2191,13 +2191,13 @@ static void scenario_tally_short(Run& r) {
     r.wait_jobs(2, 3000);
     layers.load_all();
     layers.set_between_jobs(all_layers_on);
-    b.write_ok(reg::TALLY_THICKNESS, (3u << 16) | 5u);
+    b.write_ok(reg::CORE_TALLY_THICKNESS, (3u << 16) | 5u);
     watch.start();
 
     for (uint32_t state : {TALLY_PROGRAM, TALLY_PREVIEW, 0u}) {
         r.cases.begin(std::string("tally_short_") + tally_state_names[state]);
         double sent = b.now_ps;
-        b.write_ok(reg::TALLY_CONTROL, state);
+        b.write_ok(reg::CORE_TALLY_CONTROL, state);
         vpu_ref::LayerSettings target = b.core_now.layers;
         r.wait([&] { return watch.first_showing(sent, target).job >= 0; }, 200, "the tally change on the output");
         size_t frames_before = watch.frames.size();
