@@ -9,7 +9,7 @@ CHECKS := build/flow/checks
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
 .PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan \
-  quality coverage gls xcheck budget release link-test host-full
+  quality coverage gls xcheck budget release host-test link-test host-full
 
 # Synthesis with place and route and the planted faults are the longest
 # paths. The flow runs in a make of its own, whose own job slot starts the
@@ -39,13 +39,17 @@ DEINT_SEEDS ?= 1
 # that the longest path of make -j keeps its cores.
 SIM := nice -n 19
 
-test: tb-test ref-test link-test $(addprefix unit-,$(CI_UNITS))
+test: tb-test ref-test host-test link-test $(addprefix unit-,$(CI_UNITS))
 
 ref-test:
 	$(MAKE) -C ref test
 
 tb-test:
 	$(SIM) $(MAKE) -C tb test
+
+host-test:
+	python3 -m unittest discover -s host/tests -t host -v
+	python3 host/gen_tables.py --check
 
 link-test:
 	$(SIM) $(MAKE) -C tb link-test
