@@ -910,13 +910,24 @@ public:
     double memory_reset_at = -1;
 
     int set_soft_reset(uint32_t bits) {
-        uint32_t rising = bits & ~soft_reset_bits, falling = soft_reset_bits & ~bits;
-        if (rising & 1) capture_reset_begin();
-        if (rising & 8) {
-            output_in_reset = true;
-            decoder->relock();
-        }
+        soft_reset_models(bits, false);
         int status = reg_write(reg::SOFT_RESET, bits);
+        soft_reset_models(bits, true);
+        return status;
+    }
+
+    // The models' side of a SOFT_RESET write, called as it is sent and again
+    // once its reply has come
+    void soft_reset_models(uint32_t bits, bool answered) {
+        uint32_t rising = bits & ~soft_reset_bits, falling = soft_reset_bits & ~bits;
+        if (!answered) {
+            if (rising & 1) capture_reset_begin();
+            if (rising & 8) {
+                output_in_reset = true;
+                decoder->relock();
+            }
+            return;
+        }
         for (int bit : {2, 4})
             if (rising & bit) stale_resets.push_back({now_ps, 1e300, bit == 4, -1});
         for (int bit : {2, 4})
@@ -939,7 +950,6 @@ public:
             output_reset_done();
         }
         soft_reset_bits = bits;
-        return status;
     }
 
     // The testbench's side of a release whose write was sent by hand
