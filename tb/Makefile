@@ -7,6 +7,9 @@ RUN_OPTIONS ?=
 NAMES       := H_ACTIVE V_ACTIVE H_TOTAL V_TOTAL V_START INIT_CYCLES REFRESH_CYCLES LOSS_CYCLES RETURN_CYCLES REG_TIMEOUT
 CI_VALUES   := 64 16 96 24 5 200 768 128 256 1024
 FULL_VALUES := 1920 1080 2200 1125 42 13500 768 128 256 1024
+# Lines shorter than their strides, for the host link: 24 of 32 frame words,
+# 12 of 16 graphics words and 6 of 8 history words
+LINK_VALUES := 48 16 96 24 5 200 768 128 256 1024
 
 # Both wrapper sets take SDRAM reads at the read delay that the FPGA shell
 # sets, and the model returns read data to match. The two builds then differ
@@ -28,7 +31,7 @@ VERILATOR_FLAGS := --cc --exe -O2 --x-initial unique --x-initial-edge --x-assign
 TB_SOURCES := $(ROOT)/tb/vpu_tb.cpp $(ROOT)/ref/vpu_ref.cpp
 TB_HEADERS := $(wildcard $(ROOT)/tb/*.h) $(ROOT)/ref/vpu_ref.h $(ROOT)/tb/probes.py $(ROOT)/tb/probes.vlt
 
-.PHONY: all build test full clean
+.PHONY: all build test full clean link-build
 
 all: test
 
@@ -52,6 +55,10 @@ SILICON_LIST ?= $(ROOT)/rtl/files_silicon.f
 $(eval $(call variant,fpga,$(FPGA_LIST),$(CI_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
 $(eval $(call variant,silicon,$(SILICON_LIST),$(CI_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
 $(eval $(call variant,full,$(FPGA_LIST),$(FULL_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
+$(eval $(call variant,link_fpga,$(FPGA_LIST),$(LINK_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
+$(eval $(call variant,link_silicon,$(SILICON_LIST),$(LINK_VALUES),$(FPGA_FLAGS),$(FPGA_DEFINES)))
+
+link-build: $(BUILD)/link_fpga/Vvpu_top $(BUILD)/link_silicon/Vvpu_top
 
 # A failed build leaves no binary, and the runner counts its cases as failed
 test:
@@ -77,4 +84,4 @@ full: $(BUILD)/full/Vvpu_top
 	  for run in $(FULL_RUNS); do test "$$(cat full_$$run.status)" = 0 || exit 1; done
 
 clean:
-	rm -rf $(BUILD)/fpga $(BUILD)/silicon $(BUILD)/full $(BUILD)/runs
+	rm -rf $(BUILD)/fpga $(BUILD)/silicon $(BUILD)/full $(BUILD)/link_fpga $(BUILD)/link_silicon $(BUILD)/runs

@@ -4642,6 +4642,8 @@ static void scenario_old_words(Run& r) {
                 ", UNDERFLOWS +" + std::to_string(under));
 }
 
+#include "link.h"
+
 // MAIN
 
 int main(int argc, char** argv) {
@@ -4732,10 +4734,11 @@ int main(int argc, char** argv) {
         {"full_loss", scenario_full_loss},
         {"full_starve_midframe", [](Run& r) { scenario_full_starve(r, false); }},
         {"full_starve_frame_start", [](Run& r) { scenario_full_starve(r, true); }},
+        {"link", scenario_link},
     };
     if (scenario == "list") {
         for (auto& s : scenarios)
-            if (s.first.rfind("full", 0) != 0) std::printf("%s\n", s.first.c_str());
+            if (s.first.rfind("full", 0) != 0 && s.first != "link") std::printf("%s\n", s.first.c_str());
         return 0;
     }
     auto it = scenarios.find(scenario);
