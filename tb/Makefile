@@ -31,7 +31,7 @@ VERILATOR_FLAGS := --cc --exe -O2 --x-initial unique --x-initial-edge --x-assign
 TB_SOURCES := $(ROOT)/tb/vpu_tb.cpp $(ROOT)/ref/vpu_ref.cpp
 TB_HEADERS := $(wildcard $(ROOT)/tb/*.h) $(ROOT)/ref/vpu_ref.h $(ROOT)/tb/probes.py $(ROOT)/tb/probes.vlt
 
-.PHONY: all build test full clean link-build
+.PHONY: all build test full clean link-build link-smoke
 
 all: test
 
@@ -82,6 +82,11 @@ full: $(BUILD)/full/Vvpu_top
 	  grep -E '^(CASE|\[.*(stop|output lines|tally))' full_loss.log; \
 	  grep -h '^CASE' full_starve_midframe.log full_starve_frame_start.log; \
 	  for run in $(FULL_RUNS); do test "$$(cat full_$$run.status)" = 0 || exit 1; done
+
+# Both link binaries served to the smoke client, each run kept in its own directory
+link-smoke: link-build
+	for variant in link_fpga link_silicon; do \
+	  python3 $(ROOT)/tb/link_smoke.py $(BUILD)/$$variant/Vvpu_top --dir $(BUILD)/$$variant || exit 1; done
 
 clean:
 	rm -rf $(BUILD)/fpga $(BUILD)/silicon $(BUILD)/full $(BUILD)/link_fpga $(BUILD)/link_silicon $(BUILD)/runs
