@@ -83,7 +83,7 @@ private:
         uint32_t partial = 0;
         int partial_bytes = 0;
         bool complete = false, announced = false, answered = false;
-        bool mirrored = false, plane = false, soft_reset = false;
+        bool mirrored = false, plane = false, soft_reset = false, capture_told = false;
     };
 
     static size_t header_length(int opcode) {
@@ -150,6 +150,10 @@ private:
                 if (!request->complete) return;
                 announce(*request);
             }
+            if (request->soft_reset && !request->capture_told && request == pending_.front()) {
+                b_.soft_reset_models(request->data & 1, false);
+                request->capture_told = true;
+            }
             if (request->soft_reset) return;
         }
     }
@@ -157,9 +161,13 @@ private:
     void announce(Request& request) {
         request.announced = true;
         if (request.opcode == 0x01) {
+            // The output is taken as in reset from the sending, and the
+            // capture only once the bridge has answered every earlier request.
+            // A SOFT_RESET write queued behind a long request would otherwise
+            // stop the reference capture before the design's.
             if (int(request.address) == reg::SOFT_RESET) {
                 request.soft_reset = true;
-                b_.soft_reset_models(request.data & 0xF, false);
+                b_.soft_reset_models(request.data & 8, false);
             }
             if (CoreState::mirrored(int(request.address))) {
                 HostWrite write;
@@ -422,7 +430,8 @@ private:
     static bool number(const std::string& text, long long low, long long high, long long& value) {
         char* end = nullptr;
         errno = 0;
-        value = std::strtoll(text.c_str(), &end, 0);
+        bool hex = text.size() > 2 && text[0] == '0' && (text[1] == 'x' || text[1] == 'X');
+        value = std::strtoll(text.c_str() + (hex ? 2 : 0), &end, hex ? 16 : 10);
         return !text.empty() && !*end && errno == 0 && value >= low && value <= high;
     }
 

@@ -228,6 +228,13 @@ def snoop_exercise(client, raster):
         expect(f"release of bit {bit}", client.read(4, 1_000_000), bytes([0x81, 0x00, 0x81, 0x00]))
         client.command("run 300")
 
+    # A capture reset and its release, each queued behind a 256-word write to channel B
+    burst = struct.pack(">BIH", 0x03, (1 << 24) | 0xF000, 255) + bytes(range(256)) * 4
+    for value in (1, 0):
+        client.write(burst + struct.pack(">BHI", 0x01, SOFT_RESET, value))
+        expect(f"SOFT_RESET {value} behind a burst", client.read(4, 1_000_000), bytes([0x83, 0x00, 0x81, 0x00]))
+        client.command("run 20" if value else "run 300")
+
     # The output reset cleared LOSS_MATTE, so this loss holds the last frame
     client.command("input stop")
     client.command("run 150")
