@@ -699,6 +699,79 @@ Some parts of the rule are not reached at full size:
 - Recovery from a short stall while the frame writer competes for channel B.
 - A pair that is black in the job's own frame counts as its own and not as an underflow. In the noise frames that chance is about 2^-32 a pair.
 
+## Host link
+
+The `link` scenario lets a host program drive the design through the USB FIFO model over a Unix stream socket, so that the host tool can run unchanged against the bench. It powers the design up as every scenario does, waits for the SDRAM initialisation, reads ID itself and starts the source. It then serves the socket and keeps every model and check of the other scenarios running. We build it at a raster whose lines are shorter than their strides and start it as
+
+```
+make -C tb link-build
+build/tb/link_fpga/Vvpu_top +scenario=link +link=/tmp/vpu.sock +link_format=i +link_pattern=box
+```
+
+`+link` is required, and a stale file at that path is removed first (the path must be shorter than 108 bytes). `+link_format` is `i` (default) or `p`, the short interlaced or progressive source, and `+link_pattern` is one of `bars`, `ramp`, `box` (default, the moving box at 3 pixels a picture), `detail` and `noise`. The scenario is left out of `+scenario=list`, so `make test` never starts it.
+
+One client is served at a time. When it disconnects, the bench keeps its whole state, including reply bytes the client has not taken and request bytes the bridge has not yet read, and accepts the next client. This models a host program that is killed and started again. Simulated time moves only inside an `R` request, a `run` command and `input return`, and never while the bench waits for a client or a message.
+
+### Framing
+
+Every message in either direction is a kind byte, a 4-byte big-endian length and the payload.
+
+| Kind | Payload from the client | Answer |
+|---|---|---|
+| `W` | bytes for the bridge, appended to the FIFO's receive queue | none |
+| `R` | count (4 bytes), then timeout in ns (8 bytes), both big-endian | `D` with the reply bytes waiting, at most count |
+| `C` | one ASCII command line | `C` with text starting `ok` or `error <reason>` |
+
+For `R` the bench runs its clocks until at least count reply bytes wait or the timeout has passed in simulated time, so the answer may be short or empty. A count of 0 runs the clocks for the whole timeout. A message longer than 16 MB, an `R` payload that is not 12 bytes or an unknown kind closes the connection, and the bench waits for the next client.
+
+### Commands
+
+| Command | Answer |
+|---|---|
+| `time` | `ok <simulated ns> <host clock rising edges since power-up>` |
+| `run <us>` | `ok` after running the clocks for that many microseconds |
+| `input stop` | `ok`, capture clock stopped |
+| `input return` | `ok`, capture clock back and the loss hold released |
+| `trs_error` | `ok`, bad protection bits on the SAV of the next source line |
+| `status` | `ok failures=N frames_checked=N frames_failed=N jobs=N output_frames=N shown=N repeated=N dropped=N matte=N`, then `failure: <text>` for each of up to 10 failures recorded since the previous `status` |
+| `expected <f0_seq>` | `ok` and the reference frame of the last finished job with that F0 sequence number, as 8-digit hex pair words, `H_ACTIVE/2` a row, `V_ACTIVE` rows, without stride padding |
+| `peek A\|B <word address> <count>` | `ok` and count 8-digit hex words straight from that SDRAM model (count 1 to 65536) |
+| `i2c <register>` | `ok 0x<byte>`, the I2C target's register 0 to 255 |
+| `i2c` | `ok address=0x2d starts=N stops=N address_acks=N address_nacks=N bytes_written=N bytes_read=N` |
+| `raster` | `ok <H_ACTIVE> <V_ACTIVE> <H_TOTAL> <V_TOTAL>` |
+| `quit` | `ok`, then the scenario ends |
+
+Any other line is answered `error unknown command`. Numbers may be given in decimal or with a `0x` prefix.
+
+`input stop` does what the loss scenarios do. The reference capture is reset, the history flags are cleared 3 us after the stop, and the input counts as lost from 4 us after the stop, once the clocks have run that far. `input return` calls `return_capture_clock`, which runs the clocks for (RETURN_CYCLES + 24) core clocks and 20 capture clocks, 5.46 us at the link parameters, before the reference capture takes samples again. `trs_error` is refused while the input is stopped. The source builds each line at its first sample, so the SAV of the next line is the first TRS it can still change. The reference capture counts the error like the faults of the trs scenario.
+
+`expected` answers `error` when no finished job has that sequence number, when the job's frame is not known, or when the job has more than one possible frame (a write landed while it could have been taken, see Expected frames). The words are those the frame writer stores in channel B. The bench keeps them for the last eight jobs only, and at full size it also releases the older job frames as `make full` does.
+
+`quit` prints the usual results with one case, `CASE link_bench PASS|FAIL`, and exits with 0 or 1 like any scenario. The case fails on any failure the bench recorded, which includes SDRAM timing, USB pin protocol, the output decoder and frames against the model. A scenario that ends without `quit` (the socket cannot be opened, for example) fails too.
+
+### Snooping
+
+The bench parses every byte sent to the bridge as the bridge does: the opcode, 6 header bytes for 0x01, 0x03 and 0x04, 2 for 0x02 and 5 for 0x05, and `count + 1` words after a 0x03 header even when that write is rejected. A byte that is not an opcode is taken as a request answered 0xFF 0x03. A request cut short is completed by the bytes that follow it, zeros included, so the snooper acts on what the bridge acts on. The reply stream is parsed in order against these requests, with the data bytes of 0x04 and 0x05 replies when their status is OK. A reply byte with no request outstanding, a reply opcode that does not answer its request, or a status other than BAD_OPCODE for a byte that is not an opcode fails the bench.
+
+With the requests and their status the snooper keeps the models as the helpers `reg_write`, `mem_write` and `set_soft_reset` do:
+
+- writes to mirrored core registers go through `host_write_sent` and `host_write_answered`,
+- channel A writes inside one graphics plane update the testbench's copy of that plane in the same way,
+- output CONTROL (LOSS_MATTE) and MATTE are taken from writes answered OK, and an output reset returns both to their reset values,
+- SOFT_RESET writes go through `soft_reset_models`, the function that `set_soft_reset` also uses (capture reset begin and end, the SDRAM models' `controller_reset`, the core register reset, the decoder relock and the stale bookkeeping).
+
+Requests sent behind a SOFT_RESET write are handed to the models only after its reply. A core reset empties the list of writes in flight, and a write queued behind the reset must not be lost from it. The output counts as in reset from the sending of the write, but the reference capture is reset only when every earlier request has been answered, because a write queued behind a long request would otherwise stop it well before the design's capture. The other actions follow the reply, as in `set_soft_reset`, which comes right after the bridge has executed the write however long the queue before it.
+
+### Raster
+
+The link builds, `link_fpga` and `link_silicon`, use the file lists and flags of `fpga` and `silicon` with H_ACTIVE 48 and the other CI values. A frame line is then 24 words in a stride of 32, a graphics line 12 words in 16 and a history line 6 words in 8, so a host tool that ignores a stride writes or reads the wrong words. The `full` build runs `link` from the same sources. There the short interlaced source at 1920 x 1080 gives a job about every 25 ms, so we ran it with `run 150000` and `quit`: 6 jobs, 8 frames checked (5 job frames shown, 2 mattes before the first), 0 failures, in 1 min 43 s with 506 MB resident. A `run 2000` alone passes too but checks no frame.
+
+At 48 pixels the moving box, which starts at (n x 3) mod 64, is off the picture for several pictures in a row. Those jobs give equal frames, and the bench's shown, repeated and dropped counts cannot tell them apart. For that reason i60 fails at this raster in i60_normal, on FRAMES_SHOWN 38 against 30 counted and FRAMES_REPEATED 0 against 8, while its frames all match jobs and its other four cases pass. p30 passes on both link builds. A host test that compares the output counters with `status` should use `noise`, which changes every picture.
+
+### Smoke test
+
+`make -C tb link-smoke` builds both link binaries and runs `tb/link_smoke.py` on each. The client reads ID and expects `82 00 56 50 55 31`, writes and reads back the host SCRATCH register, and leaves an ID reply waiting over a reconnect. It then runs 2 ms and finds the expected frame of the last finished job in one of the three frame buffers of channel B with `peek`. Last, it drives the design past the helpers so that only the snooper keeps the models right (LOSS_MATTE and MATTE, palette, plane rows with one request cut short, layer writes back to back, a loss, a TRS error, a core reset with writes queued behind it, memory, output and capture resets, and a capture reset and release each queued behind a 256-word write) and needs no failure in `status`, `CASE link_bench PASS` and exit code 0. Both builds pass with 317 frames checked and 325 jobs.
+
 ## Decisions
 
 - The SAV that ends output line L carries V of line L + 1, as in the reference model.
