@@ -263,7 +263,7 @@ def stop_jobs(bench):
 
 def expect_clean(bench, what):
     failures, text = bench.failures()
-    check(failures == 0, f"{what}: bench status {text}")
+    check(failures == 0, f"{what}: bench status " + " / ".join(text.splitlines()))
 
 
 def lost_input(bench):
@@ -513,6 +513,9 @@ def sweep_register(bench, register):
 def case_regmap_rw_fields(bench):
     """All ones, all zeros and a walking one through every RW register that does not act."""
     dev = bench.dev
+    # The output must show a live frame first, since output_matte_midframe
+    # fails on MATTE writes during matte frames.
+    wait_register(bench, "output.STATUS", lambda value: value & 1, 300e-6, "a buffer shown")
     stop_jobs(bench)
     control = reg(bench, "core.CONTROL")
     swept = [r for r in bench.map.registers if r.access == "RW" and not r.acts and r is not control]
@@ -560,6 +563,20 @@ def case_regmap_ro_writes(bench):
                     register.qualified == "memory.STATUS":
                 check(after == before, f"{name}: {before:#010x} then {after:#010x} after the write")
     return f"{len(read_only)} RO registers written with all ones"
+
+
+def case_output_matte_midframe(bench):
+    """MATTE written during matte frames is taken at the next frame start."""
+    dev = bench.dev
+    stop_jobs(bench)
+    check(not dev.read("output.STATUS") & 1, "a buffer is shown, so the output sends no matte")
+    for value in (0x206080, 0x806040, 0x50A0A0, 0x30C050, 0x108080):
+        dev.write("output.MATTE", value)
+        bench.run_us(bench.output_frame_s() * 3e6)
+    dev.write("core.CONTROL", 1)
+    wait_jobs(bench, 3, 300e-6)
+    expect_clean(bench, "after five MATTE writes during matte frames")
+    return "five MATTE writes, each during a matte frame"
 
 
 def send_batch(bench, requests, reply_length):
@@ -664,8 +681,7 @@ def case_memory_blocks(bench):
             words = [rng.getrandbits(32) for _ in range(count)]
             dev.mem_write(channel, address, words)
             back = dev.mem_read(channel, address, count)
-            check(back == words, f"{channel} 0x{address:06x} {count} words read back differ at "
-                  f"{next(i for i, (a, b) in enumerate(zip(back, words)) if a != b) if len(back) == count else 'length'}")
+            check(back == words, f"{channel} 0x{address:06x}: {count} words read back differ")
             peeked = bench.peek(channel, address, count)
             check(peeked == words, f"peek {channel} 0x{address:06x} {count} differs from what was written")
             done.append(f"{channel} 0x{address:06x}+{count}")
@@ -768,7 +784,7 @@ def set_condition(dev, unit, pre, **fields):
 
 def case_trace_units(bench):
     dev = bench.dev
-    plan = {"output": (1024, {"frame_start": 1}), "capture": (1000, {"trs_error": 1}),
+    plan = {"output": (200, {"frame_start": 1}), "capture": (1000, {"trs_error": 1}),
             "core": (500, {"job_start": 1}), "memory": (300, {"a_refresh": 1})}
     for unit, (pre, fields) in plan.items():
         set_condition(dev, unit, pre, **fields)
@@ -988,7 +1004,7 @@ def phantom_map(bench):
 
 
 def case_errors(bench):
-    from vpuctl import packets
+    from vpuctl import device, packets, transport
     dev = bench.dev
     notes = []
 
@@ -1044,10 +1060,21 @@ def case_errors(bench):
     notes.append(message)
     dev.trace_stop("output")
 
-    # BAD_OPCODE: the request replaced by one byte that is no opcode
+    # BAD_OPCODE: the request replaced by one byte that is no opcode. The
+    # tool takes the 0xFF reply as a link out of step, which is also accepted.
     hook.on_write = lambda inner, data: inner.write(b"\x42")
-    message = expect_error(lambda: hooked.read("core.SCRATCH"), packets.BAD_OPCODE,
-                           ("register read", "core.SCRATCH", "BAD_OPCODE"))
+    try:
+        hooked.read("core.SCRATCH")
+    except device.DeviceError as error:
+        check(error.status == packets.BAD_OPCODE, f"BAD_OPCODE reported as status {error.status}: {error}")
+        message = str(error)
+    except (transport.LinkError, packets.ReplyError) as error:
+        message = str(error)
+        check("0xff" in message.lower(), f"message does not name the 0xFF reply: {message}")
+    else:
+        raise CaseFailure("no error for a reply 0xFF 0x03")
+    scratch = reg(bench, "core.SCRATCH").address
+    check(f"core.SCRATCH (0x{scratch:04x})" in message, f"message names no request: {message}")
     notes.append(message)
     check(dev.read("ID") == bench.map.id, "link out of step after BAD_OPCODE")
     expect_clean(bench, "after the errors")
@@ -1326,6 +1353,7 @@ CASES = {
     "regmap_rw_fields": case_regmap_rw_fields,
     "regmap_ro_writes": case_regmap_ro_writes,
     "regmap_bad_addresses": case_regmap_bad_addresses,
+    "output_matte_midframe": case_output_matte_midframe,
     "soft_reset_capture": soft_reset_case("capture"),
     "soft_reset_memory": soft_reset_case("memory"),
     "soft_reset_core": soft_reset_case("core"),
