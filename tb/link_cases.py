@@ -248,7 +248,7 @@ def wait_register(bench, name, predicate, timeout_s, what):
             return value
         if bench.now_ns() - start > timeout_s * 1e9:
             raise CaseFailure(f"{what}: {name} still 0x{value:08x} after {timeout_s * 1e6:.0f} us")
-        bench.run_us(1)
+        bench.run_us(max(1, round(timeout_s * 5e3)))
 
 
 def wait_jobs(bench, count, timeout_s):
@@ -937,9 +937,11 @@ def case_i2c(bench):
     dev = bench.dev
     errors = dev.read("I2C_ERRORS")
     results = i2c.run_script(dev, I2C_SCRIPT)
-    text = "\n".join(str(result) for result in results)
     check(len(results) == 11, f"{len(results)} results for 11 command lines")
-    check("nack" not in text.lower() or "nack stop" in text.lower(), f"unexpected NACK: {text}")
+    for result in results:
+        check(not result.errors, f"line {result.line} ({result.text}): {', '.join(result.errors)}")
+    read_bytes = [result.byte for result in results if result.byte is not None]
+    check(read_bytes == [0xC1, 0x52, 0x3E], f"bytes read {read_bytes}")
     for register, value in ((0x10, 0xC1), (0x11, 0x52), (0x12, 0x3E)):
         got = int(bench.command(f"i2c {register:#x}").split()[-1], 0)
         check(got == value, f"chip register 0x{register:02x} holds 0x{got:02x}, expected 0x{value:02x}")
@@ -1084,19 +1086,20 @@ def case_errors(bench):
 # RECOVERY (H1)
 
 class Cut:
-    """Transport that, once given keep, forwards only that many more bytes and then fails."""
+    """Transport that forwards only the first keep bytes of the next request with the given opcode, then fails."""
 
     def __init__(self, inner):
         self.inner = inner
         self.latency_s = inner.latency_s
         self.keep = None
+        self.opcode = None
         self.cut = False
 
     def write(self, data):
         from vpuctl import transport
         if self.cut:
             raise transport.LinkError("link already cut")
-        if self.keep is None:
+        if self.keep is None or data[0] != self.opcode:
             return self.inner.write(data)
         if len(data) > self.keep:
             self.inner.write(bytes(data[:self.keep]))
@@ -1115,11 +1118,11 @@ class Cut:
         self.inner.close()
 
 
-def cut_and_recover(bench, keep, request):
-    """Run request on a device whose link is cut after keep bytes; recover on a new link."""
+def cut_and_recover(bench, opcode, keep, request):
+    """Run request on a device whose link is cut after keep bytes of the packet; recover on a new link."""
     cut = Cut(bench.link)
     device = bench.device(link=cut, recover=False)
-    cut.keep = keep
+    cut.keep, cut.opcode = keep, opcode
     try:
         request(device)
     except Exception as error:
@@ -1142,9 +1145,14 @@ def completed(request, keep):
     return bytes(request[:keep]) + bytes(len(request) - keep)
 
 
-def report_names(lines, *parts):
-    """Some line of the report holds every part, case-insensitive."""
-    return any(all(part.lower() in line.lower() for part in parts) for line in lines)
+def report_line(lines, keep, length):
+    """The report's line for a cut after keep of length bytes."""
+    for line in lines:
+        match = re.search(r"(\d+)(?: to (\d+))? of (\d+) bytes arrived: (.*)", line)
+        if match and int(match.group(3)) == length and \
+                int(match.group(1)) <= keep <= int(match.group(2) or match.group(1)):
+            return match.group(4)
+    raise CaseFailure(f"report has no line for {keep} of {length} bytes: {lines}")
 
 
 def case_recover_register_write(bench):
@@ -1156,13 +1164,15 @@ def case_recover_register_write(bench):
     notes = []
     for keep in (1, 2, 3, 5, 6):
         dev.write("core.SCRATCH", 0x0BADF00D)
-        lines = cut_and_recover(bench, keep, lambda device: device.write("core.SCRATCH", data))
+        lines = cut_and_recover(bench, request[0], keep, lambda device: device.write("core.SCRATCH", data))
         dev = bench.dev
         done = completed(request, keep)
         address, value = int.from_bytes(done[1:3], "big"), int.from_bytes(done[3:7], "big")
         hit = bench.map.by_address.get(address)
-        check(report_names(lines, f"0x{address:04x}", f"0x{value:08x}"),
-              f"cut at {keep}: report does not name 0x{address:04x} = 0x{value:08x}: {lines}")
+        line = report_line(lines, keep, len(request))
+        effect = "is RO" if hit is not None and hit.access == "RO" else f"= 0x{value:08x}"
+        check(f"(0x{address:04x})" in line and effect in line,
+              f"cut at {keep}: report says {line!r}, expected 0x{address:04x} {effect}")
         check(dev.read("core.SCRATCH") == data, f"cut at {keep}: SCRATCH not repeated")
         if hit is not None and hit.access == "RW" and hit is not target:
             check(dev.read(hit.qualified) == value & hit.writable,
@@ -1191,9 +1201,11 @@ def case_recover_memory_write(bench):
         target, count = int.from_bytes(done[1:5], "big"), int.from_bytes(done[5:7], "big")
         channel, word = "AB"[target >> 24 & 1], target & 0xFFFFFF
         before = bench.peek(channel, word, 1)[0]
-        lines = cut_and_recover(bench, keep, lambda device: device.mem_write("B", address, words))
-        check(report_names(lines, f"{channel} 0x{word:06x}") or report_names(lines, f"{channel} 0x{word:x}"),
-              f"cut at {keep}: report does not name {channel} 0x{word:06x}: {lines}")
+        lines = cut_and_recover(bench, request[0], keep, lambda device: device.mem_write("B", address, words))
+        line = report_line(lines, keep, len(request))
+        effect = f"{count + 1} zero word" if keep < 8 else "zeros"
+        check(f"{channel} 0x{word:06x}" in line and effect in line,
+              f"cut at {keep}: report says {line!r}, expected {effect} at {channel} 0x{word:06x}")
         check(bench.peek("B", address, 256) == words, f"cut at {keep}: words not repeated")
         if (channel, word) != ("B", address):
             check(bench.peek(channel, word, 1)[0] == 0,
@@ -1206,16 +1218,18 @@ def case_recover_memory_write(bench):
 
 
 def case_recover_trace_read(bench):
+    from vpuctl import packets
     dev = bench.dev
     dev.trace_trigger("output")
     dev.trace_wait("output", 200e-6)
     first = dev.trace_read("output").samples
     notes = []
     for keep in (1, 2, 4, 5):
-        lines = cut_and_recover(bench, keep, lambda device: device.trace_read("output"))
-        check(lines, f"cut at {keep}: empty report")
-        check(not report_names(lines, "register write") and not report_names(lines, "memory write"),
-              f"cut at {keep}: report names a write for a read: {lines}")
+        lines = cut_and_recover(bench, packets.trace_read(bench.map.probe("output").unit, 0, 2048)[0], keep,
+                                lambda device: device.trace_read("output"))
+        check(any(line.startswith("pending: trace read output") for line in lines),
+              f"cut at {keep}: the trace read is not pending: {lines}")
+        check(any("writes nothing" in line for line in lines), f"cut at {keep}: report claims a write: {lines}")
         again = bench.dev.trace_read("output").samples
         check(again == first, f"cut at {keep}: samples read again differ")
         notes.append(str(keep))
