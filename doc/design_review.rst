@@ -7,8 +7,9 @@ to R14 come from the first review of the plan, rows S1 to S5 from a second
 one, rows L1 to L3 from a review of the landed tree, rows G1 to G5 from
 the review of the deinterlacer and clock-gate change, rows C1 to C9
 from the review of the complete subsystem and its I/O budgets, rows T1 to
-T3 from the review of the tally-border change, and rows T4 to T7 from the
-review of the border tied to the frame. A covering test
+T3 from the review of the tally-border change, rows T4 to T7 from the
+review of the border tied to the frame, and rows H1 to H5 from the review of
+the host tool. A covering test
 marked "open" is not yet written or has not yet passed, and the README lists
 it among the known issues.
 
@@ -559,3 +560,86 @@ Tally border
        concurrent-request table of the interface document.
      - ``tally_loss_core_reset_hold_i60`` and ``tally_loss_core_reset_hold_p30``
        on both wrapper sets, with a frame start placed inside the window
+
+Host tool
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A run is killed after it sent a register read and before it read the
+       reply. The next run sends a block of zeros through buffered writes,
+       reads the stale reply and the first 0xFF 0x03, and stops with dozens of
+       0xFF 0x03 still queued, so its next read is out of step. A 0xFF 0x03
+       inside a trace or memory payload also passes for the marker, and a
+       read-back cannot show what the zeros completed, because write-only
+       registers and RAM data ports read 0.
+     - high
+     - The tool keeps a journal of every request in flight. To recover it
+       sends 1,031 zeros (its longest packet), drains until the link is quiet
+       for longer than the longest reply and the link latency together, and
+       requires the exact ID reply and nothing after it. It reports what each
+       cut request may have written for every number of its bytes that can
+       have arrived, restores the address register of a RAM data port, and
+       repeats the request whole. The interface document's recovery rule says
+       the same.
+     - ``recover_register_write``, ``recover_memory_write`` and
+       ``recover_trace_read`` (``tb/link_cases.py``) on both wrapper sets,
+       each cut at several byte positions, and the recovery tests of the
+       tool's unit suite
+   * - H2
+     - At the CI raster of 64 x 16 a graphics line and a frame line each fill
+       their stride, so a plane written as one run from its base passes. At
+       full size a graphics line of 480 words sits in a stride of 512, and
+       row r would be fetched 128r pixels from its data. The load time of
+       35 ms leaves out the wait for each burst's PRECHARGE.
+     - high
+     - The memory layout's formulas live in the map with the registers, and
+       the tool takes every row address from them. The link binaries run at
+       48 x 16, where a frame line of 24 words sits in a stride of 32 and a
+       graphics line of 12 in 16. The full-size figure is about 39 ms.
+     - ``memory_layers`` and ``memory_blocks`` on both wrapper sets, the
+       full-size address tests of the tool's unit suite, and
+       ``full_plane_load`` (``make host-full``)
+   * - H3
+     - Capture is STOPPED with a full record when the input is lost, and the
+       loss hold drops an ARM. TRACE_STATUS shows ARMED for a few clocks and
+       then the old record, so a wait for STOPPED succeeds and the old record
+       is written out as new. SOFT_RESET does the same. After a capture
+       clock-loss stop the returning clock writes up to three samples into
+       indices 0 to 2.
+     - medium
+     - Before an ARM the tool checks that the unit's domain is out of reset
+       and answers, and for capture that the input is not lost. After the ARM
+       it requires ARMED or TRIGGERED behind three host register reads. It
+       marks indices 0 to 2 invalid after a clock-stopped stop.
+     - ``trace_arm_refused_loss``, ``trace_arm_refused_reset`` and
+       ``trace_capture_clock_loss`` on both wrapper sets
+   * - H4
+     - A CI frame takes two read replies, about 68 us of host time, against
+       a CI output frame of 15.5 us, and the triple buffer hands the dumped
+       buffer back to the writer, so the dump tears.
+     - medium
+     - The dump clears the core's CONTROL bit 0, waits until no job runs,
+       dumps the buffer of the last job and restores CONTROL.
+     - ``frame_dump`` on both wrapper sets, against the reference model's
+       frame of that job
+   * - H5
+     - A sweep of reset values reads the refresh counters at 8 or more, the
+       memory STATUS at 3 and a matte-frame counter that grows each frame,
+       reads 0 from write-only registers with reset values, and gets TIMEOUT
+       from a domain in reset.
+     - medium
+     - The map marks every register static, live or write-only and names
+       the writes that act. Static registers are checked exactly, write-only
+       ones for 0 and live ones by their rule.
+     - ``regmap_reset``, ``regmap_rw_fields``, ``regmap_ro_writes``,
+       ``regmap_bad_addresses`` and ``soft_reset_<domain>`` on both wrapper
+       sets
