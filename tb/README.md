@@ -768,6 +768,14 @@ The link builds, `link_fpga` and `link_silicon`, use the file lists and flags of
 
 At 48 pixels the moving box, which starts at (n x 3) mod 64, is off the picture for several pictures in a row. Those jobs give equal frames, and the bench's shown, repeated and dropped counts cannot tell them apart. For that reason i60 fails at this raster in i60_normal, on FRAMES_SHOWN 38 against 30 counted and FRAMES_REPEATED 0 against 8, while its frames all match jobs and its other four cases pass. p30 passes on both link builds. A host test that compares the output counters with `status` should use `noise`, which changes every picture.
 
+We also ran the whole suite on the two link builds with `run_cases.py`. It gave 800 passed and 57 failed, which we list here for the record and did not investigate further:
+
+- i60_normal in all 18 runs, and the counter checks of tally_loss_matte and tally_loss_core_reset (16 runs), from the equal frames above,
+- tally_write_job_start and tally_p30_reserved_writes (12 runs), which tell jobs apart by their frames and meet the same equal frames,
+- port_a4_core_reset_midfetch and port_a4_memory_reset_midfetch (5 runs), "the reset did not land during the plane fetch", since their timing is set for 64-pixel lines,
+- release_frames, which compares with frames of release 1.0 at 64 pixels,
+- s5_history_after_loss (5 runs), where output frames after a loss that stops the input three lines into a field match no job (the first on fpga differs from job 7 in 100 words from row 3). This one is not explained. It may be the bench or the design, and a host test with a loss early in a field at this raster can meet it.
+
 ### Smoke test
 
 `make -C tb link-smoke` builds both link binaries and runs `tb/link_smoke.py` on each. The client reads ID and expects `82 00 56 50 55 31`, writes and reads back the host SCRATCH register, and leaves an ID reply waiting over a reconnect. It then runs 2 ms and finds the expected frame of the last finished job in one of the three frame buffers of channel B with `peek`. Last, it drives the design past the helpers so that only the snooper keeps the models right (LOSS_MATTE and MATTE, palette, plane rows with one request cut short, layer writes back to back, a loss, a TRS error, a core reset with writes queued behind it, memory, output and capture resets, and a capture reset and release each queued behind a 256-word write) and needs no failure in `status`, `CASE link_bench PASS` and exit code 0. Both builds pass with 317 frames checked and 325 jobs.
