@@ -219,6 +219,30 @@ public:
     int history_option_parity = 0;
     bool tb_hist_unknown[2] = {false, false};
     uint32_t matte = 0x108080;
+
+    // MATTE writes seen by the link, each landing in the output domain
+    // between the last byte of its request and its reply. A frame takes the
+    // value in force at its start, so one that starts inside that span may
+    // show either value.
+    struct MatteWrite {
+        double from_ps, to_ps;
+        uint32_t before, after;
+    };
+    std::vector<MatteWrite> matte_writes;
+    void matte_written(double from_ps, uint32_t value) {
+        matte_writes.push_back({from_ps, now_ps, matte, value});
+        if (matte_writes.size() > 64) matte_writes.erase(matte_writes.begin());
+        matte = value;
+    }
+    bool shows_matte(const OutputFrame& f) const {
+        if (matte_writes.empty()) return f.words == matte_words(matte);
+        uint32_t in_force = matte_writes.front().before;
+        for (const auto& w : matte_writes) {
+            if (w.from_ps <= f.start_ps && f.start_ps < w.to_ps && f.words == matte_words(w.after)) return true;
+            if (w.to_ps <= f.start_ps) in_force = w.after;
+        }
+        return f.words == matte_words(in_force);
+    }
     bool loss_matte = false;
     bool tb_hist_valid[2] = {false, false};
     std::vector<double> hist_clear_at;            // pending flag clears, in time order
@@ -1509,7 +1533,7 @@ public:
         }
         ++frames_checked;
         uint64_t h = hash_words(f.words);
-        bool is_matte = f.words == matte_words(matte);
+        bool is_matte = shows_matte(f);
         if (!is_matte && matte_due(f.start_ps, true)) {
             char text[160];
             std::snprintf(text, sizeof text, "output frame %ld (line 1 at %.3f us) is not the plain matte, which %s",

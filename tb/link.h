@@ -84,6 +84,7 @@ private:
         int partial_bytes = 0;
         bool complete = false, announced = false, answered = false;
         bool mirrored = false, plane = false, soft_reset = false, capture_told = false;
+        double complete_ps = -1;                  // last byte taken by the bridge
     };
 
     static size_t header_length(int opcode) {
@@ -112,6 +113,7 @@ private:
         }
         request->bad_byte = byte;
         request->complete = true;
+        request->complete_ps = b_.now_ps;
         ++bad_bytes;
         pending_.push_back(request);
         announce_ready();
@@ -137,6 +139,7 @@ private:
 
     void complete() {
         current_->complete = true;
+        current_->complete_ps = b_.now_ps;
         current_.reset();
         ++requests;
         announce_ready();
@@ -204,13 +207,13 @@ private:
             b_.soft_reset_models(request.data & 0xF, true);
             // Output CONTROL and MATTE take the output reset
             if (rising & 8) {
-                b_.matte = 0x108080;
+                b_.matte_written(request.complete_ps, 0x108080);
                 b_.loss_matte = false;
             }
         }
         if (status != OK) return;
         if (int(request.address) == reg::OUTPUT_CONTROL) b_.loss_matte = request.data & 1;
-        if (int(request.address) == reg::OUTPUT_MATTE) b_.matte = request.data & 0xFFFFFF;
+        if (int(request.address) == reg::OUTPUT_MATTE) b_.matte_written(request.complete_ps, request.data & 0xFFFFFF);
     }
 
     Bench& b_;
