@@ -1181,6 +1181,23 @@ def case_recover_register_write(bench):
             dev.write(hit.qualified, hit.reset)
         else:
             notes.append(f"{keep}: {hit.qualified if hit else hex(address)} = 0x{value:08x}")
+
+    # a device opened on a journal with a pending request recovers by itself
+    dev.write("core.SCRATCH", 0x0BADF00D)
+    cut = Cut(bench.link)
+    device = bench.device(link=cut, recover=False)
+    cut.keep, cut.opcode = 4, request[0]
+    try:
+        device.write("core.SCRATCH", data)
+    except Exception:
+        check(cut.cut, "request failed before the cut")
+    bench.disconnect()
+    bench.reopen()
+    check(bench.dev.read("core.SCRATCH") == data, "SCRATCH not repeated by the recovery at open")
+    pending = open(bench.journal).read() if os.path.exists(bench.journal) else ""
+    check(not pending.strip(), f"journal not empty after the recovery at open: {pending[:200]}")
+    notes.append("4: recovered at open")
+
     wait_jobs(bench, 2, 300e-6)
     expect_clean(bench, "after the recoveries")
     return "zeros wrote " + ", ".join(notes)
