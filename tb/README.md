@@ -793,7 +793,7 @@ We also ran the whole suite on the two link builds with `run_cases.py`. It gave 
 
 ## Host tool cases
 
-`tb/link_cases.py` runs the host tool `vpuctl` from `host/` against the design. Each case starts its own bench in scenario `link` (`+link=SOCKET`, `+seed=1`), connects a `SimLink` and a `Device` with its journal in a temporary folder, and ends by requiring the bench's `status` to show no failure and, after `quit`, the bench's own `CASE link_bench PASS`. The binaries come from `make -C tb link-build` at a 48 x 16 raster, where a frame line of 24 words sits in a stride of 32 and a graphics line of 12 words in a stride of 16. The cases use bench commands only for what a host cannot do: input loss, a TRS error, `peek`, the model's expected frame, the I2C target's registers and the time.
+`tb/link_cases.py` runs the host tool `vpuctl` from `host/` against the design. Each case starts its own bench in scenario `link` (`+link=SOCKET`, `+seed=1`), connects a `SimLink` and a `Device` with its journal in a temporary folder, and ends by requiring the bench's `status` to show no failure and, after `quit`, the bench's own `CASE link_bench PASS`. The binaries come from `make -C tb link-build` at a 48 x 16 raster, where a frame line of 24 words sits in a stride of 32 and a graphics line of 12 words in a stride of 16. The cases use bench commands only for what a host cannot do: input loss, a TRS error, `peek`, the model's expected frame, the I2C target's registers and the time. Each case first waits until both SDRAM channels are initialised and capture has locked.
 
 ```
 make -C tb link-test JOBS=4                       # both wrapper sets, every case
@@ -810,6 +810,7 @@ The runner prints `CASE <set>/<name> PASS|FAIL <detail>` for each case and `N pa
 | regmap_rw_fields | H5 | all ones, all zeros and a walking one through every RW register that does not act, read back through its writable bits, with jobs stopped and each register set back to its reset value |
 | regmap_ro_writes | H5 | the tool refuses an RO write before sending, and a forced write of all ones to every RO register is answered OK and changes nothing |
 | regmap_bad_addresses | H5 | every address of domains 0 to 4 with no register, read and written with raw packets: BAD_ADDRESS with data 0, and every static register unchanged afterwards. Twelve addresses of domains 5 to 15 the same way |
+| output_matte_midframe | | five MATTE writes, each made while the output sends matte frames before any job has finished, and the bench's check of those frames |
 | soft_reset_capture, _memory, _core, _output | | a domain held by SOFT_RESET answers TIMEOUT to a read and a write, with the register and address in the tool's message and both counted in TIMEOUTS. After the release its SCRATCH is 0 and the bench checks further frames |
 | memory_blocks | H2 | blocks of 256, 700 and 1 words on each channel, the last 256-word block among them, read back and compared with `peek` |
 | memory_layers | H2 | plane 0, palette, cells and font loaded over the link and both layers on: the bench checks more frames against its model, and every graphics row sits at its stride with the padding words as written before the load |
@@ -820,12 +821,69 @@ The runner prints `CASE <set>/<name> PASS|FAIL <detail>` for each case and `N pa
 | trace_capture_clock_loss | H3 | capture armed, its clock stopped (stop cause 3) and returned: indices 0 to 2 invalid in the record, `valid` 0 and `x` on every field in the VCD |
 | i2c_script | | a script writes three registers of the chip at 0x2D and reads them back with `expect`, the bench's `i2c` command shows them, and a write to 0x20 is reported as a NACK (and exits 1 from the CLI) |
 | errors | | TIMEOUT from a domain in reset, PORT_CLOSED from a memory reset, BAD_ADDRESS from a map with one extra register, NOT_STOPPED from an ARM slipped in ahead of the tool's trace read and BAD_OPCODE from a request replaced by one byte that is no opcode. Each message names the request and the status, and the link stays in step |
-| recover_register_write, recover_memory_write, recover_trace_read | H1 | each request cut after 1 byte, inside its header, before its last byte and, for the memory write, inside its words. A new link and device on the same journal recover: ID reads back, the report names what the zeros completed, and the repeated request took effect (register, `peek` or the samples of the first read). The test also checks what the zeros did where it can be read (core CONTROL written 0, a zero word at A 0) |
+| recover_register_write, recover_memory_write, recover_trace_read | H1 | each request cut inside its own packet after 1 byte, inside its header, before its last byte and, for the memory write, inside its words (after 1, 2, 3, 5 and 6 of 7 bytes, 1, 3, 6, 409 and 1030 of 1031, 1, 2, 4 and 5 of 6). A new link and device on the same journal recover: ID reads back, the report line for that number of bytes gives what the zeros completed (register and data, or channel, address and word count), and the repeated request took effect (register, `peek`, or the samples of the first read). Where it can be read, the test also checks what the zeros did: core CONTROL written 0 after 2 bytes, one zero word at A 0 after 1 byte and at B 0xFF0000 after 3. One more register write cut after 4 bytes is recovered by a device opened on the journal, which must leave it empty. The memory write runs with the input lost, so that the zero word in field slot 0 reaches no job |
 | cli | | `vpuctl` in a subprocess for id, read, write, dump, mem, load, frame dump, trace and i2c (exit 0), bad input (exit 2) and a missing link (exit 3) |
 | full_plane_load | H2 | full size: a 1080p plane and its palette loaded over the link, the plane on and frames checked by the bench. The load time in host clocks is printed against 2,336,000 (39 ms) |
 | full_trace_rate | | full size: the four records read out, with the rate of 73,728 bytes over the link time of the four reads, which must be within 5 % of 30 MB/s |
 
 The counter bounds take their periods from the raster and the clocks: a capture line of H_TOTAL clocks and a field of V_TOTAL / 2 lines at 74.25 MHz less the source's 100 ppm drift, an output frame of H_TOTAL / 2 x V_TOTAL clocks at 74.25 MHz, a refresh every 768 memory clocks, a timeout every 1024 host clocks and an I2C bit of ten steps of I2C_DIVIDER clocks at the silicon core clock of 74.25 MHz.
+
+### Results
+
+`make -C tb link-test JOBS=4` passes all 46 cases (23 on each wrapper set) in 49 to 62 s of runs. The trace case reads the four records in 147,644 host clocks at CI size, 29.96 MB/s.
+
+`make host-full` ran both full-size cases side by side in 2 min 0 s:
+
+| Case | Figure | Target |
+|---|---|---|
+| full_plane_load | 2,395,528 host clocks (39.93 ms), frames checked 1 to 5 with the plane on, no failure | about 2,336,000 (39 ms), 1.025 of it |
+| full_trace_rate | 147,644 host clocks (2.461 ms) for the four reads, 29.96 MB/s | 30 MB/s within 5 %, -0.1 % |
+
+The plane load time is reported only. No limit for it is given, so the case fails only on the content.
+
+Two findings came from these cases:
+
+- The first run failed `regmap_rw_fields` on both sets with three output frames matching no job. The sweep wrote MATTE while the output still sent matte frames, and the bench judged each such frame by the MATTE of the last reply, while the design takes MATTE at the frame start as the interface document says (`output_path.sv` loads `matte_color` on the clock after `frame_start`). Five writes, one every three frames, failed four frames, each the frame in which a write landed. `output_matte_midframe` keeps that case, and the sweep now waits for a live frame first. The bench keeps each MATTE write with its span since 8a0ce6d, and both cases pass.
+- The tool answers a 0xFF 0x03 reply with its out-of-step link error ("register read core.SCRATCH (0x3007): reply opcode 0xff, expected 0x82; the link is out of step, run vpuctl recover"), exit status 3, and not with a DeviceError of status BAD_OPCODE. The tool never sends a byte that is no opcode, so the `errors` case accepts either form as long as the message names the request.
+
+### Checking the cases
+
+Each check was seen to fail once on a planted input, run on the FPGA set from a copy of the runner outside the tree:
+
+| Case | Planted | Failed with |
+|---|---|---|
+| regmap_reset | DI_GAIN expected one off its reset; the refresh period taken ten times too long; a second counter read required to grow; bit 0 left out of the status fields | `core.DI_GAIN reads 0x000000a0`; `memory.REFRESH_A reads 12, bound 10.2`; `host.TIMEOUTS fell from 0 to 0`; `capture.STATUS reads 0x00000001, outside its fields` |
+| regmap_rw_fields | GFX_ALPHA expected to keep bit 8 | `core.GFX_ALPHA wrote 0xffffffff, read 0x000000ff` |
+| regmap_ro_writes | an RO write expected to answer BAD_ADDRESS | `host.ID: write answered 0` |
+| regmap_bad_addresses | core SCRATCH added to the empty addresses | `read of 0x3007 answered 820000000000` |
+| output_matte_midframe | the bench before 8a0ce6d (see above); with the output live first it passed | four frames matching no job |
+| soft_reset_* | SCRATCH expected to keep its value | all four, `SCRATCH not 0 after the reset` |
+| memory_blocks | one word of the peek expected flipped | `peek A 0xffff00 256 differs` |
+| memory_layers | rows expected packed without padding; frames checked expected to grow by 10,000 | `graphics row 1 differs in SDRAM`; `frames checked 0 then 177` |
+| frame_dump | one word of the bench's expected frame flipped | `differs in 1 words` |
+| trace_units | frame start spacing one clock longer; VCD times 0.1 % late | `spacing {1152}`; `value changes between samples` |
+| trace_early_stop | first_valid expected one higher | `first_valid 1345` |
+| trace_arm_refused_loss, _reset | no input loss; memory held in place of output | both `no DeviceError raised` |
+| trace_capture_clock_loss | index 3 expected invalid; invalid fields expected 0 | `invalid [0, 1, 2]`; `vin_data at invalid index 0 shows x` |
+| i2c_script | `read expect 0x53` for 0x52 | `line 12 (read expect 0x53): expected 0x53` |
+| errors | no ARM slipped ahead of the trace read; the TIMEOUT message expected to name core.CONTROL | `no DeviceError raised`; `message does not name 'core.CONTROL'` |
+| recover_register_write | the zeros' data one off; SCRATCH expected one off; SCRATCH expected at its old value after the recovery at open; the journal expected to hold a line | `report says 'core.CONTROL (0x3000) = 0x00000000'`; `SCRATCH not repeated`; `not repeated by the recovery at open`; `journal not empty` |
+| recover_memory_write | word 100 expected flipped; the zero word expected at its old value; two zero words expected | `words not repeated`; `A 0x000000 not 0 (was 0x32803480)`; `report says '1 zero word at A 0x000000'` |
+| recover_trace_read | samples expected rotated by one; the report expected to claim a write | `samples read again differ`; `report claims a write` |
+| cli | `read NO_SUCH_REGISTER` expected to exit 0; the file read back expected shifted | `exit 2, expected 0`; `mem read file` |
+| full_plane_load, full_trace_rate | run at CI size through `--child`: a row peeked one word off; 31.6 MB/s as the target | `graphics row 0 in SDRAM`; `rate 29.96 MB/s` |
+
+The runner itself failed a case on a bench killed after power-up (`Connection reset by peer`), on `--timeout 3` (`timed out after 3.0 s`), on a binary that exits at once (`bench exited with 1 before it opened its link`), on a missing binary, and on a bench whose own verdict was `CASE link_bench FAIL` with the status checks taken out.
+
+### Not covered
+
+- The FT232H link, since no board is on this machine.
+- A cut write of a RAM data register, and so the restore of its address register before the repeat. The cut cases use core SCRATCH, a block on channel B and a trace read.
+- The `recover` command of the CLI. Recovery at open is run once through `Device`.
+- Several domains held by SOFT_RESET together, and I2C at any divider other than the reset value (0x5B).
+- The counters are checked against their bounds at power-up and around the RO writes only, and FW_DROPPED, JOBS_ABANDONED and the error counters stay at 0 there, so their bounds are not reached.
+- The field period bound takes V_TOTAL / 2 lines, as the map's events say, and not the link source's own raster.
+- The full-size cases check no VCD, and the plane load time has no limit.
 ## Decisions
 
 - The SAV that ends output line L carries V of line L + 1, as in the reference model.
