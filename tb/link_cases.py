@@ -513,8 +513,7 @@ def sweep_register(bench, register):
 def case_regmap_rw_fields(bench):
     """All ones, all zeros and a walking one through every RW register that does not act."""
     dev = bench.dev
-    # The output must show a live frame first, since output_matte_midframe
-    # fails on MATTE writes during matte frames.
+    # MATTE writes during matte frames have a case of their own
     wait_register(bench, "output.STATUS", lambda value: value & 1, 300e-6, "a buffer shown")
     stop_jobs(bench)
     control = reg(bench, "core.CONTROL")
