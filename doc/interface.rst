@@ -470,7 +470,9 @@ or after its release but before the loss is declared again and bit 4 has
 reached the output, repeats the held frame with its border. Bit 4 is set at
 most LOSS_CYCLES + 6 core clocks after SOFT_RESET bit 2 is cleared, and every
 frame start later than that plus 2 output clocks (2.51 us on the FPGA) shows
-the matte. The rules are in the Loss jobs section of the specification.
+the matte. The same holds with output CONTROL bit 0 (LOSS_MATTE) set,
+because the output's input-lost flag follows the core's loss level. The rules
+are in the Loss jobs section of the specification.
 
 Keyer, blender and graphics, domain 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

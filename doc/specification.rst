@@ -510,6 +510,11 @@ the matte stays until the first frame after the input returns, as above. A
 first synchronizer flop that resolves a clock late adds one core or one
 output clock to these figures.
 
+The same window holds with LOSS_MATTE set. The output's input-lost flag is a
+synchronized copy of the core's loss level, which the core reset clears too,
+so the output repeats the held frame while the reset is held and returns to
+the matte within the same bound after the release.
+
 Motion history
 ~~~~~~~~~~~~~~
 
