@@ -32,6 +32,7 @@ FPGA-specific. The target is an LFE5U-85F, speed grade 8, in CABGA381, with two
 | `flow/` | synthesis, place and route, checks, planted faults, out-of-context scripts |
 | `tests/cases/` | test inputs the project generates (deinterlacer cases and quality sequences) |
 | `tests/mutations/` | planted-fault table |
+| `host/` | the host tool `vpuctl`, its register map `host/vpuctl/map.toml`, the table generator and the tool's unit tests |
 | `runs/` | records of the runs that decided something |
 
 ## Building and testing
@@ -43,8 +44,9 @@ make ci
 ```
 
 It lints both file lists, runs the reference model's tests, the top-level
-testbench with both wrapper sets and the unit suites of the compositor, the
-trace units and the I2C master, synthesizes and places the whole design at
+testbench with both wrapper sets, the host tool's unit tests and its
+end-to-end cases against the design, and the unit suites of the compositor,
+the trace units and the I2C master, synthesizes and places the whole design at
 full size on the committed seed, packs it, runs the constraint, clock-source
 and crossing checks, and the planted-fault table. `.ci/run` installs what it
 needs, works with an empty `HOME` and runs `make -k -j4 ci`.
@@ -53,6 +55,9 @@ needs, works with an empty `HOME` and runs `make -k -j4 ci`.
 |---|---|---|
 | `make lint` | Verilator lint of both file lists | CI |
 | `make test` | reference model, top-level testbench, unit suites `compose`, `trace` and `i2c` | CI |
+| `make host-test` | the host tool's unit tests and `host/gen_tables.py --check`, which fails when the documents' tables or `tb/regmap.h` differ from the map | CI |
+| `make link-test` | the host tool against the design over the simulation link, 23 cases on each wrapper set at 48 x 16 (`tb/link_cases.py`) | CI |
+| `make host-full` | the host tool at full size: a 1080p graphics plane loaded over the link, and the four trace records read out | release |
 | `make pack` | synthesis, place and route of the committed seed, bitstream | CI |
 | `make checks` | pin plan, `check_constraints`, `check_clocks`, `check_crossings` | CI |
 | `make faults` | every active row of the planted-fault table | CI |
