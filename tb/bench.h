@@ -500,11 +500,13 @@ public:
         ++capture_epoch;
     }
     void capture_reset_end() { capture_in_reset = false; }
+    bool capture_release_on_probe = false;
 
     void drive_capture() {
         auto sample = source->next();
         if (clocks[CAP].stopped) return;
         top->vin_data = (uint32_t(sample.first) << 10) | sample.second;
+        if (capture_in_reset && capture_release_on_probe && probe_cap_rst_n(top.get())) capture_reset_end();
         if (capture_in_reset) return;
         capture->push(sample.first, sample.second);
         while (capture->has_field()) {
@@ -734,7 +736,14 @@ public:
         start_clock(CAP);
         double return_at = now_ps;
         double release_delay = (p.return_cycles + 24) * clocks[CORE].period_ps + 20 * clocks[CAP].period_ps;
+
+        // The reference capture leaves reset on the capture edge where the
+        // design's cap_rst_n rises, when the build carries that probe and the
+        // hold is on. A fixed delay can fall between the last blanking TRS and
+        // the first active SAV of a field, and then only one of the two takes it.
+        capture_release_on_probe = probe_has_cap_rst_n() && !probe_cap_rst_n(top.get());
         run_for(release_delay * 1e-6);
+        capture_release_on_probe = false;
         capture_reset_end();
         loss_active = false;
         return return_at;

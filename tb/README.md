@@ -34,6 +34,8 @@ Uninitialised SDRAM words read as a hash of their address, so history or picture
 
 The testbench feeds every sample it sends into its own `vpu_ref::Capture` and keeps the fields it returns, tagged with a capture epoch that advances on every capture reset the testbench causes. When the core controller pulses `job_start`, the testbench reads `job_mode`, `job_parity`, `job_hist_valid`, `job_f0_seq`, `job_f1_seq`, `job_f2_seq`, `job_buf_base` and `job_loss`, finds the newest field with each sequence number that had ended by then, and runs `vpu_ref::compose(vpu_ref::deinterlace(...))` on them. `probes.py` finds the scope of these signals in the generated header.
 
+After an input loss the reference capture leaves reset on the capture clock edge at which the design's `cap_rst_n` rises, so both start from the same sample. The specification bounds the end of the loss hold but does not fix its clock, and a fixed delay that falls between the last blanking TRS and the first active SAV of a field leaves the reference one field behind the design. A build without the probe (the netlist) keeps the fixed delay of RETURN_CYCLES + 24 core clocks and 20 capture clocks from the return of the clock, and so does a return on which the hold was never seen.
+
 The settings come from the testbench's own copy of the core registers, kept from the writes it sends. It holds the DI_ registers, every keyer, blender, graphics, character and tally register, the layer RAMs behind their address and data registers, the sixteen colours, and both graphics planes as the host writes them to channel A (words never written hold the SDRAM model's power-up contents). A core reset returns the registers to their reset values and keeps the RAMs and planes. A write lands somewhere between its request and its reply, so a job that starts in that interval may or may not have taken it:
 
 - A register taken at the job start gives the job one set of settings without the write and one with it. The frame may equal either.
@@ -785,7 +787,9 @@ We also ran the whole suite on the two link builds with `run_cases.py`. It gave 
 - tally_write_job_start and tally_p30_reserved_writes (12 runs), which tell jobs apart by their frames and meet the same equal frames,
 - port_a4_core_reset_midfetch and port_a4_memory_reset_midfetch (5 runs), "the reset did not land during the plane fetch", since their timing is set for 64-pixel lines,
 - release_frames, which compares with frames of release 1.0 at 64 pixels,
-- s5_history_after_loss (5 runs), where output frames after a loss that stops the input three lines into a field match no job (the first on fpga differs from job 7 in 100 words from row 3). This one is not explained. It may be the bench or the design, and a host test with a loss early in a field at this raster can meet it.
+- s5_history_after_loss (5 runs), where output frames after a loss that stops the input three lines into a field matched no job (the first on fpga differed from job 7 in 100 words from row 3). This was the bench, and it is fixed (see below).
+
+In s5_history_after_loss the design's capture left the loss hold at line 1, sample 70 of the source raster, and the reference capture 0.58 us later at line 2, sample 33, just after the SAV of the last blanking line (link_fpga, seed 1). The design saw that blanking TRS and took the field of lines 3 to 10 as sequence 0. The reference saw no blanking TRS before the first active SAV, so its first field was the next one, and every later job was looked up one field off. Jobs 8 and 9 were matched against the fields of the same numbers from before the loss, so the error showed as frames that matched no job rather than as a job on a field the testbench never sent. At 64 pixels the same delay ended the reference reset in blanking (line 26), so both took the same field. With the reference released on `cap_rst_n` the case passes on both link builds at seeds 1 to 3. A build copy of `loss_detect.sv` that ends the hold after four times RETURN_CYCLES, past the fixed delay, still fails it on link_fpga at seeds 1 and 2 (`job parity differs from F0's` on job 8), because the reference then leaves reset at the fixed delay and takes a field that the design misses. The whole suite has not been run again on the link builds, so the count above is still that of the old bench.
 
 ### Smoke test
 
