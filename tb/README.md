@@ -789,7 +789,7 @@ We also ran the whole suite on the two link builds with `run_cases.py`. It gave 
 - release_frames, which compares with frames of release 1.0 at 64 pixels,
 - s5_history_after_loss (5 runs), where output frames after a loss that stops the input three lines into a field matched no job (the first on fpga differed from job 7 in 100 words from row 3). This was the bench, and it is fixed (see below).
 
-In s5_history_after_loss the design's capture left the loss hold at line 1, sample 70 of the source raster, and the reference capture 0.58 us later at line 2, sample 33, just after the SAV of the last blanking line (link_fpga, seed 1). The design saw that blanking TRS and took the field of lines 3 to 10 as sequence 0. The reference saw no blanking TRS before the first active SAV, so its first field was the next one, and every later job was looked up one field off. Jobs 8 and 9 were matched against the fields of the same numbers from before the loss, so the error showed as frames that matched no job rather than as a job on a field the testbench never sent. At 64 pixels the same delay ended the reference reset in blanking (line 26), so both took the same field. With the reference released on `cap_rst_n` the case passes on both link builds at seeds 1 to 3. A build copy of `loss_detect.sv` that ends the hold after four times RETURN_CYCLES, past the fixed delay, still fails it on link_fpga at seeds 1 and 2 (`job parity differs from F0's` on job 8), because the reference then leaves reset at the fixed delay and takes a field that the design misses. Run again after the fix, with `--variants link_silicon,link_fpga`, the suite gave 438 passed and 49 failed: the cases of the first three items above (36 runs) and 13 lines of the runner's own comparisons, which look for the hash files of the `fpga` and `silicon` sets by name and find none (the wrapper equivalence runs, `tally_gate_equivalence`, `s5_powerup_equivalence` and `release_frames`). `s5_history_after_loss` passes on every run.
+In s5_history_after_loss the design's capture left the loss hold at line 1, sample 70 of the source raster, and the reference capture 0.58 us later at line 2, sample 33, just after the SAV of the last blanking line (link_fpga, seed 1). The design saw that blanking TRS and took the field of lines 3 to 10 as sequence 0. The reference saw no blanking TRS before the first active SAV, so its first field was the next one, and every later job was looked up one field off. Jobs 8 and 9 were matched against the fields of the same numbers from before the loss, so the error showed as frames that matched no job rather than as a job on a field the testbench never sent. At 64 pixels the same delay ended the reference reset in blanking (line 26), so both took the same field. With the reference released on `cap_rst_n` the case passes on both link builds at seeds 1 to 3. A build copy of `loss_detect.sv` that ends the hold after four times RETURN_CYCLES, past the fixed delay, still fails it on link_fpga at seeds 1 and 2 (`job parity differs from F0's` on job 8), because the reference then leaves reset at the fixed delay and takes a field that the design misses. Run again after the fix, with `--variants link_silicon,link_fpga`, the suite gave 438 passed and 49 failed: the cases of the first three items above (34 runs) and 15 lines of the runner's own comparisons, which look for the hash files of the `fpga` and `silicon` sets by name and find none (the wrapper and gate equivalence runs, `tally_gate_equivalence` and `s5_powerup_equivalence`). `s5_history_after_loss` passes on every run.
 
 ### Smoke test
 
