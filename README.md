@@ -323,6 +323,32 @@ Weaknesses:
   probed to the clock. A testbench that counted 1 extra clock for a high
   toggle instead of 4 still passed them. No case holds a core reset during a
   loss with LOSS_MATTE set.
+- The host tool's FT232H link has not been run, because no board is on this
+  machine. Its pyftdi calls (synchronous FIFO mode, latency timer, reads and
+  writes) are written from the package's documentation only. Every other
+  command runs against the design over the simulation link.
+- The tool's end-to-end cases run at 48 x 16 and, for a plane load and the
+  trace readout, at full size. They do not cover a cut write to a RAM data
+  register at the top level (the tool's unit tests do, with the address
+  register restored), the `recover` command of the CLI, several domains held
+  in SOFT_RESET together, I2C at a divider other than the reset value, or the
+  VCD files at full size. The upper bounds of FW_DROPPED, JOBS_ABANDONED and
+  the error counters are checked only while they read 0.
+- A cut write that the zeros complete into a write of another register is
+  reported by the recovery, not undone, and a cut load repeats only its
+  requests still in flight, so the load must be run again. A 0xFF 0x03 reply
+  to one of the tool's own requests is taken as a link out of step, not as a
+  BAD_OPCODE status.
+- The link builds at 48 x 16 run only the link scenario in CI. The rest of
+  the top-level suite fails 34 runs there for reasons of the raster (the
+  moving box leaves the picture and gives equal frames, and two cases are
+  timed for 64-pixel lines), listed in `tb/README.md`.
+- The reference capture now leaves the loss hold with the design's
+  `cap_rst_n`, so a design that released the hold too early would not be
+  caught by the loss cases, only one that releases it late.
+- A core reset held during a loss with LOSS_MATTE set shows the held frame
+  in the same window as the stale case, by reading of the RTL. No case runs
+  it.
 - The faults planted in the second release's rectangle generator that
   still apply to the four-bar border (a mix stage that trusts the flag
   alone, the colour of the both state, the job copy's timing, the state's
