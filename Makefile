@@ -9,7 +9,7 @@ CHECKS := build/flow/checks
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
 .PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan \
-  quality coverage gls xcheck budget release host-test link-test host-full
+  quality coverage gls xcheck budget release host-test link-test host-full full-build
 
 # Synthesis with place and route and the planted faults are the longest
 # paths. The flow runs in a make of its own, whose own job slot starts the
@@ -112,10 +112,16 @@ fullsize:
 model:
 	$(MAKE) -C model model
 
-sim-full:
+# sim-full and host-full share the full-size binary, which is built once
+# ahead of both, because two makes building it at once remove each other's
+# objects
+full-build:
+	$(MAKE) -C tb full-build
+
+sim-full: full-build
 	$(MAKE) -C tb full
 
-host-full:
+host-full: full-build
 	$(SIM) $(MAKE) -C tb link-full
 
 pinplan:

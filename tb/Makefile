@@ -31,7 +31,7 @@ VERILATOR_FLAGS := --cc --exe -O2 --x-initial unique --x-initial-edge --x-assign
 TB_SOURCES := $(ROOT)/tb/vpu_tb.cpp $(ROOT)/ref/vpu_ref.cpp
 TB_HEADERS := $(wildcard $(ROOT)/tb/*.h) $(ROOT)/ref/vpu_ref.h $(ROOT)/tb/probes.py $(ROOT)/tb/probes.vlt
 
-.PHONY: all build test full clean link-build link-smoke link-test link-full
+.PHONY: all build test full clean link-build link-smoke link-test link-full full-build
 
 all: test
 
@@ -60,6 +60,8 @@ $(eval $(call variant,link_silicon,$(SILICON_LIST),$(LINK_VALUES),$(FPGA_FLAGS),
 
 link-build: $(BUILD)/link_fpga/Vvpu_top $(BUILD)/link_silicon/Vvpu_top
 
+full-build: $(BUILD)/full/Vvpu_top
+
 # A failed build leaves no binary, and the runner counts its cases as failed
 test:
 	-$(MAKE) -k build
@@ -73,7 +75,7 @@ link-test:
 
 # Full-size plane load and trace readout over the link, outside CI
 link-full:
-	-$(MAKE) $(BUILD)/full/Vvpu_top
+	-$(MAKE) full-build
 	python3 $(ROOT)/tb/link_cases.py --build $(BUILD) --full --jobs 2
 
 # One second of 1080i60 and of 1080p30, an input loss in 1080i60, and the two
