@@ -92,7 +92,85 @@ three quarters of it. We keep the rest off that path:
 
 The timings on a shared machine are in `runs/2026-12-21-ci-time`, and the
 idle-machine times of the releases are in `runs/2026-12-22-release`,
-`runs/2026-12-22-release2` and `runs/2026-12-22-release3`.
+`runs/2026-12-22-release2`, `runs/2026-12-22-release3` and `runs/2026-12-22-release4`.
+
+## Release 4.0
+
+Release 4.0 adds the host tool for bring-up, `vpuctl` in `host/` (its
+user guide is `host/README.md`), and runs the whole release again with the
+design of release 3.0. The tool reads and writes registers by name with
+their fields decoded, dumps every domain, moves memory to and from files in
+bursts that never cross a 256-word block, loads the graphics plane, palette,
+cells and font at the layout's strides, dumps a frame buffer as raw YCbCr
+and as an image, sets up, arms and reads the four trace units into one VCD
+file each, runs I2C scripts, and recovers a link that has lost its place
+(interface document, Bad and short packets). The register map, the memory
+layout's formulas and the probe words have one source,
+`host/vpuctl/map.toml`, from which `host/gen_tables.py` writes the tables of
+`doc/interface.rst` and `doc/specification.rst` and the testbench's
+`tb/regmap.h`. `make host-test` fails when any of them differs from the map.
+The testbench gains a simulation link (scenario `link`, `tb/link.h`) that
+carries the tool's bytes to its USB FIFO model, so the tool runs unchanged
+against the design. The FT232H link for the board has not been run,
+because no board is on this machine.
+
+Release 4.0 is commit cd9e661. Every figure in the table comes from that
+commit, run in one clean clone with an empty build folder on an otherwise
+idle machine: `.ci/run` first, then `make release`
+(`runs/2026-12-22-release4`, with the four seeds in
+`runs/2026-12-22-release4-fullsize`). In that run `sim-full` and
+`host-full` built the full-size binary side by side and one build failed,
+ignored by its recipe, before both ran on the other's binary and passed. The
+next commit builds it once ahead of both (a Makefile change only). Later
+commits change documents and run records.
+
+| Target | Figure | Met | Run |
+|---|---|---|---|
+| CI (`.ci/run`) on a fresh clone, empty `HOME`, idle machine, twenty minutes | passed in 9 min 17 s | yes | `.ci/run` |
+| Top-level testbench against the reference model, both wrapper sets | 877 passed, 0 failed, among them the core reset held during a loss (`tally_loss_core_reset_hold_i60`, `_p30`) | yes | `.ci/run` |
+| Host tool against the design over the simulation link, both wrapper sets, 48 x 16 | 46 passed, 0 failed: the whole register map by kind, SOFT_RESET, memory and layers at a raster with padded strides, frame dump, trace, I2C, every status, recovery of cut requests, the CLI | yes | `.ci/run` |
+| Host tool unit tests, map against the documents | 94 passed, 3 generated files agree with the map | yes | `.ci/run` |
+| Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 | yes | `.ci/run` |
+| With the tally off, every earlier case keeps its frames | 4,890 of 4,890 job frames of release 1.0 equal | yes | `.ci/run` |
+| Planted faults | 12 of 12 rows caught | yes | `make faults` in `.ci/run` |
+| Reference model | 70 passed, 0 failed | yes | `.ci/run` |
+| Unit suites on every raster and seed | infra 184, capture 227, memory 72, ownership 12, output 26, deinterlacer 4371, compositor 228, trace 112, I2C 78, all passing | yes | `make unit-full` |
+| Capture 74.25 MHz | 122.5 to 130.2 MHz, four seeds | yes | `make fullsize` |
+| Core 54 MHz | 67.0 to 77.7 MHz, four seeds | yes | same |
+| Memory 135 MHz | 145.3 to 149.4 MHz, four seeds | yes | same |
+| Output 74.25 MHz | 89.6 to 97.4 MHz, four seeds | yes | same |
+| Host 60 MHz | 72.1 to 76.3 MHz, four seeds | yes | same |
+| Setup and hold with clock skew | worst setup 0.400 ns (seed 2), worst hold 0.257 ns over the four seeds | yes | same, `skew-seed*.md` |
+| Every crossing listed, synchronized and bounded | 261 crossings on each seed | yes | same, `crossings-seed*.md` |
+| Clock-gate enables, fanout and worst path | 15 enable registers, 7,174 loads, worst slack 1.076 ns | yes | same, `gates-seed*.md` |
+| Bitstream | packed on all four seeds | yes | same |
+| I/O budget of every external interface | every margin positive on all four seeds, video-in hold 0.790 ns at worst; assumed figures marked | yes | `fpga/README.md` (I/O timing) |
+| Units out of context, a third above their clock | all eight met: deinterlacer 90.7 to 97.6 MHz against 72, compositor 119.4 against 72, field writer group 181.5 to 187.1 against 180 | yes | `make ooc` |
+| Core at least 20 frames a second, 1080i60, every layer on with the border lit | 40.79 frames/s; 1080p30 30.00 | yes | `make sim-full` |
+| Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
+| Input loss at full size with a tally change during it | preview shown 33.1 ms after its write against 57.8 ms; 19,125 output lines, 0 dropped; relock 1.480 field periods | yes | same, `full_loss_1080i60` |
+| 1080p graphics plane loaded over the link, composed frames against the model | 2,395,528 host clocks (39.93 ms) against about 39 ms; 4 frames compared, no failure | yes | `make host-full` |
+| Trace readout within 5 % of the 30 MB/s reply limit | 73,728 bytes in 147,644 host clocks, 29.96 MB/s | yes | same |
+| Line coverage, 90 % | 96.4 % (3597 of 3733 lines) | yes | `make coverage` |
+| Smoke cases on the synthesized netlist | 23 cases pass, the lit border (`tally_short`) among them | yes | `make gls` |
+| Four-state run, border never enabled and lit | 0 unknown samples in all four rounds | yes | `make xcheck` |
+| Deinterlacer quality | unchanged from release 1.0 | yes | `make quality` |
+| Ownership models | 3 runs pass, 7 give their expected counterexample | yes | `make model` |
+| Graphics unit grows by a tenth at most | 1,497 to 1,625 LUT4 and carry halves against release 1.0, +8.6 % | yes | `make budget` |
+| Keyer and blender grows by a tenth at most | 1,871 to 1,913, +2.2 % | yes | same |
+| Full-size use grows by the two allowances at most | 28,453 to 28,652, +199 against 336 | yes | `make fullsize` |
+| 1080p30 relock within two field periods | not possible at 30 frames a second (see Known issues) | no | specification, `loss_midline_p30` |
+
+The budget table of the tally designs under Release 3.0 stands, because the
+RTL of the two units is unchanged and `make budget` gave the same figures.
+
+The review of the host tool's plan found five faults, rows H1 to H5 of
+`doc/design_review.rst`, each with its passing case. The review of release
+3.0 left three low findings, now closed: the known issues carry the figures
+of the release they name, the specification and the interface document
+state the window after a core reset held during a loss in which the output
+repeats the held frame (row T7a, with LOSS_MATTE set too), and the netlist
+smoke test lights the border.
 
 ## Release 3.0
 
@@ -282,7 +360,7 @@ checks the status of each of its runs in a loop. The records of earlier trees st
 
 Each item is a missed target, a failing test, a part not yet built or a
 weakness found by a run or by reading, with its reason. Figures are from
-release 3.0 (commit 560dc1c) unless an item names another run.
+release 4.0 (commit cd9e661) unless an item names another run.
 
 Missed target:
 
@@ -383,13 +461,13 @@ Weaknesses:
 - Clock skew comes from the pips of each routed clock net at the Trellis
   figures, 50 ps for a global pip that the database does not list. The
   delay of the global network's own buffers is in neither the database nor
-  nextpnr, so the 0.172 ns worst hold slack with skew is also the margin
+  nextpnr, so the 0.257 ns worst hold slack with skew is also the margin
   left for it. The I/O budgets use the routed insertion only as a lower
   bound and an assumed 3.5 ns as the upper one.
 - The I/O budgets rest on assumed device and board figures where the
   Trellis database has none (global network, DCC, PLL outputs, the DELAYG
-  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.991 ns at
-  worst) and USB input hold (1.063 ns) need their input delays of 59 and
+  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.790 ns at
+  worst, seed 1) and USB input hold (1.063 ns) need their input delays of 59 and
   127 taps. The delay a tap is assumed. Before commit 5761923 the shell asked
   for the zero-hold delay in a way that nextpnr overrode with a delay of 0,
   so bitstreams of earlier commits had no input delay.
@@ -465,8 +543,9 @@ Weaknesses:
   depth is kept, and timing meets.
 - The testbench's gate scenario makes every gate switch but does not observe
   the enable flops, and its mid-job palette case needs two of three attempts
-  to split inside a frame. At full size the graphics plane is loaded into the
-  SDRAM model directly rather than over USB, which would take 35 ms.
+  to split inside a frame. `make sim-full` loads its graphics plane into the
+  SDRAM model directly. Only `make host-full` loads a 1080p plane over the
+  link (39.93 ms), and it compares 4 composed frames with the model.
 - `test_en` of the clock gates is tied low in every test.
 - The wrapper equivalence cases cannot judge a clock step in which two
   clocks rise together, because the silicon divider's clock then samples the
@@ -500,9 +579,10 @@ Weaknesses:
 - BUS_STATUS shows a timeout against a domain in reset for one host clock
   only, the capture error counters are cleared by the input loss they would
   help to diagnose, and the bridge has no byte timeout.
-- CI took 8 min 49 s on an idle machine for release 3.0, 15 min 8 s for
-  release 2.0 and 18 min 21 s for release 1.0, because the route time of a
-  seed varies by minutes (6.0 min for seed 1 of release 3.0). Place and
+- CI took 9 min 17 s on an idle machine for release 4.0, 8 min 49 s for
+  release 3.0, 15 min 8 s for release 2.0 and 18 min 21 s for release 1.0,
+  because the route time of a seed varies by minutes (7.0 min for seed 1 of
+  release 4.0). Place and
   route of seed 1 is most of it and runs on one core, so CI time follows
   the router more than the tests. CI runs only the unit suites that planted rows name, so a change to the infra,
   capture, deinterlacer, memory, ownership or output unit is tested in CI
