@@ -763,14 +763,32 @@ public:
         return run_until([&] { return usb.received() >= count; }, timeout_us);
     }
 
+    // The mirror's side of a register write or a graphics plane write as it
+    // is sent, true when it is mirrored and its reply must be told too
+    bool mirror_register_sent(int address, uint32_t data) {
+        if (!CoreState::mirrored(address)) return false;
+        HostWrite write;
+        write.address = address;
+        write.data = data;
+        host_write_sent(write);
+        return true;
+    }
+    bool mirror_plane_sent(int channel, uint32_t address, const std::vector<uint32_t>& words) {
+        uint32_t base = gfx_base(), size = gfx_plane_words();
+        bool plane = channel == 0 && address >= base && address + words.size() <= base + 2 * size &&
+                     (address - base) / size == (address + words.size() - 1 - base) / size;
+        if (!plane) return false;
+        HostWrite write;
+        write.address = -1;
+        write.plane = int((address - base) / size);
+        write.offset = (address - base) % size;
+        write.words = words;
+        host_write_sent(write);
+        return true;
+    }
+
     int reg_write(int address, uint32_t data) {
-        bool mirrored = CoreState::mirrored(address);
-        if (mirrored) {
-            HostWrite write;
-            write.address = address;
-            write.data = data;
-            host_write_sent(write);
-        }
+        bool mirrored = mirror_register_sent(address, data);
         usb.clear_received();
         usb.send({0x01, uint8_t(address >> 8), uint8_t(address), uint8_t(data >> 24), uint8_t(data >> 16),
                   uint8_t(data >> 8), uint8_t(data)});
@@ -781,13 +799,7 @@ public:
     // A register write sent without waiting for its reply
     std::deque<bool> queued_mirrored;
     void queue_reg_write(int address, uint32_t data) {
-        bool mirrored = CoreState::mirrored(address);
-        if (mirrored) {
-            HostWrite write;
-            write.address = address;
-            write.data = data;
-            host_write_sent(write);
-        }
+        bool mirrored = mirror_register_sent(address, data);
         queued_mirrored.push_back(mirrored);
         usb.send({0x01, uint8_t(address >> 8), uint8_t(address), uint8_t(data >> 24), uint8_t(data >> 16),
                   uint8_t(data >> 8), uint8_t(data)});
@@ -851,17 +863,7 @@ public:
     }
 
     int mem_write(int channel, uint32_t address, const std::vector<uint32_t>& words) {
-        uint32_t base = gfx_base(), size = gfx_plane_words();
-        bool plane = channel == 0 && address >= base && address + words.size() <= base + 2 * size &&
-                     (address - base) / size == (address + words.size() - 1 - base) / size;
-        if (plane) {
-            HostWrite write;
-            write.address = -1;
-            write.plane = int((address - base) / size);
-            write.offset = (address - base) % size;
-            write.words = words;
-            host_write_sent(write);
-        }
+        bool plane = mirror_plane_sent(channel, address, words);
         int status = mem_write_raw(channel, address, words);
         if (plane) host_write_answered(status == OK);
         return status;

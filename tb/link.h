@@ -172,25 +172,9 @@ private:
                 request.soft_reset = true;
                 b_.soft_reset_models(request.data & 8, false);
             }
-            if (CoreState::mirrored(int(request.address))) {
-                HostWrite write;
-                write.address = int(request.address);
-                write.data = request.data;
-                b_.host_write_sent(write);
-                request.mirrored = true;
-            }
-        } else if (request.opcode == 0x03 && request.target >> 24 == 0 && request.count <= 255) {
-            uint32_t address = request.target & 0xFFFFFF, base = b_.gfx_base(), size = b_.gfx_plane_words();
-            uint32_t last = address + request.count;
-            if (address >= base && last < base + 2 * size && (address - base) / size == (last - base) / size) {
-                HostWrite write;
-                write.address = -1;
-                write.plane = int((address - base) / size);
-                write.offset = (address - base) % size;
-                write.words = request.words;
-                b_.host_write_sent(write);
-                request.plane = true;
-            }
+            request.mirrored = b_.mirror_register_sent(int(request.address), request.data);
+        } else if (request.opcode == 0x03 && request.count <= 255) {
+            request.plane = b_.mirror_plane_sent(int(request.target >> 24), request.target & 0xFFFFFF, request.words);
         }
     }
 
