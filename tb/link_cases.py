@@ -967,18 +967,14 @@ def case_i2c(bench):
 
 # ERRORS
 
-class Hook:
-    """Transport that passes everything to another and lets a case change the next request."""
+class Forward:
+    """Transport that passes everything to another, for wrappers that change writes."""
 
     def __init__(self, inner):
         self.inner = inner
         self.latency_s = inner.latency_s
-        self.on_write = None
 
     def write(self, data):
-        hook, self.on_write = self.on_write, None
-        if hook:
-            return hook(self.inner, bytes(data))
         return self.inner.write(data)
 
     def read(self, count, timeout_s):
@@ -992,6 +988,20 @@ class Hook:
 
     def bench(self, command):
         return self.inner.bench(command)
+
+
+class Hook(Forward):
+    """Transport that lets a case change the next request."""
+
+    def __init__(self, inner):
+        super().__init__(inner)
+        self.on_write = None
+
+    def write(self, data):
+        hook, self.on_write = self.on_write, None
+        if hook:
+            return hook(self.inner, bytes(data))
+        return self.inner.write(data)
 
 
 def phantom_map(bench):
@@ -1084,12 +1094,11 @@ def case_errors(bench):
 
 # RECOVERY (H1)
 
-class Cut:
+class Cut(Forward):
     """Transport that forwards only the first keep bytes of the next request with the given opcode, then fails."""
 
     def __init__(self, inner):
-        self.inner = inner
-        self.latency_s = inner.latency_s
+        super().__init__(inner)
         self.keep = None
         self.opcode = None
         self.cut = False
@@ -1106,15 +1115,6 @@ class Cut:
             raise transport.LinkError(f"cut after {self.keep} bytes")
         self.keep -= len(data)
         return self.inner.write(data)
-
-    def read(self, count, timeout_s):
-        return self.inner.read(count, timeout_s)
-
-    def now_s(self):
-        return self.inner.now_s()
-
-    def close(self):
-        self.inner.close()
 
 
 def cut_and_recover(bench, opcode, keep, request):
