@@ -361,9 +361,15 @@ unit are listed in the same section.
 Capture, domain 1
 ~~~~~~~~~~~~~~~~~
 
-The input loss hold resets the capture domain, so every capture register and
-counter returns to 0 when the input is lost, and an access to capture is
-answered TIMEOUT while the input is lost or its clock is stopped.
+The input loss hold resets the capture domain, so every capture register
+except TRS_ERRORS, LINE_ERRORS and FIELD_ERRORS returns to its reset value
+when a loss is declared, and an access to capture is answered TIMEOUT while
+the input is lost or its clock is stopped. The three error counters are
+cleared only by power-on and bit 0 of SOFT_RESET, and read after the return
+the counts from before the loss. A declared loss adds nothing to them while
+the source's words stay well formed. A stop too short to be declared can add
+one to each, for the TRS, line and field that it cuts. The specification's
+Input loss and relock section gives the detection band.
 
 .. generated from host/vpuctl/map.toml by host/gen_tables.py: registers capture
 
@@ -663,7 +669,8 @@ Reset of a domain during an access     TIMEOUT, or the answer if it crossed
                                        the reset either way.
 Register access to a domain whose      TIMEOUT. A write already taken by the
 clock stops during it                  domain can take effect when the clock
-                                       returns. The next access to that domain
+                                       returns, unless the stop is declared a
+                                       loss, whose hold resets the register. The next access to that domain
                                        is answered for itself, never with the
                                        data of the timed-out one, and may take
                                        longer because the late answer is
@@ -675,6 +682,19 @@ clock stops during it                  domain can take effect when the clock
                                        specification).
 Access to capture while the input is   TIMEOUT, because the loss hold keeps
 lost                                   capture in reset.
+Capture write answered TIMEOUT after   The stop outlasted ``REG_TIMEOUT``
+the capture clock stopped              (17.1 us), which is longer than loss
+                                       detection (2.4 us), so the loss is
+                                       declared and the hold returns the
+                                       register to its reset value whether or
+                                       not the write was taken. Only when
+                                       ``REG_TIMEOUT`` is set shorter than
+                                       detection can a timed-out write land
+                                       when the clock returns, and then only
+                                       if the stop was shorter than detection.
+Capture write while the clock stops    A stop shorter than detection delays
+for less than loss detection           the reply, and the write is answered OK
+                                       and lands once the clock returns.
 Core register written during a job     CONTROL acts at once for the next job
                                        start. The DI, keyer, blender, graphics,
                                        window and tally registers are taken at

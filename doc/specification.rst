@@ -1314,6 +1314,51 @@ starts the field. A clock that returns less than ``T_rel + 277 T_cap``
   fields nor the start of one within exactly two is possible at that frame
   rate, and both stand as a listed miss.
 
+Detection and release bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The presence divider runs free and keeps its count through a stop, so the
+instants of detection and release depend on its phase as well as on the stop
+and the return. We give them as bands, in which ``t_s`` is the last capture
+clock edge before the stop and ``t_r`` the first one after the return. The
+figures hold in simulation, where a two-flop synchronizer takes exactly two
+clocks. In hardware a metastable first flop can add one clock of the
+receiving domain to either end.
+
+=================================== =============================================== =====================================
+Event                               Earliest                                        Latest
+=================================== =============================================== =====================================
+loss level set (core)               ``t_s - 15 T_cap + (LOSS_CYCLES + 2) T_core``   ``t_s + (LOSS_CYCLES + 3) T_core``
+loss level cleared (core)           ``t_r + (RETURN_CYCLES + 2) T_core``            ``t_r + 15 T_cap + (RETURN_CYCLES + 3) T_core``
+capture out of reset (release)      ``t_r + T_cap + (RETURN_CYCLES + 2) T_core``    ``t_r + T_rel``
+=================================== =============================================== =====================================
+
+The last toggle before the stop comes 0 to 15 capture clocks before ``t_s``,
+and the first after the return 0 to 15 capture clocks after ``t_r``. The
+toggle reaches ``loss_detect`` two core clocks later and restarts its quiet
+count one clock after that. ``LOSS_EVENTS`` moves two core clocks after the loss
+level is set. A stop shorter than the earliest detection is never declared,
+and one longer than the latest always is.
+
+The release band is 16 capture clocks and one core clock wide. It decides the
+first field captured after a return by this rule, which the testbench's
+reference capture follows in place of the design's own reset:
+
+- a field whose first active line begins (its SAV) later than
+  ``t_r + T_rel + H_TOTAL T_cap``, one line after the band, is captured
+- a field whose first active line begins before the band is not
+- a field whose first active line begins inside the band or the line after it
+  may be captured or not, depending on the divider's phase
+
+``LOSS_CYCLES`` and ``RETURN_CYCLES`` are parameters of ``vpu_top``. The
+short-frame builds keep 128 and 256, because at their raster of 96 x 24 the
+undecided span (0.23 us of band and a 1.29 us line) and the release itself
+(5.04 us) stay well inside a field of 1,152 capture clocks (15.5 us). The
+divider's 16 clocks are small at every raster, so it is not scaled. The
+source model of the testbench returns its clock only where no field starts in
+the undecided span, and one directed case returns it inside the span and
+accepts either first field.
+
 The output keeps its timing from the reference throughout. While loss
 persists it repeats the last frame, or shows the matte when ``LOSS_MATTE`` is
 set in the output control register. It also shows the matte while the core
@@ -1499,8 +1544,11 @@ Reset               Clock      Asserted while                 Resets
 =================== ========== ============================== ================================
 ``cap_por_n``       capture    ``arst_n`` low                 presence divider and toggle
 ``cap_rst_n``       capture    ``arst_n`` low, ``SOFT_RESET`` rest of capture, its register
-                               bit 0, loss hold               slave and registers, capture
-                                                              FIFO write side
+                               bit 0, loss hold               slave and registers except the
+                                                              error counters, capture FIFO
+                                                              write side
+``cap_count_rst_n`` capture    ``arst_n`` low, ``SOFT_RESET`` ``TRS_ERRORS``, ``LINE_ERRORS``,
+                               bit 0                          ``FIELD_ERRORS``
 ``mem_rst_n``       memory     ``arst_n`` low, ``SOFT_RESET`` memory domain
                                bit 1
 ``sda_pins_rst_n``, memory     ``mem_rst_n`` low              SDRAM pin registers of A and B
@@ -1515,6 +1563,10 @@ Reset               Clock      Asserted while                 Resets
 trace ``por_rst_n`` each trace ``arst_n`` low                 recorder control and status
                     domain
 =================== ========== ============================== ================================
+
+The three error counters keep their counts through a loss hold, so that the
+errors that came before a loss can still be read once the input returns. Like
+every capture register they are read only while the capture clock runs.
 
 Each side of a dual-clock FIFO takes the reset of its own domain (see
 `Dual-clock FIFO and its reset`_). The output reset synchronizer is clocked
@@ -2217,6 +2269,14 @@ of its own. The routed-delay check also lists every block RAM whose ports sit
 in two domains. It accepts one only when its read address comes from a
 dual-clock FIFO or from the host side of a trace unit, and it bounds the held
 trace record like a handshake payload.
+
+A held payload is written only on the clock that launches its request or
+acknowledge, and then holds still until the far side has taken it, the far
+side has been reset, or the host bridge has withdrawn a timed-out register
+request. Only then may the payload be written again. The top-level testbench
+asserts this, on both wrapper sets, for every register whose payload is
+taken or launched by a register with a ``register payload`` or ``trace
+payload`` mark.
 
 The check knows each method by a mark on the registers of the crossing, not
 by the module they sit in (see Checks in the FPGA prototype notes). A
