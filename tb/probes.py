@@ -15,7 +15,7 @@ OPTIONAL_JOB = ["job_loss"]
 
 # Read only by the trace, reset and clock-stop cases, which fail when a
 # build lacks them. The netlist build has none of these.
-OPTIONAL_SIGNALS = ["cap_rst_n", "mem_rst_n", "reg_req", "soft_reset", "presence_toggle"]
+OPTIONAL_SIGNALS = ["cap_rst_n", "mem_rst_n", "reg_req", "reg_ack", "soft_reset", "presence_toggle"]
 TRACE_UNITS = 4
 
 
@@ -142,6 +142,12 @@ def main():
         out.write(f"static inline bool probe_has_core_write() {{ return {'true' if found else 'false'}; }}\n")
         out.write(f"static inline uint32_t probe_core_write(Vvpu_top* top) {{ (void)top; return {value}; }}\n")
         missing += [] if found else ["core_write"]
+        # The same for a capture register write, in the clock before it lands
+        value = ("(top->rootp->vpu_top__DOT__local_wr & 1) ? "
+                 "uint32_t(top->rootp->vpu_top__DOT__local_addr[0]) + 1 : 0") if found else "0"
+        out.write(f"static inline bool probe_has_capture_write() {{ return {'true' if found else 'false'}; }}\n")
+        out.write(f"static inline uint32_t probe_capture_write(Vvpu_top* top) {{ (void)top; return {value}; }}\n")
+        missing += [] if found else ["capture_write"]
         start = re.search(r"\bvpu_top__DOT__output_unit__DOT__frame_start;", text)
         value = "uint32_t(top->rootp->vpu_top__DOT__output_unit__DOT__frame_start)" if start else "0"
         out.write(f"static inline bool probe_has_frame_start() {{ return {'true' if start else 'false'}; }}\n")

@@ -1380,6 +1380,333 @@ static void scenario_reg_clock_stop(Run& r) {
     }
 }
 
+// CAPTURE ERROR COUNTERS AND WRITES THROUGH A STOPPED CLOCK
+
+struct ErrorCounts {
+    uint32_t trs = 0, line = 0, field = 0;
+    bool operator==(const ErrorCounts& o) const { return trs == o.trs && line == o.line && field == o.field; }
+    std::string text() const {
+        return "TRS " + std::to_string(trs) + ", line " + std::to_string(line) + ", field " + std::to_string(field);
+    }
+};
+
+static ErrorCounts read_error_counts(Bench& b) {
+    ErrorCounts c;
+    c.trs = b.read_ok(reg::CAPTURE_TRS_ERRORS);
+    c.line = b.read_ok(reg::CAPTURE_LINE_ERRORS);
+    c.field = b.read_ok(reg::CAPTURE_FIELD_ERRORS);
+    return c;
+}
+
+// Counts of the reference capture since its last reset
+static ErrorCounts reference_error_counts(Bench& b) {
+    return {uint32_t(b.capture->trs_errors), uint32_t(b.capture->line_errors), uint32_t(b.capture->field_errors)};
+}
+
+static ErrorCounts plus(const ErrorCounts& a, const ErrorCounts& c) {
+    return {a.trs + c.trs, a.line + c.line, a.field + c.field};
+}
+
+// Loss detection band of the specification, from the last capture edge
+// before the stop
+static double detection_earliest_ps(const Bench& b) {
+    return -15 * b.clocks[CAP].period_ps + (b.p.loss_cycles + 2) * b.clocks[CORE].period_ps;
+}
+static double detection_latest_ps(const Bench& b) { return (b.p.loss_cycles + 3) * b.clocks[CORE].period_ps; }
+
+// One step of the clock loop, true when the capture clock rose in it
+static bool step_capture_edge(Bench& b) {
+    bool level = b.clocks[CAP].level;
+    b.step();
+    return !b.clocks[CAP].stopped && b.clocks[CAP].level && !level;
+}
+
+// A capture stop that the design declares a loss, with the testbench's
+// models told. The span of loss_active begins after the latest detection.
+static void loss_hold(Bench& b, double stop_at) {
+    b.stop_clock(CAP);
+    b.capture_reset_begin();
+    b.run_until_ps(stop_at + detection_latest_ps(b) + 0.5e6);
+    b.clear_history_at(stop_at + 3e6);
+    b.loss_active = true;
+}
+
+// Returns the capture clock just after the first active line of a field, so
+// that no field starts near the release
+static double loss_return(Run& r) {
+    Bench& b = r.b;
+    r.wait([&] { return b.source->field_line() == 1 && b.source->position() == 20; }, 3 * b.field_period_ps() * 1e-6,
+           "the return position");
+    return b.return_capture_clock();
+}
+
+static void scenario_capture_counters(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    const auto& fm = b.source->format();
+    // A TRS fault in blanking, one in a field, which fails it, and a short and a long line
+    b.source->inject({2, 1, Fault::trs_protection});
+    b.source->inject({2, fm.field1_first + 2, Fault::trs_protection});
+    b.source->inject({3, fm.field2_first + 1, Fault::short_line});
+    b.source->inject({3, fm.field1_first + 3, Fault::long_line});
+    r.startup();
+
+    r.cases.begin("capture_counters_through_loss");
+    r.wait([&] { return b.source->frame() >= 5; }, 2000, "source frame 5");
+    r.wait_jobs(4, 3000);
+    r.compare_counters(false, true);
+    ErrorCounts before = read_error_counts(b);
+    r.cases.check(before.trs >= 2 && before.line >= 2 && before.field >= 1,
+                  "errors before the loss too few to tell a kept count from a cleared one: " + before.text());
+
+    // Registers the loss hold returns to reset
+    b.write_ok(reg::CAPTURE_SCRATCH, 0x5CA7C0DE);
+    r.cases.check(b.read_ok(reg::CAPTURE_SCRATCH) == 0x5CA7C0DE, "capture SCRATCH read back before the loss");
+    uint32_t fields_before = b.read_ok(reg::CAPTURE_FIELDS);
+    uint32_t loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+
+    // Stop in the middle of an active line, so the stop cuts a line and a field
+    r.wait_source_midfield();
+    double stop_at = b.now_ps;
+    loss_hold(b, stop_at);
+    r.cases.check((b.read_ok(reg::CORE_STATUS) & 1) != 0, "no input loss after the latest detection");
+    uint32_t during = 0;
+    int during_status = b.reg_read(reg::CAPTURE_TRS_ERRORS, during);
+    r.cases.check(during_status == TIMEOUT, "TRS_ERRORS read during the loss status " + std::to_string(during_status));
+    b.run_for(b.field_period_ps() * 1e-6);
+    double return_at = loss_return(r);
+
+    // After relock, at mid-field where no field starts
+    r.wait([&] {
+        for (size_t n = 0; n < b.fields.size(); ++n)
+            if (b.fields[n].epoch == b.capture_epoch && !b.fields[n].field.error) return true;
+        return false;
+    }, 4 * b.field_period_ps() * 1e-6, "a field after the return");
+    r.wait_source_midfield();
+    ErrorCounts after = read_error_counts(b);
+    ErrorCounts since_return = reference_error_counts(b);
+    ErrorCounts expected = plus(before, since_return);
+    r.cases.check(after == expected, "after the return " + after.text() + ", expected " + expected.text());
+    uint32_t fields_after = b.read_ok(reg::CAPTURE_FIELDS), overflows = b.read_ok(reg::CAPTURE_OVERFLOWS);
+    uint32_t scratch = b.read_ok(reg::CAPTURE_SCRATCH), loss_after = b.read_ok(reg::CORE_LOSS_EVENTS);
+    r.cases.check(int(fields_after) == b.ref_fields_started() && fields_after < fields_before,
+                  "FIELDS " + std::to_string(fields_after) + " after the return, " + std::to_string(fields_before) +
+                      " before, " + std::to_string(b.ref_fields_started()) + " started since the release");
+    r.cases.check(overflows == 0, "OVERFLOWS " + std::to_string(overflows));
+    r.cases.check(scratch == 0, "capture SCRATCH reads " + Run::hex(scratch) + " after the return, expected 0");
+    r.cases.check(loss_after == loss_before + 1,
+                  "LOSS_EVENTS " + std::to_string(loss_before) + " to " + std::to_string(loss_after));
+
+    // A capture SOFT_RESET clears all three
+    r.wait_source_midfield();
+    b.set_soft_reset(1);
+    b.run_for(2);
+    b.set_soft_reset(0);
+    b.run_for(1);
+    ErrorCounts cleared = read_error_counts(b);
+    r.cases.check(cleared == ErrorCounts(), "after SOFT_RESET " + cleared.text() + ", expected 0");
+    r.wait_jobs(b.jobs.size() + 3, 3000);
+    r.compare_counters(false, true);
+    r.cases.end("before " + before.text() + ", after the return " + after.text() + ", stopped " +
+                std::to_string(int((return_at - stop_at) * 1e-6)) + " us");
+}
+
+// Capture edges from the rise of the capture request to the write strobe
+// behind the slave and to the acknowledge, with the clock running
+struct WriteTiming {
+    int strobe = -1, ack = -1;
+};
+
+static void send_capture_write(Bench& b, uint32_t value) {
+    int address = reg::CAPTURE_SCRATCH;
+    b.usb.clear_received();
+    b.usb.send({0x01, uint8_t(address >> 8), uint8_t(address), uint8_t(value >> 24), uint8_t(value >> 16),
+                uint8_t(value >> 8), uint8_t(value)});
+}
+
+static WriteTiming capture_write_timing(Run& r, uint32_t value) {
+    Bench& b = r.b;
+    WriteTiming timing;
+    send_capture_write(b, value);
+    r.wait([&] { return (probe_reg_req(b.top.get()) & 1) != 0; }, 20, "the capture request");
+    for (int edges = 0; edges < 40 && timing.ack < 0;) {
+        if (!step_capture_edge(b)) continue;
+        ++edges;
+        if (timing.strobe < 0 && probe_capture_write(b.top.get()) == uint32_t(reg::CAPTURE_SCRATCH & 0xFFF) + 1)
+            timing.strobe = edges;
+        if (probe_reg_ack(b.top.get()) & 1) timing.ack = edges;
+    }
+    int status = b.reply_write(0x81);
+    uint32_t back = b.read_ok(reg::CAPTURE_SCRATCH);
+    r.cases.check(status == OK && back == value,
+                  "control write status " + std::to_string(status) + ", SCRATCH reads " + Run::hex(back));
+    r.cases.check(timing.strobe > 0 && timing.ack > timing.strobe,
+                  "control write strobe after " + std::to_string(timing.strobe) + " and acknowledge after " +
+                      std::to_string(timing.ack) + " capture edges");
+    return timing;
+}
+
+// A capture SCRATCH write with the capture clock stopped at several offsets
+// from the rise of its request, for a stop shorter than the earliest loss
+// detection or longer than the latest and than REG_TIMEOUT. Offset k is the
+// number of capture edges from the rise of the request to the last edge, and
+// -1 a request that rises only after the stop.
+static void scenario_capture_write_stop(Run& r, bool long_stop) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    const auto& fm = b.source->format();
+    b.source->inject({2, 1, Fault::trs_protection});
+    b.source->inject({2, fm.field2_first + 2, Fault::short_line});
+    // Off the host clock's grid, so no capture edge shares a step with a host edge
+    b.clocks[CAP].ppm = 30;
+    r.startup();
+    r.wait([&] { return b.source->frame() >= 4; }, 2000, "source frame 4");
+    r.wait_jobs(4, 3000);
+
+    r.cases.begin(long_stop ? "capture_write_long_stop" : "capture_write_short_stop");
+    if (!probe_has_reg_req() || !probe_has_reg_ack() || !probe_has_capture_write()) {
+        r.cases.check(false, "this build has no probe of the capture request, acknowledge or write strobe");
+        r.cases.end();
+        return;
+    }
+    double host_ps = b.clocks[HOST].period_ps;
+    double stop_ps = long_stop ? b.p.reg_timeout * host_ps + 3e6 : 1e6;
+    if (long_stop)
+        r.cases.check(stop_ps > detection_latest_ps(b) + 2e6, "long stop not clearly past the latest detection");
+    else
+        r.cases.check(stop_ps < detection_earliest_ps(b) - 1e6, "short stop not clearly before the earliest detection");
+
+    // SCRATCH takes the write on the edge after the strobe, and the answer
+    // reaches the host only if the acknowledge rose before the stop
+    WriteTiming timing = capture_write_timing(r, 0x0C0A7201);
+    int lands = timing.strobe + 1, answered = timing.ack;
+    std::vector<int> offsets{-1, 0, 1, 2, lands - 1, lands, answered, answered + 3};
+    std::sort(offsets.begin(), offsets.end());
+    offsets.erase(std::unique(offsets.begin(), offsets.end()), offsets.end());
+
+    uint32_t loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+    ErrorCounts counts = read_error_counts(b);
+    r.cases.check(counts.trs >= 1 && counts.line >= 1, "no errors counted before the stops: " + counts.text());
+    std::string detail = "lands at edge " + std::to_string(lands) + ", answered from edge " + std::to_string(answered) + ":";
+    int timed_out_after_landing = 0, replies_after_return = 0;
+    for (int k : offsets) {
+        uint32_t value = 0xC0DE0100u + uint32_t(k + 1);
+        std::string at = "offset " + std::to_string(k);
+        uint32_t loss_at_start = long_stop ? b.read_ok(reg::CORE_LOSS_EVENTS) : 0;
+        counts = read_error_counts(b);
+        bool expect_landed = k >= lands, expect_answered = k >= answered;
+
+        // Request and stop, in the middle of an active line
+        r.wait_source_midfield();
+        ErrorCounts reference_before = reference_error_counts(b);
+        bool landed = false, acknowledged = false;
+        int strobe_edge = -1, host_clocks = 0;
+        if (k < 0) {
+            b.usb.clear_received();
+            b.usb.gate_after(6);
+            send_capture_write(b, value);
+            r.wait([&] { return b.usb.pending() == 1; }, 20, "the held byte");
+        } else {
+            send_capture_write(b, value);
+            r.wait([&] { return (probe_reg_req(b.top.get()) & 1) != 0; }, 20, "the capture request");
+            for (int edges = 0; edges < k;) {
+                if (!step_capture_edge(b)) continue;
+                ++edges;
+                if (strobe_edge >= 0 && edges == strobe_edge + 1) landed = true;
+                if (strobe_edge < 0 && probe_capture_write(b.top.get()) == uint32_t(reg::CAPTURE_SCRATCH & 0xFFF) + 1)
+                    strobe_edge = edges;
+            }
+            acknowledged = (probe_reg_ack(b.top.get()) & 1) != 0;
+        }
+        double stop_at = b.now_ps;
+        b.stop_clock(CAP);
+        if (k < 0) {
+            // Request raised a few host clocks after the last edge
+            for (int rises = 0; rises < 3;) {
+                bool level = b.clocks[HOST].level;
+                b.step();
+                rises += b.clocks[HOST].level && !level;
+            }
+            b.usb.open_gate();
+            r.wait([&] { return (probe_reg_req(b.top.get()) & 1) != 0; }, 20, "the capture request");
+            host_clocks = int((b.now_ps - stop_at) / host_ps + 0.5);
+        }
+        r.cases.check(landed == expect_landed && acknowledged == expect_answered,
+                      at + ": written " + std::to_string(landed) + " and acknowledged " + std::to_string(acknowledged) +
+                          " at the stop, expected " + std::to_string(expect_landed) + " and " +
+                          std::to_string(expect_answered));
+
+        int status = NO_REPLY;
+        uint32_t back = 0;
+        bool reply_in_stop = false;
+        if (long_stop) {
+            loss_hold(b, stop_at);
+            status = b.reply_write(0x81);
+            reply_in_stop = true;
+            r.cases.check((b.read_ok(reg::CORE_STATUS) & 1) != 0, at + ": no input loss during the stop");
+            b.run_until_ps(stop_at + stop_ps);
+            loss_return(r);
+        } else {
+            b.run_until([&] { return b.usb.received() >= 2; }, (stop_ps - (b.now_ps - stop_at)) * 1e-6);
+            reply_in_stop = b.usb.received() >= 2;
+            b.start_clock(CAP);
+            status = b.reply_write(0x81);
+        }
+        replies_after_return += !reply_in_stop;
+
+        // Outcome once the clock runs again, the counters once the cut field has ended
+        b.run_for(1);
+        int read = b.reg_read(reg::CAPTURE_SCRATCH, back);
+        r.wait_source_midfield();
+        ErrorCounts now = read_error_counts(b);
+        int expected_status = long_stop && !expect_answered ? TIMEOUT : OK;
+        uint32_t expected_value = long_stop ? 0 : value;
+        r.cases.check(status == expected_status,
+                      at + ": write status " + std::to_string(status) + ", expected " + std::to_string(expected_status));
+        r.cases.check(read == OK && back == expected_value,
+                      at + ": SCRATCH reads " + Run::hex(back) + " (status " + std::to_string(read) + "), expected " +
+                          Run::hex(expected_value));
+        if (long_stop) {
+            uint32_t loss_now = b.read_ok(reg::CORE_LOSS_EVENTS);
+            r.cases.check(loss_now == loss_at_start + 1, at + ": LOSS_EVENTS " + std::to_string(loss_at_start) + " to " +
+                                                              std::to_string(loss_now));
+            ErrorCounts kept = plus(counts, reference_error_counts(b));
+            r.cases.check(now == kept, at + ": error counters " + now.text() + " after the return, expected " + kept.text());
+            timed_out_after_landing += landed && status == TIMEOUT;
+        } else {
+            r.cases.check(reply_in_stop == expect_answered, at + ": answered " +
+                                                                (reply_in_stop ? "during the stop" : "after the return"));
+            r.cases.check(now.trs - counts.trs <= 1 && now.line - counts.line <= 1 && now.field - counts.field <= 1 &&
+                              now.trs >= counts.trs && now.line >= counts.line && now.field >= counts.field,
+                          at + ": error counters went from " + counts.text() + " to " + now.text());
+        }
+        detail += " " + std::to_string(k) + (k < 0 ? " (+" + std::to_string(host_clocks) + " host clocks)" : "") + " " +
+                  (status == OK ? "OK" : status == TIMEOUT ? "TIMEOUT" : std::to_string(status)) + " " +
+                  Run::hex(back).substr(6);
+        ErrorCounts reference_now = reference_error_counts(b);
+        b.note("%s: written %d acknowledged %d, status %d, SCRATCH %s, errors %s, reference %s to %s", at.c_str(), landed,
+               acknowledged, status, Run::hex(back).c_str(), now.text().c_str(), reference_before.text().c_str(),
+               reference_now.text().c_str());
+        r.wait_jobs(b.jobs.size() + 2, 3000);
+    }
+
+    uint32_t loss_after = b.read_ok(reg::CORE_LOSS_EVENTS);
+    if (long_stop) {
+        r.cases.check(loss_after == loss_before + offsets.size(),
+                      "LOSS_EVENTS " + std::to_string(loss_before) + " to " + std::to_string(loss_after) + " over " +
+                          std::to_string(offsets.size()) + " stops");
+        r.cases.check(timed_out_after_landing >= 1, "no offset had the write landed and answered TIMEOUT");
+    } else {
+        r.cases.check(loss_after == loss_before, "LOSS_EVENTS " + std::to_string(loss_before) + " to " +
+                                                     std::to_string(loss_after) + " for stops shorter than detection");
+        r.cases.check(replies_after_return >= 3, "only " + std::to_string(replies_after_return) +
+                                                     " replies waited for the return, so few stops fell inside the access");
+        r.compare_counters(false, true);
+    }
+    r.wait_frames(3, 300);
+    r.cases.end(detail);
+}
+
 // READY FIELDS AND A MEMORY RESET
 
 // Jobs are held off with CONTROL so that fields pile up READY, newer than the
@@ -4833,6 +5160,9 @@ int main(int argc, char** argv) {
         {"s2_burst_a", [](Run& r) { scenario_s2(r, 0); }},
         {"s2_burst_b", [](Run& r) { scenario_s2(r, 1); }},
         {"s4_stopped_capture", scenario_s4},
+        {"capture_counters", scenario_capture_counters},
+        {"capture_write_short_stop", [](Run& r) { scenario_capture_write_stop(r, false); }},
+        {"capture_write_long_stop", [](Run& r) { scenario_capture_write_stop(r, true); }},
         {"s5_powerup", scenario_s5},
         {"underflow", scenario_underflow},
         {"underflow_long", scenario_underflow_long},
