@@ -85,10 +85,11 @@ module vpu_top #(
 
   logic [3:0] soft_reset;                 // capture, memory, core, output
   logic       cap_hold;
-  logic       cap_por_n, cap_rst_n, mem_rst_n, core_rst_n, out_rst_n, host_rst_n;
+  logic       cap_por_n, cap_rst_n, cap_count_rst_n, mem_rst_n, core_rst_n, out_rst_n, host_rst_n;
 
   vpu_reset_sync cap_por_sync  (.clk(cap_clk),  .arst_n(arst_n),                                 .rst_n(cap_por_n));
   vpu_reset_sync cap_rst_sync  (.clk(cap_clk),  .arst_n(arst_n & ~soft_reset[0] & ~cap_hold),    .rst_n(cap_rst_n));
+  vpu_reset_sync cap_count_rst_sync (.clk(cap_clk), .arst_n(arst_n & ~soft_reset[0]),            .rst_n(cap_count_rst_n));
   vpu_reset_sync mem_rst_sync  (.clk(mem_clk),  .arst_n(arst_n & ~soft_reset[1]),                .rst_n(mem_rst_n));
   vpu_reset_sync core_rst_sync (.clk(core_clk), .arst_n(arst_n & ~soft_reset[2]),                .rst_n(core_rst_n));
   vpu_reset_sync out_rst_sync  (.clk(out_clk),  .arst_n(arst_n & ~soft_reset[3]),                .rst_n(out_rst_n));
@@ -938,6 +939,7 @@ module vpu_top #(
   regs_capture capture_regs (
     .clk               (cap_clk),
     .rst_n             (cap_rst_n),
+    .count_rst_n       (cap_count_rst_n),
     .reg_wr            (local_wr[0]),
     .reg_rd            (local_rd[0]),
     .reg_addr          (local_addr[0]),

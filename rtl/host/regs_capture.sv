@@ -2,6 +2,7 @@
 module regs_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        count_rst_n,       // power-on and SOFT_RESET bit 0 only
 
   // local register bus
   input  logic        reg_wr,
@@ -35,19 +36,28 @@ module regs_capture (
   // COUNTERS AND WRITES
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fields       <= '0;
+      fields      <= '0;
+      overflows   <= '0;
+      cfg_scratch <= '0;
+    end else begin
+      if (ev_fields)    fields    <= fields + 1'b1;
+      if (ev_overflows) overflows <= overflows + 1'b1;
+      if (reg_wr && reg_addr == 12'h006) cfg_scratch <= reg_wdata;
+    end
+
+  // ERROR COUNTERS
+  // These keep their counts through the loss hold. Their events come from
+  // flops on rst_n, which the hold clears only after the clock has stopped,
+  // so no event is cut near an edge.
+  always_ff @(posedge clk or negedge count_rst_n)
+    if (!count_rst_n) begin
       trs_errors   <= '0;
       line_errors  <= '0;
       field_errors <= '0;
-      overflows    <= '0;
-      cfg_scratch  <= '0;
     end else begin
-      if (ev_fields)       fields       <= fields + 1'b1;
       if (ev_trs_errors)   trs_errors   <= trs_errors + 1'b1;
       if (ev_line_errors)  line_errors  <= line_errors + 1'b1;
       if (ev_field_errors) field_errors <= field_errors + 1'b1;
-      if (ev_overflows)    overflows    <= overflows + 1'b1;
-      if (reg_wr && reg_addr == 12'h006) cfg_scratch <= reg_wdata;
     end
 
   // READ

@@ -55,6 +55,10 @@ module tb_host_top;
                             .rst_n(domain_rst_n[d]));
   end
 
+  logic cap_count_rst_n;
+
+  vpu_reset_sync u_cap_count_reset (.clk(cap_clk), .arst_n(arst_n && !soft_reset[0]), .rst_n(cap_count_rst_n));
+
   // DUT
   logic [7:0]      usb_d_in, usb_d_out;
   logic            usb_d_oe, usb_rd_n, usb_wr_n, usb_oe_n;
@@ -193,7 +197,7 @@ module tb_host_top;
   end
 
   regs_capture u_regs_capture (
-    .clk (cap_clk), .rst_n (domain_rst_n[0]),
+    .clk (cap_clk), .rst_n (domain_rst_n[0]), .count_rst_n (cap_count_rst_n),
     .reg_wr (reg_wr[0]), .reg_rd (reg_rd[0]), .reg_addr (reg_addr[0]), .reg_wdata (reg_wdata[0]),
     .reg_rdata (reg_rdata[0]), .reg_err (reg_err[0]),
     .status_locked (1'b1), .status_parity (1'b0), .status_progressive (1'b1),
