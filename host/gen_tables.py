@@ -66,7 +66,10 @@ def register_rows(the_map, table, offsets):
         if access == "reserved":
             name, access = "reserved", ""
         reset = entry.get("reset")
-        rows.append([text, name, access, hex_text(reset), entry.get("meaning", "")])
+        meaning = entry.get("meaning", "")
+        if entry.get("kept_through_loss"):
+            meaning = f"{meaning}, kept through an input loss" if meaning else "kept through an input loss"
+        rows.append([text, name, access, hex_text(reset), meaning])
     if not rows:
         raise regmap.MapError(f"no register in table {table!r}")
     return rows

@@ -4,6 +4,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import tomllib
 import unittest
 
 HOST = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -54,6 +55,19 @@ class MapContent(unittest.TestCase):
         self.assertTrue(counters)
         for register in counters:
             self.assertIn(register.events, self.map.events, register.qualified)
+
+    def test_error_counters_kept_through_loss(self):
+        kept = sorted(r.qualified for r in self.map.registers if r.kept_through_loss)
+        self.assertEqual(kept, ["capture.FIELD_ERRORS", "capture.LINE_ERRORS", "capture.TRS_ERRORS"])
+
+    def test_kept_through_loss_outside_capture_rejected(self):
+        source = read_text(regmap.MAP_FILE)
+        old = 'name = "LOSS_EVENTS"\n'
+        self.assertIn(old, source)
+        data = tomllib.loads(source.replace(old, old + "kept_through_loss = true\n", 1))
+        with self.assertRaises(regmap.MapError) as caught:
+            regmap.Map(data)
+        self.assertIn("LOSS_EVENTS", str(caught.exception))
 
     def test_probe_words_cover_72_bits(self):
         self.assertEqual([p.unit for p in self.map.probes], [0, 1, 2, 3])
@@ -199,7 +213,8 @@ class GeneratedTables(unittest.TestCase):
         source = read_text(regmap.MAP_FILE)
         changes = [('["trs", "7:4",', '["trs", "7:5",'),
                    ('name = "DI_GAIN"\naccess = "RW"\nkind = "static"\nreset = 0xA0',
-                    'name = "DI_GAIN"\naccess = "RW"\nkind = "static"\nreset = 0xA1')]
+                    'name = "DI_GAIN"\naccess = "RW"\nkind = "static"\nreset = 0xA1'),
+                   ('reset = 0\nkept_through_loss = true\nmeaning = "TRS', 'reset = 0\nmeaning = "TRS')]
         for old, new in changes:
             with self.subTest(change=new), tempfile.TemporaryDirectory() as folder:
                 self.copy_tree(folder)

@@ -81,6 +81,7 @@ class Register:
         self.events = entry.get("events")
         self.acts = entry.get("acts")
         self.reset = entry.get("reset")
+        self.kept_through_loss = entry.get("kept_through_loss", False)
         self.meaning = entry.get("meaning", "")
         values = entry.get("values", {})
         self.fields = [Field(name, bits, values.get(name)) for name, bits in entry.get("fields", {}).items()]
@@ -99,6 +100,10 @@ class Register:
             raise MapError(f"{self.name}: a live register needs live = counter or status")
         if self.live == "counter" and not self.events:
             raise MapError(f"{self.name}: a counter needs events")
+        if self.kept_through_loss not in (False, True):
+            raise MapError(f"{self.name}: kept_through_loss must be true or false")
+        if self.kept_through_loss and self.domain != "capture":
+            raise MapError(f"{self.name}: only a capture register sees the loss hold")
 
     @property
     def qualified(self):
