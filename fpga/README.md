@@ -53,7 +53,7 @@ The skew found here is only the difference in pips between sinks. The delay of t
 
 ## Reset
 
-`arst_n` is the reset pin ANDed with the lock outputs of both PLLs. It is asserted asynchronously in every domain and released by that domain's own `vpu_reset_sync`, so a PLL that loses lock resets the whole subsystem. The Reset plan section of the specification lists every synchronizer. Ten of them take `arst_n` straight (both capture resets, memory, core, output, host and the four trace units), and the two SDRAM pin resets take the memory reset. The shell has no other reset logic.
+`arst_n` is the reset pin ANDed with the lock outputs of both PLLs. It is asserted asynchronously in every domain and released by that domain's own `vpu_reset_sync`, so a PLL that loses lock resets the whole subsystem. The Reset plan section of the specification lists every synchronizer. Eleven of them take `arst_n` straight (the three capture resets, memory, core, output, host and the four trace units), and the two SDRAM pin resets take the memory reset. The shell has no other reset logic.
 
 ## Pins and banks
 
