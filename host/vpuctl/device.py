@@ -39,6 +39,10 @@ class NotInStep(LinkError):
 
 Request = collections.namedtuple("Request", "data description restore", defaults=(None,))
 
+# What became of a capture write answered TIMEOUT
+LOSS_DECLARED, NO_LOSS, HELD_IN_RESET, UNKNOWN = "loss declared", "no loss", "held in reset", "unknown"
+CaptureWriteOutcome = collections.namedtuple("CaptureWriteOutcome", "kind text")
+
 
 # JOURNAL
 
@@ -280,7 +284,50 @@ class Device:
         if ram:
             address_register = self.register(ram["address"])
             restore = (address_register, self.read(address_register))
-        self._run([self.request(packets.reg_write(register.address, value), restore)])
+        request = self.request(packets.reg_write(register.address, value), restore)
+        if register.domain == "capture":
+            self._write_capture(request)
+        else:
+            self._run([request])
+
+    def _write_capture(self, request):
+        # LOSS_EVENTS is read in the same batch as the write, so it costs no round trip of its own
+        loss_events = self.register("core.LOSS_EVENTS")
+        before, reply = self._run([self.request(packets.reg_read(loss_events.address)), request],
+                                  check=False, window=2)
+        if reply.status == packets.OK:
+            return
+        error = self.status_error(request, reply.status)
+        if reply.status == packets.TIMEOUT:
+            outcome = self.capture_write_outcome(before.data if before.status == packets.OK else None)
+            error = DeviceError(f"{error}; {outcome.text}", reply.status)
+            error.outcome = outcome.kind
+        raise error
+
+    def capture_write_outcome(self, loss_events_before=None):
+        """What became of a capture write answered TIMEOUT, from core LOSS_EVENTS and STATUS."""
+        registers = [self.register(name) for name in ("core.LOSS_EVENTS", "core.STATUS", "host.SOFT_RESET")]
+        replies = self._run([self.request(packets.reg_read(r.address)) for r in registers], check=False,
+                            window=len(registers))
+        loss_events, status, soft_reset = ((reply.data if reply.status == packets.OK else None) for reply in replies)
+        if loss_events is None or status is None:
+            return CaptureWriteOutcome(UNKNOWN, "outcome unknown: the core did not answer LOSS_EVENTS and STATUS")
+
+        input_lost = registers[1].decode(status)["input_lost"]
+        counted = loss_events_before is not None and loss_events != loss_events_before
+        if input_lost or counted:
+            seen = f"LOSS_EVENTS {loss_events_before} to {loss_events}" if counted else "core STATUS input lost"
+            return CaptureWriteOutcome(LOSS_DECLARED, f"input loss declared ({seen}): the capture registers "
+                                       "return to their reset values when the input returns; write again "
+                                       "after relock")
+        if soft_reset is not None and registers[2].decode(soft_reset)["capture"]:
+            return CaptureWriteOutcome(HELD_IN_RESET, "SOFT_RESET holds capture in reset, so the write was "
+                                       "not taken; write again after the release")
+        if loss_events_before is None:
+            return CaptureWriteOutcome(UNKNOWN, f"outcome unknown: core STATUS shows no loss, but LOSS_EVENTS "
+                                       f"(now {loss_events}) was not read before the write")
+        return CaptureWriteOutcome(NO_LOSS, f"no loss declared (LOSS_EVENTS still {loss_events}): the write "
+                                   "can still land when the capture clock returns")
 
     def read_fields(self, reg):
         register = self.register(reg)

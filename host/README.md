@@ -145,6 +145,39 @@ then shows its old record again, so the tool refuses the ARM rather than
 give back an old record as new. After the ARM it reads TRACE_STATUS behind
 three host register reads and requires ARMED or TRIGGERED.
 
+## Capture writes answered TIMEOUT
+
+A capture write answered TIMEOUT may or may not land, depending on whether
+the core declared an input loss, whose hold returns every capture register
+except the error counters to its reset value. The tool therefore reads core
+LOSS_EVENTS in the same batch just ahead of every capture write, so the
+count costs no round trip of its own. We read it each time rather than keep
+the last value seen, because every `vpuctl` run connects again and would
+have no value at its first write, and a kept value would also count a loss
+that ended before the write was sent.
+
+After a TIMEOUT the tool reads core LOSS_EVENTS, core STATUS and SOFT_RESET,
+and adds one of these outcomes to the error:
+
+| Outcome (`kind`) | When | Reported as |
+|---|---|---|
+| `loss declared` | LOSS_EVENTS differs from its value before the write, or core STATUS bit 0 (input lost) is set | input loss declared: the capture registers return to their reset values when the input returns; write again after relock |
+| `held in reset` | no loss shown, and SOFT_RESET bit 0 is set | SOFT_RESET holds capture in reset, so the write was not taken; write again after the release |
+| `no loss` | LOSS_EVENTS unchanged, and both bits clear | no loss declared: the write can still land when the capture clock returns |
+| `unknown` | the core did not answer LOSS_EVENTS or STATUS after the write, or no loss is shown and LOSS_EVENTS could not be read before it | outcome unknown |
+
+A `no loss` outcome says only that no loss had been declared when the tool
+read the core. A loss declared later still returns the register to its reset
+value.
+
+The error is a `DeviceError` with status TIMEOUT and the kind in its
+`outcome` attribute, and the command exits with status 1. The tool does not
+wait for relock and does not repeat the write. A caller can make the same
+reads with `Device.capture_write_outcome(loss_events_before)`, which returns
+a `CaptureWriteOutcome` of `kind` and `text`. The interface document
+(Concurrent requests) gives the register timeout and the detection time that
+decide which outcome a stopped clock gives.
+
 ## File formats
 
 | File | Format |
