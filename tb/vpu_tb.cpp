@@ -1647,7 +1647,7 @@ static void scenario_capture_write_stop(Run& r, bool long_stop) {
             b.run_until_ps(stop_at + stop_ps);
             loss_return(r);
         } else {
-            b.run_until([&] { return b.usb.received() >= 2; }, (stop_ps - (b.now_ps - stop_at)) * 1e-6);
+            b.run_until_ps(stop_at + stop_ps);
             reply_in_stop = b.usb.received() >= 2;
             b.start_clock(CAP);
             status = b.reply_write(0x81);
