@@ -178,6 +178,28 @@ a `CaptureWriteOutcome` of `kind` and `text`. The interface document
 (Concurrent requests) gives the register timeout and the detection time that
 decide which outcome a stopped clock gives.
 
+`tests/test_capture_write.py` runs each outcome on the fake bridge, with
+LOSS_EVENTS moving during the write, core STATUS showing the input lost, no
+loss, SOFT_RESET held, the core silent and the count before the write
+missing, and checks that writes to other domains and capture reads send no
+extra reads and carry no outcome. Each of its 11 tests was seen to fail on a
+planted copy of `device.py`:
+
+| Planted in `device.py` | Tests that failed |
+|---|---|
+| LOSS_EVENTS compared never | loss counted during the write, loss ahead of SOFT_RESET, outcome without a write |
+| STATUS input lost ignored | input lost with the count unchanged, count before the write missing, outcome without a write |
+| the count before the write dropped | loss counted, loss ahead of SOFT_RESET, no loss (`unknown` given) |
+| SOFT_RESET tested ahead of the loss | held in SOFT_RESET (text), loss ahead of SOFT_RESET |
+| a declared loss reported as "the write can still land" | loss counted, input lost |
+| a silent core not tested for | core silent (`TypeError` on the missing STATUS) |
+| an answered capture write raised | answered capture write |
+| the outcome added to writes of every domain | other domains, for memory, core and output |
+| a capture read preceded by a LOSS_EVENTS read | capture read unaffected |
+
+The command line's exit status 1 for these errors is not covered by a
+test.
+
 ## File formats
 
 | File | Format |

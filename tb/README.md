@@ -93,6 +93,9 @@ The history valid flags follow the specification's rules in the testbench. They 
 | s2_core_reset_in_read_burst_a | s2_burst_a | core reset inside a deinterlacer read burst, next jobs correct on the output and in channel B |
 | s2_core_reset_in_write_burst_b | s2_burst_b | core reset inside a frame writer burst, the rest of the burst masked by DQM, next jobs correct |
 | s4_write_to_stopped_capture, s4_traffic_after_return | s4_stopped_capture | TIMEOUT to capture under the loss hold, SCRATCH at its reset value afterwards, each later access answered for itself, BUS_STATUS and TIMEOUTS |
+| capture_counters_through_loss | capture_counters | TRS faults in blanking and in a field and a short and a long line, counted as the reference capture counts them. The input is lost in mid-line for over a field and returns: TRS_ERRORS, LINE_ERRORS and FIELD_ERRORS read their counts from before the loss plus the reference's since the release, FIELDS, OVERFLOWS and SCRATCH are back at reset, one loss is counted, and a capture SOFT_RESET then clears the three counters |
+| capture_write_short_stop | capture_write_short_stop | capture SCRATCH written with the capture clock stopped for 1 us at eight offsets from the rise of the request: each write answered OK and read back, no loss counted, each error counter up by at most one per stop (see Capture writes through a stopped clock) |
+| capture_write_long_stop | capture_write_long_stop | the same offsets with a stop longer than REG_TIMEOUT: TIMEOUT, or OK where the acknowledge rose before the stop, one loss counted per stop, SCRATCH 0 after every return and the error counters kept |
 | s5_history_after_loss, s5_stream_hash | s5_powerup | first full job after an input loss runs with history invalid and matches the reference model with history 0 |
 | s5_powerup_equivalence | s5_powerup twice | output sample hash over 30 frames equal for two SDRAM power-up contents (`+sdram_seed=2`) |
 | underflow_debt_mem_stall | underflow | three frames with an underflow at the start of their first active line, UNDERFLOWS equal to the black words decoded, every later line aligned, whole frames once the memory clock runs again |
@@ -316,6 +319,37 @@ FAIL 118.803 us: reg_core_clock_stop_in_access: 3 clocks in: next read of 0x0000
 ```
 
 With the register request tags (f8cfec8) the core and output cases pass at seeds 1 to 3, each with four reads timed out and two answered, and the memory case added afterwards passes with five timed out and one answered. With the register bus of dbc3d8e (`vpu_top.sv`, `host_top.sv` and `vpu_reg_slave.sv` of that commit in a build copy) all three cases fail at seeds 1 to 3, the memory case at stops of 3, 4 and 5 clocks.
+
+## Capture writes through a stopped clock
+
+The capture_write scenarios write capture SCRATCH and stop the capture clock a set number of capture edges after the capture request (`reg_req` bit 0) rises. Offset 0 stops the clock on the host clock that raises the request, so no capture edge samples it. Offset -1 holds back the last byte of the write in the USB FIFO, stops the clock, and lets the byte through three host clocks later, so the request rises 11 host clocks after the stop. Each write carries its own value (0xC0DE0100 plus the offset plus one).
+
+The outcome of an offset depends on two edges that the documents do not number: the edge on which SCRATCH takes the write and the edge on which the acknowledge rises. A control write with the clock running finds both from probes of the capture write strobe (`local_wr` and `local_addr` behind the slave) and of `reg_ack`, counted in capture edges from the rise of the request. With both wrapper sets SCRATCH takes the write on edge 4 and the acknowledge rises on edge 5, so the offsets are -1, 0, 1, 2, 3, 4, 5 and 8. At each stop the probes must agree with the prediction, and a write is expected to be answered OK in the long stop only when its offset is at least that of the acknowledge.
+
+| Offset | At the stop | Short stop, 1 us | Long stop, 20 us and more |
+|---|---|---|---|
+| -1 to 3 | not taken | OK after the return, value read back | TIMEOUT, SCRATCH 0 |
+| 4 | in SCRATCH, not acknowledged | OK after the return, value read back | TIMEOUT, SCRATCH 0 |
+| 5, 8 | acknowledged | OK during the stop, value read back | OK, SCRATCH 0 |
+
+The short stop is 1 us against the earliest detection of 2.20 us (`t_s - 15 T_cap + 130 T_core`), and the long stop is REG_TIMEOUT (17.07 us) and 3 us, against the latest detection of 2.43 us. The long stop then lasts until the source is just past the first active line of a field, so no field starts in the undecided span after the release. Each stop begins in the middle of an active line. A short stop therefore cuts a line and a field, and the design counts one line error and one field error for it, which the case holds to at most one of each per stop and to the reference capture's counts at the end.
+
+A case that cannot tell the outcomes apart fails. The short case needs at least three replies that waited for the return, and the long case needs an offset at which the write was in SCRATCH and answered TIMEOUT, the write that a read-back alone cannot tell from one that never landed.
+
+Seen failing, on both wrapper sets unless noted:
+
+| Bad input | Case | Failed with |
+|---|---|---|
+| main's RTL at 3af1b5e, whose loss hold clears the error counters | capture_counters_through_loss, capture_write_long_stop | `after the return TRS 0, line 0, field 0, expected TRS 2, line 2, field 1`; `offset -1: error counters TRS 0, line 0, field 0 after the return, expected TRS 1, line 1, field 0` |
+| a copy of `regs_capture.sv` with SCRATCH on `count_rst_n` | capture_write_long_stop, capture_counters_through_loss | every offset, `offset -1: SCRATCH reads 0x0c0a7201 (status 0), expected 0x00000000` (the control value) and from offset 4 on the offset's own value; `capture SCRATCH reads 0x5ca7c0de after the return, expected 0`. The short case passed |
+| a copy of `loss_detect.sv` that declares a loss after LOSS_CYCLES / 4 quiet clocks | capture_write_short_stop | `offset -1: write status 1, expected 0`, `offset -1: SCRATCH reads 0x00000000 (status 0), expected 0xc0de0100`. The counters and long cases passed |
+| a bench whose offsets are only 5 and 8 | both write cases | `no offset had the write landed and answered TIMEOUT`; `only 0 replies waited for the return, so few stops fell inside the access` |
+| a bench that takes the write to land one edge early (silicon set) | both write cases | `offset 3: written 0 and acknowledged 0 at the stop, expected 1 and 0` |
+| a bench with a short stop of 3 us (silicon set) | capture_write_short_stop | `short stop not clearly before the earliest detection`, and with that check taken out TIMEOUT at offsets -1 to 4 and SCRATCH 0 at every offset |
+
+`make tb-test` with `JOBS=4` gives 889 passed and 0 failed with the three cases in, 12 of the results new (both wrapper sets, and silicon at seeds 2 and 3). Their 12 runs take about 9 s of processor time together, 0.3 s for the counters case and 0.5 to 1.3 s for a write case, which adds 2 to 3 s to the suite's wall time.
+
+The cases rest on the probes of `vpu_top`, so a build without them (the netlist) fails them. The other outcome in the interface document, a timed-out write that lands because REG_TIMEOUT is set shorter than detection, is not run, because every build keeps REG_TIMEOUT at 1024.
 
 ## Output starved for longer than a blanking interval
 
