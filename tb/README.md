@@ -342,7 +342,7 @@ Seen failing, on both wrapper sets unless noted:
 |---|---|---|
 | main's RTL at 3af1b5e, whose loss hold clears the error counters | capture_counters_through_loss, capture_write_long_stop | `after the return TRS 0, line 0, field 0, expected TRS 2, line 2, field 1`; `offset -1: error counters TRS 0, line 0, field 0 after the return, expected TRS 1, line 1, field 0` |
 | a copy of `regs_capture.sv` with SCRATCH on `count_rst_n` | capture_write_long_stop, capture_counters_through_loss | every offset, `offset -1: SCRATCH reads 0x0c0a7201 (status 0), expected 0x00000000` (the control value) and from offset 4 on the offset's own value; `capture SCRATCH reads 0x5ca7c0de after the return, expected 0`. The short case passed |
-| a copy of `loss_detect.sv` that declares a loss after LOSS_CYCLES / 4 quiet clocks | capture_write_short_stop | `offset -1: write status 1, expected 0`, `offset -1: SCRATCH reads 0x00000000 (status 0), expected 0xc0de0100`. The counters and long cases passed |
+| a copy of `loss_detect.sv` that declares a loss after LOSS_CYCLES / 4 quiet clocks | capture_write_short_stop | `offset -1: write status 1, expected 0`, `offset -1: SCRATCH reads 0x00000000 (status 0), expected 0xc0de0100`, TIMEOUT at offsets -1 to 4 and SCRATCH 0 at all eight. The bench's job checks failed as well, since no loss was expected. The counters and long cases passed |
 | a bench whose offsets are only 5 and 8 | both write cases | `no offset had the write landed and answered TIMEOUT`; `only 0 replies waited for the return, so few stops fell inside the access` |
 | a bench that takes the write to land one edge early (silicon set) | both write cases | `offset 3: written 0 and acknowledged 0 at the stop, expected 1 and 0` |
 | a bench with a short stop of 3 us (silicon set) | capture_write_short_stop | `short stop not clearly before the earliest detection`, and with that check taken out TIMEOUT at offsets -1 to 4 and SCRATCH 0 at every offset |
