@@ -209,6 +209,7 @@ public:
     bool capture_in_reset = true;
     std::vector<FieldRecord> fields;
     int trs_errors = 0, line_errors = 0, field_errors = 0;
+    int trs_errors_kept = 0, line_errors_kept = 0, field_errors_kept = 0;  // counted before the last loss hold
 
     // Jobs and output frames
     std::vector<Job> jobs;
@@ -494,10 +495,19 @@ public:
         return f.interlaced ? frame / 2 : frame / 2;
     }
 
+    // The error counters keep their counts through a loss hold and are
+    // cleared by a capture SOFT_RESET
     void capture_reset_begin() {
         capture_in_reset = true;
+        trs_errors_kept = trs_errors;
+        line_errors_kept = line_errors;
+        field_errors_kept = field_errors;
         capture.reset(new vpu_ref::Capture(p.h_active, p.v_active));
         ++capture_epoch;
+    }
+    void capture_errors_clear() {
+        trs_errors = line_errors = field_errors = 0;
+        trs_errors_kept = line_errors_kept = field_errors_kept = 0;
     }
     void capture_reset_end() { capture_in_reset = false; }
     bool capture_release_on_probe = false;
@@ -517,9 +527,9 @@ public:
                      record.field.parity, record.field.lines, record.field.progressive, record.field.error);
             fields.push_back(std::move(record));
         }
-        trs_errors = capture->trs_errors;
-        line_errors = capture->line_errors;
-        field_errors = capture->field_errors;
+        trs_errors = trs_errors_kept + capture->trs_errors;
+        line_errors = line_errors_kept + capture->line_errors;
+        field_errors = field_errors_kept + capture->field_errors;
     }
 
     // A failed field moves the ring epoch on, and a field whose format
@@ -931,7 +941,10 @@ public:
     void soft_reset_models(uint32_t bits, bool answered) {
         uint32_t rising = bits & ~soft_reset_bits, falling = soft_reset_bits & ~bits;
         if (!answered) {
-            if (rising & 1) capture_reset_begin();
+            if (rising & 1) {
+                capture_reset_begin();
+                capture_errors_clear();
+            }
             if (rising & 8) {
                 output_in_reset = true;
                 decoder->relock();

@@ -3405,6 +3405,14 @@ static void scenario_trace_loss(Run& r) {
     r.cases.end("TRS error at index " + std::to_string(during.trigger_index) + " read " +
                 std::to_string(int((b.now_ps - pulled_at) * 1e-6)) + " us after the clock was pulled");
 
+    // The TRS error from before the loss is still counted after the return
+    r.cases.begin("capture_errors_kept_through_loss");
+    uint32_t trs_kept = b.read_ok(reg::CAPTURE_TRS_ERRORS);
+    r.cases.check(b.trs_errors >= 1, "the reference counted no TRS error before the loss");
+    r.cases.check(int(trs_kept) == b.trs_errors,
+                  "TRS_ERRORS " + std::to_string(trs_kept) + " after the return, counted " + std::to_string(b.trs_errors));
+    r.cases.end("TRS_ERRORS " + std::to_string(trs_kept) + " after the return");
+
     // The clock stops while the unit records after its trigger
     r.cases.begin("trace_capture_clock_stop");
     mask.low = value.low = uint64_t(1) << 9;

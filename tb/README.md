@@ -36,6 +36,8 @@ The testbench feeds every sample it sends into its own `vpu_ref::Capture` and ke
 
 After an input loss the reference capture leaves reset on the capture clock edge at which the design's `cap_rst_n` rises, so both start from the same sample. The specification bounds the end of the loss hold but does not fix its clock, and a fixed delay that falls between the last blanking TRS and the first active SAV of a field leaves the reference one field behind the design. A build without the probe (the netlist) keeps the fixed delay of RETURN_CYCLES + 24 core clocks and 20 capture clocks from the return of the clock, and so does a return on which the hold was never seen.
 
+The reference capture's TRS, line and field error counts carry over a loss, because the design's error counters are kept through the loss hold. A capture SOFT_RESET clears them, as it clears the design's.
+
 The settings come from the testbench's own copy of the core registers, kept from the writes it sends. It holds the DI_ registers, every keyer, blender, graphics, character and tally register, the layer RAMs behind their address and data registers, the sixteen colours, and both graphics planes as the host writes them to channel A (words never written hold the SDRAM model's power-up contents). A core reset returns the registers to their reset values and keeps the RAMs and planes. A write lands somewhere between its request and its reply, so a job that starts in that interval may or may not have taken it:
 
 - A register taken at the job start gives the job one set of settings without the write and one with it. The frame may equal either.
@@ -117,6 +119,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | trace_U_stop_before_trigger | trace | TRACE_READ of an armed unit answers NOT_STOPPED and the unit stays armed, STOP holds n samples at indices 2048 - n to 2047 |
 | trace_U_domain_reset | trace | a SOFT_RESET of the unit's domain stops it with cause 2, a TRACE_READ queued behind the release reads the same record, and an ARM queued behind it is taken or dropped |
 | r13_capture_trace_survives_loss | trace_loss | the capture unit triggers on a TRS error with PRE 2040, the clock is pulled 1 us later, and the record read under the loss hold and after the return holds the error at index PRE |
+| capture_errors_kept_through_loss | trace_loss | after the return from that loss, TRS_ERRORS still counts the TRS error from before it and equals the testbench's count |
 | trace_capture_clock_stop | trace_loss | the clock stops while the unit records after its trigger: cause 3, the field start at the reported trigger index, and after the return no sample above index 2 changed |
 | trace_U_arm_at_reset_release | trace_reset_arm | for each unit, an ARM written with the domain in SOFT_RESET is dropped (value and record as before), and an ARM sent right behind the release packet, the first write the bridge can take after it (11 to 13 host clocks after the domain reset ends), is taken and gives a complete record |
 | trace_capture_arm_first_clock_after_loss_hold | trace_reset_arm | ARMs placed on host clocks from four before to about six after the end of the loss hold: each is dropped or taken, one written on or after the first host clock after the hold ended must be taken, and one must land on that first clock |
@@ -261,6 +264,8 @@ The faults below were planted by hand in the tree, one at a time, and the scenar
 | FPGA `vpu_clk_gate`, enable output registered (design review G2) | `gates_switch_every_job` on the FPGA set at seeds 1 to 3 (jobs stall), `gate_equivalence` at seeds 1 to 3 on their hashes |
 | `gfx_layer.sv`, even palette RAM written on the gated clock (design review G1) | `g1_layers_loaded_while_disabled`, `layers_all_on` and three of the four `layer_*_alone` cases on the silicon set only; the FPGA set passed |
 | `vpu_top.sv`, trace control reset by its domain's reset (design review R13) | `r13_capture_trace_survives_loss` (TRACE_READ answered NOT_STOPPED), `trace_capture_clock_stop`, all four `trace_U_domain_reset` (IDLE after the reset) |
+| `vpu_top.sv`, capture error counters reset by `cap_rst_n`, so the loss hold clears them | `capture_errors_kept_through_loss` (`TRS_ERRORS 0 after the return, counted 1`) |
+| `bench.h`, the reference TRS error count restarted at every capture reset | `capture_errors_kept_through_loss` (`the reference counted no TRS error before the loss`) |
 | `i2c_master.sv`, every quarter 8 clocks short | `i2c_write_read_standard` (tLOW 4703.7 ns, expected 5000.0), `i2c_write_read_fast` (tLOW 1037.0 ns against the 1300 ns limit) |
 | `gfx_layer.sv`, outstanding plane reads kept at a far reset | `port_a4_memory_reset_midfetch` (no job after the release) |
 | `core_ctrl.sv`, full jobs in weave or intra only mode keep the history flags (design review G3) | `di_mode_weave`, `di_mode_intra`, `g3_intra_to_adaptive_history_invalid` (history valid 1 1 1 1), and the flag check in two more |
