@@ -577,8 +577,11 @@ Weaknesses:
   that a port never closes for a single clock. The FIFO suite and a
   simulation check cover them, and nothing proves them formally.
 - BUS_STATUS shows a timeout against a domain in reset for one host clock
-  only, the capture error counters are cleared by the input loss they would
-  help to diagnose, and the bridge has no byte timeout.
+  only, and the bridge has no byte timeout.
+- The tool's report of a timed-out capture write has no case of its own,
+  neither in the host unit tests nor over the link. Across a loss only
+  TRS_ERRORS is checked (`capture_errors_kept_through_loss`), and
+  LINE_ERRORS and FIELD_ERRORS share its reset by reading of the RTL.
 - CI took 9 min 17 s on an idle machine for release 4.0, 8 min 49 s for
   release 3.0, 15 min 8 s for release 2.0 and 18 min 21 s for release 1.0,
   because the route time of a seed varies by minutes (7.0 min for seed 1 of
