@@ -367,7 +367,9 @@ when a loss is declared, and an access to capture is answered TIMEOUT while
 the input is lost or its clock is stopped. The three error counters are
 cleared only by power-on and bit 0 of SOFT_RESET, and read after the return
 the counts from before the loss. A declared loss adds nothing to them while
-the source's words stay well formed. A stop too short to be declared can add
+the source's words stay well formed, and an error found on the last capture
+edge before the stop is not counted, because the hold clears its event flop
+before the counter takes it. A stop too short to be declared can add
 one to each, for the TRS, line and field that it cuts. The specification's
 Input loss and relock section gives the detection band.
 
