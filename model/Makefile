@@ -4,11 +4,14 @@ export BUILD RESULTS
 
 SAFETY   = s/LIVENESS_RUN : true;/LIVENESS_RUN : false;/; /^liveness /d
 LIVENESS = s/GHOST_RUNS   : true;/GHOST_RUNS   : false;/
+IDLE     = s/RESET_MID_HANDSHAKE : true;/RESET_MID_HANDSHAKE : false;/
+NO_CLEAR_CHECK = s/^  assert !is_open(far(s)).*$$/  -- planted: no check at the clear/
 
 .PHONY: model clean
 
 # The runs after the first three keep a rule that the models replace, or
-# plant a fault, and must stop on the error named.
+# plant a fault, and must stop on the error named. The clear handshake of the
+# RTL as built fails its first run, see the specification.
 model:
 	mkdir -p $(BUILD) $(dir $(RESULTS))
 	printf '%-24s %-10s %10s %12s %6s  %s\n' model expected states rules s outcome > $(RESULTS)
@@ -29,6 +32,21 @@ model:
 	    '$(LIVENESS); s/  if !w_has_slot then w_need := true; endif;/  -- planted fault/'
 	./run_model.sh ring_loss_index_only ring.m "loss job runs on a field other than the last job's" \
 	    '$(SAFETY); s/LOSS_SAME_FIELD : true;/LOSS_SAME_FIELD : false;/'
+	./run_model.sh fifo_clear fifo_clear.m "pointers cleared while the far side is open"
+	./run_model.sh fifo_clear_copy_check fifo_clear.m "did not launch since" '$(NO_CLEAR_CHECK)'
+	./run_model.sh fifo_clear_keep_wait fifo_clear.m "pointers cleared while the far side is open" \
+	    's/WAIT_ACK_LOW_KEPT : false;/WAIT_ACK_LOW_KEPT : true;/'
+	./run_model.sh fifo_clear_idle_resets fifo_clear.m pass '$(IDLE)'
+	./run_model.sh fifo_clear_early_lower fifo_clear.m pass \
+	    '$(IDLE); s/LOWER_AFTER_CLEAR : true;/LOWER_AFTER_CLEAR : false;/'
+	./run_model.sh fifo_clear_no_settled fifo_clear.m "did not launch since" \
+	    '$(IDLE); s/OPEN_FROM_FLOP : true;/OPEN_FROM_FLOP : false;/'
+	./run_model.sh fifo_clear_reset_clears fifo_clear.m "pointers cleared while the far side is open" \
+	    '$(IDLE); s/RESET_HOLDS_POINTERS : true;/RESET_HOLDS_POINTERS : false;/'
+	./run_model.sh fifo_clear_reset_copy fifo_clear.m "did not launch since" \
+	    '$(IDLE); $(NO_CLEAR_CHECK); s/RESET_HOLDS_POINTERS : true;/RESET_HOLDS_POINTERS : false;/'
+	./run_model.sh fifo_clear_decode_open fifo_clear.m "decoded read pointer" \
+	    '$(IDLE); s/DECODE_HELD_CLOSED : true;/DECODE_HELD_CLOSED : false;/'
 
 clean:
 	rm -rf $(BUILD)
