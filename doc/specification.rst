@@ -301,6 +301,111 @@ head register keeps the one-stage decode for its read count, because its head
 becomes valid one clock after the fetch and the count must then already read
 at least 1. No unit of the design reads that count.
 
+Model of the clear handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We model the clear handshake of one FIFO in Murphi (``model/fifo_clear.m``,
+run by ``make model``). It holds:
+
+- both sides, each clock edge a rule of its own, with every flop of
+  ``vpu_fifo_clear`` and ``open`` formed as built;
+- the pointers of ``vpu_dcfifo``, both far pointer copies, and the writer's
+  decoded copy and count, which load zero while the writer is closed;
+- ``clear_req``, ``clear_ack`` and each pointer bit through two flops, the
+  first of which may miss a change that came since its previous edge;
+- a reset of either side at any step and its release at any later edge;
+- ``hold`` at any edge, pushes while the writer's count is below the depth
+  and pops while the reader's copy differs from its pointer.
+
+The pointer has two Gray bits (DEPTH 2), the smallest size at which a clear
+moves several bits (11 to 00). The start states cover every pair of
+power-up pointers.
+
+=============================================================== =======================================
+Property                                                        Check
+=============================================================== =======================================
+An open side's far pointer copy is zero or a value that the     invariant, against a ghost set of the
+far side launched since this side's last clear                  far values for each side, on the
+                                                                writer's raw and decoded copies and
+                                                                the reader's copy
+No side clears its pointers while the far side is open          assertion at every clear
+An open FIFO holds at most DEPTH words                          invariant
+Both sides open once resets and holds end                       liveness, and open within 18 rounds
+=============================================================== =======================================
+
+A round is a stretch of steps in which both clocks have an edge. A step may
+end resets and holds for good, and from there both sides must be open after
+18 rounds (17 rounds fail). A side whose clock stops holds the count, which
+is the only fairness the check needs. With resets restricted as below, the
+run passes with 140,128 states in about 10 s on four cores.
+
+The clear handshake as built fails the model
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A side that is reset while it waits for ``clear_ack`` to fall loses
+``wait_ack_low`` and its acknowledge synchronizer. It raises ``clear_req``
+again, sees the far ``clear_ack`` that belongs to the request it has just
+lowered, and clears at once. The far side may have seen the short low of
+``clear_req`` in between and opened. The assertion at the clear fires on
+that clear (run ``fifo_clear``). The pointer does not move at that clear,
+but the rest is unsafe. With the assertion removed (``fifo_clear_copy_check``)
+the reader opens with a write pointer copy that the writer pushed before the
+reader's clear, and the writer then acknowledges the reader's new request
+and clears a pointer that the open reader has already followed, so the
+reader can pop words that were never written.
+
+We tried the smallest fix in the model first: a reset keeps ``wait_ack_low``
+and the acknowledge synchronizer, a request clears only after the
+acknowledge has fallen, and the request line stays low while
+``wait_ack_low`` is set (``fifo_clear_keep_wait``). The model then finds the
+mirror case. A side reset while ``clear_ack`` is high drops it, the
+requester takes the fall as the end of its handshake and opens, and the
+reset side, whose request synchronizer caught the request before it fell,
+acknowledges it again and clears while the requester is open. A complete
+fix needs handshake state on both halves that survives a domain reset, and
+such flops then have no reset at power-up, which the four-state run would
+show. The RTL is therefore unchanged, and the fault is listed as a known
+issue. Until it is fixed, the passing configuration allows a reset only
+while its side neither raises ``clear_ack`` nor waits for it to fall
+(``fifo_clear_idle_resets``). The statement above that neither side ever
+samples a pointer in the middle of a reset holds only under that
+restriction.
+
+Other findings:
+
+- Opening from the next value of ``settled`` instead of the flop lets a side
+  open in the clock in which it lowers ``clear_ack``, while a pointer bit
+  from the far clear can still be one edge behind (``fifo_clear_no_settled``).
+- Lowering ``clear_req`` in the clock of the clear is safe in the model
+  (``fifo_clear_early_lower``). The far side opens one edge after it sees the
+  request low, and by then every pointer bit of the clear has reached its
+  copy. The extra clock of the RTL is margin.
+- A reset that clears the pointers at once fails the assertion at its first
+  reset (``fifo_clear_reset_clears``), and with the assertion removed the
+  far side's copy check fails too (``fifo_clear_reset_copy``).
+- A decoded copy that follows the synchronized copy while closed opens with
+  the far pointer from before the far clear (``fifo_clear_decode_open``).
+
+Choices that the model forced:
+
+- A synchronizer bit is free only if it changed since that side's previous
+  edge. A missed bit is caught at the next edge. For a pointer, only the
+  bits of the far pointer's last change are free, because the routed delay
+  and skew of a Gray pointer are bounded by the smaller period, so the
+  changes of two far edges arrive in order.
+- A reset is one step. It raises ``clear_req``, closes the side, clears
+  the synchronizers and leaves the pointers alone. Edges in reset change
+  only the writer's decoded copy and count, and the reset synchronizer may
+  let go at any of them.
+- A stopped clock is a run of steps without an edge of that side, which the
+  interleaving already contains, so it needs no state of its own.
+
+Left out: data words and the storage, the RAM FIFO's fetch pointer and head
+register (they compare against the same synchronized copy), the reader's
+decoded copy (it feeds only ``rd_count``), the two-stage decode (one more
+clock of the same hold at zero), ``far_reset`` as an output, more than one
+FIFO, and routing skew beyond one clock.
+
 Cross-domain messages
 ---------------------
 

@@ -27,7 +27,7 @@ FPGA-specific. The target is an LFE5U-85F, speed grade 8, in CABGA381, with two
 | `rtl/` | shared RTL, `rtl/wrap/silicon` and `rtl/wrap/fpga` wrapper sets, file lists |
 | `fpga/` | shell and constraints |
 | `ref/` | C++ reference model, its unit tests and the deinterlacer quality tool |
-| `model/` | Murphi models of the field ring and the triple buffer |
+| `model/` | Murphi models of the field ring, the triple buffer and the FIFO clear handshake |
 | `tb/` | top-level Verilator testbench, unit suites in `tb/unit/`, coverage, netlist and four-state runs |
 | `flow/` | synthesis, place and route, checks, planted faults, out-of-context scripts |
 | `tests/cases/` | test inputs the project generates (deinterlacer cases and quality sequences) |
@@ -382,6 +382,17 @@ Left out:
   `b + (((t - b) * 129 + 128) >> 8)` a sample, took the keyer and blender to 2,084 LUT4 and carry
   halves against its limit of 2,058, so the border is opaque only, as the
   architecture allows. The specification says so.
+
+Failing test:
+
+- The clear handshake of every dual-clock FIFO fails its Murphi model
+  (`fifo_clear` in `make model`). A side reset while it waits for
+  `clear_ack` to fall, or while it raises `clear_ack`, can complete or
+  answer a handshake on a line that belongs to the previous one, and a
+  pointer can then move under an open far side. The specification (Model of
+  the clear handshake) gives both cases and why the RTL is unchanged. The
+  model passes when a reset comes only while its side is out of the
+  handshake, and no FIFO unit case replays the traces yet.
 
 Weaknesses:
 

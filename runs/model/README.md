@@ -117,3 +117,35 @@ The specification gives each owner's answer as a function of its table and the m
 
 - Rings of more than 4 slots, runs of more than four fields, and the 16-bit wrap of `seq` and `ord`. The wrap matters because a READY field can stay in the ring for good while every later field ends with an error, since each failed DONE frees the same slot for the next field. After 32,768 more DONEs its `ord` compares as newer than the fields that follow, and after 65,536 field starts its `seq` matches again. Counting `ord` only for DONEs with `ok` removes both cases, if a full job also requires the `ord` of F-1 and F-2 to be exactly one and two below that of F0, which holds for the true predecessors because DONEs arrive in capture order.
 - Parity and format changes inside one capture run. The reference model's job choice also requires F-1 and F-2 to be interlaced, which the specification does not say.
+
+## Clear handshake model
+
+`model/fifo_clear.m` holds both sides of one dual-clock FIFO's clear handshake as `vpu_fifo_clear` and `vpu_dcfifo` build it, with every synchronizer bit free to arrive one edge late. The specification (Model of the clear handshake) gives what it holds, what it checks and what it leaves out. The RTL as built fails it, so its first run is an expected error and the passing run allows a reset only while its side is out of the handshake.
+
+| Run | Expected | States | Rules fired | Time (s) | Outcome |
+| --- | --- | ---: | ---: | ---: | --- |
+| fifo_clear | error | 84,759 | 506,087 | 2 | pointers cleared while the far side is open |
+| fifo_clear_copy_check | error | 116,968 | 722,302 | 2 | open reader holds a write pointer copy that the writer did not launch |
+| fifo_clear_keep_wait | error | 103,581 | 598,966 | 1 | pointers cleared while the far side is open |
+| fifo_clear_idle_resets | pass | 140,128 | 881,426 | 9 | pass |
+| fifo_clear_early_lower | pass | 136,955 | 864,921 | 9 | pass |
+| fifo_clear_no_settled | error | 49,914 | 273,945 | 1 | open reader holds a write pointer copy that the writer did not launch |
+| fifo_clear_reset_clears | error | 11,408 | 50,049 | 0 | pointers cleared while the far side is open |
+| fifo_clear_reset_copy | error | 20,731 | 93,832 | 1 | open reader holds a write pointer copy that the writer did not launch |
+| fifo_clear_decode_open | error | 85,991 | 474,372 | 1 | open writer holds a decoded read pointer that the reader did not launch |
+
+A whole make took 6 min 39 s held to four cores (`taskset -c 0-3`) on a loaded machine. The two checks of the clear model were each seen to fail alone: `fifo_clear_copy_check` and `fifo_clear_reset_copy` remove the assertion at the clear, and the copy invariant still stops the run.
+
+### Traces
+
+Each error run's trace is kept as `NAME.trace` beside this note, trimmed from the verifier log by `model/trim_trace.sh`. A step is one rule. In a `ticks` step, `req_late`, `ack_late` and `ptr_late` (a bit mask of the Gray copy) name the bits that the first synchronizer flop of that side missed, so they reach the second flop one edge later than the others. The verifiers run on several threads, so a rerun can give a different trace of the same error.
+
+- `fifo_clear`: R clears on W's acknowledge, lowers `clear_req` (step 16) and is reset again before W's `clear_ack` falls (step 18). W catches the short low one edge late (step 22), lowers `clear_ack` and opens (step 23), while R, its synchronizer refilled with W's old `clear_ack`, clears at step 24.
+- `fifo_clear_copy_check`: the same stale acknowledge, followed to the copy. The reader opens with a write pointer that the writer pushed before the reader's clear.
+- `fifo_clear_keep_wait`: the candidate fix of the requester. The acknowledging side is reset while `clear_ack` is high, the requester opens on the fall, and the reset side acknowledges the request again from its synchronizer and clears.
+- `fifo_clear_no_settled`: W clears (step 35) and lowers `clear_req` (step 36). R misses the low pointer bit at step 37 and opens at step 38, in the clock in which it lowers `clear_ack`, with the old copy.
+- `fifo_clear_reset_clears`: a reset clears the pointers while the far side is open.
+- `fifo_clear_reset_copy`: the same without the assertion. The far side stays open with a copy that the reset side never launched since the far side's clear.
+- `fifo_clear_decode_open`: W's decoded copy loads the old read pointer while W is closed (step 28), and W opens with it at step 39.
+
+`model/trim_trace.sh` fails when its log is missing or holds no error trace (tried on the passing `fifo_clear_idle_resets` log and on a missing file).
