@@ -111,7 +111,7 @@ def main():
     # CROSSINGS AT EVERY REGISTER INPUT
     buses = collections.defaultdict(list)
     for cell, pin, target, _ in endpoints:
-        for source, (_, late, launchers) in arrival.get((cell, pin), {}).items():
+        for source, (_, late, launchers) in sorted(arrival.get((cell, pin), {}).items()):
             if source == target:
                 continue
             _, instance, variable = identity.lookup(cell)

@@ -444,7 +444,7 @@ def main():
     reached = collections.Counter()
     for cell, pin, clock, capture, requirement in endpoints:
         capture_early, capture_late = insertion[(cell, clock)]
-        for launch, (early, late, sources) in skewed.get((cell, pin), {}).items():
+        for launch, (early, late, sources) in sorted(skewed.get((cell, pin), {}).items()):
             if (launch, capture) not in relation:
                 continue
             setup_edge, hold_edge = relation[(launch, capture)]
@@ -464,7 +464,7 @@ def main():
             listed["hold"].append((figures["hold"], pair, start, f"{cell}.{pin}", capture_late))
             listed["setup"].append((figures["setup"], pair, start, f"{cell}.{pin}", capture_early))
 
-    for pair, figures in worst.items():
+    for pair, figures in sorted(worst.items()):
         for name in ("setup", "hold"):
             if figures[name] < 0:
                 errors.append(f"{pair[0]} to {pair[1]}: {name} slack {figures[name]:.3f} ns with clock skew")
@@ -509,8 +509,8 @@ def main():
         lines += ["", f"### Worst {name} endpoints", "",
                   "| Slack (ns) | Launch, capture | Capture clock (ns) | Endpoint | One launching register |",
                   "|---|---|---|---|---|"]
-        # Slacks are sums taken in no fixed order, so they are rounded before
-        # endpoints of equal slack are ordered by name.
+        # Equal paths can differ in the last bits of their slack, so slacks are
+        # rounded before endpoints of equal slack are ordered by name.
         ranked = sorted(listed[name], key=lambda entry: (round(entry[0], 6), entry[3], entry[1], entry[2]))
         for slack, pair, start, endpoint, clock in ranked[:WORST_LISTED]:
             lines.append(f"| {slack:.3f} | {pair[0]}, {pair[1]} | {clock:.3f} | `{endpoint}` | `{start}` |")

@@ -16,11 +16,17 @@ DOMAINS = {
     "sdb_clk_shifted": "memory pins",
 }
 
+# Each arrival keeps the first launching registers by name, so that the same
+# ones are kept whatever order the pins are visited in
 MAX_SOURCES = 32
 
 # Names that synthesis makes up from a neighbouring cell and pin. They can
 # belong to another instance, so a register's own name is preferred.
 MADE_UP_NAME = re.compile(r"_(TRELLIS_FF|TRELLIS_COMB|LUT4|CCU2C|DP16KD|MULT18X18D|PFUMX|L6MUX21)_")
+
+
+def first_sources(names):
+    return names if len(names) <= MAX_SOURCES else set(sorted(names)[:MAX_SOURCES])
 
 
 def source_module(source):
@@ -186,8 +192,7 @@ class TimingGraph:
             else:
                 old[0] = min(old[0], low)
                 old[1] = max(old[1], high)
-                if len(old[2]) < MAX_SOURCES:
-                    old[2].add(source)
+                old[2] = first_sources(old[2] | {source})
 
         # LAUNCH POINTS AND ARCS
         for cell, arcs in self.sdf.arcs.items():
@@ -240,8 +245,7 @@ class TimingGraph:
                     else:
                         old[0] = min(old[0], early + low)
                         old[1] = max(old[1], late + high)
-                        if len(old[2]) < MAX_SOURCES:
-                            old[2].update(list(sources)[:MAX_SOURCES - len(old[2])])
+                        old[2] = first_sources(old[2] | sources)
                 indegree[target] -= 1
                 if indegree[target] == 0:
                     ready.append(target)
