@@ -86,6 +86,7 @@ checks: route
 	diff -u doc/pinout.rst $(CHECKS)/pinout.rst
 	python3 flow/check_constraints.py $$(cat $(CHECKS)/synth.folder)/vpu.json
 	python3 flow/check_clocks.py $$(cat $(CHECKS)/synth.folder)/vpu.json
+	bash tests/cases/merged_flops/run.sh
 	python3 flow/check_crossings.py $$(tail -1 $(CHECKS)/pnr.folder)/routed.json \
 	  $$(tail -1 $(CHECKS)/pnr.folder)/vpu.sdf $$(cat $(CHECKS)/synth.folder)/vpu.json \
 	  --report $(CHECKS)/crossings.md

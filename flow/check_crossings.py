@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import os
 import re
 import sys
 
 sys.dont_write_bytecode = True  # keep the source folder free of caches
 
-from netlist import CheckError, fail, read_lpf
+from netlist import CROSSING_MARK, CheckError, Netlist, fail, load_json, read_lpf, top_module
 from timing import DOMAINS, MADE_UP_NAME, Identity, TimingGraph
 
 TOOL = "check_crossings"
@@ -69,12 +70,18 @@ def source_domain_allowed(source, target, kind):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("routed", help="routed JSON written by nextpnr")
-    parser.add_argument("sdf", help="SDF written by nextpnr")
-    parser.add_argument("synthesized", help="synthesized JSON, for register names")
+    parser.add_argument("routed", nargs="?", help="routed JSON written by nextpnr")
+    parser.add_argument("sdf", nargs="?", help="SDF written by nextpnr")
+    parser.add_argument("synthesized", nargs="?", help="synthesized JSON, for register names")
     parser.add_argument("--lpf", default="fpga/vpu.lpf")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--merges-only", metavar="SYNTHESIZED", help="check only the merged flops of a synthesis")
     args = parser.parse_args()
+
+    if args.merges_only:
+        merges_only(args.merges_only, args.report)
+    if not args.synthesized:
+        parser.error("the routed JSON, the SDF and the synthesized JSON are needed")
 
     try:
         _, _, frequency = read_lpf(args.lpf)
@@ -83,8 +90,10 @@ def main():
         marked, errors = identity.netlist.crossing_marks(TAKING_KINDS | LAUNCHING_KINDS | RAM_KINDS)
         arrival = graph.arrivals()
         endpoints = list(graph.endpoints())
+        merges, merge_errors = merged_flops(os.path.dirname(args.synthesized), identity.netlist)
     except (CheckError, OSError, ValueError, KeyError) as error:
         fail(TOOL, error)
+    errors += merge_errors
 
     def mark_of(cell):
         return marked.get(identity.cell_of(cell))
@@ -197,12 +206,16 @@ def main():
         lines.append(f"| {kind} | {source} | {target} | {name} | {len(bits)} | {late_text} | {skew_text} | "
                      f"{'' if bound is None else f'{bound:.2f}'} | {result} |")
 
+    lines += merge_table(merges)
+
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
         if errors:
             handle.write("\nFailures:\n\n" + "\n".join(f"- {error}" for error in errors) + "\n")
     print(f"{TOOL}: {sum(counts.values())} crossings, " +
-          ", ".join(f"{count} {result}" for result, count in sorted(counts.items())))
+          ", ".join(f"{count} {result}" for result, count in sorted(counts.items())) +
+          f", {len(merges)} merged marked flops" +
+          (f" ({sum(1 for merge in merges if merge[2] != 'pass')} failing)" if merges else ""))
     if errors:
         for error in errors[:40]:
             print(f"{TOOL}: {error}", file=sys.stderr)
@@ -242,6 +255,98 @@ def dual_clock_rams(graph, identity, mark_of, arrival, errors):
         if not all(names) or any(MADE_UP_NAME.search(name) for name in names):
             names = {"unnamed read address"}
         yield cell, kinds.pop(), source, target, " ".join(sorted(names))
+
+
+def merge_table(merges):
+    lines = ["", f"{len(merges)} marked flops were merged with a flop of another block.", ""]
+    if merges:
+        lines += ["| Registers sharing the flop | Mark of the flop | Result |", "|---|---|---|"]
+        for registers, kept, result in merges:
+            lines.append(f"| {registers} | {kept or 'none'} | {result} |")
+    return lines
+
+
+def merges_only(synthesized, report):
+    try:
+        merges, errors = merged_flops(os.path.dirname(synthesized), Netlist(synthesized))
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        fail(TOOL, error)
+    with open(report, "w") as handle:
+        handle.write("\n".join(merge_table(merges)[1:]) + "\n")
+        if errors:
+            handle.write("\nFailures:\n\n" + "\n".join(f"- {error}" for error in errors) + "\n")
+    failing = sum(1 for merge in merges if merge[2] != "pass")
+    print(f"{TOOL}: {len(merges)} merged marked flops ({failing} failing)")
+    for error in errors:
+        print(f"{TOOL}: {error}", file=sys.stderr)
+    if errors:
+        fail(TOOL, f"{len(errors)} merge errors, report in {report}")
+    print(f"{TOOL}: PASS, report in {report}")
+    sys.exit(0)
+
+
+def merged_flops(folder, final):
+    """Marked flops that hold registers of more than one block. Returns
+    ([(registers, mark of the flop, result)], errors)."""
+    errors = []
+
+    # MARKS OF THE ELABORATED REGISTERS
+    # Elements of an unpacked array are listed one by one, and share the name
+    # of their variable later.
+    marks = collections.defaultdict(set)
+    for name, cell in top_module(load_json(os.path.join(folder, "registers.json")))["cells"].items():
+        if not cell["type"].startswith("$mem"):
+            variable = re.sub(r"(\[\d+\])+$", "", name.replace("$driver$", "", 1).lstrip("\\"))
+            marks[variable].add(cell.get("attributes", {}).get(CROSSING_MARK))
+    marked = {variable for variable, kinds in marks.items() if kinds != {None}}
+    if not marked:
+        errors.append("registers.json lists no marked register")
+
+    # REGISTERS ON EACH FLOP
+    # Synthesis joins the output of a merged flop to the one it keeps, so the
+    # kept flop's output carries the names of both, and the attributes of the
+    # dropped flop are lost.
+    listing = top_module(load_json(os.path.join(folder, "flops.json")))
+    on_bit = collections.defaultdict(set)
+    named = set()
+    for name, net in listing["netnames"].items():
+        if name in marks and not net.get("hide_name"):
+            named.add(name)
+            for bit in net["bits"]:
+                on_bit[bit].add(name)
+    flops = {name: cell for name, cell in listing["cells"].items() if cell["type"] == "TRELLIS_FF"}
+    if not flops:
+        errors.append("flops.json lists no flop")
+    errors += [f"{variable}: marked register not named in flops.json, so a merge cannot be ruled out"
+               for variable in sorted(marked - named)]
+
+    # The listing comes from a run of its own, so its marked flops must be the
+    # final netlist's, kind by kind and source line by source line.
+    def census(cells):
+        return collections.Counter((cell["attributes"][CROSSING_MARK], cell["attributes"].get("src", "").split("|")[0])
+                                   for cell in cells if cell["type"] == "TRELLIS_FF"
+                                   and CROSSING_MARK in cell.get("attributes", {}))
+    if census(flops.values()) != census(cell for name, cell in final.cells.items() if "$ioreg" not in name):
+        errors.append("the marked flops of flops.json differ from those of the synthesized netlist")
+
+    merges = []
+    for name, cell in sorted(flops.items()):
+        kept = cell.get("attributes", {}).get(CROSSING_MARK)
+        registers = on_bit.get(cell["connections"]["Q"][0], set())
+        if kept and not registers:
+            errors.append(f"{name}: marked flop in flops.json without a register name")
+        blocks = {register.rpartition(".")[0] for register in registers}
+        if len(blocks) < 2 or (not kept and not registers & marked):
+            continue
+        kinds = set().union(*(marks[register] for register in registers))
+        result = "pass" if kinds == {kept} and kept else "marks differ"
+        text = ", ".join(f"`{register}` ({' or '.join(sorted(str(kind or 'no mark') for kind in marks[register]))})"
+                         for register in sorted(registers))
+        merges.append((text, kept or "", result))
+        if result != "pass":
+            errors.append(f"merged flop with {len(registers)} registers of {len(blocks)} blocks and marks "
+                          f"{', '.join(sorted(str(kind or 'none') for kind in kinds))}: {', '.join(sorted(registers))}")
+    return sorted(merges), errors
 
 
 def second_stage_loads(graph, cell):

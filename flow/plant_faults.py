@@ -78,6 +78,13 @@ def clock_through_logic(line):
     return line[:match.start()] + "assign clk_out = clk_aligned ^ clk_fast;" + line[match.end():]
 
 
+def drop_keep(line):
+    match = re.search(r"\(\*\s*keep\s*,\s*", line)
+    if not match:
+        return None
+    return line[:match.start()] + "(* " + line[match.end():]
+
+
 def change_frequency(line):
     match = re.search(r'^(FREQUENCY\s+(?:NET|PORT)\s+"[^"]+"\s+)([0-9.]+)(\s*MHz;)', line)
     if not match:
@@ -104,6 +111,7 @@ OPERATORS = {
     "clock_through_logic": clock_through_logic,
     "change_frequency": change_frequency,
     "change_iotype": change_iotype,
+    "drop_keep": drop_keep,
 }
 
 # What is drawn from where, and which check must catch it
@@ -115,6 +123,7 @@ POOLS = {
     "clocks": (["rtl/wrap/fpga/vpu_clk_gate.sv", "rtl/wrap/fpga/vpu_clk_div2.sv"],
                ["gate_clock", "clock_through_logic"], "check_clocks"),
     "crossings": (["rtl/wrap/fpga/vpu_sync.sv"], ["drop_sync_stage"], "check_crossings"),
+    "merges": (["rtl/wrap/fpga/vpu_reset_sync.sv"], ["drop_keep"], "check_crossings"),
     "blender": (["rtl/core/keyer_blender.sv"], ["invert_condition", "off_by_one", "swap_operands"],
                 "unit:compose"),
     "trace": (["rtl/trace/trace_recorder.sv"], ["invert_condition", "off_by_one", "swap_operands"], "unit:trace"),

@@ -11,9 +11,27 @@ out=build/synth/$key
 
 if [ ! -f "$out/vpu.json" ]; then
   tmp=$out.tmp.$$
-  trap 'cp "$tmp/synth.log" "$out.failed.log" 2>/dev/null || true; rm -rf "$tmp"' EXIT
+  trap 'kill ${listing:-} 2>/dev/null; cp "$tmp/synth.log" "$out.failed.log" 2>/dev/null || true; rm -rf "$tmp"' EXIT
   mkdir -p "$tmp"
   datdir=$(yosys-config --datdir)
+
+  # FLOP LISTING
+  # A second run repeats the synthesis up to LUT mapping and lists every flop
+  # with the names of its output, which abc9 drops later. Every flop merge is
+  # made by then, so the crossing check can see which registers share a flop.
+  # Writing the listing inside the main run changes its netlist, so the two
+  # runs go side by side.
+  timeout 3600 yosys -q -l "$tmp/flops.log" -p "
+    read_verilog -lib -specify +/ecp5/cells_sim.v
+    read_slang --empty-blackboxes -v $datdir/ecp5/cells_bb.v -f $filelist --top vpu_fpga_top fpga/vpu_fpga_top.sv
+    select t:\$*dff* t:\$mem*
+    write_json -selected /dev/null
+    select -clear
+    synth_ecp5 -top vpu_fpga_top -nowidelut -run begin:map_luts
+    select t:TRELLIS_FF w:*
+    write_json -selected $tmp/flops.json
+  " >&2 &
+  listing=$!
 
   # SYNTHESIS
   timeout 3600 yosys -q -l "$tmp/synth.log" -p "
@@ -25,6 +43,8 @@ if [ ! -f "$out/vpu.json" ]; then
     synth_ecp5 -top vpu_fpga_top -nowidelut -json $tmp/vpu.json
     tee -q -o $tmp/stat.txt stat
   " >&2
+  wait $listing
+  listing=
 
   # I/O REGISTERS
   # nextpnr packs every flop marked syn_useioff into its I/O cell, and stops
