@@ -124,13 +124,15 @@ def main():
         out.append("")
 
     # CROSSINGS
-    out += ["## Crossings", "", "| Seed | Crossings | Failures |", "|---|---|---|"]
+    out += ["## Crossings", "", "| Seed | Crossings | Failures | Merged marked flops |", "|---|---|---|---|"]
     for seed in args.seeds:
         report = read(f"{args.run}/crossings-seed{seed}.md")
-        rows = [line for line in report.splitlines() if line.startswith("| ") and not line.startswith("| Kind")]
+        table = report.partition("\n\n")[0]
+        rows = [line for line in table.splitlines() if line.startswith("| ") and not line.startswith("| Kind")]
         failed = [line.split("|")[9].strip() for line in rows if not line.rstrip().endswith("| pass |")]
+        merged = re.search(r"^(\d+) marked flops were merged", report, re.M)
         out.append(f"| {seed} | {len(rows) if report else 'not run'} | "
-                   f"{', '.join(sorted(set(failed))) or 'none'} |")
+                   f"{', '.join(sorted(set(failed))) or 'none'} | {merged.group(1) if merged else 'not reported'} |")
     out.append("")
 
     # LOG LINES
