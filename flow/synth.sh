@@ -11,7 +11,7 @@ out=build/synth/$key
 
 if [ ! -f "$out/vpu.json" ]; then
   tmp=$out.tmp.$$
-  trap 'kill ${listing:-} 2>/dev/null; cp "$tmp/synth.log" "$out.failed.log" 2>/dev/null || true; rm -rf "$tmp"' EXIT
+  trap '[ -z "${listing:-}" ] || kill "$listing" 2>/dev/null || true; cp "$tmp/synth.log" "$out.failed.log" 2>/dev/null || true; rm -rf "$tmp"' EXIT
   mkdir -p "$tmp"
   datdir=$(yosys-config --datdir)
 
