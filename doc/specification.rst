@@ -2222,7 +2222,10 @@ The check knows each method by a mark on the registers of the crossing, not
 by the module they sit in (see Checks in the FPGA prototype notes). A
 synchronizer carries one bit from each source domain, and only a Gray pointer
 or Gray code may carry several, because the bits of any other bus may be
-taken on different clocks.
+taken on different clocks. Synthesis may merge identical flops of two
+blocks and keep the mark of only one of them, so a marked flop that holds
+registers of more than one block must carry the same mark from every one of
+them, and the check fails otherwise.
 
 Derived sizes and margins
 -------------------------

@@ -30,7 +30,7 @@ FPGA-specific. The target is an LFE5U-85F, speed grade 8, in CABGA381, with two
 | `model/` | Murphi models of the field ring and the triple buffer |
 | `tb/` | top-level Verilator testbench, unit suites in `tb/unit/`, coverage, netlist and four-state runs |
 | `flow/` | synthesis, place and route, checks, planted faults, out-of-context scripts |
-| `tests/cases/` | test inputs the project generates (deinterlacer cases and quality sequences) |
+| `tests/cases/` | test inputs the project generates (deinterlacer cases, quality sequences and the merged-flop case of the crossing check) |
 | `tests/mutations/` | planted-fault table |
 | `host/` | the host tool `vpuctl`, its register map `host/vpuctl/map.toml`, the table generator and the tool's unit tests |
 | `runs/` | records of the runs that decided something |
@@ -375,6 +375,17 @@ Missed target:
   line. No case returns it at the worst point. The specification records the
   arithmetic. In 1080i60 the full-size loss case relocks in 1.480 field
   periods.
+
+Failing check:
+
+- Merged flops. `check_crossings` fails on the CI-size design, because
+  synthesis folds `settled` of `g_slave[1].slave` and `domain_flag` of
+  `g_trace[1].trace.recorder` into the stages of `sdb_pins_rst_sync`, a
+  reset synchronizer, and so two unmarked registers share a marked flop. All
+  of them shift a constant 1 under `mem_rst_n` in `mem_clk`, so no clock is
+  crossed, but the check cannot know that. A `keep` on the two registers
+  would end it. The RTL is unchanged so far (see Merged flops in
+  `fpga/README.md`).
 
 Left out:
 

@@ -272,7 +272,7 @@ HeAP packs the design into about three quarters of the die. The memory clock's w
 |---|---|
 | `make synth` | Yosys `read_slang` and `synth_ecp5 -nowidelut` of the shell and `rtl/files_fpga.f`, then the I/O register marking |
 | `make pack` | nextpnr-ecp5 with the committed seed (`SEED` in the Makefile), then ecppack |
-| `make checks` | pin plan regeneration, `check_constraints`, `check_clocks`, `check_crossings` |
+| `make checks` | pin plan regeneration, `check_constraints`, `check_clocks`, `check_crossings`, the merged-flop case |
 | `make faults` | every active row of `tests/mutations/table.tsv`, each in its own copy of the tree |
 | `make fullsize` | the committed seed and three others side by side, ecppack, crossings, gate enables, clock skew, figures and a record in `runs/` |
 | `make budget` | the graphics unit and the keyer and blender out of context against `fpga/budget_baseline.tsv` |
@@ -284,7 +284,7 @@ Each stage writes to `build/<stage>/<key>/`, where the key is a hash of the name
 Each check fails when its input is missing or cannot be parsed.
 
 - `check_clocks.py` traces every flop, RAM, multiplier and I/O register clock pin of the synthesized netlist back through buffers. It fails unless the source is a PLL output or a top port on a PCLK or PLL input pin. It also finds every clock-gate enable register by its name (`*gate_en`) and fails when there is none or when a flop of the same clock takes one as its data, because such a registered copy would open the gated flops one clock after the silicon gate. A synchronizer of another clock that samples an enable as a level is a crossing, judged by `check_crossings.py`.
-- `report_skew.py` runs in `make fullsize` on each routed seed and writes `skew-seed<N>.md` beside the run record. It adds the routed clock insertion of every clock pin to nextpnr's SDF figures and fails the seed on a negative setup or hold slack within a clock or between related clocks, on a clock pin it cannot trace, on a FREQUENCY that disagrees with its PLL, and on a falling-edge register, which it does not time (see Clock skew). It also lists the clock insertion and routed input paths of every port for the I/O budgets.
+- `report_skew.py` runs in `make fullsize` on each routed seed and writes `skew-seed<N>.md` beside the run record. It adds the routed clock insertion of every clock pin to nextpnr's SDF figures and fails the seed on a negative setup or hold slack within a clock or between related clocks, on a clock pin it cannot trace, on a FREQUENCY that disagrees with its PLL, and on a falling-edge register, which it does not time (see Clock skew). It also lists the clock insertion and routed input paths of every port for the I/O budgets. Each arrival keeps at most 32 launching registers, the first 32 by name, and endpoints of equal slack are ordered by endpoint and then launching register name, so the report is the same on every run over one routed design. Before this rule the launching register of the first setup row changed with `PYTHONHASHSEED` (three different reports from seeds 1 to 4 on one routed design), because the kept registers depended on the order in which a Python set was visited. Six seeds now give byte-identical skew, crossing and gate reports.
 - `report_gates.py` runs in `make fullsize` on each routed seed. It lists every gate enable register with its fanout and its worst routed path to a register of its own domain, and fails the seed when one misses its clock.
 - `check_constraints.py` needs a LOCATE and an IO_TYPE for every top port bit, the IO standard of its bank, each interface on its banks, the clock pins on their PCLK and PLL sites, no bank 8 configuration pin, and a FREQUENCY at its specified value for every clock. It takes the clocks from the netlist (every PLL output and the source of every clock pin) and fails on one that is missing from its own table.
 - `check_crossings.py` propagates arrival times from the SDF through the routed netlist and lists every register input reached from another clock domain or from an asynchronous pin. It knows the method of a crossing only by its mark, described below, and the pair of domains must allow that method in the architecture's crossing table. Gray buses, FIFO storage and payloads are bounded by the smaller of the two clock periods, for the largest delay and for the skew within the bus. The delay is the source clock-to-out plus interconnect and any logic on the way.
@@ -307,12 +307,22 @@ Every register of a crossing is made in an always block that carries the attribu
 
 A register that takes a crossing is judged by its own mark. Without one, every register that launches the crossing must carry the same launching mark, and otherwise the crossing is unsynchronized. So a register added beside a payload is never trusted because of the module it sits in. Only a Gray mark allows several bits from one source domain into one synchronizer, because the check cannot tell a Gray bus from a bus of levels with unbounded skew between them. A reset synchronizer takes one asynchronous reset on both stages and is not counted in bits. The check also fails on a mark of an unknown kind, on a mark on a cell that is not a register, and on a netlist without marks. It was seen failing on the five-bit trace synchronizer of the old status and on an unmarked register added to `trace_request` (`runs/2026-12-21-trace-crossings`).
 
+### Merged flops
+
+Yosys `opt_merge`, which runs inside every `opt` of `synth_ecp5` and once more after flop legalization, merges cells of equal type, parameters and inputs. It never compares attributes. The kept cell keeps only its own attributes and `src`, and the output of the dropped one is joined to its output. Two identical flops of different blocks can therefore end as one flop that carries the mark of one block or no mark at all, while the other block's crossing rests on it. The `keep` on `vpu_reset_sync` only stops two kept cells from merging, and an unmarked flop with the same inputs is still folded into one.
+
+The synthesis script therefore runs a second Yosys beside the main one. It repeats the same commands up to `map_luts` and writes `flops.json`, every flop with the net names on its output. Every flop merge is made by then, and the name of a dropped flop's register stays on the kept flop's output. abc9 drops many of these names later, so they cannot be taken from the final netlist, and writing the listing inside the main run changed the LUTs of its netlist. The main netlist is byte-identical to the one written without the listing.
+
+For each flop, the check matches the names on its output against the registers of `registers.json`. It reports every marked flop that holds registers of more than one block (instance), and fails unless every one of those registers carries the same mark and the flop carries it too. It also fails when either listing is missing, when a marked register has no name in `flops.json` or a marked flop has no register name, and when the marked flops of `flops.json` differ from those of the synthesized netlist by kind and source line. The report ends with the number of merged marked flops and a row for each, and the summary line gives the number.
+
+The CI-size design has two merged marked flops, and both fail. The two stages of `sdb_pins_rst_sync` also hold `settled` of `g_slave[1].slave`, and the first stage holds `domain_flag` of `g_trace[1].trace.recorder`. Both are the same shift of a constant 1 under `mem_rst_n` in `mem_clk`, so no clock is crossed. The check still fails on it because the two unmarked registers now rest on a reset synchronizer flop. `tests/cases/merged_flops/run.sh`, run by `make checks`, synthesizes two blocks that synchronize one input into one clock. It passes with equal marks and fails with `synchronizer` beside `register payload` and with one block unmarked. In that last case Yosys kept the unmarked flop for one of the two stages, so that stage carried no mark. It also fails without `flops.json`. Row 13 of the fault table drops the `keep` of `vpu_reset_sync`, and the check then fails on a flop that holds the port reset synchronizers of both memory channels and carries no mark at all (`runs/2026-12-22-merged-flops`).
+
 Names only label the report. The instance of a register is taken from the net names that synthesis kept, matched against `registers.json`, a listing of every register that the synthesis script writes straight after elaboration. A synchronizer must keep its instance name, because its bits are counted by instance, and the check fails otherwise. A payload is listed under the source line of the always blocks that hold it, since one trace unit and one register slave sit in each domain.
 
 The hold slack in the run records comes from the same SDF arrival times, taken against the larger of the two figures that nextpnr writes in each register's SETUPHOLD entry. nextpnr writes zero clock insertion delay into the SDF, so clock skew is not part of that figure. The skew report gives the slack with it.
 
 ## Planted faults
 
-`flow/plant_faults.py draw` picks lines from the RTL, the wrappers and the LPF and applies one operator from a fixed list to each (inverted condition, constant off by one, swapped operands, deleted reset term, dropped synchronizer stage, clock gated or combined in logic, halved FREQUENCY, swapped IO_TYPE). Faults in the keyer and blender, the tally registers and border generator, the trace recorder and the I2C master are caught by their unit suites (check `unit:compose`, `unit:trace`, `unit:i2c`), the rest of the RTL by the top-level testbench. Rows are only ever added to `tests/mutations/table.tsv`. A row is applied to the line that matches its anchor text, or to the closest line of its file if the anchor was rewritten. A row whose fault is shown to be equivalent keeps its place with the status `equivalent` and is not run, and another row is drawn.
+`flow/plant_faults.py draw` picks lines from the RTL, the wrappers and the LPF and applies one operator from a fixed list to each (inverted condition, constant off by one, swapped operands, deleted reset term, dropped synchronizer stage, dropped `keep` of a reset synchronizer, clock gated or combined in logic, halved FREQUENCY, swapped IO_TYPE). Faults in the keyer and blender, the tally registers and border generator, the trace recorder and the I2C master are caught by their unit suites (check `unit:compose`, `unit:trace`, `unit:i2c`), the rest of the RTL by the top-level testbench. Rows are only ever added to `tests/mutations/table.tsv`. A row is applied to the line that matches its anchor text, or to the closest line of its file if the anchor was rewritten. A row whose fault is shown to be equivalent keeps its place with the status `equivalent` and is not run, and another row is drawn.
 
 `flow/run_faults.sh` copies the tree once for every active row and once unchanged. The copies share the content-keyed synthesis, place-and-route and bitstream folders, so only the stages that a fault changes are run again, and the unchanged design is synthesized and routed once for CI, the unchanged copy and the LPF rows together. Rows with a routed check are started first. A planted copy of the testbench stops at its first failed case (`--first-failure` of `tb/run_cases.py`) and builds with four jobs, and the simulations run at nice 19, so that synthesis and routing keep their cores. When the unchanged copy already fails a case, a planted copy can stop on that same failure, and its row is then reported as missed rather than caught. Every named check is first run on the unchanged copy. A check that cannot run there stops the run. A fault counts as caught only when its check fails with a failure line that the unchanged copy does not show, so a design problem that is already present never hides a missed fault. The run fails unless every active row is caught and at least three are.
