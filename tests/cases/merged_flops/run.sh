@@ -1,7 +1,4 @@
 #!/bin/bash
-# Synthesizes the two-block case three ways and runs the merged-flop part of
-# the crossing check on each: equal marks must pass, a different mark and a
-# missing mark must fail.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -38,6 +35,8 @@ expect() {
   [ "$result" = "$outcome" ] || status=1
 }
 
+# CASES
+# Equal marks pass, and a different mark or none fails
 expect same_mark SECOND_SAME pass
 expect other_mark SECOND_PAYLOAD fail
 expect no_mark SECOND_PLAIN fail
