@@ -59,7 +59,7 @@ needs, works with an empty `HOME` and runs `make -k -j4 ci`.
 | `make link-test` | the host tool against the design over the simulation link, 23 cases on each wrapper set at 48 x 16 (`tb/link_cases.py`) | CI |
 | `make host-full` | the host tool at full size: a 1080p graphics plane loaded over the link, and the four trace records read out | release |
 | `make pack` | synthesis, place and route of the committed seed, bitstream | CI |
-| `make checks` | pin plan, `check_constraints`, `check_clocks`, `check_crossings` | CI |
+| `make checks` | pin plan, `check_constraints`, `check_clocks`, the merged-flop case, `check_crossings` | CI |
 | `make faults` | every active row of the planted-fault table | CI |
 | `make unit` | all nine unit suites on their small rasters, among them `infra`, `capture`, `deint`, `mem`, `ownership` and `output`, which CI leaves out | release |
 | `make unit-full` | unit suites on every raster and seed | release |
