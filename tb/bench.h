@@ -498,15 +498,24 @@ public:
         capture_in_reset = true;
         capture.reset(new vpu_ref::Capture(p.h_active, p.v_active));
         ++capture_epoch;
+        release_ps = -1;
+        early.reset();
+        release_watch = false;
     }
     void capture_reset_end() { capture_in_reset = false; }
-    bool capture_release_on_probe = false;
 
     void drive_capture() {
         auto sample = source->next();
+        ++capture_edges;
         if (clocks[CAP].stopped) return;
+        last_capture_edge_ps = now_ps;
         top->vin_data = (uint32_t(sample.first) << 10) | sample.second;
-        if (capture_in_reset && capture_release_on_probe && probe_cap_rst_n(top.get())) capture_reset_end();
+        if (release_watch) watch_release();
+        if (early) early_push(sample);
+        if (capture_in_reset && release_ps >= 0 && now_ps >= release_ps - 1.0) {
+            release_ps = -1;
+            if (!(soft_reset_bits & 1)) capture_reset_end();
+        }
         if (capture_in_reset) return;
         capture->push(sample.first, sample.second);
         while (capture->has_field()) {
@@ -516,10 +525,190 @@ public:
                 note("ref field seq %d parity %d lines %d progressive %d error %d", record.field.seq,
                      record.field.parity, record.field.lines, record.field.progressive, record.field.error);
             fields.push_back(std::move(record));
+            if (early) early_compare();
         }
         trs_errors = capture->trs_errors;
         line_errors = capture->line_errors;
         field_errors = capture->field_errors;
+    }
+
+    // RELEASE OF THE REFERENCE CAPTURE AFTER A LOSS
+    // The design leaves the loss hold anywhere in the specification's release
+    // band, which the presence divider's phase decides. The reference leaves
+    // it at the band's end, t_r + T_rel, and a second reference capture
+    // released at the band's start runs beside it until both have taken
+    // their first field.
+
+    long capture_edges = 0;                       // capture edges, the stopped ones too
+    double last_capture_edge_ps = -1;             // last edge driven to the design
+    double return_ps = -1;                        // t_r, the first capture edge after the return
+    double release_ps = -1;                       // pending release of the reference
+    bool release_watch = false;                   // cap_rst_n checked against the band
+
+    double period(int id) const { return 2 * clocks[id].half(); }
+    double release_earliest() const { return period(CAP) + (p.return_cycles + 2) * period(CORE); }
+    double release_latest() const { return 18 * period(CAP) + (p.return_cycles + 3) * period(CORE); }
+
+    // Capture clocks from t_r to the first and last field start that the
+    // first-field rule leaves undecided
+    long span_first() const { return long(std::ceil(release_earliest() / period(CAP) - 1e-9)); }
+    long span_last() const {
+        return long(std::floor((release_latest() + source->format().h_total * period(CAP)) / period(CAP) + 1e-9));
+    }
+
+    // Band-start reference and the first fields of both
+    struct EarlyCapture {
+        std::unique_ptr<vpu_ref::Capture> capture;
+        double release_ps;
+        bool released = false;
+        bool in_span = false;                     // the return was placed in the undecided span
+        std::vector<FieldRecord> fields;
+        size_t late_first = 0;                    // index in fields of the late reference's first
+    };
+    std::unique_ptr<EarlyCapture> early;
+    int first_field_choice = -1;                  // in-span return: 0 band end, 1 band start
+
+    void early_push(const std::pair<uint16_t, uint16_t>& sample) {
+        if (!early->released && now_ps >= early->release_ps - 1.0) early->released = true;
+        if (!early->released) return;
+        early->capture->push(sample.first, sample.second);
+        while (early->capture->has_field()) early->fields.push_back({capture_epoch, early->capture->pop_field(), now_ps});
+    }
+
+    static bool same_field(const vpu_ref::Field& a, const vpu_ref::Field& b) {
+        return a.seq == b.seq && a.parity == b.parity && a.lines == b.lines && a.error == b.error && a.words == b.words;
+    }
+    const FieldRecord* late_first() const {
+        if (!early || early->late_first >= fields.size()) return nullptr;
+        return &fields[early->late_first];
+    }
+
+    // Outside the undecided span both references must take the same field
+    void early_compare() {
+        const FieldRecord* late = late_first();
+        if (!late || early->fields.empty()) return;
+        if (same_field(late->field, early->fields.front().field)) {
+            early.reset();
+            return;
+        }
+        if (early->in_span) return;
+        fail("the references released at the start and the end of the release band took different first fields, "
+             "with no field starting in the undecided span");
+        early.reset();
+    }
+
+    // Returned inside the span, the field that the design wrote to channel A
+    // for its first job picks the reference, and every later field follows it
+    bool field_in_channel_a(const vpu_ref::Field& field) const {
+        for (int slot = 0; slot < 8; ++slot) {
+            bool whole = true;
+            for (int line = 0; line < field.lines && whole; ++line) {
+                uint32_t base = uint32_t(slot) * p.slot_words() + uint32_t(line) * p.line_stride();
+                for (int k = 0; k < p.words() && whole; ++k)
+                    whole = sda.written(base + k) && sda.load(base + k) == field.at(line, k);
+            }
+            if (whole) return true;
+        }
+        return false;
+    }
+    void choose_first_field() {
+        const FieldRecord* late = late_first();
+        const FieldRecord* start = early->fields.empty() ? nullptr : &early->fields.front();
+        bool late_written = late && field_in_channel_a(late->field);
+        bool early_written = start && field_in_channel_a(start->field);
+        if (late_written == early_written) {
+            fail(std::string("the first field after a return in the undecided span is ") +
+                 (late_written ? "both reference fields" : "neither reference field"));
+            first_field_choice = 0;
+            early.reset();
+            return;
+        }
+        first_field_choice = early_written ? 1 : 0;
+        if (early_written) {
+            fields.erase(fields.begin() + long(early->late_first), fields.end());
+            for (auto& record : early->fields) {
+                history_events(record.field);
+                fields.push_back(std::move(record));
+            }
+            capture = std::move(early->capture);
+        }
+        note("first field after the return in the undecided span: %s reference, seq %d parity %d",
+             early_written ? "band-start" : "band-end", fields[early->late_first].field.seq,
+             fields[early->late_first].field.parity);
+        early.reset();
+    }
+
+    // Capture out of reset within the band, from the edge at which cap_rst_n
+    // is first seen high
+    void watch_release() {
+        bool up = probe_cap_rst_n(top.get());
+        double after = now_ps - return_ps;
+        char text[200];
+        if (up) {
+            release_watch = false;
+            if (after >= release_earliest() - 1.0 && after <= release_latest() + 1.0) return;
+            std::snprintf(text, sizeof text, "capture left the loss hold %.3f us after the return, outside the band "
+                          "of %.3f to %.3f us", after * 1e-6, release_earliest() * 1e-6, release_latest() * 1e-6);
+            fail(text);
+        } else if (after > release_latest() + 1.0) {
+            release_watch = false;
+            std::snprintf(text, sizeof text, "capture still in the loss hold %.3f us after the return", after * 1e-6);
+            fail(text);
+        }
+    }
+
+    // Capture clock back after a loss, with the reference's release and the
+    // design's release check set up. The clock stays stopped while a field's
+    // first active line would begin in the undecided span, where the design
+    // may take either field and the reference takes one, unless a directed
+    // case places that line `field_start` capture clocks after t_r. Returns
+    // the time of the return.
+    double capture_clock_back(long field_start = -1, bool in_span = false) {
+        auto placed = [&] {
+            if (field_start >= 0) return source->to_field_start() == field_start;
+            return source->to_field_start(span_first()) > span_last();
+        };
+        long frame = long(source->format().v_total) * source->format().h_total, held = 0;
+        for (; !placed() && held <= frame; ++held) {
+            long before = capture_edges;
+            while (capture_edges == before) step();
+        }
+        if (!placed()) fail("no return instant with the field start placed as asked");
+        else if (held && field_start < 0) note("capture clock held %ld clocks longer, out of the undecided span", held);
+
+        bool hold_certain = last_capture_edge_ps >= 0 &&
+                            now_ps > last_capture_edge_ps + (p.loss_cycles + 3) * period(CORE) && !(soft_reset_bits & 1);
+        double return_at = now_ps;
+        start_clock(CAP);
+        const ClockGen& c = clocks[CAP];
+        return_ps = c.level ? c.next_ps + c.half() : c.next_ps;
+        release_ps = return_ps + release_latest();
+
+        early.reset(new EarlyCapture);
+        early->capture.reset(new vpu_ref::Capture(p.h_active, p.v_active));
+        early->release_ps = return_ps + release_earliest();
+        early->in_span = in_span;
+        early->late_first = fields.size();
+        first_field_choice = -1;
+
+        release_watch = hold_certain;
+        if (hold_certain && !probe_has_cap_rst_n()) {
+            fail("no cap_rst_n probe to check the end of the loss hold against its band");
+            release_watch = false;
+        }
+        if (hold_certain && probe_has_cap_rst_n() && probe_cap_rst_n(top.get()))
+            fail("capture not held in reset at a return after a stop longer than loss detection");
+        return return_at;
+    }
+
+    // Capture clock back after a loss, and the clocks run until the hold has
+    // been released and the reference capture is out of reset
+    double return_capture_clock(long field_start = -1, bool in_span = false) {
+        double return_at = capture_clock_back(field_start, in_span);
+        double release_delay = (p.return_cycles + 24) * clocks[CORE].period_ps + 20 * clocks[CAP].period_ps;
+        run_until_ps(std::max(return_at + release_delay, release_ps + period(CAP)));
+        loss_active = false;
+        return return_at;
     }
 
     // A failed field moves the ring epoch on, and a field whose format
@@ -729,25 +918,6 @@ public:
         set_pin(id, false);
     }
     void start_clock(int id) { clocks[id].stopped = false; }
-
-    // Capture clock back after a loss: the time of the return, once the hold
-    // has been released and the reference capture is out of reset
-    double return_capture_clock() {
-        start_clock(CAP);
-        double return_at = now_ps;
-        double release_delay = (p.return_cycles + 24) * clocks[CORE].period_ps + 20 * clocks[CAP].period_ps;
-
-        // The reference capture leaves reset on the capture edge where the
-        // design's cap_rst_n rises, when the build carries that probe and the
-        // hold is on. A fixed delay can fall between the last blanking TRS and
-        // the first active SAV of a field, and then only one of the two takes it.
-        capture_release_on_probe = probe_has_cap_rst_n() && !probe_cap_rst_n(top.get());
-        run_for(release_delay * 1e-6);
-        capture_release_on_probe = false;
-        capture_reset_end();
-        loss_active = false;
-        return return_at;
-    }
 
     void power_on(double hold_us = 0.4) {
         top->arst_n = 0;
@@ -1285,6 +1455,7 @@ public:
         job.f2_seq = probe_job_f2_seq(top.get());
         job.buf_base = probe_job_buf_base(top.get());
         job.loss = probe_job_loss(top.get()) != 0;
+        if (early && early->in_span && !job.loss) choose_first_field();
         if (core_write_next) job.write_on_start = 0x3000 | int(core_write_next - 1);
         const Job* previous = jobs.empty() ? nullptr : &jobs.back();
         bool layer_written = layer_writes_sent > layer_answered_at_job;

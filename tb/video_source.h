@@ -50,6 +50,24 @@ public:
     }
     int field_lines() const { return format_.interlaced ? format_.v_active / 2 : format_.v_active; }
 
+    // Samples from the next one out to the first word of the SAV that begins
+    // a field's first active line, for the first such SAV at least `after`
+    // samples on. Lines are taken at their nominal length.
+    long to_field_start(long after = 0) const {
+        const auto& fm = format_;
+        long frame = long(fm.v_total) * fm.h_total;
+        long here = long(line_ - 1) * fm.h_total + long(position_);
+        long sav = fm.h_total - fm.h_active - 4;
+        long nearest = -1;
+        for (int first : {fm.field1_first, fm.field2_first}) {
+            if (first == fm.field2_first && !fm.interlaced) continue;
+            long distance = long(first - 1) * fm.h_total + sav - here;
+            if (distance < after) distance += (after - distance + frame - 1) / frame * frame;
+            if (nearest < 0 || distance < nearest) nearest = distance;
+        }
+        return nearest;
+    }
+
     int injected_trs = 0, injected_short = 0, injected_long = 0;
 
 private:

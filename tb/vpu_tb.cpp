@@ -356,17 +356,14 @@ static void scenario_superwhite(Run& r) {
         b.matte = m;
         b.loss_matte = true;
         b.stop_clock(CAP);
+        b.capture_reset_begin();
         b.run_for(3);
         b.loss_active = true;
         long before = b.matte_frames;
         r.wait_frames(4, 200);
         matte_seen += b.matte_frames - before;
         r.cases.check(b.matte_frames - before >= 2, "matte " + Run::hex(m) + " not shown during loss");
-        b.start_clock(CAP);
-        b.capture_reset_begin();
-        b.run_for(6);
-        b.capture_reset_end();
-        b.loss_active = false;
+        b.return_capture_clock();
         b.allow_matte_until = b.now_ps + 3 * b.frame_period_out_ps;
         r.wait_shown_after(long(b.jobs.size()) - 1, 400);
     }
@@ -595,6 +592,90 @@ static void scenario_loss(Run& r, bool interlaced, bool midline) {
     b.note("stop %.3f us, return %.3f us, first field landed %.3f us", stop_at * 1e-6, return_at * 1e-6, landed_at * 1e-6);
     r.cases.end("first complete " + std::string(interlaced ? "field " : "frame ") + std::to_string(periods).substr(0, 4) +
                 " field periods after return");
+}
+
+// Clock returned with a field's first active line placed against the release
+// band: just before the band, inside the span that the first-field rule
+// leaves undecided, or just after that span
+enum Placement { BEFORE_BAND, IN_SPAN, AFTER_SPAN };
+
+// One loss from the middle of a field plus `delay` capture clocks, and its
+// return. Returns the reference that the design followed, -1 when there was
+// no choice.
+static int loss_placed_once(Run& r, Placement place, int delay, std::string& detail) {
+    Bench& b = r.b;
+    uint32_t loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+    r.wait_source_midfield();
+    for (long edges = b.capture_edges + delay; b.capture_edges < edges;) b.step();
+    double stop_at = b.now_ps;
+    b.stop_clock(CAP);
+    b.capture_reset_begin();
+    b.run_for(4);
+    b.clear_history_at(stop_at + 3e6);
+    b.loss_active = true;
+    size_t fields_before = b.fields.size();
+    b.run_for(b.field_period_ps() * 1e-6);
+
+    // Field start in capture clocks after t_r. Inside the span it is one line
+    // after the middle of the band, so the divider's phase decides.
+    const double t_cap = b.period(CAP);
+    long start = place == BEFORE_BAND ? b.span_first() - 1 : b.span_last() + 1;
+    if (place == IN_SPAN)
+        start = std::lround(0.5 * (b.release_earliest() + b.release_latest()) / t_cap) + b.source->format().h_total;
+    double return_at = b.return_capture_clock(start, place == IN_SPAN);
+
+    // The two-field relock bound is a full-size figure. At 96 x 26 the
+    // release takes four lines, so a field missed in the span ends 2.07 field
+    // periods after the return, and only the loss_mid cases time the relock.
+    vpu_ref::Field first;
+    r.wait([&] {
+        for (size_t n = fields_before; n < b.fields.size() && first.words.empty(); ++n)
+            if (!b.fields[n].field.error) first = b.fields[n].field;
+        return !first.words.empty() && b.field_in_channel_a(first);
+    }, 6 * b.field_period_ps() * 1e-6, "the first field after the return in channel A");
+    double periods = (b.now_ps - return_at) / b.field_period_ps();
+    r.wait_jobs(b.jobs.size() + 3, 3000);
+    r.wait_shown_after(long(b.jobs.size()) - 2, 500);
+
+    // The design counts the fields it started since the hold ended
+    r.wait_source_midfield();
+    uint32_t started = b.read_ok(reg::CAPTURE_FIELDS), loss_after = b.read_ok(reg::CORE_LOSS_EVENTS);
+    r.cases.check(int(started) == b.ref_fields_started(), "FIELDS " + std::to_string(started) + " after the return, " +
+                                                             std::to_string(b.ref_fields_started()) + " expected");
+    r.cases.check(loss_after == loss_before + 1, "LOSS_EVENTS " + std::to_string(loss_before) + " to " + std::to_string(loss_after));
+    char text[160];
+    std::snprintf(text, sizeof text, "field start %ld capture clocks after the return (span %ld to %ld), first field %.2f periods after",
+                  start, b.span_first(), b.span_last(), periods);
+    detail += (detail.empty() ? "" : "; ") + std::string(text);
+    return b.first_field_choice;
+}
+
+static void scenario_loss_placed(Run& r, Placement place) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(4));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(1, 500);
+
+    static const char* const names[3] = {"loss_return_before_band", "loss_return_in_band", "loss_return_after_span"};
+    r.cases.begin(names[place]);
+    std::string detail;
+    if (place != IN_SPAN) {
+        loss_placed_once(r, place, 0, detail);
+        r.cases.end(detail);
+        return;
+    }
+
+    // Stops four capture clocks apart move the divider's phase at the return
+    // across the band, so both first fields come up
+    std::string choices;
+    for (int delay = 0; delay < 16; delay += 4) {
+        std::string ignored;
+        int choice = loss_placed_once(r, place, delay, delay ? ignored : detail);
+        r.cases.check(choice >= 0, "both references took the same first field");
+        choices += choice == 1 ? " taken" : choice == 0 ? " missed" : " none";
+    }
+    r.cases.end(detail + "; field in the span, at stops 0, 4, 8 and 12 clocks later:" + choices);
 }
 
 // Memory reset while a burst runs on one channel
@@ -935,12 +1016,8 @@ static void scenario_s4(Run& r) {
     r.cases.check(b.reg_read(reg::MEMORY_SCRATCH, other) == OK, "memory domain access while capture is stopped");
 
     // Clock back, hold released by the presence toggle
-    b.start_clock(CAP);
-    double release_delay = (b.p.return_cycles + 24) * b.clocks[CORE].period_ps + 20 * b.clocks[CAP].period_ps;
-    b.run_for(release_delay * 1e-6);
+    b.return_capture_clock();
     r.cases.check((b.read_ok(reg::CORE_STATUS) & 1) == 0, "input loss still set after the clock returned");
-    b.capture_reset_end();
-    b.loss_active = false;
     b.run_for(1);
 
     // Each access gets its own answer
@@ -3752,12 +3829,11 @@ static void scenario_trace_reset_arm(Run& r) {
     // Returns the time of the first presence toggle after the clock returns
     auto regain = [&](const std::function<void(double)>& at_toggle) {
         uint32_t toggle = probe_presence_toggle(b.top.get());
-        b.start_clock(CAP);
+        b.capture_clock_back();
         r.wait([&] { return probe_presence_toggle(b.top.get()) != toggle; }, 5, "the presence toggle");
         double toggled = b.now_ps;
         if (at_toggle) at_toggle(toggled);
         r.wait([&] { return domain_up(b, 0); }, 50, "the end of the loss hold");
-        b.capture_reset_end();
         b.loss_active = false;
         return toggled;
     };
@@ -4825,6 +4901,9 @@ int main(int argc, char** argv) {
         {"loss_midfield_i60", [](Run& r) { scenario_loss(r, true, false); }},
         {"loss_midline_p30", [](Run& r) { scenario_loss(r, false, true); }},
         {"loss_midfield_p30", [](Run& r) { scenario_loss(r, false, false); }},
+        {"loss_return_before_band", [](Run& r) { scenario_loss_placed(r, BEFORE_BAND); }},
+        {"loss_return_in_band", [](Run& r) { scenario_loss_placed(r, IN_SPAN); }},
+        {"loss_return_after_span", [](Run& r) { scenario_loss_placed(r, AFTER_SPAN); }},
         {"mem_burst_a", [](Run& r) { scenario_mem_burst(r, 0); }},
         {"mem_burst_b", [](Run& r) { scenario_mem_burst(r, 1); }},
         {"trs", scenario_trs},
