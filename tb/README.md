@@ -34,7 +34,13 @@ Uninitialised SDRAM words read as a hash of their address, so history or picture
 
 The testbench feeds every sample it sends into its own `vpu_ref::Capture` and keeps the fields it returns, tagged with a capture epoch that advances on every capture reset the testbench causes. When the core controller pulses `job_start`, the testbench reads `job_mode`, `job_parity`, `job_hist_valid`, `job_f0_seq`, `job_f1_seq`, `job_f2_seq`, `job_buf_base` and `job_loss`, finds the newest field with each sequence number that had ended by then, and runs `vpu_ref::compose(vpu_ref::deinterlace(...))` on them. `probes.py` finds the scope of these signals in the generated header.
 
-After an input loss the reference capture leaves reset on the capture clock edge at which the design's `cap_rst_n` rises, so both start from the same sample. The specification bounds the end of the loss hold but does not fix its clock, and a fixed delay that falls between the last blanking TRS and the first active SAV of a field leaves the reference one field behind the design. A build without the probe (the netlist) keeps the fixed delay of RETURN_CYCLES + 24 core clocks and 20 capture clocks from the return of the clock, and so does a return on which the hold was never seen.
+After an input loss the reference capture leaves the hold by the specification's first-field rule (Detection and release bands), never by the design's `cap_rst_n`. The testbench takes t_r as the first capture edge after the return and computes the band from its own clock periods and RETURN_CYCLES: earliest t_r + T_cap + (RETURN_CYCLES + 2) T_core, latest t_r + T_rel = t_r + 18 T_cap + (RETURN_CYCLES + 3) T_core. The reference leaves reset on the first capture edge at or after t_r + T_rel, the latest instant the specification allows, so a field that the design must take (its first active SAV more than one source line after t_r + T_rel) is taken by the reference too, and one that begins before the band is taken by neither. The field starts between the band's start and one line after its end are undecided. At 74.25 and 54 MHz with RETURN_CYCLES 256 the band is 4.79 to 5.04 us, and with the 96-clock CI line the undecided field starts lie 356 to 470 capture clocks after t_r.
+
+The source keeps its raster running while its clock is stopped, so `capture_clock_back` knows where the next field starts. While a field would start in the undecided span it keeps the clock stopped one capture period longer, and it notes how many. `return_capture_clock` calls it and then runs the clocks for the later of (RETURN_CYCLES + 24) T_core + 20 T_cap and t_r + T_rel + T_cap, and every loss scenario and the link's `input return` go through it. In the suite this moves two returns, by 22 or 23 clocks in `extreme_matte` and by 59 to 61 in `tally_loss_matte_i60`.
+
+A second reference capture is released at the band's start and runs beside the first until both have taken their first field. Outside the undecided span the two must take the same field, and a difference fails the run. A directed case that returns inside the span passes a flag, and the first job after the return then picks the reference whose first field the design wrote whole to channel A. Every later field comes from that reference, so the frames must follow one choice throughout. A first field that is both or neither fails.
+
+The design's own release is checked against the band. After a stop longer than the latest loss detection, t_s + (LOSS_CYCLES + 3) T_core, `cap_rst_n` must be low at the return and must rise inside the band. A build without the `cap_rst_n` probe fails that check rather than skipping it.
 
 The settings come from the testbench's own copy of the core registers, kept from the writes it sends. It holds the DI_ registers, every keyer, blender, graphics, character and tally register, the layer RAMs behind their address and data registers, the sixteen colours, and both graphics planes as the host writes them to channel A (words never written hold the SDRAM model's power-up contents). A core reset returns the registers to their reset values and keeps the RAMs and planes. A write lands somewhere between its request and its reply, so a job that starts in that interval may or may not have taken it:
 
@@ -84,6 +90,9 @@ The history valid flags follow the specification's rules in the testbench. They 
 | reg_memory_clock_stop_in_access, reg_core_clock_stop_in_access, reg_output_clock_stop_in_access | reg_clock_stop | a read of SCRATCH with the domain clock stopped 1 to 6 of its clocks after the request rose, without a reset, then a read of STATUS (memory), CONTROL (core) or MATTE (output) sent at once and the clock back 2 us later, then SCRATCH again: each read returns its own register, and at least two stops fall inside the access |
 | reg_timeout_X | reg_timeout | TIMEOUT to a domain in reset, and the write never takes effect |
 | loss_midline/midfield_i60/p30 | loss_* | capture clock stop and return, first complete field in SDRAM in field periods |
+| loss_return_before_band | same name | 1080i60 clock returned 355 capture clocks before a field's first active SAV, one clock before the release band: the field is missed, FIELDS after the return equals the reference's count, LOSS_EVENTS + 1 |
+| loss_return_after_span | same name | the same with the SAV 471 clocks after the return, one clock after the undecided span: the field is taken |
+| loss_return_in_band | same name | four returns with the SAV one line after the middle of the band (461 clocks), from stops 0, 4, 8 and 12 capture clocks apart, so the divider's phase varies. Either first field is accepted if the frames follow it, and the case lists which the design took |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
 | trs_and_line_errors | trs | TRS protection faults, short and long lines, capture counters |
 | wrapper_equivalence_phase0/1, wrapper_equivalence_seedN_phase0/1 | i60 on both sets | output sample hash over 60 frames equal on both sets, for each divider phase at clock phase seeds 1 (no suffix) to 4, with no clock step in which two clocks rise together |
@@ -269,6 +278,26 @@ The faults below were planted by hand in the tree, one at a time, and the scenar
 | `compositor.sv`, the mix stage given the tally gate's enable output as the state (design review T1) | `tally_gate_close_last_pair` and `_p30` on the silicon set only, so the two sets' hashes differ in both formats (`9f365fbe` against `bb20d582` in 1080i60, `a6fc28d7` against `ba92c710` in 1080p30) |
 
 The serializer check is shown to work with `+serial_own_divider`, which makes the serializer run its own toggle instead of following `vout_clk`. With the silicon set and `+div_phase=0` that run fails with "no 3FF 000 000 on Y", while `+div_phase=1` happens to line up and passes.
+
+### Release of the reference capture
+
+`tb/release_plants.sh` plants two faults in copies of `loss_detect.sv` under `build/release_plants/`, builds both sets from file lists that name the copy, and runs the five loss scenarios (`loss_midline_i60`, `loss_midfield_p30` and the three `loss_return_*`, the silicon set at seeds 1 and 2). It fails when an edit no longer matches the RTL, when a copy does not build, or when a run of the fault's own case passes or fails only on the check of `cap_rst_n` against the band. A release more than a line plus the band's width early is the smallest that the frames can show, because a field that begins before the band is taken only if the hold ends before the blanking TRS one line ahead of it. The early fault is therefore two CI lines (140 core clocks) early and the late one a line (70 core clocks) late. On c1f2353 the script gave:
+
+| Fault | Runs failed | Own case, first failure other than the band check |
+|---|---|---|
+| `RUN_DONE` at RETURN_CYCLES - 140 | 15 of 15, every one on "capture left the loss hold 2.41 us (or 2.42 us) after the return, outside the band of 4.791 to 5.039 us" | `loss_return_before_band`: output frame 10 matches no job in order (113 words differ), then `F0 is no field the testbench sent` |
+| `RUN_DONE` at RETURN_CYCLES + 70 | 15 of 15, every one on "capture still in the loss hold 5.051 us after the return" | `loss_return_after_span`: `job 6 mode 2 parity 1 ... job parity differs from F0's`, then frames that match no job |
+
+With the late copy `loss_return_in_band` fails only on the band check and reports the field in the span missed at all four stops, which the rule allows. The script ran in 1 min 29 s with JOBS=4.
+
+The testbench's side was seen to fail on planted edits of the tree, one at a time and each built on the FPGA set:
+
+| Planted | Run | Failed with |
+|---|---|---|
+| `loss_return_in_band` returns without its in-span flag | `loss_return_in_band` | "the references released at the start and the end of the release band took different first fields, with no field starting in the undecided span" at each return |
+| the reference other than the design's first field kept | `loss_return_in_band` | `job 6 mode 2 parity 1 ... job parity differs from F0's`, then output frames that match no job |
+| `probe_has_cap_rst_n()` taken as false | `loss_midline_i60` | "no cap_rst_n probe to check the end of the loss hold against its band" |
+| `core_ctrl.sv` with `cap_hold` tied low | `loss_midline_i60` | "capture not held in reset at a return after a stop longer than loss detection", then `F0 is no field the testbench sent` |
 
 ## Trace status and synchronizer skew
 
@@ -756,7 +785,7 @@ For `R` the bench runs its clocks until at least count reply bytes wait or the t
 
 Any other line is answered `error unknown command`. Numbers may be given in decimal or with a `0x` prefix.
 
-`input stop` does what the loss scenarios do. The reference capture is reset, the history flags are cleared 3 us after the stop, and the input counts as lost from 4 us after the stop, once the clocks have run that far. `input return` calls `return_capture_clock`, which runs the clocks for (RETURN_CYCLES + 24) core clocks and 20 capture clocks, 5.46 us at the link parameters, before the reference capture takes samples again. `trs_error` is refused while the input is stopped. The source builds each line at its first sample, so the SAV of the next line is the first TRS it can still change. The reference capture counts the error like the faults of the trs scenario.
+`input stop` does what the loss scenarios do. The reference capture is reset, the history flags are cleared 3 us after the stop, and the input counts as lost from 4 us after the stop, once the clocks have run that far. `input return` calls `return_capture_clock`, which may hold the clock back out of the undecided span and then runs the clocks for 5.46 us at the link parameters. The reference capture takes samples again from t_r + T_rel (5.04 us). `trs_error` is refused while the input is stopped. The source builds each line at its first sample, so the SAV of the next line is the first TRS it can still change. The reference capture counts the error like the faults of the trs scenario.
 
 `expected` answers `error` when no finished job has that sequence number, when the job's frame is not known, or when the job has more than one possible frame (a write landed while it could have been taken, see Expected frames). The words are those the frame writer stores in channel B. The bench keeps them for the last eight jobs only, and at full size it also releases the older job frames as `make full` does.
 
@@ -789,7 +818,7 @@ We also ran the whole suite on the two link builds with `run_cases.py`. It gave 
 - release_frames, which compares with frames of release 1.0 at 64 pixels,
 - s5_history_after_loss (5 runs), where output frames after a loss that stops the input three lines into a field matched no job (the first on fpga differed from job 7 in 100 words from row 3). This was the bench, and it is fixed (see below).
 
-In s5_history_after_loss the design's capture left the loss hold at line 1, sample 70 of the source raster, and the reference capture 0.58 us later at line 2, sample 33, just after the SAV of the last blanking line (link_fpga, seed 1). The design saw that blanking TRS and took the field of lines 3 to 10 as sequence 0. The reference saw no blanking TRS before the first active SAV, so its first field was the next one, and every later job was looked up one field off. Jobs 8 and 9 were matched against the fields of the same numbers from before the loss, so the error showed as frames that matched no job rather than as a job on a field the testbench never sent. At 64 pixels the same delay ended the reference reset in blanking (line 26), so both took the same field. With the reference released on `cap_rst_n` the case passes on both link builds at seeds 1 to 3. A build copy of `loss_detect.sv` that ends the hold after four times RETURN_CYCLES, past the fixed delay, still fails it on link_fpga at seeds 1 and 2 (`job parity differs from F0's` on job 8), because the reference then leaves reset at the fixed delay and takes a field that the design misses. Run again after the fix, with `--variants link_silicon,link_fpga`, the suite gave 438 passed and 49 failed: the cases of the first three items above (34 runs) and 15 lines of the runner's own comparisons, which look for the hash files of the `fpga` and `silicon` sets by name and find none (the wrapper and gate equivalence runs, `tally_gate_equivalence` and `s5_powerup_equivalence`). `s5_history_after_loss` passes on every run.
+In s5_history_after_loss the design's capture left the loss hold at line 1, sample 70 of the source raster, and the reference capture 0.58 us later at line 2, sample 33, just after the SAV of the last blanking line (link_fpga, seed 1). The design saw that blanking TRS and took the field of lines 3 to 10 as sequence 0. The reference saw no blanking TRS before the first active SAV, so its first field was the next one, and every later job was looked up one field off. Jobs 8 and 9 were matched against the fields of the same numbers from before the loss, so the error showed as frames that matched no job rather than as a job on a field the testbench never sent. At 64 pixels the same delay ended the reference reset in blanking (line 26), so both took the same field. With the reference released on `cap_rst_n` the case passes on both link builds at seeds 1 to 3. A build copy of `loss_detect.sv` that ends the hold after four times RETURN_CYCLES, past the fixed delay, still fails it on link_fpga at seeds 1 and 2 (`job parity differs from F0's` on job 8), because the reference then leaves reset at the fixed delay and takes a field that the design misses. Run again after the fix, with `--variants link_silicon,link_fpga`, the suite gave 438 passed and 49 failed: the cases of the first three items above (34 runs) and 15 lines of the runner's own comparisons, which look for the hash files of the `fpga` and `silicon` sets by name and find none (the wrapper and gate equivalence runs, `tally_gate_equivalence` and `s5_powerup_equivalence`). `s5_history_after_loss` passes on every run. With the reference released by the first-field rule instead (see Expected frames), it passes on both link builds at seeds 1 to 3 with no return held back.
 
 ### Smoke test
 
