@@ -36,7 +36,7 @@ The testbench feeds every sample it sends into its own `vpu_ref::Capture` and ke
 
 After an input loss the reference capture leaves the hold by the specification's first-field rule (Detection and release bands), never by the design's `cap_rst_n`. The testbench takes t_r as the first capture edge after the return and computes the band from its own clock periods and RETURN_CYCLES: earliest t_r + T_cap + (RETURN_CYCLES + 2) T_core, latest t_r + T_rel = t_r + 18 T_cap + (RETURN_CYCLES + 3) T_core. The reference leaves reset on the first capture edge at or after t_r + T_rel, the latest instant the specification allows, so a field that the design must take (its first active SAV more than one source line after t_r + T_rel) is taken by the reference too, and one that begins before the band is taken by neither. The field starts between the band's start and one line after its end are undecided. At 74.25 and 54 MHz with RETURN_CYCLES 256 the band is 4.79 to 5.04 us, and with the 96-clock CI line the undecided field starts lie 356 to 470 capture clocks after t_r.
 
-The source keeps its raster running while its clock is stopped, so `capture_clock_back` knows where the next field starts. While a field would start in the undecided span it keeps the clock stopped one capture period longer, and it notes how many. `return_capture_clock` calls it and then runs the clocks for the later of (RETURN_CYCLES + 24) T_core + 20 T_cap and t_r + T_rel + T_cap, and every loss scenario and the link's `input return` go through it. In the suite this moves two returns, by 22 or 23 clocks in `extreme_matte` and by 59 to 61 in `tally_loss_matte_i60`.
+The source keeps its raster running while its clock is stopped, so `capture_clock_back` knows where the next field starts. While a field would start in the undecided span it keeps the clock stopped one capture period longer, and it notes how many. `return_capture_clock` calls it and then runs the clocks for the later of (RETURN_CYCLES + 24) T_core + 20 T_cap and t_r + T_rel + T_cap, and every loss scenario and the link's `input return` go through it. On the silicon set at seeds 1 to 3 this moves two returns of the suite, by 22 or 23 clocks in `extreme_matte` and by 59 to 61 in `tally_loss_matte_i60`.
 
 A second reference capture is released at the band's start and runs beside the first until both have taken their first field. Outside the undecided span the two must take the same field, and a difference fails the run. A directed case that returns inside the span passes a flag, and the first job after the return then picks the reference whose first field the design wrote whole to channel A. Every later field comes from that reference, so the frames must follow one choice throughout. A first field that is both or neither fails.
 
