@@ -90,7 +90,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | reg_memory_clock_stop_in_access, reg_core_clock_stop_in_access, reg_output_clock_stop_in_access | reg_clock_stop | a read of SCRATCH with the domain clock stopped 1 to 6 of its clocks after the request rose, without a reset, then a read of STATUS (memory), CONTROL (core) or MATTE (output) sent at once and the clock back 2 us later, then SCRATCH again: each read returns its own register, and at least two stops fall inside the access |
 | reg_timeout_X | reg_timeout | TIMEOUT to a domain in reset, and the write never takes effect |
 | loss_midline/midfield_i60/p30 | loss_* | capture clock stop and return, first complete field in SDRAM in field periods |
-| loss_return_before_band | same name | 1080i60 clock returned 355 capture clocks before a field's first active SAV, one clock before the release band: the field is missed, FIELDS after the return equals the reference's count, LOSS_EVENTS + 1 |
+| loss_return_before_band | same name | 1080i60 clock returned so that a field's first active SAV comes 355 capture clocks later, one clock before the release band: the field is missed, FIELDS after the return equals the reference's count, LOSS_EVENTS + 1 |
 | loss_return_after_span | same name | the same with the SAV 471 clocks after the return, one clock after the undecided span: the field is taken |
 | loss_return_in_band | same name | four returns with the SAV one line after the middle of the band (461 clocks), from stops 0, 4, 8 and 12 capture clocks apart, so the divider's phase varies. Either first field is accepted if the frames follow it, and the case lists which the design took |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
