@@ -21,6 +21,7 @@ module tb_vpu_dcfifo;
   // CLOCKS AND RESETS
   logic wclk;
   logic rclk;
+  logic wclk_run;
   logic rclk_run;
   logic w_arst_n;
   logic r_arst_n;
@@ -28,7 +29,7 @@ module tb_vpu_dcfifo;
 
   initial begin
     wclk = 1'b0;
-    forever #(WHALF_PS * 1ps) wclk = ~wclk;
+    forever #(WHALF_PS * 1ps) if (wclk_run) wclk = ~wclk;
   end
 
   initial begin
@@ -48,6 +49,38 @@ module tb_vpu_dcfifo;
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(DEPTH), .USE_RAM(USE_RAM), .HEAD_REG(HEAD_REG)) dut (.*);
 
+  // SYNCHRONIZER DELAY
+  // Both wrapper sets deliver every synchronizer bit two clocks late. A bit
+  // set here is copied from stage 0 to stage 1 just after each destination
+  // edge, so it arrives one clock late instead.
+  logic          fast_wclear_req, fast_wclear_ack, fast_rclear_req, fast_rclear_ack;
+  logic [CW-1:0] fast_rptr, fast_wptr;
+
+  always @(posedge wclk) begin
+    #1ps;
+    if (fast_wclear_req) dut.u_wclear.u_req_sync.stage[1] = dut.u_wclear.u_req_sync.stage[0];
+    if (fast_wclear_ack) dut.u_wclear.u_ack_sync.stage[1] = dut.u_wclear.u_ack_sync.stage[0];
+    if (fast_rptr != '0)
+      dut.u_rptr_sync.stage[1] = (dut.u_rptr_sync.stage[1] & ~fast_rptr) | (dut.u_rptr_sync.stage[0] & fast_rptr);
+  end
+
+  always @(posedge rclk) begin
+    #1ps;
+    if (fast_rclear_req) dut.u_rclear.u_req_sync.stage[1] = dut.u_rclear.u_req_sync.stage[0];
+    if (fast_rclear_ack) dut.u_rclear.u_ack_sync.stage[1] = dut.u_rclear.u_ack_sync.stage[0];
+    if (fast_wptr != '0)
+      dut.u_wptr_sync.stage[1] = (dut.u_wptr_sync.stage[1] & ~fast_wptr) | (dut.u_wptr_sync.stage[0] & fast_wptr);
+  end
+
+  task automatic all_slow();
+    fast_wclear_req = 1'b0;
+    fast_wclear_ack = 1'b0;
+    fast_rclear_req = 1'b0;
+    fast_rclear_ack = 1'b0;
+    fast_rptr       = '0;
+    fast_wptr       = '0;
+  endtask
+
   // BOOKKEEPING
   int errors;
   int test_errors;
@@ -64,6 +97,75 @@ module tb_vpu_dcfifo;
   bit checking;
   int full_seen;
   int empty_seen;
+
+  // POINTER COPIES
+  // An open side may see only zero or a far pointer launched since its own
+  // last clear, and no side may clear while the far side is open. The far
+  // pointers launched are kept in Gray code, indexed by value.
+  function automatic logic [CW-1:0] to_gray(input logic [CW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  bit            launched_r [1 << CW];   // read pointers since the last write-side clear
+  bit            launched_w [1 << CW];   // write pointers since the last read-side clear
+  logic [CW-1:0] wbin_last, rbin_last;
+
+  // A pointer moves only on its own clock edge. Each new value is noted
+  // just after the edge, before any far edge can take it.
+  logic [CW-1:0] rgray_last, wgray_last;
+
+  always @(posedge rclk) begin
+    #1ps;
+    if (dut.rgray !== rgray_last && !$isunknown(dut.rgray)) launched_r[dut.rgray] = 1'b1;
+    rgray_last = dut.rgray;
+  end
+
+  always @(posedge wclk) begin
+    #1ps;
+    if (dut.wgray !== wgray_last && !$isunknown(dut.wgray)) launched_w[dut.wgray] = 1'b1;
+    wgray_last = dut.wgray;
+  end
+
+  always @(posedge wclk) begin
+    if (checking && w_open && dut.rgray_seen != '0 && !launched_r[dut.rgray_seen])
+      fail($sformatf("write side open with read pointer copy %b, not launched since its last clear", dut.rgray_seen));
+    if (checking && w_open && dut.rbin_seen != '0 && !launched_r[to_gray(dut.rbin_seen)])
+      fail($sformatf("write side open with decoded read pointer %0d, not launched since its last clear", dut.rbin_seen));
+    if (checking && dut.w_clear && r_open)
+      fail("write side clears its pointers while the read side is open");
+    if (dut.w_clear)
+      for (int i = 0; i < (1 << CW); i++) launched_r[i] = 1'b0;
+  end
+
+  always @(posedge rclk) begin
+    if (checking && r_open && dut.wgray_seen != '0 && !launched_w[dut.wgray_seen])
+      fail($sformatf("read side open with write pointer copy %b, not launched since its last clear", dut.wgray_seen));
+    if (checking && dut.r_clear && w_open)
+      fail("read side clears its pointers while the write side is open");
+    if (dut.r_clear)
+      for (int i = 0; i < (1 << CW); i++) launched_w[i] = 1'b0;
+  end
+
+  if (USE_RAM) begin : g_ram_copy
+    always @(posedge rclk)
+      if (checking && r_open && dut.g_ram.wbin_seen != '0 && !launched_w[to_gray(dut.g_ram.wbin_seen)])
+        fail($sformatf("read side open with decoded write pointer %0d, not launched since its last clear",
+                       dut.g_ram.wbin_seen));
+  end
+
+  // A pointer moves by one, or to zero in a clear while the far side is
+  // closed. A reset must leave it where it is.
+  always @(dut.wbin) begin
+    if (checking && r_open && dut.wbin !== wbin_last && dut.wbin != wbin_last + 1'b1)
+      fail($sformatf("write pointer moved from %0d to %0d while the read side was open", wbin_last, dut.wbin));
+    wbin_last = dut.wbin;
+  end
+
+  always @(dut.rbin) begin
+    if (checking && w_open && dut.rbin !== rbin_last && dut.rbin != rbin_last + 1'b1)
+      fail($sformatf("read pointer moved from %0d to %0d while the write side was open", rbin_last, dut.rbin));
+    rbin_last = dut.rbin;
+  end
 
   // WRITER
   // Every reopen starts a new epoch at sequence 0, and the first open cycle
@@ -323,11 +425,178 @@ module tb_vpu_dcfifo;
     check_clear(side);
   endtask
 
+  // REPLAY CASES
+  // Each case puts one event order of the clear handshake on the design.
+  // Traffic stops and every push and pop is placed by hand, so the pointers
+  // are known when a reset comes.
+  realtime wclk_rise, rclk_rise, w_clear_at;
+
+  always @(posedge wclk) begin
+    wclk_rise = $realtime;
+    if (dut.w_clear) w_clear_at = $realtime;
+  end
+
+  always @(posedge rclk) rclk_rise = $realtime;
+
+  task automatic replay_setup(input int write_pointer, input int read_pointer);
+    all_slow();
+    writer_on = 1'b0;
+    w_rate = 0;
+    r_rate = 0;
+    w_hold = 1'b0;
+    r_hold = 1'b0;
+    w_arst_n = 1'b0;
+    r_arst_n = 1'b0;
+    repeat (2) @(posedge rclk);
+    w_arst_n = 1'b1;
+    r_arst_n = 1'b1;
+    wait_open(20000);
+    repeat (4) @(posedge wclk);
+
+    // pushes and pops
+    for (int i = 0; i < 4 * DEPTH && int'(dut.wbin) != write_pointer; i++) begin
+      @(posedge wclk);
+      push_once = 1'b1;
+      @(posedge wclk);
+      @(negedge wclk);
+    end
+    for (int i = 0; i < 4 * DEPTH && int'(dut.rbin) != read_pointer; i++) begin
+      @(posedge rclk);
+      pop_once = 1'b1;
+      @(posedge rclk);
+      @(negedge rclk);
+    end
+
+    // copies settle
+    repeat (6) @(posedge rclk);
+    repeat (6) @(posedge wclk);
+    if (int'(dut.wbin) != write_pointer || int'(dut.rbin) != read_pointer)
+      fail($sformatf("replay setup: pointers at %0d and %0d, expected %0d and %0d", dut.wbin, dut.rbin,
+                     write_pointer, read_pointer));
+  endtask
+
+  task automatic replay_finish();
+    all_slow();
+    w_hold = 1'b0;
+    r_hold = 1'b0;
+    wclk_run = 1'b1;
+    rclk_run = 1'b1;
+    wait_open(20000);
+    w_rate = 60;
+    r_rate = 60;
+    writer_on = 1'b1;
+    traffic(50);
+    drain();
+  endtask
+
+  task automatic stop_wclk();
+    @(negedge wclk);
+    wclk_run = 1'b0;
+  endtask
+
+  task automatic stop_rclk();
+    @(negedge rclk);
+    rclk_run = 1'b0;
+  endtask
+
+  task automatic replay_cases();
+    realtime next_write, next_read;
+
+    // The read side opens a registered clock after it sees clear_req low. A
+    // stopped read clock lets the write side clear and lower its request
+    // between two read edges, and the request then arrives a clock before
+    // the pointer.
+    begin_test();
+    replay_setup(5, 3);
+    w_hold = 1'b1;
+    w_arst_n = 1'b0;
+    repeat (2) @(posedge wclk);
+    w_arst_n = 1'b1;
+    for (int i = 0; i < 200 && !dut.u_wclear.far_ack_seen; i++) @(negedge wclk);
+    if (!dut.u_wclear.far_ack_seen) fail("replay: clear_ack never reached the write side");
+    stop_rclk();
+    @(negedge wclk);
+    w_hold = 1'b0;
+    for (int i = 0; i < 20 && dut.w_clear_req; i++) @(negedge wclk);
+    if (dut.w_clear_req) fail("replay: the write side kept clear_req high");
+    fast_rclear_req = 1'b1;
+    rclk_run = 1'b1;
+    repeat (4) @(posedge rclk);
+    replay_finish();
+    end_test("replay: write reset, clear_req falls a read clock before the pointer");
+
+    // The same order from the read side. The write side holds its decoded
+    // copy at zero until it opens, because the raw copy still shows the old
+    // read pointer in the clock before.
+    begin_test();
+    replay_setup(5, 3);
+    r_hold = 1'b1;
+    r_arst_n = 1'b0;
+    repeat (2) @(posedge rclk);
+    r_arst_n = 1'b1;
+    for (int i = 0; i < 200 && !dut.u_rclear.far_ack_seen; i++) @(negedge rclk);
+    if (!dut.u_rclear.far_ack_seen) fail("replay: clear_ack never reached the read side");
+    stop_wclk();
+    @(negedge rclk);
+    r_hold = 1'b0;
+    for (int i = 0; i < 20 && dut.r_clear_req; i++) @(negedge rclk);
+    if (dut.r_clear_req) fail("replay: the read side kept clear_req high");
+    fast_wclear_req = 1'b1;
+    wclk_run = 1'b1;
+    repeat (4) @(posedge wclk);
+    replay_finish();
+    end_test("replay: read reset, clear_req falls a write clock before the pointer");
+
+    // The write side clears in the last write clock before a read edge and
+    // lowers clear_req in the first one after it. The request crosses in one
+    // read clock and the pointer in two.
+    begin_test();
+    replay_setup(5, 3);
+    w_hold = 1'b1;
+    w_arst_n = 1'b0;
+    repeat (2) @(posedge wclk);
+    w_arst_n = 1'b1;
+    for (int i = 0; i < 200 && !dut.u_wclear.far_ack_seen; i++) @(negedge wclk);
+    if (!dut.u_wclear.far_ack_seen) fail("replay: clear_ack never reached the write side");
+    for (int i = 0; i < 20; i++) begin
+      @(negedge wclk);
+      next_write = $realtime + WHALF_PS * 1ps;
+      next_read  = rclk_rise + 2 * RHALF_PS * 1ps;
+      if (next_read > next_write + 100ps && next_read < next_write + 2 * WHALF_PS * 1ps - 100ps) break;
+    end
+    w_hold = 1'b0;
+    fast_rclear_req = 1'b1;
+    repeat (2) @(posedge rclk);
+    if (!(w_clear_at < next_read && next_read < w_clear_at + 2 * WHALF_PS * 1ps))
+      fail($sformatf("replay: write clear at %t, not in the write clock before the read edge at %t", w_clear_at,
+                     next_read));
+    repeat (4) @(posedge rclk);
+    replay_finish();
+    end_test("replay: write clear just before a read edge, clear_req just after it");
+
+    // A write reset with the write pointer at 5 (Gray 0111) while the read
+    // side is open. Bit 1 of the pointer crosses in one read clock and the
+    // request in two, so a pointer cleared by the reset shows as 0101 for a
+    // clock before the read side closes.
+    begin_test();
+    replay_setup(5, 3);
+    fast_wptr = CW'(2);
+    @(negedge rclk);
+    w_arst_n = 1'b0;
+    repeat (3) @(posedge rclk);
+    w_arst_n = 1'b1;
+    fast_wptr = '0;
+    replay_finish();
+    end_test("replay: write reset with the write pointer at 5, pointer bit 1 ahead of clear_req");
+  endtask
+
   // SEQUENCE
   initial begin
     errors = 0;
     passed = 0;
     failed = 0;
+    all_slow();
+    wclk_run = 1'b1;
     rclk_run = 1'b1;
     w_arst_n = 1'b1;
     r_arst_n = 1'b1;
@@ -368,6 +637,12 @@ module tb_vpu_dcfifo;
     r_arst_n = 1'b1;
     wait_open(20000);
     end_test("power-up opens both sides");
+
+    if ($test$plusargs("replay")) begin
+      replay_cases();
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     begin_test();
     traffic(WORDS);
