@@ -77,9 +77,16 @@ for wrap in silicon fpga; do
   run fifo_head512_$wrap   tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=512 -GUSE_RAM=1 -GHEAD_REG=1 -GWORDS=20000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+16"
 done
 
+# Replay cases of the clear handshake
+for wrap in silicon fpga; do
+  run fifo_replay_ram8_$wrap  tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=1 -GWORDS=20000" "+verilator+seed+17 +replay"
+  run fifo_replay_head8_$wrap tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=1 -GHEAD_REG=1 -GWORDS=20000" "+verilator+seed+18 +replay"
+  run fifo_replay_flop8_$wrap tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=0 -GWORDS=20000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+19 +replay"
+done
+
 # Four-state runs of the FIFO with the silicon models
 run_icarus() {
-  local name=$1 parameters=$2
+  local name=$1 parameters=$2 plusargs=${3:-}
   local dir=$build/$name
   local files="$tb/tb_vpu_dcfifo.sv $rtl/cdc/vpu_dcfifo.sv $rtl/cdc/vpu_fifo_clear.sv"
   files="$files $rtl/wrap/silicon/vpu_sync.sv $rtl/wrap/silicon/vpu_ram_dp.sv $rtl/wrap/silicon/vpu_reset_sync.sv"
@@ -88,7 +95,7 @@ run_icarus() {
     failed=$((failed + 1))
     return
   fi
-  timeout 600 vvp -n "$dir.vvp" > "$dir.log" 2>&1
+  timeout 600 vvp -n "$dir.vvp" $plusargs > "$dir.log" 2>&1
   summarize $name $? "$dir.log"
 }
 
@@ -97,6 +104,11 @@ host="tb/tb_host_top.sv host/host_top.sv host/host_fifo.sv host/vpu_reg_slave.sv
 run_icarus fifo_ram8_4state  "-P tb_vpu_dcfifo.DEPTH=8 -P tb_vpu_dcfifo.USE_RAM=1 -P tb_vpu_dcfifo.WORDS=5000"
 run_icarus fifo_flop4_4state "-P tb_vpu_dcfifo.DEPTH=4 -P tb_vpu_dcfifo.USE_RAM=0 -P tb_vpu_dcfifo.WORDS=5000"
 run_icarus fifo_head8_4state "-P tb_vpu_dcfifo.DEPTH=8 -P tb_vpu_dcfifo.USE_RAM=1 -P tb_vpu_dcfifo.HEAD_REG=1 -P tb_vpu_dcfifo.WORDS=5000"
+run_icarus fifo_replay_ram8_4state "-P tb_vpu_dcfifo.DEPTH=8 -P tb_vpu_dcfifo.USE_RAM=1 -P tb_vpu_dcfifo.WORDS=5000" +replay
+
+# Planted faults of the clear handshake against the replay cases
+CLEAR_FAULT_BUILD=$build/clear_faults bash "$tb/clear_faults.sh" > "$build/clear_faults.log" 2>&1
+summarize clear_faults $? "$build/clear_faults.log"
 
 for wrap in silicon fpga; do
   run host_$wrap tb_host_top $wrap "$host" "" "+verilator+seed+21"

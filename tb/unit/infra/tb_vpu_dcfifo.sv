@@ -562,13 +562,14 @@ module tb_vpu_dcfifo;
       @(negedge wclk);
       next_write = $realtime + WHALF_PS * 1ps;
       next_read  = rclk_rise + 2 * RHALF_PS * 1ps;
+      while (next_read <= next_write) next_read += 2 * RHALF_PS * 1ps;
       if (next_read > next_write + 100ps && next_read < next_write + 2 * WHALF_PS * 1ps - 100ps) break;
     end
     w_hold = 1'b0;
     fast_rclear_req = 1'b1;
     repeat (2) @(posedge rclk);
     if (!(w_clear_at < next_read && next_read < w_clear_at + 2 * WHALF_PS * 1ps))
-      fail($sformatf("replay: write clear at %t, not in the write clock before the read edge at %t", w_clear_at,
+      fail($sformatf("replay: write clear at %0t, not in the write clock before the read edge at %0t", w_clear_at,
                      next_read));
     repeat (4) @(posedge rclk);
     replay_finish();
