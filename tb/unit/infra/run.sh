@@ -82,6 +82,7 @@ for wrap in silicon fpga; do
   run fifo_replay_ram8_$wrap  tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=1 -GWORDS=20000" "+verilator+seed+17 +replay"
   run fifo_replay_head8_$wrap tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=1 -GHEAD_REG=1 -GWORDS=20000" "+verilator+seed+18 +replay"
   run fifo_replay_flop8_$wrap tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=0 -GWORDS=20000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+19 +replay"
+  run fifo_model_ram8_$wrap   tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=1 -GWORDS=20000" "+verilator+seed+20 +replay_model"
 done
 
 # Four-state runs of the FIFO with the silicon models
@@ -105,6 +106,7 @@ run_icarus fifo_ram8_4state  "-P tb_vpu_dcfifo.DEPTH=8 -P tb_vpu_dcfifo.USE_RAM=
 run_icarus fifo_flop4_4state "-P tb_vpu_dcfifo.DEPTH=4 -P tb_vpu_dcfifo.USE_RAM=0 -P tb_vpu_dcfifo.WORDS=5000"
 run_icarus fifo_head8_4state "-P tb_vpu_dcfifo.DEPTH=8 -P tb_vpu_dcfifo.USE_RAM=1 -P tb_vpu_dcfifo.HEAD_REG=1 -P tb_vpu_dcfifo.WORDS=5000"
 run_icarus fifo_replay_ram8_4state "-P tb_vpu_dcfifo.DEPTH=8 -P tb_vpu_dcfifo.USE_RAM=1 -P tb_vpu_dcfifo.WORDS=5000" +replay
+run_icarus fifo_model_ram8_4state "-P tb_vpu_dcfifo.DEPTH=8 -P tb_vpu_dcfifo.USE_RAM=1 -P tb_vpu_dcfifo.WORDS=5000" +replay_model
 
 # Planted faults of the clear handshake against the replay cases
 CLEAR_FAULT_BUILD=$build/clear_faults bash "$tb/clear_faults.sh" > "$build/clear_faults.log" 2>&1

@@ -591,6 +591,42 @@ module tb_vpu_dcfifo;
     end_test("replay: write reset with the write pointer at 5, pointer bit 1 ahead of clear_req");
   endtask
 
+  // The traces of the clear model that the cases above do not cover
+  task automatic model_cases();
+    // Model traces fifo_clear.trace and fifo_clear_copy_check.trace. The
+    // read side clears, lowers clear_req and is reset again before the write
+    // side's clear_ack falls. The write side takes the short low and opens,
+    // while the read side, its synchronizer refilled with the old clear_ack,
+    // clears once more.
+    begin_test();
+    replay_setup(2, 2);
+    r_arst_n = 1'b0;
+    repeat (2) @(posedge rclk);
+    r_arst_n = 1'b1;
+    for (int i = 0; i < 200 && !dut.r_clear; i++) @(negedge rclk);
+    for (int i = 0; i < 20 && dut.r_clear_req; i++) @(negedge rclk);
+    if (dut.r_clear_req) fail("replay: the read side kept clear_req high");
+    for (int i = 0; i < 20 && dut.u_wclear.u_req_sync.stage[0]; i++) @(negedge wclk);
+    @(posedge wclk);
+    stop_wclk();
+    if (!dut.w_clear_ack) fail("replay: clear_ack fell before the read side was reset again");
+    r_arst_n = 1'b0;
+    @(negedge rclk);
+    r_arst_n = 1'b1;
+    for (int i = 0; i < 20 && !dut.rrst_n; i++) @(negedge rclk);
+    @(negedge rclk);
+    if (!dut.u_rclear.u_ack_sync.stage[0]) fail("replay: the read side did not take the old clear_ack");
+    stop_rclk();
+    wclk_run = 1'b1;
+    for (int i = 0; i < 20 && !w_open; i++) @(negedge wclk);
+    if (!w_open) fail("replay: the write side did not open on the short low");
+    stop_wclk();
+    rclk_run = 1'b1;
+    repeat (4) @(posedge rclk);
+    replay_finish();
+    end_test("replay: read side reset again before clear_ack falls, clears on the old clear_ack");
+  endtask
+
   // SEQUENCE
   initial begin
     errors = 0;
@@ -638,6 +674,12 @@ module tb_vpu_dcfifo;
     r_arst_n = 1'b1;
     wait_open(20000);
     end_test("power-up opens both sides");
+
+    if ($test$plusargs("replay_model")) begin
+      model_cases();
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     if ($test$plusargs("replay")) begin
       replay_cases();
