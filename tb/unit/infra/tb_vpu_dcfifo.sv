@@ -505,7 +505,7 @@ module tb_vpu_dcfifo;
     // The read side opens a registered clock after it sees clear_req low. A
     // stopped read clock lets the write side clear and lower its request
     // between two read edges, and the request then arrives a clock before
-    // the pointer.
+    // the pointer. Model trace fifo_clear_no_settled.trace.
     begin_test();
     replay_setup(5, 3);
     w_hold = 1'b1;
@@ -527,7 +527,7 @@ module tb_vpu_dcfifo;
 
     // The same order from the read side. The write side holds its decoded
     // copy at zero until it opens, because the raw copy still shows the old
-    // read pointer in the clock before.
+    // read pointer in the clock before. Model trace fifo_clear_decode_open.trace.
     begin_test();
     replay_setup(5, 3);
     r_hold = 1'b1;
@@ -578,7 +578,8 @@ module tb_vpu_dcfifo;
     // A write reset with the write pointer at 5 (Gray 0111) while the read
     // side is open. Bit 1 of the pointer crosses in one read clock and the
     // request in two, so a pointer cleared by the reset shows as 0101 for a
-    // clock before the read side closes.
+    // clock before the read side closes. Model traces
+    // fifo_clear_reset_clears.trace and fifo_clear_reset_copy.trace.
     begin_test();
     replay_setup(5, 3);
     fast_wptr = CW'(2);

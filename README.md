@@ -376,6 +376,17 @@ Missed target:
   arithmetic. In 1080i60 the full-size loss case relocks in 1.480 field
   periods.
 
+Failing test:
+
+- FIFO clear after a second reset. The read side of a FIFO clears, lowers
+  `clear_req` and is reset again while the write side's `clear_ack` is
+  still high. The write side opens on the short low, the read side clears
+  again on the old `clear_ack` in its synchronizer, and the reader then pops
+  a word from before the reopen. The clear model's `fifo_clear` trace shows
+  the order, and the FIFO unit suite's `+replay_model` case fails on it with
+  both wrapper sets (`runs/2026-12-22-fifo-replay`). The fix of
+  `vpu_fifo_clear.sv` is not made yet.
+
 Left out:
 
 - The half-transparent tally border. The half mix,

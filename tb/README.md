@@ -339,6 +339,21 @@ The ready_reset scenario writes CONTROL to 0 once jobs run, waits until three fi
 
 The S2 cases send the `SOFT_RESET` write with its last byte held back, release it at the first column command of a burst of the wanted kind, and read `core_rst_n` through `probes.py` to find when the reset landed. The reset counts as inside the burst when the burst's next column command follows on the next clock. On channel B the SDRAM model also counts the column writes with every DQM bit high. The S1 and S2 cases compare each job's frame with its buffer in channel B when the next job starts, and skip a job when a core reset falls between the two starts.
 
+## FIFO unit suite
+
+`tb/unit/infra/run.sh` builds `vpu_dcfifo` in `tb_vpu_dcfifo.sv` at several depths, with and without the head register, on both wrapper sets under Verilator and on the silicon set under Icarus, and runs random traffic, resets of each side, holds, a stopped read clock and the pointer latency probes. In every clock the bench checks that an open side's pointer copy (`rgray_seen`, `rbin_seen`, `wgray_seen`, and `wbin_seen` in the RAM FIFO) is zero or a far pointer launched since that side's last clear, that no side clears while the far side is open, and that a pointer moves only by one, or to zero in a clear while the far side is closed.
+
+Both wrapper sets deliver every synchronizer bit two clocks late. A replay case sets single bits of the six synchronizers (`u_wclear.u_req_sync`, `u_wclear.u_ack_sync`, `u_rclear.u_req_sync`, `u_rclear.u_ack_sync`, `u_rptr_sync`, `u_wptr_sync`) to one clock, and the bench then copies `stage[0]` into `stage[1]` 1 ps after each destination edge. Both clocks can be stopped. `+replay` runs the cases below, and `+replay_model` runs the replay of the clear model's stale acknowledge trace, which fails on the RTL as it is (see the known issues).
+
+| Case | Planted fault that fails it |
+|---|---|
+| write reset, clear_req falls a read clock before the pointer | open taken from the next state instead of `settled` |
+| read reset, clear_req falls a write clock before the pointer | `rbin_seen` held at zero only in the clear clock |
+| write clear just before a read edge, clear_req just after it | open from the next state and `clear_req` lowered with the clear, together |
+| write reset with the write pointer at 5, pointer bit 1 ahead of clear_req | pointers reset with the domain, or a requester that clears without `clear_ack` |
+
+`clear_faults.sh` plants these faults in build copies, checks that each edit changed its file, and fails unless each fault fails its case. A `clear_req` lowered with the clear passes every case, because the far side opens a registered clock after it sees the request low, and the script requires that it passes. The script was seen to fail with a bench copy whose delay bits all stay at two clocks (three faults pass their cases), with an unknown fault name, with an edit that no longer matches the RTL, and with verilator off the path.
+
 ## Ownership unit testbench
 
 `tb/unit/ownership/run.sh` builds `core_ctrl`, `field_writer` and `output_buffer_owner` with the real `vpu_dcfifo` message and capture FIFOs, drives capture words directly into the capture FIFO, and resets the capture, memory, core and output domains one at a time or together. It prints one line per case and `N passed, M failed`, and it exits non-zero on a failed case, a failed build, a timeout or a missing summary. `CORE_RTL` and `WRITER_RTL` point it at other copies of the two files, and `BUILD_DIR` moves its outputs.
