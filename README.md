@@ -376,16 +376,16 @@ Missed target:
   arithmetic. In 1080i60 the full-size loss case relocks in 1.480 field
   periods.
 
-Failing check:
+Failing test:
 
-- Merged flops. `check_crossings` fails on the CI-size design, because
-  synthesis folds `settled` of `g_slave[1].slave` and `domain_flag` of
-  `g_trace[1].trace.recorder` into the stages of `sdb_pins_rst_sync`, a
-  reset synchronizer, and so two unmarked registers share a marked flop. All
-  of them shift a constant 1 under `mem_rst_n` in `mem_clk`, so no clock is
-  crossed, but the check cannot know that. A `keep` on the two registers
-  would end it. The RTL is unchanged so far (see Merged flops in
-  `fpga/README.md`).
+- FIFO clear after a second reset. The read side of a FIFO clears, lowers
+  `clear_req` and is reset again while the write side's `clear_ack` is
+  still high. The write side opens on the short low, the read side clears
+  again on the old `clear_ack` in its synchronizer, and the reader then pops
+  a word from before the reopen. The clear model's `fifo_clear` trace shows
+  the order, and the FIFO unit suite's `+replay_model` case fails on it with
+  both wrapper sets (`runs/2026-12-22-fifo-replay`). The fix of
+  `vpu_fifo_clear.sv` is not made yet.
 
 Left out:
 
