@@ -1445,7 +1445,7 @@ count one clock after that. ``LOSS_EVENTS`` moves two core clocks after the loss
 level is set. A stop shorter than the earliest detection is never declared,
 and one longer than the latest always is.
 
-The release band is 16 capture clocks and one core clock wide. It decides the
+The release band is 17 capture clocks and one core clock wide. It decides the
 first field captured after a return by this rule, which the testbench's
 reference capture follows in place of the design's own reset:
 
@@ -1457,7 +1457,7 @@ reference capture follows in place of the design's own reset:
 
 ``LOSS_CYCLES`` and ``RETURN_CYCLES`` are parameters of ``vpu_top``. The
 short-frame builds keep 128 and 256, because at their raster of 96 x 24 the
-undecided span (0.23 us of band and a 1.29 us line) and the release itself
+undecided span (0.25 us of band and a 1.29 us line) and the release itself
 (5.04 us) stay well inside a field of 1,152 capture clocks (15.5 us). The
 divider's 16 clocks are small at every raster, so it is not scaled. The
 source model of the testbench returns its clock only where no field starts in
