@@ -27,10 +27,10 @@ FPGA-specific. The target is an LFE5U-85F, speed grade 8, in CABGA381, with two
 | `rtl/` | shared RTL, `rtl/wrap/silicon` and `rtl/wrap/fpga` wrapper sets, file lists |
 | `fpga/` | shell and constraints |
 | `ref/` | C++ reference model, its unit tests and the deinterlacer quality tool |
-| `model/` | Murphi models of the field ring and the triple buffer |
+| `model/` | Murphi models of the field ring, the triple buffer and the FIFO clear handshake |
 | `tb/` | top-level Verilator testbench, unit suites in `tb/unit/`, coverage, netlist and four-state runs |
 | `flow/` | synthesis, place and route, checks, planted faults, out-of-context scripts |
-| `tests/cases/` | test inputs the project generates (deinterlacer cases and quality sequences) |
+| `tests/cases/` | test inputs the project generates (deinterlacer cases, quality sequences and the merged-flop case of the crossing check) |
 | `tests/mutations/` | planted-fault table |
 | `host/` | the host tool `vpuctl`, its register map `host/vpuctl/map.toml`, the table generator and the tool's unit tests |
 | `runs/` | records of the runs that decided something |
@@ -59,7 +59,7 @@ needs, works with an empty `HOME` and runs `make -k -j4 ci`.
 | `make link-test` | the host tool against the design over the simulation link, 23 cases on each wrapper set at 48 x 16 (`tb/link_cases.py`) | CI |
 | `make host-full` | the host tool at full size: a 1080p graphics plane loaded over the link, and the four trace records read out | release |
 | `make pack` | synthesis, place and route of the committed seed, bitstream | CI |
-| `make checks` | pin plan, `check_constraints`, `check_clocks`, `check_crossings` | CI |
+| `make checks` | pin plan, `check_constraints`, `check_clocks`, the merged-flop case, `check_crossings` | CI |
 | `make faults` | every active row of the planted-fault table | CI |
 | `make unit` | all nine unit suites on their small rasters, among them `infra`, `capture`, `deint`, `mem`, `ownership` and `output`, which CI leaves out | release |
 | `make unit-full` | unit suites on every raster and seed | release |
@@ -376,12 +376,34 @@ Missed target:
   arithmetic. In 1080i60 the full-size loss case relocks in 1.480 field
   periods.
 
+Failing test:
+
+- FIFO clear after a second reset. The read side of a FIFO clears, lowers
+  `clear_req` and is reset again while the write side's `clear_ack` is
+  still high. The write side opens on the short low, the read side clears
+  again on the old `clear_ack` in its synchronizer, and the reader then pops
+  a word from before the reopen. The clear model's `fifo_clear` trace shows
+  the order, and the FIFO unit suite's `+replay_model` case fails on it with
+  both wrapper sets (`runs/2026-12-22-fifo-replay`). The fix of
+  `vpu_fifo_clear.sv` is not made yet.
+
 Left out:
 
 - The half-transparent tally border. The half mix,
   `b + (((t - b) * 129 + 128) >> 8)` a sample, took the keyer and blender to 2,084 LUT4 and carry
   halves against its limit of 2,058, so the border is opaque only, as the
   architecture allows. The specification says so.
+
+Failing test:
+
+- The clear handshake of every dual-clock FIFO fails its Murphi model
+  (`fifo_clear` in `make model`). A side reset while it waits for
+  `clear_ack` to fall, or while it raises `clear_ack`, can complete or
+  answer a handshake on a line that belongs to the previous one, and a
+  pointer can then move under an open far side. The specification (Model of
+  the clear handshake) gives both cases and why the RTL is unchanged. The
+  model passes when a reset comes only while its side is out of the
+  handshake, and no FIFO unit case replays the traces yet.
 
 Weaknesses:
 
@@ -577,8 +599,11 @@ Weaknesses:
   that a port never closes for a single clock. The FIFO suite and a
   simulation check cover them, and nothing proves them formally.
 - BUS_STATUS shows a timeout against a domain in reset for one host clock
-  only, the capture error counters are cleared by the input loss they would
-  help to diagnose, and the bridge has no byte timeout.
+  only, and the bridge has no byte timeout.
+- The tool's report of a timed-out capture write has no case of its own,
+  neither in the host unit tests nor over the link. Across a loss only
+  TRS_ERRORS is checked (`capture_errors_kept_through_loss`), and
+  LINE_ERRORS and FIELD_ERRORS share its reset by reading of the RTL.
 - CI took 9 min 17 s on an idle machine for release 4.0, 8 min 49 s for
   release 3.0, 15 min 8 s for release 2.0 and 18 min 21 s for release 1.0,
   because the route time of a seed varies by minutes (7.0 min for seed 1 of
