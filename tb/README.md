@@ -381,7 +381,7 @@ Seen failing, on both wrapper sets unless noted:
 | a bench that takes the write to land one edge early (silicon set) | both write cases | `offset 3: written 0 and acknowledged 0 at the stop, expected 1 and 0` |
 | a bench with a short stop of 3 us (silicon set) | capture_write_short_stop | `short stop not clearly before the earliest detection`, and with that check taken out TIMEOUT at offsets -1 to 4 and SCRATCH 0 at every offset |
 
-`make tb-test` with `JOBS=4` gives 889 passed and 0 failed with the three cases in, 12 of the results new (both wrapper sets, and silicon at seeds 2 and 3). Their 12 runs take about 9 s of processor time together, 0.3 s for the counters case and 0.5 to 1.3 s for a write case, which adds 2 to 3 s to the suite's wall time.
+`make tb-test` with `JOBS=4` gives 905 passed and 0 failed with the three cases in, 12 of the results new (both wrapper sets, and silicon at seeds 2 and 3). The planted runs above were made on the bench before the specification's release band replaced the design's `cap_rst_n` as the reference's release. Their 12 runs take about 9 s of processor time together, 0.3 s for the counters case and 0.5 to 1.3 s for a write case, which adds 2 to 3 s to the suite's wall time.
 
 The cases rest on the probes of `vpu_top`, so a build without them (the netlist) fails them. The other outcome in the interface document, a timed-out write that lands because REG_TIMEOUT is set shorter than detection, is not run, because every build keeps REG_TIMEOUT at 1024.
 
