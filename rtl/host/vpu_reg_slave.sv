@@ -41,15 +41,20 @@ module vpu_reg_slave #(
   state_t     state;
   logic [1:0] settled;   // the synchronizer holds real samples once both bits are set
 
+  // Kept, because these two flops equal the domain's reset synchronizer, and
+  // a merge would leave one flop under two crossing roles.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) settled <= '0;
+    else        settled <= {settled[0], 1'b1};
+
   // The synchronizer leaves reset reading low, so a request that is already
   // raised only shows two clocks later. WAIT_LOW ignores it until then.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state   <= WAIT_LOW;
-      settled <= '0;
       ack     <= 1'b0;
     end else begin
-      settled <= {settled[0], 1'b1};
       case (state)
         WAIT_LOW:
           if (settled[1] && !req_seen) state <= IDLE;

@@ -54,6 +54,9 @@ module trace_recorder (
     .rst_n  (por_rst_n)
   );
 
+  // Kept, because the flag equals the first flop of the domain's reset
+  // synchronizer, and a merge would leave one flop under two crossing roles.
+  (* keep *)
   always_ff @(posedge clk or negedge domain_rst_n)
     if (!domain_rst_n) domain_flag <= 1'b0;
     else               domain_flag <= 1'b1;
