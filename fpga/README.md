@@ -315,7 +315,7 @@ The synthesis script therefore runs a second Yosys beside the main one. It repea
 
 For each flop, the check matches the names on its output against the registers of `registers.json`. It reports every marked flop that holds registers of more than one block (instance), and fails unless every one of those registers carries the same mark and the flop carries it too. It also fails when either listing is missing, when a marked register has no name in `flops.json` or a marked flop has no register name, and when the marked flops of `flops.json` differ from those of the synthesized netlist by kind and source line. The report ends with the number of merged marked flops and a row for each, and the summary line gives the number.
 
-The CI-size design has two merged marked flops, and both fail. The two stages of `sdb_pins_rst_sync` also hold `settled` of `g_slave[1].slave`, and the first stage holds `domain_flag` of `g_trace[1].trace.recorder`. Both are the same shift of a constant 1 under `mem_rst_n` in `mem_clk`, so no clock is crossed. The check still fails on it because the two unmarked registers now rest on a reset synchronizer flop. `tests/cases/merged_flops/run.sh`, run by `make checks`, synthesizes two blocks that synchronize one input into one clock. It passes with equal marks and fails with `synchronizer` beside `register payload` and with one block unmarked. In that last case Yosys kept the unmarked flop for one of the two stages, so that stage carried no mark. It also fails without `flops.json`. Row 13 of the fault table drops the `keep` of `vpu_reset_sync`, and the check then fails on a flop that holds the port reset synchronizers of both memory channels and carries no mark at all (`runs/2026-12-22-merged-flops`).
+The first CI-size run found two merged marked flops, and both failed. The two stages of `sdb_pins_rst_sync` also held `settled` of `g_slave[1].slave`, and the first stage held `domain_flag` of `g_trace[1].trace.recorder`. Both are the same shift of a constant 1 under `mem_rst_n` in `mem_clk`, so no clock was crossed, but two unmarked registers rested on a reset synchronizer flop. Both now carry `keep`, and the CI-size design has no merged marked flop. `tests/cases/merged_flops/run.sh`, run by `make checks`, synthesizes two blocks that synchronize one input into one clock. It passes with equal marks and fails with `synchronizer` beside `register payload` and with one block unmarked. In that last case Yosys kept the unmarked flop for one of the two stages, so that stage carried no mark. It also fails without `flops.json`. Row 13 of the fault table drops the `keep` of `vpu_reset_sync`, and the check then fails on a flop that holds the port reset synchronizers of both memory channels and carries no mark at all (`runs/2026-12-22-merged-flops`).
 
 Names only label the report. The instance of a register is taken from the net names that synthesis kept, matched against `registers.json`, a listing of every register that the synthesis script writes straight after elaboration. A synchronizer must keep its instance name, because its bits are counted by instance, and the check fails otherwise. A payload is listed under the source line of the always blocks that hold it, since one trace unit and one register slave sit in each domain.
 
