@@ -16,6 +16,7 @@
 
 #include "Vvpu_top.h"
 #include "i2c_target.h"
+#include "payload_check.h"
 #include "probes.h"
 #include "regmap.h"
 #include "sdram_model.h"
@@ -621,6 +622,7 @@ public:
             if (rise[HOST]) skew_apply();
             skew_track();
         }
+        payload_check.edge(*this, PayloadEdges{rise[CAP], rise[MEM], rise[CORE], rise[HOST]});
         if (rise[HOST] && on_host_edge) on_host_edge();
 
         // Inputs for the next edge

@@ -89,6 +89,109 @@ def write_trace(out, scopes):
     return f"status {'found' if status else 'missing'}, synchronizers {names or 'none'}"
 
 
+# Handshake lines, payloads and takes of the register and trace crossings,
+# for the payload window check. Each is a root member of vpu_top or a member
+# of a trace unit's scope.
+PAYLOAD_ROOT = {
+    "reg_req": "vpu_top__DOT__reg_req",
+    "reg_ack": "vpu_top__DOT__reg_ack",
+    "local_wr": "vpu_top__DOT__local_wr",
+    "local_rd": "vpu_top__DOT__local_rd",
+    "slave_rst_n": "vpu_top__DOT__slave_rst_n",
+    "host_rst_n": "vpu_top__DOT__host_rst_n",
+    "host_pending": "vpu_top__DOT__host__DOT__pending",
+    "ack_seen": "vpu_top__DOT__host__DOT__ack_seen",
+}
+PAYLOAD_WIDE = {"request_payload": ("vpu_top__DOT__reg_req_payload", 46),
+                "acknowledge_payload": ("vpu_top__DOT__reg_ack_payload", 34)}
+PAYLOAD_ACK_STAGE = "vpu_top__DOT__host__DOT__u_ack_sync__DOT__stage"
+PAYLOAD_TRACE = ["host__DOT__handshake_request", "host__DOT__withdraw", "host__DOT__take_stopped",
+                 "host__DOT__take_clock", "host__DOT__arm_shown", "host__DOT__request__DOT__payload_command",
+                 "host__DOT__request__DOT__payload_pre", "recorder__DOT__handshake", "recorder__DOT__state_code",
+                 "recorder__DOT__write_address", "recorder__DOT__sample_count", "recorder__DOT__trigger_index",
+                 "recorder__DOT__stop_cause", "recorder__DOT__triggered"]
+PAYLOAD_TRACE_WIDE = ["host__DOT__request__DOT__payload_mask", "host__DOT__request__DOT__payload_value"]
+
+
+def write_payload(out, root_text, scopes):
+    missing = []
+    for name, member in PAYLOAD_ROOT.items():
+        if not re.search(rf"\b{member};", root_text):
+            missing.append(name)
+    for name, (member, _) in PAYLOAD_WIDE.items():
+        if not re.search(rf"VlWide<\d+>/\*\d+:0\*/ {member};", root_text):
+            missing.append(name)
+    if not re.search(rf"VlUnpacked<CData/\*3:0\*/, 2> {PAYLOAD_ACK_STAGE};", root_text):
+        missing.append("u_ack_sync.stage")
+    trace = []
+    for prefix, text, _ in scopes or []:
+        members = {}
+        for name in PAYLOAD_TRACE + PAYLOAD_TRACE_WIDE:
+            found = re.search(rf"\b((?:__PVT__)?{name});", text)
+            if found:
+                members[name] = found.group(1)
+            elif name.replace("__DOT__", ".") not in missing:
+                missing.append(name.replace("__DOT__", "."))
+        trace.append((prefix, members))
+    if scopes is None:
+        missing.append("trace scopes")
+
+    out.write("struct TracePayloadProbe {\n"
+              "    uint32_t request, withdraw, take_stopped, take_clock, arm_shown, handshake, state_code;\n"
+              "    uint32_t settings[7];      // command and PRE, mask, value\n"
+              "    uint64_t record;           // triggered, stop cause, trigger index, n, S\n"
+              "};\n")
+    out.write(f"static inline const char* probe_payload_missing() {{ return \"{' '.join(missing)}\"; }}\n")
+    if missing:
+        out.write("static inline bool probe_payload_available() { return false; }\n")
+        for name in PAYLOAD_ROOT:
+            out.write(f"static inline uint32_t probe_payload_{name}(Vvpu_top*) {{ return 0; }}\n")
+        out.write("static inline uint32_t probe_payload_ack_first(Vvpu_top*) { return 0; }\n")
+        for name in PAYLOAD_WIDE:
+            out.write(f"static inline uint64_t probe_payload_{name}(Vvpu_top*, int) {{ return 0; }}\n")
+        out.write("static inline void probe_payload_trace(Vvpu_top*, int, TracePayloadProbe& p) { p = {}; }\n")
+        return "missing " + " ".join(missing)
+
+    out.write("static inline bool probe_payload_available() { return true; }\n")
+    for name, member in PAYLOAD_ROOT.items():
+        out.write(f"static inline uint32_t probe_payload_{name}(Vvpu_top* top) "
+                  f"{{ return uint32_t(top->rootp->{member}); }}\n")
+    out.write(f"static inline uint32_t probe_payload_ack_first(Vvpu_top* top) "
+              f"{{ return uint32_t(top->rootp->{PAYLOAD_ACK_STAGE}[0]); }}\n")
+    for name, (member, width) in PAYLOAD_WIDE.items():
+        words = int(re.search(rf"VlWide<(\d+)>/\*\d+:0\*/ {member};", root_text).group(1))
+        out.write(f"static inline uint64_t probe_payload_{name}(Vvpu_top* top, int domain) {{\n"
+                  f"    const auto& wide = top->rootp->{member};\n"
+                  f"    int word = domain * {width} / 32, shift = domain * {width} % 32;\n"
+                  f"    unsigned __int128 chunk = 0;\n"
+                  f"    for (int n = 2; n >= 0; --n) chunk = (chunk << 32) | (word + n < {words} ? wide[word + n] : 0u);\n"
+                  f"    return uint64_t(chunk >> shift) & ((uint64_t(1) << {width}) - 1);\n}}\n")
+    out.write("static inline void probe_payload_trace(Vvpu_top* top, int unit, TracePayloadProbe& p) {\n"
+              "    switch (unit) {\n")
+    for unit, (prefix, m) in enumerate(trace):
+        def get(name):
+            return f"{prefix}{m[name]}"
+        out.write(f"    case {unit}:\n")
+        for field, name in (("request", "host__DOT__handshake_request"), ("withdraw", "host__DOT__withdraw"),
+                            ("take_stopped", "host__DOT__take_stopped"), ("take_clock", "host__DOT__take_clock"),
+                            ("arm_shown", "host__DOT__arm_shown"), ("handshake", "recorder__DOT__handshake"),
+                            ("state_code", "recorder__DOT__state_code")):
+            out.write(f"        p.{field} = uint32_t({get(name)});\n")
+        out.write(f"        p.settings[0] = uint32_t({get('host__DOT__request__DOT__payload_command')}) | "
+                  f"(uint32_t({get('host__DOT__request__DOT__payload_pre')}) << 2);\n")
+        for word in range(3):
+            out.write(f"        p.settings[{1 + word}] = {get('host__DOT__request__DOT__payload_mask')}[{word}];\n")
+            out.write(f"        p.settings[{4 + word}] = {get('host__DOT__request__DOT__payload_value')}[{word}];\n")
+        out.write(f"        p.record = uint64_t({get('recorder__DOT__write_address')}) | "
+                  f"(uint64_t({get('recorder__DOT__sample_count')}) << 11) | "
+                  f"(uint64_t({get('recorder__DOT__trigger_index')}) << 23) | "
+                  f"(uint64_t({get('recorder__DOT__stop_cause')}) << 34) | "
+                  f"(uint64_t({get('recorder__DOT__triggered')}) << 36);\n")
+        out.write("        break;\n")
+    out.write("    default: p = {}; break;\n    }\n}\n")
+    return "found"
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: probes.py ROOT_HEADER OUTPUT")
@@ -148,7 +251,8 @@ def main():
         out.write(f"static inline uint32_t probe_frame_start(Vvpu_top* top) {{ (void)top; return {value}; }}\n")
         missing += [] if start else ["frame_start"]
         trace = write_trace(out, scopes)
-    print(f"probes: {prefix.replace('__DOT__', '.')}; trace {trace}"
+        payload = write_payload(out, text, scopes)
+    print(f"probes: {prefix.replace('__DOT__', '.')}; trace {trace}; payload {payload}"
           + (f"; missing {' '.join(missing)}" if missing else ""))
 
 

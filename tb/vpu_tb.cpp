@@ -4910,6 +4910,9 @@ int main(int argc, char** argv) {
     if (cases.open()) cases.end();
     bench.usb.finish(bench.now_ps);
     cases.close(scenario);
+    auto payload = payload_check.summary();
+    if (payload.reported) cases.results.push_back({scenario + "_payload_windows", payload.pass, payload.detail});
+    else std::printf("payload windows %s\n", payload.detail.c_str());
 
     bool all = true;
     for (auto& c : cases.results) {

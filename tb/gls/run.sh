@@ -103,10 +103,12 @@ echo "gls: built in $((SECONDS - start)) s"
 # differences and chroma distances through them. The border is lit by
 # tally_short, because tally_i60 times its latency from the core write and
 # frame start probes, which the netlist does not carry.
+# The netlist keeps none of the register and trace handshake probes, so the
+# payload window check is switched off here.
 scenarios="i60 keys layers tally_short"
 for scenario in $scenarios; do
   (code=0
-   cd "$out" && timeout 3600 obj/Vvpu_top +scenario=$scenario +div_phase=0 > $scenario.log 2>&1 || code=$?
+   cd "$out" && timeout 3600 obj/Vvpu_top +scenario=$scenario +div_phase=0 +payload_check=off > $scenario.log 2>&1 || code=$?
    echo $code > "$out/$scenario.status") &
 done
 wait
