@@ -1380,6 +1380,92 @@ static void scenario_reg_clock_stop(Run& r) {
     }
 }
 
+// PAYLOAD WINDOWS ENDED BY WITHDRAWAL
+
+// A core register read and a core trace ARM, each with the core clock stopped
+// one edge after the request rose, so the request waits in the first flop of
+// the core's synchronizer. The bridge withdraws each one, and the core takes
+// the stale request when its clock returns, after its window has ended.
+static void scenario_payload_withdraw(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    r.wait_jobs(3, 3000);
+
+    auto stop_core_after_one_edge = [&] {
+        bool level = b.clocks[CORE].level;
+        while (!(b.clocks[CORE].level && !level)) {
+            level = b.clocks[CORE].level;
+            b.step();
+        }
+        b.stop_clock(CORE);
+    };
+    auto trace_request = [&](int unit) {
+        TracePayloadProbe probe;
+        probe_payload_trace(b.top.get(), unit, probe);
+        return probe.request != 0;
+    };
+
+    r.cases.begin("payload_register_request_withdrawn");
+    if (!probe_has_reg_req() || !probe_payload_available()) {
+        r.cases.check(false, "this build has no probe of the register requests and payloads");
+        r.cases.end();
+        return;
+    }
+    b.write_ok(reg::CORE_SCRATCH, 0xC0DE5A5Au);
+    long withdrawn = payload_check.ended(PayloadCheck::REQUEST, 2, PayloadCheck::WITHDRAWN);
+    long late = payload_check.late_takes(PayloadCheck::REQUEST, 2);
+    b.usb.clear_received();
+    b.usb.send({0x02, uint8_t(reg::CORE_SCRATCH >> 8), uint8_t(reg::CORE_SCRATCH)});
+    r.wait([&] { return (probe_reg_req(b.top.get()) >> 2) & 1; }, 20, "the core register request");
+    stop_core_after_one_edge();
+    uint32_t first = 0;
+    int status = b.reply_read(first);
+    r.cases.check(status == TIMEOUT, "read with the core clock stopped answered " + std::to_string(status));
+    b.run_for(1);
+    b.start_clock(CORE);
+    b.run_for(1);
+    uint32_t again = 0;
+    int again_status = b.reg_read(reg::CORE_SCRATCH, again);
+    r.cases.check(again_status == OK && again == 0xC0DE5A5Au,
+                  "read after the return status " + std::to_string(again_status) + " data " + Run::hex(again));
+    long withdrawn_now = payload_check.ended(PayloadCheck::REQUEST, 2, PayloadCheck::WITHDRAWN) - withdrawn;
+    long late_now = payload_check.late_takes(PayloadCheck::REQUEST, 2) - late;
+    r.cases.check(withdrawn_now == 1, std::to_string(withdrawn_now) + " core request windows withdrawn, expected 1");
+    r.cases.check(late_now == 1, std::to_string(late_now) + " core requests taken after their window, expected 1");
+    r.wait_jobs(b.jobs.size() + 2, 1000);
+    r.cases.end("withdrawn " + std::to_string(withdrawn_now) + ", taken on the return " + std::to_string(late_now));
+
+    r.cases.begin("payload_trace_arm_withdrawn");
+    const int unit = 2;
+    const int control = reg::HOST_TRACE_CONTROL + reg::HOST_TRACE_CONTROL_STRIDE * unit;
+    const int status_register = reg::HOST_TRACE_STATUS + reg::HOST_TRACE_STATUS_STRIDE * unit;
+    withdrawn = payload_check.ended(PayloadCheck::TRACE_REQUEST, unit, PayloadCheck::WITHDRAWN);
+    late = payload_check.late_takes(PayloadCheck::TRACE_REQUEST, unit);
+    b.usb.clear_received();
+    b.queue_reg_write(control, 1);
+    r.wait([&] { return trace_request(unit); }, 20, "the core trace request");
+    stop_core_after_one_edge();
+    r.cases.check(b.queued_reply() == OK, "ARM not answered OK");
+    b.run_for(3);
+    r.cases.check(!trace_request(unit), "request still raised 3 us into the stop");
+    b.start_clock(CORE);
+    b.run_for(2);
+    uint32_t state = b.read_ok(status_register) & 3;
+    r.cases.check(state == 0, "TRACE_STATUS state " + std::to_string(state) + " after the return, expected IDLE");
+    b.write_ok(control, 1);
+    b.run_for(1);
+    uint32_t armed = b.read_ok(status_register) & 3;
+    r.cases.check(armed != 0, "an ARM after the return left the unit IDLE");
+    withdrawn_now = payload_check.ended(PayloadCheck::TRACE_REQUEST, unit, PayloadCheck::WITHDRAWN) - withdrawn;
+    late_now = payload_check.late_takes(PayloadCheck::TRACE_REQUEST, unit) - late;
+    r.cases.check(withdrawn_now == 1, std::to_string(withdrawn_now) + " core trace request windows withdrawn, expected 1");
+    r.cases.check(late_now == 1, std::to_string(late_now) + " core trace requests taken after their window, expected 1");
+    r.wait_jobs(b.jobs.size() + 2, 1000);
+    r.cases.end("withdrawn " + std::to_string(withdrawn_now) + ", taken on the return " + std::to_string(late_now) +
+                ", state after a new ARM " + std::to_string(armed));
+}
+
 // READY FIELDS AND A MEMORY RESET
 
 // Jobs are held off with CONTROL so that fields pile up READY, newer than the
@@ -4838,6 +4924,7 @@ int main(int argc, char** argv) {
         {"underflow_long", scenario_underflow_long},
         {"reg_clock_stop", scenario_reg_clock_stop},
         {"ready_reset", scenario_ready_reset},
+        {"payload_withdraw", scenario_payload_withdraw},
         {"layers", scenario_layers},
         {"keys", scenario_keys},
         {"layer_timing", scenario_layer_timing},
