@@ -44,6 +44,7 @@ public:
         const char* start_clock = "";
         Value held{};
         long takes = 0;
+        bool violated = false;                    // its take is not counted as late
     };
 
     struct Summary {
@@ -225,6 +226,7 @@ private:
         w.start_clock = clock;
         w.held = value;
         w.takes = 0;
+        w.violated = false;
     }
     void close(Window& w, End end, long kind_index) {
         w.open = false;
@@ -248,6 +250,7 @@ private:
         if (!w.open || value == w.held) return;
         violation(bench, kind, index, register_name, w, value);
         close(w, VIOLATED, kind);
+        w.violated = true;
     }
     template <class B>
     void violation(B& bench, int kind, int index, const char* register_name, const Window& w, const Value& value) {
@@ -272,7 +275,8 @@ private:
 
         if (bit(now.take, d) && !bit(last_.take, d)) {
             if (w.open) close(w, TAKEN, REQUEST);
-            else if (!silent_) ++late_[REQUEST][d];
+            else if (!silent_ && !w.violated) ++late_[REQUEST][d];
+            w.violated = false;
         }
         if (bit(now.req, d) && !bit(last_.req, d) && !w.open) open(w, value, "host");
     }
@@ -286,7 +290,8 @@ private:
 
         if (host_rose && bit(now.ack_seen, d) && !bit(last_.ack_seen, d)) {
             if (w.open) close(w, TAKEN, ACKNOWLEDGE);
-            else if (!silent_) ++late_[ACKNOWLEDGE][d];
+            else if (!silent_ && !w.violated) ++late_[ACKNOWLEDGE][d];
+            w.violated = false;
         }
         if (w.open && !bit(now.ack, d) && !bit(now.ack_first, d) && !bit(now.ack_seen, d))
             close(w, WITHDRAWN, ACKNOWLEDGE);
@@ -306,7 +311,8 @@ private:
 
         if (p.handshake == 1 && last_.trace[u].handshake == 0) {
             if (w.open) close(w, TAKEN, TRACE_REQUEST);
-            else if (!silent_) ++late_[TRACE_REQUEST][u];
+            else if (!silent_ && !w.violated) ++late_[TRACE_REQUEST][u];
+            w.violated = false;
         }
         if (p.request && !last_.trace[u].request && !w.open) open(w, value, "host");
     }
