@@ -83,6 +83,8 @@ The history valid flags follow the specification's rules in the testbench. They 
 | soft_reset_capture_relock | reset_capture | first complete field after a capture reset, no input loss counted |
 | reg_memory_clock_stop_in_access, reg_core_clock_stop_in_access, reg_output_clock_stop_in_access | reg_clock_stop | a read of SCRATCH with the domain clock stopped 1 to 6 of its clocks after the request rose, without a reset, then a read of STATUS (memory), CONTROL (core) or MATTE (output) sent at once and the clock back 2 us later, then SCRATCH again: each read returns its own register, and at least two stops fall inside the access |
 | reg_timeout_X | reg_timeout | TIMEOUT to a domain in reset, and the write never takes effect |
+| payload_register_request_withdrawn, payload_trace_arm_withdrawn | payload_withdraw | a core SCRATCH read and a core trace ARM, each with the core clock stopped one edge after the request rose: the read is answered TIMEOUT and the ARM withdrawn, each window ends by withdrawal, the core takes each stale request once its clock returns (one late take each), the next read returns SCRATCH, the unit is still IDLE and a new ARM is taken (see Payload windows) |
+| SCENARIO_payload_windows | every run | no payload changed inside its window, windows checked for each kind and domain, none missing for a kind that the run's packets exercised (see Payload windows) |
 | loss_midline/midfield_i60/p30 | loss_* | capture clock stop and return, first complete field in SDRAM in field periods |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
 | trs_and_line_errors | trs | TRS protection faults, short and long lines, capture counters |
@@ -270,6 +272,22 @@ The faults below were planted by hand in the tree, one at a time, and the scenar
 
 The serializer check is shown to work with `+serial_own_divider`, which makes the serializer run its own toggle instead of following `vout_clk`. With the silicon set and `+div_phase=0` that run fails with "no 3FF 000 000 on Y", while `+div_phase=1` happens to line up and passes.
 
+The payload window check was seen to fail on the planted inputs of `tb/payload_plant.sh`, which copies the tree into the build folder, makes one checked sed edit, builds the FPGA set and runs one scenario with the check on and again with it off. Every row was caught on the FPGA set (about 3 minutes with `JOBS=4`):
+
+| Row | Planted | Scenario | Payload case | Cases failing with the check off |
+|---|---|---|---|---|
+| acknowledge_early | `vpu_reg_slave.sv` raises `ack` on the STROBE edge, one clock before SAMPLE writes `ack_payload` | i60 | `capture acknowledge (vpu_reg_slave ack_payload) changed on the capture edge at 731.058 us, in the window launched on the capture edge at 731.044 us` | 0 |
+| request_rewritten | `host_top.sv` flips bit 0 of the request payload on the first clock of P_REG_WAIT, before the slave takes it | i60 | `capture request (host_top payload) changed on the host edge at 730.370 us, in the window launched on the host edge at 730.353 us` | 1 |
+| trace_settings_reloaded | `trace_host.sv` loads the settings on every clock in flight, so the command drops to none after the launch | trace | `capture trace request (trace_request payload) changed on the host edge at 50.470 us` | 15 |
+| trace_record_counting | `trace_recorder.sv` counts n on while stopped | trace | `capture trace record (recorder record) changed on the capture edge at 132.944 us` | 0 |
+| write_reply_long | `host_top.sv` sends six bytes for a register write reply | i60 | `pins: reply byte 0x00 with no request outstanding` | 2 |
+| probes_dropped | `probes.vlt` without the trace host's `withdraw`, `take_stopped`, `take_clock` and `arm_shown` | i60 | `build lacks the payload probes: host.withdraw` | 0 |
+| silent_monitor | unchanged tree with `+payload_check=silent`, which opens no window | i60 | `capture request exercised but never checked`, and the same for every kind the packets show | |
+
+The acknowledge and record faults pass every other check of their scenario. With the record counting on, `trace_capture_stop_before_trigger` reads 578 samples held where the clean tree reads 529, and passes, because the case does not bound n.
+
+The payload_withdraw checks were each seen to fail once on a build copy: the withdrawal count and the late take on `+payload_check=silent` ("0 core request windows withdrawn, expected 1"), the IDLE check on a `trace_request.sv` that keeps the command when it withdraws ("TRACE_STATUS state 1 after the return, expected IDLE"), and in a bench copy the ARM after the return written as 0 ("an ARM after the return left the unit IDLE"), the register read stopped 1 us after the request ("read with the core clock stopped answered 0"), SCRATCH expected one higher, the request checked 0.5 us into the stop ("request still raised 3 us into the stop"), and the ARM sent to an empty offset ("ARM not answered OK").
+
 ## Trace status and synchronizer skew
 
 A Verilator model moves every bit of a synchronizer on the same edge, so a multi-bit crossing never shows the skew between its bits that a board can. The trace_status scenario therefore turns on a skew model for the synchronizers of each trace unit's host side. `probes.vlt` makes the input of every `vpu_sync` and the host's `status_word` readable, and `probes.py` finds the first stage and input of each host-side synchronizer of the four units. After every evaluation the bench notes each input bit that changed and draws a delay for it alone, below the shorter of the probed and host clock periods, which is the bound the crossing check puts on delay and skew. A host edge that comes before that delay is up gets the bit's old value in the first stage. Bits that changed on one probed edge can therefore reach the host on different host edges, but never out of the order in which they changed, since a later change comes at least one probed period later.
@@ -316,6 +334,53 @@ FAIL 118.803 us: reg_core_clock_stop_in_access: 3 clocks in: next read of 0x0000
 ```
 
 With the register request tags (f8cfec8) the core and output cases pass at seeds 1 to 3, each with four reads timed out and two answered, and the memory case added afterwards passes with five timed out and one answered. With the register bus of dbc3d8e (`vpu_top.sv`, `host_top.sv` and `vpu_reg_slave.sv` of that commit in a build copy) all three cases fail at seeds 1 to 3, the memory case at stops of 3, 4 and 5 clocks.
+
+## Payload windows
+
+The register bus and the trace units carry a payload beside a four-phase handshake. The specification (Clock domain crossings) requires each payload to hold still from the edge that launches its request or acknowledge until the far side has taken it, the far side has been reset, or the bridge has withdrawn a timed-out request. `payload_check.h` asserts this in every run on both wrapper sets. `bench.h` calls it after every evaluated clock edge, and `probes.vlt` and `probes.py` give it the handshake lines, payloads and takes of the four register slaves and the four trace units.
+
+| Kind | Payload | Launched on | Taken on | Window also ends |
+|---|---|---|---|---|
+| request | `payload[i]` of `host_top`, 46 bits | the host edge that raises `reg_req[i]` | the slave edge with `IDLE && req_seen`, which is the edge that raises its registered `reg_wr` or `reg_rd` | the slave's reset asserted, or `pending[i]` rising when the request times out |
+| acknowledge | `ack_payload` of `vpu_reg_slave`, 34 bits | the slave edge that raises `ack` | the host edge on which `ack_seen[i]` rises, because P_REG_WAIT reads the `ack_sampled` of that edge | a host reset, or `ack` low with both host synchronizer stages low, so that the host can no longer take it |
+| trace request | command, PRE, mask and value of `trace_request` | the host edge that raises `handshake_request` | the recorder edge that moves its handshake from HS_IDLE to HS_EXECUTED | a power-on reset, or the host edge with `withdraw` after a clock stop, which also clears the command |
+| trace record | S, n, trigger index, cause and triggered flag of the recorder | the recorder edge whose state code shows STOPPED | every host edge with `take_stopped`, and the one `take_clock` edge of a clock stop | `arm_shown` on the host side, after which the host takes nothing until the unit stops again |
+
+A payload that changes inside its window fails the running case. The message names the register, the edge and time that launched the window and the edge that changed it, for example
+
+```
+FAIL 731.058 us: payload: capture acknowledge (vpu_reg_slave ack_payload) changed on the capture edge at 731.058 us, in the window launched on the capture edge at 731.044 us and not yet ended: 0x0 became 0x200000000
+```
+
+Each run ends with the case `SCENARIO_payload_windows`, whose detail gives the windows checked for each kind in the order capture, memory, core, output, how they ended, the record windows still open with takes at the end, and the late takes, which are takes that came after their window had ended. It fails on any violation, on a build without the probes, and when a kind that the run exercised was never checked. What a run exercised is read from the packets at the USB pins, apart from the probes: a register access to a domain answered OK or BAD_ADDRESS was taken and acknowledged by that slave, and a TRACE_READ answered OK read a record that the host took from a unit armed through its handshake. A reply that does not fit the packets sent fails the case too, because the evidence is then unknown.
+
+The netlist run carries none of the probes, so `tb/gls/run.sh` switches the check off with `+payload_check=off`, and those runs print `payload windows not checked` instead of the case.
+
+The payload_withdraw scenario runs the two withdrawals on purpose. The core clock stops one core edge after the request rises, so the request waits in the first flop of the core's synchronizer. The read times out after 17 us and the ARM is withdrawn 64 host clocks into the stop. In both cases the core takes the stale request on its second edge after the return, outside every window. The register slave executes the timed-out read again and the host drops its answer by the tag, and the recorder executes nothing because the command was cleared.
+
+### Results
+
+`make -C tb test` on both wrapper sets gave 1176 passed and 0 failed, of which 291 are `SCENARIO_payload_windows` cases and 8 the payload_withdraw cases. The windows of all runs:
+
+| Kind | Windows | Taken | Reset | Withdrawn | Clock stop | Open at the end | Late takes |
+|---|---|---|---|---|---|---|---|
+| request | 33,733 | 33,669 | 36 | 28 | | | 4 |
+| acknowledge | 33,673 | 33,673 | | | | | |
+| trace request | 1,168 | 1,164 | | 4 | | | 4 |
+| trace record | 744 | 692 | | | 4 | 48 | |
+
+The reset ends come from reg_timeout and s4_stopped_capture, where a capture loss hold or a SOFT_RESET holds the slave in reset, and the request withdrawals from reg_clock_stop and payload_withdraw. The bridge never changed a payload inside its window, so it reuses each payload only once the window has ended, and no RTL change was needed.
+
+The acknowledge window never ended by withdrawal. That needs an acknowledge that falls before the host's first synchronizer flop samples it, which only a memory slave's stale acknowledge after a timeout (one memory clock, shorter than a host clock) or a slave reset within two host clocks of the acknowledge can give, and no case arranges either.
+
+The check adds about 10 % to the CPU time of the runs (155 to 171 s of user time before, 171 to 189 s after, with `--jobs 4` on a shared machine) and 3 to 10 s of wall time to `make -C tb test`, within the noise of the machine.
+
+### Not covered
+
+- A slave whose clock stops with a request in its synchronizer takes that request when the clock returns, after the bridge has withdrawn it (the late takes). The bridge may launch the next request to that domain as soon as its acknowledge reads low, so a return within a slave clock of that launch samples a payload in the middle of its change. The rule's window has ended there, and in simulation a flop takes the old or the new payload whole, so neither the check nor a case can see a mixed take. The register tag keeps the answer from being used, but a write that mixes two requests would still be executed.
+- The trace unit clears the command on the edge that withdraws the request, so a late trace take executes nothing. A clock that returns within a host clock of the 64-clock timeout could take the command while it is cleared.
+- A memory slave's stale acknowledge after a timeout is one memory clock long. If the host's first flop catches it on the edge that launches the next request, the host takes it one host clock later, about 30 ns before the slave can write the new answer into the same register. The check sees the take inside the window, but not the size of that margin.
+- A trace unit whose clock stops while it records and returns without a reset keeps writing its ring while the host shows STOPPED from the clock-stop record. The record itself holds still, but the ring read through it does not. Only the simulation stops the memory, core and output clocks without a reset. In hardware those clocks stop only with a PLL loss, which resets everything.
 
 ## Output starved for longer than a blanking interval
 
@@ -924,7 +989,7 @@ The netlist comes from `read_slang` and `synth_ecp5 -nowidelut` on `rtl/files_fp
 - The Yosys models have no MULT18X18D, so `tb/gls/MULT18X18D.sv` models it with every register bypassed, which is how `synth_ecp5` places it. An instance with parameters set will fail to build rather than simulate wrongly. The netlist holds 47 of them, 18 with signed operands.
 - The job registers and the core and output resets that `probes.py` reads carry `keep` and are brought out as extra netlist ports named `gls_job_*`, since `vpu_top` has probe outputs of its own named `probe_*`. The wrapper returns them to the scopes `probes.py` looks for. A new probe in `probes.py` stops the script until the wrapper and the synthesis step carry it too.
 
-With every layer off, `i60` leaves the keyer and blender multipliers at zero operands, so `keys` and `layers` run beside it. `tally_short` lights the border. The other tally cases time their latency from the core write and frame start probes, which the netlist does not carry, and `tally_i60` checks that the build carries them, so it cannot pass there. The `$error` assertions of `mem_channel` are absent from a netlist, so `r11_write_grant` passes there without checking anything.
+With every layer off, `i60` leaves the keyer and blender multipliers at zero operands, so `keys` and `layers` run beside it. `tally_short` lights the border. The other tally cases time their latency from the core write and frame start probes, which the netlist does not carry, and `tally_i60` checks that the build carries them, so it cannot pass there. The `$error` assertions of `mem_channel` are absent from a netlist, so `r11_write_grant` passes there without checking anything. The payload window check is switched off there (`+payload_check=off`), because the netlist keeps none of its probes.
 
 ### Four-state run
 
