@@ -91,7 +91,7 @@ public:
 
         // PINS
         if (rose.host && now.host_rst_n) {
-            if (!last_.rd_n && !top->usb_rxf_n) request_byte(bench, top->usb_d_in);
+            if (!last_.rd_n && !top->usb_rxf_n) request_byte(top->usb_d_in);
             if (!last_.wr_n && !top->usb_txe_n) reply_byte(bench, last_.d_out);
         }
         last_ = now;
@@ -376,9 +376,7 @@ private:
         reply_position_ = reply_length_ = 0;
     }
 
-    template <class B>
-    void request_byte(B& bench, uint8_t byte) {
-        (void)bench;
+    void request_byte(uint8_t byte) {
         packet_.push_back(byte);
         uint8_t opcode = packet_[0];
         if (packet_.size() == 1) packet_length_ = opcode == 0x02 ? 3 : opcode == 0x05 ? 6 : opcode >= 1 && opcode <= 4 ? 7 : 1;

@@ -373,7 +373,7 @@ The reset ends come from reg_timeout and s4_stopped_capture, where a capture los
 
 The acknowledge window never ended by withdrawal. That needs an acknowledge that falls before the host's first synchronizer flop samples it, which only a memory slave's stale acknowledge after a timeout (one memory clock, shorter than a host clock) or a slave reset within two host clocks of the acknowledge can give, and no case arranges either.
 
-The check adds about 10 % to the CPU time of the runs (155 to 171 s of user time before, 171 to 189 s after, with `--jobs 4` on a shared machine) and 3 to 10 s of wall time to `make -C tb test`, within the noise of the machine.
+The link builds carry the check as well, so every host tool case runs it, and `make -C tb link-test` gave 46 passed and 0 failed with it. The check adds about 10 % to the CPU time of the runs (155 to 171 s of user time before, 171 to 189 s after, with `--jobs 4` on a shared machine) and 3 to 10 s of wall time to `make -C tb test`. The link runner took 52 to 82 s against 62 s before, which is within the noise of the machine.
 
 ### Not covered
 
