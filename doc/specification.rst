@@ -1442,8 +1442,10 @@ The last toggle before the stop comes 0 to 15 capture clocks before ``t_s``,
 and the first after the return 0 to 15 capture clocks after ``t_r``. The
 toggle reaches ``loss_detect`` two core clocks later and restarts its quiet
 count one clock after that. ``LOSS_EVENTS`` moves two core clocks after the loss
-level is set. A stop shorter than the earliest detection is never declared,
-and one longer than the latest always is.
+level is set. A stop is never declared when the first toggle after the return reaches
+``loss_detect`` before the earliest set, which holds for a stop shorter than
+``(LOSS_CYCLES - 1) T_core - 30 T_cap`` (1.95 us), and a stop longer than
+``(LOSS_CYCLES + 3) T_core`` (2.43 us) always is.
 
 The release band is 17 capture clocks and one core clock wide. It decides the
 first field captured after a return by this rule, which the testbench's
