@@ -554,7 +554,6 @@ public:
         double t = 1e300;
         for (auto& c : clocks) t = std::min(t, c.next_ps);
         now_ps = t;
-        if (loss_active != loss_seen) track_loss();
 
         // A drifting clock due to rise on the step of another rising edge is
         // held back by 1 ps. Its phase is arbitrary anyway, and a tie would
@@ -621,6 +620,11 @@ public:
             if (rise[HOST]) skew_apply();
             skew_track();
         }
+        if (rise[HOST]) track_request_bytes(), last_host_rise_ps = now_ps;
+        if (rise[CAP]) presence_edge();
+        if (rise[CORE]) core_rises_seen.push_back(now_ps);
+        if (core_rises_seen.size() > 65536) core_rises_seen.pop_front();
+        watch_loss_level(rise[CORE]);
         if (rise[HOST] && on_host_edge) on_host_edge();
 
         // Inputs for the next edge
@@ -655,7 +659,6 @@ public:
             frame_start_level = level;
         }
         if (rise[CORE]) {
-            track_core_reset();
             if (core_write_next) core_writes.push_back({now_ps, 0x3000 | int(core_write_next - 1)});
             core_write_next = probe_core_write(top.get());
             if (probe_job_start(top.get())) job_started();
@@ -725,10 +728,14 @@ public:
     }
 
     void stop_clock(int id) {
+        if (id == CAP && !clocks[CAP].stopped) input_stopped();
         clocks[id].stopped = true;
         set_pin(id, false);
     }
-    void start_clock(int id) { clocks[id].stopped = false; }
+    void start_clock(int id) {
+        if (id == CAP && clocks[CAP].stopped) return_pending = true;
+        clocks[id].stopped = false;
+    }
 
     // Capture clock back after a loss: the time of the return, once the hold
     // has been released and the reference capture is out of reset
@@ -931,6 +938,7 @@ public:
     void soft_reset_models(uint32_t bits, bool answered) {
         uint32_t rising = bits & ~soft_reset_bits, falling = soft_reset_bits & ~bits;
         if (!answered) {
+            core_reset_sending = rising & 4;
             if (rising & 1) capture_reset_begin();
             if (rising & 8) {
                 output_in_reset = true;
@@ -938,10 +946,16 @@ public:
             }
             return;
         }
+        core_reset_sending = false;
         for (int bit : {2, 4})
-            if (rising & bit) stale_resets.push_back({now_ps, 1e300, bit == 4, -1});
+            if (rising & bit) {
+                StaleReset reset{now_ps, 1e300, bit == 4, -1};
+                reset.assert_from = request_last_ps + clocks[HOST].period_ps;
+                reset.assert_to = reply_first_ps;
+                stale_resets.push_back(reset);
+            }
         for (int bit : {2, 4})
-            if (falling & bit) stale_released(bit == 4);
+            if (falling & bit) stale_released(bit == 4, reply_first_ps);
         if (rising & 2) {
             sda.controller_reset(false);
             sdb.controller_reset(false);
@@ -965,7 +979,7 @@ public:
     // The testbench's side of a release whose write was sent by hand
     void soft_reset_released(uint32_t bits) {
         for (int bit : {2, 4})
-            if (bits & soft_reset_bits & bit) stale_released(bit == 4);
+            if (bits & soft_reset_bits & bit) stale_released(bit == 4, now_ps);
         if (bits & 1) capture_reset_end();
         if (bits & 2) memory_released();
         if (bits & 8) {
@@ -1150,100 +1164,320 @@ public:
 
     // INPUT LOSS AND THE STALE HELD FRAME
 
-    // Spans of loss_active as the scenarios set it, a few microseconds
-    // after the core declares the loss and after it releases the hold
-    struct Span {
-        double from_ps, to_ps;
+    // The presence divider is modelled from the power-on reset. Its reset
+    // synchronizer lets it count from the third capture edge with arst_n
+    // high, so it toggles on the 18th edge that reaches the design and on
+    // every 16th after, and a stop freezes its count. The last toggle before
+    // a stop and the first after a return are then known to the edge, and
+    // with them the core clock on which the loss level is set and cleared.
+    long presence_edges = 0;
+    bool presence_level = false;
+    double presence_toggle_ps = -1;
+    double last_capture_rise_ps = -1;
+    bool return_pending = false, presence_mismatch = false;
+
+    // A stop of the capture clock from t_s (its last edge) to t_r (its first
+    // edge after the return)
+    struct InputStop {
+        double stop_ps, return_ps;
+        double toggle_ps;                         // last toggle before the stop
+        bool toggle_level;
+        double first_toggle_ps = 1e300;           // first toggle after the return
     };
-    std::vector<Span> loss_spans;
-    bool loss_seen = false;
-    void track_loss() {
-        if (loss_active) loss_spans.push_back({now_ps, 1e300});
-        else if (!loss_spans.empty()) loss_spans.back().to_ps = now_ps;
-        loss_seen = loss_active;
+    std::vector<InputStop> input_stops;
+
+    void input_stopped() { input_stops.push_back({last_capture_rise_ps, 1e300, presence_toggle_ps, presence_level}); }
+
+    void presence_edge() {
+        last_capture_rise_ps = now_ps;
+        if (return_pending && !input_stops.empty()) input_stops.back().return_ps = now_ps;
+        return_pending = false;
+        presence_edges = top->arst_n ? presence_edges + 1 : 0;
+        if (!top->arst_n) presence_level = false;
+        if (presence_edges >= 18 && (presence_edges - 2) % 16 == 0) {
+            presence_level = !presence_level;
+            presence_toggle_ps = now_ps;
+            if (!input_stops.empty() && input_stops.back().return_ps <= now_ps &&
+                input_stops.back().first_toggle_ps > 1e299)
+                input_stops.back().first_toggle_ps = now_ps;
+        }
+        if (probe_has_presence_toggle() && !presence_mismatch &&
+            (probe_presence_toggle(top.get()) != 0) != presence_level) {
+            presence_mismatch = true;
+            fail("presence toggle differs from the divider model at capture edge " + std::to_string(presence_edges));
+        }
+    }
+
+    // The nth core clock edge after t, from the edges seen and, past the
+    // last of them, from the clock's period
+    std::deque<double> core_rises_seen;
+    double core_edge_after(double t, int n) const {
+        if (t > 1e299) return 1e300;
+        const double period = 2 * clocks[CORE].half();
+        if (core_rises_seen.empty() || t < core_rises_seen.front()) return t + n * period;
+        if (t >= core_rises_seen.back())
+            return core_rises_seen.back() + (std::floor((t - core_rises_seen.back()) / period) + n) * period;
+        size_t first = size_t(std::upper_bound(core_rises_seen.begin(), core_rises_seen.end(), t) - core_rises_seen.begin());
+        size_t index = first + size_t(n - 1);
+        if (index < core_rises_seen.size()) return core_rises_seen[index];
+        return core_rises_seen.back() + double(index + 1 - core_rises_seen.size()) * period;
+    }
+
+    // Host edges on which the last byte of a request was taken and the first
+    // byte of its reply was given, which bound the landing of a write
+    double last_host_rise_ps = 0;
+    uint64_t request_bytes_seen = 0;
+    size_t reply_bytes_seen = 0;
+    double request_last_ps = 0, reply_first_ps = 0;
+    void track_request_bytes() {
+        if (usb.consumed() != request_bytes_seen) request_last_ps = now_ps;
+        request_bytes_seen = usb.consumed();
+        if (usb.received() > 0 && reply_bytes_seen == 0) reply_first_ps = now_ps;
+        reply_bytes_seen = usb.received();
     }
 
     // A core or memory reset sets stale_reset, and the DONE of the first job
-    // that finishes after it clears it. A core reset's entry also keeps the
-    // core edge on which core_rst_n went high again.
+    // that finishes after it clears it. Its SOFT_RESET writes land somewhere
+    // in the spans kept here.
     struct StaleReset {
         double reset_ps, release_ps;
         bool core;
         double cleared_ps;
-        double core_high_ps = -1;
-        int toggle_high = -1;                     // presence toggle then, -1 without its probe
+        double assert_from = 0, assert_to = 0;
+        double release_from = 1e300, release_to = 1e300;
     };
     std::vector<StaleReset> stale_resets;
-    void stale_released(bool core) {
+    void stale_released(bool core, double landed_by) {
         for (auto& reset : stale_resets)
-            if (reset.core == core && reset.release_ps > 1e299) reset.release_ps = now_ps;
-    }
-    bool core_rst_level = false;
-    void track_core_reset() {
-        bool level = probe_core_rst_n(top.get()) != 0;
-        if (level && !core_rst_level)
-            for (auto& reset : stale_resets)
-                if (reset.core && reset.core_high_ps < 0) {
-                    reset.core_high_ps = now_ps;
-                    if (probe_has_presence_toggle()) reset.toggle_high = probe_presence_toggle(top.get()) != 0;
-                }
-        core_rst_level = level;
+            if (reset.core == core && reset.release_ps > 1e299) {
+                reset.release_ps = now_ps;
+                reset.release_from = request_last_ps + clocks[HOST].period_ps;
+                reset.release_to = landed_by;
+            }
     }
 
-    // Frame starts after a core reset during a loss at which the output can
-    // first and must first see stale. The reset clears stale and the loss
-    // level, loss_detect declares the loss again LOSS_CYCLES clocks after
-    // core_rst_n (3 more when the stopped presence toggle is high, for the
-    // edge its synchronizer makes), stale follows a clock later, and the
-    // output's two-flop copy is seen by a frame start one or two output clocks
-    // after that. Before the first figure the held frame is repeated.
-    double stale_window_ps(const StaleReset& reset, bool certain) const {
-        if (reset.core_high_ps < 0) return 1e300;
-        int extra = reset.toggle_high < 0 ? (certain ? 4 : 1) : reset.toggle_high ? 4 : 1;
-        double output_clock = 2 * clocks[FAST].period_ps;
-        return reset.core_high_ps + (p.loss_cycles + extra) * clocks[CORE].period_ps + (certain ? 2 : 1) * output_clock;
+    // The core's loss level, set and cleared each between an earliest and a
+    // latest instant. They are equal except after a core reset, whose write
+    // lands somewhere between the last byte of its request and its reply.
+    struct LevelSpan {
+        double rise_early, rise_late, fall_early = 1e300, fall_late = 1e300;
+        bool certain = true;                      // false when the return may have come in time
+        size_t stop;
+        bool after_reset = false;
+    };
+    std::vector<LevelSpan> level_spans() const {
+        std::vector<LevelSpan> spans;
+        const int lose = p.loss_cycles, back = p.return_cycles;
+        for (size_t n = 0; n < input_stops.size(); ++n) {
+            const InputStop& stop = input_stops[n];
+            if (stop.toggle_ps < 0) continue;
+
+            // Declared LOSS_CYCLES + 3 core clocks after the last toggle, two
+            // for its synchronizer and one to restart the quiet count
+            double set = core_edge_after(stop.toggle_ps, lose + 3);
+            LevelSpan span{set, set};
+            span.stop = n;
+
+            // The toggle after the return reaches loss_detect two core clocks
+            // later, and a loss not declared by then never is
+            double toggle_seen = core_edge_after(stop.first_toggle_ps, 2);
+            double next_stop = n + 1 < input_stops.size() ? input_stops[n + 1].stop_ps : 1e300;
+
+            // A core reset clears the level, and loss_detect counts from 0 once
+            // core_rst_n rises on the second core clock after the release. A
+            // stopped toggle that is high makes one more edge in its synchronizer.
+            for (const auto& reset : stale_resets) {
+                if (!reset.core || reset.release_to < stop.stop_ps || reset.assert_from > std::min(toggle_seen, next_stop))
+                    continue;
+                if (reset.assert_from >= span.rise_late) {
+                    LevelSpan closed = span;
+                    closed.fall_early = reset.assert_from;
+                    closed.fall_late = reset.assert_to;
+                    spans.push_back(closed);
+                }
+                int count = stop.toggle_level ? lose + 3 : lose;
+                span.rise_early = core_edge_after(core_edge_after(reset.release_from, 2), count);
+                span.rise_late = core_edge_after(core_edge_after(reset.release_to, 2), count);
+                span.after_reset = true;
+            }
+            if (toggle_seen < span.rise_early) continue;
+            span.certain = toggle_seen >= span.rise_late;
+
+            // Released RETURN_CYCLES + 3 core clocks after the first toggle
+            span.fall_early = span.fall_late = core_edge_after(stop.first_toggle_ps, back + 3);
+            spans.push_back(span);
+        }
+        return spans;
     }
+
+    // A change at t reaches the output through two flops, and the frame is
+    // decided one output clock after its start. A frame start therefore sees
+    // the change if it came before the start, and for certain if it came
+    // one output clock before it.
+    double output_clock() const { return 2 * clocks[FAST].period_ps; }
+    bool seen_by(double change_ps, double start, bool certain) const {
+        return certain ? change_ps + output_clock() <= start : change_ps < start;
+    }
+
     // The raster's frame start of a frame dated by the decoder, which receives
     // its line 1 three output clocks later
     double frame_start_of(double line_one_ps) const { return line_one_ps - 3 * 2 * clocks[FAST].period_ps; }
 
+    bool level_at(double t, bool certain) const {
+        double start = frame_start_of(t);
+        for (const auto& span : level_spans()) {
+            if (certain && span.certain && seen_by(span.rise_late, start, true) && !seen_by(span.fall_early, start, false))
+                return true;
+            if (!certain && seen_by(span.rise_early, start, false) && !seen_by(span.fall_late, start, true)) return true;
+        }
+        return false;
+    }
+
     // Whether the held frame is stale at a frame start, for certain or
-    // possibly. The output takes stale from the first frame start at which
-    // both stale_reset and the loss level are set, and the GRANT that clears
-    // it follows the DONE within a microsecond. After a core reset the window
-    // above is exact, and no matte is accepted while the reset is held.
+    // possibly. stale is set one core clock after the first loss level that
+    // meets stale_reset. After a core reset that is the first level set after
+    // its release. A memory reset sets stale_reset by the ring port's far
+    // reset at a time that the testbench does not model, so its window is
+    // taken from the reset's assertion and from 1 us after its release. The
+    // GRANT that clears stale follows the clearing job's last word within
+    // 2 us, and a later core reset clears it at once.
     bool stale_at(double t, bool certain) const {
-        for (const auto& reset : stale_resets) {
+        double start = frame_start_of(t);
+        auto spans = level_spans();
+        for (size_t n = 0; n < stale_resets.size(); ++n) {
+            const auto& reset = stale_resets[n];
             double cleared = reset.cleared_ps < 0 ? 1e300 : reset.cleared_ps;
-            for (const auto& loss : loss_spans) {
-                double on;
-                if (reset.core && loss.from_ps < reset.reset_ps && loss.to_ps > reset.reset_ps) {
-                    on = stale_window_ps(reset, certain);
-                    if (on < loss.to_ps && on < cleared && frame_start_of(t) >= on && t < (certain ? cleared : cleared + 2e6))
-                        return true;
-                    continue;
+            double end_early = 1e300, end_late = 1e300;
+            for (size_t k = n + 1; k < stale_resets.size() && end_early > 1e299; ++k)
+                if (stale_resets[k].core) {
+                    end_early = stale_resets[k].assert_from;
+                    end_late = stale_resets[k].assert_to;
                 }
-                if (certain) {
-                    double set_after_reset = reset.core ? reset.release_ps + p.loss_cycles * clocks[CORE].period_ps
-                                                        : reset.release_ps;
-                    on = std::max(loss.from_ps + 3e6, set_after_reset + 1e6);
-                    if (on < loss.to_ps - 1e6 && on < cleared && t >= on && t < cleared) return true;
+            for (const auto& span : spans) {
+                double on_early = core_edge_after(span.rise_early, 1), on_late = core_edge_after(span.rise_late, 1);
+                bool sure = span.certain;
+                if (reset.core) {
+                    if (span.rise_early < reset.release_from) continue;
                 } else {
-                    on = std::max(loss.from_ps - 5e6, reset.reset_ps);
-                    if (on < loss.to_ps + 1e6 && on < cleared && t >= on && t <= cleared + 2e6) return true;
+                    if (span.fall_late <= reset.assert_from) continue;
+                    on_early = std::max(on_early, reset.assert_from);
+                    on_late = std::max(on_late, reset.release_ps + 1e6);
+                    sure = sure && span.fall_early > on_late;
                 }
+                if (on_early >= cleared) continue;
+                if (certain && sure && seen_by(on_late, start, true) && start < cleared && !seen_by(end_early, start, false))
+                    return true;
+                if (!certain && seen_by(on_early, start, false) && start <= cleared + 2e6 && !seen_by(end_late, start, true))
+                    return true;
             }
         }
         return false;
     }
+    // Where the level or stale is set after a core reset's release, for a
+    // write that lands between from and to
+    void set_after_release(double from, double to, bool toggle_level, bool stale, double& early, double& late) const {
+        int count = (toggle_level ? p.loss_cycles + 3 : p.loss_cycles) + (stale ? 1 : 0);
+        early = core_edge_after(core_edge_after(from, 2), count);
+        late = core_edge_after(core_edge_after(to, 2), count);
+    }
+
+    // Next rising edge of a clock's generator, which runs on through a stop
+    double next_rise(int id) const {
+        const ClockGen& c = clocks[id];
+        return c.level ? c.next_ps + c.half() : c.next_ps;
+    }
+    // The first raster frame start at or after t, from the last one seen
+    double frame_start_from(double t) const {
+        double last = frame_starts.empty() ? 0 : frame_starts.back();
+        return last + std::ceil((t - last) / frame_period_out_ps - 1e-9) * frame_period_out_ps;
+    }
+    // A frame start one output clock on either side of a change that lands
+    // between early and late: the first that sees it for certain, or the
+    // last that cannot see it
+    bool placed(double start, double early, double late, bool seen) const {
+        double clock = output_clock();
+        return seen ? start >= late + clock && start < late + 2 * clock : start <= early && start > early - clock;
+    }
+
     bool matte_due(double t, bool certain) const {
-        if (stale_at(t, certain)) return true;
-        if (!loss_matte) return false;
-        for (const auto& loss : loss_spans) {
-            if (certain && t >= loss.from_ps + 3e6 && t <= loss.to_ps - 1e6) return true;
-            if (!certain && t >= loss.from_ps - 5e6 && t <= loss.to_ps + 1e6) return true;
+        return stale_at(t, certain) || (loss_matte && level_at(t, certain));
+    }
+
+    // The core's loss level and LOSS_EVENTS, where the build carries them.
+    // Each change of the level is held against the model and the
+    // specification's bands once the writes that place it have been answered.
+    struct LevelChange {
+        double at_ps;
+        bool level;
+    };
+    std::vector<LevelChange> level_changes;
+    size_t level_changes_checked = 0;
+    bool level_seen = false, core_reset_sending = false;
+    uint32_t loss_events_seen = 0;
+    int edges_since_rise = -1;
+    long loss_levels_checked = 0;
+    void watch_loss_level(bool core_edge) {
+        if (!probe_has_loss_level()) return;
+        if (core_edge && edges_since_rise >= 0) ++edges_since_rise;
+        bool level = probe_loss_level(top.get()) != 0;
+        if (level != level_seen) {
+            level_changes.push_back({now_ps, level});
+            if (level) edges_since_rise = 0;
+            level_seen = level;
         }
-        return false;
+        if (!core_edge) return;
+        uint32_t events = probe_loss_events(top.get());
+        bool in_reset = core_reset_sending || (soft_reset_bits & 4);
+        if (events != loss_events_seen && !(events == 0 && in_reset) &&
+            !(events == loss_events_seen + 1 && edges_since_rise == 2))
+            fail("LOSS_EVENTS went from " + std::to_string(loss_events_seen) + " to " + std::to_string(events) +
+                 (edges_since_rise < 0 ? " with no loss declared"
+                                       : " " + std::to_string(edges_since_rise) + " core clocks after the loss level was set"));
+        if (edges_since_rise == 2 && events == loss_events_seen && !in_reset)
+            fail("LOSS_EVENTS did not move two core clocks after the loss level was set");
+        if (edges_since_rise >= 2) edges_since_rise = -1;
+        loss_events_seen = events;
+    }
+
+    // Level changes older than a few microseconds, or all of them at the end
+    void check_loss_level(bool all) {
+        const double band_cap = 15 * clocks[CAP].period_ps, core = clocks[CORE].period_ps;
+        auto spans = level_spans();
+        char text[300];
+        for (; level_changes_checked < level_changes.size(); ++level_changes_checked) {
+            const LevelChange& change = level_changes[level_changes_checked];
+            if (!all && change.at_ps > now_ps - 5e6) break;
+            ++loss_levels_checked;
+            double t = change.at_ps;
+            const LevelSpan* match = nullptr;
+            for (const auto& span : spans) {
+                double from = change.level ? span.rise_early : span.fall_early;
+                double to = change.level ? span.rise_late : span.fall_late;
+                if (t >= from - 1 && t <= to + 1) match = &span;
+            }
+            if (!match) {
+                std::snprintf(text, sizeof text, "loss level %s at %.4f us, where the testbench has no %s",
+                              change.level ? "set" : "cleared", t * 1e-6, change.level ? "loss declared" : "release");
+                fail(text);
+                continue;
+            }
+            const InputStop& stop = input_stops[match->stop];
+            double band_from, band_to;
+            if (change.level && !match->after_reset) {
+                band_from = stop.stop_ps - band_cap + (p.loss_cycles + 2) * core;
+                band_to = stop.stop_ps + (p.loss_cycles + 3) * core;
+            } else if (!change.level && match->fall_late >= stop.return_ps) {
+                band_from = stop.return_ps + (p.return_cycles + 2) * core;
+                band_to = stop.return_ps + band_cap + (p.return_cycles + 3) * core;
+            } else {
+                continue;
+            }
+            if (t < band_from - 1 || t > band_to + 1) {
+                std::snprintf(text, sizeof text, "loss level %s at %.4f us, outside the band %.4f to %.4f us",
+                              change.level ? "set" : "cleared", t * 1e-6, band_from * 1e-6, band_to * 1e-6);
+                fail(text);
+            }
+        }
     }
     // A field other than the job's own F0 whose DONE may have come after the job started
     bool other_field_ended(const Job& job, double to_ps) const {
@@ -1531,6 +1765,7 @@ public:
     std::vector<ShownJob> first_shown;
 
     void output_frame(const OutputFrame& f) {
+        check_loss_level(false);
         if (serial_on) main_frame_hashes.push_back(hash_words(f.words));
         if (output_in_reset) return;
         if (verbose) {

@@ -142,6 +142,18 @@ def main():
         out.write(f"static inline bool probe_has_core_write() {{ return {'true' if found else 'false'}; }}\n")
         out.write(f"static inline uint32_t probe_core_write(Vvpu_top* top) {{ (void)top; return {value}; }}\n")
         missing += [] if found else ["core_write"]
+        # The core's loss level at the output's synchronizer and LOSS_EVENTS,
+        # to hold them against the detection and release bands
+        for name, pattern, member in (
+                ("loss_level", r"\bvpu_top__DOT__output_unit__DOT__lost_sync__DOT__d;",
+                 "vpu_top__DOT__output_unit__DOT__lost_sync__DOT__d"),
+                ("loss_events", r"\bvpu_top__DOT__core_regs__DOT__loss_events;",
+                 "vpu_top__DOT__core_regs__DOT__loss_events")):
+            found = re.search(pattern, text)
+            value = f"uint32_t(top->rootp->{member})" if found else "0"
+            out.write(f"static inline bool probe_has_{name}() {{ return {'true' if found else 'false'}; }}\n")
+            out.write(f"static inline uint32_t probe_{name}(Vvpu_top* top) {{ (void)top; return {value}; }}\n")
+            missing += [] if found else [name]
         start = re.search(r"\bvpu_top__DOT__output_unit__DOT__frame_start;", text)
         value = "uint32_t(top->rootp->vpu_top__DOT__output_unit__DOT__frame_start)" if start else "0"
         out.write(f"static inline bool probe_has_frame_start() {{ return {'true' if start else 'false'}; }}\n")

@@ -2777,19 +2777,26 @@ static void scenario_tally_loss_core_reset(Run& r, bool interlaced) {
     r.cases.end("lit " + lit_detail + "; " + std::to_string(mattes) + " matte frames during the loss after the reset");
 }
 
-// Core reset held across output frame starts during the loss. The output
-// repeats the held frame while the reset is held and until stale has crossed
-// after the release, at most LOSS_CYCLES + 6 core clocks and 2 output clocks,
-// and then shows the matte until the first frame after the return. The
-// release is placed so that a frame start falls inside that window.
-static void scenario_tally_loss_core_reset_hold(Run& r, bool interlaced) {
+// Core reset held across output frame starts during the loss, twice. The
+// output repeats the held frame while the reset is held and until the loss
+// is declared again and stale (or, with LOSS_MATTE, the loss level) has
+// crossed, and then shows the matte until the first frame after the return.
+// The first release puts a frame start one output clock before the earliest
+// opening of that window, and the second one output clock after the latest
+// opening and the clock that the synchronizer may take.
+static void scenario_tally_loss_core_reset_hold(Run& r, bool interlaced, bool matte) {
     Bench& b = r.b;
-    const std::string name = std::string("tally_loss_core_reset_hold_") + (interlaced ? "i60" : "p30");
+    const std::string name =
+        std::string("tally_loss_core_reset_hold_") + (matte ? "matte_" : "") + (interlaced ? "i60" : "p30");
     b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(11));
     r.startup();
     distinct_matte(b);
     TallyWatch watch{r, b};
     OutputLog log;
+    if (matte) {
+        b.write_ok(reg::OUTPUT_CONTROL, 1);
+        b.loss_matte = true;
+    }
 
     r.cases.begin(name);
     std::string lit_detail;
@@ -2798,74 +2805,98 @@ static void scenario_tally_loss_core_reset_hold(Run& r, bool interlaced) {
     r.wait_source_midfield();
 
     // The 1080p30 case stops the clock with the presence toggle high, whose
-    // synchronizer then restarts the loss count once after the reset
-    const uint32_t toggle = interlaced ? 0 : 1;
-    r.cases.check(probe_has_presence_toggle(), "the build has no presence toggle probe");
-    r.wait([&] { return probe_presence_toggle(b.top.get()) == toggle; }, 5, "the presence toggle at " + std::to_string(toggle));
+    // synchronizer then restarts the loss count once after each release
+    const bool toggle = !interlaced;
+    r.wait([&] { return b.presence_level == toggle; }, 5, "the presence toggle at " + std::to_string(toggle));
     tally_stop_input(r);
     r.wait_frames(2, 100);
     r.cases.check(probe_has_frame_start(), "the build has no frame start probe to place the release");
-    const long held = b.last_job_index;
-    r.cases.check(!log.frames.empty() && log.frames.back().kind == 1 && log.frames.back().job == held,
-                  "the output does not repeat the last job's frame before the reset");
+    long held = -1;
+    for (long j = 0; j < long(b.jobs.size()); ++j)
+        if (b.jobs[size_t(j)].end_ps >= 0) held = j;
+    const OutputLog::Entry before = log.frames.empty() ? OutputLog::Entry{0, 0, -1} : log.frames.back();
+    if (matte) r.cases.check(before.kind == 2, "the output does not show the matte before the reset");
+    else r.cases.check(before.kind == 1 && before.job == held, "the output does not repeat the last job's frame before the reset");
 
-    // Assert, and time the write's lag to core_rst_n
-    const double t_out = b.frame_period_out_ps, core_clock = b.clocks[CORE].period_ps;
-    const double output_clock = 2 * b.clocks[FAST].period_ps;
-    double call_at = b.now_ps, low_at = -1;
-    b.on_core_edge = [&] {
-        if (low_at < 0 && !probe_core_rst_n(b.top.get())) low_at = b.now_ps;
-    };
-    b.set_soft_reset(4);
-    b.on_core_edge = nullptr;
-    r.cases.check(low_at > 0, "core_rst_n never fell");
-    const double lag = low_at - call_at;
+    const double t_out = b.frame_period_out_ps, host_clock = b.clocks[HOST].period_ps, clock = b.output_clock();
+    const double core_clock = b.clocks[CORE].period_ps;
+    std::string detail;
+    for (int round = 0; round < 2; ++round) {
+        const bool inside = round == 1;
 
-    // Release so that core_rst_n rises about 1.2 us before a frame start
-    // more than one frame period after the assertion
-    double next_start = b.frame_starts.empty() ? b.now_ps : b.frame_starts.back();
-    while (next_start < low_at + 1.2 * t_out) next_start += t_out;
-    b.run_until_ps(next_start - 1.2e6 - lag - 2 * core_clock);
-    b.set_soft_reset(0);
-    const Bench::StaleReset& reset = b.stale_resets.back();
-    r.wait([&] { return reset.core_high_ps > 0; }, 5, "core_rst_n high");
-    r.cases.check(reset.toggle_high == int(toggle), "presence toggle " + std::to_string(reset.toggle_high) +
-                                                      " at the release, not " + std::to_string(toggle));
-    const double may_from = b.stale_window_ps(reset, false), must_from = b.stale_window_ps(reset, true);
-    const double release_bound = reset.core_high_ps + (b.p.loss_cycles + 4) * core_clock + 2 * output_clock;
-    r.cases.check(must_from <= release_bound, "the testbench window ends after the stated bound");
-    r.wait_frames(3, 100);
+        // Assert on a host edge, and keep the lag from there to the write's landing span
+        r.wait([&] { return b.last_host_rise_ps == b.now_ps; }, 1, "a host edge");
+        const double call_at = b.now_ps;
+        b.set_soft_reset(4);
+        const Bench::StaleReset asserted = b.stale_resets.back();
+        const double lag_from = asserted.assert_from - call_at, lag_to = asserted.assert_to - call_at;
 
-    // Frame by frame from the assertion
-    long in_hold = 0, in_window = 0, wrong = 0;
-    const OutputLog::Entry* first_after = nullptr;
-    std::string first_wrong;
-    for (const auto& f : log.frames) {
-        double start = b.frame_start_of(f.start_ps);
-        if (start < low_at) continue;
-        bool ok;
-        if (start < may_from) {
-            ok = f.kind == 1 && f.job == held;
-            (start < reset.core_high_ps ? in_hold : in_window) += 1;
-        } else if (start < must_from) {
-            ok = (f.kind == 1 && f.job == held) || f.kind == 2;
-        } else {
-            if (!first_after) first_after = &f;
-            ok = f.kind == 2;
+        // Release on the first host edge, more than a frame period on, that
+        // puts a frame start where this round wants it
+        double call = -1, start = -1;
+        for (double h = call_at + std::ceil(1.2 * t_out / host_clock) * host_clock; call < 0 && h < call_at + 4 * t_out;
+             h += host_clock) {
+            double early, late;
+            b.set_after_release(h + lag_from, h + lag_to, toggle, !matte, early, late);
+            double candidate = b.frame_start_from(inside ? late + clock : early - clock + 1);
+            if (b.placed(candidate, early, late, inside)) call = h, start = candidate;
         }
-        if (!ok && first_wrong.empty())
-            first_wrong = "frame start " + std::to_string((start - reset.core_high_ps) * 1e-6).substr(0, 6) +
-                          " us after core_rst_n rose shows kind " + std::to_string(f.kind) + " job " + std::to_string(f.job);
-        wrong += !ok;
+        r.cases.check(call > 0, "no host edge puts a frame start against the window");
+        if (call < 0) break;
+        r.wait([&] { return b.last_host_rise_ps > call - 1; }, 5 * t_out * 1e-6, "the release's host edge");
+        b.set_soft_reset(0);
+        const Bench::StaleReset released = b.stale_resets.back();
+        double early, late;
+        b.set_after_release(released.release_from, released.release_to, toggle, !matte, early, late);
+        r.cases.check(b.placed(start, early, late, inside), "the release landed elsewhere than its lag predicted");
+        const double bound = released.release_to + (b.p.loss_cycles + 6) * core_clock + 2 * clock;
+        r.cases.check(late + clock <= bound, "the testbench window opens after the stated bound");
+        r.wait_frames(3, 100);
+
+        // Frame by frame from the assertion, and the placed frame start
+        long in_hold = 0, in_window = 0, wrong = 0;
+        const OutputLog::Entry* first_after = nullptr;
+        const OutputLog::Entry* probe = nullptr;
+        std::string first_wrong;
+        for (const auto& f : log.frames) {
+            double s = b.frame_start_of(f.start_ps);
+            if (s < asserted.assert_to + clock) continue;
+            if (std::fabs(s - start) < 100) probe = &f;
+            bool ok;
+            if (!b.seen_by(early, s, false)) {
+                ok = f.kind == 1 && f.job == held;
+                (s < released.release_from ? in_hold : in_window) += 1;
+            } else if (!b.seen_by(late, s, true)) {
+                ok = (f.kind == 1 && f.job == held) || f.kind == 2;
+            } else {
+                if (!first_after) first_after = &f;
+                ok = f.kind == 2;
+            }
+            if (!ok && first_wrong.empty())
+                first_wrong = "frame start " + std::to_string((s - released.release_to) * 1e-6).substr(0, 6) +
+                              " us after the release shows kind " + std::to_string(f.kind) + " job " + std::to_string(f.job);
+            wrong += !ok;
+        }
+        const char* side = inside ? "after" : "before";
+        r.cases.check(in_hold >= 1, std::to_string(in_hold) + " frame starts while the reset was held");
+        r.cases.check(first_after && first_after->kind == 2, "the first frame after the window is not the plain matte");
+        r.cases.check(wrong == 0, std::to_string(wrong) + " frames against the rule, " + first_wrong);
+        r.cases.check(probe && probe->kind == (inside ? 2 : 1), std::string("the frame start placed one output clock ") +
+                                                                    side + " the window shows " +
+                                                                    (probe ? std::to_string(probe->kind) : "nothing"));
+        uint32_t status = b.read_ok(reg::CORE_STATUS);
+        r.cases.check((status & 0x11) == 0x11, "core STATUS " + Run::hex(status) + " after the window");
+        char text[200];
+        std::snprintf(text, sizeof text, "%sheld %.2f us, %ld and %ld frame starts in the hold and before the window, "
+                      "window from %.3f to %.3f us after the release, frame start %.4f us %s", round ? "; " : "",
+                      (released.release_to - asserted.assert_from) * 1e-6, in_hold, in_window,
+                      (early - released.release_to) * 1e-6, (late + clock - released.release_to) * 1e-6,
+                      (start - (inside ? late : early)) * 1e-6, side);
+        detail += text;
     }
-    r.cases.check(in_hold >= 1, std::to_string(in_hold) + " frame starts while the reset was held");
-    r.cases.check(in_window >= 1, std::to_string(in_window) + " frame starts between the release and the window's end");
-    r.cases.check(first_after && first_after->kind == 2, "the first frame after the window is not the plain matte");
-    r.cases.check(wrong == 0, std::to_string(wrong) + " frames against the rule, " + first_wrong);
-    uint32_t status = b.read_ok(reg::CORE_STATUS);
-    r.cases.check((status & 0x11) == 0x11, "core STATUS " + Run::hex(status) + " after the window");
 
     // The matte stays until the first frame after the return
+    const double must_from = log.frames.empty() ? 1e300 : b.frame_start_of(log.frames.back().start_ps);
     vpu_ref::LayerSettings target = b.core_now.layers;
     tally_return_ends_matte(r, log, target);
     const OutputLog::Entry* fresh = nullptr;
@@ -2880,12 +2911,162 @@ static void scenario_tally_loss_core_reset_hold(Run& r, bool interlaced) {
     r.cases.check(fresh != nullptr, "no frame of a new job after the return");
     r.cases.check(live == 0, std::to_string(live) + " frames other than the matte between the window and the return");
     r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
-    char text[300];
-    std::snprintf(text, sizeof text,
-                  "lit %s; held %.2f us, %ld frame starts held, %ld in the window after the release (%.3f us from "
-                  "core_rst_n, matte due from %.3f us), then %ld matte frames to the return",
-                  lit_detail.c_str(), (reset.core_high_ps - low_at) * 1e-6, in_hold, in_window,
-                  (may_from - reset.core_high_ps) * 1e-6, (must_from - reset.core_high_ps) * 1e-6, mattes);
+    r.cases.end("lit " + lit_detail + "; " + detail + "; then " + std::to_string(mattes) + " matte frames to the return");
+}
+
+// LOSS_MATTE window edges in 1080i60. Each loss puts a frame start one output
+// clock on either side of the set of the loss level and one of its clear. A
+// short stop before it shifts the presence divider by whole capture clocks,
+// so that some toggle's set lands where a frame start is wanted. The short
+// stops, and a last one that returns on the last capture edge whose toggle
+// still comes in time, must not be declared.
+static void scenario_loss_matte_edges(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(7));
+    r.startup();
+    distinct_matte(b);
+    b.write_ok(reg::OUTPUT_CONTROL, 1);
+    b.loss_matte = true;
+    OutputLog log;
+    log.attach(b);
+    r.wait_jobs(4, 3000);
+    r.wait_frames(2, 100);
+
+    const int lose = b.p.loss_cycles, back = b.p.return_cycles;
+    const double cap = b.clocks[CAP].period_ps, core = b.clocks[CORE].period_ps;
+    const double clock = b.output_clock(), t_out = b.frame_period_out_ps;
+    const bool probes = probe_has_loss_level() && probe_has_loss_events() && probe_has_frame_start();
+    auto kind_at = [&](double start) {
+        for (const auto& f : log.frames)
+            if (std::fabs(b.frame_start_of(f.start_ps) - start) < 100) return f.kind;
+        return -1;
+    };
+    auto after_toggle = [&] {
+        double seen = b.presence_toggle_ps;
+        r.wait([&] { return b.presence_toggle_ps != seen; }, 2, "a presence toggle");
+    };
+    // The capture clock back with its first edge on the generator's rise at t
+    auto run_to_rise = [&](double t) { b.run_until_ps(t - cap / 2); };
+    auto changed_at = [&](double t, bool level) {
+        for (const auto& change : b.level_changes)
+            if (change.level == level && std::fabs(change.at_ps - t) < 1) return true;
+        return false;
+    };
+    auto live = [](int kind) { return kind == 1 || kind == 3; };
+
+    struct Edges {
+        const char* name;
+        bool set_seen, clear_seen;
+    };
+    const Edges rounds[2] = {{"loss_matte_edges_open_outside_close_inside_i60", false, false},
+                             {"loss_matte_edges_open_inside_close_outside_i60", true, true}};
+    for (const auto& round : rounds) {
+        r.cases.begin(round.name);
+        r.cases.check(probes, "the build lacks the loss level, LOSS_EVENTS or frame start probe");
+        uint32_t events_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+
+        // Short stop from a toggle, about 1 us long
+        after_toggle();
+        b.stop_clock(CAP);
+        double first = b.next_rise(CAP) + std::ceil(1e6 / cap) * cap;
+        double back_at = -1, toggle_at = -1, set_at = -1, set_start = -1;
+        for (int k = 0; k < 16 && back_at < 0; ++k)
+            for (int j = 8; j < 200 && back_at < 0; ++j) {
+                double t = first + (k + 15 + 16 * j) * cap;
+                double set = b.core_edge_after(t, lose + 3);
+                double start = b.frame_start_from(round.set_seen ? set + clock : set - clock + 1);
+                if (b.placed(start, set, set, round.set_seen))
+                    back_at = first + k * cap, toggle_at = t, set_at = set, set_start = start;
+            }
+        if (back_at < 0) back_at = first;
+        r.cases.check(toggle_at > 0, "no short stop puts a frame start against the set");
+        run_to_rise(back_at);
+        b.start_clock(CAP);
+
+        // Stopped on the chosen toggle
+        r.wait([&] { return b.presence_toggle_ps > toggle_at - 1; }, 60, "the chosen toggle");
+        r.cases.check(std::fabs(b.presence_toggle_ps - toggle_at) < 1, "the divider toggled off the predicted edge");
+        b.stop_clock(CAP);
+        const double stop_at = b.now_ps;
+        b.capture_reset_begin();
+        b.run_for(4);
+        b.clear_history_at(stop_at + 3e6);
+        b.loss_active = true;
+        r.wait([&] { return kind_at(set_start) >= 0; }, 3 * t_out * 1e-6, "the frame placed at the set");
+        const int set_kind = kind_at(set_start);
+
+        // Return on the capture edge that puts a frame start against the clear,
+        // the divider's first toggle coming 15 capture clocks after it
+        double from = b.next_rise(CAP) + std::ceil(t_out / cap) * cap;
+        double clear_at = -1, clear_start = -1;
+        back_at = -1;
+        for (int k = 0; k < 4000 && back_at < 0; ++k) {
+            double clear = b.core_edge_after(from + (k + 15) * cap, back + 3);
+            double start = b.frame_start_from(round.clear_seen ? clear + clock : clear - clock + 1);
+            if (b.placed(start, clear, clear, round.clear_seen)) back_at = from + k * cap, clear_at = clear, clear_start = start;
+        }
+        if (back_at < 0) back_at = from;
+        r.cases.check(clear_at > 0, "no return puts a frame start against the clear");
+        run_to_rise(back_at);
+        b.return_capture_clock();
+        r.wait([&] { return kind_at(clear_start) >= 0; }, 3 * t_out * 1e-6, "the frame placed at the clear");
+        const int clear_kind = kind_at(clear_start);
+        r.wait_jobs(b.jobs.size() + 2, 1000);
+        r.wait_frames(2, 100);
+        uint32_t events_after = b.read_ok(reg::CORE_LOSS_EVENTS);
+
+        // The placed frames, the model's instants against the design's level, the count
+        auto spans = b.level_spans();
+        bool modelled = !spans.empty() && std::fabs(spans.back().rise_late - set_at) < 1 &&
+                        std::fabs(spans.back().fall_early - clear_at) < 1;
+        r.cases.check(modelled, "the loss level model moved from the placement");
+        r.cases.check(round.set_seen ? set_kind == 2 : live(set_kind),
+                      "the frame start " + std::string(round.set_seen ? "after" : "before") + " the set shows kind " +
+                          std::to_string(set_kind));
+        r.cases.check(round.clear_seen ? live(clear_kind) : clear_kind == 2,
+                      "the frame start " + std::string(round.clear_seen ? "after" : "before") + " the clear shows kind " +
+                          std::to_string(clear_kind));
+        r.cases.check(changed_at(set_at, true) && changed_at(clear_at, false),
+                      "the design's loss level did not change on the modelled core clocks");
+        r.cases.check(events_after == events_before + 1, "LOSS_EVENTS " + std::to_string(events_before) + " to " +
+                                                             std::to_string(events_after) + " for a short stop and a loss");
+        r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+        char text[240];
+        std::snprintf(text, sizeof text,
+                      "set %.3f us after the stop, frame start %+.4f us from it; clear %.3f us after the return, "
+                      "frame start %+.4f us from it", (set_at - stop_at) * 1e-6, (set_start - set_at) * 1e-6,
+                      (clear_at - back_at) * 1e-6, (clear_start - clear_at) * 1e-6);
+        r.cases.end(text);
+    }
+
+    // Returned on the last capture edge whose toggle reaches loss_detect
+    // before the quiet count runs out
+    r.cases.begin("loss_short_stop_i60");
+    r.cases.check(probes, "the build lacks the loss level, LOSS_EVENTS or frame start probe");
+    uint32_t events_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+    size_t changes_before = b.level_changes.size();
+    after_toggle();
+    b.stop_clock(CAP);
+    const double stop_at = b.now_ps;
+    const double limit = b.core_edge_after(stop_at, lose + 2);
+    auto in_time = [&](double t_r) { return b.core_edge_after(t_r + 15 * cap, 2) <= limit; };
+    double back_at = b.next_rise(CAP);
+    for (int k = 0; k < 1000 && in_time(back_at + cap); ++k) back_at += cap;
+    run_to_rise(back_at);
+    b.start_clock(CAP);
+    b.run_for(10);
+    uint32_t events_after = b.read_ok(reg::CORE_LOSS_EVENTS);
+    const double earliest = stop_at - 15 * cap + (lose + 2) * core;
+    r.cases.check(back_at < earliest, "the return is not before the earliest detection");
+    r.cases.check(b.level_changes.size() == changes_before, "the loss level moved for a short stop");
+    r.cases.check(events_after == events_before,
+                  "LOSS_EVENTS " + std::to_string(events_before) + " to " + std::to_string(events_after));
+    r.wait_jobs(b.jobs.size() + 2, 1000);
+    r.wait_frames(2, 100);
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    char text[160];
+    std::snprintf(text, sizeof text, "stopped %.4f us, %.4f us before the earliest detection", (back_at - stop_at) * 1e-6,
+                  (earliest - back_at) * 1e-6);
     r.cases.end(text);
 }
 
@@ -4860,8 +5041,10 @@ int main(int argc, char** argv) {
         {"tally_loss_again_p30", [](Run& r) { scenario_tally_loss_again(r, false); }},
         {"tally_loss_core_reset_i60", [](Run& r) { scenario_tally_loss_core_reset(r, true); }},
         {"tally_loss_core_reset_p30", [](Run& r) { scenario_tally_loss_core_reset(r, false); }},
-        {"tally_loss_core_reset_hold_i60", [](Run& r) { scenario_tally_loss_core_reset_hold(r, true); }},
-        {"tally_loss_core_reset_hold_p30", [](Run& r) { scenario_tally_loss_core_reset_hold(r, false); }},
+        {"tally_loss_core_reset_hold_i60", [](Run& r) { scenario_tally_loss_core_reset_hold(r, true, false); }},
+        {"tally_loss_core_reset_hold_p30", [](Run& r) { scenario_tally_loss_core_reset_hold(r, false, false); }},
+        {"tally_loss_core_reset_hold_matte_i60", [](Run& r) { scenario_tally_loss_core_reset_hold(r, true, true); }},
+        {"loss_matte_edges_i60", scenario_loss_matte_edges},
         {"tally_loss_memory_reset_i60", [](Run& r) { scenario_tally_loss_memory_reset(r, true); }},
         {"tally_loss_memory_reset_p30", [](Run& r) { scenario_tally_loss_memory_reset(r, false); }},
         {"tally_loss_write_during_job_i60", [](Run& r) { scenario_tally_loss_write_during_job(r, true); }},
@@ -4907,6 +5090,7 @@ int main(int argc, char** argv) {
     Cases cases(bench);
     Run run{bench, cases};
     it->second(run);
+    bench.check_loss_level(true);
     if (cases.open()) cases.end();
     bench.usb.finish(bench.now_ps);
     cases.close(scenario);
