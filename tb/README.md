@@ -46,19 +46,33 @@ Scenarios that need one outcome send their writes just after a job starts, so th
 
 Every output frame must equal the frame of one job, in job order. A repeat is the same job again, and a skipped job that finished is counted as dropped. A matte frame start takes the newest finished buffer unseen, so a job that finished more than 2 us before a matte frame started is neither dropped nor shown anew: its first live frame counts as repeated. The counts cannot tell two jobs with equal frames apart, so a case that compares them needs a picture that changes from field to field. The matte is accepted before the first job frame after an output reset, while the input is lost with `LOSS_MATTE` set, and while the held frame may be stale. Black words are accepted only as the formatter's underflow pattern (every word its own or black, never shifted), and only in the two frames after a memory reset or in the frames that the underflow case stalls. The design's counters are read at mid-frame and compared with these counts.
 
-The testbench keeps its own copy of the stale flag. It is set while the loss level and a core or memory reset that no finished job has followed are both present, and the first job that starts after the reset and writes the last word of its frame clears it. The loss level is taken from the spans in which a scenario declares the input lost, which begin a little after the core declares the loss and end a little after it releases the hold. Frame starts are judged with margins of a few microseconds, well inside the 15.5 us frame period:
+The matte windows are placed from the testbench's own records, never from the design's loss level, `cap_rst_n`, `core_rst_n` or presence toggle. The bench keeps every stop of the capture clock with `t_s` (its last edge before the stop) and `t_r` (its first edge after the return), and it models the presence divider. The divider counts from the third capture edge after `arst_n` rises, so it toggles on the 18th edge that reaches the design and on every 16th after, and it keeps its count through a stop. The last toggle before a stop and the first after a return are then known to the edge, and the loss level follows from them on an exact core clock:
+
+| Event | Core clock |
+|---|---|
+| loss level set | the (LOSS_CYCLES + 3)th after the last toggle before the stop |
+| not declared | when the first toggle after the return reaches `loss_detect` (its second core clock) before that |
+| loss level cleared | the (RETURN_CYCLES + 3)th after the first toggle after the return |
+| level after a core reset in a loss | cleared when the reset lands, set again on the LOSS_CYCLESth core clock after `core_rst_n` rises (LOSS_CYCLES + 3 when the stopped toggle is high), `core_rst_n` rising on the second core clock after the release lands |
+| `stale` | one core clock after the first loss level that meets a core or memory reset not yet followed by a finished job |
+
+Each instant lies inside the specification's detection and release bands, which are checked against the design rather than used as a tolerance. The phase is modelled in every build, the netlist included, because the model needs only the bench's own clocks. The model is held to `presence_toggle` on every capture edge where the build carries it, and it has matched on every run so far. The only spread left is that of a `SOFT_RESET` write, which lands somewhere between the host edge after the last byte of its request and the host edge that takes the first byte of its reply (six to seven host clocks). A core reset's instants therefore each have an earliest and a latest value.
+
+The output takes each level through a two-flop synchronizer and decides a frame one output clock after its start, so a change at `t` is seen by a frame start that comes after `t`, and for certain by one that comes at least one output clock after it. That output clock is the only tolerance on the exact instants:
 
 | Window | Matte |
 |---|---|
-| stale for certain: from the later of 3 us into the loss span, 1 us after a memory reset ends and LOSS_CYCLES + 1 us after a core reset before the span ends, to the clearing job's last word | required |
-| possibly stale: from the later of the reset and 5 us before the loss span, to 2 us after the clearing job's last word, for a memory reset or a core reset before the span | accepted |
-| core reset inside a loss span: from the raster frame start (LOSS_CYCLES + 4) T_core + 2 T_o after `core_rst_n` rises, to the clearing job's last word | required |
-| core reset inside a loss span: from the raster frame start (LOSS_CYCLES + 1) T_core + T_o after `core_rst_n` rises, to 2 us after the clearing job's last word | accepted |
-| `LOSS_MATTE` set, from 3 us into the loss span to 1 us before its end | required |
-| `LOSS_MATTE` set, from 5 us before the loss span to 1 us after it | accepted |
+| `LOSS_MATTE` set: from one output clock after the latest set of the level to its earliest clear | required |
+| `LOSS_MATTE` set: from the earliest set to one output clock after the latest clear | accepted |
+| stale after a core reset: from one output clock after the latest set of `stale` to the clearing job's last word, or the next core reset | required |
+| stale after a core reset: from the earliest set of `stale` to 2 us after the clearing job's last word | accepted |
+| stale after a memory reset: from the later of one output clock after `stale` and 1 us after the release, to the clearing job's last word | required |
+| stale after a memory reset: from the later of the earliest set and the reset, to 2 us after the clearing job's last word | accepted |
 | anywhere else, except after an output reset or where a scenario allows it | failed |
 
-A core reset during a loss is judged without margins, because the output repeats the held frame until the core has declared the loss again and its `stale` has crossed (see the specification's Loss jobs section). The testbench takes the core edge on which `core_rst_n` rises from its probe, and the raster frame start as the decoder's line 1 less 3 output clocks. The two figures differ by 3 core clocks, for the edge that a stopped presence toggle left high makes in its synchronizer, and by one output clock, for the phase of the output synchronizer. Where `presence_toggle` is probed, only the output clock is left, and the netlist run keeps the wider span.
+A memory reset sets `stale_reset` through the ring port's far reset at a time that the testbench does not model, hence its microsecond margins. The GRANT that clears `stale` is not timed to the clock either, so the far end of a stale window keeps its 2 us. The raster frame start is the decoder's line 1 less 3 output clocks.
+
+Where the build carries them, the core's loss level (the input of the output's `lost_sync`) and LOSS_EVENTS are watched on every step. Each change of the level must fall on the modelled core clock and, for a detection or a release, inside the specification's band from `t_s` or `t_r`. LOSS_EVENTS must move by one exactly two core clocks after each set of the level, never at another time, and may only fall to 0 during a core reset.
 
 A frame that must be the matte and is anything else fails, and a frame taken as the matte must equal the plain matte word for word. The reset matte equals the black pair of an underflow, so the loss cases with resets or `LOSS_MATTE` set a matte colour of their own.
 
@@ -141,7 +155,10 @@ The history valid flags follow the specification's rules in the testbench. They 
 | tally_loss_bypass_adaptive | tally_loss_bypass_adaptive | 1080p30 with `DI_MODE` adaptive: the loss job of a progressive frame is a bypass on the last job's F0, LAST_JOB mode 0 with bit 8 set, JOBS + 1, and its frame equals the model's |
 | tally_loss_again_i60, tally_loss_again_p30 | tally_loss_again_i60, tally_loss_again_p30 | the input lost again as the job on the first new field starts, with one field captured between the losses. Writes to the reserved 0x501 and 0x502 start no job (JOBS and LAST_JOB unchanged). A tally write then starts one loss job that repeats the last job: an intra job in 1080i60 and a bypass in 1080p30, on the same F0, LAST_JOB to match |
 | tally_loss_core_reset_i60, tally_loss_core_reset_p30 | tally_loss_core_reset_i60, tally_loss_core_reset_p30 | core reset during the loss with the border lit: TALLY_CONTROL 0, core STATUS bits 0 and 4 once the loss is declared again, output STATUS bit 4, the plain matte from the next frame start, a later write starts no job, and the first job after the return takes it and ends the matte. Both bit 4 are clear afterwards, and the output counters match the testbench's |
-| tally_loss_core_reset_hold_i60, tally_loss_core_reset_hold_p30 | same names | the core reset held for about two output frame periods during the loss with the border lit (the capture clock stopped with the presence toggle low in 1080i60 and high in 1080p30), and released so that `core_rst_n` rises 1.2 us before a frame start. Every frame start during the hold and before the stale window repeats the held job's frame, the first after the window is the plain matte, the matte lasts until the first frame of a job after the return, and core STATUS bits 0 and 4 are set. At least one frame start must fall in the hold and one between the release and the window's end |
+| tally_loss_core_reset_hold_i60, tally_loss_core_reset_hold_p30 | same names | the core reset held twice for about two output frame periods during the loss with the border lit (the capture clock stopped with the presence toggle low in 1080i60 and high in 1080p30). The first release is placed so that a frame start falls one output clock before the earliest set of `stale`, and must repeat the held job's frame, and the second so that one falls one output clock after the latest set and the output clock of the synchronizer, and must be the plain matte. Every frame start during each hold and before its window repeats the held job's frame, every one after it is the plain matte until the first frame of a job after the return, the window opens within the specification's (LOSS_CYCLES + 6) T_core + 2 T_o of the release, and core STATUS bits 0 and 4 are set |
+| tally_loss_core_reset_hold_matte_i60 | same name | the same with `LOSS_MATTE` set: the matte before the first reset, the held job's frame during each hold, and the window opened by the loss level, one core clock ahead of `stale` |
+| loss_matte_edges_open_outside_close_inside_i60, loss_matte_edges_open_inside_close_outside_i60 | loss_matte_edges_i60 | `LOSS_MATTE` set. A short stop of about 1 us from a toggle shifts the presence divider so that a later toggle's loss level set puts a frame start one output clock before it (a live frame) or one output clock after it and the synchronizer's clock (the matte), the clock is stopped on that toggle, and it returns on the capture edge that puts a frame start one output clock before the clear (the matte) or after it (a live frame). The design's level must change on the modelled core clocks, and LOSS_EVENTS counts one for the short stop and the loss together |
+| loss_short_stop_i60 | loss_matte_edges_i60 | the clock stopped on a toggle and returned on the last capture edge whose toggle reaches `loss_detect` before the quiet count runs out, 37 ns before the specification's earliest detection at seed 1: the level never moves and LOSS_EVENTS stays |
 | tally_loss_memory_reset_i60, tally_loss_memory_reset_p30 | tally_loss_memory_reset_i60, tally_loss_memory_reset_p30 | memory reset 3 us into a loss job: JOBS_ABANDONED + 1, JOBS unchanged, the job's frame never complete, STATUS bit 4 on both and the matte, a later colour write starts no job, and the first job after the return takes both writes and ends the matte. UNDERFLOWS is unchanged across the reset |
 | tally_loss_write_during_job_i60, tally_loss_write_during_job_p30 | tally_loss_write_during_job_i60, tally_loss_write_during_job_p30 | two writes answered while a loss job runs: that job's frame in channel B keeps its own settings, exactly one more loss job follows it with both writes, JOBS + 2 |
 | tally_loss_matte_i60, tally_loss_matte_p30 | tally_loss_matte_i60, tally_loss_matte_p30 | `LOSS_MATTE` set and a tally write during the loss: one loss job, its frame in channel B, only the matte on the output, STATUS bit 4 clear, and the loss job's frame is the first live frame after the return, counted as repeated by FRAMES_REPEATED |
@@ -194,6 +211,16 @@ Each check of the `tally_loss_*` cases and of the matte windows was seen to fail
 | `+plant_decoder_fault` | the frame checks of the reset and `LOSS_MATTE` cases |
 
 With `tally_short` and the two hold cases, `make -C tb test` gives 877 passed and 0 failed.
+
+The window cases were seen to fail with `tb/loss_plants.sh`, which makes three planted copies under `build/loss_plants/`, checks that each `sed` edit changed its file, builds each copy on the FPGA set and runs `loss_matte_edges_i60` and the two 1080i60 hold scenarios. It exits 0 when every plant fails a case, 1 when one passes them all, and 2 when a plant cannot be made, built or run. It takes about 1.5 minutes with `JOBS=4`. With these cases and the second hold in each hold case, `make -C tb test` gives 893 passed and 0 failed (16 new results across the two wrapper sets and three seeds), in 40 s once both builds are made.
+
+| Plant | Cases that failed | First window failure |
+|---|---|---|
+| `loss_detect.sv` declares the loss 3 core clocks late (`QUIET_LOSS` of LOSS_CYCLES + 3) | both edge cases and both hold cases | `output frame 16 (line 1 at 264.216 us) is not the plain matte, which LOSS_MATTE requires`, `the frame start after the set shows kind 1` |
+| the same 3 core clocks early | both edge cases, `loss_short_stop_i60` and both hold cases | `output frame 7 shows the matte`, `the frame start placed one output clock before the window shows 2` |
+| `output_path.sv` takes the loss level for LOSS_MATTE from the frame before | both edge cases and the hold case with `LOSS_MATTE` | `output frame 8 (line 1 at 140.095 us) is not the plain matte, which LOSS_MATTE requires` |
+
+In the two detector plants the level check fails first (`loss level set at 124.5949 us, where the testbench has no loss declared`), and the window checks fail besides it. The planted copy of the output keeps the design's level on its clock, so only the windows catch it.
 
 The counter rule for matte frames failed the `LOSS_MATTE` cases on FRAMES_SHOWN and FRAMES_REPEATED when it was left out, and the old rule that every skipped job is dropped failed the core reset case on FRAMES_DROPPED.
 
