@@ -222,6 +222,8 @@ The window cases were seen to fail with `tb/loss_plants.sh`, which makes three p
 
 In the two detector plants the level check fails first (`loss level set at 124.5949 us, where the testbench has no loss declared`), and the window checks fail besides it. The planted copy of the output keeps the design's level on its clock, so only the windows catch it.
 
+`loss_short_stop_i60` returns on the last capture edge that the model leaves undeclared, 37 ns before the specification's earliest detection. A build copy of the testbench that returned one capture edge later, still 24 ns before that instant, saw the design declare the loss (`LOSS_EVENTS 2 to 3`). The toggle after the return needs two core clocks to reach `loss_detect`, which the specification's sentence that a stop shorter than the earliest detection is never declared leaves out, so the case holds the design to the model and not to that sentence.
+
 The counter rule for matte frames failed the `LOSS_MATTE` cases on FRAMES_SHOWN and FRAMES_REPEATED when it was left out, and the old rule that every skipped job is dropped failed the core reset case on FRAMES_DROPPED.
 
 A few expected values were inverted instead, where the design cannot be made to misbehave from the testbench: the mode of the first job after a return, the settings of the first loss job in the write-during case, the order of the second loss job, and the job of the first frame after the first new job.
