@@ -26,3 +26,4 @@ public_flat_rd -module "trace_recorder" -var "trigger_index"
 public_flat_rd -module "trace_recorder" -var "stop_cause"
 public_flat_rd -module "trace_recorder" -var "triggered"
 public_flat_rd -module "trace_host" -var "arm_shown"
+public_flat_rd -module "regs_core" -var "loss_events"
