@@ -3497,8 +3497,11 @@ static void scenario_loss_matte_edges(Run& r) {
         }
         if (back_at < 0) back_at = from;
         r.cases.check(clear_at > 0, "no return puts a frame start against the clear");
+        // The return is placed for the clear, so it is not moved out of the
+        // undecided span. A field starting there may be taken or not.
         run_to_rise(back_at);
-        b.return_capture_clock();
+        bool in_span = b.source->to_field_start(b.span_first()) <= b.span_last();
+        b.return_capture_clock(b.source->to_field_start(), in_span);
         r.wait([&] { return kind_at(clear_start) >= 0; }, 3 * t_out * 1e-6, "the frame placed at the clear");
         const int clear_kind = kind_at(clear_start);
         r.wait_jobs(b.jobs.size() + 2, 1000);
