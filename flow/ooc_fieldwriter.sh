@@ -18,11 +18,13 @@ done
 cat > "$out/fw_ooc_top.sv" <<'SV'
 module fw_ooc_top (
   input  logic        cap_clk,
+  input  logic        cap_por_n,
   input  logic        cap_rst_n,
   input  logic        cap_wr_en,
   input  logic [33:0] cap_wr_data,
   output logic        cap_full,
   input  logic        core_clk,
+  input  logic        core_por_n,
   input  logic        core_rst_n,
   input  logic        ring_dn_wr_en,
   input  logic [31:0] ring_dn_wr_data,
@@ -31,6 +33,7 @@ module fw_ooc_top (
   output logic [31:0] ring_up_rd_data,
   output logic        ring_up_empty,
   input  logic        mem_clk,
+  input  logic        mem_por_n,
   input  logic        mem_rst_n,
   output logic        m_cmd_valid,
   output logic        m_cmd_write,
@@ -51,10 +54,10 @@ module fw_ooc_top (
   logic [33:0] capq_rd_data;
 
   vpu_dcfifo #(.WIDTH(34), .DEPTH(512)) capture_fifo (
-    .wclk(cap_clk), .wrst_n(cap_rst_n), .w_hold(1'b0),
+    .wclk(cap_clk), .w_por_n(cap_por_n), .wrst_n(cap_rst_n), .w_hold(1'b0),
     .wr_en(cap_wr_en), .wr_data(cap_wr_data), .wr_full(cap_full), .wr_count(),
     .w_open(), .w_far_reset(),
-    .rclk(mem_clk), .rrst_n(mem_rst_n), .r_hold(1'b0),
+    .rclk(mem_clk), .r_por_n(mem_por_n), .rrst_n(mem_rst_n), .r_hold(1'b0),
     .rd_en(capq_rd_en), .rd_data(capq_rd_data), .rd_empty(capq_empty), .rd_count(),
     .r_open(capq_r_open), .r_far_reset(capq_r_far_reset));
 
@@ -64,18 +67,18 @@ module fw_ooc_top (
   logic [31:0] dn_rd_data;
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(1'b0)) ring_up_fifo (
-    .wclk(mem_clk), .wrst_n(mem_rst_n), .w_hold(1'b0),
+    .wclk(mem_clk), .w_por_n(mem_por_n), .wrst_n(mem_rst_n), .w_hold(1'b0),
     .wr_en(up_wr_en), .wr_data(up_wr_data), .wr_full(up_full), .wr_count(),
     .w_open(up_w_open), .w_far_reset(up_w_far_reset),
-    .rclk(core_clk), .rrst_n(core_rst_n), .r_hold(1'b0),
+    .rclk(core_clk), .r_por_n(core_por_n), .rrst_n(core_rst_n), .r_hold(1'b0),
     .rd_en(ring_up_rd_en), .rd_data(ring_up_rd_data), .rd_empty(ring_up_empty), .rd_count(),
     .r_open(), .r_far_reset());
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(1'b0)) ring_dn_fifo (
-    .wclk(core_clk), .wrst_n(core_rst_n), .w_hold(1'b0),
+    .wclk(core_clk), .w_por_n(core_por_n), .wrst_n(core_rst_n), .w_hold(1'b0),
     .wr_en(ring_dn_wr_en), .wr_data(ring_dn_wr_data), .wr_full(ring_dn_full), .wr_count(),
     .w_open(), .w_far_reset(),
-    .rclk(mem_clk), .rrst_n(mem_rst_n), .r_hold(1'b0),
+    .rclk(mem_clk), .r_por_n(mem_por_n), .rrst_n(mem_rst_n), .r_hold(1'b0),
     .rd_en(dn_rd_en), .rd_data(dn_rd_data), .rd_empty(dn_empty), .rd_count(),
     .r_open(dn_r_open), .r_far_reset(dn_r_far_reset));
 
@@ -97,12 +100,12 @@ module fw_ooc_top (
     .ev_fw_fields, .ev_fw_dropped);
 
   mem_port_bridge #(.HAS_RD(1'b0)) bridge (
-    .clk(mem_clk), .rst_n(mem_rst_n),
+    .clk(mem_clk), .por_n(mem_por_n), .rst_n(mem_rst_n),
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_len,
     .wr_valid, .wr_ready, .wr_data,
     .rd_valid(), .rd_ready(1'b0), .rd_data(),
     .port_open, .far_reset, .wr_ack,
-    .m_clk(mem_clk), .m_rst_n(mem_rst_n),
+    .m_clk(mem_clk), .m_por_n(mem_por_n), .m_rst_n(mem_rst_n),
     .m_cmd_valid, .m_cmd_write, .m_cmd_addr, .m_cmd_len, .m_cmd_pop,
     .m_wr_count, .m_wr_pop, .m_wr_data,
     .m_rd_space(), .m_rd_push(1'b0), .m_rd_data(32'b0),

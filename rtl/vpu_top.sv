@@ -86,6 +86,7 @@ module vpu_top #(
   logic [3:0] soft_reset;                 // capture, memory, core, output
   logic       cap_hold;
   logic       cap_por_n, cap_rst_n, cap_count_rst_n, mem_rst_n, core_rst_n, out_rst_n, host_rst_n;
+  logic       mem_por_n, core_por_n, out_por_n;
 
   vpu_reset_sync cap_por_sync  (.clk(cap_clk),  .arst_n(arst_n),                                 .rst_n(cap_por_n));
   vpu_reset_sync cap_rst_sync  (.clk(cap_clk),  .arst_n(arst_n & ~soft_reset[0] & ~cap_hold),    .rst_n(cap_rst_n));
@@ -94,6 +95,13 @@ module vpu_top #(
   vpu_reset_sync core_rst_sync (.clk(core_clk), .arst_n(arst_n & ~soft_reset[2]),                .rst_n(core_rst_n));
   vpu_reset_sync out_rst_sync  (.clk(out_clk),  .arst_n(arst_n & ~soft_reset[3]),                .rst_n(out_rst_n));
   vpu_reset_sync host_rst_sync (.clk(host_clk), .arst_n(arst_n),                                 .rst_n(host_rst_n));
+
+  // The clear handshake of every dual-clock FIFO side takes the power-on
+  // reset of its own domain, so that a domain reset cannot cut a handshake
+  // short. The host reset is power-on only and serves as its own.
+  vpu_reset_sync mem_por_sync  (.clk(mem_clk),  .arst_n(arst_n),                                 .rst_n(mem_por_n));
+  vpu_reset_sync core_por_sync (.clk(core_clk), .arst_n(arst_n),                                 .rst_n(core_por_n));
+  vpu_reset_sync out_por_sync  (.clk(out_clk),  .arst_n(arst_n),                                 .rst_n(out_por_n));
 
   // The SDRAM pin registers of each channel take the memory reset again
   // through a synchronizer of their own, which can sit by their edge,
@@ -141,12 +149,14 @@ module vpu_top #(
 
   // PORT BRIDGES
 
-  logic [NA-1:0] a_client_clk, a_client_rst_n;
-  logic [NB-1:0] b_client_clk, b_client_rst_n;
+  logic [NA-1:0] a_client_clk, a_client_por_n, a_client_rst_n;
+  logic [NB-1:0] b_client_clk, b_client_por_n, b_client_rst_n;
 
   assign a_client_clk   = {host_clk,   core_clk,   core_clk,   core_clk,   core_clk,   mem_clk};
+  assign a_client_por_n = {host_rst_n, core_por_n, core_por_n, core_por_n, core_por_n, mem_por_n};
   assign a_client_rst_n = {host_rst_n, core_rst_n, core_rst_n, core_rst_n, core_rst_n, mem_rst_n};
   assign b_client_clk   = {host_clk,   core_clk,   out_clk};
+  assign b_client_por_n = {host_rst_n, core_por_n, out_por_n};
   assign b_client_rst_n = {host_rst_n, core_rst_n, out_rst_n};
 
   localparam bit [NA-1:0] A_HAS_WR = 6'b101001;
@@ -160,6 +170,7 @@ module vpu_top #(
       .HAS_RD(A_HAS_RD[port])
     ) bridge (
       .clk          (a_client_clk[port]),
+      .por_n        (a_client_por_n[port]),
       .rst_n        (a_client_rst_n[port]),
       .cmd_valid    (ac_cmd_valid[port]),
       .cmd_ready    (ac_cmd_ready[port]),
@@ -176,6 +187,7 @@ module vpu_top #(
       .far_reset    (ac_far_reset[port]),
       .wr_ack       (ac_wr_ack[port]),
       .m_clk        (mem_clk),
+      .m_por_n      (mem_por_n),
       .m_rst_n      (mem_rst_n),
       .m_cmd_valid  (a_cmd_valid[port]),
       .m_cmd_write  (a_cmd_write[port]),
@@ -202,6 +214,7 @@ module vpu_top #(
       .CLOSE_NOW(port == 0)
     ) bridge (
       .clk          (b_client_clk[port]),
+      .por_n        (b_client_por_n[port]),
       .rst_n        (b_client_rst_n[port]),
       .cmd_valid    (bc_cmd_valid[port]),
       .cmd_ready    (bc_cmd_ready[port]),
@@ -218,6 +231,7 @@ module vpu_top #(
       .far_reset    (bc_far_reset[port]),
       .wr_ack       (bc_wr_ack[port]),
       .m_clk        (mem_clk),
+      .m_por_n      (mem_por_n),
       .m_rst_n      (mem_rst_n),
       .m_cmd_valid  (b_cmd_valid[port]),
       .m_cmd_write  (b_cmd_write[port]),
@@ -368,6 +382,7 @@ module vpu_top #(
     .DEPTH(512)
   ) capture_fifo (
     .wclk        (cap_clk),
+    .w_por_n     (cap_por_n),
     .wrst_n      (cap_rst_n),
     .w_hold      (1'b0),
     .wr_en       (cap_wr_en),
@@ -377,6 +392,7 @@ module vpu_top #(
     .w_open      (cap_w_open),
     .w_far_reset (cap_w_far_reset),
     .rclk        (mem_clk),
+    .r_por_n     (mem_por_n),
     .rrst_n      (mem_rst_n),
     .r_hold      (1'b0),
     .rd_en       (capq_rd_en),
@@ -399,19 +415,19 @@ module vpu_top #(
   logic [31:0] ring_dn_rd_data;
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(1'b0)) ring_up_fifo (
-    .wclk(mem_clk),  .wrst_n(mem_rst_n),  .w_hold(1'b0),
+    .wclk(mem_clk),  .w_por_n(mem_por_n),  .wrst_n(mem_rst_n),  .w_hold(1'b0),
     .wr_en(ring_up_wr_en), .wr_data(ring_up_wr_data), .wr_full(ring_up_full), .wr_count(),
     .w_open(ring_up_w_open), .w_far_reset(ring_up_w_far_reset),
-    .rclk(core_clk), .rrst_n(core_rst_n), .r_hold(1'b0),
+    .rclk(core_clk), .r_por_n(core_por_n), .rrst_n(core_rst_n), .r_hold(1'b0),
     .rd_en(ring_up_rd_en), .rd_data(ring_up_rd_data), .rd_empty(ring_up_empty), .rd_count(),
     .r_open(ring_up_r_open), .r_far_reset(ring_up_r_far_reset)
   );
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(1'b0)) ring_dn_fifo (
-    .wclk(core_clk), .wrst_n(core_rst_n), .w_hold(1'b0),
+    .wclk(core_clk), .w_por_n(core_por_n), .wrst_n(core_rst_n), .w_hold(1'b0),
     .wr_en(ring_dn_wr_en), .wr_data(ring_dn_wr_data), .wr_full(ring_dn_full), .wr_count(),
     .w_open(ring_dn_w_open), .w_far_reset(ring_dn_w_far_reset),
-    .rclk(mem_clk),  .rrst_n(mem_rst_n),  .r_hold(1'b0),
+    .rclk(mem_clk),  .r_por_n(mem_por_n),  .rrst_n(mem_rst_n),  .r_hold(1'b0),
     .rd_en(ring_dn_rd_en), .rd_data(ring_dn_rd_data), .rd_empty(ring_dn_empty), .rd_count(),
     .r_open(ring_dn_r_open), .r_far_reset(ring_dn_r_far_reset)
   );
@@ -474,19 +490,19 @@ module vpu_top #(
   logic [31:0] tb_dn_rd_data;
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(1'b0)) tb_up_fifo (
-    .wclk(core_clk), .wrst_n(core_rst_n), .w_hold(1'b0),
+    .wclk(core_clk), .w_por_n(core_por_n), .wrst_n(core_rst_n), .w_hold(1'b0),
     .wr_en(tb_up_wr_en), .wr_data(tb_up_wr_data), .wr_full(tb_up_full), .wr_count(),
     .w_open(tb_up_w_open), .w_far_reset(tb_up_w_far_reset),
-    .rclk(out_clk),  .rrst_n(out_rst_n),  .r_hold(1'b0),
+    .rclk(out_clk),  .r_por_n(out_por_n),  .rrst_n(out_rst_n),  .r_hold(1'b0),
     .rd_en(tb_up_rd_en), .rd_data(tb_up_rd_data), .rd_empty(tb_up_empty), .rd_count(),
     .r_open(tb_up_r_open), .r_far_reset(tb_up_r_far_reset)
   );
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(1'b0)) tb_dn_fifo (
-    .wclk(out_clk),  .wrst_n(out_rst_n),  .w_hold(1'b0),
+    .wclk(out_clk),  .w_por_n(out_por_n),  .wrst_n(out_rst_n),  .w_hold(1'b0),
     .wr_en(tb_dn_wr_en), .wr_data(tb_dn_wr_data), .wr_full(tb_dn_full), .wr_count(),
     .w_open(tb_dn_w_open), .w_far_reset(tb_dn_w_far_reset),
-    .rclk(core_clk), .rrst_n(core_rst_n), .r_hold(1'b0),
+    .rclk(core_clk), .r_por_n(core_por_n), .rrst_n(core_rst_n), .r_hold(1'b0),
     .rd_en(tb_dn_rd_en), .rd_data(tb_dn_rd_data), .rd_empty(tb_dn_empty), .rd_count(),
     .r_open(tb_dn_r_open), .r_far_reset(tb_dn_r_far_reset)
   );

@@ -7,6 +7,7 @@ module vpu_dcfifo #(
 ) (
   // write side
   input  logic                   wclk,
+  input  logic                   w_por_n,
   input  logic                   wrst_n,
   input  logic                   w_hold,
   input  logic                   wr_en,
@@ -18,6 +19,7 @@ module vpu_dcfifo #(
 
   // read side
   input  logic                   rclk,
+  input  logic                   r_por_n,
   input  logic                   rrst_n,
   input  logic                   r_hold,
   input  logic                   rd_en,
@@ -77,6 +79,7 @@ module vpu_dcfifo #(
 
   vpu_fifo_clear u_wclear (
     .clk       (wclk),
+    .por_n     (w_por_n),
     .rst_n     (wrst_n),
     .hold      (w_hold),
     .far_req   (r_clear_req),
@@ -90,6 +93,7 @@ module vpu_dcfifo #(
 
   vpu_fifo_clear u_rclear (
     .clk       (rclk),
+    .por_n     (r_por_n),
     .rst_n     (rrst_n),
     .hold      (r_hold),
     .far_req   (w_clear_req),

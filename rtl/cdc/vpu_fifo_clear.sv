@@ -1,7 +1,10 @@
 // One side of the four-phase clear handshake of a dual-clock FIFO.
 module vpu_fifo_clear (
   input  logic clk,
-  input  logic rst_n,
+  input  logic por_n,      // power-on reset of this domain only
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic rst_n,      // also sampled by u_reset_sync
+  /* verilator lint_on SYNCASYNCNET */
   input  logic hold,       // delay our clear and acknowledge
   input  logic far_req,    // far side, asynchronous
   input  logic far_ack,    // far side, asynchronous
@@ -19,33 +22,50 @@ module vpu_fifo_clear (
   // of its own and no order between them is assumed.
   vpu_sync #(.CROSSING("FIFO clear")) u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (por_n),
     .d     (far_req),
     .q     (far_req_seen)
   );
 
   vpu_sync #(.CROSSING("FIFO clear")) u_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (por_n),
     .d     (far_ack),
     .q     (far_ack_seen)
   );
 
+  // The handshake flops take only the power-on reset, so a domain reset can
+  // never cut a handshake short. They see the domain reset through two flops
+  // of this clock, because its assertion is asynchronous.
+  logic rst_seen;
+  logic in_reset;
+
+  vpu_sync u_reset_sync (
+    .clk   (clk),
+    .rst_n (por_n),
+    .d     (rst_n),
+    .q     (rst_seen)
+  );
+
+  assign in_reset = !rst_seen;
+
   // STATE
-  logic req_cleared;   // pointers cleared, clear_req falls next
+  logic req_cleared;    // pointers cleared, clear_req falls next
   logic wait_ack_low;
-  logic ack_cleared;   // pointers cleared, clear_ack rises next
-  logic far_pending;   // the clear in progress was requested by the far side
+  logic want;           // a reset came after our clear, request again
+  logic ack_cleared;    // pointers cleared, clear_ack rises next
+  logic far_pending;    // the clear in progress was requested by the far side
+  logic reset_unseen;   // domain reset released before in_reset showed it
 
   logic req_clear;
   logic ack_clear;
 
-  assign req_clear = clear_req && !req_cleared && far_ack_seen && !hold;
-  assign ack_clear = far_req_seen && !clear_ack && !ack_cleared && !hold;
+  assign req_clear = clear_req && !req_cleared && far_ack_seen && !in_reset && !hold;
+  assign ack_clear = far_req_seen && !clear_ack && !ack_cleared && !in_reset && !hold;
   assign clear     = req_clear || ack_clear;
 
   // NEXT STATE
-  logic clear_req_next, req_cleared_next, wait_ack_low_next;
+  logic clear_req_next, req_cleared_next, wait_ack_low_next, want_next;
   logic clear_ack_next, ack_cleared_next, far_pending_next;
   logic settled;   // no clear of our own in progress, registered
 
@@ -53,6 +73,7 @@ module vpu_fifo_clear (
     clear_req_next    = clear_req;
     req_cleared_next  = req_cleared;
     wait_ack_low_next = wait_ack_low;
+    want_next         = want;
     clear_ack_next    = clear_ack;
     ack_cleared_next  = ack_cleared;
     far_pending_next  = far_pending;
@@ -68,6 +89,15 @@ module vpu_fifo_clear (
     if (wait_ack_low && !far_ack_seen)
       wait_ack_low_next = 1'b0;
 
+    // A reset after our clear needs one more handshake, and the request is
+    // raised only once the acknowledge of the last one has fallen.
+    if (in_reset && (req_cleared || wait_ack_low))
+      want_next = 1'b1;
+    if ((in_reset || want) && !clear_req && !wait_ack_low) begin
+      clear_req_next = 1'b1;
+      want_next      = 1'b0;
+    end
+
     // far request
     if (ack_clear)
       ack_cleared_next = 1'b1;
@@ -82,25 +112,38 @@ module vpu_fifo_clear (
       far_pending_next = 1'b0;
   end
 
-  // Reset raises our request at once and leaves the pointers alone, so the
-  // far side never sees them move before it has closed.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  // HANDSHAKE, POWER-ON RESET
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) begin
       clear_req    <= 1'b1;
       req_cleared  <= 1'b0;
       wait_ack_low <= 1'b0;
+      want         <= 1'b0;
       clear_ack    <= 1'b0;
       ack_cleared  <= 1'b0;
-      far_pending  <= 1'b0;
-      settled      <= 1'b0;
     end else begin
       clear_req    <= clear_req_next;
       req_cleared  <= req_cleared_next;
       wait_ack_low <= wait_ack_low_next;
+      want         <= want_next;
       clear_ack    <= clear_ack_next;
       ack_cleared  <= ack_cleared_next;
+    end
+
+  // OPEN STATE, DOMAIN RESET
+  // The domain reset closes this side at once. A reset shorter than two
+  // clocks can be released before in_reset has risen, so reset_unseen keeps
+  // the side closed until it has.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      far_pending  <= 1'b0;
+      settled      <= 1'b0;
+      reset_unseen <= 1'b1;
+    end else begin
       far_pending  <= far_pending_next;
-      settled      <= !clear_req_next && !wait_ack_low_next && !ack_cleared_next && !clear_ack_next;
+      settled      <= !clear_req_next && !wait_ack_low_next && !want_next && !ack_cleared_next &&
+                      !clear_ack_next && !in_reset && !reset_unseen;
+      reset_unseen <= reset_unseen && !in_reset;
     end
 
   // Open is one flop and the far request, because the memory side ANDs the

@@ -9,6 +9,7 @@ module mem_port_bridge #(
 ) (
   // client side
   input  logic        clk,
+  input  logic        por_n,
   input  logic        rst_n,
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -27,6 +28,7 @@ module mem_port_bridge #(
 
   // memory side
   input  logic        m_clk,
+  input  logic        m_por_n,
   input  logic        m_rst_n,
   output logic        m_cmd_valid,
   output logic        m_cmd_write,
@@ -63,6 +65,7 @@ module mem_port_bridge #(
 
   vpu_dcfifo #(.WIDTH(34), .DEPTH(CMD_DEPTH), .USE_RAM(CMD_DEPTH > 16)) cmd_fifo (
     .wclk        (clk),
+    .w_por_n     (por_n),
     .wrst_n      (rst_n),
     .w_hold      (1'b0),
     .wr_en       (cmd_valid && port_open),   // the FIFO takes no push while full
@@ -72,6 +75,7 @@ module mem_port_bridge #(
     .w_open      (c_open[0]),
     .w_far_reset (c_far[0]),
     .rclk        (m_clk),
+    .r_por_n     (m_por_n),
     .rrst_n      (m_rst_n),
     .r_hold      (m_burst_busy),
     .rd_en       (m_cmd_pop),
@@ -100,6 +104,7 @@ module mem_port_bridge #(
     // because the block RAM output alone takes most of a memory clock.
     vpu_dcfifo #(.WIDTH(32), .DEPTH(WR_DEPTH), .USE_RAM(1), .HEAD_REG(1)) write_fifo (
       .wclk        (clk),
+      .w_por_n     (por_n),
       .wrst_n      (rst_n),
       .w_hold      (1'b0),
       .wr_en       (wr_valid && port_open),
@@ -109,6 +114,7 @@ module mem_port_bridge #(
       .w_open      (c_open[1]),
       .w_far_reset (c_far[1]),
       .rclk        (m_clk),
+      .r_por_n     (m_por_n),
       .rrst_n      (m_rst_n),
       .r_hold      (m_burst_busy),
       .rd_en       (m_wr_pop),
@@ -126,6 +132,7 @@ module mem_port_bridge #(
     // every clock, so four entries cannot fill at the burst rate.
     vpu_dcfifo #(.WIDTH(1), .DEPTH(4), .USE_RAM(0)) ack_fifo (
       .wclk        (m_clk),
+      .w_por_n     (m_por_n),
       .wrst_n      (m_rst_n),
       .w_hold      (m_burst_busy),
       .wr_en       (m_wr_done),
@@ -135,6 +142,7 @@ module mem_port_bridge #(
       .w_open      (m_open[3]),
       .w_far_reset (ack_w_far),
       .rclk        (clk),
+      .r_por_n     (por_n),
       .rrst_n      (rst_n),
       .r_hold      (1'b0),
       .rd_en       (!ack_empty),
@@ -197,6 +205,7 @@ module mem_port_bridge #(
 
     vpu_dcfifo #(.WIDTH(32), .DEPTH(RD_DEPTH), .USE_RAM(1)) read_fifo (
       .wclk        (m_clk),
+      .w_por_n     (m_por_n),
       .wrst_n      (m_rst_n),
       .w_hold      (m_burst_busy),
       .wr_en       (m_rd_push),
@@ -206,6 +215,7 @@ module mem_port_bridge #(
       .w_open      (m_open[2]),
       .w_far_reset (rd_w_far),
       .rclk        (clk),
+      .r_por_n     (por_n),
       .rrst_n      (rst_n),
       .r_hold      (1'b0),
       .rd_en       (rd_ready && rd_valid),

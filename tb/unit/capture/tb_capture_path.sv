@@ -24,9 +24,11 @@ module tb_capture_path;
   always #9.259 core_clk = ~core_clk;
 
   logic cap_hold;
-  logic cap_por_n, cap_rst_n, mem_rst_n, core_rst_n;
+  logic cap_por_n, cap_rst_n, mem_por_n, mem_rst_n, core_por_n, core_rst_n;
 
   vpu_reset_sync u_cap_por  (.clk(cap_clk),  .arst_n(arst_n),               .rst_n(cap_por_n));
+  vpu_reset_sync u_mem_por  (.clk(mem_clk),  .arst_n(arst_n),               .rst_n(mem_por_n));
+  vpu_reset_sync u_core_por (.clk(core_clk), .arst_n(arst_n),               .rst_n(core_por_n));
   vpu_reset_sync u_cap_rst  (.clk(cap_clk),  .arst_n(arst_n && !cap_hold),  .rst_n(cap_rst_n));
   vpu_reset_sync u_mem_rst  (.clk(mem_clk),  .arst_n(arst_n && mem_soft_n),  .rst_n(mem_rst_n));
   vpu_reset_sync u_core_rst (.clk(core_clk), .arst_n(arst_n && core_soft_n), .rst_n(core_rst_n));
@@ -53,9 +55,9 @@ module tb_capture_path;
   logic [33:0] rd_data;
 
   vpu_dcfifo #(.WIDTH(34), .DEPTH(512), .USE_RAM(1)) u_cap_fifo (
-    .wclk(cap_clk), .wrst_n(cap_rst_n), .w_hold(1'b0), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
+    .wclk(cap_clk), .w_por_n(cap_por_n), .wrst_n(cap_rst_n), .w_hold(1'b0), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
     .wr_full(fifo_full), .wr_count(cap_wr_count), .w_open(fifo_open), .w_far_reset(cap_w_far_reset),
-    .rclk(mem_clk), .rrst_n(mem_rst_n), .r_hold(1'b0), .rd_en, .rd_data, .rd_empty,
+    .rclk(mem_clk), .r_por_n(mem_por_n), .rrst_n(mem_rst_n), .r_hold(1'b0), .rd_en, .rd_data, .rd_empty,
     .rd_count(cap_rd_count), .r_open, .r_far_reset);
 
   // FIELD WRITER AND RING MESSAGE FIFOS
@@ -81,15 +83,15 @@ module tb_capture_path;
     .ev_fw_fields, .ev_fw_dropped);
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(0)) u_ring_up (
-    .wclk(mem_clk), .wrst_n(mem_rst_n), .w_hold(1'b0), .wr_en(mo_wr_en), .wr_data(mo_data),
+    .wclk(mem_clk), .w_por_n(mem_por_n), .wrst_n(mem_rst_n), .w_hold(1'b0), .wr_en(mo_wr_en), .wr_data(mo_data),
     .wr_full(mo_full), .wr_count(up_wr_count), .w_open(mo_open), .w_far_reset(mo_far),
-    .rclk(core_clk), .rrst_n(core_rst_n), .r_hold(1'b0), .rd_en(ci_rd_en), .rd_data(ci_data),
+    .rclk(core_clk), .r_por_n(core_por_n), .rrst_n(core_rst_n), .r_hold(1'b0), .rd_en(ci_rd_en), .rd_data(ci_data),
     .rd_empty(ci_empty), .rd_count(up_rd_count), .r_open(ci_open), .r_far_reset(ci_far));
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(0)) u_ring_down (
-    .wclk(core_clk), .wrst_n(core_rst_n), .w_hold(1'b0), .wr_en(co_wr_en), .wr_data(co_data),
+    .wclk(core_clk), .w_por_n(core_por_n), .wrst_n(core_rst_n), .w_hold(1'b0), .wr_en(co_wr_en), .wr_data(co_data),
     .wr_full(co_full), .wr_count(down_wr_count), .w_open(co_open), .w_far_reset(co_far),
-    .rclk(mem_clk), .rrst_n(mem_rst_n), .r_hold(1'b0), .rd_en(mi_rd_en), .rd_data(mi_data),
+    .rclk(mem_clk), .r_por_n(mem_por_n), .rrst_n(mem_rst_n), .r_hold(1'b0), .rd_en(mi_rd_en), .rd_data(mi_data),
     .rd_empty(mi_empty), .rd_count(down_rd_count), .r_open(mi_open), .r_far_reset(mi_far));
 
   // CORE CONTROL

@@ -24,7 +24,9 @@ module tb_vpu_dcfifo;
   logic rclk_run;
   logic w_arst_n;
   logic r_arst_n;
+  logic por_arst_n;
   logic wrst_n, rrst_n;
+  logic w_por_n, r_por_n;
 
   initial begin
     wclk = 1'b0;
@@ -38,6 +40,8 @@ module tb_vpu_dcfifo;
 
   vpu_reset_sync u_wreset (.clk(wclk), .arst_n(w_arst_n), .rst_n(wrst_n));
   vpu_reset_sync u_rreset (.clk(rclk), .arst_n(r_arst_n), .rst_n(rrst_n));
+  vpu_reset_sync u_wpor   (.clk(wclk), .arst_n(por_arst_n), .rst_n(w_por_n));
+  vpu_reset_sync u_rpor   (.clk(rclk), .arst_n(por_arst_n), .rst_n(r_por_n));
 
   // DUT
   logic          w_hold, r_hold;
@@ -331,6 +335,7 @@ module tb_vpu_dcfifo;
     rclk_run = 1'b1;
     w_arst_n = 1'b1;
     r_arst_n = 1'b1;
+    por_arst_n = 1'b1;
     w_hold = 1'b0;
     r_hold = 1'b0;
     wr_en = 1'b0;
@@ -359,10 +364,12 @@ module tb_vpu_dcfifo;
 
     begin_test();
     #1ns;
+    por_arst_n = 1'b0;
     w_arst_n = 1'b0;
     r_arst_n = 1'b0;
     #50ns;
     checking = 1'b1;
+    por_arst_n = 1'b1;
     w_arst_n = 1'b1;
     #37ns;
     r_arst_n = 1'b1;

@@ -28,9 +28,10 @@ module tb_mem_channel;
   // RESETS
   logic              arst_n = 1'b1;
   logic              mem_hold = 1'b0;
-  logic              mem_rst_n;
-  logic [NPORTS-1:0] client_rst_n, reset_request;
+  logic              mem_por_n, mem_rst_n;
+  logic [NPORTS-1:0] client_por_n, client_rst_n, reset_request;
 
+  vpu_reset_sync mem_por   (.clk(mem_clk), .arst_n(arst_n),              .rst_n(mem_por_n));
   vpu_reset_sync mem_reset (.clk(mem_clk), .arst_n(arst_n && !mem_hold), .rst_n(mem_rst_n));
 
   // CHANNEL
@@ -112,6 +113,12 @@ module tb_mem_channel;
     logic [8:0]  c_cmd_len;
     logic [31:0] c_wr_data, c_rd_data;
 
+    vpu_reset_sync client_por (
+      .clk   (client_clk[port]),
+      .arst_n(arst_n),
+      .rst_n (client_por_n[port])
+    );
+
     vpu_reset_sync client_reset (
       .clk   (client_clk[port]),
       .arst_n(arst_n && !reset_request[port]),
@@ -120,6 +127,7 @@ module tb_mem_channel;
 
     mem_port_bridge bridge (
       .clk          (client_clk[port]),
+      .por_n        (client_por_n[port]),
       .rst_n        (client_rst_n[port]),
       .cmd_valid    (c_cmd_valid),
       .cmd_ready    (c_cmd_ready),
@@ -136,6 +144,7 @@ module tb_mem_channel;
       .far_reset    (c_far_reset),
       .wr_ack       (c_wr_ack),
       .m_clk        (mem_clk),
+      .m_por_n      (mem_por_n),
       .m_rst_n      (mem_rst_n),
       .m_cmd_valid  (cmd_valid[port]),
       .m_cmd_write  (cmd_write[port]),

@@ -34,7 +34,12 @@ module tb_ownership;
   bit   hold_to_capture = 1;   // loss hold resets capture, as in the subsystem
   logic cap_hold;
   logic cap_rst_n, mem_rst_n, core_rst_n, out_rst_n;
+  logic cap_por_n, mem_por_n, core_por_n, out_por_n;
 
+  vpu_reset_sync u_cap_por  (.clk(cap_clk),  .arst_n(arst_n), .rst_n(cap_por_n));
+  vpu_reset_sync u_mem_por  (.clk(mem_clk),  .arst_n(arst_n), .rst_n(mem_por_n));
+  vpu_reset_sync u_core_por (.clk(core_clk), .arst_n(arst_n), .rst_n(core_por_n));
+  vpu_reset_sync u_out_por  (.clk(out_clk),  .arst_n(arst_n), .rst_n(out_por_n));
   vpu_reset_sync u_cap_rst  (.clk(cap_clk),  .arst_n(arst_n && cap_soft_n && !(cap_hold && hold_to_capture)),
                              .rst_n(cap_rst_n));
   vpu_reset_sync u_mem_rst  (.clk(mem_clk),  .arst_n(arst_n && mem_soft_n),  .rst_n(mem_rst_n));
@@ -55,9 +60,9 @@ module tb_ownership;
   /* verilator lint_on UNUSEDSIGNAL */
 
   vpu_dcfifo #(.WIDTH(34), .DEPTH(512), .USE_RAM(1)) u_cap_fifo (
-    .wclk(cap_clk), .wrst_n(cap_rst_n), .w_hold(1'b0), .wr_en(cap_wr_en), .wr_data(cap_wr_data),
+    .wclk(cap_clk), .w_por_n(cap_por_n), .wrst_n(cap_rst_n), .w_hold(1'b0), .wr_en(cap_wr_en), .wr_data(cap_wr_data),
     .wr_full(cap_full), .wr_count(cap_wr_count), .w_open(cap_w_open), .w_far_reset(cap_w_far_reset),
-    .rclk(mem_clk), .rrst_n(mem_rst_n), .r_hold(1'b0), .rd_en(capq_rd_en), .rd_data(capq_rd_data),
+    .rclk(mem_clk), .r_por_n(mem_por_n), .rrst_n(mem_rst_n), .r_hold(1'b0), .rd_en(capq_rd_en), .rd_data(capq_rd_data),
     .rd_empty(capq_empty), .rd_count(capq_rd_count), .r_open(capq_r_open), .r_far_reset(capq_r_far_reset));
 
   // RING MESSAGE FIFOS
@@ -69,15 +74,15 @@ module tb_ownership;
   logic [31:0] dn_wr_data, dn_rd_data;
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(0)) u_ring_up (
-    .wclk(mem_clk), .wrst_n(mem_rst_n), .w_hold(1'b0), .wr_en(up_wr_en), .wr_data(up_wr_data),
+    .wclk(mem_clk), .w_por_n(mem_por_n), .wrst_n(mem_rst_n), .w_hold(1'b0), .wr_en(up_wr_en), .wr_data(up_wr_data),
     .wr_full(up_full), .wr_count(up_wr_count), .w_open(up_w_open), .w_far_reset(up_w_far_reset),
-    .rclk(core_clk), .rrst_n(core_rst_n), .r_hold(1'b0), .rd_en(up_rd_en), .rd_data(up_rd_data),
+    .rclk(core_clk), .r_por_n(core_por_n), .rrst_n(core_rst_n), .r_hold(1'b0), .rd_en(up_rd_en), .rd_data(up_rd_data),
     .rd_empty(up_empty), .rd_count(up_rd_count), .r_open(up_r_open), .r_far_reset(up_r_far_reset));
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(0)) u_ring_dn (
-    .wclk(core_clk), .wrst_n(core_rst_n), .w_hold(1'b0), .wr_en(dn_wr_en), .wr_data(dn_wr_data),
+    .wclk(core_clk), .w_por_n(core_por_n), .wrst_n(core_rst_n), .w_hold(1'b0), .wr_en(dn_wr_en), .wr_data(dn_wr_data),
     .wr_full(dn_full), .wr_count(dn_wr_count), .w_open(dn_w_open), .w_far_reset(dn_w_far_reset),
-    .rclk(mem_clk), .rrst_n(mem_rst_n), .r_hold(1'b0), .rd_en(dn_rd_en), .rd_data(dn_rd_data),
+    .rclk(mem_clk), .r_por_n(mem_por_n), .rrst_n(mem_rst_n), .r_hold(1'b0), .rd_en(dn_rd_en), .rd_data(dn_rd_data),
     .rd_empty(dn_empty), .rd_count(dn_rd_count), .r_open(dn_r_open), .r_far_reset(dn_r_far_reset));
 
   // TRIPLE-BUFFER MESSAGE FIFOS
@@ -89,15 +94,15 @@ module tb_ownership;
   logic [31:0] tbd_wr_data, tbd_rd_data;
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(0)) u_tb_up (
-    .wclk(core_clk), .wrst_n(core_rst_n), .w_hold(1'b0), .wr_en(tbu_wr_en), .wr_data(tbu_wr_data),
+    .wclk(core_clk), .w_por_n(core_por_n), .wrst_n(core_rst_n), .w_hold(1'b0), .wr_en(tbu_wr_en), .wr_data(tbu_wr_data),
     .wr_full(tbu_full), .wr_count(tbu_wr_count), .w_open(tbu_w_open), .w_far_reset(tbu_w_far_reset),
-    .rclk(out_clk), .rrst_n(out_rst_n), .r_hold(1'b0), .rd_en(tbu_rd_en), .rd_data(tbu_rd_data),
+    .rclk(out_clk), .r_por_n(out_por_n), .rrst_n(out_rst_n), .r_hold(1'b0), .rd_en(tbu_rd_en), .rd_data(tbu_rd_data),
     .rd_empty(tbu_empty), .rd_count(tbu_rd_count), .r_open(tbu_r_open), .r_far_reset(tbu_r_far_reset));
 
   vpu_dcfifo #(.WIDTH(32), .DEPTH(4), .USE_RAM(0)) u_tb_dn (
-    .wclk(out_clk), .wrst_n(out_rst_n), .w_hold(1'b0), .wr_en(tbd_wr_en), .wr_data(tbd_wr_data),
+    .wclk(out_clk), .w_por_n(out_por_n), .wrst_n(out_rst_n), .w_hold(1'b0), .wr_en(tbd_wr_en), .wr_data(tbd_wr_data),
     .wr_full(tbd_full), .wr_count(tbd_wr_count), .w_open(tbd_w_open), .w_far_reset(tbd_w_far_reset),
-    .rclk(core_clk), .rrst_n(core_rst_n), .r_hold(1'b0), .rd_en(tbd_rd_en), .rd_data(tbd_rd_data),
+    .rclk(core_clk), .r_por_n(core_por_n), .rrst_n(core_rst_n), .r_hold(1'b0), .rd_en(tbd_rd_en), .rd_data(tbd_rd_data),
     .rd_empty(tbd_empty), .rd_count(tbd_rd_count), .r_open(tbd_r_open), .r_far_reset(tbd_r_far_reset));
 
   // FIELD WRITER
