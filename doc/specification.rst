@@ -241,35 +241,31 @@ Dual-clock FIFO and its reset
 -----------------------------
 
 Every dual-clock FIFO uses Gray-coded pointers through two-flop synchronizers.
-Each side has its own reset, asserted asynchronously and released in step with
-its own clock. A FIFO is reset from both of its domains and stays closed
-until both sides are out of reset and have cleared their pointers. While
-closed it reads full to the writer and empty to the reader.
+Each side takes two resets of its own domain, the power-on reset (``por_n``)
+and the domain reset (``rst_n``), which also follows ``SOFT_RESET`` and, in
+capture, the loss hold. Both are asserted asynchronously and released in step
+with the side's clock. A FIFO stays closed while either side is in reset and
+until both sides have cleared their pointers. While closed it reads full to
+the writer and empty to the reader.
 
-A running side never sees an asynchronous change, because every pointer is
-cleared synchronously, in its own domain, inside a four-phase clear
-handshake:
+Pointers take no reset. They are cleared synchronously, in their own domain,
+inside a four-phase clear handshake:
 
-1. A side's reset sets its ``clear_req`` flop asynchronously and closes that
-   side at once. Its pointers hold their values.
-2. The far side sees ``clear_req`` through a synchronizer, closes, clears its
-   own pointers and the copies of the requester's pointers in its domain, and
-   then raises ``clear_ack``.
+1. A side raises ``clear_req`` on an edge of its own clock when it leaves
+   power-on reset or sees its domain reset. Its pointers hold their values.
+2. The far side sees ``clear_req`` through a synchronizer and closes. It
+   clears its own pointers and its copies of the requester's pointers, and
+   raises ``clear_ack`` one clock later.
 3. When the requester is out of reset and sees ``clear_ack``, it clears its
-   own pointers and its copies of the far pointers, then lowers
-   ``clear_req`` one clock later.
-4. The far side sees ``clear_req`` low, lowers ``clear_ack`` and opens.
-   The requester opens when it sees ``clear_ack`` low.
+   own pointers and its copies of the far pointers, and lowers ``clear_req``
+   one clock later.
+4. The far side sees ``clear_req`` low, lowers ``clear_ack`` and opens. The
+   requester opens when it sees ``clear_ack`` low.
 
-A side is open only when its domain is out of reset, it has no request
-outstanding, it is not acknowledging one, and it is not waiting for
-``clear_ack`` to fall. Both sides may request at once, and the two handshakes
-then run side by side. Because a requester changes its pointers only after the
-far side has closed, and the far side reopens only after the requester's
-request has fallen, which it lowers one clock after clearing, neither side
-ever samples a pointer in the middle of a reset. A side whose clock stops
-keeps its request raised, so the far side stays closed until the clock
-returns.
+Both sides may request at once, and the two handshakes then run side by
+side. A requester changes its pointers only after the far side has closed,
+and the far side reopens only after the request has fallen, so an open side
+never samples a pointer that is being cleared.
 
 Each side has a ``far_reset`` output, a one-clock pulse when that side
 reopens after a clear that the far side requested. Clients use it as the port
@@ -300,6 +296,86 @@ the far pointer, and the FIFO unit suite checks them. A RAM FIFO without the
 head register keeps the one-stage decode for its read count, because its head
 becomes valid one clock after the fetch and the count must then already read
 at least 1. No unit of the design reads that count.
+
+Handshake state
+~~~~~~~~~~~~~~~
+
+The handshake flops of ``vpu_fifo_clear`` take only the power-on reset of
+their own domain, so that a domain reset never cuts a handshake short:
+
+================ ======== ==================================================
+Flop             Power-on Set while
+================ ======== ==================================================
+``clear_req``    1        this side requests a clear
+``req_cleared``  0        this side has cleared for its own request, one
+                          clock
+``wait_ack_low`` 0        this side waits for the ``clear_ack`` of its
+                          request to fall
+``want``         0        a domain reset came after this side's clear and
+                          asks for one more handshake
+``clear_ack``    0        this side acknowledges the far request
+``ack_cleared``  0        this side has cleared for the far request, one
+                          clock
+================ ======== ==================================================
+
+The synchronizers of both far lines also take the power-on reset. In release
+4.0 the domain reset set ``clear_req`` and reset the rest of the handshake.
+A side reset while it waited for ``clear_ack`` to fall then raised its request
+again, took the acknowledge of the previous handshake as the answer and
+cleared while the far side could already be open, and a side reset while
+``clear_ack`` was high dropped it while the requester could still open (see
+`Model of the clear handshake`_).
+
+The domain reset reaches the handshake as ``in_reset``, through a two-flop
+synchronizer of the side's clock on the power-on reset, because its
+assertion is asynchronous and no handshake flop may sample it directly. While
+``in_reset`` is high:
+
+- a side with no request raises ``clear_req``, but never while
+  ``wait_ack_low`` is set, so a new request cannot meet the acknowledge of
+  the previous one
+- a side that has already cleared in its current handshake (``req_cleared``
+  or ``wait_ack_low``) sets ``want``, which raises the request again once
+  ``clear_ack`` has fallen. A reset while the request is up and the clear
+  still ahead needs nothing more
+- the side neither clears for its own request nor acknowledges the far one,
+  so its pointers hold until the reset has ended
+- ``wait_ack_low`` and ``clear_ack`` still fall with the far line, so a
+  handshake in progress runs to its end
+
+Two flops take the domain reset. ``settled`` holds the side closed from the
+instant its reset is asserted, and ``far_pending`` marks a clear that the far
+side requested, for ``far_reset``. A side is open while ``settled`` is set
+and the far request is low. ``settled`` is set on a clock in which none of
+``clear_req``, ``wait_ack_low``, ``want``, ``ack_cleared`` and ``clear_ack``
+will be set, ``in_reset`` is low and the last domain reset has been seen by
+``in_reset``. The last term comes from a third flop on the domain reset,
+because a reset shorter than two clocks can be released before ``in_reset``
+rises, and the side would otherwise open for a clock with no handshake.
+``rst_n`` must therefore come from a ``vpu_reset_sync`` of the side's clock,
+which holds it low for at least one whole clock period, or ``in_reset`` may
+never see it and the side stays closed.
+
+Timing of a reset
+~~~~~~~~~~~~~~~~~
+
+A domain reset closes its own side at once. The request rises on the third
+edge of that side's clock after the reset is asserted, or the fourth if the
+first synchronizer flop misses it. The far side closes two or three of its own
+clocks later, when its synchronizer shows the request. The FIFO opens again
+after the reset side has left reset and both handshakes have ended. At power-on
+every side leaves reset with ``clear_req`` set, so both sides clear before the
+FIFO first opens.
+
+A domain reset that is asserted while its clock is stopped closes its own side
+at once, but its request rises only on the third edge after the clock returns.
+Until then the far side stays open with the stopped side's pointers held, and
+it sees no change. The capture FIFO does this during an input loss, because
+the loss hold is asserted after the capture clock has stopped. Its memory side
+stays open through the loss and closes a few capture clocks after the clock
+returns, and the field writer abandons its open field then (see `Input loss
+and relock`_). A side that was already requesting when its clock stopped keeps
+the request up, and the far side stays closed until the clock returns.
 
 Model of the clear handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1375,8 +1451,11 @@ capture clocks. The divider and toggle take the power-on reset only, never the
 loss hold or a host reset of capture. The core synchronizes the toggle and
 declares loss when it sees no edge for ``LOSS_CYCLES`` core clocks (128, 2.4
 us). Loss holds the capture domain in reset through the capture reset
-synchronizer, advances the ring epoch and clears both history flags. The hold
-is released when the toggle has run without a gap for ``RETURN_CYCLES`` core
+synchronizer, advances the ring epoch and clears both history flags. The
+capture FIFO stays open on its memory side until the capture clock returns,
+because a stopped side cannot raise its clear request (see `Dual-clock FIFO
+and its reset`_), and the field writer abandons its open field a few capture
+clocks after the return. The hold is released when the toggle has run without a gap for ``RETURN_CYCLES`` core
 clocks (256, 4.7 us), well inside the 50 us allowed.
 
 After reset, capture waits for a SAV with V = 0 that follows a line whose
@@ -1647,19 +1726,27 @@ and released on the second edge of its clock after its inputs go high:
 =================== ========== ============================== ================================
 Reset               Clock      Asserted while                 Resets
 =================== ========== ============================== ================================
-``cap_por_n``       capture    ``arst_n`` low                 presence divider and toggle
+``cap_por_n``       capture    ``arst_n`` low                 presence divider and toggle,
+                                                              clear handshake of the capture
+                                                              FIFO write side
 ``cap_rst_n``       capture    ``arst_n`` low, ``SOFT_RESET`` rest of capture, its register
                                bit 0, loss hold               slave and registers except the
                                                               error counters, capture FIFO
                                                               write side
 ``cap_count_rst_n`` capture    ``arst_n`` low, ``SOFT_RESET`` ``TRS_ERRORS``, ``LINE_ERRORS``,
                                bit 0                          ``FIELD_ERRORS``
+``mem_por_n``       memory     ``arst_n`` low                 clear handshake of every memory
+                                                              side of a dual-clock FIFO
 ``mem_rst_n``       memory     ``arst_n`` low, ``SOFT_RESET`` memory domain
                                bit 1
 ``sda_pins_rst_n``, memory     ``mem_rst_n`` low              SDRAM pin registers of A and B
 ``sdb_pins_rst_n``
+``core_por_n``      core       ``arst_n`` low                 clear handshake of every core
+                                                              side of a dual-clock FIFO
 ``core_rst_n``      core       ``arst_n`` low, ``SOFT_RESET`` core domain
                                bit 2
+``out_por_n``       output     ``arst_n`` low                 clear handshake of every output
+                                                              side of a dual-clock FIFO
 ``out_rst_n``       output     ``arst_n`` low, ``SOFT_RESET`` output domain
                                bit 3
 ``host_rst_n``      host       ``arst_n`` low                 host bridge, host and trace
@@ -1673,17 +1760,27 @@ The three error counters keep their counts through a loss hold, so that the
 errors that came before a loss can still be read once the input returns. Like
 every capture register they are read only while the capture clock runs.
 
-Each side of a dual-clock FIFO takes the reset of its own domain (see
-`Dual-clock FIFO and its reset`_). The output reset synchronizer is clocked
+Each side of a dual-clock FIFO takes the power-on reset and the domain reset
+of its own domain (see `Dual-clock FIFO and its reset`_). A domain reset
+closes the side and makes it request a clear, and the handshake keeps its
+state on the power-on reset. The host side takes ``host_rst_n`` as both,
+because it is a power-on reset. The output reset synchronizers are clocked
 by the output logic clock that the divider wrapper gives.
 
 =========== ===============================================================
 Reset of    Effect on its neighbours
 =========== ===============================================================
-capture     The capture FIFO closes. The field writer abandons the open field,
-            keeps its slot and marks its next DONE with ``restart``. Fields
-            already READY stay valid, but the ring epoch advances, so none is
-            paired with a field captured afterwards.
+capture     The capture FIFO closes on its memory side two or three memory
+            clocks after the capture side raises its request, which it does
+            on the third or fourth capture clock after the reset. The field
+            writer abandons the open field, keeps its slot and marks its
+            next DONE with ``restart``. Fields already READY stay valid,
+            but the ring epoch advances, so none is paired with a field
+            captured afterwards. The loss hold is asserted while the
+            capture clock is stopped, so the memory side stays open through
+            the loss and closes a few capture clocks after the clock
+            returns. The open field is abandoned then, not when the loss is
+            declared.
 memory      Every port bridge and both ring message FIFOs close. Deinterlacer,
             frame writer and frame reader drop their outstanding requests.
             The current core job is abandoned and the ring manager frees every
