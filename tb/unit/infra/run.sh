@@ -67,6 +67,7 @@ summarize() {
 }
 
 fifo="tb/tb_vpu_dcfifo.sv cdc/vpu_dcfifo.sv cdc/vpu_fifo_clear.sv wrap/vpu_sync.sv wrap/vpu_ram_dp.sv wrap/vpu_reset_sync.sv"
+short="tb/tb_fifo_short_reset.sv cdc/vpu_dcfifo.sv cdc/vpu_fifo_clear.sv wrap/vpu_sync.sv wrap/vpu_ram_dp.sv wrap/vpu_reset_sync.sv"
 
 for wrap in silicon fpga; do
   run fifo_ram8_$wrap      tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=1 -GWORDS=20000" "+verilator+seed+11"
@@ -75,6 +76,7 @@ for wrap in silicon fpga; do
   run fifo_flop2_$wrap     tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=2 -GUSE_RAM=0 -GWORDS=10000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+14"
   run fifo_head8_$wrap     tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=8 -GUSE_RAM=1 -GHEAD_REG=1 -GWORDS=20000" "+verilator+seed+15"
   run fifo_head512_$wrap   tb_vpu_dcfifo $wrap "$fifo" "-GDEPTH=512 -GUSE_RAM=1 -GHEAD_REG=1 -GWORDS=20000 -GWHALF_PS=9260 -GRHALF_PS=3705" "+verilator+seed+16"
+  run fifo_short_reset_$wrap tb_fifo_short_reset $wrap "$short" "" ""
 done
 
 # Four-state runs of the FIFO with the silicon models

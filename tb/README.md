@@ -364,6 +364,17 @@ The S2 cases send the `SOFT_RESET` write with its last byte held back, release i
 
 The shadow counts `ord` only for DONE messages with `ok` and advances the epoch on a core reset, input loss, a DONE with `restart`, a DONE without `ok` and a far reset of the FIFO the manager receives on. A full job must find F-1 and F-2 with `seq` and `ord` one and two below F0, all three in the current epoch, and every word of the three slots as the capture words sent.
 
+## FIFO short reset case
+
+`tb_fifo_short_reset` in the FIFO unit suite runs an eight-word flop FIFO with each wrapper set. It resets one side for 1 ps, through a `vpu_reset_sync` as in the design, at 0.1, 3 and 7 ns after an edge of that side, once as simulated and once with the first flop of the side's `in_reset` synchronizer held at 1 across the first edge after the reset, as a metastable flop may resolve. The reset side must then open exactly once, and only after it has cleared its pointers, and both sides must be open again 60 read clocks later.
+
+With the `reset_unseen` term taken out of `settled` in a copy of `vpu_fifo_clear`, the six cases with the missed sample fail on both wrapper sets and the six others pass:
+
+```
+FAIL write side, reset 100 ps after an edge, first sample missed: reset side opened 2 times, the first before its clear
+6 passed, 6 failed
+```
+
 ## Trace unit suite
 
 `tb/unit/trace/run.sh` builds one `trace_unit` with each wrapper set and runs it with the probed clock at 135 MHz and at 54 MHz against the 60 MHz host clock. Probed rising edges fall on even picoseconds and host ones on odd picoseconds, so no two edges coincide. The probe word is a counter spread over all 72 bits (count in 31:0, a multiplicative hash in 63:32, the low byte again in 71:64), so every sample read back shows its own count, and the record must run in steps of one. Each record is read over the whole ring with `read_en` on every host clock, and each answer is taken exactly two host clocks after its `read_en`. `UNIT_RTL` points the suite at another copy of the unit, `BUILD_DIR` moves its outputs and `WRAPPERS=fpga` runs one wrapper set.
