@@ -86,7 +86,7 @@ module vpu_top #(
   logic [3:0] soft_reset;                 // capture, memory, core, output
   logic       cap_hold;
   logic       cap_por_n, cap_rst_n, cap_count_rst_n, mem_rst_n, core_rst_n, out_rst_n, host_rst_n;
-  logic       mem_por_n, core_por_n, out_por_n;
+  logic       mem_por_n, mem_por_b_n, core_por_n, out_por_n;
 
   vpu_reset_sync cap_por_sync  (.clk(cap_clk),  .arst_n(arst_n),                                 .rst_n(cap_por_n));
   vpu_reset_sync cap_rst_sync  (.clk(cap_clk),  .arst_n(arst_n & ~soft_reset[0] & ~cap_hold),    .rst_n(cap_rst_n));
@@ -102,6 +102,11 @@ module vpu_top #(
   vpu_reset_sync mem_por_sync  (.clk(mem_clk),  .arst_n(arst_n),                                 .rst_n(mem_por_n));
   vpu_reset_sync core_por_sync (.clk(core_clk), .arst_n(arst_n),                                 .rst_n(core_por_n));
   vpu_reset_sync out_por_sync  (.clk(out_clk),  .arst_n(arst_n),                                 .rst_n(out_por_n));
+
+  // The bridges of channel B take the memory power-on reset from a copy of
+  // their own, which can sit by the right edge, because one net through its
+  // inverter in the centre of the device missed the memory clock.
+  vpu_reset_sync mem_por_b_sync (.clk(mem_clk), .arst_n(arst_n),                                 .rst_n(mem_por_b_n));
 
   // The SDRAM pin registers of each channel take the memory reset again
   // through a synchronizer of their own, which can sit by their edge,
@@ -231,7 +236,7 @@ module vpu_top #(
       .far_reset    (bc_far_reset[port]),
       .wr_ack       (bc_wr_ack[port]),
       .m_clk        (mem_clk),
-      .m_por_n      (mem_por_n),
+      .m_por_n      (mem_por_b_n),
       .m_rst_n      (mem_rst_n),
       .m_cmd_valid  (b_cmd_valid[port]),
       .m_cmd_write  (b_cmd_write[port]),

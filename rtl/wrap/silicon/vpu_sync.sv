@@ -14,7 +14,10 @@ module vpu_sync #(
 
   logic [WIDTH-1:0] stage [STAGES];
 
-  (* vpu_crossing = CROSSING *)
+  // Copies with the same input are kept apart, because every dual-clock
+  // FIFO side samples its own domain reset and would otherwise share one
+  // synchronizer with a fanout across the device.
+  (* keep, vpu_crossing = CROSSING *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int i = 0; i < STAGES; i++) stage[i] <= '0;
