@@ -1735,8 +1735,13 @@ Reset               Clock      Asserted while                 Resets
                                                               write side
 ``cap_count_rst_n`` capture    ``arst_n`` low, ``SOFT_RESET`` ``TRS_ERRORS``, ``LINE_ERRORS``,
                                bit 0                          ``FIELD_ERRORS``
-``mem_por_n``       memory     ``arst_n`` low                 clear handshake of every memory
-                                                              side of a dual-clock FIFO
+``mem_por_n``       memory     ``arst_n`` low                 clear handshake of the memory
+                                                              sides of the capture FIFO, the
+                                                              ring message FIFOs and the port
+                                                              bridges of channel A
+``mem_por_b_n``     memory     ``arst_n`` low                 clear handshake of the memory
+                                                              sides of the port bridges of
+                                                              channel B
 ``mem_rst_n``       memory     ``arst_n`` low, ``SOFT_RESET`` memory domain
                                bit 1
 ``sda_pins_rst_n``, memory     ``mem_rst_n`` low              SDRAM pin registers of A and B

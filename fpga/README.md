@@ -53,7 +53,7 @@ The skew found here is only the difference in pips between sinks. The delay of t
 
 ## Reset
 
-`arst_n` is the reset pin ANDed with the lock outputs of both PLLs. It is asserted asynchronously in every domain and released by that domain's own `vpu_reset_sync`, so a PLL that loses lock resets the whole subsystem. The Reset plan section of the specification lists every synchronizer. Fourteen of them take `arst_n` straight (the three capture resets, memory, core and output, the power-on resets of the FIFO clear handshake in memory, core and output, host and the four trace units), and the two SDRAM pin resets take the memory reset. The shell has no other reset logic.
+`arst_n` is the reset pin ANDed with the lock outputs of both PLLs. It is asserted asynchronously in every domain and released by that domain's own `vpu_reset_sync`, so a PLL that loses lock resets the whole subsystem. The Reset plan section of the specification lists every synchronizer. Fifteen of them take `arst_n` straight (the three capture resets, memory, core and output, the four power-on resets of the FIFO clear handshake in memory, core and output, host and the four trace units), and the two SDRAM pin resets take the memory reset. The memory power-on reset has two copies, one for the bridges of channel B by the right edge and one for every other memory side of a FIFO, because a single net through its inverter in the centre of the device missed the memory clock at CI size. The shell has no other reset logic.
 
 ## Pins and banks
 
@@ -174,7 +174,7 @@ SCL and SDA are open drain at LVCMOS18 in bank 0. Both are driven through their 
 
 The 27 MHz reference enters on A19 (URC_GPLL1T_IN), which feeds PLL_VID directly (0.25 ns in the SDF). PLL_SYS sits in the lower-right corner and takes the reference through fabric routing, 4.760 to 5.483 ns in the SDF of seed 1. That delay only moves the phase of PLL_SYS against PLL_VID, whose domains are asynchronous to each other, but the fabric route adds jitter that the database does not give (a). The phase detectors run at 27 MHz and 13.5 MHz and the VCOs at 540 and 594 MHz, which we take to be inside the PLL's ranges (a).
 
-`reset_n` is asynchronous. It reaches the LSR inputs of the 20 reset synchronizer stages of the release 4.0 run 2.753 to 4.609 ns after its pad (r), asserts every domain at once and is released by each domain's own synchronizer, so it has no setup or hold. A pulse must outlast the 1.856 ns spread (3.366 ns on the worst seed) of those routes plus the 0.567 ns minimum LSR width (db `SLOGICB`) to reset every domain, which a reset supervisor does by far (a). That run had ten of these synchronizers, and the four added since (`cap_count_rst_sync` and the power-on resets of the FIFO clear handshake in memory, core and output) have had no full-size run.
+`reset_n` is asynchronous. It reaches the LSR inputs of the 20 reset synchronizer stages of the release 4.0 run 2.753 to 4.609 ns after its pad (r), asserts every domain at once and is released by each domain's own synchronizer, so it has no setup or hold. A pulse must outlast the 1.856 ns spread (3.366 ns on the worst seed) of those routes plus the 0.567 ns minimum LSR width (db `SLOGICB`) to reset every domain, which a reset supervisor does by far (a). That run had ten of these synchronizers, and the five added since (`cap_count_rst_sync` and the power-on resets of the FIFO clear handshake) have had no full-size run.
 
 ### I/O registers
 
