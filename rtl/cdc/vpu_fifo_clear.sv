@@ -131,9 +131,11 @@ module vpu_fifo_clear (
     end
 
   // OPEN STATE, DOMAIN RESET
-  // The domain reset closes this side at once. A reset shorter than two
-  // clocks can be released before in_reset has risen, so reset_unseen keeps
-  // the side closed until it has.
+  // The domain reset closes this side at once. When the first flop of
+  // u_reset_sync misses a short reset, the reset ends before in_reset rises,
+  // so reset_unseen keeps the side closed until in_reset has shown it. rst_n
+  // must come from a vpu_reset_sync of this clock, or a pulse between two
+  // edges is never seen and the side stays closed.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       far_pending  <= 1'b0;
