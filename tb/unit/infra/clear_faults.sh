@@ -50,7 +50,7 @@ plant() {
     copy_zero_in_clear_only)
       edit "$dir/vpu_dcfifo.sv" "s/if \(!w_open\) rbin_seen <= '0;/if (w_clear) rbin_seen <= '0;/" ;;
     clear_without_ack)
-      edit "$dir/vpu_fifo_clear.sv" 's/assign req_clear = clear_req && !req_cleared && far_ack_seen && !hold;/assign req_clear = clear_req \&\& !req_cleared \&\& !hold;/' ;;
+      edit "$dir/vpu_fifo_clear.sv" 's/assign req_clear = clear_req && !req_cleared && far_ack_seen && !in_reset && !hold;/assign req_clear = clear_req \&\& !req_cleared \&\& !in_reset \&\& !hold;/' ;;
     *)
       echo "FAIL $name: unknown fault"
       return 1 ;;
@@ -67,7 +67,7 @@ expected_case() {
     open_and_request_early)   echo "write clear just before a read edge, clear_req just after it" ;;
     pointers_reset_at_once)   echo "write reset with the write pointer at 5, pointer bit 1 ahead of clear_req" ;;
     copy_zero_in_clear_only)  echo "read reset, clear_req falls a write clock before the pointer" ;;
-    clear_without_ack)        echo "write reset with the write pointer at 5, pointer bit 1 ahead of clear_req" ;;
+    clear_without_ack)        echo "write reset with the read clock stopped and the read side open" ;;
   esac
 }
 

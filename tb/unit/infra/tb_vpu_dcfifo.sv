@@ -594,6 +594,22 @@ module tb_vpu_dcfifo;
     fast_wptr = '0;
     replay_finish();
     end_test("replay: write reset with the write pointer at 5, pointer bit 1 ahead of clear_req");
+
+    // A write reset while the read clock is stopped and the read side is
+    // open. The write side raises clear_req and leaves its reset, and must
+    // still wait for the read side's clear_ack before it clears.
+    begin_test();
+    replay_setup(5, 3);
+    stop_rclk();
+    w_arst_n = 1'b0;
+    repeat (3) @(posedge wclk);
+    w_arst_n = 1'b1;
+    repeat (20) @(posedge wclk);
+    if (!dut.w_clear_req) fail("replay: the write side did not raise clear_req for its reset");
+    if (!r_open) fail("replay: the stopped read side is not open");
+    rclk_run = 1'b1;
+    replay_finish();
+    end_test("replay: write reset with the read clock stopped and the read side open");
   endtask
 
   // The traces of the clear model that the cases above do not cover
