@@ -308,17 +308,25 @@ We model the clear handshake of one FIFO in Murphi (``model/fifo_clear.m``,
 run by ``make model``). It holds:
 
 - both sides, each clock edge a rule of its own, with every flop of
-  ``vpu_fifo_clear`` and ``open`` formed as built;
+  ``vpu_fifo_clear`` and ``open`` formed as in the handshake on the power-on
+  reset;
+- ``clear_req``, ``req_cleared``, ``wait_ack_low``, ``want``, ``clear_ack``,
+  ``ack_cleared`` and the three synchronizers of a side on its power-on
+  reset, and ``settled``, ``far_pending``, ``reset_seen`` and the pointer
+  synchronizers on its domain reset;
 - the pointers of ``vpu_dcfifo``, both far pointer copies, and the writer's
   decoded copy and count, which load zero while the writer is closed;
-- ``clear_req``, ``clear_ack`` and each pointer bit through two flops, the
-  first of which may miss a change that came since its previous edge;
-- a reset of either side at any step and its release at any later edge;
+- ``clear_req``, ``clear_ack``, the domain reset and each pointer bit
+  through two flops, the first of which may miss a change that came since
+  its previous edge;
+- a domain reset of either side at any step, inside a handshake too, and
+  its release at any later edge;
 - ``hold`` at any edge, pushes while the writer's count is below the depth
   and pops while the reader's copy differs from its pointer.
 
 The pointer has two Gray bits (DEPTH 2), the smallest size at which a clear
-moves several bits (11 to 00). The start states cover every pair of
+moves several bits (11 to 00). The start states have every power-on flop at
+its power-on value, both sides in reset and requesting, and every pair of
 power-up pointers.
 
 =============================================================== =======================================
@@ -330,49 +338,84 @@ far side launched since this side's last clear                  far values for e
                                                                 the reader's copy
 No side clears its pointers while the far side is open          assertion at every clear
 An open FIFO holds at most DEPTH words                          invariant
-Both sides open once resets and holds end                       liveness, and open within 18 rounds
+A side opens after a domain reset only once its own request     invariant, against a ghost flag set by
+has cleared its pointers since that reset                       the reset
+Both sides open once resets and holds end                       liveness, and open within 30 rounds
 =============================================================== =======================================
 
 A round is a stretch of steps in which both clocks have an edge. A step may
 end resets and holds for good, and from there both sides must be open after
-18 rounds (17 rounds fail). A side whose clock stops holds the count, which
-is the only fairness the check needs. With resets restricted as below, the
-run passes with 140,128 states in about 10 s on four cores.
+30 rounds (29 rounds fail, ``fifo_clear_short_bound``). The longest case is
+a reset of a side whose own handshake and the far side's are both under
+way. The side finishes both, and then runs the third handshake that
+``want`` asks for. A side whose clock stops holds the count, which is the
+only fairness the check needs.
 
-The clear handshake as built fails the model
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+The run ``fifo_clear`` passes with 1,260,917 states in 72 s on four
+cores. Once resets and holds stop, the pointers and their ghosts are dropped
+from the state, because the handshake never reads them and every handshake
+state of that stretch is also reached before it. The liveness property is
+checked in ``fifo_clear_liveness``, which leaves the pointers out throughout
+(554,883 states, 103 s), because Rumur's liveness pass over the full
+state space took about six minutes on four cores.
 
-A side that is reset while it waits for ``clear_ack`` to fall loses
-``wait_ack_low`` and its acknowledge synchronizer. It raises ``clear_req``
-again, sees the far ``clear_ack`` that belongs to the request it has just
-lowered, and clears at once. The far side may have seen the short low of
-``clear_req`` in between and opened. The assertion at the clear fires on
-that clear (run ``fifo_clear``). The pointer does not move at that clear,
-but the rest is unsafe. With the assertion removed (``fifo_clear_copy_check``)
-the reader opens with a write pointer copy that the writer pushed before the
-reader's clear, and the writer then acknowledges the reader's new request
-and clears a pointer that the open reader has already followed, so the
-reader can pop words that were never written.
+The clear handshake as built
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-We tried the smallest fix in the model first: a reset keeps ``wait_ack_low``
-and the acknowledge synchronizer, a request clears only after the
-acknowledge has fallen, and the request line stays low while
-``wait_ack_low`` is set (``fifo_clear_keep_wait``). The model then finds the
-mirror case. A side reset while ``clear_ack`` is high drops it, the
-requester takes the fall as the end of its handshake and opens, and the
-reset side, whose request synchronizer caught the request before it fell,
-acknowledges it again and clears while the requester is open. A complete
-fix needs handshake state on both halves that survives a domain reset, and
-such flops then have no reset at power-up, which the four-state run would
-show. The RTL is therefore unchanged, and the fault is listed as a known
-issue. Until it is fixed, the passing configuration allows a reset only
-while its side neither raises ``clear_ack`` nor waits for it to fall
-(``fifo_clear_idle_resets``). The statement above that neither side ever
-samples a pointer in the middle of a reset holds only under that
-restriction.
+The handshake as first built resets all its flops on the domain reset, and
+the model found it unsafe. A side that is reset while it waits for
+``clear_ack`` to fall loses ``wait_ack_low`` and its acknowledge
+synchronizer. It raises ``clear_req`` again, sees the far ``clear_ack`` that
+belongs to the request it has just lowered, and clears at once, while the
+far side may have seen the short low of ``clear_req`` and opened
+(``fifo_clear_as_built``). With the assertion at the clear removed, the
+reader opens with a write pointer copy that the writer pushed before the
+reader's clear (``fifo_clear_as_built_copy``). The as-built handshake passes
+only when a reset comes while its side neither raises ``clear_ack`` nor
+waits for it to fall (``fifo_clear_as_built_idle``).
+
+Keeping only ``wait_ack_low`` and the acknowledge synchronizer through a
+reset fails the mirror case (``fifo_clear_keep_wait``). A side reset while
+``clear_ack`` is high drops it, the requester takes the fall as the end of
+its handshake and opens, and the reset side acknowledges the request again
+from its synchronizer and clears. Both halves of the handshake therefore
+keep their state on the power-on reset, and a domain reset only asks for a
+handshake through ``in_reset``.
+
+The handshake on the power-on reset needs ``reset_seen``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Without ``reset_seen`` the model finds a side that opens for one clock
+after its own reset (``fifo_clear_no_reset_seen``). The first ``in_reset``
+flop misses the asynchronous assertion at one edge and catches it at the
+next, and ``vpu_reset_sync`` may let the domain reset go right after that
+edge. At the following edge the side is out of reset while ``in_reset`` is
+still low, so ``settled`` rises and the side is open for a clock before it
+raises its request. Its clients, just reset, could push or pop once against
+the FIFO contents from before the reset.
+
+``reset_seen`` is cleared by the domain reset and set at an edge at which
+``in_reset`` is high, and ``settled`` rises only while it is set. The
+handshake then closes a side from the assertion of its reset until its own
+request has run, as the reset-served invariant requires.
 
 Other findings:
 
+- Raising ``clear_req`` while ``wait_ack_low`` is set takes the acknowledge
+  of the previous request as the answer and clears under an open far side
+  (``fifo_clear_raise_in_wait``).
+- Putting ``wait_ack_low`` on the domain reset fails as the handshake as
+  built does (``fifo_clear_wait_reset``). Putting the two line
+  synchronizers on it fails too (``fifo_clear_lines_reset``). The reset
+  empties the acknowledge synchronizer, so ``wait_ack_low`` falls while the
+  far ``clear_ack`` is still high, and the next request clears on that old
+  acknowledge.
+- A reset after this side's clear that sets no ``want`` reopens without a
+  clear of its own (``fifo_clear_no_want``). Putting ``want`` on the domain
+  reset instead of the power-on reset passes, because ``in_reset`` is still
+  high at the first edge after the release and sets it there.
+- Clears while ``in_reset`` is high are safe in the model. Without the
+  ``!in_reset`` term both sides are open within 31 rounds instead of 30.
 - Opening from the next value of ``settled`` instead of the flop lets a side
   open in the clock in which it lowers ``clear_ack``, while a pointer bit
   from the far clear can still be one edge behind (``fifo_clear_no_settled``).
@@ -385,6 +428,9 @@ Other findings:
   far side's copy check fails too (``fifo_clear_reset_copy``).
 - A decoded copy that follows the synchronized copy while closed opens with
   the far pointer from before the far clear (``fifo_clear_decode_open``).
+- A ``clear_ack`` that never falls keeps both sides closed for good, which
+  the liveness property finds (``fifo_clear_ack_stuck``, with the round
+  bound removed).
 
 Choices that the model forced:
 
@@ -393,18 +439,24 @@ Choices that the model forced:
   bits of the far pointer's last change are free, because the routed delay
   and skew of a Gray pointer are bounded by the smaller period, so the
   changes of two far edges arrive in order.
-- A reset is one step. It raises ``clear_req``, closes the side, clears
-  the synchronizers and leaves the pointers alone. Edges in reset change
-  only the writer's decoded copy and count, and the reset synchronizer may
-  let go at any of them.
+- The assertion of a domain reset is one step. It closes the side and
+  clears the flops on the domain reset, and it leaves the handshake flops
+  and the pointers alone. The reset stays asserted until the first
+  ``in_reset`` flop has caught it, because ``vpu_reset_sync`` holds its
+  output low for two edges after its source lets go. The release comes
+  after an edge, and it too may reach ``in_reset`` one edge late, which is
+  more freedom than a release in step with the clock needs.
 - A stopped clock is a run of steps without an edge of that side, which the
-  interleaving already contains, so it needs no state of its own.
+  interleaving already contains, so it needs no state of its own. A side
+  reset while its clock is stopped raises its request only when the clock
+  returns.
 
 Left out: data words and the storage, the RAM FIFO's fetch pointer and head
 register (they compare against the same synchronized copy), the reader's
 decoded copy (it feeds only ``rd_count``), the two-stage decode (one more
-clock of the same hold at zero), ``far_reset`` as an output, more than one
-FIFO, and routing skew beyond one clock.
+clock of the same hold at zero), ``far_reset`` as an output, a power-on
+reset after the start, more than one FIFO, and routing skew beyond one
+clock.
 
 Cross-domain messages
 ---------------------

@@ -71,6 +71,8 @@ model:
 	    '$(NO_LIVENESS); $(NO_CLEAR_CHECK); s/RESET_HOLDS_POINTERS : true;/RESET_HOLDS_POINTERS : false;/'
 	./run_model.sh fifo_clear_decode_open fifo_clear.m "decoded read pointer" \
 	    '$(NO_LIVENESS); s/DECODE_HELD_CLOSED : true;/DECODE_HELD_CLOSED : false;/'
+	./run_model.sh fifo_clear_no_full fifo_clear.m "holds more words than its depth" \
+	    '$(NO_LIVENESS); s/step := enable & open & !bit(x.used, PTR_BITS-1);/step := enable \& open;/'
 
 clean:
 	rm -rf $(BUILD)

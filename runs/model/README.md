@@ -120,32 +120,58 @@ The specification gives each owner's answer as a function of its table and the m
 
 ## Clear handshake model
 
-`model/fifo_clear.m` holds both sides of one dual-clock FIFO's clear handshake as `vpu_fifo_clear` and `vpu_dcfifo` build it, with every synchronizer bit free to arrive one edge late. The specification (Model of the clear handshake) gives what it holds, what it checks and what it leaves out. The RTL as built fails it, so its first run is an expected error and the passing run allows a reset only while its side is out of the handshake.
+`model/fifo_clear.m` holds both sides of one dual-clock FIFO's clear handshake with every synchronizer bit free to arrive one edge late. Its base configuration is the handshake on the power-on reset with `reset_seen`, and constants give the handshake as first built, the first attempt at a fix, and one fault of the fix each. The specification (Model of the clear handshake) gives what it holds, what it checks and what it leaves out.
 
 | Run | Expected | States | Rules fired | Time (s) | Outcome |
 | --- | --- | ---: | ---: | ---: | --- |
-| fifo_clear | error | 84,759 | 506,087 | 2 | pointers cleared while the far side is open |
-| fifo_clear_copy_check | error | 116,968 | 722,302 | 2 | open reader holds a write pointer copy that the writer did not launch |
-| fifo_clear_keep_wait | error | 103,581 | 598,966 | 1 | pointers cleared while the far side is open |
-| fifo_clear_idle_resets | pass | 140,128 | 881,426 | 9 | pass |
-| fifo_clear_early_lower | pass | 136,955 | 864,921 | 9 | pass |
-| fifo_clear_no_settled | error | 49,914 | 273,945 | 1 | open reader holds a write pointer copy that the writer did not launch |
-| fifo_clear_reset_clears | error | 11,408 | 50,049 | 0 | pointers cleared while the far side is open |
-| fifo_clear_reset_copy | error | 20,731 | 93,832 | 1 | open reader holds a write pointer copy that the writer did not launch |
-| fifo_clear_decode_open | error | 85,991 | 474,372 | 1 | open writer holds a decoded read pointer that the reader did not launch |
+| fifo_clear | pass | 1,260,917 | 6,729,594 | 72 | pass |
+| fifo_clear_liveness | pass | 554,883 | 1,980,043 | 103 | pass |
+| fifo_clear_short_bound | error | 112,279 | 304,990 | 5 | both sides open within the rounds (29 rounds) |
+| fifo_clear_ack_stuck | error | 128,195 | 460,268 | 21 | liveness property "both sides open" violated |
+| fifo_clear_as_built | error | 32,244 | 118,247 | 1 | pointers cleared while the far side is open |
+| fifo_clear_as_built_copy | error | 56,824 | 185,724 | 2 | open reader holds a write pointer copy that the writer did not launch |
+| fifo_clear_keep_wait | error | 27,421 | 104,077 | 1 | pointers cleared while the far side is open |
+| fifo_clear_as_built_idle | pass | 28,325 | 139,321 | 6 | pass |
+| fifo_clear_no_reset_seen | error | 162,269 | 722,135 | 8 | side opens before its own request has cleared since its reset |
+| fifo_clear_raise_in_wait | error | 622,122 | 2,024,216 | 21 | pointers cleared while the far side is open |
+| fifo_clear_no_want | error | 155,277 | 717,737 | 7 | side opens before its own request has cleared since its reset |
+| fifo_clear_wait_reset | error | 318,909 | 1,208,236 | 13 | pointers cleared while the far side is open |
+| fifo_clear_lines_reset | error | 112,251 | 452,854 | 4 | pointers cleared while the far side is open |
+| fifo_clear_early_lower | pass | 1,188,768 | 6,469,025 | 68 | pass |
+| fifo_clear_no_settled | error | 883,337 | 4,033,913 | 63 | open reader holds a write pointer copy that the writer did not launch |
+| fifo_clear_reset_clears | error | 192,413 | 597,038 | 6 | pointers cleared while the far side is open |
+| fifo_clear_reset_copy | error | 489,587 | 1,758,561 | 18 | open reader holds a write pointer copy that the writer did not launch |
+| fifo_clear_decode_open | error | 1,023,381 | 4,975,051 | 53 | open writer holds a decoded read pointer that the reader did not launch |
+| fifo_clear_no_full | error | 535,439 | 2,169,986 | 24 | open FIFO holds more words than its depth |
 
-A whole make took 6 min 39 s held to four cores (`taskset -c 0-3`) on a loaded machine. The two checks of the clear model were each seen to fail alone: `fifo_clear_copy_check` and `fifo_clear_reset_copy` remove the assertion at the clear, and the copy invariant still stops the run.
+The whole make took 14 min 33 s held to four cores (`taskset -c 0-3`) on a machine shared with other jobs, with the ring and triple-buffer runs as in `results.txt`. Every check of the clear model was seen to fail in a run of its own:
+
+- the assertion at the clear in `fifo_clear_as_built`, `fifo_clear_keep_wait` and four faults of the fix;
+- the copy invariants in `fifo_clear_as_built_copy` and `fifo_clear_reset_copy`, which remove the assertion, and in `fifo_clear_no_settled` (raw copy) and `fifo_clear_decode_open` (decoded copy);
+- the reset-served invariant in `fifo_clear_no_reset_seen` and `fifo_clear_no_want`;
+- the round bound in `fifo_clear_short_bound`, which sets 29 rounds;
+- the liveness property in `fifo_clear_ack_stuck`, where `clear_ack` never falls and the round bound is removed, so that only the liveness property can stop the run;
+- the words-held invariant in `fifo_clear_no_full`, where the writer pushes without looking at its count.
+
+Two faults of the fix pass and are recorded as findings, not as runs. A `want` flop on the domain reset passed with 996,077 states in 58 s, and clears without the `!in_reset` term passed the round bound at 31 rounds and failed it at 30. The first-attempt record `fifo_clear_keep_wait` now samples the request line as the far side sees it, `clear_req` gated by `wait_ack_low`, where the earlier model sampled `clear_req` itself.
 
 ### Traces
 
-Each error run's trace is kept as `NAME.trace` beside this note, trimmed from the verifier log by `model/trim_trace.sh`. A step is one rule. In a `ticks` step, `req_late`, `ack_late` and `ptr_late` (a bit mask of the Gray copy) name the bits that the first synchronizer flop of that side missed, so they reach the second flop one edge later than the others. The verifiers run on several threads, so a rerun can give a different trace of the same error.
+Each error run's trace is kept as `NAME.trace` beside this note, trimmed from the verifier log by `model/trim_trace.sh`. A step is one rule. In a `ticks` step, `req_late`, `ack_late`, `rst_late` and `ptr_late` (a bit mask of the Gray copy) name the bits that the first synchronizer flop of that side missed, so they reach the second flop one edge later than the others, and `release` lets the domain reset go after that edge. `rst_sync[1]` is `in_reset`. The verifiers run on several threads, so a rerun can give a different trace of the same error. Apart from `fifo_clear_no_full`, the traces come from the make before the one in `results.txt`, which lacked only that run, so the state counts of the error runs differ, and `fifo_clear_no_settled` stopped there on the reader's copy instead of the writer's. Rumur gives no trace for a liveness failure, so `fifo_clear_ack_stuck` has none.
 
-- `fifo_clear`: R clears on W's acknowledge, lowers `clear_req` (step 16) and is reset again before W's `clear_ack` falls (step 18). W catches the short low one edge late (step 22), lowers `clear_ack` and opens (step 23), while R, its synchronizer refilled with W's old `clear_ack`, clears at step 24.
-- `fifo_clear_copy_check`: the same stale acknowledge, followed to the copy. The reader opens with a write pointer that the writer pushed before the reader's clear.
-- `fifo_clear_keep_wait`: the candidate fix of the requester. The acknowledging side is reset while `clear_ack` is high, the requester opens on the fall, and the reset side acknowledges the request again from its synchronizer and clears.
-- `fifo_clear_no_settled`: W clears (step 35) and lowers `clear_req` (step 36). R misses the low pointer bit at step 37 and opens at step 38, in the clock in which it lowers `clear_ack`, with the old copy.
-- `fifo_clear_reset_clears`: a reset clears the pointers while the far side is open.
-- `fifo_clear_reset_copy`: the same without the assertion. The far side stays open with a copy that the reset side never launched since the far side's clear.
-- `fifo_clear_decode_open`: W's decoded copy loads the old read pointer while W is closed (step 28), and W opens with it at step 39.
+- `fifo_clear_as_built`: W is reset while it waits for `clear_ack` to fall (step 22) and raises `clear_req` again. R catches the short low one edge late (step 26) and opens (step 27), while W clears at step 28 on R's old `clear_ack`.
+- `fifo_clear_as_built_copy`: the same stale acknowledge, followed to the copy. W clears on it (step 28), opens and pushes (steps 30 and 31), and R acknowledges the short request, clears at step 32 and opens at step 34 with W's pointer 1 in its copy.
+- `fifo_clear_keep_wait`: W acknowledges R's power-up request (step 8) and is reset (step 10), which drops `clear_ack`. R clears, takes the fall as the end of its handshake and opens at step 18, and W, whose synchronizer still holds R's request, acknowledges it again and clears at step 19.
+- `fifo_clear_no_reset_seen`: R is reset at step 20. Its first `in_reset` flop misses the reset at step 21 and catches it at step 22, after which the reset is let go. At step 23 `in_reset` is still low, so `settled` rises and R opens before it raises a request.
+- `fifo_clear_raise_in_wait`: R raises `clear_req` again at step 17 while it waits for W's `clear_ack` to fall, and clears on that acknowledge at step 18. W lowers `clear_ack` on the gap between the requests (step 20), R opens at step 24, and W acknowledges the second request and clears at step 25.
+- `fifo_clear_no_want`: R is reset at step 10, one edge after its clear. With no `want` it finishes that handshake and opens at step 20 with no clear of its own since the reset.
+- `fifo_clear_wait_reset`: W is reset at step 13 just after its clear, so `wait_ack_low` is held low. W raises its next request at step 18 while R's `clear_ack` is still high and clears on it at step 22. W opens at step 24, and R acknowledges the second request and clears at step 25.
+- `fifo_clear_lines_reset`: W is reset at step 14 just after its clear, which empties its acknowledge synchronizer, so `wait_ack_low` falls at step 16 while R's `clear_ack` is still high. W raises its next request at step 18, R opens at step 20 on the short low of the request, and W clears at step 21 on R's old acknowledge.
+- `fifo_clear_no_settled`: R clears (step 44) and lowers `clear_req` (step 45). W misses a pointer bit of that clear at step 46 and opens at step 47, in the clock in which it lowers `clear_ack`, with the old copy.
+- `fifo_clear_reset_clears`: W is reset at step 26 while R is open and clears its pointers at once.
+- `fifo_clear_reset_copy`: the same without the assertion. W's reset clears its pointer (step 26), and R, open from step 27, takes a mixed copy (binary 3) that W never launched.
+- `fifo_clear_decode_open`: W's decoded copy loads the old read pointer while W is closed (step 34), and W opens with it at step 41.
+- `fifo_clear_no_full`: both sides open by step 20, and W pushes at steps 21 to 23 with no look at its count, so three words are held against a depth of two.
+- `fifo_clear_short_bound`: R is reset while it acknowledges W's power-up request, W is reset at step 9, and resets stop at step 10. W clears and acknowledges R's request at once, with `want` set, and after both handshakes runs its third. W is not yet open 29 rounds after step 10.
 
-`model/trim_trace.sh` fails when its log is missing or holds no error trace (tried on the passing `fifo_clear_idle_resets` log and on a missing file).
+`model/trim_trace.sh` fails when its log is missing or holds no error trace (tried on the passing `fifo_clear_as_built_idle` log, on a missing file, and on the liveness failure of `fifo_clear_ack_stuck`).
