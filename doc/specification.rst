@@ -471,7 +471,8 @@ raises its request. Its clients, just reset, could push or pop once against
 the FIFO contents from before the reset.
 
 ``reset_seen`` is cleared by the domain reset and set at an edge at which
-``in_reset`` is high, and ``settled`` rises only while it is set. The
+``in_reset`` is high, and ``settled`` rises only while it is set. The RTL
+holds its inverse, ``reset_unseen``, which the domain reset sets. The
 handshake then closes a side from the assertion of its reset until its own
 request has run, as the reset-served invariant requires.
 
