@@ -8,8 +8,9 @@ one, rows L1 to L3 from a review of the landed tree, rows G1 to G5 from
 the review of the deinterlacer and clock-gate change, rows C1 to C9
 from the review of the complete subsystem and its I/O budgets, rows T1 to
 T3 from the review of the tally-border change, rows T4 to T7 from the
-review of the border tied to the frame, and rows H1 to H5 from the review of
-the host tool. A covering test
+review of the border tied to the frame, rows H1 to H5 from the review of
+the host tool, and rows X1 to X5 from the review of the clear handshake, the
+payload crossings and the capture diagnostics. A covering test
 marked "open" is not yet written or has not yet passed, and the README lists
 it among the known issues.
 
@@ -643,3 +644,95 @@ Host tool
      - ``regmap_reset``, ``regmap_rw_fields``, ``regmap_ro_writes``,
        ``regmap_bad_addresses`` and ``soft_reset_<domain>`` on both wrapper
        sets
+
+Clear handshake, payload crossings and diagnostics
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A core SOFT_RESET during traffic on the frame writer's port, write
+       pointer at 5 (Gray 0111). A reset that cleared the pointer while it
+       raised ``clear_req`` could let a pointer bit reach the open memory
+       side before the request, which then pops a stale request. A model
+       that checks a side only when it opens never looks at that side.
+     - high
+     - Pointers take no reset and are cleared only inside the handshake.
+       The Murphi model checks in every state that an open side's copy is
+       zero or a value launched since its own last clear. It found the
+       handshake as built unsafe under a second reset inside a handshake,
+       so the handshake now keeps its state on the power-on reset of each
+       side and a domain reset asks for a handshake through a synchronized
+       ``in_reset``, with ``want`` and ``reset_unseen``.
+     - ``fifo_clear`` and ``fifo_clear_liveness`` pass in ``make model``,
+       with the as-built handshake, the first attempt and seven faults of
+       the fix as expected counterexamples; the FIFO unit case that replays
+       the as-built trace failed on the RTL before the fix and passes after
+       it
+   * - X2
+     - Every counterexample of the clear model rests on one line arriving a
+       clock before another or on a mixed pointer copy. Plain-flop
+       synchronizers deliver every bit exactly two clocks late, so a unit
+       case built from a trace passes on the unfixed RTL.
+     - medium
+     - The FIFO unit bench sets each synchronizer bit to one or two clocks
+       by writing the second flop after the edge, checks the copy invariant
+       and the clear rule in every clock, and replays each trace.
+     - ``+replay`` and ``+replay_model`` groups of the FIFO unit suite on
+       both wrapper sets and in Icarus; ``clear_faults.sh``, in which five
+       planted copies fail their case and the tolerated early request
+       passes every case
+   * - X3
+     - 1080i60 with field N's first active line 50 us after the clock
+       returns. The presence divider runs free, so the release falls
+       anywhere in a band, and a reference timed from the return alone
+       takes one field for every divider phase while the design may take
+       N or N + 1.
+     - medium
+     - The specification gives the release band and the first-field rule.
+       The reference capture leaves the hold at the band's end, the source
+       returns its clock only where no field starts in the undecided span,
+       and one directed case returns it inside the span and accepts either
+       field. The counts need no scaling at CI size.
+     - ``loss_return_before_band``, ``loss_return_in_band`` and
+       ``loss_return_after_span`` on both wrapper sets, the band check of
+       ``cap_rst_n`` in every loss case, and ``release_plants.sh``, whose
+       early and late releases each fail a loss case
+   * - X4
+     - LOSS_MATTE set, the capture clock stops, and a core SOFT_RESET is
+       held inside the loss. The core's loss level is at its reset value
+       while the reset is held, so a testbench that judges the windows by
+       that level fails a correct design, or passes a late or missing
+       detection.
+     - medium
+     - The windows are judged from the source model's stop and return times
+       and a model of the divider's phase, with the output's crossing as the
+       only tolerance. The loss level and LOSS_EVENTS are checked against the
+       same instants and the specification's bands.
+     - ``loss_matte_edges_*``, ``loss_short_stop_i60``,
+       ``tally_loss_core_reset_hold_i60``, ``_p30`` and
+       ``tally_loss_core_reset_hold_matte_i60`` on both wrapper sets, and
+       ``loss_plants.sh``, whose early and late detection and late
+       LOSS_MATTE sample each fail a window case
+   * - X5
+     - A capture write one host clock after the capture clock's last edge is
+       answered TIMEOUT, and the loss hold resets the register, so a
+       read-back passes at every offset. The payload window of that request
+       never closes, and the next request trips a payload check on a correct
+       design.
+     - medium
+     - The interface document states both outcomes and the tool reports
+       them. The payload window ends at the take, at the far side's reset or
+       at a withdrawal after a timeout, and the bridge reuses a payload only
+       after that.
+     - ``capture_write_short_stop`` and ``capture_write_long_stop`` at eight
+       offsets on both wrapper sets, the payload assertion in every top-level
+       run with ``payload_withdraw`` and ``payload_plant.sh``, and the tool's
+       ``test_capture_write`` unit tests
