@@ -672,8 +672,8 @@ Clear handshake, payload crossings and diagnostics
        side and a domain reset asks for a handshake through a synchronized
        ``in_reset``, with ``want`` and ``reset_unseen``.
      - ``fifo_clear`` and ``fifo_clear_liveness`` pass in ``make model``,
-       with the as-built handshake, the first attempt and seven faults of
-       the fix as expected counterexamples; the FIFO unit case that replays
+       with the as-built handshake, the first attempt and twelve planted
+       faults as expected counterexamples; the FIFO unit case that replays
        the as-built trace failed on the RTL before the fix and passes after
        it
    * - X2
