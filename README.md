@@ -376,34 +376,12 @@ Missed target:
   arithmetic. In 1080i60 the full-size loss case relocks in 1.480 field
   periods.
 
-Failing test:
-
-- FIFO clear after a second reset. The read side of a FIFO clears, lowers
-  `clear_req` and is reset again while the write side's `clear_ack` is
-  still high. The write side opens on the short low, the read side clears
-  again on the old `clear_ack` in its synchronizer, and the reader then pops
-  a word from before the reopen. The clear model's `fifo_clear` trace shows
-  the order, and the FIFO unit suite's `+replay_model` case fails on it with
-  both wrapper sets (`runs/2026-12-22-fifo-replay`). The fix of
-  `vpu_fifo_clear.sv` is not made yet.
-
 Left out:
 
 - The half-transparent tally border. The half mix,
   `b + (((t - b) * 129 + 128) >> 8)` a sample, took the keyer and blender to 2,084 LUT4 and carry
   halves against its limit of 2,058, so the border is opaque only, as the
   architecture allows. The specification says so.
-
-Failing test:
-
-- The clear handshake of every dual-clock FIFO fails its Murphi model
-  (`fifo_clear` in `make model`). A side reset while it waits for
-  `clear_ack` to fall, or while it raises `clear_ack`, can complete or
-  answer a handshake on a line that belongs to the previous one, and a
-  pointer can then move under an open far side. The specification (Model of
-  the clear handshake) gives both cases and why the RTL is unchanged. The
-  model passes when a reset comes only while its side is out of the
-  handshake, and no FIFO unit case replays the traces yet.
 
 Weaknesses:
 
@@ -412,17 +390,17 @@ Weaknesses:
   turns intra because its F-1 or F-2 slot was granted again is never
   reached, because a new field starts a normal job first, so the testbench
   checks only that a loss job is full while no field has ended since the
-  last job started. The testbench judges the matte windows of a stale held
-  frame and of LOSS_MATTE by the scenario's loss times with margins of 1 to
-  5 us, not by the core's own loss level, and reads LOSS_MATTE as it is now
-  rather than as it was in each loss. That an abandoned loss job keeps its
-  writes shows only in the first frame after the input returns.
-- After a core reset during a loss the testbench judges the stale window to
-  the clock from `core_rst_n` and the presence toggle, but the hold cases
-  place their frame start 1.2 us inside the window, so neither end of it is
-  probed to the clock. A testbench that counted 1 extra clock for a high
-  toggle instead of 4 still passed them. No case holds a core reset during a
-  loss with LOSS_MATTE set.
+  last job started. The testbench reads LOSS_MATTE as it is now rather than
+  as it was in each loss. That an abandoned loss job keeps its writes shows
+  only in the first frame after the input returns.
+- The loss level and stale windows rest on the testbench's model of the
+  presence divider's phase, which is checked against the presence toggle
+  where the build carries that probe (not on the netlist). The windows after
+  a core reset keep the spread of the SOFT_RESET write, from the last byte
+  of its request to its reply (about 0.11 us), and the windows after a
+  memory reset and the clearing GRANT keep margins of 1 us and 2 us. The
+  window edges are probed to the clock in 1080i60 only, and the core-reset
+  windows in both formats.
 - The host tool's FT232H link has not been run, because no board is on this
   machine. Its pyftdi calls (synchronous FIFO mode, latency timer, reads and
   writes) are written from the package's documentation only. Every other
@@ -443,12 +421,18 @@ Weaknesses:
   the top-level suite fails 34 runs there for reasons of the raster (the
   moving box leaves the picture and gives equal frames, and two cases are
   timed for 64-pixel lines), listed in `tb/README.md`.
-- The reference capture now leaves the loss hold with the design's
-  `cap_rst_n`, so a design that released the hold too early would not be
-  caught by the loss cases, only one that releases it late.
-- A core reset held during a loss with LOSS_MATTE set shows the held frame
-  in the same window as the stale case, by reading of the RTL. No case runs
-  it.
+- The reference capture leaves the loss hold at the end of the
+  specification's release band, computed from the testbench's own clocks,
+  and the design's `cap_rst_n` is checked against that band. A release less
+  than a line plus the band's width early (about 1.5 us at CI size) cannot
+  change the first field captured, so only the band check catches it, and
+  that check needs the `cap_rst_n` probe, which the netlist does not carry.
+  The return placement assumes nominal line lengths, so a short or long line
+  injected just before a return would misplace it. No case does that.
+- At CI size `T_rel` is about 3.9 lines, so a field missed in or just after
+  the undecided span completes 2.07 field periods after the return. The
+  band cases therefore do not apply the two-field relock limit, which is a
+  full-size figure.
 - The faults planted in the second release's rectangle generator that
   still apply to the four-bar border (a mix stage that trusts the flag
   alone, the colour of the both state, the job copy's timing, the state's
@@ -511,18 +495,47 @@ Weaknesses:
   within an access and returns after the timeout no longer answers the next
   request with the old data. A clock that stops twice and returns in between
   only while no request is raised can still leave an access held under the
-  tag of the next request, and a timed-out write can still take effect when
-  the clock returns. Only reads are tested after a clock stop. A request
-  raised on the first clock edge after a domain's release is ignored and
-  times out, as the interface document states.
+  tag of the next request. A request raised on the first clock edge after a
+  domain's release is ignored and times out, as the interface document
+  states. At the default REG_TIMEOUT a capture write that times out on a
+  stopped clock always meets a declared loss, so the tool's "no loss"
+  outcome and a timed-out write that lands are not run (every build keeps
+  REG_TIMEOUT at 1024). The write cases take the edges on which SCRATCH and
+  the acknowledge move from probes of a control write, because the
+  documents do not number them, and their short stops always fall mid-line,
+  so the TRS part of the one-per-stop error bound is never reached.
 - Crossings are known by the `vpu_crossing` marks on their always blocks.
   The check trusts a Gray mark (a simulation assertion in the trace
-  recorder checks the code), and a payload mark says that the source holds
-  still without the check proving it. A flop that synthesis merges with an
-  identical flop of another block keeps one mark, which is not checked. The
-  two lines of a FIFO's clear handshake pass through separate one-bit
-  synchronizers with no bound on the skew between them, and no proof shows
-  that the clear protocol needs no order between the two.
+  recorder checks the code). Payload stability is asserted in simulation on
+  both wrapper sets, not proven. The merged-flop check reads a flop listing
+  from a second Yosys run that repeats the main one up to LUT mapping, so it
+  relies on Yosys being deterministic and matches registers by name (array
+  elements share one name, and merges inside one block are not reported). A
+  marked register that synthesis removes as unused fails the check. The
+  crossing check does not trace a flop that samples a reset net of its own
+  domain, so the `in_reset` synchronizers of the FIFO clear are not in its
+  report. The clear handshake's lines and pointer bits are modelled with a
+  freedom of one clock each (`fifo_clear` in `make model`) and replayed with
+  one- and two-clock delays in the FIFO unit suite. A bit that arrives a
+  third clock late, routing skew on top of a late capture, is not modelled,
+  and the model holds one FIFO with two-bit pointers and no data.
+- Payload hazards outside the checked window: a slave whose clock stops with
+  a request in its synchronizer takes it when the clock returns, after the
+  bridge has withdrawn it, and a return within a slave clock of the next
+  launch could take a half-old, half-new payload (simulation cannot show a
+  mixed take). A trace clock returning within a host clock of the 64-clock
+  timeout could meet the edge that clears the withdrawn command. The memory
+  slave's stale acknowledge is one memory clock long and its margin is not
+  measured. The acknowledge window's withdrawal end is never exercised.
+- The capture FIFO's memory side now stays open through an input loss and
+  closes a few capture clocks after the clock returns, because a reset
+  asserted while its clock is stopped raises its request on the third edge
+  after the return. The field writer abandons its open field then, not at
+  the loss detection.
+- The kept error counters sample event flops that the loss hold clears
+  asynchronously. That is safe because the hold asserts after the capture
+  clock has stopped; a clock that slowed below the detection rate without
+  stopping would make it a reset-domain crossing.
 - Trace: the top-level status cases find a skewed status only through the
   testbench's skew model, which delays synchronizer bits by writing into
   Verilator's flop state, because Verilator moves every bit of a
@@ -600,10 +613,9 @@ Weaknesses:
   simulation check cover them, and nothing proves them formally.
 - BUS_STATUS shows a timeout against a domain in reset for one host clock
   only, and the bridge has no byte timeout.
-- The tool's report of a timed-out capture write has no case of its own,
-  neither in the host unit tests nor over the link. Across a loss only
-  TRS_ERRORS is checked (`capture_errors_kept_through_loss`), and
-  LINE_ERRORS and FIELD_ERRORS share its reset by reading of the RTL.
+- The tool's report of a timed-out capture write is tested in the host
+  unit tests against the fake bridge only, not over the link, and its CLI
+  exit status only through `Device`.
 - CI took 9 min 17 s on an idle machine for release 4.0, 8 min 49 s for
   release 3.0, 15 min 8 s for release 2.0 and 18 min 21 s for release 1.0,
   because the route time of a seed varies by minutes (7.0 min for seed 1 of
