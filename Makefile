@@ -9,7 +9,7 @@ CHECKS := build/flow/checks
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
 .PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan \
-  quality coverage gls xcheck budget release host-test link-test host-full full-build
+  quality coverage gls xcheck budget release host-test link-test host-full full-build plants
 
 # Synthesis with place and route and the planted faults are the longest
 # paths. The flow runs in a make of its own, whose own job slot starts the
@@ -140,9 +140,16 @@ gls:
 xcheck:
 	bash tb/xcheck/run.sh
 
+# Planted copies that the release, loss-window and payload checks must fail
+plants:
+	@mkdir -p build/plants
+	@status=0; for script in release_plants loss_plants payload_plant; do \
+	  JOBS=4 bash tb/$$script.sh > build/plants/$$script.log 2>&1; rc=$$?; \
+	  echo "plants $$script: exit $$rc"; [ $$rc = 0 ] || status=1; done; exit $$status
+
 # RELEASE
 # Every run of a release from committed files. The four seeds and the long
 # simulations start first, and the shorter runs share the other job slots.
 release:
 	$(MAKE) ci
-	$(MAKE) -k -j4 fullsize sim-full host-full unit-full model quality coverage gls xcheck ooc budget
+	$(MAKE) -k -j4 fullsize sim-full host-full unit-full model quality coverage gls xcheck ooc budget plants

@@ -72,6 +72,7 @@ needs, works with an empty `HOME` and runs `make -k -j4 ci`.
 | `make gls` | smoke cases on the synthesized netlist | release |
 | `make xcheck` | four-state run in Icarus, with the tally border never enabled and lit | release |
 | `make budget` | the graphics unit and the keyer and blender out of context against their release 1.0 figures | release |
+| `make plants` | the planted copies that the reference release, the loss windows and the payload assertion must each fail (`tb/release_plants.sh`, `tb/loss_plants.sh`, `tb/payload_plant.sh`) | release |
 | `make release` | `make ci`, then every release target above with `-j4` | release |
 
 `build/` holds every result, keyed by the content of its inputs, so a stage
