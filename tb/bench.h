@@ -824,7 +824,7 @@ public:
         if (rise[HOST]) track_request_bytes(), last_host_rise_ps = now_ps;
         if (rise[CAP]) presence_edge();
         if (rise[CORE]) core_rises_seen.push_back(now_ps);
-        if (core_rises_seen.size() > 65536) core_rises_seen.pop_front();
+        while (!core_rises_seen.empty() && core_rises_seen.front() < now_ps - 20e9) core_rises_seen.pop_front();
         watch_loss_level(rise[CORE]);
         if (rise[HOST] && on_host_edge) on_host_edge();
 
@@ -1399,7 +1399,11 @@ public:
     double core_edge_after(double t, int n) const {
         if (t > 1e299) return 1e300;
         const double period = 2 * clocks[CORE].half();
-        if (core_rises_seen.empty() || t < core_rises_seen.front()) return t + n * period;
+        // The core clock never drifts, so an edge older than the kept ones
+        // follows from the oldest kept edge and the period.
+        if (core_rises_seen.empty()) return t + n * period;
+        if (t < core_rises_seen.front())
+            return core_rises_seen.front() + (std::floor((t - core_rises_seen.front()) / period) + n) * period;
         if (t >= core_rises_seen.back())
             return core_rises_seen.back() + (std::floor((t - core_rises_seen.back()) / period) + n) * period;
         size_t first = size_t(std::upper_bound(core_rises_seen.begin(), core_rises_seen.end(), t) - core_rises_seen.begin());
