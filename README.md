@@ -93,7 +93,85 @@ three quarters of it. We keep the rest off that path:
 
 The timings on a shared machine are in `runs/2026-12-21-ci-time`, and the
 idle-machine times of the releases are in `runs/2026-12-22-release`,
-`runs/2026-12-22-release2`, `runs/2026-12-22-release3` and `runs/2026-12-22-release4`.
+`runs/2026-12-22-release2`, `runs/2026-12-22-release3`, `runs/2026-12-22-release4` and `runs/2026-12-23-release5`.
+
+## Release 5.0
+
+Release 5.0 closes three crossing arguments that rested on reading alone and
+two diagnostics, and runs the whole release again. The clear handshake of
+the dual-clock FIFOs has a Murphi model (`model/fifo_clear.m`), which found
+the handshake as built unsafe when a side is reset again inside a handshake.
+The handshake now keeps its state on the power-on reset of each side, and a
+domain reset asks for a handshake through a synchronized `in_reset`
+(specification, Dual-clock FIFO and its reset). The FIFO unit suite replays
+the model's traces with each synchronizer bit set to one or two clocks. The
+top-level testbench asserts that every register and trace payload holds
+still for its window, and the crossing check reports flops that synthesis
+merged across blocks. TRS_ERRORS, LINE_ERRORS and FIELD_ERRORS keep their
+counts through an input loss, the outcomes of a capture write through a
+stopped clock are specified, run and reported by `vpuctl`, and the
+testbench's reference capture and loss windows no longer take any timing
+from the design's own loss signals. The review of this change found five
+faults, rows X1 to X5 of `doc/design_review.rst`, each with its covering
+run.
+
+Release 5.0 is commit 1ce9cfa. Every figure in the table comes from that
+commit, run in one clean clone with an empty build folder: `.ci/run` first,
+then `make release` (`runs/2026-12-23-release5`, with the four seeds in
+`runs/2026-12-23-release5-fullsize`). A first release run on e6e128d failed
+only the full-size input loss, on a testbench limit that 1ce9cfa removes,
+and the whole release was run again; the record gives both. Later commits
+change documents and run records only.
+
+| Target | Figure | Met | Run |
+|---|---|---|---|
+| CI (`.ci/run`) on a fresh clone, empty `HOME`, idle machine, twenty minutes | passed in 10 min 20 s, one single-core simulation beside it (10 min 47 s on e6e128d, idle) | yes | `.ci/run` |
+| Top-level testbench against the reference model, both wrapper sets | 1,252 passed, 0 failed, among them the payload window summary of every run, the capture counter and write-through-stop cases, the band and window cases and the core reset held during a loss with LOSS_MATTE | yes | `.ci/run` |
+| Host tool against the design over the simulation link, both wrapper sets, 48 x 16 | 46 passed, 0 failed | yes | `.ci/run` |
+| Host tool unit tests, map against the documents | 107 passed, 3 generated files agree with the map | yes | `.ci/run` |
+| Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 | yes | `.ci/run` |
+| With the tally off, every earlier case keeps its frames | 4,890 of 4,890 job frames of release 1.0 equal | yes | `.ci/run` |
+| Planted faults | 13 of 13 rows caught, the new row 13 (a dropped `keep`) by the merged-flop check | yes | `make faults` in `.ci/run` |
+| Reference model | 70 passed, 0 failed | yes | `.ci/run` |
+| Unit suites on every raster and seed | infra 262, capture 227, memory 72, ownership 12, output 26, deinterlacer 4371, compositor 228, trace 112, I2C 78, all passing | yes | `make unit-full` |
+| Clear handshake model | `fifo_clear` and `fifo_clear_liveness` pass, 15 runs give their expected counterexample, the ring and triple-buffer runs as before | yes | `make model` |
+| Planted copies of the release, loss-window and payload checks | every copy caught | yes | `make plants` |
+| Capture 74.25 MHz | 123.7 to 135.5 MHz, four seeds | yes | `make fullsize` |
+| Core 54 MHz | 72.3 to 76.6 MHz, four seeds | yes | same |
+| Memory 135 MHz | 138.7 to 152.1 MHz, four seeds | yes | same |
+| Output 74.25 MHz | 95.5 to 103.1 MHz, four seeds | yes | same |
+| Host 60 MHz | 71.5 to 78.8 MHz, four seeds | yes | same |
+| Setup and hold with clock skew | worst setup 0.185 ns (seed 3), worst hold 0.172 ns (seeds 1 and 3) | yes | same, `skew-seed*.md` |
+| Every crossing listed, synchronized and bounded | 272 crossings on each seed, 0 merged marked flops | yes | same, `crossings-seed*.md` |
+| Clock-gate enables, fanout and worst path | 15 enable registers, 7,172 loads, worst slack 1.685 ns (seed 2) | yes | same, `gates-seed*.md` |
+| Bitstream | packed on all four seeds | yes | same |
+| I/O budget of every external interface | every margin positive on all four seeds, video-in hold 0.760 ns and memory setup with skew 0.185 ns at worst; assumed figures marked | yes | `fpga/README.md` (I/O timing) |
+| Units out of context, a third above their clock | all eight met: deinterlacer 90.7 to 97.6 MHz against 72, compositor 119.4 against 72, field writer group 184.6 to 185.9 against 180 | yes | `make ooc` |
+| Core at least 20 frames a second, 1080i60, every layer on with the border lit | 40.79 frames/s; 1080p30 30.00 | yes | `make sim-full` |
+| Output underflows and capture overflows | 0 and 0 in both formats | yes | same |
+| Input loss at full size with a tally change during it | preview shown 33.1 ms after its write against 57.8 ms; 19,125 output lines, 0 dropped; relock 1.480 field periods; loss level, LOSS_EVENTS and payload windows checked | yes | same, `full_loss_1080i60` |
+| 1080p graphics plane loaded over the link, composed frames against the model | 2,395,528 host clocks (39.93 ms) against about 39 ms; frames checked, no failure | yes | `make host-full` |
+| Trace readout within 5 % of the 30 MB/s reply limit | 73,728 bytes in 147,644 host clocks, 29.96 MB/s | yes | same |
+| Line coverage, 90 % | 96.4 % (3615 of 3751 lines) | yes | `make coverage` |
+| Smoke cases on the synthesized netlist | 23 cases pass | yes | `make gls` |
+| Four-state run, border never enabled and lit | 0 unknown samples in all four rounds | yes | `make xcheck` |
+| Deinterlacer quality | unchanged from release 1.0 | yes | `make quality` |
+| Graphics unit grows by a tenth at most | 1,497 to 1,625 LUT4 and carry halves against release 1.0, +8.6 % | yes | `make budget` |
+| Keyer and blender grows by a tenth at most | 1,871 to 1,913, +2.2 % | yes | same |
+| Full-size use grows by the two allowances at most | 28,453 to 29,065, +612 against 336; the tally took +199 (release 4.0), the clear handshake on the power-on reset about +410 | no | `make fullsize`, Known issues |
+| 1080p30 relock within two field periods | not possible at 30 frames a second (see Known issues) | no | specification, `loss_midline_p30` |
+
+Full-size use, LUT4 and carry halves against release 4.0: 28,652 to 29,065
+(+413), flip-flops 27,621 to 27,885 (+264), block RAMs and multipliers
+unchanged (78 and 47). In `vpu_fifo_clear` alone the handshake went from 12
+to 20 LUT4 and from 11 to 15 flops a side, and the design has about eighty
+FIFO sides.
+
+The review of release 4.0 left one low finding, now closed: the skew report
+broke a tie between equal arrivals by the order in which it met them, which
+changed with Python's hash seed. Every launching register is now kept in
+name order, and six hash seeds on one routed design gave byte-identical
+skew, crossing and gate reports (`runs/2026-12-22-merged-flops`).
 
 ## Release 4.0
 
@@ -361,7 +439,7 @@ checks the status of each of its runs in a loop. The records of earlier trees st
 
 Each item is a missed target, a failing test, a part not yet built or a
 weakness found by a run or by reading, with its reason. Figures are from
-release 4.0 (commit cd9e661) unless an item names another run.
+release 5.0 (commit 1ce9cfa) unless an item names another run.
 
 Missed target:
 
@@ -376,6 +454,15 @@ Missed target:
   line. No case returns it at the worst point. The specification records the
   arithmetic. In 1080i60 the full-size loss case relocks in 1.480 field
   periods.
+
+- Full-size use against release 1.0. The allowance of the tally change was
+  the tenth of each of its two units, 336 LUT4 and carry halves in all, and
+  the tally took 199 of them. The clear handshake on the power-on reset then
+  added about 410 (20 LUT4 a FIFO side in `vpu_fifo_clear` against 12, on
+  about eighty sides), so the design has 29,065 against 28,453 (+612). The
+  fix is needed for correctness (design review X1), no cheaper handshake
+  passed the model (keeping only the waiting half failed it), and no other
+  attempt was made. Both units stay within their own tenth.
 
 Left out:
 
@@ -468,13 +555,13 @@ Weaknesses:
 - Clock skew comes from the pips of each routed clock net at the Trellis
   figures, 50 ps for a global pip that the database does not list. The
   delay of the global network's own buffers is in neither the database nor
-  nextpnr, so the 0.257 ns worst hold slack with skew is also the margin
+  nextpnr, so the 0.172 ns worst hold slack with skew is also the margin
   left for it. The I/O budgets use the routed insertion only as a lower
   bound and an assumed 3.5 ns as the upper one.
 - The I/O budgets rest on assumed device and board figures where the
   Trellis database has none (global network, DCC, PLL outputs, the DELAYG
-  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.790 ns at
-  worst, seed 1) and USB input hold (1.063 ns) need their input delays of 59 and
+  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.760 ns at
+  worst, seed 4) and USB input hold (1.063 ns) need their input delays of 59 and
   127 taps. The delay a tap is assumed. Before commit 5761923 the shell asked
   for the zero-hold delay in a way that nextpnr overrode with a delay of 0,
   so bitstreams of earlier commits had no input delay.
@@ -617,12 +704,14 @@ Weaknesses:
 - The tool's report of a timed-out capture write is tested in the host
   unit tests against the fake bridge only, not over the link, and its CLI
   exit status only through `Device`.
-- CI took 9 min 17 s on an idle machine for release 4.0, 8 min 49 s for
-  release 3.0, 15 min 8 s for release 2.0 and 18 min 21 s for release 1.0,
-  because the route time of a seed varies by minutes (7.0 min for seed 1 of
-  release 4.0). Place and
-  route of seed 1 is most of it and runs on one core, so CI time follows
-  the router more than the tests. CI runs only the unit suites that planted rows name, so a change to the infra,
+- CI took 10 min 20 s for release 5.0 (10 min 47 s on an idle machine for
+  its first run), 9 min 17 s for
+  release 4.0, 8 min 49 s for release 3.0, 15 min 8 s for release 2.0 and
+  18 min 21 s for release 1.0, because the route time of a seed varies by
+  minutes (6.6 min for seed 1 of release 5.0). Place and route is most of
+  it and runs on one core, so CI time follows the router more than the
+  tests. Since release 5.0 the longest path is the route of fault row 13,
+  which drops a `keep` and needs a placed design of its own. CI runs only the unit suites that planted rows name, so a change to the infra,
   capture, deinterlacer, memory, ownership or output unit is tested in CI
   by the top-level testbench alone until `make unit` is run.
 - The four domain register files (`rtl/host/regs_*.sv`) repeat one counter
