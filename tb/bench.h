@@ -560,6 +560,17 @@ public:
     double release_earliest() const { return period(CAP) + (p.return_cycles + 2) * period(CORE); }
     double release_latest() const { return 18 * period(CAP) + (p.return_cycles + 3) * period(CORE); }
 
+    // The loss level's bands of the specification, from the last capture
+    // edge before the stop and from the first one after the return
+    double detection_earliest() const {
+        return -15 * clocks[CAP].period_ps + (p.loss_cycles + 2) * clocks[CORE].period_ps;
+    }
+    double detection_latest() const { return (p.loss_cycles + 3) * clocks[CORE].period_ps; }
+    double level_clear_earliest() const { return (p.return_cycles + 2) * clocks[CORE].period_ps; }
+    double level_clear_latest() const {
+        return 15 * clocks[CAP].period_ps + (p.return_cycles + 3) * clocks[CORE].period_ps;
+    }
+
     // Capture clocks from t_r to the first and last field start that the
     // first-field rule leaves undecided
     long span_first() const { return long(std::ceil(release_earliest() / period(CAP) - 1e-9)); }
@@ -688,7 +699,7 @@ public:
         else if (held && field_start < 0) note("capture clock held %ld clocks longer, out of the undecided span", held);
 
         bool hold_certain = last_capture_edge_ps >= 0 &&
-                            now_ps > last_capture_edge_ps + (p.loss_cycles + 3) * period(CORE) && !(soft_reset_bits & 1);
+                            now_ps > last_capture_edge_ps + detection_latest() && !(soft_reset_bits & 1);
         double return_at = now_ps;
         start_clock(CAP);
         const ClockGen& c = clocks[CAP];
@@ -1630,7 +1641,6 @@ public:
 
     // Level changes older than a few microseconds, or all of them at the end
     void check_loss_level(bool all) {
-        const double band_cap = 15 * clocks[CAP].period_ps, core = clocks[CORE].period_ps;
         auto spans = level_spans();
         char text[300];
         for (; level_changes_checked < level_changes.size(); ++level_changes_checked) {
@@ -1653,11 +1663,11 @@ public:
             const InputStop& stop = input_stops[match->stop];
             double band_from, band_to;
             if (change.level && !match->after_reset) {
-                band_from = stop.stop_ps - band_cap + (p.loss_cycles + 2) * core;
-                band_to = stop.stop_ps + (p.loss_cycles + 3) * core;
+                band_from = stop.stop_ps + detection_earliest();
+                band_to = stop.stop_ps + detection_latest();
             } else if (!change.level && match->fall_late >= stop.return_ps) {
-                band_from = stop.return_ps + (p.return_cycles + 2) * core;
-                band_to = stop.return_ps + band_cap + (p.return_cycles + 3) * core;
+                band_from = stop.return_ps + level_clear_earliest();
+                band_to = stop.return_ps + level_clear_latest();
             } else {
                 continue;
             }

@@ -1484,13 +1484,6 @@ static ErrorCounts plus(const ErrorCounts& a, const ErrorCounts& c) {
     return {a.trs + c.trs, a.line + c.line, a.field + c.field};
 }
 
-// Loss detection band of the specification, from the last capture edge
-// before the stop
-static double detection_earliest_ps(const Bench& b) {
-    return -15 * b.clocks[CAP].period_ps + (b.p.loss_cycles + 2) * b.clocks[CORE].period_ps;
-}
-static double detection_latest_ps(const Bench& b) { return (b.p.loss_cycles + 3) * b.clocks[CORE].period_ps; }
-
 // One step of the clock loop, true when the capture clock rose in it
 static bool step_capture_edge(Bench& b) {
     bool level = b.clocks[CAP].level;
@@ -1503,7 +1496,7 @@ static bool step_capture_edge(Bench& b) {
 static void loss_hold(Bench& b, double stop_at) {
     b.stop_clock(CAP);
     b.capture_reset_begin();
-    b.run_until_ps(stop_at + detection_latest_ps(b) + 0.5e6);
+    b.run_until_ps(stop_at + b.detection_latest() + 0.5e6);
     b.clear_history_at(stop_at + 3e6);
     b.loss_active = true;
 }
@@ -1649,9 +1642,9 @@ static void scenario_capture_write_stop(Run& r, bool long_stop) {
     double host_ps = b.clocks[HOST].period_ps;
     double stop_ps = long_stop ? b.p.reg_timeout * host_ps + 3e6 : 1e6;
     if (long_stop)
-        r.cases.check(stop_ps > detection_latest_ps(b) + 2e6, "long stop not clearly past the latest detection");
+        r.cases.check(stop_ps > b.detection_latest() + 2e6, "long stop not clearly past the latest detection");
     else
-        r.cases.check(stop_ps < detection_earliest_ps(b) - 1e6, "short stop not clearly before the earliest detection");
+        r.cases.check(stop_ps < b.detection_earliest() - 1e6, "short stop not clearly before the earliest detection");
 
     // SCRATCH takes the write on the edge after the strobe, and the answer
     // reaches the host only if the acknowledge rose before the stop
