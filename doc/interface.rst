@@ -389,6 +389,9 @@ Address Name         Type Reset Meaning
                                 loss
 0x005   OVERFLOWS    RO   0     words lost to a full capture FIFO
 0x006   SCRATCH      RW   0
+0x007   INPUT_LINE   RO   0     bits 11:0 capture clocks from EAV to EAV of the
+                                last line, 0 until one is measured; bits 17:16 its
+                                family, 0 neither, 1 60 Hz, 2 50 Hz
 ======= ============ ==== ===== ==================================================
 
 .. end of generated text
@@ -632,8 +635,11 @@ Address Name            Type Reset  Meaning
                                     want of their word
 0x006   MATTE_FRAMES    RO   0      frames sent as matte
 0x007   STATUS          RO   0      bit 0 a buffer is SHOWING, bits 2:1 its index, bit
-                                    3 input lost, bit 4 held frame stale
+                                    3 input lost, bit 4 held frame stale, bit 5
+                                    standard of this frame, 0 1080p60, 1 1080p50
 0x008   SCRATCH         RW   0
+0x009   STANDARD        RW   0      bits 1:0 0 1080p60, 1 1080p50; a write of 2 or 3
+                                    is ignored
 ======= =============== ==== ====== ==================================================
 
 .. end of generated text

@@ -2,7 +2,8 @@
 module vpu_top #(
   parameter int H_ACTIVE       = 1920,
   parameter int V_ACTIVE       = 1080,
-  parameter int H_TOTAL        = 2200,
+  parameter int H_TOTAL        = 2200,   // samples a line, 60 Hz
+  parameter int H_TOTAL_50     = 2640,   // samples a line, 50 Hz
   parameter int V_TOTAL        = 1125,
   parameter int V_START        = 42,
   parameter int INIT_CYCLES    = 13500,
@@ -352,11 +353,15 @@ module vpu_top #(
   logic        presence_toggle;
   logic        cap_locked, cap_last_parity, cap_last_progressive;
   logic        ev_fields, ev_trs_errors, ev_line_errors, ev_field_errors, ev_overflows;
+  logic [11:0] cap_line_length;
+  logic [1:0]  cap_line_family;
   logic [3:0]  cap_probe_trs;
 
   capture_rx #(
     .H_ACTIVE(H_ACTIVE),
-    .V_ACTIVE(V_ACTIVE)
+    .V_ACTIVE(V_ACTIVE),
+    .LINE_60 (H_TOTAL),
+    .LINE_50 (H_TOTAL_50)
   ) capture (
     .clk             (cap_clk),
     .rst_n           (cap_rst_n),
@@ -375,6 +380,8 @@ module vpu_top #(
     .ev_line_errors  (ev_line_errors),
     .ev_field_errors (ev_field_errors),
     .ev_overflows    (ev_overflows),
+    .line_length     (cap_line_length),
+    .line_family     (cap_line_family),
     .probe_trs       (cap_probe_trs)
   );
 
@@ -801,7 +808,7 @@ module vpu_top #(
 
   // OUTPUT
 
-  logic        cfg_out_control;
+  logic        cfg_out_control, cfg_out_standard, out_standard;
   logic [23:0] cfg_matte;
   logic        ev_frames_shown, ev_frames_repeated, ev_frames_dropped, ev_underflows, ev_matte_frames;
   logic        out_shown_valid, out_input_lost, out_stale;
@@ -810,14 +817,16 @@ module vpu_top #(
   logic        out_probe_frame_start, out_probe_frame_live, out_probe_frame_matte;
 
   output_path #(
-    .H_ACTIVE(H_ACTIVE),
-    .V_ACTIVE(V_ACTIVE),
-    .H_TOTAL (H_TOTAL),
-    .V_TOTAL (V_TOTAL),
-    .V_START (V_START)
+    .H_ACTIVE  (H_ACTIVE),
+    .V_ACTIVE  (V_ACTIVE),
+    .H_TOTAL   (H_TOTAL),
+    .H_TOTAL_50(H_TOTAL_50),
+    .V_TOTAL   (V_TOTAL),
+    .V_START   (V_START)
   ) output_unit (
     .clk                (out_clk),
     .rst_n              (out_rst_n),
+    .por_n              (out_por_n),
     .tb_in_rd_en        (tb_up_rd_en),
     .tb_in_rd_data      (tb_up_rd_data),
     .tb_in_rd_empty     (tb_up_empty),
@@ -842,6 +851,7 @@ module vpu_top #(
     .stale_async        (core_stale),
     .cfg_loss_matte     (cfg_out_control),
     .cfg_matte          (cfg_matte),
+    .cfg_standard       (cfg_out_standard),
     .vout_pix0          (vout_pix0),
     .vout_pix1          (vout_pix1),
     .ev_frames_shown    (ev_frames_shown),
@@ -853,6 +863,7 @@ module vpu_top #(
     .status_shown_index (out_shown_index),
     .status_input_lost  (out_input_lost),
     .status_stale       (out_stale),
+    .status_standard    (out_standard),
     .probe_line         (out_probe_line),
     .probe_clock        (out_probe_clock),
     .probe_frame_start  (out_probe_frame_start),
@@ -970,6 +981,8 @@ module vpu_top #(
     .status_locked     (cap_locked),
     .status_parity     (cap_last_parity),
     .status_progressive(cap_last_progressive),
+    .status_line_length(cap_line_length),
+    .status_line_family(cap_line_family),
     .cfg_scratch       (),
     .ev_fields         (ev_fields),
     .ev_trs_errors     (ev_trs_errors),
@@ -1028,6 +1041,7 @@ module vpu_top #(
   regs_output output_regs (
     .clk                (out_clk),
     .rst_n              (out_rst_n),
+    .por_n              (out_por_n),
     .reg_wr             (local_wr[3]),
     .reg_rd             (local_rd[3]),
     .reg_addr           (local_addr[3]),
@@ -1036,10 +1050,12 @@ module vpu_top #(
     .reg_err            (local_err[3]),
     .cfg_control        (cfg_out_control),
     .cfg_matte          (cfg_matte),
+    .cfg_standard       (cfg_out_standard),
     .status_shown       (out_shown_valid),
     .status_buffer      (out_shown_index),
     .status_input_lost  (out_input_lost),
     .status_stale       (out_stale),
+    .status_standard    (out_standard),
     .cfg_scratch        (),
     .ev_frames_shown    (ev_frames_shown),
     .ev_frames_repeated (ev_frames_repeated),

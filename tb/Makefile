@@ -3,13 +3,14 @@ BUILD := $(ROOT)/build/tb
 JOBS  ?= $(shell nproc)
 RUN_OPTIONS ?=
 
-# H_ACTIVE V_ACTIVE H_TOTAL V_TOTAL V_START INIT_CYCLES REFRESH_CYCLES LOSS_CYCLES RETURN_CYCLES REG_TIMEOUT
-NAMES       := H_ACTIVE V_ACTIVE H_TOTAL V_TOTAL V_START INIT_CYCLES REFRESH_CYCLES LOSS_CYCLES RETURN_CYCLES REG_TIMEOUT
-CI_VALUES   := 64 16 96 24 5 200 768 128 256 1024
-FULL_VALUES := 1920 1080 2200 1125 42 13500 768 128 256 1024
+# The short-frame 50 Hz line is the 60 Hz line longer by a fifth, rounded to
+# an even sample count (96 x 1.2 = 115.2, so 116).
+NAMES       := H_ACTIVE V_ACTIVE H_TOTAL H_TOTAL_50 V_TOTAL V_START INIT_CYCLES REFRESH_CYCLES LOSS_CYCLES RETURN_CYCLES REG_TIMEOUT
+CI_VALUES   := 64 16 96 116 24 5 200 768 128 256 1024
+FULL_VALUES := 1920 1080 2200 2640 1125 42 13500 768 128 256 1024
 # Lines shorter than their strides, for the host link: 24 of 32 frame words,
 # 12 of 16 graphics words and 6 of 8 history words
-LINK_VALUES := 48 16 96 24 5 200 768 128 256 1024
+LINK_VALUES := 48 16 96 116 24 5 200 768 128 256 1024
 
 # Both wrapper sets take SDRAM reads at the read delay that the FPGA shell
 # sets, and the model returns read data to match. The two builds then differ
@@ -23,8 +24,9 @@ endif
 FPGA_FLAGS := -GSDRAM_READ_DELAY=$(FPGA_READ_DELAY)
 FPGA_DEFINES := -DTB_SDRAM_READ_DELAY=$(FPGA_READ_DELAY)
 
-params = $(foreach i,1 2 3 4 5 6 7 8 9 10,-G$(word $(i),$(NAMES))=$(word $(i),$(1)))
-defines = $(foreach i,1 2 3 4 5 6 7 8 9 10,-DTB_$(word $(i),$(NAMES))=$(word $(i),$(1)))
+INDICES := $(shell seq $(words $(NAMES)))
+params = $(foreach i,$(INDICES),-G$(word $(i),$(NAMES))=$(word $(i),$(1)))
+defines = $(foreach i,$(INDICES),-DTB_$(word $(i),$(NAMES))=$(word $(i),$(1)))
 
 VERILATOR_FLAGS := --cc --exe -O2 --x-initial unique --x-initial-edge --x-assign unique --assert -DVPU_SIM \
                    -Wno-fatal --top-module vpu_top

@@ -30,7 +30,7 @@
 
 struct Params {
     int h_active = TB_H_ACTIVE, v_active = TB_V_ACTIVE;
-    int h_total = TB_H_TOTAL, v_total = TB_V_TOTAL, v_start = TB_V_START;
+    int h_total = TB_H_TOTAL, h_total_50 = TB_H_TOTAL_50, v_total = TB_V_TOTAL, v_start = TB_V_START;
     int init_cycles = TB_INIT_CYCLES, refresh_cycles = TB_REFRESH_CYCLES;
     int loss_cycles = TB_LOSS_CYCLES, return_cycles = TB_RETURN_CYCLES, reg_timeout = TB_REG_TIMEOUT;
     int words() const { return h_active / 2; }
@@ -368,7 +368,7 @@ public:
         history = vpu_ref::History(p.h_active, p.v_active);
         capture.reset(new vpu_ref::Capture(p.h_active, p.v_active));
         vpu_ref::Raster raster{p.h_active, p.v_active, p.h_total, p.v_total, p.v_start};
-        decoder.reset(new VideoDecoder(raster));
+        decoder.reset(new VideoDecoder(raster, p.h_total_50));
         frame_period_out_ps = double(p.h_total) / 2 * p.v_total * clocks[FAST].period_ps * 2;
 
         sda.init_cycles = sdb.init_cycles = p.init_cycles;
@@ -446,7 +446,7 @@ public:
 
     void serial_start() {
         vpu_ref::Raster raster{p.h_active, p.v_active, p.h_total, p.v_total, p.v_start};
-        serial_decoder.reset(new VideoDecoder(raster));
+        serial_decoder.reset(new VideoDecoder(raster, p.h_total_50));
         serial_decoder->on_error = [this](const std::string& s) {
             if (!output_in_reset) fail("serial stream: " + s);
         };

@@ -41,6 +41,7 @@ constexpr int CAPTURE_LINE_ERRORS = 0x1003;
 constexpr int CAPTURE_FIELD_ERRORS = 0x1004;
 constexpr int CAPTURE_OVERFLOWS = 0x1005;
 constexpr int CAPTURE_SCRATCH = 0x1006;
+constexpr int CAPTURE_INPUT_LINE = 0x1007;
 constexpr int MEMORY_STATUS = 0x2000;
 constexpr int MEMORY_FW_FIELDS = 0x2001;
 constexpr int MEMORY_FW_DROPPED = 0x2002;
@@ -104,4 +105,5 @@ constexpr int OUTPUT_UNDERFLOWS = 0x4005;
 constexpr int OUTPUT_MATTE_FRAMES = 0x4006;
 constexpr int OUTPUT_STATUS = 0x4007;
 constexpr int OUTPUT_SCRATCH = 0x4008;
+constexpr int OUTPUT_STANDARD = 0x4009;
 }  // namespace reg

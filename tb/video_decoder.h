@@ -1,6 +1,7 @@
 // BT.1120 output decoder: raster, TRS, line numbers and CRC, and frame extraction.
 #pragma once
 
+#include <algorithm>
 #include <cstdint>
 #include <functional>
 #include <string>
@@ -11,15 +12,20 @@
 struct OutputFrame {
     long index;               // frame count since the decoder locked
     double start_ps;          // time of line 1
+    int h_total;              // samples a line, the standard of the frame
     std::vector<uint64_t> words;  // {pix0[19:0], pix1[19:0]} for each active pixel pair
 };
 
 class VideoDecoder {
 public:
-    explicit VideoDecoder(const vpu_ref::Raster& raster) : r_(raster) {
-        clocks_per_line_ = r_.h_total_out / 2;
-        y_.resize(r_.h_total_out);
-        c_.resize(r_.h_total_out);
+    // A line ends at the SAV of either standard, and every line of a frame
+    // must have the length of its line 1.
+    VideoDecoder(const vpu_ref::Raster& raster, int h_total_50) : r_(raster) {
+        lengths_[0] = r_.h_total_out;
+        lengths_[1] = h_total_50;
+        int longest = std::max(lengths_[0], lengths_[1]);
+        y_.resize(longest);
+        c_.resize(longest);
     }
 
     // One vout_clk cycle
@@ -45,14 +51,25 @@ public:
         c_[2 * hpos_] = uint16_t(pix0 & 0x3FF);
         c_[2 * hpos_ + 1] = uint16_t(pix1 & 0x3FF);
         if (hpos_ < r_.h_active / 2) active_[hpos_] = (uint64_t(pix0) << 20) | pix1;
-        if (++hpos_ == clocks_per_line_) {
+        ++hpos_;
+        int length = 0;
+        for (int h : lengths_)
+            if (2 * hpos_ == h && sav_at(h)) length = h;
+        if (length == 0 && 2 * hpos_ >= std::max(lengths_[0], lengths_[1])) {
             hpos_ = 0;
-            if (partial_) {
-                partial_ = false;
-                check_sav_only();
-            } else {
-                end_line();
-            }
+            error("no SAV at the end of a line of either standard, lock lost");
+            ++lock_losses;
+            relock();
+            return;
+        }
+        if (length == 0) return;
+        hpos_ = 0;
+        line_length_ = length;
+        if (partial_) {
+            partial_ = false;
+            check_sav_only();
+        } else {
+            end_line();
         }
     }
 
@@ -72,6 +89,8 @@ public:
     int hashed_frames() const { return hashed_frames_; }
 
     bool locked() const { return locked_; }
+    int line_length() const { return line_length_; }     // samples, last line ended
+    int frame_h_total() const { return frame_open_ ? frame_.h_total : 0; }
     int line() const { return line_; }
     long frames() const { return frames_; }
     long lines_checked() const { return lines_checked_; }
@@ -110,8 +129,12 @@ private:
 
     bool active_line(int line) const { return line >= r_.v_start_out && line < r_.v_start_out + r_.v_active; }
 
+    bool sav_at(int h) const {
+        return y_[h - 4] == 0x3FF && y_[h - 3] == 0 && y_[h - 2] == 0 && (y_[h - 1] & 0x240) == 0x200;
+    }
+
     void check_sav_only() {
-        int h = r_.h_total_out;
+        int h = line_length_;
         if (y_[h - 4] != 0x3FF || y_[h - 3] != 0 || y_[h - 2] != 0) error("no SAV after lock");
         int xyz = y_[h - 1];
         expect_next_v_ = (xyz >> 7) & 1;
@@ -120,7 +143,7 @@ private:
 
     void end_line() {
         using namespace vpu_ref;
-        int h = r_.h_total_out, a = r_.h_active;
+        int h = line_length_, a = r_.h_active;
         ++lines_checked_;
 
         // A missing EAV loses lock, and the decoder searches again
@@ -182,12 +205,15 @@ private:
             frame_open_ = true;
             frame_.index = frames_;
             frame_.start_ps = line_start_ps_;
+            frame_.h_total = h;
             frame_.words.assign(size_t(r_.v_active) * (a / 2), 0);
             if (hash_request_ > 0) {
                 hash_frames_left_ = hash_request_;
                 hash_request_ = 0;
             }
         }
+        if (frame_open_ && h != frame_.h_total)
+            error("line of " + std::to_string(h) + " samples in a frame of " + std::to_string(frame_.h_total));
         if (frame_open_ && active) {
             int row = line_ - r_.v_start_out;
             for (int k = 0; k < a / 2; ++k) frame_.words[size_t(row) * (a / 2) + k] = active_[k];
@@ -211,7 +237,8 @@ private:
     }
 
     vpu_ref::Raster r_;
-    int clocks_per_line_;
+    int lengths_[2];
+    int line_length_ = 0;
     std::vector<uint16_t> y_, c_;
     uint64_t active_[4096];
     bool dumped_ = false;

@@ -181,6 +181,11 @@ static vpu_ref::SourceFormat format_i() {
 static vpu_ref::SourceFormat format_p() {
     return vpu_ref::source_short(false, TB_H_ACTIVE, TB_V_ACTIVE);
 }
+// 50 Hz: the same raster with the longer horizontal blanking
+static vpu_ref::SourceFormat fifty_hz(vpu_ref::SourceFormat format) {
+    format.h_total += TB_H_TOTAL_50 - TB_H_TOTAL;
+    return format;
+}
 
 static void scenario_i60(Run& r) {
     Bench& b = r.b;

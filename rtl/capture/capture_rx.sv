@@ -1,7 +1,9 @@
 // BT.1120 receiver front end that frames fields into capture FIFO words.
 module capture_rx #(
   parameter int H_ACTIVE = 1920,
-  parameter int V_ACTIVE = 1080
+  parameter int V_ACTIVE = 1080,
+  parameter int LINE_60  = 2200,   // clocks from EAV to EAV of each family
+  parameter int LINE_50  = 2640
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,6 +25,8 @@ module capture_rx #(
   output logic        ev_line_errors,
   output logic        ev_field_errors,
   output logic        ev_overflows,
+  output logic [11:0] line_length,    // last line, EAV to EAV, 0 until one is measured
+  output logic [1:0]  line_family,    // 0 neither, 1 60 Hz, 2 50 Hz
 
   output logic [3:0]  probe_trs       // valid TRS, F, V, H of the Y word, one clock late
 );
@@ -96,6 +100,30 @@ module capture_rx #(
   assign h_bit   = y_in[6];
   assign xyz_ok  = y_in[9] && (y_in[5:2] == {v_bit ^ h_bit, f_bit ^ h_bit, f_bit ^ v_bit, f_bit ^ v_bit ^ h_bit});
 
+  // LINE LENGTH
+  logic        eav_now, eav_seen;
+  logic [11:0] since_eav, measured;
+
+  assign eav_now  = trs_now && xyz_ok && h_bit;
+  assign measured = since_eav + 12'(since_eav != 12'hFFF);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      eav_seen    <= 1'b0;
+      since_eav   <= '0;
+      line_length <= '0;
+      line_family <= 2'd0;
+    end else if (eav_now) begin
+      eav_seen  <= 1'b1;
+      since_eav <= '0;
+      if (eav_seen) begin
+        line_length <= measured;
+        line_family <= measured == 12'(LINE_60) ? 2'd1 : measured == 12'(LINE_50) ? 2'd2 : 2'd0;
+      end
+    end else if (since_eav != 12'hFFF) begin
+      since_eav <= since_eav + 12'd1;
+    end
+
   // FRAMING STATE
   logic [1:0]            skip_count;
   logic                  armed;           // last line seen was vertical blanking
@@ -105,6 +133,8 @@ module capture_rx #(
   logic                  end_pending;
   logic [11:0]           lines;
   logic [15:0]           seq;
+  logic [11:0]           field_length;    // of the field's first active line
+  logic                  field_length_set;
 
   logic                  line_active;
   logic                  line_long;
@@ -119,6 +149,7 @@ module capture_rx #(
 
   logic                  line_needs_pad;
   logic                  line_bad;
+  logic                  length_bad;
   logic                  line_can_start;
   logic                  end_error;
   logic [WORD_BITS-1:0]  pad_words;
@@ -126,6 +157,7 @@ module capture_rx #(
 
   assign line_needs_pad = (words_done != WORDS_FULL);
   assign line_bad       = line_long || (pixel_count != PIXELS_FULL);
+  assign length_bad     = h_bit && eav_seen && field_length_set && (measured != field_length);
   assign pad_words      = WORDS_FULL - words_done - WORD_BITS'(half_valid);
   assign end_error      = field_error || ((lines != LINES_FIELD) && (lines != LINES_FRAME));
 
@@ -145,6 +177,8 @@ module capture_rx #(
       end_pending      <= 1'b0;
       lines            <= '0;
       seq              <= '0;
+      field_length     <= '0;
+      field_length_set <= 1'b0;
       line_active      <= 1'b0;
       line_long        <= 1'b0;
       pixel_count      <= '0;
@@ -202,8 +236,13 @@ module capture_rx #(
           if (line_active) begin
             line_active    <= 1'b0;
             lines          <= lines + 12'd1;
-            ev_line_errors <= line_bad;
+            ev_line_errors <= line_bad || length_bad;
             pad_count      <= pad_words;
+            if (length_bad) field_error <= 1'b1;
+            if (h_bit && eav_seen && !field_length_set) begin
+              field_length     <= measured;
+              field_length_set <= 1'b1;
+            end
             if (half_valid) begin
               out_valid  <= 1'b1;
               out_data   <= {TAG_PIXEL, half_y, half_c, BLACK_PAIR[15:0]};
@@ -226,6 +265,7 @@ module capture_rx #(
               field_parity <= f_bit;
               field_error  <= 1'b0;
               lines        <= '0;
+              field_length_set <= 1'b0;
               seq          <= seq + 16'd1;
               locked       <= 1'b1;
               ev_fields    <= 1'b1;

@@ -16,6 +16,8 @@ module regs_capture (
   input  logic        status_locked,
   input  logic        status_parity,
   input  logic        status_progressive,
+  input  logic [11:0] status_line_length,
+  input  logic [1:0]  status_line_family,
 
   // events
   input  logic        ev_fields,
@@ -75,6 +77,7 @@ module regs_capture (
       12'h004: read_value = field_errors;
       12'h005: read_value = overflows;
       12'h006: read_value = cfg_scratch;
+      12'h007: read_value = {14'b0, status_line_family, 4'b0, status_line_length};
       default: read_hit   = 1'b0;
     endcase
   end

@@ -2,6 +2,7 @@
 module regs_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        por_n,
 
   // local register bus
   input  logic        reg_wr,
@@ -16,6 +17,7 @@ module regs_output (
   input  logic [1:0]  status_buffer,
   input  logic        status_input_lost,
   input  logic        status_stale,
+  input  logic        status_standard,
 
   // events
   input  logic        ev_frames_shown,
@@ -26,6 +28,7 @@ module regs_output (
 
   output logic        cfg_control,        // LOSS_MATTE
   output logic [23:0] cfg_matte,          // {Y, Cb, Cr}
+  output logic        cfg_standard,       // 0 1080p60, 1 1080p50
   output logic [31:0] cfg_scratch
 );
 
@@ -61,6 +64,15 @@ module regs_output (
         endcase
     end
 
+  // OUTPUT STANDARD
+  // Reset by power-on only, so a soft reset of the output keeps the raster.
+  // Codes 2 and 3 are not stored.
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n)
+      cfg_standard <= 1'b0;
+    else if (reg_wr && reg_addr == 12'h009 && !reg_wdata[1])
+      cfg_standard <= reg_wdata[0];
+
   // READ
   logic [31:0] read_value;
   logic        read_hit;
@@ -76,8 +88,9 @@ module regs_output (
       12'h004: read_value = frames_dropped;
       12'h005: read_value = underflows;
       12'h006: read_value = matte_frames;
-      12'h007: read_value = {27'b0, status_stale, status_input_lost, status_buffer, status_shown};
+      12'h007: read_value = {26'b0, status_standard, status_stale, status_input_lost, status_buffer, status_shown};
       12'h008: read_value = cfg_scratch;
+      12'h009: read_value = {31'b0, cfg_standard};
       default: read_hit   = 1'b0;
     endcase
   end

@@ -2,13 +2,18 @@
 module output_formatter #(
   parameter int H_ACTIVE   = 1920,
   parameter int V_ACTIVE   = 1080,
-  parameter int H_TOTAL    = 2200,
+  parameter int H_TOTAL    = 2200,   // 1080p60
+  parameter int H_TOTAL_50 = 2640,   // 1080p50
   parameter int V_TOTAL    = 1125,
   parameter int V_START    = 42,
   parameter int FIFO_WORDS = 1024
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        por_n,
+
+  input  logic        standard_select,  // 0 1080p60, 1 1080p50
+  output logic        standard,         // in use for this frame
 
   output logic        frame_start,  // line 1, clock 0 of the raster
   input  logic        frame_matte,
@@ -34,10 +39,13 @@ module output_formatter #(
 );
 
   localparam int WORDS      = H_ACTIVE / 2;
-  localparam int HALF       = H_TOTAL / 2;
-  localparam int H_BITS     = $clog2(HALF);
+  localparam int HALF_60    = H_TOTAL / 2;
+  localparam int HALF_50    = H_TOTAL_50 / 2;
+  localparam int H_BITS     = $clog2(HALF_50 > HALF_60 ? HALF_50 : HALF_60);
   localparam int COUNT_BITS = $clog2(FIFO_WORDS + 1);
-  localparam int LEAD_LINES = 1 + (256 + HALF - 1) / HALF;  // restart at least 256 clocks ahead
+  localparam int LEAD_60    = 1 + (256 + HALF_60 - 1) / HALF_60;  // restart at least 256 clocks ahead
+  localparam int LEAD_50    = 1 + (256 + HALF_50 - 1) / HALF_50;
+  localparam int LEAD_BITS  = $clog2((LEAD_60 > LEAD_50 ? LEAD_60 : LEAD_50) + 1);
   localparam logic [31:0] BLACK_PAIR = 32'h10801080;  // also the blanking level once extended
 
   typedef enum logic [2:0] {
@@ -47,6 +55,27 @@ module output_formatter #(
     SEL_LINE,      // LN0 LN1
     SEL_CRC        // CR0 CR1
   } select_t;
+
+  // STANDARD IN USE
+
+  // Taken at every frame start. A reset holds frame_start, so the standard
+  // follows the register through an output reset and a write pending at the
+  // release lands in the first frame. Only power-on returns it to 1080p60.
+  logic [H_BITS-1:0] sav_clock, last_clock;
+  logic [LEAD_BITS-1:0] lead_lines;
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) begin
+      standard   <= 1'b0;
+      sav_clock  <= H_BITS'(HALF_60 - 2);
+      last_clock <= H_BITS'(HALF_60 - 1);
+      lead_lines <= LEAD_BITS'(LEAD_60);
+    end else if (frame_start) begin
+      standard   <= standard_select;
+      sav_clock  <= standard_select ? H_BITS'(HALF_50 - 2) : H_BITS'(HALF_60 - 2);
+      last_clock <= standard_select ? H_BITS'(HALF_50 - 1) : H_BITS'(HALF_60 - 1);
+      lead_lines <= standard_select ? LEAD_BITS'(LEAD_50) : LEAD_BITS'(LEAD_60);
+    end
 
   // RASTER COUNTERS
 
@@ -58,7 +87,7 @@ module output_formatter #(
       h_count     <= '0;
       line_count  <= 11'd1;
       frame_start <= 1'b1;
-    end else if (h_count == H_BITS'(HALF - 1)) begin
+    end else if (h_count == last_clock) begin
       h_count     <= '0;
       line_count  <= line_count == 11'(V_TOTAL) ? 11'd1 : line_count + 11'd1;
       frame_start <= line_count == 11'(V_TOTAL);
@@ -103,7 +132,7 @@ module output_formatter #(
   assign behind    = live && active_line && h_count == '0 && (stale != '0 || head_line < line_count);
 
   assign restart      = flush && outstanding == '0;
-  assign restart_line = line_count + 11'(LEAD_LINES);
+  assign restart_line = line_count + 11'(lead_lines);
 
   // On a frame start every word still outstanding belongs to the old frame.
   always_ff @(posedge clk or negedge rst_n)
@@ -181,15 +210,28 @@ module output_formatter #(
 
       // The SAV flags the active samples that follow it, so its V bit is
       // that of the next line.
-      case (h_count)
-        H_BITS'(WORDS):     begin sel_b <= SEL_TRS_HIGH; xyz_b <= '0; end
-        H_BITS'(WORDS + 1): begin sel_b <= SEL_TRS_LOW;  xyz_b <= xyz(!active_line, 1'b1); end
-        H_BITS'(WORDS + 2): begin sel_b <= SEL_LINE;     xyz_b <= '0; end
-        H_BITS'(WORDS + 3): begin sel_b <= SEL_CRC;      xyz_b <= '0; end
-        H_BITS'(HALF - 2):  begin sel_b <= SEL_TRS_HIGH; xyz_b <= '0; end
-        H_BITS'(HALF - 1):  begin sel_b <= SEL_TRS_LOW;  xyz_b <= xyz(!next_active_line, 1'b0); end
-        default:            begin sel_b <= SEL_PAIR;     xyz_b <= '0; end
-      endcase
+      if (h_count == H_BITS'(WORDS)) begin
+        sel_b <= SEL_TRS_HIGH;
+        xyz_b <= '0;
+      end else if (h_count == H_BITS'(WORDS + 1)) begin
+        sel_b <= SEL_TRS_LOW;
+        xyz_b <= xyz(!active_line, 1'b1);
+      end else if (h_count == H_BITS'(WORDS + 2)) begin
+        sel_b <= SEL_LINE;
+        xyz_b <= '0;
+      end else if (h_count == H_BITS'(WORDS + 3)) begin
+        sel_b <= SEL_CRC;
+        xyz_b <= '0;
+      end else if (h_count == sav_clock) begin
+        sel_b <= SEL_TRS_HIGH;
+        xyz_b <= '0;
+      end else if (h_count == last_clock) begin
+        sel_b <= SEL_TRS_LOW;
+        xyz_b <= xyz(!next_active_line, 1'b0);
+      end else begin
+        sel_b <= SEL_PAIR;
+        xyz_b <= '0;
+      end
     end
 
   // SAMPLE FORMING

@@ -3,12 +3,14 @@ module output_path #(
   parameter int H_ACTIVE   = 1920,
   parameter int V_ACTIVE   = 1080,
   parameter int H_TOTAL    = 2200,
+  parameter int H_TOTAL_50 = 2640,
   parameter int V_TOTAL    = 1125,
   parameter int V_START    = 42,
   parameter int FIFO_WORDS = 1024   // read FIFO of channel B port 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        por_n,
 
   // triple-buffer messages from the core
   output logic        tb_in_rd_en,
@@ -41,6 +43,7 @@ module output_path #(
 
   input  logic        cfg_loss_matte,
   input  logic [23:0] cfg_matte,     // {Y, Cb, Cr}
+  input  logic        cfg_standard,  // 0 1080p60, 1 1080p50
 
   output logic [19:0] vout_pix0,
   output logic [19:0] vout_pix1,
@@ -54,6 +57,7 @@ module output_path #(
   output logic [1:0]  status_shown_index,
   output logic        status_input_lost,
   output logic        status_stale,
+  output logic        status_standard,
 
   output logic [10:0] probe_line,
   output logic [10:0] probe_clock,
@@ -177,12 +181,16 @@ module output_path #(
     .H_ACTIVE   (H_ACTIVE),
     .V_ACTIVE   (V_ACTIVE),
     .H_TOTAL    (H_TOTAL),
+    .H_TOTAL_50 (H_TOTAL_50),
     .V_TOTAL    (V_TOTAL),
     .V_START    (V_START),
     .FIFO_WORDS (FIFO_WORDS)
   ) formatter (
     .clk          (clk),
     .rst_n        (rst_n),
+    .por_n        (por_n),
+    .standard_select (cfg_standard),
+    .standard     (status_standard),
     .frame_start  (frame_start),
     .frame_matte  (frame_matte),
     .matte_color  (matte_color),
