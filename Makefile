@@ -9,7 +9,7 @@ CHECKS := build/flow/checks
 $(shell if [ -L build ]; then mkdir -p "$$(readlink -m build)"; else mkdir -p build; fi)
 
 .PHONY: ci implement lint test ref-test tb-test unit unit-full synth route pack checks faults fullsize ooc model sim-full pinplan \
-  quality coverage gls xcheck budget release host-test link-test host-full full-build plants
+  quality coverage gls xcheck budget unit-use release host-test link-test host-full full-build plants
 
 # Synthesis with place and route and the planted faults are the longest
 # paths. The flow runs in a make of its own, whose own job slot starts the
@@ -107,6 +107,13 @@ ooc-%:
 budget:
 	flow/budget.sh
 
+# Use of each block in the full-size design and of each unit out of context,
+# against release 5.0
+unit-use: ooc
+	@mkdir -p build/unit_use
+	flow/unit_use.sh --baseline fpga/unit_use_release5.tsv --tsv build/unit_use/blocks.tsv
+	python3 flow/ooc_use.py build --baseline fpga/ooc_use_release5.tsv --tsv build/unit_use/ooc.tsv
+
 fullsize:
 	REGIONS="$(REGIONS)" SEEDS="$(SEEDS)" FILELIST=$(FPGA_FILES) flow/fullsize.sh
 
@@ -152,4 +159,4 @@ plants:
 # simulations start first, and the shorter runs share the other job slots.
 release:
 	$(MAKE) ci
-	$(MAKE) -k -j4 fullsize sim-full host-full unit-full model quality coverage gls xcheck ooc budget plants
+	$(MAKE) -k -j4 fullsize sim-full host-full unit-full model quality coverage gls xcheck ooc budget unit-use plants
