@@ -107,12 +107,17 @@ module capture_rx #(
   assign eav_now  = trs_now && xyz_ok && h_bit;
   assign measured = since_eav + 12'(since_eav != 12'hFFF);
 
+  // A TRS with bad protection bits may have been an EAV, so the count that
+  // spans it is not taken as a line.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       eav_seen    <= 1'b0;
       since_eav   <= '0;
       line_length <= '0;
       line_family <= 2'd0;
+    end else if (trs_now && !xyz_ok) begin
+      eav_seen  <= 1'b0;
+      since_eav <= since_eav + 12'(since_eav != 12'hFFF);
     end else if (eav_now) begin
       eav_seen  <= 1'b1;
       since_eav <= '0;
