@@ -1,9 +1,10 @@
 VPU subsystem specification
 ===========================
 
-The VPU subsystem takes 1080i60 or 1080p30 from a 20-bit BT.1120 receiver,
-deinterlaces it, keys and blends it with a graphics plane, a character window
-and a matte, and shows the newest finished frame at 1080p60. The RTL in
+The VPU subsystem takes 1080i60, 1080p30, 1080i50 or 1080p25 from a 20-bit
+BT.1120 receiver, deinterlaces it, keys and blends it with a graphics plane, a
+character window and a matte, and shows the newest finished frame at 1080p60
+or 1080p50, as the host selects. The RTL in
 ``rtl/`` is the tape-out source. Only the wrappers in ``rtl/wrap/`` and the
 FPGA shell in ``fpga/`` differ between the silicon build and the LFE5U-85F
 prototype.
@@ -71,7 +72,9 @@ Tag 33:32 Name  Data 31:0
 ``seq`` counts field starts since the capture domain left reset, starting at
 0. ``lines`` is the number of active lines written. ``progressive`` is set
 when ``lines`` equals ``V_ACTIVE``, and ``error`` when ``lines`` is neither
-``V_ACTIVE / 2`` nor ``V_ACTIVE`` or a TRS error was seen inside the field.
+``V_ACTIVE / 2`` nor ``V_ACTIVE``, a TRS error was seen inside the field, or
+an active line differed in length from the field's first (see `Input
+standards`_).
 Progressive input is recognised at the end of the frame from its line count,
 so START carries no progressive flag.
 
@@ -84,6 +87,58 @@ Capture decodes the TRS from the Y channel. A TRS word is valid when bit 9
 is 1 and bits 5 to 2 equal ``V^H, F^H, F^V, F^V^H``. An invalid one is
 counted in ``TRS_ERRORS``, marks the open field as an error, and is otherwise
 ignored. A field ends at the first valid TRS with V = 1.
+
+Input standards
+~~~~~~~~~~~~~~~
+
+Capture follows the input standard from the TRS and has no setting for it.
+The 50 Hz standards keep the 74.25 MHz sample clock, the 1125-line raster and
+the active samples of their 60 Hz counterparts, and their line is 2640
+samples instead of 2200. The 440 extra samples are horizontal blanking, so
+the words that capture writes are the same in every standard.
+
+Capture measures every line from EAV to EAV. A counter restarts at each valid
+EAV (a TRS with H = 1 and good protection bits) and counts capture clocks,
+one a sample, up to 4095, where it stops. The value it reaches at the next
+valid EAV is that line's length. The first EAV after a capture reset only
+starts the count. The last length and its family are shown in
+``INPUT_LINE``, and both read 0 after every capture reset, the loss hold
+included, until a line has been measured.
+
+====== ============================ ========= ====
+Family Standards                    Full size CI
+====== ============================ ========= ====
+1      1080i60, 1080p30             2200      96
+2      1080i50, 1080p25             2640      116
+0      any other length
+====== ============================ ========= ====
+
+The two lengths are the parameters ``LINE_60`` and ``LINE_50`` of
+``capture_rx``, which ``vpu_top`` sets from ``H_TOTAL`` and ``H_TOTAL_50``.
+The short-frame 50 Hz line is the 60 Hz line longer by a fifth, rounded to
+an even sample count (96 x 1.2 = 115.2, so 116).
+
+A field keeps one line length:
+
+- The length measured at the EAV that closes the field's first active line
+  is the field's length. When that EAV is the first after a capture reset it
+  gives no length, and the next active line sets it.
+- Every later EAV that closes an active line of the field must measure the
+  same length. One that does not counts one line error and marks the field
+  as an error, so the field ends with ``error`` and is lost downstream like
+  any errored field. Each further line of another length counts one more
+  line error.
+- EAVs that close blanking lines are measured and shown, but never compared.
+- A length of neither family is no error by itself, because the active
+  samples do not depend on it. A field whose active lines all have one such
+  length is captured as normal.
+
+The length at an EAV is the span since the previous EAV, so the field's
+length covers the last blanking line before the field. A source that changes
+standard in the vertical interval, and sends every line from the EAV of the
+last blanking line onwards at the new length, therefore continues without an
+error. One that changes inside a field loses that field, and the next field
+is captured at the new length.
 
 External memory map
 ~~~~~~~~~~~~~~~~~~~
@@ -1214,10 +1269,11 @@ A write to a tally register is taken by the first job that starts after it.
 The latency runs from the core clock edge that writes the register to the
 output frame start (line 1, clock 0 of the output raster) of the first frame
 that shows it. With ``T_job`` the longest time from one job start to the
-next and ``T_out`` the output frame period (16.67 ms), that job starts at
-most ``T_job`` after the write and ends ``T_job`` later. Its DONE then
-reaches the triple-buffer owner within ``A``, and the buffer is shown from
-the next output frame start, at most ``T_out`` later. The bound is
+next and ``T_out`` one output frame (16.67 ms at 1080p60, 20.00 ms at
+1080p50), that job starts at most ``T_job`` after the write and ends
+``T_job`` later. Its DONE then reaches the triple-buffer owner within ``A``,
+and the buffer is shown from the next output frame start, at most one output
+frame later. The bound is
 
 .. code-block:: text
 
@@ -1244,11 +1300,17 @@ That is 14 x 18.52 + 4 x 13.47 = 313 ns on the FPGA and 18 x 13.47 =
 is 2 x 50 + 16.67 = 116.7 ms. At the rates of the release runs it is
 2 x 24.52 + 16.67 = 65.7 ms for 1080i60 (40.79 frames a second) and
 2 x 33.33 + 16.67 = 83.3 ms for 1080p30 (30.00, one job per input frame),
-each with ``A`` added. The same bound holds for a write while the input is
+each with ``A`` added. At 1080p50 each of these is 3.33 ms longer: 120.0,
+69.0 and 86.7 ms. From the 50 Hz inputs the bound is 2 x 22.80 + 16.67 =
+62.3 ms for 1080i50 (43.87 frames a second, derived in `Rates of the eight
+pairings`_) and 2 x 40.00 + 16.67 = 96.7 ms for 1080p25 (25.00), and 65.6
+and 100.0 ms at 1080p50. The same bound holds for a write while the input is
 lost, because a loss job starts as soon as the job in progress has ended
-(see `Loss jobs`_). The first frame start that shows the change sends line 1
-to the pins a fixed number of output clocks later, which a testbench that
-times the frame at its decoder adds to the bound.
+(see `Loss jobs`_). The last term is one frame of whichever standard is in
+use, so a change of output standard inside the bound is judged in output
+frames (see `Windows in output frames`_). The first frame start that shows
+the change sends line 1 to the pins a fixed number of output clocks later,
+which a testbench that times the frame at its decoder adds to the bound.
 
 Layer memories
 ~~~~~~~~~~~~~~
@@ -1531,9 +1593,14 @@ That is 0.24 + 4.80 = 5.04 us with the 54 MHz core of the FPGA, and 3.73 us
 with the 74.25 MHz core of silicon. To start a field, capture must also be
 out of reset one clock before the first word of the last TRS with V = 1
 reaches its input register. That is the EAV (sample 1920) of the line before
-the field's first active line, 276 capture clocks ahead of the SAV that
-starts the field. A clock that returns less than ``T_rel + 277 T_cap``
-(8.77 us on the FPGA) before that SAV therefore misses the field.
+the field's first active line, ahead of the SAV that starts the field by 276
+capture clocks at 2200 samples a line (SAV at 2196) and by 716 at 2640 (SAV
+at 2636). A clock that returns less than ``T_rel + 277 T_cap`` (8.77 us on the
+FPGA) before that SAV therefore misses the field at 60 Hz, and one that
+returns less than ``T_rel + 717 T_cap`` (5.04 + 9.66 = 14.70 us on the FPGA,
+13.39 us in silicon) misses it at 50 Hz. Loss detection and release count
+clocks, not lines, so ``T_rel`` and the bands below are the same in every
+standard.
 
 - 1080i60: a clock that returns just after a field's first active line
   costs the rest of that field. The next field starts at most 1125 / 2 lines
@@ -1544,12 +1611,33 @@ starts the field. A clock that returns less than ``T_rel + 277 T_cap``
   active line misses that frame, and the next one starts a frame period
   (``T_frame``) later. Capture is writing again at most
   ``T_frame + T_rel + 277 T_cap`` = 33,333.33 + 5.04 + 3.73 us = 33,342.10 us
-  after the return, which is 2.0005 field periods of 60 Hz (2.00045 in
-  silicon). The first complete frame ends 1080 lines (32,000 us) later, at
-  most 3.9205 field periods after the return, plus the few microseconds its
-  last line takes to reach channel A. Neither a complete frame within two
-  fields nor the start of one within exactly two is possible at that frame
-  rate, and both stand as a listed miss.
+  after the return. The first complete frame ends 1080 lines (32,000 us)
+  later, plus the few microseconds its last line takes to reach channel A.
+  Neither a complete frame within two fields nor the start of one within
+  exactly two is possible at that frame rate, and both stand as a listed
+  miss.
+- 1080i50: a field lasts 20 ms, 562.5 lines of 35.56 us. A clock that
+  returns just after a field's first active line gives a complete new field
+  at most 562.5 + 540 lines after the return, 1.96 field periods as in
+  1080i60. That leaves 22 lines (782 us) for the 14.70 us of release and
+  arming.
+- 1080p25: the 1080p30 arithmetic at 2640 samples a line. A clock that
+  returns just under 14.70 us before a frame's first active line misses that
+  frame. Capture is writing again at most ``T_frame + T_rel + 717 T_cap`` =
+  40,000 + 5.04 + 9.66 us = 40,014.70 us after the return, and the first
+  complete frame ends 1080 lines (38,400 us) later. Both misses stand as for
+  1080p30.
+
+The two progressive misses in field periods of the input's own rate (16.67
+ms for 1080p30, 20 ms for 1080p25), with the figures of silicon, whose
+release and arming take 7.46 us and 13.39 us, in brackets:
+
+======== ==================================== ====================================
+Input    Writing again after the return       Complete frame after the return
+======== ==================================== ====================================
+1080p30  2.0005 (2.00045)                     3.9205 (3.92045)
+1080p25  2.0007 (2.00067)                     3.9207 (3.92067)
+======== ==================================== ====================================
 
 Detection and release bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1584,7 +1672,8 @@ first field captured after a return by this rule, which the testbench's
 reference capture follows in place of the design's own reset:
 
 - a field whose first active line begins (its SAV) later than
-  ``t_r + T_rel + H_TOTAL T_cap``, one line after the band, is captured
+  ``t_r + T_rel + L T_cap``, one line after the band, is captured, with ``L``
+  the line length of the source's standard (2200 or 2640, 96 or 116 at CI)
 - a field whose first active line begins before the band is not
 - a field whose first active line begins inside the band or the line after it
   may be captured or not, depending on the divider's phase
@@ -1592,11 +1681,12 @@ reference capture follows in place of the design's own reset:
 ``LOSS_CYCLES`` and ``RETURN_CYCLES`` are parameters of ``vpu_top``. The
 short-frame builds keep 128 and 256, because at their raster of 96 x 24 the
 undecided span (0.25 us of band and a 1.29 us line) and the release itself
-(5.04 us) stay well inside a field of 1,152 capture clocks (15.5 us). The
-divider's 16 clocks are small at every raster, so it is not scaled. The
-source model of the testbench returns its clock only where no field starts in
-the undecided span, and one directed case returns it inside the span and
-accepts either first field.
+(5.04 us) stay well inside a field of 1,152 capture clocks (15.5 us), and at
+116 x 24 the span (0.25 us and a 1.56 us line) stays inside a field of 1,392
+(18.7 us). The divider's 16 clocks are small at every raster, so it is not
+scaled. The source model of the testbench returns its clock only where no
+field starts in the undecided span, and one directed case returns it inside
+the span and accepts either first field.
 
 The output keeps its timing from the reference throughout. While loss
 persists it repeats the last frame, or shows the matte when ``LOSS_MATTE`` is
@@ -1609,21 +1699,37 @@ each frame start, with ``CONTROL`` and ``MATTE``.
 Output
 ------
 
-The output raster is 2200 x 1125 (SMPTE 274M 1080p), two pixels a clock at
-74.25 MHz. Line numbers run from 1. Active lines are ``V_START`` (42) to
-``V_START + V_ACTIVE - 1`` (1121). Each line of 1100 clocks has, at two
-samples a clock:
+The output sends 1080p60 or 1080p50 (SMPTE 274M), two pixels a clock at
+74.25 MHz, in the standard that the output's ``STANDARD`` register selects.
+The two rasters are parameter sets of the formatter, ``H_TOTAL`` and
+``H_TOTAL_50`` samples a line, and differ only in the horizontal blanking:
 
-========== ==================================================
-Samples    Content
-========== ==================================================
-0 to 1919  active video, or blanking on a blanking line
-1920-1923  EAV: 3FF 000 000 XYZ
-1924-1925  LN0, LN1
-1926-1927  CR0, CR1
-1928-2195  blanking, Y 0x040, C 0x200
-2196-2199  SAV: 3FF 000 000 XYZ
-========== ==================================================
+========= ============== =============== =================================== ============
+Standard  Samples a line Clocks a line   Clocks a frame                      Frame period
+========= ============== =============== =================================== ============
+1080p60   2200           1100            1100 x 1125 = 1,237,500             16.667 ms
+1080p50   2640           1320            1320 x 1125 = 1,485,000             20.000 ms
+========= ============== =============== =================================== ============
+
+Line numbers run from 1. Active lines are ``V_START`` (42) to
+``V_START + V_ACTIVE - 1`` (1121) in both. A line has, at two samples a
+clock:
+
+=========== =========== ==================================================
+1080p60     1080p50     Content
+=========== =========== ==================================================
+0 to 1919   0 to 1919   active video, or blanking on a blanking line
+1920-1923   1920-1923   EAV: 3FF 000 000 XYZ
+1924-1925   1924-1925   LN0, LN1
+1926-1927   1926-1927   CR0, CR1
+1928-2195   1928-2635   blanking, Y 0x040, C 0x200
+2196-2199   2636-2639   SAV: 3FF 000 000 XYZ
+=========== =========== ==================================================
+
+The short-frame builds keep the same layout with 64 active samples, the EAV
+at sample 64 and the SAV at the last four samples of a line of 96 or 116
+samples (48 or 58 clocks). Their 24-line frame takes 1,152 or 1,392 clocks
+(15.52 us or 18.75 us).
 
 The Y and C channels each carry their own TRS, line number and CRC.
 ``XYZ = {1, F, V, H, V^H, F^H, F^V, F^V^H, 0, 0}`` with F = 0.
@@ -1639,6 +1745,8 @@ from zero gives 0x00118).
 The EAV of line L carries the V bit of line L. The SAV at the end of line L
 leads the active samples of line L + 1, so it carries the V bit of line L + 1.
 The input follows the same rule.
+
+The TRS, line numbers and CRC follow these rules in both standards.
 
 Sample ``2n`` of a line goes out in the first half of clock ``n``. Pixel 0
 of a pair carries Y0 and Cb, pixel 1 carries Y1 and Cr.
@@ -1659,10 +1767,11 @@ it arrives. The raster counters never wait for data, so the EAV, line number,
 CRC and SAV keep their clocks whatever the FIFO holds. A line whose data comes
 late shows black in place of the missing pairs and every other pair at its own
 place. Because the FIFO gives one word a clock, late words are discarded while
-the pairs of the same line fall due, and the backlog shrinks only during
-horizontal blanking, by up to 140 words a line (16 at CI size). A backlog of
-at most that size at the end of a line's active samples therefore does not
-reach into the next line.
+the pairs of the same line fall due, and the backlog shrinks only during the
+horizontal blanking of the standard in use, by up to 140 words a line at
+1080p60 and 360 at 1080p50 (1100 - 960 and 1320 - 960 clocks, 16 and 26 at
+CI size). A backlog of at most that size at the end of a line's active
+samples therefore does not reach into the next line.
 
 A line of a live frame that starts while the head is still behind its first
 pair starts a resynchronization, so that a longer backlog does not spread over
@@ -1670,11 +1779,14 @@ many lines:
 
 1. The reader stops requesting, and the formatter discards every word that
    arrives, due or not, until no requested word is outstanding.
-2. The reader then restarts at output line ``L + 1 + ceil(256 / (H_TOTAL /
-   2))``, where ``L`` is the output line at that clock. That is ``L + 2`` at
-   full size and ``L + 7`` at CI size. The restart line starts at least 256
-   clocks (3.45 us) later, more than the 161 clocks that a fetch can take
-   (see `Real-time FIFOs`_).
+2. The reader then restarts at output line ``L + 1 + ceil(256 / C)``, where
+   ``L`` is the output line at that clock and ``C`` the clocks a line of the
+   standard in use. That is ``L + 2`` at full size in both standards,
+   because 256 is less than 1100 and 1320, and at CI size ``L + 7`` at
+   1080p60 (``ceil(256 / 48)`` = 6) and ``L + 6`` at 1080p50
+   (``ceil(256 / 58)`` = 5). The restart line starts at least 256 clocks
+   (3.45 us) later, more than the 161 clocks that a fetch can take (see
+   `Real-time FIFOs`_).
 3. Every active pair up to the restart line is sent as black and counted in
    ``UNDERFLOWS``. The restart line and the lines after it are complete when
    the port delivers at its normal rate. A restart line past the last active
@@ -1707,6 +1819,100 @@ The buffers rotate at every frame start, matte or not, so a NEWEST buffer
 taken by a matte frame (input lost with ``LOSS_MATTE`` set, or the held
 frame stale) becomes SHOWING unseen, and the first live frame after it counts as repeated. Discarded
 words are not counted.
+
+Output standard
+~~~~~~~~~~~~~~~
+
+``STANDARD`` holds 0 for 1080p60 or 1 for 1080p50. A write of 2 or 3 is not
+stored, and the register keeps its value. The formatter keeps its own copy,
+the standard in use, and takes the register in the clock of every frame start
+(line 1, clock 0):
+
+- Every frame is sent whole in one standard. Line 1 of a frame already has
+  the new length, and the frame before it ends at the old one, so no partial
+  frame is sent. A write that lands during a frame acts from the next frame
+  start. One that reaches the register on the very edge at which a frame
+  start takes it acts from the frame start after that. Of several writes
+  within one frame only the last is sent.
+- The output reset holds the formatter's frame start, so the copy follows the
+  register all through a reset, and the release starts a frame at line 1 in
+  the register's standard. A change pending when the reset is asserted
+  therefore lands at the release, and the first frame after an output reset
+  is always in the register's standard.
+- The register and the copy take only the output's power-on reset
+  (``out_por_n``). An output reset keeps the standard on the wire, and only
+  power-on returns it to 1080p60.
+- ``STATUS`` bit 5 reads the copy, so it shows the standard of the frame
+  being sent. It changes in the clock after the frame start that takes a
+  change, and it is right in the first clock after an output reset.
+
+The standard in use sets the SAV position, the end of the line, the restart
+line of a resynchronization and the blanking in which a backlog shrinks. The
+active samples, the EAV, line number and CRC positions, ``V_TOTAL`` and
+``V_START`` are the same in both, and so is the frame reader, which fetches
+960 words a line for either. A change of standard leaves the triple buffer,
+the matte decision and the counters to their usual rules. The output trace
+unit's raster line and clock fields are 11 bits, so they cover the longer
+line, whose clock counts to 1319.
+
+Windows in output frames
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window that ends at an output frame start lasts a whole number of output
+frames, and each frame lasts 16.667 ms or 20.000 ms by the standard it is
+sent in. Such windows are therefore given in frames, and the testbench judges
+each of them by counting the frames that its output decoder sees. The times
+at the two standards are a guide only. A window that spans a change of
+standard lies between them, and one restated in the time of either standard
+fails a correct design or loosens every case of the other.
+
+=================================== ================================================ ============================
+Window                              In output frames                                 Guide, 1080p60 or 1080p50
+=================================== ================================================ ============================
+Tally latency (see `Latency`_)      shown from the first frame start after the DONE   ``2 T_job + A`` + 16.67 or
+                                    of the first job that starts after the write      20.00 ms
+LOSS_MATTE, start                   matte from the first frame start whose decision  detection + 16.67 or
+                                    clock follows the output's copy of the loss      20.00 ms
+                                    level
+LOSS_MATTE, end                     live from the first frame start whose decision   release + 16.67 or 20.00 ms
+                                    clock follows the copy's clear
+Stale held frame, start             matte from the first frame start whose decision  set of ``stale`` + 16.67 or
+                                    clock follows the output's copy of ``stale``     20.00 ms
+Stale held frame, end               live from the first frame start whose decision   the clearing job's DONE +
+                                    clock follows the clear of the copy, a few       16.67 or 20.00 ms
+                                    clocks after the clearing job's DONE
+Output reset                        matte until the first frame start after the      the first DONE + 16.67 or
+                                    first DONE                                       20.00 ms
+Memory reset while the input runs   black from the reset to the end of that frame,   up to 16.67 or 20.00 ms
+                                    the reader restarted at the first frame start    after the port reopens
+                                    after the port reopens
+=================================== ================================================ ============================
+
+The window after a core reset in a loss (see `Loss jobs`_) is given in core
+and output clocks from the release and does not depend on the standard.
+
+A change of standard that is pending when one of these events comes meets it
+as follows:
+
+- Output reset: the reset cuts the frame in progress, as every output reset
+  does, and the release starts line 1 of a frame in the new standard. The
+  matte is sent in the new standard until the first frame start after a
+  DONE.
+- Memory reset that restarts the frame reader: the raster does not see the
+  memory reset. The frame in progress keeps its standard and is black from
+  the reset to its end, and the next frame start takes the new standard and
+  restarts the reader in it. While the input is lost that frame and the
+  following ones are the matte of a stale held frame (see `Loss jobs`_), in
+  the new standard.
+- Input loss with ``LOSS_MATTE`` set: the change lands at the next frame start
+  whether that frame is live or matte, and matte frames are sent in the
+  standard in use. With 1080p50 written during a 1080p60 frame ``k`` and the
+  loss level set during frame ``k + 1``, the matte starts at frame ``k + 2``,
+  up to 20.00 ms after the level.
+- Tally write: the change and the tally act independently, the change at the
+  next frame start and the tally at the first frame start after its job's
+  DONE. The bound's last term is the frame in progress when that DONE
+  arrives, which is in the new standard once the change has landed.
 
 SDRAM controller
 ----------------
@@ -1806,8 +2012,10 @@ Reset               Clock      Asserted while                 Resets
 ``core_rst_n``      core       ``arst_n`` low, ``SOFT_RESET`` core domain
                                bit 2
 ``out_por_n``       output     ``arst_n`` low                 clear handshake of every output
-                                                              side of a dual-clock FIFO
-``out_rst_n``       output     ``arst_n`` low, ``SOFT_RESET`` output domain
+                                                              side of a dual-clock FIFO,
+                                                              ``STANDARD`` and the formatter's
+                                                              standard in use
+``out_rst_n``       output     ``arst_n`` low, ``SOFT_RESET`` rest of the output domain
                                bit 3
 ``host_rst_n``      host       ``arst_n`` low                 host bridge, host and trace
                                                               registers, host sides of the
@@ -1866,15 +2074,17 @@ core        Its port bridges and message FIFOs close. The field writer keeps
             lines at once and recovers the bus at its next START.
 output      The frame reader's bridge and the triple-buffer message FIFO
             close. The core continues its job and sends DONE after the reopen.
-            The output shows the matte until the first DONE.
+            The output shows the matte until the first DONE. The standard is
+            kept, and the release starts a frame in the standard that
+            ``STANDARD`` holds then (see `Output standard`_).
 host        Every register access in flight is cancelled. Host memory ports
             close.
 =========== ===============================================================
 
-The trace units' control and status, and the capture presence divider, take
-only the power-on reset. A reset of the capture, memory, core or output domain
-stops that domain's trace unit if it is armed or triggered, and its samples
-stay readable.
+The trace units' control and status, the capture presence divider and the
+output standard take only the power-on reset. A reset of the capture,
+memory, core or output domain stops that domain's trace unit if it is armed
+or triggered, and its samples stay readable.
 
 Register bus
 ------------
@@ -2588,6 +2798,78 @@ and 47.98 without the graphics plane on the main path alone
 Channel B at 48 frames a second carries 448 MB/s, 87 % of long-burst
 capacity, and the output has the highest priority on it.
 
+Rates of the eight pairings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every 50 Hz stream is five sixths of its 60 Hz figure. Capture writes 50
+fields or 25 frames a second, 50 x 2.07 = 103.7 MB/s, and the output reads 50
+frames, 50 x 4.15 = 207.4 MB/s.
+
+A job starts only on a new field, so the core's rate depends on the input:
+
+- A progressive input brings one new frame a job at most, and the core runs
+  at the input's 30 or 25 frames a second. A bypass job moves 4.15 + 2.07 =
+  6.22 MB on channel A, which then carries 124.4 + 30 x 6.22 = 311 MB/s or
+  103.7 + 25 x 6.22 = 259 MB/s, so the channel does not limit it.
+- An interlaced input brings a new field before a job ends, so each job starts
+  as the last one ends and the core runs at channel A's rate. The capture
+  stream shares the channel, and 1080i50 leaves (513 - 103.7) / 9.33 = 43.87
+  frames a second against the (513 - 124.4) / 9.33 = 41.65 of 1080i60. A job
+  then takes 22.80 ms against a field of 20 ms, so a new field is always
+  READY when a job ends.
+
+Channel B carries the output read and the frame writes, 4.15 MB a processed
+frame, and the host port only during bring-up. Beside the 248.8 MB/s of
+1080p60, the 513 MB/s of long bursts leave 264 MB/s, 63.7 frames a second,
+for the frame writes, so the output standard does not change the core's
+rate.
+
+======== ======== ============ ====================== ================= ===================== ===========
+Input    Output   Core frames  Core figure            Fields left       Channel B, MB/s       Repeats a
+                  a second                            unprocessed a     (of 513)              second
+                                                      second
+======== ======== ============ ====================== ================= ===================== ===========
+1080i60  1080p60  40.79        release 5.0 run        19.21             169.2 + 248.8 = 418.0 19.21
+                                                                        (81 %)
+1080i60  1080p50  40.79        5.0 run at 1080p60     19.21             169.2 + 207.4 = 376.6 9.21
+                                                                        (73 %)
+1080p30  1080p60  30.00        input rate             0                 124.4 + 248.8 = 373.2 30.00
+                                                                        (73 %)
+1080p30  1080p50  30.00        input rate             0                 124.4 + 207.4 = 331.8 20.00
+                                                                        (65 %)
+1080i50  1080p60  43.87        channel A, derived     6.13              181.9 + 248.8 = 430.7 16.13
+                                                                        (84 %)
+1080i50  1080p50  43.87        channel A, derived     6.13              181.9 + 207.4 = 389.3 6.13
+                                                                        (76 %)
+1080p25  1080p60  25.00        input rate             0                 103.7 + 248.8 = 352.5 35.00
+                                                                        (69 %)
+1080p25  1080p50  25.00        input rate             0                 103.7 + 207.4 = 311.0 25.00
+                                                                        (61 %)
+======== ======== ============ ====================== ================= ===================== ===========
+
+Every figure in the table is derived except the 40.79 frames a second of
+1080i60, which the full-length run of release 5.0 measured at 1080p60
+(``runs/2026-12-21-sim-full-complete``), 98 % of its derived 41.65. The
+full-size runs of the eight pairings give the measured core rate, channel
+B's load and the fields left unprocessed, counted from the sequence numbers
+of the processed frames. At the 20 frames a second of the requirements
+channel B carries 82.9 + 207.4 = 290.3 MB/s with 1080p50 out, 54 % of raw.
+
+The triple buffer drops a frame only when two jobs finish within one output
+frame. The core's frame period is 24.52 ms from 1080i60, 22.80 ms from
+1080i50, 33.33 ms from 1080p30 and 40.00 ms from 1080p25, each longer than
+either output frame (16.67 ms and 20.00 ms). The converter therefore only
+repeats, and ``FRAMES_DROPPED`` stays at zero in steady state in every
+pairing. The closest pairing is 1080i50 to 1080p50, 22.80 ms against 20.00 ms.
+
+The short-frame builds do not keep these ratios. A CI job takes 17.5 to 18.1
+us from 1080i60 (see the testbench's tally latency figures), less than the
+18.75 us of a short 1080p50 frame, so 1080i60 to 1080p50 drops frames at CI
+size. A short 1080i50 field (1,392 capture clocks, 18.75 us) is longer than a
+job, so the core runs one job a field there, at the period of a short
+1080p50 frame, and a job that ends early can drop one. CI cases of these two
+pairings must not require ``FRAMES_DROPPED`` to stay at zero.
+
 Real-time FIFOs
 ~~~~~~~~~~~~~~~
 
@@ -2613,10 +2895,12 @@ Port B0 read FIFO                  1024    see text 351 words, 4.7 us
 ================================== ======= ======== =====================
 
 The output takes one word an output clock during active video, 74.25 M
-words a second, and 960 words in every 1100-clock line. The frame reader
-requests a burst when the read FIFO has room for it, counting the words of
-bursts already requested, so the FIFO and the requests in flight together
-hold at least 1024 - 256 = 768 words. A new request then waits at most
+words a second, and 960 words in every line of 1100 clocks at 1080p60 or 1320
+at 1080p50. The peak rate, and with it the margin below, is the same in both
+standards. The frame reader requests a burst when the read FIFO has room for
+it, counting the words of bursts already requested, so the FIFO and the
+requests in flight together hold at least 1024 - 256 = 768 words. A new
+request then waits at most
 2.03 us for its grant, 6 more memory clocks for its first word and a few
 clocks in each FIFO crossing, about 2.16 us or 161 output clocks in all.
 That includes the arbiter's view of the space, which follows the reader's
@@ -2707,17 +2991,18 @@ new multiplier and the keyer and blender at most two.
 Parameters
 ----------
 
-============== ========= ======== ==================================
+============== ========= ======== ========================================
 Parameter      Full size CI       Meaning
-============== ========= ======== ==================================
+============== ========= ======== ========================================
 H_ACTIVE       1920      64       active pixels a line
 V_ACTIVE       1080      16       active lines a frame
-H_TOTAL        2200      96       output samples a line
+H_TOTAL        2200      96       samples a line, 60 Hz, input and output
+H_TOTAL_50     2640      116      samples a line, 50 Hz, input and output
 V_TOTAL        1125      24       output lines a frame
 V_START        42        5        first active output line
 LOSS_CYCLES    128       128      core clocks without a presence edge
 RETURN_CYCLES  256       256      core clocks of presence before release
-============== ========= ======== ==================================
+============== ========= ======== ========================================
 
 Departures from the architecture
 --------------------------------
@@ -2741,10 +3026,10 @@ reason given.
   and the matte.
 - Refresh is issued every 768 clocks rather than at the 1054-clock tREFI, so
   a refresh that waits behind a maximum burst still comes in time.
-- The 1080p30 relock cannot complete a frame within two field periods (see
-  `Input loss and relock`_). Capture is writing again at most 2.0005 field
-  periods after the clock returns, and the complete frame follows up to
-  3.9205 field periods after it.
+- The 1080p30 and 1080p25 relocks cannot complete a frame within two field
+  periods (see `Input loss and relock`_). Capture is writing again just over
+  two field periods after the clock returns, and the complete frame follows
+  up to 3.921 field periods after it.
 - The ARM and STOP requests of a trace unit cross from the host in a request
   and acknowledge handshake with the trigger settings as held payload, and a
   heartbeat toggle crosses back like the capture presence toggle. The
