@@ -2,10 +2,11 @@ VPU subsystem interface
 =======================
 
 ``vpu_top`` is the tape-out top of the subsystem. It takes BT.1120 video in,
-sends 1080p60 out, drives two SDR SDRAMs and an I2C bus, and is controlled by
-a host through a 245-style USB FIFO bridge. The host reaches every register
-and both SDRAM channels through the request packets below. The data formats
-and the protocols behind the ports are in the specification.
+sends 1080p60 or 1080p50 out, drives two SDR SDRAMs and an I2C bus, and is
+controlled by a host through a 245-style USB FIFO bridge. The host reaches
+every register and both SDRAM channels through the request packets below.
+The data formats and the protocols behind the ports are in the
+specification.
 
 Subsystem ports
 ---------------
@@ -52,11 +53,17 @@ vout_pix0  out 20    vout_clk Y 0x040, C 0x200       first pixel of the pair,
 vout_pix1  out 20    vout_clk Y 0x040, C 0x200       second pixel of the pair
 ========== === ===== ======== ====================== =========================
 
+``vin_data`` may carry 1080i60, 1080p30, 1080i50 or 1080p25. Capture
+follows the standard from the TRS and needs no setting, and it reports the
+length of each line in INPUT_LINE.
+
 A serializer sends ``vout_pix0`` in the first half of each ``vout_clk``
-cycle and ``vout_pix1`` in the second. The raster, TRS, line numbers and CRC
-are given in the Output section of the specification. After an output reset
-the raster starts at line 1 and shows the matte until the first frame start
-after a finished frame has arrived.
+cycle and ``vout_pix1`` in the second. The output sends 1080p60 (1100 clocks
+a line) or 1080p50 (1320 clocks a line), as the output's STANDARD register
+selects. The rasters, TRS, line numbers and CRC are given in the Output
+section of the specification. After an output reset the raster starts at line
+1, in the standard that STANDARD holds, and shows the matte until the first
+frame start after a finished frame has arrived.
 
 SDRAM
 ~~~~~
@@ -288,10 +295,11 @@ answers BAD_ADDRESS with data 0, for a read and for a write, and a write to
 it changes nothing. No read has a side effect.
 
 Every register takes the reset of its own domain, so a reset of a domain
-returns all its registers and counters to the values below. Counters are 32
-bits, count up from 0 by one for each event, and wrap. I2C_ERRORS can count
-two in one clock, a rejection and an error of the running command. Reset
-values are hexadecimal.
+returns all its registers and counters to the values below. The output's
+STANDARD is the exception, because it takes only the power-on reset.
+Counters are 32 bits, count up from 0 by one for each event, and wrap.
+I2C_ERRORS can count two in one clock, a rejection and an error of the
+running command. Reset values are hexadecimal.
 
 Host, domain 0
 ~~~~~~~~~~~~~~
@@ -398,6 +406,17 @@ Address Name         Type Reset Meaning
 
 Words dropped while the capture FIFO is closed by a memory reset
 are not counted in OVERFLOWS.
+
+INPUT_LINE shows the capture clocks from one valid EAV to the next for the
+last line received, up to 4095, and its family: 1 for 2200 samples (1080i60,
+1080p30), 2 for 2640 (1080i50, 1080p25) and 0 for any other length. The two
+lengths are the parameters ``H_TOTAL`` and ``H_TOTAL_50``, 96 and 116 in the
+short-frame builds. It reads 0 after a capture reset, and after the input
+returns from a loss, until a line has been measured. Every active line of a
+field must have the length of the field's first, and an active line of
+another length counts in LINE_ERRORS and ends its field with an error, which
+FIELD_ERRORS counts. A length of neither family is no error by itself. The
+rule is given under Input standards in the specification.
 
 Memory, domain 2
 ~~~~~~~~~~~~~~~~
@@ -648,6 +667,37 @@ CONTROL and MATTE are taken one output clock after each frame start and hold
 for the whole frame. A frame is live when it is not sent as matte. The
 counters follow the rules of the Output section of the specification.
 
+STANDARD selects the output standard, 0 for 1080p60 and 1 for 1080p50, and
+reads back the last code stored. A write of 2 or 3 is answered OK and
+ignored, and the register keeps its value. STANDARD takes only the power-on
+reset, so a SOFT_RESET of the output keeps the standard on the wire. A write
+acts at the next frame boundary, which the register map marks. Every frame
+is whole in one standard, so a write never cuts a frame. STATUS bit 5 shows
+the standard of the frame being sent, and it is right from the first clock
+after an output reset.
+
+Across a change of standard the host sees:
+
+- at ``vout_pix0`` and ``vout_pix1``, the frame in progress sent whole in the
+  old standard and the next frame from line 1 in the new one. The EAV, line
+  numbers and CRC keep their samples, the SAV moves to samples 2196 to 2199
+  or 2636 to 2639, and a frame lasts 16.667 ms or 20.000 ms.
+- STANDARD reading the new code as soon as the write is answered, and
+  STATUS bit 5 following it at the first frame start after the write, at
+  most one frame of the old standard later.
+- no reset, no matte frame and no underflow caused by the change. Every
+  frame start still counts one of FRAMES_SHOWN, FRAMES_REPEATED and
+  MATTE_FRAMES, so they grow by 60 or 50 a second together. In steady state
+  FRAMES_DROPPED stays at 0 at full size, and FRAMES_REPEATED grows by the
+  output rate less the core's (Rates of the eight pairings in the
+  specification).
+
+The SDI transmitter must follow a change of mode, and the subsystem does not
+set it up. The host reconfigures it over I2C with I2C_COMMAND, once STATUS
+bit 5 shows that the wire has changed. A register sweep must not treat
+STANDARD as a plain read-write register: it writes only 0 and 1 and waits for
+STATUS bit 5 to show each code before it goes on.
+
 Concurrent requests
 -------------------
 
@@ -763,6 +813,51 @@ frame                                  changes at once, so a frame can show old
                                        value.
 Output CONTROL or MATTE written during Taken at the next frame start.
 a frame
+STANDARD written during a frame        The frame in progress ends in the old
+                                       standard and the next frame start takes
+                                       the new code. Of several writes within
+                                       one frame only the last is sent. A write
+                                       that reaches the register on the edge
+                                       at which a frame start takes it acts
+                                       one frame later.
+STANDARD written with 2 or 3           Answered OK and ignored. The register
+                                       and the wire keep their standard.
+STANDARD written, then an output reset The reset cuts the frame in progress.
+before the next frame start            The release starts line 1 of a frame in
+                                       the new standard, STATUS bit 5 shows it
+                                       on the first access, and the matte is
+                                       sent until the first frame start after
+                                       a DONE.
+STANDARD written while the output is   TIMEOUT, and the write never lands, as
+in reset                               for any register of a domain in reset.
+                                       The release starts a frame in the code
+                                       that the register held before the
+                                       reset.
+Output reset while 1080p50 is in use   The standard is kept. The first frame
+                                       after the release is 1080p50, and
+                                       STATUS bit 5 reads 1 from the first
+                                       clock after the release.
+Memory reset with a change of          The frame in progress keeps its standard
+standard pending                       and is black from the reset to its end.
+                                       The next frame start takes the new
+                                       standard, and the frame reader restarts
+                                       at the first frame start after its port
+                                       reopens. While the input is lost those
+                                       frames are the matte of a stale held
+                                       frame, in the new standard.
+Input lost with LOSS_MATTE set and a   The change lands at the next frame
+change of standard pending             start, live or matte. The matte starts
+                                       at the first frame start after the loss
+                                       reaches the output, in whichever
+                                       standard that frame has, so it follows
+                                       detection by up to one frame of 16.67
+                                       or 20.00 ms.
+Tally written with a change of         Each acts on its own, the change at the
+standard pending                       next frame start and the tally from the
+                                       first frame start after its job's DONE,
+                                       within 2 T_job + T_out + A. T_out is the
+                                       frame in progress when that DONE
+                                       arrives, in either standard.
 I2C_COMMAND written while busy         Rejected. The running command goes on,
                                        I2C_STATUS shows rejected and I2C_ERRORS
                                        counts one.

@@ -1883,8 +1883,8 @@ Stale held frame, end               live from the first frame start whose decisi
                                     clocks after the clearing job's DONE
 Output reset                        matte until the first frame start after the      the first DONE + 16.67 or
                                     first DONE                                       20.00 ms
-Memory reset while the input runs   black from the reset to the end of that frame,   up to 16.67 or 20.00 ms
-                                    the reader restarted at the first frame start    after the port reopens
+Memory reset while the input runs   black from the reset to the end of that frame,   the reopening + 16.67 or
+                                    the reader restarted at the first frame start    20.00 ms
                                     after the port reopens
 =================================== ================================================ ============================
 
@@ -1900,10 +1900,10 @@ as follows:
   DONE.
 - Memory reset that restarts the frame reader: the raster does not see the
   memory reset. The frame in progress keeps its standard and is black from
-  the reset to its end, and the next frame start takes the new standard and
-  restarts the reader in it. While the input is lost that frame and the
-  following ones are the matte of a stale held frame (see `Loss jobs`_), in
-  the new standard.
+  the reset to its end. The next frame start takes the new standard, and the
+  reader restarts at the first frame start after its port reopens. While the
+  input is lost those frames are the matte of a stale held frame (see `Loss
+  jobs`_), in the new standard.
 - Input loss with ``LOSS_MATTE`` set: the change lands at the next frame start
   whether that frame is live or matte, and matte frames are sent in the
   standard in use. With 1080p50 written during a 1080p60 frame ``k`` and the
