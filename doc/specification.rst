@@ -86,7 +86,8 @@ and mark the field as an error.
 Capture decodes the TRS from the Y channel. A TRS word is valid when bit 9
 is 1 and bits 5 to 2 equal ``V^H, F^H, F^V, F^V^H``. An invalid one is
 counted in ``TRS_ERRORS``, marks the open field as an error, and is otherwise
-ignored. A field ends at the first valid TRS with V = 1.
+ignored, except by the line measurement below. A field ends at the first
+valid TRS with V = 1.
 
 Input standards
 ~~~~~~~~~~~~~~~
@@ -139,6 +140,22 @@ standard in the vertical interval, and sends every line from the EAV of the
 last blanking line onwards at the new length, therefore continues without an
 error. One that changes inside a field loses that field, and the next field
 is captured at the new length.
+
+The count restarts only at a valid EAV, so after an EAV with bad protection
+bits the next length spans two lines. That EAV counts in ``TRS_ERRORS`` as
+any invalid TRS does, and its effect on the field rule depends on its line:
+
+========================================= ==================================================
+Line of the invalid EAV                   Effect beyond the TRS error
+========================================= ==================================================
+last blanking line before a field         the two-line span is the field's length, every
+                                          later active line counts a line error, and the
+                                          field ends with an error
+first active line of a field              the same, in a field that the TRS error has
+                                          already marked
+later active line, except the last        one more line error, at the next active line
+last active line, earlier blanking line   none
+========================================= ==================================================
 
 External memory map
 ~~~~~~~~~~~~~~~~~~~
