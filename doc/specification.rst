@@ -2364,6 +2364,9 @@ Bits  Signal
 
 .. end of generated text
 
+Bit 12 is the line error event, so it also marks an active line whose length
+differs from its field's first (see `Input standards`_).
+
 Memory, unit 1:
 
 .. generated from host/vpuctl/map.toml by host/gen_tables.py: probe memory
