@@ -141,21 +141,13 @@ last blanking line onwards at the new length, therefore continues without an
 error. One that changes inside a field loses that field, and the next field
 is captured at the new length.
 
-The count restarts only at a valid EAV, so after an EAV with bad protection
-bits the next length spans two lines. That EAV counts in ``TRS_ERRORS`` as
-any invalid TRS does, and its effect on the field rule depends on its line:
-
-========================================= ==================================================
-Line of the invalid EAV                   Effect beyond the TRS error
-========================================= ==================================================
-last blanking line before a field         the two-line span is the field's length, every
-                                          later active line counts a line error, and the
-                                          field ends with an error
-first active line of a field              the same, in a field that the TRS error has
-                                          already marked
-later active line, except the last        one more line error, at the next active line
-last active line, earlier blanking line   none
-========================================= ==================================================
+A TRS with bad protection bits may have been an EAV, so the count that
+spans it is not taken as a line. The next valid EAV only restarts the count,
+gives no length and is not compared, and the one after it is measured again.
+The invalid TRS counts in ``TRS_ERRORS`` and marks its field as before, and
+it never adds a line error or costs the field that follows a blanking line.
+When it falls on the EAV that closes a field's first active line, the next
+measured active line sets the field's length.
 
 External memory map
 ~~~~~~~~~~~~~~~~~~~
