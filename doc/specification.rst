@@ -83,8 +83,7 @@ Capture pads a short line with black (Y 0x10, C 0x80 at 8 bits) and cuts a
 long one, and counts both as line errors. Lines past ``V_ACTIVE`` are dropped
 and mark the field as an error. A short or long active line in a source whose
 blanking keeps its length also changes the line's length from EAV to EAV, so
-since the 50 Hz standards such a line ends its field in error as well (see
-`Input standards`_).
+such a line ends its field in error as well (see `Input standards`_).
 
 Capture decodes the TRS from the Y channel. A TRS word is valid when bit 9
 is 1 and bits 5 to 2 equal ``V^H, F^H, F^V, F^V^H``. An invalid one is
