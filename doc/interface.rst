@@ -639,7 +639,7 @@ Address Name            Type Reset  Meaning
                                     standard of this frame, 0 1080p60, 1 1080p50
 0x008   SCRATCH         RW   0
 0x009   STANDARD        RW   0      bits 1:0 0 1080p60, 1 1080p50; a write of 2 or 3
-                                    is ignored
+                                    is ignored, reset by power-on only
 ======= =============== ==== ====== ==================================================
 
 .. end of generated text

@@ -67,8 +67,10 @@ def register_rows(the_map, table, offsets):
             name, access = "reserved", ""
         reset = entry.get("reset")
         meaning = entry.get("meaning", "")
-        if entry.get("kept_through_loss"):
-            meaning = f"{meaning}, kept through an input loss" if meaning else "kept through an input loss"
+        for key, note in (("kept_through_loss", "kept through an input loss"),
+                          ("power_on_only", "reset by power-on only")):
+            if entry.get(key):
+                meaning = f"{meaning}, {note}" if meaning else note
         rows.append([text, name, access, hex_text(reset), meaning])
     if not rows:
         raise regmap.MapError(f"no register in table {table!r}")

@@ -69,6 +69,32 @@ class MapContent(unittest.TestCase):
             regmap.Map(data)
         self.assertIn("LOSS_EVENTS", str(caught.exception))
 
+    def test_output_standard_power_on_only(self):
+        kept = sorted(r.qualified for r in self.map.registers if r.power_on_only)
+        self.assertEqual(kept, ["output.STANDARD"])
+        standard = self.map.lookup("output.STANDARD")
+        self.assertTrue(standard.acts, "STANDARD must be left out of the generic sweeps")
+        self.assertEqual(standard.field("code").values, {"1080P60": 0, "1080P50": 1})
+        status = self.map.lookup("output.STATUS").field("standard")
+        self.assertEqual((status.lsb, status.values), (5, {"1080P60": 0, "1080P50": 1}))
+        family = self.map.lookup("capture.INPUT_LINE").field("family")
+        self.assertEqual(family.values, {"NEITHER": 0, "60HZ": 1, "50HZ": 2})
+
+    def test_bad_power_on_only_rejected(self):
+        source = read_text(regmap.MAP_FILE)
+        old = "power_on_only = true\n"
+        self.assertIn(old, source)
+        plants = {"not a boolean": source.replace(old, 'power_on_only = "yes"\n', 1),
+                  "an integer": source.replace(old, "power_on_only = 1\n", 1),
+                  "on an RO register": source.replace('name = "MATTE_FRAMES"\n',
+                                                      'name = "MATTE_FRAMES"\npower_on_only = true\n', 1)}
+        for what, text in plants.items():
+            with self.subTest(plant=what):
+                self.assertNotEqual(text, source)
+                with self.assertRaises(regmap.MapError) as caught:
+                    regmap.Map(tomllib.loads(text))
+                self.assertIn("power_on_only", str(caught.exception))
+
     def test_probe_words_cover_72_bits(self):
         self.assertEqual([p.unit for p in self.map.probes], [0, 1, 2, 3])
         for probe in self.map.probes:
@@ -214,7 +240,8 @@ class GeneratedTables(unittest.TestCase):
         changes = [('["trs", "7:4",', '["trs", "7:5",'),
                    ('name = "DI_GAIN"\naccess = "RW"\nkind = "static"\nreset = 0xA0',
                     'name = "DI_GAIN"\naccess = "RW"\nkind = "static"\nreset = 0xA1'),
-                   ('reset = 0\nkept_through_loss = true\nmeaning = "TRS', 'reset = 0\nmeaning = "TRS')]
+                   ('reset = 0\nkept_through_loss = true\nmeaning = "TRS', 'reset = 0\nmeaning = "TRS'),
+                   ('reset = 0\npower_on_only = true\n', 'reset = 0\n')]
         for old, new in changes:
             with self.subTest(change=new), tempfile.TemporaryDirectory() as folder:
                 self.copy_tree(folder)

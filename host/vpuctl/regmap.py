@@ -82,6 +82,7 @@ class Register:
         self.acts = entry.get("acts")
         self.reset = entry.get("reset")
         self.kept_through_loss = entry.get("kept_through_loss", False)
+        self.power_on_only = entry.get("power_on_only", False)
         self.meaning = entry.get("meaning", "")
         values = entry.get("values", {})
         self.fields = [Field(name, bits, values.get(name)) for name, bits in entry.get("fields", {}).items()]
@@ -104,6 +105,10 @@ class Register:
             raise MapError(f"{self.name}: kept_through_loss must be true or false")
         if self.kept_through_loss and self.domain != "capture":
             raise MapError(f"{self.name}: only a capture register sees the loss hold")
+        if not isinstance(self.power_on_only, bool):
+            raise MapError(f"{self.name}: power_on_only must be true or false")
+        if self.power_on_only and self.access != "RW":
+            raise MapError(f"{self.name}: power_on_only is for a read-write register, not {self.access}")
 
     @property
     def qualified(self):
