@@ -66,6 +66,10 @@ class Bridge:
         self.before_arm = [0] * 4
         self.trace_read_status = [None] * 4
         self.stopped_clock = set()  # domains whose register access times out
+        self.frame_s = 1e-3         # output frame, in bridge time
+        self.standard_in_use = 0    # output STATUS bit 5
+        self.standard_stuck = False
+        self.frames_seen = 0
         self.read_hooks = {}
         self.id_overrides = collections.deque()
         self.garbage_after_id = 0
@@ -123,6 +127,7 @@ class Bridge:
 
     def execute(self, request):
         self.executed.append(request)
+        self.output_frames()
         for unit in range(4):
             if self.armed_shown[unit]:
                 self.armed_shown[unit] -= 1
@@ -154,6 +159,19 @@ class Bridge:
             status, payload = self.trace_read(request)
             self.reply(bytes([0x85, status]) + payload)
 
+    # The formatter takes STANDARD at each frame start, and all the time
+    # while the output is held in reset
+    def output_frames(self):
+        frames = int(self.time / self.frame_s)
+        output = self.map.domain_number("output")
+        if output in self.stopped_clock or self.standard_stuck:
+            self.frames_seen = frames
+            return
+        held = self.values[0x0001] >> (output - 1) & 1
+        if held or frames != self.frames_seen:
+            self.standard_in_use = self.values[self.map.lookup("output.STANDARD").address] & 1
+        self.frames_seen = frames
+
     def register_status(self, address):
         domain = address >> 12
         if domain not in {d["number"] for d in self.map.domains.values()}:
@@ -177,6 +195,8 @@ class Bridge:
             return OK, self.read_hooks[address]()
         if register.base_name == "TRACE_STATUS":
             return OK, self.status[register.index]
+        if register.qualified == "output.STATUS":
+            return OK, (self.values[address] & ~0x20 | self.standard_in_use << 5) & register.readable
         return OK, self.values[address] & register.readable
 
     def register_write(self, address, data):
@@ -184,6 +204,8 @@ class Bridge:
         if status != OK:
             return status
         if register.access in ("RO", "reserved"):
+            return OK
+        if register.qualified == "output.STANDARD" and data & 2:
             return OK
         if register.access == "WO":
             self.values[address] = data & register.mask
@@ -204,7 +226,7 @@ class Bridge:
 
     def reset_domain(self, domain):
         for register in self.map.registers:
-            if register.domain_number == domain:
+            if register.domain_number == domain and not register.power_on_only:
                 self.values[register.address] = register.reset or 0
 
     def memory_check(self, request):

@@ -263,6 +263,66 @@ def do_i2c(args, the_map):
         raise DeviceError(f"{len(failed)} of {len(results)} I2C lines failed, first line {failed[0].line}")
 
 
+def family_text(label):
+    return re.sub(r"(\d+)HZ", r"\1 Hz", label)
+
+
+INPUT_FORMATS = {("60HZ", 0): "1080i60", ("60HZ", 1): "1080p30", ("50HZ", 0): "1080i50", ("50HZ", 1): "1080p25"}
+
+
+def input_text(the_map, status, line):
+    if isinstance(line, Exception):
+        return f"input   INPUT_LINE did not answer: {line}"
+    if not line["length"]:
+        return "input   no line measured"
+    label = the_map.lookup("capture.INPUT_LINE").field("family").text(line["family"]) or str(line["family"])
+    measured = f"last line {line['length']} capture clocks"
+    if label == "NEITHER":
+        return f"input   neither family, {measured}"
+    family = f"{family_text(label)} family"
+    if isinstance(status, Exception):
+        return f"input   {family}, {measured}, capture STATUS did not answer: {status}"
+    if not status["locked"]:
+        return f"input   {family}, {measured}, capture not locked"
+    name = INPUT_FORMATS.get((label, status["progressive"]), family)
+    return f"input   {name} ({family}, {measured})"
+
+
+def output_text(device, selected, status):
+    if isinstance(selected, Exception):
+        return f"output  STANDARD did not answer: {selected}"
+    if isinstance(status, Exception):
+        return f"output  STANDARD {device.standard_name(selected['code'])}, STATUS did not answer: {status}"
+    text = f"output  {device.standard_name(status['standard'])} in use, " \
+           f"STANDARD {device.standard_name(selected['code'])}"
+    if selected["code"] != status["standard"]:
+        text += ", change pending at the next frame start"
+    return text
+
+
+def do_standard(args, the_map):
+    if args.standard is None and args.no_wait:
+        raise InputError("--no-wait needs a standard to write")
+    if args.standard is not None:
+        names = [label.lower() for label in the_map.lookup("output.STANDARD").field("code").values]
+        if args.standard.lower() not in names:
+            raise InputError(f"output standard {args.standard!r} is none of {', '.join(names)}")
+        device = args.open()
+        if args.no_wait:
+            device.set_standard(args.standard, wait=False)
+            print(f"output.STANDARD <- {args.standard.lower()}, not waited for")
+            return
+        device.set_standard(args.standard, timeout_s=args.timeout)
+    else:
+        device = args.open()
+    seen = device.standards()
+    print(input_text(the_map, seen["capture.STATUS"], seen["capture.INPUT_LINE"]))
+    print(output_text(device, seen["output.STANDARD"], seen["output.STATUS"]))
+    failed = [name for name, value in seen.items() if isinstance(value, Exception)]
+    if failed:
+        raise DeviceError(f"{', '.join(failed)} did not answer")
+
+
 def do_recover(args, the_map):
     report = args.open(recover=False).recover()
     for line in report:
@@ -355,6 +415,13 @@ def build_parser():
     actions = command.add_subparsers(dest="action", required=True)
     actions.add_parser("run").add_argument("file")
     command.set_defaults(handler=do_i2c)
+
+    command = commands.add_parser("standard", help="show the input and output standards, or set the output's")
+    command.add_argument("standard", nargs="?", metavar="1080p60 | 1080p50")
+    command.add_argument("--no-wait", action="store_true", help="write STANDARD without waiting for STATUS")
+    command.add_argument("--timeout", type=float, default=device_module.STANDARD_WAIT_S, metavar="SECONDS",
+                         help=f"longest wait for STATUS to show the standard ({device_module.STANDARD_WAIT_S:g} s)")
+    command.set_defaults(handler=do_standard)
 
     commands.add_parser("recover", help="regain step with the bridge").set_defaults(handler=do_recover)
     return parser

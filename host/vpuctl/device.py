@@ -39,6 +39,9 @@ class NotInStep(LinkError):
 
 Request = collections.namedtuple("Request", "data description restore", defaults=(None,))
 
+# Five frames at 1080p50, the longer frame
+STANDARD_WAIT_S = 0.1
+
 # What became of a capture write answered TIMEOUT
 LOSS_DECLARED, NO_LOSS, HELD_IN_RESET, UNKNOWN = "loss declared", "no loss", "held in reset", "unknown"
 CaptureWriteOutcome = collections.namedtuple("CaptureWriteOutcome", "kind text")
@@ -369,6 +372,87 @@ class Device:
 
     def raw_write(self, address, data):
         return self._run([self.request(packets.reg_write(address, data))], check=False)[0].status
+
+    # STANDARDS
+
+    def standard_code(self, name):
+        """Code of an output standard given as 1080p50, 1080P60 or a number."""
+        field = self.register("output.STANDARD").field("code")
+        if isinstance(name, int) and not isinstance(name, bool) and field.text(name) is not None:
+            return name
+        for label, code in field.values.items():
+            if isinstance(name, str) and name.upper() == label:
+                return code
+        raise InputError(f"output standard {name!r} is none of {', '.join(self.standard_names())}")
+
+    def standard_names(self):
+        return [label.lower() for label in self.register("output.STANDARD").field("code").values]
+
+    def standard_name(self, code):
+        label = self.register("output.STANDARD").field("code").text(code)
+        return label.lower() if label is not None else f"code {code}"
+
+    def standards(self):
+        """Capture STATUS and INPUT_LINE, output STANDARD and STATUS, each decoded or a DeviceError."""
+        names = ("capture.STATUS", "capture.INPUT_LINE", "output.STANDARD", "output.STATUS")
+        registers = [self.register(name) for name in names]
+        requests = [self.request(packets.reg_read(register.address)) for register in registers]
+        replies = self._run(requests, check=False, window=len(requests))
+        out = {}
+        for name, register, request, reply in zip(names, registers, requests, replies):
+            if reply.status == packets.OK:
+                out[name] = register.decode(reply.data)
+            else:
+                out[name] = self.status_error(request, reply.status)
+        return out
+
+    def _output_held(self):
+        """Why the output may not answer, from SOFT_RESET."""
+        try:
+            held = self.read_fields("host.SOFT_RESET")["output"]
+        except DeviceError as error:
+            return f"SOFT_RESET unreadable ({error})"
+        if held:
+            return "SOFT_RESET holds the output in reset"
+        return "SOFT_RESET does not hold the output, so its clock may be absent"
+
+    def set_standard(self, name, wait=True, timeout_s=STANDARD_WAIT_S):
+        """Write output STANDARD and, with wait, poll until output STATUS shows the standard in use."""
+        code = self.standard_code(name)
+        wanted = self.standard_name(code)
+        standard = self.register("output.STANDARD")
+        status_register = self.register("output.STATUS")
+        try:
+            self.write(standard, standard.encode(code=code))
+        except DeviceError as error:
+            raise DeviceError(f"standard {wanted}: {error}; {self._output_held()}", error.status) from error
+        if not wait:
+            return None
+
+        seen = {}
+
+        def shown():
+            try:
+                seen["standard"] = self.read_fields(status_register)["standard"]
+                seen.pop("error", None)
+            except DeviceError as error:
+                seen["error"] = error
+                return False
+            return seen["standard"] == code
+        try:
+            self.poll(f"standard {wanted}", shown, timeout_s)
+        except DeviceError:
+            if "error" in seen:
+                detail = f"output STATUS did not answer ({seen['error']}); {self._output_held()}"
+            else:
+                detail = f"output STATUS bit 5 still shows {self.standard_name(seen['standard'])}"
+                try:
+                    detail += f", STANDARD reads {self.standard_name(self.read_fields(standard)['code'])}"
+                except DeviceError as error:
+                    detail += f", STANDARD did not answer ({error})"
+            raise DeviceError(f"standard {wanted}: not in use after {timeout_s:g} s of link time, {detail}",
+                              getattr(seen.get("error"), "status", None)) from None
+        return code
 
     # MEMORY
 

@@ -107,6 +107,8 @@ or numbered 0 to 3.
 | `trace wait UNIT... [--timeout SECONDS]` | waits for STOPPED, 1 s by default |
 | `trace read UNIT... --vcd DIR` | reads each record into `DIR/<unit>.vcd` |
 | `i2c run FILE` | runs an I2C script |
+| `standard` | shows the input's line family and length and the output standard |
+| `standard 1080p60\|1080p50 [--no-wait] [--timeout SECONDS]` | writes output STANDARD and waits until output STATUS shows it, 0.1 s by default |
 | `recover` | regains step with the bridge and repeats any cut request |
 
 Examples:
@@ -128,6 +130,7 @@ vpuctl trace wait output capture --timeout 0.1
 vpuctl trace read output capture --vcd traces
 vpuctl trace trigger core
 vpuctl i2c run sdi.i2c
+vpuctl standard 1080p50
 ```
 
 A write of a write-only register by fields starts from 0, because it cannot
@@ -144,6 +147,67 @@ does not show the input lost. A unit drops an ARM in any of those cases and
 then shows its old record again, so the tool refuses the ARM rather than
 give back an old record as new. After the ARM it reads TRACE_STATUS behind
 three host register reads and requires ARMED or TRIGGERED.
+
+## Standards
+
+Capture measures every line from EAV to EAV and shows the last length and
+its family in INPUT_LINE. The output sends the standard of STANDARD, which
+the formatter takes at each frame start, and output STATUS bit 5 shows the
+standard of the frame being sent. `vpuctl standard` reads capture STATUS,
+INPUT_LINE, output STANDARD and output STATUS in one batch:
+
+```
+$ vpuctl standard
+input   1080i50 (50 Hz family, last line 2640 capture clocks)
+output  1080p60 in use, STANDARD 1080p50, change pending at the next frame start
+```
+
+| Input line | When |
+|---|---|
+| `1080i60`, `1080p30`, `1080i50` or `1080p25` with the family and length | capture is locked, named from the family and capture STATUS bit 2 (the last field was progressive) |
+| family and length, `capture not locked` | a line was measured but capture has not locked |
+| `neither family` and the length | the last line is of neither length |
+| `no line measured` | INPUT_LINE reads 0, after power-on or a capture reset |
+
+The output line names the standard in use and the one in STANDARD, and says
+that a change is pending when the two differ. A register that does not
+answer (capture held in reset or the input lost, for example) is reported on
+its line, the other line is still printed, and the command exits with
+status 1.
+
+`vpuctl standard 1080p50` writes STANDARD and reads output STATUS until bit
+5 shows the new standard. The wait is bounded by `--timeout`, 0.1 s of link
+time by default, which is five 1080p50 frames. A write answered TIMEOUT
+fails at once, and a wait that runs out fails with what STATUS and STANDARD
+showed. Both errors say whether SOFT_RESET holds the output in reset,
+otherwise the output clock may be absent. `--no-wait` only writes the
+register. Only the codes that the map names are accepted, so the tool never
+sends code 2 or 3, which the register ignores.
+
+STANDARD is reset by power-on only, so an output SOFT_RESET keeps the
+standard on the wire. The change of standard is a mode change of the SDI
+transmitter, which is set up separately with `i2c run`. `read` and `dump`
+decode the fields by the map's value names, as in `family=50HZ`,
+`standard=1080P50` and `code=1080P50`.
+
+`tests/test_standard.py` runs the command and `Device.set_standard` on the
+fake bridge, which takes STANDARD at each of its frame starts, ignores codes
+2 and 3 and keeps STANDARD through an output reset. Each new test was seen
+to fail on a planted copy:
+
+| Planted | Tests that failed |
+|---|---|
+| `set_standard` returns without waiting | frame start, set and back, both time-outs, output stops answering, read and dump |
+| the wait takes any STATUS | frame start, set and back, both time-outs, read and dump |
+| the wait gives up at the first STATUS answered TIMEOUT | output stops answering |
+| SOFT_RESET not read for the reason | output held in reset |
+| codes 2 and 3 accepted | unknown standard sends nothing |
+| the pending change not shown, or STANDARD shown as the standard in use | pending change |
+| INPUT_LINE 0 not taken as no line | input formats |
+| capture STATUS bit 2 inverted | input formats, both standards shown |
+| the four reads made with status checks | capture in reset still shows the output |
+| value names ignored by `read` | read and dump |
+| the fake bridge's output reset clears STANDARD | output soft reset keeps STANDARD |
 
 ## Capture writes answered TIMEOUT
 
