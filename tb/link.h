@@ -404,7 +404,8 @@ private:
         if (name == "i2c" && args <= 1) return i2c(args ? words[1] : "");
         if (name == "raster" && args == 0) {
             char text[80];
-            std::snprintf(text, sizeof text, "ok %d %d %d %d", b_.p.h_active, b_.p.v_active, b_.p.h_total, b_.p.v_total);
+            std::snprintf(text, sizeof text, "ok %d %d %d %d %d", b_.p.h_active, b_.p.v_active, b_.p.h_total, b_.p.v_total,
+                          b_.p.h_total_50);
             return text;
         }
         if (name == "quit" && args == 0) {
@@ -463,9 +464,9 @@ private:
         char text[300];
         std::snprintf(text, sizeof text,
                       "ok failures=%zu frames_checked=%ld frames_failed=%ld jobs=%zu output_frames=%ld shown=%ld "
-                      "repeated=%ld dropped=%ld matte=%ld",
+                      "repeated=%ld dropped=%ld matte=%ld line_length=%d",
                       b_.failure_count(), b_.frames_checked, b_.frames_failed, b_.jobs.size(), b_.decoder->frames(),
-                      b_.shown, b_.repeated, b_.dropped, b_.matte_frames);
+                      b_.shown, b_.repeated, b_.dropped, b_.matte_frames, b_.decoder->line_length());
         std::string answer = text;
         size_t total = b_.failure_count();
         for (size_t n = failures_reported_; n < total && n < failures_reported_ + 10; ++n)

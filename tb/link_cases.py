@@ -73,8 +73,8 @@ class Bench:
             time.sleep(0.05)
         self.connect()
         fields = self.command("raster").split()
-        check(len(fields) == 4, f"raster answer {fields}")
-        self.h_active, self.v_active, self.h_total, self.v_total = (int(x) for x in fields)
+        check(len(fields) == 5, f"raster answer {fields}")
+        self.h_active, self.v_active, self.h_total, self.v_total, self.h_total_50 = (int(x) for x in fields)
         self.layout = self.map.layout(self.h_active, self.v_active)
         self.dev = self.device()
         self.settle()
@@ -215,8 +215,9 @@ class Bench:
     def output_frame_clocks(self):
         return (self.h_total // 2) * self.v_total
 
-    def output_frame_s(self):
-        return self.output_frame_clocks / OUTPUT_HZ
+    def output_frame_s(self, standard=0):
+        h_total = self.h_total_50 if standard else self.h_total
+        return (h_total // 2) * self.v_total / OUTPUT_HZ
 
 
 # HELPERS
@@ -525,7 +526,12 @@ def case_regmap_rw_fields(bench):
     dev.write("core.CONTROL", 1)
     wait_jobs(bench, 2, 200e-6)
     expect_clean(bench, "after the sweep")
-    return f"{len(swept) + 1} RW registers, {writes} writes read back"
+    check(reg(bench, "output.STANDARD") not in swept, "the sweep wrote output STANDARD")
+    in_use = reg(bench, "output.STATUS").decode(dev.read("output.STATUS"))["standard"]
+    line = bench.status()[0]["line_length"]
+    check(in_use == 0 and line == bench.h_total,
+          f"after the sweep output STATUS shows standard {in_use}, the decoder's line is {line} samples")
+    return f"{len(swept) + 1} RW registers, {writes} writes read back, output still 1080p60"
 
 
 def case_regmap_ro_writes(bench):
@@ -578,6 +584,58 @@ def case_output_matte_midframe(bench):
     return "five MATTE writes, each during a matte frame"
 
 
+# OUTPUT STANDARD
+
+def standard_wait_s(bench):
+    return 5 * bench.output_frame_s(1)
+
+
+def take_standard(bench, code):
+    """Set the output standard with the tool, then let the decoder see two whole frames of it."""
+    dev = bench.dev
+    dev.set_standard(code, timeout_s=standard_wait_s(bench))
+    name = dev.standard_name(code)
+    in_use = reg(bench, "output.STATUS").decode(dev.read("output.STATUS"))["standard"]
+    check(in_use == code, f"{name}: the tool returned while output STATUS showed standard {in_use}")
+    check(dev.read("output.STANDARD") == code, f"{name}: STANDARD reads {dev.read('output.STANDARD')}")
+    pairs = bench.status()[0]
+    frames, checked = pairs["output_frames"], pairs["frames_checked"]
+    deadline = bench.now_ns() + 4 * bench.output_frame_s(1) * 1e9
+    while bench.status()[0]["output_frames"] < frames + 2:
+        check(bench.now_ns() < deadline, f"{name}: the decoder ended fewer than 2 frames in 4 frame periods")
+        bench.run_us(bench.output_frame_s(1) * 0.25e6)
+    pairs = bench.status()[0]
+    wanted = bench.h_total_50 if code else bench.h_total
+    check(pairs["line_length"] == wanted, f"{name}: the decoder's line is {pairs['line_length']} samples, "
+          f"expected {wanted}")
+    check(pairs["frames_checked"] > checked, f"{name}: no frame checked")
+    expect_clean(bench, f"in {name}")
+    return pairs["line_length"]
+
+
+def case_regmap_standard(bench):
+    """STANDARD written with its two codes only, each waited for, and codes 2 and 3 ignored."""
+    from vpuctl import packets
+    dev = bench.dev
+    standard = reg(bench, "output.STANDARD")
+    check(standard.acts and standard.power_on_only, "output STANDARD is not marked acts and power_on_only")
+    status_register = reg(bench, "output.STATUS")
+    notes = []
+    # Each ignored code would flip the standard just set if its low bit were taken
+    for code, ignored in ((1, 2), (0, 3)):
+        line = take_standard(bench, code)
+        status = dev.raw_write(standard.address, ignored)
+        check(status == packets.OK, f"STANDARD write of {ignored} answered {status}")
+        check(dev.read(standard) == code, f"STANDARD write of {ignored} over {code}: reads {dev.read(standard)}")
+        bench.run_us(2 * bench.output_frame_s(1) * 1e6)
+        in_use = status_register.decode(dev.read(status_register))["standard"]
+        check(in_use == code, f"STATUS shows standard {in_use} after the write of {ignored}")
+        check(bench.status()[0]["line_length"] == line, f"the decoder's line changed after the write of {ignored}")
+        notes.append(f"{dev.standard_name(code)} in lines of {line}, code {ignored} ignored")
+    expect_clean(bench, "after the standard changes")
+    return ", then ".join(notes)
+
+
 def send_batch(bench, requests, reply_length):
     link = bench.link
     link.write(b"".join(requests))
@@ -626,8 +684,12 @@ def soft_reset_case(domain):
         dev = bench.dev
         scratch = f"{domain}.SCRATCH"
         address = reg(bench, scratch).address
+        if domain == "output":
+            take_standard(bench, 1)
         dev.write(scratch, 0x5A5A0000 | address)
         check(dev.read(scratch) == 0x5A5A0000 | address, f"{scratch} before the reset")
+        statics = [r for r in bench.map.domain_registers(domain) if r.kind == "static"]
+        kept = {r.qualified: dev.read(r.qualified) for r in statics if r.power_on_only}
         jobs = dev.read("JOBS") if domain != "core" else None
         timeouts = dev.read("TIMEOUTS")
 
@@ -640,7 +702,15 @@ def soft_reset_case(domain):
         bench.run_us(5)
 
         dev.write("SOFT_RESET", 0)
-        check(dev.read(scratch) == 0, f"{scratch} not 0 after the reset")
+        if domain == "output":
+            in_use = reg(bench, "output.STATUS").decode(dev.read("output.STATUS"))["standard"]
+            check(in_use == 1, f"output STATUS shows standard {in_use} at the release, 1080p50 was in use")
+        for register in statics:
+            value = dev.read(register.qualified)
+            wanted = kept.get(register.qualified, register.reset)
+            rule = "kept through the reset" if register.power_on_only else "reset"
+            check(value == wanted, f"{register.qualified} reads {value:#010x} after the reset, {rule} "
+                  f"{wanted:#010x}")
         check(dev.read("BUS_STATUS") == 0, "BUS_STATUS after the release")
         if domain == "capture":
             wait_register(bench, "capture.STATUS", lambda value: value & 1, 200e-6, "capture lock")
@@ -651,7 +721,13 @@ def soft_reset_case(domain):
         if jobs is not None:
             check(dev.read("JOBS") > jobs, "JOBS did not grow")
         expect_clean(bench, f"after the {domain} reset")
-        return f"TIMEOUT while held ({read_message}), SCRATCH 0 after release, video continues"
+        kept_text = ""
+        if domain == "output":
+            line = take_standard(bench, 1)
+            take_standard(bench, 0)
+            kept_text = f", 1080p50 kept (lines of {line}) and set back to 1080p60"
+        return f"TIMEOUT while held ({read_message}), {len(statics)} static registers at their rule after " \
+               f"release{kept_text}, video continues"
     return case
 
 
@@ -1331,6 +1407,39 @@ def case_cli(bench):
     return "id, read, write, dump, mem, load, frame dump, trace and i2c exit 0; bad input 2; no link 3"
 
 
+def case_cli_standard(bench):
+    # The link raster's source lines need not be of either family, so the
+    # expected input line follows the length that capture measures
+    line_register = reg(bench, "capture.INPUT_LINE")
+    line = line_register.decode(bench.dev.read(line_register))
+    families = {bench.h_total: (1, "1080i60 (60 Hz family, "), bench.h_total_50: (2, "1080i50 (50 Hz family, ")}
+    family, head = families.get(line["length"], (0, "neither family, "))
+    check(line["length"] and line["family"] == family,
+          f"INPUT_LINE length {line['length']} family {line['family']}, expected family {family}")
+    input_line = f"input   {head}last line {line['length']} capture clocks" + (")" if family else "")
+    label = line_register.field("family").text(family)
+    bench.disconnect()
+    output = cli_expect(bench, 0, "standard").splitlines()
+    check(output == [input_line, "output  1080p60 in use, STANDARD 1080p60"], f"standard: {output}")
+    timeout = f"{standard_wait_s(bench):.6f}"
+    cli_expect(bench, 0, "standard", "1080p50", "--timeout", timeout)
+    output = cli_expect(bench, 0, "standard").splitlines()
+    check(output == [input_line, "output  1080p50 in use, STANDARD 1080p50"], f"standard after 1080p50: {output}")
+    output = cli_expect(bench, 0, "read", "INPUT_LINE", "output.STATUS", "output.STANDARD")
+    for text in (f"length={line['length']} family={label}", "standard=1080P50", "code=1080P50"):
+        check(text in output, f"read shows no {text}: {output}")
+    cli_expect(bench, 2, "standard", "1080i50")
+    cli_expect(bench, 0, "standard", "1080p60", "--timeout", timeout)
+    output = cli_expect(bench, 0, "standard").splitlines()
+    check(output == [input_line, "output  1080p60 in use, STANDARD 1080p60"], f"standard after 1080p60: {output}")
+    bench.reopen()
+    line = bench.status()[0]["line_length"]
+    check(line == bench.h_total, f"the decoder's line is {line} samples after 1080p60")
+    expect_clean(bench, "after the standard commands")
+    return f"standard shows the input as '{input_line[8:]}' and 1080p60 out, 1080p50 set and shown in use, " \
+           "1080p60 again"
+
+
 # FULL SIZE
 
 def case_full_plane_load(bench):
@@ -1383,6 +1492,7 @@ CASES = {
     "regmap_rw_fields": case_regmap_rw_fields,
     "regmap_ro_writes": case_regmap_ro_writes,
     "regmap_bad_addresses": case_regmap_bad_addresses,
+    "regmap_standard": case_regmap_standard,
     "output_matte_midframe": case_output_matte_midframe,
     "soft_reset_capture": soft_reset_case("capture"),
     "soft_reset_memory": soft_reset_case("memory"),
@@ -1402,6 +1512,7 @@ CASES = {
     "recover_memory_write": case_recover_memory_write,
     "recover_trace_read": case_recover_trace_read,
     "cli": case_cli,
+    "cli_standard": case_cli_standard,
 }
 
 FULL_CASES = {

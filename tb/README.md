@@ -936,15 +936,15 @@ For `R` the bench runs its clocks until at least count reply bytes wait or the t
 | `input stop` | `ok`, capture clock stopped |
 | `input return` | `ok`, capture clock back and the loss hold released |
 | `trs_error` | `ok`, bad protection bits on the SAV of the next source line |
-| `status` | `ok failures=N frames_checked=N frames_failed=N jobs=N output_frames=N shown=N repeated=N dropped=N matte=N`, then `failure: <text>` for each of up to 10 failures recorded since the previous `status` |
+| `status` | `ok failures=N frames_checked=N frames_failed=N jobs=N output_frames=N shown=N repeated=N dropped=N matte=N line_length=N`, then `failure: <text>` for each of up to 10 failures recorded since the previous `status` |
 | `expected <f0_seq>` | `ok` and the reference frame of the last finished job with that F0 sequence number, as 8-digit hex pair words, `H_ACTIVE/2` a row, `V_ACTIVE` rows, without stride padding |
 | `peek A\|B <word address> <count>` | `ok` and count 8-digit hex words straight from that SDRAM model (count 1 to 65536) |
 | `i2c <register>` | `ok 0x<byte>`, the I2C target's register 0 to 255 |
 | `i2c` | `ok address=0x2d starts=N stops=N address_acks=N address_nacks=N bytes_written=N bytes_read=N` |
-| `raster` | `ok <H_ACTIVE> <V_ACTIVE> <H_TOTAL> <V_TOTAL>` |
+| `raster` | `ok <H_ACTIVE> <V_ACTIVE> <H_TOTAL> <V_TOTAL> <H_TOTAL_50>` |
 | `quit` | `ok`, then the scenario ends |
 
-Any other line is answered `error unknown command`. Numbers may be given in decimal or with a `0x` prefix.
+Any other line is answered `error unknown command`. Numbers may be given in decimal or with a `0x` prefix. The `line_length` of `status` is the length in samples of the last line that the output decoder ended, which tells the standard on the wire.
 
 `input stop` does what the loss scenarios do. The reference capture is reset, the history flags are cleared 3 us after the stop, and the input counts as lost from 4 us after the stop, once the clocks have run that far. `input return` calls `return_capture_clock`, which may hold the clock back out of the undecided span and then runs the clocks for 5.46 us at the link parameters. The reference capture takes samples again from t_r + T_rel (5.04 us). `trs_error` is refused while the input is stopped. The source builds each line at its first sample, so the SAV of the next line is the first TRS it can still change. The reference capture counts the error like the faults of the trs scenario.
 
@@ -1001,11 +1001,12 @@ The runner prints `CASE <set>/<name> PASS|FAIL <detail>` for each case and `N pa
 | Case | Review | What it shows |
 |---|---|---|
 | regmap_reset | H5 | every register of the map read after power-up: static ones at their reset value, write-only ones 0, reserved ones 0 with OK, status registers with no bit outside their fields, counters at least their reset value, no more than the elapsed link time over their event period plus one (plus the eight refreshes of the initialisation), never falling between two reads. `dump` agrees with the single reads |
-| regmap_rw_fields | H5 | all ones, all zeros and a walking one through every RW register that does not act, read back through its writable bits, with jobs stopped and each register set back to its reset value |
+| regmap_rw_fields | H5 | all ones, all zeros and a walking one through every RW register that does not act, read back through its writable bits, with jobs stopped and each register set back to its reset value. Output STANDARD acts, so the sweep leaves it alone, and afterwards output STATUS and the decoder's line must still show 1080p60 |
+| regmap_standard | F5 | output STANDARD written by `set_standard` with 1080p50 and then back to 1080p60, each waited for. STATUS bit 5 must show the standard when the tool returns, the decoder must end two whole frames in lines of H_TOTAL_50 or H_TOTAL with frames checked and no failure, and a write of code 2 over 1080p50 and of code 3 over 1080p60 is answered OK and changes neither STANDARD, STATUS nor the line |
 | regmap_ro_writes | H5 | the tool refuses an RO write before sending, and a forced write of all ones to every RO register is answered OK and changes nothing |
 | regmap_bad_addresses | H5 | every address of domains 0 to 4 with no register, read and written with raw packets: BAD_ADDRESS with data 0, and every static register unchanged afterwards. Twelve addresses of domains 5 to 15 the same way |
 | output_matte_midframe | | five MATTE writes, each made while the output sends matte frames before any job has finished, and the bench's check of those frames |
-| soft_reset_capture, _memory, _core, _output | | a domain held by SOFT_RESET answers TIMEOUT to a read and a write, with the register and address in the tool's message and both counted in TIMEOUTS. After the release its SCRATCH is 0 and the bench checks further frames |
+| soft_reset_capture, _memory, _core, _output | | a domain held by SOFT_RESET answers TIMEOUT to a read and a write, with the register and address in the tool's message and both counted in TIMEOUTS. After the release every static register of the domain reads its reset value, SCRATCH included, except a `power_on_only` one, which reads what it held, and the bench checks further frames. The output case sets 1080p50 first, requires STATUS bit 5 to show it in the first read after the release and the decoder to follow in lines of H_TOTAL_50, and then sets 1080p60 again |
 | memory_blocks | H2 | blocks of 256, 700 and 1 words on each channel, the last 256-word block among them, read back and compared with `peek` |
 | memory_layers | H2 | plane 0, palette, cells and font loaded over the link and both layers on: the bench checks more frames against its model, and every graphics row sits at its stride with the padding words as written before the load |
 | frame_dump | H4 | `dump_frame` with the layers on equals the bench's expected frame for the F0 of LAST_JOB, CONTROL is restored and jobs go on. The YUV and PPM files follow the words and the viewing conversion |
@@ -1017,6 +1018,7 @@ The runner prints `CASE <set>/<name> PASS|FAIL <detail>` for each case and `N pa
 | errors | | TIMEOUT from a domain in reset, PORT_CLOSED from a memory reset, BAD_ADDRESS from a map with one extra register, NOT_STOPPED from an ARM slipped in ahead of the tool's trace read and BAD_OPCODE from a request replaced by one byte that is no opcode. Each message names the request and the status, and the link stays in step |
 | recover_register_write, recover_memory_write, recover_trace_read | H1 | each request cut inside its own packet after 1 byte, inside its header, before its last byte and, for the memory write, inside its words (after 1, 2, 3, 5 and 6 of 7 bytes, 1, 3, 6, 409 and 1030 of 1031, 1, 2, 4 and 5 of 6). A new link and device on the same journal recover: ID reads back, the report line for that number of bytes gives what the zeros completed (register and data, or channel, address and word count), and the repeated request took effect (register, `peek`, or the samples of the first read). Where it can be read, the test also checks what the zeros did: core CONTROL written 0 after 2 bytes, one zero word at A 0 after 1 byte and at B 0xFF0000 after 3. One more register write cut after 4 bytes is recovered by a device opened on the journal, which must leave it empty. The memory write runs with the input lost, so that the zero word in field slot 0 reaches no job |
 | cli | | `vpuctl` in a subprocess for id, read, write, dump, mem, load, frame dump, trace and i2c (exit 0), bad input (exit 2) and a missing link (exit 3) |
+| cli_standard | F5 | `vpuctl standard` prints the input line that INPUT_LINE gives and 1080p60 out, `vpuctl standard 1080p50` exits 0 and a second `vpuctl standard` shows 1080p50 in use, `read` decodes `family`, `standard` and `code` by name, `standard 1080i50` exits 2, and `standard 1080p60` puts the output back, where the decoder's line is H_TOTAL again |
 | full_plane_load | H2 | full size: a 1080p plane and its palette loaded over the link, the plane on and frames checked by the bench. The load time in host clocks is printed against 2,336,000 (39 ms) |
 | full_trace_rate | | full size: the four records read out, with the rate of 73,728 bytes over the link time of the four reads, which must be within 5 % of 30 MB/s |
 
@@ -1024,7 +1026,7 @@ The counter bounds take their periods from the raster and the clocks: a capture 
 
 ### Results
 
-`make -C tb link-test JOBS=4` passes all 46 cases (23 on each wrapper set) in 49 to 62 s of runs. The trace case reads the four records in 147,644 host clocks at CI size, 29.96 MB/s.
+`make -C tb link-test JOBS=4` passes all 50 cases (25 on each wrapper set) in 70 to 80 s of runs. The trace case reads the four records in 147,644 host clocks at CI size, 29.96 MB/s.
 
 `make host-full` ran both full-size cases side by side in 2 min 0 s:
 
@@ -1034,6 +1036,8 @@ The counter bounds take their periods from the raster and the clocks: a capture 
 | full_trace_rate | 147,644 host clocks (2.461 ms) for the four reads, 29.96 MB/s | 30 MB/s within 5 %, -0.1 % |
 
 The plane load time is reported only. No limit for it is given, so the case fails only on the content.
+
+At the link raster the short source's line is H_ACTIVE + 32 = 80 capture clocks, while the link builds keep H_TOTAL 96 and H_TOTAL_50 116 of the CI raster. Capture therefore reports every input line as of neither family, and `cli_standard` takes its expected input line from INPUT_LINE. The named input formats (1080i60 and the others) are covered only by the host unit tests.
 
 Two findings came from these cases:
 
@@ -1065,6 +1069,10 @@ Each check was seen to fail once on a planted input, run on the FPGA set from a 
 | recover_memory_write | word 100 expected flipped; the zero word expected at its old value; two zero words expected | `words not repeated`; `A 0x000000 not 0 (was 0x32803480)`; `report says '1 zero word at A 0x000000'` |
 | recover_trace_read | samples expected rotated by one; the report expected to claim a write | `samples read again differ`; `report claims a write` |
 | cli | `read NO_SUCH_REGISTER` expected to exit 0; the file read back expected shifted | `exit 2, expected 0`; `mem read file` |
+| regmap_standard | the map without `acts` or `power_on_only` on STANDARD; `set_standard` that returns without waiting; the 50 Hz line expected at H_TOTAL; an RTL copy that stores codes 2 and 3 (`!reg_wdata[1]` dropped in `regs_output.sv`) | `not marked acts and power_on_only`; `the tool returned while output STATUS showed standard 0`; `the decoder's line is 116 samples, expected 96`; `STANDARD write of 2 over 1: reads 0` |
+| regmap_rw_fields (standard) | the map without `acts` on STANDARD, so the sweep takes it; STANDARD set to 1080p50 ahead of the final check | `output.STANDARD wrote 0xffffffff, read 0x00000000, expected 0x00000003`; `output STATUS shows standard 1, the decoder's line is 116 samples` |
+| soft_reset_* (rules) | the map without `power_on_only`; every static register expected to keep its value; an RTL copy whose STANDARD takes the output's soft reset (`por_n` replaced by `rst_n` in `regs_output.sv`) | `output.STANDARD reads 0x00000001 after the reset, reset 0x00000000`; `core.SCRATCH reads 0x00000000` and the same for output; `output STATUS shows standard 0 at the release, 1080p50 was in use` |
+| cli_standard | the STATUS value names swapped in the map; `set_standard` that returns without waiting; a `standard` command that writes nothing | `read shows no standard=1080P50`; `output  1080p60 in use, STANDARD 1080p50, change pending at the next frame start`; `output  1080p60 in use, STANDARD 1080p60` |
 | full_plane_load, full_trace_rate | run at CI size through `--child`: a row peeked one word off; 31.6 MB/s as the target | `graphics row 0 in SDRAM`; `rate 29.96 MB/s` |
 
 The runner itself failed a case on a bench killed after power-up (`Connection reset by peer`), on `--timeout 3` (`timed out after 3.0 s`), on a binary that exits at once (`bench exited with 1 before it opened its link`), on a missing binary, and on a bench whose own verdict was `CASE link_bench FAIL` with the status checks taken out.
