@@ -117,7 +117,7 @@ class BadInput(unittest.TestCase):
         result = self.vpuctl("--help")
         self.assertEqual(result.returncode, 0, result.stderr)
         self.assertIn("usage", result.stdout.lower())
-        for command in ("read", "write", "dump", "mem", "load", "frame", "trace", "i2c", "recover"):
+        for command in ("read", "write", "dump", "mem", "load", "frame", "trace", "i2c", "standard", "recover"):
             self.assertRegex(result.stdout, rf"\b{command}\b")
         self.assertEqual(bytes(self.bench.sent), b"")
 
