@@ -1131,7 +1131,7 @@ public:
     void soft_reset_models(uint32_t bits, bool answered) {
         uint32_t rising = bits & ~soft_reset_bits, falling = soft_reset_bits & ~bits;
         if (!answered) {
-            core_reset_sending = rising & 4;
+            if (rising & 4) core_reset_sending = true;
             if (rising & 1) {
                 capture_reset_begin();
                 capture_errors_clear();

@@ -164,13 +164,13 @@ private:
     void announce(Request& request) {
         request.announced = true;
         if (request.opcode == 0x01) {
-            // The output is taken as in reset from the sending, and the
-            // capture only once the bridge has answered every earlier request.
-            // A SOFT_RESET write queued behind a long request would otherwise
-            // stop the reference capture before the design's.
+            // The output and core are taken as in reset from the sending, and
+            // the capture only once the bridge has answered every earlier
+            // request. A SOFT_RESET write queued behind a long request would
+            // otherwise stop the reference capture before the design's.
             if (int(request.address) == reg::HOST_SOFT_RESET) {
                 request.soft_reset = true;
-                b_.soft_reset_models(request.data & 8, false);
+                b_.soft_reset_models(request.data & 0xC, false);
             }
             request.mirrored = b_.mirror_register_sent(int(request.address), request.data);
         } else if (request.opcode == 0x03 && request.count <= 255) {
