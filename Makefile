@@ -53,6 +53,7 @@ host-test:
 
 link-test:
 	$(SIM) $(MAKE) -C tb link-test
+	$(SIM) $(MAKE) -C tb link-smoke
 
 unit: $(addprefix unit-,$(UNITS))
 
