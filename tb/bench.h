@@ -253,7 +253,8 @@ public:
     bool shown_since_reset = false;
     long shown = 0, repeated = 0, dropped = 0, matte_frames = 0, black_frames = 0, underflow_words = 0;
     long frames_checked = 0, frames_failed = 0;
-    double allow_black_until = -1, allow_matte_until = -1;
+    double allow_black_until = -1;
+    long allow_matte_before_frame = -1;           // decoder frame index
     double allow_underflow_until = -1;            // frames starting earlier may carry underflows
     int previous_frame_kind = 0;                  // 0 none, 1 job, 2 matte
     double last_matte_start_ps = -1;
@@ -369,7 +370,7 @@ public:
         capture.reset(new vpu_ref::Capture(p.h_active, p.v_active));
         vpu_ref::Raster raster{p.h_active, p.v_active, p.h_total, p.v_total, p.v_start};
         decoder.reset(new VideoDecoder(raster, p.h_total_50));
-        frame_period_out_ps = double(p.h_total) / 2 * p.v_total * clocks[FAST].period_ps * 2;
+        frame_period_out_ps = frame_period_of(p.h_total);
 
         sda.init_cycles = sdb.init_cycles = p.init_cycles;
         sda.on_error = sdb.on_error = [this](const std::string& s) { fail(s); };
@@ -860,6 +861,10 @@ public:
                 planted = true;
             }
             decoder->push(pix0, pix1, now_ps);
+            if (decoder->line_length() != standard_line_seen && decoder->line_length() > 0) {
+                standard_line_seen = decoder->line_length();
+                frame_period_out_ps = frame_period_of(standard_line_seen);
+            }
         }
         if (rise[FAST] && serial_on) serial_edge(!vout_before && top->vout_clk);
         if (rise[FAST]) {
@@ -950,9 +955,12 @@ public:
     }
 
     void power_on(double hold_us = 0.4) {
+        double asserted = now_ps;
         top->arst_n = 0;
         run_for(hold_us);
         top->arst_n = 1;
+        if (standard_register != 0) standard_writes.push_back({asserted, now_ps, 0});
+        standard_register = 0;
         capture_reset_end();
         output_in_reset = false;
     }
@@ -994,6 +1002,7 @@ public:
                   uint8_t(data >> 8), uint8_t(data)});
         int status = reply_write(0x81);
         if (mirrored) host_write_answered(status == OK);
+        if (address == reg::OUTPUT_STANDARD) standard_written(data, status);
         return status;
     }
     // A register write sent without waiting for its reply
@@ -1187,6 +1196,63 @@ public:
 
     // Frames that start while the memory domain is in reset may be black
     void memory_released() { allow_black_until = now_ps + 0.05 * frame_period_out_ps; }
+
+    // OUTPUT STANDARD
+
+    // The register as the bench wrote it, and every write that stored a code
+    // with the span in which it landed (last request byte to first reply
+    // byte). A frame takes the register at its start, so one that starts
+    // inside a span may have either standard, but the frames never go back.
+    struct StandardWrite {
+        double from_ps, to_ps;
+        int code;
+    };
+    int standard_register = 0;
+    std::vector<StandardWrite> standard_writes;
+    size_t standard_taken = 0;                    // writes that a frame has shown
+    long standard_frames = 0;                     // frames checked
+    int standard_line_seen = 0;
+    bool standard_plant_reset = false;            // planted fault: an output reset forgets the standard
+
+    int standard_h_total(int code) const { return code ? p.h_total_50 : p.h_total; }
+    double frame_period_of(int h_total) const { return double(h_total) / 2 * p.v_total * output_clock(); }
+    double frame_period_longest_ps() const { return frame_period_of(std::max(p.h_total, p.h_total_50)); }
+    int standard_after(size_t writes) const { return writes == 0 ? 0 : standard_writes[writes - 1].code; }
+
+    // Codes 2 and 3 are ignored, and a refused write stores nothing
+    void standard_written(uint32_t data, int status) {
+        if (status != OK || (data & 3) > 1) return;
+        standard_writes.push_back({request_last_ps, reply_first_ps, int(data & 1)});
+        standard_register = int(data & 1);
+    }
+    void standard_reset_models() {
+        if (!standard_plant_reset || standard_register == 0) return;
+        standard_writes.push_back({now_ps, now_ps, 0});
+        standard_register = 0;
+    }
+
+    // The formatter takes the register in the clock of the frame start, a
+    // clock after a write that landed by then
+    void check_standard(const OutputFrame& f) {
+        double start = frame_start_of(f.start_ps), slack = 2 * output_clock();
+        size_t sure = standard_taken, maybe = standard_taken;
+        for (size_t n = standard_taken; n < standard_writes.size(); ++n) {
+            if (standard_writes[n].to_ps + slack <= start) sure = n + 1;
+            if (standard_writes[n].from_ps <= start) maybe = n + 1;
+        }
+        ++standard_frames;
+        for (size_t k = sure; k <= maybe; ++k)
+            if (standard_h_total(standard_after(k)) == f.h_total) {
+                standard_taken = k;
+                return;
+            }
+        char text[200];
+        std::snprintf(text, sizeof text, "output frame %ld (line 1 at %.3f us) has %d-sample lines, the register held %s",
+                      f.index, f.start_ps * 1e-6, f.h_total,
+                      sure == maybe ? (standard_after(sure) ? "1080p50" : "1080p60") : "each standard in turn");
+        fail(text);
+        standard_taken = sure;
+    }
 
     // HISTORY FLAGS
 
@@ -1586,10 +1652,16 @@ public:
         const ClockGen& c = clocks[id];
         return c.level ? c.next_ps + c.half() : c.next_ps;
     }
-    // The first raster frame start at or after t, from the last one seen
+    // The first raster frame start at or after t, from the last one seen.
+    // The frame in progress has the decoded line length once its line 1 has
+    // ended, and every later frame the standard in the register.
     double frame_start_from(double t) const {
         double last = frame_starts.empty() ? 0 : frame_starts.back();
-        return last + std::ceil((t - last) / frame_period_out_ps - 1e-9) * frame_period_out_ps;
+        double later = frame_period_of(standard_h_total(standard_register)), period = frame_period_out_ps;
+        if (now_ps < last + frame_period_longest_ps() / p.v_total + 6 * output_clock()) period = later;
+        if (t <= last + period) return last + std::ceil((t - last) / period - 1e-9) * period;
+        last += period;
+        return last + std::ceil((t - last) / later - 1e-9) * later;
     }
     // A frame start one output clock on either side of a change that lands
     // between early and late: the first that sees it for certain, or the
@@ -1968,6 +2040,7 @@ public:
         check_loss_level(false);
         if (serial_on) main_frame_hashes.push_back(hash_words(f.words));
         if (output_in_reset) return;
+        check_standard(f);
         if (verbose) {
             long j = -1;
             uint64_t hash = hash_words(f.words);
@@ -2020,7 +2093,7 @@ public:
 
         if (is_matte) {
             ++matte_frames;
-            bool allowed = !shown_since_reset || matte_due(f.start_ps, false) || now_ps < allow_matte_until;
+            bool allowed = !shown_since_reset || matte_due(f.start_ps, false) || f.index < allow_matte_before_frame;
             if (!allowed) fail("output frame " + std::to_string(f.index) + " shows the matte");
             previous_frame_kind = 2;
             last_matte_start_ps = f.start_ps;

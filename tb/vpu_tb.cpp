@@ -76,6 +76,10 @@ private:
 
 static const double CORE_MHZ_DEFAULT = 54.0;
 
+// Planted bench fault: windows given in output frames restated in time at
+// the 1080p60 frame period
+static bool plant_time_windows = false;
+
 struct Run {
     Bench& b;
     Cases& cases;
@@ -106,7 +110,7 @@ struct Run {
     }
     bool wait_output_line(int line) {
         return wait([&] { return b.decoder->locked() && b.decoder->line() == line; },
-                    2 * b.frame_period_out_ps * 1e-6 + 10, "output line " + std::to_string(line));
+                    2 * b.frame_period_longest_ps() * 1e-6 + 10, "output line " + std::to_string(line));
     }
 
     void startup() {
@@ -143,7 +147,7 @@ struct Run {
             uint32_t dropped = b.read_ok(reg::OUTPUT_FRAMES_DROPPED), under = b.read_ok(reg::OUTPUT_UNDERFLOWS);
             uint32_t matte = b.read_ok(reg::OUTPUT_MATTE_FRAMES);
             // The design counts a frame at its line 1, the testbench when the frame is complete
-            wait_frames(1, 2 * b.frame_period_out_ps * 1e-6 + 100);
+            wait_frames(1, 2 * b.frame_period_longest_ps() * 1e-6 + 100);
             long pending = long(b.jobs.size()) - 1 - b.last_job_index;
             cases.check(long(shown) == b.shown, "FRAMES_SHOWN " + std::to_string(shown) + ", counted " + std::to_string(b.shown));
             cases.check(long(repeated) == b.repeated,
@@ -369,7 +373,7 @@ static void scenario_superwhite(Run& r) {
         matte_seen += b.matte_frames - before;
         r.cases.check(b.matte_frames - before >= 2, "matte " + Run::hex(m) + " not shown during loss");
         b.return_capture_clock();
-        b.allow_matte_until = b.now_ps + 3 * b.frame_period_out_ps;
+        b.allow_matte_before_frame = b.decoder->frames() + 3;
         r.wait_shown_after(long(b.jobs.size()) - 1, 400);
     }
     r.cases.check(b.decoder->reserved_codes == 0, "reserved codes in active video");
@@ -1147,7 +1151,7 @@ static void scenario_underflow(Run& r) {
     b.allow_underflow_until = 1e300;
     for (int lead : leads) {
         started_line = 0;
-        r.wait([&] { return started_line == b.p.v_total; }, 2 * b.frame_period_out_ps * 1e-6 + 10, "the last output line");
+        r.wait([&] { return started_line == b.p.v_total; }, 2 * b.frame_period_longest_ps() * 1e-6 + 10, "the last output line");
         stalled.push_back(black_words.size() + 1);
         double active_at = b.now_ps + double(b.p.v_start) * line_clocks * clock_ps;
         b.stop_clock(MEM);
@@ -1258,7 +1262,7 @@ static void scenario_underflow_long(Run& r) {
     b.allow_underflow_until = 1e300;
     for (int lines = 1; lines <= 3; ++lines) {
         line_now = 0;
-        r.wait([&] { return line_now == b.p.v_total; }, 2 * b.frame_period_out_ps * 1e-6 + 10, "the last output line");
+        r.wait([&] { return line_now == b.p.v_total; }, 2 * b.frame_period_longest_ps() * 1e-6 + 10, "the last output line");
         Stall stall{b.now_ps, 0, 0};
         double active_at = b.now_ps + double(b.p.v_start) * line_clocks * clock_ps;
         b.stop_clock(MEM);
@@ -1282,7 +1286,7 @@ static void scenario_underflow_long(Run& r) {
                 last_row = row;
             }
             return restart_row >= 0 || line_now == b.p.v_total;
-        }, 2 * b.frame_period_out_ps * 1e-6, "the end of the stalled frame");
+        }, 2 * b.frame_period_longest_ps() * 1e-6, "the end of the stalled frame");
         watch_reads = false;
         if (b.verbose) b.note("stall until line %d: restart row %d fetched on line %d", stall.restart_line, restart_row,
                               restart_seen_line);
@@ -1355,8 +1359,12 @@ static void scenario_underflow_long(Run& r) {
         r.cases.check(whole, "the frame after the stall at " + std::to_string(int(stall.stop_ps * 1e-6)) +
                                  " us is not its job's frame");
     }
+    // Every frame after the first one that starts after the last restart
+    double first_after = 1e300;
     for (auto& f : frames)
-        if (f.start_ps > stalls.back().restart_ps + b.frame_period_out_ps)
+        if (f.start_ps > stalls.back().restart_ps) first_after = std::min(first_after, f.start_ps);
+    for (auto& f : frames)
+        if (f.start_ps > first_after)
             for (auto w : f.words) black_after += w == black;
     uint32_t underflows = b.read_ok(reg::OUTPUT_UNDERFLOWS) - underflows_before;
     r.cases.check(black_after == 0, std::to_string(black_after) + " black pairs after the stalls");
@@ -2411,6 +2419,7 @@ struct TallyWatch {
         std::vector<uint64_t> words;              // with keep_words only
     };
     std::vector<Shown> frames;
+    std::vector<double> starts;                   // every decoded frame
     bool keep_words = false;
 
     // The decoder dates a frame by the last clock of the line before its
@@ -2427,6 +2436,7 @@ struct TallyWatch {
         double nearest = -1e300;
         for (double t : b.frame_starts)
             if (std::fabs(f.start_ps - t) < std::fabs(f.start_ps - nearest)) nearest = t;
+        starts.push_back(f.start_ps);
         long clocks = std::lround((f.start_ps - nearest) / output_clock_ps());
         if (clocks != DECODER_CLOCKS && offset_fault.empty())
             offset_fault = "output frame " + std::to_string(f.index) + " reached the decoder " + std::to_string(clocks) +
@@ -2489,16 +2499,26 @@ struct TallyWatch {
     Latency measure(double landed_ps, const vpu_ref::LayerSettings& target, double t_job_ps) {
         Latency l;
         l.shown = first_showing(landed_ps, target);
-        double t_out = b.frame_period_out_ps;
         l.t_job_ps = std::max(t_job_ps, l.shown.job >= 0 ? longest_spacing(landed_ps, l.shown.job) : 0.0);
-        l.bound_ps = 2 * l.t_job_ps + t_out + allowance_ps() + DECODER_CLOCKS * output_clock_ps();
         l.latency_ps = l.shown.job >= 0 ? l.shown.start_ps - landed_ps : -1;
+
+        // T_out is the wait for the next frame start that the decoder sees
+        // after 2 T_job + A, so a change of standard in the window is counted
+        // in frames. Frames not yet decoded put the bound beyond the showing.
+        double due = landed_ps + 2 * l.t_job_ps + allowance_ps() + DECODER_CLOCKS * output_clock_ps();
+        double bound_start = 1e300;
+        for (double t : starts)
+            if (t > due) bound_start = std::min(bound_start, t);
+        if (plant_time_windows) bound_start = due + b.frame_period_of(b.p.h_total);
+        l.bound_ps = bound_start > 1e299 ? std::max(l.latency_ps, due - landed_ps) : bound_start - landed_ps;
+        long frames_after = 0;
+        for (double t : starts) frames_after += t > landed_ps && t <= l.shown.start_ps;
         char text[300];
         std::snprintf(text, sizeof text,
-                      "%s shown after %.2f us (%.2f T_job, %.2f T_out), bound %.2f us with T_job %.2f us, T_out %.2f us "
-                      "and A %.3f us", tally_state_names[target.tally_control & 3], l.latency_ps * 1e-6,
-                      l.latency_ps / l.t_job_ps, l.latency_ps / t_out, l.bound_ps * 1e-6, l.t_job_ps * 1e-6,
-                      t_out * 1e-6, allowance_ps() * 1e-6);
+                      "%s shown after %.2f us (%.2f T_job, frame %ld after the write), bound %.2f us with T_job %.2f us, "
+                      "A %.3f us and the next frame start", tally_state_names[target.tally_control & 3],
+                      l.latency_ps * 1e-6, l.latency_ps / l.t_job_ps, frames_after, l.bound_ps * 1e-6,
+                      l.t_job_ps * 1e-6, allowance_ps() * 1e-6);
         l.text = l.shown.job >= 0 ? text : std::string(tally_state_names[target.tally_control & 3]) + " never shown";
         r.cases.check(probe_has_core_write() && probe_has_frame_start(),
                       "the build has no core write or frame start probe to time the latency");
@@ -2528,7 +2548,7 @@ struct TallyWatch {
         }
         if (!all_landed) landed = -1;
         vpu_ref::LayerSettings target = b.core_now.layers;
-        double t_out = b.frame_period_out_ps, wait = 4 * std::max(t_job_ps, job_period_ps()) + 5 * t_out;
+        double wait = 4 * std::max(t_job_ps, job_period_ps()) + 5 * b.frame_period_longest_ps();
         r.wait([&] { return first_showing(landed, target).job >= 0; }, wait * 1e-6, "the tally change on the output");
         Latency l = measure(landed, target, t_job_ps);
         detail = l.text;
@@ -2543,7 +2563,7 @@ struct TallyWatch {
         std::string detail;
         change(writes, job_period_ps(), detail);
         r.wait_jobs(b.jobs.size() + 2, 1000);
-        r.wait_frames(3, 20 * b.frame_period_out_ps * 1e-6);
+        r.wait_frames(3, 20 * b.frame_period_longest_ps() * 1e-6);
         r.cases.end(detail);
     }
 };
@@ -2603,7 +2623,7 @@ static void tally_reserved_case(Run& r, TallyWatch& watch, const std::string& na
         for (uint32_t value : {0xFFFFFFFFu, 0x00010001u, 0u}) b.write_ok(address, value);
     uint32_t control = b.read_ok(reg::CORE_TALLY_CONTROL);
     r.wait_jobs(first_job + 4, 1000);
-    r.wait([&] { return b.last_job_index >= long(first_job) + 3; }, 20 * b.frame_period_out_ps * 1e-6,
+    r.wait([&] { return b.last_job_index >= long(first_job) + 3; }, 20 * b.frame_period_longest_ps() * 1e-6,
            "four jobs after the reserved writes on the output");
     long frames = 0, other = 0;
     for (size_t n = first_frame; n < watch.frames.size(); ++n) {
@@ -2724,7 +2744,7 @@ static void scenario_tally_gate(Run& r, bool interlaced) {
     r.wait([&] { return long(b.jobs.size()) > lit_job + 1; }, 200, "the job after the lit one");
     TallyWatch::Shown off = watch.change({{reg::CORE_TALLY_CONTROL, 0}}, watch.job_period_ps(), off_detail, false);
     long off_job = off.job >= 0 ? off.job : long(b.jobs.size());
-    r.wait([&] { return b.last_job_index >= off_job + 4; }, 40 * b.frame_period_out_ps * 1e-6,
+    r.wait([&] { return b.last_job_index >= off_job + 4; }, 40 * b.frame_period_longest_ps() * 1e-6,
            "four jobs after the border went off");
     long unlit = 0;
     for (auto& f : watch.frames) unlit += f.job >= off_job && (f.taken.tally_control & 3) == 0;
@@ -2784,7 +2804,7 @@ static void scenario_tally_thickness(Run& r, bool interlaced) {
         r.cases.check(wrong == 0, std::to_string(wrong) + " pairs differ from the four bars (" +
                                       std::to_string(coloured) + " coloured, " + std::to_string(inside) + " expected)");
         r.wait_jobs(b.jobs.size() + 2, 1000);
-        r.wait_frames(3, 20 * b.frame_period_out_ps * 1e-6);
+        r.wait_frames(3, 20 * b.frame_period_longest_ps() * 1e-6);
         r.cases.end(std::to_string(inside) + " of " + std::to_string(pairs * rows) + " pairs in the border by count; " +
                     detail);
     }
@@ -2865,7 +2885,7 @@ static void scenario_tally_write_job_start(Run& r, bool interlaced) {
 
     // Each try: the job before first_new keeps the old state, first_new takes the new one
     r.wait([&] { return !tries.empty() && b.last_job_index > long(tries.back().job); },
-           20 * b.frame_period_out_ps * 1e-6, "the job after the last try on the output");
+           20 * b.frame_period_longest_ps() * 1e-6, "the job after the last try on the output");
     watch.stop();
     auto shown_state = [&](size_t j) {
         const Job& job = b.jobs[j];
@@ -3679,7 +3699,7 @@ static void scenario_tally_loss_write_during_job(Run& r, bool interlaced) {
         r.cases.check(next.loss && next.time_ps >= b.jobs[first].end_ps, "the second job is no loss job after the first");
         whole = buffer_settings(b, next, taken);
         r.cases.check(whole && same_tally(taken, both), "the second loss job lacks the writes made during the first");
-        r.wait([&] { return next.shown > 0; }, 4 * b.frame_period_out_ps * 1e-6, "the second loss job on the output");
+        r.wait([&] { return next.shown > 0; }, 4 * b.frame_period_longest_ps() * 1e-6, "the second loss job on the output");
     }
     uint32_t counted = b.read_ok(reg::CORE_JOBS), last_job = b.read_ok(reg::CORE_LAST_JOB);
     r.cases.check(counted == counted_before + 2, "JOBS went from " + std::to_string(counted_before) + " to " +
@@ -3735,7 +3755,7 @@ static void scenario_tally_loss_matte(Run& r, bool interlaced) {
 
     // The first live frame after the return is the loss job's
     double return_at = b.return_capture_clock();
-    r.wait([&] { return log.count(1, return_at) > 0; }, 4 * b.frame_period_out_ps * 1e-6, "a live frame after the return");
+    r.wait([&] { return log.count(1, return_at) > 0; }, 4 * b.frame_period_longest_ps() * 1e-6, "a live frame after the return");
     const OutputLog::Entry* after = nullptr;
     for (auto& e : log.frames)
         if (e.start_ps > return_at && e.kind != 2 && !after) after = &e;
@@ -5127,7 +5147,7 @@ static void scenario_full_starve(Run& r, bool frame_start) {
 
     const double clock_ps = 2 * b.clocks[FAST].period_ps;
     const int line_clocks = b.p.h_total / 2, words = b.p.words(), rows = b.p.v_active, stride = b.p.line_stride();
-    const double line_ps = line_clocks * clock_ps, frame_us = b.frame_period_out_ps * 1e-6;
+    const double line_ps = line_clocks * clock_ps, frame_us = b.frame_period_longest_ps() * 1e-6;
     const uint32_t buffers_end = uint32_t(3 * b.p.slot_words());
     const uint64_t black = Bench::word10(vpu_ref::BLACK_PAIR);
     const int lead_lines = 1 + (256 + line_clocks - 1) / line_clocks;
@@ -5434,7 +5454,7 @@ static void scenario_old_words(Run& r) {
     int started_line = 0;
     b.decoder->on_line_start = [&](int line) { started_line = line; };
 
-    const double frame_us = b.frame_period_out_ps * 1e-6;
+    const double frame_us = b.frame_period_longest_ps() * 1e-6;
     r.wait([&] { return started_line == 3; }, 2 * frame_us + 10, "output line 3");
     size_t stalled = black_words.size();
     b.allow_underflow_until = 1e300;
@@ -5466,6 +5486,385 @@ static void scenario_old_words(Run& r) {
                 ", UNDERFLOWS +" + std::to_string(under));
 }
 
+// OUTPUT STANDARD
+
+static const char* const standard_names[2] = {"1080p60", "1080p50"};
+
+// Decoded frames with their standard, chained behind any other watcher
+struct StandardLog {
+    struct Entry {
+        long index;
+        double start_ps;
+        int h_total, kind;
+        long job;
+    };
+    std::vector<Entry> frames;
+    void attach(Bench& b) {
+        auto inner = b.on_output;
+        b.on_output = [this, inner](const OutputFrame& f, int kind, long job) {
+            if (inner) inner(f, kind, job);
+            frames.push_back({f.index, f.start_ps, f.h_total, kind, job});
+        };
+    }
+    const Entry* at(long index) const {
+        for (auto& e : frames)
+            if (e.index == index) return &e;
+        return nullptr;
+    }
+    const Entry* first_after(double t_ps) const {
+        for (auto& e : frames)
+            if (e.start_ps > t_ps) return &e;
+        return nullptr;
+    }
+    // Frames from an index on with lines of another length than h_total
+    long others_from(long index, int h_total) const {
+        long n = 0;
+        for (auto& e : frames) n += e.index >= index && e.h_total != h_total;
+        return n;
+    }
+};
+
+static uint32_t status_standard(Bench& b) { return (b.read_ok(reg::OUTPUT_STATUS) >> 5) & 1; }
+
+// Output clocks between the last two raster frame starts
+static long last_frame_clocks(Bench& b) {
+    if (b.frame_starts.size() < 2) return -1;
+    return std::lround((b.frame_starts.back() - b.frame_starts[b.frame_starts.size() - 2]) / b.output_clock());
+}
+
+// A write of STANDARD in mid-frame. The frame in progress keeps its
+// standard, the next one takes the code, and STATUS bit 5 follows.
+static void standard_midframe(Run& r, const StandardLog& log, int code, std::string& detail) {
+    Bench& b = r.b;
+    const int before = b.standard_register;
+    r.wait_output_line(b.p.v_start + b.p.v_active / 2);
+    const long frame = b.decoder->frames();
+    const double last_start = b.frame_starts.empty() ? -1 : b.frame_starts.back();
+    int status = b.reg_write(reg::OUTPUT_STANDARD, uint32_t(code));
+    r.cases.check(status == OK, "STANDARD write status " + std::to_string(status));
+    uint32_t bit = status_standard(b);
+    bool same_frame = b.decoder->frames() == frame && !b.frame_starts.empty() && b.frame_starts.back() == last_start;
+    r.cases.check(same_frame, "the write and the STATUS read did not fit in the frame they began in");
+    if (same_frame) r.cases.check(int(bit) == before, "STATUS bit 5 changed inside the frame of the write");
+
+    r.wait_frames(3, 4 * b.frame_period_longest_ps() * 1e-6);
+    const StandardLog::Entry *written = log.at(frame), *next = log.at(frame + 1);
+    r.cases.check(written && written->h_total == b.standard_h_total(before),
+                  "the frame of the write is not whole in " + std::string(standard_names[before]));
+    r.cases.check(next && next->h_total == b.standard_h_total(code),
+                  "the frame after the write is not in " + std::string(standard_names[code]));
+    r.cases.check(log.others_from(frame + 1, b.standard_h_total(code)) == 0, "a later frame went back");
+    long clocks = last_frame_clocks(b), expected = b.standard_h_total(code) / 2 * b.p.v_total;
+    r.cases.check(clocks == expected, "frame of " + std::to_string(clocks) + " output clocks, expected " +
+                                          std::to_string(expected));
+    r.wait_output_line(b.p.v_start + b.p.v_active / 2);
+    uint32_t read = b.read_ok(reg::OUTPUT_STANDARD);
+    bit = status_standard(b);
+    r.cases.check(read == uint32_t(code), "STANDARD reads " + Run::hex(read));
+    r.cases.check(int(bit) == code, "STATUS bit 5 reads " + std::to_string(bit) + " in a frame of " + standard_names[code]);
+    detail += (detail.empty() ? "" : "; ") + std::string(standard_names[before]) + " to " + standard_names[code] +
+              " written in frame " + std::to_string(frame) + ", frames of " + std::to_string(clocks) + " clocks after";
+}
+
+// Codes 2 and 3 are answered OK and change nothing
+static void standard_unused_codes(Run& r, const StandardLog& log, std::string& detail) {
+    Bench& b = r.b;
+    const int kept = b.standard_register;
+    for (uint32_t code : {2u, 3u}) {
+        r.wait_output_line(b.p.v_start + b.p.v_active / 2);
+        const long frame = b.decoder->frames();
+        int status = b.reg_write(reg::OUTPUT_STANDARD, code);
+        r.cases.check(status == OK, "code " + std::to_string(code) + " answered " + std::to_string(status));
+        uint32_t read = b.read_ok(reg::OUTPUT_STANDARD);
+        r.cases.check(read == uint32_t(kept), "code " + std::to_string(code) + " written, STANDARD reads " + Run::hex(read));
+        r.wait_frames(3, 4 * b.frame_period_longest_ps() * 1e-6);
+        r.cases.check(log.others_from(frame, b.standard_h_total(kept)) == 0,
+                      "code " + std::to_string(code) + " changed the output from " + standard_names[kept]);
+        r.wait_output_line(b.p.v_start + b.p.v_active / 2);
+        r.cases.check(int(status_standard(b)) == kept, "code " + std::to_string(code) + " changed STATUS bit 5");
+    }
+    detail += (detail.empty() ? "" : "; ") + std::string("codes 2 and 3 ignored in ") + standard_names[kept];
+}
+
+static void scenario_standard_switch(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(7));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 400);
+    StandardLog log;
+    log.attach(b);
+
+    r.cases.begin("standard_midframe_60_to_50");
+    std::string detail;
+    r.cases.check(int(status_standard(b)) == 0 && b.read_ok(reg::OUTPUT_STANDARD) == 0,
+                  "STANDARD or STATUS bit 5 not 1080p60 after power-on");
+    standard_midframe(r, log, 1, detail);
+    r.wait_shown_after(b.last_job_index, 1000);
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.compare_counters(true, true);
+    r.cases.end(detail);
+
+    r.cases.begin("standard_unused_codes");
+    detail.clear();
+    standard_unused_codes(r, log, detail);
+    standard_midframe(r, log, 0, detail);
+    standard_unused_codes(r, log, detail);
+    r.cases.end(detail);
+
+    r.cases.begin("standard_midframe_50_to_60");
+    detail.clear();
+    standard_midframe(r, log, 1, detail);
+    standard_midframe(r, log, 0, detail);
+    r.wait_shown_after(b.last_job_index, 1000);
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.compare_counters(true, true);
+    r.cases.end(detail + ", " + std::to_string(b.standard_frames) + " frames checked against the register");
+}
+
+// Output released with reads of STATUS and STANDARD queued behind the
+// release, so they reach the domain as it leaves reset. A read that still
+// meets the reset times out and is sent again.
+static void standard_release_output(Run& r, int expected, std::string& detail) {
+    Bench& b = r.b;
+    b.usb.clear_received();
+    b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
+    b.usb.send({0x02, uint8_t(reg::OUTPUT_STATUS >> 8), uint8_t(reg::OUTPUT_STATUS)});
+    b.usb.send({0x02, uint8_t(reg::OUTPUT_STANDARD >> 8), uint8_t(reg::OUTPUT_STANDARD)});
+    int release = b.reply_write(0x81);
+    const double released_at = b.now_ps;
+    b.output_in_reset = false;
+    b.output_reset_done();
+    b.soft_reset_bits = 0;
+    uint32_t status = 0, standard = 0;
+    int status_read = b.reply_read(status), standard_read = b.reply_read(standard);
+    r.cases.check(release == OK, "release write status " + std::to_string(release));
+    for (int pass = 0; pass < 2; ++pass) {
+        int code = pass ? standard_read : status_read;
+        uint32_t value = pass ? standard : (status >> 5) & 1;
+        const char* name = pass ? "STANDARD" : "STATUS bit 5";
+        if (code == TIMEOUT) {
+            value = pass ? b.read_ok(reg::OUTPUT_STANDARD) : status_standard(b);
+            detail += std::string(", ") + name + " read timed out at the release";
+        } else {
+            r.cases.check(code == OK, std::string(name) + " read status " + std::to_string(code));
+        }
+        r.cases.check(value == uint32_t(expected), std::string(name) + " reads " + std::to_string(value) +
+                                                       " after the release, expected " + std::to_string(expected));
+    }
+    b.note("output released at %.3f us, STATUS %s (%d), STANDARD %s (%d)", released_at * 1e-6, Run::hex(status).c_str(),
+           status_read, Run::hex(standard).c_str(), standard_read);
+}
+
+// The first frame after the release is in the expected standard, and so is
+// every frame after it
+static void standard_after_release(Run& r, const StandardLog& log, double released_at, int expected) {
+    Bench& b = r.b;
+    r.wait([&] { return log.first_after(released_at) != nullptr; }, 4 * b.frame_period_longest_ps() * 1e-6,
+           "a frame after the release");
+    r.wait_frames(2, 4 * b.frame_period_longest_ps() * 1e-6);
+    const StandardLog::Entry* first = log.first_after(released_at);
+    r.cases.check(first && first->h_total == b.standard_h_total(expected),
+                  "the first frame after the release is not in " + std::string(standard_names[expected]));
+    if (first) r.cases.check(log.others_from(first->index, b.standard_h_total(expected)) == 0, "a later frame went back");
+}
+
+static void scenario_standard_output_reset(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(9));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 400);
+    StandardLog log;
+    log.attach(b);
+    std::string detail;
+    standard_midframe(r, log, 1, detail);
+
+    // Reset while 1080p50 is in use
+    r.cases.begin("standard_output_reset_keeps_50");
+    detail.clear();
+    r.wait_output_line(b.p.v_start + b.p.v_active / 2);
+    b.set_soft_reset(8);
+    b.run_for(3);
+    double released_at = b.now_ps;
+    standard_release_output(r, 1, detail);
+    standard_after_release(r, log, released_at, 1);
+    size_t jobs_before = b.jobs.size();
+    r.wait_jobs(jobs_before + 3, 3000);
+    r.wait_shown_after(long(jobs_before), 1000);
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.compare_counters(true, true);
+    r.cases.end("1080p50 kept through the reset" + detail);
+
+    // A write answered just before the reset, with no frame start between
+    r.cases.begin("standard_write_before_output_reset");
+    detail.clear();
+    r.wait_output_line(2);
+    const double frame_at = b.frame_starts.empty() ? -1 : b.frame_starts.back();
+    const long frame = b.decoder->frames();
+    // The reset holds frame_start high, which the probe sees as a start
+    b.write_ok(reg::OUTPUT_STANDARD, 0);
+    b.set_soft_reset(8);
+    r.cases.check(!b.frame_starts.empty() && (b.frame_starts.back() == frame_at || b.frame_starts.back() >= b.request_last_ps),
+                  "a frame start fell between the write and the reset");
+    const StandardLog::Entry* last = log.at(frame - 1);
+    r.cases.check(last && last->h_total == b.standard_h_total(1), "the last frame before the write is not 1080p50");
+    b.run_for(3);
+    released_at = b.now_ps;
+    standard_release_output(r, 0, detail);
+    standard_after_release(r, log, released_at, 0);
+    r.cases.check(log.others_from(frame, b.standard_h_total(0)) == 0, "a 1080p50 frame after the write");
+    r.cases.end("1080p60 pending at the reset, first frame after the release 1080p60" + detail);
+
+    // A write while the output is held in reset meets a closed port
+    r.cases.begin("standard_write_in_output_reset");
+    detail.clear();
+    r.wait_output_line(b.p.v_start + b.p.v_active / 2);
+    b.set_soft_reset(8);
+    b.run_for(1);
+    int status = b.reg_write(reg::OUTPUT_STANDARD, 1);
+    r.cases.check(status == TIMEOUT, "STANDARD written in reset answered " + std::to_string(status));
+    released_at = b.now_ps;
+    standard_release_output(r, 0, detail);
+    standard_after_release(r, log, released_at, 0);
+    standard_midframe(r, log, 1, detail);
+    r.wait_shown_after(b.last_job_index, 1000);
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.compare_counters(true, true);
+    r.cases.end("write refused in reset, " + detail);
+}
+
+// The review's case: 1080p50 written in frame k of 1080p60 and the capture
+// clock stopped shortly before frame k ends, with LOSS_MATTE set. Detection
+// completes in frame k + 1, the first 1080p50 frame, so the matte begins at
+// frame k + 2, more than a 1080p60 period after the detection bound.
+static void scenario_standard_loss_matte(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(11));
+    r.startup();
+    distinct_matte(b);
+    b.write_ok(reg::OUTPUT_CONTROL, 1);
+    b.loss_matte = true;
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 400);
+    StandardLog log;
+    log.attach(b);
+
+    r.cases.begin("standard_loss_matte_pending");
+    r.wait_output_line(b.p.v_start + b.p.v_active / 2);
+    const long frame = b.decoder->frames();
+    b.write_ok(reg::OUTPUT_STANDARD, 1);
+    r.cases.check(b.decoder->frames() == frame, "the write was answered after its frame ended");
+
+    // Last capture edge half the earliest detection before frame k ends
+    const double end_k = b.frame_start_from(b.now_ps + b.output_clock());
+    const double lead = 0.5 * b.detection_earliest();
+    r.wait([&] { return b.next_rise(CAP) > end_k - lead; }, 20, "the stop instant");
+    b.stop_clock(CAP);
+    const double stop_ps = b.input_stops.back().stop_ps;
+    b.capture_reset_begin();
+    b.clear_history_at(stop_ps + 3e6);
+    b.loss_active = true;
+    r.wait_frames(4, 6 * b.frame_period_longest_ps() * 1e-6);
+
+    // The matte window in decoder frames: the first frame that starts after
+    // the latest detection is matte, and none before the earliest
+    const StandardLog::Entry *next = log.at(frame + 1), *matte = nullptr;
+    for (auto& e : log.frames)
+        if (e.index > frame && e.kind == 2 && !matte) matte = &e;
+    const double detected_by = stop_ps + b.detection_latest() + b.output_clock();
+    double bound = 1e300;
+    for (auto& e : log.frames)
+        if (b.frame_start_of(e.start_ps) > detected_by) bound = std::min(bound, e.start_ps);
+    if (plant_time_windows) bound = detected_by + b.frame_period_of(b.p.h_total) + 3 * b.output_clock();
+    r.cases.check(end_k - stop_ps < b.detection_earliest(), "the stop is not within the earliest detection of the frame end");
+    r.cases.check(next && next->h_total == b.standard_h_total(1), "frame k + 1 is not 1080p50");
+    r.cases.check(next && next->kind != 2, "frame k + 1 shows the matte before the loss can be declared");
+    r.cases.check(matte && matte->start_ps <= bound, matte ? "the matte began after the first frame start past the "
+                                                             "detection bound" : "no matte frame after the stop");
+    r.cases.check(matte && matte->h_total == b.standard_h_total(1), "the matte frame is not 1080p50");
+    char text[240];
+    std::snprintf(text, sizeof text, "stop %.2f us before frame k ends, matte from frame k + %ld at %.2f us after the "
+                  "stop, the detection bound %.2f us", (end_k - stop_ps) * 1e-6, matte ? matte->index - frame : -1,
+                  matte ? (matte->start_ps - stop_ps) * 1e-6 : -1.0, b.detection_latest() * 1e-6);
+
+    double return_at = b.return_capture_clock();
+    r.wait([&] {
+        long j = first_new_job(b, return_at);
+        return j >= 0 && b.last_job_index >= j;
+    }, 10 * b.field_period_ps() * 1e-6, "the first frame of a new field on the output");
+    r.cases.check(log.others_from(frame + 1, b.standard_h_total(1)) == 0, "a frame went back to 1080p60");
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.compare_counters(true, false);
+    r.cases.end(text);
+}
+
+// A tally change whose latency window holds a change of standard, each way
+static void scenario_standard_tally(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(13));
+    r.startup();
+    TallyWatch watch{r, b};
+    StandardLog log;
+    std::string lit_detail;
+    tally_lit(r, watch, lit_detail);
+    log.attach(b);
+
+    const uint32_t states[2] = {TALLY_PREVIEW, TALLY_BOTH};
+    for (int code = 1; code >= 0; --code) {
+        r.cases.begin(code ? "standard_tally_60_to_50" : "standard_tally_50_to_60");
+        r.wait_jobs(b.jobs.size() + 1, 1000);
+        b.write_ok(reg::OUTPUT_STANDARD, uint32_t(code));
+        const long frame = b.decoder->frames();
+        std::string detail;
+        watch.change({{reg::CORE_TALLY_CONTROL, states[code]}}, watch.job_period_ps(), detail, false);
+        r.wait_frames(2, 4 * b.frame_period_longest_ps() * 1e-6);
+        r.cases.check(log.others_from(frame + 1, b.standard_h_total(code)) == 0,
+                      std::string("a frame after the one of the write is not ") + standard_names[code]);
+        r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+        r.cases.end(detail);
+    }
+    watch.stop();
+}
+
+// A memory reset that restarts the frame reader, with 1080p50 written just
+// before it
+static void scenario_standard_memory_reset(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(15));
+    r.startup();
+    r.wait_jobs(6, 3000);
+    r.wait_shown_after(2, 400);
+    StandardLog log;
+    log.attach(b);
+
+    r.cases.begin("standard_memory_reset_pending");
+    r.wait_output_line(b.p.v_start + b.p.v_active / 2);
+    const long frame = b.decoder->frames();
+    b.write_ok(reg::OUTPUT_STANDARD, 1);
+    b.set_soft_reset(2);
+    b.run_for(3);
+    b.set_soft_reset(0);
+    const double released_at = b.now_ps;
+    size_t jobs_before = b.jobs.size();
+    r.wait_jobs(jobs_before + 3, 3000);
+    r.wait_shown_after(long(jobs_before), 1000);
+    r.wait_frames(2, 4 * b.frame_period_longest_ps() * 1e-6);
+    const StandardLog::Entry *written = log.at(frame), *next = log.at(frame + 1);
+    r.cases.check(written && written->h_total == b.standard_h_total(0), "the frame of the write is not 1080p60");
+    r.cases.check(next && next->h_total == b.standard_h_total(1), "the frame after the write is not 1080p50");
+    r.cases.check(log.others_from(frame + 1, b.standard_h_total(1)) == 0, "a later frame went back to 1080p60");
+    long black = 0, live = 0;
+    for (auto& e : log.frames) {
+        black += e.index > frame && e.kind == 3;
+        live += e.start_ps > released_at && e.kind == 1;
+    }
+    r.cases.check(live > 0, "no job frame after the release");
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.compare_counters(true, true);
+    r.cases.end(std::to_string(black) + " black frames after the reset, " + std::to_string(live) + " job frames in 1080p50");
+}
+
 #include "link.h"
 
 // MAIN
@@ -5483,6 +5882,7 @@ int main(int argc, char** argv) {
         else if (arg.rfind("+frames=", 0) == 0) frames_file = arg.substr(8);
         else if (arg == "+verbose") verbose = true;
         else if (arg == "+plant_decoder_fault") plant = true;
+        else if (arg == "+plant_time_windows") plant_time_windows = true;
         else if (arg.rfind("+sdram_seed=", 0) == 0) sdram_seed = std::strtoull(arg.c_str() + 12, nullptr, 0);
         else if (arg == "+serial_own_divider") own_divider = true;
         else if (arg.rfind("+fields=", 0) == 0) full_field_periods = std::atoi(arg.c_str() + 8);
@@ -5570,6 +5970,11 @@ int main(int argc, char** argv) {
         {"full_loss", scenario_full_loss},
         {"full_starve_midframe", [](Run& r) { scenario_full_starve(r, false); }},
         {"full_starve_frame_start", [](Run& r) { scenario_full_starve(r, true); }},
+        {"standard_switch", scenario_standard_switch},
+        {"standard_output_reset", scenario_standard_output_reset},
+        {"standard_loss_matte", scenario_standard_loss_matte},
+        {"standard_tally", scenario_standard_tally},
+        {"standard_memory_reset", scenario_standard_memory_reset},
         {"link", scenario_link},
     };
     if (scenario == "list") {
