@@ -865,6 +865,10 @@ public:
                 standard_line_seen = decoder->line_length();
                 frame_period_out_ps = frame_period_of(standard_line_seen);
             }
+            if (standard_release_ps >= 0 && decoder->line_length() > 0) {
+                check_standard(decoder->line_length(), standard_release_ps, "the first line after the output reset");
+                standard_release_ps = -1;
+            }
         }
         if (rise[FAST] && serial_on) serial_edge(!vout_before && top->vout_clk);
         if (rise[FAST]) {
@@ -1212,29 +1216,33 @@ public:
     size_t standard_taken = 0;                    // writes that a frame has shown
     long standard_frames = 0;                     // frames checked
     int standard_line_seen = 0;
-    bool standard_plant_reset = false;            // planted fault: an output reset forgets the standard
+    double standard_release_ps = -1;              // output released, its first line not yet decoded
 
     int standard_h_total(int code) const { return code ? p.h_total_50 : p.h_total; }
     double frame_period_of(int h_total) const { return double(h_total) / 2 * p.v_total * output_clock(); }
     double frame_period_longest_ps() const { return frame_period_of(std::max(p.h_total, p.h_total_50)); }
     int standard_after(size_t writes) const { return writes == 0 ? 0 : standard_writes[writes - 1].code; }
 
-    // Codes 2 and 3 are ignored, and a refused write stores nothing
-    void standard_written(uint32_t data, int status) {
+    // Codes 2 and 3 are ignored, and a refused write stores nothing. The
+    // link gives the time its request was complete, and the reply is now.
+    void standard_written(uint32_t data, int status, double from_ps = -1) {
         if (status != OK || (data & 3) > 1) return;
-        standard_writes.push_back({request_last_ps, reply_first_ps, int(data & 1)});
+        if (from_ps >= 0) standard_writes.push_back({from_ps, now_ps, int(data & 1)});
+        else standard_writes.push_back({request_last_ps, reply_first_ps, int(data & 1)});
         standard_register = int(data & 1);
-    }
-    void standard_reset_models() {
-        if (!standard_plant_reset || standard_register == 0) return;
-        standard_writes.push_back({now_ps, now_ps, 0});
-        standard_register = 0;
     }
 
     // The formatter takes the register in the clock of the frame start, a
-    // clock after a write that landed by then
+    // clock after a write that landed by then. The first frame after an
+    // output reset starts at the release, and the decoder locks inside its
+    // line 1, so that line is checked alone.
     void check_standard(const OutputFrame& f) {
-        double start = frame_start_of(f.start_ps), slack = 2 * output_clock();
+        char what[80];
+        std::snprintf(what, sizeof what, "output frame %ld (line 1 at %.3f us)", f.index, f.start_ps * 1e-6);
+        check_standard(f.h_total, frame_start_of(f.start_ps), what);
+    }
+    void check_standard(int h_total, double start, const char* what) {
+        double slack = 2 * output_clock();
         size_t sure = standard_taken, maybe = standard_taken;
         for (size_t n = standard_taken; n < standard_writes.size(); ++n) {
             if (standard_writes[n].to_ps + slack <= start) sure = n + 1;
@@ -1242,13 +1250,12 @@ public:
         }
         ++standard_frames;
         for (size_t k = sure; k <= maybe; ++k)
-            if (standard_h_total(standard_after(k)) == f.h_total) {
+            if (standard_h_total(standard_after(k)) == h_total) {
                 standard_taken = k;
                 return;
             }
         char text[200];
-        std::snprintf(text, sizeof text, "output frame %ld (line 1 at %.3f us) has %d-sample lines, the register held %s",
-                      f.index, f.start_ps * 1e-6, f.h_total,
+        std::snprintf(text, sizeof text, "%s has %d-sample lines, the register held %s", what, h_total,
                       sure == maybe ? (standard_after(sure) ? "1080p50" : "1080p60") : "each standard in turn");
         fail(text);
         standard_taken = sure;
@@ -1286,6 +1293,7 @@ public:
     }
 
     void output_reset_done() {
+        standard_release_ps = now_ps;
         last_job_index_at_reset = last_job_index;
         shown_since_reset = false;
         previous_frame_kind = 0;

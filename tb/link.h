@@ -198,6 +198,7 @@ private:
         if (status != OK) return;
         if (int(request.address) == reg::OUTPUT_CONTROL) b_.loss_matte = request.data & 1;
         if (int(request.address) == reg::OUTPUT_MATTE) b_.matte_written(request.complete_ps, request.data & 0xFFFFFF);
+        if (int(request.address) == reg::OUTPUT_STANDARD) b_.standard_written(request.data, status, request.complete_ps);
     }
 
     Bench& b_;

@@ -79,6 +79,7 @@ public:
         look_eav_ = false;
         frame_open_ = false;
         line_ = -1;
+        line_length_ = 0;
         dumped_ = false;
     }
 

@@ -5678,10 +5678,10 @@ static void scenario_standard_output_reset(Run& r) {
     StandardLog log;
     log.attach(b);
     std::string detail;
-    standard_midframe(r, log, 1, detail);
 
     // Reset while 1080p50 is in use
     r.cases.begin("standard_output_reset_keeps_50");
+    standard_midframe(r, log, 1, detail);
     detail.clear();
     r.wait_output_line(b.p.v_start + b.p.v_active / 2);
     b.set_soft_reset(8);

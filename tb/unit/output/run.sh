@@ -17,10 +17,11 @@ done
 
 # The narrow raster has one burst a row and a read FIFO smaller than a
 # frame, so the reader's credit limit is reached. The wide one splits each
-# row into 256-word blocks.
+# row into 256-word blocks. Each 50 Hz line is the 60 Hz line longer by a
+# fifth.
 configs=(
-  "narrow H_ACTIVE=64 V_ACTIVE=16 H_TOTAL=96 V_TOTAL=24 V_START=5 FIFO_WORDS=128"
-  "wide H_ACTIVE=1200 V_ACTIVE=8 H_TOTAL=1300 V_TOTAL=12 V_START=3 FIFO_WORDS=1024"
+  "narrow H_ACTIVE=64 V_ACTIVE=16 H_TOTAL=96 H_TOTAL_50=116 V_TOTAL=24 V_START=5 FIFO_WORDS=128"
+  "wide H_ACTIVE=1200 V_ACTIVE=8 H_TOTAL=1300 H_TOTAL_50=1560 V_TOTAL=12 V_START=3 FIFO_WORDS=1024"
 )
 
 passed=0

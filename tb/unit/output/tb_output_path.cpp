@@ -21,6 +21,9 @@
 #ifndef H_TOTAL
 #define H_TOTAL 96
 #endif
+#ifndef H_TOTAL_50
+#define H_TOTAL_50 116
+#endif
 #ifndef V_TOTAL
 #define V_TOTAL 24
 #endif
@@ -38,6 +41,13 @@ namespace {
 constexpr int kWords = H_ACTIVE / 2;
 constexpr int kHalf = H_TOTAL / 2;
 constexpr int kFrameClocks = kHalf * V_TOTAL;
+constexpr int kHalf50 = H_TOTAL_50 / 2;
+
+// 1080p60 is standard 0 and 1080p50 standard 1
+int line_samples(int standard) { return standard ? H_TOTAL_50 : H_TOTAL; }
+int half_line(int standard) { return standard ? kHalf50 : kHalf; }
+int frame_clocks(int standard) { return half_line(standard) * V_TOTAL; }
+int restart_lead(int standard) { return 1 + (256 + half_line(standard) - 1) / half_line(standard); }
 constexpr int kLineStride = [] {
   int s = 1;
   while (s < kWords) s <<= 1;
@@ -212,6 +222,8 @@ class Bench {
  public:
   Bench() : ctx(new VerilatedContext), top(new Voutput_path(ctx.get())), rng(12345) {
     top->rst_n = 0;
+    top->por_n = 0;
+    top->cfg_standard = 0;
     top->clk = 0;
     top->cfg_matte = 0x108080;
     top->cfg_loss_matte = 0;
@@ -265,6 +277,16 @@ class Bench {
   std::vector<uint16_t> y_line, c_line;
   bool synced = false;
   int last_line = 0;
+
+  // standard taken at each frame start, and the decoded lines' own
+  int standard = 0;                      // in use by the raster
+  std::deque<int> frame_standards;       // taken at frame starts not yet decoded
+  int line_standard = 0;                 // of the frame being decoded
+  long last_frame_start = -1;
+  int last_frame_standard = 0;
+  bool fresh_sync = true;
+  long frame_lengths_checked = 0;
+  std::vector<std::pair<int, int>> leads;  // standard and lines of each restart
 
   // CORE SIDE
 
@@ -334,10 +356,32 @@ class Bench {
     bool pop = top->fr_rd_valid && top->fr_rd_ready;
     if (collect_rows && root->output_path__DOT__restart)
       restarts.push_back({rows_black.size(), int(root->output_path__DOT__restart_line)});
+    if (root->output_path__DOT__restart)
+      leads.push_back({standard, (int(root->output_path__DOT__restart_line) - int(top->probe_line) + 2048) % 2048});
+    bool por = !top->por_n;
+    int select = top->cfg_standard;
 
     top->clk = 1;
     top->eval();
     now++;
+
+    // The formatter takes the register in the clock of every frame start,
+    // which a reset holds, and only power-on returns it to 1080p60
+    if (por) standard = 0;
+    else if (frame_start) standard = select;
+    if (!por && frame_start && !in_reset) {
+      long length = now - 1 - last_frame_start;
+      if (last_frame_start >= 0) {
+        CHECK(length == frame_clocks(last_frame_standard), "frame of %ld clocks, expected %d", length,
+              frame_clocks(last_frame_standard));
+        frame_lengths_checked++;
+      }
+      last_frame_start = now - 1;
+      last_frame_standard = standard;
+      frame_standards.push_back(standard);
+    }
+    if (top->por_n)
+      CHECK(top->status_standard == standard, "status standard %d, expected %d", top->status_standard, standard);
 
     // owner reference, in the order the design saw things
     if (!in_reset) {
@@ -464,6 +508,7 @@ class Bench {
     if (n >= 4 && y_line[n - 4] == 0x3FF && y_line[n - 3] == 0 && y_line[n - 2] == 0 && (y & 0x240) == 0x200) {
       // SAV closes a line
       if (synced) check_line();
+      else fresh_sync = true;
       synced = true;
       y_line.clear();
       c_line.clear();
@@ -472,16 +517,32 @@ class Bench {
 
   void check_line() {
     lines_checked++;
-    CHECK(int(y_line.size()) == H_TOTAL, "line after %d has %zu samples", last_line, y_line.size());
-    if (int(y_line.size()) != H_TOTAL) {
+    const int e = H_ACTIVE;
+    if (int(y_line.size()) < e + 8) {
+      fail("line after %d has %zu samples", last_line, y_line.size());
       synced = false;
       return;
     }
-    const int e = H_ACTIVE;
 
-    // line number
+    // line number, and the length of the standard of its frame
     uint16_t ln0 = y_line[e + 4], ln1 = y_line[e + 5];
     int line = ((ln0 >> 2) & 0x7F) | (((ln1 >> 2) & 0xF) << 7);
+    // The first line after a sync belongs to the newest frame start
+    if (fresh_sync && !frame_standards.empty()) {
+      line_standard = frame_standards.back();
+      frame_standards.clear();
+    } else if (line == 1 && !frame_standards.empty()) {
+      line_standard = frame_standards.front();
+      frame_standards.pop_front();
+    }
+    fresh_sync = false;
+    const int h = int(y_line.size());
+    CHECK(h == line_samples(line_standard), "line %d has %d samples, expected %d", line, h,
+          line_samples(line_standard));
+    if (h != line_samples(line_standard)) {
+      synced = false;
+      return;
+    }
     CHECK(((ln0 >> 9) & 1) == (((ln0 >> 8) & 1) ^ 1) && (ln0 & 3) == 0, "LN0 %03x", ln0);
     CHECK((ln1 & 0x3C3) == 0x200, "LN1 %03x", ln1);
     if (last_line != 0) {
@@ -498,10 +559,8 @@ class Bench {
       // timing references
       CHECK(s[e] == 0x3FF && s[e + 1] == 0 && s[e + 2] == 0, "%s EAV line %d", name, line);
       CHECK(s[e + 3] == xyz(!active_line(line), true), "%s EAV XYZ %03x line %d", name, s[e + 3], line);
-      CHECK(s[H_TOTAL - 4] == 0x3FF && s[H_TOTAL - 3] == 0 && s[H_TOTAL - 2] == 0, "%s SAV line %d", name,
-            line);
-      CHECK(s[H_TOTAL - 1] == xyz(!active_line(next), false), "%s SAV XYZ %03x line %d", name,
-            s[H_TOTAL - 1], line);
+      CHECK(s[h - 4] == 0x3FF && s[h - 3] == 0 && s[h - 2] == 0, "%s SAV line %d", name, line);
+      CHECK(s[h - 1] == xyz(!active_line(next), false), "%s SAV XYZ %03x line %d", name, s[h - 1], line);
       CHECK(s[e + 4] == y_line[e + 4] && s[e + 5] == y_line[e + 5], "%s LN differs from Y", name);
 
       // CRC
@@ -514,7 +573,7 @@ class Bench {
 
       // blanking
       uint16_t blank = ch ? 0x200 : 0x040;
-      for (int i = e + 8; i < H_TOTAL - 4; i++)
+      for (int i = e + 8; i < h - 4; i++)
         CHECK(s[i] == blank, "%s blanking %03x at %d line %d", name, s[i], i, line);
 
       // reserved codes
@@ -578,7 +637,12 @@ class Bench {
     for (long i = 0; i < clocks; i++) tick();
   }
 
-  void run_frames(int frames) { run(long(frames) * kFrameClocks); }
+  void run_frames(int frames) { run(long(frames) * frame_clocks(standard)); }
+
+  // Up to the clock of the next frame start, where the formatter takes the register
+  void run_to_frame_start() {
+    while (!top->rootp->output_path__DOT__frame_start) tick();
+  }
 
   // Run to a given raster position of the next frame (clocks after frame start).
   void run_to_frame_offset(long offset) {
@@ -586,7 +650,8 @@ class Bench {
     run(offset + 1);
   }
 
-  void reset_output(long clocks) {
+  // A standard given is written halfway through the reset
+  void reset_output(long clocks, int standard_in_reset = -1) {
     top->rst_n = 0;
     messages_open = false;
     to_owner.clear();
@@ -599,8 +664,13 @@ class Bench {
     last_line = 0;
     y_line.clear();
     c_line.clear();
-    run(clocks);
+    frame_standards.clear();
+    last_frame_start = -1;
+    run(clocks / 2);
+    if (standard_in_reset >= 0) top->cfg_standard = standard_in_reset;
+    run(clocks - clocks / 2);
     top->rst_n = 1;
+    top->por_n = 1;
     messages_open_at = now + 4;
     port.reopen_at = now + 6;
   }
@@ -613,6 +683,14 @@ class Bench {
     CHECK(seen.dropped == expect.dropped, "%s: frames dropped %ld, expected %ld", where, seen.dropped,
           expect.dropped);
     CHECK(seen.matte == expect.matte, "%s: matte frames %ld, expected %ld", where, seen.matte, expect.matte);
+  }
+
+  // Every resynchronization restarts its lead of lines ahead for the standard in use
+  void check_leads(const char* where) {
+    for (auto [in_use, lines] : leads)
+      CHECK(lines == restart_lead(in_use), "%s: restart %d lines ahead in standard %d, expected %d", where, lines,
+            in_use, restart_lead(in_use));
+    leads.clear();
   }
 
   void begin(const char* name) {
@@ -631,6 +709,7 @@ int main(int argc, char** argv) {
 
   tb.begin("reset shows matte");
   tb.run(5);
+  tb.top->por_n = 1;
   tb.top->rst_n = 1;
   tb.messages_open_at = tb.now + 4;
   tb.port.reopen_at = tb.now + 6;
@@ -775,6 +854,7 @@ int main(int argc, char** argv) {
     for (long n : stalled) std::printf(" %ld", n);
     std::printf("\n");
   }
+  tb.check_leads("stall longer than a line");
   tb.check_counts("stall longer than a line");
 
   tb.begin("stall over a whole frame");
@@ -841,6 +921,106 @@ int main(int argc, char** argv) {
   tb.run_frames(8);
   tb.check_counts("core reset");
 
+  // OUTPUT STANDARD
+
+  tb.begin("standard taken in the clock of a frame start");
+  tb.run_to_frame_start();
+  tb.top->cfg_standard = 1;
+  tb.run(4);
+  CHECK(tb.top->status_standard == 1, "1080p50 written in the clock of a frame start is not in use");
+  long lengths_before = tb.frame_lengths_checked;
+  tb.run_frames(4);
+  CHECK(tb.frame_lengths_checked - lengths_before >= 3, "only %ld frame lengths checked",
+        tb.frame_lengths_checked - lengths_before);
+  tb.check_counts("standard at a frame start");
+
+  tb.begin("standard written a clock after a frame start");
+  tb.run_to_frame_start();
+  tb.run(1);
+  tb.top->cfg_standard = 0;
+  tb.run(4);
+  CHECK(tb.top->status_standard == 1, "1080p60 taken a clock after its frame start");
+  tb.run_to_frame_start();
+  tb.run(1);
+  CHECK(tb.top->status_standard == 0, "1080p60 not taken at the next frame start");
+  tb.run_frames(3);
+  tb.check_counts("standard a clock late");
+
+  tb.begin("standard written in mid-frame");
+  for (int code : {1, 0, 1}) {
+    tb.run_to_frame_offset(frame_clocks(tb.standard) / 2 + 3);
+    tb.top->cfg_standard = code;
+    tb.run(frame_clocks(tb.standard) / 2 - 10);
+    CHECK(tb.top->status_standard != code, "standard %d taken before the frame start", code);
+    tb.run_to_frame_start();
+    tb.run(1);
+    CHECK(tb.top->status_standard == code, "standard %d not taken at the next frame start", code);
+    tb.run_frames(2);
+  }
+  tb.check_counts("standard mid-frame");
+
+  // The port stalls from a frame start to the middle of row 2 at 1080p50,
+  // and the resynchronization must be complete from its restart line
+  tb.begin("stall longer than a line at 1080p50");
+  under_before = tb.seen.underflows;
+  tb.black_words = 0;
+  tb.leads.clear();
+  tb.run_to_frame_offset(0);
+  tb.collect_rows = true;
+  tb.rows_black.clear();
+  tb.restarts.clear();
+  tb.latest.relaxed = true;
+  tb.port.stall_until = tb.now + (V_START + 1) * kHalf50 + kWords / 2;
+  tb.run_frames(2);
+  tb.collect_rows = false;
+  under = tb.seen.underflows - under_before;
+  CHECK(under == tb.black_words, "%ld underflows counted, %ld black words seen", under, tb.black_words);
+  CHECK(tb.rows_black.size() >= 2 && !tb.restarts.empty() && !tb.leads.empty(), "no resynchronization at 1080p50");
+  if (tb.rows_black.size() >= 2 && !tb.restarts.empty()) {
+    for (auto [frame, line] : tb.restarts)
+      for (int row = line - V_START; frame == 1 && row >= 0 && row < V_ACTIVE; row++)
+        CHECK(tb.rows_black[0][row] == 0, "row %d from the restart line %d on has %ld black words", row, line,
+              tb.rows_black[0][row]);
+    for (int row = 0; row < V_ACTIVE; row++)
+      CHECK(tb.rows_black[1][row] == 0, "row %d of the next frame has %ld black words", row, tb.rows_black[1][row]);
+    std::printf("restart at line %d, %d lines ahead\n", tb.restarts.front().second,
+                tb.leads.empty() ? -1 : tb.leads.front().second);
+  }
+  tb.check_leads("stall longer than a line at 1080p50");
+  tb.check_counts("stall at 1080p50");
+
+  tb.begin("output reset keeps the standard");
+  tb.run_to_frame_offset((V_START + 2) * kHalf50 + 5);
+  tb.reset_output(9);
+  CHECK(tb.top->status_standard == 1, "1080p50 lost in an output reset");
+  if (!tb.core_holds) tb.send_request();
+  tb.run_frames(4);
+  tb.check_counts("reset at 1080p50");
+
+  tb.begin("standard written in an output reset");
+  tb.run_to_frame_offset((V_START + 2) * kHalf50 + 5);
+  tb.reset_output(9, 0);
+  tb.run(1);
+  CHECK(tb.top->status_standard == 0, "1080p60 written in the reset is not in use after it");
+  if (!tb.core_holds) tb.send_request();
+  tb.run_frames(4);
+  tb.check_counts("written in reset");
+
+  tb.begin("power-on returns to 1080p60");
+  tb.top->cfg_standard = 1;
+  tb.run_frames(2);
+  tb.run_to_frame_offset(kHalf50 * 3);
+  tb.top->por_n = 0;
+  tb.top->cfg_standard = 0;
+  tb.run(1);
+  CHECK(tb.top->status_standard == 0, "1080p50 kept in a power-on reset");
+  tb.reset_output(9);
+  tb.run(1);
+  CHECK(tb.top->status_standard == 0, "1080p50 kept through power-on");
+  if (!tb.core_holds) tb.send_request();
+  tb.run_frames(4);
+  tb.check_counts("power-on");
+
   // SUMMARY
 
   int passed = 0, failed = 0;
@@ -848,8 +1028,8 @@ int main(int argc, char** argv) {
     std::printf("%-36s %s\n", p.name.c_str(), p.failures ? "FAIL" : "pass");
     (p.failures ? failed : passed)++;
   }
-  std::printf("checked %ld lines, %ld active frames, %ld underflows\n", tb.lines_checked, tb.frames_checked,
-              tb.seen.underflows);
+  std::printf("checked %ld lines, %ld active frames, %ld frame lengths, %ld underflows\n", tb.lines_checked,
+              tb.frames_checked, tb.frame_lengths_checked, tb.seen.underflows);
   if (tb.lines_checked < 80 * V_TOTAL) {
     std::printf("FAIL too few lines decoded\n");
     failed++;

@@ -15,7 +15,7 @@ make -C tb full     # 1920 x 1080 in a 2200 x 1125 raster, full SDRAM timing, ou
 build/tb/silicon/Vvpu_top +scenario=i60 +div_phase=0 +verbose
 ```
 
-The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, V_TOTAL 24, V_START 5, INIT_CYCLES 200, REFRESH_CYCLES 768, LOSS_CYCLES 128, RETURN_CYCLES 256 and REG_TIMEOUT 1024. The input raster is the reference model's short raster, 96 samples a line with 26 lines (interlaced) or 24 lines (progressive), so the output frame period of 1152 clocks is close to one input field.
+The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, H_TOTAL_50 116, V_TOTAL 24, V_START 5, INIT_CYCLES 200, REFRESH_CYCLES 768, LOSS_CYCLES 128, RETURN_CYCLES 256 and REG_TIMEOUT 1024. The input raster is the reference model's short raster, 96 samples a line with 26 lines (interlaced) or 24 lines (progressive), so the output frame period of 1152 clocks is close to one input field.
 
 ## Models
 
@@ -181,6 +181,14 @@ The history valid flags follow the specification's rules in the testbench. They 
 | tally_loss_matte_i60, tally_loss_matte_p30 | tally_loss_matte_i60, tally_loss_matte_p30 | `LOSS_MATTE` set and a tally write during the loss: one loss job, its frame in channel B, only the matte on the output, STATUS bit 4 clear, and the loss job's frame is the first live frame after the return, counted as repeated by FRAMES_REPEATED |
 | tally_core_reset_midjob | tally_core_reset | core reset 4 us into a job with the border lit on both, TALLY_CONTROL 0 after it, three frames without the border, then lit again within the bound |
 | release_frames | every run | each job frame that a run showed equals the frame that release 1.0 showed for the same job (see Release 1.0 frames) |
+| standard_midframe_60_to_50, standard_midframe_50_to_60 | standard_switch | STANDARD written in mid-frame each way: the frame of the write whole in the old standard, every later frame in the new one, frames of 1152 and 1392 output clocks, STATUS bit 5 and STANDARD following, every frame a job's and the counters |
+| standard_unused_codes | standard_switch | codes 3 at 1080p60 and 2 at 1080p50 (and each code at both): OK, STANDARD and STATUS bit 5 unchanged, three frames in the standard kept |
+| standard_output_reset_keeps_50 | standard_output_reset | output SOFT_RESET in mid-frame at 1080p50, STATUS and STANDARD read queued behind the release: both show 1080p50, the first line and every frame after the release 1080p50 |
+| standard_write_before_output_reset | standard_output_reset | 1080p60 answered at line 2 and the output reset at once, no frame start between: the first frame after the release 1080p60, STATUS and STANDARD at 0 in the first cycle after it |
+| standard_write_in_output_reset | standard_output_reset | STANDARD written while the output is held in reset: TIMEOUT, and after the release the register, STATUS and the frames keep the old standard |
+| standard_loss_matte_pending | standard_loss_matte | 1080p50 written in frame k with `LOSS_MATTE` set, capture clock stopped half the earliest detection before frame k ends: frame k + 1 is 1080p50 and live, the matte starts at the first frame start the decoder sees after the latest detection (frame k + 2), relock and counters |
+| standard_tally_60_to_50, standard_tally_50_to_60 | standard_tally | STANDARD written just after a job start and a tally change right behind it, the latency counted in decoded frames across the change |
+| standard_memory_reset_pending | standard_memory_reset | 1080p50 written in mid-frame and a memory reset right behind it: the frame of the write 1080p60, every later one 1080p50, the frame reader restarts and job frames follow |
 | full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window, border lit on program in 1080i60 and on preview in 1080p30), every output frame against the model, rate, underflows and overflows |
 | full_loss_1080i60 | full_loss | capture clock stopped in mid-field for two field periods at full size with the border lit, preview written 3.5 field periods into the loss and shown by a loss job within 2 T_job + T_out + A, no dropped output line, no line error, no underflow, and the relock time |
 | full_starve_midline_short, full_starve_midline_backlog, full_starve_midframe_lines | full_starve_midframe | memory clock stopped at the READ of pair 512 of a row in mid-frame and back 40 or 400 clocks after that pair is due, or three rows later: the row that ran dry black from its first late pair, no restart after the short stall, a restart row inside the frame at L + 2 after the others, every row before it black or the job's own and every row from it whole, UNDERFLOWS equal to the black pairs |
@@ -195,7 +203,7 @@ A tally change counts as shown at the start of the first output frame whose job 
 
 - A = 14 T_core + 4 T_o from the bench's own core and output logic clock periods, 0.313 us at 54 MHz and 74.25 MHz.
 - T_job is the longest job-start spacing from two job starts before the write to the start after the job shown. A loss job counts with its own run time, because no job follows it while the input is lost, and a spacing that starts or ends on a loss job is left out. A figure taken before the write (the longest of the last six spacings of jobs on new fields) is a floor, so a write during an input loss is held to the rate from before the loss.
-- T_out is the output frame period.
+- T_out is the wait for the next frame start. The bound is met when the change is shown no later than the first frame that the decoder sees starting after 2 T_job + A (plus the decoder's offset), so a change of output standard inside the window counts in frames.
 - The decoder dates a frame by the last clock of the line before line 1, and it receives that clock 3 output clocks (40.4 ns) after the raster's frame start (line 1, clock 0). The testbench reads the frame start of `output_unit` and fails a tally case if any frame it recorded arrives at another offset.
 
 At CI size T_job is 17.5 to 18.1 us in 1080i60 and 31.0 us in 1080p30, T_out is 15.5 us, and the changes are shown after 29.6 to 47.8 us and 50.4 to 50.9 us against bounds of 50.9 to 52.1 us and 77.9 us. `make -C tb test` gives 808 passed and 0 failed with these cases (152 of them new across the two wrapper sets and three seeds), and `release_frames` still finds all 4,890 frames of release 1.0. With A at 0 and T_job scaled by 0.8, tally_i60_program_reset_geometry failed (45.6 us against 44.5 us).
@@ -205,6 +213,39 @@ We saw each new check fail once on a planted input: the decoder offset set to 0,
 The two other checks of tally_p30_reserved_writes were seen to fail as well. A write of program to TALLY_CONTROL between the writes to 0x501 and 0x502 failed "TALLY_CONTROL reads 0x00000001", together with the frame check (7 frames, 7 with other tally settings). The input runs for the whole case, and a loss job needs it lost, so the check that no loss job starts can only guard there. It failed ("job 72 is a loss job") only when the capture clock was stopped and TALLY_CONTROL written inside the case. Reserved writes during a loss are checked in tally_loss_again_i60 and _p30, which count JOBS and LAST_JOB across them.
 
 In 1080p30 the gate case shows the lit border after 50.9 us and the state off after 46.2 us against a bound of 77.9 us, and each job is shown for about two output frames. The case adds five results (FPGA, silicon at seeds 1 to 3 and the equivalence), and `make -C tb test` gives 857 passed and 0 failed with it. A bench copy of the registers kept at program after the off write failed tally_gate_close_last_pair_p30 (38 frames matching no job), and a hash file with one bit changed failed tally_gate_equivalence_p30. The two T1 faults in the design are listed under Checking the checks.
+
+## Output standard
+
+The bench keeps the value it writes to STANDARD, with the last byte of each write's request and the first byte of its reply. Codes 2 and 3, and a write that is refused, store nothing, and only power-on returns the value to 1080p60. Every decoded frame must have the line length of a value that the register held: a frame that starts before a write's request keeps the old one, a frame that starts two output clocks after its reply has the new one, a frame in between may have either, and once a frame has shown a write no later frame goes back. The first frame after an output reset starts at the release, while the decoder is still locking inside its line 1, so that line is held to the same rule.
+
+`frame_period_out_ps` follows the line length that the decoder last saw. `frame_start_from` takes it for the frame in progress once its line 1 has ended and the register's standard for every later frame, so the placed cases put their frame starts right at either standard. Every wait of a number of frames uses the 1080p50 period.
+
+Windows that the specification gives in output frames are counted in the frames that the decoder sees:
+
+- The tally bound ends at the first frame start after 2 T_job + A (see Tally latency).
+- The matte allowed after the return in extreme_matte covers the next three decoded frames.
+- In underflow_long every frame after the first one that starts after the last restart must be whole.
+- In standard_loss_matte_pending the first matte frame must start no later than the first decoded frame start after the latest detection, which is frame k + 2 at 19.90 us after the stop. A window restated at 1080p60 (detection bound plus one 1080p60 period) would end 17.99 us after the stop.
+
+With the register at 1080p60 every earlier case keeps its frames, and `make -C tb test` gives 1,312 results with 60 new, of which 12 fail, the error-count cases that already failed on the interface commit. The top-level testbench holds no register sweep, so STANDARD is swept only by the host tool's link cases, which skip registers that act.
+
+The output unit bench builds both rasters with H_TOTAL_50 (116 and 1560). It checks every line against the standard taken at its frame's start, every frame length in clocks, STATUS bit 5 on every clock, and the restart lead of each resynchronization (7 and 6 lines on the narrow raster, 2 and 2 on the wide one). Its standard phases write the register in the clock of a frame start, one clock after it and in mid-frame, stall the port over two lines at 1080p50, reset the output at 1080p50, write 1080p60 inside a reset and end with a power-on reset.
+
+`tb/standard_plants.sh` builds planted copies and runs the standard cases on each. It exits 0 only when every plant fails a case:
+
+| Plant | Cases or phases that failed |
+|---|---|
+| formatter takes the register at every line start | every standard scenario (`line of 116 samples in a frame of 96`, STATUS bit 5 changed inside the frame of the write), the unit's phases that write a clock after a frame start and in mid-frame |
+| formatter reset to 1080p60 by the output reset, taking the register on the last clock of a frame | standard_output_reset_keeps_50 (`the first line after the output reset has 96-sample lines, the register held 1080p50`), every unit standard phase but the stall |
+| STANDARD cleared by the output soft reset | standard_output_reset_keeps_50, standard_write_before_output_reset |
+| codes 2 and 3 stored as their bit 0 | standard_unused_codes (`code 2 written, STANDARD reads 0x00000000`), standard_midframe_50_to_60 |
+| STATUS bit 5 taken from the register | standard_midframe_60_to_50 and every case that writes in mid-frame |
+| restart lead of 1080p60 at both standards | the unit's stall phase at 1080p50 (7 lines ahead, expected 6) |
+| power-on keeps the standard in use | the unit's power-on phase |
+| 1080p50 line two clocks long | every unit standard phase (line and frame length) |
+| windows restated at 1080p60 (`+plant_time_windows`) | standard_loss_matte_pending (the matte began after the first frame start past the detection bound) |
+
+The tally cases pass with the time-restated bound, because in each of them the frame that shows the change starts less than one 1080p60 period after 2 T_job + A. Only the loss case places its event so that the restatement fails a correct design.
 
 ## Loss-job checks
 
@@ -961,6 +1002,7 @@ With the requests and their status the snooper keeps the models as the helpers `
 - writes to mirrored core registers go through `host_write_sent` and `host_write_answered`,
 - channel A writes inside one graphics plane update the testbench's copy of that plane in the same way,
 - output CONTROL (LOSS_MATTE) and MATTE are taken from writes answered OK, and an output reset returns both to their reset values,
+- STANDARD writes answered OK with code 0 or 1 are kept for the check of each frame's standard, and an output reset keeps the value,
 - SOFT_RESET writes go through `soft_reset_models`, the function that `set_soft_reset` also uses (capture reset begin and end, the SDRAM models' `controller_reset`, the core register reset, the decoder relock and the stale bookkeeping).
 
 Requests sent behind a SOFT_RESET write are handed to the models only after its reply. A core reset empties the list of writes in flight, and a write queued behind the reset must not be lost from it. The output counts as in reset from the sending of the write, but the reference capture is reset only when every earlier request has been answered, because a write queued behind a long request would otherwise stop it well before the design's capture. The other actions follow the reply, as in `set_soft_reset`, which comes right after the bridge has executed the write however long the queue before it.
