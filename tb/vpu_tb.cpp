@@ -5806,13 +5806,15 @@ static void scenario_standard_tally(Run& r) {
     r.startup();
     TallyWatch watch{r, b};
     StandardLog log;
-    std::string lit_detail;
-    tally_lit(r, watch, lit_detail);
-    log.attach(b);
 
     const uint32_t states[2] = {TALLY_PREVIEW, TALLY_BOTH};
     for (int code = 1; code >= 0; --code) {
         r.cases.begin(code ? "standard_tally_60_to_50" : "standard_tally_50_to_60");
+        if (code) {
+            std::string lit_detail;
+            tally_lit(r, watch, lit_detail);
+            log.attach(b);
+        }
         r.wait_jobs(b.jobs.size() + 1, 1000);
         b.write_ok(reg::OUTPUT_STANDARD, uint32_t(code));
         const long frame = b.decoder->frames();
@@ -5823,6 +5825,25 @@ static void scenario_standard_tally(Run& r) {
                       std::string("a frame after the one of the write is not ") + standard_names[code]);
         r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
         r.cases.end(detail);
+        if (!code) break;
+
+        // Tally writes at 1080p50 stepped across a job period, each held to
+        // the bound counted in frames
+        r.cases.begin("standard_tally_50_phases");
+        const double period = watch.job_period_ps();
+        long shown = 0;
+        for (int step = 0; step < 10; ++step) {
+            r.wait_jobs(b.jobs.size() + 1, 1000);
+            b.run_for(period * 1e-6 * step / 10);
+            std::string text;
+            const uint32_t state = step % 2 ? TALLY_PROGRAM : TALLY_PREVIEW;
+            shown += watch.change({{reg::CORE_TALLY_CONTROL, state}}, period, text, false).job >= 0;
+        }
+        r.cases.check(log.others_from(frame + 1, b.standard_h_total(1)) == 0, "a frame left 1080p50");
+        char text[120];
+        std::snprintf(text, sizeof text, "%ld of 10 writes stepped by %.2f us shown within the bound", shown,
+                      period * 1e-7);
+        r.cases.end(text);
     }
     watch.stop();
 }

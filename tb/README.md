@@ -188,6 +188,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | standard_write_in_output_reset | standard_output_reset | STANDARD written while the output is held in reset: TIMEOUT, and after the release the register, STATUS and the frames keep the old standard |
 | standard_loss_matte_pending | standard_loss_matte | 1080p50 written in frame k with `LOSS_MATTE` set, capture clock stopped half the earliest detection before frame k ends: frame k + 1 is 1080p50 and live, the matte starts at the first frame start the decoder sees after the latest detection (frame k + 2), relock and counters |
 | standard_tally_60_to_50, standard_tally_50_to_60 | standard_tally | STANDARD written just after a job start and a tally change right behind it, the latency counted in decoded frames across the change |
+| standard_tally_50_phases | standard_tally | ten tally writes at 1080p50, each a tenth of a job period later after its job start than the one before, every one within the bound counted in frames |
 | standard_memory_reset_pending | standard_memory_reset | 1080p50 written in mid-frame and a memory reset right behind it: the frame of the write 1080p60, every later one 1080p50, the frame reader restarts and job frames follow |
 | full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window, border lit on program in 1080i60 and on preview in 1080p30), every output frame against the model, rate, underflows and overflows |
 | full_loss_1080i60 | full_loss | capture clock stopped in mid-field for two field periods at full size with the border lit, preview written 3.5 field periods into the loss and shown by a loss job within 2 T_job + T_out + A, no dropped output line, no line error, no underflow, and the relock time |
@@ -227,7 +228,7 @@ Windows that the specification gives in output frames are counted in the frames 
 - In underflow_long every frame after the first one that starts after the last restart must be whole.
 - In standard_loss_matte_pending the first matte frame must start no later than the first decoded frame start after the latest detection, which is frame k + 2 at 19.90 us after the stop. A window restated at 1080p60 (detection bound plus one 1080p60 period) would end 17.99 us after the stop.
 
-With the register at 1080p60 every earlier case keeps its frames, and `make -C tb test` gives 1,312 results with 60 new, of which 12 fail, the error-count cases that already failed on the interface commit. The top-level testbench holds no register sweep, so STANDARD is swept only by the host tool's link cases, which skip registers that act.
+With the register at 1080p60 every earlier case keeps its frames, and `make -C tb test` gives 1,316 results with 64 new, of which 12 fail, the error-count cases that already failed on the interface commit. The top-level testbench holds no register sweep, so STANDARD is swept only by the host tool's link cases, which skip registers that act.
 
 The output unit bench builds both rasters with H_TOTAL_50 (116 and 1560). It checks every line against the standard taken at its frame's start, every frame length in clocks, STATUS bit 5 on every clock, and the restart lead of each resynchronization (7 and 6 lines on the narrow raster, 2 and 2 on the wide one). Its standard phases write the register in the clock of a frame start, one clock after it and in mid-frame, stall the port over two lines at 1080p50, reset the output at 1080p50, write 1080p60 inside a reset and end with a power-on reset.
 
@@ -246,6 +247,8 @@ The output unit bench builds both rasters with H_TOTAL_50 (116 and 1560). It che
 | windows restated at 1080p60 (`+plant_time_windows`) | standard_loss_matte_pending (the matte began after the first frame start past the detection bound) |
 
 The tally cases pass with the time-restated bound, because in each of them the frame that shows the change starts less than one 1080p60 period after 2 T_job + A. Only the loss case places its event so that the restatement fails a correct design.
+
+The windows rewritten in frames were seen to fail on a bench copy. With the tally bound ending at the first frame start after 1.6 T_job and no A, tally_i60_preview failed (47.75 us against 32.24 us) and so did standard_tally. Counting the black pairs of underflow_long from the first frame after the first stall's restart instead of the last failed underflow_resync_long_stall. The matte allowance of extreme_matte is a permission, and with no frame allowed the case still passed at seed 1, so no frame after the return needed it in that run.
 
 ## Loss-job checks
 
