@@ -232,7 +232,7 @@ With the register at 1080p60 every earlier case keeps its frames, and `make -C t
 
 The output unit bench builds both rasters with H_TOTAL_50 (116 and 1560). It checks every line against the standard taken at its frame's start, every frame length in clocks, STATUS bit 5 on every clock, and the restart lead of each resynchronization (7 and 6 lines on the narrow raster, 2 and 2 on the wide one). Its standard phases write the register in the clock of a frame start, one clock after it and in mid-frame, stall the port over two lines at 1080p50, reset the output at 1080p50, write 1080p60 inside a reset and end with a power-on reset.
 
-`tb/standard_plants.sh` builds planted copies and runs the standard cases on each. It exits 0 only when every plant fails a case:
+`tb/standard_plants.sh` (also run by `make plants`) builds planted copies under `build/standard_plants/`, checks that each `sed` edit changed its file, and runs the five standard scenarios on each FPGA build and the output unit bench on each formatter copy. It exits 0 when every plant fails a case, 1 when one passes them all, and 2 when a plant cannot be made, built or run, and takes about 8 minutes with `JOBS=4`:
 
 | Plant | Cases or phases that failed |
 |---|---|
