@@ -217,7 +217,7 @@ In 1080p30 the gate case shows the lit border after 50.9 us and the state off af
 
 ## Output standard
 
-The bench keeps the value it writes to STANDARD, with the last byte of each write's request and the first byte of its reply. Codes 2 and 3, and a write that is refused, store nothing, and only power-on returns the value to 1080p60. Every decoded frame must have the line length of a value that the register held: a frame that starts before a write's request keeps the old one, a frame that starts two output clocks after its reply has the new one, a frame in between may have either, and once a frame has shown a write no later frame goes back. The first frame after an output reset starts at the release, while the decoder is still locking inside its line 1, so that line is held to the same rule.
+The bench keeps the value it writes to STANDARD, with the last byte of each write's request and the first byte of its reply. Codes 2 and 3, and a write that is refused, store nothing, and only power-on returns the value to 1080p60. Every decoded frame must have the line length of a value that the register held: a frame that starts before a write's request keeps the old one, a frame that starts two output clocks after its reply has the new one, a frame in between may have either, and once a frame has shown a write no later frame goes back. The first frame after an output reset starts at the release, while the decoder is still locking inside its line 1, so that line is held to the same rule. A write while the output is held in reset is refused with TIMEOUT, like every access to a domain in reset, so a write is pending at a release only when its reply came before the reset was asserted.
 
 `frame_period_out_ps` follows the line length that the decoder last saw. `frame_start_from` takes it for the frame in progress once its line 1 has ended and the register's standard for every later frame, so the placed cases put their frame starts right at either standard. Every wait of a number of frames uses the 1080p50 period.
 
