@@ -31,9 +31,16 @@ uint8_t round10(uint16_t s10) {
     return uint8_t(std::min(254, std::max(1, s)));
 }
 
-Capture::Capture(int h_active, int v_active) : h_active_(h_active), v_active_(v_active) { reset(); }
+Capture::Capture(int h_active, int v_active, int line_60, int line_50)
+    : h_active_(h_active), v_active_(v_active), line_60_(line_60), line_50_(line_50) {
+    reset();
+}
 
 void Capture::reset() {
+    clock_ = 0;
+    last_eav_clock_ = -1;
+    line_length_ = 0;
+    field_length_ = -1;
     pending_count_ = 0;
     seen_blank_ = in_field_ = in_line_ = locked_ = false;
     field_error_ = progressive_ = false;
@@ -69,11 +76,17 @@ uint64_t Capture::pop_word() {
 }
 
 bool Capture::locked() const { return locked_; }
+int Capture::line_family() const {
+    if (line_length_ == 0) return 0;
+    return line_length_ == line_60_ ? 1 : line_length_ == line_50_ ? 2 : 0;
+}
+uint32_t Capture::input_line() const { return (uint32_t(line_family()) << 16) | uint32_t(line_length_); }
 int Capture::last_parity() const { return parity_; }
 bool Capture::last_progressive() const { return progressive_; }
 
 void Capture::push(uint16_t y10, uint16_t c10) {
     Sample now{uint16_t(y10 & 0x3FF), uint16_t(c10 & 0x3FF)};
+    ++clock_;
 
     // The preamble is known only at its fourth word, so samples are held
     // three clocks before they count as active video.
@@ -106,7 +119,17 @@ void Capture::trs(uint16_t xyz) {
         return;
     }
 
-    if (in_line_) close_line();
+    // Length of the line this EAV closes, -1 for none
+    int length = -1;
+    if (h) {
+        if (last_eav_clock_ >= 0) {
+            line_length_ = int(std::min<long>(clock_ - last_eav_clock_, 4095));
+            length = line_length_;
+        }
+        last_eav_clock_ = clock_;
+    }
+
+    if (in_line_) close_line(length);
 
     if (v) {
         if (in_field_) end_field();
@@ -128,9 +151,18 @@ void Capture::open_line() {
     line_.clear();
 }
 
-void Capture::close_line() {
+void Capture::close_line(int length) {
     in_line_ = false;
-    if (count_ != h_active_) ++line_errors;
+
+    // Line length against the field's first active line
+    bool length_bad = false;
+    if (length >= 0 && lines_ < v_active_) {
+        if (field_length_ < 0) field_length_ = length;
+        else length_bad = length != field_length_;
+    }
+    if (length_bad) field_error_ = true;
+
+    if (count_ != h_active_ || length_bad) ++line_errors;
     if (lines_ >= v_active_) {
         field_error_ = true;
         return;
@@ -153,6 +185,7 @@ void Capture::start_field(int f) {
     in_field_ = true;
     locked_ = true;
     field_error_ = false;
+    field_length_ = -1;
     lines_ = 0;
     parity_ = f;
     open_ = Field();

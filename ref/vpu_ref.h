@@ -82,9 +82,17 @@ inline uint64_t fifo_word(Tag tag, uint32_t data) { return (uint64_t(tag) << 32)
 // A TRS with bad protection bits is counted, marks the open field as error,
 // and is otherwise ignored. Lines past v_active are dropped and mark the
 // field as error without counting as line errors.
+//
+// Every valid EAV is timed in clocks from the valid EAV before it, saturating
+// at 4095, and the first after a reset gives no length. The length taken at
+// the EAV that closes a field's first active line is the field's length. An
+// EAV that closes a later active line of that field with another length
+// counts one line error and ends the field with its error bit. Blanking
+// lines are timed but never compared, and a length of neither family is no
+// error by itself.
 class Capture {
 public:
-    explicit Capture(int h_active, int v_active);
+    explicit Capture(int h_active, int v_active, int line_60 = 2200, int line_50 = 2640);
     void reset();
     void push(uint16_t y10, uint16_t c10);
 
@@ -99,6 +107,9 @@ public:
 
     int trs_errors = 0, line_errors = 0, field_errors = 0, fields_started = 0;
     bool locked() const;      // a field has started since reset
+    int line_length() const { return line_length_; }   // 0 until two EAVs were seen
+    int line_family() const;                           // 0 neither, 1 line_60, 2 line_50
+    uint32_t input_line() const;                       // INPUT_LINE, {family, 14'b0, length}
     int last_parity() const;
     bool last_progressive() const;
 
@@ -107,11 +118,14 @@ private:
     void trs(uint16_t xyz);
     void commit(const Sample& sample);
     void open_line();
-    void close_line();
+    void close_line(int length);
     void start_field(int f);
     void end_field();
 
     int h_active_, v_active_;
+    int line_60_, line_50_;
+    long clock_ = 0, last_eav_clock_ = -1;
+    int line_length_ = 0, field_length_ = -1;
     Sample pending_[3];
     int pending_count_ = 0;
     bool seen_blank_ = false, in_field_ = false, in_line_ = false, locked_ = false;

@@ -147,8 +147,10 @@ TEST_CASE(capture_trs_error) {
     auto fields = capture_all(capture, samples);
     CHECK_EQ(fields.size(), 2);
     if (fields.size() != 2) return;
+    // Line 5 is closed by its SAV, and the next good EAV times two lines,
+    // so line 6 is a line of another length as well
     CHECK_EQ(capture.trs_errors, 1);
-    CHECK_EQ(capture.line_errors, 1);
+    CHECK_EQ(capture.line_errors, 2);
     CHECK_EQ(capture.field_errors, 1);
     CHECK(fields[0].error);
     CHECK_EQ(fields[0].lines, 8);
@@ -168,7 +170,8 @@ TEST_CASE(capture_short_line) {
     CHECK_EQ(fields.size(), 2);
     if (fields.size() != 2) return;
     CHECK_EQ(capture.line_errors, 1);
-    CHECK(!fields[0].error);
+    CHECK(fields[0].error);
+    CHECK(!fields[1].error);
 
     Field expected = pattern_field(pattern, 0, 0, 0, 64, 16);
     auto x60 = pattern(0, 4, 60);
@@ -189,7 +192,8 @@ TEST_CASE(capture_long_line) {
     CHECK_EQ(fields.size(), 2);
     if (fields.size() != 2) return;
     CHECK_EQ(capture.line_errors, 1);
-    CHECK(!fields[1].error);
+    CHECK(!fields[0].error);
+    CHECK(fields[1].error);
     CHECK(fields[1].words == pattern_field(pattern, 1, 1, 1, 64, 16).words);
 }
 
@@ -227,4 +231,158 @@ TEST_CASE(capture_reset_mid_field) {
     if (fields.size() != 3) return;
     CHECK(same_field(fields[0], pattern_field(pattern, 1, 1, 0, 64, 16)));
     CHECK(same_field(fields[2], pattern_field(pattern, 3, 1, 2, 64, 16)));
+}
+
+// LINE LENGTH
+
+namespace {
+
+SourceFormat with_line(SourceFormat fmt, int h_total) {
+    fmt.h_total = h_total;
+    return fmt;
+}
+
+// Samples of a up to line `line` of frame `frame`, then those of b from the
+// same line on
+Samples splice(const Samples& a, const SourceFormat& fa, const Samples& b, const SourceFormat& fb, int frame, int line) {
+    Samples out(a.begin(), a.begin() + long(line_start(fa, frame, line)));
+    out.insert(out.end(), b.begin() + long(line_start(fb, frame, line)), b.end());
+    return out;
+}
+
+void push_range(Capture& capture, const Samples& samples, size_t from, size_t to) {
+    for (size_t n = from; n < to; ++n) capture.push(samples[n].first, samples[n].second);
+}
+
+}  // namespace
+
+TEST_CASE(capture_line_length_first_eav) {
+    SourceFormat fmt = source_short(true, 64, 16);
+    auto samples = bt1120_source(fmt, pattern_ramp(), 1);
+    Capture capture(64, 16, 96, 116);
+    push_range(capture, samples, 0, 4);
+    CHECK_EQ(capture.input_line(), 0);
+    push_range(capture, samples, 4, line_start(fmt, 0, 2) + 3);
+    CHECK_EQ(capture.input_line(), 0);
+    push_range(capture, samples, line_start(fmt, 0, 2) + 3, line_start(fmt, 0, 2) + 4);
+    CHECK_EQ(capture.line_length(), 96);
+    CHECK_EQ(capture.input_line(), 0x10060);
+}
+
+TEST_CASE(capture_line_families) {
+    Pattern pattern = pattern_ramp();
+    for (int h_total : {96, 116, 100, 98}) {
+        SourceFormat fmt = with_line(source_short(true, 64, 16), h_total);
+        Capture capture(64, 16, 96, 116);
+        auto fields = capture_all(capture, bt1120_source(fmt, pattern, 2));
+        int family = h_total == 96 ? 1 : h_total == 116 ? 2 : 0;
+        CHECK_EQ(capture.line_length(), h_total);
+        CHECK_EQ(capture.line_family(), family);
+        CHECK_EQ(capture.input_line(), uint32_t(family) << 16 | uint32_t(h_total));
+        CHECK_EQ(fields.size(), 4);
+        for (size_t n = 0; n < fields.size(); ++n) {
+            CHECK(!fields[n].error);
+            CHECK(same_field(fields[n], pattern_field(pattern, int(n), int(n % 2), int(n), 64, 16)));
+        }
+        CHECK_EQ(capture.line_errors + capture.field_errors + capture.trs_errors, 0);
+    }
+}
+
+TEST_CASE(capture_line_length_saturates) {
+    SourceFormat fmt = source_short(false, 64, 16);
+    auto samples = bt1120_source(fmt, pattern_ramp(), 2);
+    size_t blank = line_start(fmt, 1, 2) + 8;
+    samples.insert(samples.begin() + long(blank), 5000, std::make_pair(uint16_t(0x040), uint16_t(0x200)));
+    Capture capture(64, 16, 96, 116);
+    size_t closing = line_start(fmt, 1, 3) + 5000 + 4;
+    push_range(capture, samples, 0, closing);
+    CHECK_EQ(capture.input_line(), 4095);
+    push_range(capture, samples, closing, samples.size());
+    CHECK_EQ(capture.input_line(), 0x10060);
+    CHECK_EQ(capture.line_errors + capture.field_errors, 0);
+}
+
+TEST_CASE(capture_change_in_blanking) {
+    Pattern pattern = pattern_moving_box(3);
+    SourceFormat f60 = source_short(true, 64, 16), f50 = with_line(f60, 116);
+    auto a = bt1120_source(f60, pattern, 3), b = bt1120_source(f50, pattern, 3);
+
+    // 60 Hz, 50 Hz from line 1 of frame 1, 60 Hz again from line 12 of
+    // frame 2, between the fields
+    auto samples = splice(a, f60, b, f50, 1, 1);
+    size_t switch_back = line_start(f60, 1, 1) + size_t(f50.v_total) * 116 + size_t(11) * 116;
+    samples.erase(samples.begin() + long(switch_back), samples.end());
+    samples.insert(samples.end(), a.begin() + long(line_start(f60, 2, 12)), a.end());
+
+    Capture capture(64, 16, 96, 116);
+    size_t in_50 = line_start(f60, 1, 1) + size_t(5) * 116;
+    push_range(capture, samples, 0, in_50);
+    CHECK_EQ(capture.input_line(), 0x20074);
+    push_range(capture, samples, in_50, samples.size());
+    CHECK_EQ(capture.input_line(), 0x10060);
+    std::vector<Field> fields;
+    while (capture.has_field()) fields.push_back(capture.pop_field());
+    CHECK_EQ(fields.size(), 6);
+    for (size_t n = 0; n < fields.size(); ++n) {
+        CHECK(!fields[n].error);
+        CHECK(same_field(fields[n], pattern_field(pattern, int(n), int(n % 2), int(n), 64, 16)));
+    }
+    CHECK_EQ(capture.line_errors + capture.field_errors + capture.trs_errors, 0);
+}
+
+TEST_CASE(capture_change_in_field) {
+    Pattern pattern = pattern_moving_box(3);
+    SourceFormat f60 = source_short(true, 64, 16), f50 = with_line(f60, 116);
+    auto a = bt1120_source(f60, pattern, 2), b = bt1120_source(f50, pattern, 2);
+
+    // 50 Hz from field line 4 of the first field on
+    auto samples = splice(a, f60, b, f50, 0, f60.field1_first + 4);
+    Capture capture(64, 16, 96, 116);
+    auto fields = capture_all(capture, samples);
+    CHECK_EQ(fields.size(), 4);
+    if (fields.size() != 4) return;
+    CHECK(fields[0].error);
+    CHECK_EQ(fields[0].lines, 8);
+    CHECK(same_field(fields[0], pattern_field(pattern, 0, 0, 0, 64, 16)));
+    for (size_t n = 1; n < 4; ++n) {
+        CHECK(!fields[n].error);
+        CHECK(same_field(fields[n], pattern_field(pattern, int(n), int(n % 2), int(n), 64, 16)));
+    }
+    CHECK_EQ(capture.line_errors, 4);
+    CHECK_EQ(capture.field_errors, 1);
+    CHECK_EQ(capture.trs_errors, 0);
+    CHECK_EQ(capture.input_line(), 0x20074);
+}
+
+TEST_CASE(capture_first_line_sets_field_length) {
+    SourceFormat fmt = source_short(false, 64, 16);
+    Pattern pattern = pattern_ramp();
+    auto samples = bt1120_source(fmt, pattern, 2);
+
+    // First active line of frame 0 longer by 20 blanking samples
+    size_t blank = line_start(fmt, 0, fmt.field1_first) + 8;
+    samples.insert(samples.begin() + long(blank), 20, std::make_pair(uint16_t(0x040), uint16_t(0x200)));
+    Capture capture(64, 16, 96, 116);
+    auto fields = capture_all(capture, samples);
+    CHECK_EQ(fields.size(), 2);
+    if (fields.size() != 2) return;
+    CHECK(fields[0].error);
+    CHECK(!fields[1].error);
+    CHECK(fields[0].words == pattern_frame(pattern, 0, 64, 16).words);
+    CHECK_EQ(capture.line_errors, 15);
+    CHECK_EQ(capture.field_errors, 1);
+}
+
+TEST_CASE(capture_reset_clears_line_length) {
+    SourceFormat fmt = source_short(true, 64, 16);
+    auto samples = bt1120_source(fmt, pattern_ramp(), 1);
+    Capture capture(64, 16, 96, 116);
+    push_range(capture, samples, 0, line_start(fmt, 0, 8));
+    CHECK_EQ(capture.input_line(), 0x10060);
+    capture.reset();
+    CHECK_EQ(capture.input_line(), 0);
+    push_range(capture, samples, line_start(fmt, 0, 8), line_start(fmt, 0, 9) + 3);
+    CHECK_EQ(capture.input_line(), 0);
+    push_range(capture, samples, line_start(fmt, 0, 9) + 3, line_start(fmt, 0, 10) + 4);
+    CHECK_EQ(capture.input_line(), 0x10060);
 }
