@@ -366,7 +366,7 @@ public:
             clocks[i].next_ps = offset[i] + double((seed - 1) * 7919u * (i + 3) % 6000u);
         }
         history = vpu_ref::History(p.h_active, p.v_active);
-        capture.reset(new vpu_ref::Capture(p.h_active, p.v_active));
+        capture.reset(new vpu_ref::Capture(p.h_active, p.v_active, p.h_total, p.h_total_50));
         vpu_ref::Raster raster{p.h_active, p.v_active, p.h_total, p.v_total, p.v_start};
         decoder.reset(new VideoDecoder(raster, p.h_total_50));
         frame_period_out_ps = double(p.h_total) / 2 * p.v_total * clocks[FAST].period_ps * 2;
@@ -503,7 +503,8 @@ public:
         trs_errors_kept = trs_errors;
         line_errors_kept = line_errors;
         field_errors_kept = field_errors;
-        capture.reset(new vpu_ref::Capture(p.h_active, p.v_active));
+        capture.reset(new vpu_ref::Capture(p.h_active, p.v_active, p.h_total, p.h_total_50));
+        input_line_track();
         ++capture_epoch;
         release_ps = -1;
         early.reset();
@@ -541,6 +542,17 @@ public:
         trs_errors = trs_errors_kept + capture->trs_errors;
         line_errors = line_errors_kept + capture->line_errors;
         field_errors = field_errors_kept + capture->field_errors;
+        input_line_track();
+    }
+
+    // INPUT_LINE values of the reference capture since a mark. A register
+    // read samples the design at an instant the testbench does not know, so
+    // it must return one of them.
+    std::vector<uint32_t> input_line_values;
+    void input_line_mark() { input_line_values.assign(1, capture->input_line()); }
+    void input_line_track() {
+        if (!input_line_values.empty() && capture->input_line() != input_line_values.back())
+            input_line_values.push_back(capture->input_line());
     }
 
     // RELEASE OF THE REFERENCE CAPTURE AFTER A LOSS
@@ -707,7 +719,7 @@ public:
         release_ps = return_ps + release_latest();
 
         early.reset(new EarlyCapture);
-        early->capture.reset(new vpu_ref::Capture(p.h_active, p.v_active));
+        early->capture.reset(new vpu_ref::Capture(p.h_active, p.v_active, p.h_total, p.h_total_50));
         early->release_ps = return_ps + release_earliest();
         early->in_span = in_span;
         early->late_first = fields.size();

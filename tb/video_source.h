@@ -15,6 +15,14 @@ struct Injection {
     Fault fault;
 };
 
+// Line length from raster line `line` of frame `frame` on, with the active
+// samples, line numbers and F and V bits kept
+struct LineChange {
+    long frame;
+    int line;
+    int h_total;
+};
+
 class VideoSource {
 public:
     VideoSource(const vpu_ref::SourceFormat& format, vpu_ref::Pattern pattern)
@@ -25,6 +33,8 @@ public:
     void set_pattern(vpu_ref::Pattern pattern) { pattern_ = std::move(pattern); }
     void set_format(const vpu_ref::SourceFormat& format) { format_ = format; }
     void inject(const Injection& injection) { injections_.push_back(injection); }
+    void change_line(const LineChange& change) { changes_.push_back(change); }
+    bool change_pending() const { return !changes_.empty(); }
 
     std::pair<uint16_t, uint16_t> next() {
         auto sample = line_samples_[position_++];
@@ -90,8 +100,18 @@ private:
         return Fault::none;
     }
 
+    void take_line_change() {
+        for (auto it = changes_.begin(); it != changes_.end(); ++it)
+            if (it->frame == frame_ && it->line == line_) {
+                format_.h_total = it->h_total;
+                changes_.erase(it);
+                return;
+            }
+    }
+
     void build_line() {
         using namespace vpu_ref;
+        take_line_change();
         const SourceFormat& fm = format_;
         int half = fm.v_active / 2;
         int f = 0, v = 1, row = -1;
@@ -170,6 +190,7 @@ private:
     vpu_ref::Pattern pattern_;
     std::vector<std::pair<uint16_t, uint16_t>> line_samples_;
     std::deque<Injection> injections_;
+    std::deque<LineChange> changes_;
     size_t position_ = 0;
     int line_ = 1;
     long frame_ = 0;

@@ -136,6 +136,7 @@ struct Run {
             cases.check(overflow == 0, "OVERFLOWS " + std::to_string(overflow));
             cases.check(int(started) == b.ref_fields_started(),
                         "FIELDS " + std::to_string(started) + ", counted " + std::to_string(b.ref_fields_started()));
+            check_input_line();
         }
         if (output_counts) {
             wait_output_line(b.p.v_start + b.p.v_active / 2);
@@ -159,6 +160,21 @@ struct Run {
             b.note("output counters: shown %u repeated %u dropped %u underflows %u matte %u", shown, repeated, dropped,
                    under, matte);
         }
+    }
+
+    // INPUT_LINE against the reference capture while the read was in flight
+    uint32_t check_input_line() {
+        b.input_line_mark();
+        uint32_t value = b.read_ok(reg::CAPTURE_INPUT_LINE);
+        std::string held;
+        bool found = false;
+        for (uint32_t v : b.input_line_values) {
+            found |= v == value;
+            held += (held.empty() ? "" : " or ") + hex(v);
+        }
+        b.input_line_values.clear();
+        cases.check(found, "INPUT_LINE " + hex(value) + ", the reference capture held " + held);
+        return value;
     }
 
     void report_rates() {
@@ -186,6 +202,8 @@ static vpu_ref::SourceFormat fifty_hz(vpu_ref::SourceFormat format) {
     format.h_total += TB_H_TOTAL_50 - TB_H_TOTAL;
     return format;
 }
+static uint32_t input_line_word(int family, int length);
+static double select_output_50(Run& r);
 
 static void scenario_i60(Run& r) {
     Bench& b = r.b;
@@ -377,16 +395,34 @@ static void scenario_superwhite(Run& r) {
 }
 
 // Reset of one domain in mid-traffic, then an access in the first cycle after
-static void scenario_reset(Run& r, int domain) {
+// At 50 Hz the input is 1080i50 and the output 1080p50, selected at startup
+static void scenario_reset(Run& r, int domain, bool fifty = false) {
     Bench& b = r.b;
     static const char* names[5] = {"", "capture", "memory", "core", "output"};
     static const int scratch[5] = {reg::HOST_SCRATCH, reg::CAPTURE_SCRATCH, reg::MEMORY_SCRATCH, reg::CORE_SCRATCH, reg::OUTPUT_SCRATCH};
-    b.set_source(format_i(), vpu_ref::pattern_moving_box(5));
+    b.set_source(fifty ? fifty_hz(format_i()) : format_i(), vpu_ref::pattern_moving_box(5));
     r.startup();
+    const std::string suffix = fifty ? "_50" : "";
+    double standard_from = 1e300;
+    long frames_50 = 0, frames_other = 0;
+    if (fifty) {
+        r.cases.begin("reset_" + std::string(names[domain]) + "_output_50_selected");
+        standard_from = select_output_50(r);
+        r.cases.end();
+        b.on_output = [&](const OutputFrame& f, int, long) {
+            if (f.start_ps < standard_from) return;
+            if (f.h_total == b.p.h_total_50) {
+                ++frames_50;
+                return;
+            }
+            ++frames_other;
+            b.fail("output frame " + std::to_string(f.index) + " has lines of " + std::to_string(f.h_total) + " samples");
+        };
+    }
     r.wait_jobs(6, 3000);
     r.wait_shown_after(2, 400);
 
-    std::string name = std::string("reset_") + names[domain] + "_midtraffic";
+    std::string name = std::string("reset_") + names[domain] + "_midtraffic" + suffix;
     r.cases.begin(name);
     uint32_t bit = 1u << (domain - 1);
     if (domain == 4) r.wait_output_line(b.p.v_start + b.p.v_active / 2);
@@ -406,6 +442,9 @@ static void scenario_reset(Run& r, int domain) {
     b.usb.send({0x01, 0x00, 0x01, 0, 0, 0, 0});
     b.usb.send({0x01, uint8_t(scratch[domain] >> 8), uint8_t(scratch[domain]), 0x5E, 0xED, 0x00, uint8_t(domain)});
     b.usb.send({0x02, uint8_t(scratch[domain] >> 8), uint8_t(scratch[domain])});
+    int status_address = domain == 1 ? reg::CAPTURE_INPUT_LINE : reg::OUTPUT_STATUS;
+    bool status_read = fifty && (domain == 1 || domain == 4);
+    if (status_read) b.usb.send({0x02, uint8_t(status_address >> 8), uint8_t(status_address)});
     int release = b.reply_write(0x81);
     if (bit & 2) b.memory_released();
     if (bit & 8) {
@@ -416,6 +455,8 @@ static void scenario_reset(Run& r, int domain) {
     int write = b.reply_write(0x81);
     uint32_t data = 0;
     int read = b.reply_read(data);
+    uint32_t status_data = 0;
+    int status_code = status_read ? b.reply_read(status_data) : OK;
     uint32_t expected = 0x5EED0000u | uint32_t(domain);
     r.cases.check(release == OK, "release write status " + std::to_string(release));
     r.cases.check(write == OK || write == TIMEOUT, "first access status " + std::to_string(write));
@@ -427,6 +468,17 @@ static void scenario_reset(Run& r, int domain) {
         r.cases.check(status == OK && later == 0, "timed-out write took effect later: " + Run::hex(later));
     }
     b.note("%s reset: first access status %d, read status %d data %s", names[domain], write, read, Run::hex(data).c_str());
+
+    // Right after the release, the capture has measured nothing or the
+    // 50 Hz line, and the output still sends 1080p50
+    if (status_read && domain == 1)
+        r.cases.check(status_code == OK && (status_data == 0 || status_data == input_line_word(2, b.p.h_total_50)),
+                      "INPUT_LINE after the release status " + std::to_string(status_code) + " data " +
+                          Run::hex(status_data));
+    if (status_read && domain == 4)
+        r.cases.check(status_code == OK && (status_data >> 5 & 1) == 1, "output STATUS after the release status " +
+                                                                            std::to_string(status_code) + " data " +
+                                                                            Run::hex(status_data));
 
     // Traffic resumes: new jobs shown in order, whole frames only
     r.wait_jobs(jobs_before + 4, 3000);
@@ -448,11 +500,18 @@ static void scenario_reset(Run& r, int domain) {
     }
     r.wait_frames(3, 300);
     r.report_rates();
+    if (fifty) {
+        uint32_t standard = b.read_ok(reg::OUTPUT_STANDARD), status = b.read_ok(reg::OUTPUT_STATUS);
+        r.cases.check(standard == 1 && (status >> 5 & 1) == 1,
+                      "after the reset OUTPUT_STANDARD " + Run::hex(standard) + ", STATUS " + Run::hex(status));
+        r.cases.check(frames_50 >= 6 && frames_other == 0, std::to_string(frames_50) + " frames in 1080p50, " +
+                                                               std::to_string(frames_other) + " in another standard");
+    }
     r.cases.end("reset at " + std::to_string(int(reset_at * 1e-6)) + " us, first access status " + std::to_string(write));
 
     if (domain == 1) {
         // Relock after a host reset of capture alone, with fields landing in SDRAM
-        r.cases.begin("soft_reset_capture_relock");
+        r.cases.begin("soft_reset_capture_relock" + suffix);
         size_t fields_before = b.fields.size();
         r.wait_source_midfield();
         double release_at = 0;
@@ -554,14 +613,16 @@ static double relock_periods(Run& r, size_t fields_before, double return_at, boo
     return periods;
 }
 
-static void scenario_loss(Run& r, bool interlaced, bool midline) {
+static void scenario_loss(Run& r, bool interlaced, bool midline, bool fifty = false) {
     Bench& b = r.b;
-    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(4));
+    auto format = interlaced ? format_i() : format_p();
+    b.set_source(fifty ? fifty_hz(format) : format, vpu_ref::pattern_moving_box(4));
     r.startup();
     r.wait_jobs(interlaced ? 6 : 4, 3000);
     r.wait_shown_after(1, 500);
 
-    std::string name = std::string("loss_") + (midline ? "midline_" : "midfield_") + (interlaced ? "i60" : "p30");
+    std::string name = std::string("loss_") + (midline ? "midline_" : "midfield_") +
+                       (interlaced ? (fifty ? "i50" : "i60") : (fifty ? "p25" : "p30"));
     r.cases.begin(name);
     uint32_t loss_before = b.read_ok(reg::CORE_LOSS_EVENTS), jobs_reg_before = b.read_ok(reg::CORE_JOBS);
     const auto& fm = b.source->format();
@@ -5470,6 +5531,234 @@ static void scenario_old_words(Run& r) {
 
 // MAIN
 
+// 50 HZ INPUT AND OUTPUT
+
+static uint32_t input_line_word(int family, int length) { return uint32_t(family) << 16 | uint32_t(length); }
+static uint32_t input_line_60() { return input_line_word(1, TB_H_TOTAL); }
+static uint32_t input_line_50() { return input_line_word(2, TB_H_TOTAL_50); }
+
+// Output frames whose line 1 comes after from_ps must have lines of h_total
+struct StandardWatch {
+    Bench& b;
+    int h_total;
+    double from_ps = 0;
+    long checked = 0, wrong = 0;
+
+    void see(const OutputFrame& f) {
+        if (f.start_ps < from_ps) return;
+        ++checked;
+        if (f.h_total == h_total) return;
+        ++wrong;
+        b.fail("output frame " + std::to_string(f.index) + " has lines of " + std::to_string(f.h_total) +
+               " samples, expected " + std::to_string(h_total));
+    }
+    std::string text() const { return std::to_string(checked) + " frames of " + std::to_string(h_total) + " samples"; }
+};
+
+// OUTPUT_STANDARD set to 1080p50 and the testbench's output period with it,
+// once STATUS shows the standard in use. Returns the time of the write's
+// reply, after which every frame starts in 1080p50.
+static double select_output_50(Run& r) {
+    Bench& b = r.b;
+    b.write_ok(reg::OUTPUT_STANDARD, 1);
+    double written = b.now_ps;
+    bool in_use = false;
+    for (int n = 0; n < 40 && !in_use; ++n) {
+        in_use = (b.read_ok(reg::OUTPUT_STATUS) >> 5 & 1) != 0;
+        if (!in_use) b.run_for(b.frame_period_out_ps * 0.25e-6);
+    }
+    r.cases.check(in_use, "output STATUS bit 5 still 0 ten frames after OUTPUT_STANDARD was set to 1");
+    uint32_t standard = b.read_ok(reg::OUTPUT_STANDARD);
+    r.cases.check(standard == 1, "OUTPUT_STANDARD reads " + Run::hex(standard));
+    b.frame_period_out_ps = double(b.p.h_total_50) / 2 * b.p.v_total * b.clocks[FAST].period_ps * 2;
+    return written;
+}
+
+static const char* standard_name(bool interlaced, bool fifty) {
+    return interlaced ? (fifty ? "i50" : "i60") : (fifty ? "p25" : "p30");
+}
+
+// 1080i50 or 1080p25 to 1080p60
+static void scenario_in50(Run& r, bool interlaced) {
+    Bench& b = r.b;
+    auto pattern = interlaced ? vpu_ref::pattern_moving_box(3) : vpu_ref::pattern_ramp();
+    b.set_source(fifty_hz(interlaced ? format_i() : format_p()), pattern);
+    r.startup();
+    StandardWatch watch{b, b.p.h_total};
+    std::string name = standard_name(interlaced, true);
+
+    r.cases.begin(name + "_normal");
+    b.on_output = [&](const OutputFrame& f, int, long) { watch.see(f); };
+    r.wait_jobs(interlaced ? 30 : 8, 8000);
+    r.wait_frames(4, 400);
+    bool full_seen = false;
+    for (auto& j : b.jobs) {
+        full_seen |= j.mode == vpu_ref::MODE_FULL && j.hist_valid;
+        if (!interlaced) r.cases.check(j.mode == vpu_ref::MODE_BYPASS, "job mode " + std::to_string(j.mode));
+    }
+    if (interlaced) r.cases.check(full_seen, "no full job with valid history ran");
+    r.cases.check(b.shown >= 4, "only " + std::to_string(b.shown) + " job frames shown");
+    r.compare_counters(true, true);
+    uint32_t line = r.check_input_line();
+    r.cases.check(line == input_line_50(), "INPUT_LINE " + Run::hex(line) + ", expected " + Run::hex(input_line_50()));
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.report_rates();
+    r.cases.end("jobs " + std::to_string(b.jobs.size()) + ", shown " + std::to_string(b.shown) + ", " + watch.text());
+    if (interlaced) return;
+
+    // Every shown bypass frame is a whole source picture after rounding
+    r.cases.begin("p25_frame_whole");
+    long checked = 0;
+    b.on_output = [&](const OutputFrame& f, int kind, long j) {
+        watch.see(f);
+        if (kind != 1) return;
+        bool found = false;
+        for (long n = std::max(0L, b.source->picture_count() - 12); n <= b.source->picture_count() && !found; ++n)
+            found = b.frame_words(vpu_ref::pattern_frame(pattern, int(n), b.p.h_active, b.p.v_active)) == f.words;
+        ++checked;
+        if (!found) b.fail("output frame " + std::to_string(f.index) + " of job " + std::to_string(j) +
+                           " is no whole source picture");
+    };
+    r.wait_frames(6, 400);
+    b.on_output = nullptr;
+    r.cases.check(checked >= 3, "only " + std::to_string(checked) + " frames checked");
+    r.cases.end(std::to_string(checked) + " frames equal to source pictures");
+}
+
+// Any input to 1080p50, selected before the first job frame reaches the
+// output. At CI size and 54 MHz the core takes every 1080i60 field, 16.8 us
+// apart, and a 1080p50 frame lasts 18.75 us, so that pairing must drop
+// frames. At 30 MHz a job outlasts a field, the core leaves fields
+// unprocessed as it does at full size, and no frame may be dropped.
+static void scenario_out50(Run& r, bool interlaced, bool fifty, double core_mhz = CORE_MHZ_DEFAULT) {
+    Bench& b = r.b;
+    b.clocks[CORE].period_ps = 1e6 / core_mhz;
+    bool core_faster = interlaced && !fifty && core_mhz == CORE_MHZ_DEFAULT;
+    auto format = interlaced ? format_i() : format_p();
+    b.set_source(fifty ? fifty_hz(format) : format, vpu_ref::pattern_moving_box(3));
+    r.startup();
+    StandardWatch watch{b, b.p.h_total_50};
+
+    r.cases.begin(std::string("out50_from_") + standard_name(interlaced, fifty) +
+                  (core_mhz == CORE_MHZ_DEFAULT ? "" : "_core" + std::to_string(int(core_mhz))));
+    watch.from_ps = select_output_50(r);
+    r.cases.check(b.shown == 0 && b.repeated == 0, "a job frame reached the output before 1080p50 was in use");
+    b.on_output = [&](const OutputFrame& f, int, long) { watch.see(f); };
+    r.wait_jobs(interlaced ? 24 : 8, 8000);
+    r.wait_frames(4, 400);
+    bool full_seen = false;
+    for (auto& j : b.jobs) {
+        full_seen |= j.mode == vpu_ref::MODE_FULL && j.hist_valid;
+        if (!interlaced) r.cases.check(j.mode == vpu_ref::MODE_BYPASS, "job mode " + std::to_string(j.mode));
+    }
+    if (interlaced) r.cases.check(full_seen, "no full job with valid history ran");
+    r.cases.check(b.shown >= 4, "only " + std::to_string(b.shown) + " job frames shown");
+    r.compare_counters(true, true);
+    uint32_t line = r.check_input_line(), expected = fifty ? input_line_50() : input_line_60();
+    r.cases.check(line == expected, "INPUT_LINE " + Run::hex(line) + ", expected " + Run::hex(expected));
+
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    r.cases.check(watch.checked >= 8 && watch.wrong == 0, watch.text() + ", " + std::to_string(watch.wrong) + " wrong");
+    b.on_output = nullptr;
+    r.report_rates();
+
+    // Job spacing in the second half of the run
+    double spacing = 0, length = 0;
+    size_t from = b.jobs.size() / 2, count = 0;
+    for (size_t j = from; j + 1 < b.jobs.size(); ++j, ++count) {
+        spacing += b.jobs[j + 1].time_ps - b.jobs[j].time_ps;
+        length += b.jobs[j].end_ps - b.jobs[j].time_ps;
+    }
+    if (count) spacing /= count;
+    uint32_t dropped = b.read_ok(reg::OUTPUT_FRAMES_DROPPED);
+    if (core_faster) {
+        r.cases.check(spacing < b.frame_period_out_ps, "jobs " + std::to_string(spacing * 1e-6) + " us apart");
+        r.cases.check(long(dropped) == b.dropped && dropped > 0,
+                      "FRAMES_DROPPED " + std::to_string(dropped) + ", counted " + std::to_string(b.dropped));
+    } else {
+        r.cases.check(spacing > b.frame_period_out_ps, "jobs " + std::to_string(spacing * 1e-6) + " us apart");
+        r.cases.check(dropped == 0 && b.dropped == 0,
+                      "FRAMES_DROPPED " + std::to_string(dropped) + ", counted " + std::to_string(b.dropped));
+    }
+    char rates[160];
+    std::snprintf(rates, sizeof rates, ", job every %.2f us lasting %.2f us, output frame %.2f us, %u dropped",
+                  spacing * 1e-6, count ? length / count * 1e-6 : 0, b.frame_period_out_ps * 1e-6, dropped);
+    r.cases.end("jobs " + std::to_string(b.jobs.size()) + ", shown " + std::to_string(b.shown) + ", repeated " +
+                std::to_string(b.repeated) + ", " + watch.text() + rates);
+}
+
+// Source line length changed from 60 Hz to 50 Hz in the vertical interval
+// and back, or at an active line in the middle of a field
+static void scenario_input_change(Run& r, bool interlaced, bool in_field) {
+    Bench& b = r.b;
+    b.set_source(interlaced ? format_i() : format_p(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    r.wait_jobs(4, 3000);
+    r.wait_shown_after(1, 500);
+    FieldLanding landing{b};
+    b.on_core_edge = [&] { landing.poll(); };
+
+    std::string name = std::string("input_change_") + (in_field ? "in_field_" : "vblank_") +
+                       standard_name(interlaced, false) + "_" + standard_name(interlaced, true);
+    r.cases.begin(name);
+    r.compare_counters(false, true);
+    ErrorCounts before = read_error_counts(b);
+    int ref_line_before = b.line_errors, ref_field_before = b.field_errors;
+    const int h_50 = fifty_hz(b.source->format()).h_total, h_60 = b.source->format().h_total;
+    const auto fm = b.source->format();
+    landing.start();
+    size_t mark = b.fields.size();
+
+    // Field line 4 of the second field, or of the frame
+    long frame = b.source->frame() + 1;
+    int field_line = b.source->field_lines() / 2;
+    int line = in_field ? (interlaced ? fm.field2_first : fm.field1_first) + field_line : 1;
+    b.source->change_line({frame, line, h_50});
+    long back = frame + (interlaced ? 2 : 4);
+    if (!in_field) b.source->change_line({back, interlaced ? fm.field2_first - 1 : fm.v_total, h_60});
+    r.wait([&] { return b.source->frame() > frame; }, 4 * b.field_period_ps() * 1e-6, "the source frame after the change");
+
+    // The changed field and the next one
+    size_t changed = b.fields.size();
+    r.wait([&] { return b.fields.size() >= changed + 2; }, 4 * b.field_period_ps() * 1e-6, "two fields after the change");
+    if (in_field) {
+        int lost = 0;
+        for (size_t n = mark; n < b.fields.size(); ++n) lost += b.fields[n].field.error;
+        r.cases.check(lost == 1, "the reference capture ended " + std::to_string(lost) + " fields in error, expected 1");
+    }
+    r.compare_counters(false, true);
+    uint32_t line_50 = r.check_input_line();
+    r.cases.check(line_50 == input_line_50(), "INPUT_LINE " + Run::hex(line_50) + " after the change, expected " +
+                                                  Run::hex(input_line_50()));
+    if (!in_field) {
+        r.wait([&] { return b.source->frame() > back && !b.source->change_pending(); },
+               10 * b.field_period_ps() * 1e-6, "the change back");
+        r.wait_jobs(b.jobs.size() + 2, 3000);
+        r.compare_counters(false, true);
+        uint32_t line_60 = r.check_input_line();
+        r.cases.check(line_60 == input_line_60(), "INPUT_LINE " + Run::hex(line_60) + " after the change back, expected " +
+                                                      Run::hex(input_line_60()));
+    }
+
+    // Fields go on landing in channel A, the one cut by the change apart
+    r.wait_jobs(b.jobs.size() + 3, 3000);
+    r.wait_frames(3, 300);
+    landing.poll();
+    ErrorCounts after = read_error_counts(b);
+    int lines = in_field ? b.source->field_lines() - field_line : 0, fields = in_field ? 1 : 0;
+    ErrorCounts expected{before.trs, before.line + uint32_t(lines), before.field + uint32_t(fields)};
+    r.cases.check(after == expected, after.text() + ", expected " + expected.text());
+    r.cases.check(b.line_errors - ref_line_before == lines && b.field_errors - ref_field_before == fields,
+                  "the reference capture counted " + std::to_string(b.line_errors - ref_line_before) + " line and " +
+                      std::to_string(b.field_errors - ref_field_before) + " field errors");
+    r.cases.check(landing.checked >= 4 && landing.missing == 0,
+                  std::to_string(landing.checked) + " fields landed, " + std::to_string(landing.missing) + " missing");
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    b.on_core_edge = nullptr;
+    r.cases.end("at line " + std::to_string(line) + ", " + after.text() + ", " + std::to_string(landing.checked) +
+                " fields landed");
+}
+
 int main(int argc, char** argv) {
     std::string scenario, hash_file, frames_file;
     uint64_t seed = 1;
@@ -5571,6 +5860,25 @@ int main(int argc, char** argv) {
         {"full_starve_midframe", [](Run& r) { scenario_full_starve(r, false); }},
         {"full_starve_frame_start", [](Run& r) { scenario_full_starve(r, true); }},
         {"link", scenario_link},
+        {"i50", [](Run& r) { scenario_in50(r, true); }},
+        {"p25", [](Run& r) { scenario_in50(r, false); }},
+        {"out50_from_i60", [](Run& r) { scenario_out50(r, true, false); }},
+        {"out50_from_i60_core30", [](Run& r) { scenario_out50(r, true, false, 30.0); }},
+        {"out50_from_p30", [](Run& r) { scenario_out50(r, false, false); }},
+        {"out50_from_i50", [](Run& r) { scenario_out50(r, true, true); }},
+        {"out50_from_p25", [](Run& r) { scenario_out50(r, false, true); }},
+        {"input_change_vblank_i", [](Run& r) { scenario_input_change(r, true, false); }},
+        {"input_change_vblank_p", [](Run& r) { scenario_input_change(r, false, false); }},
+        {"input_change_in_field_i", [](Run& r) { scenario_input_change(r, true, true); }},
+        {"input_change_in_field_p", [](Run& r) { scenario_input_change(r, false, true); }},
+        {"loss_midline_i50", [](Run& r) { scenario_loss(r, true, true, true); }},
+        {"loss_midfield_i50", [](Run& r) { scenario_loss(r, true, false, true); }},
+        {"loss_midline_p25", [](Run& r) { scenario_loss(r, false, true, true); }},
+        {"loss_midfield_p25", [](Run& r) { scenario_loss(r, false, false, true); }},
+        {"reset_capture_50", [](Run& r) { scenario_reset(r, 1, true); }},
+        {"reset_memory_50", [](Run& r) { scenario_reset(r, 2, true); }},
+        {"reset_core_50", [](Run& r) { scenario_reset(r, 3, true); }},
+        {"reset_output_50", [](Run& r) { scenario_reset(r, 4, true); }},
     };
     if (scenario == "list") {
         for (auto& s : scenarios)
