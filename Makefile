@@ -140,10 +140,10 @@ gls:
 xcheck:
 	bash tb/xcheck/run.sh
 
-# Planted copies that the release, loss-window and payload checks must fail
+# Planted copies that the release, loss-window, payload and line-length checks must fail
 plants:
 	@mkdir -p build/plants
-	@status=0; for script in release_plants loss_plants payload_plant; do \
+	@status=0; for script in release_plants loss_plants payload_plant line_plants; do \
 	  JOBS=4 bash tb/$$script.sh > build/plants/$$script.log 2>&1; rc=$$?; \
 	  echo "plants $$script: exit $$rc"; [ $$rc = 0 ] || status=1; done; exit $$status
 

@@ -13,9 +13,15 @@ for file in "$WRAP_DIR/vpu_sync.sv" "$WRAP_DIR/vpu_reset_sync.sv" "$ROOT/rtl/cdc
   [ -f "$file" ] || { echo "FAIL missing $file"; exit 2; }
 done
 
+# ONLY, a space-separated list of bench names, runs those alone
+ONLY=${ONLY:-}
+
 run_bench() {
   local name=$1 top=$2; shift 2
   local dir=$BUILD_DIR/$name
+  if [ -n "$ONLY" ] && ! [[ " $ONLY " == *" $name "* ]]; then
+    return 0
+  fi
   mkdir -p "$dir"
   if ! verilator --binary --timing -Wall -Wno-fatal --top-module "$top" -Mdir "$dir/obj" \
        -o "$top" "$@" "$ROOT/tb/unit/capture/$top.sv" >"$dir/build.log" 2>&1; then

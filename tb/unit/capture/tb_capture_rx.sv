@@ -6,6 +6,7 @@ module tb_capture_rx;
   localparam int H_ACTIVE = 64;
   localparam int V_ACTIVE = 16;
   localparam int H_TOTAL  = 96;
+  localparam int H_TOTAL_50 = 116;
   localparam int WORDS    = H_ACTIVE / 2;
   localparam int H_BLANK  = H_TOTAL - H_ACTIVE - 8;
   localparam int V_BLANK  = 4;
@@ -23,10 +24,12 @@ module tb_capture_rx;
   logic        locked, last_parity, last_progressive;
   logic        ev_fields, ev_trs_errors, ev_line_errors, ev_field_errors, ev_overflows;
   logic [3:0]  probe_trs;
+  logic [11:0] line_length;
+  logic [1:0]  line_family;
 
   always #6.734 clk = ~clk;
 
-  capture_rx #(.H_ACTIVE(H_ACTIVE), .V_ACTIVE(V_ACTIVE)) dut (.*);
+  capture_rx #(.H_ACTIVE(H_ACTIVE), .V_ACTIVE(V_ACTIVE), .LINE_60(H_TOTAL), .LINE_50(H_TOTAL_50)) dut (.*);
 
   // RESULTS
   int passed = 0;
@@ -82,6 +85,31 @@ module tb_capture_rx;
   bit  model_overflow = 0;      // words of this field are lost to a full FIFO
   bit  model_parity = 0;
   int  model_lines = 0;
+  bit  model_line_short = 0;
+
+  // Line length, counted in clocks between the code words of good EAVs
+  int  model_clock = 0;
+  int  model_last_eav = -1;
+  int  model_length = 0;
+  int  model_field_length = -1;
+  int  h_blank = H_BLANK;       // blanking samples of the lines sent next
+  int  length_mismatches = 0;
+
+  function automatic int family(input int length);
+    return length == H_TOTAL ? 1 : length == H_TOTAL_50 ? 2 : 0;
+  endfunction
+
+  function automatic int model_take_eav();
+    int length;
+    length = -1;
+    if (model_last_eav >= 0) begin
+      length = model_clock - model_last_eav;
+      if (length > 4095) length = 4095;
+      model_length = length;
+    end
+    model_last_eav = model_clock;
+    return length;
+  endfunction
 
   function automatic logic [7:0] round8(input int sample);
     int value;
@@ -100,11 +128,19 @@ module tb_capture_rx;
     if (model_overflow) exp_over++;
   endfunction
 
-  function automatic void model_close_line();
+  // A line closed by its EAV has a length, one closed by a SAV has none
+  function automatic void model_close_line(input int length);
+    bit length_bad;
     if (model_line_active) begin
+      length_bad = 0;
+      if (length >= 0) begin
+        if (model_field_length < 0) model_field_length = length;
+        else length_bad = length != model_field_length;
+      end
+      if (length_bad) model_field_error = 1;
       model_line_active = 0;
       model_lines++;
-      if (model_line_long) exp_line++;
+      if (model_line_long || model_line_short || length_bad) exp_line++;
     end
   endfunction
 
@@ -120,6 +156,7 @@ module tb_capture_rx;
   task automatic send(input logic [9:0] y, input logic [9:0] c);
     @(posedge clk);
     vin_data <= {y, c};
+    model_clock++;
   endtask
 
   task automatic send_trs(input bit f, input bit v, input bit h, input bit bad);
@@ -157,7 +194,7 @@ module tb_capture_rx;
       if (model_in_field) model_field_error = 1;
       if (model_line_active) model_line_long = 1;
     end else begin
-      model_close_line();
+      model_close_line(model_take_eav());
       if (v) begin
         model_armed = 1;
         if (model_in_field) model_end_field();
@@ -170,6 +207,8 @@ module tb_capture_rx;
         begin
           repeat (reset_at) @(posedge clk);
           rst_n <= 1'b0;
+          model_last_eav = -1;
+          model_length   = 0;
           repeat (3) @(posedge clk);
           rst_n <= 1'b1;
         end
@@ -180,17 +219,27 @@ module tb_capture_rx;
       model_seq         = 0;
     end
 
-    for (int i = 0; i < H_BLANK; i++) send(10'h040, 10'h200);
+    // INPUT_LINE has taken this EAV a few clocks on
+    for (int i = 0; i < h_blank; i++) begin
+      send(10'h040, 10'h200);
+      if (i == 4 && rst_n && (int'(line_length) != model_length || int'(line_family) != family(model_length))) begin
+        length_mismatches++;
+        if (length_mismatches < 5)
+          $display("  INPUT_LINE %0d family %0d, expected %0d family %0d at %0t", line_length, line_family,
+                   model_length, family(model_length), $time);
+      end
+    end
 
     // SAV
     send_trs(f, v, 1'b0, 1'b0);
     if (v) begin
       model_armed = 1;
     end else begin
-      if (model_line_active) model_close_line();
+      if (model_line_active) model_close_line(-1);
       if (model_armed && !model_in_field) begin
         model_in_field    = 1;
         model_field_error = 0;
+        model_field_length = -1;
         model_lines       = 0;
         model_parity      = f;
         model_overflow    = fifo_open && fifo_full;
@@ -200,9 +249,11 @@ module tb_capture_rx;
         model_seq++;
         model_line_active = 1;
         model_line_long   = 0;
+        model_line_short  = 0;
       end else if (model_in_field && model_lines < V_ACTIVE) begin
         model_line_active = 1;
         model_line_long   = 0;
+        model_line_short  = 0;
       end
       model_armed = 0;
     end
@@ -227,7 +278,7 @@ module tb_capture_rx;
     if (active) begin
       if (pixels > H_ACTIVE) model_line_long = 1;
       if (pixels < H_ACTIVE) begin
-        exp_line++;
+        model_line_short = 1;
         if (pixels % 2 == 1) model_word({2'b00, y0, c0, 8'h10, 8'h80});
         for (int w = (pixels + 1) / 2; w < WORDS; w++) model_word({2'b00, 32'h1080_1080});
       end
@@ -243,6 +294,7 @@ module tb_capture_rx;
     int short_field, short_line;
     int long_field, long_line;
     int reset_field, reset_line;
+    int change_field, change_line, change_blank;  // blanking samples from that line on
   } frame_t;
 
   function automatic frame_t clean_frame(input bit progressive);
@@ -258,6 +310,9 @@ module tb_capture_rx;
     frame.long_line     = -1;
     frame.reset_field   = -1;
     frame.reset_line    = -1;
+    frame.change_field  = -1;
+    frame.change_line   = -1;
+    frame.change_blank  = H_BLANK;
     return frame;
   endfunction
 
@@ -274,6 +329,7 @@ module tb_capture_rx;
           fifo_full <= (fld == frame.full_field);
           fifo_open <= (fld != frame.closed_field);
         end
+        if (fld == frame.change_field && l == frame.change_line) h_blank = frame.change_blank;
         v = (l < V_BLANK);
         pixels = H_ACTIVE;
         if (fld == frame.short_field && l == frame.short_line) pixels = H_ACTIVE - 9;
@@ -295,6 +351,7 @@ module tb_capture_rx;
   task automatic settle();
     gen_line(1'b0, 1'b1, H_ACTIVE, 1'b0, -1);
     repeat (40) @(posedge clk);
+    model_clock += 40;
   endtask
 
   function automatic bit counters_match();
@@ -372,7 +429,8 @@ module tb_capture_rx;
     gen_frame(clean_frame(0));
     settle();
     check("TRS error, short and long lines, words", stream_match());
-    check("TRS error, short and long lines, events", counters_match() && exp_trs == 1 && exp_line == 3);
+    // The next good EAV after the bad one times two lines, a fourth line error
+    check("TRS error, short and long lines, events", counters_match() && exp_trs == 1 && exp_line == 4);
 
     // Full FIFO through field 1, closed FIFO through the next field 1
     frame = clean_frame(0);
@@ -395,6 +453,91 @@ module tb_capture_rx;
     settle();
     check("reset mid-field, words and sequence restart", stream_match());
     check("reset mid-field, events", counters_match());
+    check("INPUT_LINE after every EAV so far", length_mismatches == 0);
+
+    // LINE LENGTH
+    // First EAV after a reset gives no length, the second one the 60 Hz line
+    rst_n <= 1'b0;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    model_in_field    = 0;
+    model_armed       = 0;
+    model_line_active = 0;
+    model_seq         = 0;
+    model_last_eav    = -1;
+    model_length      = 0;
+    repeat (2) @(posedge clk);
+    gen_line(1'b0, 1'b1, H_ACTIVE, 1'b0, -1);
+    check("first EAV after reset gives no length", line_length == 0 && line_family == 0);
+    gen_line(1'b0, 1'b1, H_ACTIVE, 1'b0, -1);
+    check("second EAV gives the 60 Hz line", line_length == 12'(H_TOTAL) && line_family == 1);
+
+    // 50 Hz from a blanking line, no error
+    frame = clean_frame(0);
+    frame.change_field = 0;
+    frame.change_line  = 1;
+    frame.change_blank = H_BLANK + H_TOTAL_50 - H_TOTAL;
+    gen_frame(frame);
+    gen_frame(clean_frame(0));
+    settle();
+    check("50 Hz from the vertical interval, words", stream_match());
+    check("50 Hz from the vertical interval, no error", counters_match());
+    check("50 Hz line, family 2", line_length == 12'(H_TOTAL_50) && line_family == 2);
+
+    // A line of neither family is no error
+    begin
+      int errors_before, lines_before;
+      errors_before = exp_field_err;
+      lines_before  = exp_line;
+      frame = clean_frame(1);
+      frame.change_field = 0;
+      frame.change_line  = 0;
+      frame.change_blank = H_BLANK + 4;
+      gen_frame(frame);
+      gen_frame(clean_frame(1));
+      settle();
+      check("neither family, words", stream_match());
+      check("neither family, no error", counters_match() && exp_field_err == errors_before && exp_line == lines_before);
+      check("neither family, family 0", line_length == 12'(H_TOTAL + 4) && line_family == 0);
+
+      // Back to 60 Hz at field line 3 of field 1: every later line of that
+      // field is a line error and the field ends in error
+      frame = clean_frame(0);
+      frame.change_field = 1;
+      frame.change_line  = V_BLANK + 3;
+      frame.change_blank = H_BLANK;
+      h_blank = H_BLANK + H_TOTAL_50 - H_TOTAL;
+      errors_before = exp_field_err;
+      lines_before  = exp_line;
+      gen_frame(frame);
+      gen_frame(clean_frame(0));
+      settle();
+      check("change inside a field, words", stream_match());
+      check("change inside a field, events", counters_match() && exp_field_err == errors_before + 1 &&
+            exp_line == lines_before + V_ACTIVE / 2 - 3);
+      check("change inside a field, 60 Hz after it", line_length == 12'(H_TOTAL) && line_family == 1);
+    end
+
+    // Length saturates at 4095
+    h_blank = 5000;
+    gen_line(1'b0, 1'b1, H_ACTIVE, 1'b0, -1);
+    h_blank = H_BLANK;
+    gen_line(1'b0, 1'b1, H_ACTIVE, 1'b0, -1);
+    check("a line of 5072 clocks reads 4095", line_length == 12'd4095 && line_family == 0);
+    gen_line(1'b0, 1'b1, H_ACTIVE, 1'b0, -1);
+    check("INPUT_LINE after every EAV", length_mismatches == 0);
+
+    // Reset clears both
+    rst_n <= 1'b0;
+    repeat (2) @(posedge clk);
+    check("reset clears INPUT_LINE", line_length == 0 && line_family == 0);
+    rst_n <= 1'b1;
+    model_in_field    = 0;
+    model_armed       = 0;
+    model_line_active = 0;
+    model_seq         = 0;
+    model_last_eav    = -1;
+    model_length      = 0;
 
     // Presence toggle runs through a capture reset
     rst_n <= 1'b0;

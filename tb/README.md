@@ -22,7 +22,7 @@ The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, V_TOTAL 24, V_START 
 | Model | File | Checks |
 |---|---|---|
 | Clocks | `bench.h` | capture 74.25 MHz with drift up to 100 ppm and stop, core 54 MHz or as the case sets, memory 135 MHz, output 148.5 MHz with the edge-aligned 74.25 MHz, host 60 MHz; a drifting edge due with another rising edge is held back 1 ps |
-| BT.1120 source | `video_source.h` | EAV, LN, CRC, SAV, F and V as in the reference raster; TRS protection faults, short and long lines |
+| BT.1120 source | `video_source.h` | EAV, LN, CRC, SAV, F and V as in the reference raster; TRS protection faults, short and long lines; a line length changed from a chosen line on, with line numbers, F, V and active samples kept |
 | SDRAM, one for each channel | `sdram_model.h` | tRCD, tRP, tRAS, tRC, tWR, tRFC, tMRD, CAS latency 3, refresh gap of at most 1054 clocks, power-up wait and init sequence, mode word 0x030, bank state, DQ contention |
 | USB FIFO | `usb_fifo.h` | oe_n a clock before rd_n, usb_d_oe a clock before wr_n, one idle clock at each bus turnaround, no contention at any evaluation from time zero; counts refused writes and dropped reads |
 | I2C target | `i2c_target.h` | register file of an SDI chip at address 0x2D (pointer byte, then data), both lines with the largest rise time of the mode, bus times at the input threshold against the I2C-bus limits and the divider's figures |
@@ -113,6 +113,13 @@ The history valid flags follow the specification's rules in the testbench. They 
 | loss_return_in_band | same name | four returns with the SAV one line after the middle of the band (461 clocks), from stops 0, 4, 8 and 12 capture clocks apart, so the divider's phase varies. Either first field is accepted if the frames follow it, and the case lists which the design took |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
 | trs_and_line_errors | trs | TRS protection faults, short and long lines, capture counters |
+| i50_normal, p25_normal, p25_frame_whole | i50, p25 | 1080i50 and 1080p25 (116-sample lines at CI size) to 1080p60: every frame against the model, the counters, INPUT_LINE family 2 and length 116, every output frame of 96 samples a line, and in 1080p25 each frame a whole source picture |
+| out50_from_i60, out50_from_p30, out50_from_i50, out50_from_p25 | same names | OUTPUT_STANDARD set to 1 right after startup, before any job frame is shown, and STATUS bit 5 awaited: every later frame has 116-sample lines, every frame against the model, the counters and INPUT_LINE. FRAMES_DROPPED stays 0 where the jobs come further apart than a 1080p50 frame. From 1080i60 at 54 MHz the core takes every field, 16.8 us apart against 18.75 us frames at CI size, so that case requires drops and FRAMES_DROPPED equal to the testbench's count |
+| out50_from_i60_core30 | same name | the same from 1080i60 with a 30 MHz core, so that a job outlasts a field and fields are left unprocessed as at full size: no frame dropped |
+| input_change_vblank_i60_i50, input_change_vblank_p30_p25 | input_change_vblank_i, _p | the source's lines lengthened to the 50 Hz line at line 1 of a frame and shortened again in the blanking two frames (1080i) or four frames (1080p) later: no TRS, line or field error, every field whole in channel A, INPUT_LINE 0x20074 and then 0x10060, the counters against the reference |
+| input_change_in_field_i60_i50, input_change_in_field_p30_p25 | input_change_in_field_i, _p | the 50 Hz line from field line 4 of the second field, or frame line 8, on: the reference and the design end that field in error (FIELD_ERRORS + 1) with one line error for each active line from the change to the field's end (4 and 8), no TRS error, the next field taken and every later one whole in channel A |
+| loss_midline/midfield_i50/p25 | loss_* | the loss scenarios on 1080i50 and 1080p25, with the release band, the undecided span and the relock limits taken in 116-sample lines |
+| reset_X_midtraffic_50, soft_reset_capture_relock_50, reset_X_output_50_selected | reset_X_50 | the reset scenarios with 1080i50 in and 1080p50 out, selected first. Behind the release and the first access, INPUT_LINE reads 0 or 0x20074 after the capture reset and STATUS bit 5 reads 1 after the output reset. OUTPUT_STANDARD and STATUS bit 5 read 1 at the end, and every frame from the selection on has 116-sample lines |
 | wrapper_equivalence_phase0/1, wrapper_equivalence_seedN_phase0/1 | i60 on both sets | output sample hash over 60 frames equal on both sets, for each divider phase at clock phase seeds 1 (no suffix) to 4, with no clock step in which two clocks rise together |
 | serializer_from_vout_clk | i60 | a pin serializer phased from `vout_clk` sends pixel 0 first, and its sample stream decodes to the same frames |
 | s1_core_reset_capture_whole | s1_core | core reset during a read burst on channel A in mid-field, every complete field whole in a slot of channel A, FW_DROPPED and OVERFLOWS unchanged |
@@ -433,6 +440,33 @@ Seen failing, on both wrapper sets unless noted:
 `make tb-test` with `JOBS=4` gives 905 passed and 0 failed with the three cases in, 12 of the results new (both wrapper sets, and silicon at seeds 2 and 3). The planted runs above were made on the bench before the specification's release band replaced the design's `cap_rst_n` as the reference's release. Their 12 runs take about 9 s of processor time together, 0.3 s for the counters case and 0.5 to 1.3 s for a write case, which adds 2 to 3 s to the suite's wall time.
 
 The cases rest on the probes of `vpu_top`, so a build without them (the netlist) fails them. The other outcome in the interface document, a timed-out write that lands because REG_TIMEOUT is set shorter than detection, is not run, because every build keeps REG_TIMEOUT at 1024.
+
+## Line length and 50 Hz input
+
+The 50 Hz sources are the CI rasters with 20 more blanking samples a line (116 instead of 96). The reference capture times every line from one good EAV to the next, as the capture does, and keeps the field rule: the line closed at the first active line sets the field's length, and every later active line of another length is one line error and ends the field in error. A short or long line of the fault injections therefore ends its field, and a change of length at an active line gives a line error for every active line from there to the field's end (4 at CI size in 1080i and 8 in 1080p). The bench's release band, undecided span and field period take the line of the source's current format.
+
+INPUT_LINE is read wherever a case reads the capture counters. A read samples the register at an instant that the testbench does not know, so the bench keeps every value that the reference capture held while the read was in flight, and the register must equal one of them. In steady state that is one value, and the 50 Hz cases also require 0x20074 (family 2, 116 samples) or 0x10060.
+
+At CI size the core takes every 1080i60 field (16.8 us apart), which is more often than a 1080p50 frame (18.75 us), so out50_from_i60 must drop frames and is held to the testbench's count. The full-size core rate is below the output rate in every pairing. out50_from_i60_core30 runs the core at 30 MHz so that a job outlasts a field, as at full size, and no frame may be dropped there. The other three pairings to 1080p50 drop none at 54 MHz.
+
+`tb/line_plants.sh` plants each fault below in a copy under `build/line_plants/`, checks that each edit changed its file, builds RTL copies on the FPGA set from a file list that names the copy, and runs the named cases, the capture_rx unit bench (`ONLY=capture_rx CAPTURE_RTL=copy`) or the reference tests on a copy of `ref/`. It exits 0 when every plant fails a case, 1 when one passes them all, and 2 when a plant cannot be made, built or run, and takes about 7 minutes with `JOBS=4`. `make plants` runs it. Every plant was caught:
+
+| Plant | Caught by |
+|---|---|
+| capture without the field rule | input_change_in_field_i60_i50 and _p30_p25 (a job on a field that the design ended in error), trs_and_line_errors, 12 unit checks |
+| capture keeps the field's length into the next field | input_change_vblank_i60_i50 (`LINE_ERRORS 37, counted 0`), 4 unit checks |
+| families swapped | i50_normal (`INPUT_LINE 0x00010074, the reference capture held 0x00020074`), p30_normal, 5 unit checks |
+| first EAV after a reset measured | first EAV after reset gives no length, INPUT_LINE after every EAV |
+| length without saturation | a line of 5072 clocks reads 4095 |
+| length and family kept through a reset | reset clears INPUT_LINE, first EAV after reset gives no length |
+| output STANDARD reset by the output's soft reset | reset_output_midtraffic_50 (`output STATUS after the release status 0 data 0x00000000`) |
+| formatter that never takes the register | out50_from_p30 (`output STATUS bit 5 still 0 ten frames after OUTPUT_STANDARD was set to 1`) |
+| reference capture without the field rule | capture_trs_error, capture_short_line, capture_long_line, capture_change_in_field, capture_first_line_sets_field_length |
+| reference keeps the field's length into the next field | capture_change_in_blanking, capture_change_in_field, capture_first_line_sets_field_length |
+| reference length without saturation | capture_line_length_saturates |
+| reference length kept through a reset | capture_reset_clears_line_length |
+
+The zero-drop check failed on out50_from_i60 at 54 MHz (`FRAMES_DROPPED 3, counted 3`) before that case was given its own rule.
 
 ## Payload windows
 
