@@ -700,6 +700,11 @@ static int loss_placed_once(Run& r, Placement place, int delay, std::string& det
         return !first.words.empty() && b.field_in_channel_a(first);
     }, 6 * b.field_period_ps() * 1e-6, "the first field after the return in channel A");
     double periods = (b.now_ps - return_at) / b.field_period_ps();
+
+    // The placed field is missed before the band and taken after the span,
+    // so the first field lands about one or two field periods after the return
+    if (place == BEFORE_BAND) r.cases.check(periods > 1.4, "the field placed before the band was taken");
+    if (place == AFTER_SPAN) r.cases.check(periods < 1.4, "the field placed after the span was missed");
     r.wait_jobs(b.jobs.size() + 3, 3000);
     r.wait_shown_after(long(b.jobs.size()) - 2, 500);
 
@@ -716,15 +721,15 @@ static int loss_placed_once(Run& r, Placement place, int delay, std::string& det
     return b.first_field_choice;
 }
 
-static void scenario_loss_placed(Run& r, Placement place) {
+static void scenario_loss_placed(Run& r, Placement place, bool fifty = false) {
     Bench& b = r.b;
-    b.set_source(format_i(), vpu_ref::pattern_moving_box(4));
+    b.set_source(fifty ? fifty_hz(format_i()) : format_i(), vpu_ref::pattern_moving_box(4));
     r.startup();
     r.wait_jobs(6, 3000);
     r.wait_shown_after(1, 500);
 
     static const char* const names[3] = {"loss_return_before_band", "loss_return_in_band", "loss_return_after_span"};
-    r.cases.begin(names[place]);
+    r.cases.begin(names[place] + std::string(fifty ? "_i50" : ""));
     std::string detail;
     if (place != IN_SPAN) {
         loss_placed_once(r, place, 0, detail);
@@ -5875,6 +5880,9 @@ int main(int argc, char** argv) {
         {"loss_midfield_i50", [](Run& r) { scenario_loss(r, true, false, true); }},
         {"loss_midline_p25", [](Run& r) { scenario_loss(r, false, true, true); }},
         {"loss_midfield_p25", [](Run& r) { scenario_loss(r, false, false, true); }},
+        {"loss_return_before_band_i50", [](Run& r) { scenario_loss_placed(r, BEFORE_BAND, true); }},
+        {"loss_return_in_band_i50", [](Run& r) { scenario_loss_placed(r, IN_SPAN, true); }},
+        {"loss_return_after_span_i50", [](Run& r) { scenario_loss_placed(r, AFTER_SPAN, true); }},
         {"reset_capture_50", [](Run& r) { scenario_reset(r, 1, true); }},
         {"reset_memory_50", [](Run& r) { scenario_reset(r, 2, true); }},
         {"reset_core_50", [](Run& r) { scenario_reset(r, 3, true); }},

@@ -108,8 +108,8 @@ The history valid flags follow the specification's rules in the testbench. They 
 | payload_register_request_withdrawn, payload_trace_arm_withdrawn | payload_withdraw | a core SCRATCH read and a core trace ARM, each with the core clock stopped one edge after the request rose: the read is answered TIMEOUT and the ARM withdrawn, each window ends by withdrawal, the core takes each stale request once its clock returns (one late take each), the next read returns SCRATCH, the unit is still IDLE and a new ARM is taken (see Payload windows) |
 | SCENARIO_payload_windows | every run | no payload changed inside its window, windows checked for each kind and domain, none missing for a kind that the run's packets exercised (see Payload windows) |
 | loss_midline/midfield_i60/p30 | loss_* | capture clock stop and return, first complete field in SDRAM in field periods |
-| loss_return_before_band | same name | 1080i60 clock returned so that a field's first active SAV comes 355 capture clocks later, one clock before the release band: the field is missed, FIELDS after the return equals the reference's count, LOSS_EVENTS + 1 |
-| loss_return_after_span | same name | the same with the SAV 471 clocks after the return, one clock after the undecided span: the field is taken |
+| loss_return_before_band | same name | 1080i60 clock returned so that a field's first active SAV comes 355 capture clocks later, one clock before the release band: the field is missed (the first field lands more than 1.4 field periods after the return), FIELDS after the return equals the reference's count, LOSS_EVENTS + 1 |
+| loss_return_after_span | same name | the same with the SAV 471 clocks after the return, one clock after the undecided span: the field is taken (it lands within 1.4 field periods) |
 | loss_return_in_band | same name | four returns with the SAV one line after the middle of the band (461 clocks), from stops 0, 4, 8 and 12 capture clocks apart, so the divider's phase varies. Either first field is accepted if the frames follow it, and the case lists which the design took |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
 | trs_and_line_errors | trs | TRS protection faults, short and long lines, capture counters |
@@ -119,6 +119,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | input_change_vblank_i60_i50, input_change_vblank_p30_p25 | input_change_vblank_i, _p | the source's lines lengthened to the 50 Hz line at line 1 of a frame and shortened again in the blanking two frames (1080i) or four frames (1080p) later: no TRS, line or field error, every field whole in channel A, INPUT_LINE 0x20074 and then 0x10060, the counters against the reference |
 | input_change_in_field_i60_i50, input_change_in_field_p30_p25 | input_change_in_field_i, _p | the 50 Hz line from field line 4 of the second field, or frame line 8, on: the reference and the design end that field in error (FIELD_ERRORS + 1) with one line error for each active line from the change to the field's end (4 and 8), no TRS error, the next field taken and every later one whole in channel A |
 | loss_midline/midfield_i50/p25 | loss_* | the loss scenarios on 1080i50 and 1080p25, with the release band, the undecided span and the relock limits taken in 116-sample lines |
+| loss_return_before_band_i50, loss_return_in_band_i50, loss_return_after_span_i50 | same names | the three placed returns on 1080i50, where the undecided span ends 490 capture clocks after the return instead of 470 |
 | reset_X_midtraffic_50, soft_reset_capture_relock_50, reset_X_output_50_selected | reset_X_50 | the reset scenarios with 1080i50 in and 1080p50 out, selected first. Behind the release and the first access, INPUT_LINE reads 0 or 0x20074 after the capture reset and STATUS bit 5 reads 1 after the output reset. OUTPUT_STANDARD and STATUS bit 5 read 1 at the end, and every frame from the selection on has 116-sample lines |
 | wrapper_equivalence_phase0/1, wrapper_equivalence_seedN_phase0/1 | i60 on both sets | output sample hash over 60 frames equal on both sets, for each divider phase at clock phase seeds 1 (no suffix) to 4, with no clock step in which two clocks rise together |
 | serializer_from_vout_clk | i60 | a pin serializer phased from `vout_clk` sends pixel 0 first, and its sample stream decodes to the same frames |
@@ -465,6 +466,8 @@ At CI size the core takes every 1080i60 field (16.8 us apart), which is more oft
 | reference keeps the field's length into the next field | capture_change_in_blanking, capture_change_in_field, capture_first_line_sets_field_length |
 | reference length without saturation | capture_line_length_saturates |
 | reference length kept through a reset | capture_reset_clears_line_length |
+
+Two bench plants were made by hand and removed. An undecided span that ends a 96-sample line after the band placed the 1080i50 return at 471 clocks, inside the true span, and loss_return_after_span_i50 failed with `the field placed after the span was missed` on both sets and every seed. A bench that places the before-band return after the span failed loss_return_before_band and its 1080i50 copy with `the field placed before the band was taken`.
 
 The zero-drop check failed on out50_from_i60 at 54 MHz (`FRAMES_DROPPED 3, counted 3`) before that case was given its own rule.
 
