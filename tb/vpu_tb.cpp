@@ -395,7 +395,7 @@ static void scenario_superwhite(Run& r) {
 }
 
 // Reset of one domain in mid-traffic, then an access in the first cycle after
-// At 50 Hz the input is 1080i50 and the output 1080p50, selected at startup
+// With fifty set, the input is 1080i50 and the output 1080p50, selected at startup
 static void scenario_reset(Run& r, int domain, bool fifty = false) {
     Bench& b = r.b;
     static const char* names[5] = {"", "capture", "memory", "core", "output"};
@@ -506,6 +506,7 @@ static void scenario_reset(Run& r, int domain, bool fifty = false) {
                       "after the reset OUTPUT_STANDARD " + Run::hex(standard) + ", STATUS " + Run::hex(status));
         r.cases.check(frames_50 >= 6 && frames_other == 0, std::to_string(frames_50) + " frames in 1080p50, " +
                                                                std::to_string(frames_other) + " in another standard");
+        b.on_output = nullptr;
     }
     r.cases.end("reset at " + std::to_string(int(reset_at * 1e-6)) + " us, first access status " + std::to_string(write));
 
@@ -5534,8 +5535,6 @@ static void scenario_old_words(Run& r) {
 
 #include "link.h"
 
-// MAIN
-
 // 50 HZ INPUT AND OUTPUT
 
 static uint32_t input_line_word(int family, int length) { return uint32_t(family) << 16 | uint32_t(length); }
@@ -5609,6 +5608,7 @@ static void scenario_in50(Run& r, bool interlaced) {
     r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
     r.report_rates();
     r.cases.end("jobs " + std::to_string(b.jobs.size()) + ", shown " + std::to_string(b.shown) + ", " + watch.text());
+    b.on_output = nullptr;
     if (interlaced) return;
 
     // Every shown bypass frame is a whole source picture after rounding
@@ -5714,7 +5714,7 @@ static void scenario_input_change(Run& r, bool interlaced, bool in_field) {
     landing.start();
     size_t mark = b.fields.size();
 
-    // Field line 4 of the second field, or of the frame
+    // Middle active line of the second field, or of the frame
     long frame = b.source->frame() + 1;
     int field_line = b.source->field_lines() / 2;
     int line = in_field ? (interlaced ? fm.field2_first : fm.field1_first) + field_line : 1;
@@ -5763,6 +5763,8 @@ static void scenario_input_change(Run& r, bool interlaced, bool in_field) {
     r.cases.end("at line " + std::to_string(line) + ", " + after.text() + ", " + std::to_string(landing.checked) +
                 " fields landed");
 }
+
+// MAIN
 
 int main(int argc, char** argv) {
     std::string scenario, hash_file, frames_file;
