@@ -148,7 +148,7 @@ gls:
 xcheck:
 	bash tb/xcheck/run.sh
 
-# Planted copies that the release, loss-window, payload and line-length checks must fail
+# Planted copies that the release, loss-window, payload, output-standard and line-length checks must fail
 plants:
 	@mkdir -p build/plants
 	@status=0; for script in release_plants loss_plants payload_plant standard_plants line_plants; do \

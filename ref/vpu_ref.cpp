@@ -116,6 +116,8 @@ void Capture::trs(uint16_t xyz) {
     if (!(xyz & 0x200) || ((xyz >> 2) & 0xF) != protection) {
         ++trs_errors;
         if (in_field_) field_error_ = true;
+        // It may have been an EAV, so the span across it is no line
+        last_eav_clock_ = -1;
         return;
     }
 

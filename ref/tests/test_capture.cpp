@@ -147,10 +147,10 @@ TEST_CASE(capture_trs_error) {
     auto fields = capture_all(capture, samples);
     CHECK_EQ(fields.size(), 2);
     if (fields.size() != 2) return;
-    // Line 5 is closed by its SAV, and the next good EAV times two lines,
-    // so line 6 is a line of another length as well
+    // Line 5 is closed by its SAV. The next good EAV only restarts the
+    // line measurement, so line 6 is no line of another length.
     CHECK_EQ(capture.trs_errors, 1);
-    CHECK_EQ(capture.line_errors, 2);
+    CHECK_EQ(capture.line_errors, 1);
     CHECK_EQ(capture.field_errors, 1);
     CHECK(fields[0].error);
     CHECK_EQ(fields[0].lines, 8);

@@ -193,6 +193,7 @@ module tb_capture_rx;
       exp_trs++;
       if (model_in_field) model_field_error = 1;
       if (model_line_active) model_line_long = 1;
+      model_last_eav = -1;
     end else begin
       model_close_line(model_take_eav());
       if (v) begin
@@ -429,8 +430,8 @@ module tb_capture_rx;
     gen_frame(clean_frame(0));
     settle();
     check("TRS error, short and long lines, words", stream_match());
-    // The next good EAV after the bad one times two lines, a fourth line error
-    check("TRS error, short and long lines, events", counters_match() && exp_trs == 1 && exp_line == 4);
+    // The next good EAV after the bad one only restarts the measurement
+    check("TRS error, short and long lines, events", counters_match() && exp_trs == 1 && exp_line == 3);
 
     // Full FIFO through field 1, closed FIFO through the next field 1
     frame = clean_frame(0);
