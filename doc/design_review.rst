@@ -9,8 +9,9 @@ the review of the deinterlacer and clock-gate change, rows C1 to C9
 from the review of the complete subsystem and its I/O budgets, rows T1 to
 T3 from the review of the tally-border change, rows T4 to T7 from the
 review of the border tied to the frame, rows H1 to H5 from the review of
-the host tool, and rows X1 to X5 from the review of the clear handshake, the
-payload crossings and the capture diagnostics. A covering test
+the host tool, rows X1 to X5 from the review of the clear handshake, the
+payload crossings and the capture diagnostics, and rows F1 to F5 from the
+review of the 50 Hz standards. A covering test
 marked "open" is not yet written or has not yet passed, and the README lists
 it among the known issues.
 
@@ -736,3 +737,89 @@ Clear handshake, payload crossings and diagnostics
        offsets on both wrapper sets, the payload assertion in every top-level
        run with ``payload_withdraw`` and ``payload_plant.sh``, and the tool's
        ``test_capture_write`` unit tests
+
+50 Hz standards
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The output sends 1080p60, the host selects 1080p50 during frame k, and
+       the capture clock stops shortly before frame k ends with LOSS_MATTE
+       set. Detection completes in frame k + 1, which lasts 20.0 ms, so a
+       matte window restated in time at 1080p60 fails a correct design, and
+       one restated at 1080p50 loosens every 1080p60 case. A formatter that
+       falls back to 1080p60 on its own reset passes every case.
+     - medium
+     - Every window given in output frames is judged by counting the frames
+       that the output decoder sees. The release of an output reset starts a
+       frame, at which the formatter takes the register, and the register and
+       the standard in use take only the power-on reset.
+     - ``standard_loss_matte_pending``, ``standard_tally_60_to_50``,
+       ``standard_tally_50_phases``, ``standard_tally_50_to_60``,
+       ``standard_write_before_output_reset``,
+       ``standard_write_in_output_reset``,
+       ``standard_output_reset_keeps_50`` and
+       ``standard_memory_reset_pending`` on both wrapper sets, the output
+       unit suite, and ``standard_plants.sh``, whose formatter reset to
+       1080p60 and windows restated at 1080p60 each fail a case
+   * - F2
+     - Four inputs and two outputs make eight pairings. The plan ran five of
+       them at full length and took 1080p30 to 1080p50 at no size, while
+       1080p25 to 1080p60 has the lowest core rate with channel B carrying
+       the whole 1080p60 read beside the frame writes.
+     - medium
+     - One second at full size of each of the eight pairings with every
+       layer on, and 1080p30 to 1080p50 in CI.
+     - ``out50_from_p30`` and the other ``out50_from_*`` cases on both
+       wrapper sets, and the eight full-size pairing runs of ``make
+       sim-full``
+   * - F3
+     - The triple buffer drops a frame only when two jobs finish within one
+       output frame, and the core's frame period is longer than either output
+       frame at full size, so a case that expects FRAMES_DROPPED to rise from
+       1080i60 to 1080p50 fails a correct design. The core's rate depends on
+       the input, and the fields left unprocessed were counted nowhere.
+     - low
+     - The specification gives the core's rate and channel B's load for each
+       pairing and states that FRAMES_DROPPED stays at zero in steady state
+       at full size. The release records the fields left unprocessed from
+       the sequence numbers of the processed frames.
+     - the eight full-size pairing runs of ``make sim-full``, and
+       ``out50_from_i60_core30`` in CI, which slows the core so that a job
+       outlasts a field as at full size and requires zero drops
+   * - F4
+     - A 1080i60 source switches to 2640-sample lines at line 300 of a field
+       and keeps its line numbers, F and V bits and active samples. With no
+       length counted as an error the field ends clean, while the plan's case
+       expects it to end with an error.
+     - low
+     - Every active line of a field must have the length, EAV to EAV, of
+       the field's first active line, and a field with another length ends
+       with an error. A length of neither family alone is no error, and
+       blanking lines are not compared.
+     - ``input_change_vblank_i60_i50``, ``input_change_vblank_p30_p25``,
+       ``input_change_in_field_i60_i50`` and
+       ``input_change_in_field_p30_p25`` on both wrapper sets, the capture
+       unit suite and the reference model's capture tests, and
+       ``line_plants.sh``
+   * - F5
+     - The map's sweep writes every read-write register, reads it back and
+       restores it. It writes the 1080p50 code during 1080p60 video, and a
+       frame boundary before the restore sends a whole 1080p50 frame that
+       the case did not ask for.
+     - low
+     - The map marks STANDARD as a write that acts at the next frame
+       boundary. The sweep writes only the two legal codes, waits for STATUS
+       bit 5 to show each, and the output decoder follows. A write of 2 or 3
+       is ignored.
+     - ``regmap_standard``, ``regmap_rw_fields``, ``cli_standard`` and
+       ``soft_reset_output`` over the link on both wrapper sets, and
+       ``standard_unused_codes``
