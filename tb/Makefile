@@ -80,23 +80,34 @@ link-full:
 	-$(MAKE) full-build
 	python3 $(ROOT)/tb/link_cases.py --build $(BUILD) --full --jobs 2
 
-# One second of 1080i60 and of 1080p30, an input loss in 1080i60, and the two
-# output starvation runs one after the other, four processes side by side
-FULL_FIELDS ?= 60
-FULL_RUNS := i60 p30 loss starve_midframe starve_frame_start
+# One second of each pairing of input (1080i60, 1080p30, 1080i50, 1080p25)
+# and output (1080p60, 1080p50), an input loss in 1080i60 and in 1080i50, and
+# the two output starvation runs, FULL_JOBS processes side by side. Each run
+# is a log name and its scenario. FULL_FIELDS, when set, gives the pairings a
+# count of source field periods instead of one second.
+FULL_FIELDS ?=
+FULL_JOBS ?= 6
+FULL_PAIRINGS := i60:full p30:full_p30 i60_p50:full_i60_p50 p30_p50:full_p30_p50 \
+                 i50_p60:full_i50_p60 i50_p50:full_i50_p50 p25_p60:full_p25_p60 p25_p50:full_p25_p50
+FULL_LOSSES := loss:full_loss loss_i50:full_loss_i50
+FULL_STARVES := starve_midframe:full_starve_midframe starve_frame_start:full_starve_frame_start
+FULL_RUNS ?= $(FULL_PAIRINGS) $(FULL_LOSSES) $(FULL_STARVES)
+run_names = $(foreach run,$(filter $(1),$(FULL_RUNS)),$(firstword $(subst :, ,$(run))))
 
+# The starvation runs keep their shorter time-out of two hours
 full: $(BUILD)/full/Vvpu_top
-	cd $(BUILD)/full; rm -f $(foreach run,$(FULL_RUNS),full_$(run).status); \
-	  (timeout 14400 ./Vvpu_top +scenario=full +fields=$(FULL_FIELDS) > full_i60.log 2>&1; echo $$? > full_i60.status) & \
-	  (timeout 14400 ./Vvpu_top +scenario=full_p30 +fields=$(FULL_FIELDS) > full_p30.log 2>&1; echo $$? > full_p30.status) & \
-	  (timeout 14400 ./Vvpu_top +scenario=full_loss > full_loss.log 2>&1; echo $$? > full_loss.status) & \
-	  (for run in starve_midframe starve_frame_start; do \
-	     timeout 7200 ./Vvpu_top +scenario=full_$$run > full_$$run.log 2>&1; echo $$? > full_$$run.status; done) & \
-	  wait; \
-	  for run in i60 p30; do grep -E '^(CASE|\[.*(frames per second|output frames shown|border))' full_$$run.log; done; \
-	  grep -E '^(CASE|\[.*(stop|output lines|tally))' full_loss.log; \
-	  grep -h '^CASE' full_starve_midframe.log full_starve_frame_start.log; \
-	  for run in $(FULL_RUNS); do test "$$(cat full_$$run.status)" = 0 || exit 1; done
+	cd $(BUILD)/full; rm -f full_*.status; \
+	  printf '%s\n' $(FULL_RUNS) | xargs -P $(FULL_JOBS) -n 1 sh -c \
+	    'run=$${0%%:*}; limit=14400; case $$run in starve*) limit=7200;; esac; \
+	     timeout $$limit ./Vvpu_top +scenario=$${0#*:} $(if $(FULL_FIELDS),+fields=$(FULL_FIELDS)) \
+	       > full_$$run.log 2>&1; echo $$? > full_$$run.status'; \
+	  for run in $(call run_names,$(FULL_PAIRINGS)); do \
+	    grep -E '^(CASE|\[.*(frames per second|steady state|channel B|output frames shown|output lines|border))' full_$$run.log; done; \
+	  for run in $(call run_names,$(FULL_LOSSES)); do \
+	    grep -E '^(CASE|\[.*(stop|output lines|tally))' full_$$run.log; done; \
+	  for run in $(call run_names,$(FULL_STARVES)); do grep -h '^CASE' full_$$run.log; done; \
+	  for run in $(call run_names,$(FULL_RUNS)); do \
+	    test "$$(cat full_$$run.status 2> /dev/null)" = 0 || { echo "full: $$run failed"; exit 1; }; done
 
 # Both link binaries served to the smoke client, each run kept in its own directory
 link-smoke: link-build

@@ -4849,22 +4849,86 @@ static void scenario_usb_flags(Run& r) {
                 std::to_string(u.reads_after_drop));
 }
 
+// 1080I50 TO 1080P50 SMOKE
+// Short 50 Hz pairing for the netlist smoke test and coverage. The standard
+// is written before the first field lands, and from output STATUS bit 5 on
+// every frame must have 50 Hz lines and match a job.
+static void scenario_i50_p50_smoke(Run& r) {
+    Bench& b = r.b;
+    b.set_source(fifty_hz(format_i()), vpu_ref::pattern_moving_box(3));
+    b.frame_period_out_ps = double(b.p.h_total_50) / 2 * b.p.v_total * b.clocks[FAST].period_ps * 2;
+    r.startup();
+
+    r.cases.begin("i50_p50_smoke");
+    b.write_ok(reg::OUTPUT_STANDARD, 1);
+    r.cases.check(b.jobs.empty(), "a job started before the standard was written");
+    double standard_at = -1;
+    long in_standard = 0, other_length = 0;
+    b.decoder->on_frame = [&](const OutputFrame& f) {
+        if (standard_at >= 0 && f.start_ps > standard_at) {
+            ++in_standard;
+            if (f.h_total != b.p.h_total_50) ++other_length;
+        }
+        b.output_frame(f);
+    };
+    uint32_t status = 0;
+    r.wait([&] {
+        status = b.read_ok(reg::OUTPUT_STATUS);
+        return ((status >> 5) & 1) != 0;
+    }, 3 * b.frame_period_out_ps * 1e-6 + 100, "output STATUS bit 5");
+    standard_at = b.now_ps;
+
+    r.wait_jobs(12, 4000);
+    r.wait_frames(6, 400);
+    uint32_t input_line = b.read_ok(reg::CAPTURE_INPUT_LINE);
+    uint32_t under = b.read_ok(reg::OUTPUT_UNDERFLOWS), overflow = b.read_ok(reg::CAPTURE_OVERFLOWS);
+    r.cases.check((input_line & 0xFFF) == uint32_t(b.p.h_total_50) && ((input_line >> 16) & 3) == 2,
+                  "INPUT_LINE reads " + Run::hex(input_line));
+    r.cases.check(in_standard >= 5 && other_length == 0, std::to_string(other_length) + " of " +
+                                                             std::to_string(in_standard) +
+                                                             " frames after STATUS bit 5 not in 1080p50");
+    r.cases.check(b.shown >= 4, "only " + std::to_string(b.shown) + " job frames shown");
+    r.cases.check(under == 0 && overflow == 0, "underflows " + std::to_string(under) + ", capture overflows " +
+                                                   std::to_string(overflow));
+    r.compare_counters(true, true);
+    b.decoder->on_frame = [&b](const OutputFrame& f) { b.output_frame(f); };
+    r.cases.end("jobs " + std::to_string(b.jobs.size()) + ", shown " + std::to_string(b.shown) + ", " +
+                std::to_string(in_standard) + " frames of " + std::to_string(b.p.h_total_50) + "-sample lines");
+}
+
 // FULL SIZE
 
-static int full_field_periods = 60;
+static int full_field_periods = 0;            // +fields=, source field periods; 0 for one second
 
-// Full-size run of one format. The rate counts the job starts after the
-// first, so the start-up latency does not dilute it.
-static void scenario_full(Run& r, bool progressive) {
+static int one_second(const Bench& b) {
+    return full_field_periods > 0 ? full_field_periods : int(std::lround(1e12 / b.field_period_ps()));
+}
+
+// One pairing of input and output standard at full size
+struct FullPairing {
+    const char* name;
+    bool progressive, fifty_in, fifty_out;
+};
+
+// Full-size run of one pairing for one second of its input, every layer on.
+// The rate counts the job starts after the first, so the start-up latency
+// does not dilute it. Channel B's load, the counters and the fields left
+// unprocessed are taken from the first job shown to the end of the run.
+static void scenario_full(Run& r, const FullPairing& pairing) {
     Bench& b = r.b;
     b.verbose = true;
     b.keep_old_jobs = false;
-    b.set_source(progressive ? vpu_ref::source_1080p() : vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
+    vpu_ref::SourceFormat format = pairing.progressive ? vpu_ref::source_1080p() : vpu_ref::source_1080i();
+    b.set_source(pairing.fifty_in ? fifty_hz(format) : format, vpu_ref::pattern_moving_box(8));
+    const int line_out = pairing.fifty_out ? b.p.h_total_50 : b.p.h_total;
+    b.frame_period_out_ps = double(line_out) / 2 * b.p.v_total * b.clocks[FAST].period_ps * 2;
     r.startup();
-    r.cases.begin(progressive ? "full_1080p30" : "full_1080i60");
+    r.cases.begin(pairing.name);
 
-    // Every layer on before the first field lands. The plane goes straight
-    // into the SDRAM model, because at USB rates it would take 35 ms.
+    // Output standard and every layer on before the first field lands. The
+    // plane goes straight into the SDRAM model, because at USB rates it would
+    // take 35 ms.
+    if (pairing.fifty_out) b.write_ok(reg::OUTPUT_STANDARD, 1);
     Layers layers{r, b};
     layers.load_palette();
     b.write_ok(reg::CORE_FONT_ADDRESS, 0);
@@ -4877,49 +4941,137 @@ static void scenario_full(Run& r, bool progressive) {
     for (auto& w : all_layers_on) b.write_ok(w.first, w.second);
     b.write_ok(reg::CORE_CHAR_ORIGIN, (100u << 16) | 200u);
     b.write_ok(reg::CORE_CHAR_SIZE, (4u << 16) | 40u);
-    b.write_ok(reg::CORE_TALLY_CONTROL, progressive ? TALLY_PREVIEW : TALLY_PROGRAM);
-    b.note("layers on at %.1f us with the border on %s, first job %s", b.now_ps * 1e-6,
-           progressive ? "preview" : "program", b.jobs.empty() ? "still to come" : "already started");
+    b.write_ok(reg::CORE_TALLY_CONTROL, pairing.progressive ? TALLY_PREVIEW : TALLY_PROGRAM);
+    double layers_at = b.now_ps;
+    b.note("layers on at %.1f us with the border on %s, first job %s", layers_at * 1e-6,
+           pairing.progressive ? "preview" : "program", b.jobs.empty() ? "still to come" : "already started");
     r.cases.check(b.jobs.empty(), "a job started before the layers were on");
 
-    b.run_for(full_field_periods * b.field_period_ps() * 1e-6);
+    // Every frame from the standard's arrival on has its line length
+    double standard_at = pairing.fifty_out ? -1 : 0;
+    long standard_frames = 0, other_length = 0;
+    b.decoder->on_frame = [&](const OutputFrame& f) {
+        if (standard_at >= 0 && f.start_ps > standard_at) {
+            ++standard_frames;
+            if (f.h_total != line_out && ++other_length <= 5)
+                b.fail("output frame " + std::to_string(f.index) + " has " + std::to_string(f.h_total) +
+                       "-sample lines");
+        }
+        b.output_frame(f);
+    };
+    if (pairing.fifty_out) {
+        uint32_t status = 0;
+        r.wait([&] {
+            status = b.read_ok(reg::OUTPUT_STATUS);
+            return ((status >> 5) & 1) != 0;
+        }, 3 * b.frame_period_out_ps * 1e-6, "output STATUS bit 5");
+        standard_at = b.now_ps;
+        b.note("output STATUS %s, 1080p50 in use", Run::hex(status).c_str());
+    }
+
+    // Steady state from the first job shown
+    r.wait([&] { return b.last_job_index >= 0; }, 8 * b.field_period_ps() * 1e-6, "the first job on the output");
+    r.wait_output_line(1);
+    double steady_at = b.now_ps;
+    size_t steady_job = b.jobs.size();
+    long lines_before = b.decoder->lines_checked(), errors_before = b.decoder->errors;
+    long b_words_before = b.sdb.writes + b.sdb.read_count, a_words_before = b.sda.writes + b.sda.read_count;
+    const int counters[] = {reg::CAPTURE_TRS_ERRORS, reg::CAPTURE_LINE_ERRORS, reg::CAPTURE_FIELD_ERRORS,
+                            reg::MEMORY_FW_DROPPED, reg::OUTPUT_FRAMES_DROPPED, reg::OUTPUT_FRAMES_SHOWN,
+                            reg::OUTPUT_FRAMES_REPEATED};
+    const char* counter_names[] = {"TRS_ERRORS", "LINE_ERRORS", "FIELD_ERRORS", "FW_DROPPED", "FRAMES_DROPPED",
+                                   "FRAMES_SHOWN", "FRAMES_REPEATED"};
+    uint32_t before[7], after[7];
+    for (int n = 0; n < 7; ++n) before[n] = b.read_ok(counters[n]);
+
+    b.run_until_ps(layers_at + one_second(b) * b.field_period_ps());
+    r.wait_output_line(1);
+    double span_s = (b.now_ps - steady_at) * 1e-12;
+    long lines = b.decoder->lines_checked() - lines_before, line_errors = b.decoder->errors - errors_before;
+    long expected_lines = std::lround((b.now_ps - steady_at) / (b.frame_period_out_ps / b.p.v_total));
+    long b_words = b.sdb.writes + b.sdb.read_count - b_words_before;
+    long a_words = b.sda.writes + b.sda.read_count - a_words_before;
+    for (int n = 0; n < 7; ++n) after[n] = b.read_ok(counters[n]);
+    uint32_t under = b.read_ok(reg::OUTPUT_UNDERFLOWS), overflow = b.read_ok(reg::CAPTURE_OVERFLOWS);
+    uint32_t matte = b.read_ok(reg::OUTPUT_MATTE_FRAMES);
+    b.decoder->on_frame = [&b](const OutputFrame& f) { b.output_frame(f); };
+
     double rate = 0;
     if (b.jobs.size() >= 3) {
         double span = (b.jobs.back().time_ps - b.jobs[1].time_ps) * 1e-12;
         rate = double(b.jobs.size() - 2) / span;
     }
-    uint32_t under = b.read_ok(reg::OUTPUT_UNDERFLOWS), overflow = b.read_ok(reg::CAPTURE_OVERFLOWS);
-    uint32_t shown = b.read_ok(reg::OUTPUT_FRAMES_SHOWN), repeated = b.read_ok(reg::OUTPUT_FRAMES_REPEATED);
-    uint32_t dropped = b.read_ok(reg::OUTPUT_FRAMES_DROPPED), matte = b.read_ok(reg::OUTPUT_MATTE_FRAMES);
-    b.note("field periods %d, jobs %zu, processed frames per second %.2f", full_field_periods, b.jobs.size(), rate);
-    b.note("output frames shown %u, repeated %u, dropped %u, matte %u, underflows %u, capture overflows %u",
-           shown, repeated, dropped, matte, under, overflow);
+
+    // Fields left unprocessed, from the gaps between the F0 sequence numbers
+    // of consecutive jobs (frames for a progressive input)
+    long skipped = 0, repeated_f0 = 0, loss_jobs = 0;
+    for (size_t j = steady_job; j < b.jobs.size(); ++j) {
+        if (b.jobs[j].loss) {
+            ++loss_jobs;
+            continue;
+        }
+        int step = (b.jobs[j].f0_seq - b.jobs[j - 1].f0_seq) & 0xFFFF;
+        if (step == 0) ++repeated_f0;
+        else skipped += step - 1;
+    }
+    long processed = long(b.jobs.size() - steady_job);
+    long spanned = processed + skipped;
+
+    uint32_t shown = after[5] - before[5], repeated = after[6] - before[6], dropped = after[4] - before[4];
+    double frame_bytes = double(b.p.h_active) * b.p.v_active * 2;
+    double load_b = b_words * 4.0 / span_s * 1e-6, load_a = a_words * 4.0 / span_s * 1e-6;
+    double load_frames = (shown + repeated + processed) * frame_bytes / span_s * 1e-6;
+    const char* unit = pairing.progressive ? "frames" : "fields";
+    b.note("field periods %d, jobs %zu, processed frames per second %.2f", one_second(b), b.jobs.size(), rate);
+    b.note("steady state %.3f s from %.3f us: %ld jobs, %s unprocessed %ld of %ld (%.2f a second), F0 repeated %ld, "
+           "loss jobs %ld", span_s, steady_at * 1e-6, processed, unit, skipped, spanned, skipped / span_s,
+           repeated_f0, loss_jobs);
+    b.note("channel B %.1f MB/s from the SDRAM model's READ and WRITE commands (%.1f MB/s from frames shown, "
+           "repeated and written), channel A %.1f MB/s", load_b, load_frames, load_a);
+    b.note("output frames shown %u, repeated %u, dropped %u (from power-on %u), matte %u, underflows %u, "
+           "capture overflows %u", shown, repeated, dropped, after[4], matte, under, overflow);
+    b.note("output lines %ld of %ld, line errors %ld, %ld frames in the output standard, %ld of another length",
+           lines, expected_lines, line_errors, standard_frames, other_length);
     r.cases.check(rate >= 20.0, "core rate " + std::to_string(rate) + " frames a second");
     r.cases.check(under == 0, "output underflows " + std::to_string(under));
     r.cases.check(overflow == 0, "capture overflows " + std::to_string(overflow));
+    for (int n = 0; n < 5; ++n)
+        r.cases.check(after[n] == before[n], std::string(counter_names[n]) + " rose by " +
+                                                 std::to_string(after[n] - before[n]) + " in steady state");
+    r.cases.check(lines == expected_lines && line_errors == 0,
+                  "output lines " + std::to_string(lines) + " of " + std::to_string(expected_lines) + ", " +
+                      std::to_string(line_errors) + " line errors");
+    r.cases.check(standard_frames > 10 && other_length == 0,
+                  std::to_string(standard_frames) + " output frames in the standard, " + std::to_string(other_length) +
+                      " of them not " + std::to_string(line_out) + " samples a line");
+    r.cases.check(repeated_f0 == 0 && loss_jobs == 0, std::to_string(repeated_f0) + " jobs on the last job's F0, " +
+                                                          std::to_string(loss_jobs) + " loss jobs");
     r.cases.check(b.frames_checked > 10 && b.frames_failed == 0,
                   std::to_string(b.frames_checked) + " output frames checked, " + std::to_string(b.frames_failed) +
                       " of them matched no job");
-    r.cases.end("core " + std::to_string(rate).substr(0, 5) + " frames/s over " + std::to_string(b.jobs.size()) +
-                " jobs, shown " + std::to_string(shown) + ", repeated " + std::to_string(repeated) + ", dropped " +
-                std::to_string(dropped) + ", underflows " + std::to_string(under) + ", overflows " +
-                std::to_string(overflow));
+    char text[400];
+    std::snprintf(text, sizeof text,
+                  "core %.2f frames/s over %zu jobs, channel B %.1f MB/s, %s unprocessed %ld of %ld, shown %u, "
+                  "repeated %u, dropped %u, underflows %u, overflows %u, lines %ld of %ld",
+                  rate, b.jobs.size(), load_b, unit, skipped, spanned, shown, repeated, dropped, under, overflow,
+                  lines, expected_lines);
+    r.cases.end(text);
 }
 
 // FULL-SIZE INPUT LOSS
 
-// The capture clock stops in the middle of a 1080i60 field and returns two
-// field periods later, also in mid-field. The output must keep every line
+// The capture clock stops in the middle of a 1080i60 or 1080i50 field and
+// returns eight field periods later, also in mid-field. The output must keep every line
 // with no underflow, and the case reports the relock in field periods from
 // the return to the first complete field in channel A and to the first output
 // frame whose job takes that field as F0. The border, lit on program, is
 // written to preview 3.5 field periods into the loss, when no field is left
 // for a normal job, and a loss job must bring it to the output within
 // 2 T_job + T_out of the write.
-static void scenario_full_loss(Run& r) {
+static void scenario_full_loss(Run& r, bool fifty) {
     Bench& b = r.b;
     b.keep_old_jobs = false;
-    b.set_source(vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
+    b.set_source(fifty ? fifty_hz(vpu_ref::source_1080i()) : vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
     r.startup();
     TallyWatch watch{r, b};
     b.write_ok(reg::CORE_TALLY_CONTROL, TALLY_PROGRAM);
@@ -4927,7 +5079,7 @@ static void scenario_full_loss(Run& r) {
     r.wait_jobs(4, 10 * field_us);
     r.wait_shown_after(1, 4 * field_us);
 
-    r.cases.begin("full_loss_1080i60");
+    r.cases.begin(fifty ? "full_loss_1080i50" : "full_loss_1080i60");
     uint32_t under_before = b.read_ok(reg::OUTPUT_UNDERFLOWS), loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
     uint32_t jobs_reg_before = b.read_ok(reg::CORE_JOBS);
     long failed_before = b.frames_failed, errors_before = b.decoder->errors;
@@ -5564,10 +5716,18 @@ int main(int argc, char** argv) {
         {"i2c", scenario_i2c},
         {"port_a4", scenario_port_a4},
         {"usb_flags", scenario_usb_flags},
-        {"full", [](Run& r) { scenario_full(r, false); }},
-        {"full_p30", [](Run& r) { scenario_full(r, true); }},
+        {"i50_p50_smoke", scenario_i50_p50_smoke},
+        {"full", [](Run& r) { scenario_full(r, {"full_1080i60", false, false, false}); }},
+        {"full_p30", [](Run& r) { scenario_full(r, {"full_1080p30", true, false, false}); }},
+        {"full_i60_p50", [](Run& r) { scenario_full(r, {"full_1080i60_1080p50", false, false, true}); }},
+        {"full_p30_p50", [](Run& r) { scenario_full(r, {"full_1080p30_1080p50", true, false, true}); }},
+        {"full_i50_p60", [](Run& r) { scenario_full(r, {"full_1080i50_1080p60", false, true, false}); }},
+        {"full_i50_p50", [](Run& r) { scenario_full(r, {"full_1080i50_1080p50", false, true, true}); }},
+        {"full_p25_p60", [](Run& r) { scenario_full(r, {"full_1080p25_1080p60", true, true, false}); }},
+        {"full_p25_p50", [](Run& r) { scenario_full(r, {"full_1080p25_1080p50", true, true, true}); }},
         {"old_words", scenario_old_words},
-        {"full_loss", scenario_full_loss},
+        {"full_loss", [](Run& r) { scenario_full_loss(r, false); }},
+        {"full_loss_i50", [](Run& r) { scenario_full_loss(r, true); }},
         {"full_starve_midframe", [](Run& r) { scenario_full_starve(r, false); }},
         {"full_starve_frame_start", [](Run& r) { scenario_full_starve(r, true); }},
         {"link", scenario_link},

@@ -66,6 +66,18 @@ if [ "$runs" -eq 0 ] || [ ${#data[@]} -ne "$runs" ]; then
 fi
 echo "coverage: $runs runs in $((SECONDS - start)) s"
 
+# 50 HZ CASES
+# The 50 Hz scenarios must have run on both sets, so that the line lengths
+# and the output standard count in the figure.
+for scenario in i50_p50_smoke; do
+  for variant in fpga silicon; do
+    if ! grep -q "^CASE $scenario " "$out/runs/${variant}_$scenario.log" 2> /dev/null; then
+      echo "coverage: $scenario gave no case on the $variant set" >&2
+      exit 2
+    fi
+  done
+done
+
 # MERGE AND REPORT
 verilator_coverage --write "$out/merged.dat" "${data[@]}" > "$out/merge.log"
 verilator_coverage --annotate "$out/annotated" --annotate-min 1 "$out/merged.dat" > "$out/annotate.log"

@@ -104,8 +104,9 @@ echo "gls: built in $((SECONDS - start)) s"
 # tally_short, because tally_i60 times its latency from the core write and
 # frame start probes, which the netlist does not carry.
 # The netlist keeps none of the register and trace handshake probes, so the
-# payload window check is switched off here.
-scenarios="i60 keys layers tally_short"
+# payload window check is switched off here. i50_p50_smoke runs 1080i50 into
+# 1080p50, so both 50 Hz line lengths reach the netlist.
+scenarios="i60 keys layers tally_short i50_p50_smoke"
 for scenario in $scenarios; do
   (code=0
    cd "$out" && timeout 3600 obj/Vvpu_top +scenario=$scenario +div_phase=0 +payload_check=off > $scenario.log 2>&1 || code=$?
@@ -131,10 +132,12 @@ for scenario in $scenarios; do
     verdict=1
   fi
 done
-if ! grep -q '^CASE i60_normal PASS' "$out/i60.log"; then
-  echo "gls: i60_normal did not pass"
-  verdict=1
-fi
+for needed in i60:i60_normal i50_p50_smoke:i50_p50_smoke; do
+  if ! grep -q "^CASE ${needed#*:} PASS" "$out/${needed%%:*}.log"; then
+    echo "gls: ${needed#*:} did not pass"
+    verdict=1
+  fi
+done
 echo "gls: smoke runs took $((SECONDS - start)) s in all"
 if [ $verdict -ne 0 ]; then
   echo "gls: FAIL"
