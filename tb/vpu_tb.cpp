@@ -4893,7 +4893,8 @@ static void scenario_i50_p50_smoke(Run& r) {
     r.compare_counters(true, true);
     b.decoder->on_frame = [&b](const OutputFrame& f) { b.output_frame(f); };
     r.cases.end("jobs " + std::to_string(b.jobs.size()) + ", shown " + std::to_string(b.shown) + ", " +
-                std::to_string(in_standard) + " frames of " + std::to_string(b.p.h_total_50) + "-sample lines");
+                std::to_string(in_standard - other_length) + " frames of " + std::to_string(b.p.h_total_50) +
+                "-sample lines");
 }
 
 // FULL SIZE
