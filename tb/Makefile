@@ -89,7 +89,7 @@ FULL_FIELDS ?=
 FULL_JOBS ?= 6
 FULL_PAIRINGS := i60:full p30:full_p30 i60_p50:full_i60_p50 p30_p50:full_p30_p50 \
                  i50_p60:full_i50_p60 i50_p50:full_i50_p50 p25_p60:full_p25_p60 p25_p50:full_p25_p50
-FULL_LOSSES := loss:full_loss loss_i50:full_loss_i50
+FULL_LOSSES := loss:full_loss loss_i50:full_loss_i50 loss_i50_first_line:full_loss_i50_first_line
 FULL_STARVES := starve_midframe:full_starve_midframe starve_frame_start:full_starve_frame_start
 FULL_RUNS ?= $(FULL_PAIRINGS) $(FULL_LOSSES) $(FULL_STARVES)
 run_names = $(foreach run,$(filter $(1),$(FULL_RUNS)),$(firstword $(subst :, ,$(run))))

@@ -5068,8 +5068,10 @@ static void scenario_full(Run& r, const FullPairing& pairing) {
 // frame whose job takes that field as F0. The border, lit on program, is
 // written to preview 3.5 field periods into the loss, when no field is left
 // for a normal job, and a loss job must bring it to the output within
-// 2 T_job + T_out of the write.
-static void scenario_full_loss(Run& r, bool fifty) {
+// 2 T_job + T_out of the write. With after_first_line the clock returns
+// 8 capture clocks after the SAV of a field 2's first active line instead,
+// which loses that field and gives the longest relock of the standard.
+static void scenario_full_loss(Run& r, bool fifty, bool after_first_line = false) {
     Bench& b = r.b;
     b.keep_old_jobs = false;
     b.set_source(fifty ? fifty_hz(vpu_ref::source_1080i()) : vpu_ref::source_1080i(), vpu_ref::pattern_moving_box(8));
@@ -5080,7 +5082,8 @@ static void scenario_full_loss(Run& r, bool fifty) {
     r.wait_jobs(4, 10 * field_us);
     r.wait_shown_after(1, 4 * field_us);
 
-    r.cases.begin(fifty ? "full_loss_1080i50" : "full_loss_1080i60");
+    r.cases.begin(std::string(fifty ? "full_loss_1080i50" : "full_loss_1080i60") +
+                  (after_first_line ? "_after_first_line" : ""));
     uint32_t under_before = b.read_ok(reg::OUTPUT_UNDERFLOWS), loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
     uint32_t jobs_reg_before = b.read_ok(reg::CORE_JOBS);
     long failed_before = b.frames_failed, errors_before = b.decoder->errors;
@@ -5124,7 +5127,9 @@ static void scenario_full_loss(Run& r, bool fifty) {
     b.sda.on_write = [&](uint32_t address, uint32_t) {
         if (address % b.p.slot_words() == last_line_word) last_writes.push_back({b.now_ps, address / b.p.slot_words()});
     };
-    double return_at = b.return_capture_clock();
+    // Field 1 begins 562 lines after field 2's first active line
+    long field_start = after_first_line ? 562L * b.source->format().h_total - 8 : -1;
+    double return_at = b.return_capture_clock(field_start);
 
     // First complete field in channel A
     const FieldRecord* first = nullptr;
@@ -5214,6 +5219,9 @@ static void scenario_full_loss(Run& r, bool fifty) {
                                                      std::to_string(loss_after));
     r.cases.check(jobs_reg_after > jobs_reg_before, "core JOBS did not advance, core reset?");
     r.cases.check(to_field <= 2.0, "first complete field " + std::to_string(to_field) + " field periods after return");
+    if (after_first_line)
+        r.cases.check(to_field > 1.9, "first complete field only " + std::to_string(to_field) +
+                                          " field periods after a return in a field's first active line");
     r.cases.check(job_seq == first_seq, "first job after the return took F0 seq " + std::to_string(job_seq) +
                                             ", not the first field " + std::to_string(first_seq));
     char text[360];
@@ -5729,6 +5737,7 @@ int main(int argc, char** argv) {
         {"old_words", scenario_old_words},
         {"full_loss", [](Run& r) { scenario_full_loss(r, false); }},
         {"full_loss_i50", [](Run& r) { scenario_full_loss(r, true); }},
+        {"full_loss_i50_first_line", [](Run& r) { scenario_full_loss(r, true, true); }},
         {"full_starve_midframe", [](Run& r) { scenario_full_starve(r, false); }},
         {"full_starve_frame_start", [](Run& r) { scenario_full_starve(r, true); }},
         {"link", scenario_link},
