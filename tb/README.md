@@ -182,6 +182,9 @@ The history valid flags follow the specification's rules in the testbench. They 
 | tally_core_reset_midjob | tally_core_reset | core reset 4 us into a job with the border lit on both, TALLY_CONTROL 0 after it, three frames without the border, then lit again within the bound |
 | release_frames | every run | each job frame that a run showed equals the frame that release 1.0 showed for the same job (see Release 1.0 frames) |
 | full_1080i60, full_1080p30 | full, full_p30 | one second at full size with every layer on (keys, plane fetched on channel A, character window, border lit on program in 1080i60 and on preview in 1080p30), every output frame against the model, rate, underflows and overflows |
+| full_1080i60_1080p50, full_1080p30_1080p50, full_1080i50_1080p60, full_1080i50_1080p50, full_1080p25_1080p60, full_1080p25_1080p50 | full_i60_p50, full_p30_p50, full_i50_p60, full_i50_p50, full_p25_p60, full_p25_p50 | the same for the other six pairings of input and output standard, one second of the input each, with 1080p50 selected before the first field lands (see 50 Hz pairings at full size) |
+| full_loss_1080i50, full_loss_1080i50_after_first_line | full_loss_i50, full_loss_i50_first_line | full_loss in 1080i50 with the bands of the 2640-sample line, the second with the clock back 8 capture clocks after the SAV of a field 2's first active line and a relock above 1.9 field periods |
+| i50_p50_smoke | i50_p50_smoke | CI size, 1080i50 into 1080p50 written before the first field: output STATUS bit 5, every frame after it in 116-sample lines and a job's frame, INPUT_LINE at 116 and family 2, the capture and output counters; run by the netlist smoke test and required by coverage |
 | full_loss_1080i60 | full_loss | capture clock stopped in mid-field for two field periods at full size with the border lit, preview written 3.5 field periods into the loss and shown by a loss job within 2 T_job + T_out + A, no dropped output line, no line error, no underflow, and the relock time |
 | full_starve_midline_short, full_starve_midline_backlog, full_starve_midframe_lines | full_starve_midframe | memory clock stopped at the READ of pair 512 of a row in mid-frame and back 40 or 400 clocks after that pair is due, or three rows later: the row that ran dry black from its first late pair, no restart after the short stall, a restart row inside the frame at L + 2 after the others, every row before it black or the job's own and every row from it whole, UNDERFLOWS equal to the black pairs |
 | full_starve_frame_start_short, full_starve_frame_start_backlog, full_starve_frame_start_row_1 | full_starve_frame_start | the same with the memory clock stopped from output line 1125 to 40 or 300 clocks into row 0, or 8 clocks into row 1, of the next frame |
@@ -813,7 +816,7 @@ With the loss cases, `make unit-deint` (32 x 8, 64 x 16 and 640 x 6, seed 1) giv
 
 ## Full-size run
 
-`make full` builds the FPGA wrapper set at 1920 x 1080 in a 2200 x 1125 raster with INIT_CYCLES 13500, runs 60 field periods of 1080i60 and of 1080p30 side by side and reports the core's processed frames per second (from the job starts after the first), the output underflows and the capture overflows. Before the first field lands, every layer is switched on: both keys, the graphics plane of the CI cases read from channel A, and a window of 40 x 4 cells. The plane is stored straight into the SDRAM model and the testbench's copy, because loading its 518,400 words over USB would take 35 ms. Every output frame is still compared with the frame of its job, and the frames of jobs more than four behind the last one shown are released. The SDRAM models keep the 1054-clock refresh limit at full size, where bursts are 256 words long.
+`make full` builds the FPGA wrapper set at 1920 x 1080 in a 2200 x 1125 raster with INIT_CYCLES 13500, runs one second of each pairing of input and output standard side by side, among them 1080i60 and 1080p30 into 1080p60 (see 50 Hz pairings at full size), and reports the core's processed frames per second (from the job starts after the first), the output underflows and the capture overflows. Before the first field lands, every layer is switched on: both keys, the graphics plane of the CI cases read from channel A, and a window of 40 x 4 cells. The plane is stored straight into the SDRAM model and the testbench's copy, because loading its 518,400 words over USB would take 35 ms. Every output frame is still compared with the frame of its job, and the frames of jobs more than four behind the last one shown are released. The SDRAM models keep the 1054-clock refresh limit at full size, where bursts are 256 words long.
 
 The input loss case (`full_loss`) runs beside the other two, on the same build with every layer off. Once four jobs have run and a job frame is on the output, the capture clock stops in the middle of an active line in the middle of a field and returns two field periods later. From the output line 1 before the stop to the output line 1 four frames after the first relocked frame, the case counts the output lines that the decoder checked against the lines the raster must have sent, the decoder's TRS, line number and CRC errors and the rise of UNDERFLOWS, each of which must be 0. Every output frame must still be a job's frame. It reports two relock times from the return, in field periods: to the moment the last word of the first complete field after the return is written to channel A (at most 2.0, from the requirements), and to line 1 of the first output frame showing the job whose F0 is that field.
 
@@ -837,6 +840,62 @@ With the tally border, `full_1080i60` lights it on program and `full_1080p30` on
 | full_loss_1080i60 | relock 1.480 and 3.483 field periods, 12,375 lines with 0 dropped, preview shown 41.4 ms after its write against 55.8 ms (T_job 19.6 ms) |
 
 Note that at full size the preview write was taken by job 5, a normal job on a field that was already READY when the clock stopped, so no loss job ran there. Loss jobs are covered at CI size only. The starvation runs were not repeated.
+
+### 50 Hz pairings at full size
+
+Each of the eight pairings of input (1080i60, 1080p30, 1080i50, 1080p25) and output (1080p60, 1080p50) runs one second of its own input with every layer on, as `full_1080i60` does. `+fields=` counts source field periods, which are half a source frame (16.7 ms at 60 Hz, 20 ms at 50 Hz, so a 1080p25 frame is two of them). Without it a run takes the count that makes one second, 60 at 60 Hz and 50 at 50 Hz. The 50 Hz sources are the 60 Hz rasters with 2640-sample lines. A 1080p50 pairing writes OUTPUT_STANDARD = 1 before the layers, so before the first field lands, and waits for output STATUS bit 5. From then on every frame that the decoder gives must have 2640-sample lines. A 1080p60 pairing must give 2200-sample lines from its first frame.
+
+The core rate counts the job starts after the first over the whole run. Everything else is taken from output line 1 after the first job frame is shown to the end of the run:
+
+| Figure | Taken from | Must be |
+|---|---|---|
+| Channel B load | READ and WRITE commands of the channel B SDRAM model, 4 bytes each, over the window. The load from frames shown, repeated and written (4,147,200 B each) is printed beside it. | reported |
+| Fields unprocessed | the gaps between the F0 sequence numbers of consecutive jobs (frames for a progressive input) | reported |
+| TRS_ERRORS, LINE_ERRORS, FIELD_ERRORS, FW_DROPPED, FRAMES_DROPPED | registers at both ends of the window | unchanged |
+| Output lines | lines checked by the decoder against the lines of the window at the standard's frame period, and the decoder's line errors | all lines, no error |
+| UNDERFLOWS, capture OVERFLOWS | registers, from power-on | 0 |
+| Jobs | no job on the previous job's F0, no loss job, every output frame a job's frame | |
+
+A run shorter than about 12 field periods fails by design, because more than 10 frames must be checked. `make full` runs the eight pairings, the three input losses and the two starvation runs, `FULL_JOBS` (6) at a time with the pairings first, and fails when a run exits non-zero, times out (4 hours, 2 hours for a starvation run) or leaves no status. `FULL_RUNS` selects runs as `log:scenario` words.
+
+`full_loss_1080i50` is `full_loss` on the 1080i50 source, whose loss bands and release span follow its 2640-sample line. `full_loss_1080i50_after_first_line` places the return 8 capture clocks after the SAV of a field 2's first active line, so that field is lost and the next begins 562 lines later. The case then requires a relock above 1.9 field periods besides the bound of 2.0.
+
+On 7381980, through `make full` with six runs side by side, the pairings gave:
+
+| Pairing | Core, frames/s | Channel B, MB/s | Unprocessed | Shown, repeated, dropped | Lines |
+|---|---|---|---|---|---|
+| 1080i60 to 1080p60 | 40.78 | 417.0 | 19 of 58 fields | 38, 19, 0 | 64,125 of 64,125 |
+| 1080p30 to 1080p60 | 30.00 | 373.2 | 0 of 28 frames | 28, 28, 0 | 63,000 of 63,000 |
+| 1080i50 to 1080p60 | 42.23 | 423.2 | 7 of 47 fields | 40, 17, 0 | 64,125 of 64,125 |
+| 1080p25 to 1080p60 | 25.00 | 354.1 | 0 of 23 frames | 23, 33, 0 | 63,000 of 63,000 |
+| 1080i60 to 1080p50 | 40.78 | 375.6 | 19 of 58 fields | 38, 10, 0 | 54,000 of 54,000 |
+| 1080p30 to 1080p50 | 30.00 | 332.4 | 0 of 28 frames | 28, 19, 0 | 52,875 of 52,875 |
+| 1080i50 to 1080p50 | 42.23 | 381.6 | 7 of 47 fields | 40, 7, 0 | 52,875 of 52,875 |
+| 1080p25 to 1080p50 | 25.00 | 311.0 | 0 of 23 frames | 23, 23, 0 | 51,750 of 51,750 |
+
+Every pairing had 0 underflows, 0 capture overflows, no rise of the five error and drop counters, and every output frame in its standard and equal to a job's frame. The load from frames came within 1 % of the SDRAM model's count in each run. Note that with an interlaced input into 1080p60 channel B carries 417 and 423 MB/s, above the specification's 378 MB/s (70 % of the raw rate) for a channel, and channel A carried 495 to 502 MB/s in every interlaced pairing. No underflow or overflow followed from it.
+
+| Run | Relock to the first complete field, to its first output frame | Lines, underflows, line errors | Preview shown after its write |
+|---|---|---|---|
+| full_loss_1080i50 | 1.478, 3.149 field periods | 21,375 of 21,375, 0, 0 | 19.6 ms, by loss job 5 |
+| full_loss_1080i50_after_first_line | 1.959, 3.462 field periods | 22,500 of 22,500, 0, 0 | 19.6 ms, by loss job 5 |
+
+The first loss run is from the same `make full`, and the second from d533a1c, run on its own beside four others. The starvation runs and `full_loss_1080i60` were not repeated, since nothing they run has changed.
+
+Each check was seen to fail on a planted copy of the scenario, built for full size and run with a short `+fields=`:
+
+| Planted | Run | Failed with |
+|---|---|---|
+| no OUTPUT_STANDARD write | full_i60_p50, 4 periods | `timeout waiting for output STATUS bit 5`, `output frame 3 has 2200-sample lines`, `output lines 1125 of 938` |
+| OUTPUT_STANDARD = 1 in a 1080p60 pairing | full, 4 periods | `output frame 0 has 2640-sample lines`, `output lines 1125 of 1350` |
+| a short line at line 300 of a frame in the window | full_i50_p50, 8 periods | `LINE_ERRORS rose by 1 in steady state`, the same for FIELD_ERRORS |
+| FRAMES_REPEATED read in place of FRAMES_DROPPED | full_p25_p60, 8 periods | `FRAMES_DROPPED rose by 3 in steady state` |
+| the return left in mid-field | full_loss_i50_first_line | `first complete field only 1.478063 field periods after a return in a field's first active line` |
+| an unknown scenario in `FULL_RUNS` | `make full` | `full: bad failed`, make exits 2 |
+
+In the short-line run the testbench also failed a job's history flag, because the reference capture does not yet end a field on a line of another length.
+
+At CI size `i50_p50_smoke` failed with OUTPUT_STANDARD written as 0 (`timeout waiting for output STATUS bit 5`) and with the 60 Hz source (`INPUT_LINE reads 0x00010060`). The 50 Hz requirement of `tb/coverage/run.sh` stopped it with exit 2 when given a scenario name that no run had, and the pass check of `tb/gls/run.sh` gave `gls: i50_p50_smoke did not pass` on a log whose case failed.
 
 ## Full-size output starvation
 
@@ -1097,12 +1156,12 @@ Three scripts give the release figures for the testbench. Each one writes only u
 | Script | Check | Pass when |
 |---|---|---|
 | `tb/coverage/run.sh` | line coverage of `rtl/` over the CI case set, both wrapper sets | at least 90 % of lines covered |
-| `tb/gls/run.sh` | scenarios `i60`, `keys`, `layers` and `tally_short` on the synthesized FPGA netlist | every case of the four scenarios passes |
+| `tb/gls/run.sh` | scenarios `i60`, `keys`, `layers`, `tally_short` and `i50_p50_smoke` on the synthesized FPGA netlist | every case of the five scenarios passes |
 | `tb/xcheck/run.sh` | four-state run in Icarus on the silicon wrapper set, every clock gate opened | no X or Z on a control output after reset |
 
 ### Coverage
 
-Both wrapper sets are built again with `--coverage-line` and run through `run_cases.py`, so the planted-fault run and the extra seeds count as well. The C++ testbench never writes the coverage file, so `tb/coverage/coverage_flush.sv` is bound into `vpu_top` and writes one file per process from its final block. The files are merged with `verilator_coverage` and read by `report.py`.
+Both wrapper sets are built again with `--coverage-line` and run through `run_cases.py`, so the planted-fault run and the extra seeds count as well. The script stops with exit 2 when `i50_p50_smoke` gave no case on either set, so the 50 Hz line lengths and the output standard always count in the figure. The C++ testbench never writes the coverage file, so `tb/coverage/coverage_flush.sv` is bound into `vpu_top` and writes one file per process from its final block. The files are merged with `verilator_coverage` and read by `report.py`.
 
 A line counts as covered when every line and branch point that lists it was hit in at least one instance. The report gives lines, lines hit and the percentage per file, with Verilator's own point figure beside it. Verilator gives points to procedural code only, so files of connections and continuous assignments have none. They are listed and left out of the total: `trace_unit.sv`, the FPGA divider and the FPGA clock gate. A listed file that holds an `always`, `initial` or `final` block and has no point stops the report with exit 2, because its unit has dropped out of the build or out of the count and would otherwise leave the total higher. The uncovered lines go to `build/vflow/coverage/uncovered.txt` and annotated sources to `build/vflow/coverage/annotated/`.
 
@@ -1114,7 +1173,7 @@ The netlist comes from `read_slang` and `synth_ecp5 -nowidelut` on `rtl/files_fp
 - The Yosys models have no MULT18X18D, so `tb/gls/MULT18X18D.sv` models it with every register bypassed, which is how `synth_ecp5` places it. An instance with parameters set will fail to build rather than simulate wrongly. The netlist holds 47 of them, 18 with signed operands.
 - The job registers and the core and output resets that `probes.py` reads carry `keep` and are brought out as extra netlist ports named `gls_job_*`, since `vpu_top` has probe outputs of its own named `probe_*`. The wrapper returns them to the scopes `probes.py` looks for. A new probe in `probes.py` stops the script until the wrapper and the synthesis step carry it too.
 
-With every layer off, `i60` leaves the keyer and blender multipliers at zero operands, so `keys` and `layers` run beside it. `tally_short` lights the border. The other tally cases time their latency from the core write and frame start probes, which the netlist does not carry, and `tally_i60` checks that the build carries them, so it cannot pass there. The `$error` assertions of `mem_channel` are absent from a netlist, so `r11_write_grant` passes there without checking anything. The payload window check is switched off there (`+payload_check=off`), because the netlist keeps none of its probes.
+With every layer off, `i60` leaves the keyer and blender multipliers at zero operands, so `keys` and `layers` run beside it. `tally_short` lights the border. `i50_p50_smoke` puts the 116-sample line through capture and the output formatter, and its case must pass as `i60_normal` must. The other tally cases time their latency from the core write and frame start probes, which the netlist does not carry, and `tally_i60` checks that the build carries them, so it cannot pass there. The `$error` assertions of `mem_channel` are absent from a netlist, so `r11_write_grant` passes there without checking anything. The payload window check is switched off there (`+payload_check=off`), because the netlist keeps none of its probes.
 
 ### Four-state run
 
