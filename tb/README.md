@@ -880,7 +880,7 @@ Every pairing had 0 underflows, 0 capture overflows, no rise of the five error a
 | full_loss_1080i50 | 1.478, 3.149 field periods | 21,375 of 21,375, 0, 0 | 19.6 ms, by loss job 5 |
 | full_loss_1080i50_after_first_line | 1.959, 3.462 field periods | 22,500 of 22,500, 0, 0 | 19.6 ms, by loss job 5 |
 
-The first loss run is from the same `make full`, and the second from d533a1c, run on its own beside four others. The starvation runs and `full_loss_1080i60` were not repeated, since nothing they run has changed.
+The first loss run is from the same `make full`. On d533a1c, `make full` with `FULL_RUNS` set to the other four runs (`full_loss`, `full_loss_i50_first_line` and both starvation runs) passed in 8 min 52 s, build included, and the second loss run gave the figures above there and on its own. `full_loss_1080i60` gave 1.480 and 3.483 field periods with 19,125 of 19,125 lines, and the six starvation cases and both frame cases passed.
 
 Each check was seen to fail on a planted copy of the scenario, built for full size and run with a short `+fields=`:
 
