@@ -391,8 +391,10 @@ Address Name         Type Reset Meaning
 0x001   FIELDS       RO   0     fields started
 0x002   TRS_ERRORS   RO   0     TRS words with bad protection bits, kept through
                                 an input loss
-0x003   LINE_ERRORS  RO   0     short or long active lines, and lines dropped past
-                                ``V_ACTIVE``, kept through an input loss
+0x003   LINE_ERRORS  RO   0     short or long active lines, active lines whose
+                                length differs from the field's first, and lines
+                                dropped past ``V_ACTIVE``, kept through an input
+                                loss
 0x004   FIELD_ERRORS RO   0     fields ended with ``error``, kept through an input
                                 loss
 0x005   OVERFLOWS    RO   0     words lost to a full capture FIFO

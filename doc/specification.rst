@@ -2347,7 +2347,7 @@ Bits  Signal
 15    ``fifo_open``
 14    ``locked``
 13    TRS word with bad protection bits
-12    short or long line
+12    short or long line, or a line of another length
 11    field ended with ``error``
 10    word lost to a full FIFO
 9     field start
@@ -2438,13 +2438,13 @@ Output, unit 3:
 
 .. generated from host/vpuctl/map.toml by host/gen_tables.py: probe output
 
-===== =================================
+===== ==================================================
 Bits  Signal
-===== =================================
+===== ==================================================
 71:52 ``vout_pix0``
 51:32 ``vout_pix1``
 31:21 raster line, 1 to 1125
-20:10 clock within the line, 0 to 1099
+20:10 clock within the line, 0 to 1099 (1319 at 1080p50)
 9     ``frame_start``
 8     ``frame_live``
 7     frame sent as matte
@@ -2454,7 +2454,7 @@ Bits  Signal
 3:2   index of the shown buffer
 1     input lost, synchronized
 0     ``port_open`` of channel B port 0
-===== =================================
+===== ==================================================
 
 .. end of generated text
 
