@@ -86,7 +86,7 @@ link-full:
 # is a log name and its scenario. FULL_FIELDS, when set, gives the pairings a
 # count of source field periods instead of one second.
 FULL_FIELDS ?=
-FULL_JOBS ?= 6
+FULL_JOBS ?= 13
 FULL_PAIRINGS := i60:full p30:full_p30 i60_p50:full_i60_p50 p30_p50:full_p30_p50 \
                  i50_p60:full_i50_p60 i50_p50:full_i50_p50 p25_p60:full_p25_p60 p25_p50:full_p25_p50
 FULL_LOSSES := loss:full_loss loss_i50:full_loss_i50 loss_i50_first_line:full_loss_i50_first_line

@@ -459,6 +459,24 @@ Missed target:
   arithmetic. In 1080i60 the full-size loss case relocks in 1.480 field
   periods.
 
+- 1080p25 relock, by the same arithmetic. Capture writes again at most
+  2.0007 field periods (40,014.70 us) after the return, and the first
+  complete frame ends at most 3.9207 field periods after it. The best
+  measured figure is 3.23 field periods in `loss_midline_p25` and
+  `loss_midfield_p25`. In 1080i50 the full-size loss relocks in 1.478 field
+  periods, and in 1.959 when the clock returns just after a field's first
+  active line (`full_loss_i50_first_line`), against the 1.96 that the
+  specification derives.
+
+- Earlier cases keep their frames, with one exception. The 50 Hz field rule
+  compares every active line's length from EAV to EAV with the field's first,
+  and the short and long line injections of `trs_and_line_errors` change that
+  length, so their fields now end in error and are lost downstream. That run
+  finds 10 of the 21 job frames of release 1.0 on each of its four sets, and
+  `release_frames` gives 4,846 of 4,890 found and equal (every other run
+  keeps all of its frames, and every frame found is equal). The rule is the
+  architecture's, so the change is kept.
+
 Left out:
 
 - The half-transparent tally border. The half mix,
@@ -467,6 +485,33 @@ Left out:
   architecture allows. The specification says so.
 
 Weaknesses:
+
+- 50 Hz at CI size. The short-frame core takes every 1080i60 field (16.8 us
+  apart) against an 18.75 us 1080p50 frame, so `out50_from_i60` drops frames
+  there and is checked against the testbench's own drop count;
+  `out50_from_i60_core30` runs the core at 30 MHz, so that a job outlasts a
+  field as at full size, and requires zero drops. The full-size runs of all
+  eight pairings drop none. The input standard changes are run from 60 Hz to
+  50 Hz (and back in the vertical interval) only, and the wrapper-set hash
+  comparison runs at 60 Hz only. The link builds' source line (80 samples at
+  48 pixels) is of neither family, so INPUT_LINE reads family 0 over the
+  link, and the tool's named input standards are tested in its unit tests.
+  INPUT_LINE reading 0 after a loss hold is checked in the capture unit suite
+  only, because the register cannot be read during the hold and a line is
+  measured within about a line of the release.
+- A STANDARD write while the output is held in reset times out and does not
+  land, as every register of a domain in reset. Only a write answered before
+  the reset can be pending at the release.
+- The tally bound counted in frames was not seen failing when restated in
+  time at 1080p60 (`standard_plants.sh`), because no case places a frame
+  start between the two bounds. The LOSS_MATTE case with a pending change
+  does fail on that restatement.
+- In the full-size pairings the channels carry more than the 70 % planning
+  figure when the core runs faster than 20 frames a second: channel B 417 and
+  423 MB/s from 1080i60 and 1080i50 to 1080p60, channel A 495 to 502 MB/s
+  from the interlaced inputs, with no underflow or overflow. The
+  specification's bandwidth section gives the long-burst limit of 513 MB/s.
+  The full-size runs are on the FPGA wrapper set at seed 1 only.
 
 - Loss jobs are tested at CI size in both formats and at full size once
   (`full_loss_1080i60`, one preview write). The branch in which a loss job

@@ -1124,7 +1124,7 @@ In s5_history_after_loss the design's capture left the loss hold at line 1, samp
 
 ### Smoke test
 
-`make -C tb link-smoke` builds both link binaries and runs `tb/link_smoke.py` on each. The client reads ID and expects `82 00 56 50 55 31`, writes and reads back the host SCRATCH register, and leaves an ID reply waiting over a reconnect. It then runs 2 ms and finds the expected frame of the last finished job in one of the three frame buffers of channel B with `peek`. Last, it drives the design past the helpers so that only the snooper keeps the models right (LOSS_MATTE and MATTE, palette, plane rows with one request cut short, layer writes back to back, a loss, a TRS error, a core reset with writes queued behind it, memory, output and capture resets, and a capture reset and release each queued behind a 256-word write) and needs no failure in `status`, `CASE link_bench PASS` and exit code 0. Both builds pass with 317 frames checked and 325 jobs.
+`make -C tb link-smoke` builds both link binaries and runs `tb/link_smoke.py` on each. The client reads ID and expects `82 00 56 50 55 31`, writes and reads back the host SCRATCH register, and leaves an ID reply waiting over a reconnect. It then runs 2 ms and finds the expected frame of the last finished job in one of the three frame buffers of channel B with `peek`. Last, it drives the design past the helpers so that only the snooper keeps the models right (LOSS_MATTE and MATTE, palette, plane rows with one request cut short, layer writes back to back, a loss, a TRS error, a core reset with writes queued behind it, memory, output and capture resets, and a capture reset and release each queued behind a 256-word write) and needs no failure in `status`, `CASE link_bench PASS` and exit code 0. Both builds pass with 317 frames checked and 325 jobs. `make link-test` at the top runs it in CI after the link cases. It failed on both builds from release 5.0 until the snooper told the bench of a core reset as its SOFT_RESET write was sent (LOSS_EVENTS went from 1 to 0 with no loss declared), because the smoke run was not part of CI then.
 
 ## Host tool cases
 
