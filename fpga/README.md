@@ -18,7 +18,7 @@ Both PLLs take the 27 MHz reference from pin A19 (URC_GPLL1T_IN).
 
 PLL_SYS runs its phase detector at 27 MHz with a feedback divider of 5 on CLKOP, so the VCO sits at 540 MHz. PLL_VID needs 27 MHz x 11 / 2, which no integer feedback divider gives at 27 MHz. The reference is therefore divided by 2, and the feedback divider of 11 on CLKOP puts the VCO at 594 MHz. CLKOS of PLL_VID has its phase at the divider origin, so it is edge-aligned with CLKOP.
 
-No fabric flop runs at 148.5 MHz. The output logic runs at 74.25 MHz, and the 20 ODDRX1F cells of the video port send `vout_pix0` in the first half of each cycle and `vout_pix1` in the second. The forwarded 148.5 MHz clock leaves through its own ODDRX1F with D0 = 0 and D1 = 1, so its rising edge falls in the middle of each pixel.
+Both output standards use these clocks: 1080p50 only lengthens the line from 1100 to 1320 output clocks, which the formatter selects at each frame start. No fabric flop runs at 148.5 MHz. The output logic runs at 74.25 MHz, and the 20 ODDRX1F cells of the video port send `vout_pix0` in the first half of each cycle and `vout_pix1` in the second. The forwarded 148.5 MHz clock leaves through its own ODDRX1F with D0 = 0 and D1 = 1, so its rising edge falls in the middle of each pixel.
 
 Every clock has a FREQUENCY constraint in `vpu.lpf`, the forwarded SDRAM clocks and `vid_clk_fast` included. The skew report takes the period of each PLL output from the PLL's dividers and fails when a FREQUENCY disagrees with it.
 
@@ -53,7 +53,7 @@ The skew found here is only the difference in pips between sinks. The delay of t
 
 ## Reset
 
-`arst_n` is the reset pin ANDed with the lock outputs of both PLLs. It is asserted asynchronously in every domain and released by that domain's own `vpu_reset_sync`, so a PLL that loses lock resets the whole subsystem. The Reset plan section of the specification lists every synchronizer. Fifteen of them take `arst_n` straight (the three capture resets, memory, core and output, the four power-on resets of the FIFO clear handshake in memory, core and output, host and the four trace units), and the two SDRAM pin resets take the memory reset. The memory power-on reset has two copies, one for the bridges of channel B by the right edge and one for every other memory side of a FIFO, because a single net through its inverter in the centre of the device missed the memory clock at CI size. The shell has no other reset logic.
+`arst_n` is the reset pin ANDed with the lock outputs of both PLLs. It is asserted asynchronously in every domain and released by that domain's own `vpu_reset_sync`, so a PLL that loses lock resets the whole subsystem. The Reset plan section of the specification lists every synchronizer. Fifteen of them take `arst_n` straight (the three capture resets, memory, core and output, the four power-on resets of the FIFO clear handshake in memory, core and output, host and the four trace units). The output's power-on reset also holds the STANDARD register and the formatter's standard in use, which an output SOFT_RESET leaves alone, and the two SDRAM pin resets take the memory reset. The memory power-on reset has two copies, one for the bridges of channel B by the right edge and one for every other memory side of a FIFO, because a single net through its inverter in the centre of the device missed the memory clock at CI size. The shell has no other reset logic.
 
 ## Pins and banks
 
