@@ -91,6 +91,8 @@ plant no_saturation $rx 's/assign measured = since_eav \+ 12.\(since_eav != 12.h
 unit no_saturation
 plant length_kept_through_reset $rx 's/      line_length <= .0;\n      line_family <= 2.d0;\n//'
 unit length_kept_through_reset
+plant bad_trs_measured $rx 's/    end else if \(trs_now && !xyz_ok\) begin\n      eav_seen  <= 1.b0;\n/    end else if (1'"'"'b0) begin\n      eav_seen  <= 1'"'"'b0;\n/'
+unit bad_trs_measured
 
 # OUTPUT STANDARD
 plant standard_soft_reset rtl/host/regs_output.sv \
@@ -106,6 +108,8 @@ plant ref_length_kept_across_fields ref/vpu_ref.cpp 's/    field_length_ = -1;\n
 reference ref_length_kept_across_fields
 plant ref_no_saturation ref/vpu_ref.cpp 's/int\(std::min<long>\(clock_ - last_eav_clock_, 4095\)\)/int(clock_ - last_eav_clock_)/'
 reference ref_no_saturation
+plant ref_bad_trs_measured ref/vpu_ref.cpp 's/        last_eav_clock_ = -1;\n        return;/        return;/'
+reference ref_bad_trs_measured
 plant ref_length_kept_through_reset ref/vpu_ref.cpp 's/    line_length_ = 0;\n    field_length_ = -1;\n    pending_count_ = 0;/    field_length_ = -1;\n    pending_count_ = 0;/'
 reference ref_length_kept_through_reset
 exit $status

@@ -507,12 +507,14 @@ At CI size the core takes every 1080i60 field (16.8 us apart), which is more oft
 | first EAV after a reset measured | first EAV after reset gives no length, INPUT_LINE after every EAV |
 | length without saturation | a line of 5072 clocks reads 4095 |
 | length and family kept through a reset | reset clears INPUT_LINE, first EAV after reset gives no length |
+| a TRS with bad protection bits keeps the measurement across it | TRS error, short and long lines, events (4 line errors against 3), and every later unit check that counts events |
 | output STANDARD reset by the output's soft reset | reset_output_midtraffic_50 (`output STATUS after the release status 0 data 0x00000000`) |
 | formatter that never takes the register | out50_from_p30 (`output STATUS bit 5 still 0 ten frames after OUTPUT_STANDARD was set to 1`) |
 | reference capture without the field rule | capture_trs_error, capture_short_line, capture_long_line, capture_change_in_field, capture_first_line_sets_field_length |
 | reference keeps the field's length into the next field | capture_change_in_blanking, capture_change_in_field, capture_first_line_sets_field_length |
 | reference length without saturation | capture_line_length_saturates |
 | reference length kept through a reset | capture_reset_clears_line_length |
+| reference keeps the measurement across a bad TRS | capture_trs_error |
 
 Two bench plants were made by hand and removed. An undecided span that ends a 96-sample line after the band placed the 1080i50 return at 471 clocks, inside the true span, and loss_return_after_span_i50 failed with `the field placed after the span was missed` on both sets and every seed. A bench that places the before-band return after the span failed loss_return_before_band and its 1080i50 copy with `the field placed before the band was taken`.
 
