@@ -1,13 +1,13 @@
 # polska-vpu
 
 FPGA prototype of the video subsystem of a broadcast format converter. The
-subsystem captures 1080i60 or 1080p30 from a 20-bit BT.1120 port and stores
-every field in SDRAM. A motion-adaptive deinterlacer measures motion against
+subsystem captures 1080i60, 1080p30, 1080i50 or 1080p25 from a 20-bit BT.1120
+port, following the standard from the TRS, and stores every field in SDRAM. A motion-adaptive deinterlacer measures motion against
 the two previous fields and a stored history and mixes weave with
 edge-directed interpolation. A keyer and blender lay the video over a matte
 and under a palettized graphics plane, a character window and a tally border
 that shows whether the source is on air. The finished frames go into a
-triple buffer, and the output holds 1080p60,
+triple buffer, and the output holds 1080p60 or 1080p50 as the host selects,
 repeating or dropping whole frames. Four trace units record 2048 samples of
 72 bits in the capture, memory, core and output domains, and an I2C master
 sets up the SDI chips. The RTL in `rtl/` is the tape-out source, two pixels a
@@ -56,7 +56,7 @@ needs, works with an empty `HOME` and runs `make -k -j4 ci`.
 | `make lint` | Verilator lint of both file lists | CI |
 | `make test` | reference model, top-level testbench, unit suites `compose`, `trace` and `i2c` | CI |
 | `make host-test` | the host tool's unit tests and `host/gen_tables.py --check`, which fails when the documents' tables or `tb/regmap.h` differ from the map | CI |
-| `make link-test` | the host tool against the design over the simulation link, 23 cases on each wrapper set at 48 x 16 (`tb/link_cases.py`) | CI |
+| `make link-test` | the host tool against the design over the simulation link, 25 cases on each wrapper set at 48 x 16 (`tb/link_cases.py`), then the link smoke client on both link builds | CI |
 | `make host-full` | the host tool at full size: a 1080p graphics plane loaded over the link, and the four trace records read out | release |
 | `make pack` | synthesis, place and route of the committed seed, bitstream | CI |
 | `make checks` | pin plan, `check_constraints`, `check_clocks`, the merged-flop case, `check_crossings` | CI |
@@ -65,14 +65,15 @@ needs, works with an empty `HOME` and runs `make -k -j4 ci`.
 | `make unit-full` | unit suites on every raster and seed | release |
 | `make fullsize` | four seeds side by side, bitstream, crossing, gate-enable and clock-skew reports, a record in `runs/<date>-<RUN_NAME>`, with a suffix `-2`, `-3` when the tree already tracks that folder (`RUN_OVERWRITE=1` reuses it) | release |
 | `make ooc` | every unit alone, out of context, a third above its clock | release |
-| `make sim-full` | one second of 1080i60 and of 1080p30 at full size with every layer on, a full-size input loss and six output starvations | release |
+| `make sim-full` | one second at full size of each of the eight pairings of input (1080i60, 1080p30, 1080i50, 1080p25) and output standard (1080p60, 1080p50) with every layer on, input losses in 1080i60 and 1080i50 (two return points), and six output starvations, 13 runs side by side | release |
 | `make model` | the Murphi models (Debian package rumur) | release |
 | `make quality` | deinterlacer quality sequences and PSNR table | release |
 | `make coverage` | line coverage of the testbench | release |
 | `make gls` | smoke cases on the synthesized netlist | release |
 | `make xcheck` | four-state run in Icarus, with the tally border never enabled and lit | release |
 | `make budget` | the graphics unit and the keyer and blender out of context against their release 1.0 figures | release |
-| `make plants` | the planted copies that the reference release, the loss windows and the payload assertion must each fail (`tb/release_plants.sh`, `tb/loss_plants.sh`, `tb/payload_plant.sh`) | release |
+| `make unit-use` | LUT4, carry halves and flip-flops of each block in the full-size design and of each unit out of context, against release 5.0 (`fpga/unit_use_release5.tsv`, `fpga/ooc_use_release5.tsv`) | release |
+| `make plants` | the planted copies that the reference release, the loss windows, the payload assertion, the output standard and the line-length rule must each fail (`tb/release_plants.sh`, `tb/loss_plants.sh`, `tb/payload_plant.sh`, `tb/standard_plants.sh`, `tb/line_plants.sh`) | release |
 | `make release` | `make ci`, then every release target above with `-j4` | release |
 
 `build/` holds every result, keyed by the content of its inputs, so a stage
