@@ -94,7 +94,95 @@ three quarters of it. We keep the rest off that path:
 
 The timings on a shared machine are in `runs/2026-12-21-ci-time`, and the
 idle-machine times of the releases are in `runs/2026-12-22-release`,
-`runs/2026-12-22-release2`, `runs/2026-12-22-release3`, `runs/2026-12-22-release4` and `runs/2026-12-23-release5`.
+`runs/2026-12-22-release2`, `runs/2026-12-22-release3`, `runs/2026-12-22-release4`, `runs/2026-12-23-release5` and `runs/2026-12-23-release6`.
+
+## Release 6.0
+
+Release 6.0 adds the 50 Hz standards. Capture measures every line from EAV
+to EAV, reports the family and length in INPUT_LINE, and ends a field whose
+active lines differ in length with an error, so it takes 1080i50 and 1080p25
+as well as 1080i60 and 1080p30 with no setting. The output's STANDARD
+register, reset by power-on only, selects 1080p60 or 1080p50, and the
+formatter takes it at every frame start and through an output reset, so
+every frame is whole in one standard (specification, Input standards and
+Output standard). The testbench judges every window given in output frames
+by the frames that its decoder sees, `vpuctl standard` shows both standards
+and sets the output's, and `make sim-full` runs one second of each of the
+eight pairings of input and output standard. The review of this change
+found five faults, rows F1 to F5 of `doc/design_review.rst`, each with its
+covering case or run.
+
+Release 6.0 is commit 5e830b1. Every figure in the table comes from that
+commit, run in one clean clone with an empty build folder: `.ci/run` first,
+then `make release`, which took 2,878 s (48 min) (`runs/2026-12-23-release6`,
+with the four seeds in `runs/2026-12-23-release6-fullsize`). Later commits
+change documents and run records only.
+
+| Target | Figure | Met | Run |
+|---|---|---|---|
+| CI (`.ci/run`) on a fresh clone, empty `HOME`, idle machine, twenty minutes | passed in 9 min 37 s | yes | `.ci/run` |
+| Top-level testbench against the reference model, both wrapper sets | 1,524 passed, 0 failed, among them the 50 Hz pairings, the input standard changes, the output standard cases and the 50 Hz losses and resets | yes | `.ci/run` |
+| Host tool against the design over the simulation link, both wrapper sets, 48 x 16 | 50 passed, 0 failed, and the link smoke client on both link builds | yes | `.ci/run` |
+| Host tool unit tests, map against the documents | 127 passed, 3 generated files agree with the map | yes | `.ci/run` |
+| Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 (1080p60) | yes | `.ci/run` |
+| With the output standard at its reset value, every earlier case keeps its frames | 4,846 of 4,890 job frames of release 1.0 found and equal; the 44 others are those of `trs_and_line_errors`, whose injected short and long lines now end their fields (Known issues) | no | `.ci/run` |
+| Planted faults | 13 of 13 rows caught | yes | `make faults` in `.ci/run` |
+| Reference model | 77 passed, 0 failed | yes | `.ci/run` |
+| Unit suites on every raster and seed | infra 262, capture 242, memory 72, ownership 12, output 40, deinterlacer 4371, compositor 228, trace 112, I2C 78, all passing | yes | `make unit-full` |
+| Murphi models | `fifo_clear` and `fifo_clear_liveness` pass, the ring and triple-buffer runs pass, 22 runs give their expected counterexample | yes | `make model` |
+| Planted copies of the release, loss-window, payload, output-standard and line-length checks | every copy caught | yes | `make plants` |
+| Capture 74.25 MHz | 105.3 to 117.1 MHz, four seeds | yes | `make fullsize` |
+| Core 54 MHz | 62.0 to 71.4 MHz, four seeds | yes | same |
+| Memory 135 MHz | 141.3 to 155.7 MHz, four seeds | yes | same |
+| Output 74.25 MHz, both rasters | 92.4 to 101.8 MHz, four seeds | yes | same |
+| Host 60 MHz | 77.5 to 82.0 MHz, four seeds | yes | same |
+| Setup and hold with clock skew | worst setup 0.319 ns (seed 4), worst hold 0.257 ns (every seed) | yes | same, `skew-seed*.md` |
+| Every crossing listed, synchronized and bounded | 272 crossings on each seed, 0 merged marked flops | yes | same, `crossings-seed*.md` |
+| Clock-gate enables, fanout and worst path | 15 enable registers, 7,173 loads, worst slack 1.952 ns (seed 2) | yes | same, `gates-seed*.md` |
+| Bitstream | packed on all four seeds | yes | same |
+| I/O budget of every external interface | every margin positive on all four seeds, video-in hold 0.745 ns and memory setup with skew 0.319 ns at worst; assumed figures marked | yes | `fpga/README.md` (I/O timing) |
+| Units out of context, a third above their clock | all eight met: capture 139.7 MHz against 99, output 123.0 against 99, deinterlacer 90.7 to 97.6 against 72, field writer group 184.6 to 185.9 against 180 | yes | `make ooc` |
+| Core at least 20 frames a second, every layer on | 40.78 frames/s from 1080i60, 42.23 from 1080i50, 30.00 and 25.00 from 1080p30 and 1080p25, at either output | yes | `make sim-full` |
+| Eight pairings at full size, no underflow, overflow, dropped line or dropped frame | 0 underflows, 0 overflows, every output line, FRAMES_DROPPED 0 in all eight (table below) | yes | same |
+| Input loss at full size | 1080i60 relock 1.480 field periods, preview 33.1 ms after its write; 1080i50 1.478, and 1.959 for a return just after a first active line; 0 lines dropped | yes | same |
+| 1080p graphics plane loaded over the link, composed frames against the model | 2,395,528 host clocks (39.93 ms) against about 39 ms | yes | `make host-full` |
+| Trace readout within 5 % of the 30 MB/s reply limit | 73,728 bytes in 147,644 host clocks, 29.96 MB/s | yes | same |
+| Line coverage, 90 %, with 50 Hz cases | 96.5 % (3671 of 3806 lines) | yes | `make coverage` |
+| Smoke cases on the synthesized netlist, with a 50 Hz case | 24 cases pass, `i50_p50_smoke` among them | yes | `make gls` |
+| Four-state run, border never enabled and lit | pass | yes | `make xcheck` |
+| Deinterlacer quality | unchanged from release 1.0 | yes | `make quality` |
+| Graphics unit grows by a tenth at most against release 1.0 | 1,497 to 1,625 LUT4 and carry halves, +8.6 % | yes | `make budget` |
+| Keyer and blender grows by a tenth at most against release 1.0 | 1,871 to 1,913, +2.2 % | yes | same |
+| The tally change grows full-size use by the two allowances at most | 28,453 to 28,652, +199 against 336 (release 4.0) | yes | `make fullsize` of release 4.0 |
+| Growth of the clear handshake change, release 5.0 against 4.0, no budget | 28,652 to 29,065 LUT4 and carry halves (+413) | reported | `make fullsize` of release 5.0 |
+| Growth of the 50 Hz change, release 6.0 against 5.0, no budget | 29,065 to 29,094 LUT4 and carry halves (+29), 27,885 to 27,928 flip-flops (+43); by block below | reported | `make fullsize`, `make unit-use` |
+| 1080p30 and 1080p25 relock within two field periods | not possible at 30 or 25 frames a second (see Known issues) | no | specification, `loss_midline_p30`, `loss_midline_p25` |
+
+The eight pairings, one second each at full size with every layer on
+(channel B's load from the SDRAM model's commands; unprocessed fields from
+the gaps between the F0 sequence numbers of consecutive jobs):
+
+| Input | Output | Core, frames/s | Channel B, MB/s | Unprocessed | Shown, repeated, dropped |
+|---|---|---|---|---|---|
+| 1080i60 | 1080p60 | 40.78 | 417.0 | 19 of 58 fields | 38, 19, 0 |
+| 1080p30 | 1080p60 | 30.00 | 373.2 | 0 of 28 frames | 28, 28, 0 |
+| 1080i50 | 1080p60 | 42.23 | 423.2 | 7 of 47 fields | 40, 17, 0 |
+| 1080p25 | 1080p60 | 25.00 | 354.1 | 0 of 23 frames | 23, 33, 0 |
+| 1080i60 | 1080p50 | 40.78 | 375.6 | 19 of 58 fields | 38, 10, 0 |
+| 1080p30 | 1080p50 | 30.00 | 332.4 | 0 of 28 frames | 28, 19, 0 |
+| 1080i50 | 1080p50 | 42.23 | 381.6 | 7 of 47 fields | 40, 7, 0 |
+| 1080p25 | 1080p50 | 25.00 | 311.0 | 0 of 23 frames | 23, 23, 0 |
+
+Growth against release 5.0 by block, from `make unit-use` (each module
+mapped alone) and out of context from `make ooc`:
+
+| Block | Full size, LUT4 and carry halves | Full size, flip-flops | Out of context, LUT4 and carry halves | Out of context, flip-flops |
+|---|---|---|---|---|
+| capture (`capture_rx`) | 414 to 417 (+3) | 210 to 250 (+40) | 412 to 420 (+8) | 210 to 250 (+40) |
+| capture registers (`regs_capture`) | 398 to 447 (+49) | 225 (+0) | not run alone | |
+| output (`output_path`) | 760 to 762 (+2) | 333 to 335 (+2) | 752 to 754 (+2) | 333 to 335 (+2) |
+| output registers (`regs_output`) | 383 to 389 (+6) | 250 to 251 (+1) | not run alone | |
+| every other block | +0, except `deint` +9, `host_top` +10, `compositor` +2 with unchanged RTL, the spread of mapping one module at a time | +0 | +0 | +0 |
 
 ## Release 5.0
 
@@ -444,7 +532,7 @@ checks the status of each of its runs in a loop. The records of earlier trees st
 
 Each item is a missed target, a failing test, a part not yet built or a
 weakness found by a run or by reading, with its reason. Figures are from
-release 5.0 (commit 1ce9cfa) unless an item names another run.
+release 6.0 (commit 5e830b1) unless an item names another run.
 
 Missed target:
 
@@ -596,12 +684,12 @@ Weaknesses:
 - Clock skew comes from the pips of each routed clock net at the Trellis
   figures, 50 ps for a global pip that the database does not list. The
   delay of the global network's own buffers is in neither the database nor
-  nextpnr, so the 0.172 ns worst hold slack with skew is also the margin
+  nextpnr, so the 0.257 ns worst hold slack with skew is also the margin
   left for it. The I/O budgets use the routed insertion only as a lower
   bound and an assumed 3.5 ns as the upper one.
 - The I/O budgets rest on assumed device and board figures where the
   Trellis database has none (global network, DCC, PLL outputs, the DELAYG
-  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.760 ns at
+  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.745 ns at
   worst, seed 4) and USB input hold (1.063 ns) need their input delays of 59 and
   127 taps. The delay a tap is assumed. Before commit 5761923 the shell asked
   for the zero-hold delay in a way that nextpnr overrode with a delay of 0,
