@@ -2866,7 +2866,26 @@ Every figure in the table is derived except the 40.79 frames a second of
 (``runs/2026-12-21-sim-full-complete``), 98 % of its derived 41.65. The
 full-size runs of the eight pairings give the measured core rate, channel
 B's load and the fields left unprocessed, counted from the sequence numbers
-of the processed frames. At the 20 frames a second of the requirements
+of the processed frames. In the release 6.0 run (one second each) they gave:
+
+======== ======== ============ ================ =====================
+Input    Output   Core frames  Channel B, MB/s  Unprocessed in the
+                  a second                      second
+======== ======== ============ ================ =====================
+1080i60  1080p60  40.78        417.0            19 of 58 fields
+1080i60  1080p50  40.78        375.6            19 of 58 fields
+1080p30  1080p60  30.00        373.2            0 of 28 frames
+1080p30  1080p50  30.00        332.4            0 of 28 frames
+1080i50  1080p60  42.23        423.2            7 of 47 fields
+1080i50  1080p50  42.23        381.6            7 of 47 fields
+1080p25  1080p60  25.00        354.1            0 of 23 frames
+1080p25  1080p50  25.00        311.0            0 of 23 frames
+======== ======== ============ ================ =====================
+
+The runs count from the first job frame shown to the end of the second, so
+they see fewer fields than a whole second. From 1080i50 the core reaches
+96 % of its derived 43.87, as 1080i60 reaches 98 % of 41.65, and
+FRAMES_DROPPED stayed at 0 in every pairing. At the 20 frames a second of the requirements
 channel B carries 82.9 + 207.4 = 290.3 MB/s with 1080p50 out, 54 % of raw.
 
 The triple buffer drops a frame only when two jobs finish within one output
