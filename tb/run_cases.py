@@ -216,6 +216,11 @@ def main():
                 results.append(equivalence(runs_dir, f"wrapper_equivalence{seed}_phase{phase}",
                                            f"i60{seed}_phase{phase}"))
 
+    # The same at 50 Hz in, at 50 Hz out, and from every input to 1080p50
+    for tag in ("i50", "p25", "out50_from_i60", "out50_from_p30", "out50_from_i50", "out50_from_p25"):
+        if "silicon" in args.variants and "fpga" in args.variants and (not args.only or tag in args.only.split(",")):
+            results.append(equivalence(runs_dir, f"wrapper_equivalence_{tag}", tag))
+
     # The same for the gate scenario
     if "silicon" in args.variants and "fpga" in args.variants and (not args.only or "gates" in args.only.split(",")):
         for seed in [""] + [f"_seed{seed}" for seed in args.equivalence_seeds.split(",") if seed]:

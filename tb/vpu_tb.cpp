@@ -6169,6 +6169,7 @@ static void scenario_in50(Run& r, bool interlaced) {
     auto pattern = interlaced ? vpu_ref::pattern_moving_box(3) : vpu_ref::pattern_ramp();
     b.set_source(fifty_hz(interlaced ? format_i() : format_p()), pattern);
     r.startup();
+    b.decoder->hash_frames(10);
     StandardWatch watch{b, b.p.h_total};
     std::string name = standard_name(interlaced, true);
 
@@ -6228,6 +6229,7 @@ static void scenario_out50(Run& r, bool interlaced, bool fifty, double core_mhz 
     r.cases.begin(std::string("out50_from_") + standard_name(interlaced, fifty) +
                   (core_mhz == CORE_MHZ_DEFAULT ? "" : "_core" + std::to_string(int(core_mhz))));
     watch.from_ps = select_output_50(r);
+    b.decoder->hash_frames(10);
     r.cases.check(b.shown == 0 && b.repeated == 0, "a job frame reached the output before 1080p50 was in use");
     b.on_output = [&](const OutputFrame& f, int, long) { watch.see(f); };
     r.wait_jobs(interlaced ? 24 : 8, 8000);

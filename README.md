@@ -116,7 +116,9 @@ Release 6.0 is commit 5e830b1. Every figure in the table comes from that
 commit, run in one clean clone with an empty build folder: `.ci/run` first,
 then `make release`, which took 2,878 s (48 min) (`runs/2026-12-23-release6`,
 with the four seeds in `runs/2026-12-23-release6-fullsize`). Later commits
-change documents and run records only.
+change documents and run records, and one adds the wrapper-set hash
+comparison at 50 Hz (six cases, testbench only, no RTL change), which
+passed with the CI run of the landing commit.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
@@ -581,8 +583,10 @@ Weaknesses:
   `out50_from_i60_core30` runs the core at 30 MHz, so that a job outlasts a
   field as at full size, and requires zero drops. The full-size runs of all
   eight pairings drop none. The input standard changes are run from 60 Hz to
-  50 Hz (and back in the vertical interval) only, and the wrapper-set hash
-  comparison runs at 60 Hz only. The link builds' source line (80 samples at
+  50 Hz (and back in the vertical interval) only. The wrapper-set hash
+  comparison runs over 60 frames in 1080i60 at four clock phase seeds, and
+  over 10 frames at seed 1 in the six 50 Hz pairings of the short-frame
+  suite. The link builds' source line (80 samples at
   48 pixels) is of neither family, so INPUT_LINE reads family 0 over the
   link, and the tool's named input standards are tested in its unit tests.
   INPUT_LINE reading 0 after a loss hold is checked in the capture unit suite

@@ -122,6 +122,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | loss_return_before_band_i50, loss_return_in_band_i50, loss_return_after_span_i50 | same names | the three placed returns on 1080i50, where the undecided span ends 490 capture clocks after the return instead of 470 |
 | reset_X_midtraffic_50, soft_reset_capture_relock_50, reset_X_output_50_selected | reset_X_50 | the reset scenarios with 1080i50 in and 1080p50 out, selected first. Behind the release and the first access, INPUT_LINE reads 0 or 0x20074 after the capture reset and STATUS bit 5 reads 1 after the output reset. OUTPUT_STANDARD and STATUS bit 5 read 1 at the end, and every frame from the selection on has 116-sample lines |
 | wrapper_equivalence_phase0/1, wrapper_equivalence_seedN_phase0/1 | i60 on both sets | output sample hash over 60 frames equal on both sets, for each divider phase at clock phase seeds 1 (no suffix) to 4, with no clock step in which two clocks rise together |
+| wrapper_equivalence_i50, _p25, _out50_from_i60, _p30, _i50, _p25 | i50, p25 and the four out50_from_* scenarios on both sets | output sample hash over 10 frames equal on both sets, from the first line 1 after startup (1080p60) or after 1080p50 is in use, with no clock step in which two clocks rise together; seen failing with the silicon run of out50_from_i50 made with `+plant_decoder_fault` (hashes ed733036... and 63c469fa...) |
 | serializer_from_vout_clk | i60 | a pin serializer phased from `vout_clk` sends pixel 0 first, and its sample stream decodes to the same frames |
 | s1_core_reset_capture_whole | s1_core | core reset during a read burst on channel A in mid-field, every complete field whole in a slot of channel A, FW_DROPPED and OVERFLOWS unchanged |
 | s1_output_reset_writer_whole | s1_output | output reset during a frame writer burst on channel B, fields and job frames whole, no job abandoned |
