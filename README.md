@@ -605,6 +605,10 @@ Weaknesses:
   from the interlaced inputs, with no underflow or overflow. The
   specification's bandwidth section gives the long-burst limit of 513 MB/s.
   The full-size runs are on the FPGA wrapper set at seed 1 only.
+- `make release` hands its `-j4` slots out in the order of its target list,
+  and in the release 6.0 run the full-size simulation binary was still
+  compiling when the first slots were given out, so `sim-full` started about
+  20 minutes in and set the wall time of 48 min (`runs/2026-12-23-release6`).
 
 - Loss jobs are tested at CI size in both formats and at full size once
   (`full_loss_1080i60`, one preview write). The branch in which a loss job
