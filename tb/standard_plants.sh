@@ -29,20 +29,27 @@ plant() {
   grep -qx "$copy" "$out/$name/files.f" || { echo "$name: $file is not in rtl/files_fpga.f"; exit 2; }
 }
 
-# The formatter takes the register at every line start
-plant line_start rtl/output/output_formatter.sv \
-  's/^  logic \[H_BITS-1:0\] sav_clock, last_clock;$/  logic [H_BITS-1:0] sav_clock, last_clock, h_count;/' \
-  '/^  logic \[H_BITS-1:0\] h_count;$/d' \
-  "0,/end else if (frame_start) begin/s//end else if (h_count == '0) begin/"
+# The formatter takes the register at every line start. The edits are given
+# to the command and arguments before them, a top-level or a unit plant.
+line_start_edits() {
+  "$@" \
+    's/^  logic \[H_BITS-1:0\] sav_clock, last_clock;$/  logic [H_BITS-1:0] sav_clock, last_clock, h_count;/' \
+    '/^  logic \[H_BITS-1:0\] h_count;$/d' \
+    "0,/end else if (frame_start) begin/s//end else if (h_count == '0) begin/"
+}
+line_start_edits plant line_start rtl/output/output_formatter.sv
 # The formatter returns to 1080p60 on its own reset and takes the register
 # on the last clock of a frame, so not at the release of a reset
-plant reset_60 rtl/output/output_formatter.sv \
-  's/^  logic \[H_BITS-1:0\] sav_clock, last_clock;$/  logic [H_BITS-1:0] sav_clock, last_clock, h_count;\n  logic [10:0] line_count;/' \
-  '/^  logic \[H_BITS-1:0\] h_count;$/d' \
-  '/^  logic \[10:0\]       line_count;$/d' \
-  '0,/or negedge por_n)/s//or negedge rst_n)/' \
-  '0,/if (!por_n) begin/s//if (!rst_n) begin/' \
-  "0,/end else if (frame_start) begin/s//end else if (h_count == last_clock \&\& line_count == 11'(V_TOTAL)) begin/"
+reset_60_edits() {
+  "$@" \
+    's/^  logic \[H_BITS-1:0\] sav_clock, last_clock;$/  logic [H_BITS-1:0] sav_clock, last_clock, h_count;\n  logic [10:0] line_count;/' \
+    '/^  logic \[H_BITS-1:0\] h_count;$/d' \
+    '/^  logic \[10:0\]       line_count;$/d' \
+    '0,/or negedge por_n)/s//or negedge rst_n)/' \
+    '0,/if (!por_n) begin/s//if (!rst_n) begin/' \
+    "0,/end else if (frame_start) begin/s//end else if (h_count == last_clock \&\& line_count == 11'(V_TOTAL)) begin/"
+}
+reset_60_edits plant reset_60 rtl/output/output_formatter.sv
 # The register is cleared by the output soft reset
 plant register_soft_reset rtl/host/regs_output.sv \
   's/always_ff @(posedge clk or negedge por_n)/always_ff @(posedge clk or negedge rst_n)/' \
@@ -107,17 +114,8 @@ unit_plant() {
   esac
 }
 
-unit_plant unit_line_start \
-  's/^  logic \[H_BITS-1:0\] sav_clock, last_clock;$/  logic [H_BITS-1:0] sav_clock, last_clock, h_count;/' \
-  '/^  logic \[H_BITS-1:0\] h_count;$/d' \
-  "0,/end else if (frame_start) begin/s//end else if (h_count == '0) begin/"
-unit_plant unit_reset_60 \
-  's/^  logic \[H_BITS-1:0\] sav_clock, last_clock;$/  logic [H_BITS-1:0] sav_clock, last_clock, h_count;\n  logic [10:0] line_count;/' \
-  '/^  logic \[H_BITS-1:0\] h_count;$/d' \
-  '/^  logic \[10:0\]       line_count;$/d' \
-  '0,/or negedge por_n)/s//or negedge rst_n)/' \
-  '0,/if (!por_n) begin/s//if (!rst_n) begin/' \
-  "0,/end else if (frame_start) begin/s//end else if (h_count == last_clock \&\& line_count == 11'(V_TOTAL)) begin/"
+line_start_edits unit_plant unit_line_start
+reset_60_edits unit_plant unit_reset_60
 # The restart lead of 1080p60 at either standard
 unit_plant unit_lead_60 \
   "s/lead_lines <= standard_select ? LEAD_BITS'(LEAD_50) : LEAD_BITS'(LEAD_60);/lead_lines <= LEAD_BITS'(LEAD_60);/"

@@ -298,6 +298,29 @@ static void scenario_i60(Run& r) {
     r.cases.end(std::to_string(b.serial_frame_hashes.size()) + " serial frames decoded");
 }
 
+// Every shown bypass frame is a whole source picture after rounding. Each
+// decoded frame is also handed to also, when given.
+static void frame_whole_case(Run& r, const std::string& name, const vpu_ref::Pattern& pattern,
+                             const std::function<void(const OutputFrame&)>& also = nullptr) {
+    Bench& b = r.b;
+    r.cases.begin(name);
+    long checked = 0;
+    b.on_output = [&](const OutputFrame& f, int kind, long j) {
+        if (also) also(f);
+        if (kind != 1) return;
+        bool found = false;
+        for (long n = std::max(0L, b.source->picture_count() - 12); n <= b.source->picture_count() && !found; ++n)
+            found = b.frame_words(vpu_ref::pattern_frame(pattern, int(n), b.p.h_active, b.p.v_active)) == f.words;
+        ++checked;
+        if (!found) b.fail("output frame " + std::to_string(f.index) + " of job " + std::to_string(j) +
+                           " is no whole source picture");
+    };
+    r.wait_frames(6, 400);
+    b.on_output = nullptr;
+    r.cases.check(checked >= 3, "only " + std::to_string(checked) + " frames checked");
+    r.cases.end(std::to_string(checked) + " frames equal to source pictures");
+}
+
 static void scenario_p30(Run& r) {
     Bench& b = r.b;
     auto pattern = vpu_ref::pattern_ramp();
@@ -312,22 +335,7 @@ static void scenario_p30(Run& r) {
     r.compare_counters(true, true);
     r.cases.end("jobs " + std::to_string(b.jobs.size()) + ", shown " + std::to_string(b.shown));
 
-    // Every shown bypass frame is a whole source picture after rounding
-    r.cases.begin("p30_frame_whole");
-    long checked = 0;
-    b.on_output = [&](const OutputFrame& f, int kind, long j) {
-        if (kind != 1) return;
-        bool found = false;
-        for (long n = std::max(0L, b.source->picture_count() - 12); n <= b.source->picture_count() && !found; ++n)
-            found = b.frame_words(vpu_ref::pattern_frame(pattern, int(n), b.p.h_active, b.p.v_active)) == f.words;
-        ++checked;
-        if (!found) b.fail("output frame " + std::to_string(f.index) + " of job " + std::to_string(j) +
-                           " is no whole source picture");
-    };
-    r.wait_frames(6, 400);
-    b.on_output = nullptr;
-    r.cases.check(checked >= 3, "only " + std::to_string(checked) + " frames checked");
-    r.cases.end(std::to_string(checked) + " frames equal to source pictures");
+    frame_whole_case(r, "p30_frame_whole", pattern);
 }
 
 static void scenario_detail(Run& r, double core_mhz) {
@@ -4943,7 +4951,7 @@ static void scenario_usb_flags(Run& r) {
 static void scenario_i50_p50_smoke(Run& r) {
     Bench& b = r.b;
     b.set_source(fifty_hz(format_i()), vpu_ref::pattern_moving_box(3));
-    b.frame_period_out_ps = double(b.p.h_total_50) / 2 * b.p.v_total * b.clocks[FAST].period_ps * 2;
+    b.frame_period_out_ps = b.frame_period_of(b.p.h_total_50);
     r.startup();
 
     r.cases.begin("i50_p50_smoke");
@@ -5009,7 +5017,7 @@ static void scenario_full(Run& r, const FullPairing& pairing) {
     vpu_ref::SourceFormat format = pairing.progressive ? vpu_ref::source_1080p() : vpu_ref::source_1080i();
     b.set_source(pairing.fifty_in ? fifty_hz(format) : format, vpu_ref::pattern_moving_box(8));
     const int line_out = pairing.fifty_out ? b.p.h_total_50 : b.p.h_total;
-    b.frame_period_out_ps = double(line_out) / 2 * b.p.v_total * b.clocks[FAST].period_ps * 2;
+    b.frame_period_out_ps = b.frame_period_of(line_out);
     r.startup();
     r.cases.begin(pairing.name);
 
@@ -6149,13 +6157,13 @@ static double select_output_50(Run& r) {
     double written = b.now_ps;
     bool in_use = false;
     for (int n = 0; n < 40 && !in_use; ++n) {
-        in_use = (b.read_ok(reg::OUTPUT_STATUS) >> 5 & 1) != 0;
+        in_use = status_standard(b) != 0;
         if (!in_use) b.run_for(b.frame_period_out_ps * 0.25e-6);
     }
     r.cases.check(in_use, "output STATUS bit 5 still 0 ten frames after OUTPUT_STANDARD was set to 1");
     uint32_t standard = b.read_ok(reg::OUTPUT_STANDARD);
     r.cases.check(standard == 1, "OUTPUT_STANDARD reads " + Run::hex(standard));
-    b.frame_period_out_ps = double(b.p.h_total_50) / 2 * b.p.v_total * b.clocks[FAST].period_ps * 2;
+    b.frame_period_out_ps = b.frame_period_of(b.p.h_total_50);
     return written;
 }
 
@@ -6193,23 +6201,7 @@ static void scenario_in50(Run& r, bool interlaced) {
     b.on_output = nullptr;
     if (interlaced) return;
 
-    // Every shown bypass frame is a whole source picture after rounding
-    r.cases.begin("p25_frame_whole");
-    long checked = 0;
-    b.on_output = [&](const OutputFrame& f, int kind, long j) {
-        watch.see(f);
-        if (kind != 1) return;
-        bool found = false;
-        for (long n = std::max(0L, b.source->picture_count() - 12); n <= b.source->picture_count() && !found; ++n)
-            found = b.frame_words(vpu_ref::pattern_frame(pattern, int(n), b.p.h_active, b.p.v_active)) == f.words;
-        ++checked;
-        if (!found) b.fail("output frame " + std::to_string(f.index) + " of job " + std::to_string(j) +
-                           " is no whole source picture");
-    };
-    r.wait_frames(6, 400);
-    b.on_output = nullptr;
-    r.cases.check(checked >= 3, "only " + std::to_string(checked) + " frames checked");
-    r.cases.end(std::to_string(checked) + " frames equal to source pictures");
+    frame_whole_case(r, "p25_frame_whole", pattern, [&](const OutputFrame& f) { watch.see(f); });
 }
 
 // Any input to 1080p50, selected before the first job frame reaches the

@@ -99,6 +99,16 @@ module tb_capture_rx;
     return length == H_TOTAL ? 1 : length == H_TOTAL_50 ? 2 : 0;
   endfunction
 
+  // Model state after a capture reset
+  function automatic void model_reset();
+    model_in_field    = 0;
+    model_armed       = 0;
+    model_line_active = 0;
+    model_seq         = 0;
+    model_last_eav    = -1;
+    model_length      = 0;
+  endfunction
+
   function automatic int model_take_eav();
     int length;
     length = -1;
@@ -461,12 +471,7 @@ module tb_capture_rx;
     rst_n <= 1'b0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
-    model_in_field    = 0;
-    model_armed       = 0;
-    model_line_active = 0;
-    model_seq         = 0;
-    model_last_eav    = -1;
-    model_length      = 0;
+    model_reset();
     repeat (2) @(posedge clk);
     gen_line(1'b0, 1'b1, H_ACTIVE, 1'b0, -1);
     check("first EAV after reset gives no length", line_length == 0 && line_family == 0);
@@ -533,12 +538,7 @@ module tb_capture_rx;
     repeat (2) @(posedge clk);
     check("reset clears INPUT_LINE", line_length == 0 && line_family == 0);
     rst_n <= 1'b1;
-    model_in_field    = 0;
-    model_armed       = 0;
-    model_line_active = 0;
-    model_seq         = 0;
-    model_last_eav    = -1;
-    model_length      = 0;
+    model_reset();
 
     // Presence toggle runs through a capture reset
     rst_n <= 1'b0;
