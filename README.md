@@ -116,9 +116,10 @@ Release 6.0 is commit 5e830b1. Every figure in the table comes from that
 commit, run in one clean clone with an empty build folder: `.ci/run` first,
 then `make release`, which took 2,878 s (48 min) (`runs/2026-12-23-release6`,
 with the four seeds in `runs/2026-12-23-release6-fullsize`). Later commits
-change documents and run records, and one adds the wrapper-set hash
-comparison at 50 Hz (six cases, testbench only, no RTL change), which
-passed with the CI run of the landing commit.
+change documents and run records, one adds the wrapper-set hash
+comparison at 50 Hz (six cases, testbench only, no RTL change), and one
+(2ae471a) merges repeated testbench code with no change in behaviour; both
+passed `make ci`.
 
 | Target | Figure | Met | Run |
 |---|---|---|---|
