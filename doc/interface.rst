@@ -917,7 +917,8 @@ TRACE_READ of a unit not stopped       Reply 0x85 0x05 (NOT_STOPPED), no samples
                                        The unit goes on recording.
 TRACE_READ of the capture unit while   Indices 0 to 2 can change during the read,
 its clock returns                      because the unit writes up to three
-                                       samples before the loss hold stops it.
+                                       samples before it stops, after a stop
+                                       with or without a declared loss.
 Trace settings written while armed     Taken at the next ARM.
 ARM with the unit's domain in reset    Dropped, and the unit stays as it was.
                                        TRACE_STATUS shows ARMED from the write

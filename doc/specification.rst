@@ -87,9 +87,10 @@ such a line ends its field in error as well (see `Input standards`_).
 
 Capture decodes the TRS from the Y channel. A TRS word is valid when bit 9
 is 1 and bits 5 to 2 equal ``V^H, F^H, F^V, F^V^H``. An invalid one is
-counted in ``TRS_ERRORS``, marks the open field as an error, and is otherwise
-ignored, except by the line measurement below. A field ends at the first
-valid TRS with V = 1.
+counted in ``TRS_ERRORS`` and marks the open field as an error. Because it
+may have been an EAV, it closes an open active line as an EAV would, padding
+a short one, and never counts a line error. It is otherwise ignored, except
+by the line measurement below. A field ends at the first valid TRS with V = 1.
 
 Input standards
 ~~~~~~~~~~~~~~~
@@ -2209,11 +2210,17 @@ its samples kept, when its domain is reset or its clock stops.
   every 18 host clocks from the slowest domain. It then shows the unit as
   STOPPED and takes ``S``, ``n`` and the trigger index, which cannot change
   while the clock is stopped. That record stays until the next ``ARM``.
+- At the declaration the host side also raises a clock-stop flag, which it
+  lowers when the next ``ARM`` is acknowledged. The unit samples the flag
+  through a two-flop synchronizer and stops on the first clock it sees the
+  flag rise. A unit whose clock returns therefore writes at most three
+  samples before it stops, whether the stop ended in a loss hold or was too
+  short for loss detection. These overwrite indices 0 to 2 of the kept
+  record. A clock that returns less than 16 of its clocks and three host
+  clocks before the declaration is declared stopped while it runs, which can
+  leave a record taken during a write and more samples written after it.
 - Capture is the only domain whose clock can stop without a power-on reset,
-  since the other clocks come from PLLs whose lock drives ``arst_n``. The loss
-  hold keeps capture in reset when its clock returns, so the unit writes at
-  most three samples before it stops. These overwrite indices 0 to 2 of the
-  kept record.
+  since the other clocks come from PLLs whose lock drives ``arst_n``.
 - An ``ARM`` while the unit's domain is in reset or its clock is stopped is
   dropped, and the unit stays as it was.
 
@@ -2313,6 +2320,7 @@ What crosses                           Direction  Method
 ARM and STOP, with PRE, MASK, VALUE    host, unit four-phase handshake, settings held until the acknowledge
 state code and acknowledge             unit, host Gray code, one synchronizer
 heartbeat                              unit, host toggle, synchronized alone and edge-detected
+clock-stop flag                        host, unit level, synchronized alone, rising edge detected
 ``S``, ``n``, index, cause, triggered  unit, host held, taken only while stopped or after the clock-stop timeout
 ring read port                         unit, host dual-clock RAM, read only while stopped
 ====================================== ========== ===============================================
@@ -2687,11 +2695,20 @@ bits of the last accepted command stay until the next one is accepted.
 A core reset releases both lines at once, in the middle of a bit if need be,
 and the master then does not hold the bus. A target that was sending a 0 or an
 ACK keeps SDA low. When a START finds SDA low on a bus that the master does
-not hold, the master clocks up to nine bits with SDA released. After the first
-bit whose sample reads SDA high, it sends a STOP, runs the START again from
-step 0 and sets the recovered bit of ``I2C_STATUS``. If SDA is still low after
-nine bits, does not rise at that STOP or is low again at the second START,
-the command ends with a bus error.
+not hold, the master makes up to nine STOP attempts, each one SCL clock with
+the steps of a STOP: SCL pulled low at step 0, SDA pulled low at step 1, SCL
+released at step 5 and SDA released at step 10, while SCL is high. SDA is
+read at step 12. If it reads high, the attempt was a STOP condition, which
+ends the transfer at the target. The master then runs the START again from
+step 0 and sets the recovered bit of ``I2C_STATUS``. If SDA reads low, the
+next attempt follows from step 0. A target that is sending lets SDA go within
+nine clocks, at the latest for the acknowledge bit, where the pulled SDA reads
+as ACK to it. If SDA is still low after the ninth attempt or is low again at
+the second START, the command ends with a bus error.
+
+A STOP made only after SDA has been read high would take a new SCL low phase,
+in which a target still inside its byte can drive its next bit low. Each
+attempt is therefore itself the STOP.
 
 Clocks
 ------
@@ -2745,6 +2762,7 @@ reset pin, PLLs  power-on reset                                   reset synchron
 host, any        trace ``ARM`` and ``STOP`` with their settings   four-phase handshake, held payload
 any, host        trace state code and acknowledge                 Gray code, one synchronizer
 any, host        trace heartbeat                                  two-flop synchronizer, edge detect
+host, any        trace clock-stop flag                            two-flop synchronizer, edge detect
 any, host        trace record and triggered flag                  held payload, taken while stopped
 any, host        trace ring                                       dual-clock RAM, read only while stopped
 ================ ================================================ =====================================
@@ -3067,7 +3085,8 @@ reason given.
   and acknowledge handshake with the trigger settings as held payload, and a
   heartbeat toggle crosses back like the capture presence toggle. The
   architecture's crossing table lists only the trace RAM and status. The
-  heartbeat lets the host stop a unit whose clock has stopped.
+  heartbeat lets the host declare a unit's clock stopped, and a clock-stop
+  flag from the host stops the unit when its clock returns.
 - The tally border is opaque only. The half mix, ``b + (((t - b) * 129 +
   128) >> 8)`` a sample, was built as a subtraction, a rounding add, a
   selection between half and opaque and a final add for each of the four
