@@ -447,9 +447,9 @@ Core, domain 3
 
 .. generated from host/vpuctl/map.toml by host/gen_tables.py: registers core
 
-======= ============== ==== ===== =================================================
+======= ============== ==== ===== ==================================================
 Address Name           Type Reset Meaning
-======= ============== ==== ===== =================================================
+======= ============== ==== ===== ==================================================
 0x000   CONTROL        RW   1     bit 0 start jobs
 0x001   DI_CORING      RW   10    bits 11:0, coring threshold of the motion sum
 0x002   STATUS         RO   0     bit 0 input lost, bit 1 history valid for parity
@@ -459,8 +459,8 @@ Address Name           Type Reset Meaning
 0x004   JOBS_ABANDONED RO   0     jobs abandoned
 0x005   LOSS_EVENTS    RO   0     input losses declared
 0x006   LAST_JOB       RO   0     the last completed job, ``{f0 seq[15:0], 7'b0,
-                                  loss job, mode[1:0], parity, history valid, 2'b0,
-                                  buffer[1:0]}``
+                                  loss job, mode[1:0], parity, history valid (the
+                                  job read its plane as valid), 2'b0, buffer[1:0]}``
 0x007   SCRATCH        RW   0
 0x008   DI_MODE        RW   0     bits 1:0, 0 adaptive, 1 weave only, 2 intra only,
                                   3 blend picture
@@ -471,7 +471,7 @@ Address Name           Type Reset Meaning
                                   128ths
 0x00C   DI_EDGE        RW   20    bits 9:0, margin by which a direction must beat
                                   vertical
-======= ============== ==== ===== =================================================
+======= ============== ==== ===== ==================================================
 
 .. end of generated text
 
@@ -746,7 +746,8 @@ Access to capture while the input is   TIMEOUT, because the loss hold keeps
 lost                                   capture in reset.
 Capture write answered TIMEOUT after   The stop outlasted ``REG_TIMEOUT``
 the capture clock stopped              (17.1 us), which is longer than loss
-                                       detection (2.4 us), so the loss is
+                                       detection (2.4 us at 54 MHz, 1.76 us at
+                                       74.25 MHz), so the loss is
                                        declared and the hold returns the
                                        register to its reset value whether or
                                        not the write was taken. Only when
@@ -898,8 +899,11 @@ field or frame buffer in use           row once, so a frame can show old rows
 Memory reset during a host access      PORT_CLOSED. A write may have reached the
                                        SDRAM in part, as a leading part of its
                                        burst from none to all of its words.
-Memory reset during a video burst      The burst finishes on the SDRAM bus with
-                                       reads dropped and writes masked.
+Memory reset during a video burst      The SDRAM pins take their reset values
+                                       at once, so the burst stops. A write may
+                                       have reached the SDRAM in part.
+Capture, core or output reset during a The burst finishes on the SDRAM bus with
+burst of its port                      reads dropped and writes masked.
 Core or output reset during a host     No effect on the host ports.
 access
 DONE and REQUEST cross a GRANT         Each message carries its buffer or slot,

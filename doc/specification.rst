@@ -669,7 +669,8 @@ Ring manager:
   to FREE first.
 - On DONE with ``ok`` the slot becomes READY. A DONE for a slot the manager
   did not know as WRITER is accepted, because after a core reset the writer's
-  slot is unknown. On DONE without ``ok`` the slot becomes FREE.
+  slot is unknown. On DONE without ``ok`` the slot becomes FREE before the
+  GRANT that answers the DONE is chosen.
 - The epoch advances on input loss, on a DONE with ``restart`` (before that
   field is stored), on a DONE without ``ok``, and when the FIFO it receives on
   reopens after a far reset. The advance on a failed field keeps two fields
@@ -771,8 +772,8 @@ the registers may no longer hold, and no write can replace it while the input
 is lost. The core therefore decides, in its own domain, that the held frame
 is stale:
 
-- ``stale_reset`` is set by a core reset and by a far reset of the ring port,
-  and cleared when a DONE is queued for a finished job.
+- ``stale_reset`` is set by a core reset and by the ring port's
+  ``far_reset`` pulse, and cleared when a DONE is queued for a finished job.
 - ``stale`` is set on any clock on which ``stale_reset`` and the loss level
   are both set. It is cleared by the first GRANT that the core receives while
   ``stale_reset`` is clear, which answers the REQUEST sent after that DONE.
@@ -1577,13 +1578,14 @@ The capture domain runs a divider that toggles a presence bit every 16
 capture clocks. The divider and toggle take the power-on reset only, never the
 loss hold or a host reset of capture. The core synchronizes the toggle and
 declares loss when it sees no edge for ``LOSS_CYCLES`` core clocks (128, 2.4
-us). Loss holds the capture domain in reset through the capture reset
+us at 54 MHz, 1.72 us at 74.25 MHz). Loss holds the capture domain in reset through the capture reset
 synchronizer, advances the ring epoch and clears both history flags. The
 capture FIFO stays open on its memory side until the capture clock returns,
 because a stopped side cannot raise its clear request (see `Dual-clock FIFO
 and its reset`_), and the field writer abandons its open field a few capture
 clocks after the return. The hold is released when the toggle has run without a gap for ``RETURN_CYCLES`` core
-clocks (256, 4.7 us), well inside the 50 us allowed.
+clocks (256, 4.7 us at 54 MHz, 3.4 us at 74.25 MHz), well inside the 50 us
+allowed.
 
 After reset, capture waits for a SAV with V = 0 that follows a line whose
 EAV or SAV had V = 1. That SAV leads the first active line of a field, and
@@ -1676,8 +1678,9 @@ toggle reaches ``loss_detect`` two core clocks later and restarts its quiet
 count one clock after that. ``LOSS_EVENTS`` moves two core clocks after the loss
 level is set. A stop is never declared when the first toggle after the return reaches
 ``loss_detect`` before the earliest set, which holds for a stop shorter than
-``(LOSS_CYCLES - 1) T_core - 30 T_cap`` (1.95 us), and a stop longer than
-``(LOSS_CYCLES + 3) T_core`` (2.43 us) always is.
+``(LOSS_CYCLES - 1) T_core - 30 T_cap`` (1.95 us at 54 MHz, 1.31 us at
+74.25 MHz), and a stop longer than ``(LOSS_CYCLES + 3) T_core`` (2.43 us at
+54 MHz, 1.76 us at 74.25 MHz) always is.
 
 The release band is 17 capture clocks and one core clock wide. It decides the
 first field captured after a return by this rule, which the testbench's
@@ -2959,6 +2962,11 @@ pops five memory clocks late. The FIFO holds at least 768 - 256 = 512 words
 when the request is made, so at least 351 words are left when its data
 arrives.
 
+This margin is a full-size figure. At the short-frame raster a frame has only
+512 words, and its first active line comes four lines (2.6 us) after the
+frame start, against a port-0 wait of up to 2.03 us. There, host bursts on
+channel B can make the first lines of a frame late, and they count in
+``UNDERFLOWS``.
 Pins
 ~~~~
 
