@@ -233,28 +233,30 @@ module capture_rx #(
       if (trs_now) begin
         skip_count <= 2'd3;
 
+        // Close the open line at its EAV, or at a SAV whose EAV was lost. A
+        // TRS with bad protection bits may have been the EAV, so it closes
+        // the line too, and the line is never counted short or long.
+        if (line_active) begin
+          line_active    <= 1'b0;
+          lines          <= lines + 12'd1;
+          ev_line_errors <= xyz_ok && (line_bad || length_bad);
+          pad_count      <= pad_words;
+          if (xyz_ok && length_bad) field_error <= 1'b1;
+          if (xyz_ok && h_bit && eav_seen && !field_length_set) begin
+            field_length     <= measured;
+            field_length_set <= 1'b1;
+          end
+          if (half_valid) begin
+            out_valid  <= 1'b1;
+            out_data   <= {TAG_PIXEL, half_y, half_c, BLACK_PAIR[15:0]};
+            half_valid <= 1'b0;
+          end
+        end
+
         if (!xyz_ok) begin
           ev_trs_errors <= 1'b1;
           if (in_field) field_error <= 1'b1;
         end else begin
-          // Close the open line at its EAV, or at a SAV whose EAV was lost
-          if (line_active) begin
-            line_active    <= 1'b0;
-            lines          <= lines + 12'd1;
-            ev_line_errors <= line_bad || length_bad;
-            pad_count      <= pad_words;
-            if (length_bad) field_error <= 1'b1;
-            if (h_bit && eav_seen && !field_length_set) begin
-              field_length     <= measured;
-              field_length_set <= 1'b1;
-            end
-            if (half_valid) begin
-              out_valid  <= 1'b1;
-              out_data   <= {TAG_PIXEL, half_y, half_c, BLACK_PAIR[15:0]};
-              half_valid <= 1'b0;
-            end
-          end
-
           if (h_bit) begin
             if (v_bit) begin
               armed <= 1'b1;

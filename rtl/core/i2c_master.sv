@@ -216,7 +216,6 @@ module i2c_master (
   logic        recovering;
   logic        waiting;          // SCL released and not yet read high
   logic [19:0] count;            // step clocks, or clocks spent waiting
-  logic        sampled_sda;
 
   stage_t      next_stage;
   logic [3:0]  next_step;
@@ -224,7 +223,6 @@ module i2c_master (
   logic        next_recovering;
   logic        next_scl_oe;
   logic        next_sda_oe;
-  logic        next_sampled_sda;
   logic        enter;
 
   logic        counting;
@@ -236,7 +234,6 @@ module i2c_master (
   logic        abandon;
   logic        last_step;
   logic        sample;
-  logic        sample_value;
 
   assign counting    = !waiting || scl_high;
   assign step_count  = waiting ? 13'd0 : {1'b0, count[11:0]};
@@ -254,7 +251,6 @@ module i2c_master (
 
   // A bit samples SDA as step 7 begins, or when SCL is pulled before it
   assign sample       = stage == STAGE_BIT && ((step_end && step == 4'd6) || (synchronize && step < 4'd7));
-  assign sample_value = sample ? sda_high : sampled_sda;
 
   always_comb begin
     next_stage       = stage;
@@ -263,7 +259,6 @@ module i2c_master (
     next_recovering  = recovering;
     next_scl_oe      = scl_oe;
     next_sda_oe      = sda_oe;
-    next_sampled_sda = sampled_sda;
     enter            = 1'b0;
 
     event_done      = 1'b0;
@@ -310,9 +305,7 @@ module i2c_master (
         end
         STAGE_BIT: begin
           next_bit_index = bit_index + 4'd1;
-          if (recovering) begin
-            if (sample_value) next_stage = STAGE_STOP;
-          end else if (bit_index == 4'd8) begin
+          if (bit_index == 4'd8) begin
             if (command_stop) next_stage = STAGE_STOP;
             else begin
               next_stage = STAGE_IDLE;
@@ -338,14 +331,7 @@ module i2c_master (
 
     // Bit sample
     if (sample) begin
-      next_sampled_sda = sda_high;
-      if (recovering) begin
-        if (!sda_high && bit_index == 4'd8) begin
-          next_stage      = STAGE_IDLE;
-          event_bus_error = 1'b1;
-          event_done      = 1'b1;
-        end
-      end else if (bit_index == 4'd8) begin
+      if (bit_index == 4'd8) begin
         if (command_write) begin
           event_ack  = !sda_high;
           event_nack = sda_high;
@@ -379,7 +365,7 @@ module i2c_master (
                 event_bus_error = 1'b1;
                 event_done      = 1'b1;
               end else begin
-                next_stage      = STAGE_BIT;
+                next_stage      = STAGE_STOP;
                 next_step       = 4'd0;
                 next_bit_index  = 4'd0;
                 next_recovering = 1'b1;
@@ -391,8 +377,7 @@ module i2c_master (
           case (next_step)
             4'd0: next_scl_oe = 1'b1;
             4'd1:
-              if (recovering)             next_sda_oe = 1'b0;
-              else if (bit_index == 4'd8) next_sda_oe = command_read && !command_nack;
+              if (bit_index == 4'd8)      next_sda_oe = command_read && !command_nack;
               else if (command_write)     next_sda_oe = !command_byte[3'd7 - bit_index[2:0]];
               else                        next_sda_oe = 1'b0;
             4'd5: next_scl_oe = 1'b0;
@@ -407,8 +392,15 @@ module i2c_master (
               next_sda_oe   = 1'b0;
               event_release = 1'b1;
             end
+            // A recovery attempt that finds SDA still held starts the next
+            // one at once. A STOP sent only once SDA reads high would give a
+            // target inside its byte one more falling edge to pull SDA low.
             4'd12:
-              if (!sda_high) begin
+              if (!sda_high && recovering && bit_index != 4'd8) begin
+                next_step      = 4'd0;
+                next_bit_index = bit_index + 4'd1;
+                next_scl_oe    = 1'b1;
+              end else if (!sda_high) begin
                 next_stage      = STAGE_IDLE;
                 event_lost      = !recovering;
                 event_bus_error = recovering;
@@ -434,7 +426,6 @@ module i2c_master (
       recovering  <= 1'b0;
       waiting     <= 1'b0;
       count       <= '0;
-      sampled_sda <= 1'b0;
       scl_oe      <= 1'b0;
       sda_oe      <= 1'b0;
     end else if (gated_en) begin
@@ -442,7 +433,6 @@ module i2c_master (
       step        <= next_step;
       bit_index   <= next_bit_index;
       recovering  <= next_recovering;
-      sampled_sda <= next_sampled_sda;
       scl_oe      <= next_scl_oe;
       sda_oe      <= next_sda_oe;
 

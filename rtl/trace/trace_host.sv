@@ -17,6 +17,7 @@ module trace_host (
   output logic [71:0] payload_mask,
   output logic [71:0] payload_value,
   input  logic        acknowledge,
+  output logic        clock_stop,
 
   // state code, heartbeat and held record of the recorder, asynchronous
   input  logic [2:0]  state_code,
@@ -218,6 +219,8 @@ module trace_host (
     if (!rst_n)                        clock_record <= 1'b0;
     else if (take_clock)               clock_record <= 1'b1;
     else if (arm_done && !stopped_seen) clock_record <= 1'b0;
+
+  assign clock_stop = clock_record;
 
   // STATUS
   // In STOPPED the triggered bit comes from the held record, which is taken

@@ -13,6 +13,7 @@ module trace_recorder (
   input  logic [71:0] payload_mask,
   input  logic [71:0] payload_value,
   output logic        acknowledge,
+  input  logic        clock_stop,          // host declared the clock stopped, asynchronous
 
   // state code, heartbeat and held record, read by the host
   output logic [2:0]  state_code,
@@ -33,6 +34,7 @@ module trace_recorder (
   localparam logic [1:0] CAUSE_COMPLETE = 2'd0;
   localparam logic [1:0] CAUSE_STOP     = 2'd1;
   localparam logic [1:0] CAUSE_RESET    = 2'd2;
+  localparam logic [1:0] CAUSE_CLOCK    = 2'd3;
 
   localparam logic [1:0] LEVEL_IDLE      = 2'b00;
   localparam logic [1:0] LEVEL_ARMED     = 2'b01;
@@ -68,14 +70,32 @@ module trace_recorder (
     .q     (domain_up)
   );
 
-  // HEARTBEAT
+  // HEARTBEAT AND CLOCK STOP
+  // The host side raises clock_stop when it declares this clock stopped. A
+  // stop too short for a loss hold brings no domain reset, so the rising
+  // edge stops the unit as its clock returns, before it writes over the
+  // record that the host took.
   logic [4:0] beat_count;
+  logic       clock_stop_seen, clock_stop_last, clock_returned;
 
   always_ff @(posedge clk or negedge por_rst_n)
     if (!por_rst_n) beat_count <= '0;
     else            beat_count <= beat_count + 1'b1;
 
   assign heartbeat = beat_count[4];
+
+  vpu_sync u_clock_stop_sync (
+    .clk   (clk),
+    .rst_n (por_rst_n),
+    .d     (clock_stop),
+    .q     (clock_stop_seen)
+  );
+
+  always_ff @(posedge clk or negedge por_rst_n)
+    if (!por_rst_n) clock_stop_last <= 1'b0;
+    else            clock_stop_last <= clock_stop_seen;
+
+  assign clock_returned = clock_stop_seen && !clock_stop_last;
 
   // HANDSHAKE
   typedef enum logic [1:0] {HS_IDLE, HS_EXECUTED, HS_ACKED} handshake_t;
@@ -182,7 +202,7 @@ module trace_recorder (
   assign trigger_now = running && !triggered && write && &group_match && pre_reached;
   assign last_sample = write && ((trigger_now && pre_full)
                                  || (running && triggered && at_stop));
-  assign stop_now    = running && (last_sample || stop_request || !domain_up);
+  assign stop_now    = running && (last_sample || stop_request || !domain_up || clock_returned);
 
   // STATE CODE
   // Bits 1:0 hold the level in Gray order, swapped while bit 2 is set. A move
@@ -245,7 +265,8 @@ module trace_recorder (
         running       <= 1'b0;
         stopped       <= 1'b1;
         write_gate_en <= 1'b0;
-        stop_cause    <= last_sample ? CAUSE_COMPLETE : stop_request ? CAUSE_STOP : CAUSE_RESET;
+        stop_cause    <= last_sample ? CAUSE_COMPLETE : stop_request ? CAUSE_STOP :
+                         !domain_up ? CAUSE_RESET : CAUSE_CLOCK;
       end
 
       // ARM restarts a running unit as well, and is dropped while the domain

@@ -25,7 +25,7 @@ module trace_unit (
 );
 
   // HANDSHAKE, LEVELS AND HELD RECORD
-  logic        handshake_request, acknowledge;
+  logic        handshake_request, acknowledge, clock_stop;
   logic [1:0]  payload_command;
   logic [10:0] payload_pre;
   logic [71:0] payload_mask, payload_value;
@@ -52,6 +52,7 @@ module trace_unit (
     .payload_mask      (payload_mask),
     .payload_value     (payload_value),
     .acknowledge       (acknowledge),
+    .clock_stop        (clock_stop),
     .state_code        (state_code),
     .heartbeat         (heartbeat),
     .triggered         (triggered),
@@ -79,6 +80,7 @@ module trace_unit (
     .payload_mask      (payload_mask),
     .payload_value     (payload_value),
     .acknowledge       (acknowledge),
+    .clock_stop        (clock_stop),
     .state_code        (state_code),
     .heartbeat         (heartbeat),
     .triggered         (triggered),
