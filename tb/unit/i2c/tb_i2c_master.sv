@@ -157,17 +157,22 @@ module tb_i2c_master;
   real     stop_tail_ns = 0.0;   // rest of the STOP once SDA passes 0.7 VDD, at its own divider
   bit      start_in_high = 1'b0, condition_in_high = 1'b0, bus_busy = 1'b0;
   int      rises_since_start = 0;
+  // SCL of a STOP attempt that finds SDA low stays high at least to the
+  // read at step 12, and at most to the end of step 14
+  bit      recovering = 1'b0;
 
   function automatic void figure(input string name, input real measured, input int steps, input int clocks,
-                                 input real offset_ns = 0.0);
-    real expected;
+                                 input real offset_ns = 0.0, input int most_steps = 0);
+    real expected, longest;
     if (step_ns == 0.0) return;
+    if (most_steps < steps) most_steps = steps;
     expected = steps * step_ns + clocks * clock_period + offset_ns;
-    if (measured < expected - clock_period - 0.01 || measured > expected + clock_period + 0.01) begin
+    longest = most_steps * step_ns + clocks * clock_period + offset_ns;
+    if (measured < expected - clock_period - 0.01 || measured > longest + clock_period + 0.01) begin
       figure_errors++;
       if (figure_errors - figures_before <= 6)
-        $display("  bus figure at %0.3f us: %s %0.1f ns, expected %0d steps and %0d clocks", $realtime / 1000.0,
-                 name, measured, steps, clocks);
+        $display("  bus figure at %0.3f us: %s %0.1f ns, expected %0d%s steps and %0d clocks", $realtime / 1000.0,
+                 name, measured, steps, most_steps > steps ? $sformatf(" to %0d", most_steps) : "", clocks);
     end
   endfunction
 
@@ -190,6 +195,8 @@ module tb_i2c_master;
   // The ninth bit can end a command, which leaves SCL high until the next one
   always @(negedge scl) begin
     if (start_in_high) figure("tHD;STA", $realtime - start_at, 5, 0);
+    else if (!condition_in_high && scl_rose >= 0.0 && recovering)
+      figure("tHIGH of a STOP attempt", $realtime - scl_rose, 7, SEEN_HIGH, target.vil_ns - target.vih_ns, 10);
     else if (!condition_in_high && scl_rose >= 0.0 && rises_since_start % 9 != 0)
       figure("tHIGH", $realtime - scl_rose, 5, SEEN_HIGH, target.vil_ns - target.vih_ns);
     scl_fell = $realtime;
@@ -215,6 +222,7 @@ module tb_i2c_master;
         end
         stop_at = -1.0;
         start_at = $realtime;
+        recovering = 1'b0;
         start_in_high = 1'b1;
         bus_busy = 1'b1;
         rises_since_start = 0;
@@ -508,31 +516,57 @@ module tb_i2c_master;
     finish_case(name, 2, -1);
   endtask
 
-  int rises_at_stop = 0;
+  // SCL rises and the master's SDA pulls in low phases, counted at the last
+  // STOP and START conditions
+  int rises_at_stop = 0, rises_at_start = 0;
+  int sda_pulls = 0, pulls_at_start = 0;
   always @(posedge sda) if (scl === 1'b1) rises_at_stop = target.scl_rises;
+  always @(posedge sda_oe) if (scl === 1'b0) sda_pulls++;
+  always @(negedge sda)
+    if (scl === 1'b1) begin
+      rises_at_start = target.scl_rises;
+      pulls_at_start = sda_pulls;
+    end
 
-  task automatic case_reset_recovery(input string name);
-    logic [31:0] s, value;
-    int rises, recovery_clocks;
-    begin_case();
-    reset_during_read(divider_fast);
-    target.set_mode(STANDARD);
-    rises = target.scl_rises;
+  // The figures of the cut phase are off until the first STOP attempt
+  // pulls SCL low
+  task automatic figures_from_next_fall(input int divider);
     fork
       begin
         @(negedge scl);
         #1;
-        step_ns = 91 * clock_period;
+        step_ns = divider * clock_period;
       end
     join_none
+  endtask
+
+  // The target was sending bits 5 to 8 of a zero byte, so four attempts find
+  // SDA low and the fifth, its acknowledge bit, is the STOP
+  task automatic case_reset_recovery(input string name);
+    logic [31:0] s, value;
+    int rises, acks, nacks, pulls;
+    begin_case();
+    reset_during_read(divider_fast);
+    target.set_mode(STANDARD);
+    rises = target.scl_rises;
+    acks = target.master_acks;
+    nacks = target.master_nacks;
+    pulls = sda_pulls;
+    recovering = 1'b1;
+    figures_from_next_fall(91);
     release_with_command(START | WRITE | CHIP_WRITE);
     wait_idle(s);
+    recovering = 1'b0;
     expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("START after the reset: status %b", s[6:0]));
-    // The release of SCL at the reset clocks bit 4, so bits 5 to 8 and the
-    // ninth bit remain
-    recovery_clocks = rises_at_stop - rises - 1;
-    expect_that(recovery_clocks == 5, $sformatf("%0d recovery clocks, target released SDA after 5",
-                                                recovery_clocks));
+    expect_that(rises_at_stop - rises == 5, $sformatf("STOP in SCL clock %0d of the recovery, want 5",
+                                                      rises_at_stop - rises));
+    expect_that(rises_at_start - rises == 5 && pulls_at_start - pulls == 5,
+                $sformatf("%0d SCL clocks and %0d SDA pulls before the START, want 5 attempts",
+                          rises_at_start - rises, pulls_at_start - pulls));
+    expect_that(target.master_acks == acks && target.master_nacks == nacks,
+                $sformatf("the target took %0d ACKs and %0d NACKs, the STOP must end its byte",
+                          target.master_acks - acks, target.master_nacks - nacks));
+    expect_that(target.written.size() > 0 && target.written[$] == CHIP_WRITE, "address not sent after recovery");
     read_register(DIVIDER, value);
     expect_that(value == 32'h5B, $sformatf("I2C_DIVIDER %h after the reset", value));
     run_command(WRITE | 8'h21, HELD | ACKED, "pointer after recovery");
@@ -544,26 +578,83 @@ module tb_i2c_master;
     finish_case(name, 3, 2);
   endtask
 
-  task automatic case_recovery_stuck(input string name);
+  // A target sending 0xAA is cut by a core reset in the high phase of its
+  // second bit, a 0. Its third bit is a 1, so the first attempt is the STOP.
+  task automatic case_reset_in_read_byte(input string name);
     logic [31:0] s, value;
-    int rises, falls;
+    int rises, pulls;
     begin_case();
+    set_divider(91, STANDARD);
+    target.registers[8'h28] = 8'hAA;
+    target.pointer = 8'h28;
+    run_command(START | WRITE | CHIP_READ, HELD | ACKED, "read address");
+    rises = target.scl_rises;
+    reg_write(COMMAND, READ);
+    wait (target.scl_rises == rises + 2);
+    #(2 * 91 * clock_period);
+    expect_that(scl === 1'b1 && sda === 1'b0 && !sda_oe, $sformatf("SCL %b SDA %b sda_oe %b before the reset",
+                                                                   scl, sda, sda_oe));
+    step_ns = 0.0;
+    rst_n = 1'b0;
+    #2000;
+    expect_that(scl === 1'b1 && sda === 1'b0, $sformatf("SCL %b SDA %b during the reset", scl, sda));
+    rises = target.scl_rises;
+    pulls = sda_pulls;
+    recovering = 1'b1;
+    figures_from_next_fall(91);
+    release_with_command(START | WRITE | CHIP_WRITE);
+    wait_idle(s);
+    recovering = 1'b0;
+    expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("START after the reset: status %b", s[6:0]));
+    expect_that(rises_at_stop - rises == 1, $sformatf("STOP in SCL clock %0d of the recovery, want 1",
+                                                      rises_at_stop - rises));
+    expect_that(rises_at_start - rises == 1 && pulls_at_start - pulls == 1,
+                $sformatf("%0d SCL clocks and %0d SDA pulls before the START, want one attempt",
+                          rises_at_start - rises, pulls_at_start - pulls));
+    expect_that(target.written.size() > 0 && target.written[$] == CHIP_WRITE, "address not sent after recovery");
+    read_register(ERRORS, value);
+    expect_that(value == 0, $sformatf("I2C_ERRORS %0d after the recovery", value));
+    run_command(WRITE | 8'h29, HELD | ACKED, "pointer after recovery");
+    run_command(WRITE | STOP | 8'h3E, ACKED, "data after recovery");
+    expect_that(target.registers[8'h29] == 8'h3E, "write after recovery lost");
+    read_register(ERRORS, value);
+    expect_that(value == 0, $sformatf("I2C_ERRORS %0d", value));
+    finish_case(name, 2, 2);
+  endtask
+
+  // SDA held low by a target that has lost track of the bus
+  task automatic stuck_after_reset();
     reset_during_read(divider_fast);
     target.sda_stuck = 1'b1;
     target.forget();
-    step_ns = 0.0;
-    target.set_mode(UNCHECKED);
+    target.set_mode(STANDARD);
     @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  task automatic case_recovery_stuck(input string name);
+    logic [31:0] s, value;
+    int rises, falls, pulls;
+    begin_case();
+    stuck_after_reset();
     rises = target.scl_rises;
+    pulls = sda_pulls;
+    recovering = 1'b1;
+    figures_from_next_fall(91);
     run_command(START | WRITE | CHIP_WRITE, BUS_ERROR, "START with SDA stuck low");
-    expect_that(target.scl_rises - rises == 9, $sformatf("%0d recovery clocks, want 9", target.scl_rises - rises));
+    recovering = 1'b0;
+    expect_that(target.scl_rises - rises == 9, $sformatf("%0d STOP attempts, want 9", target.scl_rises - rises));
+    expect_that(sda_pulls - pulls == 9, $sformatf("SDA pulled in %0d attempts, want 9", sda_pulls - pulls));
     expect_that(!scl_oe && !sda_oe, "lines not released after the bus error");
     falls = scl_falls;
     repeat (40 * 91) @(posedge clk);
     expect_that(scl_falls == falls, "SCL pulled after the bus error");
     read_register(ERRORS, value);
     expect_that(value == 1, $sformatf("I2C_ERRORS %0d", value));
+
+    // Freed with SCL high, SDA makes a STOP of its own
+    step_ns = 0.0;
+    target.set_mode(UNCHECKED);
     target.sda_stuck = 1'b0;
     #1000;
     set_divider(divider_fast, FAST);
@@ -572,41 +663,58 @@ module tb_i2c_master;
     finish_case(name, 3, 2);
   endtask
 
-  task automatic case_recovery_stop_fails(input string name);
+  // SDA is let go in the low phase of attempt k, so that attempt is the STOP.
+  // With again set, SDA is pulled once more in the second START before its
+  // check, which another device can do only as a START condition.
+  task automatic case_recovery_freed(input string name, input int k, input bit again);
     logic [31:0] s, value;
-    int rises;
+    int rises, pulls;
     begin_case();
-    reset_during_read(divider_fast);
-    target.sda_stuck = 1'b1;
-    target.forget();
-    step_ns = 0.0;
-    target.set_mode(UNCHECKED);
-    @(negedge clk);
-    rst_n = 1'b1;
+    stuck_after_reset();
     rises = target.scl_rises;
+    pulls = sda_pulls;
+    recovering = 1'b1;
+    figures_from_next_fall(91);
     reg_write(COMMAND, START | WRITE | CHIP_WRITE);
-
-    // SDA is let go for the third recovery clock, and pulled again as the STOP begins
-    wait (target.scl_rises == rises + 2);
+    if (k > 1) wait (target.scl_rises == rises + k - 1);
     @(negedge scl);
     #50;
     target.sda_stuck = 1'b0;
-    @(posedge scl);
-    @(negedge scl);
-    #50;
-    target.sda_stuck = 1'b1;
+    if (again) begin
+      do @(posedge sda); while (scl !== 1'b1);
+      #(8 * 91 * clock_period);
+      step_ns = 0.0;
+      target.set_mode(UNCHECKED);
+      target.sda_stuck = 1'b1;
+    end
     wait_idle(s);
-    expect_that(s == 32'(BUS_ERROR), $sformatf("status %b after the failed STOP", s[6:0]));
-    expect_that(target.scl_rises - rises == 4, $sformatf("%0d SCL pulses, want three bits and the STOP",
-                                                         target.scl_rises - rises));
-    expect_that(!scl_oe && !sda_oe, "lines not released after the bus error");
+    recovering = 1'b0;
+    expect_that(rises_at_stop - rises == k, $sformatf("STOP in SCL clock %0d of the recovery, want %0d",
+                                                      rises_at_stop - rises, k));
+    expect_that(rises_at_start - rises == k && pulls_at_start - pulls == k,
+                $sformatf("%0d SCL clocks and %0d SDA pulls before the START, want %0d attempts",
+                          rises_at_start - rises, pulls_at_start - pulls, k));
     read_register(ERRORS, value);
-    expect_that(value == 1, $sformatf("I2C_ERRORS %0d", value));
-    target.sda_stuck = 1'b0;
-    #1000;
+    if (again) begin
+      // The recovered bit may be set or not, since the STOP did succeed
+      expect_that((s & ~32'(RECOVERED)) == 32'(BUS_ERROR), $sformatf("status %b with SDA low at the second START",
+                                                                    s[6:0]));
+      expect_that(target.scl_rises - rises == k, $sformatf("%0d SCL clocks, want %0d", target.scl_rises - rises, k));
+      expect_that(!scl_oe && !sda_oe, "lines not released after the bus error");
+      expect_that(value == 1, $sformatf("I2C_ERRORS %0d", value));
+      target.sda_stuck = 1'b0;
+      #1000;
+    end else begin
+      expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("status %b after %0d attempts", s[6:0], k));
+      expect_that(value == 0, $sformatf("I2C_ERRORS %0d", value));
+      run_command(STOP, 7'h0, "STOP after recovery");
+    end
     set_divider(divider_fast, FAST);
     run_command(START | WRITE | STOP | CHIP_WRITE, ACKED, "transfer once SDA is free");
-    finish_case(name, 3, 2);
+    // Two STARTs before the reset, the recovery STOP, then the START after it
+    // and its STOP, or the other device's pull and its release, and the last
+    // transfer
+    finish_case(name, 4, 3);
   endtask
 
   // A second master pulls SDA low for bit 2 of the address, a 1 from us
@@ -974,7 +1082,10 @@ module tb_i2c_master;
     case_reset_releases_lines("core_reset_releases_lines");
     case_reset_recovery("core_reset_recovery");
     case_recovery_stuck("recovery_sda_stuck");
-    case_recovery_stop_fails("recovery_stop_fails");
+    case_recovery_freed("recovery_third_attempt", 3, 0);
+    case_recovery_freed("recovery_ninth_attempt", 9, 0);
+    case_recovery_freed("recovery_stop_fails", 3, 1);
+    case_reset_in_read_byte("core_reset_in_read_byte");
     case_scl_stuck("scl_stuck_bus_error");
 
     check("probes_follow_pins", probe_mismatches == 0 && probe_changes > 100,

@@ -666,7 +666,7 @@ A status monitor reads TRACE_STATUS on every host clock where it is selected. It
 
 `tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 71 and 19, and the silicon set again at 74.25 MHz with 98 and 27.
 
-The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 5DT, high (5D + 7)T within a byte, the master's SDA changes DT after SCL falls and 4DT before it rises, tHD;STA 5DT, tSU;STA and tSU;STO (5D + 7)T, and tBUF at least the five steps of the STOP and the ten of the START. Each time is offset by where its ends cross the thresholds on a rising line (see the I2C rise time section). A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
+The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 5DT, high (5D + 7)T within a byte, the master's SDA changes DT after SCL falls and 4DT before it rises, tHD;STA 5DT, tSU;STA and tSU;STO (5D + 7)T, and tBUF at least the five steps of the STOP and the ten of the START. A recovery STOP attempt that finds SDA low keeps SCL high from step 5 at least to its read at step 12 and at most to the end of step 14, so its high phase must lie between (7D + 7)T and (10D + 7)T. Each time is offset by where its ends cross the thresholds on a rising line (see the I2C rise time section). A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
 
 | Case | What it shows |
 |---|---|
@@ -679,8 +679,11 @@ The target checks every bus time against the minimum and maximum of the I2C-bus 
 | arbitration_lost | a second master pulls SDA for a 1 of the address, both lines released |
 | divider_taken_at_accept | a divider written during a command applies from the next one |
 | core_reset_releases_lines | a reset while the master pulls both lines releases them at once |
-| core_reset_recovery | a reset cuts a READ of 0x00, the START in the first clock after it clocks five bits, sends a STOP, starts again and sets recovered |
-| recovery_sda_stuck, recovery_stop_fails | nine clocks and a bus error, or a bus error at the recovery STOP, then an ordinary transfer |
+| core_reset_recovery | a reset cuts a READ of 0x00 in bit 4, and the START in the first clock after it makes five STOP attempts. The fifth, the target's acknowledge bit, is the STOP, with no ACK or NACK taken by the target. The START then runs again and sets recovered |
+| core_reset_in_read_byte | at divider 91, a reset in the SCL high phase of bit 2 of a READ of 0xAA, with the target holding SDA low. The first attempt is the STOP while the target sends its next 1, the address is ACKed with status bus held, ACK and recovered, I2C_ERRORS stays 0 and a later write lands |
+| recovery_third_attempt, recovery_ninth_attempt | SDA let go in the low phase of attempt 3 or 9 makes that attempt the STOP, and the START follows with no SCL clock between |
+| recovery_sda_stuck | nine STOP attempts, each pulling SDA, then a bus error and an ordinary transfer |
+| recovery_stop_fails | SDA let go for attempt 3 and pulled again before the check of the second START, a bus error after three SCL clocks |
 | scl_stuck_bus_error | SCL held low with a divider of 4, bus error 2^20 clocks after the release |
 | clock_synchronization | a second master pulls SCL 0.62 us into the high phase of an address bit, the repeated START and a read bit (before their samples) and 1.5 us into a pointer bit (after it). The master pulls SCL 6.5 to 8.5 clocks later and holds it for five steps, and the data read back is right |
 | scl_taken_before_start, scl_taken_before_stop | SCL pulled 0.7 us after the release of a repeated START or a STOP: arbitration lost, both lines released, no START or STOP on the bus |
