@@ -50,6 +50,7 @@ module tb_capture_rx;
   int mismatches  = 0;
   int extra_words = 0;
   int seen_fields = 0, seen_trs = 0, seen_line = 0, seen_field_err = 0, seen_over = 0;
+  logic [33:0] seen_ends [$];
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -58,6 +59,7 @@ module tb_capture_rx;
           extra_words++;
           if (extra_words < 5) $display("  unexpected word %h at %0t", fifo_wr_data, $time);
         end else begin
+          if (fifo_wr_data[33:32] == 2'b10) seen_ends.push_back(fifo_wr_data);
           if (fifo_wr_data !== expected[0]) begin
             mismatches++;
             if (mismatches < 5) $display("  word %h, expected %h at %0t", fifo_wr_data, expected[0], $time);
@@ -169,13 +171,14 @@ module tb_capture_rx;
     model_clock++;
   endtask
 
+  // A bad TRS has P0 inverted on the Y channel alone
   task automatic send_trs(input bit f, input bit v, input bit h, input bit bad);
     logic [9:0] code;
-    code = xyz(f, v, h) ^ (bad ? 10'h004 : 10'h000);
+    code = xyz(f, v, h);
     send(10'h3FF, 10'h3FF);
     send(10'h000, 10'h000);
     send(10'h000, 10'h000);
-    send(code, code);
+    send(code ^ (bad ? 10'h004 : 10'h000), code);
   endtask
 
   function automatic logic [9:0] pixel_y(input int x, input int line);
@@ -199,10 +202,15 @@ module tb_capture_rx;
 
     // EAV
     send_trs(f, v, 1'b1, bad_eav);
+    // A bad EAV may have been the real one, so it closes the line without
+    // a line error and the next good EAV only restarts the measurement
     if (bad_eav) begin
       exp_trs++;
       if (model_in_field) model_field_error = 1;
-      if (model_line_active) model_line_long = 1;
+      if (model_line_active) begin
+        model_line_active = 0;
+        model_lines++;
+      end
       model_last_eav = -1;
     end else begin
       model_close_line(model_take_eav());
@@ -245,6 +253,7 @@ module tb_capture_rx;
     send_trs(f, v, 1'b0, 1'b0);
     if (v) begin
       model_armed = 1;
+      if (model_in_field) model_end_field();
     end else begin
       if (model_line_active) model_close_line(-1);
       if (model_armed && !model_in_field) begin
@@ -402,6 +411,33 @@ module tb_capture_rx;
     toggle_last = presence_toggle;
   end
 
+  // The field with the bad EAV ends in error with all its lines, and the
+  // three fields after it are clean
+  task automatic bad_eav_in_field(input string name, input int field, input int line);
+    frame_t frame;
+    int     trs_before, line_before, field_before, ends_before;
+    bit     ends_ok;
+    trs_before   = seen_trs;
+    line_before  = seen_line;
+    field_before = seen_field_err;
+    ends_before  = seen_ends.size();
+    frame = clean_frame(0);
+    frame.bad_eav_field = field;
+    frame.bad_eav_line  = line;
+    gen_frame(frame);
+    gen_frame(clean_frame(0));
+    settle();
+    check({name, ", words"}, stream_match());
+    check({name, ", events"}, counters_match() && seen_trs == trs_before + 1 && seen_line == line_before &&
+          seen_field_err == field_before + 1);
+    ends_ok = seen_ends.size() == ends_before + 4;
+    for (int i = ends_before; ends_ok && i < seen_ends.size(); i++)
+      if (seen_ends[i] !== {2'b10, 12'(V_ACTIVE / 2), 18'b0, 1'b0, i == ends_before}) ends_ok = 0;
+    if (!ends_ok)
+      foreach (seen_ends[i]) if (i >= ends_before) $display("  END %h", seen_ends[i]);
+    check({name, ", END words"}, ends_ok);
+  endtask
+
   // SCENARIOS
   initial begin
     frame_t frame;
@@ -441,7 +477,14 @@ module tb_capture_rx;
     settle();
     check("TRS error, short and long lines, words", stream_match());
     // The next good EAV after the bad one only restarts the measurement
-    check("TRS error, short and long lines, events", counters_match() && exp_trs == 1 && exp_line == 3);
+    check("TRS error, short and long lines, events", counters_match() && exp_trs == 1 && exp_line == 2);
+
+    // Bad EAV on a middle, the first and the last active line of field 1.
+    // The last one is the EAV of the next blanking line, so the SAV after it
+    // ends the field.
+    bad_eav_in_field("bad EAV on a middle active line", 0, V_BLANK + 4);
+    bad_eav_in_field("bad EAV on the first active line", 0, V_BLANK + 1);
+    bad_eav_in_field("bad EAV on the last active line", 1, 0);
 
     // Full FIFO through field 1, closed FIFO through the next field 1
     frame = clean_frame(0);
