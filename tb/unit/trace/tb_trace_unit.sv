@@ -628,6 +628,93 @@ module tb_trace_unit;
     finish_case(name);
   endtask
 
+  // CLOCK STOPS WITHOUT A DOMAIN RESET
+  // The probed clock stops for 90 host clocks (1.5 us), past the declaration
+  // after 64 host clocks without a heartbeat edge, and runs again with the
+  // domain never reset. The record is read once the clock has run for
+  // longer than the ring, so a unit that went on writing shows it.
+  localparam int DECLARED_STOP = 90, SHORT_STOP = 12;
+
+  task automatic case_declared_stop(input string name, input int samples);
+    logic [31:0] s, declared, last_count, oldest;
+    int n, clocks, first;
+    set_no_trigger();
+    arm(0);
+    wait_count(arm_count + 32'(samples));
+    @(negedge clk);
+    probed_run = 1'b0;
+    @(posedge host_clk);
+    last_count = count;
+    clocks = 0;
+    do begin
+      read_status(s);
+      clocks++;
+    end while (s[1:0] != 2'd3 && clocks < 80);
+    declared = s;
+    n = held(s);
+    $display("  %s: STOPPED %0d host clocks into the stop, %0d samples held", name, clocks, n);
+    expect_that(clocks >= 40 && clocks < 80, $sformatf("STOPPED %0d host clocks after the clock stopped", clocks));
+    expect_that(s[1:0] == 2'd3 && s[5:4] == CAUSE_CLOCK && !s[2], $sformatf("status %s with the clock stopped",
+                                                                             show(s)));
+    if (samples < RING - 64) expect_that(n >= samples - 64 && n <= samples + 64,
+                                         $sformatf("%0d samples held after about %0d", n, samples));
+    else                     expect_that(n == RING, $sformatf("%0d samples held after %0d", n, samples));
+    while (clocks < DECLARED_STOP) begin
+      read_status(s);
+      clocks++;
+    end
+    probed_run = 1'b1;
+
+    hold_status(host_clocks(RING), declared, "after the clock returned");
+    if (n < 1 || n > RING) n = RING;
+
+    // The three oldest ring entries may hold the first samples after the return
+    read_record(RING - n, RING - 1);
+    first = n == RING ? 3 : RING - n;
+    expect_contiguous(first, RING - 1);
+    expect_that(record[RING - 1] === pattern(last_count - 32'd3),
+                $sformatf("last sample count %0d, last probed edge made count %0d", record[RING - 1][31:0],
+                          last_count));
+    if (n < RING) expect_first_sample(RING - n);
+    else begin
+      oldest = last_count - 32'd3 - 32'(RING - 1);
+      for (int i = 0; i < 3; i++)
+        expect_that(record[i] === pattern(oldest + 32'(i)) || (record[i] === pattern(record[i][31:0]) &&
+                                                                 record[i][31:0] + 32'd2 >= last_count &&
+                                                                 record[i][31:0] <= last_count + 32'd2),
+                    $sformatf("index %0d holds count %0d after the return", i, record[i][31:0]));
+    end
+    finish_case(name);
+  endtask
+
+  // A stop of 12 host clocks is never declared, so the unit goes on
+  // recording across it and a STOP ends the record as usual
+  task automatic case_short_stop(input string name);
+    logic [31:0] s, stop_count;
+    int n;
+    set_no_trigger();
+    arm(0);
+    wait_count(arm_count + 32'd600);
+    @(negedge clk);
+    probed_run = 1'b0;
+    repeat (SHORT_STOP) @(posedge host_clk);
+    probed_run = 1'b1;
+    hold_status(200, 32'h1, "after a short clock stop");
+    stop_count = count;
+    stop_unit();
+    wait_stopped(400, s);
+    n = held(s);
+    expect_that(s[5:4] == CAUSE_STOP && !s[2], $sformatf("status %s", show(s)));
+    if (n >= 1 && n <= RING) begin
+      read_record(RING - n, RING - 1);
+      expect_contiguous(RING - n, RING - 1);
+      if (n < RING) expect_first_sample(RING - n);
+      expect_that(record[RING - 1][31:0] + 32'd3 >= stop_count && record[RING - 1][31:0] <= stop_count + 32'd64,
+                  $sformatf("last sample count %0d, STOP written at %0d", record[RING - 1][31:0], stop_count));
+    end
+    finish_case(name);
+  endtask
+
   task automatic case_registers(input string name);
     logic [31:0] value, s;
     logic        hit;
@@ -790,6 +877,10 @@ module tb_trace_unit;
     case_clock_return("clock_return_in_reset");
     repeat (100) @(posedge host_clk);
     case_mask_zero("rearm_after_clock_return", 20);
+    case_short_stop("clock_stop_too_short_to_declare");
+    case_declared_stop("clock_return_without_reset", 3000);
+    case_declared_stop("rearm_after_declared_stop", 1000);
+    case_mask_zero("rearm_after_second_return", 40);
 
     check("status_sequence", monitor_errors == 0, $sformatf("%0d monitor errors", monitor_errors));
     $display("%0d passed, %0d failed", passed, failed);

@@ -662,6 +662,9 @@ A status monitor reads TRACE_STATUS on every host clock where it is selected. It
 | arm_dropped_clock_stopped | no ARMED at all once the clock is declared stopped |
 | clock_return_in_reset | the clock returns under reset, only indices 0 to 2 change, status kept |
 | rearm_after_domain_reset, rearm_after_clock_return | ordinary records afterwards |
+| clock_stop_too_short_to_declare | a stop of 12 host clocks is not declared, the unit stays ARMED across it, and a STOP gives a record without a gap |
+| clock_return_without_reset | a stop of 90 host clocks (1.5 us) with no domain reset is declared with cause 3, and the clock runs again. The status holds for as long as the ring takes to fill, and the 2048 samples end two clocks before the stop. Indices 0 to 2 may hold the three samples that follow the record |
+| rearm_after_declared_stop, rearm_after_second_return | an ARM after that return records about 1000 samples, a second declared stop keeps them in the same way, and a third ARM gives an ordinary record |
 | status_sequence | no monitor error in the run |
 
 ## I2C master suite
@@ -705,6 +708,9 @@ Each check of the two suites was seen to fail on a planted fault in a copy of th
 | trigger mask ignored, or the trigger index stepped by two | the PRE, pattern and stop cases |
 | mask and value used live instead of taken at ARM | settings_while_armed |
 | clock-stop timeout of 24 host clocks | clock_stop_during_capture (STOPPED after 13 and 25 host clocks) |
+| clock-stop timeout of 12 host clocks | clock_stop_too_short_to_declare at 135 MHz (STOPPED with 594 samples during the 12-clock stop), every record at 54 MHz |
+| the trace unit of 49e4d96, which writes on after a declared stop | clock_return_without_reset, rearm_after_declared_stop (`last sample count 24874, last probed edge made count 18733`) |
+| the I2C master of 49e4d96, which clocks recovery bits and then sends a STOP in a new SCL period | core_reset_recovery, core_reset_in_read_byte (`status 0010000`, the address never sent), every other recovery case (one SCL clock too many, no SDA pull in the attempts) |
 | ARM taken in reset and after a clock stop | every dropped-ARM case, clock_return_in_reset |
 | ARM of a running unit ignored, later command not replacing a waiting one | rearm cases, command_queue |
 | domain reset flag taken synchronously, or the stop taken before the synchronizer | domain_reset_during_capture (4 samples, last not in reset) |
