@@ -528,6 +528,10 @@ module tb_i2c_master;
       pulls_at_start = sda_pulls;
     end
 
+  function automatic string clock_of(input int at, input int from, input string what);
+    return at < from ? $sformatf("no %s", what) : $sformatf("%s in SCL clock %0d of the recovery", what, at - from);
+  endfunction
+
   // The figures of the cut phase are off until the first STOP attempt
   // pulls SCL low
   task automatic figures_from_next_fall(input int divider);
@@ -558,8 +562,7 @@ module tb_i2c_master;
     wait_idle(s);
     recovering = 1'b0;
     expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("START after the reset: status %b", s[6:0]));
-    expect_that(rises_at_stop - rises == 5, $sformatf("STOP in SCL clock %0d of the recovery, want 5",
-                                                      rises_at_stop - rises));
+    expect_that(rises_at_stop - rises == 5, {clock_of(rises_at_stop, rises, "STOP"), ", want 5"});
     expect_that(rises_at_start - rises == 5 && pulls_at_start - pulls == 5,
                 $sformatf("%0d SCL clocks and %0d SDA pulls before the START, want 5 attempts",
                           rises_at_start - rises, pulls_at_start - pulls));
@@ -606,9 +609,9 @@ module tb_i2c_master;
     wait_idle(s);
     recovering = 1'b0;
     expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("START after the reset: status %b", s[6:0]));
-    expect_that(rises_at_stop - rises == 1, $sformatf("STOP in SCL clock %0d of the recovery, want 1",
-                                                      rises_at_stop - rises));
+    expect_that(rises_at_stop - rises == 1, {clock_of(rises_at_stop, rises, "STOP"), ", want 1"});
     expect_that(rises_at_start - rises == 1 && pulls_at_start - pulls == 1,
+                rises_at_start < rises ? "no START" :
                 $sformatf("%0d SCL clocks and %0d SDA pulls before the START, want one attempt",
                           rises_at_start - rises, pulls_at_start - pulls));
     expect_that(target.written.size() > 0 && target.written[$] == CHIP_WRITE, "address not sent after recovery");
@@ -619,6 +622,12 @@ module tb_i2c_master;
     expect_that(target.registers[8'h29] == 8'h3E, "write after recovery lost");
     read_register(ERRORS, value);
     expect_that(value == 0, $sformatf("I2C_ERRORS %0d", value));
+
+    // A target left inside its byte would hold SDA for the cases after this one
+    if (why != "") begin
+      target.forget();
+      #2000;
+    end
     finish_case(name, 2, 2);
   endtask
 
@@ -689,8 +698,7 @@ module tb_i2c_master;
     end
     wait_idle(s);
     recovering = 1'b0;
-    expect_that(rises_at_stop - rises == k, $sformatf("STOP in SCL clock %0d of the recovery, want %0d",
-                                                      rises_at_stop - rises, k));
+    expect_that(rises_at_stop - rises == k, {clock_of(rises_at_stop, rises, "STOP"), $sformatf(", want %0d", k)});
     expect_that(rises_at_start - rises == k && pulls_at_start - pulls == k,
                 $sformatf("%0d SCL clocks and %0d SDA pulls before the START, want %0d attempts",
                           rises_at_start - rises, pulls_at_start - pulls, k));
