@@ -498,6 +498,8 @@ INPUT_LINE is read wherever a case reads the capture counters. A read samples th
 
 At CI size the core takes every 1080i60 field (16.8 us apart), which is more often than a 1080p50 frame (18.75 us), so out50_from_i60 must drop frames and is held to the testbench's count. The full-size core rate is below the output rate in every pairing. out50_from_i60_core30 runs the core at 30 MHz so that a job outlasts a field, as at full size, and no frame may be dropped there. The other three pairings to 1080p50 drop none at 54 MHz.
 
+The capture_rx unit bench sends a bad EAV (P0 inverted on the Y channel, 0x274 sent as 0x270, the C channel well formed) on a middle active line, on the first active line and on the last active line of field 1 of a 1080i frame. The last of these is the EAV of the next blanking line, so the field ends at that line's SAV, the first valid TRS with V = 1. In each case TRS_ERRORS and FIELD_ERRORS move by one and LINE_ERRORS does not, the field ends with its 8 lines and the error bit, and the three fields after it end clean. The bench's model closes the line at the bad EAV and drops the measurement across it, so after a bad EAV on the first active line the third active line sets the field's length. On 49e4d96 each of the three cases counts one line error too many (`line 4/2` in the middle case, with the count carried from the case before).
+
 `tb/line_plants.sh` plants each fault below in a copy under `build/line_plants/`, checks that each edit changed its file, builds RTL copies on the FPGA set from a file list that names the copy, and runs the named cases, the capture_rx unit bench (`ONLY=capture_rx CAPTURE_RTL=copy`) or the reference tests on a copy of `ref/`. It exits 0 when every plant fails a case, 1 when one passes them all, and 2 when a plant cannot be made, built or run, and takes about 7 minutes with `JOBS=4`. `make plants` runs it. Every plant was caught:
 
 | Plant | Caught by |
@@ -508,7 +510,7 @@ At CI size the core takes every 1080i60 field (16.8 us apart), which is more oft
 | first EAV after a reset measured | first EAV after reset gives no length, INPUT_LINE after every EAV |
 | length without saturation | a line of 5072 clocks reads 4095 |
 | length and family kept through a reset | reset clears INPUT_LINE, first EAV after reset gives no length |
-| a TRS with bad protection bits keeps the measurement across it | TRS error, short and long lines, events (4 line errors against 3), and every later unit check that counts events |
+| a TRS with bad protection bits keeps the measurement across it | TRS error, short and long lines, events (3 line errors against 2), the three bad EAV unit cases, and every later unit check that counts events |
 | output STANDARD reset by the output's soft reset | reset_output_midtraffic_50 (`output STATUS after the release status 0 data 0x00000000`) |
 | formatter that never takes the register | out50_from_p30 (`output STATUS bit 5 still 0 ten frames after OUTPUT_STANDARD was set to 1`) |
 | reference capture without the field rule | capture_trs_error, capture_short_line, capture_long_line, capture_change_in_field, capture_first_line_sets_field_length |
@@ -660,13 +662,16 @@ A status monitor reads TRACE_STATUS on every host clock where it is selected. It
 | arm_dropped_clock_stopped | no ARMED at all once the clock is declared stopped |
 | clock_return_in_reset | the clock returns under reset, only indices 0 to 2 change, status kept |
 | rearm_after_domain_reset, rearm_after_clock_return | ordinary records afterwards |
+| clock_stop_too_short_to_declare | a stop of 12 host clocks is not declared, the unit stays ARMED across it, and a STOP gives a record without a gap |
+| clock_return_without_reset | a stop of 90 host clocks (1.5 us) with no domain reset is declared with cause 3, and the clock runs again. The status holds for as long as the ring takes to fill, and the 2048 samples end two clocks before the stop. Indices 0 to 2 may hold the three samples that follow the record |
+| rearm_after_declared_stop, rearm_after_second_return | an ARM after that return records about 1000 samples, a second declared stop keeps them in the same way, and a third ARM gives an ordinary record |
 | status_sequence | no monitor error in the run |
 
 ## I2C master suite
 
 `tb/unit/i2c/run.sh` builds `i2c_master` with `i2c_target.sv`, a target at address 0x2D that behaves as the register file of an SDI chip. A data byte after the address is the register pointer, later bytes write registers from it, a repeated START with the read bit reads them back, and registers 0x80 and up are read only, so their writes are NACKed. The target changes SDA 150 ns after SCL falls and can stretch SCL after each ninth bit and after every other fall. Both wrapper sets run at 54 MHz with dividers 71 and 19, and the silicon set again at 74.25 MHz with 98 and 27.
 
-The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 5DT, high (5D + 7)T within a byte, the master's SDA changes DT after SCL falls and 4DT before it rises, tHD;STA 5DT, tSU;STA and tSU;STO (5D + 7)T, and tBUF at least the five steps of the STOP and the ten of the START. Each time is offset by where its ends cross the thresholds on a rising line (see the I2C rise time section). A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
+The target checks every bus time against the minimum and maximum of the I2C-bus specification and user manual (characteristics of the SDA and SCL bus lines) for the speed in use. Its own quarter-bit figures are left off (`quarter_ns` 0), and the bench checks the specification's step figures instead, for a step of D clocks of period T, each within one clock: SCL low 5DT, high (5D + 7)T within a byte, the master's SDA changes DT after SCL falls and 4DT before it rises, tHD;STA 5DT, tSU;STA and tSU;STO (5D + 7)T, and tBUF at least the five steps of the STOP and the ten of the START. A recovery STOP attempt that finds SDA low keeps SCL high from step 5 at least to its read at step 12 and at most to the end of step 14, so its high phase must lie between (7D + 7)T and (10D + 7)T. Each time is offset by where its ends cross the thresholds on a rising line (see the I2C rise time section). A stretched low phase is checked against the limits only. Every case fails on a timing error, a step figure off and an unexpected START or STOP count. `+show_timing` prints every violation.
 
 | Case | What it shows |
 |---|---|
@@ -679,8 +684,11 @@ The target checks every bus time against the minimum and maximum of the I2C-bus 
 | arbitration_lost | a second master pulls SDA for a 1 of the address, both lines released |
 | divider_taken_at_accept | a divider written during a command applies from the next one |
 | core_reset_releases_lines | a reset while the master pulls both lines releases them at once |
-| core_reset_recovery | a reset cuts a READ of 0x00, the START in the first clock after it clocks five bits, sends a STOP, starts again and sets recovered |
-| recovery_sda_stuck, recovery_stop_fails | nine clocks and a bus error, or a bus error at the recovery STOP, then an ordinary transfer |
+| core_reset_recovery | a reset cuts a READ of 0x00 in bit 4, and the START in the first clock after it makes five STOP attempts. The fifth, the target's acknowledge bit, is the STOP, with no ACK or NACK taken by the target. The START then runs again and sets recovered |
+| core_reset_in_read_byte | at divider 91, a reset in the SCL high phase of bit 2 of a READ of 0xAA, with the target holding SDA low. The first attempt is the STOP while the target sends its next 1, the address is ACKed with status bus held, ACK and recovered, I2C_ERRORS stays 0 and a later write lands |
+| recovery_third_attempt, recovery_ninth_attempt | SDA let go in the low phase of attempt 3 or 9 makes that attempt the STOP, and the START follows with no SCL clock between |
+| recovery_sda_stuck | nine STOP attempts, each pulling SDA, then a bus error and an ordinary transfer |
+| recovery_stop_fails | SDA let go for attempt 3 and pulled again before the check of the second START, a bus error after three SCL clocks |
 | scl_stuck_bus_error | SCL held low with a divider of 4, bus error 2^20 clocks after the release |
 | clock_synchronization | a second master pulls SCL 0.62 us into the high phase of an address bit, the repeated START and a read bit (before their samples) and 1.5 us into a pointer bit (after it). The master pulls SCL 6.5 to 8.5 clocks later and holds it for five steps, and the data read back is right |
 | scl_taken_before_start, scl_taken_before_stop | SCL pulled 0.7 us after the release of a repeated START or a STOP: arbitration lost, both lines released, no START or STOP on the bus |
@@ -700,6 +708,9 @@ Each check of the two suites was seen to fail on a planted fault in a copy of th
 | trigger mask ignored, or the trigger index stepped by two | the PRE, pattern and stop cases |
 | mask and value used live instead of taken at ARM | settings_while_armed |
 | clock-stop timeout of 24 host clocks | clock_stop_during_capture (STOPPED after 13 and 25 host clocks) |
+| clock-stop timeout of 12 host clocks | clock_stop_too_short_to_declare at 135 MHz (STOPPED with 594 samples during the 12-clock stop), every record at 54 MHz |
+| the trace unit of 49e4d96, which writes on after a declared stop | clock_return_without_reset, rearm_after_declared_stop (`last sample count 24874, last probed edge made count 18733`) |
+| the I2C master of 49e4d96, which clocks recovery bits and then sends a STOP in a new SCL period | core_reset_recovery, core_reset_in_read_byte (`status 0010000`, the address never sent), every other recovery case (one SCL clock too many, no SDA pull in the attempts) |
 | ARM taken in reset and after a clock stop | every dropped-ARM case, clock_return_in_reset |
 | ARM of a running unit ignored, later command not replacing a waiting one | rearm cases, command_queue |
 | domain reset flag taken synchronously, or the stop taken before the synchronizer | domain_reset_during_capture (4 samples, last not in reset) |
