@@ -90,7 +90,7 @@ is 1 and bits 5 to 2 equal ``V^H, F^H, F^V, F^V^H``. An invalid one is
 counted in ``TRS_ERRORS`` and marks the open field as an error. Because it
 may have been an EAV, it closes an open active line as an EAV would, padding
 a short one, and never counts a line error. It is otherwise ignored, except
-by the line measurement below. A field ends at the first valid TRS with V = 1.
+by the line measurement below. A field ends at the first valid EAV with V = 1.
 
 Input standards
 ~~~~~~~~~~~~~~~
@@ -2704,10 +2704,11 @@ released at step 5 and SDA released at step 10, while SCL is high. SDA is
 read at step 12. If it reads high, the attempt was a STOP condition, which
 ends the transfer at the target. The master then runs the START again from
 step 0 and sets the recovered bit of ``I2C_STATUS``. If SDA reads low, the
-next attempt follows from step 0. A target that is sending lets SDA go within
+next attempt follows at once from step 0. A target that is sending lets SDA go within
 nine clocks, at the latest for the acknowledge bit, where the pulled SDA reads
 as ACK to it. If SDA is still low after the ninth attempt or is low again at
-the second START, the command ends with a bus error.
+the second START, the command ends with a bus error (with the recovered bit
+set in the second case).
 
 A STOP made only after SDA has been read high would take a new SCL low phase,
 in which a target still inside its byte can drive its next bit low. Each

@@ -253,7 +253,6 @@ module tb_capture_rx;
     send_trs(f, v, 1'b0, 1'b0);
     if (v) begin
       model_armed = 1;
-      if (model_in_field) model_end_field();
     end else begin
       if (model_line_active) model_close_line(-1);
       if (model_armed && !model_in_field) begin
@@ -480,8 +479,8 @@ module tb_capture_rx;
     check("TRS error, short and long lines, events", counters_match() && exp_trs == 1 && exp_line == 2);
 
     // Bad EAV on a middle, the first and the last active line of field 1.
-    // The last one is the EAV of the next blanking line, so the SAV after it
-    // ends the field.
+    // The last one is the EAV of the next blanking line, so the field ends
+    // at the EAV of the line after it.
     bad_eav_in_field("bad EAV on a middle active line", 0, V_BLANK + 4);
     bad_eav_in_field("bad EAV on the first active line", 0, V_BLANK + 1);
     bad_eav_in_field("bad EAV on the last active line", 1, 0);

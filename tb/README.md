@@ -498,7 +498,7 @@ INPUT_LINE is read wherever a case reads the capture counters. A read samples th
 
 At CI size the core takes every 1080i60 field (16.8 us apart), which is more often than a 1080p50 frame (18.75 us), so out50_from_i60 must drop frames and is held to the testbench's count. The full-size core rate is below the output rate in every pairing. out50_from_i60_core30 runs the core at 30 MHz so that a job outlasts a field, as at full size, and no frame may be dropped there. The other three pairings to 1080p50 drop none at 54 MHz.
 
-The capture_rx unit bench sends a bad EAV (P0 inverted on the Y channel, 0x274 sent as 0x270, the C channel well formed) on a middle active line, on the first active line and on the last active line of field 1 of a 1080i frame. The last of these is the EAV of the next blanking line, so the field ends at that line's SAV, the first valid TRS with V = 1. In each case TRS_ERRORS and FIELD_ERRORS move by one and LINE_ERRORS does not, the field ends with its 8 lines and the error bit, and the three fields after it end clean. The bench's model closes the line at the bad EAV and drops the measurement across it, so after a bad EAV on the first active line the third active line sets the field's length. On 49e4d96 each of the three cases counts one line error too many (`line 4/2` in the middle case, with the count carried from the case before).
+The capture_rx unit bench sends a bad EAV (P0 inverted on the Y channel, 0x274 sent as 0x270, the C channel well formed) on a middle active line, on the first active line and on the last active line of field 1 of a 1080i frame. The last of these is the EAV of the next blanking line, so the field ends one line later, at the first valid EAV with V = 1. In each case TRS_ERRORS and FIELD_ERRORS move by one and LINE_ERRORS does not, the field ends with its 8 lines and the error bit, and the three fields after it end clean. The bench's model closes the line at the bad EAV and drops the measurement across it, so after a bad EAV on the first active line the third active line sets the field's length. On 49e4d96 each of the three cases counts one line error too many (`line 4/2` in the middle case, with the count carried from the case before).
 
 `tb/line_plants.sh` plants each fault below in a copy under `build/line_plants/`, checks that each edit changed its file, builds RTL copies on the FPGA set from a file list that names the copy, and runs the named cases, the capture_rx unit bench (`ONLY=capture_rx CAPTURE_RTL=copy`) or the reference tests on a copy of `ref/`. It exits 0 when every plant fails a case, 1 when one passes them all, and 2 when a plant cannot be made, built or run, and takes about 7 minutes with `JOBS=4`. `make plants` runs it. Every plant was caught:
 
