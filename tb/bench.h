@@ -523,6 +523,11 @@ public:
         if (clocks[CAP].stopped) return;
         last_capture_edge_ps = now_ps;
         top->vin_data = (uint32_t(sample.first) << 10) | sample.second;
+        ++driven_edges;
+        if (driven_keep) {
+            driven.push_back({top->vin_data, presence_level});
+            if (driven.size() > driven_keep) driven.pop_front();
+        }
         if (release_watch) watch_release();
         if (early) early_push(sample);
         if (capture_in_reset && release_ps >= 0 && now_ps >= release_ps - 1.0) {
@@ -564,6 +569,16 @@ public:
     // their first field.
 
     long capture_edges = 0;                       // capture edges, the stopped ones too
+
+    // Input word and modelled presence toggle of each capture edge driven to
+    // the design, the newest driven_keep of them, for the capture trace cases
+    struct DrivenWord {
+        uint32_t vin;
+        bool presence;
+    };
+    size_t driven_keep = 0;
+    long driven_edges = 0;                        // capture edges driven to the design
+    std::deque<DrivenWord> driven;
     double last_capture_edge_ps = -1;             // last edge driven to the design
     double return_ps = -1;                        // t_r, the first capture edge after the return
     double release_ps = -1;                       // pending release of the reference

@@ -4395,6 +4395,226 @@ static void scenario_trace_status(Run& r) {
     b.sync_skew = false;
 }
 
+// TRACE CAPTURE CLOCK STOP SHORTER THAN LOSS DETECTION
+
+// The sample written on a capture edge shows the signals of two edges before
+static const long TRACE_PROBE_LATE = 2;
+
+// Capture samples at indices `first` up, against the words driven to the
+// design, with index 2047 written on driven edge `newest`. Returns the
+// samples that differ and describes the first of them.
+static int capture_samples_differ(const Bench& b, const std::vector<Sample72>& samples, int first, long newest,
+                                  std::string& detail) {
+    int differ = 0;
+    long oldest_kept = b.driven_edges - long(b.driven.size()) + 1;
+    for (size_t n = 0; n < samples.size(); ++n) {
+        int index = first + int(n);
+        long edge = newest - (2047 - index) - TRACE_PROBE_LATE;
+        bool kept = edge >= oldest_kept && edge <= b.driven_edges;
+        const Sample72& s = samples[n];
+        bool same = kept && s.field(71, 52) == b.driven[size_t(edge - oldest_kept)].vin &&
+                    s.bit(8) == b.driven[size_t(edge - oldest_kept)].presence && s.field(3, 0) == 0;
+        if (same) continue;
+        if (!differ++) {
+            char text[160];
+            if (kept)
+                std::snprintf(text, sizeof text, "index %d shows vin_data 0x%05x presence %d, driven 0x%05x presence %d",
+                              index, s.field(71, 52), int(s.bit(8)), b.driven[size_t(edge - oldest_kept)].vin,
+                              int(b.driven[size_t(edge - oldest_kept)].presence));
+            else
+                std::snprintf(text, sizeof text, "index %d falls on an edge no longer kept", index);
+            detail = text;
+        }
+    }
+    return differ;
+}
+
+// Driven edge on which a complete record's newest sample was written, or -1
+static long capture_record_edge(const Bench& b, const std::vector<Sample72>& samples) {
+    std::string unused;
+    long oldest_kept = b.driven_edges - long(b.driven.size()) + 1;
+    for (long newest = b.driven_edges; newest - 2047 - TRACE_PROBE_LATE >= oldest_kept; --newest)
+        if (samples[2047].field(71, 52) == b.driven[size_t(newest - TRACE_PROBE_LATE - oldest_kept)].vin &&
+            capture_samples_differ(b, samples, 0, newest, unused) == 0)
+            return newest;
+    return -1;
+}
+
+// Capture trace records across a capture clock stop that the trace host
+// declares (64 host clocks without a heartbeat edge) and that ends before
+// the earliest loss detection, (LOSS_CYCLES - 1) T_core - 30 T_cap
+static void scenario_trace_short_stop(Run& r, double core_mhz) {
+    Bench& b = r.b;
+    b.clocks[CORE].period_ps = 1e6 / core_mhz;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    b.driven_keep = 1 << 19;
+    r.startup();
+    Trace trace{r, b};
+    StatusMonitor monitor{b};
+    r.wait_jobs(3, 3000);
+    const std::string suffix = core_mhz == CORE_MHZ_DEFAULT ? "" : "_core74";
+    const bool runnable = probe_trace_available();
+    if (runnable) {
+        b.skew_start();
+        b.on_host_edge = [&] { monitor.sample(); };
+    }
+
+    // Stop length
+    // The last heartbeat edge comes at or before t_s and takes up to three
+    // host clocks to reach the quiet count, with one more for the phase.
+    const double host = b.period(HOST), cap = b.period(CAP), core = b.period(CORE);
+    const double declared_by = (64 + 4) * host;
+    const double undeclared_below = (b.p.loss_cycles - 1) * core - 30 * cap;
+    const double length = 0.5 * (declared_by + undeclared_below) - 0.5 * cap;
+    char window[160];
+    std::snprintf(window, sizeof window, "stop %.3f us, declared by %.3f us, no loss below %.3f us", length * 1e-6,
+                  declared_by * 1e-6, undeclared_below * 1e-6);
+    b.note("%s", window);
+
+    struct Stop {
+        double stop_ps = -1, return_ps = -1, declared_ps = -1;
+        long last_edge = 0;
+    };
+    auto arm = [&](int pre, const Sample72& mask, const Sample72& value) {
+        trace.settings(0, pre, mask, value);
+        monitor.arm_sent(0, false);
+        trace.arm(0);
+        monitor.arm_window[0] = false;
+    };
+    auto short_stop = [&] {
+        Stop s;
+        b.stop_clock(CAP);
+        s.stop_ps = b.last_capture_edge_ps;
+        s.last_edge = b.driven_edges;
+        b.run_until([&] {
+            if (s.declared_ps < 0 && (monitor.last[0] & 3) == T_STOPPED) s.declared_ps = b.now_ps;
+            return b.now_ps >= s.stop_ps + length;
+        }, 10);
+        b.start_clock(CAP);
+        r.wait([&] { return b.input_stops.back().return_ps < 1e299; }, 1, "the first capture edge after the return");
+        s.return_ps = b.input_stops.back().return_ps;
+        double stopped = s.return_ps - s.stop_ps;
+        r.cases.check(s.declared_ps > 0 && s.declared_ps < s.return_ps, "trace host showed no STOPPED during the stop");
+        r.cases.check(stopped > declared_by && stopped < undeclared_below,
+                      "stop of " + std::to_string(stopped * 1e-6) + " us outside its window");
+        return s;
+    };
+    auto read_status = [&] { return b.read_ok(Trace::address(0, reg::HOST_TRACE_STATUS)); };
+    auto read_record = [&](int held) {
+        std::vector<Sample72> record;
+        for (int start = 2048 - held; start < 2048; start += 256) {
+            auto part = trace.read_ok(0, start, std::min(256, 2048 - start));
+            record.insert(record.end(), part.begin(), part.end());
+        }
+        return record;
+    };
+
+    // Kept record after the return
+    // Indices 0 to 2 may take the samples written before the unit stops.
+    auto check_kept = [&](const Stop& s, uint32_t status) {
+        TraceStatus kept(status);
+        std::vector<uint32_t> statuses{status};
+        auto record = read_record(kept.held);
+        statuses.push_back(read_status());
+        b.run_for(20);
+        auto again = read_record(kept.held);
+        statuses.push_back(read_status());
+        for (uint32_t v : statuses)
+            r.cases.check(v == status, "TRACE_STATUS " + TraceStatus(v).text() + " after " + kept.text());
+        if (record.size() != size_t(kept.held) || again.size() != size_t(kept.held)) {
+            r.cases.check(false, "record read short");
+            return std::string("record read short");
+        }
+        int first = 2048 - kept.held, skip = std::max(0, 3 - first);
+        std::vector<Sample72> checked(record.begin() + skip, record.end());
+        std::string detail;
+        int differ = capture_samples_differ(b, checked, first + skip, s.last_edge, detail);
+        r.cases.check(differ == 0, std::to_string(differ) + " samples of indices " + std::to_string(first + skip) +
+                                       " to 2047 are not the probe words before the stop, first " + detail);
+        int moved = 0;
+        for (size_t n = size_t(skip); n < record.size(); ++n) moved += !(record[n] == again[n]);
+        r.cases.check(moved == 0, std::to_string(moved) + " samples above index 2 changed between two reads");
+        return std::to_string(differ) + " of " + std::to_string(checked.size()) + " samples differ";
+    };
+
+    Sample72 mask, value;
+
+    // Never-matching trigger, record full at the stop
+    r.cases.begin("trace_capture_short_stop" + suffix);
+    if (!runnable) {
+        r.cases.check(false, "this build has no probe of the trace status word");
+        r.cases.end();
+        return;
+    }
+    r.cases.check(declared_by + 4 * host < undeclared_below, std::string("no room for the stop: ") + window);
+    never(0, mask, value);
+    arm(100, mask, value);
+    b.run_for(3 * 2048 * cap * 1e-6);
+    r.wait_source_midfield();
+    uint32_t loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+    Stop stop = short_stop();
+    b.run_for(5);
+    uint32_t loss_after = b.read_ok(reg::CORE_LOSS_EVENTS);
+    uint32_t status = read_status();
+    TraceStatus held(status);
+    r.cases.check(held.state == T_STOPPED && held.cause == 3 && !held.triggered && held.held == 2048,
+                  "status after the return " + held.text());
+    r.cases.check(loss_after == loss_before,
+                  "LOSS_EVENTS " + std::to_string(loss_before) + " to " + std::to_string(loss_after));
+    std::string kept = check_kept(stop, status);
+
+    // A new ARM records normally
+    mask = value = Sample72();
+    mask.low = value.low = uint64_t(1) << 9;
+    monitor.mark(0);
+    arm(100, mask, value);
+    r.wait([&] { return (monitor.last[0] & 3) == T_STOPPED; }, 200, "a complete record after the new ARM");
+    TraceStatus fresh(read_status());
+    r.cases.check(monitor.path[0] == "STOPPED ARMED TRIGGERED STOPPED", "states " + monitor.path[0] + " after the new ARM");
+    r.cases.check(fresh.cause == 0 && fresh.triggered && fresh.trigger_index == 100 && fresh.held == 2048,
+                  "record after the new ARM " + fresh.text());
+    auto record = read_record(2048);
+    long newest = record.size() == 2048 ? capture_record_edge(b, record) : -1;
+    r.cases.check(newest > stop.last_edge + 2048, "record after the new ARM is no run of driven words after the return");
+    if (record.size() == 2048) r.cases.check(record[100].bit(9) && !record[99].bit(9), "no field start at index 100");
+    char text[300];
+    std::snprintf(text, sizeof text, "%s; declared %.3f us into a stop of %.3f us; %s; %s; new ARM %s",
+                  window, (stop.declared_ps - stop.stop_ps) * 1e-6, (stop.return_ps - stop.stop_ps) * 1e-6,
+                  held.text().c_str(), kept.c_str(), fresh.text().c_str());
+    r.cases.end(text);
+
+    // Triggered before the stop, record incomplete
+    r.cases.begin("trace_capture_short_stop_triggered" + suffix);
+    monitor.mark(0);
+    arm(1900, mask, value);
+    r.wait([&] { return (monitor.last[0] & 3) == T_TRIGGERED; }, 200, "TRIGGERED");
+    b.run_for(1);
+    loss_before = b.read_ok(reg::CORE_LOSS_EVENTS);
+    stop = short_stop();
+    b.run_for(5);
+    loss_after = b.read_ok(reg::CORE_LOSS_EVENTS);
+    status = read_status();
+    held = TraceStatus(status);
+    r.cases.check(monitor.path[0] == "STOPPED ARMED TRIGGERED STOPPED", "states " + monitor.path[0]);
+    r.cases.check(held.state == T_STOPPED && held.cause == 3 && held.triggered && held.held == 2048 &&
+                      held.trigger_index > 3 && held.trigger_index < 2047,
+                  "status after the return " + held.text());
+    r.cases.check(loss_after == loss_before,
+                  "LOSS_EVENTS " + std::to_string(loss_before) + " to " + std::to_string(loss_after));
+    kept = check_kept(stop, status);
+    if (held.trigger_index > 3 && held.trigger_index < 2048) {
+        auto trigger = trace.read_ok(0, held.trigger_index - 1, 2);
+        if (trigger.size() == 2) r.cases.check(trigger[1].bit(9) && !trigger[0].bit(9), "no field start at the trigger index");
+    }
+    std::snprintf(text, sizeof text, "declared %.3f us into a stop of %.3f us; %s; %s",
+                  (stop.declared_ps - stop.stop_ps) * 1e-6, (stop.return_ps - stop.stop_ps) * 1e-6,
+                  held.text().c_str(), kept.c_str());
+    r.cases.end(text);
+
+    b.on_host_edge = nullptr;
+    b.sync_skew = false;
+}
+
 // TRACE ARM AT A DOMAIN RESET RELEASE
 
 static bool domain_up(Bench& b, int unit) {
@@ -6433,6 +6653,8 @@ int main(int argc, char** argv) {
         {"trace_loss", scenario_trace_loss},
         {"trace_status", scenario_trace_status},
         {"trace_reset_arm", scenario_trace_reset_arm},
+        {"trace_short_stop", [](Run& r) { scenario_trace_short_stop(r, CORE_MHZ_DEFAULT); }},
+        {"trace_short_stop_core74", [](Run& r) { scenario_trace_short_stop(r, 74.25); }},
         {"i2c", scenario_i2c},
         {"port_a4", scenario_port_a4},
         {"usb_flags", scenario_usb_flags},
