@@ -4397,8 +4397,9 @@ static void scenario_trace_status(Run& r) {
 
 // TRACE CAPTURE CLOCK STOP SHORTER THAN LOSS DETECTION
 
-// The sample written on a capture edge shows the signals of two edges before
-static const long TRACE_PROBE_LATE = 2;
+// The sample written on capture edge e shows the signals as edge e - 2 took
+// them, so the input word that the bench drove after edge e - 3
+static const long TRACE_PROBE_LATE = 3;
 
 // Capture samples at indices `first` up, against the words driven to the
 // design, with index 2047 written on driven edge `newest`. Returns the
