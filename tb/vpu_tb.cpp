@@ -4538,15 +4538,18 @@ static void scenario_trace_short_stop(Run& r, double core_mhz) {
         return std::to_string(differ) + " of " + std::to_string(checked.size()) + " samples differ";
     };
 
+    if (!runnable) {
+        for (std::string name : {"trace_capture_short_stop", "trace_capture_short_stop_triggered"}) {
+            r.cases.begin(name + suffix);
+            r.cases.check(false, "this build has no probe of the trace status word");
+            r.cases.end();
+        }
+        return;
+    }
     Sample72 mask, value;
 
     // Never-matching trigger, record full at the stop
     r.cases.begin("trace_capture_short_stop" + suffix);
-    if (!runnable) {
-        r.cases.check(false, "this build has no probe of the trace status word");
-        r.cases.end();
-        return;
-    }
     r.cases.check(declared_by + 4 * host < undeclared_below, std::string("no room for the stop: ") + window);
     never(0, mask, value);
     arm(100, mask, value);
