@@ -158,6 +158,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | r13_capture_trace_survives_loss | trace_loss | the capture unit triggers on a TRS error with PRE 2040, the clock is pulled 1 us later, and the record read under the loss hold and after the return holds the error at index PRE |
 | capture_errors_kept_through_loss | trace_loss | after the return from that loss, TRS_ERRORS still counts the TRS error from before it and equals the testbench's count |
 | trace_capture_clock_stop | trace_loss | the clock stops while the unit records after its trigger: cause 3, the field start at the reported trigger index, and after the return no sample above index 2 changed |
+| trace_capture_short_stop, trace_capture_short_stop_triggered | trace_short_stop, trace_short_stop_core74 | a capture stop that the trace host declares but that ends before the earliest loss detection, at both core clocks: cause 3, no loss, the record held and its indices 3 to 2047 the probe words before the stop, and a new ARM records again (see Capture trace across a short clock stop) |
 | trace_U_arm_at_reset_release | trace_reset_arm | for each unit, an ARM written with the domain in SOFT_RESET is dropped (value and record as before), and an ARM sent right behind the release packet, the first write the bridge can take after it (11 to 13 host clocks after the domain reset ends), is taken and gives a complete record |
 | trace_capture_arm_first_clock_after_loss_hold | trace_reset_arm | ARMs placed on host clocks from four before to about six after the end of the loss hold: each is dropped or taken, one written on or after the first host clock after the hold ended must be taken, and one must land on that first clock |
 | trace_U_status_sequence | trace_status | for each unit, eight rounds of an ARM to a complete record, an ARM and a STOP before the trigger, a STOP while TRIGGERED and a second ARM while TRIGGERED, with the status word sampled on every host clock under the synchronizer skew model; each round's states in order, and no value or transition outside the specification's status table |
@@ -432,6 +433,50 @@ In a build copy of 04fa322 without the skew model the cases showed no status err
 
 A host write reaches the trace control only through the packet bridge, which takes the bytes of one packet after another, so an ARM sent right behind the `SOFT_RESET` release lands 11 to 13 host clocks after the domain reset ends. The loss hold of capture ends at a time no packet sets, so the capture case can place its ARM on any host clock. It measures the time from the first presence toggle after the clock returns to the end of the hold, and the host clocks from letting through the last byte of an ARM to ARMED, and then lets the byte through at eleven offsets around the end of the hold. The end of a reset is the first host clock at which `cap_rst_n` (or the domain's reset) reads high, and the write is one host clock before ARMED shows. An ARM written before that clock may be dropped or taken, because the unit decides on its own synchronized copy of the reset. An ARM written on it or later must be taken, since the specification drops an ARM only while the domain is in reset. On dbc3d8e every ARM written on or after the first clock was taken at seeds 1 to 5. The check was seen to fail on a build copy of 041a92e whose recorder takes the domain flag through six stages instead of two (`vpu_sync #(.STAGES(6)) u_domain_sync`). At seeds 1 to 3 the loss-hold case failed, first with `ARM written 1 host clocks after the hold ended dropped`, and ARMs up to 3 host clocks after the end were dropped. The four release cases still passed, since their ARM lands 11 to 13 host clocks after the release. With the Gray-coded trace state (4c87e1f) the five cases pass at seeds 1 to 3.
 
+## Capture trace across a short clock stop
+
+The trace host declares a unit's clock stopped after 64 host clocks without a heartbeat edge, about a microsecond into a capture stop, while the core declares an input loss only after LOSS_CYCLES core clocks. A capture stop between the two brings no loss hold and so no domain reset. The host's clock-stop flag is then all that stops the unit when its clock returns, and the ring must still hold the record that the host took at the declaration. The `trace_short_stop` scenario (core at 54 MHz) and `trace_short_stop_core74` (core at 74.25 MHz) arm the capture unit in running 1080i60, stop the capture clock inside that window and read the whole record back after the return.
+
+The window follows from the build's clock periods and LOSS_CYCLES. The last heartbeat edge comes at or before t_s and takes up to three host clocks to reach the quiet count, so with one host clock for the phase the stop is declared within 68 host clocks. A stop shorter than (LOSS_CYCLES - 1) T_core - 30 T_cap is never declared a loss (specification, Detection and release bands). The case stops the clock for the middle of the window less half a capture period, so that t_r - t_s lands in the middle, and it checks on the status probe that the host showed STOPPED before t_r. At 74.25 MHz the window is 173 ns wide, and the stop lies about five host clocks from either end.
+
+| Core clock | Declared within | No loss below | t_r - t_s | STOPPED shown after t_s, seeds 1 to 5 |
+|---|---|---|---|---|
+| 54 MHz | 1.133 us | 1.948 us | 1.535 us (1.549 us at seed 5) | 0.950 to 1.013 us |
+| 74.25 MHz | 1.133 us | 1.306 us | 1.226 us | 1.010 to 1.125 us |
+
+The bench keeps the word that it drives on `vin_data` and the modelled presence toggle for every capture edge that reaches the design (`driven_keep` in `bench.h`). A sample written on edge e shows its signals as edge e - 2 took them, which is the word driven after edge e - 3. Index i of a record whose newest sample was written on edge E must therefore show in bits 71:52 the word driven after edge E - (2047 - i) - 3, in bit 8 the presence toggle of that edge, and 0 in bits 3:0. On 49e4d96 a 3 us stop with a loss hold leaves a record with exactly this alignment, so the offset does not come from the unit under test.
+
+| Case | What it shows |
+|---|---|
+| trace_capture_short_stop | an ARM that never triggers, 2048 samples and a stop in the middle of an active line: STOPPED with cause 3 and 2048 held, the same value in three reads and on every host clock up to the next ARM, LOSS_EVENTS unchanged, indices 3 to 2047 the words of the edges before the stop and unchanged in a second read 20 us later. An ARM on the field start with PRE 100 then completes with a record of words driven after the return and the field start at index 100 |
+| trace_capture_short_stop_triggered | a trigger on the field start with PRE 1900 and the stop 1 us after TRIGGERED shows: STOPPED with cause 3, triggered, 2048 held and the field start at the reported index, with the same record checks |
+
+Both run again as `_core74`. On 49e4d96, whose recorder goes on writing its ring after the return, all four fail on both sets, for example
+
+```
+FAIL 1406.453 us: trace_capture_short_stop: 1646 samples of indices 3 to 2047 are not the probe words before the stop, first index 3 shows vin_data 0xfffff presence 0, driven 0x10200 presence 0
+FAIL 1406.453 us: trace_capture_short_stop: 1753 samples above index 2 changed between two reads
+FAIL 3367.236 us: trace_capture_short_stop_triggered: 23 samples of indices 3 to 2047 are not the probe words before the stop, first index 3 shows vin_data 0x40200 presence 0, driven 0x00000 presence 0
+```
+
+With the recorder stopped by the clock-stop flag they pass on both sets and on the silicon set at seeds 1 to 5. Each check was seen to fail on a planted copy:
+
+| Planted fault | First failure |
+|---|---|
+| recorder takes the clock-stop flag through six stages (`vpu_sync #(.STAGES(6)) u_clock_stop_sync`) | `4 samples of indices 3 to 2047 are not the probe words before the stop` |
+| trace host never lowers the clock-stop flag at an ARM | `states STOPPED ARMED STOPPED after the new ARM`, then the new record and its field start |
+| stop of 0.6 us | `trace host showed no STOPPED during the stop`, the window and `status after the return ARMED` |
+| stop of 3 us | the window and `LOSS_EVENTS 0 to 1` |
+| an ARM written between the two reads | `TRACE_STATUS ARMED ... after STOPPED cause 3 ...` and `record read short` |
+| trigger sample read one index late | `no field start at the trigger index` |
+| LOSS_CYCLES taken as 85 | `no room for the stop` |
+| no status probe | `this build has no probe of the trace status word` for both cases |
+
+Not covered:
+
+- Only the capture clock is stopped. The flag stops the memory, core and output units in the same way, but their clocks stop in hardware only with a PLL loss, which resets everything.
+- No case returns the clock within 16 capture clocks and three host clocks of the declaration, where the specification allows a record taken during a write.
+
 ## Output underflow
 
 In normal traffic channel B fetches a whole CI frame long before it is shown, so the read FIFO never runs dry. The underflow scenario makes it run dry by stopping the memory clock, which the SDRAM model counts in clocks and therefore sees as a pause. For each of three frames in a row:
@@ -566,7 +611,6 @@ The link builds carry the check as well, so every host tool case runs it, and `m
 - A slave whose clock stops with a request in its synchronizer takes that request when the clock returns, after the bridge has withdrawn it (the late takes). The bridge may launch the next request to that domain as soon as its acknowledge reads low, so a return within a slave clock of that launch samples a payload in the middle of its change. The rule's window has ended there, and in simulation a flop takes the old or the new payload whole, so neither the check nor a case can see a mixed take. The register tag keeps the answer from being used, but a write that mixes two requests would still be executed.
 - The trace unit clears the command on the edge that withdraws the request, so a late trace take executes nothing. A clock that returns within a host clock of the 64-clock timeout could take the command while it is cleared.
 - A memory slave's stale acknowledge after a timeout is one memory clock long. If the host's first flop catches it on the edge that launches the next request, the host takes it one host clock later, about 30 ns before the slave can write the new answer into the same register. The check sees the take inside the window, but not the size of that margin.
-- A trace unit whose clock stops while it records and returns without a reset keeps writing its ring while the host shows STOPPED from the clock-stop record. The record itself holds still, but the ring read through it does not. Only the simulation stops the memory, core and output clocks without a reset. In hardware those clocks stop only with a PLL loss, which resets everything.
 
 ## Output starved for longer than a blanking interval
 
