@@ -116,7 +116,9 @@ void Capture::trs(uint16_t xyz) {
     if (!(xyz & 0x200) || ((xyz >> 2) & 0xF) != protection) {
         ++trs_errors;
         if (in_field_) field_error_ = true;
-        // It may have been an EAV, so the span across it is no line
+        // It may have been an EAV, so it ends an open line without a line
+        // error, and the span across it is no line
+        if (in_line_) close_line(-1, false);
         last_eav_clock_ = -1;
         return;
     }
@@ -153,7 +155,7 @@ void Capture::open_line() {
     line_.clear();
 }
 
-void Capture::close_line(int length) {
+void Capture::close_line(int length, bool count_error) {
     in_line_ = false;
 
     // Line length against the field's first active line
@@ -164,7 +166,7 @@ void Capture::close_line(int length) {
     }
     if (length_bad) field_error_ = true;
 
-    if (count_ != h_active_ || length_bad) ++line_errors;
+    if ((count_ != h_active_ || length_bad) && count_error) ++line_errors;
     if (lines_ >= v_active_) {
         field_error_ = true;
         return;

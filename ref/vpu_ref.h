@@ -118,7 +118,7 @@ private:
     void trs(uint16_t xyz);
     void commit(const Sample& sample);
     void open_line();
-    void close_line(int length);
+    void close_line(int length, bool count_error = true);
     void start_field(int f);
     void end_field();
 

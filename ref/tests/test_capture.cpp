@@ -147,15 +147,44 @@ TEST_CASE(capture_trs_error) {
     auto fields = capture_all(capture, samples);
     CHECK_EQ(fields.size(), 2);
     if (fields.size() != 2) return;
-    // Line 5 is closed by its SAV. The next good EAV only restarts the
-    // line measurement, so line 6 is no line of another length.
+    // The broken EAV closes line 5 with no line error. The next good EAV
+    // only restarts the line measurement, so line 6 is no line of another
+    // length.
     CHECK_EQ(capture.trs_errors, 1);
-    CHECK_EQ(capture.line_errors, 1);
+    CHECK_EQ(capture.line_errors, 0);
     CHECK_EQ(capture.field_errors, 1);
     CHECK(fields[0].error);
     CHECK_EQ(fields[0].lines, 8);
     CHECK(fields[0].words == pattern_field(pattern, 0, 0, 0, 64, 16).words);
     CHECK(!fields[1].error);
+}
+
+TEST_CASE(capture_trs_error_pads_short_line) {
+    SourceFormat fmt = source_short(true, 64, 16);
+    Pattern pattern = pattern_ramp();
+    auto samples = bt1120_source(fmt, pattern, 1);
+    size_t cut = active_start(fmt, 0, 5) + 61;
+    samples.erase(samples.begin() + cut, samples.begin() + cut + 3);
+    size_t eav = line_start(fmt, 0, 6) + 3 - 3;
+    CHECK_EQ(samples[eav].first, 0x274);
+    samples[eav].first ^= 0x004;
+
+    Capture capture(64, 16);
+    auto fields = capture_all(capture, samples);
+    CHECK_EQ(fields.size(), 2);
+    if (fields.size() != 2) return;
+    CHECK_EQ(capture.trs_errors, 1);
+    CHECK_EQ(capture.line_errors, 0);
+    CHECK_EQ(capture.field_errors, 1);
+    CHECK(fields[0].error);
+    CHECK_EQ(fields[0].lines, 8);
+    CHECK(!fields[1].error);
+
+    Field expected = pattern_field(pattern, 0, 0, 0, 64, 16);
+    auto x60 = pattern(0, 4, 60);
+    expected.words[2 * 32 + 30] = pack_pair(round10(x60.first), round10(x60.second), 0x10, 0x80);
+    expected.words[2 * 32 + 31] = BLACK_PAIR;
+    CHECK(fields[0].words == expected.words);
 }
 
 TEST_CASE(capture_short_line) {
