@@ -7,7 +7,9 @@
 
 #include "vpu_ref.h"
 
-enum class Fault { none, trs_protection, short_line, long_line };
+// eav_protection_y flips P0 of the Y EAV at the start of the given line, which
+// ends the active part of the line before it. The C EAV is left intact.
+enum class Fault { none, trs_protection, short_line, long_line, eav_protection_y };
 
 struct Injection {
     long frame;               // source frame count m
@@ -145,11 +147,15 @@ private:
         };
 
         // EAV, LN and CRC closing the previous active part
-        uint16_t eav = xyz_word(f, v, 1);
+        uint16_t eav = xyz_word(f, v, 1), eav_y = eav;
+        if (fault == Fault::eav_protection_y) {
+            eav_y ^= 0x004;
+            ++injected_trs;
+        }
         put(0x3FF, 0x3FF, true);
         put(0, 0, true);
         put(0, 0, true);
-        put(eav, eav, true);
+        put(eav_y, eav, true);
         put(ln0_word(line_), ln0_word(line_), true);
         put(ln1_word(line_), ln1_word(line_), true);
         line_samples_.emplace_back(cr0_word(crc_y_), cr0_word(crc_c_));

@@ -4767,9 +4767,95 @@ static void scenario_i2c(Run& r) {
     r.cases.check(released_at_once, "a line still pulled as the core reset landed");
     r.cases.check(lines_free, "a line pulled during the core reset");
     r.cases.check(chip_holds, "the chip did not keep SDA low through the reset");
-    r.cases.check((after & 0x44) == 0x44, "I2C_STATUS " + Run::hex(after) + " after the START, expected recovered and ACK");
+    r.cases.check(after == 0x46, "I2C_STATUS " + Run::hex(after) + " after the START, expected 0x46 (bus held, ACK, recovered)");
     r.cases.check(later_ok, "register write after the recovery failed");
     r.cases.end("first command after the release status " + std::to_string(first) + ", I2C_STATUS " + Run::hex(after));
+}
+
+// Core reset in the SCL high phase of a read bit in which the chip holds a 0,
+// at the reset divider, then a START that must recover the bus
+static void scenario_i2c_recovery(Run& r, double core_mhz) {
+    Bench& b = r.b;
+    b.clocks[CORE].period_ps = 1e6 / core_mhz;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    r.startup();
+    I2c i2c{r, b};
+    r.wait_jobs(2, 3000);
+    const uint8_t chip = 0x2D;
+
+    r.cases.begin(std::string("i2c_core_reset_in_read") + (core_mhz == CORE_MHZ_DEFAULT ? "" : "_core74"));
+    b.i2c.rise_ns = 1000;
+    uint32_t divider = b.read_ok(reg::CORE_I2C_DIVIDER);
+    r.cases.check(divider == 91, "I2C_DIVIDER " + std::to_string(divider) + " at reset");
+    b.i2c.registers[b.i2c.pointer] = 0xAA;
+    uint32_t status = i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1) | 1, 1000);
+    r.cases.check((status & 4) != 0, "read address not acknowledged, I2C_STATUS " + Run::hex(status));
+
+    // SCL releases by the master since the READ, and the bus as the core
+    // reset lands
+    int releases = 0;
+    bool scl_pulled = b.top->i2c_scl_oe, reset_seen = false, scl_free_at_reset = false, chip_low_at_reset = false;
+    int releases_at_reset = -1;
+    b.on_core_edge = [&] {
+        if (scl_pulled && !b.top->i2c_scl_oe) ++releases;
+        scl_pulled = b.top->i2c_scl_oe;
+        if (!reset_seen && !probe_core_rst_n(b.top.get())) {
+            reset_seen = true;
+            releases_at_reset = releases;
+            scl_free_at_reset = !scl_pulled && b.i2c.scl_to_master();
+            chip_low_at_reset = b.i2c.sda_low();
+        }
+    };
+    b.write_ok(reg::CORE_I2C_COMMAND, I2c::READ);
+
+    // Second bit, a 0 from the chip, once SCL is high at the chip
+    double bit_us = (10.0 * 91 + 7) / core_mhz;
+    r.wait([&] { return releases == 2; }, 4 * bit_us, "the SCL release of the second bit");
+    b.run_for(1.6);
+    int reset = b.set_soft_reset(4);
+    bool released_at_once = !b.top->i2c_scl_oe && !b.top->i2c_sda_oe;
+    b.run_for(2);
+    bool chip_holds = b.i2c.sda_low();
+    int release = b.set_soft_reset(0);
+    bool lines_free = !b.top->i2c_scl_oe && !b.top->i2c_sda_oe;
+    r.cases.check(reset == OK && release == OK, "SOFT_RESET statuses " + std::to_string(reset) + " " +
+                                                    std::to_string(release));
+    r.cases.check(reset_seen && releases_at_reset == 2 && scl_free_at_reset && chip_low_at_reset,
+                  "the core reset did not land in the SCL high phase of the second bit with the chip holding "
+                  "SDA low (releases " + std::to_string(releases_at_reset) + ")");
+    r.cases.check(released_at_once && lines_free, "a line pulled during or after the core reset");
+    r.cases.check(chip_holds, "the chip did not keep SDA low through the reset");
+    b.on_core_edge = nullptr;
+
+    // Recovery, then the address
+    uint32_t errors_before = b.read_ok(reg::CORE_I2C_ERRORS);
+    long starts = b.i2c.starts, stops = b.i2c.stops, acks = b.i2c.address_acks, stops_at_start = -1;
+    b.on_core_edge = [&] {
+        if (stops_at_start < 0 && b.i2c.starts > starts) stops_at_start = b.i2c.stops;
+    };
+    uint32_t after = i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1), 1000);
+    b.on_core_edge = nullptr;
+    uint32_t errors = b.read_ok(reg::CORE_I2C_ERRORS);
+    r.cases.check(after == 0x46, "I2C_STATUS " + Run::hex(after) + " after the START, expected 0x46 (bus held, ACK, "
+                                 "recovered)");
+    r.cases.check(errors == errors_before, "I2C_ERRORS went from " + std::to_string(errors_before) + " to " +
+                                               std::to_string(errors));
+    r.cases.check(b.i2c.address_acks == acks + 1, "the chip acknowledged " + std::to_string(b.i2c.address_acks - acks) +
+                                                      " addresses");
+    r.cases.check(b.i2c.starts == starts + 1 && b.i2c.stops == stops + 1 && stops_at_start == stops + 1,
+                  "the chip saw " + std::to_string(b.i2c.stops - stops) + " STOPs and " +
+                      std::to_string(b.i2c.starts - starts) + " STARTs, " +
+                      std::to_string(stops_at_start < 0 ? 0 : stops_at_start - stops) + " STOPs before the START");
+
+    // The chip answers normally afterwards
+    i2c.command(I2c::STOP, 1000);
+    bool later_ok = i2c.write_register(chip, 0x41, 0x77) && b.i2c.registers[0x41] == 0x77;
+    r.cases.check(later_ok, "register write after the recovery failed");
+    uint32_t errors_end = b.read_ok(reg::CORE_I2C_ERRORS);
+    r.cases.check(errors_end == errors_before, "I2C_ERRORS " + std::to_string(errors_end) + " after the later write");
+    r.cases.end("core " + std::string(core_mhz == CORE_MHZ_DEFAULT ? "54" : "74.25") + " MHz, I2C_STATUS " +
+                Run::hex(after) + " after the START, I2C_ERRORS " + std::to_string(errors) + ", " +
+                std::to_string(b.i2c.stops - stops) + " STOP seen by the chip");
 }
 
 // PORT A4
@@ -6339,6 +6425,67 @@ static void scenario_input_change(Run& r, bool interlaced, bool in_field) {
                 " fields landed");
 }
 
+// Y-channel EAV with a broken protection bit at the end of an active line
+// inside a field, the C-channel EAV intact
+static void scenario_trs_bad_eav(Run& r) {
+    Bench& b = r.b;
+    b.set_source(format_i(), vpu_ref::pattern_moving_box(3));
+    const auto fm = b.source->format();
+    r.startup();
+    r.wait_jobs(4, 3000);
+    r.wait_shown_after(1, 500);
+    FieldLanding landing{b};
+    b.on_core_edge = [&] { landing.poll(); };
+
+    r.cases.begin("trs_bad_eav_in_field");
+    r.compare_counters(false, true);
+    ErrorCounts before = read_error_counts(b), reference_before = reference_error_counts(b);
+    landing.start();
+
+    // Third active line of field 1 ends in the bad EAV
+    long frame = b.source->frame() + 1;
+    int line = fm.field1_first + 3;
+    b.source->inject({frame, line, Fault::eav_protection_y});
+    r.wait([&] { return b.source->frame() == frame && b.source->line() > line; }, 4 * b.field_period_ps() * 1e-6,
+           "the line after the bad EAV");
+    size_t first = b.fields.size();
+    long job_at_fault = long(b.jobs.size()) - 1;
+    r.wait([&] { return b.fields.size() >= first + 3; }, 6 * b.field_period_ps() * 1e-6, "three fields after the fault");
+
+    // The field with the bad EAV is the only one in error
+    int lost = 0, lost_seq = -1;
+    for (size_t n = first; n < b.fields.size(); ++n)
+        if (b.fields[n].field.error) ++lost, lost_seq = b.fields[n].field.seq;
+    r.cases.check(lost == 1 && b.fields[first].field.error, "the reference capture ended " + std::to_string(lost) +
+                                                                 " fields in error, expected the first after the fault");
+    r.cases.check(b.fields[first].field.lines == b.source->field_lines(),
+                  "the field with the bad EAV has " + std::to_string(b.fields[first].field.lines) + " lines");
+
+    r.wait_jobs(b.jobs.size() + 3, 3000);
+    r.wait_shown_after(job_at_fault + 2, 1000);
+    r.wait_frames(3, 300);
+    landing.poll();
+    r.compare_counters(false, true);
+    ErrorCounts after = read_error_counts(b), reference_after = reference_error_counts(b);
+    ErrorCounts expected{before.trs + 1, before.line, before.field + 1};
+    ErrorCounts reference_expected{reference_before.trs + 1, reference_before.line, reference_before.field + 1};
+    r.cases.check(after == expected, after.text() + ", expected " + expected.text());
+    r.cases.check(reference_after == reference_expected,
+                  "reference capture " + reference_after.text() + ", expected " + reference_expected.text());
+
+    // Later fields are taken and shown, the lost one never
+    bool lost_taken = false;
+    for (long j = job_at_fault + 1; j < long(b.jobs.size()); ++j)
+        lost_taken |= b.jobs[size_t(j)].f0_seq == lost_seq;
+    r.cases.check(!lost_taken, "a job took the field in error, seq " + std::to_string(lost_seq));
+    r.cases.check(landing.checked >= 2 && landing.missing == 0,
+                  std::to_string(landing.checked) + " fields landed, " + std::to_string(landing.missing) + " missing");
+    r.cases.check(b.frames_failed == 0, std::to_string(b.frames_failed) + " output frames matched no job");
+    b.on_core_edge = nullptr;
+    r.report_rates();
+    r.cases.end(after.text() + " after " + before.text() + ", " + std::to_string(landing.checked) + " fields landed");
+}
+
 // MAIN
 
 int main(int argc, char** argv) {
@@ -6382,6 +6529,7 @@ int main(int argc, char** argv) {
         {"mem_burst_a", [](Run& r) { scenario_mem_burst(r, 0); }},
         {"mem_burst_b", [](Run& r) { scenario_mem_burst(r, 1); }},
         {"trs", scenario_trs},
+        {"trs_bad_eav", scenario_trs_bad_eav},
         {"s1_core", [](Run& r) { scenario_s1(r, 3); }},
         {"s1_output", [](Run& r) { scenario_s1(r, 4); }},
         {"s2_burst_a", [](Run& r) { scenario_s2(r, 0); }},
@@ -6434,6 +6582,8 @@ int main(int argc, char** argv) {
         {"trace_status", scenario_trace_status},
         {"trace_reset_arm", scenario_trace_reset_arm},
         {"i2c", scenario_i2c},
+        {"i2c_recovery", [](Run& r) { scenario_i2c_recovery(r, CORE_MHZ_DEFAULT); }},
+        {"i2c_recovery_core74", [](Run& r) { scenario_i2c_recovery(r, 74.25); }},
         {"port_a4", scenario_port_a4},
         {"usb_flags", scenario_usb_flags},
         {"i50_p50_smoke", scenario_i50_p50_smoke},

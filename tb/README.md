@@ -22,7 +22,7 @@ The CI parameters are H_ACTIVE 64, V_ACTIVE 16, H_TOTAL 96, H_TOTAL_50 116, V_TO
 | Model | File | Checks |
 |---|---|---|
 | Clocks | `bench.h` | capture 74.25 MHz with drift up to 100 ppm and stop, core 54 MHz or as the case sets, memory 135 MHz, output 148.5 MHz with the edge-aligned 74.25 MHz, host 60 MHz; a drifting edge due with another rising edge is held back 1 ps |
-| BT.1120 source | `video_source.h` | EAV, LN, CRC, SAV, F and V as in the reference raster; TRS protection faults, short and long lines; a line length changed from a chosen line on, with line numbers, F, V and active samples kept |
+| BT.1120 source | `video_source.h` | EAV, LN, CRC, SAV, F and V as in the reference raster; TRS protection faults on the SAV, a protection fault on the Y EAV alone, short and long lines; a line length changed from a chosen line on, with line numbers, F, V and active samples kept |
 | SDRAM, one for each channel | `sdram_model.h` | tRCD, tRP, tRAS, tRC, tWR, tRFC, tMRD, CAS latency 3, refresh gap of at most 1054 clocks, power-up wait and init sequence, mode word 0x030, bank state, DQ contention |
 | USB FIFO | `usb_fifo.h` | oe_n a clock before rd_n, usb_d_oe a clock before wr_n, one idle clock at each bus turnaround, no contention at any evaluation from time zero; counts refused writes and dropped reads |
 | I2C target | `i2c_target.h` | register file of an SDI chip at address 0x2D (pointer byte, then data), both lines with the largest rise time of the mode, bus times at the input threshold against the I2C-bus limits and the divider's figures |
@@ -113,6 +113,7 @@ The history valid flags follow the specification's rules in the testbench. They 
 | loss_return_in_band | same name | four returns with the SAV one line after the middle of the band (461 clocks), from stops 0, 4, 8 and 12 capture clocks apart, so the divider's phase varies. Either first field is accepted if the frames follow it, and the case lists which the design took |
 | mem_reset_burst_a/b | mem_burst_a/b | memory reset inside a burst on each channel, host access at release |
 | trs_and_line_errors | trs | TRS protection faults, short and long lines, capture counters |
+| trs_bad_eav_in_field | trs_bad_eav | P0 flipped on the Y EAV (0x270) that ends the third active line of field 1, the C EAV intact: TRS_ERRORS + 1, FIELD_ERRORS + 1, LINE_ERRORS unchanged, the field keeps its line count, and the later fields land in channel A and are shown |
 | i50_normal, p25_normal, p25_frame_whole | i50, p25 | 1080i50 and 1080p25 (116-sample lines at CI size) to 1080p60: every frame against the model, the counters, INPUT_LINE family 2 and length 116, every output frame of 96 samples a line, and in 1080p25 each frame a whole source picture |
 | out50_from_i60, out50_from_p30, out50_from_i50, out50_from_p25 | same names | OUTPUT_STANDARD set to 1 right after startup, before any job frame is shown, and STATUS bit 5 awaited: every later frame has 116-sample lines, every frame against the model, the counters and INPUT_LINE. FRAMES_DROPPED stays 0 where the jobs come further apart than a 1080p50 frame. From 1080i60 at 54 MHz the core takes every field, 16.8 us apart against 18.75 us frames at CI size, so that case requires drops and FRAMES_DROPPED equal to the testbench's count |
 | out50_from_i60_core30 | same name | the same from 1080i60 with a 30 MHz core, so that a job outlasts a field and fields are left unprocessed as at full size: no frame dropped |
@@ -163,7 +164,8 @@ The history valid flags follow the specification's rules in the testbench. They 
 | trace_U_status_sequence | trace_status | for each unit, eight rounds of an ARM to a complete record, an ARM and a STOP before the trigger, a STOP while TRIGGERED and a second ARM while TRIGGERED, with the status word sampled on every host clock under the synchronizer skew model; each round's states in order, and no value or transition outside the specification's status table |
 | i2c_write_read_standard, i2c_write_read_fast | i2c | chip register written and read back with a repeated START at dividers 71 and 19, lines rising over 1000 ns and 300 ns, bus times against the limits and within 1.5 core clocks of the divider's figures, offset where a time ends or starts on a rising line |
 | i2c_address_nack | i2c | no ACK from an absent chip, I2C_ERRORS + 1, bus free after the STOP |
-| i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (recovered and ACK set) |
+| i2c_core_reset_midtransfer | i2c | a core reset while the chip sends a 0 releases both lines at once, the chip keeps SDA low, and an I2C_COMMAND queued behind the release recovers the bus (I2C_STATUS 0x46) |
+| i2c_core_reset_in_read, i2c_core_reset_in_read_core74 | i2c_recovery, i2c_recovery_core74 | at the reset divider and a 54 or 74.25 MHz core, a core reset in the SCL high phase of the second bit of a read of 0xAA, where the chip holds a 0: the next START makes one STOP attempt that the chip sees as a STOP before the new START, I2C_STATUS 0x46, the address acknowledged, I2C_ERRORS unchanged, and a later register write works |
 | port_a4_core_reset_midfetch, port_a4_memory_reset_midfetch | port_a4 | a core or memory reset landing in a graphics plane read, the graphics registers or a host read of the plane queued behind the release, then graphics frames again on the output and in channel B |
 | usb_flag_phases | usb_flags | seven pairs of RXF# and TXE# stall patterns with periods of 2 to 13 clocks, each with a register write and read and a 24-word memory write and read, all data returned once and in order, and a write refused at the first byte of a burst and on a retry, a read dropped at the first RD# after OE# and a read taken on the clock after a dropped one |
 | tally_F_registers | tally_i60, tally_p30 | TALLY_CONTROL resets to 0 and reads back bits 1:0 of each state, of all ones and of every bit but the state; 0x501 and 0x502 (reserved) and 0x503 to 0x506 (write-only) read OK with 0 at reset and after writes of all ones and of 0x00010001, and leave TALLY_CONTROL at preview |
