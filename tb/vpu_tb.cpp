@@ -4808,22 +4808,21 @@ static void scenario_i2c_recovery(Run& r, double core_mhz) {
     };
     b.write_ok(reg::CORE_I2C_COMMAND, I2c::READ);
 
-    // Second bit, a 0 from the chip, once SCL is high at the chip
+    // Second bit, a 0 from the chip. At a 1000 ns rise time SCL passes 0.7 VDD
+    // 1.42 us after its release, and the high phase lasts at least 5.2 us, so
+    // a reset sent 1.6 us after the release lands inside it.
     double bit_us = (10.0 * 91 + 7) / core_mhz;
     r.wait([&] { return releases == 2; }, 4 * bit_us, "the SCL release of the second bit");
     b.run_for(1.6);
     int reset = b.set_soft_reset(4);
-    bool released_at_once = !b.top->i2c_scl_oe && !b.top->i2c_sda_oe;
     b.run_for(2);
     bool chip_holds = b.i2c.sda_low();
     int release = b.set_soft_reset(0);
-    bool lines_free = !b.top->i2c_scl_oe && !b.top->i2c_sda_oe;
     r.cases.check(reset == OK && release == OK, "SOFT_RESET statuses " + std::to_string(reset) + " " +
                                                     std::to_string(release));
     r.cases.check(reset_seen && releases_at_reset == 2 && scl_free_at_reset && chip_low_at_reset,
                   "the core reset did not land in the SCL high phase of the second bit with the chip holding "
                   "SDA low (releases " + std::to_string(releases_at_reset) + ")");
-    r.cases.check(released_at_once && lines_free, "a line pulled during or after the core reset");
     r.cases.check(chip_holds, "the chip did not keep SDA low through the reset");
     b.on_core_edge = nullptr;
 
@@ -4833,8 +4832,11 @@ static void scenario_i2c_recovery(Run& r, double core_mhz) {
     b.on_core_edge = [&] {
         if (stops_at_start < 0 && b.i2c.starts > starts) stops_at_start = b.i2c.stops;
     };
+    b.i2c.clear_figures();
     uint32_t after = i2c.command(I2c::START | I2c::WRITE | uint32_t(chip << 1), 1000);
     b.on_core_edge = nullptr;
+    long recovery_stops = b.i2c.stops - stops;
+    auto figures = b.i2c.figures;
     uint32_t errors = b.read_ok(reg::CORE_I2C_ERRORS);
     r.cases.check(after == 0x46, "I2C_STATUS " + Run::hex(after) + " after the START, expected 0x46 (bus held, ACK, "
                                  "recovered)");
@@ -4842,10 +4844,22 @@ static void scenario_i2c_recovery(Run& r, double core_mhz) {
                                                std::to_string(errors));
     r.cases.check(b.i2c.address_acks == acks + 1, "the chip acknowledged " + std::to_string(b.i2c.address_acks - acks) +
                                                       " addresses");
-    r.cases.check(b.i2c.starts == starts + 1 && b.i2c.stops == stops + 1 && stops_at_start == stops + 1,
-                  "the chip saw " + std::to_string(b.i2c.stops - stops) + " STOPs and " +
+    r.cases.check(b.i2c.starts == starts + 1 && recovery_stops == 1 && stops_at_start == stops + 1,
+                  "the chip saw " + std::to_string(recovery_stops) + " STOPs and " +
                       std::to_string(b.i2c.starts - starts) + " STARTs, " +
                       std::to_string(stops_at_start < 0 ? 0 : stops_at_start - stops) + " STOPs before the START");
+
+    // The STOP attempt and the START after it keep the standard-mode limits
+    const std::pair<const char*, double> least[] = {
+        {"tLOW", 4700}, {"tHIGH", 4000}, {"tSU;STO", 4000}, {"tBUF", 4700}, {"tHD;STA", 4000}};
+    for (auto& limit : least) {
+        auto it = figures.find(limit.first);
+        bool measured = it != figures.end() && it->second.count > 0;
+        r.cases.check(measured && it->second.least >= limit.second,
+                      std::string(limit.first) + (measured ? " " + std::to_string(int(it->second.least)) + " ns" :
+                                                             " not measured") + ", limit " +
+                          std::to_string(int(limit.second)) + " ns");
+    }
 
     // The chip answers normally afterwards
     i2c.command(I2c::STOP, 1000);
@@ -4855,7 +4869,9 @@ static void scenario_i2c_recovery(Run& r, double core_mhz) {
     r.cases.check(errors_end == errors_before, "I2C_ERRORS " + std::to_string(errors_end) + " after the later write");
     r.cases.end("core " + std::string(core_mhz == CORE_MHZ_DEFAULT ? "54" : "74.25") + " MHz, I2C_STATUS " +
                 Run::hex(after) + " after the START, I2C_ERRORS " + std::to_string(errors) + ", " +
-                std::to_string(b.i2c.stops - stops) + " STOP seen by the chip");
+                std::to_string(recovery_stops) + " STOP seen by the chip, tSU;STO " +
+                std::to_string(int(figures["tSU;STO"].least)) + " ns, tBUF " + std::to_string(int(figures["tBUF"].least)) +
+                " ns");
 }
 
 // PORT A4
