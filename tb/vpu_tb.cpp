@@ -6466,7 +6466,12 @@ static void scenario_trs_bad_eav(Run& r) {
            "the line after the bad EAV");
     size_t first = b.fields.size();
     long job_at_fault = long(b.jobs.size()) - 1;
-    r.wait([&] { return b.fields.size() >= first + 3; }, 6 * b.field_period_ps() * 1e-6, "three fields after the fault");
+    if (!r.wait([&] { return b.fields.size() >= first + 3; }, 6 * b.field_period_ps() * 1e-6,
+                "three fields after the fault")) {
+        b.on_core_edge = nullptr;
+        r.cases.end();
+        return;
+    }
 
     // The field with the bad EAV is the only one in error
     int lost = 0, lost_seq = -1;
