@@ -4867,11 +4867,13 @@ static void scenario_i2c_recovery(Run& r, double core_mhz) {
     r.cases.check(later_ok, "register write after the recovery failed");
     uint32_t errors_end = b.read_ok(reg::CORE_I2C_ERRORS);
     r.cases.check(errors_end == errors_before, "I2C_ERRORS " + std::to_string(errors_end) + " after the later write");
+    auto shown = [&](const char* name) {
+        const BusFigure& figure = figures[name];
+        return std::string(name) + " " + (figure.count ? std::to_string(int(figure.least)) + " ns" : "none");
+    };
     r.cases.end("core " + std::string(core_mhz == CORE_MHZ_DEFAULT ? "54" : "74.25") + " MHz, I2C_STATUS " +
                 Run::hex(after) + " after the START, I2C_ERRORS " + std::to_string(errors) + ", " +
-                std::to_string(recovery_stops) + " STOP seen by the chip, tSU;STO " +
-                std::to_string(int(figures["tSU;STO"].least)) + " ns, tBUF " + std::to_string(int(figures["tBUF"].least)) +
-                " ns");
+                std::to_string(recovery_stops) + " STOP seen by the chip, " + shown("tSU;STO") + ", " + shown("tBUF"));
 }
 
 // PORT A4
