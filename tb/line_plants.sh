@@ -93,6 +93,8 @@ plant length_kept_through_reset $rx 's/      line_length <= .0;\n      line_fami
 unit length_kept_through_reset
 plant bad_trs_measured $rx 's/    end else if \(trs_now && !xyz_ok\) begin\n      eav_seen  <= 1.b0;\n/    end else if (1'"'"'b0) begin\n      eav_seen  <= 1'"'"'b0;\n/'
 unit bad_trs_measured
+plant bad_trs_leaves_line_open $rx 's/        if \(line_active\) begin\n          line_active    <= 1.b0;/        if (line_active \&\& xyz_ok) begin\n          line_active    <= 1'"'"'b0;/'
+top bad_trs_leaves_line_open $rx trs_bad_eav
 
 # OUTPUT STANDARD
 plant standard_soft_reset rtl/host/regs_output.sv \
@@ -112,4 +114,6 @@ plant ref_bad_trs_measured ref/vpu_ref.cpp 's/        last_eav_clock_ = -1;\n   
 reference ref_bad_trs_measured
 plant ref_length_kept_through_reset ref/vpu_ref.cpp 's/    line_length_ = 0;\n    field_length_ = -1;\n    pending_count_ = 0;/    field_length_ = -1;\n    pending_count_ = 0;/'
 reference ref_length_kept_through_reset
+plant ref_bad_trs_leaves_line_open ref/vpu_ref.cpp 's/        if \(in_line_\) close_line\(-1, false\);\n//'
+reference ref_bad_trs_leaves_line_open
 exit $status
