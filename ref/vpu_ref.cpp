@@ -136,7 +136,7 @@ void Capture::trs(uint16_t xyz) {
     if (in_line_) close_line(length);
 
     if (v) {
-        if (in_field_) end_field();
+        if (h && in_field_) end_field();
         seen_blank_ = true;
         return;
     }

@@ -187,6 +187,33 @@ TEST_CASE(capture_trs_error_pads_short_line) {
     CHECK(fields[0].words == expected.words);
 }
 
+TEST_CASE(capture_field_ends_at_valid_eav) {
+    SourceFormat fmt = source_short(true, 64, 16);
+    auto samples = bt1120_source(fmt, pattern_ramp(), 1);
+
+    // First blanking line after field 0, its EAV broken
+    auto xyz = [&](int line) { return line_start(fmt, 0, line) + 3; };
+    int line = 2;
+    while (line < fmt.v_total && !(samples[xyz(line - 1)].first == 0x274 && samples[xyz(line)].first == 0x2D8)) ++line;
+    CHECK(line < fmt.v_total);
+    if (line >= fmt.v_total) return;
+    samples[xyz(line)].first ^= 0x004;
+
+    // That line's SAV has V = 1 and leaves the field open, the next EAV ends it
+    Capture capture(64, 16);
+    size_t next_eav = xyz(line + 1);
+    for (size_t i = 0; i < next_eav; ++i) capture.push(samples[i].first, samples[i].second);
+    CHECK(!capture.has_field());
+    capture.push(samples[next_eav].first, samples[next_eav].second);
+    CHECK(capture.has_field());
+    if (!capture.has_field()) return;
+    Field field = capture.pop_field();
+    CHECK(field.error);
+    CHECK_EQ(field.lines, 8);
+    CHECK_EQ(capture.trs_errors, 1);
+    CHECK_EQ(capture.line_errors, 0);
+}
+
 TEST_CASE(capture_short_line) {
     SourceFormat fmt = source_short(true, 64, 16);
     Pattern pattern = pattern_ramp();
