@@ -94,7 +94,77 @@ three quarters of it. We keep the rest off that path:
 
 The timings on a shared machine are in `runs/2026-12-21-ci-time`, and the
 idle-machine times of the releases are in `runs/2026-12-22-release`,
-`runs/2026-12-22-release2`, `runs/2026-12-22-release3`, `runs/2026-12-22-release4`, `runs/2026-12-23-release5` and `runs/2026-12-23-release6`.
+`runs/2026-12-22-release2`, `runs/2026-12-22-release3`, `runs/2026-12-22-release4`, `runs/2026-12-23-release5`, `runs/2026-12-23-release6` and `runs/2026-12-23-release6.1`.
+
+## Release 6.1
+
+Release 6.1 mends three faults of release 6.0, each against a rule of the
+interface document or the specification:
+
+- I2C bus recovery. A START that finds SDA held low after a core reset now
+  makes up to nine STOP attempts, each one SCL clock with SDA pulled in the
+  low phase and released in the high phase. The old procedure clocked bits
+  and then sent its STOP in a new SCL period, in which a target still inside
+  a read byte could drive its next bit low, so the recovery ended in a bus
+  error (`i2c_core_reset_in_read`, at 54 and 74.25 MHz).
+- A TRS with bad protection bits in an active line now closes the line as
+  its EAV would, with no line error. The line used to stay open through the
+  horizontal blanking and counted as long (`trs_bad_eav_in_field`).
+- A trace unit now stops when the host side's clock-stop flag rises. A
+  capture clock stop that the host declares but that is too short for a loss
+  hold used to leave the recorder writing over the record the host had taken
+  (`trace_capture_short_stop` and its triggered and 74.25 MHz variants).
+
+Each case fails on release 6.0's RTL on both wrapper sets and passes on
+this release. The unit suites of the three blocks and the reference model
+follow the same rules. The fixes are in the RTL, and the design was placed
+and routed again. No netlist or bitstream patch was made for them.
+
+Release 6.1 is commit aaabd49. Every figure in the table comes from that
+commit, run in one clean clone with an empty build folder: `.ci/run` first,
+then `make release`, which took 2,854 s (48 min) (`runs/2026-12-23-release6.1`,
+with the four seeds in `runs/2026-12-23-release6.1-fullsize`). Later commits
+change documents and run records only.
+
+| Target | Figure | Met | Run |
+|---|---|---|---|
+| CI (`.ci/run`) on a fresh clone, empty `HOME`, idle machine, twenty minutes | passed in 11 min 9 s | yes | `.ci/run` |
+| Top-level testbench against the reference model, both wrapper sets | 1,578 passed, 0 failed, among them the three new fault cases at both core clocks where they apply | yes | `.ci/run` |
+| Each fault's case fails on release 6.0's RTL and passes now, both wrapper sets | `i2c_core_reset_in_read` (status 0x10 before, 0x46 now), `trs_bad_eav_in_field` (LINE_ERRORS +1 before, +0 now), `trace_capture_short_stop` and its variants (1,646 of 2,045 samples wrong before, 0 now) | yes | `runs/2026-12-23-release6.1` |
+| Host tool against the design over the simulation link, both wrapper sets, 48 x 16 | 50 passed, 0 failed, and the link smoke client on both link builds | yes | `.ci/run` |
+| Host tool unit tests, map against the documents | 127 passed, 3 generated files agree with the map | yes | `.ci/run` |
+| Wrapper sets give bit-identical output | equal hashes at clock phase seeds 1 to 4 (1080p60) and in the six 50 Hz pairings | yes | `.ci/run` |
+| With the output standard at its reset value, every earlier case keeps its frames | 4,846 of 4,890 job frames of release 1.0 found and equal; the 44 others are those of `trs_and_line_errors` (Known issues) | no | `.ci/run` |
+| Planted faults | 13 of 13 rows caught | yes | `make faults` in `.ci/run` |
+| Reference model | 79 passed, 0 failed | yes | `.ci/run` |
+| Unit suites on every raster and seed | infra 262, capture 251, memory 72, ownership 12, output 40, deinterlacer 4371, compositor 228, trace 128, I2C 87, all passing | yes | `make unit-full` |
+| Murphi models | `fifo_clear` and `fifo_clear_liveness` pass, the ring and triple-buffer runs pass, 22 runs give their expected counterexample | yes | `make model` |
+| Planted copies of the release, loss-window, payload, output-standard and line-length checks | every copy caught, the two new bad-TRS copies among them | yes | `make plants` |
+| Capture 74.25 MHz | 116.0 to 126.0 MHz, four seeds | yes | `make fullsize` |
+| Core 54 MHz | 66.3 to 73.6 MHz, four seeds | yes | same |
+| Memory 135 MHz | 153.5 to 166.2 MHz, four seeds | yes | same |
+| Output 74.25 MHz, both rasters | 100.1 to 103.8 MHz, four seeds | yes | same |
+| Host 60 MHz | 72.7 to 75.6 MHz, four seeds | yes | same |
+| Setup and hold with clock skew | worst setup 0.768 ns (seed 3), worst hold 0.172 ns (seeds 1 and 2) | yes | same, `skew-seed*.md` |
+| Every crossing listed, synchronized and bounded | 276 crossings on each seed, 0 merged marked flops | yes | same, `crossings-seed*.md` |
+| Clock-gate enables, fanout and worst path | 15 enable registers, 7,171 loads, worst slack 1.083 ns (seed 3) | yes | same, `gates-seed*.md` |
+| Bitstream | packed on all four seeds | yes | same |
+| I/O budget of every external interface | every margin positive on all four seeds, video-in hold 0.941 ns and memory setup with skew 0.768 ns at worst; assumed figures marked | yes | `fpga/README.md` (I/O timing) |
+| Units out of context, a third above their clock | all eight met: capture 137.0 MHz against 99, output 123.0 against 99, deinterlacer 90.7 to 97.6 against 72, field writer group 184.6 to 185.9 against 180 | yes | `make ooc` |
+| Core at least 20 frames a second, every layer on | 40.78 frames/s from 1080i60, 42.23 from 1080i50, 30.00 and 25.00 from 1080p30 and 1080p25, at either output | yes | `make sim-full` |
+| Eight pairings at full size, no underflow, overflow, dropped line or dropped frame | 0 underflows, 0 overflows, every output line, FRAMES_DROPPED 0 in all eight, the same figures as release 6.0 | yes | same |
+| Input loss at full size | 1080i60 relock 1.480 field periods, preview 33.1 ms after its write; 1080i50 1.478, and 1.959 for a return just after a first active line; 0 lines dropped | yes | same |
+| 1080p graphics plane loaded over the link, composed frames against the model | 2,395,528 host clocks (39.93 ms) against about 39 ms | yes | `make host-full` |
+| Trace readout within 5 % of the 30 MB/s reply limit | 73,728 bytes in 147,644 host clocks, 29.96 MB/s | yes | same |
+| Line coverage, 90 % | 96.7 % (3674 of 3801 lines) | yes | `make coverage` |
+| Smoke cases on the synthesized netlist | 24 cases pass | yes | `make gls` |
+| Four-state run, border never enabled and lit | pass | yes | `make xcheck` |
+| Deinterlacer quality | unchanged from release 1.0 | yes | `make quality` |
+| Graphics unit grows by a tenth at most against release 1.0 | 1,497 to 1,625 LUT4 and carry halves, +8.6 % | yes | `make budget` |
+| Keyer and blender grows by a tenth at most against release 1.0 | 1,871 to 1,913, +2.2 % | yes | same |
+| The tally change grows full-size use by the two allowances at most | 28,453 to 28,652, +199 against 336 (release 4.0) | yes | `make fullsize` of release 4.0 |
+| Growth of the three fixes, release 6.1 against 6.0, no budget | 29,094 to 29,081 LUT4 and carry halves (-13), 27,928 to 27,939 flip-flops (+11); by block `capture_rx` +21, `i2c_master` +14, the four trace units +20 LUT4 and +12 flops (`runs/2026-12-23-release6.1`) | reported | `make fullsize`, `make unit-use` |
+| 1080p30 and 1080p25 relock within two field periods | not possible at 30 or 25 frames a second (see Known issues) | no | specification, `loss_midline_p30`, `loss_midline_p25` |
 
 ## Release 6.0
 
@@ -535,7 +605,7 @@ checks the status of each of its runs in a loop. The records of earlier trees st
 
 Each item is a missed target, a failing test, a part not yet built or a
 weakness found by a run or by reading, with its reason. Figures are from
-release 6.0 (commit 5e830b1) unless an item names another run.
+release 6.1 (commit aaabd49) unless an item names another run.
 
 Missed target:
 
@@ -666,6 +736,19 @@ Weaknesses:
   edges, reset colours and reserved writes were seen to fail on planted
   copies of the four-bar generator at 64 x 16, mostly on the FPGA set only
   (`tb/README.md`, compositor suite).
+- A capture clock that returns less than 16 capture clocks and three host
+  clocks before the trace host's declaration is declared stopped while it
+  runs. The record is then taken while the unit writes, so its `S` and `n`
+  can come from two different samples, and more than three samples can be
+  written before the clock-stop flag stops the unit. No case returns the
+  clock in that window (specification, Trace units).
+- The top-level short-stop trace cases stop the capture clock only, because
+  the other clocks stop only with their PLL, whose lock resets the domain.
+  The trace unit suite stops its probed clock with no domain reset.
+- A TRS with bad protection bits that closes a short active line pads it
+  with no line error. The reference model's tests check this
+  (`capture_trs_error_pads_short_line`), and the design's suites close only
+  full lines at a bad EAV.
 - `stale` is not among the trace probes, because the core and output probe
   words have no free bit. Its synchronized copy is read in the STATUS
   registers only.
@@ -693,13 +776,14 @@ Weaknesses:
 - Clock skew comes from the pips of each routed clock net at the Trellis
   figures, 50 ps for a global pip that the database does not list. The
   delay of the global network's own buffers is in neither the database nor
-  nextpnr, so the 0.257 ns worst hold slack with skew is also the margin
-  left for it. The I/O budgets use the routed insertion only as a lower
+  nextpnr, so the 0.172 ns worst hold slack with skew (a host-side read
+  enable of the capture trace ring, seeds 1 and 2) is also the margin left
+  for it. The I/O budgets use the routed insertion only as a lower
   bound and an assumed 3.5 ns as the upper one.
 - The I/O budgets rest on assumed device and board figures where the
   Trellis database has none (global network, DCC, PLL outputs, the DELAYG
-  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.745 ns at
-  worst, seed 4) and USB input hold (1.063 ns) need their input delays of 59 and
+  tap step), marked (a) in `fpga/README.md`. Video-in hold (0.941 ns at
+  worst, seed 3) and USB input hold (1.063 ns) need their input delays of 59 and
   127 taps. The delay a tap is assumed. Before commit 5761923 the shell asked
   for the zero-hold delay in a way that nextpnr overrode with a delay of 0,
   so bitstreams of earlier commits had no input delay.

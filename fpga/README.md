@@ -37,19 +37,19 @@ Every register then launches at its own insertion plus its clock-to-out, and eve
 
 Related clocks are outputs of one PLL whose phase the design relies on, as the specification's clock table gives them: `vid_clk_aligned` with `vid_clk_fast`, and `mem_clk` with each forwarded SDRAM clock. The core clock shares PLL_SYS with `mem_clk`, but the architecture treats the two as asynchronous. Their edges follow from the dividers and phases in the routed netlist. A path from `mem_clk` to a forwarded clock gets 5.556 ns for setup and -1.852 ns for hold, and one from `vid_clk_aligned` to `vid_clk_fast` gets 6.734 ns and 0 ns. No fabric register is clocked by `vid_clk_fast` or by a forwarded SDRAM clock, so these pairs have no register path, and their skew at the I/O cells enters the budgets below. All other pairs of domains are asynchronous and belong to the crossing check.
 
-The report fails on any negative setup or hold slack, on a clock pin that it cannot trace to a PLL or clock pad, and on a domain with no register path. Seed 1 of the release 6.0 run (`runs/2026-12-23-release6-fullsize/skew-seed1.md`, `make fullsize` on a clean clone of commit 5e830b1) gave:
+The report fails on any negative setup or hold slack, on a clock pin that it cannot trace to a PLL or clock pad, and on a domain with no register path. Seed 1 of the release 6.1 run (`runs/2026-12-23-release6.1-fullsize/skew-seed1.md`, `make fullsize` on a clean clone of commit aaabd49) gave:
 
 | Domain | Insertion (ns) | Skew (ns) | Setup slack, without and with skew (ns) | Hold slack, without and with skew (ns) |
 |---|---|---|---|---|
-| capture (`vin_clk`, from the pad) | 1.645 to 1.821 | 0.176 | 4.265, 4.163 | 0.359, 0.257 |
-| core | 0.400 to 0.484 | 0.084 | 4.277, 4.266 | 0.359, 0.349 |
-| memory | 0.400 to 0.484 | 0.084 | 0.455, 0.445 | 0.359, 0.349 |
-| output | 0.400 to 0.484 | 0.084 | 2.467, 2.457 | 0.359, 0.349 |
-| host (`usb_clk`, from the pad) | 1.421 to 1.554 | 0.133 | 4.062, 4.003 | 0.307, 0.300 |
+| capture (`vin_clk`, from the pad) | 1.645 to 1.821 | 0.176 | 4.941, 4.839 | 0.359, 0.257 |
+| core | 0.400 to 0.484 | 0.084 | 4.816, 4.805 | 0.201, 0.275 |
+| memory | 0.400 to 0.484 | 0.084 | 0.821, 0.811 | 0.359, 0.349 |
+| output | 0.400 to 0.484 | 0.084 | 3.531, 3.521 | 0.359, 0.349 |
+| host (`usb_clk`, from the pad) | 1.421 to 1.554 | 0.133 | 3.159, 3.100 | 0.147, 0.172 |
 
-Every slack stays positive. The worst hold with skew is 0.257 ns, on a capture register of the input pipeline or of the capture FIFO's pointer synchronizer, on every seed. On all four seeds of the run the insertion figures are the same, because every sink of a clock reaches it through the same kinds of pip. The worst setup with skew is 0.445, 0.899, 0.452 and 0.319 ns on seeds 1 to 4, all on memory paths. Run again on the routed seed 1 of release 1.0 with `mem_clk` raised to 160 MHz (`--lpf tests/cases/skew/mem_clk_160.lpf`), the report fails with a setup slack of -0.175 ns and flags the FREQUENCY that disagrees with PLL_SYS.
+Every slack stays positive. The worst hold with skew is 0.172 ns on seeds 1 and 2, at the read enable (CEB) of a ring RAM of the capture trace unit, which the host reads through `ring_re`. On seed 3 it is 0.257 ns on registers of the capture domain, and on seed 4 it is 0.254 ns at a read address input of the same ring. On all four seeds of the run the insertion figures are the same, because every sink of a clock reaches it through the same kinds of pip. The worst setup with skew is 0.811, 1.260, 0.768 and 0.820 ns on seeds 1 to 4, all on memory paths. Run again on the routed seed 1 of release 1.0 with `mem_clk` raised to 160 MHz (`--lpf tests/cases/skew/mem_clk_160.lpf`), the report fails with a setup slack of -0.175 ns and flags the FREQUENCY that disagrees with PLL_SYS.
 
-The skew found here is only the difference in pips between sinks. The delay of the global network's own buffers is in neither the database nor nextpnr, so silicon skew from the spines and branches is not in these figures. The hold slack left with skew, 0.257 ns at worst over the four seeds of release 6.0, is the margin for it. The I/O budgets below therefore use the routed insertion only as a lower bound and keep an assumed upper bound.
+The skew found here is only the difference in pips between sinks. The delay of the global network's own buffers is in neither the database nor nextpnr, so silicon skew from the spines and branches is not in these figures. The hold slack left with skew, 0.172 ns at worst over the four seeds of release 6.1, is the margin for it. The I/O budgets below therefore use the routed insertion only as a lower bound and keep an assumed upper bound.
 
 ## Reset
 
@@ -73,7 +73,7 @@ The design uses 174 of the 205 user pins. Bank 8 gives only D4 to D7, CS1N and W
 
 ## I/O timing
 
-nextpnr does not time paths to and from pins, so each port has a budget here. Device figures come from the Trellis timing database for speed grade 8 (db, the `cells.json` entry named in the first table). Clock insertion and fabric routes come from the skew report of seed 1 (r, `runs/2026-12-23-release6-fullsize/skew-seed1.md`, `make fullsize` of the release 6.0 run on a clean clone of commit 5e830b1). Figures marked (a) are assumed from typical parts and must be replaced by the board and device data before a board is built. The database has no figure for the global clock network, the DCC, the PLL outputs or the DELAYG tap step, so those stay assumed. Every margin must stay positive, and those that are not are listed under Known misses.
+nextpnr does not time paths to and from pins, so each port has a budget here. Device figures come from the Trellis timing database for speed grade 8 (db, the `cells.json` entry named in the first table). Clock insertion and fabric routes come from the skew report of seed 1 (r, `runs/2026-12-23-release6.1-fullsize/skew-seed1.md`, `make fullsize` of the release 6.1 run on a clean clone of commit aaabd49). Figures marked (a) are assumed from typical parts and must be replaced by the board and device data before a board is built. The database has no figure for the global clock network, the DCC, the PLL outputs or the DELAYG tap step, so those stay assumed. Every margin must stay positive, and those that are not are listed under Known misses.
 
 | Item | ns | Source |
 |---|---|---|
@@ -101,10 +101,10 @@ Every input delay is set in the shell by its tap count with `DEL_MODE` USER_DEFI
 | clock pad to capture register, min and max | 1.719, 3.5 | r, (a) |
 | data pad | 1.145 to 1.237 | db |
 | input delay, 59 taps | 1.35 to 1.63 | (a) |
-| delay cell to capture register, routed | 1.355 to 3.906 | r |
-| setup margin, 13.468 + 1.719 - 5.0 - 1.237 - 1.63 - 3.906 - 0.232 | 3.182 | |
-| hold margin, 1.0 + 1.145 + 1.35 + 1.355 - 3.5 - 0.232 | 1.118 | |
-| hold margin without the delay | -0.232 | |
+| delay cell to capture register, routed | 1.320 to 3.522 | r |
+| setup margin, 13.468 + 1.719 - 5.0 - 1.237 - 1.63 - 3.522 - 0.232 | 3.566 | |
+| hold margin, 1.0 + 1.145 + 1.35 + 1.320 - 3.5 - 0.232 | 1.083 | |
+| hold margin without the delay | -0.267 | |
 
 ### Video out
 
@@ -144,7 +144,7 @@ The read window uses tAC 5.4 ns, tOH 2.7 ns, 0.5 ns of flight each way and a del
 
 Before the read data moved into the I/O register, the controller took it in a fabric flop at CL + 1, 2.64 ns before the window opened. A larger clock lead cannot buy that time, because it shortens the command hold and the DQ enable setup. We therefore delay the data and take it one clock later. The read delay of the controller becomes 5 clocks from the READ at the pins to `dq_in_q`, against 4 in silicon, and the shell sets it through `SDRAM_READ_DELAY`. The FPGA variants of the top-level testbench read the value from the shell and build the SDRAM model with the same delay, so they run the logic that the bitstream runs. A longer delay would even out the two read margins, but 127 taps is the longest that the cell offers.
 
-The DQ enable rises with the first WRITE of a burst and falls after the last one. Every burst opens and closes its own row, so between a read burst and a write burst the bus is idle for at least three clocks (PRECHARGE, tRP and tRCD against the last read data), and after the last WRITE the next read data is at least eleven clocks away. Only the turn-on has a one-cycle budget. The turn-off reaches the pins no earlier than a change of the data pins (2.876 against 2.837 ns from the clock at the I/O cell), so the last word is held as any command. The enable is copied into every pin's tristate register from the controller's `s1_write` through one inverter, a path of one `mem_clk` period that nextpnr and the skew report time with the other memory paths (worst setup with skew 0.445 ns on seed 1).
+The DQ enable rises with the first WRITE of a burst and falls after the last one. Every burst opens and closes its own row, so between a read burst and a write burst the bus is idle for at least three clocks (PRECHARGE, tRP and tRCD against the last read data), and after the last WRITE the next read data is at least eleven clocks away. Only the turn-on has a one-cycle budget. The turn-off reaches the pins no earlier than a change of the data pins (2.876 against 2.837 ns from the clock at the I/O cell), so the last word is held as any command. The enable is copied into every pin's tristate register from the controller's `s1_write` through one inverter, a path of one `mem_clk` period that nextpnr and the skew report time with the other memory paths (worst setup with skew 0.811 ns on seed 1).
 
 ### USB bridge
 
@@ -164,17 +164,17 @@ The DQ enable rises with the first WRITE of a burst and falls after the last one
 
 The three inputs share one budget, because each ends in its own I/O register. Without the delay the input hold margin would be -1.837 ns. A shorter delay of 59 taps would leave -0.487 ns of hold against the assumed 3.5 ns clock, so the USB inputs take the longest one, which the 16.7 ns cycle has room for.
 
-The data enable `usb_d_oe` drives eight pins from one fabric flop. It is set in the idle turnaround clock, one clock before the first byte and WR#, so its path has two periods. The USB models of the top-level testbench and of the host unit suite fail on a WR# low without `usb_d_oe` high on the clock before. The report puts the enable at the pads' T inputs 3.198 to 3.809 ns after the clock pad, with the flop's routed clock insertion in it. We take that insertion as the earliest of the `usb_clk` net (1.421 ns), which can only lengthen the route part. With the assumed 3.5 ns clock in its place the margin is 33.333 - 0.5 - 5.888 - 2.542 - 0.5 - 8.0 = 15.903 ns. It falls with the last WR#, and the bus then stays idle for a turnaround clock before OE# lets the bridge drive. It is not placed in the pins' tristate registers, because the data output registers of the same I/O cells have their own clock enable and an I/O cell has one.
+The data enable `usb_d_oe` drives eight pins from one fabric flop. It is set in the idle turnaround clock, one clock before the first byte and WR#, so its path has two periods. The USB models of the top-level testbench and of the host unit suite fail on a WR# low without `usb_d_oe` high on the clock before. The report puts the enable at the pads' T inputs 2.892 to 3.722 ns after the clock pad, with the flop's routed clock insertion in it. We take that insertion as the earliest of the `usb_clk` net (1.421 ns), which can only lengthen the route part. With the assumed 3.5 ns clock in its place the margin is 33.333 - 0.5 - 5.801 - 2.542 - 0.5 - 8.0 = 15.990 ns. It falls with the last WR#, and the bus then stays idle for a turnaround clock before OE# lets the bridge drive. It is not placed in the pins' tristate registers, because the data output registers of the same I/O cells have their own clock enable and an I/O cell has one.
 
 ### I2C
 
-SCL and SDA are open drain at LVCMOS18 in bank 0. Both are driven through their pads' enables from core flops and read back through two-flop synchronizers, so no pin has a setup or hold figure in the core clock. The master steps in tenths of a bit, each of `I2C_DIVIDER` core clocks, and the Bus times part of the specification's I2C master section gives every bus figure at the flops. Between the flops and the pins the enables arrive 5.797 to 7.090 ns after the core clock edge (r), and the pads add 1.750 to 2.027 ns (db), so SCL and SDA move by at most 1.570 ns against each other. The tightest bus figures at the specified dividers are fast-mode tLOW at 54 MHz, 159 ns above its limit, and fast-mode tVD;DAT at 74.25 MHz, 110 ns below its limit. The rise time is set by the board's pull-ups (a) and only lengthens tLOW, because tLOW ends when the rising edge crosses 30 % of VDD. The time the pad takes to pull the bus below 30 % of VDD (a) shortens it.
+SCL and SDA are open drain at LVCMOS18 in bank 0. Both are driven through their pads' enables from core flops and read back through two-flop synchronizers, so no pin has a setup or hold figure in the core clock. The master steps in tenths of a bit, each of `I2C_DIVIDER` core clocks, and the Bus times part of the specification's I2C master section gives every bus figure at the flops. Between the flops and the pins the enables arrive 5.940 to 7.095 ns after the core clock edge (r), and the pads add 1.750 to 2.027 ns (db), so SCL and SDA move by at most 1.432 ns against each other. The tightest bus figures at the specified dividers are fast-mode tLOW at 54 MHz, 159 ns above its limit, and fast-mode tVD;DAT at 74.25 MHz, 110 ns below its limit. The rise time is set by the board's pull-ups (a) and only lengthens tLOW, because tLOW ends when the rising edge crosses 30 % of VDD. The time the pad takes to pull the bus below 30 % of VDD (a) shortens it.
 
 ### Reference clock and reset
 
-The 27 MHz reference enters on A19 (URC_GPLL1T_IN), which feeds PLL_VID directly (0.25 ns in the SDF). PLL_SYS sits in the lower-right corner and takes the reference through fabric routing, 4.760 to 5.483 ns in the SDF of seed 1. That delay only moves the phase of PLL_SYS against PLL_VID, whose domains are asynchronous to each other, but the fabric route adds jitter that the database does not give (a). The phase detectors run at 27 MHz and 13.5 MHz and the VCOs at 540 and 594 MHz, which we take to be inside the PLL's ranges (a).
+The 27 MHz reference enters on A19 (URC_GPLL1T_IN), which feeds PLL_VID directly (0.25 ns in the SDF). PLL_SYS sits in the lower-right corner and takes the reference through fabric routing, 4.471 to 5.088 ns in the SDF of seed 1. That delay only moves the phase of PLL_SYS against PLL_VID, whose domains are asynchronous to each other, but the fabric route adds jitter that the database does not give (a). The phase detectors run at 27 MHz and 13.5 MHz and the VCOs at 540 and 594 MHz, which we take to be inside the PLL's ranges (a).
 
-`reset_n` is asynchronous. It reaches the LSR inputs of the 30 reset synchronizer stages of the release 6.0 run 3.164 to 5.517 ns after its pad (r), asserts every domain at once and is released by each domain's own synchronizer, so it has no setup or hold. A pulse must outlast the 2.353 ns spread (2.836 ns on the worst seed) of those routes plus the 0.567 ns minimum LSR width (db `SLOGICB`) to reset every domain, which a reset supervisor does by far (a).
+`reset_n` is asynchronous. It reaches the LSR inputs of the 30 reset synchronizer stages of the release 6.1 run 2.782 to 5.326 ns after its pad (r), asserts every domain at once and is released by each domain's own synchronizer, so it has no setup or hold. A pulse must outlast the 2.544 ns spread (3.065 ns on the worst seed) of those routes plus the 0.567 ns minimum LSR width (db `SLOGICB`) to reset every domain, which a reset supervisor does by far (a).
 
 ### I/O registers
 
@@ -182,16 +182,16 @@ The 27 MHz reference enters on A19 (URC_GPLL1T_IN), which feeds PLL_VID directly
 
 ### Known misses
 
-None on any of the four seeds of `runs/2026-12-23-release6-fullsize`. The I/O cells of the SDRAM, video out and USB ports see the same clock insertion on every seed (0.450 ns from the PLLs, 1.471 to 1.520 ns from the USB clock pad), so their margins above hold for all four. The figures that take a fabric route change with the placement, and their worst seed is given here.
+None on any of the four seeds of `runs/2026-12-23-release6.1-fullsize`. The I/O cells of the SDRAM, video out and USB ports see the same clock insertion on every seed (0.450 ns from the PLLs, 1.471 to 1.520 ns from the USB clock pad), so their margins above hold for all four. The figures that take a fabric route change with the placement, and their worst seed is given here.
 
 | Figure (ns) | Seed 1 | Worst of the four seeds |
 |---|---|---|
-| video in setup margin | 3.182 | 3.182 (seed 1) |
-| video in hold margin | 1.118 | 0.745 (seed 4) |
-| USB data enable setup margin | 15.903 | 15.377 (seed 3) |
-| memory setup slack with skew, DQ enable path included | 0.445 | 0.319 (seed 4) |
-| I2C movement of SCL against SDA | 1.570 | 1.590 (seed 2) |
-| spread of the `reset_n` routes | 2.353 | 2.836 (seed 3) |
+| video in setup margin | 3.566 | 3.547 (seed 4) |
+| video in hold margin | 1.083 | 0.941 (seed 3) |
+| USB data enable setup margin | 15.990 | 15.955 (seed 2) |
+| memory setup slack with skew, DQ enable path included | 0.811 | 0.768 (seed 3) |
+| I2C movement of SCL against SDA | 1.432 | 1.514 (seed 4) |
+| spread of the `reset_n` routes | 2.544 | 3.065 (seed 2) |
 
 Every figure comes from the skew report of its seed. The report gives the enable arrival with the clock insertion of the `usb_d_oe` flop in it, and we take that insertion as the earliest of the `usb_clk` net in the report's clock table (1.421 ns on every seed).
 
@@ -199,7 +199,7 @@ Every figure comes from the skew report of its seed. The report gives the enable
 
 The architecture places capture at the top left beside bank 0 and the output at the top right beside bank 1. Controller and arbiter A run down the left edge and B down the right edge, the core fills the centre with its port FIFOs at the arbiter end, each trace unit sits beside its domain and the host bridge takes the lower-left corner. The pin plan (`doc/pinout.rst`) follows it. nextpnr-ecp5 reads no region constraints from an LPF, so `fpga/regions.py` applies them as a nextpnr Python hook.
 
-The committed region set is empty. Every region needs the HeAP placer, HeAP alone costs the memory clock 11 to 22 MHz against the static placer, and no region gained enough to pay for that (see Results). The static placer already puts capture near bank 0, the output near bank 1 and each channel towards its own edge (`runs/2026-12-23-release6-fullsize/placement-seed1.png`, release 6.0). The placement picture of each full-size run shows where each domain's registers went (capture orange, core green, memory blue, output magenta, host brown, RAM cyan, multipliers red) and outlines every region in force.
+The committed region set is empty. Every region needs the HeAP placer, HeAP alone costs the memory clock 11 to 22 MHz against the static placer, and no region gained enough to pay for that (see Results). The static placer already puts capture near bank 0, the output near bank 1 and each channel towards its own edge (`runs/2026-12-23-release6.1-fullsize/placement-seed1.png`, release 6.1). The placement picture of each full-size run shows where each domain's registers went (capture orange, core green, memory blue, output magenta, host brown, RAM cyan, multipliers red) and outlines every region in force.
 
 ### Regions
 
