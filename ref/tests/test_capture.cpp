@@ -22,6 +22,49 @@ size_t active_start(const SourceFormat& fmt, int frame, int line) {
     return line_start(fmt, frame, line) + fmt.h_total - fmt.h_active;
 }
 
+// Index of the XYZ word of the EAV that opens a line
+size_t eav_xyz(const SourceFormat& fmt, int frame, int line) { return line_start(fmt, frame, line) + 3; }
+
+// Inverts P0 of an active line's EAV (0x274)
+void break_eav(Samples& samples, size_t xyz) {
+    CHECK_EQ(samples[xyz].first, 0x274);
+    samples[xyz].first ^= 0x004;
+}
+
+// Two fields, the first ended by one TRS error with all its lines and no
+// line error, the second clean
+bool first_field_lost_to_trs(const Capture& capture, const std::vector<Field>& fields) {
+    CHECK_EQ(fields.size(), 2);
+    if (fields.size() != 2) return false;
+    CHECK_EQ(capture.trs_errors, 1);
+    CHECK_EQ(capture.line_errors, 0);
+    CHECK_EQ(capture.field_errors, 1);
+    CHECK(fields[0].error);
+    CHECK_EQ(fields[0].lines, 8);
+    CHECK(!fields[1].error);
+    return true;
+}
+
+// Drops three samples of line 5 of frame 0 (field line 2 of field 1), which
+// leaves it 61 active samples
+void cut_line(const SourceFormat& fmt, Samples& samples) {
+    size_t cut = active_start(fmt, 0, 5) + 61;
+    samples.erase(samples.begin() + long(cut), samples.begin() + long(cut + 3));
+}
+
+// Field 0 with that line padded black from its 62nd sample
+Field field_with_cut_line(const Pattern& pattern) {
+    Field expected = pattern_field(pattern, 0, 0, 0, 64, 16);
+    auto x60 = pattern(0, 4, 60);
+    expected.words[2 * 32 + 30] = pack_pair(round10(x60.first), round10(x60.second), 0x10, 0x80);
+    expected.words[2 * 32 + 31] = BLACK_PAIR;
+    return expected;
+}
+
+void push_range(Capture& capture, const Samples& samples, size_t from, size_t to) {
+    for (size_t n = from; n < to; ++n) capture.push(samples[n].first, samples[n].second);
+}
+
 bool same_field(const Field& a, const Field& b) {
     return a.seq == b.seq && a.parity == b.parity && a.lines == b.lines && a.words_per_line == b.words_per_line &&
            a.words == b.words;
@@ -139,52 +182,29 @@ TEST_CASE(capture_trs_error) {
     auto samples = bt1120_source(fmt, pattern, 1);
 
     // Break the protection bits of the EAV after field line 2 of field 1
-    size_t eav = line_start(fmt, 0, 6) + 3;
-    CHECK_EQ(samples[eav].first, 0x274);
-    samples[eav].first ^= 0x004;
+    break_eav(samples, eav_xyz(fmt, 0, 6));
 
-    Capture capture(64, 16);
-    auto fields = capture_all(capture, samples);
-    CHECK_EQ(fields.size(), 2);
-    if (fields.size() != 2) return;
     // The broken EAV closes line 5 with no line error. The next good EAV
     // only restarts the line measurement, so line 6 is no line of another
     // length.
-    CHECK_EQ(capture.trs_errors, 1);
-    CHECK_EQ(capture.line_errors, 0);
-    CHECK_EQ(capture.field_errors, 1);
-    CHECK(fields[0].error);
-    CHECK_EQ(fields[0].lines, 8);
+    Capture capture(64, 16);
+    auto fields = capture_all(capture, samples);
+    if (!first_field_lost_to_trs(capture, fields)) return;
     CHECK(fields[0].words == pattern_field(pattern, 0, 0, 0, 64, 16).words);
-    CHECK(!fields[1].error);
 }
 
 TEST_CASE(capture_trs_error_pads_short_line) {
     SourceFormat fmt = source_short(true, 64, 16);
     Pattern pattern = pattern_ramp();
     auto samples = bt1120_source(fmt, pattern, 1);
-    size_t cut = active_start(fmt, 0, 5) + 61;
-    samples.erase(samples.begin() + cut, samples.begin() + cut + 3);
-    size_t eav = line_start(fmt, 0, 6) + 3 - 3;
-    CHECK_EQ(samples[eav].first, 0x274);
-    samples[eav].first ^= 0x004;
+    cut_line(fmt, samples);
+    break_eav(samples, eav_xyz(fmt, 0, 6) - 3);  // three samples earlier after the cut
 
     Capture capture(64, 16);
     auto fields = capture_all(capture, samples);
-    CHECK_EQ(fields.size(), 2);
-    if (fields.size() != 2) return;
-    CHECK_EQ(capture.trs_errors, 1);
-    CHECK_EQ(capture.line_errors, 0);
-    CHECK_EQ(capture.field_errors, 1);
-    CHECK(fields[0].error);
-    CHECK_EQ(fields[0].lines, 8);
-    CHECK(!fields[1].error);
+    if (!first_field_lost_to_trs(capture, fields)) return;
 
-    Field expected = pattern_field(pattern, 0, 0, 0, 64, 16);
-    auto x60 = pattern(0, 4, 60);
-    expected.words[2 * 32 + 30] = pack_pair(round10(x60.first), round10(x60.second), 0x10, 0x80);
-    expected.words[2 * 32 + 31] = BLACK_PAIR;
-    CHECK(fields[0].words == expected.words);
+    CHECK(fields[0].words == field_with_cut_line(pattern).words);
 }
 
 TEST_CASE(capture_field_ends_at_valid_eav) {
@@ -192,19 +212,20 @@ TEST_CASE(capture_field_ends_at_valid_eav) {
     auto samples = bt1120_source(fmt, pattern_ramp(), 1);
 
     // First blanking line after field 0, its EAV broken
-    auto xyz = [&](int line) { return line_start(fmt, 0, line) + 3; };
     int line = 2;
-    while (line < fmt.v_total && !(samples[xyz(line - 1)].first == 0x274 && samples[xyz(line)].first == 0x2D8)) ++line;
+    while (line < fmt.v_total &&
+           !(samples[eav_xyz(fmt, 0, line - 1)].first == 0x274 && samples[eav_xyz(fmt, 0, line)].first == 0x2D8))
+        ++line;
     CHECK(line < fmt.v_total);
     if (line >= fmt.v_total) return;
-    samples[xyz(line)].first ^= 0x004;
+    samples[eav_xyz(fmt, 0, line)].first ^= 0x004;
 
     // That line's SAV has V = 1 and leaves the field open, the next EAV ends it
     Capture capture(64, 16);
-    size_t next_eav = xyz(line + 1);
-    for (size_t i = 0; i < next_eav; ++i) capture.push(samples[i].first, samples[i].second);
+    size_t next_eav = eav_xyz(fmt, 0, line + 1);
+    push_range(capture, samples, 0, next_eav);
     CHECK(!capture.has_field());
-    capture.push(samples[next_eav].first, samples[next_eav].second);
+    push_range(capture, samples, next_eav, next_eav + 1);
     CHECK(capture.has_field());
     if (!capture.has_field()) return;
     Field field = capture.pop_field();
@@ -218,8 +239,7 @@ TEST_CASE(capture_short_line) {
     SourceFormat fmt = source_short(true, 64, 16);
     Pattern pattern = pattern_ramp();
     auto samples = bt1120_source(fmt, pattern, 1);
-    size_t cut = active_start(fmt, 0, 5) + 61;
-    samples.erase(samples.begin() + cut, samples.begin() + cut + 3);
+    cut_line(fmt, samples);
 
     Capture capture(64, 16);
     auto fields = capture_all(capture, samples);
@@ -229,11 +249,7 @@ TEST_CASE(capture_short_line) {
     CHECK(fields[0].error);
     CHECK(!fields[1].error);
 
-    Field expected = pattern_field(pattern, 0, 0, 0, 64, 16);
-    auto x60 = pattern(0, 4, 60);
-    expected.words[2 * 32 + 30] = pack_pair(round10(x60.first), round10(x60.second), 0x10, 0x80);
-    expected.words[2 * 32 + 31] = BLACK_PAIR;
-    CHECK(fields[0].words == expected.words);
+    CHECK(fields[0].words == field_with_cut_line(pattern).words);
 }
 
 TEST_CASE(capture_long_line) {
@@ -306,10 +322,6 @@ Samples splice(const Samples& a, const SourceFormat& fa, const Samples& b, const
     return out;
 }
 
-void push_range(Capture& capture, const Samples& samples, size_t from, size_t to) {
-    for (size_t n = from; n < to; ++n) capture.push(samples[n].first, samples[n].second);
-}
-
 }  // namespace
 
 TEST_CASE(capture_line_length_first_eav) {
@@ -318,9 +330,9 @@ TEST_CASE(capture_line_length_first_eav) {
     Capture capture(64, 16, 96, 116);
     push_range(capture, samples, 0, 4);
     CHECK_EQ(capture.input_line(), 0);
-    push_range(capture, samples, 4, line_start(fmt, 0, 2) + 3);
+    push_range(capture, samples, 4, eav_xyz(fmt, 0, 2));
     CHECK_EQ(capture.input_line(), 0);
-    push_range(capture, samples, line_start(fmt, 0, 2) + 3, line_start(fmt, 0, 2) + 4);
+    push_range(capture, samples, eav_xyz(fmt, 0, 2), eav_xyz(fmt, 0, 2) + 1);
     CHECK_EQ(capture.line_length(), 96);
     CHECK_EQ(capture.input_line(), 0x10060);
 }
@@ -437,8 +449,8 @@ TEST_CASE(capture_reset_clears_line_length) {
     CHECK_EQ(capture.input_line(), 0x10060);
     capture.reset();
     CHECK_EQ(capture.input_line(), 0);
-    push_range(capture, samples, line_start(fmt, 0, 8), line_start(fmt, 0, 9) + 3);
+    push_range(capture, samples, line_start(fmt, 0, 8), eav_xyz(fmt, 0, 9));
     CHECK_EQ(capture.input_line(), 0);
-    push_range(capture, samples, line_start(fmt, 0, 9) + 3, line_start(fmt, 0, 10) + 4);
+    push_range(capture, samples, eav_xyz(fmt, 0, 9), eav_xyz(fmt, 0, 10) + 1);
     CHECK_EQ(capture.input_line(), 0x10060);
 }
