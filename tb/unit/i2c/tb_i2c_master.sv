@@ -544,6 +544,24 @@ module tb_i2c_master;
     join_none
   endtask
 
+  // Counts of SCL clocks and SDA pulls from here, with the bus figures of the
+  // attempts checked at divider 91
+  task automatic begin_recovery(output int rises, output int pulls);
+    rises = target.scl_rises;
+    pulls = sda_pulls;
+    recovering = 1'b1;
+    figures_from_next_fall(91);
+  endtask
+
+  // The STOP came in attempt k and the START right after it
+  function automatic void expect_stop_in_attempt(input int rises, input int pulls, input int k);
+    expect_that(rises_at_stop - rises == k, {clock_of(rises_at_stop, rises, "STOP"), $sformatf(", want %0d", k)});
+    expect_that(rises_at_start - rises == k && pulls_at_start - pulls == k,
+                rises_at_start < rises ? "no START" :
+                $sformatf("%0d SCL clocks and %0d SDA pulls before the START, want %0d attempts",
+                          rises_at_start - rises, pulls_at_start - pulls, k));
+  endfunction
+
   // The target was sending bits 5 to 8 of a zero byte, so four attempts find
   // SDA low and the fifth, its acknowledge bit, is the STOP
   task automatic case_reset_recovery(input string name);
@@ -552,20 +570,14 @@ module tb_i2c_master;
     begin_case();
     reset_during_read(divider_fast);
     target.set_mode(STANDARD);
-    rises = target.scl_rises;
     acks = target.master_acks;
     nacks = target.master_nacks;
-    pulls = sda_pulls;
-    recovering = 1'b1;
-    figures_from_next_fall(91);
+    begin_recovery(rises, pulls);
     release_with_command(START | WRITE | CHIP_WRITE);
     wait_idle(s);
     recovering = 1'b0;
     expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("START after the reset: status %b", s[6:0]));
-    expect_that(rises_at_stop - rises == 5, {clock_of(rises_at_stop, rises, "STOP"), ", want 5"});
-    expect_that(rises_at_start - rises == 5 && pulls_at_start - pulls == 5,
-                $sformatf("%0d SCL clocks and %0d SDA pulls before the START, want 5 attempts",
-                          rises_at_start - rises, pulls_at_start - pulls));
+    expect_stop_in_attempt(rises, pulls, 5);
     expect_that(target.master_acks == acks && target.master_nacks == nacks,
                 $sformatf("the target took %0d ACKs and %0d NACKs, the STOP must end its byte",
                           target.master_acks - acks, target.master_nacks - nacks));
@@ -601,19 +613,12 @@ module tb_i2c_master;
     rst_n = 1'b0;
     #2000;
     expect_that(scl === 1'b1 && sda === 1'b0, $sformatf("SCL %b SDA %b during the reset", scl, sda));
-    rises = target.scl_rises;
-    pulls = sda_pulls;
-    recovering = 1'b1;
-    figures_from_next_fall(91);
+    begin_recovery(rises, pulls);
     release_with_command(START | WRITE | CHIP_WRITE);
     wait_idle(s);
     recovering = 1'b0;
     expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("START after the reset: status %b", s[6:0]));
-    expect_that(rises_at_stop - rises == 1, {clock_of(rises_at_stop, rises, "STOP"), ", want 1"});
-    expect_that(rises_at_start - rises == 1 && pulls_at_start - pulls == 1,
-                rises_at_start < rises ? "no START" :
-                $sformatf("%0d SCL clocks and %0d SDA pulls before the START, want one attempt",
-                          rises_at_start - rises, pulls_at_start - pulls));
+    expect_stop_in_attempt(rises, pulls, 1);
     expect_that(target.written.size() > 0 && target.written[$] == CHIP_WRITE, "address not sent after recovery");
     read_register(ERRORS, value);
     expect_that(value == 0, $sformatf("I2C_ERRORS %0d after the recovery", value));
@@ -646,10 +651,7 @@ module tb_i2c_master;
     int rises, falls, pulls;
     begin_case();
     stuck_after_reset();
-    rises = target.scl_rises;
-    pulls = sda_pulls;
-    recovering = 1'b1;
-    figures_from_next_fall(91);
+    begin_recovery(rises, pulls);
     run_command(START | WRITE | CHIP_WRITE, BUS_ERROR, "START with SDA stuck low");
     recovering = 1'b0;
     expect_that(target.scl_rises - rises == 9, $sformatf("%0d STOP attempts, want 9", target.scl_rises - rises));
@@ -680,10 +682,7 @@ module tb_i2c_master;
     int rises, pulls;
     begin_case();
     stuck_after_reset();
-    rises = target.scl_rises;
-    pulls = sda_pulls;
-    recovering = 1'b1;
-    figures_from_next_fall(91);
+    begin_recovery(rises, pulls);
     reg_write(COMMAND, START | WRITE | CHIP_WRITE);
     if (k > 1) wait (target.scl_rises == rises + k - 1);
     @(negedge scl);
@@ -698,10 +697,7 @@ module tb_i2c_master;
     end
     wait_idle(s);
     recovering = 1'b0;
-    expect_that(rises_at_stop - rises == k, {clock_of(rises_at_stop, rises, "STOP"), $sformatf(", want %0d", k)});
-    expect_that(rises_at_start - rises == k && pulls_at_start - pulls == k,
-                $sformatf("%0d SCL clocks and %0d SDA pulls before the START, want %0d attempts",
-                          rises_at_start - rises, pulls_at_start - pulls, k));
+    expect_stop_in_attempt(rises, pulls, k);
     read_register(ERRORS, value);
     if (again) begin
       // The recovered bit may be set or not, since the STOP did succeed
