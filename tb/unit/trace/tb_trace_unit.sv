@@ -555,13 +555,10 @@ module tb_trace_unit;
 
   logic [31:0] clock_stop_record;
 
-  task automatic case_clock_stop(input string name);
-    logic [31:0] s, at_count, last_count;
-    int clocks, index;
-    at_count = count + 32'd1500 + 32'd300;
-    set_count_trigger(1500, at_count);
-    arm(0);
-    wait_count(at_count + 32'd300);
+  // Stops the probed clock after a falling edge and reads TRACE_STATUS on
+  // each host clock until it shows STOPPED, at most limit reads
+  task automatic stop_probed_clock(input int limit, output logic [31:0] last_count, output logic [31:0] s,
+                                   output int clocks);
     @(negedge clk);
     probed_run = 1'b0;
     @(posedge host_clk);
@@ -570,7 +567,24 @@ module tb_trace_unit;
     do begin
       read_status(s);
       clocks++;
-    end while (s[1:0] != 2'd3 && clocks < 400);
+    end while (s[1:0] != 2'd3 && clocks < limit);
+  endtask
+
+  // The newest sample is the one the probe showed three edges before the stop
+  function automatic void expect_last_sample(input logic [31:0] last_count);
+    expect_that(record[RING - 1] === pattern(last_count - 32'd3),
+                $sformatf("last sample count %0d, last probed edge made count %0d", record[RING - 1][31:0],
+                          last_count));
+  endfunction
+
+  task automatic case_clock_stop(input string name);
+    logic [31:0] s, at_count, last_count;
+    int clocks, index;
+    at_count = count + 32'd1500 + 32'd300;
+    set_count_trigger(1500, at_count);
+    arm(0);
+    wait_count(at_count + 32'd300);
+    stop_probed_clock(400, last_count, s, clocks);
     $display("  %s: STOPPED %0d host clocks after the last probed edge", name, clocks);
     expect_that(clocks >= 40 && clocks <= 80, $sformatf("STOPPED %0d host clocks after the clock stopped", clocks));
     index = trigger_index(s);
@@ -578,9 +592,7 @@ module tb_trace_unit;
                 $sformatf("status %s", show(s)));
     read_record(0, RING - 1);
     expect_contiguous(0, RING - 1);
-    expect_that(record[RING - 1] === pattern(last_count - 32'd3),
-                $sformatf("last sample count %0d, last probed edge made count %0d", record[RING - 1][31:0],
-                          last_count));
+    expect_last_sample(last_count);
     expect_that(index == RING - 1 - int'(record[RING - 1][31:0] - at_count),
                 $sformatf("trigger index %0d with %0d samples after the trigger", index,
                           record[RING - 1][31:0] - at_count));
@@ -641,15 +653,7 @@ module tb_trace_unit;
     set_no_trigger();
     arm(0);
     wait_count(arm_count + 32'(samples));
-    @(negedge clk);
-    probed_run = 1'b0;
-    @(posedge host_clk);
-    last_count = count;
-    clocks = 0;
-    do begin
-      read_status(s);
-      clocks++;
-    end while (s[1:0] != 2'd3 && clocks < 80);
+    stop_probed_clock(80, last_count, s, clocks);
     declared = s;
     n = held(s);
     $display("  %s: STOPPED %0d host clocks into the stop, %0d samples held", name, clocks, n);
@@ -672,9 +676,7 @@ module tb_trace_unit;
     read_record(RING - n, RING - 1);
     first = n == RING ? 3 : RING - n;
     expect_contiguous(first, RING - 1);
-    expect_that(record[RING - 1] === pattern(last_count - 32'd3),
-                $sformatf("last sample count %0d, last probed edge made count %0d", record[RING - 1][31:0],
-                          last_count));
+    expect_last_sample(last_count);
     if (n < RING) expect_first_sample(RING - n);
     else begin
       oldest = last_count - 32'd3 - 32'(RING - 1);
