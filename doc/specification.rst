@@ -2968,6 +2968,7 @@ This margin is a full-size figure. At the short-frame raster a frame has only
 frame start, against a port-0 wait of up to 2.03 us. There, host bursts on
 channel B can make the first lines of a frame late, and they count in
 ``UNDERFLOWS``.
+
 Pins
 ~~~~
 
