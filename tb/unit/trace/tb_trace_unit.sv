@@ -332,6 +332,24 @@ module tb_trace_unit;
   endfunction
 
   // CASES
+  // A STOP written now ends an untriggered record: the held samples count on
+  // from the ARM to within 64 counts of the STOP write
+  task automatic stop_and_check_record(output int n, output logic [31:0] stop_count);
+    logic [31:0] s;
+    stop_count = count;
+    stop_unit();
+    wait_stopped(400, s);
+    n = held(s);
+    expect_that(s[5:4] == CAUSE_STOP && !s[2], $sformatf("status %s", show(s)));
+    if (n >= 1 && n <= RING) begin
+      read_record(RING - n, RING - 1);
+      expect_contiguous(RING - n, RING - 1);
+      if (n < RING) expect_first_sample(RING - n);
+      expect_that(record[RING - 1][31:0] <= stop_count + 32'd64,
+                  $sformatf("last sample count %0d, STOP written at %0d", record[RING - 1][31:0], stop_count));
+    end
+  endtask
+
   task automatic case_pre(input string name, input int pre, input bit write_pre);
     logic [31:0] s, at_count;
     at_count = count + 32'(pre) + 32'd300;
@@ -401,26 +419,15 @@ module tb_trace_unit;
   endtask
 
   task automatic case_stop_early(input string name, input int samples);
-    logic [31:0] s, stop_count;
+    logic [31:0] stop_count;
     int n;
     set_no_trigger();
     arm(0);
     wait_count(arm_count + 32'(samples));
-    stop_count = count;
-    stop_unit();
-    wait_stopped(400, s);
-    n = held(s);
-    expect_that(s[5:4] == CAUSE_STOP && !s[2], $sformatf("status %s", show(s)));
+    stop_and_check_record(n, stop_count);
     if (samples + 64 < RING) expect_that(n >= samples - 64 && n <= samples + 64,
                                          $sformatf("%0d samples held after about %0d", n, samples));
     else                     expect_that(n == RING, $sformatf("%0d samples held after %0d", n, samples));
-    if (n >= 1 && n <= RING) begin
-      read_record(RING - n, RING - 1);
-      expect_contiguous(RING - n, RING - 1);
-      if (n < RING) expect_first_sample(RING - n);
-      expect_that(record[RING - 1][31:0] <= stop_count + 32'd64,
-                  $sformatf("last sample count %0d, STOP written at %0d", record[RING - 1][31:0], stop_count));
-    end
     finish_case(name);
   endtask
 
@@ -692,7 +699,7 @@ module tb_trace_unit;
   // A stop of 12 host clocks is never declared, so the unit goes on
   // recording across it and a STOP ends the record as usual
   task automatic case_short_stop(input string name);
-    logic [31:0] s, stop_count;
+    logic [31:0] stop_count;
     int n;
     set_no_trigger();
     arm(0);
@@ -702,18 +709,10 @@ module tb_trace_unit;
     repeat (SHORT_STOP) @(posedge host_clk);
     probed_run = 1'b1;
     hold_status(200, 32'h1, "after a short clock stop");
-    stop_count = count;
-    stop_unit();
-    wait_stopped(400, s);
-    n = held(s);
-    expect_that(s[5:4] == CAUSE_STOP && !s[2], $sformatf("status %s", show(s)));
-    if (n >= 1 && n <= RING) begin
-      read_record(RING - n, RING - 1);
-      expect_contiguous(RING - n, RING - 1);
-      if (n < RING) expect_first_sample(RING - n);
-      expect_that(record[RING - 1][31:0] + 32'd3 >= stop_count && record[RING - 1][31:0] <= stop_count + 32'd64,
+    stop_and_check_record(n, stop_count);
+    if (n >= 1 && n <= RING)
+      expect_that(record[RING - 1][31:0] + 32'd3 >= stop_count,
                   $sformatf("last sample count %0d, STOP written at %0d", record[RING - 1][31:0], stop_count));
-    end
     finish_case(name);
   endtask
 
