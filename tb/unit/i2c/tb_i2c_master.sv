@@ -562,26 +562,34 @@ module tb_i2c_master;
                           rises_at_start - rises, pulls_at_start - pulls, k));
   endfunction
 
-  // The target was sending bits 5 to 8 of a zero byte, so four attempts find
-  // SDA low and the fifth, its acknowledge bit, is the STOP
-  task automatic case_reset_recovery(input string name);
-    logic [31:0] s, value;
-    int rises, acks, nacks, pulls;
-    begin_case();
-    reset_during_read(divider_fast);
-    target.set_mode(STANDARD);
-    acks = target.master_acks;
-    nacks = target.master_nacks;
+  // The core reset ends with a START and address write queued: the STOP
+  // comes in attempt k, and the START and address follow with the recovered bit
+  task automatic recover_after_reset(input int k);
+    logic [31:0] s;
+    int rises, pulls;
     begin_recovery(rises, pulls);
     release_with_command(START | WRITE | CHIP_WRITE);
     wait_idle(s);
     recovering = 1'b0;
     expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("START after the reset: status %b", s[6:0]));
-    expect_stop_in_attempt(rises, pulls, 5);
+    expect_stop_in_attempt(rises, pulls, k);
+    expect_that(target.written.size() > 0 && target.written[$] == CHIP_WRITE, "address not sent after recovery");
+  endtask
+
+  // The target was sending bits 5 to 8 of a zero byte, so four attempts find
+  // SDA low and the fifth, its acknowledge bit, is the STOP
+  task automatic case_reset_recovery(input string name);
+    logic [31:0] value;
+    int acks, nacks;
+    begin_case();
+    reset_during_read(divider_fast);
+    target.set_mode(STANDARD);
+    acks = target.master_acks;
+    nacks = target.master_nacks;
+    recover_after_reset(5);
     expect_that(target.master_acks == acks && target.master_nacks == nacks,
                 $sformatf("the target took %0d ACKs and %0d NACKs, the STOP must end its byte",
                           target.master_acks - acks, target.master_nacks - nacks));
-    expect_that(target.written.size() > 0 && target.written[$] == CHIP_WRITE, "address not sent after recovery");
     read_register(DIVIDER, value);
     expect_that(value == 32'h5B, $sformatf("I2C_DIVIDER %h after the reset", value));
     run_command(WRITE | 8'h21, HELD | ACKED, "pointer after recovery");
@@ -596,8 +604,8 @@ module tb_i2c_master;
   // A target sending 0xAA is cut by a core reset in the high phase of its
   // second bit, a 0. Its third bit is a 1, so the first attempt is the STOP.
   task automatic case_reset_in_read_byte(input string name);
-    logic [31:0] s, value;
-    int rises, pulls;
+    logic [31:0] value;
+    int rises;
     begin_case();
     set_divider(91, STANDARD);
     target.registers[8'h28] = 8'hAA;
@@ -613,13 +621,7 @@ module tb_i2c_master;
     rst_n = 1'b0;
     #2000;
     expect_that(scl === 1'b1 && sda === 1'b0, $sformatf("SCL %b SDA %b during the reset", scl, sda));
-    begin_recovery(rises, pulls);
-    release_with_command(START | WRITE | CHIP_WRITE);
-    wait_idle(s);
-    recovering = 1'b0;
-    expect_that(s == 32'(HELD | ACKED | RECOVERED), $sformatf("START after the reset: status %b", s[6:0]));
-    expect_stop_in_attempt(rises, pulls, 1);
-    expect_that(target.written.size() > 0 && target.written[$] == CHIP_WRITE, "address not sent after recovery");
+    recover_after_reset(1);
     read_register(ERRORS, value);
     expect_that(value == 0, $sformatf("I2C_ERRORS %0d after the recovery", value));
     run_command(WRITE | 8'h29, HELD | ACKED, "pointer after recovery");
