@@ -124,7 +124,7 @@ Release 6.1 is commit aaabd49. Every figure in the table comes from that
 commit, run in one clean clone with an empty build folder: `.ci/run` first,
 then `make release`, which took 2,854 s (48 min) (`runs/2026-12-23-release6.1`,
 with the four seeds in `runs/2026-12-23-release6.1-fullsize`). Later commits
-change documents and run records, and three merge repeated code of the
+change documents and run records, and five merge repeated code of the
 reference tests and of the I2C and trace unit benches with no check changed
 (`make ci` passed after them).
 
